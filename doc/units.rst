@@ -299,14 +299,11 @@ Lane receiver to corner turn
 ----------------------------
 
 The image takes its lanes in groups of four. ``lane_group #(.GROUP(g))`` holds
-lanes ``4g`` to ``4g + 3``, which sit on one side, each with its own FIFO
-(``async_fifo`` with ``DEPTH = 32``, ``FRAMED = 1`` and ``DECODE = 0``), and
-one (72,64) decoder for the four FIFOs. The decoder serves the lanes in turn,
-one a cycle, into a word register per lane. The corner turn takes each lane in
-every fourth cycle, so a lane whose FIFO holds words is never kept waiting by
-the shared decoder. ``lane_rx #(.LANE(n))`` is a single lane with its own
-decoder (``DECODE = 1``) and the ports of one lane below. It serves the
-testbenches.
+lanes ``4g`` to ``4g + 3``, which sit on one side, and one frame store
+(``lane_store``) that the four share. Each lane receiver (``lane_core``) puts
+the words of a frame into the store as they are decoded, and the store shows a
+frame to the core only after its header has been written with the commit. The
+corner turn takes each lane in every fourth core cycle.
 
 ============================ ==== ============================================
 Signal of ``lane_group``     Dir  Content
@@ -331,33 +328,16 @@ Signal of ``lane_group``     Dir  Content
 ``word_uncorrectable[3:0]``  out  ``word_uncorrectable`` of each lane
 ============================ ==== ============================================
 
-The ports of one lane, as ``lane_rx`` has them:
-
-========================== ==== =====================================================
-Signal                     Dir  Content
-========================== ==== =====================================================
-``pad``                    in   LVDS input of the lane
-``clk_eclk``               in   300 MHz edge clock of the side (IDDRX2F only)
-``clk_lane``               in   150 MHz lane clock of the side
-``rst_gear``               in   Gearbox reset of the side (``rst_gear_l/r``), active
-                                high, for the IDDRX2F
-``rst_lane_n[2:0]``        in   Lane domain reset, one per copy
-``clk_core``               in   Core clock, read side of the FIFO
-``rst_core_n[2:0]``        in   Core domain reset, one per copy
-``word[63:0]``             out  Word, core domain, corrected by the decoder
-``word_first``             out  First word of a frame (the header word)
-``word_valid``             out  Word present
-``word_ready``             in   Corner turn takes the word
-``word_corrected``         out  One-cycle pulse the cycle after a word is taken that
-                                had a corrected FIFO error (memory 0)
-``word_uncorrectable``     out  The same for an uncorrectable word, whose data is not
-                                to be used
-``locked``                 out  Lane locked, lane domain level
-``crc_gray``               out  16-bit CRC reject count, Gray code, lane domain
-``number_gray``            out  8-bit count of frames rejected for their antenna number
-``relock_gray``            out  8-bit relock count, Gray code
-``enable``                 in   Lane enable, already synchronized to the lane domain
-========================== ==== =====================================================
+The lane-side outputs are per lane: ``locked`` is the lane's lock, a lane
+domain level, and ``crc_gray``, ``number_gray`` and ``relock_gray`` are its
+16-bit CRC reject count, 8-bit antenna-number reject count and 8-bit relock
+count, Gray coded in the lane domain. ``word`` is the corrected word in the
+core domain, ``word_first`` marks the header word, and ``word_valid`` and
+``word_ready`` follow the valid and ready rule (``word_valid`` does not depend on
+``word_ready``). ``word_corrected`` is a one-cycle pulse the cycle after a word
+is taken that had a corrected store error (memory 0), and
+``word_uncorrectable`` the same for an uncorrectable word, whose data is not to
+be used.
 
 A frame is 17 words. The header word holds the spectrum number in bits 47:0,
 the antenna number in 51:48, status bit 0 in 52, the number of clamped sample
@@ -366,11 +346,78 @@ count saturates at 255, and such a frame adds 255 to the antenna's flagged
 count. Payload word ``k`` (1 to 16)
 holds channels ``4(k-1)`` to ``4(k-1)+3``, byte ``2m`` (bits ``16m+7:16m``) the X
 sample and byte ``2m+1`` the Y sample of channel ``4(k-1)+m``, already clamped.
-The FIFO reader discards words until it sees ``word_first`` with the tag, so a
-pointer upset costs at most the frames in the FIFO. In a group the word
-register is outside the FIFO, so a reset of the lane domain empties the FIFO
-but not that register, whose word still goes to the corner turn, as the frame
-position did before the groups.
+
+Frame store
+~~~~~~~~~~~
+
+``lane_store`` keeps the frames of its four lanes in one memory of 512 words of
+72 bits, two DP16KD in 512 x 36 mode, each word a (72,64) codeword. Each lane
+owns four slots of 32 words, and word ``k`` of a frame (0 the header, 1 to 16
+the payload) of lane ``p`` in slot ``s`` is at address ``{p, s, k}``.
+
+=========================== ==== ==============================================
+Signal of ``lane_store``    Dir  Content
+=========================== ==== ==============================================
+``clk_lane``                in   Lane clock of the group's side
+``rst_lane_n[2:0]``         in   Lane domain reset, one per copy
+``put_valid[3:0]``          in   Lane ``p`` puts a word, one-cycle pulse
+``put_data[4][63:0]``       in   The word, held until the lane's next
+                                 ``put_valid``
+``put_index[4][4:0]``       in   Its place in the frame, 0 to 16, held the same
+``put_commit[3:0]``         in   With ``put_valid`` and index 0, ends the frame
+                                 and makes it visible
+``clk_core``                in   Core clock
+``rst_core_n[2:0]``         in   Core domain reset, one per copy
+``word``, ``word_first``,        As the ports of ``lane_group`` of the same
+``word_valid``,                  names
+``word_ready``,
+``word_corrected``,
+``word_uncorrectable``
+=========================== ==== ==============================================
+
+The rules:
+
+* A lane puts at most one word every five lane clocks, one symbol time. The
+  store takes the lanes in turn, one a lane clock, and writes a lane's word
+  within four lane clocks of its ``put_valid``. It never refuses a word and
+  has no ready signal.
+* A lane's frame goes into the slot after its last committed frame, the
+  payload first and the header last, with ``put_commit``. A frame that ends
+  without a commit (bad CRC, broken frame, disabled lane) is left where it is
+  and overwritten by the lane's next frame. No abort is needed.
+* Once the header with ``put_commit`` is in the memory, the lane's commit
+  count advances. It is a 3-bit Gray count, triplicated in the lane clock, and
+  crosses into the core clock through triplicated two-flop synchronizers.
+  Slot ``s`` of the next frame is the commit count, as a binary number, modulo
+  4.
+* The core side holds a 3-bit read count per lane, triplicated, and the place
+  of the next word, which is datapath. A lane has frames waiting while its
+  synchronized commit count differs from its read count. The waiting frame of
+  slot ``read count mod 4`` is read in order, the header first with
+  ``word_first``, and the read count advances with word 16. If four or more
+  frames are waiting when a frame is begun, the read count first moves to one
+  below the commit count, so that only the newest frame is read. The older
+  ones are dropped without a count, since their slots may already be in use.
+  This cannot happen while the corner turn takes its lanes: a frame takes at
+  most 136 core cycles to read and a lane commits one every 460.8.
+* The header of a committed frame is offered on ``word_valid`` within 16 core
+  cycles of the lane clock edge that wrote it into the memory, and the frame's
+  other words follow without further waiting for the lane.
+* Each side's copy ``i`` of its state leaves reset through a
+  ``reset_sync_chain`` requested by ``rst_lane_n[i] & rst_core_n[i]``, as in
+  ``async_fifo``, so a reset of either domain resets the counts, the places
+  and the word registers on both sides. The memory is not cleared. A frame in
+  progress or waiting is lost without a count, and ``word_valid`` is low while
+  the core side is in reset. A reset of one copy only does not disturb the
+  traffic.
+* One upset in a copy of a count or of a synchronizer stage is voted away. An
+  upset in a place, a word on its way or the memory's data path can spoil at
+  most the frame being written or read, and the next frame starts again at its
+  slot's word 0. A memory word with one wrong bit is corrected on its read and
+  counted, and every slot is rewritten by its lane every four frames.
+
+The triplicated registers are, per lane, the commit count, its two
+synchronizer stages and the read count.
 
 Lane receiver
 ~~~~~~~~~~~~~
