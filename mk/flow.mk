@@ -49,8 +49,9 @@ check-tmr: $(SYNTH_JSON)
 pnr: $(SYNTH_JSON)
 	mkdir -p $(PNR_DIR)
 	$(NEXTPNR) --json $(SYNTH_DIR)/xcorr.json --lpf $(LPF) --placer static --seed $(SEED) \
-	  --report $(PNR_DIR)/report.json --textcfg $(PNR_DIR)/xcorr.config --log $(PNR_DIR)/pnr.log \
-	  > /dev/null 2>&1 || { tail -20 $(PNR_DIR)/pnr.log; exit 1; }
+	  --report $(PNR_DIR)/report.json --textcfg $(PNR_DIR)/xcorr.config --write $(PNR_DIR)/placed.json \
+	  --log $(PNR_DIR)/pnr.log > /dev/null 2>&1 || { tail -20 $(PNR_DIR)/pnr.log; exit 1; }
+	$(PYTHON) scripts/placement_picture.py $(PNR_DIR)/placed.json $(PNR_DIR)/placement.png
 	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log | tee $(PNR_DIR)/summary.txt
 
 bit: pnr
