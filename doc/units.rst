@@ -394,22 +394,37 @@ The rules:
   of the next word, which is datapath. A lane has frames waiting while its
   synchronized commit count differs from its read count. The waiting frame of
   slot ``read count mod 4`` is read in order, the header first with
-  ``word_first``, and the read count advances with word 16. If four or more
+  ``word_first``, and the read count advances, and the place returns to 0, in
+  the cycle word 16 is read from the memory, whether or not it is later taken.
+  If four or more
   frames are waiting when a frame is begun, the read count first moves to one
   below the commit count, so that only the newest frame is read. The older
   ones are dropped without a count, since their slots may already be in use.
   This cannot happen while the corner turn takes its lanes: a frame takes at
   most 136 core cycles to read and a lane commits one every 460.8.
+* The lane of each memory access is triplicated control: the two turn
+  counters that take the lanes in turn, the lane and slot fields of the write
+  address, and the lane that travels with a read to the word registers are
+  voted where they address the memory or pick a word register. One upset can
+  then misplace a word only within its own lane's frame, never into another
+  lane's.
 * The header of a committed frame is offered on ``word_valid`` within 16 core
-  cycles of the lane clock edge that wrote it into the memory, and the frame's
-  other words follow without further waiting for the lane.
+  cycles of the lane clock edge that wrote it into the memory, and these
+  latencies differ by at most 8 core cycles between any two frames. The
+  frame's other words follow without further waiting for the lane.
 * Each side's copy ``i`` of its state leaves reset through a
   ``reset_sync_chain`` requested by ``rst_lane_n[i] & rst_core_n[i]``, as in
-  ``async_fifo``, so a reset of either domain resets the counts, the places
-  and the word registers on both sides. The memory is not cleared. A frame in
-  progress or waiting is lost without a count, and ``word_valid`` is low while
-  the core side is in reset. A reset of one copy only does not disturb the
-  traffic.
+  ``async_fifo``, so a reset of either domain resets the commit counts and
+  their synchronizers. A reset of the core domain also resets the read
+  counts, the places and the word registers, and ``word_valid`` is low while
+  it lasts. A reset of the lane domain alone does not cut a frame the core
+  side has begun to read: its words are in the memory, which no reset
+  touches, so the core side reads the rest of it, and only then does the read
+  count follow the commit count, which the reset has returned to 0. Frames
+  waiting but not begun are lost without a count. After the lane side leaves
+  reset, each lane's puts are ignored until its next word with index 1, so a
+  frame the lane was in the middle of is never committed. A reset of one copy
+  only does not disturb the traffic.
 * One upset in a copy of a count or of a synchronizer stage is voted away. An
   upset in a place, a word on its way or the memory's data path can spoil at
   most the frame being written or read, and the next frame starts again at its
@@ -417,7 +432,9 @@ The rules:
   counted, and every slot is rewritten by its lane every four frames.
 
 The triplicated registers are, per lane, the commit count, its two
-synchronizer stages and the read count.
+synchronizer stages and the read count, and for the whole store the two turn
+counters, the write address's lane and slot fields and the lane of each read
+on its way through the memory.
 
 Lane receiver
 ~~~~~~~~~~~~~
