@@ -165,8 +165,8 @@ Lane receiver
 Each lane is one LVDS pair into a DELAYF and an IDDRX2F. Lanes 0 to 7 sit in
 bank 6 on the left and lanes 8 to 15 in bank 2 on the right, so each side needs
 one ECLKSYNCB for its 300 MHz edge clock and one CLKDIVF for its 150 MHz lane
-clock. The two sides are separate clock domains, each with its own FIFOs to the
-core.
+clock. The two sides are separate clock domains, and each group of four lanes
+has its own frame store to the core.
 
 The IDDRX2F gives four samples a lane clock, two per bit. One is a data sample
 in the middle of the bit and the other an edge sample at its boundary. An early-late detector on
@@ -191,9 +191,19 @@ every lane locked.
 
 The 10-bit aligner locks on K28.5. After 8b/10b decoding the receiver checks the
 frame's CRC and antenna number and clamps sample parts of -8 to -7. It writes
-the frame's 17 words into its FIFO and commits them only when the CRC passes, or
-aborts them otherwise, so the corner turn never sees a frame whose header
-failed. A healthy lane must lock within 0.25 ms of a clean signal, a fifth of
+the frame's 17 words into a slot of its group's frame store and commits the
+frame only when the CRC passes. A frame without a commit is overwritten by the
+lane's next one, so the corner turn never sees a frame whose header failed.
+
+The frame store of a group is one block RAM pair of 512 words of 72 bits, four
+slots of 32 words for each of its four lanes. A lane's commit count, a 3-bit
+Gray count in the lane clock, tells the core side which slots hold committed
+frames, and the core side reads each frame from its slot's first word. One
+store per group replaces a clock-crossing FIFO per lane: the pointers, their
+synchronizers and the LUT RAM of sixteen FIFOs took about half of each lane's
+logic, and the store needs only the counts, one encoder and one decoder per
+group. A lane commits a frame every 460.8 core cycles at most, and the core
+side reads one in at most 136, so four slots leave three frames of margin. A healthy lane must lock within 0.25 ms of a clean signal, a fifth of
 the timebase's acquisition time. A lane that loses lock is flagged through its
 missing frames, relocks and counts one relock. The other lanes, the timebase and
 the dump cadence are not disturbed.
@@ -214,7 +224,8 @@ Acceptance window
 
 A lane hands a frame to the corner turn only after its CRC has passed, so the
 first word of a frame is offered 423 core cycles after the frame's start symbol
-plus a fixed FIFO latency. We measure a lane's timing by that instant and call
+plus the frame store's latency, at most four lane clocks and 16 core cycles,
+which varies by at most 8 core cycles. We measure a lane's timing by that instant and call
 it the frame's arrival. The corner turn decides on a frame within 17 core cycles
 of its arrival, with its first payload word, and the later words always reach
 their channel groups before those are read.
@@ -607,8 +618,8 @@ their traffic, and a background scrubber walks them.
 ======================= =================== ============================= ===============
 Memory                  Code                Scrubbed by                   Worst interval
 ======================= =================== ============================= ===============
-Lane FIFOs (LUT RAM)    (72,64)             traffic, each word is read    one spectrum,
-                                            within a frame time           5.12 us
+Lane frame stores       (72,64)             traffic, each slot is         four spectra,
+(block RAM)                                 rewritten every fourth frame  20.48 us
 Corner-turn banks       (72,64)             rewritten every two blocks    163.84 us
 Plane                   (72,64)             read-modify-write every block 81.92 us
 Cell sum stores         (30,24)             traffic, each entry is read   1.1 us
@@ -626,7 +637,8 @@ Triplicated state       three copies        voters, every cycle           one cy
 ======================= =================== ============================= ===============
 
 A word of a corner-turn slot without a valid bit, for example the slot of a dead
-lane, is never rewritten. It is also never used or counted, so it needs no
+lane, is never rewritten. A frame-store slot of a dead lane is the same, since
+the core side reads a slot only after the lane has rewritten and committed it. It is also never used or counted, so it needs no
 scrubbing. A plane word and an integrating-buffer word are rewritten before they
 are read again whatever they hold, because the first write of a short
 integration or dump replaces them.
@@ -658,8 +670,9 @@ Block                  Domain   Placement           Contains
 ====================== ======== =================== =============================
 Lane control, left     lane L   left edge, bank 6   lock and realignment state
 Lane control, right    lane R   right edge, bank 2  the same
-Lane FIFOs             lane,    with the lanes and  pointers and synchronizers
-                       core     the centre
+Lane frame stores      lane,    with the lanes      commit and read counts,
+                       core                         synchronizers, the lane of
+                                                    each store access
 Sequencer              core     centre              timebase, dump timing, drain
                                                     control, corner-turn window
 Drain FIFOs            core,    centre and the      pointers and synchronizers
@@ -678,12 +691,12 @@ reset. One upset in a shared synchronizer would otherwise reset all three copies
 at once. In the SRAM domain that would clear every write/add flag and overwrite
 up to ten seconds of sums.
 
-Gray-coded FIFO pointers and their synchronizer chains are triplicated too. An
-upset pointer would misplace every later word by the pointer error, for good,
-and with valid check bits. In addition the lane frames start with a tagged
-header word and the drain's short integrations with a header word, and the
-reader realigns on them, so that even a fault beyond one upset costs at most the
-words in the FIFO.
+Gray-coded FIFO pointers, the frame stores' commit and read counts and their
+synchronizer chains are triplicated too. An upset pointer would misplace every
+later word by the pointer error, for good, and with valid check bits. The frame
+store reads every frame from its slot's first word, and the drain's short
+integrations start with a header word that the reader realigns on, so that even
+a fault beyond one upset costs at most the frames or words waiting.
 
 Each copy of a block is placed in its own rectangle by nextpnr region
 constraints in a pre-place script. The rules:
@@ -740,9 +753,9 @@ Kind           Rule and bound
 Gray           Gray-coded pointer or counter into a two-flop synchronizer.
                Delay at most one source period, so the bits of one step arrive
                before the next step.
-FIFO data      LUT RAM written in the source domain and read in the
-               destination after the Gray pointer has crossed. Delay at most
-               one destination period.
+FIFO data      RAM written in the source domain and read in the destination
+               after the Gray pointer or count has crossed. Delay at most one
+               destination period.
 Settings       Multi-bit value taken when two successive samples agree
                (``settings_sync``). The source holds a value for at least three
                destination cycles. Delay at most one destination period.
@@ -762,9 +775,8 @@ The periods are 6.67 ns (lane), 11.11 ns (core), 8.33 ns (SRAM) and 20 ns
 =============== =============== ========================================== ============ ==========
 From            To              Signals                                    Kind         Bound, ns
 =============== =============== ========================================== ============ ==========
-lane L, lane R  core            lane FIFO write pointers (8 per side)      Gray         6.67
-lane L, lane R  core            lane FIFO storage                          FIFO data    11.11
-core            lane L, lane R  lane FIFO read pointers                    Gray         11.11
+lane L, lane R  core            frame store commit counts (8 per side)     Gray         6.67
+lane L, lane R  core            frame store memory                         FIFO data    11.11
 lane L, lane R  core            ``locked``                                 Level        11.11
 lane L, lane R  control         ``locked``                                 Level        20
 lane L, lane R  control         CRC, antenna-number and relock counts      Gray         6.67
@@ -813,19 +825,22 @@ domains and keeps its values.
 Two rules hold for every reset. No port accepts a transfer while the logic
 behind it is in reset. A FIFO between two domains is emptied on both sides when
 either side is reset, and both sides are held until both have left reset, so the
-other domain sees an empty FIFO rather than stale pointers.
+other domain sees an empty FIFO rather than stale pointers. A lane frame store
+follows the same rule with one difference: a reset of the lane side alone lets
+the core side finish reading a frame it has begun, since the frame is whole in
+the block RAM, so the corner turn never gets a frame cut short.
 
 =========== =================================== ==================================================
 Reset       Restarts                            Effect
 =========== =================================== ==================================================
 Left lanes  lanes 0 to 7 with their lock state, Lanes 0 to 7 lose lock and relock, one relock
-            and their FIFOs                     each. Their frames are missing meanwhile and
+            and their stores                    each. Their frames are missing meanwhile and
                                                 flagged, 128 samples each. The timebase, the dumps
                                                 and the other lanes are unchanged.
-Right lanes lanes 8 to 15 and their FIFOs       The same for lanes 8 to 15.
+Right lanes lanes 8 to 15 and their stores      The same for lanes 8 to 15.
 Core        corner turn, timebase, sequencer,   The timebase is acquired again. The dump being
             array, plane, drain, and the lane   integrated, and the dump before it if its last
-            and drain FIFOs                     channels had not yet been drained, are abandoned
+            stores and drain FIFOs              channels had not yet been drained, are abandoned
                                                 and never sent. Dump numbers restart at 0 and the
                                                 first dump is partial. A readout already running
                                                 goes on until its buffer is written again. The
@@ -999,8 +1014,8 @@ Framer, link     left edge by bank 6
 Control          centre, around the corner turn
 ================ =================================================================
 
-The block RAM count is 32 for the corner turn, 72 for the plane and a few for
-the SRAM controllers, of 208. The plane's 72 is four more than the requirements'
+The block RAM count is 8 for the lane frame stores, 32 for the corner turn, 72
+for the plane and a few for the SRAM controllers, of 208. The plane's 72 is four more than the requirements'
 estimate of 68, because the unused slots are stored (see plane and drain).
 
 Where figures disagree
