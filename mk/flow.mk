@@ -46,13 +46,19 @@ fit: pack
 check-tmr: $(SYNTH_JSON)
 	$(PYTHON) scripts/check_tmr.py --self-test --elab $(SYNTH_DIR)/tmr_elab.txt $(SYNTH_DIR)/xcorr.json
 
+# nextpnr stops with an error when a clock misses its target, after writing the
+# report and the placed netlist but before the configuration, so the summary
+# and the picture are made either way and the target then fails.
 pnr: $(SYNTH_JSON)
 	mkdir -p $(PNR_DIR)
-	$(NEXTPNR) --json $(SYNTH_DIR)/xcorr.json --lpf $(LPF) --placer static --seed $(SEED) \
+	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/placed.json $(PNR_DIR)/xcorr.config
+	status=0; $(NEXTPNR) --json $(SYNTH_DIR)/xcorr.json --lpf $(LPF) --placer static --seed $(SEED) \
 	  --report $(PNR_DIR)/report.json --textcfg $(PNR_DIR)/xcorr.config --write $(PNR_DIR)/placed.json \
-	  --log $(PNR_DIR)/pnr.log > /dev/null 2>&1 || { tail -20 $(PNR_DIR)/pnr.log; exit 1; }
-	$(PYTHON) scripts/placement_picture.py $(PNR_DIR)/placed.json $(PNR_DIR)/placement.png
-	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log | tee $(PNR_DIR)/summary.txt
+	  --log $(PNR_DIR)/pnr.log > /dev/null 2>&1 || status=$$?; \
+	test -f $(PNR_DIR)/report.json || { tail -20 $(PNR_DIR)/pnr.log; exit 1; }; \
+	$(PYTHON) scripts/placement_picture.py $(PNR_DIR)/placed.json $(PNR_DIR)/placement.png || status=1; \
+	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log > $(PNR_DIR)/summary.txt 2>&1 \
+	  || status=1; cat $(PNR_DIR)/summary.txt; exit $$status
 
 bit: pnr
 	ecppack --compress $(PNR_DIR)/xcorr.config $(PNR_DIR)/xcorr.bit
@@ -71,6 +77,8 @@ OOC_PARAMS_sram_ctrl := FORWARD_CLOCK=0
 # one row of 32 cells with its risers, the middle row
 OOC_CLOCKS_array_row := clk:90
 OOC_PARAMS_array_row := ROW=1
+OOC_CLOCKS_framer := clk_ctrl:50
+OOC_CLOCKS_error_log := clk_ctrl:50
 
 ooc:
 	test -n "$(UNIT)" || { echo "ooc: give UNIT=<module>"; exit 1; }

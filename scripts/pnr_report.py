@@ -9,7 +9,7 @@ from pathlib import Path
 
 RESOURCES = [("LUT", "TRELLIS_COMB"), ("FF", "TRELLIS_FF"), ("EBR", "DP16KD"),
              ("MULT", "MULT18X18D"), ("I/O", "TRELLIS_IO")]
-FMAX_LINE = re.compile(r"^(Info|Warning): Max frequency for clock +'(?P<clock>[^']+)': "
+FMAX_LINE = re.compile(r"^(Info|Warning|ERROR): Max frequency for clock +'(?P<clock>[^']+)': "
                        r"(?P<achieved>[0-9.]+) MHz \((?P<verdict>PASS|FAIL) at (?P<target>[0-9.]+) MHz\)$")
 DELAY_LINE = re.compile(r"^Info: Max delay (?P<source>.+) -> (?P<sink>.+): (?P<delay>-?[0-9.]+) ns$")
 
