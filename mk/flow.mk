@@ -9,7 +9,7 @@ PNR_DIR ?= $(BUILD)/pnr
 SEED ?= $(shell cat flow/seed)
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 3
 
-.PHONY: synth pack fit pnr bit check-tmr ooc
+.PHONY: synth pack fit pnr bit check-tmr ooc area
 
 # Synthesis of the whole design, or of TOP from SOURCES. The netlist is remade
 # when the content of its inputs changes, not their dates, so a build folder
@@ -59,6 +59,13 @@ pnr: $(SYNTH_JSON)
 	$(PYTHON) scripts/placement_picture.py $(PNR_DIR)/placed.json $(PNR_DIR)/placement.png || status=1; \
 	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log > $(PNR_DIR)/summary.txt 2>&1 \
 	  || status=1; cat $(PNR_DIR)/summary.txt; exit $$status
+
+# cells per unit, from a synthesis that keeps every module (about 20 minutes)
+AREA_DIR ?= $(BUILD)/area
+area:
+	mkdir -p $(AREA_DIR)
+	TOP=$(TOP) SOURCES="$(SOURCES)" AREA_DIR=$(AREA_DIR) yosys -q -l $(AREA_DIR)/area.log -c flow/area.tcl
+	$(PYTHON) scripts/area_rollup.py $(AREA_DIR)/stat.txt $(TOP) --depth 1 | tee $(AREA_DIR)/units.txt
 
 bit: pnr
 	ecppack --compress $(PNR_DIR)/xcorr.config $(PNR_DIR)/xcorr.bit
