@@ -48,13 +48,21 @@ module corner_turn
   tmr_vote #(.W(1)) u_reset_vote (.a(rst_n[0]), .b(rst_n[1]), .c(rst_n[2]), .y(rst_data_n));
 
   always_ff @(posedge clk or negedge rst_data_n)
-    if (!rst_data_n) begin
-      ready_enable <= 1'b0;
-      phase <= '0;
-    end else begin
-      ready_enable <= 1'b1;
-      phase <= phase + 2'd1;
-    end
+    if (!rst_data_n) ready_enable <= 1'b0;
+    else ready_enable <= 1'b1;
+
+  // The turn says which lane every word in the write groups belongs to, so an
+  // upset in it would send a word into another antenna's slot. It is
+  // triplicated, and the groups derive their lane tags from it.
+  logic [1:0] phase_d [3], phase_v [3];
+
+  tmr_reg #(.W(2)) u_phase (.clk, .rst_n, .d(phase_d), .v(phase_v));
+
+  for (genvar i = 0; i < 3; i++) begin : g_phase
+    assign phase_d[i] = phase_v[i] + 2'd1;
+  end
+
+  tmr_vote #(.W(2)) u_phase_vote (.a(phase_v[0]), .b(phase_v[1]), .c(phase_v[2]), .y(phase));
 
   // timebase
   logic [43:0]        blk;

@@ -89,8 +89,10 @@ module corner_write
     if (!rst_n) b_valid <= 1'b0;
     else b_valid <= ready_enable && word_valid[phase];
 
+  // The turn steps every cycle, so each stage's lane follows from it.
+  assign b_lane = phase - 2'd1;
+
   always_ff @(posedge clk) begin
-    b_lane <= phase;
     b_first <= word_first[phase];
     b_word <= word[phase];
     b_wait <= waited[phase];
@@ -143,7 +145,6 @@ module corner_write
   always_ff @(posedge clk) begin
     c_first <= b_first;
     c_header <= b_header;
-    c_lane <= b_lane;
     c_near <= b_delta < 44'd3;
     c_delta <= b_delta[1:0];
     c_base <= b_base;
@@ -167,6 +168,9 @@ module corner_write
   logic               d_header;
   logic               d_near;
   logic [1:0]         d_lane;
+
+  assign c_lane = phase - 2'd2;
+  assign d_lane = phase - 2'd3;
   logic signed [17:0] d_offset;
   logic [43:0]        d_block;
   logic [3:0]         d_spec;
@@ -186,7 +190,6 @@ module corner_write
 
   always_ff @(posedge clk) begin
     d_near <= c_near;
-    d_lane <= c_lane;
     d_offset <= $signed({1'b0, c_base}) - delta_fifths;
     d_block <= c_code[47:4];
     d_spec <= c_code[3:0];
