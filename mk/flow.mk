@@ -74,6 +74,7 @@ bit: pnr
 # third above its own frequency. The run may miss the target and still write
 # its report, and pnr_report.py then fails it.
 OOC_DIR = $(BUILD)/ooc/$(UNIT)
+OOC_NEXTPNR_EXTRA ?=
 OOC_CLOCKS_async_fifo := wr_clk:150 rd_clk:90
 OOC_PARAMS_async_fifo := DEPTH=32 FRAMED=1
 # the lane without its DELAYF and IDDRX2F, which need an I/O site
@@ -96,7 +97,7 @@ ooc:
 	done > $(OOC_DIR)/clocks.py
 	$(MAKE) --no-print-directory synth TOP=$(UNIT) SYNTH_DIR=$(OOC_DIR) SYNTH_PARAMS="$(OOC_PARAMS_$(UNIT))"
 	$(NEXTPNR) --json $(OOC_DIR)/xcorr.json --pre-pack $(OOC_DIR)/clocks.py --out-of-context --placer static \
-	  --seed $(SEED) --timing-allow-fail --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log \
+	  --seed $(SEED) --timing-allow-fail --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log $(OOC_NEXTPNR_EXTRA) \
 	  > /dev/null 2>&1 || { tail -20 $(OOC_DIR)/pnr.log; exit 1; }
 	$(PYTHON) scripts/pnr_report.py $(OOC_DIR)/report.json $(OOC_DIR)/pnr.log | tee $(OOC_DIR)/summary.txt
 
