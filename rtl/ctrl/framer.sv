@@ -1,8 +1,10 @@
 // Dump framer. Once both SRAM controllers report a dump landed, it reads the
 // dump's 64 channels back and sends each pass as 64 channel packets and a status
-// packet, one byte every five control cycles. The byte path exists twice, the
-// second copy feeding the CRC, and a mismatch complements the packet's CRC so
-// that the receiver discards it and keeps the copy of the other pass.
+// packet, one byte every five control cycles. Header, status and trailer bytes
+// are selected once from the voted position, while the sums pass through two
+// kept copies of the byte path, the second feeding the CRC. A mismatch between
+// the copies complements the packet's CRC so that the receiver discards it and
+// keeps the copy of the other pass.
 module framer
   import xcorr_pkg::*;
 #(
@@ -62,7 +64,8 @@ module framer
   localparam int HEADER_BYTES = 20;
   localparam int BODY_BYTES = NUM_PROD * 8;
   localparam int TRAILER_BYTES = 4;
-  localparam int STATUS_BYTES = NUM_ANT * 4 + NUM_CHAN * 2 + NUM_CHAN * 2 + NUM_MEM * 4 + NUM_ANT * 4;
+  localparam int COUNT_W = 13;
+  localparam int OUTSTANDING_W = $clog2(PREFETCH + 1);
 
   typedef enum logic [2:0] {
     S_IDLE,
@@ -74,6 +77,17 @@ module framer
     S_EOP
   } phase_t;
 
+  // fields of the status body, each a run of items of 2 or 4 bytes
+  typedef enum logic [2:0] {
+    F_FLAGGED,
+    F_SUMMED,
+    F_LOST,
+    F_MEMORY,
+    F_LANE
+  } field_t;
+
+  // In the status body the channel counts the items of the field and the index
+  // the bytes of the item.
   typedef struct packed {
     logic [1:0]  ready_sync0;
     logic [1:0]  ready_sync1;
@@ -84,13 +98,12 @@ module framer
     phase_t      phase;
     logic        pass;
     logic        status;
+    field_t      field;
     logic [5:0]  channel;
     logic [12:0] index;
     logic [9:0]  requested;
-    logic [9:0]  taken;
+    logic [OUTSTANDING_W-1:0] outstanding;
     logic        poison;
-    logic [15:0] trailer_corrected;
-    logic [15:0] trailer_uncorrectable;
     logic        status_done;
     logic        any_lost;
     logic        any_partial;
@@ -111,36 +124,47 @@ module framer
   // verilator lint_on UNUSEDSIGNAL
   tmr_vote #(.W($bits(state_t))) u_vote (.a(v[0]), .b(v[1]), .c(v[2]), .y(s));
 
-  logic        next_valid, next_corrected, next_uncorrectable, next_stale;
+  logic        next_valid, next_stale;
   logic [31:0] crc;
 
   logic        sram;
   assign sram = s.channel[4];
 
+  // counts of the current channel or status item
+  // The controllers hold 13-bit counts with the upper three port bits zero, so
+  // only 13 bits are selected.
+  logic [NUM_CHAN-1:0] channel_hot;
+  logic [COUNT_W-1:0]  summed_here, dropped_here;
+
+  framer_decode u_decode (.channel(s.channel), .hot(channel_hot));
+
+  always_comb begin
+    summed_here = '0;
+    dropped_here = '0;
+    for (int c = 0; c < NUM_CHAN; c++) begin
+      summed_here |= summed[c][COUNT_W-1:0] & {COUNT_W{channel_hot[c]}};
+      dropped_here |= dropped[c][COUNT_W-1:0] & {COUNT_W{channel_hot[c]}};
+    end
+  end
+
   // a channel that summed nothing, or a readout cut by an SRAM reset, sends zeros
   logic        zero_body;
-  assign zero_body = summed[s.channel] == 16'h0 || s.aborting;
+  assign zero_body = summed_here == '0 || s.aborting;
 
-  // count word of the dump record for the current byte
-  int status_field;
-  always_comb begin
-    status_field = int'(s.index) - NUM_ANT * 4 - NUM_CHAN * 2;
-    if (s.phase == S_BODY && s.status && s.index < 13'(NUM_ANT * 4))
-      record_address = 5'(s.index / 8);
-    else if (s.phase == S_BODY && s.status)
-      record_address = 5'(8 + status_field / 8);
-    else
-      record_address = 5'd8 + {1'b0, s.channel[5:2]};
-  end
+  // count word of the dump record, flagged parts in the status packet's first
+  // field and lost counts otherwise
+  always_comb
+    if (s.status && s.field == F_FLAGGED) record_address = {2'b00, s.channel[3:1]};
+    else record_address = 5'd8 + {1'b0, s.channel[5:2]};
 
   // lost by the drain or dropped by the controller
   logic [15:0] lost_here;
-  assign lost_here = record_data[16 * s.channel[1:0] +: 16] + dropped[s.channel];
+  assign lost_here = record_data[16 * s.channel[1:0] +: 16] + 16'(dropped_here);
 
   // flags of the current packet
   logic [7:0] packet_flags;
   logic       channel_partial;
-  assign channel_partial = summed[s.channel] != record_length;
+  assign channel_partial = 16'(summed_here) != record_length;
 
   always_comb begin
     packet_flags = record_flags & 8'h1F;
@@ -156,15 +180,9 @@ module framer
   logic tick;
   assign tick = (s.tick == 3'd0);
 
-  // response taken at the first byte of each sum
-  logic take;
-
-  // byte of the current position, from two kept copies of the byte path:
-  // copy A sends, copy B feeds the CRC
-  logic [7:0] byte_a, byte_b;
+  logic       sel_header, sel_status, sel_body, sel_trailer;
   logic       byte_is_data;
   logic       body_wait;
-  logic       sel_header, sel_status, sel_body, sel_trailer;
 
   assign sel_header = s.phase == S_HEADER;
   assign sel_status = s.phase == S_BODY && s.status;
@@ -173,6 +191,59 @@ module framer
   assign byte_is_data = sel_header || sel_status || sel_body || sel_trailer;
   assign body_wait = sel_body && (s.index[2:0] == 3'd0) && !next_valid && !zero_body;
 
+  // header, status and trailer words, sent most significant byte first
+  logic [47:0] start;
+  logic [31:0] header_word, memory_word, lane_word, status_word;
+
+  always_comb begin
+    if (s.status) start = record_spectrum;
+    else if (record_from_start) start = record_start_spectrum;
+    else start = record_spectrum + 48'({s.channel[3:0], 4'h0});
+    case (s.index[4:2])
+      3'd0:    header_word = {s.status ? 8'h02 : 8'h01, {7'h0, s.pass}, record_dump[31:16]};
+      3'd1:    header_word = {record_dump[15:0], s.status ? 8'hFF : {2'b00, s.channel}, packet_flags};
+      3'd2:    header_word = start[47:16];
+      3'd3:    header_word = {start[15:0], record_length};
+      default: header_word = {s.status ? 16'h0 : 16'(summed_here), 16'h0};
+    endcase
+  end
+
+  always_comb begin
+    memory_word = '0;
+    lane_word = '0;
+    for (int m = 0; m < NUM_MEM; m++)
+      memory_word |= {mem_corrected[m], mem_uncorrectable[m]} & {32{channel_hot[m]}};
+    for (int a = 0; a < NUM_ANT; a++)
+      lane_word |= lane_events[a] & {32{channel_hot[a]}};
+  end
+
+  always_comb
+    case (s.field)
+      F_FLAGGED: status_word = s.channel[0] ? record_data[63:32] : record_data[31:0];
+      F_SUMMED:  status_word = {16'(summed_here), 16'h0};
+      F_LOST:    status_word = {lost_here, 16'h0};
+      F_MEMORY:  status_word = memory_word;
+      default:   status_word = lane_word;
+    endcase
+
+  // byte of the header and status body, shared by both copies
+  logic [31:0] shared_word;
+  logic [7:0]  shared_byte;
+
+  always_comb begin
+    shared_word = '0;
+    if (sel_header) shared_word = header_word;
+    if (sel_status) shared_word = status_word;
+    shared_byte = shared_word[8 * (3 - int'(s.index[1:0])) +: 8];
+  end
+
+  // response taken at the first byte of each sum
+  logic take;
+  assign take = tick && sel_body && !zero_body && s.index[2:0] == 3'd0 && next_valid;
+
+  // byte of the current position, from two kept copies of the byte path:
+  // copy A sends, copy B feeds the CRC
+  logic [7:0] byte_a, byte_b;
   logic [7:0] copy_byte [2];
   logic       load;
   assign load = resp_valid[sram] && resp_ready[sram] && !(rst_n != 3'b111 || s.aborting);
@@ -182,18 +253,14 @@ module framer
       .clk(clk_ctrl),
       .load,
       .take,
+      .clear(tick && s.phase == S_SOP),
       .response(resp_data[sram]),
-      .sel_header, .sel_status, .sel_body, .sel_trailer,
-      .position(s.index),
-      .status_packet(s.status),
-      .pass_number(s.pass),
-      .channel_number(s.channel),
-      .header_flags(packet_flags),
-      .zero_body,
-      .trailer_corrected(s.trailer_corrected),
-      .trailer_uncorrectable(s.trailer_uncorrectable),
-      .record_dump, .record_spectrum, .record_length, .record_from_start, .record_start_spectrum,
-      .record_data, .summed, .dropped, .mem_corrected, .mem_uncorrectable, .lane_events,
+      .response_corrected(resp_corrected[sram]),
+      .response_uncorrectable(resp_uncorrectable[sram]),
+      .sum_byte(sel_body && !zero_body),
+      .trailer_byte(sel_trailer),
+      .offset(s.index[2:0]),
+      .shared(shared_byte),
       .data(copy_byte[c])
     );
   end
@@ -201,14 +268,14 @@ module framer
   assign byte_a = copy_byte[0];
   assign byte_b = copy_byte[1];
 
-  assign take = tick && s.phase == S_BODY && !s.status && !zero_body && s.index[2:0] == 3'd0 && next_valid;
-
   // next state, once per copy
   for (genvar i = 0; i < 3; i++) begin : g_copy
     always_comb begin
       state_t n;
       logic [1:0] ready_edge;
       logic issue;
+      logic item_end;
+      logic field_end;
       n = v[i];
 
       n.tick = (v[i].tick == 3'd4) ? 3'd0 : v[i].tick + 3'd1;
@@ -224,7 +291,7 @@ module framer
 
       // read requests run ahead of the bytes
       issue = v[i].phase != S_IDLE && !v[i].status && !zero_body && v[i].requested != 10'(NUM_PROD)
-              && (v[i].requested - v[i].taken) < 10'(PREFETCH) && req_ready[v[i].channel[4]];
+              && v[i].outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[v[i].channel[4]];
 
       // an SRAM reset or a stale answer abandons the dump after the packet in progress
       if ((sram_abort || (take && next_stale)) && v[i].phase != S_IDLE && !v[i].status) begin
@@ -232,14 +299,15 @@ module framer
         n.poison = 1'b1;
       end
       if (issue) n.requested = v[i].requested + 10'd1;
+      n.outstanding = v[i].outstanding + OUTSTANDING_W'(issue) - OUTSTANDING_W'(take);
 
-      if (take) begin
-        n.taken = v[i].taken + 10'd1;
-        if (next_corrected && v[i].trailer_corrected != 16'hFFFF)
-          n.trailer_corrected = v[i].trailer_corrected + 16'd1;
-        if (next_uncorrectable && v[i].trailer_uncorrectable != 16'hFFFF)
-          n.trailer_uncorrectable = v[i].trailer_uncorrectable + 16'd1;
-      end
+      // last byte of a status item, and last item of its field
+      item_end = (v[i].field == F_SUMMED || v[i].field == F_LOST) ? v[i].index[0] : &v[i].index[1:0];
+      case (v[i].field)
+        F_FLAGGED, F_LANE: field_end = v[i].channel == 6'(NUM_ANT - 1);
+        F_MEMORY:          field_end = v[i].channel == 6'(NUM_MEM - 1);
+        default:           field_end = v[i].channel == 6'(NUM_CHAN - 1);
+      endcase
 
       if (v[i].tick == 3'd0) begin
         if ((byte_is_data && byte_a != byte_b) || v[i].aborting) n.poison = 1'b1;
@@ -255,14 +323,13 @@ module framer
               n.status = 1'b0;
               n.channel = '0;
               n.requested = '0;
-              n.taken = '0;
+              n.outstanding = '0;
             end
           S_SOP: begin
             n.phase = S_HEADER;
             n.index = '0;
+            n.field = F_FLAGGED;
             n.poison = v[i].aborting;
-            n.trailer_corrected = '0;
-            n.trailer_uncorrectable = '0;
           end
           S_HEADER:
             if (v[i].index == 13'(HEADER_BYTES - 1)) begin
@@ -274,9 +341,20 @@ module framer
               n.index = v[i].index + 13'd1;
             end
           S_BODY:
-            if (!body_wait) begin
-              if (v[i].status ? v[i].index == 13'(STATUS_BYTES - 1) : v[i].index == 13'(BODY_BYTES - 1)) begin
-                n.phase = v[i].status ? S_CRC : S_TRAILER;
+            if (v[i].status) begin
+              n.index = v[i].index + 13'd1;
+              if (item_end) begin
+                n.index = '0;
+                n.channel = v[i].channel + 6'd1;
+                if (field_end) begin
+                  n.channel = '0;
+                  if (v[i].field == F_LANE) n.phase = S_CRC;
+                  else n.field = field_t'(v[i].field + 3'd1);
+                end
+              end
+            end else if (!body_wait) begin
+              if (v[i].index == 13'(BODY_BYTES - 1)) begin
+                n.phase = S_TRAILER;
                 n.index = '0;
               end else begin
                 n.index = v[i].index + 13'd1;
@@ -295,7 +373,7 @@ module framer
           S_EOP: begin
             n.phase = S_SOP;
             n.requested = '0;
-            n.taken = '0;
+            n.outstanding = '0;
             if (v[i].aborting) begin
               n.phase = S_IDLE;
               n.aborting = 1'b0;
@@ -310,6 +388,7 @@ module framer
               else n.phase = S_IDLE;
             end else if (v[i].channel == 6'(NUM_CHAN - 1)) begin
               n.status = 1'b1;
+              n.channel = '0;
             end else begin
               n.channel = v[i].channel + 6'd1;
             end
@@ -326,20 +405,19 @@ module framer
   always_comb begin
     logic issue;
     issue = s.phase != S_IDLE && !s.status && !zero_body && s.requested != 10'(NUM_PROD)
-            && (s.requested - s.taken) < 10'(PREFETCH);
+            && s.outstanding < OUTSTANDING_W'(PREFETCH);
     req_valid[0] = issue && !sram;
     req_valid[1] = issue && sram;
     req_data = {record_dump[1:0], s.channel[5], s.channel[3:0], s.requested};
   end
 
-  // the next sum's flags, datapath; the sums themselves sit in the byte paths
+  // the next sum's state, datapath; the sums and their error flags sit in the
+  // byte paths
   always_ff @(posedge clk_ctrl) begin
     if (rst_n != 3'b111 || s.aborting) begin
       next_valid <= 1'b0;
     end else begin
       if (resp_valid[sram] && resp_ready[sram]) begin
-        next_corrected <= resp_corrected[sram];
-        next_uncorrectable <= resp_uncorrectable[sram];
         next_stale <= resp_stale[sram];
         next_valid <= 1'b1;
       end else if (take) begin
@@ -348,8 +426,8 @@ module framer
     end
   end
 
-  assign resp_ready[0] = !sram && s.phase == S_BODY && !s.status && (!next_valid || take);
-  assign resp_ready[1] = sram && s.phase == S_BODY && !s.status && (!next_valid || take);
+  assign resp_ready[0] = !sram && sel_body && (!next_valid || take);
+  assign resp_ready[1] = sram && sel_body && (!next_valid || take);
 
   // CRC from copy B
   function automatic logic [31:0] crc_next(input logic [31:0] value, input logic [7:0] data);
@@ -401,8 +479,27 @@ module framer
 
 endmodule
 
-// One copy of the framer's byte path, from the held sums to the byte sent. Two
-// are kept apart through synthesis so that their comparison checks the path.
+// Channel decoder of the framer's count and status selects. It is a module of
+// its own so that synthesis keeps the decoded lines and maps the selects as
+// AND-OR trees, which take about a fifth fewer LUTs than the binary mux trees
+// it builds otherwise.
+(* keep_hierarchy *)
+module framer_decode
+  import xcorr_pkg::*;
+(
+  input  logic [5:0]          channel,
+  output logic [NUM_CHAN-1:0] hot
+);
+
+  assign hot = NUM_CHAN'(1) << channel;
+
+endmodule
+
+// One copy of the framer's byte path, from the SRAM response to the byte sent.
+// Two are kept apart through synthesis so that their comparison checks the
+// path. Each copy counts the trailer's corrected and uncorrectable words from
+// its own flags and registers the shared header and status byte, so an upset
+// in any of these registers shows as a mismatch too.
 (* keep_hierarchy *)
 module framer_byte
   import xcorr_pkg::*;
@@ -410,118 +507,55 @@ module framer_byte
   input  logic        clk,
   input  logic        load,
   input  logic        take,
+  input  logic        clear,
   input  logic [63:0] response,
-  input  logic        sel_header,
-  input  logic        sel_status,
-  input  logic        sel_body,
-  input  logic        sel_trailer,
-  input  logic [12:0] position,
-  input  logic        status_packet,
-  input  logic        pass_number,
-  input  logic [5:0]  channel_number,
-  input  logic [7:0]  header_flags,
-  input  logic        zero_body,
-  input  logic [15:0] trailer_corrected,
-  input  logic [15:0] trailer_uncorrectable,
-  input  logic [31:0] record_dump,
-  input  logic [47:0] record_spectrum,
-  input  logic [15:0] record_length,
-  input  logic        record_from_start,
-  input  logic [47:0] record_start_spectrum,
-  input  logic [63:0] record_data,
-  input  logic [15:0] summed [NUM_CHAN],
-  input  logic [15:0] dropped [NUM_CHAN],
-  input  logic [15:0] mem_corrected [NUM_MEM],
-  input  logic [15:0] mem_uncorrectable [NUM_MEM],
-  input  logic [31:0] lane_events [NUM_ANT],
+  input  logic        response_corrected,
+  input  logic        response_uncorrectable,
+  input  logic        sum_byte,
+  input  logic        trailer_byte,
+  input  logic [2:0]  offset,
+  input  logic [7:0]  shared,
   output logic [7:0]  data
 );
 
+  localparam int TRAILER_W = $clog2(NUM_PROD + 1);
+
   // the next sum waits beside the current one
   logic [63:0] current, next;
+  logic        next_corrected, next_uncorrectable;
+  logic [TRAILER_W-1:0] corrected, uncorrectable;
+  logic [7:0]  shared_held;
 
   always_ff @(posedge clk) begin
     if (take) current <= next;
-    if (load) next <= response;
+    if (load) begin
+      next <= response;
+      next_corrected <= response_corrected;
+      next_uncorrectable <= response_uncorrectable;
+    end
+    if (clear) begin
+      corrected <= '0;
+      uncorrectable <= '0;
+    end else if (take) begin
+      corrected <= corrected + TRAILER_W'(next_corrected);
+      uncorrectable <= uncorrectable + TRAILER_W'(next_uncorrectable);
+    end
+    shared_held <= shared;
   end
 
-  // header byte at an index
-  function automatic logic [7:0] header_byte(input int index, input logic is_status, input logic pass,
-                                             input logic [5:0] channel, input logic [7:0] flags);
-    logic [47:0] start;
-    logic [15:0] count;
-    if (is_status) start = record_spectrum;
-    else if (record_from_start) start = record_start_spectrum;
-    else start = record_spectrum + 48'(channel[3:0]) * 48'(BLOCK_SPECTRA);
-    count = is_status ? 16'h0 : summed[channel];
-    case (index)
-      0: return is_status ? 8'h02 : 8'h01;
-      1: return {7'h0, pass};
-      2: return record_dump[31:24];
-      3: return record_dump[23:16];
-      4: return record_dump[15:8];
-      5: return record_dump[7:0];
-      6: return is_status ? 8'hFF : {2'b00, channel};
-      7: return flags;
-      8: return start[47:40];
-      9: return start[39:32];
-      10: return start[31:24];
-      11: return start[23:16];
-      12: return start[15:8];
-      13: return start[7:0];
-      14: return record_length[15:8];
-      15: return record_length[7:0];
-      16: return count[15:8];
-      17: return count[7:0];
-      default: return 8'h00;
-    endcase
-  endfunction
-
-  // status body byte at an index
-  function automatic logic [7:0] status_byte(input int index);
-    int field;
-    field = index;
-    if (field < NUM_ANT * 4) return record_data[32 * ((field / 4) % 2) + 8 * (3 - field % 4) +: 8];
-    field -= NUM_ANT * 4;
-    if (field < NUM_CHAN * 2) return summed[field / 2][8 * (1 - field % 2) +: 8];
-    field -= NUM_CHAN * 2;
-    if (field < NUM_CHAN * 2) begin
-      logic [15:0] lost;
-      lost = record_data[16 * ((field / 2) % 4) +: 16] + dropped[field / 2];
-      return lost[8 * (1 - field % 2) +: 8];
-    end
-    field -= NUM_CHAN * 2;
-    if (field < NUM_MEM * 4) begin
-      if (field % 4 < 2) return mem_corrected[field / 4][8 * (1 - field % 4) +: 8];
-      return mem_uncorrectable[field / 4][8 * (3 - field % 4) +: 8];
-    end
-    field -= NUM_MEM * 4;
-    return lane_events[field / 4][8 * (3 - field % 4) +: 8];
-  endfunction
-
-  function automatic logic [7:0] body_byte(input logic [63:0] word, input int index);
-    int offset;
-    offset = index % 8;
-    if (offset < 4) return word[8 * (3 - offset) +: 8];
-    return word[32 + 8 * (7 - offset) +: 8];
-  endfunction
-
-  function automatic logic [7:0] trailer_byte(input int index, input logic [15:0] corrected,
-                                              input logic [15:0] uncorrectable);
-    case (index)
-      0: return corrected[15:8];
-      1: return corrected[7:0];
-      2: return uncorrectable[15:8];
-      default: return uncorrectable[7:0];
-    endcase
-  endfunction
+  // real part first, then imaginary, most significant byte first
+  logic [63:0] sum;
+  logic [7:0]  sum_part;
+  logic [31:0] trailer;
 
   always_comb begin
-    data = 8'h00;
-    if (sel_header) data = header_byte(int'(position), status_packet, pass_number, channel_number, header_flags);
-    if (sel_status) data = status_byte(int'(position));
-    if (sel_body && !zero_body) data = body_byte(position[2:0] == 3'd0 ? next : current, int'(position));
-    if (sel_trailer) data = trailer_byte(int'(position), trailer_corrected, trailer_uncorrectable);
+    sum = offset == 3'd0 ? next : current;
+    if (!offset[2]) sum_part = sum[8 * (3 - int'(offset[1:0])) +: 8];
+    else sum_part = sum[32 + 8 * (3 - int'(offset[1:0])) +: 8];
+    trailer = {16'(corrected), 16'(uncorrectable)};
+    if (sum_byte) data = sum_part;
+    else if (trailer_byte) data = trailer[8 * (3 - int'(offset[1:0])) +: 8];
+    else data = shared_held;
   end
 
 endmodule
