@@ -1,0 +1,880 @@
+// Lane frame store against the unit document
+module tb_lane_store;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  localparam int LANE_PERIOD = 6667;
+  localparam int CORE_PERIOD = 11111;
+  localparam int FRAME_WORDS = 17;
+  localparam int NEVER = 32'h7fffffff;
+
+  // clocks, edges counted before they rise so that a process woken by an edge sees its number
+  logic clk_lane = 1'b0;
+  logic clk_core = 1'b0;
+  int lane_edges = 0;
+  int core_edges = 0;
+  realtime lane_edge_time = 0;
+  realtime core_edge_time = 0;
+  int core_phase = 0;
+
+  initial forever begin
+    #3333;
+    lane_edges++;
+    lane_edge_time = $realtime;
+    clk_lane = 1'b1;
+    #3334 clk_lane = 1'b0;
+  end
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    core_phase = $urandom_range(CORE_PERIOD - 1, 1);
+    #(core_phase);
+    forever begin
+      core_edges++;
+      core_edge_time = $realtime;
+      clk_core = 1'b1;
+      #5555 clk_core = 1'b0;
+      #5556;
+    end
+  end
+
+  logic [2:0]  rst_lane_n = '0;
+  logic [2:0]  rst_core_n = '0;
+  logic [3:0]  put_valid;
+  logic [63:0] put_data [4];
+  logic [4:0]  put_index [4];
+  logic [3:0]  put_commit;
+  logic [63:0] word [4];
+  logic [3:0]  word_first;
+  logic [3:0]  word_valid;
+  logic [3:0]  word_ready = '0;
+  logic [3:0]  word_corrected;
+  logic [3:0]  word_uncorrectable;
+
+  // each lane drives its own bits
+  logic lane_put_valid [4] = '{default: 1'b0};
+  logic lane_put_commit [4] = '{default: 1'b0};
+  for (genvar p = 0; p < 4; p++) begin : g_put
+    assign put_valid[p] = lane_put_valid[p];
+    assign put_commit[p] = lane_put_commit[p];
+  end
+
+  lane_store u_store (
+    .clk_lane, .rst_lane_n, .put_valid, .put_data, .put_index, .put_commit,
+    .clk_core, .rst_core_n, .word, .word_first, .word_valid, .word_ready, .word_corrected, .word_uncorrectable
+  );
+
+  // check bits of the (72,64) code
+  localparam logic [63:0] CHECK_MASK [8] = '{
+    64'hDF04225844B12CB7, 64'hEF0844A88952555B, 64'hF710893112649A6D, 64'h7B2111C22388E38E,
+    64'hBD421E043C0F03F0, 64'h3E83E007C00FFC00, 64'hC0FC0007FFF00000, 64'h00FFFFF800000000
+  };
+
+  function automatic logic [71:0] encode(logic [63:0] data);
+    logic [7:0] check;
+    for (int i = 0; i < 8; i++) check[i] = ^(data & CHECK_MASK[i]);
+    return {check, data};
+  endfunction
+
+  function automatic int address(int lane, int slot, int index);
+    return lane * 128 + (slot % 4) * 32 + index;
+  endfunction
+
+  string name;
+  int errors = 0;
+
+  function automatic void fail(string what);
+    errors++;
+    if (errors <= 40) $display("FAIL %0t ps: %s", $time, what);
+  endfunction
+
+  class Frame;
+    logic [63:0] data [FRAME_WORDS];
+    int flips [FRAME_WORDS];  // stored bits flipped per word
+    int lane;
+    int serial;
+    int epoch;
+    int slot;
+    bit optional;
+    bit spoiled;
+    bit header_seen;
+  endclass
+
+  // scoreboard
+  Frame waiting [4][$];
+  Frame current [4];
+  int place [4] = '{default: 0};
+  bit unknown_frame [4] = '{default: 1'b0};
+
+  // slots and counts the store should hold
+  int epoch = 0;
+  int blind_until = 0;
+  int lane_commits [4] = '{default: 0};
+  bit slot_uncertain [4] = '{default: 1'b0};
+
+  // counts for the final report
+  int serial = 0;
+  int frames_started = 0;
+  int frames_committed = 0;
+  int frames_aborted = 0;
+  int frames_delivered [4] = '{default: 0};
+  int optional_skipped = 0;
+  int words_taken = 0;
+  int write_checks = 0;
+  int latency_checks = 0;
+  int corrected_pulses = 0;
+  int uncorrectable_pulses = 0;
+  int planted_single = 0;
+  int planted_double = 0;
+  int flips = 0;
+  int full_resets = 0;
+  int copy_resets = 0;
+  int spoiled_frames = 0;
+  int lost_commits = 0;
+  int optional_commits = 0;
+
+  // phase switches
+  bit [3:0] run = '0;
+  int quota [4] = '{default: -1};
+  bit [3:0] busy = '0;
+  bit lane_hold = 1'b0;
+  logic [3:0] kick = '0;
+  int start_at [4] = '{default: 0};
+  int puts_done [4] = '{default: 0};
+  int abort_percent = 20;
+  int gap_extra = 7;
+  int idle_min = 100;
+  int idle_max = 300;
+  bit lockstep = 1'b0;
+  bit memory_errors = 1'b0;
+  bit overrun_allowed = 1'b0;
+
+  function automatic Frame new_frame(int lane);
+    Frame frame;
+    frame = new;
+    serial++;
+    frame.lane = lane;
+    frame.serial = serial;
+    frame.data[0] = {3'b101, 8'($urandom), 1'($urandom), 4'(lane), 48'(serial)};
+    for (int k = 1; k < FRAME_WORDS; k++) frame.data[k] = {$urandom, $urandom};
+    foreach (frame.flips[k]) frame.flips[k] = 0;
+    return frame;
+  endfunction
+
+  // bits flipped in a stored word, one or two
+  function automatic void flip_stored(int where, int count);
+    int first_bit, second_bit;
+    first_bit = $urandom_range(71);
+    u_store.memory[where][first_bit] = !u_store.memory[where][first_bit];
+    if (count == 2) begin
+      second_bit = (first_bit + 1 + $urandom_range(70)) % 72;
+      u_store.memory[where][second_bit] = !u_store.memory[where][second_bit];
+    end
+  endfunction
+
+  // the word must reach {lane, slot, index} within four lane clocks of its put
+  task automatic write_check(Frame frame, int index, int sample, int slot, bit uncertain);
+    fork
+      begin
+        automatic Frame checked = frame;
+        automatic int lane = frame.lane;
+        automatic int my_index = index;
+        automatic int my_slot = slot;
+        automatic bit my_uncertain = uncertain;
+        automatic int my_epoch = epoch;
+        automatic logic [71:0] code = encode(frame.data[index]);
+        automatic int found = -1;
+        for (int edge_number = sample; edge_number <= sample + 4 && found < 0; edge_number++) begin
+          if (edge_number > sample) begin
+            @(posedge clk_lane);
+            #1;
+          end
+          if (epoch != my_epoch) break;
+          if (u_store.memory[address(lane, my_slot, my_index)] === code) found = my_slot;
+          else if (my_uncertain && u_store.memory[address(lane, my_slot + 1, my_index)] === code) found = my_slot + 1;
+        end
+        if (epoch == my_epoch) begin
+          write_checks++;
+          if (found < 0)
+            fail($sformatf("lane %0d word %0d of frame %0d not at address %0d within four lane clocks", lane,
+                           my_index, checked.serial, address(lane, my_slot, my_index)));
+          else begin
+            if (my_uncertain && slot_uncertain[lane]) begin
+              lane_commits[lane] += found - my_slot;
+              slot_uncertain[lane] = 1'b0;
+            end
+            checked.slot = found;
+            // the header is hit as soon as it lands, before the count can cross
+            if (my_index == 0 && checked.flips[0] != 0) flip_stored(address(lane, found, 0), checked.flips[0]);
+          end
+        end
+      end
+    join_none
+  endtask
+
+  // the header must be offered within 16 core cycles of its write
+  task automatic latency_check(Frame frame);
+    fork
+      begin
+        automatic Frame checked = frame;
+        automatic int my_epoch = epoch;
+        repeat (4) @(posedge clk_lane);
+        repeat (16) @(posedge clk_core);
+        #2;
+        if (epoch == my_epoch) begin
+          latency_checks++;
+          if (!checked.header_seen)
+            fail($sformatf("lane %0d header of frame %0d not offered within 16 core cycles of its write",
+                           checked.lane, checked.serial));
+        end
+      end
+    join_none
+  endtask
+
+  function automatic int in_hand(int lane);
+    return waiting[lane].size() + int'(current[lane] != null);
+  endfunction
+
+  // Bookkeeping of one put, at its sampling edge. A frame begun while the store's lane side may still be in
+  // reset is optional: it may be lost, but never delivered in part.
+  task automatic record(Frame frame, int index, bit commit, int sample);
+    int lane;
+    bit blind;
+    lane = frame.lane;
+    blind = sample < blind_until;
+    if (index == 1) begin
+      frame.epoch = epoch;
+      frame.optional = blind;
+      frame.slot = lane_commits[lane];
+      frames_started++;
+    end
+    if (frame.epoch != epoch || blind) begin
+      lost_commits += int'(commit);
+      return;
+    end
+    if (!frame.optional) begin
+      if (commit) begin
+        // flips in the payload now, in the header when it lands
+        if (memory_errors && $urandom_range(99) < 60) begin
+          for (int n = $urandom_range(3, 1); n > 0; n--) begin
+            int k;
+            k = $urandom_range(16);
+            frame.flips[k] = $urandom_range(3) == 0 ? 2 : 1;
+          end
+          for (int k = 1; k < FRAME_WORDS; k++)
+            if (frame.flips[k] != 0) flip_stored(address(lane, frame.slot, k), frame.flips[k]);
+          foreach (frame.flips[k]) begin
+            planted_single += int'(frame.flips[k] == 1);
+            planted_double += int'(frame.flips[k] == 2);
+          end
+        end
+      end
+      write_check(frame, index, sample, frame.slot, slot_uncertain[lane]);
+    end
+    if (!commit) return;
+
+    frames_committed++;
+    if (!overrun_allowed && in_hand(lane) >= 3)
+      fail($sformatf("lane %0d: testbench let %0d frames wait", lane, in_hand(lane) + 1));
+    if (in_hand(lane) == 0 && !frame.optional) latency_check(frame);
+    waiting[lane].push_back(frame);
+    optional_commits += int'(frame.optional);
+    if (frame.optional) slot_uncertain[lane] = 1'b1;
+    else lane_commits[lane]++;
+    if (quota[lane] > 0) quota[lane]--;
+  endtask
+
+  // one put, set after an edge and sampled at the next
+  task automatic put(Frame frame, int index, bit commit);
+    int lane, sample;
+    lane = frame.lane;
+    lane_put_valid[lane] = 1'b1;
+    lane_put_commit[lane] = commit;
+    put_data[lane] = frame.data[index];
+    put_index[lane] = 5'(index);
+    @(posedge clk_lane);
+    sample = lane_edges;
+    #1;
+    lane_put_valid[lane] = 1'b0;
+    lane_put_commit[lane] = 1'b0;
+    record(frame, index, commit, sample);
+  endtask
+
+  // lane receivers
+  for (genvar p = 0; p < 4; p++) begin : g_lane
+    initial begin
+      put_data[p] = {$urandom, $urandom};
+      put_index[p] = 5'($urandom);
+      forever begin
+        Frame frame;
+        bit commit, interrupted;
+        int length, last, gap;
+
+        wait (run[p] && !lane_hold && quota[p] != 0);
+        wait (lane_edges >= start_at[p]);
+        #1;
+        if (!run[p] || lane_hold || quota[p] == 0) continue;
+        busy[p] = 1'b1;
+        kick[p] = 1'b0;
+        frame = new_frame(p);
+        commit = $urandom_range(99) >= abort_percent;
+        length = commit ? FRAME_WORDS : $urandom_range(FRAME_WORDS, 1);
+        interrupted = 1'b0;
+        last = 0;
+        for (int n = 0; n < length && !interrupted; n++) begin
+          if (n > 0) begin
+            gap = lockstep || $urandom_range(1) == 0 ? 5 : $urandom_range(5 + gap_extra, 6);
+            wait (lane_edges >= last + gap - 1 || kick[p] || lane_hold);
+            #1;
+          end
+          if (kick[p] || lane_hold) interrupted = 1'b1;
+          else begin
+            put(frame, n == FRAME_WORDS - 1 ? 0 : n + 1, commit && n == FRAME_WORDS - 1);
+            last = lane_edges;
+            puts_done[p] = n + 1;
+          end
+        end
+        if (interrupted || !commit) frames_aborted++;
+        puts_done[p] = 0;
+
+        // gap to the next frame, cut short by a kick
+        gap = lockstep ? idle_min : $urandom_range(idle_max, idle_min);
+        if (!kick[p] && !lane_hold) begin
+          wait (lane_edges >= last + gap || kick[p] || lane_hold);
+          #1;
+        end
+        busy[p] = 1'b0;
+      end
+    end
+  end
+
+  // consumer in the corner turn's order
+  logic [1:0] take_phase = '0;
+  bit [3:0] consumer_on = '0;
+  int take_limit [4] = '{default: -1};
+  int skip_percent = 0;
+  int ready_all_until = 0;
+  int core_blind_until = 0;
+  bit full_reset_active = 1'b0;
+  bit reset_hit = 1'b0;
+  realtime reset_time = -1;
+  bit watch_changes = 1'b0;
+
+  logic [3:0]  cycle_valid = '0;
+  logic [3:0]  cycle_ready = '0;
+  logic [3:0]  cycle_first = '0;
+  logic [63:0] cycle_word [4];
+
+  function automatic bit header_match(Frame frame, logic [63:0] data);
+    return frame.data[0] == data || frame.flips[0] == 2;
+  endfunction
+
+  // one word taken; returns the flips planted in it, or -1 where it is not checked
+  function automatic int take(int lane, logic [63:0] data, logic first);
+    Frame frame;
+    int flipped;
+    words_taken++;
+    if (place[lane] != 0 && first) begin
+      fail($sformatf("lane %0d: word_first on word %0d of frame %0d", lane, place[lane],
+                     current[lane] == null ? -1 : current[lane].serial));
+      place[lane] = 0;
+      current[lane] = null;
+      unknown_frame[lane] = 1'b0;
+    end
+
+    if (place[lane] == 0) begin
+      if (!first) begin
+        fail($sformatf("lane %0d: word %016h without word_first where a header was due", lane, data));
+        return -1;
+      end
+      while (waiting[lane].size() != 0 && waiting[lane][0].optional && !header_match(waiting[lane][0], data))
+      begin
+        void'(waiting[lane].pop_front());
+        optional_skipped++;
+      end
+      if (waiting[lane].size() == 0) begin
+        fail($sformatf("lane %0d: header %016h with no frame expected", lane, data));
+        unknown_frame[lane] = 1'b1;
+        place[lane] = 1;
+        return -1;
+      end
+      frame = waiting[lane][0];
+      if (!header_match(frame, data)) begin
+        int found;
+        found = -1;
+        foreach (waiting[lane][i]) if (found < 0 && waiting[lane][i].data[0] == data) found = i;
+        fail($sformatf("lane %0d: header %016h, expected frame %0d (%016h)%s", lane, data, frame.serial,
+                       frame.data[0], found < 0 ? ", matching no committed frame" :
+                       $sformatf(", which is frame %0d, %0d later", waiting[lane][found].serial, found)));
+        if (found < 0) begin
+          unknown_frame[lane] = 1'b1;
+          place[lane] = 1;
+          return -1;
+        end
+        repeat (found) void'(waiting[lane].pop_front());
+        frame = waiting[lane][0];
+      end
+      void'(waiting[lane].pop_front());
+      current[lane] = frame;
+      unknown_frame[lane] = 1'b0;
+      place[lane] = 1;
+      return frame.flips[0];
+    end
+
+    // payload
+    frame = current[lane];
+    flipped = -1;
+    if (!unknown_frame[lane] && !frame.spoiled) begin
+      flipped = frame.flips[place[lane]];
+      if (flipped != 2 && data !== frame.data[place[lane]])
+        fail($sformatf("lane %0d frame %0d word %0d: %016h, expected %016h", lane, frame.serial, place[lane], data,
+                       frame.data[place[lane]]));
+    end
+    place[lane]++;
+    if (place[lane] == FRAME_WORDS) begin
+      if (!unknown_frame[lane]) frames_delivered[lane]++;
+      place[lane] = 0;
+      current[lane] = null;
+      unknown_frame[lane] = 1'b0;
+    end
+    return flipped;
+  endfunction
+
+  initial forever begin
+    logic [3:0] took;
+    int took_flips [4];
+
+    @(posedge clk_core);
+    took = '0;
+    for (int p = 0; p < 4; p++)
+      if (!reset_hit && cycle_valid[p] && cycle_ready[p]) begin
+        took[p] = 1'b1;
+        took_flips[p] = take(p, cycle_word[p], cycle_first[p]);
+      end
+    #1;
+
+    for (int p = 0; p < 4; p++) begin
+      // error pulses the cycle after a take, for that word only
+      if (word_corrected[p] === 1'b1) corrected_pulses++;
+      if (word_uncorrectable[p] === 1'b1) uncorrectable_pulses++;
+      if (!(took[p] && took_flips[p] < 0)) begin
+        if (word_corrected[p] !== (took[p] && took_flips[p] == 1))
+          fail($sformatf("lane %0d: word_corrected %b after %s", p, word_corrected[p],
+                         !took[p] ? "no take" : $sformatf("a word with %0d flips", took_flips[p])));
+        if (word_uncorrectable[p] !== (took[p] && took_flips[p] == 2))
+          fail($sformatf("lane %0d: word_uncorrectable %b after %s", p, word_uncorrectable[p],
+                         !took[p] ? "no take" : $sformatf("a word with %0d flips", took_flips[p])));
+      end
+
+      // a word on offer stays until taken
+      if (!reset_hit && cycle_valid[p] && !cycle_ready[p] &&
+          (word_valid[p] !== 1'b1 || word[p] !== cycle_word[p] || word_first[p] !== cycle_first[p]))
+        fail($sformatf("lane %0d: word %016h moved or withdrew while it waited", p, cycle_word[p]));
+
+      if ((full_reset_active || core_edges < core_blind_until) && word_valid[p] !== 1'b0)
+        fail($sformatf("lane %0d: word_valid high while the core side is in reset", p));
+
+      if (word_valid[p] === 1'b1 && word_first[p] === 1'b1)
+        foreach (waiting[p][i])
+          if (waiting[p][i].data[0] == word[p] || (i == 0 && waiting[p][0].flips[0] == 2))
+            waiting[p][i].header_seen = 1'b1;
+    end
+
+    // ready for the coming cycle
+    take_phase++;
+    for (int p = 0; p < 4; p++) begin
+      bit ready;
+      ready = full_reset_active || core_edges < ready_all_until ||
+              (consumer_on[p] && take_phase == 2'(p) && take_limit[p] != 0 && $urandom_range(99) >= skip_percent);
+      if (ready && take_limit[p] > 0 && word_valid[p] === 1'b1) take_limit[p]--;
+      word_ready[p] = ready;
+    end
+    cycle_valid = word_valid;
+    cycle_ready = word_ready;
+    cycle_first = word_first;
+    cycle_word = word;
+    reset_hit = 1'b0;
+  end
+
+  // outputs move only at clk_core edges, apart from a reset's assertion
+  always @(word_valid or word_first)
+    if (watch_changes && $realtime != core_edge_time && $realtime != reset_time)
+      fail($sformatf("word_valid %b or word_first %b changed between clk_core edges", word_valid, word_first));
+  for (genvar p = 0; p < 4; p++) begin : g_watch
+    always @(word[p])
+      if (watch_changes && word_valid[p] === 1'b1 && $realtime != core_edge_time && $realtime != reset_time)
+        fail($sformatf("lane %0d: word changed to %016h between clk_core edges", p, word[p]));
+  end
+
+  // a point at least 300 ps from every edge of either clock
+  task automatic quiet_point();
+    forever begin
+      realtime now;
+      now = $realtime;
+      if (now - lane_edge_time > 300 && lane_edge_time + LANE_PERIOD - now > 300 &&
+          now - core_edge_time > 300 && core_edge_time + CORE_PERIOD - now > 300) break;
+      #97;
+    end
+  endtask
+
+  // reset of one domain, all copies
+  task automatic full_reset(bit core_side, int cycles);
+    quiet_point();
+    epoch++;
+    full_resets++;
+    reset_time = $realtime;
+    reset_hit = 1'b1;
+    full_reset_active = 1'b1;
+    blind_until = NEVER;
+    for (int p = 0; p < 4; p++) begin
+      waiting[p].delete();
+      current[p] = null;
+      place[p] = 0;
+      unknown_frame[p] = 1'b0;
+      lane_commits[p] = 0;
+      slot_uncertain[p] = 1'b0;
+    end
+    if (core_side) rst_core_n = '0;
+    else begin
+      rst_lane_n = '0;
+      lane_hold = 1'b1;
+    end
+    $display("%0t ps: %s reset for %0d cycles", $time, core_side ? "core" : "lane", cycles);
+    #1;
+    if (word_valid !== '0) fail($sformatf("word_valid %b in reset", word_valid));
+
+    if (core_side) repeat (cycles) @(posedge clk_core);
+    else repeat (cycles) @(posedge clk_lane);
+    #100;
+    if (core_side) while ($realtime - lane_edge_time < 300 || lane_edge_time + LANE_PERIOD - $realtime < 300) #100;
+
+    // accesses from the first cycle on
+    if (core_side) rst_core_n = '1;
+    else rst_lane_n = '1;
+    full_reset_active = 1'b0;
+    blind_until = lane_edges + 3;
+    core_blind_until = core_edges + 2;
+    ready_all_until = core_edges + 4;
+    for (int p = 0; p < 4; p++) start_at[p] = $urandom_range(1) == 0 ? 0 : lane_edges + $urandom_range(5, 2);
+    if (core_side) kick = 4'(1) << $urandom_range(3);
+    lane_hold = 1'b0;
+  endtask
+
+  // reset of one copy
+  task automatic copy_reset(bit core_side, int copy, int cycles);
+    quiet_point();
+    copy_resets++;
+    if (core_side) rst_core_n[copy] = 1'b0;
+    else rst_lane_n[copy] = 1'b0;
+    $display("%0t ps: %s reset of copy %0d for %0d cycles", $time, core_side ? "core" : "lane", copy, cycles);
+    if (core_side) repeat (cycles) @(posedge clk_core);
+    else repeat (cycles) @(posedge clk_lane);
+    #100;
+    if (core_side) rst_core_n[copy] = 1'b1;
+    else rst_lane_n[copy] = 1'b1;
+  endtask
+
+  // upsets by hierarchical name
+  localparam string REGISTER_NAME [4] = '{"u_commit", "u_commit_sync.u_meta", "u_commit_sync.u_sync", "u_read"};
+
+  `define CELL(path, i) \
+    begin \
+      value = 8'(u_store.g_lane[p].path.g_copy[i].u_cell.q); \
+      if (write) u_store.g_lane[p].path.g_copy[i].u_cell.q[flip_bit] = !u_store.g_lane[p].path.g_copy[i].u_cell.q[flip_bit]; \
+    end
+  `define COPIES(path) \
+    case (copy) \
+      0: `CELL(path, 0) \
+      1: `CELL(path, 1) \
+      default: `CELL(path, 2) \
+    endcase
+
+  for (genvar p = 0; p < 4; p++) begin : g_access
+    task automatic access(int register, int copy, int flip_bit, bit write, output logic [7:0] value);
+      case (register)
+        0: `COPIES(u_commit)
+        1: `COPIES(u_commit_sync.u_meta)
+        2: `COPIES(u_commit_sync.u_sync)
+        default: `COPIES(u_read)
+      endcase
+    endtask
+  end
+
+  task automatic access(int lane, int register, int copy, int flip_bit, bit write, output logic [7:0] value);
+    case (lane)
+      0: g_access[0].access(register, copy, flip_bit, write, value);
+      1: g_access[1].access(register, copy, flip_bit, write, value);
+      2: g_access[2].access(register, copy, flip_bit, write, value);
+      default: g_access[3].access(register, copy, flip_bit, write, value);
+    endcase
+  endtask
+
+  task automatic flip_one();
+    int lane, register, copy, flip_bit;
+    logic [7:0] original, after, others [2];
+    lane = $urandom_range(3);
+    register = $urandom_range(3);
+    copy = $urandom_range(2);
+    flip_bit = $urandom_range(2);
+    if (register == 0) @(posedge clk_lane);
+    else @(posedge clk_core);
+    #($urandom_range(register == 0 ? 3000 : 5000, 300));
+    access(lane, register, copy, flip_bit, 1'b1, original);
+    flips++;
+
+    // repaired on the next edge of its clock
+    if (register == 0) @(posedge clk_lane);
+    else @(posedge clk_core);
+    #1;
+    access(lane, register, copy, flip_bit, 1'b0, after);
+    access(lane, register, (copy + 1) % 3, flip_bit, 1'b0, others[0]);
+    access(lane, register, (copy + 2) % 3, flip_bit, 1'b0, others[1]);
+    if (after !== others[0] || after !== others[1])
+      fail($sformatf("lane %0d %s copy %0d bit %0d not repaired: %h against %h %h", lane, REGISTER_NAME[register],
+                     copy, flip_bit, after, others[0], others[1]));
+  endtask
+
+  // phases
+  task automatic set_traffic(int aborts, int extra, int low, int high, bit together);
+    abort_percent = aborts;
+    gap_extra = extra;
+    idle_min = low;
+    idle_max = high;
+    lockstep = together;
+  endtask
+
+  task automatic wait_frames(int count);
+    int target [4];
+    int limit;
+    for (int p = 0; p < 4; p++) target[p] = frames_delivered[p] + count;
+    limit = lane_edges + count * 2000 + 4000;
+    while (lane_edges < limit && (frames_delivered[0] < target[0] || frames_delivered[1] < target[1] ||
+           frames_delivered[2] < target[2] || frames_delivered[3] < target[3]))
+      @(posedge clk_core);
+    for (int p = 0; p < 4; p++)
+      if (frames_delivered[p] < target[p])
+        fail($sformatf("lane %0d: %0d of %0d frames delivered, traffic stopped", p,
+                       frames_delivered[p] - target[p] + count, count));
+  endtask
+
+  // stop and drain
+  task automatic drain();
+    int limit;
+    run = '0;
+    wait (busy == '0);
+    repeat (30) @(posedge clk_lane);
+    limit = core_edges + 3000;
+    while (core_edges < limit && (in_hand(0) + in_hand(1) + in_hand(2) + in_hand(3) != 0)) begin
+      @(posedge clk_core);
+      // optional frames left at the end were dropped
+      for (int p = 0; p < 4; p++)
+        if (current[p] == null && waiting[p].size() != 0 && waiting[p][0].optional && word_valid[p] !== 1'b1 &&
+            core_edges > limit - 2900) begin
+          void'(waiting[p].pop_front());
+          optional_skipped++;
+        end
+    end
+    repeat (40) @(posedge clk_core);
+    for (int p = 0; p < 4; p++) begin
+      if (in_hand(p) != 0)
+        fail($sformatf("lane %0d: %0d committed frames never delivered, first %0d", p, in_hand(p),
+                       current[p] != null ? current[p].serial : waiting[p][0].serial));
+      if (word_valid[p] !== 1'b0) fail($sformatf("lane %0d: word %016h on offer after the drain", p, word[p]));
+    end
+  endtask
+
+  task automatic traffic_for(int frames);
+    run = '1;
+    wait_frames(frames);
+  endtask
+
+  task automatic phase_traffic();
+    // all four lanes in step at the highest rate
+    set_traffic(0, 0, 200, 200, 1'b1);
+    for (int p = 0; p < 4; p++) start_at[p] = lane_edges + 10;
+    traffic_for(20);
+    drain();
+
+    set_traffic(20, 7, 100, 300, 1'b0);
+    traffic_for(120);
+    skip_percent = 20;
+    traffic_for(60);
+    skip_percent = 0;
+    drain();
+  endtask
+
+  task automatic phase_memory();
+    memory_errors = 1'b1;
+    set_traffic(15, 7, 100, 300, 1'b0);
+    traffic_for(60);
+    skip_percent = 30;
+    traffic_for(60);
+    skip_percent = 0;
+    drain();
+    memory_errors = 1'b0;
+  endtask
+
+  task automatic phase_resets(int rounds);
+    set_traffic(20, 7, 100, 300, 1'b0);
+    run = '1;
+    wait_frames(4);
+    for (int round = 0; round < rounds; round++) begin
+      int kind;
+      kind = round % 4;
+
+      // in mid-frame on the core side, and on two lanes for a core reset
+      wait (current[0] != null || current[1] != null || current[2] != null || current[3] != null);
+      if (kind == 1)
+        wait (int'(puts_done[0] inside {[2:14]}) + int'(puts_done[1] inside {[2:14]}) +
+              int'(puts_done[2] inside {[2:14]}) + int'(puts_done[3] inside {[2:14]}) >= 2);
+      repeat ($urandom_range(20)) @(posedge clk_core);
+      case (kind)
+        0: full_reset(1'b0, $urandom_range(40, 1));
+        1: full_reset(1'b1, $urandom_range(30, 1));
+        2: copy_reset(1'b0, (round / 4) % 3, $urandom_range(150, 1));
+        default: copy_reset(1'b1, (round / 4) % 3, $urandom_range(90, 1));
+      endcase
+      // traffic resumes on every lane
+      wait_frames(3);
+    end
+    drain();
+  endtask
+
+  task automatic phase_upsets(int count);
+    set_traffic(20, 7, 100, 300, 1'b0);
+    run = '1;
+    for (int i = 0; i < count; i++) begin
+      repeat ($urandom_range(120, 10)) @(posedge clk_core);
+      flip_one();
+    end
+    drain();
+  endtask
+
+  // overrun
+  task automatic overrun_round(bit mid_frame, int counts [4]);
+    int held [4];
+    drain();
+    overrun_allowed = 1'b1;
+    set_traffic(10, 3, 30, 60, 1'b0);
+    if (mid_frame) begin
+      for (int p = 0; p < 4; p++) begin
+        take_limit[p] = $urandom_range(16, 1);
+        quota[p] = 1;
+      end
+      run = '1;
+      wait (quota[0] == 0 && quota[1] == 0 && quota[2] == 0 && quota[3] == 0 && busy == '0);
+      wait (take_limit[0] == 0 && take_limit[1] == 0 && take_limit[2] == 0 && take_limit[3] == 0);
+    end else
+      for (int p = 0; p < 4; p++) take_limit[p] = 0;
+
+    for (int p = 0; p < 4; p++) quota[p] = counts[p];
+    run = '1;
+    wait (quota[0] == 0 && quota[1] == 0 && quota[2] == 0 && quota[3] == 0);
+    run = '0;
+    wait (busy == '0);
+    repeat (60) @(posedge clk_core);
+
+    // The frame in hand goes on from a slot that may have been reused, so its payload is not checked. With
+    // four or more behind it, only the newest follows.
+    for (int p = 0; p < 4; p++) begin
+      Frame newest;
+      held[p] = mid_frame ? waiting[p].size() : waiting[p].size() - 1;
+      if (held[p] >= 4) begin
+        if (mid_frame) current[p].spoiled = 1'b1;
+        else waiting[p][0].spoiled = 1'b1;
+        spoiled_frames++;
+        newest = waiting[p][$];
+        while (waiting[p].size() > (mid_frame ? 0 : 1)) void'(waiting[p].pop_back());
+        waiting[p].push_back(newest);
+      end
+      $display("%0t ps: lane %0d: %0d frames committed in the stall, %0d waiting behind the frame in hand, %0d to read",
+               $time, p, counts[p], held[p], in_hand(p));
+    end
+    for (int p = 0; p < 4; p++) take_limit[p] = -1;
+    drain();
+    overrun_allowed = 1'b0;
+    for (int p = 0; p < 4; p++) quota[p] = -1;
+    set_traffic(20, 7, 100, 300, 1'b0);
+    traffic_for(5);
+    drain();
+  endtask
+
+  // Frames committed in a stall. The 3-bit counts allow up to eight behind a frame begun and seven behind one
+  // in progress.
+  localparam int STALL_COUNTS [2][4] = '{'{4, 5, 7, 8}, '{3, 4, 6, 7}};
+
+  task automatic phase_overrun();
+    int counts [4];
+    for (int round = 0; round < 8; round++) begin
+      bit mid_frame;
+      string where;
+      mid_frame = round % 2 == 1;
+      where = mid_frame ? "in a frame" : "between frames";
+      for (int p = 0; p < 4; p++) counts[(p + round / 2) % 4] = STALL_COUNTS[int'(mid_frame)][p];
+      $display("%0t ps: overrun round %0d, stall %s, counts %0d %0d %0d %0d", $time, round, where, counts[0],
+               counts[1], counts[2], counts[3]);
+      overrun_round(mid_frame, counts);
+    end
+  endtask
+
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test)) $fatal(1, "no +test=");
+    name = {"lane_store_", test};
+
+    // memory starts with words that do not decode
+    for (int i = 0; i < 512; i++) u_store.memory[i] = {8'($urandom), $urandom, $urandom};
+
+    repeat (3) @(posedge clk_lane);
+    #1000;
+    rst_lane_n = '1;
+    rst_core_n = '1;
+    consumer_on = '1;
+    repeat (6) @(posedge clk_core);
+    watch_changes = 1'b1;
+
+    case (test)
+      "traffic": phase_traffic();
+      "memory": phase_memory();
+      "resets": phase_resets(24);
+      "upsets": phase_upsets(300);
+      "overrun": phase_overrun();
+      default: $fatal(1, "unknown +test=%s", test);
+    endcase
+
+    // each test must have done its work
+    for (int p = 0; p < 4; p++)
+      if (frames_delivered[p] < 20) fail($sformatf("lane %0d: only %0d frames delivered", p, frames_delivered[p]));
+    if (test == "traffic" && (frames_aborted < 50 || latency_checks < 100 || write_checks < 5000))
+      fail($sformatf("%0d aborted frames, %0d latency checks, %0d write checks", frames_aborted, latency_checks,
+                     write_checks));
+    if (test == "memory" && (planted_single < 100 || planted_double < 30 || corrected_pulses != planted_single ||
+                             uncorrectable_pulses != planted_double))
+      fail($sformatf("%0d single and %0d double errors planted, %0d corrected and %0d uncorrectable pulses",
+                     planted_single, planted_double, corrected_pulses, uncorrectable_pulses));
+    if (test == "resets" && (full_resets < 12 || copy_resets < 12 || lost_commits < 3))
+      fail($sformatf("%0d full and %0d one-copy resets, %0d commits lost to them", full_resets, copy_resets,
+                     lost_commits));
+    if (test == "upsets" && flips < 300) fail($sformatf("only %0d upsets", flips));
+    if (test == "overrun" && spoiled_frames < 16) fail($sformatf("only %0d overruns", spoiled_frames));
+
+    if (errors != 0) $fatal(1, "%s: %0d failures", name, errors);
+    $display("PASS %s: %0d %0d %0d %0d frames delivered, %0d committed, %0d aborted, %0d optional skipped, %0d words,",
+             name, frames_delivered[0], frames_delivered[1], frames_delivered[2], frames_delivered[3],
+             frames_committed, frames_aborted, optional_skipped, words_taken);
+    $display("  %0d write and %0d latency checks, %0d and %0d errors planted, %0d corrected and %0d uncorrectable,",
+             write_checks, latency_checks, planted_single, planted_double, corrected_pulses, uncorrectable_pulses);
+    $display("  %0d full and %0d one-copy resets, %0d commits lost to a reset, %0d optional commits, %0d upsets,",
+             full_resets, copy_resets, lost_commits, optional_commits, flips);
+    $display("  %0d overruns, core clock phase %0d ps", spoiled_frames, core_phase);
+    $finish;
+  end
+
+  initial begin
+    #200ms;
+    $fatal(1, "time-out");
+  end
+
+endmodule
