@@ -9,7 +9,7 @@ PNR_DIR ?= $(BUILD)/pnr
 SEED ?= $(shell cat flow/seed)
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 3
 
-.PHONY: synth pack fit pnr bit check-tmr ooc area
+.PHONY: synth pack fit pnr bit check-tmr ooc area crossings
 
 # Synthesis of the whole design, or of TOP from SOURCES. The netlist is remade
 # when the content of its inputs changes, not their dates, so a build folder
@@ -53,12 +53,17 @@ pnr: $(SYNTH_JSON)
 	mkdir -p $(PNR_DIR)
 	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/placed.json $(PNR_DIR)/xcorr.config
 	status=0; $(NEXTPNR) --json $(SYNTH_DIR)/xcorr.json --lpf $(LPF) --placer static --seed $(SEED) \
-	  --report $(PNR_DIR)/report.json --textcfg $(PNR_DIR)/xcorr.config --write $(PNR_DIR)/placed.json \
-	  --log $(PNR_DIR)/pnr.log > /dev/null 2>&1 || status=$$?; \
+	  --report $(PNR_DIR)/report.json --detailed-timing-report --textcfg $(PNR_DIR)/xcorr.config \
+	  --write $(PNR_DIR)/placed.json --log $(PNR_DIR)/pnr.log > /dev/null 2>&1 || status=$$?; \
 	test -f $(PNR_DIR)/report.json || { tail -20 $(PNR_DIR)/pnr.log; exit 1; }; \
 	$(PYTHON) scripts/placement_picture.py $(PNR_DIR)/placed.json $(PNR_DIR)/placement.png || status=1; \
 	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log > $(PNR_DIR)/summary.txt 2>&1 \
 	  || status=1; cat $(PNR_DIR)/summary.txt; exit $$status
+
+# Every clock crossing of the routed design against the specification's table,
+# after the check has caught the faults it plants in a copy of the report
+crossings:
+	$(PYTHON) scripts/check_crossings.py --self-test --complete $(PNR_DIR)/report.json $(PNR_DIR)/placed.json
 
 # cells per unit, from a synthesis that keeps every module (about 20 minutes)
 AREA_DIR ?= $(BUILD)/area
@@ -78,8 +83,9 @@ OOC_NEXTPNR_EXTRA ?=
 OOC_CLOCKS_async_fifo := wr_clk:150 rd_clk:90
 OOC_PARAMS_async_fifo := DEPTH=32 FRAMED=1
 # the lane without its DELAYF and IDDRX2F, which need an I/O site
-OOC_CLOCKS_lane_core := clk_lane:150 clk_core:90
-OOC_PARAMS_lane_core := LANE=5 DECODE=0
+OOC_CLOCKS_lane_core := clk_lane:150
+OOC_PARAMS_lane_core := LANE=5
+OOC_CLOCKS_lane_store := clk_lane:150 clk_core:90
 OOC_CLOCKS_sram_ctrl := clk_sram:120 clk_cap:120 clk_core:90 clk_ctrl:50
 OOC_PARAMS_sram_ctrl := FORWARD_CLOCK=0
 # one row of 32 cells with its risers, the middle row
@@ -109,7 +115,7 @@ pinplan-check:
 	diff constraints/xcorr.lpf $(BUILD)/pinplan/xcorr.lpf
 	diff doc/interface_pins.rst $(BUILD)/pinplan/interface_pins.rst
 
-CI_TARGETS += pinplan-check synth pack fit check-tmr
+CI_TARGETS += pinplan-check,synth,pack,fit,check-tmr
 
 # listed in the README's known issues: the logic is over the device's size
 CI_KNOWN_FAIL += fit

@@ -105,5 +105,5 @@ top-cover-%: $(TOP_DIR)/coverage/tb_top
 top-ci-self:
 	$(MAKE) --no-print-directory -j 3 top-self $(TOP_DIR)/one/tb_top
 
-CI_TARGETS += top-ci-self $(addprefix top-first-,$(TOP_CI_TESTS))
+CI_TARGETS += $(subst $(space),$(comma),$(strip top-ci-self $(addprefix top-first-,$(TOP_CI_TESTS))))
 FULL_TARGETS += top-full
