@@ -744,8 +744,12 @@ Clock crossings
 ~~~~~~~~~~~~~~~
 
 nextpnr cannot take false paths or maximum delays, so a script reads the routed
-delay of every crossing path and checks it against the bound below. The bound
-follows from the kind of crossing:
+delay of every crossing path and checks it against the bound below. The script
+(``scripts/check_crossings.py``, run by ``make crossings``) takes the rows,
+bounds and periods from this section and assigns each crossing to a row by the
+names of the registers it joins. Its delay is nextpnr's latest arrival at the
+destination pin, clock-to-out included. The bound follows from the kind of
+crossing:
 
 ============== ================================================================
 Kind           Rule and bound

@@ -547,10 +547,13 @@ Synthesis and place and route
    * - ``check_crossings``
      - Every crossing of the specification's list is found in the routed
        design, both lane domains included, and meets its delay bound. A
-       crossing not in the list fails.
+       crossing not in the list fails. ``make crossings`` reads nextpnr's
+       detailed timing report and the routed netlist, after the check has
+       caught the faults it plants in a copy of the report. A unit placed out
+       of context is checked alone with ``--scope``.
      - DR-7
      - full
-     - open
+     - written
    * - ``pinplan-check``
      - The committed pin table and LPF are what the generator gives from the
        Trellis database, so every port has its pin and I/O standard.
