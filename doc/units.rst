@@ -1546,6 +1546,78 @@ is clear reads as zeros. A request for a dump that its buffer no longer holds
 stale, and the framer abandons the dump on a stale answer or a newer
 ``dump_ready``.
 
+Framer
+~~~~~~
+
+The framer's state is one ``tmr_reg`` (``u_state``). Its place in a packet is
+the phase and a byte index. In the status body it is the field, the item
+(antenna, channel or memory, kept in the channel counter) and the byte of the
+item, so every status byte is a plain bit selection of the voted state and no
+position is divided.
+
+Header and status bytes hold no sum, so they are selected once from the voted
+state, with the counts of the current channel or item through one decoded
+AND-OR select, and each of the two byte-path copies (``framer_byte``) registers
+that byte for itself. The sums, their error flags and the trailer's counts of
+corrected and uncorrectable words are held in each copy, and the copies are
+compared at every byte, so an upset in any register of a copy complements the
+packet's CRC. The framer uses only bits 12:0 of ``summed`` and ``dropped``,
+whose upper bits the controllers hold at zero.
+
+Error log
+---------
+
+Each error source counts its events in its own domain in an ``event_counter``
+of 17 bits, and the lane receivers count their events in their own widths. The
+error log reads every count in Gray code through a two-flop synchronizer. At
+each ``clear`` (the framer's ``interval_clear``, at the start of the status
+packet of pass 0) it holds the change since the previous clear for the status
+packets of both passes:
+
+================================ ===========================================
+Count                            Taken
+================================ ===========================================
+Corrected and uncorrectable      Sum of the memory's sources at the clear,
+words per memory                 minus the sum at the previous clear.
+                                 Saturates at 65535.
+Lane events                      CRC rejects, number rejects of both kinds
+                                 and relocks in the 17 cycles after the clear,
+                                 minus those taken at the previous clear.
+                                 Wraps at 16, 8 and 8 bits.
+================================ ===========================================
+
+A memory's change grows by at most a few events a cycle, so it sets bit 16
+long before 17 bits can wrap, and that bit sets a sticky flag that saturates the
+held count. The lane counts are taken by a walk over the 16 lanes, one a cycle,
+that shares one subtractor and turns a ring of bases once. Every walk starts at
+lane 0, so an upset in the walk spoils at most one interval.
+
+While the log is in reset the memory bases follow the counts, and a walk after
+the release takes the lane bases, so counting restarts at the release. The
+held counts have no reset and are kept through a control reset, so the status
+packet of pass 1 still repeats that of pass 0.
+
+======================================== ==== ==============================================
+Signal                                   Dir  Content
+======================================== ==== ==============================================
+``corrected_gray[e][16:0]``,             in   Gray counts of source ``e``, reported as memory
+``uncorrectable_gray[e][16:0]``               ``SOURCE_MEMORY[e]``
+``lane_crc_gray[a][15:0]``,              in   Gray counts of lane ``a``
+``lane_number_gray[a][7:0]``,
+``lane_reject_gray[a][7:0]``,
+``lane_relock_gray[a][7:0]``
+``loss_gray[7:0]``                       in   Gray count of drain losses
+``clear``                                in   End of an interval
+``mem_corrected[m][15:0]``,              out  Held counts of memory ``m``
+``mem_uncorrectable[m][15:0]``
+``lane_events[a][31:0]``                 out  Held CRC rejects (31:16), number rejects
+                                              (15:8) and relocks (7:0) of lane ``a``
+``lane_count[a][31:0]``                  out  ``LANE_COUNT[a]``, counts since the lane's reset
+``event_uncorrectable``                  out  Pulse when the low 8 bits of a memory's
+                                              uncorrectable total change (``ERROR`` bit 3)
+``event_loss``                           out  Pulse when the loss count changes (bit 2)
+======================================== ==== ==============================================
+
 Register file
 -------------
 

@@ -448,8 +448,8 @@ module xcorr_top
   );
 
   // error counts per source domain
-  logic [23:0] source_corrected_gray [NUM_ERROR_SOURCE];
-  logic [23:0] source_uncorrectable_gray [NUM_ERROR_SOURCE];
+  logic [16:0] source_corrected_gray [NUM_ERROR_SOURCE];
+  logic [16:0] source_uncorrectable_gray [NUM_ERROR_SOURCE];
   logic [7:0]  reject_gray [NUM_ANT];
   logic [7:0]  loss_gray;
 

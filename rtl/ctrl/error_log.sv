@@ -1,6 +1,6 @@
 // Event counter in its source domain, read in Gray code by another domain
 module event_counter #(
-  parameter int W = 24,
+  parameter int W = 17,
   parameter int N = 1
 ) (
   input  logic         clk,
@@ -23,37 +23,44 @@ module event_counter #(
 endmodule
 
 // Error log in the control domain. It synchronizes the Gray counts of every
-// error source and lane, each source counting toward one memory of the status
-// packet. At each clear it holds the change since the previous clear
-// for the status packets of both passes and starts a new interval. Memory
-// counts saturate at 65535 per interval, lane counts wrap at their own width.
+// error source and lane and keeps, per memory and per lane, the count at the
+// last clear as a base. At each clear the change since that base is held for
+// the status packets of both passes and the base moves on. Memory counts
+// saturate at 65535 through a sticky flag and are taken all at once. Lane
+// counts wrap at their widths and are taken by a short walk over the lanes
+// that shares one subtractor.
 module error_log
   import xcorr_pkg::*;
-(
-  input  logic        clk_ctrl,
-  input  logic        rst_n,
+#(
+  parameter int W = 17
+) (
+  input  logic         clk_ctrl,
+  input  logic         rst_n,
 
-  input  logic [23:0] corrected_gray [NUM_ERROR_SOURCE],
-  input  logic [23:0] uncorrectable_gray [NUM_ERROR_SOURCE],
-  input  logic [15:0] lane_crc_gray [NUM_ANT],
-  input  logic [7:0]  lane_number_gray [NUM_ANT],
-  input  logic [7:0]  lane_reject_gray [NUM_ANT],
-  input  logic [7:0]  lane_relock_gray [NUM_ANT],
-  input  logic [7:0]  loss_gray,
-  input  logic        clear,
+  input  logic [W-1:0] corrected_gray [NUM_ERROR_SOURCE],
+  input  logic [W-1:0] uncorrectable_gray [NUM_ERROR_SOURCE],
+  input  logic [15:0]  lane_crc_gray [NUM_ANT],
+  input  logic [7:0]   lane_number_gray [NUM_ANT],
+  input  logic [7:0]   lane_reject_gray [NUM_ANT],
+  input  logic [7:0]   lane_relock_gray [NUM_ANT],
+  input  logic [7:0]   loss_gray,
+  input  logic         clear,
 
-  output logic [15:0] mem_corrected [NUM_MEM],
-  output logic [15:0] mem_uncorrectable [NUM_MEM],
-  output logic [31:0] lane_events [NUM_ANT],
-  output logic [31:0] lane_count [NUM_ANT],
-  output logic        event_uncorrectable,
-  output logic        event_loss
+  output logic [15:0]  mem_corrected [NUM_MEM],
+  output logic [15:0]  mem_uncorrectable [NUM_MEM],
+  output logic [31:0]  lane_events [NUM_ANT],
+  output logic [31:0]  lane_count [NUM_ANT],
+  output logic         event_uncorrectable,
+  output logic         event_loss
 );
 
-  function automatic logic [23:0] from_gray24(input logic [23:0] g);
-    logic [23:0] b;
-    b[23] = g[23];
-    for (int k = 22; k >= 0; k--) b[k] = b[k + 1] ^ g[k];
+  // step of a memory's total between two samples, far below 256
+  localparam int STEP_W = 8;
+
+  function automatic logic [W-1:0] from_gray(input logic [W-1:0] g);
+    logic [W-1:0] b;
+    b[W-1] = g[W-1];
+    for (int k = W - 2; k >= 0; k--) b[k] = b[k + 1] ^ g[k];
     return b;
   endfunction
 
@@ -71,21 +78,14 @@ module error_log
     return b;
   endfunction
 
-  function automatic logic [15:0] saturate(input logic [23:0] value);
-    return (value > 24'hFFFF) ? 16'hFFFF : value[15:0];
-  endfunction
-
   // two-flop synchronizers of the Gray counts
-  logic [23:0] corrected_meta [NUM_ERROR_SOURCE], corrected_sync [NUM_ERROR_SOURCE];
-  logic [23:0] corrected_base [NUM_ERROR_SOURCE];
-  logic [23:0] uncorrectable_meta [NUM_ERROR_SOURCE], uncorrectable_sync [NUM_ERROR_SOURCE];
-  logic [23:0] uncorrectable_base [NUM_ERROR_SOURCE], uncorrectable_last [NUM_ERROR_SOURCE];
-  logic [15:0] crc_meta [NUM_ANT], crc_sync [NUM_ANT], crc_base [NUM_ANT];
-  logic [7:0]  number_meta [NUM_ANT], number_sync [NUM_ANT], number_base [NUM_ANT];
-  logic [7:0]  reject_meta [NUM_ANT], reject_sync [NUM_ANT], reject_base [NUM_ANT];
-  logic [7:0]  relock_meta [NUM_ANT], relock_sync [NUM_ANT], relock_base [NUM_ANT];
-  logic [7:0]  loss_meta, loss_sync, loss_last;
-  logic [23:0] corrected_delta [NUM_MEM], uncorrectable_delta [NUM_MEM];
+  logic [W-1:0] corrected_meta [NUM_ERROR_SOURCE], corrected_sync [NUM_ERROR_SOURCE];
+  logic [W-1:0] uncorrectable_meta [NUM_ERROR_SOURCE], uncorrectable_sync [NUM_ERROR_SOURCE];
+  logic [15:0]  crc_meta [NUM_ANT], crc_sync [NUM_ANT];
+  logic [7:0]   number_meta [NUM_ANT], number_sync [NUM_ANT];
+  logic [7:0]   reject_meta [NUM_ANT], reject_sync [NUM_ANT];
+  logic [7:0]   relock_meta [NUM_ANT], relock_sync [NUM_ANT];
+  logic [7:0]   loss_meta, loss_sync;
 
   always_ff @(posedge clk_ctrl) begin
     corrected_meta <= corrected_gray;
@@ -98,80 +98,26 @@ module error_log
     number_sync <= number_meta;
     reject_meta <= lane_reject_gray;
     reject_sync <= reject_meta;
-    loss_meta <= loss_gray;
-    loss_sync <= loss_meta;
     relock_meta <= lane_relock_gray;
     relock_sync <= relock_meta;
+    loss_meta <= loss_gray;
+    loss_sync <= loss_meta;
   end
 
-  // interval bases
-  always_ff @(posedge clk_ctrl or negedge rst_n)
-    if (!rst_n) begin
-      for (int e = 0; e < NUM_ERROR_SOURCE; e++) begin
-        corrected_base[e] <= '0;
-        uncorrectable_base[e] <= '0;
-        uncorrectable_last[e] <= '0;
-      end
-      for (int a = 0; a < NUM_ANT; a++) begin
-        crc_base[a] <= '0;
-        number_base[a] <= '0;
-        reject_base[a] <= '0;
-        relock_base[a] <= '0;
-      end
-      loss_last <= '0;
-      event_uncorrectable <= 1'b0;
-      event_loss <= 1'b0;
-    end else begin
-      event_uncorrectable <= 1'b0;
-      for (int e = 0; e < NUM_ERROR_SOURCE; e++) begin
-        uncorrectable_last[e] <= from_gray24(uncorrectable_sync[e]);
-        if (from_gray24(uncorrectable_sync[e]) != uncorrectable_last[e]) event_uncorrectable <= 1'b1;
-      end
-      loss_last <= loss_sync;
-      event_loss <= loss_sync != loss_last;
-      if (clear) begin
-        for (int e = 0; e < NUM_ERROR_SOURCE; e++) begin
-          corrected_base[e] <= from_gray24(corrected_sync[e]);
-          uncorrectable_base[e] <= from_gray24(uncorrectable_sync[e]);
-        end
-        for (int a = 0; a < NUM_ANT; a++) begin
-          crc_base[a] <= from_gray16(crc_sync[a]);
-          number_base[a] <= from_gray8(number_sync[a]);
-          reject_base[a] <= from_gray8(reject_sync[a]);
-          relock_base[a] <= from_gray8(relock_sync[a]);
-        end
-      end
-    end
+  // binary counts, summed per memory
+  logic [W-1:0] corrected_count [NUM_ERROR_SOURCE], uncorrectable_count [NUM_ERROR_SOURCE];
+  logic [W-1:0] corrected_total [NUM_MEM], uncorrectable_total [NUM_MEM];
 
-  // interval counts held at each clear
-  always_ff @(posedge clk_ctrl or negedge rst_n)
-    if (!rst_n) begin
-      for (int m = 0; m < NUM_MEM; m++) begin
-        mem_corrected[m] <= '0;
-        mem_uncorrectable[m] <= '0;
-      end
-      for (int a = 0; a < NUM_ANT; a++) lane_events[a] <= '0;
-    end else if (clear) begin
-      for (int m = 0; m < NUM_MEM; m++) begin
-        mem_corrected[m] <= saturate(corrected_delta[m]);
-        mem_uncorrectable[m] <= saturate(uncorrectable_delta[m]);
-      end
-      for (int a = 0; a < NUM_ANT; a++)
-        lane_events[a] <= {from_gray16(crc_sync[a]) - crc_base[a],
-                           (from_gray8(number_sync[a]) - number_base[a])
-                             + (from_gray8(reject_sync[a]) - reject_base[a]),
-                           from_gray8(relock_sync[a]) - relock_base[a]};
-    end
-
-  // interval changes summed per memory
   always_comb begin
     for (int m = 0; m < NUM_MEM; m++) begin
-      corrected_delta[m] = '0;
-      uncorrectable_delta[m] = '0;
+      corrected_total[m] = '0;
+      uncorrectable_total[m] = '0;
     end
     for (int e = 0; e < NUM_ERROR_SOURCE; e++) begin
-      corrected_delta[SOURCE_MEMORY[e]] += from_gray24(corrected_sync[e]) - corrected_base[e];
-      uncorrectable_delta[SOURCE_MEMORY[e]] += from_gray24(uncorrectable_sync[e]) - uncorrectable_base[e];
+      corrected_count[e] = from_gray(corrected_sync[e]);
+      uncorrectable_count[e] = from_gray(uncorrectable_sync[e]);
+      corrected_total[SOURCE_MEMORY[e]] += corrected_count[e];
+      uncorrectable_total[SOURCE_MEMORY[e]] += uncorrectable_count[e];
     end
   end
 
@@ -179,5 +125,130 @@ module error_log
     for (int a = 0; a < NUM_ANT; a++)
       lane_count[a] = {from_gray8(relock_sync[a]), from_gray8(number_sync[a]) + from_gray8(reject_sync[a]),
                        from_gray16(crc_sync[a])};
+
+  // Bases follow the counts while the log is in reset, so the first interval
+  // after a reset counts from its release. The held counts have no reset and
+  // keep the last interval, so pass 1 still repeats pass 0 across a reset.
+  // The reset acts through a flag of its own, because the voted reset net
+  // resets other flip-flops asynchronously.
+  logic         running, interval_end;
+
+  always_ff @(posedge clk_ctrl or negedge rst_n)
+    if (!rst_n) running <= 1'b0;
+    else running <= 1'b1;
+
+  assign interval_end = clear && running;
+
+  logic [W-1:0] corrected_base [NUM_MEM], uncorrectable_base [NUM_MEM];
+  logic [W-1:0] corrected_delta [NUM_MEM], uncorrectable_delta [NUM_MEM];
+  logic         corrected_full [NUM_MEM], uncorrectable_full [NUM_MEM];
+
+  always_comb
+    for (int m = 0; m < NUM_MEM; m++) begin
+      corrected_delta[m] = corrected_total[m] - corrected_base[m];
+      uncorrectable_delta[m] = uncorrectable_total[m] - uncorrectable_base[m];
+    end
+
+  always_ff @(posedge clk_ctrl) begin
+    if (interval_end || !running) begin
+      corrected_base <= corrected_total;
+      uncorrectable_base <= uncorrectable_total;
+    end
+
+    // An interval's change passes 65535 long before W bits wrap, so its top
+    // bit marks saturation for the rest of the interval.
+    for (int m = 0; m < NUM_MEM; m++) begin
+      if (interval_end || !running) begin
+        corrected_full[m] <= 1'b0;
+        uncorrectable_full[m] <= 1'b0;
+      end else begin
+        if (corrected_delta[m][W-1]) corrected_full[m] <= 1'b1;
+        if (uncorrectable_delta[m][W-1]) uncorrectable_full[m] <= 1'b1;
+      end
+    end
+  end
+
+  // interval counts held at each clear
+  always_ff @(posedge clk_ctrl)
+    if (interval_end) begin
+      for (int m = 0; m < NUM_MEM; m++) begin
+        mem_corrected[m] <= corrected_full[m] || corrected_delta[m][W-1] ? 16'hFFFF : corrected_delta[m][15:0];
+        mem_uncorrectable[m] <= uncorrectable_full[m] || uncorrectable_delta[m][W-1]
+                                ? 16'hFFFF : uncorrectable_delta[m][15:0];
+      end
+    end
+
+  // Lane walk. A clear starts a recording walk, and the release of a reset a
+  // walk that only takes the bases. A clear that meets a walk waits for its
+  // end. Every walk starts at lane 0 and turns the base ring once, so the ring
+  // lines up with the walk again after any upset.
+  logic [3:0]         walk_lane;
+  logic [NUM_ANT-1:0] walk_hot;
+  logic               walking, recording, rebased, clear_pending;
+  logic [31:0]        walk_count, walk_events;
+  logic [31:0]        lane_base [NUM_ANT];
+
+  always_comb begin
+    walk_count = '0;
+    for (int a = 0; a < NUM_ANT; a++) walk_count |= lane_count[a] & {32{walk_hot[a]}};
+    walk_events = {walk_count[15:0] - lane_base[0][15:0], walk_count[23:16] - lane_base[0][23:16],
+                   walk_count[31:24] - lane_base[0][31:24]};
+  end
+
+  always_ff @(posedge clk_ctrl) begin
+    if (!running) begin
+      walking <= 1'b0;
+      rebased <= 1'b0;
+      clear_pending <= 1'b0;
+    end else begin
+      if (clear) clear_pending <= 1'b1;
+      if (!walking) begin
+        if (!rebased) begin
+          walking <= 1'b1;
+          recording <= 1'b0;
+          rebased <= 1'b1;
+        end else if (clear_pending) begin
+          walking <= 1'b1;
+          recording <= 1'b1;
+          clear_pending <= clear;
+        end
+      end else if (walk_lane == 4'(NUM_ANT - 1)) begin
+        walking <= 1'b0;
+      end
+    end
+
+    if (!walking) begin
+      walk_lane <= '0;
+      walk_hot <= NUM_ANT'(1);
+    end else begin
+      walk_lane <= walk_lane + 4'd1;
+      walk_hot <= {walk_hot[NUM_ANT-2:0], 1'b0};
+      for (int a = 0; a < NUM_ANT - 1; a++) lane_base[a] <= lane_base[a + 1];
+      lane_base[NUM_ANT-1] <= walk_count;
+    end
+  end
+
+  // held lane counts
+  always_ff @(posedge clk_ctrl)
+    for (int a = 0; a < NUM_ANT; a++)
+      if (walking && recording && walk_hot[a]) lane_events[a] <= walk_events;
+
+  // changes of the uncorrectable and loss counts for the sticky error bits
+  logic [STEP_W-1:0] uncorrectable_last [NUM_MEM];
+  logic [7:0]        loss_last;
+  logic              uncorrectable_step;
+
+  always_comb begin
+    uncorrectable_step = 1'b0;
+    for (int m = 0; m < NUM_MEM; m++)
+      if (uncorrectable_total[m][STEP_W-1:0] != uncorrectable_last[m]) uncorrectable_step = 1'b1;
+  end
+
+  always_ff @(posedge clk_ctrl) begin
+    for (int m = 0; m < NUM_MEM; m++) uncorrectable_last[m] <= uncorrectable_total[m][STEP_W-1:0];
+    loss_last <= loss_sync;
+    event_uncorrectable <= running && uncorrectable_step;
+    event_loss <= running && loss_sync != loss_last;
+  end
 
 endmodule
