@@ -788,12 +788,10 @@ control         lane L, lane R  lane enable                                Setti
 core            SRAM            drain FIFO write pointers (2)              Gray         11.11
 core            SRAM            drain FIFO storage                         FIFO data    8.33
 SRAM            core            drain FIFO read pointers                   Gray         8.33
-control         SRAM            readout request FIFO write pointers        Gray         20
-control         SRAM            readout request FIFO storage               FIFO data    8.33
-SRAM            control         readout request FIFO read pointers         Gray         8.33
-SRAM            control         readout response FIFO write pointers       Gray         8.33
-SRAM            control         readout response FIFO storage              FIFO data    20
-control         SRAM            readout response FIFO read pointers        Gray         20
+control         SRAM            readout request toggle and address,        Handshake    8.33
+                                response acknowledge
+SRAM            control         readout response toggle and sum, request   Handshake    20
+                                acknowledge
 SRAM            control         ``dump_ready`` with summed and lost counts Handshake    20
 control         core            ``RUN``, ``PASSES``, ``TEST``, M, lane     Settings     11.11
                                 enable
@@ -805,7 +803,12 @@ core            control         timebase number and state, dump number,    Setti
 core            control         dump record at each boundary (window       Handshake    20
                                 starts, M, flags, flagged counts)
 core, SRAM      control         memory error events                        Gray         source
+core            control         frame reject and drain loss counts         Gray         source
+SRAM            control         ``sram_abort``                             Level        20
 control         every domain    ``SOFT_RESET`` requests                    Reset        none
+every domain    every domain    reset of the other side of a FIFO, store   Reset        none
+                                or readout crossing
+control         lane L, lane R  gearbox reset                              Reset        none
 PLLs            control         lock outputs                               Level        20
 ``clk_cap0/1``  SRAM            SRAM read data                             Fixed phase  7.5
 pins            control         SPI lines, oversampled                     Level        none

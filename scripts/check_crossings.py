@@ -47,15 +47,15 @@ RULES = [
     (["drain FIFO write pointers (2)"], "g_sram[*].u_sram.u_drain.u_wr_sync.u_meta.*", None),
     (["drain FIFO read pointers"], "g_sram[*].u_sram.u_drain.u_rd_sync.u_meta.*", None),
 
-    # The readout crosses in registers with toggle handshakes, where the table
-    # still names FIFOs. Each synchronizer carries the toggles of several rows
-    # and is held to the tightest of them.
-    (["readout request FIFO write pointers", "readout response FIFO read pointers", "shadow record and write strobe"],
+    # The readout crosses in registers with toggle handshakes. The synchronizer
+    # into the SRAM clock also carries the shadow toggle and is held to the
+    # tighter of the two rows.
+    (["readout request toggle and address, response acknowledge", "shadow record and write strobe"],
      "g_sram[*].u_sram.u_readout.u_to_sram.u_meta.*", None),
-    (["readout request FIFO read pointers", "readout response FIFO write pointers"],
+    (["readout response toggle and sum, request acknowledge"],
      "g_sram[*].u_sram.u_readout.u_to_ctrl.u_meta.*", None),
-    (["readout request FIFO storage"], "g_sram[*].u_sram.u_readout.request*", None),
-    (["readout response FIFO storage"], "*", "g_sram[*].u_sram.u_readout.resp_*"),
+    (["readout request toggle and address, response acknowledge"], "g_sram[*].u_sram.u_readout.request*", None),
+    (["readout response toggle and sum, request acknowledge"], "*", "g_sram[*].u_sram.u_readout.resp_*"),
 
     # SRAM controller to and from the register file and framer
     (["dump_ready with summed and lost counts"], "*", "g_sram[*].u_sram.u_toggle.*"),
@@ -86,9 +86,14 @@ RULES = [
     (["memory error events"], "u_error_log.*", "u_drain_fifo_uncorrectable.*"),
     (["memory error events"], "u_error_log.*", "u_add_mismatch.*"),
     (["memory error events"], "u_error_log.*", "u_add_failed.*"),
+    (["frame reject and drain loss counts"], "u_error_log.*", "g_reject_count[*].*"),
+    (["frame reject and drain loss counts"], "u_error_log.*", "u_loss_count.*"),
+    (["sram_abort"], "u_sram_abort.*", None),
 
     # domain resets
     (["SOFT_RESET requests"], "u_clocks.u_rst_*", None),
+    (["reset of the other side of a FIFO, store or readout crossing"], "*_chain.*", None),
+    (["gearbox reset"], "lane_rx[*]$tr_io$IOL", None),
 ]
 
 # memories written in one domain and read in another
