@@ -87,7 +87,9 @@ module framer
   } field_t;
 
   // In the status body the channel counts the items of the field and the index
-  // the bytes of the item.
+  // the bytes of the item. The flags of the current channel (empty, lost,
+  // partial) follow the channel a cycle later, which cuts the count select out
+  // of the paths into the next state, so requests wait out the start symbol.
   typedef struct packed {
     logic [1:0]  ready_sync0;
     logic [1:0]  ready_sync1;
@@ -105,6 +107,9 @@ module framer
     logic [OUTSTANDING_W-1:0] outstanding;
     logic        poison;
     logic        status_done;
+    logic        empty;
+    logic        lost;
+    logic        partial;
     logic        any_lost;
     logic        any_partial;
     logic        aborting;
@@ -149,7 +154,7 @@ module framer
 
   // a channel that summed nothing, or a readout cut by an SRAM reset, sends zeros
   logic        zero_body;
-  assign zero_body = summed_here == '0 || s.aborting;
+  assign zero_body = s.empty || s.aborting;
 
   // count word of the dump record, flagged parts in the status packet's first
   // field and lost counts otherwise
@@ -163,7 +168,9 @@ module framer
 
   // flags of the current packet
   logic [7:0] packet_flags;
-  logic       channel_partial;
+  logic       channel_empty, channel_lost, channel_partial;
+  assign channel_empty = summed_here == '0;
+  assign channel_lost = lost_here != 16'h0;
   assign channel_partial = 16'(summed_here) != record_length;
 
   always_comb begin
@@ -172,8 +179,8 @@ module framer
       packet_flags[5] = s.any_lost;
       if (s.any_partial) packet_flags[0] = 1'b1;
     end else begin
-      if (channel_partial) packet_flags[0] = 1'b1;
-      if (lost_here != 16'h0) packet_flags[5] = 1'b1;
+      if (s.partial) packet_flags[0] = 1'b1;
+      if (s.lost) packet_flags[5] = 1'b1;
     end
   end
 
@@ -280,6 +287,9 @@ module framer
 
       n.tick = (v[i].tick == 3'd4) ? 3'd0 : v[i].tick + 3'd1;
       n.status_done = 1'b0;
+      n.empty = channel_empty;
+      n.lost = channel_lost;
+      n.partial = channel_partial;
 
       // landed dumps
       n.ready_sync0 = dump_ready_toggle;
@@ -290,7 +300,8 @@ module framer
       n.ready_pending1 = v[i].ready_pending1 + {1'b0, ready_edge[1]};
 
       // read requests run ahead of the bytes
-      issue = v[i].phase != S_IDLE && !v[i].status && !zero_body && v[i].requested != 10'(NUM_PROD)
+      issue = v[i].phase != S_IDLE && v[i].phase != S_SOP && !v[i].status && !v[i].empty && !v[i].aborting
+              && v[i].requested != 10'(NUM_PROD)
               && v[i].outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[v[i].channel[4]];
 
       // an SRAM reset or a stale answer abandons the dump after the packet in progress
@@ -333,8 +344,8 @@ module framer
           end
           S_HEADER:
             if (v[i].index == 13'(HEADER_BYTES - 1)) begin
-              if (!v[i].status && lost_here != 16'h0) n.any_lost = 1'b1;
-              if (!v[i].status && channel_partial) n.any_partial = 1'b1;
+              if (!v[i].status && v[i].lost) n.any_lost = 1'b1;
+              if (!v[i].status && v[i].partial) n.any_partial = 1'b1;
               n.phase = S_BODY;
               n.index = '0;
             end else begin
@@ -404,7 +415,7 @@ module framer
   // requests in product order, for the current channel's SRAM and buffer
   always_comb begin
     logic issue;
-    issue = s.phase != S_IDLE && !s.status && !zero_body && s.requested != 10'(NUM_PROD)
+    issue = s.phase != S_IDLE && s.phase != S_SOP && !s.status && !zero_body && s.requested != 10'(NUM_PROD)
             && s.outstanding < OUTSTANDING_W'(PREFETCH);
     req_valid[0] = issue && !sram;
     req_valid[1] = issue && sram;
