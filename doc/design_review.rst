@@ -197,11 +197,12 @@ yet is marked open.
      - serious
      - An upset in a FIFO pointer misplaced every later word by the pointer
        error, for good, and the words still carried valid check bits.
-     - Gray pointers and their synchronizers are triplicated state. Lane frames
-       start with a tagged header word and the reader realigns on it, and the
+     - Gray pointers and their synchronizers are triplicated state. The lane
+       frame stores that replaced the lane FIFOs keep triplicated commit and
+       read counts and read every frame from its slot's first word, and the
        drain's short integrations start with a header word.
-     - ``async_fifo_pointer_flip``, a directed pointer flip on the FIFO, and
-       ``fault_protected``. Open.
+     - ``async_fifo_pointer_flip``, a directed pointer flip on the FIFO,
+       ``lane_store_upsets`` and ``fault_protected``. Open.
    * - DR-20
      - serious
      - One upset in the dump link after the CRC generator (8b/10b encoder,
@@ -237,3 +238,63 @@ yet is marked open.
        arithmetic. The next round is structural (one 8b/10b decoder, CRC and
        FIFO per group of lanes, narrower triplicated state).
      - ``fit``, the packed design against the device. Failing.
+   * - DR-23
+     - serious
+     - Review of the lane frame stores. Lane 1 lags lane 0 by 300 core cycles
+       and is still writing its frame when an upset in the lane field of the
+       store's write address sends lane 0's payload word 3 into lane 1's open
+       slot. Lane 1 commits a frame with antenna 0's channels 8 to 11, and
+       lane 0's frame keeps word 3 of a frame four spectra older, with valid
+       check bits. Both are accepted, and for channel 8 at a block boundary
+       they spoil two short integrations without a count. The corner turn's
+       write groups had the same fault in the lane tag of each stage.
+     - The lane of every store access (both turn counters, the write
+       address's lane and slot, the lane travelling with a read) is
+       triplicated and voted where it addresses the memory or a word
+       register. The corner turn's lane turn is triplicated and each stage's
+       lane follows from it.
+     - ``lane_store_upsets`` and ``fault_protected``. Open.
+   * - DR-24
+     - minor
+     - A lane-side reset after a frame's header and words 1 to 6 have been
+       taken cleared the store's word registers, so words 7 to 16 never came.
+       The corner turn had already set the slot's valid bit, and channels 24
+       to 63 were read from words two blocks old without a flag. The lane
+       FIFOs had the same fault.
+     - A reset of the lane side alone lets the core side read the rest of a
+       frame it has begun, which is whole in the block RAM.
+     - ``lane_store_resets`` and ``top_reset_lane_left``. Open.
+   * - DR-25
+     - minor
+     - The store's latency was bounded only above (16 core cycles), while a
+       real store takes about 4 to 11. A trial timebase measured at 16 and
+       its own next header at 4 differs by 12 cycles, more than the vote's
+       jitter allowance of 10, and leaves its own group.
+     - The latencies of any two frames differ by at most 8 core cycles.
+     - ``lane_store_traffic`` measures the latency of every frame. Open.
+   * - DR-26
+     - minor
+     - With the read count advancing when word 16 is taken, an upset that
+       cleared the valid bit of a lane's word 16 ended no frame, so the lane
+       delivered nothing until a reset.
+     - The read count advances, and the place returns to 0, when word 16 is
+       read from the memory, taken or not.
+     - ``lane_store_upsets``. Open.
+   * - DR-27
+     - minor
+     - After a core reset the receivers, not reset, went on with the frame in
+       progress and committed it with the words written before the reset
+       lost, from a slot whose older words could be uncorrectable.
+     - After the store leaves reset, a lane's words are ignored until its next
+       payload word 1.
+     - ``lane_store_resets``. Open.
+   * - DR-28
+     - minor
+     - Found while fixing DR-23, in the corner turn's write groups. An upset
+       in a lane's held slot number during a frame sends its later words into
+       the slot of another spectrum of the same antenna, which may hold a
+       frame already accepted. One upset can then spoil two frames of one
+       antenna, in two short integrations.
+     - None yet. Checking the slot against the header's spectrum number with
+       every word, or triplicating the held slot numbers, would close it.
+     - ``fault_datapath`` would show it. Open.
