@@ -100,6 +100,9 @@ module tb_lane_store;
     bit optional;
     bit spoiled;
     bit header_seen;
+    bit timed;
+    bit carried;
+    int write_edge;
   endclass
 
   // scoreboard
@@ -112,7 +115,6 @@ module tb_lane_store;
   int epoch = 0;
   int blind_until = 0;
   int lane_commits [4] = '{default: 0};
-  bit slot_uncertain [4] = '{default: 1'b0};
 
   // counts for the final report
   int serial = 0;
@@ -133,7 +135,10 @@ module tb_lane_store;
   int copy_resets = 0;
   int spoiled_frames = 0;
   int lost_commits = 0;
-  int optional_commits = 0;
+  int lost_started = 0;
+  int carried_frames = 0;
+  int latency_min = NEVER;
+  int latency_max = 0;
 
   // phase switches
   bit [3:0] run = '0;
@@ -175,14 +180,13 @@ module tb_lane_store;
   endfunction
 
   // the word must reach {lane, slot, index} within four lane clocks of its put
-  task automatic write_check(Frame frame, int index, int sample, int slot, bit uncertain);
+  task automatic write_check(Frame frame, int index, int sample);
     fork
       begin
         automatic Frame checked = frame;
         automatic int lane = frame.lane;
         automatic int my_index = index;
-        automatic int my_slot = slot;
-        automatic bit my_uncertain = uncertain;
+        automatic int my_slot = frame.slot;
         automatic int my_epoch = epoch;
         automatic logic [71:0] code = encode(frame.data[index]);
         automatic int found = -1;
@@ -193,21 +197,16 @@ module tb_lane_store;
           end
           if (epoch != my_epoch) break;
           if (u_store.memory[address(lane, my_slot, my_index)] === code) found = my_slot;
-          else if (my_uncertain && u_store.memory[address(lane, my_slot + 1, my_index)] === code) found = my_slot + 1;
         end
         if (epoch == my_epoch) begin
           write_checks++;
           if (found < 0)
             fail($sformatf("lane %0d word %0d of frame %0d not at address %0d within four lane clocks", lane,
                            my_index, checked.serial, address(lane, my_slot, my_index)));
-          else begin
-            if (my_uncertain && slot_uncertain[lane]) begin
-              lane_commits[lane] += found - my_slot;
-              slot_uncertain[lane] = 1'b0;
-            end
-            checked.slot = found;
+          else if (my_index == 0) begin
+            checked.write_edge = core_edges;
             // the header is hit as soon as it lands, before the count can cross
-            if (my_index == 0 && checked.flips[0] != 0) flip_stored(address(lane, found, 0), checked.flips[0]);
+            if (checked.flips[0] != 0) flip_stored(address(lane, found, 0), checked.flips[0]);
           end
         end
       end
@@ -216,6 +215,7 @@ module tb_lane_store;
 
   // the header must be offered within 16 core cycles of its write
   task automatic latency_check(Frame frame);
+    frame.timed = 1'b1;
     fork
       begin
         automatic Frame checked = frame;
@@ -237,24 +237,24 @@ module tb_lane_store;
     return waiting[lane].size() + int'(current[lane] != null);
   endfunction
 
-  // Bookkeeping of one put, at its sampling edge. A frame begun while the store's lane side may still be in
-  // reset is optional: it may be lost, but never delivered in part.
+  // Bookkeeping of one put, at its sampling edge. A frame begun while the store's lane side is in reset, or
+  // still going at a reset, is never committed.
   task automatic record(Frame frame, int index, bit commit, int sample);
     int lane;
     bit blind;
     lane = frame.lane;
     blind = sample < blind_until;
     if (index == 1) begin
-      frame.epoch = epoch;
-      frame.optional = blind;
+      frame.epoch = blind ? -1 : epoch;
       frame.slot = lane_commits[lane];
       frames_started++;
     end
     if (frame.epoch != epoch || blind) begin
-      lost_commits += int'(commit);
+      lost_commits += int'(commit && frame.epoch >= 0);
+      lost_started += int'(commit && frame.epoch < 0);
       return;
     end
-    if (!frame.optional) begin
+    begin
       if (commit) begin
         // flips in the payload now, in the header when it lands
         if (memory_errors && $urandom_range(99) < 60) begin
@@ -271,18 +271,16 @@ module tb_lane_store;
           end
         end
       end
-      write_check(frame, index, sample, frame.slot, slot_uncertain[lane]);
+      write_check(frame, index, sample);
     end
     if (!commit) return;
 
     frames_committed++;
     if (!overrun_allowed && in_hand(lane) >= 3)
       fail($sformatf("lane %0d: testbench let %0d frames wait", lane, in_hand(lane) + 1));
-    if (in_hand(lane) == 0 && !frame.optional) latency_check(frame);
+    if (in_hand(lane) == 0) latency_check(frame);
     waiting[lane].push_back(frame);
-    optional_commits += int'(frame.optional);
-    if (frame.optional) slot_uncertain[lane] = 1'b1;
-    else lane_commits[lane]++;
+    lane_commits[lane]++;
     if (quota[lane] > 0) quota[lane]--;
   endtask
 
@@ -357,7 +355,8 @@ module tb_lane_store;
   int skip_percent = 0;
   int ready_all_until = 0;
   int core_blind_until = 0;
-  bit full_reset_active = 1'b0;
+  bit core_reset_active = 1'b0;
+  bit reset_active = 1'b0;
   bit reset_hit = 1'b0;
   realtime reset_time = -1;
   bit watch_changes = 1'b0;
@@ -435,6 +434,7 @@ module tb_lane_store;
     place[lane]++;
     if (place[lane] == FRAME_WORDS) begin
       if (!unknown_frame[lane]) frames_delivered[lane]++;
+      if (!unknown_frame[lane] && frame.carried) carried_frames++;
       place[lane] = 0;
       current[lane] = null;
       unknown_frame[lane] = 1'b0;
@@ -473,20 +473,31 @@ module tb_lane_store;
           (word_valid[p] !== 1'b1 || word[p] !== cycle_word[p] || word_first[p] !== cycle_first[p]))
         fail($sformatf("lane %0d: word %016h moved or withdrew while it waited", p, cycle_word[p]));
 
-      if ((full_reset_active || core_edges < core_blind_until) && word_valid[p] !== 1'b0)
+      if ((core_reset_active || core_edges < core_blind_until) && word_valid[p] !== 1'b0)
         fail($sformatf("lane %0d: word_valid high while the core side is in reset", p));
 
       if (word_valid[p] === 1'b1 && word_first[p] === 1'b1)
         foreach (waiting[p][i])
-          if (waiting[p][i].data[0] == word[p] || (i == 0 && waiting[p][0].flips[0] == 2))
+          if (!waiting[p][i].header_seen &&
+              (waiting[p][i].data[0] == word[p] || (i == 0 && waiting[p][0].flips[0] == 2))) begin
             waiting[p][i].header_seen = 1'b1;
+            if (waiting[p][i].timed) begin
+              int latency;
+              latency = core_edges - waiting[p][i].write_edge;
+              if (latency < latency_min) latency_min = latency;
+              if (latency > latency_max) latency_max = latency;
+              if (latency_max - latency_min > 8)
+                fail($sformatf("lane %0d header of frame %0d offered %0d core cycles after its write, %s %0d to %0d",
+                               p, waiting[p][i].serial, latency, "others took", latency_min, latency_max));
+            end
+          end
     end
 
     // ready for the coming cycle
     take_phase++;
     for (int p = 0; p < 4; p++) begin
       bit ready;
-      ready = full_reset_active || core_edges < ready_all_until ||
+      ready = reset_active || core_edges < ready_all_until ||
               (consumer_on[p] && take_phase == 2'(p) && take_limit[p] != 0 && $urandom_range(99) >= skip_percent);
       if (ready && take_limit[p] > 0 && word_valid[p] === 1'b1) take_limit[p]--;
       word_ready[p] = ready;
@@ -519,31 +530,45 @@ module tb_lane_store;
     end
   endtask
 
-  // reset of one domain, all copies
+  // Reset of one domain, all copies. Both reset the lane side, and a core reset empties the core side. The
+  // core side reads on through a lane reset, but only the frame it has begun, which may be the first waiting.
   task automatic full_reset(bit core_side, int cycles);
+    bit [3:0] in_use;
     quiet_point();
     epoch++;
     full_resets++;
-    reset_time = $realtime;
-    reset_hit = 1'b1;
-    full_reset_active = 1'b1;
+    reset_active = 1'b1;
     blind_until = NEVER;
     for (int p = 0; p < 4; p++) begin
-      waiting[p].delete();
-      current[p] = null;
-      place[p] = 0;
-      unknown_frame[p] = 1'b0;
       lane_commits[p] = 0;
-      slot_uncertain[p] = 1'b0;
+      in_use[p] = in_hand(p) != 0;
+      if (core_side) begin
+        waiting[p].delete();
+        current[p] = null;
+        place[p] = 0;
+        unknown_frame[p] = 1'b0;
+      end else if (current[p] != null) current[p].carried = 1'b1;
+      if (!core_side && waiting[p].size() != 0) begin
+        Frame first;
+        first = waiting[p][0];
+        first.optional = !(current[p] == null && word_valid[p] === 1'b1);
+        first.carried = 1'b1;
+        waiting[p].delete();
+        waiting[p].push_back(first);
+      end
     end
-    if (core_side) rst_core_n = '0;
-    else begin
+    if (core_side) begin
+      reset_time = $realtime;
+      reset_hit = 1'b1;
+      core_reset_active = 1'b1;
+      rst_core_n = '0;
+    end else begin
       rst_lane_n = '0;
       lane_hold = 1'b1;
     end
     $display("%0t ps: %s reset for %0d cycles", $time, core_side ? "core" : "lane", cycles);
     #1;
-    if (word_valid !== '0) fail($sformatf("word_valid %b in reset", word_valid));
+    if (core_side && word_valid !== '0) fail($sformatf("word_valid %b in reset", word_valid));
 
     if (core_side) repeat (cycles) @(posedge clk_core);
     else repeat (cycles) @(posedge clk_lane);
@@ -553,11 +578,16 @@ module tb_lane_store;
     // accesses from the first cycle on
     if (core_side) rst_core_n = '1;
     else rst_lane_n = '1;
-    full_reset_active = 1'b0;
+    reset_active = 1'b0;
+    core_reset_active = 1'b0;
     blind_until = lane_edges + 3;
-    core_blind_until = core_edges + 2;
+    if (core_side) core_blind_until = core_edges + 2;
     ready_all_until = core_edges + 4;
-    for (int p = 0; p < 4; p++) start_at[p] = $urandom_range(1) == 0 ? 0 : lane_edges + $urandom_range(5, 2);
+
+    // A lane whose old frame is still read starts with a frame in the first cycle, which is ignored, so that
+    // its first accepted frame cannot overwrite slot 0 under the reader.
+    for (int p = 0; p < 4; p++)
+      start_at[p] = $urandom_range(1) == 0 || (!core_side && in_use[p]) ? 0 : lane_edges + $urandom_range(5, 2);
     if (core_side) kick = 4'(1) << $urandom_range(3);
     lane_hold = 1'b0;
   endtask
@@ -582,7 +612,8 @@ module tb_lane_store;
   `define CELL(path, i) \
     begin \
       value = 8'(u_store.g_lane[p].path.g_copy[i].u_cell.q); \
-      if (write) u_store.g_lane[p].path.g_copy[i].u_cell.q[flip_bit] = !u_store.g_lane[p].path.g_copy[i].u_cell.q[flip_bit]; \
+      if (write) \
+        u_store.g_lane[p].path.g_copy[i].u_cell.q[flip_bit] = !u_store.g_lane[p].path.g_copy[i].u_cell.q[flip_bit]; \
     end
   `define COPIES(path) \
     case (copy) \
@@ -717,7 +748,7 @@ module tb_lane_store;
   endtask
 
   task automatic phase_resets(int rounds);
-    set_traffic(20, 7, 100, 300, 1'b0);
+    set_traffic(20, 7, 150, 300, 1'b0);
     run = '1;
     wait_frames(4);
     for (int round = 0; round < rounds; round++) begin
@@ -760,7 +791,7 @@ module tb_lane_store;
     set_traffic(10, 3, 30, 60, 1'b0);
     if (mid_frame) begin
       for (int p = 0; p < 4; p++) begin
-        take_limit[p] = $urandom_range(16, 1);
+        take_limit[p] = $urandom_range(8, 1);
         quota[p] = 1;
       end
       run = '1;
@@ -854,9 +885,11 @@ module tb_lane_store;
                              uncorrectable_pulses != planted_double))
       fail($sformatf("%0d single and %0d double errors planted, %0d corrected and %0d uncorrectable pulses",
                      planted_single, planted_double, corrected_pulses, uncorrectable_pulses));
-    if (test == "resets" && (full_resets < 12 || copy_resets < 12 || lost_commits < 3))
-      fail($sformatf("%0d full and %0d one-copy resets, %0d commits lost to them", full_resets, copy_resets,
-                     lost_commits));
+    if (test == "resets" && (full_resets < 12 || copy_resets < 12 || lost_commits < 3 || lost_started < 3 ||
+                             carried_frames < 3))
+      fail($sformatf("%0d full and %0d one-copy resets, %0d frames in progress and %0d begun in reset %s, %0d %s",
+                     full_resets, copy_resets, lost_commits, lost_started, "committed", carried_frames,
+                     "read on through a lane reset"));
     if (test == "upsets" && flips < 300) fail($sformatf("only %0d upsets", flips));
     if (test == "overrun" && spoiled_frames < 16) fail($sformatf("only %0d overruns", spoiled_frames));
 
@@ -866,8 +899,10 @@ module tb_lane_store;
              frames_committed, frames_aborted, optional_skipped, words_taken);
     $display("  %0d write and %0d latency checks, %0d and %0d errors planted, %0d corrected and %0d uncorrectable,",
              write_checks, latency_checks, planted_single, planted_double, corrected_pulses, uncorrectable_pulses);
-    $display("  %0d full and %0d one-copy resets, %0d commits lost to a reset, %0d optional commits, %0d upsets,",
-             full_resets, copy_resets, lost_commits, optional_commits, flips);
+    $display("  header latency %0d to %0d core cycles, %0d full and %0d one-copy resets, %0d frames in progress and",
+             latency_min, latency_max, full_resets, copy_resets, lost_commits);
+    $display("  %0d begun in reset committed and dropped, %0d read on through a lane reset, %0d upsets,", lost_started,
+             carried_frames, flips);
     $display("  %0d overruns, core clock phase %0d ps", spoiled_frames, core_phase);
     $finish;
   end
