@@ -1,10 +1,10 @@
 // Dump framer. Once both SRAM controllers report a dump landed, it reads the
 // dump's 64 channels back and sends each pass as 64 channel packets and a status
-// packet, one byte every five control cycles. Header, status and trailer bytes
-// are selected once from the voted position, while the sums pass through two
-// kept copies of the byte path, the second feeding the CRC. A mismatch between
-// the copies complements the packet's CRC so that the receiver discards it and
-// keeps the copy of the other pass.
+// packet, one byte every five control cycles. Header and status bytes are
+// selected once from the voted position, while the sums and the trailer counts
+// pass through two kept copies of the byte path, the second feeding the CRC. A
+// mismatch between the copies complements the packet's CRC so that the
+// receiver discards it and keeps the copy of the other pass.
 module framer
   import xcorr_pkg::*;
 #(
