@@ -14,8 +14,13 @@ set primitives [exec yosys-config --datdir]/ecp5/cells_bb.v
 yosys read_slang --keep-hierarchy $primitives {*}$sources --top $top {*}$params
 yosys tee -q -o $out/tmr_elab.txt ls
 
-# mapping
-yosys synth_ecp5 -nowidelut -top $top
+# Mapping. Every carry chain costs nextpnr about four logic cells beyond its
+# CCU2C pairs, so adders and comparisons of up to 8 bits are left to the LUT
+# mapper instead (1,200 cells fewer over seven units synthesized alone), and so
+# are comparisons with constants.
+yosys synth_ecp5 -nowidelut -cmp2softlogic -top $top -run begin:map_gates
+yosys techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=8 %i
+yosys synth_ecp5 -nowidelut -cmp2softlogic -top $top -run map_gates:
 yosys check -assert
 
 # results
