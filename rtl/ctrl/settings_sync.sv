@@ -1,6 +1,6 @@
-// Register settings into another domain, triplicated. Each copy samples the
-// voted source through two flops and takes a value only when two successive
-// samples agree, so a value torn by the crossing is never used. The source
+// Register settings into another domain. Two flops sample the voted source,
+// and each copy of the triplicated held value takes a new value only when the
+// two samples agree, so a value torn by the crossing is never used. The source
 // must hold a new value for at least three destination cycles.
 module settings_sync #(
   parameter int W = 1,
@@ -12,28 +12,34 @@ module settings_sync #(
   output logic [W-1:0] value
 );
 
-  typedef struct packed {
-    logic [W-1:0] meta;
-    logic [W-1:0] sample;
-    logic [W-1:0] held;
-  } state_t;
+  // The samples are not triplicated: one upset makes them disagree for two
+  // cycles, during which the held value stays, so only two upsets could ever
+  // agree on a wrong value.
+  (* keep *) logic [W-1:0] meta;
+  (* keep *) logic [W-1:0] sample;
+  logic agree;
 
-  localparam state_t STATE_INIT = '{meta: INIT, sample: INIT, held: INIT};
-
-  state_t d [3], v [3];
-
-  tmr_reg #(.W($bits(state_t)), .INIT(STATE_INIT)) u_state (
-    .clk, .rst_n, .d, .v
-  );
-
-  for (genvar i = 0; i < 3; i++) begin : g_copy
-    always_comb begin
-      d[i].meta = source;
-      d[i].sample = v[i].meta;
-      d[i].held = (v[i].meta == v[i].sample) ? v[i].sample : v[i].held;
-    end
+  // configuration values
+  initial begin
+    meta = INIT;
+    sample = INIT;
   end
 
-  tmr_vote #(.W(W)) u_vote (.a(v[0].held), .b(v[1].held), .c(v[2].held), .y(value));
+  always_ff @(posedge clk) begin
+    meta <= source;
+    sample <= meta;
+  end
+
+  assign agree = meta == sample;
+
+  logic [W-1:0] d [3], v [3];
+
+  tmr_reg #(.W(W), .INIT(INIT)) u_held (.clk, .rst_n, .d, .v);
+
+  for (genvar i = 0; i < 3; i++) begin : g_copy
+    assign d[i] = agree ? sample : v[i];
+  end
+
+  tmr_vote #(.W(W)) u_vote (.a(v[0]), .b(v[1]), .c(v[2]), .y(value));
 
 endmodule
