@@ -1,4 +1,7 @@
-// Event counter in its source domain, read in Gray code by another domain
+// Event counter in its source domain, read in Gray code by another domain.
+// The count steps by at most one a cycle, so its Gray copy changes one bit at
+// a time. Events of several inputs in one cycle wait in a small backlog, which
+// saturates, so a burst beyond it is undercounted.
 module event_counter #(
   parameter int W = 17,
   parameter int N = 1
@@ -10,13 +13,30 @@ module event_counter #(
 );
 
   logic [W-1:0] count;
+  logic         step;
+
+  if (N == 1) begin : g_single
+    assign step = events[0];
+  end else begin : g_backlog
+    localparam int BW = 8;
+
+    logic [BW-1:0] backlog;
+    logic [BW:0]   waiting;
+
+    assign step = backlog != '0 || events != '0;
+    assign waiting = {1'b0, backlog} + (BW + 1)'($countones(events)) - (BW + 1)'(step);
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) backlog <= '0;
+      else backlog <= waiting[BW] ? '1 : waiting[BW-1:0];
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       count <= '0;
       count_gray <= '0;
     end else begin
-      count <= count + W'($countones(events));
+      count <= count + W'(step);
       count_gray <= (count >> 1) ^ count;
     end
 
