@@ -32,10 +32,13 @@ module lane_store (
     return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
   endfunction
 
-  // side resets, each held by the other side too
+  // Resets. The commit counts and their synchronizers leave reset after both
+  // domains, the read side after the core domain only.
   logic [2:0] lane_side_n;
+  logic [2:0] sync_side_n;
   logic [2:0] core_side_n;
   logic       lane_run;
+  logic       sync_run;
   logic       core_run;
 
   for (genvar i = 0; i < 3; i++) begin : g_reset
@@ -44,14 +47,20 @@ module lane_store (
       .arst_n(rst_lane_n[i] & rst_core_n[i]),
       .rst_n(lane_side_n[i])
     );
-    reset_sync_chain u_core_chain (
+    reset_sync_chain u_sync_chain (
       .clk(clk_core),
       .arst_n(rst_core_n[i] & rst_lane_n[i]),
+      .rst_n(sync_side_n[i])
+    );
+    reset_sync_chain u_core_chain (
+      .clk(clk_core),
+      .arst_n(rst_core_n[i]),
       .rst_n(core_side_n[i])
     );
   end
 
   tmr_vote #(.W(1)) u_lane_run (.a(lane_side_n[0]), .b(lane_side_n[1]), .c(lane_side_n[2]), .y(lane_run));
+  tmr_vote #(.W(1)) u_sync_run (.a(sync_side_n[0]), .b(sync_side_n[1]), .c(sync_side_n[2]), .y(sync_run));
   tmr_vote #(.W(1)) u_core_run (.a(core_side_n[0]), .b(core_side_n[1]), .c(core_side_n[2]), .y(core_run));
 
   // address {lane, slot, word}
@@ -59,64 +68,88 @@ module lane_store (
 
   // Lane side. In its turn a lane's word is taken into the write stage and
   // written on the next lane clock, so a word is in the memory at most four
-  // lane clocks after the edge that sees its put_valid.
+  // lane clocks after the edge that sees its put_valid. The turn and the
+  // stage's lane and slot are triplicated, so one upset cannot move a word
+  // into another lane's slots.
+  logic [1:0]  put_turn_d [3];
+  logic [1:0]  put_turn_v [3];
   logic [1:0]  put_turn;
-  logic [3:0]  taking;
-  logic [3:0]  closing;
-  logic [1:0]  write_slot [4];
+  logic [1:0]  put_select;
+  logic [3:0]  field_d [3];
+  logic [3:0]  field_v [3];
+  logic [3:0]  field;
+  logic [3:0]  wanting;
+  logic [3:0]  sealing;
   logic        staged;
   logic        staged_commit;
-  logic [1:0]  staged_lane;
-  logic [8:0]  staged_address;
+  logic [4:0]  staged_index;
   logic [63:0] staged_data;
   logic [71:0] staged_code;
 
+  tmr_reg #(.W(2)) u_put_turn (.clk(clk_lane), .rst_n(lane_side_n), .d(put_turn_d), .v(put_turn_v));
+  tmr_reg #(.W(4)) u_write_field (.clk(clk_lane), .rst_n(lane_side_n), .d(field_d), .v(field_v));
+
+  tmr_vote #(.W(2)) u_put_turn_vote (.a(put_turn_v[0]), .b(put_turn_v[1]), .c(put_turn_v[2]), .y(put_turn));
+  tmr_vote #(.W(2)) u_put_select_vote (.a(put_turn_v[0]), .b(put_turn_v[1]), .c(put_turn_v[2]), .y(put_select));
+  tmr_vote #(.W(4)) u_write_field_vote (.a(field_v[0]), .b(field_v[1]), .c(field_v[2]), .y(field));
+
+  // each copy picks the slot from its own view of the turn and the counts
+  logic [1:0] slot_seen [3][4];
+
+  for (genvar i = 0; i < 3; i++) begin : g_put_copy
+    assign put_turn_d[i] = put_turn_v[i] + 2'd1;
+    assign field_d[i] = {put_turn_v[i], slot_seen[i][put_turn_v[i]]};
+  end
+
   always_ff @(posedge clk_lane or negedge lane_run)
     if (!lane_run) begin
-      put_turn <= 2'd0;
       staged <= 1'b0;
       staged_commit <= 1'b0;
     end else begin
-      put_turn <= put_turn + 2'd1;
-      staged <= |taking;
-      staged_commit <= |closing;
+      staged <= wanting[put_turn];
+      staged_commit <= wanting[put_turn] && sealing[put_turn];
     end
 
   always_ff @(posedge clk_lane) begin
-    staged_lane <= put_turn;
-    staged_address <= {put_turn, write_slot[put_turn], put_index[put_turn]};
-    staged_data <= put_data[put_turn];
+    staged_index <= put_index[put_select];
+    staged_data <= put_data[put_select];
   end
 
   secded72_enc u_encode (.data(staged_data), .code(staged_code));
 
   always_ff @(posedge clk_lane)
-    if (staged) memory[staged_address] <= staged_code;
+    if (staged) memory[{field, staged_index}] <= staged_code;
 
   // Core side, a lane a core cycle: the read, the fetch register, the decoder
-  // and its register, then the lane's word register. A word that finds the
-  // word register still full is read again in the lane's next turn, which
-  // comes just after the place of the word is updated.
+  // and its register, then the lane's word register. A lane is read in its
+  // turn only when its word register is free or being taken, so every word
+  // read reaches the register, and the place and the read count move with
+  // the read. The lane of each read travels triplicated.
+  logic [1:0]  read_turn_d [3];
+  logic [1:0]  read_turn_v [3];
   logic [1:0]  read_turn;
+  logic [1:0]  read_select;
+  logic [1:0]  issued_lane_v [3];
+  logic [1:0]  fetched_lane_v [3];
+  logic [1:0]  decoded_lane_v [3];
+  logic [1:0]  decoded_lane;
   logic [3:0]  present;
   logic [3:0]  behind;
+  logic [3:0]  rewinding;
   logic [1:0]  read_slot [4];
   logic [4:0]  place [4];
   logic [4:0]  read_place;
+  logic [4:0]  next_place;
   logic        starting;
+  logic        last;
+  logic        free;
   logic        issue;
   logic [71:0] stored;
   logic        issued;
-  logic [1:0]  issued_lane;
   logic        issued_first;
-  logic        issued_last;
-  logic [4:0]  issued_next;
   logic [71:0] fetched;
   logic        fetched_valid;
-  logic [1:0]  fetched_lane;
   logic        fetched_first;
-  logic        fetched_last;
-  logic [4:0]  fetched_next;
   logic [63:0] decoder_data;
   logic        decoder_corrected;
   logic        decoder_uncorrectable;
@@ -124,24 +157,55 @@ module lane_store (
   logic        decoded_corrected;
   logic        decoded_uncorrectable;
   logic        decoded_valid;
-  logic [1:0]  decoded_lane;
   logic        decoded_first;
-  logic        decoded_last;
-  logic [4:0]  decoded_next;
+
+  tmr_reg #(.W(2)) u_read_turn (.clk(clk_core), .rst_n(core_side_n), .d(read_turn_d), .v(read_turn_v));
+  tmr_reg #(.W(2)) u_issued_lane (.clk(clk_core), .rst_n(core_side_n), .d(read_turn_v), .v(issued_lane_v));
+  tmr_reg #(.W(2)) u_fetched_lane (.clk(clk_core), .rst_n(core_side_n), .d(issued_lane_v), .v(fetched_lane_v));
+  tmr_reg #(.W(2)) u_decoded_lane (.clk(clk_core), .rst_n(core_side_n), .d(fetched_lane_v), .v(decoded_lane_v));
+
+  tmr_vote #(.W(2)) u_read_turn_vote (.a(read_turn_v[0]), .b(read_turn_v[1]), .c(read_turn_v[2]), .y(read_turn));
+  tmr_vote #(.W(2)) u_read_select_vote (.a(read_turn_v[0]), .b(read_turn_v[1]), .c(read_turn_v[2]), .y(read_select));
+  tmr_vote #(.W(2)) u_decoded_lane_vote (
+    .a(decoded_lane_v[0]),
+    .b(decoded_lane_v[1]),
+    .c(decoded_lane_v[2]),
+    .y(decoded_lane)
+  );
+
+  for (genvar i = 0; i < 3; i++) begin : g_read_turn_copy
+    assign read_turn_d[i] = read_turn_v[i] + 2'd1;
+  end
+
+  // A frame once begun is read to its end, even through a lane reset or when
+  // eight commits behind it bring the counts level again. A new frame waits
+  // while the lane's read count is being moved. The counts are compared a
+  // cycle ahead of the lane's turn, to keep them off the read's timing.
+  logic [1:0] next_turn;
+  logic       prepared;
+  logic       skip_prepared;
+
+  assign next_turn = read_turn + 2'd1;
 
   always_ff @(posedge clk_core or negedge core_run)
-    if (!core_run) read_turn <= 2'd0;
-    else read_turn <= read_turn + 2'd1;
+    if (!core_run) begin
+      prepared <= 1'b0;
+      skip_prepared <= 1'b0;
+    end else begin
+      prepared <= place[next_turn] != 5'd0
+               || (present[next_turn] && !behind[next_turn] && !rewinding[next_turn]);
+      skip_prepared <= place[next_turn] == 5'd0 && behind[next_turn] && !rewinding[next_turn];
+    end
 
-  // A frame once begun is read to its end, even when eight commits behind it
-  // bring the counts level again. A lane too far behind reads nothing in the
-  // turn that moves its read count.
-  assign read_place = place[read_turn];
+  assign read_place = place[read_select];
   assign starting = read_place == 5'd0;
-  assign issue = core_run && (present[read_turn] || !starting) && !(starting && behind[read_turn]);
+  assign last = read_place >= 5'(LAST_WORD);
+  assign next_place = last ? 5'd0 : read_place + 5'd1;
+  assign free = !word_valid[read_turn] || word_ready[read_turn];
+  assign issue = core_run && free && prepared && (!starting || sync_run);
 
-  always_ff @(posedge clk_core)
-    if (issue) stored <= memory[{read_turn, read_slot[read_turn], read_place}];
+  // The memory is read every cycle, so the issue decision stays off its enable.
+  always_ff @(posedge clk_core) stored <= memory[{read_select, read_slot[read_select], read_place}];
 
   secded72_dec u_decode (
     .code(fetched),
@@ -161,111 +225,113 @@ module lane_store (
       decoded_valid <= fetched_valid;
     end
 
-  // the place after the word travels with it
   always_ff @(posedge clk_core) begin
-    issued_lane <= read_turn;
     issued_first <= starting;
-    issued_last <= read_place >= 5'(LAST_WORD);
-    issued_next <= read_place >= 5'(LAST_WORD) ? 5'd0 : read_place + 5'd1;
-
     fetched <= stored;
-    fetched_lane <= issued_lane;
     fetched_first <= issued_first;
-    fetched_last <= issued_last;
-    fetched_next <= issued_next;
-
     decoded_data <= decoder_data;
     decoded_corrected <= decoder_corrected;
     decoded_uncorrectable <= decoder_uncorrectable;
-    decoded_lane <= fetched_lane;
     decoded_first <= fetched_first;
-    decoded_last <= fetched_last;
-    decoded_next <= fetched_next;
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_lane
 
-    // puts
+    // Puts. After a reset the lane's puts count only from its next payload
+    // word 1, so a frame cut by the reset is never committed.
     logic arriving;
-    logic commit_now;
     logic pending;
     logic pending_commit;
     logic whole;
 
-    assign arriving = put_valid[p];
-    assign commit_now = put_commit[p] && put_index[p] == 5'd0 && whole;
-    assign taking[p] = put_turn == 2'(p) && (arriving || pending);
-    assign closing[p] = taking[p] && (arriving ? commit_now : pending_commit);
+    assign arriving = put_valid[p] && (whole || put_index[p] == 5'd1);
+    assign wanting[p] = arriving || pending;
+    assign sealing[p] = arriving ? put_commit[p] : pending_commit;
 
-    // A commit counts only for a frame whose payload word 1 came after the
-    // reset, so a frame cut by a reset of either side is never shown.
     always_ff @(posedge clk_lane or negedge lane_run)
       if (!lane_run) begin
         pending <= 1'b0;
         pending_commit <= 1'b0;
         whole <= 1'b0;
       end else begin
-        pending <= (arriving || pending) && !taking[p];
-        if (arriving) pending_commit <= commit_now;
-        if (arriving && put_index[p] == 5'd1) whole <= 1'b1;
+        pending <= wanting[p] && put_turn != 2'(p);
+        pending_commit <= sealing[p];
+        if (arriving) whole <= 1'b1;
       end
 
     // commit count, advanced by the edge that writes the header
     logic       committing;
     logic [2:0] commit_d [3];
     logic [2:0] commit_v [3];
-    logic [2:0] commit_voted;
 
-    assign committing = staged_commit && staged_lane == 2'(p);
+    assign committing = staged_commit && field[3:2] == 2'(p);
 
     tmr_reg #(.W(3)) u_commit (.clk(clk_lane), .rst_n(lane_side_n), .d(commit_d), .v(commit_v));
 
     for (genvar i = 0; i < 3; i++) begin : g_commit_copy
       assign commit_d[i] = committing ? to_gray(from_gray(commit_v[i]) + 3'd1) : commit_v[i];
+      assign slot_seen[i][p] = 2'(from_gray(commit_v[i]));
     end
-
-    tmr_vote #(.W(3)) u_commit_vote (.a(commit_v[0]), .b(commit_v[1]), .c(commit_v[2]), .y(commit_voted));
-
-    assign write_slot[p] = 2'(from_gray(commit_voted));
 
     // commit count seen by the core, and read count
     logic [2:0] seen_v [3];
     logic [2:0] read_d [3];
     logic [2:0] read_v [3];
+    logic       rewind_d [3];
+    logic       rewind_v [3];
     logic [2:0] seen_voted;
     logic [2:0] seen_count;
     logic [2:0] read_count;
+    logic       rewind_voted;
+    logic       turn;
+    logic       skipping;
     logic       ending;
+    logic       idle;
 
-    sync_bits_tmr #(.W(3)) u_commit_sync (.clk(clk_core), .rst_n(core_side_n), .d(commit_v), .v(seen_v));
+    sync_bits_tmr #(.W(3)) u_commit_sync (.clk(clk_core), .rst_n(sync_side_n), .d(commit_v), .v(seen_v));
 
     tmr_reg #(.W(3)) u_read (.clk(clk_core), .rst_n(core_side_n), .d(read_d), .v(read_v));
+    tmr_reg #(.W(1)) u_rewind (.clk(clk_core), .rst_n(core_side_n), .d(rewind_d), .v(rewind_v));
 
     tmr_vote #(.W(3)) u_seen_vote (.a(seen_v[0]), .b(seen_v[1]), .c(seen_v[2]), .y(seen_voted));
     tmr_vote #(.W(3)) u_read_vote (.a(read_v[0]), .b(read_v[1]), .c(read_v[2]), .y(read_count));
+    tmr_vote #(.W(1)) u_rewind_vote (.a(rewind_v[0]), .b(rewind_v[1]), .c(rewind_v[2]), .y(rewind_voted));
 
     // With four or more frames waiting at the start of a frame, the oldest
     // slots may already hold newer words, so the read count moves to the
-    // newest frame in the lane's turn.
-    logic skipping;
-
+    // newest frame in the lane's turn. A lane reset returns the read count to
+    // 0 with the commit count, once no frame of the lane is being read.
     assign seen_count = from_gray(seen_voted);
     assign present[p] = seen_count != read_count;
     assign behind[p] = seen_count - read_count >= 3'd4;
-    assign skipping = core_run && read_turn == 2'(p) && starting && behind[p];
+    assign rewinding[p] = rewind_voted || !sync_run;
     assign read_slot[p] = read_count[1:0];
 
+    assign turn = read_turn == 2'(p);
+    assign idle = place[p] == 5'd0;
+    assign skipping = core_run && turn && skip_prepared && sync_run;
+    assign ending = core_run && turn && place[p] >= 5'(LAST_WORD) && (!word_valid[p] || word_ready[p]);
+
     for (genvar i = 0; i < 3; i++) begin : g_read_copy
-      assign read_d[i] = skipping ? seen_count - 3'd1 : ending ? read_v[i] + 3'd1 : read_v[i];
+      logic rewind_now;
+
+      assign rewind_now = (rewind_v[i] || !sync_side_n[i]) && idle;
+      assign rewind_d[i] = (rewind_v[i] || !sync_side_n[i]) && !idle;
+      assign read_d[i] = rewind_now ? 3'd0
+                       : skipping ? seen_count - 3'd1
+                       : ending ? read_v[i] + 3'd1 : read_v[i];
     end
+
+    always_ff @(posedge clk_core or negedge core_run)
+      if (!core_run) place[p] <= 5'd0;
+      else if (issue && turn) place[p] <= next_place;
 
     // word register
     logic load;
     logic held_corrected;
     logic held_uncorrectable;
 
-    assign load = decoded_valid && decoded_lane == 2'(p) && (!word_valid[p] || word_ready[p]);
-    assign ending = load && decoded_last;
+    assign load = decoded_valid && decoded_lane == 2'(p);
 
     always_ff @(posedge clk_core)
       if (load) begin
@@ -280,15 +346,11 @@ module lane_store (
         word_first[p] <= 1'b0;
         word_corrected[p] <= 1'b0;
         word_uncorrectable[p] <= 1'b0;
-        place[p] <= 5'd0;
       end else begin
         if (load) word_valid[p] <= 1'b1;
         else if (word_ready[p]) word_valid[p] <= 1'b0;
 
-        if (load) begin
-          word_first[p] <= decoded_first;
-          place[p] <= decoded_next;
-        end
+        if (load) word_first[p] <= decoded_first;
 
         word_corrected[p] <= word_valid[p] && word_ready[p] && held_corrected;
         word_uncorrectable[p] <= word_valid[p] && word_ready[p] && held_uncorrectable;
