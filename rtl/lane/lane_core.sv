@@ -1,8 +1,6 @@
 // Lane receiver behind its I/O primitives: sample selection, early-late phase
-// tracking, the bit window and comma search, the triplicated lane control, the
-// frame path and the FIFO to the core. Without DECODE the FIFO hands over its
-// codewords as stored, for a decoder shared with other lanes, and the frame
-// position is left to that decoder too.
+// tracking, the bit window and comma search, the triplicated lane control and
+// the frame path, which puts the words of its frames into the group's store.
 //
 // Each lane clock brings four samples, Q0 the oldest, alternating data and
 // edge; the parity says which of them are data. An edge sample that equals the
@@ -10,8 +8,7 @@
 // up; one that equals the bit before it means they arrive late. The votes are
 // summed and a step is asked for once the sum reaches eight either way.
 module lane_core #(
-  parameter int LANE = 0,
-  parameter bit DECODE = 1'b1
+  parameter int LANE = 0
 ) (
   input  logic        clk_lane,
   input  logic [2:0]  rst_lane_n,
@@ -25,18 +22,11 @@ module lane_core #(
   output logic [7:0]  number_gray,
   output logic [7:0]  relock_gray,
 
-  input  logic        clk_core,
-  input  logic [2:0]  rst_core_n,
-  output logic [63:0] word,
-  output logic [7:0]  word_check,
-  output logic        word_first,
-  output logic        word_valid,
-  input  logic        word_ready,
-  output logic        word_corrected,
-  output logic        word_uncorrectable
+  output logic        put_valid,
+  output logic [63:0] put_data,
+  output logic [4:0]  put_index,
+  output logic        put_commit
 );
-
-  import xcorr_pkg::HEADER_TAG;
 
   localparam int CENTRE = 64;
 
@@ -237,14 +227,8 @@ module lane_core #(
   assign code = symbol_end_q[0] ? bits_q[10:1] : bits_q[9:0];
 
   // frames
-  logic        fifo_valid;
-  logic        fifo_ready;
-  logic [63:0] fifo_data;
-  logic        fifo_first;
-  logic        fifo_commit;
-  logic        fifo_abort;
-  logic        crc_reject;
-  logic        number_reject;
+  logic crc_reject;
+  logic number_reject;
 
   lane_frame #(.LANE(LANE)) u_frame (
     .clk(clk_lane),
@@ -259,12 +243,10 @@ module lane_core #(
     .symbol_comma,
     .in_frame,
     .gap_open,
-    .fifo_valid,
-    .fifo_ready,
-    .fifo_data,
-    .fifo_first,
-    .fifo_commit,
-    .fifo_abort,
+    .put_valid,
+    .put_data,
+    .put_index,
+    .put_commit,
     .crc_reject,
     .number_reject
   );
@@ -290,52 +272,5 @@ module lane_core #(
       number_gray <= number_count ^ (number_count >> 1);
       relock_gray <= relock_count ^ (relock_count >> 1);
     end
-
-  // FIFO to the core, holding a frame until it is committed
-  logic [63:0] read_data;
-  logic        read_valid;
-
-  async_fifo #(.DEPTH(32), .FRAMED(1'b1), .DECODE(DECODE)) u_fifo (
-    .wr_clk(clk_lane),
-    .wr_rst_n(rst_lane_n),
-    .wr_valid(fifo_valid),
-    .wr_ready(fifo_ready),
-    .wr_data(fifo_data),
-    .wr_first(fifo_first),
-    .wr_commit(fifo_commit),
-    .wr_abort(fifo_abort),
-    .rd_clk(clk_core),
-    .rd_rst_n(rst_core_n),
-    .rd_valid(read_valid),
-    .rd_ready(word_ready),
-    .rd_data(read_data),
-    .rd_check(word_check),
-    .rd_corrected(word_corrected),
-    .rd_uncorrectable(word_uncorrectable)
-  );
-
-  assign word = read_data;
-  assign word_valid = read_valid;
-
-  // Frame position in the core domain. A word that should be a header but has
-  // no tag keeps the count at zero, so the reader finds the next header.
-  if (DECODE) begin : g_position
-    logic       core_rst_n;
-    logic [4:0] position;
-
-    tmr_vote #(.W(1)) u_core_rst_vote (.a(rst_core_n[0]), .b(rst_core_n[1]), .c(rst_core_n[2]), .y(core_rst_n));
-
-    always_ff @(posedge clk_core or negedge core_rst_n)
-      if (!core_rst_n) position <= 5'd0;
-      else if (read_valid && word_ready) begin
-        if (position == 5'd0 && read_data[63:61] != HEADER_TAG) position <= 5'd0;
-        else if (position == 5'(xcorr_pkg::FRAME_WORDS - 1)) position <= 5'd0;
-        else position <= position + 5'd1;
-      end
-
-    assign word_first = position == 5'd0;
-  end else begin : g_raw
-    assign word_first = 1'b0;
-  end
 
 endmodule

@@ -1,11 +1,10 @@
 // Symbols to frames for one lane: 8b/10b decoding, frame parsing, CRC check,
-// antenna number check, sample clamping and the write of accepted frames.
+// antenna number check, sample clamping and the puts into the frame store.
 //
-// The payload words go into the FIFO as they come in, behind a first word that
-// only holds the frame's first slot. The header carries the count of clamped
-// parts, known only at the end, so it overwrites that slot when the CRC and
-// the antenna number pass, and the frame is committed in the same cycle. Any
-// other end aborts the frame, as does a word that finds no room.
+// The payload words go to the store as they come in, each with its place in
+// the frame. The header carries the count of clamped parts, known only at the
+// end, so it is put last, with the commit, when the CRC and the antenna number
+// pass. A frame that ends any other way is never committed.
 module lane_frame #(
   parameter int LANE = 0
 ) (
@@ -24,12 +23,10 @@ module lane_frame #(
   output logic        in_frame,
   output logic        gap_open,
 
-  output logic        fifo_valid,
-  input  logic        fifo_ready,
-  output logic [63:0] fifo_data,
-  output logic        fifo_first,
-  output logic        fifo_commit,
-  output logic        fifo_abort,
+  output logic        put_valid,
+  output logic [63:0] put_data,
+  output logic [4:0]  put_index,
+  output logic        put_commit,
 
   output logic        crc_reject,
   output logic        number_reject
@@ -164,12 +161,9 @@ module lane_frame #(
   logic checking;
   logic crc_ok;
   logic pass;
-  logic reject;
-  logic lost;
 
   assign crc_ok = crc == CRC_RESIDUE;
-  assign pass = checking && crc_ok && antenna_ok && enable && !lost && fifo_ready;
-  assign reject = checking && !pass;
+  assign pass = checking && crc_ok && antenna_ok && enable;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -182,31 +176,25 @@ module lane_frame #(
       number_reject <= enable && checking && crc_ok && !antenna_ok;
     end
 
-  // Words into the FIFO, each from a flop: the slot holder at the start, the
-  // payload, and the header with the commit. The corner turn takes every lane
-  // every fourth core cycle, so the FIFO has room throughout a frame unless
-  // its reader stalls or either side is reset. The FIFO being not ready at
-  // any time between the start and the verdict therefore loses the frame,
-  // which keeps a reset of the core side from committing a frame whose
-  // first words went with the reset.
+  // puts, each from a flop: payload word k with index k, the header with
+  // index 0 and the commit
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      fifo_valid <= 1'b0;
-      fifo_first <= 1'b0;
-      fifo_commit <= 1'b0;
-      fifo_abort <= 1'b0;
-      lost <= 1'b0;
+      put_valid <= 1'b0;
+      put_commit <= 1'b0;
     end else begin
-      fifo_valid <= start || payload_write || pass;
-      fifo_first <= pass;
-      fifo_commit <= pass;
-      fifo_abort <= broken || reject;
-      lost <= start ? !fifo_ready : lost || !fifo_ready;
+      put_valid <= payload_write || pass;
+      put_commit <= pass;
     end
 
   always_ff @(posedge clk)
-    if (checking) fifo_data <= {HEADER_TAG, clamped, invalid, 4'(LANE), spectrum};
-    else if (payload_write) fifo_data <= {sample, assembly[55:0]};
+    if (pass) begin
+      put_data <= {HEADER_TAG, clamped, invalid, 4'(LANE), spectrum};
+      put_index <= 5'd0;
+    end else if (payload_write) begin
+      put_data <= {sample, assembly[55:0]};
+      put_index <= index[7:3];
+    end
 
   // the frame check needs no disparity of its own
   logic unused;

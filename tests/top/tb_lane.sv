@@ -42,33 +42,49 @@ module tb_lane;
   for (genvar lane = 0; lane < COUNT; lane++) begin : g_lane
     lane_tx #(.LANE(lane)) u_tx (.line(line[lane]));
 
-    lane_rx #(.LANE(lane)) u_rx (
-      .pad(line[lane]),
-      .clk_eclk(lane < 8 ? clk_eclk_l : clk_eclk_r),
-      .clk_lane(lane < 8 ? clk_lane_l : clk_lane_r),
-      .rst_gear(lane < 8 ? rst_gear_l : rst_gear_r),
-      .rst_lane_n(lane < 8 ? rst_lane_l_n : rst_lane_r_n),
-      .enable(1'b1),
-      .locked(locked[lane]),
-      .crc_gray(crc_gray[lane]),
-      .number_gray(number_gray[lane]),
-      .relock_gray(relock_gray[lane]),
-      .clk_core,
-      .rst_core_n,
-      .word(word[lane]),
-      .word_first(word_first[lane]),
-      .word_valid(word_valid[lane]),
-      .word_ready(1'b1),
-      .word_corrected(word_corrected[lane]),
-      .word_uncorrectable(word_uncorrectable[lane])
-    );
-
     lane_check #(.LANE(lane)) u_check (
       .clk(clk_core), .locked(locked[lane]), .word(word[lane]), .word_first(word_first[lane]),
       .word_valid(word_valid[lane]), .word_corrected(word_corrected[lane]),
       .word_uncorrectable(word_uncorrectable[lane]), .crc_gray(crc_gray[lane]),
       .number_gray(number_gray[lane]), .relock_gray(relock_gray[lane])
     );
+  end
+
+  // groups 0 and 1 on the left side, 2 and 3 on the right
+  for (genvar g = 0; g < COUNT / 4; g++) begin : g_group
+    localparam bit LEFT = g < 2;
+
+    logic [63:0] group_word [4];
+    logic [15:0] group_crc_gray [4];
+    logic [7:0] group_number_gray [4], group_relock_gray [4];
+
+    lane_group #(.GROUP(g)) u_group (
+      .pad(line[4 * g +: 4]),
+      .clk_eclk(LEFT ? clk_eclk_l : clk_eclk_r),
+      .clk_lane(LEFT ? clk_lane_l : clk_lane_r),
+      .rst_gear(LEFT ? rst_gear_l : rst_gear_r),
+      .rst_lane_n(LEFT ? rst_lane_l_n : rst_lane_r_n),
+      .enable(4'hF),
+      .locked(locked[4 * g +: 4]),
+      .crc_gray(group_crc_gray),
+      .number_gray(group_number_gray),
+      .relock_gray(group_relock_gray),
+      .clk_core,
+      .rst_core_n,
+      .word(group_word),
+      .word_first(word_first[4 * g +: 4]),
+      .word_valid(word_valid[4 * g +: 4]),
+      .word_ready(4'hF),
+      .word_corrected(word_corrected[4 * g +: 4]),
+      .word_uncorrectable(word_uncorrectable[4 * g +: 4])
+    );
+
+    for (genvar p = 0; p < 4; p++) begin : g_port
+      assign word[4 * g + p] = group_word[p];
+      assign crc_gray[4 * g + p] = group_crc_gray[p];
+      assign number_gray[4 * g + p] = group_number_gray[p];
+      assign relock_gray[4 * g + p] = group_relock_gray[p];
+    end
   end
 
   initial begin
