@@ -517,19 +517,17 @@ byte is decoded.
 
 The counts wrap at their width and are cleared by a reset of the lane domain.
 
-The frame goes into the FIFO while it comes in and stays invisible to the
-reader until its verdict. A first word, of no meaning, is written a lane clock
-after the frame start and holds the header's slot. Each payload word follows a
-lane clock after its eighth byte. The header carries the count of clamped
-parts, which is known only at the end, so an accepting verdict writes the
-header over the first word with ``wr_first`` and commits the frame in the same
-lane clock. Any other end of the frame aborts it, including a verdict on a
-disabled lane. The corner turn takes every lane in every fourth core cycle, so
-the FIFO always has room for the frame in normal operation. If ``wr_ready`` is
-low at any time between the start and the verdict, because the reader has
-stalled or either side of the FIFO was reset, the frame is aborted and lost
-without a count. A reset of the core side in mid-frame therefore never commits
-a frame whose first words went with the reset.
+The frame goes into the store while it comes in and stays invisible to the
+reader until its verdict. Each payload word is put a lane clock after its
+eighth byte, with its index 1 to 16. The header carries the count of clamped
+parts, which is known only at the end, so an accepting verdict puts the header
+last, with index 0 and ``put_commit``, in the lane clock after the verdict.
+Any other end of the frame puts nothing more, including a verdict on a
+disabled lane, and the words already put are overwritten by the lane's next
+frame. The store never refuses a word, so a frame is never lost for want of
+room. After a reset of either domain the store takes the lane's puts again
+from its next payload word 1, so a frame the lane was in the middle of is
+dropped without a count.
 
 ``dec8b10b`` takes ``valid`` and ``code[9:0]`` (bit ``a`` in bit 0) and gives
 ``valid_out``, ``data``, ``k``, ``code_error`` and ``disparity_error`` two
