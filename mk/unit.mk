@@ -62,11 +62,15 @@ UNIT_TB_fifo_raw := tb_async_fifo
 UNIT_RTL_fifo_raw := $(UNIT_COMMON)
 UNIT_FLAGS_fifo_raw := -GDEPTH=32 -GFRAMED=1 -GDECODE=0 +define+FIFO_FRAMED
 
+UNIT_TB_lane_store := tb_lane_store
+UNIT_RTL_lane_store := $(UNIT_COMMON) rtl/lane/lane_store.sv
+
 # tests: build, run arguments and a check of the run's output, the longest first
 UNIT_TESTS := array_block array_cell_products secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
   async_fifo_pointer_flip tmr_upset reset_sync_tmr_flip spi_regs_access spi_regs_length spi_regs_range \
-  spi_regs_restore framer_packets
+  spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
+  lane_store_overrun
 
 UNIT_BUILD_secded72_exhaustive := secded72
 UNIT_BUILD_secded30_exhaustive := secded30
@@ -100,6 +104,16 @@ UNIT_BUILD_spi_regs_range := spi_regs
 UNIT_ARGS_spi_regs_range := +test=range
 UNIT_BUILD_spi_regs_restore := spi_regs
 UNIT_ARGS_spi_regs_restore := +test=restore
+UNIT_BUILD_lane_store_traffic := lane_store
+UNIT_ARGS_lane_store_traffic := +test=traffic
+UNIT_BUILD_lane_store_memory := lane_store
+UNIT_ARGS_lane_store_memory := +test=memory
+UNIT_BUILD_lane_store_resets := lane_store
+UNIT_ARGS_lane_store_resets := +test=resets
+UNIT_BUILD_lane_store_upsets := lane_store
+UNIT_ARGS_lane_store_upsets := +test=upsets
+UNIT_BUILD_lane_store_overrun := lane_store
+UNIT_ARGS_lane_store_overrun := +test=overrun
 UNIT_BUILD_framer_packets := framer
 UNIT_CHECK_framer_packets := $(PYTHON) $(CURDIR)/tests/unit/check_framer.py ../build/framer/vectors/expected.txt \
   received.txt --damaged 5
