@@ -65,13 +65,17 @@ UNIT_FLAGS_fifo_raw := -GDEPTH=32 -GFRAMED=1 -GDECODE=0 +define+FIFO_FRAMED
 UNIT_TB_lane_store := tb_lane_store
 UNIT_RTL_lane_store := $(UNIT_COMMON) rtl/lane/lane_store.sv
 
+UNIT_TB_event_counter := tb_event_counter
+UNIT_RTL_event_counter := $(UNIT_COMMON) rtl/ctrl/error_log.sv
+
 # tests: build, run arguments and a check of the run's output, the longest first
 UNIT_TESTS := array_block array_cell_products secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
   async_fifo_pointer_flip tmr_upset reset_sync_tmr_flip spi_regs_access spi_regs_length spi_regs_range \
   spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
-  lane_store_overrun
+  lane_store_overrun event_counter_gray
 
+UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_secded72_exhaustive := secded72
 UNIT_BUILD_secded30_exhaustive := secded30
 UNIT_BUILD_code8b10b_tables := code8b10b

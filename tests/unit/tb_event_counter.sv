@@ -25,7 +25,7 @@ module tb_event_counter;
     repeat (600) begin @(posedge clk); #1; if ($countones(g ^ last) > 1) bad++; last = g; end
     $display("total %0d counted %0d multi-bit steps %0d", total, bin(g), bad);
     if (bin(g) != 17'(total) || bad != 0) $fatal(1, "FAIL");
-    $display("PASS");
+    $display("PASS event_counter_gray");
     $finish;
   end
 endmodule
