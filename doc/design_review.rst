@@ -253,7 +253,9 @@ yet is marked open.
        triplicated and voted where it addresses the memory or a word
        register. The corner turn's lane turn is triplicated and each stage's
        lane follows from it.
-     - ``lane_store_upsets`` and ``fault_protected``. Open.
+     - ``lane_store_upsets`` flips the counts and their synchronizers but not
+       yet the turns or the lane fields, so the fix is open there, as is
+       ``fault_protected``. Open.
    * - DR-24
      - minor
      - A lane-side reset after a frame's header and words 1 to 6 have been
@@ -263,7 +265,8 @@ yet is marked open.
        FIFOs had the same fault.
      - A reset of the lane side alone lets the core side read the rest of a
        frame it has begun, which is whole in the block RAM.
-     - ``lane_store_resets`` and ``top_reset_lane_left``. Open.
+     - ``lane_store_resets`` (passing: 12 frames read on through a lane
+       reset) and ``top_reset_lane_left`` (open).
    * - DR-25
      - minor
      - The store's latency was bounded only above (16 core cycles), while a
@@ -271,7 +274,8 @@ yet is marked open.
        its own next header at 4 differs by 12 cycles, more than the vote's
        jitter allowance of 10, and leaves its own group.
      - The latencies of any two frames differ by at most 8 core cycles.
-     - ``lane_store_traffic`` measures the latency of every frame. Open.
+     - ``lane_store_traffic`` measures the latency of every header, 7 to 10
+       core cycles. Passing.
    * - DR-26
      - minor
      - With the read count advancing when word 16 is taken, an upset that
@@ -279,7 +283,7 @@ yet is marked open.
        delivered nothing until a reset.
      - The read count advances, and the place returns to 0, when word 16 is
        read from the memory, taken or not.
-     - ``lane_store_upsets``. Open.
+     - No test flips the valid bit of a waiting word yet. Open.
    * - DR-27
      - minor
      - After a core reset the receivers, not reset, went on with the frame in
@@ -287,7 +291,8 @@ yet is marked open.
        lost, from a slot whose older words could be uncorrectable.
      - After the store leaves reset, a lane's words are ignored until its next
        payload word 1.
-     - ``lane_store_resets``. Open.
+     - ``lane_store_resets``, in which no frame cut by a reset is delivered.
+       Passing.
    * - DR-28
      - minor
      - Found while fixing DR-23, in the corner turn's write groups. An upset
