@@ -82,9 +82,10 @@ the counts are compared a cycle before the lane's turn. `lane_core` misses
 * `make lint`: clean.
 * `make top-self-lane`: PASS. Every lane receives the same frames as before
   the change (150 to 302 each, none lost).
-* `tb_lane_store` (commit 093d5dd) against the store, built by hand since the
-  unit suite does not list it yet: traffic, memory, resets, upsets and overrun
-  pass on seeds 1 to 4. Header latency is 7 to 10 core cycles.
+* `tb_lane_store`: `make unit-lane_store_traffic` and the memory, resets,
+  upsets and overrun tests pass in a clean checkout of 6a963db, and the same
+  five pass on seeds 1 to 4 built by hand. Header latency is 7 to 10 core
+  cycles.
 * `make check-tmr` on the group: 30 triplicated registers, 90 copies, all
   present.
 * `make top-first-top_smoke` in a clean checkout of 80cfeae: PASS, the first
