@@ -9,14 +9,16 @@ run (missing tool or file, crash, time-out) fails.
 
 The status is one of:
 
-======== ====================================================================
-Status   Meaning
-======== ====================================================================
-open     not written yet
-written  committed but not yet run on the committed design
-passing  passes on the design as committed
-failing  fails, and stands in the known issues with its reason
-======== ====================================================================
+========= ===================================================================
+Status    Meaning
+========= ===================================================================
+open      not written yet
+written   committed but not yet run on the committed design
+passing   passes on the design as committed
+failing   fails, and stands in the known issues with its reason
+withdrawn never written, because the unit it was to test was replaced; the
+          row says what took its place
+========= ===================================================================
 
 Top-level tests
 ---------------
@@ -306,11 +308,55 @@ from a clean checkout of commit 99523f2, which took 2.3 minutes on three cores.
      - CI
      - passing
    * - ``lane_fifo_realign``
-     - A lane FIFO reader that loses a frame realigns on the next tagged
-       header word.
+     - Withdrawn before it was written: the lane FIFOs and their realignment
+       on a tagged header were replaced by the frame stores, which read every
+       frame from its slot's first word. The store tests below take its place.
      - DR-19
      - CI
-     - open
+     - withdrawn
+   * - ``lane_store_traffic``
+     - Four lanes at 150 MHz into one frame store read at 90 MHz in the corner
+       turn's order: every committed frame arrives once, whole and in order,
+       header first with ``word_first``, no uncommitted word appears, and each
+       header is offered within 16 core cycles, the latencies differing by at
+       most 8.
+     - DR-25
+     - CI
+     - passing
+   * - ``lane_store_memory``
+     - Single stored-bit errors are corrected with one ``word_corrected``
+       pulse each, double errors give ``word_uncorrectable``.
+     -
+     - CI
+     - passing
+   * - ``lane_store_resets``
+     - A reset of either domain alone in mid-traffic, and of one copy only: no
+       partial frame is delivered, a lane reset lets a begun frame finish,
+       frames begun across a reset are never committed, and traffic resumes
+       with an access in the first cycles after the reset ends.
+     - DR-24, DR-27
+     - CI
+     - passing
+   * - ``lane_store_upsets``
+     - One copy of a commit count, a synchronizer stage or a read count
+       flipped during traffic is repaired at the next edge with no frame
+       lost, repeated or misplaced. The turns and lane fields are not flipped
+       yet.
+     - DR-19, DR-23 (counts)
+     - CI
+     - passing
+   * - ``lane_store_overrun``
+     - After a stall of more than four frames only the newest waiting frame
+       and later ones are delivered, whole.
+     -
+     - CI
+     - passing
+   * - ``event_counter_gray``
+     - An event counter with sixteen inputs counts every event once and its
+       Gray count changes by one bit at a time.
+     -
+     - CI
+     - passing
    * - ``settings_sync_torn``
      - A value changing during sampling is never used torn.
      -
