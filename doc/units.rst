@@ -707,7 +707,18 @@ in that cycle wins, because it can only be for the block two ahead.
 valid bit, plus the clamped-part count from the header of each one with a valid
 bit. It is summed during channel 0 and given with ``flag_valid``, two cycles
 after the issue of vector 15, and cleared a cycle after vector 512 is issued.
-The clamped count is stored per slot in LUT RAM.
+
+The valid bit and the clamped count of a slot are kept together as one 9-bit
+byte of a block RAM row, and each write group has two such block RAMs, one for
+each half of the slots, with a row of four bytes per spectrum (8 block RAMs in
+all). A row is read at the issue of each vector, and the output holds until the
+next issue. An accepted frame writes its own byte. A release writes the valid
+bits of its row to zero and keeps a frame set in the same cycle. When a set of
+another row of the same half takes the write port, the release waits, at most
+four cycles, which is long before the row is read again. While the timebase
+does not run, a sweep writes zeros to one row of each half a cycle. The
+timebase stops for at least 17 cycles (a vote in which no lane is live any
+more), so all 16 rows are cleared before a frame can be accepted again.
 
 Triplication
 ~~~~~~~~~~~~
@@ -721,15 +732,19 @@ passes through an upset datapath register during a vote can misplace the read
 phase, and the reacquisition rule repairs that within 16 blocks if most lanes
 end up outside the window.
 
-The valid bits are single flip-flops, cleared with the voted reset and while
-the voted timebase does not run. An upset in one of them makes one antenna's
+The valid bits are single block RAM bits, released by the read and cleared by
+the sweep while the voted timebase does not run. An upset in one of them makes one antenna's
 frame of one spectrum read as missing (zeros, counted as flagged) or lets the
 read take one stale slot for one block. That spoils at most one short
 integration of the channels read from the slot, as the requirements allow for
 the datapath. The read is timed by the timebase alone, so a wrong valid bit
 cannot stall or misalign the array, and a bit set by an upset is cleared again
-when its slot is released, within two blocks. Triplicated, the bits took about
-3800 LUT4 and 1536 flip-flops.
+when its slot is released, within two blocks. An upset in a waiting release
+can leave the row of one spectrum valid for the four antennas of one group, or
+clear another row of that half, and spoils one block of that spectrum, like an
+upset in the release strobe itself. Triplicated, the valid bits took about
+3800 LUT4 and 1536 flip-flops, and as single flip-flops with a column select
+about 1,150 LUT4.
 
 Array to plane
 --------------
@@ -971,6 +986,12 @@ epoch (``epoch_load`` with ``acc_block = epoch_block``), where every channel
 starts a short integration. A load reads nothing, so it leaves the group's read
 port to the drain, and its pipeline decodes a zero word.
 
+Each group's read word is registered twice, once for the update and once for
+the drain, and each register is cleared in the cycles after which its own side
+did not read. Only the group that was read then holds a word, so the update's
+group select and the drain's select over nine groups are plain ORs, and the
+clears go into the flip-flops' resets.
+
 A short integration starts only if ``RUN`` was set at the ``blk_start`` of its
 first block, and one that has started always completes. The plane integrates
 every channel regardless and leaves out at the drain the short integrations
@@ -995,7 +1016,8 @@ product, from rows whose last write has been seen. The path issues at most one
 read a cycle, taking the lanes in turn, and only to a group that the update
 leaves free in that cycle (``busy_next``), so the update never waits. A read
 word is decoded, its half selected, and the sum word encoded again into the
-lane's FIFO of 16 codewords in LUT RAM. Three output registers, the last one
+lane's FIFO of 16 codewords in block RAM (two DP16KD per lane). Three output
+registers, the first being the memory's own read register and the last one
 decoded, feed the SRAM controller's crossing FIFO. The two lanes share one
 decoder for the last register and load it on alternate cycles, so a lane can
 give a word every second cycle, six times the rate at which a controller takes
@@ -1112,7 +1134,13 @@ output registers, the row completion of the newest channel, and the loss
 report) is one ``tmr_reg`` per lane, ``g_lane[l].u_lane.u_state``. The request
 registers, the uncorrectable marks, the first-short-integration bits and the
 started bits are datapath, and an upset in one can cost one short
-integration.
+integration. The sums of the lane's counts and pointers are taken once from
+the voted state and taken by each copy into its own state. Every copy sees the
+voted state, so an upset copy is outvoted there as it would be in its own
+logic, and it is repaired at the next edge. The decisions stay in each copy,
+because a shared decision puts the vote on the lane's slowest paths. The queue
+behind its head is read only by the copies and is left out of the vote of the
+lane's outputs.
 
 The product walk (antenna pair and the cell and column where its row starts)
 is datapath as well. It only turns the triplicated product count into a plane
@@ -1391,7 +1419,10 @@ of the decision. An upset copy is outvoted and repaired but cannot steer the
 others. The fields a decision reads change only when a decision is applied, so
 taking it a cycle early changes nothing. The conditions built from the
 operations in flight are prepared a cycle earlier still, each copy from its
-own state (``u_prepared``). The order is: the retry (R10), the two shadow reads after a reset, the clearing
+own state (``u_prepared``). The counters of the state (the table walk, the
+clear and snapshot indices, the sums taken, the shadow count and the ended
+counts) are stepped and compared once from the voted state, and each copy
+takes the results it needs. The order is: the retry (R10), the two shadow reads after a reset, the clearing
 of the counts after a reset, the end of the short integration in progress, a
 shadow write, the copy of a landed dump's counts, a readout read that has
 waited four frames, the drain word at the head of the FIFO, any readout read,

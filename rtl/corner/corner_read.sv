@@ -9,9 +9,8 @@ module corner_read (
   input  logic         issue,
   input  logic [9:0]   vector,
   input  logic [43:0]  blk,
-  input  logic [15:0]  valid_column,
+  input  logic [15:0]  slot_valid,
   input  logic [7:0]   slot_clamped [16],
-  output logic [4:0]   read_slot,
 
   output logic         bank_read,
   output logic [10:0]  bank_address,
@@ -50,7 +49,6 @@ module corner_read (
 
   // vector in flight: pipe[k] is set k + 1 cycles after the issue
   logic [7:0]  pipe;
-  logic [15:0] meta_valid;
   logic [9:0]  meta_vector;
   logic [43:0] meta_blk;
   logic [8:0]  slot_address;
@@ -65,7 +63,6 @@ module corner_read (
 
   always_ff @(posedge clk)
     if (issue) begin
-      meta_valid <= valid_column;
       meta_vector <= vector;
       meta_blk <= blk;
       slot_address <= {blk[0], vector[3:0], vector[9:6]};
@@ -73,7 +70,7 @@ module corner_read (
 
   always_ff @(posedge clk)
     if (pipe[2]) begin
-      late_valid <= meta_valid;
+      late_valid <= slot_valid;
       late_vector <= meta_vector;
       late_blk <= meta_blk;
     end
@@ -183,9 +180,9 @@ module corner_read (
   assign ecc_corrected = pipe[7] ? slot_corrected : '0;
   assign ecc_uncorrectable = pipe[7] ? slot_uncorrectable : '0;
 
-  // flagged parts: 128 for each missing frame, else the frame's clamped parts,
-  // summed a cycle after each issue of channel 0 and held to channel 32
-  assign read_slot = {meta_blk[0], meta_vector[3:0]};
+  // Flagged parts: 128 for each missing frame, else the frame's clamped parts,
+  // summed a cycle after each issue of channel 0 and held to channel 32. The
+  // slot state is read at the issue and held until the next.
 
   // The clear, held through a reset, drives the counts' synchronous reset, which
   // saves a LUT in front of every bit.
@@ -199,7 +196,7 @@ module corner_read (
     if (counts_clear) flag_count <= '{default: '0};
     else if (pipe[0] && meta_vector[9:4] == '0)
       for (int a = 0; a < 16; a++)
-        flag_count[a] <= flag_count[a] + (meta_valid[a] ? 12'(slot_clamped[a]) : 12'd128);
+        flag_count[a] <= flag_count[a] + (slot_valid[a] ? 12'(slot_clamped[a]) : 12'd128);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) flag_valid <= 1'b0;

@@ -33,8 +33,8 @@ module corner_timebase
   output logic               issuing,
   output logic               wrap,
   output logic               accepting,
-  output logic [15:0]        started_next,
-  output logic [15:0]        released_next,
+  output logic [4:0]         started_below,
+  output logic [4:0]         released_below,
   output logic [1:0]         lead_next,
   output logic [15:0]        enable,
   output logic [1:0]         timebase_state,
@@ -117,16 +117,6 @@ module corner_timebase
   function automatic logic wraps(input logic [15:0] count, input logic [2:0] step);
     return count[15:3] == 13'h11FF && {1'b0, count[2:0]} + {1'b0, step} >= 4'd8;
   endfunction
-
-  // spectra below a given one, as a table
-  function automatic logic [15:0][15:0] below_table();
-    logic [15:0][15:0] result;
-    for (int v = 0; v < 16; v++)
-      for (int k = 0; k < 16; k++) result[v][k] = k < v;
-    return result;
-  endfunction
-
-  localparam logic [15:0][15:0] BELOW = below_table();
 
   // a count that adds step now and step_next in the next cycle wraps then
   function automatic logic wraps_next(input logic [15:0] count, input logic [2:0] step,
@@ -480,19 +470,17 @@ module corner_timebase
   assign wrap = time_now.wrap;
 
   // Slots of the block whose first read is issued by the next cycle, and slots
-  // whose last read is issued by this one, for the write groups' slot checks.
-  // The next issue comes in the cycle after sub 5, or after a wrap.
-  logic [15:0] passed;
-  logic [15:0] current;
+  // whose last read is issued by this one, for the write groups' slot checks,
+  // each as the spectra below a bound. The next issue comes in the cycle after
+  // sub 5, or after a wrap.
+  logic [4:0] spectrum_now;
+  logic [4:0] spectrum_next;
 
-  assign passed = BELOW[time_now.vidx[3:0]];
-  assign current = 16'd1 << time_now.vidx[3:0];
-  assign started_next = !accepting || time_now.vidx[10:4] != '0 ? '1
-                      : wrap ? 16'd1
-                      : passed | (time_now.sub == 3'd0 || time_now.sub == 3'd5 ? current : '0);
-  assign released_next = !accepting || time_now.vidx[10] ? '1
-                       : wrap || time_now.vidx[9:4] != 6'(LAST_CHANNEL) ? '0
-                       : passed | (issuing ? current : '0);
+  assign spectrum_now = {1'b0, time_now.vidx[3:0]} + 5'(issuing);
+  assign spectrum_next = {1'b0, time_now.vidx[3:0]} + 5'(time_now.sub == 3'd0 || time_now.sub == 3'd5);
+  assign started_below = !accepting || time_now.vidx[10:4] != '0 ? 5'd16 : wrap ? 5'd1 : spectrum_next;
+  assign released_below = !accepting || time_now.vidx[10] ? 5'd16
+                        : wrap || time_now.vidx[9:4] != 6'(LAST_CHANNEL) ? 5'd0 : spectrum_now;
 
   // blocks to the first read, for the next cycle
   assign lead_next = wrap && lead != '0 ? lead - 2'd1 : lead;

@@ -3,7 +3,7 @@
 // lanes re-encode and store accepted frames, the triplicated timebase decides
 // which frames a slot takes and when each block is read, and the read side
 // decodes, zeroes missing frames and assembles one vector every 6 cycles. The
-// valid bits of the slots are datapath, one flip-flop each.
+// valid bits and clamped counts of the slots are datapath, in block RAM.
 module corner_turn
   import corner_pkg::*;
 #(
@@ -71,12 +71,9 @@ module corner_turn
   logic               issuing;
   logic               wrap;
   logic               accepting;
-  logic [15:0]        started_next;
-  logic [15:0]        released_next;
+  logic [4:0]         started_below;
+  logic [4:0]         released_below;
   logic [1:0]         lead_next;
-  logic [511:0]       valid;
-  logic [15:0]        set_lane;
-  logic [127:0]       set_slot;
   logic [15:0]        enable;
   logic [15:0]        lane_bad;
   logic [15:0]        lane_inside;
@@ -110,8 +107,8 @@ module corner_turn
     .issuing,
     .wrap,
     .accepting,
-    .started_next,
-    .released_next,
+    .started_below,
+    .released_below,
     .lead_next,
     .enable,
     .timebase_state,
@@ -132,6 +129,7 @@ module corner_turn
   logic               group_set [4];
   logic [1:0]         group_set_lane [4];
   logic [4:0]         group_set_slot [4];
+  logic [7:0]         group_set_clamped [4];
   logic               group_event [4];
   logic [1:0]         group_event_lane [4];
   logic               group_event_near [4];
@@ -139,8 +137,6 @@ module corner_turn
   logic signed [17:0] group_event_offset [4];
   logic [43:0]        group_event_block [4];
   logic [3:0]         group_event_spec [4];
-  logic [7:0]         slot_clamped [16];
-  logic [4:0]         read_slot;
 
   for (genvar g = 0; g < 4; g++) begin : g_group
     corner_write #(.GROUP(g)) u_write (
@@ -158,8 +154,8 @@ module corner_turn
       .tick,
       .wrap,
       .accepting,
-      .started_next,
-      .released_next,
+      .started_below,
+      .released_below,
       .lead_next,
       .bank_write(group_write[g]),
       .bank_address(group_address[g]),
@@ -167,6 +163,7 @@ module corner_turn
       .set_valid(group_set[g]),
       .set_lane(group_set_lane[g]),
       .set_slot(group_set_slot[g]),
+      .set_clamped(group_set_clamped[g]),
       .lane_bad(lane_bad[4 * g +: 4]),
       .lane_inside(lane_inside[4 * g +: 4]),
       .sel_lane(sel_lane_late),
@@ -176,41 +173,41 @@ module corner_turn
       .event_offset(group_event_offset[g]),
       .event_block(group_event_block[g]),
       .event_spec(group_event_spec[g]),
-      .event_wait(group_event_wait[g]),
-      .read_slot,
-      .slot_clamped(slot_clamped[4 * g +: 4])
+      .event_wait(group_event_wait[g])
     );
   end
 
-  // valid bit sets as lane and slot strobes, the slot strobes per group
-  always_comb
-    for (int g = 0; g < 4; g++)
-      for (int p = 0; p < 4; p++)
-        set_lane[4 * g + p] = group_set[g] && group_set_lane[g] == 2'(p);
-
-  always_comb
-    for (int g = 0; g < 4; g++)
-      for (int s = 0; s < 32; s++)
-        set_slot[32 * g + s] = group_set_slot[g] == 5'(s);
-
-  // Valid bits by slot {half, spectrum} and antenna. A slot is released a
-  // cycle after the issue of its last read, and a set in that cycle wins,
-  // since it can only be for the block two ahead.
-  logic [31:0] release_slot;
+  // Valid bits and clamped counts by slot {half, spectrum} and antenna. A slot
+  // is released a cycle after the issue of its last read, and a set in that
+  // cycle wins, since it can only be for the block two ahead.
+  logic        release_valid;
+  logic [4:0]  release_slot;
+  logic [15:0] slot_valid;
+  logic [7:0]  slot_clamped [16];
 
   always_ff @(posedge clk or negedge rst_data_n)
-    if (!rst_data_n) release_slot <= '1;
-    else
-      for (int s = 0; s < 32; s++)
-        release_slot[s] <= !accepting || (issuing && vidx[9:4] == 6'(LAST_CHANNEL)
-                                          && {blk[0], vidx[3:0]} == 5'(s));
+    if (!rst_data_n) release_valid <= 1'b0;
+    else release_valid <= issuing && vidx[9:4] == 6'(LAST_CHANNEL);
 
-  always_ff @(posedge clk or negedge rst_data_n)
-    if (!rst_data_n) valid <= '0;
-    else
-      for (int b = 0; b < 512; b++)
-        valid[b] <= (valid[b] && !release_slot[b / 16])
-                 || (set_lane[b % 16] && set_slot[32 * ((b % 16) / 4) + b / 16]);
+  always_ff @(posedge clk) release_slot <= {blk[0], vidx[3:0]};
+
+  for (genvar g = 0; g < 4; g++) begin : g_slots
+    corner_slots u_slots (
+      .clk,
+      .rst_n(rst_data_n),
+      .accepting,
+      .set(group_set[g]),
+      .set_lane(group_set_lane[g]),
+      .set_slot(group_set_slot[g]),
+      .set_clamped(group_set_clamped[g]),
+      .release_valid,
+      .release_slot,
+      .read(issuing),
+      .read_slot({blk[0], vidx[3:0]}),
+      .slot_valid(slot_valid[4 * g +: 4]),
+      .slot_clamped(slot_clamped[4 * g +: 4])
+    );
+  end
 
   // lane outcomes, a cycle late for the timebase
   always_ff @(posedge clk or negedge rst_data_n)
@@ -295,24 +292,15 @@ module corner_turn
     );
   end
 
-  // read, with the valid bits of the next vector's slot picked a cycle ahead
-  logic [15:0] valid_column;
-  logic [4:0]  column;
-
-  always_ff @(posedge clk)
-    column <= wrap ? {~blk[0], 4'd0} : {blk[0], vidx[3:0]};
-
-  assign valid_column = valid[{column, 4'd0} +: 16];
-
+  // read
   corner_read u_read (
     .clk,
     .rst_n(rst_data_n),
     .issue(issuing),
     .vector(vidx),
     .blk,
-    .valid_column,
+    .slot_valid,
     .slot_clamped,
-    .read_slot,
     .bank_read,
     .bank_address,
     .bank_data,

@@ -28,8 +28,8 @@ module corner_write
   input  logic [15:0] tick,
   input  logic        wrap,
   input  logic        accepting,
-  input  logic [15:0] started_next,
-  input  logic [15:0] released_next,
+  input  logic [4:0]  started_below,
+  input  logic [4:0]  released_below,
   input  logic [1:0]  lead_next,
 
   output logic        bank_write,
@@ -39,6 +39,7 @@ module corner_write
   output logic        set_valid,
   output logic [1:0]  set_lane,
   output logic [4:0]  set_slot,
+  output logic [7:0]  set_clamped,
   output logic [3:0]  lane_bad,
   output logic [3:0]  lane_inside,
 
@@ -49,10 +50,7 @@ module corner_write
   output logic signed [17:0] event_offset,
   output logic [43:0]        event_block,
   output logic [3:0]         event_spec,
-  output logic [1:0]         event_wait,
-
-  input  logic [4:0]  read_slot,
-  output logic [7:0]  slot_clamped [4]
+  output logic [1:0]         event_wait
 );
 
   // frame state per lane, read with the lane's next word
@@ -236,8 +234,8 @@ module corner_write
 
     always_ff @(posedge clk) begin
       frame_delta[p] <= delta_next;
-      frame_writable[p] <= (delta_next == 3'sd0 && !started_next[spec_next]) || delta_next == 3'sd1
-                        || (delta_next == 3'sd2 && released_next[spec_next]);
+      frame_writable[p] <= (delta_next == 3'sd0 && {1'b0, spec_next} >= started_below) || delta_next == 3'sd1
+                        || (delta_next == 3'sd2 && {1'b0, spec_next} < released_below);
       frame_early[p] <= lead_next != '0 && delta_next < $signed({1'b0, lead_next});
     end
   end
@@ -245,6 +243,7 @@ module corner_write
   assign set_valid = accept;
   assign set_lane = c_lane;
   assign set_slot = c_slot;
+  assign set_clamped = c_clamped;
 
   // bank write a cycle after the decision
   always_ff @(posedge clk or negedge rst_n)
@@ -275,16 +274,6 @@ module corner_write
 
     // the decision comes at least four cycles after its header
     if (d_header) frame_inside[d_lane] <= in_window;
-  end
-
-  // clamped parts of each accepted frame, per lane and slot
-  for (genvar p = 0; p < 4; p++) begin : g_clamp
-    logic [7:0] clamp_memory [32];
-
-    always_ff @(posedge clk)
-      if (accept && c_lane == 2'(p)) clamp_memory[c_slot] <= c_clamped;
-
-    assign slot_clamped[p] = clamp_memory[read_slot];
   end
 
   // header of the lane the acquisition looks at, zero from other lanes so
