@@ -713,9 +713,10 @@ byte of a block RAM row, and each write group has two such block RAMs, one for
 each half of the slots, with a row of four bytes per spectrum (8 block RAMs in
 all). A row is read at the issue of each vector, and the output holds until the
 next issue. An accepted frame writes its own byte. A release writes the valid
-bits of its row to zero and keeps a frame set in the same cycle. When a set of
-another row of the same half takes the write port, the release waits, at most
-four cycles, which is long before the row is read again. While the timebase
+bits of its row to zero and keeps a frame set in the same cycle. When the
+decision on a frame of another row of the same half takes the write port, the
+release waits, at most four cycles, which is long before the row is read
+again. While the timebase
 does not run, a sweep writes zeros to one row of each half a cycle. The
 timebase stops for at least 17 cycles (a vote in which no lane is live any
 more), so all 16 rows are cleared before a frame can be accepted again.

@@ -9,6 +9,7 @@ module corner_slots (
   input  logic       rst_n,
   input  logic       accepting,
 
+  input  logic       deciding,
   input  logic       set,
   input  logic [1:0] set_lane,
   input  logic [4:0] set_slot,
@@ -37,12 +38,12 @@ module corner_slots (
   // A count is only used with its valid bit, so the clamped field is written
   // with every write.
   logic [35:0] read_data [2];
-  logic        read_half;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     // A row is never written in the cycle of its read.
     (* ram_style = "block", no_rw_check *) logic [35:0] memory [16];
 
+    logic       deciding_here;
     logic       set_here;
     logic       release_here;
     logic       pending;
@@ -56,11 +57,14 @@ module corner_slots (
     logic [35:0] data;
     logic [35:0] row;
 
+    // A decision that may set takes the port from a release even when it
+    // refuses, so the port's address never waits for the decision itself.
+    assign deciding_here = deciding && set_slot[4] == 1'(h);
     assign set_here = set && set_slot[4] == 1'(h);
     assign release_here = release_valid && release_slot[4] == 1'(h);
     assign clear_due = release_here || pending;
     assign clear_slot = release_here ? release_slot[3:0] : pending_slot;
-    assign clear_now = clear_due && (!set_here || set_slot[3:0] == clear_slot);
+    assign clear_now = clear_due && (!deciding_here || set_slot[3:0] == clear_slot);
 
     always_comb
       if (!accepting) begin
@@ -81,8 +85,9 @@ module corner_slots (
       assign data[9 * p +: 9] = {valid[p], set_clamped};
     end
 
-    // Sets come from one lane a cycle and never from one lane in two turns
-    // running, so a release waits at most four cycles, well before the next.
+    // Decisions come from one lane a cycle and never from one lane in two
+    // turns running, so a release waits at most four cycles, well before the
+    // next.
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) pending <= 1'b0;
       else pending <= accepting && clear_due && !clear_now;
@@ -93,19 +98,18 @@ module corner_slots (
       for (int p = 0; p < 4; p++)
         if (enable[p]) memory[address][9 * p +: 9] <= data[9 * p +: 9];
 
+    // The other half's row reads as zeros, through the output reset.
     always_ff @(posedge clk)
-      if (read) row <= memory[read_slot[3:0]];
+      if (read && read_slot[4] != 1'(h)) row <= '0;
+      else if (read) row <= memory[read_slot[3:0]];
 
     assign read_data[h] = row;
   end
 
-  // read port, held between reads
-  always_ff @(posedge clk)
-    if (read) read_half <= read_slot[4];
-
+  // rows held between reads
   for (genvar p = 0; p < 4; p++) begin : g_lane
-    assign slot_valid[p] = read_data[read_half][9 * p + 8];
-    assign slot_clamped[p] = read_data[read_half][9 * p +: 8];
+    assign slot_valid[p] = read_data[0][9 * p + 8] | read_data[1][9 * p + 8];
+    assign slot_clamped[p] = read_data[0][9 * p +: 8] | read_data[1][9 * p +: 8];
   end
 
 endmodule

@@ -149,6 +149,9 @@ module corner_timebase
     .v(lane_sync)
   );
 
+  // The next block is worked out once, from the voted block.
+  logic [43:0] blk_step;
+
   // state copies
   logic [AW-1:0]  acquire_d [3];
   logic [AW-1:0]  acquire_v [3];
@@ -198,8 +201,7 @@ module corner_timebase
     logic [2:0]         step;
     logic [2:0]         step_next;
     logic [15:0]        tick_sum;
-    logic [14:0]        count_up;
-    logic [14:0]        count_down;
+    logic [14:0]        count_step;
 
     assign acq = acquire_v[i];
     assign now = timebase_v[i];
@@ -220,8 +222,7 @@ module corner_timebase
     assign step_next = slew_up ? 3'd4 : slew_down ? 3'd6 : 3'd5;
     assign tick_sum = now.tick + 16'(step);
     assign wrap_copy = now.wrap_step;
-    assign count_up = acq.count + 15'd1;
-    assign count_down = acq.count - 15'd1;
+    assign count_step = acq.count + (slew_up ? 15'h7FFF : 15'd1);
     assign issuing_copy = running && now.sub == 3'd0 && !now.vidx[10];
     assign timeout = acq.count == 15'(TIMEOUT_CYCLES - 1);
 
@@ -236,7 +237,7 @@ module corner_timebase
     // count keeps out a hit from before a change of lane and, while looking at
     // lanes, headers measured before the last load.
     assign look = acq.hit && acq.count[14:3] != '0;
-    assign blk_next = now.blk + 44'd1;
+    assign blk_next = blk_step;
 
     // lanes below the lowest lane of the best group
     for (genvar k = 0; k < 16; k++) begin : g_below
@@ -252,7 +253,7 @@ module corner_timebase
       acq_next.slewed_up = slew_up;
       acq_next.slewed_down = slew_down;
       acq_next.hit = look_valid && look_lane == sel_copy[i];
-      acq_next.count = count_up;
+      acq_next.count = count_step;
       next_lane = 1'b0;
       next_candidate = 1'b0;
       start_vote = 1'b0;
@@ -269,7 +270,7 @@ module corner_timebase
 
       case (acq.state)
         WAIT: begin
-          acq_next.count = wrap_copy ? count_up : acq.count;
+          acq_next.count = wrap_copy ? count_step : acq.count;
           if (wrap_copy && acq.count == 15'(ACQUIRE - 1)) begin
             acq_next.voters = live;
             if (live == '0) start_free = 1'b1;
@@ -343,8 +344,7 @@ module corner_timebase
 
         // middle of the group's arrivals to offset zero
         CENTRE:
-          if (slew_up) acq_next.count = count_down;
-          else if (slew_down) acq_next.count = count_up;
+          if (slew_up || slew_down) acq_next.count = count_step;
           else if (acq.slewed_up || acq.slewed_down) acq_next.count = acq.count;
           else begin
             acq_next.state = RUN;
@@ -461,6 +461,7 @@ module corner_timebase
   );
 
   assign time_now = timebase_voted;
+  assign blk_step = time_now.blk + 44'd1;
 
   assign blk = time_now.blk;
   assign tick = time_now.tick;

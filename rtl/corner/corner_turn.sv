@@ -126,6 +126,7 @@ module corner_turn
   logic               group_write [4];
   logic [10:0]        group_address [4];
   logic [71:0]        group_data [4];
+  logic               group_deciding [4];
   logic               group_set [4];
   logic [1:0]         group_set_lane [4];
   logic [4:0]         group_set_slot [4];
@@ -160,6 +161,7 @@ module corner_turn
       .bank_write(group_write[g]),
       .bank_address(group_address[g]),
       .bank_data(group_data[g]),
+      .set_deciding(group_deciding[g]),
       .set_valid(group_set[g]),
       .set_lane(group_set_lane[g]),
       .set_slot(group_set_slot[g]),
@@ -196,6 +198,7 @@ module corner_turn
       .clk,
       .rst_n(rst_data_n),
       .accepting,
+      .deciding(group_deciding[g]),
       .set(group_set[g]),
       .set_lane(group_set_lane[g]),
       .set_slot(group_set_slot[g]),

@@ -36,6 +36,7 @@ module corner_write
   output logic [10:0] bank_address,
   output logic [71:0] bank_data,
 
+  output logic        set_deciding,
   output logic        set_valid,
   output logic [1:0]  set_lane,
   output logic [4:0]  set_slot,
@@ -240,7 +241,10 @@ module corner_write
     end
   end
 
-  assign set_valid = accept;
+  // The slot memory ignores sets while the timebase does not run, so its set
+  // leaves out the timebase state, which arrives late.
+  assign set_deciding = decide;
+  assign set_valid = decide && c_eligible && !frame_early[c_lane] && good && !c_invalid;
   assign set_lane = c_lane;
   assign set_slot = c_slot;
   assign set_clamped = c_clamped;
