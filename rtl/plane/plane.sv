@@ -66,7 +66,7 @@ module plane
   logic [1:0]  drain_group;
   logic [10:0] drain_address;
   logic [2:0]  busy_next [NUM_ROW];
-  logic [71:0] read_data [NUM_ROW][3];
+  logic [71:0] drain_word [NUM_ROW][3];
   logic        load_valid [NUM_ROW];
   logic [5:0]  load_chan [NUM_ROW];
   logic        end_valid [NUM_ROW];
@@ -92,7 +92,7 @@ module plane
       .drain_group,
       .drain_address,
       .busy_next(busy_next[r]),
-      .read_data(read_data[r]),
+      .drain_word(drain_word[r]),
       .load_valid(load_valid[r]),
       .load_chan(load_chan[r]),
       .end_valid(end_valid[r]),
@@ -346,8 +346,10 @@ module plane
       .loss_taken(loss_taken[l])
     );
 
-    // FIFO of codewords in LUT RAM, written a cycle after the lane counts the
-    // word, so the lane fetches only up to its previous write pointer
+    // FIFO of codewords in block RAM, written a cycle after the lane counts
+    // the word, so the lane fetches only up to its previous write pointer and
+    // a fetch never meets the write of its own word
+    (* ram_style = "block", no_rw_check *)
     logic [71:0] fifo [16];
     logic [63:0] header_data_q;
     logic [71:0] header_code, header_code_q;
@@ -370,9 +372,8 @@ module plane
       if (fifo_write) fifo[fifo_address] <= fifo_code;
     end
 
-    // output registers: fetched and held codeword, then the decoded word.
-    // Synthesis may turn the fetch register into an address register, so the
-    // hold register keeps the RAM and the decoder in separate cycles.
+    // output registers: fetched codeword (the RAM's read register), held
+    // codeword, then the decoded word
     logic [71:0] fetched;
 
     always_ff @(posedge clk) begin
@@ -447,10 +448,16 @@ module plane
     for (int r = 0; r < NUM_ROW; r++) drain_read[r] = valid_path[1] && tag[1].row == 2'(r);
   end
 
-  // select the group, stage 3
-  logic [71:0] raw;
+  // select the group, stage 3. Only the group read holds a word.
+  logic [71:0] raw, drain_any;
 
-  always_ff @(posedge clk) raw <= read_data[tag[3].row][tag[3].group];
+  always_comb begin
+    drain_any = '0;
+    for (int r = 0; r < NUM_ROW; r++)
+      for (int g = 0; g < 3; g++) drain_any = drain_any | drain_word[r][g];
+  end
+
+  always_ff @(posedge clk) raw <= drain_any;
 
   // decode, stages 4 and 5
   logic [63:0] data;

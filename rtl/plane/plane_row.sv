@@ -29,7 +29,7 @@ module plane_row
   input  logic [1:0]        drain_group,
   input  logic [10:0]       drain_address,
   output logic [2:0]        busy_next,
-  output logic [71:0]       read_data [3],
+  output logic [71:0]       drain_word [3],
 
   // events, one cycle each
   output logic              load_valid,
@@ -131,17 +131,21 @@ module plane_row
   logic [10:0] write_address;
   logic [71:0] write_code;
 
+  logic [71:0] update_word [3];
+
   for (genvar g = 0; g < 3; g++) begin : g_group
     // the drain never reads a word in the cycle it is written
     (* no_rw_check *)
     logic [71:0] memory [DEPTH];
-    logic        update_read;
+    logic        update_read, drain_group_read;
+    logic        update_read_q, drain_read_q;
     logic        read_enable;
     logic [10:0] read_address;
     logic [71:0] read_word;
 
     assign update_read = valid[2] && !meta[2].load && meta[2].group == 2'(g);
-    assign read_enable = update_read || (drain_read && drain_group == 2'(g));
+    assign drain_group_read = drain_read && drain_group == 2'(g);
+    assign read_enable = update_read || drain_group_read;
     assign read_address = update_read ? {meta[2].chan, meta[2].cell_index} : drain_address;
 
     always_ff @(posedge clk) begin
@@ -149,13 +153,28 @@ module plane_row
       if (read_enable) read_word <= memory[read_address];
     end
 
-    always_ff @(posedge clk) read_data[g] <= read_word;
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        update_read_q <= 1'b0;
+        drain_read_q <= 1'b0;
+      end else begin
+        update_read_q <= update_read;
+        drain_read_q <= drain_group_read;
+      end
+
+    // Each side's word register holds the word only in the cycle after its
+    // own read and is cleared otherwise, so the selects downstream are plain
+    // ORs and the clear goes into the flip-flops' reset.
+    always_ff @(posedge clk) begin
+      update_word[g] <= update_read_q ? read_word : '0;
+      drain_word[g] <= drain_read_q ? read_word : '0;
+    end
   end
 
   // group select, stage 4. A load reads nothing and decodes a zero word.
   logic [71:0] raw;
 
-  always_ff @(posedge clk) raw <= meta[4].load ? '0 : read_data[meta[4].group];
+  always_ff @(posedge clk) raw <= update_word[0] | update_word[1] | update_word[2];
 
   // decode, stages 5 and 6
   logic [63:0] old;
