@@ -28,7 +28,10 @@ module drain_lane
   input  logic        deadline_valid,
   input  logic [5:0]  deadline_chan,
 
-  input  logic [15:0] dump_back [4],
+  // dump integrating, high bits also less one
+  input  logic [1:0]  dump_low,
+  input  logic [13:0] dump_high,
+  input  logic [13:0] dump_high_before,
 
   // read path
   output logic        request_valid,
@@ -112,8 +115,17 @@ module drain_lane
     .clk, .rst_n, .d, .v
   );
 
+  // The queue behind its head is read only by the copies, so it stays out of
+  // the vote.
+  localparam int TAIL_W = (WAITING - 1) * $bits(entry_t);
+  localparam int VOTED_W = $bits(state_t) - TAIL_W;
+
   state_t s;
-  tmr_vote #(.W($bits(state_t))) u_vote (.a(v[0]), .b(v[1]), .c(v[2]), .y(s));
+  logic [VOTED_W-1:0] voted;
+
+  tmr_vote #(.W(VOTED_W)) u_vote (.a(v[0][VOTED_W-1:0]), .b(v[1][VOTED_W-1:0]), .c(v[2][VOTED_W-1:0]), .y(voted));
+
+  assign s = state_t'({TAIL_W'(0), voted});
 
   // the functions below take whole channels and states and use parts of them
   /* verilator lint_off UNUSEDSIGNAL */
@@ -219,6 +231,18 @@ module drain_lane
     return a;
   endfunction
 
+  // Counts and pointer sums are taken once from the voted state, and each copy
+  // takes them into its own state. Every copy sees the voted state, so an
+  // upset copy is outvoted here as in its own logic and repaired at the next
+  // edge. The decisions stay in each copy, because a shared one puts the vote
+  // on the lane's slowest paths.
+  action_t    act;
+  logic [9:0] product_next;
+  logic [3:0] inflight_next;
+  logic       room_next;
+  logic [4:0] write_pointer_next;
+  logic [4:0] read_pointer_next;
+
   function automatic state_t step(input state_t x);
     state_t  n;
     action_t a;
@@ -261,7 +285,7 @@ module drain_lane
         end
       P_SUMS:
         if (grant) begin
-          n.product = x.product + 10'd1;
+          n.product = product_next;
           if (x.product == 10'(LAST_PRODUCT) && n.phase == P_SUMS) n.phase = P_FINISH;
         end
       P_FINISH:
@@ -315,15 +339,13 @@ module drain_lane
       end
     end
 
-    n.inflight = x.inflight + 4'(grant && x.phase == P_SUMS) - 4'(arrive);
-
-    // room for one more read, two short since a read and a write can come first
-    n.room = 5'(x.write_pointer - x.read_pointer) + 5'(x.inflight) <= 5'(FIFO_DEPTH - 3);
-    n.write_pointer = x.write_pointer + 5'(a.header) + 5'(a.sum_write);
+    n.inflight = inflight_next;
+    n.room = room_next;
+    n.write_pointer = write_pointer_next;
     n.written = x.write_pointer;
     if (!a.header_due || a.header || head_marked) n.header_settled = '0;
     else if (x.header_settled != 2'd2) n.header_settled = x.header_settled + 2'd1;
-    n.read_pointer = x.read_pointer + 5'(a.fetch_load);
+    n.read_pointer = read_pointer_next;
     n.fetch_full = a.fetch_load || (x.fetch_full && !a.hold_load);
     n.hold_full = a.hold_load || (x.hold_full && !a.out_load);
     n.out_full = a.out_load || (x.out_full && !out_ready);
@@ -346,11 +368,18 @@ module drain_lane
 
   // decisions from the voted state
   /* verilator lint_off UNUSEDSIGNAL */
-  action_t act;
   entry_t  head;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign act = decide(s);
+  always_comb begin
+    act = decide(s);
+    product_next = s.product + 10'd1;
+    inflight_next = s.inflight + 4'(grant && s.phase == P_SUMS) - 4'(arrive);
+    // room for one more read, two short since a read and a write can come first
+    room_next = 5'(s.write_pointer - s.read_pointer) + 5'(s.inflight) <= 5'(FIFO_DEPTH - 3);
+    write_pointer_next = s.write_pointer + 5'(act.header) + 5'(act.sum_write);
+    read_pointer_next = s.read_pointer + 5'(act.fetch_load);
+  end
   assign head = s.waiting[0];
 
   // Product walk: antenna pair (i, j) and the cell and column of position (j, q
@@ -403,7 +432,7 @@ module drain_lane
   assign request_valid = act.can_read && request_fresh && request_rows_ok;
   assign header_write = act.header;
   assign header_data = {1'b1, 15'h0, head.chan, 22'h0, head.last,
-                        dump_back[dump_back[0][1:0] - head.dump],
+                        head.dump > dump_low ? dump_high_before : dump_high, head.dump,
                         head.dump[0], head.first, head.lost};
   assign sum_write = act.sum_write;
   assign write_pointer = s.write_pointer[3:0];

@@ -104,11 +104,11 @@ module plane
     );
   end
 
-  // finished short integrations: block of the last update, then its dump
+  // finished short integrations: grid number of the first block, then its dump
   logic             finish1_valid;
   logic [2:0]       finish1_rows;
   logic [5:0]       finish1_chan;
-  logic [NEAR_W+3:0] finish1_block;
+  logic [NEAR_W-1:0] finish1_grid;
   logic             finish2_valid;
   logic             finish2_fresh;
   logic [2:0]       finish2_rows;
@@ -127,11 +127,13 @@ module plane
   logic [5:0] finish_pick;
   logic [2:0] finish_rows;
   logic [3:0] block_back;
+  logic [4:0] first_back;
 
   always_comb begin
     finish_pick = end_valid[0] ? end_chan[0] : end_valid[1] ? end_chan[1] : end_chan[2];
     for (int r = 0; r < NUM_ROW; r++) finish_rows[r] = end_valid[r] && end_chan[r] == finish_pick;
     block_back = blk_number[3:0] - (finish_pick[3:0] - 4'd1);
+    first_back = 5'(block_back) + 5'(SI_BLOCKS - 1);
   end
 
   always_ff @(posedge clk or negedge rst_n_voted)
@@ -203,11 +205,11 @@ module plane
   always_ff @(posedge clk) begin
     finish1_rows <= finish_rows;
     finish1_chan <= finish_pick;
-    finish1_block <= blk_number[NEAR_W+3:0] - (NEAR_W+4)'(block_back);
+    finish1_grid <= NEAR_W'((blk_number[NEAR_W+3:0] - (NEAR_W+4)'(first_back)) >> 4);
     finish2_rows <= finish1_rows;
     finish2_chan <= finish1_chan;
     finish2_fresh <= fresh[finish1_chan];
-    finish2_grid <= NEAR_W'((finish1_block - (NEAR_W+4)'(SI_BLOCKS - 1)) >> 4);
+    finish2_grid <= finish1_grid;
     finish3_rows <= finish2_rows;
     finish3_chan <= finish2_chan;
     if (finish2_fresh) begin
@@ -252,14 +254,20 @@ module plane
   always_ff @(posedge clk)
     deadline_chan <= load_pick;
 
-  // Dump numbers 0 to 3 back from the one integrating, for the headers of
-  // queued short integrations, which keep the low two bits of their dump.
-  // These registers are datapath: an upset spoils the dump field of a header,
-  // whose buffer bit comes from the lane's own state.
-  logic [15:0] dump_back [4];
+  // Queued short integrations keep the low two bits of their dump, which is
+  // the one integrating or one of the three before it. A header takes the
+  // high bits of the dump integrating, less one when its low bits are above
+  // those of the dump integrating. These registers are datapath: an upset
+  // spoils the dump field of a header, whose buffer bit comes from the lane's
+  // own state.
+  logic [1:0]  dump_low;
+  logic [13:0] dump_high, dump_high_before;
 
-  always_ff @(posedge clk)
-    for (int k = 0; k < 4; k++) dump_back[k] <= dump_now - 16'(k);
+  always_ff @(posedge clk) begin
+    dump_low <= dump_now[1:0];
+    dump_high <= dump_now[15:2];
+    dump_high_before <= dump_now[15:2] - 14'd1;
+  end
 
   // lanes
   logic        request_valid [2];
@@ -318,7 +326,9 @@ module plane
       .finish_started(finish3_started),
       .deadline_valid,
       .deadline_chan,
-      .dump_back,
+      .dump_low,
+      .dump_high,
+      .dump_high_before,
       .request_valid(request_valid[l]),
       .request_row(request_row[l]),
       .request_group(request_group[l]),

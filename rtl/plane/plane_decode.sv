@@ -42,19 +42,26 @@ module plane_decode (
     data_q <= code[63:0];
   end
 
-  // correction stage
+  // Correction stage. A syndrome is correctable when it is a column of the
+  // check matrix, data or check bit, which is a function of its eight bits
+  // alone and far smaller than an OR of the flips.
   logic [63:0] flip;
-  logic        check_bit;
+  logic        column_hit;
 
   always_comb begin
-    for (int j = 0; j < 64; j++) flip[j] = low_q[column[j][3:0]] && high_q[column[j][7:4]];
-    check_bit = $countones(syndrome_q) == 1;
+    column_hit = 1'b0;
+    for (int j = 0; j < 64; j++) begin
+      flip[j] = low_q[column[j][3:0]] && high_q[column[j][7:4]];
+      if (syndrome_q == column[j]) column_hit = 1'b1;
+    end
+    for (int k = 0; k < 8; k++)
+      if (syndrome_q == 8'(1) << k) column_hit = 1'b1;
   end
 
   always_ff @(posedge clk) begin
     data <= data_q ^ flip;
-    corrected <= (|flip) || check_bit;
-    uncorrectable <= (syndrome_q != 8'h00) && !(|flip) && !check_bit;
+    corrected <= column_hit;
+    uncorrectable <= (syndrome_q != 8'h00) && !column_hit;
   end
 
 endmodule
