@@ -29,12 +29,16 @@ module sram_copy (
     if (decode_load) base <= decoded;
 
   // A write starts from zero and an add from the decoded sum. A spoiled count
-  // moves the summed field into the dropped one.
+  // moves the summed field into the dropped one and adds at most one, which
+  // then goes in as the carry, so the dropped field takes a single adder.
+  logic [31:0] dropped_addend;
+
+  assign dropped_addend = spoil ? {16'h0, base[15:0]} : {{16{addend_im[15]}}, addend_im};
+
   always_ff @(posedge clk)
     if (add_load) begin
       sum[31:0] <= spoil ? 32'h0 : (add_mode ? base[31:0] : 32'h0) + {{16{addend_re[15]}}, addend_re};
-      sum[63:32] <= (add_mode ? base[63:32] : 32'h0) + {{16{addend_im[15]}}, addend_im}
-                    + (spoil ? {16'h0, base[15:0]} : 32'h0);
+      sum[63:32] <= (add_mode ? base[63:32] : 32'h0) + dropped_addend + 32'(spoil && addend_im[0]);
     end
 
 endmodule

@@ -282,8 +282,44 @@ module sram_ctrl
     endcase
   endfunction
 
+  // counts of the next state, taken once from the voted state
+  typedef struct packed {
+    logic [3:0] walk;
+    logic       walk_last;
+    logic [5:0] clear_index;
+    logic       clear_last;
+    logic [4:0] snap_u;
+    logic       snap_last;
+    logic [9:0] si_taken;
+    logic [6:0] count;
+    logic       count_delay;
+    logic       count_95;
+    logic       count_15;
+    logic       count_96;
+    logic [5:0] ended;
+  } counts_t;
+
+  function automatic counts_t count_up(input state_t x);
+    counts_t c;
+    c.walk = x.walk + 4'd1;
+    c.walk_last = x.walk == 4'd15;
+    c.clear_index = x.clear_index + 6'd1;
+    c.clear_last = x.clear_index == 6'd63;
+    c.snap_u = x.snap_u + 5'd1;
+    c.snap_last = x.snap_u == 5'd31;
+    c.si_taken = x.si_taken + 10'd1;
+    c.count = x.count + 7'd1;
+    c.count_delay = x.count == SHADOW_DELAY;
+    c.count_95 = x.count == 7'd95;
+    c.count_15 = x.count == 7'd15;
+    c.count_96 = x.count == 7'd96;
+    c.ended = (x.end_buffer ? x.ended1 : x.ended0)
+              + {{5{x.leave_pending && !x.end_pending}}, x.end_pending != x.leave_pending};
+    return c;
+  endfunction
+
   function automatic state_t step(input state_t x, input inputs_t in, input decision_t dec, input kind_t kind,
-                                  input logic [1:0] last_end);
+                                  input logic [1:0] last_end, input counts_t up);
     state_t n;
     logic own;
     logic end_event, end_buffer, leave_event;
@@ -295,8 +331,8 @@ module sram_ctrl
 
     // table cleared after a reset
     if (x.init) begin
-      n.walk = x.walk + 4'd1;
-      if (x.walk == 4'd15) n.init = 1'b0;
+      n.walk = up.walk;
+      if (up.walk_last) n.init = 1'b0;
     end
 
     // compare of the operation issued last frame
@@ -343,8 +379,8 @@ module sram_ctrl
       end
 
       D_CLEAR: begin
-        n.clear_index = x.clear_index + 6'd1;
-        if (x.clear_index == 6'd63) n.clearing = 1'b0;
+        n.clear_index = up.clear_index;
+        if (up.clear_last) n.clearing = 1'b0;
       end
 
       D_COMPLETE: n.busy = 1'b0;
@@ -352,8 +388,8 @@ module sram_ctrl
       D_SHADOW_WRITE: n.shadow = (x.shadow == SH_WRITE0) ? SH_WRITE1 : SH_IDLE;
 
       D_SNAP: begin
-        n.snap_u = x.snap_u + 5'd1;
-        if (x.snap_u == 5'd31) begin
+        n.snap_u = up.snap_u;
+        if (up.snap_last) begin
           n.snap_copy = 1'b0;
           n.toggle_wait = 2'd1;
         end
@@ -382,7 +418,7 @@ module sram_ctrl
         end
       end
 
-      D_SUM: n.si_taken = x.si_taken + 10'd1;
+      D_SUM: n.si_taken = up.si_taken;
 
       D_BAD: begin
         n.discarding = 1'b1;
@@ -406,7 +442,7 @@ module sram_ctrl
     n.leave_pending = leave_event;
     n.end_buffer = end_buffer;
 
-    ended = (x.end_buffer ? x.ended1 : x.ended0) + {{5{x.leave_pending && !x.end_pending}}, x.end_pending != x.leave_pending};
+    ended = up.ended;
     if (x.end_pending || x.leave_pending) begin
       if (x.end_buffer) n.ended1 = ended;
       else n.ended0 = ended;
@@ -428,27 +464,27 @@ module sram_ctrl
           n.count = '0;
         end
       SH_DELAY: begin
-        n.count = x.count + 7'd1;
-        if (x.count == SHADOW_DELAY) begin
+        n.count = up.count;
+        if (up.count_delay) begin
           n.shadow = SH_CRC_WRITE;
           n.count = '0;
         end
       end
       SH_CRC_WRITE: begin
-        n.count = x.count + 7'd1;
-        if (x.count == 7'd95) n.shadow = SH_WRITE0;
+        n.count = up.count;
+        if (up.count_95) n.shadow = SH_WRITE0;
       end
       SH_WAIT: begin
-        n.count = x.count + 7'd1;
-        if (x.count == 7'd15) begin
+        n.count = up.count;
+        if (up.count_15) begin
           n.shadow = SH_CRC_READ;
           n.count = '0;
         end
       end
       // one cycle more than the write, since each bit is taken a cycle after its selection
       SH_CRC_READ: begin
-        n.count = x.count + 7'd1;
-        if (x.count == 7'd96) n.shadow = SH_CHECK;
+        n.count = up.count;
+        if (up.count_96) n.shadow = SH_CHECK;
       end
       SH_CHECK: begin
         n.restore_ok = in.crc_good;
@@ -577,6 +613,13 @@ module sram_ctrl
 
   assign own_first = in.head_first && in.head_chan[4] == 1'(INDEX);
 
+  // The counts are sums and comparisons only, so one set serves the three
+  // copies. Every copy sees the voted state, so an upset copy is outvoted
+  // here as in its own logic and repaired at the next edge.
+  counts_t counted;
+
+  assign counted = count_up(s);
+
   for (genvar i = 0; i < 3; i++) begin : g_next
     inputs_t in_copy;
     always_comb begin
@@ -587,7 +630,7 @@ module sram_ctrl
     assign decision_d[i] = (v[i].phase == 3'(FRAME - 2) && !v[i].init) ? 4'(decide(s, prepared, in)) : 4'(D_NONE);
     assign bits_d[i] = place_v[i][6] ? {in.table_flag, in.table_ended} : bits_v[i];
     assign d[i] = step(v[i], in_copy, decision_t'(decision_v[i]), issued(decision_t'(decision_v[i]), v[i], own_first),
-                       prepared_v[i].last_end);
+                       prepared_v[i].last_end, counted);
   end
   assign last_phase = s.phase == 3'(FRAME - 1);
 
