@@ -154,6 +154,16 @@ inputs. An output used by untriplicated logic is taken from ``tmr_vote`` of the
 three ``v``. A netlist check counts three ``tmr_cell`` copies for every
 triplicated register.
 
+Two kinds of block share logic between the copies to save area. The lane
+control, which exists sixteen times, computes its next state once from copy
+0's vote and all three copies take it. Several larger blocks (the corner
+turn's next block, the sequencer's and the SRAM controllers' counters, the
+drain lanes' sums) compute a sum or comparison once from the voted state and
+leave each copy its own decisions. An upset in any register copy is still
+outvoted and repaired at the next edge. A transient in the shared logic, or an
+upset of its configuration until the next reload, can reach all three copies
+and is not masked.
+
 Gray-coded FIFO pointers are triplicated state. ``async_fifo`` in
 ``rtl/common`` keeps its write and read pointers and both synchronizer chains in
 ``tmr_reg`` instances and its storage in LUT RAM with the (72,64) code. It is

@@ -182,10 +182,17 @@ module lane_control #(
     .v(state_v)
   );
 
+  // The next state is computed once, from the vote of copy 0, and taken by
+  // all three copies. An upset in any copy is still outvoted and repaired at
+  // the next edge; sixteen lanes with three copies of this logic each did not
+  // fit the device.
+  logic [SW-1:0] next;
+
+  assign next = next_state(state_v[0], comma_newest, comma_older, symbol_valid, symbol_error,
+                           symbol_comma, step_up, step_down, in_frame, gap_open);
+
   for (genvar i = 0; i < 3; i++) begin : g_copy
-    assign state_d[i] = next_state(state_v[i], comma_newest, comma_older, symbol_valid,
-                                   symbol_error, symbol_comma, step_up, step_down, in_frame,
-                                   gap_open);
+    assign state_d[i] = next;
   end
 
   // One vote for the datapath, of the fields it uses only, since the kept
