@@ -621,11 +621,14 @@ Memory                  Code                Scrubbed by                   Worst 
 Lane frame stores       (72,64)             traffic, each slot is         four spectra,
 (block RAM)                                 rewritten every fourth frame  20.48 us
 Corner-turn banks       (72,64)             rewritten every two blocks    163.84 us
+Corner-turn slot        none                rewritten every two blocks    163.84 us
+records (block RAM)
 Plane                   (72,64)             read-modify-write every block 81.92 us
 Cell sum stores         (30,24)             traffic, each entry is read   1.1 us
 (LUT RAM)                                   within 98 cycles
 Drain crossing FIFOs    (72,64)             traffic                       one block
-Readout crossing FIFOs  (72,64)             traffic                       under 1 us
+Plane drain FIFOs       (72,64)             traffic                       one block
+(block RAM)
 SRAM integrating buffer (72,64) over two    read-modify-write every short 1.31 ms
                         words               integration
 SRAM readout buffer     (72,64) over two    background scrubber, from the 9.29 ms
@@ -1009,11 +1012,11 @@ Unit             Placement
 ================ =================================================================
 Array            32 cells in each multiplier row, array row 0 in tile row 10, 1 in
                  34 and 2 in 58, each cell's logic beside its multiplier
-Corner turn      32 block RAMs in tile row 46 at the centre, so the broadcast tree
+Corner turn      40 block RAMs in tile row 46 at the centre, so the broadcast tree
                  runs 12 rows to the middle array row and 36 to the outer ones,
                  with a register stage at most every 12 rows
 Plane            rows 0 and 1 in tile row 22 (48 block RAMs), row 2 in tile row 70
-                 (24)
+                 (24), the drain lanes' FIFOs (4) beside the SRAM controllers
 Lane receivers   at their banks, left lower and right upper edges
 SRAM 0           controller along the top edge
 SRAM 1           controller at the bottom-right corner, block RAMs in tile row 82
@@ -1021,9 +1024,11 @@ Framer, link     left edge by bank 6
 Control          centre, around the corner turn
 ================ =================================================================
 
-The block RAM count is 8 for the lane frame stores, 32 for the corner turn, 72
-for the plane and a few for the SRAM controllers, of 208. The plane's 72 is four more than the requirements'
-estimate of 68, because the unused slots are stored (see plane and drain).
+The block RAM count is 8 for the lane frame stores, 40 for the corner turn (32
+banks and 8 for the slot records), 76 for the plane (72 and the drain lanes'
+FIFOs), 2 for the sequencer and one for each SRAM controller, 128 of 208. The
+plane's 72 is four more than the requirements' estimate of 68, because the unused
+slots are stored (see plane and drain).
 
 Where figures disagree
 ----------------------
