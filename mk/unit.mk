@@ -73,7 +73,7 @@ UNIT_TESTS := array_block array_cell_products secded72_exhaustive secded30_exhau
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
   async_fifo_pointer_flip tmr_upset reset_sync_tmr_flip spi_regs_access spi_regs_length spi_regs_range \
   spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
-  lane_store_overrun event_counter_gray
+  lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_secded72_exhaustive := secded72
@@ -118,6 +118,10 @@ UNIT_BUILD_lane_store_upsets := lane_store
 UNIT_ARGS_lane_store_upsets := +test=upsets
 UNIT_BUILD_lane_store_overrun := lane_store
 UNIT_ARGS_lane_store_overrun := +test=overrun
+UNIT_BUILD_lane_store_lane_upsets := lane_store
+UNIT_ARGS_lane_store_lane_upsets := +test=lane_upsets
+UNIT_BUILD_lane_store_word_upset := lane_store
+UNIT_ARGS_lane_store_word_upset := +test=word_upset
 UNIT_BUILD_framer_packets := framer
 UNIT_CHECK_framer_packets := $(PYTHON) $(CURDIR)/tests/unit/check_framer.py ../build/framer/vectors/expected.txt \
   received.txt --damaged 5

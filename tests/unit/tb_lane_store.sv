@@ -213,6 +213,50 @@ module tb_lane_store;
     join_none
   endtask
 
+  // Every word the lane side writes must be one that its lane put at that address within four lane clocks,
+  // so a word sent into another lane's frame is caught even where that slot is never read.
+  bit watch_writes = 1'b0;
+  logic [71:0] shadow [512];
+  logic [71:0] expected_code [int];
+  int expected_until [int];
+  int writes_seen = 0;
+
+  function automatic void expect_write(Frame frame, int index, int sample);
+    int where;
+    where = address(frame.lane, frame.slot, index);
+    expected_code[where] = encode(frame.data[index]);
+    expected_until[where] = sample + 4;
+  endfunction
+
+  function automatic string place_name(int where);
+    return $sformatf("lane %0d slot %0d word %0d", where / 128, where / 32 % 4, where % 32);
+  endfunction
+
+  initial forever begin
+    int expired [$];
+    @(posedge clk_lane);
+    #2;
+    if (watch_writes)
+      for (int where = 0; where < 512; where++)
+        if (u_store.memory[where] !== shadow[where]) begin
+          writes_seen++;
+          if (!expected_code.exists(where) || expected_code[where] !== u_store.memory[where]) begin
+            int meant;
+            meant = -1;
+            foreach (expected_code[other]) if (expected_code[other] === u_store.memory[where]) meant = other;
+            fail($sformatf("%s written with %018h, %s", place_name(where), u_store.memory[where],
+                           meant < 0 ? "which no lane put" : {"the word put for ", place_name(meant)}));
+          end
+          shadow[where] = u_store.memory[where];
+        end
+    expired.delete();
+    foreach (expected_until[where]) if (expected_until[where] <= lane_edges) expired.push_back(where);
+    foreach (expired[i]) begin
+      expected_code.delete(expired[i]);
+      expected_until.delete(expired[i]);
+    end
+  end
+
   // the header must be offered within 16 core cycles of its write
   task automatic latency_check(Frame frame);
     frame.timed = 1'b1;
@@ -272,6 +316,7 @@ module tb_lane_store;
         end
       end
       write_check(frame, index, sample);
+      expect_write(frame, index, sample);
     end
     if (!commit) return;
 
@@ -359,6 +404,7 @@ module tb_lane_store;
   bit reset_active = 1'b0;
   bit reset_hit = 1'b0;
   realtime reset_time = -1;
+  realtime upset_time = -1;
   bit watch_changes = 1'b0;
 
   logic [3:0]  cycle_valid = '0;
@@ -511,7 +557,7 @@ module tb_lane_store;
 
   // outputs move only at clk_core edges, apart from a reset's assertion
   always @(word_valid or word_first)
-    if (watch_changes && $realtime != core_edge_time && $realtime != reset_time)
+    if (watch_changes && $realtime != core_edge_time && $realtime != reset_time && $realtime != upset_time)
       fail($sformatf("word_valid %b or word_first %b changed between clk_core edges", word_valid, word_first));
   for (genvar p = 0; p < 4; p++) begin : g_watch
     always @(word[p])
@@ -628,7 +674,8 @@ module tb_lane_store;
         0: `COPIES(u_commit)
         1: `COPIES(u_commit_sync.u_meta)
         2: `COPIES(u_commit_sync.u_sync)
-        default: `COPIES(u_read)
+        3: `COPIES(u_read)
+        default: `COPIES(u_rewind)
       endcase
     endtask
   end
@@ -665,6 +712,122 @@ module tb_lane_store;
     if (after !== others[0] || after !== others[1])
       fail($sformatf("lane %0d %s copy %0d bit %0d not repaired: %h against %h %h", lane, REGISTER_NAME[register],
                      copy, flip_bit, after, others[0], others[1]));
+  endtask
+
+  // upsets of the lane of each store access
+  localparam int ACCESSES = 7;
+  localparam string ACCESS_NAME [ACCESSES] = '{"u_put_turn", "u_write_field", "u_read_turn", "u_issued_lane",
+                                               "u_fetched_lane", "u_decoded_lane", "u_rewind"};
+  localparam int ACCESS_WIDTH [ACCESSES] = '{2, 4, 2, 2, 2, 2, 1};
+  int access_flips [ACCESSES] = '{default: 0};
+  int access_flips_used [ACCESSES] = '{default: 0};
+
+  `define STORE_CELL(path, i) \
+    begin \
+      value = 8'(u_store.path.g_copy[i].u_cell.q); \
+      if (write) u_store.path.g_copy[i].u_cell.q[flip_bit] = !u_store.path.g_copy[i].u_cell.q[flip_bit]; \
+    end
+  `define STORE_COPIES(path) \
+    case (copy) \
+      0: `STORE_CELL(path, 0) \
+      1: `STORE_CELL(path, 1) \
+      default: `STORE_CELL(path, 2) \
+    endcase
+
+  task automatic store_access(int register, int lane, int copy, int flip_bit, bit write, output logic [7:0] value);
+    case (register)
+      0: `STORE_COPIES(u_put_turn)
+      1: `STORE_COPIES(u_write_field)
+      2: `STORE_COPIES(u_read_turn)
+      3: `STORE_COPIES(u_issued_lane)
+      4: `STORE_COPIES(u_fetched_lane)
+      5: `STORE_COPIES(u_decoded_lane)
+      default: access(lane, 4, copy, flip_bit, write, value);
+    endcase
+  endtask
+
+  // whether the register steers the coming edge's write, read or load
+  function automatic bit in_use(int register);
+    case (register)
+      0: return u_store.wanting != '0;
+      1: return u_store.staged;
+      2: return u_store.issue;
+      3: return u_store.issued;
+      4: return u_store.fetched_valid;
+      5: return u_store.decoded_valid;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // Half the upsets wait for a cycle in which the register is used, so that every register is hit while it
+  // addresses the memory or a word register.
+  task automatic flip_access();
+    int register, lane, copy, flip_bit, tries;
+    bit lane_clock, targeted, used;
+    logic [7:0] original, after, others [2];
+    register = $urandom_range(ACCESSES - 1);
+    lane = $urandom_range(3);
+    copy = $urandom_range(2);
+    flip_bit = $urandom_range(ACCESS_WIDTH[register] - 1);
+    lane_clock = register < 2;
+    targeted = 1'($urandom_range(1));
+    tries = 0;
+    do begin
+      if (lane_clock) @(posedge clk_lane);
+      else @(posedge clk_core);
+      #($urandom_range(lane_clock ? LANE_PERIOD - 400 : CORE_PERIOD - 400, 300));
+      used = in_use(register);
+      tries++;
+    end while (targeted && !used && tries < 200);
+    store_access(register, lane, copy, flip_bit, 1'b1, original);
+    flips++;
+    access_flips[register]++;
+    access_flips_used[register] += int'(used);
+
+    // repaired on the next edge of its clock
+    if (lane_clock) @(posedge clk_lane);
+    else @(posedge clk_core);
+    #1;
+    store_access(register, lane, copy, flip_bit, 1'b0, after);
+    store_access(register, lane, (copy + 1) % 3, flip_bit, 1'b0, others[0]);
+    store_access(register, lane, (copy + 2) % 3, flip_bit, 1'b0, others[1]);
+    if (after !== others[0] || after !== others[1])
+      fail($sformatf("%s%s copy %0d bit %0d not repaired: %h against %h %h",
+                     register == ACCESSES - 1 ? $sformatf("lane %0d ", lane) : "", ACCESS_NAME[register], copy,
+                     flip_bit, after, others[0], others[1]));
+  endtask
+
+  // Upset of a lane's word register while it holds word 16 and waits. The read count has moved at the read
+  // of word 16, so the frame ends there and the lane's next word is the header of its next frame.
+  int word_flips = 0;
+
+  task automatic clear_last_word();
+    int lane, limit;
+    lane = $urandom_range(3);
+    limit = core_edges + 20000;
+    forever begin
+      @(posedge clk_core);
+      #2;
+      if (word_valid[lane] === 1'b1 && word_ready[lane] === 1'b0 && current[lane] != null &&
+          !unknown_frame[lane] && place[lane] == FRAME_WORDS - 1)
+        break;
+      if (core_edges > limit) begin
+        fail($sformatf("lane %0d: no word 16 waiting in %0d core cycles", lane, 20000));
+        return;
+      end
+    end
+    if (word[lane] !== current[lane].data[FRAME_WORDS - 1])
+      fail($sformatf("lane %0d frame %0d: %016h waits in place of word 16", lane, current[lane].serial, word[lane]));
+    #($urandom_range(CORE_PERIOD - 400, 300));
+    upset_time = $realtime;
+    u_store.word_valid[lane] = 1'b0;
+    cycle_valid[lane] = 1'b0;
+    word_flips++;
+    $display("%0t ps: lane %0d: word 16 of frame %0d cleared", $time, lane, current[lane].serial);
+    current[lane] = null;
+    place[lane] = 0;
+    #1;
+    if (word_valid[lane] !== 1'b0) fail($sformatf("lane %0d: word_valid not cleared by the upset", lane));
   endtask
 
   // phases
@@ -783,6 +946,68 @@ module tb_lane_store;
     drain();
   endtask
 
+  // A rewind flag is set only after a lane reset, while the frame begun before it is read to its end.
+  int rewind_flips = 0;
+
+  task automatic flip_set_rewind();
+    logic [7:0] value, after, others [2];
+    int lane, copy;
+    lane = -1;
+    quiet_point();
+    for (int p = 0; p < 4; p++) begin
+      access(p, 4, 0, 0, 1'b0, value);
+      if (value[0] === 1'b1 && (lane < 0 || $urandom_range(1) == 0)) lane = p;
+    end
+    if (lane < 0) return;
+    copy = $urandom_range(2);
+    access(lane, 4, copy, 0, 1'b1, value);
+    rewind_flips++;
+    @(posedge clk_core);
+    #1;
+    access(lane, 4, copy, 0, 1'b0, after);
+    access(lane, 4, (copy + 1) % 3, 0, 1'b0, others[0]);
+    access(lane, 4, (copy + 2) % 3, 0, 1'b0, others[1]);
+    if (after !== others[0] || after !== others[1])
+      fail($sformatf("lane %0d u_rewind copy %0d not repaired while set: %h against %h %h", lane, copy, after,
+                     others[0], others[1]));
+  endtask
+
+  task automatic phase_lane_upsets(int count, int rounds);
+    set_traffic(20, 7, 100, 300, 1'b0);
+    run = '1;
+    for (int i = 0; i < count; i++) begin
+      repeat ($urandom_range(60, 5)) @(posedge clk_core);
+      flip_access();
+    end
+
+    // set rewind flags, after lane resets while frames are read
+    watch_writes = 1'b0;
+    set_traffic(20, 7, 150, 300, 1'b0);
+    for (int round = 0; round < rounds && errors == 0; round++) begin
+      wait (current[0] != null || current[1] != null || current[2] != null || current[3] != null);
+      repeat ($urandom_range(20)) @(posedge clk_core);
+      full_reset(1'b0, $urandom_range(40, 1));
+      repeat ($urandom_range(3)) @(posedge clk_core);
+      flip_set_rewind();
+      wait_frames(3);
+    end
+    drain();
+  endtask
+
+  // with a fifth of the takes skipped, word 16 often waits more than one turn
+  task automatic phase_word_upsets(int count);
+    set_traffic(20, 7, 100, 300, 1'b0);
+    skip_percent = 20;
+    run = '1;
+    for (int i = 0; i < count && errors == 0; i++) begin
+      repeat ($urandom_range(100, 10)) @(posedge clk_core);
+      clear_last_word();
+      wait_frames(2);
+    end
+    skip_percent = 0;
+    drain();
+  endtask
+
   // overrun
   task automatic overrun_round(bit mid_frame, int counts [4]);
     int held [4];
@@ -865,6 +1090,10 @@ module tb_lane_store;
     consumer_on = '1;
     repeat (6) @(posedge clk_core);
     watch_changes = 1'b1;
+    if (test != "memory" && test != "resets") begin
+      foreach (shadow[i]) shadow[i] = u_store.memory[i];
+      watch_writes = 1'b1;
+    end
 
     case (test)
       "traffic": phase_traffic();
@@ -872,6 +1101,8 @@ module tb_lane_store;
       "resets": phase_resets(24);
       "upsets": phase_upsets(300);
       "overrun": phase_overrun();
+      "lane_upsets": phase_lane_upsets(1400, 24);
+      "word_upset": phase_word_upsets(100);
       default: $fatal(1, "unknown +test=%s", test);
     endcase
 
@@ -892,6 +1123,17 @@ module tb_lane_store;
                      "read on through a lane reset"));
     if (test == "upsets" && flips < 300) fail($sformatf("only %0d upsets", flips));
     if (test == "overrun" && spoiled_frames < 16) fail($sformatf("only %0d overruns", spoiled_frames));
+    if (test == "lane_upsets") begin
+      if (flips < 1400 || rewind_flips < 12)
+        fail($sformatf("only %0d upsets, %0d of a set rewind flag", flips, rewind_flips));
+      for (int r = 0; r < ACCESSES; r++)
+        if (access_flips_used[r] < 60)
+          fail($sformatf("%s flipped %0d times, only %0d while in use", ACCESS_NAME[r], access_flips[r],
+                         access_flips_used[r]));
+    end
+    if (test == "word_upset" && word_flips < 100) fail($sformatf("only %0d words 16 cleared", word_flips));
+    if (test != "memory" && test != "resets" && writes_seen < 3000)
+      fail($sformatf("only %0d memory writes watched", writes_seen));
 
     if (errors != 0) $fatal(1, "%s: %0d failures", name, errors);
     $display("PASS %s: %0d %0d %0d %0d frames delivered, %0d committed, %0d aborted, %0d optional skipped, %0d words,",
@@ -903,7 +1145,13 @@ module tb_lane_store;
              latency_min, latency_max, full_resets, copy_resets, lost_commits);
     $display("  %0d begun in reset committed and dropped, %0d read on through a lane reset, %0d upsets,", lost_started,
              carried_frames, flips);
-    $display("  %0d overruns, core clock phase %0d ps", spoiled_frames, core_phase);
+    $display("  %0d overruns, %0d memory writes watched, %0d words 16 cleared, core clock phase %0d ps",
+             spoiled_frames, writes_seen, word_flips, core_phase);
+    if (test == "lane_upsets") begin
+      for (int r = 0; r < ACCESSES; r++)
+        $display("  %s: %0d upsets, %0d while in use", ACCESS_NAME[r], access_flips[r], access_flips_used[r]);
+      $display("  u_rewind while set: %0d upsets in %0d lane resets", rewind_flips, full_resets);
+    end
     $finish;
   end
 
