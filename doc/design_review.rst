@@ -253,9 +253,11 @@ yet is marked open.
        triplicated and voted where it addresses the memory or a word
        register. The corner turn's lane turn is triplicated and each stage's
        lane follows from it.
-     - ``lane_store_upsets`` flips the counts and their synchronizers but not
-       yet the turns or the lane fields, so the fix is open there, as is
-       ``fault_protected``. Open.
+     - ``lane_store_lane_upsets`` (passing: 1,400 upsets of one copy of the
+       turns, the write address's lane and slot, the lane of each read and
+       the rewind flags, every memory write checked against the puts) and
+       ``lane_store_upsets`` for the counts and their synchronizers (passing).
+       ``fault_protected`` is open.
    * - DR-24
      - minor
      - A lane-side reset after a frame's header and words 1 to 6 have been
@@ -283,7 +285,8 @@ yet is marked open.
        delivered nothing until a reset.
      - The read count advances, and the place returns to 0, when word 16 is
        read from the memory, taken or not.
-     - No test flips the valid bit of a waiting word yet. Open.
+     - ``lane_store_word_upset`` clears the valid bit of a waiting word 16 100
+       times, and every lane's next frames still come. Passing.
    * - DR-27
      - minor
      - After a core reset the receivers, not reset, went on with the frame in

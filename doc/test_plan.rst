@@ -215,6 +215,7 @@ testbenches in ``tests/unit/`` run in Verilator under ``make unit`` (part of
 ``make ci``), and their expected values come from the reference model's helpers
 through ``tests/unit/gen_vectors.py``. The statuses below are those of a run
 from a clean checkout of commit 99523f2, which took 2.3 minutes on three cores.
+The frame store rows are from a clean checkout of commit 73ff895.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +320,9 @@ from a clean checkout of commit 99523f2, which took 2.3 minutes on three cores.
        turn's order: every committed frame arrives once, whole and in order,
        header first with ``word_first``, no uncommitted word appears, and each
        header is offered within 16 core cycles, the latencies differing by at
-       most 8.
+       most 8. Every word written into the memory is one that its lane put at
+       that address within four lane clocks, and this is also checked in the
+       upset and overrun tests.
      - DR-25
      - CI
      - passing
@@ -340,15 +343,34 @@ from a clean checkout of commit 99523f2, which took 2.3 minutes on three cores.
    * - ``lane_store_upsets``
      - One copy of a commit count, a synchronizer stage or a read count
        flipped during traffic is repaired at the next edge with no frame
-       lost, repeated or misplaced. The turns and lane fields are not flipped
-       yet.
+       lost, repeated or misplaced.
      - DR-19, DR-23 (counts)
+     - CI
+     - passing
+   * - ``lane_store_lane_upsets``
+     - One copy of a turn counter, of the write address's lane and slot, of
+       the lane travelling with a read (issued, fetched, decoded) or of a
+       lane's rewind flag flipped at a random time during traffic is repaired
+       at the next edge, no word lands in another lane's frame or slot, and
+       no frame is lost, repeated or misplaced. Half the upsets wait for a
+       cycle in which the register is used, and each register is hit at least
+       60 times so. Rewind flags are also flipped while set, after lane
+       resets in mid-frame.
+     - DR-23
      - CI
      - passing
    * - ``lane_store_overrun``
      - After a stall of more than four frames only the newest waiting frame
        and later ones are delivered, whole.
      -
+     - CI
+     - passing
+   * - ``lane_store_word_upset``
+     - The valid bit of a lane's word register is cleared while it holds word
+       16 and waits. That frame ends after word 15, the lane's next word is
+       the header of its next frame, and every lane goes on delivering whole
+       frames.
+     - DR-26
      - CI
      - passing
    * - ``event_counter_gray``
