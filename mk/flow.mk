@@ -117,6 +117,4 @@ pinplan-check:
 
 CI_TARGETS += pinplan-check,synth,pack,fit,check-tmr
 
-# listed in the README's known issues: the logic is over the device's size
-CI_KNOWN_FAIL += fit
 FULL_TARGETS += pnr crossings bit
