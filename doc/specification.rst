@@ -662,9 +662,13 @@ Triplication and regions
 
 All control state is triplicated with the construct of the unit document. Every
 state register is a ``tmr_reg`` of three ``tmr_cell`` copies, each with a voter
-of the three outputs in front of its own next-state logic. A single upset is
-masked and the upset copy is repaired on the next cycle. Untriplicated logic
-takes an output through one more vote at the point of use. The copies are kept
+of the three outputs. A single upset is masked and the upset copy is repaired on
+the next cycle. Untriplicated logic takes an output through one more vote at the
+point of use. The larger blocks compute their next state once from a vote and
+give it to all three copies, because three copies of that logic did not fit
+the device. A register upset is masked there as everywhere, but a transient in
+the shared logic, or an upset of its configuration until the supervisor's next
+reload, is not. The unit document lists these blocks. The copies are kept
 through synthesis by ``keep_hierarchy``, and a netlist check counts three copies
 of every triplicated register.
 

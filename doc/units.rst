@@ -148,21 +148,21 @@ and a majority voter of the three copies' outputs, ``v = maj(q0, q1, q2)``. The
 module carries ``(* keep_hierarchy *)``, so synthesis keeps three separate
 registers and voters. ``tmr_reg #(.W(W), .INIT(I))`` instantiates the three
 copies ``g_copy[0..2].u_cell`` and exposes ``d[3]`` (next state of each copy) and
-``v[3]`` (voted state seen by each copy). Next-state logic is written three times
-in a ``for`` generate loop, copy ``i`` computing ``d[i]`` from ``v[i]`` and the
-inputs. An output used by untriplicated logic is taken from ``tmr_vote`` of the
+``v[3]`` (voted state seen by each copy). Next-state logic is written in a
+``for`` generate loop, copy ``i`` computing ``d[i]`` from ``v[i]`` and the
+inputs, or from ``v[0]`` in the blocks below that share it. An output used by untriplicated logic is taken from ``tmr_vote`` of the
 three ``v``. A netlist check counts three ``tmr_cell`` copies for every
 triplicated register.
 
-Two kinds of block share logic between the copies to save area. The lane
-control, which exists sixteen times, computes its next state once from copy
-0's vote and all three copies take it. Several larger blocks (the corner
-turn's next block, the sequencer's and the SRAM controllers' counters, the
-drain lanes' sums) compute a sum or comparison once from the voted state and
-leave each copy its own decisions. An upset in any register copy is still
-outvoted and repaired at the next edge. A transient in the shared logic, or an
-upset of its configuration until the next reload, can reach all three copies
-and is not masked.
+The larger blocks compute their next state once, from copy 0's vote, and all
+three copies take it: the lane control, the corner turn's timebase, the
+sequencer, the drain lanes, the SRAM controllers' sequencers, the framer and
+the SPI port with its register file. The three copies of such logic would not
+fit the device. An upset in any register copy is still outvoted and repaired at
+the next edge, since every copy's voter sees all three. A transient in the
+shared logic, or an upset of its configuration until the next reload, can
+reach all three copies and is not masked. The smaller blocks keep a next-state
+logic per copy.
 
 Gray-coded FIFO pointers are triplicated state. ``async_fifo`` in
 ``rtl/common`` keeps its write and read pointers and both synchronizer chains in

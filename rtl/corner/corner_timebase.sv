@@ -203,14 +203,17 @@ module corner_timebase
     logic [15:0]        tick_sum;
     logic [14:0]        count_step;
 
-    assign acq = acquire_v[i];
-    assign now = timebase_v[i];
-    assign lanes = lanes_v[i];
+    // Every copy works from copy 0's vote, so synthesis keeps one next-state
+    // logic for the three registers (see the triplication construct in the
+    // unit document).
+    assign acq = acquire_v[0];
+    assign now = timebase_v[0];
+    assign lanes = lanes_v[0];
     assign state_copy[i] = acq.state;
     assign flag_copy[i] = {acq.tie, acq.reacquired};
     assign lead_copy[i] = acq.lead;
     assign flagged_copy[i] = lanes.flagged;
-    assign live = lane_sync[i][15:0] & lane_sync[i][31:16];
+    assign live = lane_sync[0][15:0] & lane_sync[0][31:16];
 
     assign running = acq.state == RUN || acq.state == FREE;
     // The centring slews the timebase one fifth a cycle, the count giving the

@@ -276,6 +276,9 @@ module framer
   assign byte_b = copy_byte[1];
 
   // next state, once per copy
+  // Every copy works from copy 0's vote, so synthesis keeps one next-state
+  // logic for the three registers (see the triplication construct in the
+  // unit document).
   for (genvar i = 0; i < 3; i++) begin : g_copy
     always_comb begin
       state_t n;
@@ -283,9 +286,9 @@ module framer
       logic issue;
       logic item_end;
       logic field_end;
-      n = v[i];
+      n = v[0];
 
-      n.tick = (v[i].tick == 3'd4) ? 3'd0 : v[i].tick + 3'd1;
+      n.tick = (v[0].tick == 3'd4) ? 3'd0 : v[0].tick + 3'd1;
       n.status_done = 1'b0;
       n.empty = channel_empty;
       n.lost = channel_lost;
@@ -293,38 +296,38 @@ module framer
 
       // landed dumps
       n.ready_sync0 = dump_ready_toggle;
-      n.ready_sync1 = v[i].ready_sync0;
-      n.ready_seen = v[i].ready_sync1;
-      ready_edge = v[i].ready_sync1 ^ v[i].ready_seen;
-      n.ready_pending0 = v[i].ready_pending0 + {1'b0, ready_edge[0]};
-      n.ready_pending1 = v[i].ready_pending1 + {1'b0, ready_edge[1]};
+      n.ready_sync1 = v[0].ready_sync0;
+      n.ready_seen = v[0].ready_sync1;
+      ready_edge = v[0].ready_sync1 ^ v[0].ready_seen;
+      n.ready_pending0 = v[0].ready_pending0 + {1'b0, ready_edge[0]};
+      n.ready_pending1 = v[0].ready_pending1 + {1'b0, ready_edge[1]};
 
       // read requests run ahead of the bytes
-      issue = v[i].phase != S_IDLE && v[i].phase != S_SOP && !v[i].status && !v[i].empty && !v[i].aborting
-              && v[i].requested != 10'(NUM_PROD)
-              && v[i].outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[v[i].channel[4]];
+      issue = v[0].phase != S_IDLE && v[0].phase != S_SOP && !v[0].status && !v[0].empty && !v[0].aborting
+              && v[0].requested != 10'(NUM_PROD)
+              && v[0].outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[v[0].channel[4]];
 
       // an SRAM reset or a stale answer abandons the dump after the packet in progress
-      if ((sram_abort || (take && next_stale)) && v[i].phase != S_IDLE && !v[i].status) begin
+      if ((sram_abort || (take && next_stale)) && v[0].phase != S_IDLE && !v[0].status) begin
         n.aborting = 1'b1;
         n.poison = 1'b1;
       end
-      if (issue) n.requested = v[i].requested + 10'd1;
-      n.outstanding = v[i].outstanding + OUTSTANDING_W'(issue) - OUTSTANDING_W'(take);
+      if (issue) n.requested = v[0].requested + 10'd1;
+      n.outstanding = v[0].outstanding + OUTSTANDING_W'(issue) - OUTSTANDING_W'(take);
 
       // last byte of a status item, and last item of its field
-      item_end = (v[i].field == F_SUMMED || v[i].field == F_LOST) ? v[i].index[0] : &v[i].index[1:0];
-      case (v[i].field)
-        F_FLAGGED, F_LANE: field_end = v[i].channel == 6'(NUM_ANT - 1);
-        F_MEMORY:          field_end = v[i].channel == 6'(NUM_MEM - 1);
-        default:           field_end = v[i].channel == 6'(NUM_CHAN - 1);
+      item_end = (v[0].field == F_SUMMED || v[0].field == F_LOST) ? v[0].index[0] : &v[0].index[1:0];
+      case (v[0].field)
+        F_FLAGGED, F_LANE: field_end = v[0].channel == 6'(NUM_ANT - 1);
+        F_MEMORY:          field_end = v[0].channel == 6'(NUM_MEM - 1);
+        default:           field_end = v[0].channel == 6'(NUM_CHAN - 1);
       endcase
 
-      if (v[i].tick == 3'd0) begin
-        if ((byte_is_data && byte_a != byte_b) || v[i].aborting) n.poison = 1'b1;
-        case (v[i].phase)
+      if (v[0].tick == 3'd0) begin
+        if ((byte_is_data && byte_a != byte_b) || v[0].aborting) n.poison = 1'b1;
+        case (v[0].phase)
           S_IDLE:
-            if (v[i].ready_pending0 != 2'd0 && v[i].ready_pending1 != 2'd0) begin
+            if (v[0].ready_pending0 != 2'd0 && v[0].ready_pending1 != 2'd0) begin
               n.ready_pending0 = n.ready_pending0 - 2'd1;
               n.ready_pending1 = n.ready_pending1 - 2'd1;
               n.phase = link_enable ? S_SOP : S_IDLE;
@@ -340,68 +343,68 @@ module framer
             n.phase = S_HEADER;
             n.index = '0;
             n.field = F_FLAGGED;
-            n.poison = v[i].aborting;
+            n.poison = v[0].aborting;
           end
           S_HEADER:
-            if (v[i].index == 13'(HEADER_BYTES - 1)) begin
-              if (!v[i].status && v[i].lost) n.any_lost = 1'b1;
-              if (!v[i].status && v[i].partial) n.any_partial = 1'b1;
+            if (v[0].index == 13'(HEADER_BYTES - 1)) begin
+              if (!v[0].status && v[0].lost) n.any_lost = 1'b1;
+              if (!v[0].status && v[0].partial) n.any_partial = 1'b1;
               n.phase = S_BODY;
               n.index = '0;
             end else begin
-              n.index = v[i].index + 13'd1;
+              n.index = v[0].index + 13'd1;
             end
           S_BODY:
-            if (v[i].status) begin
-              n.index = v[i].index + 13'd1;
+            if (v[0].status) begin
+              n.index = v[0].index + 13'd1;
               if (item_end) begin
                 n.index = '0;
-                n.channel = v[i].channel + 6'd1;
+                n.channel = v[0].channel + 6'd1;
                 if (field_end) begin
                   n.channel = '0;
-                  if (v[i].field == F_LANE) n.phase = S_CRC;
-                  else n.field = field_t'(v[i].field + 3'd1);
+                  if (v[0].field == F_LANE) n.phase = S_CRC;
+                  else n.field = field_t'(v[0].field + 3'd1);
                 end
               end
             end else if (!body_wait) begin
-              if (v[i].index == 13'(BODY_BYTES - 1)) begin
+              if (v[0].index == 13'(BODY_BYTES - 1)) begin
                 n.phase = S_TRAILER;
                 n.index = '0;
               end else begin
-                n.index = v[i].index + 13'd1;
+                n.index = v[0].index + 13'd1;
               end
             end
           S_TRAILER:
-            if (v[i].index == 13'(TRAILER_BYTES - 1)) begin
+            if (v[0].index == 13'(TRAILER_BYTES - 1)) begin
               n.phase = S_CRC;
               n.index = '0;
             end else begin
-              n.index = v[i].index + 13'd1;
+              n.index = v[0].index + 13'd1;
             end
           S_CRC:
-            if (v[i].index == 13'd3) n.phase = S_EOP;
-            else n.index = v[i].index + 13'd1;
+            if (v[0].index == 13'd3) n.phase = S_EOP;
+            else n.index = v[0].index + 13'd1;
           S_EOP: begin
             n.phase = S_SOP;
             n.requested = '0;
             n.outstanding = '0;
-            if (v[i].aborting) begin
+            if (v[0].aborting) begin
               n.phase = S_IDLE;
               n.aborting = 1'b0;
               n.status = 1'b0;
-            end else if (v[i].status) begin
+            end else if (v[0].status) begin
               n.status = 1'b0;
-              n.status_done = !v[i].pass;
+              n.status_done = !v[0].pass;
               n.channel = '0;
               n.any_lost = 1'b0;
               n.any_partial = 1'b0;
-              if (v[i].pass == 1'b0 && record_passes == 2'd2) n.pass = 1'b1;
+              if (v[0].pass == 1'b0 && record_passes == 2'd2) n.pass = 1'b1;
               else n.phase = S_IDLE;
-            end else if (v[i].channel == 6'(NUM_CHAN - 1)) begin
+            end else if (v[0].channel == 6'(NUM_CHAN - 1)) begin
               n.status = 1'b1;
               n.channel = '0;
             end else begin
-              n.channel = v[i].channel + 6'd1;
+              n.channel = v[0].channel + 6'd1;
             end
           end
           default: n.phase = S_IDLE;

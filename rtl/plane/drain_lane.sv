@@ -362,8 +362,10 @@ module drain_lane
 
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The next state is computed once, from the vote of copy 0, and all three
+  // copies take it (see the triplication construct in the unit document).
   for (genvar c = 0; c < 3; c++) begin : g_next
-    assign d[c] = step(v[c]);
+    assign d[c] = step(v[0]);
   end
 
   // decisions from the voted state

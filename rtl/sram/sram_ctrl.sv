@@ -603,8 +603,11 @@ module sram_ctrl
   tmr_vote #(.W($bits(prepared_t))) u_prepared_vote (.a(prepared_v[0]), .b(prepared_v[1]), .c(prepared_v[2]),
                                                        .y(prepared));
 
+  // Every copy works from copy 0's vote, so synthesis keeps one next-state
+  // logic for the three registers (see the triplication construct in the
+  // unit document).
   for (genvar i = 0; i < 3; i++) begin : g_prepare
-    assign prepared_d[i] = (v[i].phase == 3'd3) ? prepare(v[i]) : prepared_v[i];
+    assign prepared_d[i] = (v[i].phase == 3'd3) ? prepare(v[0]) : prepared_v[i];
   end
   tmr_reg #(.W(2)) u_bits (.clk(clk_sram), .rst_n(rst_n), .d(bits_d), .v(bits_v));
   tmr_vote #(.W(4)) u_act (.a(decision_v[0]), .b(decision_v[1]), .c(decision_v[2]), .y(act_bits));
@@ -624,13 +627,13 @@ module sram_ctrl
     inputs_t in_copy;
     always_comb begin
       in_copy = in;
-      in_copy.table_flag = bits_v[i][1];
-      in_copy.table_ended = bits_v[i][0];
+      in_copy.table_flag = bits_v[0][1];
+      in_copy.table_ended = bits_v[0][0];
     end
-    assign decision_d[i] = (v[i].phase == 3'(FRAME - 2) && !v[i].init) ? 4'(decide(s, prepared, in)) : 4'(D_NONE);
+    assign decision_d[i] = (v[0].phase == 3'(FRAME - 2) && !v[0].init) ? 4'(decide(s, prepared, in)) : 4'(D_NONE);
     assign bits_d[i] = place_v[i][6] ? {in.table_flag, in.table_ended} : bits_v[i];
-    assign d[i] = step(v[i], in_copy, decision_t'(decision_v[i]), issued(decision_t'(decision_v[i]), v[i], own_first),
-                       prepared_v[i].last_end, counted);
+    assign d[i] = step(v[0], in_copy, decision_t'(decision_v[0]), issued(decision_t'(decision_v[0]), v[0], own_first),
+                       prepared_v[0].last_end, counted);
   end
   assign last_phase = s.phase == 3'(FRAME - 1);
 
