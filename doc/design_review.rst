@@ -28,7 +28,10 @@ yet is marked open.
        core cycles, 929 either way of a centred read.
      - ``top_skew_900``: lanes skewed by +900 and -900 core cycles with no
        frame flagged, and one lane beyond the window flagged while the others
-       are untouched. Unit test ``corner_turn_window`` at the window's edges. Open.
+       are untouched. Run on b98bd8d, every channel packet with its flags
+       matches the model, but the status packets differ in the wrapping count
+       of the refused lane's frames (known issue 10), so the test fails. Unit
+       test ``corner_turn_window`` at the window's edges. Open.
    * - DR-2
      - serious
      - The read phase was set by the first lane to lock. Two lanes 900 cycles
@@ -106,7 +109,9 @@ yet is marked open.
        and one CLKDIVF per side, two lane clock domains with their own FIFOs,
        and a link PLL per side.
      - ``pnr``: the placed and routed top level with the real primitives,
-       and ``check_crossings`` listing both lane domains. Open.
+       and ``check_crossings`` listing both lane domains. The crossing check is
+       written and passes on the units placed out of context, but no placement
+       of the whole design has been legalised yet (``runs/pnr_first.md``). Open.
    * - DR-8
      - minor
      - M = 7630 gives 10.0008 s, above the 10 s maximum.
@@ -140,7 +145,8 @@ yet is marked open.
        valid slot before the CRC verdict.
      - The lane commits a frame to its FIFO only when the CRC passes.
      - ``top_header_corrupt``: corrupted header bits never disturb a valid
-       slot. Open.
+       slot. Passing on b98bd8d, all 130 packets of two dumps matching the
+       model (``runs/top_scenarios.md``).
    * - DR-13
      - minor
      - Each corner-turn word is decoded four times a block, so corrected errors

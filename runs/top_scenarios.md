@@ -1,0 +1,41 @@
+# Complete dumps of five top-level scenarios
+
+Five scenarios of the top-level testbench were run to completion with
+`tests/top/run_top.py` (the command of `make top-run-<test>`) on an export of
+commit b98bd8d, which has the lane frame stores, the framer and error log cuts
+and the first corner-turn cut. Later commits changed the corner turn's timebase
+arithmetic, the plane, the SRAM controllers, the settings crossings and the
+sharing of next-state logic between copies; these runs do not cover those
+changes. The testbench was built with Verilator 5.046 and each scenario ran on
+one core, beside other work on the machine.
+
+| Scenario | Covers | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|---|
+| `top_header_corrupt` | DR-12 | 65.77 ms | 103 min | 130 of 130 match | pass |
+| `top_lane_lost` | lost lane that relocks | 65.77 ms | 102 min | 130 of 130 match | pass |
+| `top_skew_900` | DR-1 | 65.78 ms | 106 min | 128 of 130 match | fail |
+| `top_lane_drift` | DR-11 | | | | DRIFT_PLACEHOLDER |
+| `top_smoke` | two complete dumps, two passes | | | | SMOKE_PLACEHOLDER |
+
+`top_header_corrupt` corrupts the antenna number and spectrum-number bits of
+six frames, and every packet of both dumps matches the model, so no corrupted
+header disturbed a valid slot. `top_lane_lost` silences lane 9 for 800 spectra,
+and its flagged counts and the dumps match.
+
+`top_skew_900` skews lanes 0 to 7 by +900 core cycles, lanes 8 to 14 by -900
+and lane 15 by -1080, beyond the window. All 128 channel packets match the
+model, with their flags, so the skewed lanes lose no frame and lane 15 is
+flagged. The status packets of both dumps differ in one field:
+
+```
+check: line 65: dump 0 pass 0 status of epoch 0 differs
+check:   lane events antenna 15: expected (0, 255, 0), received (0, 13, 0)
+check: line 130: dump 1 pass 0 status of epoch 0 differs
+check:   lane events antenna 15: expected (0, 255, 0), received (0, 0, 0)
+```
+
+Lane 15's refused frames are counted in the 8-bit field of number and window
+rejects. The model saturates that field at 255, while the error log wraps it
+(known issue 10): the 6,144 frames of dump 1 (24 short integrations of 256
+spectra), all refused, wrap to 0, as received. The test stays failing
+until the count saturates, and DR-1 stays open with it.
