@@ -62,7 +62,8 @@ test names. A test stays open until the testbench runs its scenario.
        beyond the window is flagged and the others are untouched.
      - DR-1
      - CI
-     - open
+     - failing on b98bd8d: the channel packets match, the status packets
+       differ in the wrapping reject count (``runs/top_scenarios.md``)
    * - ``top_lock_order``
      - Two lanes 900 cycles apart locking in either order give the same dumps.
      - DR-2
@@ -104,13 +105,13 @@ test names. A test stays open until the testbench runs its scenario.
        valid slot, and the frames are counted as CRC rejects.
      - DR-12
      - CI
-     - open
+     - passing on b98bd8d (``runs/top_scenarios.md``)
    * - ``top_lane_lost``
      - A lane goes silent and comes back: its missing samples are flagged, it
        relocks, and the other baselines and the cadence are unchanged.
      -
      - CI
-     - open
+     - passing on b98bd8d (``runs/top_scenarios.md``)
    * - ``top_lane_errors``
      - Frames with bad CRC, wrong antenna number, status bit 0 and -8 samples
        are counted and flagged as the interface document gives.
