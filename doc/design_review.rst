@@ -127,8 +127,10 @@ yet is marked open.
      - minor
      - A lane FIFO in block RAM with the (72,64) code took two blocks a lane,
        32 in all.
-     - One-frame FIFOs in LUT RAM with the code.
-     - ``synth_resources``: no block RAM in the lane FIFOs. Open.
+     - One-frame FIFOs in LUT RAM with the code, since replaced by one frame
+       store per group of four lanes, two block RAMs each and 8 in all, the
+       requirements' estimate for the lanes (DR-23 to DR-27).
+     - ``synth_resources``: two block RAMs in each lane store. Open.
    * - DR-11
      - minor
      - A recentre of the DELAYF (about 67 taps) and the change of sample
@@ -241,9 +243,13 @@ yet is marked open.
      - Shared FIFO decoders per group of lanes, the cells' shadow chain
        replaced by coded LUT RAM, the corner turn's valid bits and the
        drain's product walk moved to the datapath, and narrower sequencer
-       arithmetic. The next round is structural (one 8b/10b decoder, CRC and
-       FIFO per group of lanes, narrower triplicated state).
-     - ``fit``, the packed design against the device. Failing.
+       arithmetic. Then one frame store per group of lanes, the framer's
+       status bytes selected once, adders up to 8 bits in LUTs, slot records
+       and drain FIFOs in block RAM, and next-state logic shared by the copies
+       of the larger triplicated blocks (``runs/synth_fit.md``).
+     - ``fit``, the packed design against the device. Passing on b2e4eba,
+       67,570 logic cells (80%). The placement is not yet legalised
+       (``runs/pnr_first.md``).
    * - DR-23
      - serious
      - Review of the lane frame stores. Lane 1 lags lane 0 by 300 core cycles

@@ -899,7 +899,7 @@ Reset       Access in the first cycle after release
 =========== ==================================================================
 Left lanes  a frame whose start symbol arrives, accepted once the lane relocks
 Right lanes the same on the right
-Core        a lane FIFO word offered to the corner turn
+Core        a lane store word offered to the corner turn
 SRAM        a drain word and a readout request waiting in their FIFOs
 Control     ``spi_cs_n`` falling for a write, which must take effect
 Dump link   a dump becoming ready, which must be sent in full

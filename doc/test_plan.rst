@@ -173,7 +173,7 @@ test names. A test stays open until the testbench runs its scenario.
      - CI
      - open
    * - ``top_reset_core``
-     - Core reset in mid-traffic, and a lane FIFO word in the first core cycle
+     - Core reset in mid-traffic, and a lane store word in the first core cycle
        after it.
      - DR-3, resets
      - CI
@@ -582,11 +582,11 @@ Synthesis and place and route
      - The packed design needs no more of any resource than the device has.
      - DR-22
      - CI
-     - failing, 105,841 logic cells of 83,640 (``runs/synth_full.md``); run in
-       CI as a listed known failure
+     - passing, 67,570 logic cells of 83,640 on b2e4eba
+       (``runs/synth_fit.md``)
    * - ``synth_resources``
      - Resources per unit against the requirements' estimates, no block RAM
-       in the register file or the lane FIFOs.
+       in the register file and two in each lane store.
      - DR-9, DR-10
      - CI
      - open

@@ -589,14 +589,14 @@ Signal                       Dir  Content
 ============================ ==== =====================================================
 ``clk``                      in   Core clock
 ``rst_n[2:0]``               in   Core domain reset, one per copy
-``word[16][63:0]``           in   Lane FIFO words, as in the lane table above
+``word[16][63:0]``           in   Lane store words, as in the lane table above
 ``word_first[15:0]``         in   First word of a frame
 ``word_valid[15:0]``         in   Word present
 ``word_ready[15:0]``         out  Lane ``n`` is taken in the cycles whose turn is ``n
                                   mod 4``. The turn counts up every cycle from 0 in the
                                   first cycle after the reset. Low in reset and in
                                   that first cycle.
-``word_uncorrectable[15:0]`` in   The FIFO's pulse for the word taken a cycle earlier.
+``word_uncorrectable[15:0]`` in   The store's pulse for the word taken a cycle earlier.
                                   Such a word is stored as zeros, and a header with it
                                   drops its frame.
 ``lane_locked[15:0]``        in   ``locked`` of each lane, synchronized here
@@ -648,7 +648,7 @@ window is exactly ``-8697 <= x <= -6839``. A slot can be written for block
 ``b + 1`` at any time, for block ``b`` until the read of block ``b`` issues its
 vector of channel 0 and that spectrum, and for block ``b + 2`` once the read of
 block ``b`` has issued its vector of channel 63 and that spectrum, with ``b``
-the block of the timebase. When the FIFO offers the frame's words back to back,
+the block of the timebase. When the store offers the frame's words back to back,
 the slot check never refuses a frame inside the window.
 
 The decision sets the frame's valid bit. Each word reaches the bank a cycle
@@ -1064,7 +1064,7 @@ the core cycles, while the controller takes one sum every three core cycles at
 full rate.
 
 The drain counts a word's errors on the read of its first product, so each
-word is counted once per drain. The words of the lane FIFOs are checked again
+word is counted once per drain. The words of the lane stores are checked again
 at the output.
 
 The words to the controller are 64 bits, and the bits not listed are zero:
