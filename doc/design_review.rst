@@ -140,7 +140,9 @@ yet is marked open.
      - Both change in one lane-clock cycle inside the gap between frames, and
        the lock control runs in the lane clock domain.
      - ``top_lane_drift``: the phase drifted through several recentres with no
-       frame lost, and the unit test ``lane_rx_recentre``. Open.
+       frame lost, passing on b98bd8d with every packet of two dumps matching
+       the model (``runs/top_scenarios.md``). The unit test
+       ``lane_rx_recentre`` is open.
    * - DR-12
      - minor
      - A header with a flipped spectrum-number bit let the payload overwrite a

@@ -99,7 +99,7 @@ test names. A test stays open until the testbench runs its scenario.
        frame is lost.
      - DR-11
      - CI
-     - open
+     - passing on b98bd8d (``runs/top_scenarios.md``)
    * - ``top_header_corrupt``
      - Corrupted header bits (spectrum and antenna number) never disturb a
        valid slot, and the frames are counted as CRC rejects.

@@ -25,16 +25,19 @@ The test command, which CI runs through `.ci/run` after installing what it uses:
     make ci
 
 It runs lint, the model tests, the unit tests, the pin plan check, synthesis of
-the whole design, packing for the device, the triplication netlist check and the
-top-level testbench's CI subset, and ends with one `N passed, N failed` line.
+the whole design, packing for the device with the fit check, the triplication
+netlist check and the top-level testbench's CI subset, in lanes side by side,
+and ends with one `N passed, N failed` line.
 
 Runs outside CI:
 
     make full           # every top-level test with complete dumps, place and route
     make model          # Murphi models (needs the Debian package rumur)
     make model-plants   # the Murphi models with each planted bug
-    make pnr            # place and route on the committed seed, with its report
+    make pnr            # place and route on the committed seed, with its report and picture
+    make crossings      # every clock crossing of the routed design against its bound
     make ooc UNIT=name  # one unit out of context, a third above its clock
+    make area           # logic cells of every unit, from a synthesis keeping the modules
 
 `build/` holds every result. It may be a link to a folder elsewhere, and the
 make files create it when it is missing. A netlist is remade when the content
@@ -45,7 +48,9 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Test results below are from a CI run of commit b5ecd8e from a clean clone (58 minutes, `ci: 9 passed, 0 failed` with `fit` as the one listed known failure). Synthesis and timing figures name their run records.
+Figures below are from commit b2e4eba unless a row names another run. The
+CI run is recorded at the end of this section. Synthesis and timing figures
+name their run records.
 
 | Target | State | Figure and record |
 |---|---|---|
@@ -53,43 +58,47 @@ Test results below are from a CI run of commit b5ecd8e from a clean clone (58 mi
 | Bit-exact reference model and its tests | met | `make model-test`, 153 tests pass |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean (`make lint`) |
-| Unit tests written from the documents | partly | 18 of 20 pass, 2 listed below (`make unit`) |
+| Unit tests written from the documents | partly | 26 of 28 pass, 2 listed below (`make unit`) |
 | Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model; complete dumps run outside CI (known issue 3) |
-| Whole design synthesizes and packs for the device | met | `make synth` (29 minutes), `make pack` |
-| Design fits the device | not met | TRELLIS_COMB 105,868 of 83,640, 126% (`runs/synth_full.md`) |
-| Place and route of the full top level | not met | not possible while the logic does not fit |
+| Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
+| Design fits the device | met | TRELLIS_COMB 67,570 of 83,640 (80%), TRELLIS_FF 64,136 (76%), DP16KD 128 of 208, MULT18X18D 96 (`runs/synth_fit.md`) |
+| Place and route of the full top level | not met | neither placer of nextpnr 0.11 legalised the placement (`runs/pnr_first.md`, known issue 1) |
 | Cell row out of context a third above 90 MHz | met | 153.4 MHz against 120 (`runs/area_array.md`) |
 | Plane read-modify-write out of context a third above 90 MHz | met | 174.0 MHz for the three rows (`runs/ooc_plane.md`) |
 
+The packed design is 67,570 logic cells against the requirements' estimate of
+50,500 LUTs. The estimate is not a target; the cuts that brought the design
+from 105,868 cells are in `runs/synth_fit.md`.
+
+A CI run of commit b2e4eba from a clean clone, with an empty HOME, took 23
+minutes (1,392 s) and ended with `ci: 10 passed, 0 failed` and no listed known
+failure. In its unit lane 26 of 28 unit tests pass and the two that fail are
+listed below.
+
 ## Known issues
 
-1. **The design does not fit the device.** The packed logic needs 105,868
-   TRELLIS_COMB cells against 83,640 (`runs/synth_full.md`), after a first
-   run at 119% (`runs/synth_first_full.md`) and one round of cuts in every
-   unit. The largest remaining parts are the sixteen lane receivers (about
-   1,500 LUT4 each, against an estimate of 600), the array's operand broadcast
-   and accumulators, and the triplicated next-state logic and voters of the
-   corner turn, plane, sequencer and SRAM controllers. `make fit` fails and is
-   run in CI as a listed known failure. The next round is structural: one
-   8b/10b decoder, CRC and FIFO per group of lanes, and narrower triplicated
-   state.
-2. **No place-and-route run of the full top level yet**, because of item 1. Out
-   of context, the units other than the SRAM controller meet their own clock: lane 193 MHz (150 needed, 200
-   asked), corner turn 94.2 MHz (90 needed, 120 asked), plane with drain
-   96.1 MHz (120 asked), sequencer 91.4 MHz (120 asked). The SRAM controller
-   reaches only 107 to 111 MHz on three seeds against its own 120 MHz clock
-   (`runs/ooc_sram.md`), limited by its issue decision and the drain FIFO's
-   decoder. The units that miss the one-third margin are listed here because
-   the full device takes that margin back.
-3. **Top-level simulation is slow**, about a simulated millisecond per minute,
-   most of it in the sixteen serial lanes and the DELAYF model's timed events.
-   CI therefore runs the testbench's own checks (`top-ci-self`) and
-   `top-first-top_smoke`, which checks the first packets of dump 0
-   bit-exactly against the model (`runs/top_smoke.md`). Complete dumps (two and more per test) run
-   in `make full`, outside CI, and their results are not yet recorded. The
-   smoke test's first packets match the model since the start-block fix of
-   the corner turn (`runs/top_smoke.md`); the status packet of dump 0 and every
-   other scenario have not been checked against the model with that fix.
+1. **No place-and-route result of the full top level.** On 1d1d3d3 (87% of
+   the logic cells) and on b2e4eba (80%), both of nextpnr's placers were still
+   in their strict legalisation when the runs were stopped, and on an earlier
+   netlist at 94% the heap placer stopped with `Unable to find legal placement
+   for cell`. Whether the placers fail on the density together with the slices'
+   control sets, or on a cell that no slice can take, was not found
+   (`runs/pnr_first.md`). So the timing of the whole design, DR-7 and the
+   routed crossing check (`make crossings`) are open.
+2. **Units short of the one-third margin out of context**, which the full device
+   takes back: the lane control 191 MHz (200 asked for its 150 MHz clock), the
+   corner turn 103.7 MHz, the plane 96.7 to 102 MHz and the sequencer 92.5 MHz
+   (120 asked for 90). The SRAM controller reaches 115.3 MHz against its own
+   120 MHz clock (`runs/plane_sram_area.md`), limited by its issue decision.
+   These figures were taken before the next-state logic was shared between
+   copies (b2e4eba) and were not measured again.
+3. **Top-level simulation is slow**, about 0.6 to 0.8 simulated milliseconds a
+   minute. CI runs the testbench's own checks and the first packets of
+   `top_smoke`. Complete dumps run in `make full`. On b98bd8d,
+   `top_header_corrupt`, `top_lane_lost` and `top_lane_drift` pass with both
+   dumps, `top_skew_900` fails on the status packets' reject count (issue 10),
+   and the complete dumps of `top_smoke` and the other scenarios were not run
+   (`runs/top_scenarios.md`).
 4. **Unit tests `async_fifo_capacity` and `async_fifo_frame_capacity` fail.**
    The clock-crossing FIFO holds two words in its output registers beyond its
    documented depth D, and freed space reaches `wr_ready` one edge later than
@@ -98,13 +107,11 @@ Test results below are from a CI run of commit b5ecd8e from a clean clone (58 mi
    (83.9 ms to 10.08 s), outside the 100 ms to 10 s range, because boundaries
    stay on multiples of M x 256 spectra (DR-21 in the review table).
 6. **Fault campaigns are not built.** The review table's `fault_protected` and
-   `fault_datapath` entries, and the reset flops of DR-18 within them, are open,
-   and so is `lane_fifo_realign`, the lane test of DR-19's realignment on the
-   header word. Every other open test is listed with its status in
-   `doc/test_plan.rst`.
-7. **Triplicated copies are not yet in separate placement regions**, and no
-   script checks the routed delay of every clock crossing. Both wait for a
-   placed design.
+   `fault_datapath` entries, and the reset flops of DR-18 within them, are
+   open. `error_log_counts` is open, and `framer_packets` never has a dropped
+   count or a stale answer. Every open test is listed in `doc/test_plan.rst`.
+7. **Triplicated copies are not in separate placement regions**, which waits
+   for a placed design.
 8. **Icarus cannot elaborate the design**: the unpacked-array parameters of
    `tile_pkg` and `xcorr_pkg` are not supported by Icarus 13, so the four-state
    check after reset has been run only on units with local copies.
@@ -112,8 +119,23 @@ Test results below are from a CI run of commit b5ecd8e from a clean clone (58 mi
    of the forwarded and capture clocks, and the SRAM and board delays are
    assumed until hardware or data sheets confirm them.
 10. **Lane event counts in the status packet wrap** at their width (16 bits of
-    CRC rejects, 8 bits of number rejects and relocks per interval) instead of
-    saturating, and `LANE_COUNT` restarts with its side's lane reset.
-11. **CI takes about an hour** (58 minutes for commit b5ecd8e), above the
-    20-minute aim: synthesis of the whole design takes 29 minutes and the
-    smoke test's first packets 17.
+    CRC rejects, 8 bits of number and window rejects, 8 bits of relocks per
+    interval) where the model saturates them, and `LANE_COUNT` restarts with its
+    side's lane reset. `top_skew_900` fails on this (known issue 3).
+11. **CI takes about 23 minutes**, above the 20-minute aim: synthesis of the
+    whole design alone takes about 22 minutes.
+    The lanes of checks run side by side, and the synthesis lane is the
+    longest (23 minutes for b2e4eba).
+12. **The corner turn's slot records carry no SEC-DED code.** The valid bits
+    and clamp counts of the corner-turn slots sit in eight block RAMs without a
+    code, as the LUT RAM they replaced did, against the requirements' rule for
+    every RAM. A wrong bit spoils one frame of one antenna and is rewritten
+    within two blocks. An upset in a release waiting for its RAM port can spoil
+    one spectrum of the four antennas of a write group.
+13. **Shared next-state logic.** The larger triplicated blocks compute their
+    next state once from a vote and give it to all three copies, because three
+    copies did not fit (specification, triplication). A register upset is still
+    masked, but a transient in that logic, or an upset of its configuration
+    until the next reload, is not.
+14. **One upset in a corner-turn write group's held slot number can spoil two
+    frames of one antenna**, in two short integrations (DR-28).

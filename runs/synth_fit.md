@@ -19,11 +19,15 @@ a commit of its own.
 | First try | framer and error log cut, lane stores in progress | 82,859 (99%) | 64,091 | 116 |
 | Second try | and adders up to 8 bits in LUTs | 79,356 (94%) | 64,211 | 116 |
 | 1d1d3d3 | corner turn, plane, SRAM controllers, settings, lane control | 73,398 (87%) | 64,136 | 128 |
+| b2e4eba | next-state logic shared by the copies of the larger blocks | 67,570 (80%) | 64,136 | 128 |
 
 The second try was too full to place. `--placer heap` stopped with
 `Unable to find legal placement for cell ... after 10001 attempts`, and
 `--placer static` was still in its strict legalisation after 30 minutes and was
-stopped. That set the aim near 75,000 cells.
+stopped. That set the aim near 75,000 cells. At 87% (1d1d3d3) the placers
+still did not come out of legalisation (`runs/pnr_first.md`), so the larger
+triplicated blocks were made to compute their next state once for their three
+copies, which gave b2e4eba at 80%.
 
 ## What changed
 
@@ -49,7 +53,7 @@ stopped. That set the aim near 75,000 cells.
   control computes its next state once for its three copies. The unit document
   says where logic is shared between copies and what that leaves unmasked.
 
-## Figures of 1d1d3d3
+## Figures of 1d1d3d3 and b2e4eba
 
 ```
 Info:     Total LUT4s:     71093/83640    84%
@@ -62,6 +66,16 @@ Info: 	          MULT18X18D:     96/    156    61%
 Info: 	          TRELLIS_FF:   64136/  83640    76%
 Info: 	        TRELLIS_COMB:   73398/  83640    87%
 check_tmr: 200 triplicated registers, 600 copies, 7509 flip-flops, all present
+```
+
+and for b2e4eba:
+
+```
+Info:     Total LUT4s:     65429/83640    78%
+Info:         carry LUTs:   7112/83640     8%
+Info: 	              DP16KD:     128/    208    61%
+Info: 	          TRELLIS_FF:   64136/  83640    76%
+Info: 	        TRELLIS_COMB:   67570/  83640    80%
 ```
 
 Synthesis took about 21 minutes. The design is still about 1.5 times the

@@ -14,13 +14,19 @@ one core, beside other work on the machine.
 | `top_header_corrupt` | DR-12 | 65.77 ms | 103 min | 130 of 130 match | pass |
 | `top_lane_lost` | lost lane that relocks | 65.77 ms | 102 min | 130 of 130 match | pass |
 | `top_skew_900` | DR-1 | 65.78 ms | 106 min | 128 of 130 match | fail |
-| `top_lane_drift` | DR-11 | | | | DRIFT_PLACEHOLDER |
-| `top_smoke` | two complete dumps, two passes | | | | SMOKE_PLACEHOLDER |
+| `top_lane_drift` | DR-11 | 65.77 ms | 156 min | 130 of 130 match | pass |
+| `top_smoke` | two complete dumps, two passes | 125.4 ms planned | stopped after 175 of 260 packets | not compared | not finished |
 
 `top_header_corrupt` corrupts the antenna number and spectrum-number bits of
 six frames, and every packet of both dumps matches the model, so no corrupted
 header disturbed a valid slot. `top_lane_lost` silences lane 9 for 800 spectra,
-and its flagged counts and the dumps match.
+and its flagged counts and the dumps match. `top_lane_drift` wanders the phase
+of lanes 0, 5, 10 and 15 by up to 10 ns over 1 to 2.5 ms, through several
+DELAYF recentres, and no frame is lost: every packet matches.
+
+`top_smoke` needs about 125 simulated milliseconds for its two dumps of two
+passes and was stopped with the session's other runs before it finished, so
+its complete dumps are still unchecked.
 
 `top_skew_900` skews lanes 0 to 7 by +900 core cycles, lanes 8 to 14 by -900
 and lane 15 by -1080, beyond the window. All 128 channel packets match the
