@@ -122,10 +122,9 @@ listed below.
     CRC rejects, 8 bits of number and window rejects, 8 bits of relocks per
     interval) where the model saturates them, and `LANE_COUNT` restarts with its
     side's lane reset. `top_skew_900` fails on this (known issue 3).
-11. **CI takes about 23 minutes**, above the 20-minute aim: synthesis of the
-    whole design alone takes about 22 minutes.
-    The lanes of checks run side by side, and the synthesis lane is the
-    longest (23 minutes for b2e4eba).
+11. **CI takes about 23 minutes**, above the 20-minute aim. Its lanes of checks
+    run side by side, and the synthesis lane is the longest, with about 22
+    minutes for the synthesis of the whole design.
 12. **The corner turn's slot records carry no SEC-DED code.** The valid bits
     and clamp counts of the corner-turn slots sit in eight block RAMs without a
     code, as the LUT RAM they replaced did, against the requirements' rule for
