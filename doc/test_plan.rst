@@ -601,7 +601,8 @@ Synthesis and place and route
        allow-fail or allow-unconstrained option.
      - DR-7
      - full
-     - not run, the design does not fit the device (``fit``)
+     - failing: the placement of the whole design is not legalised at 80% of
+       the logic cells (``runs/pnr_first.md``)
    * - ``pnr_seeds``
      - The same on three further seeds, all four reported, at least one of
        them meeting every clock besides the committed seed.
