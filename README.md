@@ -96,9 +96,9 @@ listed below.
    minute. CI runs the testbench's own checks and the first packets of
    `top_smoke`. Complete dumps run in `make full`. On b98bd8d,
    `top_header_corrupt`, `top_lane_lost` and `top_lane_drift` pass with both
-   dumps, `top_skew_900` fails on the status packets' reject count (known issue 10),
-   and the complete dumps of `top_smoke` and the other scenarios were not run
-   (`runs/top_scenarios.md`).
+   dumps, `top_skew_900` fails on the status packets' reject count (known
+   issue 10), `top_smoke` was stopped before its complete dumps ended, and the
+   other scenarios were not run (`runs/top_scenarios.md`).
 4. **Unit tests `async_fifo_capacity` and `async_fifo_frame_capacity` fail.**
    The clock-crossing FIFO holds two words in its output registers beyond its
    documented depth D, and freed space reaches `wr_ready` one edge later than
