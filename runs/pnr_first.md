@@ -15,8 +15,8 @@ the machine.
 | 1d1d3d3 | 73,398 (87%) | static | `Strict legalising 100066 cells...` for 30 minutes, then stopped |
 | 1d1d3d3 | 73,398 (87%) | heap, and heap with `--placer-heap-beta 0.95` | no placer iteration reported after 26 and 19 minutes, then stopped |
 | 1d1d3d3 | 73,398 (87%) | sa | initial placement of 103,000 of 138,640 cells in 4 minutes, slowing, then stopped |
-| b2e4eba | 67,570 (80%) | static | `Strict legalising 97368 cells...`, still there after 38 minutes when this record was written |
-| b2e4eba | 67,570 (80%) | heap | no placer iteration reported after 45 minutes when this record was written |
+| b2e4eba | 67,570 (80%) | static | `Strict legalising 97368 cells...` for 55 minutes, then stopped |
+| b2e4eba | 67,570 (80%) | heap | no placer iteration reported after 61 minutes, then stopped |
 | b2e4eba | 67,570 (80%) | heap, 10,000 attempts a cell | stopped after 6 minutes: `Unable to find legal placement for cell 'u_error_log.uncorrectable_full[1]_TRELLIS_FF_Q' of type 'TRELLIS_FF' after 10001 attempts` |
 
 Each placer reaches its strict legalisation, which places cells one at a time
@@ -29,25 +29,27 @@ unplaceable.
 ## What may limit it
 
 An ECP5 slice holds two logic cells and two flip-flops, and both flip-flops must
-share one clock, one set/reset and one clock enable. The 1d1d3d3 netlist has
-64,136 flip-flops (76%) in about 1,690 such control sets when every kept copy
-is counted apart, 385 of them with a single flip-flop. nextpnr pairs 25,656
-flip-flops with the logic cell feeding them. Filling 80 to 87% of the logic
-cells with those pairs, while every slice's two flip-flops agree, may be beyond
-the greedy legaliser, or one cell may have no legal position at all, as the
-heap placer's message suggested for a lane's CRC logic at 94%. With its
-attempts limited to 10,000 a cell (given as
+share one clock, one set/reset and one clock enable. The b2e4eba netlist has
+64,136 flip-flops (76%) in 1,128 such control sets, counting the kept copies
+on the nets they sit on, 306 of them with a single flip-flop. Its flip-flops
+alone need at least 32,284 of the 41,820 slices (77%), beside the 33,785
+(81%) its logic cells need, and nextpnr pairs 21,447 of them with the logic
+cell feeding them (23,839 in 1d1d3d3), so these must share that cell's slice.
+Filling 80 to 87% of the logic cells with those pairs, while every slice's
+two flip-flops agree, may be beyond the greedy legaliser, or one cell may have
+no legal position at all, as the heap placer's message suggested for a lane's
+CRC logic at 94%. With its attempts limited to 10,000 a cell (given as
 `--placer-heap-cell-placement-timeout 214748`, which this build reports as a
-limit of 10,000 attempts), the heap placer gave up at
-80% on a different cell, a flip-flop of the error log with its own synchronous
+limit of 10,000 attempts), the heap placer gave up at 80% on a different cell, a flip-flop of the error log with its own synchronous
 set and a clock enable from a carry chain. A different cell each time points to
 the density of slices with agreeing control sets rather than to one cell that
 can never be placed, but this was not shown.
 
 ## Next
 
-* Count the slices the packed netlist needs with its control sets, and check
-  the two cells the placers gave up on for a position no slice can give.
+* Check the two cells the placers gave up on for a position no slice can
+  give, and merge control sets in the RTL: enables and resets that registers
+  do not need, and the 306 single flip-flops.
 * A synthesis with `-nodffe`, which turns clock enables into logic and so
   merges control sets, needs 93,990 logic cells (112%) and does not fit, so
   control sets have to be merged in the RTL, where enables are not needed.

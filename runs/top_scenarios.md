@@ -15,7 +15,7 @@ one core, beside other work on the machine.
 | `top_lane_lost` | lost lane that relocks | 65.77 ms | 102 min | 130 of 130 match | pass |
 | `top_skew_900` | DR-1 | 65.78 ms | 106 min | 128 of 130 match | fail |
 | `top_lane_drift` | DR-11 | 65.77 ms | 156 min | 130 of 130 match | pass |
-| `top_smoke` | two complete dumps, two passes | 125.4 ms planned | stopped after 175 of 260 packets | not compared | not finished |
+| `top_smoke` | two complete dumps, two passes | 125.4 ms planned | stopped after 208 of 260 packets | not compared | not finished |
 
 `top_header_corrupt` corrupts the antenna number and spectrum-number bits of
 six frames, and every packet of both dumps matches the model, so no corrupted
