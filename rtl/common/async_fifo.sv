@@ -60,12 +60,12 @@ module async_fifo #(
   for (genvar i = 0; i < 3; i++) begin : g_reset
     reset_sync_chain u_wr_chain (
       .clk(wr_clk),
-      .arst_n(wr_rst_n[i] & rd_rst_n[i]),
+      .arst(!(wr_rst_n[i] & rd_rst_n[i])),
       .rst_n(wr_side_n[i])
     );
     reset_sync_chain u_rd_chain (
       .clk(rd_clk),
-      .arst_n(rd_rst_n[i] & wr_rst_n[i]),
+      .arst(!(rd_rst_n[i] & wr_rst_n[i])),
       .rst_n(rd_side_n[i])
     );
   end

@@ -1,11 +1,13 @@
 // Domain reset: asynchronous assertion, synchronous release, three kept chains
 
+// The asynchronous reset is active high, so its inversion sits outside the
+// kept chain and the three chains of a domain share one set/reset net.
 (* keep_hierarchy *)
 module reset_sync_chain #(
   parameter int STAGES = 2
 ) (
   input  logic clk,
-  input  logic arst_n,
+  input  logic arst,
   output logic rst_n
 );
 
@@ -14,8 +16,8 @@ module reset_sync_chain #(
   // configuration leaves every stage at zero, so a domain starts in reset
   initial stage = '0;
 
-  always_ff @(posedge clk or negedge arst_n)
-    if (!arst_n) stage <= '0;
+  always_ff @(posedge clk or posedge arst)
+    if (arst) stage <= '0;
     else stage <= {stage[STAGES-2:0], 1'b1};
 
   assign rst_n = stage[STAGES-1];
@@ -34,7 +36,7 @@ module reset_sync_tmr #(
   for (genvar i = 0; i < 3; i++) begin : g_copy
     reset_sync_chain #(.STAGES(STAGES)) u_chain (
       .clk,
-      .arst_n,
+      .arst(!arst_n),
       .rst_n(rst_n[i])
     );
   end

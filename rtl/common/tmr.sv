@@ -1,11 +1,15 @@
-// Triplication construct: one kept copy of a voted register
+// Triplication construct: one kept copy of a voted register. Its reset is
+// active high, so the inversion of a copy's reset net sits outside the kept
+// module, once for every register on that net. An inverter inside each copy
+// would give every register its own set/reset net, and an ECP5 logic tile
+// holds flip-flops of only one clock and one set/reset net.
 (* keep_hierarchy *)
 module tmr_cell #(
   parameter int W = 1,
   parameter logic [W-1:0] INIT = '0
 ) (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         rst,
   input  logic [W-1:0] d,
   input  logic [W-1:0] q_other_a,
   input  logic [W-1:0] q_other_b,
@@ -16,8 +20,8 @@ module tmr_cell #(
   // configuration value, also the reset value
   initial q = INIT;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) q <= INIT;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) q <= INIT;
     else q <= d;
 
   assign v = (q & q_other_a) | (q & q_other_b) | (q_other_a & q_other_b);
@@ -40,7 +44,7 @@ module tmr_reg #(
   for (genvar i = 0; i < 3; i++) begin : g_copy
     tmr_cell #(.W(W), .INIT(INIT)) u_cell (
       .clk,
-      .rst_n(rst_n[i]),
+      .rst(!rst_n[i]),
       .d(d[i]),
       .q_other_a(q[(i + 1) % 3]),
       .q_other_b(q[(i + 2) % 3]),

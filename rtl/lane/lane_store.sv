@@ -44,17 +44,17 @@ module lane_store (
   for (genvar i = 0; i < 3; i++) begin : g_reset
     reset_sync_chain u_lane_chain (
       .clk(clk_lane),
-      .arst_n(rst_lane_n[i] & rst_core_n[i]),
+      .arst(!(rst_lane_n[i] & rst_core_n[i])),
       .rst_n(lane_side_n[i])
     );
     reset_sync_chain u_sync_chain (
       .clk(clk_core),
-      .arst_n(rst_core_n[i] & rst_lane_n[i]),
+      .arst(!(rst_core_n[i] & rst_lane_n[i])),
       .rst_n(sync_side_n[i])
     );
     reset_sync_chain u_core_chain (
       .clk(clk_core),
-      .arst_n(rst_core_n[i]),
+      .arst(!rst_core_n[i]),
       .rst_n(core_side_n[i])
     );
   end

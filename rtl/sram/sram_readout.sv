@@ -39,8 +39,8 @@ module sram_readout (
   logic       ctrl_run, sram_run;
 
   for (genvar i = 0; i < 3; i++) begin : g_reset
-    reset_sync_chain u_ctrl_chain (.clk(clk_ctrl), .arst_n(rst_ctrl_n[i] & rst_sram_n[i]), .rst_n(ctrl_n[i]));
-    reset_sync_chain u_sram_chain (.clk(clk_sram), .arst_n(rst_sram_n[i] & rst_ctrl_n[i]), .rst_n(sram_n[i]));
+    reset_sync_chain u_ctrl_chain (.clk(clk_ctrl), .arst(!(rst_ctrl_n[i] & rst_sram_n[i])), .rst_n(ctrl_n[i]));
+    reset_sync_chain u_sram_chain (.clk(clk_sram), .arst(!(rst_sram_n[i] & rst_ctrl_n[i])), .rst_n(sram_n[i]));
   end
 
   tmr_vote #(.W(1)) u_ctrl_run (.a(ctrl_n[0]), .b(ctrl_n[1]), .c(ctrl_n[2]), .y(ctrl_run));
