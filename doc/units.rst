@@ -1621,19 +1621,38 @@ Corrected and uncorrectable      Sum of the memory's sources at the clear,
 words per memory                 minus the sum at the previous clear.
                                  Saturates at 65535.
 Lane events                      CRC rejects, number rejects of both kinds
-                                 and relocks in the 17 cycles after the clear,
-                                 minus those taken at the previous clear.
-                                 Wraps at 16, 8 and 8 bits.
+                                 and relocks since the previous recording
+                                 walk, taken by the recording walk that
+                                 starts within 16 cycles of the clear.
+                                 Saturates at 65535, 255 and 255.
 ================================ ===========================================
 
 A memory's change grows by at most a few events a cycle, so it sets bit 16
 long before 17 bits can wrap, and that bit sets a sticky flag that saturates the
-held count. The lane counts are taken by a walk over the 16 lanes, one a cycle,
-that shares one subtractor and turns a ring of bases once. Every walk starts at
-lane 0, so an upset in the walk spoils at most one interval.
+held count.
 
-While the log is in reset the memory bases follow the counts, and a walk after
-the release takes the lane bases, so counting restarts at the release. The
+The lane counts are taken by a walk over the 16 lanes, one a cycle, lane 0 to
+15 and round again for as long as the log runs, with one subtractor and one
+adder for all lanes. A lane's counters step by at most one a lane-clock cycle,
+so a field moves by at most 48 between two visits 16 control cycles apart (96
+for the number field, the sum of two counters), below half its range. Each
+visit takes the step of each field since the lane's previous visit (modulo
+its width) and adds it to the lane's interval total, which saturates at 65535,
+255 and 255. A step whose top bit is set means the count fell: the lane's
+counters restarted with a reset of its side since the previous visit, and the
+count itself is taken as the step. A lane reset that finds its count no
+higher than the events counted again before the next visit is not seen, and
+loses at most the events of one visit's step. The walk
+after a clear that starts at lane 0 is a recording walk: it holds each lane's
+total, with the step of that visit, and starts the total again at zero. A
+clear that meets a recording walk makes the next walk record too. Bases and
+totals are kept per lane number, so an upset of the walk's lane number makes
+one visit out of turn, which still takes the right step, and at worst leaves
+one lane unrecorded for one interval, its events then counted in the next.
+
+While the log is in reset the memory bases follow the counts, and the first
+walk after the release takes the lane bases, so counting restarts at the
+release. The
 held counts have no reset and are kept through a control reset, so the status
 packet of pass 1 still repeats that of pass 0.
 

@@ -47,8 +47,8 @@ endmodule
 // last clear as a base. At each clear the change since that base is held for
 // the status packets of both passes and the base moves on. Memory counts
 // saturate at 65535 through a sticky flag and are taken all at once. Lane
-// counts wrap at their widths and are taken by a short walk over the lanes
-// that shares one subtractor.
+// counts are taken by a walk over the lanes that never stops and adds each
+// lane's steps into saturating interval totals.
 module error_log
   import xcorr_pkg::*;
 #(
@@ -198,60 +198,84 @@ module error_log
       end
     end
 
-  // Lane walk. A clear starts a recording walk, and the release of a reset a
-  // walk that only takes the bases. A clear that meets a walk waits for its
-  // end. Every walk starts at lane 0 and turns the base ring once, so the ring
-  // lines up with the walk again after any upset.
+  // Lane walk. While the log runs it visits the lanes one a cycle, lane 0 to
+  // 15 and round again, so a lane's counts move by at most a few events
+  // between two visits. Each visit adds the step since the lane's last visit to
+  // the lane's interval total, which saturates at 65535, 255 and 255. A field
+  // whose step has its top bit set has fallen, so the lane's counters restarted
+  // with a lane reset since the last visit and the count itself is the step.
+  // The first walk after a reset only takes the counts as bases. A clear marks
+  // the next walk from lane 0 as a recording walk, which holds each lane's
+  // total with its last step and starts the total again at zero. Bases and
+  // totals are addressed by lane number, so an upset of the walk's lane
+  // number visits a lane out of turn, which takes its step correctly, and can
+  // at worst leave a lane unrecorded for one interval.
   logic [3:0]         walk_lane;
   logic [NUM_ANT-1:0] walk_hot;
-  logic               walking, recording, rebased, clear_pending;
-  logic [31:0]        walk_count, walk_events;
-  logic [31:0]        lane_base [NUM_ANT];
+  logic               recording, rebased, clear_pending;
+  logic [31:0]        walk_count, walk_base, walk_total, walk_sum;
+  logic [31:0]        lane_base [NUM_ANT], lane_total [NUM_ANT];
+
+  // verilator lint_off UNUSEDSIGNAL
+  // the carry bits only test for saturation
+  logic [16:0] crc_sum;
+  logic [8:0]  number_sum, relock_sum;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [15:0] crc_step;
+  logic [7:0]  number_step, relock_step;
+
+  assign walk_hot = NUM_ANT'(1) << walk_lane;
 
   always_comb begin
     walk_count = '0;
-    for (int a = 0; a < NUM_ANT; a++) walk_count |= lane_count[a] & {32{walk_hot[a]}};
-    walk_events = {walk_count[15:0] - lane_base[0][15:0], walk_count[23:16] - lane_base[0][23:16],
-                   walk_count[31:24] - lane_base[0][31:24]};
+    walk_base = '0;
+    walk_total = '0;
+    for (int a = 0; a < NUM_ANT; a++) begin
+      walk_count |= lane_count[a] & {32{walk_hot[a]}};
+      walk_base |= lane_base[a] & {32{walk_hot[a]}};
+      walk_total |= lane_total[a] & {32{walk_hot[a]}};
+    end
+    crc_step = walk_count[15:0] - walk_base[15:0];
+    number_step = walk_count[23:16] - walk_base[23:16];
+    relock_step = walk_count[31:24] - walk_base[31:24];
+    if (crc_step[15]) crc_step = walk_count[15:0];
+    if (number_step[7]) number_step = walk_count[23:16];
+    if (relock_step[7]) relock_step = walk_count[31:24];
+    crc_sum = {1'b0, walk_total[31:16]} + {1'b0, crc_step};
+    number_sum = {1'b0, walk_total[15:8]} + {1'b0, number_step};
+    relock_sum = {1'b0, walk_total[7:0]} + {1'b0, relock_step};
+    walk_sum = {crc_sum[16] ? 16'hFFFF : crc_sum[15:0], number_sum[8] ? 8'hFF : number_sum[7:0],
+                relock_sum[8] ? 8'hFF : relock_sum[7:0]};
   end
 
   always_ff @(posedge clk_ctrl) begin
     if (!running) begin
-      walking <= 1'b0;
+      walk_lane <= '0;
+      recording <= 1'b0;
       rebased <= 1'b0;
       clear_pending <= 1'b0;
     end else begin
+      walk_lane <= walk_lane + 4'd1;
       if (clear) clear_pending <= 1'b1;
-      if (!walking) begin
-        if (!rebased) begin
-          walking <= 1'b1;
-          recording <= 1'b0;
-          rebased <= 1'b1;
-        end else if (clear_pending) begin
-          walking <= 1'b1;
-          recording <= 1'b1;
-          clear_pending <= clear;
-        end
-      end else if (walk_lane == 4'(NUM_ANT - 1)) begin
-        walking <= 1'b0;
+      if (walk_lane == 4'(NUM_ANT - 1)) begin
+        rebased <= 1'b1;
+        recording <= clear_pending || clear;
+        clear_pending <= 1'b0;
       end
     end
 
-    if (!walking) begin
-      walk_lane <= '0;
-      walk_hot <= NUM_ANT'(1);
-    end else begin
-      walk_lane <= walk_lane + 4'd1;
-      walk_hot <= {walk_hot[NUM_ANT-2:0], 1'b0};
-      for (int a = 0; a < NUM_ANT - 1; a++) lane_base[a] <= lane_base[a + 1];
-      lane_base[NUM_ANT-1] <= walk_count;
-    end
+    if (running)
+      for (int a = 0; a < NUM_ANT; a++)
+        if (walk_hot[a]) begin
+          lane_base[a] <= walk_count;
+          lane_total[a] <= !rebased || recording ? '0 : walk_sum;
+        end
   end
 
   // held lane counts
   always_ff @(posedge clk_ctrl)
     for (int a = 0; a < NUM_ANT; a++)
-      if (walking && recording && walk_hot[a]) lane_events[a] <= walk_events;
+      if (running && rebased && recording && walk_hot[a]) lane_events[a] <= walk_sum;
 
   // changes of the uncorrectable and loss counts for the sticky error bits
   logic [STEP_W-1:0] uncorrectable_last [NUM_MEM];
