@@ -504,10 +504,17 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - CI
      - passing
    * - ``error_log_counts``
-     - Events from every domain are counted per interval and saturate.
+     - Memory counts of several sources at 90 MHz and lane counts from two
+       150 MHz sides are held at each clear, saturate at 65535, 255 and 255
+       (up to 140,000 events of a memory or a lane's CRC rejects and 10,000
+       number rejects in an interval), and add up to every event when
+       traffic runs through the clears. Also a lane reset in mid
+       interval, clears 1 to 47 cycles apart, a control reset that keeps the
+       held counts and restarts counting at its release, a clear in the
+       first cycle after it, ``LANE_COUNT`` and the two event pulses.
      -
      - CI
-     - open
+     - passing
 
 Model tests
 -----------

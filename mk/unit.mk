@@ -68,14 +68,20 @@ UNIT_RTL_lane_store := $(UNIT_COMMON) rtl/lane/lane_store.sv
 UNIT_TB_event_counter := tb_event_counter
 UNIT_RTL_event_counter := $(UNIT_COMMON) rtl/ctrl/error_log.sv
 
+# The testbench's loops stay rolled, which shortens the build by about 15 seconds.
+UNIT_TB_error_log := tb_error_log
+UNIT_RTL_error_log := $(UNIT_COMMON) rtl/ctrl/error_log.sv
+UNIT_FLAGS_error_log := --unroll-count 1
+
 # tests: build, run arguments and a check of the run's output, the longest first
 UNIT_TESTS := array_block array_cell_products secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
   async_fifo_pointer_flip tmr_upset reset_sync_tmr_flip spi_regs_access spi_regs_length spi_regs_range \
   spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
-  lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray
+  lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts
 
 UNIT_BUILD_event_counter_gray := event_counter
+UNIT_BUILD_error_log_counts := error_log
 UNIT_BUILD_secded72_exhaustive := secded72
 UNIT_BUILD_secded30_exhaustive := secded30
 UNIT_BUILD_code8b10b_tables := code8b10b

@@ -1,0 +1,738 @@
+// Error log: interval counts, saturation, lane and control resets, event pulses
+module tb_error_log;
+  import xcorr_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int CORRECTED = 0, UNCORRECTABLE = 1;
+  localparam int CRC = 0, NUMBER = 1, REJECT = 2, RELOCK = 3;
+  localparam int FIELD [4] = '{0, 1, 1, 2};
+  localparam int FIELD_RANGE [4] = '{65536, 256, 256, 256};
+  localparam int QUIET = 8;
+  localparam int WALK_SETTLE = 48;
+  localparam int FREE = 1 << 30;
+  localparam int SPACINGS [16] = '{1, 2, 5, 9, 15, 16, 17, 18, 21, 24, 27, 30, 31, 32, 33, 47};
+
+  // lanes that take a lane reset, kept at small counts until then
+  localparam int RESET_LANE_A = 6, RESET_LANE_B = 13;
+
+  // control 50 MHz, error sources 90 MHz, lane sides near 150 MHz and drifting apart
+  logic clk_ctrl = 1'b0, clk_source = 1'b0, clk_left = 1'b0, clk_right = 1'b0;
+  always #10 clk_ctrl = !clk_ctrl;
+  always #5.556 clk_source = !clk_source;
+  always #3.333 clk_left = !clk_left;
+  always #3.334 clk_right = !clk_right;
+
+  logic        rst_n = 1'b0;
+  logic        clear = 1'b0;
+  logic [16:0] corrected_gray [NUM_ERROR_SOURCE], uncorrectable_gray [NUM_ERROR_SOURCE];
+  logic [15:0] lane_crc_gray [NUM_ANT];
+  logic [7:0]  lane_number_gray [NUM_ANT], lane_reject_gray [NUM_ANT], lane_relock_gray [NUM_ANT];
+  logic [7:0]  loss_gray;
+  logic [15:0] mem_corrected [NUM_MEM], mem_uncorrectable [NUM_MEM];
+  logic [31:0] lane_events [NUM_ANT], lane_count [NUM_ANT];
+  logic        event_uncorrectable, event_loss;
+
+  error_log dut (.*);
+
+  function automatic bit fires(int rate);
+    return rate >= 100 || (rate > 0 && $urandom_range(99) < rate);
+  endfunction
+
+  // Error sources. Each count issues its quota of events at its rate, one a
+  // cycle at most, and issued keeps the memory's total without wrapping.
+  logic [16:0] source_count [2][NUM_ERROR_SOURCE];
+  longint      memory_issued [2][NUM_MEM];
+  int          source_quota [2][NUM_ERROR_SOURCE];
+  int          source_rate [2][NUM_ERROR_SOURCE];
+  logic [7:0]  loss_count;
+  int          loss_quota;
+
+  always @(posedge clk_source) begin
+    for (int k = 0; k < 2; k++)
+      for (int e = 0; e < NUM_ERROR_SOURCE; e++)
+        if (source_quota[k][e] > 0 && fires(source_rate[k][e])) begin
+          source_count[k][e] = source_count[k][e] + 17'd1;
+          memory_issued[k][SOURCE_MEMORY[e]]++;
+          source_quota[k][e]--;
+        end
+    if (loss_quota > 0) begin
+      loss_count = loss_count + 8'd1;
+      loss_quota--;
+    end
+
+    for (int e = 0; e < NUM_ERROR_SOURCE; e++) begin
+      corrected_gray[e] <= source_count[CORRECTED][e] ^ (source_count[CORRECTED][e] >> 1);
+      uncorrectable_gray[e] <= source_count[UNCORRECTABLE][e] ^ (source_count[UNCORRECTABLE][e] >> 1);
+    end
+    loss_gray <= loss_count ^ (loss_count >> 1);
+  end
+
+  // Lane counters, lanes 0 to 7 on the left clock and 8 to 15 on the right.
+  // A lane reset restarts all four at zero. Issued keeps the totals of the
+  // three fields of the lane's events (CRC, number and reject, relock).
+  int     lane_value [NUM_ANT][4];
+  longint lane_issued [NUM_ANT][3];
+  int     lane_quota [NUM_ANT][4];
+  int     lane_rate [NUM_ANT][4];
+  bit     lane_reset [NUM_ANT];
+
+  function automatic void lane_cycle(int a);
+    if (lane_reset[a]) begin
+      for (int f = 0; f < 4; f++) lane_value[a][f] = 0;
+      lane_reset[a] = 1'b0;
+    end else begin
+      for (int f = 0; f < 4; f++)
+        if (lane_quota[a][f] > 0 && fires(lane_rate[a][f])) begin
+          lane_value[a][f] = (lane_value[a][f] + 1) % FIELD_RANGE[f];
+          lane_issued[a][FIELD[f]]++;
+          lane_quota[a][f]--;
+        end
+    end
+  endfunction
+
+  function automatic logic [15:0] gray16(int value);
+    return 16'(value) ^ (16'(value) >> 1);
+  endfunction
+
+  function automatic logic [7:0] gray8(int value);
+    return 8'(value) ^ (8'(value) >> 1);
+  endfunction
+
+  for (genvar a = 0; a < NUM_ANT; a++) begin : g_lane
+    logic        lane_clock;
+    logic [15:0] crc_gray;
+    logic [7:0]  number_gray, reject_gray, relock_gray;
+
+    assign lane_clock = a < NUM_ANT / 2 ? clk_left : clk_right;
+
+    always @(posedge lane_clock) begin
+      lane_cycle(a);
+      crc_gray <= gray16(lane_value[a][CRC]);
+      number_gray <= gray8(lane_value[a][NUMBER]);
+      reject_gray <= gray8(lane_value[a][REJECT]);
+      relock_gray <= gray8(lane_value[a][RELOCK]);
+    end
+
+    assign lane_crc_gray[a] = crc_gray;
+    assign lane_number_gray[a] = number_gray;
+    assign lane_reject_gray[a] = reject_gray;
+    assign lane_relock_gray[a] = relock_gray;
+  end
+
+  // reporting
+  int errors = 0, checks = 0;
+  string failed_checks [$];
+
+  function automatic void fail(string check_name, string what);
+    errors++;
+    if (errors <= 120) $display("FAIL %0t: %s: %s", $time, check_name, what);
+    foreach (failed_checks[i])
+      if (failed_checks[i] == check_name) return;
+    failed_checks.push_back(check_name);
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_ctrl);
+    #1;
+  endtask
+
+  task automatic pulse_clear();
+    clear = 1'b1;
+    cycles(1);
+    clear = 1'b0;
+  endtask
+
+  // expected counts of the interval being counted, from the issued totals at its start
+  longint memory_mark [2][NUM_MEM];
+  longint lane_mark [NUM_ANT][3];
+  logic [15:0] want_corrected [NUM_MEM], want_uncorrectable [NUM_MEM];
+  logic [31:0] want_events [NUM_ANT];
+
+  function automatic logic [15:0] saturate16(longint count);
+    return count > 65535 ? 16'hFFFF : 16'(count);
+  endfunction
+
+  function automatic logic [7:0] saturate8(longint count);
+    return count > 255 ? 8'hFF : 8'(count);
+  endfunction
+
+  function automatic void mark_start();
+    memory_mark = memory_issued;
+    lane_mark = lane_issued;
+  endfunction
+
+  function automatic void close_interval_now();
+    for (int m = 0; m < NUM_MEM; m++) begin
+      want_corrected[m] = saturate16(memory_issued[CORRECTED][m] - memory_mark[CORRECTED][m]);
+      want_uncorrectable[m] = saturate16(memory_issued[UNCORRECTABLE][m] - memory_mark[UNCORRECTABLE][m]);
+    end
+    for (int a = 0; a < NUM_ANT; a++)
+      want_events[a] = {saturate16(lane_issued[a][0] - lane_mark[a][0]), saturate8(lane_issued[a][1] - lane_mark[a][1]),
+                        saturate8(lane_issued[a][2] - lane_mark[a][2])};
+    mark_start();
+  endfunction
+
+  function automatic string lane_text(logic [31:0] word);
+    return $sformatf("%0d/%0d/%0d", word[31:16], word[15:8], word[7:0]);
+  endfunction
+
+  function automatic void check_memories_now(string check_name);
+    checks++;
+    for (int m = 0; m < NUM_MEM; m++) begin
+      if (mem_corrected[m] !== want_corrected[m])
+        fail(check_name, $sformatf("memory %0d corrected %0d, expected %0d", m, mem_corrected[m], want_corrected[m]));
+      if (mem_uncorrectable[m] !== want_uncorrectable[m])
+        fail(check_name, $sformatf("memory %0d uncorrectable %0d, expected %0d", m, mem_uncorrectable[m],
+                                   want_uncorrectable[m]));
+    end
+  endfunction
+
+  function automatic void check_lanes_now(string check_name);
+    checks++;
+    for (int a = 0; a < NUM_ANT; a++)
+      if (lane_events[a] !== want_events[a])
+        fail(check_name, $sformatf("lane %0d events (CRC/number/relock) %s, expected %s", a, lane_text(lane_events[a]),
+                                   lane_text(want_events[a])));
+  endfunction
+
+  function automatic void check_lane_count_now(string check_name);
+    logic [31:0] want;
+    checks++;
+    for (int a = 0; a < NUM_ANT; a++) begin
+      want = {8'(lane_value[a][RELOCK]), 8'(lane_value[a][NUMBER] + lane_value[a][REJECT]), 16'(lane_value[a][CRC])};
+      if (lane_count[a] !== want)
+        fail(check_name, $sformatf("lane %0d lane_count %h, expected %h", a, lane_count[a], want));
+    end
+  endfunction
+
+  function automatic void show_held(string check_name);
+    string line = "";
+    for (int m = 0; m < NUM_MEM; m++) line = {line, $sformatf(" %0d/%0d", mem_corrected[m], mem_uncorrectable[m])};
+    $display("%s: memories (corrected/uncorrectable)%s", check_name, line);
+    line = "";
+    for (int a = 0; a < NUM_ANT; a++) line = {line, " ", lane_text(lane_events[a])};
+    $display("%s: lanes (CRC/number/relock)%s", check_name, line);
+  endfunction
+
+  // The checks run in a process of their own, in zero time, so that their
+  // code is not copied into every place that asks for them.
+  localparam int CLOSE = 0, MEMORIES = 1, LANES = 2, LANE_COUNT = 3, RANDOM = 4, SHOW = 5;
+
+  event  service_start, service_end;
+  int    service_request;
+  string service_name;
+  int    service_limits [4];
+
+  initial forever begin
+    @(service_start);
+    case (service_request)
+      CLOSE: close_interval_now();
+      MEMORIES: check_memories_now(service_name);
+      LANES: check_lanes_now(service_name);
+      LANE_COUNT: check_lane_count_now(service_name);
+      SHOW: show_held(service_name);
+      RANDOM: random_quotas_now(service_limits[0], service_limits[1], service_limits[2], service_limits[3]);
+      default: $fatal(1, "testbench: service %0d", service_request);
+    endcase
+    -> service_end;
+  end
+
+  task automatic service(int request, string check_name);
+    service_request = request;
+    service_name = check_name;
+    -> service_start;
+    @(service_end);
+  endtask
+
+  task automatic close_interval();
+    service(CLOSE, "");
+  endtask
+
+  task automatic check_memories(string check_name);
+    service(MEMORIES, check_name);
+  endtask
+
+  task automatic check_lanes(string check_name);
+    service(LANES, check_name);
+  endtask
+
+  task automatic check_lane_count(string check_name);
+    service(LANE_COUNT, check_name);
+  endtask
+
+  task automatic random_quotas(int memory_most, int crc_most, int field_most, int rate);
+    service_limits = '{memory_most, crc_most, field_most, rate};
+    service(RANDOM, "");
+  endtask
+
+  // traffic
+  function automatic bit busy();
+    if (loss_quota > 0) return 1'b1;
+    for (int k = 0; k < 2; k++)
+      for (int e = 0; e < NUM_ERROR_SOURCE; e++)
+        if (source_quota[k][e] > 0) return 1'b1;
+    for (int a = 0; a < NUM_ANT; a++)
+      for (int f = 0; f < 4; f++)
+        if (lane_quota[a][f] > 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  bit idle = 1'b1;
+
+  always @(posedge clk_ctrl) idle = !busy();
+
+  task automatic wait_idle();
+    int waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      if (waited > 200_000) $fatal(1, "testbench: traffic never ended");
+    end while (!idle);
+  endtask
+
+  function automatic void stop_traffic();
+    loss_quota = 0;
+    foreach (source_quota[k, e]) source_quota[k][e] = 0;
+    foreach (lane_quota[a, f]) lane_quota[a][f] = 0;
+  endfunction
+
+  function automatic void random_quotas_now(int memory_most, int crc_most, int field_most, int rate);
+    foreach (source_quota[k, e]) begin
+      source_quota[k][e] = $urandom_range(memory_most);
+      source_rate[k][e] = rate;
+    end
+    foreach (lane_quota[a, f]) begin
+      lane_quota[a][f] = f == CRC ? $urandom_range(crc_most, 1) : $urandom_range(field_most);
+      if (a == RESET_LANE_A || a == RESET_LANE_B) lane_quota[a][f] = $urandom_range(6, 1);
+      lane_rate[a][f] = rate;
+    end
+  endfunction
+
+  function automatic void free_traffic(int memory_rate, int crc_rate, int field_rate);
+    foreach (source_quota[k, e]) begin
+      source_quota[k][e] = FREE;
+      source_rate[k][e] = memory_rate;
+    end
+    foreach (lane_quota[a, f]) begin
+      lane_quota[a][f] = FREE;
+      lane_rate[a][f] = f == CRC ? crc_rate : field_rate;
+    end
+  endfunction
+
+  // Events stop QUIET cycles before the clear and stay off until every
+  // recording walk that can start within 16 cycles of it has ended.
+  task automatic end_interval(string check_name);
+    wait_idle();
+    cycles(QUIET);
+    close_interval();
+    pulse_clear();
+    cycles(WALK_SETTLE);
+    check_memories(check_name);
+    check_lanes(check_name);
+    check_lane_count({check_name, ", lane_count"});
+    service(SHOW, check_name);
+  endtask
+
+  // held counts must not move while watched
+  bit          watch_held = 1'b0;
+  int          held_moves = 0;
+  logic [15:0] watched_corrected [NUM_MEM], watched_uncorrectable [NUM_MEM];
+  logic [31:0] watched_events [NUM_ANT];
+
+  always @(posedge clk_ctrl)
+    if (watch_held)
+      if (mem_corrected != watched_corrected || mem_uncorrectable != watched_uncorrectable
+          || lane_events != watched_events)
+        held_moves++;
+
+  task automatic start_watch();
+    watched_corrected = mem_corrected;
+    watched_uncorrectable = mem_uncorrectable;
+    watched_events = lane_events;
+    held_moves = 0;
+    watch_held = 1'b1;
+  endtask
+
+  // lanes whose events took a given value since the watch began
+  bit          watch_value = 1'b0;
+  logic [31:0] watched_value [NUM_ANT];
+  bit          value_seen [NUM_ANT];
+
+  always @(posedge clk_ctrl)
+    if (watch_value)
+      for (int a = 0; a < NUM_ANT; a++)
+        if (lane_events[a] === watched_value[a]) value_seen[a] = 1'b1;
+
+  // event pulses
+  int uncorrectable_pulses = 0, loss_pulses = 0;
+
+  always @(posedge clk_ctrl) begin
+    if (event_uncorrectable === 1'b1) uncorrectable_pulses++;
+    if (event_loss === 1'b1) loss_pulses++;
+  end
+
+  task automatic saturation_interval();
+    // memory 0 corrected wraps its 17 bits after passing 65535
+    source_quota[CORRECTED][0] = 70000;
+    source_quota[UNCORRECTABLE][0] = 65535;
+    source_quota[CORRECTED][1] = 65534;
+    source_quota[UNCORRECTABLE][1] = 65536;
+    // memory 2: two sources, the change passes 2^17 and wraps
+    source_quota[CORRECTED][2] = 70000;
+    source_quota[CORRECTED][9] = 70000;
+    source_quota[UNCORRECTABLE][2] = 30000;
+    source_quota[UNCORRECTABLE][9] = 30000;
+    // memory 5: two sources
+    source_quota[CORRECTED][5] = 40000;
+    source_quota[CORRECTED][6] = 40000;
+    source_quota[UNCORRECTABLE][5] = 32768;
+    source_quota[UNCORRECTABLE][6] = 32767;
+    source_quota[CORRECTED][3] = 65536;
+    source_quota[UNCORRECTABLE][4] = 131072 + 777;
+    foreach (source_rate[k, e]) source_rate[k][e] = 100;
+
+    // lanes: CRC, number, reject, relock
+    lane_quota[0] = '{70000, 3000, 2000, 3000};
+    lane_quota[1] = '{65535, 200, 55, 255};
+    lane_quota[2] = '{65534, 127, 127, 254};
+    lane_quota[3] = '{140000, 0, 256, 256};
+    lane_quota[4] = '{1000, 256, 0, 0};
+    lane_quota[5] = '{0, 0, 0, 256};
+    lane_quota[7] = '{20000, 4000, 0, 100};
+    lane_quota[8] = '{70000, 1500, 1500, 1200};
+    lane_quota[9] = '{65536, 128, 128, 128};
+    lane_quota[10] = '{3, 300, 0, 5000};
+    lane_quota[11] = '{32768, 0, 600, 1};
+    lane_quota[12] = '{500, 100, 100, 100};
+    lane_quota[14] = '{100000, 5000, 5000, 5000};
+    lane_quota[15] = '{65535, 255, 0, 255};
+    lane_quota[RESET_LANE_A] = '{5, 2, 1, 1};
+    lane_quota[RESET_LANE_B] = '{4, 1, 3, 2};
+    foreach (lane_rate[a, f]) lane_rate[a][f] = 100;
+    end_interval("saturation, many times over");
+  endtask
+
+  task automatic lane_reset_interval();
+    random_quotas(60, 200, 30, 40);
+    lane_quota[RESET_LANE_A] = '{400, 30, 20, 9};
+    lane_quota[RESET_LANE_B] = '{250, 0, 40, 17};
+    wait_idle();
+    cycles(24);
+
+    // A fall is seen only from at most half a field's range.
+    foreach (lane_value[a, f])
+      if ((a == RESET_LANE_A || a == RESET_LANE_B)
+          && (lane_value[a][f] > FIELD_RANGE[f] / 2
+              || (lane_value[a][NUMBER] + lane_value[a][REJECT]) % 256 > 128))
+        $fatal(1, "testbench: lane %0d field %0d at %0d before its reset", a, f, lane_value[a][f]);
+
+    lane_reset[RESET_LANE_A] = 1'b1;
+    lane_reset[RESET_LANE_B] = 1'b1;
+    cycles(24);
+    check_lane_count("lane_count after a lane reset");
+
+    random_quotas(60, 200, 30, 40);
+    lane_quota[RESET_LANE_A] = '{150, 12, 7, 3};
+    lane_quota[RESET_LANE_B] = '{90, 20, 0, 1};
+    end_interval("lane reset in mid interval");
+  endtask
+
+  // Clears d cycles apart. Beyond 16 cycles the second clear has its own
+  // recording walk, which finds no events, and closer clears may share one.
+  task automatic back_to_back(int spacing);
+    logic [31:0] first_events [NUM_ANT];
+    string check_name = $sformatf("second clear %0d after the first", spacing);
+    int zero_lanes = 0, first_lanes = 0;
+
+    random_quotas(100, 100, 20, 60);
+    wait_idle();
+    cycles(QUIET);
+    close_interval();
+    first_events = want_events;
+    watched_value = want_events;
+    foreach (value_seen[a]) value_seen[a] = 1'b0;
+    watch_value = 1'b1;
+
+    clear = 1'b1;
+    cycles(1);
+    check_memories({check_name, ", first"});
+    clear = 1'b0;
+    if (spacing > 1) cycles(spacing - 1);
+    close_interval();
+    pulse_clear();
+    cycles(WALK_SETTLE + 12);
+    watch_value = 1'b0;
+
+    check_memories({check_name, ", second"});
+    checks++;
+    for (int a = 0; a < NUM_ANT; a++) begin
+      if (!value_seen[a])
+        fail(check_name, $sformatf("lane %0d never held %s after the first clear", a, lane_text(first_events[a])));
+      if (lane_events[a] === 32'h0) zero_lanes++;
+      if (lane_events[a] === first_events[a]) first_lanes++;
+    end
+    $display("%s: second clear %s", check_name, zero_lanes == NUM_ANT ? "recorded by a walk of its own"
+             : first_lanes == NUM_ANT ? "shared the first clear's walk" : "left lanes mixed");
+    if (spacing > 16 ? zero_lanes != NUM_ANT : zero_lanes != NUM_ANT && first_lanes != NUM_ANT)
+      for (int a = 0; a < NUM_ANT; a++)
+        fail(check_name, $sformatf("lane %0d events %s after the second clear, first interval %s", a,
+                                   lane_text(lane_events[a]), lane_text(first_events[a])));
+  endtask
+
+  // Traffic runs through the clears. Each interval must lie between the
+  // counts of the narrowest and widest windows the contract allows, and the
+  // intervals must add up to every event once.
+  task automatic continuous_traffic(int clears);
+    longint memory_low [2][NUM_MEM], memory_high [2][NUM_MEM], lane_low [NUM_ANT][3], lane_high [NUM_ANT][3];
+    longint previous_memory_low [2][NUM_MEM], previous_memory_high [2][NUM_MEM];
+    longint previous_lane_low [NUM_ANT][3], previous_lane_high [NUM_ANT][3];
+    longint memory_start [2][NUM_MEM], lane_start [NUM_ANT][3];
+    longint memory_held [2][NUM_MEM], lane_held [NUM_ANT][3];
+    longint low, high, held;
+    string check_name;
+
+    wait_idle();
+    cycles(QUIET);
+    close_interval();
+    pulse_clear();
+    cycles(WALK_SETTLE);
+    memory_start = memory_mark;
+    lane_start = lane_mark;
+    previous_memory_low = memory_mark;
+    previous_memory_high = memory_mark;
+    previous_lane_low = lane_mark;
+    previous_lane_high = lane_mark;
+    foreach (memory_held[kind, m]) memory_held[kind][m] = 0;
+    foreach (lane_held[a, i]) lane_held[a][i] = 0;
+    free_traffic(25, 30, 4);
+
+    for (int k = 0; k <= clears; k++) begin
+      check_name = $sformatf("traffic through clear %0d", k);
+      if (k == clears) begin
+        stop_traffic();
+        wait_idle();
+      end
+      cycles($urandom_range(280, 120));
+      memory_low = memory_issued;
+      lane_low = lane_issued;
+      cycles(6);
+      pulse_clear();
+      memory_high = memory_issued;
+
+      checks++;
+      for (int kind = 0; kind < 2; kind++)
+        for (int m = 0; m < NUM_MEM; m++) begin
+          held = kind == CORRECTED ? mem_corrected[m] : mem_uncorrectable[m];
+          memory_held[kind][m] += held;
+          low = memory_low[kind][m] - previous_memory_high[kind][m];
+          high = memory_high[kind][m] - previous_memory_low[kind][m];
+          if (held < low || held > high)
+            fail(check_name, $sformatf("memory %0d %s %0d, outside %0d to %0d", m,
+                                       kind == CORRECTED ? "corrected" : "uncorrectable", held, low, high));
+        end
+
+      cycles(39);
+      lane_high = lane_issued;
+      checks++;
+      for (int a = 0; a < NUM_ANT; a++)
+        for (int i = 0; i < 3; i++) begin
+          held = i == 0 ? lane_events[a][31:16] : i == 1 ? lane_events[a][15:8] : lane_events[a][7:0];
+          lane_held[a][i] += held;
+          low = lane_low[a][i] - previous_lane_high[a][i];
+          high = lane_high[a][i] - previous_lane_low[a][i];
+          if (held < low || held > high)
+            fail(check_name, $sformatf("lane %0d field %0d holds %0d, outside %0d to %0d", a, i, held, low, high));
+        end
+      previous_memory_low = memory_low;
+      previous_memory_high = memory_high;
+      previous_lane_low = lane_low;
+      previous_lane_high = lane_high;
+    end
+    mark_start();
+
+    check_name = "traffic through clears, every event once";
+    checks++;
+    for (int kind = 0; kind < 2; kind++)
+      for (int m = 0; m < NUM_MEM; m++)
+        if (memory_held[kind][m] != memory_issued[kind][m] - memory_start[kind][m])
+          fail(check_name, $sformatf("memory %0d kind %0d: intervals add to %0d of %0d events", m, kind,
+                                     memory_held[kind][m], memory_issued[kind][m] - memory_start[kind][m]));
+    for (int a = 0; a < NUM_ANT; a++)
+      for (int i = 0; i < 3; i++)
+        if (lane_held[a][i] != lane_issued[a][i] - lane_start[a][i])
+          fail(check_name, $sformatf("lane %0d field %0d: intervals add to %0d of %0d events", a, i, lane_held[a][i],
+                                     lane_issued[a][i] - lane_start[a][i]));
+  endtask
+
+  task automatic event_pulses();
+    int uncorrectable_before, loss_before;
+    string check_name = "event pulses";
+
+    wait_idle();
+    cycles(QUIET);
+    foreach (source_rate[k, e]) source_rate[k][e] = 100;
+
+    for (int e = 0; e < NUM_ERROR_SOURCE; e++)
+      for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+        uncorrectable_before = uncorrectable_pulses;
+        loss_before = loss_pulses;
+        source_quota[UNCORRECTABLE][e] = 1;
+        cycles(12);
+        checks++;
+        if (uncorrectable_pulses - uncorrectable_before != 1 || loss_pulses != loss_before)
+          fail(check_name, $sformatf("one uncorrectable event of source %0d: %0d uncorrectable and %0d loss pulse cycles",
+                                     e, uncorrectable_pulses - uncorrectable_before, loss_pulses - loss_before));
+      end
+
+    for (int e = 0; e < NUM_ERROR_SOURCE; e++) begin
+      uncorrectable_before = uncorrectable_pulses;
+      source_quota[CORRECTED][e] = 1;
+      cycles(12);
+      checks++;
+      if (uncorrectable_pulses != uncorrectable_before)
+        fail(check_name, $sformatf("a corrected event of source %0d gave %0d uncorrectable pulse cycles", e,
+                                   uncorrectable_pulses - uncorrectable_before));
+    end
+
+    // loss count from 250 round through zero
+    for (int i = 0; i < 12; i++) begin
+      uncorrectable_before = uncorrectable_pulses;
+      loss_before = loss_pulses;
+      loss_quota = 1;
+      cycles(12);
+      checks++;
+      if (loss_pulses - loss_before != 1 || uncorrectable_pulses != uncorrectable_before)
+        fail(check_name, $sformatf("loss event %0d: %0d loss and %0d uncorrectable pulse cycles", i,
+                                   loss_pulses - loss_before, uncorrectable_pulses - uncorrectable_before));
+    end
+
+    uncorrectable_before = uncorrectable_pulses;
+    loss_before = loss_pulses;
+    foreach (lane_quota[a, f]) begin
+      lane_quota[a][f] = 3;
+      lane_rate[a][f] = 100;
+    end
+    cycles(20);
+    checks++;
+    if (uncorrectable_pulses != uncorrectable_before || loss_pulses != loss_before)
+      fail(check_name, "lane events gave event pulses");
+
+    end_interval("event pulses, interval counts");
+  endtask
+
+  // A control reset in mid traffic. The held counts stay, a clear in reset is
+  // ignored, and counting starts again at the release.
+  task automatic control_reset();
+    string check_name = "control reset";
+
+    random_quotas(400, 300, 40, 50);
+    end_interval("before a control reset");
+    start_watch();
+    random_quotas(400, 300, 40, 50);
+    cycles(5);
+    rst_n = 1'b0;
+    cycles(10);
+    pulse_clear();
+    cycles(10);
+    wait_idle();
+    cycles(QUIET);
+    rst_n = 1'b1;
+    mark_start();
+    cycles(WALK_SETTLE);
+    watch_held = 1'b0;
+    checks++;
+    if (held_moves != 0)
+      fail(check_name, $sformatf("held counts moved in %0d cycles of a reset and the time after it", held_moves));
+    check_memories("held through a control reset");
+    check_lanes("held through a control reset");
+
+    random_quotas(400, 300, 40, 50);
+    end_interval("first interval after a control reset");
+  endtask
+
+  task automatic clear_after_reset();
+    random_quotas(300, 300, 40, 50);
+    end_interval("before a reset and clear");
+    random_quotas(300, 300, 40, 50);
+    cycles(5);
+    rst_n = 1'b0;
+    cycles(12);
+    stop_traffic();
+    cycles(QUIET);
+
+    // The first edge after the release leaves reset, and the clear is
+    // sampled at the next.
+    rst_n = 1'b1;
+    mark_start();
+    cycles(1);
+    close_interval();
+    pulse_clear();
+    cycles(WALK_SETTLE);
+    check_memories("clear in the first cycle after a control reset");
+    check_lanes("clear in the first cycle after a control reset");
+
+    random_quotas(300, 300, 40, 50);
+    end_interval("after a clear in the first cycle after a reset");
+  endtask
+
+  initial begin
+    $timeformat(-9, 0, " ns", 0);
+
+    // counts start anywhere, some near their wrap
+    foreach (source_count[k, e]) source_count[k][e] = 17'($urandom);
+    source_count[CORRECTED][0] = 17'(131072 - 69500);
+    source_count[CORRECTED][7] = 17'(131072 - 50);
+    foreach (lane_value[a, f]) lane_value[a][f] = $urandom_range(FIELD_RANGE[f] - 1);
+    lane_value[3][CRC] = 65536 - 40;
+    lane_value[RESET_LANE_A] = '{1000, 5, 7, 3};
+    lane_value[RESET_LANE_B] = '{20000, 2, 0, 9};
+    loss_count = 8'd250;
+    foreach (memory_issued[k, m]) memory_issued[k][m] = 0;
+    foreach (lane_issued[a, i]) lane_issued[a][i] = 0;
+    foreach (lane_reset[a]) lane_reset[a] = 1'b0;
+    stop_traffic();
+
+    // events during the first reset are not counted
+    cycles(2);
+    random_quotas(200, 200, 30, 50);
+    cycles(20);
+    wait_idle();
+    cycles(QUIET);
+    rst_n = 1'b1;
+    mark_start();
+    cycles(WALK_SETTLE);
+
+    random_quotas(300, 300, 40, 50);
+    source_quota[CORRECTED][7] = 120;
+    lane_quota[3][CRC] = 100;
+    end_interval("first interval after the release");
+    random_quotas(3000, 2000, 200, 70);
+    end_interval("random interval");
+    saturation_interval();
+    random_quotas(200, 300, 60, 60);
+    end_interval("interval after saturation");
+    lane_reset_interval();
+    foreach (SPACINGS[i]) back_to_back(SPACINGS[i]);
+    continuous_traffic(8);
+    event_pulses();
+    control_reset();
+    clear_after_reset();
+
+    $display("%0d checks, %0d failures, %0t simulated", checks, errors, $realtime);
+    if (checks < 50) $fatal(1, "only %0d checks ran", checks);
+    if (errors != 0) begin
+      foreach (failed_checks[i]) $display("failed check: %s", failed_checks[i]);
+      $fatal(1, "error_log_counts: %0d failures in %0d checks", errors, checks);
+    end
+    $display("PASS error_log_counts: %0d checks", checks);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $fatal(1, "time-out");
+  end
+
+endmodule
