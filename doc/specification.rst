@@ -885,9 +885,10 @@ Dump link   framer, serializer and the readout  ``dump_data`` is held low and th
                                                 in full.
 =========== =================================== ==================================================
 
-``LANE_COUNT`` counts since the last reset of its lane domain, because the
-counters live in the lane receivers. A reset of the control domain does not
-clear it.
+``LANE_COUNT`` counts from the configuration. The counters live in the lane
+receivers and in the core domain, and no reset restarts them, so that the
+error log, which takes the change of each count, never mistakes a restart for
+events.
 ``ERROR`` is part of the register file. Two resets at once each act as they
 would alone.
 

@@ -525,7 +525,8 @@ byte is decoded.
 * A disabled lane keeps its lock and tracking, writes no frame and counts
   nothing.
 
-The counts wrap at their width and are cleared by a reset of the lane domain.
+The counts wrap at their width. They start at zero with the configuration and
+no reset restarts them, so the error log takes every change as new events.
 
 The frame goes into the store while it comes in and stays invisible to the
 reader until its verdict. Each payload word is put a lane clock after its
@@ -1608,7 +1609,9 @@ Error log
 ---------
 
 Each error source counts its events in its own domain in an ``event_counter``
-of 17 bits, and the lane receivers count their events in their own widths. The
+of 17 bits, and the lane receivers count their events in their own widths.
+Every count starts at zero with the configuration and no reset restarts it, so
+a count only falls through an upset, which the log reads as a burst of events. The
 error log reads every count in Gray code through a two-flop synchronizer. At
 each ``clear`` (the framer's ``interval_clear``, at the start of the status
 packet of pass 0) it holds the change since the previous clear for the status
@@ -1638,11 +1641,7 @@ so a field moves by at most 48 between two visits 16 control cycles apart (96
 for the number field, the sum of two counters), below half its range. Each
 visit takes the step of each field since the lane's previous visit (modulo
 its width) and adds it to the lane's interval total, which saturates at 65535,
-255 and 255. A step whose top bit is set means the count fell: the lane's
-counters restarted with a reset of its side since the previous visit, and the
-count itself is taken as the step. A lane reset that finds its count no
-higher than the events counted again before the next visit is not seen, and
-loses at most the events of one visit's step. The walk
+255 and 255. The walk
 after a clear that starts at lane 0 is a recording walk: it holds each lane's
 total, with the step of that visit, and starts the total again at zero. A
 clear that meets a recording walk makes the next walk record too. Bases and

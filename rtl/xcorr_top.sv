@@ -454,82 +454,81 @@ module xcorr_top
   logic [7:0]  loss_gray;
 
   event_counter #(.N(16)) u_lane_corrected (
-    .clk(clk_core), .rst_n(rst_core_voted_n), .events(lane_corrected), .count_gray(source_corrected_gray[0])
+    .clk(clk_core), .events(lane_corrected), .count_gray(source_corrected_gray[0])
   );
   event_counter #(.N(16)) u_lane_uncorrectable (
-    .clk(clk_core), .rst_n(rst_core_voted_n), .events(lane_uncorrectable), .count_gray(source_uncorrectable_gray[0])
+    .clk(clk_core), .events(lane_uncorrectable), .count_gray(source_uncorrectable_gray[0])
   );
   event_counter #(.N(16)) u_corner_corrected (
-    .clk(clk_core), .rst_n(rst_core_voted_n), .events(corner_corrected), .count_gray(source_corrected_gray[1])
+    .clk(clk_core), .events(corner_corrected), .count_gray(source_corrected_gray[1])
   );
   event_counter #(.N(16)) u_corner_uncorrectable (
-    .clk(clk_core), .rst_n(rst_core_voted_n), .events(corner_uncorrectable), .count_gray(source_uncorrectable_gray[1])
+    .clk(clk_core), .events(corner_uncorrectable), .count_gray(source_uncorrectable_gray[1])
   );
   event_counter #(.N(13)) u_plane_corrected (
-    .clk(clk_core), .rst_n(rst_core_voted_n), .events({array_corrected, counts_corrected, plane_corrected}),
+    .clk(clk_core), .events({array_corrected, counts_corrected, plane_corrected}),
     .count_gray(source_corrected_gray[2])
   );
   event_counter #(.N(13)) u_plane_uncorrectable (
-    .clk(clk_core), .rst_n(rst_core_voted_n), .events({array_uncorrectable, counts_uncorrectable, plane_uncorrectable}),
+    .clk(clk_core), .events({array_uncorrectable, counts_uncorrectable, plane_uncorrectable}),
     .count_gray(source_uncorrectable_gray[2])
   );
   for (genvar k = 0; k < 2; k++) begin : g_sram_count
     event_counter u_corrected (
-      .clk(clk_sram), .rst_n(rst_sram_voted_n), .events(sram_corrected[k]),
+      .clk(clk_sram), .events(sram_corrected[k]),
       .count_gray(source_corrected_gray[3 + k])
     );
     event_counter u_uncorrectable (
-      .clk(clk_sram), .rst_n(rst_sram_voted_n), .events(sram_uncorrectable[k]),
+      .clk(clk_sram), .events(sram_uncorrectable[k]),
       .count_gray(source_uncorrectable_gray[3 + k])
     );
   end
   event_counter #(.N(2)) u_drain_fifo_corrected (
-    .clk(clk_sram), .rst_n(rst_sram_voted_n), .events({fifo_corrected[1][0], fifo_corrected[0][0]}),
+    .clk(clk_sram), .events({fifo_corrected[1][0], fifo_corrected[0][0]}),
     .count_gray(source_corrected_gray[5])
   );
   event_counter #(.N(2)) u_drain_fifo_uncorrectable (
-    .clk(clk_sram), .rst_n(rst_sram_voted_n), .events({fifo_uncorrectable[1][0], fifo_uncorrectable[0][0]}),
+    .clk(clk_sram), .events({fifo_uncorrectable[1][0], fifo_uncorrectable[0][0]}),
     .count_gray(source_uncorrectable_gray[5])
   );
   event_counter #(.N(2)) u_response_fifo_corrected (
-    .clk(clk_ctrl), .rst_n(rst_ctrl_voted_n), .events({fifo_corrected[1][1], fifo_corrected[0][1]}),
+    .clk(clk_ctrl), .events({fifo_corrected[1][1], fifo_corrected[0][1]}),
     .count_gray(source_corrected_gray[6])
   );
   event_counter #(.N(2)) u_response_fifo_uncorrectable (
-    .clk(clk_ctrl), .rst_n(rst_ctrl_voted_n), .events({fifo_uncorrectable[1][1], fifo_uncorrectable[0][1]}),
+    .clk(clk_ctrl), .events({fifo_uncorrectable[1][1], fifo_uncorrectable[0][1]}),
     .count_gray(source_uncorrectable_gray[6])
   );
   assign source_corrected_gray[7] = '0;
   event_counter u_framer_mismatch (
-    .clk(clk_ctrl), .rst_n(rst_ctrl_voted_n), .events(framer_mismatch),
+    .clk(clk_ctrl), .events(framer_mismatch),
     .count_gray(source_uncorrectable_gray[7])
   );
   event_counter #(.N(2)) u_add_mismatch (
-    .clk(clk_sram), .rst_n(rst_sram_voted_n), .events(sram_mismatch),
+    .clk(clk_sram), .events(sram_mismatch),
     .count_gray(source_corrected_gray[8])
   );
   event_counter #(.N(2)) u_add_failed (
-    .clk(clk_sram), .rst_n(rst_sram_voted_n), .events(sram_retry_failed),
+    .clk(clk_sram), .events(sram_retry_failed),
     .count_gray(source_uncorrectable_gray[8])
   );
   event_counter u_record_corrected (
-    .clk(clk_ctrl), .rst_n(rst_ctrl_voted_n), .events(record_corrected),
+    .clk(clk_ctrl), .events(record_corrected),
     .count_gray(source_corrected_gray[9])
   );
   event_counter u_record_uncorrectable (
-    .clk(clk_ctrl), .rst_n(rst_ctrl_voted_n), .events(record_uncorrectable),
+    .clk(clk_ctrl), .events(record_uncorrectable),
     .count_gray(source_uncorrectable_gray[9])
   );
 
   for (genvar n = 0; n < NUM_ANT; n++) begin : g_reject_count
     event_counter #(.W(8)) u_reject (
-      .clk(clk_core), .rst_n(rst_core_voted_n), .events(frame_rejected[n]), .count_gray(reject_gray[n])
+      .clk(clk_core), .events(frame_rejected[n]), .count_gray(reject_gray[n])
     );
   end
 
   event_counter #(.W(8), .N(2)) u_loss_count (
-    .clk(clk_core), .rst_n(rst_core_voted_n),
-    .events({loss_valid[1] && loss_taken[1], loss_valid[0] && loss_taken[0]}),
+    .clk(clk_core), .events({loss_valid[1] && loss_taken[1], loss_valid[0] && loss_taken[0]}),
     .count_gray(loss_gray)
   );
 

@@ -1,13 +1,14 @@
 // Event counter in its source domain, read in Gray code by another domain.
 // The count steps by at most one a cycle, so its Gray copy changes one bit at
 // a time. Events of several inputs in one cycle wait in a small backlog, which
-// saturates, so a burst beyond it is undercounted.
+// saturates, so a burst beyond it is undercounted. The count starts at zero
+// with the configuration and no reset restarts it, so a reader takes every
+// change as new events.
 module event_counter #(
   parameter int W = 17,
   parameter int N = 1
 ) (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic [N-1:0] events,
   output logic [W-1:0] count_gray
 );
@@ -26,19 +27,21 @@ module event_counter #(
     assign step = backlog != '0 || events != '0;
     assign waiting = {1'b0, backlog} + (BW + 1)'($countones(events)) - (BW + 1)'(step);
 
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) backlog <= '0;
-      else backlog <= waiting[BW] ? '1 : waiting[BW-1:0];
+    initial backlog = '0;
+
+    always_ff @(posedge clk)
+      backlog <= waiting[BW] ? '1 : waiting[BW-1:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      count <= '0;
-      count_gray <= '0;
-    end else begin
-      count <= count + W'(step);
-      count_gray <= (count >> 1) ^ count;
-    end
+  initial begin
+    count = '0;
+    count_gray = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    count <= count + W'(step);
+    count_gray <= (count >> 1) ^ count;
+  end
 
 endmodule
 
@@ -201,10 +204,8 @@ module error_log
   // Lane walk. While the log runs it visits the lanes one a cycle, lane 0 to
   // 15 and round again, so a lane's counts move by at most a few events
   // between two visits. Each visit adds the step since the lane's last visit to
-  // the lane's interval total, which saturates at 65535, 255 and 255. A field
-  // whose step has its top bit set has fallen, so the lane's counters restarted
-  // with a lane reset since the last visit and the count itself is the step.
-  // The first walk after a reset only takes the counts as bases. A clear marks
+  // the lane's interval total, which saturates at 65535, 255 and 255. The
+  // first walk after a reset only takes the counts as bases. A clear marks
   // the next walk from lane 0 as a recording walk, which holds each lane's
   // total with its last step and starts the total again at zero. Bases and
   // totals are addressed by lane number, so an upset of the walk's lane
@@ -238,9 +239,6 @@ module error_log
     crc_step = walk_count[15:0] - walk_base[15:0];
     number_step = walk_count[23:16] - walk_base[23:16];
     relock_step = walk_count[31:24] - walk_base[31:24];
-    if (crc_step[15]) crc_step = walk_count[15:0];
-    if (number_step[7]) number_step = walk_count[23:16];
-    if (relock_step[7]) relock_step = walk_count[31:24];
     crc_sum = {1'b0, walk_total[31:16]} + {1'b0, crc_step};
     number_sum = {1'b0, walk_total[15:8]} + {1'b0, number_step};
     relock_sum = {1'b0, walk_total[7:0]} + {1'b0, relock_step};

@@ -251,26 +251,28 @@ module lane_core #(
     .number_reject
   );
 
-  // event counts
+  // Event counts, from the configuration on: no reset restarts them, so the
+  // error log takes every change as new events.
   logic [15:0] crc_count;
   logic [7:0]  number_count;
   logic [7:0]  relock_count;
 
-  always_ff @(posedge clk_lane or negedge rst_n)
-    if (!rst_n) begin
-      crc_count <= 16'd0;
-      number_count <= 8'd0;
-      relock_count <= 8'd0;
-      crc_gray <= 16'd0;
-      number_gray <= 8'd0;
-      relock_gray <= 8'd0;
-    end else begin
-      crc_count <= crc_count + 16'(crc_reject);
-      number_count <= number_count + 8'(number_reject);
-      relock_count <= relock_count + 8'(relocked && enable);
-      crc_gray <= crc_count ^ (crc_count >> 1);
-      number_gray <= number_count ^ (number_count >> 1);
-      relock_gray <= relock_count ^ (relock_count >> 1);
-    end
+  initial begin
+    crc_count = '0;
+    number_count = '0;
+    relock_count = '0;
+    crc_gray = '0;
+    number_gray = '0;
+    relock_gray = '0;
+  end
+
+  always_ff @(posedge clk_lane) begin
+    crc_count <= crc_count + 16'(crc_reject);
+    number_count <= number_count + 8'(number_reject);
+    relock_count <= relock_count + 8'(relocked && enable);
+    crc_gray <= crc_count ^ (crc_count >> 1);
+    number_gray <= number_count ^ (number_count >> 1);
+    relock_gray <= relock_count ^ (relock_count >> 1);
+  end
 
 endmodule

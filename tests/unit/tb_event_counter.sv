@@ -1,9 +1,9 @@
 // Event counter with sixteen inputs: every event counted once and the Gray count changing one bit at a time
 module tb_event_counter;
-  logic clk = 0, rst_n = 0;
+  logic clk = 0;
   logic [15:0] events = 0;
   logic [16:0] g;
-  event_counter #(.N(16)) dut (.clk, .rst_n, .events, .count_gray(g));
+  event_counter #(.N(16)) dut (.clk, .events, .count_gray(g));
   always #5 clk = !clk;
   int total = 0, bad = 0;
   logic [16:0] last;
@@ -11,7 +11,7 @@ module tb_event_counter;
     logic [16:0] b; b[16] = x[16]; for (int k = 15; k >= 0; k--) b[k] = b[k+1] ^ x[k]; return b;
   endfunction
   initial begin
-    repeat (3) @(posedge clk); rst_n = 1;
+    repeat (3) @(posedge clk);
     last = 0;
     for (int i = 0; i < 20000; i++) begin
       @(negedge clk);
