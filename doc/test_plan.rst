@@ -506,12 +506,16 @@ The frame store rows are from a clean checkout of commit 73ff895.
    * - ``error_log_counts``
      - Memory counts of several sources at 90 MHz and lane counts from two
        150 MHz sides are held at each clear, saturate at 65535, 255 and 255
-       (up to 140,000 events of a memory or a lane's CRC rejects and 10,000
-       number rejects in an interval), and add up to every event when
-       traffic runs through the clears. Also a lane reset in mid
-       interval, clears 1 to 47 cycles apart, a control reset that keeps the
-       held counts and restarts counting at its release, a clear in the
-       first cycle after it, ``LANE_COUNT`` and the two event pulses.
+       (up to 262,156 events of a memory, 196,608 CRC rejects and 10,000
+       number rejects of a lane in an interval, some ending on the count
+       they started from), and add up to every event when traffic runs
+       through the clears. A lane side and the core are reset in mid
+       interval and over a clear, and their counts hold, so every event is
+       still counted once. A count that falls through an upset is read as a
+       burst of events. Also clears 1 to 47 cycles apart, a control reset
+       that keeps the held counts and restarts counting at its release, a
+       clear in the first cycle after it, ``LANE_COUNT`` and the two event
+       pulses.
      -
      - CI
      - passing

@@ -1,4 +1,4 @@
-// Error log: interval counts, saturation, lane and control resets, event pulses
+// Error log: interval counts, saturation, fallen counts, source and control resets, event pulses
 module tb_error_log;
   import xcorr_pkg::*;
 
@@ -13,9 +13,6 @@ module tb_error_log;
   localparam int WALK_SETTLE = 48;
   localparam int FREE = 1 << 30;
   localparam int SPACINGS [16] = '{1, 2, 5, 9, 15, 16, 17, 18, 21, 24, 27, 30, 31, 32, 33, 47};
-
-  // lanes that take a lane reset, kept at small counts until then
-  localparam int RESET_LANE_A = 6, RESET_LANE_B = 13;
 
   // control 50 MHz, error sources 90 MHz, lane sides near 150 MHz and drifting apart
   logic clk_ctrl = 1'b0, clk_source = 1'b0, clk_left = 1'b0, clk_right = 1'b0;
@@ -40,6 +37,13 @@ module tb_error_log;
     return rate >= 100 || (rate > 0 && $urandom_range(99) < rate);
   endfunction
 
+  // Source domain resets. A domain in reset issues no events and its counts
+  // hold. The side resets hold the CRC, number and relock counts of lanes 0
+  // to 7 and 8 to 15, and the core reset holds the 90 MHz sources, the losses
+  // and every lane's reject count.
+  bit side_reset [2];
+  bit core_reset;
+
   // Error sources. Each count issues its quota of events at its rate, one a
   // cycle at most, and issued keeps the memory's total without wrapping.
   logic [16:0] source_count [2][NUM_ERROR_SOURCE];
@@ -52,12 +56,12 @@ module tb_error_log;
   always @(posedge clk_source) begin
     for (int k = 0; k < 2; k++)
       for (int e = 0; e < NUM_ERROR_SOURCE; e++)
-        if (source_quota[k][e] > 0 && fires(source_rate[k][e])) begin
+        if (!core_reset && source_quota[k][e] > 0 && fires(source_rate[k][e])) begin
           source_count[k][e] = source_count[k][e] + 17'd1;
           memory_issued[k][SOURCE_MEMORY[e]]++;
           source_quota[k][e]--;
         end
-    if (loss_quota > 0) begin
+    if (!core_reset && loss_quota > 0) begin
       loss_count = loss_count + 8'd1;
       loss_quota--;
     end
@@ -70,26 +74,24 @@ module tb_error_log;
   end
 
   // Lane counters, lanes 0 to 7 on the left clock and 8 to 15 on the right.
-  // A lane reset restarts all four at zero. Issued keeps the totals of the
-  // three fields of the lane's events (CRC, number and reject, relock).
+  // Issued keeps the totals of the three fields of the lane's events (CRC,
+  // number and reject, relock).
   int     lane_value [NUM_ANT][4];
   longint lane_issued [NUM_ANT][3];
   int     lane_quota [NUM_ANT][4];
   int     lane_rate [NUM_ANT][4];
-  bit     lane_reset [NUM_ANT];
+
+  function automatic bit lane_held(int a, int f);
+    return f == REJECT ? core_reset : side_reset[a / (NUM_ANT / 2)];
+  endfunction
 
   function automatic void lane_cycle(int a);
-    if (lane_reset[a]) begin
-      for (int f = 0; f < 4; f++) lane_value[a][f] = 0;
-      lane_reset[a] = 1'b0;
-    end else begin
-      for (int f = 0; f < 4; f++)
-        if (lane_quota[a][f] > 0 && fires(lane_rate[a][f])) begin
-          lane_value[a][f] = (lane_value[a][f] + 1) % FIELD_RANGE[f];
-          lane_issued[a][FIELD[f]]++;
-          lane_quota[a][f]--;
-        end
-    end
+    for (int f = 0; f < 4; f++)
+      if (!lane_held(a, f) && lane_quota[a][f] > 0 && fires(lane_rate[a][f])) begin
+        lane_value[a][f] = (lane_value[a][f] + 1) % FIELD_RANGE[f];
+        lane_issued[a][FIELD[f]]++;
+        lane_quota[a][f]--;
+      end
   endfunction
 
   function automatic logic [15:0] gray16(int value);
@@ -305,7 +307,6 @@ module tb_error_log;
     end
     foreach (lane_quota[a, f]) begin
       lane_quota[a][f] = f == CRC ? $urandom_range(crc_most, 1) : $urandom_range(field_most);
-      if (a == RESET_LANE_A || a == RESET_LANE_B) lane_quota[a][f] = $urandom_range(6, 1);
       lane_rate[a][f] = rate;
     end
   endfunction
@@ -391,6 +392,9 @@ module tb_error_log;
     source_quota[UNCORRECTABLE][6] = 32767;
     source_quota[CORRECTED][3] = 65536;
     source_quota[UNCORRECTABLE][4] = 131072 + 777;
+    // memories 3 and 7: twice round 17 bits, ending where they began or just past
+    source_quota[UNCORRECTABLE][3] = 262144;
+    source_quota[CORRECTED][8] = 262144 + 12;
     foreach (source_rate[k, e]) source_rate[k][e] = 100;
 
     // lanes: CRC, number, reject, relock
@@ -408,35 +412,128 @@ module tb_error_log;
     lane_quota[12] = '{500, 100, 100, 100};
     lane_quota[14] = '{100000, 5000, 5000, 5000};
     lane_quota[15] = '{65535, 255, 0, 255};
-    lane_quota[RESET_LANE_A] = '{5, 2, 1, 1};
-    lane_quota[RESET_LANE_B] = '{4, 1, 3, 2};
+    // lanes 6 and 13 wrap every field several times, most ending where they began
+    lane_quota[6] = '{196608, 300, 212, 768};
+    lane_quota[13] = '{131072 + 100, 1024, 0, 2560};
     foreach (lane_rate[a, f]) lane_rate[a][f] = 100;
     end_interval("saturation, many times over");
   endtask
 
-  task automatic lane_reset_interval();
-    random_quotas(60, 200, 30, 40);
-    lane_quota[RESET_LANE_A] = '{400, 30, 20, 9};
-    lane_quota[RESET_LANE_B] = '{250, 0, 40, 17};
+  // source domains: left 0, right 1, core 2
+  function automatic int held_quota(int domain);
+    int pending = 0;
+    if (domain == 2) begin
+      pending = loss_quota;
+      foreach (source_quota[k, e]) pending += source_quota[k][e];
+    end
+    foreach (lane_quota[a, f])
+      if (f == REJECT ? domain == 2 : domain == a / (NUM_ANT / 2)) pending += lane_quota[a][f];
+    return pending;
+  endfunction
+
+  function automatic void hold_domain(int domain, string when);
+    if (held_quota(domain) == 0) $fatal(1, "testbench: no traffic at %s", when);
+    if (domain == 2) core_reset = 1'b1;
+    else side_reset[domain] = 1'b1;
+  endfunction
+
+  function automatic void release_domain(int domain, string when);
+    if (held_quota(domain) == 0) $fatal(1, "testbench: no traffic waiting at %s", when);
+    if (domain == 2) begin
+      core_reset = 1'b0;
+      foreach (source_rate[k, e]) source_rate[k][e] = 100;
+    end else
+      side_reset[domain] = 1'b0;
+    foreach (lane_rate[a, f])
+      if (f == REJECT ? domain == 2 : domain == a / (NUM_ANT / 2)) lane_rate[a][f] = 100;
+  endfunction
+
+  function automatic void drop_held_quotas();
+    if (core_reset) begin
+      foreach (source_quota[k, e]) source_quota[k][e] = 0;
+      loss_quota = 0;
+    end
+    foreach (lane_quota[a, f])
+      if (lane_held(a, f)) lane_quota[a][f] = 0;
+  endfunction
+
+  // Resets of the source domains in mid traffic, one side with the core and
+  // then the other side with the core over a clear. The counts hold through
+  // them, so each interval still counts every event exactly once. Held
+  // traffic goes on from the first cycle after the release.
+  task automatic source_resets();
+    random_quotas(300, 400, 40, 60);
+    // a whole turn of losses leaves their count for the event pulses
+    loss_quota = 256;
+    cycles(20);
+    hold_domain(0, "the left reset");
+    cycles(15);
+    hold_domain(2, "the core reset");
+    cycles(30);
+    release_domain(0, "the left release");
+    cycles(10);
+    release_domain(2, "the core release");
+    end_interval("left and core resets in mid interval");
+
+    random_quotas(300, 400, 40, 60);
+    cycles(20);
+    hold_domain(1, "the right reset");
+    cycles(9);
+    hold_domain(2, "the core reset");
+    drop_held_quotas();
+    end_interval("clear in a right and core reset");
+
+    random_quotas(300, 400, 40, 60);
+    cycles(25);
+    release_domain(1, "the right release");
+    cycles(6);
+    release_domain(2, "the core release");
+    end_interval("interval across the release of a right and core reset");
+  endtask
+
+  // An upset that lowers a count is read as a burst of events. A lane field
+  // that falls by d steps by its range less d at the next visit. A memory
+  // that falls by up to 65536 before any event of its interval saturates.
+  // The falls are made with traffic stopped and a settled walk around them,
+  // because a step that mixes a fall with events is smaller.
+  localparam int FALL_LANE [6] = '{2, 5, 9, 12, 15, 0};
+  localparam int FALL_FIELD [6] = '{CRC, NUMBER, REJECT, RELOCK, CRC, RELOCK};
+  localparam int FALL_SIZE [6] = '{40, 3, 100, 127, 1, 200};
+  localparam int FALL_SOURCE [4] = '{1, 9, 6, 7};
+  localparam int FALL_KIND [4] = '{CORRECTED, UNCORRECTABLE, CORRECTED, UNCORRECTABLE};
+  localparam int FALL_SOURCE_SIZE [4] = '{1, 65536, 5, 200};
+
+  function automatic void fall_now();
+    int a, f, k, e, m;
+    for (int i = 0; i < 6; i++) begin
+      a = FALL_LANE[i];
+      f = FALL_FIELD[i];
+      lane_value[a][f] = (lane_value[a][f] + FIELD_RANGE[f] - FALL_SIZE[i]) % FIELD_RANGE[f];
+      lane_issued[a][FIELD[f]] += longint'(FIELD_RANGE[f]) - longint'(FALL_SIZE[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      k = FALL_KIND[i];
+      e = FALL_SOURCE[i];
+      m = SOURCE_MEMORY[e];
+      if (memory_issued[k][m] != memory_mark[k][m]) $fatal(1, "testbench: memory %0d has events before its fall", m);
+      source_count[k][e] = source_count[k][e] - 17'(FALL_SOURCE_SIZE[i]);
+      memory_issued[k][m] += 64'd131072 - longint'(FALL_SOURCE_SIZE[i]);
+    end
+  endfunction
+
+  task automatic count_falls();
     wait_idle();
-    cycles(24);
+    cycles(QUIET);
+    fall_now();
+    cycles(WALK_SETTLE);
+    check_lane_count("lane_count after counts fell");
 
-    // A fall is seen only from at most half a field's range.
-    foreach (lane_value[a, f])
-      if ((a == RESET_LANE_A || a == RESET_LANE_B)
-          && (lane_value[a][f] > FIELD_RANGE[f] / 2
-              || (lane_value[a][NUMBER] + lane_value[a][REJECT]) % 256 > 128))
-        $fatal(1, "testbench: lane %0d field %0d at %0d before its reset", a, f, lane_value[a][f]);
-
-    lane_reset[RESET_LANE_A] = 1'b1;
-    lane_reset[RESET_LANE_B] = 1'b1;
-    cycles(24);
-    check_lane_count("lane_count after a lane reset");
-
-    random_quotas(60, 200, 30, 40);
-    lane_quota[RESET_LANE_A] = '{150, 12, 7, 3};
-    lane_quota[RESET_LANE_B] = '{90, 20, 0, 1};
-    end_interval("lane reset in mid interval");
+    random_quotas(400, 30, 20, 50);
+    source_quota[CORRECTED][1] = 300;
+    source_quota[UNCORRECTABLE][9] = 300;
+    source_quota[CORRECTED][6] = 50;
+    source_quota[UNCORRECTABLE][7] = 250;
+    end_interval("counts that fell, read as bursts");
   endtask
 
   // Clears d cycles apart. Beyond 16 cycles the second clear has its own
@@ -686,12 +783,9 @@ module tb_error_log;
     source_count[CORRECTED][7] = 17'(131072 - 50);
     foreach (lane_value[a, f]) lane_value[a][f] = $urandom_range(FIELD_RANGE[f] - 1);
     lane_value[3][CRC] = 65536 - 40;
-    lane_value[RESET_LANE_A] = '{1000, 5, 7, 3};
-    lane_value[RESET_LANE_B] = '{20000, 2, 0, 9};
     loss_count = 8'd250;
     foreach (memory_issued[k, m]) memory_issued[k][m] = 0;
     foreach (lane_issued[a, i]) lane_issued[a][i] = 0;
-    foreach (lane_reset[a]) lane_reset[a] = 1'b0;
     stop_traffic();
 
     // events during the first reset are not counted
@@ -713,7 +807,8 @@ module tb_error_log;
     saturation_interval();
     random_quotas(200, 300, 60, 60);
     end_interval("interval after saturation");
-    lane_reset_interval();
+    source_resets();
+    count_falls();
     foreach (SPACINGS[i]) back_to_back(SPACINGS[i]);
     continuous_traffic(8);
     event_pulses();
