@@ -323,6 +323,8 @@ Signal of ``lane_group``     Dir  Content
 ``clk_lane``                 in   Lane clock of the group's side
 ``rst_gear``                 in   Gearbox reset of the side, active high
 ``rst_lane_n[2:0]``          in   Lane domain reset of the side, one per copy
+``rst_lane_voted_n``         in   The side's voted lane domain reset, for the
+                                  lanes' datapath
 ``enable[3:0]``              in   Lane enables, lane domain
 ``locked[3:0]``              out  ``locked`` of each lane
 ``crc_gray[4][15:0]``        out  ``crc_gray`` of each lane
@@ -1611,7 +1613,9 @@ Error log
 Each error source counts its events in its own domain in an ``event_counter``
 of 17 bits, and the lane receivers count their events in their own widths.
 Every count starts at zero with the configuration and no reset restarts it, so
-a count only falls through an upset, which the log reads as a burst of events. The
+a count only falls through an upset. A lane field reads a fall as a burst of
+events (its range less the fall). A memory's change since the clear drops by
+the fall, and a fall larger than that change saturates the interval. The
 error log reads every count in Gray code through a two-flop synchronizer. At
 each ``clear`` (the framer's ``interval_clear``, at the start of the status
 packet of pass 0) it holds the change since the previous clear for the status
@@ -1670,7 +1674,7 @@ Signal                                   Dir  Content
 ``mem_uncorrectable[m][15:0]``
 ``lane_events[a][31:0]``                 out  Held CRC rejects (31:16), number rejects
                                               (15:8) and relocks (7:0) of lane ``a``
-``lane_count[a][31:0]``                  out  ``LANE_COUNT[a]``, counts since the lane's reset
+``lane_count[a][31:0]``                  out  ``LANE_COUNT[a]``, counts since the configuration
 ``event_uncorrectable``                  out  Pulse when the low 8 bits of a memory's
                                               uncorrectable total change (``ERROR`` bit 3)
 ``event_loss``                           out  Pulse when the loss count changes (bit 2)

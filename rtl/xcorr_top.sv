@@ -159,6 +159,7 @@ module xcorr_top
       .clk_lane(LEFT ? clk_lane_l : clk_lane_r),
       .rst_gear(LEFT ? rst_gear_l : rst_gear_r),
       .rst_lane_n(LEFT ? rst_lane_l_n : rst_lane_r_n),
+      .rst_lane_voted_n(LEFT ? rst_lane_l_voted_n : rst_lane_r_voted_n),
       .enable(LEFT ? lane_enable_l[4 * g +: 4] : lane_enable_r[4 * g +: 4]),
       .locked(lane_locked[4 * g +: 4]),
       .crc_gray(group_crc_gray),
@@ -583,7 +584,7 @@ module xcorr_top
 
   // configuration results not reported elsewhere
   logic unused;
-  assign unused = ^{regs_restored, record_test, record_valid, rst_lane_l_voted_n, rst_lane_r_voted_n,
+  assign unused = ^{regs_restored, record_test, record_valid,
                     timebase_flags[1:0]};
 
 endmodule

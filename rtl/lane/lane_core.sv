@@ -12,6 +12,7 @@ module lane_core #(
 ) (
   input  logic        clk_lane,
   input  logic [2:0]  rst_lane_n,
+  input  logic        rst_voted_n,
   input  logic [3:0]  samples,
   output logic        delay_loadn,
   output logic        delay_move,
@@ -36,9 +37,11 @@ module lane_core #(
   // recentre adds or drops lands in the gap, and a comma realigns the words.
   localparam int PARITY_LAG = 3;
 
+  // The side's one voted reset, so that the datapath flip-flops of all its
+  // lanes share one set/reset net
   logic rst_n;
 
-  tmr_vote #(.W(1)) u_rst_vote (.a(rst_lane_n[0]), .b(rst_lane_n[1]), .c(rst_lane_n[2]), .y(rst_n));
+  assign rst_n = rst_voted_n;
 
   // lane control
   logic       comma_newest;

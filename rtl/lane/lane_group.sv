@@ -10,6 +10,7 @@ module lane_group #(
   input  logic        clk_lane,
   input  logic        rst_gear,
   input  logic [2:0]  rst_lane_n,
+  input  logic        rst_lane_voted_n,
   input  logic [3:0]  enable,
   output logic [3:0]  locked,
   output logic [15:0] crc_gray [4],
@@ -69,6 +70,7 @@ module lane_group #(
     lane_core #(.LANE(4 * GROUP + p)) u_core (
       .clk_lane,
       .rst_lane_n,
+      .rst_voted_n(rst_lane_voted_n),
       .samples,
       .delay_loadn,
       .delay_move,

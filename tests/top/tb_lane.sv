@@ -64,6 +64,7 @@ module tb_lane;
       .clk_lane(LEFT ? clk_lane_l : clk_lane_r),
       .rst_gear(LEFT ? rst_gear_l : rst_gear_r),
       .rst_lane_n(LEFT ? rst_lane_l_n : rst_lane_r_n),
+      .rst_lane_voted_n(LEFT ? rst_lane_l_voted_n : rst_lane_r_voted_n),
       .enable(4'hF),
       .locked(locked[4 * g +: 4]),
       .crc_gray(group_crc_gray),
