@@ -394,7 +394,7 @@ module framer
               n.status = 1'b0;
             end else if (v[0].status) begin
               n.status = 1'b0;
-              n.status_done = !v[0].pass;
+              n.status_done = 1'b1;
               n.channel = '0;
               n.any_lost = 1'b0;
               n.any_partial = 1'b0;
