@@ -45,3 +45,17 @@ rejects. The model saturates that field at 255, while the error log wraps it
 (known issue 10): the 6,144 frames of dump 1 (24 short integrations of 256
 spectra), all refused, wrap to 0, as received. The test stays failing
 until the count saturates, and DR-1 stays open with it.
+
+## After the saturating lane events (fe3ca1f)
+
+Commit fe3ca1f makes the error log's lane walk run without pause and add each
+lane's steps into saturating interval totals. The same scenarios were run on
+an export of it with `make top-run-<test>`, four at a time on one core each.
+
+| Scenario | Covers | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|---|
+| `top_skew_900` | DR-1 | 65.78 ms | 108 min | 130 of 130 match | pass |
+| `top_header_corrupt` | DR-12 | 65.77 ms | 107 min | 130 of 130 match | pass |
+
+`top_skew_900` now matches both status packets too: lane 15's refused frames
+saturate at 255 as in the model.
