@@ -56,24 +56,34 @@ check-tmr: $(SYNTH_JSON)
 # routes. nextpnr stops with an error when a clock misses its target, after
 # writing the report and the placed netlist but before the configuration, so
 # the summary and the picture are made either way and the target then fails.
-pnr: $(SYNTH_JSON)
+$(PNR_DIR)/reference.json: $(SYNTH_JSON) $(LPF) scripts/strip_resets.py
 	mkdir -p $(PNR_DIR)
-	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/placed.json $(PNR_DIR)/xcorr.config $(PNR_DIR)/reference.json \
-	  $(PNR_DIR)/packed.json $(PNR_DIR)/placement.json
+	rm -f $@
+	$(NEXTPNR) --json $(SYNTH_JSON) --lpf $(LPF) --pre-pack scripts/strip_resets.py --placer static --seed $(SEED) \
+	  --no-route --write $@.part --log $(PNR_DIR)/reference.log > $(PNR_DIR)/reference.out 2>&1 \
+	  || { tail -20 $(PNR_DIR)/reference.out; exit 1; }
+	grep "^strip_resets: set/reset inputs of [0-9]* flip-flops disconnected" $(PNR_DIR)/reference.out
+	mv $@.part $@
+
+$(PNR_DIR)/packed.json: $(SYNTH_JSON) $(LPF)
+	mkdir -p $(PNR_DIR)
+	$(NEXTPNR) --json $(SYNTH_JSON) --lpf $(LPF) --pack-only --write $@.part --log $(PNR_DIR)/packed.log \
+	  > /dev/null 2>&1 || { tail -20 $(PNR_DIR)/packed.log; exit 1; }
+	mv $@.part $@
+
+$(PNR_DIR)/placement.json: $(PNR_DIR)/packed.json $(PNR_DIR)/reference.json scripts/place_repair.py
 	$(PYTHON) scripts/place_repair.py --self-test
-	$(NEXTPNR) --json $(SYNTH_JSON) --lpf $(LPF) --pre-pack scripts/strip_resets.py --placer static --seed $(SEED) --no-route \
-	  --write $(PNR_DIR)/reference.json --log $(PNR_DIR)/reference.log > /dev/null 2>&1 \
-	  || { tail -20 $(PNR_DIR)/reference.log; exit 1; }
-	grep -q "^strip_resets: set/reset inputs of [0-9]* flip-flops disconnected" $(PNR_DIR)/reference.log
-	$(NEXTPNR) --json $(SYNTH_JSON) --lpf $(LPF) --pack-only --write $(PNR_DIR)/packed.json \
-	  --log $(PNR_DIR)/packed.log > /dev/null 2>&1 || { tail -20 $(PNR_DIR)/packed.log; exit 1; }
-	$(PYTHON) scripts/place_repair.py $(PNR_DIR)/packed.json $(PNR_DIR)/reference.json $(PNR_DIR)/placement.json \
+	$(PYTHON) scripts/place_repair.py $(PNR_DIR)/packed.json $(PNR_DIR)/reference.json $@.part \
 	  | tee $(PNR_DIR)/repair.txt
+	mv $@.part $@
+
+pnr: $(PNR_DIR)/placement.json
+	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/placed.json $(PNR_DIR)/xcorr.config
 	status=0; PLACEMENT=$(PNR_DIR)/placement.json $(NEXTPNR) --json $(SYNTH_JSON) --lpf $(LPF) \
 	  --pre-place scripts/bind_placement.py --placer static --seed $(SEED) --router router2 \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --textcfg $(PNR_DIR)/xcorr.config \
-	  --write $(PNR_DIR)/placed.json --log $(PNR_DIR)/pnr.log > /dev/null 2>&1 || status=$$?; \
-	grep -q "^bind_placement: [0-9]* cells bound" $(PNR_DIR)/pnr.log || { tail -20 $(PNR_DIR)/pnr.log; exit 1; }; \
+	  --write $(PNR_DIR)/placed.json --log $(PNR_DIR)/pnr.log > $(PNR_DIR)/pnr.out 2>&1 || status=$$?; \
+	grep "^bind_placement: [0-9]* cells bound" $(PNR_DIR)/pnr.out || { tail -20 $(PNR_DIR)/pnr.out; exit 1; }; \
 	test -f $(PNR_DIR)/report.json || { tail -20 $(PNR_DIR)/pnr.log; exit 1; }; \
 	$(PYTHON) scripts/placement_picture.py $(PNR_DIR)/placed.json $(PNR_DIR)/placement.png || status=1; \
 	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log > $(PNR_DIR)/summary.txt 2>&1 \
