@@ -56,6 +56,7 @@ an export of it with `make top-run-<test>`, four at a time on one core each.
 |---|---|---|---|---|---|
 | `top_skew_900` | DR-1 | 65.78 ms | 108 min | 130 of 130 match | pass |
 | `top_header_corrupt` | DR-12 | 65.77 ms | 107 min | 130 of 130 match | pass |
+| `top_lane_drift` | DR-11 | 65.77 ms | 155 min | 130 of 130 match | pass |
 
 `top_skew_900` now matches both status packets too: lane 15's refused frames
 saturate at 255 as in the model.
