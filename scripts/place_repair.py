@@ -9,12 +9,13 @@ once most tiles hold some flip-flop. With the set/reset nets removed every
 flip-flop of a clock domain fits every tile, and the placer finishes. This
 script takes that placement (the reference) and the packed real netlist, keeps
 every logic cell, carry chain, LUT RAM, block and I/O where the reference put
-it, and places the flip-flops again, each with the logic cell feeding it where
-the two form a pair, so that each tile's flip-flops share one clock and one
-set/reset net and each slice's two flip-flops one clock enable. Groups of
-flip-flops are placed from the smallest up, each flip-flop in a tile of its
-group within a few tiles, else in the nearest tile its group may take, and a
-logic cell in the way of a pair moves to the nearest free slot. The output maps
+it, and in each tile keeps the flip-flops of one group (one clock and one
+set/reset net): the group of the flip-flops fed by carry chains, else the
+tile's largest. The others move, each with the logic cell feeding it where the
+two form a pair, group by group from the smallest, into a tile of their group
+within a few tiles, else into the nearest tile the group may take, and a logic
+cell in the way of a pair moves to the nearest free slot. Each slice's two
+flip-flops keep one clock enable. The output maps
 every logic cell, flip-flop, LUT RAM, block RAM and multiplier to its bel, and
 scripts/bind_placement.py binds them in nextpnr before its placer runs.
 
@@ -30,6 +31,9 @@ BEL_RE = re.compile(r"^X(\d+)/Y(\d+)/SLICE([ABCD])\.(K0|K1|FF0|FF1|RAMW)$")
 # how far, in tiles, a flip-flop goes to join a tile of its own group before
 # it opens a new one
 JOIN_RADIUS = 5
+# a tile keeps its largest group in place when the group has this many of its
+# eight flip-flops, and is emptied for other groups otherwise
+MIN_STAY = 4
 # the cells whose bels the output gives; the packer and the placer place the
 # I/O, clock and PLL cells themselves
 BOUND_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
@@ -158,28 +162,53 @@ def repair(real, ref, log=print):
                 continue
         items.append((ff, partner, tile_key, slice_key, uses_m, lc))
 
-    # what stays: every logic cell that is not a moving partner, and the
-    # flip-flops fed by carry chains, in their chain cell's slot
-    ff_at = {}
-    for ff, partner, _, _, _, lc in items:
-        if partner is not None:
-            del comb_at[lc_of[partner]]
-    for lc, (ff, _, _) in keep.items():
-        ff_at[lc] = ff
+    # What stays: every logic cell that is not the partner of a moving
+    # flip-flop, the flip-flops fed by carry chains, and in every tile the
+    # flip-flops of the group that owns it, which is the chain-fed flip-flops'
+    # group or else the tile's largest group in the reference.
     owner = {}
-    slice_ff = collections.defaultdict(dict)
     for lc, (ff, tile_key, slice_key) in keep.items():
         x, y, s, l = lc
         if owner.setdefault((x, y), tile_key) != tile_key:
             raise RepairError(f"tile {x},{y} holds flip-flops fed by carry chains with different clocks or resets")
-        other = slice_ff[(x, y, s)]
-        for o_key in other.values():
-            if o_key != slice_key:
-                raise RepairError(f"slice {x},{y},{s} holds flip-flops fed by carry chains with different enables")
-        other[l] = slice_key
+    tally = collections.defaultdict(collections.Counter)
+    for item in items:
+        tally[(item[5][0], item[5][1])][item[2]] += 1
+    for t, counts in tally.items():
+        if t not in owner:
+            key, count = max(counts.items(), key=lambda kv: (kv[1], repr(kv[0])))
+            if count >= MIN_STAY:
+                owner[t] = key
+    staying = [item for item in items if owner.get((item[5][0], item[5][1])) == item[2]]
+    moving = [item for item in items if owner.get((item[5][0], item[5][1])) != item[2]]
+
+    ff_at = {}
+    slice_ff = collections.defaultdict(dict)
+    partnered = set()
+    for ff, partner, _, _, _, lc in moving:
+        if partner is not None:
+            del comb_at[lc_of[partner]]
+    for lc, (ff, tile_key, slice_key) in keep.items():
+        ff_at[lc] = ff
+        partnered.add(comb_at[lc])
+        x, y, s, l = lc
+        slice_ff[(x, y, s)][l] = slice_key
+    for ff, partner, tile_key, slice_key, uses_m, lc in staying:
+        ff_at[lc] = ff
+        if partner is not None:
+            partnered.add(partner)
+        x, y, s, l = lc
+        slice_ff[(x, y, s)][l] = slice_key
+    for (x, y, s), members in slice_ff.items():
+        if len(set(members.values())) > 1:
+            raise RepairError(f"slice {x},{y},{s} of the reference holds flip-flops with different enables")
+    # tiles whose flip-flops all move are free to take
+    for t in list(owner):
+        if not any((t[0], t[1], s, l) in ff_at for s in range(4) for l in range(2)):
+            del owner[t]
 
     groups = collections.defaultdict(list)
-    for item in items:
+    for item in moving:
         groups[item[2]].append(item)
     order = sorted(groups, key=lambda k: (len(groups[k]), repr(k)))
 
@@ -283,7 +312,6 @@ def repair(real, ref, log=print):
             key |= ((x >> bit) & 1) << (2 * bit + 1) | ((y >> bit) & 1) << (2 * bit)
         return (key, item[5])
 
-    partnered = {name for lc, name in comb_at.items() if lc in keep}
     evicted = 0
     moved = 0
     distance = collections.Counter()
@@ -349,8 +377,8 @@ def repair(real, ref, log=print):
         if name in placed:
             cell.setdefault("attributes", {})["NEXTPNR_BEL"] = placed[name]
     log(f"flip-flops {len(items) + len(keep)}, fed by carry chains and kept {len(keep)}, "
-        f"groups {len(groups)}, moved {moved}, tiles used {len(owner)} of {len(tiles)}, "
-        f"logic cells moved aside {evicted}")
+        f"in their tile's group and kept {len(staying)}, moved {moved} in {len(groups)} groups, "
+        f"tiles used {len(owner)} of {len(tiles)}, logic cells moved aside {evicted}")
     log("distance in tiles: " + ", ".join(f"{'10+' if r == 10 else r}: {n}" for r, n in sorted(distance.items())))
     return real
 
