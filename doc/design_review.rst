@@ -28,10 +28,10 @@ yet is marked open.
        core cycles, 929 either way of a centred read.
      - ``top_skew_900``: lanes skewed by +900 and -900 core cycles with no
        frame flagged, and one lane beyond the window flagged while the others
-       are untouched. Run on b98bd8d, every channel packet with its flags
-       matches the model, but the status packets differ in the wrapping count
-       of the refused lane's frames (known issue 10), so the test fails. Unit
-       test ``corner_turn_window`` at the window's edges. Open.
+       are untouched. Passing on fe3ca1f, all 130 packets of two dumps
+       matching the model, the refused lane's count saturating
+       (``runs/top_scenarios.md``). Covered. The unit test
+       ``corner_turn_window`` at the window's edges is open.
    * - DR-2
      - serious
      - The read phase was set by the first lane to lock. Two lanes 900 cycles
@@ -140,17 +140,17 @@ yet is marked open.
      - Both change in one lane-clock cycle inside the gap between frames, and
        the lock control runs in the lane clock domain.
      - ``top_lane_drift``: the phase drifted through several recentres with no
-       frame lost, passing on b98bd8d with every packet of two dumps matching
-       the model (``runs/top_scenarios.md``). The unit test
-       ``lane_rx_recentre`` is open.
+       frame lost, passing on b98bd8d and on fe3ca1f with every packet of two
+       dumps matching the model (``runs/top_scenarios.md``). Covered. The unit
+       test ``lane_rx_recentre`` is open.
    * - DR-12
      - minor
      - A header with a flipped spectrum-number bit let the payload overwrite a
        valid slot before the CRC verdict.
      - The lane commits a frame to its FIFO only when the CRC passes.
      - ``top_header_corrupt``: corrupted header bits never disturb a valid
-       slot. Passing on b98bd8d, all 130 packets of two dumps matching the
-       model (``runs/top_scenarios.md``).
+       slot. Passing on b98bd8d and on fe3ca1f, all 130 packets of two dumps
+       matching the model (``runs/top_scenarios.md``). Covered.
    * - DR-13
      - minor
      - Each corner-turn word is decoded four times a block, so corrected errors

@@ -62,8 +62,7 @@ test names. A test stays open until the testbench runs its scenario.
        beyond the window is flagged and the others are untouched.
      - DR-1
      - CI
-     - failing on b98bd8d: the channel packets match, the status packets
-       differ in the wrapping reject count (``runs/top_scenarios.md``)
+     - passing on fe3ca1f (``runs/top_scenarios.md``), run outside CI
    * - ``top_lock_order``
      - Two lanes 900 cycles apart locking in either order give the same dumps.
      - DR-2
@@ -99,13 +98,13 @@ test names. A test stays open until the testbench runs its scenario.
        frame is lost.
      - DR-11
      - CI
-     - passing on b98bd8d (``runs/top_scenarios.md``)
+     - passing on b98bd8d and fe3ca1f (``runs/top_scenarios.md``), run outside CI
    * - ``top_header_corrupt``
      - Corrupted header bits (spectrum and antenna number) never disturb a
        valid slot, and the frames are counted as CRC rejects.
      - DR-12
      - CI
-     - passing on b98bd8d (``runs/top_scenarios.md``)
+     - passing on b98bd8d and fe3ca1f (``runs/top_scenarios.md``), run outside CI
    * - ``top_lane_lost``
      - A lane goes silent and comes back: its missing samples are flagged, it
        relocks, and the other baselines and the cadence are unchanged.
