@@ -611,8 +611,8 @@ Synthesis and place and route
        allow-fail or allow-unconstrained option.
      - DR-7
      - full
-     - failing: the placement of the whole design is not legalised at 80% of
-       the logic cells (``runs/pnr_first.md``)
+     - failing: the placement is legal (three steps, ``runs/pnr_repair.md``)
+       but router2 does not converge on 80c40de
    * - ``pnr_seeds``
      - The same on three further seeds, all four reported, at least one of
        them meeting every clock besides the committed seed.

@@ -75,6 +75,7 @@ $(PNR_DIR)/placement.json: $(PNR_DIR)/packed.json $(PNR_DIR)/reference.json scri
 	$(PYTHON) scripts/place_repair.py --self-test
 	$(PYTHON) scripts/place_repair.py $(PNR_DIR)/packed.json $(PNR_DIR)/reference.json $@.part \
 	  | tee $(PNR_DIR)/repair.txt
+	$(PYTHON) scripts/placement_picture.py $@.part $(PNR_DIR)/placement_logic.png
 	mv $@.part $@
 
 pnr: $(PNR_DIR)/placement.json

@@ -49,22 +49,26 @@ def write_png(path, pixels, width, height):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("placed", help="JSON written by nextpnr --write")
+    parser.add_argument("placed", help="JSON written by nextpnr --write, or a map of cell to bel")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=4, help="pixels per tile")
     args = parser.parse_args()
 
     with open(args.placed) as f:
         design = json.load(f)
-    tops = [m for m in design["modules"].values() if "top" in m.get("attributes", {})]
-    if len(tops) != 1:
-        sys.exit(f"placement_picture: expected one top module, found {len(tops)}")
+    if "modules" in design:
+        tops = [m for m in design["modules"].values() if "top" in m.get("attributes", {})]
+        if len(tops) != 1:
+            sys.exit(f"placement_picture: expected one top module, found {len(tops)}")
+        placement = {name: cell.get("attributes", {}).get("NEXTPNR_BEL") for name, cell in tops[0]["cells"].items()}
+    else:
+        # a map of cell to bel, as place_repair.py writes it
+        placement = design
 
     tiles = defaultdict(Counter)
     colours = {}
     totals = Counter()
-    for name, cell in tops[0]["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+    for name, bel in placement.items():
         if bel is None:
             sys.exit(f"placement_picture: cell {name} has no placement")
         match = BEL.match(bel)

@@ -48,9 +48,10 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Figures below are from commit b2e4eba unless a row names another run. The
-CI run is recorded at the end of this section. Synthesis and timing figures
-name their run records.
+Figures below are from commit 80c40de, whose RTL is that of the latest commit
+but for the framer's interrupt fix (0a57706), unless a row names another run.
+The CI run is recorded at the end of this section. Synthesis, placement and
+timing figures name their run records.
 
 | Target | State | Figure and record |
 |---|---|---|
@@ -58,15 +59,16 @@ name their run records.
 | Bit-exact reference model and its tests | met | `make model-test`, 153 tests pass |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean (`make lint`) |
-| Unit tests written from the documents | partly | 26 of 28 pass, 2 listed below (`make unit`) |
-| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model; complete dumps run outside CI (known issue 3) |
+| Unit tests written from the documents | partly | 27 of 29 pass, 2 listed below (`make unit`) |
+| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI; complete dumps run outside CI, where `top_skew_900` (DR-1), `top_header_corrupt` (DR-12) and `top_lane_drift` (DR-11) pass on fe3ca1f and the first two on 8cf97fc (`runs/top_scenarios.md`, known issue 3) |
 | Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
-| Design fits the device | met | TRELLIS_COMB 67,570 of 83,640 (80%), TRELLIS_FF 64,136 (76%), DP16KD 128 of 208, MULT18X18D 96 (`runs/synth_fit.md`) |
-| Place and route of the full top level | not met | neither placer of nextpnr 0.11 legalised the placement (`runs/pnr_first.md`, known issue 1) |
+| Design fits the device | met | TRELLIS_COMB 67,763 of 83,640 (81%), TRELLIS_FF 64,631 (77%), DP16KD 128 of 208, MULT18X18D 96 (`runs/pnr_repair.md`) |
+| Placement of the full top level | met | legal placement of every cell in three steps, `make pnr` (`runs/pnr_repair.md`, `runs/pnr_placement.png`) |
+| Routing of the full top level | not met | router2 does not converge, about 35,000 wires overused at best (`runs/pnr_repair.md`, known issue 1) |
 | Cell row out of context a third above 90 MHz | met | 153.4 MHz against 120 (`runs/area_array.md`) |
 | Plane read-modify-write out of context a third above 90 MHz | met | 174.0 MHz for the three rows (`runs/ooc_plane.md`) |
 
-The packed design is 67,570 logic cells against the requirements' estimate of
+The packed design is 67,763 logic cells against the requirements' estimate of
 50,500 LUTs. The estimate is not a target; the cuts that brought the design
 from 105,868 cells are in `runs/synth_fit.md`.
 
@@ -77,14 +79,21 @@ listed below.
 
 ## Known issues
 
-1. **No place-and-route result of the full top level.** On 1d1d3d3 (87% of
-   the logic cells) and on b2e4eba (80%), both of nextpnr's placers were still
-   in their strict legalisation when the runs were stopped, and on an earlier
-   netlist at 94% the heap placer stopped with `Unable to find legal placement
-   for cell`. Whether the placers fail on the density together with the slices'
-   control sets, or on a cell that no slice can take, was not found
-   (`runs/pnr_first.md`). So the timing of the whole design, DR-7 and the
-   routed crossing check (`make crossings`) are open.
+1. **The full top level is placed but not routed.** nextpnr 0.11's placers do
+   not legalise this design: a logic tile takes flip-flops of one clock and one
+   set/reset net, and at 81% of the logic cells their legalisers stall. `make
+   pnr` therefore places the design with its set/reset inputs disconnected,
+   places the flip-flops again by clock and set/reset net around that
+   placement, and has nextpnr bind it and route (`runs/pnr_repair.md`). On
+   80c40de the placement is legal, but router2 does not converge: the overused
+   wires fall to about 35,000 after seven to eight iterations and then grow.
+   Whether the repair's moves or the routing demand of the design at this size
+   limit it is not settled (`runs/pnr_repair.md`). There is therefore no
+   routed timing (after placement nextpnr estimates `clk_core` at 51.8 MHz
+   against 90),
+   no routed crossing check (`make crossings`, DR-7) and no bitstream. The
+   likely remedy is fewer logic cells, since the design is 34% above the
+   requirements' estimate, together with a floorplan of the units.
 2. **Units short of the one-third margin out of context**, which the full device
    takes back: the lane control 191 MHz (200 asked for its 150 MHz clock), the
    corner turn 103.7 MHz, the plane 96.7 to 102 MHz and the sequencer 92.5 MHz
@@ -92,13 +101,15 @@ listed below.
    120 MHz clock (`runs/plane_sram_area.md`), limited by its issue decision.
    These figures were taken before the next-state logic was shared between
    copies (b2e4eba) and were not measured again.
-3. **Top-level simulation is slow**, about 0.6 to 0.8 simulated milliseconds a
+3. **Top-level simulation is slow**, about 0.4 to 0.8 simulated milliseconds a
    minute. CI runs the testbench's own checks and the first packets of
-   `top_smoke`. Complete dumps run in `make full`. On b98bd8d,
-   `top_header_corrupt`, `top_lane_lost` and `top_lane_drift` pass with both
-   dumps, `top_skew_900` fails on the status packets' reject count (known
-   issue 10), `top_smoke` was stopped before its complete dumps ended, and the
-   other scenarios were not run (`runs/top_scenarios.md`).
+   `top_smoke`. Complete dumps run in `make full`. On fe3ca1f `top_skew_900`,
+   `top_header_corrupt` and `top_lane_drift` pass with both dumps, and
+   `top_smoke` matched all 260 packets of its two dumps and two passes but
+   failed on the interrupt pin after the status packets of pass 1, which
+   0a57706 fixes; its run on the fixed RTL is in `runs/top_scenarios.md` if it
+   ended in time. `top_lane_lost` passed on b98bd8d, and the other scenarios
+   were not run.
 4. **Unit tests `async_fifo_capacity` and `async_fifo_frame_capacity` fail.**
    The clock-crossing FIFO holds two words in its output registers beyond its
    documented depth D, and freed space reaches `wr_ready` one edge later than
@@ -108,8 +119,7 @@ listed below.
    stay on multiples of M x 256 spectra (DR-21 in the review table).
 6. **Fault campaigns are not built.** The review table's `fault_protected` and
    `fault_datapath` entries, and the reset flops of DR-18 within them, are
-   open. `error_log_counts` is open, and `framer_packets` never has a dropped
-   count or a stale answer. Every open test is listed in `doc/test_plan.rst`.
+   open, and `framer_packets` never has a dropped count or a stale answer. Every open test is listed in `doc/test_plan.rst`.
 7. **Triplicated copies are not in separate placement regions**, which waits
    for a placed design.
 8. **Icarus cannot elaborate the design**: the unpacked-array parameters of
@@ -118,23 +128,19 @@ listed below.
 9. **Assumed figures**: the DELAYF tap step (25 ps), the PLL phase convention
    of the forwarded and capture clocks, and the SRAM and board delays are
    assumed until hardware or data sheets confirm them.
-10. **Lane event counts in the status packet wrap** at their width (16 bits of
-    CRC rejects, 8 bits of number and window rejects, 8 bits of relocks per
-    interval) where the model saturates them, and `LANE_COUNT` restarts with its
-    side's lane reset. `top_skew_900` fails on this (known issue 3).
-11. **CI takes about 23 minutes**, above the 20-minute aim. Its lanes of checks
+10. **CI takes about 23 minutes**, above the 20-minute aim. Its lanes of checks
     run side by side, and the synthesis lane is the longest, with about 22
     minutes for the synthesis of the whole design.
-12. **The corner turn's slot records carry no SEC-DED code.** The valid bits
+11. **The corner turn's slot records carry no SEC-DED code.** The valid bits
     and clamp counts of the corner-turn slots sit in eight block RAMs without a
     code, as the LUT RAM they replaced did, against the requirements' rule for
     every RAM. A wrong bit spoils one frame of one antenna and is rewritten
     within two blocks. An upset in a release waiting for its RAM port can spoil
     one spectrum of the four antennas of a write group.
-13. **Shared next-state logic.** The larger triplicated blocks compute their
+12. **Shared next-state logic.** The larger triplicated blocks compute their
     next state once from a vote and give it to all three copies, because three
     copies did not fit (specification, triplication). A register upset is still
     masked, but a transient in that logic, or an upset of its configuration
     until the next reload, is not.
-14. **One upset in a corner-turn write group's held slot number can spoil two
+13. **One upset in a corner-turn write group's held slot number can spoil two
     frames of one antenna**, in two short integrations (DR-28).
