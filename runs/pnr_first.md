@@ -55,3 +55,8 @@ can never be placed, but this was not shown.
   control sets have to be merged in the RTL, where enables are not needed.
 * Fewer flip-flops: the array holds 29,000 of them in its broadcast tree,
   accumulator rings and gather trees.
+
+## Follow-up
+
+The cause, the set/reset nets rather than a single cell, and the placement
+flow that followed are in `runs/pnr_repair.md`.
