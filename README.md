@@ -64,7 +64,7 @@ timing figures name their run records.
 | Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
 | Design fits the device | met | TRELLIS_COMB 67,763 of 83,640 (81%), TRELLIS_FF 64,631 (77%), DP16KD 128 of 208, MULT18X18D 96 (`runs/pnr_repair.md`) |
 | Placement of the full top level | met | legal placement of every cell in three steps, `make pnr` (`runs/pnr_repair.md`, `runs/pnr_placement.png`) |
-| Routing of the full top level | not met | router2 does not converge, about 35,000 wires overused at best (`runs/pnr_repair.md`, known issue 1) |
+| Routing of the full top level | not met | router2 does not converge, 32,482 wires still overused at best (`runs/pnr_repair.md`, known issue 1) |
 | Cell row out of context a third above 90 MHz | met | 153.4 MHz against 120 (`runs/area_array.md`) |
 | Plane read-modify-write out of context a third above 90 MHz | met | 174.0 MHz for the three rows (`runs/ooc_plane.md`) |
 
@@ -86,10 +86,11 @@ listed below.
    places the flip-flops again by clock and set/reset net around that
    placement, and has nextpnr bind it and route (`runs/pnr_repair.md`). On
    80c40de the placement is legal, but router2 does not converge: the overused
-   wires fall to about 35,000 after seven to eight iterations and then grow.
-   Whether the repair's moves or the routing demand of the design at this size
-   limit it is not settled (`runs/pnr_repair.md`). There is therefore no
-   routed timing (after placement nextpnr estimates `clk_core` at 51.8 MHz
+   wires fall to about 35,000 after seven to eight iterations and then grow,
+   and with the alternative weights they fell only to 32,482 after 18. The
+   reference placement, routed without any set/reset net, also stops falling,
+   at about 20,700, so the routing demand of the design at this size is the
+   main limit (`runs/pnr_repair.md`). There is therefore no routed timing (after placement nextpnr estimates `clk_core` at 51.8 MHz
    against 90),
    no routed crossing check (`make crossings`, DR-7) and no bitstream. The
    likely remedy is fewer logic cells, since the design is 34% above the

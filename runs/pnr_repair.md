@@ -90,6 +90,32 @@ Wires overused after each router2 iteration:
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | first repair (every flip-flop placed again, 52,905 moved) | 123,612 | 84,907 | 65,043 | 54,983 | 50,069 | 48,106 | 47,872 | 49,261 | 51,904 | 55,733 | 60,480 |
 | repair keeping each tile's largest group (15,205 moved) | 116,526 | 77,593 | 57,259 | 46,782 | 40,448 | 37,095 | 35,606 | 35,074 | 35,524 | 37,150 | 39,828 |
+| the same with `--router2-alt-weights` | 74,796 | 62,220 | 54,828 | 48,489 | 45,959 | 42,501 | 41,104 | 39,260 | 37,872 | | |
+| the reference placement of the netlist without set/reset nets | 106,345 | 67,315 | 46,768 | 35,685 | 29,409 | 25,695 | | 21,865 | 20,975 | 20,673 | 20,827 |
+
+The runs with the default weights turned upward after their seventh to tenth
+iteration and were stopped (the first repair at 79,928 after 14, the second
+at 47,013 after 13). With the alternative weights the overuse still fell by
+about 600 wires an iteration at its 18th (32,482), about two minutes an
+iteration, when the session's runs ended. The reference placement routed
+without any set/reset net, so with less to route than the real design, also
+stopped falling at about 20,700 and rose to 22,212 by its 13th iteration. So
+the routing demand of the design at 81% of the logic cells is what keeps
+router2 from converging, and the repair's moves add to it. The timing after
+routing, the worst paths, the routed crossing check (DR-7) and the bitstream
+are therefore still open.
+
+## Next
+
+* Fewer logic cells: the design is 67,763 cells against the requirements'
+  estimate of 50,500 LUTs, and the array, lanes and SRAM controllers hold most
+  of them (`make area`).
+* Floorplan regions for the units, the array beside the DSP columns and the
+  lanes by their banks, so that the placer does not split the array in two.
+* Carry the largest reset nets on the global network, which nextpnr did not
+  promote (it promoted the eight clocks only).
+* Router2 with the alternative weights for longer than this session allowed.
+
 
 `runs/pnr_placement.png` is the repaired placement of 80c40de drawn by
 `scripts/placement_picture.py` from the placement file, one square per tile
