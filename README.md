@@ -90,9 +90,9 @@ listed below.
    and with the alternative weights they fell only to 32,482 after 18. The
    reference placement, routed without any set/reset net, also stops falling,
    at about 20,700, so the routing demand of the design at this size is the
-   main limit (`runs/pnr_repair.md`). There is therefore no routed timing (after placement nextpnr estimates `clk_core` at 51.8 MHz
-   against 90),
-   no routed crossing check (`make crossings`, DR-7) and no bitstream. The
+   main limit (`runs/pnr_repair.md`). There is therefore no routed timing
+   (after placement nextpnr estimates `clk_core` at 51.8 MHz against 90), no
+   routed crossing check (`make crossings`, DR-7) and no bitstream. The
    likely remedy is fewer logic cells, since the design is 34% above the
    requirements' estimate, together with a floorplan of the units.
 2. **Units short of the one-third margin out of context**, which the full device
