@@ -72,10 +72,11 @@ The packed design is 67,763 logic cells against the requirements' estimate of
 50,500 LUTs. The estimate is not a target; the cuts that brought the design
 from 105,868 cells are in `runs/synth_fit.md`.
 
-A CI run of commit b2e4eba from a clean clone, with an empty HOME, took 23
-minutes (1,392 s) and ended with `ci: 10 passed, 0 failed` and no listed known
-failure. In its unit lane 26 of 28 unit tests pass and the two that fail are
-listed below.
+A CI run of commit 8cefa36 from a clean clone, with an empty HOME, took 22
+minutes (1,347 s) beside place-and-route and simulation runs, and ended with
+`ci: 10 passed, 0 failed` and no listed known failure. In its unit lane 27 of
+29 unit tests pass and the two that fail are listed below. The commits after
+8cefa36 change only documents and run records.
 
 ## Known issues
 
@@ -129,7 +130,7 @@ listed below.
 9. **Assumed figures**: the DELAYF tap step (25 ps), the PLL phase convention
    of the forwarded and capture clocks, and the SRAM and board delays are
    assumed until hardware or data sheets confirm them.
-10. **CI takes about 23 minutes**, above the 20-minute aim. Its lanes of checks
+10. **CI takes about 22 minutes**, above the 20-minute aim. Its lanes of checks
     run side by side, and the synthesis lane is the longest, with about 22
     minutes for the synthesis of the whole design.
 11. **The corner turn's slot records carry no SEC-DED code.** The valid bits
