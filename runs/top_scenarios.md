@@ -60,3 +60,23 @@ an export of it with `make top-run-<test>`, four at a time on one core each.
 
 `top_skew_900` now matches both status packets too: lane 15's refused frames
 saturate at 255 as in the model.
+
+## The latest RTL (8cf97fc)
+
+Commit 8cf97fc carries every RTL change of the placement work (event counts
+that no reset restarts, the lanes' shared voted reset) and the framer's
+interrupt after every status packet. Its RTL is that of the latest commit.
+
+| Scenario | Covers | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|---|
+| `top_skew_900` | DR-1 | 65.78 ms | 104 min | 130 of 130 match | pass |
+| `top_header_corrupt` | DR-12 | 65.77 ms | 101 min | 130 of 130 match | pass |
+
+## top_smoke complete (fe3ca1f)
+
+`top_smoke` ran to its end on fe3ca1f: 125.3 simulated milliseconds in 207
+minutes, two dumps of two passes, and all 260 packets match the model. The
+testbench still failed, with three faults of its own, all on the interrupt
+pin: `status[3]` stayed low after the status packets of pass 1, where the
+interface document asks for 1 ms after every status packet. The framer raised
+it after pass 0 only; 0a57706 raises it after every status packet.
