@@ -28,8 +28,8 @@ yet is marked open.
        core cycles, 929 either way of a centred read.
      - ``top_skew_900``: lanes skewed by +900 and -900 core cycles with no
        frame flagged, and one lane beyond the window flagged while the others
-       are untouched. Passing on fe3ca1f, all 130 packets of two dumps
-       matching the model, the refused lane's count saturating
+       are untouched. Passing on fe3ca1f and on 8cf97fc, all 130 packets of
+       two dumps matching the model, the refused lane's count saturating
        (``runs/top_scenarios.md``). Covered. The unit test
        ``corner_turn_window`` at the window's edges is open.
    * - DR-2
@@ -110,8 +110,9 @@ yet is marked open.
        and a link PLL per side.
      - ``pnr``: the placed and routed top level with the real primitives,
        and ``check_crossings`` listing both lane domains. The crossing check is
-       written and passes on the units placed out of context, but no placement
-       of the whole design has been legalised yet (``runs/pnr_first.md``). Open.
+       written and passes on the units placed out of context. The whole design
+       is placed legally on 80c40de but not routed (``runs/pnr_repair.md``).
+       Open.
    * - DR-8
      - minor
      - M = 7630 gives 10.0008 s, above the 10 s maximum.
@@ -149,8 +150,8 @@ yet is marked open.
        valid slot before the CRC verdict.
      - The lane commits a frame to its FIFO only when the CRC passes.
      - ``top_header_corrupt``: corrupted header bits never disturb a valid
-       slot. Passing on b98bd8d and on fe3ca1f, all 130 packets of two dumps
-       matching the model (``runs/top_scenarios.md``). Covered.
+       slot. Passing on b98bd8d, fe3ca1f and 8cf97fc, all 130 packets of two
+       dumps matching the model (``runs/top_scenarios.md``). Covered.
    * - DR-13
      - minor
      - Each corner-turn word is decoded four times a block, so corrected errors

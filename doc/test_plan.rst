@@ -62,7 +62,7 @@ test names. A test stays open until the testbench runs its scenario.
        beyond the window is flagged and the others are untouched.
      - DR-1
      - CI
-     - passing on fe3ca1f (``runs/top_scenarios.md``), run outside CI
+     - passing on fe3ca1f and 8cf97fc (``runs/top_scenarios.md``), run outside CI
    * - ``top_lock_order``
      - Two lanes 900 cycles apart locking in either order give the same dumps.
      - DR-2
@@ -104,7 +104,7 @@ test names. A test stays open until the testbench runs its scenario.
        valid slot, and the frames are counted as CRC rejects.
      - DR-12
      - CI
-     - passing on b98bd8d and fe3ca1f (``runs/top_scenarios.md``), run outside CI
+     - passing on b98bd8d, fe3ca1f and 8cf97fc (``runs/top_scenarios.md``), run outside CI
    * - ``top_lane_lost``
      - A lane goes silent and comes back: its missing samples are flagged, it
        relocks, and the other baselines and the cadence are unchanged.
