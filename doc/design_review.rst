@@ -141,8 +141,8 @@ yet is marked open.
      - Both change in one lane-clock cycle inside the gap between frames, and
        the lock control runs in the lane clock domain.
      - ``top_lane_drift``: the phase drifted through several recentres with no
-       frame lost, passing on b98bd8d and on fe3ca1f with every packet of two
-       dumps matching the model (``runs/top_scenarios.md``). Covered. The unit
+       frame lost, passing on b98bd8d, fe3ca1f and 8cf97fc with every packet
+       of two dumps matching the model (``runs/top_scenarios.md``). Covered. The unit
        test ``lane_rx_recentre`` is open.
    * - DR-12
      - minor

@@ -98,7 +98,7 @@ test names. A test stays open until the testbench runs its scenario.
        frame is lost.
      - DR-11
      - CI
-     - passing on b98bd8d and fe3ca1f (``runs/top_scenarios.md``), run outside CI
+     - passing on b98bd8d, fe3ca1f and 8cf97fc (``runs/top_scenarios.md``), run outside CI
    * - ``top_header_corrupt``
      - Corrupted header bits (spectrum and antenna number) never disturb a
        valid slot, and the frames are counted as CRC rejects.
