@@ -42,7 +42,7 @@ check:   lane events antenna 15: expected (0, 255, 0), received (0, 0, 0)
 
 Lane 15's refused frames are counted in the 8-bit field of number and window
 rejects. The model saturates that field at 255, while the error log wraps it
-(known issue 10): the 6,144 frames of dump 1 (24 short integrations of 256
+(then a known issue): the 6,144 frames of dump 1 (24 short integrations of 256
 spectra), all refused, wrap to 0, as received. The test stays failing
 until the count saturates, and DR-1 stays open with it.
 
