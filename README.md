@@ -63,8 +63,8 @@ timing figures name their run records.
 | Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI; complete dumps run outside CI, where `top_skew_900` (DR-1), `top_header_corrupt` (DR-12) and `top_lane_drift` (DR-11) pass on fe3ca1f and on 8cf97fc (`runs/top_scenarios.md`, known issue 3) |
 | Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
 | Design fits the device | met | TRELLIS_COMB 67,763 of 83,640 (81%), TRELLIS_FF 64,631 (77%), DP16KD 128 of 208, MULT18X18D 96 (`runs/pnr_repair.md`) |
-| Placement of the full top level | met | legal placement of every cell in three steps, `make pnr` (`runs/pnr_repair.md`, `runs/pnr_placement.png`) |
-| Routing of the full top level | not met | router2 does not converge, 32,482 wires still overused at best (`runs/pnr_repair.md`, known issue 1) |
+| Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, on 80c40de and, up to the placement stage of the committed target, on the latest RTL (`runs/pnr_repair.md`, `runs/pnr_placement.png`) |
+| Routing of the full top level | not met | router2 does not converge, about 30,000 wires still overused at best (`runs/pnr_repair.md`, known issue 1) |
 | Cell row out of context a third above 90 MHz | met | 153.4 MHz against 120 (`runs/area_array.md`) |
 | Plane read-modify-write out of context a third above 90 MHz | met | 174.0 MHz for the three rows (`runs/ooc_plane.md`) |
 
@@ -88,7 +88,8 @@ minutes (1,347 s) beside place-and-route and simulation runs, and ended with
    placement, and has nextpnr bind it and route (`runs/pnr_repair.md`). On
    80c40de the placement is legal, but router2 does not converge: the overused
    wires fall to about 35,000 after seven to eight iterations and then grow,
-   and with the alternative weights they fell only to 32,482 after 18. The
+   and with the alternative weights they stay between about 30,100 and
+   32,400 from the 18th iteration to the 35th. The
    reference placement, routed without any set/reset net, also stops falling,
    at about 20,700, so the routing demand of the design at this size is the
    main limit (`runs/pnr_repair.md`). There is therefore no routed timing

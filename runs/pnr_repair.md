@@ -90,14 +90,15 @@ Wires overused after each router2 iteration:
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | first repair (every flip-flop placed again, 52,905 moved) | 123,612 | 84,907 | 65,043 | 54,983 | 50,069 | 48,106 | 47,872 | 49,261 | 51,904 | 55,733 | 60,480 |
 | repair keeping each tile's largest group (15,205 moved) | 116,526 | 77,593 | 57,259 | 46,782 | 40,448 | 37,095 | 35,606 | 35,074 | 35,524 | 37,150 | 39,828 |
-| the same with `--router2-alt-weights` | 74,796 | 62,220 | 54,828 | 48,489 | 45,959 | 42,501 | 41,104 | 39,260 | 37,872 | | |
+| the same with `--router2-alt-weights` | 74,796 | 62,220 | 54,828 | 48,489 | 45,959 | 42,501 | 41,104 | 39,260 | 37,872 | 37,204 | 36,117 |
 | the reference placement of the netlist without set/reset nets | 106,345 | 67,315 | 46,768 | 35,685 | 29,409 | 25,695 | | 21,865 | 20,975 | 20,673 | 20,827 |
 
 The runs with the default weights turned upward after their seventh to tenth
 iteration and were stopped (the first repair at 79,928 after 14, the second
-at 47,013 after 13). With the alternative weights the overuse still fell by
-about 600 wires an iteration at its 18th (32,482), about two minutes an
-iteration, when the session's runs ended. The reference placement routed
+at 47,013 after 13). With the alternative weights the overuse fell to 32,482
+by the 18th iteration and then wandered between about 30,100 and 32,400
+(30,166 at the 35th, about two minutes an iteration) until the session's runs
+ended. The reference placement routed
 without any set/reset net, so with less to route than the real design, also
 stopped falling at about 20,700 and rose to 22,212 by its 13th iteration. So
 the routing demand of the design at 81% of the logic cells is what keeps
@@ -126,3 +127,13 @@ into two regions above and below the plane, and the lanes of each side spread
 from their banks. After four iterations of router2 the overuse is spread over
 the whole device, densest where the SRAM controllers and the framer meet
 (columns 90 to 109, rows 24 to 35, about four times the average).
+
+## The committed target on the latest RTL
+
+`make pnr` as committed (69df7af, with the picture step of 8cefa36) was run on
+an export of ab118e9, whose RTL is that of 8cf97fc, up to its placement stage
+(`make build/pnr/placement.json`), with a fresh synthesis: the reference
+placement legalised (98,031 cells in strict legalisation, 17 minutes of
+refinement), `strip_resets.py` reported all 64,631 set/reset inputs
+disconnected, and the repair moved 15,192 flip-flops in 352 groups into 9,913
+of 10,454 tiles, legal by its own check. Its routing stage was not run.
