@@ -60,7 +60,7 @@ timing figures name their run records.
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean (`make lint`) |
 | Unit tests written from the documents | partly | 27 of 29 pass, 2 listed below (`make unit`) |
-| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI; complete dumps run outside CI, where `top_skew_900` (DR-1), `top_header_corrupt` (DR-12) and `top_lane_drift` (DR-11) pass on fe3ca1f and on 8cf97fc (`runs/top_scenarios.md`, known issue 3) |
+| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI; complete dumps run outside CI, where `top_skew_900` (DR-1), `top_header_corrupt` (DR-12) and `top_lane_drift` (DR-11) pass on fe3ca1f and on 8cf97fc, and `top_smoke` with two complete dumps on 8cf97fc (`runs/top_scenarios.md`, known issue 3) |
 | Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
 | Design fits the device | met | TRELLIS_COMB 67,763 of 83,640 (81%), TRELLIS_FF 64,631 (77%), DP16KD 128 of 208, MULT18X18D 96 (`runs/pnr_repair.md`) |
 | Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, on 80c40de and, up to the placement stage of the committed target, on the latest RTL (`runs/pnr_repair.md`, `runs/pnr_placement.png`) |
@@ -108,11 +108,10 @@ minutes (1,347 s) beside place-and-route and simulation runs, and ended with
    minute. CI runs the testbench's own checks and the first packets of
    `top_smoke`. Complete dumps run in `make full`. On fe3ca1f and on 8cf97fc,
    whose RTL is the latest, `top_skew_900`, `top_header_corrupt` and
-   `top_lane_drift` pass with both dumps. On fe3ca1f `top_smoke` matched all
-   260 packets of its two dumps and two passes but failed on the interrupt pin
-   after the status packets of pass 1, which 0a57706 fixes; its complete run
-   on the fixed RTL did not end within the session. `top_lane_lost` passed on
-   b98bd8d, and the other scenarios were not run.
+   `top_lane_drift` pass with both dumps, and on 8cf97fc `top_smoke` passes
+   with all 260 packets of two dumps and two passes and no testbench fault
+   (on fe3ca1f it had failed on the interrupt pin, fixed in 0a57706).
+   `top_lane_lost` passed on b98bd8d, and the other scenarios were not run.
 4. **Unit tests `async_fifo_capacity` and `async_fifo_frame_capacity` fail.**
    The clock-crossing FIFO holds two words in its output registers beyond its
    documented depth D, and freed space reaches `wr_ready` one edge later than

@@ -72,6 +72,7 @@ interrupt after every status packet. Its RTL is that of the latest commit.
 | `top_skew_900` | DR-1 | 65.78 ms | 104 min | 130 of 130 match | pass |
 | `top_header_corrupt` | DR-12 | 65.77 ms | 101 min | 130 of 130 match | pass |
 | `top_lane_drift` | DR-11 | 65.77 ms | 147 min | 130 of 130 match | pass |
+| `top_smoke` | two complete dumps, two passes | 125.32 ms | 205 min | 260 of 260 match, no testbench fault | pass |
 
 ## top_smoke complete (fe3ca1f)
 
