@@ -56,11 +56,27 @@ check-tmr: $(SYNTH_JSON)
 # routes. nextpnr stops with an error when a clock misses its target, after
 # writing the report and the placed netlist but before the configuration, so
 # the summary and the picture are made either way and the target then fails.
-$(PNR_DIR)/reference.json: $(SYNTH_JSON) $(LPF) scripts/strip_resets.py
+# Routing demand, not timing, is what stops this design (runs/pnr_route.md).
+# So the reference and the refinement of the repaired placement are placed
+# for wirelength alone, which on 8cf97fc's RTL gave 10 to 13% less wire than
+# timing-driven placement, router2 takes its alternative weights, and a net
+# may leave its bounding box by 16 tiles instead of 3.
+REFERENCE_OPTIONS ?= --no-tmdriv
+ROUTE_SETTINGS ?= router2/bbMargin/x=16 router2/bbMargin/y=16
+ROUTE_OPTIONS ?= --no-tmdriv --router2-alt-weights
+
+REFERENCE_HASH = $(shell echo "$(SEED) $(REFERENCE_OPTIONS)" | sha256sum | cut -c1-16)
+
+$(PNR_DIR)/reference-options-%:
+	mkdir -p $(PNR_DIR)
+	rm -f $(PNR_DIR)/reference-options-*
+	touch $@
+
+$(PNR_DIR)/reference.json: $(SYNTH_JSON) $(LPF) scripts/strip_resets.py $(PNR_DIR)/reference-options-$(REFERENCE_HASH)
 	mkdir -p $(PNR_DIR)
 	rm -f $@
 	$(NEXTPNR) --json $(SYNTH_JSON) --lpf $(LPF) --pre-pack scripts/strip_resets.py --placer static --seed $(SEED) \
-	  --no-route --write $@.part --log $(PNR_DIR)/reference.log > $(PNR_DIR)/reference.out 2>&1 \
+	  $(REFERENCE_OPTIONS) --no-route --write $@.part --log $(PNR_DIR)/reference.log > $(PNR_DIR)/reference.out 2>&1 \
 	  || { tail -20 $(PNR_DIR)/reference.out; exit 1; }
 	grep "^strip_resets: set/reset inputs of [0-9]* flip-flops disconnected" $(PNR_DIR)/reference.out
 	mv $@.part $@
@@ -80,8 +96,9 @@ $(PNR_DIR)/placement.json: $(PNR_DIR)/packed.json $(PNR_DIR)/reference.json scri
 
 pnr: $(PNR_DIR)/placement.json
 	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/placed.json $(PNR_DIR)/xcorr.config
-	status=0; PLACEMENT=$(PNR_DIR)/placement.json $(NEXTPNR) --json $(SYNTH_JSON) --lpf $(LPF) \
-	  --pre-place scripts/bind_placement.py --placer static --seed $(SEED) --router router2 \
+	$(PYTHON) scripts/netlist_settings.py $(SYNTH_JSON) $(PNR_DIR)/route.json $(ROUTE_SETTINGS)
+	status=0; PLACEMENT=$(PNR_DIR)/placement.json $(NEXTPNR) --json $(PNR_DIR)/route.json --lpf $(LPF) \
+	  --pre-place scripts/bind_placement.py --placer static --seed $(SEED) --router router2 $(ROUTE_OPTIONS) \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --textcfg $(PNR_DIR)/xcorr.config \
 	  --write $(PNR_DIR)/placed.json --log $(PNR_DIR)/pnr.log > $(PNR_DIR)/pnr.out 2>&1 || status=$$?; \
 	grep "^bind_placement: [0-9]* cells bound" $(PNR_DIR)/pnr.out || { tail -20 $(PNR_DIR)/pnr.out; exit 1; }; \
