@@ -50,6 +50,8 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 Figures below are from commit 80c40de, whose RTL is that of the latest commit
 but for the framer's interrupt fix (0a57706), unless a row names another run.
+The placement and routing figures are from the synthesis of 6a84e9b, whose
+RTL is the latest.
 The CI run is recorded at the end of this section. Synthesis, placement and
 timing figures name their run records.
 
@@ -62,13 +64,13 @@ timing figures name their run records.
 | Unit tests written from the documents | partly | 27 of 29 pass, 2 listed below (`make unit`) |
 | Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI; complete dumps run outside CI, where `top_skew_900` (DR-1), `top_header_corrupt` (DR-12) and `top_lane_drift` (DR-11) pass on fe3ca1f and on 8cf97fc, and `top_smoke` with two complete dumps on 8cf97fc (`runs/top_scenarios.md`, known issue 3) |
 | Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
-| Design fits the device | met | TRELLIS_COMB 67,763 of 83,640 (81%), TRELLIS_FF 64,631 (77%), DP16KD 128 of 208, MULT18X18D 96 (`runs/pnr_repair.md`) |
-| Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, on 80c40de and, up to the placement stage of the committed target, on the latest RTL (`runs/pnr_repair.md`, `runs/pnr_placement.png`) |
-| Routing of the full top level | not met | router2 does not converge, about 30,000 wires still overused at best (`runs/pnr_repair.md`, known issue 1) |
+| Design fits the device | met | TRELLIS_COMB 67,819 of 83,640 (81%), TRELLIS_FF 64,631 (77%), DP16KD 128 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on the synthesis of 6a84e9b (`runs/pnr_route.md`) |
+| Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, on 80c40de and on the synthesis of 6a84e9b, whose RTL is the latest, on seeds 1 to 3 (`runs/pnr_repair.md`, `runs/pnr_route.md`, `runs/pnr_placement.png`) |
+| Routing of the full top level | not met | router2 does not converge, 13,531 wires still overused at best, on the synthesis of 6a84e9b (`runs/pnr_route.md`, known issue 1) |
 | Cell row out of context a third above 90 MHz | met | 153.4 MHz against 120 (`runs/area_array.md`) |
 | Plane read-modify-write out of context a third above 90 MHz | met | 174.0 MHz for the three rows (`runs/ooc_plane.md`) |
 
-The packed design is 67,763 logic cells against the requirements' estimate of
+The packed design is 67,819 logic cells against the requirements' estimate of
 50,500 LUTs. The estimate is not a target; the cuts that brought the design
 from 105,868 cells are in `runs/synth_fit.md`.
 
@@ -85,25 +87,29 @@ minutes (1,347 s) beside place-and-route and simulation runs, and ended with
    set/reset net, and at 81% of the logic cells their legalisers stall. `make
    pnr` therefore places the design with its set/reset inputs disconnected,
    places the flip-flops again by clock and set/reset net around that
-   placement, and has nextpnr bind it and route (`runs/pnr_repair.md`). On
-   80c40de the placement is legal, but router2 does not converge: the overused
-   wires fall to about 35,000 after seven to eight iterations and then grow,
-   and with the alternative weights they stay between about 30,100 and
-   32,400 from the 18th iteration to the 35th. The
-   reference placement, routed without any set/reset net, also stops falling,
-   at about 20,700, so the routing demand of the design at this size is the
-   main limit (`runs/pnr_repair.md`). There is therefore no routed timing
-   (after placement nextpnr estimates `clk_core` at 51.8 MHz against 90), no
-   routed crossing check (`make crossings`, DR-7) and no bitstream. The
-   likely remedy is fewer logic cells, since the design is 34% above the
-   requirements' estimate, together with a floorplan of the units.
+   placement, lets nextpnr's annealer refine it and routes
+   (`runs/pnr_repair.md`). The placement is legal, but router2 does not
+   converge. Three changes to the flow, placement for wirelength, a wider
+   search box and the annealing after the repair, brought the overuse from
+   about 30,100 wires to 13,531 at best, and router1 would need many hours
+   (`runs/pnr_route.md`). Even the reference placement routed without reset
+   nets stops near 5,800, so the routing demand of the design at this size is
+   the main limit, and the repair's moves and the 351 reset nets add about as
+   much again. There is therefore no routed timing (after placement nextpnr
+   estimates `clk_core` at about 54 MHz against 90), no routed crossing check
+   (`make crossings`, DR-7) and no bitstream. The likely remedies are fewer
+   logic cells, since the design is 34% above the requirements' estimate,
+   fewer distinct reset nets, and a floorplan that keeps the SRAM
+   controllers, framer, sequencer and right-hand lanes from crowding the top
+   right corner, where a fifth of the overuse lies.
 2. **Units short of the one-third margin out of context**, which the full device
-   takes back: the lane control 191 MHz (200 asked for its 150 MHz clock), the
-   corner turn 103.7 MHz, the plane 96.7 to 102 MHz and the sequencer 92.5 MHz
-   (120 asked for 90). The SRAM controller reaches 115.3 MHz against its own
-   120 MHz clock (`runs/plane_sram_area.md`), limited by its issue decision.
-   These figures were taken before the next-state logic was shared between
-   copies (b2e4eba) and were not measured again.
+   takes back. Timed again on the latest RTL (`runs/ooc_units.md`): the lane
+   core 178.5 MHz (200 asked for its 150 MHz clock), the corner turn
+   101.4 MHz, the plane 100.8 MHz and the sequencer 93.7 MHz (120 asked for
+   90). The SRAM controller reaches 111.7 MHz against its own 120 MHz clock,
+   limited by its issue decision. In the lane and the sequencer the worst path
+   runs from one copy of the triplicated state through the vote and the shared
+   next-state logic into another copy.
 3. **Top-level simulation is slow**, about 0.4 to 0.8 simulated milliseconds a
    minute. CI runs the testbench's own checks and the first packets of
    `top_smoke`. Complete dumps run in `make full`. On fe3ca1f and on 8cf97fc,
