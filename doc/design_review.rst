@@ -111,8 +111,8 @@ yet is marked open.
      - ``pnr``: the placed and routed top level with the real primitives,
        and ``check_crossings`` listing both lane domains. The crossing check is
        written and passes on the units placed out of context. The whole design
-       is placed legally on 80c40de but not routed (``runs/pnr_repair.md``).
-       Open.
+       is placed legally on 80c40de and on 6a84e9b but not routed
+       (``runs/pnr_repair.md``, ``runs/pnr_route.md``). Open.
    * - DR-8
      - minor
      - M = 7630 gives 10.0008 s, above the 10 s maximum.

@@ -612,13 +612,15 @@ Synthesis and place and route
      - DR-7
      - full
      - failing: the placement is legal (three steps, ``runs/pnr_repair.md``)
-       but router2 does not converge on 80c40de
+       but router2 does not converge on 80c40de or on 6a84e9b, where 13,531
+       wires stay overused at best (``runs/pnr_route.md``)
    * - ``pnr_seeds``
      - The same on three further seeds, all four reported, at least one of
        them meeting every clock besides the committed seed.
      -
      - full
-     - open
+     - failing: seeds 2 and 3 are placed and repaired but not routed
+       (``runs/pnr_route.md``)
    * - ``check_regions``
      - Every triplicated cell lies in its copy's rectangle after placement.
      -

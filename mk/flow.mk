@@ -64,6 +64,8 @@ check-tmr: $(SYNTH_JSON)
 REFERENCE_OPTIONS ?= --no-tmdriv
 ROUTE_SETTINGS ?= router2/bbMargin/x=16 router2/bbMargin/y=16
 ROUTE_OPTIONS ?= --no-tmdriv --router2-alt-weights
+# router2 has no iteration limit of its own
+ROUTE_TIMEOUT ?= 6h
 
 REFERENCE_HASH = $(shell echo "$(SEED) $(REFERENCE_OPTIONS)" | sha256sum | cut -c1-16)
 
@@ -97,7 +99,7 @@ $(PNR_DIR)/placement.json: $(PNR_DIR)/packed.json $(PNR_DIR)/reference.json scri
 pnr: $(PNR_DIR)/placement.json
 	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/placed.json $(PNR_DIR)/xcorr.config
 	$(PYTHON) scripts/netlist_settings.py $(SYNTH_JSON) $(PNR_DIR)/route.json $(ROUTE_SETTINGS)
-	status=0; PLACEMENT=$(PNR_DIR)/placement.json $(NEXTPNR) --json $(PNR_DIR)/route.json --lpf $(LPF) \
+	status=0; PLACEMENT=$(PNR_DIR)/placement.json timeout $(ROUTE_TIMEOUT) $(NEXTPNR) --json $(PNR_DIR)/route.json --lpf $(LPF) \
 	  --pre-place scripts/bind_placement.py --placer static --seed $(SEED) --router router2 $(ROUTE_OPTIONS) \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --textcfg $(PNR_DIR)/xcorr.config \
 	  --write $(PNR_DIR)/placed.json --log $(PNR_DIR)/pnr.log > $(PNR_DIR)/pnr.out 2>&1 || status=$$?; \

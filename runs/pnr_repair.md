@@ -118,15 +118,17 @@ are therefore still open.
 * Router2 with the alternative weights for longer than this session allowed.
 
 
-`runs/pnr_placement.png` is the repaired placement of 80c40de drawn by
+The repaired placement of 80c40de was drawn by
 `scripts/placement_picture.py` from the placement file, one square per tile
 in the colour of the unit with most cells there (lanes orange, corner turn
 light blue, array green, plane yellow, sequencer pink, SRAM controllers dark
-blue, framer and link red, registers and error log lilac). The array splits
+blue, framer and link red, registers and error log lilac). The array split
 into two regions above and below the plane, and the lanes of each side spread
-from their banks. After four iterations of router2 the overuse is spread over
+from their banks. After four iterations of router2 the overuse was spread over
 the whole device, densest where the SRAM controllers and the framer meet
-(columns 90 to 109, rows 24 to 35, about four times the average).
+(columns 90 to 109, rows 24 to 35, about four times the average). That
+picture has since been replaced in `runs/pnr_placement.png` by the placement
+of `runs/pnr_route.md`.
 
 ## The committed target on the latest RTL
 

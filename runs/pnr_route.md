@@ -1,0 +1,134 @@
+# Routing the full top level
+
+The repaired placement of `make pnr` is legal, but router2 did not finish on
+it (`runs/pnr_repair.md`). This round looked for what limits the routing and
+tried three changes to the flow, each on the same netlist, before any change
+of the design. None of them routed the design. The best run ended with 13,531
+wires still overused, against about 30,100 at best before.
+
+All runs used the synthesis of 6a84e9b (RTL of 8cf97fc) by `make synth`, with
+nextpnr-ecp5 0.11.1 on two threads each, several side by side on one machine.
+The packed design is unchanged from the last record:
+
+```
+Info: 	          TRELLIS_FF:   64631/  83640    77%
+Info: 	        TRELLIS_COMB:   67819/  83640    81%
+Info: 	        TRELLIS_RAMW:     882/  10455     8%
+Info: 	              DP16KD:     128/    208    61%
+Info: 	          MULT18X18D:      96/    156    61%
+Info: 	          TRELLIS_IO:     143/    365    39%
+Info: 	             EHXPLLL:       4/      4   100%
+```
+
+## What limits the routing
+
+We routed the reference placement itself, with every set/reset input
+disconnected as it was placed, so with neither the repair's moves nor the
+reset nets. It did not converge either. With the default weights it came down
+to 5,845 overused wires at the 23rd iteration and then rose (7,557 at the
+30th), and with the alternative weights it was still at 10,360 after 35
+iterations. The same repaired placement routed without and with its reset
+nets gave 15,160 and 19,785 at the 11th iteration. So the
+overuse has three parts of similar size: the design's demand at 81% of the
+logic cells, the flip-flops the repair moves away from their logic, and the
+351 reset nets, which nextpnr routes in the fabric.
+
+By wire type the overuse of the reference at its 35th iteration is mostly
+local and short wires:
+
+| Wire type | Overused wires |
+|---|---|
+| tile-local (NONE) | 3,353 |
+| V02 | 1,890 |
+| H06 | 1,266 |
+| H01 | 1,064 |
+| H02 | 1,030 |
+| H00, V01 | 696, 697 |
+
+A fifth of it lies in the top right corner of the device (x 112 to 127,
+y 0 to 23), between the pins of banks 1 and 2. The placer put parts of both
+SRAM controllers there (840 and 813 cells), the framer (642), the sequencer
+(586), a group of right-hand lanes (585) and the register file (187). The
+rest is spread over the array, the plane and the corner turn in the middle
+of the device.
+
+## Runs
+
+The reference placements used `--placer static`. The wirelength is nextpnr's
+own figure at the end of placement. "Default", "alt" and "margin" name
+router2's default weights, `--router2-alt-weights` and its
+`router2/bbMargin` setting (3 unless given), which the routing step reads from
+the top module of a copy of the netlist made by `scripts/netlist_settings.py`.
+
+| Reference | Wirelength | Repair moves |
+|---|---|---|
+| timing-driven, seed 1 (the flow before) | 667,652 | 15,192 flip-flops |
+| `--no-tmdriv`, seed 1 | 604,287 | 14,517 |
+| `--no-tmdriv`, seed 2 | 586,171 | 14,408 |
+| `--no-tmdriv`, seed 3 | 581,320 | 14,484 |
+| `--no-tmdriv`, seed 2, reset nets of 500 or more flip-flops kept | 668,938 | 11,661 |
+
+| Placement routed | Router | Overused wires |
+|---|---|---|
+| timing-driven seed 1, repaired | alt, margin 8 | 35,313 at iteration 15, stopped |
+| seed 3, repaired | default, margin 8 | 20,979 at 10, then rising (25,495 at 15) |
+| seed 2, repaired | default, margin 16 | 19,785 at 11, then rising |
+| seed 3, repaired | default, margin 16, `--no-tmdriv` | 22,718 at 9, then rising |
+| seed 3, repaired | alt, margin 8 | 23,512 at 15, 17,825 at 40, 15,442 at 79, about 15,500 to 15,800 after |
+| seed 2, repaired | alt, margin 16 | 19,080 at 29, stopped |
+| seed 2, repaired, refined by the annealer | alt, margin 16, `--no-tmdriv` | 16,588 at 15, 14,506 at 20, 13,531 at 28 |
+| seed 2 with the large reset nets kept, repaired and refined | alt, margin 16, `--no-tmdriv` | 34,369 at 4, stopped |
+| seed 3, repaired | router1 | 216,400 arcs still queued after 84 minutes of routing |
+
+The three changes were these.
+
+1. **Placement for wirelength.** The reference placed without timing weights
+   has 10 to 13% less wire than the timing-driven one, and the repaired
+   placement routes with about two thirds of its overuse (23,512 against
+   35,313 at iteration 15).
+2. **A wider search box.** With the default weights router2 turns upward
+   after about ten iterations whatever the margin, but the minimum falls from
+   about 35,000 (margin 3, last record) to about 20,000 (margin 8 or 16).
+   With the alternative weights it keeps falling slowly, by about 100 wires
+   an iteration after the 40th.
+3. **Annealing after the repair.** Bound weakly, the repaired cells may be
+   moved again by nextpnr's refinement where the tile rules allow. This took
+   the wirelength from 662,247 to 637,879 (the reference has 586,171), and
+   at its 20th iteration router2 had 14,506 overused wires against 21,642 on
+   the unrefined placement with the same settings. No unrefined run went
+   below 15,442.
+
+Keeping the largest reset nets in the reference, so that the repair has fewer
+flip-flops to move, made the reference itself longer (668,938) and the run
+worse, and the same with every net of 200 or more flip-flops kept was still in
+strict legalisation after 25 minutes and was stopped. Router1 cleared about
+7.6 arcs a second, which would need about eight more hours, and it was
+stopped. A synthesis without `-nowidelut` gave 53,327 LUT4, 4,013
+PFUMX and 266 L6MUX21 against 53,220 LUT4, so wide multiplexers do not save
+logic cells here and that path was not placed.
+
+## Change
+
+`make pnr` now places the reference with `--no-tmdriv`, binds the repaired
+placement weakly so the annealer refines it, and routes with router2's
+alternative weights, a margin of 16 and no timing weights (`mk/flow.mk`,
+`scripts/bind_placement.py`, `scripts/netlist_settings.py`). Router2 has no
+iteration limit, so the routing step now fails after six hours
+(`ROUTE_TIMEOUT`), showing the end of its log. A run with a 90 s limit was
+seen to fail that way. The flow does not route the design either, and the
+committed target on seed 1 is recorded below.
+
+## What is left
+
+No routed design exists, so timing after routing, the worst paths, the
+crossing check of DR-7 and the bitstream are still open (known issue 1). The
+runs above were stopped once they had shown their trend. What they point to:
+
+* fewer logic cells, since even the reference without reset nets or repair
+  moves does not route at 81% of the logic cells,
+* reset nets that do not split tiles, that is fewer distinct set/reset nets or
+  the largest carried on the global network, since the tile rules cost the
+  repair's moves and the reset nets cost wire,
+* a floorplan that keeps the SRAM controllers, the framer, the sequencer and
+  the right-hand lanes from crowding the top right corner, or a pin plan that
+  gives them more room.
