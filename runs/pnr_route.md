@@ -26,7 +26,7 @@ We routed the reference placement itself, with every set/reset input
 disconnected as it was placed, so with neither the repair's moves nor the
 reset nets. It did not converge either. With the default weights it came down
 to 5,845 overused wires at the 23rd iteration and then rose (7,557 at the
-30th), and with the alternative weights it was still at 10,360 after 35
+30th), and with the alternative weights it was still at 9,101 after 47
 iterations. The same repaired placement routed without and with its reset
 nets gave 15,160 and 19,785 at the 11th iteration. So the
 overuse has three parts of similar size: the design's demand at 81% of the
@@ -50,7 +50,13 @@ y 0 to 23), between the pins of banks 1 and 2. The placer put parts of both
 SRAM controllers there (840 and 813 cells), the framer (642), the sequencer
 (586), a group of right-hand lanes (585) and the register file (187). The
 rest is spread over the array, the plane and the corner turn in the middle
-of the device.
+of the device. By the nets that hold them, at the 47th iteration of the
+same run, the array has 29% of the overused wires, the SRAM controllers
+13%, the framer 12%, the plane 12% and the sequencer 9%. The framer's share
+sits on only 656 nets, most of them in the multiplexer that picks the
+current channel's summed and dropped counts out of the 64 that the SRAM
+controllers hold (`summed_here`, `channel_empty`), so that multiplexer is
+the most crowded logic per net.
 
 ## Runs
 
@@ -78,7 +84,7 @@ the top module of a copy of the netlist made by `scripts/netlist_settings.py`.
 | seed 2, repaired | alt, margin 16 | 19,080 at 29, stopped |
 | seed 2, repaired, refined by the annealer | alt, margin 16, `--no-tmdriv` | 16,588 at 15, 14,506 at 20, 13,531 at 28 |
 | seed 2 with the large reset nets kept, repaired and refined | alt, margin 16, `--no-tmdriv` | 34,369 at 4, stopped |
-| seed 3, repaired | router1 | 216,400 arcs still queued after 84 minutes of routing |
+| seed 3, repaired | router1 | 215,602 arcs still queued after 117 minutes of routing |
 
 The three changes were these.
 
@@ -102,8 +108,22 @@ Keeping the largest reset nets in the reference, so that the repair has fewer
 flip-flops to move, made the reference itself longer (668,938) and the run
 worse, and the same with every net of 200 or more flip-flops kept was still in
 strict legalisation after 25 minutes and was stopped. Router1 cleared about
-7.6 arcs a second, which would need about eight more hours, and it was
-stopped. A synthesis without `-nowidelut` gave 53,327 LUT4, 4,013
+5.4 arcs a second between its first report and its last (215,602 arcs still
+queued after 7,040 s of routing), which would need about eleven more hours,
+and it was stopped. We also tried to carry the largest reset nets on the global network, with a
+DCCA inserted after packing on each by a pre-place script, so that they would
+cost no fabric wire. In a logic tile only globals 4 to 8, 14 and 15 reach the
+set/reset multiplexers (`LSR0`, `LSR1` in the Trellis database), and
+nextpnr 0.11 gave the reset nets globals 0 to 5 with six of them and
+global 0 with one, so both runs stopped in the global router:
+
+```
+ERROR: Failed to route arc 0.0 of net 'reset_global_0', from X0/Y0/G_CLKO_TDCC2 to X91/Y84/LSR1_SLICE.
+```
+
+Inserting the DCCAs before packing instead renamed the packer's carry-chain
+cells, so the repaired placement no longer matched and a carry chain was
+split across the device. A synthesis without `-nowidelut` gave 53,327 LUT4, 4,013
 PFUMX and 266 L6MUX21 against 53,220 LUT4, so wide multiplexers do not save
 logic cells here and that path was not placed.
 
@@ -126,9 +146,11 @@ runs above were stopped once they had shown their trend. What they point to:
 
 * fewer logic cells, since even the reference without reset nets or repair
   moves does not route at 81% of the logic cells,
-* reset nets that do not split tiles, that is fewer distinct set/reset nets or
-  the largest carried on the global network, since the tile rules cost the
-  repair's moves and the reset nets cost wire,
+* fewer distinct set/reset nets, since the tile rules cost the repair's
+  moves and the reset nets cost wire, or the largest on globals that reach
+  the set/reset multiplexers, which nextpnr does not choose by itself,
+* a narrower multiplexer of the per-channel counts into the framer, which
+  carries more overuse per net than any other logic,
 * a floorplan that keeps the SRAM controllers, the framer, the sequencer and
   the right-hand lanes from crowding the top right corner, or a pin plan that
   gives them more room.
