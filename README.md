@@ -34,7 +34,7 @@ Runs outside CI:
     make full           # every top-level test with complete dumps, place and route
     make model          # Murphi models (needs the Debian package rumur)
     make model-plants   # the Murphi models with each planted bug
-    make pnr            # place and route on the committed seed, with its report and picture
+    make pnr            # place and route on the committed seed, with its report and picture (routing gives up after 6 h)
     make crossings      # every clock crossing of the routed design against its bound
     make ooc UNIT=name  # one unit out of context, a third above its clock
     make area           # logic cells of every unit, from a synthesis keeping the modules

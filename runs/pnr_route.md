@@ -22,19 +22,20 @@ Info: 	             EHXPLLL:       4/      4   100%
 
 ## What limits the routing
 
-We routed the reference placement itself, with every set/reset input
-disconnected as it was placed, so with neither the repair's moves nor the
-reset nets. It did not converge either. With the default weights it came down
-to 5,845 overused wires at the 23rd iteration and then rose (7,557 at the
-30th), and with the alternative weights it was still at 9,101 after 47
-iterations. The same repaired placement routed without and with its reset
-nets gave 15,160 and 19,785 at the 11th iteration. So the
-overuse has three parts of similar size: the design's demand at 81% of the
-logic cells, the flip-flops the repair moves away from their logic, and the
-351 reset nets, which nextpnr routes in the fabric.
+We routed the reference placement of seed 2 itself, with a margin of 16
+(see below) and every set/reset input disconnected as it was placed, so with
+neither the repair's moves nor the reset nets. It did not converge either.
+With the default weights it came down to 5,845 overused wires at the 23rd
+iteration and then rose (7,557 at the 30th), and with the alternative
+weights it was still at 9,101 after 47 iterations. At the 11th iteration
+with the default weights the reference had 8,930, and the repaired placement
+of the same seed had 15,160 routed without its reset nets and 19,785 with
+them. So the overuse has three parts of similar size: the design's demand at
+81% of the logic cells, the flip-flops the repair moves away from their
+logic, and the 351 reset nets, which nextpnr routes in the fabric.
 
-By wire type the overuse of the reference at its 35th iteration is mostly
-local and short wires:
+By wire type the overuse of the reference at the 35th iteration with the
+alternative weights is mostly local and short wires:
 
 | Wire type | Overused wires |
 |---|---|
@@ -110,7 +111,9 @@ worse, and the same with every net of 200 or more flip-flops kept was still in
 strict legalisation after 25 minutes and was stopped. Router1 cleared about
 5.4 arcs a second between its first report and its last (215,602 arcs still
 queued after 7,040 s of routing), which would need about eleven more hours,
-and it was stopped. We also tried to carry the largest reset nets on the global network, with a
+and it was stopped.
+
+We also tried to carry the largest reset nets on the global network, with a
 DCCA inserted after packing on each by a pre-place script, so that they would
 cost no fabric wire. In a logic tile only globals 4 to 8, 14 and 15 reach the
 set/reset multiplexers (`LSR0`, `LSR1` in the Trellis database), and
@@ -123,9 +126,11 @@ ERROR: Failed to route arc 0.0 of net 'reset_global_0', from X0/Y0/G_CLKO_TDCC2 
 
 Inserting the DCCAs before packing instead renamed the packer's carry-chain
 cells, so the repaired placement no longer matched and a carry chain was
-split across the device. A synthesis without `-nowidelut` gave 53,327 LUT4, 4,013
-PFUMX and 266 L6MUX21 against 53,220 LUT4, so wide multiplexers do not save
-logic cells here and that path was not placed.
+split across the device.
+
+A synthesis without `-nowidelut` gave 53,327 LUT4, 4,013 PFUMX and 266
+L6MUX21 against 53,220 LUT4, so wide multiplexers do not save logic cells
+here and that path was not placed.
 
 ## Change
 
