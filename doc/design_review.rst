@@ -45,7 +45,9 @@ yet is marked open.
      - ``top_lock_order`` (both lock orders, 900 cycles apart) and
        ``top_lane_restart`` (a restarted lane locking first),
        ``top_skew_outlier`` (one lane 3000 cycles late among fifteen), and the
-       unit test ``timebase_vote``. Open.
+       unit test ``timebase_vote``. ``top_skew_outlier`` passes on 8cf97fc's
+       RTL (``runs/top_scenarios.md``), and the other two scenarios have not
+       been run. Open.
    * - DR-3
      - serious
      - Write or add was decided by the short integration's place in the dump.
@@ -224,7 +226,10 @@ yet is marked open.
        changed-M rule grow so that both passes end before the buffer is written
        again (64 short integrations after a change, and M = 77 leaves room).
      - ``top_link_upset``: one bit flipped on the line in pass 0, and every
-       packet still received once intact. Unit test ``framer_packets``. Open.
+       packet still received once intact. Passing on 8cf97fc's RTL, all 130
+       packets of both passes matching the model and the flipped one taken
+       from its other pass (``runs/top_scenarios.md``). Covered. The unit test
+       ``framer_packets`` passes in CI.
    * - DR-21
      - minor
      - Boundaries stay on multiples of ``M x 256`` spectra, so the dump that a

@@ -79,7 +79,7 @@ test names. A test stays open until the testbench runs its scenario.
        carry the timebase and only the late lane is flagged.
      - DR-2
      - CI
-     - open
+     - passing on 8cf97fc's RTL (``runs/top_scenarios.md``), run outside CI
    * - ``top_timebase_split``
      - After a reload, eight left lanes restart at zero and eight right lanes
        run on. The group with antenna 0 is followed and the dumps carry flag
@@ -110,19 +110,19 @@ test names. A test stays open until the testbench runs its scenario.
        relocks, and the other baselines and the cadence are unchanged.
      -
      - CI
-     - passing on b98bd8d (``runs/top_scenarios.md``)
+     - passing on b98bd8d and on 8cf97fc's RTL (``runs/top_scenarios.md``), run outside CI
    * - ``top_lane_errors``
      - Frames with bad CRC, wrong antenna number, status bit 0 and -8 samples
        are counted and flagged as the interface document gives.
      -
      - CI
-     - open
+     - passing on 8cf97fc's RTL (``runs/top_scenarios.md``), run outside CI
    * - ``top_link_upset``
      - One bit flipped on the dump line in pass 0: every packet is still
        received once intact.
      - DR-20
      - CI
-     - open
+     - passing on 8cf97fc's RTL (``runs/top_scenarios.md``), run outside CI
    * - ``top_m_change``
      - M lowered and raised: the dump after each change ends at least 64 short
        integrations later on the new grid and both passes are sent. The full
@@ -612,7 +612,7 @@ Synthesis and place and route
      - DR-7
      - full
      - failing: the placement is legal (three steps, ``runs/pnr_repair.md``)
-       but router2 does not converge on 80c40de or on 6a84e9b, where 13,531
+       but router2 does not converge on 80c40de or on 6a84e9b, where 9,131
        wires stay overused at best (``runs/pnr_route.md``)
    * - ``pnr_seeds``
      - The same on three further seeds, all four reported, at least one of

@@ -62,11 +62,11 @@ timing figures name their run records.
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean (`make lint`) |
 | Unit tests written from the documents | partly | 27 of 29 pass, 2 listed below (`make unit`) |
-| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI; complete dumps run outside CI, where `top_skew_900` (DR-1), `top_header_corrupt` (DR-12) and `top_lane_drift` (DR-11) pass on fe3ca1f and on 8cf97fc, and `top_smoke` with two complete dumps on 8cf97fc (`runs/top_scenarios.md`, known issue 3) |
+| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI; complete dumps run outside CI, where `top_skew_900` (DR-1), `top_header_corrupt` (DR-12) and `top_lane_drift` (DR-11) pass on fe3ca1f and on 8cf97fc, `top_smoke` with two complete dumps on 8cf97fc, and `top_lane_lost`, `top_lane_errors`, `top_link_upset` (DR-20) and `top_skew_outlier` on 8cf97fc's RTL (`runs/top_scenarios.md`, known issue 3) |
 | Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
 | Design fits the device | met | TRELLIS_COMB 67,819 of 83,640 (81%), TRELLIS_FF 64,631 (77%), DP16KD 128 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on the synthesis of 6a84e9b (`runs/pnr_route.md`) |
 | Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, on 80c40de and on the synthesis of 6a84e9b, whose RTL is the latest, on seeds 1 to 3 (`runs/pnr_repair.md`, `runs/pnr_route.md`, `runs/pnr_placement.png`) |
-| Routing of the full top level | not met | router2 does not converge, 13,531 wires still overused at best, on the synthesis of 6a84e9b (`runs/pnr_route.md`, known issue 1) |
+| Routing of the full top level | not met | router2 does not converge, 9,131 wires still overused at best (10,959 on the committed seed), on the synthesis of 6a84e9b (`runs/pnr_route.md`, known issue 1) |
 | Cell row out of context a third above 90 MHz | met | 153.4 MHz against 120 (`runs/area_array.md`) |
 | Plane read-modify-write out of context a third above 90 MHz | met | 174.0 MHz for the three rows (`runs/ooc_plane.md`) |
 
@@ -91,7 +91,7 @@ minutes (1,347 s) beside place-and-route and simulation runs, and ended with
    (`runs/pnr_repair.md`). The placement is legal, but router2 does not
    converge. Three changes to the flow, placement for wirelength, a wider
    search box and the annealing after the repair, brought the overuse from
-   about 30,100 wires to 13,531 at best, and router1 would need many hours
+   about 30,100 wires to 9,131 at best, and router1 would need many hours
    (`runs/pnr_route.md`). Even the reference placement routed without reset
    nets stops near 5,800, so the routing demand of the design at this size is
    the main limit, and the repair's moves and the 351 reset nets add about as
@@ -117,7 +117,9 @@ minutes (1,347 s) beside place-and-route and simulation runs, and ended with
    `top_lane_drift` pass with both dumps, and on 8cf97fc `top_smoke` passes
    with all 260 packets of two dumps and two passes and no testbench fault
    (on fe3ca1f it had failed on the interrupt pin, fixed in 0a57706).
-   `top_lane_lost` passed on b98bd8d, and the other scenarios were not run.
+   On 8cf97fc's RTL `top_lane_lost`, `top_lane_errors`, `top_link_upset`
+   and `top_skew_outlier` pass too, and the other 14 scenarios were not run
+   to completion (`runs/top_scenarios.md`).
 4. **Unit tests `async_fifo_capacity` and `async_fifo_frame_capacity` fail.**
    The clock-crossing FIFO holds two words in its output registers beyond its
    documented depth D, and freed space reaches `wr_ready` one edge later than

@@ -3,8 +3,8 @@
 The repaired placement of `make pnr` is legal, but router2 did not finish on
 it (`runs/pnr_repair.md`). This round looked for what limits the routing and
 tried three changes to the flow, each on the same netlist, before any change
-of the design. None of them routed the design. The best run ended with 13,531
-wires still overused, against about 30,100 at best before.
+of the design. None of them routed the design. The best run came down to 9,131 wires
+still overused after 118 iterations, against about 30,100 at best before.
 
 All runs used the synthesis of 6a84e9b (RTL of 8cf97fc) by `make synth`, with
 nextpnr-ecp5 0.11.1 on two threads each, several side by side on one machine.
@@ -83,7 +83,7 @@ the top module of a copy of the netlist made by `scripts/netlist_settings.py`.
 | seed 3, repaired | default, margin 16, `--no-tmdriv` | 22,718 at 9, then rising |
 | seed 3, repaired | alt, margin 8 | 23,512 at 15, 17,825 at 40, 15,442 at 79, about 15,500 to 15,800 after |
 | seed 2, repaired | alt, margin 16 | 19,080 at 29, stopped |
-| seed 2, repaired, refined by the annealer | alt, margin 16, `--no-tmdriv` | 16,588 at 15, 14,506 at 20, 13,531 at 28 |
+| seed 2, repaired, refined by the annealer | alt, margin 16, `--no-tmdriv` | 16,588 at 15, 14,506 at 20, 10,074 at 73, 9,131 at 118, 9,211 at 127, stopped |
 | seed 2 with the large reset nets kept, repaired and refined | alt, margin 16, `--no-tmdriv` | 34,369 at 4, stopped |
 | seed 3, repaired | router1 | 215,602 arcs still queued after 117 minutes of routing |
 
@@ -140,8 +140,41 @@ alternative weights, a margin of 16 and no timing weights (`mk/flow.mk`,
 `scripts/bind_placement.py`, `scripts/netlist_settings.py`). Router2 has no
 iteration limit, so the routing step now fails after six hours
 (`ROUTE_TIMEOUT`), showing the end of its log. A run with a 90 s limit was
-seen to fail that way. The flow does not route the design either, and the
-committed target on seed 1 is recorded below.
+seen to fail that way. The flow does not route the design either.
+
+## The committed target
+
+`make pnr` as committed in fdc0be7 was run on the same synthesis with seed 1
+and three threads. Its reference placement is the seed 1 reference of the
+table above, figure for figure, and its repair moved 14,517 flip-flops in
+350 groups into 9,795 of the 10,455 tiles, with 3,133 logic cells set
+aside. The annealer took the repaired placement from 677,831 to 648,292.
+The timing nextpnr estimates after placement, before routing (not a routed
+figure):
+
+| Clock | Target | Estimate after placement |
+|---|---|---|
+| `clk_core` | 90 MHz | 52.13 MHz |
+| `clk_lane_l` | 150 MHz | 59.36 MHz |
+| `clk_lane_r` | 150 MHz | 50.77 MHz |
+| `clk_sram` | 120 MHz | 78.91 MHz |
+| `clk_ctrl` | 50 MHz | 32.63 MHz |
+
+Router2 then ran for about two and a half hours before the run was stopped,
+still falling slowly:
+
+| Iteration | 10 | 20 | 40 | 60 | 80 | 100 | 149 |
+|---|---|---|---|---|---|---|---|
+| Overused wires | 20,202 | 15,433 | 13,393 | 12,489 | 11,799 | 11,559 | 10,959 |
+
+It wrote no report, placed netlist or configuration, so `make crossings` and
+`make bit` were not run. `runs/pnr_placement.png` is its repaired placement
+before the annealer, drawn by `scripts/placement_picture.py` (lanes orange,
+corner turn light blue, array green, plane yellow, sequencer pink, SRAM
+controllers dark blue, framer and link red, registers and error log lilac).
+The array fills both sides of the device around the plane and the corner
+turn, the lanes spread along the left and top edges, and the SRAM
+controllers and registers sit on the right.
 
 ## What is left
 

@@ -74,6 +74,29 @@ interrupt after every status packet. Its RTL is that of the latest commit.
 | `top_lane_drift` | DR-11 | 65.77 ms | 147 min | 130 of 130 match | pass |
 | `top_smoke` | two complete dumps, two passes | 125.32 ms | 205 min | 260 of 260 match, no testbench fault | pass |
 
+Four more scenarios were run later on an export of e3f05c5, whose RTL is
+also that of 8cf97fc, with `make top-run-<test>`, eight at a time on one core
+each beside the routing runs:
+
+| Scenario | Covers | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|---|
+| `top_lane_lost` | lost lane that relocks | 65.77 ms | 108 min | 130 of 130 match | pass |
+| `top_lane_errors` | bad CRC, wrong antenna, status bit, -8 parts, lost frame | 65.77 ms | 108 min | 130 of 130 match | pass |
+| `top_link_upset` | DR-20, a bit flipped on the dump line in pass 0 | 62.40 ms | 102 min | 130 of 130 match | pass |
+| `top_skew_outlier` | DR-2 and DR-1, lane 6 3000 core cycles late | 65.77 ms | 118 min | 130 of 130 match | pass |
+
+In `top_link_upset` the link receiver counted one packet failing its CRC and
+one disparity error, where the bit was flipped, and the checker reported:
+
+```
+line 4: dump 0 pass 0 channel 3 failed its CRC, its other pass arrived intact
+130 packets compared of 130 expected and 130 received, 0 differ
+```
+ The other four of the eight, `top_timebase_nolock`,
+`top_timebase_split`, `top_reset_core` and `top_reset_sram`, need 94 to
+129 simulated milliseconds, about 150 to 210 minutes each, and were stopped
+early so that the others would finish, so they have not been run.
+
 ## top_smoke complete (fe3ca1f)
 
 `top_smoke` ran to its end on fe3ca1f: 125.3 simulated milliseconds in 207
