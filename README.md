@@ -66,7 +66,7 @@ timing figures name their run records.
 | Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
 | Design fits the device | met | TRELLIS_COMB 67,819 of 83,640 (81%), TRELLIS_FF 64,631 (77%), DP16KD 128 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on the synthesis of 6a84e9b (`runs/pnr_route.md`) |
 | Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, on 80c40de and on the synthesis of 6a84e9b, whose RTL is the latest, on seeds 1 to 3 (`runs/pnr_repair.md`, `runs/pnr_route.md`, `runs/pnr_placement.png`) |
-| Routing of the full top level | not met | router2 does not converge, 9,131 wires still overused at best (10,959 on the committed seed), on the synthesis of 6a84e9b (`runs/pnr_route.md`, known issue 1) |
+| Routing of the full top level | not met | router2 does not converge, 9,131 wires still overused at best (10,825 on the committed seed), on the synthesis of 6a84e9b (`runs/pnr_route.md`, known issue 1) |
 | Cell row out of context a third above 90 MHz | met | 153.4 MHz against 120 (`runs/area_array.md`) |
 | Plane read-modify-write out of context a third above 90 MHz | met | 174.0 MHz for the three rows (`runs/ooc_plane.md`) |
 

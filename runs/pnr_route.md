@@ -83,7 +83,7 @@ the top module of a copy of the netlist made by `scripts/netlist_settings.py`.
 | seed 3, repaired | default, margin 16, `--no-tmdriv` | 22,718 at 9, then rising |
 | seed 3, repaired | alt, margin 8 | 23,512 at 15, 17,825 at 40, 15,442 at 79, about 15,500 to 15,800 after |
 | seed 2, repaired | alt, margin 16 | 19,080 at 29, stopped |
-| seed 2, repaired, refined by the annealer | alt, margin 16, `--no-tmdriv` | 16,588 at 15, 14,506 at 20, 10,074 at 73, 9,131 at 118, 9,211 at 127, stopped |
+| seed 2, repaired, refined by the annealer | alt, margin 16, `--no-tmdriv` | 16,588 at 15, 14,506 at 20, 10,074 at 73, 9,131 at 118, 9,288 at 132, stopped |
 | seed 2 with the large reset nets kept, repaired and refined | alt, margin 16, `--no-tmdriv` | 34,369 at 4, stopped |
 | seed 3, repaired | router1 | 215,602 arcs still queued after 117 minutes of routing |
 
@@ -160,12 +160,12 @@ figure):
 | `clk_sram` | 120 MHz | 78.91 MHz |
 | `clk_ctrl` | 50 MHz | 32.63 MHz |
 
-Router2 then ran for about two and a half hours before the run was stopped,
-still falling slowly:
+Router2 then ran for about two and three quarter hours, 156 iterations,
+before the run was stopped, still falling slowly:
 
-| Iteration | 10 | 20 | 40 | 60 | 80 | 100 | 149 |
+| Iteration | 10 | 20 | 40 | 60 | 80 | 100 | 155 |
 |---|---|---|---|---|---|---|---|
-| Overused wires | 20,202 | 15,433 | 13,393 | 12,489 | 11,799 | 11,559 | 10,959 |
+| Overused wires | 20,202 | 15,433 | 13,393 | 12,489 | 11,799 | 11,559 | 10,825 |
 
 It wrote no report, placed netlist or configuration, so `make crossings` and
 `make bit` were not run. `runs/pnr_placement.png` is its repaired placement
