@@ -326,3 +326,37 @@ yet is marked open.
      - None yet. Checking the slot against the header's spectrum number with
        every word, or triplicating the held slot numbers, would close it.
      - ``fault_datapath`` would show it. Open.
+   * - DR-29
+     - serious
+     - Found in the review of the reset-free array cells, though older than
+       them. An upset slot-phase bit of a cell, or a tree node's lead, late in a
+       channel's last vector ran on into the next vector, of another channel.
+       Two phase bits were then set at once, their operands and slot numbers
+       were ORed, and the sums of two channels, two short integrations, were
+       spoiled. A sweep over 571 cycles found 14 such cases for the phase and
+       25 for each of two lead stages.
+     - Every lead restarts the cell's phase. Vectors are at least 6 cycles
+       apart, so no real phase is cut short.
+     - ``array_cell_phase_upset`` flips each phase bit at every cycle across
+       the boundary of two channels, and no trial spoils both. Passing. The
+       node leads are left to ``fault_datapath``, which is open.
+   * - DR-30
+     - minor
+     - An upset that turns an idle stage of a row's read chain into a read
+       token makes it read beside the real tokens, so the row's decoders see
+       two codewords ORed. That channel's sums of the row are spoiled, and the
+       dump counts about fifty false memory-error events (19 to 27 corrected
+       and 21 to 29 uncorrectable in simulation).
+     - None. A parity bit on each read token would close it at about 288
+       flip-flops. The specification states the effect.
+     - ``fault_datapath`` would show it. Open.
+   * - DR-31
+     - minor
+     - With the core reset released 128 cycles after its cause, ``STATUS``
+       showed the core out of reset about 1.4 us before it was, so a read
+       soon after a soft reset or a relock saw a core still in reset as
+       running.
+     - The core's voted reset is synchronized into the control domain, and
+       ``STATUS`` shows the core reset until it has ended. The crossing is in
+       the specification's table.
+     - No directed test yet. Open.

@@ -812,6 +812,7 @@ core            control         dump record at each boundary (window       Hands
 core, SRAM      control         memory error events                        Gray         source
 core            control         frame reject and drain loss counts         Gray         source
 SRAM            control         ``sram_abort``                             Level        20
+core            control         core reset state for ``STATUS``            Level        20
 control         every domain    ``SOFT_RESET`` requests                    Reset        none
 every domain    every domain    reset of the other side of a FIFO, store   Reset        none
                                 or readout crossing
@@ -832,9 +833,25 @@ Each domain has its own reset, asserted asynchronously and released
 synchronously through its ``reset_sync_tmr``. At configuration every domain is
 held in reset until its PLL locks. Afterwards a domain can be reset alone by
 writing its bit of ``SOFT_RESET``, which holds that reset for 32 control cycles
-(0.64 us) while ``STATUS`` shows it. A soft reset of a lane side also restarts
+(0.64 us). ``STATUS`` shows it until the domain has left reset. A soft reset of a lane side also restarts
 that side's edge clock, so its lanes are back about 1.7 us after the write. The register file is not in any of these
 domains and keeps its values.
+
+The core reset is released 128 core cycles (1.4 us) after its cause ends,
+while the other domains release after two cycles. The control registers of
+the cross-multiply cells and of the broadcast tree have no reset, because
+they only delay the lead and the read tokens that the broadcast root and the
+rows hold idle in reset, and a reset net to 4,000 flip-flops spread over the
+array costs routing and placement that the device does not have to spare. The
+longest of these delays is the read chain along a row, three stages a cell,
+so 112 idle cycles (``FLUSH_CYCLES`` in ``array_pkg``) clear them from any
+state, and the long release gives those cycles with the clock running even
+after a loss of lock. Every lead restarts a cell's slot phase, so an upset
+phase or lead bit spoils only the channel it falls in. An upset that turns an
+idle stage of a row's read chain into a read token spoils that channel's sums
+of the row and can add about fifty false memory-error events to the dump,
+because the false token reads beside the real ones and the row's decoders see
+two codewords ORed.
 
 Two rules hold for every reset. No port accepts a transfer while the logic
 behind it is in reset. A FIFO between two domains is emptied on both sides when

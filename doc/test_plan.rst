@@ -420,11 +420,27 @@ The frame store rows are from a clean checkout of commit 73ff895.
      -
      - CI
      - passing
+   * - ``array_cell_flush``
+     - From a random power-up state, with ``lead`` low and no reads, the
+       cell's outputs are quiet after ``FLUSH_CYCLES`` and stay quiet for
+       1,024 more cycles while ``first``, ``last`` and the forms change.
+     -
+     - CI
+     - passing
+   * - ``array_cell_phase_upset``
+     - One phase bit of a cell is inverted for one cycle, each of the six at
+       every cycle from 12 before to 11 after the first slot of the second of
+       two channels sent back to back. In none of the 144 trials are both
+       channels' sums wrong, and a clean third channel comes out right.
+     - DR-29
+     - CI
+     - passing
    * - ``array_block``
      - The three rows give the model's ``x conj(y)`` sums through the tile
        table for eight channels (random, and at +/-7), word 0 on the
-       outputs 15 cycles after the last vector, 96 words in step on all
-       rows, with vectors 6 to 8 cycles apart and none taken in reset.
+       outputs 19 cycles after the last vector, 96 words in step on all
+       rows, with vectors 6 to 8 cycles apart and none taken in reset. The
+       flops start at random values and the reset lasts ``FLUSH_CYCLES``.
      -
      - CI
      - passing

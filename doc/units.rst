@@ -104,7 +104,9 @@ of ``SOFT_RESET`` (0 core, 1 SRAM, 2 left lanes, 3 right lanes, 4 control
 datapath, 5 dump link). A pulse loads a triplicated counter that keeps the
 request for ``SOFT_CYCLES`` (32) control cycles. The request asserts the domain
 reset at once, and the domain leaves reset on the second edge of its own clock
-after the request ends. A soft reset of a side's lanes restarts that side's
+after the request ends, the core on the 128th. ``reset_active`` shows the core
+until its own reset, synchronized back into the control domain, has ended.
+A soft reset of a side's lanes restarts that side's
 edge clock from HOLD, so its lanes are back about 1.7 us after the pulse. The
 sequencers, counters and lock synchronizers run on a separate platform reset
 of the control domain, released only by the left link PLL's lock, so a
@@ -822,7 +824,10 @@ which ``vec_valid`` marks the channel's last vector. Vectors must be at least 6
 cycles apart, and every channel must bring its 16 spectra in order from
 ``vec_spec`` 0, which the corner turn does from its first read after a reset.
 While ``rst_n`` is low the array ignores ``vec_valid``, and ``acc_valid``,
-``corrected`` and ``uncorrectable`` are low.
+``corrected`` and ``uncorrectable`` are low. The cells and the tree nodes have
+no reset, so ``rst_n`` must stay low for at least ``FLUSH_CYCLES`` (112)
+cycles with the clock running before the outputs follow these rules from any
+power-up state. The core reset gives 128.
 
 Bit ``2r + n`` of ``corrected`` and ``uncorrectable`` is the decoder of row
 ``r`` for its cells of parity ``n``. A bit is high for one cycle per slot read
@@ -885,11 +890,14 @@ The cell, ``array_cell #(.CELL(n))``, is tested on its own through the ports
 below. Its multiplier is ``array_mult``, one MULT18X18D with the operand and
 product registers of the DSP block, so a simulation of the cell also needs
 ``rtl/array/array_mult.sv`` and the model in ``sim/ecp5/MULT18X18D.sv``.
+The cell has no reset. From any state its outputs are quiet (``unload`` low,
+``read_out`` pair 3, ``sum`` zero) after nine cycles with ``lead`` low and
+``read_in`` pair 3.
 
 =================== ==== ========================================================
 Port                Dir  Content
 =================== ==== ========================================================
-``clk``, ``rst_n``  in   Core clock and voted reset
+``clk``             in   Core clock
 ``lead``            in   High for one cycle, one cycle before a vector's forms
 ``first``, ``last`` in   The vector's ``vec_spec`` is 0 or 15
 ``form[64]``        in   9-bit operand forms, held with ``first`` and ``last``

@@ -74,7 +74,7 @@ UNIT_RTL_error_log := $(UNIT_COMMON) rtl/ctrl/error_log.sv
 UNIT_FLAGS_error_log := --unroll-count 1
 
 # tests: build, run arguments and a check of the run's output, the longest first
-UNIT_TESTS := array_block array_cell_products secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
+UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_upset secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
   async_fifo_pointer_flip tmr_upset reset_sync_tmr_flip spi_regs_access spi_regs_length spi_regs_range \
   spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
@@ -89,7 +89,14 @@ UNIT_BUILD_code8b10b_recovery := code8b10b
 UNIT_ARGS_code8b10b_recovery := +recovery
 UNIT_BUILD_crc32_check := crc32
 UNIT_BUILD_array_cell_products := array_cell
+UNIT_ARGS_array_cell_products := +verilator+rand+reset+2
+# Flops start at zero unless the run asks for random values.
+UNIT_BUILD_array_cell_flush := array_cell
+UNIT_ARGS_array_cell_flush := +test=flush +verilator+rand+reset+2
+UNIT_BUILD_array_cell_phase_upset := array_cell
+UNIT_ARGS_array_cell_phase_upset := +test=phase_upset +verilator+rand+reset+2
 UNIT_BUILD_array_block := array_block
+UNIT_ARGS_array_block := +verilator+rand+reset+2
 UNIT_BUILD_async_fifo_traffic := fifo_framed
 UNIT_ARGS_async_fifo_traffic := +test=traffic
 UNIT_BUILD_async_fifo_plain := fifo_plain

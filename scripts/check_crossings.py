@@ -89,6 +89,7 @@ RULES = [
     (["frame reject and drain loss counts"], "u_error_log.*", "g_reject_count[*].*"),
     (["frame reject and drain loss counts"], "u_error_log.*", "u_loss_count.*"),
     (["sram_abort"], "u_sram_abort.*", None),
+    (["core reset state for STATUS"], "u_clocks.u_core_held.u_meta.*", None),
 
     # domain resets
     (["SOFT_RESET requests"], "u_clocks.u_rst_*", None),

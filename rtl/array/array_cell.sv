@@ -12,7 +12,6 @@ module array_cell
   parameter int CELL = 0
 ) (
   input  logic  clk,
-  input  logic  rst_n,
   input  logic  lead,
   input  logic  first,
   input  logic  last,
@@ -27,12 +26,15 @@ module array_cell
   // slot phase, one-hot, bit m high while slot m is selected
   logic [SLOTS_PER_CELL-1:0] phase_next, phase_q;
 
-  assign phase_next = {phase_q[SLOTS_PER_CELL-2:0], lead};
+  // A lead restarts the phase, so that an upset phase bit cannot run on into
+  // the next vector, which may belong to another channel.
+  assign phase_next = {phase_q[SLOTS_PER_CELL-2:0] & ~{(SLOTS_PER_CELL-1){lead}}, lead};
 
+  // The cell's control registers have no reset. They only delay the row's lead
+  // and reads, which the row holds idle in reset, and the core reset lasts long
+  // enough to flush them (specification, resets).
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) phase_q <= '0;
-    else phase_q <= phase_next;
+  always_ff @(posedge clk) phase_q <= phase_next;
 
   // operand selects, decoded a cycle early from the tile table
   localparam logic [SLOTS_PER_CELL*SLOT_W-1:0] SLOTS = cell_slots(CELL);
@@ -48,9 +50,7 @@ module array_cell
       end
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) select_q <= '0;
-    else select_q <= select_next;
+  always_ff @(posedge clk) select_q <= select_next;
 
   // Unused slots select nothing, so their operands and sums are zero.
   form_t row_pick, col_pick;
@@ -95,20 +95,19 @@ module array_cell
   tag_t tag_q [TAG_DEPTH];
   logic [2:0] slot;
 
+  // Written as ORs of the phase bits, with no mux a synthesis tool could turn
+  // into a one-flop synchronous set (an ECP5 logic tile takes flip-flops of one
+  // set/reset net only).
   always_comb begin
     slot = '0;
-    for (int m = 0; m < SLOTS_PER_CELL; m++)
-      if (phase_q[m]) slot |= 3'(m);
+    for (int m = 0; m < SLOTS_PER_CELL; m++) slot = slot | ({3{phase_q[m]}} & 3'(m));
   end
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      for (int i = 0; i < TAG_DEPTH; i++) tag_q[i] <= '0;
-    end else begin
-      tag_q[0] <= {|phase_q, first, last, slot};
-      for (int i = 1; i < TAG_DEPTH; i++) tag_q[i] <= tag_q[i-1];
-    end
+  always_ff @(posedge clk) begin
+    tag_q[0] <= {|phase_q, first, last, slot};
+    for (int i = 1; i < TAG_DEPTH; i++) tag_q[i] <= tag_q[i-1];
+  end
 
   tag_t next_tag;
   // verilator lint_off UNUSEDSIGNAL
@@ -161,9 +160,7 @@ module array_cell
 
   assign final_slot = next_tag.active & next_tag.last & (next_tag.slot == 3'(SLOTS_PER_CELL - 1));
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) unload <= 1'b0;
-    else unload <= final_slot;
+  always_ff @(posedge clk) unload <= final_slot;
 
   // shadow store, entry {bank, odd, pair} for slot 2 * pair + odd
   sum_code_t store [16];
@@ -185,13 +182,10 @@ module array_cell
   // next cell takes its even ones.
   read_t read_q [PAIRS_PER_CELL];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      for (int i = 0; i < PAIRS_PER_CELL; i++) read_q[i] <= '{bank: 1'b0, pair: NO_PAIR};
-    end else begin
-      read_q[0] <= read_in;
-      for (int i = 1; i < PAIRS_PER_CELL; i++) read_q[i] <= read_q[i-1];
-    end
+  always_ff @(posedge clk) begin
+    read_q[0] <= read_in;
+    for (int i = 1; i < PAIRS_PER_CELL; i++) read_q[i] <= read_q[i-1];
+  end
 
   assign read_out = read_q[PAIRS_PER_CELL-1];
 

@@ -9,7 +9,6 @@ module array_node
   localparam int OUT_COUNT = $countones(OUT_MASK)
 ) (
   input  logic             clk,
-  input  logic             rst_n,
   input  logic             lead_in,
   input  logic             first_in,
   input  logic             last_in,
@@ -44,9 +43,8 @@ module array_node
     last <= last_in;
   end
 
+  // no reset, as in the cells: the root's lead is held low in reset
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) lead <= '0;
-    else lead <= {LEADS{lead_in}};
+  always_ff @(posedge clk) lead <= {LEADS{lead_in}};
 
 endmodule

@@ -10,6 +10,10 @@ package array_pkg;
   localparam int QUADS_PER_HALF = HALF_CELLS / QUAD_CELLS;
   localparam int PAIRS_PER_CELL = SLOTS_PER_CELL / 2;
   localparam int WORDS_PER_ROW = SLOTS_PER_ROW / 2;
+  // Core cycles of idle input after which every unreset control register of
+  // the array is idle: the reads pass three stages a cell along a row, and the
+  // lead, its tags and the row's gather take fewer than 16 more.
+  localparam int FLUSH_CYCLES = CELLS_PER_ROW * PAIRS_PER_CELL + 16;
 
   typedef logic [FORM_W-1:0] form_t;
 

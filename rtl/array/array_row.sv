@@ -46,12 +46,12 @@ module array_row
 
     if (i == 0) begin : g_first
       array_node #(.IN_MASK('1), .OUT_MASK(ROW_MASK), .LEADS($bits(rise_lead))) u_node (
-        .clk, .rst_n, .lead_in(lead), .first_in(first), .last_in(last), .form_in(form),
+        .clk, .lead_in(lead), .first_in(first), .last_in(last), .form_in(form),
         .lead(rise_lead), .first(rise_first), .last(rise_last), .form(rise_form)
       );
     end else begin : g_next
       array_node #(.IN_MASK(ROW_MASK), .OUT_MASK(ROW_MASK), .LEADS($bits(rise_lead))) u_node (
-        .clk, .rst_n, .lead_in(g_rise[i-1].rise_lead[0]), .first_in(g_rise[i-1].rise_first),
+        .clk, .lead_in(g_rise[i-1].rise_lead[0]), .first_in(g_rise[i-1].rise_first),
         .last_in(g_rise[i-1].rise_last), .form_in(g_rise[i-1].rise_form),
         .lead(rise_lead), .first(rise_first), .last(rise_last), .form(rise_form)
       );
@@ -67,7 +67,7 @@ module array_row
     form_t half_form [$countones(HALF_MASK)];
 
     array_node #(.IN_MASK(ROW_MASK), .OUT_MASK(HALF_MASK), .LEADS(QUADS_PER_HALF)) u_node (
-      .clk, .rst_n, .lead_in(g_rise[RISE-1].rise_lead[h]), .first_in(g_rise[RISE-1].rise_first),
+      .clk, .lead_in(g_rise[RISE-1].rise_lead[h]), .first_in(g_rise[RISE-1].rise_first),
       .last_in(g_rise[RISE-1].rise_last), .form_in(g_rise[RISE-1].rise_form),
       .lead(half_lead), .first(half_first), .last(half_last), .form(half_form)
     );
@@ -81,7 +81,7 @@ module array_row
       form_t quad_form [$countones(QUAD_MASK)];
 
       array_node #(.IN_MASK(HALF_MASK), .OUT_MASK(QUAD_MASK), .LEADS(QUAD_CELLS)) u_node (
-        .clk, .rst_n, .lead_in(g_half[h].half_lead[q]), .first_in(g_half[h].half_first),
+        .clk, .lead_in(g_half[h].half_lead[q]), .first_in(g_half[h].half_first),
         .last_in(g_half[h].half_last), .form_in(g_half[h].half_form),
         .lead(quad_lead), .first(quad_first), .last(quad_last), .form(quad_form)
       );
@@ -162,7 +162,7 @@ module array_row
     end
 
     array_cell #(.CELL(BASE + k)) u_cell (
-      .clk, .rst_n,
+      .clk,
       .lead(g_half[H].g_quad[Q].quad_lead[C]),
       .first(g_half[H].g_quad[Q].quad_first),
       .last(g_half[H].g_quad[Q].quad_last),

@@ -9,7 +9,10 @@ module tmr_cell #(
   parameter logic [W-1:0] INIT = '0
 ) (
   input  logic         clk,
+  // a domain reset is also sampled as a level by the status synchronizers
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic [W-1:0] d,
   input  logic [W-1:0] q_other_a,
   input  logic [W-1:0] q_other_b,

@@ -329,7 +329,15 @@ module clocks_resets #(
     .rst_n_voted(rst_lane_r_voted_n)
   );
 
-  reset_sync_tmr u_rst_core (
+  // The core reset is released 128 cycles after its cause ends, so that the
+  // array's unreset control registers are flushed while the clock runs.
+  localparam int CORE_RESET_CYCLES = 128;
+
+  if (CORE_RESET_CYCLES < array_pkg::FLUSH_CYCLES) begin : g_check_flush
+    $error("clocks_resets: the core reset is shorter than the array's flush");
+  end
+
+  reset_sync_tmr #(.STAGES(CORE_RESET_CYCLES)) u_rst_core (
     .clk(clk_core),
     .arst_n(lock_core & !soft_pending[SOFT_CORE]),
     .rst_n(rst_core_n),
@@ -357,10 +365,29 @@ module clocks_resets #(
     .rst_n_voted(rst_link_voted_n)
   );
 
+  // The core leaves reset 128 cycles after its cause, so its own voted reset is
+  // brought into the control domain for the status.
+  logic core_held_raw [3];
+  logic core_held_seen [3];
+  logic core_held;
+
+  for (genvar i = 0; i < 3; i++) begin : g_core_held
+    assign core_held_raw[i] = !rst_core_voted_n;
+  end
+
+  sync_bits_tmr #(.W(1), .INIT(1'b1)) u_core_held (
+    .clk(clk_ctrl),
+    .rst_n(rst_platform_n),
+    .d(core_held_raw),
+    .v(core_held_seen)
+  );
+
+  tmr_vote #(.W(1)) u_core_held_vote (.a(core_held_seen[0]), .b(core_held_seen[1]), .c(core_held_seen[2]), .y(core_held));
+
   // domain reset in progress, numbered as SOFT_RESET bit plus one
   logic [5:0] in_reset;
 
-  assign in_reset[SOFT_CORE] = !lock_voted[2] | soft_pending[SOFT_CORE];
+  assign in_reset[SOFT_CORE] = !lock_voted[2] | soft_pending[SOFT_CORE] | core_held;
   assign in_reset[SOFT_SRAM] = !lock_voted[3] | soft_pending[SOFT_SRAM];
   assign in_reset[SOFT_LANE_L] = !side_ready[0];
   assign in_reset[SOFT_LANE_R] = !side_ready[1];

@@ -172,8 +172,10 @@ module tb_array_block;
     if ($isunknown(words[CHANNELS * NUM_ROW * WORDS - 1]) || $isunknown(vectors[CHANNELS * 16 - 1]))
       $fatal(1, "vector files in %s are short", vector_dir);
 
-    // vectors offered in reset are ignored
-    repeat (4) @(negedge clk);
+    // The reset lasts exactly FLUSH_CYCLES, the shortest that flushes the
+    // cells and tree nodes, and the vectors offered in its last 32 cycles are
+    // ignored.
+    repeat (FLUSH_CYCLES - 32) @(negedge clk);
     for (int k = 0; k < 32; k++) begin
       vec_valid = k % 6 == 0;
       vec_data = {8{$urandom}};

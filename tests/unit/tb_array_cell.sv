@@ -15,7 +15,6 @@ module tb_array_cell;
   logic clk = 1'b0;
   always #5 clk = !clk;
 
-  logic rst_n = 1'b0;
   logic lead = 1'b0;
   logic first = 1'b0;
   logic last = 1'b0;
@@ -68,12 +67,12 @@ module tb_array_cell;
   end
 
   array_cell #(.CELL(FULL)) u_full (
-    .clk, .rst_n, .lead, .first, .last, .form, .bank({3{bank}}), .read_in, .read_out(read_out_full),
+    .clk, .lead, .first, .last, .form, .bank({3{bank}}), .read_in, .read_out(read_out_full),
     .sum(code_full), .unload(unload_full)
   );
 
   array_cell #(.CELL(PART)) u_part (
-    .clk, .rst_n, .lead, .first, .last, .form, .bank({3{bank}}), .read_in, .read_out(read_out_part),
+    .clk, .lead, .first, .last, .form, .bank({3{bank}}), .read_in, .read_out(read_out_part),
     .sum(code_part), .unload(unload_part)
   );
 
@@ -178,7 +177,11 @@ module tb_array_cell;
     end
   endtask
 
+  // The outputs are undefined until the cells are flushed.
+  logic started = 1'b0;
+
   initial begin : monitor
+    wait (started);
     forever begin
       @(negedge clk);
       if (code_full !== encoded_full) fail($sformatf("cell 12 reads codeword %h, encoder %h", code_full, encoded_full));
@@ -236,15 +239,161 @@ module tb_array_cell;
     return block;
   endfunction
 
+  // Flush from the power-up state. Only lead and read_in make the input idle,
+  // so first, last and the forms change at random meanwhile.
+  localparam int QUIET_CYCLES = 1024;
+
+  // the last cycle with busy outputs, 0 for the power-up state itself
+  int busy_until = -1;
+
+  function automatic bit quiet();
+    return unload_full === 1'b0 && unload_part === 1'b0 && read_out_full.pair === NO_PAIR
+           && read_out_part.pair === NO_PAIR && code_full === '0 && code_part === '0;
+  endfunction
+
+  task automatic flush();
+    #1;
+    if (!quiet()) busy_until = 0;
+    for (int edges = 1; edges <= FLUSH_CYCLES + QUIET_CYCLES; edges++) begin
+      @(negedge clk);
+      if (!quiet()) begin
+        if (edges < FLUSH_CYCLES) busy_until = edges;
+        else
+          fail($sformatf("%0d idle cycles from power-up: unload %b %b, read_out pair %0d %0d, sum %h %h", edges,
+                         unload_full, unload_part, read_out_full.pair, read_out_part.pair, code_full, code_part));
+      end
+      first = 1'($urandom);
+      last = 1'($urandom);
+      foreach (form[f]) form[f] = form_t'($urandom);
+    end
+    first = 1'b0;
+    last = 1'b0;
+    foreach (form[f]) form[f] = '0;
+  endtask
+
+  // Phase upsets. Each trial sends blocks A and B, of the two channels, back to
+  // back and then a clean block C, and flips one phase bit of cell 12 for one
+  // cycle near the first lead of B. Cell 12's own unload is not checked here,
+  // because the row never reads it and an upset phase can move it.
+  localparam int BLOCK_CYCLES = 16 * 6;
+  localparam int UPSET_FIRST = -12;
+  localparam int UPSET_OFFSETS = 24;
+  localparam int UPSET_TRIALS = SLOTS_PER_CELL * UPSET_OFFSETS;
+  localparam int TRIAL_BLOCKS = 3;
+
+  logic upset_started = 1'b0;
+  bit full_differs [$], part_differs [$];
+
+  // unloads found by the row head's timing
+  initial begin : upset_monitor
+    wait (upset_started);
+    forever begin
+      @(negedge clk);
+      if (expect_cycle.size() != 0 && cycle == expect_cycle[0]) begin
+        sums_t full, part;
+        bit full_wrong, part_wrong;
+        void'(expect_cycle.pop_front());
+        void'(expect_name.pop_front());
+        full = expect_full.pop_front();
+        part = expect_part.pop_front();
+        full_wrong = 1'b0;
+        part_wrong = 1'b0;
+        for (int w = 0; w < 4; w++) begin
+          @(negedge clk);
+          if (chain_out_full !== (w < 3 ? stage(full, w) : chain_in)) full_wrong = 1'b1;
+          if (chain_out_part !== (w < 3 ? stage(part, w) : chain_in)) part_wrong = 1'b1;
+        end
+        full_differs.push_back(full_wrong);
+        part_differs.push_back(part_wrong);
+      end
+    end
+  end
+
+  // offset 0 is the cycle of slot 0 in the first vector of B
+  task automatic upset_trial(int position, int offset);
+    block_t blocks [TRIAL_BLOCKS];
+    string name;
+    for (int b = 0; b < TRIAL_BLOCKS; b++) blocks[b] = make_block(PAIR_BLOCKS, name);
+    fork
+      for (int b = 0; b < TRIAL_BLOCKS; b++) send_block(blocks[b], "");
+      begin
+        repeat (BLOCK_CYCLES + 2 + offset) @(negedge clk);
+        if ($countones(u_full.phase_q) != 1)
+          fail($sformatf("phase %b before the upset at bit %0d, cycle %0d", u_full.phase_q, position, offset));
+        u_full.phase_q[position] = !u_full.phase_q[position];
+      end
+    join
+  endtask
+
+  task automatic phase_upset();
+    int spoiled [TRIAL_BLOCKS] = '{0, 0, 0};
+    upset_started = 1'b1;
+    for (int trial = 0; trial < UPSET_TRIALS; trial++)
+      upset_trial(trial / UPSET_OFFSETS, UPSET_FIRST + trial % UPSET_OFFSETS);
+    repeat (20) @(negedge clk);
+    if (full_differs.size() != UPSET_TRIALS * TRIAL_BLOCKS)
+      $fatal(1, "array_cell_phase_upset: only %0d blocks checked", full_differs.size());
+
+    for (int trial = 0; trial < UPSET_TRIALS; trial++) begin
+      int position, offset;
+      bit wrong [TRIAL_BLOCKS];
+      position = trial / UPSET_OFFSETS;
+      offset = UPSET_FIRST + trial % UPSET_OFFSETS;
+      for (int b = 0; b < TRIAL_BLOCKS; b++) begin
+        wrong[b] = full_differs[TRIAL_BLOCKS * trial + b];
+        spoiled[b] += int'(wrong[b]);
+        if (part_differs[TRIAL_BLOCKS * trial + b])
+          fail($sformatf("phase bit %0d of cell 12 flipped at cycle %0d: cell 11 differs from the model in block %0d",
+                         position, offset, b));
+      end
+      if (wrong[0] && wrong[1])
+        fail($sformatf("phase bit %0d flipped at cycle %0d of block B: blocks A and B both differ from the model",
+                       position, offset));
+      if (wrong[2])
+        fail($sformatf("phase bit %0d flipped at cycle %0d of block B: the clean block C differs from the model",
+                       position, offset));
+    end
+
+    // A flip that spoils nothing in any trial has not reached the cell.
+    if (spoiled[0] + spoiled[1] == 0) fail("no upset spoiled a block");
+    if (errors != 0) $fatal(1, "array_cell_phase_upset: %0d failures in %0d trials", errors, UPSET_TRIALS);
+    $display("PASS array_cell_phase_upset: %0d trials, bits 0 to %0d at cycles %0d to %0d of block B, %s", UPSET_TRIALS,
+             SLOTS_PER_CELL - 1, UPSET_FIRST, UPSET_FIRST + UPSET_OFFSETS - 1,
+             $sformatf("%0d spoiled block A and %0d block B, none both or block C", spoiled[0], spoiled[1]));
+  endtask
+
+  // unreset, so zero unless the simulator randomizes the power-up state
+  logic [63:0] power_up;
+
+  string test;
+
   initial begin
+    if (!$value$plusargs("test=%s", test)) test = "products";
+    if (test != "products" && test != "flush" && test != "phase_upset") $fatal(1, "unknown +test=%s", test);
+    if (test == "flush" && power_up == '0)
+      $fatal(1, "array_cell_flush: the power-up state is zero, run with +verilator+rand+reset+2");
+
+    chain_in = '0;
+    flush();
+    if (test == "flush") begin
+      // A quiet power-up state shows nothing, and another seed is needed.
+      if (busy_until < 0) fail("the outputs are quiet from power-up");
+      if (errors != 0) $fatal(1, "array_cell_flush: %0d failures", errors);
+      $display("PASS array_cell_flush: cells 12 and 11 busy until idle cycle %0d, then quiet to cycle %0d",
+               busy_until, FLUSH_CYCLES + QUIET_CYCLES);
+      $finish;
+    end
+
     if (!$value$plusargs("vectors=%s", vectors)) $fatal(1, "no +vectors= directory");
     for (int i = 0; i < 65536; i++) products[i] = 'x;
     $readmemh({vectors, "/products.hex"}, products);
     if ($isunknown(products[65535])) $fatal(1, "products.hex is short");
-    chain_in = '0;
-    foreach (form[f]) form[f] = '0;
-    repeat (3) @(negedge clk);
-    rst_n = 1'b1;
+
+    if (test == "phase_upset") begin
+      phase_upset();
+      $finish;
+    end
+    started = 1'b1;
 
     for (int index = 0; index < BLOCKS; index++) begin
       string name;
