@@ -169,7 +169,11 @@ module tb_top;
         problem($sformatf("scenario line %0d: the timebase is at block %0d, past block %0d", line, block, target));
         return;
       end
-      if (target - block > 1) #(real'(target - block - 1) * BLOCK_PS - 20.0e6);
+      // The register reads zero until the first block after the timebase
+      // starts, so a block before the scenario's start is read again a block
+      // later.
+      if (block < start / 16) #(BLOCK_PS);
+      else if (target - block > 1) #(real'(target - block - 1) * BLOCK_PS - 20.0e6);
     end
   endtask
 
