@@ -194,7 +194,9 @@ yet is marked open.
        the acquisition time it free-runs from spectrum number 0. The dumps are
        flagged (bits 3 and 4).
      - ``top_timebase_split`` (8/8 split after a reload) and
-       ``top_timebase_nolock``, and the unit test ``timebase_vote``. Open.
+       ``top_timebase_nolock``, and the unit test ``timebase_vote``.
+       ``top_timebase_nolock`` passes on 8cf97fc's RTL, the others have not
+       run to completion. Open.
    * - DR-18
      - serious
      - One upset in a domain's shared reset synchronizer reset all three copies

@@ -92,7 +92,7 @@ test names. A test stays open until the testbench runs its scenario.
        spectrum 0 with flag bit 3, and reacquires once lanes lock.
      - DR-17
      - CI
-     - open
+     - passing on 8cf97fc's RTL (``runs/top_scenarios.md``), run outside CI
    * - ``top_lane_drift``
      - The lane phase drifts through several recentres of the DELAYF and no
        frame is lost.
@@ -165,7 +165,7 @@ test names. A test stays open until the testbench runs its scenario.
        cycle after it.
      - resets
      - CI
-     - open
+     - failed on 8cf97fc's RTL, the soft reset never written because of a testbench fault since fixed; not run again (``runs/top_scenarios.md``)
    * - ``top_reset_lane_right``
      - The same for the right lanes.
      - resets
@@ -182,13 +182,13 @@ test names. A test stays open until the testbench runs its scenario.
        and readout request in the first SRAM cycle after it.
      - DR-3, resets
      - CI
-     - open
+     - failed on 8cf97fc's RTL, the soft reset never written because of a testbench fault since fixed; not run again (``runs/top_scenarios.md``)
    * - ``top_reset_control``
      - Control reset in mid-traffic keeps settings and lane lock, and an SPI
        write starting in the first control cycle after it takes effect.
      - DR-15, resets
      - CI
-     - open
+     - failed on 8cf97fc's RTL, the soft reset never written because of a testbench fault since fixed; not run again (``runs/top_scenarios.md``)
    * - ``top_reset_link``
      - Dump-link reset in the middle of a packet, and a dump ready in the first
        cycle after it is sent in full.

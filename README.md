@@ -48,10 +48,9 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Figures below are from commit 80c40de, whose RTL is that of the latest commit
-but for the framer's interrupt fix (0a57706), unless a row names another run.
-The placement and routing figures are from the synthesis of 6a84e9b, whose
-RTL is the latest.
+Figures below name their commit. The latest RTL is that of 9cc2db3, whose
+array cells have no reset (`runs/pnr_resets.md`), and rows that name an earlier
+commit have not been run again on it.
 The CI run is recorded at the end of this section. Synthesis, placement and
 timing figures name their run records.
 
@@ -61,17 +60,17 @@ timing figures name their run records.
 | Bit-exact reference model and its tests | met | `make model-test`, 153 tests pass |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean (`make lint`) |
-| Unit tests written from the documents | partly | 27 of 29 pass, 2 listed below (`make unit`) |
-| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI; complete dumps run outside CI, where `top_skew_900` (DR-1), `top_header_corrupt` (DR-12) and `top_lane_drift` (DR-11) pass on fe3ca1f and on 8cf97fc, `top_smoke` with two complete dumps on 8cf97fc, and `top_lane_lost`, `top_lane_errors`, `top_link_upset` (DR-20) and `top_skew_outlier` on 8cf97fc's RTL (`runs/top_scenarios.md`, known issue 3) |
+| Unit tests written from the documents | partly | 29 of 31 pass on 9cc2db3, 2 listed below (`make unit`) |
+| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI, also on 9cc2db3; complete dumps run outside CI, where `top_skew_900` (DR-1), `top_header_corrupt` (DR-12) and `top_lane_drift` (DR-11) pass on fe3ca1f and on 8cf97fc, `top_smoke` with two complete dumps on 8cf97fc, and `top_lane_lost`, `top_lane_errors`, `top_link_upset` (DR-20) and `top_skew_outlier` on 8cf97fc's RTL (`runs/top_scenarios.md`, known issue 3) |
 | Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
-| Design fits the device | met | TRELLIS_COMB 67,819 of 83,640 (81%), TRELLIS_FF 64,631 (77%), DP16KD 128 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on the synthesis of 6a84e9b (`runs/pnr_route.md`) |
-| Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, on 80c40de and on the synthesis of 6a84e9b, whose RTL is the latest, on seeds 1 to 3 (`runs/pnr_repair.md`, `runs/pnr_route.md`, `runs/pnr_placement.png`) |
-| Routing of the full top level | not met | router2 does not converge, 9,131 wires still overused at best (10,825 on the committed seed), on the synthesis of 6a84e9b (`runs/pnr_route.md`, known issue 1) |
-| Cell row out of context a third above 90 MHz | met | 153.4 MHz against 120 (`runs/area_array.md`) |
-| Plane read-modify-write out of context a third above 90 MHz | met | 174.0 MHz for the three rows (`runs/ooc_plane.md`) |
+| Design fits the device | met | TRELLIS_COMB 68,221 of 83,640 (81%), TRELLIS_FF 64,424 (77%), DP16KD 128 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 9cc2db3 (`runs/pnr_resets.md`) |
+| Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, on 9cc2db3 with seeds 1 and 3, and before on 80c40de and 6a84e9b (`runs/pnr_repair.md`, `runs/pnr_route.md`, `runs/pnr_resets.md`, `runs/pnr_placement.png`) |
+| Routing of the full top level | not met | router2 does not converge: 8,261 wires still overused at best on the committed seed on 9cc2db3 (10,825 before on 6a84e9b) (`runs/pnr_resets.md`, `runs/pnr_route.md`, known issue 1) |
+| Cell row out of context a third above 90 MHz | met | 155.4 MHz against 120 on 9cc2db3 (`runs/pnr_resets.md`) |
+| Plane read-modify-write out of context a third above 90 MHz | met when recorded | 174.0 MHz for the three rows, recorded in cfb02c4 and not run again since; the whole plane with its drain reached 100.8 MHz on 8cf97fc's RTL (`runs/ooc_plane.md`, `runs/ooc_units.md`, known issue 2) |
 
-The packed design is 67,819 logic cells against the requirements' estimate of
-50,500 LUTs. The estimate is not a target; the cuts that brought the design
+The packed design is 68,221 logic cells on 9cc2db3 against the requirements'
+estimate of 50,500 LUTs. The estimate is not a target; the cuts that brought the design
 from 105,868 cells are in `runs/synth_fit.md`.
 
 A CI run of commit 72affa0 from a clean clone, with an empty HOME, took 17
@@ -89,19 +88,20 @@ minutes (1,032 s) beside place-and-route runs, and ended with
    places the flip-flops again by clock and set/reset net around that
    placement, lets nextpnr's annealer refine it and routes
    (`runs/pnr_repair.md`). The placement is legal, but router2 does not
-   converge. Three changes to the flow, placement for wirelength, a wider
-   search box and the annealing after the repair, brought the overuse from
-   about 30,100 wires to 9,131 at best, and router1 would need many hours
-   (`runs/pnr_route.md`). Even the reference placement routed without reset
-   nets stops near 5,800, so the routing demand of the design at this size is
-   the main limit, and the repair's moves and the 351 reset nets add about as
-   much again. There is therefore no routed timing (after placement nextpnr
-   estimates `clk_core` at about 54 MHz against 90), no routed crossing check
-   (`make crossings`, DR-7) and no bitstream. The likely remedies are fewer
-   logic cells, since the design is 34% above the requirements' estimate,
-   fewer distinct reset nets, and a floorplan that keeps the SRAM
-   controllers, framer, sequencer and right-hand lanes from crowding the top
-   right corner, where a fifth of the overuse lies.
+   converge. Changes to the flow brought the overuse from about 30,100 wires
+   to 9,131 (`runs/pnr_route.md`), and on 9cc2db3, whose array control has no
+   reset, the committed seed levels off at 8,261 after 90 iterations
+   (`runs/pnr_resets.md`). Even the reference placement routed without reset
+   nets stops near 5,800, so the routing demand at this size is the main
+   limit. Of the rest, the copies of triplicated state cost most: with each
+   domain's three copy nets merged the repair moved a third fewer flip-flops
+   and the overuse fell to 6,119 at iteration 105 and still falling, so the
+   separate regions of known issue 7 are the next remedy, then fewer logic
+   cells (the design is 35% above the requirements' estimate), a narrower
+   count multiplexer into the framer and a floorplan that relieves the top
+   right corner. There is therefore no routed timing (after placement
+   nextpnr estimates `clk_core` at about 52 MHz against 90), no routed
+   crossing check (`make crossings`, DR-7) and no bitstream.
 2. **Units short of the one-third margin out of context**, which the full device
    takes back. Timed again on the latest RTL (`runs/ooc_units.md`): the lane
    core 178.5 MHz (200 asked for its 150 MHz clock), the corner turn
@@ -117,9 +117,12 @@ minutes (1,032 s) beside place-and-route runs, and ended with
    `top_lane_drift` pass with both dumps, and on 8cf97fc `top_smoke` passes
    with all 260 packets of two dumps and two passes and no testbench fault
    (on fe3ca1f it had failed on the interrupt pin, fixed in 0a57706).
-   On 8cf97fc's RTL `top_lane_lost`, `top_lane_errors`, `top_link_upset`
-   and `top_skew_outlier` pass too, and the other 14 scenarios were not run
-   to completion (`runs/top_scenarios.md`).
+   On 8cf97fc's RTL `top_lane_lost`, `top_lane_errors`, `top_link_upset`,
+   `top_skew_outlier` and `top_timebase_nolock` pass too, three reset
+   scenarios failed on a testbench fault (known issue 14), and the other 10
+   scenarios were not run to completion (`runs/top_scenarios.md`). No complete dump has yet been
+   simulated on 9cc2db3, whose array control has no reset; its CI subset
+   passes.
 4. **Unit tests `async_fifo_capacity` and `async_fifo_frame_capacity` fail.**
    The clock-crossing FIFO holds two words in its output registers beyond its
    documented depth D, and freed space reaches `wr_ready` one edge later than
@@ -129,9 +132,19 @@ minutes (1,032 s) beside place-and-route runs, and ended with
    stay on multiples of M x 256 spectra (DR-21 in the review table).
 6. **Fault campaigns are not built.** The review table's `fault_protected` and
    `fault_datapath` entries, and the reset flops of DR-18 within them, are
-   open, and `framer_packets` never has a dropped count or a stale answer. Every open test is listed in `doc/test_plan.rst`.
-7. **Triplicated copies are not in separate placement regions**, which waits
-   for a placed design.
+   open, so the upsets of the tree nodes' leads (DR-29) and of the read
+   chain (DR-30) are not swept in the whole array, and `framer_packets`
+   never has a dropped count or a stale answer. Every open test is listed in `doc/test_plan.rst`.
+7. **Triplicated copies are not in separate placement regions.** The regions
+   are also what the routing needs most: giving every copy the voted reset,
+   which merged a domain's three copy nets, cut the repair's moves from
+   14,408 to 9,819 and the overuse to 6,119 wires at iteration 105 on the
+   same seed, but that change was rejected in review (DR-18's failing case
+   again, `runs/pnr_resets.md`), and regions give each copy its own tiles
+   with the same effect. A first try with nextpnr region constraints on the
+   reference placement, three rectangles per triplicated register 4 tiles
+   apart, had not left the static placer's strict legalisation after two
+   hours.
 8. **Icarus cannot elaborate the design**: the unpacked-array parameters of
    `tile_pkg` and `xcorr_pkg` are not supported by Icarus 13, so the four-state
    check after reset has been run only on units with local copies.
@@ -155,3 +168,17 @@ minutes (1,032 s) beside place-and-route runs, and ended with
     until the next reload, is not.
 13. **One upset in a corner-turn write group's held slot number can spoil two
     frames of one antenna**, in two short integrations (DR-28).
+14. **`top_reset_lane_left`, `top_reset_sram` and `top_reset_control` failed
+    on 8cf97fc's RTL** because of a testbench fault: the wait for a timed
+    action read `TIMEBASE_LO` before its first block snapshot, got zero and
+    slept past the time-out, so the scenario's soft reset was never written.
+    The wait now reads the register again a block later; a short run showed
+    the write issued, but these scenarios and the other timed ones have not
+    been run again (`runs/top_scenarios.md`).
+15. **A read-chain upset adds false memory-error counts** (DR-30). A single
+    upset that creates a read token in a row of the array spoils that
+    channel's sums of the row, as any datapath upset may, and adds about
+    fifty corrected and uncorrectable events to the dump's counts. A parity
+    bit on the tokens would close it.
+16. **DR-31 has no directed test.** `STATUS` now shows the core in reset
+    until its 128-cycle release ends, but no test reads it in that window.

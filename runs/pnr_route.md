@@ -168,13 +168,14 @@ before the run was stopped, still falling slowly:
 | Overused wires | 20,202 | 15,433 | 13,393 | 12,489 | 11,799 | 11,559 | 10,825 |
 
 It wrote no report, placed netlist or configuration, so `make crossings` and
-`make bit` were not run. `runs/pnr_placement.png` is its repaired placement
-before the annealer, drawn by `scripts/placement_picture.py` (lanes orange,
-corner turn light blue, array green, plane yellow, sequencer pink, SRAM
-controllers dark blue, framer and link red, registers and error log lilac).
-The array fills both sides of the device around the plane and the corner
-turn, the lanes spread along the left and top edges, and the SRAM
-controllers and registers sit on the right.
+`make bit` were not run. Its repaired placement was drawn by `scripts/placement_picture.py` (lanes
+orange, corner turn light blue, array green, plane yellow, sequencer pink,
+SRAM controllers dark blue, framer and link red, registers and error log
+lilac). The array filled both sides of the device around the plane and the
+corner turn, the lanes spread along the left and top edges, and the SRAM
+controllers and registers sat on the right. `runs/pnr_placement.png` now
+shows the placement of 9cc2db3 (`runs/pnr_resets.md`), which is laid out the
+same way.
 
 ## What is left
 

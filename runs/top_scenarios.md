@@ -97,6 +97,36 @@ line 4: dump 0 pass 0 channel 3 failed its CRC, its other pass arrived intact
 129 simulated milliseconds, about 150 to 210 minutes each, and were stopped
 early so that the others would finish, so they have not been run.
 
+## Scenarios with timed register writes (9b0daca)
+
+Six more scenarios were run on an export of 9b0daca, whose RTL is that of
+8cf97fc, six at a time beside the routing runs:
+
+| Scenario | Covers | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|---|
+| `top_timebase_nolock` | DR-17, no lane locks | 93.60 ms | 148 min | 130 of 130 match | pass |
+| `top_reset_lane_left` | left-lane reset in mid-traffic | 126.6 ms, timed out | 194 min | 195 of 195 expected match, 59 more | fail |
+| `top_reset_sram` | SRAM reset over a drain and a readout | 126.6 ms, timed out | 195 min | 130 of 195 expected compared, 65 differ, 124 more | fail |
+| `top_reset_control` | control reset in mid-traffic | 126.6 ms, timed out | 197 min | 1 of 195 differs, 59 more | fail |
+
+The three that failed have one symptom. None of their sim logs shows the
+scenario's `write` to `SOFT_RESET`, so the reset was never requested, and the
+testbench ran on until its time-out while the design went on dumping. The
+model, which applies the reset, then differs where the reset would have
+acted (dump 2 of `top_reset_sram`, one lane-event count of
+`top_reset_control`), and `top_reset_lane_left`, whose lanes 0 to 7 are
+silent at that time, differs nowhere. Every scenario with a timed action
+waits in the testbench's `wait_block`, which polls `TIMEBASE_LO` until the
+block of the action and sleeps for the blocks still to come. A short run with
+a write soon after the start and a print in that wait showed the cause: its
+first read came at 2.840 ms, 26 us after the timebase started and before the
+register's first block snapshot, and read 0, so the testbench slept for 3,824
+blocks (313 ms), past every time-out. The design was not at fault. The wait
+now sleeps at most 64 blocks before it reads the register again, and the same
+short run then issued its write at the right block. The failing scenarios
+have not been run again. `top_timebase_split` and `top_reset_core` were
+still running on the old testbench when the round ended and were stopped.
+
 ## top_smoke complete (fe3ca1f)
 
 `top_smoke` ran to its end on fe3ca1f: 125.3 simulated milliseconds in 207
