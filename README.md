@@ -73,11 +73,12 @@ The packed design is 68,221 logic cells on 9cc2db3 against the requirements'
 estimate of 50,500 LUTs. The estimate is not a target; the cuts that brought the design
 from 105,868 cells are in `runs/synth_fit.md`.
 
-A CI run of commit 72affa0 from a clean clone, with an empty HOME, took 17
-minutes (1,032 s) beside place-and-route runs, and ended with
-`ci: 10 passed, 0 failed` and no listed known failure. In its unit lane 27 of
-29 unit tests pass and the two that fail are listed below. The commits after
-72affa0 change only documents and run records.
+A CI run of commit 6f9b5b1 from a clean clone, with an empty HOME, took 18
+minutes (1,104 s) beside a top-level simulation, and ended with
+`ci: 10 passed, 0 failed` and no listed known failure. In its unit lane 29 of
+31 unit tests pass and the two that fail are listed below. Rows above that
+name no commit are from this run. The commits after 6f9b5b1 change only
+documents and run records.
 
 ## Known issues
 
@@ -152,9 +153,10 @@ minutes (1,032 s) beside place-and-route runs, and ended with
    of the forwarded and capture clocks, and the SRAM and board delays are
    assumed until hardware or data sheets confirm them.
 10. **CI takes 17 to 23 minutes**, about the 20-minute aim and above it on a
-    loaded machine: 17 minutes on 72affa0 and 23 on fdc0be7, which ran beside
-    more place-and-route and simulation runs. Its lanes of checks run side by
-    side, and the synthesis lane is the longest (945 s and 1,252 s).
+    loaded machine: 17 minutes on 72affa0, 18 on 6f9b5b1 and 23 on fdc0be7,
+    which ran beside more place-and-route and simulation runs. Its lanes of
+    checks run side by side, and the synthesis lane is the longest (945 s,
+    1,024 s and 1,252 s).
 11. **The corner turn's slot records carry no SEC-DED code.** The valid bits
     and clamp counts of the corner-turn slots sit in eight block RAMs without a
     code, as the LUT RAM they replaced did, against the requirements' rule for

@@ -6,11 +6,11 @@ nextpnr's rules, so every flip-flop with a reset that the reference placement
 synthesis of 6a84e9b the repair moved 14,517 flip-flops on seed 1 and 14,408
 on seed 2. This round measured where those moves come from, with three
 changes, each synthesized and placed by `make pnr` on an export of the working
-tree (seeds 1 and 2, nextpnr-ecp5 0.11.1, three threads each, several runs
+tree (seeds 1 to 3, nextpnr-ecp5 0.11.1, three threads each, several runs
 side by side).
 
-A count of the packed netlist by set/reset net (the script is not part of the
-flow) shows where the moved flip-flops sat:
+A count of the packed netlist of 6a84e9b by set/reset net (the script is not
+part of the flow) shows where the moved flip-flops sat:
 
 | Set/reset net | Flip-flops | Moved (seed 1) |
 |---|---|---|
@@ -104,8 +104,8 @@ timing weights), each run stopped when the round ended:
 | 9cc2db3 before the phase restart, seed 2 | 19,082 | 14,275 | 11,262 | 10,610 | 9,656 | 9,729 | 9,079 | 8,651 at 162 |
 
 On the committed seed the overuse is about a quarter lower at every
-iteration, which the reset net of the array, gone from the fabric, accounts
-for better than the 2% fewer moves. It still levels off above 8,000 after
+iteration. With only 2% fewer moves, the likely cause is the array's reset
+net, which no longer runs through the fabric. It still levels off above 8,000 after
 about 90 iterations, so the design does not route. nextpnr's estimates after
 placement on seed 1 are 51.95 MHz for `clk_core`, 60.01 and 58.50 MHz for
 the lane clocks, 78.33 MHz for `clk_sram` and 41.17 MHz for `clk_ctrl`
@@ -120,7 +120,7 @@ from the start. From the reference of 9cc2db3 on seed 1, a script (not part
 of the flow) gave each of the 209 triplicated registers three rectangles in
 a row, 4 tiles apart, each sized for its copy at six flip-flops a tile and
 centred on where the reference had put the register, and the reference was
-placed again with each copy's 7,935 flip-flops constrained to their
+placed again with the copies' 7,935 flip-flops constrained to their
 rectangle by nextpnr's `constrainCellToRegion`. The static placer's global
 placement ran as before (overlap 10% of the logic cells), but its strict
 legalisation of 97,766 cells, a few minutes without the regions, had not
