@@ -46,7 +46,8 @@ test names. A test stays open until the testbench runs its scenario.
      -
      - CI (first packets), full
      - first two packets of dump 0 passing in CI (``runs/top_smoke.md``);
-       complete dumps not yet run since the start-block fix
+       two complete dumps passing on 8cf97fc and on 9cc2db3 outside CI
+       (``runs/top_scenarios.md``)
    * - ``top_smoke_netlist``
      - ``top_smoke`` on the synthesized netlist.
      -

@@ -61,7 +61,7 @@ timing figures name their run records.
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean (`make lint`) |
 | Unit tests written from the documents | partly | 29 of 31 pass on 9cc2db3, 2 listed below (`make unit`) |
-| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI, also on 9cc2db3; complete dumps run outside CI, where `top_skew_900` (DR-1), `top_header_corrupt` (DR-12) and `top_lane_drift` (DR-11) pass on fe3ca1f and on 8cf97fc, `top_smoke` with two complete dumps on 8cf97fc, and `top_lane_lost`, `top_lane_errors`, `top_link_upset` (DR-20) and `top_skew_outlier` on 8cf97fc's RTL (`runs/top_scenarios.md`, known issue 3) |
+| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI, also on 9cc2db3; complete dumps run outside CI, where `top_skew_900` (DR-1), `top_header_corrupt` (DR-12) and `top_lane_drift` (DR-11) pass on fe3ca1f and on 8cf97fc, `top_smoke` with two complete dumps on 8cf97fc and on 9cc2db3, and `top_lane_lost`, `top_lane_errors`, `top_link_upset` (DR-20) and `top_skew_outlier` on 8cf97fc's RTL (`runs/top_scenarios.md`, known issue 3) |
 | Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
 | Design fits the device | met | TRELLIS_COMB 68,221 of 83,640 (81%), TRELLIS_FF 64,424 (77%), DP16KD 128 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 9cc2db3 (`runs/pnr_resets.md`) |
 | Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, on 9cc2db3 with seeds 1 and 3, and before on 80c40de and 6a84e9b (`runs/pnr_repair.md`, `runs/pnr_route.md`, `runs/pnr_resets.md`, `runs/pnr_placement.png`) |
@@ -121,9 +121,9 @@ documents and run records.
    On 8cf97fc's RTL `top_lane_lost`, `top_lane_errors`, `top_link_upset`,
    `top_skew_outlier` and `top_timebase_nolock` pass too, three reset
    scenarios failed on a testbench fault (known issue 14), and the other 10
-   scenarios were not run to completion (`runs/top_scenarios.md`). No complete dump has yet been
-   simulated on 9cc2db3, whose array control has no reset; its CI subset
-   passes.
+   scenarios were not run to completion (`runs/top_scenarios.md`). On 9cc2db3, whose array control has
+   no reset, `top_smoke` passes with all 260 packets and no testbench fault,
+   and no other scenario has been run to completion.
 4. **Unit tests `async_fifo_capacity` and `async_fifo_frame_capacity` fail.**
    The clock-crossing FIFO holds two words in its output registers beyond its
    documented depth D, and freed space reaches `wr_ready` one edge later than

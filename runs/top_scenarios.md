@@ -97,6 +97,17 @@ line 4: dump 0 pass 0 channel 3 failed its CRC, its other pass arrived intact
 129 simulated milliseconds, about 150 to 210 minutes each, and were stopped
 early so that the others would finish, so they have not been run.
 
+## top_smoke on the reset-free array (9cc2db3)
+
+`top_smoke` was run on an export of 9cc2db3, whose array control has no reset
+and whose core reset is held 128 cycles, with the testbench of that commit:
+
+| Scenario | Covers | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|---|
+| `top_smoke` | two complete dumps, two passes | 125.32 ms | 185 min | 260 of 260 match, no testbench fault | pass |
+
+No other scenario has been run to completion on this RTL.
+
 ## Scenarios with timed register writes (9b0daca)
 
 Six more scenarios were run on an export of 9b0daca, whose RTL is that of
