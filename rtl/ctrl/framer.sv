@@ -137,20 +137,31 @@ module framer
 
   // counts of the current channel or status item
   // The controllers hold 13-bit counts with the upper three port bits zero, so
-  // only 13 bits are selected.
+  // only 13 bits are selected. Channel bit 4 names the controller, so each
+  // controller's 32 counts are selected by the other channel bits first and
+  // the controller last: each selection then reads one controller's counts
+  // only and can be placed beside it, where one selection of all 64 drew
+  // both controllers into one corner of the device (runs/pnr_framer.md).
   logic [NUM_CHAN-1:0] channel_hot;
   logic [COUNT_W-1:0]  summed_here, dropped_here;
+  logic [COUNT_W-1:0]  summed_sel [2], dropped_sel [2];
+  logic [4:0]          count_index;
 
   framer_decode u_decode (.channel(s.channel), .hot(channel_hot));
 
-  always_comb begin
-    summed_here = '0;
-    dropped_here = '0;
-    for (int c = 0; c < NUM_CHAN; c++) begin
-      summed_here |= summed[c][COUNT_W-1:0] & {COUNT_W{channel_hot[c]}};
-      dropped_here |= dropped[c][COUNT_W-1:0] & {COUNT_W{channel_hot[c]}};
+  assign count_index = {s.channel[5], s.channel[3:0]};
+  for (genvar k = 0; k < 2; k++) begin : g_count
+    logic [15:0] summed_of [32], dropped_of [32];
+
+    for (genvar u = 0; u < 32; u++) begin : g_entry
+      assign summed_of[u] = summed[{u[4], k[0], u[3:0]}];
+      assign dropped_of[u] = dropped[{u[4], k[0], u[3:0]}];
     end
+    assign summed_sel[k] = summed_of[count_index][COUNT_W-1:0];
+    assign dropped_sel[k] = dropped_of[count_index][COUNT_W-1:0];
   end
+  assign summed_here = sram ? summed_sel[1] : summed_sel[0];
+  assign dropped_here = sram ? dropped_sel[1] : dropped_sel[0];
 
   // a channel that summed nothing, or a readout cut by an SRAM reset, sends zeros
   logic        zero_body;
