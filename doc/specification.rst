@@ -708,15 +708,30 @@ a fault beyond one upset costs at most the frames or words waiting.
 Each copy of a block is placed in its own rectangle by nextpnr region
 constraints in a pre-place script. The rules:
 
-* The three rectangles of a block are disjoint and at least four tiles apart.
-* Edge blocks (lane control, SRAM controllers, framer) set their three
-  rectangles one behind the other along their I/O, so every copy stays within a
-  few tiles of its pins.
-* Central blocks use three rectangles around the corner turn, which sits in
-  EBR row 46 at the die centre.
-* A post-placement check confirms that every triplicated cell lies in its
-  rectangle. The rectangles are listed once, in the pre-place script, and the
-  check reads them from there.
+* A block is the instance at the second level of the hierarchy above its
+  copies: a lane group, an SRAM controller, the sequencer's state, the
+  register port, a reset synchronizer. A copy's cells are the flip-flops and
+  logic cells of its ``tmr_cell`` and ``reset_sync_chain`` instances, and the
+  logic cell that feeds one of its flip-flops in the same slice.
+* The three rectangles of a block are disjoint and at least four tiles apart,
+  in a row along the longer side of where the block's logic lies, and no two
+  rectangles of the design share a tile. Each is sized for its copy at half
+  the free slots of its tiles.
+* Edge blocks (lane control, SRAM controllers, framer) thus set their three
+  rectangles one behind the other along their I/O, and central blocks around
+  the logic they serve.
+* A copy claims the tiles of its rectangle that it needs, and the flip-flops
+  of no copy held there move out, since a tile holds one set/reset net. Other
+  logic cells, and other flip-flops in the tiles left, share the rectangle.
+* The placement step (``scripts/place_repair.py``) chooses the rectangles from
+  the placement without reset nets and writes them, with every copy's cells,
+  to one regions file. The pre-place script reads the constraints from it, and
+  a post-placement check (``scripts/check_regions.py``) confirms from it that
+  every copy's cell lies in its rectangle.
+* Where the packer pairs copy 0's voter with another copy's flip-flop, for a
+  register whose three copies all load copy 0's vote, the voter goes into that
+  copy's rectangle, and the regions file names the pair. Such a voter is next-state
+  logic of all three copies, like the shared next-state logic above.
 
 Clocks
 ------

@@ -9,7 +9,7 @@ PNR_DIR ?= $(BUILD)/pnr
 SEED ?= $(shell cat flow/seed)
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 3
 
-.PHONY: synth pack fit pnr bit check-tmr ooc area crossings
+.PHONY: synth pack fit pnr bit check-tmr ooc area crossings flow-self-test
 
 # Synthesis of the whole design, or of TOP from SOURCES. The netlist is remade
 # when the content of its inputs changes, not their dates, so a build folder
@@ -53,7 +53,13 @@ check-tmr: $(SYNTH_JSON)
 # real netlist; scripts/place_repair.py places the flip-flops of the packed real
 # netlist again around that placement, so that each tile keeps one clock and
 # one set/reset net; and nextpnr reads that placement, places what is left and
-# routes. nextpnr stops with an error when a clock misses its target, after
+# routes. With PNR_REGIONS=1 the repair also puts each triplicated copy into
+# a rectangle of its own, nextpnr reads the rectangles as region constraints,
+# and scripts/check_regions.py checks that every copy's cell lies in its
+# rectangle. The regions are off by default: they add about three quarters to
+# the wirelength, and the design does not route even without them
+# (runs/pnr_regions.md, README known issues 1 and 7). nextpnr stops with an
+# error when a clock misses its target, after
 # writing the report and the placed netlist but before the configuration, so
 # the summary and the picture are made either way and the target then fails.
 # Routing demand, not timing, is what stops this design (runs/pnr_route.md).
@@ -66,6 +72,9 @@ ROUTE_SETTINGS ?= router2/bbMargin/x=16 router2/bbMargin/y=16
 ROUTE_OPTIONS ?= --no-tmdriv --router2-alt-weights
 # router2 has no iteration limit of its own
 ROUTE_TIMEOUT ?= 6h
+
+PNR_REGIONS ?= 0
+REGIONS_FILE = $(if $(filter 1,$(PNR_REGIONS)),$(PNR_DIR)/regions.json)
 
 REFERENCE_HASH = $(shell echo "$(SEED) $(REFERENCE_OPTIONS)" | sha256sum | cut -c1-16)
 
@@ -89,23 +98,44 @@ $(PNR_DIR)/packed.json: $(SYNTH_JSON) $(LPF)
 	  > /dev/null 2>&1 || { tail -20 $(PNR_DIR)/packed.log; exit 1; }
 	mv $@.part $@
 
-$(PNR_DIR)/placement.json: $(PNR_DIR)/packed.json $(PNR_DIR)/reference.json scripts/place_repair.py
+$(PNR_DIR)/placement.json: $(PNR_DIR)/packed.json $(PNR_DIR)/reference.json scripts/place_repair.py \
+    scripts/check_regions.py $(PNR_DIR)/regions-$(PNR_REGIONS)
 	$(PYTHON) scripts/place_repair.py --self-test
+	rm -f $(PNR_DIR)/regions.json
 	$(PYTHON) scripts/place_repair.py $(PNR_DIR)/packed.json $(PNR_DIR)/reference.json $@.part \
-	  | tee $(PNR_DIR)/repair.txt
-	$(PYTHON) scripts/placement_picture.py $@.part $(PNR_DIR)/placement_logic.png
+	  $(REGIONS_FILE) | tee $(PNR_DIR)/repair.txt
+	$(PYTHON) scripts/placement_picture.py $@.part $(PNR_DIR)/placement_logic.png $(if $(REGIONS_FILE),--regions $(REGIONS_FILE))
 	mv $@.part $@
+
+# the placement is made again when the regions are switched
+$(PNR_DIR)/regions-%:
+	mkdir -p $(PNR_DIR)
+	rm -f $(PNR_DIR)/regions-[01]
+	touch $@
+
+# the checks of the placement scripts, each seen to fail on planted faults
+flow-self-test:
+	$(PYTHON) scripts/place_repair.py --self-test
+	$(PYTHON) scripts/check_regions.py --self-test
 
 pnr: $(PNR_DIR)/placement.json
 	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/placed.json $(PNR_DIR)/xcorr.config
 	$(PYTHON) scripts/netlist_settings.py $(SYNTH_JSON) $(PNR_DIR)/route.json $(ROUTE_SETTINGS)
-	status=0; PLACEMENT=$(PNR_DIR)/placement.json timeout $(ROUTE_TIMEOUT) $(NEXTPNR) --json $(PNR_DIR)/route.json --lpf $(LPF) \
+	status=0; PLACEMENT=$(PNR_DIR)/placement.json REGIONS=$(REGIONS_FILE) timeout $(ROUTE_TIMEOUT) $(NEXTPNR) --json $(PNR_DIR)/route.json --lpf $(LPF) \
 	  --pre-place scripts/bind_placement.py --placer static --seed $(SEED) --router router2 $(ROUTE_OPTIONS) \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --textcfg $(PNR_DIR)/xcorr.config \
 	  --write $(PNR_DIR)/placed.json --log $(PNR_DIR)/pnr.log > $(PNR_DIR)/pnr.out 2>&1 || status=$$?; \
 	grep "^bind_placement: [0-9]* cells bound" $(PNR_DIR)/pnr.out || { tail -20 $(PNR_DIR)/pnr.out; exit 1; }; \
 	test -f $(PNR_DIR)/report.json || { tail -20 $(PNR_DIR)/pnr.log; exit 1; }; \
-	$(PYTHON) scripts/placement_picture.py $(PNR_DIR)/placed.json $(PNR_DIR)/placement.png || status=1; \
+	if [ -n "$(REGIONS_FILE)" ]; then \
+	  grep "^bind_placement: [0-9]* cells constrained to [0-9]* regions" $(PNR_DIR)/pnr.out || status=1; \
+	  $(PYTHON) scripts/check_regions.py --self-test $(REGIONS_FILE) $(PNR_DIR)/placed.json \
+	    | tee $(PNR_DIR)/regions.txt || status=1; \
+	else \
+	  echo "check_regions: not run, the copies were placed in no region (PNR_REGIONS=0)" | tee $(PNR_DIR)/regions.txt; \
+	fi; \
+	$(PYTHON) scripts/placement_picture.py $(PNR_DIR)/placed.json $(PNR_DIR)/placement.png \
+	  $(if $(REGIONS_FILE),--regions $(REGIONS_FILE)) || status=1; \
 	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log > $(PNR_DIR)/summary.txt 2>&1 \
 	  || status=1; cat $(PNR_DIR)/summary.txt; exit $$status
 
@@ -164,6 +194,6 @@ pinplan-check:
 	diff constraints/xcorr.lpf $(BUILD)/pinplan/xcorr.lpf
 	diff doc/interface_pins.rst $(BUILD)/pinplan/interface_pins.rst
 
-CI_TARGETS += pinplan-check,synth,pack,fit,check-tmr
+CI_TARGETS += flow-self-test,pinplan-check,synth,pack,fit,check-tmr
 
 FULL_TARGETS += pnr crossings bit

@@ -15,17 +15,40 @@ tile's largest. The others move, each with the logic cell feeding it where the
 two form a pair, group by group from the smallest, into a tile of their group
 within a few tiles, else into the nearest tile the group may take, and a logic
 cell in the way of a pair moves to the nearest free slot. Each slice's two
-flip-flops keep one clock enable. The output maps
+flip-flops keep one clock enable.
+
+With a regions file to write, the cells of each copy of a triplicated block
+(flip-flops and logic cells of its tmr_cell and synchronizer chain instances,
+and the logic cell that feeds a copy's flip-flop through DI) go into a
+rectangle of the copy's own, as the specification asks. The three rectangles
+of a block lie in a row, REGION_GAP tiles apart, across the middle of where
+the reference put the block's copies and along the longer side of their
+spread, each with twice the free slice halves its copy needs (REGION_FILL);
+larger blocks choose first, and no two rectangles share a tile. A copy's
+flip-flops join the tiles of their group in the rectangle, else open free
+ones, else claim the tile that displaces the fewest other flip-flops for its
+distance; the displaced ones are placed again with the other groups. The
+copy's other logic cells take free slots of the rectangle, else the slots of
+logic cells of no copy, which move out. The rectangles and their cells are
+written to the regions file, which scripts/bind_placement.py gives to nextpnr
+as region constraints and scripts/check_regions.py checks after placement.
+The output maps
 every logic cell, flip-flop, LUT RAM, block RAM and multiplier to its bel, and
 scripts/bind_placement.py binds them in nextpnr before its placer runs.
 
-Usage: place_repair.py REAL_PACKED.json REFERENCE_PLACED.json PLACEMENT.json [--self-test]
+Usage: place_repair.py REAL_PACKED.json REFERENCE_PLACED.json PLACEMENT.json [REGIONS.json] [--self-test]
+Without REGIONS.json the copies are placed as the other flip-flops, in no rectangle.
 """
 import argparse
 import collections
 import json
 import re
+import math
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_regions import REGION_TYPES, block_and_copy, check as check_regions, region_name  # noqa: E402
 
 BEL_RE = re.compile(r"^X(\d+)/Y(\d+)/SLICE([ABCD])\.(K0|K1|FF0|FF1|RAMW)$")
 # how far, in tiles, a flip-flop goes to join a tile of its own group before
@@ -34,6 +57,15 @@ JOIN_RADIUS = 5
 # a tile keeps its largest group in place when the group has this many of its
 # eight flip-flops, and is emptied for other groups otherwise
 MIN_STAY = 4
+# tiles strictly between two rectangles of one block (specification: at least four)
+REGION_GAP = 4
+# the share of its rectangle's free slice halves that a copy's flip-flops, or
+# its logic cells, take at most; a free slice half is a flip-flop and a logic
+# cell slot of a slice that holds no carry chain and no LUT RAM
+REGION_FILL = 0.5
+# a copy claims a tile of its rectangle for its distance in tiles plus this
+# many tiles for each flip-flop of no copy the tile holds
+CLAIM_COST = 1
 # the cells whose bels the output gives; the packer and the placer place the
 # I/O, clock and PLL cells themselves
 BOUND_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
@@ -86,7 +118,77 @@ def bel_name(x, y, s, what):
     return f"X{x}/Y{y}/SLICE{'ABCD'[s]}.{what}"
 
 
-def repair(real, ref, log=print):
+def plan_regions(need, spots, capacity, log=print):
+    """three rectangles for each block: need maps (block, copy) to the slice
+    halves the copy needs, spots maps a block to the reference tiles of its
+    copies' cells, and capacity maps each tile to its free slice halves."""
+    tiles = capacity
+    xs = [t[0] for t in tiles]
+    ys = [t[1] for t in tiles]
+    x_lo, x_hi, y_lo, y_hi = min(xs), max(xs), min(ys), max(ys)
+    taken = set()
+    rects = {}
+    blocks = sorted({b for b, _ in need}, key=lambda b: (-sum(need[(b, i)] for i in range(3)), b))
+    for block in blocks:
+        if sorted(i for b, i in need if b == block) != [0, 1, 2]:
+            raise RepairError(f"block {block} does not have copies 0, 1 and 2")
+        n = math.ceil(max(need[(block, i)] for i in range(3)) / 8)
+        pts = spots[block]
+        cx = sum(p[0] for p in pts) / len(pts)
+        cy = sum(p[1] for p in pts) / len(pts)
+        sx = sum(abs(p[0] - cx) for p in pts)
+        sy = sum(abs(p[1] - cy) for p in pts)
+        along_x = sx >= sy
+        a = max(1, math.ceil(math.sqrt(n)))
+        base = max(1, math.ceil(n / a))
+        length = 3 * a + 2 * REGION_GAP
+
+        def boxes_at(x0, y0, across):
+            w, h = (length, across) if along_x else (across, length)
+            if x0 < x_lo or y0 < y_lo or x0 + w - 1 > x_hi or y0 + h - 1 > y_hi:
+                return None
+            boxes = []
+            for i in range(3):
+                off = i * (a + REGION_GAP)
+                box = ((x0 + off, y0, x0 + off + a - 1, y0 + h - 1) if along_x
+                       else (x0, y0 + off, x0 + w - 1, y0 + off + a - 1))
+                inside = [(x, y) for x in range(box[0], box[2] + 1) for y in range(box[1], box[3] + 1)]
+                if any(t in taken for t in inside):
+                    return None
+                if sum(capacity.get(t, 0) for t in inside) < need[(block, i)]:
+                    return None
+                boxes.append(box)
+            return boxes
+
+        w0, h0 = (length, base) if along_x else (base, length)
+        x_start, y_start = round(cx - w0 / 2), round(cy - h0 / 2)
+        placed = None
+        for radius in range(0, 2 * max(x_hi - x_lo, y_hi - y_lo) + 1):
+            for dx in range(-radius, radius + 1):
+                for dy in sorted({radius - abs(dx), abs(dx) - radius}):
+                    # a rectangle crossing a row of block RAM or multipliers grows across
+                    for across in range(base, base + 4):
+                        placed = boxes_at(x_start + dx, y_start + dy, across)
+                        if placed:
+                            break
+                    if placed:
+                        break
+                if placed:
+                    break
+            if placed:
+                break
+        if placed is None:
+            raise RepairError(f"no room for the three rectangles of block {block} (about {n} tiles each)")
+        for i, box in enumerate(placed):
+            rects[(block, i)] = box
+            for x in range(box[0], box[2] + 1):
+                for y in range(box[1], box[3] + 1):
+                    taken.add((x, y))
+    log(f"regions: {len(blocks)} blocks, {len(rects)} rectangles of {len(taken)} tiles")
+    return rects
+
+
+def repair(real, ref, log=print, regions=True):
     top = top_module(real)
     ref_top = top_module(ref)
     cells = top["cells"]
@@ -158,34 +260,117 @@ def repair(real, ref, log=print):
                 raise RepairError(f"{ff} takes DI from no placed logic cell")
             mode = norm(cells[partner]["parameters"].get("MODE")) or "LOGIC"
             if mode != "LOGIC":
+                if block_and_copy(ff) is not None:
+                    raise RepairError(f"copy flip-flop {ff} is fed by a carry chain and cannot join its region")
                 keep[lc_of[partner]] = (ff, tile_key, slice_key)
                 continue
-        items.append((ff, partner, tile_key, slice_key, uses_m, lc))
+        # the region of a copy's flip-flop, or of a copy's logic cell with the
+        # flip-flop it feeds
+        region = block_and_copy(ff)
+        if region is None and partner is not None:
+            region = block_and_copy(partner)
+        items.append((ff, partner, tile_key, slice_key, uses_m, lc, region))
+
+    # Regions: every copy's flip-flops and logic cells, and the logic cells
+    # that feed a copy's flip-flop through DI, which share its slice. Where the
+    # packer paired one copy's voter with another copy's flip-flop (a register
+    # whose copies all load copy 0's vote), the voter goes with the flip-flop
+    # and the regions file says so.
+    region_of_cell = {}
+    if not regions:
+        items = [item[:6] + (None,) for item in items]
+    for name, cell in cells.items():
+        if regions and cell["type"] in REGION_TYPES and block_and_copy(name) is not None:
+            region_of_cell[name] = block_and_copy(name)
+    packed_with = {}
+    for item in items:
+        if item[6] is not None:
+            region_of_cell[item[0]] = item[6]
+            if item[1] is not None:
+                own = block_and_copy(item[1])
+                if own is not None and own != item[6]:
+                    packed_with[item[1]] = item[0]
+                region_of_cell[item[1]] = item[6]
+    region_cells = collections.defaultdict(set)
+    for name, region in region_of_cell.items():
+        region_cells[region].add(name)
+    chain_tiles = {(lc[0], lc[1]) for lc in keep}
+    need = {}
+    spots = collections.defaultdict(list)
+    region_groups = collections.defaultdict(set)
+    region_ffs = collections.Counter()
+    for item in items:
+        if item[6] is not None:
+            region_groups[item[6]].add(item[2])
+            region_ffs[item[6]] += 1
+    for region, names in region_cells.items():
+        luts = sum(1 for n in names if cells[n]["type"] == "TRELLIS_COMB")
+        need[region] = (math.ceil(max(region_ffs[region], luts) / REGION_FILL)
+                        + 8 * max(0, len(region_groups[region]) - 1))
+        for n in names:
+            if n in lc_of:
+                spots[region[0]].append(lc_of[n][:2])
+            elif n in ff_lc:
+                spots[region[0]].append(ff_lc[n][:2])
+    capacity = {}
+    for t in tiles:
+        if t in chain_tiles:
+            continue
+        free = 0
+        for sl in range(4):
+            if sl == 2 and t in ramw_tiles:
+                continue
+            modes = [norm(cells[comb_at[(t[0], t[1], sl, l)]]["parameters"].get("MODE")) or "LOGIC"
+                     if (t[0], t[1], sl, l) in comb_at else "LOGIC" for l in range(2)]
+            if modes == ["LOGIC", "LOGIC"]:
+                free += 2
+        capacity[t] = free
+    rects = plan_regions(need, spots, capacity, log) if need else {}
+    tile_region = {}
+    region_tiles = {}
+    for region, (x0, y0, x1, y1) in rects.items():
+        inside = []
+        for x in range(x0, x1 + 1):
+            for y in range(y0, y1 + 1):
+                tile_region[(x, y)] = region
+                if (x, y) in tiles:
+                    inside.append((x, y))
+        region_tiles[region] = inside
 
     # What stays: every logic cell that is not the partner of a moving
     # flip-flop, the flip-flops fed by carry chains, and in every tile the
     # flip-flops of the group that owns it, which is the chain-fed flip-flops'
-    # group or else the tile's largest group in the reference.
+    # group or else the tile's largest group in the reference. A copy's
+    # flip-flop stays only in its rectangle; other flip-flops may stay in a
+    # rectangle's tiles until the copy claims them.
     owner = {}
     for lc, (ff, tile_key, slice_key) in keep.items():
         x, y, s, l = lc
         if owner.setdefault((x, y), tile_key) != tile_key:
             raise RepairError(f"tile {x},{y} holds flip-flops fed by carry chains with different clocks or resets")
     tally = collections.defaultdict(collections.Counter)
+    def allowed(item, t):
+        return item[6] is None or tile_region.get(t) == item[6]
     for item in items:
-        tally[(item[5][0], item[5][1])][item[2]] += 1
+        t = (item[5][0], item[5][1])
+        if allowed(item, t):
+            tally[t][item[2]] += 1
     for t, counts in tally.items():
         if t not in owner:
             key, count = max(counts.items(), key=lambda kv: (kv[1], repr(kv[0])))
             if count >= MIN_STAY:
                 owner[t] = key
-    staying = [item for item in items if owner.get((item[5][0], item[5][1])) == item[2]]
-    moving = [item for item in items if owner.get((item[5][0], item[5][1])) != item[2]]
+
+    def stays(item):
+        t = (item[5][0], item[5][1])
+        return owner.get(t) == item[2] and allowed(item, t)
+    staying = [item for item in items if stays(item)]
+    moving = [item for item in items if not stays(item)]
 
     ff_at = {}
     slice_ff = collections.defaultdict(dict)
     partnered = set()
-    for ff, partner, _, _, _, lc in moving:
+    for ff, partner, _, _, _, lc, _ in moving:
         if partner is not None:
             del comb_at[lc_of[partner]]
     for lc, (ff, tile_key, slice_key) in keep.items():
@@ -193,7 +378,7 @@ def repair(real, ref, log=print):
         partnered.add(comb_at[lc])
         x, y, s, l = lc
         slice_ff[(x, y, s)][l] = slice_key
-    for ff, partner, tile_key, slice_key, uses_m, lc in staying:
+    for ff, partner, tile_key, slice_key, uses_m, lc, _ in staying:
         ff_at[lc] = ff
         if partner is not None:
             partnered.add(partner)
@@ -207,19 +392,16 @@ def repair(real, ref, log=print):
         if not any((t[0], t[1], s, l) in ff_at for s in range(4) for l in range(2)):
             del owner[t]
 
-    groups = collections.defaultdict(list)
-    for item in moving:
-        groups[item[2]].append(item)
-    order = sorted(groups, key=lambda k: (len(groups[k]), repr(k)))
+    # copies first, so that they have their rectangles' tiles, then the
+    # other groups from the smallest, with the flip-flops the copies displaced
+    item_of = {item[0]: item for item in items}
+    region_owned = {(item[5][0], item[5][1]) for item in staying if item[6] is not None}
+    displaced = []
 
     xs = sorted({t[0] for t in tiles})
     ys = sorted({t[1] for t in tiles})
     width = max(xs) + 1
     height = max(ys) + 1
-    tile_list = sorted(tiles)
-    tile_index = collections.defaultdict(list)
-    for t in tile_list:
-        tile_index[t[0]].append(t[1])
 
     def comb_mode(lc):
         name = comb_at.get(lc)
@@ -246,7 +428,9 @@ def repair(real, ref, log=print):
                 return False
         return True
 
-    def tile_fits(t, tile_key):
+    def tile_fits(t, tile_key, region):
+        if region is not None and tile_region.get(t) != region:
+            return False
         o = owner.get(t)
         if o is not None and o != tile_key:
             return False
@@ -262,6 +446,10 @@ def repair(real, ref, log=print):
                 if (x, y) in tiles:
                     yield x, y
 
+    def by_distance(cx, cy, region):
+        # the tiles a cell of the region may take, nearest first, with their distance
+        return sorted(((abs(t[0] - cx) + abs(t[1] - cy), t) for t in region_tiles[region]))
+
     def best_slot(x, y, tile_key, slice_key, paired, uses_m):
         # a slice that already holds this enable first
         best = None
@@ -274,9 +462,44 @@ def repair(real, ref, log=print):
                         best = (score, (x, y, s, l))
         return None if best is None else best[1]
 
-    def find_slot(cx, cy, tile_key, slice_key, paired, uses_m):
+    def find_slot(cx, cy, tile_key, slice_key, paired, uses_m, region):
         # a tile of the group's within JOIN_RADIUS, else the nearest tile the
-        # group may take, so that a group fills its tiles before it opens more
+        # group may take, so that a group fills its tiles before it opens more;
+        # a copy's cells search their rectangle only and fill it tile by tile
+        if region is not None:
+            near = by_distance(cx, cy, region)
+            for join in (True, False):
+                for radius, t in near:
+                    if (owner.get(t) == tile_key) if join else tile_fits(t, tile_key, region):
+                        slot = best_slot(t[0], t[1], tile_key, slice_key, paired, uses_m)
+                        if slot is not None:
+                            return slot, radius
+            # else claim the tile of the rectangle that displaces the fewest
+            # flip-flops of no copy, for its distance
+            best = None
+            for radius, t in near:
+                if t in chain_tiles or t in region_owned:
+                    continue
+                held = [ff_at[(t[0], t[1], s, l)] for s in range(4) for l in range(2)
+                        if (t[0], t[1], s, l) in ff_at]
+                cost = radius + CLAIM_COST * len(held)
+                if best is None or cost < best[0]:
+                    best = (cost, radius, t, held)
+            if best is None:
+                return None, None
+            _, radius, t, held = best
+            for name in held:
+                item = item_of[name]
+                slot = ff_at_slot[name]
+                del ff_at[slot]
+                del slice_ff[slot[:3]][slot[3]]
+                if item[1] is not None and comb_at.get(slot) == item[1]:
+                    del comb_at[slot]
+                    partnered.discard(item[1])
+                displaced.append(item)
+            owner.pop(t, None)
+            slot = best_slot(t[0], t[1], tile_key, slice_key, paired, uses_m)
+            return (slot, radius) if slot is not None else (None, None)
         for radius in range(0, JOIN_RADIUS + 1):
             for x, y in ring(cx, cy, radius):
                 if owner.get((x, y)) == tile_key:
@@ -285,23 +508,27 @@ def repair(real, ref, log=print):
                         return slot, radius
         for radius in range(0, width + height + 1):
             for x, y in ring(cx, cy, radius):
-                if tile_fits((x, y), tile_key):
+                if tile_fits((x, y), tile_key, None):
                     slot = best_slot(x, y, tile_key, slice_key, paired, uses_m)
                     if slot is not None:
                         return slot, radius
         return None, None
 
+    def lut_slot_free(x, y, s, l):
+        if (x, y, s, l) in comb_at or (s == 2 and (x, y) in ramw_tiles):
+            return False
+        other = comb_mode((x, y, s, 1 - l))
+        return other is None or other == "LOGIC"
+
     def free_comb_slot(cx, cy):
+        # the nearest free logic cell slot outside every rectangle
         for radius in range(0, width + height + 1):
             for x, y in ring(cx, cy, radius):
+                if (x, y) in tile_region:
+                    continue
                 for s in range(4):
-                    if s == 2 and (x, y) in ramw_tiles:
-                        continue
                     for l in range(2):
-                        if (x, y, s, l) in comb_at:
-                            continue
-                        other = comb_mode((x, y, s, 1 - l))
-                        if other is None or other == "LOGIC":
+                        if lut_slot_free(x, y, s, l):
                             return (x, y, s, l)
         return None
 
@@ -315,22 +542,24 @@ def repair(real, ref, log=print):
     evicted = 0
     moved = 0
     distance = collections.Counter()
-    for key in order:
-        members = sorted(groups[key], key=z_order)
+    ff_at_slot = {name: slot for slot, name in ff_at.items()}
+
+    def place_group(members):
+        nonlocal evicted, moved
         placed_in_group = 0
-        for ff, partner, tile_key, slice_key, uses_m, lc in members:
+        for ff, partner, tile_key, slice_key, uses_m, lc, region in members:
             placed_in_group += 1
-            slot, radius = find_slot(lc[0], lc[1], tile_key, slice_key, partner is not None, uses_m)
+            slot, radius = find_slot(lc[0], lc[1], tile_key, slice_key, partner is not None, uses_m, region)
             if slot is None:
                 free_ff = free_lc = 0
-                for (tx, ty) in tiles:
-                    if not tile_fits((tx, ty), tile_key):
+                for t in (region_tiles[region] if region is not None else tiles):
+                    if not tile_fits(t, tile_key, region):
                         continue
                     for ss in range(4):
                         for ll in range(2):
-                            if (tx, ty, ss, ll) not in ff_at:
+                            if (t[0], t[1], ss, ll) not in ff_at:
                                 free_ff += 1
-                                if (tx, ty, ss, ll) not in comb_at:
+                                if (t[0], t[1], ss, ll) not in comb_at:
                                     free_lc += 1
                 used = collections.Counter(owner.values())
                 held = collections.Counter(ff_keys(cells[n])[0] for n in ff_at.values())
@@ -338,26 +567,102 @@ def repair(real, ref, log=print):
                 log(f"tiles {len(tiles)}, owned {len(owner)}, flip-flop slots left empty in owned tiles {waste}")
                 for k, n in sorted(used.items(), key=lambda kv: -kv[1])[:12]:
                     log(f"  group of {held[k]} flip-flops holds {n} tiles")
-                raise RepairError(f"no slot for {ff} ({'paired' if partner else 'single'}, group of "
+                where = f"region {region_name(*region)}" if region is not None else "no region"
+                raise RepairError(f"no slot for {ff} ({'paired' if partner else 'single'}, {where}, group of "
                                   f"{len(members)}, {placed_in_group} placed; the group's tiles have "
                                   f"{free_ff} free flip-flop slots, {free_lc} with a free logic cell)")
             x, y, s, l = slot
             owner[(x, y)] = tile_key
+            if region is not None:
+                region_owned.add((x, y))
             slice_ff[(x, y, s)][l] = slice_key
             ff_at[slot] = ff
+            ff_at_slot[ff] = slot
             if partner is not None:
                 held = comb_at.get(slot)
                 comb_at[slot] = partner
                 partnered.add(partner)
                 if held is not None:
-                    target = free_comb_slot(x, y)
-                    if target is None:
-                        raise RepairError(f"no free logic cell slot for {held}")
-                    comb_at[target] = held
+                    # a copy's logic cell waits for the last step, which puts
+                    # it into its rectangle
+                    if held not in region_of_cell:
+                        target = free_comb_slot(x, y)
+                        if target is None:
+                            raise RepairError(f"no free logic cell slot for {held}")
+                        comb_at[target] = held
                     evicted += 1
             if slot != lc:
                 moved += 1
             distance[min(radius, 10)] += 1
+
+    groups = collections.defaultdict(list)
+    for item in moving:
+        if item[6] is not None:
+            groups[(item[2], item[6])].append(item)
+    for key in sorted(groups, key=lambda k: (len(groups[k]), repr(k))):
+        place_group(sorted(groups[key], key=z_order))
+    region_groups_count = len(groups)
+    groups = collections.defaultdict(list)
+    for item in moving + displaced:
+        if item[6] is None:
+            groups[item[2]].append(item)
+    for key in sorted(groups, key=lambda k: (len(groups[k]), repr(k))):
+        place_group(sorted(groups[key], key=z_order))
+    if rects:
+        log(f"regions: {len(displaced)} flip-flops of no copy displaced from tiles the copies claimed")
+
+    # A copy's logic cells that feed no flip-flop of their slice: into a free
+    # slot of their rectangle, else into the slot of a logic cell of no copy,
+    # which moves out of the rectangles.
+    slot_of = {name: lc for lc, name in comb_at.items()}
+    luts_moved = 0
+    for name in sorted(region_of_cell):
+        if cells[name]["type"] != "TRELLIS_COMB" or name in partnered:
+            continue
+        region = region_of_cell[name]
+        at = slot_of.get(name)
+        if at is not None and tile_region.get(at[:2]) == region:
+            continue
+        if at is not None:
+            del comb_at[at]
+        centre = at if at is not None else lc_of[name]
+        target = None
+        for _, t in by_distance(centre[0], centre[1], region):
+            for s in range(4):
+                for l in range(2):
+                    if lut_slot_free(t[0], t[1], s, l):
+                        target = (t[0], t[1], s, l)
+                        break
+                if target:
+                    break
+            if target:
+                break
+        if target is None:
+            for _, t in by_distance(centre[0], centre[1], region):
+                for s in range(4):
+                    for l in range(2):
+                        held = comb_at.get((t[0], t[1], s, l))
+                        if (held is not None and held not in partnered and held not in region_of_cell
+                                and comb_mode((t[0], t[1], s, l)) == "LOGIC"):
+                            out = free_comb_slot(t[0], t[1])
+                            if out is None:
+                                raise RepairError(f"no free logic cell slot for {held}")
+                            comb_at[out] = held
+                            del comb_at[(t[0], t[1], s, l)]
+                            target = (t[0], t[1], s, l)
+                            evicted += 1
+                            break
+                    if target:
+                        break
+                if target:
+                    break
+        if target is None:
+            raise RepairError(f"no logic cell slot in region {region_name(*region)} for {name}")
+        comb_at[target] = name
+        luts_moved += 1
+    if rects:
+        log(f"regions: {sum(len(v) for v in region_cells.values())} copy cells, logic cells moved into their "
+            f"rectangles {luts_moved}")
 
     # the placement, bel by bel
     placed = {}
@@ -377,10 +682,18 @@ def repair(real, ref, log=print):
         if name in placed:
             cell.setdefault("attributes", {})["NEXTPNR_BEL"] = placed[name]
     log(f"flip-flops {len(items) + len(keep)}, fed by carry chains and kept {len(keep)}, "
-        f"in their tile's group and kept {len(staying)}, moved {moved} in {len(groups)} groups, "
+        f"in their tile's group and kept {len(staying) - len(displaced)}, moved {moved} in "
+        f"{region_groups_count + len(groups)} groups, "
         f"tiles used {len(owner)} of {len(tiles)}, logic cells moved aside {evicted}")
     log("distance in tiles: " + ", ".join(f"{'10+' if r == 10 else r}: {n}" for r, n in sorted(distance.items())))
-    return real
+    regions = {"gap": REGION_GAP,
+               "regions": {region_name(*r): {"block": r[0], "copy": r[1], "x0": box[0], "y0": box[1],
+                                             "x1": box[2], "y1": box[3]} for r, box in sorted(rects.items())},
+               "cells": {n: region_name(*r) for n, r in sorted(region_of_cell.items())},
+               "packed_with": dict(sorted(packed_with.items()))}
+    if rects:
+        log(f"regions: {len(packed_with)} voters placed with another copy's flip-flop, which they feed")
+    return real, regions
 
 
 def check_legal(design):
@@ -408,24 +721,52 @@ def check_legal(design):
 
 
 def self_test():
-    """a tile of two reset nets must be split, and the checker must see it"""
-    def ff(lsr, bel, ce="1 "):
-        return {"type": "TRELLIS_FF", "parameters": {"CEMUX": ce, "GSR": "DISABLED", "SRMODE": "ASYNC"},
-                "connections": {"CLK": [2], "LSR": [lsr], "M": [9], "Q": [10 + lsr]},
+    """a tile of two reset nets must be split, and the checker must see it; the
+    copies of a register, placed together, must leave for their own rectangles"""
+    def ff(lsr, bel, ce="1 ", di=None):
+        c = {"type": "TRELLIS_FF", "parameters": {"CEMUX": ce, "GSR": "DISABLED", "SRMODE": "ASYNC"},
+             "connections": {"CLK": [2], "LSR": [lsr], "Q": [10 + lsr]},
+             "attributes": {"NEXTPNR_BEL": bel}}
+        c["connections"]["DI" if di else "M"] = [di or 9]
+        return c
+
+    def lut(out, bel):
+        return {"type": "TRELLIS_COMB", "parameters": {}, "connections": {"F": [out]},
                 "attributes": {"NEXTPNR_BEL": bel}}
     ref_cells = {"a": ff(3, "X5/Y5/SLICEA.FF0"), "b": ff(4, "X5/Y5/SLICEA.FF1"),
-                 "c": ff(3, "X5/Y5/SLICEB.FF0"), "pad": {"type": "TRELLIS_COMB", "parameters": {},
-                                                         "connections": {"F": [20]},
-                                                         "attributes": {"NEXTPNR_BEL": "X6/Y5/SLICEA.K0"}}}
+                 "c": ff(3, "X5/Y5/SLICEB.FF0"), "pad": lut(20, "X6/Y5/SLICEA.K0")}
     ref = {"modules": {"top": {"attributes": {"top": 1}, "cells": ref_cells}}}
     bad = json.loads(json.dumps(ref))
     if not check_legal(bad):
         raise RepairError("self-test: the checker passed a tile with two reset nets")
+    # a field of tiles, one logic cell each, and a register whose three copies
+    # and their voters sit in one tile, copy 0 fed through DI
+    net = 100
+    for x in range(1, 41):
+        for y in range(1, 13):
+            if (x, y) != (20, 6):
+                ref_cells[f"fill_{x}_{y}"] = lut(net, f"X{x}/Y{y}/SLICED.K1")
+                net += 1
+    for i in range(3):
+        base = f"u_top.u_blk.u_reg.g_copy[{i}].u_cell"
+        ref_cells[f"{base}.v_LUT4_Z"] = lut(50 + i, f"X20/Y6/SLICE{'ABC'[i]}.K0")
+        ref_cells[f"{base}.q_TRELLIS_FF_Q"] = ff(30 + i, f"X20/Y6/SLICE{'ABC'[i]}.FF0",
+                                                  di=50 if i == 0 else None)
+    ref_cells["u_top.u_blk.data_q"] = ff(3, "X20/Y6/SLICED.FF0")
     real = json.loads(json.dumps(ref))
     for cell in real["modules"]["top"]["cells"].values():
         del cell["attributes"]["NEXTPNR_BEL"]
-    out = repair(real, ref, log=lambda *_: None)
+    plain, _ = repair(json.loads(json.dumps(real)), ref, log=lambda *_: None, regions=False)
+    problems = check_legal(plain)
+    if problems:
+        raise RepairError("self-test: repaired placement without regions not legal: " + "; ".join(problems))
+    out, regions = repair(real, ref, log=lambda *_: None)
     problems = check_legal(out)
+    placed = {n: c["attributes"]["NEXTPNR_BEL"] for n, c in top_module(out)["cells"].items()}
+    region_problems, blocks, inside = check_regions(regions, placed)
+    problems += region_problems
+    if blocks != 1 or inside != 6:
+        problems.append(f"{blocks} blocks and {inside} cells in their rectangles, expected 1 and 6")
     if problems:
         raise RepairError("self-test: repaired placement not legal: " + "; ".join(problems))
     print("place_repair self-test: passed")
@@ -436,6 +777,7 @@ def main():
     parser.add_argument("real", nargs="?")
     parser.add_argument("reference", nargs="?")
     parser.add_argument("out", nargs="?")
+    parser.add_argument("regions", nargs="?")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     try:
@@ -448,15 +790,26 @@ def main():
                 real = json.load(f)
             with open(args.reference) as f:
                 ref = json.load(f)
-            out = repair(real, ref)
+            out, regions = repair(real, ref, regions=bool(args.regions))
             problems = check_legal(out)
             if problems:
                 raise RepairError(f"{len(problems)} rule breaks remain, e.g. " + "; ".join(problems[:5]))
             placement = {name: cell["attributes"]["NEXTPNR_BEL"] for name, cell in top_module(out)["cells"].items()
                          if cell["type"] in BOUND_TYPES and "NEXTPNR_BEL" in cell.get("attributes", {})}
+            if args.regions:
+                region_problems, blocks, inside = check_regions(regions, placement)
+                if region_problems:
+                    raise RepairError(f"{len(region_problems)} region rule breaks, e.g. "
+                                      + "; ".join(region_problems[:5]))
             with open(args.out, "w") as f:
                 json.dump(placement, f, indent=0, sort_keys=True)
-            print(f"place_repair: {len(placement)} cells placed")
+            if args.regions:
+                with open(args.regions, "w") as f:
+                    json.dump(regions, f, indent=0, sort_keys=True)
+                print(f"place_repair: {len(placement)} cells placed, {inside} of them in the "
+                      f"{len(regions['regions'])} rectangles of {blocks} triplicated blocks")
+            else:
+                print(f"place_repair: {len(placement)} cells placed, the triplicated copies in no region")
         elif not args.self_test:
             raise RepairError("nothing to do")
     except (RepairError, OSError, ValueError, KeyError) as error:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Small picture of a placed design: one square per tile, coloured by the unit that owns most of its cells."""
+"""Small picture of a placed design: one square per tile, coloured by the unit that owns most of its cells,
+with the rectangles of the triplicated copies outlined when a regions file is given."""
 
 import argparse
 import json
@@ -21,6 +22,8 @@ UNITS = [
     ("registers and error log", r"^u_(regs|error_log)\.", (150, 150, 255)),
 ]
 OTHER = (170, 170, 170)
+# outlines of the copies' rectangles, copy 0, 1 and 2
+REGION_COLOURS = ((255, 255, 255), (255, 0, 0), (0, 0, 0))
 EMPTY = (40, 40, 40)
 # tile grid of the LFE5U-85F
 GRID = (127, 96)
@@ -52,6 +55,7 @@ def main():
     parser.add_argument("placed", help="JSON written by nextpnr --write, or a map of cell to bel")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=4, help="pixels per tile")
+    parser.add_argument("--regions", help="regions file of place_repair.py, whose rectangles are outlined")
     args = parser.parse_args()
 
     with open(args.placed) as f:
@@ -90,11 +94,29 @@ def main():
         for dy in range(s - 1):
             for dx in range(s - 1):
                 pixels[y * s + dy][x * s + dx] = colour
+    outlined = 0
+    if args.regions:
+        with open(args.regions) as f:
+            rects = json.load(f).get("regions")
+        if not rects:
+            sys.exit(f"placement_picture: {args.regions} lists no regions")
+        for r in rects.values():
+            colour = REGION_COLOURS[r["copy"] % 3]
+            x0, y0, x1, y1 = r["x0"] * s, r["y0"] * s, (r["x1"] + 1) * s - 1, (r["y1"] + 1) * s - 1
+            for px in range(x0, min(x1, width * s - 1) + 1):
+                for py in (y0, min(y1, height * s - 1)):
+                    pixels[py][px] = colour
+            for py in range(y0, min(y1, height * s - 1) + 1):
+                for px in (x0, min(x1, width * s - 1)):
+                    pixels[py][px] = colour
+            outlined += 1
     write_png(args.png, pixels, width * s, height * s)
 
     for label, _, colour in UNITS + [("other", None, OTHER)]:
         if totals[label]:
             print(f"{label:24s} rgb{colour} {totals[label]} cells")
+    if outlined:
+        print(f"{outlined} copy rectangles outlined: copy 0 white, copy 1 red, copy 2 black")
 
 
 if __name__ == "__main__":
