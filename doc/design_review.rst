@@ -361,4 +361,9 @@ yet is marked open.
      - The core's voted reset is synchronized into the control domain, and
        ``STATUS`` shows the core reset until it has ended. The crossing is in
        the specification's table.
-     - No directed test yet. Open.
+     - Covered by ``core_status_reset``: every control cycle of a soft reset
+       at each of five clock phases, repeated requests and core PLL lock
+       losses, ``STATUS`` shows the core in reset while its voted reset is
+       asserted and clears within two control edges of the release. The test
+       failed on a copy of the RTL without the fix (841 failures in 1,505
+       checks).

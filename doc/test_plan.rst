@@ -271,6 +271,15 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - DR-18
      - CI
      - passing
+   * - ``core_status_reset``
+     - ``STATUS`` shows the core in reset, every control cycle, until the
+       core's voted reset is released, after a soft reset at each clock
+       phase, repeated requests in the release and core PLL lock losses, and
+       clears within two control edges of the release (60 ns on the device,
+       from the crossing table's level row).
+     - DR-31
+     - CI
+     - passing
    * - ``async_fifo_traffic``
      - A framed FIFO of 32 words at five clock ratios: random frames in order
        with commits and aborts (the abort winning), rd_valid by the fifth

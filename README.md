@@ -182,5 +182,3 @@ documents and run records.
     channel's sums of the row, as any datapath upset may, and adds about
     fifty corrected and uncorrectable events to the dump's counts. A parity
     bit on the tokens would close it.
-16. **DR-31 has no directed test.** `STATUS` now shows the core in reset
-    until its 128-cycle release ends, but no test reads it in that window.
