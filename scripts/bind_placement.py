@@ -1,28 +1,36 @@
 # nextpnr pre-place script: binds every cell named in the placement file
 # (PLACEMENT, written by place_repair.py) to its bel before the placer runs,
 # and, when REGIONS names the regions file place_repair.py wrote beside it,
-# constrains the cells of every triplicated copy to the copy's rectangle. A cell the files name that
-# the netlist lacks, or a bel already taken, stops the run. The binding is
-# weak, so the placer's annealing refinement may still move cells where the
-# tile rules and the regions allow, which wins back part of the wire the
-# repair adds.
+# constrains the cells of every triplicated copy to the copy's rectangle. A
+# cell the files name that the netlist lacks, or a bel already taken, stops
+# the run. The other cells are bound weakly, so the placer's annealing
+# refinement may still move them where the tile rules allow, which wins back
+# part of the wire the repair adds. The copies' cells are bound fixed, so they
+# stay where the repair put them: bound weakly, nextpnr 0.11's annealer moved
+# 4,903 of 18,455 of them out of their rectangles although each was
+# constrained to its region, and bound strongly it still moved 4,532, since it
+# keeps only bindings stronger than that (runs/pnr_regions.md).
 import json
 import os
 
 placement = json.load(open(os.environ["PLACEMENT"]))
 regions = json.load(open(os.environ["REGIONS"])) if os.environ.get("REGIONS") else None
+fixed = set(regions["cells"]) if regions else set()
 names = set()
 bound = 0
 for name, cell in ctx.cells:
     names.add(name)
     bel = placement.get(name)
-    if bel is None or cell.bel == bel:
+    if bel is None:
+        continue
+    strength = STRENGTH_FIXED if name in fixed else STRENGTH_WEAK
+    if cell.bel == bel and cell.belStrength >= strength:
         continue
     if cell.bel:
         ctx.unbindBel(cell.bel)
     if not ctx.checkBelAvail(bel):
         raise RuntimeError(f"bel {bel} for {name} is taken")
-    ctx.bindBel(bel, cell, STRENGTH_WEAK)
+    ctx.bindBel(bel, cell, strength)
     bound += 1
 absent = [name for name in placement if name not in names]
 if absent:
