@@ -83,13 +83,19 @@ $(PNR_DIR)/reference-options-%:
 	rm -f $(PNR_DIR)/reference-options-*
 	touch $@
 
-$(PNR_DIR)/reference.json: $(SYNTH_JSON) $(LPF) scripts/strip_resets.py $(PNR_DIR)/reference-options-$(REFERENCE_HASH)
+# The multipliers and block RAMs of the array, the corner turn and the plane
+# go into the rows of sites of the specification's floorplan
+# (scripts/floorplan.py), which shortens the wire by a tenth and more
+# (runs/pnr_floorplan.md); bind_placement.py keeps them there.
+$(PNR_DIR)/reference.json: $(SYNTH_JSON) $(LPF) scripts/strip_resets.py scripts/floorplan.py \
+    $(PNR_DIR)/reference-options-$(REFERENCE_HASH)
 	mkdir -p $(PNR_DIR)
 	rm -f $@
-	$(NEXTPNR) --json $(SYNTH_JSON) --lpf $(LPF) --pre-pack scripts/strip_resets.py --placer static --seed $(SEED) \
-	  $(REFERENCE_OPTIONS) --no-route --write $@.part --log $(PNR_DIR)/reference.log > $(PNR_DIR)/reference.out 2>&1 \
-	  || { tail -20 $(PNR_DIR)/reference.out; exit 1; }
+	$(NEXTPNR) --json $(SYNTH_JSON) --lpf $(LPF) --pre-pack scripts/strip_resets.py --pre-place scripts/floorplan.py \
+	  --placer static --seed $(SEED) $(REFERENCE_OPTIONS) --no-route --write $@.part --log $(PNR_DIR)/reference.log \
+	  > $(PNR_DIR)/reference.out 2>&1 || { tail -20 $(PNR_DIR)/reference.out; exit 1; }
 	grep "^strip_resets: set/reset inputs of [0-9]* flip-flops disconnected" $(PNR_DIR)/reference.out
+	grep "^floorplan: [0-9]* DP16KD in tile row" $(PNR_DIR)/reference.out
 	mv $@.part $@
 
 $(PNR_DIR)/packed.json: $(SYNTH_JSON) $(LPF)

@@ -9,7 +9,9 @@
 # stay where the repair put them: bound weakly, nextpnr 0.11's annealer moved
 # 4,903 of 18,455 of them out of their rectangles although each was
 # constrained to its region, and bound strongly it still moved 4,532, since it
-# keeps only bindings stronger than that (runs/pnr_regions.md).
+# keeps only bindings stronger than that (runs/pnr_regions.md). The
+# multipliers and block RAMs are bound fixed too, so that they stay in the
+# rows of sites of the floorplan (scripts/floorplan.py).
 import json
 import os
 
@@ -23,7 +25,7 @@ for name, cell in ctx.cells:
     bel = placement.get(name)
     if bel is None:
         continue
-    strength = STRENGTH_FIXED if name in fixed else STRENGTH_WEAK
+    strength = STRENGTH_FIXED if name in fixed or cell.type in ("MULT18X18D", "DP16KD") else STRENGTH_WEAK
     if cell.bel == bel and cell.belStrength >= strength:
         continue
     if cell.bel:
