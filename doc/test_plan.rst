@@ -637,21 +637,33 @@ Synthesis and place and route
        allow-fail or allow-unconstrained option.
      - DR-7
      - full
-     - failing: the placement is legal (three steps, ``runs/pnr_repair.md``)
-       but router2 does not converge on 80c40de or on 6a84e9b, where 9,131
-       wires stay overused at best (``runs/pnr_route.md``)
+     - failing: the placement is legal (three steps, ``runs/pnr_repair.md``,
+       with the floorplan's multiplier and block RAM rows,
+       ``runs/pnr_floorplan.md``) but router2 does not converge; on 1a985a2
+       2,171 wires stay overused at best
    * - ``pnr_seeds``
      - The same on three further seeds, all four reported, at least one of
        them meeting every clock besides the committed seed.
      -
      - full
      - failing: seeds 2 and 3 are placed and repaired but not routed
-       (``runs/pnr_route.md``)
+       (``runs/pnr_route.md``, ``runs/pnr_floorplan.md``)
    * - ``check_regions``
-     - Every triplicated cell lies in its copy's rectangle after placement.
+     - Every triplicated cell lies in its copy's rectangle after placement,
+       and the three rectangles of each block are disjoint and at least four
+       tiles apart. Its self-test catches six planted faults.
      -
-     - full
-     - open
+     - full, with ``PNR_REGIONS=1``
+     - written, and passing on 9cc2db3's seed 1 with the regions
+       (``runs/pnr_regions.md``); not run in the default ``make pnr``, which
+       places without the regions (README, known issue 7)
+   * - ``flow-self-test``
+     - The repair's self-test (a tile of two reset nets split, the copies of
+       a register moved into their own rectangles, each result checked) and
+       ``check_regions``' planted faults.
+     -
+     - CI
+     - written
    * - ``check_crossings``
      - Every crossing of the specification's list is found in the routed
        design, both lane domains included, and meets its delay bound. A

@@ -35,6 +35,7 @@ Runs outside CI:
     make model          # Murphi models (needs the Debian package rumur)
     make model-plants   # the Murphi models with each planted bug
     make pnr            # place and route on the committed seed, with its report and picture (routing gives up after 6 h)
+    make pnr PNR_REGIONS=1  # the same with each triplicated copy in its own rectangle, checked after placement
     make crossings      # every clock crossing of the routed design against its bound
     make ooc UNIT=name  # one unit out of context, a third above its clock
     make area           # logic cells of every unit, from a synthesis keeping the modules
@@ -48,11 +49,12 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Figures below name their commit. The latest RTL is that of 9cc2db3, whose
-array cells have no reset (`runs/pnr_resets.md`), and rows that name an earlier
-commit have not been run again on it.
-The CI run is recorded at the end of this section. Synthesis, placement and
-timing figures name their run records.
+Figures below name their commit. The latest RTL is that of 1a985a2, whose
+framer selects each SRAM controller's counts apart; that framer is proven
+equivalent to the one before by Yosys (`runs/pnr_framer.md`), so the
+simulations of 9cc2db3 and d902134 hold for it. Rows that name an earlier
+commit have not been run again. The CI run is recorded at the end of this
+section. Synthesis, placement and timing figures name their run records.
 
 | Target | State | Figure and record |
 |---|---|---|
@@ -60,16 +62,17 @@ timing figures name their run records.
 | Bit-exact reference model and its tests | met | `make model-test`, 153 tests pass |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean (`make lint`) |
-| Unit tests written from the documents | partly | 29 of 31 pass on 9cc2db3, 2 listed below (`make unit`) |
+| Unit tests written from the documents | partly | 30 of 32 pass, 2 listed below (`make unit`); `core_status_reset` (DR-31) is new |
 | Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI, also on 9cc2db3; complete dumps run outside CI, where `top_skew_900` (DR-1), `top_header_corrupt` (DR-12) and `top_lane_drift` (DR-11) pass on fe3ca1f and on 8cf97fc, `top_smoke` with two complete dumps on 8cf97fc and on 9cc2db3, and `top_lane_lost`, `top_lane_errors`, `top_link_upset` (DR-20) and `top_skew_outlier` on 8cf97fc's RTL (`runs/top_scenarios.md`, known issue 3) |
 | Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
-| Design fits the device | met | TRELLIS_COMB 68,221 of 83,640 (81%), TRELLIS_FF 64,424 (77%), DP16KD 128 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 9cc2db3 (`runs/pnr_resets.md`) |
-| Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, on 9cc2db3 with seeds 1 and 3, and before on 80c40de and 6a84e9b (`runs/pnr_repair.md`, `runs/pnr_route.md`, `runs/pnr_resets.md`, `runs/pnr_placement.png`) |
-| Routing of the full top level | not met | router2 does not converge: 8,261 wires still overused at best on the committed seed on 9cc2db3 (10,825 before on 6a84e9b) (`runs/pnr_resets.md`, `runs/pnr_route.md`, known issue 1) |
+| Design fits the device | met | TRELLIS_COMB 68,413 of 83,640 (81%), TRELLIS_FF 64,424 (77%), DP16KD 128 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 1a985a2 (`runs/pnr_framer.md`) |
+| Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, with the floorplan's multiplier and block RAM rows, on 1a985a2 with seeds 1 to 3 (`runs/pnr_repair.md`, `runs/pnr_floorplan.md`, `runs/pnr_placement.png`) |
+| Routing of the full top level | not met | router2 does not converge: 1,057 wires still overused at best on the committed seed on 1a985a2 with the floorplan rows, 8,261 before on 9cc2db3 (`runs/pnr_floorplan.md`, known issue 1) |
+| Triplicated copies in three separate placement regions | not met | built and checked (`make pnr PNR_REGIONS=1`, `check_regions` passes on 9cc2db3's seed 1), off by default because they add 72% to the wire and router2 then starts near twice as high and rises (`runs/pnr_regions.md`, known issue 7) |
 | Cell row out of context a third above 90 MHz | met | 155.4 MHz against 120 on 9cc2db3 (`runs/pnr_resets.md`) |
 | Plane read-modify-write out of context a third above 90 MHz | met when recorded | 174.0 MHz for the three rows, recorded in cfb02c4 and not run again since; the whole plane with its drain reached 100.8 MHz on 8cf97fc's RTL (`runs/ooc_plane.md`, `runs/ooc_units.md`, known issue 2) |
 
-The packed design is 68,221 logic cells on 9cc2db3 against the requirements'
+The packed design is 68,413 logic cells on 1a985a2 against the requirements'
 estimate of 50,500 LUTs. The estimate is not a target; the cuts that brought the design
 from 105,868 cells are in `runs/synth_fit.md`.
 
@@ -85,24 +88,24 @@ documents and run records.
 1. **The full top level is placed but not routed.** nextpnr 0.11's placers do
    not legalise this design: a logic tile takes flip-flops of one clock and one
    set/reset net, and at 81% of the logic cells their legalisers stall. `make
-   pnr` therefore places the design with its set/reset inputs disconnected,
-   places the flip-flops again by clock and set/reset net around that
-   placement, lets nextpnr's annealer refine it and routes
-   (`runs/pnr_repair.md`). The placement is legal, but router2 does not
-   converge. Changes to the flow brought the overuse from about 30,100 wires
-   to 9,131 (`runs/pnr_route.md`), and on 9cc2db3, whose array control has no
-   reset, the committed seed levels off at 8,261 after 90 iterations
-   (`runs/pnr_resets.md`). Even the reference placement routed without reset
-   nets stops near 5,800, so the routing demand at this size is the main
-   limit. Of the rest, the copies of triplicated state cost most: with each
-   domain's three copy nets merged the repair moved a third fewer flip-flops
-   and the overuse fell to 6,119 at iteration 105 and still falling, so the
-   separate regions of known issue 7 are the next remedy, then fewer logic
-   cells (the design is 35% above the requirements' estimate), a narrower
-   count multiplexer into the framer and a floorplan that relieves the top
-   right corner. There is therefore no routed timing (after placement
-   nextpnr estimates `clk_core` at about 52 MHz against 90), no routed
-   crossing check (`make crossings`, DR-7) and no bitstream.
+   pnr` therefore places the design with its set/reset inputs disconnected and
+   its multipliers and block RAMs in the floorplan's rows, places the
+   flip-flops again by clock and set/reset net around that placement, lets
+   nextpnr's annealer refine it and routes (`runs/pnr_repair.md`,
+   `runs/pnr_floorplan.md`). The placement is legal, but router2 does not
+   converge. On 1a985a2 with seed 1 it comes down slowly to 1,057 overused
+   wires at its 360th iteration; before the floorplan rows the best was
+   8,261 (9cc2db3, `runs/pnr_resets.md`). The congestion maps put a fifth of
+   what is left beside SRAM 1's pins on the right edge, where the framer sits
+   next to SRAM 1's controller (`runs/pnr_framer.md`,
+   `runs/pnr_floorplan.md`). Router weights whose present cost grows reach
+   the same floor sooner and then rise.
+   The remedies left are the rest of the floorplan (the framer by its link
+   pins on the left edge, which needs region constraints for logic), fewer
+   logic cells (the design is 35% above the requirements' estimate) and
+   further seeds. There is therefore no routed timing (after placement
+   nextpnr estimates `clk_core` at about 52 MHz against 90, on 9cc2db3), no
+   routed crossing check (`make crossings`, DR-7) and no bitstream.
 2. **Units short of the one-third margin out of context**, which the full device
    takes back. Timed again on the latest RTL (`runs/ooc_units.md`): the lane
    core 178.5 MHz (200 asked for its 150 MHz clock), the corner turn
@@ -136,16 +139,17 @@ documents and run records.
    open, so the upsets of the tree nodes' leads (DR-29) and of the read
    chain (DR-30) are not swept in the whole array, and `framer_packets`
    never has a dropped count or a stale answer. Every open test is listed in `doc/test_plan.rst`.
-7. **Triplicated copies are not in separate placement regions.** The regions
-   are also what the routing needs most: giving every copy the voted reset,
-   which merged a domain's three copy nets, cut the repair's moves from
-   14,408 to 9,819 and the overuse to 6,119 wires at iteration 105 on the
-   same seed, but that change was rejected in review (DR-18's failing case
-   again, `runs/pnr_resets.md`), and regions give each copy its own tiles
-   with the same effect. A first try with nextpnr region constraints on the
-   reference placement, three rectangles per triplicated register 4 tiles
-   apart, had not left the static placer's strict legalisation after two
-   hours.
+7. **Triplicated copies are not in separate placement regions by default.**
+   `make pnr PNR_REGIONS=1` places each copy of the 38 triplicated blocks in
+   a rectangle of its own, three per block four tiles apart, binds the
+   copies' cells fixed and checks them after placement with `check_regions`,
+   which passes on 9cc2db3's seed 1. But the regions add 72% to the wire after
+   refinement, mostly in the voters' nets between the rectangles, and router2
+   then starts at 114,786 overused wires and rises, against 63,057 and
+   falling without them (`runs/pnr_regions.md`). The flow places without
+   them until the design routes with margin, so the requirements' three
+   separate regions are not met, and `check_regions` does not run in the
+   default `make pnr`, which says so.
 8. **Icarus cannot elaborate the design**: the unpacked-array parameters of
    `tile_pkg` and `xcorr_pkg` are not supported by Icarus 13, so the four-state
    check after reset has been run only on units with local copies.

@@ -128,7 +128,7 @@ from their banks. After four iterations of router2 the overuse was spread over
 the whole device, densest where the SRAM controllers and the framer meet
 (columns 90 to 109, rows 24 to 35, about four times the average). That
 picture has since been replaced in `runs/pnr_placement.png`, now by the
-placement of `runs/pnr_resets.md`.
+placement of `runs/pnr_floorplan.md`.
 
 ## The committed target on the latest RTL
 

@@ -109,9 +109,9 @@ net, which no longer runs through the fabric. It still levels off above 8,000 af
 about 90 iterations, so the design does not route. nextpnr's estimates after
 placement on seed 1 are 51.95 MHz for `clk_core`, 60.01 and 58.50 MHz for
 the lane clocks, 78.33 MHz for `clk_sram` and 41.17 MHz for `clk_ctrl`
-(estimates, not routed figures). `runs/pnr_placement.png` is now the repaired
+(estimates, not routed figures). `runs/pnr_placement.png` showed the repaired
 placement of 9cc2db3 on seed 1, before the annealer, in the colours of
-`runs/pnr_route.md`.
+`runs/pnr_route.md`; it now shows that of `runs/pnr_floorplan.md`.
 
 ## Regions on the reference placement
 

@@ -174,8 +174,8 @@ SRAM controllers dark blue, framer and link red, registers and error log
 lilac). The array filled both sides of the device around the plane and the
 corner turn, the lanes spread along the left and top edges, and the SRAM
 controllers and registers sat on the right. `runs/pnr_placement.png` now
-shows the placement of 9cc2db3 (`runs/pnr_resets.md`), which is laid out the
-same way.
+shows the placement of `runs/pnr_floorplan.md`, with the array's rows in the
+floorplan's bands.
 
 ## What is left
 
