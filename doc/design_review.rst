@@ -62,7 +62,8 @@ yet is marked open.
      - ``top_reset_sram`` (SRAM reset over a channel's drain),
        ``top_reset_core`` and ``top_reload_middump``, each against the model,
        the unit test ``sram_ctrl_flags`` and the ``accumulate`` Murphi model.
-       Open.
+       ``top_reset_core`` passes on d902134; ``top_reset_sram`` fails there
+       (59 packets more than the model expects after the reset). Open.
    * - DR-4
      - serious
      - Registers returned to their reset values after a reload. With a long
@@ -75,7 +76,10 @@ yet is marked open.
      - ``top_reload_shadow`` (cadence continues on the same grid),
        ``top_reload_defaults`` (both copies corrupted) and
        ``top_reload_latency`` (reload to first flagged dump at M = 77, and at M
-       = 7629 in the full runs), and the unit test ``sram_ctrl_shadow``. Open.
+       = 7629 in the full runs), and the unit test ``sram_ctrl_shadow``.
+       ``top_reload_shadow`` passes on d902134 with all 195 packets;
+       ``top_reload_defaults`` restores the defaults there but its status
+       counts two uncorrectable SRAM 1 words the model does not. Open.
    * - DR-5
      - serious
      - A change of M could end a dump before the previous one was read out.
@@ -195,8 +199,10 @@ yet is marked open.
        flagged (bits 3 and 4).
      - ``top_timebase_split`` (8/8 split after a reload) and
        ``top_timebase_nolock``, and the unit test ``timebase_vote``.
-       ``top_timebase_nolock`` passes on 8cf97fc's RTL, the others have not
-       run to completion. Open.
+       ``top_timebase_nolock`` passes on 8cf97fc's RTL and
+       ``top_timebase_split`` on d902134; the unit test ``timebase_vote`` is
+       not written.
+       Open.
    * - DR-18
      - serious
      - One upset in a domain's shared reset synchronizer reset all three copies
@@ -290,7 +296,9 @@ yet is marked open.
      - A reset of the lane side alone lets the core side read the rest of a
        frame it has begun, which is whole in the block RAM.
      - ``lane_store_resets`` (passing: 12 frames read on through a lane
-       reset) and ``top_reset_lane_left`` (open).
+       reset) and ``top_reset_lane_left``, which fails on d902134 only on the
+       relock count of its silent lanes, where the documents disagree (README,
+       known issue 14). Open.
    * - DR-25
      - minor
      - The store's latency was bounded only above (16 core cycles), while a

@@ -87,7 +87,7 @@ test names. A test stays open until the testbench runs its scenario.
        bit 4.
      - DR-17
      - CI
-     - open
+     - passing on d902134 (RTL of 9cc2db3) (``runs/top_scenarios.md``), run outside CI
    * - ``top_timebase_nolock``
      - No lane locks in the acquisition time: the timebase free-runs from
        spectrum 0 with flag bit 3, and reacquires once lanes lock.
@@ -142,13 +142,15 @@ test names. A test stays open until the testbench runs its scenario.
        continues on the same grid.
      - DR-4
      - CI
-     - open
+     - passing on d902134 (RTL of 9cc2db3) (``runs/top_scenarios.md``), run outside CI
    * - ``top_reload_defaults``
      - Reload with both shadow copies corrupted: defaults, ``STATUS`` bit 7,
        ``ERROR`` bit 4 and flag bit 1.
      - DR-4
      - CI
-     - open
+     - failing on d902134: every channel packet matches, the status after the
+       reload counts two uncorrectable SRAM 1 words where the model counts none
+       (``runs/top_scenarios.md``), run outside CI
    * - ``top_reload_latency``
      - Time from the end of configuration to the first flagged status packet,
        at M = 77 (CI) and M = 7629 (full), within two dump periods less the
@@ -166,36 +168,40 @@ test names. A test stays open until the testbench runs its scenario.
        cycle after it.
      - resets
      - CI
-     - failed on 8cf97fc's RTL, the soft reset never written because of a testbench fault since fixed; not run again (``runs/top_scenarios.md``)
+     - failing on d902134: no relock counted for the silent lanes, where the
+       specification and the model count one and the unit document none (``runs/top_scenarios.md``), run outside CI
    * - ``top_reset_lane_right``
      - The same for the right lanes.
      - resets
      - CI
-     - open
+     - failing on d902134, as ``top_reset_lane_left`` (``runs/top_scenarios.md``), run outside CI
    * - ``top_reset_core``
      - Core reset in mid-traffic, and a lane store word in the first core cycle
        after it.
      - DR-3, resets
      - CI
-     - open
+     - passing on d902134 (RTL of 9cc2db3) (``runs/top_scenarios.md``), run outside CI
    * - ``top_reset_sram``
      - SRAM reset over a channel's drain and over a readout, and a drain word
        and readout request in the first SRAM cycle after it.
      - DR-3, resets
      - CI
-     - failed on 8cf97fc's RTL, the soft reset never written because of a testbench fault since fixed; not run again (``runs/top_scenarios.md``)
+     - failing on d902134: 130 packets match, 59 more received than the model
+       expects after the reset (``runs/top_scenarios.md``), run outside CI
    * - ``top_reset_control``
      - Control reset in mid-traffic keeps settings and lane lock, and an SPI
        write starting in the first control cycle after it takes effect.
      - DR-15, resets
      - CI
-     - failed on 8cf97fc's RTL, the soft reset never written because of a testbench fault since fixed; not run again (``runs/top_scenarios.md``)
+     - failing on d902134: from channel 23 of dump 2 on the dumps differ, and
+       a write after the reset write was ignored (``runs/top_scenarios.md``), run outside CI
    * - ``top_reset_link``
      - Dump-link reset in the middle of a packet, and a dump ready in the first
        cycle after it is sent in full.
      - resets
      - CI
-     - open
+     - failing on d902134: after the cut dump the design sends dump 3 where the
+       model expects dump 2 (``runs/top_scenarios.md``), run outside CI
    * - ``full_rate``
      - Full-length Verilator run at M = 77 with two passes shows the stated
        rates, with no drain loss while the readout runs.

@@ -62,8 +62,8 @@ section. Synthesis, placement and timing figures name their run records.
 | Bit-exact reference model and its tests | met | `make model-test`, 153 tests pass |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean (`make lint`) |
-| Unit tests written from the documents | partly | 30 of 32 pass, 2 listed below (`make unit`); `core_status_reset` (DR-31) is new |
-| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI, also on 9cc2db3; complete dumps run outside CI, where `top_skew_900` (DR-1), `top_header_corrupt` (DR-12) and `top_lane_drift` (DR-11) pass on fe3ca1f and on 8cf97fc, `top_smoke` with two complete dumps on 8cf97fc and on 9cc2db3, and `top_lane_lost`, `top_lane_errors`, `top_link_upset` (DR-20) and `top_skew_outlier` on 8cf97fc's RTL (`runs/top_scenarios.md`, known issue 3) |
+| Unit tests written from the documents | partly | 30 of 32 pass on f6cfd7a, 2 listed below (`make unit`); `core_status_reset` (DR-31) is new |
+| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI (f6cfd7a); complete dumps run outside CI: on 9cc2db3's RTL `top_smoke`, `top_reset_core`, `top_reload_shadow` (DR-4) and `top_timebase_split` (DR-17) pass, five reset scenarios and `top_reload_defaults` fail; on 8cf97fc's RTL `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11), `top_lane_lost`, `top_lane_errors`, `top_link_upset` (DR-20), `top_skew_outlier` and `top_timebase_nolock` pass (`runs/top_scenarios.md`, known issues 3 and 14) |
 | Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
 | Design fits the device | met | TRELLIS_COMB 68,413 of 83,640 (81%), TRELLIS_FF 64,424 (77%), DP16KD 128 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 1a985a2 (`runs/pnr_framer.md`) |
 | Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, with the floorplan's multiplier and block RAM rows, on 1a985a2 with seeds 1 to 3 (`runs/pnr_repair.md`, `runs/pnr_floorplan.md`, `runs/pnr_placement.png`) |
@@ -76,12 +76,12 @@ The packed design is 68,413 logic cells on 1a985a2 against the requirements'
 estimate of 50,500 LUTs. The estimate is not a target; the cuts that brought the design
 from 105,868 cells are in `runs/synth_fit.md`.
 
-A CI run of commit 6f9b5b1 from a clean clone, with an empty HOME, took 18
-minutes (1,104 s) beside a top-level simulation, and ended with
-`ci: 10 passed, 0 failed` and no listed known failure. In its unit lane 29 of
-31 unit tests pass and the two that fail are listed below. Rows above that
-name no commit are from this run. The commits after 6f9b5b1 change only
-documents and run records.
+A CI run of commit f6cfd7a from a clean clone, with an empty HOME, took 19
+minutes (1,167 s) beside twelve top-level simulations and three routing
+runs, and ended with `ci: 11 passed, 0 failed` and no listed known failure.
+In its unit lane 30 of 32 unit tests pass and the two that fail are listed
+below. Rows above that name no commit are from this run. The commits after
+f6cfd7a change only documents and run records.
 
 ## Known issues
 
@@ -116,17 +116,20 @@ documents and run records.
    next-state logic into another copy.
 3. **Top-level simulation is slow**, about 0.4 to 0.8 simulated milliseconds a
    minute. CI runs the testbench's own checks and the first packets of
-   `top_smoke`. Complete dumps run in `make full`. On fe3ca1f and on 8cf97fc,
-   whose RTL is the latest, `top_skew_900`, `top_header_corrupt` and
-   `top_lane_drift` pass with both dumps, and on 8cf97fc `top_smoke` passes
-   with all 260 packets of two dumps and two passes and no testbench fault
-   (on fe3ca1f it had failed on the interrupt pin, fixed in 0a57706).
-   On 8cf97fc's RTL `top_lane_lost`, `top_lane_errors`, `top_link_upset`,
-   `top_skew_outlier` and `top_timebase_nolock` pass too, three reset
-   scenarios failed on a testbench fault (known issue 14), and the other 10
-   scenarios were not run to completion (`runs/top_scenarios.md`). On 9cc2db3, whose array control has
-   no reset, `top_smoke` passes with all 260 packets and no testbench fault,
-   and no other scenario has been run to completion.
+   `top_smoke`. Complete dumps run in `make full`. On 9cc2db3's RTL, which
+   1a985a2 keeps but for a proven-equivalent framer, `top_smoke` passes with
+   all 260 packets of two dumps and two passes, and with the testbench of
+   d902134 `top_reset_core`, `top_reload_shadow` (DR-4) and
+   `top_timebase_split` pass with all 195 packets, while five reset
+   scenarios and `top_reload_defaults` fail (known issue 14).
+   `top_reload_middump`, `top_lane_restart`, `top_m_write_late` and
+   `top_m_change` (440 simulated ms, about 13 hours) have not been run to
+   completion on any RTL since the testbench fix. On 8cf97fc's RTL, before the array
+   lost its reset, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12),
+   `top_lane_drift` (DR-11), `top_lane_lost`, `top_lane_errors`,
+   `top_link_upset` (DR-20), `top_skew_outlier` and `top_timebase_nolock`
+   pass; they have not been run again on the later RTL
+   (`runs/top_scenarios.md`).
 4. **Unit tests `async_fifo_capacity` and `async_fifo_frame_capacity` fail.**
    The clock-crossing FIFO holds two words in its output registers beyond its
    documented depth D, and freed space reaches `wr_ready` one edge later than
@@ -157,10 +160,10 @@ documents and run records.
    of the forwarded and capture clocks, and the SRAM and board delays are
    assumed until hardware or data sheets confirm them.
 10. **CI takes 17 to 23 minutes**, about the 20-minute aim and above it on a
-    loaded machine: 17 minutes on 72affa0, 18 on 6f9b5b1 and 23 on fdc0be7,
-    which ran beside more place-and-route and simulation runs. Its lanes of
-    checks run side by side, and the synthesis lane is the longest (945 s,
-    1,024 s and 1,252 s).
+    loaded machine: 17 minutes on 72affa0, 18 on 6f9b5b1, 19 on f6cfd7a and
+    23 on fdc0be7, which ran beside more place-and-route and simulation runs.
+    Its lanes of checks run side by side, and the synthesis lane is the
+    longest (945 s, 1,024 s, 1,075 s and 1,252 s).
 11. **The corner turn's slot records carry no SEC-DED code.** The valid bits
     and clamp counts of the corner-turn slots sit in eight block RAMs without a
     code, as the LUT RAM they replaced did, against the requirements' rule for
@@ -174,13 +177,19 @@ documents and run records.
     until the next reload, is not.
 13. **One upset in a corner-turn write group's held slot number can spoil two
     frames of one antenna**, in two short integrations (DR-28).
-14. **`top_reset_lane_left`, `top_reset_sram` and `top_reset_control` failed
-    on 8cf97fc's RTL** because of a testbench fault: the wait for a timed
-    action read `TIMEBASE_LO` before its first block snapshot, got zero and
-    slept past the time-out, so the scenario's soft reset was never written.
-    The wait now reads the register again a block later; a short run showed
-    the write issued, but these scenarios and the other timed ones have not
-    been run again (`runs/top_scenarios.md`).
+14. **Five reset scenarios and `top_reload_defaults` fail on d902134** (RTL
+    of 9cc2db3, and so of 1a985a2). `top_reset_lane_left` and `top_reset_lane_right` receive no
+    relock for lanes that were silent across a lane reset, where the model
+    expects one each: the specification's reset table and the model document
+    count that relock, the unit document's lane control does not, and the RTL
+    follows the unit document, so the documents must first agree.
+    `top_reset_control`, `top_reset_link` and `top_reset_sram` differ from
+    the model where the reset meets the dump being read out (a dump number one
+    ahead, a channel with zeroed sums and a complemented CRC, 59 packets more
+    than expected); they were not analysed further. `top_reload_defaults`
+    matches every channel packet but counts two uncorrectable SRAM 1 words in
+    the status after the reload, where the model counts none, probably the
+    restore's reads of the corrupted shadow (`runs/top_scenarios.md`).
 15. **A read-chain upset adds false memory-error counts** (DR-30). A single
     upset that creates a read token in a row of the array spoils that
     channel's sums of the row, as any datapath upset may, and adds about

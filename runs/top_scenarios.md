@@ -146,3 +146,74 @@ testbench still failed, with three faults of its own, all on the interrupt
 pin: `status[3]` stayed low after the status packets of pass 1, where the
 interface document asks for 1 ms after every status packet. The framer raised
 it after pass 0 only; 0a57706 raises it after every status packet.
+
+## Scenarios with timed actions, with the fixed testbench (d902134)
+
+With the testbench's wait fixed (19d1b10), thirteen scenarios with timed
+register writes were run on an export of d902134, whose RTL is 9cc2db3's, with
+`make top-run-<test>`, twelve at a time on one core each beside the routing
+runs. 1a985a2 changes only the framer's count selection, proven equivalent, so
+the results hold for it. A reload scenario runs in two segments, before and
+after the reload.
+
+| Scenario | Covers | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|---|
+| `top_reset_core` | core reset in mid-traffic | 128.7 ms | 241 min | 195 of 195 match | pass |
+| `top_reload_shadow` | DR-4, reload with a valid register shadow | 68.0 + 60.6 ms | 123 + 112 min | 195 of 195 match | pass |
+| `top_timebase_split` | timebase acquisition with split lanes | 68.0 + 61.0 ms | 123 + 113 min | 195 of 195 match | pass |
+| `top_reset_lane_left` | left-lane reset while lanes 0 to 7 are silent | 97.2 ms | 179 min | 195 of 195 compared, 1 differs | fail |
+| `top_reset_lane_right` | the same on the right | 97.2 ms | 181 min | 195 of 195 compared, 1 differs | fail |
+| `top_reset_control` | control reset in mid-traffic | 126.6 ms, timed out | 236 min | 195 of 195 compared, 42 differ from channel 23 of dump 2 on, 18 more received | fail |
+| `top_reset_link` | link reset in mid-dump | 126.6 ms, timed out | 238 min | 138 of 195 compared, 59 differ from dump 2's first packet on, 57 missing | fail |
+| `top_reset_sram` | SRAM reset over a drain and a readout | 126.6 ms, timed out | 236 min | 130 of 195 compared, 0 differ, 59 more received | fail |
+| `top_reload_defaults` | DR-4, reload with both shadow copies corrupted | 68.0 + 83.5 ms | 124 + 145 min | 260 of 260 compared, 2 differ | fail |
+
+The two lane resets fail on one field: the status packet of dump 1 expects
+one relock for each of the eight silent lanes and receives none:
+
+```
+line 130: dump 1 pass 0 status of epoch 0 differs
+  lane events antenna 0: expected (0, 0, 1), received (0, 0, 0)
+```
+
+The documents disagree here. The specification's reset table says a lane
+reset makes lanes 0 to 7 "lose lock and relock, one relock each", and the
+model document counts a relock for every lock after a lost lock except the
+first after configuration; the unit document's lane control says "the first
+lock after a reset of the lane domain is not a relock", which the RTL does.
+The lanes here lost lock before the reset and locked only after it. One of
+the documents, and then the RTL or the model, must change; the tests stay
+failing until then.
+
+The control, link and SRAM resets differ from the model where the reset acts
+on the dump being read out, and were not analysed further in this round:
+
+* `top_reset_control`: channel 23 of dump 2 arrives with 139 of its 544 sums
+  zero and its CRC complemented (the framer's byte-path compare), and from
+  channel 24 on the design sends dump 3 where the model expects dump 2; the
+  testbench also reports that a register write 460 ns after the reset write
+  was ignored after an earlier one took effect. The run timed out with four
+  dumps of the three planned.
+* `top_reset_link`: dump 1 is cut after 13 packets as expected, but the next
+  packets are of dump 3, not 2, and one packet fails its CRC.
+* `top_reset_sram`: every compared packet matches, but the design sends 59
+  packets more than the model expects after the reset cut dump 1.
+
+`top_reload_defaults` restores the defaults as the model does, and every
+channel packet matches, but the status packets of both passes of the first
+dump after the reload count two uncorrectable words for SRAM 1 where the
+model counts none:
+
+```
+line 195: dump 0 pass 0 status of epoch 1 differs
+  memory 4: expected (0, 0), received (0, 2)
+```
+
+The scenario corrupts both shadow copies, so the two words are probably the
+restore's reads of SRAM 1's corrupted copy; whether a restore read counts as
+a memory error is not written down in the documents, and this was not
+analysed further.
+
+`top_reload_middump`, `top_lane_restart` and `top_m_write_late` were still
+running when this record was written, and `top_m_change`, which needs 440
+simulated milliseconds, about 13 hours at this speed, was stopped with them.
