@@ -46,8 +46,9 @@ yet is marked open.
        ``top_lane_restart`` (a restarted lane locking first),
        ``top_skew_outlier`` (one lane 3000 cycles late among fifteen), and the
        unit test ``timebase_vote``. ``top_skew_outlier`` passes on 8cf97fc's
-       RTL (``runs/top_scenarios.md``), and the other two scenarios have not
-       been run. Open.
+       RTL and ``top_lane_restart`` on d902134 (``runs/top_scenarios.md``);
+       ``top_lock_order`` has not been run and ``timebase_vote`` is not
+       written. Open.
    * - DR-3
      - serious
      - Write or add was decided by the short integration's place in the dump.
@@ -62,8 +63,9 @@ yet is marked open.
      - ``top_reset_sram`` (SRAM reset over a channel's drain),
        ``top_reset_core`` and ``top_reload_middump``, each against the model,
        the unit test ``sram_ctrl_flags`` and the ``accumulate`` Murphi model.
-       ``top_reset_core`` passes on d902134; ``top_reset_sram`` fails there
-       (59 packets more than the model expects after the reset). Open.
+       ``top_reset_core`` and ``top_reload_middump`` pass on d902134;
+       ``top_reset_sram`` fails there (59 packets more than the model expects
+       after the reset). Open.
    * - DR-4
      - serious
      - Registers returned to their reset values after a reload. With a long

@@ -74,7 +74,7 @@ test names. A test stays open until the testbench runs its scenario.
        carry the timebase.
      - DR-2
      - CI
-     - open
+     - passing on d902134 (RTL of 9cc2db3) (``runs/top_scenarios.md``), run outside CI
    * - ``top_skew_outlier``
      - Fifteen lanes arrive together and one 3000 cycles later: the fifteen
        carry the timebase and only the late lane is flagged.
@@ -162,7 +162,7 @@ test names. A test stays open until the testbench runs its scenario.
      - A reload in mid-dump leaves no stale sums in any later dump.
      - DR-3
      - CI
-     - open
+     - passing on d902134 (RTL of 9cc2db3) (``runs/top_scenarios.md``), run outside CI
    * - ``top_reset_lane_left``
      - Left-lane reset in mid-traffic, and a frame starting in the first lane
        cycle after it.

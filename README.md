@@ -63,7 +63,7 @@ section. Synthesis, placement and timing figures name their run records.
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean (`make lint`) |
 | Unit tests written from the documents | partly | 30 of 32 pass on f6cfd7a, 2 listed below (`make unit`); `core_status_reset` (DR-31) is new |
-| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI (f6cfd7a); complete dumps run outside CI: on 9cc2db3's RTL `top_smoke`, `top_reset_core`, `top_reload_shadow` (DR-4) and `top_timebase_split` (DR-17) pass, five reset scenarios and `top_reload_defaults` fail; on 8cf97fc's RTL `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11), `top_lane_lost`, `top_lane_errors`, `top_link_upset` (DR-20), `top_skew_outlier` and `top_timebase_nolock` pass (`runs/top_scenarios.md`, known issues 3 and 14) |
+| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI (f6cfd7a); complete dumps run outside CI: on 9cc2db3's RTL `top_smoke`, `top_reset_core`, `top_reload_shadow` (DR-4), `top_timebase_split` (DR-17), `top_reload_middump` (DR-3) and `top_lane_restart` (DR-2) pass, five reset scenarios and `top_reload_defaults` fail; on 8cf97fc's RTL `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11), `top_lane_lost`, `top_lane_errors`, `top_link_upset` (DR-20), `top_skew_outlier` and `top_timebase_nolock` pass (`runs/top_scenarios.md`, known issues 3 and 14) |
 | Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
 | Design fits the device | met | TRELLIS_COMB 68,413 of 83,640 (81%), TRELLIS_FF 64,424 (77%), DP16KD 128 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 1a985a2 (`runs/pnr_framer.md`) |
 | Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, with the floorplan's multiplier and block RAM rows, on 1a985a2 with seeds 1 to 3 (`runs/pnr_repair.md`, `runs/pnr_floorplan.md`, `runs/pnr_placement.png`) |
@@ -119,12 +119,12 @@ f6cfd7a change only documents and run records.
    `top_smoke`. Complete dumps run in `make full`. On 9cc2db3's RTL, which
    1a985a2 keeps but for a proven-equivalent framer, `top_smoke` passes with
    all 260 packets of two dumps and two passes, and with the testbench of
-   d902134 `top_reset_core`, `top_reload_shadow` (DR-4) and
-   `top_timebase_split` pass with all 195 packets, while five reset
-   scenarios and `top_reload_defaults` fail (known issue 14).
-   `top_reload_middump`, `top_lane_restart`, `top_m_write_late` and
+   d902134 `top_reset_core`, `top_reload_shadow` (DR-4),
+   `top_timebase_split`, `top_reload_middump` (DR-3) and `top_lane_restart`
+   (DR-2) pass with every packet, while five reset scenarios and
+   `top_reload_defaults` fail (known issue 14). `top_m_write_late` and
    `top_m_change` (440 simulated ms, about 13 hours) have not been run to
-   completion on any RTL since the testbench fix. On 8cf97fc's RTL, before the array
+   completion since the testbench fix. On 8cf97fc's RTL, before the array
    lost its reset, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12),
    `top_lane_drift` (DR-11), `top_lane_lost`, `top_lane_errors`,
    `top_link_upset` (DR-20), `top_skew_outlier` and `top_timebase_nolock`

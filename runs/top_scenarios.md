@@ -161,6 +161,8 @@ after the reload.
 | `top_reset_core` | core reset in mid-traffic | 128.7 ms | 241 min | 195 of 195 match | pass |
 | `top_reload_shadow` | DR-4, reload with a valid register shadow | 68.0 + 60.6 ms | 123 + 112 min | 195 of 195 match | pass |
 | `top_timebase_split` | timebase acquisition with split lanes | 68.0 + 61.0 ms | 123 + 113 min | 195 of 195 match | pass |
+| `top_reload_middump` | DR-3, reload in mid-dump, no stale sums after it | 42.6 + 117.5 ms | 72 + 212 min | 195 of 195 match | pass |
+| `top_lane_restart` | DR-2, a lane restarting its count at zero | 65.8 ms | 106 min | 130 of 130 match | pass |
 | `top_reset_lane_left` | left-lane reset while lanes 0 to 7 are silent | 97.2 ms | 179 min | 195 of 195 compared, 1 differs | fail |
 | `top_reset_lane_right` | the same on the right | 97.2 ms | 181 min | 195 of 195 compared, 1 differs | fail |
 | `top_reset_control` | control reset in mid-traffic | 126.6 ms, timed out | 236 min | 195 of 195 compared, 42 differ from channel 23 of dump 2 on, 18 more received | fail |
@@ -214,6 +216,6 @@ restore's reads of SRAM 1's corrupted copy; whether a restore read counts as
 a memory error is not written down in the documents, and this was not
 analysed further.
 
-`top_reload_middump`, `top_lane_restart` and `top_m_write_late` were still
-running when this record was written, and `top_m_change`, which needs 440
-simulated milliseconds, about 13 hours at this speed, was stopped with them.
+`top_m_write_late` (192 simulated milliseconds) was still running when this
+record was written, and `top_m_change`, which needs 440, about 13 hours at
+this speed, was stopped with it.
