@@ -852,6 +852,16 @@ writing its bit of ``SOFT_RESET``, which holds that reset for 32 control cycles
 that side's edge clock, so its lanes are back about 1.7 us after the write. The register file is not in any of these
 domains and keeps its values.
 
+The eight clocks take half of the device's sixteen global lines, and the
+other eight carry the eight asynchronous reset nets with the most flip-flops.
+The flow puts a DCCA in front of each (``scripts/reset_globals.py``). In the
+current build these are the three copies of the core reset, its held copy 0
+and one chain of its synchronizer, the reset of one lane core on each side and
+one copy of a right lane's control reset, 4,878 of the 10,313 flip-flops with
+an asynchronous reset. Each of them reaches hundreds of slices across the
+device, and in the general routing they cost the router most where it is
+already congested (``runs/pnr_congestion.md``).
+
 The core reset is released 128 core cycles (1.4 us) after its cause ends,
 while the other domains release after two cycles. The control registers of
 the cross-multiply cells and of the broadcast tree have no reset, because

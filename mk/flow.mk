@@ -73,6 +73,11 @@ ROUTE_OPTIONS ?= --no-tmdriv --router2-alt-weights
 # router2 has no iteration limit of its own
 ROUTE_TIMEOUT ?= 6h
 
+# The eight largest asynchronous reset nets go on the global lines that the
+# clocks leave free (scripts/reset_globals.py). Every nextpnr run below takes
+# the script first, so that the packer names their cells alike.
+RESET_GLOBALS = --pre-pack scripts/reset_globals.py
+
 PNR_REGIONS ?= 0
 REGIONS_FILE = $(if $(filter 1,$(PNR_REGIONS)),$(PNR_DIR)/regions.json)
 
@@ -87,21 +92,23 @@ $(PNR_DIR)/reference-options-%:
 # go into the rows of sites of the specification's floorplan
 # (scripts/floorplan.py), which shortens the wire by a tenth and more
 # (runs/pnr_floorplan.md); bind_placement.py keeps them there.
-$(PNR_DIR)/reference.json: $(SYNTH_JSON) $(LPF) scripts/strip_resets.py scripts/floorplan.py \
+$(PNR_DIR)/reference.json: $(SYNTH_JSON) $(LPF) scripts/reset_globals.py scripts/strip_resets.py scripts/floorplan.py \
     $(PNR_DIR)/reference-options-$(REFERENCE_HASH)
 	mkdir -p $(PNR_DIR)
 	rm -f $@
-	$(NEXTPNR) --json $(SYNTH_JSON) --lpf $(LPF) --pre-pack scripts/strip_resets.py --pre-place scripts/floorplan.py \
+	$(NEXTPNR) --json $(SYNTH_JSON) --lpf $(LPF) $(RESET_GLOBALS) --pre-pack scripts/strip_resets.py --pre-place scripts/floorplan.py \
 	  --placer static --seed $(SEED) $(REFERENCE_OPTIONS) --no-route --write $@.part --log $(PNR_DIR)/reference.log \
 	  > $(PNR_DIR)/reference.out 2>&1 || { tail -20 $(PNR_DIR)/reference.out; exit 1; }
 	grep "^strip_resets: set/reset inputs of [0-9]* flip-flops disconnected" $(PNR_DIR)/reference.out
 	grep "^floorplan: [0-9]* DP16KD in tile row" $(PNR_DIR)/reference.out
+	grep "^reset_globals: 8 reset nets on global lines" $(PNR_DIR)/reference.out
 	mv $@.part $@
 
-$(PNR_DIR)/packed.json: $(SYNTH_JSON) $(LPF)
+$(PNR_DIR)/packed.json: $(SYNTH_JSON) $(LPF) scripts/reset_globals.py
 	mkdir -p $(PNR_DIR)
-	$(NEXTPNR) --json $(SYNTH_JSON) --lpf $(LPF) --pack-only --write $@.part --log $(PNR_DIR)/packed.log \
-	  > /dev/null 2>&1 || { tail -20 $(PNR_DIR)/packed.log; exit 1; }
+	$(NEXTPNR) --json $(SYNTH_JSON) --lpf $(LPF) $(RESET_GLOBALS) --pack-only --write $@.part --log $(PNR_DIR)/packed.log \
+	  > $(PNR_DIR)/packed.out 2>&1 || { tail -20 $(PNR_DIR)/packed.log; exit 1; }
+	grep "^reset_globals: 8 reset nets on global lines" $(PNR_DIR)/packed.out
 	mv $@.part $@
 
 $(PNR_DIR)/placement.json: $(PNR_DIR)/packed.json $(PNR_DIR)/reference.json scripts/place_repair.py \
@@ -128,10 +135,11 @@ pnr: $(PNR_DIR)/placement.json
 	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/placed.json $(PNR_DIR)/xcorr.config
 	$(PYTHON) scripts/netlist_settings.py $(SYNTH_JSON) $(PNR_DIR)/route.json $(ROUTE_SETTINGS)
 	status=0; PLACEMENT=$(PNR_DIR)/placement.json REGIONS=$(REGIONS_FILE) timeout $(ROUTE_TIMEOUT) $(NEXTPNR) --json $(PNR_DIR)/route.json --lpf $(LPF) \
-	  --pre-place scripts/bind_placement.py --placer static --seed $(SEED) --router router2 $(ROUTE_OPTIONS) \
+	  $(RESET_GLOBALS) --pre-place scripts/bind_placement.py --placer static --seed $(SEED) --router router2 $(ROUTE_OPTIONS) \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --textcfg $(PNR_DIR)/xcorr.config \
 	  --write $(PNR_DIR)/placed.json --log $(PNR_DIR)/pnr.log > $(PNR_DIR)/pnr.out 2>&1 || status=$$?; \
 	grep "^bind_placement: [0-9]* cells bound" $(PNR_DIR)/pnr.out || { tail -20 $(PNR_DIR)/pnr.out; exit 1; }; \
+	grep "^reset_globals: 8 reset nets on global lines" $(PNR_DIR)/pnr.out || status=1; \
 	test -f $(PNR_DIR)/report.json || { tail -20 $(PNR_DIR)/pnr.log; exit 1; }; \
 	if [ -n "$(REGIONS_FILE)" ]; then \
 	  grep "^bind_placement: [0-9]* cells constrained to [0-9]* regions" $(PNR_DIR)/pnr.out || status=1; \
