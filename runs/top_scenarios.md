@@ -219,3 +219,20 @@ analysed further.
 `top_m_write_late` (192 simulated milliseconds) was still running when this
 record was written, and `top_m_change`, which needs 440, about 13 hours at
 this speed, was stopped with it.
+
+## Lane scenarios on the latest RTL
+
+`top_skew_900`, `top_header_corrupt`, `top_lane_drift` and `top_lane_lost`
+had last passed on 8cf97fc's RTL, before the array lost its reset. They were
+run again with `make top-run-<test>` on a checkout of df5c7a5, whose RTL is
+1a985a2's, four at a time beside the routing runs of `runs/pnr_routed.md`.
+
+| Scenario | Covers | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|---|
+| `top_skew_900` | DR-1 | 65.78 ms | 77 min | 130 of 130 match | pass |
+| `top_header_corrupt` | DR-12 | 65.77 ms | 75 min | 130 of 130 match | pass |
+| `top_lane_drift` | DR-11 | 65.77 ms | 107 min | 130 of 130 match | pass |
+| `top_lane_lost` | a lane lost in mid-dump that relocks | 65.77 ms | 75 min | 130 of 130 match | pass |
+
+`top_m_write_late` did not finish, because the machine it ran on was
+replaced during the run, and was not started again.
