@@ -29,8 +29,9 @@ yet is marked open.
      - ``top_skew_900``: lanes skewed by +900 and -900 core cycles with no
        frame flagged, and one lane beyond the window flagged while the others
        are untouched. Passing on fe3ca1f and on 8cf97fc, all 130 packets of
-       two dumps matching the model, the refused lane's count saturating
-       (``runs/top_scenarios.md``). Covered. The unit test
+       two dumps matching the model, the refused lane's count saturating,
+       and again on df5c7a5 (RTL of 1a985a2) (``runs/top_scenarios.md``).
+       Covered. The unit test
        ``corner_turn_window`` at the window's edges is open.
    * - DR-2
      - serious
@@ -119,8 +120,11 @@ yet is marked open.
      - ``pnr``: the placed and routed top level with the real primitives,
        and ``check_crossings`` listing both lane domains. The crossing check is
        written and passes on the units placed out of context. The whole design
-       is placed legally on 80c40de and on 6a84e9b but not routed
-       (``runs/pnr_repair.md``, ``runs/pnr_route.md``). Open.
+       was routed on df5c7a5 (RTL of 1a985a2, seed 1) with both lane domains,
+       their ECLKSYNCB and CLKDIVF in place, and ``make crossings`` ran on it.
+       It fails with 182 problems, 73 crossings without a row and 105 over
+       their bounds, as every clock misses its target
+       (``runs/pnr_routed.md``). Covered by the test, which fails.
    * - DR-8
      - minor
      - M = 7630 gives 10.0008 s, above the 10 s maximum.
@@ -149,8 +153,9 @@ yet is marked open.
      - Both change in one lane-clock cycle inside the gap between frames, and
        the lock control runs in the lane clock domain.
      - ``top_lane_drift``: the phase drifted through several recentres with no
-       frame lost, passing on b98bd8d, fe3ca1f and 8cf97fc with every packet
-       of two dumps matching the model (``runs/top_scenarios.md``). Covered. The unit
+       frame lost, passing on b98bd8d, fe3ca1f, 8cf97fc and df5c7a5 (RTL of
+       1a985a2) with every packet of two dumps matching the model
+       (``runs/top_scenarios.md``). Covered. The unit
        test ``lane_rx_recentre`` is open.
    * - DR-12
      - minor
@@ -158,8 +163,9 @@ yet is marked open.
        valid slot before the CRC verdict.
      - The lane commits a frame to its FIFO only when the CRC passes.
      - ``top_header_corrupt``: corrupted header bits never disturb a valid
-       slot. Passing on b98bd8d, fe3ca1f and 8cf97fc, all 130 packets of two
-       dumps matching the model (``runs/top_scenarios.md``). Covered.
+       slot. Passing on b98bd8d, fe3ca1f, 8cf97fc and df5c7a5 (RTL of
+       1a985a2), all 130 packets of two dumps matching the model
+       (``runs/top_scenarios.md``). Covered.
    * - DR-13
      - minor
      - Each corner-turn word is decoded four times a block, so corrected errors

@@ -63,7 +63,7 @@ test names. A test stays open until the testbench runs its scenario.
        beyond the window is flagged and the others are untouched.
      - DR-1
      - CI
-     - passing on fe3ca1f and 8cf97fc (``runs/top_scenarios.md``), run outside CI
+     - passing on fe3ca1f, 8cf97fc and df5c7a5 (RTL of 1a985a2) (``runs/top_scenarios.md``), run outside CI
    * - ``top_lock_order``
      - Two lanes 900 cycles apart locking in either order give the same dumps.
      - DR-2
@@ -99,19 +99,19 @@ test names. A test stays open until the testbench runs its scenario.
        frame is lost.
      - DR-11
      - CI
-     - passing on b98bd8d, fe3ca1f and 8cf97fc (``runs/top_scenarios.md``), run outside CI
+     - passing on b98bd8d, fe3ca1f, 8cf97fc and df5c7a5 (RTL of 1a985a2) (``runs/top_scenarios.md``), run outside CI
    * - ``top_header_corrupt``
      - Corrupted header bits (spectrum and antenna number) never disturb a
        valid slot, and the frames are counted as CRC rejects.
      - DR-12
      - CI
-     - passing on b98bd8d, fe3ca1f and 8cf97fc (``runs/top_scenarios.md``), run outside CI
+     - passing on b98bd8d, fe3ca1f, 8cf97fc and df5c7a5 (RTL of 1a985a2) (``runs/top_scenarios.md``), run outside CI
    * - ``top_lane_lost``
      - A lane goes silent and comes back: its missing samples are flagged, it
        relocks, and the other baselines and the cadence are unchanged.
      -
      - CI
-     - passing on b98bd8d and on 8cf97fc's RTL (``runs/top_scenarios.md``), run outside CI
+     - passing on b98bd8d, on 8cf97fc's RTL and on df5c7a5 (RTL of 1a985a2) (``runs/top_scenarios.md``), run outside CI
    * - ``top_lane_errors``
      - Frames with bad CRC, wrong antenna number, status bit 0 and -8 samples
        are counted and flagged as the interface document gives.
@@ -643,17 +643,17 @@ Synthesis and place and route
        allow-fail or allow-unconstrained option.
      - DR-7
      - full
-     - failing: the placement is legal (three steps, ``runs/pnr_repair.md``,
-       with the floorplan's multiplier and block RAM rows,
-       ``runs/pnr_floorplan.md``) but router2 does not converge; on 1a985a2
-       2,171 wires stay overused at best
+     - failing: on df5c7a5 (RTL of 1a985a2) seed 1 is placed legally and
+       routed, with the eight largest reset nets on global lines, but every
+       clock misses its target, ``clk_core`` at 45.7 MHz against 90
+       (``runs/pnr_routed.md``)
    * - ``pnr_seeds``
      - The same on three further seeds, all four reported, at least one of
        them meeting every clock besides the committed seed.
      -
      - full
-     - failing: seeds 2 and 3 are placed and repaired but not routed
-       (``runs/pnr_route.md``, ``runs/pnr_floorplan.md``)
+     - failing: seeds 2 and 3 were stopped with 458 and 431 wires overused
+       at iterations 2,968 and 3,688, not routed (``runs/pnr_routed.md``)
    * - ``check_regions``
      - Every triplicated cell lies in its copy's rectangle after placement,
        and the three rectangles of each block are disjoint and at least four
@@ -679,7 +679,10 @@ Synthesis and place and route
        of context is checked alone with ``--scope``.
      - DR-7
      - full
-     - written
+     - failing on the routed seed 1 of df5c7a5: 182 problems in 2,497
+       crossings, 73 reads of the timebase snapshot with no row in the list,
+       105 crossings over their bounds and 4 paths its row does not expect
+       (``runs/pnr_routed.md``)
    * - ``pinplan-check``
      - The committed pin table and LPF are what the generator gives from the
        Trellis database, so every port has its pin and I/O standard.
@@ -690,7 +693,9 @@ Synthesis and place and route
      - The routed design packs into a bitstream.
      -
      - full
-     - open
+     - passing on df5c7a5's routed seed 1, whose clocks miss their targets
+       (``runs/pnr_routed.md``); ``make bit`` stops before it, because
+       ``make pnr`` fails on the timing
    * - ``mutation``
      - At least three bugs planted in copies of the design, one of them in
        the constraints or flow settings, are each caught by the checks.
