@@ -63,11 +63,14 @@ section. Synthesis, placement and timing figures name their run records.
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean (`make lint`) |
 | Unit tests written from the documents | partly | 30 of 32 pass on f6cfd7a, 2 listed below (`make unit`); `core_status_reset` (DR-31) is new |
-| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI (f6cfd7a); complete dumps run outside CI: on 9cc2db3's RTL `top_smoke`, `top_reset_core`, `top_reload_shadow` (DR-4), `top_timebase_split` (DR-17), `top_reload_middump` (DR-3) and `top_lane_restart` (DR-2) pass, five reset scenarios and `top_reload_defaults` fail; on 8cf97fc's RTL `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11), `top_lane_lost`, `top_lane_errors`, `top_link_upset` (DR-20), `top_skew_outlier` and `top_timebase_nolock` pass (`runs/top_scenarios.md`, known issues 3 and 14) |
+| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI (f6cfd7a); complete dumps run outside CI: on 9cc2db3's RTL `top_smoke`, `top_reset_core`, `top_reload_shadow` (DR-4), `top_timebase_split` (DR-17), `top_reload_middump` (DR-3) and `top_lane_restart` (DR-2) pass, five reset scenarios and `top_reload_defaults` fail; on df5c7a5 (RTL of 1a985a2) `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` pass again; on 8cf97fc's RTL `top_lane_errors`, `top_link_upset` (DR-20), `top_skew_outlier` and `top_timebase_nolock` pass (`runs/top_scenarios.md`, known issues 3 and 14) |
 | Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
 | Design fits the device | met | TRELLIS_COMB 68,413 of 83,640 (81%), TRELLIS_FF 64,424 (77%), DP16KD 128 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 1a985a2 (`runs/pnr_framer.md`) |
 | Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, with the floorplan's multiplier and block RAM rows, on 1a985a2 with seeds 1 to 3 (`runs/pnr_repair.md`, `runs/pnr_floorplan.md`, `runs/pnr_placement.png`) |
-| Routing of the full top level | not met | router2 does not converge: 1,057 wires still overused at best on the committed seed on 1a985a2 with the floorplan rows, 8,261 before on 9cc2db3 (`runs/pnr_floorplan.md`, known issue 1) |
+| Routing of the full top level | met on seed 1 | with the eight largest reset nets on global lines (ad7e179), seed 1 of df5c7a5 (RTL of 1a985a2) routes after 4,795 router2 iterations in 3.4 hours; seeds 2 and 3 were stopped unrouted at 458 and 431 overused wires (`runs/pnr_routed.md`, `runs/pnr_congestion.md`) |
+| Every clock at its target after routing | not met | `clk_core` 45.67 MHz against 90, `clk_ctrl` 33.43 against 50, `clk_sram` 59.64 against 120, `clk_lane_l` 56.43 and `clk_lane_r` 59.92 against 150, seed 1 of df5c7a5 (`runs/pnr_routed.md`, known issue 1) |
+| Clock crossings bounded in the routed delays (DR-7) | not met | `make crossings` on the routed seed 1: 182 problems in 2,497 crossings (`runs/pnr_routed.md`, known issue 16) |
+| Bitstream packs | met | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
 | Triplicated copies in three separate placement regions | not met | built and checked (`make pnr PNR_REGIONS=1`, `check_regions` passes on 9cc2db3's seed 1), off by default because they add 72% to the wire and router2 then starts near twice as high and rises (`runs/pnr_regions.md`, known issue 7) |
 | Cell row out of context a third above 90 MHz | met | 155.4 MHz against 120 on 9cc2db3 (`runs/pnr_resets.md`) |
 | Plane read-modify-write out of context a third above 90 MHz | met when recorded | 174.0 MHz for the three rows, recorded in cfb02c4 and not run again since; the whole plane with its drain reached 100.8 MHz on 8cf97fc's RTL (`runs/ooc_plane.md`, `runs/ooc_units.md`, known issue 2) |
@@ -80,32 +83,34 @@ A CI run of commit f6cfd7a from a clean clone, with an empty HOME, took 19
 minutes (1,167 s) beside twelve top-level simulations and three routing
 runs, and ended with `ci: 11 passed, 0 failed` and no listed known failure.
 In its unit lane 30 of 32 unit tests pass and the two that fail are listed
-below. Rows above that name no commit are from this run. The commits after
-f6cfd7a change only documents and run records.
+below. Rows above that name no commit are from this run. After f6cfd7a,
+ad7e179 changed the place-and-route flow (reset nets on global lines); the
+other commits change only documents and run records.
 
 ## Known issues
 
-1. **The full top level is placed but not routed.** nextpnr 0.11's placers do
+1. **The routed design misses every clock target.** nextpnr 0.11's placers do
    not legalise this design: a logic tile takes flip-flops of one clock and one
    set/reset net, and at 81% of the logic cells their legalisers stall. `make
    pnr` therefore places the design with its set/reset inputs disconnected and
    its multipliers and block RAMs in the floorplan's rows, places the
    flip-flops again by clock and set/reset net around that placement, lets
-   nextpnr's annealer refine it and routes (`runs/pnr_repair.md`,
-   `runs/pnr_floorplan.md`). The placement is legal, but router2 does not
-   converge. On 1a985a2 with seed 1 it comes down slowly to 1,057 overused
-   wires at its 360th iteration; before the floorplan rows the best was
-   8,261 (9cc2db3, `runs/pnr_resets.md`). The congestion maps put a fifth of
-   what is left beside SRAM 1's pins on the right edge, where the framer sits
-   next to SRAM 1's controller (`runs/pnr_framer.md`,
-   `runs/pnr_floorplan.md`). Router weights whose present cost grows reach
-   the same floor sooner and then rise.
-   The remedies left are the rest of the floorplan (the framer by its link
-   pins on the left edge, which needs region constraints for logic), fewer
-   logic cells (the design is 35% above the requirements' estimate) and
-   further seeds. There is therefore no routed timing (after placement
-   nextpnr estimates `clk_core` at about 52 MHz against 90, on 9cc2db3), no
-   routed crossing check (`make crossings`, DR-7) and no bitstream.
+   nextpnr's annealer refine it and routes, with the eight largest
+   asynchronous reset nets on global lines (`runs/pnr_repair.md`,
+   `runs/pnr_floorplan.md`, `runs/pnr_congestion.md`). Seed 1 of df5c7a5
+   (RTL of 1a985a2) routes after 4,795 router2 iterations (3.4 hours); seeds 2
+   and 3 were stopped unrouted at 458 and 431 overused wires. Routing demand
+   forced wirelength-only placement and routing, and the routed Fmax is
+   45.67 MHz for `clk_core` (90 asked), 33.43 for `clk_ctrl` (50), 59.64 for
+   `clk_sram` (120), and 56.43 and 59.92 for the lane clocks (150). The worst
+   paths are the framer's selection of held counts (22 logic levels), the
+   timebase acquisition into the sequencer, and the lane control's vote and
+   shared next state over long wires (`runs/pnr_routed.md`). The remedies are
+   pipelining of the framer's count selection and of the lane control's next
+   state, timing-driven refinement where the routing leaves room, and fewer
+   logic cells (the design is 35% above the requirements' estimate). The
+   release's four seeds meeting timing are therefore open, and no bitstream
+   is made by `make bit`, which stops on the timing failure.
 2. **Units short of the one-third margin out of context**, which the full device
    takes back. Timed again on the latest RTL (`runs/ooc_units.md`): the lane
    core 178.5 MHz (200 asked for its 150 MHz clock), the corner turn
@@ -195,3 +200,12 @@ f6cfd7a change only documents and run records.
     channel's sums of the row, as any datapath upset may, and adds about
     fifty corrected and uncorrectable events to the dump's counts. A parity
     bit on the tokens would close it.
+16. **The clock-crossing check fails on the routed design** (DR-7). `make
+    crossings` on the routed seed 1 finds 182 problems in 2,497 crossings: 73
+    reads of the timebase snapshot by the register port, which the
+    specification's crossing table does not list, 48 SRAM shadow records and
+    write strobes above their 8.33 ns bound (up to 11.78 ns), 57 dump-record
+    crossings above their 20 ns bound (up to 29.91 ns) and 4 core-domain
+    paths into the SRAM readout's request hold registers that their row does
+    not expect (`runs/pnr_routed.md`). The over-bound crossings share the long
+    paths of known issue 1.
