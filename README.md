@@ -62,7 +62,7 @@ section. Synthesis, placement and timing figures name their run records.
 | Bit-exact reference model and its tests | met | `make model-test`, 153 tests pass |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean (`make lint`) |
-| Unit tests written from the documents | partly | 30 of 32 pass on f6cfd7a, 2 listed below (`make unit`); `core_status_reset` (DR-31) is new |
+| Unit tests written from the documents | partly | 30 of 32 pass on d2b8257, 2 listed below (`make unit`); `core_status_reset` (DR-31) is new |
 | Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI (f6cfd7a); complete dumps run outside CI: on 9cc2db3's RTL `top_smoke`, `top_reset_core`, `top_reload_shadow` (DR-4), `top_timebase_split` (DR-17), `top_reload_middump` (DR-3) and `top_lane_restart` (DR-2) pass, five reset scenarios and `top_reload_defaults` fail; on df5c7a5 (RTL of 1a985a2) `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` pass again; on 8cf97fc's RTL `top_lane_errors`, `top_link_upset` (DR-20), `top_skew_outlier` and `top_timebase_nolock` pass (`runs/top_scenarios.md`, known issues 3 and 14) |
 | Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
 | Design fits the device | met | TRELLIS_COMB 68,413 of 83,640 (81%), TRELLIS_FF 64,424 (77%), DP16KD 128 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 1a985a2 (`runs/pnr_framer.md`) |
@@ -79,13 +79,11 @@ The packed design is 68,413 logic cells on 1a985a2 against the requirements'
 estimate of 50,500 LUTs. The estimate is not a target; the cuts that brought the design
 from 105,868 cells are in `runs/synth_fit.md`.
 
-A CI run of commit f6cfd7a from a clean clone, with an empty HOME, took 19
-minutes (1,167 s) beside twelve top-level simulations and three routing
-runs, and ended with `ci: 11 passed, 0 failed` and no listed known failure.
-In its unit lane 30 of 32 unit tests pass and the two that fail are listed
-below. Rows above that name no commit are from this run. After f6cfd7a,
-ad7e179 changed the place-and-route flow (reset nets on global lines); the
-other commits change only documents and run records.
+A CI run of commit d2b8257 from a clean clone, with an empty HOME, took 15
+minutes (924 s) and ended with `ci: 11 passed, 0 failed` and no listed known
+failure; its synthesis lane took 852 s. In its unit lane 30 of 32 unit tests
+pass and the two that fail are listed below. Rows above that name no commit
+are from this run.
 
 ## Known issues
 
