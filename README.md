@@ -63,7 +63,7 @@ section. Synthesis, placement and timing figures name their run records.
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean (`make lint`) |
 | Unit tests written from the documents | partly | 30 of 32 pass on d2b8257, 2 listed below (`make unit`); `core_status_reset` (DR-31) is new |
-| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI (f6cfd7a); complete dumps run outside CI: on 9cc2db3's RTL `top_smoke`, `top_reset_core`, `top_reload_shadow` (DR-4), `top_timebase_split` (DR-17), `top_reload_middump` (DR-3) and `top_lane_restart` (DR-2) pass, five reset scenarios and `top_reload_defaults` fail; on df5c7a5 (RTL of 1a985a2) `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` pass again; on 8cf97fc's RTL `top_lane_errors`, `top_link_upset` (DR-20), `top_skew_outlier` and `top_timebase_nolock` pass (`runs/top_scenarios.md`, known issues 3 and 14) |
+| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI (d2b8257); complete dumps run outside CI: on 9cc2db3's RTL `top_smoke`, `top_reset_core`, `top_reload_shadow` (DR-4), `top_timebase_split` (DR-17), `top_reload_middump` (DR-3) and `top_lane_restart` (DR-2) pass, five reset scenarios and `top_reload_defaults` fail; on df5c7a5 (RTL of 1a985a2) `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` pass again; on 8cf97fc's RTL `top_lane_errors`, `top_link_upset` (DR-20), `top_skew_outlier` and `top_timebase_nolock` pass (`runs/top_scenarios.md`, known issues 3 and 14) |
 | Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
 | Design fits the device | met | TRELLIS_COMB 68,413 of 83,640 (81%), TRELLIS_FF 64,424 (77%), DP16KD 128 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 1a985a2 (`runs/pnr_framer.md`) |
 | Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, with the floorplan's multiplier and block RAM rows, on 1a985a2 with seeds 1 to 3 (`runs/pnr_repair.md`, `runs/pnr_floorplan.md`, `runs/pnr_placement.png`) |
@@ -163,7 +163,7 @@ are from this run.
    of the forwarded and capture clocks, and the SRAM and board delays are
    assumed until hardware or data sheets confirm them.
 10. **CI takes 17 to 23 minutes**, about the 20-minute aim and above it on a
-    loaded machine: 17 minutes on 72affa0, 18 on 6f9b5b1, 19 on f6cfd7a and
+    loaded machine: 17 minutes on 72affa0, 18 on 6f9b5b1, 19 on f6cfd7a, 15 on d2b8257 and
     23 on fdc0be7, which ran beside more place-and-route and simulation runs.
     Its lanes of checks run side by side, and the synthesis lane is the
     longest (945 s, 1,024 s, 1,075 s and 1,252 s).
