@@ -4,10 +4,12 @@ import bisect
 from .model import (
     BLOCK_SPECTRA, CRC_COUNT_MAX, NUMBER_COUNT_MAX, PASS_BLOCKS, RELOCK_COUNT_MAX, STATUS_GUARD,
 )
+from .packets import MEMORIES
 from .scenario import LANES, ScenarioError
 
 ENABLE_ZONE = (-2, 4)
 LIMITS = (CRC_COUNT_MAX, NUMBER_COUNT_MAX, RELOCK_COUNT_MAX)
+MEMORY_COUNT_MAX = 0xFFFF
 NAMES = ("CRC rejects", "number rejects", "relocks")
 FOREVER = 1 << 62
 
@@ -153,5 +155,50 @@ class LaneCounter:
                     values.append(value)
                 events.append(tuple(values))
             dump.lane_events = tuple(events)
+            if certain_snapshot:
+                previous = snapshot
+
+    def assign_memory(self, events):
+        """Corrected and uncorrectable words per memory in each status packet.
+
+        An event counts in the first status packet of pass 0 after it, unless a
+        control reset or a reload restarts the counts in between. The restore
+        after a reload reads before the new timebase starts and belongs to the
+        new epoch whatever the old one's readout did. Any other event near a
+        status packet, a restart of the counts or a readout that may be cut is
+        refused.
+        """
+        guard = STATUS_GUARD * BLOCK_SPECTRA
+        zones = []
+        previous = -FOREVER
+        for dump, (point, certain) in zip(self.result.dumps, self.snapshots):
+            zones.append((dump.epoch, point - guard, point + guard))
+            if not certain:
+                zones.append((dump.epoch, previous, point + guard))
+            else:
+                previous = point
+        for event in events:
+            near = [z0 < event.spectrum < z1 for epoch, z0, z1 in zones if epoch >= event.epoch or not event.restore]
+            if not event.restore:
+                near += [abs(event.spectrum - clear) < guard for clear in self.clears]
+            if any(near):
+                raise ScenarioError(
+                    f"memory {event.memory} words read at spectrum {event.spectrum} (epoch {event.epoch}) "
+                    f"count in a status packet that depends on timing")
+
+        previous = -1
+        for dump, (snapshot, certain_snapshot) in zip(self.result.dumps, self.snapshots):
+            low = previous + 1
+            cleared = [clear for clear in self.clears if previous < clear <= snapshot]
+            if cleared:
+                low = max(low, cleared[-1])
+            corrected = [0] * MEMORIES
+            uncorrectable = [0] * MEMORIES
+            for event in events:
+                if event.epoch <= dump.epoch and low <= event.spectrum <= snapshot:
+                    corrected[event.memory] += event.corrected
+                    uncorrectable[event.memory] += event.uncorrectable
+            dump.memory = tuple((min(c, MEMORY_COUNT_MAX), min(u, MEMORY_COUNT_MAX))
+                                for c, u in zip(corrected, uncorrectable))
             if certain_snapshot:
                 previous = snapshot

@@ -5,7 +5,7 @@ import math
 
 import numpy as np
 
-from . import packed, packets, tiles
+from . import packed, packets, shadow, tiles
 from .lane import LaneSchedule, RELOCK_IDLE_SPECTRA
 from .registers import (
     RESET_CONTROL, RESET_CORE, RESET_LANES_LEFT, RESET_LANES_RIGHT, RESET_LINK, RESET_NAMES,
@@ -56,6 +56,17 @@ CLAMPED_PART = np.array([0, 1, 2, 3, 4, 5, 6, 7, -7, -7, -6, -5, -4, -3, -2, -1]
 PRODUCT_GATHER = tiles.PRODUCT_ROW * 32 + tiles.PRODUCT_COL
 
 
+@dataclasses.dataclass(frozen=True)
+class MemoryEvent:
+    """Words one read found corrected or uncorrectable, at a true spectrum number."""
+    epoch: int
+    spectrum: int
+    memory: int
+    corrected: int
+    uncorrectable: int
+    restore: bool = False
+
+
 @dataclasses.dataclass
 class Dump:
     epoch: int
@@ -75,6 +86,7 @@ class Dump:
     sums: np.ndarray = None
     flagged: np.ndarray = None
     lane_events: tuple = None
+    memory: tuple = ((0, 0),) * packets.MEMORIES
 
     def buffer(self):
         return self.number & 1
@@ -112,10 +124,13 @@ class Epoch:
         self.free_run = False
         self.blocks = [start - 1]
         self.states = [registers]
+        self.rewrites = []
         for write in writes:
-            state, _, _ = self.states[-1].write(write.address, write.value, f"line {write.line}")
+            state, accepted, _ = self.states[-1].write(write.address, write.value, f"line {write.line}")
             self.blocks.append(write.spectrum // BLOCK_SPECTRA)
             self.states.append(state)
+            if accepted and write.address in shadow.SHADOW_REGISTERS:
+                self.rewrites.append((self.blocks[-1], state, write.line))
 
     def at(self, block):
         """Registers after every write of the epoch made up to and during block."""
@@ -201,6 +216,9 @@ class Model:
         packet_count = 0
         sent = 0
         clears = []
+        # the testbench writes whole copies before the first start
+        stored = shadow.copies(registers)
+        memory_events = []
 
         while sent < self.scenario.dumps:
             index = len(result.epochs)
@@ -246,6 +264,7 @@ class Model:
                     result.dumps.append(dump)
                     packet_count += dump.passes * (CHANNELS + 1)
             clears += [epoch.true_spectrum(block) for block in epoch.resets_of(RESET_CONTROL)]
+            stored = self._shadow_reads(epoch, stored, memory_events)
 
             if end is None:
                 break
@@ -254,13 +273,19 @@ class Model:
             defaults = False
             if end[1] == "reload":
                 clears.append(epoch.true_spectrum(end[0]))
-                if not end[2].shadow_good:
+                stored = shadow.copies(registers, end[2].shadow_good)
+                restored = self._restore(stored, index + 1, epoch.true_spectrum(end[0]), True, memory_events)
+                if restored is None:
                     registers, defaults = Registers(), True
+                elif restored != registers:
+                    raise ScenarioError(f"line {end[2].line}: the shadow restores {restored}, not {registers}")
 
         if sent < self.scenario.dumps:
             raise ScenarioError(f"only {sent} of {self.scenario.dumps} dumps are sent")
         from .counts import LaneCounter
-        LaneCounter(self, result, clears).assign()
+        counter = LaneCounter(self, result, clears)
+        counter.assign()
+        counter.assign_memory(memory_events)
         if plan_only:
             return result
         for dump in result.dumps:
@@ -454,6 +479,34 @@ class Model:
                     f"the readout of dump {dump.number} of epoch {previous.index} runs into the first write of "
                     f"its buffer after the core reset, not modelled")
 
+    # register shadow
+
+    @staticmethod
+    def _restore(stored, epoch, spectrum, after_reload, events):
+        """Both controllers read their copy, and every word found bad is counted for its SRAM."""
+        restored = shadow.restore(stored)
+        for memory, corrected, uncorrectable in zip(shadow.SRAM_MEMORY, restored.corrected, restored.uncorrectable):
+            if corrected or uncorrectable:
+                events.append(MemoryEvent(epoch, spectrum, memory, corrected, uncorrectable, after_reload))
+        return restored.registers
+
+    @staticmethod
+    def _shadow_reads(epoch, stored, events):
+        """Copies rewritten by register writes and read again after each SRAM reset of an epoch."""
+        steps = [(block, line, state) for block, state, line in epoch.rewrites]
+        steps += [(block, line, None) for block, bit, line in epoch.resets if bit == RESET_SRAM]
+        for block, line, state in sorted(steps, key=lambda step: (step[0], step[1])):
+            if state is not None:
+                stored = shadow.copies(state)
+                continue
+            # a reset can meet the write of the copies in the same block
+            for rewrite in epoch.rewrites:
+                if rewrite[0] == block:
+                    raise ScenarioError(
+                        f"line {line}: sram reset in block {block} meets the shadow write of line {rewrite[2]}")
+            Model._restore(stored, epoch.index, epoch.true_spectrum(block), False, events)
+        return stored
+
     # resets of single domains
 
     def _check_resets(self, epoch, result):
@@ -592,7 +645,7 @@ class Model:
                 type=packets.STATUS, pass_number=pass_number, dump=dump.number, channel=0xFF,
                 flags=dump.status_flags(), start=dump.boundary * BLOCK_SPECTRA, length=dump.length, summed=0,
                 flagged=tuple(int(v) for v in dump.flagged), summed_counts=tuple(int(v) for v in dump.summed),
-                lost=(0,) * CHANNELS, memory=((0, 0),) * packets.MEMORIES, lane_events=dump.lane_events,
+                lost=(0,) * CHANNELS, memory=dump.memory, lane_events=dump.lane_events,
                 epoch=epoch.index))
         return result
 
