@@ -83,7 +83,9 @@ Statement                           Meaning
 ``write N A V``                     Register write during the read of the block holding
                                     timebase spectrum ``N``
 ``reload N G``                      Configuration reload during that block, ``G`` 1 with a
-                                    good register shadow, 0 with both copies corrupted
+                                    good register shadow, 0 with both copies corrupted:
+                                    SRAM 0's with its CRC inverted, SRAM 1's with data bits
+                                    1 and 0 of both codewords inverted
 ``event L N KIND [ARG...]``         Lane event on the frame of true spectrum ``N``
 =================================== ==========================================================
 
@@ -211,9 +213,10 @@ The model follows the reset table of the specification:
 * A core reset ends the epoch. Dumps ready before it are sent, later ones are
   abandoned, and the timebase starts again with dump 0. A readout still running
   must end before the new epoch first writes its buffer.
-* A reload ends the epoch the same way, with the register shadow restored, or
-  the defaults and flag bit 1 in the new dump 0. A readout running at the
-  reload may be cut.
+* A reload ends the epoch the same way. The model builds both shadow copies,
+  spoils them as the scenario asks, and decodes them to take the copy of SRAM 0
+  or SRAM 1 that passes, or the defaults and flag bit 1 in the new dump 0. A
+  readout running at the reload may be cut.
 * An SRAM reset wipes what the dump being integrated has landed, so only short
   integrations drained after it count, and it may cut a running readout, the
   packet in progress possibly sent with a complemented CRC.
@@ -290,6 +293,16 @@ the packets to match, and the specification can take it over as written.
    configuration or of the reset or reload before it. The model uses this only
    to choose between numberings when a renumbered group could also explain the
    start block.
+#. **Shadow reads.** Both controllers read their two shadow codewords after a
+   reload and after every SRAM reset, and every word found corrected or
+   uncorrectable counts for its SRAM (memory 3 or 4) like any other read. The
+   words read after a reload count in the status packets of dump 0 of the new
+   epoch, unless a control reset comes before its pass 0, so a reload with both
+   copies corrupted gives (0, 2) for memory 4 there. A copy stays as it was
+   until the next accepted write of ``CONTROL``, ``DUMP_LENGTH`` or
+   ``LANE_ENABLE`` rewrites both. This needs the error log to run before the
+   restore's counts reach it, which holds in the testbench, where every PLL
+   locks at the same time.
 
 Scenarios the model refuses
 ---------------------------
@@ -302,6 +315,10 @@ timing inside the design or on behaviour it does not cover:
   readout or a status packet, where that matters to the packets;
 * an SRAM reset while a short integration drains (the test plan's reset over a
   drain needs a rule for which drains the reset meets);
+* an SRAM reset in the block of an accepted write of ``CONTROL``,
+  ``DUMP_LENGTH`` or ``LANE_ENABLE``, which may meet the write of the shadow,
+  and shadow words read by an SRAM reset within the guard band of a status
+  packet or a control reset;
 * a lane that changes its numbering, or goes down or up, around acquisition, or
   that lies within the margin of a group edge or of the window edge;
 * a lane enabled while the timebase free-runs, a free-running timebase after a
@@ -316,11 +333,11 @@ timing inside the design or on behaviour it does not cover:
 What the model does not cover
 -----------------------------
 
-Memory errors and their counts (always zero in the model, except through
-``--allow-corrected``), drain losses and flag bit 5, the add-path retries, the
-timebase reacquisition, lane skew that changes during a run, the registers as
-read over SPI, the status pins, and the per-channel valid-sample counts that a
-later change adds.
+Memory errors and their counts other than the shadow reads (zero in the model,
+except through ``--allow-corrected``), drain losses and flag bit 5, the
+add-path retries, the timebase reacquisition, lane skew that changes during a
+run, the registers as read over SPI, the status pins, and the per-channel
+valid-sample counts that a later change adds.
 
 Helpers for unit tests
 ----------------------
@@ -339,6 +356,7 @@ Module                       Contents
 ``xcorr_model.tiles``        Product numbering and the tile table
 ``xcorr_model.lane``         Sample generator and the bytes of any lane frame
 ``xcorr_model.packets``      Packet building and parsing
+``xcorr_model.shadow``       The register shadow's codewords and the restore
 ============================ ===================================================
 
 Open points

@@ -582,6 +582,11 @@ and flag bit 1 in the first dump. A register write that arrives before the
 restore ends wins over it. The restore gives up after 10 ms. A copy that failed
 stays as it is until the next register write rewrites both.
 
+The restore's reads are counted like every other SRAM read. Each uncorrectable
+shadow codeword adds one uncorrectable word for its SRAM in the status packets
+of the first dump after the reload, and an SRAM reset, which reads the shadow
+again, adds it once more until a register write rewrites the copy.
+
 The timebase is then acquired from the lanes, and the first dump is partial and
 flagged with its real count of short integrations. With M restored, the dump
 boundaries fall where they fell before the reload, so the cadence continues on
