@@ -43,8 +43,17 @@ pack: $(SYNTH_JSON)
 fit: pack
 	$(PYTHON) scripts/check_fit.py $(PACK_DIR)/pack.log
 
+# Every copy of a triplicated register must compute its next state from its
+# own vote. The modules listed here still share next-state logic or a voter
+# between their copies (README known issues): they are reported and do not
+# fail the check, but a listed module that no longer shares fails it, so that
+# the list is kept true.
+TMR_SHARED_KNOWN ?= array_row corner_timebase drain_lane dump_sequencer framer lane_control lane_store spi_regs \
+  sram_ctrl sram_readout
+
 check-tmr: $(SYNTH_JSON)
-	$(PYTHON) scripts/check_tmr.py --self-test --elab $(SYNTH_DIR)/tmr_elab.txt $(SYNTH_DIR)/xcorr.json
+	$(PYTHON) scripts/check_tmr.py --self-test --summary --known-shared "$(TMR_SHARED_KNOWN)" \
+	  --elab $(SYNTH_DIR)/tmr_elab.txt $(SYNTH_DIR)/xcorr.json | tee $(SYNTH_DIR)/tmr.txt
 
 # Place and route in three steps, because neither placer of nextpnr 0.11
 # legalises this design (runs/pnr_first.md, runs/pnr_repair.md): nextpnr places
