@@ -480,11 +480,12 @@ def copy_instances(netlist):
 
 
 def plant(netlist, elab, passing, fault):
-    """one rewired d input of a register in a passing block, as the fault asks:
-    'cell' feeds copy 1 from the logic cell that drives copy 0, 'voter' feeds
-    copy 1 from copy 0's voter and 'single' feeds copy 2 from a single vote of
-    the block"""
+    """one rewired d input of a register, in a passing block where there is
+    one, as the fault asks: 'cell' feeds copy 1 from the logic that drives
+    copy 0, 'voter' feeds copy 1 from copy 0's voter and 'single' feeds copy 2
+    from a single vote of the block"""
     bad = copy.deepcopy(netlist)
+    modules = bad["modules"]
     top, registers = copy_instances(bad)
     drivers = {}
     for cell_name, cell in top["cells"].items():
@@ -497,24 +498,39 @@ def plant(netlist, elab, passing, fault):
         if cell["type"].startswith(VOTE_PREFIX):
             votes[enclosing(cell["type"].split("$", 1)[1], elab)].append(cell)
 
-    for register in sorted(registers):
+    def logic(cell):
+        kind = cell["type"]
+        if kind in COMBINATIONAL:
+            return True
+        return kind in modules and modules[kind].get("cells") and not kind.startswith(
+            (CELL_PREFIX, VOTE_PREFIX, CHAIN_PREFIX))
+
+    order = sorted(registers, key=lambda r: (enclosing(r, elab) not in passing, r))
+    for register in order:
         copies = registers[register]
         block = enclosing(register, elab)
-        if block not in passing or sorted(copies) != [0, 1, 2]:
+        if sorted(copies) != [0, 1, 2]:
             continue
         if fault == "cell":
             for bit, source in enumerate(copies[0]["connections"]["d"]):
                 driver = drivers.get(source)
-                if driver is not None and driver["type"] == "LUT4" and source not in copies[1]["connections"]["d"]:
+                if driver is not None and logic(driver) and source not in copies[1]["connections"]["d"]:
                     copies[1]["connections"]["d"][bit] = source
-                    return bad, f"{register} copy 1 bit {bit} from the LUT4 of copy 0"
+                    return bad, block, f"{register} copy 1 bit {bit} from the {driver['type'].split('$')[0]} of copy 0"
         elif fault == "voter":
             copies[1]["connections"]["d"][0] = copies[0]["connections"]["v"][0]
-            return bad, f"{register} copy 1 bit 0 from the voter of copy 0"
+            return bad, block, f"{register} copy 1 bit 0 from the voter of copy 0"
         elif fault == "single" and votes.get(block):
             copies[2]["connections"]["d"][0] = votes[block][0]["connections"]["y"][0]
-            return bad, f"{register} copy 2 bit 0 from {votes[block][0]['type'].split('$', 1)[1]}"
-    raise CheckError(f"no register of a passing block to plant a '{fault}' fault in")
+            return bad, block, f"{register} copy 2 bit 0 from {votes[block][0]['type'].split('$', 1)[1]}"
+    raise CheckError(f"no register to plant a '{fault}' fault in")
+
+
+def signature(record):
+    """what a block's faults consist of, to see a planted one among them"""
+    found = {("cross", key, value) for key, values in record["cross"].items() for value in values}
+    found |= {("single", entry) for entry in record["single"]}
+    return found, len(record["shared"])
 
 
 def independence(netlist, elab):
@@ -568,13 +584,14 @@ def main():
                 raise CheckError(f"{mutate.__name__} on {victim} was not caught")
             passing = set(blocks) - set(failed)
             for fault in ("cell", "voter", "single"):
-                bad, victim = plant(netlist, elab, passing, fault)
+                bad, block, victim = plant(netlist, elab, passing, fault)
                 bad_blocks = independence(bad, elab)
-                new = sorted(set(failures(bad_blocks)) - set(failed))
-                if not new:
+                before, before_shared = signature(blocks[block])
+                after, after_shared = signature(bad_blocks[block])
+                if after <= before and after_shared <= before_shared:
                     raise CheckError(f"shared {fault} fault on {victim} was not caught")
-                print(f"check_tmr: shared {fault} fault on {victim} caught: {bad_blocks[new[0]]['module']} "
-                      f"{new[0]}: {'; '.join(failures(bad_blocks)[new[0]])}")
+                print(f"check_tmr: shared {fault} fault on {victim} caught: {bad_blocks[block]['module']} {block}: "
+                      f"{'; '.join(failures(bad_blocks)[block])}")
         if problems:
             raise CheckError("\n".join(problems))
         print(f"check_tmr: passed in {time.monotonic() - start:.0f} s")
