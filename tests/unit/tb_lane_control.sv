@@ -89,7 +89,7 @@ module tb_lane_control;
   // a comma at the same alignment, and the running disparity unchanged.
   for (genvar p = 0; p < 4; p++) begin : g_tx
     initial begin
-      bit minus = 1'b1;
+      automatic bit minus = 1'b1;
       logic [9:0] code;
 
       #(PHASE[p]);
