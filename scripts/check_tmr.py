@@ -1,30 +1,5 @@
 #!/usr/bin/env python3
-"""Check the triplicated registers of a synthesized netlist.
-
-Every tmr_reg must keep its three tmr_cell copies with equal flip-flops, and
-every copy must compute its own next state from its own vote. We walk the
-combinational fan-in of each copy's d and reset inputs back to flip-flops,
-memories, ports and the outputs of the triplication construct, and sort what
-we reach:
-
-* the vote or register output of a copy with the same index, of any block,
-  and the reset chain of the same copy are allowed;
-* a copy of another index is a fault (cross-copy read, which includes a voter
-  that the packer could pair with another copy's flip-flop);
-* a single vote (tmr_vote) of the copy's own block is a fault, because one
-  voter then feeds all three copies, while a single vote of another block is
-  an input like the datapath, except in a reset, where every single vote is a
-  fault since each copy takes its own reset;
-* a logic cell in the cones of copies of two indices is shared next-state
-  logic when its own fan-in reaches a copy or a vote of the block. Logic fed
-  only by datapath, ports, memories and other blocks' single votes is input
-  decoding and may be shared.
-
-A block is the instance that holds the tmr_reg, named by its module. A list of
-modules known to share next-state logic can be given; then only an unlisted
-failing block fails the check, and a listed module that no longer fails fails
-it too, so that the list is kept true.
-"""
+"""Check that every triplicated register keeps three copies, each computing its own next state from its own vote."""
 
 import argparse
 import copy
@@ -264,6 +239,22 @@ def enclosing(path, known):
     raise CheckError(f"no elaborated instance holds {path}")
 
 
+# We walk the combinational fan-in of each copy's d and reset inputs back to
+# flip-flops, memories, ports and the outputs of the triplication construct.
+# Copy i may read the votes, registers and reset chains of copy i of any block.
+# Anything of another copy is a fault, and so is a voter that the packer could
+# pair with another copy's flip-flop. A single vote (tmr_vote) of the copy's own
+# block is a fault too, because one voter then feeds all three copies. A single
+# vote of another block is an input like the datapath, but never in a reset,
+# since each copy takes its own reset. A logic cell in the cones of two copies
+# is shared next-state logic when its own fan-in reaches a copy or a vote of the
+# block. Logic fed only by the datapath, ports, memories and other blocks'
+# single votes decodes inputs and may be shared.
+#
+# A block is the instance that holds the tmr_reg, named by its module. Modules
+# known to share next-state logic can be listed. Then only an unlisted failing
+# block fails the check, and a listed module that no longer fails fails it too,
+# so that the list is kept true.
 class Independence:
     """the fan-in walk of every copy and what it finds, by block"""
 
