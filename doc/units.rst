@@ -157,14 +157,15 @@ three ``v``. A netlist check counts three ``tmr_cell`` copies for every
 triplicated register.
 
 The larger blocks compute their next state once, from copy 0's vote, and all
-three copies take it: the lane control, the corner turn's timebase, the
-sequencer, the drain lanes, the SRAM controllers' sequencers, the framer and
-the SPI port with its register file. The three copies of such logic would not
-fit the device. An upset in any register copy is still outvoted and repaired at
+three copies take it: the corner turn's timebase, the sequencer, the drain
+lanes, the SRAM controllers' sequencers, the framer and the SPI port with its
+register file. The three copies of such logic would not fit the device. An upset in any register copy is still outvoted and repaired at
 the next edge, since every copy's voter sees all three. A transient in the
 shared logic, or an upset of its configuration until the next reload, can
-reach all three copies and is not masked. The smaller blocks keep a next-state
-logic per copy.
+reach all three copies and is not masked. The smaller blocks and the lane
+control keep a next-state logic per copy. The lane control puts each copy's
+logic into a kept module of its own (``g_copy[i].u_next``), so synthesis cannot
+merge the copies, not even where they decode the same inputs.
 
 Gray-coded FIFO pointers are triplicated state. ``async_fifo`` in
 ``rtl/common`` keeps its write and read pointers and both synchronizer chains in
@@ -509,8 +510,12 @@ ten alignments every five lane clocks. Lock goes as follows:
   code or disparity errors within a window of 15 symbols lose the lock. The
   errors of the two symbols after a realignment and of the four after a
   recentre are not counted.
-* A lane that regains lock after losing it counts one relock. The first lock
-  after a reset of the lane domain is not a relock.
+* Every lock after the first since the configuration counts one relock. This
+  includes the first lock after a reset of the lane domain, so a lane reset
+  counts one relock for each lane that locks again, whether it was locked, down
+  or silent when the reset came. A triplicated flag of the lane control
+  (``u_locked_once``) records the first lock. It takes its value from the
+  configuration only, and no reset clears it.
 
 A clean lane locks within a few microseconds, because every gap holds 12 or 13
 K28.5.

@@ -35,27 +35,14 @@ module lane_control #(
   output logic       relocked
 );
 
-  localparam logic [1:0] HUNT = 2'd0;
-  localparam logic [1:0] CHECK = 2'd1;
-  localparam logic [1:0] LOCKED = 2'd2;
-
-  // Counts are kept as thermometer codes and the error window as a 4-bit LFSR
-  // of 15 steps, so that no adder lies in the lock logic. Lock takes three
-  // decoded commas after the one that set the alignment; four errors within
-  // one window lose it. The settle count masks the errors of the symbols that a
-  // realignment (two) or a recentre (four) may spoil.
-  localparam logic [3:0] SETTLE_ALIGN = 4'b0011;
-  localparam logic [3:0] SETTLE_RECENTRE = 4'b1111;
-  localparam logic [3:0] WINDOW_START = 4'b0001;
-  localparam logic [3:0] WINDOW_END = 4'b1000;
-
+  // hunting while neither checking nor locked
   typedef struct packed {
-    logic [1:0] lock;
+    logic       checking;
+    logic       locked;
     logic [1:0] commas;
     logic [2:0] errors;
     logic [3:0] window;
     logic [3:0] settle;
-    logic       was_locked;
     logic       relock;
     logic [6:0] tap;
     logic       wanted;
@@ -68,109 +55,8 @@ module lane_control #(
 
   localparam int SW = $bits(state_t);
 
-  // lock, commas, errors, window, settle, was_locked, relock, tap, wanted,
-  // parity, slot, move, direction, loadn: hunting, at the centre tap, DELAYF
-  // held at it
-  localparam state_t RESET_STATE = {HUNT, 2'd0, 3'd0, WINDOW_START, 4'd0, 1'b0, 1'b0, 7'(CENTRE),
-                                    1'b0, 1'b0, 10'd1, 1'b0, 1'b0, 1'b0};
-
-  function automatic state_t next_state(
-    input state_t s,
-    input logic   comma_new,
-    input logic   comma_old,
-    input logic   sym_valid,
-    input logic   sym_error,
-    input logic   sym_comma,
-    input logic   up,
-    input logic   down,
-    input logic   framed,
-    input logic   gap
-  );
-    state_t     n;
-    logic       seen;
-    logic [9:0] found;
-    logic       adopt;
-    logic [9:0] aligned;
-    logic       counted;
-    logic       recentre;
-
-    n = s;
-    n.relock = 1'b0;
-    n.move = 1'b0;
-    n.loadn = 1'b1;
-
-    // Word alignment: the slot is one-hot in the bit count since the last
-    // symbol end (0 to 9) and turns by two bits a cycle. A comma seen last
-    // cycle ended two or three bits ago.
-    seen = comma_new || comma_old;
-    found = comma_new ? 10'b0000000100 : 10'b0000001000;
-    adopt = seen && (s.lock == HUNT || (!(comma_new ? s.slot[2] : s.slot[3]) && !framed));
-    aligned = adopt ? found : s.slot;
-    n.slot = {aligned[7:0], aligned[9:8]};
-
-    if (sym_valid) n.settle = s.settle >> 1;
-    counted = sym_valid && !s.settle[0];
-
-    // lock status
-    case (s.lock)
-      HUNT: begin
-        if (adopt) begin
-          n.lock = CHECK;
-          n.commas = 2'b00;
-          n.settle = SETTLE_ALIGN;
-        end
-      end
-      CHECK: begin
-        if (adopt) begin
-          n.commas = 2'b00;
-          n.settle = SETTLE_ALIGN;
-        end else if (counted && sym_error) begin
-          n.lock = HUNT;
-        end else if (counted && sym_comma) begin
-          n.commas = {s.commas[0], 1'b1};
-          if (s.commas[1]) begin
-            n.lock = LOCKED;
-            n.errors = 3'b000;
-            n.window = WINDOW_START;
-            n.relock = s.was_locked;
-            n.was_locked = 1'b1;
-          end
-        end
-      end
-      default: begin
-        if (adopt) n.settle = SETTLE_ALIGN;
-        if (sym_valid) n.window = {s.window[2:0], s.window[3] ^ s.window[2]};
-        if (counted && sym_error) begin
-          n.errors = {s.errors[1:0], 1'b1};
-          if (s.errors[2]) n.lock = HUNT;
-        end else if (sym_valid && s.window == WINDOW_END) begin
-          n.errors = 3'b000;
-        end
-      end
-    endcase
-
-    // Delay tap: a recentre waits for a gap while the lane is locked. The wish
-    // to recentre lags the tap by a cycle, and the cycle after a reload (LOADN
-    // low) takes none, so one reload is never followed by another.
-    n.wanted = s.tap >= 7'(WRAP_HIGH) || s.tap <= 7'(WRAP_LOW);
-    recentre = s.wanted && !s.move && s.loadn && (s.lock != LOCKED || gap);
-    if (s.move) begin
-      n.tap = s.direction ? s.tap - 7'd1 : s.tap + 7'd1;
-    end else if (recentre) begin
-      n.loadn = 1'b0;
-      n.tap = 7'(CENTRE);
-      n.parity = !s.parity;
-      if (s.lock != HUNT) n.settle = SETTLE_RECENTRE;
-    end else if (up && s.tap != 7'd127) begin
-      n.move = 1'b1;
-      n.direction = 1'b0;
-    end else if (down && s.tap != 7'd0) begin
-      n.move = 1'b1;
-      n.direction = 1'b1;
-    end
-
-    return n;
-  endfunction
+  // hunting, at the centre tap, DELAYF held at it
+  localparam state_t RESET_STATE = '{window: 4'b0001, tap: 7'(CENTRE), slot: 10'd1, default: '0};
 
   logic [SW-1:0] state_d [3];
   logic [SW-1:0] state_v [3];
@@ -182,17 +68,40 @@ module lane_control #(
     .v(state_v)
   );
 
-  // The next state is computed once, from the vote of copy 0, and taken by
-  // all three copies. An upset in any copy is still outvoted and repaired at
-  // the next edge; sixteen lanes with three copies of this logic each did not
-  // fit the device.
-  logic [SW-1:0] next;
+  // Whether the lane has locked since the configuration. No reset clears it,
+  // so the first lock after a reset of the lane domain counts as a relock.
+  logic locked_once_d [3];
+  logic locked_once_v [3];
 
-  assign next = next_state(state_v[0], comma_newest, comma_older, symbol_valid, symbol_error,
-                           symbol_comma, step_up, step_down, in_frame, gap_open);
+  tmr_reg #(.W(1), .INIT(1'b0)) u_locked_once (
+    .clk,
+    .rst_n(3'b111),
+    .d(locked_once_d),
+    .v(locked_once_v)
+  );
 
+  // next state of each copy from its own vote
   for (genvar i = 0; i < 3; i++) begin : g_copy
-    assign state_d[i] = next;
+    lane_control_next #(
+      .state_t(state_t),
+      .CENTRE(CENTRE),
+      .WRAP_LOW(WRAP_LOW),
+      .WRAP_HIGH(WRAP_HIGH)
+    ) u_next (
+      .state(state_v[i]),
+      .locked_once(locked_once_v[i]),
+      .comma_newest,
+      .comma_older,
+      .symbol_valid,
+      .symbol_error,
+      .symbol_comma,
+      .step_up,
+      .step_down,
+      .in_frame,
+      .gap_open,
+      .next(state_d[i]),
+      .locked_once_next(locked_once_d[i])
+    );
   end
 
   // One vote for the datapath, of the fields it uses only, since the kept
@@ -206,11 +115,139 @@ module lane_control #(
   for (genvar i = 0; i < 3; i++) begin : g_used
     assign state[i] = state_v[i];
     assign used[i] = {state[i].slot[1:0], state[i].parity, state[i].loadn, state[i].move, state[i].direction,
-                      state[i].lock == LOCKED, state[i].settle[0], state[i].relock};
+                      state[i].locked, state[i].settle[0], state[i].relock};
   end
 
   tmr_vote #(.W(OW)) u_vote (.a(used[0]), .b(used[1]), .c(used[2]), .y(voted));
 
   assign {symbol_end, parity, loadn, move, direction, locked, settling, relocked} = voted;
+
+endmodule
+
+// Next state of one copy of the lane control from that copy's vote. The module
+// is kept through synthesis, so the copies share no logic.
+(* keep_hierarchy *)
+module lane_control_next #(
+  parameter type state_t = logic,
+  parameter int CENTRE = 64,
+  parameter int WRAP_LOW = 12,
+  parameter int WRAP_HIGH = 116
+) (
+  input  state_t state,
+  input  logic   locked_once,
+  input  logic   comma_newest,
+  input  logic   comma_older,
+  input  logic   symbol_valid,
+  input  logic   symbol_error,
+  input  logic   symbol_comma,
+  input  logic   step_up,
+  input  logic   step_down,
+  input  logic   in_frame,
+  input  logic   gap_open,
+  output state_t next,
+  output logic   locked_once_next
+);
+
+  // Counts are kept as thermometer codes and the error window as a 4-bit LFSR
+  // of 15 steps, so that no adder lies in the lock logic. Lock takes three
+  // decoded commas after the one that set the alignment; four errors within
+  // one window lose it. The settle count masks the errors of the symbols that a
+  // realignment (two) or a recentre (four) may spoil.
+  localparam logic [3:0] SETTLE_ALIGN = 4'b0011;
+  localparam logic [3:0] SETTLE_RECENTRE = 4'b1111;
+  localparam logic [3:0] WINDOW_START = 4'b0001;
+  localparam logic [3:0] WINDOW_END = 4'b1000;
+
+  state_t     s;
+  state_t     n;
+  logic       hunting;
+  logic       seen;
+  logic [9:0] found;
+  logic       adopt;
+  logic [9:0] aligned;
+  logic       counted;
+  logic       lock_now;
+  logic       recentre;
+
+  assign s = state;
+  assign hunting = !s.checking && !s.locked;
+
+  always_comb begin
+    n = s;
+    n.relock = 1'b0;
+    n.move = 1'b0;
+    n.loadn = 1'b1;
+
+    // Word alignment: the slot is one-hot in the bit count since the last
+    // symbol end (0 to 9) and turns by two bits a cycle. A comma seen last
+    // cycle ended two or three bits ago.
+    seen = comma_newest || comma_older;
+    found = comma_newest ? 10'b0000000100 : 10'b0000001000;
+    adopt = seen && (hunting || (!(comma_newest ? s.slot[2] : s.slot[3]) && !in_frame));
+    aligned = adopt ? found : s.slot;
+    n.slot = {aligned[7:0], aligned[9:8]};
+
+    if (symbol_valid) n.settle = s.settle >> 1;
+    counted = symbol_valid && !s.settle[0];
+
+    // lock status
+    lock_now = 1'b0;
+    if (s.locked) begin
+      if (adopt) n.settle = SETTLE_ALIGN;
+      if (symbol_valid) n.window = {s.window[2:0], s.window[3] ^ s.window[2]};
+      if (counted && symbol_error) begin
+        n.errors = {s.errors[1:0], 1'b1};
+        if (s.errors[2]) n.locked = 1'b0;
+      end else if (symbol_valid && s.window == WINDOW_END) begin
+        n.errors = 3'b000;
+      end
+    end else if (s.checking) begin
+      if (adopt) begin
+        n.commas = 2'b00;
+        n.settle = SETTLE_ALIGN;
+      end else if (counted && symbol_error) begin
+        n.checking = 1'b0;
+      end else if (counted && symbol_comma) begin
+        n.commas = {s.commas[0], 1'b1};
+        if (s.commas[1]) begin
+          n.checking = 1'b0;
+          n.locked = 1'b1;
+          n.errors = 3'b000;
+          n.window = WINDOW_START;
+          lock_now = 1'b1;
+        end
+      end
+    end else if (adopt) begin
+      n.checking = 1'b1;
+      n.commas = 2'b00;
+      n.settle = SETTLE_ALIGN;
+    end
+
+    // every lock after the first since the configuration is a relock
+    n.relock = lock_now && locked_once;
+    locked_once_next = locked_once || lock_now;
+
+    // Delay tap: a recentre waits for a gap while the lane is locked. The wish
+    // to recentre lags the tap by a cycle, and the cycle after a reload (LOADN
+    // low) takes none, so one reload is never followed by another.
+    n.wanted = s.tap >= 7'(WRAP_HIGH) || s.tap <= 7'(WRAP_LOW);
+    recentre = s.wanted && !s.move && s.loadn && (!s.locked || gap_open);
+    if (s.move) begin
+      n.tap = s.direction ? s.tap - 7'd1 : s.tap + 7'd1;
+    end else if (recentre) begin
+      n.loadn = 1'b0;
+      n.tap = 7'(CENTRE);
+      n.parity = !s.parity;
+      if (!hunting) n.settle = SETTLE_RECENTRE;
+    end else if (step_up && s.tap != 7'd127) begin
+      n.move = 1'b1;
+      n.direction = 1'b0;
+    end else if (step_down && s.tap != 7'd0) begin
+      n.move = 1'b1;
+      n.direction = 1'b1;
+    end
+  end
+
+  assign next = n;
 
 endmodule
