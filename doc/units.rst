@@ -461,7 +461,11 @@ samples. An early-late detector compares every edge sample that lies between
 two different bits with them. An edge sample equal to the bit after it means
 the data reach the sampler early, so the delay should grow; one equal to the
 bit before means the opposite. The votes are summed, and at +8 or -8 the DELAYF
-takes one step (MOVE, DIRECTION) and the sum restarts.
+takes one step (MOVE, DIRECTION). The sum restarts at zero after the lane clock
+in which the DELAYF receives MOVE or a low LOADN, and no step is asked for in
+that lane clock, since the sum still holds the step just taken. The restart is
+taken from the flip-flops that drive the DELAYF rather than from the lane
+control's vote, which keeps the voters off the tracker's timing path.
 
 The lane control holds the tap as the DELAYF should have it, the parity, the
 word alignment and the lock status, all triplicated in the lane clock. When
@@ -491,7 +495,7 @@ Recentre at tap                       116 or higher, 12 or
 Margin to the end of the range        11 taps (275 ps)        covers one spectrum (5.12 us)
                                                               of drift up to 53 ps/us
 Steps                                 one per 8 net votes,
-                                      at most one per 2
+                                      at most one per 7
                                       lane clocks
 ===================================== ======================= ==============================
 

@@ -175,9 +175,15 @@ module lane_core #(
   assign late_second = bit_first != bit_second && edge_second == bit_second;
   assign early_second = bit_first != bit_second && edge_second == bit_first;
 
+  // The sum restarts on the registered DELAYF controls, a lane clock after a
+  // step or reload, so the control's voters stay off this path. A request is
+  // held back in that cycle, when the sum still holds the step just taken.
+  logic restart;
+
+  assign restart = delay_move || !delay_loadn;
   assign sum = 6'(votes) + 6'(late) - 6'(early);
-  assign step_up = votes >= 5'sd8;
-  assign step_down = votes <= -5'sd8;
+  assign step_up = votes >= 5'sd8 && !restart;
+  assign step_down = votes <= -5'sd8 && !restart;
 
   always_ff @(posedge clk_lane or negedge rst_n)
     if (!rst_n) begin
@@ -189,7 +195,7 @@ module lane_core #(
       late <= 2'(late_first) + 2'(late_second);
       early <= 2'(early_first) + 2'(early_second);
       last_bit <= bit_second;
-      if (move || !loadn) votes <= 5'sd0;
+      if (restart) votes <= 5'sd0;
       else if (sum > 6'sd8) votes <= 5'sd8;
       else if (sum < -6'sd8) votes <= -5'sd8;
       else votes <= 5'(sum);
