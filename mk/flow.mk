@@ -178,6 +178,8 @@ OOC_PARAMS_async_fifo := DEPTH=32 FRAMED=1
 # the lane without its DELAYF and IDDRX2F, which need an I/O site
 OOC_CLOCKS_lane_core := clk_lane:150
 OOC_PARAMS_lane_core := LANE=5
+# the lane control alone, whose ports are not timed
+OOC_CLOCKS_lane_control := clk:150
 OOC_CLOCKS_lane_store := clk_lane:150 clk_core:90
 OOC_CLOCKS_sram_ctrl := clk_sram:120 clk_cap:120 clk_core:90 clk_ctrl:50
 OOC_PARAMS_sram_ctrl := FORWARD_CLOCK=0
