@@ -159,8 +159,9 @@ triplicated register.
 The larger blocks compute their next state once, from copy 0's vote, and all
 three copies take it: the corner turn's timebase, the sequencer, the drain
 lanes, the SRAM controllers' sequencers, the framer and the SPI port with its
-register file. The three copies of such logic would not fit the device. An upset in any register copy is still outvoted and repaired at
-the next edge, since every copy's voter sees all three. A transient in the
+register file. The three copies of such logic would not fit the device. An
+upset in any register copy is still outvoted and repaired at the next edge,
+since every copy's voter sees all three. A transient in the
 shared logic, or an upset of its configuration until the next reload, can
 reach all three copies and is not masked. The smaller blocks and the lane
 control keep a next-state logic per copy. The lane control puts each copy's

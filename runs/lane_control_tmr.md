@@ -58,7 +58,21 @@ worst path is firm.
 
 The per-copy logic costs 190 logic cells per lane (222 to 412 for the control
 alone), about 3,000 for the sixteen lanes. Sharing the logic had saved 651
-LUT4 per group of four lanes, so the cost is about what was saved then. The whole design was not synthesized for this record.
+LUT4 per group of four lanes, so the cost is about what was saved then.
+
+The whole design, by `make check-tmr` and `make fit` on this branch, against
+the figures of 1a985a2, whose RTL the branch started from:
+
+| | 1a985a2 | this change |
+|---|---|---|
+| LUT4 after synthesis | 53,810 | 57,060 |
+| TRELLIS_COMB packed | 68,413 (81%) | 71,649 (85%) |
+| TRELLIS_FF packed | 64,424 (77%) | 64,424 (77%) |
+| `check_tmr` | | 218 triplicated registers, 654 copies, 7,515 flip-flops, all present |
+
+The design still fits. It was not placed or routed, and routing demand is
+what stops the full design today, so the added 3,236 logic cells may make
+that worse.
 
 ## Separation of the copies
 
@@ -75,8 +89,10 @@ after:  kept module u_control.g_copy[0].u_next (94 logic cells) feeds copies [0]
         kept module u_control.g_copy[2].u_next (94 logic cells) feeds copies [2]  SEPARATE
 ```
 
-The script is not part of the repository, and the netlist check of the whole
-design counts register copies only.
+The same walk over the whole design's netlist finds the sixteen lane controls
+separate, 95 logic cells in each copy's module. The script is not part of the
+repository, and the netlist check of the whole design counts register copies
+only.
 
 ## Relock after a lane reset
 
