@@ -51,10 +51,11 @@ word follow each other in one lane clock. A trial that registered the compare
 and gave the verdict a lane clock later reached 220.26 MHz on seed 1, its worst
 path then the vote of `relocked` into the relock count (4.54 ns). That trial
 changes the frame unit's documented verdict time and is not part of this
-change. The per-copy run and the final run
-differ by the tracker change and by placement, and one seed's difference of a
-few percent is within the spread between seeds, so only the change of the
-worst path is firm.
+change.
+
+The per-copy run and the final run differ by the tracker change and by
+placement, and one seed's difference of a few percent is within the spread
+between seeds, so only the change of the worst path is firm.
 
 The per-copy logic costs 190 logic cells per lane (222 to 412 for the control
 alone), about 3,000 for the sixteen lanes. Sharing the logic had saved 651
