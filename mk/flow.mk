@@ -48,7 +48,7 @@ fit: pack
 # between their copies (README known issues): they are reported and do not
 # fail the check, but a listed module that no longer shares fails it, so that
 # the list is kept true.
-TMR_SHARED_KNOWN ?= array_row corner_timebase drain_lane dump_sequencer framer lane_control lane_store spi_regs \
+TMR_SHARED_KNOWN ?= array_row corner_timebase drain_lane dump_sequencer framer lane_store spi_regs \
   sram_ctrl sram_readout
 
 check-tmr: $(SYNTH_JSON)
