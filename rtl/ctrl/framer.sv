@@ -1,10 +1,11 @@
 // Dump framer. Once both SRAM controllers report a dump landed, it reads the
 // dump's 64 channels back and sends each pass as 64 channel packets and a status
 // packet, one byte every five control cycles. Header and status bytes are
-// selected once from the voted position, while the sums and the trailer counts
-// pass through two kept copies of the byte path, the second feeding the CRC. A
-// mismatch between the copies complements the packet's CRC so that the
-// receiver discards it and keeps the copy of the other pass.
+// selected once from the voted position and registered counts, while the sums
+// and the trailer counts pass through two kept copies of the byte path, the
+// second feeding the CRC. A mismatch between the copies complements the
+// packet's CRC so that the receiver discards it and keeps the copy of the other
+// pass.
 module framer
   import xcorr_pkg::*;
 #(
@@ -88,8 +89,8 @@ module framer
 
   // In the status body the channel counts the items of the field and the index
   // the bytes of the item. The flags of the current channel (empty, lost,
-  // partial) follow the channel a cycle later, which cuts the count select out
-  // of the paths into the next state, so requests wait out the start symbol.
+  // partial) come from the count stage below and follow the channel two or
+  // three cycles later, so requests wait out the start symbol.
   typedef struct packed {
     logic [1:0]  ready_sync0;
     logic [1:0]  ready_sync1;
@@ -135,7 +136,7 @@ module framer
   logic        sram;
   assign sram = s.channel[4];
 
-  // counts of the current channel or status item
+  // count selection
   // The controllers hold 13-bit counts with the upper three port bits zero, so
   // only 13 bits are selected. Channel bit 4 names the controller, so each
   // controller's 32 counts are selected by the other channel bits first and
@@ -143,7 +144,6 @@ module framer
   // only and can be placed beside it, where one selection of all 64 drew
   // both controllers into one corner of the device (runs/pnr_framer.md).
   logic [NUM_CHAN-1:0] channel_hot;
-  logic [COUNT_W-1:0]  summed_here, dropped_here;
   logic [COUNT_W-1:0]  summed_sel [2], dropped_sel [2];
   logic [4:0]          count_index;
 
@@ -160,12 +160,6 @@ module framer
     assign summed_sel[k] = summed_of[count_index][COUNT_W-1:0];
     assign dropped_sel[k] = dropped_of[count_index][COUNT_W-1:0];
   end
-  assign summed_here = sram ? summed_sel[1] : summed_sel[0];
-  assign dropped_here = sram ? dropped_sel[1] : dropped_sel[0];
-
-  // a channel that summed nothing, or a readout cut by an SRAM reset, sends zeros
-  logic        zero_body;
-  assign zero_body = s.empty || s.aborting;
 
   // count word of the dump record, flagged parts in the status packet's first
   // field and lost counts otherwise
@@ -173,16 +167,45 @@ module framer
     if (s.status && s.field == F_FLAGGED) record_address = {2'b00, s.channel[3:1]};
     else record_address = 5'd8 + {1'b0, s.channel[5:2]};
 
-  // lost by the drain or dropped by the controller
-  logic [15:0] lost_here;
-  assign lost_here = record_data[16 * s.channel[1:0] +: 16] + 16'(dropped_here);
+  logic [31:0] memory_word, lane_word;
+
+  always_comb begin
+    memory_word = '0;
+    lane_word = '0;
+    for (int m = 0; m < NUM_MEM; m++)
+      memory_word |= {mem_corrected[m], mem_uncorrectable[m]} & {32{channel_hot[m]}};
+    for (int a = 0; a < NUM_ANT; a++)
+      lane_word |= lane_events[a] & {32{channel_hot[a]}};
+  end
+
+  // count stage
+  // A position lasts five cycles and its header or status byte is registered
+  // in the fourth, so the selections are registered in the first and the lost
+  // count in the second. The byte then reads registers only, and so do the
+  // channel flags of the next state. The stage is reloaded every cycle.
+  logic [COUNT_W-1:0] summed_count, dropped_count;
+  logic [63:0]        record_word;
+  logic [31:0]        event_word;
+  logic [15:0]        lost_count;
+
+  always_ff @(posedge clk_ctrl) begin
+    summed_count <= sram ? summed_sel[1] : summed_sel[0];
+    dropped_count <= sram ? dropped_sel[1] : dropped_sel[0];
+    record_word <= record_data;
+    event_word <= s.field == F_MEMORY ? memory_word : lane_word;
+    lost_count <= record_word[16 * s.channel[1:0] +: 16] + 16'(dropped_count);
+  end
+
+  // a channel that summed nothing, or a readout cut by an SRAM reset, sends zeros
+  logic        zero_body;
+  assign zero_body = s.empty || s.aborting;
 
   // flags of the current packet
   logic [7:0] packet_flags;
   logic       channel_empty, channel_lost, channel_partial;
-  assign channel_empty = summed_here == '0;
-  assign channel_lost = lost_here != 16'h0;
-  assign channel_partial = 16'(summed_here) != record_length;
+  assign channel_empty = summed_count == '0;
+  assign channel_lost = lost_count != 16'h0;
+  assign channel_partial = 16'(summed_count) != record_length;
 
   always_comb begin
     packet_flags = record_flags & 8'h1F;
@@ -211,7 +234,7 @@ module framer
 
   // header, status and trailer words, sent most significant byte first
   logic [47:0] start;
-  logic [31:0] header_word, memory_word, lane_word, status_word;
+  logic [31:0] header_word, status_word;
 
   always_comb begin
     if (s.status) start = record_spectrum;
@@ -222,26 +245,16 @@ module framer
       3'd1:    header_word = {record_dump[15:0], s.status ? 8'hFF : {2'b00, s.channel}, packet_flags};
       3'd2:    header_word = start[47:16];
       3'd3:    header_word = {start[15:0], record_length};
-      default: header_word = {s.status ? 16'h0 : 16'(summed_here), 16'h0};
+      default: header_word = {s.status ? 16'h0 : 16'(summed_count), 16'h0};
     endcase
-  end
-
-  always_comb begin
-    memory_word = '0;
-    lane_word = '0;
-    for (int m = 0; m < NUM_MEM; m++)
-      memory_word |= {mem_corrected[m], mem_uncorrectable[m]} & {32{channel_hot[m]}};
-    for (int a = 0; a < NUM_ANT; a++)
-      lane_word |= lane_events[a] & {32{channel_hot[a]}};
   end
 
   always_comb
     case (s.field)
-      F_FLAGGED: status_word = s.channel[0] ? record_data[63:32] : record_data[31:0];
-      F_SUMMED:  status_word = {16'(summed_here), 16'h0};
-      F_LOST:    status_word = {lost_here, 16'h0};
-      F_MEMORY:  status_word = memory_word;
-      default:   status_word = lane_word;
+      F_FLAGGED: status_word = s.channel[0] ? record_word[63:32] : record_word[31:0];
+      F_SUMMED:  status_word = {16'(summed_count), 16'h0};
+      F_LOST:    status_word = {lost_count, 16'h0};
+      default:   status_word = event_word;
     endcase
 
   // byte of the header and status body, shared by both copies
