@@ -131,6 +131,7 @@ module framer
   tmr_vote #(.W($bits(state_t))) u_vote (.a(v[0]), .b(v[1]), .c(v[2]), .y(s));
 
   logic        next_valid, next_stale;
+  logic        mismatch_seen;
   logic [31:0] crc;
 
   logic        sram;
@@ -299,20 +300,25 @@ module framer
   assign byte_a = copy_byte[0];
   assign byte_b = copy_byte[1];
 
-  // next state, once per copy
-  // Every copy works from copy 0's vote, so synthesis keeps one next-state
-  // logic for the three registers (see the triplication construct in the
-  // unit document).
+  // next state of each copy, from its own vote
   for (genvar i = 0; i < 3; i++) begin : g_copy
     always_comb begin
-      state_t n;
+      state_t present, n;
       logic [1:0] ready_edge;
       logic issue;
       logic item_end;
       logic field_end;
-      n = v[0];
+      logic zero, body, wait_sum, taken;
+      present = v[i];
+      n = present;
 
-      n.tick = (v[0].tick == 3'd4) ? 3'd0 : v[0].tick + 3'd1;
+      // the datapath's take and wait, from this copy
+      zero = present.empty || present.aborting;
+      body = present.phase == S_BODY && !present.status;
+      wait_sum = body && present.index[2:0] == 3'd0 && !next_valid && !zero;
+      taken = present.tick == 3'd0 && body && !zero && present.index[2:0] == 3'd0 && next_valid;
+
+      n.tick = (present.tick == 3'd4) ? 3'd0 : present.tick + 3'd1;
       n.status_done = 1'b0;
       n.empty = channel_empty;
       n.lost = channel_lost;
@@ -320,38 +326,41 @@ module framer
 
       // landed dumps
       n.ready_sync0 = dump_ready_toggle;
-      n.ready_sync1 = v[0].ready_sync0;
-      n.ready_seen = v[0].ready_sync1;
-      ready_edge = v[0].ready_sync1 ^ v[0].ready_seen;
-      n.ready_pending0 = v[0].ready_pending0 + {1'b0, ready_edge[0]};
-      n.ready_pending1 = v[0].ready_pending1 + {1'b0, ready_edge[1]};
+      n.ready_sync1 = present.ready_sync0;
+      n.ready_seen = present.ready_sync1;
+      ready_edge = present.ready_sync1 ^ present.ready_seen;
+      n.ready_pending0 = present.ready_pending0 + {1'b0, ready_edge[0]};
+      n.ready_pending1 = present.ready_pending1 + {1'b0, ready_edge[1]};
 
       // read requests run ahead of the bytes
-      issue = v[0].phase != S_IDLE && v[0].phase != S_SOP && !v[0].status && !v[0].empty && !v[0].aborting
-              && v[0].requested != 10'(NUM_PROD)
-              && v[0].outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[v[0].channel[4]];
+      issue = present.phase != S_IDLE && present.phase != S_SOP && !present.status && !zero
+              && present.requested != 10'(NUM_PROD)
+              && present.outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[present.channel[4]];
 
       // an SRAM reset or a stale answer abandons the dump after the packet in progress
-      if ((sram_abort || (take && next_stale)) && v[0].phase != S_IDLE && !v[0].status) begin
+      if ((sram_abort || (taken && next_stale)) && present.phase != S_IDLE && !present.status) begin
         n.aborting = 1'b1;
         n.poison = 1'b1;
       end
-      if (issue) n.requested = v[0].requested + 10'd1;
-      n.outstanding = v[0].outstanding + OUTSTANDING_W'(issue) - OUTSTANDING_W'(take);
+      if (issue) n.requested = present.requested + 10'd1;
+      n.outstanding = present.outstanding + OUTSTANDING_W'(issue) - OUTSTANDING_W'(taken);
 
       // last byte of a status item, and last item of its field
-      item_end = (v[0].field == F_SUMMED || v[0].field == F_LOST) ? v[0].index[0] : &v[0].index[1:0];
-      case (v[0].field)
-        F_FLAGGED, F_LANE: field_end = v[0].channel == 6'(NUM_ANT - 1);
-        F_MEMORY:          field_end = v[0].channel == 6'(NUM_MEM - 1);
-        default:           field_end = v[0].channel == 6'(NUM_CHAN - 1);
+      item_end = (present.field == F_SUMMED || present.field == F_LOST) ? present.index[0] : &present.index[1:0];
+      case (present.field)
+        F_FLAGGED, F_LANE: field_end = present.channel == 6'(NUM_ANT - 1);
+        F_MEMORY:          field_end = present.channel == 6'(NUM_MEM - 1);
+        default:           field_end = present.channel == 6'(NUM_CHAN - 1);
       endcase
 
-      if (v[0].tick == 3'd0) begin
-        if ((byte_is_data && byte_a != byte_b) || v[0].aborting) n.poison = 1'b1;
-        case (v[0].phase)
+      // a byte whose copies differed, registered at the byte after it
+      if (mismatch_seen) n.poison = 1'b1;
+
+      if (present.tick == 3'd0) begin
+        if (present.aborting) n.poison = 1'b1;
+        case (present.phase)
           S_IDLE:
-            if (v[0].ready_pending0 != 2'd0 && v[0].ready_pending1 != 2'd0) begin
+            if (present.ready_pending0 != 2'd0 && present.ready_pending1 != 2'd0) begin
               n.ready_pending0 = n.ready_pending0 - 2'd1;
               n.ready_pending1 = n.ready_pending1 - 2'd1;
               n.phase = link_enable ? S_SOP : S_IDLE;
@@ -367,68 +376,68 @@ module framer
             n.phase = S_HEADER;
             n.index = '0;
             n.field = F_FLAGGED;
-            n.poison = v[0].aborting;
+            n.poison = present.aborting;
           end
           S_HEADER:
-            if (v[0].index == 13'(HEADER_BYTES - 1)) begin
-              if (!v[0].status && v[0].lost) n.any_lost = 1'b1;
-              if (!v[0].status && v[0].partial) n.any_partial = 1'b1;
+            if (present.index == 13'(HEADER_BYTES - 1)) begin
+              if (!present.status && present.lost) n.any_lost = 1'b1;
+              if (!present.status && present.partial) n.any_partial = 1'b1;
               n.phase = S_BODY;
               n.index = '0;
             end else begin
-              n.index = v[0].index + 13'd1;
+              n.index = present.index + 13'd1;
             end
           S_BODY:
-            if (v[0].status) begin
-              n.index = v[0].index + 13'd1;
+            if (present.status) begin
+              n.index = present.index + 13'd1;
               if (item_end) begin
                 n.index = '0;
-                n.channel = v[0].channel + 6'd1;
+                n.channel = present.channel + 6'd1;
                 if (field_end) begin
                   n.channel = '0;
-                  if (v[0].field == F_LANE) n.phase = S_CRC;
-                  else n.field = field_t'(v[0].field + 3'd1);
+                  if (present.field == F_LANE) n.phase = S_CRC;
+                  else n.field = field_t'(present.field + 3'd1);
                 end
               end
-            end else if (!body_wait) begin
-              if (v[0].index == 13'(BODY_BYTES - 1)) begin
+            end else if (!wait_sum) begin
+              if (present.index == 13'(BODY_BYTES - 1)) begin
                 n.phase = S_TRAILER;
                 n.index = '0;
               end else begin
-                n.index = v[0].index + 13'd1;
+                n.index = present.index + 13'd1;
               end
             end
           S_TRAILER:
-            if (v[0].index == 13'(TRAILER_BYTES - 1)) begin
+            if (present.index == 13'(TRAILER_BYTES - 1)) begin
               n.phase = S_CRC;
               n.index = '0;
             end else begin
-              n.index = v[0].index + 13'd1;
+              n.index = present.index + 13'd1;
             end
           S_CRC:
-            if (v[0].index == 13'd3) n.phase = S_EOP;
-            else n.index = v[0].index + 13'd1;
+            if (present.index == 13'd3) n.phase = S_EOP;
+            else n.index = present.index + 13'd1;
           S_EOP: begin
             n.phase = S_SOP;
             n.requested = '0;
             n.outstanding = '0;
-            if (v[0].aborting) begin
+            if (present.aborting) begin
               n.phase = S_IDLE;
               n.aborting = 1'b0;
               n.status = 1'b0;
-            end else if (v[0].status) begin
+            end else if (present.status) begin
               n.status = 1'b0;
               n.status_done = 1'b1;
               n.channel = '0;
               n.any_lost = 1'b0;
               n.any_partial = 1'b0;
-              if (v[0].pass == 1'b0 && record_passes == 2'd2) n.pass = 1'b1;
+              if (present.pass == 1'b0 && record_passes == 2'd2) n.pass = 1'b1;
               else n.phase = S_IDLE;
-            end else if (v[0].channel == 6'(NUM_CHAN - 1)) begin
+            end else if (present.channel == 6'(NUM_CHAN - 1)) begin
               n.status = 1'b1;
               n.channel = '0;
             end else begin
-              n.channel = v[0].channel + 6'd1;
+              n.channel = present.channel + 6'd1;
             end
           end
           default: n.phase = S_IDLE;
@@ -466,6 +475,10 @@ module framer
 
   assign resp_ready[0] = !sram && sel_body && (!next_valid || take);
   assign resp_ready[1] = sram && sel_body && (!next_valid || take);
+
+  // A mismatch reaches the next state a cycle late, at the first cycle of the
+  // next byte, which is never a start symbol.
+  always_ff @(posedge clk_ctrl) mismatch_seen <= compare_mismatch;
 
   // CRC from copy B
   function automatic logic [31:0] crc_next(input logic [31:0] value, input logic [7:0] data);

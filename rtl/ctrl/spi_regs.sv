@@ -180,18 +180,6 @@ module spi_regs
   port_t port_voted;
   // verilator lint_on UNUSEDSIGNAL
 
-  // The read data is a datapath value, so one multiplexer serves all three
-  // copies. An upset in it spoils one read and nothing else.
-  logic [6:0]  read_address;
-  logic [31:0] read_word;
-
-  assign read_address = {port_voted.shift_in[5:0], port_voted.mosi[1]};
-
-  always_comb begin
-    read_word = read_value(read_address, file_voted);
-    if (read_address == ADDR_TIMEBASE_HI) read_word = {16'h0, port_voted.timebase_hi};
-  end
-
   tmr_reg #(.W($bits(port_t)), .INIT(PORT_INIT)) u_port (
     .clk(clk_ctrl), .rst_n(rst_n), .d(port_d), .v(port_v)
   );
@@ -201,9 +189,7 @@ module spi_regs
     .clk(clk_ctrl), .rst_n(3'b111), .d(file_d), .v(file_v)
   );
 
-  // Every copy works from copy 0's vote, so synthesis keeps one next-state
-  // logic for the three registers (see the triplication construct in the
-  // unit document).
+  // next state of each copy, from its own vote
   for (genvar i = 0; i < 3; i++) begin : g_copy
     always_comb begin
       port_t p;
@@ -214,56 +200,57 @@ module spi_regs
       logic [31:0] control_new;
       logic in_reset;
 
-      p = port_v[0];
-      f = file_v[0];
+      p = port_v[i];
+      f = file_v[i];
       address = '0;
       value = '0;
       control_new = '0;
       in_reset = (rst_n != 3'b111);
 
       // sampling
-      p.sclk = {port_v[0].sclk[1:0], spi_sclk};
-      p.cs_n = {port_v[0].cs_n[1:0], spi_cs_n};
-      p.mosi = {port_v[0].mosi[0], spi_mosi};
-      rise = port_v[0].sclk[1] && !port_v[0].sclk[2];
-      fall = !port_v[0].sclk[1] && port_v[0].sclk[2];
-      cs_rise = port_v[0].cs_n[1] && !port_v[0].cs_n[2];
+      p.sclk = {port_v[i].sclk[1:0], spi_sclk};
+      p.cs_n = {port_v[i].cs_n[1:0], spi_cs_n};
+      p.mosi = {port_v[i].mosi[0], spi_mosi};
+      rise = port_v[i].sclk[1] && !port_v[i].sclk[2];
+      fall = !port_v[i].sclk[1] && port_v[i].sclk[2];
+      cs_rise = port_v[i].cs_n[1] && !port_v[i].cs_n[2];
 
       f.soft_reset = '0;
       f.shadow_write = 1'b0;
 
       // transfer start and shifting
-      if (port_v[0].cs_n[1]) begin
+      if (port_v[i].cs_n[1]) begin
         p.bits = '0;
         p.active = 1'b0;
       end else begin
         p.active = 1'b1;
-        if (rise && port_v[0].bits != 6'd63) begin
-          p.shift_in = {port_v[0].shift_in[38:0], port_v[0].mosi[1]};
-          p.bits = port_v[0].bits + 6'd1;
-          if (port_v[0].bits == 6'd7) begin
-            address = {port_v[0].shift_in[5:0], port_v[0].mosi[1]};
+        if (rise && port_v[i].bits != 6'd63) begin
+          p.shift_in = {port_v[i].shift_in[38:0], port_v[i].mosi[1]};
+          p.bits = port_v[i].bits + 6'd1;
+          if (port_v[i].bits == 6'd7) begin
+            address = {port_v[i].shift_in[5:0], port_v[i].mosi[1]};
             if (address == ADDR_TIMEBASE_LO) p.timebase_hi = timebase_spectrum[47:32];
-            p.shift_out = read_word;
+            p.shift_out = read_value(address, file_v[i]);
+            if (address == ADDR_TIMEBASE_HI) p.shift_out = {16'h0, port_v[i].timebase_hi};
           end
         end
-        if (fall && port_v[0].bits >= 6'd8) begin
-          p.miso = port_v[0].shift_out[31];
-          p.shift_out = {port_v[0].shift_out[30:0], 1'b0};
+        if (fall && port_v[i].bits >= 6'd8) begin
+          p.miso = port_v[i].shift_out[31];
+          p.shift_out = {port_v[i].shift_out[30:0], 1'b0};
         end
       end
 
       // end of transfer
       if (cs_rise) begin
-        if (port_v[0].bits != 6'd40) begin
+        if (port_v[i].bits != 6'd40) begin
           f.error[1] = 1'b1;
-        end else if (port_v[0].shift_in[39]) begin
-          address = port_v[0].shift_in[38:32];
-          value = port_v[0].shift_in[31:0];
+        end else if (port_v[i].shift_in[39]) begin
+          address = port_v[i].shift_in[38:32];
+          value = port_v[i].shift_in[31:0];
           case (address)
             ADDR_CONTROL: begin
               control_new = value & CONTROL_MASK;
-              if (length_ok(control_new, file_v[0].dump_length)) begin
+              if (length_ok(control_new, file_v[i].dump_length)) begin
                 f.control = control_new;
                 f.written = 1'b1;
                 f.shadow_write = 1'b1;
@@ -272,7 +259,7 @@ module spi_regs
               end
             end
             ADDR_DUMP_LENGTH:
-              if (value[31:16] == 16'h0 && length_ok(file_v[0].control, value[15:0])) begin
+              if (value[31:16] == 16'h0 && length_ok(file_v[i].control, value[15:0])) begin
                 f.dump_length = value[15:0];
                 f.written = 1'b1;
                 f.shadow_write = 1'b1;
@@ -285,7 +272,7 @@ module spi_regs
               f.shadow_write = 1'b1;
             end
             ADDR_SOFT_RESET: f.soft_reset = value[5:0];
-            ADDR_ERROR: f.error = file_v[0].error & ~value[4:0];
+            ADDR_ERROR: f.error = file_v[i].error & ~value[4:0];
             default: ;
           endcase
         end
@@ -296,11 +283,11 @@ module spi_regs
       if (event_uncorrectable) f.error[3] = 1'b1;
 
       // shadow restore, once after configuration
-      if (file_v[0].restoring) begin
-        f.restore_timer = file_v[0].restore_timer + 20'd1;
-        if (file_v[0].written) begin
+      if (file_v[i].restoring) begin
+        f.restore_timer = file_v[i].restore_timer + 20'd1;
+        if (file_v[i].written) begin
           f.restoring = 1'b0;
-        end else if (restore_done == 2'b11 || file_v[0].restore_timer == 20'(RESTORE_TIMEOUT)) begin
+        end else if (restore_done == 2'b11 || file_v[i].restore_timer == 20'(RESTORE_TIMEOUT)) begin
           f.restoring = 1'b0;
           if (restore_done[0] && restore_ok[0] && length_ok(restore_data[0][31:0], restore_data[0][47:32])) begin
             f.control = restore_data[0][31:0] & CONTROL_MASK;
