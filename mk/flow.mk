@@ -186,6 +186,8 @@ OOC_CLOCKS_array_row := clk:90
 OOC_PARAMS_array_row := ROW=1
 OOC_CLOCKS_framer := clk_ctrl:50
 OOC_CLOCKS_error_log := clk_ctrl:50
+# SCLK is sampled by the control clock as data
+OOC_CLOCKS_spi_regs := clk_ctrl:50
 
 ooc:
 	test -n "$(UNIT)" || { echo "ooc: give UNIT=<module>"; exit 1; }
