@@ -86,9 +86,10 @@ def check(flat, top, votes, scope):
             if directions.get(port) == "input" and port not in skip:
                 yield from (b for b in bits if not isinstance(b, str))
 
-    # logic that reads triplicated state through no flip-flop
+    # Logic that reads the block's triplicated state through no flip-flop. The
+    # voted outputs of other blocks are inputs of this one.
     state_reading = set()
-    every_copy_flop = [n for n, c in cells.items() if COPY_FLOP.match(n) and c["type"] == "TRELLIS_FF"]
+    every_copy_flop = [n for flops in copy_flops.values() for n in flops]
     frontier = [b for n in every_copy_flop for b in cells[n]["connections"].get("Q", [])]
     while frontier:
         bit = frontier.pop()
@@ -124,8 +125,9 @@ def check(flat, top, votes, scope):
                                 f"e.g. {', '.join(shared[:3])}")
     for i in range(3):
         foreign = sorted(n for n in cones[i]
-                         if any(n.startswith(v) for v in votes)
-                         or ((m := COPY_FLOP.match(n)) and int(m.group(2)) != i))
+                         if n.startswith(scope)
+                         and (any(n.startswith(v) for v in votes)
+                              or ((m := COPY_FLOP.match(n)) and int(m.group(2)) != i)))
         if foreign:
             problems.append(f"copy {i} reads {len(foreign)} cells of another copy's or an output's voter, "
                             f"e.g. {', '.join(foreign[:3])}")

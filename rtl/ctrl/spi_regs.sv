@@ -180,6 +180,24 @@ module spi_regs
   port_t port_voted;
   // verilator lint_on UNUSEDSIGNAL
 
+  // read word, a cycle ahead
+  // The copies load the read word at the eighth rising SCLK edge from this
+  // register, which takes it from the voted state in the cycle before. There
+  // mosi[0] holds the bit that mosi[1] holds at the edge, so the address is the
+  // same, and the timebase's upper half is taken in the same cycle as its lower
+  // half. The word is datapath, so an upset in it spoils one read.
+  logic [6:0]  ahead_address;
+  logic [31:0] read_word;
+  logic [15:0] read_high;
+
+  assign ahead_address = {port_voted.shift_in[5:0], port_voted.mosi[0]};
+
+  always_ff @(posedge clk_ctrl) begin
+    read_word <= read_value(ahead_address, file_voted);
+    if (ahead_address == ADDR_TIMEBASE_HI) read_word <= {16'h0, port_voted.timebase_hi};
+    read_high <= timebase_spectrum[47:32];
+  end
+
   tmr_reg #(.W($bits(port_t)), .INIT(PORT_INIT)) u_port (
     .clk(clk_ctrl), .rst_n(rst_n), .d(port_d), .v(port_v)
   );
@@ -229,9 +247,8 @@ module spi_regs
           p.bits = port_v[i].bits + 6'd1;
           if (port_v[i].bits == 6'd7) begin
             address = {port_v[i].shift_in[5:0], port_v[i].mosi[1]};
-            if (address == ADDR_TIMEBASE_LO) p.timebase_hi = timebase_spectrum[47:32];
-            p.shift_out = read_value(address, file_v[i]);
-            if (address == ADDR_TIMEBASE_HI) p.shift_out = {16'h0, port_v[i].timebase_hi};
+            if (address == ADDR_TIMEBASE_LO) p.timebase_hi = read_high;
+            p.shift_out = read_word;
           end
         end
         if (fall && port_v[i].bits >= 6'd8) begin
