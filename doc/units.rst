@@ -158,13 +158,13 @@ triplicated register.
 
 The larger blocks compute their next state once, from copy 0's vote, and all
 three copies take it: the lane control, the corner turn's timebase, the
-sequencer, the drain lanes, the SRAM controllers' sequencers, the framer and
-the SPI port with its register file. The three copies of such logic would not
-fit the device. An upset in any register copy is still outvoted and repaired at
-the next edge, since every copy's voter sees all three. A transient in the
-shared logic, or an upset of its configuration until the next reload, can
-reach all three copies and is not masked. The smaller blocks keep a next-state
-logic per copy.
+sequencer, the drain lanes and the SRAM controllers' sequencers. The three
+copies of such logic would not fit the device. An upset in any register copy is
+still outvoted and repaired at the next edge, since every copy's voter sees all
+three. A transient in the shared logic, or an upset of its configuration until
+the next reload, can reach all three copies and is not masked. The framer, the
+SPI port with its register file and the smaller blocks keep a next-state logic
+per copy.
 
 Gray-coded FIFO pointers are triplicated state. ``async_fifo`` in
 ``rtl/common`` keeps its write and read pointers and both synchronizer chains in
@@ -1607,13 +1607,44 @@ item, so every status byte is a plain bit selection of the voted state and no
 position is divided.
 
 Header and status bytes hold no sum, so they are selected once from the voted
-state, with the counts of the current channel or item through one decoded
-AND-OR select, and each of the two byte-path copies (``framer_byte``) registers
-that byte for itself. The sums, their error flags and the trailer's counts of
+state, and each of the two byte-path copies (``framer_byte``) registers that
+byte for itself. The sums, their error flags and the trailer's counts of
 corrected and uncorrectable words are held in each copy, and the copies are
 compared at every byte, so an upset in any register of a copy complements the
 packet's CRC. The framer uses only bits 12:0 of ``summed`` and ``dropped``,
 whose upper bits the controllers hold at zero.
+
+The counts of the current channel or item reach the header and status bytes
+through a count stage. A position lasts five cycles, from the cycle after a
+symbol is sent to the cycle that sends the next one, and its byte is registered
+in the fourth. In the first cycle the stage registers the selected summed and
+dropped counts, the record word at ``record_address`` and the memory or lane
+event word, and in the second it registers the lost count, the record's count
+plus the dropped one. The empty, partial and lost flags of the next state come
+from these registers, two or three cycles after the channel changes, which is
+inside the start symbol. So no path reaches a byte or the next state through
+both a count selection and the byte logic, and the SRAM controllers' held
+counts and the sequencer's record port end at a register of the framer.
+
+Each copy of the state computes its next state from its own vote: its own
+take and wait for the next sum, and its own requests. A mismatch of the byte
+paths is registered and sets the copies' poison flag at the first cycle of the
+following byte, which is before any CRC byte of the packet. The count stage is
+datapath. It is reloaded every cycle, so an upset there spoils at most the byte
+of the position it hits, in both paths alike, and is not seen as a mismatch.
+
+=========================== ====================================================
+Cycle of a position         Framer
+=========================== ====================================================
+1                           new position in the state, count stage loads
+2                           summed, dropped, record and event words valid, lost
+                            count loads
+3                           lost count valid, empty and partial flags in the
+                            state
+4                           lost flag in the state, the byte path registers the
+                            header or status byte
+5 (tick)                    symbol sent, CRC and byte-path compare
+=========================== ====================================================
 
 Error log
 ---------
@@ -1694,3 +1725,17 @@ Register file
 The register file lives in the control domain in ``tmr_reg`` instances. Other
 domains take its settings through two-flop synchronizers, since every setting is
 quasi-static and latched at a block or dump boundary where it is used.
+
+The SPI port (``u_port``) and the file (``u_file``) are triplicated with a
+next-state logic per copy. Copy ``i`` shifts, decodes writes and restores from
+its own votes of both registers, so no voter or next-state logic is shared. The
+settings and ``spi_miso`` are taken from the outputs' voters.
+
+The read word is datapath. One register selects it from the voted state in the
+cycle before the port sees the eighth rising SCLK edge, with the address bit
+that the port shifts in at that edge (``mosi[0]`` a cycle ahead of
+``mosi[1]``), and takes the upper half of the timebase in the same cycle. At the
+edge every copy loads its shift register from it. So a read returns the state
+of one control cycle earlier than the edge's own cycle, which is still after
+the SCLK edge itself, and an upset in the register spoils one read. Three
+copies of the read selection would cost about 1,200 logic cells more.
