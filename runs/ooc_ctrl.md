@@ -66,8 +66,8 @@ check_cones: xcorr_top u_regs.: 612 copy flip-flops, next-state cells per copy 6
 ```
 
 On the netlists of 4382619 it fails as it should, with 2,000 shared cells in
-the framer and 1,476 in `spi_regs` out of context, and 2,018 in `u_framer` and
-1,488 in `u_regs` in the whole design. The shared datapath cells are the channel
+the framer and 1,476 in `spi_regs` out of context, and 2,401 in `u_framer` and
+1,547 in `u_regs` in the whole design. The shared datapath cells are the channel
 flags' comparisons of the count stage and the SPI inputs' logic, which read
 no state. The whole-design lines are from the synthesis of 5251d3f, where
 `check_tmr` still finds 202 registers of three copies each. In the whole
