@@ -48,7 +48,7 @@ fit: pack
 # between their copies (README known issues): they are reported and do not
 # fail the check, but a listed module that no longer shares fails it, so that
 # the list is kept true.
-TMR_SHARED_KNOWN ?= array_row corner_timebase drain_lane dump_sequencer framer lane_store spi_regs \
+TMR_SHARED_KNOWN ?= array_row corner_timebase drain_lane dump_sequencer lane_store \
   sram_ctrl sram_readout
 
 check-tmr: $(SYNTH_JSON)
@@ -197,6 +197,8 @@ OOC_CLOCKS_array_row := clk:90
 OOC_PARAMS_array_row := ROW=1
 OOC_CLOCKS_framer := clk_ctrl:50
 OOC_CLOCKS_error_log := clk_ctrl:50
+# SCLK is sampled by the control clock as data
+OOC_CLOCKS_spi_regs := clk_ctrl:50
 
 ooc:
 	test -n "$(UNIT)" || { echo "ooc: give UNIT=<module>"; exit 1; }

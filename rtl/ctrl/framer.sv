@@ -1,10 +1,11 @@
 // Dump framer. Once both SRAM controllers report a dump landed, it reads the
 // dump's 64 channels back and sends each pass as 64 channel packets and a status
 // packet, one byte every five control cycles. Header and status bytes are
-// selected once from the voted position, while the sums and the trailer counts
-// pass through two kept copies of the byte path, the second feeding the CRC. A
-// mismatch between the copies complements the packet's CRC so that the
-// receiver discards it and keeps the copy of the other pass.
+// selected once from the voted position and registered counts, while the sums
+// and the trailer counts pass through two kept copies of the byte path, the
+// second feeding the CRC. A mismatch between the copies complements the
+// packet's CRC so that the receiver discards it and keeps the copy of the other
+// pass.
 module framer
   import xcorr_pkg::*;
 #(
@@ -88,8 +89,8 @@ module framer
 
   // In the status body the channel counts the items of the field and the index
   // the bytes of the item. The flags of the current channel (empty, lost,
-  // partial) follow the channel a cycle later, which cuts the count select out
-  // of the paths into the next state, so requests wait out the start symbol.
+  // partial) come from the count stage below and follow the channel two or
+  // three cycles later, so requests wait out the start symbol.
   typedef struct packed {
     logic [1:0]  ready_sync0;
     logic [1:0]  ready_sync1;
@@ -130,12 +131,13 @@ module framer
   tmr_vote #(.W($bits(state_t))) u_vote (.a(v[0]), .b(v[1]), .c(v[2]), .y(s));
 
   logic        next_valid, next_stale;
+  logic        mismatch_seen;
   logic [31:0] crc;
 
   logic        sram;
   assign sram = s.channel[4];
 
-  // counts of the current channel or status item
+  // count selection
   // The controllers hold 13-bit counts with the upper three port bits zero, so
   // only 13 bits are selected. Channel bit 4 names the controller, so each
   // controller's 32 counts are selected by the other channel bits first and
@@ -143,7 +145,6 @@ module framer
   // only and can be placed beside it, where one selection of all 64 drew
   // both controllers into one corner of the device (runs/pnr_framer.md).
   logic [NUM_CHAN-1:0] channel_hot;
-  logic [COUNT_W-1:0]  summed_here, dropped_here;
   logic [COUNT_W-1:0]  summed_sel [2], dropped_sel [2];
   logic [4:0]          count_index;
 
@@ -160,12 +161,6 @@ module framer
     assign summed_sel[k] = summed_of[count_index][COUNT_W-1:0];
     assign dropped_sel[k] = dropped_of[count_index][COUNT_W-1:0];
   end
-  assign summed_here = sram ? summed_sel[1] : summed_sel[0];
-  assign dropped_here = sram ? dropped_sel[1] : dropped_sel[0];
-
-  // a channel that summed nothing, or a readout cut by an SRAM reset, sends zeros
-  logic        zero_body;
-  assign zero_body = s.empty || s.aborting;
 
   // count word of the dump record, flagged parts in the status packet's first
   // field and lost counts otherwise
@@ -173,16 +168,45 @@ module framer
     if (s.status && s.field == F_FLAGGED) record_address = {2'b00, s.channel[3:1]};
     else record_address = 5'd8 + {1'b0, s.channel[5:2]};
 
-  // lost by the drain or dropped by the controller
-  logic [15:0] lost_here;
-  assign lost_here = record_data[16 * s.channel[1:0] +: 16] + 16'(dropped_here);
+  logic [31:0] memory_word, lane_word;
+
+  always_comb begin
+    memory_word = '0;
+    lane_word = '0;
+    for (int m = 0; m < NUM_MEM; m++)
+      memory_word |= {mem_corrected[m], mem_uncorrectable[m]} & {32{channel_hot[m]}};
+    for (int a = 0; a < NUM_ANT; a++)
+      lane_word |= lane_events[a] & {32{channel_hot[a]}};
+  end
+
+  // count stage
+  // A position lasts five cycles and its header or status byte is registered
+  // in the fourth, so the selections are registered in the first and the lost
+  // count in the second. The byte then reads registers only, and so do the
+  // channel flags of the next state. The stage is reloaded every cycle.
+  logic [COUNT_W-1:0] summed_count, dropped_count;
+  logic [63:0]        record_word;
+  logic [31:0]        event_word;
+  logic [15:0]        lost_count;
+
+  always_ff @(posedge clk_ctrl) begin
+    summed_count <= sram ? summed_sel[1] : summed_sel[0];
+    dropped_count <= sram ? dropped_sel[1] : dropped_sel[0];
+    record_word <= record_data;
+    event_word <= s.field == F_MEMORY ? memory_word : lane_word;
+    lost_count <= record_word[16 * s.channel[1:0] +: 16] + 16'(dropped_count);
+  end
+
+  // a channel that summed nothing, or a readout cut by an SRAM reset, sends zeros
+  logic        zero_body;
+  assign zero_body = s.empty || s.aborting;
 
   // flags of the current packet
   logic [7:0] packet_flags;
   logic       channel_empty, channel_lost, channel_partial;
-  assign channel_empty = summed_here == '0;
-  assign channel_lost = lost_here != 16'h0;
-  assign channel_partial = 16'(summed_here) != record_length;
+  assign channel_empty = summed_count == '0;
+  assign channel_lost = lost_count != 16'h0;
+  assign channel_partial = 16'(summed_count) != record_length;
 
   always_comb begin
     packet_flags = record_flags & 8'h1F;
@@ -211,7 +235,7 @@ module framer
 
   // header, status and trailer words, sent most significant byte first
   logic [47:0] start;
-  logic [31:0] header_word, memory_word, lane_word, status_word;
+  logic [31:0] header_word, status_word;
 
   always_comb begin
     if (s.status) start = record_spectrum;
@@ -222,26 +246,16 @@ module framer
       3'd1:    header_word = {record_dump[15:0], s.status ? 8'hFF : {2'b00, s.channel}, packet_flags};
       3'd2:    header_word = start[47:16];
       3'd3:    header_word = {start[15:0], record_length};
-      default: header_word = {s.status ? 16'h0 : 16'(summed_here), 16'h0};
+      default: header_word = {s.status ? 16'h0 : 16'(summed_count), 16'h0};
     endcase
-  end
-
-  always_comb begin
-    memory_word = '0;
-    lane_word = '0;
-    for (int m = 0; m < NUM_MEM; m++)
-      memory_word |= {mem_corrected[m], mem_uncorrectable[m]} & {32{channel_hot[m]}};
-    for (int a = 0; a < NUM_ANT; a++)
-      lane_word |= lane_events[a] & {32{channel_hot[a]}};
   end
 
   always_comb
     case (s.field)
-      F_FLAGGED: status_word = s.channel[0] ? record_data[63:32] : record_data[31:0];
-      F_SUMMED:  status_word = {16'(summed_here), 16'h0};
-      F_LOST:    status_word = {lost_here, 16'h0};
-      F_MEMORY:  status_word = memory_word;
-      default:   status_word = lane_word;
+      F_FLAGGED: status_word = s.channel[0] ? record_word[63:32] : record_word[31:0];
+      F_SUMMED:  status_word = {16'(summed_count), 16'h0};
+      F_LOST:    status_word = {lost_count, 16'h0};
+      default:   status_word = event_word;
     endcase
 
   // byte of the header and status body, shared by both copies
@@ -286,20 +300,25 @@ module framer
   assign byte_a = copy_byte[0];
   assign byte_b = copy_byte[1];
 
-  // next state, once per copy
-  // Every copy works from copy 0's vote, so synthesis keeps one next-state
-  // logic for the three registers (see the triplication construct in the
-  // unit document).
+  // next state of each copy, from its own vote
   for (genvar i = 0; i < 3; i++) begin : g_copy
     always_comb begin
-      state_t n;
+      state_t present, n;
       logic [1:0] ready_edge;
       logic issue;
       logic item_end;
       logic field_end;
-      n = v[0];
+      logic zero, body, wait_sum, taken;
+      present = v[i];
+      n = present;
 
-      n.tick = (v[0].tick == 3'd4) ? 3'd0 : v[0].tick + 3'd1;
+      // the datapath's take and wait, from this copy
+      zero = present.empty || present.aborting;
+      body = present.phase == S_BODY && !present.status;
+      wait_sum = body && present.index[2:0] == 3'd0 && !next_valid && !zero;
+      taken = present.tick == 3'd0 && body && !zero && present.index[2:0] == 3'd0 && next_valid;
+
+      n.tick = (present.tick == 3'd4) ? 3'd0 : present.tick + 3'd1;
       n.status_done = 1'b0;
       n.empty = channel_empty;
       n.lost = channel_lost;
@@ -307,38 +326,41 @@ module framer
 
       // landed dumps
       n.ready_sync0 = dump_ready_toggle;
-      n.ready_sync1 = v[0].ready_sync0;
-      n.ready_seen = v[0].ready_sync1;
-      ready_edge = v[0].ready_sync1 ^ v[0].ready_seen;
-      n.ready_pending0 = v[0].ready_pending0 + {1'b0, ready_edge[0]};
-      n.ready_pending1 = v[0].ready_pending1 + {1'b0, ready_edge[1]};
+      n.ready_sync1 = present.ready_sync0;
+      n.ready_seen = present.ready_sync1;
+      ready_edge = present.ready_sync1 ^ present.ready_seen;
+      n.ready_pending0 = present.ready_pending0 + {1'b0, ready_edge[0]};
+      n.ready_pending1 = present.ready_pending1 + {1'b0, ready_edge[1]};
 
       // read requests run ahead of the bytes
-      issue = v[0].phase != S_IDLE && v[0].phase != S_SOP && !v[0].status && !v[0].empty && !v[0].aborting
-              && v[0].requested != 10'(NUM_PROD)
-              && v[0].outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[v[0].channel[4]];
+      issue = present.phase != S_IDLE && present.phase != S_SOP && !present.status && !zero
+              && present.requested != 10'(NUM_PROD)
+              && present.outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[present.channel[4]];
 
       // an SRAM reset or a stale answer abandons the dump after the packet in progress
-      if ((sram_abort || (take && next_stale)) && v[0].phase != S_IDLE && !v[0].status) begin
+      if ((sram_abort || (taken && next_stale)) && present.phase != S_IDLE && !present.status) begin
         n.aborting = 1'b1;
         n.poison = 1'b1;
       end
-      if (issue) n.requested = v[0].requested + 10'd1;
-      n.outstanding = v[0].outstanding + OUTSTANDING_W'(issue) - OUTSTANDING_W'(take);
+      if (issue) n.requested = present.requested + 10'd1;
+      n.outstanding = present.outstanding + OUTSTANDING_W'(issue) - OUTSTANDING_W'(taken);
 
       // last byte of a status item, and last item of its field
-      item_end = (v[0].field == F_SUMMED || v[0].field == F_LOST) ? v[0].index[0] : &v[0].index[1:0];
-      case (v[0].field)
-        F_FLAGGED, F_LANE: field_end = v[0].channel == 6'(NUM_ANT - 1);
-        F_MEMORY:          field_end = v[0].channel == 6'(NUM_MEM - 1);
-        default:           field_end = v[0].channel == 6'(NUM_CHAN - 1);
+      item_end = (present.field == F_SUMMED || present.field == F_LOST) ? present.index[0] : &present.index[1:0];
+      case (present.field)
+        F_FLAGGED, F_LANE: field_end = present.channel == 6'(NUM_ANT - 1);
+        F_MEMORY:          field_end = present.channel == 6'(NUM_MEM - 1);
+        default:           field_end = present.channel == 6'(NUM_CHAN - 1);
       endcase
 
-      if (v[0].tick == 3'd0) begin
-        if ((byte_is_data && byte_a != byte_b) || v[0].aborting) n.poison = 1'b1;
-        case (v[0].phase)
+      // a byte whose copies differed, registered at the byte after it
+      if (mismatch_seen) n.poison = 1'b1;
+
+      if (present.tick == 3'd0) begin
+        if (present.aborting) n.poison = 1'b1;
+        case (present.phase)
           S_IDLE:
-            if (v[0].ready_pending0 != 2'd0 && v[0].ready_pending1 != 2'd0) begin
+            if (present.ready_pending0 != 2'd0 && present.ready_pending1 != 2'd0) begin
               n.ready_pending0 = n.ready_pending0 - 2'd1;
               n.ready_pending1 = n.ready_pending1 - 2'd1;
               n.phase = link_enable ? S_SOP : S_IDLE;
@@ -354,68 +376,68 @@ module framer
             n.phase = S_HEADER;
             n.index = '0;
             n.field = F_FLAGGED;
-            n.poison = v[0].aborting;
+            n.poison = present.aborting;
           end
           S_HEADER:
-            if (v[0].index == 13'(HEADER_BYTES - 1)) begin
-              if (!v[0].status && v[0].lost) n.any_lost = 1'b1;
-              if (!v[0].status && v[0].partial) n.any_partial = 1'b1;
+            if (present.index == 13'(HEADER_BYTES - 1)) begin
+              if (!present.status && present.lost) n.any_lost = 1'b1;
+              if (!present.status && present.partial) n.any_partial = 1'b1;
               n.phase = S_BODY;
               n.index = '0;
             end else begin
-              n.index = v[0].index + 13'd1;
+              n.index = present.index + 13'd1;
             end
           S_BODY:
-            if (v[0].status) begin
-              n.index = v[0].index + 13'd1;
+            if (present.status) begin
+              n.index = present.index + 13'd1;
               if (item_end) begin
                 n.index = '0;
-                n.channel = v[0].channel + 6'd1;
+                n.channel = present.channel + 6'd1;
                 if (field_end) begin
                   n.channel = '0;
-                  if (v[0].field == F_LANE) n.phase = S_CRC;
-                  else n.field = field_t'(v[0].field + 3'd1);
+                  if (present.field == F_LANE) n.phase = S_CRC;
+                  else n.field = field_t'(present.field + 3'd1);
                 end
               end
-            end else if (!body_wait) begin
-              if (v[0].index == 13'(BODY_BYTES - 1)) begin
+            end else if (!wait_sum) begin
+              if (present.index == 13'(BODY_BYTES - 1)) begin
                 n.phase = S_TRAILER;
                 n.index = '0;
               end else begin
-                n.index = v[0].index + 13'd1;
+                n.index = present.index + 13'd1;
               end
             end
           S_TRAILER:
-            if (v[0].index == 13'(TRAILER_BYTES - 1)) begin
+            if (present.index == 13'(TRAILER_BYTES - 1)) begin
               n.phase = S_CRC;
               n.index = '0;
             end else begin
-              n.index = v[0].index + 13'd1;
+              n.index = present.index + 13'd1;
             end
           S_CRC:
-            if (v[0].index == 13'd3) n.phase = S_EOP;
-            else n.index = v[0].index + 13'd1;
+            if (present.index == 13'd3) n.phase = S_EOP;
+            else n.index = present.index + 13'd1;
           S_EOP: begin
             n.phase = S_SOP;
             n.requested = '0;
             n.outstanding = '0;
-            if (v[0].aborting) begin
+            if (present.aborting) begin
               n.phase = S_IDLE;
               n.aborting = 1'b0;
               n.status = 1'b0;
-            end else if (v[0].status) begin
+            end else if (present.status) begin
               n.status = 1'b0;
               n.status_done = 1'b1;
               n.channel = '0;
               n.any_lost = 1'b0;
               n.any_partial = 1'b0;
-              if (v[0].pass == 1'b0 && record_passes == 2'd2) n.pass = 1'b1;
+              if (present.pass == 1'b0 && record_passes == 2'd2) n.pass = 1'b1;
               else n.phase = S_IDLE;
-            end else if (v[0].channel == 6'(NUM_CHAN - 1)) begin
+            end else if (present.channel == 6'(NUM_CHAN - 1)) begin
               n.status = 1'b1;
               n.channel = '0;
             end else begin
-              n.channel = v[0].channel + 6'd1;
+              n.channel = present.channel + 6'd1;
             end
           end
           default: n.phase = S_IDLE;
@@ -453,6 +475,10 @@ module framer
 
   assign resp_ready[0] = !sram && sel_body && (!next_valid || take);
   assign resp_ready[1] = sram && sel_body && (!next_valid || take);
+
+  // A mismatch reaches the next state a cycle late, at the first cycle of the
+  // next byte, which is never a start symbol.
+  always_ff @(posedge clk_ctrl) mismatch_seen <= compare_mismatch;
 
   // CRC from copy B
   function automatic logic [31:0] crc_next(input logic [31:0] value, input logic [7:0] data);
