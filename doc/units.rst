@@ -247,14 +247,19 @@ Signal               Dir  Content
 Both ports follow the valid and ready rule. ``wr_ready`` does not depend on
 ``wr_valid``, and ``rd_valid`` does not depend on ``rd_ready``. Each side can
 move one word per cycle. ``wr_ready`` is low while the FIFO holds ``D`` words,
-counting words not yet committed, and is a register, so it never depends on
-the reader in the same cycle. A word is written into the RAM one ``wr_clk``
-edge after it is taken, and the pointer the reader sees moves on that same
-edge. The word then raises ``rd_valid`` on the fifth ``rd_clk`` edge at the
-latest (two synchronizer stages, the word-present flag, the fetch register and
-the output register), or on the fourth with ``DECODE = 0``, whose fetch
-register is the output. Space freed by a read reaches ``wr_ready`` after at most
-four ``wr_clk`` edges.
+counting words not yet committed and the words waiting in the output
+registers, and is a register, so it never depends on the reader in the same
+cycle. A word is written into the RAM one ``wr_clk`` edge after it is taken,
+and the pointer the reader sees moves on that same edge. The word then raises
+``rd_valid`` on the fifth ``rd_clk`` edge at the latest (two synchronizer
+stages, the word-present flag, the fetch register and the output register), or
+on the fourth with ``DECODE = 0``, whose fetch register is the output.
+
+A word keeps its slot until the reader takes it from ``rd_data``, and the
+pointer sent back to the writer moves on that ``rd_clk`` edge. The writer
+synchronizes it in two stages and sets ``wr_ready`` from the second, so
+``wr_ready`` rises on the third ``wr_clk`` edge after the read at the latest and
+the freed slot takes a word on the fourth.
 
 ``rd_corrected`` is high for exactly one ``rd_clk`` cycle, the cycle after a
 word is taken, when that word had a single-bit error, which ``rd_data``
@@ -299,8 +304,11 @@ the third ``wr_clk`` edge. A reset of one copy only (one bit of ``wr_rst_n`` or
 
 The triplicated registers are ``u_wr_bin`` (write pointer), ``u_pub_gray``
 (pointer seen by the reader, Gray), ``u_rd_seen`` (read pointer after crossing,
-binary), ``u_full`` (full flag), ``u_rd_bin`` and ``u_rd_gray`` (read pointer),
-``u_present`` (word-present flag), the two stages of ``u_rd_sync`` and
+binary, an edge behind the flag, which keeps ``wr_ready`` low should the write
+pointer ever run more than ``D`` words ahead), ``u_full`` (full flag),
+``u_rd_bin`` (fetch pointer), ``u_rd_gray`` (released slots, Gray, behind the
+fetch pointer by the words in the output registers), ``u_present``
+(word-present flag), the two stages of ``u_rd_sync`` and
 ``u_wr_sync``, and with ``FRAMED = 1`` also ``g_framed.u_commit`` (last
 commit, which also addresses the first slot) and ``g_framed.u_pub_bin``. An
 upset in the write stage (``stage_*``) or the output pipeline (``fetched``,

@@ -148,16 +148,23 @@ module async_fifo #(
 
   tmr_reg #(.W(PW)) u_rd_seen (.clk(wr_clk), .rst_n(wr_side_n), .d(rd_seen_d), .v(rd_seen_v));
 
-  // Full counts the words after this edge against the read pointer as last
-  // seen, so it is never late. At DEPTH or more words it stays set, which
-  // also stops a writer whose pointer ran past DEPTH.
+  // Full compares the words after this edge with DEPTH against the read pointer
+  // just synchronized, in Gray code, where a pointer DEPTH ahead differs in its
+  // two top bits. It is never late and frees space the edge after the
+  // synchronizer. The read pointer seen an edge earlier keeps the flag set
+  // while more than DEPTH words are counted, which stops a writer whose pointer
+  // ran past DEPTH and never holds in normal traffic.
   for (genvar i = 0; i < 3; i++) begin : g_full
+    logic [PW-1:0] limit;
+    logic [PW-1:0] after;
     logic [PW-1:0] used;
 
     assign rd_seen_d[i] = from_gray(rd_gray_wr[i]);
     assign push[i] = appending && wr_side_n[i] && !full_v[i];
+    assign limit = {~rd_gray_wr[i][PW-1:PW-2], rd_gray_wr[i][PW-3:0]};
+    assign after = push[i] ? to_gray(wr_bin_v[i] + 1'b1) : to_gray(wr_bin_v[i]);
     assign used = wr_bin_v[i] - rd_seen_v[i];
-    assign full_d[i] = used[AW] || (push[i] && used == PW'(DEPTH - 1));
+    assign full_d[i] = after == limit || (used[AW] && used[AW-1:0] != '0);
   end
 
   if (FRAMED) begin : g_framed
@@ -226,7 +233,9 @@ module async_fifo #(
 
   // Read pointer. The word-present flag is a register that compares the next
   // pointer with the write pointer as seen now, so it may lag a new word by a
-  // cycle but never reports a word that is not there.
+  // cycle but never reports a word that is not there. The pointer sent to the
+  // writer (u_rd_gray) stays behind the words in the output pipeline, so they
+  // keep their slots until they are taken and the FIFO holds DEPTH words in all.
   logic [PW-1:0] rd_bin_d [3];
   logic [PW-1:0] rd_bin_v [3];
   logic [PW-1:0] rd_gray_d [3];
@@ -235,6 +244,8 @@ module async_fifo #(
   logic          present;
   logic          fetch;
   logic          fetch_slot;
+  logic [1:0]    held;
+  logic          leave;
 
   tmr_reg #(.W(PW)) u_rd_bin (.clk(rd_clk), .rst_n(rd_side_n), .d(rd_bin_d), .v(rd_bin_v));
   tmr_reg #(.W(PW)) u_rd_gray (.clk(rd_clk), .rst_n(rd_side_n), .d(rd_gray_d), .v(rd_gray_v));
@@ -250,15 +261,17 @@ module async_fifo #(
 
   for (genvar i = 0; i < 3; i++) begin : g_rd_copy
     logic [PW-1:0] rd_next;
-    logic [PW-1:0] gray_next;
+    logic [PW-1:0] released;
     logic          take;
 
     assign rd_next = rd_bin_v[i] + 1'b1;
-    assign gray_next = to_gray(rd_next);
     assign take = rd_side_n[i] && present_v[i] && fetch_slot;
     assign rd_bin_d[i] = take ? rd_next : rd_bin_v[i];
-    assign rd_gray_d[i] = take ? gray_next : rd_gray_v[i];
-    assign present_d[i] = take ? gray_next != wr_gray_rd[i] : rd_gray_v[i] != wr_gray_rd[i];
+    assign present_d[i] = take ? to_gray(rd_next) != wr_gray_rd[i] : to_gray(rd_bin_v[i]) != wr_gray_rd[i];
+
+    // released slots, one more for the word taken at this edge
+    assign released = rd_bin_v[i] - PW'(held);
+    assign rd_gray_d[i] = leave ? to_gray(released + 1'b1) : to_gray(released);
   end
 
   // output pipeline: fetched codeword, then decoded word
@@ -314,10 +327,14 @@ module async_fifo #(
         rd_uncorrectable <= out_valid && rd_ready && out_uncorrectable;
       end
 
+    assign held = 2'(fetched_valid) + 2'(out_valid);
+    assign leave = out_valid && rd_ready;
     assign rd_valid = out_valid;
     assign rd_check = 8'd0;
   end else begin : g_raw
     assign advance = fetched_valid && rd_ready;
+    assign held = 2'(fetched_valid);
+    assign leave = advance;
     assign rd_valid = fetched_valid;
     assign rd_data = fetched[63:0];
     assign rd_check = fetched[71:64];
