@@ -157,14 +157,14 @@ three ``v``. A netlist check counts three ``tmr_cell`` copies for every
 triplicated register.
 
 The larger blocks compute their next state once, from copy 0's vote, and all
-three copies take it: the lane control, the corner turn's timebase, the
+three copies take it: the lane control, the
 sequencer, the drain lanes, the SRAM controllers' sequencers, the framer and
 the SPI port with its register file. The three copies of such logic would not
 fit the device. An upset in any register copy is still outvoted and repaired at
 the next edge, since every copy's voter sees all three. A transient in the
 shared logic, or an upset of its configuration until the next reload, can
-reach all three copies and is not masked. The smaller blocks keep a next-state
-logic per copy.
+reach all three copies and is not masked. The smaller blocks, and the corner
+turn's timebase, keep a next-state logic per copy.
 
 Gray-coded FIFO pointers are triplicated state. ``async_fifo`` in
 ``rtl/common`` keeps its write and read pointers and both synchronizer chains in
@@ -617,10 +617,12 @@ Signal                       Dir  Content
 ``vec_*``                    out  As in *Corner turn to broadcast*
 ``blk_start``                out  With ``vec_valid`` of the first vector of a block
 ``blk_number[43:0]``         out  Block being read, set with ``blk_start``
-``timebase_state[1:0]``      out  ``STATUS`` bits 5:4
-``timebase_flags[2:0]``      out  Bit 0: one-cycle strobe when a reacquisition starts.
-                                  Bit 1: free-running (dump flag 3). Bit 2: running
-                                  on a tie (dump flag 4).
+``timebase_state[1:0]``      out  ``STATUS`` bits 5:4, registered, a cycle behind the
+                                  timebase
+``timebase_flags[2:0]``      out  Bit 0: one-cycle strobe a cycle after a
+                                  reacquisition starts. Bit 1: free-running (dump
+                                  flag 3). Bit 2: running on a tie (dump flag 4).
+                                  Registered like ``timebase_state``.
 ``timebase_spectrum[47:0]``  out  16 times the timebase's block, for ``TIMEBASE_LO/HI``.
                                   It changes 8 cycles before ``blk_start``.
 ``lane_flagged[15:0]``       out  ``LANE_FLAGGED``: lanes with a refused frame in the
@@ -704,10 +706,14 @@ If no lane votes, or no candidate's header comes, the timebase starts at block
 0 with a read at once and runs free (state 2). Lanes that lock later are
 checked against the running timebase like any other.
 
-At the end of each block the lanes that are enabled and locked are the live
-lanes. When more than half of them had no frame inside the window in that
-block for 16 blocks in a row, the timebase votes again at once among them
-(``timebase_flags`` bit 0). A free-running timebase reacquires the same way once
+In the last 20 cycles of each block the timebase checks the lanes in lane
+order, one a cycle. A lane is live when it is enabled and locked at its turn,
+and it counts as outside when no frame of it came inside the window between
+the start of the block and its turn, so a frame in the last 20 cycles of a
+block can go uncounted. When more than half of the live lanes were outside for
+16 blocks in a row, the timebase votes again at once, at the end of the 16th
+block, among the lanes live then (``timebase_flags`` bit 0). A block in which
+the timebase started to run too late for the whole check counts as good. A free-running timebase reacquires the same way once
 lanes lock. While it votes, no frame is accepted, no block is read and the
 valid bits are cleared. The sequencer sees the vote as the timebase leaving
 states 1 and 2 and the next block number as a jump.
@@ -748,8 +754,14 @@ Triplication
 ~~~~~~~~~~~~
 
 The timebase count and block, the read sequencer, the acquisition state, the
-lane flags and the synchronizers of ``lane_locked`` and ``lane_enable`` are
-``tmr_reg`` state. The write groups' frame state, the 512 valid bits, the
+lane flags, the registered state for the sequencer (``u_report``) and the
+synchronizers of ``lane_locked`` and ``lane_enable`` are ``tmr_reg`` state. Each
+copy computes its next state from its own vote, with its own block increment
+and its own lane synchronizer, and shares no voter or next-state logic with the
+others. The acquisition looks at one lane a cycle and keeps each group as a
+mask that shifts in its members in lane order, with the lowest member and
+whether it differs from the best group, so no step compares all 16 lanes at
+once. The datapath takes the voted timebase. The write groups' frame state, the 512 valid bits, the
 clamped counts, the read pipeline and the bank contents are datapath. An upset
 there can spoil one frame, one vector or one block's counts. A header that
 passes through an upset datapath register during a vote can misplace the read

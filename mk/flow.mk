@@ -186,6 +186,7 @@ OOC_CLOCKS_array_row := clk:90
 OOC_PARAMS_array_row := ROW=1
 OOC_CLOCKS_framer := clk_ctrl:50
 OOC_CLOCKS_error_log := clk_ctrl:50
+OOC_CLOCKS_corner_timebase := clk:90
 
 ooc:
 	test -n "$(UNIT)" || { echo "ooc: give UNIT=<module>"; exit 1; }

@@ -6,6 +6,9 @@
 // tie going to the group with the lowest antenna. The winner is loaded again
 // and the timebase shifted to the middle of its group's arrivals, after which
 // it free-runs and reads from the first block none of whose frames came before.
+// Each copy steps its own next state from its own vote. The acquisition looks
+// at one lane a cycle, and the check of the running timebase walks the lanes
+// one a cycle in the last 20 cycles of each block.
 module corner_timebase
   import corner_pkg::*;
 #(
@@ -68,8 +71,11 @@ module corner_timebase
     logic [15:0]        voters;
     logic [4:0]         cur_count;
     logic [15:0]        cur_mask;
+    logic [3:0]         cur_low;
+    logic               cur_differs;
     logic [4:0]         best_count;
     logic [3:0]         best_lane;
+    logic [3:0]         best_low;
     logic [15:0]        best_mask;
     logic signed [14:0] low;
     logic signed [14:0] high;
@@ -80,6 +86,9 @@ module corner_timebase
     logic               slewed_up;
     logic               slewed_down;
     logic [4:0]         bad_blocks;
+    logic               walked;
+    logic [4:0]         live_count;
+    logic [4:0]         outside_count;
     logic [1:0]         lead;
   } acquire_t;
 
@@ -93,7 +102,6 @@ module corner_timebase
   } timebase_t;
 
   typedef struct packed {
-    logic        most_outside;
     logic [15:0] in_window;
     logic [15:0] bad;
     logic [15:0] flagged;
@@ -109,6 +117,9 @@ module corner_timebase
   // later one three.
   localparam int EARLIEST_FIFTHS = LEAD_FIFTHS + 15 * SPECTRUM_FIFTHS + WINDOW_FIFTHS;
   localparam int OPEN_FIFTHS = 2 * BLOCK_FIFTHS - EARLIEST_FIFTHS - 5;
+
+  // the walk of the lanes starts 19 or 20 cycles before a wrap
+  localparam int WALK_FIFTHS = BLOCK_FIFTHS - 100;
 
   localparam timebase_t TIMEBASE_IDLE = '{wrap: 1'b0, wrap_step: 1'b0, tick: '0, blk: '0, sub: '0, vidx: 11'(VECTORS)};
 
@@ -126,16 +137,6 @@ module corner_timebase
     return count[15:4] == 12'h8FF && !first[4] && first + {2'b00, step_next} >= 5'd16;
   endfunction
 
-  function automatic logic [4:0] ones(input logic [15:0] bits);
-    logic [1:0] pair [8];
-    logic [2:0] quad [4];
-    logic [3:0] half [2];
-    for (int k = 0; k < 8; k++) pair[k] = {1'b0, bits[2 * k]} + {1'b0, bits[2 * k + 1]};
-    for (int k = 0; k < 4; k++) quad[k] = {1'b0, pair[2 * k]} + {1'b0, pair[2 * k + 1]};
-    for (int k = 0; k < 2; k++) half[k] = {1'b0, quad[2 * k]} + {1'b0, quad[2 * k + 1]};
-    return {1'b0, half[0]} + {1'b0, half[1]};
-  endfunction
-
   // lane status into the core domain
   logic [31:0] lane_raw [3];
   logic [31:0] lane_sync [3];
@@ -149,9 +150,6 @@ module corner_timebase
     .v(lane_sync)
   );
 
-  // The next block is worked out once, from the voted block.
-  logic [43:0] blk_step;
-
   // state copies
   logic [AW-1:0]  acquire_d [3];
   logic [AW-1:0]  acquire_v [3];
@@ -161,13 +159,15 @@ module corner_timebase
   logic [LW-1:0]  lanes_v [3];
   logic [3:0]     sel_copy [3];
   logic [3:0]     state_copy [3];
-  logic [1:0]     flag_copy [3];
   logic [1:0]     lead_copy [3];
   logic [15:0]    flagged_copy [3];
+  logic [4:0]     report_d [3];
+  logic [4:0]     report_v [3];
 
   tmr_reg #(.W(AW)) u_acquire (.clk, .rst_n, .d(acquire_d), .v(acquire_v));
   tmr_reg #(.W(TW), .INIT(TIMEBASE_IDLE)) u_timebase (.clk, .rst_n, .d(timebase_d), .v(timebase_v));
   tmr_reg #(.W(LW)) u_lanes (.clk, .rst_n, .d(lanes_d), .v(lanes_v));
+  tmr_reg #(.W(5)) u_report (.clk, .rst_n, .d(report_d), .v(report_v));
 
   for (genvar i = 0; i < 3; i++) begin : g_copy
     acquire_t           acq;
@@ -191,8 +191,9 @@ module corner_timebase
     logic               look;
     logic [43:0]        blk_next;
     logic [15:0]        seen;
-    logic [15:0]        outside;
-    logic [15:0]        best_below;
+    logic               walk;
+    logic               member;
+    logic               most_outside;
     logic signed [15:0] centre_sum;
 
     assign centre_sum = 16'(acq.low) + 16'(acq.high);
@@ -203,17 +204,17 @@ module corner_timebase
     logic [15:0]        tick_sum;
     logic [14:0]        count_step;
 
-    // Every copy works from copy 0's vote, so synthesis keeps one next-state
-    // logic for the three registers (see the triplication construct in the
-    // unit document).
-    assign acq = acquire_v[0];
-    assign now = timebase_v[0];
-    assign lanes = lanes_v[0];
+    assign acq = acquire_v[i];
+    assign now = timebase_v[i];
+    assign lanes = lanes_v[i];
     assign state_copy[i] = acq.state;
-    assign flag_copy[i] = {acq.tie, acq.reacquired};
     assign lead_copy[i] = acq.lead;
     assign flagged_copy[i] = lanes.flagged;
-    assign live = lane_sync[0][15:0] & lane_sync[0][31:16];
+    assign live = lane_sync[i][15:0] & lane_sync[i][31:16];
+
+    // registered state for the sequencer
+    assign report_d[i] = {acq.tie && acq.state == RUN, acq.state == FREE, acq.reacquired,
+                          acq.state == FREE, acq.state == RUN};
 
     assign running = acq.state == RUN || acq.state == FREE;
     // The centring slews the timebase one fifth a cycle, the count giving the
@@ -240,14 +241,13 @@ module corner_timebase
     // count keeps out a hit from before a change of lane and, while looking at
     // lanes, headers measured before the last load.
     assign look = acq.hit && acq.count[14:3] != '0;
-    assign blk_next = blk_step;
-
-    // lanes below the lowest lane of the best group
-    for (genvar k = 0; k < 16; k++) begin : g_below
-      assign best_below[k] = (acq.best_mask & 16'((1 << k) - 1)) == '0;
-    end
+    assign blk_next = now.blk + 44'd1;
+    assign member = acq.voters[acq.scan] && look && look_member;
     assign seen = lanes.bad | lane_bad;
-    assign outside = live & ~(lanes.in_window | lane_inside);
+
+    // one lane a cycle of the block's check, the last 20 cycles before a wrap
+    assign walk = now.tick >= 16'(WALK_FIFTHS) && !acq.walked;
+    assign most_outside = acq.walked && {acq.outside_count, 1'b0} > {1'b0, acq.live_count};
 
     always_comb begin
       acq_next = acq;
@@ -291,33 +291,44 @@ module corner_timebase
             acq_next.count = '0;
             acq_next.cur_count = '0;
             acq_next.cur_mask = '0;
+            acq_next.cur_differs = 1'b0;
           end else if (timeout) next_candidate = 1'b1;
 
         // headers older than the load were measured against the old timebase
-        SCAN, MEASURE:
+        // The group's members shift into cur_mask in lane order, and best_mask
+        // turns with them, so its bit 0 is the lane looked at.
+        SCAN, MEASURE: begin
           if (!acq.voters[acq.scan]) next_lane = 1'b1;
           else if (look) begin
             if (look_member) begin
               acq_next.cur_count = acq.cur_count + 5'd1;
-              acq_next.cur_mask[acq.scan] = 1'b1;
+              if (acq.cur_count == '0) acq_next.cur_low = acq.scan;
               if (look_offset < acq.low) acq_next.low = look_offset;
               if (look_offset > acq.high) acq_next.high = look_offset;
             end
             next_lane = 1'b1;
           end else if (timeout) next_lane = 1'b1;
+          if (next_lane) begin
+            acq_next.cur_mask = {member, acq.cur_mask[15:1]};
+            acq_next.best_mask = {acq.best_mask[0], acq.best_mask[15:1]};
+            if (member != acq.best_mask[0]) acq_next.cur_differs = 1'b1;
+          end
+        end
 
         // the candidate's group against the best so far
+        // an equal group with a lowest lane as low or lower takes over
         DECIDE: begin
           if (acq.cur_count > acq.best_count) begin
             acq_next.best_count = acq.cur_count;
             acq_next.best_lane = acq.cand;
+            acq_next.best_low = acq.cur_low;
             acq_next.best_mask = acq.cur_mask;
             acq_next.tie = 1'b0;
-          end else if (acq.cur_count == acq.best_count && acq.best_count != '0
-                       && acq.cur_mask != acq.best_mask) begin
+          end else if (acq.cur_count == acq.best_count && acq.best_count != '0 && acq.cur_differs) begin
             acq_next.tie = 1'b1;
-            if ((acq.cur_mask & best_below) != '0) begin
+            if (acq.cur_low <= acq.best_low) begin
               acq_next.best_lane = acq.cand;
+              acq_next.best_low = acq.cur_low;
               acq_next.best_mask = acq.cur_mask;
             end
           end
@@ -353,22 +364,38 @@ module corner_timebase
             acq_next.state = RUN;
             acq_next.lead = (now.tick <= 16'(OPEN_FIFTHS) ? 2'd2 : 2'd3) - 2'(wrap_copy);
             acq_next.bad_blocks = '0;
+            acq_next.walked = 1'b0;
+            acq_next.scan = '0;
+            acq_next.live_count = '0;
+            acq_next.outside_count = '0;
             lanes_next.bad = '0;
             lanes_next.in_window = '0;
           end
 
-        // most live lanes with no frame inside the window for 16 blocks
+        // Most live lanes with no frame inside the window for 16 blocks. A
+        // lane counts the frames from the block's start to its turn in the
+        // walk, and a block not walked in full counts as good.
         RUN, FREE: begin
           acq_next.count = '0;
           lanes_next.bad = seen;
           lanes_next.in_window = lanes.in_window | lane_inside;
-          lanes_next.most_outside = {ones(outside), 1'b0} > {1'b0, ones(live)};
+          if (walk) begin
+            acq_next.scan = acq.scan + 4'd1;
+            acq_next.walked = acq.scan == 4'd15;
+            acq_next.live_count = acq.live_count + 5'(live[acq.scan]);
+            acq_next.outside_count = acq.outside_count
+                                   + 5'(live[acq.scan] && !lanes.in_window[acq.scan] && !lane_inside[acq.scan]);
+          end
           if (wrap_copy) begin
             if (acq.lead != '0) acq_next.lead = acq.lead - 2'd1;
             lanes_next.flagged = seen;
             lanes_next.bad = '0;
             lanes_next.in_window = '0;
-            if (lanes.most_outside) begin
+            acq_next.scan = '0;
+            acq_next.walked = 1'b0;
+            acq_next.live_count = '0;
+            acq_next.outside_count = '0;
+            if (most_outside) begin
               acq_next.bad_blocks = acq.bad_blocks + 5'd1;
               if (acq.bad_blocks == 5'd15) begin
                 acq_next.voters = live;
@@ -404,6 +431,7 @@ module corner_timebase
         acq_next.lead = 2'd3;
         acq_next.count = '0;
         acq_next.cand = '0;
+        acq_next.scan = '0;
         acq_next.best_count = '0;
         acq_next.best_mask = '0;
         acq_next.tie = 1'b0;
@@ -416,6 +444,10 @@ module corner_timebase
         acq_next.lead = '0;
         acq_next.tie = 1'b0;
         acq_next.bad_blocks = '0;
+        acq_next.scan = '0;
+        acq_next.walked = 1'b0;
+        acq_next.live_count = '0;
+        acq_next.outside_count = '0;
         lanes_next.bad = '0;
         lanes_next.in_window = '0;
       end
@@ -444,7 +476,7 @@ module corner_timebase
   // voted state for the datapath
   logic [TW-1:0] timebase_voted;
   logic [3:0]    state_voted;
-  logic [1:0]    flag_voted;
+  logic [4:0]    report;
   logic [1:0]    lead;
   // verilator lint_off UNUSEDSIGNAL
   timebase_t     time_now;
@@ -453,7 +485,7 @@ module corner_timebase
   tmr_vote #(.W(TW)) u_timebase_vote (.a(timebase_v[0]), .b(timebase_v[1]), .c(timebase_v[2]), .y(timebase_voted));
   tmr_vote #(.W(16)) u_flagged_vote (.a(flagged_copy[0]), .b(flagged_copy[1]), .c(flagged_copy[2]), .y(lane_flagged));
   tmr_vote #(.W(4)) u_state_vote (.a(state_copy[0]), .b(state_copy[1]), .c(state_copy[2]), .y(state_voted));
-  tmr_vote #(.W(2)) u_flag_vote (.a(flag_copy[0]), .b(flag_copy[1]), .c(flag_copy[2]), .y(flag_voted));
+  tmr_vote #(.W(5)) u_report_vote (.a(report_v[0]), .b(report_v[1]), .c(report_v[2]), .y(report));
   tmr_vote #(.W(2)) u_lead_vote (.a(lead_copy[0]), .b(lead_copy[1]), .c(lead_copy[2]), .y(lead));
   tmr_vote #(.W(4)) u_sel_vote (.a(sel_copy[0]), .b(sel_copy[1]), .c(sel_copy[2]), .y(sel_lane));
   tmr_vote #(.W(16)) u_enable_vote (
@@ -464,7 +496,6 @@ module corner_timebase
   );
 
   assign time_now = timebase_voted;
-  assign blk_step = time_now.blk + 44'd1;
 
   assign blk = time_now.blk;
   assign tick = time_now.tick;
@@ -489,7 +520,8 @@ module corner_timebase
   // blocks to the first read, for the next cycle
   assign lead_next = wrap && lead != '0 ? lead - 2'd1 : lead;
 
-  assign timebase_state = (state_voted == RUN) ? 2'd1 : (state_voted == FREE) ? 2'd2 : 2'd0;
-  assign timebase_flags = {flag_voted[1] && state_voted == RUN, state_voted == FREE, flag_voted[0]};
+  // a cycle behind the state, and so behind accepting
+  assign timebase_state = report[1:0];
+  assign timebase_flags = report[4:2];
 
 endmodule
