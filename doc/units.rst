@@ -304,8 +304,9 @@ the third ``wr_clk`` edge. A reset of one copy only (one bit of ``wr_rst_n`` or
 
 The triplicated registers are ``u_wr_bin`` (write pointer), ``u_pub_gray``
 (pointer seen by the reader, Gray), ``u_rd_seen`` (read pointer after crossing,
-binary, an edge behind the flag, which keeps ``wr_ready`` low should the write
-pointer ever run more than ``D`` words ahead), ``u_full`` (full flag),
+binary), ``u_over`` (more than ``D`` words counted against ``u_rd_seen``, which
+keeps ``wr_ready`` low should the write pointer ever run past ``D``), ``u_full``
+(full flag),
 ``u_rd_bin`` (fetch pointer), ``u_rd_gray`` (released slots, Gray, behind the
 fetch pointer by the words in the output registers), ``u_present``
 (word-present flag), the two stages of ``u_rd_sync`` and
@@ -313,7 +314,9 @@ fetch pointer by the words in the output registers), ``u_present``
 commit, which also addresses the first slot) and ``g_framed.u_pub_bin``. An
 upset in the write stage (``stage_*``) or the output pipeline (``fetched``,
 ``rd_data`` and their valid bits) is a datapath fault and can lose, repeat or
-spoil one word.
+spoil one word. An upset valid bit also moves the released slots, which are
+counted from the valid bits, and can step them by two in one edge, so the writer
+may see a wrong read pointer for one cycle and overwrite one more waiting word.
 
 Lane receiver to corner turn
 ----------------------------

@@ -114,12 +114,15 @@ module async_fifo #(
   logic [PW-1:0] rd_gray_wr [3];
   logic          full_d [3];
   logic          full_v [3];
+  logic          over_d [3];
+  logic          over_v [3];
   logic          full;
   logic [2:0]    push;
 
   tmr_reg #(.W(PW)) u_wr_bin (.clk(wr_clk), .rst_n(wr_side_n), .d(wr_bin_d), .v(wr_bin_v));
   tmr_reg #(.W(PW)) u_pub_gray (.clk(wr_clk), .rst_n(wr_side_n), .d(pub_gray_d), .v(pub_gray_v));
   tmr_reg #(.W(1)) u_full (.clk(wr_clk), .rst_n(wr_side_n), .d(full_d), .v(full_v));
+  tmr_reg #(.W(1)) u_over (.clk(wr_clk), .rst_n(wr_side_n), .d(over_d), .v(over_v));
 
   tmr_vote #(.W(AW)) u_wr_addr (
     .a(wr_bin_v[0][AW-1:0]),
@@ -151,9 +154,9 @@ module async_fifo #(
   // Full compares the words after this edge with DEPTH against the read pointer
   // just synchronized, in Gray code, where a pointer DEPTH ahead differs in its
   // two top bits. It is never late and frees space the edge after the
-  // synchronizer. The read pointer seen an edge earlier keeps the flag set
-  // while more than DEPTH words are counted, which stops a writer whose pointer
-  // ran past DEPTH and never holds in normal traffic.
+  // synchronizer. More than DEPTH words counted against the read pointer seen
+  // an edge earlier, itself registered (u_over), keep the flag set. That stops
+  // a writer whose pointer ran past DEPTH and never holds in normal traffic.
   for (genvar i = 0; i < 3; i++) begin : g_full
     logic [PW-1:0] limit;
     logic [PW-1:0] after;
@@ -164,7 +167,8 @@ module async_fifo #(
     assign limit = {~rd_gray_wr[i][PW-1:PW-2], rd_gray_wr[i][PW-3:0]};
     assign after = push[i] ? to_gray(wr_bin_v[i] + 1'b1) : to_gray(wr_bin_v[i]);
     assign used = wr_bin_v[i] - rd_seen_v[i];
-    assign full_d[i] = after == limit || (used[AW] && used[AW-1:0] != '0);
+    assign over_d[i] = used[AW] && used[AW-1:0] != '0;
+    assign full_d[i] = after == limit || over_v[i];
   end
 
   if (FRAMED) begin : g_framed
