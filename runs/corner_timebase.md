@@ -35,6 +35,11 @@ clk                             113.21   120.00    -5.7%  FAILED
   8.83 ns,  9 logic levels, posedge clk -> posedge clk: u_acquire.g_copy[1].u_cell.q_TRELLIS_FF_Q_127 -> u_acquire.g_copy[0].u_cell.q_TRELLIS_FF_Q_27
 ```
 
+The whole design (`make fit check-tmr` on the RTL of 73cb857) packs to
+TRELLIS_COMB 70,328 of 83,640 (84%) and TRELLIS_FF 64,496 (77%), against 68,413
+and 64,424 on 1a985a2, and `check_tmr.py` finds 203 triplicated registers with
+all 609 copies present.
+
 A next state per copy costs about 1,900 cells, nearly twice the timebase. The
 lane walk saves about 195 cells against the popcounts and keeps the clock
 where the shared logic had it. The shifted masks save nothing measurable (3
@@ -83,10 +88,17 @@ a tie without the differs flag (cycle 5,443,868) and a walk that stops after 15
 lanes (cycle 11,723,440 of seed 1, once the phases with seven to nine lanes
 inside were added; before them it passed).
 
-`make top-ci` passed on the final RTL, with `top_smoke`'s first two packets and
-start block 3815 as before the change. `make top-first-top_skew_outlier` (lane
-6 3000 cycles late, 15 lanes against 1) passed its first two packets with start
-block 3814. No complete scenario was run: `top_timebase_split` needs 129
-simulated milliseconds, about four hours, and `top_smoke` about three and a
-half. The routed design was not made again, so the sequencer path is not
-timed in it.
+On the RTL of 73cb857, `make top-ci` passed (`top_smoke`'s first two packets,
+start block 3815 as before the change). With `TOP_CI_PACKETS=65`,
+`make top-first-top_skew_outlier` (lane 6 3000 cycles late, 15 lanes against
+one) compared all 65 packets of dump 0 with the model and none differed, with
+start block 3814 and `LANE_FLAGGED` 0040 (34.31 ms simulated in 37 minutes).
+`make top-first-top_timebase_nolock` (no lane locks, free-running) passed its
+first two packets with start block 0. On the final RTL of 4020d18, which
+changes only the FIFO's full flag, `make top-ci` passed again with start block
+3815.
+
+No complete scenario was run: `top_timebase_split`, whose tie after a reload
+is what the tie logic serves, needs 129 simulated milliseconds, about four
+hours, and `top_smoke` about three and a half. The routed design was not made
+again, so the sequencer's path from the registered report is not timed in it.
