@@ -46,6 +46,20 @@ module lane_group #(
     logic       delay_limit;
     logic [3:0] samples;
 
+`ifdef XCORR_FAULT_HARNESS
+    // The fault harness feeds the samples behind the capture, never in synthesis.
+    lane_sampler #(.LANE(4 * GROUP + p), .CENTRE(CENTRE)) u_sampler (
+      .clk_lane,
+      .rst_gear,
+      .loadn(delay_loadn),
+      .move(delay_move),
+      .direction(delay_direction),
+      .samples,
+      .limit(delay_limit)
+    );
+
+    assign delayed = pad[p];
+`else
     DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(CENTRE)) u_delay (
       .A(pad[p]),
       .LOADN(delay_loadn),
@@ -66,6 +80,7 @@ module lane_group #(
       .Q1(samples[1]),
       .Q0(samples[0])
     );
+`endif
 
     lane_core #(.LANE(4 * GROUP + p)) u_core (
       .clk_lane,
