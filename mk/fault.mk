@@ -1,15 +1,17 @@
 # Fault harness: the design with its lanes fed behind the capture, on Verilator with threads
 FAULT_DIR ?= $(BUILD)/fault
-FAULT_THREADS ?= 3
-FAULT_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 \
+FAULT_THREADS ?= 1
+FAULT_BUILD_JOBS ?= 2
+FAULT_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs $(FAULT_BUILD_JOBS) \
   --threads $(FAULT_THREADS) -O3 +define+XCORR_FAULT_HARNESS
 FAULT_PKG := rtl/xcorr_pkg.sv rtl/generated/tile_pkg.sv \
   $(filter-out rtl/generated/tile_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 FAULT_RTL := $(FAULT_PKG) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv rtl/*/*.sv))) $(sort $(wildcard sim/ecp5/*.sv))
 FAULT_TB := tests/top/tb_pkg.sv tests/top/tb_scenario.sv tests/top/lane_tx.sv tests/top/spi_master.sv \
   tests/top/sram_zbt.sv tests/top/dump_rx.sv tests/top/tb_top.sv tests/fault/lane_sampler.sv tests/fault/tb_fault.sv
+FAULT_TEST ?= fault_short
 
-.PHONY: fault-build
+.PHONY: fault-build fault-demo fault-demo-tmr fault-demo-ram fault-demo-datapath
 
 # harness without upsets
 $(FAULT_DIR)/sim/tb_fault: $(FAULT_RTL) $(FAULT_TB)
@@ -21,3 +23,38 @@ fault-build: $(FAULT_DIR)/sim/tb_fault
 
 fault-run-%: $(FAULT_DIR)/sim/tb_fault
 	$(PYTHON) tests/top/run_top.py $* --sim $< --out $(FAULT_DIR)/run/$* --wall-limit $(TOP_WALL_LIMIT)
+
+# site table and the flip task from the elaborated design
+$(FAULT_DIR)/tree/Vxcorr_top.tree.json: $(FAULT_RTL) tests/top/tb_pkg.sv tests/top/tb_scenario.sv \
+    tests/fault/lane_sampler.sv
+	mkdir -p $(FAULT_DIR)/tree
+	verilator --json-only --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style +define+XCORR_FAULT_HARNESS \
+	  --top-module xcorr_top -Mdir $(FAULT_DIR)/tree $^ > $(FAULT_DIR)/tree.log 2>&1 \
+	  || { grep -A3 %Error $(FAULT_DIR)/tree.log | head -20; exit 1; }
+
+$(FAULT_DIR)/sites.txt $(FAULT_DIR)/fault_sites.svh &: $(FAULT_DIR)/tree/Vxcorr_top.tree.json tests/fault/sites.py
+	$(PYTHON) tests/fault/sites.py $< --task $(FAULT_DIR)/fault_sites.svh --list $(FAULT_DIR)/sites.txt
+
+# harness with the flip task
+$(FAULT_DIR)/inject/tb_fault: $(FAULT_RTL) $(FAULT_TB) $(FAULT_DIR)/fault_sites.svh
+	$(FAULT_VERILATOR) +define+FAULT_SITES -I$(FAULT_DIR) --top-module tb_fault -Mdir $(FAULT_DIR)/inject -o tb_fault \
+	  $(FAULT_RTL) $(FAULT_TB) > $(FAULT_DIR)/inject.log 2>&1 || { grep -A3 %Error $(FAULT_DIR)/inject.log | head -20; exit 1; }
+
+FAULT_RUN = $(PYTHON) tests/fault/run_fault.py $(FAULT_TEST) --sim $(FAULT_DIR)/inject/tb_fault \
+  --sites $(FAULT_DIR)/sites.txt --wall-limit $(TOP_WALL_LIMIT)
+
+# One upset of each kind during the integration of the first dump: a copy of
+# the timebase and an SRAM word must leave the dump unchanged, and a cell
+# accumulator bit must show.
+fault-demo-tmr: $(FAULT_DIR)/inject/tb_fault
+	$(FAULT_RUN) --out $(FAULT_DIR)/demo/tmr --us 4000.5 --bit 0 \
+	  --site "u_tb.u_dut.u_corner.u_timebase.u_timebase.g_copy[1].u_cell.q"
+
+fault-demo-ram: $(FAULT_DIR)/inject/tb_fault
+	$(FAULT_RUN) --out $(FAULT_DIR)/demo/ram --us 4000.5 --word 100 --bit 7 --site u_tb.u_sram0.memory
+
+fault-demo-datapath: $(FAULT_DIR)/inject/tb_fault
+	$(FAULT_RUN) --out $(FAULT_DIR)/demo/datapath --us 4000.5 --word 0 --bit 10 --expect escape \
+	  --site "u_tb.u_dut.u_array.g_row[0].u_row.g_cell[0].u_cell.ring_re"
+
+fault-demo: fault-demo-tmr fault-demo-ram fault-demo-datapath

@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+"""Run one scenario in the fault harness with one upset and judge its dumps against the model."""
+import argparse
+import pathlib
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("test", help="scenario tests/cases/<test>.txt")
+    parser.add_argument("--sim", required=True, help="fault harness binary")
+    parser.add_argument("--out", required=True, help="directory for the run")
+    parser.add_argument("--sites", help="site table written by sites.py")
+    parser.add_argument("--site", help="site path or number from the site table, none for a clean run")
+    parser.add_argument("--word", type=int, default=0, help="word of a RAM site")
+    parser.add_argument("--bit", type=int, default=0, help="bit of the word or register")
+    parser.add_argument("--us", type=float, default=0.0, help="simulated time of the upset in microseconds")
+    parser.add_argument("--expect", choices=("masked", "escape"), default="masked",
+                        help="outcome the run must have to pass, escape for a planted datapath upset")
+    parser.add_argument("--wall-limit", type=float, default=0, help="wall-clock limit in minutes, 0 for none")
+    args = parser.parse_args(argv)
+
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    site = None
+    if args.site is not None:
+        if not args.sites:
+            print(f"{args.test}: FAIL, --site needs --sites")
+            return 1
+        for line in pathlib.Path(args.sites).read_text().splitlines():
+            number, _, path = line.split()[:3]
+            if args.site in (number, path):
+                site = int(number)
+        if site is None:
+            print(f"{args.test}: FAIL, no site {args.site} in {args.sites}")
+            return 1
+    command = [sys.executable, str(ROOT / "tests" / "top" / "run_top.py"), args.test, "--sim", args.sim,
+               "--out", str(out), "--wall-limit", str(args.wall_limit)]
+    if site is not None:
+        command += [f"+fault_site={site}", f"+fault_word={args.word}", f"+fault_bit={args.bit}",
+                    f"+fault_us={args.us}"]
+    run = subprocess.run(command, capture_output=True, text=True)
+    text = run.stdout + run.stderr
+    (out / "run_top.log").write_text(text)
+    print(text.rstrip())
+
+    log = (out / "sim.log").read_text(errors="replace") if (out / "sim.log").exists() else ""
+    upset = re.search(r"^FAULT site .*$", log, re.M)
+    if site is not None and not upset:
+        print(f"{args.test}: FAIL, the upset was not applied")
+        return 1
+    if upset:
+        print(upset.group(0))
+
+    # Corrected words are counted in the status packets, so a masked upset in a
+    # RAM may change those counts and nothing else.
+    faults = re.search(r"FAIL, (.*)$", run.stdout, re.M)
+    if run.returncode == 0:
+        outcome = "masked"
+    elif faults and faults.group(1) == "check.py exit code 1":
+        check = subprocess.run([sys.executable, str(ROOT / "model" / "xcorr_model" / "check.py"),
+                                str(ROOT / "tests" / "cases" / f"{args.test}.txt"), str(out / "received.txt"),
+                                "--allow-corrected"], capture_output=True, text=True)
+        (out / "check_corrected.log").write_text(check.stdout + check.stderr)
+        for line in (check.stdout + check.stderr).splitlines()[-6:]:
+            print(f"  check --allow-corrected: {line}")
+        outcome = "masked, corrected words counted" if check.returncode == 0 else "escape"
+    else:
+        outcome = "escape"
+    print(f"OUTCOME {outcome}")
+    if outcome.startswith(args.expect):
+        print(f"{args.test}: PASS, {outcome} as expected")
+        return 0
+    print(f"{args.test}: FAIL, {outcome} where {args.expect} was expected")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,182 @@
+#!/usr/bin/env python3
+"""Fault sites of the elaborated design, from Verilator's JSON tree: a site table and the harness's flip task."""
+import argparse
+import json
+import pathlib
+import re
+import sys
+from collections import OrderedDict
+
+# RAM word classes: (module, array) and what protects them
+RAMS = {
+    ("lane_store", "memory"): "lane FIFO, SEC-DED (72,64)",
+    ("corner_bank", "memory"): "corner-turn bank, SEC-DED (72,64)",
+    ("corner_slots", "memory"): "corner-turn slot table",
+    ("plane_row", "memory"): "short-integration plane, SEC-DED (72,64)",
+    ("array_cell", "store"): "cell sum store",
+    ("async_fifo", "ram"): "clock-crossing FIFO, SEC-DED (72,64)",
+    ("sram_ctrl", "count_ram"): "SRAM controller count RAM",
+    ("sram_table", "memory"): "channel table, one of three copies",
+}
+# datapath registers for the second campaign
+DATAPATH = {
+    ("array_cell", "ring_re"): "cell accumulator, real",
+    ("array_cell", "ring_im"): "cell accumulator, imaginary",
+    ("array_cell", "product_q"): "cell product register",
+}
+# the testbench's SRAM models, words up to the last address of the memory map
+SRAM_WORDS = 69636
+DESIGN = "u_tb.u_dut"
+
+
+def dtypes_of(tree):
+    table = {}
+    stack = [tree]
+    while stack:
+        node = stack.pop()
+        if isinstance(node, dict):
+            if node.get("type", "").endswith("DTYPE") and "addr" in node:
+                table[node["addr"]] = node
+            stack.extend(value for value in node.values() if isinstance(value, (list, dict)))
+        elif isinstance(node, list):
+            stack.extend(node)
+    return table
+
+
+def width(table, address):
+    node = table.get(address)
+    if node is None:
+        raise ValueError(f"unknown data type {address}")
+    kind = node["type"]
+    if kind == "BASICDTYPE":
+        found = re.fullmatch(r"(\d+):(\d+)", node.get("range") or "0:0")
+        return abs(int(found.group(1)) - int(found.group(2))) + 1
+    if kind in ("REFDTYPE", "MEMBERDTYPE", "ENUMDTYPE"):
+        return width(table, node.get("refDTypep") or node.get("subDTypep") or node["dtypep"])
+    if kind in ("STRUCTDTYPE", "PACKARRAYDTYPE"):
+        if kind == "STRUCTDTYPE":
+            return sum(width(table, member["addr"]) for member in node.get("membersp", []))
+        found = re.fullmatch(r"\[(\d+):(\d+)\]", node.get("declRange", ""))
+        return (abs(int(found.group(1)) - int(found.group(2))) + 1) * width(table, node["refDTypep"])
+    raise ValueError(f"no width for a {kind}")
+
+
+def depth(node):
+    found = re.fullmatch(r"\[(\d+):(\d+)\]", node.get("declRange", ""))
+    return abs(int(found.group(1)) - int(found.group(2))) + 1
+
+
+def parameter(module, name):
+    for statement in module.get("stmtsp", []):
+        if statement.get("type") == "VAR" and statement.get("name") == name:
+            value = statement["valuep"][0]["name"] if statement.get("valuep") else None
+            if value is None:
+                break
+            found = re.fullmatch(r"\d+'s?h([0-9a-fA-F]+)", value)
+            return int(found.group(1), 16)
+    raise ValueError(f"{module['name']}: no parameter {name}")
+
+
+def sites(tree):
+    """(class, name, hierarchical path, variable, words, bits) for every site."""
+    modules = {module["addr"]: module for module in tree["modulesp"]}
+    top = next(module for module in tree["modulesp"] if module["name"] == "xcorr_top")
+    table = dtypes_of(tree)
+    found = []
+
+    def visit(module, path):
+        name = module["origName"]
+        if name == "tmr_cell":
+            found.append(("tmr", "triplicated register copy", path, "q", 1, parameter(module, "W")))
+            return
+        walk(module.get("stmtsp", []), module, path)
+
+    def walk(nodes, module, path):
+        for node in nodes:
+            kind = node.get("type")
+            if kind == "CELL":
+                visit(modules[node["modp"]], f"{path}.{node['name']}")
+            elif kind in ("GENBLOCK", "BEGIN"):
+                inner = path if node.get("implied") or node.get("unnamed") or not node.get("name") \
+                    else f"{path}.{node['name']}"
+                walk(node.get("itemsp", []) + node.get("stmtsp", []), module, inner)
+            elif kind == "VAR":
+                key = (module["origName"], node["name"])
+                if key in RAMS or key in DATAPATH:
+                    kind_of = table[node["dtypep"]]
+                    if kind_of["type"] == "UNPACKARRAYDTYPE":
+                        words, bits = depth(kind_of), width(table, kind_of["refDTypep"])
+                    else:
+                        words, bits = 1, width(table, node["dtypep"])
+                    found.append(("ram" if key in RAMS else "datapath", RAMS.get(key) or DATAPATH[key], path,
+                                  node["name"], words, bits))
+
+    visit(top, DESIGN)
+    for number in range(2):
+        found.append(("ram", f"external SRAM {number}, SEC-DED", f"u_tb.u_sram{number}", "memory", SRAM_WORDS, 36))
+    return found
+
+
+def summary(found):
+    classes = OrderedDict()
+    for kind, name, _, _, words, bits in found:
+        entry = classes.setdefault((kind, name), [0, 0, set()])
+        entry[0] += 1
+        entry[1] += words * bits
+        entry[2].add(f"{words}x{bits}" if kind != "tmr" else str(bits))
+    return classes
+
+
+def write_task(found, path):
+    lines = ["// Generated by tests/fault/sites.py from the elaborated design, not edited by hand",
+             f"localparam int SITES = {len(found)};", ""]
+    lines.append("function automatic void site_shape(input int site, output int words, output int bits, "
+                 "output string name);")
+    lines.append("  case (site)")
+    for index, (kind, _, where, variable, words, bits) in enumerate(found):
+        lines.append(f'    {index}: begin words = {words}; bits = {bits}; name = "{kind} {where}.{variable}"; end')
+    lines.append('    default: begin words = 0; bits = 0; name = ""; end')
+    lines += ["  endcase", "endfunction", ""]
+    lines.append("task automatic flip_site(input int site, input int word, input int position);")
+    lines.append("  case (site)")
+    for index, (_, _, where, variable, words, _) in enumerate(found):
+        target = f"{where}.{variable}" + ("[word]" if words > 1 else "") + "[position]"
+        lines.append(f"    {index}: {target} = !{target};")
+    lines.append('    default: $fatal(1, "no fault site %0d", site);')
+    lines += ["  endcase", "endtask", ""]
+    pathlib.Path(path).write_text("\n".join(lines))
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("tree", help="Verilator --json-only tree of xcorr_top")
+    parser.add_argument("--task", help="SystemVerilog include to write for the harness")
+    parser.add_argument("--list", help="site table to write, one site a line")
+    args = parser.parse_args(argv)
+
+    try:
+        found = sites(json.loads(pathlib.Path(args.tree).read_text()))
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        print(f"sites: FAIL, cannot read the design tree: {error}")
+        return 1
+    if not any(kind == "tmr" for kind, *_ in found) or not any(kind == "ram" for kind, *_ in found):
+        print("sites: FAIL, no triplicated register or RAM found")
+        return 1
+    if args.task:
+        write_task(found, args.task)
+    if args.list:
+        with open(args.list, "w") as handle:
+            for index, (kind, name, where, variable, words, bits) in enumerate(found):
+                handle.write(f"{index} {kind} {where}.{variable} {words} {bits} {name}\n")
+    print(f"{'class':9} {'kind':44} {'sites':>6} {'bits':>10}  shapes")
+    totals = {}
+    for (kind, name), (count, bits, shapes) in summary(found).items():
+        totals[kind] = totals.get(kind, 0) + bits
+        print(f"{kind:9} {name:44} {count:6} {bits:10}  {' '.join(sorted(shapes, key=len)[:4])}")
+    for kind, bits in totals.items():
+        print(f"total {kind}: {bits} bits")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
