@@ -119,3 +119,84 @@ Target                         Runs
 ``run_top.py --plant payload --recheck`` flips a payload byte in the packets of
 an earlier run and checks them again, and ``--plant register`` makes the
 testbench expect a wrong ``VERSION``. Both must fail.
+
+Fault harness
+-------------
+
+The fault campaigns need many runs, and the testbench above simulates at about
+a millisecond a minute, mostly in the sixteen transmitters that place every
+bit edge of the lanes in time. The harness in ``tests/fault`` (``tb_fault``)
+wraps the same testbench and replaces only the lane capture. With
+``XCORR_FAULT_HARNESS`` defined, ``lane_group`` takes a ``lane_sampler`` in
+place of each DELAYF and IDDRX2F. The sampler works out the four samples of
+every lane clock from the bit times the transmitter would have used, skew and
+drift included, and moves its sampling instants with the lane core's tap
+steps. The lane cores, stores and everything after them are the real RTL, and
+the port transmitters are muted. The SPI, SRAM and dump link models, the
+register checks, ``run_top.py`` and ``check.py`` are used unchanged, so a
+harness run passes or fails exactly as a testbench run does.
+
+An upset is one bit inverted at a given simulated time, by a write into the
+flip-flop or memory word from the harness. A flip-flop then holds the wrong
+value until it is next clocked in, as after a real upset. ``sites.py`` reads
+the elaborated design (Verilator's JSON tree of ``xcorr_top``) and writes the
+site table and the harness's flip task, so every site is named by its
+hierarchical path and the campaign can report the sites hit out of all of
+them. ``run_fault.py`` runs one scenario with one upset and calls the outcome
+masked when the checker passes, masked with corrected words counted when it
+passes only with ``--allow-corrected``, and an escape otherwise.
+
+The site table of the present design:
+
+========= ============================================ ===== =========
+Class     Kind                                         Sites Bits
+========= ============================================ ===== =========
+tmr       triplicated register copy (``tmr_cell``)       606     7,515
+tmr       reset synchronizer chain copy                   81       540
+ram       lane FIFO, SEC-DED (72,64)                       4   147,456
+ram       corner-turn bank, SEC-DED (72,64)                4   589,824
+ram       corner-turn slot table                           8     4,608
+ram       cell sum store                                  96    46,080
+ram       short-integration plane, SEC-DED (72,64)         9 1,327,104
+ram       clock-crossing FIFO, SEC-DED (72,64)             2     2,304
+ram       channel table, one of three copies               6       768
+ram       SRAM controller count RAM                        2     9,216
+ram       external SRAM 0 and 1, words 0 to 69,635         2 5,013,792
+datapath  cell product register                           96     2,592
+datapath  cell accumulators, real and imaginary          192    13,824
+========= ============================================ ===== =========
+
+============================== ==============================================
+Target                         Runs
+============================== ==============================================
+``make fault-build``           The harness without upsets
+``make fault-run-<test>``      One scenario in the harness, judged as by
+                               ``top-run-<test>``
+``make fault-sites``           The site table and its counts
+``make fault-demo``            One upset each in a timebase register copy and
+                               an SRAM word, which must be masked, and in a
+                               cell accumulator, which must show
+============================== ==============================================
+
+``fault_short`` is the shortest dump the registers allow (``TEST``, one pass,
+M of 24), 34.3 ms simulated. The harness is not part of CI.
+
+Limits of the harness
+~~~~~~~~~~~~~~~~~~~~~
+
+* DELAYF and IDDRX2F are not simulated. The sampler is ideal: no jitter, no
+  metastable sample, a sample taken exactly on an edge sees the new bit, and
+  the drift of a lane is taken at the sample time. Lane capture itself is
+  therefore verified only by the top-level testbench.
+* The edge clocks, PLL models and dump link run as in the testbench, so the
+  harness is about twice as fast, not more. Threads help little because the
+  timed testbench processes and clock models run on one thread, and on a
+  loaded machine a threaded build loses against a single thread. A campaign
+  is better served by single-threaded runs side by side.
+* Upsets go only where the site table points: the copies of triplicated
+  registers and reset chains, the RAM arrays, the SRAM models and three
+  datapath registers. Single-event transients in logic, upsets inside the I/O
+  primitives, PLLs and multiplier models, and configuration upsets are not
+  modelled.
+* Site numbers follow the design and change with it, so fixed runs name their
+  sites by path.

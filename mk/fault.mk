@@ -11,7 +11,7 @@ FAULT_TB := tests/top/tb_pkg.sv tests/top/tb_scenario.sv tests/top/lane_tx.sv te
   tests/top/sram_zbt.sv tests/top/dump_rx.sv tests/top/tb_top.sv tests/fault/lane_sampler.sv tests/fault/tb_fault.sv
 FAULT_TEST ?= fault_short
 
-.PHONY: fault-build fault-demo fault-demo-tmr fault-demo-ram fault-demo-datapath
+.PHONY: fault-build fault-sites fault-demo fault-demo-tmr fault-demo-ram fault-demo-datapath
 
 # harness without upsets
 $(FAULT_DIR)/sim/tb_fault: $(FAULT_RTL) $(FAULT_TB)
@@ -34,6 +34,9 @@ $(FAULT_DIR)/tree/Vxcorr_top.tree.json: $(FAULT_RTL) tests/top/tb_pkg.sv tests/t
 
 $(FAULT_DIR)/sites.txt $(FAULT_DIR)/fault_sites.svh &: $(FAULT_DIR)/tree/Vxcorr_top.tree.json tests/fault/sites.py
 	$(PYTHON) tests/fault/sites.py $< --task $(FAULT_DIR)/fault_sites.svh --list $(FAULT_DIR)/sites.txt
+
+fault-sites: $(FAULT_DIR)/sites.txt
+	$(PYTHON) tests/fault/sites.py $(FAULT_DIR)/tree/Vxcorr_top.tree.json
 
 # harness with the flip task
 $(FAULT_DIR)/inject/tb_fault: $(FAULT_RTL) $(FAULT_TB) $(FAULT_DIR)/fault_sites.svh

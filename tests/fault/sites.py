@@ -89,6 +89,9 @@ def sites(tree):
         if name == "tmr_cell":
             found.append(("tmr", "triplicated register copy", path, "q", 1, parameter(module, "W")))
             return
+        if name == "reset_sync_chain":
+            found.append(("tmr", "reset synchronizer chain copy", path, "stage", 1, parameter(module, "STAGES")))
+            return
         walk(module.get("stmtsp", []), module, path)
 
     def walk(nodes, module, path):
@@ -123,7 +126,7 @@ def summary(found):
         entry = classes.setdefault((kind, name), [0, 0, set()])
         entry[0] += 1
         entry[1] += words * bits
-        entry[2].add(f"{words}x{bits}" if kind != "tmr" else str(bits))
+        entry[2].add((words, bits))
     return classes
 
 
@@ -172,7 +175,12 @@ def main(argv=None):
     totals = {}
     for (kind, name), (count, bits, shapes) in summary(found).items():
         totals[kind] = totals.get(kind, 0) + bits
-        print(f"{kind:9} {name:44} {count:6} {bits:10}  {' '.join(sorted(shapes, key=len)[:4])}")
+        shapes = sorted(shapes)
+        if len(shapes) > 3:
+            shape = f"{len(shapes)} shapes, {shapes[0][1]} to {max(bits for _, bits in shapes)} bits"
+        else:
+            shape = " ".join(f"{words}x{bits}" for words, bits in shapes)
+        print(f"{kind:9} {name:44} {count:6} {bits:10}  {shape}")
     for kind, bits in totals.items():
         print(f"total {kind}: {bits} bits")
     return 0
