@@ -261,12 +261,15 @@ module lane_core #(
   );
 
   // Event counts, from the configuration on: no reset restarts them, so the
-  // error log takes every change as new events.
+  // error log takes every change as new events. The relock pulse is
+  // registered once, to keep the control's vote off the count's carry chain.
+  logic        relock_event;
   logic [15:0] crc_count;
   logic [7:0]  number_count;
   logic [7:0]  relock_count;
 
   initial begin
+    relock_event = 1'b0;
     crc_count = '0;
     number_count = '0;
     relock_count = '0;
@@ -276,9 +279,10 @@ module lane_core #(
   end
 
   always_ff @(posedge clk_lane) begin
+    relock_event <= relocked && enable;
     crc_count <= crc_count + 16'(crc_reject);
     number_count <= number_count + 8'(number_reject);
-    relock_count <= relock_count + 8'(relocked && enable);
+    relock_count <= relock_count + 8'(relock_event);
     crc_gray <= crc_count ^ (crc_count >> 1);
     number_gray <= number_count ^ (number_count >> 1);
     relock_gray <= relock_count ^ (relock_count >> 1);

@@ -123,7 +123,7 @@ module lane_frame #(
   logic [7:0]  clamped;
   logic [7:0]  sample;
   logic [1:0]  clamps;
-  logic [55:0] assembly;
+  logic [63:0] assembly;
   logic        payload_write;
 
   crc32_d8 u_crc (.crc, .data(symbol), .next(crc_next));
@@ -152,48 +152,64 @@ module lane_frame #(
       if (index >= 8'd1 && index <= 8'd6) spectrum <= {spectrum[39:0], symbol};
       if (index == 8'd7) invalid <= symbol[0];
       if (index >= 8'd8 && index < 8'd136) begin
-        if (index[2:0] != 3'd7) assembly[8 * index[2:0] +: 8] <= sample;
+        assembly[8 * index[2:0] +: 8] <= sample;
         clamped <= clamped_sum[8] ? 8'd255 : clamped_sum[7:0];
       end
     end
 
-  // verdict, the cycle after the last byte
+  // The residue compare gets a lane clock of its own, so the verdict comes two
+  // cycles after the last byte. A new frame needs a K28.5 before its K27.7,
+  // so it starts in the verdict's cycle at the earliest, and the header
+  // fields it clears are still whole when the header is taken.
   logic checking;
+  logic judging;
   logic crc_ok;
   logic pass;
 
-  assign crc_ok = crc == CRC_RESIDUE;
-  assign pass = checking && crc_ok && antenna_ok && enable;
+  always_ff @(posedge clk) crc_ok <= crc == CRC_RESIDUE;
+
+  assign pass = judging && crc_ok && antenna_ok && enable;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       checking <= 1'b0;
+      judging <= 1'b0;
       crc_reject <= 1'b0;
       number_reject <= 1'b0;
     end else begin
       checking <= last_byte && locked;
-      crc_reject <= enable && (broken || (checking && !crc_ok));
-      number_reject <= enable && checking && crc_ok && !antenna_ok;
+      judging <= checking;
+      crc_reject <= enable && (broken || (judging && !crc_ok));
+      number_reject <= enable && judging && crc_ok && !antenna_ok;
     end
 
-  // puts, each from a flop: payload word k with index k, the header with
-  // index 0 and the commit
+  // Puts, each from a flop: payload word k with index k, the header with
+  // index 0 and the commit. A payload word waits a lane clock in the assembly
+  // after its last byte, so the put's enable comes from flip-flops only and
+  // the decoder's error flags stay off the 64 data flip-flops.
+  logic       word_done;
+  logic [4:0] word_number;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      word_done <= 1'b0;
       put_valid <= 1'b0;
       put_commit <= 1'b0;
     end else begin
-      put_valid <= payload_write || pass;
+      word_done <= payload_write;
+      put_valid <= word_done || pass;
       put_commit <= pass;
     end
+
+  always_ff @(posedge clk) if (payload_write) word_number <= index[7:3];
 
   always_ff @(posedge clk)
     if (pass) begin
       put_data <= {HEADER_TAG, clamped, invalid, 4'(LANE), spectrum};
       put_index <= 5'd0;
-    end else if (payload_write) begin
-      put_data <= {sample, assembly[55:0]};
-      put_index <= index[7:3];
+    end else if (word_done) begin
+      put_data <= assembly;
+      put_index <= word_number;
     end
 
   // the frame check needs no disparity of its own
