@@ -538,8 +538,11 @@ settling. Its 140 bytes must all be data symbols without error. A control
 symbol, a code or disparity error, or a loss of lock aborts it. The CRC runs
 over all 140 bytes and must leave the residue 0xDEBB20E3. The frame is
 accepted when the CRC passes, byte 0 equals the lane number with bits 7:4 zero,
-and the lane is enabled. The verdict comes two lane clocks after the last
-byte is decoded.
+and the lane is enabled. The verdict takes two lane clocks after the one in
+which the decoder gives the last byte. The first registers the comparison of
+the CRC with its residue, and the second decides. We split them because the
+32-bit compare, the verdict and the enable of the 64 put flip-flops did not
+fit one lane clock with the third of margin.
 
 * A frame with a bad CRC or aborted on the way counts in ``crc_gray``.
 * A frame whose CRC passes but whose antenna number is wrong counts in
@@ -549,12 +552,32 @@ byte is decoded.
 
 The counts wrap at their width. They start at zero with the configuration and
 no reset restarts them, so the error log takes every change as new events.
+The relock count moves a lane clock after the lane control reports the lock,
+because its pulse is registered first to keep the vote off the count's carry
+chain.
 
 The frame goes into the store while it comes in and stays invisible to the
-reader until its verdict. Each payload word is put a lane clock after its
-eighth byte, with its index 1 to 16. The header carries the count of clamped
-parts, which is known only at the end, so an accepting verdict puts the header
-last, with index 0 and ``put_commit``, in the lane clock after the verdict.
+reader until its verdict. Each payload word waits a lane clock in the assembly
+register after its eighth byte and is then put with its index 1 to 16, so the
+enable of the put flip-flops comes from flip-flops only. The header carries
+the count of clamped parts, which is known only at the end, so an accepting
+verdict puts the header last, with index 0 and ``put_commit``. Counted from
+the lane clock in which the decoder gives the byte, the outputs move as
+follows:
+
+================================================= ===============================
+Output                                            Lane clocks after the byte
+================================================= ===============================
+``put_valid`` of payload word ``k``               2 after byte ``8k + 7``
+``crc_reject``, ``number_reject``                 3 after byte 139
+``put_valid`` with index 0 and ``put_commit``     3 after byte 139
+================================================= ===============================
+
+The last payload word is put about 21 lane clocks before the header, well
+within the store's rule of one word every five lane clocks at most. A new
+frame needs a K28.5 before its K27.7, so it starts in the deciding lane clock
+at the earliest. The header fields that its start clears are taken in that
+same lane clock, and the header is whole.
 Any other end of the frame puts nothing more, including a verdict on a
 disabled lane, and the words already put are overwritten by the lane's next
 frame. The store never refuses a word, so a frame is never lost for want of
