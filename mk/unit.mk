@@ -77,6 +77,9 @@ UNIT_FLAGS_error_log := --unroll-count 1
 UNIT_TB_lane_control := tb_lane_control
 UNIT_RTL_lane_control := $(UNIT_COMMON) $(sort $(wildcard rtl/lane/*.sv))
 
+UNIT_TB_lane_frame := tb_lane_frame
+UNIT_RTL_lane_frame := $(UNIT_COMMON) $(sort $(wildcard rtl/lane/*.sv))
+
 UNIT_TB_clocks_resets := tb_clocks_resets
 UNIT_RTL_clocks_resets := $(UNIT_COMMON) rtl/platform/clocks_resets.sv
 
@@ -86,7 +89,7 @@ UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_
   async_fifo_pointer_flip tmr_upset reset_sync_tmr_flip spi_regs_access spi_regs_length spi_regs_range \
   spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
   lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts \
-  core_status_reset lane_control_lock lane_control_upsets
+  core_status_reset lane_control_lock lane_control_upsets lane_frame_timing
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -149,6 +152,7 @@ UNIT_BUILD_lane_control_lock := lane_control
 UNIT_ARGS_lane_control_lock := +test=lock
 UNIT_BUILD_lane_control_upsets := lane_control
 UNIT_ARGS_lane_control_upsets := +test=upsets
+UNIT_BUILD_lane_frame_timing := lane_frame
 UNIT_BUILD_framer_packets := framer
 UNIT_CHECK_framer_packets := $(PYTHON) $(CURDIR)/tests/unit/check_framer.py ../build/framer/vectors/expected.txt \
   received.txt --damaged 5
