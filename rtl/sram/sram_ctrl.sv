@@ -167,30 +167,35 @@ module sram_ctrl
 
   // inputs of the sequencer, the same for all three copies
   typedef struct packed {
-    logic        head_ok;
     logic        head_header;
     logic [5:0]  head_chan;
-    logic [9:0]  head_product;
     logic        head_buffer;
     logic        head_first;
     logic        head_high;
     logic        head_last;
     logic        head_lost;
-    logic        fifo_empty;
     logic        fifo_uncorrectable;
     logic        request_ok;
-    logic        answer_free;
     logic        shadow_pending;
     logic        table_flag;
     logic        table_ended;
-    logic        sum_expected;
-    logic        head_current;
-    logic        scrub_go;
     logic        compared;
     logic        match;
     logic        retried;
     logic        crc_good;
   } inputs_t;
+
+  // datapath facts the phase 3 preparation reads
+  typedef struct packed {
+    logic        head_present;
+    logic [9:0]  head_product;
+    logic        request_present;
+    logic [1:0]  request_dump;
+    logic        scrub_idle;
+    logic        scrub_count;
+    logic [1:0]  scrub_area;
+    logic        retry_reads;
+  } look_t;
 
   // operation record, datapath
   typedef struct packed {
@@ -221,50 +226,104 @@ module sram_ctrl
     return {chan[5], chan[3:0]};
   endfunction
 
-  // conditions of the decision that depend on the state alone, prepared a cycle ahead
+  // table word and bit of the decision, prepared in phase 3
+  function automatic logic [5:0] place_of(input state_t x, input inputs_t in);
+    if (x.snap_copy) return {x.snap_buffer, x.snap_u};
+    if (x.busy) return {x.si_buffer, x.si_u};
+    return {in.head_buffer, in.head_chan[5], in.head_chan[3:0]};
+  endfunction
+
+  // The decision of each frame is prepared in phase 3, a cycle ahead, as far
+  // as the state and the inputs then allow. Only the readout's request and
+  // answer register and the drain head are looked at again in phase 4.
   typedef struct packed {
-    logic writes;
-    logic exact;
-    logic complete;
-    logic read_free;
-    logic [1:0] last_end;
+    logic        writes;
+    logic [1:0]  last_end;
+    logic        request_seen;
+    logic        fixed_valid;
+    logic [3:0]  fixed;
+    logic        fixed_reads;
+    logic        read_first;
+    logic        head_cand;
+    logic [3:0]  head_decision;
+    logic        head_reads;
+    logic        read_later;
+    logic        read_ok;
+    logic        scrub;
+    logic        scrub_reads;
   } prepared_t;
 
-  function automatic prepared_t prepare(input state_t x);
+  function automatic prepared_t prepare(input state_t x, input inputs_t in, input look_t look);
     prepared_t p;
+    logic exact, complete, read_free, skip, expected, current;
+    decision_t fixed, head_decision;
     p.writes = writer(x.kind_new) || writer(x.kind_old) || x.retry;
-    p.exact = exact_writer(x.kind_new) || exact_writer(x.kind_old) || x.retry;
-    p.complete = x.busy && x.si_taken == LAST_SUM && x.kind_new != K_RMW && x.kind_old != K_RMW;
-    p.read_free = x.kind_new != K_READ;
+    exact = exact_writer(x.kind_new) || exact_writer(x.kind_old) || x.retry;
+    complete = x.busy && x.si_taken == LAST_SUM && x.kind_new != K_RMW && x.kind_old != K_RMW;
+    read_free = x.kind_new != K_READ;
     p.last_end = {x.ended1 == 6'd31, x.ended0 == 6'd31};
+    p.request_seen = look.request_present;
+
+    // The shadow write may start in phase 3 itself, as the CRC count ends.
+    p.fixed_valid = 1'b1;
+    if (x.retry) fixed = D_RETRY;
+    else if (x.shadow == SH_READ0 || x.shadow == SH_READ1) fixed = D_SHADOW_READ;
+    else if (x.clearing) fixed = D_CLEAR;
+    else if (complete) fixed = D_COMPLETE;
+    else if (x.shadow == SH_WRITE0 || x.shadow == SH_WRITE1 || (x.shadow == SH_CRC_WRITE && x.count == 7'd95))
+      fixed = D_SHADOW_WRITE;
+    else if (x.snap_copy && !exact) fixed = D_SNAP;
+    else begin
+      fixed = D_NONE;
+      p.fixed_valid = 1'b0;
+    end
+    p.fixed = 4'(fixed);
+    p.fixed_reads = (x.retry && look.retry_reads) || (!x.retry && (x.shadow == SH_READ0 || x.shadow == SH_READ1));
+
+    p.read_first = !p.fixed_valid && look.request_present && read_free && x.read_wait[2];
+    p.read_later = !p.fixed_valid && look.request_present && read_free;
+    p.read_ok = x.ready[look.request_dump[0]] && x.dump_high[look.request_dump[0]] == look.request_dump[1];
+
+    expected = in.head_chan == {x.si_u[4], 1'(INDEX), x.si_u[3:0]} && look.head_product == x.si_taken;
+    current = in.head_chan == {x.si_u[4], 1'(INDEX), x.si_u[3:0]} && in.head_buffer == x.si_buffer;
+    if (in.head_header) head_decision = !x.busy ? D_HEADER : (in.head_lost && current) ? D_ABORT : D_CUT;
+    else if (x.discarding || !x.busy) head_decision = D_DROP;
+    else if (!expected) head_decision = D_BAD;
+    else head_decision = D_SUM;
+    p.head_cand = !p.fixed_valid && look.head_present && !(in.head_header && p.writes);
+    p.head_decision = 4'(head_decision);
+    p.head_reads = head_decision == D_SUM && x.si_add && !x.si_spoiled;
+
+    skip = 1'b0;
+    if (!look.scrub_count) begin
+      if (look.scrub_area == 2'd0) skip = !x.ready[0];
+      else if (look.scrub_area == 2'd1) skip = !x.ready[1];
+      else skip = !x.shadow_valid;
+    end
+    p.scrub = !p.fixed_valid && look.scrub_idle && !skip && !x.busy && !exact;
+    p.scrub_reads = !look.scrub_count;
     return p;
   endfunction
 
-  // priority of the protocol rules, taken a cycle before the end of a frame
-  function automatic decision_t decide(input state_t x, input prepared_t p, input inputs_t in);
-    logic writes;
-    logic exact;
-    logic read_go;
-    writes = p.writes;
-    exact = p.exact;
-    read_go = in.request_ok && in.answer_free && p.read_free;
-    if (x.retry) return D_RETRY;
-    if (x.shadow == SH_READ0 || x.shadow == SH_READ1) return D_SHADOW_READ;
-    if (x.clearing) return D_CLEAR;
-    if (p.complete) return D_COMPLETE;
-    if (x.shadow == SH_WRITE0 || x.shadow == SH_WRITE1) return D_SHADOW_WRITE;
-    if (x.snap_copy && !exact) return D_SNAP;
-    if (read_go && x.read_wait[2]) return D_READ;
-    if (in.head_ok && in.head_header) begin
-      if (!writes) return !x.busy ? D_HEADER : (in.head_lost && in.head_current) ? D_ABORT : D_CUT;
-    end else if (in.head_ok) begin
-      if (x.discarding || !x.busy) return D_DROP;
-      if (!in.sum_expected) return D_BAD;
-      return D_SUM;
-    end
-    if (read_go) return D_READ;
-    if (in.scrub_go && !x.busy && !exact) return D_SCRUB;
+  // priority of the protocol rules, taken in phase 4 from the prepared conditions
+  function automatic decision_t choose(input prepared_t p, input logic read_go, input logic head_present);
+    if (p.fixed_valid) return decision_t'(p.fixed);
+    if (p.read_first && read_go) return D_READ;
+    if (p.head_cand && head_present) return decision_t'(p.head_decision);
+    if (p.read_later && read_go) return D_READ;
+    if (p.scrub) return D_SCRUB;
     return D_NONE;
+  endfunction
+
+  // whether the chosen operation reads the SRAM
+  function automatic logic reads_of(input prepared_t p, input logic read_go, input logic head_present,
+                                    input logic request_flag);
+    if (p.fixed_valid) return p.fixed_reads;
+    if (p.read_first && read_go) return p.read_ok && request_flag;
+    if (p.head_cand && head_present) return p.head_reads;
+    if (p.read_later && read_go) return p.read_ok && request_flag;
+    if (p.scrub) return p.scrub_reads;
+    return 1'b0;
   endfunction
 
   // kind of the operation a decision issues
@@ -282,7 +341,7 @@ module sram_ctrl
     endcase
   endfunction
 
-  // counts of the next state, taken once from the voted state
+  // counts of the next state, stepped by each copy from its own vote
   typedef struct packed {
     logic [3:0] walk;
     logic       walk_last;
@@ -459,7 +518,7 @@ module sram_ctrl
     // register shadow: restore once after a reset, then write on request
     case (x.shadow)
       SH_IDLE:
-        if (in.shadow_pending) begin
+        if (in.shadow_pending && x.restore_done) begin
           n.shadow = SH_DELAY;
           n.count = '0;
         end
@@ -572,16 +631,18 @@ module sram_ctrl
   // sequencer state
 
   state_t  d [3], v [3];
+  // voted state for the datapath, which reads some fields only
+  /* verilator lint_off UNUSEDSIGNAL */
   state_t  s;
+  /* verilator lint_on UNUSEDSIGNAL */
   inputs_t in;
 
   tmr_reg #(.W($bits(state_t)), .INIT(STATE_INIT)) u_state (.clk(clk_sram), .rst_n(rst_n), .d(d), .v(v));
   tmr_vote #(.W($bits(state_t))) u_vote (.a(v[0]), .b(v[1]), .c(v[2]), .y(s));
 
-  // The decision is taken once from the voted state in the fifth cycle of a
-  // frame and held for the sixth in three copies, together with the table
-  // bits it needs, and each copy of the state applies its own copy. An upset
-  // copy is outvoted and cannot steer the other two.
+  // Each copy prepares the frame's decision from its own vote in phase 3,
+  // takes it in phase 4 and applies it in phase 5, so no logic of the
+  // sequencer serves two copies. An upset copy is outvoted and repaired.
   logic [3:0] decision_d [3], decision_v [3];
   logic [6:0] place_d [3], place_v [3];
   logic [2:0] place;
@@ -591,11 +652,13 @@ module sram_ctrl
   decision_t act;
   logic      last_phase;
   logic      own_first;
+  logic      read_go;
+  look_t     look;
+  logic [7:0] table_read [3];
+  op_t       op_new, op_old, retry_op, op_issue;
 
   tmr_reg #(.W(4)) u_decision (.clk(clk_sram), .rst_n(rst_n), .d(decision_d), .v(decision_v));
 
-  // The kinds in flight change only when a frame starts, so the conditions
-  // built from them are taken in phase 3, each copy from its own state.
   prepared_t prepared_d [3], prepared_v [3];
   prepared_t prepared;
 
@@ -603,12 +666,6 @@ module sram_ctrl
   tmr_vote #(.W($bits(prepared_t))) u_prepared_vote (.a(prepared_v[0]), .b(prepared_v[1]), .c(prepared_v[2]),
                                                        .y(prepared));
 
-  // Every copy works from copy 0's vote, so synthesis keeps one next-state
-  // logic for the three registers (see the triplication construct in the
-  // unit document).
-  for (genvar i = 0; i < 3; i++) begin : g_prepare
-    assign prepared_d[i] = (v[i].phase == 3'd3) ? prepare(v[0]) : prepared_v[i];
-  end
   tmr_reg #(.W(2)) u_bits (.clk(clk_sram), .rst_n(rst_n), .d(bits_d), .v(bits_v));
   tmr_vote #(.W(4)) u_act (.a(decision_v[0]), .b(decision_v[1]), .c(decision_v[2]), .y(act_bits));
 
@@ -616,59 +673,47 @@ module sram_ctrl
 
   assign own_first = in.head_first && in.head_chan[4] == 1'(INDEX);
 
-  // The counts are sums and comparisons only, so one set serves the three
-  // copies. Every copy sees the voted state, so an upset copy is outvoted
-  // here as in its own logic and repaired at the next edge.
-  counts_t counted;
-
-  assign counted = count_up(s);
+  // a readout read needs the request and a free answer register in phase 4 too
+  assign read_go = request_valid && answer_free;
 
   for (genvar i = 0; i < 3; i++) begin : g_next
     inputs_t in_copy;
+    logic [7:0] table_voted;
+    logic [1:0] table_bits;
+
     always_comb begin
       in_copy = in;
-      in_copy.table_flag = bits_v[0][1];
-      in_copy.table_ended = bits_v[0][0];
+      in_copy.table_flag = bits_v[i][1];
+      in_copy.table_ended = bits_v[i][0];
+      in_copy.request_ok = prepared_v[i].request_seen && request_valid;
     end
-    assign decision_d[i] = (v[0].phase == 3'(FRAME - 2) && !v[0].init) ? 4'(decide(s, prepared, in)) : 4'(D_NONE);
-    assign bits_d[i] = place_v[i][6] ? {in.table_flag, in.table_ended} : bits_v[i];
-    assign d[i] = step(v[0], in_copy, decision_t'(decision_v[0]), issued(decision_t'(decision_v[0]), v[0], own_first),
-                       prepared_v[0].last_end, counted);
+
+    // own vote of the three table reads
+    assign table_voted = (table_read[0] & table_read[1]) | (table_read[0] & table_read[2])
+                       | (table_read[1] & table_read[2]);
+    assign table_bits = {table_voted[{1'b0, place_v[i][1:0]}], table_voted[{1'b1, place_v[i][1:0]}]};
+
+    assign prepared_d[i] = (v[i].phase == 3'd3) ? prepare(v[i], in, look) : prepared_v[i];
+    assign decision_d[i] = (v[i].phase == 3'(FRAME - 2) && !v[i].init) ? 4'(choose(prepared_v[i], read_go, head_valid))
+                                                                       : 4'(D_NONE);
+    assign bits_d[i] = place_v[i][6] ? table_bits : bits_v[i];
+    assign d[i] = step(v[i], in_copy, decision_t'(decision_v[i]), issued(decision_t'(decision_v[i]), v[i], own_first),
+                       prepared_v[i].last_end, count_up(v[i]));
   end
   assign last_phase = s.phase == 3'(FRAME - 1);
 
   assign head_take = act == D_HEADER || act == D_SUM || act == D_DROP || act == D_BAD || act == D_ABORT;
   assign request_take = act == D_READ;
-  assign shadow_take = s.shadow == SH_IDLE && in.shadow_pending;
-
-  // A head or request is considered once it has stood since the third cycle of
-  // the frame, when its table word and address are prepared.
-  logic head_seen, request_seen;
-
-  always_ff @(posedge clk_sram or negedge rst_n_voted)
-    if (!rst_n_voted) begin
-      head_seen <= 1'b0;
-      request_seen <= 1'b0;
-    end else if (s.phase == 3'd3) begin
-      head_seen <= head_valid;
-      request_seen <= request_valid;
-    end else if (last_phase) begin
-      head_seen <= 1'b0;
-      request_seen <= 1'b0;
-    end
+  assign shadow_take = s.shadow == SH_IDLE && in.shadow_pending && s.restore_done;
 
   // ---------------------------------------------------------------------------
   // channel table: three copies in LUT RAM, and every access writes back the vote
 
   logic [3:0] table_address;
-  logic [7:0] table_read [3];
   logic [7:0] table_word;
   logic [7:0] table_new;
   logic [3:0] repair;
   logic [1:0] table_bit;
-  logic       table_current;
-  logic [3:0] word_address;
-  logic [1:0] word_select;
 
   // The decision's word is addressed from phase 4 by a register per copy, so
   // an upset address only touches its own copy, which the vote outweighs and
@@ -685,8 +730,8 @@ module sram_ctrl
   for (genvar i = 0; i < 3; i++) begin : g_place
     always_comb begin
       place_d[i] = place_v[i];
-      if (s.phase == 3'd3 && !s.init) place_d[i] = {1'b1, word_address, word_select};
-      else if (last_phase) place_d[i][6] = 1'b0;
+      if (v[i].phase == 3'd3 && !v[i].init) place_d[i] = {1'b1, place_of(v[i], in)};
+      else if (v[i].phase == 3'(FRAME - 1)) place_d[i][6] = 1'b0;
     end
   end
 
@@ -723,8 +768,6 @@ module sram_ctrl
   logic        scrub_count;
   logic        scrub_skip;
 
-  assign table_current = s.busy;
-
   // phase 3 looks up a readout request and prepares the decision's word
   logic [3:0] request_address;
   logic [1:0] request_bit, word_bit;
@@ -732,18 +775,6 @@ module sram_ctrl
   assign request_address = {request[15], request[14:12]};
   assign request_bit = request[11:10];
 
-  always_comb begin
-    if (s.snap_copy) begin
-      word_address = {s.snap_buffer, s.snap_u[4:2]};
-      word_select = s.snap_u[1:0];
-    end else if (table_current) begin
-      word_address = {s.si_buffer, s.si_u[4:2]};
-      word_select = s.si_u[1:0];
-    end else begin
-      word_address = {in.head_buffer, in.head_chan[5], in.head_chan[3:2]};
-      word_select = in.head_chan[1:0];
-    end
-  end
 
   // the request lookup in phase 3 is selected a cycle ahead
   logic lookup;
@@ -794,27 +825,31 @@ module sram_ctrl
   // ---------------------------------------------------------------------------
   // sequencer inputs
 
-  assign in.head_ok = head_seen && head_valid;
   assign in.head_header = head[63];
   assign in.head_chan = head[47:42];
-  assign in.head_product = head[41:32];
   assign in.head_buffer = head[2];
   assign in.head_first = head[1];
   assign in.head_high = head[4];
   assign in.head_last = head[19];
   assign in.head_lost = head[0];
-  assign in.fifo_empty = !head_valid;
   assign in.fifo_uncorrectable = drain_uncorrectable;
-  assign in.request_ok = request_seen && request_valid;
-  assign in.answer_free = answer_free;
-  assign in.shadow_pending = shadow_pending && s.restore_done;
-  // prepared in phase 3 for the decision in phase 4
+  assign in.request_ok = 1'b0;
+  assign in.shadow_pending = shadow_pending;
+
+  // scrub region, registered since the walk moves only at the end of a frame
+  logic [1:0] scrub_area;
+
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd3) begin
-      in.sum_expected <= head[47:42] == {s.si_u[4], 1'(INDEX), s.si_u[3:0]} && head[41:32] == s.si_taken;
-      in.head_current <= head[47:42] == {s.si_u[4], 1'(INDEX), s.si_u[3:0]} && head[2] == s.si_buffer;
-      in.scrub_go <= !scrub_off && !head_valid && !scrub_skip;
-    end
+    scrub_area <= (scrub_word < 16'(BUFFER_WORDS)) ? 2'd0 : (scrub_word < SHADOW_WORD) ? 2'd1 : 2'd2;
+
+  assign look.head_present = head_valid;
+  assign look.head_product = head[41:32];
+  assign look.request_present = request_valid;
+  assign look.request_dump = request[16:15];
+  assign look.scrub_idle = !scrub_off && !head_valid;
+  assign look.scrub_count = scrub_count;
+  assign look.scrub_area = scrub_area;
+  assign look.retry_reads = retry_op.access && !retry_op.ebr;
 
   // ---------------------------------------------------------------------------
   // addresses prepared in phase 4
@@ -872,7 +907,6 @@ module sram_ctrl
   // ---------------------------------------------------------------------------
   // operation issue
 
-  op_t op_new, op_old, retry_op, op_issue;
 
   always_comb begin
     op_issue = '0;
@@ -979,18 +1013,8 @@ module sram_ctrl
   // whether the operation about to issue reads the SRAM, decided with it
   logic issue_reads;
 
-  always_ff @(posedge clk_sram) begin
-    issue_reads <= 1'b0;
-    case (decide(s, prepared, in))
-      D_RETRY: issue_reads <= retry_op.access && !retry_op.ebr;
-      D_SHADOW_READ: issue_reads <= 1'b1;
-      D_SUM: issue_reads <= s.si_add && !s.si_spoiled;
-      D_READ: issue_reads <= s.ready[request[15]] && s.dump_high[request[15]] == request[16] && request_flag;
-      D_SCRUB: issue_reads <= !scrub_count;
-      default: ;
-    endcase
-    if (s.init) issue_reads <= 1'b0;
-  end
+  always_ff @(posedge clk_sram)
+    issue_reads <= !s.init && reads_of(prepared, read_go, head_valid, request_flag);
 
   assign reads_sram_issue = issue_reads;
   assign reads_sram_new = s.kind_new != K_NONE && op_new.access && !op_new.ebr;
