@@ -565,15 +565,50 @@ module sram_ctrl
   // ---------------------------------------------------------------------------
   // drain crossing
 
+  // (72,64) code, check bit i over the data bits of CHECK_MASK[i]
+  localparam logic [63:0] CHECK_MASK [8] = '{
+    64'hDF04225844B12CB7, 64'hEF0844A88952555B, 64'hF710893112649A6D, 64'h7B2111C22388E38E,
+    64'hBD421E043C0F03F0, 64'h3E83E007C00FFC00, 64'hC0FC0007FFF00000, 64'h00FFFFF800000000
+  };
+
+  function automatic logic [7:0] syndrome_of(input logic [63:0] data);
+    logic [7:0] c;
+    for (int i = 0; i < 8; i++) c[i] = ^(data & CHECK_MASK[i]);
+    return c;
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [7:0] column_of(input int j);
+    return {CHECK_MASK[7][j], CHECK_MASK[6][j], CHECK_MASK[5][j], CHECK_MASK[4][j],
+            CHECK_MASK[3][j], CHECK_MASK[2][j], CHECK_MASK[1][j], CHECK_MASK[0][j]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Every weight-3 syndrome is a data column, and so are the weight-5 ones of
+  // data bits 56 to 63, so a word is correctable by its syndrome's weight.
+  function automatic logic correctable_of(input logic [7:0] syndrome);
+    logic fifth;
+    fifth = 1'b0;
+    for (int j = 56; j < 64; j++)
+      if (syndrome == column_of(j)) fifth = 1'b1;
+    return $countones(syndrome) == 1 || $countones(syndrome) == 3 || fifth;
+  endfunction
+
   logic        head_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] head;
-  logic [7:0]  head_check;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        head_take;
   logic        drain_corrected, drain_uncorrectable;
+  logic        fetched_valid, fetched_ready;
+  logic [63:0] fetched;
+  logic [7:0]  fetched_check;
+  // the FIFO's flags are zero without its decoder
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        fifo_flag_corrected, fifo_flag_uncorrectable;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  async_fifo #(.DEPTH(16), .FRAMED(1'b0)) u_drain (
+  async_fifo #(.DEPTH(16), .FRAMED(1'b0), .DECODE(1'b0)) u_drain (
     .wr_clk(clk_core),
     .wr_rst_n(rst_core_n),
     .wr_valid(drain_valid),
@@ -584,13 +619,55 @@ module sram_ctrl
     .wr_abort(1'b0),
     .rd_clk(clk_sram),
     .rd_rst_n(rst_n),
-    .rd_valid(head_valid),
-    .rd_ready(head_take),
-    .rd_data(head),
-    .rd_check(head_check),
-    .rd_corrected(drain_corrected),
-    .rd_uncorrectable(drain_uncorrectable)
+    .rd_valid(fetched_valid),
+    .rd_ready(fetched_ready),
+    .rd_data(fetched),
+    .rd_check(fetched_check),
+    .rd_corrected(fifo_flag_corrected),
+    .rd_uncorrectable(fifo_flag_uncorrectable)
   );
+
+  // The FIFO's word is decoded here into the head register, as the FIFO's own
+  // decoder would, with the same cycles and the same reset. The flags come
+  // from the syndrome's weight, which is shorter than the FIFO's decoder.
+  logic [2:0]  head_side_n;
+  logic        head_run;
+  logic [7:0]  fetched_syndrome;
+  logic [63:0] fetched_flip;
+  logic        head_advance, head_corrected, head_uncorrectable;
+
+  for (genvar i = 0; i < 3; i++) begin : g_head_reset
+    reset_sync_chain u_chain (.clk(clk_sram), .arst(!(rst_n[i] & rst_core_n[i])), .rst_n(head_side_n[i]));
+  end
+
+  tmr_vote #(.W(1)) u_head_run (.a(head_side_n[0]), .b(head_side_n[1]), .c(head_side_n[2]), .y(head_run));
+
+  assign fetched_syndrome = syndrome_of(fetched) ^ fetched_check;
+
+  always_comb
+    for (int j = 0; j < 64; j++) fetched_flip[j] = fetched_syndrome == column_of(j);
+
+  assign head_advance = fetched_valid && (!head_valid || head_take);
+  assign fetched_ready = !head_valid || head_take;
+
+  always_ff @(posedge clk_sram)
+    if (head_advance) begin
+      head <= fetched ^ fetched_flip;
+      head_corrected <= fetched_syndrome != 8'h00 && correctable_of(fetched_syndrome);
+      head_uncorrectable <= fetched_syndrome != 8'h00 && !correctable_of(fetched_syndrome);
+    end
+
+  always_ff @(posedge clk_sram or negedge head_run)
+    if (!head_run) begin
+      head_valid <= 1'b0;
+      drain_corrected <= 1'b0;
+      drain_uncorrectable <= 1'b0;
+    end else begin
+      if (head_advance) head_valid <= 1'b1;
+      else if (head_take) head_valid <= 1'b0;
+      drain_corrected <= head_valid && head_take && head_corrected;
+      drain_uncorrectable <= head_valid && head_take && head_uncorrectable;
+    end
 
   // readout and shadow crossings
   logic        request_valid, request_take, answer_free, answer_valid;
@@ -1126,17 +1203,6 @@ module sram_ctrl
   // phase 5. The syndrome used is registered and taken again from the held
   // halves in phase 0, and a difference counts as a compare mismatch, so an
   // upset of the shared syndrome or halves leads to a retry.
-  localparam logic [63:0] CHECK_MASK [8] = '{
-    64'hDF04225844B12CB7, 64'hEF0844A88952555B, 64'hF710893112649A6D, 64'h7B2111C22388E38E,
-    64'hBD421E043C0F03F0, 64'h3E83E007C00FFC00, 64'hC0FC0007FFF00000, 64'h00FFFFF800000000
-  };
-
-  function automatic logic [7:0] syndrome_of(input logic [63:0] data);
-    logic [7:0] c;
-    for (int i = 0; i < 8; i++) c[i] = ^(data & CHECK_MASK[i]);
-    return c;
-  endfunction
-
   logic [35:0] read_half, even_half;
   logic [7:0]  syndrome_even, syndrome, syndrome_used;
   logic [63:0] flip;
@@ -1162,26 +1228,12 @@ module sram_ctrl
 
   always_comb
     for (int j = 0; j < 64; j++)
-      flip[j] = syndrome == {CHECK_MASK[7][j], CHECK_MASK[6][j], CHECK_MASK[5][j], CHECK_MASK[4][j],
-                             CHECK_MASK[3][j], CHECK_MASK[2][j], CHECK_MASK[1][j], CHECK_MASK[0][j]};
+      flip[j] = syndrome == column_of(j);
 
   assign decoded = {read_half[27:0], even_half} ^ flip;
 
-  // Every weight-3 syndrome is a data column, and so are the weight-5 ones of
-  // data bits 56 to 63, so the flags follow from the registered syndrome.
-  logic [3:0] weight;
-  logic       fifth, correctable;
-
-  assign weight = 4'($countones(syndrome_used));
-  always_comb begin
-    fifth = 1'b0;
-    for (int j = 56; j < 64; j++)
-      if (syndrome_used == {CHECK_MASK[7][j], CHECK_MASK[6][j], CHECK_MASK[5][j], CHECK_MASK[4][j],
-                            CHECK_MASK[3][j], CHECK_MASK[2][j], CHECK_MASK[1][j], CHECK_MASK[0][j]}) fifth = 1'b1;
-  end
-  assign correctable = weight == 4'd1 || weight == 4'd3 || fifth;
-  assign decoded_corrected = syndrome_used != 8'h00 && correctable;
-  assign decoded_uncorrectable = syndrome_used != 8'h00 && !correctable;
+  assign decoded_corrected = syndrome_used != 8'h00 && correctable_of(syndrome_used);
+  assign decoded_uncorrectable = syndrome_used != 8'h00 && !correctable_of(syndrome_used);
 
   // shadow record and its CRC
   logic [31:0] crc;
