@@ -763,11 +763,11 @@ module sram_ctrl
       in_copy.table_flag = bits_v[i][1];
       in_copy.table_ended = bits_v[i][0];
       in_copy.request_ok = prepared_v[i].request_seen && request_valid;
+      in_copy.compared = v[i].phase == 3'd1 && v[i].kind_old != K_NONE;
     end
 
-    // own vote of the three table reads
-    assign table_voted = (table_read[0] & table_read[1]) | (table_read[0] & table_read[2])
-                       | (table_read[1] & table_read[2]);
+    // own vote of the three table reads, kept apart from the others' in synthesis
+    tmr_vote #(.W(8)) u_table_vote (.a(table_read[0]), .b(table_read[1]), .c(table_read[2]), .y(table_voted));
     assign table_bits = {table_voted[{1'b0, place_v[i][1:0]}], table_voted[{1'b1, place_v[i][1:0]}]};
 
     assign prepared_d[i] = (v[i].phase == 3'd3) ? prepare(v[i], in, look) : prepared_v[i];
@@ -929,7 +929,7 @@ module sram_ctrl
   assign look.retry_reads = retry_op.access && !retry_op.ebr;
 
   // ---------------------------------------------------------------------------
-  // addresses prepared in phase 4
+  // addresses prepared in phase 3
 
   function automatic logic [15:0] codeword(input logic buffer, input logic [4:0] u, input logic [9:0] product);
     logic [5:0] n;
@@ -940,7 +940,7 @@ module sram_ctrl
   logic [15:0] rmw_word, read_word;
 
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd4) begin
+    if (s.phase == 3'd3) begin
       rmw_word <= codeword(s.si_buffer, s.si_u, head[41:32]);
       read_word <= codeword(request[15], request[14:10], request[9:0]);
     end
@@ -985,6 +985,30 @@ module sram_ctrl
   // operation issue
 
 
+  // The word of the operation is chosen in phase 4 from the voted prepared
+  // conditions, as each copy chooses its decision, and goes to the pins in
+  // phase 5 without passing the decision's vote.
+  logic [15:0] issue_word;
+
+  function automatic logic [15:0] word_of(input decision_t dec);
+    case (dec)
+      D_RETRY: return retry_op.word;
+      D_SHADOW_READ: return SHADOW_WORD + {15'h0, s.shadow == SH_READ1};
+      D_CLEAR: return {10'h0, s.clear_index};
+      D_COMPLETE, D_CUT, D_ABORT: return {10'h0, s.si_buffer, s.si_u};
+      D_HEADER: return {10'h0, head[2], head[47], head[45:42]};
+      D_SHADOW_WRITE: return SHADOW_WORD + {15'h0, s.shadow == SH_WRITE1};
+      D_SNAP: return {10'h0, s.snap_buffer, s.snap_u};
+      D_READ: return read_word;
+      D_SUM: return rmw_word;
+      D_SCRUB: return scrub_count ? {10'h0, scrub_word[5:0]} : scrub_word;
+      default: return '0;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk_sram)
+    if (s.phase == 3'd4) issue_word <= s.init ? '0 : word_of(choose(prepared, read_go, head_valid));
+
   always_comb begin
     op_issue = '0;
     case (act)
@@ -995,11 +1019,9 @@ module sram_ctrl
       D_SHADOW_READ: begin
         op_issue.access = 1'b1;
         op_issue.add = 1'b1;
-        op_issue.word = SHADOW_WORD + {15'h0, s.shadow == SH_READ1};
       end
       D_CLEAR: begin
         op_issue.ebr = 1'b1;
-        op_issue.word = {10'h0, s.clear_index};
       end
       // a spoiled short integration moves the summed count to the dropped one
       D_COMPLETE, D_CUT, D_ABORT: begin
@@ -1009,43 +1031,37 @@ module sram_ctrl
         op_issue.spoil = act != D_COMPLETE || s.si_spoiled;
         op_issue.addend_re = {15'h0, !op_issue.spoil};
         op_issue.addend_im = {15'h0, op_issue.spoil && s.si_failed};
-        op_issue.word = {10'h0, s.si_buffer, s.si_u};
       end
       D_HEADER: begin
         op_issue.ebr = 1'b1;
-        op_issue.word = {10'h0, head[2], head[47], head[45:42]};
       end
-      D_SHADOW_WRITE: op_issue.word = SHADOW_WORD + {15'h0, s.shadow == SH_WRITE1};
       D_SNAP: begin
         op_issue.ebr = 1'b1;
         op_issue.access = 1'b1;
         op_issue.add = 1'b1;
         op_issue.snap = 1'b1;
-        op_issue.word = {10'h0, s.snap_buffer, s.snap_u};
       end
       D_READ: begin
         op_issue.stale = !s.ready[request[15]] || s.dump_high[request[15]] != request[16];
         op_issue.zero = !request_flag;
         op_issue.access = !op_issue.stale && !op_issue.zero;
         op_issue.add = 1'b1;
-        op_issue.word = read_word;
       end
       D_SUM: begin
         op_issue.access = s.si_add;
         op_issue.add = s.si_add;
         op_issue.addend_re = head[31:16];
         op_issue.addend_im = head[15:0];
-        op_issue.word = rmw_word;
       end
       D_SCRUB: begin
         op_issue.ebr = scrub_count;
         op_issue.access = 1'b1;
         op_issue.add = 1'b1;
-        op_issue.word = scrub_count ? {10'h0, scrub_word[5:0]} : scrub_word;
         op_issue.snap = scrub_count && !s.snap_copy && s.ready[scrub_word[5]] && scrub_word[5] == s.snap_buffer;
       end
       default: ;
     endcase
+    op_issue.word = issue_word;
   end
 
   always_ff @(posedge clk_sram)
@@ -1114,7 +1130,7 @@ module sram_ctrl
       sram_we_n <= 1'b1;
       case (s.phase)
         3'd5: if (reads_sram_issue) begin
-          sram_a <= {op_issue.word, 1'b0};
+          sram_a <= {issue_word, 1'b0};
           sram_ce_n <= 1'b0;
         end
         3'd0: if (reads_sram_new) begin
@@ -1240,10 +1256,18 @@ module sram_ctrl
   logic [63:0] encode_in;
   logic [71:0] encoded;
 
+  // encoder input chosen in phase 0 for the encode in phase 1
+  logic encode_shadow, encode_high;
+
+  always_ff @(posedge clk_sram)
+    if (s.phase == 3'd0) begin
+      encode_shadow <= s.kind_old == K_SHADOW_WRITE;
+      encode_high <= op_old.word[0];
+    end
+
   always_comb begin
     encode_in = sum_a;
-    if (s.kind_old == K_SHADOW_WRITE)
-      encode_in = op_old.word[0] ? {~crc, shadow_data[95:64]} : shadow_data[63:0];
+    if (encode_shadow) encode_in = encode_high ? {~crc, shadow_data[95:64]} : shadow_data[63:0];
   end
 
   secded72_enc u_encode (.data(encode_in), .code(encoded));
@@ -1357,12 +1381,9 @@ module sram_ctrl
   // The toggle is reset only by configuration, because a level change at an
   // SRAM reset would read as a landed dump on the far side.
   logic toggle_d [3], toggle_v [3];
-  logic toggle_flip;
-
-  assign toggle_flip = last_phase && s.toggle_wait == 2'd2;
 
   for (genvar i = 0; i < 3; i++) begin : g_toggle
-    assign toggle_d[i] = toggle_v[i] ^ toggle_flip;
+    assign toggle_d[i] = toggle_v[i] ^ (v[i].phase == 3'(FRAME - 1) && v[i].toggle_wait == 2'd2);
   end
 
   tmr_reg #(.W(1)) u_toggle (.clk(clk_sram), .rst_n(3'b111), .d(toggle_d), .v(toggle_v));
