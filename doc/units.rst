@@ -158,13 +158,13 @@ triplicated register.
 
 The larger blocks compute their next state once, from copy 0's vote, and all
 three copies take it: the lane control, the corner turn's timebase, the
-sequencer, the drain lanes, the SRAM controllers' sequencers, the framer and
-the SPI port with its register file. The three copies of such logic would not
+sequencer, the drain lanes, the framer and the SPI port with its register
+file. The three copies of such logic would not
 fit the device. An upset in any register copy is still outvoted and repaired at
 the next edge, since every copy's voter sees all three. A transient in the
 shared logic, or an upset of its configuration until the next reload, can
-reach all three copies and is not masked. The smaller blocks keep a next-state
-logic per copy.
+reach all three copies and is not masked. The smaller blocks and the SRAM
+controllers' sequencers keep a next-state logic per copy.
 
 Gray-coded FIFO pointers are triplicated state. ``async_fifo`` in
 ``rtl/common`` keeps its write and read pointers and both synchronizer chains in
@@ -1396,9 +1396,11 @@ the SRAM samples each command half a cycle after the pins change.
 ===== =============================================================
 Cycle Step
 ===== =============================================================
--3    Table word and addresses of the candidates prepared
--2    Decision, in three copies
--1    Decision applied to the state, operation chosen
+-3    Decision prepared by each copy, table word and addresses of
+      the candidates prepared
+-2    Decision taken by each copy, word and read of the operation
+      chosen
+-1    Decision applied to the state, operation issued
 0, 1  Read command, even then odd half (none for a write-only
       operation)
 4, 5  The halves, captured on ``clk_cap`` at cycles 3 and 4, are
@@ -1434,17 +1436,26 @@ cycles 4 and 5, and its writes take the encoded halves in cycles 10 and 11.
 Issue order
 ~~~~~~~~~~~
 
-The sequencer is one ``tmr_reg`` (``u_state``). Its decision is taken once
-from the voted state in the fifth cycle of a frame and held for the sixth in
-three copies (``u_decision``), and each copy of the state applies its own copy
-of the decision. An upset copy is outvoted and repaired but cannot steer the
-others. The fields a decision reads change only when a decision is applied, so
-taking it a cycle early changes nothing. The conditions built from the
-operations in flight are prepared a cycle earlier still, each copy from its
-own state (``u_prepared``). The counters of the state (the table walk, the
-clear and snapshot indices, the sums taken, the shadow count and the ended
-counts) are stepped and compared once from the voted state, and each copy
-takes the results it needs. The order is: the retry (R10), the two shadow reads after a reset, the clearing
+The sequencer is one ``tmr_reg`` (``u_state``), and each copy computes its own
+next state from its own vote, with its own counters, table vote and decision.
+No logic that reads the state serves two copies, which
+``scripts/check_cones.py`` confirms on the synthesized netlist. A decision
+takes three cycles. In the fourth cycle of a frame each copy prepares from its
+own vote everything that the state and the inputs then settle (``u_prepared``):
+the decision if one of the first six rules below applies, the drain head's
+decision, whether a read or a scrub may go, and whether each would read the
+SRAM. In the fifth cycle each copy takes its decision from these registers,
+the drain head's valid and the readout's request and free response register,
+which are the only inputs that can change in between. The copies hold it for
+the sixth cycle (``u_decision``), and each copy of the state applies its own.
+The datapath takes the operation's word and whether it reads the SRAM in the
+fifth cycle from the vote of the prepared registers, so the pins do not wait
+for the decision's vote. The fields a decision reads change only when a
+decision is applied, with one exception: a shadow write becomes due when the
+CRC count ends, which can happen in the fourth cycle itself, so the
+preparation looks one count ahead. The access order and the cycles at the pins
+are therefore those of a decision taken in the fifth cycle from the state.
+The order is: the retry (R10), the two shadow reads after a reset, the clearing
 of the counts after a reset, the end of the short integration in progress, a
 shadow write, the copy of a landed dump's counts, a readout read that has
 waited four frames, the drain word at the head of the FIFO, any readout read,
@@ -1457,7 +1468,10 @@ does not matter to the protocol.
 
 A drain word and a readout request are considered only when they have been
 present since the fourth cycle of the frame, because their table words and
-addresses are prepared then.
+addresses are prepared then. The drain FIFO runs without its own decoder
+(``DECODE = 0``), and the controller decodes its word into the head register in
+the same cycle as the FIFO's decoder would, with the same reset, taking the
+flags from the syndrome's weight as in the SRAM path.
 
 Write or add
 ~~~~~~~~~~~~

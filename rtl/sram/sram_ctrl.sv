@@ -771,8 +771,10 @@ module sram_ctrl
     assign table_bits = {table_voted[{1'b0, place_v[i][1:0]}], table_voted[{1'b1, place_v[i][1:0]}]};
 
     assign prepared_d[i] = (v[i].phase == 3'd3) ? prepare(v[i], in, look) : prepared_v[i];
-    assign decision_d[i] = (v[i].phase == 3'(FRAME - 2) && !v[i].init) ? 4'(choose(prepared_v[i], read_go, head_valid))
-                                                                       : 4'(D_NONE);
+    // the readout's handshake comes last, so both outcomes are ready before it
+    assign decision_d[i] = (v[i].phase != 3'(FRAME - 2) || v[i].init) ? 4'(D_NONE)
+                         : read_go ? 4'(choose(prepared_v[i], 1'b1, head_valid))
+                         : 4'(choose(prepared_v[i], 1'b0, head_valid));
     assign bits_d[i] = place_v[i][6] ? table_bits : bits_v[i];
     assign d[i] = step(v[i], in_copy, decision_t'(decision_v[i]), issued(decision_t'(decision_v[i]), v[i], own_first),
                        prepared_v[i].last_end, count_up(v[i]));
@@ -1007,7 +1009,8 @@ module sram_ctrl
   endfunction
 
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd4) issue_word <= s.init ? '0 : word_of(choose(prepared, read_go, head_valid));
+    if (s.phase == 3'd4) issue_word <= s.init ? '0 : read_go ? word_of(choose(prepared, 1'b1, head_valid))
+                                                             : word_of(choose(prepared, 1'b0, head_valid));
 
   always_comb begin
     op_issue = '0;
@@ -1107,7 +1110,8 @@ module sram_ctrl
   logic issue_reads;
 
   always_ff @(posedge clk_sram)
-    issue_reads <= !s.init && reads_of(prepared, read_go, head_valid, request_flag);
+    issue_reads <= !s.init && (read_go ? reads_of(prepared, 1'b1, head_valid, request_flag)
+                                       : reads_of(prepared, 1'b0, head_valid, request_flag));
 
   assign reads_sram_issue = issue_reads;
   assign reads_sram_new = s.kind_new != K_NONE && op_new.access && !op_new.ebr;
