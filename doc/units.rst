@@ -1593,7 +1593,9 @@ difference counts as a compare mismatch. The encoded codeword between the
 compare and the pins holds its own check bits, so an upset there is corrected
 when the word is next read. The remaining single points are the
 pin registers themselves, the capture registers during the two cycles they
-hold a read, and the addends and drain fields of an operation in flight. An
+hold a read, the addends and drain fields of an operation in flight, and the
+datapath's copy of the phase (``phase_at``, one flip-flop per cycle of the
+frame), which is taken again from the voted state at every edge. An
 upset in one of those changes at most one sum of one short integration.
 
 Readout

@@ -779,7 +779,15 @@ module sram_ctrl
     assign d[i] = step(v[i], in_copy, decision_t'(decision_v[i]), issued(decision_t'(decision_v[i]), v[i], own_first),
                        prepared_v[i].last_end, count_up(v[i]));
   end
-  assign last_phase = s.phase == 3'(FRAME - 1);
+  // A datapath copy of the phase, one flip-flop per cycle of the frame, taken
+  // from the voted state, so the datapath's many selects by phase need no vote.
+  logic [FRAME-1:0] phase_at;
+
+  always_ff @(posedge clk_sram or negedge rst_n_voted)
+    if (!rst_n_voted) phase_at <= FRAME'(1);
+    else for (int k = 0; k < FRAME; k++) phase_at[k] <= s.phase == 3'((k + FRAME - 1) % FRAME);
+
+  assign last_phase = phase_at[FRAME - 1];
 
   assign head_take = act == D_HEADER || act == D_SUM || act == D_DROP || act == D_BAD || act == D_ABORT;
   assign request_take = act == D_READ;
@@ -804,7 +812,7 @@ module sram_ctrl
   logic       table_write;
   logic [3:0] write_address [3];
 
-  assign table_write = s.init || s.phase != 3'd0;
+  assign table_write = s.init || !phase_at[0];
 
   for (genvar i = 0; i < 3; i++) begin : g_place
     always_comb begin
@@ -858,7 +866,7 @@ module sram_ctrl
   // the request lookup in phase 3 is selected a cycle ahead
   logic lookup;
 
-  always_ff @(posedge clk_sram) lookup <= s.phase == 3'd2;
+  always_ff @(posedge clk_sram) lookup <= phase_at[2];
 
   assign table_address = lookup ? request_address : repair;
 
@@ -896,10 +904,10 @@ module sram_ctrl
 
   always_ff @(posedge clk_sram or negedge rst_n_voted)
     if (!rst_n_voted) repair <= '0;
-    else if (!s.init && s.phase <= 3'd2) repair <= repair + 4'd1;
+    else if (!s.init && (phase_at[0] || phase_at[1] || phase_at[2])) repair <= repair + 4'd1;
 
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd3) request_flag <= in.table_flag;
+    if (phase_at[3]) request_flag <= in.table_flag;
 
   // ---------------------------------------------------------------------------
   // sequencer inputs
@@ -942,7 +950,7 @@ module sram_ctrl
   logic [15:0] rmw_word, read_word;
 
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd3) begin
+    if (phase_at[3]) begin
       rmw_word <= codeword(s.si_buffer, s.si_u, head[41:32]);
       read_word <= codeword(request[15], request[14:10], request[9:0]);
     end
@@ -1009,7 +1017,7 @@ module sram_ctrl
   endfunction
 
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd4) issue_word <= s.init ? '0 : read_go ? word_of(choose(prepared, 1'b1, head_valid))
+    if (phase_at[4]) issue_word <= s.init ? '0 : read_go ? word_of(choose(prepared, 1'b1, head_valid))
                                                              : word_of(choose(prepared, 1'b0, head_valid));
 
   always_comb begin
@@ -1080,7 +1088,7 @@ module sram_ctrl
   logic [15:0] word_new_a, word_new_b, word_old_a, word_old_b;
   logic        add_load;
 
-  assign add_load = s.phase == 3'd0;
+  assign add_load = phase_at[0];
 
   sram_copy u_copy_a (
     .clk(clk_sram), .frame_start(last_phase), .issue_word(op_issue.word), .decode_load(last_phase),
@@ -1132,21 +1140,21 @@ module sram_ctrl
       sram_oe_n <= 1'b0;
       sram_ce_n <= 1'b1;
       sram_we_n <= 1'b1;
-      case (s.phase)
-        3'd5: if (reads_sram_issue) begin
+      case (1'b1)
+        phase_at[5]: if (reads_sram_issue) begin
           sram_a <= {issue_word, 1'b0};
           sram_ce_n <= 1'b0;
         end
-        3'd0: if (reads_sram_new) begin
+        phase_at[0]: if (reads_sram_new) begin
           sram_a <= {word_new, 1'b1};
           sram_ce_n <= 1'b0;
         end
-        3'd2: if (write_sram) begin
+        phase_at[2]: if (write_sram) begin
           sram_a <= {word_old, 1'b0};
           sram_ce_n <= 1'b0;
           sram_we_n <= 1'b0;
         end
-        3'd3: if (write_sram) begin
+        phase_at[3]: if (write_sram) begin
           sram_a <= {word_old, 1'b1};
           sram_ce_n <= 1'b0;
           sram_we_n <= 1'b0;
@@ -1155,12 +1163,12 @@ module sram_ctrl
       endcase
 
       // write data two cycles after each write command
-      if (s.phase == 3'd4) begin
+      if (phase_at[4]) begin
         sram_dq_o <= hold[35:0];
         sram_dq_oe <= write_sram;
-      end else if (s.phase == 3'd5) begin
+      end else if (phase_at[5]) begin
         sram_dq_o <= hold[71:36];
-      end else if (s.phase == 3'd0) begin
+      end else if (phase_at[0]) begin
         sram_dq_oe <= 1'b0;
       end
     end
@@ -1193,15 +1201,15 @@ module sram_ctrl
   // reads in phases 2 and 3, writes in phases 4 and 5, all set up a cycle ahead
   always_ff @(posedge clk_sram) begin
     count_write <= 1'b0;
-    case (s.phase)
-      3'd1: count_address <= {word_new[5:0], 1'b0};
-      3'd2: count_address <= {word_new[5:0], 1'b1};
-      3'd3: begin
+    case (1'b1)
+      phase_at[1]: count_address <= {word_new[5:0], 1'b0};
+      phase_at[2]: count_address <= {word_new[5:0], 1'b1};
+      phase_at[3]: begin
         count_address <= {word_old[5:0], 1'b0};
         count_write <= write_ebr;
         count_data <= hold[35:0];
       end
-      3'd4: begin
+      phase_at[4]: begin
         count_address <= {word_old[5:0], 1'b1};
         count_write <= write_ebr;
         count_data <= hold[71:36];
@@ -1231,13 +1239,13 @@ module sram_ctrl
   logic        syndrome_ok;
 
   always_ff @(posedge clk_sram) begin
-    if (s.phase == 3'd3 || s.phase == 3'd4) read_half <= op_new.ebr ? count_q : captured;
-    if (s.phase == 3'd4) begin
+    if (phase_at[3] || phase_at[4]) read_half <= op_new.ebr ? count_q : captured;
+    if (phase_at[4]) begin
       even_half <= read_half;
       syndrome_even <= syndrome_of({28'h0, read_half});
     end
     if (last_phase) syndrome_used <= syndrome;
-    if (s.phase == 3'd0) begin
+    if (phase_at[0]) begin
       syndrome_ok <= (syndrome_of({read_half[27:0], even_half}) ^ read_half[35:28]) == syndrome_used;
       flag_corrected <= decoded_corrected;
       flag_uncorrectable <= decoded_uncorrectable;
@@ -1264,7 +1272,7 @@ module sram_ctrl
   logic encode_shadow, encode_high;
 
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd0) begin
+    if (phase_at[0]) begin
       encode_shadow <= s.kind_old == K_SHADOW_WRITE;
       encode_high <= op_old.word[0];
     end
@@ -1279,7 +1287,7 @@ module sram_ctrl
   logic match, compared, accessed;
 
   assign match = sum_a == sum_b && syndrome_ok;
-  assign compared = s.phase == 3'd1 && s.kind_old != K_NONE;
+  assign compared = phase_at[1] && s.kind_old != K_NONE;
   assign accessed = s.kind_old != K_NONE && op_old.access;
 
   // write decision of the operation issued last frame
@@ -1297,11 +1305,11 @@ module sram_ctrl
 
   always_ff @(posedge clk_sram or negedge rst_n_voted)
     if (!rst_n_voted) write_go <= 1'b0;
-    else if (s.phase == 3'd1) write_go <= go;
-    else if (s.phase == 3'd0) write_go <= 1'b0;
+    else if (phase_at[1]) write_go <= go;
+    else if (phase_at[0]) write_go <= 1'b0;
 
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd1) begin
+    if (phase_at[1]) begin
       hold <= encoded;
       if (s.kind_old == K_RMW || s.kind_old == K_COUNT) retry_op <= op_old;
     end
@@ -1311,7 +1319,7 @@ module sram_ctrl
   assign in.retried = op_old.retried;
 
   // readout answers
-  assign answer_valid = s.phase == 3'd1 && s.kind_old == K_READ;
+  assign answer_valid = phase_at[1] && s.kind_old == K_READ;
   assign answer_data = (op_old.zero || op_old.stale) ? 64'h0 : sum_a;
   assign answer_corrected = accessed && flag_corrected;
   assign answer_uncorrectable = accessed && (flag_uncorrectable || !match);
@@ -1322,7 +1330,7 @@ module sram_ctrl
   logic [12:0] summed_held [32], dropped_held [32];
 
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd1 && s.kind_old == K_SCRUB && op_old.snap) begin
+    if (phase_at[1] && s.kind_old == K_SCRUB && op_old.snap) begin
       summed_held[op_old.word[4:0]] <= sum_a[12:0];
       dropped_held[op_old.word[4:0]] <= sum_a[44:32];
     end
@@ -1339,7 +1347,7 @@ module sram_ctrl
   logic        restore_bad;
 
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd1 && s.kind_old == K_SHADOW_READ) begin
+    if (phase_at[1] && s.kind_old == K_SHADOW_READ) begin
       if (!op_old.word[0]) begin
         restore_low <= sum_a[47:0];
         restore_bad <= flag_uncorrectable || !match;
@@ -1355,8 +1363,17 @@ module sram_ctrl
   // serial CRC-32 of the record, bit 0 of byte 0 first, each bit selected a cycle ahead
   logic crc_bit, crc_go, crc_first;
 
+  // The record is loaded in the cycle before its CRC starts and shifted a bit a
+  // cycle, which replaces a 96-way select by the count. Both records are held
+  // while their CRC runs.
+  logic [95:0] crc_shift;
+
+  always_ff @(posedge clk_sram)
+    if (s.shadow == SH_CRC_WRITE || s.shadow == SH_CRC_READ) crc_shift <= {1'b0, crc_shift[95:1]};
+    else crc_shift <= (s.shadow == SH_DELAY) ? shadow_data : restore_data;
+
   always_ff @(posedge clk_sram) begin
-    crc_bit <= (s.shadow == SH_CRC_WRITE) ? shadow_data[s.count] : restore_data[s.count];
+    crc_bit <= crc_shift[0];
     crc_go <= s.shadow == SH_CRC_WRITE || (s.shadow == SH_CRC_READ && s.count <= 7'd95);
     crc_first <= s.count == '0;
   end
