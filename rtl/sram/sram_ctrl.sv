@@ -1016,9 +1016,38 @@ module sram_ctrl
     endcase
   endfunction
 
+  // The words of the fixed decision, the head's decision and the scrub are
+  // taken in phase 3 from the voted state, so phase 4 only selects.
+  /* verilator lint_off UNUSEDSIGNAL */
+  prepared_t   voted_plan;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] fixed_word, head_word, scrub_issue_word;
+  logic        head_sum;
+
+  assign voted_plan = prepare(s, in, look);
+
   always_ff @(posedge clk_sram)
-    if (phase_at[4]) issue_word <= s.init ? '0 : read_go ? word_of(choose(prepared, 1'b1, head_valid))
-                                                             : word_of(choose(prepared, 1'b0, head_valid));
+    if (phase_at[3]) begin
+      fixed_word <= word_of(decision_t'(voted_plan.fixed));
+      head_word <= word_of(decision_t'(voted_plan.head_decision));
+      head_sum <= voted_plan.head_decision == 4'(D_SUM);
+      scrub_issue_word <= word_of(D_SCRUB);
+    end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [15:0] word_chosen(input prepared_t p, input logic go, input logic head_present);
+    if (p.fixed_valid) return fixed_word;
+    if (p.read_first && go) return read_word;
+    if (p.head_cand && head_present) return head_sum ? rmw_word : head_word;
+    if (p.read_later && go) return read_word;
+    if (p.scrub) return scrub_issue_word;
+    return '0;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk_sram)
+    if (phase_at[4]) issue_word <= s.init ? '0 : read_go ? word_chosen(prepared, 1'b1, head_valid)
+                                                         : word_chosen(prepared, 1'b0, head_valid);
 
   always_comb begin
     op_issue = '0;
