@@ -1448,9 +1448,10 @@ SRAM. In the fifth cycle each copy takes its decision from these registers,
 the drain head's valid and the readout's request and free response register,
 which are the only inputs that can change in between. The copies hold it for
 the sixth cycle (``u_decision``), and each copy of the state applies its own.
-The datapath takes the operation's word and whether it reads the SRAM in the
-fifth cycle from the vote of the prepared registers, so the pins do not wait
-for the decision's vote. The fields a decision reads change only when a
+The datapath takes the candidate words in the fourth cycle from the voted
+state, and in the fifth selects the operation's word and whether it reads the
+SRAM from the vote of the prepared registers, so the pins do not wait for the
+decision's vote. The fields a decision reads change only when a
 decision is applied, with one exception: a shadow write becomes due when the
 CRC count ends, which can happen in the fourth cycle itself, so the
 preparation looks one count ahead. The access order and the cycles at the pins

@@ -43,28 +43,34 @@ the phase taken from the vote).
 | word chosen in phase 4, compare, toggle and table vote per copy (96568ba) | 115.25 | 212.27 | 225.48 | readout handshake to the word, 9 levels, 8.68 ns | 4,068 | 2,838 |
 | both handshake outcomes prepared (20b0736) | 117.70 | 204.75 | 214.22 | state to the CRC bit select, 9 levels, 8.50 ns | 4,198 | 2,838 |
 | CRC shift register, one-hot phase (cbd745f) | 114.38 | 201.94 | 262.54 | prepared vote to the word, 10 levels, 8.74 ns | 4,240 | 2,940 |
+| candidate words taken in phase 3 (2fde7d4, final) | 126.26 | 196.00 | 213.72 | a state copy through its vote into the prepared registers, 9 levels, 7.92 ns | 4,253 | 2,989 |
 
-Seed 2 gives the same picture: 110.99 MHz on main (worst path the add copy's
-sum through the compare into the state, 10 levels, 9.01 ns) and 112.01 MHz on
-cbd745f (the prepared vote to the word, 10 levels, 8.93 ns).
+On seed 2, main reaches 110.99 MHz (worst path the add copy's sum through the
+compare into the state, 10 levels, 9.01 ns) and cbd745f 112.01 MHz (the
+prepared vote to the word, 10 levels, 8.93 ns).
 
 The shift register alone gave 113.53 MHz with the state to the count RAM's
 write data as worst path (6 levels, 8.81 ns, mostly routing), which the
-one-hot phase removed. The differences between the last three rows are within
-the spread between placements of one unit, so only the verdict is firm:
-`clk_sram` is still about 28% short of the 160 MHz asked and short of its own
-120 MHz. The issue decision is no longer one path. What is left is a spread of
-paths of 8.5 to 8.8 ns through votes and wide selects in phases 4 and 5, each
-of which the next run replaces by another. The other clocks keep wide margins.
+one-hot phase removed. The rows from 96568ba to cbd745f differ by less than
+the spread between placements of one unit. The last step is a clear gain: the
+words of the fixed decision, the head's decision and the scrub are taken in
+phase 3 from the voted state, so phase 4 only selects among registers, and
+`clk_sram` reaches 126.26 MHz, above its own 120 MHz but still 21% short of
+the 160 MHz asked. The worst path is now the preparation itself: a state copy
+through the voter of another copy, the compares of channel and product and
+the priority of the six fixed rules into `u_prepared`. The other clocks keep
+wide margins.
 
-The three next-state cones cost 865 logic cells (26%) and 168 flip-flops (6%)
-out of context. `scripts/check_cones.py` follows the fan-in of every copy's
+From main to the final RTL the controller grows by 878 logic cells (26%) and
+217 flip-flops (8%) out of context. Most of it is the first step (674 cells),
+which gave each copy its own next state, counters and decision, and the rest
+is the registers of the later steps. `scripts/check_cones.py` follows the fan-in of every copy's
 `d` in the netlist up to registers, RAMs and kept modules:
 
 | Netlist | Cells per copy | Shared cells reading the state | Shared cells reading only inputs |
 |---|---|---|---|
 | main | 434 | 302 | 115 |
-| cbd745f | 451 to 461 | 0 | 129 |
+| 2fde7d4 | 436 to 445 | 0 | 114 |
 
 The shared cells that read only inputs decode the drain head, the readout's
 handshake and the compare of the add copies, which synthesis merges because
@@ -78,7 +84,7 @@ current one side by side (`tests/unit/tb_sram_equiv.sv`) and compares every
 output each cycle: drain short integrations with wrong products and cut ones,
 readout requests with random response takes, shadow writes, upsets of drain
 FIFO words, SRAM resets with the shadow restored, and control resets. The three
-runs of the script pass on cbd745f, with three and two landed dumps, 115
+runs of the script pass on cbd745f and on 2fde7d4, with three and two landed dumps, 115
 corrected and 34 uncorrectable drain words and four good restores. With the
 shadow write's look-ahead removed (a planted bug) all three runs fail, first at
 cycles 327,745, 75,464 and 90,669. No retry occurs in these runs, because the functional SRAM model never corrupts a word.
