@@ -45,9 +45,13 @@ the phase taken from the vote).
 | CRC shift register, one-hot phase (cbd745f) | 114.38 | 201.94 | 262.54 | prepared vote to the word, 10 levels, 8.74 ns | 4,240 | 2,940 |
 | candidate words taken in phase 3 (2fde7d4, final) | 126.26 | 196.00 | 213.72 | a state copy through its vote into the prepared registers, 9 levels, 7.92 ns | 4,253 | 2,989 |
 
-On seed 2, main reaches 110.99 MHz (worst path the add copy's sum through the
-compare into the state, 10 levels, 9.01 ns) and cbd745f 112.01 MHz (the
-prepared vote to the word, 10 levels, 8.93 ns).
+Seed 2 agrees:
+
+| RTL, seed 2 | `clk_sram` MHz | `clk_core` | `clk_ctrl` | Worst path of `clk_sram` |
+|---|---|---|---|---|
+| main (4382619) | 110.99 | 172.03 | 235.13 | add copy's sum through the compare into the state, 10 levels, 9.01 ns |
+| cbd745f | 112.01 | 208.20 | 200.88 | prepared vote to the word, 10 levels, 8.93 ns |
+| 2fde7d4 | 130.58 | 185.32 | 225.12 | a state copy through its vote to the fixed decision's word, 10 levels, 7.66 ns |
 
 The shift register alone gave 113.53 MHz with the state to the count RAM's
 write data as worst path (6 levels, 8.81 ns, mostly routing), which the
@@ -90,8 +94,9 @@ shadow write's look-ahead removed (a planted bug) all three runs fail, first at
 cycles 327,745, 75,464 and 90,669. No retry occurs in these runs, because the functional SRAM model never corrupts a word.
 
 `make lint` is clean. `make unit` passes 30 of 32 with the two listed FIFO
-failures. `make top-ci` passed on 758e18e and on cbd745f (`ci: 1 passed, 0 failed`, the
-first two packets of `top_smoke` match the model).
+failures. `make top-ci` passed on 758e18e, cbd745f and 2fde7d4 (`ci: 1 passed, 0
+failed`, the first two packets of `top_smoke` match the model). The unit tests
+do not include the SRAM controller, so their result does not depend on it.
 `make top-run-top_smoke` was started on 758e18e and had not finished by the
 end of the session (about two packets a simulated minute of wall time). The
 first 118 of its packets were checked with the model's checker (`check.py
@@ -99,6 +104,6 @@ first 118 of its packets were checked with the model's checker (`check.py
 
 ## Not run
 
-* Seeds other than 1 and 2, seed 2 only on main and cbd745f, and the
-  controller inside the whole image.
+* Seeds other than 1 and 2, seed 2 only on main, cbd745f and 2fde7d4, and
+  the controller inside the whole image.
 * Retries, since no compare mismatch was made in the side-by-side runs.
