@@ -88,19 +88,21 @@ current one side by side (`tests/unit/tb_sram_equiv.sv`) and compares every
 output each cycle: drain short integrations with wrong products and cut ones,
 readout requests with random response takes, shadow writes, upsets of drain
 FIFO words, SRAM resets with the shadow restored, and control resets. The three
-runs of the script pass on cbd745f and on 2fde7d4, with three and two landed dumps, 115
-corrected and 34 uncorrectable drain words and four good restores. With the
+runs of the script pass on cbd745f and on 2fde7d4, with three and two landed
+dumps, 115 corrected and 34 uncorrectable drain words and four good restores. With the
 shadow write's look-ahead removed (a planted bug) all three runs fail, first at
-cycles 327,745, 75,464 and 90,669. No retry occurs in these runs, because the functional SRAM model never corrupts a word.
+cycles 327,745, 75,464 and 90,669. No retry occurs in these runs, because the
+functional SRAM model never corrupts a word.
 
 `make lint` is clean. `make unit` passes 30 of 32 with the two listed FIFO
 failures. `make top-ci` passed on 758e18e, cbd745f and 2fde7d4 (`ci: 1 passed, 0
 failed`, the first two packets of `top_smoke` match the model). The unit tests
 do not include the SRAM controller, so their result does not depend on it.
 `make top-run-top_smoke` was started on 758e18e and had not finished by the
-end of the session (about two packets a simulated minute of wall time). The
-first 118 of its packets were checked with the model's checker (`check.py
---packets 118`) and all match; with one byte flipped the same check fails.
+end of the session, at about two packets a minute. The first 187 of its 260
+packets were checked with the model's checker (`check.py --packets 187`) and
+all match. With one byte flipped the same check fails. The complete run on the
+final RTL was not made.
 
 ## Not run
 
