@@ -49,7 +49,7 @@ fit: pack
 # fail the check, but a listed module that no longer shares fails it, so that
 # the list is kept true.
 TMR_SHARED_KNOWN ?= array_row drain_lane dump_sequencer lane_store \
-  sram_ctrl sram_readout
+  sram_readout
 
 check-tmr: $(SYNTH_JSON)
 	$(PYTHON) scripts/check_tmr.py --self-test --summary --known-shared "$(TMR_SHARED_KNOWN)" \

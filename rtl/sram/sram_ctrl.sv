@@ -167,30 +167,35 @@ module sram_ctrl
 
   // inputs of the sequencer, the same for all three copies
   typedef struct packed {
-    logic        head_ok;
     logic        head_header;
     logic [5:0]  head_chan;
-    logic [9:0]  head_product;
     logic        head_buffer;
     logic        head_first;
     logic        head_high;
     logic        head_last;
     logic        head_lost;
-    logic        fifo_empty;
     logic        fifo_uncorrectable;
     logic        request_ok;
-    logic        answer_free;
     logic        shadow_pending;
     logic        table_flag;
     logic        table_ended;
-    logic        sum_expected;
-    logic        head_current;
-    logic        scrub_go;
     logic        compared;
     logic        match;
     logic        retried;
     logic        crc_good;
   } inputs_t;
+
+  // datapath facts the phase 3 preparation reads
+  typedef struct packed {
+    logic        head_present;
+    logic [9:0]  head_product;
+    logic        request_present;
+    logic [1:0]  request_dump;
+    logic        scrub_idle;
+    logic        scrub_count;
+    logic [1:0]  scrub_area;
+    logic        retry_reads;
+  } look_t;
 
   // operation record, datapath
   typedef struct packed {
@@ -221,50 +226,104 @@ module sram_ctrl
     return {chan[5], chan[3:0]};
   endfunction
 
-  // conditions of the decision that depend on the state alone, prepared a cycle ahead
+  // table word and bit of the decision, prepared in phase 3
+  function automatic logic [5:0] place_of(input state_t x, input inputs_t in);
+    if (x.snap_copy) return {x.snap_buffer, x.snap_u};
+    if (x.busy) return {x.si_buffer, x.si_u};
+    return {in.head_buffer, in.head_chan[5], in.head_chan[3:0]};
+  endfunction
+
+  // The decision of each frame is prepared in phase 3, a cycle ahead, as far
+  // as the state and the inputs then allow. Only the readout's request and
+  // answer register and the drain head are looked at again in phase 4.
   typedef struct packed {
-    logic writes;
-    logic exact;
-    logic complete;
-    logic read_free;
-    logic [1:0] last_end;
+    logic        writes;
+    logic [1:0]  last_end;
+    logic        request_seen;
+    logic        fixed_valid;
+    logic [3:0]  fixed;
+    logic        fixed_reads;
+    logic        read_first;
+    logic        head_cand;
+    logic [3:0]  head_decision;
+    logic        head_reads;
+    logic        read_later;
+    logic        read_ok;
+    logic        scrub;
+    logic        scrub_reads;
   } prepared_t;
 
-  function automatic prepared_t prepare(input state_t x);
+  function automatic prepared_t prepare(input state_t x, input inputs_t in, input look_t look);
     prepared_t p;
+    logic exact, complete, read_free, skip, expected, current;
+    decision_t fixed, head_decision;
     p.writes = writer(x.kind_new) || writer(x.kind_old) || x.retry;
-    p.exact = exact_writer(x.kind_new) || exact_writer(x.kind_old) || x.retry;
-    p.complete = x.busy && x.si_taken == LAST_SUM && x.kind_new != K_RMW && x.kind_old != K_RMW;
-    p.read_free = x.kind_new != K_READ;
+    exact = exact_writer(x.kind_new) || exact_writer(x.kind_old) || x.retry;
+    complete = x.busy && x.si_taken == LAST_SUM && x.kind_new != K_RMW && x.kind_old != K_RMW;
+    read_free = x.kind_new != K_READ;
     p.last_end = {x.ended1 == 6'd31, x.ended0 == 6'd31};
+    p.request_seen = look.request_present;
+
+    // The shadow write may start in phase 3 itself, as the CRC count ends.
+    p.fixed_valid = 1'b1;
+    if (x.retry) fixed = D_RETRY;
+    else if (x.shadow == SH_READ0 || x.shadow == SH_READ1) fixed = D_SHADOW_READ;
+    else if (x.clearing) fixed = D_CLEAR;
+    else if (complete) fixed = D_COMPLETE;
+    else if (x.shadow == SH_WRITE0 || x.shadow == SH_WRITE1 || (x.shadow == SH_CRC_WRITE && x.count == 7'd95))
+      fixed = D_SHADOW_WRITE;
+    else if (x.snap_copy && !exact) fixed = D_SNAP;
+    else begin
+      fixed = D_NONE;
+      p.fixed_valid = 1'b0;
+    end
+    p.fixed = 4'(fixed);
+    p.fixed_reads = (x.retry && look.retry_reads) || (!x.retry && (x.shadow == SH_READ0 || x.shadow == SH_READ1));
+
+    p.read_first = !p.fixed_valid && look.request_present && read_free && x.read_wait[2];
+    p.read_later = !p.fixed_valid && look.request_present && read_free;
+    p.read_ok = x.ready[look.request_dump[0]] && x.dump_high[look.request_dump[0]] == look.request_dump[1];
+
+    expected = in.head_chan == {x.si_u[4], 1'(INDEX), x.si_u[3:0]} && look.head_product == x.si_taken;
+    current = in.head_chan == {x.si_u[4], 1'(INDEX), x.si_u[3:0]} && in.head_buffer == x.si_buffer;
+    if (in.head_header) head_decision = !x.busy ? D_HEADER : (in.head_lost && current) ? D_ABORT : D_CUT;
+    else if (x.discarding || !x.busy) head_decision = D_DROP;
+    else if (!expected) head_decision = D_BAD;
+    else head_decision = D_SUM;
+    p.head_cand = !p.fixed_valid && look.head_present && !(in.head_header && p.writes);
+    p.head_decision = 4'(head_decision);
+    p.head_reads = head_decision == D_SUM && x.si_add && !x.si_spoiled;
+
+    skip = 1'b0;
+    if (!look.scrub_count) begin
+      if (look.scrub_area == 2'd0) skip = !x.ready[0];
+      else if (look.scrub_area == 2'd1) skip = !x.ready[1];
+      else skip = !x.shadow_valid;
+    end
+    p.scrub = !p.fixed_valid && look.scrub_idle && !skip && !x.busy && !exact;
+    p.scrub_reads = !look.scrub_count;
     return p;
   endfunction
 
-  // priority of the protocol rules, taken a cycle before the end of a frame
-  function automatic decision_t decide(input state_t x, input prepared_t p, input inputs_t in);
-    logic writes;
-    logic exact;
-    logic read_go;
-    writes = p.writes;
-    exact = p.exact;
-    read_go = in.request_ok && in.answer_free && p.read_free;
-    if (x.retry) return D_RETRY;
-    if (x.shadow == SH_READ0 || x.shadow == SH_READ1) return D_SHADOW_READ;
-    if (x.clearing) return D_CLEAR;
-    if (p.complete) return D_COMPLETE;
-    if (x.shadow == SH_WRITE0 || x.shadow == SH_WRITE1) return D_SHADOW_WRITE;
-    if (x.snap_copy && !exact) return D_SNAP;
-    if (read_go && x.read_wait[2]) return D_READ;
-    if (in.head_ok && in.head_header) begin
-      if (!writes) return !x.busy ? D_HEADER : (in.head_lost && in.head_current) ? D_ABORT : D_CUT;
-    end else if (in.head_ok) begin
-      if (x.discarding || !x.busy) return D_DROP;
-      if (!in.sum_expected) return D_BAD;
-      return D_SUM;
-    end
-    if (read_go) return D_READ;
-    if (in.scrub_go && !x.busy && !exact) return D_SCRUB;
+  // priority of the protocol rules, taken in phase 4 from the prepared conditions
+  function automatic decision_t choose(input prepared_t p, input logic read_go, input logic head_present);
+    if (p.fixed_valid) return decision_t'(p.fixed);
+    if (p.read_first && read_go) return D_READ;
+    if (p.head_cand && head_present) return decision_t'(p.head_decision);
+    if (p.read_later && read_go) return D_READ;
+    if (p.scrub) return D_SCRUB;
     return D_NONE;
+  endfunction
+
+  // whether the chosen operation reads the SRAM
+  function automatic logic reads_of(input prepared_t p, input logic read_go, input logic head_present,
+                                    input logic request_flag);
+    if (p.fixed_valid) return p.fixed_reads;
+    if (p.read_first && read_go) return p.read_ok && request_flag;
+    if (p.head_cand && head_present) return p.head_reads;
+    if (p.read_later && read_go) return p.read_ok && request_flag;
+    if (p.scrub) return p.scrub_reads;
+    return 1'b0;
   endfunction
 
   // kind of the operation a decision issues
@@ -282,7 +341,7 @@ module sram_ctrl
     endcase
   endfunction
 
-  // counts of the next state, taken once from the voted state
+  // counts of the next state, stepped by each copy from its own vote
   typedef struct packed {
     logic [3:0] walk;
     logic       walk_last;
@@ -459,7 +518,7 @@ module sram_ctrl
     // register shadow: restore once after a reset, then write on request
     case (x.shadow)
       SH_IDLE:
-        if (in.shadow_pending) begin
+        if (in.shadow_pending && x.restore_done) begin
           n.shadow = SH_DELAY;
           n.count = '0;
         end
@@ -506,15 +565,50 @@ module sram_ctrl
   // ---------------------------------------------------------------------------
   // drain crossing
 
+  // (72,64) code, check bit i over the data bits of CHECK_MASK[i]
+  localparam logic [63:0] CHECK_MASK [8] = '{
+    64'hDF04225844B12CB7, 64'hEF0844A88952555B, 64'hF710893112649A6D, 64'h7B2111C22388E38E,
+    64'hBD421E043C0F03F0, 64'h3E83E007C00FFC00, 64'hC0FC0007FFF00000, 64'h00FFFFF800000000
+  };
+
+  function automatic logic [7:0] syndrome_of(input logic [63:0] data);
+    logic [7:0] c;
+    for (int i = 0; i < 8; i++) c[i] = ^(data & CHECK_MASK[i]);
+    return c;
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [7:0] column_of(input int j);
+    return {CHECK_MASK[7][j], CHECK_MASK[6][j], CHECK_MASK[5][j], CHECK_MASK[4][j],
+            CHECK_MASK[3][j], CHECK_MASK[2][j], CHECK_MASK[1][j], CHECK_MASK[0][j]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Every weight-3 syndrome is a data column, and so are the weight-5 ones of
+  // data bits 56 to 63, so a word is correctable by its syndrome's weight.
+  function automatic logic correctable_of(input logic [7:0] syndrome);
+    logic fifth;
+    fifth = 1'b0;
+    for (int j = 56; j < 64; j++)
+      if (syndrome == column_of(j)) fifth = 1'b1;
+    return $countones(syndrome) == 1 || $countones(syndrome) == 3 || fifth;
+  endfunction
+
   logic        head_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] head;
-  logic [7:0]  head_check;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        head_take;
   logic        drain_corrected, drain_uncorrectable;
+  logic        fetched_valid, fetched_ready;
+  logic [63:0] fetched;
+  logic [7:0]  fetched_check;
+  // the FIFO's flags are zero without its decoder
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        fifo_flag_corrected, fifo_flag_uncorrectable;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  async_fifo #(.DEPTH(16), .FRAMED(1'b0)) u_drain (
+  async_fifo #(.DEPTH(16), .FRAMED(1'b0), .DECODE(1'b0)) u_drain (
     .wr_clk(clk_core),
     .wr_rst_n(rst_core_n),
     .wr_valid(drain_valid),
@@ -525,13 +619,55 @@ module sram_ctrl
     .wr_abort(1'b0),
     .rd_clk(clk_sram),
     .rd_rst_n(rst_n),
-    .rd_valid(head_valid),
-    .rd_ready(head_take),
-    .rd_data(head),
-    .rd_check(head_check),
-    .rd_corrected(drain_corrected),
-    .rd_uncorrectable(drain_uncorrectable)
+    .rd_valid(fetched_valid),
+    .rd_ready(fetched_ready),
+    .rd_data(fetched),
+    .rd_check(fetched_check),
+    .rd_corrected(fifo_flag_corrected),
+    .rd_uncorrectable(fifo_flag_uncorrectable)
   );
+
+  // The FIFO's word is decoded here into the head register, as the FIFO's own
+  // decoder would, with the same cycles and the same reset. The flags come
+  // from the syndrome's weight, which is shorter than the FIFO's decoder.
+  logic [2:0]  head_side_n;
+  logic        head_run;
+  logic [7:0]  fetched_syndrome;
+  logic [63:0] fetched_flip;
+  logic        head_advance, head_corrected, head_uncorrectable;
+
+  for (genvar i = 0; i < 3; i++) begin : g_head_reset
+    reset_sync_chain u_chain (.clk(clk_sram), .arst(!(rst_n[i] & rst_core_n[i])), .rst_n(head_side_n[i]));
+  end
+
+  tmr_vote #(.W(1)) u_head_run (.a(head_side_n[0]), .b(head_side_n[1]), .c(head_side_n[2]), .y(head_run));
+
+  assign fetched_syndrome = syndrome_of(fetched) ^ fetched_check;
+
+  always_comb
+    for (int j = 0; j < 64; j++) fetched_flip[j] = fetched_syndrome == column_of(j);
+
+  assign head_advance = fetched_valid && (!head_valid || head_take);
+  assign fetched_ready = !head_valid || head_take;
+
+  always_ff @(posedge clk_sram)
+    if (head_advance) begin
+      head <= fetched ^ fetched_flip;
+      head_corrected <= fetched_syndrome != 8'h00 && correctable_of(fetched_syndrome);
+      head_uncorrectable <= fetched_syndrome != 8'h00 && !correctable_of(fetched_syndrome);
+    end
+
+  always_ff @(posedge clk_sram or negedge head_run)
+    if (!head_run) begin
+      head_valid <= 1'b0;
+      drain_corrected <= 1'b0;
+      drain_uncorrectable <= 1'b0;
+    end else begin
+      if (head_advance) head_valid <= 1'b1;
+      else if (head_take) head_valid <= 1'b0;
+      drain_corrected <= head_valid && head_take && head_corrected;
+      drain_uncorrectable <= head_valid && head_take && head_uncorrectable;
+    end
 
   // readout and shadow crossings
   logic        request_valid, request_take, answer_free, answer_valid;
@@ -572,16 +708,18 @@ module sram_ctrl
   // sequencer state
 
   state_t  d [3], v [3];
+  // voted state for the datapath, which reads some fields only
+  /* verilator lint_off UNUSEDSIGNAL */
   state_t  s;
+  /* verilator lint_on UNUSEDSIGNAL */
   inputs_t in;
 
   tmr_reg #(.W($bits(state_t)), .INIT(STATE_INIT)) u_state (.clk(clk_sram), .rst_n(rst_n), .d(d), .v(v));
   tmr_vote #(.W($bits(state_t))) u_vote (.a(v[0]), .b(v[1]), .c(v[2]), .y(s));
 
-  // The decision is taken once from the voted state in the fifth cycle of a
-  // frame and held for the sixth in three copies, together with the table
-  // bits it needs, and each copy of the state applies its own copy. An upset
-  // copy is outvoted and cannot steer the other two.
+  // Each copy prepares the frame's decision from its own vote in phase 3,
+  // takes it in phase 4 and applies it in phase 5, so no logic of the
+  // sequencer serves two copies. An upset copy is outvoted and repaired.
   logic [3:0] decision_d [3], decision_v [3];
   logic [6:0] place_d [3], place_v [3];
   logic [2:0] place;
@@ -591,11 +729,13 @@ module sram_ctrl
   decision_t act;
   logic      last_phase;
   logic      own_first;
+  logic      read_go;
+  look_t     look;
+  logic [7:0] table_read [3];
+  op_t       op_new, op_old, retry_op, op_issue;
 
   tmr_reg #(.W(4)) u_decision (.clk(clk_sram), .rst_n(rst_n), .d(decision_d), .v(decision_v));
 
-  // The kinds in flight change only when a frame starts, so the conditions
-  // built from them are taken in phase 3, each copy from its own state.
   prepared_t prepared_d [3], prepared_v [3];
   prepared_t prepared;
 
@@ -603,12 +743,6 @@ module sram_ctrl
   tmr_vote #(.W($bits(prepared_t))) u_prepared_vote (.a(prepared_v[0]), .b(prepared_v[1]), .c(prepared_v[2]),
                                                        .y(prepared));
 
-  // Every copy works from copy 0's vote, so synthesis keeps one next-state
-  // logic for the three registers (see the triplication construct in the
-  // unit document).
-  for (genvar i = 0; i < 3; i++) begin : g_prepare
-    assign prepared_d[i] = (v[i].phase == 3'd3) ? prepare(v[0]) : prepared_v[i];
-  end
   tmr_reg #(.W(2)) u_bits (.clk(clk_sram), .rst_n(rst_n), .d(bits_d), .v(bits_v));
   tmr_vote #(.W(4)) u_act (.a(decision_v[0]), .b(decision_v[1]), .c(decision_v[2]), .y(act_bits));
 
@@ -616,59 +750,57 @@ module sram_ctrl
 
   assign own_first = in.head_first && in.head_chan[4] == 1'(INDEX);
 
-  // The counts are sums and comparisons only, so one set serves the three
-  // copies. Every copy sees the voted state, so an upset copy is outvoted
-  // here as in its own logic and repaired at the next edge.
-  counts_t counted;
-
-  assign counted = count_up(s);
+  // a readout read needs the request and a free answer register in phase 4 too
+  assign read_go = request_valid && answer_free;
 
   for (genvar i = 0; i < 3; i++) begin : g_next
     inputs_t in_copy;
+    logic [7:0] table_voted;
+    logic [1:0] table_bits;
+
     always_comb begin
       in_copy = in;
-      in_copy.table_flag = bits_v[0][1];
-      in_copy.table_ended = bits_v[0][0];
+      in_copy.table_flag = bits_v[i][1];
+      in_copy.table_ended = bits_v[i][0];
+      in_copy.request_ok = prepared_v[i].request_seen && request_valid;
+      in_copy.compared = v[i].phase == 3'd1 && v[i].kind_old != K_NONE;
     end
-    assign decision_d[i] = (v[0].phase == 3'(FRAME - 2) && !v[0].init) ? 4'(decide(s, prepared, in)) : 4'(D_NONE);
-    assign bits_d[i] = place_v[i][6] ? {in.table_flag, in.table_ended} : bits_v[i];
-    assign d[i] = step(v[0], in_copy, decision_t'(decision_v[0]), issued(decision_t'(decision_v[0]), v[0], own_first),
-                       prepared_v[0].last_end, counted);
+
+    // own vote of the three table reads, kept apart from the others' in synthesis
+    tmr_vote #(.W(8)) u_table_vote (.a(table_read[0]), .b(table_read[1]), .c(table_read[2]), .y(table_voted));
+    assign table_bits = {table_voted[{1'b0, place_v[i][1:0]}], table_voted[{1'b1, place_v[i][1:0]}]};
+
+    assign prepared_d[i] = (v[i].phase == 3'd3) ? prepare(v[i], in, look) : prepared_v[i];
+    // the readout's handshake comes last, so both outcomes are ready before it
+    assign decision_d[i] = (v[i].phase != 3'(FRAME - 2) || v[i].init) ? 4'(D_NONE)
+                         : read_go ? 4'(choose(prepared_v[i], 1'b1, head_valid))
+                         : 4'(choose(prepared_v[i], 1'b0, head_valid));
+    assign bits_d[i] = place_v[i][6] ? table_bits : bits_v[i];
+    assign d[i] = step(v[i], in_copy, decision_t'(decision_v[i]), issued(decision_t'(decision_v[i]), v[i], own_first),
+                       prepared_v[i].last_end, count_up(v[i]));
   end
-  assign last_phase = s.phase == 3'(FRAME - 1);
+  // A datapath copy of the phase, one flip-flop per cycle of the frame, taken
+  // from the voted state, so the datapath's many selects by phase need no vote.
+  logic [FRAME-1:0] phase_at;
+
+  always_ff @(posedge clk_sram or negedge rst_n_voted)
+    if (!rst_n_voted) phase_at <= FRAME'(1);
+    else for (int k = 0; k < FRAME; k++) phase_at[k] <= s.phase == 3'((k + FRAME - 1) % FRAME);
+
+  assign last_phase = phase_at[FRAME - 1];
 
   assign head_take = act == D_HEADER || act == D_SUM || act == D_DROP || act == D_BAD || act == D_ABORT;
   assign request_take = act == D_READ;
-  assign shadow_take = s.shadow == SH_IDLE && in.shadow_pending;
-
-  // A head or request is considered once it has stood since the third cycle of
-  // the frame, when its table word and address are prepared.
-  logic head_seen, request_seen;
-
-  always_ff @(posedge clk_sram or negedge rst_n_voted)
-    if (!rst_n_voted) begin
-      head_seen <= 1'b0;
-      request_seen <= 1'b0;
-    end else if (s.phase == 3'd3) begin
-      head_seen <= head_valid;
-      request_seen <= request_valid;
-    end else if (last_phase) begin
-      head_seen <= 1'b0;
-      request_seen <= 1'b0;
-    end
+  assign shadow_take = s.shadow == SH_IDLE && in.shadow_pending && s.restore_done;
 
   // ---------------------------------------------------------------------------
   // channel table: three copies in LUT RAM, and every access writes back the vote
 
   logic [3:0] table_address;
-  logic [7:0] table_read [3];
   logic [7:0] table_word;
   logic [7:0] table_new;
   logic [3:0] repair;
   logic [1:0] table_bit;
-  logic       table_current;
-  logic [3:0] word_address;
-  logic [1:0] word_select;
 
   // The decision's word is addressed from phase 4 by a register per copy, so
   // an upset address only touches its own copy, which the vote outweighs and
@@ -680,13 +812,13 @@ module sram_ctrl
   logic       table_write;
   logic [3:0] write_address [3];
 
-  assign table_write = s.init || s.phase != 3'd0;
+  assign table_write = s.init || !phase_at[0];
 
   for (genvar i = 0; i < 3; i++) begin : g_place
     always_comb begin
       place_d[i] = place_v[i];
-      if (s.phase == 3'd3 && !s.init) place_d[i] = {1'b1, word_address, word_select};
-      else if (last_phase) place_d[i][6] = 1'b0;
+      if (v[i].phase == 3'd3 && !v[i].init) place_d[i] = {1'b1, place_of(v[i], in)};
+      else if (v[i].phase == 3'(FRAME - 1)) place_d[i][6] = 1'b0;
     end
   end
 
@@ -723,8 +855,6 @@ module sram_ctrl
   logic        scrub_count;
   logic        scrub_skip;
 
-  assign table_current = s.busy;
-
   // phase 3 looks up a readout request and prepares the decision's word
   logic [3:0] request_address;
   logic [1:0] request_bit, word_bit;
@@ -732,23 +862,11 @@ module sram_ctrl
   assign request_address = {request[15], request[14:12]};
   assign request_bit = request[11:10];
 
-  always_comb begin
-    if (s.snap_copy) begin
-      word_address = {s.snap_buffer, s.snap_u[4:2]};
-      word_select = s.snap_u[1:0];
-    end else if (table_current) begin
-      word_address = {s.si_buffer, s.si_u[4:2]};
-      word_select = s.si_u[1:0];
-    end else begin
-      word_address = {in.head_buffer, in.head_chan[5], in.head_chan[3:2]};
-      word_select = in.head_chan[1:0];
-    end
-  end
 
   // the request lookup in phase 3 is selected a cycle ahead
   logic lookup;
 
-  always_ff @(posedge clk_sram) lookup <= s.phase == 3'd2;
+  always_ff @(posedge clk_sram) lookup <= phase_at[2];
 
   assign table_address = lookup ? request_address : repair;
 
@@ -786,38 +904,42 @@ module sram_ctrl
 
   always_ff @(posedge clk_sram or negedge rst_n_voted)
     if (!rst_n_voted) repair <= '0;
-    else if (!s.init && s.phase <= 3'd2) repair <= repair + 4'd1;
+    else if (!s.init && (phase_at[0] || phase_at[1] || phase_at[2])) repair <= repair + 4'd1;
 
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd3) request_flag <= in.table_flag;
+    if (phase_at[3]) request_flag <= in.table_flag;
 
   // ---------------------------------------------------------------------------
   // sequencer inputs
 
-  assign in.head_ok = head_seen && head_valid;
   assign in.head_header = head[63];
   assign in.head_chan = head[47:42];
-  assign in.head_product = head[41:32];
   assign in.head_buffer = head[2];
   assign in.head_first = head[1];
   assign in.head_high = head[4];
   assign in.head_last = head[19];
   assign in.head_lost = head[0];
-  assign in.fifo_empty = !head_valid;
   assign in.fifo_uncorrectable = drain_uncorrectable;
-  assign in.request_ok = request_seen && request_valid;
-  assign in.answer_free = answer_free;
-  assign in.shadow_pending = shadow_pending && s.restore_done;
-  // prepared in phase 3 for the decision in phase 4
+  assign in.request_ok = 1'b0;
+  assign in.shadow_pending = shadow_pending;
+
+  // scrub region, registered since the walk moves only at the end of a frame
+  logic [1:0] scrub_area;
+
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd3) begin
-      in.sum_expected <= head[47:42] == {s.si_u[4], 1'(INDEX), s.si_u[3:0]} && head[41:32] == s.si_taken;
-      in.head_current <= head[47:42] == {s.si_u[4], 1'(INDEX), s.si_u[3:0]} && head[2] == s.si_buffer;
-      in.scrub_go <= !scrub_off && !head_valid && !scrub_skip;
-    end
+    scrub_area <= (scrub_word < 16'(BUFFER_WORDS)) ? 2'd0 : (scrub_word < SHADOW_WORD) ? 2'd1 : 2'd2;
+
+  assign look.head_present = head_valid;
+  assign look.head_product = head[41:32];
+  assign look.request_present = request_valid;
+  assign look.request_dump = request[16:15];
+  assign look.scrub_idle = !scrub_off && !head_valid;
+  assign look.scrub_count = scrub_count;
+  assign look.scrub_area = scrub_area;
+  assign look.retry_reads = retry_op.access && !retry_op.ebr;
 
   // ---------------------------------------------------------------------------
-  // addresses prepared in phase 4
+  // addresses prepared in phase 3
 
   function automatic logic [15:0] codeword(input logic buffer, input logic [4:0] u, input logic [9:0] product);
     logic [5:0] n;
@@ -828,7 +950,7 @@ module sram_ctrl
   logic [15:0] rmw_word, read_word;
 
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd4) begin
+    if (phase_at[3]) begin
       rmw_word <= codeword(s.si_buffer, s.si_u, head[41:32]);
       read_word <= codeword(request[15], request[14:10], request[9:0]);
     end
@@ -872,7 +994,60 @@ module sram_ctrl
   // ---------------------------------------------------------------------------
   // operation issue
 
-  op_t op_new, op_old, retry_op, op_issue;
+
+  // The word of the operation is chosen in phase 4 from the voted prepared
+  // conditions, as each copy chooses its decision, and goes to the pins in
+  // phase 5 without passing the decision's vote.
+  logic [15:0] issue_word;
+
+  function automatic logic [15:0] word_of(input decision_t dec);
+    case (dec)
+      D_RETRY: return retry_op.word;
+      D_SHADOW_READ: return SHADOW_WORD + {15'h0, s.shadow == SH_READ1};
+      D_CLEAR: return {10'h0, s.clear_index};
+      D_COMPLETE, D_CUT, D_ABORT: return {10'h0, s.si_buffer, s.si_u};
+      D_HEADER: return {10'h0, head[2], head[47], head[45:42]};
+      D_SHADOW_WRITE: return SHADOW_WORD + {15'h0, s.shadow == SH_WRITE1};
+      D_SNAP: return {10'h0, s.snap_buffer, s.snap_u};
+      D_READ: return read_word;
+      D_SUM: return rmw_word;
+      D_SCRUB: return scrub_count ? {10'h0, scrub_word[5:0]} : scrub_word;
+      default: return '0;
+    endcase
+  endfunction
+
+  // The words of the fixed decision, the head's decision and the scrub are
+  // taken in phase 3 from the voted state, so phase 4 only selects.
+  /* verilator lint_off UNUSEDSIGNAL */
+  prepared_t   voted_plan;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] fixed_word, head_word, scrub_issue_word;
+  logic        head_sum;
+
+  assign voted_plan = prepare(s, in, look);
+
+  always_ff @(posedge clk_sram)
+    if (phase_at[3]) begin
+      fixed_word <= word_of(decision_t'(voted_plan.fixed));
+      head_word <= word_of(decision_t'(voted_plan.head_decision));
+      head_sum <= voted_plan.head_decision == 4'(D_SUM);
+      scrub_issue_word <= word_of(D_SCRUB);
+    end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [15:0] word_chosen(input prepared_t p, input logic go, input logic head_present);
+    if (p.fixed_valid) return fixed_word;
+    if (p.read_first && go) return read_word;
+    if (p.head_cand && head_present) return head_sum ? rmw_word : head_word;
+    if (p.read_later && go) return read_word;
+    if (p.scrub) return scrub_issue_word;
+    return '0;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk_sram)
+    if (phase_at[4]) issue_word <= s.init ? '0 : read_go ? word_chosen(prepared, 1'b1, head_valid)
+                                                         : word_chosen(prepared, 1'b0, head_valid);
 
   always_comb begin
     op_issue = '0;
@@ -884,11 +1059,9 @@ module sram_ctrl
       D_SHADOW_READ: begin
         op_issue.access = 1'b1;
         op_issue.add = 1'b1;
-        op_issue.word = SHADOW_WORD + {15'h0, s.shadow == SH_READ1};
       end
       D_CLEAR: begin
         op_issue.ebr = 1'b1;
-        op_issue.word = {10'h0, s.clear_index};
       end
       // a spoiled short integration moves the summed count to the dropped one
       D_COMPLETE, D_CUT, D_ABORT: begin
@@ -898,43 +1071,37 @@ module sram_ctrl
         op_issue.spoil = act != D_COMPLETE || s.si_spoiled;
         op_issue.addend_re = {15'h0, !op_issue.spoil};
         op_issue.addend_im = {15'h0, op_issue.spoil && s.si_failed};
-        op_issue.word = {10'h0, s.si_buffer, s.si_u};
       end
       D_HEADER: begin
         op_issue.ebr = 1'b1;
-        op_issue.word = {10'h0, head[2], head[47], head[45:42]};
       end
-      D_SHADOW_WRITE: op_issue.word = SHADOW_WORD + {15'h0, s.shadow == SH_WRITE1};
       D_SNAP: begin
         op_issue.ebr = 1'b1;
         op_issue.access = 1'b1;
         op_issue.add = 1'b1;
         op_issue.snap = 1'b1;
-        op_issue.word = {10'h0, s.snap_buffer, s.snap_u};
       end
       D_READ: begin
         op_issue.stale = !s.ready[request[15]] || s.dump_high[request[15]] != request[16];
         op_issue.zero = !request_flag;
         op_issue.access = !op_issue.stale && !op_issue.zero;
         op_issue.add = 1'b1;
-        op_issue.word = read_word;
       end
       D_SUM: begin
         op_issue.access = s.si_add;
         op_issue.add = s.si_add;
         op_issue.addend_re = head[31:16];
         op_issue.addend_im = head[15:0];
-        op_issue.word = rmw_word;
       end
       D_SCRUB: begin
         op_issue.ebr = scrub_count;
         op_issue.access = 1'b1;
         op_issue.add = 1'b1;
-        op_issue.word = scrub_count ? {10'h0, scrub_word[5:0]} : scrub_word;
         op_issue.snap = scrub_count && !s.snap_copy && s.ready[scrub_word[5]] && scrub_word[5] == s.snap_buffer;
       end
       default: ;
     endcase
+    op_issue.word = issue_word;
   end
 
   always_ff @(posedge clk_sram)
@@ -950,7 +1117,7 @@ module sram_ctrl
   logic [15:0] word_new_a, word_new_b, word_old_a, word_old_b;
   logic        add_load;
 
-  assign add_load = s.phase == 3'd0;
+  assign add_load = phase_at[0];
 
   sram_copy u_copy_a (
     .clk(clk_sram), .frame_start(last_phase), .issue_word(op_issue.word), .decode_load(last_phase),
@@ -979,18 +1146,9 @@ module sram_ctrl
   // whether the operation about to issue reads the SRAM, decided with it
   logic issue_reads;
 
-  always_ff @(posedge clk_sram) begin
-    issue_reads <= 1'b0;
-    case (decide(s, prepared, in))
-      D_RETRY: issue_reads <= retry_op.access && !retry_op.ebr;
-      D_SHADOW_READ: issue_reads <= 1'b1;
-      D_SUM: issue_reads <= s.si_add && !s.si_spoiled;
-      D_READ: issue_reads <= s.ready[request[15]] && s.dump_high[request[15]] == request[16] && request_flag;
-      D_SCRUB: issue_reads <= !scrub_count;
-      default: ;
-    endcase
-    if (s.init) issue_reads <= 1'b0;
-  end
+  always_ff @(posedge clk_sram)
+    issue_reads <= !s.init && (read_go ? reads_of(prepared, 1'b1, head_valid, request_flag)
+                                       : reads_of(prepared, 1'b0, head_valid, request_flag));
 
   assign reads_sram_issue = issue_reads;
   assign reads_sram_new = s.kind_new != K_NONE && op_new.access && !op_new.ebr;
@@ -1011,21 +1169,21 @@ module sram_ctrl
       sram_oe_n <= 1'b0;
       sram_ce_n <= 1'b1;
       sram_we_n <= 1'b1;
-      case (s.phase)
-        3'd5: if (reads_sram_issue) begin
-          sram_a <= {op_issue.word, 1'b0};
+      case (1'b1)
+        phase_at[5]: if (reads_sram_issue) begin
+          sram_a <= {issue_word, 1'b0};
           sram_ce_n <= 1'b0;
         end
-        3'd0: if (reads_sram_new) begin
+        phase_at[0]: if (reads_sram_new) begin
           sram_a <= {word_new, 1'b1};
           sram_ce_n <= 1'b0;
         end
-        3'd2: if (write_sram) begin
+        phase_at[2]: if (write_sram) begin
           sram_a <= {word_old, 1'b0};
           sram_ce_n <= 1'b0;
           sram_we_n <= 1'b0;
         end
-        3'd3: if (write_sram) begin
+        phase_at[3]: if (write_sram) begin
           sram_a <= {word_old, 1'b1};
           sram_ce_n <= 1'b0;
           sram_we_n <= 1'b0;
@@ -1034,12 +1192,12 @@ module sram_ctrl
       endcase
 
       // write data two cycles after each write command
-      if (s.phase == 3'd4) begin
+      if (phase_at[4]) begin
         sram_dq_o <= hold[35:0];
         sram_dq_oe <= write_sram;
-      end else if (s.phase == 3'd5) begin
+      end else if (phase_at[5]) begin
         sram_dq_o <= hold[71:36];
-      end else if (s.phase == 3'd0) begin
+      end else if (phase_at[0]) begin
         sram_dq_oe <= 1'b0;
       end
     end
@@ -1072,15 +1230,15 @@ module sram_ctrl
   // reads in phases 2 and 3, writes in phases 4 and 5, all set up a cycle ahead
   always_ff @(posedge clk_sram) begin
     count_write <= 1'b0;
-    case (s.phase)
-      3'd1: count_address <= {word_new[5:0], 1'b0};
-      3'd2: count_address <= {word_new[5:0], 1'b1};
-      3'd3: begin
+    case (1'b1)
+      phase_at[1]: count_address <= {word_new[5:0], 1'b0};
+      phase_at[2]: count_address <= {word_new[5:0], 1'b1};
+      phase_at[3]: begin
         count_address <= {word_old[5:0], 1'b0};
         count_write <= write_ebr;
         count_data <= hold[35:0];
       end
-      3'd4: begin
+      phase_at[4]: begin
         count_address <= {word_old[5:0], 1'b1};
         count_write <= write_ebr;
         count_data <= hold[71:36];
@@ -1102,17 +1260,6 @@ module sram_ctrl
   // phase 5. The syndrome used is registered and taken again from the held
   // halves in phase 0, and a difference counts as a compare mismatch, so an
   // upset of the shared syndrome or halves leads to a retry.
-  localparam logic [63:0] CHECK_MASK [8] = '{
-    64'hDF04225844B12CB7, 64'hEF0844A88952555B, 64'hF710893112649A6D, 64'h7B2111C22388E38E,
-    64'hBD421E043C0F03F0, 64'h3E83E007C00FFC00, 64'hC0FC0007FFF00000, 64'h00FFFFF800000000
-  };
-
-  function automatic logic [7:0] syndrome_of(input logic [63:0] data);
-    logic [7:0] c;
-    for (int i = 0; i < 8; i++) c[i] = ^(data & CHECK_MASK[i]);
-    return c;
-  endfunction
-
   logic [35:0] read_half, even_half;
   logic [7:0]  syndrome_even, syndrome, syndrome_used;
   logic [63:0] flip;
@@ -1121,13 +1268,13 @@ module sram_ctrl
   logic        syndrome_ok;
 
   always_ff @(posedge clk_sram) begin
-    if (s.phase == 3'd3 || s.phase == 3'd4) read_half <= op_new.ebr ? count_q : captured;
-    if (s.phase == 3'd4) begin
+    if (phase_at[3] || phase_at[4]) read_half <= op_new.ebr ? count_q : captured;
+    if (phase_at[4]) begin
       even_half <= read_half;
       syndrome_even <= syndrome_of({28'h0, read_half});
     end
     if (last_phase) syndrome_used <= syndrome;
-    if (s.phase == 3'd0) begin
+    if (phase_at[0]) begin
       syndrome_ok <= (syndrome_of({read_half[27:0], even_half}) ^ read_half[35:28]) == syndrome_used;
       flag_corrected <= decoded_corrected;
       flag_uncorrectable <= decoded_uncorrectable;
@@ -1138,36 +1285,30 @@ module sram_ctrl
 
   always_comb
     for (int j = 0; j < 64; j++)
-      flip[j] = syndrome == {CHECK_MASK[7][j], CHECK_MASK[6][j], CHECK_MASK[5][j], CHECK_MASK[4][j],
-                             CHECK_MASK[3][j], CHECK_MASK[2][j], CHECK_MASK[1][j], CHECK_MASK[0][j]};
+      flip[j] = syndrome == column_of(j);
 
   assign decoded = {read_half[27:0], even_half} ^ flip;
 
-  // Every weight-3 syndrome is a data column, and so are the weight-5 ones of
-  // data bits 56 to 63, so the flags follow from the registered syndrome.
-  logic [3:0] weight;
-  logic       fifth, correctable;
-
-  assign weight = 4'($countones(syndrome_used));
-  always_comb begin
-    fifth = 1'b0;
-    for (int j = 56; j < 64; j++)
-      if (syndrome_used == {CHECK_MASK[7][j], CHECK_MASK[6][j], CHECK_MASK[5][j], CHECK_MASK[4][j],
-                            CHECK_MASK[3][j], CHECK_MASK[2][j], CHECK_MASK[1][j], CHECK_MASK[0][j]}) fifth = 1'b1;
-  end
-  assign correctable = weight == 4'd1 || weight == 4'd3 || fifth;
-  assign decoded_corrected = syndrome_used != 8'h00 && correctable;
-  assign decoded_uncorrectable = syndrome_used != 8'h00 && !correctable;
+  assign decoded_corrected = syndrome_used != 8'h00 && correctable_of(syndrome_used);
+  assign decoded_uncorrectable = syndrome_used != 8'h00 && !correctable_of(syndrome_used);
 
   // shadow record and its CRC
   logic [31:0] crc;
   logic [63:0] encode_in;
   logic [71:0] encoded;
 
+  // encoder input chosen in phase 0 for the encode in phase 1
+  logic encode_shadow, encode_high;
+
+  always_ff @(posedge clk_sram)
+    if (phase_at[0]) begin
+      encode_shadow <= s.kind_old == K_SHADOW_WRITE;
+      encode_high <= op_old.word[0];
+    end
+
   always_comb begin
     encode_in = sum_a;
-    if (s.kind_old == K_SHADOW_WRITE)
-      encode_in = op_old.word[0] ? {~crc, shadow_data[95:64]} : shadow_data[63:0];
+    if (encode_shadow) encode_in = encode_high ? {~crc, shadow_data[95:64]} : shadow_data[63:0];
   end
 
   secded72_enc u_encode (.data(encode_in), .code(encoded));
@@ -1175,7 +1316,7 @@ module sram_ctrl
   logic match, compared, accessed;
 
   assign match = sum_a == sum_b && syndrome_ok;
-  assign compared = s.phase == 3'd1 && s.kind_old != K_NONE;
+  assign compared = phase_at[1] && s.kind_old != K_NONE;
   assign accessed = s.kind_old != K_NONE && op_old.access;
 
   // write decision of the operation issued last frame
@@ -1193,11 +1334,11 @@ module sram_ctrl
 
   always_ff @(posedge clk_sram or negedge rst_n_voted)
     if (!rst_n_voted) write_go <= 1'b0;
-    else if (s.phase == 3'd1) write_go <= go;
-    else if (s.phase == 3'd0) write_go <= 1'b0;
+    else if (phase_at[1]) write_go <= go;
+    else if (phase_at[0]) write_go <= 1'b0;
 
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd1) begin
+    if (phase_at[1]) begin
       hold <= encoded;
       if (s.kind_old == K_RMW || s.kind_old == K_COUNT) retry_op <= op_old;
     end
@@ -1207,7 +1348,7 @@ module sram_ctrl
   assign in.retried = op_old.retried;
 
   // readout answers
-  assign answer_valid = s.phase == 3'd1 && s.kind_old == K_READ;
+  assign answer_valid = phase_at[1] && s.kind_old == K_READ;
   assign answer_data = (op_old.zero || op_old.stale) ? 64'h0 : sum_a;
   assign answer_corrected = accessed && flag_corrected;
   assign answer_uncorrectable = accessed && (flag_uncorrectable || !match);
@@ -1218,7 +1359,7 @@ module sram_ctrl
   logic [12:0] summed_held [32], dropped_held [32];
 
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd1 && s.kind_old == K_SCRUB && op_old.snap) begin
+    if (phase_at[1] && s.kind_old == K_SCRUB && op_old.snap) begin
       summed_held[op_old.word[4:0]] <= sum_a[12:0];
       dropped_held[op_old.word[4:0]] <= sum_a[44:32];
     end
@@ -1235,7 +1376,7 @@ module sram_ctrl
   logic        restore_bad;
 
   always_ff @(posedge clk_sram)
-    if (s.phase == 3'd1 && s.kind_old == K_SHADOW_READ) begin
+    if (phase_at[1] && s.kind_old == K_SHADOW_READ) begin
       if (!op_old.word[0]) begin
         restore_low <= sum_a[47:0];
         restore_bad <= flag_uncorrectable || !match;
@@ -1251,8 +1392,17 @@ module sram_ctrl
   // serial CRC-32 of the record, bit 0 of byte 0 first, each bit selected a cycle ahead
   logic crc_bit, crc_go, crc_first;
 
+  // The record is loaded in the cycle before its CRC starts and shifted a bit a
+  // cycle, which replaces a 96-way select by the count. Both records are held
+  // while their CRC runs.
+  logic [95:0] crc_shift;
+
+  always_ff @(posedge clk_sram)
+    if (s.shadow == SH_CRC_WRITE || s.shadow == SH_CRC_READ) crc_shift <= {1'b0, crc_shift[95:1]};
+    else crc_shift <= (s.shadow == SH_DELAY) ? shadow_data : restore_data;
+
   always_ff @(posedge clk_sram) begin
-    crc_bit <= (s.shadow == SH_CRC_WRITE) ? shadow_data[s.count] : restore_data[s.count];
+    crc_bit <= crc_shift[0];
     crc_go <= s.shadow == SH_CRC_WRITE || (s.shadow == SH_CRC_READ && s.count <= 7'd95);
     crc_first <= s.count == '0;
   end
@@ -1281,12 +1431,9 @@ module sram_ctrl
   // The toggle is reset only by configuration, because a level change at an
   // SRAM reset would read as a landed dump on the far side.
   logic toggle_d [3], toggle_v [3];
-  logic toggle_flip;
-
-  assign toggle_flip = last_phase && s.toggle_wait == 2'd2;
 
   for (genvar i = 0; i < 3; i++) begin : g_toggle
-    assign toggle_d[i] = toggle_v[i] ^ toggle_flip;
+    assign toggle_d[i] = toggle_v[i] ^ (v[i].phase == 3'(FRAME - 1) && v[i].toggle_wait == 2'd2);
   end
 
   tmr_reg #(.W(1)) u_toggle (.clk(clk_sram), .rst_n(3'b111), .d(toggle_d), .v(toggle_v));
