@@ -240,7 +240,8 @@ module xcorr_top
 
   xcorr_array u_array (
     .clk_core,
-    .rst_n(rst_core_voted_n),
+    .rst_n(rst_core_n),
+    .rst_n_voted(rst_core_voted_n),
     .vec_valid, .vec_data, .vec_chan, .vec_spec, .vec_block,
     .acc_valid, .acc_chan, .acc_block, .acc_word,
     .acc_re0, .acc_im0, .acc_re1, .acc_im1,

@@ -15,7 +15,8 @@ module array_row
   parameter int RISE = 2
 ) (
   input  logic                     clk,
-  input  logic                     rst_n,
+  input  logic [2:0]               rst_n,
+  input  logic                     rst_n_voted,
   input  logic                     lead,
   input  logic                     first,
   input  logic                     last,
@@ -95,12 +96,12 @@ module array_row
   logic bank_d [3], bank_v [3];
   logic [2:0] half_bank_q [2];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) arrived_q <= 1'b0;
+  always_ff @(posedge clk or negedge rst_n_voted)
+    if (!rst_n_voted) arrived_q <= 1'b0;
     else arrived_q <= lead;
 
   tmr_reg #(.W(1)) u_bank (
-    .clk, .rst_n({3{rst_n}}), .d(bank_d), .v(bank_v)
+    .clk, .rst_n, .d(bank_d), .v(bank_v)
   );
 
   for (genvar i = 0; i < 3; i++) begin : g_bank
@@ -118,15 +119,15 @@ module array_row
 
   logic [WORD_TAP:0] start_q;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) start_q <= '0;
+  always_ff @(posedge clk or negedge rst_n_voted)
+    if (!rst_n_voted) start_q <= '0;
     else start_q <= {start_q[WORD_TAP-1:0], arrived_q & last};
 
   // reads of cell 0, pairs 0 to 2 of the bank just written
   read_t read_q;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) read_q <= '{bank: 1'b0, pair: NO_PAIR};
+  always_ff @(posedge clk or negedge rst_n_voted)
+    if (!rst_n_voted) read_q <= '{bank: 1'b0, pair: NO_PAIR};
     else if (start_q[READ_TAP]) read_q <= '{bank: bank_v[0], pair: 2'd0};
     else if (read_q.pair < 2'(PAIRS_PER_CELL - 1)) read_q <= '{bank: read_q.bank, pair: read_q.pair + 2'd1};
     else read_q <= '{bank: read_q.bank, pair: NO_PAIR};
@@ -214,8 +215,8 @@ module array_row
     .code(head_odd_q), .data(head_odd), .corrected(corrected_d[1]), .uncorrectable(uncorrectable_d[1])
   );
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_n_voted)
+    if (!rst_n_voted) begin
       corrected <= '0;
       uncorrectable <= '0;
     end else begin
@@ -228,8 +229,8 @@ module array_row
   logic [1:0] swap_count_q;
   logic swap_q;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_n_voted)
+    if (!rst_n_voted) begin
       swap_count_q <= '0;
       swap_q <= 1'b0;
     end else if (start_q[SWAP_TAP]) begin
@@ -256,8 +257,8 @@ module array_row
   // channel and block of the channel being read
   logic [9:0] label_hold_q, label_q;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_n_voted)
+    if (!rst_n_voted) begin
       label_hold_q <= '0;
       label_q <= '0;
     end else begin
@@ -269,7 +270,7 @@ module array_row
   logic [7:0] count_d [3], count_v [3], count;
 
   tmr_reg #(.W(8)) u_count (
-    .clk, .rst_n({3{rst_n}}), .d(count_d), .v(count_v)
+    .clk, .rst_n, .d(count_d), .v(count_v)
   );
 
   for (genvar i = 0; i < 3; i++) begin : g_copy

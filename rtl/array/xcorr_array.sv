@@ -5,7 +5,8 @@ module xcorr_array
   parameter int RISE = 2
 ) (
   input  logic                     clk_core,
-  input  logic                     rst_n,
+  input  logic [2:0]               rst_n,
+  input  logic                     rst_n_voted,
   input  logic                     vec_valid,
   input  logic [8*NUM_SIG-1:0]     vec_data,
   input  logic [5:0]               vec_chan,
@@ -30,7 +31,7 @@ module xcorr_array
   form_t form [NUM_FORM];
 
   array_broadcast u_broadcast (
-    .clk(clk_core), .rst_n, .vec_valid, .vec_data, .vec_chan, .vec_spec, .vec_block,
+    .clk(clk_core), .rst_n(rst_n_voted), .vec_valid, .vec_data, .vec_chan, .vec_spec, .vec_block,
     .lead, .first, .last, .chan, .block, .form
   );
 
@@ -38,6 +39,7 @@ module xcorr_array
     array_row #(.ROW(r), .RISE(RISE)) u_row (
       .clk(clk_core),
       .rst_n,
+      .rst_n_voted,
       .lead(lead[r]),
       .first,
       .last,

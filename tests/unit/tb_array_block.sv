@@ -28,7 +28,7 @@ module tb_array_block;
   logic [2*NUM_ROW-1:0] corrected, uncorrectable;
 
   xcorr_array #(.RISE(RISE)) u_array (
-    .clk_core(clk), .rst_n, .vec_valid, .vec_data, .vec_chan, .vec_spec, .vec_block, .acc_valid, .acc_chan,
+    .clk_core(clk), .rst_n({3{rst_n}}), .rst_n_voted(rst_n), .vec_valid, .vec_data, .vec_chan, .vec_spec, .vec_block, .acc_valid, .acc_chan,
     .acc_block, .acc_word, .acc_re0, .acc_im0, .acc_re1, .acc_im1, .corrected, .uncorrectable
   );
 
