@@ -259,16 +259,17 @@ module lane_store (
         if (arriving) whole <= 1'b1;
       end
 
-    // commit count, advanced by the edge that writes the header
-    logic       committing;
+    // Commit count, advanced by the edge that writes the header. Each copy
+    // takes the lane from its own vote of the stage's field.
     logic [2:0] commit_d [3];
     logic [2:0] commit_v [3];
-
-    assign committing = staged_commit && field[3:2] == 2'(p);
 
     tmr_reg #(.W(3)) u_commit (.clk(clk_lane), .rst_n(lane_side_n), .d(commit_d), .v(commit_v));
 
     for (genvar i = 0; i < 3; i++) begin : g_commit_copy
+      logic committing;
+
+      assign committing = staged_commit && field_v[i][3:2] == 2'(p);
       assign commit_d[i] = committing ? to_gray(from_gray(commit_v[i]) + 3'd1) : commit_v[i];
       assign slot_seen[i][p] = 2'(from_gray(commit_v[i]));
     end
