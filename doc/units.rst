@@ -429,7 +429,9 @@ The rules:
   address, and the lane that travels with a read to the word registers are
   voted where they address the memory or pick a word register. One upset can
   then misplace a word only within its own lane's frame, never into another
-  lane's.
+  lane's. Copy ``i`` of a lane's commit count advances when copy ``i``'s own
+  vote of the lane field names that lane, so no copy depends on the single
+  vote that addresses the memory.
 * The header of a committed frame is offered on ``word_valid`` within 16 core
   cycles of the lane clock edge that wrote it into the memory, and these
   latencies differ by at most 8 core cycles between any two frames. The
@@ -808,7 +810,9 @@ decodes it.
 Port                                        Dir  Content
 =========================================== ==== ================================
 ``clk_core``                                in   Core clock
-``rst_n``                                   in   Voted core reset
+``rst_n[2:0]``                              in   Core reset, one per copy of the
+                                                 bank and the word counter
+``rst_n_voted``                             in   Core reset for the datapath
 ``vec_valid``, ``vec_data[255:0]``,         in   As in *Corner turn to broadcast*
 ``vec_chan[5:0]``, ``vec_spec[3:0]``,
 ``vec_block[3:0]``
@@ -831,9 +835,9 @@ broadcast root and the halves of each row. The words of a channel leave a row on
 which ``vec_valid`` marks the channel's last vector. Vectors must be at least 6
 cycles apart, and every channel must bring its 16 spectra in order from
 ``vec_spec`` 0, which the corner turn does from its first read after a reset.
-While ``rst_n`` is low the array ignores ``vec_valid``, and ``acc_valid``,
+While ``rst_n_voted`` is low the array ignores ``vec_valid``, and ``acc_valid``,
 ``corrected`` and ``uncorrectable`` are low. The cells and the tree nodes have
-no reset, so ``rst_n`` must stay low for at least ``FLUSH_CYCLES`` (112)
+no reset, so ``rst_n_voted`` must stay low for at least ``FLUSH_CYCLES`` (112)
 cycles with the clock running before the outputs follow these rules from any
 power-up state. The core reset gives 128.
 
@@ -889,7 +893,9 @@ bank in one cell would keep writing where the head does not read. It is
 therefore triplicated in the row, and an upset in one of its per-half copies is
 outvoted in the cells. The start of the head's reads, the swap phase and the
 word counter restart with every channel, and the counter is triplicated as
-before.
+before. Copy ``i`` of the bank and of the counter is reset by ``rst_n[i]``, so
+an upset in one reset synchronizer resets one copy only, and the other two
+repair it.
 
 Cell
 ~~~~
