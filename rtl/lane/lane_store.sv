@@ -285,8 +285,6 @@ module lane_store (
     logic [2:0] read_count;
     logic       rewind_voted;
     logic       turn;
-    logic       skipping;
-    logic       ending;
     logic       idle;
 
     sync_bits_tmr #(.W(3)) u_commit_sync (.clk(clk_core), .rst_n(sync_side_n), .d(commit_v), .v(seen_v));
@@ -310,17 +308,24 @@ module lane_store (
 
     assign turn = read_turn == 2'(p);
     assign idle = place[p] == 5'd0;
-    assign skipping = core_run && turn && skip_prepared && sync_run;
-    assign ending = core_run && turn && place[p] >= 5'(LAST_WORD) && (!word_valid[p] || word_ready[p]);
 
+    // Each copy of the read count moves on its own votes of the turn and the
+    // commit count and on its own resets.
     for (genvar i = 0; i < 3; i++) begin : g_read_copy
+      logic own_turn;
+      logic own_skipping;
+      logic own_ending;
       logic rewind_now;
 
+      assign own_turn = read_turn_v[i] == 2'(p);
+      assign own_skipping = core_side_n[i] && own_turn && skip_prepared && sync_side_n[i];
+      assign own_ending = core_side_n[i] && own_turn && place[p] >= 5'(LAST_WORD)
+                       && (!word_valid[p] || word_ready[p]);
       assign rewind_now = (rewind_v[i] || !sync_side_n[i]) && idle;
       assign rewind_d[i] = (rewind_v[i] || !sync_side_n[i]) && !idle;
       assign read_d[i] = rewind_now ? 3'd0
-                       : skipping ? seen_count - 3'd1
-                       : ending ? read_v[i] + 3'd1 : read_v[i];
+                       : own_skipping ? from_gray(seen_v[i]) - 3'd1
+                       : own_ending ? read_v[i] + 3'd1 : read_v[i];
     end
 
     always_ff @(posedge clk_core or negedge core_run)
