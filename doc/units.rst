@@ -431,7 +431,9 @@ The rules:
   then misplace a word only within its own lane's frame, never into another
   lane's. Copy ``i`` of a lane's commit count advances when copy ``i``'s own
   vote of the lane field names that lane, so no copy depends on the single
-  vote that addresses the memory.
+  vote that addresses the memory. In the same way copy ``i`` of a read count
+  skips or ends a frame on its own votes of the read turn and the
+  synchronized commit count and on its own resets.
 * The header of a committed frame is offered on ``word_valid`` within 16 core
   cycles of the lane clock edge that wrote it into the memory, and these
   latencies differ by at most 8 core cycles between any two frames. The
