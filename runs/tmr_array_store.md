@@ -6,6 +6,16 @@ for all three copies, so one upset in one reset synchronizer could reset all
 three. In each lane store the commit counts advanced on the single vote of the
 write field that addresses the memory.
 
+A synthesis of main at 27fe896, whose rows and stores are those this change
+starts from, shows both faults:
+
+```
+xcorr_top.g_lane[0].u_group.u_store                          lane_store          18     54    245      0     48     22  FAIL
+check_tmr:   48 copy inputs read a single vote of the block or a voted reset (first: g_lane[0].u_commit copy 0 next state reads u_write_field_vote)
+xcorr_top.u_array.g_row[0].u_row                             array_row            2      6     44      0      6      0  FAIL
+check_tmr:   6 copy inputs read a single vote of the block or a voted reset (first: u_bank copy 0 reset reads xcorr_top.u_clocks.u_rst_core.u_vote)
+```
+
 We gave the row the core reset copies (`rst_n[2:0]`) next to the voted one
 (`rst_n_voted`) and let each commit count copy read its own vote of the field.
 A synthesis with only these two changes showed that the lane stores still
@@ -32,6 +42,9 @@ lane_store is listed as sharing next-state logic but no block of it does
 
 The last two lines fail the check as the known list stands, and the check
 passes with `array_row` and `lane_store` taken off that list.
+
+The whole design of 27fe896 is not comparable in size, because it holds
+other changes. Between the two syntheses of this change:
 
 | Synthesis | LUT4 | TRELLIS_FF |
 |---|---|---|
