@@ -48,7 +48,7 @@ fit: pack
 # between their copies (README known issues): they are reported and do not
 # fail the check, but a listed module that no longer shares fails it, so that
 # the list is kept true.
-TMR_SHARED_KNOWN ?= array_row drain_lane dump_sequencer lane_store \
+TMR_SHARED_KNOWN ?= drain_lane dump_sequencer \
   sram_readout
 
 check-tmr: $(SYNTH_JSON)
