@@ -22,6 +22,9 @@ UNIT_RTL_secded72 := $(UNIT_COMMON)
 UNIT_TB_secded30 := tb_secded30
 UNIT_RTL_secded30 := $(UNIT_COMMON)
 
+UNIT_TB_secded14 := tb_secded14
+UNIT_RTL_secded14 := $(UNIT_COMMON)
+
 UNIT_TB_code8b10b := tb_code8b10b
 UNIT_GEN_code8b10b := code8b10b
 UNIT_RTL_code8b10b := $(UNIT_COMMON) rtl/lane/enc8b10b.sv rtl/lane/dec8b10b.sv
@@ -76,13 +79,16 @@ UNIT_FLAGS_error_log := --unroll-count 1
 UNIT_TB_clocks_resets := tb_clocks_resets
 UNIT_RTL_clocks_resets := $(UNIT_COMMON) rtl/platform/clocks_resets.sv
 
+UNIT_TB_corner_slots := tb_corner_slots
+UNIT_RTL_corner_slots := $(UNIT_COMMON) rtl/corner/corner_slots.sv
+
 # tests: build, run arguments and a check of the run's output, the longest first
 UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_upset secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
   async_fifo_pointer_flip tmr_upset reset_sync_tmr_flip spi_regs_access spi_regs_length spi_regs_range \
   spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
   lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts \
-  core_status_reset
+  core_status_reset secded14_exhaustive corner_slots_records
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -90,6 +96,8 @@ UNIT_BUILD_core_status_reset := clocks_resets
 UNIT_ARGS_core_status_reset := +verilator+rand+reset+2
 UNIT_BUILD_secded72_exhaustive := secded72
 UNIT_BUILD_secded30_exhaustive := secded30
+UNIT_BUILD_secded14_exhaustive := secded14
+UNIT_BUILD_corner_slots_records := corner_slots
 UNIT_BUILD_code8b10b_tables := code8b10b
 UNIT_BUILD_code8b10b_recovery := code8b10b
 UNIT_ARGS_code8b10b_recovery := +recovery

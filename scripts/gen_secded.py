@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the Hsiao SEC-DED encoders and decoders, (72,64) and (30,24), in rtl/common."""
+"""Write the Hsiao SEC-DED encoders and decoders, (72,64), (30,24) and (14,9), in rtl/common."""
 import pathlib
 import sys
 
@@ -7,6 +7,7 @@ import sys
 CODES = {
     "secded72": (64, 8, "(72,64) Hsiao code"),
     "secded30": (24, 6, "(30,24) Hsiao code"),
+    "secded14": (9, 5, "(14,9) Hsiao code"),
 }
 
 

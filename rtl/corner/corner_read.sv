@@ -2,7 +2,8 @@
 // in four turns, one antenna of each group a cycle, into one decoder per group,
 // which corrects only the 16 bits of the channel being read. Missing frames are
 // zeroed here, and their flagged parts are counted during the first channel of
-// each block.
+// each block. The slot records' errors are reported with the vectors of
+// channel 1, in which the banks report none.
 module corner_read (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,6 +12,8 @@ module corner_read (
   input  logic [43:0]  blk,
   input  logic [15:0]  slot_valid,
   input  logic [7:0]   slot_clamped [16],
+  input  logic [15:0]  slot_corrected,
+  input  logic [15:0]  slot_uncorrectable,
 
   output logic         bank_read,
   output logic [10:0]  bank_address,
@@ -53,6 +56,9 @@ module corner_read (
   logic [43:0] meta_blk;
   logic [8:0]  slot_address;
   logic [15:0] late_valid;
+  logic [15:0] late_corrected;
+  logic [7:0]  late_flagged [16];
+  logic [15:0] late_uncorrectable;
   logic [9:0]  late_vector;
   logic [43:0] late_blk;
   logic        late_count;
@@ -71,6 +77,9 @@ module corner_read (
   always_ff @(posedge clk)
     if (pipe[2]) begin
       late_valid <= slot_valid;
+      for (int a = 0; a < 16; a++) late_flagged[a] <= slot_valid[a] ? slot_clamped[a] : 8'd128;
+      late_corrected <= meta_vector[9:4] == 6'd1 ? slot_corrected : '0;
+      late_uncorrectable <= meta_vector[9:4] == 6'd1 ? slot_uncorrectable : '0;
       late_vector <= meta_vector;
       late_blk <= meta_blk;
     end
@@ -92,8 +101,8 @@ module corner_read (
 
   // four decoders
   logic [255:0] slot;
-  logic [15:0]  slot_corrected;
-  logic [15:0]  slot_uncorrectable;
+  logic [15:0]  word_corrected;
+  logic [15:0]  word_uncorrectable;
 
   for (genvar d = 0; d < 4; d++) begin : g_decoder
     logic [71:0] fetched;
@@ -152,8 +161,8 @@ module corner_read (
       always_ff @(posedge clk)
         if (|pipe[6:3] && fix_bank == 2'(p)) begin
           slot[16 * A +: 16] <= value;
-          slot_corrected[A] <= present && late_count && corrected;
-          slot_uncorrectable[A] <= present && late_count && uncorrectable;
+          word_corrected[A] <= present && late_count && corrected;
+          word_uncorrectable[A] <= present && late_count && uncorrectable;
         end
     end
   end
@@ -177,12 +186,12 @@ module corner_read (
   assign vec_spec = out_vector[3:0];
   assign vec_block = out_blk;
   assign blk_start = pipe[7] && out_vector == '0;
-  assign ecc_corrected = pipe[7] ? slot_corrected : '0;
-  assign ecc_uncorrectable = pipe[7] ? slot_uncorrectable : '0;
+  assign ecc_corrected = pipe[7] ? word_corrected | late_corrected : '0;
+  assign ecc_uncorrectable = pipe[7] ? word_uncorrectable | late_uncorrectable : '0;
 
   // Flagged parts: 128 for each missing frame, else the frame's clamped parts,
-  // summed a cycle after each issue of channel 0 and held to channel 32. The
-  // slot state is read at the issue and held until the next.
+  // taken three cycles after each issue of channel 0, summed a cycle later and
+  // held to channel 32.
 
   // The clear, held through a reset, drives the counts' synchronous reset, which
   // saves a LUT in front of every bit.
@@ -194,12 +203,12 @@ module corner_read (
 
   always_ff @(posedge clk)
     if (counts_clear) flag_count <= '{default: '0};
-    else if (pipe[0] && meta_vector[9:4] == '0)
+    else if (pipe[3] && late_vector[9:4] == '0)
       for (int a = 0; a < 16; a++)
-        flag_count[a] <= flag_count[a] + (slot_valid[a] ? 12'(slot_clamped[a]) : 12'd128);
+        flag_count[a] <= flag_count[a] + 12'(late_flagged[a]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) flag_valid <= 1'b0;
-    else flag_valid <= pipe[0] && meta_vector == 10'd15;
+    else flag_valid <= pipe[3] && late_vector == 10'd15;
 
 endmodule

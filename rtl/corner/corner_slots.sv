@@ -1,9 +1,13 @@
-// Slot state of one write group: the valid bit and clamped-part count of each
-// antenna and slot, as four 9-bit bytes of a block RAM row, one block RAM for
-// each half of the slots. A set writes its own byte. A release writes the valid
-// bits of its row to zero, keeping a set of that row in the same cycle, and
-// waits while a set of another row of its half takes the write port. While the
-// timebase does not run, a sweep clears every row.
+// Slot records of one write group: the valid bit and clamped-part count of each
+// antenna and slot, each as a (14,9) codeword in 18 bits of a block RAM row, one
+// row of four records per spectrum and one block RAM pair for each half of the
+// slots. A set writes its own record. A release writes its row with the valid
+// bits cleared, keeping a set of that row in the same cycle, and waits while a
+// set of another row of its half takes the write port. While the timebase does
+// not run, a sweep clears every row. Writes go through a register and reads
+// start a cycle after the issue, so both keep their order against the slot
+// check. The syndrome of the row read is registered, and the corrected records
+// hold from the third cycle after the issue to the next read's.
 module corner_slots (
   input  logic       clk,
   input  logic       rst_n,
@@ -20,7 +24,9 @@ module corner_slots (
   input  logic       read,
   input  logic [4:0] read_slot,
   output logic [3:0] slot_valid,
-  output logic [7:0] slot_clamped [4]
+  output logic [7:0] slot_clamped [4],
+  output logic [3:0] slot_corrected,
+  output logic [3:0] slot_uncorrectable
 );
 
   // The timebase stops for at least 17 cycles, and the sweep clears the 16
@@ -31,31 +37,54 @@ module corner_slots (
     if (!rst_n) sweep <= '0;
     else if (!accepting) sweep <= sweep + 4'd1;
 
-  logic [3:0] set_bytes;
+  logic [3:0] set_records;
 
-  assign set_bytes = set ? 4'd1 << set_lane : 4'd0;
+  assign set_records = set ? 4'd1 << set_lane : 4'd0;
 
   // A count is only used with its valid bit, so the clamped field is written
-  // with every write.
-  logic [35:0] read_data [2];
+  // with every write, and a cleared record is a codeword too. The records are
+  // encoded behind the write register, which both halves share for the count.
+  logic [7:0]  write_clamped;
+  logic [13:0] code_clear;
+  logic [13:0] code_set;
+
+  always_ff @(posedge clk) write_clamped <= set_clamped;
+
+  secded14_enc u_encode_clear (.data({1'b0, write_clamped}), .code(code_clear));
+  secded14_enc u_encode_set (.data({1'b1, write_clamped}), .code(code_set));
+
+  // read a cycle after the issue
+  logic       read_late;
+  logic [4:0] read_slot_late;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) read_late <= 1'b0;
+    else read_late <= read;
+
+  always_ff @(posedge clk) read_slot_late <= read_slot;
+
+  logic [71:0] read_data [2];
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     // A row is never written in the cycle of its read.
-    (* ram_style = "block", no_rw_check *) logic [35:0] memory [16];
+    (* ram_style = "block", no_rw_check *) logic [71:0] memory [16];
 
-    logic       deciding_here;
-    logic       set_here;
-    logic       release_here;
-    logic       pending;
-    logic [3:0] pending_slot;
-    logic       clear_due;
-    logic [3:0] clear_slot;
-    logic       clear_now;
-    logic [3:0] address;
-    logic [3:0] enable;
-    logic [3:0] valid;
-    logic [35:0] data;
-    logic [35:0] row;
+    logic        deciding_here;
+    logic        set_here;
+    logic        release_here;
+    logic        pending;
+    logic [3:0]  pending_slot;
+    logic        clear_due;
+    logic [3:0]  clear_slot;
+    logic        clear_now;
+    logic [3:0]  address;
+    logic [3:0]  enable;
+    logic [3:0]  valid;
+    logic [3:0]  write_address;
+    logic [3:0]  write_enable;
+    logic [3:0]  write_valid;
+    logic [71:0] write_data;
+    logic [71:0] row;
 
     // A decision that may set takes the port from a release even when it
     // refuses, so the port's address never waits for the decision itself.
@@ -74,16 +103,12 @@ module corner_slots (
       end else if (clear_now) begin
         address = clear_slot;
         enable = 4'b1111;
-        valid = set_here ? set_bytes : 4'd0;
+        valid = set_here ? set_records : 4'd0;
       end else begin
         address = set_slot[3:0];
-        enable = set_here ? set_bytes : 4'd0;
+        enable = set_here ? set_records : 4'd0;
         valid = 4'b1111;
       end
-
-    for (genvar p = 0; p < 4; p++) begin : g_byte
-      assign data[9 * p +: 9] = {valid[p], set_clamped};
-    end
 
     // Decisions come from one lane a cycle and never from one lane in two
     // turns running, so a release waits at most four cycles, well before the
@@ -94,22 +119,83 @@ module corner_slots (
 
     always_ff @(posedge clk) pending_slot <= clear_slot;
 
+    // write register
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) write_enable <= '0;
+      else write_enable <= enable;
+
+    always_ff @(posedge clk) begin
+      write_address <= address;
+      write_valid <= valid;
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_record
+      assign write_data[18 * p +: 18] = {4'd0, write_valid[p] ? code_set : code_clear};
+    end
+
     always_ff @(posedge clk)
       for (int p = 0; p < 4; p++)
-        if (enable[p]) memory[address][9 * p +: 9] <= data[9 * p +: 9];
+        if (write_enable[p]) memory[write_address][18 * p +: 18] <= write_data[18 * p +: 18];
 
-    // The other half's row reads as zeros, through the output reset.
+    // The other half's row reads as zeros, a codeword, through the output reset.
     always_ff @(posedge clk)
-      if (read && read_slot[4] != 1'(h)) row <= '0;
-      else if (read) row <= memory[read_slot[3:0]];
+      if (read_late && read_slot_late[4] != 1'(h)) row <= '0;
+      else if (read_late) row <= memory[read_slot_late[3:0]];
 
     assign read_data[h] = row;
   end
 
-  // rows held between reads
+  // columns of the check matrix, as the unit document defines them
+  function automatic logic [8:0][4:0] columns();
+    logic [8:0][4:0] result;
+    int n;
+    result = '0;
+    n = 0;
+    for (int value = 1; value < 32; value++)
+      if ($countones(value) == 3 && n < 9) begin
+        result[n] = 5'(value);
+        n++;
+      end
+    return result;
+  endfunction
+
+  localparam logic [8:0][4:0] COLUMN = columns();
+
+  // syndrome of the rows held between reads, then the correction
   for (genvar p = 0; p < 4; p++) begin : g_lane
-    assign slot_valid[p] = read_data[0][9 * p + 8] | read_data[1][9 * p + 8];
-    assign slot_clamped[p] = read_data[0][9 * p +: 8] | read_data[1][9 * p +: 8];
+    logic [13:0] fetched;
+    // verilator lint_off UNUSEDSIGNAL
+    // only the check bits of the encoder are used
+    logic [13:0] recoded;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [8:0]  held;
+    logic [4:0]  syndrome;
+    logic [8:0]  flip;
+    logic [8:0]  record;
+    logic        corrected;
+    logic        uncorrectable;
+
+    assign fetched = read_data[0][18 * p +: 14] | read_data[1][18 * p +: 14];
+
+    secded14_enc u_check (.data(fetched[8:0]), .code(recoded));
+
+    always_ff @(posedge clk) begin
+      held <= fetched[8:0];
+      syndrome <= recoded[13:9] ^ fetched[13:9];
+    end
+
+    always_comb
+      for (int j = 0; j < 9; j++) flip[j] = syndrome == COLUMN[j];
+
+    assign record = held ^ flip;
+    assign corrected = |flip || $countones(syndrome) == 1;
+    assign uncorrectable = syndrome != '0 && !corrected;
+
+    // a record beyond correction reads as a missing frame
+    assign slot_valid[p] = record[8] && !uncorrectable;
+    assign slot_clamped[p] = record[7:0];
+    assign slot_corrected[p] = corrected;
+    assign slot_uncorrectable[p] = uncorrectable;
   end
 
 endmodule

@@ -3,7 +3,8 @@
 // lanes re-encode and store accepted frames, the triplicated timebase decides
 // which frames a slot takes and when each block is read, and the read side
 // decodes, zeroes missing frames and assembles one vector every 6 cycles. The
-// valid bits and clamped counts of the slots are datapath, in block RAM.
+// valid bits and clamped counts of the slots are datapath, SEC-DED coded in
+// block RAM.
 module corner_turn
   import corner_pkg::*;
 #(
@@ -186,6 +187,8 @@ module corner_turn
   logic [4:0]  release_slot;
   logic [15:0] slot_valid;
   logic [7:0]  slot_clamped [16];
+  logic [15:0] slot_corrected;
+  logic [15:0] slot_uncorrectable;
 
   always_ff @(posedge clk or negedge rst_data_n)
     if (!rst_data_n) release_valid <= 1'b0;
@@ -208,7 +211,9 @@ module corner_turn
       .read(issuing),
       .read_slot({blk[0], vidx[3:0]}),
       .slot_valid(slot_valid[4 * g +: 4]),
-      .slot_clamped(slot_clamped[4 * g +: 4])
+      .slot_clamped(slot_clamped[4 * g +: 4]),
+      .slot_corrected(slot_corrected[4 * g +: 4]),
+      .slot_uncorrectable(slot_uncorrectable[4 * g +: 4])
     );
   end
 
@@ -304,6 +309,8 @@ module corner_turn
     .blk,
     .slot_valid,
     .slot_clamped,
+    .slot_corrected,
+    .slot_uncorrectable,
     .bank_read,
     .bank_address,
     .bank_data,

@@ -3,10 +3,10 @@
 // against the timebase. A frame inside the acceptance window is written by
 // spectrum number. Its slot is checked with the first payload word, in the
 // cycle that sets its valid bit, against a writability worked out a cycle
-// ahead for each lane, so a slot never turns valid once the read of its
-// spectrum has started. The words reach the bank a cycle later, which is
-// still before the first read, since a bank is read at least a cycle after
-// the read's issue.
+// ahead for the lane of the next stage, so a slot never turns valid once the
+// read of its spectrum has started. The words reach the bank a cycle later,
+// which is still before the first read, since a bank is read at least a cycle
+// after the read's issue.
 module corner_write
   import corner_pkg::*;
 #(
@@ -60,10 +60,9 @@ module corner_write
   logic [3:0]        frame_accepting;
   logic [3:0]        frame_invalid;
   logic [3:0]        frame_written;
-  logic [3:0]        frame_writable;
-  logic [3:0]        frame_early;
   logic signed [2:0] frame_delta [4];
   logic [4:0]        frame_slot [4];
+  logic [3:0]        frame_slot_parity;
   logic [7:0]        frame_clamped [4];
   logic [3:0]        frame_count [4];
 
@@ -126,11 +125,14 @@ module corner_write
   logic        c_in_frame;
   logic [3:0]  c_count;
   logic [4:0]  c_slot;
+  logic        c_slot_parity;
   logic        c_written;
   logic        c_eligible;
   logic        c_inside;
   logic        c_invalid;
   logic [7:0]  c_clamped;
+  logic        c_writable;
+  logic        c_early;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) c_valid <= 1'b0;
@@ -155,11 +157,37 @@ module corner_write
     c_in_frame <= in_frame[b_lane];
     c_count <= frame_count[b_lane];
     c_slot <= frame_slot[b_lane];
+    c_slot_parity <= frame_slot_parity[b_lane];
     c_written <= frame_written[b_lane];
     c_eligible <= frame_accepting[b_lane] && lane_enable[b_lane];
     c_inside <= frame_inside[b_lane];
     c_invalid <= frame_invalid[b_lane];
     c_clamped <= frame_clamped[b_lane];
+  end
+
+  // The slot check for the lane of stage C, worked out a cycle ahead from the
+  // lane's block distance and spectrum, which are taken with its word a cycle
+  // before that. A header stored in those two cycles is always of another lane,
+  // since stage C holds the lane two turns back, so the distance only follows
+  // the wrap.
+  logic signed [2:0] a_delta_held;
+  logic signed [2:0] b_delta_held;
+  logic [3:0]        b_spec_held;
+  logic signed [2:0] b_delta_next;
+
+  assign a_delta_held = frame_delta[phase];
+
+  always_ff @(posedge clk) begin
+    b_delta_held <= wrap && a_delta_held != -3'sd1 ? a_delta_held - 3'sd1 : a_delta_held;
+    b_spec_held <= frame_slot[phase][3:0];
+  end
+
+  assign b_delta_next = wrap && b_delta_held != -3'sd1 ? b_delta_held - 3'sd1 : b_delta_held;
+
+  always_ff @(posedge clk) begin
+    c_writable <= (b_delta_next == 3'sd0 && {1'b0, b_spec_held} >= started_below) || b_delta_next == 3'sd1
+               || (b_delta_next == 3'sd2 && {1'b0, b_spec_held} < released_below);
+    c_early <= lead_next != '0 && b_delta_next < $signed({1'b0, lead_next});
   end
 
   // arrival offset, then the window a cycle later
@@ -205,59 +233,63 @@ module corner_write
   logic              good;
   logic              accept;
   logic              write;
+  logic              slot_intact;
 
+  // An upset slot number would send the frame's words into the slot of
+  // another block. With its parity wrong the frame stops writing and takes no
+  // valid bit, so only the frame itself is lost.
+  assign slot_intact = ^{c_slot, c_slot_parity} == 1'b0;
   assign header_store = c_valid && c_first;
   assign payload = c_valid && !c_first && c_in_frame;
   assign decide = payload && c_count == 4'd0;
 
   // frames of blocks before the first read are dropped, not refused
-  assign eligible = accepting && c_eligible && !frame_early[c_lane];
-  assign good = c_inside && frame_writable[c_lane];
-  assign accept = decide && eligible && good && !c_invalid;
-  assign write = payload && (decide ? accept : c_written);
+  assign eligible = accepting && c_eligible && !c_early;
+  assign good = c_inside && c_writable;
+  assign accept = decide && eligible && good && !c_invalid && slot_intact;
+  assign write = payload && (decide ? accept : c_written) && slot_intact;
 
   for (genvar p = 0; p < 4; p++) begin : g_lane
     logic signed [2:0] delta_next;
-    logic [3:0]        spec_next;
 
     assign lane_bad[p] = decide && eligible && !good && c_lane == 2'(p);
     assign lane_inside[p] = decide && eligible && c_inside && c_lane == 2'(p);
 
-    // blocks from the timebase to the frame, and its slot, in the next cycle
+    // blocks from the timebase to the frame
     always_comb begin
       delta_next = frame_delta[p];
-      spec_next = frame_slot[p][3:0];
-      if (header_store && c_lane == 2'(p)) begin
+      if (header_store && c_lane == 2'(p))
         delta_next = $signed({1'b0, c_delta}) - $signed({2'b00, c_wrap}) - $signed({2'b00, wrap});
-        spec_next = c_code[3:0];
-      end else if (wrap && delta_next != -3'sd1) delta_next = delta_next - 3'sd1;
+      else if (wrap && delta_next != -3'sd1) delta_next = delta_next - 3'sd1;
     end
 
-    always_ff @(posedge clk) begin
-      frame_delta[p] <= delta_next;
-      frame_writable[p] <= (delta_next == 3'sd0 && {1'b0, spec_next} >= started_below) || delta_next == 3'sd1
-                        || (delta_next == 3'sd2 && {1'b0, spec_next} < released_below);
-      frame_early[p] <= lead_next != '0 && delta_next < $signed({1'b0, lead_next});
-    end
+    always_ff @(posedge clk) frame_delta[p] <= delta_next;
   end
 
   // The slot memory ignores sets while the timebase does not run, so its set
   // leaves out the timebase state, which arrives late.
   assign set_deciding = decide;
-  assign set_valid = decide && c_eligible && !frame_early[c_lane] && good && !c_invalid;
+  assign set_valid = decide && c_eligible && !c_early && good && !c_invalid && slot_intact;
   assign set_lane = c_lane;
   assign set_slot = c_slot;
   assign set_clamped = c_clamped;
 
-  // bank write a cycle after the decision
+  // Bank write a cycle after the decision. The address keeps the slot's
+  // parity, and a write whose address fails it is dropped.
+  logic bank_write_due;
+  logic bank_parity;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) bank_write <= 1'b0;
-    else bank_write <= write;
+    if (!rst_n) bank_write_due <= 1'b0;
+    else bank_write_due <= write;
 
   always_ff @(posedge clk) begin
     bank_address <= {c_lane, c_slot, c_count};
+    bank_parity <= c_slot_parity ^ (^c_lane) ^ (^c_count);
     bank_data <= c_code;
   end
+
+  assign bank_write = bank_write_due && ^{bank_address, bank_parity} == 1'b0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) in_frame <= '0;
@@ -270,6 +302,7 @@ module corner_write
       frame_accepting[c_lane] <= c_accepting;
       frame_invalid[c_lane] <= c_code[52];
       frame_slot[c_lane] <= c_code[4:0];
+      frame_slot_parity[c_lane] <= ^c_code[4:0];
       frame_clamped[c_lane] <= c_code[60:53];
     end else if (payload) begin
       frame_count[c_lane] <= c_count + 4'd1;
