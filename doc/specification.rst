@@ -268,7 +268,8 @@ A frame outside the window is dropped, counted as rejected for its spectrum
 number, and its 128 samples are flagged. A missing frame reads as zero samples
 and is flagged the same way. The decoders count a corrected word once per
 write, not once per channel read, and words of slots without a valid bit are
-neither used nor counted.
+neither used nor counted. The valid bit and clamped count of each slot form a
+record with its own (14,9) code, counted once per block whether valid or not.
 
 Timebase
 ~~~~~~~~
@@ -610,8 +611,8 @@ Memories and scrubbing
 ----------------------
 
 Every RAM word carries a SEC-DED code, the (72,64) code or, for the cells' sum
-stores, the (30,24) code of the unit document, and every decoder reports to the
-error log. A word is scrubbed by its own traffic when it is read and rewritten, or
+stores and the corner turn's slot records, the (30,24) and (14,9) codes of the
+unit document, and every decoder reports to the error log. A word is scrubbed by its own traffic when it is read and rewritten, or
 overwritten, within a bounded time. Only the SRAMs hold words that can outlive
 their traffic, and a background scrubber walks them.
 
@@ -621,8 +622,9 @@ Memory                  Code                Scrubbed by                   Worst 
 Lane frame stores       (72,64)             traffic, each slot is         four spectra,
 (block RAM)                                 rewritten every fourth frame  20.48 us
 Corner-turn banks       (72,64)             rewritten every two blocks    163.84 us
-Corner-turn slot        none                rewritten every two blocks    163.84 us
-records (block RAM)
+Corner-turn slot        (14,9) per record   rewritten by the release      163.84 us, and
+records (block RAM)                         every two blocks, swept while 409.6 us after
+                                            the timebase stops            a start
 Plane                   (72,64)             read-modify-write every block 81.92 us
 Cell sum stores         (30,24)             traffic, each entry is read   1.1 us
 (LUT RAM)                                   within 98 cycles
@@ -1059,7 +1061,7 @@ Unit             Placement
 ================ =================================================================
 Array            32 cells in each multiplier row, array row 0 in tile row 10, 1 in
                  34 and 2 in 58, each cell's logic beside its multiplier
-Corner turn      40 block RAMs in tile row 46 at the centre, so the broadcast tree
+Corner turn      48 block RAMs in tile row 46 at the centre, so the broadcast tree
                  runs 12 rows to the middle array row and 36 to the outer ones,
                  with a register stage at most every 12 rows
 Plane            rows 0 and 1 in tile row 22 (48 block RAMs), row 2 in tile row 70
@@ -1071,9 +1073,9 @@ Framer, link     left edge by bank 6
 Control          centre, around the corner turn
 ================ =================================================================
 
-The block RAM count is 8 for the lane frame stores, 40 for the corner turn (32
-banks and 8 for the slot records), 76 for the plane (72 and the drain lanes'
-FIFOs), 2 for the sequencer and one for each SRAM controller, 128 of 208. The
+The block RAM count is 8 for the lane frame stores, 48 for the corner turn (32
+banks and 16 for the slot records), 76 for the plane (72 and the drain lanes'
+FIFOs), 2 for the sequencer and one for each SRAM controller, 136 of 208. The
 plane's 72 is four more than the requirements' estimate of 68, because the unused
 slots are stored (see plane and drain).
 

@@ -204,8 +204,26 @@ Check bit Data mask   Check bit Data mask
 2         ``749A6D``  5         ``EFFC00``
 ========= =========== ========= ===========
 
-``secded30_enc`` and ``secded30_dec`` implement it. Both codes are written by
-``scripts/gen_secded.py``.
+``secded30_enc`` and ``secded30_dec`` implement it.
+
+(14,9) code
+-----------
+
+The corner turn's slot records carry a Hsiao (14,9) code. A codeword is
+``{check[4:0], data[8:0]}``, and column ``j`` is the ``j``-th 5-bit value of
+weight 3 in increasing order, ``07`` to ``1A``. Syndrome and outcome are found
+as for the (72,64) code.
+
+========= =========== ========= ===========
+Check bit Data mask   Check bit Data mask
+========= =========== ========= ===========
+0         ``0B7``     3         ``18E``
+1         ``15B``     4         ``1F0``
+2         ``06D``
+========= =========== ========= ===========
+
+``secded14_enc`` and ``secded14_dec`` implement it. The three codes are written
+by ``scripts/gen_secded.py``.
 
 Clock-crossing FIFO
 -------------------
@@ -621,10 +639,11 @@ Signal                       Dir  Content
 ``flag_valid``               out  One-cycle strobe once per block read
 ``flag_count[16][11:0]``     out  Flagged sample parts of each antenna in the block of
                                   ``blk_number``, from ``flag_valid`` until the read
-                                  reaches channel 32 (2982 cycles)
-``ecc_corrected[15:0]``      out  With ``vec_valid``, bit ``a``: the word of bank ``a``
-                                  was corrected (memory 1)
-``ecc_uncorrectable[15:0]``  out  The same for an uncorrectable word
+                                  reaches channel 32 (2979 cycles)
+``ecc_corrected[15:0]``      out  With ``vec_valid``, bit ``a``: the word of antenna ``a``
+                                  or, in channel 1, its slot record was corrected
+                                  (memory 1)
+``ecc_uncorrectable[15:0]``  out  The same for an uncorrectable word or record
 ============================ ==== =====================================================
 
 Acceptance
@@ -720,47 +739,69 @@ in that cycle wins, because it can only be for the block two ahead.
 
 ``flag_count`` of antenna ``a`` is 128 for each spectrum of the block without a
 valid bit, plus the clamped-part count from the header of each one with a valid
-bit. It is summed during channel 0 and given with ``flag_valid``, two cycles
+bit. It is summed during channel 0 and given with ``flag_valid``, five cycles
 after the issue of vector 15, and cleared a cycle after vector 512 is issued.
 
-The valid bit and the clamped count of a slot are kept together as one 9-bit
-byte of a block RAM row, and each write group has two such block RAMs, one for
-each half of the slots, with a row of four bytes per spectrum (8 block RAMs in
-all). A row is read at the issue of each vector, and the output holds until the
-next issue. An accepted frame writes its own byte. A release writes the valid
-bits of its row to zero and keeps a frame set in the same cycle. When the
-decision on a frame of another row of the same half takes the write port, the
-release waits, at most four cycles, which is long before the row is read
-again. While the timebase
-does not run, a sweep writes zeros to one row of each half a cycle. The
-timebase stops for at least 17 cycles (a vote in which no lane is live any
-more), so all 16 rows are cleared before a frame can be accepted again.
+Slot records
+~~~~~~~~~~~~
+
+The valid bit and the clamped count of a slot form a 9-bit record, kept as a
+(14,9) codeword in 18 bits of a block RAM row. Each write group has a block RAM
+pair of 16 rows for each half of the slots, with the four records of one
+spectrum in a row (16 block RAMs in all). An accepted frame writes its own
+record. A release writes its row with every valid bit clear and keeps a frame
+set in the same cycle. When the decision on a frame of another row of the same
+half takes the write port, the release waits, at most four cycles, which is long
+before the row is read again. While the timebase does not run, a sweep writes
+cleared records to one row of each half a cycle. The timebase stops for at
+least 17 cycles (a vote in which no lane is live any more), so all 16 rows are
+cleared before a frame can be accepted again.
+
+The write port takes its address, enables and codewords through a register, so
+a set reaches its row two cycles after the decision. The row is read a cycle
+after each issue, so the order of sets and reads that the slot check gives is
+the same as with an unregistered port. The syndrome of each record is
+registered a cycle later, and the corrected records hold from the third cycle
+after the issue until the next read's.
+
+A single-bit error in a record is corrected on every read. A record with a
+double error reads as a missing frame, zeros counted as 128 flagged parts. Each
+record of the half being read is reported once a block, corrected or
+uncorrectable, with the vector of channel 1 and its spectrum on
+``ecc_corrected`` and ``ecc_uncorrectable``, where the banks report nothing.
+Every row is rewritten by its release once every two blocks while the read
+runs (163.84 us), and by the sweep while the timebase stops. After the
+timebase starts, the first read of a block is at most three blocks away, so
+no row goes unwritten for more than five blocks (409.6 us). That is the
+records' scrub interval.
 
 Triplication
 ~~~~~~~~~~~~
 
 The timebase count and block, the read sequencer, the acquisition state, the
 lane flags and the synchronizers of ``lane_locked`` and ``lane_enable`` are
-``tmr_reg`` state. The write groups' frame state, the 512 valid bits, the
-clamped counts, the read pipeline and the bank contents are datapath. An upset
-there can spoil one frame, one vector or one block's counts. A header that
+``tmr_reg`` state. The write groups' frame state, the slot records, the read
+pipeline and the bank contents are datapath. An upset there can spoil one frame,
+one vector or one block's counts. A header that
 passes through an upset datapath register during a vote can misplace the read
 phase, and the reacquisition rule repairs that within 16 blocks if most lanes
 end up outside the window.
 
-The valid bits are single block RAM bits, released by the read and cleared by
-the sweep while the voted timebase does not run. An upset in one of them makes one antenna's
-frame of one spectrum read as missing (zeros, counted as flagged) or lets the
-read take one stale slot for one block. That spoils at most one short
-integration of the channels read from the slot, as the requirements allow for
-the datapath. The read is timed by the timebase alone, so a wrong valid bit
-cannot stall or misalign the array, and a bit set by an upset is cleared again
-when its slot is released, within two blocks. An upset in a waiting release
-can leave the row of one spectrum valid for the four antennas of one group, or
-clear another row of that half, and spoils one block of that spectrum, like an
-upset in the release strobe itself. Triplicated, the valid bits took about
-3800 LUT4 and 1536 flip-flops, and as single flip-flops with a column select
-about 1,150 LUT4.
+A single-bit error in a slot record is masked by its code. An upset in the
+write register, in a waiting release or in the release strobe can leave the
+row of one spectrum valid for the four antennas of one group, or clear another
+row of that half, and spoils one block of that spectrum. The read is timed by
+the timebase alone, so a wrong valid bit cannot stall or misalign the array.
+Triplicated, the valid bits took about 3800 LUT4 and 1536 flip-flops, and as
+single flip-flops with a column select about 1,150 LUT4.
+
+Each lane's held slot number carries a parity bit from its header, and the
+bank address takes that parity with it, folded with the lane and word number.
+A frame whose slot number fails the check at a word's decision stage writes
+nothing more and takes no valid bit, and a bank write whose address fails is
+dropped. An upset in the slot number, which would send the frame's words into
+the slot of another spectrum or block of the same antenna, so loses only the
+frame itself.
 
 Array to plane
 --------------
