@@ -82,13 +82,16 @@ UNIT_RTL_clocks_resets := $(UNIT_COMMON) rtl/platform/clocks_resets.sv
 UNIT_TB_corner_slots := tb_corner_slots
 UNIT_RTL_corner_slots := $(UNIT_COMMON) rtl/corner/corner_slots.sv
 
+UNIT_TB_corner_write := tb_corner_write
+UNIT_RTL_corner_write := $(UNIT_COMMON) rtl/corner/corner_write.sv
+
 # tests: build, run arguments and a check of the run's output, the longest first
 UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_upset secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
   async_fifo_pointer_flip tmr_upset reset_sync_tmr_flip spi_regs_access spi_regs_length spi_regs_range \
   spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
   lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts \
-  core_status_reset secded14_exhaustive corner_slots_records
+  core_status_reset secded14_exhaustive corner_slots_records corner_write_slot_upset
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -98,6 +101,7 @@ UNIT_BUILD_secded72_exhaustive := secded72
 UNIT_BUILD_secded30_exhaustive := secded30
 UNIT_BUILD_secded14_exhaustive := secded14
 UNIT_BUILD_corner_slots_records := corner_slots
+UNIT_BUILD_corner_write_slot_upset := corner_write
 UNIT_BUILD_code8b10b_tables := code8b10b
 UNIT_BUILD_code8b10b_recovery := code8b10b
 UNIT_ARGS_code8b10b_recovery := +recovery
