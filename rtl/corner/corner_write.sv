@@ -98,7 +98,9 @@ module corner_write
 
   // header check, block distance, arrival against the count, and encode
   logic        b_header;
-  logic [43:0] b_delta;
+  logic [4:0]  b_low_delta;
+  logic [39:0] b_high_less;
+  logic        b_near;
   logic [16:0] b_base;
   logic [71:0] b_code;
 
@@ -106,7 +108,14 @@ module corner_write
   assign b_header = b_first && !word_uncorrectable[b_lane]
                  && b_word[63:61] == xcorr_pkg::HEADER_TAG
                  && b_word[51:48] == {2'(GROUP), b_lane};
-  assign b_delta = b_word[47:4] - blk;
+
+  // The header's block is at most two past the timebase's when the low four
+  // bits say so and the high bits match, one less where the low bits borrow.
+  // This keeps a carry chain from the timebase's block out of the path.
+  assign b_low_delta = {1'b0, b_word[7:4]} - {1'b0, blk[3:0]};
+  assign b_high_less = b_word[47:8] - 40'd1;
+  assign b_near = b_low_delta[3:0] < 4'd3
+               && (b_low_delta[4] ? b_high_less == blk[43:4] : b_word[47:8] == blk[43:4]);
   assign b_base = {1'b0, tick} + {1'b0, arrival_fifths(b_word[3:0])} - {12'd0, wait_fifths(b_wait)};
 
   secded72_enc u_encode (.data(b_word), .code(b_code));
@@ -146,8 +155,8 @@ module corner_write
   always_ff @(posedge clk) begin
     c_first <= b_first;
     c_header <= b_header;
-    c_near <= b_delta < 44'd3;
-    c_delta <= b_delta[1:0];
+    c_near <= b_near;
+    c_delta <= b_low_delta[1:0];
     c_base <= b_base;
     c_wrap <= wrap;
     c_accepting <= accepting;
