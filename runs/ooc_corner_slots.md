@@ -83,8 +83,11 @@ counts, and a record beyond correction reads as a missing frame.
 records of both halves and checks the decoded valid bits, counts and flags,
 sets, releases beside sets, a waiting release and the sweep (974 checks,
 passes). It fails with the correction removed from the clamped count (48
-failures) and with the double-error flag removed (the doubly wrong records
-read valid and unflagged). `secded14_exhaustive` checks the code for all 512 data words
+failures) and with the double-error flag removed (1224 failures, the doubly
+wrong records reading valid and unflagged). `make unit` runs 35 tests: 33
+pass and the two listed FIFO capacity tests fail as before. The CI subset of
+`top_smoke`, its first two packets through the real corner turn against the
+model, passes on 031e1af (325 s). `secded14_exhaustive` checks the code for all 512 data words
 with every single and double error (54,784 checks, passes).
 
 ## Held slot number (DR-28)
