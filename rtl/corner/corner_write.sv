@@ -248,6 +248,7 @@ module corner_write
   // another block. With its parity wrong the frame stops writing and takes no
   // valid bit, so only the frame itself is lost.
   assign slot_intact = ^{c_slot, c_slot_parity} == 1'b0;
+
   assign header_store = c_valid && c_first;
   assign payload = c_valid && !c_first && c_in_frame;
   assign decide = payload && c_count == 4'd0;
