@@ -107,6 +107,13 @@ ended, which is not covered.
 ## Not run
 
 Other seeds, the whole design's synthesis and place and route, and the fault
-campaigns. `top_smoke` to its end was started on 6e15c21's RTL but needs about
-three hours (earlier records: 185 to 207 minutes) and was stopped; see the
-README's status.
+campaigns. `make top-run-top_smoke` was started on 6e15c21's RTL, which is
+031e1af's but for the proven-equivalent block distance, and stopped after 91
+minutes, since the complete run takes about three hours (185 to 207 minutes
+in earlier records). The 193 packets received by then, both passes of dump 0
+and 63 of dump 1, were checked against the model with `run_top.py --recheck`:
+
+    check: 193 packets compared of 260 expected and 193 received, 0 differ
+
+The check fails for the 67 packets not received, so the complete test has
+not passed on this RTL.
