@@ -184,6 +184,9 @@ OOC_PARAMS_sram_ctrl := FORWARD_CLOCK=0
 # one row of 32 cells with its risers, the middle row
 OOC_CLOCKS_array_row := clk:90
 OOC_PARAMS_array_row := ROW=1
+# the dump sequencer alone, and the plane with its drain lanes
+OOC_CLOCKS_dump_sequencer := clk:90
+OOC_CLOCKS_plane := clk:90
 OOC_CLOCKS_framer := clk_ctrl:50
 OOC_CLOCKS_error_log := clk_ctrl:50
 

@@ -91,6 +91,8 @@ module drain_lane
     phase_t      phase;
     logic [9:0]  product;
     logic [3:0]  inflight;
+    logic        none_inflight;
+    logic        one_inflight;
     logic [4:0]  write_pointer;
     logic [4:0]  read_pointer;
     logic [4:0]  written;
@@ -107,7 +109,8 @@ module drain_lane
   } state_t;
 
   // a channel of the other lane, so that the first finish is a new channel
-  localparam state_t STATE_INIT = '{phase: P_IDLE, done_chan: LANE != 0 ? 6'd0 : 6'd16, default: '0};
+  localparam state_t STATE_INIT = '{phase: P_IDLE, done_chan: LANE != 0 ? 6'd0 : 6'd16, none_inflight: 1'b1,
+                                    default: '0};
 
   state_t d [3], v [3];
 
@@ -207,6 +210,11 @@ module drain_lane
     logic       out_load;
   } action_t;
 
+  // the last read in flight arrives now, from flags kept with the count
+  function automatic logic all_arrived(input state_t x);
+    return arrive ? x.one_inflight : x.none_inflight;
+  endfunction
+
   function automatic action_t decide(input state_t x);
     action_t a;
     entry_t  head;
@@ -217,13 +225,13 @@ module drain_lane
     a.hold_load = x.fetch_full && (!x.hold_full || a.out_load);
     a.fetch_load = x.written != x.read_pointer && (!x.fetch_full || a.hold_load);
     // the header goes out once it has stood still through its two register stages
-    a.header_due = x.phase == P_IDLE && x.count != 0 && x.inflight == 0 && x.room;
+    a.header_due = x.phase == P_IDLE && x.count != 0 && x.none_inflight && x.room;
     if (a.header_due && x.header_settled == 2'd2) begin
       a.header = 1'b1;
       a.header_lost = head.lost;
       a.pop = head.lost;
     end
-    if (x.phase == P_FINISH && x.inflight == 4'(arrive) && !(arrive && arrive_uncorrectable))
+    if (x.phase == P_FINISH && all_arrived(x) && !(arrive && arrive_uncorrectable))
       a.pop = 1'b1;
     // A deadline ends SUMS at the next edge. A read granted in its own cycle
     // still reads the word at least four cycles before the first write.
@@ -231,19 +239,9 @@ module drain_lane
     return a;
   endfunction
 
-  // Counts and pointer sums are taken once from the voted state, and each copy
-  // takes them into its own state. Every copy sees the voted state, so an
-  // upset copy is outvoted here as in its own logic and repaired at the next
-  // edge. The decisions stay in each copy, because a shared one puts the vote
-  // on the lane's slowest paths.
-  action_t    act;
-  logic [9:0] product_next;
-  logic [3:0] inflight_next;
-  logic       room_next;
-  logic [4:0] write_pointer_next;
-  logic [4:0] read_pointer_next;
+  action_t act;
 
-  function automatic state_t step(input state_t x);
+  function automatic state_t step(input state_t x, input logic granted);
     state_t  n;
     action_t a;
     entry_t  head;
@@ -251,6 +249,8 @@ module drain_lane
     logic [5:0] lose_chan;
     logic    lose_parity;
     logic    head_marked;
+    entry_t [WAITING:0] line;
+    logic    full;
     a = decide(x);
     head_marked = 1'b0;
     n = x;
@@ -284,14 +284,14 @@ module drain_lane
           n.product = '0;
         end
       P_SUMS:
-        if (grant) begin
-          n.product = product_next;
+        if (granted) begin
+          n.product = x.product + 10'd1;
           if (x.product == 10'(LAST_PRODUCT) && n.phase == P_SUMS) n.phase = P_FINISH;
         end
       P_FINISH:
         if (a.pop) n.phase = P_IDLE;
       default:
-        if (x.inflight == 4'(arrive)) n.phase = P_IDLE;
+        if (all_arrived(x)) n.phase = P_IDLE;
     endcase
 
     // a word decoded uncorrectable ends the short integration
@@ -305,12 +305,11 @@ module drain_lane
       end
     end
 
-    if (a.pop) begin
-      for (int e = 0; e < WAITING - 1; e++) n.waiting[e] = n.waiting[e + 1];
-      n.count = x.count - 3'd1;
-    end
-
-    // finished short integrations, pushed when the first row reports
+    // Finished short integrations, pushed when the first row reports. The
+    // push goes behind the queue as it stands and the pop shifts last, so
+    // the pop only selects.
+    line = {entry_t'(0), n.waiting};
+    full = x.count == 3'(WAITING) && !a.pop;
     if (finish_valid && mine(finish_chan)) begin
       if (finish_chan == x.done_chan) n.done_rows = x.done_rows | finish_rows;
       else begin
@@ -326,26 +325,35 @@ module drain_lane
           fresh.first = finish_first;
           fresh.last = finish_last;
           fresh.lost = finish_bad || !finish_started;
-          if (finish_started && (n.count == 3'(WAITING) || finish_bad)) begin
+          if (finish_started && (full || finish_bad)) begin
             lose = 1'b1;
             lose_chan = finish_chan;
             lose_parity = finish_dump[0];
           end
-          if (n.count != 3'(WAITING)) begin
-            n.waiting[n.count[1:0]] = fresh;
-            n.count = n.count + 3'd1;
+          if (!full) begin
+            line[x.count] = fresh;
+            n.count = x.count + 3'd1;
           end
         end
       end
     end
 
-    n.inflight = inflight_next;
-    n.room = room_next;
-    n.write_pointer = write_pointer_next;
+    if (a.pop) begin
+      n.waiting = line[WAITING:1];
+      n.count = n.count - 3'd1;
+    end else
+      n.waiting = line[WAITING-1:0];
+
+    n.inflight = x.inflight + 4'(granted && x.phase == P_SUMS) - 4'(arrive);
+    n.none_inflight = n.inflight == 4'd0;
+    n.one_inflight = n.inflight == 4'd1;
+    // room for one more read, two short since a read and a write can come first
+    n.room = 5'(x.write_pointer - x.read_pointer) + 5'(x.inflight) <= 5'(FIFO_DEPTH - 3);
+    n.write_pointer = x.write_pointer + 5'(a.header) + 5'(a.sum_write);
     n.written = x.write_pointer;
     if (!a.header_due || a.header || head_marked) n.header_settled = '0;
     else if (x.header_settled != 2'd2) n.header_settled = x.header_settled + 2'd1;
-    n.read_pointer = read_pointer_next;
+    n.read_pointer = x.read_pointer + 5'(a.fetch_load);
     n.fetch_full = a.fetch_load || (x.fetch_full && !a.hold_load);
     n.hold_full = a.hold_load || (x.hold_full && !a.out_load);
     n.out_full = a.out_load || (x.out_full && !out_ready);
@@ -362,10 +370,10 @@ module drain_lane
 
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The next state is computed once, from the vote of copy 0, and all three
-  // copies take it (see the triplication construct in the unit document).
+  // Each copy from its own vote. The grant comes late from the read
+  // arbitration, so both outcomes are prepared and it only selects.
   for (genvar c = 0; c < 3; c++) begin : g_next
-    assign d[c] = step(v[0]);
+    assign d[c] = grant ? step(v[c], 1'b1) : step(v[c], 1'b0);
   end
 
   // decisions from the voted state
@@ -373,15 +381,7 @@ module drain_lane
   entry_t  head;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_comb begin
-    act = decide(s);
-    product_next = s.product + 10'd1;
-    inflight_next = s.inflight + 4'(grant && s.phase == P_SUMS) - 4'(arrive);
-    // room for one more read, two short since a read and a write can come first
-    room_next = 5'(s.write_pointer - s.read_pointer) + 5'(s.inflight) <= 5'(FIFO_DEPTH - 3);
-    write_pointer_next = s.write_pointer + 5'(act.header) + 5'(act.sum_write);
-    read_pointer_next = s.read_pointer + 5'(act.fetch_load);
-  end
+  assign act = decide(s);
   assign head = s.waiting[0];
 
   // Product walk: antenna pair (i, j) and the cell and column of position (j, q

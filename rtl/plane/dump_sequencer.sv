@@ -111,6 +111,7 @@ module dump_sequencer
     logic               clear_todo;
     logic               add_todo;
     logic [2:0]         stage;
+    logic               busy;
     kind_t              kind;
     logic [5:0]         address;
     logic [2:0]         argument;
@@ -125,13 +126,25 @@ module dump_sequencer
     logic [1:0]         passes;
     logic               test;
     logic [4:0]         flags;
+    // block start seen a cycle before, with its decision
+    logic               block;
+    logic               restart_due;
+    logic               boundary_due;
+    logic               block_free;
+    logic               block_tie;
+    logic               last_block;
     // division of the opening grid number by M, then steps of M
     logic               dividing;
+    logic               preparing;
     logic               stepping;
     logic               long_dump;
     logic [5:0]         bit_index;
+    logic               next_bit;
     logic [M_W-1:0]     remainder;
     logic [LENGTH_W-1:0] multiple;
+    logic [LENGTH_W-1:0] spare;
+    logic               judged;
+    logic               reached;
     // count engine
     logic [4:0]         clear_word;
     logic               clear_parity;
@@ -165,7 +178,7 @@ module dump_sequencer
 
   // engine choice in an idle cycle: 0 none, 1 clear, 2 loss lane 0, 3 loss lane 1, 4 add, 5 scrub
   function automatic logic [2:0] choose(input view_t x);
-    if (x.stage != 3'd0) return 3'd0;
+    if (x.busy) return 3'd0;
     if (x.clear_todo) return 3'd1;
     if (loss_valid[0]) return 3'd2;
     if (loss_valid[1]) return 3'd3;
@@ -180,24 +193,80 @@ module dump_sequencer
     logic [M_W:0]   shifted;
     logic [M_W+1:0] difference;
     logic [3:0]     block_part;
-    logic [LENGTH_W-1:0] spare;
-    logic           reached;
     n = x;
 
-    // block start: restart after a reset, a timebase loss or a jump, or a boundary
-    restart = restarting(x.view);
-    boundary = blk_start && running(timebase_state) && !restart && x.length_valid
-               && x.age + AGE_W'(1) == {x.view.length, 4'h0};
+    // Block start: restart after a reset, a timebase loss or a jump, or a
+    // boundary. It is decided in the cycle of blk_start and applied in the
+    // next, while blk_number still shows the same block. The last block of
+    // the dump is known a cycle ahead, because the age and the length never
+    // change in the cycle before a block start.
+    n.block = blk_start && running(timebase_state);
+    n.restart_due = restarting(x.view);
+    n.boundary_due = n.block && !n.restart_due && x.last_block;
+    n.block_free = timebase_state == 2'd2;
+    n.block_tie = timebase_tie;
+    n.last_block = x.length_valid && x.age[3:0] == 4'hF
+                   && x.age[AGE_W-1:4] + LENGTH_W'(1) == x.view.length;
+    restart = x.restart_due;
+    boundary = x.boundary_due;
     opening = restart || boundary;
     m_new = set_m[M_W-1:0];
 
-    if (!running(timebase_state)) n.view.lost_timebase = x.view.open;
-    if (blk_start && running(timebase_state)) begin
+    // Remainder of the opening grid number by M, then whole steps of M until
+    // the dump reaches past the opening block by the minimum. The opening
+    // block lies block_part blocks into its short integration. The multiple
+    // has reached far enough when it exceeds the remainder by at least 1, or
+    // by 64 and one more for a start within a short integration. The spare is
+    // never negative, since the multiple starts at M. The next dividend bit,
+    // the spare and the verdict on it are registers, each taken a cycle ahead
+    // of its use, so a step takes two cycles after one of preparing. The
+    // steps end long before the next block start, so an opening below only
+    // has to override them.
+    block_part = x.view.from_start ? x.view.epoch_block : 4'h0;
+    if (x.long_dump)
+      n.reached = x.spare[LENGTH_W-1:7] != '0
+                  || (x.spare[6] && (x.spare[5:0] != '0 || block_part == 4'h0));
+    else
+      n.reached = x.spare != '0;
+    if (x.dividing) begin
+      shifted = {x.remainder, x.next_bit};
+      difference = {1'b0, shifted} - {2'b00, x.m};
+      n.remainder = difference[M_W+1] ? shifted[M_W-1:0] : difference[M_W-1:0];
+      n.bit_index = x.bit_index - 6'd1;
+      if (x.bit_index == 6'd0) begin
+        n.dividing = 1'b0;
+        n.preparing = 1'b1;
+        n.multiple = LENGTH_W'(x.m);
+      end else
+        n.next_bit = x.view.start[x.bit_index - 6'd1];
+    end else if (x.preparing) begin
+      n.preparing = 1'b0;
+      n.stepping = 1'b1;
+      n.judged = 1'b0;
+      n.spare = x.multiple - LENGTH_W'(x.remainder);
+    end else if (x.stepping) begin
+      n.judged = !x.judged;
+      if (x.judged && x.reached) begin
+        n.stepping = 1'b0;
+        n.length_valid = 1'b1;
+        if (x.view.from_start) begin
+          n.view.length = x.multiple;
+          n.age = x.age + AGE_W'({x.remainder, block_part});
+          n.view.offset = {x.remainder, block_part};
+        end else
+          n.view.length = x.spare;
+      end else if (x.judged) begin
+        n.multiple = x.multiple + LENGTH_W'(x.m);
+        n.spare = x.spare + LENGTH_W'(x.m);
+      end
+    end
+
+    if (x.block) begin
       n.view.expected = blk_number[15:0] + 16'd1;
       n.view.lost_timebase = 1'b0;
       n.age = x.age + AGE_W'(1);
-      n.flags[3] = x.flags[3] || timebase_state == 2'd2;
-      n.flags[4] = x.flags[4] || timebase_tie;
+      n.flags[3] = x.flags[3] || x.block_free;
+      n.flags[4] = x.flags[4] || x.block_tie;
       if (x.view.epoch_age != 3'd7) n.view.epoch_age = x.view.epoch_age + 3'd1;
     end
 
@@ -223,16 +292,18 @@ module dump_sequencer
       n.m = m_new;
       n.passes = set_passes;
       n.test = set_test;
-      n.flags = {timebase_tie, timebase_state == 2'd2, 1'b0,
+      n.flags = {x.block_tie, x.block_free, 1'b0,
                  !x.view.open && regs_default, restart};
 
       // A start after a reset opens the dump of the grid that holds the start
       // block. A new M, or a start after a timebase loss, runs the dump at
       // least 64 short integrations.
       n.dividing = 1'b1;
+      n.preparing = 1'b0;
       n.stepping = 1'b0;
       n.long_dump = restart ? x.view.open : m_new != x.m;
       n.bit_index = 6'(GRID_W - 1);
+      n.next_bit = blk_number[BLOCK_W-1];
       n.remainder = '0;
 
       if (restart) begin
@@ -246,44 +317,7 @@ module dump_sequencer
       n.clear_parity = n.view.dump[0];
     end
 
-    // Remainder of the opening grid number by M, then whole steps of M until
-    // the dump reaches past the opening block by the minimum. The opening
-    // block lies block_part blocks into its short integration. The multiple
-    // has reached far enough when it exceeds the remainder by at least 1, or
-    // by 64 and one more for a start within a short integration. The spare is
-    // never negative, since the multiple starts at M.
-    block_part = x.view.from_start ? x.view.epoch_block : 4'h0;
-    spare = x.multiple - LENGTH_W'(x.remainder);
-    if (x.long_dump)
-      reached = spare[LENGTH_W-1:7] != '0
-                || (spare[6] && (spare[5:0] != '0 || block_part == 4'h0));
-    else
-      reached = spare != '0;
-    if (!opening) begin
-      if (x.dividing) begin
-        shifted = {x.remainder, x.view.start[x.bit_index]};
-        difference = {1'b0, shifted} - {2'b00, x.m};
-        n.remainder = difference[M_W+1] ? shifted[M_W-1:0] : difference[M_W-1:0];
-        n.bit_index = x.bit_index - 6'd1;
-        if (x.bit_index == 6'd0) begin
-          n.dividing = 1'b0;
-          n.stepping = 1'b1;
-          n.multiple = LENGTH_W'(x.m);
-        end
-      end else if (x.stepping) begin
-        if (reached) begin
-          n.stepping = 1'b0;
-          n.length_valid = 1'b1;
-          if (x.view.from_start) begin
-            n.view.length = x.multiple;
-            n.age = x.age + AGE_W'({x.remainder, block_part});
-            n.view.offset = {x.remainder, block_part};
-          end else
-            n.view.length = spare;
-        end else
-          n.multiple = x.multiple + LENGTH_W'(x.m);
-      end
-    end
+    if (!running(timebase_state)) n.view.lost_timebase = n.view.open;
 
     // flagged counts of the block being read go to the dump that holds it
     if (flag_valid && (x.view.open || opening) && running(timebase_state)) begin
@@ -322,6 +356,7 @@ module dump_sequencer
       default: ;
     endcase
     n.view.stage = (x.view.stage == 3'd6) ? 3'd0 : x.view.stage + 3'd1;
+    n.view.busy = x.view.stage != 3'd6;
 
     // a boundary restarts a clear that is still running
     if (opening) begin
@@ -333,10 +368,9 @@ module dump_sequencer
 
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The next state is computed once, from the vote of copy 0, and all three
-  // copies take it (see the triplication construct in the unit document).
+  // each copy from its own vote
   for (genvar c = 0; c < 3; c++) begin : g_next
-    assign d[c] = step(v[0]);
+    assign d[c] = step(v[c]);
   end
 
   // to the plane
@@ -375,7 +409,9 @@ module dump_sequencer
 
   // Count memory in two copies, stages 1 to 6 of one operation. The engine's
   // copy is block RAM. It is read in stage 1 and written in stage 6 of
-  // different operations, so a read never meets a write.
+  // different operations, so a read never meets a write. The syndrome is
+  // registered in stage 3, the correction applied in stage 4, the add taken
+  // in stage 5 and encoded on its way into both memories.
   (* ram_style = "block", no_rw_check *)
   logic [71:0] counts_engine [2 * WORDS];
   (* ram_style = "distributed" *)
@@ -384,14 +420,21 @@ module dump_sequencer
   // second one keeps the RAM and the decoder in separate cycles.
   logic [71:0] fetched_raw;
   logic [71:0] fetched;
-  logic [63:0] decoded;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] recomputed;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  syndrome;
+  logic [63:0] flip;
   logic        decoded_corrected, decoded_uncorrectable;
   logic [63:0] modified;
-  logic [71:0] encoded, written;
+  logic [71:0] encoded;
 
+  secded72_enc u_engine_check (.data(fetched[63:0]), .code(recomputed));
+
+  // the decoder of a word of zeros with this syndrome gives the bits to flip
   secded72_dec u_engine_decode (
-    .code(fetched),
-    .data(decoded),
+    .code({syndrome, 64'h0}),
+    .data(flip),
     .corrected(decoded_corrected),
     .uncorrectable(decoded_uncorrectable)
   );
@@ -401,7 +444,7 @@ module dump_sequencer
   // One adder per 32-bit half serves flagged counts and losses. A lost count
   // stays far below 2^16, so no carry crosses its 16-bit field.
   logic [63:0] decoded_q;
-  logic [63:0] operand;
+  logic [63:0] operand, operand_q;
 
   always_comb begin
     operand = '0;
@@ -414,14 +457,17 @@ module dump_sequencer
   always_ff @(posedge clk) begin
     if (s.stage == 3'd1) fetched_raw <= counts_engine[s.address];
     if (s.stage == 3'd2) fetched <= fetched_raw;
-    if (s.stage == 3'd3) decoded_q <= decoded;
-    if (s.stage == 3'd4)
+    if (s.stage == 3'd3) syndrome <= recomputed[71:64] ^ fetched[71:64];
+    if (s.stage == 3'd4) begin
+      decoded_q <= fetched[63:0] ^ flip;
+      operand_q <= operand;
+    end
+    if (s.stage == 3'd5)
       modified <= s.kind == K_CLEAR ? '0
-                : {decoded_q[63:32] + operand[63:32], decoded_q[31:0] + operand[31:0]};
-    if (s.stage == 3'd5) written <= encoded;
+                : {decoded_q[63:32] + operand_q[63:32], decoded_q[31:0] + operand_q[31:0]};
     if (s.stage == 3'd6) begin
-      counts_engine[s.address] <= written;
-      counts_record[s.address] <= written;
+      counts_engine[s.address] <= encoded;
+      counts_record[s.address] <= encoded;
     end
   end
 
@@ -430,8 +476,8 @@ module dump_sequencer
       counts_corrected <= 1'b0;
       counts_uncorrectable <= 1'b0;
     end else begin
-      counts_corrected <= s.stage == 3'd3 && decoded_corrected;
-      counts_uncorrectable <= s.stage == 3'd3 && decoded_uncorrectable;
+      counts_corrected <= s.stage == 3'd4 && decoded_corrected;
+      counts_uncorrectable <= s.stage == 3'd4 && decoded_uncorrectable;
     end
 
   // framer's read port, asynchronous and timed in the reader's clock

@@ -299,17 +299,24 @@ module plane
     if (!rst_n_voted) favour <= 1'b0;
     else favour <= !favour;
 
-  logic [71:0] held [2];
+  // The held register keeps the syndrome of its word, so the shared decoder
+  // only turns a syndrome into the bits to flip. It decodes a word of zeros
+  // with that syndrome.
+  logic [63:0] held [2];
+  logic [7:0]  held_syndrome [2];
+  logic [63:0] head_flip;
   logic [63:0] head_data;
   logic        head_corrected;
   logic        head_uncorrectable;
 
   secded72_dec u_head (
-    .code(held[favour]),
-    .data(head_data),
+    .code({held_syndrome[favour], 64'h0}),
+    .data(head_flip),
     .corrected(head_corrected),
     .uncorrectable(head_uncorrectable)
   );
+
+  assign head_data = held[favour] ^ head_flip;
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     drain_lane #(.LANE(l)) u_lane (
@@ -385,10 +392,18 @@ module plane
     // output registers: fetched codeword (the RAM's read register), held
     // codeword, then the decoded word
     logic [71:0] fetched;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [71:0] fetched_check;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    secded72_enc u_check (.data(fetched[63:0]), .code(fetched_check));
 
     always_ff @(posedge clk) begin
       if (fetch_load[l]) fetched <= fifo[read_pointer[l]];
-      if (hold_load[l]) held[l] <= fetched;
+      if (hold_load[l]) begin
+        held[l] <= fetched[63:0];
+        held_syndrome[l] <= fetched_check[71:64] ^ fetched[71:64];
+      end
     end
 
     always_ff @(posedge clk)
