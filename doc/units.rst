@@ -157,14 +157,15 @@ three ``v``. A netlist check counts three ``tmr_cell`` copies for every
 triplicated register.
 
 The larger blocks compute their next state once, from copy 0's vote, and all
-three copies take it: the lane control, the corner turn's timebase, the
-sequencer, the drain lanes, the SRAM controllers' sequencers, the framer and
-the SPI port with its register file. The three copies of such logic would not
+three copies take it: the lane control, the corner turn's timebase, the SRAM
+controllers' sequencers, the framer and the SPI port with its register file. The three copies of such logic would not
 fit the device. An upset in any register copy is still outvoted and repaired at
 the next edge, since every copy's voter sees all three. A transient in the
 shared logic, or an upset of its configuration until the next reload, can
-reach all three copies and is not masked. The smaller blocks keep a next-state
-logic per copy.
+reach all three copies and is not masked. The smaller blocks, the dump
+sequencer and the drain lanes keep a next-state logic per copy, and
+``scripts/check_cones.py`` checks in the synthesized netlist of a unit that
+the fan-in of each copy's ``d`` reads no other copy's vote.
 
 Gray-coded FIFO pointers are triplicated state. ``async_fifo`` in
 ``rtl/common`` keeps its write and read pointers and both synchronizer chains in
@@ -1040,10 +1041,11 @@ leaves free in that cycle (``busy_next``), so the update never waits. A read
 word is decoded, its half selected, and the sum word encoded again into the
 lane's FIFO of 16 codewords in block RAM (two DP16KD per lane). Three output
 registers, the first being the memory's own read register and the last one
-decoded, feed the SRAM controller's crossing FIFO. The two lanes share one
-decoder for the last register and load it on alternate cycles, so a lane can
-give a word every second cycle, six times the rate at which a controller takes
-sums.
+decoded, feed the SRAM controller's crossing FIFO. The middle register holds
+the word with its syndrome. The two lanes share one decoder for the last
+register, which only turns the syndrome into the bits to flip, and load it on
+alternate cycles, so a lane can give a word every second cycle, six times the
+rate at which a controller takes sums.
 
 The deadline of a short integration is the first update of the channel's next
 one. From the cycle after the plane sees it, the lane issues no more reads for
@@ -1156,13 +1158,14 @@ output registers, the row completion of the newest channel, and the loss
 report) is one ``tmr_reg`` per lane, ``g_lane[l].u_lane.u_state``. The request
 registers, the uncorrectable marks, the first-short-integration bits and the
 started bits are datapath, and an upset in one can cost one short
-integration. The sums of the lane's counts and pointers are taken once from
-the voted state and taken by each copy into its own state. Every copy sees the
-voted state, so an upset copy is outvoted there as it would be in its own
-logic, and it is repaired at the next edge. The decisions stay in each copy,
-because a shared decision puts the vote on the lane's slowest paths. The queue
-behind its head is read only by the copies and is left out of the vote of the
-lane's outputs.
+integration. Each copy computes its whole next state from its own vote. The
+grant comes late from the read arbitration, so each copy prepares its next
+state for both outcomes and the grant selects one. Whether no read or one read
+is in flight is kept as two flags beside the count, so the end of a short
+integration does not wait for a compare of the count. A new short integration
+is placed behind the queue as it stands and the queue then shifts for a
+header that leaves. The queue behind its head is read only by the copies and
+is left out of the vote of the lane's outputs.
 
 The product walk (antenna pair and the cell and column where its row starts)
 is datapath as well. It only turns the triplicated product count into a plane
@@ -1184,15 +1187,27 @@ Dump sequencer
 --------------
 
 ``dump_sequencer`` keeps the dump cadence in the core domain. All its state is
-one ``tmr_reg`` (``u_state``).
+one ``tmr_reg`` (``u_state``), and each copy computes its next state from its
+own vote.
+
+A block start is decided in the cycle of ``blk_start`` and applied at the next
+edge, so the outputs to the plane and the record change at the second edge
+after ``blk_start``. The decision (restart, boundary, the timebase flags of the
+block) is held in registers of the state. ``blk_number`` still shows the same
+block in the cycle after ``blk_start``, because the corner turn loads it only
+with a block's first vector and issues a vector at most every sixth cycle.
+Whether the block is the last of the dump is also registered, a cycle before
+it is used, which holds because the age and the length of a dump never change
+in the cycle before a ``blk_start``. ``epoch_begin`` is still taken from
+``blk_start`` and the voted state in the cycle of ``blk_start``.
 
 At every ``blk_start`` while the timebase runs (``timebase_state`` 1 or 2) it
 compares ``blk_number`` with the block it expects. The first block after a
 reset, a block after the timebase stopped running, and a block whose number
 is not the last plus one start an epoch. Otherwise, a block whose number is the
 next boundary opens the next dump. M, ``PASSES`` and ``TEST`` are taken from
-their inputs in the cycle of the ``blk_start`` that opens the dump. They come
-from ``settings_sync``, so a value is never torn, and a write in the last
+their inputs in the cycle after the ``blk_start`` that opens the dump. They
+come from ``settings_sync``, so a value is never torn, and a write in the last
 cycles before a boundary may take either boundary.
 
 ========================= ===================================================
@@ -1217,8 +1232,9 @@ Flags 3 and 4 are set in a dump when a block of it was read with the timebase
 free-running or on a tie. The sequencer counts the blocks of a dump from its
 boundary and knows its length in short integrations, which it finds by
 dividing the opening block's grid number (the block number over 16) by M (40
-cycles) and stepping in multiples of M (at most five cycles), long before any
-boundary can come. A jump of the block number is seen in its low 16 bits, so a
+cycles), preparing the first step (one cycle) and stepping in multiples of M
+(two cycles a step, at most ten cycles), long before any boundary can come.
+Each step's spare and the verdict on it are registers taken a cycle ahead. A jump of the block number is seen in its low 16 bits, so a
 jump by a multiple of 65,536 blocks (5.4 s) would go unnoticed and keep the old
 grid.
 
@@ -1248,9 +1264,10 @@ Word      Data
 
 The engine takes one operation every seven cycles: a clear, a loss, the eight
 adds of a block's flagged counts, or, when idle, a scrub that rewrites the next
-word corrected. Every word of both sets is scrubbed at least every 340 cycles
-unless a boundary or a block's adds are in progress, and the framer's copy is
-rewritten with it.
+word corrected. An operation reads its word, registers the syndrome, corrects
+the word, adds and writes it encoded, one step a cycle. Every word of both sets
+is scrubbed at least every 340 cycles unless a boundary or a block's adds are
+in progress, and the framer's copy is rewritten with it.
 
 Flagged counts of a block go to the dump that holds the block, and the counts
 of a dump cover the blocks of ``[B(d), B(d+1))`` that were read, from the
