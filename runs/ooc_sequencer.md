@@ -72,9 +72,17 @@ cells), and on 50ad059 it passes for the sequencer (18 shared cells, none
 reads a vote) and both drain lanes, in the units and in the whole design.
 Its self-test plants the shared next state and is caught.
 
-Whole design on 50ad059 (`make synth`, `make pack`): TRELLIS_COMB 71,345 of
-83,640 (85%), TRELLIS_FF 64,473, DP16KD 128, and `make check-tmr` passes
-(202 triplicated registers, 606 copies).
+The whole design (`make synth`, `make pack`) grows by 2,932 logic cells, 4.3%,
+and still fits. `make check-tmr` passes on 50ad059 (202 triplicated
+registers, 606 copies).
+
+| Whole design | 4382619 | 50ad059 |
+|---|---|---|
+| LUT4 after synthesis | 53,810 | 56,300 |
+| CCU2C after synthesis | 3,577 | 3,752 |
+| TRELLIS_COMB packed | 68,413 (81%) | 71,345 (85%) |
+| TRELLIS_FF packed | 64,424 | 64,473 |
+| DP16KD | 128 | 128 |
 
 `make lint` is clean and `make top-ci` passes (the first two packets of
 `top_smoke` match the model). Place and route of the whole design was not
