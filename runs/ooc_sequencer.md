@@ -84,6 +84,30 @@ registers, 606 copies).
 | TRELLIS_FF packed | 64,424 | 64,473 |
 | DP16KD | 128 | 128 |
 
+The sequencer has no unit test in `make unit`, so we compared it with the
+sequencer of 4382619 in one Verilator testbench
+(`tests/unit/run_sequencer_shift.sh BUILD_DIR +seed=N [+quiet]`, outside
+`make`). Both take the same random blocks, jumps, timebase stops, settings,
+flagged counts and loss reports for 6 million cycles. Every output of ours
+must equal the other's a cycle later, except the start and end of the dump
+integrating in the first 64 cycles after a block start, `epoch_begin` must be
+equal in the same cycle, and every count word of the ended dump must be equal
+before each block start:
+
+| Seed | Dumps opened | Epochs | Blocks | Losses | Count words | Errors |
+|---|---|---|---|---|---|---|
+| 1 | 46 | 44 | 11,985 | 5,481 | 280,728 | 0 |
+| 2 | 51 | 52 | 12,007 | 5,489 | 283,416 | 0 |
+| 3, `+quiet` | 10 | 1 | 12,005 | 5,507 | 281,208 | 0 |
+| 4, `+quiet` | 13 | 2 | 12,014 | 5,522 | 281,424 | 0 |
+| 5, `+quiet` | 11 | 2 | 11,986 | 5,493 | 280,752 | 0 |
+
+With `+plant` the outputs are compared without the cycle of shift, and the
+run fails (seed 1 with 90 errors, seed 5 `+quiet` with 14). The stimulus keeps
+settings and the timebase still in the two cycles after a block start, where
+the two sequencers may differ by design, and keeps block starts 400 to 600
+cycles apart rather than 7,373.
+
 `make lint` is clean and `make top-ci` passes (the first two packets of
 `top_smoke` match the model). Place and route of the whole design was not
 run.
