@@ -158,8 +158,8 @@ triplicated register.
 
 The larger blocks compute their next state once, from copy 0's vote, and all
 three copies take it: the lane control, the corner turn's timebase, the SRAM
-controllers' sequencers, the framer and the SPI port with its register file. The three copies of such logic would not
-fit the device. An upset in any register copy is still outvoted and repaired at
+controllers' sequencers, the framer and the SPI port with its register file.
+The three copies of such logic would not fit the device. An upset in any register copy is still outvoted and repaired at
 the next edge, since every copy's voter sees all three. A transient in the
 shared logic, or an upset of its configuration until the next reload, can
 reach all three copies and is not masked. The smaller blocks, the dump
@@ -1197,8 +1197,8 @@ block) is held in registers of the state. ``blk_number`` still shows the same
 block in the cycle after ``blk_start``, because the corner turn loads it only
 with a block's first vector and issues a vector at most every sixth cycle.
 Whether the block is the last of the dump is also registered, a cycle before
-it is used, which holds because the age and the length of a dump never change
-in the cycle before a ``blk_start``. ``epoch_begin`` is still taken from
+it is used, which holds because the age and the length of a dump change only
+at a block start and when the length is found, about 55 cycles after it. ``epoch_begin`` is still taken from
 ``blk_start`` and the voted state in the cycle of ``blk_start``.
 
 At every ``blk_start`` while the timebase runs (``timebase_state`` 1 or 2) it
@@ -1234,9 +1234,9 @@ boundary and knows its length in short integrations, which it finds by
 dividing the opening block's grid number (the block number over 16) by M (40
 cycles), preparing the first step (one cycle) and stepping in multiples of M
 (two cycles a step, at most ten cycles), long before any boundary can come.
-Each step's spare and the verdict on it are registers taken a cycle ahead. A jump of the block number is seen in its low 16 bits, so a
-jump by a multiple of 65,536 blocks (5.4 s) would go unnoticed and keep the old
-grid.
+Each step's spare and the verdict on it are registers taken a cycle ahead. A
+jump of the block number is seen in its low 16 bits, so a jump by a multiple
+of 65,536 blocks (5.4 s) would go unnoticed and keep the old grid.
 
 M is kept in 13 bits, because ``DUMP_LENGTH`` accepts at most 7629. A dump
 opened at a start can be nearly two grid periods long (up to ``2 M + 64``
