@@ -109,5 +109,11 @@ the two sequencers may differ by design, and keeps block starts 400 to 600
 cycles apart rather than 7,373.
 
 `make lint` is clean and `make top-ci` passes (the first two packets of
-`top_smoke` match the model). Place and route of the whole design was not
-run.
+`top_smoke` match the model). The complete `top_smoke` (`make
+top-run-top_smoke`) simulates at 0.95 ms a minute here and needs about 125
+ms, so it was stopped after 88 minutes. The 181 packets received by then, of
+260, were compared with the model by `check.py --packets 181`: all of dump 0
+and the first of dump 1 match, 0 differ. No other top-level scenario was
+run, and place and route of the whole design was not run. The drain lanes
+and the plane's output decoder have no unit test, and were checked only by
+these top-level runs.
