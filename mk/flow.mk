@@ -48,8 +48,7 @@ fit: pack
 # between their copies (README known issues): they are reported and do not
 # fail the check, but a listed module that no longer shares fails it, so that
 # the list is kept true.
-TMR_SHARED_KNOWN ?= drain_lane dump_sequencer \
-  sram_readout
+TMR_SHARED_KNOWN ?= sram_readout
 
 check-tmr: $(SYNTH_JSON)
 	$(PYTHON) scripts/check_tmr.py --self-test --summary --known-shared "$(TMR_SHARED_KNOWN)" \
@@ -196,6 +195,9 @@ OOC_PARAMS_sram_ctrl := FORWARD_CLOCK=0
 OOC_CLOCKS_array_row := clk:90
 OOC_PARAMS_array_row := ROW=1
 OOC_CLOCKS_corner_turn := clk:90
+# the dump sequencer alone, and the plane with its drain lanes
+OOC_CLOCKS_dump_sequencer := clk:90
+OOC_CLOCKS_plane := clk:90
 OOC_CLOCKS_framer := clk_ctrl:50
 OOC_CLOCKS_error_log := clk_ctrl:50
 # SCLK is sampled by the control clock as data
