@@ -304,9 +304,10 @@ yet is marked open.
      - A reset of the lane side alone lets the core side read the rest of a
        frame it has begun, which is whole in the block RAM.
      - ``lane_store_resets`` (passing: 12 frames read on through a lane
-       reset) and ``top_reset_lane_left``, which fails on d902134 only on the
-       relock count of its silent lanes, where the documents disagree (README,
-       known issue 14). Open.
+       reset), ``top_reset_lane_left`` and ``top_reset_lane_right``, which
+       pass with all 195 packets on 91c0b08 since the first lock after a lane
+       reset counts one relock as the specification and the model say, and
+       ``lane_control_lock``.
    * - DR-25
      - minor
      - The store's latency was bounded only above (16 core cycles), while a
@@ -341,9 +342,13 @@ yet is marked open.
        the slot of another spectrum of the same antenna, which may hold a
        frame already accepted. One upset can then spoil two frames of one
        antenna, in two short integrations.
-     - None yet. Checking the slot against the header's spectrum number with
-       every word, or triplicating the held slot numbers, would close it.
-     - ``fault_datapath`` would show it. Open.
+     - The held slot number carries a parity bit, checked at every word and
+       carried into the bank address. A bad slot number stops the frame, which
+       then reads as missing and flagged, and a bank write whose address fails
+       is dropped.
+     - ``corner_write_slot_upset`` flips each slot bit before the decision,
+       after the first word and after the eighth, and no write reaches another
+       slot. Passing, and failing with the parity check removed.
    * - DR-29
      - serious
      - Found in the review of the reset-free array cells, though older than
@@ -383,3 +388,71 @@ yet is marked open.
        asserted and clears within two control edges of the release. The test
        failed on a copy of the RTL without the fix (841 failures in 1,505
        checks).
+   * - DR-32
+     - minor
+     - Found while settling the count of the register shadow's restore. At
+       configuration the restore's reads of a corrupted shadow reach the error
+       log about 0.3 us after the SRAM reset ends. If the control PLL locks
+       more than about 0.25 us after the SRAM PLL, the log is still in reset,
+       takes the two uncorrectable SRAM 1 words into its bases, and dump 0
+       reports none.
+     - None yet. Holding the SRAM domain's reset until the control domain has
+       left it, or starting the log's bases at zero at configuration, would
+       close it.
+     - Open. The testbench's PLL models lock together, so
+       ``top_reload_defaults`` cannot show it.
+   * - DR-33
+     - serious
+     - The lane control, the timebase, the sequencer, the drain lanes, the
+       SRAM controllers' sequencers, the framer and the SPI port computed
+       their next state once from copy 0's vote, and the array rows and lane
+       stores fed all copies from a single vote or a voted reset. One
+       transient in that logic, or an upset of its configuration, reached all
+       three copies.
+     - Every copy computes its next state from its own vote and takes its own
+       reset. The SRAM readout still reads single votes.
+     - ``check-tmr`` walks every copy's fan-in and fails a shared cell that
+       reads the state, another copy's vote, a single vote of the block or a
+       voted reset.
+   * - DR-34
+     - minor
+     - The valid bits and clamp counts of the corner turn's slots sat in block
+       RAM without a code, so a single-bit error spoiled a frame of one
+       antenna, against the rule for every RAM.
+     - Slot records in a (14,9) code, corrected on every read and rewritten by
+       their release within two blocks, five after a start. A double error
+       reads as a missing frame.
+     - ``secded14_exhaustive`` and ``corner_slots_records``. Passing.
+   * - DR-35
+     - minor
+     - The triplication check stops at any flip-flop, so an untriplicated
+       register that feeds all three copies (the lane store's
+       ``staged_commit``, the array row's ``start_q``) passes. One upset there
+       moves all copies together, for instance a missed commit of one frame.
+     - None yet. The upset is datapath and falls under the bound of one short
+       integration, which the datapath campaign must show.
+     - ``fault_datapath``. Open.
+   * - DR-36
+     - minor
+     - Found in the review of the slot records. An upset of a lane's held slot
+       number after the frame's first payload word stops its later writes,
+       but the slot's valid bit was set at the first word, so the frame's
+       words 1 to 16 read as that slot's words of two blocks earlier, without
+       a flag.
+     - The unit document states it. It spoils one spectrum of one antenna in
+       one short integration, within the requirements' bound. Clearing the
+       record when a taken frame fails its check would close it.
+     - ``corner_write_slot_upset`` expects one write and one set for the upset
+       after the first word. Passing.
+   * - DR-37
+     - minor
+     - Found in the review of the clock-crossing FIFO. The unit document gave
+       ``wr_ready`` on the third ``wr_clk`` edge after a read, counting the
+       first edge as the synchronizer's first stage. A first edge that falls
+       while the read pointer changes keeps the old pointer, so ``wr_ready``
+       rises on the fourth, and ``rd_valid`` likewise an edge later than
+       stated.
+     - The unit document gives the bounds an edge later and says that a
+       simulation without delays shows the earlier edge.
+     - Open. A testbench with a transport delay on the pointer crossings
+       would show it, and zero-delay Verilator cannot.

@@ -286,6 +286,50 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - DR-31
      - CI
      - passing
+   * - ``lane_control_lock``
+     - One lane group with the real delay and gearbox models and K28.5 idles:
+       first lock within 0.25 ms and no relock, three wrong-disparity commas
+       keep the lock and four lose it, a dead line and its return count one
+       relock, a lane reset in mid-traffic counts one relock for every lane
+       that had locked, a lane that never locked counts none, and a reset of
+       one copy disturbs nothing.
+     - DR-24
+     - CI
+     - passing since the lane control's configuration-only lock flag (cb71ab7),
+       failing before it with 7 relocks missed
+   * - ``lane_control_upsets``
+     - The same steps with 1,400 random bit flips in the copies of lane 0's
+       state, compared every cycle with lane 2, which sees the same line.
+     - DR-24
+     - CI
+     - passing
+   * - ``lane_frame_timing``
+     - The frame unit alone: payload words put two lane clocks after their
+       last byte, the header with its commit and the reject pulses three after
+       byte 139, and a frame with a bad CRC never committed.
+     -
+     - CI
+     - passing, failing on the RTL before the registered verdict (135 errors)
+   * - ``secded14_exhaustive``
+     - Every single-bit error of the (14,9) code of the corner turn's slot
+       records is corrected and every double-bit error flagged, for all 512
+       data words.
+     -
+     - CI
+     - passing
+   * - ``corner_slots_records``
+     - The slot records with planted single and double errors in both
+       halves, sets, releases, a waiting release and the sweep: single errors
+       corrected and counted once, double errors read as a missing frame.
+     -
+     - CI
+     - passing, failing with the correction or the double-error flag removed
+   * - ``corner_write_slot_upset``
+     - Each bit of a lane's held slot number flipped before the decision,
+       after the first word and after the eighth never reaches another slot.
+     - DR-28
+     - CI
+     - passing, failing with the parity check removed
    * - ``async_fifo_traffic``
      - A framed FIFO of 32 words at five clock ratios: random frames in order
        with commits and aborts (the abort winning), rd_valid by the fifth
@@ -306,16 +350,14 @@ The frame store rows are from a clean checkout of commit 73ff895.
        words, and a read frees space in wr_ready within four wr_clk edges.
      -
      - CI
-     - failing, it takes 18 words because the two words in the output
-       registers are not counted, and freed space takes five edges at 150 and
-       90 MHz
+     - passing since 1a251fc, where the words in the output registers keep
+       their slots until they are taken
    * - ``async_fifo_frame_capacity``
      - A frame of 32 words fills a framed FIFO of 32 words, and after its
        commit wr_ready stays low while the reader is stopped.
      -
      - CI
-     - failing, wr_ready rises again once two words move to the output
-       registers
+     - passing since 1a251fc
    * - ``async_fifo_pointer_flip``
      - One bit flipped in one copy of any triplicated register of the FIFO
        (pointers, Gray copies, both synchronizer stages, full and present
@@ -560,7 +602,9 @@ pairs, the word widths at their extremes, the CRC check value 0xCBF43926, the
 8b/10b tables, the (72,64) code against the unit document, that the tile table
 carries every one of the 544 products exactly once, the lane frames, the dump
 rules, a dump worked out by hand, the scenario files and the packet checker.
-They are passing, 153 tests.
+They also build the register shadow's record as the specification lays it
+out, spoil it as a reload with both copies corrupted does, and count the
+restore's uncorrectable reads. They are passing, 162 tests.
 
 Fault campaigns
 ---------------
@@ -582,14 +626,19 @@ Fault campaigns
        listed with its cause.
      - DR-18, DR-19
      - full
-     - open
+     - open. The harness of ``tests/fault`` (``make fault-demo``) masked one
+       upset of a timebase register copy and counted one corrected SRAM word
+       with every packet of ``fault_short`` unchanged; the campaign over the
+       sites of ``make fault-sites`` has not been run (``runs/fault_harness.md``)
    * - ``fault_datapath``
      - Single bit flips in the untriplicated datapath, the duplicated add and
        byte paths included. The damage stays within one short integration,
        the array never stalls or misaligns, and every retry is counted.
      - DR-6
      - full
-     - open
+     - open. The harness reported a planted accumulator upset as one sum off
+       by 1,024 in one packet (``runs/fault_harness.md``); the campaign has
+       not been run
 
 Synthesis and place and route
 -----------------------------
@@ -633,7 +682,13 @@ Synthesis and place and route
      - CI
      - open
    * - ``check-tmr``
-     - The netlist holds three kept copies of every triplicated register.
+     - The netlist holds three kept copies of every triplicated register, and
+       the fan-in of every copy's ``d`` and reset reads no other copy's state
+       or vote, no single vote of its own block and no voted reset, and shares
+       no cell that reads the state with another copy. Its self-test plants
+       a shared next-state cell, another copy's voter and a single vote, and
+       each is caught. Modules still sharing are listed in ``mk/flow.mk``,
+       and a listed module that no longer shares fails the check.
      -
      - CI
      - passing, 303 registers in 909 copies (``runs/synth_full.md``)

@@ -269,15 +269,19 @@ counting words not yet committed and the words waiting in the output
 registers, and is a register, so it never depends on the reader in the same
 cycle. A word is written into the RAM one ``wr_clk`` edge after it is taken,
 and the pointer the reader sees moves on that same edge. The word then raises
-``rd_valid`` on the fifth ``rd_clk`` edge at the latest (two synchronizer
-stages, the word-present flag, the fetch register and the output register), or
-on the fourth with ``DECODE = 0``, whose fetch register is the output.
+``rd_valid`` on the sixth ``rd_clk`` edge at the latest (an edge that falls
+while the pointer changes, two synchronizer stages, the word-present flag, the
+fetch register and the output register), or on the fifth with ``DECODE = 0``,
+whose fetch register is the output. In a simulation without delays the first
+edge always takes the new pointer, so the word comes an edge earlier.
 
 A word keeps its slot until the reader takes it from ``rd_data``, and the
 pointer sent back to the writer moves on that ``rd_clk`` edge. The writer
-synchronizes it in two stages and sets ``wr_ready`` from the second, so
-``wr_ready`` rises on the third ``wr_clk`` edge after the read at the latest and
-the freed slot takes a word on the fourth.
+synchronizes it in two stages and sets ``wr_ready`` from the second. The
+first ``wr_clk`` edge after the read can fall while the pointer changes and
+keep the old one, so ``wr_ready`` rises on the fourth edge at the latest and
+the freed slot takes a word on the fifth (the third and fourth in a simulation
+without delays).
 
 ``rd_corrected`` is high for exactly one ``rd_clk`` cycle, the cycle after a
 word is taken, when that word had a single-bit error, which ``rd_data``
@@ -855,11 +859,15 @@ single flip-flops with a column select about 1,150 LUT4.
 
 Each lane's held slot number carries a parity bit from its header, and the
 bank address takes that parity with it, folded with the lane and word number.
-A frame whose slot number fails the check at a word's decision stage writes
-nothing more and takes no valid bit, and a bank write whose address fails is
-dropped. An upset in the slot number, which would send the frame's words into
-the slot of another spectrum or block of the same antenna, so loses only the
-frame itself.
+A frame whose slot number fails the check at its first payload word, where
+the slot is decided, writes nothing and takes no valid bit, and a bank write
+whose address fails is dropped. An upset in the slot number, which would send
+the frame's words into the slot of another spectrum or block of the same
+antenna, so loses only the frame itself. An upset after the first word stops
+the frame's later writes but leaves the valid bit set, so those words read as
+the ones last written to that slot, the same spectrum two blocks earlier,
+without a flag. That spoils one spectrum of one antenna in one short
+integration.
 
 Array to plane
 --------------
