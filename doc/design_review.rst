@@ -410,10 +410,15 @@ yet is marked open.
        transient in that logic, or an upset of its configuration, reached all
        three copies.
      - Every copy computes its next state from its own vote and takes its own
-       reset. The SRAM readout still reads single votes.
+       reset. Where one block reads another across a synchronizer, the SRAM
+       controllers, their readouts and the framer still read the votes of all
+       three synchronizer copies, the drain lanes and the readouts still read
+       a single vote of their own block, and the register file reads all
+       three control reset chains.
      - ``check-tmr`` walks every copy's fan-in and fails a shared cell that
        reads the state, another copy's vote, a single vote of the block or a
-       voted reset.
+       voted reset. It fails those five modules, which it lists as known.
+       Open for them.
    * - DR-34
      - minor
      - The valid bits and clamp counts of the corner turn's slots sat in block

@@ -691,7 +691,9 @@ Synthesis and place and route
        and a listed module that no longer shares fails the check.
      -
      - CI
-     - passing, 303 registers in 909 copies (``runs/synth_full.md``)
+     - passing with five modules listed (``drain_lane``, ``framer``,
+       ``spi_regs``, ``sram_ctrl``, ``sram_readout``), 8 of 70 blocks, on
+       27c2266: 221 registers in 663 copies, all present
    * - ``pnr``
      - nextpnr places and routes the top level with the real lane primitives
        on the committed seed and meets every clock, hold included, with no
