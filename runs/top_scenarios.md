@@ -236,3 +236,25 @@ run again with `make top-run-<test>` on a checkout of df5c7a5, whose RTL is
 
 `top_m_write_late` did not finish, because the machine it ran on was
 replaced during the run, and was not started again.
+
+## The lane resets and the reload to defaults after their fixes
+
+The documents now agree that the first lock after a lane reset counts one
+relock, and the lane control keeps the flag "locked since configuration" in a
+triplicated register that only configuration sets (cb71ab7). The model counts
+the restore's reads of a corrupted register shadow, two uncorrectable words
+of SRAM 1 when both copies are spoiled, as the RTL does (4dc54f1). Each
+scenario ran with `make top-run-<test>` on a checkout of the commit named,
+beside the unit runs of the same afternoon:
+
+| Scenario | Checkout, RTL | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|---|
+| `top_reset_lane_left` | 91c0b08, the lane control of ccb7aa3 | 97 ms | 100 min | 195 of 195 match | pass |
+| `top_reset_lane_right` | 91c0b08 | 97 ms | 100 min | 195 of 195 match | pass |
+| `top_reload_defaults` | 4dc54f1, RTL of 4382619 | 68.0 + 83.5 ms | 71 + 76 min | 260 of 260 match | pass |
+
+91c0b08 has the lane control and lane receiver of ccb7aa3 but not the later
+lane frame, SRAM, sequencer, framer or corner turn changes, and 4dc54f1 has
+none of them, so these results hold for the lanes and the model and have to
+be taken again on ccb7aa3's RTL. `top_reset_control`, `top_reset_link` and
+`top_reset_sram` were not run again and still fail as recorded above.
