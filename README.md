@@ -49,161 +49,170 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Figures below name their commit. The latest RTL is that of 1a985a2, whose
-framer selects each SRAM controller's counts apart; that framer is proven
-equivalent to the one before by Yosys (`runs/pnr_framer.md`), so the
-simulations of 9cc2db3 and d902134 hold for it. Rows that name an earlier
-commit have not been run again. The CI run is recorded at the end of this
-section. Synthesis, placement and timing figures name their run records.
+Figures below name their commit. The latest RTL is that of ccb7aa3. In it every
+triplicated block but five computes the next state of each copy from that
+copy's own vote, the corner turn's slot records carry a (14,9) SEC-DED code,
+the first lock after a lane reset counts one relock, the clock-crossing FIFO
+holds exactly its depth, and the lane, framer, SPI port, sequencer, SRAM
+controller and corner turn were retimed out of context. Placement and routing
+figures are of the RTL of 1a985a2 and have not been made again, because the
+image has grown from 81.8% to 96.2% of the logic cells (`runs/area_units.md`,
+known issue 1). Rows that name an earlier commit have not been run again. The
+CI run is recorded at the end of this section.
 
 | Target | State | Figure and record |
 |---|---|---|
 | Interfaces, formats and register map fixed | met | `doc/interface.rst`, `doc/units.rst` |
-| Bit-exact reference model and its tests | met | `make model-test`, 153 tests pass |
+| Bit-exact reference model and its tests | met | `make model-test`, 162 tests pass on 0688e49, the register shadow's restore reads included |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
-| Full-size RTL of every unit in the real top level | met | lint clean (`make lint`) |
-| Unit tests written from the documents | partly | 30 of 32 pass on d2b8257, 2 listed below (`make unit`); `core_status_reset` (DR-31) is new |
-| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI (d2b8257); complete dumps run outside CI: on 9cc2db3's RTL `top_smoke`, `top_reset_core`, `top_reload_shadow` (DR-4), `top_timebase_split` (DR-17), `top_reload_middump` (DR-3) and `top_lane_restart` (DR-2) pass, five reset scenarios and `top_reload_defaults` fail; on df5c7a5 (RTL of 1a985a2) `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` pass again; on 8cf97fc's RTL `top_lane_errors`, `top_link_upset` (DR-20), `top_skew_outlier` and `top_timebase_nolock` pass (`runs/top_scenarios.md`, known issues 3 and 14) |
-| Whole design synthesizes and packs for the device | met | `make synth` (about 22 minutes), `make pack` |
-| Design fits the device | met | TRELLIS_COMB 68,413 of 83,640 (81%), TRELLIS_FF 64,424 (77%), DP16KD 128 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 1a985a2 (`runs/pnr_framer.md`) |
-| Placement of the full top level | met | legal placement of every cell in three steps, `make pnr`, with the floorplan's multiplier and block RAM rows, on 1a985a2 with seeds 1 to 3 (`runs/pnr_repair.md`, `runs/pnr_floorplan.md`, `runs/pnr_placement.png`) |
-| Routing of the full top level | met on seed 1 | with the eight largest reset nets on global lines (ad7e179), seed 1 of df5c7a5 (RTL of 1a985a2) routes after 4,795 router2 iterations in 3.4 hours; seeds 2 and 3 were stopped unrouted at 458 and 431 overused wires (`runs/pnr_routed.md`, `runs/pnr_congestion.md`) |
+| Full-size RTL of every unit in the real top level | met | lint clean on ccb7aa3 (`make lint`) |
+| Unit tests written from the documents | met | 38 of 38 pass on ccb7aa3 (`make unit`), with the lane control, lane frame, slot-record and (14,9) code tests new and the two FIFO capacity tests passing |
+| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI on 0688e49 (RTL of ccb7aa3); complete dumps run outside CI, and none has run to its end on ccb7aa3's RTL (`runs/top_scenarios.md`, known issues 3 and 14) |
+| Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on ccb7aa3 |
+| Design fits the device | met | TRELLIS_COMB 80,433 of 83,640 (96.2%), TRELLIS_FF 65,952 (78.9%), DP16KD 136 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on ccb7aa3 (`runs/area_units.md`) |
+| Each copy of triplicated state computes its own next state (DR-33) | partly | `make check-tmr` walks every copy's fan-in: 62 of 70 blocks pass on ccb7aa3, and the copies of five modules still read other copies' synchronizer votes, a single vote of their block or another copy's reset chain (known issue 4) |
+| Placement of the full top level | met on 1a985a2 | legal placement in three steps, `make pnr`, seeds 1 to 3 (`runs/pnr_repair.md`, `runs/pnr_floorplan.md`); ccb7aa3 not placed |
+| Routing of the full top level | met on seed 1 of 1a985a2 | seed 1 of df5c7a5 (RTL of 1a985a2) routes after 4,795 router2 iterations in 3.4 hours (`runs/pnr_routed.md`) |
 | Every clock at its target after routing | not met | `clk_core` 45.67 MHz against 90, `clk_ctrl` 33.43 against 50, `clk_sram` 59.64 against 120, `clk_lane_l` 56.43 and `clk_lane_r` 59.92 against 150, seed 1 of df5c7a5 (`runs/pnr_routed.md`, known issue 1) |
-| Clock crossings bounded in the routed delays (DR-7) | not met | `make crossings` on the routed seed 1: 182 problems in 2,497 crossings (`runs/pnr_routed.md`, known issue 16) |
-| Bitstream packs | met | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
-| Triplicated copies in three separate placement regions | not met | built and checked (`make pnr PNR_REGIONS=1`, `check_regions` passes on 9cc2db3's seed 1), off by default because they add 72% to the wire and router2 then starts near twice as high and rises (`runs/pnr_regions.md`, known issue 7) |
-| Cell row out of context a third above 90 MHz | met | 155.4 MHz against 120 on 9cc2db3 (`runs/pnr_resets.md`) |
-| Plane read-modify-write out of context a third above 90 MHz | met when recorded | 174.0 MHz for the three rows, recorded in cfb02c4 and not run again since; the whole plane with its drain reached 100.8 MHz on 8cf97fc's RTL (`runs/ooc_plane.md`, `runs/ooc_units.md`, known issue 2) |
+| Clock crossings bounded in the routed delays (DR-7) | not met | `make crossings` on the routed seed 1 of df5c7a5: 182 problems in 2,497 crossings (`runs/pnr_routed.md`, known issue 16) |
+| Bitstream packs | met on df5c7a5 | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
+| Triplicated copies in three separate placement regions | not met | built and checked (`make pnr PNR_REGIONS=1`), off by default (`runs/pnr_regions.md`, known issue 7) |
+| Units out of context a third above their clocks | partly | met: lane core 208.1, 202.0 and 208.7 MHz against 200 on seeds 1 to 3 (`runs/lane_frame_verdict.md`), sequencer 126.6 against 120 (`runs/ooc_sequencer.md`), framer 104.7 and SPI port 125.1 against 66.7 (`runs/ooc_ctrl.md`), cell row 163.5 against 120 (`runs/tmr_array_store.md`); not met: plane with drain 110.2, corner turn 99.8 and timebase 113.2 against 120, SRAM controller 126.3 against 160 (known issue 2) |
 
-The packed design is 68,413 logic cells on 1a985a2 against the requirements'
-estimate of 50,500 LUTs. The estimate is not a target; the cuts that brought the design
-from 105,868 cells are in `runs/synth_fit.md`.
+The packed design is 80,433 logic cells on ccb7aa3 against the requirements'
+estimate of 50,500 LUTs. The estimate is not a target; `runs/area_units.md`
+gives the cells of every unit beside its estimate, and `runs/synth_fit.md` the
+earlier cuts from 105,868 cells.
 
-A CI run of commit d2b8257 from a clean clone, with an empty HOME, took 15
-minutes (924 s) and ended with `ci: 11 passed, 0 failed` and no listed known
-failure; its synthesis lane took 852 s. In its unit lane 30 of 32 unit tests
-pass and the two that fail are listed below. Rows above that name no commit
-are from this run.
+A CI run of commit 0688e49 (RTL of ccb7aa3) from a clean clone, with an empty
+HOME, took 14 minutes (836 s) and ended with `ci: 11 passed, 0 failed` and no
+listed known failure; its synthesis lane took 754 s and all 38 unit tests
+passed. Rows above that name no commit are from this run.
 
 ## Known issues
 
-1. **The routed design misses every clock target.** nextpnr 0.11's placers do
-   not legalise this design: a logic tile takes flip-flops of one clock and one
-   set/reset net, and at 81% of the logic cells their legalisers stall. `make
-   pnr` therefore places the design with its set/reset inputs disconnected and
-   its multipliers and block RAMs in the floorplan's rows, places the
-   flip-flops again by clock and set/reset net around that placement, lets
-   nextpnr's annealer refine it and routes, with the eight largest
-   asynchronous reset nets on global lines (`runs/pnr_repair.md`,
-   `runs/pnr_floorplan.md`, `runs/pnr_congestion.md`). Seed 1 of df5c7a5
-   (RTL of 1a985a2) routes after 4,795 router2 iterations (3.4 hours); seeds 2
-   and 3 were stopped unrouted at 458 and 431 overused wires. Routing demand
-   forced wirelength-only placement and routing, and the routed Fmax is
+1. **The image has not been placed since its copies took their own
+   next-state logic, and the last routed design misses every clock target.**
+   With a next-state logic per copy the packed image is 80,433 logic cells of
+   83,640 (96.2%) on ccb7aa3, against 68,413 (81.8%) before
+   (`runs/area_units.md`). nextpnr 0.11's placers did not legalise the image
+   at 81% without the three-step flow of `make pnr` (`runs/pnr_repair.md`),
+   and at 96% it has not been tried. The cuts that would bring it near 70% are
+   open: a decoder, frame parser, CRC and clamp time-shared by the four lanes
+   of a group (the lanes are 20,265 LUT equivalents against an estimate of
+   9,600), the event and error counts in block RAM under the (72,64) code, and
+   the array's broadcast and gather registers shared by neighbouring cells.
+   On 1a985a2, seed 1 of df5c7a5 routed after 4,795 router2 iterations (3.4
+   hours) with placement and routing for wirelength alone, and reached
    45.67 MHz for `clk_core` (90 asked), 33.43 for `clk_ctrl` (50), 59.64 for
-   `clk_sram` (120), and 56.43 and 59.92 for the lane clocks (150). The worst
-   paths are the framer's selection of held counts (22 logic levels), the
-   timebase acquisition into the sequencer, and the lane control's vote and
-   shared next state over long wires (`runs/pnr_routed.md`). The remedies are
-   pipelining of the framer's count selection and of the lane control's next
-   state, timing-driven refinement where the routing leaves room, and fewer
-   logic cells (the design is 35% above the requirements' estimate). The
-   release's four seeds meeting timing are therefore open, and no bitstream
-   is made by `make bit`, which stops on the timing failure.
-2. **Units short of the one-third margin out of context**, which the full device
-   takes back. Timed again on the latest RTL (`runs/ooc_units.md`): the lane
-   core 178.5 MHz (200 asked for its 150 MHz clock), the corner turn
-   101.4 MHz, the plane 100.8 MHz and the sequencer 93.7 MHz (120 asked for
-   90). The SRAM controller reaches 111.7 MHz against its own 120 MHz clock,
-   limited by its issue decision. In the lane and the sequencer the worst path
-   runs from one copy of the triplicated state through the vote and the shared
-   next-state logic into another copy.
-3. **Top-level simulation is slow**, about 0.4 to 0.8 simulated milliseconds a
-   minute. CI runs the testbench's own checks and the first packets of
-   `top_smoke`. Complete dumps run in `make full`. On 9cc2db3's RTL, which
-   1a985a2 keeps but for a proven-equivalent framer, `top_smoke` passes with
-   all 260 packets of two dumps and two passes, and with the testbench of
-   d902134 `top_reset_core`, `top_reload_shadow` (DR-4),
+   `clk_sram` (120), and 56.43 and 59.92 for the lane clocks (150)
+   (`runs/pnr_routed.md`). The worst paths of that run, the
+   framer's count selection, the timebase into the sequencer and the lane
+   control's shared next state, have been retimed out of context since, but
+   not in a routed image. No bitstream is made by `make bit`, which stops on
+   the timing failure.
+2. **Units short of the one-third margin out of context**, which the full
+   device takes back: the plane with its drain 110.2 MHz against 120 (the
+   drain's grant loop through the lane's output vote, and the FIFO block RAM
+   read into the syndrome, `runs/ooc_sequencer.md`), the corner turn 99.8 MHz
+   against 120, limited inside its timebase, whose acquisition reaches 97 to
+   113 MHz and whose start flag reaches the write groups at 118.8 MHz
+   (`runs/ooc_corner_slots.md`, `runs/corner_timebase.md`), and the SRAM
+   controller 126.3 and 130.6 MHz on seeds 1 and 2 against 160, limited by the
+   preparation of its decision (`runs/ooc_sram_issue.md`). The clock-crossing
+   FIFO's write side reaches 174.8 MHz against 200 in its framed logic. These
+   were timed on the units' own commits before they were merged.
+3. **Top-level simulation is slow**, about 0.5 to 1 simulated millisecond a
+   minute, so a scenario takes 1.5 to 4 hours. CI runs the testbench's own
+   checks and the first packets of `top_smoke`. Complete dumps run in `make full`.
+   On the
+   lane control of ccb7aa3 (checkout 91c0b08) `top_reset_lane_left` and
+   `top_reset_lane_right` pass with every packet, and with the model of
+   4dc54f1 on 4382619's RTL `top_reload_defaults` passes. On 9cc2db3's RTL
+   `top_smoke`, `top_reset_core`, `top_reload_shadow` (DR-4),
    `top_timebase_split`, `top_reload_middump` (DR-3) and `top_lane_restart`
-   (DR-2) pass with every packet, while five reset scenarios and
-   `top_reload_defaults` fail (known issue 14). `top_m_write_late` and
+   (DR-2) pass, on 1a985a2's `top_skew_900` (DR-1), `top_header_corrupt`
+   (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost`, and on 8cf97fc's
+   `top_lane_errors`, `top_link_upset` (DR-20), `top_skew_outlier` and
+   `top_timebase_nolock` (`runs/top_scenarios.md`). `top_m_write_late` and
    `top_m_change` (440 simulated ms, about 13 hours) have not been run to
-   completion since the testbench fix. On 8cf97fc's RTL, before the array
-   lost its reset, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12),
-   `top_lane_drift` (DR-11), `top_lane_lost`, `top_lane_errors`,
-   `top_link_upset` (DR-20), `top_skew_outlier` and `top_timebase_nolock`
-   pass; they have not been run again on the later RTL
-   (`runs/top_scenarios.md`).
-4. **Unit tests `async_fifo_capacity` and `async_fifo_frame_capacity` fail.**
-   The clock-crossing FIFO holds two words in its output registers beyond its
-   documented depth D, and freed space reaches `wr_ready` one edge later than
-   documented at 150/90 MHz. Either the FIFO or its description must change.
+   completion since the testbench fix.
+4. **Five modules' copies still read across copies.** `make check-tmr` fails
+   8 of 70 blocks on ccb7aa3, in five modules it lists as known: the SRAM
+   controllers, their readouts and the framer read the votes of all three
+   copies of a synchronizer from another block, the drain lanes and the
+   readouts read a single vote of their own block, and the register file reads
+   all three control reset chains. A transient in one of those voters, or in
+   the few shared cells, can reach all three copies. The check also stops at
+   any flip-flop, so an untriplicated register that feeds all three copies
+   (the lane store's `staged_commit`, the array row's `start_q`) passes it
+   (DR-35).
 5. **The dump after a change of M lasts 64 to M + 63 short integrations**
    (83.9 ms to 10.08 s), outside the 100 ms to 10 s range, because boundaries
    stay on multiples of M x 256 spectra (DR-21 in the review table).
-6. **Fault campaigns are not built.** The review table's `fault_protected` and
-   `fault_datapath` entries, and the reset flops of DR-18 within them, are
-   open, so the upsets of the tree nodes' leads (DR-29) and of the read
-   chain (DR-30) are not swept in the whole array, and `framer_packets`
-   never has a dropped count or a stale answer. Every open test is listed in `doc/test_plan.rst`.
+6. **Fault campaigns have not been run.** The harness of `tests/fault`
+   drives the design behind the lane capture and flips a bit of any of 606
+   triplicated register copies, 81 reset-chain copies and nine classes of RAM
+   words, and its demonstration runs masked a timebase copy upset and counted
+   one corrected SRAM word with every packet unchanged, and reported a planted
+   accumulator upset (`runs/fault_harness.md`). It runs only about 1.5 times
+   as fast as the real-port testbench, so `fault_protected` and
+   `fault_datapath` are open, and with them the upsets of the tree nodes'
+   leads (DR-29), the read chain (DR-30) and the registers added for timing
+   (known issue 12). `framer_packets` never has a nonzero dropped count.
 7. **Triplicated copies are not in separate placement regions by default.**
-   `make pnr PNR_REGIONS=1` places each copy of the 38 triplicated blocks in
-   a rectangle of its own, three per block four tiles apart, binds the
-   copies' cells fixed and checks them after placement with `check_regions`,
-   which passes on 9cc2db3's seed 1. But the regions add 72% to the wire after
-   refinement, mostly in the voters' nets between the rectangles, and router2
-   then starts at 114,786 overused wires and rises, against 63,057 and
-   falling without them (`runs/pnr_regions.md`). The flow places without
-   them until the design routes with margin, so the requirements' three
-   separate regions are not met, and `check_regions` does not run in the
-   default `make pnr`, which says so.
+   `make pnr PNR_REGIONS=1` places each copy of the triplicated blocks in a
+   rectangle of its own and checks it with `check_regions`, which passed on
+   9cc2db3's seed 1, but the regions added 72% to the wire and router2 did
+   not converge (`runs/pnr_regions.md`). The region scripts also know only
+   the `g_copy[i].u_cell` and `u_chain` instances, so the lane control's
+   per-copy next-state modules (`g_copy[i].u_next`) are not confined.
 8. **Icarus cannot elaborate the design**: the unpacked-array parameters of
    `tile_pkg` and `xcorr_pkg` are not supported by Icarus 13, so the four-state
    check after reset has been run only on units with local copies.
 9. **Assumed figures**: the DELAYF tap step (25 ps), the PLL phase convention
    of the forwarded and capture clocks, and the SRAM and board delays are
    assumed until hardware or data sheets confirm them.
-10. **CI takes 17 to 23 minutes**, about the 20-minute aim and above it on a
-    loaded machine: 17 minutes on 72affa0, 18 on 6f9b5b1, 19 on f6cfd7a, 15 on d2b8257 and
-    23 on fdc0be7, which ran beside more place-and-route and simulation runs.
-    Its lanes of checks run side by side, and the synthesis lane is the
-    longest (945 s, 1,024 s, 1,075 s and 1,252 s).
-11. **The corner turn's slot records carry no SEC-DED code.** The valid bits
-    and clamp counts of the corner-turn slots sit in eight block RAMs without a
-    code, as the LUT RAM they replaced did, against the requirements' rule for
-    every RAM. A wrong bit spoils one frame of one antenna and is rewritten
-    within two blocks. An upset in a release waiting for its RAM port can spoil
-    one spectrum of the four antennas of a write group.
-12. **Shared next-state logic.** The larger triplicated blocks compute their
-    next state once from a vote and give it to all three copies, because three
-    copies did not fit (specification, triplication). A register upset is still
-    masked, but a transient in that logic, or an upset of its configuration
-    until the next reload, is not.
-13. **One upset in a corner-turn write group's held slot number can spoil two
-    frames of one antenna**, in two short integrations (DR-28).
-14. **Five reset scenarios and `top_reload_defaults` fail on d902134** (RTL
-    of 9cc2db3, and so of 1a985a2). `top_reset_lane_left` and `top_reset_lane_right` receive no
-    relock for lanes that were silent across a lane reset, where the model
-    expects one each: the specification's reset table and the model document
-    count that relock, the unit document's lane control does not, and the RTL
-    follows the unit document, so the documents must first agree.
+10. **CI takes 14 to 23 minutes**, about the 20-minute aim and above it on a
+    loaded machine: 14 minutes on 0688e49, 15 on d2b8257, 17 on 72affa0,
+    19 on f6cfd7a and 23 on fdc0be7, which ran beside more place-and-route
+    and simulation runs. Its lanes of checks run side by side, and the
+    synthesis lane is the longest.
+11. **The timebase's lane check ignores frames in the last 20 cycles of a
+    block**, because it walks the lanes one a cycle there, and a block in
+    which the timebase started too late for the whole walk counts as good
+    (`runs/corner_timebase.md`). The sequencer's registered conditions assume
+    block starts more than about 55 core cycles apart, which the review worked
+    through for every way the timebase starts but which no test asserts.
+12. **Registers added for timing are unprotected datapath.** The framer's
+    count stage, the SPI port's read word, the SRAM controller's phase copy and
+    candidate words, and the plane's held syndrome are single registers. An
+    upset spoils one status byte in both byte paths alike, one register read,
+    one SRAM operation or one word of one short integration, which the
+    datapath campaign has still to show.
+13. **The restore's uncorrectable counts depend on PLL lock order** (DR-32).
+    If the control PLL locks more than about 0.25 us after the SRAM PLL, the
+    restore's reads of a corrupted shadow reach the error log while it is in
+    reset and are not counted. The testbench's PLL models lock together.
+14. **Three reset scenarios fail.** On d902134 (RTL of 9cc2db3)
     `top_reset_control`, `top_reset_link` and `top_reset_sram` differ from
-    the model where the reset meets the dump being read out (a dump number one
-    ahead, a channel with zeroed sums and a complemented CRC, 59 packets more
-    than expected); they were not analysed further. `top_reload_defaults`
-    matches every channel packet but counts two uncorrectable SRAM 1 words in
-    the status after the reload, where the model counts none, probably the
-    restore's reads of the corrupted shadow (`runs/top_scenarios.md`).
+    the model where the reset meets the dump being read out (a dump number
+    one ahead, a channel with zeroed sums and a complemented CRC, 59 packets
+    more than expected). They have not been analysed further or run again.
+    The lane resets pass since the first lock after a lane reset counts one
+    relock, and `top_reload_defaults` since the model counts the restore's two
+    uncorrectable SRAM 1 words, but on 91c0b08 and 4dc54f1, not yet on
+    ccb7aa3's RTL (`runs/top_scenarios.md`).
 15. **A read-chain upset adds false memory-error counts** (DR-30). A single
     upset that creates a read token in a row of the array spoils that
     channel's sums of the row, as any datapath upset may, and adds about
     fifty corrected and uncorrectable events to the dump's counts. A parity
     bit on the tokens would close it.
-16. **The clock-crossing check fails on the routed design** (DR-7). `make
-    crossings` on the routed seed 1 finds 182 problems in 2,497 crossings: 73
-    reads of the timebase snapshot by the register port, which the
-    specification's crossing table does not list, 48 SRAM shadow records and
-    write strobes above their 8.33 ns bound (up to 11.78 ns), 57 dump-record
-    crossings above their 20 ns bound (up to 29.91 ns) and 4 core-domain
-    paths into the SRAM readout's request hold registers that their row does
-    not expect (`runs/pnr_routed.md`). The over-bound crossings share the long
-    paths of known issue 1.
+16. **The clock-crossing check fails on the last routed design** (DR-7). `make
+    crossings` on the routed seed 1 of df5c7a5 finds 182 problems in 2,497
+    crossings: 73 reads of the timebase snapshot by the register port, which
+    the specification's crossing table does not list, 48 SRAM shadow records
+    and write strobes above their 8.33 ns bound (up to 11.78 ns), 57
+    dump-record crossings above their 20 ns bound (up to 29.91 ns) and 4
+    core-domain paths into the SRAM readout's request hold registers that
+    their row does not expect (`runs/pnr_routed.md`).
