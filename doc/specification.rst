@@ -671,13 +671,16 @@ All control state is triplicated with the construct of the unit document. Every
 state register is a ``tmr_reg`` of three ``tmr_cell`` copies, each with a voter
 of the three outputs. A single upset is masked and the upset copy is repaired on
 the next cycle. Untriplicated logic takes an output through one more vote at the
-point of use. The larger blocks compute their next state once from a vote and
-give it to all three copies, because three copies of that logic did not fit
-the device. A register upset is masked there as everywhere, but a transient in
-the shared logic, or an upset of its configuration until the supervisor's next
-reload, is not. The unit document lists these blocks. The copies are kept
-through synthesis by ``keep_hierarchy``, and a netlist check counts three copies
-of every triplicated register.
+point of use. Each copy computes its next state from its own vote and takes its
+own reset, so a transient in next-state logic, or an upset of its
+configuration until the supervisor's next reload, reaches one copy only. The
+copies are kept through synthesis by ``keep_hierarchy``. A netlist check counts
+three copies of every triplicated register and walks the fan-in of every copy,
+and fails a copy that reads another copy's state or vote, a single vote of its
+own block or a voted reset, or that shares a cell reading the state with
+another copy. Logic that reads only the block's inputs may be shared. Giving
+every copy its own next-state logic took the image from 68,413 to 80,433 logic
+cells (``runs/area_units.md``).
 
 ====================== ======== =================== =============================
 Block                  Domain   Placement           Contains
@@ -735,10 +738,10 @@ constraints in a pre-place script. The rules:
   to one regions file. The pre-place script reads the constraints from it, and
   a post-placement check (``scripts/check_regions.py``) confirms from it that
   every copy's cell lies in its rectangle.
-* Where the packer pairs copy 0's voter with another copy's flip-flop, for a
-  register whose three copies all load copy 0's vote, the voter goes into that
-  copy's rectangle, and the regions file names the pair. Such a voter is next-state
-  logic of all three copies, like the shared next-state logic above.
+* Where the packer pairs a copy's voter with another copy's flip-flop, the
+  voter goes into that copy's rectangle, and the regions file names the pair.
+  The lane control's per-copy next-state modules (``g_copy[i].u_next``) are
+  not yet assigned to their copy's rectangle.
 
 Clocks
 ------
