@@ -223,7 +223,7 @@ module spi_regs
       address = '0;
       value = '0;
       control_new = '0;
-      in_reset = (rst_n != 3'b111);
+      in_reset = !rst_n[i];
 
       // sampling
       p.sclk = {port_v[i].sclk[1:0], spi_sclk};
