@@ -42,6 +42,7 @@ module drain_lane
   output logic [9:0]  request_product,
   output logic        request_count,
   input  logic        grant,
+  input  logic        grant_open,
   input  logic        arrive,
   input  logic        out_turn,
   input  logic        arrive_uncorrectable,
@@ -370,10 +371,22 @@ module drain_lane
 
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Each copy from its own vote. The grant comes late from the read
-  // arbitration, so both outcomes are prepared and it only selects.
+  // Each copy from its own vote. The grant itself is made from the voted
+  // request, so a copy rebuilds it from its own decision and the part of the
+  // arbitration that is not this lane's (grant_open). The open part comes late,
+  // so both outcomes are prepared and it only selects.
+  logic request_fresh;
+  logic request_rows_ok;
+
   for (genvar c = 0; c < 3; c++) begin : g_next
-    assign d[c] = grant ? step(v[c], 1'b1) : step(v[c], 1'b0);
+    /* verilator lint_off UNUSEDSIGNAL */
+    action_t own;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic    granted;
+
+    assign own = decide(v[c]);
+    assign granted = grant_open && request_fresh && request_rows_ok && own.can_read;
+    assign d[c] = granted ? step(v[c], 1'b1) : step(v[c], 1'b0);
   end
 
   // decisions from the voted state
@@ -413,8 +426,6 @@ module drain_lane
   // The request is fresh when the product did not move at the edge that loaded
   // it. These registers are datapath: an upset can repeat or skip one product.
   logic [10:0] located;
-  logic        request_fresh;
-  logic        request_rows_ok;
 
   assign located = locate(walk_cell0, walk_column0, walk_i[3], walk_j == 4'd15, s.product[1], s.product[0]);
 

@@ -278,6 +278,7 @@ module plane
   logic [9:0]  request_product [2];
   logic        request_count [2];
   logic        grant [2];
+  logic        grant_open [2];
   logic        arrive [2];
   logic        arrive_uncorrectable;
   logic        header_write [2];
@@ -344,6 +345,7 @@ module plane
       .request_product(request_product[l]),
       .request_count(request_count[l]),
       .grant(grant[l]),
+      .grant_open(grant_open[l]),
       .arrive(arrive[l]),
       .out_turn(favour == 1'(l)),
       .arrive_uncorrectable,
@@ -419,15 +421,18 @@ module plane
       end
   end
 
-  // read arbitration, lanes alternate when both can go
+  // Read arbitration, lanes alternate when both can go. A lane's copies see
+  // the grant without its own voted request (grant_open).
   logic ready [2];
 
   always_comb
     for (int l = 0; l < 2; l++)
       ready[l] = request_valid[l] && !busy_next[request_row[l]][request_group[l]];
 
-  assign grant[0] = ready[0] && (!ready[1] || !favour);
-  assign grant[1] = ready[1] && (!ready[0] || favour);
+  assign grant_open[0] = !busy_next[request_row[0]][request_group[0]] && (!ready[1] || !favour);
+  assign grant_open[1] = !busy_next[request_row[1]][request_group[1]] && (!ready[0] || favour);
+  assign grant[0] = request_valid[0] && grant_open[0];
+  assign grant[1] = request_valid[1] && grant_open[1];
 
   // read path: issue, memory, group register, select, decode (2), format, arrive
   typedef struct packed {
