@@ -391,9 +391,12 @@ module dump_sequencer
   assign epoch_block = s.epoch_block;
   assign epoch_begin = restarting(s);
 
+  // A lane's report is taken in a cycle where this is high and its loss_valid
+  // is set. The lane's copies combine it with their own loss_valid, so it
+  // must not depend on that lane's voted report.
   always_comb begin
-    loss_taken[0] = choose(s) == 3'd2;
-    loss_taken[1] = choose(s) == 3'd3;
+    loss_taken[0] = !s.busy && !s.clear_todo;
+    loss_taken[1] = !s.busy && !s.clear_todo && !loss_valid[0];
   end
 
   // record
