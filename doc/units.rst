@@ -1257,7 +1257,7 @@ Signal                         Dir  Content
 ``loss_valid[l]``              out  Loss report of lane ``l``, held until taken
 ``loss_chan[l][5:0]``          out  Channel of the lost short integration
 ``loss_parity[l]``             out  Parity of its dump
-``loss_taken[l]``              in   Dump counts take the report
+``loss_taken[l]``              in   Dump counts take a valid report
 ``corrected[5:0]``             out  One pulse per corrected word: rows 0 to
                                     2, drain reads, lane 0 and lane 1 outputs
 ``uncorrectable[5:0]``         out  The same for uncorrectable words
@@ -1269,8 +1269,13 @@ report) is one ``tmr_reg`` per lane, ``g_lane[l].u_lane.u_state``. The request
 registers, the uncorrectable marks, the first-short-integration bits and the
 started bits are datapath, and an upset in one can cost one short
 integration. Each copy computes its whole next state from its own vote. The
-grant comes late from the read arbitration, so each copy prepares its next
-state for both outcomes and the grant selects one. Whether no read or one read
+read grant is made from the lane's voted request, so the copies do not read it.
+The plane also gives each lane the rest of the arbitration (``grant_open``,
+high when a valid request of this lane would be granted), and every copy
+combines it with its own decision to read. It comes late, so each copy prepares
+its next state for both outcomes and ``grant_open`` selects one. In the same
+way ``loss_taken[l]`` does not depend on lane ``l``'s own report, and every
+copy clears its report on it. Whether no read or one read
 is in flight is kept as two flags beside the count, so the end of a short
 integration does not wait for a compare of the count. A new short integration
 is placed behind the queue as it stands and the queue then shifts for a
@@ -1424,7 +1429,7 @@ Signal                               Dir  Content
 ``epoch_block[3:0]``,
 ``epoch_begin``
 ``loss_*[l]``                        in   Loss reports of the plane
-``loss_taken[l]``                    out  Report taken
+``loss_taken[l]``                    out  A valid report is taken
 ``record_dump[31:0]``                out  Number of the dump that ended
 ``record_spectrum[47:0]``            out  ``16 B(d)``, the dump's boundary spectrum
 ``record_length[15:0]``              out  ``(B(d+1) - B(d)) / 16`` short
@@ -1872,7 +1877,8 @@ quasi-static and latched at a block or dump boundary where it is used.
 
 The SPI port (``u_port``) and the file (``u_file``) are triplicated with a
 next-state logic per copy. Copy ``i`` shifts, decodes writes and restores from
-its own votes of both registers, so no voter or next-state logic is shared. The
+its own votes of both registers and drops a soft reset pulse on its own control
+reset chain, so no voter or next-state logic is shared. The
 settings and ``spi_miso`` are taken from the outputs' voters.
 
 The read word is datapath. One register selects it from the voted state in the
