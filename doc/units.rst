@@ -1463,7 +1463,8 @@ Signal                               Dir  Content
 ``drain_ready``                      out  Word taken
 ``clk_ctrl``, ``rst_ctrl_n[2:0]``    in   Readout and shadow side
 ``req_valid``                        in   Readout request present, control domain
-``req_ready``                        out  Request taken
+``req_ready[2:0]``                   out  Request taken, one flag per copy of the
+                                          framer's state
 ``req_data[16:0]``                   in   ``{dump[1:0], u[4:0], product[9:0]}``
 ``resp_valid``, ``resp_ready``       out, Readout response, control domain
                                      in
@@ -1609,7 +1610,8 @@ table of 16 words of 8 bits, ``{ended[3:0], flag[3:0]}`` at address
 ``{buffer, u[4:2]}``. The table exists three times in LUT RAM
 (``g_table[i].u_table``). Every read takes the three copies and votes, and the
 voted word is written back into all three a cycle later, changed if the
-decision changes it. The word of the decision is addressed by a register per
+decision changes it. Each sequencer copy picks the decision's two bits from the
+three reads by its own ``u_place`` and votes them itself. The word of the decision is addressed by a register per
 copy (``u_place``), so an upset address only touches its own copy. The other
 cycles walk the addresses, so an upset copy is repaired within six frames.
 
@@ -1660,7 +1662,11 @@ Readout
 The request and the response each cross in one register with a toggle
 handshake (``u_readout``). Both toggles and their answers are ``tmr_reg``
 instances, and both sides of the readout crossings are reset together when
-either domain is. The controller copies a request into its own register as soon
+either domain is. Each copy of a toggle is synchronized on its own, and the
+flags that triplicated state reads (request taken, request present, response
+register free and shadow write pending) are given per copy, each from its own
+copy of the toggles and of the synchronizer. Only the datapath takes their
+votes. The controller copies a request into its own register as soon
 as it arrives, so the next request crosses while the read waits. A read is
 issued only when the response register is free and no other read is in flight.
 It is answered stale, with zero data, when its buffer is not ready or is ready
@@ -1748,7 +1754,8 @@ The framer's state is one ``tmr_reg`` (``u_state``). Its place in a packet is
 the phase and a byte index. In the status body it is the field, the item
 (antenna, channel or memory, kept in the channel counter) and the byte of the
 item, so every status byte is a plain bit selection of the voted state and no
-position is divided.
+position is divided. Copy ``i`` issues a read request on copy ``i`` of the
+controller's ``req_ready``.
 
 Header and status bytes hold no sum, so they are selected once from the voted
 state, and each of the two byte-path copies (``framer_byte``) registers that

@@ -316,7 +316,8 @@ module xcorr_top
   );
 
   // SRAM controllers
-  logic        req_valid [2], req_ready [2], resp_valid [2], resp_ready [2];
+  logic        req_valid [2], resp_valid [2], resp_ready [2];
+  logic [2:0]  req_ready [2];
   logic [16:0] req_data;
   logic [63:0] resp_data [2];
   logic        resp_corrected [2], resp_uncorrectable [2], resp_stale [2];

@@ -34,7 +34,7 @@ module framer
 
   // readout ports of the two SRAM controllers
   output logic        req_valid [2],
-  input  logic        req_ready [2],
+  input  logic [2:0]  req_ready [2],
   output logic [16:0] req_data,
   input  logic        resp_valid [2],
   output logic        resp_ready [2],
@@ -335,7 +335,7 @@ module framer
       // read requests run ahead of the bytes
       issue = present.phase != S_IDLE && present.phase != S_SOP && !present.status && !zero
               && present.requested != 10'(NUM_PROD)
-              && present.outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[present.channel[4]];
+              && present.outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[present.channel[4]][i];
 
       // an SRAM reset or a stale answer abandons the dump after the packet in progress
       if ((sram_abort || (taken && next_stale)) && present.phase != S_IDLE && !present.status) begin

@@ -27,7 +27,7 @@ module sram_ctrl
   input  logic        clk_ctrl,
   input  logic [2:0]  rst_ctrl_n,
   input  logic        req_valid,
-  output logic        req_ready,
+  output logic [2:0]  req_ready,
   input  logic [16:0] req_data,
   output logic        resp_valid,
   input  logic        resp_ready,
@@ -303,6 +303,10 @@ module sram_ctrl
     p.scrub = !p.fixed_valid && look.scrub_idle && !skip && !x.busy && !exact;
     p.scrub_reads = !look.scrub_count;
     return p;
+  endfunction
+
+  function automatic logic majority(input logic a, input logic b, input logic c);
+    return (a & b) | (a & c) | (b & c);
   endfunction
 
   // priority of the protocol rules, taken in phase 4 from the prepared conditions
@@ -671,10 +675,11 @@ module sram_ctrl
 
   // readout and shadow crossings
   logic        request_valid, request_take, answer_free, answer_valid;
+  logic [2:0]  request_valid_copy, answer_free_copy;
   logic [16:0] request;
   logic [63:0] answer_data;
   logic        answer_corrected, answer_uncorrectable, answer_stale;
-  logic        shadow_pending, shadow_take;
+  logic [2:0]  shadow_pending, shadow_take;
 
   sram_readout u_readout (
     .clk_sram,
@@ -692,9 +697,11 @@ module sram_ctrl
     .resp_stale,
     .shadow_write,
     .request_valid,
+    .request_valid_copy,
     .request,
     .request_take,
     .answer_free,
+    .answer_free_copy,
     .answer_valid,
     .answer_data,
     .answer_corrected,
@@ -755,26 +762,35 @@ module sram_ctrl
 
   for (genvar i = 0; i < 3; i++) begin : g_next
     inputs_t in_copy;
-    logic [7:0] table_voted;
+    look_t look_copy;
     logic [1:0] table_bits;
+    logic read_go_copy;
 
     always_comb begin
       in_copy = in;
       in_copy.table_flag = bits_v[i][1];
       in_copy.table_ended = bits_v[i][0];
-      in_copy.request_ok = prepared_v[i].request_seen && request_valid;
+      in_copy.request_ok = prepared_v[i].request_seen && request_valid_copy[i];
+      in_copy.shadow_pending = shadow_pending[i];
       in_copy.compared = v[i].phase == 3'd1 && v[i].kind_old != K_NONE;
+      look_copy = look;
+      look_copy.request_present = request_valid_copy[i];
     end
 
-    // own vote of the three table reads, kept apart from the others' in synthesis
-    tmr_vote #(.W(8)) u_table_vote (.a(table_read[0]), .b(table_read[1]), .c(table_read[2]), .y(table_voted));
-    assign table_bits = {table_voted[{1'b0, place_v[i][1:0]}], table_voted[{1'b1, place_v[i][1:0]}]};
+    // The copy picks its two bits from each table read by its own place and
+    // then votes them, so no voter of the table serves two copies.
+    assign table_bits = {majority(table_read[0][{1'b0, place_v[i][1:0]}], table_read[1][{1'b0, place_v[i][1:0]}],
+                                  table_read[2][{1'b0, place_v[i][1:0]}]),
+                         majority(table_read[0][{1'b1, place_v[i][1:0]}], table_read[1][{1'b1, place_v[i][1:0]}],
+                                  table_read[2][{1'b1, place_v[i][1:0]}])};
 
-    assign prepared_d[i] = (v[i].phase == 3'd3) ? prepare(v[i], in, look) : prepared_v[i];
+    assign prepared_d[i] = (v[i].phase == 3'd3) ? prepare(v[i], in, look_copy) : prepared_v[i];
     // the readout's handshake comes last, so both outcomes are ready before it
+    assign read_go_copy = request_valid_copy[i] && answer_free_copy[i];
     assign decision_d[i] = (v[i].phase != 3'(FRAME - 2) || v[i].init) ? 4'(D_NONE)
-                         : read_go ? 4'(choose(prepared_v[i], 1'b1, head_valid))
+                         : read_go_copy ? 4'(choose(prepared_v[i], 1'b1, head_valid))
                          : 4'(choose(prepared_v[i], 1'b0, head_valid));
+    assign shadow_take[i] = v[i].shadow == SH_IDLE && shadow_pending[i] && v[i].restore_done;
     assign bits_d[i] = place_v[i][6] ? table_bits : bits_v[i];
     assign d[i] = step(v[i], in_copy, decision_t'(decision_v[i]), issued(decision_t'(decision_v[i]), v[i], own_first),
                        prepared_v[i].last_end, count_up(v[i]));
@@ -791,7 +807,6 @@ module sram_ctrl
 
   assign head_take = act == D_HEADER || act == D_SUM || act == D_DROP || act == D_BAD || act == D_ABORT;
   assign request_take = act == D_READ;
-  assign shadow_take = s.shadow == SH_IDLE && in.shadow_pending && s.restore_done;
 
   // ---------------------------------------------------------------------------
   // channel table: three copies in LUT RAM, and every access writes back the vote
@@ -921,7 +936,7 @@ module sram_ctrl
   assign in.head_lost = head[0];
   assign in.fifo_uncorrectable = drain_uncorrectable;
   assign in.request_ok = 1'b0;
-  assign in.shadow_pending = shadow_pending;
+  assign in.shadow_pending = 1'b0;
 
   // scrub region, registered since the walk moves only at the end of a frame
   logic [1:0] scrub_area;

@@ -1,7 +1,9 @@
 // Readout and shadow crossings of an SRAM controller. Each direction holds one
 // word in a register and passes a toggle through a triplicated synchronizer,
 // and the far side answers with a toggle of its own. Both sides of every
-// crossing here are reset together when either domain is.
+// crossing here are reset together when either domain is. The handshake
+// flags that triplicated logic reads are also given per copy, each from its
+// own copy of the toggles and of the synchronizer.
 module sram_readout (
   input  logic        clk_sram,
   input  logic [2:0]  rst_sram_n,
@@ -10,7 +12,7 @@ module sram_readout (
 
   // control side
   input  logic        req_valid,
-  output logic        req_ready,
+  output logic [2:0]  req_ready,
   input  logic [16:0] req_data,
   output logic        resp_valid,
   input  logic        resp_ready,
@@ -22,16 +24,18 @@ module sram_readout (
 
   // SRAM side
   output logic        request_valid,
+  output logic [2:0]  request_valid_copy,
   output logic [16:0] request,
   input  logic        request_take,
   output logic        answer_free,
+  output logic [2:0]  answer_free_copy,
   input  logic        answer_valid,
   input  logic [63:0] answer_data,
   input  logic        answer_corrected,
   input  logic        answer_uncorrectable,
   input  logic        answer_stale,
-  output logic        shadow_pending,
-  input  logic        shadow_take
+  output logic [2:0]  shadow_pending,
+  input  logic [2:0]  shadow_take
 );
 
   // both sides held while either domain is in reset
@@ -57,10 +61,10 @@ module sram_readout (
   // SRAM side: request answered toggle, local request held, response toggle, shadow seen
   logic [3:0] sram_d [3], sram_v [3];
   logic [1:0] sram_seen [3];
-  logic [3:0] sram_s;
+  logic [2:0] sram_s;
 
   tmr_reg #(.W(4)) u_sram (.clk(clk_sram), .rst_n(sram_n), .d(sram_d), .v(sram_v));
-  tmr_vote #(.W(4)) u_sram_vote (.a(sram_v[0]), .b(sram_v[1]), .c(sram_v[2]), .y(sram_s));
+  tmr_vote #(.W(3)) u_sram_vote (.a(sram_v[0][2:0]), .b(sram_v[1][2:0]), .c(sram_v[2][2:0]), .y(sram_s));
 
   // toggles across, copy by copy
   logic [1:0] to_ctrl [3];
@@ -76,9 +80,8 @@ module sram_readout (
   logic [16:0] request_hold;
   logic        accept;
 
-  assign req_ready = ctrl_run && ctrl_s[0] == sram_seen_voted(1'b0);
   assign resp_valid = ctrl_run && ctrl_s[1] != sram_seen_voted(1'b1);
-  assign accept = req_valid && req_ready;
+  assign accept = req_valid && ctrl_run && ctrl_s[0] == sram_seen_voted(1'b0);
 
   function automatic logic sram_seen_voted(input logic b);
     return (sram_seen[0][b] & sram_seen[1][b]) | (sram_seen[0][b] & sram_seen[2][b])
@@ -86,9 +89,11 @@ module sram_readout (
   endfunction
 
   for (genvar i = 0; i < 3; i++) begin : g_ctrl
+    assign req_ready[i] = ctrl_n[i] && ctrl_v[i][0] == sram_seen[i][0];
+
     always_comb begin
       ctrl_d[i] = ctrl_v[i];
-      if (ctrl_n[i] && req_valid && ctrl_v[i][0] == sram_seen[i][0]) ctrl_d[i][0] = !ctrl_v[i][0];
+      if (req_valid && req_ready[i]) ctrl_d[i][0] = !ctrl_v[i][0];
       if (ctrl_n[i] && resp_ready && ctrl_v[i][1] != sram_seen[i][1]) ctrl_d[i][1] = !ctrl_v[i][1];
       if (shadow_write) ctrl_d[i][2] = !ctrl_v[i][2];
     end
@@ -103,7 +108,6 @@ module sram_readout (
   assign load_request = sram_run && !sram_s[1] && sram_s[0] != ctrl_s_seen_voted(2'd0);
   assign request_valid = sram_run && sram_s[1];
   assign answer_free = sram_run && sram_s[2] == ctrl_s_seen_voted(2'd1);
-  assign shadow_pending = sram_run && sram_s[3] != ctrl_s_seen_voted(2'd2);
 
   function automatic logic ctrl_s_seen_voted(input logic [1:0] b);
     return (ctrl_seen[0][b] & ctrl_seen[1][b]) | (ctrl_seen[0][b] & ctrl_seen[2][b])
@@ -111,6 +115,10 @@ module sram_readout (
   endfunction
 
   for (genvar i = 0; i < 3; i++) begin : g_sram
+    assign request_valid_copy[i] = sram_n[i] && sram_v[i][1];
+    assign answer_free_copy[i] = sram_n[i] && sram_v[i][2] == ctrl_seen[i][1];
+    assign shadow_pending[i] = sram_n[i] && sram_v[i][3] != ctrl_seen[i][2];
+
     always_comb begin
       sram_d[i] = sram_v[i];
       if (!sram_v[i][1] && sram_v[i][0] != ctrl_seen[i][0]) begin
@@ -119,7 +127,7 @@ module sram_readout (
       end
       if (request_take) sram_d[i][1] = 1'b0;
       if (answer_valid && sram_v[i][2] == ctrl_seen[i][1]) sram_d[i][2] = !sram_v[i][2];
-      if (shadow_take) sram_d[i][3] = ctrl_seen[i][2];
+      if (shadow_take[i]) sram_d[i][3] = ctrl_seen[i][2];
     end
   end
 

@@ -29,7 +29,7 @@ module tb_framer;
   logic [1:0] dump_ready_toggle = '0;
   logic [15:0] summed [NUM_CHAN];
   logic req_valid [2];
-  logic req_ready [2];
+  logic [2:0] req_ready [2];
   logic [16:0] req_data;
   logic resp_valid [2];
   logic resp_ready [2];
@@ -80,7 +80,7 @@ module tb_framer;
     pending_t queue [$];
     int stall = 0;
     initial begin
-      req_ready[s] = 1'b0;
+      req_ready[s] = 3'b000;
       resp_valid[s] = 1'b0;
       resp_data[s] = '0;
       resp_corrected[s] = 1'b0;
@@ -88,7 +88,7 @@ module tb_framer;
       forever begin
         @(posedge clk);
         if (resp_valid[s] && resp_ready[s]) void'(queue.pop_front());
-        if (req_valid[s] && req_ready[s]) begin
+        if (req_valid[s] && req_ready[s][0]) begin
           pending_t entry;
           entry.due = cycle + $urandom_range(30, 4);
           entry.request = req_data;
@@ -97,7 +97,8 @@ module tb_framer;
         #1;
         if (stall > 0) stall--;
         else if ($urandom_range(2999) == 0) stall = $urandom_range(400, 100);
-        req_ready[s] = stall == 0 && $urandom_range(99) < 70 && queue.size() < 16;
+        // every copy sees the same flag
+        req_ready[s] = (stall == 0 && $urandom_range(99) < 70 && queue.size() < 16) ? 3'b111 : 3'b000;
         resp_valid[s] = queue.size() != 0 && queue[0].due <= cycle;
         // fields carry nothing while not valid
         resp_data[s] = {$urandom, $urandom};
