@@ -48,7 +48,7 @@ fit: pack
 # between their copies (README known issues): they are reported and do not
 # fail the check, but a listed module that no longer shares fails it, so that
 # the list is kept true.
-TMR_SHARED_KNOWN ?= drain_lane framer spi_regs sram_ctrl sram_readout
+TMR_SHARED_KNOWN ?= drain_lane spi_regs
 
 check-tmr: $(SYNTH_JSON)
 	$(PYTHON) scripts/check_tmr.py --self-test --summary --known-shared "$(TMR_SHARED_KNOWN)" \
