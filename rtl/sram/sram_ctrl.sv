@@ -305,10 +305,6 @@ module sram_ctrl
     return p;
   endfunction
 
-  function automatic logic majority(input logic a, input logic b, input logic c);
-    return (a & b) | (a & c) | (b & c);
-  endfunction
-
   // priority of the protocol rules, taken in phase 4 from the prepared conditions
   function automatic decision_t choose(input prepared_t p, input logic read_go, input logic head_present);
     if (p.fixed_valid) return decision_t'(p.fixed);
@@ -777,12 +773,13 @@ module sram_ctrl
       look_copy.request_present = request_valid_copy[i];
     end
 
-    // The copy picks its two bits from each table read by its own place and
-    // then votes them, so no voter of the table serves two copies.
-    assign table_bits = {majority(table_read[0][{1'b0, place_v[i][1:0]}], table_read[1][{1'b0, place_v[i][1:0]}],
-                                  table_read[2][{1'b0, place_v[i][1:0]}]),
-                         majority(table_read[0][{1'b1, place_v[i][1:0]}], table_read[1][{1'b1, place_v[i][1:0]}],
-                                  table_read[2][{1'b1, place_v[i][1:0]}])};
+    sram_table_pick u_table_pick (
+      .read_a(table_read[0]),
+      .read_b(table_read[1]),
+      .read_c(table_read[2]),
+      .place(place_v[i][1:0]),
+      .bits(table_bits)
+    );
 
     assign prepared_d[i] = (v[i].phase == 3'd3) ? prepare(v[i], in, look_copy) : prepared_v[i];
     // the readout's handshake comes last, so both outcomes are ready before it
@@ -1472,5 +1469,26 @@ module sram_ctrl
 
   assign fifo_corrected = {1'b0, drain_corrected};
   assign fifo_uncorrectable = {1'b0, drain_uncorrectable};
+
+endmodule
+
+// A sequencer copy picks its flag and ended bits from each of the three table
+// reads by its own place and votes them. The module is kept because synthesis
+// would otherwise vote the reads once for all three copies.
+(* keep_hierarchy *)
+module sram_table_pick (
+  input  logic [7:0] read_a,
+  input  logic [7:0] read_b,
+  input  logic [7:0] read_c,
+  input  logic [1:0] place,
+  output logic [1:0] bits
+);
+
+  logic [1:0] a, b, c;
+
+  assign a = {read_a[{1'b0, place}], read_a[{1'b1, place}]};
+  assign b = {read_b[{1'b0, place}], read_b[{1'b1, place}]};
+  assign c = {read_c[{1'b0, place}], read_c[{1'b1, place}]};
+  assign bits = (a & b) | (a & c) | (b & c);
 
 endmodule
