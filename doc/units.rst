@@ -1611,7 +1611,9 @@ table of 16 words of 8 bits, ``{ended[3:0], flag[3:0]}`` at address
 (``g_table[i].u_table``). Every read takes the three copies and votes, and the
 voted word is written back into all three a cycle later, changed if the
 decision changes it. Each sequencer copy picks the decision's two bits from the
-three reads by its own ``u_place`` and votes them itself. The word of the decision is addressed by a register per
+three reads by its own ``u_place`` and votes them in a kept module of its own
+(``g_next[i].u_table_pick``), since synthesis would otherwise vote the reads
+once for all three copies. The word of the decision is addressed by a register per
 copy (``u_place``), so an upset address only touches its own copy. The other
 cycles walk the addresses, so an upset copy is repaired within six frames.
 
