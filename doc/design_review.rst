@@ -410,15 +410,13 @@ yet is marked open.
        transient in that logic, or an upset of its configuration, reached all
        three copies.
      - Every copy computes its next state from its own vote and takes its own
-       reset. Where one block reads another across a synchronizer, the SRAM
-       controllers, their readouts and the framer still read the votes of all
-       three synchronizer copies, the drain lanes and the readouts still read
-       a single vote of their own block, and the register file reads all
-       three control reset chains.
+       reset. Where one block reads another across a synchronizer, copy i
+       reads copy i of the synchronizer, and the register file's copy i reads
+       only control reset chain i.
      - ``check-tmr`` walks every copy's fan-in and fails a shared cell that
        reads the state, another copy's vote, a single vote of the block or a
-       voted reset. It fails those five modules, which it lists as known.
-       Open for them.
+       voted reset. Passing on 5af57d9 with no module listed; its blind spots
+       are DR-35 and logic fed only by LUT RAM.
    * - DR-34
      - minor
      - The valid bits and clamp counts of the corner turn's slots sat in block

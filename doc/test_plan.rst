@@ -691,9 +691,9 @@ Synthesis and place and route
        and a listed module that no longer shares fails the check.
      -
      - CI
-     - passing with five modules listed (``drain_lane``, ``framer``,
-       ``spi_regs``, ``sram_ctrl``, ``sram_readout``), 8 of 70 blocks, on
-       27c2266: 221 registers in 663 copies, all present
+     - passing with no module listed on 5af57d9 (221 triplicated registers in 663 copies, 70 blocks walked, none sharing). On 27c2266
+       it failed 8 of 70 blocks in five modules, which were listed, and it
+       fails when a module that no longer shares is listed
    * - ``pnr``
      - nextpnr places and routes the top level with the real lane primitives
        on the committed seed and meets every clock, hold included, with no

@@ -49,12 +49,16 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Figures below name their commit. The latest RTL is that of ccb7aa3. In it every
-triplicated block but five computes the next state of each copy from that
-copy's own vote, the corner turn's slot records carry a (14,9) SEC-DED code,
+Figures below name their commit. The latest RTL is that of 5af57d9. In it every
+triplicated block computes the next state of each copy from that copy's own
+vote and reset, the corner turn's slot records carry a (14,9) SEC-DED code,
 the first lock after a lane reset counts one relock, the clock-crossing FIFO
 holds exactly its depth, and the lane, framer, SPI port, sequencer, SRAM
-controller and corner turn were retimed out of context. Placement and routing
+controller and corner turn were retimed out of context. 5af57d9 differs from
+ccb7aa3, on which the longer simulations ran, only in the reads across copies
+at the boundaries of the SRAM controllers, their readouts, the framer, the
+drain lanes (with the sequencer's `loss_taken`) and the register file, which
+`make check-tmr` now passes. Placement and routing
 figures are of the RTL of 1a985a2 and have not been made again, because the
 image has grown from 81.8% to 96.2% of the logic cells (`runs/area_units.md`,
 known issue 1). Rows that name an earlier commit have not been run again. The
@@ -65,12 +69,12 @@ CI run is recorded at the end of this section.
 | Interfaces, formats and register map fixed | met | `doc/interface.rst`, `doc/units.rst` |
 | Bit-exact reference model and its tests | met | `make model-test`, 162 tests pass on 0688e49, the register shadow's restore reads included |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
-| Full-size RTL of every unit in the real top level | met | lint clean on ccb7aa3 (`make lint`) |
-| Unit tests written from the documents | met | 38 of 38 pass on ccb7aa3 (`make unit`), with the lane control, lane frame, slot-record and (14,9) code tests new and the two FIFO capacity tests passing |
+| Full-size RTL of every unit in the real top level | met | lint clean on 5af57d9 (`make lint`) |
+| Unit tests written from the documents | met | 38 of 38 pass on ccb7aa3 and on 5af57d9 (`make unit`), with the lane control, lane frame, slot-record and (14,9) code tests new and the two FIFO capacity tests passing |
 | Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI on 0688e49 (RTL of ccb7aa3); complete dumps run outside CI, and none has run to its end on ccb7aa3's RTL (`runs/top_scenarios.md`, known issues 3 and 14) |
-| Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on ccb7aa3 |
-| Design fits the device | met | TRELLIS_COMB 80,433 of 83,640 (96.2%), TRELLIS_FF 65,952 (78.9%), DP16KD 136 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on ccb7aa3 (`runs/area_units.md`) |
-| Each copy of triplicated state computes its own next state (DR-33) | partly | `make check-tmr` walks every copy's fan-in: 62 of 70 blocks pass on ccb7aa3, and the copies of five modules still read other copies' synchronizer votes, a single vote of their block or another copy's reset chain (known issue 4) |
+| Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 5af57d9 |
+| Design fits the device | met | TRELLIS_COMB 80,400 of 83,640 (96.1%), TRELLIS_FF 65,952 (78.9%), DP16KD 136 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 5af57d9; 80,433 on ccb7aa3 (`runs/area_units.md`) |
+| Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` walks every copy's fan-in and passes with no module listed on 5af57d9 (221 triplicated registers in 663 copies, 70 blocks walked, none sharing), with the blind spots of known issue 4 |
 | Placement of the full top level | met on 1a985a2 | legal placement in three steps, `make pnr`, seeds 1 to 3 (`runs/pnr_repair.md`, `runs/pnr_floorplan.md`); ccb7aa3 not placed |
 | Routing of the full top level | met on seed 1 of 1a985a2 | seed 1 of df5c7a5 (RTL of 1a985a2) routes after 4,795 router2 iterations in 3.4 hours (`runs/pnr_routed.md`) |
 | Every clock at its target after routing | not met | `clk_core` 45.67 MHz against 90, `clk_ctrl` 33.43 against 50, `clk_sram` 59.64 against 120, `clk_lane_l` 56.43 and `clk_lane_r` 59.92 against 150, seed 1 of df5c7a5 (`runs/pnr_routed.md`, known issue 1) |
@@ -137,16 +141,15 @@ passed. Rows above that name no commit are from this run.
    `top_timebase_nolock` (`runs/top_scenarios.md`). `top_m_write_late` and
    `top_m_change` (440 simulated ms, about 13 hours) have not been run to
    completion since the testbench fix.
-4. **Five modules' copies still read across copies.** `make check-tmr` fails
-   8 of 70 blocks on ccb7aa3, in five modules it lists as known: the SRAM
-   controllers, their readouts and the framer read the votes of all three
-   copies of a synchronizer from another block, the drain lanes and the
-   readouts read a single vote of their own block, and the register file reads
-   all three control reset chains. A transient in one of those voters, or in
-   the few shared cells, can reach all three copies. The check also stops at
-   any flip-flop, so an untriplicated register that feeds all three copies
-   (the lane store's `staged_commit`, the array row's `start_q`) passes it
-   (DR-35).
+4. **The triplication check has blind spots.** `make check-tmr` walks the
+   fan-in of every copy and passes on 5af57d9, but it stops at any flip-flop,
+   so an untriplicated register that feeds all three copies (the lane store's
+   `staged_commit`, the array row's `start_q`, the drain's `request_fresh`)
+   passes it (DR-35), and it takes logic fed only by LUT RAM as datapath, so a
+   voter shared by the copies over memory reads is not caught. The SRAM
+   sequencer's table vote sits in a kept module per copy for that reason. An
+   upset of such a register is datapath and falls under the datapath
+   campaign, which has not been run.
 5. **The dump after a change of M lasts 64 to M + 63 short integrations**
    (83.9 ms to 10.08 s), outside the 100 ms to 10 s range, because boundaries
    stay on multiples of M x 256 spectra (DR-21 in the review table).
