@@ -258,3 +258,23 @@ lane frame, SRAM, sequencer, framer or corner turn changes, and 4dc54f1 has
 none of them, so these results hold for the lanes and the model and have to
 be taken again on ccb7aa3's RTL. `top_reset_control`, `top_reset_link` and
 `top_reset_sram` were not run again and still fail as recorded above.
+
+## Lane scenarios and the smoke test on ccb7aa3
+
+ccb7aa3 has every copy computing its own next state in all but five modules,
+the slot records' code and the retimed units. Its four lane scenarios and
+`top_smoke` ran with `make top-run-<test>` on a checkout of that commit, five
+at a time:
+
+| Scenario | Covers | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|---|
+| `top_skew_900` | DR-1 | 65.78 ms | 60 min | 130 of 130 match | pass |
+| `top_header_corrupt` | DR-12 | 65.77 ms | 59 min | 130 of 130 match | pass |
+| `top_lane_drift` | DR-11 | 65.77 ms | 82 min | 130 of 130 match | pass |
+| `top_lane_lost` | a lane lost in mid-dump that relocks | 65.77 ms | 60 min | 130 of 130 match | pass |
+| `top_smoke` | two complete dumps, two passes | SMOKE_SIM | SMOKE_WALL | SMOKE_PACKETS | SMOKE_RESULT |
+
+5af57d9, the latest RTL, changes only the reads across copies at the
+boundaries of the SRAM controllers, their readouts, the framer, the drain
+lanes and the register file. On it the CI subset passes (the first two
+packets of `top_smoke`). FINAL2_SENTENCE
