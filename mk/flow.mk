@@ -70,14 +70,15 @@ check-tmr: $(SYNTH_JSON)
 # error when a clock misses its target, after
 # writing the report and the placed netlist but before the configuration, so
 # the summary and the picture are made either way and the target then fails.
-# Routing demand, not timing, is what stops this design (runs/pnr_route.md).
-# So the reference and the refinement of the repaired placement are placed
-# for wirelength alone, which on 8cf97fc's RTL gave 10 to 13% less wire than
-# timing-driven placement, router2 takes its alternative weights, and a net
-# may leave its bounding box by 16 tiles instead of 3.
+# The reference is placed for wirelength alone, which on 8cf97fc's RTL gave
+# 10 to 13% less wire than timing-driven placement (runs/pnr_route.md). The
+# refinement of the repaired placement and router2 are timing-driven, which
+# on 1a985a2's seed 1 raised every clock by a fifth to a half for 29% more
+# router time (runs/pnr_timing_driven.md). router2 takes its alternative
+# weights, and a net may leave its bounding box by 16 tiles instead of 3.
 REFERENCE_OPTIONS ?= --no-tmdriv
 ROUTE_SETTINGS ?= router2/bbMargin/x=16 router2/bbMargin/y=16
-ROUTE_OPTIONS ?= --no-tmdriv --router2-alt-weights
+ROUTE_OPTIONS ?= --router2-alt-weights
 # router2 has no iteration limit of its own
 ROUTE_TIMEOUT ?= 6h
 

@@ -272,7 +272,7 @@ at a time:
 | `top_header_corrupt` | DR-12 | 65.77 ms | 59 min | 130 of 130 match | pass |
 | `top_lane_drift` | DR-11 | 65.77 ms | 82 min | 130 of 130 match | pass |
 | `top_lane_lost` | a lane lost in mid-dump that relocks | 65.77 ms | 60 min | 130 of 130 match | pass |
-| `top_smoke` | two complete dumps, two passes | SMOKE_SIM | SMOKE_WALL | SMOKE_PACKETS | SMOKE_RESULT |
+| `top_smoke` | two complete dumps, two passes | 125.32 ms | 114 min | 260 of 260 match | pass |
 
 5af57d9, the latest RTL, changes only the reads across copies at the
 boundaries of the SRAM controllers, their readouts, the framer, the drain
