@@ -76,8 +76,8 @@ CI run is recorded at the end of this section.
 | Design fits the device | met | TRELLIS_COMB 80,400 of 83,640 (96.1%), TRELLIS_FF 65,952 (78.9%), DP16KD 136 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 5af57d9; 80,433 on ccb7aa3 (`runs/area_units.md`) |
 | Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` walks every copy's fan-in and passes with no module listed on 5af57d9 (221 triplicated registers in 663 copies, 70 blocks walked, none sharing), with the blind spots of known issue 4 |
 | Placement of the full top level | met on 1a985a2 | legal placement in three steps, `make pnr`, seeds 1 to 3 (`runs/pnr_repair.md`, `runs/pnr_floorplan.md`); ccb7aa3 not placed |
-| Routing of the full top level | met on seed 1 of 1a985a2 | seed 1 of df5c7a5 (RTL of 1a985a2) routes after 4,795 router2 iterations in 3.4 hours (`runs/pnr_routed.md`) |
-| Every clock at its target after routing | not met | `clk_core` 45.67 MHz against 90, `clk_ctrl` 33.43 against 50, `clk_sram` 59.64 against 120, `clk_lane_l` 56.43 and `clk_lane_r` 59.92 against 150, seed 1 of df5c7a5 (`runs/pnr_routed.md`, known issue 1) |
+| Routing of the full top level | met on seed 1 of 1a985a2 | seed 1 of df5c7a5 (RTL of 1a985a2) routes after 4,795 router2 iterations in 3.4 hours for wirelength alone (`runs/pnr_routed.md`), and seed 1 of 4382619 (the same RTL) after 5,750 in 4.4 hours with timing-driven refinement and routing, the committed flow since 764adcc (`runs/pnr_timing_driven.md`); seeds 2 and 3 did not route; ccb7aa3 not placed |
+| Every clock at its target after routing | not met | best on seed 1 of 4382619 (RTL of 1a985a2), timing-driven: `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`, known issue 1) |
 | Clock crossings bounded in the routed delays (DR-7) | not met | `make crossings` on the routed seed 1 of df5c7a5: 182 problems in 2,497 crossings (`runs/pnr_routed.md`, known issue 16) |
 | Bitstream packs | met on df5c7a5 | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
 | Triplicated copies in three separate placement regions | not met | built and checked (`make pnr PNR_REGIONS=1`), off by default (`runs/pnr_regions.md`, known issue 7) |
@@ -106,11 +106,14 @@ passed. Rows above that name no commit are from this run.
    of a group (the lanes are 20,265 LUT equivalents against an estimate of
    9,600), the event and error counts in block RAM under the (72,64) code, and
    the array's broadcast and gather registers shared by neighbouring cells.
-   On 1a985a2, seed 1 of df5c7a5 routed after 4,795 router2 iterations (3.4
-   hours) with placement and routing for wirelength alone, and reached
-   45.67 MHz for `clk_core` (90 asked), 33.43 for `clk_ctrl` (50), 59.64 for
-   `clk_sram` (120), and 56.43 and 59.92 for the lane clocks (150)
-   (`runs/pnr_routed.md`). The worst paths of that run, the
+   On 1a985a2's RTL, seed 1 routed with refinement and routing for
+   wirelength alone after 4,795 router2 iterations (3.4 hours), at 45.67 MHz
+   for `clk_core` (90 asked) (`runs/pnr_routed.md`), and with both
+   timing-driven, the committed flow since 764adcc, after 5,750 iterations
+   (4.4 hours), at 57.61 MHz for `clk_core`, 39.93 for `clk_ctrl` (50), 73.00
+   for `clk_sram` (120), and 85.93 and 82.97 for the lane clocks (150)
+   (`runs/pnr_timing_driven.md`). Hold was not examined and no other seed
+   routed. The worst paths of those runs, the
    framer's count selection, the timebase into the sequencer and the lane
    control's shared next state, have been retimed out of context since, but
    not in a routed image. No bitstream is made by `make bit`, which stops on
