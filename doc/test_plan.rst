@@ -703,7 +703,9 @@ Synthesis and place and route
      - failing: on df5c7a5 (RTL of 1a985a2) seed 1 is placed legally and
        routed, with the eight largest reset nets on global lines, but every
        clock misses its target, ``clk_core`` at 45.7 MHz against 90
-       (``runs/pnr_routed.md``)
+       (``runs/pnr_routed.md``); with timing-driven refinement and routing,
+       the flow since 764adcc, seed 1 of the same RTL routes at 57.6 MHz
+       (``runs/pnr_timing_driven.md``); the RTL of 5af57d9 has not been placed
    * - ``pnr_seeds``
      - The same on three further seeds, all four reported, at least one of
        them meeting every clock besides the committed seed.
