@@ -71,7 +71,7 @@ CI run is recorded at the end of this section.
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 5af57d9 (`make lint`) |
 | Unit tests written from the documents | met | 38 of 38 pass on ccb7aa3 and on 5af57d9 (`make unit`), with the lane control, lane frame, slot-record and (14,9) code tests new and the two FIFO capacity tests passing |
-| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI on 0688e49 (RTL of ccb7aa3); complete dumps run outside CI, and none has run to its end on ccb7aa3's RTL (`runs/top_scenarios.md`, known issues 3 and 14) |
+| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI on 0688e49 (RTL of ccb7aa3); complete dumps run outside CI: on ccb7aa3's RTL `top_smoke` passes with all 260 packets and `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130; on 5af57d9, the latest RTL, `top_skew_900`, `top_header_corrupt` and `top_lane_lost` pass with all 130 and `top_smoke` has not run to its end (`runs/top_scenarios.md`, known issues 3 and 14) |
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 5af57d9 |
 | Design fits the device | met | TRELLIS_COMB 80,400 of 83,640 (96.1%), TRELLIS_FF 65,952 (78.9%), DP16KD 136 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 5af57d9; 80,433 on ccb7aa3 (`runs/area_units.md`) |
 | Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` walks every copy's fan-in and passes with no module listed on 5af57d9 (221 triplicated registers in 663 copies, 70 blocks walked, none sharing), with the blind spots of known issue 4 |
@@ -132,8 +132,9 @@ passed. Rows above that name no commit are from this run.
 3. **Top-level simulation is slow**, about 0.5 to 1 simulated millisecond a
    minute, so a scenario takes 1.5 to 4 hours. CI runs the testbench's own
    checks and the first packets of `top_smoke`. Complete dumps run in `make full`.
-   On the
-   lane control of ccb7aa3 (checkout 91c0b08) `top_reset_lane_left` and
+   On ccb7aa3's RTL `top_smoke` and the four lane scenarios pass with every
+   packet. On 5af57d9 `top_skew_900`, `top_header_corrupt` and `top_lane_lost`
+   pass, and the other scenarios have not been run on it. On the lane control of ccb7aa3 (checkout 91c0b08) `top_reset_lane_left` and
    `top_reset_lane_right` pass with every packet, and with the model of
    4dc54f1 on 4382619's RTL `top_reload_defaults` passes. On 9cc2db3's RTL
    `top_smoke`, `top_reset_core`, `top_reload_shadow` (DR-4),

@@ -277,4 +277,14 @@ at a time:
 5af57d9, the latest RTL, changes only the reads across copies at the
 boundaries of the SRAM controllers, their readouts, the framer, the drain
 lanes and the register file. On it the CI subset passes (the first two
-packets of `top_smoke`). FINAL2_SENTENCE
+packets of `top_smoke`). `top_skew_900`, `top_header_corrupt` and `top_lane_lost`
+ran to their end on a checkout of it, three at a time, and pass:
+
+| Scenario | Covers | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|---|
+| `top_skew_900` | DR-1 | 65.78 ms | 58 min | 130 of 130 match | pass |
+| `top_header_corrupt` | DR-12 | 65.77 ms | 57 min | 130 of 130 match | pass |
+| `top_lane_lost` | a lane lost in mid-dump that relocks | 65.77 ms | 57 min | 130 of 130 match | pass |
+
+`top_smoke`, `top_lane_drift`, the reset and reload scenarios and the rest
+have not been run on 5af57d9.
