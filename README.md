@@ -81,7 +81,7 @@ CI run is recorded at the end of this section.
 | Clock crossings bounded in the routed delays (DR-7) | not met | `make crossings` on the routed seed 1 of df5c7a5: 182 problems in 2,497 crossings (`runs/pnr_routed.md`, known issue 16) |
 | Bitstream packs | met on df5c7a5 | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
 | Triplicated copies in three separate placement regions | not met | built and checked (`make pnr PNR_REGIONS=1`), off by default (`runs/pnr_regions.md`, known issue 7) |
-| Units out of context a third above their clocks | partly | met: lane core 208.1, 202.0 and 208.7 MHz against 200 on seeds 1 to 3 (`runs/lane_frame_verdict.md`), sequencer 126.6 against 120 (`runs/ooc_sequencer.md`), framer 104.7 and SPI port 125.1 against 66.7 (`runs/ooc_ctrl.md`), cell row 163.5 against 120 (`runs/tmr_array_store.md`); not met: plane with drain 110.2, corner turn 99.8 and timebase 113.2 against 120, SRAM controller 126.3 against 160 (known issue 2) |
+| Units out of context a third above their clocks | partly | met: lane core 208.1, 202.0 and 208.7 MHz against 200 on seeds 1 to 3 (`runs/lane_frame_verdict.md`), sequencer 126.6 against 120 (`runs/ooc_sequencer.md`), framer 104.7 and SPI port 125.1 against 66.7 (`runs/ooc_ctrl.md`), cell row 163.5 against 120 (`runs/tmr_array_store.md`), the plane's three read-modify-write rows 174.0 against 120 when recorded in cfb02c4 (`runs/ooc_plane.md`); not met: plane with drain 110.2, corner turn 99.8 and timebase 113.2 against 120, SRAM controller 126.3 against 160 (known issue 2) |
 
 The packed design is 80,433 logic cells on ccb7aa3 against the requirements'
 estimate of 50,500 LUTs. The estimate is not a target; `runs/area_units.md`
