@@ -88,10 +88,12 @@ estimate of 50,500 LUTs. The estimate is not a target; `runs/area_units.md`
 gives the cells of every unit beside its estimate, and `runs/synth_fit.md` the
 earlier cuts from 105,868 cells.
 
-A CI run of commit 0688e49 (RTL of ccb7aa3) from a clean clone, with an empty
-HOME, took 14 minutes (836 s) and ended with `ci: 11 passed, 0 failed` and no
-listed known failure; its synthesis lane took 754 s and all 38 unit tests
-passed. Rows above that name no commit are from this run.
+A CI run of commit b107ad1 (RTL of 5af57d9) from a clean clone, with an empty
+HOME, took 12 minutes (726 s) and ended with `ci: 11 passed, 0 failed` and no
+listed known failure; its synthesis lane took 634 s, `check-tmr` passed with
+no module listed, and all 38 unit tests passed. The run of 0688e49 (RTL of
+ccb7aa3) before it took 836 s. Rows above that name no commit are from these
+runs.
 
 ## Known issues
 
@@ -180,8 +182,8 @@ passed. Rows above that name no commit are from this run.
 9. **Assumed figures**: the DELAYF tap step (25 ps), the PLL phase convention
    of the forwarded and capture clocks, and the SRAM and board delays are
    assumed until hardware or data sheets confirm them.
-10. **CI takes 14 to 23 minutes**, about the 20-minute aim and above it on a
-    loaded machine: 14 minutes on 0688e49, 15 on d2b8257, 17 on 72affa0,
+10. **CI takes 12 to 23 minutes**, about the 20-minute aim and above it on a
+    loaded machine: 12 minutes on b107ad1, 14 on 0688e49, 15 on d2b8257, 17 on 72affa0,
     19 on f6cfd7a and 23 on fdc0be7, which ran beside more place-and-route
     and simulation runs. Its lanes of checks run side by side, and the
     synthesis lane is the longest.
