@@ -382,13 +382,16 @@ def faults(stratum, code, context):
     return found
 
 
-def draw(stratum, count, rows):
-    taken = {(row["file"], row["text"]) for row in rows}
+def draw(stratum, count, rows, draw_number):
+    # a line comes back only with a fault not yet in the table
+    taken = {(row["file"], row["text"], row["mutated"]) for row in rows}
     candidates = []
     for path, number, line, code, check, context in POOLS[stratum]():
-        if (path, line) in taken:
-            continue
-        choices = faults(stratum, code, context)
+        choices = []
+        for name, sites in faults(stratum, code, context):
+            sites = [site for site in sites if (path, line, site + line[len(code):]) not in taken]
+            if sites:
+                choices.append((name, sites))
         if choices:
             candidates.append((path, number, line, code, check, choices))
     if len(candidates) < count:
@@ -396,7 +399,6 @@ def draw(stratum, count, rows):
 
     # each draw is seeded by the table's length, so a later draw adds to it reproducibly
     generator = random.Random(f"{SEED}:{stratum}:{len(rows)}")
-    draw_number = 1 + max([int(row["draw"]) for row in rows] or [0])
     added = []
     for path, number, line, code, check, choices in generator.sample(candidates, count):
         operator, sites = choices[generator.randrange(len(choices))]
@@ -646,10 +648,11 @@ def run(arguments):
 
 def command_draw(arguments):
     rows = read_table()
+    draw_number = 1 + max([int(row["draw"]) for row in rows] or [0])
     added = []
     for stratum, count in (("rtl", arguments.rtl), ("constraints", arguments.constraints), ("flow", arguments.flow)):
         if count:
-            added += draw(stratum, count, rows + added)
+            added += draw(stratum, count, rows + added, draw_number)
     for row in added:
         print(f"row {row['row']}: {row['file']}:{row['line']} {row['operator']} -> {row['check']}")
         print(f"  - {row['text'].strip()}")
