@@ -624,20 +624,25 @@ def run(arguments):
             kind, check, row = item
             results[(kind, check, row["row"] if row else None)] = (verdict, detail, seconds)
 
+    # a check that fails on the unchanged copy judges no row
+    broken = set()
     for check in sorted({row["check"] for row in chosen}):
         verdict, detail, seconds = results[("baseline", check, None)]
         if verdict != "pass":
             print(f"plant baseline {check}: FAILED on the unchanged copy, {detail} ({seconds:.0f} s)")
+            broken.add(check)
             failed += 1
         else:
             print(f"plant baseline {check}: passes on the unchanged copy, {detail} ({seconds:.0f} s)")
-    baseline_ok = failed == 0
 
     for row in chosen:
         verdict, detail, seconds = results[("row", row["check"], row["row"])]
         where = f"{row['file']}:{located[row['row']]} {row['operator']}"
         listed = row["row"] in known_missed
-        if verdict == "fail" and baseline_ok:
+        if row["check"] in broken:
+            outcome = "NOT JUDGED, its check fails on the unchanged copy"
+            failed += 1
+        elif verdict == "fail":
             outcome = "caught"
             if listed:
                 outcome = "caught, but listed as a known miss"
