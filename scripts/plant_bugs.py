@@ -547,8 +547,10 @@ def run_check(check, copy, netlist, python):
         text = log.read_text(errors="replace") if log.exists() else ""
         if returncode == 0:
             return "pass", "packed and fits"
-        if "Info: Packing" not in text and not re.search(r"^(ERROR|Info: Parsing LPF)", text, re.M):
-            return "no-build", "nextpnr did not start on the settings: " + output.strip().splitlines()[-1][:100]
+        # nextpnr reports nothing before it has loaded the device and the netlist
+        if not re.search(r"^Info: ", text, re.M):
+            first = re.search(r"^ERROR: .*$", text, re.M)
+            return "no-build", "nextpnr rejected its settings: " + (first.group() if first else "no log")[:100]
         errors = re.findall(r"^ERROR: .*$", text, re.M) + re.findall(r"^fit: the design does not fit.*$", output, re.M) \
             + re.findall(r"^.*(?:does not exist in design|unmatched constraint).*$", text, re.M)
         if errors:
