@@ -244,9 +244,16 @@ def write_table(rows):
 # line pools
 
 def clean_environment():
-    """The environment without the calling make's flags, which would reach into the copy."""
-    return {key: value for key, value in os.environ.items()
-            if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+    """The environment without the calling make's flags and command-line variables.
+
+    make exports every variable of its command line to the environment, where
+    a ?= setting of the copy would take it (a SYNTH_DIR given to the stage
+    would send the copy's synthesis there)."""
+    flags = os.environ.get("MAKEFLAGS", "")
+    given = re.findall(r"(?:^|\s)([A-Za-z_]\w*)=", flags.split(" -- ", 1)[1]) if " -- " in flags else []
+    given += re.findall(r"^([A-Za-z_]\w*)=", flags)
+    dropped = {"MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", *given}
+    return {key: value for key, value in os.environ.items() if key not in dropped}
 
 
 def make_variable(name, directory=ROOT):
@@ -477,7 +484,7 @@ def unit_tests(build, directory):
 def run_check(check, copy, netlist, python):
     """Run one check in a copy; returns (verdict, detail) with verdict pass, fail, no-build or error."""
     build = copy / "build"
-    command = ["make", "--no-print-directory", "-k", f"BUILD={build}", f"PYTHON={python}"]
+    command = ["make", "--no-print-directory", "-k", f"BUILD={build}", f"PYTHON={python}", f"SYNTH_DIR={build}/synth"]
 
     if check in NETLIST_CHECKS:
         if netlist is None:
@@ -488,7 +495,7 @@ def run_check(check, copy, netlist, python):
             if not item.exists():
                 return "error", f"{item} is missing, so the netlist of the checkout cannot be read"
             shutil.copy2(item, synth / item.name)
-        fresh = subprocess.run(["make", "-q", f"BUILD={build}", f"{synth}/xcorr.json"], cwd=copy,
+        fresh = subprocess.run(["make", "-q", f"BUILD={build}", f"SYNTH_DIR={synth}", f"{synth}/xcorr.json"], cwd=copy,
                                capture_output=True, env=clean_environment())
         if fresh.returncode != 0:
             return "error", "the copy would need a new synthesis, which this stage does not run"
