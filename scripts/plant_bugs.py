@@ -433,8 +433,11 @@ def draw(stratum, count, rows, draw_number):
 # running the mutants
 
 def source_files(root, build):
-    listed = subprocess.run(["git", "ls-files", "-z", "--cached", "--others", "--exclude-standard"],
-                            cwd=root, capture_output=True, check=True).stdout.decode().split("\0")
+    result = subprocess.run(["git", "ls-files", "-z", "--cached", "--others", "--exclude-standard"],
+                            cwd=root, capture_output=True)
+    if result.returncode != 0:
+        sys.exit(f"plant: cannot list the files of the checkout: {result.stderr.decode().strip()}")
+    listed = result.stdout.decode().split("\0")
     files = []
     for name in filter(None, listed):
         path = (root / name).resolve()
