@@ -12,7 +12,7 @@ own, and `make plant-netlist` runs the others at the end of the synthesis lane.
 
 | Pool | Lines | Operators |
 |---|---|---|
-| RTL | 1,151 | swap `==` and `!=`, invert an `if`, swap `&&` and `\|\|`, off by one on a constant, swap two operands, drop a reset term |
+| RTL | 1,149 (1,151 in draw 1, when lines were mapped by file) | swap `==` and `!=`, invert an `if`, swap `&&` and `\|\|`, off by one on a constant, swap two operands, drop a reset term |
 | Constraints | 297 | lower a clock by a tenth, move a pin to the next site in the file, change the I/O standard |
 | Flow settings | 1 | drop an option, off by one on a constant |
 
