@@ -39,9 +39,9 @@ pack: $(SYNTH_JSON)
 	! grep -E "does not exist in design|unmatched constraint" $(PACK_DIR)/pack.log
 	grep -E "EHXPLLL|ECLKSYNCB|CLKDIVF|TRELLIS_IO|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D" $(PACK_DIR)/pack.log
 
-# the packed design against the device's resources
+# the packed design against the device's resources, and the part nextpnr was given
 fit: pack
-	$(PYTHON) scripts/check_fit.py $(PACK_DIR)/pack.log
+	$(PYTHON) scripts/check_fit.py $(PACK_DIR)/pack.log --nextpnr "$(NEXTPNR)"
 
 # Every copy of a triplicated register must compute its next state from its
 # own vote. The modules listed here still share next-state logic or a voter

@@ -3,8 +3,9 @@ PLANT_JOBS ?= 3
 
 # Rows whose check misses them, listed in the README's known issues. They are
 # reported and do not fail the stage, but a listed row that is caught fails it.
-# Row 8 drops the speed grade from the nextpnr options, which no CI check reads.
-PLANT_KNOWN_MISSED := 8
+# Row 8, the speed grade dropped from the nextpnr options, was missed until the
+# fit check compared the options with the part.
+PLANT_KNOWN_MISSED :=
 
 # ROW=CHECK pairs that point a row at another check, to see the stage fail
 PLANT_OVERRIDE ?=

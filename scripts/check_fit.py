@@ -1,7 +1,27 @@
 #!/usr/bin/env python3
-"""Fail when the packed design needs more of a device resource than exists."""
+"""Fail when the packed design needs more of a device resource than exists, or
+when nextpnr was not asked for the specification's part."""
+import argparse
 import re
+import shlex
 import sys
+
+# LFE5U-85F, speed grade 8, 554-ball package
+DEVICE_OPTIONS = (("--85k",), ("--package", "CABGA554"), ("--speed", "8"))
+
+
+def check_options(command):
+    words = shlex.split(command)
+    missing = []
+    for option in DEVICE_OPTIONS:
+        found = any(tuple(words[i:i + len(option)]) == option for i in range(len(words)))
+        if not found:
+            missing.append(" ".join(option))
+    if missing:
+        print("fit: the nextpnr options do not name the device, missing " + ", ".join(missing))
+        return 1
+    print("fit: nextpnr runs for the LFE5U-85F-8BG554")
+    return 0
 
 
 def main(path):
@@ -37,7 +57,9 @@ def main(path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        print("usage: check_fit.py PACK_LOG")
-        sys.exit(1)
-    sys.exit(main(sys.argv[1]))
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("pack_log")
+    parser.add_argument("--nextpnr", required=True, help="the nextpnr command line of the flow")
+    arguments = parser.parse_args()
+    status = check_options(arguments.nextpnr)
+    sys.exit(main(arguments.pack_log) or status)

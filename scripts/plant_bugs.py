@@ -561,7 +561,7 @@ def run_check(check, copy, netlist, python):
         if not re.search(r"^Info: ", text, re.M):
             first = re.search(r"^ERROR: .*$", text, re.M)
             return "no-build", "nextpnr rejected its settings: " + (first.group() if first else "no log")[:100]
-        errors = re.findall(r"^ERROR: .*$", text, re.M) + re.findall(r"^fit: the design does not fit.*$", output, re.M) \
+        errors = re.findall(r"^ERROR: .*$", text, re.M) + re.findall(r"^fit: the (?:design does not fit|nextpnr options do not name).*$", output, re.M) \
             + re.findall(r"^.*(?:does not exist in design|unmatched constraint).*$", text, re.M)
         if errors:
             return "fail", errors[0][:120]

@@ -36,7 +36,7 @@ The table was committed before each row ran (258a1b7 and earlier).
 | 5 | 1 | `flow.mk:10` | `--threads 3` to 4 | `fit` | equivalent, see below |
 | 6 | 2 | `error_log.sv:27` | `backlog != '0` to `==` | unit `event_counter` | caught, `event_counter_gray` |
 | 7 | 3 | `flow.mk:10` | `--speed 8` to 9 | `fit` | does not build, nextpnr rejects the speed grade |
-| 8 | 4 | `flow.mk:10` | `--speed 8` dropped | `fit` | missed, known miss |
+| 8 | 4 | `flow.mk:10` | `--speed 8` dropped | `fit` | missed, then caught after the fix below |
 | 9 | 5 | `async_fifo.sv:191` | `&&` to `\|\|` in `wr_fill` | unit `fifo_framed` | caught, three tests |
 | 10 | 5 | `corner_slots.sv:105` | `4'b1111` to `4'b1110` | unit `corner_slots` | caught, `corner_slots_records` |
 | 11 | 5 | `spi_regs.sv:59` | `ADDR_DUMP_LENGTH` 3 to 4 | unit `spi_regs` | caught, three of four tests |
@@ -55,8 +55,12 @@ and router2, once with three threads and once with four. All 3,593 cells took
 the same sites and all 4,636 nets the same wires. Packing uses one thread.
 
 Row 8 is a real miss. Without `--speed 8` nextpnr packs for its default speed
-grade, and neither the pack nor the fit check reads the grade, so only the
-timing of a routed run would show it. It stays live in `PLANT_KNOWN_MISSED`.
+grade, and neither the pack nor the fit check read the grade, so only the
+timing of a routed run would have shown it. The fit check now compares the
+nextpnr options with the part (`--85k`, `--package CABGA554`, `--speed 8`)
+and fails when one is missing. `make plant-netlist` on a097b71 with the fix
+then caught row 8 in 14 s ("fit: the nextpnr options do not name the device,
+missing --speed 8"), and the row left `PLANT_KNOWN_MISSED`.
 
 ## The stage failing
 
