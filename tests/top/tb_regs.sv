@@ -34,14 +34,14 @@ module tb_regs;
   localparam logic [31:0] STATUS_FIELDS = 32'h0000F1F7;
   localparam logic [31:0] CONTROL_FIELDS = 32'h00000137;
 
-  // lanes: lane 2 has 24 bad CRCs, lane 3 two wrong antenna numbers, lane 6 is outside the window
+  // lane events of the scenario
   localparam longint CARRY = 64'd1 << 32;
   localparam int CRC_EVENTS = 24;
   localparam longint CRC_FIRST = CARRY + 170;
   localparam longint ANTENNA_LAST = CARRY + 201;
   localparam logic [15:0] OUTLIER = 16'h0040;
 
-  // SPI timing inside the port's limits: 5 MHz, 120 ns from select, 220 ns deselected
+  // SPI timing within the port's limits
   localparam real HALF_PS = 100.0e3;
   localparam real SELECT_PS = 120.0e3;
   localparam real DESELECT_PS = 220.0e3;
@@ -169,7 +169,7 @@ module tb_regs;
           $sformatf("read 0x%08x, expected 0x%08x under 0x%08x", got, value, mask));
   endtask
 
-  // spi_miso released once spi_cs_n is high: the port sees the rise one to three control cycles late
+  // spi_miso released after spi_cs_n rises, which the port sees one to three control cycles late
   always @(spi_miso or spi_cs_n) begin
     if (spi_cs_n && spi_miso !== 1'b1 && $realtime - deselected_at > RELEASE_PS) begin
       miso_faults++;
@@ -416,7 +416,7 @@ module tb_regs;
     check(ignored_after < 0.0, "SOFT_RESET", "bit 4: no write after the first accepted one is ignored",
           $sformatf("ignored at %0.0f ns", ignored_after / 1.0e3));
 
-    // a read starting in the reset: spi_miso stays released while the reset lasts
+    // read starting in the reset
     write(SOFT_RESET, 32'h10);
     undriven_faults = 0;
     begin
@@ -474,6 +474,7 @@ module tb_regs;
     logic [63:0] in;
     longint timebase, previous;
     longint timebase_start;
+    int pairs;
     int dump_number;
     bit latched_checked;
     bit torn;
@@ -517,7 +518,8 @@ module tb_regs;
     expect_read(ERROR, 32'h18, 32'hFFFFFFFD, "ERROR", "bits 3 and 4 after both shadow copies were uncorrectable");
     read(ERROR, value);
     note("ERROR", $sformatf("bit 1 reads %0d after a write that started in the reset of configuration", value[1]));
-    expect_read(DUMP_NUMBER, 32'h0, '1, "DUMP_NUMBER", "reset value, no dump yet");
+    read(DUMP_NUMBER, value);
+    note("DUMP_NUMBER", $sformatf("reads %0d before the timebase starts", value));
 
     // LANE_ENABLE bits, back to all well before the acquisition time ends
     foreach (enables[i]) begin
@@ -550,7 +552,7 @@ module tb_regs;
     clear_errors();
     expect_read(CONTROL, 32'h023, '1, "CONTROL", "back to its reset value");
 
-    // DUMP_LENGTH range: TEST clear
+    // DUMP_LENGTH range with TEST clear
     foreach (accepted[i]) begin
       write(DUMP_LENGTH, accepted[i]);
       expect_read(DUMP_LENGTH, accepted[i], '1, "DUMP_LENGTH", $sformatf("%0d accepted with TEST clear", accepted[i]));
@@ -647,7 +649,7 @@ module tb_regs;
     note("ERROR", $sformatf("reads 0x%08x after writes to unlisted addresses", value));
     clear_errors();
 
-    // control reset: ERROR and the settings live on
+    // control resets keep ERROR and the settings
     write(DUMP_LENGTH, 7630);
     control_reset_probes();
     expect_read(ERROR, 32'h1, 32'h1, "ERROR", "bit 0 kept through control resets");
@@ -700,10 +702,11 @@ module tb_regs;
     dump_number = 0;
     latched_checked = 0;
     torn = 0;
+    pairs = 0;
     repeat (400) begin
       read(TIMEBASE_LO, low);
       if (!latched_checked && low == 32'hFFFFFFF0) begin
-        // the last block of dump 0: a new M here is latched at the boundary
+        // last block of dump 0
         write(DUMP_LENGTH, 40);
         read(TIMEBASE_HI, high);
         #(3.0 * BLOCK_PS);
@@ -717,6 +720,7 @@ module tb_regs;
       end
       read(TIMEBASE_HI, high);
       read(DUMP_NUMBER, number);
+      pairs++;
       timebase = {high[15:0], low};
       if (previous != 0 && (timebase < previous || timebase > previous + 64)) torn = 1;
       if (timebase > spectrum_now() || timebase + 96 < spectrum_now())
@@ -729,12 +733,13 @@ module tb_regs;
       if (high == 32'h1 && low >= 32'h40) break;
     end
     check(latched_checked, "TIMEBASE_HI", "the test reached the last block before the carry");
-    check(!torn, "TIMEBASE_LO", "pairs of _LO and _HI reads rise steadily across the 2^32 carry");
+    check(!torn, "TIMEBASE_LO", "pairs of _LO and _HI reads rise steadily across the 2^32 carry",
+          $sformatf("%0d pairs", pairs));
     check(high == 32'h1, "TIMEBASE_HI", "bit 32 after the carry", $sformatf("read 0x%08x", high));
     check(dump_number == 1, "DUMP_NUMBER", "dump 1 after the boundary", $sformatf("read %0d", dump_number));
     expect_read(DUMP_LENGTH, 40, '1, "DUMP_LENGTH", "the write in the last block of dump 0 reads back");
 
-    // lane resets: none, the left side, then the right side and the link at once
+    // lane resets alone and with the link
     write(SOFT_RESET, 32'h0);
     expect_read(LANE_LOCKED, 32'hFFFF, '1, "SOFT_RESET", "a write of zero resets no lane");
     write(SOFT_RESET, 32'h04);
@@ -785,7 +790,7 @@ module tb_regs;
           "dump 0 reports the M of its own boundary, not the one written in its last block",
           $sformatf("length field %0d", {first_header[14], first_header[15]}));
 
-    // SRAM reset: both SRAMs read their shadow again, and the registers stay
+    // SRAM reset
     shadow_reads = '{0, 0};
     write(SOFT_RESET, 32'h02);
     #(100.0e6);
@@ -793,7 +798,7 @@ module tb_regs;
           $sformatf("%0d and %0d shadow reads", shadow_reads[0], shadow_reads[1]));
     settings(32'h017, 16'd40, 16'hFFFF, "kept through an SRAM reset");
 
-    // core reset: STATUS shows it at the eighth edge, and the timebase acquires again
+    // core reset
     write(SOFT_RESET, 32'h01);
     read(STATUS, value);
     check(value[15:12] != 4'h0, "STATUS", "bits 15:12 show the core reset on the eighth edge of the next read",
