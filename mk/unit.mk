@@ -76,7 +76,7 @@ UNIT_TB_error_log := tb_error_log
 UNIT_RTL_error_log := $(UNIT_COMMON) rtl/ctrl/error_log.sv
 UNIT_FLAGS_error_log := --unroll-count 1
 
-# one lane group, lanes 0 and 2 twins, upsets in lane 0's control
+# one lane group and its twin, upsets in lane 0's control
 UNIT_TB_lane_control := tb_lane_control
 UNIT_RTL_lane_control := $(UNIT_COMMON) $(sort $(wildcard rtl/lane/*.sv))
 

@@ -11,7 +11,14 @@
 // is valid only at the other disparity leaves that one, as it would have done
 // there. So one error does not leave the decoder out of step. Outputs come two
 // clocks after valid.
-module dec8b10b (
+//
+// With STREAMS above 1 the decoder serves that many streams in turn, one a
+// clock, and keeps the running disparity of each in a ring of registers that
+// turns every clock, so the disparity of the stream being checked is always at
+// the ring's end.
+module dec8b10b #(
+  parameter int STREAMS = 1
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       valid,
@@ -142,6 +149,7 @@ module dec8b10b (
   // code for the disparity after it
   logic [1:0] valid_at;
   logic       k_other;
+  logic       rd_now;
   logic [3:0] weight;
   logic       heavy;
   logic       light;
@@ -167,15 +175,25 @@ module dec8b10b (
     assign valid_at[r] = six_ok && four_ok && y7_ok;
   end
 
+  // running disparity of each stream
+  logic rd_ring [STREAMS];
+
+  assign rd_now = rd_ring[STREAMS-1];
+  assign rd = rd_ring[0];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       looked_up <= 1'b0;
       valid_out <= 1'b0;
-      rd <= 1'b0;
+      rd_ring <= '{default: 1'b0};
     end else begin
       looked_up <= valid;
       valid_out <= looked_up;
-      if (looked_up) rd <= heavy ? 1'b1 : light ? 1'b0 : (valid_at[rd] || !valid_at[!rd]) ? rd : !rd;
+      if (looked_up)
+        rd_ring[0] <= heavy ? 1'b1 : light ? 1'b0 : (valid_at[rd_now] || !valid_at[!rd_now]) ? rd_now : !rd_now;
+      else
+        rd_ring[0] <= rd_now;
+      for (int i = 1; i < STREAMS; i++) rd_ring[i] <= rd_ring[i-1];
     end
 
   always_ff @(posedge clk)
@@ -183,7 +201,7 @@ module dec8b10b (
       data <= {y, x};
       k <= k28 || k_other;
       code_error <= !valid_at[0] && !valid_at[1];
-      disparity_error <= !valid_at[rd] && valid_at[!rd];
+      disparity_error <= !valid_at[rd_now] && valid_at[!rd_now];
     end
 
 endmodule

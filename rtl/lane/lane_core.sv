@@ -1,15 +1,14 @@
 // Lane receiver behind its I/O primitives: sample selection, early-late phase
-// tracking, the bit window and comma search, the triplicated lane control and
-// the frame path, which puts the words of its frames into the group's store.
+// tracking, the bit window and comma search, and the triplicated lane control.
+// Each symbol's window goes to the group's shared frame path, which returns the
+// symbol events, the frame state and the rejects of this lane.
 //
 // Each lane clock brings four samples, Q0 the oldest, alternating data and
 // edge; the parity says which of them are data. An edge sample that equals the
 // bit after it means the data arrive early at the sampler, so the delay goes
 // up; one that equals the bit before it means they arrive late. The votes are
 // summed and a step is asked for once the sum reaches eight either way.
-module lane_core #(
-  parameter int LANE = 0
-) (
+module lane_core (
   input  logic        clk_lane,
   input  logic [2:0]  rst_lane_n,
   input  logic        rst_voted_n,
@@ -19,14 +18,21 @@ module lane_core #(
   output logic        delay_direction,
   input  logic        enable,
   output logic        locked,
+  output logic        settling,
   output logic [15:0] crc_gray,
   output logic [7:0]  number_gray,
   output logic [7:0]  relock_gray,
 
-  output logic        put_valid,
-  output logic [63:0] put_data,
-  output logic [4:0]  put_index,
-  output logic        put_commit
+  output logic        strobe,
+  output logic [10:0] window,
+  output logic        odd,
+  input  logic        symbol_valid,
+  input  logic        symbol_error,
+  input  logic        symbol_comma,
+  input  logic        in_frame,
+  input  logic        gap_open,
+  input  logic        crc_reject,
+  input  logic        number_reject
 );
 
   localparam int CENTRE = 64;
@@ -46,50 +52,34 @@ module lane_core #(
   // lane control
   logic       comma_newest;
   logic       comma_older;
-  logic       symbol_valid;
-  logic       symbol_error;
-  logic       symbol_comma;
   logic       step_up;
   logic       step_down;
-  logic       in_frame;
-  logic       gap_open;
   logic [1:0] symbol_end;
   logic       parity;
   logic       loadn;
   logic       move;
   logic       direction;
   logic       lock_state;
-  logic       settling;
+  logic       settle_state;
   logic       relocked;
 
-  // Symbol events and the gap reach the control a cycle later, as the commas
-  // do. A frame that has just started closes the gap at once.
-  logic event_valid;
-  logic event_error;
-  logic event_comma;
+  // The frame path registers the symbol events. The gap reaches the control a
+  // cycle after the frame state, as the events do, and a frame that has just
+  // started closes it at once.
   logic event_gap;
 
   always_ff @(posedge clk_lane or negedge rst_n)
-    if (!rst_n) begin
-      event_valid <= 1'b0;
-      event_error <= 1'b0;
-      event_comma <= 1'b0;
-      event_gap <= 1'b0;
-    end else begin
-      event_valid <= symbol_valid;
-      event_error <= symbol_error;
-      event_comma <= symbol_comma;
-      event_gap <= gap_open;
-    end
+    if (!rst_n) event_gap <= 1'b0;
+    else event_gap <= gap_open;
 
   lane_control #(.CENTRE(CENTRE)) u_control (
     .clk(clk_lane),
     .rst_n(rst_lane_n),
     .comma_newest,
     .comma_older,
-    .symbol_valid(event_valid),
-    .symbol_error(event_error),
-    .symbol_comma(event_comma),
+    .symbol_valid,
+    .symbol_error,
+    .symbol_comma,
     .step_up,
     .step_down,
     .in_frame,
@@ -100,7 +90,7 @@ module lane_core #(
     .move,
     .direction,
     .locked(lock_state),
-    .settling,
+    .settling(settle_state),
     .relocked
   );
 
@@ -124,11 +114,12 @@ module lane_core #(
       delay_move <= move;
       delay_direction <= direction;
       locked_q <= lock_state;
-      settling_q <= settling;
+      settling_q <= settle_state;
       symbol_end_q <= symbol_end;
     end
 
   assign locked = locked_q;
+  assign settling = settling_q;
 
   // sample selection
   logic [3:0]          sample;
@@ -224,41 +215,15 @@ module lane_core #(
       comma_older <= is_comma(bits[6:0]);
     end
 
-  // a symbol ends in this window when the alignment says so, a cycle later
-  // for both
+  // A symbol ends in this window when the alignment says so, a cycle later
+  // for both. The odd end leaves out the newest bit.
   logic [10:0] bits_q;
-  logic        strobe;
-  logic [9:0]  code;
 
   always_ff @(posedge clk_lane) bits_q <= bits;
 
   assign strobe = |symbol_end_q;
-  assign code = symbol_end_q[0] ? bits_q[10:1] : bits_q[9:0];
-
-  // frames
-  logic crc_reject;
-  logic number_reject;
-
-  lane_frame #(.LANE(LANE)) u_frame (
-    .clk(clk_lane),
-    .rst_n,
-    .strobe,
-    .code,
-    .locked(locked_q),
-    .settling(settling_q),
-    .enable,
-    .symbol_valid,
-    .symbol_error,
-    .symbol_comma,
-    .in_frame,
-    .gap_open,
-    .put_valid,
-    .put_data,
-    .put_index,
-    .put_commit,
-    .crc_reject,
-    .number_reject
-  );
+  assign window = bits_q;
+  assign odd = symbol_end_q[0];
 
   // Event counts, from the configuration on: no reset restarts them, so the
   // error log takes every change as new events. The relock pulse is

@@ -1,35 +1,40 @@
-// Symbols to frames for one lane: 8b/10b decoding, frame parsing, CRC check,
-// antenna number check, sample clamping and the puts into the frame store.
+// Symbols to frames for the four lanes of a group: 8b/10b decoding, frame
+// parsing, CRC check, antenna number check, sample clamping and the puts into
+// the frame store, one path that takes the lanes in turn, a lane a lane clock.
 //
-// The payload words go to the store as they come in, each with its place in
-// the frame. The header carries the count of clamped parts, known only at the
-// end, so it is put last, with the commit, when the CRC and the antenna number
-// pass. A frame that ends any other way is never committed.
+// A lane ends a symbol at most every fourth lane clock, so its window waits in
+// a register of its own until its turn, at most four lane clocks. What the
+// path keeps of a lane between its symbols sits in rings of four registers that
+// turn every clock, so the lane being served always finds its own context at
+// the end of the ring and no multiplexer picks it. The turn is triplicated, and
+// the lane of each stage is registered from its vote every clock.
 module lane_frame #(
-  parameter int LANE = 0
+  parameter int GROUP = 0
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic [2:0]  rst_n,
+  input  logic        rst_voted_n,
 
-  input  logic        strobe,
-  input  logic [9:0]  code,
-  input  logic        locked,
-  input  logic        settling,
-  input  logic        enable,
+  input  logic [3:0]  strobe,
+  input  logic [10:0] window [4],
+  input  logic [3:0]  odd,
+  input  logic [3:0]  locked,
+  input  logic [3:0]  settling,
+  input  logic [3:0]  enable,
 
-  output logic        symbol_valid,
-  output logic        symbol_error,
-  output logic        symbol_comma,
-  output logic        in_frame,
-  output logic        gap_open,
+  output logic [3:0]  symbol_valid,
+  output logic [3:0]  symbol_error,
+  output logic [3:0]  symbol_comma,
+  output logic [3:0]  in_frame,
+  output logic [3:0]  gap_open,
 
-  output logic        put_valid,
-  output logic [63:0] put_data,
-  output logic [4:0]  put_index,
-  output logic        put_commit,
+  output logic [3:0]  put_valid,
+  output logic [63:0] put_data [4],
+  output logic [4:0]  put_index [4],
+  output logic [3:0]  put_commit,
 
-  output logic        crc_reject,
-  output logic        number_reject
+  output logic [3:0]  crc_reject,
+  output logic [3:0]  number_reject
 );
 
   import xcorr_pkg::HEADER_TAG;
@@ -39,28 +44,100 @@ module lane_frame #(
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
   localparam int FRAME_BYTES = 140;
   localparam int GAP_OPEN_SYMBOLS = 3;
+  localparam logic [3:0] FIRST_LANE = 4'(4 * GROUP);
+
+  // the datapath flip-flops share the side's voted reset
+  logic reset_n;
+
+  assign reset_n = rst_voted_n;
+
+  // Turn. The window taken in a clock whose vote is n belongs to lane n, and
+  // the frame stage and the verdict of that symbol follow three and five
+  // clocks later, in the turns n + 3 and n + 1.
+  logic [1:0] turn_d [3];
+  logic [1:0] turn_v [3];
+  logic [1:0] turn;
+
+  tmr_reg #(.W(2)) u_turn (.clk, .rst_n, .d(turn_d), .v(turn_v));
+  tmr_vote #(.W(2)) u_turn_vote (.a(turn_v[0]), .b(turn_v[1]), .c(turn_v[2]), .y(turn));
+
+  for (genvar i = 0; i < 3; i++) begin : g_turn_copy
+    assign turn_d[i] = turn_v[i] + 2'd1;
+  end
+
+  logic [3:0] select_lane;
+  logic [3:0] frame_lane;
+  logic [1:0] frame_number;
+  logic [3:0] verdict_lane;
+  logic [1:0] verdict_number;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      select_lane <= 4'd0;
+      frame_lane <= 4'd0;
+      frame_number <= 2'd0;
+      verdict_lane <= 4'd0;
+      verdict_number <= 2'd0;
+    end else begin
+      select_lane <= 4'b0001 << (turn + 2'd1);
+      frame_lane <= 4'b0001 << (turn + 2'd2);
+      frame_number <= turn + 2'd2;
+      verdict_lane <= 4'b0001 << turn;
+      verdict_number <= turn;
+    end
+
+  // windows waiting for their turn
+  logic [10:0] window_q [4];
+  logic [3:0]  odd_q;
+  logic [3:0]  pending;
+
+  for (genvar p = 0; p < 4; p++) begin : g_wait
+    always_ff @(posedge clk)
+      if (strobe[p]) begin
+        window_q[p] <= window[p];
+        odd_q[p] <= odd[p];
+      end
+  end
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) pending <= 4'd0;
+    else pending <= strobe | (pending & ~select_lane);
+
+  // the selected window, aligned to its symbol end
+  logic [10:0] chosen_window;
+  logic        chosen_odd;
+  logic [9:0]  code;
+  logic        code_valid;
+
+  always_comb begin
+    chosen_window = '0;
+    chosen_odd = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      chosen_window = chosen_window | (select_lane[p] ? window_q[p] : 11'd0);
+      chosen_odd = chosen_odd | (select_lane[p] && odd_q[p]);
+    end
+  end
+
+  always_ff @(posedge clk) code <= chosen_odd ? chosen_window[10:1] : chosen_window[9:0];
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) code_valid <= 1'b0;
+    else code_valid <= |(select_lane & pending);
 
   // decode
-  logic [9:0] code_q;
-  logic       strobe_q;
+  logic       decoded;
   logic [7:0] symbol;
   logic       symbol_k;
   logic       code_error;
   logic       disparity_error;
   logic       disparity;
 
-  always_ff @(posedge clk) if (strobe) code_q <= code;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) strobe_q <= 1'b0;
-    else strobe_q <= strobe;
-
-  dec8b10b u_decode (
+  dec8b10b #(.STREAMS(4)) u_decode (
     .clk,
-    .rst_n,
-    .valid(strobe_q),
-    .code(code_q),
-    .valid_out(symbol_valid),
+    .rst_n(reset_n),
+    .valid(code_valid),
+    .code,
+    .valid_out(decoded),
     .data(symbol),
     .k(symbol_k),
     .code_error,
@@ -68,152 +145,207 @@ module lane_frame #(
     .rd(disparity)
   );
 
-  assign symbol_error = code_error || disparity_error;
-  assign symbol_comma = symbol_k && symbol == K28_5 && !symbol_error;
+  // lane context
+  typedef struct packed {
+    logic       idle_before;
+    logic       in_frame;
+    logic [7:0] index;
+    logic [7:0] gap_symbols;
+  } place_t;
+
+  typedef struct packed {
+    logic [31:0] crc;
+    logic [7:0]  clamped;
+    logic        antenna_ok;
+    logic        invalid;
+    logic [47:0] spectrum;
+    logic [63:0] assembly;
+  } fields_t;
+
+  localparam place_t PLACE_RESET = '{gap_symbols: 8'hFF, default: '0};
+
+  place_t  place_ring [4];
+  fields_t field_ring [4];
+  place_t  place;
+  place_t  place_next;
+  fields_t fields;
+  fields_t fields_next;
+
+  assign place = place_ring[3];
+  assign fields = field_ring[3];
 
   // frame parsing
-  logic       idle_before;
-  logic       start;
-  logic       data_symbol;
-  logic [7:0] index;
-  logic [7:0] gap_symbols;
-  logic       last_byte;
-  logic       broken;
+  logic error;
+  logic comma;
+  logic lane_locked;
+  logic lane_settling;
+  logic start;
+  logic data_symbol;
+  logic last_byte;
+  logic broken;
+  logic payload_write;
 
-  assign start = symbol_valid && !in_frame && locked && !settling && idle_before
-              && symbol_k && symbol == K27_7 && !symbol_error;
-  assign data_symbol = symbol_valid && in_frame && !symbol_k && !symbol_error;
-  assign last_byte = data_symbol && index == 8'(FRAME_BYTES - 1);
-  assign broken = in_frame && (!locked || (symbol_valid && (symbol_k || symbol_error)));
+  assign error = code_error || disparity_error;
+  assign comma = symbol_k && symbol == K28_5 && !error;
+  assign lane_locked = |(locked & frame_lane);
+  assign lane_settling = |(settling & frame_lane);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      idle_before <= 1'b0;
-      in_frame <= 1'b0;
-      index <= 8'd0;
-      gap_symbols <= 8'hFF;
-    end else begin
-      if (symbol_valid) idle_before <= symbol_comma;
+  assign start = decoded && !place.in_frame && lane_locked && !lane_settling && place.idle_before
+              && symbol_k && symbol == K27_7 && !error;
+  assign data_symbol = decoded && place.in_frame && !symbol_k && !error;
+  assign last_byte = data_symbol && place.index == 8'(FRAME_BYTES - 1);
+  assign broken = place.in_frame && (!lane_locked || (decoded && (symbol_k || error)));
+  assign payload_write = data_symbol && place.index >= 8'd8 && place.index < 8'd136 && place.index[2:0] == 3'd7;
 
-      if (start) begin
-        in_frame <= 1'b1;
-        index <= 8'd0;
-      end else if (broken || last_byte) begin
-        in_frame <= 1'b0;
-      end else if (data_symbol) begin
-        index <= index + 8'd1;
-      end
+  always_comb begin
+    place_next = place;
+    if (decoded) place_next.idle_before = comma;
 
-      // An aborted frame goes on on the line, so its end opens no gap.
-      if (last_byte && !broken) gap_symbols <= 8'd0;
-      else if (start || broken) gap_symbols <= 8'(GAP_OPEN_SYMBOLS);
-      else if (symbol_valid && !in_frame && gap_symbols != 8'hFF) gap_symbols <= gap_symbols + 8'd1;
+    if (start) begin
+      place_next.in_frame = 1'b1;
+      place_next.index = 8'd0;
+    end else if (broken || last_byte) begin
+      place_next.in_frame = 1'b0;
+    end else if (data_symbol) begin
+      place_next.index = place.index + 8'd1;
     end
 
-  // a recentre right after a whole frame, or at any time while no frame starts
-  assign gap_open = !in_frame && (gap_symbols < 8'(GAP_OPEN_SYMBOLS) || gap_symbols == 8'hFF);
+    // An aborted frame goes on on the line, so its end opens no gap.
+    if (last_byte && !broken) place_next.gap_symbols = 8'd0;
+    else if (start || broken) place_next.gap_symbols = 8'(GAP_OPEN_SYMBOLS);
+    else if (decoded && !place.in_frame && place.gap_symbols != 8'hFF)
+      place_next.gap_symbols = place.gap_symbols + 8'd1;
+  end
 
   // header, CRC and clamped payload; the clamp count saturates at 255, since
   // a frame can hold 256 parts of -8
-  logic [31:0] crc;
   logic [31:0] crc_next;
-  logic [47:0] spectrum;
-  logic        antenna_ok;
-  logic        invalid;
-  logic [7:0]  clamped;
+  logic        high_clamped;
+  logic        low_clamped;
   logic [7:0]  sample;
-  logic [1:0]  clamps;
-  logic [63:0] assembly;
-  logic        payload_write;
+  logic [8:0]  clamped_sum;
 
-  crc32_d8 u_crc (.crc, .data(symbol), .next(crc_next));
-
-  logic high_clamped;
-  logic low_clamped;
+  crc32_d8 u_crc (.crc(fields.crc), .data(symbol), .next(crc_next));
 
   assign high_clamped = symbol[7:4] == 4'b1000;
   assign low_clamped = symbol[3:0] == 4'b1000;
   assign sample = {high_clamped ? 4'b1001 : symbol[7:4], low_clamped ? 4'b1001 : symbol[3:0]};
-  assign clamps = 2'(high_clamped) + 2'(low_clamped);
+  assign clamped_sum = {1'b0, fields.clamped} + 9'(high_clamped) + 9'(low_clamped);
 
-  logic [8:0] clamped_sum;
-
-  assign clamped_sum = {1'b0, clamped} + {7'd0, clamps};
-
-  assign payload_write = data_symbol && index >= 8'd8 && index < 8'd136 && index[2:0] == 3'd7;
-
-  always_ff @(posedge clk)
+  // Payload bytes shift in from the top, so byte 0 of a word ends in bits 7:0.
+  always_comb begin
+    fields_next = fields;
     if (start) begin
-      crc <= 32'hFFFFFFFF;
-      clamped <= 8'd0;
+      fields_next.crc = 32'hFFFFFFFF;
+      fields_next.clamped = 8'd0;
     end else if (data_symbol) begin
-      crc <= crc_next;
-      if (index == 8'd0) antenna_ok <= symbol == 8'(LANE);
-      if (index >= 8'd1 && index <= 8'd6) spectrum <= {spectrum[39:0], symbol};
-      if (index == 8'd7) invalid <= symbol[0];
-      if (index >= 8'd8 && index < 8'd136) begin
-        assembly[8 * index[2:0] +: 8] <= sample;
-        clamped <= clamped_sum[8] ? 8'd255 : clamped_sum[7:0];
+      fields_next.crc = crc_next;
+      if (place.index == 8'd0) fields_next.antenna_ok = symbol == 8'(FIRST_LANE) + 8'(frame_number);
+      if (place.index >= 8'd1 && place.index <= 8'd6) fields_next.spectrum = {fields.spectrum[39:0], symbol};
+      if (place.index == 8'd7) fields_next.invalid = symbol[0];
+      if (place.index >= 8'd8 && place.index < 8'd136) begin
+        fields_next.assembly = {sample, fields.assembly[63:8]};
+        fields_next.clamped = clamped_sum[8] ? 8'd255 : clamped_sum[7:0];
       end
     end
+  end
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) place_ring <= '{default: PLACE_RESET};
+    else place_ring <= '{place_next, place_ring[0], place_ring[1], place_ring[2]};
+
+  always_ff @(posedge clk) field_ring <= '{fields_next, field_ring[0], field_ring[1], field_ring[2]};
 
   // The residue compare gets a lane clock of its own, so the verdict comes two
-  // cycles after the last byte. A new frame needs a K28.5 before its K27.7,
-  // so it starts in the verdict's cycle at the earliest, and the header
-  // fields it clears are still whole when the header is taken.
-  logic checking;
-  logic judging;
-  logic crc_ok;
-  logic pass;
-
-  always_ff @(posedge clk) crc_ok <= crc == CRC_RESIDUE;
-
-  assign pass = judging && crc_ok && antenna_ok && enable;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      checking <= 1'b0;
-      judging <= 1'b0;
-      crc_reject <= 1'b0;
-      number_reject <= 1'b0;
-    end else begin
-      checking <= last_byte && locked;
-      judging <= checking;
-      crc_reject <= enable && (broken || (judging && !crc_ok));
-      number_reject <= enable && judging && crc_ok && !antenna_ok;
-    end
-
-  // Puts, each from a flop: payload word k with index k, the header with
-  // index 0 and the commit. A payload word waits a lane clock in the assembly
-  // after its last byte, so the put's enable comes from flip-flops only and
-  // the decoder's error flags stay off the 64 data flip-flops.
-  logic       word_done;
+  // clocks after the frame stage of the last byte, when the lane's fields are
+  // one step further round the ring. A new frame needs a K28.5 before its
+  // K27.7, so its start comes a turn later at the earliest.
+  logic       checking;
+  logic       payload_done;
   logic [4:0] word_number;
+  logic       crc_ok;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      word_done <= 1'b0;
-      put_valid <= 1'b0;
-      put_commit <= 1'b0;
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      checking <= 1'b0;
+      payload_done <= 1'b0;
     end else begin
-      word_done <= payload_write;
-      put_valid <= word_done || pass;
-      put_commit <= pass;
+      checking <= last_byte && lane_locked;
+      payload_done <= payload_write;
     end
 
-  always_ff @(posedge clk) if (payload_write) word_number <= index[7:3];
+  always_ff @(posedge clk) begin
+    word_number <= place.index[7:3];
+    crc_ok <= field_ring[0].crc == CRC_RESIDUE;
+  end
 
-  always_ff @(posedge clk)
-    if (pass) begin
-      put_data <= {HEADER_TAG, clamped, invalid, 4'(LANE), spectrum};
-      put_index <= 5'd0;
-    end else if (word_done) begin
-      put_data <= assembly;
-      put_index <= word_number;
+  logic       judging;
+  logic       payload_put;
+  logic [4:0] put_number;
+  fields_t    held;
+  logic       pass;
+  logic       putting;
+  logic [63:0] put_word;
+  logic [4:0]  put_place;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      judging <= 1'b0;
+      payload_put <= 1'b0;
+    end else begin
+      judging <= checking;
+      payload_put <= payload_done;
     end
 
-  // the frame check needs no disparity of its own
+  always_ff @(posedge clk) put_number <= word_number;
+
+  assign held = field_ring[1];
+  assign pass = judging && crc_ok && held.antenna_ok && |(enable & verdict_lane);
+  assign putting = pass || payload_put;
+  assign put_word = pass ? {HEADER_TAG, held.clamped, held.invalid, FIRST_LANE | 4'(verdict_number), held.spectrum}
+                         : held.assembly;
+  assign put_place = pass ? 5'd0 : put_number;
+
+  // Lane outputs. The symbol events, the frame state and the broken frame's
+  // reject come from the frame stage, the puts and the verdict's rejects from
+  // the verdict stage, each into the registers of its own lane.
+  for (genvar p = 0; p < 4; p++) begin : g_lane
+    always_ff @(posedge clk or negedge reset_n)
+      if (!reset_n) begin
+        symbol_valid[p] <= 1'b0;
+        symbol_error[p] <= 1'b0;
+        symbol_comma[p] <= 1'b0;
+        in_frame[p] <= 1'b0;
+        gap_open[p] <= 1'b1;
+        crc_reject[p] <= 1'b0;
+        number_reject[p] <= 1'b0;
+        put_valid[p] <= 1'b0;
+        put_commit[p] <= 1'b0;
+      end else begin
+        symbol_valid[p] <= frame_lane[p] && decoded;
+        symbol_error[p] <= frame_lane[p] && decoded && error;
+        symbol_comma[p] <= frame_lane[p] && decoded && comma;
+        if (frame_lane[p]) begin
+          in_frame[p] <= place_next.in_frame;
+          gap_open[p] <= !place_next.in_frame
+                      && (place_next.gap_symbols < 8'(GAP_OPEN_SYMBOLS) || place_next.gap_symbols == 8'hFF);
+        end
+        crc_reject[p] <= enable[p] && ((frame_lane[p] && broken) || (verdict_lane[p] && judging && !crc_ok));
+        number_reject[p] <= enable[p] && verdict_lane[p] && judging && crc_ok && !held.antenna_ok;
+        put_valid[p] <= verdict_lane[p] && putting;
+        put_commit[p] <= verdict_lane[p] && pass;
+      end
+
+    always_ff @(posedge clk)
+      if (verdict_lane[p] && putting) begin
+        put_data[p] <= put_word;
+        put_index[p] <= put_place;
+      end
+  end
+
+  // the frame check needs no disparity of its own, and the verdict has the
+  // CRC compared a clock earlier
   logic unused;
-  assign unused = disparity;
+  assign unused = disparity || |held.crc;
 
 endmodule

@@ -1,7 +1,8 @@
-// Four lanes of one side and the frame store they share. Each lane core puts
-// the words of its frames into the store, and the store gives the corner turn
-// a word register per lane, filled a lane a core cycle as the corner turn
-// takes them.
+// Four lanes of one side, the frame path and the frame store they share. Each
+// lane core gives its symbol windows to the frame path, which takes the lanes in
+// turn and puts the words of their frames into the store, and the store gives
+// the corner turn a word register per lane, filled a lane a core cycle as the
+// corner turn takes them.
 module lane_group #(
   parameter int GROUP = 0
 ) (
@@ -33,6 +34,17 @@ module lane_group #(
   localparam int CENTRE = 64;
 
   // lanes
+  logic [3:0]  strobe;
+  logic [10:0] window [4];
+  logic [3:0]  odd;
+  logic [3:0]  settling;
+  logic [3:0]  symbol_valid;
+  logic [3:0]  symbol_error;
+  logic [3:0]  symbol_comma;
+  logic [3:0]  in_frame;
+  logic [3:0]  gap_open;
+  logic [3:0]  crc_reject;
+  logic [3:0]  number_reject;
   logic [3:0]  put_valid;
   logic [63:0] put_data [4];
   logic [4:0]  put_index [4];
@@ -82,7 +94,7 @@ module lane_group #(
     );
 `endif
 
-    lane_core #(.LANE(4 * GROUP + p)) u_core (
+    lane_core u_core (
       .clk_lane,
       .rst_lane_n,
       .rst_voted_n(rst_lane_voted_n),
@@ -92,13 +104,20 @@ module lane_group #(
       .delay_direction,
       .enable(enable[p]),
       .locked(locked[p]),
+      .settling(settling[p]),
       .crc_gray(crc_gray[p]),
       .number_gray(number_gray[p]),
       .relock_gray(relock_gray[p]),
-      .put_valid(put_valid[p]),
-      .put_data(put_data[p]),
-      .put_index(put_index[p]),
-      .put_commit(put_commit[p])
+      .strobe(strobe[p]),
+      .window(window[p]),
+      .odd(odd[p]),
+      .symbol_valid(symbol_valid[p]),
+      .symbol_error(symbol_error[p]),
+      .symbol_comma(symbol_comma[p]),
+      .in_frame(in_frame[p]),
+      .gap_open(gap_open[p]),
+      .crc_reject(crc_reject[p]),
+      .number_reject(number_reject[p])
     );
 
     // the tap mirror in the lane control stays inside the range, so the limit
@@ -106,6 +125,29 @@ module lane_group #(
     logic unused;
     assign unused = delay_limit;
   end
+
+  lane_frame #(.GROUP(GROUP)) u_frame (
+    .clk(clk_lane),
+    .rst_n(rst_lane_n),
+    .rst_voted_n(rst_lane_voted_n),
+    .strobe,
+    .window,
+    .odd,
+    .locked,
+    .settling,
+    .enable,
+    .symbol_valid,
+    .symbol_error,
+    .symbol_comma,
+    .in_frame,
+    .gap_open,
+    .put_valid,
+    .put_data,
+    .put_index,
+    .put_commit,
+    .crc_reject,
+    .number_reject
+  );
 
   lane_store u_store (
     .clk_lane,

@@ -5,9 +5,10 @@ module tb_lane_control;
   timeprecision 1ps;
 
   // The bit period equals the edge clock's period, so the lines are
-  // mesochronous without drift. Lanes 0 and 2 carry the same waveform at the
-  // same phase and must behave alike cycle by cycle, so lane 2 is the
-  // reference for the upsets in lane 0.
+  // mesochronous without drift. A second group takes the same waveforms, and
+  // its lane 0 is the reference for the upsets in lane 0, cycle by cycle. Lane
+  // 2 carries lane 0's waveform at the same phase but meets the shared frame
+  // path in another turn, so it may lag by up to three lane clocks.
   localparam int HALF_ECLK = 1667;
   localparam int BIT = 2 * HALF_ECLK;
   localparam int CORE_HALF = 5556;
@@ -65,6 +66,37 @@ module tb_lane_control;
     .word_uncorrectable
   );
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] twin_locked;
+  logic [15:0] twin_crc_gray [4];
+  logic [7:0] twin_number_gray [4];
+  logic [7:0] twin_relock_gray [4];
+  logic [63:0] twin_word [4];
+  logic [3:0] twin_first, twin_valid, twin_corrected, twin_uncorrectable;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  lane_group #(.GROUP(0)) u_twin (
+    .pad,
+    .clk_eclk,
+    .clk_lane,
+    .rst_gear,
+    .rst_lane_n,
+    .rst_lane_voted_n,
+    .enable(4'hF),
+    .locked(twin_locked),
+    .crc_gray(twin_crc_gray),
+    .number_gray(twin_number_gray),
+    .relock_gray(twin_relock_gray),
+    .clk_core,
+    .rst_core_n,
+    .word(twin_word),
+    .word_first(twin_first),
+    .word_valid(twin_valid),
+    .word_ready(4'hF),
+    .word_corrected(twin_corrected),
+    .word_uncorrectable(twin_uncorrectable)
+  );
+
   int errors = 0;
   string test;
 
@@ -117,6 +149,9 @@ module tb_lane_control;
   int relocks [4] = '{0, 0, 0, 0};
   bit watch_relocks = 1'b0;
   bit twins = 1'b1;
+  bit near = 1'b1;
+  logic [6:0] history_zero = '0;
+  logic [6:0] history_two = '0;
 
   always @(posedge clk_lane) begin
     #1;
@@ -135,13 +170,21 @@ module tb_lane_control;
         relocks[p] = from_gray(relock_gray[p]);
       end
     end
-    if (twins && (locked[0] !== locked[2] || relock_gray[0] !== relock_gray[2]
-        || u_group.g_lane[0].delay_loadn !== u_group.g_lane[2].delay_loadn
-        || u_group.g_lane[0].delay_move !== u_group.g_lane[2].delay_move
-        || u_group.g_lane[0].delay_direction !== u_group.g_lane[2].delay_direction)) begin
-      fail($sformatf("lane 0 (locked %b, relocks %0d) differs from its twin lane 2 (locked %b, relocks %0d)",
-                     locked[0], from_gray(relock_gray[0]), locked[2], from_gray(relock_gray[2])));
+    if (twins && (locked[0] !== twin_locked[0] || relock_gray[0] !== twin_relock_gray[0]
+        || u_group.g_lane[0].delay_loadn !== u_twin.g_lane[0].delay_loadn
+        || u_group.g_lane[0].delay_move !== u_twin.g_lane[0].delay_move
+        || u_group.g_lane[0].delay_direction !== u_twin.g_lane[0].delay_direction)) begin
+      fail($sformatf("lane 0 (locked %b, relocks %0d) differs from its twin (locked %b, relocks %0d)",
+                     locked[0], from_gray(relock_gray[0]), twin_locked[0], from_gray(twin_relock_gray[0])));
       twins = 0;
+    end
+
+    // lane 2 against lane 0, three lane clocks either way
+    history_zero = {history_zero[5:0], locked[0]};
+    history_two = {history_two[5:0], locked[2]};
+    if (near && history_zero == {7{!history_two[3]}}) begin
+      fail($sformatf("lane 2 (locked %b) differs from lane 0 for more than three lane clocks", history_two[3]));
+      near = 0;
     end
   end
 
