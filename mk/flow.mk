@@ -186,7 +186,9 @@ OOC_CLOCKS_async_fifo := wr_clk:150 rd_clk:90
 OOC_PARAMS_async_fifo := DEPTH=32 FRAMED=1
 # the lane without its DELAYF and IDDRX2F, which need an I/O site
 OOC_CLOCKS_lane_core := clk_lane:150
-OOC_PARAMS_lane_core := LANE=5
+# the frame path that the four lanes of a group share
+OOC_CLOCKS_lane_frame := clk:150
+OOC_PARAMS_lane_frame := GROUP=1
 # the lane control alone, whose ports are not timed
 OOC_CLOCKS_lane_control := clk:150
 OOC_CLOCKS_lane_store := clk_lane:150 clk_core:90

@@ -1,10 +1,10 @@
-// Puts, verdict and their timing of the lane frame unit, from 8b/10b codes
+// Puts, verdicts and their timing of the shared frame path, four lanes at once
 module tb_lane_frame;
 
   import code8b10b_pkg::*;
   import xcorr_pkg::HEADER_TAG;
 
-  localparam int LANE = 5;
+  localparam int GROUP = 1;
   localparam logic [7:0] K28_5 = 8'hBC;
   localparam logic [7:0] K27_7 = 8'hFB;
 
@@ -14,28 +14,34 @@ module tb_lane_frame;
   logic clk = 1'b0;
   always #5 clk = !clk;
 
-  logic       rst_n = 1'b0;
-  logic       strobe = 1'b0;
-  logic [9:0] code = '0;
-  logic       enable = 1'b1;
+  logic        rst_voted_n = 1'b0;
+  logic [2:0]  rst_n;
+  logic [3:0]  strobe = '0;
+  logic [10:0] window [4] = '{default: '0};
+  logic [3:0]  odd = '0;
+  logic [3:0]  enable = 4'hF;
+
+  assign rst_n = {3{rst_voted_n}};
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic symbol_valid, symbol_error, symbol_comma, in_frame, gap_open;
+  logic [3:0] symbol_valid, symbol_error, symbol_comma, in_frame, gap_open;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        put_valid;
-  logic [63:0] put_data;
-  logic [4:0]  put_index;
-  logic        put_commit;
-  logic        crc_reject;
-  logic        number_reject;
+  logic [3:0]  put_valid;
+  logic [63:0] put_data [4];
+  logic [4:0]  put_index [4];
+  logic [3:0]  put_commit;
+  logic [3:0]  crc_reject;
+  logic [3:0]  number_reject;
 
-  lane_frame #(.LANE(LANE)) u_dut (
+  lane_frame #(.GROUP(GROUP)) u_dut (
     .clk,
     .rst_n,
+    .rst_voted_n,
     .strobe,
-    .code,
-    .locked(1'b1),
-    .settling(1'b0),
+    .window,
+    .odd,
+    .locked(4'hF),
+    .settling(4'h0),
     .enable,
     .symbol_valid,
     .symbol_error,
@@ -58,22 +64,6 @@ module tb_lane_frame;
     if (errors <= 40) $display("FAIL %s", what);
   endtask
 
-  // line side: one code every SPACING lane clocks, as the aligner gives them
-  logic rd = 1'b0;
-  int   spacing = 5;
-
-  task automatic send(logic [7:0] value, logic k);
-    logic [9:0] word;
-    word = encode(value, k, rd);
-    rd = disparity_after(word, rd);
-    @(posedge clk);
-    strobe <= 1'b1;
-    code <= word;
-    @(posedge clk);
-    strobe <= 1'b0;
-    repeat (spacing - 2) @(posedge clk);
-  endtask
-
   function automatic logic [7:0] clamp(logic [7:0] value);
     return {value[7:4] == 4'b1000 ? 4'b1001 : value[7:4], value[3:0] == 4'b1000 ? 4'b1001 : value[3:0]};
   endfunction
@@ -85,123 +75,184 @@ module tb_lane_frame;
     return result;
   endfunction
 
-  // expected puts of the frame in flight
-  logic [63:0] expected_word [17];
-  bit          expect_commit;
-  bit          expect_crc_reject;
-  bit          expect_number_reject;
+  int cycle = 0;
 
-  // The previous frame is checked once the new one has started, which is
-  // after its verdict.
-  task automatic send_frame(int kind, int seed, string previous);
-    logic [7:0]  bytes [140];
-    logic [31:0] crc;
-    logic [47:0] spectrum;
-    logic [63:0] words [17];
-    int          clamped;
+  // Expected puts of each lane's frame in flight, the lane clock of each of
+  // its windows and of each byte in the frame stage, and what came out.
+  logic [63:0] expected_word [4][17];
+  bit          expect_commit [4];
+  bit          expect_crc_reject [4];
+  bit          expect_number_reject [4];
+  int          offered [4][$];
+  int          byte_cycle [4][140];
+  bit          committed [4];
+  bit          crc_rejected [4];
+  bit          number_rejected [4];
+  int          puts [4][17];
+  int          latency_seen [4][8];
 
-    spectrum = 48'h0123_4567_89AB + 48'(seed);
-    bytes[0] = kind == BAD_NUMBER ? 8'(LANE + 1) : 8'(LANE);
-    for (int b = 1; b <= 6; b++) bytes[b] = spectrum[8 * (6 - b) +: 8];
-    bytes[7] = 8'(seed & 1);
-    for (int b = 8; b < 136; b++) bytes[b] = (b + seed) % 7 == 0 ? 8'h88 : 8'($urandom);
-    crc = 32'hFFFFFFFF;
-    for (int b = 0; b < 136; b++) crc = crc_step(crc, bytes[b]);
-    crc = ~crc;
-    for (int b = 0; b < 4; b++) bytes[136 + b] = crc[8 * b +: 8];
-    if (kind == BAD_CRC) bytes[138] ^= 8'h10;
-
-    clamped = 0;
+  task automatic check_frame(int p, string what);
+    checks++;
+    if (committed[p] != expect_commit[p]) fail($sformatf("lane %0d %s: committed %0d", p, what, committed[p]));
+    if (crc_rejected[p] != expect_crc_reject[p]) fail($sformatf("lane %0d %s: crc_reject %0d", p, what, crc_rejected[p]));
+    if (number_rejected[p] != expect_number_reject[p])
+      fail($sformatf("lane %0d %s: number_reject %0d", p, what, number_rejected[p]));
     for (int k = 1; k <= 16; k++)
-      for (int m = 0; m < 8; m++) begin
-        words[k][8 * m +: 8] = clamp(bytes[8 * k + m]);
-        clamped += int'(bytes[8 * k + m][7:4] == 4'b1000) + int'(bytes[8 * k + m][3:0] == 4'b1000);
-      end
-    if (clamped > 255) clamped = 255;
-    words[0] = {HEADER_TAG, 8'(clamped), bytes[7][0], 4'(LANE), spectrum};
-
-    send(K27_7, 1'b1);
-    if (previous != "") check_frame(previous);
-    expected_word = words;
-    expect_commit = kind == GOOD;
-    expect_crc_reject = kind == BAD_CRC;
-    expect_number_reject = kind == BAD_NUMBER;
-    enable = kind != DISABLED;
-    for (int b = 0; b < 140; b++) send(bytes[b], 1'b0);
+      if (puts[p][k] != 1) fail($sformatf("lane %0d %s: word %0d put %0d times", p, what, k, puts[p][k]));
+    committed[p] = 1'b0;
+    crc_rejected[p] = 1'b0;
+    number_rejected[p] = 1'b0;
+    puts[p] = '{default: 0};
   endtask
 
-  // Output monitor: the lane clock of each decoded byte, then every put and
-  // verdict against it.
-  int cycle = 0;
-  int byte_cycle [140];
-  bit committed;
-  bit crc_rejected;
-  bit number_rejected;
-  int puts [17];
+  // Line side of one lane: one window every spacing lane clocks, the symbol at
+  // either end of it, as the aligner gives them.
+  for (genvar p = 0; p < 4; p++) begin : g_line
+    logic rd = 1'b0;
+    int   spacing = 5;
+    bit   ending_odd = 1'b0;
 
-  always @(posedge clk) begin
-    cycle++;
-    if (symbol_valid && u_dut.data_symbol) byte_cycle[u_dut.index] = cycle;
+    task automatic send(logic [7:0] value, logic k);
+      logic [9:0] word;
+      word = encode(value, k, rd);
+      rd = disparity_after(word, rd);
+      @(posedge clk);
+      strobe[p] <= 1'b1;
+      odd[p] <= ending_odd;
+      window[p] <= ending_odd ? {word, 1'($urandom)} : {1'($urandom), word};
+      ending_odd = !ending_odd;
+      @(posedge clk);
+      strobe[p] <= 1'b0;
+      window[p] <= 11'($urandom);
+      repeat (spacing - 2) @(posedge clk);
+    endtask
 
-    if (put_valid) begin
-      checks++;
-      if (put_index > 5'd16) fail($sformatf("put index %0d", put_index));
-      else begin
-        puts[put_index]++;
-        if (put_data !== expected_word[put_index])
-          fail($sformatf("word %0d: %h, expected %h", put_index, put_data, expected_word[put_index]));
-        if (put_index == 5'd0) begin
-          if (!put_commit) fail("header without put_commit");
-          if (cycle - byte_cycle[139] != 3)
-            fail($sformatf("header %0d lane clocks after byte 139, expected 3", cycle - byte_cycle[139]));
-          committed = 1'b1;
-        end else begin
-          if (put_commit) fail($sformatf("put_commit with word %0d", put_index));
-          if (cycle - byte_cycle[8 * put_index + 7] != 2)
-            fail($sformatf("word %0d %0d lane clocks after byte %0d, expected 2", put_index,
-                           cycle - byte_cycle[8 * put_index + 7], 8 * put_index + 7));
+    // The lane's previous frame is checked once the new one has started,
+    // which is after its verdict.
+    task automatic send_frame(int kind, int seed, string previous);
+      logic [7:0]  bytes [140];
+      logic [31:0] crc;
+      logic [47:0] spectrum;
+      logic [63:0] words [17];
+      int          clamped;
+
+      spectrum = 48'h0123_4567_89AB + 48'(seed) + 48'(p << 20);
+      bytes[0] = kind == BAD_NUMBER ? 8'(4 * GROUP + p + 1) : 8'(4 * GROUP + p);
+      for (int b = 1; b <= 6; b++) bytes[b] = spectrum[8 * (6 - b) +: 8];
+      bytes[7] = 8'((seed + p) & 1);
+      for (int b = 8; b < 136; b++) bytes[b] = (b + seed + p) % 7 == 0 ? 8'h88 : 8'($urandom);
+      crc = 32'hFFFFFFFF;
+      for (int b = 0; b < 136; b++) crc = crc_step(crc, bytes[b]);
+      crc = ~crc;
+      for (int b = 0; b < 4; b++) bytes[136 + b] = crc[8 * b +: 8];
+      if (kind == BAD_CRC) bytes[138] ^= 8'h10;
+
+      clamped = 0;
+      for (int k = 1; k <= 16; k++)
+        for (int m = 0; m < 8; m++) begin
+          words[k][8 * m +: 8] = clamp(bytes[8 * k + m]);
+          clamped += int'(bytes[8 * k + m][7:4] == 4'b1000) + int'(bytes[8 * k + m][3:0] == 4'b1000);
         end
-      end
-    end
-    if (put_commit && !put_valid) fail("put_commit without put_valid");
+      if (clamped > 255) clamped = 255;
+      words[0] = {HEADER_TAG, 8'(clamped), bytes[7][0], 4'(4 * GROUP + p), spectrum};
 
-    if (crc_reject || number_reject) begin
-      checks++;
-      if (cycle - byte_cycle[139] != 3)
-        fail($sformatf("reject %0d lane clocks after byte 139, expected 3", cycle - byte_cycle[139]));
-    end
-    if (crc_reject) crc_rejected = 1'b1;
-    if (number_reject) number_rejected = 1'b1;
+      send(K27_7, 1'b1);
+      if (previous != "") check_frame(p, previous);
+      expected_word[p] = words;
+      expect_commit[p] = kind == GOOD;
+      expect_crc_reject[p] = kind == BAD_CRC;
+      expect_number_reject[p] = kind == BAD_NUMBER;
+      enable[p] = kind != DISABLED;
+      for (int b = 0; b < 140; b++) send(bytes[b], 1'b0);
+    endtask
   end
 
-  task automatic check_frame(string what);
-    checks++;
-    if (committed != expect_commit) fail($sformatf("%s: committed %0d", what, committed));
-    if (crc_rejected != expect_crc_reject) fail($sformatf("%s: crc_reject %0d", what, crc_rejected));
-    if (number_rejected != expect_number_reject) fail($sformatf("%s: number_reject %0d", what, number_rejected));
-    for (int k = 1; k <= 16; k++)
-      if (puts[k] != 1) fail($sformatf("%s: word %0d put %0d times", what, k, puts[k]));
-    committed = 1'b0;
-    crc_rejected = 1'b0;
-    number_rejected = 1'b0;
-    puts = '{default: 0};
-  endtask
+  // Output monitor: each symbol's lane clock in the frame stage against the
+  // window it came from, then every put and verdict against its byte.
+  always @(posedge clk) begin
+    cycle++;
+    for (int p = 0; p < 4; p++) begin
+      if (strobe[p]) offered[p].push_back(cycle);
+      if (u_dut.decoded && u_dut.frame_lane[p]) begin
+        int latency;
+        checks++;
+        if (offered[p].size() == 0) fail($sformatf("lane %0d: a symbol that was never offered", p));
+        else begin
+          latency = cycle - offered[p].pop_front();
+          if (latency < 4 || latency > 7) fail($sformatf("lane %0d: symbol %0d lane clocks after its window", p, latency));
+          else latency_seen[p][latency]++;
+        end
+        if (u_dut.data_symbol) byte_cycle[p][u_dut.place.index] = cycle;
+      end
 
-  // A frame is followed by the shortest gap, one K28.5, so the next start
-  // comes as early as the line allows.
-  initial begin
-    static int kinds [8] = '{GOOD, BAD_CRC, GOOD, BAD_NUMBER, GOOD, DISABLED, GOOD, GOOD};
+      if (put_valid[p]) begin
+        checks++;
+        if (put_index[p] > 5'd16) fail($sformatf("lane %0d: put index %0d", p, put_index[p]));
+        else begin
+          puts[p][put_index[p]]++;
+          if (put_data[p] !== expected_word[p][put_index[p]])
+            fail($sformatf("lane %0d word %0d: %h, expected %h", p, put_index[p], put_data[p],
+                           expected_word[p][put_index[p]]));
+          if (put_index[p] == 5'd0) begin
+            if (!put_commit[p]) fail($sformatf("lane %0d: header without put_commit", p));
+            if (cycle - byte_cycle[p][139] != 3)
+              fail($sformatf("lane %0d: header %0d lane clocks after byte 139, expected 3", p,
+                             cycle - byte_cycle[p][139]));
+            committed[p] = 1'b1;
+          end else begin
+            if (put_commit[p]) fail($sformatf("lane %0d: put_commit with word %0d", p, put_index[p]));
+            if (cycle - byte_cycle[p][8 * put_index[p] + 7] != 3)
+              fail($sformatf("lane %0d: word %0d %0d lane clocks after byte %0d, expected 3", p, put_index[p],
+                             cycle - byte_cycle[p][8 * put_index[p] + 7], 8 * put_index[p] + 7));
+          end
+        end
+      end
+      if (put_commit[p] && !put_valid[p]) fail($sformatf("lane %0d: put_commit without put_valid", p));
 
-    repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
-    repeat (4) send(K28_5, 1'b1);
-    for (int f = 0; f < 8; f++) begin
-      spacing = f == 7 ? 4 : 5;
-      send_frame(kinds[f], f, f == 0 ? "" : $sformatf("frame %0d", f - 1));
-      send(K28_5, 1'b1);
+      if (crc_reject[p] || number_reject[p]) begin
+        checks++;
+        if (cycle - byte_cycle[p][139] != 3)
+          fail($sformatf("lane %0d: reject %0d lane clocks after byte 139, expected 3", p, cycle - byte_cycle[p][139]));
+      end
+      if (crc_reject[p]) crc_rejected[p] = 1'b1;
+      if (number_reject[p]) number_rejected[p] = 1'b1;
     end
-    repeat (20) @(posedge clk);
-    check_frame("frame 7");
+  end
+
+  // Every lane sends at once, so all four windows come in the same lane clock
+  // and each lane meets every wait for its turn. A frame is followed by the
+  // shortest gap, one K28.5, so the next start comes as early as the line
+  // allows. The last frame comes at four lane clocks a symbol.
+  int kinds [4][8] = '{
+    '{GOOD, BAD_CRC, GOOD, BAD_NUMBER, GOOD, DISABLED, GOOD, GOOD},
+    '{BAD_NUMBER, GOOD, DISABLED, GOOD, BAD_CRC, GOOD, GOOD, GOOD},
+    '{GOOD, GOOD, BAD_CRC, GOOD, DISABLED, BAD_NUMBER, GOOD, GOOD},
+    '{DISABLED, BAD_NUMBER, GOOD, BAD_CRC, GOOD, GOOD, GOOD, GOOD}
+  };
+
+  for (genvar p = 0; p < 4; p++) begin : g_sender
+    initial begin
+      wait (rst_voted_n);
+      repeat (4) g_line[p].send(K28_5, 1'b1);
+      for (int f = 0; f < 8; f++) begin
+        g_line[p].spacing = f == 7 ? 4 : 5;
+        g_line[p].send_frame(kinds[p][f], f, f == 0 ? "" : $sformatf("frame %0d", f - 1));
+        g_line[p].send(K28_5, 1'b1);
+      end
+    end
+  end
+
+  initial begin
+    repeat (4) @(posedge clk);
+    rst_voted_n <= 1'b1;
+    wait (g_line[0].spacing == 4);
+    repeat (140 * 4 + 40) @(posedge clk);
+    for (int p = 0; p < 4; p++) begin
+      check_frame(p, "frame 7");
+      for (int latency = 4; latency <= 7; latency++)
+        if (latency_seen[p][latency] == 0) fail($sformatf("lane %0d never waited %0d lane clocks", p, latency));
+      if (offered[p].size() != 0) fail($sformatf("lane %0d: %0d symbols never decoded", p, offered[p].size()));
+    end
 
     if (errors == 0 && checks > 0) $display("PASS lane_frame_timing, %0d checks", checks);
     else $display("FAIL lane_frame_timing, %0d errors in %0d checks", errors, checks);
