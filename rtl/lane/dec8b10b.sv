@@ -28,6 +28,7 @@ module dec8b10b #(
   output logic       k,
   output logic       code_error,
   output logic       disparity_error,
+  output logic       error,
   output logic       rd
 );
 
@@ -202,6 +203,7 @@ module dec8b10b #(
       k <= k28 || k_other;
       code_error <= !valid_at[0] && !valid_at[1];
       disparity_error <= !valid_at[rd_now] && valid_at[!rd_now];
+      error <= !valid_at[rd_now];
     end
 
 endmodule

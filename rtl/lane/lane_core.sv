@@ -19,8 +19,6 @@ module lane_core (
   input  logic        enable,
   output logic        locked,
   output logic        settling,
-  output logic [15:0] crc_gray,
-  output logic [7:0]  number_gray,
   output logic [7:0]  relock_gray,
 
   output logic        strobe,
@@ -30,9 +28,7 @@ module lane_core (
   input  logic        symbol_error,
   input  logic        symbol_comma,
   input  logic        in_frame,
-  input  logic        gap_open,
-  input  logic        crc_reject,
-  input  logic        number_reject
+  input  logic        gap_open
 );
 
   localparam int CENTRE = 64;
@@ -63,14 +59,9 @@ module lane_core (
   logic       settle_state;
   logic       relocked;
 
-  // The frame path registers the symbol events. The gap reaches the control a
-  // cycle after the frame state, as the events do, and a frame that has just
-  // started closes it at once.
-  logic event_gap;
-
-  always_ff @(posedge clk_lane or negedge rst_n)
-    if (!rst_n) event_gap <= 1'b0;
-    else event_gap <= gap_open;
+  // The frame path registers the symbol events and the gap, which comes a
+  // cycle after the frame state. A frame that has just started closes the gap
+  // at once.
 
   lane_control #(.CENTRE(CENTRE)) u_control (
     .clk(clk_lane),
@@ -83,7 +74,7 @@ module lane_core (
     .step_up,
     .step_down,
     .in_frame,
-    .gap_open(event_gap && !in_frame),
+    .gap_open(gap_open && !in_frame),
     .symbol_end,
     .parity,
     .loadn,
@@ -225,31 +216,21 @@ module lane_core (
   assign window = bits_q;
   assign odd = symbol_end_q[0];
 
-  // Event counts, from the configuration on: no reset restarts them, so the
+  // Relock count, from the configuration on: no reset restarts it, so the
   // error log takes every change as new events. The relock pulse is
   // registered once, to keep the control's vote off the count's carry chain.
-  logic        relock_event;
-  logic [15:0] crc_count;
-  logic [7:0]  number_count;
-  logic [7:0]  relock_count;
+  logic       relock_event;
+  logic [7:0] relock_count;
 
   initial begin
     relock_event = 1'b0;
-    crc_count = '0;
-    number_count = '0;
     relock_count = '0;
-    crc_gray = '0;
-    number_gray = '0;
     relock_gray = '0;
   end
 
   always_ff @(posedge clk_lane) begin
     relock_event <= relocked && enable;
-    crc_count <= crc_count + 16'(crc_reject);
-    number_count <= number_count + 8'(number_reject);
     relock_count <= relock_count + 8'(relock_event);
-    crc_gray <= crc_count ^ (crc_count >> 1);
-    number_gray <= number_count ^ (number_count >> 1);
     relock_gray <= relock_count ^ (relock_count >> 1);
   end
 

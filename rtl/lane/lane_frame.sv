@@ -7,12 +7,12 @@
 // path keeps of a lane between its symbols sits in rings of four registers that
 // turn every clock, so the lane being served always finds its own context at
 // the end of the ring and no multiplexer picks it. The turn is triplicated, and
-// the lane of each stage is registered from its vote every clock.
+// the lane of each stage is registered from its vote every clock. The path also
+// keeps each lane's CRC and antenna-number reject counts.
 module lane_frame #(
   parameter int GROUP = 0
 ) (
   input  logic        clk,
-  input  logic [2:0]  rst_n,
   input  logic        rst_voted_n,
 
   input  logic [3:0]  strobe,
@@ -33,8 +33,8 @@ module lane_frame #(
   output logic [4:0]  put_index [4],
   output logic [3:0]  put_commit,
 
-  output logic [3:0]  crc_reject,
-  output logic [3:0]  number_reject
+  output logic [15:0] crc_gray [4],
+  output logic [7:0]  number_gray [4]
 );
 
   import xcorr_pkg::HEADER_TAG;
@@ -52,13 +52,13 @@ module lane_frame #(
   assign reset_n = rst_voted_n;
 
   // Turn. The window taken in a clock whose vote is n belongs to lane n, and
-  // the frame stage and the verdict of that symbol follow three and five
-  // clocks later, in the turns n + 3 and n + 1.
+  // the symbol's frame stage, its check and its verdict follow three, four and
+  // five clocks later, in the turns n + 3, n and n + 1.
   logic [1:0] turn_d [3];
   logic [1:0] turn_v [3];
   logic [1:0] turn;
 
-  tmr_reg #(.W(2)) u_turn (.clk, .rst_n, .d(turn_d), .v(turn_v));
+  tmr_reg #(.W(2)) u_turn (.clk, .rst_n(3'b111), .d(turn_d), .v(turn_v));
   tmr_vote #(.W(2)) u_turn_vote (.a(turn_v[0]), .b(turn_v[1]), .c(turn_v[2]), .y(turn));
 
   for (genvar i = 0; i < 3; i++) begin : g_turn_copy
@@ -66,6 +66,7 @@ module lane_frame #(
   end
 
   logic [3:0] select_lane;
+  logic [3:0] decode_lane;
   logic [3:0] frame_lane;
   logic [1:0] frame_number;
   logic [3:0] verdict_lane;
@@ -74,12 +75,14 @@ module lane_frame #(
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       select_lane <= 4'd0;
+      decode_lane <= 4'd0;
       frame_lane <= 4'd0;
       frame_number <= 2'd0;
       verdict_lane <= 4'd0;
       verdict_number <= 2'd0;
     end else begin
       select_lane <= 4'b0001 << (turn + 2'd1);
+      decode_lane <= 4'b0001 << (turn + 2'd3);
       frame_lane <= 4'b0001 << (turn + 2'd2);
       frame_number <= turn + 2'd2;
       verdict_lane <= 4'b0001 << turn;
@@ -130,6 +133,7 @@ module lane_frame #(
   logic       symbol_k;
   logic       code_error;
   logic       disparity_error;
+  logic       error;
   logic       disparity;
 
   dec8b10b #(.STREAMS(4)) u_decode (
@@ -142,6 +146,7 @@ module lane_frame #(
     .k(symbol_k),
     .code_error,
     .disparity_error,
+    .error,
     .rd(disparity)
   );
 
@@ -175,7 +180,6 @@ module lane_frame #(
   assign fields = field_ring[3];
 
   // frame parsing
-  logic error;
   logic comma;
   logic lane_locked;
   logic lane_settling;
@@ -185,10 +189,18 @@ module lane_frame #(
   logic broken;
   logic payload_write;
 
-  assign error = code_error || disparity_error;
   assign comma = symbol_k && symbol == K28_5 && !error;
-  assign lane_locked = |(locked & frame_lane);
-  assign lane_settling = |(settling & frame_lane);
+
+  // The lane's lock and settle flags are taken a clock ahead of its frame
+  // stage, to keep the lane choice off the frame logic.
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      lane_locked <= 1'b0;
+      lane_settling <= 1'b0;
+    end else begin
+      lane_locked <= |(locked & decode_lane);
+      lane_settling <= |(settling & decode_lane);
+    end
 
   assign start = decoded && !place.in_frame && lane_locked && !lane_settling && place.idle_before
               && symbol_k && symbol == K27_7 && !error;
@@ -258,57 +270,102 @@ module lane_frame #(
 
   // The residue compare gets a lane clock of its own, so the verdict comes two
   // clocks after the frame stage of the last byte, when the lane's fields are
-  // one step further round the ring. A new frame needs a K28.5 before its
-  // K27.7, so its start comes a turn later at the earliest.
+  // one step further round the ring. The rest of the verdict is prepared in
+  // the same clock, so that the enables of the put registers come from two
+  // flip-flops. A new frame needs a K28.5 before its K27.7, so its start comes
+  // a turn later at the earliest.
   logic       checking;
+  logic       broken_counted;
   logic       payload_done;
   logic [4:0] word_number;
   logic       crc_ok;
+  logic       accepting;
+  logic       verdict_enable;
+  logic       gap_now;
+  logic [7:0] gap_symbols;
+
+  // a recentre right after a whole frame, or at any time while no frame starts
+  assign gap_symbols = place_ring[0].gap_symbols;
+  assign gap_now = !place_ring[0].in_frame && (gap_symbols < 8'(GAP_OPEN_SYMBOLS) || gap_symbols == 8'hFF);
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       checking <= 1'b0;
+      broken_counted <= 1'b0;
       payload_done <= 1'b0;
     end else begin
       checking <= last_byte && lane_locked;
+      broken_counted <= broken && |(enable & frame_lane);
       payload_done <= payload_write;
     end
 
   always_ff @(posedge clk) begin
     word_number <= place.index[7:3];
     crc_ok <= field_ring[0].crc == CRC_RESIDUE;
+    accepting <= field_ring[0].antenna_ok && |(enable & select_lane);
+    verdict_enable <= |(enable & select_lane);
   end
 
-  logic       judging;
-  logic       payload_put;
-  logic [4:0] put_number;
-  fields_t    held;
-  logic       pass;
-  logic       putting;
+  logic        judging;
+  logic        broken_judged;
+  logic        payload_put;
+  logic [4:0]  put_number;
+  fields_t     held;
+  logic        pass;
+  logic        putting;
   logic [63:0] put_word;
   logic [4:0]  put_place;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       judging <= 1'b0;
+      broken_judged <= 1'b0;
       payload_put <= 1'b0;
     end else begin
       judging <= checking;
+      broken_judged <= broken_counted;
       payload_put <= payload_done;
     end
 
   always_ff @(posedge clk) put_number <= word_number;
 
   assign held = field_ring[1];
-  assign pass = judging && crc_ok && held.antenna_ok && |(enable & verdict_lane);
+  assign pass = judging && crc_ok && accepting;
   assign putting = pass || payload_put;
   assign put_word = pass ? {HEADER_TAG, held.clamped, held.invalid, FIRST_LANE | 4'(verdict_number), held.spectrum}
                          : held.assembly;
   assign put_place = pass ? 5'd0 : put_number;
 
-  // Lane outputs. The symbol events, the frame state and the broken frame's
-  // reject come from the frame stage, the puts and the verdict's rejects from
-  // the verdict stage, each into the registers of its own lane.
+  // Event counts, in a ring of their own that is counted at the verdict
+  // stage. They start at zero with the configuration and no reset restarts
+  // them, so the error log takes every change as new events. That is also why
+  // the turn has no reset: a turn restarted while the ring goes on would hand
+  // each lane another lane's counts.
+  logic [15:0] crc_ring [4];
+  logic [7:0]  number_ring [4];
+  logic [15:0] crc_count;
+  logic [7:0]  number_count;
+
+  initial begin
+    crc_ring = '{default: '0};
+    number_ring = '{default: '0};
+    crc_gray = '{default: '0};
+    number_gray = '{default: '0};
+  end
+
+  assign crc_count = crc_ring[3] + 16'(broken_judged || (judging && verdict_enable && !crc_ok));
+  assign number_count = number_ring[3] + 8'(judging && verdict_enable && crc_ok && !held.antenna_ok);
+
+  always_ff @(posedge clk) begin
+    crc_ring <= '{crc_count, crc_ring[0], crc_ring[1], crc_ring[2]};
+    number_ring <= '{number_count, number_ring[0], number_ring[1], number_ring[2]};
+  end
+
+  // Lane outputs. The symbol events and the frame state come from the frame
+  // stage, the gap a clock later from the check stage, and the puts and the
+  // counts from the verdict stage, each into the registers of its own lane.
+  // The gap thus reaches the control a clock after the symbol events, as it
+  // did when each lane registered it.
   for (genvar p = 0; p < 4; p++) begin : g_lane
     always_ff @(posedge clk or negedge reset_n)
       if (!reset_n) begin
@@ -316,22 +373,15 @@ module lane_frame #(
         symbol_error[p] <= 1'b0;
         symbol_comma[p] <= 1'b0;
         in_frame[p] <= 1'b0;
-        gap_open[p] <= 1'b1;
-        crc_reject[p] <= 1'b0;
-        number_reject[p] <= 1'b0;
+        gap_open[p] <= 1'b0;
         put_valid[p] <= 1'b0;
         put_commit[p] <= 1'b0;
       end else begin
         symbol_valid[p] <= frame_lane[p] && decoded;
         symbol_error[p] <= frame_lane[p] && decoded && error;
         symbol_comma[p] <= frame_lane[p] && decoded && comma;
-        if (frame_lane[p]) begin
-          in_frame[p] <= place_next.in_frame;
-          gap_open[p] <= !place_next.in_frame
-                      && (place_next.gap_symbols < 8'(GAP_OPEN_SYMBOLS) || place_next.gap_symbols == 8'hFF);
-        end
-        crc_reject[p] <= enable[p] && ((frame_lane[p] && broken) || (verdict_lane[p] && judging && !crc_ok));
-        number_reject[p] <= enable[p] && verdict_lane[p] && judging && crc_ok && !held.antenna_ok;
+        if (frame_lane[p]) in_frame[p] <= place_next.in_frame;
+        if (select_lane[p]) gap_open[p] <= gap_now;
         put_valid[p] <= verdict_lane[p] && putting;
         put_commit[p] <= verdict_lane[p] && pass;
       end
@@ -341,11 +391,17 @@ module lane_frame #(
         put_data[p] <= put_word;
         put_index[p] <= put_place;
       end
+
+    always_ff @(posedge clk)
+      if (verdict_lane[p]) begin
+        crc_gray[p] <= crc_count ^ (crc_count >> 1);
+        number_gray[p] <= number_count ^ (number_count >> 1);
+      end
   end
 
   // the frame check needs no disparity of its own, and the verdict has the
   // CRC compared a clock earlier
   logic unused;
-  assign unused = disparity || |held.crc;
+  assign unused = disparity || code_error || disparity_error || |held.crc;
 
 endmodule

@@ -43,8 +43,6 @@ module lane_group #(
   logic [3:0]  symbol_comma;
   logic [3:0]  in_frame;
   logic [3:0]  gap_open;
-  logic [3:0]  crc_reject;
-  logic [3:0]  number_reject;
   logic [3:0]  put_valid;
   logic [63:0] put_data [4];
   logic [4:0]  put_index [4];
@@ -105,8 +103,6 @@ module lane_group #(
       .enable(enable[p]),
       .locked(locked[p]),
       .settling(settling[p]),
-      .crc_gray(crc_gray[p]),
-      .number_gray(number_gray[p]),
       .relock_gray(relock_gray[p]),
       .strobe(strobe[p]),
       .window(window[p]),
@@ -115,9 +111,7 @@ module lane_group #(
       .symbol_error(symbol_error[p]),
       .symbol_comma(symbol_comma[p]),
       .in_frame(in_frame[p]),
-      .gap_open(gap_open[p]),
-      .crc_reject(crc_reject[p]),
-      .number_reject(number_reject[p])
+      .gap_open(gap_open[p])
     );
 
     // the tap mirror in the lane control stays inside the range, so the limit
@@ -128,7 +122,6 @@ module lane_group #(
 
   lane_frame #(.GROUP(GROUP)) u_frame (
     .clk(clk_lane),
-    .rst_n(rst_lane_n),
     .rst_voted_n(rst_lane_voted_n),
     .strobe,
     .window,
@@ -145,8 +138,8 @@ module lane_group #(
     .put_data,
     .put_index,
     .put_commit,
-    .crc_reject,
-    .number_reject
+    .crc_gray,
+    .number_gray
   );
 
   lane_store u_store (

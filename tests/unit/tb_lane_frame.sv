@@ -8,20 +8,20 @@ module tb_lane_frame;
   localparam logic [7:0] K28_5 = 8'hBC;
   localparam logic [7:0] K27_7 = 8'hFB;
 
-  // frame kinds
-  localparam int GOOD = 0, BAD_CRC = 1, BAD_NUMBER = 2, DISABLED = 3;
+  // frame kinds, three of them on a disabled lane, and one cut by a K28.5
+  // in place of byte 70
+  localparam int GOOD = 0, BAD_CRC = 1, BAD_NUMBER = 2, DISABLED = 3, DISABLED_CRC = 4, DISABLED_NUMBER = 5,
+    BROKEN = 6;
+  localparam int BREAK_BYTE = 70;
 
   logic clk = 1'b0;
   always #5 clk = !clk;
 
   logic        rst_voted_n = 1'b0;
-  logic [2:0]  rst_n;
   logic [3:0]  strobe = '0;
   logic [10:0] window [4] = '{default: '0};
   logic [3:0]  odd = '0;
   logic [3:0]  enable = 4'hF;
-
-  assign rst_n = {3{rst_voted_n}};
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] symbol_valid, symbol_error, symbol_comma, in_frame, gap_open;
@@ -30,12 +30,11 @@ module tb_lane_frame;
   logic [63:0] put_data [4];
   logic [4:0]  put_index [4];
   logic [3:0]  put_commit;
-  logic [3:0]  crc_reject;
-  logic [3:0]  number_reject;
+  logic [15:0] crc_gray [4];
+  logic [7:0]  number_gray [4];
 
   lane_frame #(.GROUP(GROUP)) u_dut (
     .clk,
-    .rst_n,
     .rst_voted_n,
     .strobe,
     .window,
@@ -52,8 +51,8 @@ module tb_lane_frame;
     .put_data,
     .put_index,
     .put_commit,
-    .crc_reject,
-    .number_reject
+    .crc_gray,
+    .number_gray
   );
 
   int errors = 0;
@@ -77,12 +76,27 @@ module tb_lane_frame;
 
   int cycle = 0;
 
+  function automatic int from_gray(logic [15:0] gray);
+    logic [15:0] value;
+    value[15] = gray[15];
+    for (int b = 14; b >= 0; b--) value[b] = value[b + 1] ^ gray[b];
+    return int'(value);
+  endfunction
+
+  // counts as last seen, and the rejects they add up to
+  int crc_seen [4] = '{default: 0};
+  int number_seen [4] = '{default: 0};
+  int crc_expected [4] = '{default: 0};
+  int number_expected [4] = '{default: 0};
+
   // Expected puts of each lane's frame in flight, the lane clock of each of
   // its windows and of each byte in the frame stage, and what came out.
   logic [63:0] expected_word [4][17];
   bit          expect_commit [4];
   bit          expect_crc_reject [4];
   bit          expect_number_reject [4];
+  int          expect_words [4];
+  int          break_cycle [4];
   int          offered [4][$];
   int          byte_cycle [4][140];
   bit          committed [4];
@@ -98,7 +112,8 @@ module tb_lane_frame;
     if (number_rejected[p] != expect_number_reject[p])
       fail($sformatf("lane %0d %s: number_reject %0d", p, what, number_rejected[p]));
     for (int k = 1; k <= 16; k++)
-      if (puts[p][k] != 1) fail($sformatf("lane %0d %s: word %0d put %0d times", p, what, k, puts[p][k]));
+      if (puts[p][k] != int'(k <= expect_words[p]))
+        fail($sformatf("lane %0d %s: word %0d put %0d times", p, what, k, puts[p][k]));
     committed[p] = 1'b0;
     crc_rejected[p] = 1'b0;
     number_rejected[p] = 1'b0;
@@ -137,7 +152,7 @@ module tb_lane_frame;
       int          clamped;
 
       spectrum = 48'h0123_4567_89AB + 48'(seed) + 48'(p << 20);
-      bytes[0] = kind == BAD_NUMBER ? 8'(4 * GROUP + p + 1) : 8'(4 * GROUP + p);
+      bytes[0] = kind inside {BAD_NUMBER, DISABLED_NUMBER} ? 8'(4 * GROUP + p + 1) : 8'(4 * GROUP + p);
       for (int b = 1; b <= 6; b++) bytes[b] = spectrum[8 * (6 - b) +: 8];
       bytes[7] = 8'((seed + p) & 1);
       for (int b = 8; b < 136; b++) bytes[b] = (b + seed + p) % 7 == 0 ? 8'h88 : 8'($urandom);
@@ -145,7 +160,7 @@ module tb_lane_frame;
       for (int b = 0; b < 136; b++) crc = crc_step(crc, bytes[b]);
       crc = ~crc;
       for (int b = 0; b < 4; b++) bytes[136 + b] = crc[8 * b +: 8];
-      if (kind == BAD_CRC) bytes[138] ^= 8'h10;
+      if (kind inside {BAD_CRC, DISABLED_CRC}) bytes[138] ^= 8'h10;
 
       clamped = 0;
       for (int k = 1; k <= 16; k++)
@@ -160,10 +175,13 @@ module tb_lane_frame;
       if (previous != "") check_frame(p, previous);
       expected_word[p] = words;
       expect_commit[p] = kind == GOOD;
-      expect_crc_reject[p] = kind == BAD_CRC;
+      expect_crc_reject[p] = kind inside {BAD_CRC, BROKEN};
       expect_number_reject[p] = kind == BAD_NUMBER;
-      enable[p] = kind != DISABLED;
-      for (int b = 0; b < 140; b++) send(bytes[b], 1'b0);
+      expect_words[p] = kind == BROKEN ? BREAK_BYTE / 8 - 1 : 16;
+      enable[p] = !(kind inside {DISABLED, DISABLED_CRC, DISABLED_NUMBER});
+      for (int b = 0; b < 140; b++)
+        if (kind == BROKEN && b == BREAK_BYTE) send(K28_5, 1'b1);
+        else send(bytes[b], 1'b0);
     endtask
   end
 
@@ -183,6 +201,7 @@ module tb_lane_frame;
           else latency_seen[p][latency]++;
         end
         if (u_dut.data_symbol) byte_cycle[p][u_dut.place.index] = cycle;
+        if (u_dut.broken) break_cycle[p] = cycle;
       end
 
       if (put_valid[p]) begin
@@ -209,13 +228,21 @@ module tb_lane_frame;
       end
       if (put_commit[p] && !put_valid[p]) fail($sformatf("lane %0d: put_commit without put_valid", p));
 
-      if (crc_reject[p] || number_reject[p]) begin
+      // a reject shows in the lane's count with the put of the header
+      if (from_gray(crc_gray[p]) != crc_seen[p] || from_gray({8'd0, number_gray[p]}) != number_seen[p]) begin
+        int last;
         checks++;
-        if (cycle - byte_cycle[p][139] != 3)
-          fail($sformatf("lane %0d: reject %0d lane clocks after byte 139, expected 3", p, cycle - byte_cycle[p][139]));
+        last = expect_words[p] == 16 ? byte_cycle[p][139] : break_cycle[p];
+        if (cycle - last != 3)
+          fail($sformatf("lane %0d: count moved %0d lane clocks after the frame's last symbol, expected 3", p,
+                         cycle - last));
+        if (from_gray(crc_gray[p]) == crc_seen[p] + 1) crc_rejected[p] = 1'b1;
+        else if (from_gray(crc_gray[p]) != crc_seen[p]) fail($sformatf("lane %0d: CRC count jumps", p));
+        if (from_gray({8'd0, number_gray[p]}) == number_seen[p] + 1) number_rejected[p] = 1'b1;
+        else if (from_gray({8'd0, number_gray[p]}) != number_seen[p]) fail($sformatf("lane %0d: number count jumps", p));
+        crc_seen[p] = from_gray(crc_gray[p]);
+        number_seen[p] = from_gray({8'd0, number_gray[p]});
       end
-      if (crc_reject[p]) crc_rejected[p] = 1'b1;
-      if (number_reject[p]) number_rejected[p] = 1'b1;
     end
   end
 
@@ -224,10 +251,10 @@ module tb_lane_frame;
   // shortest gap, one K28.5, so the next start comes as early as the line
   // allows. The last frame comes at four lane clocks a symbol.
   int kinds [4][8] = '{
-    '{GOOD, BAD_CRC, GOOD, BAD_NUMBER, GOOD, DISABLED, GOOD, GOOD},
-    '{BAD_NUMBER, GOOD, DISABLED, GOOD, BAD_CRC, GOOD, GOOD, GOOD},
-    '{GOOD, GOOD, BAD_CRC, GOOD, DISABLED, BAD_NUMBER, GOOD, GOOD},
-    '{DISABLED, BAD_NUMBER, GOOD, BAD_CRC, GOOD, GOOD, GOOD, GOOD}
+    '{GOOD, BAD_CRC, GOOD, BAD_NUMBER, GOOD, DISABLED_NUMBER, GOOD, GOOD},
+    '{BAD_NUMBER, GOOD, DISABLED_CRC, GOOD, BAD_CRC, BROKEN, GOOD, GOOD},
+    '{GOOD, GOOD, BAD_CRC, BROKEN, DISABLED, BAD_NUMBER, GOOD, GOOD},
+    '{DISABLED, BAD_NUMBER, GOOD, BAD_CRC, GOOD, GOOD, DISABLED_CRC, GOOD}
   };
 
   for (genvar p = 0; p < 4; p++) begin : g_sender
@@ -252,6 +279,13 @@ module tb_lane_frame;
       for (int latency = 4; latency <= 7; latency++)
         if (latency_seen[p][latency] == 0) fail($sformatf("lane %0d never waited %0d lane clocks", p, latency));
       if (offered[p].size() != 0) fail($sformatf("lane %0d: %0d symbols never decoded", p, offered[p].size()));
+      for (int f = 0; f < 8; f++) begin
+        crc_expected[p] += int'(kinds[p][f] inside {BAD_CRC, BROKEN});
+        number_expected[p] += int'(kinds[p][f] == BAD_NUMBER);
+      end
+      if (crc_seen[p] != crc_expected[p] || number_seen[p] != number_expected[p])
+        fail($sformatf("lane %0d: counts %0d and %0d, expected %0d and %0d", p, crc_seen[p], number_seen[p],
+                       crc_expected[p], number_expected[p]));
     end
 
     if (errors == 0 && checks > 0) $display("PASS lane_frame_timing, %0d checks", checks);
