@@ -190,7 +190,11 @@ crossing between them. It also means that a reset of the control domain leaves
 every lane locked.
 
 The 10-bit aligner locks on K28.5. After 8b/10b decoding the receiver checks the
-frame's CRC and antenna number and clamps sample parts of -8 to -7. It writes
+frame's CRC and antenna number and clamps sample parts of -8 to -7. A lane ends
+a symbol at most every fourth lane clock, so the four lanes of a group share
+one decoder and frame path, which takes them in turn and keeps each lane's
+context in rings of registers. Only the capture, the tracking, the word
+alignment and the lane control are built once per lane. It writes
 the frame's 17 words into a slot of its group's frame store and commits the
 frame only when the CRC passes. A frame without a commit is overwritten by the
 lane's next one, so the corner turn never sees a frame whose header failed.

@@ -344,9 +344,11 @@ Lane receiver to corner turn
 ----------------------------
 
 The image takes its lanes in groups of four. ``lane_group #(.GROUP(g))`` holds
-lanes ``4g`` to ``4g + 3``, which sit on one side, and one frame store
-(``lane_store``) that the four share. Each lane receiver (``lane_core``) puts
-the words of a frame into the store as they are decoded, and the store shows a
+lanes ``4g`` to ``4g + 3``, which sit on one side, one frame path
+(``lane_frame``) and one frame store (``lane_store``) that the four share. Each
+lane receiver (``lane_core``) hands the frame path the bit window of every
+symbol it finds, the frame path decodes the lanes' symbols in turn and puts the
+words of each frame into the store as they are decoded, and the store shows a
 frame to the core only after its header has been written with the commit. The
 corner turn takes each lane in every fourth core cycle.
 
@@ -378,7 +380,8 @@ Signal of ``lane_group``     Dir  Content
 The lane-side outputs are per lane: ``locked`` is the lane's lock, a lane
 domain level, and ``crc_gray``, ``number_gray`` and ``relock_gray`` are its
 16-bit CRC reject count, 8-bit antenna-number reject count and 8-bit relock
-count, Gray coded in the lane domain. ``word`` is the corrected word in the
+count, Gray coded in the lane domain. The frame path keeps the first two and
+the lane receiver the third. ``word`` is the corrected word in the
 core domain, ``word_first`` marks the header word, and ``word_valid`` and
 ``word_ready`` follow the valid and ready rule (``word_valid`` does not depend on
 ``word_ready``). ``word_corrected`` is a one-cycle pulse the cycle after a word
@@ -425,9 +428,10 @@ Signal of ``lane_store``    Dir  Content
 The rules:
 
 * A lane puts at most one word every five lane clocks, one symbol time. The
-  store takes the lanes in turn, one a lane clock, and writes a lane's word
-  within four lane clocks of its ``put_valid``. It never refuses a word and
-  has no ready signal.
+  frame path puts one word a lane clock at most, and the puts of one lane are
+  at least 16 lane clocks apart. The store takes the lanes in turn, one a
+  lane clock, and writes a lane's word within four lane clocks of its
+  ``put_valid``. It never refuses a word and has no ready signal.
 * A lane's frame goes into the slot after its last committed frame, the
   payload first and the header last, with ``put_commit``. A frame that ends
   without a commit (bad CRC, broken frame, disabled lane) is left where it is
@@ -565,11 +569,11 @@ settling. Its 140 bytes must all be data symbols without error. A control
 symbol, a code or disparity error, or a loss of lock aborts it. The CRC runs
 over all 140 bytes and must leave the residue 0xDEBB20E3. The frame is
 accepted when the CRC passes, byte 0 equals the lane number with bits 7:4 zero,
-and the lane is enabled. The verdict takes two lane clocks after the one in
-which the decoder gives the last byte. The first registers the comparison of
-the CRC with its residue, and the second decides. We split them because the
-32-bit compare, the verdict and the enable of the 64 put flip-flops did not
-fit one lane clock with the third of margin.
+and the lane is enabled. The verdict takes two lane clocks after the frame
+stage of the last byte. The first registers the comparison of the CRC with its
+residue, and the second decides. We split them because the 32-bit compare, the
+verdict and the enable of the 64 put flip-flops did not fit one lane clock with
+the third of margin.
 
 * A frame with a bad CRC or aborted on the way counts in ``crc_gray``.
 * A frame whose CRC passes but whose antenna number is wrong counts in
@@ -584,39 +588,104 @@ because its pulse is registered first to keep the vote off the count's carry
 chain.
 
 The frame goes into the store while it comes in and stays invisible to the
-reader until its verdict. Each payload word waits a lane clock in the assembly
-register after its eighth byte and is then put with its index 1 to 16, so the
-enable of the put flip-flops comes from flip-flops only. The header carries
-the count of clamped parts, which is known only at the end, so an accepting
-verdict puts the header last, with index 0 and ``put_commit``. Counted from
-the lane clock in which the decoder gives the byte, the outputs move as
-follows:
+reader until its verdict. Each payload word is put with its index 1 to 16 from
+the verdict stage, so the enable of the put flip-flops comes from flip-flops
+only. The header carries the count of clamped parts, which is known only at
+the end, so an accepting verdict puts the header last, with index 0 and
+``put_commit``. Counted from the lane clock of the byte's frame stage, the
+outputs move as follows:
 
 ================================================= ===============================
 Output                                            Lane clocks after the byte
 ================================================= ===============================
-``put_valid`` of payload word ``k``               2 after byte ``8k + 7``
-``crc_reject``, ``number_reject``                 3 after byte 139
+``put_valid`` of payload word ``k``               3 after byte ``8k + 7``
 ``put_valid`` with index 0 and ``put_commit``     3 after byte 139
+``crc_gray`` or ``number_gray`` of a judged frame 3 after byte 139
+``crc_gray`` of an aborted frame                  3 after the symbol or the lane
+                                                  clock that aborts it
 ================================================= ===============================
 
-The last payload word is put about 21 lane clocks before the header, well
-within the store's rule of one word every five lane clocks at most. A new
-frame needs a K28.5 before its K27.7, so it starts in the deciding lane clock
-at the earliest. The header fields that its start clears are taken in that
-same lane clock, and the header is whole.
-Any other end of the frame puts nothing more, including a verdict on a
-disabled lane, and the words already put are overwritten by the lane's next
-frame. The store never refuses a word, so a frame is never lost for want of
-room. After a reset of either domain the store takes the lane's puts again
-from its next payload word 1, so a frame the lane was in the middle of is
-dropped without a count.
+The last payload word is put at least 16 lane clocks before the header, well
+within the store's rule of one word every five lane clocks at most. Any other
+end of the frame puts nothing more, including a verdict on a disabled lane,
+and the words already put are overwritten by the lane's next frame. The store
+never refuses a word, so a frame is never lost for want of room. After a reset
+of either domain the store takes the lane's puts again from its next payload
+word 1, so a frame the lane was in the middle of is dropped without a count.
+
+Shared frame path
+~~~~~~~~~~~~~~~~~
+
+A lane ends a symbol at most every fourth lane clock (every fifth on a steady
+line, and four after a realignment), so ``lane_frame`` decodes and parses the
+symbols of all four lanes of a group with one 8b/10b decoder, one CRC step, one
+clamp and one verdict. It takes the lanes in turn, one a lane clock. The turn is
+a 2-bit count, triplicated in the lane clock and never reset, and the lane of
+each stage is registered from its vote every clock, so an upset of a stage's
+lane spoils at most the symbols of one clock.
+
+The lane receiver gives the frame path the 11-bit window of each symbol with a
+strobe and the bit at which the symbol ends. The window waits in a register of
+its lane until the lane's turn, and the path then moves the symbol through the
+select, the decoder's two stages, the frame stage and the check to the
+verdict. What the path keeps of a lane between two of its symbols, the running
+disparity, the frame state, the CRC, the header fields, the payload word being
+assembled and the two reject counts, sits in rings of four registers that turn
+every clock. A lane's context therefore comes round to the end of its ring in
+exactly the clock in which the lane's symbol reaches that ring's stage, and no
+multiplexer picks it. The rings of the frame state and of the disparity are
+reset with the side's voted lane reset, which leaves every lane's context
+alike, and the field ring needs no reset because a frame start sets what the
+frame reads. The count rings are never reset, which is why the turn is not
+either, since a turn restarted while the rings go on would hand each lane
+another lane's counts.
+
+The stage of each lane in a lane clock whose turn vote is ``n``:
+
+============ ============ ==================================================
+Stage        Lane         Work
+============ ============ ==================================================
+Select       ``n``        The lane's waiting window is aligned to its symbol
+Decode 1     ``n + 3``    Sub-block lookup
+Decode 2     ``n + 2``    Code and disparity checks, disparity ring
+Frame        ``n + 1``    Frame state, CRC, header fields, payload, events
+Check        ``n``        Residue compare, gap, verdict prepared
+Verdict      ``n + 3``    Puts, commit and counts
+============ ============ ==================================================
+
+The frame stage of a symbol comes 4 to 7 lane clocks after the lane clock in
+which the lane offers its window, against 3 when each lane had its own frame
+path, and the symbol events, the frame state and the gap reach the lane
+control as many clocks later. The wait is 0 to 3 lane clocks for the lane's
+turn and one for the select register. The lane control needs only that each
+symbol's events arrive in order and before the lane's next symbol reaches the
+frame stage, which holds because a lane's symbols are at least four lane
+clocks apart. Each lane's lock and settle flags are taken a clock before its
+frame stage, so a loss of lock aborts a frame at the lane's next frame stage,
+up to three lane clocks later than before.
+
+The worst cases are these.
+
+* All four lanes offer a window in the same lane clock. Each waits for its own
+  turn, the last three lane clocks, and its next window comes four lane clocks
+  after its first at the earliest, so none is overwritten before it is taken.
+* A lane relocks. Its realignment can end two symbols four lane clocks apart,
+  which still leaves each window taken before the next one. The other lanes'
+  turns do not move.
+* A window arrives while its lane's context is being written. The window waits
+  in its own register, and every stage reads and writes a lane's context in
+  that lane's own clock of the turn, so the symbol before it has left each
+  stage four lane clocks before the new one reaches it. A frame start, which
+  clears the CRC and the clamp count, comes at least a symbol after the last
+  byte and so after the verdict has read them.
 
 ``dec8b10b`` takes ``valid`` and ``code[9:0]`` (bit ``a`` in bit 0) and gives
-``valid_out``, ``data``, ``k``, ``code_error`` and ``disparity_error`` two
-clocks later, with its running disparity ``rd`` (1 for RD+). After a code the
-disparity follows the code's weight, and a balanced code that is valid only at
-the other disparity leaves that other one. ``enc8b10b`` gives ``code[9:0]``
+``valid_out``, ``data``, ``k``, ``code_error``, ``disparity_error`` and their
+OR ``error`` two clocks later, with its running disparity ``rd`` (1 for RD+).
+After a code the disparity follows the code's weight, and a balanced code that
+is valid only at the other disparity leaves that other one. With ``STREAMS``
+above 1 it serves that many streams in turn, a clock each, and keeps the
+disparity of each in a ring. ``enc8b10b`` gives ``code[9:0]``
 combinationally from ``data``, ``k`` and its running disparity ``rd``, which
 advances at a clock edge with ``valid``. ``k`` with a byte that is not one of
 the twelve control characters encodes the byte as data. ``crc32_d8`` is one
