@@ -662,7 +662,11 @@ symbol's events arrive in order and before the lane's next symbol reaches the
 frame stage, which holds because a lane's symbols are at least four lane
 clocks apart. Each lane's lock and settle flags are taken a clock before its
 frame stage, so a loss of lock aborts a frame at the lane's next frame stage,
-up to three lane clocks later than before.
+one to four lane clocks after ``locked`` falls instead of in the same lane
+clock. A symbol of the lane in that frame stage is taken as if it had come
+with the abort. At most it puts a payload word of the aborted frame, which is
+never committed, and the gap count after the abort is one symbol lower, which
+can hold a recentre back by one symbol on a lane with no frames.
 
 The worst cases are these.
 
