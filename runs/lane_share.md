@@ -92,9 +92,11 @@ A group's comb cells out of context go from 3,656 (four lane cores) to 2,563.
 
 `make lint` is clean, `make unit` passes 38 of 38 and `make check-tmr` passes
 with no module listed (74 blocks walked, the four frame paths' turns among
-them). The lane loopback of `make top-self-lane` gives the same frame counts
-for every lane as 5af57d9 in this run, and lanes 1, 5, 9 and 13 lock 0.1 us
-later (4.8 against 4.7 us).
+them). `make ci` from a fresh build folder on f19ac7c ended with `ci: 11
+passed, 0 failed` in 24.8 minutes on the loaded machine, its synthesis lane
+taking 1,398 s. Its lane loopback (`make top-self-lane`) gives the same frame
+counts for every lane as 5af57d9 in this run, and lanes 2, 3, 6, 10 and 14
+lock 0.1 us later (4.8 against 4.7 us, lane 3 4.6 against 4.5).
 
 `tb_lane_frame` now drives all four lanes of a group, every window of the
 four in the same lane clock, so each lane meets every wait for its turn. It
