@@ -65,11 +65,20 @@ Where the time-shared path differs from the per-lane one:
 | 5af57d9, as in the status table | 80,400 of 83,640 (96.1%) | 65,952 (78.9%) | 136 | 96 |
 | 63d817b | 76,072 (91.0%) | 65,588 (78.4%) | 136 | 96 |
 
-The four groups lose 4,496 cells of the area run and the packed image 4,328
-logic cells. Scaled from the group, the lanes come to about 15,770 LUT
-equivalents against the estimate of 9,600. What is left is mostly the lane
-control, 447 of the 507 cells of a lane core, and the frame store, 1,223 cells
-a group.
+The packed image loses 4,328 logic cells. In `make area` of the whole image
+(LUT eq. counts a CCU2C as two cells, as in `runs/area_units.md`) the lanes
+now take 15,842 LUT equivalents against 20,265 on ccb7aa3, whose lane RTL is
+that of 5af57d9:
+
+| Lane receivers, 4 groups of 4 | Estimate, LUTs | LUT4 | CCU2C | FF | DP16KD | LUT eq. |
+|---|---|---|---|---|---|---|
+| ccb7aa3 (`runs/area_units.md`) | 9,600 | 17,505 | 1,380 | 11,572 | 8 | 20,265 |
+| 63d817b | 9,600 | 14,122 | 860 | 11,216 | 8 | 15,842 |
+
+The whole image in that run is 91,040 LUT4, 5,591 CCU2C, 66,655 FF and
+103,986 LUT equivalents. What is left of the lanes is mostly the lane control,
+447 of the 507 cells of a lane core, and the frame store, 1,223 cells a
+group. The lanes stay 6,242 LUT equivalents above the estimate.
 
 Out of context (`make ooc UNIT=lane_frame` and `UNIT=lane_core`, seeds 1 to
 3, each clock asked at 200 MHz):
@@ -125,10 +134,22 @@ lines, and lane 2 must follow lane 0 within three lane clocks. A copy of
 `tmr.sv` without the vote fails the twin check, and a five-clock delay of lane
 2's lock in `lane_group.sv` fails the lag check.
 
-## Not run
+## Top-level scenario
 
-The top-level scenario `top_lane_drift` ran on b53257b, the first shared path,
-before the timing fixes and the shared counts (result below). The run on
-63d817b was started but its build was stopped before the simulation, and
-there was no time for a second one. `make area` of the whole image was not
-run, so the lanes' row of `runs/area_units.md` is estimated from the group.
+`make top-run-top_lane_drift` ran on b53257b, the first shared path, before
+the timing fixes and the shared counts. It wanders the phase of lanes 0, 5,
+10 and 15 through several DELAYF recentres, and it passes:
+
+```
+  RESULT dumps 2 packets 130 faults 0
+top_lane_drift: 65.77 ms simulated in 107.3 min, 0.61 ms a minute
+  check: 130 packets compared of 130 expected and 130 received, 0 differ
+top_lane_drift: PASS
+```
+
+The same run on 63d817b was started, but its build was stopped before the
+simulation, and a second one would not have ended in the time left. The lane
+scenarios have therefore not run on the final RTL, whose symbol events reach
+the control at the same times as b53257b's but whose gap, lock sampling, put
+enables and counts differ by the clock of each fix above. The lane loopback
+and the unit tests ran on it.
