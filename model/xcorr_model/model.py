@@ -17,7 +17,8 @@ BLOCK_SPECTRA = 16
 SHORT_BLOCKS = 16
 CHANNELS = 64
 PRODUCTS = 544
-M_CHANGE_SHORT = 64
+# a dump after one sent twice lasts at least this, so both passes end in time
+TWICE_MIN = 48
 BLOCK_NS = 81920
 SYMBOL_NS = 100
 
@@ -394,7 +395,6 @@ class Model:
         start = epoch.start
         state = epoch.at(start - 1)
         length = state.dump_length
-        latched = length
         boundary = start // (SHORT_BLOCKS * length) * SHORT_BLOCKS * length
         passes = state.passes
         sent = 0
@@ -430,13 +430,7 @@ class Model:
             self._check_link_writes(epoch, dump)
 
             state = epoch.at(end - 1)
-            if state.dump_length != latched:
-                step = SHORT_BLOCKS * state.dump_length
-                following = -(-(end + SHORT_BLOCKS * M_CHANGE_SHORT) // step) * step
-                length = (following - end) // SHORT_BLOCKS
-            else:
-                length = state.dump_length
-            latched = state.dump_length
+            length = max(state.dump_length, TWICE_MIN) if passes == 2 else state.dump_length
             passes = state.passes
             boundary = end
             number += 1

@@ -1,6 +1,7 @@
 // Dump sequencer. At every block start it checks the timebase, and at a dump
-// boundary it latches M, PASSES and TEST, opens the next dump and divides to
-// find the boundary after it. Flagged counts and drain losses are summed per
+// boundary it latches M, PASSES and TEST and opens the next dump, which lasts
+// M short integrations. After a start it divides to find the grid boundary
+// that ends the first dump. Flagged counts and drain losses are summed per
 // dump into a small memory with the (72,64) code, kept in two copies, one read
 // by the engine that updates and scrubs it and one by the framer. Each dump
 // has its own set of counts by parity, so the framer reads the dump that ended
@@ -69,9 +70,11 @@ module dump_sequencer
 );
 
   localparam int GRID_W = BLOCK_W - 4;
-  // M is at most 7629 and a dump at most 2 M + 64 short integrations long
+  // M is at most 7629 and a dump after a reacquisition at most M + 63 long
   localparam int M_W = 13;
   localparam int LENGTH_W = 14;
+  // readout of a dump sent twice, in short integrations of the next dump
+  localparam int TWICE_MIN = 48;
   localparam int AGE_W = LENGTH_W + 4;
   localparam int WORDS = 24;
   localparam int LOST_BASE = 8;
@@ -145,6 +148,8 @@ module dump_sequencer
     logic [LENGTH_W-1:0] spare;
     logic               judged;
     logic               reached;
+    // length of a dump opened at a boundary, taken a cycle later
+    logic               sizing;
     // count engine
     logic [4:0]         clear_word;
     logic               clear_parity;
@@ -193,6 +198,7 @@ module dump_sequencer
     logic [M_W:0]   shifted;
     logic [M_W+1:0] difference;
     logic [3:0]     block_part;
+    logic           after_twice;
     n = x;
 
     // Block start: restart after a reset, a timebase loss or a jump, or a
@@ -212,16 +218,26 @@ module dump_sequencer
     opening = restart || boundary;
     m_new = set_m[M_W-1:0];
 
-    // Remainder of the opening grid number by M, then whole steps of M until
-    // the dump reaches past the opening block by the minimum. The opening
-    // block lies block_part blocks into its short integration. The multiple
-    // has reached far enough when it exceeds the remainder by at least 1, or
-    // by 64 and one more for a start within a short integration. The spare is
-    // never negative, since the multiple starts at M. The next dividend bit,
-    // the spare and the verdict on it are registers, each taken a cycle ahead
-    // of its use, so a step takes two cycles after one of preparing. The
-    // steps end long before the next block start, so an opening below only
-    // has to override them.
+    // A dump opened at a boundary lasts M, or TWICE_MIN after a dump sent
+    // twice, so that both passes end before the dump after it writes their
+    // buffer. That floor only acts on test values of M.
+    after_twice = x.view.before_valid && x.view.before_passes == 2'd2;
+    if (x.sizing) begin
+      n.sizing = 1'b0;
+      n.length_valid = 1'b1;
+      n.view.length = (after_twice && x.m < M_W'(TWICE_MIN)) ? LENGTH_W'(TWICE_MIN) : LENGTH_W'(x.m);
+    end
+
+    // After a start, the remainder of the opening grid number by M, then
+    // whole steps of M until the dump reaches past the opening block by the
+    // minimum. The opening block lies block_part blocks into its short
+    // integration. The multiple has reached far enough when it exceeds the
+    // remainder by at least 1, or by 64 and one more for a start within a
+    // short integration. The spare is never negative, since the multiple
+    // starts at M. The next dividend bit, the spare and the verdict on it are
+    // registers, each taken a cycle ahead of its use, so a step takes two
+    // cycles after one of preparing. The steps end long before the next block
+    // start, so an opening below only has to override them.
     block_part = x.view.from_start ? x.view.epoch_block : 4'h0;
     if (x.long_dump)
       n.reached = x.spare[LENGTH_W-1:7] != '0
@@ -296,12 +312,13 @@ module dump_sequencer
                  !x.view.open && regs_default, restart};
 
       // A start after a reset opens the dump of the grid that holds the start
-      // block. A new M, or a start after a timebase loss, runs the dump at
-      // least 64 short integrations.
-      n.dividing = 1'b1;
+      // block, and a start after a timebase loss runs it at least 64 short
+      // integrations.
+      n.sizing = boundary;
+      n.dividing = restart;
       n.preparing = 1'b0;
       n.stepping = 1'b0;
-      n.long_dump = restart ? x.view.open : m_new != x.m;
+      n.long_dump = x.view.open;
       n.bit_index = 6'(GRID_W - 1);
       n.next_bit = blk_number[BLOCK_W-1];
       n.remainder = '0;

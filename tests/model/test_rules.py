@@ -12,25 +12,46 @@ def run(text, starts, plan_only=False):
 
 
 def test_m_latched_at_next_boundary_and_change_rule():
-    # M = 30 written two blocks after the boundary at 768 applies from 1152
+    # M = 30 written two blocks after the boundary at 768 applies from 1152, for exactly 30
     text = "start 0\n" + TEST_ONE_PASS + "dumps 4\nwrite 12320 3 30\n"
     dumps = run(text, 400, plan_only=True).dumps
-    assert [(d.boundary, d.length) for d in dumps] == [(384, 24), (768, 24), (1152, 78), (2400, 30)]
-    # 78 short integrations end on the first multiple of 30 x 16 blocks at least 64 later
-    assert 1152 + 78 * 16 == 2400 and 2400 % 480 == 0 and 2400 - 1152 >= 64 * 16 > 2400 - 480 - 1152
+    assert [(d.boundary, d.length) for d in dumps] == [(384, 24), (768, 24), (1152, 30), (1632, 30)]
+    assert all(d.end - d.boundary == 16 * d.length for d in dumps)
 
 
 def test_m_written_just_before_a_boundary():
     text = "start 0\n" + TEST_ONE_PASS + "dumps 3\nwrite 12271 3 30\n"
     dumps = run(text, 400, plan_only=True).dumps
-    assert [(d.boundary, d.length) for d in dumps] == [(384, 24), (768, 72), (1920, 30)]
+    assert [(d.boundary, d.length) for d in dumps] == [(384, 24), (768, 30), (1248, 30)]
 
 
 def test_specification_example_of_a_change_to_77():
-    text = "start 0\nreg 3 7629\ndumps 2\nwrite 5857600 3 77\n"
+    text = "start 0\nreg 3 7629\ndumps 3\nwrite 5857600 3 77\n"
     dumps = run(text, 244200, plan_only=True).dumps
-    assert (dumps[1].boundary, dumps[1].length) == (366192, 136)
-    assert dumps[1].end == 368368
+    assert (dumps[1].boundary, dumps[1].length, dumps[1].end) == (366192, 77, 367424)
+    assert (dumps[2].boundary, dumps[2].length) == (367424, 77)
+
+
+@pytest.mark.parametrize("first, second", [(7629, 77), (77, 7629), (77, 78), (7629, 7628)])
+def test_dumps_after_a_change_stay_within_100_ms_and_10_s(first, second):
+    # the write lands in every phase of dump 1, from its first block to its last
+    boundary = 244200 // (16 * first) * 16 * first + 16 * first
+    for phase in (1, 2, 8 * first, 16 * first - 2, 16 * first - 1):
+        text = f"start 0\nreg 3 {first}\ndumps 4\nwrite {16 * (boundary + phase)} 3 {second}\n"
+        dumps = run(text, 244200, plan_only=True).dumps
+        assert [d.length for d in dumps[1:]] == [first, second, second]
+        for dump in dumps[1:]:
+            milliseconds = (dump.end - dump.boundary) * model.BLOCK_NS / 1e6
+            assert 100 <= milliseconds <= 10000
+
+
+def test_dump_after_one_sent_twice_lasts_48():
+    # two passes at M = 48, then one pass and M = 24: both passes of dump 1 need 48 of dump 2
+    text = ("start 0\nreg 2 39\nreg 3 48\ndumps 4\n"
+            "write 13000 2 23\nwrite 13100 3 24\n")
+    dumps = run(text, 800, plan_only=True).dumps
+    assert [(d.boundary, d.length, d.passes) for d in dumps] == [
+        (768, 48, 2), (1536, 48, 1), (2304, 24, 1), (2688, 24, 1)]
 
 
 def test_run_clear_stops_new_short_integrations():
