@@ -92,6 +92,9 @@ UNIT_RTL_corner_slots := $(UNIT_COMMON) rtl/corner/corner_slots.sv
 UNIT_TB_corner_write := tb_corner_write
 UNIT_RTL_corner_write := $(UNIT_COMMON) rtl/corner/corner_write.sv
 
+UNIT_TB_dump_sequencer := tb_sequencer_length
+UNIT_RTL_dump_sequencer := $(UNIT_COMMON) rtl/plane/dump_sequencer.sv
+
 # tests: build, run arguments and a check of the run's output, the longest first
 UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_upset secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
@@ -99,7 +102,7 @@ UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_
   spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
   lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts \
   core_status_reset lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
-  corner_slots_records corner_write_slot_upset
+  corner_slots_records corner_write_slot_upset sequencer_length_test sequencer_length_flight
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -169,6 +172,10 @@ UNIT_BUILD_lane_frame_timing := lane_frame
 UNIT_BUILD_framer_packets := framer
 UNIT_CHECK_framer_packets := $(PYTHON) $(CURDIR)/tests/unit/check_framer.py ../build/framer/vectors/expected.txt \
   received.txt --damaged 5
+UNIT_BUILD_sequencer_length_test := dump_sequencer
+UNIT_ARGS_sequencer_length_test := +test=test
+UNIT_BUILD_sequencer_length_flight := dump_sequencer
+UNIT_ARGS_sequencer_length_flight := +test=flight
 
 UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 

@@ -70,7 +70,7 @@ module dump_sequencer
 );
 
   localparam int GRID_W = BLOCK_W - 4;
-  // M is at most 7629 and a dump after a reacquisition at most M + 63 long
+  // M is at most 7629, and the dump after a reacquisition at most 2 M + 64 long from its boundary
   localparam int M_W = 13;
   localparam int LENGTH_W = 14;
   // readout of a dump sent twice, in short integrations of the next dump
