@@ -173,8 +173,8 @@ Dumps and short integrations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Boundaries, the latching of M, ``PASSES`` and ``TEST`` at each boundary, the
-change rule of 64 short integrations and the staggered windows follow the
-interface document and the specification. For each block the model forms, per
+floor of 48 short integrations after a dump sent twice and the staggered
+windows follow the interface document and the specification. For each block the model forms, per
 channel, all 544 products ``x[i][p] * conj(x[j][q])`` summed over the block's
 16 spectra and checks that each fits the 12-bit cell register. It adds blocks
 into the short integrations of each channel, checks the 16-bit plane word when
@@ -256,9 +256,9 @@ the packets to match, and the specification can take it over as written.
 #. **Flagged counts.** They cover the blocks of ``[B(d), B(d+1))`` that the
    array read, so dump 0 counts from ``S``. They do not depend on ``RUN``. An
    invalid frame counts 128, without its clamped parts.
-#. **Change of M.** The change rule applies when the M latched at a boundary
-   differs from the previous dump's. Writing the same value again changes
-   nothing.
+#. **Change of M.** Every dump opened at a boundary lasts the M latched there,
+   so a change needs no rule of its own and writing the same value again
+   changes nothing.
 #. **Range of M.** ``DUMP_LENGTH`` is checked when written, against ``TEST``
    and ``PASSES`` as they are in ``CONTROL`` at that moment.
 #. **Time of a write.** A write completed during the read of block ``b`` is

@@ -124,12 +124,13 @@ Sum                    Width  Worst case                           Headroom
 ====================== ====== ==================================== ============
 Cell block sum         12 bit 16 x 98 = 1568                       2047
 Plane short sum        16 bit 256 x 98 = 25,088                    32,767
-Long-term sum          32 bit 7692 x 25,088 = 192,976,896          2^31 - 1
+Long-term sum          32 bit 7693 x 25,088 = 193,001,984          2^31 - 1
 ====================== ====== ==================================== ============
 
-The longest dump is not 7629 but 7692 short integrations, the dump that follows
-a change of M to 7629 (see changes of M). The long-term sum needs 29 bits, and
-we keep 32 so that a sum is half of a 64-bit codeword.
+The longest dump is not 7629 but 7693 short integrations in a channel, the
+dump that follows a timebase reacquisition at M = 7629 (see timebase). The
+long-term sum needs 29 bits, and we keep 32 so that a sum is half of a 64-bit
+codeword.
 
 A cell multiplies ``A = xi * 2^9 + xr`` by ``B = yr * 2^9 + yi`` in one
 18x18 multiplier. The middle 9-bit field of the product is ``xr yr + xi yi``,
@@ -473,10 +474,11 @@ pass.
 Dumps and readout
 -----------------
 
-Dump boundaries fall on spectrum numbers that are multiples of ``M x 256``, so
-the dump grid follows from the lanes' spectrum numbers alone. The sequencer
-latches M, ``PASSES`` and ``TEST`` at each boundary ``B(d)`` and uses them for
-all 16 channel windows of dump ``d``. Dump ``d`` of channel ``c`` holds the
+After a start, dump boundaries fall on spectrum numbers that are multiples of
+``M x 256``, so the dump grid follows from the lanes' spectrum numbers alone.
+The sequencer latches M, ``PASSES`` and ``TEST`` at each boundary ``B(d)`` and
+uses them for all 16 channel windows of dump ``d``, which lasts exactly that M.
+The boundaries therefore stay on the grid until M changes (see changes of M). Dump ``d`` of channel ``c`` holds the
 short integrations whose first block lies in ``[B(d) + s, B(d + 1) + s)``, and
 buffer ``d & 1`` holds it.
 
@@ -487,7 +489,8 @@ plane's first update of every channel after a start therefore writes, and the
 short integration that holds ``S`` is shorter than 16 blocks. A channel with ``s
 > S - B(0)`` thus has M + 1 short integrations in dump 0. Every packet of dump 0
 carries flag bit 0, and its channel packets give ``16 S`` as their start
-spectrum.
+spectrum. Dump 0 lasts from one block to M short integrations, depending on
+where ``S`` falls in the grid.
 
 The readout of dump ``d`` starts when both controllers report that every channel
 of the dump has landed. A channel whose flag for the buffer is still clear has
@@ -525,7 +528,6 @@ Passes          Needs        Bare minimum Chosen limit and margin
 =============== ============ ============ ==================================
 1               28.10 ms     L = 22       24: 31.29 ms, 3.2 ms (11%)
 2               56.19 ms     L = 43       48: 62.75 ms, 6.6 ms (12%)
-2, changed M    56.19 ms     L = 43       64: 83.72 ms, 27.5 ms
 2, shortest M   56.19 ms     L = 43       77: 100.76 ms, 44.6 ms
 =============== ============ ============ ==================================
 
@@ -537,24 +539,29 @@ interface document states. With these limits that happens only after a reset.
 Changes of M
 ~~~~~~~~~~~~
 
-A newly written M is latched at the next boundary ``B(d)``. Dump ``d`` then ends
-at the first multiple of ``M x 256`` spectra that is at least 64 short
-integrations after ``B(d)``, and later dumps follow the grid of the new M. The
-64 short integrations cover the two passes of dump ``d - 1`` with the margin of
-the table above. A write of M shortly after a boundary cannot split a dump
-across channel windows, because every window of a dump uses the M latched at its
-boundary.
+A newly written M is latched at the next boundary ``B(d)``, and dump ``d``
+lasts exactly M short integrations from there. The dump in progress when M is
+written keeps the M latched at its own boundary and ends where that M puts it.
+Every dump opened at a boundary thus lasts the M it latched, from 77 short
+integrations (100.93 ms) to 7629 (9.9995 s), inside the range of 100 ms to 10 s
+whenever M changes and wherever in a dump the write falls. A write of M shortly
+after a boundary cannot split a dump across channel windows, because every
+window of a dump uses the M latched at its boundary.
 
 For example, with M = 7629 a boundary falls at block 366,192, and M = 77 was
-written during the dump before. The new grid has a boundary every 1232 blocks.
-The next one, block 367,136, is only 59 short integrations away, so dump ``d``
-runs to block 368,368 and lasts 136 short integrations (178.3 ms).
+written during the dump before. Dump ``d`` runs from block 366,192 to 367,424
+and lasts 100.93 ms, and the boundaries after it follow every 1232 blocks. A
+change from 77 back to 7629 gives a first dump of 9.9995 s the same way.
 
-The dump after a change therefore lasts from 64 to ``M + 63`` short
-integrations, 83.9 ms at the least and 10.08 s at the most. It reports its real
-length in its header. These two ends lie outside the commanded range of 100 ms
-to 10 s. We accept that for the one dump after a change, because it keeps the
-grid fixed by the spectrum numbers, which the restore after a reload relies on.
+The readout of dump ``d - 1`` runs while dump ``d`` integrates, so the table of
+the readout deadline holds with ``L`` the new M. Only the test values can break
+it. Two passes at M = 48 followed by one pass at M = 24 would leave 31.3 ms for
+a readout of 56.2 ms, so a dump that follows a dump sent twice lasts at least 48
+short integrations. That floor never acts on M of 77 or more.
+
+After a change the boundaries no longer lie on multiples of ``M x 256``
+spectra. The next start (core reset or reload) takes the grid again, so its
+first dump is partial and ends at the next multiple.
 
 Register shadow and reload
 --------------------------
@@ -590,8 +597,9 @@ again, adds it once more until a register write rewrites the copy.
 
 The timebase is then acquired from the lanes, and the first dump is partial and
 flagged with its real count of short integrations. With M restored, the dump
-boundaries fall where they fell before the reload, so the cadence continues on
-the same grid.
+boundaries fall on the grid of multiples of ``M x 256`` spectra. That is where
+they fell before the reload unless M was changed since the last start, so the
+cadence of an unchanged M continues on the same grid.
 
 After a reload a correctly flagged dump must follow within two dump periods. We
 count until the status packet of its first pass has been sent:

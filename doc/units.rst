@@ -1332,10 +1332,9 @@ Start after a reset       Dump 0, boundary ``B(0)`` the last multiple of
                           ``16 M`` blocks at or before the start block, end
                           ``B(0) + 16 M``. Flags 0, and 1 when the registers
                           are at their defaults.
-Boundary, same M          Dump ``d + 1``, end ``B + 16 M``
-Boundary, new M           Dump ``d + 1``, end at the first multiple of
-                          ``16 M`` at least 1024 blocks (64 short
-                          integrations) after ``B``
+Boundary                  Dump ``d + 1``, end ``B + 16 M`` with the M
+                          latched at ``B``, or ``B + 768`` when that M is
+                          below 48 and dump ``d`` was sent twice
 Start after a timebase    The dump integrating ends there with flags 0 and 2.
 loss or a jump            The next dump continues the numbering, starts on
                           the grid as after a reset, and ends at the first
@@ -1345,10 +1344,11 @@ loss or a jump            The next dump continues the numbering, starts on
 
 Flags 3 and 4 are set in a dump when a block of it was read with the timebase
 free-running or on a tie. The sequencer counts the blocks of a dump from its
-boundary and knows its length in short integrations, which it finds by
-dividing the opening block's grid number (the block number over 16) by M (40
-cycles), preparing the first step (one cycle) and stepping in multiples of M
-(two cycles a step, at most ten cycles), long before any boundary can come.
+boundary and knows its length in short integrations. At a boundary the length
+is taken in the cycle after the opening. After a start it is found by dividing
+the opening block's grid number (the block number over 16) by M (40 cycles),
+preparing the first step (one cycle) and stepping in multiples of M (two
+cycles a step, at most ten cycles), long before any boundary can come.
 Each step's spare and the verdict on it are registers taken a cycle ahead. A
 jump of the block number is seen in its low 16 bits, so a jump by a multiple
 of 65,536 blocks (5.4 s) would go unnoticed and keep the old grid.
