@@ -173,14 +173,15 @@ Dumps and short integrations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Boundaries, the latching of M, ``PASSES`` and ``TEST`` at each boundary, the
-floor of 48 short integrations after a dump sent twice and the staggered
-windows follow the interface document and the specification. For each block the model forms, per
-channel, all 544 products ``x[i][p] * conj(x[j][q])`` summed over the block's
-16 spectra and checks that each fits the 12-bit cell register. It adds blocks
-into the short integrations of each channel, checks the 16-bit plane word when
-a short integration closes, and adds closed short integrations into the 32-bit
-long-term sums of their dump, checking that width too. The cells' slot order
-comes from the tile table of ``scripts/gen_tiles.py``, which the model imports.
+floor of 48 short integrations after a dump sent twice and the staggered windows
+follow the interface document and the specification. For each block the model
+forms, per channel, all 544 products ``x[i][p] * conj(x[j][q])`` summed over the
+block's 16 spectra and checks that each fits the 12-bit cell register. It adds
+blocks into the short integrations of each channel, checks the 16-bit plane word
+when a short integration closes, and adds closed short integrations into the
+32-bit long-term sums of their dump, checking that width too. The cells' slot
+order comes from the tile table of ``scripts/gen_tiles.py``, which the model
+imports.
 
 Readout
 ~~~~~~~

@@ -1105,9 +1105,5 @@ Where two figures disagreed, this specification holds as follows.
 * Acceptance window: a rule that frees whole halves at the end of a read gives
   1672.6 cycles, too few for 900 cycles of skew each way. The slot rule holds,
   with 1858.6 cycles.
-* The dump after a change of M ends at least 64 short integrations after its
-  boundary, as the interface document gives, so that both passes of the
-  readout fit. It can be shorter than 100 ms or longer than 10 s (see changes
-  of M).
 * The plane stores 288 words per channel, as the unit document gives, so it
   takes 72 block RAMs rather than 68.
