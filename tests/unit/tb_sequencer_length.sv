@@ -177,10 +177,12 @@ module tb_sequencer_length;
   endfunction
 
   // Write the other M in a block of the next dump, counted from its boundary, or from its end when
-  // phase is negative, then leave the dump to run.
+  // phase is negative, then leave the dump to run. A phase past the end of the next dump first
+  // changes M in that dump, so that the one after it is the longer.
   task automatic trial(longint phase, int cycle, logic [15:0] low, logic [15:0] high, logic [1:0] passes = '0);
     longint next, target;
     while (!open_seen) block();
+    if (phase >= 16 * next_length()) trial(8, cycle, low, high, passes);
     next = boundary + 16 * length;
     target = phase < 0 ? next + 16 * next_length() + phase : next + phase;
     while (longint'(blk_number) + 1 < target) block();
@@ -202,12 +204,15 @@ module tb_sequencer_length;
     if (!$value$plusargs("test=%s", mode)) mode = "test";
 
     if (mode == "test") begin
-      // test values, one pass: 24 and 30 written in every block of a dump, at a cycle
-      // that walks the block, and in every cycle of its first and last blocks
+      // Test values, one pass: 24 and 30 written in every block of a dump of either, at a
+      // cycle that walks the block, and in every cycle of its first and last blocks. The
+      // two trials of a phase fall in dumps of both lengths, since each changes M.
       set_test = 1'b1;
       restart(60000, 16'd24, 2'd1);
-      for (longint phase = 0; phase < 384; phase++)
+      for (longint phase = 0; phase < 480; phase++) begin
         trial(phase, int'((phase * 13) % longint'(BLOCK_CYCLES)), 16'd24, 16'd30);
+        trial(phase, int'((phase * 7) % longint'(BLOCK_CYCLES)), 16'd24, 16'd30);
+      end
       for (int cycle = 0; cycle < BLOCK_CYCLES; cycle++) begin
         trial(0, cycle, 16'd24, 16'd30);
         trial(-1, cycle, 16'd24, 16'd30);
