@@ -240,9 +240,12 @@ module corner_timebase
     // A header of the lane looked at is seen a cycle later, with its data. The
     // count keeps out a hit from before a change of lane and, while looking at
     // lanes, headers measured before the last load.
+    // A lane's look starts with the count at zero, and a non-voter is left in
+    // that first cycle, so a look never falls on a non-voter. Its member test
+    // therefore leaves out the voter select, which is slow.
     assign look = acq.hit && acq.count[14:3] != '0;
-    assign blk_next = now.blk + 44'd1;
-    assign member = acq.voters[acq.scan] && look && look_member;
+    assign blk_next = now.blk + 44'(wrap_copy);
+    assign member = look && look_member;
     assign seen = lanes.bad | lane_bad;
 
     // one lane a cycle of the block's check, the last 20 cycles before a wrap
@@ -282,9 +285,10 @@ module corner_timebase
         end
 
         // load a trial timebase from the candidate's next header
+        // A candidate's count starts at zero too, so a load never falls on a
+        // non-voter either.
         LOAD:
-          if (!acq.voters[acq.cand]) next_candidate = 1'b1;
-          else if (acq.hit && acq.count != '0) begin
+          if (acq.hit && acq.count != '0) begin
             acq_next.loading = 1'b1;
             acq_next.state = SCAN;
             acq_next.scan = '0;
@@ -292,14 +296,13 @@ module corner_timebase
             acq_next.cur_count = '0;
             acq_next.cur_mask = '0;
             acq_next.cur_differs = 1'b0;
-          end else if (timeout) next_candidate = 1'b1;
+          end else if (!acq.voters[acq.cand] || timeout) next_candidate = 1'b1;
 
         // headers older than the load were measured against the old timebase
         // The group's members shift into cur_mask in lane order, and best_mask
         // turns with them, so its bit 0 is the lane looked at.
         SCAN, MEASURE: begin
-          if (!acq.voters[acq.scan]) next_lane = 1'b1;
-          else if (look) begin
+          if (look) begin
             if (look_member) begin
               acq_next.cur_count = acq.cur_count + 5'd1;
               if (acq.cur_count == '0) acq_next.cur_low = acq.scan;
@@ -307,7 +310,7 @@ module corner_timebase
               if (look_offset > acq.high) acq_next.high = look_offset;
             end
             next_lane = 1'b1;
-          end else if (timeout) next_lane = 1'b1;
+          end else if (!acq.voters[acq.scan] || timeout) next_lane = 1'b1;
           if (next_lane) begin
             acq_next.cur_mask = {member, acq.cur_mask[15:1]};
             acq_next.best_mask = {acq.best_mask[0], acq.best_mask[15:1]};
@@ -349,7 +352,10 @@ module corner_timebase
             else start_vote = 1'b1;
           end
 
-        ZERO: acq_next.state = FREE;
+        ZERO: begin
+          acq_next.state = FREE;
+          acq_next.scan = '0;
+        end
 
         SETTLE: begin
           acq_next.state = CENTRE;
@@ -363,13 +369,7 @@ module corner_timebase
           else begin
             acq_next.state = RUN;
             acq_next.lead = (now.tick <= 16'(OPEN_FIFTHS) ? 2'd2 : 2'd3) - 2'(wrap_copy);
-            acq_next.bad_blocks = '0;
-            acq_next.walked = 1'b0;
             acq_next.scan = '0;
-            acq_next.live_count = '0;
-            acq_next.outside_count = '0;
-            lanes_next.bad = '0;
-            lanes_next.in_window = '0;
           end
 
         // Most live lanes with no frame inside the window for 16 blocks. A
@@ -421,7 +421,7 @@ module corner_timebase
         acq_next.cand = acq.cand + 4'd1;
         acq_next.state = LOAD;
         if (acq.cand == 4'd15) begin
-          if (acq_next.best_count == '0) start_free = 1'b1;
+          if (acq.best_count == '0 && (acq.state != DECIDE || acq.cur_count == '0)) start_free = 1'b1;
           else acq_next.state = FINAL;
         end
       end
@@ -435,7 +435,6 @@ module corner_timebase
         acq_next.best_count = '0;
         acq_next.best_mask = '0;
         acq_next.tie = 1'b0;
-        lanes_next.bad = '0;
       end
 
       // no lane to follow: count from spectrum 0, and read at once a cycle later
@@ -443,8 +442,12 @@ module corner_timebase
         acq_next.state = ZERO;
         acq_next.lead = '0;
         acq_next.tie = 1'b0;
+      end
+
+      // The lane checks start from zero in states 1 and 2. Clearing them in
+      // every other state keeps the deep start conditions out of their logic.
+      if (!running) begin
         acq_next.bad_blocks = '0;
-        acq_next.scan = '0;
         acq_next.walked = 1'b0;
         acq_next.live_count = '0;
         acq_next.outside_count = '0;
@@ -453,7 +456,7 @@ module corner_timebase
       end
 
       // the load decided in the cycle before, with the data a cycle behind the hit
-      now_next.blk = acq.loading ? load_block : acq.state == ZERO ? 44'd0 : wrap_copy ? blk_next : now.blk;
+      now_next.blk = acq.loading ? load_block : acq.state == ZERO ? 44'd0 : blk_next;
       if (acq.loading) begin
         now_next.tick = load_tick;
         now_next.wrap = wraps(load_tick, 3'd5);

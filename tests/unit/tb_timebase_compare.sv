@@ -1,4 +1,5 @@
-// Corner timebase against its shared-logic predecessor (corner_timebase_old), on random lane events
+// Corner timebase against an earlier version (corner_timebase_old), on random lane events. With
+// EXACT the old one has the registered report too, and lane events come in every cycle of a block.
 module tb_timebase_compare;
   timeunit 1ns;
   timeprecision 1ps;
@@ -54,7 +55,11 @@ module tb_timebase_compare;
   // the new check misses lane events in the last 20 cycles of a block, so none come then
   bit quiet;
 
+`ifdef EXACT
+  assign quiet = 1'b0;
+`else
   assign quiet = tick_a >= 16'(36864 - 5 * 26);
+`endif
 
   always @(posedge clk) begin
     if (rst_n == '1) begin
@@ -68,7 +73,11 @@ module tb_timebase_compare;
                    cycles, sel_a, sel_b, blk_a, blk_b, tick_a, tick_b, vidx_a, vidx_b, accepting_a, accepting_b,
                    flagged_a, flagged_b, lead_a, lead_b);
       end
+`ifdef EXACT
+      if ({state_a, flags_a} !== {state_b, flags_b}) begin
+`else
       if ({state_a_q, flags_a_q} !== {state_b, flags_b}) begin
+`endif
         errors++;
         if (errors < 20)
           $display("DIFF cycle %0d: state %0d %0d flags %b %b", cycles, state_a_q, state_b, flags_a_q, flags_b);
