@@ -123,6 +123,14 @@ module corner_turn
   // matches every header against its own lane, so a late one is ignored.
   always_ff @(posedge clk) sel_lane_late <= sel_lane;
 
+  // The sum lags a change of the block by a cycle. The borrow that uses it
+  // needs low bits above zero, which a block step into new high bits never
+  // leaves, and a load is followed by no accepted frame and no look for 8
+  // cycles.
+  logic [39:0] blk_high_next;
+
+  always_ff @(posedge clk) blk_high_next <= blk[43:4] + 40'd1;
+
   // write groups
   logic               group_write [4];
   logic [10:0]        group_address [4];
@@ -153,6 +161,7 @@ module corner_turn
       .word_uncorrectable(word_uncorrectable[4 * g +: 4]),
       .lane_enable(enable[4 * g +: 4]),
       .blk,
+      .blk_high_next,
       .tick,
       .wrap,
       .accepting,

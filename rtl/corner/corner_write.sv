@@ -25,6 +25,7 @@ module corner_write
   input  logic [3:0]  lane_enable,
 
   input  logic [43:0] blk,
+  input  logic [39:0] blk_high_next,
   input  logic [15:0] tick,
   input  logic        wrap,
   input  logic        accepting,
@@ -99,7 +100,6 @@ module corner_write
   // header check, block distance, arrival against the count, and encode
   logic        b_header;
   logic [4:0]  b_low_delta;
-  logic [39:0] b_high_less;
   logic        b_near;
   logic [16:0] b_base;
   logic [71:0] b_code;
@@ -110,12 +110,12 @@ module corner_write
                  && b_word[51:48] == {2'(GROUP), b_lane};
 
   // The header's block is at most two past the timebase's when the low four
-  // bits say so and the high bits match, one less where the low bits borrow.
-  // This keeps a carry chain from the timebase's block out of the path.
+  // bits say so and the high bits match, or match the timebase's high bits
+  // plus one where the low bits borrow. The groups share that sum, so no
+  // carry chain lies in the path.
   assign b_low_delta = {1'b0, b_word[7:4]} - {1'b0, blk[3:0]};
-  assign b_high_less = b_word[47:8] - 40'd1;
   assign b_near = b_low_delta[3:0] < 4'd3
-               && (b_low_delta[4] ? b_high_less == blk[43:4] : b_word[47:8] == blk[43:4]);
+               && b_word[47:8] == (b_low_delta[4] ? blk_high_next : blk[43:4]);
   assign b_base = {1'b0, tick} + {1'b0, arrival_fifths(b_word[3:0])} - {12'd0, wait_fifths(b_wait)};
 
   secded72_enc u_encode (.data(b_word), .code(b_code));

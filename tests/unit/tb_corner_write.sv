@@ -16,6 +16,7 @@ module tb_corner_write;
   logic [3:0]  word_uncorrectable = '0;
   logic [3:0]  lane_enable = 4'b1111;
   logic [43:0] blk = BLOCK;
+  logic [39:0] blk_high_next = BLOCK[43:4] + 40'd1;
   logic [15:0] tick = '0;
   logic        wrap = 1'b0;
   logic        accepting = 1'b1;
