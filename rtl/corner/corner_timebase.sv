@@ -1,8 +1,8 @@
 // Triplicated control of the corner turn: the timebase, its acquisition from
-// the lanes, the read sequencer and the lane flags. After a
-// reset the enabled lanes get 16 blocks to lock. Each locked lane then serves
-// in turn as a trial timebase, and its group is the locked lanes whose next
-// headers arrive within one window width after it. The largest group wins, a
+// the lanes and the read sequencer. After a reset the enabled lanes get 16
+// blocks to lock. Each locked lane then serves in turn as a trial timebase,
+// and its group is the locked lanes whose next headers arrive within one
+// window width after it. The largest group wins, a
 // tie going to the group with the lowest antenna. The winner is loaded again
 // and the timebase shifted to the middle of its group's arrivals, after which
 // it free-runs and reads from the first block none of whose frames came before.
@@ -103,8 +103,6 @@ module corner_timebase
 
   typedef struct packed {
     logic [15:0] in_window;
-    logic [15:0] bad;
-    logic [15:0] flagged;
   } lanes_t;
 
   localparam int AW = $bits(acquire_t);
@@ -160,7 +158,6 @@ module corner_timebase
   logic [3:0]     sel_copy [3];
   logic [3:0]     state_copy [3];
   logic [1:0]     lead_copy [3];
-  logic [15:0]    flagged_copy [3];
   logic [4:0]     report_d [3];
   logic [4:0]     report_v [3];
 
@@ -190,7 +187,6 @@ module corner_timebase
     logic               start_free;
     logic               look;
     logic [43:0]        blk_next;
-    logic [15:0]        seen;
     logic               walk;
     logic               member;
     logic               most_outside;
@@ -209,7 +205,6 @@ module corner_timebase
     assign lanes = lanes_v[i];
     assign state_copy[i] = acq.state;
     assign lead_copy[i] = acq.lead;
-    assign flagged_copy[i] = lanes.flagged;
     assign live = lane_sync[i][15:0] & lane_sync[i][31:16];
 
     // registered state for the sequencer
@@ -246,7 +241,6 @@ module corner_timebase
     assign look = acq.hit && acq.count[14:3] != '0;
     assign blk_next = now.blk + 44'(wrap_copy);
     assign member = look && look_member;
-    assign seen = lanes.bad | lane_bad;
 
     // one lane a cycle of the block's check, the last 20 cycles before a wrap
     assign walk = now.tick >= 16'(WALK_FIFTHS) && !acq.walked;
@@ -377,7 +371,6 @@ module corner_timebase
         // walk, and a block not walked in full counts as good.
         RUN, FREE: begin
           acq_next.count = '0;
-          lanes_next.bad = seen;
           lanes_next.in_window = lanes.in_window | lane_inside;
           if (walk) begin
             acq_next.scan = acq.scan + 4'd1;
@@ -388,8 +381,6 @@ module corner_timebase
           end
           if (wrap_copy) begin
             if (acq.lead != '0) acq_next.lead = acq.lead - 2'd1;
-            lanes_next.flagged = seen;
-            lanes_next.bad = '0;
             lanes_next.in_window = '0;
             acq_next.scan = '0;
             acq_next.walked = 1'b0;
@@ -451,7 +442,6 @@ module corner_timebase
         acq_next.walked = 1'b0;
         acq_next.live_count = '0;
         acq_next.outside_count = '0;
-        lanes_next.bad = '0;
         lanes_next.in_window = '0;
       end
 
@@ -486,7 +476,6 @@ module corner_timebase
   // verilator lint_on UNUSEDSIGNAL
 
   tmr_vote #(.W(TW)) u_timebase_vote (.a(timebase_v[0]), .b(timebase_v[1]), .c(timebase_v[2]), .y(timebase_voted));
-  tmr_vote #(.W(16)) u_flagged_vote (.a(flagged_copy[0]), .b(flagged_copy[1]), .c(flagged_copy[2]), .y(lane_flagged));
   tmr_vote #(.W(4)) u_state_vote (.a(state_copy[0]), .b(state_copy[1]), .c(state_copy[2]), .y(state_voted));
   tmr_vote #(.W(5)) u_report_vote (.a(report_v[0]), .b(report_v[1]), .c(report_v[2]), .y(report));
   tmr_vote #(.W(2)) u_lead_vote (.a(lead_copy[0]), .b(lead_copy[1]), .c(lead_copy[2]), .y(lead));
@@ -506,6 +495,25 @@ module corner_timebase
   assign accepting = state_voted == RUN || state_voted == FREE;
   assign issuing = accepting && time_now.sub == 3'd0 && !time_now.vidx[10];
   assign wrap = time_now.wrap;
+
+  // Lane flags. They only collect the write groups' refusals and are
+  // rewritten every block, so they are datapath like their source, and an
+  // upset spoils the flags of one block. In states 1 and 2 the voted wrap of
+  // the copies' own step is the wrap of step 5.
+  logic        rst_data_n;
+  logic [15:0] refused;
+
+  tmr_vote #(.W(1)) u_reset_vote (.a(rst_n[0]), .b(rst_n[1]), .c(rst_n[2]), .y(rst_data_n));
+
+  always_ff @(posedge clk or negedge rst_data_n)
+    if (!rst_data_n) begin
+      refused <= '0;
+      lane_flagged <= '0;
+    end else if (!accepting) refused <= '0;
+    else if (time_now.wrap_step) begin
+      refused <= '0;
+      lane_flagged <= refused | lane_bad;
+    end else refused <= refused | lane_bad;
 
   // Slots of the block whose first read is issued by the next cycle, and slots
   // whose last read is issued by this one, for the write groups' slot checks,
