@@ -835,16 +835,19 @@ Triplication
 ~~~~~~~~~~~~
 
 The timebase count and block, the read sequencer, the acquisition state, the
-lane flags, the registered state for the sequencer (``u_report``) and the
-synchronizers of ``lane_locked`` and ``lane_enable`` are ``tmr_reg`` state. Each
+registered state for the sequencer (``u_report``) and the synchronizers of
+``lane_locked`` and ``lane_enable`` are ``tmr_reg`` state. Each
 copy computes its next state from its own vote, with its own block increment
 and its own lane synchronizer, and shares no voter or next-state logic with the
 others. The acquisition looks at one lane a cycle and keeps each group as a
 mask that shifts in its members in lane order, with the lowest member and
 whether it differs from the best group, so no step compares all 16 lanes at
 once. The datapath takes the voted timebase. The write groups' frame state, the slot records, the
-read pipeline and the bank contents are datapath. An upset
-there can spoil one frame, one vector or one block's counts. A header that
+read pipeline, the bank contents and the lane flags are datapath. An upset
+there can spoil one frame, one vector or one block's counts or flags. The lane
+flags only collect the write groups' refusals, which are datapath themselves,
+and are rewritten every block, so triplicating them would protect nothing that
+their source does not already expose. A header that
 passes through an upset datapath register during a vote can misplace the read
 phase, and the reacquisition rule repairs that within 16 blocks if most lanes
 end up outside the window.

@@ -36,8 +36,11 @@ module corner_timebase
   output logic               issuing,
   output logic               wrap,
   output logic               accepting,
-  output logic [4:0]         started_below,
-  output logic [4:0]         released_below,
+  output logic               start_open,
+  output logic               start_step,
+  output logic               release_all,
+  output logic               release_open,
+  output logic               release_step,
   output logic [1:0]         lead_next,
   output logic [15:0]        enable,
   output logic [1:0]         timebase_state,
@@ -69,6 +72,7 @@ module corner_timebase
     logic [3:0]         cand;
     logic [3:0]         scan;
     logic [15:0]        voters;
+    logic               scan_voter;
     logic [4:0]         cur_count;
     logic [15:0]        cur_mask;
     logic [3:0]         cur_low;
@@ -85,7 +89,7 @@ module corner_timebase
     logic               reacquired;
     logic               slewed_up;
     logic               slewed_down;
-    logic [4:0]         bad_blocks;
+    logic [3:0]         bad_blocks;
     logic               walked;
     logic [4:0]         live_count;
     logic [4:0]         outside_count;
@@ -286,6 +290,7 @@ module corner_timebase
             acq_next.loading = 1'b1;
             acq_next.state = SCAN;
             acq_next.scan = '0;
+            acq_next.scan_voter = acq.voters[0];
             acq_next.count = '0;
             acq_next.cur_count = '0;
             acq_next.cur_mask = '0;
@@ -304,7 +309,7 @@ module corner_timebase
               if (look_offset > acq.high) acq_next.high = look_offset;
             end
             next_lane = 1'b1;
-          end else if (!acq.voters[acq.scan] || timeout) next_lane = 1'b1;
+          end else if (!acq.scan_voter || timeout) next_lane = 1'b1;
           if (next_lane) begin
             acq_next.cur_mask = {member, acq.cur_mask[15:1]};
             acq_next.best_mask = {acq.best_mask[0], acq.best_mask[15:1]};
@@ -337,6 +342,7 @@ module corner_timebase
             acq_next.loading = 1'b1;
             acq_next.state = MEASURE;
             acq_next.scan = '0;
+            acq_next.scan_voter = acq.voters[0];
             acq_next.count = '0;
             acq_next.low = 15'sd16383;
             acq_next.high = -15'sd16383;
@@ -387,8 +393,8 @@ module corner_timebase
             acq_next.live_count = '0;
             acq_next.outside_count = '0;
             if (most_outside) begin
-              acq_next.bad_blocks = acq.bad_blocks + 5'd1;
-              if (acq.bad_blocks == 5'd15) begin
+              acq_next.bad_blocks = acq.bad_blocks + 4'd1;
+              if (acq.bad_blocks == 4'd15) begin
                 acq_next.voters = live;
                 acq_next.reacquired = 1'b1;
                 start_vote = 1'b1;
@@ -401,9 +407,12 @@ module corner_timebase
       endcase
 
       // end of one lane's look, then of one candidate or of the measure
+      // The voter bit of the lane looked at is kept beside it, so the lane
+      // select runs a lane ahead and not in front of the step.
       if (next_lane) begin
         acq_next.count = '0;
         acq_next.scan = acq.scan + 4'd1;
+        acq_next.scan_voter = acq.voters[acq.scan + 4'd1];
         if (acq.scan == 4'd15) acq_next.state = acq.state == MEASURE ? SETTLE : DECIDE;
       end
 
@@ -428,10 +437,13 @@ module corner_timebase
         acq_next.tie = 1'b0;
       end
 
-      // no lane to follow: count from spectrum 0, and read at once a cycle later
+      // No lane to follow: count from spectrum 0, and read at once a cycle later.
+      // The acquisition count is unused until the next vote. Clearing it here as
+      // a vote does keeps the test for live lanes out of its logic.
       if (start_free) begin
         acq_next.state = ZERO;
         acq_next.lead = '0;
+        acq_next.count = '0;
         acq_next.tie = 1'b0;
       end
 
@@ -515,18 +527,17 @@ module corner_timebase
       lane_flagged <= refused | lane_bad;
     end else refused <= refused | lane_bad;
 
-  // Slots of the block whose first read is issued by the next cycle, and slots
-  // whose last read is issued by this one, for the write groups' slot checks,
-  // each as the spectra below a bound. The next issue comes in the cycle after
-  // sub 5, or after a wrap.
-  logic [4:0] spectrum_now;
-  logic [4:0] spectrum_next;
-
-  assign spectrum_now = {1'b0, time_now.vidx[3:0]} + 5'(issuing);
-  assign spectrum_next = {1'b0, time_now.vidx[3:0]} + 5'(time_now.sub == 3'd0 || time_now.sub == 3'd5);
-  assign started_below = !accepting || time_now.vidx[10:4] != '0 ? 5'd16 : wrap ? 5'd1 : spectrum_next;
-  assign released_below = !accepting || time_now.vidx[10] ? 5'd16
-                        : wrap || time_now.vidx[9:4] != 6'(LAST_CHANNEL) ? 5'd0 : spectrum_now;
+  // Where the read stands, for the write groups' slot checks. While the first
+  // channel is read, the spectra up to the one read (and the next one, when
+  // the next issue comes in the next cycle) have started. While the last
+  // channel is read, the spectra below the one read (and that one, when it is
+  // issued now) are released. The groups compare their spectrum with vidx
+  // themselves, so no bound is summed in front of their compares.
+  assign start_open = accepting && time_now.vidx[10:4] == '0;
+  assign start_step = time_now.sub == 3'd0 || time_now.sub == 3'd5;
+  assign release_all = !accepting || time_now.vidx[10];
+  assign release_open = accepting && !time_now.vidx[10] && !wrap && time_now.vidx[9:4] == 6'(LAST_CHANNEL);
+  assign release_step = time_now.sub == 3'd0;
 
   // blocks to the first read, for the next cycle
   assign lead_next = wrap && lead != '0 ? lead - 2'd1 : lead;

@@ -72,15 +72,17 @@ module corner_turn
   logic               issuing;
   logic               wrap;
   logic               accepting;
-  logic [4:0]         started_below;
-  logic [4:0]         released_below;
+  logic               start_open;
+  logic               start_step;
+  logic               release_all;
+  logic               release_open;
+  logic               release_step;
   logic [1:0]         lead_next;
   logic [15:0]        enable;
   logic [15:0]        lane_bad;
   logic [15:0]        lane_inside;
   logic [15:0]        inside_seen;
   logic [3:0]         sel_lane;
-  logic [3:0]         sel_lane_late;
   logic               look_valid;
   logic [3:0]         look_lane;
   logic               look_member;
@@ -108,8 +110,11 @@ module corner_turn
     .issuing,
     .wrap,
     .accepting,
-    .started_below,
-    .released_below,
+    .start_open,
+    .start_step,
+    .release_all,
+    .release_open,
+    .release_step,
     .lead_next,
     .enable,
     .timebase_state,
@@ -118,10 +123,6 @@ module corner_turn
   );
 
   assign timebase_spectrum = {blk, 4'd0};
-
-  // The groups see a change of the lane looked at a cycle late. The timebase
-  // matches every header against its own lane, so a late one is ignored.
-  always_ff @(posedge clk) sel_lane_late <= sel_lane;
 
   // The sum lags a change of the block by a cycle. The borrow that uses it
   // needs low bits above zero, which a block step into new high bits never
@@ -165,8 +166,12 @@ module corner_turn
       .tick,
       .wrap,
       .accepting,
-      .started_below,
-      .released_below,
+      .spectrum(vidx[3:0]),
+      .start_open,
+      .start_step,
+      .release_all,
+      .release_open,
+      .release_step,
       .lead_next,
       .bank_write(group_write[g]),
       .bank_address(group_address[g]),
@@ -178,7 +183,7 @@ module corner_turn
       .set_clamped(group_set_clamped[g]),
       .lane_bad(lane_bad[4 * g +: 4]),
       .lane_inside(lane_inside[4 * g +: 4]),
-      .sel_lane(sel_lane_late),
+      .sel_lane,
       .event_valid(group_event[g]),
       .event_lane(group_event_lane[g]),
       .event_near(group_event_near[g]),

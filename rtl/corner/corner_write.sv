@@ -29,8 +29,12 @@ module corner_write
   input  logic [15:0] tick,
   input  logic        wrap,
   input  logic        accepting,
-  input  logic [4:0]  started_below,
-  input  logic [4:0]  released_below,
+  input  logic [3:0]  spectrum,
+  input  logic        start_open,
+  input  logic        start_step,
+  input  logic        release_all,
+  input  logic        release_open,
+  input  logic        release_step,
   input  logic [1:0]  lead_next,
 
   output logic        bank_write,
@@ -115,7 +119,7 @@ module corner_write
   // carry chain lies in the path.
   assign b_low_delta = {1'b0, b_word[7:4]} - {1'b0, blk[3:0]};
   assign b_near = b_low_delta[3:0] < 4'd3
-               && b_word[47:8] == (b_low_delta[4] ? blk_high_next : blk[43:4]);
+               && (b_low_delta[4] ? b_word[47:8] == blk_high_next : b_word[47:8] == blk[43:4]);
   assign b_base = {1'b0, tick} + {1'b0, arrival_fifths(b_word[3:0])} - {12'd0, wait_fifths(b_wait)};
 
   secded72_enc u_encode (.data(b_word), .code(b_code));
@@ -193,9 +197,18 @@ module corner_write
 
   assign b_delta_next = wrap && b_delta_held != -3'sd1 ? b_delta_held - 3'sd1 : b_delta_held;
 
+  // read of the block not yet started, and read of the block two back ended
+  logic b_unstarted;
+  logic b_released;
+
+  assign b_unstarted = start_open && (wrap ? b_spec_held != '0
+                                      : start_step ? b_spec_held > spectrum : b_spec_held >= spectrum);
+  assign b_released = release_all || (release_open && (release_step ? b_spec_held <= spectrum
+                                                                     : b_spec_held < spectrum));
+
   always_ff @(posedge clk) begin
-    c_writable <= (b_delta_next == 3'sd0 && {1'b0, b_spec_held} >= started_below) || b_delta_next == 3'sd1
-               || (b_delta_next == 3'sd2 && {1'b0, b_spec_held} < released_below);
+    c_writable <= (b_delta_next == 3'sd0 && b_unstarted) || b_delta_next == 3'sd1
+               || (b_delta_next == 3'sd2 && b_released);
     c_early <= lead_next != '0 && b_delta_next < $signed({1'b0, lead_next});
   end
 
@@ -323,18 +336,22 @@ module corner_write
     if (d_header) frame_inside[d_lane] <= in_window;
   end
 
-  // header of the lane the acquisition looks at, zero from other lanes so
-  // that the groups' events can be ORed
+  // Header of the lane the acquisition looks at, zero from other lanes so that
+  // the groups' events can be ORed. The lane is matched a stage early, so the
+  // events see a change of the lane looked at a cycle late. The timebase
+  // matches every header against its own lane, so a late one is ignored.
   logic selected;
 
-  assign selected = d_header && {2'(GROUP), d_lane} == sel_lane;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) selected <= 1'b0;
+    else selected <= c_valid && c_header && {2'(GROUP), c_lane} == sel_lane;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) event_valid <= 1'b0;
     else event_valid <= selected;
 
   // cleared by the flip-flops' own synchronous reset, which a reset reaches
-  // through d_header within a cycle
+  // through selected within a cycle
   always_ff @(posedge clk)
     if (!selected) begin
       event_lane <= '0;

@@ -20,8 +20,12 @@ module tb_corner_write;
   logic [15:0] tick = '0;
   logic        wrap = 1'b0;
   logic        accepting = 1'b1;
-  logic [4:0]  started_below = 5'd16;
-  logic [4:0]  released_below = 5'd16;
+  logic [3:0]  spectrum = '0;
+  logic        start_open = 1'b0;
+  logic        start_step = 1'b0;
+  logic        release_all = 1'b1;
+  logic        release_open = 1'b0;
+  logic        release_step = 1'b0;
   logic [1:0]  lead_next = '0;
 
   logic        bank_write;

@@ -27,6 +27,7 @@ module tb_timebase_compare;
   logic [15:0] enable_a, enable_b, flagged_a, flagged_b;
   logic [1:0] state_a, state_b;
   logic [2:0] flags_a, flags_b;
+  logic start_open, start_step, release_all, release_open, release_step;
 
   corner_timebase_old #(.ACQUIRE(2)) u_old (
     .clk, .rst_n, .lane_locked, .lane_enable, .look_valid, .look_lane, .look_member, .look_offset,
@@ -40,9 +41,14 @@ module tb_timebase_compare;
     .clk, .rst_n, .lane_locked, .lane_enable, .look_valid, .look_lane, .look_member, .look_offset,
     .load_block, .load_tick, .lane_bad, .lane_inside,
     .sel_lane(sel_b), .blk(blk_b), .tick(tick_b), .vidx(vidx_b), .issuing(issuing_b), .wrap(wrap_b),
-    .accepting(accepting_b), .started_below(started_b), .released_below(released_b), .lead_next(lead_b),
+    .accepting(accepting_b), .start_open, .start_step, .release_all, .release_open, .release_step,
+    .lead_next(lead_b),
     .enable(enable_b), .timebase_state(state_b), .timebase_flags(flags_b), .lane_flagged(flagged_b)
   );
+
+  // the bounds of started and released reads that the groups' compares imply
+  assign started_b = !start_open ? 5'd16 : wrap_b ? 5'd1 : {1'b0, vidx_b[3:0]} + 5'(start_step);
+  assign released_b = release_all ? 5'd16 : !release_open ? 5'd0 : {1'b0, vidx_b[3:0]} + 5'(release_step);
 
   int errors = 0;
   longint cycles = 0;
