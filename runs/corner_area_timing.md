@@ -126,7 +126,20 @@ through the look into the count (8.40 ns, 7 levels).
 * `make lint` is clean, and `corner_write_slot_upset` and
   `corner_slots_records` pass.
 
-`make ci` and the lane scenario `top_skew_900` were started on fb4677f.
+`make ci` on fb4677f ended with `ci: 11 passed, 0 failed` in 38 minutes on a
+loaded machine: 38 of 38 unit tests, lint, the model tests, `check-tmr` with no
+module listed (221 triplicated registers in 663 copies, 70 blocks walked, none
+sharing) and the first two packets of `top_smoke` against the model. The image
+packs to TRELLIS_COMB 80,130 and TRELLIS_FF 65,928 with 136 DP16KD, against
+80,400 and 65,952 on 5af57d9. The flattened image gains 270 cells where the
+corner turn alone gains 466, because synthesis had already shared part of the
+groups' decrements with logic around them.
+
+```
+check_tmr: 221 triplicated registers, 663 copies, 7674 flip-flops, all present
+  check: 2 packets compared of 2 expected and 2 received, 0 differ
+ci: 11 passed, 0 failed
+```
 
 Not run: the whole design's place and route, the fault campaigns and other
 top-level scenarios. The shared sum's lag of a cycle after a block change is
