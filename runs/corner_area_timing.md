@@ -131,9 +131,8 @@ loaded machine: 38 of 38 unit tests, lint, the model tests, `check-tmr` with no
 module listed (221 triplicated registers in 663 copies, 70 blocks walked, none
 sharing) and the first two packets of `top_smoke` against the model. The image
 packs to TRELLIS_COMB 80,130 and TRELLIS_FF 65,928 with 136 DP16KD, against
-80,400 and 65,952 on 5af57d9. The flattened image gains 270 cells where the
-corner turn alone gains 466, because synthesis had already shared part of the
-groups' decrements with logic around them.
+80,400 and 65,952 on 5af57d9. The image gains 270 cells where the corner turn
+alone gains 466. We have not looked into the difference.
 
 ```
 check_tmr: 221 triplicated registers, 663 copies, 7674 flip-flops, all present
