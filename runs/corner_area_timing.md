@@ -140,6 +140,20 @@ check_tmr: 221 triplicated registers, 663 copies, 7674 flip-flops, all present
 ci: 11 passed, 0 failed
 ```
 
+`make top-run-top_skew_900` passed on fb4677f, every packet against the model,
+65.78 simulated ms in 74 minutes:
+
+```
+  check: start blocks taken from the design: 3814
+  check: 130 packets compared of 130 expected and 130 received, 0 differ
+top_skew_900: PASS
+```
+
+An earlier run of the same scenario on ffb6afe (the first three changes) was
+stopped by its own time limit of 100 minutes on the loaded machine. Its 103
+packets, checked again with `run_top.py --recheck`, matched the model with the
+same start block, and the check failed for the 27 not received.
+
 Not run: the whole design's place and route, the fault campaigns and other
 top-level scenarios. The shared sum's lag of a cycle after a block change is
 covered by the reasoning above and by the top-level scenarios, not by a
