@@ -1,8 +1,8 @@
 // Triplicated control of the corner turn: the timebase, its acquisition from
-// the lanes, the read sequencer and the lane flags. After a
-// reset the enabled lanes get 16 blocks to lock. Each locked lane then serves
-// in turn as a trial timebase, and its group is the locked lanes whose next
-// headers arrive within one window width after it. The largest group wins, a
+// the lanes and the read sequencer. After a reset the enabled lanes get 16
+// blocks to lock. Each locked lane then serves in turn as a trial timebase,
+// and its group is the locked lanes whose next headers arrive within one
+// window width after it. The largest group wins, a
 // tie going to the group with the lowest antenna. The winner is loaded again
 // and the timebase shifted to the middle of its group's arrivals, after which
 // it free-runs and reads from the first block none of whose frames came before.
@@ -36,8 +36,11 @@ module corner_timebase
   output logic               issuing,
   output logic               wrap,
   output logic               accepting,
-  output logic [4:0]         started_below,
-  output logic [4:0]         released_below,
+  output logic               start_open,
+  output logic               start_step,
+  output logic               release_all,
+  output logic               release_open,
+  output logic               release_step,
   output logic [1:0]         lead_next,
   output logic [15:0]        enable,
   output logic [1:0]         timebase_state,
@@ -69,6 +72,7 @@ module corner_timebase
     logic [3:0]         cand;
     logic [3:0]         scan;
     logic [15:0]        voters;
+    logic               scan_voter;
     logic [4:0]         cur_count;
     logic [15:0]        cur_mask;
     logic [3:0]         cur_low;
@@ -85,7 +89,7 @@ module corner_timebase
     logic               reacquired;
     logic               slewed_up;
     logic               slewed_down;
-    logic [4:0]         bad_blocks;
+    logic [3:0]         bad_blocks;
     logic               walked;
     logic [4:0]         live_count;
     logic [4:0]         outside_count;
@@ -103,8 +107,6 @@ module corner_timebase
 
   typedef struct packed {
     logic [15:0] in_window;
-    logic [15:0] bad;
-    logic [15:0] flagged;
   } lanes_t;
 
   localparam int AW = $bits(acquire_t);
@@ -160,7 +162,6 @@ module corner_timebase
   logic [3:0]     sel_copy [3];
   logic [3:0]     state_copy [3];
   logic [1:0]     lead_copy [3];
-  logic [15:0]    flagged_copy [3];
   logic [4:0]     report_d [3];
   logic [4:0]     report_v [3];
 
@@ -190,7 +191,6 @@ module corner_timebase
     logic               start_free;
     logic               look;
     logic [43:0]        blk_next;
-    logic [15:0]        seen;
     logic               walk;
     logic               member;
     logic               most_outside;
@@ -209,7 +209,6 @@ module corner_timebase
     assign lanes = lanes_v[i];
     assign state_copy[i] = acq.state;
     assign lead_copy[i] = acq.lead;
-    assign flagged_copy[i] = lanes.flagged;
     assign live = lane_sync[i][15:0] & lane_sync[i][31:16];
 
     // registered state for the sequencer
@@ -240,10 +239,12 @@ module corner_timebase
     // A header of the lane looked at is seen a cycle later, with its data. The
     // count keeps out a hit from before a change of lane and, while looking at
     // lanes, headers measured before the last load.
+    // A lane's look starts with the count at zero, and a non-voter is left in
+    // that first cycle, so a look never falls on a non-voter. Its member test
+    // therefore leaves out the voter select, which is slow.
     assign look = acq.hit && acq.count[14:3] != '0;
-    assign blk_next = now.blk + 44'd1;
-    assign member = acq.voters[acq.scan] && look && look_member;
-    assign seen = lanes.bad | lane_bad;
+    assign blk_next = now.blk + 44'(wrap_copy);
+    assign member = look && look_member;
 
     // one lane a cycle of the block's check, the last 20 cycles before a wrap
     assign walk = now.tick >= 16'(WALK_FIFTHS) && !acq.walked;
@@ -282,24 +283,25 @@ module corner_timebase
         end
 
         // load a trial timebase from the candidate's next header
+        // A candidate's count starts at zero too, so a load never falls on a
+        // non-voter either.
         LOAD:
-          if (!acq.voters[acq.cand]) next_candidate = 1'b1;
-          else if (acq.hit && acq.count != '0) begin
+          if (acq.hit && acq.count != '0) begin
             acq_next.loading = 1'b1;
             acq_next.state = SCAN;
             acq_next.scan = '0;
+            acq_next.scan_voter = acq.voters[0];
             acq_next.count = '0;
             acq_next.cur_count = '0;
             acq_next.cur_mask = '0;
             acq_next.cur_differs = 1'b0;
-          end else if (timeout) next_candidate = 1'b1;
+          end else if (!acq.voters[acq.cand] || timeout) next_candidate = 1'b1;
 
         // headers older than the load were measured against the old timebase
         // The group's members shift into cur_mask in lane order, and best_mask
         // turns with them, so its bit 0 is the lane looked at.
         SCAN, MEASURE: begin
-          if (!acq.voters[acq.scan]) next_lane = 1'b1;
-          else if (look) begin
+          if (look) begin
             if (look_member) begin
               acq_next.cur_count = acq.cur_count + 5'd1;
               if (acq.cur_count == '0) acq_next.cur_low = acq.scan;
@@ -307,7 +309,7 @@ module corner_timebase
               if (look_offset > acq.high) acq_next.high = look_offset;
             end
             next_lane = 1'b1;
-          end else if (timeout) next_lane = 1'b1;
+          end else if (!acq.scan_voter || timeout) next_lane = 1'b1;
           if (next_lane) begin
             acq_next.cur_mask = {member, acq.cur_mask[15:1]};
             acq_next.best_mask = {acq.best_mask[0], acq.best_mask[15:1]};
@@ -340,6 +342,7 @@ module corner_timebase
             acq_next.loading = 1'b1;
             acq_next.state = MEASURE;
             acq_next.scan = '0;
+            acq_next.scan_voter = acq.voters[0];
             acq_next.count = '0;
             acq_next.low = 15'sd16383;
             acq_next.high = -15'sd16383;
@@ -349,7 +352,10 @@ module corner_timebase
             else start_vote = 1'b1;
           end
 
-        ZERO: acq_next.state = FREE;
+        ZERO: begin
+          acq_next.state = FREE;
+          acq_next.scan = '0;
+        end
 
         SETTLE: begin
           acq_next.state = CENTRE;
@@ -363,13 +369,7 @@ module corner_timebase
           else begin
             acq_next.state = RUN;
             acq_next.lead = (now.tick <= 16'(OPEN_FIFTHS) ? 2'd2 : 2'd3) - 2'(wrap_copy);
-            acq_next.bad_blocks = '0;
-            acq_next.walked = 1'b0;
             acq_next.scan = '0;
-            acq_next.live_count = '0;
-            acq_next.outside_count = '0;
-            lanes_next.bad = '0;
-            lanes_next.in_window = '0;
           end
 
         // Most live lanes with no frame inside the window for 16 blocks. A
@@ -377,7 +377,6 @@ module corner_timebase
         // walk, and a block not walked in full counts as good.
         RUN, FREE: begin
           acq_next.count = '0;
-          lanes_next.bad = seen;
           lanes_next.in_window = lanes.in_window | lane_inside;
           if (walk) begin
             acq_next.scan = acq.scan + 4'd1;
@@ -388,16 +387,14 @@ module corner_timebase
           end
           if (wrap_copy) begin
             if (acq.lead != '0) acq_next.lead = acq.lead - 2'd1;
-            lanes_next.flagged = seen;
-            lanes_next.bad = '0;
             lanes_next.in_window = '0;
             acq_next.scan = '0;
             acq_next.walked = 1'b0;
             acq_next.live_count = '0;
             acq_next.outside_count = '0;
             if (most_outside) begin
-              acq_next.bad_blocks = acq.bad_blocks + 5'd1;
-              if (acq.bad_blocks == 5'd15) begin
+              acq_next.bad_blocks = acq.bad_blocks + 4'd1;
+              if (acq.bad_blocks == 4'd15) begin
                 acq_next.voters = live;
                 acq_next.reacquired = 1'b1;
                 start_vote = 1'b1;
@@ -410,9 +407,12 @@ module corner_timebase
       endcase
 
       // end of one lane's look, then of one candidate or of the measure
+      // The voter bit of the lane looked at is kept beside it, so the lane
+      // select runs a lane ahead and not in front of the step.
       if (next_lane) begin
         acq_next.count = '0;
         acq_next.scan = acq.scan + 4'd1;
+        acq_next.scan_voter = acq.voters[acq.scan + 4'd1];
         if (acq.scan == 4'd15) acq_next.state = acq.state == MEASURE ? SETTLE : DECIDE;
       end
 
@@ -421,7 +421,7 @@ module corner_timebase
         acq_next.cand = acq.cand + 4'd1;
         acq_next.state = LOAD;
         if (acq.cand == 4'd15) begin
-          if (acq_next.best_count == '0) start_free = 1'b1;
+          if (acq.best_count == '0 && (acq.state != DECIDE || acq.cur_count == '0)) start_free = 1'b1;
           else acq_next.state = FINAL;
         end
       end
@@ -435,25 +435,30 @@ module corner_timebase
         acq_next.best_count = '0;
         acq_next.best_mask = '0;
         acq_next.tie = 1'b0;
-        lanes_next.bad = '0;
       end
 
-      // no lane to follow: count from spectrum 0, and read at once a cycle later
+      // No lane to follow: count from spectrum 0, and read at once a cycle later.
+      // The acquisition count is unused until the next vote. Clearing it here as
+      // a vote does keeps the test for live lanes out of its logic.
       if (start_free) begin
         acq_next.state = ZERO;
         acq_next.lead = '0;
+        acq_next.count = '0;
         acq_next.tie = 1'b0;
+      end
+
+      // The lane checks start from zero in states 1 and 2. Clearing them in
+      // every other state keeps the deep start conditions out of their logic.
+      if (!running) begin
         acq_next.bad_blocks = '0;
-        acq_next.scan = '0;
         acq_next.walked = 1'b0;
         acq_next.live_count = '0;
         acq_next.outside_count = '0;
-        lanes_next.bad = '0;
         lanes_next.in_window = '0;
       end
 
       // the load decided in the cycle before, with the data a cycle behind the hit
-      now_next.blk = acq.loading ? load_block : acq.state == ZERO ? 44'd0 : wrap_copy ? blk_next : now.blk;
+      now_next.blk = acq.loading ? load_block : acq.state == ZERO ? 44'd0 : blk_next;
       if (acq.loading) begin
         now_next.tick = load_tick;
         now_next.wrap = wraps(load_tick, 3'd5);
@@ -483,7 +488,6 @@ module corner_timebase
   // verilator lint_on UNUSEDSIGNAL
 
   tmr_vote #(.W(TW)) u_timebase_vote (.a(timebase_v[0]), .b(timebase_v[1]), .c(timebase_v[2]), .y(timebase_voted));
-  tmr_vote #(.W(16)) u_flagged_vote (.a(flagged_copy[0]), .b(flagged_copy[1]), .c(flagged_copy[2]), .y(lane_flagged));
   tmr_vote #(.W(4)) u_state_vote (.a(state_copy[0]), .b(state_copy[1]), .c(state_copy[2]), .y(state_voted));
   tmr_vote #(.W(5)) u_report_vote (.a(report_v[0]), .b(report_v[1]), .c(report_v[2]), .y(report));
   tmr_vote #(.W(2)) u_lead_vote (.a(lead_copy[0]), .b(lead_copy[1]), .c(lead_copy[2]), .y(lead));
@@ -504,18 +508,36 @@ module corner_timebase
   assign issuing = accepting && time_now.sub == 3'd0 && !time_now.vidx[10];
   assign wrap = time_now.wrap;
 
-  // Slots of the block whose first read is issued by the next cycle, and slots
-  // whose last read is issued by this one, for the write groups' slot checks,
-  // each as the spectra below a bound. The next issue comes in the cycle after
-  // sub 5, or after a wrap.
-  logic [4:0] spectrum_now;
-  logic [4:0] spectrum_next;
+  // Lane flags. They only collect the write groups' refusals and are
+  // rewritten every block, so they are datapath like their source, and an
+  // upset spoils the flags of one block. In states 1 and 2 the voted wrap of
+  // the copies' own step is the wrap of step 5.
+  logic        rst_data_n;
+  logic [15:0] refused;
 
-  assign spectrum_now = {1'b0, time_now.vidx[3:0]} + 5'(issuing);
-  assign spectrum_next = {1'b0, time_now.vidx[3:0]} + 5'(time_now.sub == 3'd0 || time_now.sub == 3'd5);
-  assign started_below = !accepting || time_now.vidx[10:4] != '0 ? 5'd16 : wrap ? 5'd1 : spectrum_next;
-  assign released_below = !accepting || time_now.vidx[10] ? 5'd16
-                        : wrap || time_now.vidx[9:4] != 6'(LAST_CHANNEL) ? 5'd0 : spectrum_now;
+  tmr_vote #(.W(1)) u_reset_vote (.a(rst_n[0]), .b(rst_n[1]), .c(rst_n[2]), .y(rst_data_n));
+
+  always_ff @(posedge clk or negedge rst_data_n)
+    if (!rst_data_n) begin
+      refused <= '0;
+      lane_flagged <= '0;
+    end else if (!accepting) refused <= '0;
+    else if (time_now.wrap_step) begin
+      refused <= '0;
+      lane_flagged <= refused | lane_bad;
+    end else refused <= refused | lane_bad;
+
+  // Where the read stands, for the write groups' slot checks. While the first
+  // channel is read, the spectra up to the one read (and the next one, when
+  // the next issue comes in the next cycle) have started. While the last
+  // channel is read, the spectra below the one read (and that one, when it is
+  // issued now) are released. The groups compare their spectrum with vidx
+  // themselves, so no bound is summed in front of their compares.
+  assign start_open = accepting && time_now.vidx[10:4] == '0;
+  assign start_step = time_now.sub == 3'd0 || time_now.sub == 3'd5;
+  assign release_all = !accepting || time_now.vidx[10];
+  assign release_open = accepting && !time_now.vidx[10] && !wrap && time_now.vidx[9:4] == 6'(LAST_CHANNEL);
+  assign release_step = time_now.sub == 3'd0;
 
   // blocks to the first read, for the next cycle
   assign lead_next = wrap && lead != '0 ? lead - 2'd1 : lead;
