@@ -1,6 +1,6 @@
-// Cross-multiply cell: a 2 x 3 tile of the signal matrix with six slots. Each
-// vector gives the cell six cycles, and in the cycle of slot m one multiplier
-// forms the packed product of that slot's row and column operands. Re and Im are
+// Cross-multiply cell: a 2 x 3 tile of the signal matrix with six slots. Its
+// quarter's operand node gives it the row and column operand forms of one slot
+// a cycle, and the multiplier forms the packed product of the two. Re and Im are
 // split out of the product and added into a ring of six accumulators, and the
 // first spectrum of a block loads instead of adding. During the last spectrum
 // each final sum is also encoded and written from the adder into a small LUT
@@ -12,10 +12,12 @@ module array_cell
   parameter int CELL = 0
 ) (
   input  logic  clk,
-  input  logic  lead,
-  input  logic  first,
-  input  logic  last,
-  input  form_t form [NUM_FORM],
+  input  form_t row,
+  input  form_t col,
+  input  logic  clear,
+  input  logic  active,
+  input  logic  write,
+  input  logic  [2:0] slot,
   input  logic  [2:0] bank,
   input  read_t read_in,
   output read_t read_out,
@@ -23,51 +25,12 @@ module array_cell
   output logic  unload
 );
 
-  // slot phase, one-hot, bit m high while slot m is selected
-  logic [SLOTS_PER_CELL-1:0] phase_next, phase_q;
-
-  // A lead restarts the phase, so that an upset phase bit cannot run on into
-  // the next vector, which may belong to another channel.
-  assign phase_next = {phase_q[SLOTS_PER_CELL-2:0] & ~{(SLOTS_PER_CELL-1){lead}}, lead};
-
-  // The cell's control registers have no reset. They only delay the row's lead
-  // and reads, which the row holds idle in reset, and the core reset lasts long
-  // enough to flush them (specification, resets).
-  (* keep *)
-  always_ff @(posedge clk) phase_q <= phase_next;
-
-  // operand selects, decoded a cycle early from the tile table
   localparam logic [SLOTS_PER_CELL*SLOT_W-1:0] SLOTS = cell_slots(CELL);
-
-  logic [NUM_FORM-1:0] select_next, select_q;
-
-  always_comb begin
-    select_next = '0;
-    for (int m = 0; m < SLOTS_PER_CELL; m++)
-      if (SLOTS[m*SLOT_W + 10]) begin
-        select_next[int'(SLOTS[m*SLOT_W + 5 +: 5])] |= phase_next[m];
-        select_next[NUM_SIG + int'(SLOTS[m*SLOT_W +: 5])] |= phase_next[m];
-      end
-  end
-
-  always_ff @(posedge clk) select_q <= select_next;
-
-  // Unused slots select nothing, so their operands and sums are zero.
-  form_t row_pick, col_pick;
-
-  always_comb begin
-    row_pick = '0;
-    col_pick = '0;
-    for (int f = 0; f < NUM_SIG; f++) begin
-      row_pick |= {FORM_W{select_q[f]}} & form[f];
-      col_pick |= {FORM_W{select_q[NUM_SIG + f]}} & form[NUM_SIG + f];
-    end
-  end
 
   // multiplier, operands and product registered in the DSP block
   logic signed [26:0] product_q;
 
-  array_mult u_mult (.clk, .a(operand(row_pick)), .b(operand(col_pick)), .product(product_q));
+  array_mult u_mult (.clk, .a(operand(row)), .b(operand(col)), .product(product_q));
 
   // The product holds the fields H, M and L at bits 18, 9 and 0. Each lower
   // field is signed, so the raw field above it is one short when it is
@@ -82,44 +45,6 @@ module array_cell
     cross_borrow_q <= product_q[17];
   end
 
-  // control travelling with each slot through the pipeline
-  typedef struct packed {
-    logic active;
-    logic first;
-    logic last;
-    logic [2:0] slot;
-  } tag_t;
-
-  localparam int TAG_DEPTH = 3;
-
-  tag_t tag_q [TAG_DEPTH];
-  logic [2:0] slot;
-
-  // Written as ORs of the phase bits, with no mux a synthesis tool could turn
-  // into a one-flop synchronous set (an ECP5 logic tile takes flip-flops of one
-  // set/reset net only).
-  always_comb begin
-    slot = '0;
-    for (int m = 0; m < SLOTS_PER_CELL; m++) slot = slot | ({3{phase_q[m]}} & 3'(m));
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    tag_q[0] <= {|phase_q, first, last, slot};
-    for (int i = 1; i < TAG_DEPTH; i++) tag_q[i] <= tag_q[i-1];
-  end
-
-  tag_t next_tag;
-  // verilator lint_off UNUSEDSIGNAL
-  // the adder stage does not clear
-  tag_t sum_tag;
-  // verilator lint_on UNUSEDSIGNAL
-  logic active;
-
-  assign next_tag = tag_q[TAG_DEPTH-2];
-  assign sum_tag = tag_q[TAG_DEPTH-1];
-  assign active = sum_tag.active;
-
   // Accumulator ring. The borrow enters each adder below a spare low bit, so
   // one carry chain adds both. The sum a first spectrum reads is cleared a
   // cycle ahead, by the synchronous reset of the last ring stage rather than
@@ -130,13 +55,11 @@ module array_cell
   logic signed [CELL_W:0] wide_re, wide_im;
   // verilator lint_on UNUSEDSIGNAL
   logic signed [CELL_W-1:0] sum_re, sum_im;
-  logic clear;
 
   assign wide_re = {ring_re[SLOTS_PER_CELL-1], 1'b1} + {(CELL_W)'(middle_q), middle_borrow_q};
   assign wide_im = {ring_im[SLOTS_PER_CELL-1], 1'b1} + {(CELL_W)'(cross_q), cross_borrow_q};
   assign sum_re = wide_re[CELL_W:1];
   assign sum_im = wide_im[CELL_W:1];
-  assign clear = next_tag.active & next_tag.first;
 
   always_ff @(posedge clk) begin
     if (active) begin
@@ -156,23 +79,18 @@ module array_cell
     end
   end
 
-  logic final_slot;
-
-  assign final_slot = next_tag.active & next_tag.last & (next_tag.slot == 3'(SLOTS_PER_CELL - 1));
-
-  always_ff @(posedge clk) unload <= final_slot;
+  assign unload = write & (slot == 3'(SLOTS_PER_CELL - 1));
 
   // shadow store, entry {bank, odd, pair} for slot 2 * pair + odd
   sum_code_t store [16];
   sum_code_t write_code;
-  logic write_bank, write;
+  logic write_bank;
   logic [3:0] write_address;
 
   secded30_enc u_encode (.data({sum_re, sum_im}), .code(write_code));
 
   assign write_bank = (bank[0] & bank[1]) | (bank[0] & bank[2]) | (bank[1] & bank[2]);
-  assign write = sum_tag.active & sum_tag.last;
-  assign write_address = {write_bank, sum_tag.slot[0], sum_tag.slot[2:1]};
+  assign write_address = {write_bank, slot[0], slot[2:1]};
 
   always_ff @(posedge clk)
     if (write) store[write_address] <= write_code;

@@ -89,6 +89,37 @@ package array_pkg;
     return slots;
   endfunction
 
+  // Cells of a quarter whose used slots take the same row signals share one
+  // row operand register, that of the group's first cell. Each cell joins the
+  // first earlier group all of whose cells agree with it.
+  function automatic bit rows_agree(int a, int b);
+    for (int m = 0; m < SLOTS_PER_CELL; m++)
+      if (tile_product(a, m) >= 0 && tile_product(b, m) >= 0 && tile_row(a, m) != tile_row(b, m)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [2*QUAD_CELLS-1:0] row_groups(int base);
+    logic [2*QUAD_CELLS-1:0] group = '0;
+    bit agree;
+    for (int i = 0; i < QUAD_CELLS; i++) begin
+      group[2*i +: 2] = 2'(i);
+      for (int j = 0; j < i; j++)
+        if (group[2*i +: 2] == 2'(i) && group[2*j +: 2] == 2'(j)) begin
+          agree = 1'b1;
+          for (int e = 0; e < i; e++)
+            if (group[2*e +: 2] == 2'(j) && !rows_agree(base + e, base + i)) agree = 1'b0;
+          if (agree) group[2*i +: 2] = 2'(j);
+        end
+    end
+    return group;
+  endfunction
+
+  function automatic logic [QUAD_CELLS*SLOTS_PER_CELL*SLOT_W-1:0] quad_slots(int base);
+    logic [QUAD_CELLS*SLOTS_PER_CELL*SLOT_W-1:0] slots;
+    for (int c = 0; c < QUAD_CELLS; c++) slots[c*SLOTS_PER_CELL*SLOT_W +: SLOTS_PER_CELL*SLOT_W] = cell_slots(base + c);
+    return slots;
+  endfunction
+
   // forms read by cells first .. first + count - 1: the row form of signal s
   // is form s, its column form is form NUM_SIG + s
   function automatic logic [NUM_FORM-1:0] span_mask(int first, int count);

@@ -1,13 +1,13 @@
 // One DSP row of 32 cells with its branch of the broadcast tree. Riser stages
-// bring the row's forms from the tree root, and the last of them feeds two
-// halves of four quarters of four cells, so no register drives more than four
-// others. Each cell keeps its final sums in a LUT RAM, and a read passes from
-// cell to cell three cycles apart, so that cell k gives its even slots while
-// cell k - 1 gives its odd ones. An OR tree per cell parity brings both to the
-// row head, which decodes each tree's slot and pairs it with the one read three
-// cycles later. A
-// triplicated counter numbers the words, and the channel and block are taken
-// from the row input with the last spectrum and held until the words are out.
+// bring the row's forms from the tree root to two halves, and each half feeds
+// four quarter nodes, which pick every cycle the operands of the slot for
+// their four cells. Each cell keeps its final sums in a LUT RAM, and a read
+// passes from cell to cell three cycles apart, so that cell k gives its even
+// slots while cell k - 1 gives its odd ones. An OR tree per cell parity brings
+// both to the row head, which decodes each tree's slot and pairs it with the
+// one read three cycles later. A triplicated counter numbers the words, and
+// the channel and block are taken from the row input with the last spectrum
+// and held until the words are out.
 module array_row
   import xcorr_pkg::*, array_pkg::*;
 #(
@@ -39,9 +39,11 @@ module array_row
   localparam logic [NUM_FORM-1:0] ROW_MASK = span_mask(BASE, CELLS_PER_ROW);
   localparam int ROW_FORMS = $countones(ROW_MASK);
 
+  localparam int STAGES = RISE;
+
   // risers, the last one is the row node
-  for (genvar i = 0; i < RISE; i++) begin : g_rise
-    logic [(i == RISE - 1 ? 2 : 1)-1:0] rise_lead;
+  for (genvar i = 0; i < STAGES; i++) begin : g_rise
+    logic [(i == STAGES - 1 ? 2 : 1)-1:0] rise_lead;
     logic rise_first, rise_last;
     form_t rise_form [ROW_FORMS];
 
@@ -60,6 +62,10 @@ module array_row
   end
 
   // halves and quarters
+  form_t row_operand [CELLS_PER_ROW], col_operand [CELLS_PER_ROW];
+  logic [CELLS_PER_ROW-1:0] clear, active, write;
+  logic [2:0] slot [CELLS_PER_ROW];
+
   for (genvar h = 0; h < 2; h++) begin : g_half
     localparam logic [NUM_FORM-1:0] HALF_MASK = span_mask(BASE + h * HALF_CELLS, HALF_CELLS);
 
@@ -68,23 +74,19 @@ module array_row
     form_t half_form [$countones(HALF_MASK)];
 
     array_node #(.IN_MASK(ROW_MASK), .OUT_MASK(HALF_MASK), .LEADS(QUADS_PER_HALF)) u_node (
-      .clk, .lead_in(g_rise[RISE-1].rise_lead[h]), .first_in(g_rise[RISE-1].rise_first),
-      .last_in(g_rise[RISE-1].rise_last), .form_in(g_rise[RISE-1].rise_form),
+      .clk, .lead_in(g_rise[STAGES-1].rise_lead[h]), .first_in(g_rise[STAGES-1].rise_first),
+      .last_in(g_rise[STAGES-1].rise_last), .form_in(g_rise[STAGES-1].rise_form),
       .lead(half_lead), .first(half_first), .last(half_last), .form(half_form)
     );
 
     for (genvar q = 0; q < QUADS_PER_HALF; q++) begin : g_quad
-      localparam int QUAD_BASE = BASE + h * HALF_CELLS + q * QUAD_CELLS;
-      localparam logic [NUM_FORM-1:0] QUAD_MASK = span_mask(QUAD_BASE, QUAD_CELLS);
+      localparam int FIRST = h * HALF_CELLS + q * QUAD_CELLS;
 
-      logic [QUAD_CELLS-1:0] quad_lead;
-      logic quad_first, quad_last;
-      form_t quad_form [$countones(QUAD_MASK)];
-
-      array_node #(.IN_MASK(HALF_MASK), .OUT_MASK(QUAD_MASK), .LEADS(QUAD_CELLS)) u_node (
-        .clk, .lead_in(g_half[h].half_lead[q]), .first_in(g_half[h].half_first),
-        .last_in(g_half[h].half_last), .form_in(g_half[h].half_form),
-        .lead(quad_lead), .first(quad_first), .last(quad_last), .form(quad_form)
+      array_quad #(.BASE(BASE + FIRST), .IN_MASK(HALF_MASK)) u_quad (
+        .clk, .lead(half_lead[q]), .first(half_first), .last(half_last), .form_in(half_form),
+        .row(row_operand[FIRST +: QUAD_CELLS]), .col(col_operand[FIRST +: QUAD_CELLS]),
+        .clear(clear[FIRST +: QUAD_CELLS]), .active(active[FIRST +: QUAD_CELLS]),
+        .write(write[FIRST +: QUAD_CELLS]), .slot(slot[FIRST +: QUAD_CELLS])
       );
     end
   end
@@ -146,29 +148,15 @@ module array_row
   assign read_end = read[CELLS_PER_ROW];
 
   for (genvar k = 0; k < CELLS_PER_ROW; k++) begin : g_cell
-    localparam int H = k / HALF_CELLS;
-    localparam int Q = (k % HALF_CELLS) / QUAD_CELLS;
-    localparam int C = k % QUAD_CELLS;
-    localparam logic [NUM_FORM-1:0] CELL_MASK = span_mask(BASE + k, 1);
-    localparam logic [NUM_FORM-1:0] QUAD_MASK = span_mask(BASE + k - C, QUAD_CELLS);
-
-    form_t cell_form [NUM_FORM];
-
-    for (genvar f = 0; f < NUM_FORM; f++) begin : g_form
-      if (CELL_MASK[f]) begin : g_used
-        assign cell_form[f] = g_half[H].g_quad[Q].quad_form[rank(QUAD_MASK, f)];
-      end else begin : g_unused
-        assign cell_form[f] = '0;
-      end
-    end
-
     array_cell #(.CELL(BASE + k)) u_cell (
       .clk,
-      .lead(g_half[H].g_quad[Q].quad_lead[C]),
-      .first(g_half[H].g_quad[Q].quad_first),
-      .last(g_half[H].g_quad[Q].quad_last),
-      .form(cell_form),
-      .bank(half_bank_q[H]),
+      .row(row_operand[k]),
+      .col(col_operand[k]),
+      .clear(clear[k]),
+      .active(active[k]),
+      .write(write[k]),
+      .slot(slot[k]),
+      .bank(half_bank_q[k / HALF_CELLS]),
       .read_in(read[k]),
       .read_out(read[k+1]),
       .sum(sum[k]),

@@ -1,4 +1,4 @@
-// Cross-multiply cell against the model's packed products
+// Cross-multiply cells with their quarter nodes against the model's packed products
 module tb_array_cell;
 
   import xcorr_pkg::*;
@@ -23,14 +23,14 @@ module tb_array_cell;
   pair_t chain_out_full, chain_out_part;
   logic unload_full, unload_part;
 
-  // The row head in small: the reads of pairs 0 to 2 start 7 cycles after the
+  // The row head in small: the reads of pairs 0 to 2 start 8 cycles after the
   // last lead, a cell gives its even slots while read_in names a pair and its
   // odd slots while read_out does, and each even slot is held until its odd
   // partner is read 3 cycles later. After the pairs the cells give zero, the
   // chain_in below.
   logic lead_q = 1'b0;
   logic bank = 1'b0;
-  logic [4:0] start_q = '0;
+  logic [5:0] start_q = '0;
   read_t read_in = '{bank: 1'b0, pair: NO_PAIR};
   read_t read_out_full, read_out_part;
   sum_code_t code_full, code_part;
@@ -48,9 +48,9 @@ module tb_array_cell;
 
   always @(posedge clk) begin
     lead_q <= lead;
-    start_q <= {start_q[3:0], lead_q && last};
+    start_q <= {start_q[4:0], lead_q && last};
     if (start_q[0]) bank <= !bank;
-    if (start_q[4]) read_in <= '{bank: bank, pair: 2'd0};
+    if (start_q[5]) read_in <= '{bank: bank, pair: 2'd0};
     else if (read_in.pair < 2'd2) read_in <= '{bank: read_in.bank, pair: read_in.pair + 2'd1};
     else read_in <= '{bank: read_in.bank, pair: NO_PAIR};
     held_full[0] <= read_in.pair != NO_PAIR ? sum_full : '0;
@@ -66,13 +66,30 @@ module tb_array_cell;
     chain_out_part = {held_part[2], read_out_part.pair != NO_PAIR ? sum_part : sum_t'('0)};
   end
 
+  // cell 12 is the first of its quarter and cell 11 the last of its own
+  form_t row_full [QUAD_CELLS], col_full [QUAD_CELLS], row_part [QUAD_CELLS], col_part [QUAD_CELLS];
+  logic [QUAD_CELLS-1:0] clear_full, active_full, write_full, clear_part, active_part, write_part;
+  logic [2:0] slot_full [QUAD_CELLS], slot_part [QUAD_CELLS];
+
+  array_quad #(.BASE(FULL)) u_quad_full (
+    .clk, .lead, .first, .last, .form_in(form), .row(row_full), .col(col_full), .clear(clear_full),
+    .active(active_full), .write(write_full), .slot(slot_full)
+  );
+
+  array_quad #(.BASE(PART - 3)) u_quad_part (
+    .clk, .lead, .first, .last, .form_in(form), .row(row_part), .col(col_part), .clear(clear_part),
+    .active(active_part), .write(write_part), .slot(slot_part)
+  );
+
   array_cell #(.CELL(FULL)) u_full (
-    .clk, .lead, .first, .last, .form, .bank({3{bank}}), .read_in, .read_out(read_out_full),
+    .clk, .row(row_full[0]), .col(col_full[0]), .clear(clear_full[0]), .active(active_full[0]),
+    .write(write_full[0]), .slot(slot_full[0]), .bank({3{bank}}), .read_in, .read_out(read_out_full),
     .sum(code_full), .unload(unload_full)
   );
 
   array_cell #(.CELL(PART)) u_part (
-    .clk, .lead, .first, .last, .form, .bank({3{bank}}), .read_in, .read_out(read_out_part),
+    .clk, .row(row_part[3]), .col(col_part[3]), .clear(clear_part[3]), .active(active_part[3]),
+    .write(write_part[3]), .slot(slot_part[3]), .bank({3{bank}}), .read_in, .read_out(read_out_part),
     .sum(code_part), .unload(unload_part)
   );
 
@@ -134,7 +151,7 @@ module tb_array_cell;
     for (int k = 0; k < 16; k++) begin
       @(negedge clk);
       lead = 1'b1;
-      if (k == 15) expect_cycle.push_back(cycle + 9);
+      if (k == 15) expect_cycle.push_back(cycle + 10);
       @(negedge clk);
       lead = 1'b0;
       first = k == 0;
@@ -199,7 +216,7 @@ module tb_array_cell;
         part = expect_part.pop_front();
         due = expect_cycle.pop_front();
         name = expect_name.pop_front();
-        if (cycle != due) fail($sformatf("%s: unload %0d cycles after the last lead, not 9", name, cycle - due + 9));
+        if (cycle != due) fail($sformatf("%s: unload %0d cycles after the last lead, not 10", name, cycle - due + 10));
         check_unload(full, part, name);
         blocks_checked++;
       end
@@ -272,8 +289,8 @@ module tb_array_cell;
   endtask
 
   // Phase upsets. Each trial sends blocks A and B, of the two channels, back to
-  // back and then a clean block C, and flips one phase bit of cell 12 for one
-  // cycle near the first lead of B. Cell 12's own unload is not checked here,
+  // back and then a clean block C, and flips one phase bit of cell 12's
+  // quarter node for one cycle near the first lead of B. Cell 12's own unload is not checked here,
   // because the row never reads it and an upset phase can move it.
   localparam int BLOCK_CYCLES = 16 * 6;
   localparam int UPSET_FIRST = -12;
@@ -318,9 +335,9 @@ module tb_array_cell;
       for (int b = 0; b < TRIAL_BLOCKS; b++) send_block(blocks[b], "");
       begin
         repeat (BLOCK_CYCLES + 2 + offset) @(negedge clk);
-        if ($countones(u_full.phase_q) != 1)
-          fail($sformatf("phase %b before the upset at bit %0d, cycle %0d", u_full.phase_q, position, offset));
-        u_full.phase_q[position] = !u_full.phase_q[position];
+        if ($countones(u_quad_full.phase_q) != 1)
+          fail($sformatf("phase %b before the upset at bit %0d, cycle %0d", u_quad_full.phase_q, position, offset));
+        u_quad_full.phase_q[position] = !u_quad_full.phase_q[position];
       end
     join
   endtask
