@@ -115,7 +115,7 @@ module array_row
     for (int h = 0; h < 2; h++) half_bank_q[h] <= {bank_v[2], bank_v[1], bank_v[0]};
 
   // head timing from the last spectrum at the row input
-  localparam int READ_TAP = RISE + 6;
+  localparam int READ_TAP = RISE + 7;
   localparam int SWAP_TAP = RISE + 9;
   localparam int WORD_TAP = RISE + 13;
 
@@ -164,22 +164,24 @@ module array_row
     );
   end
 
-  // Gather tree. The two cells read in any cycle are neighbours, so every
-  // quarter, half and the head keep an OR of their even and one of their odd
-  // cells, and unread cells give zero.
+  // Gather tree. The two cells read in any cycle are neighbours, so every half
+  // and the head keep an OR of their even and one of their odd cells, and
+  // unread cells give zero.
   for (genvar h = 0; h < 2; h++) begin : g_gather
-    sum_code_t quad_even_q [QUADS_PER_HALF], quad_odd_q [QUADS_PER_HALF];
-    sum_code_t half_even_q, half_odd_q;
+    sum_code_t half_even, half_odd, half_even_q, half_odd_q;
 
-    always_ff @(posedge clk)
-      for (int q = 0; q < QUADS_PER_HALF; q++) begin
-        quad_even_q[q] <= sum[h * HALF_CELLS + q * QUAD_CELLS] | sum[h * HALF_CELLS + q * QUAD_CELLS + 2];
-        quad_odd_q[q] <= sum[h * HALF_CELLS + q * QUAD_CELLS + 1] | sum[h * HALF_CELLS + q * QUAD_CELLS + 3];
+    always_comb begin
+      half_even = '0;
+      half_odd = '0;
+      for (int k = h * HALF_CELLS; k < (h + 1) * HALF_CELLS; k += 2) begin
+        half_even |= sum[k];
+        half_odd |= sum[k+1];
       end
+    end
 
     always_ff @(posedge clk) begin
-      half_even_q <= quad_even_q[0] | quad_even_q[1] | quad_even_q[2] | quad_even_q[3];
-      half_odd_q <= quad_odd_q[0] | quad_odd_q[1] | quad_odd_q[2] | quad_odd_q[3];
+      half_even_q <= half_even;
+      half_odd_q <= half_odd;
     end
   end
 
