@@ -39,7 +39,14 @@ module array_row
   localparam logic [NUM_FORM-1:0] ROW_MASK = span_mask(BASE, CELLS_PER_ROW);
   localparam int ROW_FORMS = $countones(ROW_MASK);
 
-  localparam int STAGES = RISE;
+  // Row 0 lies 36 tile rows from the corner turn and rows 1 and 2 lie 12, so
+  // those two take one riser less. Their reads start at the same taps, so all
+  // rows stay in step.
+  localparam int STAGES = ROW == 0 ? RISE : RISE - 1;
+
+  if (RISE < 2) begin : g_check
+    $error("array_row: RISE must be at least 2");
+  end
 
   // risers, the last one is the row node
   for (genvar i = 0; i < STAGES; i++) begin : g_rise
