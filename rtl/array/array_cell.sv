@@ -28,20 +28,25 @@ module array_cell
   localparam logic [SLOTS_PER_CELL*SLOT_W-1:0] SLOTS = cell_slots(CELL);
 
   // multiplier, operands and product registered in the DSP block
+  // verilator lint_off UNUSEDSIGNAL
+  // H - L needs only the low eight bits of H
   logic signed [26:0] product_q;
+  // verilator lint_on UNUSEDSIGNAL
 
   array_mult u_mult (.clk, .a(operand(row)), .b(operand(col)), .product(product_q));
 
   // The product holds the fields H, M and L at bits 18, 9 and 0. Each lower
   // field is signed, so the raw field above it is one short when it is
-  // negative: Re = M + P[8] and Im = H + P[17] - L.
-  logic signed [8:0] middle_q, cross_q;
+  // negative: Re = M + P[8] and Im = H + P[17] - L. H - L lies within -121 and
+  // 120, so its low eight bits are enough.
+  logic signed [8:0] middle_q;
+  logic signed [7:0] cross_q;
   logic middle_borrow_q, cross_borrow_q;
 
   always_ff @(posedge clk) begin
     middle_q <= product_q[17:9];
     middle_borrow_q <= product_q[8];
-    cross_q <= product_q[26:18] - product_q[8:0];
+    cross_q <= product_q[25:18] - product_q[7:0];
     cross_borrow_q <= product_q[17];
   end
 

@@ -222,15 +222,13 @@ module array_row
     end
 
   // Swap phase of the reads now at the head, set while an odd cell gives its
-  // even slots. It runs on after a channel, when the tree carries zero.
+  // even slots. It runs on after a channel, when the tree carries zero, and
+  // needs no reset because every channel restarts it.
   logic [1:0] swap_count_q;
   logic swap_q;
 
-  always_ff @(posedge clk or negedge rst_n_voted)
-    if (!rst_n_voted) begin
-      swap_count_q <= '0;
-      swap_q <= 1'b0;
-    end else if (start_q[SWAP_TAP]) begin
+  always_ff @(posedge clk)
+    if (start_q[SWAP_TAP]) begin
       swap_count_q <= '0;
       swap_q <= 1'b0;
     end else if (swap_count_q == 2'(PAIRS_PER_CELL - 1)) begin
@@ -251,17 +249,13 @@ module array_row
     for (int i = 1; i < PAIRS_PER_CELL; i++) even_delay_q[i] <= even_delay_q[i-1];
   end
 
-  // channel and block of the channel being read
+  // channel and block of the channel being read, read only with a valid word
   logic [9:0] label_hold_q, label_q;
 
-  always_ff @(posedge clk or negedge rst_n_voted)
-    if (!rst_n_voted) begin
-      label_hold_q <= '0;
-      label_q <= '0;
-    end else begin
-      if (arrived_q && last) label_hold_q <= {chan, block};
-      if (start_q[WORD_TAP]) label_q <= label_hold_q;
-    end
+  always_ff @(posedge clk) begin
+    if (arrived_q && last) label_hold_q <= {chan, block};
+    if (start_q[WORD_TAP]) label_q <= label_hold_q;
+  end
 
   // word counter, voted copies of {valid, word}
   logic [7:0] count_d [3], count_v [3], count;
