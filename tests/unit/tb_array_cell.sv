@@ -147,6 +147,12 @@ module tb_array_cell;
   int expect_cycle [$];
   string expect_name [$];
 
+  // Idle cycles between the vectors of a block, at random in the products
+  // test. The corner turn sends them back to back, but the cells must also
+  // keep their sums across a longer gap. The expected sums are queued after
+  // the last vector, so no gap follows it.
+  bit gaps = 1'b0;
+
   task automatic send_block(block_t block, string name);
     for (int k = 0; k < 16; k++) begin
       @(negedge clk);
@@ -164,6 +170,7 @@ module tb_array_cell;
       for (int n = 0; n < 3; n++) form[NUM_SIG + FULL_COL[n]] = col_form(block[k][2 + n]);
       form[NUM_SIG + PART_COL] = col_form(block[k][2]);
       repeat (4) @(negedge clk);
+      if (gaps && k != 15 && $urandom_range(3) == 0) repeat ($urandom_range(1, 7)) @(negedge clk);
     end
     expect_full.push_back(block_sums(block, 1'b0));
     expect_part.push_back(block_sums(block, 1'b1));
@@ -411,6 +418,7 @@ module tb_array_cell;
       $finish;
     end
     started = 1'b1;
+    gaps = 1'b1;
 
     for (int index = 0; index < BLOCKS; index++) begin
       string name;
