@@ -881,8 +881,8 @@ array costs routing and placement that the device does not have to spare. The
 longest of these delays is the read chain along a row, three stages a cell,
 so 112 idle cycles (``FLUSH_CYCLES`` in ``array_pkg``) clear them from any
 state, and the long release gives those cycles with the clock running even
-after a loss of lock. Every lead restarts a cell's slot phase, so an upset
-phase or lead bit spoils only the channel it falls in. An upset that turns an
+after a loss of lock. Every lead restarts a quarter row's slot phase, so an
+upset phase or lead bit spoils only the channel it falls in. An upset that turns an
 idle stage of a row's read chain into a read token spoils that channel's sums
 of the row and can add about fifty false memory-error events to the dump,
 because the false token reads beside the real ones and the row's decoders see
@@ -1068,10 +1068,11 @@ row.
 Unit             Placement
 ================ =================================================================
 Array            32 cells in each multiplier row, array row 0 in tile row 10, 1 in
-                 34 and 2 in 58, each cell's logic beside its multiplier
+                 34 and 2 in 58, each cell's logic beside its multiplier and each
+                 quarter's operand node beside its four cells
 Corner turn      48 block RAMs in tile row 46 at the centre, so the broadcast tree
-                 runs 12 rows to the middle array row and 36 to the outer ones,
-                 with a register stage at most every 12 rows
+                 runs 12 rows to array rows 1 and 2 and 36 to row 0, with a
+                 register stage at most every 12 rows
 Plane            rows 0 and 1 in tile row 22 (48 block RAMs), row 2 in tile row 70
                  (24), the drain lanes' FIFOs (4) beside the SRAM controllers
 Lane receivers   at their banks, left lower and right upper edges

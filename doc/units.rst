@@ -895,13 +895,14 @@ Array ports
 
 ``xcorr_array`` holds the operand broadcast and the three rows of cells. The
 broadcast registers each vector, turns every sample into a row and a column
-operand form and holds them until the next vector. A register tree carries to
-each group of cells only the forms its slots read, and the vector's control
-goes through the same stages, so a row's output always follows its input by the
-same number of cycles. Each cell multiplies one slot per cycle, six cycles per
-vector, and during the last spectrum of a channel it encodes each final sum and
-writes it into its shadow store. The row head reads one word per cycle and
-decodes it.
+operand form and holds them until the next vector. A register tree carries the
+held forms to the two halves of each row, each half keeping only the forms its
+cells read. Below each half, four quarter nodes pick every cycle the two
+operands of the slot for their four cells. The vector's control goes through
+the same stages, so a row's output always follows its input by the same number
+of cycles. Each cell multiplies one slot per cycle, six cycles per vector, and
+during the last spectrum of a channel it encodes each final sum and writes it
+into its shadow store. The row head reads one word per cycle and decodes it.
 
 =========================================== ==== ================================
 Port                                        Dir  Content
@@ -925,8 +926,9 @@ Port                                        Dir  Content
                                                  sent as stored
 =========================================== ==== ================================
 
-The parameter ``RISE`` (default 2) is the number of register stages between the
-broadcast root and the halves of each row. The words of a channel leave a row on
+The parameter ``RISE`` (default 2, at least 2) is the number of register stages
+between the broadcast root and the halves of row 0. Rows 1 and 2 lie closer to
+the corner turn and take ``RISE - 1`` (see operand broadcast). The words of a channel leave a row on
 96 consecutive cycles in the order of ``acc_word``, all three rows in step. Word
 0 is on the outputs ``17 + RISE`` cycles (19 by default) after the cycle in
 which ``vec_valid`` marks the channel's last vector. Vectors must be at least 6
@@ -946,6 +948,51 @@ the cycle its word is on the outputs, and that of an even slot three cycles
 earlier, so the pulses of a channel lie between 3 cycles before its word 0 and
 its word 95. A slot with a double error goes out as it was stored.
 
+Operand broadcast
+~~~~~~~~~~~~~~~~~
+
+The root, ``array_broadcast``, registers the vector and then its 64 forms, the
+row and column form of each sample, which stay until the next vector. Each row
+takes the forms its cells read through its risers (two for row 0, one for rows
+1 and 2) into two half nodes, which hold the forms of their 16 cells. The
+floorplan puts row 0 36 tile rows from the corner turn and rows 1 and 2 12
+rows from it, so every row has a register stage at most every 12 rows.
+
+A quarter node, ``array_quad``, serves four neighbouring cells. It keeps their
+slot phase, restarted by every lead, and in the cycle before each multiply it
+registers the slot's column form for each cell and its row form for each
+group of cells. A group is a set of cells of the quarter whose used slots read
+the same row signals, so one row register serves all four cells in most
+quarters (34 row registers for the 96 cells, 17 of them serving four). An
+unused slot selects no column, so its product is zero whatever its row
+operand. The quarter node also registers the slot's control once for each
+pair of cells: the clear of the last accumulator before a first spectrum, the
+accumulators' enable, the store write and the slot number.
+
+Taking cycle 0 as the one in which ``vec_valid`` marks a vector, row 0 times it
+as follows. Rows 1 and 2 have each step from the half node on one cycle
+earlier.
+
+================= ===================================================== ==========
+Cycle             Register                                              Loads
+================= ===================================================== ==========
+1                 Root input register, ``lead``
+2 to 7            Root forms, held until the next vector                3 risers
+3 and 4           Risers of row 0, held (rows 1 and 2 have the first)   1 or 2
+5 to 10           Half forms, held                                      4 picks
+``6 + m``         Quarter operands of slot ``m``                        1 to 4
+                                                                        cells
+``7 + m``         Multiplier operand registers (DSP block)
+``8 + m``         Product register (DSP block)
+``9 + m``         Re and Im fields, then the accumulator or the store
+================= ===================================================== ==========
+
+A half form feeds the picks of at most four operand registers in at most three
+quarters of its half. A quarter's row register drives the multiplier inputs of
+up to four cells of that quarter, and each column register those of one cell.
+The floorplan binds every cell's multiplier to its row of sites but not to a
+column, so how far apart the cells of a quarter lie is left to the placer.
+
 Shadow store and row head
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -961,14 +1008,16 @@ cell ``k + 1`` three cycles later. Cell ``k`` gives slot ``2p`` while its own
 read names a pair and slot ``2p + 1`` while the read it has passed on does, and
 zero otherwise or for an unused slot. In any cycle the two cells being read
 are neighbours, one even and one odd, so each row gathers its even and its odd
-cells in two OR trees, registered at every quarter, half and the head. An
-unread cell gives zero, which is a codeword. The head decodes each tree, then
+cells in two OR trees, registered in each half and at the head. A half ORs
+its eight even and eight odd cells in two levels of LUTs. An unread cell gives
+zero, which is a codeword. The head decodes each tree, then
 swaps the two so that one carries the even slots and the other the odd slots,
 and holds each even slot three cycles to pair it with its odd partner. Word
-``w`` therefore comes from cell ``w / 3``. The reads of cell 0 start 7 cycles
-after its last ``lead``, because slot 4, read in the third of them, is written
-only a cycle before. The reads of a channel end in cell 31 99 cycles later,
-while the next channel writes the other bank.
+``w`` therefore comes from cell ``w / 3``. The reads of cell 0 start ``RISE +
+11`` cycles after the channel's last vector (13 by default), so slot 4, read in
+the third of them, was written two cycles before in row 0 and three in rows 1
+and 2. The reads of a channel end in cell 31 99 cycles later, while the next
+channel writes the other bank.
 
 Upsets
 ~~~~~~
@@ -994,25 +1043,59 @@ before. Copy ``i`` of the bank and of the counter is reset by ``rst_n[i]``, so
 an upset in one reset synchronizer resets one copy only, and the other two
 repair it.
 
+The tree nodes and the quarter nodes are datapath too, and each of their
+registers serves at most four cells of one row. An upset in a held form or an
+operand register spoils products of those cells in one vector. An upset in a
+quarter's slot phase or slot control spoils the sums of up to four cells in
+the channel being accumulated. A wrong enable, for example, turns one pair's
+accumulator rings by one place, and the channel's sums of those cells come
+out wrong, but the next channel's first spectrum clears every slot before it
+adds, so the error ends with the channel. A wrong write or slot number lands
+in the bank of the channel being accumulated, whose entries the last spectrum
+rewrites, and never in the bank being read. Every lead restarts the phase,
+and the reads, the swap phase and the word counter take no timing from the
+cells, so no such upset stalls a row or shifts its words. Each of them spoils
+one channel's block sums in a few cells, and so at most one short
+integration.
+
 Cell
 ~~~~
 
-The cell, ``array_cell #(.CELL(n))``, is tested on its own through the ports
+The cell, ``array_cell #(.CELL(n))``, is tested with its quarter node,
+``array_quad #(.BASE(b))`` for cells ``b`` to ``b + 3``, through the ports
 below. Its multiplier is ``array_mult``, one MULT18X18D with the operand and
 product registers of the DSP block, so a simulation of the cell also needs
 ``rtl/array/array_mult.sv`` and the model in ``sim/ecp5/MULT18X18D.sv``.
-The cell has no reset. From any state its outputs are quiet (``unload`` low,
-``read_out`` pair 3, ``sum`` zero) after nine cycles with ``lead`` low and
+Neither has a reset. From any state their outputs are quiet (``unload`` low,
+``read_out`` pair 3, ``sum`` zero) after ten cycles with ``lead`` low and
 ``read_in`` pair 3.
 
 =================== ==== ========================================================
-Port                Dir  Content
+Quarter node port   Dir  Content
 =================== ==== ========================================================
 ``clk``             in   Core clock
 ``lead``            in   High for one cycle, one cycle before a vector's forms
 ``first``, ``last`` in   The vector's ``vec_spec`` is 0 or 15
-``form[64]``        in   9-bit operand forms, held with ``first`` and ``last``
-                         for the 6 cycles after ``lead``
+``form_in``         in   9-bit operand forms of the half (parameter
+                         ``IN_MASK``, all 64 by default), held with ``first``
+                         and ``last`` for the 6 cycles after ``lead``
+``row[4]``          out  Row form of each cell's slot, one register per group
+``col[4]``          out  Column form of each cell's slot, zero for an unused
+                         slot
+``clear[4]``        out  Clear the last accumulator, ahead of a first spectrum
+``active[4]``       out  Turn the accumulator ring
+``write[4]``        out  Write the adder's sum into the store
+``slot[4]``         out  Slot of the adder's sum
+=================== ==== ========================================================
+
+=================== ==== ========================================================
+Cell port           Dir  Content
+=================== ==== ========================================================
+``clk``             in   Core clock
+``row``, ``col``    in   The cell's operand forms from its quarter node
+``clear``           in   The cell's control from its quarter node
+``active``          in   As ``clear``
+``write``, ``slot`` in   As ``clear``
 ``bank[2:0]``       in   Three copies of the bank written, voted in the cell
 ``read_in``         in   Read of the even slots, a ``read_t``
                          ``{bank, pair[1:0]}``, pair 3 for none
@@ -1029,13 +1112,15 @@ stands for the operand ``h * 2^9 + l``. The row form of a sample is
 ``{xi - [xr < 0], xr}``, so its operand is ``A = xi * 2^9 + xr``, and the column
 form is ``{yr - [yi < 0], yi}``, for ``B = yr * 2^9 + yi``. The product ``A * B``
 holds the signed 9-bit fields ``H``, ``M`` and ``L`` at bits 18, 9 and 0, and a
-slot adds ``Re = M`` and ``Im = H - L``. A slot sum wraps modulo 2^12, which
-only a part of -8 can reach.
+slot adds ``Re = M`` and ``Im = H - L``. ``H - L`` lies within -121 and 120, so
+the cell subtracts only the low eight bits of the two fields. A slot sum wraps
+modulo 2^12, which only a part of -8 can reach.
 
-In the six cycles after ``lead`` the cell takes slots 0 to 5 in turn. For the
-last spectrum slot ``m`` is written at the end of the cycle ``4 + m`` cycles
-after ``lead``, and ``unload`` is high 9 cycles after ``lead``. The read of a
-slot returns its sum in the same cycle, from the cycle after its write.
+In the six cycles after ``lead`` the quarter node picks slots 0 to 5 in turn,
+and the cell multiplies each a cycle later. For the last spectrum slot ``m`` is
+written at the end of the cycle ``5 + m`` cycles after ``lead``, and ``unload``
+is high 10 cycles after ``lead``. The read of a slot returns its sum in the same
+cycle, from the cycle after its write.
 
 Tile table
 ----------
