@@ -928,10 +928,11 @@ Port                                        Dir  Content
 
 The parameter ``RISE`` (default 2, at least 2) is the number of register stages
 between the broadcast root and the halves of row 0. Rows 1 and 2 lie closer to
-the corner turn and take ``RISE - 1`` (see operand broadcast). The words of a channel leave a row on
-96 consecutive cycles in the order of ``acc_word``, all three rows in step. Word
-0 is on the outputs ``17 + RISE`` cycles (19 by default) after the cycle in
-which ``vec_valid`` marks the channel's last vector. Vectors must be at least 6
+the corner turn and take ``RISE - 1`` (see operand broadcast). The words of a
+channel leave a row on 96 consecutive cycles in the order of ``acc_word``, all
+three rows in step. Word 0 is on the outputs ``17 + RISE`` cycles (19 by
+default) after the cycle in which ``vec_valid`` marks the channel's last
+vector. Vectors must be at least 6
 cycles apart, and every channel must bring its 16 spectra in order from
 ``vec_spec`` 0, which the corner turn does from its first read after a reset.
 While ``rst_n_voted`` is low the array ignores ``vec_valid``, and ``acc_valid``,
@@ -979,7 +980,8 @@ Cycle             Register                                              Loads
 1                 Root input register, ``lead``
 2 to 7            Root forms, held until the next vector                3 risers
 3 and 4           Risers of row 0, held (rows 1 and 2 have the first)   1 or 2
-5 to 10           Half forms, held                                      4 picks
+5 to 10           Half forms, held                                      up to 4
+                                                                        picks
 ``6 + m``         Quarter operands of slot ``m``                        1 to 4
                                                                         cells
 ``7 + m``         Multiplier operand registers (DSP block)
@@ -1050,9 +1052,10 @@ quarter's slot phase or slot control spoils the sums of up to four cells in
 the channel being accumulated. A wrong enable, for example, turns one pair's
 accumulator rings by one place, and the channel's sums of those cells come
 out wrong, but the next channel's first spectrum clears every slot before it
-adds, so the error ends with the channel. A wrong write or slot number lands
-in the bank of the channel being accumulated, whose entries the last spectrum
-rewrites, and never in the bank being read. Every lead restarts the phase,
+adds, so the error ends with the channel. A wrong write or slot number changes
+one entry of the bank last written. That spoils one slot of the channel being
+read from it, or of the channel now accumulating, and the next write of the
+bank rewrites every entry. Every lead restarts the phase,
 and the reads, the swap phase and the word counter take no timing from the
 cells, so no such upset stalls a row or shifts its words. Each of them spoils
 one channel's block sums in a few cells, and so at most one short
