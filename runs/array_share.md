@@ -122,5 +122,18 @@ copy of the RTL with `UNIT_PLANT_FROM` and `UNIT_PLANT_TO`.
 | Accumulator enable one cycle early | `array_cell_products` | none before the idle cycles, 15,562 after |
 
 `make lint` is clean and `make check-tmr` passes with no module listed (70
-blocks walked, the three array rows among them). Neither the image's placement
-nor the datapath fault campaign has been run with the change.
+blocks walked, the three array rows among them). `make ci` on 7be77c3 ended
+with `ci: 11 passed, 0 failed` and all 38 unit tests in 15.5 minutes, in the
+build folder of the runs above, so its synthesis was reused rather than made
+again. `make top-run-top_smoke` on 6325c7c, the RTL of this change, passed
+with every packet:
+
+```
+  RESULT dumps 2 packets 260 faults 0
+top_smoke: 125.32 ms simulated in 140.6 min, 0.89 ms a minute
+  check: 260 packets compared of 260 expected and 260 received, 0 differ
+top_smoke: PASS
+```
+
+Neither the image's placement nor the datapath fault campaign has been run
+with the change, and no other top-level scenario.
