@@ -1,13 +1,13 @@
 // One DSP row of 32 cells with its branch of the broadcast tree. Riser stages
-// bring the row's forms from the tree root, and the last of them feeds two
-// halves of four quarters of four cells, so no register drives more than four
-// others. Each cell keeps its final sums in a LUT RAM, and a read passes from
-// cell to cell three cycles apart, so that cell k gives its even slots while
-// cell k - 1 gives its odd ones. An OR tree per cell parity brings both to the
-// row head, which decodes each tree's slot and pairs it with the one read three
-// cycles later. A
-// triplicated counter numbers the words, and the channel and block are taken
-// from the row input with the last spectrum and held until the words are out.
+// bring the row's forms from the tree root to two halves, and each half feeds
+// four quarter nodes, which pick every cycle the operands of the slot for
+// their four cells. Each cell keeps its final sums in a LUT RAM, and a read
+// passes from cell to cell three cycles apart, so that cell k gives its even
+// slots while cell k - 1 gives its odd ones. An OR tree per cell parity brings
+// both to the row head, which decodes each tree's slot and pairs it with the
+// one read three cycles later. A triplicated counter numbers the words, and
+// the channel and block are taken from the row input with the last spectrum
+// and held until the words are out.
 module array_row
   import xcorr_pkg::*, array_pkg::*;
 #(
@@ -39,9 +39,18 @@ module array_row
   localparam logic [NUM_FORM-1:0] ROW_MASK = span_mask(BASE, CELLS_PER_ROW);
   localparam int ROW_FORMS = $countones(ROW_MASK);
 
+  // Row 0 lies 36 tile rows from the corner turn and rows 1 and 2 lie 12, so
+  // those two take one riser less. Their reads start at the same taps, so all
+  // rows stay in step.
+  localparam int STAGES = ROW == 0 ? RISE : RISE - 1;
+
+  if (RISE < 2) begin : g_check
+    $error("array_row: RISE must be at least 2");
+  end
+
   // risers, the last one is the row node
-  for (genvar i = 0; i < RISE; i++) begin : g_rise
-    logic [(i == RISE - 1 ? 2 : 1)-1:0] rise_lead;
+  for (genvar i = 0; i < STAGES; i++) begin : g_rise
+    logic [(i == STAGES - 1 ? 2 : 1)-1:0] rise_lead;
     logic rise_first, rise_last;
     form_t rise_form [ROW_FORMS];
 
@@ -60,6 +69,10 @@ module array_row
   end
 
   // halves and quarters
+  form_t row_operand [CELLS_PER_ROW], col_operand [CELLS_PER_ROW];
+  logic [CELLS_PER_ROW-1:0] clear, active, write;
+  logic [2:0] slot [CELLS_PER_ROW];
+
   for (genvar h = 0; h < 2; h++) begin : g_half
     localparam logic [NUM_FORM-1:0] HALF_MASK = span_mask(BASE + h * HALF_CELLS, HALF_CELLS);
 
@@ -68,23 +81,19 @@ module array_row
     form_t half_form [$countones(HALF_MASK)];
 
     array_node #(.IN_MASK(ROW_MASK), .OUT_MASK(HALF_MASK), .LEADS(QUADS_PER_HALF)) u_node (
-      .clk, .lead_in(g_rise[RISE-1].rise_lead[h]), .first_in(g_rise[RISE-1].rise_first),
-      .last_in(g_rise[RISE-1].rise_last), .form_in(g_rise[RISE-1].rise_form),
+      .clk, .lead_in(g_rise[STAGES-1].rise_lead[h]), .first_in(g_rise[STAGES-1].rise_first),
+      .last_in(g_rise[STAGES-1].rise_last), .form_in(g_rise[STAGES-1].rise_form),
       .lead(half_lead), .first(half_first), .last(half_last), .form(half_form)
     );
 
     for (genvar q = 0; q < QUADS_PER_HALF; q++) begin : g_quad
-      localparam int QUAD_BASE = BASE + h * HALF_CELLS + q * QUAD_CELLS;
-      localparam logic [NUM_FORM-1:0] QUAD_MASK = span_mask(QUAD_BASE, QUAD_CELLS);
+      localparam int FIRST = h * HALF_CELLS + q * QUAD_CELLS;
 
-      logic [QUAD_CELLS-1:0] quad_lead;
-      logic quad_first, quad_last;
-      form_t quad_form [$countones(QUAD_MASK)];
-
-      array_node #(.IN_MASK(HALF_MASK), .OUT_MASK(QUAD_MASK), .LEADS(QUAD_CELLS)) u_node (
-        .clk, .lead_in(g_half[h].half_lead[q]), .first_in(g_half[h].half_first),
-        .last_in(g_half[h].half_last), .form_in(g_half[h].half_form),
-        .lead(quad_lead), .first(quad_first), .last(quad_last), .form(quad_form)
+      array_quad #(.BASE(BASE + FIRST), .IN_MASK(HALF_MASK)) u_quad (
+        .clk, .lead(half_lead[q]), .first(half_first), .last(half_last), .form_in(half_form),
+        .row(row_operand[FIRST +: QUAD_CELLS]), .col(col_operand[FIRST +: QUAD_CELLS]),
+        .clear(clear[FIRST +: QUAD_CELLS]), .active(active[FIRST +: QUAD_CELLS]),
+        .write(write[FIRST +: QUAD_CELLS]), .slot(slot[FIRST +: QUAD_CELLS])
       );
     end
   end
@@ -113,7 +122,7 @@ module array_row
     for (int h = 0; h < 2; h++) half_bank_q[h] <= {bank_v[2], bank_v[1], bank_v[0]};
 
   // head timing from the last spectrum at the row input
-  localparam int READ_TAP = RISE + 6;
+  localparam int READ_TAP = RISE + 7;
   localparam int SWAP_TAP = RISE + 9;
   localparam int WORD_TAP = RISE + 13;
 
@@ -146,29 +155,15 @@ module array_row
   assign read_end = read[CELLS_PER_ROW];
 
   for (genvar k = 0; k < CELLS_PER_ROW; k++) begin : g_cell
-    localparam int H = k / HALF_CELLS;
-    localparam int Q = (k % HALF_CELLS) / QUAD_CELLS;
-    localparam int C = k % QUAD_CELLS;
-    localparam logic [NUM_FORM-1:0] CELL_MASK = span_mask(BASE + k, 1);
-    localparam logic [NUM_FORM-1:0] QUAD_MASK = span_mask(BASE + k - C, QUAD_CELLS);
-
-    form_t cell_form [NUM_FORM];
-
-    for (genvar f = 0; f < NUM_FORM; f++) begin : g_form
-      if (CELL_MASK[f]) begin : g_used
-        assign cell_form[f] = g_half[H].g_quad[Q].quad_form[rank(QUAD_MASK, f)];
-      end else begin : g_unused
-        assign cell_form[f] = '0;
-      end
-    end
-
     array_cell #(.CELL(BASE + k)) u_cell (
       .clk,
-      .lead(g_half[H].g_quad[Q].quad_lead[C]),
-      .first(g_half[H].g_quad[Q].quad_first),
-      .last(g_half[H].g_quad[Q].quad_last),
-      .form(cell_form),
-      .bank(half_bank_q[H]),
+      .row(row_operand[k]),
+      .col(col_operand[k]),
+      .clear(clear[k]),
+      .active(active[k]),
+      .write(write[k]),
+      .slot(slot[k]),
+      .bank(half_bank_q[k / HALF_CELLS]),
       .read_in(read[k]),
       .read_out(read[k+1]),
       .sum(sum[k]),
@@ -176,22 +171,24 @@ module array_row
     );
   end
 
-  // Gather tree. The two cells read in any cycle are neighbours, so every
-  // quarter, half and the head keep an OR of their even and one of their odd
-  // cells, and unread cells give zero.
+  // Gather tree. The two cells read in any cycle are neighbours, so every half
+  // and the head keep an OR of their even and one of their odd cells, and
+  // unread cells give zero.
   for (genvar h = 0; h < 2; h++) begin : g_gather
-    sum_code_t quad_even_q [QUADS_PER_HALF], quad_odd_q [QUADS_PER_HALF];
-    sum_code_t half_even_q, half_odd_q;
+    sum_code_t half_even, half_odd, half_even_q, half_odd_q;
 
-    always_ff @(posedge clk)
-      for (int q = 0; q < QUADS_PER_HALF; q++) begin
-        quad_even_q[q] <= sum[h * HALF_CELLS + q * QUAD_CELLS] | sum[h * HALF_CELLS + q * QUAD_CELLS + 2];
-        quad_odd_q[q] <= sum[h * HALF_CELLS + q * QUAD_CELLS + 1] | sum[h * HALF_CELLS + q * QUAD_CELLS + 3];
+    always_comb begin
+      half_even = '0;
+      half_odd = '0;
+      for (int k = h * HALF_CELLS; k < (h + 1) * HALF_CELLS; k += 2) begin
+        half_even |= sum[k];
+        half_odd |= sum[k+1];
       end
+    end
 
     always_ff @(posedge clk) begin
-      half_even_q <= quad_even_q[0] | quad_even_q[1] | quad_even_q[2] | quad_even_q[3];
-      half_odd_q <= quad_odd_q[0] | quad_odd_q[1] | quad_odd_q[2] | quad_odd_q[3];
+      half_even_q <= half_even;
+      half_odd_q <= half_odd;
     end
   end
 
@@ -225,15 +222,13 @@ module array_row
     end
 
   // Swap phase of the reads now at the head, set while an odd cell gives its
-  // even slots. It runs on after a channel, when the tree carries zero.
+  // even slots. It runs on after a channel, when the tree carries zero, and
+  // needs no reset because every channel restarts it.
   logic [1:0] swap_count_q;
   logic swap_q;
 
-  always_ff @(posedge clk or negedge rst_n_voted)
-    if (!rst_n_voted) begin
-      swap_count_q <= '0;
-      swap_q <= 1'b0;
-    end else if (start_q[SWAP_TAP]) begin
+  always_ff @(posedge clk)
+    if (start_q[SWAP_TAP]) begin
       swap_count_q <= '0;
       swap_q <= 1'b0;
     end else if (swap_count_q == 2'(PAIRS_PER_CELL - 1)) begin
@@ -254,17 +249,13 @@ module array_row
     for (int i = 1; i < PAIRS_PER_CELL; i++) even_delay_q[i] <= even_delay_q[i-1];
   end
 
-  // channel and block of the channel being read
+  // channel and block of the channel being read, read only with a valid word
   logic [9:0] label_hold_q, label_q;
 
-  always_ff @(posedge clk or negedge rst_n_voted)
-    if (!rst_n_voted) begin
-      label_hold_q <= '0;
-      label_q <= '0;
-    end else begin
-      if (arrived_q && last) label_hold_q <= {chan, block};
-      if (start_q[WORD_TAP]) label_q <= label_hold_q;
-    end
+  always_ff @(posedge clk) begin
+    if (arrived_q && last) label_hold_q <= {chan, block};
+    if (start_q[WORD_TAP]) label_q <= label_hold_q;
+  end
 
   // word counter, voted copies of {valid, word}
   logic [7:0] count_d [3], count_v [3], count;
