@@ -6,8 +6,8 @@ module sram_copy (
   input  logic [15:0] issue_word,
   input  logic        decode_load,
   input  logic [63:0] decoded,
+  input  logic        decode_add,
   input  logic        add_load,
-  input  logic        add_mode,
   input  logic        spoil,
   input  logic [15:0] addend_re,
   input  logic [15:0] addend_im,
@@ -25,20 +25,24 @@ module sram_copy (
       word_new <= issue_word;
     end
 
+  // A write starts from zero, so the base is cleared as it loads and the
+  // adders take it without a select. The clear uses the flip-flops' own reset.
   always_ff @(posedge clk)
-    if (decode_load) base <= decoded;
+    if (decode_load && !decode_add) base <= '0;
+    else if (decode_load) base <= decoded;
 
-  // A write starts from zero and an add from the decoded sum. A spoiled count
-  // moves the summed field into the dropped one and adds at most one, which
-  // then goes in as the carry, so the dropped field takes a single adder.
+  // A spoiled count moves the summed field into the dropped one and adds at
+  // most one, which then goes in as the carry, so the dropped field takes a
+  // single adder.
   logic [31:0] dropped_addend;
 
   assign dropped_addend = spoil ? {16'h0, base[15:0]} : {{16{addend_im[15]}}, addend_im};
 
   always_ff @(posedge clk)
-    if (add_load) begin
-      sum[31:0] <= spoil ? 32'h0 : (add_mode ? base[31:0] : 32'h0) + {{16{addend_re[15]}}, addend_re};
-      sum[63:32] <= (add_mode ? base[63:32] : 32'h0) + dropped_addend + 32'(spoil && addend_im[0]);
-    end
+    if (add_load && spoil) sum[31:0] <= '0;
+    else if (add_load) sum[31:0] <= base[31:0] + {{16{addend_re[15]}}, addend_re};
+
+  always_ff @(posedge clk)
+    if (add_load) sum[63:32] <= base[63:32] + dropped_addend + 32'(spoil && addend_im[0]);
 
 endmodule

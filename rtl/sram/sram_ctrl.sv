@@ -735,7 +735,7 @@ module sram_ctrl
   logic      read_go;
   look_t     look;
   logic [7:0] table_read [3];
-  op_t       op_new, op_old, retry_op, op_issue;
+  op_t       op_new, op_old, op_issue;
 
   tmr_reg #(.W(4)) u_decision (.clk(clk_sram), .rst_n(rst_n), .d(decision_d), .v(decision_v));
 
@@ -948,7 +948,7 @@ module sram_ctrl
   assign look.scrub_idle = !scrub_off && !head_valid;
   assign look.scrub_count = scrub_count;
   assign look.scrub_area = scrub_area;
-  assign look.retry_reads = retry_op.access && !retry_op.ebr;
+  assign look.retry_reads = op_old.access && !op_old.ebr;
 
   // ---------------------------------------------------------------------------
   // addresses prepared in phase 3
@@ -1014,7 +1014,7 @@ module sram_ctrl
 
   function automatic logic [15:0] word_of(input decision_t dec);
     case (dec)
-      D_RETRY: return retry_op.word;
+      D_RETRY: return op_old.word;
       D_SHADOW_READ: return SHADOW_WORD + {15'h0, s.shadow == SH_READ1};
       D_CLEAR: return {10'h0, s.clear_index};
       D_COMPLETE, D_CUT, D_ABORT: return {10'h0, s.si_buffer, s.si_u};
@@ -1064,8 +1064,9 @@ module sram_ctrl
   always_comb begin
     op_issue = '0;
     case (act)
+      // a retry is taken in the frame of its compare, while op_old still holds it
       D_RETRY: begin
-        op_issue = retry_op;
+        op_issue = op_old;
         op_issue.retried = 1'b1;
       end
       D_SHADOW_READ: begin
@@ -1133,13 +1134,13 @@ module sram_ctrl
 
   sram_copy u_copy_a (
     .clk(clk_sram), .frame_start(last_phase), .issue_word(op_issue.word), .decode_load(last_phase),
-    .decoded, .add_load, .add_mode(op_old.add), .spoil(op_old.spoil), .addend_re(op_old.addend_re),
+    .decoded, .decode_add(op_new.add), .add_load, .spoil(op_old.spoil), .addend_re(op_old.addend_re),
     .addend_im(op_old.addend_im), .word_new(word_new_a), .word_old(word_old_a), .sum(sum_a)
   );
 
   sram_copy u_copy_b (
     .clk(clk_sram), .frame_start(last_phase), .issue_word(op_issue.word), .decode_load(last_phase),
-    .decoded, .add_load, .add_mode(op_old.add), .spoil(op_old.spoil), .addend_re(op_old.addend_re),
+    .decoded, .decode_add(op_new.add), .add_load, .spoil(op_old.spoil), .addend_re(op_old.addend_re),
     .addend_im(op_old.addend_im), .word_new(word_new_b), .word_old(word_old_b), .sum(sum_b)
   );
 
@@ -1237,6 +1238,9 @@ module sram_ctrl
   logic        count_write;
   logic [35:0] count_data, count_q;
 
+  // hold is steady from phase 2 to the next phase 1, so the writes take it directly
+  assign count_data = phase_at[5] ? hold[71:36] : hold[35:0];
+
   initial for (int i = 0; i < 128; i++) count_ram[i] = '0;
 
   // reads in phases 2 and 3, writes in phases 4 and 5, all set up a cycle ahead
@@ -1248,12 +1252,10 @@ module sram_ctrl
       phase_at[3]: begin
         count_address <= {word_old[5:0], 1'b0};
         count_write <= write_ebr;
-        count_data <= hold[35:0];
       end
       phase_at[4]: begin
         count_address <= {word_old[5:0], 1'b1};
         count_write <= write_ebr;
-        count_data <= hold[71:36];
       end
       default: ;
     endcase
@@ -1350,10 +1352,7 @@ module sram_ctrl
     else if (phase_at[0]) write_go <= 1'b0;
 
   always_ff @(posedge clk_sram)
-    if (phase_at[1]) begin
-      hold <= encoded;
-      if (s.kind_old == K_RMW || s.kind_old == K_COUNT) retry_op <= op_old;
-    end
+    if (phase_at[1]) hold <= encoded;
 
   assign in.compared = compared;
   assign in.match = match;
@@ -1404,17 +1403,40 @@ module sram_ctrl
   // serial CRC-32 of the record, bit 0 of byte 0 first, each bit selected a cycle ahead
   logic crc_bit, crc_go, crc_first;
 
-  // The record is loaded in the cycle before its CRC starts and shifted a bit a
-  // cycle, which replaces a 96-way select by the count. Both records are held
+  // The record goes through a 16-bit window that shifts a bit a cycle and
+  // takes the next 16 bits of the record every 16 cycles, by a count of its
+  // own, so no select by the sequencer's count is needed. The window takes the
+  // first 16 bits in every cycle before the CRC starts. Both records are held
   // while their CRC runs.
-  logic [95:0] crc_shift;
+  logic [15:0] crc_window;
+  logic [3:0]  crc_index;
+  logic [2:0]  crc_group;
+  logic        crc_running, crc_load, crc_from_shadow;
+  logic [15:0] crc_next_bits;
 
-  always_ff @(posedge clk_sram)
-    if (s.shadow == SH_CRC_WRITE || s.shadow == SH_CRC_READ) crc_shift <= {1'b0, crc_shift[95:1]};
-    else crc_shift <= (s.shadow == SH_DELAY) ? shadow_data : restore_data;
+  assign crc_running = s.shadow == SH_CRC_WRITE || s.shadow == SH_CRC_READ;
+  assign crc_from_shadow = s.shadow == SH_DELAY || s.shadow == SH_CRC_WRITE;
+  assign crc_load = !crc_running || crc_index == 4'd15;
+
+  always_comb begin
+    logic [95:0] record;
+    logic [2:0]  group;
+    record = crc_from_shadow ? shadow_data : restore_data;
+    group = crc_running ? crc_group : 3'd0;
+    crc_next_bits = '0;
+    for (int g = 0; g < 6; g++)
+      if (group == 3'(g)) crc_next_bits = record[16 * g +: 16];
+  end
 
   always_ff @(posedge clk_sram) begin
-    crc_bit <= crc_shift[0];
+    crc_window <= crc_load ? crc_next_bits : {1'b0, crc_window[15:1]};
+    crc_index <= crc_running ? crc_index + 4'd1 : 4'd0;
+    if (!crc_running) crc_group <= 3'd1;
+    else if (crc_index == 4'd15) crc_group <= crc_group + 3'd1;
+  end
+
+  always_ff @(posedge clk_sram) begin
+    crc_bit <= crc_window[0];
     crc_go <= s.shadow == SH_CRC_WRITE || (s.shadow == SH_CRC_READ && s.count <= 7'd95);
     crc_first <= s.count == '0;
   end

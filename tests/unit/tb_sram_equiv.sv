@@ -168,7 +168,7 @@ module tb_sram_equiv;
     end
     repeat (4000) @(posedge clk_sram);
     $display("restore ok %0d", count_restore_ok);
-    $display("flips %0d fifo corrected %0d uncorrectable %0d", n_flips, n_fifo_corr, n_fifo_unc);
+    $display("flips %0d fifo corrected %0d uncorrectable %0d upsets %0d", n_flips, n_fifo_corr, n_fifo_unc, n_upsets);
     $display("ended %0d %0d ready %b", u_r_.s.ended0, u_r_.s.ended1, u_r_.s.ready);
     $display("cycles %0d dump toggles %0d corrected %0d uncorrectable %0d mismatch %0d responses %0d stale %0d",
              cycle, n_toggle, n_corr, n_unc, n_mis, n_resp, n_stale);
@@ -213,6 +213,17 @@ module tb_sram_equiv;
       end
       n_flips++;
     end
+  // upsets of add copy B, the same in both controllers, which the compare turns into retries
+  int n_upsets = 0;
+  always @(negedge clk_sram)
+    if ($test$plusargs("upsets") && $urandom_range(0, 4000) == 0) begin
+      int b;
+      b = $urandom_range(0, 63);
+      u_r_.u_copy_b.sum[b] = !u_r_.u_copy_b.sum[b];
+      u_n_.u_copy_b.sum[b] = !u_n_.u_copy_b.sum[b];
+      n_upsets++;
+    end
+
   int n_fifo_corr = 0, n_fifo_unc = 0;
   always @(posedge clk_sram) begin n_fifo_corr += r_fifo_corrected[0]; n_fifo_unc += r_fifo_uncorrectable[0]; end
 
