@@ -195,6 +195,7 @@ module sram_ctrl
     logic        scrub_count;
     logic [1:0]  scrub_area;
     logic        retry_reads;
+    logic        retry_due;
   } look_t;
 
   // operation record, datapath
@@ -233,16 +234,49 @@ module sram_ctrl
     return {in.head_buffer, in.head_chan[5], in.head_chan[3:0]};
   endfunction
 
-  // The decision of each frame is prepared in phase 3, a cycle ahead, as far
+  // The first six rules read only the state, which settles in phase 2 but
+  // for the CRC count, so their decision is taken in phase 2.
+  typedef struct packed {
+    logic        valid;
+    logic [3:0]  decision;
+    logic        reads;
+  } fixed_t;
+
+  function automatic fixed_t fixed_of(input state_t x, input look_t look);
+    fixed_t f;
+    logic retry, exact, complete;
+    decision_t decision;
+    // a failed compare sets the retry at the end of phase 2
+    retry = x.retry || (look.retry_due && (x.kind_old == K_RMW || x.kind_old == K_COUNT));
+    exact = exact_writer(x.kind_new) || exact_writer(x.kind_old) || retry;
+    complete = x.busy && x.si_taken == LAST_SUM && x.kind_new != K_RMW && x.kind_old != K_RMW;
+
+    // The shadow write may become due as late as phase 3, as the CRC count ends.
+    f.valid = 1'b1;
+    if (retry) decision = D_RETRY;
+    else if (x.shadow == SH_READ0 || x.shadow == SH_READ1) decision = D_SHADOW_READ;
+    else if (x.clearing) decision = D_CLEAR;
+    else if (complete) decision = D_COMPLETE;
+    else if (x.shadow == SH_WRITE0 || x.shadow == SH_WRITE1
+             || (x.shadow == SH_CRC_WRITE && (x.count == 7'd94 || x.count == 7'd95)))
+      decision = D_SHADOW_WRITE;
+    else if (x.snap_copy && !exact) decision = D_SNAP;
+    else begin
+      decision = D_NONE;
+      f.valid = 1'b0;
+    end
+    f.decision = 4'(decision);
+    f.reads = (retry && look.retry_reads) || (!retry && (x.shadow == SH_READ0 || x.shadow == SH_READ1));
+    return f;
+  endfunction
+
+  // The rest of the decision is prepared in phase 3, a cycle ahead, as far
   // as the state and the inputs then allow. Only the readout's request and
   // answer register and the drain head are looked at again in phase 4.
   typedef struct packed {
     logic        writes;
     logic [1:0]  last_end;
     logic        request_seen;
-    logic        fixed_valid;
-    logic [3:0]  fixed;
-    logic        fixed_reads;
     logic        read_first;
     logic        head_cand;
     logic [3:0]  head_decision;
@@ -253,35 +287,18 @@ module sram_ctrl
     logic        scrub_reads;
   } prepared_t;
 
-  function automatic prepared_t prepare(input state_t x, input inputs_t in, input look_t look);
+  function automatic prepared_t prepare(input state_t x, input inputs_t in, input look_t look, input logic fixed);
     prepared_t p;
-    logic exact, complete, read_free, skip, expected, current;
-    decision_t fixed, head_decision;
+    logic exact, read_free, skip, expected, current;
+    decision_t head_decision;
     p.writes = writer(x.kind_new) || writer(x.kind_old) || x.retry;
     exact = exact_writer(x.kind_new) || exact_writer(x.kind_old) || x.retry;
-    complete = x.busy && x.si_taken == LAST_SUM && x.kind_new != K_RMW && x.kind_old != K_RMW;
     read_free = x.kind_new != K_READ;
     p.last_end = {x.ended1 == 6'd31, x.ended0 == 6'd31};
     p.request_seen = look.request_present;
 
-    // The shadow write may start in phase 3 itself, as the CRC count ends.
-    p.fixed_valid = 1'b1;
-    if (x.retry) fixed = D_RETRY;
-    else if (x.shadow == SH_READ0 || x.shadow == SH_READ1) fixed = D_SHADOW_READ;
-    else if (x.clearing) fixed = D_CLEAR;
-    else if (complete) fixed = D_COMPLETE;
-    else if (x.shadow == SH_WRITE0 || x.shadow == SH_WRITE1 || (x.shadow == SH_CRC_WRITE && x.count == 7'd95))
-      fixed = D_SHADOW_WRITE;
-    else if (x.snap_copy && !exact) fixed = D_SNAP;
-    else begin
-      fixed = D_NONE;
-      p.fixed_valid = 1'b0;
-    end
-    p.fixed = 4'(fixed);
-    p.fixed_reads = (x.retry && look.retry_reads) || (!x.retry && (x.shadow == SH_READ0 || x.shadow == SH_READ1));
-
-    p.read_first = !p.fixed_valid && look.request_present && read_free && x.read_wait[2];
-    p.read_later = !p.fixed_valid && look.request_present && read_free;
+    p.read_first = !fixed && look.request_present && read_free && x.read_wait[2];
+    p.read_later = !fixed && look.request_present && read_free;
     p.read_ok = x.ready[look.request_dump[0]] && x.dump_high[look.request_dump[0]] == look.request_dump[1];
 
     expected = in.head_chan == {x.si_u[4], 1'(INDEX), x.si_u[3:0]} && look.head_product == x.si_taken;
@@ -290,7 +307,7 @@ module sram_ctrl
     else if (x.discarding || !x.busy) head_decision = D_DROP;
     else if (!expected) head_decision = D_BAD;
     else head_decision = D_SUM;
-    p.head_cand = !p.fixed_valid && look.head_present && !(in.head_header && p.writes);
+    p.head_cand = !fixed && look.head_present && !(in.head_header && p.writes);
     p.head_decision = 4'(head_decision);
     p.head_reads = head_decision == D_SUM && x.si_add && !x.si_spoiled;
 
@@ -300,14 +317,15 @@ module sram_ctrl
       else if (look.scrub_area == 2'd1) skip = !x.ready[1];
       else skip = !x.shadow_valid;
     end
-    p.scrub = !p.fixed_valid && look.scrub_idle && !skip && !x.busy && !exact;
+    p.scrub = !fixed && look.scrub_idle && !skip && !x.busy && !exact;
     p.scrub_reads = !look.scrub_count;
     return p;
   endfunction
 
   // priority of the protocol rules, taken in phase 4 from the prepared conditions
-  function automatic decision_t choose(input prepared_t p, input logic read_go, input logic head_present);
-    if (p.fixed_valid) return decision_t'(p.fixed);
+  function automatic decision_t choose(input fixed_t f, input prepared_t p, input logic read_go,
+                                      input logic head_present);
+    if (f.valid) return decision_t'(f.decision);
     if (p.read_first && read_go) return D_READ;
     if (p.head_cand && head_present) return decision_t'(p.head_decision);
     if (p.read_later && read_go) return D_READ;
@@ -316,9 +334,9 @@ module sram_ctrl
   endfunction
 
   // whether the chosen operation reads the SRAM
-  function automatic logic reads_of(input prepared_t p, input logic read_go, input logic head_present,
-                                    input logic request_flag);
-    if (p.fixed_valid) return p.fixed_reads;
+  function automatic logic reads_of(input fixed_t f, input prepared_t p, input logic read_go,
+                                    input logic head_present, input logic request_flag);
+    if (f.valid) return f.reads;
     if (p.read_first && read_go) return p.read_ok && request_flag;
     if (p.head_cand && head_present) return p.head_reads;
     if (p.read_later && read_go) return p.read_ok && request_flag;
@@ -739,6 +757,12 @@ module sram_ctrl
 
   tmr_reg #(.W(4)) u_decision (.clk(clk_sram), .rst_n(rst_n), .d(decision_d), .v(decision_v));
 
+  fixed_t fixed_d [3], fixed_v [3];
+  fixed_t fixed;
+
+  tmr_reg #(.W($bits(fixed_t))) u_fixed (.clk(clk_sram), .rst_n(rst_n), .d(fixed_d), .v(fixed_v));
+  tmr_vote #(.W($bits(fixed_t))) u_fixed_vote (.a(fixed_v[0]), .b(fixed_v[1]), .c(fixed_v[2]), .y(fixed));
+
   prepared_t prepared_d [3], prepared_v [3];
   prepared_t prepared;
 
@@ -768,7 +792,7 @@ module sram_ctrl
       in_copy.table_ended = bits_v[i][0];
       in_copy.request_ok = prepared_v[i].request_seen && request_valid_copy[i];
       in_copy.shadow_pending = shadow_pending[i];
-      in_copy.compared = v[i].phase == 3'd1 && v[i].kind_old != K_NONE;
+      in_copy.compared = v[i].phase == 3'd2 && v[i].kind_old != K_NONE;
       look_copy = look;
       look_copy.request_present = request_valid_copy[i];
     end
@@ -781,12 +805,13 @@ module sram_ctrl
       .bits(table_bits)
     );
 
-    assign prepared_d[i] = (v[i].phase == 3'd3) ? prepare(v[i], in, look_copy) : prepared_v[i];
+    assign fixed_d[i] = (v[i].phase == 3'd2) ? fixed_of(v[i], look) : fixed_v[i];
+    assign prepared_d[i] = (v[i].phase == 3'd3) ? prepare(v[i], in, look_copy, fixed_v[i].valid) : prepared_v[i];
     // the readout's handshake comes last, so both outcomes are ready before it
     assign read_go_copy = request_valid_copy[i] && answer_free_copy[i];
     assign decision_d[i] = (v[i].phase != 3'(FRAME - 2) || v[i].init) ? 4'(D_NONE)
-                         : read_go_copy ? 4'(choose(prepared_v[i], 1'b1, head_valid))
-                         : 4'(choose(prepared_v[i], 1'b0, head_valid));
+                         : read_go_copy ? 4'(choose(fixed_v[i], prepared_v[i], 1'b1, head_valid))
+                         : 4'(choose(fixed_v[i], prepared_v[i], 1'b0, head_valid));
     assign shadow_take[i] = v[i].shadow == SH_IDLE && shadow_pending[i] && v[i].restore_done;
     assign bits_d[i] = place_v[i][6] ? table_bits : bits_v[i];
     assign d[i] = step(v[i], in_copy, decision_t'(decision_v[i]), issued(decision_t'(decision_v[i]), v[i], own_first),
@@ -888,28 +913,49 @@ module sram_ctrl
   assign in.table_flag = table_word[{1'b0, word_bit}];
   assign in.table_ended = table_word[{1'b1, word_bit}];
 
-  always_comb begin
-    table_new = word_q;
-    if (s.init) begin
-      table_new = '0;
-    end else if (last_phase) begin
-      case (act)
-        D_COMPLETE, D_CUT, D_ABORT: begin
-          table_new[{1'b0, table_bit}] = act == D_COMPLETE && !s.si_spoiled;
-          if (s.si_last) table_new[{1'b1, table_bit}] = 1'b1;
-        end
-        D_SNAP: table_new[{1'b1, table_bit}] = 1'b0;
-        D_HEADER:
-          if (in.head_chan[4] == 1'(INDEX)) begin
-            if (in.head_first) begin
-              table_new[{1'b0, table_bit}] = 1'b0;
-              table_new[{1'b1, table_bit}] = 1'b0;
-            end
-            if (in.head_lost && in.head_last) table_new[{1'b1, table_bit}] = 1'b1;
-          end
-        default: ;
-      endcase
+  // What each decision writes into its word is taken in phase 4, since the
+  // fields it reads and the place hold through phase 5. Phase 5 then only
+  // selects by the decision.
+  logic       landed_flag, ended_mark, header_clear, header_mark;
+  logic [3:0] table_place;
+
+  always_ff @(posedge clk_sram)
+    if (phase_at[4]) begin
+      landed_flag <= !s.si_spoiled;
+      ended_mark <= s.si_last;
+      header_clear <= in.head_chan[4] == 1'(INDEX) && in.head_first;
+      header_mark <= in.head_chan[4] == 1'(INDEX) && in.head_lost && in.head_last;
+      for (int k = 0; k < 4; k++) table_place[k] <= table_bit == 2'(k);
     end
+
+  always_comb begin
+    logic flag_write, flag_value, ended_write, ended_value;
+    flag_write = 1'b0;
+    flag_value = 1'b0;
+    ended_write = 1'b0;
+    ended_value = 1'b0;
+    case (act)
+      D_COMPLETE, D_CUT, D_ABORT: begin
+        flag_write = 1'b1;
+        flag_value = act == D_COMPLETE && landed_flag;
+        ended_write = ended_mark;
+        ended_value = 1'b1;
+      end
+      D_SNAP: ended_write = 1'b1;
+      D_HEADER: begin
+        flag_write = header_clear;
+        ended_write = header_clear || header_mark;
+        ended_value = header_mark;
+      end
+      default: ;
+    endcase
+
+    table_new = word_q;
+    for (int k = 0; k < 4; k++) begin
+      if (last_phase && table_place[k] && flag_write) table_new[k] = flag_value;
+      if (last_phase && table_place[k] && ended_write) table_new[4 + k] = ended_value;
+    end
+    if (s.init) table_new = '0;
   end
 
   logic request_flag;
@@ -948,7 +994,10 @@ module sram_ctrl
   assign look.scrub_idle = !scrub_off && !head_valid;
   assign look.scrub_count = scrub_count;
   assign look.scrub_area = scrub_area;
+  logic compare_match;
+
   assign look.retry_reads = op_old.access && !op_old.ebr;
+  assign look.retry_due = !compare_match && !op_old.retried;
 
   // ---------------------------------------------------------------------------
   // addresses prepared in phase 3
@@ -1029,26 +1078,29 @@ module sram_ctrl
   endfunction
 
   // The words of the fixed decision, the head's decision and the scrub are
-  // taken in phase 3 from the voted state, so phase 4 only selects.
+  // taken in phase 3 from the voted state and the fixed decision's vote, so
+  // phase 4 only selects.
   /* verilator lint_off UNUSEDSIGNAL */
   prepared_t   voted_plan;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] fixed_word, head_word, scrub_issue_word;
   logic        head_sum;
 
-  assign voted_plan = prepare(s, in, look);
+  assign voted_plan = prepare(s, in, look, 1'b0);
 
   always_ff @(posedge clk_sram)
     if (phase_at[3]) begin
-      fixed_word <= word_of(decision_t'(voted_plan.fixed));
-      head_word <= word_of(decision_t'(voted_plan.head_decision));
+      fixed_word <= word_of(decision_t'(fixed.decision));
+      // a header's word is its own when no short integration runs, else that one's (cut or abort)
+      head_word <= !in.head_header ? 16'h0 : !s.busy ? word_of(D_HEADER) : word_of(D_CUT);
       head_sum <= voted_plan.head_decision == 4'(D_SUM);
       scrub_issue_word <= word_of(D_SCRUB);
     end
 
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [15:0] word_chosen(input prepared_t p, input logic go, input logic head_present);
-    if (p.fixed_valid) return fixed_word;
+  function automatic logic [15:0] word_chosen(input fixed_t f, input prepared_t p, input logic go,
+                                             input logic head_present);
+    if (f.valid) return fixed_word;
     if (p.read_first && go) return read_word;
     if (p.head_cand && head_present) return head_sum ? rmw_word : head_word;
     if (p.read_later && go) return read_word;
@@ -1058,8 +1110,8 @@ module sram_ctrl
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk_sram)
-    if (phase_at[4]) issue_word <= s.init ? '0 : read_go ? word_chosen(prepared, 1'b1, head_valid)
-                                                         : word_chosen(prepared, 1'b0, head_valid);
+    if (phase_at[4]) issue_word <= s.init ? '0 : read_go ? word_chosen(fixed, prepared, 1'b1, head_valid)
+                                                         : word_chosen(fixed, prepared, 1'b0, head_valid);
 
   always_comb begin
     op_issue = '0;
@@ -1160,8 +1212,8 @@ module sram_ctrl
   logic issue_reads;
 
   always_ff @(posedge clk_sram)
-    issue_reads <= !s.init && (read_go ? reads_of(prepared, 1'b1, head_valid, request_flag)
-                                       : reads_of(prepared, 1'b0, head_valid, request_flag));
+    issue_reads <= !s.init && (read_go ? reads_of(fixed, prepared, 1'b1, head_valid, request_flag)
+                                       : reads_of(fixed, prepared, 1'b0, head_valid, request_flag));
 
   assign reads_sram_issue = issue_reads;
   assign reads_sram_new = s.kind_new != K_NONE && op_new.access && !op_new.ebr;
@@ -1354,8 +1406,13 @@ module sram_ctrl
   always_ff @(posedge clk_sram)
     if (phase_at[1]) hold <= encoded;
 
+  // The sequencer takes the compare a cycle later from a register, which
+  // keeps the 64-bit compare out of its next state.
+  always_ff @(posedge clk_sram)
+    if (phase_at[1]) compare_match <= match;
+
   assign in.compared = compared;
-  assign in.match = match;
+  assign in.match = compare_match;
   assign in.retried = op_old.retried;
 
   // readout answers
@@ -1369,11 +1426,20 @@ module sram_ctrl
   // so 13 bits hold both counts.
   logic [12:0] summed_held [32], dropped_held [32];
 
+  // The channel written is decoded in phase 0, so that each channel's enable
+  // is a register of its own in phase 1.
+  logic [31:0] snap_target;
+
   always_ff @(posedge clk_sram)
-    if (phase_at[1] && s.kind_old == K_SCRUB && op_old.snap) begin
-      summed_held[op_old.word[4:0]] <= sum_a[12:0];
-      dropped_held[op_old.word[4:0]] <= sum_a[44:32];
-    end
+    for (int u = 0; u < 32; u++)
+      snap_target[u] <= phase_at[0] && s.kind_old == K_SCRUB && op_old.snap && op_old.word[4:0] == 5'(u);
+
+  always_ff @(posedge clk_sram)
+    for (int u = 0; u < 32; u++)
+      if (snap_target[u]) begin
+        summed_held[u] <= sum_a[12:0];
+        dropped_held[u] <= sum_a[44:32];
+      end
 
   for (genvar u = 0; u < 32; u++) begin : g_counts
     assign summed[u] = {3'h0, summed_held[u]};
@@ -1408,28 +1474,30 @@ module sram_ctrl
   // own, so no select by the sequencer's count is needed. The window takes the
   // first 16 bits in every cycle before the CRC starts. Both records are held
   // while their CRC runs.
+  // The record of a later group is chosen by a register of its own, since
+  // the first reload comes 16 cycles after the start.
   logic [15:0] crc_window;
   logic [3:0]  crc_index;
   logic [2:0]  crc_group;
-  logic        crc_running, crc_load, crc_from_shadow;
-  logic [15:0] crc_next_bits;
+  logic        crc_running, crc_writing;
+  logic [15:0] crc_first_bits, crc_group_bits;
 
   assign crc_running = s.shadow == SH_CRC_WRITE || s.shadow == SH_CRC_READ;
-  assign crc_from_shadow = s.shadow == SH_DELAY || s.shadow == SH_CRC_WRITE;
-  assign crc_load = !crc_running || crc_index == 4'd15;
+  assign crc_first_bits = (s.shadow == SH_DELAY) ? shadow_data[15:0] : restore_data[15:0];
 
   always_comb begin
     logic [95:0] record;
-    logic [2:0]  group;
-    record = crc_from_shadow ? shadow_data : restore_data;
-    group = crc_running ? crc_group : 3'd0;
-    crc_next_bits = '0;
-    for (int g = 0; g < 6; g++)
-      if (group == 3'(g)) crc_next_bits = record[16 * g +: 16];
+    record = crc_writing ? shadow_data : restore_data;
+    crc_group_bits = '0;
+    for (int g = 1; g < 6; g++)
+      if (crc_group == 3'(g)) crc_group_bits = record[16 * g +: 16];
   end
 
   always_ff @(posedge clk_sram) begin
-    crc_window <= crc_load ? crc_next_bits : {1'b0, crc_window[15:1]};
+    if (!crc_running) crc_window <= crc_first_bits;
+    else if (crc_index == 4'd15) crc_window <= crc_group_bits;
+    else crc_window <= {1'b0, crc_window[15:1]};
+    crc_writing <= s.shadow == SH_CRC_WRITE;
     crc_index <= crc_running ? crc_index + 4'd1 : 4'd0;
     if (!crc_running) crc_group <= 3'd1;
     else if (crc_index == 4'd15) crc_group <= crc_group + 3'd1;
@@ -1441,14 +1509,19 @@ module sram_ctrl
     crc_first <= s.count == '0;
   end
 
-  always_ff @(posedge clk_sram)
-    if (crc_go) begin
-      logic [31:0] c;
-      c = crc_first ? 32'hFFFFFFFF : crc;
-      crc <= {1'b0, c[31:1]} ^ ({32{c[0] ^ crc_bit}} & 32'hEDB88320);
-    end
+  // The compare with the record's CRC is taken from the next value, so the
+  // check cycle reads a register.
+  logic crc_match;
 
-  assign in.crc_good = ~crc == restore_crc && !restore_bad;
+  always_ff @(posedge clk_sram) begin
+    logic [31:0] c, next;
+    c = crc_first ? 32'hFFFFFFFF : crc;
+    next = crc_go ? {1'b0, c[31:1]} ^ ({32{c[0] ^ crc_bit}} & 32'hEDB88320) : crc;
+    crc <= next;
+    crc_match <= ~next == restore_crc;
+  end
+
+  assign in.crc_good = crc_match && !restore_bad;
 
   // restore levels into the control domain; done rises a cycle after ok settles
   logic [1:0] restore_sync;
