@@ -1529,8 +1529,9 @@ the SRAM samples each command half a cycle after the pins change.
 ===== =============================================================
 Cycle Step
 ===== =============================================================
--3    Decision prepared by each copy, table word and addresses of
-      the candidates prepared
+-4    Decision of the first six rules taken by each copy
+-3    Rest of the decision prepared by each copy, table word and
+      addresses of the candidates prepared
 -2    Decision taken by each copy, word and read of the operation
       chosen
 -1    Decision applied to the state, operation issued
@@ -1542,6 +1543,7 @@ Cycle Step
 5     Rest of the syndrome, correction
 6     Add in both copies, syndrome taken again from the held halves
 7     Compare the copies and the two syndromes, encode copy A
+8     Compare result taken by the sequencer
 9, 10 Write command, even then odd half, unless the compare failed
       or nothing is to be written
 11,12 Write data on ``dq``
@@ -1573,21 +1575,25 @@ The sequencer is one ``tmr_reg`` (``u_state``), and each copy computes its own
 next state from its own vote, with its own counters, table vote and decision.
 No logic that reads the state serves two copies, which
 ``make check-tmr`` confirms on the synthesized netlist. A decision
-takes three cycles. In the fourth cycle of a frame each copy prepares from its
-own vote everything that the state and the inputs then settle (``u_prepared``):
-the decision if one of the first six rules below applies, the drain head's
-decision, whether a read or a scrub may go, and whether each would read the
-SRAM. In the fifth cycle each copy takes its decision from these registers,
+takes four cycles. In the third cycle of a frame each copy decides from its own
+vote whether one of the first six rules below applies, which one, and whether
+it reads the SRAM (``u_fixed``). These rules read only the state, which
+settles in the third cycle with two exceptions that the copy sees ahead: a
+compare that fails in the second cycle sets the retry only at the end of the
+third, and the CRC count of a shadow write can end in the fourth. In the
+fourth cycle each copy prepares from its own vote everything else that the
+state and the inputs then settle (``u_prepared``): the drain head's decision,
+whether a read or a scrub may go, and whether each would read the SRAM. In the fifth cycle each copy takes its decision from these registers,
 the drain head's valid and the readout's request and free response register,
 which are the only inputs that can change in between. The copies hold it for
 the sixth cycle (``u_decision``), and each copy of the state applies its own.
 The datapath takes the candidate words in the fourth cycle from the voted
-state, and in the fifth selects the operation's word and whether it reads the
-SRAM from the vote of the prepared registers, so the pins do not wait for the
-decision's vote. The fields a decision reads change only when a
-decision is applied, with one exception: a shadow write becomes due when the
-CRC count ends, which can happen in the fourth cycle itself, so the
-preparation looks one count ahead. The access order and the cycles at the pins
+state and the vote of ``u_fixed``, and in the fifth selects the operation's
+word and whether it reads the SRAM from the votes of the fixed and prepared
+registers, so the pins do not wait for the decision's vote. What the decision
+writes into its table word is also taken in the fifth cycle, so the sixth only
+selects it by the decision. The fields a decision reads change only when a
+decision is applied, apart from the two exceptions above. The access order and the cycles at the pins
 are therefore those of a decision taken in the fifth cycle from the state.
 The order is: the retry (R10), the two shadow reads after a reset, the clearing
 of the counts after a reset, the end of the short integration in progress, a
@@ -1719,7 +1725,10 @@ toggle reaches the SRAM domain after the restore, controller ``k`` waits ``64 k`
 cycles, computes the CRC of ``shadow_data`` in 96 cycles and writes the two
 codewords at the highest priority after a retry. ``shadow_data`` is read while
 this runs, which is safe because the register file holds it for at least one
-SPI transfer (8 us).
+SPI transfer (8 us). The record reaches the CRC through a 16-bit window that
+shifts one bit a cycle and takes the next 16 bits of the record every 16
+cycles by a count of its own. The CRC's compare with the record's CRC is
+registered as the last bit goes in, so the check cycle reads a register.
 
 Upsets
 ~~~~~~
@@ -1738,6 +1747,17 @@ hold a read, the addends and drain fields of an operation in flight, and the
 datapath's copy of the phase (``phase_at``, one flip-flop per cycle of the
 frame), which is taken again from the voted state at every edge. An
 upset in one of those changes at most one sum of one short integration.
+The compare result that the sequencer takes a cycle late (``compare_match``)
+is a single register too, and an upset in it between the compare and the
+next cycle makes the copies retry an operation that was written, which adds
+one sum twice. The table's new word is held for one cycle in single registers
+(``word_q``, and what the decision writes, taken in the fifth cycle), so an
+upset there in that cycle reaches all three copies of one table word.
+
+A retry reissues the compared operation's record (``op_old``) itself, since
+the retry is taken in the frame of its compare and ``op_old`` holds until the
+end of that frame. The add copies clear their base as it loads for a write,
+so the adders take it without a select.
 
 Readout
 -------

@@ -344,6 +344,10 @@ module sram_ctrl
     return 1'b0;
   endfunction
 
+  function automatic logic takes_head(input decision_t dec);
+    return dec == D_HEADER || dec == D_SUM || dec == D_DROP || dec == D_BAD || dec == D_ABORT;
+  endfunction
+
   // kind of the operation a decision issues
   function automatic kind_t issued(input decision_t dec, input state_t x, input logic first);
     case (dec)
@@ -757,6 +761,12 @@ module sram_ctrl
 
   tmr_reg #(.W(4)) u_decision (.clk(clk_sram), .rst_n(rst_n), .d(decision_d), .v(decision_v));
 
+  // whether the decision takes the drain head or the readout request, held beside it
+  logic [1:0] take_d [3], take_v [3], take;
+
+  tmr_reg #(.W(2)) u_take (.clk(clk_sram), .rst_n(rst_n), .d(take_d), .v(take_v));
+  tmr_vote #(.W(2)) u_take_vote (.a(take_v[0]), .b(take_v[1]), .c(take_v[2]), .y(take));
+
   fixed_t fixed_d [3], fixed_v [3];
   fixed_t fixed;
 
@@ -764,11 +774,8 @@ module sram_ctrl
   tmr_vote #(.W($bits(fixed_t))) u_fixed_vote (.a(fixed_v[0]), .b(fixed_v[1]), .c(fixed_v[2]), .y(fixed));
 
   prepared_t prepared_d [3], prepared_v [3];
-  prepared_t prepared;
 
   tmr_reg #(.W($bits(prepared_t))) u_prepared (.clk(clk_sram), .rst_n(rst_n), .d(prepared_d), .v(prepared_v));
-  tmr_vote #(.W($bits(prepared_t))) u_prepared_vote (.a(prepared_v[0]), .b(prepared_v[1]), .c(prepared_v[2]),
-                                                       .y(prepared));
 
   tmr_reg #(.W(2)) u_bits (.clk(clk_sram), .rst_n(rst_n), .d(bits_d), .v(bits_v));
   tmr_vote #(.W(4)) u_act (.a(decision_v[0]), .b(decision_v[1]), .c(decision_v[2]), .y(act_bits));
@@ -812,6 +819,7 @@ module sram_ctrl
     assign decision_d[i] = (v[i].phase != 3'(FRAME - 2) || v[i].init) ? 4'(D_NONE)
                          : read_go_copy ? 4'(choose(fixed_v[i], prepared_v[i], 1'b1, head_valid))
                          : 4'(choose(fixed_v[i], prepared_v[i], 1'b0, head_valid));
+    assign take_d[i] = {takes_head(decision_t'(decision_d[i])), decision_t'(decision_d[i]) == D_READ};
     assign shadow_take[i] = v[i].shadow == SH_IDLE && shadow_pending[i] && v[i].restore_done;
     assign bits_d[i] = place_v[i][6] ? table_bits : bits_v[i];
     assign d[i] = step(v[i], in_copy, decision_t'(decision_v[i]), issued(decision_t'(decision_v[i]), v[i], own_first),
@@ -827,8 +835,8 @@ module sram_ctrl
 
   assign last_phase = phase_at[FRAME - 1];
 
-  assign head_take = act == D_HEADER || act == D_SUM || act == D_DROP || act == D_BAD || act == D_ABORT;
-  assign request_take = act == D_READ;
+  assign head_take = take[1];
+  assign request_take = take[0];
 
   // ---------------------------------------------------------------------------
   // channel table: three copies in LUT RAM, and every access writes back the vote
@@ -1056,9 +1064,11 @@ module sram_ctrl
   // operation issue
 
 
-  // The word of the operation is chosen in phase 4 from the voted prepared
-  // conditions, as each copy chooses its decision, and goes to the pins in
-  // phase 5 without passing the decision's vote.
+  // The word of the operation and whether it reads the SRAM are chosen in
+  // phase 4, as each copy chooses its decision, and go to the pins in phase 5
+  // without passing the decision's vote. The datapath prepares its own copy
+  // of the plan in phase 3 from the voted state, so phase 4 reads registers
+  // without a vote.
   logic [15:0] issue_word;
 
   function automatic logic [15:0] word_of(input decision_t dec);
@@ -1077,41 +1087,92 @@ module sram_ctrl
     endcase
   endfunction
 
-  // The words of the fixed decision, the head's decision and the scrub are
-  // taken in phase 3 from the voted state and the fixed decision's vote, so
-  // phase 4 only selects.
+  typedef enum logic [2:0] {
+    W_NONE,
+    W_FIXED,
+    W_READ,
+    W_HEAD,
+    W_SUM,
+    W_SCRUB
+  } source_t;
+
   /* verilator lint_off UNUSEDSIGNAL */
   prepared_t   voted_plan;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] fixed_word, head_word, scrub_issue_word;
-  logic        head_sum;
+  fixed_t      plan_fixed;
+  prepared_t   plan;
+  logic [15:0] word_go, word_stay;
 
-  assign voted_plan = prepare(s, in, look, 1'b0);
-
-  always_ff @(posedge clk_sram)
-    if (phase_at[3]) begin
-      fixed_word <= word_of(decision_t'(fixed.decision));
-      // a header's word is its own when no short integration runs, else that one's (cut or abort)
-      head_word <= !in.head_header ? 16'h0 : !s.busy ? word_of(D_HEADER) : word_of(D_CUT);
-      head_sum <= voted_plan.head_decision == 4'(D_SUM);
-      scrub_issue_word <= word_of(D_SCRUB);
-    end
+  assign voted_plan = prepare(s, in, look, fixed.valid);
 
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [15:0] word_chosen(input fixed_t f, input prepared_t p, input logic go,
-                                             input logic head_present);
-    if (f.valid) return fixed_word;
-    if (p.read_first && go) return read_word;
-    if (p.head_cand && head_present) return head_sum ? rmw_word : head_word;
-    if (p.read_later && go) return read_word;
-    if (p.scrub) return scrub_issue_word;
-    return '0;
+  function automatic source_t source_of(input fixed_t f, input prepared_t p, input logic go,
+                                        input logic head_present);
+    if (f.valid) return W_FIXED;
+    if (p.read_first && go) return W_READ;
+    if (p.head_cand && head_present) return (p.head_decision == 4'(D_SUM)) ? W_SUM : W_HEAD;
+    if (p.read_later && go) return W_READ;
+    if (p.scrub) return W_SCRUB;
+    return W_NONE;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The datapath takes the fixed decision's source of the word in phase 2
+  // from the voted state, one-hot, so its word in phase 3 is a plain select.
+  logic [5:0] fixed_source;
+
+  /* verilator lint_off UNUSEDSIGNAL */
   always_ff @(posedge clk_sram)
-    if (phase_at[4]) issue_word <= s.init ? '0 : read_go ? word_chosen(fixed, prepared, 1'b1, head_valid)
-                                                         : word_chosen(fixed, prepared, 1'b0, head_valid);
+    if (phase_at[2]) begin
+      fixed_t f;
+      f = fixed_of(s, look);
+      fixed_source <= '0;
+      case (decision_t'(f.decision))
+        D_RETRY: fixed_source[0] <= 1'b1;
+        D_SHADOW_READ, D_SHADOW_WRITE: fixed_source[1] <= 1'b1;
+        D_CLEAR: fixed_source[2] <= 1'b1;
+        D_COMPLETE: fixed_source[3] <= 1'b1;
+        D_SNAP: fixed_source[4] <= 1'b1;
+        default: ;
+      endcase
+      fixed_source[5] <= s.shadow == SH_READ1 || s.shadow == SH_WRITE1;
+    end
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // A readout read reads the SRAM only if its channel's flag is set, which
+  // the table gives in phase 3 and request_flag holds in phase 4.
+  always_ff @(posedge clk_sram)
+    if (phase_at[3]) begin
+      fixed_word <= ({16{fixed_source[0]}} & op_old.word)
+                  | ({16{fixed_source[1]}} & (SHADOW_WORD + {15'h0, fixed_source[5]}))
+                  | ({16{fixed_source[2]}} & {10'h0, s.clear_index})
+                  | ({16{fixed_source[3]}} & {10'h0, s.si_buffer, s.si_u})
+                  | ({16{fixed_source[4]}} & {10'h0, s.snap_buffer, s.snap_u});
+      // a header's word is its own when no short integration runs, else that one's (cut or abort)
+      head_word <= !in.head_header ? 16'h0 : !s.busy ? word_of(D_HEADER) : word_of(D_CUT);
+      scrub_issue_word <= word_of(D_SCRUB);
+      plan_fixed <= fixed;
+      plan <= voted_plan;
+    end
+
+  function automatic logic [15:0] word_from(input source_t source);
+    case (source)
+      W_FIXED: return fixed_word;
+      W_READ: return read_word;
+      W_HEAD: return head_word;
+      W_SUM: return rmw_word;
+      W_SCRUB: return scrub_issue_word;
+      default: return '0;
+    endcase
+  endfunction
+
+  // the readout's handshake comes last, so both outcomes are ready before it
+  assign word_go = word_from(source_of(plan_fixed, plan, 1'b1, head_valid));
+  assign word_stay = word_from(source_of(plan_fixed, plan, 1'b0, head_valid));
+
+  always_ff @(posedge clk_sram)
+    if (phase_at[4]) issue_word <= s.init ? '0 : read_go ? word_go : word_stay;
 
   always_comb begin
     op_issue = '0;
@@ -1212,8 +1273,8 @@ module sram_ctrl
   logic issue_reads;
 
   always_ff @(posedge clk_sram)
-    issue_reads <= !s.init && (read_go ? reads_of(fixed, prepared, 1'b1, head_valid, request_flag)
-                                       : reads_of(fixed, prepared, 1'b0, head_valid, request_flag));
+    issue_reads <= !s.init && (read_go ? reads_of(plan_fixed, plan, 1'b1, head_valid, request_flag)
+                                       : reads_of(plan_fixed, plan, 1'b0, head_valid, request_flag));
 
   assign reads_sram_issue = issue_reads;
   assign reads_sram_new = s.kind_new != K_NONE && op_new.access && !op_new.ebr;
