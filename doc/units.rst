@@ -1583,18 +1583,23 @@ compare that fails in the second cycle sets the retry only at the end of the
 third, and the CRC count of a shadow write can end in the fourth. In the
 fourth cycle each copy prepares from its own vote everything else that the
 state and the inputs then settle (``u_prepared``): the drain head's decision,
-whether a read or a scrub may go, and whether each would read the SRAM. In the fifth cycle each copy takes its decision from these registers,
+whether a read or a scrub may go, and whether each would read the SRAM. In
+the fifth cycle each copy takes its decision from these registers,
 the drain head's valid and the readout's request and free response register,
 which are the only inputs that can change in between. The copies hold it for
-the sixth cycle (``u_decision``), and each copy of the state applies its own.
-The datapath takes the candidate words in the fourth cycle from the voted
-state and the vote of ``u_fixed``, and in the fifth selects the operation's
-word and whether it reads the SRAM from the votes of the fixed and prepared
-registers, so the pins do not wait for the decision's vote. What the decision
+the sixth cycle (``u_decision``), with whether it takes the drain head or the
+readout request beside it (``u_take``), and each copy of the state applies
+its own. The datapath takes the candidate words in the fourth cycle from the
+voted state and the vote of ``u_fixed``, together with its own plan of the
+decision, prepared from the voted state as the copies prepare theirs. In the
+fifth cycle it selects the operation's word and whether it reads the SRAM
+from that plan, for both outcomes of the readout's handshake, so the pins do
+not wait for a vote. What the decision
 writes into its table word is also taken in the fifth cycle, so the sixth only
 selects it by the decision. The fields a decision reads change only when a
-decision is applied, apart from the two exceptions above. The access order and the cycles at the pins
-are therefore those of a decision taken in the fifth cycle from the state.
+decision is applied, apart from the two exceptions above. The access order
+and the cycles at the pins are therefore those of a decision taken in the
+fifth cycle from the state.
 The order is: the retry (R10), the two shadow reads after a reset, the clearing
 of the counts after a reset, the end of the short integration in progress, a
 shadow write, the copy of a landed dump's counts, a readout read that has

@@ -221,3 +221,10 @@ $(foreach build,$(UNIT_BUILDS),$(eval $(call UNIT_BUILD_RULE,$(build))))
 $(foreach test,$(UNIT_TESTS),$(eval $(call UNIT_TEST_RULE,$(test))))
 
 CI_TARGETS += unit
+
+# The SRAM controller against the one of another commit, every output each
+# cycle, outside CI
+SRAM_EQUIV_REF ?= main
+.PHONY: sram-equiv
+sram-equiv:
+	scripts/sram_equiv.sh $(SRAM_EQUIV_REF) $(BUILD)/sram_equiv
