@@ -117,10 +117,25 @@ first at cycles 29,396, 73, 73 and 29,390 respectively. It also caught an
 error of its own making on the way: taking `init` in phase 3 instead of phase 4
 for the word select failed at cycle 64.
 
+On 64b08a5 (the RTL of d07d1a6) `make ci` passed with its checks in one lane
+(`CI_TARGETS` given as one comma list, to keep to three processes):
+`ci: 11 passed, 0 failed`, the 38 unit tests among them. `make check-tmr`
+walked 70 blocks with no module listed, each controller now with eight
+triplicated registers. The packed image has 80,264 TRELLIS_COMB and 65,768
+TRELLIS_FF, against 80,400 and 65,952 on 5af57d9.
+
+`make top-run-top_smoke` was started on 5e75dd4, whose controller differs from
+d07d1a6 in the takes, the datapath plan and the fixed word's source. It ran
+at about 1.3 packets a minute beside the other runs. By the end of this record it had not finished. The first 182 of its 260 packets,
+checked with the model's checker (`python3 -m xcorr_model.check
+tests/cases/top_smoke.txt received --packets 182`), all match, and with one
+payload digit changed in packet 101 the same check fails.
+
 ## Not run or not met
 
 * 160 MHz is not met on any seed (README known issue 2).
 * The controller inside the placed image.
+* `top_smoke` on d07d1a6 itself, and every other top-level scenario.
 * The summed and dropped counts stay in 832 flip-flops, because the framer
   reads them as parallel ports. Moving them into the count RAM needs a read
   port towards the framer.
