@@ -126,10 +126,10 @@ TRELLIS_FF, against 80,400 and 65,952 on 5af57d9.
 
 `make top-run-top_smoke` was started on 5e75dd4, whose controller differs from
 d07d1a6 in the takes, the datapath plan and the fixed word's source. It ran
-at about 1.3 packets a minute beside the other runs. By the end of this record it had not finished. The first 182 of its 260 packets,
-checked with the model's checker (`python3 -m xcorr_model.check
-tests/cases/top_smoke.txt received --packets 182`), all match, and with one
-payload digit changed in packet 101 the same check fails.
+at about 1.3 packets a minute beside the other runs. It passed with all 260 packets matching the model
+(`top_smoke: PASS`). Before it ended, the first 182 packets were checked with
+the model's checker alone, and with one payload digit changed in packet 101
+that check fails.
 
 ## Not run or not met
 
