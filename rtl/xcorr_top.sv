@@ -344,6 +344,7 @@ module xcorr_top
       .drain_ready(drain_ready[k]),
       .clk_ctrl,
       .rst_ctrl_n,
+      .rst_link_n,
       .req_valid(req_valid[k]),
       .req_ready(req_ready[k]),
       .req_data,
@@ -410,7 +411,7 @@ module xcorr_top
   logic sram_abort;
 
   sync_bits #(.W(1), .INIT(1'b1)) u_sram_abort (
-    .clk(clk_ctrl), .rst_n(rst_ctrl_voted_n), .d(!rst_sram_voted_n), .q(sram_abort)
+    .clk(clk_ctrl), .rst_n(rst_link_voted_n), .d(!rst_sram_voted_n), .q(sram_abort)
   );
 
   logic [15:0] mem_corrected [NUM_MEM], mem_uncorrectable [NUM_MEM];

@@ -26,6 +26,7 @@ module sram_ctrl
 
   input  logic        clk_ctrl,
   input  logic [2:0]  rst_ctrl_n,
+  input  logic [2:0]  rst_link_n,
   input  logic        req_valid,
   output logic [2:0]  req_ready,
   input  logic [16:0] req_data,
@@ -681,7 +682,7 @@ module sram_ctrl
     .clk_sram,
     .rst_sram_n(rst_n),
     .clk_ctrl,
-    .rst_ctrl_n,
+    .rst_link_n,
     .req_valid,
     .req_ready,
     .req_data,

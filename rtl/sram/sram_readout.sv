@@ -1,14 +1,15 @@
 // Readout and shadow crossings of an SRAM controller. Each direction holds one
 // word in a register and passes a toggle through a triplicated synchronizer,
-// and the far side answers with a toggle of its own. Both sides of every
-// crossing here are reset together when either domain is. The handshake
-// flags that triplicated logic reads are also given per copy, each from its
-// own copy of the toggles and of the synchronizer.
+// and the far side answers with a toggle of its own. The control side serves
+// the framer, so it follows the dump link's reset, and both sides are reset
+// together when the link or the SRAM domain is. The handshake flags that
+// triplicated logic reads are also given per copy, each from its own copy of
+// the toggles and of the synchronizer.
 module sram_readout (
   input  logic        clk_sram,
   input  logic [2:0]  rst_sram_n,
   input  logic        clk_ctrl,
-  input  logic [2:0]  rst_ctrl_n,
+  input  logic [2:0]  rst_link_n,
 
   // control side
   input  logic        req_valid,
@@ -38,13 +39,13 @@ module sram_readout (
   input  logic [2:0]  shadow_take
 );
 
-  // both sides held while either domain is in reset
+  // both sides held while the link or the SRAM domain is in reset
   logic [2:0] ctrl_n, sram_n;
   logic       ctrl_run, sram_run;
 
   for (genvar i = 0; i < 3; i++) begin : g_reset
-    reset_sync_chain u_ctrl_chain (.clk(clk_ctrl), .arst(!(rst_ctrl_n[i] & rst_sram_n[i])), .rst_n(ctrl_n[i]));
-    reset_sync_chain u_sram_chain (.clk(clk_sram), .arst(!(rst_sram_n[i] & rst_ctrl_n[i])), .rst_n(sram_n[i]));
+    reset_sync_chain u_ctrl_chain (.clk(clk_ctrl), .arst(!(rst_link_n[i] & rst_sram_n[i])), .rst_n(ctrl_n[i]));
+    reset_sync_chain u_sram_chain (.clk(clk_sram), .arst(!(rst_sram_n[i] & rst_link_n[i])), .rst_n(sram_n[i]));
   end
 
   tmr_vote #(.W(1)) u_ctrl_run (.a(ctrl_n[0]), .b(ctrl_n[1]), .c(ctrl_n[2]), .y(ctrl_run));
