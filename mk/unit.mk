@@ -92,6 +92,9 @@ UNIT_RTL_corner_slots := $(UNIT_COMMON) rtl/corner/corner_slots.sv
 UNIT_TB_corner_write := tb_corner_write
 UNIT_RTL_corner_write := $(UNIT_COMMON) rtl/corner/corner_write.sv
 
+UNIT_TB_framer_reset := tb_framer_reset
+UNIT_RTL_framer_reset := $(UNIT_COMMON) rtl/ctrl/framer.sv
+
 UNIT_TB_sram_readout := tb_sram_readout
 UNIT_RTL_sram_readout := $(UNIT_COMMON) rtl/sram/sram_readout.sv
 
@@ -102,7 +105,8 @@ UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_
   spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
   lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts \
   core_status_reset lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
-  corner_slots_records corner_write_slot_upset sram_readout_resets
+  corner_slots_records corner_write_slot_upset sram_readout_resets \
+  framer_link_reset
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -114,6 +118,7 @@ UNIT_BUILD_secded14_exhaustive := secded14
 UNIT_BUILD_corner_slots_records := corner_slots
 UNIT_BUILD_corner_write_slot_upset := corner_write
 UNIT_BUILD_sram_readout_resets := sram_readout
+UNIT_BUILD_framer_link_reset := framer_reset
 UNIT_BUILD_code8b10b_tables := code8b10b
 UNIT_BUILD_code8b10b_recovery := code8b10b
 UNIT_ARGS_code8b10b_recovery := +recovery

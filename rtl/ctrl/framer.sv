@@ -92,9 +92,6 @@ module framer
   // partial) come from the count stage below and follow the channel two or
   // three cycles later, so requests wait out the start symbol.
   typedef struct packed {
-    logic [1:0]  ready_sync0;
-    logic [1:0]  ready_sync1;
-    logic [1:0]  ready_seen;
     logic [1:0]  ready_pending0;
     logic [1:0]  ready_pending1;
     logic [2:0]  tick;
@@ -123,6 +120,12 @@ module framer
   tmr_reg #(.W($bits(state_t)), .INIT(STATE_INIT)) u_state (
     .clk(clk_ctrl), .rst_n(rst_n), .d(d), .v(v)
   );
+
+  // The landed-dump toggles are reset only by configuration, so their
+  // synchronizers are too, and the edge seen holds while the link is in reset.
+  logic [5:0] ready_d [3], ready_v [3];
+
+  tmr_reg #(.W(6)) u_ready (.clk(clk_ctrl), .rst_n(3'b111), .d(ready_d), .v(ready_v));
 
   // the voted copy is read for its sequencing fields only
   // verilator lint_off UNUSEDSIGNAL
@@ -325,10 +328,8 @@ module framer
       n.partial = channel_partial;
 
       // landed dumps
-      n.ready_sync0 = dump_ready_toggle;
-      n.ready_sync1 = present.ready_sync0;
-      n.ready_seen = present.ready_sync1;
-      ready_edge = present.ready_sync1 ^ present.ready_seen;
+      ready_d[i] = {rst_n[i] ? ready_v[i][3:2] : ready_v[i][5:4], ready_v[i][1:0], dump_ready_toggle};
+      ready_edge = ready_v[i][3:2] ^ ready_v[i][5:4];
       n.ready_pending0 = present.ready_pending0 + {1'b0, ready_edge[0]};
       n.ready_pending1 = present.ready_pending1 + {1'b0, ready_edge[1]};
 
