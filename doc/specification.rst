@@ -896,6 +896,16 @@ follows the same rule with one difference: a reset of the lane side alone lets
 the core side finish reading a frame it has begun, since the frame is whole in
 the block RAM, so the corner turn never gets a frame cut short.
 
+The readout crossings of the two SRAM controllers run in the control clock but
+belong to the dump link, because the framer is their only user. Their control
+side is reset with the framer, and both sides are held while the link or the
+SRAM domain is in reset, so no answer of an abandoned dump reaches the next
+one. The same holds for the framer's view of an SRAM reset (``sram_abort``).
+The register shadow's write strobe crosses beside the readout. No register
+write can meet a soft reset, because the write that requests a reset and the
+next write are at least one 40-bit transfer apart (8 us at 5 MHz), and no soft
+reset lasts 2 us.
+
 =========== =================================== ==================================================
 Reset       Restarts                            Effect
 =========== =================================== ==================================================
@@ -912,9 +922,9 @@ Core        corner turn, timebase, sequencer,   The timebase is acquired again. 
                                                 goes on until its buffer is written again. The
                                                 lanes stay locked.
 SRAM        both controllers with their flags,  The SRAMs are deselected and ``dq`` is released.
-            summed counts and scrubbers, and    The dump being read out is abandoned. Its packet
-            the drain and readout FIFOs         in progress is sent with a complemented CRC, and
-                                                its remaining packets and status packet are not
+            summed counts and scrubbers, the    The dump being read out is abandoned. Its packet
+            drain FIFOs and the readout         in progress is sent with a complemented CRC, and
+            crossings                           its remaining packets and status packet are not
                                                 sent. The dump being integrated loses what it has
                                                 landed, and every channel restarts with its next
                                                 short integration. After the reset the controller
@@ -928,13 +938,18 @@ SRAM        both controllers with their flags,  The SRAMs are deselected and ``d
                                                 kept.
 Control     SPI port, error log, status logic   The SPI port ignores transfers and ``spi_miso``
                                                 stays high-impedance. The error counts restart at
-                                                zero. Settings, lane lock, dumps and the link go
-                                                on.
+                                                zero, the interrupt pin falls, and
+                                                ``TIMEBASE_LO``, ``TIMEBASE_HI`` and
+                                                ``DUMP_NUMBER`` read zero until the next block.
+                                                Settings, lane lock, dumps and the dump being sent
+                                                go on unchanged.
 Dump link   framer, serializer and the readout  ``dump_data`` is held low and then restarts with
-            FIFOs                               K28.5, so a packet in progress is cut off and
+            crossings of both SRAM controllers  K28.5, so a packet in progress is cut off and
                                                 discarded by the receiver. The rest of the dump
-                                                being sent is abandoned, and the next dump is sent
-                                                in full.
+                                                being sent is abandoned, and a read in flight is
+                                                dropped. The next dump to land is sent in full,
+                                                also if it lands during the reset, and a dump that
+                                                landed before the reset is not sent again.
 =========== =================================== ==================================================
 
 ``LANE_COUNT`` counts from the configuration. The counters live in the lane

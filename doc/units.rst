@@ -1466,7 +1466,10 @@ Signal                               Dir  Content
 ``drain_valid``,                     in   Drain words, core domain (plane's
 ``drain_data[63:0]``                      ``drain_*[k]``)
 ``drain_ready``                      out  Word taken
-``clk_ctrl``, ``rst_ctrl_n[2:0]``    in   Readout and shadow side
+``clk_ctrl``, ``rst_ctrl_n[2:0]``    in   Control clock, and the reset of the
+                                          restore levels into the register file
+``rst_link_n[2:0]``                  in   Dump link reset, for the readout and
+                                          shadow side
 ``req_valid``                        in   Readout request present, control domain
 ``req_ready[2:0]``                   out  Request taken, one flag per copy of the
                                           framer's state
@@ -1668,8 +1671,10 @@ Readout
 
 The request and the response each cross in one register with a toggle
 handshake (``u_readout``). Both toggles and their answers are ``tmr_reg``
-instances, and both sides of the readout crossings are reset together when
-either domain is. Each copy of a toggle is synchronized on its own, and the
+instances. The control side serves only the framer, so it takes the dump
+link's reset (``rst_link_n``) rather than the control reset, and both sides are
+reset together when the link or the SRAM domain is. A read in flight at a link
+reset is answered into the held crossing and dropped. Each copy of a toggle is synchronized on its own, and the
 flags that triplicated state reads (request taken, request present, response
 register free and shadow write pending) are given per copy, each from its own
 copy of the toggles and of the synchronizer. Only the datapath takes their
@@ -1783,6 +1788,13 @@ from these registers, two or three cycles after the channel changes, which is
 inside the start symbol. So no path reaches a byte or the next state through
 both a count selection and the byte logic, and the SRAM controllers' held
 counts and the sequencer's record port end at a register of the framer.
+
+The synchronizers of the two ``dump_ready_toggle`` inputs are a ``tmr_reg`` of
+their own (``u_ready``) with no domain reset, like the toggles they follow. A
+link reset clears the count of landed dumps but not the toggle levels seen, and
+the last level seen holds while the link is in reset. So a dump that landed
+before the reset is not read as landed again, and one that lands during the
+reset is counted at its release.
 
 Each copy of the state computes its next state from its own vote: its own
 take and wait for the next sum, and its own requests. A mismatch of the byte
