@@ -317,9 +317,10 @@ module drain_lane
         n.done_chan = finish_chan;
         n.done_rows = finish_rows;
         // One that never started (RUN clear) is not a loss, but its header
-        // still goes out alone when it opens the dump, so the controller
-        // writes rather than adds the channel's next one.
-        if (finish_in_dump && (finish_started || finish_first)) begin
+        // still goes out alone when it opens or closes the dump. Opening, it
+        // makes the controller write rather than add the channel's next one.
+        // Closing, it ends the channel, without which the dump never lands.
+        if (finish_in_dump && (finish_started || finish_first || finish_last)) begin
           entry_t fresh;
           fresh.chan = finish_chan;
           fresh.dump = finish_dump;
