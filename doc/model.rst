@@ -226,8 +226,11 @@ The model follows the reset table of the specification:
   its side, whose relock it then shares.
 
 A cut readout is accepted by the checker when the packets received for that
-dump are a leading part of the expected ones. Dump 0 must not be cut before
-its first packet, since that packet gives the start block.
+dump are a leading part of the expected ones. After an SRAM reset that part
+may end with the packet in progress, whose header is whole, whose later bytes
+are the expected ones or zero, because the framer sends zeros once the reset
+has cut the readout, and whose CRC is complemented. Dump 0 must not be cut
+before its first packet, since that packet gives the start block.
 
 Decisions where the documents are silent
 ----------------------------------------

@@ -84,12 +84,15 @@ def differences(expected, data, limit=6):
     return lines
 
 
-def complemented(expected_bytes, data):
-    """The expected packet sent with its CRC complemented."""
-    if len(data) != len(expected_bytes) or data[:-4] != expected_bytes[:-4]:
+def cut_by_reset(expected_bytes, data):
+    """The expected packet cut off by an SRAM reset: its header whole, every later byte the expected one or
+    zero, since the framer sends zeros once the reset has cut the readout, and its CRC complemented."""
+    if len(data) != len(expected_bytes) or data[:packets.HEADER_BYTES] != expected_bytes[:packets.HEADER_BYTES]:
         return False
-    value = int.from_bytes(expected_bytes[-4:], "little") ^ 0xFFFFFFFF
-    return data[-4:] == value.to_bytes(4, "little")
+    if any(have not in (0, want) for have, want in zip(data[packets.HEADER_BYTES:-4],
+                                                       expected_bytes[packets.HEADER_BYTES:-4])):
+        return False
+    return int.from_bytes(data[-4:], "little") == crc.crc32(data[:-4]) ^ 0xFFFFFFFF
 
 
 class Comparison:
@@ -151,9 +154,11 @@ def compare(result, received, show=4, allow_corrected=False, allow_link_errors=F
                 want = group[taken].to_bytes()
                 if data == want:
                     comparison.compared += 1
-                elif data is not None and complemented(want, data) and dump.cuttable == "sram":
+                elif data is not None and dump.cuttable == "sram" and cut_by_reset(want, data):
                     comparison.compared += 1
                     position += 1
+                    print(f"dump {dump.number} of epoch {dump.epoch}: packet {taken + 1} of {len(group)} cut off "
+                          f"by the sram reset")
                     taken = len(group)
                     break
                 else:

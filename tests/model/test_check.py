@@ -1,6 +1,6 @@
 import pytest
 
-from xcorr_model import check, model, packets, scenario
+from xcorr_model import check, crc, model, packets, scenario
 
 QUIET = "".join(f"pattern {lane} {17 * (1 + lane % 7)} {16 * (lane % 7) + 1}\n" for lane in range(16))
 TEXT = "seed 2\nstart 0\nreg 2 23\nreg 3 24\ndumps 1\nevent 3 11500 crc\n" + QUIET
@@ -97,6 +97,34 @@ def test_cut_readout_accepts_a_prefix(tmp_path, capsys):
     damaged[70] = data.hex()
     received.write_text("".join(line + "\n" for line in damaged))
     assert check.main([str(path), str(received)]) == check.MISMATCH
+
+
+def test_sram_reset_cuts_a_packet_to_zeros(tmp_path, capsys):
+    # RUN clear around the reset, so that no short integration drains through it
+    text = TEXT.replace("dumps 1", "dumps 2") + "write 20000 2 22\nwrite 21000 5 2\nwrite 21100 2 23\n"
+    result = model.Model(scenario.parse(text)).run(START)
+    assert result.dumps[1].cuttable == "sram"
+    lines = result.lines()
+    path = tmp_path / "case.txt"
+    path.write_text(text)
+    received = tmp_path / "received.txt"
+
+    def cut(header=0, body=None):
+        data = bytearray(packets.from_hex(lines[65 + 20]))
+        data[1000:-4] = bytes(len(data) - 1004)
+        data[header] ^= 0x01 if header else 0
+        if body is not None:
+            data[body] ^= 0x40
+        value = crc.crc32(bytes(data[:-4])) ^ 0xFFFFFFFF
+        data[-4:] = value.to_bytes(4, "little")
+        return data.hex()
+
+    received.write_text("".join(line + "\n" for line in lines[:65 + 20] + [cut()]))
+    assert check.main([str(path), str(received)]) == check.OK
+    assert "packet 21 of 65 cut off by the sram reset" in capsys.readouterr().out
+    for damaged in (cut(header=7), cut(body=500), cut(body=2000)):
+        received.write_text("".join(line + "\n" for line in lines[:65 + 20] + [damaged]))
+        assert check.main([str(path), str(received)]) == check.MISMATCH
 
 
 def test_link_error_needs_an_intact_other_pass(tmp_path, capsys):
