@@ -1131,7 +1131,10 @@ every channel regardless and leaves out at the drain the short integrations
 that did not start. Such a one is not a loss, but when it is the first of its
 dump for the channel its header still goes out alone, with ``first_of_dump``
 and ``lost`` set, so that the controller writes the channel's next short
-integration instead of adding it to an old dump.
+integration instead of adding it to an old dump. When it is the last of its
+dump, its header goes out with ``last_of_dump`` and ``lost`` set, which ends the
+channel's dump in the controller. Without it a dump whose end ``RUN`` kept from
+starting would never land and never be sent.
 
 A corrected word is counted once a block by the update that reads it. An
 uncorrectable word found by an update marks the channel, and its short
