@@ -92,6 +92,9 @@ UNIT_RTL_corner_slots := $(UNIT_COMMON) rtl/corner/corner_slots.sv
 UNIT_TB_corner_write := tb_corner_write
 UNIT_RTL_corner_write := $(UNIT_COMMON) rtl/corner/corner_write.sv
 
+UNIT_TB_control_reset := tb_control_reset
+UNIT_RTL_control_reset := $(UNIT_COMMON) rtl/lane/crc32_d8.sv rtl/ctrl/spi_regs.sv rtl/platform/clocks_resets.sv
+
 UNIT_TB_drain_lane := tb_drain_lane
 UNIT_RTL_drain_lane := $(UNIT_COMMON) rtl/plane/drain_lane.sv
 
@@ -109,7 +112,7 @@ UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_
   lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts \
   core_status_reset lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
   corner_slots_records corner_write_slot_upset sram_readout_resets \
-  framer_link_reset drain_lane_idle_headers
+  framer_link_reset drain_lane_idle_headers control_reset_writes
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -123,6 +126,7 @@ UNIT_BUILD_corner_write_slot_upset := corner_write
 UNIT_BUILD_sram_readout_resets := sram_readout
 UNIT_BUILD_framer_link_reset := framer_reset
 UNIT_BUILD_drain_lane_idle_headers := drain_lane
+UNIT_BUILD_control_reset_writes := control_reset
 UNIT_BUILD_code8b10b_tables := code8b10b
 UNIT_BUILD_code8b10b_recovery := code8b10b
 UNIT_ARGS_code8b10b_recovery := +recovery
