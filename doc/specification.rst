@@ -939,8 +939,8 @@ SRAM        both controllers with their flags,  The SRAMs are deselected and ``d
 Control     SPI port, error log, status logic   The SPI port ignores transfers and ``spi_miso``
                                                 stays high-impedance. The error counts restart at
                                                 zero, the interrupt pin falls, and
-                                                ``TIMEBASE_LO``, ``TIMEBASE_HI`` and
-                                                ``DUMP_NUMBER`` read zero until the next block.
+                                                ``TIMEBASE_LO`` and ``DUMP_NUMBER`` read zero
+                                                until the next block.
                                                 Settings, lane lock, dumps and the dump being sent
                                                 go on unchanged.
 Dump link   framer, serializer and the readout  ``dump_data`` is held low and then restarts with
