@@ -182,6 +182,7 @@ module tb_top;
   localparam real PROBE_FIRST_PS = 300.0e3;
   localparam real PROBE_LAST_PS = 1300.0e3;
   localparam real PROBE_STEP_PS = 20.0e3;
+  localparam real RESET_END_PS = 2.0e6;
 
   task automatic control_reset_probes(logic [31:0] reset_value);
     logic [31:0] read;
@@ -189,6 +190,10 @@ module tb_top;
     int accepted_first = -1;
     int ignored_after = -1;
     int step = 0;
+    // The scenario's own SOFT_RESET write has just started a reset. A write
+    // 300 ns after it would meet that reset and be ignored, so the first probe
+    // would find no reset at all, and we wait for it to end first.
+    #(RESET_END_PS);
     for (real offset = PROBE_FIRST_PS; offset <= PROBE_LAST_PS; offset += PROBE_STEP_PS) begin
       u_spi.write(5, reset_value);
       u_spi.write_at(u_spi.deselected + offset, 3, {16'h0, probe});

@@ -104,7 +104,12 @@ module tb_control_reset;
   realtime reset_fall = -1.0;
   realtime reset_rise = -1.0;
 
-  always @(negedge rst_ctrl_voted_n) reset_fall = $realtime;
+  int resets = 0;
+
+  always @(negedge rst_ctrl_voted_n) begin
+    reset_fall = $realtime;
+    resets++;
+  end
   always @(posedge rst_ctrl_voted_n) reset_rise = $realtime;
 
   initial begin
@@ -115,6 +120,14 @@ module tb_control_reset;
 
     wait (rst_ctrl_voted_n === 1'b1);
     repeat (20) @(posedge clk_ctrl);
+
+    // A SOFT_RESET write right after another meets the first reset and is
+    // ignored, so it starts no reset of its own.
+    resets = 0;
+    write_reg(SOFT_RESET, 32'h10);
+    write_reg(SOFT_RESET, 32'h10);
+    #(2.0e6);
+    if (resets != 1) fail($sformatf("two SOFT_RESET writes 300 ns apart gave %0d resets, expected one", resets));
 
     // A write in every control cycle around the end of the reset. One whose
     // spi_sclk rises and falls again inside the reset is ignored, and every
