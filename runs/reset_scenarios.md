@@ -76,24 +76,34 @@ three at a time on a machine loaded with other runs, at about 0.7 simulated
 milliseconds a minute. `top_reset_control` and `top_reset_link` ran on 6c2c173
 (the readout, abort and framer fixes) and `top_reset_sram` on 4b2c5ed (with the
 drain fix), its packets checked by the checker of 635a526. The first two were
-held for 26 minutes while CI ran. Each line below was checked with
-`model/xcorr_model/check.py` on the packets received so far.
+held for 26 minutes while CI ran.
 
-| Scenario | Commit | Packets received | Result |
-|---|---|---|---|
-| `top_reset_control` | 6c2c173 | 106 of 195 at 03:14, before the reset | all 106 match |
-| `top_reset_link` | 6c2c173 | 78: dump 0, and dump 1 cut after 13 packets by the reset | all match, nothing sent again after the reset |
-| `top_reset_sram` | 4b2c5ed | 79: dump 0, and dump 1 with packet 14 cut off by the reset | all match |
+| Scenario | Commit | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|---|
+| `top_reset_control` | 6c2c173 | 97.23 ms | 138 min | 195 of 195 match | fail, two testbench faults of its probe |
+| `top_reset_link` | 6c2c173 | 97.23 ms | 138 min | 143 compared, dump 1 cut after 13 by the reset, 0 differ | pass |
+| `top_reset_sram` | 4b2c5ed | 97.23 ms | 120 min | 144 compared, packet 14 of dump 1 cut off by the reset, 0 differ | pass |
 
 ```
-top_reset_sram: write of 0x00000002 to 5 at 43.628 ms
 top_reset_sram: dump link at 43753.425 us: packet 79 fails its CRC
 check: dump 1 of epoch 0: packet 14 of 65 cut off by the sram reset
-check: 79 packets compared of 195 expected and 79 received, 0 differ
-top_reset_link: write of 0x00000020 to 5 at 43.627 ms
+check: 144 packets compared of 195 expected and 144 received, 0 differ
+top_reset_link: dump link: 143 packets (143 good, 0 failing their CRC), 3 dumps, 1 cut short, 8 code and 0 disparity errors
 check: dump 1 of epoch 0: cut after 13 of 65 packets by the link reset
-check: 78 packets compared of 195 expected and 78 received, 0 differ
+top_reset_control: testbench at 81199.930 us: a write starting in the control reset took effect, or none did
+top_reset_control: testbench at 81199.930 us: a write 460 ns after the reset write was ignored after an earlier one took effect
+check: 195 packets compared of 195 expected and 195 received, 0 differ
 ```
+
+In `top_reset_control` the dump being sent went on through the reset and
+every packet matches, but the testbench reported the same two probe faults as
+on d902134. They are the testbench's own: its first probe's `SOFT_RESET` write
+followed the scenario's by 300 ns, met the reset that write had started and
+was ignored (the unit test now shows two such writes give one reset), so the
+first probe found no reset and took effect, and the probe at 460 ns, the last
+inside a real reset, read as ignored after it. a9ab3f2 makes the probes wait
+for the scenario's reset to end. The scenario has not been run again with that
+testbench, so it stays failing until it is.
 
 Before the fixes, dump 1 of `top_reset_sram` never arrived at all. The runs of
 the unfixed RTL (5af57d9) were stopped after 20 packets to free the machine
