@@ -95,6 +95,18 @@ UNIT_RTL_corner_write := $(UNIT_COMMON) rtl/corner/corner_write.sv
 UNIT_TB_dump_sequencer := tb_sequencer_length
 UNIT_RTL_dump_sequencer := $(UNIT_COMMON) rtl/plane/dump_sequencer.sv
 
+UNIT_TB_control_reset := tb_control_reset
+UNIT_RTL_control_reset := $(UNIT_COMMON) rtl/lane/crc32_d8.sv rtl/ctrl/spi_regs.sv rtl/platform/clocks_resets.sv
+
+UNIT_TB_drain_lane := tb_drain_lane
+UNIT_RTL_drain_lane := $(UNIT_COMMON) rtl/plane/drain_lane.sv
+
+UNIT_TB_framer_reset := tb_framer_reset
+UNIT_RTL_framer_reset := $(UNIT_COMMON) rtl/ctrl/framer.sv
+
+UNIT_TB_sram_readout := tb_sram_readout
+UNIT_RTL_sram_readout := $(UNIT_COMMON) rtl/sram/sram_readout.sv
+
 # tests: build, run arguments and a check of the run's output, the longest first
 UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_upset secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
@@ -102,7 +114,8 @@ UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_
   spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
   lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts \
   core_status_reset lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
-  corner_slots_records corner_write_slot_upset sequencer_length_test sequencer_length_flight
+  corner_slots_records corner_write_slot_upset sequencer_length_test sequencer_length_flight sram_readout_resets \
+  framer_link_reset drain_lane_idle_headers control_reset_writes
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -113,6 +126,10 @@ UNIT_BUILD_secded30_exhaustive := secded30
 UNIT_BUILD_secded14_exhaustive := secded14
 UNIT_BUILD_corner_slots_records := corner_slots
 UNIT_BUILD_corner_write_slot_upset := corner_write
+UNIT_BUILD_sram_readout_resets := sram_readout
+UNIT_BUILD_framer_link_reset := framer_reset
+UNIT_BUILD_drain_lane_idle_headers := drain_lane
+UNIT_BUILD_control_reset_writes := control_reset
 UNIT_BUILD_code8b10b_tables := code8b10b
 UNIT_BUILD_code8b10b_recovery := code8b10b
 UNIT_ARGS_code8b10b_recovery := +recovery
