@@ -414,7 +414,9 @@ module xcorr_top
   );
 
   logic [15:0] mem_corrected [NUM_MEM], mem_uncorrectable [NUM_MEM];
-  logic [31:0] lane_events [NUM_ANT];
+  logic        held_read;
+  logic [3:0]  held_lane;
+  logic [31:0] held_word;
   logic        interval_clear, framer_mismatch;
   logic [7:0]  symbol;
   logic        symbol_k, symbol_strobe, status_done;
@@ -433,7 +435,7 @@ module xcorr_top
     .req_valid, .req_ready, .req_data,
     .resp_valid, .resp_ready, .resp_data,
     .resp_corrected, .resp_uncorrectable, .resp_stale,
-    .mem_corrected, .mem_uncorrectable, .lane_events,
+    .mem_corrected, .mem_uncorrectable, .lane_read(held_read), .lane_address(held_lane), .lane_word(held_word),
     .interval_clear,
     .compare_mismatch(framer_mismatch),
     .symbol, .symbol_k, .symbol_strobe,
@@ -546,7 +548,7 @@ module xcorr_top
     .lane_relock_gray,
     .loss_gray,
     .clear(interval_clear),
-    .mem_corrected, .mem_uncorrectable, .lane_events, .lane_count,
+    .mem_corrected, .mem_uncorrectable, .lane_read(held_read), .lane_address(held_lane), .lane_word(held_word), .lane_count,
     .event_uncorrectable,
     .event_loss(event_drain_loss)
   );

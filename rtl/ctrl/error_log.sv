@@ -46,12 +46,13 @@ module event_counter #(
 endmodule
 
 // Error log in the control domain. It synchronizes the Gray counts of every
-// error source and lane and keeps, per memory and per lane, the count at the
-// last clear as a base. At each clear the change since that base is held for
-// the status packets of both passes and the base moves on. Memory counts
-// saturate at 65535 through a sticky flag and are taken all at once. Lane
-// counts are taken by a walk over the lanes that never stops and adds each
-// lane's steps into saturating interval totals.
+// error source and lane. Memory counts are taken all at once at each clear
+// from a base per memory and saturate at 65535 through a sticky flag. Lane
+// counts are taken by a walk over the lanes that never stops and keeps each
+// lane's base and saturating interval total in a block RAM under the (72,64)
+// code; the recording walk after a clear writes the totals into a second
+// block RAM, which the framer reads and a sweep scrubs. The log counts the
+// corrected and uncorrectable words of both RAMs as memory 6.
 module error_log
   import xcorr_pkg::*;
 #(
@@ -71,7 +72,9 @@ module error_log
 
   output logic [15:0]  mem_corrected [NUM_MEM],
   output logic [15:0]  mem_uncorrectable [NUM_MEM],
-  output logic [31:0]  lane_events [NUM_ANT],
+  input  logic         lane_read,
+  input  logic [3:0]   lane_address,
+  output logic [31:0]  lane_word,
   output logic [31:0]  lane_count [NUM_ANT],
   output logic         event_uncorrectable,
   output logic         event_loss
@@ -127,6 +130,22 @@ module error_log
     loss_sync <= loss_meta;
   end
 
+  // Words of the log's own RAMs, counted here like a source of memory 6.
+  // Like the event counters they start with the configuration and no reset
+  // restarts them.
+  logic [W-1:0] log_corrected, log_uncorrectable;
+  logic         log_corrected_step, log_uncorrectable_step;
+
+  initial begin
+    log_corrected = '0;
+    log_uncorrectable = '0;
+  end
+
+  always_ff @(posedge clk_ctrl) begin
+    log_corrected <= log_corrected + W'(log_corrected_step);
+    log_uncorrectable <= log_uncorrectable + W'(log_uncorrectable_step);
+  end
+
   // binary counts, summed per memory
   logic [W-1:0] corrected_count [NUM_ERROR_SOURCE], uncorrectable_count [NUM_ERROR_SOURCE];
   logic [W-1:0] corrected_total [NUM_MEM], uncorrectable_total [NUM_MEM];
@@ -136,6 +155,8 @@ module error_log
       corrected_total[m] = '0;
       uncorrectable_total[m] = '0;
     end
+    corrected_total[MEM_FRAMER] = log_corrected;
+    uncorrectable_total[MEM_FRAMER] = log_uncorrectable;
     for (int e = 0; e < NUM_ERROR_SOURCE; e++) begin
       corrected_count[e] = from_gray(corrected_sync[e]);
       uncorrectable_count[e] = from_gray(uncorrectable_sync[e]);
@@ -203,47 +224,23 @@ module error_log
 
   // Lane walk. While the log runs it visits the lanes one a cycle, lane 0 to
   // 15 and round again, so a lane's counts move by at most a few events
-  // between two visits. Each visit adds the step since the lane's last visit to
-  // the lane's interval total, which saturates at 65535, 255 and 255. The
-  // first walk after a reset only takes the counts as bases. A clear marks
-  // the next walk from lane 0 as a recording walk, which holds each lane's
-  // total with its last step and starts the total again at zero. Bases and
-  // totals are addressed by lane number, so an upset of the walk's lane
-  // number visits a lane out of turn, which takes its step correctly, and can
-  // at worst leave a lane unrecorded for one interval.
-  logic [3:0]         walk_lane;
-  logic [NUM_ANT-1:0] walk_hot;
-  logic               recording, rebased, clear_pending;
-  logic [31:0]        walk_count, walk_base, walk_total, walk_sum;
-  logic [31:0]        lane_base [NUM_ANT], lane_total [NUM_ANT];
-
-  // verilator lint_off UNUSEDSIGNAL
-  // the carry bits only test for saturation
-  logic [16:0] crc_sum;
-  logic [8:0]  number_sum, relock_sum;
-  // verilator lint_on UNUSEDSIGNAL
-  logic [15:0] crc_step;
-  logic [7:0]  number_step, relock_step;
-
-  assign walk_hot = NUM_ANT'(1) << walk_lane;
+  // between two visits. Each visit reads the lane's base and interval total,
+  // adds the step since the base to the total, which saturates at 65535, 255
+  // and 255, and writes both back four cycles later, well before the next
+  // visit. The first walk after a reset only takes the counts as bases. A
+  // clear marks the next walk from lane 0 as a recording walk, which writes
+  // each lane's total with its last step to the held RAM and starts the total
+  // again at zero. An upset of the walk's lane number visits a lane out of
+  // turn, which takes its step correctly, and can at worst leave a lane
+  // unrecorded for one interval.
+  logic [3:0]  walk_lane;
+  logic        recording, rebased, clear_pending;
+  logic [31:0] walk_count;
 
   always_comb begin
     walk_count = '0;
-    walk_base = '0;
-    walk_total = '0;
-    for (int a = 0; a < NUM_ANT; a++) begin
-      walk_count |= lane_count[a] & {32{walk_hot[a]}};
-      walk_base |= lane_base[a] & {32{walk_hot[a]}};
-      walk_total |= lane_total[a] & {32{walk_hot[a]}};
-    end
-    crc_step = walk_count[15:0] - walk_base[15:0];
-    number_step = walk_count[23:16] - walk_base[23:16];
-    relock_step = walk_count[31:24] - walk_base[31:24];
-    crc_sum = {1'b0, walk_total[31:16]} + {1'b0, crc_step};
-    number_sum = {1'b0, walk_total[15:8]} + {1'b0, number_step};
-    relock_sum = {1'b0, walk_total[7:0]} + {1'b0, relock_step};
-    walk_sum = {crc_sum[16] ? 16'hFFFF : crc_sum[15:0], number_sum[8] ? 8'hFF : number_sum[7:0],
-                relock_sum[8] ? 8'hFF : relock_sum[7:0]};
+    for (int a = 0; a < NUM_ANT; a++)
+      if (walk_lane == 4'(a)) walk_count = lane_count[a];
   end
 
   always_ff @(posedge clk_ctrl) begin
@@ -261,19 +258,167 @@ module error_log
         clear_pending <= 1'b0;
       end
     end
-
-    if (running)
-      for (int a = 0; a < NUM_ANT; a++)
-        if (walk_hot[a]) begin
-          lane_base[a] <= walk_count;
-          lane_total[a] <= !rebased || recording ? '0 : walk_sum;
-        end
   end
 
-  // held lane counts
-  always_ff @(posedge clk_ctrl)
-    for (int a = 0; a < NUM_ANT; a++)
-      if (running && rebased && recording && walk_hot[a]) lane_events[a] <= walk_sum;
+  // visit pipeline: read, decode, add, encode and write
+  typedef struct packed {
+    logic        valid;
+    logic        rebased;
+    logic        recording;
+    logic [3:0]  lane;
+    logic [31:0] count;
+  } visit_t;
+
+  visit_t     visit_read, visit_decode;
+  logic       write_valid;
+  logic [3:0] write_lane;
+
+  always_ff @(posedge clk_ctrl) begin
+    visit_read <= '{valid: running, rebased: rebased, recording: recording, lane: walk_lane, count: walk_count};
+    visit_decode <= visit_read;
+    write_valid <= visit_decode.valid;
+    write_lane <= visit_decode.lane;
+  end
+
+  // running counts, {base, total} of each lane
+  // A lane's word is written four cycles after its read and read again
+  // sixteen cycles after it, so the port never reads a word being written.
+  (* ram_style = "block", no_rw_check *) logic [71:0] count_ram [NUM_ANT];
+  logic [71:0] count_q, count_code;
+  logic        count_write;
+  logic [63:0] count_data, count_decoded;
+  logic        count_corrected, count_uncorrectable;
+  logic [3:0]  count_address;
+
+  initial for (int a = 0; a < NUM_ANT; a++) count_ram[a] = '0;
+
+  always_ff @(posedge clk_ctrl) begin
+    count_q <= count_ram[walk_lane];
+    if (count_write) count_ram[count_address] <= count_code;
+  end
+
+  secded72_dec u_count_decode (
+    .code(count_q), .data(count_decoded), .corrected(count_corrected), .uncorrectable(count_uncorrectable)
+  );
+
+  logic [31:0] lane_base, lane_total;
+  logic        base_corrected, base_uncorrectable;
+
+  always_ff @(posedge clk_ctrl) begin
+    lane_base <= count_decoded[63:32];
+    lane_total <= count_decoded[31:0];
+    base_corrected <= visit_read.valid && count_corrected;
+    base_uncorrectable <= visit_read.valid && count_uncorrectable;
+  end
+
+  // step since the base and the saturating sum, of a word found good or corrected
+  // verilator lint_off UNUSEDSIGNAL
+  // the carry bits only test for saturation
+  logic [16:0] crc_sum;
+  logic [8:0]  number_sum, relock_sum;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [15:0] crc_step;
+  logic [7:0]  number_step, relock_step;
+  logic [31:0] walk_sum;
+
+  always_comb begin
+    crc_step = visit_decode.count[15:0] - lane_base[15:0];
+    number_step = visit_decode.count[23:16] - lane_base[23:16];
+    relock_step = visit_decode.count[31:24] - lane_base[31:24];
+    crc_sum = {1'b0, lane_total[31:16]} + {1'b0, crc_step};
+    number_sum = {1'b0, lane_total[15:8]} + {1'b0, number_step};
+    relock_sum = {1'b0, lane_total[7:0]} + {1'b0, relock_step};
+    walk_sum = {crc_sum[16] ? 16'hFFFF : crc_sum[15:0], number_sum[8] ? 8'hFF : number_sum[7:0],
+                relock_sum[8] ? 8'hFF : relock_sum[7:0]};
+  end
+
+  // An uncorrectable word restarts its lane from the present count and
+  // saturates the interval, so that the lost events show as a full count.
+  logic [31:0] held_new;
+  logic        held_write_due;
+
+  always_ff @(posedge clk_ctrl) begin
+    held_new <= base_uncorrectable ? 32'hFFFFFFFF : walk_sum;
+    if (!visit_decode.rebased) count_data <= {visit_decode.count, 32'h0};
+    else if (visit_decode.recording) count_data <= {visit_decode.count, 32'h0};
+    else if (base_uncorrectable) count_data <= {visit_decode.count, 32'hFFFFFFFF};
+    else count_data <= {visit_decode.count, walk_sum};
+    held_write_due <= visit_decode.valid && visit_decode.rebased && visit_decode.recording;
+  end
+
+  secded72_enc u_count_encode (.data(count_data), .code(count_code));
+
+  assign count_write = write_valid;
+  assign count_address = write_lane;
+
+  // Held lane counts. The framer's reads take the port when it asks, and a
+  // sweep reads the other cycles. A swept word found corrected is written
+  // back, and one found uncorrectable is written back saturated. A write of
+  // the recording walk cancels the sweep's reads in flight, so a write-back
+  // never replaces a newer count.
+  (* ram_style = "block", no_rw_check *) logic [71:0] held_ram [NUM_ANT];
+  logic [71:0] held_q, held_code;
+  // verilator lint_off UNUSEDSIGNAL
+  // a held word fills the low half of its codeword
+  logic [63:0] held_decoded;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        held_corrected, held_uncorrectable;
+  logic [3:0]  held_address, sweep_lane, held_write_address;
+  logic        held_write;
+  logic [63:0] held_write_data;
+
+  initial for (int a = 0; a < NUM_ANT; a++) held_ram[a] = '0;
+
+  assign held_address = lane_read ? lane_address : sweep_lane;
+
+  always_ff @(posedge clk_ctrl) begin
+    held_q <= held_ram[held_address];
+    if (held_write) held_ram[held_write_address] <= held_code;
+  end
+
+  secded72_dec u_held_decode (
+    .code(held_q), .data(held_decoded), .corrected(held_corrected), .uncorrectable(held_uncorrectable)
+  );
+
+  always_ff @(posedge clk_ctrl) lane_word <= held_decoded[31:0];
+
+  // sweep reads and their repair, each cancelled by a recording write
+  logic       sweep_read, sweep_checked, repair, repair_uncorrectable;
+  logic [3:0] sweep_read_lane, repair_lane;
+  logic [31:0] repair_word;
+
+  always_ff @(posedge clk_ctrl) begin
+    if (!running) begin
+      sweep_lane <= '0;
+      sweep_read <= 1'b0;
+      repair <= 1'b0;
+    end else begin
+      if (!lane_read) sweep_lane <= sweep_lane + 4'd1;
+      sweep_read <= !lane_read && !held_write_due;
+      repair <= sweep_checked && !held_write_due;
+    end
+    sweep_read_lane <= sweep_lane;
+    repair_lane <= sweep_read_lane;
+    repair_uncorrectable <= held_uncorrectable;
+    repair_word <= held_uncorrectable ? 32'hFFFFFFFF : held_decoded[31:0];
+  end
+
+  assign sweep_checked = sweep_read && (held_corrected || held_uncorrectable);
+
+  logic repair_write;
+
+  assign repair_write = repair && !held_write_due;
+  assign held_write = held_write_due || repair_write;
+  assign held_write_address = held_write_due ? write_lane : repair_lane;
+  assign held_write_data = {32'h0, held_write_due ? held_new : repair_word};
+
+  secded72_enc u_held_encode (.data(held_write_data), .code(held_code));
+
+  // words of both RAMs found corrected or uncorrectable
+  always_ff @(posedge clk_ctrl) begin
+    log_corrected_step <= base_corrected || (repair_write && !repair_uncorrectable);
+    log_uncorrectable_step <= base_uncorrectable || (repair_write && repair_uncorrectable);
+  end
 
   // changes of the uncorrectable and loss counts for the sticky error bits
   logic [STEP_W-1:0] uncorrectable_last [NUM_MEM];

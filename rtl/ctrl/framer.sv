@@ -46,7 +46,9 @@ module framer
   // interval counts for the status packet
   input  logic [15:0] mem_corrected [NUM_MEM],
   input  logic [15:0] mem_uncorrectable [NUM_MEM],
-  input  logic [31:0] lane_events [NUM_ANT],
+  output logic        lane_read,
+  output logic [3:0]  lane_address,
+  input  logic [31:0] lane_word,
   output logic        interval_clear,
   output logic        compare_mismatch,
 
@@ -168,16 +170,19 @@ module framer
     if (s.status && s.field == F_FLAGGED) record_address = {2'b00, s.channel[3:1]};
     else record_address = 5'd8 + {1'b0, s.channel[5:2]};
 
-  logic [31:0] memory_word, lane_word;
+  logic [31:0] memory_word;
 
   always_comb begin
     memory_word = '0;
-    lane_word = '0;
     for (int m = 0; m < NUM_MEM; m++)
       memory_word |= {mem_corrected[m], mem_uncorrectable[m]} & {32{channel_hot[m]}};
-    for (int a = 0; a < NUM_ANT; a++)
-      lane_word |= lane_events[a] & {32{channel_hot[a]}};
   end
+
+  // The held lane counts are read from the error log's RAM in lane order.
+  // Its word arrives two cycles after the address, in the third cycle of the
+  // position, and reaches the count stage in the fourth.
+  assign lane_read = s.phase == S_BODY && s.status && s.field == F_LANE;
+  assign lane_address = s.channel[3:0];
 
   // count stage
   // A position lasts five cycles and its header or status byte is registered

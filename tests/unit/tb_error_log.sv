@@ -10,7 +10,7 @@ module tb_error_log;
   localparam int FIELD [4] = '{0, 1, 1, 2};
   localparam int FIELD_RANGE [4] = '{65536, 256, 256, 256};
   localparam int QUIET = 8;
-  localparam int WALK_SETTLE = 48;
+  localparam int WALK_SETTLE = 72;
   localparam int FREE = 1 << 30;
   localparam int SPACINGS [16] = '{1, 2, 5, 9, 15, 16, 17, 18, 21, 24, 27, 30, 31, 32, 33, 47};
 
@@ -30,8 +30,22 @@ module tb_error_log;
   logic [15:0] mem_corrected [NUM_MEM], mem_uncorrectable [NUM_MEM];
   logic [31:0] lane_events [NUM_ANT], lane_count [NUM_ANT];
   logic        event_uncorrectable, event_loss;
+  logic        lane_read = 1'b1;
+  logic [3:0]  lane_address = '0;
+  logic [31:0] lane_word;
 
   error_log dut (.*);
+
+  // The held lane counts are read from the log's RAM one lane a cycle, so
+  // each lane's copy here is at most 18 cycles old.
+  logic [3:0] lane_asked [2];
+
+  always @(posedge clk_ctrl) begin
+    lane_events[lane_asked[1]] <= lane_word;
+    lane_asked[1] <= lane_asked[0];
+    lane_asked[0] <= lane_address;
+    lane_address <= lane_address + 4'd1;
+  end
 
   function automatic bit fires(int rate);
     return rate >= 100 || (rate > 0 && $urandom_range(99) < rate);
@@ -632,6 +646,7 @@ module tb_error_log;
 
       cycles(39);
       lane_high = lane_issued;
+      cycles(24);
       checks++;
       for (int a = 0; a < NUM_ANT; a++)
         for (int i = 0; i < 3; i++) begin

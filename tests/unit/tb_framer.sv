@@ -41,6 +41,9 @@ module tb_framer;
   logic [15:0] mem_corrected [NUM_MEM];
   logic [15:0] mem_uncorrectable [NUM_MEM];
   logic [31:0] lane_events [NUM_ANT];
+  logic lane_read;
+  logic [3:0] lane_address;
+  logic [31:0] lane_held, lane_word;
   logic interval_clear, compare_mismatch;
   logic [7:0] symbol;
   logic symbol_k, symbol_strobe, sending, status_done;
@@ -49,7 +52,8 @@ module tb_framer;
     .clk_ctrl(clk), .rst_n, .link_enable, .record_dump, .record_spectrum, .record_length, .record_flags,
     .record_passes, .record_from_start, .record_start_spectrum, .record_address, .record_data,
     .dump_ready_toggle, .summed, .dropped, .req_valid, .req_ready, .req_data, .resp_valid, .resp_ready, .resp_data,
-    .resp_corrected, .resp_uncorrectable, .resp_stale, .mem_corrected, .mem_uncorrectable, .lane_events, .interval_clear,
+    .resp_corrected, .resp_uncorrectable, .resp_stale, .mem_corrected, .mem_uncorrectable, .lane_read, .lane_address,
+    .lane_word, .interval_clear,
     .compare_mismatch, .symbol, .symbol_k, .symbol_strobe, .sending, .status_done
   );
 
@@ -58,6 +62,12 @@ module tb_framer;
   logic [63:0] counts [24];
 
   assign record_data = counts[record_address];
+
+  // the error log's held lane counts, read like its RAM two cycles after the address
+  always @(posedge clk) begin
+    lane_held <= lane_events[lane_address];
+    lane_word <= lane_held;
+  end
 
   int errors = 0;
   string vectors;
