@@ -76,6 +76,10 @@ UNIT_TB_error_log := tb_error_log
 UNIT_RTL_error_log := $(UNIT_COMMON) rtl/ctrl/error_log.sv
 UNIT_FLAGS_error_log := --unroll-count 1
 
+# the error log's RAMs, with bits flipped through the hierarchy
+UNIT_TB_error_log_ram := tb_error_log_ram
+UNIT_RTL_error_log_ram := $(UNIT_COMMON) rtl/ctrl/error_log.sv
+
 # one lane group, lanes 0 and 2 twins, upsets in lane 0's control
 UNIT_TB_lane_control := tb_lane_control
 UNIT_RTL_lane_control := $(UNIT_COMMON) $(sort $(wildcard rtl/lane/*.sv))
@@ -97,12 +101,13 @@ UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
   async_fifo_pointer_flip tmr_upset reset_sync_tmr_flip spi_regs_access spi_regs_length spi_regs_range \
   spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
-  lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts \
+  lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts error_log_ram_errors \
   core_status_reset lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
   corner_slots_records corner_write_slot_upset
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
+UNIT_BUILD_error_log_ram_errors := error_log_ram
 UNIT_BUILD_core_status_reset := clocks_resets
 UNIT_ARGS_core_status_reset := +verilator+rand+reset+2
 UNIT_BUILD_secded72_exhaustive := secded72
