@@ -641,6 +641,10 @@ SRAM integrating buffer (72,64) over two    read-modify-write every short 1.31 m
 SRAM readout buffer     (72,64) over two    background scrubber, from the 9.29 ms
                         words               last drain of the dump
 Register shadow         (72,64) and CRC-32  background scrubber           9.29 ms
+Error log lane counts   (72,64)             read and rewritten by the     0.32 us
+(block RAM)                                 walk every 16 cycles
+Error log held counts   (72,64)             sweep, except while the       6.7 us
+(block RAM)                                 framer reads the lane field
 SRAMs, while stopped    (72,64)             background scrubber over both 18.57 ms
                                             buffers and the shadow
 Triplicated state       three copies        voters, every cycle           one cycle

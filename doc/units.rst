@@ -1778,7 +1778,9 @@ symbol is sent to the cycle that sends the next one, and its byte is registered
 in the fourth. In the first cycle the stage registers the selected summed and
 dropped counts, the record word at ``record_address`` and the memory or lane
 event word, and in the second it registers the lost count, the record's count
-plus the dropped one. The empty, partial and lost flags of the next state come
+plus the dropped one. A lane's event word comes from the error log's held RAM,
+which the framer addresses from its state in the first cycle of the position
+and which answers in the third, so the stage holds it from the fourth. The empty, partial and lost flags of the next state come
 from these registers, two or three cycles after the channel changes, which is
 inside the start symbol. So no path reaches a byte or the next state through
 both a count selection and the byte logic, and the SRAM controllers' held
@@ -1794,13 +1796,14 @@ of the position it hits, in both paths alike, and is not seen as a mismatch.
 =========================== ====================================================
 Cycle of a position         Framer
 =========================== ====================================================
-1                           new position in the state, count stage loads
-2                           summed, dropped, record and event words valid, lost
+1                           new position in the state, count stage loads, lane
+                            read addressed
+2                           summed, dropped, record and memory words valid, lost
                             count loads
 3                           lost count valid, empty and partial flags in the
-                            state
-4                           lost flag in the state, the byte path registers the
-                            header or status byte
+                            state, the error log's lane word valid
+4                           lost flag and lane event word in the count stage,
+                            the byte path registers the header or status byte
 5 (tick)                    symbol sent, CRC and byte-path compare
 =========================== ====================================================
 
@@ -1810,13 +1813,10 @@ Error log
 Each error source counts its events in its own domain in an ``event_counter``
 of 17 bits, and the lane receivers count their events in their own widths.
 Every count starts at zero with the configuration and no reset restarts it, so
-a count only falls through an upset. A lane field reads a fall as a burst of
-events (its range less the fall). A memory's change since the clear drops by
-the fall, and a fall larger than that change saturates the interval. The
-error log reads every count in Gray code through a two-flop synchronizer. At
-each ``clear`` (the framer's ``interval_clear``, at the start of the status
-packet of pass 0) it holds the change since the previous clear for the status
-packets of both passes:
+a count only falls through an upset. The error log reads every count in Gray
+code through a two-flop synchronizer. At each ``clear`` (the framer's
+``interval_clear``, at the start of the status packet of pass 0) it holds the
+change since the previous clear for the status packets of both passes:
 
 ================================ ===========================================
 Count                            Taken
@@ -1831,30 +1831,75 @@ Lane events                      CRC rejects, number rejects of both kinds
                                  Saturates at 65535, 255 and 255.
 ================================ ===========================================
 
-A memory's change grows by at most a few events a cycle, so it sets bit 16
-long before 17 bits can wrap, and that bit sets a sticky flag that saturates the
-held count.
+The lane counts live in two small block RAMs under the (72,64) code. The count
+RAM holds each lane's base (its counts at the last visit) and its interval
+total, and a walk visits the lanes one a cycle, lane 0 to 15 and round again
+for as long as the log runs. A visit reads the lane's word, decodes it, adds
+the step of each field since the base (modulo its width) to the total, which
+saturates at 65535, 255 and 255, and writes base and total back four cycles
+after the read. The next read of that lane comes twelve cycles after the
+write, so the port never reads a word in flight. The walk after a clear that
+starts at lane 0 is a recording walk: it writes each lane's total, with the
+step of that visit, to the held RAM and starts the total again at zero. A
+clear that meets a recording walk makes the next walk record too. The framer
+reads the held RAM by lane number, in lane order, while it sends the lane
+field of the status packet. In every other cycle a sweep reads the held words
+in turn.
 
-The lane counts are taken by a walk over the 16 lanes, one a cycle, lane 0 to
-15 and round again for as long as the log runs, with one subtractor and one
-adder for all lanes. A lane's counters step by at most one a lane-clock cycle,
-so a field moves by at most 48 between two visits 16 control cycles apart (96
-for the number field, the sum of two counters), below half its range. Each
-visit takes the step of each field since the lane's previous visit (modulo
-its width) and adds it to the lane's interval total, which saturates at 65535,
-255 and 255. The walk
-after a clear that starts at lane 0 is a recording walk: it holds each lane's
-total, with the step of that visit, and starts the total again at zero. A
-clear that meets a recording walk makes the next walk record too. Bases and
-totals are kept per lane number, so an upset of the walk's lane number makes
-one visit out of turn, which still takes the right step, and at worst leaves
-one lane unrecorded for one interval, its events then counted in the next.
+The per-lane difference between the synchronized count and the base in the
+count RAM is the pending count of that lane, and the walk is its arbitration:
+every source may step in the same cycle, and each is drained by its own
+read-modify-write at its own turn. No event is lost as long as a field moves
+by less than its range between two visits. A lane's counters step at most once
+a lane-clock cycle, so in the 16 control cycles (320 ns) between two visits a
+field moves by at most 48 at 150 MHz, and the number field, the sum of two
+counters, by at most 96, against 256 for the narrowest field. The lane's real
+rate is one reject at most per frame (5.12 us), about one per 16 visits.
+
+The memory counts stay in flip-flops. They are taken all at once at the clear,
+which a RAM port cannot do, and at eight words they cost little: a base and a
+sticky saturation flag per memory and count, and the held counts. A memory's
+change grows by at most five events a control cycle (two sources at 120 MHz),
+so it sets bit 16 after more than 13,000 cycles, long before 17 bits can wrap,
+and that bit sets the sticky flag that saturates the held count. The Gray
+counts and their synchronizers also stay in flip-flops, because they cross
+into the control domain, and so do the walk's lane number and flags, the
+visit pipeline and the sweep.
+
+Each event counter is the arbitration of its own sources: events of several
+inputs in one cycle wait in an 8-bit backlog that the count drains at one a
+cycle of its clock. Under the specification's fault model a flipped bit gives
+one event each time its word is read before it is rewritten, and no memory
+reads a word more than a few times in that interval (the memory table of the
+specification), so the backlog of 255 covers 255 upsets that meet in one
+burst. A hard fault that makes every read of a memory report an error can
+exceed one event a cycle (the corner turn reads 16 words every 6 cycles), and
+then the backlog fills in about 150 cycles and events are lost, but the
+memory's held count saturates within a millisecond, far inside any dump.
+
+A word of the count RAM found corrected is used corrected and written back by
+its visit. One found uncorrectable restarts its lane from the present count
+and saturates the lane's interval total, so the interval reports 65535, 255
+and 255 for that lane. A held word that the sweep finds corrected is written
+back two cycles after its read, and one found uncorrectable is written back
+saturated. A recording write cancels the sweep's reads in flight, so a
+write-back never replaces a newer count. The framer's reads are corrected
+too but not counted, since it reads each word many times. Each corrected or
+uncorrectable word of the two RAMs counts once in the log's own 17-bit counts,
+which are added to the sources of memory 6, whose corrected field the framer's
+byte-path compare leaves at zero.
 
 While the log is in reset the memory bases follow the counts, and the first
 walk after the release takes the lane bases, so counting restarts at the
-release. The
-held counts have no reset and are kept through a control reset, so the status
-packet of pass 1 still repeats that of pass 0.
+release. The held counts have no reset and are kept through a control reset,
+so the status packet of pass 1 still repeats that of pass 0. An upset of the
+walk's lane number makes one visit out of turn, which still takes the right
+step, and at worst leaves one lane unrecorded for one interval, its events
+then counted in the next.
+
+A count that falls through an upset is read as a burst: a lane field as its
+range less the fall, and a memory's change drops by the fall, where a fall
+larger than the change so far saturates the interval.
 
 ======================================== ==== ==============================================
 Signal                                   Dir  Content
@@ -1869,8 +1914,11 @@ Signal                                   Dir  Content
 ``clear``                                in   End of an interval
 ``mem_corrected[m][15:0]``,              out  Held counts of memory ``m``
 ``mem_uncorrectable[m][15:0]``
-``lane_events[a][31:0]``                 out  Held CRC rejects (31:16), number rejects
-                                              (15:8) and relocks (7:0) of lane ``a``
+``lane_read``                            in   The framer reads the held RAM in this cycle
+``lane_address[3:0]``                    in   Lane of that read
+``lane_word[31:0]``                      out  Held CRC rejects (31:16), number rejects
+                                              (15:8) and relocks (7:0) of the lane read
+                                              two cycles earlier
 ``lane_count[a][31:0]``                  out  ``LANE_COUNT[a]``, counts since the configuration
 ``event_uncorrectable``                  out  Pulse when the low 8 bits of a memory's
                                               uncorrectable total change (``ERROR`` bit 3)
