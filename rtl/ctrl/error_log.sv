@@ -226,7 +226,7 @@ module error_log
   // 15 and round again, so a lane's counts move by at most a few events
   // between two visits. Each visit reads the lane's base and interval total,
   // adds the step since the base to the total, which saturates at 65535, 255
-  // and 255, and writes both back four cycles later, well before the next
+  // and 255, and writes both back five cycles later, well before the next
   // visit. The first walk after a reset only takes the counts as bases. A
   // clear marks the next walk from lane 0 as a recording walk, which writes
   // each lane's total with its last step to the held RAM and starts the total
@@ -260,7 +260,7 @@ module error_log
     end
   end
 
-  // visit pipeline: read, decode, add, encode and write
+  // visit pipeline: read, register, decode, add, encode and write
   typedef struct packed {
     logic        valid;
     logic        rebased;
@@ -269,22 +269,24 @@ module error_log
     logic [31:0] count;
   } visit_t;
 
-  visit_t     visit_read, visit_decode;
+  visit_t     visit_read, visit_held, visit_decode;
   logic       write_valid;
   logic [3:0] write_lane;
 
   always_ff @(posedge clk_ctrl) begin
     visit_read <= '{valid: running, rebased: rebased, recording: recording, lane: walk_lane, count: walk_count};
-    visit_decode <= visit_read;
+    visit_held <= visit_read;
+    visit_decode <= visit_held;
     write_valid <= visit_decode.valid;
     write_lane <= visit_decode.lane;
   end
 
   // running counts, {base, total} of each lane
-  // A lane's word is written four cycles after its read and read again
+  // A lane's word is written five cycles after its read and read again
   // sixteen cycles after it, so the port never reads a word being written.
+  // The read word is registered once before its decode.
   (* ram_style = "block", no_rw_check *) logic [71:0] count_ram [NUM_ANT];
-  logic [71:0] count_q, count_code;
+  logic [71:0] count_q, count_held, count_code;
   logic        count_write;
   logic [63:0] count_data, count_decoded;
   logic        count_corrected, count_uncorrectable;
@@ -294,11 +296,12 @@ module error_log
 
   always_ff @(posedge clk_ctrl) begin
     count_q <= count_ram[walk_lane];
+    count_held <= count_q;
     if (count_write) count_ram[count_address] <= count_code;
   end
 
   secded72_dec u_count_decode (
-    .code(count_q), .data(count_decoded), .corrected(count_corrected), .uncorrectable(count_uncorrectable)
+    .code(count_held), .data(count_decoded), .corrected(count_corrected), .uncorrectable(count_uncorrectable)
   );
 
   logic [31:0] lane_base, lane_total;
@@ -307,8 +310,8 @@ module error_log
   always_ff @(posedge clk_ctrl) begin
     lane_base <= count_decoded[63:32];
     lane_total <= count_decoded[31:0];
-    base_corrected <= visit_read.valid && count_corrected;
-    base_uncorrectable <= visit_read.valid && count_uncorrectable;
+    base_corrected <= visit_held.valid && count_corrected;
+    base_uncorrectable <= visit_held.valid && count_uncorrectable;
   end
 
   // step since the base and the saturating sum, of a word found good or corrected
@@ -352,12 +355,13 @@ module error_log
   assign count_address = write_lane;
 
   // Held lane counts. The framer's reads take the port when it asks, and a
-  // sweep reads the other cycles. A swept word found corrected is written
-  // back, and one found uncorrectable is written back saturated. A write of
+  // sweep reads the other cycles. The decoded word is ready three cycles
+  // after the address. A swept word found corrected is written back, and one
+  // found uncorrectable is written back saturated. A write of
   // the recording walk cancels the sweep's reads in flight, so a write-back
   // never replaces a newer count.
   (* ram_style = "block", no_rw_check *) logic [71:0] held_ram [NUM_ANT];
-  logic [71:0] held_q, held_code;
+  logic [71:0] held_q, held_word, held_code;
   // verilator lint_off UNUSEDSIGNAL
   // a held word fills the low half of its codeword
   logic [63:0] held_decoded;
@@ -373,37 +377,41 @@ module error_log
 
   always_ff @(posedge clk_ctrl) begin
     held_q <= held_ram[held_address];
+    held_word <= held_q;
     if (held_write) held_ram[held_write_address] <= held_code;
   end
 
   secded72_dec u_held_decode (
-    .code(held_q), .data(held_decoded), .corrected(held_corrected), .uncorrectable(held_uncorrectable)
+    .code(held_word), .data(held_decoded), .corrected(held_corrected), .uncorrectable(held_uncorrectable)
   );
 
   always_ff @(posedge clk_ctrl) lane_word <= held_decoded[31:0];
 
   // sweep reads and their repair, each cancelled by a recording write
-  logic       sweep_read, sweep_checked, repair, repair_uncorrectable;
-  logic [3:0] sweep_read_lane, repair_lane;
+  logic       sweep_read, sweep_held, sweep_checked, repair, repair_uncorrectable;
+  logic [3:0] sweep_read_lane, sweep_held_lane, repair_lane;
   logic [31:0] repair_word;
 
   always_ff @(posedge clk_ctrl) begin
     if (!running) begin
       sweep_lane <= '0;
       sweep_read <= 1'b0;
+      sweep_held <= 1'b0;
       repair <= 1'b0;
     end else begin
       if (!lane_read) sweep_lane <= sweep_lane + 4'd1;
       sweep_read <= !lane_read && !held_write_due;
+      sweep_held <= sweep_read && !held_write_due;
       repair <= sweep_checked && !held_write_due;
     end
     sweep_read_lane <= sweep_lane;
-    repair_lane <= sweep_read_lane;
+    sweep_held_lane <= sweep_read_lane;
+    repair_lane <= sweep_held_lane;
     repair_uncorrectable <= held_uncorrectable;
     repair_word <= held_uncorrectable ? 32'hFFFFFFFF : held_decoded[31:0];
   end
 
-  assign sweep_checked = sweep_read && (held_corrected || held_uncorrectable);
+  assign sweep_checked = sweep_held && (held_corrected || held_uncorrectable);
 
   logic repair_write;
 

@@ -179,8 +179,8 @@ module framer
   end
 
   // The held lane counts are read from the error log's RAM in lane order.
-  // Its word arrives two cycles after the address, in the third cycle of the
-  // position, and reaches the count stage in the fourth.
+  // Its registered word arrives three cycles after the address, in the
+  // fourth cycle of the position, and the status byte takes it from there.
   assign lane_read = s.phase == S_BODY && s.status && s.field == F_LANE;
   assign lane_address = s.channel[3:0];
 
@@ -191,14 +191,14 @@ module framer
   // channel flags of the next state. The stage is reloaded every cycle.
   logic [COUNT_W-1:0] summed_count, dropped_count;
   logic [63:0]        record_word;
-  logic [31:0]        event_word;
+  logic [31:0]        memory_held;
   logic [15:0]        lost_count;
 
   always_ff @(posedge clk_ctrl) begin
     summed_count <= sram ? summed_sel[1] : summed_sel[0];
     dropped_count <= sram ? dropped_sel[1] : dropped_sel[0];
     record_word <= record_data;
-    event_word <= s.field == F_MEMORY ? memory_word : lane_word;
+    memory_held <= memory_word;
     lost_count <= record_word[16 * s.channel[1:0] +: 16] + 16'(dropped_count);
   end
 
@@ -260,7 +260,8 @@ module framer
       F_FLAGGED: status_word = s.channel[0] ? record_word[63:32] : record_word[31:0];
       F_SUMMED:  status_word = {16'(summed_count), 16'h0};
       F_LOST:    status_word = {lost_count, 16'h0};
-      default:   status_word = event_word;
+      F_MEMORY:  status_word = memory_held;
+      default:   status_word = lane_word;
     endcase
 
   // byte of the header and status body, shared by both copies

@@ -37,11 +37,12 @@ module tb_error_log;
   error_log dut (.*);
 
   // The held lane counts are read from the log's RAM one lane a cycle, so
-  // each lane's copy here is at most 18 cycles old.
-  logic [3:0] lane_asked [2];
+  // each lane's copy here is at most 19 cycles old.
+  logic [3:0] lane_asked [3];
 
   always @(posedge clk_ctrl) begin
-    lane_events[lane_asked[1]] <= lane_word;
+    lane_events[lane_asked[2]] <= lane_word;
+    lane_asked[2] <= lane_asked[1];
     lane_asked[1] <= lane_asked[0];
     lane_asked[0] <= lane_address;
     lane_address <= lane_address + 4'd1;

@@ -63,10 +63,13 @@ module tb_framer;
 
   assign record_data = counts[record_address];
 
-  // the error log's held lane counts, read like its RAM two cycles after the address
+  // the error log's held lane counts, read like its RAM three cycles after the address
+  logic [31:0] lane_decoded;
+
   always @(posedge clk) begin
     lane_held <= lane_events[lane_address];
-    lane_word <= lane_held;
+    lane_decoded <= lane_held;
+    lane_word <= lane_decoded;
   end
 
   int errors = 0;
