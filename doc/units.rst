@@ -1778,9 +1778,9 @@ symbol is sent to the cycle that sends the next one, and its byte is registered
 in the fourth. In the first cycle the stage registers the selected summed and
 dropped counts, the record word at ``record_address`` and the memory or lane
 event word, and in the second it registers the lost count, the record's count
-plus the dropped one. A lane's event word comes from the error log's held RAM,
-which the framer addresses from its state in the first cycle of the position
-and which answers in the third, so the stage holds it from the fourth. The empty, partial and lost flags of the next state come
+plus the dropped one. A lane's event word comes instead from the error log's
+held RAM, which the framer addresses from its state in the first cycle of the
+position and whose registered word the status byte takes in the fourth. The empty, partial and lost flags of the next state come
 from these registers, two or three cycles after the channel changes, which is
 inside the start symbol. So no path reaches a byte or the next state through
 both a count selection and the byte logic, and the SRAM controllers' held
@@ -1797,13 +1797,14 @@ of the position it hits, in both paths alike, and is not seen as a mismatch.
 Cycle of a position         Framer
 =========================== ====================================================
 1                           new position in the state, count stage loads, lane
-                            read addressed
+                            word addressed
 2                           summed, dropped, record and memory words valid, lost
                             count loads
 3                           lost count valid, empty and partial flags in the
-                            state, the error log's lane word valid
-4                           lost flag and lane event word in the count stage,
-                            the byte path registers the header or status byte
+                            state
+4                           lost flag in the state, the error log's lane word
+                            valid, the byte path registers the header or status
+                            byte
 5 (tick)                    symbol sent, CRC and byte-path compare
 =========================== ====================================================
 
@@ -1836,15 +1837,17 @@ RAM holds each lane's base (its counts at the last visit) and its interval
 total, and a walk visits the lanes one a cycle, lane 0 to 15 and round again
 for as long as the log runs. A visit reads the lane's word, decodes it, adds
 the step of each field since the base (modulo its width) to the total, which
-saturates at 65535, 255 and 255, and writes base and total back four cycles
-after the read. The next read of that lane comes twelve cycles after the
-write, so the port never reads a word in flight. The walk after a clear that
+saturates at 65535, 255 and 255, and writes base and total back five cycles
+after the read. The read word is registered once before its decode, so the
+read, the decode and the add each have a cycle. The next read of that lane
+comes eleven cycles after the write, so the port never reads a word in flight. The walk after a clear that
 starts at lane 0 is a recording walk: it writes each lane's total, with the
 step of that visit, to the held RAM and starts the total again at zero. A
 clear that meets a recording walk makes the next walk record too. The framer
 reads the held RAM by lane number, in lane order, while it sends the lane
-field of the status packet. In every other cycle a sweep reads the held words
-in turn.
+field of the status packet, and its decoded word is ready in a register three
+cycles after the address. In every other cycle a sweep reads the held words in
+turn.
 
 The per-lane difference between the synchronized count and the base in the
 count RAM is the pending count of that lane, and the walk is its arbitration:
@@ -1881,7 +1884,7 @@ A word of the count RAM found corrected is used corrected and written back by
 its visit. One found uncorrectable restarts its lane from the present count
 and saturates the lane's interval total, so the interval reports 65535, 255
 and 255 for that lane. A held word that the sweep finds corrected is written
-back two cycles after its read, and one found uncorrectable is written back
+back three cycles after its read, and one found uncorrectable is written back
 saturated. A recording write cancels the sweep's reads in flight, so a
 write-back never replaces a newer count. The framer's reads are corrected
 too but not counted, since it reads each word many times. Each corrected or
@@ -1918,7 +1921,7 @@ Signal                                   Dir  Content
 ``lane_address[3:0]``                    in   Lane of that read
 ``lane_word[31:0]``                      out  Held CRC rejects (31:16), number rejects
                                               (15:8) and relocks (7:0) of the lane read
-                                              two cycles earlier
+                                              three cycles earlier
 ``lane_count[a][31:0]``                  out  ``LANE_COUNT[a]``, counts since the configuration
 ``event_uncorrectable``                  out  Pulse when the low 8 bits of a memory's
                                               uncorrectable total change (``ERROR`` bit 3)
