@@ -1837,10 +1837,10 @@ RAM holds each lane's base (its counts at the last visit) and its interval
 total, and a walk visits the lanes one a cycle, lane 0 to 15 and round again
 for as long as the log runs. A visit reads the lane's word, decodes it, adds
 the step of each field since the base (modulo its width) to the total, which
-saturates at 65535, 255 and 255, and writes base and total back five cycles
+saturates at 65535, 255 and 255, and writes base and total back four cycles
 after the read. The read word is registered once before its decode, so the
 read, the decode and the add each have a cycle. The next read of that lane
-comes eleven cycles after the write, so the port never reads a word in flight. The walk after a clear that
+comes twelve cycles after the write, so the port never reads a word in flight. The walk after a clear that
 starts at lane 0 is a recording walk: it writes each lane's total, with the
 step of that visit, to the held RAM and starts the total again at zero. A
 clear that meets a recording walk makes the next walk record too. The framer

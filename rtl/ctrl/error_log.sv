@@ -226,7 +226,7 @@ module error_log
   // 15 and round again, so a lane's counts move by at most a few events
   // between two visits. Each visit reads the lane's base and interval total,
   // adds the step since the base to the total, which saturates at 65535, 255
-  // and 255, and writes both back five cycles later, well before the next
+  // and 255, and writes both back four cycles later, well before the next
   // visit. The first walk after a reset only takes the counts as bases. A
   // clear marks the next walk from lane 0 as a recording walk, which writes
   // each lane's total with its last step to the held RAM and starts the total
@@ -282,8 +282,8 @@ module error_log
   end
 
   // running counts, {base, total} of each lane
-  // A lane's word is written five cycles after its read and read again
-  // sixteen cycles after it, so the port never reads a word being written.
+  // A lane's word is written four cycles after its read and read again
+  // twelve cycles after that, so the port never reads a word being written.
   // The read word is registered once before its decode.
   (* ram_style = "block", no_rw_check *) logic [71:0] count_ram [NUM_ANT];
   logic [71:0] count_q, count_held, count_code;
@@ -357,9 +357,9 @@ module error_log
   // Held lane counts. The framer's reads take the port when it asks, and a
   // sweep reads the other cycles. The decoded word is ready three cycles
   // after the address. A swept word found corrected is written back, and one
-  // found uncorrectable is written back saturated. A write of
-  // the recording walk cancels the sweep's reads in flight, so a write-back
-  // never replaces a newer count.
+  // found uncorrectable is written back saturated. A write of the recording
+  // walk cancels the sweep's reads in flight, so a write-back never replaces
+  // a newer count.
   (* ram_style = "block", no_rw_check *) logic [71:0] held_ram [NUM_ANT];
   logic [71:0] held_q, held_word, held_code;
   // verilator lint_off UNUSEDSIGNAL
