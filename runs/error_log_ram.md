@@ -82,10 +82,10 @@ and a planted missing repair of the held words in 5 of 13:
 `framer_packets` models the port's three-cycle answer. Both pass with their
 checks unchanged.
 
-`make top-run-top_smoke` started on e5048b5 at 01:40 and ran beside the
-other runs at about 3.8 packets a minute of wall time in its first dump. It
-had not ended by the time of this record, since complete runs have taken 185
-to 207 minutes (`runs/top_scenarios.md`). The first 130 packets, both passes
+`make top-run-top_smoke` on e5048b5 ran beside the other runs and had sent
+130 packets after 77 minutes of simulation. It had not ended by the time of
+this record, since complete runs have taken 185 to 207 minutes
+(`runs/top_scenarios.md`). The first 130 packets, both passes
 of dump 0 with their status packets, were checked with the model from a copy
 of the received file (`check.py --packets 130`): 130 compared, 0 differ. The
 scenario has clean lanes, so its lane counts are zeros and the held RAM's
@@ -96,7 +96,7 @@ later (3 of 195 packets, the first lane byte of each status packet), so the
 framer's lane word has no spare cycle: a further register in the log's read
 path needs the framer to address it a cycle earlier.
 
-`make ci` passed on the branch (11 passed, 0 failed), with its lanes run two
+`make ci` passed on a123f7b (11 passed, 0 failed), with its lanes run two
 at a time beside the scenario. Its first run failed `top-ci-self` when the
 C++ build of the top-level testbench was terminated (exit value 15) on the
 loaded machine; the second run, which built it again, passed.
