@@ -82,14 +82,16 @@ and a planted missing repair of the held words in 5 of 13:
 `framer_packets` models the port's three-cycle answer. Both pass with their
 checks unchanged.
 
-`make top-run-top_smoke` on e5048b5 ran beside the other runs and had sent
-130 packets after 77 minutes of simulation. It had not ended by the time of
-this record, since complete runs have taken 185 to 207 minutes
-(`runs/top_scenarios.md`). The first 130 packets, both passes
-of dump 0 with their status packets, were checked with the model from a copy
-of the received file (`check.py --packets 130`): 130 compared, 0 differ. The
-scenario has clean lanes, so its lane counts are zeros and the held RAM's
-data path is shown only by the unit tests.
+`make top-run-top_smoke` on e5048b5 passed: 125.32 ms simulated in 139.6
+minutes beside the other runs, two dumps of two passes, and all 260 packets
+match the model.
+
+      RESULT dumps 2 packets 260 faults 0
+      check: 260 packets compared of 260 expected and 260 received, 0 differ
+
+The scenario has clean lanes, so its lane counts are zeros and the held RAM's
+data are shown only by the unit tests. e5048b5 differs from a123f7b, the
+branch's last RTL, only in comments.
 
 `framer_packets` fails when its model of the log's read port answers a cycle
 later (3 of 195 packets, the first lane byte of each status packet), so the
