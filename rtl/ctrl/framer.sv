@@ -46,7 +46,9 @@ module framer
   // interval counts for the status packet
   input  logic [15:0] mem_corrected [NUM_MEM],
   input  logic [15:0] mem_uncorrectable [NUM_MEM],
-  input  logic [31:0] lane_events [NUM_ANT],
+  output logic        lane_read,
+  output logic [3:0]  lane_address,
+  input  logic [31:0] lane_word,
   output logic        interval_clear,
   output logic        compare_mismatch,
 
@@ -171,16 +173,19 @@ module framer
     if (s.status && s.field == F_FLAGGED) record_address = {2'b00, s.channel[3:1]};
     else record_address = 5'd8 + {1'b0, s.channel[5:2]};
 
-  logic [31:0] memory_word, lane_word;
+  logic [31:0] memory_word;
 
   always_comb begin
     memory_word = '0;
-    lane_word = '0;
     for (int m = 0; m < NUM_MEM; m++)
       memory_word |= {mem_corrected[m], mem_uncorrectable[m]} & {32{channel_hot[m]}};
-    for (int a = 0; a < NUM_ANT; a++)
-      lane_word |= lane_events[a] & {32{channel_hot[a]}};
   end
+
+  // The held lane counts are read from the error log's RAM in lane order.
+  // Its registered word arrives three cycles after the address, in the
+  // fourth cycle of the position, and the status byte takes it from there.
+  assign lane_read = s.phase == S_BODY && s.status && s.field == F_LANE;
+  assign lane_address = s.channel[3:0];
 
   // count stage
   // A position lasts five cycles and its header or status byte is registered
@@ -189,14 +194,14 @@ module framer
   // channel flags of the next state. The stage is reloaded every cycle.
   logic [COUNT_W-1:0] summed_count, dropped_count;
   logic [63:0]        record_word;
-  logic [31:0]        event_word;
+  logic [31:0]        memory_held;
   logic [15:0]        lost_count;
 
   always_ff @(posedge clk_ctrl) begin
     summed_count <= sram ? summed_sel[1] : summed_sel[0];
     dropped_count <= sram ? dropped_sel[1] : dropped_sel[0];
     record_word <= record_data;
-    event_word <= s.field == F_MEMORY ? memory_word : lane_word;
+    memory_held <= memory_word;
     lost_count <= record_word[16 * s.channel[1:0] +: 16] + 16'(dropped_count);
   end
 
@@ -258,7 +263,8 @@ module framer
       F_FLAGGED: status_word = s.channel[0] ? record_word[63:32] : record_word[31:0];
       F_SUMMED:  status_word = {16'(summed_count), 16'h0};
       F_LOST:    status_word = {lost_count, 16'h0};
-      default:   status_word = event_word;
+      F_MEMORY:  status_word = memory_held;
+      default:   status_word = lane_word;
     endcase
 
   // byte of the header and status body, shared by both copies
