@@ -20,7 +20,6 @@ module tb_framer_reset;
   // Every channel summed nothing, so the framer sends zeros and never reads.
   logic [15:0] zero_counts [NUM_CHAN];
   logic [15:0] zero_memory [NUM_MEM];
-  logic [31:0] zero_events [NUM_ANT];
   logic        resp_none [2];
   logic [63:0] resp_zero [2];
   logic [2:0]  req_none [2];
@@ -28,7 +27,6 @@ module tb_framer_reset;
   initial begin
     foreach (zero_counts[c]) zero_counts[c] = '0;
     foreach (zero_memory[m]) zero_memory[m] = '0;
-    foreach (zero_events[a]) zero_events[a] = '0;
     resp_none = '{1'b0, 1'b0};
     resp_zero = '{64'h0, 64'h0};
     req_none = '{3'b000, 3'b000};
@@ -49,7 +47,7 @@ module tb_framer_reset;
     .dump_ready_toggle, .sram_abort(1'b0), .summed(zero_counts), .dropped(zero_counts),
     .req_valid, .req_ready(req_none), .req_data, .resp_valid(resp_none), .resp_ready, .resp_data(resp_zero),
     .resp_corrected(resp_none), .resp_uncorrectable(resp_none), .resp_stale(resp_none),
-    .mem_corrected(zero_memory), .mem_uncorrectable(zero_memory), .lane_events(zero_events),
+    .mem_corrected(zero_memory), .mem_uncorrectable(zero_memory), .lane_read(), .lane_address(), .lane_word(32'h0),
     .interval_clear, .compare_mismatch,
     .symbol, .symbol_k, .symbol_strobe, .sending, .status_done
   );
