@@ -10,10 +10,13 @@ $(NETLIST_DIR)/netlist.v: $(SYNTH_JSON)
 	yosys -q -p "read_json $(SYNTH_JSON); write_verilog -noattr $@.part"
 	mv $@.part $@
 
-# The gate-level model compiles for about an hour
+# The C++ of the gate-level model is compiled at -O1, which took 13 minutes
+# on six jobs, where the default -Os had done 24 of 262 files after 40 minutes.
+NETLIST_OPT := -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
+
 $(NETLIST_DIR)/obj/tb_top: $(NETLIST_DIR)/netlist.v $(TOP_TB) tests/top/tb_top.sv sim/netlist/tbuf.v
 	test -f $(YOSYS_ECP5)/cells_sim.v || { echo "netlist: no ECP5 cell models in $(YOSYS_ECP5)"; exit 1; }
-	$(TOP_VERILATOR) -I$(YOSYS_ECP5) --top-module tb_top -Mdir $(NETLIST_DIR)/obj -o tb_top $(TOP_TB) tests/top/tb_top.sv \
+	$(TOP_VERILATOR) $(NETLIST_OPT) -I$(YOSYS_ECP5) --top-module tb_top -Mdir $(NETLIST_DIR)/obj -o tb_top $(TOP_TB) tests/top/tb_top.sv \
 	  $(NETLIST_DIR)/netlist.v $(YOSYS_ECP5)/cells_sim.v $(sort $(wildcard sim/ecp5/*.sv)) sim/netlist/tbuf.v \
 	  > $(NETLIST_DIR)/compile.log 2>&1 || { grep -A3 %Error $(NETLIST_DIR)/compile.log | head -20; exit 1; }
 
