@@ -111,6 +111,10 @@ UNIT_RTL_framer_reset := $(UNIT_COMMON) rtl/ctrl/framer.sv
 UNIT_TB_sram_readout := tb_sram_readout
 UNIT_RTL_sram_readout := $(UNIT_COMMON) rtl/sram/sram_readout.sv
 
+UNIT_TB_sram_upset := tb_sram_upset
+UNIT_RTL_sram_upset := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
+  rtl/sram/sram_ctrl.sv
+
 # tests: build, run arguments and a check of the run's output, the longest first
 UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_upset secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
@@ -119,7 +123,8 @@ UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_
   lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts error_log_ram_errors \
   core_status_reset lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
   corner_slots_records corner_write_slot_upset sequencer_length_test sequencer_length_flight sram_readout_resets \
-  framer_link_reset drain_lane_idle_headers control_reset_writes
+  framer_link_reset drain_lane_idle_headers control_reset_writes sram_upset_fixed sram_upset_match sram_upset_place \
+  sram_upset_word
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -135,6 +140,14 @@ UNIT_BUILD_sram_readout_resets := sram_readout
 UNIT_BUILD_framer_link_reset := framer_reset
 UNIT_BUILD_drain_lane_idle_headers := drain_lane
 UNIT_BUILD_control_reset_writes := control_reset
+UNIT_BUILD_sram_upset_fixed := sram_upset
+UNIT_ARGS_sram_upset_fixed := +test=fixed
+UNIT_BUILD_sram_upset_match := sram_upset
+UNIT_ARGS_sram_upset_match := +test=match
+UNIT_BUILD_sram_upset_place := sram_upset
+UNIT_ARGS_sram_upset_place := +test=place
+UNIT_BUILD_sram_upset_word := sram_upset
+UNIT_ARGS_sram_upset_word := +test=word
 UNIT_BUILD_code8b10b_tables := code8b10b
 UNIT_BUILD_code8b10b_recovery := code8b10b
 UNIT_ARGS_code8b10b_recovery := +recovery
@@ -205,7 +218,9 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # Failing tests that are listed in the README's known issues. They still run
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
-UNIT_KNOWN_FAIL :=
+# The SRAM controller's single compare and table registers reach all three
+# copies of the sequencer and the table (sram_upset_match, _place, _word).
+UNIT_KNOWN_FAIL := sram_upset_match sram_upset_place sram_upset_word
 
 unit:
 	mkdir -p $(UNIT_DIR)

@@ -1,0 +1,196 @@
+// Single upsets in the SRAM controller's single registers, against an undisturbed twin
+module tb_sram_upset;
+  timeunit 1ps; timeprecision 1ps;
+
+  // Two controllers take the same drain words, each with its own SRAM. One
+  // upset is made in the second, and every SRAM word and count must then
+  // match the first. The tests are:
+  //   fixed  one copy of the triplicated fixed decision, which the vote masks
+  //   match  compare_match in the frame of an adding operation's compare
+  //   place  the table_place bit of a cut short integration, as a neighbour lands
+  //   word   the word_q bit of a cut short integration, as its word is written back
+  logic clk_sram = 0, clk_cap = 0, clk_core = 0, clk_ctrl = 0;
+  always #4167 clk_sram = !clk_sram;
+  initial begin #6000; forever #4167 clk_cap = !clk_cap; end
+  always #5556 clk_core = !clk_core;
+  always #10000 clk_ctrl = !clk_ctrl;
+
+  logic [2:0] rst_n = 0, rst_core_n = 0, rst_ctrl_n = 0, rst_link_n = 0;
+  logic rst_n_voted;
+  assign rst_n_voted = rst_n[0];
+
+  logic drain_valid = 0;
+  logic [63:0] drain_data = 0;
+  logic [95:0] shadow_data = 0;
+
+`define TWIN(p) \
+  logic p``drain_ready, p``drain_valid, p``resp_valid, p``resp_corrected, p``resp_uncorrectable, p``resp_stale; \
+  logic [2:0] p``req_ready; logic [63:0] p``resp_data; logic p``dump_ready_toggle; \
+  logic [15:0] p``summed [32], p``dropped [32]; logic p``restore_done, p``restore_ok; logic [95:0] p``restore_data; \
+  logic p``sram_clk, p``ce_n, p``we_n, p``oe_n, p``adv_n, p``dq_oe; logic [16:0] p``sram_a; logic [35:0] p``dq_o, p``dq_i; \
+  logic p``corrected, p``uncorrectable, p``compare_mismatch, p``retry_failed; \
+  logic [1:0] p``fifo_corrected, p``fifo_uncorrectable; \
+  sram_ctrl #(.INDEX(0), .FORWARD_CLOCK(0)) u_``p ( \
+    .clk_sram, .clk_cap, .rst_n, .rst_n_voted, .clk_core, .rst_core_n, .drain_valid(p``drain_valid), .drain_data, \
+    .drain_ready(p``drain_ready), .clk_ctrl, .rst_ctrl_n, .rst_link_n, .req_valid(1'b0), .req_ready(p``req_ready), \
+    .req_data(17'h0), .resp_valid(p``resp_valid), .resp_ready(1'b1), .resp_data(p``resp_data), \
+    .resp_corrected(p``resp_corrected), .resp_uncorrectable(p``resp_uncorrectable), .resp_stale(p``resp_stale), \
+    .dump_ready_toggle(p``dump_ready_toggle), .summed(p``summed), .dropped(p``dropped), .scrub_off(1'b1), \
+    .shadow_data, .shadow_write(1'b0), .restore_done(p``restore_done), .restore_ok(p``restore_ok), \
+    .restore_data(p``restore_data), .sram_clk(p``sram_clk), .sram_a(p``sram_a), .sram_ce_n(p``ce_n), \
+    .sram_we_n(p``we_n), .sram_oe_n(p``oe_n), .sram_adv_n(p``adv_n), .sram_dq_o(p``dq_o), .sram_dq_oe(p``dq_oe), \
+    .sram_dq_i(p``dq_i), .corrected(p``corrected), .uncorrectable(p``uncorrectable), \
+    .compare_mismatch(p``compare_mismatch), .retry_failed(p``retry_failed), .fifo_corrected(p``fifo_corrected), \
+    .fifo_uncorrectable(p``fifo_uncorrectable)); \
+  logic [35:0] p``memory [1 << 17]; \
+  logic [16:0] p``cmd_a [4]; logic p``cmd_read [4], p``cmd_write [4]; \
+  initial for (int i = 0; i < (1 << 17); i++) p``memory[i] = 36'(i * 32'h9E3779B9); \
+  always @(negedge clk_sram) begin \
+    for (int k = 3; k > 0; k--) begin \
+      p``cmd_a[k] = p``cmd_a[k-1]; p``cmd_read[k] = p``cmd_read[k-1]; p``cmd_write[k] = p``cmd_write[k-1]; \
+    end \
+    p``cmd_a[0] = p``sram_a; p``cmd_read[0] = !p``ce_n && p``we_n; p``cmd_write[0] = !p``ce_n && !p``we_n; \
+    if (p``cmd_write[2] && p``dq_oe) p``memory[p``cmd_a[2]] = p``dq_o; \
+    p``dq_i = p``cmd_read[3] ? p``memory[p``cmd_a[3]] : 36'hFFFFFFFFF; \
+  end
+
+  `TWIN(reference_)
+  `TWIN(upset_)
+
+  // a word goes to both only when both are ready
+  assign reference_drain_valid = drain_valid && upset_drain_ready;
+  assign upset_drain_valid = drain_valid && reference_drain_ready;
+
+  // the upset, with decisions 4 (complete) and 8 (cut) and operation kind 1 (read, add and write)
+  localparam int CUT_CHANNEL = 10;
+  localparam int NEIGHBOUR = 11;
+  localparam int TARGET = 100;
+
+  string test;
+  int adds = 0;
+  int upsets = 0;
+  int cut_word = -1;
+  int cut_bit = -1;
+
+  always @(negedge clk_sram)
+    if (&rst_n && upsets == 0) begin
+      // an adding operation at the compare of its written word
+      if (u_upset_.phase_at[2] && u_upset_.s.kind_old == 1 && u_upset_.op_old.add && !u_upset_.op_old.retried
+          && u_upset_.compare_match) begin
+        adds++;
+        if (adds == TARGET && test == "match") begin
+          u_upset_.compare_match = 1'b0;
+          upsets++;
+        end
+      end
+
+      // One copy of the fixed decision turns into a completion ({valid, decision, reads}), after it
+      // is taken in phase 2 and before the decision reads it.
+      if (test == "fixed" && adds == TARGET && u_upset_.phase_at[3]) begin
+        u_upset_.u_fixed.g_copy[0].u_cell.q = 6'b1_0100_0;
+        upsets++;
+      end
+
+      // the cut short integration's table word and bit
+      if (u_upset_.last_phase && u_upset_.act == 8 && u_upset_.s.si_u == 5'(CUT_CHANNEL)) begin
+        cut_word = int'(u_upset_.place_v[0][5:2]);
+        cut_bit = int'(u_upset_.place_v[0][1:0]);
+      end
+
+      if (test == "place" && cut_bit >= 0 && u_upset_.last_phase && u_upset_.act == 4
+          && u_upset_.s.si_u == 5'(NEIGHBOUR) && u_upset_.landed_flag && int'(u_upset_.place_v[0][5:2]) == cut_word) begin
+        u_upset_.table_place[cut_bit] = 1'b1;
+        upsets++;
+      end
+
+      if (test == "word" && cut_bit >= 0 && u_upset_.table_write && !u_upset_.last_phase && !u_upset_.s.init
+          && int'(u_upset_.written[0]) == cut_word && !u_upset_.word_q[cut_bit]) begin
+        u_upset_.word_q[cut_bit] = 1'b1;
+        upsets++;
+      end
+    end
+
+  // drain traffic: two short integrations of each channel, the first of one channel cut short
+  function automatic logic [63:0] header(logic [5:0] chan, logic first, logic last);
+    logic [63:0] w;
+    w = '0;
+    w[63] = 1'b1;
+    w[47:42] = chan;
+    w[1] = first;
+    w[19] = last;
+    return w;
+  endfunction
+
+  int stalls = 0;
+  int landed = 0;
+  logic toggle_seen = 0;
+
+  always @(posedge clk_sram)
+    if (reference_dump_ready_toggle !== toggle_seen) begin
+      toggle_seen = reference_dump_ready_toggle;
+      landed++;
+    end
+
+  task automatic put(logic [63:0] w);
+    @(negedge clk_core);
+    drain_data = w;
+    drain_valid = 1'b1;
+    while (!(reference_drain_ready && upset_drain_ready)) begin
+      stalls++;
+      @(negedge clk_core);
+    end
+    @(negedge clk_core);
+    drain_valid = 1'b0;
+    // slow enough that neither drain FIFO fills
+    repeat (12) @(posedge clk_core);
+  endtask
+
+  initial begin
+    int words, differ, counts_differ;
+    if (!$value$plusargs("test=%s", test)) test = "fixed";
+    void'($urandom(7));
+    repeat (20) @(posedge clk_ctrl);
+    rst_n = '1;
+    rst_core_n = '1;
+    rst_ctrl_n = '1;
+    rst_link_n = '1;
+    repeat (400) @(posedge clk_sram);
+
+    for (int round = 0; round < 2; round++)
+      for (int u = 0; u < 32; u++) begin
+        logic [5:0] chan;
+        chan = {u[4], 1'b0, u[3:0]};
+        put(header(chan, round == 0, round == 1));
+        words = (round == 0 && u == CUT_CHANNEL) ? 200 : 544;
+        for (int p = 0; p < words; p++) begin
+          logic [63:0] w;
+          w = '0;
+          w[47:42] = chan;
+          w[41:32] = 10'(p);
+          w[31:0] = $urandom;
+          put(w);
+        end
+      end
+    repeat (6000) @(posedge clk_sram);
+
+    differ = 0;
+    for (int i = 0; i < (1 << 17); i++)
+      if (reference_memory[i] !== upset_memory[i]) begin
+        if (differ < 4) $display("word %h: %h undisturbed, %h upset", 17'(i), reference_memory[i], upset_memory[i]);
+        differ++;
+      end
+    counts_differ = 0;
+    for (int u = 0; u < 32; u++)
+      if (reference_summed[u] !== upset_summed[u] || reference_dropped[u] !== upset_dropped[u]) counts_differ++;
+
+    $display("test %s: upsets %0d, adding operations %0d, cut word %0d bit %0d, drain stalls %0d",
+             test, upsets, adds, cut_word, cut_bit, stalls);
+    $display("SRAM words that differ %0d, channel counts that differ %0d, dumps landed %0d", differ, counts_differ,
+             landed);
+    if (upsets != 1 || stalls != 0) $display("FAIL sram_upset_%s: the upset was not made as planned", test);
+    else if (differ != 0 || counts_differ != 0) $display("FAIL sram_upset_%s: the upset reached the sums", test);
+    else $display("PASS sram_upset_%s", test);
+    $finish;
+  end
+
+endmodule
