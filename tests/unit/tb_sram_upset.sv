@@ -9,6 +9,7 @@ module tb_sram_upset;
   //   match  compare_match in the frame of an adding operation's compare
   //   place  the table_place bit of a cut short integration, as a neighbour lands
   //   word   the word_q bit of a cut short integration, as its word is written back
+  //   ended  ended_mark, as a neighbour's first short integration lands
   logic clk_sram = 0, clk_cap = 0, clk_core = 0, clk_ctrl = 0;
   always #4167 clk_sram = !clk_sram;
   initial begin #6000; forever #4167 clk_cap = !clk_cap; end
@@ -103,6 +104,12 @@ module tb_sram_upset;
         upsets++;
       end
 
+      if (test == "ended" && u_upset_.last_phase && u_upset_.act == 4 && u_upset_.s.si_u == 5'(NEIGHBOUR)
+          && !u_upset_.s.si_last) begin
+        u_upset_.ended_mark = 1'b1;
+        upsets++;
+      end
+
       if (test == "word" && cut_bit >= 0 && u_upset_.table_write && !u_upset_.last_phase && !u_upset_.s.init
           && int'(u_upset_.written[0]) == cut_word && !u_upset_.word_q[cut_bit]) begin
         u_upset_.word_q[cut_bit] = 1'b1;
@@ -122,14 +129,19 @@ module tb_sram_upset;
   endfunction
 
   int stalls = 0;
-  int landed = 0;
-  logic toggle_seen = 0;
+  int landed = 0, upset_landed = 0;
+  logic toggle_seen = 0, upset_toggle_seen = 0;
 
-  always @(posedge clk_sram)
+  always @(posedge clk_sram) begin
     if (reference_dump_ready_toggle !== toggle_seen) begin
       toggle_seen = reference_dump_ready_toggle;
       landed++;
     end
+    if (upset_dump_ready_toggle !== upset_toggle_seen) begin
+      upset_toggle_seen = upset_dump_ready_toggle;
+      upset_landed++;
+    end
+  end
 
   task automatic put(logic [63:0] w);
     @(negedge clk_core);
@@ -185,10 +197,11 @@ module tb_sram_upset;
 
     $display("test %s: upsets %0d, adding operations %0d, cut word %0d bit %0d, drain stalls %0d",
              test, upsets, adds, cut_word, cut_bit, stalls);
-    $display("SRAM words that differ %0d, channel counts that differ %0d, dumps landed %0d", differ, counts_differ,
-             landed);
+    $display("SRAM words that differ %0d, channel counts that differ %0d, dumps landed %0d undisturbed, %0d upset",
+             differ, counts_differ, landed, upset_landed);
     if (upsets != 1 || stalls != 0) $display("FAIL sram_upset_%s: the upset was not made as planned", test);
-    else if (differ != 0 || counts_differ != 0) $display("FAIL sram_upset_%s: the upset reached the sums", test);
+    else if (differ != 0 || counts_differ != 0 || landed != upset_landed)
+      $display("FAIL sram_upset_%s: the upset changed the SRAM words, the counts or the landing", test);
     else $display("PASS sram_upset_%s", test);
     $finish;
   end
