@@ -11,7 +11,7 @@ and one older fault came up on the way.
 
 | Finding | Severity | Failing case | Fix proposed | Covered by |
 |---|---|---|---|---|
-| R-1 | serious | A short integration of channel 10 is cut, so its flag stays clear and its next one must write. As channel 11 of the same table word lands, one upset of `table_place` in phase 5 also sets channel 10's flag. Channel 10's next short integration then adds onto the cut sums and the old contents of its buffer. All 544 sums of the channel (1,088 SRAM words) differ from an undisturbed twin, while the summed and dropped counts are equal, so the dump reports one short integration over wrong sums. One upset of `word_q` while the word is written back does the same. | Hold what the decision writes (`table_place`, `landed_flag`, `ended_mark`, `header_clear`, `header_mark`) and the read-back word (`word_q`) once per copy, each copy writing its own table from its own registers. About 24 flip-flops per controller, with the phase-4 timing kept. | `sram_upset_place` and `sram_upset_word`, failing on 532eb42, listed as known failures. |
+| R-1 | serious | A short integration of channel 10 is cut, so its flag stays clear and its next one must write. As channel 11 of the same table word lands, one upset of `table_place` in phase 5 also sets channel 10's flag. Channel 10's next short integration then adds onto the cut sums and the old contents of its buffer. All 544 sums of the channel (1,088 SRAM words) differ from an undisturbed twin, while the summed and dropped counts are equal, so the dump reports one short integration over wrong sums. One upset of `word_q`, a register older than the change, while the word is written back does the same. | Hold what the decision writes (`table_place`, `landed_flag`, `ended_mark`, `header_clear`, `header_mark`) and the read-back word (`word_q`) once per copy, each copy writing its own table from its own registers. About 24 flip-flops per controller, with the phase-4 timing kept. | `sram_upset_place` and `sram_upset_word`, failing on 532eb42, listed as known failures. |
 | R-2 | serious | As channel 11's first short integration lands, one upset of `ended_mark` in phase 5 marks the channel ended in all three copies of its table word. Its last short integration then finds the mark set and is not counted, the buffer's count stops at 31, and the controller never lands the dump. The twin lands it, and the 32 snapshot counts differ. The dump is lost, and the framer, which pairs the two controllers' landings, is left one landing ahead on the other controller. What the framer then sends was not run. | The same per-copy registers as R-1 (`ended_mark` is one of them). | `sram_upset_ended`, failing on 532eb42, listed as a known failure. |
 | R-3 | minor | One upset of `compare_match` in phase 2 of an adding operation whose compare passed. The word has already been written, and all three sequencer copies read the register, so they retry. The retry reads the new sum and adds the addend again, and the SRAM word pair at 0x000c6 ends with a valid codeword one addend off, with no flag. The damage is one sum of one short integration, but the register is the SRAM controller's sequencing state, which the requirements say must mask one upset. | Three copies of `compare_match`, one per sequencer copy, each copy's `in.match` and `retry_due` from its own. Two flip-flops per controller. | `sram_upset_match`, failing on 532eb42, listed as a known failure. |
 | R-4 | minor | `make unit` on 532eb42 fails: `tb_framer_reset` still connects the framer's removed `lane_events` port, so `framer_link_reset` does not build. The test that covers the framer's link reset has not run since the error log's RAM merge. | Connect `lane_read`, `lane_address` and `lane_word` in the testbench. With that change alone it passes with 196 packets. | `framer_link_reset`, failing to build on 532eb42. |
@@ -24,8 +24,8 @@ adopted in state t sets the slot to bit 4 or 5, so the next end is at t + 4,
 and the steady spacing is five. A window waits at most three clocks for its
 turn, and the turn is read in the same clock as a fresh strobe writes its
 register, so four ready lanes never overwrite one another. Taking the window
-in clock c for lane turn(c), the decode, frame, check and verdict stages fall
-on c + 3, c + 4 and c + 5 with `frame_lane`, `select_lane` and `verdict_lane`
+in clock c for lane turn(c), the frame, check and verdict stages fall on
+c + 3, c + 4 and c + 5 with `frame_lane`, `select_lane` and `verdict_lane`
 all naming turn(c), and the place, field, count and disparity rings all
 return the lane's context after four clocks. The frame stage lands 4 to 7
 clocks after the window, as stated. After an adopt in state t, the symbols
