@@ -91,11 +91,12 @@ yet is marked open.
        still being sent. A write of M just after a boundary also split a dump
        across channel windows.
      - M is latched at each boundary for all channel windows of the dump. A new
-       M takes effect at the next boundary, and that dump ends at the first
-       multiple of the new grid at least 64 short integrations later.
+       M takes effect at the next boundary, and that dump lasts exactly the new
+       M (DR-21).
      - ``top_m_change`` (M lowered and raised, full-size values in the full
        runs) and ``top_m_write_late`` (M written one block after a boundary),
-       against the model, and the ``accumulate`` Murphi model. Open.
+       against the model, and the ``accumulate`` Murphi model. Both pass with
+       195 of 195 packets on d2055dc (``runs/dump_length_change.md``).
    * - DR-6
      - serious
      - Between decode and encode an SRAM long-term sum had no protection. One
@@ -248,16 +249,20 @@ yet is marked open.
        ``framer_packets`` passes in CI.
    * - DR-21
      - minor
-     - Boundaries stay on multiples of ``M x 256`` spectra, so the dump that a
-       change of M starts ends at the first multiple at least 64 short
-       integrations later. It lasts 64 to M + 63 short integrations, 83.9 ms
+     - Boundaries stayed on multiples of ``M x 256`` spectra, so the dump that
+       a change of M started ended at the first multiple at least 64 short
+       integrations later. It lasted 64 to M + 63 short integrations, 83.9 ms
        to 10.08 s, outside the range of 100 ms to 10 s for that one dump.
-     - None yet. Keeping the grid lets every later dump start on a multiple
-       of its length. Storing the grid origin in the register shadow would
-       let the dump after a change last exactly M, and is the planned fix.
-     - The model tests ``test_m_latched_at_next_boundary_and_change_rule`` and
-       ``test_specification_example_of_a_change_to_77`` show the lengths (78
-       and 136 short integrations). The fix is open.
+     - A dump opened at a boundary lasts exactly its latched M, with a floor
+       of 48 short integrations after a dump sent twice so that the readout
+       fits. The grid returns at the next start. Dump 0 after a start still
+       ends at the next grid multiple, and the dump after a reacquisition can
+       reach M + 64 (README known issue 5).
+     - ``sequencer_length_test`` and ``sequencer_length_flight`` (every phase
+       of a dump, 100.93 ms to 9.9995 s at flight values), the model's
+       ``test_dumps_after_a_change_stay_within_100_ms_and_10_s``, and
+       ``top_m_change`` passing on d2055dc. Passing, except the two cases
+       named.
    * - DR-22
      - serious
      - The first synthesis of the whole design needed 100,110 logic cells of
@@ -459,3 +464,131 @@ yet is marked open.
        simulation without delays shows the earlier edge.
      - Open. A testbench with a transport delay on the pointer crossings
        would show it, and zero-delay Verilator cannot.
+   * - DR-38
+     - serious
+     - Found in the review of the density cuts. A cut short integration leaves
+       its channel's flag clear. One upset of the SRAM controller's single
+       ``table_place`` register as a neighbour in the same table word lands
+       (or of ``word_q`` as the word is written back) sets that flag in all
+       three table copies, so the channel's next short integration adds onto
+       the cut sums and the buffer's old contents. All 544 sums differ and the
+       summed and dropped counts do not show it.
+     - What the decision writes into the table and the read-back word are
+       held per copy, and each copy writes its own table.
+     - ``sram_upset_place`` and ``sram_upset_word``, two controllers side by
+       side with one upset in one. FIXSTATE38
+   * - DR-39
+     - serious
+     - One upset of the single ``ended_mark`` as a channel's first short
+       integration lands marks it ended in all three copies. Its last short
+       integration is not counted and the controller never lands the dump.
+     - As DR-38.
+     - ``sram_upset_ended``. FIXSTATE39
+   * - DR-40
+     - minor
+     - One upset of the single ``compare_match`` after a written adding
+       operation makes all three sequencer copies retry it, so one sum is
+       added twice with no flag.
+     - One ``compare_match`` per sequencer copy.
+     - ``sram_upset_match``. FIXSTATE40
+   * - DR-41
+     - minor
+     - A control reset within about 30 cycles of the status packet's interval
+       clear cuts the error log's recording walk, so some lanes report the
+       interval already sent. A reset in the first 10 cycles repeats the old
+       interval for every lane. This was already so on db760e3.
+     - None yet. Keeping the walk and its recording flags out of the log's
+       reset, or flagging a status packet whose walk was cut, would close it.
+     - Open, worked in a scratch testbench only.
+   * - DR-42
+     - minor
+     - The lanes of a group share one frame path (decoder, CRC, clamp and
+       verdict) with per-lane context in rings that turn every lane clock.
+       Worked cases: four lanes ending symbols in one clock wait 0 to 3 clocks,
+       and a lane's next symbol comes at least 4 clocks later, so none is
+       overwritten; the settle masks cover the symbols in flight for the
+       shortest and longest wait. A restart of the turn under the count rings,
+       which are never reset, would hand each lane another lane's counts, and
+       an upset of a stage's one-hot lane register puts or commits one word
+       into another lane's slot.
+     - The turn is a triplicated count that is never reset. The stage-lane
+       upset spoils at most one frame, which is datapath within the bound of
+       one short integration.
+     - ``lane_frame_timing`` (all four lanes in one clock, nine planted bugs
+       caught), ``lane_control_lock``, ``lane_control_upsets``, and the lane
+       scenarios at the top level. The stage-lane upset is left to
+       ``fault_datapath``.
+   * - DR-43
+     - minor
+     - The array's quarter nodes register operands and slot control once for
+       up to four cells. One upset of a shared phase, enable or operand
+       register spoils up to four cells' sums of the channel being
+       accumulated, and one wrong write or slot number one store entry.
+     - None needed. The next channel's first spectrum clears every slot, the
+       next write of a bank rewrites every entry, and every lead restarts the
+       phase, so the damage stays within one short integration and nothing
+       stalls. All 65,536 operand pairs of the 8-bit Im subtraction were
+       worked in review.
+     - ``array_block``, ``array_cell_products`` (with random idle gaps, which
+       first showed that an early ring enable went unseen), ``top_smoke``.
+       The upset bound is left to ``fault_datapath``.
+   * - DR-44
+     - minor
+     - The error log keeps lane counts in block RAM. A sweep's write-back of a
+       held word could land after a recording write of the same lane and
+       restore the stale count. The framer takes the lane word three cycles
+       after its address with no spare cycle.
+     - A recording write cancels the sweep reads in flight. The framer's
+       timing is stated in the unit document. Worst steps per 16-cycle visit
+       are 12, 60 and 48, below the 256 of the narrowest field.
+     - ``error_log_ram_errors`` (all sources at once, single and double bit
+       errors, two planted bugs caught), ``error_log_counts``,
+       ``framer_packets`` (fails with one more cycle of latency). Passing.
+   * - DR-45
+     - minor
+     - A correction table for the corner turn's read decoders in one block
+       RAM would save 433 LUT4, but an upset of its entry for syndrome 0 would
+       flip one bit of every word until the next reload.
+     - Not taken. The corner turn's lane flags and refusals, rewritten every
+       block and fed only by datapath, became one datapath register, and the
+       four write groups share one block-distance register that lags a block
+       change by one cycle, which no slot check can see.
+     - ``tb_timebase_compare`` in exact mode against db760e3 (2 x 20.4 M
+       cycles), a formal equivalence of ``corner_write`` against db760e3 (638
+       of 638 cells), ``top_skew_900``.
+   * - DR-46
+     - serious
+     - A link reset left the SRAM readout crossings holding a response of the
+       previous dump, so the next read came back stale and the framer
+       abandoned that dump, and the framer's reset landed-dump synchronizers
+       re-sent an abandoned dump after an odd number of dumps. A control reset
+       set the framer's SRAM abort flag and cut the dump being sent. A short
+       integration that never started did not close its dump, so a dump over
+       a clear of ``RUN`` never landed.
+     - The abort flag's synchronizer and both readouts' crossings follow the
+       link reset, the landed-dump synchronizers keep their state through it,
+       and a drain lane's lone header also closes a dump.
+     - ``sram_readout_resets``, ``framer_link_reset``,
+       ``drain_lane_idle_headers``, ``control_reset_writes``,
+       ``top_reset_link`` and ``top_reset_sram`` (``runs/reset_scenarios.md``).
+   * - DR-47
+     - minor
+     - A planted fault that drops ``--speed 8`` from the nextpnr options
+       passed every CI check, because neither pack nor fit read the speed
+       grade.
+     - The fit check compares nextpnr's options with the part.
+     - Row 8 of the planted-bug table, caught by ``fit``. Passing.
+   * - DR-48
+     - minor
+     - The register test written from the interface document found outcomes
+       the document does not give: reserved bits of ``CONTROL``,
+       ``LANE_ENABLE`` and ``ERROR``, ``PASSES`` of 0 or 3, ``DUMP_LENGTH`` with
+       bits 31:16 set, writes to read-only or unlisted addresses, reads of
+       ``SOFT_RESET``, ``STATUS`` bits 15:12, a transfer that starts in a
+       reset, the release of ``spi_miso``, when ``STATUS`` shows the timebase
+       running, ``DUMP_NUMBER`` while the timebase acquires, and whether
+       ``LANE_COUNT`` saturates (it wraps at 256).
+     - None yet. The design's behaviour in each case is recorded beside the
+       test and must go into the interface document.
+     - ``top_registers`` (``make top-regs``) records each as a note.
+       Open.

@@ -125,18 +125,18 @@ test names. A test stays open until the testbench runs its scenario.
      - CI
      - passing on 8cf97fc's RTL (``runs/top_scenarios.md``), run outside CI
    * - ``top_m_change``
-     - M lowered and raised: the dump after each change ends at least 64 short
-       integrations later on the new grid and both passes are sent. The full
-       runs use 7629 to 77 and 77 to 7629.
-     - DR-5
-     - CI, full
-     - open
+     - M raised from 24 to 32 in dump 0 and lowered back in dump 1: each dump
+       lasts its latched M. The full runs use 7629 to 77 and 77 to 7629.
+     - DR-5, DR-21
+     - full
+     - passing on d2055dc with 195 of 195 packets (``runs/dump_length_change.md``);
+       the full-size values are covered only by the unit and model tests
    * - ``top_m_write_late``
      - M written one block after a boundary applies to every channel window
        from the next boundary.
      - DR-5
-     - CI
-     - open
+     - full
+     - passing on d2055dc with 195 of 195 packets (``runs/dump_length_change.md``)
    * - ``top_reload_shadow``
      - Reload with a valid shadow: the registers are restored and the cadence
        continues on the same grid.
@@ -202,6 +202,22 @@ test names. A test stays open until the testbench runs its scenario.
      - CI
      - failing on d902134: after the cut dump the design sends dump 3 where the
        model expects dump 2 (``runs/top_scenarios.md``), run outside CI
+   * - ``top_registers``
+     - Every register of the interface document written and read through the
+       SPI port at the top level (``make top-regs``): reset values, every
+       writable bit, range rules, ``ERROR`` write-one-to-clear, read-only and
+       unlisted addresses, transfers of 0 to 47 bits, the shadow layout and
+       restores from either SRAM, soft resets by their effect at the pins,
+       writes around the end of a control reset, ``TIMEBASE`` and
+       ``DUMP_NUMBER`` read across a carry and a step, ``LANE_COUNT`` read while
+       it counts, and ``spi_miso`` released after every transfer. Where the
+       document gives no outcome the test records the design's as a note.
+     - DR-48
+     - full
+     - passing on b379642's RTL, 152 checks and 26 of the restore runs, with a
+       planted ``VERSION`` and a planted ``TEST`` limit caught
+       (``runs/top_registers.md``); a write before the restore ends cannot be
+       reached through the port
    * - ``full_rate``
      - Full-length Verilator run at M = 77 with two passes shows the stated
        rates, with no drain loss while the readout runs.
@@ -304,12 +320,15 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - CI
      - passing
    * - ``lane_frame_timing``
-     - The frame unit alone: payload words put two lane clocks after their
-       last byte, the header with its commit and the reject pulses three after
-       byte 139, and a frame with a bad CRC never committed.
-     -
+     - The shared frame path of a group with all four lanes offering windows
+       in the same lane clock: every put and index, payload and header puts
+       and the count change three lane clocks after the byte's frame stage,
+       bad CRC, wrong number, disabled lanes with bad frames, a frame cut by a
+       comma, each symbol's frame stage 4 to 7 clocks after its window.
+     - DR-42
      - CI
-     - passing, failing on the RTL before the registered verdict (135 errors)
+     - passing, with nine planted bugs of the shared path caught
+       (``runs/lane_share.md``)
    * - ``secded14_exhaustive``
      - Every single-bit error of the (14,9) code of the corner turn's slot
        records is corrected and every double-bit error flagged, for all 512
@@ -592,6 +611,53 @@ The frame store rows are from a clean checkout of commit 73ff895.
      -
      - CI
      - passing
+   * - ``error_log_ram_errors``
+     - The error log's count and held RAMs: every source stepping at once,
+       single and double bit errors in count and held words, corrected and
+       uncorrectable words counted as memory 6.
+     - DR-44
+     - CI
+     - passing, two planted bugs caught (``runs/error_log_ram.md``)
+   * - ``sequencer_length_test``, ``sequencer_length_flight``
+     - M written in every block of dumps of 24 and 30 and in every cycle of
+       their first and last blocks, restarts and block-number jumps; at the
+       flight values every dump opened at a boundary lasts 100 ms to 10 s and
+       every dump is long enough for the readout before it.
+     - DR-21
+     - CI
+     - passing, failing on db760e3's sequencer (a dump of 83.89 ms)
+   * - ``sram_readout_resets``
+     - 67 link and 67 SRAM resets in readout traffic: no transfer offered or
+       taken while the crossing is in reset.
+     - DR-46
+     - CI
+     - passing
+   * - ``framer_link_reset``
+     - Link resets between and inside dumps: no readout starts with no dump
+       landed, and no abandoned dump is sent again.
+     - DR-46
+     - CI
+     - passing
+   * - ``drain_lane_idle_headers``
+     - A short integration that never started sends its lone header when it
+       closes a dump as well as when it opens one.
+     - DR-46
+     - CI
+     - passing
+   * - ``control_reset_writes``
+     - 51 SPI writes around a control reset: a write during the reset is
+       ignored, one from 480 ns after the reset write takes effect, and two
+       ``SOFT_RESET`` writes 300 ns apart give one reset.
+     - DR-15
+     - CI
+     - passing
+   * - ``sram_upset_fixed``, ``sram_upset_match``, ``sram_upset_place``,
+       ``sram_upset_word``, ``sram_upset_ended``
+     - Two SRAM controllers side by side on the same drain words, one upset in
+       one of them: every SRAM word, count and landing must match the other.
+     - DR-38, DR-39, DR-40
+     - CI
+     - SRAMUPSETSTATE
 
 Model tests
 -----------
@@ -604,7 +670,8 @@ carries every one of the 544 products exactly once, the lane frames, the dump
 rules, a dump worked out by hand, the scenario files and the packet checker.
 They also build the register shadow's record as the specification lays it
 out, spoil it as a reload with both copies corrupted does, and count the
-restore's uncorrectable reads. They are passing, 162 tests.
+restore's uncorrectable reads, and the dump lengths after a change of M. They
+are passing, 168 tests on 532eb42.
 
 Fault campaigns
 ---------------
@@ -757,10 +824,15 @@ Synthesis and place and route
        ``make pnr`` fails on the timing
    * - ``mutation``
      - At least three bugs planted in copies of the design, one of them in
-       the constraints or flow settings, are each caught by the checks.
-     -
+       the constraints or flow settings, are each caught by the checks. A
+       seeded script draws the lines and picks each fault from a fixed list of
+       operators into ``tests/cases/planted_bugs.tsv``, committed before its
+       rows run (``make plant``, ``make plant-netlist``).
+     - DR-47
      - CI
-     - open
+     - passing: 12 rows drawn, 9 live, all 9 caught (row 8 since the fit
+       check reads the part), 2 equivalent or not building
+       (``runs/planted_bugs.md``)
 
 Murphi models
 -------------

@@ -26,8 +26,9 @@ The test command, which CI runs through `.ci/run` after installing what it uses:
 
 It runs lint, the model tests, the unit tests, the pin plan check, synthesis of
 the whole design, packing for the device with the fit check, the triplication
-netlist check and the top-level testbench's CI subset, in lanes side by side,
-and ends with one `N passed, N failed` line.
+netlist check, the planted bugs of `tests/cases/planted_bugs.tsv` (each
+caught by its check in a copy of the checkout) and the top-level testbench's
+CI subset, in lanes side by side, and ends with one `N passed, N failed` line.
 
 Runs outside CI:
 
@@ -39,6 +40,9 @@ Runs outside CI:
     make crossings      # every clock crossing of the routed design against its bound
     make ooc UNIT=name  # one unit out of context, a third above its clock
     make area           # logic cells of every unit, from a synthesis keeping the modules
+    make top-regs       # every register written and read through the SPI port at the top level
+    make netlist-smoke  # the first packets of top_smoke on the synthesized netlist
+    make plant-all      # every planted bug of the table
 
 `build/` holds every result. It may be a link to a folder elsewhere, and the
 make files create it when it is missing. A netlist is remade when the content
