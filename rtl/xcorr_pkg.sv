@@ -53,7 +53,19 @@ package xcorr_pkg;
 
   // error count sources and the memory each is reported as
   localparam int NUM_ERROR_SOURCE = 10;
-  localparam int SOURCE_MEMORY [NUM_ERROR_SOURCE] = '{0, 1, 2, 3, 4, 5, 5, 6, 7, 2};
+
+  function automatic int source_memory(int source);
+    case (source)
+      1: return MEM_CORNER_TURN;
+      2, 9: return MEM_PLANE;
+      3: return MEM_SRAM0;
+      4: return MEM_SRAM1;
+      5, 6: return MEM_CROSSING;
+      7: return MEM_FRAMER;
+      8: return MEM_ADD_COMPARE;
+      default: return MEM_LANE_FIFO;
+    endcase
+  endfunction
 
   localparam logic [2:0] HEADER_TAG = 3'b101;
 

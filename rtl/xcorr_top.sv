@@ -331,10 +331,26 @@ module xcorr_top
   logic [35:0] sram_dq_o [2], sram_dq_i [2];
   logic        sram_dq_oe [2];
 
+  // Icarus takes neither a port expression of the genvar nor an array slice
+  // on an output, so both go through nets of their own.
+  logic clk_cap [2], sram_scrub_off [2];
+
+  assign clk_cap[0] = clk_cap0;
+  assign clk_cap[1] = clk_cap1;
+  assign sram_scrub_off[0] = sram0_scrub_off;
+  assign sram_scrub_off[1] = sram1_scrub_off;
+
   for (genvar k = 0; k < 2; k++) begin : g_sram
+    logic [15:0] summed_own [32], dropped_own [32];
+
+    for (genvar u = 0; u < 32; u++) begin : g_count
+      assign sram_summed[k][u] = summed_own[u];
+      assign sram_dropped[k][u] = dropped_own[u];
+    end
+
     sram_ctrl #(.INDEX(k)) u_sram (
       .clk_sram,
-      .clk_cap(k == 0 ? clk_cap0 : clk_cap1),
+      .clk_cap(clk_cap[k]),
       .rst_n(rst_sram_n),
       .rst_n_voted(rst_sram_voted_n),
       .clk_core,
@@ -355,9 +371,9 @@ module xcorr_top
       .resp_uncorrectable(resp_uncorrectable[k]),
       .resp_stale(resp_stale[k]),
       .dump_ready_toggle(dump_ready_toggle[k]),
-      .summed(sram_summed[k]),
-      .dropped(sram_dropped[k]),
-      .scrub_off(k == 0 ? sram0_scrub_off : sram1_scrub_off),
+      .summed(summed_own),
+      .dropped(dropped_own),
+      .scrub_off(sram_scrub_off[k]),
       .shadow_data,
       .shadow_write,
       .restore_done(restore_done[k]),

@@ -66,15 +66,15 @@ package array_pkg;
   // some tools, so each entry is read by one.
   // verilator lint_off UNUSEDSIGNAL
   function automatic int tile_row(int index, int m);
-    return tile_pkg::ROW_SIG[index][m];
+    return tile_pkg::row_signal(index, m);
   endfunction
 
   function automatic int tile_col(int index, int m);
-    return tile_pkg::COL_SIG[index][m];
+    return tile_pkg::column_signal(index, m);
   endfunction
 
   function automatic int tile_product(int index, int m);
-    return tile_pkg::PRODUCT[index][m];
+    return tile_pkg::product(index, m);
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 

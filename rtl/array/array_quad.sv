@@ -134,14 +134,21 @@ module array_quad
   // cells has its own copy of the last stage.
   logic [PAIRS-1:0] clear_q, active_q, write_q;
   logic [2:0] slot_q [PAIRS];
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t       tag_middle;
+  tag_t       tag_last;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign tag_middle = tag_q[1];
+  assign tag_last = tag_q[2];
 
   (* keep *)
   always_ff @(posedge clk)
     for (int p = 0; p < PAIRS; p++) begin
-      clear_q[p] <= tag_q[1].active & tag_q[1].first;
-      active_q[p] <= tag_q[2].active;
-      write_q[p] <= tag_q[2].active & tag_q[2].last;
-      slot_q[p] <= tag_q[2].slot;
+      clear_q[p] <= tag_middle.active & tag_middle.first;
+      active_q[p] <= tag_last.active;
+      write_q[p] <= tag_last.active & tag_last.last;
+      slot_q[p] <= tag_last.slot;
     end
 
   for (genvar c = 0; c < QUAD_CELLS; c++) begin : g_control

@@ -89,11 +89,21 @@ module array_row
     for (genvar q = 0; q < QUADS_PER_HALF; q++) begin : g_quad
       localparam int FIRST = h * HALF_CELLS + q * QUAD_CELLS;
 
+      form_t      quad_row [QUAD_CELLS];
+      form_t      quad_col [QUAD_CELLS];
+      logic [2:0] quad_slot [QUAD_CELLS];
+
+      for (genvar n = 0; n < QUAD_CELLS; n++) begin : g_cell
+        assign row_operand[FIRST + n] = quad_row[n];
+        assign col_operand[FIRST + n] = quad_col[n];
+        assign slot[FIRST + n] = quad_slot[n];
+      end
+
       array_quad #(.BASE(BASE + FIRST), .IN_MASK(HALF_MASK)) u_quad (
         .clk, .lead(half_lead[q]), .first(half_first), .last(half_last), .form_in(half_form),
-        .row(row_operand[FIRST +: QUAD_CELLS]), .col(col_operand[FIRST +: QUAD_CELLS]),
+        .row(quad_row), .col(quad_col),
         .clear(clear[FIRST +: QUAD_CELLS]), .active(active[FIRST +: QUAD_CELLS]),
-        .write(write[FIRST +: QUAD_CELLS]), .slot(slot[FIRST +: QUAD_CELLS])
+        .write(write[FIRST +: QUAD_CELLS]), .slot(quad_slot)
       );
     end
   end
@@ -136,10 +146,17 @@ module array_row
   read_t read_q;
 
   always_ff @(posedge clk or negedge rst_n_voted)
-    if (!rst_n_voted) read_q <= '{bank: 1'b0, pair: NO_PAIR};
-    else if (start_q[READ_TAP]) read_q <= '{bank: bank_v[0], pair: 2'd0};
-    else if (read_q.pair < 2'(PAIRS_PER_CELL - 1)) read_q <= '{bank: read_q.bank, pair: read_q.pair + 2'd1};
-    else read_q <= '{bank: read_q.bank, pair: NO_PAIR};
+    if (!rst_n_voted) begin
+      read_q.bank <= 1'b0;
+      read_q.pair <= NO_PAIR;
+    end else if (start_q[READ_TAP]) begin
+      read_q.bank <= bank_v[0];
+      read_q.pair <= 2'd0;
+    end else if (read_q.pair < 2'(PAIRS_PER_CELL - 1)) begin
+      read_q.pair <= read_q.pair + 2'd1;
+    end else begin
+      read_q.pair <= NO_PAIR;
+    end
 
   // cells, each passing the reads on to the next
   read_t read [CELLS_PER_ROW + 1];

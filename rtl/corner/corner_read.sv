@@ -34,21 +34,22 @@ module corner_read (
 );
 
   // columns of the check matrix, as the unit document defines them
-  function automatic logic [63:0][7:0] columns();
-    logic [63:0][7:0] result;
+  function automatic logic [511:0] columns();
+    logic [511:0] result;
     int n;
     result = '0;
     n = 0;
     for (int weight = 3; weight <= 5; weight += 2)
       for (int value = 1; value < 256; value++)
         if ($countones(value) == weight && n < 64) begin
-          result[n] = 8'(value);
+          result[8 * n +: 8] = 8'(value);
           n++;
         end
     return result;
   endfunction
 
-  localparam logic [63:0][7:0] COLUMN = columns();
+  // column j in bits 8j + 7 to 8j
+  localparam logic [511:0] COLUMN = columns();
 
   // vector in flight: pipe[k] is set k + 1 cycles after the issue
   logic [7:0]  pipe;
@@ -142,12 +143,12 @@ module corner_read (
       flip = '0;
       for (int k = 0; k < 16; k++)
         for (int m = 0; m < 4; m++)
-          if (late_vector[5:4] == 2'(m) && low_hot[COLUMN[16 * m + k][3:0]]
-              && high_hot[COLUMN[16 * m + k][7:4]])
+          if (late_vector[5:4] == 2'(m) && low_hot[COLUMN[8 * (16 * m + k) +: 4]]
+              && high_hot[COLUMN[8 * (16 * m + k) + 4 +: 4]])
             flip[k] = 1'b1;
       is_column = 1'b0;
       for (int j = 0; j < 64; j++)
-        if (syndrome == COLUMN[j]) is_column = 1'b1;
+        if (syndrome == COLUMN[8 * j +: 8]) is_column = 1'b1;
     end
 
     assign corrected = is_column || $countones(syndrome) == 1;
@@ -202,7 +203,8 @@ module corner_read (
     else counts_clear <= issue && vector == 10'd512;
 
   always_ff @(posedge clk)
-    if (counts_clear) flag_count <= '{default: '0};
+    if (counts_clear)
+      for (int a = 0; a < 16; a++) flag_count[a] <= '0;
     else if (pipe[3] && late_vector[9:4] == '0)
       for (int a = 0; a < 16; a++)
         flag_count[a] <= flag_count[a] + 12'(late_flagged[a]);

@@ -146,20 +146,21 @@ module corner_slots (
   end
 
   // columns of the check matrix, as the unit document defines them
-  function automatic logic [8:0][4:0] columns();
-    logic [8:0][4:0] result;
+  function automatic logic [44:0] columns();
+    logic [44:0] result;
     int n;
     result = '0;
     n = 0;
     for (int value = 1; value < 32; value++)
       if ($countones(value) == 3 && n < 9) begin
-        result[n] = 5'(value);
+        result[5 * n +: 5] = 5'(value);
         n++;
       end
     return result;
   endfunction
 
-  localparam logic [8:0][4:0] COLUMN = columns();
+  // column j in bits 5j + 4 to 5j
+  localparam logic [44:0] COLUMN = columns();
 
   // syndrome of the rows held between reads, then the correction
   for (genvar p = 0; p < 4; p++) begin : g_lane
@@ -185,7 +186,7 @@ module corner_slots (
     end
 
     always_comb
-      for (int j = 0; j < 9; j++) flip[j] = syndrome == COLUMN[j];
+      for (int j = 0; j < 9; j++) flip[j] = syndrome == COLUMN[5 * j +: 5];
 
     assign record = held ^ flip;
     assign corrected = |flip || $countones(syndrome) == 1;

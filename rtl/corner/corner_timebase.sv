@@ -123,7 +123,14 @@ module corner_timebase
   // the walk of the lanes starts 19 or 20 cycles before a wrap
   localparam int WALK_FIFTHS = BLOCK_FIFTHS - 100;
 
-  localparam timebase_t TIMEBASE_IDLE = '{wrap: 1'b0, wrap_step: 1'b0, tick: '0, blk: '0, sub: '0, vidx: 11'(VECTORS)};
+  function automatic timebase_t timebase_idle();
+    timebase_t idle;
+    idle = '0;
+    idle.vidx = 11'(VECTORS);
+    return idle;
+  endfunction
+
+  localparam timebase_t TIMEBASE_IDLE = timebase_idle();
 
   // A block is 36,864 fifths (0x9000). A count that adds step to tick wraps
   // when tick lies in the last step fifths, so no carry chain is needed.
@@ -203,10 +210,20 @@ module corner_timebase
     logic [2:0]         step_next;
     logic [15:0]        tick_sum;
     logic [14:0]        count_step;
+    logic [3:0]         acq_cand;
+    logic [3:0]         acq_scan;
+    logic [15:0]        acq_voters;
+    logic [15:0]        lanes_in_window;
 
     assign acq = acquire_v[i];
     assign now = timebase_v[i];
     assign lanes = lanes_v[i];
+
+    // Icarus indexes no array by a field of a struct
+    assign acq_cand = acq.cand;
+    assign acq_scan = acq.scan;
+    assign acq_voters = acq.voters;
+    assign lanes_in_window = lanes.in_window;
     assign state_copy[i] = acq.state;
     assign lead_copy[i] = acq.lead;
     assign live = lane_sync[i][15:0] & lane_sync[i][31:16];
@@ -295,7 +312,7 @@ module corner_timebase
             acq_next.cur_count = '0;
             acq_next.cur_mask = '0;
             acq_next.cur_differs = 1'b0;
-          end else if (!acq.voters[acq.cand] || timeout) next_candidate = 1'b1;
+          end else if (!acq_voters[acq_cand] || timeout) next_candidate = 1'b1;
 
         // headers older than the load were measured against the old timebase
         // The group's members shift into cur_mask in lane order, and best_mask
@@ -381,9 +398,9 @@ module corner_timebase
           if (walk) begin
             acq_next.scan = acq.scan + 4'd1;
             acq_next.walked = acq.scan == 4'd15;
-            acq_next.live_count = acq.live_count + 5'(live[acq.scan]);
+            acq_next.live_count = acq.live_count + 5'(live[acq_scan]);
             acq_next.outside_count = acq.outside_count
-                                   + 5'(live[acq.scan] && !lanes.in_window[acq.scan] && !lane_inside[acq.scan]);
+                                   + 5'(live[acq_scan] && !lanes_in_window[acq_scan] && !lane_inside[acq_scan]);
           end
           if (wrap_copy) begin
             if (acq.lead != '0) acq_next.lead = acq.lead - 2'd1;
@@ -412,8 +429,9 @@ module corner_timebase
       if (next_lane) begin
         acq_next.count = '0;
         acq_next.scan = acq.scan + 4'd1;
-        acq_next.scan_voter = acq.voters[acq.scan + 4'd1];
-        if (acq.scan == 4'd15) acq_next.state = acq.state == MEASURE ? SETTLE : DECIDE;
+        acq_next.scan_voter = acq_voters[acq_scan + 4'd1];
+        if (acq.scan == 4'd15 && acq.state == MEASURE) acq_next.state = SETTLE;
+        else if (acq.scan == 4'd15) acq_next.state = DECIDE;
       end
 
       if (next_candidate) begin

@@ -150,12 +150,18 @@ module corner_turn
   logic [3:0]         group_event_spec [4];
 
   for (genvar g = 0; g < 4; g++) begin : g_group
+    logic [63:0] group_word [4];
+
+    for (genvar n = 0; n < 4; n++) begin : g_word
+      assign group_word[n] = word[4 * g + n];
+    end
+
     corner_write #(.GROUP(g)) u_write (
       .clk,
       .rst_n(rst_data_n),
       .phase,
       .ready_enable,
-      .word(word[4 * g +: 4]),
+      .word(group_word),
       .word_first(word_first[4 * g +: 4]),
       .word_valid(word_valid[4 * g +: 4]),
       .word_ready(word_ready[4 * g +: 4]),
@@ -211,6 +217,12 @@ module corner_turn
   always_ff @(posedge clk) release_slot <= {blk[0], vidx[3:0]};
 
   for (genvar g = 0; g < 4; g++) begin : g_slots
+    logic [7:0] group_clamped [4];
+
+    for (genvar n = 0; n < 4; n++) begin : g_clamped
+      assign slot_clamped[4 * g + n] = group_clamped[n];
+    end
+
     corner_slots u_slots (
       .clk,
       .rst_n(rst_data_n),
@@ -225,7 +237,7 @@ module corner_turn
       .read(issuing),
       .read_slot({blk[0], vidx[3:0]}),
       .slot_valid(slot_valid[4 * g +: 4]),
-      .slot_clamped(slot_clamped[4 * g +: 4]),
+      .slot_clamped(group_clamped),
       .slot_corrected(slot_corrected[4 * g +: 4]),
       .slot_uncorrectable(slot_uncorrectable[4 * g +: 4])
     );

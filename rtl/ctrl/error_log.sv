@@ -114,18 +114,22 @@ module error_log
   logic [7:0]   loss_meta, loss_sync;
 
   always_ff @(posedge clk_ctrl) begin
-    corrected_meta <= corrected_gray;
-    corrected_sync <= corrected_meta;
-    uncorrectable_meta <= uncorrectable_gray;
-    uncorrectable_sync <= uncorrectable_meta;
-    crc_meta <= lane_crc_gray;
-    crc_sync <= crc_meta;
-    number_meta <= lane_number_gray;
-    number_sync <= number_meta;
-    reject_meta <= lane_reject_gray;
-    reject_sync <= reject_meta;
-    relock_meta <= lane_relock_gray;
-    relock_sync <= relock_meta;
+    for (int e = 0; e < NUM_ERROR_SOURCE; e++) begin
+      corrected_meta[e] <= corrected_gray[e];
+      corrected_sync[e] <= corrected_meta[e];
+      uncorrectable_meta[e] <= uncorrectable_gray[e];
+      uncorrectable_sync[e] <= uncorrectable_meta[e];
+    end
+    for (int a = 0; a < NUM_ANT; a++) begin
+      crc_meta[a] <= lane_crc_gray[a];
+      crc_sync[a] <= crc_meta[a];
+      number_meta[a] <= lane_number_gray[a];
+      number_sync[a] <= number_meta[a];
+      reject_meta[a] <= lane_reject_gray[a];
+      reject_sync[a] <= reject_meta[a];
+      relock_meta[a] <= lane_relock_gray[a];
+      relock_sync[a] <= relock_meta[a];
+    end
     loss_meta <= loss_gray;
     loss_sync <= loss_meta;
   end
@@ -151,6 +155,7 @@ module error_log
   logic [W-1:0] corrected_total [NUM_MEM], uncorrectable_total [NUM_MEM];
 
   always_comb begin
+    logic [2:0] memory;
     for (int m = 0; m < NUM_MEM; m++) begin
       corrected_total[m] = '0;
       uncorrectable_total[m] = '0;
@@ -160,8 +165,9 @@ module error_log
     for (int e = 0; e < NUM_ERROR_SOURCE; e++) begin
       corrected_count[e] = from_gray(corrected_sync[e]);
       uncorrectable_count[e] = from_gray(uncorrectable_sync[e]);
-      corrected_total[SOURCE_MEMORY[e]] += corrected_count[e];
-      uncorrectable_total[SOURCE_MEMORY[e]] += uncorrectable_count[e];
+      memory = 3'(source_memory(e));
+      corrected_total[memory] += corrected_count[e];
+      uncorrectable_total[memory] += uncorrectable_count[e];
     end
   end
 
@@ -194,10 +200,11 @@ module error_log
     end
 
   always_ff @(posedge clk_ctrl) begin
-    if (interval_end || !running) begin
-      corrected_base <= corrected_total;
-      uncorrectable_base <= uncorrectable_total;
-    end
+    if (interval_end || !running)
+      for (int m = 0; m < NUM_MEM; m++) begin
+        corrected_base[m] <= corrected_total[m];
+        uncorrectable_base[m] <= uncorrectable_total[m];
+      end
 
     // An interval's change passes 65535 long before W bits wrap, so its top
     // bit marks saturation for the rest of the interval.
@@ -274,7 +281,11 @@ module error_log
   logic [3:0] write_lane;
 
   always_ff @(posedge clk_ctrl) begin
-    visit_read <= '{valid: running, rebased: rebased, recording: recording, lane: walk_lane, count: walk_count};
+    visit_read.valid <= running;
+    visit_read.rebased <= rebased;
+    visit_read.recording <= recording;
+    visit_read.lane <= walk_lane;
+    visit_read.count <= walk_count;
     visit_held <= visit_read;
     visit_decode <= visit_held;
     write_valid <= visit_decode.valid;

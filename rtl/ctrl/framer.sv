@@ -370,7 +370,8 @@ module framer
             if (present.ready_pending0 != 2'd0 && present.ready_pending1 != 2'd0) begin
               n.ready_pending0 = n.ready_pending0 - 2'd1;
               n.ready_pending1 = n.ready_pending1 - 2'd1;
-              n.phase = link_enable ? S_SOP : S_IDLE;
+              if (link_enable) n.phase = S_SOP;
+              else n.phase = S_IDLE;
               n.any_lost = 1'b0;
               n.any_partial = 1'b0;
               n.pass = 1'b0;

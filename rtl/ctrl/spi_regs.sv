@@ -96,31 +96,25 @@ module spi_regs
     logic        shadow_write;
   } file_t;
 
-  localparam file_t FILE_INIT = '{
-    control: CONTROL_RESET,
-    dump_length: 16'(M_RESET),
-    lane_enable: 16'hFFFF,
-    error: '0,
-    written: 1'b0,
-    restoring: 1'b1,
-    restored: 1'b0,
-    defaults_used: 1'b0,
-    restore_timer: '0,
-    soft_reset: '0,
-    shadow_write: 1'b0
-  };
+  function automatic file_t file_init();
+    file_t init;
+    init = '0;
+    init.control = CONTROL_RESET;
+    init.dump_length = 16'(M_RESET);
+    init.lane_enable = 16'hFFFF;
+    init.restoring = 1'b1;
+    return init;
+  endfunction
 
-  localparam port_t PORT_INIT = '{
-    sclk: '0,
-    cs_n: '1,
-    mosi: '0,
-    bits: '0,
-    shift_in: '0,
-    shift_out: '0,
-    miso: 1'b0,
-    active: 1'b0,
-    timebase_hi: '0
-  };
+  function automatic port_t port_init();
+    port_t init;
+    init = '0;
+    init.cs_n = '1;
+    return init;
+  endfunction
+
+  localparam file_t FILE_INIT = file_init();
+  localparam port_t PORT_INIT = port_init();
 
   // dump length range for a pair of control and length values
   // verilator lint_off UNUSEDSIGNAL
@@ -209,6 +203,14 @@ module spi_regs
 
   // next state of each copy, from its own vote
   for (genvar i = 0; i < 3; i++) begin : g_copy
+    /* verilator lint_off UNUSEDSIGNAL */
+    port_t port_own;
+    file_t file_own;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign port_own = port_v[i];
+    assign file_own = file_v[i];
+
     always_comb begin
       port_t p;
       file_t f;
@@ -226,48 +228,48 @@ module spi_regs
       in_reset = !rst_n[i];
 
       // sampling
-      p.sclk = {port_v[i].sclk[1:0], spi_sclk};
-      p.cs_n = {port_v[i].cs_n[1:0], spi_cs_n};
-      p.mosi = {port_v[i].mosi[0], spi_mosi};
-      rise = port_v[i].sclk[1] && !port_v[i].sclk[2];
-      fall = !port_v[i].sclk[1] && port_v[i].sclk[2];
-      cs_rise = port_v[i].cs_n[1] && !port_v[i].cs_n[2];
+      p.sclk = {port_own.sclk[1:0], spi_sclk};
+      p.cs_n = {port_own.cs_n[1:0], spi_cs_n};
+      p.mosi = {port_own.mosi[0], spi_mosi};
+      rise = port_own.sclk[1] && !port_own.sclk[2];
+      fall = !port_own.sclk[1] && port_own.sclk[2];
+      cs_rise = port_own.cs_n[1] && !port_own.cs_n[2];
 
       f.soft_reset = '0;
       f.shadow_write = 1'b0;
 
       // transfer start and shifting
-      if (port_v[i].cs_n[1]) begin
+      if (port_own.cs_n[1]) begin
         p.bits = '0;
         p.active = 1'b0;
       end else begin
         p.active = 1'b1;
-        if (rise && port_v[i].bits != 6'd63) begin
-          p.shift_in = {port_v[i].shift_in[38:0], port_v[i].mosi[1]};
-          p.bits = port_v[i].bits + 6'd1;
-          if (port_v[i].bits == 6'd7) begin
-            address = {port_v[i].shift_in[5:0], port_v[i].mosi[1]};
+        if (rise && port_own.bits != 6'd63) begin
+          p.shift_in = {port_own.shift_in[38:0], port_own.mosi[1]};
+          p.bits = port_own.bits + 6'd1;
+          if (port_own.bits == 6'd7) begin
+            address = {port_own.shift_in[5:0], port_own.mosi[1]};
             if (address == ADDR_TIMEBASE_LO) p.timebase_hi = read_high;
             p.shift_out = read_word;
           end
         end
-        if (fall && port_v[i].bits >= 6'd8) begin
-          p.miso = port_v[i].shift_out[31];
-          p.shift_out = {port_v[i].shift_out[30:0], 1'b0};
+        if (fall && port_own.bits >= 6'd8) begin
+          p.miso = port_own.shift_out[31];
+          p.shift_out = {port_own.shift_out[30:0], 1'b0};
         end
       end
 
       // end of transfer
       if (cs_rise) begin
-        if (port_v[i].bits != 6'd40) begin
+        if (port_own.bits != 6'd40) begin
           f.error[1] = 1'b1;
-        end else if (port_v[i].shift_in[39]) begin
-          address = port_v[i].shift_in[38:32];
-          value = port_v[i].shift_in[31:0];
+        end else if (port_own.shift_in[39]) begin
+          address = port_own.shift_in[38:32];
+          value = port_own.shift_in[31:0];
           case (address)
             ADDR_CONTROL: begin
               control_new = value & CONTROL_MASK;
-              if (length_ok(control_new, file_v[i].dump_length)) begin
+              if (length_ok(control_new, file_own.dump_length)) begin
                 f.control = control_new;
                 f.written = 1'b1;
                 f.shadow_write = 1'b1;
@@ -276,7 +278,7 @@ module spi_regs
               end
             end
             ADDR_DUMP_LENGTH:
-              if (value[31:16] == 16'h0 && length_ok(file_v[i].control, value[15:0])) begin
+              if (value[31:16] == 16'h0 && length_ok(file_own.control, value[15:0])) begin
                 f.dump_length = value[15:0];
                 f.written = 1'b1;
                 f.shadow_write = 1'b1;
@@ -289,7 +291,7 @@ module spi_regs
               f.shadow_write = 1'b1;
             end
             ADDR_SOFT_RESET: f.soft_reset = value[5:0];
-            ADDR_ERROR: f.error = file_v[i].error & ~value[4:0];
+            ADDR_ERROR: f.error = file_own.error & ~value[4:0];
             default: ;
           endcase
         end
@@ -300,11 +302,11 @@ module spi_regs
       if (event_uncorrectable) f.error[3] = 1'b1;
 
       // shadow restore, once after configuration
-      if (file_v[i].restoring) begin
-        f.restore_timer = file_v[i].restore_timer + 20'd1;
-        if (file_v[i].written) begin
+      if (file_own.restoring) begin
+        f.restore_timer = file_own.restore_timer + 20'd1;
+        if (file_own.written) begin
           f.restoring = 1'b0;
-        end else if (restore_done == 2'b11 || file_v[i].restore_timer == 20'(RESTORE_TIMEOUT)) begin
+        end else if (restore_done == 2'b11 || file_own.restore_timer == 20'(RESTORE_TIMEOUT)) begin
           f.restoring = 1'b0;
           if (restore_done[0] && restore_ok[0] && length_ok(restore_data[0][31:0], restore_data[0][47:32])) begin
             f.control = restore_data[0][31:0] & CONTROL_MASK;

@@ -186,7 +186,7 @@ module dec8b10b #(
     if (!rst_n) begin
       looked_up <= 1'b0;
       valid_out <= 1'b0;
-      rd_ring <= '{default: 1'b0};
+      for (int stream = 0; stream < STREAMS; stream++) rd_ring[stream] <= 1'b0;
     end else begin
       looked_up <= valid;
       valid_out <= looked_up;

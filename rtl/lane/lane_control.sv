@@ -56,7 +56,16 @@ module lane_control #(
   localparam int SW = $bits(state_t);
 
   // hunting, at the centre tap, DELAYF held at it
-  localparam state_t RESET_STATE = '{window: 4'b0001, tap: 7'(CENTRE), slot: 10'd1, default: '0};
+  function automatic state_t reset_state();
+    state_t state;
+    state = '0;
+    state.window = 4'b0001;
+    state.tap = 7'(CENTRE);
+    state.slot = 10'd1;
+    return state;
+  endfunction
+
+  localparam state_t RESET_STATE = reset_state();
 
   logic [SW-1:0] state_d [3];
   logic [SW-1:0] state_v [3];
@@ -83,7 +92,7 @@ module lane_control #(
   // next state of each copy from its own vote
   for (genvar i = 0; i < 3; i++) begin : g_copy
     lane_control_next #(
-      .state_t(state_t),
+      .state_type(state_t),
       .CENTRE(CENTRE),
       .WRAP_LOW(WRAP_LOW),
       .WRAP_HIGH(WRAP_HIGH)
@@ -110,12 +119,15 @@ module lane_control #(
 
   logic [OW-1:0] used [3];
   logic [OW-1:0] voted;
-  state_t        state [3];
 
   for (genvar i = 0; i < 3; i++) begin : g_used
-    assign state[i] = state_v[i];
-    assign used[i] = {state[i].slot[1:0], state[i].parity, state[i].loadn, state[i].move, state[i].direction,
-                      state[i].locked, state[i].settle[0], state[i].relock};
+    // verilator lint_off UNUSEDSIGNAL
+    state_t state;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign state = state_v[i];
+    assign used[i] = {state.slot[1:0], state.parity, state.loadn, state.move, state.direction,
+                      state.locked, state.settle[0], state.relock};
   end
 
   tmr_vote #(.W(OW)) u_vote (.a(used[0]), .b(used[1]), .c(used[2]), .y(voted));
@@ -128,12 +140,12 @@ endmodule
 // is kept through synthesis, so the copies share no logic.
 (* keep_hierarchy *)
 module lane_control_next #(
-  parameter type state_t = logic,
+  parameter type state_type = logic,
   parameter int CENTRE = 64,
   parameter int WRAP_LOW = 12,
   parameter int WRAP_HIGH = 116
 ) (
-  input  state_t state,
+  input  state_type state,
   input  logic   locked_once,
   input  logic   comma_newest,
   input  logic   comma_older,
@@ -144,7 +156,7 @@ module lane_control_next #(
   input  logic   step_down,
   input  logic   in_frame,
   input  logic   gap_open,
-  output state_t next,
+  output state_type next,
   output logic   locked_once_next
 );
 
@@ -158,8 +170,8 @@ module lane_control_next #(
   localparam logic [3:0] WINDOW_START = 4'b0001;
   localparam logic [3:0] WINDOW_END = 4'b1000;
 
-  state_t     s;
-  state_t     n;
+  state_type  s;
+  state_type  n;
   logic       hunting;
   logic       seen;
   logic [9:0] found;

@@ -167,7 +167,14 @@ module lane_frame #(
     logic [63:0] assembly;
   } fields_t;
 
-  localparam place_t PLACE_RESET = '{gap_symbols: 8'hFF, default: '0};
+  function automatic place_t place_reset();
+    place_t place;
+    place = '0;
+    place.gap_symbols = 8'hFF;
+    return place;
+  endfunction
+
+  localparam place_t PLACE_RESET = place_reset();
 
   place_t  place_ring [4];
   fields_t field_ring [4];
@@ -175,9 +182,15 @@ module lane_frame #(
   place_t  place_next;
   fields_t fields;
   fields_t fields_next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  place_t  place_judged;
+  fields_t fields_judged;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign place = place_ring[3];
   assign fields = field_ring[3];
+  assign place_judged = place_ring[0];
+  assign fields_judged = field_ring[0];
 
   // frame parsing
   logic comma;
@@ -263,10 +276,17 @@ module lane_frame #(
   end
 
   always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) place_ring <= '{default: PLACE_RESET};
-    else place_ring <= '{place_next, place_ring[0], place_ring[1], place_ring[2]};
+    if (!reset_n)
+      for (int k = 0; k < 4; k++) place_ring[k] <= PLACE_RESET;
+    else begin
+      place_ring[0] <= place_next;
+      for (int k = 1; k < 4; k++) place_ring[k] <= place_ring[k - 1];
+    end
 
-  always_ff @(posedge clk) field_ring <= '{fields_next, field_ring[0], field_ring[1], field_ring[2]};
+  always_ff @(posedge clk) begin
+    field_ring[0] <= fields_next;
+    for (int k = 1; k < 4; k++) field_ring[k] <= field_ring[k - 1];
+  end
 
   // The residue compare gets a lane clock of its own, so the verdict comes two
   // clocks after the frame stage of the last byte, when the lane's fields are
@@ -285,8 +305,8 @@ module lane_frame #(
   logic [7:0] gap_symbols;
 
   // a recentre right after a whole frame, or at any time while no frame starts
-  assign gap_symbols = place_ring[0].gap_symbols;
-  assign gap_now = !place_ring[0].in_frame && (gap_symbols < 8'(GAP_OPEN_SYMBOLS) || gap_symbols == 8'hFF);
+  assign gap_symbols = place_judged.gap_symbols;
+  assign gap_now = !place_judged.in_frame && (gap_symbols < 8'(GAP_OPEN_SYMBOLS) || gap_symbols == 8'hFF);
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -301,8 +321,8 @@ module lane_frame #(
 
   always_ff @(posedge clk) begin
     word_number <= place.index[7:3];
-    crc_ok <= field_ring[0].crc == CRC_RESIDUE;
-    accepting <= field_ring[0].antenna_ok && |(enable & select_lane);
+    crc_ok <= fields_judged.crc == CRC_RESIDUE;
+    accepting <= fields_judged.antenna_ok && |(enable & select_lane);
     verdict_enable <= |(enable & select_lane);
   end
 
@@ -347,18 +367,24 @@ module lane_frame #(
   logic [7:0]  number_count;
 
   initial begin
-    crc_ring = '{default: '0};
-    number_ring = '{default: '0};
-    crc_gray = '{default: '0};
-    number_gray = '{default: '0};
+    for (int k = 0; k < 4; k++) begin
+      crc_ring[k] = '0;
+      number_ring[k] = '0;
+      crc_gray[k] = '0;
+      number_gray[k] = '0;
+    end
   end
 
   assign crc_count = crc_ring[3] + 16'(broken_judged || (judging && verdict_enable && !crc_ok));
   assign number_count = number_ring[3] + 8'(judging && verdict_enable && crc_ok && !held.antenna_ok);
 
   always_ff @(posedge clk) begin
-    crc_ring <= '{crc_count, crc_ring[0], crc_ring[1], crc_ring[2]};
-    number_ring <= '{number_count, number_ring[0], number_ring[1], number_ring[2]};
+    crc_ring[0] <= crc_count;
+    number_ring[0] <= number_count;
+    for (int k = 1; k < 4; k++) begin
+      crc_ring[k] <= crc_ring[k - 1];
+      number_ring[k] <= number_ring[k - 1];
+    end
   end
 
   // Lane outputs. The symbol events and the frame state come from the frame

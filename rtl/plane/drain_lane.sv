@@ -110,8 +110,16 @@ module drain_lane
   } state_t;
 
   // a channel of the other lane, so that the first finish is a new channel
-  localparam state_t STATE_INIT = '{phase: P_IDLE, done_chan: LANE != 0 ? 6'd0 : 6'd16, none_inflight: 1'b1,
-                                    default: '0};
+  function automatic state_t state_init();
+    state_t state;
+    state = '0;
+    state.phase = P_IDLE;
+    state.done_chan = LANE != 0 ? 6'd0 : 6'd16;
+    state.none_inflight = 1'b1;
+    return state;
+  endfunction
+
+  localparam state_t STATE_INIT = state_init();
 
   state_t d [3], v [3];
 
@@ -183,7 +191,7 @@ module drain_lane
         j = 4'(jj);
         for (int pq = 0; pq < 4; pq++) begin
           where = locate(cell0, column0, i[3], j == 4'd15, pq[1], pq[0]);
-          if (tile_pkg::PRODUCT[32 * int'(where[10:9]) + int'(where[8:4])][2 * int'(where[3:2]) + int'(where[1])]
+          if (tile_pkg::product(32 * int'(where[10:9]) + int'(where[8:4]), 2 * int'(where[3:2]) + int'(where[1]))
               != product) return 0;
           product++;
         end
@@ -242,15 +250,35 @@ module drain_lane
 
   action_t act;
 
+  // Icarus indexes a packed array of structs by constants only, so a loop
+  // over the waiting list works on its bits.
+  localparam int ENTRY_W = $bits(entry_t);
+
+  function automatic entry_t entry_at(input logic [WAITING*ENTRY_W-1:0] queue, input int index);
+    return queue[ENTRY_W * index +: ENTRY_W];
+  endfunction
+
+  function automatic logic [WAITING*ENTRY_W-1:0] mark_lost(input logic [WAITING*ENTRY_W-1:0] queue,
+                                                            input int index);
+    logic [WAITING*ENTRY_W-1:0] marked;
+    entry_t entry;
+    marked = queue;
+    entry = queue[ENTRY_W * index +: ENTRY_W];
+    entry.lost = 1'b1;
+    marked[ENTRY_W * index +: ENTRY_W] = entry;
+    return marked;
+  endfunction
+
   function automatic state_t step(input state_t x, input logic granted);
     state_t  n;
     action_t a;
     entry_t  head;
+    entry_t  entry;
     logic    lose;
     logic [5:0] lose_chan;
     logic    lose_parity;
     logic    head_marked;
-    entry_t [WAITING:0] line;
+    logic [(WAITING+1)*ENTRY_W-1:0] line;
     logic    full;
     a = decide(x);
     head_marked = 1'b0;
@@ -262,20 +290,22 @@ module drain_lane
 
     // deadline of a waiting or active short integration
     if (deadline_valid && mine(deadline_chan))
-      for (int e = 0; e < WAITING; e++)
-        if (3'(e) < x.count && x.waiting[e].chan == deadline_chan && !x.waiting[e].lost) begin
+      for (int e = 0; e < WAITING; e++) begin
+        entry = entry_at(x.waiting, e);
+        if (3'(e) < x.count && entry.chan == deadline_chan && !entry.lost) begin
           if (e == 0) head_marked = 1'b1;
           if (e == 0 && x.phase == P_SUMS) begin
-            n.waiting[e].lost = 1'b1;
+            n.waiting = mark_lost(n.waiting, e);
             n.phase = P_TRUNCATE;
             lose = 1'b1;
           end else if (e != 0 || x.phase == P_IDLE) begin
-            n.waiting[e].lost = 1'b1;
+            n.waiting = mark_lost(n.waiting, e);
             lose = 1'b1;
           end
           lose_chan = deadline_chan;
-          lose_parity = x.waiting[e].dump[0];
+          lose_parity = entry.dump[0];
         end
+      end
 
     // sender
     case (x.phase)
@@ -309,7 +339,7 @@ module drain_lane
     // Finished short integrations, pushed when the first row reports. The
     // push goes behind the queue as it stands and the pop shifts last, so
     // the pop only selects.
-    line = {entry_t'(0), n.waiting};
+    line = {ENTRY_W'(0), n.waiting};
     full = x.count == 3'(WAITING) && !a.pop;
     if (finish_valid && mine(finish_chan)) begin
       if (finish_chan == x.done_chan) n.done_rows = x.done_rows | finish_rows;
@@ -333,7 +363,7 @@ module drain_lane
             lose_parity = finish_dump[0];
           end
           if (!full) begin
-            line[x.count] = fresh;
+            line[ENTRY_W * x.count +: ENTRY_W] = fresh;
             n.count = x.count + 3'd1;
           end
         end
@@ -341,10 +371,10 @@ module drain_lane
     end
 
     if (a.pop) begin
-      n.waiting = line[WAITING:1];
+      n.waiting = line[(WAITING+1)*ENTRY_W-1:ENTRY_W];
       n.count = n.count - 3'd1;
     end else
-      n.waiting = line[WAITING-1:0];
+      n.waiting = line[WAITING*ENTRY_W-1:0];
 
     n.inflight = x.inflight + 4'(granted && x.phase == P_SUMS) - 4'(arrive);
     n.none_inflight = n.inflight == 4'd0;
@@ -427,7 +457,9 @@ module drain_lane
   // The request is fresh when the product did not move at the edge that loaded
   // it. These registers are datapath: an upset can repeat or skip one product.
   logic [10:0] located;
+  logic [2:0]  done_rows;
 
+  assign done_rows = s.done_rows;
   assign located = locate(walk_cell0, walk_column0, walk_i[3], walk_j == 4'd15, s.product[1], s.product[0]);
 
   always_ff @(posedge clk) begin
@@ -439,7 +471,7 @@ module drain_lane
     request_product <= s.product;
     request_fresh <= s.phase == P_SUMS && !grant;
     request_rows_ok <= located[10:9] != 2'd3
-                       && (head.chan != s.done_chan || s.done_rows[located[10:9]]);
+                       && (head.chan != s.done_chan || done_rows[located[10:9]]);
   end
 
   // outputs from the voted state

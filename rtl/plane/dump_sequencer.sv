@@ -158,7 +158,14 @@ module dump_sequencer
     logic [5:0]         scrub;
   } state_t;
 
-  localparam state_t STATE_INIT = '{view: '{kind: K_SCRUB, default: '0}, default: '0};
+  function automatic state_t state_init();
+    state_t state;
+    state = '0;
+    state.view.kind = K_SCRUB;
+    return state;
+  endfunction
+
+  localparam state_t STATE_INIT = state_init();
 
   state_t d [3], v [3];
 
@@ -167,7 +174,15 @@ module dump_sequencer
   );
 
   view_t s;
-  tmr_vote #(.W($bits(view_t))) u_vote (.a(v[0].view), .b(v[1].view), .c(v[2].view), .y(s));
+  /* verilator lint_off UNUSEDSIGNAL */
+  state_t copy0, copy1, copy2;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign copy0 = v[0];
+  assign copy1 = v[1];
+  assign copy2 = v[2];
+
+  tmr_vote #(.W($bits(view_t))) u_vote (.a(copy0.view), .b(copy1.view), .c(copy2.view), .y(s));
 
   // the functions below take whole states and numbers and use parts of them
   /* verilator lint_off UNUSEDSIGNAL */
@@ -199,7 +214,9 @@ module dump_sequencer
     logic [M_W+1:0] difference;
     logic [3:0]     block_part;
     logic           after_twice;
+    logic [GRID_W-1:0] start_bits;
     n = x;
+    start_bits = x.view.start;
 
     // Block start: restart after a reset, a timebase loss or a jump, or a
     // boundary. It is decided in the cycle of blk_start and applied in the
@@ -254,7 +271,7 @@ module dump_sequencer
         n.preparing = 1'b1;
         n.multiple = LENGTH_W'(x.m);
       end else
-        n.next_bit = x.view.start[x.bit_index - 6'd1];
+        n.next_bit = start_bits[x.bit_index - 6'd1];
     end else if (x.preparing) begin
       n.preparing = 1'b0;
       n.stepping = 1'b1;

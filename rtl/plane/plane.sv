@@ -75,6 +75,12 @@ module plane
   logic [5:0]  bad_chan [NUM_ROW];
 
   for (genvar r = 0; r < NUM_ROW; r++) begin : g_row
+    logic [71:0] row_word [3];
+
+    for (genvar g = 0; g < 3; g++) begin : g_word
+      assign drain_word[r][g] = row_word[g];
+    end
+
     plane_row u_row (
       .clk,
       .rst_n(rst_n_voted),
@@ -92,7 +98,7 @@ module plane
       .drain_group,
       .drain_address,
       .busy_next(busy_next[r]),
-      .drain_word(drain_word[r]),
+      .drain_word(row_word),
       .load_valid(load_valid[r]),
       .load_chan(load_chan[r]),
       .end_valid(end_valid[r]),
@@ -447,6 +453,15 @@ module plane
 
   logic valid_path [1:7];
   tag_t tag [1:7];
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t tag_stage1;
+  tag_t tag_stage6;
+  tag_t tag_stage7;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign tag_stage1 = tag[1];
+  assign tag_stage6 = tag[6];
+  assign tag_stage7 = tag[7];
   tag_t issue;
 
   always_comb begin
@@ -474,8 +489,8 @@ module plane
   end
 
   always_comb begin
-    drain_group = tag[1].group;
-    for (int r = 0; r < NUM_ROW; r++) drain_read[r] = valid_path[1] && tag[1].row == 2'(r);
+    drain_group = tag_stage1.group;
+    for (int r = 0; r < NUM_ROW; r++) drain_read[r] = valid_path[1] && tag_stage1.row == 2'(r);
   end
 
   // select the group, stage 3. Only the group read holds a word.
@@ -507,8 +522,8 @@ module plane
   logic [71:0] sum_encoded;
   logic        sum_uncorrectable;
 
-  assign sum_data = {16'h0, tag[6].chan, tag[6].product,
-                     tag[6].half ? {data[47:32], data[63:48]} : {data[15:0], data[31:16]}};
+  assign sum_data = {16'h0, tag_stage6.chan, tag_stage6.product,
+                     tag_stage6.half ? {data[47:32], data[63:48]} : {data[15:0], data[31:16]}};
 
   secded72_enc u_sum (.data(sum_data), .code(sum_encoded));
 
@@ -519,7 +534,7 @@ module plane
 
   // arrive, stage 7
   always_comb
-    for (int l = 0; l < 2; l++) arrive[l] = valid_path[7] && tag[7].lane == 1'(l);
+    for (int l = 0; l < 2; l++) arrive[l] = valid_path[7] && tag_stage7.lane == 1'(l);
 
   assign arrive_uncorrectable = sum_uncorrectable;
 
@@ -530,8 +545,8 @@ module plane
   end
 
   always_comb begin
-    corrected[3] = valid_path[7] && tag[7].count && count_corrected;
-    count_uncorrectable = valid_path[7] && tag[7].count && sum_uncorrectable;
+    corrected[3] = valid_path[7] && tag_stage7.count && count_corrected;
+    count_uncorrectable = valid_path[7] && tag_stage7.count && sum_uncorrectable;
     uncorrectable[3] = count_uncorrectable;
   end
 

@@ -15,7 +15,10 @@ module plane_decode (
     /* verilator lint_off UNUSEDSIGNAL */
     logic [71:0] unit_code;
     /* verilator lint_on UNUSEDSIGNAL */
-    secded72_enc u_column (.data(64'(1) << j), .code(unit_code));
+    logic [63:0] unit;
+
+    assign unit = 64'(1) << j;
+    secded72_enc u_column (.data(unit), .code(unit_code));
     assign column[j] = unit_code[71:64];
   end
 

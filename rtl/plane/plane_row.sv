@@ -103,6 +103,21 @@ module plane_row
   logic  valid [1:9];
   meta_t meta [1:9];
   sums_t sums [1:8];
+  /* verilator lint_off UNUSEDSIGNAL */
+  meta_t meta_stage1;
+  meta_t meta_stage2;
+  meta_t meta_stage7;
+  meta_t meta_stage8;
+  meta_t meta_stage9;
+  sums_t sums_stage7;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign meta_stage1 = meta[1];
+  assign meta_stage2 = meta[2];
+  assign meta_stage7 = meta[7];
+  assign meta_stage8 = meta[8];
+  assign meta_stage9 = meta[9];
+  assign sums_stage7 = sums[7];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -122,7 +137,7 @@ module plane_row
   // a load ignores the old word, so it leaves the read port to the drain
   always_comb begin
     busy_next = '0;
-    if (valid[1] && !meta[1].load) busy_next[meta[1].group] = 1'b1;
+    if (valid[1] && !meta_stage1.load) busy_next[meta_stage1.group] = 1'b1;
   end
 
   // memory groups, read at the end of stage 2
@@ -143,10 +158,10 @@ module plane_row
     logic [10:0] read_address;
     logic [71:0] read_word;
 
-    assign update_read = valid[2] && !meta[2].load && meta[2].group == 2'(g);
+    assign update_read = valid[2] && !meta_stage2.load && meta_stage2.group == 2'(g);
     assign drain_group_read = drain_read && drain_group == 2'(g);
     assign read_enable = update_read || drain_group_read;
-    assign read_address = update_read ? {meta[2].chan, meta[2].cell_index} : drain_address;
+    assign read_address = update_read ? {meta_stage2.chan, meta_stage2.cell_index} : drain_address;
 
     always_ff @(posedge clk) begin
       if (write_enable && write_group == 2'(g)) memory[write_address] <= write_code;
@@ -197,8 +212,8 @@ module plane_row
   logic [63:0] updated;
 
   always_ff @(posedge clk)
-    updated <= {old[63:48] + widen(sums[7].im1), old[47:32] + widen(sums[7].re1),
-                old[31:16] + widen(sums[7].im0), old[15:0] + widen(sums[7].re0)};
+    updated <= {old[63:48] + widen(sums_stage7.im1), old[47:32] + widen(sums_stage7.re1),
+                old[31:16] + widen(sums_stage7.im0), old[15:0] + widen(sums_stage7.re0)};
 
   // encode, stage 8, and write at the end of stage 9
   logic [71:0] encoded;
@@ -210,8 +225,8 @@ module plane_row
     else write_enable <= valid[8];
 
   always_ff @(posedge clk) begin
-    write_group <= meta[8].group;
-    write_address <= {meta[8].chan, meta[8].cell_index};
+    write_group <= meta_stage8.group;
+    write_address <= {meta_stage8.chan, meta_stage8.cell_index};
     write_code <= encoded;
   end
 
@@ -224,17 +239,17 @@ module plane_row
       corrected <= 1'b0;
       uncorrectable <= 1'b0;
     end else begin
-      load_valid <= valid[2] && meta[2].load;
-      end_valid <= valid[9] && meta[9].last;
-      bad_valid <= valid[7] && !meta[7].load && old_uncorrectable;
-      corrected <= valid[7] && !meta[7].load && old_corrected;
-      uncorrectable <= valid[7] && !meta[7].load && old_uncorrectable;
+      load_valid <= valid[2] && meta_stage2.load;
+      end_valid <= valid[9] && meta_stage9.last;
+      bad_valid <= valid[7] && !meta_stage7.load && old_uncorrectable;
+      corrected <= valid[7] && !meta_stage7.load && old_corrected;
+      uncorrectable <= valid[7] && !meta_stage7.load && old_uncorrectable;
     end
 
   always_ff @(posedge clk) begin
-    load_chan <= meta[2].chan;
-    end_chan <= meta[9].chan;
-    bad_chan <= meta[7].chan;
+    load_chan <= meta_stage2.chan;
+    end_chan <= meta_stage9.chan;
+    bad_chan <= meta_stage7.chan;
   end
 
 endmodule

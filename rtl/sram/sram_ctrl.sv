@@ -156,15 +156,19 @@ module sram_ctrl
     logic        restore_done;
   } state_t;
 
-  localparam state_t STATE_INIT = '{
-    init: 1'b1,
-    clearing: 1'b1,
-    discarding: 1'b1,
-    kind_new: K_NONE,
-    kind_old: K_NONE,
-    shadow: SH_READ0,
-    default: '0
-  };
+  function automatic state_t state_init();
+    state_t state;
+    state = '0;
+    state.init = 1'b1;
+    state.clearing = 1'b1;
+    state.discarding = 1'b1;
+    state.kind_new = K_NONE;
+    state.kind_old = K_NONE;
+    state.shadow = SH_READ0;
+    return state;
+  endfunction
+
+  localparam state_t STATE_INIT = state_init();
 
   // inputs of the sequencer, the same for all three copies
   typedef struct packed {
@@ -300,11 +304,14 @@ module sram_ctrl
 
     p.read_first = !fixed && look.request_present && read_free && x.read_wait[2];
     p.read_later = !fixed && look.request_present && read_free;
-    p.read_ok = x.ready[look.request_dump[0]] && x.dump_high[look.request_dump[0]] == look.request_dump[1];
+    if (look.request_dump[0]) p.read_ok = x.ready[1] && x.dump_high[1] == look.request_dump[1];
+    else p.read_ok = x.ready[0] && x.dump_high[0] == look.request_dump[1];
 
     expected = in.head_chan == {x.si_u[4], 1'(INDEX), x.si_u[3:0]} && look.head_product == x.si_taken;
     current = in.head_chan == {x.si_u[4], 1'(INDEX), x.si_u[3:0]} && in.head_buffer == x.si_buffer;
-    if (in.head_header) head_decision = !x.busy ? D_HEADER : (in.head_lost && current) ? D_ABORT : D_CUT;
+    if (in.head_header && !x.busy) head_decision = D_HEADER;
+    else if (in.head_header && in.head_lost && current) head_decision = D_ABORT;
+    else if (in.head_header) head_decision = D_CUT;
     else if (x.discarding || !x.busy) head_decision = D_DROP;
     else if (!expected) head_decision = D_BAD;
     else head_decision = D_SUM;
@@ -352,14 +359,20 @@ module sram_ctrl
   // kind of the operation a decision issues
   function automatic kind_t issued(input decision_t dec, input state_t x, input logic first);
     case (dec)
-      D_RETRY: return x.retry_count ? K_COUNT : K_RMW;
+      D_RETRY:
+        if (x.retry_count) return K_COUNT;
+        else return K_RMW;
       D_SHADOW_READ: return K_SHADOW_READ;
       D_CLEAR, D_COMPLETE, D_CUT, D_ABORT: return K_COUNT;
-      D_HEADER: return first ? K_COUNT : K_NONE;
+      D_HEADER:
+        if (first) return K_COUNT;
+        else return K_NONE;
       D_SHADOW_WRITE: return K_SHADOW_WRITE;
       D_SNAP, D_SCRUB: return K_SCRUB;
       D_READ: return K_READ;
-      D_SUM: return x.si_spoiled ? K_NONE : K_RMW;
+      D_SUM:
+        if (x.si_spoiled) return K_NONE;
+        else return K_RMW;
       default: return K_NONE;
     endcase
   endfunction
@@ -456,7 +469,8 @@ module sram_ctrl
       D_RETRY: n.retry = 1'b0;
 
       D_SHADOW_READ: begin
-        n.shadow = (x.shadow == SH_READ0) ? SH_READ1 : SH_WAIT;
+        if (x.shadow == SH_READ0) n.shadow = SH_READ1;
+        else n.shadow = SH_WAIT;
         n.count = '0;
       end
 
@@ -467,7 +481,9 @@ module sram_ctrl
 
       D_COMPLETE: n.busy = 1'b0;
 
-      D_SHADOW_WRITE: n.shadow = (x.shadow == SH_WRITE0) ? SH_WRITE1 : SH_IDLE;
+      D_SHADOW_WRITE:
+        if (x.shadow == SH_WRITE0) n.shadow = SH_WRITE1;
+        else n.shadow = SH_IDLE;
 
       D_SNAP: begin
         n.snap_u = up.snap_u;
@@ -485,8 +501,13 @@ module sram_ctrl
       D_HEADER: begin
         n.discarding = 1'b0;
         if (own) begin
-          n.dump_high[in.head_buffer] = in.head_high;
-          if (in.head_first) n.ready[in.head_buffer] = 1'b0;
+          if (in.head_buffer) begin
+            n.dump_high[1] = in.head_high;
+            if (in.head_first) n.ready[1] = 1'b0;
+          end else begin
+            n.dump_high[0] = in.head_high;
+            if (in.head_first) n.ready[0] = 1'b0;
+          end
           if (!in.head_lost) begin
             n.busy = 1'b1;
             n.si_u = chan_u(in.head_chan);
@@ -529,9 +550,13 @@ module sram_ctrl
       if (x.end_buffer) n.ended1 = ended;
       else n.ended0 = ended;
       if (x.end_pending && !x.leave_pending && last_end[x.end_buffer]) begin
-        if (x.end_buffer) n.ended1 = '0;
-        else n.ended0 = '0;
-        n.ready[x.end_buffer] = 1'b1;
+        if (x.end_buffer) begin
+          n.ended1 = '0;
+          n.ready[1] = 1'b1;
+        end else begin
+          n.ended0 = '0;
+          n.ready[0] = 1'b1;
+        end
         n.snap_copy = 1'b1;
         n.snap_u = '0;
         n.snap_buffer = x.end_buffer;
@@ -588,22 +613,35 @@ module sram_ctrl
   // ---------------------------------------------------------------------------
   // drain crossing
 
-  // (72,64) code, check bit i over the data bits of CHECK_MASK[i]
-  localparam logic [63:0] CHECK_MASK [8] = '{
-    64'hDF04225844B12CB7, 64'hEF0844A88952555B, 64'hF710893112649A6D, 64'h7B2111C22388E38E,
-    64'hBD421E043C0F03F0, 64'h3E83E007C00FFC00, 64'hC0FC0007FFF00000, 64'h00FFFFF800000000
-  };
+  // (72,64) code, check bit i over the data bits of check_mask(i)
+  function automatic logic [63:0] check_mask(int i);
+    case (i)
+      0: return 64'hDF04225844B12CB7;
+      1: return 64'hEF0844A88952555B;
+      2: return 64'hF710893112649A6D;
+      3: return 64'h7B2111C22388E38E;
+      4: return 64'hBD421E043C0F03F0;
+      5: return 64'h3E83E007C00FFC00;
+      6: return 64'hC0FC0007FFF00000;
+      default: return 64'h00FFFFF800000000;
+    endcase
+  endfunction
 
   function automatic logic [7:0] syndrome_of(input logic [63:0] data);
     logic [7:0] c;
-    for (int i = 0; i < 8; i++) c[i] = ^(data & CHECK_MASK[i]);
+    for (int i = 0; i < 8; i++) c[i] = ^(data & check_mask(i));
     return c;
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [7:0] column_of(input int j);
-    return {CHECK_MASK[7][j], CHECK_MASK[6][j], CHECK_MASK[5][j], CHECK_MASK[4][j],
-            CHECK_MASK[3][j], CHECK_MASK[2][j], CHECK_MASK[1][j], CHECK_MASK[0][j]};
+    logic [63:0] mask;
+    logic [7:0] column;
+    for (int i = 0; i < 8; i++) begin
+      mask = check_mask(i);
+      column[i] = mask[j];
+    end
+    return column;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -793,14 +831,23 @@ module sram_ctrl
     look_t look_copy;
     logic [1:0] table_bits;
     logic read_go_copy;
+    /* verilator lint_off UNUSEDSIGNAL */
+    state_t own;
+    fixed_t fixed_own;
+    prepared_t prepared_own;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign own = v[i];
+    assign fixed_own = fixed_v[i];
+    assign prepared_own = prepared_v[i];
 
     always_comb begin
       in_copy = in;
       in_copy.table_flag = bits_v[i][1];
       in_copy.table_ended = bits_v[i][0];
-      in_copy.request_ok = prepared_v[i].request_seen && request_valid_copy[i];
+      in_copy.request_ok = prepared_own.request_seen && request_valid_copy[i];
       in_copy.shadow_pending = shadow_pending[i];
-      in_copy.compared = v[i].phase == 3'd2 && v[i].kind_old != K_NONE;
+      in_copy.compared = own.phase == 3'd2 && own.kind_old != K_NONE;
       look_copy = look;
       look_copy.request_present = request_valid_copy[i];
     end
@@ -813,18 +860,18 @@ module sram_ctrl
       .bits(table_bits)
     );
 
-    assign fixed_d[i] = (v[i].phase == 3'd2) ? fixed_of(v[i], look) : fixed_v[i];
-    assign prepared_d[i] = (v[i].phase == 3'd3) ? prepare(v[i], in, look_copy, fixed_v[i].valid) : prepared_v[i];
+    assign fixed_d[i] = (own.phase == 3'd2) ? fixed_of(v[i], look) : fixed_v[i];
+    assign prepared_d[i] = (own.phase == 3'd3) ? prepare(v[i], in, look_copy, fixed_own.valid) : prepared_v[i];
     // the readout's handshake comes last, so both outcomes are ready before it
     assign read_go_copy = request_valid_copy[i] && answer_free_copy[i];
-    assign decision_d[i] = (v[i].phase != 3'(FRAME - 2) || v[i].init) ? 4'(D_NONE)
+    assign decision_d[i] = (own.phase != 3'(FRAME - 2) || own.init) ? 4'(D_NONE)
                          : read_go_copy ? 4'(choose(fixed_v[i], prepared_v[i], 1'b1, head_valid))
                          : 4'(choose(fixed_v[i], prepared_v[i], 1'b0, head_valid));
     assign take_d[i] = {takes_head(decision_t'(decision_d[i])), decision_t'(decision_d[i]) == D_READ};
-    assign shadow_take[i] = v[i].shadow == SH_IDLE && shadow_pending[i] && v[i].restore_done;
+    assign shadow_take[i] = own.shadow == SH_IDLE && shadow_pending[i] && own.restore_done;
     assign bits_d[i] = place_v[i][6] ? table_bits : bits_v[i];
     assign d[i] = step(v[i], in_copy, decision_t'(decision_v[i]), issued(decision_t'(decision_v[i]), v[i], own_first),
-                       prepared_v[i].last_end, count_up(v[i]));
+                       prepared_own.last_end, count_up(v[i]));
   end
   // A datapath copy of the phase, one flip-flop per cycle of the frame, taken
   // from the voted state, so the datapath's many selects by phase need no vote.
@@ -861,10 +908,16 @@ module sram_ctrl
   assign table_write = s.init || !phase_at[0];
 
   for (genvar i = 0; i < 3; i++) begin : g_place
+    /* verilator lint_off UNUSEDSIGNAL */
+    state_t own;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign own = v[i];
+
     always_comb begin
       place_d[i] = place_v[i];
-      if (v[i].phase == 3'd3 && !v[i].init) place_d[i] = {1'b1, place_of(v[i], in)};
-      else if (v[i].phase == 3'(FRAME - 1)) place_d[i][6] = 1'b0;
+      if (own.phase == 3'd3 && !own.init) place_d[i] = {1'b1, place_of(v[i], in)};
+      else if (own.phase == 3'(FRAME - 1)) place_d[i][6] = 1'b0;
     end
   end
 
@@ -1112,7 +1165,8 @@ module sram_ctrl
                                         input logic head_present);
     if (f.valid) return W_FIXED;
     if (p.read_first && go) return W_READ;
-    if (p.head_cand && head_present) return (p.head_decision == 4'(D_SUM)) ? W_SUM : W_HEAD;
+    if (p.head_cand && head_present && p.head_decision == 4'(D_SUM)) return W_SUM;
+    if (p.head_cand && head_present) return W_HEAD;
     if (p.read_later && go) return W_READ;
     if (p.scrub) return W_SCRUB;
     return W_NONE;
@@ -1209,7 +1263,8 @@ module sram_ctrl
         op_issue.snap = 1'b1;
       end
       D_READ: begin
-        op_issue.stale = !s.ready[request[15]] || s.dump_high[request[15]] != request[16];
+        if (request[15]) op_issue.stale = !s.ready[1] || s.dump_high[1] != request[16];
+        else op_issue.stale = !s.ready[0] || s.dump_high[0] != request[16];
         op_issue.zero = !request_flag;
         op_issue.access = !op_issue.stale && !op_issue.zero;
         op_issue.add = 1'b1;
@@ -1224,7 +1279,8 @@ module sram_ctrl
         op_issue.ebr = scrub_count;
         op_issue.access = 1'b1;
         op_issue.add = 1'b1;
-        op_issue.snap = scrub_count && !s.snap_copy && s.ready[scrub_word[5]] && scrub_word[5] == s.snap_buffer;
+        op_issue.snap = scrub_count && !s.snap_copy && (scrub_word[5] ? s.ready[1] : s.ready[0])
+                        && scrub_word[5] == s.snap_buffer;
       end
       default: ;
     endcase
@@ -1602,7 +1658,12 @@ module sram_ctrl
   logic toggle_d [3], toggle_v [3];
 
   for (genvar i = 0; i < 3; i++) begin : g_toggle
-    assign toggle_d[i] = toggle_v[i] ^ (v[i].phase == 3'(FRAME - 1) && v[i].toggle_wait == 2'd2);
+    /* verilator lint_off UNUSEDSIGNAL */
+    state_t own;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign own = v[i];
+    assign toggle_d[i] = toggle_v[i] ^ (own.phase == 3'(FRAME - 1) && own.toggle_wait == 2'd2);
   end
 
   tmr_reg #(.W(1)) u_toggle (.clk(clk_sram), .rst_n(3'b111), .d(toggle_d), .v(toggle_v));

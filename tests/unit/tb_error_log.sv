@@ -73,7 +73,7 @@ module tb_error_log;
       for (int e = 0; e < NUM_ERROR_SOURCE; e++)
         if (!core_reset && source_quota[k][e] > 0 && fires(source_rate[k][e])) begin
           source_count[k][e] = source_count[k][e] + 17'd1;
-          memory_issued[k][SOURCE_MEMORY[e]]++;
+          memory_issued[k][source_memory(e)]++;
           source_quota[k][e]--;
         end
     if (!core_reset && loss_quota > 0) begin
@@ -529,7 +529,7 @@ module tb_error_log;
     for (int i = 0; i < 4; i++) begin
       k = FALL_KIND[i];
       e = FALL_SOURCE[i];
-      m = SOURCE_MEMORY[e];
+      m = source_memory(e);
       if (memory_issued[k][m] != memory_mark[k][m]) $fatal(1, "testbench: memory %0d has events before its fall", m);
       source_count[k][e] = source_count[k][e] - 17'(FALL_SOURCE_SIZE[i]);
       memory_issued[k][m] += 64'd131072 - longint'(FALL_SOURCE_SIZE[i]);

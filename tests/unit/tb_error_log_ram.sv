@@ -39,7 +39,7 @@ module tb_error_log_ram;
       for (int k = 0; k < 2; k++)
         for (int e = 0; e < NUM_ERROR_SOURCE; e++) begin
           source_count[k][e] = source_count[k][e] + 17'd1;
-          memory_issued[k][SOURCE_MEMORY[e]]++;
+          memory_issued[k][source_memory(e)]++;
         end
       source_burst--;
     end
