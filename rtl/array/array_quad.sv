@@ -134,6 +134,7 @@ module array_quad
   // cells has its own copy of the last stage.
   logic [PAIRS-1:0] clear_q, active_q, write_q;
   logic [2:0] slot_q [PAIRS];
+  // Icarus reads no field of an array element, so each element read by field has a net
   /* verilator lint_off UNUSEDSIGNAL */
   tag_t       tag_middle;
   tag_t       tag_last;

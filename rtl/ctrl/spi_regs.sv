@@ -203,6 +203,7 @@ module spi_regs
 
   // next state of each copy, from its own vote
   for (genvar i = 0; i < 3; i++) begin : g_copy
+    // Icarus reads no field of an array element, so each element read by field has a net
     /* verilator lint_off UNUSEDSIGNAL */
     port_t port_own;
     file_t file_own;

@@ -182,6 +182,7 @@ module lane_frame #(
   place_t  place_next;
   fields_t fields;
   fields_t fields_next;
+  // Icarus reads no field of an array element, so each element read by field has a net
   /* verilator lint_off UNUSEDSIGNAL */
   place_t  place_judged;
   fields_t fields_judged;

@@ -174,6 +174,7 @@ module dump_sequencer
   );
 
   view_t s;
+  // Icarus reads no field of an array element, so each element read by field has a net
   /* verilator lint_off UNUSEDSIGNAL */
   state_t copy0, copy1, copy2;
   /* verilator lint_on UNUSEDSIGNAL */

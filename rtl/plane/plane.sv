@@ -453,6 +453,7 @@ module plane
 
   logic valid_path [1:7];
   tag_t tag [1:7];
+  // Icarus reads no field of an array element, so each element read by field has a net
   /* verilator lint_off UNUSEDSIGNAL */
   tag_t tag_stage1;
   tag_t tag_stage6;

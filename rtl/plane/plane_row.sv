@@ -103,6 +103,7 @@ module plane_row
   logic  valid [1:9];
   meta_t meta [1:9];
   sums_t sums [1:8];
+  // Icarus reads no field of an array element, so each element read by field has a net
   /* verilator lint_off UNUSEDSIGNAL */
   meta_t meta_stage1;
   meta_t meta_stage2;

@@ -831,6 +831,7 @@ module sram_ctrl
     look_t look_copy;
     logic [1:0] table_bits;
     logic read_go_copy;
+    // Icarus reads no field of an array element, so each element read by field has a net
     /* verilator lint_off UNUSEDSIGNAL */
     state_t own;
     fixed_t fixed_own;
