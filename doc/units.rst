@@ -2112,7 +2112,7 @@ larger than the change so far saturates the interval.
 Signal                                   Dir  Content
 ======================================== ==== ==============================================
 ``corrected_gray[e][16:0]``,             in   Gray counts of source ``e``, reported as memory
-``uncorrectable_gray[e][16:0]``               ``SOURCE_MEMORY[e]``
+``uncorrectable_gray[e][16:0]``               ``source_memory(e)``
 ``lane_crc_gray[a][15:0]``,              in   Gray counts of lane ``a``
 ``lane_number_gray[a][7:0]``,
 ``lane_reject_gray[a][7:0]``,
