@@ -2,8 +2,9 @@
 FAULT_DIR ?= $(BUILD)/fault
 FAULT_THREADS ?= 1
 FAULT_BUILD_JOBS ?= 2
+FAULT_OPT_FAST ?=
 FAULT_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs $(FAULT_BUILD_JOBS) \
-  --threads $(FAULT_THREADS) -O3 +define+XCORR_FAULT_HARNESS
+  --threads $(FAULT_THREADS) -O3 +define+XCORR_FAULT_HARNESS $(if $(FAULT_OPT_FAST),-MAKEFLAGS OPT_FAST=$(FAULT_OPT_FAST))
 FAULT_PKG := rtl/xcorr_pkg.sv rtl/generated/tile_pkg.sv \
   $(filter-out rtl/generated/tile_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 FAULT_RTL := $(FAULT_PKG) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv rtl/*/*.sv))) $(sort $(wildcard sim/ecp5/*.sv))
@@ -11,7 +12,8 @@ FAULT_TB := tests/top/tb_pkg.sv tests/top/tb_scenario.sv tests/top/lane_tx.sv te
   tests/top/sram_zbt.sv tests/top/dump_rx.sv tests/top/tb_top.sv tests/fault/lane_sampler.sv tests/fault/tb_fault.sv
 FAULT_TEST ?= fault_short
 
-.PHONY: fault-build fault-sites fault-demo fault-demo-tmr fault-demo-ram fault-demo-datapath
+.PHONY: fault-build fault-sites fault-demo fault-demo-tmr fault-demo-ram fault-demo-datapath fault-plans \
+  fault-campaign-protected fault-campaign-datapath
 
 # harness without upsets
 $(FAULT_DIR)/sim/tb_fault: $(FAULT_RTL) $(FAULT_TB)
@@ -61,3 +63,22 @@ fault-demo-datapath: $(FAULT_DIR)/inject/tb_fault
 	  --site "u_tb.u_dut.u_array.g_row[0].u_row.g_cell[0].u_cell.ring_re"
 
 fault-demo: fault-demo-tmr fault-demo-ram fault-demo-datapath
+
+# Campaigns: the committed plans of tests/fault/plan.py, one run each, at most
+# three side by side with make -j3. A protected run must leave every packet
+# unchanged but for corrected counts. A datapath run is judged by its record.
+FAULT_PROTECTED := $(patsubst tests/cases/%.plan,%,$(sort $(wildcard tests/cases/fault_protected_*.plan)))
+FAULT_DATAPATH := $(patsubst tests/cases/%.plan,%,$(sort $(wildcard tests/cases/fault_datapath_*.plan)))
+
+fault-plans: $(FAULT_DIR)/sites.txt
+	$(PYTHON) tests/fault/plan.py $< --out tests/cases
+
+fault-plan-%: $(FAULT_DIR)/inject/tb_fault
+	$(FAULT_RUN) --out $(FAULT_DIR)/campaign/$* --plan tests/cases/$*.plan \
+	  --expect $(if $(filter fault_datapath_%,$*),any,masked)
+
+fault-campaign-protected: $(addprefix fault-plan-,$(FAULT_PROTECTED))
+	$(PYTHON) tests/fault/campaign.py $(FAULT_DIR)/sites.txt $(FAULT_DIR)/campaign $(FAULT_PROTECTED)
+
+fault-campaign-datapath: $(addprefix fault-plan-,$(FAULT_DATAPATH))
+	$(PYTHON) tests/fault/campaign.py $(FAULT_DIR)/sites.txt $(FAULT_DIR)/campaign $(FAULT_DATAPATH)

@@ -19,30 +19,52 @@ def main(argv=None):
     parser.add_argument("--word", type=int, default=0, help="word of a RAM site")
     parser.add_argument("--bit", type=int, default=0, help="bit of the word or register")
     parser.add_argument("--us", type=float, default=0.0, help="simulated time of the upset in microseconds")
-    parser.add_argument("--expect", choices=("masked", "escape"), default="masked",
-                        help="outcome the run must have to pass, escape for a planted datapath upset")
+    parser.add_argument("--plan", help="plan of many upsets from plan.py, lines of time, site path, word and bit")
+    parser.add_argument("--repair-us", type=float, default=5.0,
+                        help="time after an upset at which its register copy must agree with its vote again")
+    parser.add_argument("--expect", choices=("masked", "escape", "any"), default="masked",
+                        help="outcome the run must have to pass, escape for a planted datapath upset, any to record")
     parser.add_argument("--wall-limit", type=float, default=0, help="wall-clock limit in minutes, 0 for none")
     args = parser.parse_args(argv)
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     site = None
-    if args.site is not None:
+    numbers = {}
+    if args.site is not None or args.plan:
         if not args.sites:
-            print(f"{args.test}: FAIL, --site needs --sites")
+            print(f"{args.test}: FAIL, --site and --plan need --sites")
             return 1
         for line in pathlib.Path(args.sites).read_text().splitlines():
             number, _, path = line.split()[:3]
-            if args.site in (number, path):
-                site = int(number)
+            numbers[path] = int(number)
+            numbers[number] = int(number)
+    if args.site is not None:
+        site = numbers.get(args.site)
         if site is None:
             print(f"{args.test}: FAIL, no site {args.site} in {args.sites}")
             return 1
+    planned = 0
+    if args.plan:
+        lines = []
+        for line in pathlib.Path(args.plan).read_text().splitlines():
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 4 or fields[1] not in numbers:
+                print(f"{args.test}: FAIL, plan line not in the site table: {line}")
+                return 1
+            lines.append(f"{fields[0]} {numbers[fields[1]]} {fields[2]} {fields[3]}")
+        (out / "plan.txt").write_text("\n".join(lines) + "\n")
+        planned = len(lines)
     command = [sys.executable, str(ROOT / "tests" / "top" / "run_top.py"), args.test, "--sim", args.sim,
                "--out", str(out), "--wall-limit", str(args.wall_limit)]
     if site is not None:
         command += [f"+fault_site={site}", f"+fault_word={args.word}", f"+fault_bit={args.bit}",
                     f"+fault_us={args.us}"]
+    if planned:
+        command += [f"+fault_plan={(out / 'plan.txt').resolve()}"]
+    command += [f"+fault_repair_us={args.repair_us}"]
     run = subprocess.run(command, capture_output=True, text=True)
     text = run.stdout + run.stderr
     (out / "run_top.log").write_text(text)
@@ -55,6 +77,13 @@ def main(argv=None):
         return 1
     if upset:
         print(upset.group(0))
+    applied = len(re.findall(r"^FAULT site ", log, re.M))
+    if planned and applied != planned:
+        print(f"{args.test}: FAIL, {applied} of {planned} planned upsets applied")
+        return 1
+    held = re.findall(r"^HELD site (\d+) at ([0-9.]+) us", log, re.M)
+    repaired = len(re.findall(r"^REPAIRED site ", log, re.M))
+    print(f"upsets applied {applied}, copies repaired {repaired}, copies still holding the upset {len(held)}")
 
     # Corrected words are counted in the status packets, so a masked upset in a
     # RAM may change those counts and nothing else.
@@ -72,8 +101,8 @@ def main(argv=None):
     else:
         outcome = "escape"
     print(f"OUTCOME {outcome}")
-    if outcome.startswith(args.expect):
-        print(f"{args.test}: PASS, {outcome} as expected")
+    if args.expect == "any" or outcome.startswith(args.expect):
+        print(f"{args.test}: PASS, {outcome}" + ("" if args.expect == "any" else " as expected"))
         return 0
     print(f"{args.test}: FAIL, {outcome} where {args.expect} was expected")
     return 1

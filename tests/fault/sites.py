@@ -18,12 +18,11 @@ RAMS = {
     ("sram_ctrl", "count_ram"): "SRAM controller count RAM",
     ("sram_table", "memory"): "channel table, one of three copies",
 }
-# datapath registers for the second campaign
-DATAPATH = {
-    ("array_cell", "ring_re"): "cell accumulator, real",
-    ("array_cell", "ring_im"): "cell accumulator, imaginary",
-    ("array_cell", "product_q"): "cell product register",
-}
+# Datapath registers for the second campaign: every variable written in an
+# always_ff outside the triplication construct and the RAMs. The device models
+# and the harness's own sampler are not the design.
+NOT_DESIGN = {"CLKDIVF", "DELAYF", "ECLKSYNCB", "EHXPLLL", "IDDRX2F", "MULT18X18D", "mult18x18d_stage", "ODDRX1F",
+              "lane_sampler"}
 # the testbench's SRAM models, words up to the last address of the memory map
 SRAM_WORDS = 69636
 DESIGN = "u_tb.u_dut"
@@ -77,12 +76,56 @@ def parameter(module, name):
     raise ValueError(f"{module['name']}: no parameter {name}")
 
 
+def registers_of(module):
+    """Names written by a nonblocking assignment in an always_ff of the module."""
+    names = set()
+
+    def written(node):
+        if isinstance(node, dict):
+            if node.get("type") == "VARREF" and node.get("access") == "WR":
+                names.add(node["name"])
+            for value in node.values():
+                if isinstance(value, (list, dict)):
+                    written(value)
+        elif isinstance(node, list):
+            for value in node:
+                written(value)
+
+    def assignments(node):
+        if isinstance(node, dict):
+            if node.get("type") == "ASSIGNDLY":
+                written(node.get("lhsp", []))
+                return
+            for value in node.values():
+                if isinstance(value, (list, dict)):
+                    assignments(value)
+        elif isinstance(node, list):
+            for value in node:
+                assignments(value)
+
+    def visit(node):
+        if isinstance(node, dict):
+            if node.get("type") == "ALWAYS" and node.get("keyword") == "always_ff":
+                assignments(node.get("stmtsp", []))
+                return
+            for value in node.values():
+                if isinstance(value, (list, dict)):
+                    visit(value)
+        elif isinstance(node, list):
+            for value in node:
+                visit(value)
+
+    visit(module.get("stmtsp", []))
+    return names
+
+
 def sites(tree):
     """(class, name, hierarchical path, variable, words, bits) for every site."""
     modules = {module["addr"]: module for module in tree["modulesp"]}
     top = next(module for module in tree["modulesp"] if module["name"] == "xcorr_top")
     table = dtypes_of(tree)
     found = []
+    registers = {}
 
     def visit(module, path):
         name = module["origName"]
@@ -92,6 +135,10 @@ def sites(tree):
         if name == "reset_sync_chain":
             found.append(("tmr", "reset synchronizer chain copy", path, "stage", 1, parameter(module, "STAGES")))
             return
+        if name in NOT_DESIGN:
+            return
+        if module["addr"] not in registers:
+            registers[module["addr"]] = registers_of(module)
         walk(module.get("stmtsp", []), module, path)
 
     def walk(nodes, module, path):
@@ -105,19 +152,30 @@ def sites(tree):
                 walk(node.get("itemsp", []) + node.get("stmtsp", []), module, inner)
             elif kind == "VAR":
                 key = (module["origName"], node["name"])
-                if key in RAMS or key in DATAPATH:
+                datapath = node["name"] in registers[module["addr"]] and node.get("varType") not in \
+                    ("GENVAR", "PARAM", "LPARAM") and node.get("lifetime") != "VAUTOM"
+                if key in RAMS or datapath:
                     kind_of = table[node["dtypep"]]
                     if kind_of["type"] == "UNPACKARRAYDTYPE":
                         words, bits = depth(kind_of), width(table, kind_of["refDTypep"])
                     else:
                         words, bits = 1, width(table, node["dtypep"])
-                    found.append(("ram" if key in RAMS else "datapath", RAMS.get(key) or DATAPATH[key], path,
-                                  node["name"], words, bits))
+                    found.append(("ram", RAMS[key], path, node["name"], words, bits) if key in RAMS else
+                                 ("datapath", f"{unit_of(path)} register", path, node["name"], words, bits))
 
     visit(top, DESIGN)
     for number in range(2):
         found.append(("ram", f"external SRAM {number}, SEC-DED", f"u_tb.u_sram{number}", "memory", SRAM_WORDS, 36))
     return found
+
+
+def unit_of(path):
+    """First instance below the design, without its generate index."""
+    parts = path[len(DESIGN) + 1:].split(".")
+    if path == DESIGN:
+        return "top"
+    return re.sub(r"\[\d+\]$", "", parts[0]) if parts[0].startswith("u_") or len(parts) == 1 else \
+        re.sub(r"\[\d+\]$", "", parts[0]) + "." + parts[1]
 
 
 def summary(found):
@@ -140,10 +198,19 @@ def write_task(found, path):
         lines.append(f'    {index}: begin words = {words}; bits = {bits}; name = "{kind} {where}.{variable}"; end')
     lines.append('    default: begin words = 0; bits = 0; name = ""; end')
     lines += ["  endcase", "endfunction", ""]
+    lines.append("function automatic int site_repaired(input int site);")
+    lines.append("  case (site)")
+    for index, (kind, name, where, variable, _, _) in enumerate(found):
+        if kind == "tmr" and variable == "q":
+            lines.append(f"    {index}: return {where}.q === {where}.v;")
+        elif kind == "tmr":
+            lines.append(f"    {index}: return &{where}.{variable};")
+    lines.append("    default: return -1;")
+    lines += ["  endcase", "endfunction", ""]
     lines.append("task automatic flip_site(input int site, input int word, input int position);")
     lines.append("  case (site)")
-    for index, (_, _, where, variable, words, _) in enumerate(found):
-        target = f"{where}.{variable}" + ("[word]" if words > 1 else "") + "[position]"
+    for index, (_, _, where, variable, words, bits) in enumerate(found):
+        target = f"{where}.{variable}" + ("[word]" if words > 1 else "") + ("[position]" if bits > 1 else "")
         lines.append(f"    {index}: {target} = !{target};")
     lines.append('    default: $fatal(1, "no fault site %0d", site);')
     lines += ["  endcase", "endtask", ""]
