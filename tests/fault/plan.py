@@ -50,12 +50,20 @@ UNITS = {
                   "u_response_fifo_uncorrectable", "u_framer_mismatch", "u_add_mismatch", "u_add_failed",
                   "u_record_corrected", "u_record_uncorrectable"),
 }
-# Each datapath run has one upset in the integration of the dump and two in
-# its readout, far enough apart that the packets sent between them tell the
-# readout upsets apart.
-DATAPATH_WINDOWS = ((3500.0, 6000.0), (11000.0, 13000.0), (22000.0, 24000.0))
-DATAPATH_RUNS = (("lane", "framer", "control"), ("corner", "framer", "error_log"), ("array", "sram", "framer"),
-                 ("plane", "control", "error_log"), ("sram", "framer", "sram"), ("lane", "sram", "control"))
+# Each datapath run has one upset in each of four units while the dump
+# integrates, in units whose damage lands in different sums (a lane in every
+# baseline of its antenna, a cell in one baseline, a plane row in its own
+# baselines, an SRAM controller in whole channels), and two in the readout, far
+# enough apart that the packets sent between them tell those apart. A run stops
+# after its packets to fit the machine.
+DATAPATH_RUNS = (
+    (20, (("lane", 3200.0, 3300.0), ("array", 3500.0, 3600.0), ("plane", 3800.0, 3900.0), ("sram", 4400.0, 4500.0),
+          ("framer", 8000.0, 8500.0), ("control", 11000.0, 11500.0))),
+    (20, (("corner", 3200.0, 3300.0), ("array", 3500.0, 3600.0), ("plane", 3800.0, 3900.0),
+          ("sram", 4400.0, 4500.0), ("error_log", 8000.0, 8500.0), ("sram", 11000.0, 11500.0))),
+    (20, (("lane", 3200.0, 3300.0), ("corner", 3500.0, 3600.0), ("array", 3800.0, 3900.0),
+          ("plane", 4400.0, 4500.0), ("control", 8000.0, 8500.0), ("framer", 11000.0, 11500.0))),
+)
 
 
 def read_sites(path):
@@ -153,9 +161,9 @@ def protected(found, generator):
 def datapath(found, generator):
     """One upset a unit in each window of a run, drawn uniformly over the unit's register bits."""
     plans = []
-    for run in DATAPATH_RUNS:
+    for packets, windows in DATAPATH_RUNS:
         plan = []
-        for unit, (start_us, end_us) in zip(run, DATAPATH_WINDOWS):
+        for unit, start_us, end_us in windows:
             bits = [(site, word, position) for site in found if site["kind"] == "datapath"
                     and site["name"].split()[0] in UNITS[unit]
                     for word in range(site["words"]) for position in range(site["bits"])]
@@ -163,7 +171,7 @@ def datapath(found, generator):
                 raise ValueError(f"no datapath register in unit {unit}")
             site, word, position = generator.choice(bits)
             plan.append((round(generator.uniform(start_us, end_us), 3), (unit, site["path"], word, position)))
-        plans.append(plan)
+        plans.append((packets, plan))
     return plans
 
 
@@ -189,9 +197,10 @@ def main(argv=None):
             write(pathlib.Path(args.out) / f"fault_protected_{number}.plan", placed,
                   f"protected run {number} of {len(plans)}, {len(placed)} upsets, seed {args.seed}")
             print(f"fault_protected_{number}: {len(placed)} upsets from {placed[0][0]:.1f} to {placed[-1][0]:.1f} us")
-        for number, plan in enumerate(datapath(found, generator), 1):
+        for number, (packets, plan) in enumerate(datapath(found, generator), 1):
             write(pathlib.Path(args.out) / f"fault_datapath_{number}.plan", plan,
-                  f"datapath run {number}, units {', '.join(unit for _, (unit, *_) in plan)}, seed {args.seed}")
+                  f"packets {packets}, datapath run {number}, units "
+                  f"{', '.join(unit for _, (unit, *_) in plan)}, seed {args.seed}")
             print(f"fault_datapath_{number}: " + ", ".join(f"{unit} at {at_us:.0f} us" for at_us, (unit, *_) in plan))
     except (OSError, ValueError, IndexError) as error:
         print(f"plan: FAIL, {error}")

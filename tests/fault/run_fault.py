@@ -24,6 +24,7 @@ def main(argv=None):
                         help="time after an upset at which its register copy must agree with its vote again")
     parser.add_argument("--expect", choices=("masked", "escape", "any"), default="masked",
                         help="outcome the run must have to pass, escape for a planted datapath upset, any to record")
+    parser.add_argument("--packets", type=int, default=0, help="stop after this many packets and judge only them")
     parser.add_argument("--wall-limit", type=float, default=0, help="wall-clock limit in minutes, 0 for none")
     args = parser.parse_args(argv)
 
@@ -48,6 +49,9 @@ def main(argv=None):
     if args.plan:
         lines = []
         for line in pathlib.Path(args.plan).read_text().splitlines():
+            stop = re.match(r"# packets (\d+)", line)
+            if stop and not args.packets:
+                args.packets = int(stop.group(1))
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split()
@@ -59,6 +63,8 @@ def main(argv=None):
         planned = len(lines)
     command = [sys.executable, str(ROOT / "tests" / "top" / "run_top.py"), args.test, "--sim", args.sim,
                "--out", str(out), "--wall-limit", str(args.wall_limit)]
+    if args.packets:
+        command += ["--packets", str(args.packets)]
     if site is not None:
         command += [f"+fault_site={site}", f"+fault_word={args.word}", f"+fault_bit={args.bit}",
                     f"+fault_us={args.us}"]
@@ -78,9 +84,9 @@ def main(argv=None):
     if upset:
         print(upset.group(0))
     applied = len(re.findall(r"^FAULT site ", log, re.M))
-    if planned and applied != planned:
-        print(f"{args.test}: FAIL, {applied} of {planned} planned upsets applied")
-        return 1
+    short = planned and applied != planned
+    if short:
+        print(f"{args.test}: {applied} of {planned} planned upsets applied")
     held = re.findall(r"^HELD site (\d+) at ([0-9.]+) us", log, re.M)
     repaired = len(re.findall(r"^REPAIRED site ", log, re.M))
     print(f"upsets applied {applied}, copies repaired {repaired}, copies still holding the upset {len(held)}")
@@ -93,7 +99,8 @@ def main(argv=None):
     elif faults and faults.group(1) == "check.py exit code 1":
         check = subprocess.run([sys.executable, str(ROOT / "model" / "xcorr_model" / "check.py"),
                                 str(ROOT / "tests" / "cases" / f"{args.test}.txt"), str(out / "received.txt"),
-                                "--allow-corrected"], capture_output=True, text=True)
+                                "--allow-corrected"] + (["--packets", str(args.packets)] if args.packets else []),
+                               capture_output=True, text=True)
         (out / "check_corrected.log").write_text(check.stdout + check.stderr)
         for line in (check.stdout + check.stderr).splitlines()[-6:]:
             print(f"  check --allow-corrected: {line}")
@@ -101,6 +108,9 @@ def main(argv=None):
     else:
         outcome = "escape"
     print(f"OUTCOME {outcome}")
+    if short:
+        print(f"{args.test}: FAIL, {outcome}, and the run ended before {planned - applied} of its upsets")
+        return 1
     if args.expect == "any" or outcome.startswith(args.expect):
         print(f"{args.test}: PASS, {outcome}" + ("" if args.expect == "any" else " as expected"))
         return 0
