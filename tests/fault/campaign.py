@@ -35,24 +35,41 @@ def main(argv=None):
                 return 1
             hit_sites.add(path)
             hit_bits.add((path, int(word), int(position)))
+    # upsets the runs applied before they ended
+    numbers = {number: path for path, (number, *_) in table.items()}
+    applied_bits = set()
+    for plan in args.plans:
+        sim = pathlib.Path(args.runs) / plan / "sim.log"
+        if sim.exists():
+            for number, word, position in re.findall(r"^FAULT site (\d+) word (\d+) bit (\d+) ", sim.read_text(
+                    errors="replace"), re.M):
+                applied_bits.add((numbers[int(number)], int(word), int(position)))
+    applied_sites = {path for path, _, _ in applied_bits}
     classes = OrderedDict()
+    by_path = OrderedDict()
+    for hit in hit_bits:
+        by_path.setdefault(hit[0], [0, 0])[0] += 1
+    for hit in applied_bits:
+        by_path.setdefault(hit[0], [0, 0])[1] += 1
     for path, (_, kind, bits, name) in table.items():
-        entry = classes.setdefault((kind, name), [0, 0, 0, 0])
+        entry = classes.setdefault((kind, name), [0, 0, 0, 0, 0, 0])
+        planned, applied = by_path.get(path, (0, 0))
         entry[0] += path in hit_sites
-        entry[1] += 1
-        entry[2] += sum(1 for hit in hit_bits if hit[0] == path) if path in hit_sites else 0
-        entry[3] += bits
-    print(f"| Class | Site kind | Sites hit | Bits hit |")
-    print(f"|---|---|---|---|")
-    for (kind, name), (sites, total, bits, all_bits) in classes.items():
+        entry[1] += path in applied_sites
+        entry[2] += 1
+        entry[3] += planned
+        entry[4] += applied
+        entry[5] += bits
+    print("| Class | Site kind | Sites planned | Sites hit | Bits planned | Bits hit | Bits in all |")
+    print("|---|---|---|---|---|---|---|")
+    for (kind, name), (sites, applied, total, bits, applied_count, all_bits) in classes.items():
         if sites:
-            print(f"| {kind} | {name} | {sites} of {total} | {bits} of {all_bits} |")
+            print(f"| {kind} | {name} | {sites} of {total} | {applied} | {bits} | {applied_count} | {all_bits} |")
 
     # outcome of each run
     print()
     print("| Run | Upsets | Copies holding the upset | Outcome | Wall |")
     print("|---|---|---|---|---|")
-    numbers = {number: path for path, (number, *_) in table.items()}
     details = []
     for plan in args.plans:
         out = pathlib.Path(args.runs) / plan

@@ -25,6 +25,7 @@ def main(argv=None):
     parser.add_argument("--expect", choices=("masked", "escape", "any"), default="masked",
                         help="outcome the run must have to pass, escape for a planted datapath upset, any to record")
     parser.add_argument("--packets", type=int, default=0, help="stop after this many packets and judge only them")
+    parser.add_argument("--timeout-ms", type=float, default=0, help="simulated time limit, 0 for the scenario's")
     parser.add_argument("--wall-limit", type=float, default=0, help="wall-clock limit in minutes, 0 for none")
     args = parser.parse_args(argv)
 
@@ -49,9 +50,11 @@ def main(argv=None):
     if args.plan:
         lines = []
         for line in pathlib.Path(args.plan).read_text().splitlines():
-            stop = re.match(r"# packets (\d+)", line)
+            stop = re.match(r"# packets (\d+)(, timeout ([0-9.]+) ms)?", line)
             if stop and not args.packets:
                 args.packets = int(stop.group(1))
+            if stop and stop.group(3) and not args.timeout_ms:
+                args.timeout_ms = float(stop.group(3))
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split()
@@ -65,6 +68,8 @@ def main(argv=None):
                "--out", str(out), "--wall-limit", str(args.wall_limit)]
     if args.packets:
         command += ["--packets", str(args.packets)]
+    if args.timeout_ms:
+        command += ["--timeout-ms", str(args.timeout_ms)]
     if site is not None:
         command += [f"+fault_site={site}", f"+fault_word={args.word}", f"+fault_bit={args.bit}",
                     f"+fault_us={args.us}"]
