@@ -97,11 +97,86 @@ reading the RTL, and no run hit it.
 
 ## Datapath campaign
 
-RESULTS_DATAPATH
+Each datapath run has one upset in each of four units while the dump
+integrates (3.2 to 4.5 ms, with the readout from 6.19 ms) and one in each of
+two units in the readout (8.0 to 8.5 ms and 11.0 to 11.5 ms). Each upset is
+drawn uniformly over the bits of its unit's untriplicated registers, which
+the site table finds as every variable assigned in an `always_ff` outside the
+triplication construct and the RAMs. The units of the integration have
+different footprints (a lane in every baseline of its antenna, a cell in one
+baseline, a plane row in its own baselines, an SRAM controller in whole
+channels), and the readout upsets fall in different packets. Each run stops
+after 20 packets (channels 0 to 19) to fit the machine.
+
+| Run | Unit | Register, bit | Time (us) | Damage in packets 0 to 19 |
+|---|---|---|---|---|
+| 1 | lane | `g_lane[0]...g_lane[2].u_core.u_frame.u_decode.data`, bit 2 | 3,263.072 | none |
+| 1 | array | `g_row[2].g_cell[30].middle_borrow_q` | 3,505.464 | none |
+| 1 | plane | `u_sequencer.counts_record[30]`, bit 43 | 3,806.816 | none |
+| 1 | SRAM | `g_sram[1].read_half` | 4,475.228 | none |
+| 1 | framer | `u_framer.g_path[1].next`, bit 62 | 8,114.526 | channel 4 sent with a wrong CRC |
+| 1 | control | `u_timebase_snapshot.held`, bit 55 | 11,320.720 | none |
+| 2 | corner | `g_group[0].u_write.event_block`, bit 14 | 3,231.214 | none |
+| 2 | array | `g_row[0].g_half[0].g_quad[1].u_node.form[9]`, bit 8 | 3,579.918 | none |
+| 2 | plane | `g_row[2].g_group[0].read_word`, bit 20 | 3,826.177 | none |
+| 2 | SRAM | `g_sram[0].dropped_held[10]`, bit 2 | 4,478.639 | none |
+| 2 | error log | `u_error_log.relock_sync[9]` | 8,174.244 | none |
+| 2 | SRAM | `g_sram[1].crc_shift`, bit 70 | 11,353.206 | none |
+| 3 | lane | `g_lane[1].u_store.place[1]`, bit 4 | 3,258.200 | DATAPATH3 |
+| 3 | corner | `u_read.g_decoder[2].fetched`, bit 36 | 3,552.144 | |
+| 3 | array | `g_row[1].g_cell[13].ring_re`, bit 4 | 3,894.244 | |
+| 3 | plane | `u_sequencer.counts_engine[18]`, bit 50 | 4,466.387 | |
+| 3 | control | `u_lane_flagged.meta`, bit 15 | 8,472.007 | |
+| 3 | framer | `u_framer.g_path[1].current`, bit 61 | 11,032.021 | |
+
+The framer upset of run 1 is the one damage seen. The byte path that feeds
+the CRC (`g_path[1]`) disagreed with the one that sends, so the framer
+complemented the CRC and channel 4's packet failed its check at the receiver,
+as the design intends. `fault_short` sends one pass. With the default two
+passes the receiver keeps the second copy and the dump is whole. No run
+stalled, misaligned or lost its cadence, and all 20 packets came in their
+slots (packet 20 at 14,952.825 us in both finished runs).
+
+Worst damage by unit, over the packets judged:
+
+| Unit | Upsets | Worst damage | Within one short integration | Stall or misalignment | Cadence |
+|---|---|---|---|---|---|
+| Lane receiver | 2 | none seen | yes | no | held |
+| Corner turn | 2 | none seen | yes | no | held |
+| Cross-multiply cells | 3 | none seen | yes | no | held |
+| Planes and drain | 3 | none seen | yes | no | held |
+| SRAM controllers | 3 | none seen | yes | no | held |
+| Framer and link | 2 | one packet of one pass with a wrong CRC | yes, the second pass is whole | no | held |
+| Control and register port | 2 | none seen | yes | no | held |
+| Error log and counters | 1 | none seen | yes | no | held |
+
+"None seen" is weak evidence. An upset during the integration may land in a
+channel after 19, in the status packet or in the dump after, none of which
+these runs judge, and many of the registers drawn hold nothing live at the
+instant they are hit. The sample is 18 upsets against 76,616 register bits.
 
 ## Speed
 
-RESULTS_SPEED
+The first 2.0 ms of `fault_short`, without upsets:
+
+| Build | Wall | When |
+|---|---|---|
+| Injection harness, 4,419 sites, `OPT_FAST` of Verilator (`-Os`) | 212.7 s | side by side with the next row |
+| Injection harness, 4,419 sites, `FAULT_OPT_FAST=-O2` | 205.5 s | side by side with the row above |
+| Harness without the flip task, `-O2` | 39.1 s | alone, load average 24 |
+| Injection harness, 4,419 sites, `-O2` | 181.0 s | right after the row above, load average 18 |
+
+`-O2` gains 3%, which is within the machine's noise, so it stays an option and
+the default is unchanged. The campaign runs used the `-O2` build. The flip task
+costs far more. A harness that reaches every site runs 4.6 times slower than
+one that reaches none, since Verilator cannot keep a variable that a task
+writes by hierarchical name in its fast form. The datapath registers brought
+the table from 1,110 sites to 4,419, and runs went from 1.32 ms a minute in the
+harness record to 0.52 to 0.56 ms a minute here, though the RTL has also
+changed since that record. `sites.py --keep PLAN`
+now writes a flip task that reaches only the sites of the given plans, so each
+campaign can be built with its own sites. That build was not made or timed
+before these runs ended.
 
 ## Not covered
 
