@@ -10,11 +10,12 @@ the RTL of main at 6971bb1.
 ## How upsets share a run
 
 A triplicated copy is written every cycle from its own vote, so a copy that an
-upset flips agrees with the other two again at the next edge of its clock,
-whether or not the register has an enable. A reset chain copy is repaired when
-its ones have shifted through, at most 128 cycles. The harness checks this for
-every upset: 5 us later the copy must agree with its vote (`q` equal to `v`),
-or the chain must be all ones again, and it prints `HELD` otherwise. Upsets of
+upset flips should agree with the other two again at the next edge of its
+clock, with or without an enable. A reset chain copy is repaired when its ones
+have shifted through, at most 128 cycles. The harness checks this for every
+upset. 5 us later the copy must agree with its vote (`q` equal to `v`), or the
+chain must be all ones again, and it prints `HELD` otherwise. No copy was
+held in the 5,459 upsets applied. Upsets of
 one register, any copy and any bit, are at least 20 us apart and any two
 upsets at least 1 us apart, so a repaired copy never meets a second upset of
 its register. Copies 0 and 1 share the first run and copy 2 has the second.
@@ -26,6 +27,10 @@ words of a codeword. The words are drawn at random, with two of the four
 register shadow words at the top of each SRAM forced in.
 
 ## Protected campaign
+
+Two runs with 5,459 upsets applied found one escape. An upset of one copy of
+the link domain's reset synchronizer stalls the readout, through a framer
+register that is cleared while any copy is in reset.
 
 Both runs stopped sending packets in the readout, each right after an upset
 of the link domain's reset chain, so each was stopped once the stall
@@ -97,6 +102,11 @@ reading the RTL, and no run hit it.
 
 ## Datapath campaign
 
+Three runs, all finished, with 18 upsets. One cell accumulator upset moved
+one sum by its bit's weight, two framer upsets each cost one packet of one
+pass through a deliberately wrong CRC, and nothing stalled or lost its
+cadence.
+
 Each datapath run has one upset in each of four units while the dump
 integrates (3.2 to 4.5 ms, with the readout from 6.19 ms) and one in each of
 two units in the readout (8.0 to 8.5 ms and 11.0 to 11.5 ms). Each upset is
@@ -122,20 +132,29 @@ after 20 packets (channels 0 to 19) to fit the machine.
 | 2 | SRAM | `g_sram[0].dropped_held[10]`, bit 2 | 4,478.639 | none |
 | 2 | error log | `u_error_log.relock_sync[9]` | 8,174.244 | none |
 | 2 | SRAM | `g_sram[1].crc_shift`, bit 70 | 11,353.206 | none |
-| 3 | lane | `g_lane[1].u_store.place[1]`, bit 4 | 3,258.200 | DATAPATH3 |
-| 3 | corner | `u_read.g_decoder[2].fetched`, bit 36 | 3,552.144 | |
-| 3 | array | `g_row[1].g_cell[13].ring_re`, bit 4 | 3,894.244 | |
-| 3 | plane | `u_sequencer.counts_engine[18]`, bit 50 | 4,466.387 | |
-| 3 | control | `u_lane_flagged.meta`, bit 15 | 8,472.007 | |
-| 3 | framer | `u_framer.g_path[1].current`, bit 61 | 11,032.021 | |
+| 3 | lane | `g_lane[1].u_store.place[1]`, bit 4 | 3,258.200 | none |
+| 3 | corner | `u_read.g_decoder[2].fetched`, bit 36 | 3,552.144 | none |
+| 3 | array | `g_row[1].g_cell[13].ring_re`, bit 4 | 3,894.244 | channel 15, one sum off by 16 |
+| 3 | plane | `u_sequencer.counts_engine[18]`, bit 50 | 4,466.387 | none |
+| 3 | control | `u_lane_flagged.meta`, bit 15 | 8,472.007 | none |
+| 3 | framer | `u_framer.g_path[1].current`, bit 61 | 11,032.021 | channel 11 sent with a wrong CRC |
 
-The framer upset of run 1 is the one damage seen. The byte path that feeds
-the CRC (`g_path[1]`) disagreed with the one that sends, so the framer
-complemented the CRC and channel 4's packet failed its check at the receiver,
-as the design intends. `fault_short` sends one pass. With the default two
+Three upsets did visible damage. The cell accumulator upset of run 3 moved
+one sum of channel 15 by exactly the flipped bit's weight, and nothing else:
+
+```
+  check: line 16: dump 0 pass 0 channel 15 of epoch 0 differs
+  check:   1 of 544 sums differ
+  check:     product 511 (antennas 12,13 pol YY): expected (1412, 649), received (1428, 649)
+```
+
+In both framer upsets the byte path that feeds the CRC (`g_path[1]`)
+disagreed with the one that sends, so the framer complemented the CRC and the
+packet (channel 4 in run 1, channel 11 in run 3) failed its check at the
+receiver, as the design intends. `fault_short` sends one pass. With the default two
 passes the receiver keeps the second copy and the dump is whole. No run
 stalled, misaligned or lost its cadence, and all 20 packets came in their
-slots (packet 20 at 14,952.825 us in both finished runs).
+slots (packet 20 at 14,952.825 us in every run).
 
 Worst damage by unit, over the packets judged:
 
@@ -143,10 +162,10 @@ Worst damage by unit, over the packets judged:
 |---|---|---|---|---|---|
 | Lane receiver | 2 | none seen | yes | no | held |
 | Corner turn | 2 | none seen | yes | no | held |
-| Cross-multiply cells | 3 | none seen | yes | no | held |
+| Cross-multiply cells | 3 | one sum of one channel off by 16 | yes, one block sum | no | held |
 | Planes and drain | 3 | none seen | yes | no | held |
 | SRAM controllers | 3 | none seen | yes | no | held |
-| Framer and link | 2 | one packet of one pass with a wrong CRC | yes, the second pass is whole | no | held |
+| Framer and link | 2 | one packet of one pass with a wrong CRC, twice | yes, the second pass is whole | no | held |
 | Control and register port | 2 | none seen | yes | no | held |
 | Error log and counters | 1 | none seen | yes | no | held |
 
@@ -177,6 +196,21 @@ changed since that record. `sites.py --keep PLAN`
 now writes a flip task that reaches only the sites of the given plans, so each
 campaign can be built with its own sites. That build was not made or timed
 before these runs ended.
+
+## Checks seen to fail
+
+A plan word outside its site stops the harness at time zero (`site 4417 (ram
+u_tb.u_sram0.memory) has 69636 words of 36 bits, not word 0 bit 100`). With
+`--repair-us 0` the repair check reads each copy in the step of its upset, and
+all three upsets of a short plan (a timebase copy and two bits of the core
+reset chain) printed `HELD`, where at 5 us they print `REPAIRED`. Both
+protected runs failed the count of applied upsets once they were stopped
+(`3852 of 6405 planned upsets applied`). The planted accumulator upset of the
+harness record remains the example of an escape the comparison catches.
+
+The runs were started with `tests/fault/run_fault.py` directly, with the
+arguments that the make targets give it and the `-O2` build. The make
+targets themselves were not run end to end.
 
 ## Not covered
 
