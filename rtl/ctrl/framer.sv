@@ -287,7 +287,12 @@ module framer
   logic [7:0] byte_a, byte_b;
   logic [7:0] copy_byte [2];
   logic       load;
-  assign load = resp_valid[sram] && resp_ready[sram] && !(rst_n != 3'b111 || s.aborting);
+  // The datapath follows the vote of the reset copies, so that an upset in one
+  // copy's reset chain neither drops a taken response nor clears a held sum.
+  logic rst_voted;
+  assign rst_voted = (!rst_n[0] && !rst_n[1]) || (!rst_n[1] && !rst_n[2]) || (!rst_n[0] && !rst_n[2]);
+
+  assign load = resp_valid[sram] && resp_ready[sram] && !(rst_voted || s.aborting);
 
   for (genvar c = 0; c < 2; c++) begin : g_path
     framer_byte u_path (
@@ -469,7 +474,7 @@ module framer
   // the next sum's state, datapath; the sums and their error flags sit in the
   // byte paths
   always_ff @(posedge clk_ctrl) begin
-    if (rst_n != 3'b111 || s.aborting) begin
+    if (rst_voted || s.aborting) begin
       next_valid <= 1'b0;
     end else begin
       if (resp_valid[sram] && resp_ready[sram]) begin

@@ -357,6 +357,7 @@ module spi_regs
   assign defaults_used = file_voted.defaults_used;
 
   assign spi_miso = port_voted.miso;
-  assign spi_miso_oe = port_voted.active && (rst_n == 3'b111);
+  // by the vote of the reset copies, so one copy's reset upset cannot cut a read
+  assign spi_miso_oe = port_voted.active && ((rst_n[0] && rst_n[1]) || (rst_n[1] && rst_n[2]) || (rst_n[0] && rst_n[2]));
 
 endmodule
