@@ -220,9 +220,7 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # Failing tests that are listed in the README's known issues. They still run
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
-# The SRAM controller's single compare and table registers reach all three
-# copies of the sequencer and the table (sram_upset_match, _place, _word, _ended).
-UNIT_KNOWN_FAIL := sram_upset_match sram_upset_place sram_upset_word sram_upset_ended
+UNIT_KNOWN_FAIL :=
 
 unit:
 	mkdir -p $(UNIT_DIR)

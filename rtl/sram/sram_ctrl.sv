@@ -757,6 +757,8 @@ module sram_ctrl
   logic      own_first;
   logic      read_go;
   look_t     look;
+  logic      compare_match [3];
+  logic      compare_voted;
   logic [7:0] table_read [3];
   op_t       op_new, op_old, op_issue;
 
@@ -801,8 +803,10 @@ module sram_ctrl
       in_copy.request_ok = prepared_v[i].request_seen && request_valid_copy[i];
       in_copy.shadow_pending = shadow_pending[i];
       in_copy.compared = v[i].phase == 3'd2 && v[i].kind_old != K_NONE;
+      in_copy.match = compare_match[i];
       look_copy = look;
       look_copy.request_present = request_valid_copy[i];
+      look_copy.retry_due = !compare_match[i] && !op_old.retried;
     end
 
     sram_table_pick u_table_pick (
@@ -813,7 +817,7 @@ module sram_ctrl
       .bits(table_bits)
     );
 
-    assign fixed_d[i] = (v[i].phase == 3'd2) ? fixed_of(v[i], look) : fixed_v[i];
+    assign fixed_d[i] = (v[i].phase == 3'd2) ? fixed_of(v[i], look_copy) : fixed_v[i];
     assign prepared_d[i] = (v[i].phase == 3'd3) ? prepare(v[i], in, look_copy, fixed_v[i].valid) : prepared_v[i];
     // the readout's handshake comes last, so both outcomes are ready before it
     assign read_go_copy = request_valid_copy[i] && answer_free_copy[i];
@@ -844,21 +848,21 @@ module sram_ctrl
 
   logic [3:0] table_address;
   logic [7:0] table_word;
-  logic [7:0] table_new;
   logic [3:0] repair;
-  logic [1:0] table_bit;
 
   // The decision's word is addressed from phase 4 by a register per copy, so
   // an upset address only touches its own copy, which the vote outweighs and
   // the walk repairs. A word is written a cycle after it is read: back as
   // voted, or changed by the decision in phase 5. The cycle after phase 5
   // writes nothing, since its read came before that change.
-  logic [7:0] word_q;
+  // Everything between the vote and a copy's write is that copy's own, down
+  // to its write enable, because one register shared by the copies would put
+  // an upset into all three tables.
+  logic [7:0] word_q [3];
+  logic [7:0] table_new [3];
   logic [3:0] written [3];
-  logic       table_write;
+  logic       table_write [3];
   logic [3:0] write_address [3];
-
-  assign table_write = s.init || !phase_at[0];
 
   for (genvar i = 0; i < 3; i++) begin : g_place
     always_comb begin
@@ -878,21 +882,23 @@ module sram_ctrl
     logic [3:0] read_address;
 
     assign read_address = place_v[i][6] ? place_v[i][5:2] : table_address;
-    assign write_address[i] = s.init ? s.walk : written[i];
+    assign write_address[i] = v[i].init ? v[i].walk : written[i];
+    assign table_write[i] = v[i].init || v[i].phase != 3'd0;
 
-    always_ff @(posedge clk_sram) written[i] <= read_address;
+    always_ff @(posedge clk_sram) begin
+      written[i] <= read_address;
+      word_q[i] <= v[i].init ? 8'h0 : table_word;
+    end
 
     sram_table u_table (
       .clk(clk_sram),
       .read_address,
       .read_data(table_read[i]),
-      .write(table_write),
+      .write(table_write[i]),
       .write_address(write_address[i]),
-      .write_data(table_new)
+      .write_data(table_new[i])
     );
   end
-
-  always_ff @(posedge clk_sram) word_q <= s.init ? 8'h0 : table_word;
 
   tmr_vote #(.W(8)) u_table_vote (.a(table_read[0]), .b(table_read[1]), .c(table_read[2]), .y(table_word));
 
@@ -916,8 +922,6 @@ module sram_ctrl
 
   assign table_address = lookup ? request_address : repair;
 
-  assign table_bit = place[1:0];
-
   assign word_bit = placed ? place[1:0] : request_bit;
   assign in.table_flag = table_word[{1'b0, word_bit}];
   assign in.table_ended = table_word[{1'b1, word_bit}];
@@ -925,46 +929,51 @@ module sram_ctrl
   // What each decision writes into its word is taken in phase 4, since the
   // fields it reads and the place hold through phase 5. Phase 5 then only
   // selects by the decision.
-  logic       landed_flag, ended_mark, header_clear, header_mark;
-  logic [3:0] table_place;
+  logic       landed_flag [3], ended_mark [3], header_clear [3], header_mark [3];
+  logic [3:0] table_place [3];
 
-  always_ff @(posedge clk_sram)
-    if (phase_at[4]) begin
-      landed_flag <= !s.si_spoiled;
-      ended_mark <= s.si_last;
-      header_clear <= in.head_chan[4] == 1'(INDEX) && in.head_first;
-      header_mark <= in.head_chan[4] == 1'(INDEX) && in.head_lost && in.head_last;
-      for (int k = 0; k < 4; k++) table_place[k] <= table_bit == 2'(k);
-    end
-
-  always_comb begin
-    logic flag_write, flag_value, ended_write, ended_value;
-    flag_write = 1'b0;
-    flag_value = 1'b0;
-    ended_write = 1'b0;
-    ended_value = 1'b0;
-    case (act)
-      D_COMPLETE, D_CUT, D_ABORT: begin
-        flag_write = 1'b1;
-        flag_value = act == D_COMPLETE && landed_flag;
-        ended_write = ended_mark;
-        ended_value = 1'b1;
+  for (genvar i = 0; i < 3; i++) begin : g_change
+    always_ff @(posedge clk_sram)
+      if (v[i].phase == 3'd4) begin
+        landed_flag[i] <= !v[i].si_spoiled;
+        ended_mark[i] <= v[i].si_last;
+        header_clear[i] <= in.head_chan[4] == 1'(INDEX) && in.head_first;
+        header_mark[i] <= in.head_chan[4] == 1'(INDEX) && in.head_lost && in.head_last;
+        for (int k = 0; k < 4; k++) table_place[i][k] <= place_v[i][1:0] == 2'(k);
       end
-      D_SNAP: ended_write = 1'b1;
-      D_HEADER: begin
-        flag_write = header_clear;
-        ended_write = header_clear || header_mark;
-        ended_value = header_mark;
-      end
-      default: ;
-    endcase
 
-    table_new = word_q;
-    for (int k = 0; k < 4; k++) begin
-      if (last_phase && table_place[k] && flag_write) table_new[k] = flag_value;
-      if (last_phase && table_place[k] && ended_write) table_new[4 + k] = ended_value;
+    always_comb begin
+      decision_t copy_act;
+      logic change, flag_write, flag_value, ended_write, ended_value;
+      copy_act = decision_t'(decision_v[i]);
+      change = v[i].phase == 3'(FRAME - 1);
+      flag_write = 1'b0;
+      flag_value = 1'b0;
+      ended_write = 1'b0;
+      ended_value = 1'b0;
+      case (copy_act)
+        D_COMPLETE, D_CUT, D_ABORT: begin
+          flag_write = 1'b1;
+          flag_value = copy_act == D_COMPLETE && landed_flag[i];
+          ended_write = ended_mark[i];
+          ended_value = 1'b1;
+        end
+        D_SNAP: ended_write = 1'b1;
+        D_HEADER: begin
+          flag_write = header_clear[i];
+          ended_write = header_clear[i] || header_mark[i];
+          ended_value = header_mark[i];
+        end
+        default: ;
+      endcase
+
+      table_new[i] = word_q[i];
+      for (int k = 0; k < 4; k++) begin
+        if (change && table_place[i][k] && flag_write) table_new[i][k] = flag_value;
+        if (change && table_place[i][k] && ended_write) table_new[i][4 + k] = ended_value;
+      end
+      if (v[i].init) table_new[i] = '0;
     end
-    if (s.init) table_new = '0;
   end
 
   logic request_flag;
@@ -1003,10 +1012,8 @@ module sram_ctrl
   assign look.scrub_idle = !scrub_off && !head_valid;
   assign look.scrub_count = scrub_count;
   assign look.scrub_area = scrub_area;
-  logic compare_match;
-
   assign look.retry_reads = op_old.access && !op_old.ebr;
-  assign look.retry_due = !compare_match && !op_old.retried;
+  assign look.retry_due = !compare_voted && !op_old.retried;
 
   // ---------------------------------------------------------------------------
   // addresses prepared in phase 3
@@ -1469,12 +1476,18 @@ module sram_ctrl
     if (phase_at[1]) hold <= encoded;
 
   // The sequencer takes the compare a cycle later from a register, which
-  // keeps the 64-bit compare out of its next state.
-  always_ff @(posedge clk_sram)
-    if (phase_at[1]) compare_match <= match;
+  // keeps the 64-bit compare out of its next state. Each copy holds its own,
+  // and the datapath's choice of the retry word takes their vote.
+  for (genvar i = 0; i < 3; i++) begin : g_match
+    always_ff @(posedge clk_sram)
+      if (v[i].phase == 3'd1) compare_match[i] <= match;
+  end
+
+  tmr_vote #(.W(1)) u_match_vote (.a(compare_match[0]), .b(compare_match[1]), .c(compare_match[2]),
+                                  .y(compare_voted));
 
   assign in.compared = compared;
-  assign in.match = compare_match;
+  assign in.match = compare_voted;
   assign in.retried = op_old.retried;
 
   // readout answers

@@ -72,15 +72,17 @@ module tb_sram_upset;
   int upsets = 0;
   int cut_word = -1;
   int cut_bit = -1;
+  // copies of a per-copy register that take the upset, three only to see the check fail
+  int copies = 1;
 
   always @(negedge clk_sram)
     if (&rst_n && upsets == 0) begin
       // an adding operation at the compare of its written word
       if (u_upset_.phase_at[2] && u_upset_.s.kind_old == 1 && u_upset_.op_old.add && !u_upset_.op_old.retried
-          && u_upset_.compare_match) begin
+          && u_upset_.compare_match[0]) begin
         adds++;
         if (adds == TARGET && test == "match") begin
-          u_upset_.compare_match = 1'b0;
+          for (int i = 0; i < copies; i++) u_upset_.compare_match[i] = 1'b0;
           upsets++;
         end
       end
@@ -99,20 +101,20 @@ module tb_sram_upset;
       end
 
       if (test == "place" && cut_bit >= 0 && u_upset_.last_phase && u_upset_.act == 4
-          && u_upset_.s.si_u == 5'(NEIGHBOUR) && u_upset_.landed_flag && int'(u_upset_.place_v[0][5:2]) == cut_word) begin
-        u_upset_.table_place[cut_bit] = 1'b1;
+          && u_upset_.s.si_u == 5'(NEIGHBOUR) && u_upset_.landed_flag[0] && int'(u_upset_.place_v[0][5:2]) == cut_word) begin
+        for (int i = 0; i < copies; i++) u_upset_.table_place[i][cut_bit] = 1'b1;
         upsets++;
       end
 
       if (test == "ended" && u_upset_.last_phase && u_upset_.act == 4 && u_upset_.s.si_u == 5'(NEIGHBOUR)
           && !u_upset_.s.si_last) begin
-        u_upset_.ended_mark = 1'b1;
+        for (int i = 0; i < copies; i++) u_upset_.ended_mark[i] = 1'b1;
         upsets++;
       end
 
-      if (test == "word" && cut_bit >= 0 && u_upset_.table_write && !u_upset_.last_phase && !u_upset_.s.init
-          && int'(u_upset_.written[0]) == cut_word && !u_upset_.word_q[cut_bit]) begin
-        u_upset_.word_q[cut_bit] = 1'b1;
+      if (test == "word" && cut_bit >= 0 && u_upset_.table_write[0] && !u_upset_.last_phase && !u_upset_.s.init
+          && int'(u_upset_.written[0]) == cut_word && !u_upset_.word_q[0][cut_bit]) begin
+        for (int i = 0; i < copies; i++) u_upset_.word_q[i][cut_bit] = 1'b1;
         upsets++;
       end
     end
@@ -160,6 +162,7 @@ module tb_sram_upset;
   initial begin
     int words, differ, counts_differ;
     if (!$value$plusargs("test=%s", test)) test = "fixed";
+    void'($value$plusargs("copies=%d", copies));
     void'($urandom(7));
     repeat (20) @(posedge clk_ctrl);
     rst_n = '1;
