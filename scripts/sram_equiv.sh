@@ -18,7 +18,7 @@ verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style 
   "$rtl" "$out/sram_ctrl_ref.sv" "$out/sram_copy_ref.sv" sim/ecp5/ODDRX1F.sv tests/unit/tb_sram_equiv.sv > "$out/build.log" 2>&1 \
   || { grep -A3 %Error "$out/build.log" | head -20; exit 1; }
 
-# seed and plusargs of each run: traffic with drain FIFO and add copy upsets, SRAM resets with shadow writes, control resets
+# seed and plusargs of each run: traffic with drain FIFO and add copy upsets, SRAM resets with shadow writes, control and link resets
 runs=("1 +dumps=3 +flips +upsets" "2 +dumps=2 +sram_resets=150000 +shadow_rate=2000" "3 +dumps=2 +ctrl_resets=30000")
 passed=0
 failed=0

@@ -7,7 +7,7 @@ module tb_sram_equiv;
   always #5556 clk_core = !clk_core;
   always #10000 clk_ctrl = !clk_ctrl;
 
-  logic [2:0] rst_n = 0, rst_core_n = 0, rst_ctrl_n = 0;
+  logic [2:0] rst_n = 0, rst_core_n = 0, rst_ctrl_n = 0, rst_link_n = 0;
   logic rst_n_voted;
   assign rst_n_voted = rst_n[0];
 
@@ -29,7 +29,7 @@ module tb_sram_equiv;
 `define DUT(M, p) \
   M #(.INDEX(0), .FORWARD_CLOCK(0)) u_``p ( \
     .clk_sram, .clk_cap, .rst_n, .rst_n_voted, .clk_core, .rst_core_n, .drain_valid, .drain_data, \
-    .drain_ready(p``drain_ready), .clk_ctrl, .rst_ctrl_n, .req_valid, .req_ready(p``req_ready), .req_data, \
+    .drain_ready(p``drain_ready), .clk_ctrl, .rst_ctrl_n, .rst_link_n, .req_valid, .req_ready(p``req_ready), .req_data, \
     .resp_valid(p``resp_valid), .resp_ready, .resp_data(p``resp_data), .resp_corrected(p``resp_corrected), \
     .resp_uncorrectable(p``resp_uncorrectable), .resp_stale(p``resp_stale), .dump_ready_toggle(p``dump_ready_toggle), \
     .summed(p``summed), .dropped(p``dropped), .scrub_off, .shadow_data, .shadow_write, .restore_done(p``restore_done), \
@@ -141,7 +141,7 @@ module tb_sram_equiv;
     if (!$value$plusargs("dumps=%d", dumps)) dumps = 3;
     void'($urandom(seed));
     repeat (20) @(posedge clk_ctrl);
-    rst_n = '1; rst_core_n = '1; rst_ctrl_n = '1;
+    rst_n = '1; rst_core_n = '1; rst_ctrl_n = '1; rst_link_n = '1;
     repeat (400) @(posedge clk_sram);
     buffer = 0; high = 0;
     for (int d = 0; d < dumps; d++) begin
@@ -241,15 +241,17 @@ module tb_sram_equiv;
       end
   end
 
-  // resets of the control domain in mid traffic
+  // resets of the control domain and the dump link in mid traffic
   initial begin
     int gap;
     if ($value$plusargs("ctrl_resets=%d", gap))
       forever begin
         repeat ($urandom_range(gap / 2, gap)) @(posedge clk_ctrl);
         rst_ctrl_n <= '0;
+        rst_link_n <= '0;
         repeat ($urandom_range(1, 5)) @(posedge clk_ctrl);
         rst_ctrl_n <= '1;
+        rst_link_n <= '1;
       end
   end
 endmodule
