@@ -1713,7 +1713,7 @@ Cycle Step
 5     Rest of the syndrome, correction
 6     Add in both copies, syndrome taken again from the held halves
 7     Compare the copies and the two syndromes, encode copy A
-8     Compare result taken by the sequencer
+8     Compare result taken by each sequencer copy
 9, 10 Write command, even then odd half, unless the compare failed
       or nothing is to be written
 11,12 Write data on ``dq``
@@ -1765,8 +1765,8 @@ decision, prepared from the voted state as the copies prepare theirs. In the
 fifth cycle it selects the operation's word and whether it reads the SRAM
 from that plan, for both outcomes of the readout's handshake, so the pins do
 not wait for a vote. What the decision
-writes into its table word is also taken in the fifth cycle, so the sixth only
-selects it by the decision. The fields a decision reads change only when a
+writes into its table word is also taken in the fifth cycle, into registers of
+each copy, so the sixth only selects it by the copy's own decision. The fields a decision reads change only when a
 decision is applied, apart from the two exceptions above. The access order
 and the cycles at the pins are therefore those of a decision taken in the
 fifth cycle from the state.
@@ -1796,7 +1796,14 @@ table of 16 words of 8 bits, ``{ended[3:0], flag[3:0]}`` at address
 ``{buffer, u[4:2]}``. The table exists three times in LUT RAM
 (``g_table[i].u_table``). Every read takes the three copies and votes, and the
 voted word is written back into all three a cycle later, changed if the
-decision changes it. Each sequencer copy picks the decision's two bits from the
+decision changes it. Each sequencer copy writes its own table copy from
+registers of its own: the voted word (``word_q``), the decision's bit
+(``table_place``), what the decision writes (``landed_flag``, ``ended_mark``,
+``header_clear``, ``header_mark``) and the write enable, which it takes from its
+own vote of the phase. A single register here would carry one upset into all
+three copies of a word, for example setting the flag of a cut channel that
+shares its word with a landing neighbour, and the voted reads would then keep
+it. Each sequencer copy picks the decision's two bits from the
 three reads by its own ``u_place`` and votes them in a kept module of its own
 (``g_next[i].u_table_pick``), since synthesis would otherwise vote the reads
 once for all three copies. The word of the decision is addressed by a register per
@@ -1925,11 +1932,9 @@ datapath's copy of the phase (``phase_at``, one flip-flop per cycle of the
 frame), which is taken again from the voted state at every edge. An
 upset in one of those changes at most one sum of one short integration.
 The compare result that the sequencer takes a cycle late (``compare_match``)
-is a single register too, and an upset in it between the compare and the
-next cycle makes the copies retry an operation that was written, which adds
-one sum twice. The table's new word is held for one cycle in single registers
-(``word_q``, and what the decision writes, taken in the fifth cycle), so an
-upset there in that cycle reaches all three copies of one table word.
+is held once per sequencer copy, since a single register would make all
+three copies retry an operation that was written after one upset, which adds
+one sum twice. The datapath's choice of the retry's word takes their vote.
 
 A retry reissues the compared operation's record (``op_old``) itself, since
 the retry is taken in the frame of its compare and ``op_old`` holds until the
