@@ -1764,10 +1764,10 @@ voted state and the vote of ``u_fixed``, together with its own plan of the
 decision, prepared from the voted state as the copies prepare theirs. In the
 fifth cycle it selects the operation's word and whether it reads the SRAM
 from that plan, for both outcomes of the readout's handshake, so the pins do
-not wait for a vote. What the decision
-writes into its table word is also taken in the fifth cycle, into registers of
-each copy, so the sixth only selects it by the copy's own decision. The fields a decision reads change only when a
-decision is applied, apart from the two exceptions above. The access order
+not wait for a vote. What the decision writes into its table word is also
+taken in the fifth cycle, into registers of each copy, so the sixth only
+selects it by the copy's own decision. The fields a decision reads change only
+when a decision is applied, apart from the two exceptions above. The access order
 and the cycles at the pins are therefore those of a decision taken in the
 fifth cycle from the state.
 The order is: the retry (R10), the two shadow reads after a reset, the clearing
