@@ -66,6 +66,19 @@ to 8.03 ns, 9 or 10 levels), which 431c42d also had as its worst on seeds 1
 and 5. The decision's path into the table write data, worst on seeds 2 and 4
 of 431c42d, no longer appears.
 
+The whole image packs into 73,561 logic cells (87%) and 58,914 flip-flops
+(70%) in `make fit`. `make unit` passes all 50 tests with no known failure
+left, and `make lint` and `make check-tmr` pass, the latter with no shared
+state and an empty list of known shared blocks. The lanes of `make ci` were
+run in two batches (synthesis, fit, `check-tmr`, the netlist and early planted
+bugs and the model tests, then the top-level lane with the first packets of
+`top_smoke`), and all passed.
+
+Note that `make check-tmr` passed on 431c42d as well. It follows the next
+state of each `tmr_reg` copy, and neither the table's LUT RAM nor a plain
+flip-flop in front of it is such a copy, so the single registers above were
+found only by the twin-controller simulation.
+
 ## Not checked
 
 The scratch `phase_at` case is not among the unit tests. We did not work
