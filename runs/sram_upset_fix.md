@@ -74,10 +74,10 @@ run in two batches (synthesis, fit, `check-tmr`, the netlist and early planted
 bugs and the model tests, then the top-level lane with the first packets of
 `top_smoke`), and all passed.
 
-Note that `make check-tmr` passed on 431c42d as well. It follows the next
-state of each `tmr_reg` copy, and neither the table's LUT RAM nor a plain
-flip-flop in front of it is such a copy, so the single registers above were
-found only by the twin-controller simulation.
+Note that `make check-tmr` follows the next state of each `tmr_reg` copy,
+and neither the table's LUT RAM nor a plain flip-flop in front of it is such
+a copy, so it cannot see single registers of this kind. They were found by the
+twin-controller simulation.
 
 ## Not checked
 
