@@ -476,21 +476,22 @@ yet is marked open.
      - What the decision writes into the table and the read-back word are
        held per copy, and each copy writes its own table.
      - ``sram_upset_place`` and ``sram_upset_word``, two controllers side by
-       side with one upset in one. FIXSTATE38
+       side with one upset in one. Passing since 19b21f9, and failing with
+       the same upset put into all three copies (``runs/sram_upset_fix.md``).
    * - DR-39
      - serious
      - One upset of the single ``ended_mark`` as a channel's first short
        integration lands marks it ended in all three copies. Its last short
        integration is not counted and the controller never lands the dump.
      - As DR-38.
-     - ``sram_upset_ended``. FIXSTATE39
+     - ``sram_upset_ended``. Passing since 19b21f9.
    * - DR-40
      - minor
      - One upset of the single ``compare_match`` after a written adding
        operation makes all three sequencer copies retry it, so one sum is
        added twice with no flag.
      - One ``compare_match`` per sequencer copy.
-     - ``sram_upset_match``. FIXSTATE40
+     - ``sram_upset_match``. Passing since 19b21f9.
    * - DR-41
      - minor
      - A control reset within about 30 cycles of the status packet's interval
@@ -592,3 +593,49 @@ yet is marked open.
        test and must go into the interface document.
      - ``top_registers`` (``make top-regs``) records each as a note.
        Open.
+   * - DR-49
+     - serious
+     - Found by the protected fault campaign. An upset in the last stage of one
+       copy of the link reset chain drops that copy's reset for one cycle. The
+       framer cleared its untriplicated sum register and blocked its load
+       while any copy was in reset but still took the response, so the sum was
+       lost and the readout stalled for good. ``spi_miso``'s enable had the
+       same any-copy test.
+     - The sum register, its load and ``spi_miso``'s enable follow the vote of
+       the reset copies (89f655e).
+     - ``fault_bisect_1`` (the upset alone) stalled after 8 of 10 packets on
+       6971bb1 and ``fault_bisect_2`` (the other 1,021 upsets) was masked
+       (``runs/fault_campaigns.md``). BISECTSTATE
+   * - DR-50
+     - serious
+     - Found while fixing DR-38. The SRAM controller's single ``phase_at``
+       register, taken from the voted phase, drove the write enable of all
+       three table copies and the phase-5 change select, so one upset in
+       phase 5 as a neighbour's first short integration lands dropped the
+       decision's table write in every copy (1,088 SRAM words differ).
+     - Each copy takes its write enable and phase-5 select from its own
+       phase.
+     - A scratch twin-controller run: 1,088 words differ on 431c42d and none
+       on the fix. No committed test yet.
+   * - DR-51
+     - minor
+     - Found while fixing DR-38. All three sequencer copies of the SRAM
+       controller read the single ``crc_match``, ``restore_bad`` and ``crc``
+       registers when they check the register shadow, so one upset there
+       during a restore flips ``restore_ok`` and ``shadow_valid`` in every copy.
+       An upset of ``phase_at`` in the datapath may shift ``op_old`` before a
+       write, which was not worked through.
+     - None yet. The shadow CRC is an untriplicated datapath, so a fix needs
+       a CRC per copy or a restore that repeats its check.
+     - Open. No test.
+   * - DR-52
+     - minor
+     - Icarus Verilog 13 rejected the RTL (unpacked-array parameters, named
+       patterns, fields of array elements, slices on ports), so no four-state
+       run could be made.
+     - The forms were rewritten without a change of function. Yosys proved
+       11 modules equal to their old form; ``lane_frame`` and ``array_quad``
+       stay partly unproven and were reviewed, and four larger modules did not
+       finish. The image gained 8 LUT4 and 5 CCU2C.
+     - ``fourstate`` (no unknown control output in 50 us after the last
+       reset, a planted reset loss caught), CI (``runs/fourstate.md``).

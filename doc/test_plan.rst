@@ -49,15 +49,21 @@ test names. A test stays open until the testbench runs its scenario.
        two complete dumps passing on 8cf97fc and on 9cc2db3 outside CI
        (``runs/top_scenarios.md``)
    * - ``top_smoke_netlist``
-     - ``top_smoke`` on the synthesized netlist.
+     - The first packets of ``top_smoke`` on the synthesized netlist with the
+       Yosys ECP5 cell models (``make netlist-smoke``).
      -
-     - CI
-     - open
+     - full
+     - failing on 532eb42's netlist: the timebase free-runs from 1.503 ms
+       where the RTL runs on the lanes from 2.814 ms, and no packet arrives
+       in 13.9 ms; not analysed (``runs/netlist_smoke.md``)
    * - ``top_x_check``
-     - Short four-state run in Icarus: no unknown control output after reset.
-     -
+     - Short four-state run of the whole top level in Icarus (``make
+       fourstate``): reference clock, idle lanes, one SPI read; no X or Z on
+       any control output in the 50 us after the last reset ends.
+     - DR-52
      - CI
-     - open
+     - passing on 19b21f9, with a planted reset loss caught
+       (``make fourstate-plant``, ``runs/fourstate.md``)
    * - ``top_skew_900``
      - Lanes skewed by +900 and -900 core cycles, no frame flagged. One lane
        beyond the window is flagged and the others are untouched.
@@ -657,7 +663,9 @@ The frame store rows are from a clean checkout of commit 73ff895.
        one of them: every SRAM word, count and landing must match the other.
      - DR-38, DR-39, DR-40
      - CI
-     - SRAMUPSETSTATE
+     - passing since 19b21f9; ``_match``, ``_place``, ``_word`` and ``_ended``
+       failed on 431c42d and fail again with ``+copies=3``
+       (``runs/sram_upset_fix.md``)
 
 Model tests
 -----------
