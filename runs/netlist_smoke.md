@@ -12,7 +12,7 @@ six jobs.
 ## Run on 532eb42's netlist
 
 The netlist came from the synthesis of the clean-clone CI run of 532eb42
-(65,952 flip-flops became 58,846 TRELLIS_FF, 59,744 LUT4, 3,270 CCU2C, 882
+(58,846 TRELLIS_FF, 59,744 LUT4, 3,270 CCU2C, 882
 TRELLIS_DPR16X4, 140 DP16KD, 96 MULT18X18D). The run simulated at about 0.35
 ms a minute and failed:
 
