@@ -69,7 +69,8 @@ test names. A test stays open until the testbench runs its scenario.
        beyond the window is flagged and the others are untouched.
      - DR-1
      - CI
-     - passing on fe3ca1f, 8cf97fc and df5c7a5 (RTL of 1a985a2) (``runs/top_scenarios.md``), run outside CI
+     - passing with 130 of 130 packets on 532eb42, the RTL of the density
+       cuts (``runs/top_scenarios.md``), run outside CI
    * - ``top_lock_order``
      - Two lanes 900 cycles apart locking in either order give the same dumps.
      - DR-2
@@ -105,19 +106,22 @@ test names. A test stays open until the testbench runs its scenario.
        frame is lost.
      - DR-11
      - CI
-     - passing on b98bd8d, fe3ca1f, 8cf97fc and df5c7a5 (RTL of 1a985a2) (``runs/top_scenarios.md``), run outside CI
+     - passing with 130 of 130 packets on 532eb42, the RTL of the density
+       cuts (``runs/top_scenarios.md``), run outside CI
    * - ``top_header_corrupt``
      - Corrupted header bits (spectrum and antenna number) never disturb a
        valid slot, and the frames are counted as CRC rejects.
      - DR-12
      - CI
-     - passing on b98bd8d, fe3ca1f, 8cf97fc and df5c7a5 (RTL of 1a985a2) (``runs/top_scenarios.md``), run outside CI
+     - passing with 130 of 130 packets on 532eb42, the RTL of the density
+       cuts (``runs/top_scenarios.md``), run outside CI
    * - ``top_lane_lost``
      - A lane goes silent and comes back: its missing samples are flagged, it
        relocks, and the other baselines and the cadence are unchanged.
      -
      - CI
-     - passing on b98bd8d, on 8cf97fc's RTL and on df5c7a5 (RTL of 1a985a2) (``runs/top_scenarios.md``), run outside CI
+     - passing with 130 of 130 packets on 532eb42, the RTL of the density
+       cuts (``runs/top_scenarios.md``), run outside CI
    * - ``top_lane_errors``
      - Frames with bad CRC, wrong antenna number, status bit 0 and -8 samples
        are counted and flagged as the interface document gives.
@@ -154,9 +158,10 @@ test names. A test stays open until the testbench runs its scenario.
        ``ERROR`` bit 4 and flag bit 1.
      - DR-4
      - CI
-     - failing on d902134: every channel packet matches, the status after the
-       reload counts two uncorrectable SRAM 1 words where the model counts none
-       (``runs/top_scenarios.md``), run outside CI
+     - passing with 260 of 260 packets with the model of 4dc54f1 on 4382619's
+       RTL, since the model counts the restore's two uncorrectable SRAM 1
+       reads (``runs/top_scenarios.md``); not run on the RTL of the density
+       cuts
    * - ``top_reload_latency``
      - Time from the end of configuration to the first flagged status packet,
        at M = 77 (CI) and M = 7629 (full), within two dump periods less the
@@ -174,13 +179,15 @@ test names. A test stays open until the testbench runs its scenario.
        cycle after it.
      - resets
      - CI
-     - failing on d902134: no relock counted for the silent lanes, where the
-       specification and the model count one and the unit document none (``runs/top_scenarios.md``), run outside CI
+     - passing on 91c0b08 with 195 of 195 packets, since the first lock after
+       a lane reset counts one relock (``runs/top_scenarios.md``); not run on
+       the RTL of the density cuts
    * - ``top_reset_lane_right``
      - The same for the right lanes.
      - resets
      - CI
-     - failing on d902134, as ``top_reset_lane_left`` (``runs/top_scenarios.md``), run outside CI
+     - passing on 91c0b08 with 195 of 195 packets (``runs/top_scenarios.md``);
+       not run on the RTL of the density cuts
    * - ``top_reset_core``
      - Core reset in mid-traffic, and a lane store word in the first core cycle
        after it.
@@ -192,22 +199,26 @@ test names. A test stays open until the testbench runs its scenario.
        and readout request in the first SRAM cycle after it.
      - DR-3, resets
      - CI
-     - failing on d902134: 130 packets match, 59 more received than the model
-       expects after the reset (``runs/top_scenarios.md``), run outside CI
+     - passing on 532eb42 with every packet, 144 compared; the scenario clears
+       ``RUN`` over the reset, so no drain meets it, and the first-cycle
+       accesses are covered by ``sram_readout_resets`` only
+       (``runs/reset_scenarios.md``), run outside CI
    * - ``top_reset_control``
      - Control reset in mid-traffic keeps settings and lane lock, and an SPI
        write starting in the first control cycle after it takes effect.
      - DR-15, resets
      - CI
-     - failing on d902134: from channel 23 of dump 2 on the dumps differ, and
-       a write after the reset write was ignored (``runs/top_scenarios.md``), run outside CI
+     - passing on 532eb42 with 195 of 195 packets, after the framer's abort
+       flag and the readouts took the link reset and the probe waited for the
+       scenario's own reset (``runs/reset_scenarios.md``), run outside CI
    * - ``top_reset_link``
      - Dump-link reset in the middle of a packet, and a dump ready in the first
        cycle after it is sent in full.
      - resets
      - CI
-     - failing on d902134: after the cut dump the design sends dump 3 where the
-       model expects dump 2 (``runs/top_scenarios.md``), run outside CI
+     - passing on 532eb42 with every packet, dump 1 cut after 13 of 65 packets
+       by the reset and 143 compared (``runs/reset_scenarios.md``), run
+       outside CI
    * - ``top_registers``
      - Every register of the interface document written and read through the
        SPI port at the top level (``make top-regs``): reset values, every
@@ -699,21 +710,23 @@ Fault campaigns
        and check bits of every memory. Every dump matches the fault-free run
        except the corrected counts, which show each correction. Any escape is
        listed with its cause.
-     - DR-18, DR-19
+     - DR-18, DR-19, DR-49
      - full
-     - open. The harness of ``tests/fault`` (``make fault-demo``) masked one
-       upset of a timebase register copy and counted one corrected SRAM word
-       with every packet of ``fault_short`` unchanged; the campaign over the
-       sites of ``make fault-sites`` has not been run (``runs/fault_harness.md``)
+     - failing, incomplete: two runs on 6971bb1 applied 5,459 upsets (595 of
+       663 register copies, 83 of 87 reset-chain copies, every RAM class) with
+       no copy left unrepaired, but stalled after 17 and 8 of 65 packets on
+       the escape of DR-49; ``fault_bisect_1`` is masked on its fix (875181f,
+       10 of 10 packets); the campaign has not been run again
+       (``runs/fault_campaigns.md``)
    * - ``fault_datapath``
      - Single bit flips in the untriplicated datapath, the duplicated add and
        byte paths included. The damage stays within one short integration,
        the array never stalls or misaligns, and every retry is counted.
      - DR-6
      - full
-     - open. The harness reported a planted accumulator upset as one sum off
-       by 1,024 in one packet (``runs/fault_harness.md``); the campaign has
-       not been run
+     - partial: 18 upsets in three runs over eight units, 20 packets judged a
+       run, no stall, cadence held, worst damage one sum off by the flipped
+       bit's weight (``runs/fault_campaigns.md``)
 
 Synthesis and place and route
 -----------------------------
