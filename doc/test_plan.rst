@@ -46,8 +46,9 @@ test names. A test stays open until the testbench runs its scenario.
      -
      - CI (first packets), full
      - first two packets of dump 0 passing in CI (``runs/top_smoke.md``);
-       two complete dumps passing on 8cf97fc and on 9cc2db3 outside CI
-       (``runs/top_scenarios.md``)
+       two complete dumps passing with 260 of 260 packets on 532eb42, the RTL
+       of the density cuts, and the first 126 packets on 19b21f9 before the
+       run was stopped (``runs/top_scenarios.md``)
    * - ``top_smoke_netlist``
      - The first packets of ``top_smoke`` on the synthesized netlist with the
        Yosys ECP5 cell models (``make netlist-smoke``).

@@ -53,143 +53,149 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Figures below name their commit. The latest RTL is that of 5af57d9. In it every
-triplicated block computes the next state of each copy from that copy's own
-vote and reset, the corner turn's slot records carry a (14,9) SEC-DED code,
-the first lock after a lane reset counts one relock, the clock-crossing FIFO
-holds exactly its depth, and the lane, framer, SPI port, sequencer, SRAM
-controller and corner turn were retimed out of context. 5af57d9 differs from
-ccb7aa3, on which the longer simulations ran, only in the reads across copies
-at the boundaries of the SRAM controllers, their readouts, the framer, the
-drain lanes (with the sequencer's `loss_taken`) and the register file, which
-`make check-tmr` now passes. Placement and routing
-figures are of the RTL of 1a985a2 and have not been made again, because the
-image has grown from 81.8% to 96.2% of the logic cells (`runs/area_units.md`,
-known issue 1). Rows that name an earlier commit have not been run again. The
-CI run is recorded at the end of this section.
+Figures below name their commit. The latest RTL is that of 19b21f9. Since
+5af57d9 the lanes of a group share one frame path, the array's quarter nodes
+share operand and control registers, the error log keeps its lane counts in
+block RAM, the corner turn, sequencer and SRAM controllers were cut and
+retimed, every dump opened at a boundary lasts exactly its M, the link and
+control resets were fixed, and the RTL takes forms Icarus can read. The long
+top-level simulations ran on 532eb42, which has all of that but the Icarus
+forms (known issue 8), the framer's and SPI port's voted reset (89f655e,
+known issue 6) and the SRAM controller's per-copy table registers (DR-38 to
+DR-40). Rows that name an earlier commit have not been run again. The CI run
+is recorded at the end of this section.
 
 | Target | State | Figure and record |
 |---|---|---|
-| Interfaces, formats and register map fixed | met | `doc/interface.rst`, `doc/units.rst` |
-| Bit-exact reference model and its tests | met | `make model-test`, 162 tests pass on 0688e49, the register shadow's restore reads included |
+| Interfaces, formats and register map fixed | met | `doc/interface.rst`, `doc/units.rst`; gaps found by the register test (known issue 17) |
+| Bit-exact reference model and its tests | met | `make model-test`, 168 tests pass on 532eb42, the dump lengths after a change of M included |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
-| Full-size RTL of every unit in the real top level | met | lint clean on 5af57d9 (`make lint`) |
-| Unit tests written from the documents | met | 38 of 38 pass on ccb7aa3 and on 5af57d9 (`make unit`), with the lane control, lane frame, slot-record and (14,9) code tests new and the two FIFO capacity tests passing |
-| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI on 0688e49 (RTL of ccb7aa3); complete dumps run outside CI: on ccb7aa3's RTL `top_smoke` passes with all 260 packets and `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130; on 5af57d9, the latest RTL, `top_skew_900`, `top_header_corrupt` and `top_lane_lost` pass with all 130 and `top_smoke` has not run to its end (`runs/top_scenarios.md`, known issues 3 and 14) |
-| Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 5af57d9 |
-| Design fits the device | met | TRELLIS_COMB 80,400 of 83,640 (96.1%), TRELLIS_FF 65,952 (78.9%), DP16KD 136 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 5af57d9; 80,433 on ccb7aa3 (`runs/area_units.md`) |
-| Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` walks every copy's fan-in and passes with no module listed on 5af57d9 (221 triplicated registers in 663 copies, 70 blocks walked, none sharing), with the blind spots of known issue 4 |
-| Placement of the full top level | met on 1a985a2 | legal placement in three steps, `make pnr`, seeds 1 to 3 (`runs/pnr_repair.md`, `runs/pnr_floorplan.md`); ccb7aa3 not placed |
-| Routing of the full top level | met on seed 1 of 1a985a2 | seed 1 of df5c7a5 (RTL of 1a985a2) routes after 4,795 router2 iterations in 3.4 hours for wirelength alone (`runs/pnr_routed.md`), and seed 1 of 4382619 (the same RTL) after 5,750 in 4.4 hours with timing-driven refinement and routing, the committed flow since 764adcc (`runs/pnr_timing_driven.md`); seeds 2 and 3 did not route; ccb7aa3 not placed |
-| Every clock at its target after routing | not met | best on seed 1 of 4382619 (RTL of 1a985a2), timing-driven: `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`, known issue 1) |
+| Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
+| Unit tests written from the documents | met | 50 of 50 pass on 19b21f9 (`make unit`), with new tests of the shared frame path, the sequencer's dump lengths, the resets, the error log's RAMs and two SRAM controllers side by side under one upset |
+| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; on 19b21f9 the first 126 packets of `top_smoke` match the model where the run was stopped; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
+| Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
+| Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
+| Reset of each domain alone | partly | `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
+| Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
+| Design fits the device | met | TRELLIS_COMB 73,539 of 83,640 (87.9%), TRELLIS_FF 58,914 (70.4%), DP16KD 140 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
+| Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 19b21f9, with the blind spots of known issue 4 |
+| Placement of the full top level | met on 532eb42 | legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
+| Routing of the full top level | met on 1a985a2 only | seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); seed 1 of 532eb42 placed and was stopped in router2 at iteration 121 with 6,308 overused wires (`runs/pnr_cuts.md`) |
+| Every clock at its target after routing | not met | best on seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`); 532eb42's estimates after placement are 67.82, 46.31, 92.90, 74.18 and 67.75 (`runs/pnr_cuts.md`, known issue 1) |
 | Clock crossings bounded in the routed delays (DR-7) | not met | `make crossings` on the routed seed 1 of df5c7a5: 182 problems in 2,497 crossings (`runs/pnr_routed.md`, known issue 16) |
 | Bitstream packs | met on df5c7a5 | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
 | Triplicated copies in three separate placement regions | not met | built and checked (`make pnr PNR_REGIONS=1`), off by default (`runs/pnr_regions.md`, known issue 7) |
-| Units out of context a third above their clocks | partly | met: lane core 208.1, 202.0 and 208.7 MHz against 200 on seeds 1 to 3 (`runs/lane_frame_verdict.md`), sequencer 126.6 against 120 (`runs/ooc_sequencer.md`), framer 104.7 and SPI port 125.1 against 66.7 (`runs/ooc_ctrl.md`), cell row 163.5 against 120 (`runs/tmr_array_store.md`), the plane's three read-modify-write rows 174.0 against 120 when recorded in cfb02c4 (`runs/ooc_plane.md`); not met: plane with drain 110.2, corner turn 99.8 and timebase 113.2 against 120, SRAM controller 126.3 against 160 (known issue 2) |
+| Units out of context a third above their clocks | partly | met on seeds 1 to 3: lane core 224.4, 217.3, 225.1 and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); not met: corner turn 118.8, 119.2, 118.2 and its timebase 119.1 on seed 2 against 120 (`runs/corner_area_timing.md`), SRAM controller 124.6, 125.7, 131.9 against 160 (`runs/sram_upset_fix.md`), plane with drain 110.2 against 120, FIFO write side 174.8 against 200 (known issue 2) |
+| Planted bugs caught in CI | met | 12 rows drawn, 9 live, all 9 caught, one in the constraints and one in the flow settings (`make plant`, `make plant-netlist`, `runs/planted_bugs.md`) |
+| Four-state run after reset | met | `make fourstate` in CI: no X or Z on any control output in 50 us after the last reset, on 19b21f9, with a planted reset loss caught (`runs/fourstate.md`) |
+| Smoke test on the synthesized netlist | not met | fails on 532eb42's netlist (`runs/netlist_smoke.md`, known issue 18) |
+| Fault campaigns | partly | one escape found and fixed, runs incomplete (`runs/fault_campaigns.md`, known issue 6) |
+| Line coverage of 90% and the stated rates in full-length runs | not met | not run |
 
-The packed design is 80,433 logic cells on ccb7aa3 against the requirements'
-estimate of 50,500 LUTs. The estimate is not a target; `runs/area_units.md`
-gives the cells of every unit beside its estimate, and `runs/synth_fit.md` the
-earlier cuts from 105,868 cells.
+The packed design is TRELLIS_COMB 73,539 of 83,640 (87.9%), TRELLIS_FF 58,914 (70.4%), DP16KD 140 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cutsSHORT against the requirements' estimate of 50,500
+LUTs. The estimate is not a target; `runs/area_units.md` gives the cells of
+every unit beside its estimate before and after the cuts.
 
-A CI run of commit b107ad1 (RTL of 5af57d9) from a clean clone, with an empty
-HOME, took 12 minutes (726 s) and ended with `ci: 11 passed, 0 failed` and no
-listed known failure; its synthesis lane took 634 s, `check-tmr` passed with
-no module listed, and all 38 unit tests passed. The run of 0688e49 (RTL of
-ccb7aa3) before it took 836 s. Rows above that name no commit are from these
-runs.
+A CI run of 19b21f9 from a clean clone, with an empty HOME, took 16 minutes
+(933 s) on a loaded machine and ended with `ci: 15 passed, 0 failed` and no
+listed known failure: 50 of 50 unit tests, 168 model tests, `check-tmr` with
+no module listed (230 triplicated registers in 690 copies, 74 blocks walked),
+the nine live planted bugs caught and the four-state run passing. Rows above
+that name no commit are from this run.
 
 ## Known issues
 
-1. **The image has not been placed since its copies took their own
-   next-state logic, and the last routed design misses every clock target.**
-   With a next-state logic per copy the packed image is 80,433 logic cells of
-   83,640 (96.2%) on ccb7aa3, against 68,413 (81.8%) before
-   (`runs/area_units.md`). nextpnr 0.11's placers did not legalise the image
-   at 81% without the three-step flow of `make pnr` (`runs/pnr_repair.md`),
-   and at 96% it has not been tried. The cuts that would bring it near 70% are
-   open: a decoder, frame parser, CRC and clamp time-shared by the four lanes
-   of a group (the lanes are 20,265 LUT equivalents against an estimate of
-   9,600), the event and error counts in block RAM under the (72,64) code, and
-   the array's broadcast and gather registers shared by neighbouring cells.
-   On 1a985a2's RTL, seed 1 routed with refinement and routing for
-   wirelength alone after 4,795 router2 iterations (3.4 hours), at 45.67 MHz
-   for `clk_core` (90 asked) (`runs/pnr_routed.md`), and with both
-   timing-driven, the committed flow since 764adcc, after 5,750 iterations
-   (4.4 hours), at 57.61 MHz for `clk_core`, 39.93 for `clk_ctrl` (50), 73.00
-   for `clk_sram` (120), and 85.93 and 82.97 for the lane clocks (150)
-   (`runs/pnr_timing_driven.md`). Hold was not examined and no other seed
-   routed. The worst paths of those runs, the
-   framer's count selection, the timebase into the sequencer and the lane
-   control's shared next state, have been retimed out of context since, but
-   not in a routed image. No bitstream is made by `make bit`, which stops on
-   the timing failure.
+1. **No clock meets its target in a routed image, and the image is still
+   denser than nextpnr routes quickly.** The density cuts took the packed
+   image from 80,400 logic cells (96.1%) and 65,952 flip-flops (78.9%) on
+   5af57d9 to 73,441 (87.8%) and 58,846 (70.4%) on 532eb42
+   (`runs/area_units.md`). At 96% the first placement step did not finish
+   its legalisation in 91 minutes (`runs/pnr_dense.md`). At 88% it legalised,
+   and seed 1 of 532eb42 placed with estimates of 67.82 MHz for `clk_core`, 46.31 for `clk_ctrl`, 92.90 for `clk_sram`, and 74.18 and 67.75 for the lane clocks (`runs/pnr_cuts.md`).
+   Its router2 still had 6,308 overused wires at iteration 121 when it was
+   stopped, against 3,426 at iteration 100 for 1a985a2's RTL, and the cause of
+   the worse congestion has not been found. The best routed figures are still those of 1a985a2's RTL,
+   timing-driven on seed 1: `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93
+   against 50, `clk_sram` 73.00 against 120, and 85.93 and 82.97 for the lane
+   clocks against 150 (`runs/pnr_timing_driven.md`). Hold has not been
+   examined, no other seed has routed, and `make bit` stops on the timing
+   failure. The cuts still open are a held-count RAM for the SRAM
+   controllers' summed and dropped counts, which would remove most of the
+   framer's count selection (about 1,400 LUT4), and the shared frame path's
+   put stream fed straight into the lane store (about 200 LUT4 a group).
 2. **Units short of the one-third margin out of context**, which the full
-   device takes back: the plane with its drain 110.2 MHz against 120 (the
-   drain's grant loop through the lane's output vote, and the FIFO block RAM
-   read into the syndrome, `runs/ooc_sequencer.md`), the corner turn 99.8 MHz
-   against 120, limited inside its timebase, whose acquisition reaches 97 to
-   113 MHz and whose start flag reaches the write groups at 118.8 MHz
-   (`runs/ooc_corner_slots.md`, `runs/corner_timebase.md`), and the SRAM
-   controller 126.3 and 130.6 MHz on seeds 1 and 2 against 160, limited by the
-   preparation of its decision (`runs/ooc_sram_issue.md`). The clock-crossing
-   FIFO's write side reaches 174.8 MHz against 200 in its framed logic. These
-   were timed on the units' own commits before they were merged.
+   device takes back: the corner turn 118.8, 119.2 and 118.2 MHz against 120
+   on seeds 1 to 3, limited by the timebase's acquisition state into the write
+   groups' event match and the lane synchronizer into the acquisition state
+   (`runs/corner_area_timing.md`), the timebase alone 119.1 MHz on seed 2,
+   the SRAM controller 131.8, 137.0 and 128.7 MHz against 160, limited by the
+   table's write data from the decision vote and the phase-5 decode
+   (`runs/sram_area_timing.md`), the plane with its drain 110.2 MHz against
+   120 (`runs/ooc_sequencer.md`), and the clock-crossing FIFO's write side
+   174.8 MHz against 200. These were timed on the units' own commits.
 3. **Top-level simulation is slow**, about 0.5 to 1 simulated millisecond a
    minute, so a scenario takes 1.5 to 4 hours. CI runs the testbench's own
-   checks and the first packets of `top_smoke`. Complete dumps run in `make full`.
-   On ccb7aa3's RTL `top_smoke` and the four lane scenarios pass with every
-   packet. On 5af57d9 `top_skew_900`, `top_header_corrupt` and `top_lane_lost`
-   pass, and the other scenarios have not been run on it. On the lane control of ccb7aa3 (checkout 91c0b08) `top_reset_lane_left` and
-   `top_reset_lane_right` pass with every packet, and with the model of
-   4dc54f1 on 4382619's RTL `top_reload_defaults` passes. On 9cc2db3's RTL
-   `top_smoke`, `top_reset_core`, `top_reload_shadow` (DR-4),
-   `top_timebase_split`, `top_reload_middump` (DR-3) and `top_lane_restart`
-   (DR-2) pass, on 1a985a2's `top_skew_900` (DR-1), `top_header_corrupt`
-   (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost`, and on 8cf97fc's
-   `top_lane_errors`, `top_link_upset` (DR-20), `top_skew_outlier` and
-   `top_timebase_nolock` (`runs/top_scenarios.md`). `top_m_write_late` and
-   `top_m_change` (440 simulated ms, about 13 hours) have not been run to
-   completion since the testbench fix.
+   checks and the first packets of `top_smoke`; complete dumps run in `make
+   full`. On 532eb42, the RTL of the density cuts, `top_smoke`, the four lane
+   scenarios and the three reset scenarios that failed before pass with
+   every packet. 19b21f9 adds the Icarus forms, the voted reset of the framer
+   and SPI port and the SRAM controller's per-copy table registers; on it
+   the CI subset passes and the first 126 packets of `top_smoke` matched the
+   model when the run was stopped at the end of the session. `top_m_change`
+   and `top_m_write_late` pass on d2055dc. `top_reset_core`, the lane resets,
+   the reloads, the timebase scenarios, `top_lane_errors`, `top_lane_restart`,
+   `top_skew_outlier` and `top_link_upset` have not run on the RTL of the
+   cuts; they last passed on commits from 8cf97fc to 91c0b08
+   (`runs/top_scenarios.md`).
 4. **The triplication check has blind spots.** `make check-tmr` walks the
-   fan-in of every copy and passes on 5af57d9, but it stops at any flip-flop,
-   so an untriplicated register that feeds all three copies (the lane store's
-   `staged_commit`, the array row's `start_q`, the drain's `request_fresh`)
-   passes it (DR-35), and it takes logic fed only by LUT RAM as datapath, so a
-   voter shared by the copies over memory reads is not caught. The SRAM
-   sequencer's table vote sits in a kept module per copy for that reason. An
-   upset of such a register is datapath and falls under the datapath
-   campaign, which has not been run.
-5. **The dump after a change of M lasts 64 to M + 63 short integrations**
-   (83.9 ms to 10.08 s), outside the 100 ms to 10 s range, because boundaries
-   stay on multiples of M x 256 spectra (DR-21 in the review table).
-6. **Fault campaigns have not been run.** The harness of `tests/fault`
-   drives the design behind the lane capture and flips a bit of any of 606
-   triplicated register copies, 81 reset-chain copies and nine classes of RAM
-   words, and its demonstration runs masked a timebase copy upset and counted
-   one corrected SRAM word with every packet unchanged, and reported a planted
-   accumulator upset (`runs/fault_harness.md`). It runs only about 1.5 times
-   as fast as the real-port testbench, so `fault_protected` and
-   `fault_datapath` are open, and with them the upsets of the tree nodes'
-   leads (DR-29), the read chain (DR-30) and the registers added for timing
-   (known issue 12). `framer_packets` never has a nonzero dropped count.
+   fan-in of every copy, but it stops at any flip-flop, so an untriplicated
+   register that feeds all three copies (the lane store's `staged_commit`,
+   the array row's `start_q`, the drain's `request_fresh`) passes it (DR-35),
+   and it takes logic fed only by LUT RAM as datapath. The review of the
+   density cuts found three such registers in the SRAM controller (DR-38 to
+   DR-40) by a twin-controller test, not by the check. They, and a fourth found while fixing them (DR-50), are held per copy since 19b21f9, and the shadow-restore CRC registers read by all copies are still single (DR-51).
+5. **Two dumps can still fall outside 100 ms to 10 s.** A dump opened at a
+   boundary, the first after a change of M included, lasts exactly its M
+   (`runs/dump_length_change.md`). Dump 0 after a start (configuration, core
+   reset or reload) still ends at the next multiple of M x 256 spectra, so it
+   lasts one block to M short integrations and is flagged partial, and the
+   dump after a timebase reacquisition can reach M + 64 short integrations
+   (10.08 s at M = 7629). A fix for dump 0 is worked out in the run record
+   but would delay every scenario's first packet by up to a dump period.
+6. **The fault campaigns are partial.** The protected campaign applied 5,459
+   upsets to 595 of 663 triplicated register copies (4,246 bits), 83 of 87
+   reset-chain copies and every RAM class on 6971bb1, and no copy held its
+   upset 5 us later, but both runs stalled after 17 and 8 of 65 packets, so
+   the later channels and the status packet were not judged. The stall was
+   the one escape found: an upset in one copy of the link reset chain made
+   the framer drop a taken response (`runs/fault_campaigns.md`). The framer's
+   sum register and `spi_miso`'s enable now follow the vote of the reset
+   copies (875181f); the upset that stalled the readout is masked on that fix (`fault_bisect_1`, 10 of 10 packets, on 875181f, the tree of 89f655e). The protected runs have not been repeated
+   after the fix. The datapath campaign put 18 upsets into eight units, with
+   damage bounded where it was seen (one sum off by the flipped bit's weight,
+   two packets sent with a deliberately wrong CRC), over 20 packets a run:
+   weak evidence for 76,616 datapath bits. The upset task makes the harness
+   4.6 times slower.
 7. **Triplicated copies are not in separate placement regions by default.**
-   `make pnr PNR_REGIONS=1` places each copy of the triplicated blocks in a
-   rectangle of its own and checks it with `check_regions`, which passed on
-   9cc2db3's seed 1, but the regions added 72% to the wire and router2 did
-   not converge (`runs/pnr_regions.md`). The region scripts also know only
-   the `g_copy[i].u_cell` and `u_chain` instances, so the lane control's
+   `make pnr PNR_REGIONS=1` places each copy in a rectangle of its own and
+   checks it with `check_regions`, which passed on 9cc2db3's seed 1, but the
+   regions added 72% to the wire and router2 did not converge
+   (`runs/pnr_regions.md`). The region scripts know only the
+   `g_copy[i].u_cell` and `u_chain` instances, so the lane control's
    per-copy next-state modules (`g_copy[i].u_next`) are not confined.
-8. **Icarus cannot elaborate the design**: the unpacked-array parameters of
-   `tile_pkg` and `xcorr_pkg` are not supported by Icarus 13, so the four-state
-   check after reset has been run only on units with local copies.
+8. **The form rewrite for Icarus is not fully proven equivalent.** The
+   four-state run (`make fourstate`) needed array parameters, patterns and
+   array-element fields rewritten in 21 RTL files (`runs/fourstate.md`).
+   Yosys proved 11 modules equal to their old form; `lane_frame` (252 of
+   1,466 cells) and `array_quad` (36 of 1,101) stay unproven and were
+   reviewed only, and the sequencer, planes and corner turn did not finish.
+   The image gained 8 LUT4 and 5 CCU2C. The long scenarios ran on 532eb42,
+   the RTL before the rewrite.
 9. **Assumed figures**: the DELAYF tap step (25 ps), the PLL phase convention
    of the forwarded and capture clocks, and the SRAM and board delays are
    assumed until hardware or data sheets confirm them.
-10. **CI takes 12 to 23 minutes**, about the 20-minute aim and above it on a
-    loaded machine: 12 minutes on b107ad1, 14 on 0688e49, 15 on d2b8257, 17 on 72affa0,
-    19 on f6cfd7a and 23 on fdc0be7, which ran beside more place-and-route
-    and simulation runs. Its lanes of checks run side by side, and the
+10. **CI takes 12 to 25 minutes**, about the 20-minute aim and above it on a
+    loaded machine. CI of 19b21f9 took 16 minutes (933 s), of 532eb42 20 minutes, of b107ad1 12 minutes. Its lanes of checks run side by side, and the
     synthesis lane is the longest.
 11. **The timebase's lane check ignores frames in the last 20 cycles of a
     block**, because it walks the lanes one a cycle there, and a block in
@@ -199,23 +205,25 @@ runs.
     through for every way the timebase starts but which no test asserts.
 12. **Registers added for timing are unprotected datapath.** The framer's
     count stage, the SPI port's read word, the SRAM controller's phase copy and
-    candidate words, and the plane's held syndrome are single registers. An
-    upset spoils one status byte in both byte paths alike, one register read,
-    one SRAM operation or one word of one short integration, which the
-    datapath campaign has still to show.
+    candidate words, the plane's held syndrome, the shared frame path's stage
+    lane registers and the array's quarter-node registers are single. An upset
+    spoils one status byte, one register read, one SRAM operation, one frame
+    or up to four cells' sums of one short integration, which the datapath
+    campaign has sampled only (known issue 6).
 13. **The restore's uncorrectable counts depend on PLL lock order** (DR-32).
     If the control PLL locks more than about 0.25 us after the SRAM PLL, the
     restore's reads of a corrupted shadow reach the error log while it is in
     reset and are not counted. The testbench's PLL models lock together.
-14. **Three reset scenarios fail.** On d902134 (RTL of 9cc2db3)
-    `top_reset_control`, `top_reset_link` and `top_reset_sram` differ from
-    the model where the reset meets the dump being read out (a dump number
-    one ahead, a channel with zeroed sums and a complemented CRC, 59 packets
-    more than expected). They have not been analysed further or run again.
-    The lane resets pass since the first lock after a lane reset counts one
-    relock, and `top_reload_defaults` since the model counts the restore's two
-    uncorrectable SRAM 1 words, but on 91c0b08 and 4dc54f1, not yet on
-    ccb7aa3's RTL (`runs/top_scenarios.md`).
+14. **Resets.** `top_reset_control`, `top_reset_link` and `top_reset_sram`
+    pass with every packet on 532eb42 (`runs/reset_scenarios.md`), and the
+    lane resets on 91c0b08, but `top_reset_core` and the lane resets have not
+    run on the RTL of the cuts. A control reset within about 30 cycles of the
+    status packet's interval clear cuts the error log's recording walk, so
+    some lanes repeat the interval already sent (DR-41). `top_reset_sram`
+    clears `RUN` over the reset, so no drain meets it; an SRAM reset during a
+    drain and the first-cycle accesses after link and SRAM resets are covered
+    only by unit tests. A link reset between the two controllers' landed-dump
+    toggles of one dump is not tested.
 15. **A read-chain upset adds false memory-error counts** (DR-30). A single
     upset that creates a read token in a row of the array spoils that
     channel's sums of the row, as any datapath upset may, and adds about
@@ -228,4 +236,24 @@ runs.
     and write strobes above their 8.33 ns bound (up to 11.78 ns), 57
     dump-record crossings above their 20 ns bound (up to 29.91 ns) and 4
     core-domain paths into the SRAM readout's request hold registers that
-    their row does not expect (`runs/pnr_routed.md`).
+    their row does not expect (`runs/pnr_routed.md`). It has not been run on
+    a later routing.
+17. **The interface document leaves outcomes open** (DR-48). The register
+    test records the design's behaviour where the document gives none:
+    reserved bits read as zero, `PASSES` of 0 or 3 and `DUMP_LENGTH` above
+    16 bits refused, `LANE_COUNT` wrapping at 256 where the status packet's
+    count saturates, a transfer whose `spi_cs_n` falls in a control reset
+    taking effect from 480 ns after the reset write, and `STATUS` showing the
+    timebase running 2.72 ms after lock against the specification's 1.31 ms
+    acquisition (`runs/top_registers.md`). `make top-regs` runs in `make full`,
+    not in CI (5 minutes and 7 to build).
+18. **The smoke test fails on the synthesized netlist.** `make
+    netlist-smoke` runs the first packets of `top_smoke` on the netlist with
+    the Yosys ECP5 cell models. On 532eb42's netlist the timebase reports
+    itself free-running from 1.503 ms, where the RTL runs on the lanes from
+    2.814 ms, and no packet arrives in 13.9 ms. The cause has not been
+    analysed (`runs/netlist_smoke.md`).
+19. **Line coverage and the stated rates have not been measured.** `make
+    top-coverage` exists, but the 22 top-level scenarios with coverage take
+    longer than a session, and the full-length rate runs (`full_rate`) are
+    not written.

@@ -288,3 +288,31 @@ ran to their end on a checkout of it, three at a time, and pass:
 
 `top_smoke`, `top_lane_drift`, the reset and reload scenarios and the rest
 have not been run on 5af57d9.
+
+## The RTL of the density cuts, 532eb42
+
+532eb42 has the shared frame path of the lanes, the array's quarter nodes,
+the error log's count RAMs, the cut corner turn and SRAM controllers, the
+dump length rule for a change of M and the reset fixes of
+`runs/reset_scenarios.md`. Eight scenarios ran with `make top-run-<test>` on a
+checkout of it, all at once beside other work:
+
+| Scenario | Covers | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|---|
+| `top_skew_900` | DR-1 | 65.78 ms | 76 min | 130 of 130 match | pass |
+| `top_header_corrupt` | DR-12 | 65.77 ms | 74 min | 130 of 130 match | pass |
+| `top_lane_drift` | DR-11 | 65.77 ms | 101 min | 130 of 130 match | pass |
+| `top_lane_lost` | a lane lost in mid-dump that relocks | 65.77 ms | 74 min | 130 of 130 match | pass |
+| `top_reset_control` | DR-15, resets | 97.23 ms | 106 min | 195 of 195 match | pass |
+| `top_reset_link` | DR-46, resets | 97.23 ms | 110 min | 143 match, dump 1 cut after 13 of 65 by the reset | pass |
+| `top_reset_sram` | DR-3, resets | 97.23 ms | 105 min | 144 match, the packet cut by the reset taken as zeros | pass |
+| `top_smoke` | two complete dumps, two passes | 125.32 ms | 136 min | 260 of 260 match | pass |
+
+The three reset scenarios that failed on d902134 pass here. 19b21f9, the
+latest RTL, adds to 532eb42 the forms Icarus needs, the framer's and SPI
+port's voted reset and the SRAM controller's per-copy table registers. On it
+the CI subset passes, and `top_smoke` was started on it at the end of the
+session and stopped after 127 packets, of which the first 126 (the last one
+may have been incomplete) were checked against the model with
+`model/xcorr_model/check.py --packets 126`: all match. The same check with
+one hex digit of packet 50 changed fails on that packet's CRC.
