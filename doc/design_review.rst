@@ -605,7 +605,8 @@ yet is marked open.
        the reset copies (89f655e).
      - ``fault_bisect_1`` (the upset alone) stalled after 8 of 10 packets on
        6971bb1 and ``fault_bisect_2`` (the other 1,021 upsets) was masked
-       (``runs/fault_campaigns.md``). BISECTSTATE
+       (``runs/fault_campaigns.md``). On the fix's tree (89f655e)
+       ``fault_bisect_1`` is masked with 10 of 10 packets.
    * - DR-50
      - serious
      - Found while fixing DR-38. The SRAM controller's single ``phase_at``

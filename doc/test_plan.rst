@@ -716,7 +716,7 @@ Fault campaigns
      - failing, incomplete: two runs on 6971bb1 applied 5,459 upsets (595 of
        663 register copies, 83 of 87 reset-chain copies, every RAM class) with
        no copy left unrepaired, but stalled after 17 and 8 of 65 packets on
-       the escape of DR-49; ``fault_bisect_1`` is masked on its fix (875181f,
+       the escape of DR-49; ``fault_bisect_1`` is masked on its fix (89f655e,
        10 of 10 packets); the campaign has not been run again
        (``runs/fault_campaigns.md``)
    * - ``fault_datapath``

@@ -92,8 +92,8 @@ is recorded at the end of this section.
 | Fault campaigns | partly | one escape found and fixed, runs incomplete (`runs/fault_campaigns.md`, known issue 6) |
 | Line coverage of 90% and the stated rates in full-length runs | not met | not run |
 
-The packed design is TRELLIS_COMB 73,539 of 83,640 (87.9%), TRELLIS_FF 58,914 (70.4%), DP16KD 140 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cutsSHORT against the requirements' estimate of 50,500
-LUTs. The estimate is not a target; `runs/area_units.md` gives the cells of
+The packed design is 73,539 logic cells on 19b21f9 against the requirements'
+estimate of 50,500 LUTs. The estimate is not a target; `runs/area_units.md` gives the cells of
 every unit beside its estimate before and after the cuts.
 
 A CI run of 19b21f9 from a clean clone, with an empty HOME, took 16 minutes
@@ -108,14 +108,16 @@ that name no commit are from this run.
 1. **No clock meets its target in a routed image, and the image is still
    denser than nextpnr routes quickly.** The density cuts took the packed
    image from 80,400 logic cells (96.1%) and 65,952 flip-flops (78.9%) on
-   5af57d9 to 73,441 (87.8%) and 58,846 (70.4%) on 532eb42
-   (`runs/area_units.md`). At 96% the first placement step did not finish
-   its legalisation in 91 minutes (`runs/pnr_dense.md`). At 88% it legalised,
-   and seed 1 of 532eb42 placed with estimates of 67.82 MHz for `clk_core`, 46.31 for `clk_ctrl`, 92.90 for `clk_sram`, and 74.18 and 67.75 for the lane clocks (`runs/pnr_cuts.md`).
-   Its router2 still had 6,308 overused wires at iteration 121 when it was
-   stopped, against 3,426 at iteration 100 for 1a985a2's RTL, and the cause of
-   the worse congestion has not been found. The best routed figures are still those of 1a985a2's RTL,
-   timing-driven on seed 1: `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93
+   5af57d9 to 73,441 (87.8%) and 58,846 (70.4%) on 532eb42, and 73,539 and
+   58,914 on 19b21f9 (`runs/area_units.md`). At 96% the first placement step
+   did not finish its legalisation in 91 minutes (`runs/pnr_dense.md`). At
+   88% it legalised, and seed 1 of 532eb42 placed with estimates of 67.82 MHz
+   for `clk_core`, 46.31 for `clk_ctrl`, 92.90 for `clk_sram`, and 74.18 and
+   67.75 for the lane clocks (`runs/pnr_cuts.md`). Its router2 still had
+   6,308 overused wires at iteration 121 when it was stopped, against 3,426
+   at iteration 100 for 1a985a2's RTL, and the cause of the worse congestion
+   has not been found. The best routed figures are still those of 1a985a2's
+   RTL, timing-driven on seed 1: `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93
    against 50, `clk_sram` 73.00 against 120, and 85.93 and 82.97 for the lane
    clocks against 150 (`runs/pnr_timing_driven.md`). Hold has not been
    examined, no other seed has routed, and `make bit` stops on the timing
@@ -153,7 +155,9 @@ that name no commit are from this run.
    the array row's `start_q`, the drain's `request_fresh`) passes it (DR-35),
    and it takes logic fed only by LUT RAM as datapath. The review of the
    density cuts found three such registers in the SRAM controller (DR-38 to
-   DR-40) by a twin-controller test, not by the check. They, and a fourth found while fixing them (DR-50), are held per copy since 19b21f9, and the shadow-restore CRC registers read by all copies are still single (DR-51).
+   DR-40) by a twin-controller test, not by the check. They, and a fourth
+   found while fixing them (DR-50), are held per copy since 19b21f9, and the
+   shadow-restore CRC registers read by all copies are still single (DR-51).
 5. **Two dumps can still fall outside 100 ms to 10 s.** A dump opened at a
    boundary, the first after a change of M included, lasts exactly its M
    (`runs/dump_length_change.md`). Dump 0 after a start (configuration, core
@@ -170,8 +174,9 @@ that name no commit are from this run.
    the one escape found: an upset in one copy of the link reset chain made
    the framer drop a taken response (`runs/fault_campaigns.md`). The framer's
    sum register and `spi_miso`'s enable now follow the vote of the reset
-   copies (875181f); the upset that stalled the readout is masked on that fix (`fault_bisect_1`, 10 of 10 packets, on 875181f, the tree of 89f655e). The protected runs have not been repeated
-   after the fix. The datapath campaign put 18 upsets into eight units, with
+   copies (89f655e), and on that commit's tree the upset that stalled the
+   readout is masked (`fault_bisect_1`, 10 of 10 packets). The protected runs
+   have not been repeated after the fix. The datapath campaign put 18 upsets into eight units, with
    damage bounded where it was seen (one sum off by the flipped bit's weight,
    two packets sent with a deliberately wrong CRC), over 20 packets a run:
    weak evidence for 76,616 datapath bits. The upset task makes the harness
@@ -195,8 +200,10 @@ that name no commit are from this run.
    of the forwarded and capture clocks, and the SRAM and board delays are
    assumed until hardware or data sheets confirm them.
 10. **CI takes 12 to 25 minutes**, about the 20-minute aim and above it on a
-    loaded machine. CI of 19b21f9 took 16 minutes (933 s), of 532eb42 20 minutes, of b107ad1 12 minutes. Its lanes of checks run side by side, and the
-    synthesis lane is the longest.
+    loaded machine: 16 minutes (933 s) on 19b21f9, 20 on 532eb42, where one
+    unit testbench did not build after two merges (fixed in cdbc4f4), 12 on
+    b107ad1, and up to 25 in branch runs beside a dozen other jobs. Its lanes
+    of checks run side by side, and the synthesis lane is the longest.
 11. **The timebase's lane check ignores frames in the last 20 cycles of a
     block**, because it walks the lanes one a cycle there, and a block in
     which the timebase started too late for the whole walk counts as good

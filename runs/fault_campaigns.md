@@ -229,3 +229,20 @@ the site table. Upsets of combinational logic, clocks and the configuration
 memory are outside these campaigns. `fault_short` has one dump, so the
 boundary between two judged dumps and the scrubber's walk of an idle SRAM are
 not exercised.
+
+## The escape after its fix
+
+The framer's sum register, its load and `spi_miso`'s enable now follow the
+vote of the three reset copies (89f655e). `make fault-plan-fault_bisect_1` on
+a checkout with that tree applied the same upset of the link reset chain's
+copy 2 at 9,885.098 us and was masked:
+
+```
+upsets applied 1, copies repaired 1, copies still holding the upset 0
+fault_short: 10.61 ms simulated in 22.2 min, 0.48 ms a minute
+  check: 10 packets compared of 10 expected and 10 received, 0 differ
+OUTCOME masked
+```
+
+The two protected runs have not been repeated with the fix, so the channels
+after the stall and the status packets are still unjudged.
