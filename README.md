@@ -143,7 +143,7 @@ that name no commit are from this run.
    every packet. 19b21f9 adds the Icarus forms, the voted reset of the framer
    and SPI port and the SRAM controller's per-copy table registers; on it
    the CI subset passes and the first 126 packets of `top_smoke` matched the
-   model when the run was stopped at the end of the session. `top_m_change`
+   model when the run was stopped. `top_m_change`
    and `top_m_write_late` pass on d2055dc. `top_reset_core`, the lane resets,
    the reloads, the timebase scenarios, `top_lane_errors`, `top_lane_restart`,
    `top_skew_outlier` and `top_link_upset` have not run on the RTL of the
@@ -262,5 +262,5 @@ that name no commit are from this run.
     analysed (`runs/netlist_smoke.md`).
 19. **Line coverage and the stated rates have not been measured.** `make
     top-coverage` exists, but the 22 top-level scenarios with coverage take
-    longer than a session, and the full-length rate runs (`full_rate`) are
+    longer than a working day, and the full-length rate runs (`full_rate`) are
     not written.

@@ -3,7 +3,7 @@
 We ran `make pnr` of 532eb42 (73,441 logic cells, 87.8%, and 58,846
 flip-flops, 70.4%, after the density cuts of `runs/area_units.md`) on seed 1
 from an empty build folder, beside eight top-level simulations and three
-engineers' builds. A first attempt stopped at the routing step on a bad
+other builds. A first attempt stopped at the routing step on a bad
 `ROUTE_TIMEOUT` value, and the second reused its placement.
 
 | Step | 5af57d9, 96.1% (`runs/pnr_dense.md`) | 532eb42, 87.8% |
@@ -46,7 +46,7 @@ router2's overused wires, against 1a985a2 with the same floorplan
 router2 ran from about 05:02 to 06:26 and reached iteration 121 with 6,308
 overused wires (8,441 at iteration 60, 7,255 at 100), where 1a985a2's
 timing-driven run had 3,426 at iteration 100 and converged at 5,750 after
-4.4 hours. It was stopped there, with the session's other runs, before it
+4.4 hours. It was stopped there, with the other runs, before it
 could converge.
 
 The cut design routes worse than 1a985a2 in every early iteration although

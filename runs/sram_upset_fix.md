@@ -40,7 +40,7 @@ readout crossings of both controllers sat in reset and no read was answered.
 It now releases the link reset with the others and pulses it with the control
 resets of seed 3. The three seeds answer 24,530, 16,430 and 16,919 reads.
 
-`make ooc UNIT=sram_ctrl SEED=n` for both commits in one session
+`make ooc UNIT=sram_ctrl SEED=n` for both commits in one sitting
 (`clk_sram` 160 MHz asked):
 
 | Seed | 431c42d `clk_sram` MHz | This change | Ratio |

@@ -311,8 +311,8 @@ checkout of it, all at once beside other work:
 The three reset scenarios that failed on d902134 pass here. 19b21f9, the
 latest RTL, adds to 532eb42 the forms Icarus needs, the framer's and SPI
 port's voted reset and the SRAM controller's per-copy table registers. On it
-the CI subset passes, and `top_smoke` was started on it at the end of the
-session and stopped after 127 packets, of which the first 126 (the last one
+the CI subset passes, and `top_smoke` was started on it last and stopped after
+127 packets, of which the first 126 (the last one
 may have been incomplete) were checked against the model with
 `model/xcorr_model/check.py --packets 126`: all match. The same check with
 one hex digit of packet 50 changed fails on that packet's CRC.
