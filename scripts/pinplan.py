@@ -4,6 +4,7 @@
 import argparse
 import copy
 import json
+import subprocess
 import sys
 from pathlib import Path
 
@@ -340,7 +341,8 @@ def main():
     parser.add_argument("--lpf", type=Path, default=Path("constraints/xcorr.lpf"))
     parser.add_argument("--rst", type=Path, default=Path("doc/interface_pins.rst"))
     parser.add_argument("--self-test", action="store_true",
-                        help="also require refusal of a package with bank 2 short of pairs and of bank 1 short of balls")
+                        help="also require refusal of a package with bank 2 short of pairs and of bank 1 short of balls, "
+                             "and check the written files with check_pins.py")
     args = parser.parse_args()
     try:
         balls = load_balls(args.db)
@@ -353,6 +355,13 @@ def main():
     args.lpf.parent.mkdir(parents=True, exist_ok=True)
     write_lpf(plan, args.lpf)
     write_rst(plan, balls, args.rst)
+
+    # the written files read back against the database and the documents
+    if args.self_test:
+        result = subprocess.run([sys.executable, str(Path(__file__).with_name("check_pins.py")), "--db", str(args.db),
+                                 "--lpf", str(args.lpf), "--pins", str(args.rst)])
+        if result.returncode != 0:
+            sys.exit("pinplan: the written plan fails check_pins")
     print(f"pinplan: {len(plan.rows)} ports placed, {args.lpf} and {args.rst} written")
 
 
