@@ -992,9 +992,114 @@ Dump link   a dump becoming ready, which must be sent in full
 External timing
 ---------------
 
-Figures marked (assumed) are not yet measured. Device figures are replaced by
+Every external interface has a budget here. Figures marked (assumed) are not
+yet measured or confirmed by a data sheet. Device figures are to be replaced by
 those of the nextpnr timing report of the I/O paths, and board and part figures
 by the board's.
+
+Reference input
+~~~~~~~~~~~~~~~
+
+The 10 MHz reference enters on ball A2 as LVCMOS33 and feeds all four PLLs with
+no input divider, so every phase detector runs at 10 MHz and uses the rising
+edges only.
+
+============================== =================== ===========================
+Figure                         Value               Source
+============================== =================== ===========================
+PLL input range                8 to 400 MHz        Trellis PLL calculator
+                                                   (``ecppll``)
+VCO range                      400 to 800 MHz      (assumed) device
+Reference frequency            10 MHz +-100 ppm    (assumed) payload
+Duty cycle                     40 to 60%           (assumed) payload
+Period jitter                  0.5 ns peak to peak (assumed) payload
+PLL output jitter              0.1 ns peak to peak (assumed) device
+PLL lock time                  under 10 ms         (assumed) device
+============================== =================== ===========================
+
+The feedback dividers of 30, 9 and 12 put the VCOs at 600, 720 and 600 MHz, and
+100 ppm moves them by less than 0.1 MHz, so the VCOs stay 80 MHz or more
+inside their range. Every rate of the design and of the receivers comes from
+the same reference, so an error in its frequency changes no margin counted in
+cycles, only the dump length in seconds. A duty cycle of 40% still gives high
+and low times of 40 ns, far above what the input buffer needs. Jitter and
+wander slow enough for the PLLs to follow reach our clocks and the receivers'
+alike, and the lane trackers take what is left. Faster jitter is filtered by
+the PLLs, and their output jitter (0.1 ns) is the figure that the SRAM, dump
+link and lane budgets take. The lock time is part of the 60 ms that the reload
+budget allows for configuration and lock. A reference that stops unlocks the
+PLLs, and every domain is then held in reset until they lock again.
+
+Lanes
+~~~~~
+
+A lane has no fixed sampling instant. Each lane's tracker steps its own DELAYF
+until the data sample lies in the middle of the eye, so the skew of the board,
+of the harness and of the edge clock across the bank only sets the tap at which
+each lane settles. The budget therefore shows that the tracker's range and
+speed follow the drift, and that the eye is wide enough for the largest offset
+of the sample from its centre.
+
+============================== =================== ===========================
+Figure                         Value               Source
+============================== =================== ===========================
+Bit period                     3.33 ns             300 Mb/s
+Sample spacing                 1.67 ns             IDDRX2F, two samples a bit
+DELAYF taps                    0 to 127            Trellis database
+Tap step                       25 ps               (assumed) device
+Recentre                       at tap 116 or 12,   lane control
+                               reload to 64
+Edge clock skew across a bank  0.2 ns              (assumed) device
+Edge clock jitter              0.1 ns peak to peak (assumed) device
+Sampler setup and hold         0.3 ns in all       (assumed) device
+Phase drift of a lane          1 ns/s              (assumed) receivers and
+                                                   harness
+Eye at the pad                 2.0 ns (0.6 bit)    (assumed) receivers and
+                                                   harness
+============================== =================== ===========================
+
+*Range.* A recentre reloads the DELAYF to its centre and swaps the data and edge
+samples, so the sample returns to the same place in the bit while the tap
+returns to mid-range. The tap therefore never runs out, however far the phase
+drifts. The range only has to exceed one sample spacing, which 127 taps do for
+any step above 13 ps. At 25 ps it is 3.18 ns, 0.95 of a bit.
+
+*Drift.* Once the tap reaches 116 or 12, the recentre waits for the next gap
+between frames, at most one spectrum (5.12 us) away. The 11 taps (275 ps) left
+to the end of the range thus cover a drift of 53 ps/us, or 53 ppm. The tracker
+steps once for eight net votes, at most two votes a lane clock, and restarts its
+sum in the three lane clocks after a step. 8b/10b has a transition at least
+every five bits, one vote every 2.5 lane clocks, so a step takes 7 to 23 lane
+clocks and the tracker follows 163 to 536 ps/us. The margin to the range end is
+the tighter limit, and at 53 ps/us it is still 50,000 times the assumed drift.
+The lane testbench passes with a lane 50 ppm off frequency.
+
+*Eye.* The sample leaves the eye's centre by the sum of:
+
+=================================== ========== ==================================
+Cause                               Offset     Derivation
+=================================== ========== ==================================
+Tracker hunting                     25 ps      one tap either way
+Recentre                            0.37 ns    52 taps (1.30 ns) reloaded against a
+                                               sample spacing of 66.7 taps (1.67 ns)
+Edge clock jitter                   0.05 ns    half of 0.1 ns peak to peak
+Drift between steps                 under 1 ps 1 ns/s over 23 lane clocks
+=================================== ========== ==================================
+
+The recentre offset lasts until the tracker has taken the 15 taps back, 0.7 to
+2.3 us, so a frame may begin before it is gone. The sample may thus lie 0.45 ns
+from the centre, and with the sampler's 0.3 ns the eye at the pad must be at
+least 2 x 0.45 + 0.3 = 1.2 ns, 0.36 of a bit. The assumed 2.0 ns leaves 0.8 ns.
+The tap step matters most here. At 20 ps the reload moves the sample 1.04 ns,
+0.63 ns short of a sample spacing, and the eye must be 1.7 ns. At 30 ps it moves
+1.56 ns and the eye must be 0.7 ns.
+
+*Skew.* Skew between lanes moves each lane's frames in time. Up to 929 core
+cycles (10.3 us) either way from the centre of the lanes is accepted by the
+corner turn (see acceptance window). The edge clock's skew across a bank and
+the board's skew within a pair are absorbed in each lane's tap. The IDDRX2F
+needs its lane clock in phase with the edge clock, which the CLKDIVF gives when
+the side's edge clock is started by the sequence in the clocks section.
 
 SRAM
 ~~~~
@@ -1007,51 +1112,81 @@ rising edge comes half a cycle (4.17 ns) after the outputs change.
 Figure                             Value         Source
 ================================== ============= ==============================
 Clock to pad, outputs and clock    3.0 to 4.5 ns (assumed) device
+Skew between pads of one port      0.5 ns        (assumed) device
 Board trace, each way              0.3 to 0.8 ns (assumed) board
 SRAM setup and hold                1.5, 0.5 ns   (assumed) part
 SRAM clock to output               1.5 to 3.5 ns (assumed) part
 Pad to capture flop                0.8 to 1.5 ns (assumed) device
+Capture flop setup and hold        0.2 ns each   (assumed) device
+Skew of capture and SRAM clocks    0.2 ns        (assumed) device
 ================================== ============= ==============================
 
-For writes the SRAM sees 4.17 ns less the output skew of 0.5 ns on either side
-of its clock edge, against 1.5 ns setup and 0.5 ns hold.
+For writes the outputs and the forwarded clock leave the same bank through the
+same kind of register, so they move together, and only the pad skew (0.5 ns)
+and the difference of the board traces (0.5 ns) separate them. The SRAM thus
+sees each output at least 4.17 - 1.0 = 3.17 ns on either side of its clock
+edge, which leaves 1.67 ns over its setup and 2.67 ns over its hold.
 
 For reads the data of one SRAM clock edge reach the capture flop between 10.07
 ns (4.17 + 3.0 + 0.6 + 1.5 + 0.8) and 15.27 ns (4.17 + 4.5 + 1.6 + 3.5 + 1.5)
 after the ``clk_sram`` edge that launched the SRAM clock. They stay until the
-next edge's earliest change at 18.40 ns, an eye of 3.13 ns. The capture clock is
-placed at its centre, 16.83 ns, which is 0.17 ns after a ``clk_sram`` edge.
-The nearest PLL phase step is one eighth of a VCO period, 0.21 ns
-(``CAPTURE_PHASE`` 1), leaving 1.3 ns each way once the flop's setup and hold
-are taken off. The
-captured data then cross to ``clk_sram`` with 8.16 ns to go, bounded at 7.5 ns.
-Each SRAM has its own capture clock, so that its phase can follow its board
-delays.
+next edge's earliest change at 18.40 ns, an eye of 3.13 ns with its centre at
+16.83 ns, 0.17 ns after a ``clk_sram`` edge. The PLL sets phases in eighths of
+a VCO period (0.21 ns), and ``CAPTURE_PHASE`` 1 puts the capture edge at 16.88
+ns. That is 1.61 ns after the latest data and 1.53 ns before the earliest
+change, so 1.2 ns and 1.1 ns remain once the flop's setup and hold and the
+clock skew are taken off. The captured data then cross to ``clk_sram`` with
+8.13 ns to go (8.33 - 0.21), bounded at 7.5 ns. Each SRAM has its own capture
+clock, so that its phase can follow its board delays.
 
 Dump link
 ~~~~~~~~~
 
 Data and clock both leave through ODDRX1F in bank 6. The data bits last 10 ns
-and ``clk_fwd`` puts each clock edge 5 ns after a data change. Output skew
-between the two pads (0.3 ns, assumed), PLL phase error (0.2 ns, assumed) and
-board skew (0.2 ns, assumed) leave each edge at least 4.3 ns from the nearest
-data change.
+and ``clk_fwd`` puts each clock edge 5 ns after a data change. The receiver
+samples on both edges.
+
+================================== ============= ==============================
+Figure                             Value         Source
+================================== ============= ==============================
+Output skew of the two pads        0.3 ns        (assumed) device
+Phase error of ``clk_fwd``         0.2 ns        (assumed) device
+Duty cycle error of ``dump_clk``   0.2 ns        (assumed) device
+Board skew of the two pairs        0.2 ns        (assumed) board
+Receiver setup and hold            1.0 ns each   (assumed) receiver
+================================== ============= ==============================
+
+Each clock edge is thus at least 5 - 0.9 = 4.1 ns from the nearest data change,
+and the receiver keeps 3.1 ns on either side.
 
 SPI port
 ~~~~~~~~
 
-The port oversamples ``spi_sclk`` at 50 MHz and sees each edge 40 to 60 ns
-late. At 5 MHz ``spi_mosi`` is stable for 100 ns after a rising edge, so it is
-sampled with at least 40 ns to spare. ``spi_miso`` changes 40 to 60 ns after a
-falling edge plus the output delay (10 ns, assumed), so the master sees it at
-least 30 ns before its next rising edge, less the board delay.
+The port samples ``spi_sclk``, ``spi_mosi`` and ``spi_cs_n`` with the 50 MHz
+control clock through the same two flip-flops each, and acts on an edge of
+``spi_sclk`` 40 to 60 ns after it.
 
-Lanes
-~~~~~
+================================== ============= ==============================
+Figure                             Value         Source
+================================== ============= ==============================
+``spi_sclk``                       5 MHz at most interface document
+Master output delay                20 ns         (assumed) on-board computer
+Board skew of the lines            5 ns          (assumed) board
+Port output delay, ``spi_miso``    10 ns         (assumed) device
+Master input setup                 10 ns         (assumed) on-board computer
+================================== ============= ==============================
 
-The lanes have no static budget. The phase tracker keeps the data sample in the
-middle of the 3.33 ns bit to within one tap, whatever the board and edge-clock
-skew, and follows the drift.
+``spi_mosi`` is taken at the same control clock edge that first sees
+``spi_sclk`` high, within 40 ns of the rising edge even when the first sample
+of the edge is lost to metastability. The master changes ``spi_mosi`` after
+each falling edge, within its output delay, so it is stable from 80 ns before
+the rising edge to 100 ns after it. After the board skew 75 ns remain before
+the sample and 55 ns after it. ``spi_miso`` changes 40 to
+60 ns after a falling edge plus the output delay, 70 ns at most, and the
+master's next rising edge comes 100 ns after the falling edge. That leaves 30
+ns less the board delay, 15 ns over the master's setup. A half period of
+``spi_sclk`` must stay above 60 ns plus these delays, which is what sets the
+5 MHz limit.
 
 Pins and banks
 --------------
