@@ -1230,6 +1230,16 @@ The die is 127 tile columns by 96 tile rows. Multipliers sit in tile rows 10,
 34 and 58, 52 to a row, and block RAMs in tile rows 22, 46, 70 and 82, 52 to a
 row.
 
+.. figure:: floorplan.png
+   :alt: Floorplan of the LFE5U-85F with the bound rows, the pads and the PLLs
+
+   The rows of multipliers and block RAMs that the pre-place script
+   (``scripts/floorplan.py``) gives the array, the corner turn and the plane,
+   the pads of each interface from the LPF, and the PLLs with the clocks they
+   make. Row 82 and the logic are left to the placer. The picture is generated
+   by ``scripts/floorplan_picture.py`` from the pre-place script's rules, the
+   LPF and the Trellis database, so it follows any change of them.
+
 ================ =================================================================
 Unit             Placement
 ================ =================================================================
