@@ -767,21 +767,9 @@ input of the upper-left PLL in bank 0, and reaches the other three PLLs through
 general routing into their reference inputs. The edge clocks of a side can be
 fed from the PLLs at its two corners, and one PLL output cannot be routed to
 the edge clocks of both sides, so each lane side gets its own PLL. All four PLLs
-of the device are used. The sites of the core and SRAM PLLs are left to the
-placer, and the table gives those of the current build.
-
-============ ============ ====== ===============================================
-PLL          Site         VCO    Outputs
-============ ============ ====== ===============================================
-Lane left    upper left   600    300 MHz to the left ECLKSYNCB, whose CLKDIVF
-                                 gives the 150 MHz ``clk_lane_l``, 50 MHz
-                                 ``clk_ctrl``, 50 MHz at 90 degrees ``clk_fwd``
-Lane right   upper right  600    300 MHz to the right ECLKSYNCB (150 MHz
-                                 ``clk_lane_r``)
-Core         lower right  720    90 MHz ``clk_core``
-SRAM         lower left   600    120 MHz ``clk_sram``, 120 MHz ``clk_cap0`` and
-                                 ``clk_cap1`` at each SRAM's capture phase
-============ ============ ====== ===============================================
+of the device are used. No PLL site is constrained, and the clock and reset
+plan below gives the sites that the packer chose in the current build, with
+every clock, its PLL output and phase.
 
 Every ratio between domains is rational, but the phases between PLLs are not
 fixed, so every crossing is treated as asynchronous. A port on a divided clock
@@ -988,6 +976,101 @@ SRAM        a drain word and a readout request waiting in their FIFOs
 Control     ``spi_cs_n`` falling for a write, which must take effect
 Dump link   a dump becoming ready, which must be sent in full
 =========== ==================================================================
+
+Clock and reset plan
+--------------------
+
+The clocks and resets of the sections above, in one place. The PLL sites and
+the edge clock lines are those that the packer chose in the current build. The
+eight clocks on global lines take the line that the global router gives them,
+and the flow fixes none.
+
+============== ==================== ======= ============== ================= ==========================================
+Clock          Source               MHz     Phase          Line              Drives
+============== ==================== ======= ============== ================= ==========================================
+``clk_eclk_l`` lane left PLL        300     reference      bank 6 ECLK0,     IDDRX2F and CLKDIVF of lanes 0 to 7
+               (upper left), CLKOP                         ECLKSYNCB
+               through ECLKSYNCB
+``clk_eclk_r`` lane right PLL       300     reference      bank 2 ECLK0,     IDDRX2F and CLKDIVF of lanes 8 to 15
+               (upper right), CLKOP                        ECLKSYNCB
+               through ECLKSYNCB
+``clk_lane_l`` CLKDIVF of           150     that of its    global            lane domain L: lanes 0 to 7, their frame
+               ``clk_eclk_l``               edge clock                       paths and the write side of their stores
+``clk_lane_r`` CLKDIVF of           150     that of its    global            lane domain R: the same for lanes 8 to 15
+               ``clk_eclk_r``               edge clock
+``clk_core``   core PLL (lower      90      reference      global            core domain: corner turn, timebase,
+               right), CLKOP                                                 sequencer, array, plane, drain, read side
+                                                                             of the lane stores, write side of the
+                                                                             drain FIFOs
+``clk_sram``   SRAM PLL (lower      120     reference      global            SRAM domain: both controllers, scrubbers,
+               left), CLKOP                                                  I/O registers and forwarded SRAM clocks,
+                                                                             read side of the drain FIFOs
+``clk_cap0``   SRAM PLL, CLKOS      120     0.21 ns after  global            read capture flip-flops of SRAM 0
+                                            ``clk_sram``
+``clk_cap1``   SRAM PLL, CLKOS2     120     0.21 ns after  global            read capture flip-flops of SRAM 1
+                                            ``clk_sram``
+``clk_ctrl``   lane left PLL,       50      reference      global            control and link domains: SPI port,
+               CLKOS                                                         register file, error log, framer, dump
+                                                                             data ODDRX1F, reset stretchers and edge
+                                                                             clock start
+``clk_fwd``    lane left PLL,       50      90 degrees     global            the ODDRX1F of ``dump_clk`` only
+               CLKOS2                       (5 ns) after
+                                            ``clk_ctrl``
+============== ==================== ======= ============== ================= ==========================================
+
+All four PLLs take the 10 MHz reference with no input divider. The lane PLLs
+and the SRAM PLL run their VCOs at 600 MHz and the core PLL at 720 MHz. Phase
+is counted in VCO cycles from the output's own zero (``CPHASE`` one less than
+the divider), so the capture clocks sit one eighth of a VCO cycle late
+(``CAPTURE_PHASE`` 1) and ``clk_fwd`` three VCO cycles late. The LPF gives
+every clock its frequency.
+
+Every domain reset is a ``reset_sync_tmr`` of three chains, one for each copy
+of the triplicated state, with a voted output for the datapath. Each is
+asserted asynchronously while its cause lasts and released synchronously.
+
+=========== ============================= ===================== ================================ ==============================
+Reset       Asserted while                Synchronizer          Clears                           Released
+=========== ============================= ===================== ================================ ==============================
+Platform    lane left PLL unlocked        ``u_rst_platform``,   lock flag synchronizers, soft    2 control cycles after the
+                                          ``clk_ctrl``, 2       reset stretchers, edge clock     lane left PLL locks
+                                          stages                starts
+Lane L      lane left PLL unlocked, or    ``u_rst_lane_l``,     lanes 0 to 7 with their lock     after the edge clock start
+            edge clock start of the left  ``clk_lane_l``, 2     state and the write side of      (three steps of 17 control
+            side not done                 stages                their stores                     cycles, 1.02 us), then 2 lane
+                                                                                                 cycles
+Lane R      lane right PLL unlocked, or   ``u_rst_lane_r``,     lanes 8 to 15, the same          the same, once both lane PLLs
+            edge clock start of the       ``clk_lane_r``, 2                                      are locked
+            right side not done           stages
+Gearing L,  edge clock start in its       none, from the        CLKDIVF and IDDRX2F of the side  after 17 control cycles of the
+Gearing R   first step                    control domain                                         start, with the edge clock
+                                                                                                 stopped
+Core        core PLL unlocked, or         ``u_rst_core``,       corner turn, timebase,           128 core cycles (1.42 us)
+            ``SOFT_RESET`` bit 0 pending  ``clk_core``, 128     sequencer, array, plane, drain,  after the cause ends
+                                          stages                read side of the lane stores,
+                                                                write side of the drain FIFOs
+SRAM        SRAM PLL unlocked, or         ``u_rst_sram``,       both controllers with their      2 SRAM cycles after the cause
+            ``SOFT_RESET`` bit 1 pending  ``clk_sram``, 2       flags, counts and scrubbers,     ends
+                                          stages                read side of the drain FIFOs,
+                                                                SRAM side of the readout
+Control     lane left PLL unlocked, or    ``u_rst_ctrl``,       SPI port, error log, status      2 control cycles after the
+            ``SOFT_RESET`` bit 4 pending  ``clk_ctrl``, 2       logic, never the register file   cause ends
+                                          stages
+Dump link   lane left PLL unlocked, or    ``u_rst_link``,       framer, serializer, control      2 control cycles after the
+            ``SOFT_RESET`` bit 5 pending  ``clk_ctrl``, 2       side of the readout crossings    cause ends
+                                          stages
+=========== ============================= ===================== ================================ ==============================
+
+A soft reset bit is held pending for 32 control cycles (0.64 us) after the
+write. Bits 2 and 3 restart their side's edge clock start instead, so a lane
+side leaves reset about 1.7 us after the write. At configuration the release
+order follows the order in which the PLLs lock, which is not fixed. The
+platform, control and link resets release 2 control cycles after the lane left
+PLL locks, the lane sides about 1.1 us after their PLLs, the core 1.42 us after
+its PLL and the SRAM domain 2 cycles after its own. No rule of the design needs
+one domain out of reset before another, with one exception: a shadow read of
+the restore that comes before the control domain leaves reset is not counted in
+the error log.
 
 External timing
 ---------------
