@@ -101,6 +101,21 @@ interface document gives no outcome.
 | Whether `LANE_COUNT` saturates | The number rejects of lane 6 read 0x26 about 46 spectra after the timebase started and 0x45 after 334, with the left lanes' reset costing a few frames in between, which fits a count of every refused frame taken modulo 256, so the field wraps where the status packet's saturates |
 | Which other registers a write before the restore's end leaves as restored | Not reachable, see below |
 
+The interface document now gives each of these outcomes as the design
+behaves, worked out from the RTL where the test saw only one case: the bits
+each register leaves undefined, the refused writes and their `ERROR` bit 0
+(a `CONTROL` write is also refused when the present M is out of range for it),
+the numbering of `STATUS` bits 15:12 (lowest domain first), when `spi_miso` is
+driven, the wrap of every `LANE_COUNT` field, `DUMP_NUMBER` and the timebase
+registers during a reacquisition, and a write that cancels the restore. The
+2.72 ms is the acquisition time of 16 blocks plus the vote, which tries each of
+the n voting lanes in turn and takes up to (n + 1)^2 spectra, 1.48 ms for
+sixteen lanes, plus the centring. Two outcomes stay open as faults rather than
+gaps: a transfer whose `spi_cs_n` falls in a control reset and is taken after
+it, against the rule that no port accepts a transfer while its logic is in
+reset, and a write before the restore's end that discards the other two
+restored registers and rewrites both shadow copies with reset values.
+
 ## Not covered here
 
 * A write before the restore ends. The controllers read the shadow 0.08 us
