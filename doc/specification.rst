@@ -1068,9 +1068,9 @@ order follows the order in which the PLLs lock, which is not fixed. The
 platform, control and link resets release 2 control cycles after the lane left
 PLL locks, the lane sides about 1.1 us after their PLLs, the core 1.42 us after
 its PLL and the SRAM domain 2 cycles after its own. No rule of the design needs
-one domain out of reset before another, with one exception: a shadow read of
-the restore that comes before the control domain leaves reset is not counted in
-the error log.
+one domain out of reset before another, except that a shadow read of the
+restore that comes before the control domain leaves reset is not counted in the
+error log.
 
 External timing
 ---------------
@@ -1148,7 +1148,7 @@ drifts. The range only has to exceed one sample spacing, which 127 taps do for
 any step above 13 ps. At 25 ps it is 3.18 ns, 0.95 of a bit.
 
 *Drift.* Once the tap reaches 116 or 12, the recentre waits for the next gap
-between frames, at most one spectrum (5.12 us) away. The 11 taps (275 ps) left
+between frames, on a healthy lane at most one spectrum (5.12 us) away. The 11 taps (275 ps) left
 to the end of the range thus cover a drift of 53 ps/us, or 53 ppm. The tracker
 steps once for eight net votes, at most two votes a lane clock, and restarts its
 sum in the three lane clocks after a step. 8b/10b has a transition at least
