@@ -1181,10 +1181,11 @@ The tap step matters most here. At 20 ps the reload moves the sample 1.04 ns,
 
 *Skew.* Skew between lanes moves each lane's frames in time. Up to 929 core
 cycles (10.3 us) either way from the centre of the lanes is accepted by the
-corner turn (see acceptance window). The edge clock's skew across a bank and
-the board's skew within a pair are absorbed in each lane's tap. The IDDRX2F
-needs its lane clock in phase with the edge clock, which the CLKDIVF gives when
-the side's edge clock is started by the sequence in the clocks section.
+corner turn (see acceptance window). Within a bit, the edge clock's skew across
+a bank and the board's skew between lanes are absorbed in each lane's tap. Skew
+within a pair is not, and belongs to the eye at the pad. The IDDRX2F needs its
+lane clock in phase with the edge clock, which the CLKDIVF gives when the
+side's edge clock is started by the sequence of the clock and reset plan.
 
 SRAM
 ~~~~
