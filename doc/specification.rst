@@ -1346,9 +1346,10 @@ Control          centre, around the corner turn
 
 The block RAM count is 8 for the lane frame stores, 48 for the corner turn (32
 banks and 16 for the slot records), 76 for the plane (72 and the drain lanes'
-FIFOs), 2 for the sequencer and one for each SRAM controller, 136 of 208. The
-plane's 72 is four more than the requirements' estimate of 68, because the unused
-slots are stored (see plane and drain).
+FIFOs), 2 for the sequencer, one for the counts of each SRAM controller and 4
+for the error log's lane and held counts, 140 of 208 in the synthesized
+netlist. The plane's 72 is four more than the requirements' estimate of 68,
+because the unused slots are stored (see plane and drain).
 
 Where figures disagree
 ----------------------
