@@ -1150,14 +1150,13 @@ any step above 13 ps. At 25 ps it is 3.18 ns, 0.95 of a bit.
 *Drift.* Once the tap reaches 116 or 12, the recentre waits for the next gap
 between frames, on a healthy lane at most one spectrum (5.12 us) away. The 11
 taps (275 ps) left to the end of the range thus cover a drift of 53 ps/us, or
-53 ppm. The tracker
-steps once for eight net votes, at most two votes a lane clock, and restarts its
-sum in the three lane clocks after a step. 8b/10b has a transition at least
-every five bits, one vote every 2.5 lane clocks, so a step takes 7 to 23 lane
-clocks and the tracker follows 163 to 536 ps/us. The margin to the range end is
-the tighter limit, and at 53 ps/us it is still 50,000 times the assumed drift.
-In simulation the lane receiver ran 50 ppm off frequency without losing a
-frame.
+53 ppm. The tracker steps once for eight net votes, at most two votes a lane
+clock, and restarts its sum in the three lane clocks after a step. 8b/10b has a
+transition at least every five bits, one vote every 2.5 lane clocks, so a step
+takes 7 to 23 lane clocks and the tracker follows 163 to 536 ps/us. The margin
+to the range end is the tighter limit, and at 53 ps/us it is still 50,000 times
+the assumed drift. In simulation the lane receiver ran 50 ppm off frequency
+without losing a frame.
 
 *Eye.* The sample leaves the eye's centre by the sum of these offsets.
 
