@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check the LPF, the interface pin table and the specification's bank table against the Trellis database."""
+"""Check the LPF, the interface pin table and the specification's bank table against the Trellis database,
+and the LPF's clocks against the specification's clock and reset plan and the PLL settings of the RTL."""
 
 import argparse
 import collections
@@ -235,6 +236,56 @@ def check_reference(ports, balls, frequencies):
         raise PinError("the LPF does not give ref_clk 10 MHz")
 
 
+def rtl_clocks(path, reference_mhz):
+    """output frequency of every PLL, edge clock buffer and clock divider of the clock module"""
+    text = path.read_text()
+    constants = {m[1]: int(m[2]) for m in re.finditer(r"localparam int (\w+) = (\d+);", text)}
+
+    def value(expression):
+        expression = re.sub(r"\w+", lambda m: str(constants.get(m[0], m[0])), expression)
+        if not re.fullmatch(r"[\d\s+*/-]+", expression):
+            raise PinError(f"{path}: cannot evaluate {expression}")
+        return eval(expression)
+
+    nets = {}
+    for block in re.finditer(r"EHXPLLL #\((.*?)\) (\w+) \((.*?)\);", text, re.S):
+        params = {m[1]: m[2] for m in re.finditer(r"\.(\w+)\(([^()]*)\)", block[1])}
+        ports = {m[1]: m[2] for m in re.finditer(r"\.(\w+)\(([^()]*)\)", block[3])}
+        if params.get("FEEDBK_PATH") != '"CLKOP"':
+            raise PinError(f"{path}: {block[2]} does not feed back from CLKOP")
+        vco = reference_mhz / value(params["CLKI_DIV"]) * value(params["CLKFB_DIV"]) * value(params["CLKOP_DIV"])
+        for output in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
+            if params.get(f"{output}_ENABLE", '"ENABLED"' if output == "CLKOP" else None) == '"ENABLED"':
+                nets[ports[output]] = vco / value(params[f"{output}_DIV"])
+    if not nets:
+        raise PinError(f"{path}: no EHXPLLL found")
+    for buffer in re.finditer(r"ECLKSYNCB \w+ \(\.ECLKI\((\w+)\),.*?\.ECLKO\((\w+)\)\);", text):
+        nets[buffer[2]] = nets[buffer[1]]
+    for divider in re.finditer(r'CLKDIVF #\(\.DIV\("([\d.]+)"\)\) \w+ \(\.CLKI\((\w+)\),.*?\.CDIVX\((\w+)\)\);', text):
+        nets[divider[3]] = nets[divider[2]] / float(divider[1])
+    return nets
+
+
+def check_clocks(frequencies, text, rtl):
+    """every clock of the LPF in the specification's clock and reset plan and the clock module, at one frequency"""
+    section = re.search(r"\nClock and reset plan\n-+\n(.*?)\n\S[^\n]*\n-+\n", text, re.S)
+    if not section:
+        raise PinError("specification has no section Clock and reset plan")
+    planned = {}
+    for row in rst_rows(section[1].splitlines(), "Clock"):
+        planned[row[0].strip("`")] = float(row[2])
+    lpf_clocks = {name: mhz for name, mhz in frequencies.items() if name != "ref_clk"}
+    if set(planned) != set(lpf_clocks):
+        raise PinError(f"clock plan lists {sorted(planned)}, LPF constrains {sorted(lpf_clocks)}")
+    for name, mhz in lpf_clocks.items():
+        if planned[name] != mhz:
+            raise PinError(f"{name}: clock plan {planned[name]} MHz, LPF {mhz} MHz")
+        if name not in rtl:
+            raise PinError(f"{name} is made by no PLL, edge clock buffer or divider of the clock module")
+        if abs(rtl[name] - mhz) > 1e-6:
+            raise PinError(f"{name}: the clock module makes {rtl[name]:g} MHz, LPF {mhz} MHz")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--db", type=Path, default=DEFAULT_DB)
@@ -242,9 +293,10 @@ def main():
     parser.add_argument("--pins", type=Path, default=Path("doc/interface_pins.rst"))
     parser.add_argument("--interface", type=Path, default=Path("doc/interface.rst"))
     parser.add_argument("--spec", type=Path, default=Path("doc/specification.rst"))
+    parser.add_argument("--clocks", type=Path, default=Path("rtl/platform/clocks_resets.sv"))
     args = parser.parse_args()
     try:
-        for path in (args.lpf, args.pins, args.interface, args.spec):
+        for path in (args.lpf, args.pins, args.interface, args.spec, args.clocks):
             if not path.is_file():
                 raise PinError(f"{path} not found")
         balls = load_package(args.db)
@@ -257,10 +309,12 @@ def main():
         check_bank_table(ports, balls, pin_lines, vccio, count)
         check_groups(ports, args.interface.read_text().splitlines())
         check_specification(ports, balls, args.spec.read_text(), vccio, count)
-    except (PinError, ValueError) as err:
+        check_clocks(frequencies, args.spec.read_text(), rtl_clocks(args.clocks, frequencies.get("ref_clk", 0.0)))
+    except (PinError, ValueError, KeyError) as err:
         sys.exit(f"check_pins: FAIL {err}")
     print(f"check_pins: {len(ports)} ports on {sum(count.values())} balls in banks "
-          f"{', '.join(f'{b} ({n})' for b, n in sorted(count.items()))} agree with the database")
+          f"{', '.join(f'{b} ({n})' for b, n in sorted(count.items()))} agree with the database, "
+          f"{len(frequencies) - 1} clocks with the clock and reset plan and the clock module")
 
 
 if __name__ == "__main__":
