@@ -1023,7 +1023,8 @@ and the SRAM PLL run their VCOs at 600 MHz and the core PLL at 720 MHz. Phase
 is counted in VCO cycles from the output's own zero (``CPHASE`` one less than
 the divider), so the capture clocks sit one eighth of a VCO cycle late
 (``CAPTURE_PHASE`` 1) and ``clk_fwd`` three VCO cycles late. The LPF gives
-every clock its frequency.
+every clock its frequency, and CI checks with ``scripts/check_pins.py`` that the
+LPF, this table and the PLL settings of the RTL agree.
 
 Every domain reset is a ``reset_sync_tmr`` of three chains, one for each copy
 of the triplicated state, with a voted output for the datapath. Each is
