@@ -767,21 +767,9 @@ input of the upper-left PLL in bank 0, and reaches the other three PLLs through
 general routing into their reference inputs. The edge clocks of a side can be
 fed from the PLLs at its two corners, and one PLL output cannot be routed to
 the edge clocks of both sides, so each lane side gets its own PLL. All four PLLs
-of the device are used. The sites of the core and SRAM PLLs are left to the
-placer, and the table gives those of the current build.
-
-============ ============ ====== ===============================================
-PLL          Site         VCO    Outputs
-============ ============ ====== ===============================================
-Lane left    upper left   600    300 MHz to the left ECLKSYNCB, whose CLKDIVF
-                                 gives the 150 MHz ``clk_lane_l``, 50 MHz
-                                 ``clk_ctrl``, 50 MHz at 90 degrees ``clk_fwd``
-Lane right   upper right  600    300 MHz to the right ECLKSYNCB (150 MHz
-                                 ``clk_lane_r``)
-Core         lower right  720    90 MHz ``clk_core``
-SRAM         lower left   600    120 MHz ``clk_sram``, 120 MHz ``clk_cap0`` and
-                                 ``clk_cap1`` at each SRAM's capture phase
-============ ============ ====== ===============================================
+of the device are used. No PLL site is constrained, and the clock and reset
+plan below gives the sites that the packer chose in the current build, with
+every clock, its PLL output and phase.
 
 Every ratio between domains is rational, but the phases between PLLs are not
 fixed, so every crossing is treated as asynchronous. A port on a divided clock
@@ -989,12 +977,215 @@ Control     ``spi_cs_n`` falling for a write, which must take effect
 Dump link   a dump becoming ready, which must be sent in full
 =========== ==================================================================
 
+Clock and reset plan
+--------------------
+
+The clocks and resets of the sections above, in one place. The PLL sites and
+the edge clock lines are those that the packer chose in the current build. The
+eight clocks on global lines take the line that the global router gives them,
+and the flow fixes none.
+
+============== ==================== ======= ============== ================= ==========================================
+Clock          Source               MHz     Phase          Line              Drives
+============== ==================== ======= ============== ================= ==========================================
+``clk_eclk_l`` lane left PLL        300     reference      bank 6 ECLK0,     IDDRX2F and CLKDIVF of lanes 0 to 7
+               (upper left), CLKOP                         ECLKSYNCB
+               through ECLKSYNCB
+``clk_eclk_r`` lane right PLL       300     reference      bank 2 ECLK0,     IDDRX2F and CLKDIVF of lanes 8 to 15
+               (upper right), CLKOP                        ECLKSYNCB
+               through ECLKSYNCB
+``clk_lane_l`` CLKDIVF of           150     that of its    global            lane domain L: lanes 0 to 7, their frame
+               ``clk_eclk_l``               edge clock                       paths and the write side of their stores
+``clk_lane_r`` CLKDIVF of           150     that of its    global            lane domain R: the same for lanes 8 to 15
+               ``clk_eclk_r``               edge clock
+``clk_core``   core PLL (lower      90      reference      global            core domain: corner turn, timebase,
+               right), CLKOP                                                 sequencer, array, plane, drain, read side
+                                                                             of the lane stores, write side of the
+                                                                             drain FIFOs
+``clk_sram``   SRAM PLL (lower      120     reference      global            SRAM domain: both controllers, scrubbers,
+               left), CLKOP                                                  I/O registers and forwarded SRAM clocks,
+                                                                             read side of the drain FIFOs
+``clk_cap0``   SRAM PLL, CLKOS      120     0.21 ns after  global            read capture flip-flops of SRAM 0
+                                            ``clk_sram``
+``clk_cap1``   SRAM PLL, CLKOS2     120     0.21 ns after  global            read capture flip-flops of SRAM 1
+                                            ``clk_sram``
+``clk_ctrl``   lane left PLL,       50      reference      global            control and link domains: SPI port,
+               CLKOS                                                         register file, error log, framer, dump
+                                                                             data ODDRX1F, reset stretchers and edge
+                                                                             clock start
+``clk_fwd``    lane left PLL,       50      90 degrees     global            the ODDRX1F of ``dump_clk`` only
+               CLKOS2                       (5 ns) after
+                                            ``clk_ctrl``
+============== ==================== ======= ============== ================= ==========================================
+
+All four PLLs take the 10 MHz reference with no input divider. The lane PLLs
+and the SRAM PLL run their VCOs at 600 MHz and the core PLL at 720 MHz. Phase
+is counted in VCO cycles from the output's own zero (``CPHASE`` one less than
+the divider), so the capture clocks sit one eighth of a VCO cycle late
+(``CAPTURE_PHASE`` 1) and ``clk_fwd`` three VCO cycles late. The LPF gives
+every clock its frequency, and CI checks with ``scripts/check_pins.py`` that the
+LPF, this table and the PLL settings of the RTL agree.
+
+Every domain reset is a ``reset_sync_tmr`` of three chains, one for each copy
+of the triplicated state, with a voted output for the datapath. Each is
+asserted asynchronously while its cause lasts and released synchronously.
+
+=========== ============================= ===================== ================================ ==============================
+Reset       Asserted while                Synchronizer          Clears                           Released
+=========== ============================= ===================== ================================ ==============================
+Platform    lane left PLL unlocked        ``u_rst_platform``,   lock flag synchronizers, soft    2 control cycles after the
+                                          ``clk_ctrl``, 2       reset stretchers, edge clock     lane left PLL locks
+                                          stages                starts
+Lane L      lane left PLL unlocked, or    ``u_rst_lane_l``,     lanes 0 to 7 with their lock     after the edge clock start
+            edge clock start of the left  ``clk_lane_l``, 2     state and the write side of      (three steps of 17 control
+            side not done                 stages                their stores                     cycles, 1.02 us), then 2 lane
+                                                                                                 cycles
+Lane R      lane right PLL unlocked, or   ``u_rst_lane_r``,     lanes 8 to 15, the same          the same, once both lane PLLs
+            edge clock start of the       ``clk_lane_r``, 2                                      are locked
+            right side not done           stages
+Gearing L,  edge clock start in its       none, from the        CLKDIVF and IDDRX2F of the side  after 17 control cycles of the
+Gearing R   first step                    control domain                                         start, with the edge clock
+                                                                                                 stopped
+Core        core PLL unlocked, or         ``u_rst_core``,       corner turn, timebase,           128 core cycles (1.42 us)
+            ``SOFT_RESET`` bit 0 pending  ``clk_core``, 128     sequencer, array, plane, drain,  after the cause ends
+                                          stages                read side of the lane stores,
+                                                                write side of the drain FIFOs
+SRAM        SRAM PLL unlocked, or         ``u_rst_sram``,       both controllers with their      2 SRAM cycles after the cause
+            ``SOFT_RESET`` bit 1 pending  ``clk_sram``, 2       flags, counts and scrubbers,     ends
+                                          stages                read side of the drain FIFOs,
+                                                                SRAM side of the readout
+Control     lane left PLL unlocked, or    ``u_rst_ctrl``,       SPI port, error log, status      2 control cycles after the
+            ``SOFT_RESET`` bit 4 pending  ``clk_ctrl``, 2       logic, never the register file   cause ends
+                                          stages
+Dump link   lane left PLL unlocked, or    ``u_rst_link``,       framer, serializer, control      2 control cycles after the
+            ``SOFT_RESET`` bit 5 pending  ``clk_ctrl``, 2       side of the readout crossings    cause ends
+                                          stages
+=========== ============================= ===================== ================================ ==============================
+
+A soft reset bit is held pending for 32 control cycles (0.64 us) after the
+write. Bits 2 and 3 restart their side's edge clock start instead, so a lane
+side leaves reset about 1.7 us after the write. At configuration the release
+order follows the order in which the PLLs lock, which is not fixed. The
+platform, control and link resets release 2 control cycles after the lane left
+PLL locks, the lane sides about 1.1 us after their PLLs, the core 1.42 us after
+its PLL and the SRAM domain 2 cycles after its own. No rule of the design needs
+one domain out of reset before another, except that a shadow read of the
+restore that comes before the control domain leaves reset is not counted in the
+error log.
+
 External timing
 ---------------
 
-Figures marked (assumed) are not yet measured. Device figures are replaced by
+Every external interface has a budget here. Figures marked (assumed) are not
+yet measured or confirmed by a data sheet. Device figures are to be replaced by
 those of the nextpnr timing report of the I/O paths, and board and part figures
 by the board's.
+
+Reference input
+~~~~~~~~~~~~~~~
+
+The 10 MHz reference enters on ball A2 as LVCMOS33 and feeds all four PLLs with
+no input divider, so every phase detector runs at 10 MHz and uses the rising
+edges only.
+
+============================== =================== ===========================
+Figure                         Value               Source
+============================== =================== ===========================
+PLL input range                8 to 400 MHz        Trellis PLL calculator
+                                                   (``ecppll``)
+VCO range                      400 to 800 MHz      (assumed) device
+Reference frequency            10 MHz +-100 ppm    (assumed) payload
+Duty cycle                     40 to 60%           (assumed) payload
+Period jitter                  0.5 ns peak to peak (assumed) payload
+PLL output jitter              0.1 ns peak to peak (assumed) device
+PLL lock time                  under 10 ms         (assumed) device
+============================== =================== ===========================
+
+The feedback dividers of 30, 9 and 12 put the VCOs at 600, 720 and 600 MHz, and
+100 ppm moves them by less than 0.1 MHz, so the VCOs stay 80 MHz or more
+inside their range. Every rate of the design and of the receivers comes from
+the same reference, so an error in its frequency changes no margin counted in
+cycles, only the dump length in seconds. A duty cycle of 40% still gives high
+and low times of 40 ns, far above what the input buffer needs. Jitter and
+wander slow enough for the PLLs to follow reach our clocks and the receivers'
+alike, and the lane trackers take what is left. Faster jitter is filtered by
+the PLLs, and their output jitter (0.1 ns) is the figure that the SRAM, dump
+link and lane budgets take. The lock time is part of the 60 ms that the reload
+budget allows for configuration and lock. A reference that stops unlocks the
+PLLs, and every domain is then held in reset until they lock again.
+
+Lanes
+~~~~~
+
+A lane has no fixed sampling instant. Each lane's tracker steps its own DELAYF
+until the data sample lies in the middle of the eye, so the skew of the board,
+of the harness and of the edge clock across the bank only sets the tap at which
+each lane settles. The budget therefore shows that the tracker's range and
+speed follow the drift, and that the eye is wide enough for the largest offset
+of the sample from its centre.
+
+============================== =================== ===========================
+Figure                         Value               Source
+============================== =================== ===========================
+Bit period                     3.33 ns             300 Mb/s
+Sample spacing                 1.67 ns             IDDRX2F, two samples a bit
+DELAYF taps                    0 to 127            Trellis database
+Tap step                       25 ps               (assumed) device
+Recentre                       at tap 116 or 12,   lane control
+                               reload to 64
+Edge clock skew across a bank  0.2 ns              (assumed) device
+Edge clock jitter              0.1 ns peak to peak (assumed) device
+Sampler setup and hold         0.3 ns in all       (assumed) device
+Phase drift of a lane          1 ns/s              (assumed) receivers and
+                                                   harness
+Eye at the pad                 2.0 ns (0.6 bit)    (assumed) receivers and
+                                                   harness
+============================== =================== ===========================
+
+*Range.* A recentre reloads the DELAYF to its centre and swaps the data and edge
+samples, so the sample returns to the same place in the bit while the tap
+returns to mid-range. The tap therefore never runs out, however far the phase
+drifts. The range only has to exceed one sample spacing, which 127 taps do for
+any step above 13 ps. At 25 ps it is 3.18 ns, 0.95 of a bit.
+
+*Drift.* Once the tap reaches 116 or 12, the recentre waits for the next gap
+between frames, on a healthy lane at most one spectrum (5.12 us) away. The 11
+taps (275 ps) left to the end of the range thus cover a drift of 53 ps/us, or
+53 ppm. The tracker steps once for eight net votes, at most two votes a lane
+clock, and restarts its sum in the three lane clocks after a step. 8b/10b has a
+transition at least every five bits, one vote every 2.5 lane clocks, so a step
+takes 7 to 23 lane clocks and the tracker follows 163 to 536 ps/us. The margin
+to the range end is the tighter limit, and at 53 ps/us it is still 50,000 times
+the assumed drift. In simulation the lane receiver ran 50 ppm off frequency
+without losing a frame.
+
+*Eye.* The sample leaves the eye's centre by the sum of these offsets.
+
+=================================== ========== ==================================
+Cause                               Offset     Derivation
+=================================== ========== ==================================
+Tracker hunting                     25 ps      one tap either way
+Recentre                            0.37 ns    52 taps (1.30 ns) reloaded against a
+                                               sample spacing of 66.7 taps (1.67 ns)
+Edge clock jitter                   0.05 ns    half of 0.1 ns peak to peak
+Drift between steps                 under 1 ps 1 ns/s over 23 lane clocks
+=================================== ========== ==================================
+
+The recentre offset lasts until the tracker has taken the 15 taps back, 0.7 to
+2.3 us, so a frame may begin before it is gone. The sample may thus lie 0.45 ns
+from the centre, and with the sampler's 0.3 ns the eye at the pad must be at
+least 2 x 0.45 + 0.3 = 1.2 ns, 0.36 of a bit. The assumed 2.0 ns leaves 0.8 ns.
+The tap step matters most here. At 20 ps the reload moves the sample 1.04 ns,
+0.63 ns short of a sample spacing, and the eye must be 1.7 ns. At 30 ps it moves
+1.56 ns and the eye must be 0.7 ns.
+
+*Skew.* Skew between lanes moves each lane's frames in time. Up to 929 core
+cycles (10.3 us) either way from the centre of the lanes is accepted by the
+corner turn (see acceptance window). Within a bit, the edge clock's skew across
+a bank and the board's skew between lanes are absorbed in each lane's tap. Skew
+within a pair is not, and belongs to the eye at the pad. The IDDRX2F needs its
+lane clock in phase with the edge clock, which the CLKDIVF gives when the
+side's edge clock is started by the sequence of the clock and reset plan.
 
 SRAM
 ~~~~
@@ -1007,51 +1198,81 @@ rising edge comes half a cycle (4.17 ns) after the outputs change.
 Figure                             Value         Source
 ================================== ============= ==============================
 Clock to pad, outputs and clock    3.0 to 4.5 ns (assumed) device
+Skew between pads of one port      0.5 ns        (assumed) device
 Board trace, each way              0.3 to 0.8 ns (assumed) board
 SRAM setup and hold                1.5, 0.5 ns   (assumed) part
 SRAM clock to output               1.5 to 3.5 ns (assumed) part
 Pad to capture flop                0.8 to 1.5 ns (assumed) device
+Capture flop setup and hold        0.2 ns each   (assumed) device
+Skew of capture and SRAM clocks    0.2 ns        (assumed) device
 ================================== ============= ==============================
 
-For writes the SRAM sees 4.17 ns less the output skew of 0.5 ns on either side
-of its clock edge, against 1.5 ns setup and 0.5 ns hold.
+For writes the outputs and the forwarded clock leave the same bank through the
+same kind of register, so they move together, and only the pad skew (0.5 ns)
+and the difference of the board traces (0.5 ns) separate them. The SRAM thus
+sees each output at least 4.17 - 1.0 = 3.17 ns on either side of its clock
+edge, which leaves 1.67 ns over its setup and 2.67 ns over its hold.
 
 For reads the data of one SRAM clock edge reach the capture flop between 10.07
 ns (4.17 + 3.0 + 0.6 + 1.5 + 0.8) and 15.27 ns (4.17 + 4.5 + 1.6 + 3.5 + 1.5)
 after the ``clk_sram`` edge that launched the SRAM clock. They stay until the
-next edge's earliest change at 18.40 ns, an eye of 3.13 ns. The capture clock is
-placed at its centre, 16.83 ns, which is 0.17 ns after a ``clk_sram`` edge.
-The nearest PLL phase step is one eighth of a VCO period, 0.21 ns
-(``CAPTURE_PHASE`` 1), leaving 1.3 ns each way once the flop's setup and hold
-are taken off. The
-captured data then cross to ``clk_sram`` with 8.16 ns to go, bounded at 7.5 ns.
-Each SRAM has its own capture clock, so that its phase can follow its board
-delays.
+next edge's earliest change at 18.40 ns, an eye of 3.13 ns with its centre at
+16.83 ns, 0.17 ns after a ``clk_sram`` edge. The PLL sets phases in eighths of
+a VCO period (0.21 ns), and ``CAPTURE_PHASE`` 1 puts the capture edge at 16.88
+ns. That is 1.61 ns after the latest data and 1.53 ns before the earliest
+change, so 1.2 ns and 1.1 ns remain once the flop's setup and hold and the
+clock skew are taken off. The captured data then cross to ``clk_sram`` with
+8.13 ns to go (8.33 - 0.21), bounded at 7.5 ns. Each SRAM has its own capture
+clock, so that its phase can follow its board delays.
 
 Dump link
 ~~~~~~~~~
 
 Data and clock both leave through ODDRX1F in bank 6. The data bits last 10 ns
-and ``clk_fwd`` puts each clock edge 5 ns after a data change. Output skew
-between the two pads (0.3 ns, assumed), PLL phase error (0.2 ns, assumed) and
-board skew (0.2 ns, assumed) leave each edge at least 4.3 ns from the nearest
-data change.
+and ``clk_fwd`` puts each clock edge 5 ns after a data change. The receiver
+samples on both edges.
+
+================================== ============= ==============================
+Figure                             Value         Source
+================================== ============= ==============================
+Output skew of the two pads        0.3 ns        (assumed) device
+Phase error of ``clk_fwd``         0.2 ns        (assumed) device
+Duty cycle error of ``dump_clk``   0.2 ns        (assumed) device
+Board skew of the two pairs        0.2 ns        (assumed) board
+Receiver setup and hold            1.0 ns each   (assumed) receiver
+================================== ============= ==============================
+
+Each clock edge is thus at least 5 - 0.9 = 4.1 ns from the nearest data change,
+and the receiver keeps 3.1 ns on either side.
 
 SPI port
 ~~~~~~~~
 
-The port oversamples ``spi_sclk`` at 50 MHz and sees each edge 40 to 60 ns
-late. At 5 MHz ``spi_mosi`` is stable for 100 ns after a rising edge, so it is
-sampled with at least 40 ns to spare. ``spi_miso`` changes 40 to 60 ns after a
-falling edge plus the output delay (10 ns, assumed), so the master sees it at
-least 30 ns before its next rising edge, less the board delay.
+The port samples ``spi_sclk``, ``spi_mosi`` and ``spi_cs_n`` with the 50 MHz
+control clock through the same two flip-flops each, and acts on an edge of
+``spi_sclk`` 40 to 60 ns after it.
 
-Lanes
-~~~~~
+================================== ============= ==============================
+Figure                             Value         Source
+================================== ============= ==============================
+``spi_sclk``                       5 MHz at most interface document
+Master output delay                20 ns         (assumed) on-board computer
+Board skew of the lines            5 ns          (assumed) board
+Port output delay, ``spi_miso``    10 ns         (assumed) device
+Master input setup                 10 ns         (assumed) on-board computer
+================================== ============= ==============================
 
-The lanes have no static budget. The phase tracker keeps the data sample in the
-middle of the 3.33 ns bit to within one tap, whatever the board and edge-clock
-skew, and follows the drift.
+``spi_mosi`` is taken at the same control clock edge that first sees
+``spi_sclk`` high, within 40 ns of the rising edge even when the first sample
+of the edge is lost to metastability. The master changes ``spi_mosi`` after
+each falling edge, within its output delay, so it is stable from 80 ns before
+the rising edge to 100 ns after it. After the board skew 75 ns remain before
+the sample and 55 ns after it. ``spi_miso`` changes 40 to
+60 ns after a falling edge plus the output delay, 70 ns at most, and the
+master's next rising edge comes 100 ns after the falling edge. That leaves 30
+ns less the board delay, 15 ns over the master's setup. A half period of
+``spi_sclk`` must stay above 60 ns plus these delays, which is what sets the
+5 MHz limit.
 
 Pins and banks
 --------------
@@ -1095,6 +1316,16 @@ The die is 127 tile columns by 96 tile rows. Multipliers sit in tile rows 10,
 34 and 58, 52 to a row, and block RAMs in tile rows 22, 46, 70 and 82, 52 to a
 row.
 
+.. figure:: floorplan.png
+   :alt: Floorplan of the LFE5U-85F with the bound rows, the pads and the PLLs
+
+   The rows of multipliers and block RAMs that the pre-place script
+   (``scripts/floorplan.py``) gives the array, the corner turn and the plane,
+   the pads of each interface from the LPF, and the PLLs with the clocks they
+   make. Row 82 and the logic are left to the placer. The picture is generated
+   by ``scripts/floorplan_picture.py`` from the pre-place script's rules, the
+   LPF and the Trellis database, so it follows any change of them.
+
 ================ =================================================================
 Unit             Placement
 ================ =================================================================
@@ -1115,9 +1346,10 @@ Control          centre, around the corner turn
 
 The block RAM count is 8 for the lane frame stores, 48 for the corner turn (32
 banks and 16 for the slot records), 76 for the plane (72 and the drain lanes'
-FIFOs), 2 for the sequencer and one for each SRAM controller, 136 of 208. The
-plane's 72 is four more than the requirements' estimate of 68, because the unused
-slots are stored (see plane and drain).
+FIFOs), 2 for the sequencer, one for the counts of each SRAM controller and 4
+for the error log's lane and held counts, 140 of 208 in the synthesized
+netlist. The plane's 72 is four more than the requirements' estimate of 68,
+because the unused slots are stored (see plane and drain).
 
 Where figures disagree
 ----------------------
