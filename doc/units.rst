@@ -1914,6 +1914,18 @@ shifts one bit a cycle and takes the next 16 bits of the record every 16
 cycles by a count of its own. The CRC's compare with the record's CRC is
 registered as the last bit goes in, so the check cycle reads a register.
 
+The record, the window and the CRC are single datapath registers, so each
+sequencer copy keeps its own compare register and its own flag of a word read
+with an error, each enabled by that copy's state, and checks from those. A
+check that fails without an uncorrectable word reads the shadow and takes the
+CRC once more, and the second check decides. An upset in the CRC, the window or
+a record bit not yet taken by the CRC thus costs about 1 us of restore and
+never fails a good shadow. A shadow that is really bad is read twice only when
+its words decode cleanly (a wrong CRC), so an uncorrectable word is counted
+once, as before. Note that a record bit upset after the CRC has taken it, and
+before the register file takes the record, is restored wrong with
+``restore_ok`` set (``sram_upset_restore_late``, a known failure).
+
 Upsets
 ~~~~~~
 

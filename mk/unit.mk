@@ -124,7 +124,8 @@ UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_
   core_status_reset lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
   corner_slots_records corner_write_slot_upset sequencer_length_test sequencer_length_flight sram_readout_resets \
   framer_link_reset drain_lane_idle_headers control_reset_writes sram_upset_fixed sram_upset_match sram_upset_place \
-  sram_upset_word sram_upset_ended
+  sram_upset_word sram_upset_ended sram_upset_restore_crc sram_upset_restore_record sram_upset_restore_late \
+  sram_upset_restore_check sram_upset_restore_wrong sram_upset_restore_lost
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -150,6 +151,18 @@ UNIT_BUILD_sram_upset_word := sram_upset
 UNIT_ARGS_sram_upset_word := +test=word
 UNIT_BUILD_sram_upset_ended := sram_upset
 UNIT_ARGS_sram_upset_ended := +test=ended
+UNIT_BUILD_sram_upset_restore_crc := sram_upset
+UNIT_ARGS_sram_upset_restore_crc := +test=restore_crc
+UNIT_BUILD_sram_upset_restore_record := sram_upset
+UNIT_ARGS_sram_upset_restore_record := +test=restore_record
+UNIT_BUILD_sram_upset_restore_late := sram_upset
+UNIT_ARGS_sram_upset_restore_late := +test=restore_late
+UNIT_BUILD_sram_upset_restore_check := sram_upset
+UNIT_ARGS_sram_upset_restore_check := +test=restore_check
+UNIT_BUILD_sram_upset_restore_wrong := sram_upset
+UNIT_ARGS_sram_upset_restore_wrong := +test=restore_wrong
+UNIT_BUILD_sram_upset_restore_lost := sram_upset
+UNIT_ARGS_sram_upset_restore_lost := +test=restore_lost
 UNIT_BUILD_code8b10b_tables := code8b10b
 UNIT_BUILD_code8b10b_recovery := code8b10b
 UNIT_ARGS_code8b10b_recovery := +recovery
@@ -220,7 +233,7 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # Failing tests that are listed in the README's known issues. They still run
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
-UNIT_KNOWN_FAIL :=
+UNIT_KNOWN_FAIL := sram_upset_restore_late
 
 unit:
 	mkdir -p $(UNIT_DIR)

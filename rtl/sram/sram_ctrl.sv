@@ -154,6 +154,7 @@ module sram_ctrl
     logic        shadow_valid;
     logic        restore_ok;
     logic        restore_done;
+    logic        restore_again;
   } state_t;
 
   function automatic state_t state_init();
@@ -188,6 +189,7 @@ module sram_ctrl
     logic        match;
     logic        retried;
     logic        crc_good;
+    logic        restore_lost;
   } inputs_t;
 
   // datapath facts the phase 3 preparation reads
@@ -593,11 +595,18 @@ module sram_ctrl
         n.count = up.count;
         if (up.count_96) n.shadow = SH_CHECK;
       end
-      SH_CHECK: begin
-        n.restore_ok = in.crc_good;
-        n.shadow_valid = in.crc_good;
-        n.shadow = SH_DONE;
-      end
+      // A failed check reads the shadow once more, unless a word was
+      // uncorrectable, so an upset in the single record and CRC registers
+      // cannot fail the restore in every copy.
+      SH_CHECK:
+        if (!in.crc_good && !in.restore_lost && !x.restore_again) begin
+          n.restore_again = 1'b1;
+          n.shadow = SH_READ0;
+        end else begin
+          n.restore_ok = in.crc_good;
+          n.shadow_valid = in.crc_good;
+          n.shadow = SH_DONE;
+        end
       SH_DONE: begin
         n.restore_done = 1'b1;
         n.shadow = SH_IDLE;
@@ -796,6 +805,7 @@ module sram_ctrl
   logic      read_go;
   look_t     look;
   logic      compare_match [3];
+  logic      crc_match [3], restore_bad [3];
   logic      compare_voted;
   logic [7:0] table_read [3];
   op_t       op_new, op_old, op_issue;
@@ -852,6 +862,7 @@ module sram_ctrl
       in_copy.shadow_pending = shadow_pending[i];
       in_copy.compared = own.phase == 3'd2 && own.kind_old != K_NONE;
       in_copy.match = compare_match[i];
+      in_copy.crc_good = crc_match[i] && !restore_bad[i];
       look_copy = look;
       look_copy.request_present = request_valid_copy[i];
       look_copy.retry_due = !compare_match[i] && !op_old.retried;
@@ -1599,19 +1610,21 @@ module sram_ctrl
   logic [47:0] restore_low;
   logic [15:0] restore_lanes;
   logic [31:0] restore_crc;
-  logic        restore_bad;
+  logic        restore_lost;
 
   always_ff @(posedge clk_sram)
     if (phase_at[1] && s.kind_old == K_SHADOW_READ) begin
       if (!op_old.word[0]) begin
         restore_low <= sum_a[47:0];
-        restore_bad <= flag_uncorrectable || !match;
+        restore_lost <= flag_uncorrectable;
       end else begin
         restore_lanes <= sum_a[15:0];
         restore_crc <= sum_a[63:32];
-        restore_bad <= restore_bad || flag_uncorrectable || !match;
+        restore_lost <= restore_lost || flag_uncorrectable;
       end
     end
+
+  assign in.restore_lost = restore_lost;
 
   assign restore_data = {16'h0, restore_lanes, 16'h0, restore_low};
 
@@ -1658,19 +1671,34 @@ module sram_ctrl
     crc_first <= s.count == '0;
   end
 
-  // The compare with the record's CRC is taken from the next value, so the
-  // check cycle reads a register.
-  logic crc_match;
+  logic [31:0] crc_next;
 
-  always_ff @(posedge clk_sram) begin
-    logic [31:0] c, next;
+  always_comb begin
+    logic [31:0] c;
     c = crc_first ? 32'hFFFFFFFF : crc;
-    next = crc_go ? {1'b0, c[31:1]} ^ ({32{c[0] ^ crc_bit}} & 32'hEDB88320) : crc;
-    crc <= next;
-    crc_match <= ~next == restore_crc;
+    crc_next = crc_go ? {1'b0, c[31:1]} ^ ({32{c[0] ^ crc_bit}} & 32'hEDB88320) : crc;
   end
 
-  assign in.crc_good = crc_match && !restore_bad;
+  always_ff @(posedge clk_sram) crc <= crc_next;
+
+  // The compare with the record's CRC is taken from the next value, so the
+  // check cycle reads a register. Each sequencer copy holds its own compare
+  // and its own bad-word flag, enabled by its own state.
+  for (genvar i = 0; i < 3; i++) begin : g_restore
+    /* verilator lint_off UNUSEDSIGNAL */
+    state_t own;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign own = v[i];
+
+    always_ff @(posedge clk_sram) begin
+      if (own.phase == 3'd1 && own.kind_old == K_SHADOW_READ)
+        restore_bad[i] <= (op_old.word[0] && restore_bad[i]) || flag_uncorrectable || !match;
+      if (own.shadow == SH_CRC_READ) crc_match[i] <= ~crc_next == restore_crc;
+    end
+  end
+
+  assign in.crc_good = 1'b0;
 
   // restore levels into the control domain; done rises a cycle after ok settles
   logic [1:0] restore_sync;

@@ -10,6 +10,14 @@ module tb_sram_upset;
   //   place  the table_place bit of a cut short integration, as a neighbour lands
   //   word   the word_q bit of a cut short integration, as its word is written back
   //   ended  ended_mark, as a neighbour's first short integration lands
+  // The restore tests give both SRAMs a good register shadow and make the
+  // upset while its CRC is taken again, then compare the restores:
+  //   restore_crc     a bit of the CRC register
+  //   restore_record  a bit of the record read back that the CRC has still to take
+  //   restore_late    a bit of the record read back that the CRC has already taken
+  //   restore_check   the CRC compare of some sequencer copies, as they check it
+  //   restore_wrong   no upset, and a shadow whose CRC is wrong must still fail after a second check
+  //   restore_lost    no upset, and a shadow of uncorrectable words fails at the first check
   logic clk_sram = 0, clk_cap = 0, clk_core = 0, clk_ctrl = 0;
   always #4167 clk_sram = !clk_sram;
   initial begin #6000; forever #4167 clk_cap = !clk_cap; end
@@ -112,6 +120,26 @@ module tb_sram_upset;
         upsets++;
       end
 
+      if (test == "restore_crc" && u_upset_.s.shadow == 8 && u_upset_.s.count == 7'd40) begin
+        u_upset_.crc[5] = !u_upset_.crc[5];
+        upsets++;
+      end
+
+      if (test == "restore_record" && u_upset_.s.shadow == 8 && u_upset_.s.count == 7'd40) begin
+        u_upset_.restore_lanes[3] = !u_upset_.restore_lanes[3];
+        upsets++;
+      end
+
+      if (test == "restore_late" && u_upset_.s.shadow == 8 && u_upset_.s.count == 7'd40) begin
+        u_upset_.restore_low[7] = !u_upset_.restore_low[7];
+        upsets++;
+      end
+
+      if (test == "restore_check" && u_upset_.s.shadow == 9) begin
+        for (int i = 0; i < copies; i++) u_upset_.crc_match[i] = 1'b0;
+        upsets++;
+      end
+
       if (test == "word" && cut_bit >= 0 && u_upset_.table_write[0] && !u_upset_.last_phase && !u_upset_.s.init
           && int'(u_upset_.written[0]) == cut_word && !u_upset_.word_q[0][cut_bit]) begin
         for (int i = 0; i < copies; i++) u_upset_.word_q[i][cut_bit] = 1'b1;
@@ -129,6 +157,62 @@ module tb_sram_upset;
     w[19] = last;
     return w;
   endfunction
+
+  // register shadow: CRC-32 of the record, bit 0 of byte 0 first, and its two codewords
+  localparam int SHADOW_ADDRESS = 2 * 2 * 32 * 544;
+  logic [95:0] record = {16'h0, 16'hA5C3, 16'h0, 16'd500, 32'h00000023};
+  logic [71:0] record_low, record_high;
+
+  function automatic logic [31:0] crc32(logic [95:0] bits);
+    logic [31:0] c;
+    c = '1;
+    for (int k = 0; k < 96; k++) c = {1'b0, c[31:1]} ^ ({32{c[0] ^ bits[k]}} & 32'hEDB88320);
+    return ~c;
+  endfunction
+
+  secded72_enc u_record_low (.data(record[63:0]), .code(record_low));
+  secded72_enc u_record_high (.data({crc32(record) ^ {31'h0, test == "restore_wrong"}, record[95:64]}),
+                              .code(record_high));
+
+  task automatic restore_run();
+    int restores = 0, upset_restores = 0, lost = 0;
+    bit planned, verdict;
+    // a double error in each word, as a reload may leave it
+    logic [71:0] spoil;
+    spoil = test == "restore_lost" ? 72'b11 : 72'b0;
+    {reference_memory[SHADOW_ADDRESS + 1], reference_memory[SHADOW_ADDRESS]} = record_low ^ spoil;
+    {reference_memory[SHADOW_ADDRESS + 3], reference_memory[SHADOW_ADDRESS + 2]} = record_high ^ spoil;
+    {upset_memory[SHADOW_ADDRESS + 1], upset_memory[SHADOW_ADDRESS]} = record_low ^ spoil;
+    {upset_memory[SHADOW_ADDRESS + 3], upset_memory[SHADOW_ADDRESS + 2]} = record_high ^ spoil;
+    rst_n = '1;
+    rst_core_n = '1;
+    rst_ctrl_n = '1;
+    rst_link_n = '1;
+    repeat (4000) begin
+      @(posedge clk_sram);
+      if (u_reference_.s.shadow == 9) restores++;
+      if (u_upset_.s.shadow == 9) upset_restores++;
+      if (reference_uncorrectable) lost++;
+    end
+    $display("test %s: upsets %0d, CRC checks %0d undisturbed, %0d upset, uncorrectable words %0d", test, upsets,
+             restores, upset_restores, lost);
+    planned = test == "restore_wrong" ? upsets == 0 && restores == 2 && lost == 0
+            : test == "restore_lost" ? upsets == 0 && restores == 1 && lost == 2
+            : upsets == 1 && restores == 1 && lost == 0;
+    verdict = test != "restore_wrong" && test != "restore_lost";
+    $display("restore done %b and %b, ok %b and %b, data %h and %h", reference_restore_done, upset_restore_done,
+             reference_restore_ok, upset_restore_ok, reference_restore_data, upset_restore_data);
+    if (!planned) $display("FAIL sram_upset_%s: the restore did not run as planned", test);
+    else if (!reference_restore_done || reference_restore_ok !== verdict
+             || (verdict && reference_restore_data !== record))
+      $display("FAIL sram_upset_%s: the undisturbed restore did not end as the shadow asks", test);
+    else if (!upset_restore_done || upset_restore_ok !== reference_restore_ok)
+      $display("FAIL sram_upset_%s: the upset changed the restore's verdict", test);
+    else if (upset_restore_data !== reference_restore_data)
+      $display("FAIL sram_upset_%s: the upset changed the restored record", test);
+    else $display("PASS sram_upset_%s", test);
+    $finish;
+  endtask
 
   int stalls = 0;
   int landed = 0, upset_landed = 0;
@@ -165,6 +249,7 @@ module tb_sram_upset;
     void'($value$plusargs("copies=%d", copies));
     void'($urandom(7));
     repeat (20) @(posedge clk_ctrl);
+    if (test.substr(0, 6) == "restore") restore_run();
     rst_n = '1;
     rst_core_n = '1;
     rst_ctrl_n = '1;
