@@ -905,7 +905,9 @@ because the false token reads beside the real ones and the row's decoders see
 two codewords ORed.
 
 Two rules hold for every reset. No port accepts a transfer while the logic
-behind it is in reset. A FIFO between two domains is emptied on both sides when
+behind it is in reset. For the SPI port this covers the whole transfer, since
+a transfer whose ``spi_cs_n`` fell in the reset is ignored to its end, as the
+interface document states. A FIFO between two domains is emptied on both sides when
 either side is reset, and both sides are held until both have left reset, so the
 other domain sees an empty FIFO rather than stale pointers. A lane frame store
 follows the same rule with one difference: a reset of the lane side alone lets

@@ -2162,6 +2162,12 @@ its own votes of both registers and drops a soft reset pulse on its own control
 reset chain, so no voter or next-state logic is shared. The
 settings and ``spi_miso`` are taken from the outputs' voters.
 
+The chip select samples (``u_select``) are kept out of the control reset, and
+the port's ``ignoring`` bit is set by that reset. The bit clears only when a
+copy sees ``spi_cs_n`` high in its second sample, so a transfer whose chip
+select was low at the release is ignored to its end, with no shift, no write,
+no length error and ``spi_miso`` released.
+
 The read word is datapath. One register selects it from the voted state in the
 cycle before the port sees the eighth rising SCLK edge, with the address bit
 that the port shifts in at that edge (``mosi[0]`` a cycle ahead of

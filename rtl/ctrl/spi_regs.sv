@@ -2,6 +2,8 @@
 // The SPI lines are oversampled by the 50 MHz clock. The register file is set
 // only by configuration, SPI writes and the shadow restore, never by a domain
 // reset, so a reset of the control datapath keeps the commanded settings.
+// The chip select is sampled through resets too, and a transfer whose chip
+// select fell before the port left its reset is ignored to its end.
 module spi_regs
   import xcorr_pkg::*;
 #(
@@ -72,7 +74,7 @@ module spi_regs
 
   typedef struct packed {
     logic [2:0]  sclk;
-    logic [2:0]  cs_n;
+    logic        ignoring;
     logic [1:0]  mosi;
     logic [5:0]  bits;
     logic [39:0] shift_in;
@@ -109,7 +111,7 @@ module spi_regs
   function automatic port_t port_init();
     port_t init;
     init = '0;
-    init.cs_n = '1;
+    init.ignoring = 1'b1;
     return init;
   endfunction
 
@@ -196,6 +198,13 @@ module spi_regs
     .clk(clk_ctrl), .rst_n(rst_n), .d(port_d), .v(port_v)
   );
 
+  // chip select samples, kept through resets
+  logic [2:0] select_d [3], select_v [3];
+
+  tmr_reg #(.W(3), .INIT(3'b111)) u_select (
+    .clk(clk_ctrl), .rst_n(3'b111), .d(select_d), .v(select_v)
+  );
+
   // configuration sets the file, no domain reset reaches it
   tmr_reg #(.W($bits(file_t)), .INIT(FILE_INIT)) u_file (
     .clk(clk_ctrl), .rst_n(3'b111), .d(file_d), .v(file_v)
@@ -211,6 +220,7 @@ module spi_regs
 
     assign port_own = port_v[i];
     assign file_own = file_v[i];
+    assign select_d[i] = {select_v[i][1:0], spi_cs_n};
 
     always_comb begin
       port_t p;
@@ -230,17 +240,17 @@ module spi_regs
 
       // sampling
       p.sclk = {port_own.sclk[1:0], spi_sclk};
-      p.cs_n = {port_own.cs_n[1:0], spi_cs_n};
       p.mosi = {port_own.mosi[0], spi_mosi};
       rise = port_own.sclk[1] && !port_own.sclk[2];
       fall = !port_own.sclk[1] && port_own.sclk[2];
-      cs_rise = port_own.cs_n[1] && !port_own.cs_n[2];
+      cs_rise = select_v[i][1] && !select_v[i][2] && !port_own.ignoring;
 
       f.soft_reset = '0;
       f.shadow_write = 1'b0;
 
       // transfer start and shifting
-      if (port_own.cs_n[1]) begin
+      if (select_v[i][1]) p.ignoring = 1'b0;
+      if (select_v[i][1] || port_own.ignoring) begin
         p.bits = '0;
         p.active = 1'b0;
       end else begin

@@ -72,15 +72,15 @@ module tb_control_reset;
   endtask
 
   // a transfer of 40 bits in mode 0, spi_cs_n falling now
+  realtime selected = 0.0;
   realtime deselected = 0.0;
-  realtime first_rise = 0.0;
   realtime last_rise = 0.0;
 
   task automatic transfer(logic [39:0] out);
     spi_cs_n = 1'b0;
+    selected = $realtime;
     spi_mosi = out[39];
     #(SELECT_PS);
-    first_rise = $realtime;
     for (int i = 39; i >= 0; i--) begin
       spi_sclk = 1'b1;
       last_rise = $realtime;
@@ -112,6 +112,12 @@ module tb_control_reset;
   end
   always @(posedge rst_ctrl_voted_n) reset_rise = $realtime;
 
+  // spi_miso's enable in the transfer being made, and ERROR bit 1 (a transfer of a wrong length)
+  bit driven = 1'b0;
+
+  always @(posedge clk_ctrl)
+    if (!spi_cs_n && spi_miso_oe) driven = 1'b1;
+
   initial begin
     automatic int accepted_first = -1;
     automatic int steps = 0;
@@ -130,27 +136,34 @@ module tb_control_reset;
     if (resets != 1) fail($sformatf("two SOFT_RESET writes 300 ns apart gave %0d resets, expected one", resets));
 
     // A write in every control cycle around the end of the reset. One whose
-    // spi_sclk rises and falls again inside the reset is ignored, and every
-    // later one takes effect.
+    // spi_cs_n falls in the reset is ignored whole, with spi_miso released
+    // and no error, and every later one takes effect. The port's synchronizer
+    // may count a fall in the last two control cycles of the reset as after it.
     for (realtime offset = 300000.0; offset <= 1300000.0; offset += 20000.0) begin
       automatic logic [15:0] before_probe = dump_length;
       automatic bit taken;
       automatic realtime released;
       write_reg(SOFT_RESET, 32'h10);
       if (deselected + offset > $realtime) #(deselected + offset - $realtime);
+      driven = 1'b0;
       write_reg(DUMP_LENGTH, {16'h0, before_probe + 16'd1});
       taken = dump_length == before_probe + 16'd1;
       released = reset_rise;
       release_after = released - reset_fall;
       if (reset_fall < 0.0 || released < reset_fall) fail("the SOFT_RESET write gave no control reset");
 
-      // the start of the probe against the release
-      if (taken && first_rise + HALF_PS + 20000.0 <= released)
-        fail($sformatf("a write whose first spi_sclk pulse ended %0.0f ns before the release took effect",
-                       (released - first_rise - HALF_PS) / 1000.0));
-      if (!taken && first_rise >= released)
-        fail($sformatf("a write starting %0.0f ns after the release was ignored", (first_rise - released) / 1000.0));
-      if (released <= first_rise - SELECT_PS && first_rise - SELECT_PS < released + 20000.0) begin
+      // the fall of spi_cs_n against the release
+      if (taken && selected + 40000.0 <= released)
+        fail($sformatf("a write whose spi_cs_n fell %0.0f ns before the release took effect",
+                       (released - selected) / 1000.0));
+      if (!taken && selected >= released)
+        fail($sformatf("a write whose spi_cs_n fell %0.0f ns after the release was ignored",
+                       (selected - released) / 1000.0));
+      if (!taken && driven) fail("spi_miso was driven in an ignored write");
+      if (u_regs.file_voted.error[1])
+        fail($sformatf("ERROR bit 1 set by a write whose spi_cs_n fell %0.0f ns before the release",
+                       (released - selected) / 1000.0));
+      if (released <= selected && selected < released + 20000.0) begin
         first_cycle++;
         if (!taken) fail("a write whose spi_cs_n fell in the first control cycle after the release was ignored");
       end
