@@ -2115,11 +2115,15 @@ byte-path compare leaves at zero.
 
 While the log is in reset the memory bases follow the counts, and the first
 walk after the release takes the lane bases, so counting restarts at the
-release. The held counts have no reset and are kept through a control reset,
-so the status packet of pass 1 still repeats that of pass 0. An upset of the
-walk's lane number makes one visit out of turn, which still takes the right
-step, and at worst leaves one lane unrecorded for one interval, its events
-then counted in the next.
+release. A reset ends the walk at once, except that a clear taken before it
+still gets its whole recording walk, which then runs on in the reset. Without
+that, a control reset up to about 30 cycles after the clear left some lanes
+holding the interval already sent. A reset met during that walk makes the next
+walk one of bases, as after any other reset. The held counts have no reset and
+are kept through a control reset, so the status packet of pass 1 still repeats
+that of pass 0. An upset of the walk's lane number makes one visit out of turn,
+which still takes the right step, and at worst leaves one lane unrecorded for
+one interval, its events then counted in the next.
 
 A count that falls through an upset is read as a burst: a lane field as its
 range less the fall, and a memory's change drops by the fall, where a fall

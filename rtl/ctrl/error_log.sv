@@ -240,8 +240,11 @@ module error_log
   // again at zero. An upset of the walk's lane number visits a lane out of
   // turn, which takes its step correctly, and can at worst leave a lane
   // unrecorded for one interval.
+  // A reset ends the walk at once, except that a clear already taken still
+  // gets its whole recording walk, in the reset if need be. A reset met on
+  // the way makes the walk after it a walk of bases, as after any reset.
   logic [3:0]  walk_lane;
-  logic        recording, rebased, clear_pending;
+  logic        recording, rebased, clear_pending, walking, reset_met;
   logic [31:0] walk_count;
 
   always_comb begin
@@ -250,19 +253,24 @@ module error_log
       if (walk_lane == 4'(a)) walk_count = lane_count[a];
   end
 
+  assign walking = running || clear_pending || recording;
+
   always_ff @(posedge clk_ctrl) begin
-    if (!running) begin
+    if (!walking) begin
       walk_lane <= '0;
       recording <= 1'b0;
       rebased <= 1'b0;
       clear_pending <= 1'b0;
+      reset_met <= 1'b0;
     end else begin
       walk_lane <= walk_lane + 4'd1;
-      if (clear) clear_pending <= 1'b1;
+      if (interval_end) clear_pending <= 1'b1;
+      if (!running) reset_met <= 1'b1;
       if (walk_lane == 4'(NUM_ANT - 1)) begin
-        rebased <= 1'b1;
-        recording <= clear_pending || clear;
+        rebased <= (running && !reset_met) || clear_pending || interval_end;
+        recording <= clear_pending || interval_end;
         clear_pending <= 1'b0;
+        if (!clear_pending && !interval_end) reset_met <= 1'b0;
       end
     end
   end
@@ -281,7 +289,7 @@ module error_log
   logic [3:0] write_lane;
 
   always_ff @(posedge clk_ctrl) begin
-    visit_read.valid <= running;
+    visit_read.valid <= walking;
     visit_read.rebased <= rebased;
     visit_read.recording <= recording;
     visit_read.lane <= walk_lane;

@@ -790,6 +790,30 @@ module tb_error_log;
     end_interval("after a clear in the first cycle after a reset");
   endtask
 
+  // A control reset of 34 cycles, as a soft reset lasts, at each cycle up to
+  // 40 after a clear. The interval the clear ended is held for every lane,
+  // and the next one counts from the release.
+  task automatic reset_after_clear();
+    for (int offset = 0; offset <= 40; offset++) begin
+      string check_name = $sformatf("control reset %0d cycles after a clear", offset);
+      random_quotas(300, 300, 40, 50);
+      wait_idle();
+      cycles(QUIET);
+      close_interval();
+      pulse_clear();
+      cycles(offset);
+      rst_n = 1'b0;
+      cycles(34);
+      rst_n = 1'b1;
+      mark_start();
+      cycles(WALK_SETTLE);
+      check_memories(check_name);
+      check_lanes(check_name);
+      random_quotas(300, 300, 40, 50);
+      end_interval({check_name, ", the interval after it"});
+    end
+  endtask
+
   initial begin
     $timeformat(-9, 0, " ns", 0);
 
@@ -830,6 +854,7 @@ module tb_error_log;
     event_pulses();
     control_reset();
     clear_after_reset();
+    reset_after_clear();
 
     $display("%0d checks, %0d failures, %0t simulated", checks, errors, $realtime);
     if (checks < 50) $fatal(1, "only %0d checks ran", checks);
