@@ -898,11 +898,11 @@ longest of these delays is the read chain along a row, three stages a cell,
 so 112 idle cycles (``FLUSH_CYCLES`` in ``array_pkg``) clear them from any
 state, and the long release gives those cycles with the clock running even
 after a loss of lock. Every lead restarts a quarter row's slot phase, so an
-upset phase or lead bit spoils only the channel it falls in. An upset that turns an
-idle stage of a row's read chain into a read token spoils that channel's sums
-of the row and can add about fifty false memory-error events to the dump,
-because the false token reads beside the real ones and the row's decoders see
-two codewords ORed.
+upset phase or lead bit spoils only the channel it falls in. Each read token
+of the read chain carries a check bit, and a cell ignores a token whose check
+fails, so an upset that turns an idle stage into a token is dropped, and one
+that changes a real token spoils that channel's sums of the row without any
+memory-error count.
 
 Two rules hold for every reset. No port accepts a transfer while the logic
 behind it is in reset. For the SPI port this covers the whole transfer, since

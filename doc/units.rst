@@ -1081,7 +1081,8 @@ the store needs no extra registers. The bank is a triplicated bit of the row
 that toggles with every channel's last spectrum at the row input. Its three
 copies are registered once per half row and voted in each cell.
 
-A read names a bank and a pair ``p`` (3 for none) and passes from cell ``k`` to
+A read names a bank and a pair ``p`` (3 for none) and carries a check bit that
+makes its ones even. It passes from cell ``k`` to
 cell ``k + 1`` three cycles later. Cell ``k`` gives slot ``2p`` while its own
 read names a pair and slot ``2p + 1`` while the read it has passed on does, and
 zero otherwise or for an unused slot. In any cycle the two cells being read
@@ -1111,6 +1112,15 @@ encoder, the read address and the pick of a slot are datapath like the
 accumulators, and an upset there spoils one word of one channel's block sums
 without being counted. An entry of an unused slot is never read, so an error
 in it is neither seen nor counted.
+
+A cell reads only for a read whose check holds. One flipped bit in a stage of
+the read chain leaves the read odd, and every cell after it ignores it. Without
+the check, an idle stage turned into a read made two cells drive one tree, and
+the head decoded the OR of two codewords as about fifty corrected and
+uncorrectable words. A real read that is upset is dropped the same way, so the
+slots of that pair in the cells after it read zero, which spoils that
+channel's sums of the row without a count. The check costs one flip-flop a
+stage, 291 in the array.
 
 The bank is the one bit whose upset could outlast a channel, because a wrong
 bank in one cell would keep writing where the head does not read. It is

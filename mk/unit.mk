@@ -116,7 +116,7 @@ UNIT_RTL_sram_upset := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readou
   rtl/sram/sram_ctrl.sv
 
 # tests: build, run arguments and a check of the run's output, the longest first
-UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_upset secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
+UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush array_cell_phase_upset secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
   async_fifo_pointer_flip tmr_upset reset_sync_tmr_flip spi_regs_access spi_regs_length spi_regs_range \
   spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
@@ -176,6 +176,8 @@ UNIT_BUILD_array_cell_phase_upset := array_cell
 UNIT_ARGS_array_cell_phase_upset := +test=phase_upset +verilator+rand+reset+2
 UNIT_BUILD_array_block := array_block
 UNIT_ARGS_array_block := +verilator+rand+reset+2
+UNIT_BUILD_array_block_token := array_block
+UNIT_ARGS_array_block_token := +test=token +verilator+rand+reset+2
 UNIT_BUILD_async_fifo_traffic := fifo_framed
 UNIT_ARGS_async_fifo_traffic := +test=traffic
 UNIT_BUILD_async_fifo_plain := fifo_plain

@@ -112,18 +112,20 @@ module array_cell
 
   assign read_out = read_q[PAIRS_PER_CELL-1];
 
-  // Unused slots are never picked, so they read as zero.
-  logic even, picked;
+  // Unused slots are never picked, so they read as zero, and so does a read
+  // whose check fails.
+  logic even, odd, picked;
   logic [3:0] read_address;
 
-  assign even = read_in.pair != NO_PAIR;
+  assign even = read_due(read_in);
+  assign odd = read_due(read_out);
   assign read_address = even ? {read_in.bank, 1'b0, read_in.pair} : {read_out.bank, 1'b1, read_out.pair};
 
   always_comb begin
     picked = 1'b0;
     for (int p = 0; p < PAIRS_PER_CELL; p++) begin
-      if (read_in.pair == 2'(p) && SLOTS[2*p*SLOT_W + 10]) picked = 1'b1;
-      if (read_out.pair == 2'(p) && SLOTS[(2*p+1)*SLOT_W + 10]) picked = 1'b1;
+      if (even && read_in.pair == 2'(p) && SLOTS[2*p*SLOT_W + 10]) picked = 1'b1;
+      if (odd && read_out.pair == 2'(p) && SLOTS[(2*p+1)*SLOT_W + 10]) picked = 1'b1;
     end
   end
 

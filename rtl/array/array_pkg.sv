@@ -35,13 +35,20 @@ package array_pkg;
     sum_t       sum;
   } sum_code_t;
 
-  // One read of a cell's shadow store, the even slot of pair 0 to 2
+  // One read of a cell's shadow store, the even slot of pair 0 to 2. The
+  // check bit makes the ones of a read even, so a single upset that turns an
+  // idle stage into a read, or changes a read, leaves it odd and unread.
   localparam logic [1:0] NO_PAIR = 2'd3;
 
   typedef struct packed {
     logic       bank;
     logic [1:0] pair;
+    logic       check;
   } read_t;
+
+  function automatic logic read_due(read_t r);
+    return r.pair != NO_PAIR && !(^r);
+  endfunction
 
   // Row form of sample x, {xi - [xr < 0], xr}, so that operand() gives
   // A = xi * 2^9 + xr with the borrow of the negative low field already taken.

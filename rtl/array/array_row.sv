@@ -145,17 +145,28 @@ module array_row
   // reads of cell 0, pairs 0 to 2 of the bank just written
   read_t read_q;
 
+  read_t read_d;
+
+  always_comb begin
+    read_d = read_q;
+    if (start_q[READ_TAP]) begin
+      read_d.bank = bank_v[0];
+      read_d.pair = 2'd0;
+    end else if (read_q.pair < 2'(PAIRS_PER_CELL - 1)) begin
+      read_d.pair = read_q.pair + 2'd1;
+    end else begin
+      read_d.pair = NO_PAIR;
+    end
+    read_d.check = read_d.bank ^ (^read_d.pair);
+  end
+
   always_ff @(posedge clk or negedge rst_n_voted)
     if (!rst_n_voted) begin
       read_q.bank <= 1'b0;
       read_q.pair <= NO_PAIR;
-    end else if (start_q[READ_TAP]) begin
-      read_q.bank <= bank_v[0];
-      read_q.pair <= 2'd0;
-    end else if (read_q.pair < 2'(PAIRS_PER_CELL - 1)) begin
-      read_q.pair <= read_q.pair + 2'd1;
+      read_q.check <= 1'b0;
     end else begin
-      read_q.pair <= NO_PAIR;
+      read_q <= read_d;
     end
 
   // cells, each passing the reads on to the next

@@ -1,4 +1,4 @@
-// Whole array against the model's block sums, with bits flipped in the shadow stores
+// Whole array against the model's block sums, with bits flipped in the shadow stores and a read chain
 module tb_array_block;
 
   import xcorr_pkg::*;
@@ -63,6 +63,22 @@ module tb_array_block;
       address = entry(u_array.g_row[0].u_row.g_cell[30].u_cell.write_bank, UPSET_SLOT[2]);
       u_array.g_row[0].u_row.g_cell[30].u_cell.store[address] =
         u_array.g_row[0].u_row.g_cell[30].u_cell.store[address] ^ UPSET_FLIP[2];
+    end
+  endtask
+
+  // With +test=token, one flipped bit turns an idle stage of row 1's read
+  // chain in cell 25 into a read token of pair 2 as channel 3's reads start.
+  // The row must drop it, so that every word and flag stays as without it.
+  localparam int TOKEN_INDEX = 3;
+  string test;
+  int tokens = 0;
+
+  task automatic upset_token(int index);
+    if (test == "token" && index == TOKEN_INDEX) begin
+      if (u_array.g_row[1].u_row.g_cell[25].u_cell.read_q[0].pair != NO_PAIR)
+        $fatal(1, "testbench: the read chain stage is not idle");
+      u_array.g_row[1].u_row.g_cell[25].u_cell.read_q[0].pair[0] = 1'b0;
+      tokens++;
     end
   endtask
 
@@ -138,6 +154,7 @@ module tb_array_block;
         chan = due_chan.pop_front();
         block = due_block.pop_front();
         upset_store(index);
+        upset_token(index);
         for (int w = 0; w < WORDS; w++) begin
           if (w != 0) @(negedge clk);
           for (int r = 0; r < NUM_ROW; r++) begin
@@ -166,6 +183,7 @@ module tb_array_block;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vector_dir)) $fatal(1, "no +vectors= directory");
+    if (!$value$plusargs("test=%s", test)) test = "stores";
     for (int i = 0; i < CHANNELS * NUM_ROW * WORDS; i++) words[i] = 'x;
     $readmemh({vector_dir, "/vectors.hex"}, vectors);
     $readmemh({vector_dir, "/words.hex"}, words);
@@ -227,9 +245,13 @@ module tb_array_block;
         fail($sformatf("row %0d flags %0d corrected and %0d uncorrectable, %0d and %0d expected", r,
                        corrected_count[r], uncorrectable_count[r], want_corrected, want_uncorrectable));
     end
+    if (test == "token" && tokens != 1) fail("the read token upset was not made");
     if (errors != 0) $fatal(1, "array_block: %0d failures in %0d words", errors, words_checked);
-    $display("PASS array_block: %0d channels, %0d words, %0d store upsets corrected or flagged", CHANNELS,
-             words_checked, UPSETS);
+    if (test == "token")
+      $display("PASS array_block_token: %0d channels, %0d words, the false read token dropped", CHANNELS, words_checked);
+    else
+      $display("PASS array_block: %0d channels, %0d words, %0d store upsets corrected or flagged", CHANNELS,
+               words_checked, UPSETS);
     $finish;
   end
 

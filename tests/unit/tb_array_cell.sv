@@ -31,7 +31,12 @@ module tb_array_cell;
   logic lead_q = 1'b0;
   logic bank = 1'b0;
   logic [5:0] start_q = '0;
-  read_t read_in = '{bank: 1'b0, pair: NO_PAIR};
+  // a read with its check bit
+  function automatic read_t read_of(logic bank, logic [1:0] pair);
+    return '{bank: bank, pair: pair, check: bank ^ (^pair)};
+  endfunction
+
+  read_t read_in = read_of(1'b0, NO_PAIR);
   read_t read_out_full, read_out_part;
   sum_code_t code_full, code_part;
   sum_t sum_full, sum_part;
@@ -50,9 +55,9 @@ module tb_array_cell;
     lead_q <= lead;
     start_q <= {start_q[4:0], lead_q && last};
     if (start_q[0]) bank <= !bank;
-    if (start_q[5]) read_in <= '{bank: bank, pair: 2'd0};
-    else if (read_in.pair < 2'd2) read_in <= '{bank: read_in.bank, pair: read_in.pair + 2'd1};
-    else read_in <= '{bank: read_in.bank, pair: NO_PAIR};
+    if (start_q[5]) read_in <= read_of(bank, 2'd0);
+    else if (read_in.pair < 2'd2) read_in <= read_of(read_in.bank, read_in.pair + 2'd1);
+    else read_in <= read_of(read_in.bank, NO_PAIR);
     held_full[0] <= read_in.pair != NO_PAIR ? sum_full : '0;
     held_part[0] <= read_in.pair != NO_PAIR ? sum_part : '0;
     for (int i = 1; i < 3; i++) begin
