@@ -587,12 +587,13 @@ SRAM 1 writes its copy 64 SRAM cycles after SRAM 0, so that a reload during a
 write leaves at least one whole copy.
 
 After configuration the controllers read both records. The register file takes
-the copy of SRAM 0 if its CRC passes, no word is uncorrectable and its M is
-legal, otherwise the copy of SRAM 1 under the same conditions, otherwise the
-reset values. ``STATUS`` shows which, and the defaults also set ``ERROR`` bit 4
-and flag bit 1 in the first dump. A register write that arrives before the
-restore ends wins over it. The restore gives up after 10 ms. A copy that failed
-stays as it is until the next register write rewrites both.
+the copy of SRAM 0 if its CRC passes, no word is uncorrectable, its parity
+from the controller holds and its M is legal, otherwise the copy of SRAM 1
+under the same conditions, otherwise the reset values. ``STATUS`` shows which,
+and the defaults also set ``ERROR`` bit 4 and flag bit 1 in the first dump. A
+register write that arrives before the restore ends wins over it. The restore
+gives up after 10 ms. A copy that failed stays as it is until the next register
+write rewrites both.
 
 The restore's reads are counted like every other SRAM read. Each uncorrectable
 shadow codeword adds one uncorrectable word for its SRAM in the status packets

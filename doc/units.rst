@@ -1913,7 +1913,7 @@ After every SRAM reset the controller reads the two shadow codewords at words
 69,632 to 69,635, computes the CRC-32 of the record one bit a cycle, and sets
 ``restore_ok`` when the CRC matches and neither codeword was uncorrectable, and
 ``restore_done`` a cycle later. ``restore_data`` is
-``{16'h0, LANE_ENABLE, 16'h0, DUMP_LENGTH, CONTROL}`` as read. A
+``{parity, 15'h0, LANE_ENABLE, 16'h0, DUMP_LENGTH, CONTROL}`` as read. A
 ``shadow_write`` pulse toggles a register in the control domain. When the
 toggle reaches the SRAM domain after the restore, controller ``k`` waits ``64 k``
 cycles, computes the CRC of ``shadow_data`` in 96 cycles and writes the two
@@ -1932,9 +1932,10 @@ CRC once more, and the second check decides. An upset in the CRC, the window or
 a record bit not yet taken by the CRC thus costs about 1 us of restore and
 never fails a good shadow. A shadow that is really bad is read twice only when
 its words decode cleanly (a wrong CRC), so an uncorrectable word is counted
-once, as before. Note that a record bit upset after the CRC has taken it, and
-before the register file takes the record, is restored wrong with
-``restore_ok`` set (``sram_upset_restore_late``, a known failure).
+once, as before. A record bit upset after the CRC has taken it would still
+pass, so bit 95 of ``restore_data`` makes the record's ones even, and the
+register file refuses a copy with odd parity and takes the other SRAM's
+(``sram_upset_restore_late``, ``spi_regs_restore``).
 
 Upsets
 ~~~~~~

@@ -235,7 +235,7 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # Failing tests that are listed in the README's known issues. They still run
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
-UNIT_KNOWN_FAIL := sram_upset_restore_late
+UNIT_KNOWN_FAIL :=
 
 unit:
 	mkdir -p $(UNIT_DIR)

@@ -319,12 +319,15 @@ module spi_regs
           f.restoring = 1'b0;
         end else if (restore_done == 2'b11 || file_own.restore_timer == 20'(RESTORE_TIMEOUT)) begin
           f.restoring = 1'b0;
-          if (restore_done[0] && restore_ok[0] && length_ok(restore_data[0][31:0], restore_data[0][47:32])) begin
+          // a record with odd parity was upset after its controller checked it
+          if (restore_done[0] && restore_ok[0] && !(^restore_data[0])
+              && length_ok(restore_data[0][31:0], restore_data[0][47:32])) begin
             f.control = restore_data[0][31:0] & CONTROL_MASK;
             f.dump_length = restore_data[0][47:32];
             f.lane_enable = restore_data[0][79:64];
             f.restored = 1'b1;
-          end else if (restore_done[1] && restore_ok[1] && length_ok(restore_data[1][31:0], restore_data[1][47:32])) begin
+          end else if (restore_done[1] && restore_ok[1] && !(^restore_data[1])
+                       && length_ok(restore_data[1][31:0], restore_data[1][47:32])) begin
             f.control = restore_data[1][31:0] & CONTROL_MASK;
             f.dump_length = restore_data[1][47:32];
             f.lane_enable = restore_data[1][79:64];

@@ -1610,23 +1610,27 @@ module sram_ctrl
   logic [47:0] restore_low;
   logic [15:0] restore_lanes;
   logic [31:0] restore_crc;
-  logic        restore_lost;
+  logic        restore_lost, restore_parity;
 
   always_ff @(posedge clk_sram)
     if (phase_at[1] && s.kind_old == K_SHADOW_READ) begin
       if (!op_old.word[0]) begin
         restore_low <= sum_a[47:0];
+        restore_parity <= ^sum_a[47:0];
         restore_lost <= flag_uncorrectable;
       end else begin
         restore_lanes <= sum_a[15:0];
         restore_crc <= sum_a[63:32];
+        restore_parity <= restore_parity ^ (^sum_a[15:0]);
         restore_lost <= restore_lost || flag_uncorrectable;
       end
     end
 
   assign in.restore_lost = restore_lost;
 
-  assign restore_data = {16'h0, restore_lanes, 16'h0, restore_low};
+  // Bit 95 makes the record's ones even, so that the register file can refuse
+  // a record upset after the CRC has taken its bits.
+  assign restore_data = {restore_parity, 15'h0, restore_lanes, 16'h0, restore_low};
 
   // serial CRC-32 of the record, bit 0 of byte 0 first, each bit selected a cycle ahead
   logic crc_bit, crc_go, crc_first;
@@ -1649,7 +1653,7 @@ module sram_ctrl
 
   always_comb begin
     logic [95:0] record;
-    record = crc_writing ? shadow_data : restore_data;
+    record = crc_writing ? shadow_data : {16'h0, restore_data[79:0]};
     crc_group_bits = '0;
     for (int g = 1; g < 6; g++)
       if (crc_group == 3'(g)) crc_group_bits = record[16 * g +: 16];

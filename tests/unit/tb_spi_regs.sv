@@ -4,7 +4,7 @@ module tb_spi_regs;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int PORTS = 6;
+  localparam int PORTS = 7;
   localparam int TIMEOUT_CYCLES = 3000;
 
   // registers
@@ -12,9 +12,14 @@ module tb_spi_regs;
     SOFT_RESET = 7'h05, STATUS = 7'h08, LANE_LOCKED = 7'h09, LANE_FLAGGED = 7'h0A, TIMEBASE_LO = 7'h0B,
     TIMEBASE_HI = 7'h0C, DUMP_NUMBER = 7'h0D, ERROR = 7'h0E, LANE_COUNT = 7'h10;
 
-  // shadow records {16'h0, LANE_ENABLE, 16'h0, DUMP_LENGTH, CONTROL}
-  function automatic logic [95:0] record(logic [31:0] control, logic [15:0] m, logic [15:0] lanes);
+  // shadow records {16'h0, LANE_ENABLE, 16'h0, DUMP_LENGTH, CONTROL}, and as restored with a parity
+  // bit 95 that makes the ones even
+  function automatic logic [95:0] shadow(logic [31:0] control, logic [15:0] m, logic [15:0] lanes);
     return {16'h0, lanes, 16'h0, m, control};
+  endfunction
+
+  function automatic logic [95:0] record(logic [31:0] control, logic [15:0] m, logic [15:0] lanes);
+    return {^{lanes, m, control}, 15'h0, lanes, 16'h0, m, control};
   endfunction
 
   localparam logic [95:0] DEFAULTS = {16'h0, 16'hFFFF, 16'h0, 16'd77, 32'h23};
@@ -168,14 +173,15 @@ module tb_spi_regs;
   endtask
 
   // restore cases: SRAM 0's record when it passes, SRAM 1's when only it passes or SRAM 0's M is
-  // illegal, defaults when none passes or nothing comes before the time-out, and a write that
-  // comes before the restore ends wins
+  // illegal, defaults when none passes or nothing comes before the time-out, a write that
+  // comes before the restore ends wins, and SRAM 0's record with one bit flipped after its
+  // controller checked it (odd parity) gives way to SRAM 1's
   logic [95:0] record0 [PORTS];
   logic [95:0] record1 [PORTS];
   logic [95:0] restore_want [PORTS];
   localparam string RESTORE_CASE [PORTS] = '{
     "both pass, SRAM 1 first", "SRAM 0 fails", "both fail", "SRAM 0 has an illegal M", "time-out",
-    "write before the restore"
+    "write before the restore", "SRAM 0's record upset after its check"
   };
 
   initial begin
@@ -205,12 +211,15 @@ module tb_spi_regs;
     record1[4] = record(32'h0000_0021, 16'd400, 16'h0F0F);
     record0[5] = record(32'h0000_0021, 16'd600, 16'h00F0);
     record1[5] = record(32'h0000_0021, 16'd600, 16'h00F0);
+    record0[6] = record(32'h0000_0021, 16'd800, 16'h3C3C) ^ (96'h1 << 40);
+    record1[6] = record(32'h0000_0021, 16'd900, 16'hC3C3);
     restore_want[0] = record0[0];
     restore_want[1] = record1[1];
     restore_want[2] = DEFAULTS;
     restore_want[3] = record1[3];
     restore_want[4] = DEFAULTS;
     restore_want[5] = record(32'h0000_0021, 16'd2000, 16'h00F0);
+    restore_want[6] = record1[6];
     for (int p = 0; p < PORTS; p++) begin
       restore_data[p][0] = record0[p];
       restore_data[p][1] = record1[p];
@@ -238,6 +247,8 @@ module tb_spi_regs;
     restore_done[2][1] = 1'b1;
     restore_done[3][0] = 1'b1;
     restore_ok[3][0] = 1'b1;
+    restore_done[6] = 2'b11;
+    restore_ok[6] = 2'b11;
   endtask
 
   task automatic run_restore();
@@ -425,8 +436,8 @@ module tb_spi_regs;
       checks++;
       if (shadow_writes[port] - writes_before != 3)
         fail($sformatf("%0d shadow writes for three accepted writes", shadow_writes[port] - writes_before));
-      if (last_shadow[port] !== record(control, value[15:0], lanes))
-        fail($sformatf("shadow record %h, expected %h", last_shadow[port], record(control, value[15:0], lanes)));
+      if (last_shadow[port] !== shadow(control, value[15:0], lanes))
+        fail($sformatf("shadow record %h, expected %h", last_shadow[port], shadow(control, value[15:0], lanes)));
     end
 
     // unlisted addresses read zero and ignore writes

@@ -14,7 +14,8 @@ module tb_sram_upset;
   // upset while its CRC is taken again, then compare the restores:
   //   restore_crc     a bit of the CRC register
   //   restore_record  a bit of the record read back that the CRC has still to take
-  //   restore_late    a bit of the record read back that the CRC has already taken
+  //   restore_late    a bit of the record read back that the CRC has already taken, which the
+  //                   record's parity must show to the register file
   //   restore_check   the CRC compare of some sequencer copies, as they check it
   //   restore_wrong   no upset, and a shadow whose CRC is wrong must still fail after a second check
   //   restore_lost    no upset, and a shadow of uncorrectable words fails at the first check
@@ -158,7 +159,8 @@ module tb_sram_upset;
     return w;
   endfunction
 
-  // register shadow: CRC-32 of the record, bit 0 of byte 0 first, and its two codewords
+  // register shadow: CRC-32 of the record, bit 0 of byte 0 first, and its two codewords; the record
+  // has an odd number of ones, so the restored parity bit must be one
   localparam int SHADOW_ADDRESS = 2 * 2 * 32 * 544;
   logic [95:0] record = {16'h0, 16'hA5C3, 16'h0, 16'd500, 32'h00000023};
   logic [71:0] record_low, record_high;
@@ -204,11 +206,13 @@ module tb_sram_upset;
              reference_restore_ok, upset_restore_ok, reference_restore_data, upset_restore_data);
     if (!planned) $display("FAIL sram_upset_%s: the restore did not run as planned", test);
     else if (!reference_restore_done || reference_restore_ok !== verdict
-             || (verdict && reference_restore_data !== record))
+             || (verdict && (reference_restore_data[79:0] !== record[79:0] || ^reference_restore_data)))
       $display("FAIL sram_upset_%s: the undisturbed restore did not end as the shadow asks", test);
     else if (!upset_restore_done || upset_restore_ok !== reference_restore_ok)
       $display("FAIL sram_upset_%s: the upset changed the restore's verdict", test);
-    else if (upset_restore_data !== reference_restore_data)
+    else if (test == "restore_late" && !(^upset_restore_data))
+      $display("FAIL sram_upset_%s: the upset record's parity does not show the upset", test);
+    else if (test != "restore_late" && upset_restore_data !== reference_restore_data)
       $display("FAIL sram_upset_%s: the upset changed the restored record", test);
     else $display("PASS sram_upset_%s", test);
     $finish;
