@@ -859,6 +859,8 @@ control         every domain    ``SOFT_RESET`` requests                    Reset
 every domain    every domain    reset of the other side of a FIFO, store   Reset        none
                                 or readout crossing
 control         lane L, lane R  gearbox reset                              Reset        none
+control         SRAM            control domain started once, held in the   Reset        none
+                                SRAM reset until then
 PLLs            control         lock outputs                               Level        20
 ``clk_cap0/1``  SRAM            SRAM read data                             Fixed phase  7.5
 pins            control         SPI lines, oversampled                     Level        none
@@ -888,6 +890,12 @@ one copy of a right lane's control reset, 4,878 of the 10,313 flip-flops with
 an asynchronous reset. Each of them reaches hundreds of slices across the
 device, and in the general routing they cost the router most where it is
 already congested (``runs/pnr_congestion.md``).
+
+After configuration the SRAM domain is released only after the control domain
+has left reset for the first time, so the restore's reads of the register
+shadow, which come about 0.3 us after the SRAM release, are counted by a
+running error log whichever PLL locks first. Later resets of either domain act
+alone.
 
 The core reset is released 128 core cycles (1.4 us) after its cause ends,
 while the other domains release after two cycles. The control registers of

@@ -121,7 +121,7 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   async_fifo_pointer_flip tmr_upset reset_sync_tmr_flip spi_regs_access spi_regs_length spi_regs_range \
   spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
   lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts error_log_ram_errors \
-  core_status_reset lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
+  core_status_reset sram_reset_order lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
   corner_slots_records corner_write_slot_upset sequencer_length_test sequencer_length_flight sram_readout_resets \
   framer_link_reset drain_lane_idle_headers control_reset_writes sram_upset_fixed sram_upset_match sram_upset_place \
   sram_upset_word sram_upset_ended sram_upset_restore_crc sram_upset_restore_record sram_upset_restore_late \
@@ -132,6 +132,8 @@ UNIT_BUILD_error_log_counts := error_log
 UNIT_BUILD_error_log_ram_errors := error_log_ram
 UNIT_BUILD_core_status_reset := clocks_resets
 UNIT_ARGS_core_status_reset := +verilator+rand+reset+2
+UNIT_BUILD_sram_reset_order := clocks_resets
+UNIT_ARGS_sram_reset_order := +test=lock_order +verilator+rand+reset+2
 UNIT_BUILD_secded72_exhaustive := secded72
 UNIT_BUILD_secded30_exhaustive := secded30
 UNIT_BUILD_secded14_exhaustive := secded14

@@ -344,9 +344,24 @@ module clocks_resets #(
     .rst_n_voted(rst_core_voted_n)
   );
 
+  // After configuration the SRAM domain leaves reset only once the control
+  // domain has, because the restore's reads of the shadow would otherwise meet
+  // an error log still in reset when the control PLL locks late. The flag is
+  // set only by configuration, so later resets of either domain act alone.
+  logic       ctrl_started_d [3], ctrl_started_v [3];
+  logic       ctrl_started;
+
+  for (genvar i = 0; i < 3; i++) begin : g_ctrl_started
+    assign ctrl_started_d[i] = ctrl_started_v[i] | rst_ctrl_n[i];
+  end
+
+  tmr_reg #(.W(1)) u_ctrl_started (.clk(clk_ctrl), .rst_n(3'b111), .d(ctrl_started_d), .v(ctrl_started_v));
+  tmr_vote #(.W(1)) u_ctrl_started_vote (.a(ctrl_started_v[0]), .b(ctrl_started_v[1]), .c(ctrl_started_v[2]),
+                                         .y(ctrl_started));
+
   reset_sync_tmr u_rst_sram (
     .clk(clk_sram),
-    .arst_n(lock_sram & !soft_pending[SOFT_SRAM]),
+    .arst_n(lock_sram & !soft_pending[SOFT_SRAM] & ctrl_started),
     .rst_n(rst_sram_n),
     .rst_n_voted(rst_sram_voted_n)
   );

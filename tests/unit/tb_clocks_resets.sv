@@ -1,4 +1,5 @@
-// Core reset state in STATUS against the core domain's voted reset
+// Core reset state in STATUS against the core domain's voted reset, and the
+// SRAM domain's first release after the control domain's (+test=lock_order)
 module tb_clocks_resets;
 
   timeunit 1ns;
@@ -66,12 +67,14 @@ module tb_clocks_resets;
   int allowance = 1;
 
   // STATUS once every control cycle, judged against the voted core reset at the edge
+  string test;
+  bit watch_status = 1'b0;
   int held_cycles = 0;
   int latency_min = 1000;
   int latency_max = -1;
   bit was_shown = 1'b0;
 
-  always @(posedge clk_ctrl) begin
+  always @(posedge clk_ctrl) if (watch_status) begin
     realtime edge_time;
     bit shown, held;
     edge_time = $realtime;
@@ -206,8 +209,75 @@ module tb_clocks_resets;
     settle(what);
   endtask
 
+  // The control PLL locks 2 us after the SRAM PLL. The SRAM domain must leave
+  // reset only after the control domain, so that the restore's reads reach a
+  // running error log. Later, a control soft reset and a loss of the control
+  // PLL's lock must leave the SRAM domain alone, and an SRAM soft reset must
+  // still act.
+  realtime ctrl_release = -1.0;
+  realtime sram_release = -1.0;
+  realtime sram_fall = -1.0;
+
+  always @(posedge rst_ctrl_voted_n) ctrl_release = $realtime;
+  always @(posedge rst_sram_voted_n) sram_release = $realtime;
+  always @(negedge rst_sram_voted_n) sram_fall = $realtime;
+
+  task automatic lock_order();
+    realtime sram_locked;
+    force u_dut.u_pll_link_l.locked = 1'b0;
+    @(posedge u_dut.u_pll_sram.LOCK);
+    sram_locked = $realtime;
+    #2000;
+    release u_dut.u_pll_link_l.locked;
+    wait (rst_ctrl_voted_n === 1'b1 && rst_sram_voted_n === 1'b1);
+    #1000;
+    checks++;
+    if (ctrl_release < 0.0 || sram_release < ctrl_release)
+      fail($sformatf("the SRAM domain left reset at %0.1f ns, the control domain at %0.1f ns", sram_release,
+                     ctrl_release));
+    else if (sram_release > ctrl_release + 200.0)
+      fail($sformatf("the SRAM domain left reset %0.1f ns after the control domain", sram_release - ctrl_release));
+    $display("SRAM PLL locked at %0.1f ns, control domain released at %0.1f ns, SRAM domain at %0.1f ns",
+             sram_locked, ctrl_release, sram_release);
+
+    // a control soft reset alone
+    @(negedge clk_ctrl);
+    soft_reset[4] = 1'b1;
+    @(negedge clk_ctrl);
+    soft_reset[4] = 1'b0;
+    repeat (3 * SOFT_CYCLES) @(posedge clk_ctrl);
+    checks++;
+    if (sram_fall > sram_release) fail("a control soft reset reset the SRAM domain");
+
+    // the control PLL loses lock for 1 us
+    force u_dut.u_pll_link_l.locked = 1'b0;
+    #1000;
+    release u_dut.u_pll_link_l.locked;
+    @(posedge u_dut.u_pll_link_l.LOCK);
+    repeat (10) @(posedge clk_ctrl);
+    checks++;
+    if (sram_fall > sram_release) fail("a loss of the control PLL's lock reset the SRAM domain");
+
+    // an SRAM soft reset
+    @(negedge clk_ctrl);
+    soft_reset[1] = 1'b1;
+    @(negedge clk_ctrl);
+    soft_reset[1] = 1'b0;
+    repeat (3 * SOFT_CYCLES) @(posedge clk_ctrl);
+    checks++;
+    if (sram_fall < ctrl_release || rst_sram_voted_n !== 1'b1) fail("an SRAM soft reset did not reset the SRAM domain");
+
+    if (errors != 0) $fatal(1, "sram_reset_order: %0d failures in %0d checks", errors, checks);
+    $display("PASS sram_reset_order: %0d checks", checks);
+    $finish;
+  endtask
+
   initial begin
     realtime configured;
+
+    if (!$value$plusargs("test=%s", test)) test = "core";
+    if (test == "lock_order") lock_order();
+    watch_status = 1'b1;
 
     // configuration, with STATUS showing the core from the first control edge
     @(posedge u_dut.u_pll_core.LOCK);
