@@ -587,12 +587,13 @@ SRAM 1 writes its copy 64 SRAM cycles after SRAM 0, so that a reload during a
 write leaves at least one whole copy.
 
 After configuration the controllers read both records. The register file takes
-the copy of SRAM 0 if its CRC passes, no word is uncorrectable and its M is
-legal, otherwise the copy of SRAM 1 under the same conditions, otherwise the
-reset values. ``STATUS`` shows which, and the defaults also set ``ERROR`` bit 4
-and flag bit 1 in the first dump. A register write that arrives before the
-restore ends wins over it. The restore gives up after 10 ms. A copy that failed
-stays as it is until the next register write rewrites both.
+the copy of SRAM 0 if its CRC passes, no word is uncorrectable, its parity
+from the controller holds and its M is legal, otherwise the copy of SRAM 1
+under the same conditions, otherwise the reset values. ``STATUS`` shows which,
+and the defaults also set ``ERROR`` bit 4 and flag bit 1 in the first dump. A
+register write that arrives before the restore ends wins over it. The restore
+gives up after 10 ms. A copy that failed stays as it is until the next register
+write rewrites both.
 
 The restore's reads are counted like every other SRAM read. Each uncorrectable
 shadow codeword adds one uncorrectable word for its SRAM in the status packets
@@ -846,6 +847,8 @@ control         every domain    ``SOFT_RESET`` requests                    Reset
 every domain    every domain    reset of the other side of a FIFO, store   Reset        none
                                 or readout crossing
 control         lane L, lane R  gearbox reset                              Reset        none
+control         SRAM            control domain started once, held in the   Reset        none
+                                SRAM reset until then
 PLLs            control         lock outputs                               Level        20
 ``clk_cap0/1``  SRAM            SRAM read data                             Fixed phase  7.5
 pins            control         SPI lines, oversampled                     Level        none
@@ -876,6 +879,12 @@ an asynchronous reset. Each of them reaches hundreds of slices across the
 device, and in the general routing they cost the router most where it is
 already congested (``runs/pnr_congestion.md``).
 
+After configuration the SRAM domain is released only after the control domain
+has left reset for the first time, so the restore's reads of the register
+shadow, which come about 0.3 us after the SRAM release, are counted by a
+running error log whichever PLL locks first. Later resets of either domain act
+alone.
+
 The core reset is released 128 core cycles (1.4 us) after its cause ends,
 while the other domains release after two cycles. The control registers of
 the cross-multiply cells and of the broadcast tree have no reset, because
@@ -886,14 +895,16 @@ longest of these delays is the read chain along a row, three stages a cell,
 so 112 idle cycles (``FLUSH_CYCLES`` in ``array_pkg``) clear them from any
 state, and the long release gives those cycles with the clock running even
 after a loss of lock. Every lead restarts a quarter row's slot phase, so an
-upset phase or lead bit spoils only the channel it falls in. An upset that turns an
-idle stage of a row's read chain into a read token spoils that channel's sums
-of the row and can add about fifty false memory-error events to the dump,
-because the false token reads beside the real ones and the row's decoders see
-two codewords ORed.
+upset phase or lead bit spoils only the channel it falls in. Each read token
+of the read chain carries a check bit, and a cell ignores a token whose check
+fails, so an upset that turns an idle stage into a token is dropped, and one
+that changes a real token spoils that channel's sums of the row without any
+memory-error count.
 
 Two rules hold for every reset. No port accepts a transfer while the logic
-behind it is in reset. A FIFO between two domains is emptied on both sides when
+behind it is in reset. For the SPI port this covers the whole transfer, since
+a transfer whose ``spi_cs_n`` fell in the reset is ignored to its end, as the
+interface document states. A FIFO between two domains is emptied on both sides when
 either side is reset, and both sides are held until both have left reset, so the
 other domain sees an empty FIFO rather than stale pointers. A lane frame store
 follows the same rule with one difference: a reset of the lane side alone lets

@@ -1081,7 +1081,8 @@ the store needs no extra registers. The bank is a triplicated bit of the row
 that toggles with every channel's last spectrum at the row input. Its three
 copies are registered once per half row and voted in each cell.
 
-A read names a bank and a pair ``p`` (3 for none) and passes from cell ``k`` to
+A read names a bank and a pair ``p`` (3 for none) and carries a check bit that
+makes its ones even. It passes from cell ``k`` to
 cell ``k + 1`` three cycles later. Cell ``k`` gives slot ``2p`` while its own
 read names a pair and slot ``2p + 1`` while the read it has passed on does, and
 zero otherwise or for an unused slot. In any cycle the two cells being read
@@ -1111,6 +1112,15 @@ encoder, the read address and the pick of a slot are datapath like the
 accumulators, and an upset there spoils one word of one channel's block sums
 without being counted. An entry of an unused slot is never read, so an error
 in it is neither seen nor counted.
+
+A cell reads only for a read whose check holds. One flipped bit in a stage of
+the read chain leaves the read odd, and every cell after it ignores it. Without
+the check, an idle stage turned into a read made two cells drive one tree, and
+the head decoded the OR of two codewords as about fifty corrected and
+uncorrectable words. A real read that is upset is dropped the same way, so the
+slots of that pair in the cells after it read zero, which spoils that
+channel's sums of the row without a count. The check costs one flip-flop a
+stage, 291 in the array.
 
 The bank is the one bit whose upset could outlast a channel, because a wrong
 bank in one cell would keep writing where the head does not read. It is
@@ -1903,7 +1913,7 @@ After every SRAM reset the controller reads the two shadow codewords at words
 69,632 to 69,635, computes the CRC-32 of the record one bit a cycle, and sets
 ``restore_ok`` when the CRC matches and neither codeword was uncorrectable, and
 ``restore_done`` a cycle later. ``restore_data`` is
-``{16'h0, LANE_ENABLE, 16'h0, DUMP_LENGTH, CONTROL}`` as read. A
+``{parity, 15'h0, LANE_ENABLE, 16'h0, DUMP_LENGTH, CONTROL}`` as read. A
 ``shadow_write`` pulse toggles a register in the control domain. When the
 toggle reaches the SRAM domain after the restore, controller ``k`` waits ``64 k``
 cycles, computes the CRC of ``shadow_data`` in 96 cycles and writes the two
@@ -1913,6 +1923,19 @@ SPI transfer (8 us). The record reaches the CRC through a 16-bit window that
 shifts one bit a cycle and takes the next 16 bits of the record every 16
 cycles by a count of its own. The CRC's compare with the record's CRC is
 registered as the last bit goes in, so the check cycle reads a register.
+
+The record, the window and the CRC are single datapath registers, so each
+sequencer copy keeps its own compare register and its own flag of a word read
+with an error, each enabled by that copy's state, and checks from those. A
+check that fails without an uncorrectable word reads the shadow and takes the
+CRC once more, and the second check decides. An upset in the CRC, the window or
+a record bit not yet taken by the CRC thus costs about 1 us of restore and
+never fails a good shadow. A shadow that is really bad is read twice only when
+its words decode cleanly (a wrong CRC), so an uncorrectable word is counted
+once, as before. A record bit upset after the CRC has taken it would still
+pass, so bit 95 of ``restore_data`` makes the record's ones even, and the
+register file refuses a copy with odd parity and takes the other SRAM's
+(``sram_upset_restore_late``, ``spi_regs_restore``).
 
 Upsets
 ~~~~~~
@@ -2103,11 +2126,15 @@ byte-path compare leaves at zero.
 
 While the log is in reset the memory bases follow the counts, and the first
 walk after the release takes the lane bases, so counting restarts at the
-release. The held counts have no reset and are kept through a control reset,
-so the status packet of pass 1 still repeats that of pass 0. An upset of the
-walk's lane number makes one visit out of turn, which still takes the right
-step, and at worst leaves one lane unrecorded for one interval, its events
-then counted in the next.
+release. A reset ends the walk at once, except that a clear taken before it
+still gets its whole recording walk, which then runs on in the reset. Without
+that, a control reset up to about 30 cycles after the clear left some lanes
+holding the interval already sent. A reset met during that walk makes the next
+walk one of bases, as after any other reset. The held counts have no reset and
+are kept through a control reset, so the status packet of pass 1 still repeats
+that of pass 0. An upset of the walk's lane number makes one visit out of turn,
+which still takes the right step, and at worst leaves one lane unrecorded for
+one interval, its events then counted in the next.
 
 A count that falls through an upset is read as a burst: a lane field as its
 range less the fall, and a memory's change drops by the fall, where a fall
@@ -2149,6 +2176,12 @@ next-state logic per copy. Copy ``i`` shifts, decodes writes and restores from
 its own votes of both registers and drops a soft reset pulse on its own control
 reset chain, so no voter or next-state logic is shared. The
 settings and ``spi_miso`` are taken from the outputs' voters.
+
+The chip select samples (``u_select``) are kept out of the control reset, and
+the port's ``ignoring`` bit is set by that reset. The bit clears only when a
+copy sees ``spi_cs_n`` high in its second sample, so a transfer whose chip
+select was low at the release is ignored to its end, with no shift, no write,
+no length error and ``spi_miso`` released.
 
 The read word is datapath. One register selects it from the voted state in the
 cycle before the port sees the eighth rising SCLK edge, with the address bit

@@ -116,21 +116,24 @@ UNIT_RTL_sram_upset := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readou
   rtl/sram/sram_ctrl.sv
 
 # tests: build, run arguments and a check of the run's output, the longest first
-UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_upset secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
+UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush array_cell_phase_upset secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
   async_fifo_pointer_flip tmr_upset reset_sync_tmr_flip spi_regs_access spi_regs_length spi_regs_range \
   spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
   lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts error_log_ram_errors \
-  core_status_reset lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
+  core_status_reset sram_reset_order lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
   corner_slots_records corner_write_slot_upset sequencer_length_test sequencer_length_flight sram_readout_resets \
   framer_link_reset drain_lane_idle_headers control_reset_writes sram_upset_fixed sram_upset_match sram_upset_place \
-  sram_upset_word sram_upset_ended
+  sram_upset_word sram_upset_ended sram_upset_restore_crc sram_upset_restore_record sram_upset_restore_late \
+  sram_upset_restore_check sram_upset_restore_wrong sram_upset_restore_lost
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
 UNIT_BUILD_error_log_ram_errors := error_log_ram
 UNIT_BUILD_core_status_reset := clocks_resets
 UNIT_ARGS_core_status_reset := +verilator+rand+reset+2
+UNIT_BUILD_sram_reset_order := clocks_resets
+UNIT_ARGS_sram_reset_order := +test=lock_order +verilator+rand+reset+2
 UNIT_BUILD_secded72_exhaustive := secded72
 UNIT_BUILD_secded30_exhaustive := secded30
 UNIT_BUILD_secded14_exhaustive := secded14
@@ -150,6 +153,18 @@ UNIT_BUILD_sram_upset_word := sram_upset
 UNIT_ARGS_sram_upset_word := +test=word
 UNIT_BUILD_sram_upset_ended := sram_upset
 UNIT_ARGS_sram_upset_ended := +test=ended
+UNIT_BUILD_sram_upset_restore_crc := sram_upset
+UNIT_ARGS_sram_upset_restore_crc := +test=restore_crc
+UNIT_BUILD_sram_upset_restore_record := sram_upset
+UNIT_ARGS_sram_upset_restore_record := +test=restore_record
+UNIT_BUILD_sram_upset_restore_late := sram_upset
+UNIT_ARGS_sram_upset_restore_late := +test=restore_late
+UNIT_BUILD_sram_upset_restore_check := sram_upset
+UNIT_ARGS_sram_upset_restore_check := +test=restore_check
+UNIT_BUILD_sram_upset_restore_wrong := sram_upset
+UNIT_ARGS_sram_upset_restore_wrong := +test=restore_wrong
+UNIT_BUILD_sram_upset_restore_lost := sram_upset
+UNIT_ARGS_sram_upset_restore_lost := +test=restore_lost
 UNIT_BUILD_code8b10b_tables := code8b10b
 UNIT_BUILD_code8b10b_recovery := code8b10b
 UNIT_ARGS_code8b10b_recovery := +recovery
@@ -163,6 +178,8 @@ UNIT_BUILD_array_cell_phase_upset := array_cell
 UNIT_ARGS_array_cell_phase_upset := +test=phase_upset +verilator+rand+reset+2
 UNIT_BUILD_array_block := array_block
 UNIT_ARGS_array_block := +verilator+rand+reset+2
+UNIT_BUILD_array_block_token := array_block
+UNIT_ARGS_array_block_token := +test=token +verilator+rand+reset+2
 UNIT_BUILD_async_fifo_traffic := fifo_framed
 UNIT_ARGS_async_fifo_traffic := +test=traffic
 UNIT_BUILD_async_fifo_plain := fifo_plain
