@@ -111,6 +111,10 @@ UNIT_RTL_framer_reset := $(UNIT_COMMON) rtl/ctrl/framer.sv
 UNIT_TB_sram_readout := tb_sram_readout
 UNIT_RTL_sram_readout := $(UNIT_COMMON) rtl/sram/sram_readout.sv
 
+UNIT_TB_held_counts := tb_held_counts
+UNIT_RTL_held_counts := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
+  rtl/sram/sram_ctrl.sv
+
 UNIT_TB_sram_upset := tb_sram_upset
 UNIT_RTL_sram_upset := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
@@ -119,12 +123,13 @@ UNIT_RTL_sram_upset := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readou
 UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_upset secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
   async_fifo_pointer_flip tmr_upset reset_sync_tmr_flip spi_regs_access spi_regs_length spi_regs_range \
-  spi_regs_restore framer_packets lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
+  spi_regs_restore framer_packets framer_count_flips lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
   lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts error_log_ram_errors \
   core_status_reset lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
   corner_slots_records corner_write_slot_upset sequencer_length_test sequencer_length_flight sram_readout_resets \
   framer_link_reset drain_lane_idle_headers control_reset_writes sram_upset_fixed sram_upset_match sram_upset_place \
-  sram_upset_word sram_upset_ended
+  sram_upset_word sram_upset_ended held_counts_readout held_counts_single held_counts_double held_counts_held \
+  held_counts_race held_counts_reset held_counts_refresh
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -209,10 +214,29 @@ UNIT_BUILD_lane_frame_timing := lane_frame
 UNIT_BUILD_framer_packets := framer
 UNIT_CHECK_framer_packets := $(PYTHON) $(CURDIR)/tests/unit/check_framer.py ../build/framer/vectors/expected.txt \
   received.txt --damaged 5
+UNIT_BUILD_framer_count_flips := framer
+UNIT_ARGS_framer_count_flips := +count_flips
+UNIT_CHECK_framer_count_flips := $(PYTHON) $(CURDIR)/tests/unit/check_framer.py ../build/framer/vectors/expected.txt \
+  received.txt --damaged 5 --name framer_count_flips
 UNIT_BUILD_sequencer_length_test := dump_sequencer
 UNIT_ARGS_sequencer_length_test := +test=test
 UNIT_BUILD_sequencer_length_flight := dump_sequencer
 UNIT_ARGS_sequencer_length_flight := +test=flight
+
+UNIT_BUILD_held_counts_readout := held_counts
+UNIT_ARGS_held_counts_readout := +test=readout
+UNIT_BUILD_held_counts_single := held_counts
+UNIT_ARGS_held_counts_single := +test=single
+UNIT_BUILD_held_counts_double := held_counts
+UNIT_ARGS_held_counts_double := +test=double
+UNIT_BUILD_held_counts_held := held_counts
+UNIT_ARGS_held_counts_held := +test=held
+UNIT_BUILD_held_counts_race := held_counts
+UNIT_ARGS_held_counts_race := +test=race
+UNIT_BUILD_held_counts_reset := held_counts
+UNIT_ARGS_held_counts_reset := +test=reset
+UNIT_BUILD_held_counts_refresh := held_counts
+UNIT_ARGS_held_counts_refresh := +test=refresh
 
 UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 

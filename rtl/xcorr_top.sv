@@ -322,7 +322,8 @@ module xcorr_top
   logic [63:0] resp_data [2];
   logic        resp_corrected [2], resp_uncorrectable [2], resp_stale [2];
   logic [1:0]  dump_ready_toggle;
-  logic [15:0] sram_summed [2][32], sram_dropped [2][32];
+  logic [4:0]  count_address;
+  logic [33:0] count_word [2];
   logic [1:0]  sram_corrected, sram_uncorrectable, sram_mismatch, sram_retry_failed;
   logic [1:0]  fifo_corrected [2], fifo_uncorrectable [2];
 
@@ -341,13 +342,6 @@ module xcorr_top
   assign sram_scrub_off[1] = sram1_scrub_off;
 
   for (genvar k = 0; k < 2; k++) begin : g_sram
-    logic [15:0] summed_own [32], dropped_own [32];
-
-    for (genvar u = 0; u < 32; u++) begin : g_count
-      assign sram_summed[k][u] = summed_own[u];
-      assign sram_dropped[k][u] = dropped_own[u];
-    end
-
     sram_ctrl #(.INDEX(k)) u_sram (
       .clk_sram,
       .clk_cap(clk_cap[k]),
@@ -371,8 +365,9 @@ module xcorr_top
       .resp_uncorrectable(resp_uncorrectable[k]),
       .resp_stale(resp_stale[k]),
       .dump_ready_toggle(dump_ready_toggle[k]),
-      .summed(summed_own),
-      .dropped(dropped_own),
+      .held_channel(count_address),
+      .held_word(count_word[k]),
+      .readout(dump_sending),
       .scrub_off(sram_scrub_off[k]),
       .shadow_data,
       .shadow_write,
@@ -415,14 +410,6 @@ module xcorr_top
   assign sram1_dq = sram_dq_oe[1] ? sram_dq_o[1] : 36'bz;
   assign sram_dq_i[1] = sram1_dq;
 
-  // summed and dropped counts by channel
-  logic [15:0] summed [NUM_CHAN], dropped [NUM_CHAN];
-  always_comb
-    for (int c = 0; c < NUM_CHAN; c++) begin
-      summed[c] = sram_summed[(c >> 4) & 1][{c[5], c[3:0]}];
-      dropped[c] = sram_dropped[(c >> 4) & 1][{c[5], c[3:0]}];
-    end
-
   // framer and dump link
   logic sram_abort;
 
@@ -447,8 +434,8 @@ module xcorr_top
     .record_address, .record_data,
     .dump_ready_toggle,
     .sram_abort,
-    .summed,
-    .dropped,
+    .count_address,
+    .count_word,
     .req_valid, .req_ready, .req_data,
     .resp_valid, .resp_ready, .resp_data,
     .resp_corrected, .resp_uncorrectable, .resp_stale,

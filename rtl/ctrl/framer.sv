@@ -1,7 +1,8 @@
 // Dump framer. Once both SRAM controllers report a dump landed, it reads the
 // dump's 64 channels back and sends each pass as 64 channel packets and a status
 // packet, one byte every five control cycles. Header and status bytes are
-// selected once from the voted position and registered counts, while the sums
+// selected once from the voted position and the counts held in the
+// controllers' stores, while the sums
 // and the trailer counts pass through two kept copies of the byte path, the
 // second feeding the CRC. A mismatch between the copies complements the
 // packet's CRC so that the receiver discards it and keeps the copy of the other
@@ -29,8 +30,10 @@ module framer
   // one toggle per landed dump from each SRAM controller, and an SRAM reset
   input  logic [1:0]  dump_ready_toggle,
   input  logic        sram_abort,
-  input  logic [15:0] summed [NUM_CHAN],
-  input  logic [15:0] dropped [NUM_CHAN],
+
+  // held counts of the landed dump, one word a channel in each SRAM controller
+  output logic [4:0]  count_address,
+  input  logic [33:0] count_word [2],
 
   // readout ports of the two SRAM controllers
   output logic        req_valid [2],
@@ -91,8 +94,8 @@ module framer
 
   // In the status body the channel counts the items of the field and the index
   // the bytes of the item. The flags of the current channel (empty, lost,
-  // partial) come from the count stage below and follow the channel two or
-  // three cycles later, so requests wait out the start symbol.
+  // partial) come from the count stage below and follow the channel three or
+  // four cycles later, so requests wait out the start symbol.
   typedef struct packed {
     logic [1:0]  ready_pending0;
     logic [1:0]  ready_pending1;
@@ -142,30 +145,33 @@ module framer
   logic        sram;
   assign sram = s.channel[4];
 
-  // count selection
-  // The controllers hold 13-bit counts with the upper three port bits zero, so
-  // only 13 bits are selected. Channel bit 4 names the controller, so each
-  // controller's 32 counts are selected by the other channel bits first and
-  // the controller last: each selection then reads one controller's counts
-  // only and can be placed beside it, where one selection of all 64 drew
-  // both controllers into one corner of the device (runs/pnr_framer.md).
+  // Held counts. Channel bit 4 names the controller and the other bits the
+  // word in its store, which answers a cycle after the address. The word is
+  // decoded here without a count of its errors, since the controller's sweep
+  // counts and repairs them. An uncorrectable word reads as an empty channel
+  // with every integration dropped, the value the sweep writes back.
   logic [NUM_CHAN-1:0] channel_hot;
-  logic [COUNT_W-1:0]  summed_sel [2], dropped_sel [2];
-  logic [4:0]          count_index;
+  logic [33:0]         count_read;
+  logic                count_bad;
+  // verilator lint_off UNUSEDSIGNAL
+  // the counts fill 26 bits of the codeword
+  logic [63:0]         count_decoded;
+  logic                count_corrected;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [COUNT_W-1:0]  summed_read, dropped_read;
 
   framer_decode u_decode (.channel(s.channel), .hot(channel_hot));
 
-  assign count_index = {s.channel[5], s.channel[3:0]};
-  for (genvar k = 0; k < 2; k++) begin : g_count
-    logic [15:0] summed_of [32], dropped_of [32];
+  assign count_address = {s.channel[5], s.channel[3:0]};
+  assign count_read = sram ? count_word[1] : count_word[0];
 
-    for (genvar u = 0; u < 32; u++) begin : g_entry
-      assign summed_of[u] = summed[{u[4], k[0], u[3:0]}];
-      assign dropped_of[u] = dropped[{u[4], k[0], u[3:0]}];
-    end
-    assign summed_sel[k] = summed_of[count_index][COUNT_W-1:0];
-    assign dropped_sel[k] = dropped_of[count_index][COUNT_W-1:0];
-  end
+  secded72_dec u_count_decode (
+    .code({count_read[33:26], 19'h0, count_read[25:13], 19'h0, count_read[12:0]}),
+    .data(count_decoded), .corrected(count_corrected), .uncorrectable(count_bad)
+  );
+
+  assign summed_read = count_bad ? '0 : count_decoded[COUNT_W-1:0];
+  assign dropped_read = count_bad ? '1 : count_decoded[32 +: COUNT_W];
 
   // count word of the dump record, flagged parts in the status packet's first
   // field and lost counts otherwise
@@ -189,17 +195,18 @@ module framer
 
   // count stage
   // A position lasts five cycles and its header or status byte is registered
-  // in the fourth, so the selections are registered in the first and the lost
-  // count in the second. The byte then reads registers only, and so do the
-  // channel flags of the next state. The stage is reloaded every cycle.
+  // in the fourth. The store takes the address in the first, the decoded
+  // counts are registered in the second and the lost count in the third. The
+  // byte then reads registers only, and so do the channel flags of the next
+  // state. The stage is reloaded every cycle.
   logic [COUNT_W-1:0] summed_count, dropped_count;
   logic [63:0]        record_word;
   logic [31:0]        memory_held;
   logic [15:0]        lost_count;
 
   always_ff @(posedge clk_ctrl) begin
-    summed_count <= sram ? summed_sel[1] : summed_sel[0];
-    dropped_count <= sram ? dropped_sel[1] : dropped_sel[0];
+    summed_count <= summed_read;
+    dropped_count <= dropped_read;
     record_word <= record_data;
     memory_held <= memory_word;
     lost_count <= record_word[16 * s.channel[1:0] +: 16] + 16'(dropped_count);
@@ -543,9 +550,9 @@ module framer
 
 endmodule
 
-// Channel decoder of the framer's count and status selects. It is a module of
-// its own so that synthesis keeps the decoded lines and maps the selects as
-// AND-OR trees, which take about a fifth fewer LUTs than the binary mux trees
+// Channel decoder of the framer's status select. It is a module of
+// its own so that synthesis keeps the decoded lines and maps the select as an
+// AND-OR tree, which takes about a fifth fewer LUTs than the binary mux tree
 // it builds otherwise.
 (* keep_hierarchy *)
 module framer_decode

@@ -5,7 +5,8 @@
 // the register shadow, chosen in the priority order of the protocol rules.
 // Write or add follows the per-channel flags in a triplicated table, and the
 // summed and dropped counts live as codewords in a block RAM that the same
-// pipeline updates.
+// pipeline updates. Each landed dump's counts are copied into a second block
+// RAM, which the framer reads by channel.
 module sram_ctrl
   import xcorr_pkg::*;
 #(
@@ -38,8 +39,9 @@ module sram_ctrl
   output logic        resp_stale,
 
   output logic        dump_ready_toggle,
-  output logic [15:0] summed [32],
-  output logic [15:0] dropped [32],
+  input  logic [4:0]  held_channel,
+  output logic [33:0] held_word,
+  input  logic        readout,
   input  logic        scrub_off,
 
   input  logic [95:0] shadow_data,
@@ -214,6 +216,7 @@ module sram_ctrl
     logic        zero;
     logic        stale;
     logic        snap;
+    logic        refresh;
     logic        spoil;
     logic        retried;
   } op_t;
@@ -1300,6 +1303,7 @@ module sram_ctrl
         op_issue.add = 1'b1;
         op_issue.snap = scrub_count && !s.snap_copy && (scrub_word[5] ? s.ready[1] : s.ready[0])
                         && scrub_word[5] == s.snap_buffer;
+        op_issue.refresh = op_issue.snap;
       end
       default: ;
     endcase
@@ -1572,28 +1576,39 @@ module sram_ctrl
   assign answer_stale = op_old.stale;
 
   // Counts of the landed dump. No dump is longer than 7692 short integrations,
-  // so 13 bits hold both counts.
-  logic [12:0] summed_held [32], dropped_held [32];
+  // so 13 bits hold both counts. The snapshot's channel is registered in
+  // phase 0 and its counts are taken from the sum in phase 1.
+  logic       snap_now, snap_refresh;
+  logic [4:0] snap_channel;
+  logic       readout_sync;
+  logic       held_corrected, held_uncorrectable;
 
-  // The channel written is decoded in phase 0, so that each channel's enable
-  // is a register of its own in phase 1.
-  logic [31:0] snap_target;
-
-  always_ff @(posedge clk_sram)
-    for (int u = 0; u < 32; u++)
-      snap_target[u] <= phase_at[0] && s.kind_old == K_SCRUB && op_old.snap && op_old.word[4:0] == 5'(u);
-
-  always_ff @(posedge clk_sram)
-    for (int u = 0; u < 32; u++)
-      if (snap_target[u]) begin
-        summed_held[u] <= sum_a[12:0];
-        dropped_held[u] <= sum_a[44:32];
-      end
-
-  for (genvar u = 0; u < 32; u++) begin : g_counts
-    assign summed[u] = {3'h0, summed_held[u]};
-    assign dropped[u] = {3'h0, dropped_held[u]};
+  always_ff @(posedge clk_sram) begin
+    snap_now <= phase_at[0] && s.kind_old == K_SCRUB && op_old.snap;
+    snap_refresh <= op_old.refresh;
+    snap_channel <= op_old.word[4:0];
   end
+
+  sync_bits #(.W(1), .INIT(1'b1)) u_readout_sync (
+    .clk(clk_sram), .rst_n(rst_n_voted), .d(readout), .q(readout_sync)
+  );
+
+  held_counts u_held (
+    .clk_sram,
+    .rst_n(rst_n_voted),
+    .snap(snap_now),
+    .snap_refresh,
+    .snap_channel,
+    .snap_summed(sum_a[12:0]),
+    .snap_dropped(sum_a[44:32]),
+    .readout(readout_sync),
+    .counting(compared),
+    .corrected(held_corrected),
+    .uncorrectable(held_uncorrectable),
+    .clk_ctrl,
+    .read_channel(held_channel),
+    .read_word(held_word)
+  );
 
   // restore record
   logic [47:0] restore_low;
@@ -1710,8 +1725,8 @@ module sram_ctrl
       compare_mismatch <= 1'b0;
       retry_failed <= 1'b0;
     end else begin
-      corrected <= compared && accessed && flag_corrected;
-      uncorrectable <= compared && accessed && flag_uncorrectable;
+      corrected <= (compared && accessed && flag_corrected) || held_corrected;
+      uncorrectable <= (compared && accessed && flag_uncorrectable) || held_uncorrectable;
       compare_mismatch <= compared && !match;
       retry_failed <= compared && !match && op_old.retried;
     end
@@ -1739,5 +1754,122 @@ module sram_table_pick (
   assign b = {read_b[{1'b0, place}], read_b[{1'b1, place}]};
   assign c = {read_c[{1'b0, place}], read_c[{1'b1, place}]};
   assign bits = (a & b) | (a & c) | (b & c);
+
+endmodule
+
+// Held counts of the landed dump, one word per channel of this controller. A
+// word keeps the 26 count bits under the (72,64) code, shortened by the data
+// bits that are always zero. The controller writes a channel's word at its
+// snapshot and the framer reads it by channel in the control domain, a cycle
+// after the address. A sweep reads the words in the other SRAM cycles and
+// writes back a word found corrected, or one found uncorrectable as an empty
+// channel with every integration dropped, so each bad word is counted once.
+module held_counts (
+  input  logic        clk_sram,
+  input  logic        rst_n,
+  input  logic        snap,
+  input  logic        snap_refresh,
+  input  logic [4:0]  snap_channel,
+  input  logic [12:0] snap_summed,
+  input  logic [12:0] snap_dropped,
+  input  logic        readout,
+  input  logic        counting,
+  output logic        corrected,
+  output logic        uncorrectable,
+
+  input  logic        clk_ctrl,
+  input  logic [4:0]  read_channel,
+  output logic [33:0] read_word
+);
+
+  // Snapshot, written the cycle after it is taken. The scrubber's refresh of
+  // a landed dump's counts waits while the framer reads out, like the
+  // sweep's repairs, because a read beside a write of the same word on the
+  // other port returns no defined data. A landing's snapshot always writes.
+  logic        snap_write;
+  logic [4:0]  snap_address;
+  logic [25:0] snap_counts;
+  // verilator lint_off UNUSEDSIGNAL
+  // the zero data bits are not stored
+  logic [71:0] snap_code, repair_code;
+  logic [63:0] sweep_decoded;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_ff @(posedge clk_sram) begin
+    snap_write <= snap && !(snap_refresh && readout);
+    if (snap) begin
+      snap_address <= snap_channel;
+      snap_counts <= {snap_dropped, snap_summed};
+    end
+  end
+
+  secded72_enc u_snap_encode (
+    .data({19'h0, snap_counts[25:13], 19'h0, snap_counts[12:0]}), .code(snap_code)
+  );
+
+  (* ram_style = "block", no_rw_check *) logic [33:0] store [32];
+  logic [4:0]  address, sweep_channel, repair_channel;
+  logic        write, repair_write;
+  logic [33:0] write_word, repair_word, sweep_q, sweep_word;
+
+  initial for (int u = 0; u < 32; u++) store[u] = '0;
+
+  always_ff @(posedge clk_ctrl)
+    read_word <= store[read_channel];
+
+  assign write = snap_write || repair_write;
+  assign write_word = snap_write ? {snap_code[71:64], snap_code[44:32], snap_code[12:0]} : repair_word;
+  assign address = snap_write ? snap_address : repair_write ? repair_channel : sweep_channel;
+
+  always_ff @(posedge clk_sram) begin
+    if (write) store[address] <= write_word;
+    sweep_q <= store[address];
+  end
+
+  // Sweep. A word read is registered, decoded and written back three cycles
+  // after its read. A snapshot write cancels the reads in flight, so a
+  // write-back never replaces a newer count.
+  logic        sweep_read, sweep_held, repair, repair_uncorrectable;
+  logic [4:0]  sweep_read_channel, sweep_held_channel;
+  logic        sweep_corrected, sweep_uncorrectable;
+  logic [25:0] repair_counts;
+
+  always_ff @(posedge clk_sram or negedge rst_n)
+    if (!rst_n) begin
+      sweep_channel <= '0;
+      sweep_read <= 1'b0;
+      sweep_held <= 1'b0;
+      repair <= 1'b0;
+    end else begin
+      if (!write) sweep_channel <= sweep_channel + 5'd1;
+      sweep_read <= !write;
+      sweep_held <= sweep_read && !snap_write;
+      repair <= sweep_held && !snap_write && (sweep_corrected || sweep_uncorrectable);
+    end
+
+  always_ff @(posedge clk_sram) begin
+    sweep_read_channel <= sweep_channel;
+    sweep_held_channel <= sweep_read_channel;
+    repair_channel <= sweep_held_channel;
+    sweep_word <= sweep_q;
+    repair_uncorrectable <= sweep_uncorrectable;
+    repair_counts <= sweep_uncorrectable ? {13'h1FFF, 13'h0} : {sweep_decoded[44:32], sweep_decoded[12:0]};
+  end
+
+  secded72_dec u_sweep_decode (
+    .code({sweep_word[33:26], 19'h0, sweep_word[25:13], 19'h0, sweep_word[12:0]}),
+    .data(sweep_decoded), .corrected(sweep_corrected), .uncorrectable(sweep_uncorrectable)
+  );
+
+  secded72_enc u_repair_encode (
+    .data({19'h0, repair_counts[25:13], 19'h0, repair_counts[12:0]}), .code(repair_code)
+  );
+
+  assign repair_word = {repair_code[71:64], repair_code[44:32], repair_code[12:0]};
+  // A repair also waits out a cycle in which the controller counts an event
+  // of its own, so the two never meet in one pulse.
+  assign repair_write = repair && !snap_write && !readout && !counting;
+  assign corrected = repair_write && !repair_uncorrectable;
+  assign uncorrectable = repair_write && repair_uncorrectable;
 
 endmodule

@@ -46,6 +46,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("expected", type=pathlib.Path)
     parser.add_argument("received", type=pathlib.Path)
+    parser.add_argument("--name", default="framer_packets", help="test name in the verdict line")
     parser.add_argument("--damaged", type=int, action="append", default=[],
                         help="packet index whose sent byte path was forced for one byte")
     args = parser.parse_args()
@@ -72,9 +73,9 @@ def main():
                 name = packets.parse(want).name()
                 print(f"FAIL packet {index} ({name}): " + "; ".join(differences(got, want)))
     if failures:
-        print(f"framer_packets: {failures} of {len(expected)} packets differ")
+        print(f"{args.name}: {failures} of {len(expected)} packets differ")
         return 1
-    print(f"PASS framer_packets: {len(received)} packets match the model")
+    print(f"PASS {args.name}: {len(received)} packets match the model")
     return 0
 
 

@@ -38,6 +38,8 @@ module tb_framer;
   logic resp_uncorrectable [2];
   logic resp_stale [2] = '{1'b0, 1'b0};
   logic [15:0] dropped [NUM_CHAN] = '{default: 16'h0};
+  logic [4:0] count_address;
+  logic [33:0] count_word [2];
   logic [15:0] mem_corrected [NUM_MEM];
   logic [15:0] mem_uncorrectable [NUM_MEM];
   logic [31:0] lane_events [NUM_ANT];
@@ -51,7 +53,7 @@ module tb_framer;
   framer u_framer (
     .clk_ctrl(clk), .rst_n, .link_enable, .record_dump, .record_spectrum, .record_length, .record_flags,
     .record_passes, .record_from_start, .record_start_spectrum, .record_address, .record_data,
-    .dump_ready_toggle, .summed, .dropped, .req_valid, .req_ready, .req_data, .resp_valid, .resp_ready, .resp_data,
+    .dump_ready_toggle, .count_address, .count_word, .req_valid, .req_ready, .req_data, .resp_valid, .resp_ready, .resp_data,
     .resp_corrected, .resp_uncorrectable, .resp_stale, .mem_corrected, .mem_uncorrectable, .lane_read, .lane_address,
     .lane_word, .interval_clear,
     .compare_mismatch, .symbol, .symbol_k, .symbol_strobe, .sending, .status_done
@@ -62,6 +64,26 @@ module tb_framer;
   logic [63:0] counts [24];
 
   assign record_data = counts[record_address];
+
+  // Held counts of both controllers, read a cycle after the address. With
+  // +count_flips every word is read with one bit wrong, a different bit for
+  // each channel, which the framer must correct.
+  logic [71:0] count_code [NUM_CHAN];
+  logic        count_flips = 1'b0;
+
+  initial count_flips = $test$plusargs("count_flips");
+
+  for (genvar c = 0; c < NUM_CHAN; c++) begin : g_code
+    secded72_enc u_encode (.data({19'h0, dropped[c][12:0], 19'h0, summed[c][12:0]}), .code(count_code[c]));
+  end
+
+  always @(posedge clk)
+    for (int k = 0; k < 2; k++) begin
+      logic [71:0] code;
+      code = count_code[{count_address[4], 1'(k), count_address[3:0]}];
+      count_word[k] <= {code[71:64], code[44:32], code[12:0]}
+                       ^ (count_flips ? 34'h1 << ((32'(count_address) * 7 + k * 3) % 34) : 34'h0);
+    end
 
   // the error log's held lane counts, read like its RAM three cycles after the address
   logic [31:0] lane_decoded;

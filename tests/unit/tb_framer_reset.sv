@@ -18,14 +18,14 @@ module tb_framer_reset;
   logic        symbol_k, symbol_strobe;
 
   // Every channel summed nothing, so the framer sends zeros and never reads.
-  logic [15:0] zero_counts [NUM_CHAN];
+  logic [33:0] zero_counts [2];
   logic [15:0] zero_memory [NUM_MEM];
   logic        resp_none [2];
   logic [63:0] resp_zero [2];
   logic [2:0]  req_none [2];
 
   initial begin
-    foreach (zero_counts[c]) zero_counts[c] = '0;
+    zero_counts = '{34'h0, 34'h0};
     foreach (zero_memory[m]) zero_memory[m] = '0;
     resp_none = '{1'b0, 1'b0};
     resp_zero = '{64'h0, 64'h0};
@@ -44,7 +44,7 @@ module tb_framer_reset;
     .record_dump(32'd7), .record_spectrum(48'h0), .record_length(16'd24), .record_flags(8'h0),
     .record_passes(2'd1), .record_from_start(1'b0), .record_start_spectrum(48'h0),
     .record_address, .record_data(64'h0),
-    .dump_ready_toggle, .sram_abort(1'b0), .summed(zero_counts), .dropped(zero_counts),
+    .dump_ready_toggle, .sram_abort(1'b0), .count_address(), .count_word(zero_counts),
     .req_valid, .req_ready(req_none), .req_data, .resp_valid(resp_none), .resp_ready, .resp_data(resp_zero),
     .resp_corrected(resp_none), .resp_uncorrectable(resp_none), .resp_stale(resp_none),
     .mem_corrected(zero_memory), .mem_uncorrectable(zero_memory), .lane_read(), .lane_address(), .lane_word(32'h0),

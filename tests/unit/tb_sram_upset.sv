@@ -27,7 +27,7 @@ module tb_sram_upset;
 `define TWIN(p) \
   logic p``drain_ready, p``drain_valid, p``resp_valid, p``resp_corrected, p``resp_uncorrectable, p``resp_stale; \
   logic [2:0] p``req_ready; logic [63:0] p``resp_data; logic p``dump_ready_toggle; \
-  logic [15:0] p``summed [32], p``dropped [32]; logic p``restore_done, p``restore_ok; logic [95:0] p``restore_data; \
+  logic p``restore_done, p``restore_ok; logic [95:0] p``restore_data; \
   logic p``sram_clk, p``ce_n, p``we_n, p``oe_n, p``adv_n, p``dq_oe; logic [16:0] p``sram_a; logic [35:0] p``dq_o, p``dq_i; \
   logic p``corrected, p``uncorrectable, p``compare_mismatch, p``retry_failed; \
   logic [1:0] p``fifo_corrected, p``fifo_uncorrectable; \
@@ -36,7 +36,7 @@ module tb_sram_upset;
     .drain_ready(p``drain_ready), .clk_ctrl, .rst_ctrl_n, .rst_link_n, .req_valid(1'b0), .req_ready(p``req_ready), \
     .req_data(17'h0), .resp_valid(p``resp_valid), .resp_ready(1'b1), .resp_data(p``resp_data), \
     .resp_corrected(p``resp_corrected), .resp_uncorrectable(p``resp_uncorrectable), .resp_stale(p``resp_stale), \
-    .dump_ready_toggle(p``dump_ready_toggle), .summed(p``summed), .dropped(p``dropped), .scrub_off(1'b1), \
+    .dump_ready_toggle(p``dump_ready_toggle), .held_channel(5'h0), .held_word(), .readout(1'b0), .scrub_off(1'b1), \
     .shadow_data, .shadow_write(1'b0), .restore_done(p``restore_done), .restore_ok(p``restore_ok), \
     .restore_data(p``restore_data), .sram_clk(p``sram_clk), .sram_a(p``sram_a), .sram_ce_n(p``ce_n), \
     .sram_we_n(p``we_n), .sram_oe_n(p``oe_n), .sram_adv_n(p``adv_n), .sram_dq_o(p``dq_o), .sram_dq_oe(p``dq_oe), \
@@ -196,7 +196,7 @@ module tb_sram_upset;
       end
     counts_differ = 0;
     for (int u = 0; u < 32; u++)
-      if (reference_summed[u] !== upset_summed[u] || reference_dropped[u] !== upset_dropped[u]) counts_differ++;
+      if (u_reference_.u_held.store[u] !== u_upset_.u_held.store[u]) counts_differ++;
 
     $display("test %s: upsets %0d, adding operations %0d, cut word %0d bit %0d, drain stalls %0d",
              test, upsets, adds, cut_word, cut_bit, stalls);
