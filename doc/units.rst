@@ -1649,13 +1649,13 @@ Signal                               Dir  Content
 ``resp_stale``                       out  The buffer no longer holds the dump asked
                                           for, and the data are zero
 ``dump_ready_toggle``                out  Toggles once per landed dump, SRAM domain
-``summed[u][15:0]``                  out  Short integrations summed per channel index
-                                          ``u`` of the landed dump, held from its
-                                          toggle to the next one
-``dropped[u][15:0]``                 out  Short integrations the controller removed
-                                          from that dump (a failed retry and what a
-                                          spoiled one took with it), held the same
-                                          way
+``held_channel[4:0]``                in   Channel index ``u`` of a held count word,
+                                          control domain
+``held_word[33:0]``                  out  Its word a ``clk_ctrl`` cycle later:
+                                          check bits 33:26, dropped count 25:13,
+                                          summed count 12:0 of the landed dump
+``readout``                          in   The framer is sending (``dump_sending``),
+                                          control domain
 ``scrub_off``                        in   ``SCRUB_OFF``, SRAM domain
 ``shadow_data[95:0]``,               in   Register shadow write, control domain
 ``shadow_write``
@@ -1839,17 +1839,61 @@ has landed, been cut or arrived lost (R8). The controller counts the ended
 channels of each buffer (``ended0``, ``ended1``), and the ended mark of the
 table keeps a channel from being counted twice. When the count reaches 32, the
 buffer becomes ready, its count starts again from zero, and the 32 count
-codewords of the buffer are read into ``summed`` and ``dropped``. Each of these
+codewords of the buffer are copied into the held counts. Each of these
 reads also clears the channel's ended mark, and ``dump_ready_toggle`` toggles
 two frames after the last of them. A dump whose channels did not all end, for
 example one abandoned by a core reset, never becomes ready. The header with
 ``first_of_dump`` of the next dump in the buffer then takes each channel's
-mark back and lowers the count. The held counts are 13 bits wide (no dump is longer than 7692
-short integrations), and the upper three bits of each port are zero. They are
-rewritten from the block RAM each time the scrubber passes the buffer's
-codewords, until the buffer leaves the ready state, so an upset in them lasts
-at most one walk. They change again only when the next dump lands, after the
-readout deadline of the dump they describe.
+mark back and lowers the count. The held counts change again only when the
+next dump lands, after the readout deadline of the dump they describe.
+
+Held counts
+~~~~~~~~~~~
+
+The held counts of each channel are 13 bits each (no dump is longer than 7692
+short integrations). They sit in a block RAM of their own (``u_held``), one
+34-bit word per channel, which is the (72,64) codeword of the count word with
+the 38 data bits that are always zero left out. Shortening the code this way
+keeps its distance, so the word is corrected and checked like any other. Port A
+runs on ``clk_sram`` and port B on ``clk_ctrl``, where the framer reads it.
+
+A snapshot (an operation with ``snap``) takes the count word from copy A in
+cycle 7 of the frame table above and writes the held word in cycle 8. The copy at landing and the
+scrubber's later passes over the ready buffer's count codewords both do this,
+so the words are rewritten once per walk until the buffer leaves the ready
+state. In every cycle without a write, a sweep reads the next word. It decodes
+the word two cycles later and writes back a corrected word in the cycle after
+that, or, for an uncorrectable word, the word of an empty channel with 8191
+dropped integrations, which the framer reads the same way before the repair. Each
+write-back counts one corrected or uncorrectable event on the controller's own
+``corrected`` and ``uncorrectable`` pulses, so the store's errors are part of
+memory 3 or 4. A write-back waits out a cycle in which the pipeline reports an
+event of its own, so two events never merge into one pulse.
+
+Block RAM gives no defined read data on one port while the other port writes
+the same word. So while ``readout`` is set (synchronized in two stages), the
+sweep writes nothing and the scrubber's refreshes are skipped. A found error
+is then left for the framer's decoder and repaired after the readout. A landing
+snapshot always writes, because it comes before the toggle that starts the
+readout of its dump. A snapshot write cancels the sweep's reads in flight, so a
+write-back never replaces a newer count. While the SRAM domain is in reset the
+sweep stops, and the words keep their values for the next readout.
+
+=============================== ==============================================
+Store case                      Outcome
+=============================== ==============================================
+Framer read, no write           Word of the address one ``clk_ctrl`` cycle later
+Snapshot and sweep read of one  Snapshot first, the sweep's reads in flight
+word                            are cancelled and the word is swept next round
+Write-back and snapshot in one  Snapshot writes, the write-back is dropped
+cycle
+Write-back or refresh while     Skipped, the word is repaired after the readout
+the framer reads out
+Landing snapshot while the      Written. By the readout deadline this never
+framer reads out                meets a readout of the words it replaces
+Pipeline event in the cycle of  Write-back skipped and found again a round
+a write-back                    (32 cycles) later
+=============================== ==============================================
 
 Readout
 ~~~~~~~
@@ -1950,7 +1994,8 @@ port: a request FIFO of ``{dump[1:0], u, product}`` and a response FIFO of
 control domain inside the controller. A controller signals ``dump_ready`` (a
 toggle, synchronized by the framer) when every channel of a dump has ended its
 last short integration, and holds for that dump the summed and dropped counts
-per channel, stable until the next dump's ``dump_ready``. A channel whose flag
+per channel in a block RAM that the framer reads by channel, stable until the
+next dump's ``dump_ready``. A channel whose flag
 is clear reads as zeros. A request for a dump that its buffer no longer holds
 (``dump[0]`` not ready, or ready for a dump with another bit 1) is answered
 stale, and the framer abandons the dump on a stale answer or a newer
@@ -1971,22 +2016,27 @@ state, and each of the two byte-path copies (``framer_byte``) registers that
 byte for itself. The sums, their error flags and the trailer's counts of
 corrected and uncorrectable words are held in each copy, and the copies are
 compared at every byte, so an upset in any register of a copy complements the
-packet's CRC. The framer uses only bits 12:0 of ``summed`` and ``dropped``,
-whose upper bits the controllers hold at zero.
+packet's CRC.
 
 The counts of the current channel or item reach the header and status bytes
 through a count stage. A position lasts five cycles, from the cycle after a
 symbol is sent to the cycle that sends the next one, and its byte is registered
-in the fourth. In the first cycle the stage registers the selected summed and
-dropped counts, the record word at ``record_address`` and the memory or lane
-event word, and in the second it registers the lost count, the record's count
-plus the dropped one. A lane's event word comes instead from the error log's
+in the fourth. The framer drives ``{channel[5], channel[3:0]}`` to both SRAM
+controllers' held counts in every cycle, and channel bit 4 picks the
+controller's word. In the first cycle the stores take the address, and the
+stage registers the record word at ``record_address`` and the memory event
+word. In the second the framer decodes the word and registers the summed and
+dropped counts, and in the third the lost count, the record's count plus the
+dropped one. The framer's decoder counts nothing, since the controller's sweep
+counts and repairs the same word, and an uncorrectable word reads as an empty
+channel with 8191 dropped integrations. A lane's event word comes instead from the error log's
 held RAM, which the framer addresses from its state in the first cycle of the
-position and whose registered word the status byte takes in the fourth. The empty, partial and lost flags of the next state come
-from these registers, two or three cycles after the channel changes, which is
-inside the start symbol. So no path reaches a byte or the next state through
-both a count selection and the byte logic, and the SRAM controllers' held
-counts and the sequencer's record port end at a register of the framer.
+position and whose registered word the status byte takes in the fourth. The
+empty, partial and lost flags of the next state come from these registers,
+three or four cycles after the channel changes, which is inside the start
+symbol. So no path reaches a byte or the next state through both the count
+decoder and the byte logic, and the held counts and the sequencer's record port
+end at a register of the framer.
 
 The synchronizers of the two ``dump_ready_toggle`` inputs are a ``tmr_reg`` of
 their own (``u_ready``) with no domain reset, like the toggles they follow. A
@@ -2005,16 +2055,16 @@ of the position it hits, in both paths alike, and is not seen as a mismatch.
 =========================== ====================================================
 Cycle of a position         Framer
 =========================== ====================================================
-1                           new position in the state, count stage loads, lane
-                            word addressed
-2                           summed, dropped, record and memory words valid, lost
-                            count loads
-3                           lost count valid, empty and partial flags in the
-                            state
-4                           lost flag in the state, the error log's lane word
-                            valid, the byte path registers the header or status
-                            byte
-5 (tick)                    symbol sent, CRC and byte-path compare
+1                           new position in the state, held counts and lane
+                            word addressed, count stage loads
+2                           record and memory words valid, held count word
+                            decoded, summed and dropped counts load
+3                           summed and dropped counts valid, lost count loads
+4                           lost count valid, empty and partial flags in the
+                            state, the error log's lane word valid, the byte
+                            path registers the header or status byte
+5 (tick)                    lost flag in the state, symbol sent, CRC and
+                            byte-path compare
 =========================== ====================================================
 
 Error log

@@ -14,11 +14,12 @@ module tb_sram_equiv;
   logic drain_valid = 0; logic [63:0] drain_data = 0;
   logic req_valid = 0; logic [16:0] req_data = 0; logic resp_ready = 0;
   logic scrub_off = 0; logic [95:0] shadow_data = 0; logic shadow_write = 0;
+  logic [4:0] held_channel = 0; logic readout = 0;
   logic [35:0] dq_i = '1;
 
 `define OUTS(p) \
   logic p``drain_ready, p``req_ready, p``resp_valid, p``resp_corrected, p``resp_uncorrectable, p``resp_stale; \
-  logic [63:0] p``resp_data; logic p``dump_ready_toggle; logic [15:0] p``summed [32], p``dropped [32]; \
+  logic [63:0] p``resp_data; logic p``dump_ready_toggle; logic [33:0] p``held_word; \
   logic p``restore_done, p``restore_ok; logic [95:0] p``restore_data; logic p``sram_clk; logic [16:0] p``sram_a; \
   logic p``ce_n, p``we_n, p``oe_n, p``adv_n; logic [35:0] p``dq_o; logic p``dq_oe; \
   logic p``corrected, p``uncorrectable, p``compare_mismatch, p``retry_failed; logic [1:0] p``fifo_corrected, p``fifo_uncorrectable;
@@ -32,7 +33,7 @@ module tb_sram_equiv;
     .drain_ready(p``drain_ready), .clk_ctrl, .rst_ctrl_n, .rst_link_n, .req_valid, .req_ready(p``req_ready), .req_data, \
     .resp_valid(p``resp_valid), .resp_ready, .resp_data(p``resp_data), .resp_corrected(p``resp_corrected), \
     .resp_uncorrectable(p``resp_uncorrectable), .resp_stale(p``resp_stale), .dump_ready_toggle(p``dump_ready_toggle), \
-    .summed(p``summed), .dropped(p``dropped), .scrub_off, .shadow_data, .shadow_write, .restore_done(p``restore_done), \
+    .held_channel, .held_word(p``held_word), .readout, .scrub_off, .shadow_data, .shadow_write, .restore_done(p``restore_done), \
     .restore_ok(p``restore_ok), .restore_data(p``restore_data), .sram_clk(p``sram_clk), .sram_a(p``sram_a), \
     .sram_ce_n(p``ce_n), .sram_we_n(p``we_n), .sram_oe_n(p``oe_n), .sram_adv_n(p``adv_n), .sram_dq_o(p``dq_o), \
     .sram_dq_oe(p``dq_oe), .sram_dq_i(dq_i), .corrected(p``corrected), .uncorrectable(p``uncorrectable), \
@@ -84,7 +85,7 @@ module tb_sram_equiv;
     if (!(r_retry_failed === n_retry_failed)) begin same = 0; if (mismatches < 3) $display("  term 21: r_retry_failed === n_retry_failed"); end
     if (!(r_fifo_corrected === n_fifo_corrected)) begin same = 0; if (mismatches < 3) $display("  term 22: r_fifo_corrected === n_fifo_corrected"); end
     if (!(r_fifo_uncorrectable === n_fifo_uncorrectable)) begin same = 0; if (mismatches < 3) $display("  term 23: r_fifo_uncorrectable === n_fifo_uncorrectable"); end
-    for (int u = 0; u < 32; u++) same = same && r_summed[u] === n_summed[u] && r_dropped[u] === n_dropped[u];
+    if (!(r_held_word === n_held_word)) begin same = 0; if (mismatches < 3) $display("  term 24: r_held_word === n_held_word"); end
     if (!same) begin
       mismatches++;
       if (mismatches < 3) $display("  restore %b%b/%b%b data %h/%h toggle %b/%b req %b/%b resp %b/%b %h/%h drain %b/%b", r_restore_done, r_restore_ok,
@@ -95,8 +96,7 @@ module tb_sram_equiv;
         $display("  oe %b/%b dqoe %b/%b corr %b/%b unc %b/%b mis %b/%b rf %b/%b ff %b%b/%b%b", r_oe_n, n_oe_n, r_dq_oe, n_dq_oe,
           r_corrected, n_corrected, r_uncorrectable, n_uncorrectable, r_compare_mismatch, n_compare_mismatch, r_retry_failed, n_retry_failed,
           r_fifo_corrected, r_fifo_uncorrectable, n_fifo_corrected, n_fifo_uncorrectable);
-        for (int u = 0; u < 32; u++) if (r_summed[u] !== n_summed[u] || r_dropped[u] !== n_dropped[u])
-          $display("  counts %0d: %h %h / %h %h", u, r_summed[u], r_dropped[u], n_summed[u], n_dropped[u]);
+        $display("  held counts %0d: %h / %h", held_channel, r_held_word, n_held_word);
       end
       if (mismatches < 10) $display("MISMATCH %s at %0t cycle %0d: a %h/%h ce %b/%b we %b/%b dq %h/%h", where, $time, cycle,
         r_sram_a, n_sram_a, r_ce_n, n_ce_n, r_we_n, n_we_n, r_dq_o, n_dq_o);
@@ -197,6 +197,8 @@ module tb_sram_equiv;
       shadow_quiet <= 400;
     end else if (shadow_quiet != 0) shadow_quiet <= shadow_quiet - 1;
     if ($urandom_range(0, 50000) == 0) scrub_off <= !scrub_off;
+    held_channel <= $urandom_range(0, 3) == 0 ? 5'($urandom) : held_channel + 5'd1;
+    if ($urandom_range(0, 20000) == 0) readout <= !readout;
   end
 
   // upsets of drain FIFO words, the same in both controllers
