@@ -1861,9 +1861,10 @@ A snapshot (an operation with ``snap``) takes the count word from copy A in
 cycle 7 of the frame table above and writes the held word in cycle 8. The copy at landing and the
 scrubber's later passes over the ready buffer's count codewords both do this,
 so the words are rewritten once per walk until the buffer leaves the ready
-state. In every cycle without a write, a sweep reads the next word. It decodes
-the word two cycles later and writes back a corrected word in the cycle after
-that, or, for an uncorrectable word, the word of an empty channel with 8191
+state. In every cycle without a write, a sweep reads the next word. It takes
+the word's syndrome and then its correction in the two cycles after the read
+data are registered, and four cycles after the read it writes back a corrected
+word or, for an uncorrectable word, the word of an empty channel with 8191
 dropped integrations, which the framer reads the same way before the repair. Each
 write-back counts one corrected or uncorrectable event on the controller's own
 ``corrected`` and ``uncorrectable`` pulses, so the store's errors are part of

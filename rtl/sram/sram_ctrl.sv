@@ -1791,8 +1791,8 @@ module held_counts (
   logic [25:0] snap_counts;
   // verilator lint_off UNUSEDSIGNAL
   // the zero data bits are not stored
-  logic [71:0] snap_code, repair_code;
-  logic [63:0] sweep_decoded;
+  logic [71:0] snap_code, repair_code, sweep_check;
+  logic [63:0] sweep_flip;
   // verilator lint_on UNUSEDSIGNAL
 
   always_ff @(posedge clk_sram) begin
@@ -1826,40 +1826,53 @@ module held_counts (
     sweep_q <= store[address];
   end
 
-  // Sweep. A word read is registered, decoded and written back three cycles
+  // Sweep. A word read is registered, its syndrome taken in the next cycle
+  // and its correction in the one after, and it is written back four cycles
   // after its read. A snapshot write cancels the reads in flight, so a
   // write-back never replaces a newer count.
-  logic        sweep_read, sweep_held, repair, repair_uncorrectable;
-  logic [4:0]  sweep_read_channel, sweep_held_channel;
+  logic        sweep_read, sweep_held, sweep_checked, repair, repair_uncorrectable;
+  logic [4:0]  sweep_read_channel, sweep_held_channel, checked_channel;
+  logic [7:0]  checked_syndrome;
+  logic [25:0] checked_counts, repair_counts;
   logic        sweep_corrected, sweep_uncorrectable;
-  logic [25:0] repair_counts;
 
   always_ff @(posedge clk_sram or negedge rst_n)
     if (!rst_n) begin
       sweep_channel <= '0;
       sweep_read <= 1'b0;
       sweep_held <= 1'b0;
+      sweep_checked <= 1'b0;
       repair <= 1'b0;
     end else begin
       if (!write) sweep_channel <= sweep_channel + 5'd1;
       sweep_read <= !write;
       sweep_held <= sweep_read && !snap_write;
-      repair <= sweep_held && !snap_write && (sweep_corrected || sweep_uncorrectable);
+      sweep_checked <= sweep_held && !snap_write;
+      repair <= sweep_checked && !snap_write && (sweep_corrected || sweep_uncorrectable);
     end
+
+  secded72_enc u_sweep_check (
+    .data({19'h0, sweep_word[25:13], 19'h0, sweep_word[12:0]}), .code(sweep_check)
+  );
+
+  // The syndrome alone through the decoder gives the bits to flip.
+  secded72_dec u_sweep_decode (
+    .code({checked_syndrome, 64'h0}), .data(sweep_flip), .corrected(sweep_corrected),
+    .uncorrectable(sweep_uncorrectable)
+  );
 
   always_ff @(posedge clk_sram) begin
     sweep_read_channel <= sweep_channel;
     sweep_held_channel <= sweep_read_channel;
-    repair_channel <= sweep_held_channel;
+    checked_channel <= sweep_held_channel;
+    repair_channel <= checked_channel;
     sweep_word <= sweep_q;
+    checked_syndrome <= sweep_check[71:64] ^ sweep_word[33:26];
+    checked_counts <= sweep_word[25:0];
     repair_uncorrectable <= sweep_uncorrectable;
-    repair_counts <= sweep_uncorrectable ? {13'h1FFF, 13'h0} : {sweep_decoded[44:32], sweep_decoded[12:0]};
+    repair_counts <= sweep_uncorrectable ? {13'h1FFF, 13'h0}
+                     : checked_counts ^ {sweep_flip[44:32], sweep_flip[12:0]};
   end
-
-  secded72_dec u_sweep_decode (
-    .code({sweep_word[33:26], 19'h0, sweep_word[25:13], 19'h0, sweep_word[12:0]}),
-    .data(sweep_decoded), .corrected(sweep_corrected), .uncorrectable(sweep_uncorrectable)
-  );
 
   secded72_enc u_repair_encode (
     .data({19'h0, repair_counts[25:13], 19'h0, repair_counts[12:0]}), .code(repair_code)
