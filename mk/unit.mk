@@ -123,7 +123,7 @@ UNIT_RTL_sram_upset := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readou
 UNIT_TESTS := array_block array_cell_products array_cell_flush array_cell_phase_upset secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
   async_fifo_pointer_flip tmr_upset reset_sync_tmr_flip spi_regs_access spi_regs_length spi_regs_range \
-  spi_regs_restore framer_packets framer_count_flips lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
+  spi_regs_restore framer_packets framer_count_flips framer_count_double lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
   lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts error_log_ram_errors \
   core_status_reset lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
   corner_slots_records corner_write_slot_upset sequencer_length_test sequencer_length_flight sram_readout_resets \
@@ -218,6 +218,8 @@ UNIT_BUILD_framer_count_flips := framer
 UNIT_ARGS_framer_count_flips := +count_flips
 UNIT_CHECK_framer_count_flips := $(PYTHON) $(CURDIR)/tests/unit/check_framer.py ../build/framer/vectors/expected.txt \
   received.txt --damaged 5 --name framer_count_flips
+UNIT_BUILD_framer_count_double := framer
+UNIT_ARGS_framer_count_double := +count_double
 UNIT_BUILD_sequencer_length_test := dump_sequencer
 UNIT_ARGS_sequencer_length_test := +test=test
 UNIT_BUILD_sequencer_length_flight := dump_sequencer

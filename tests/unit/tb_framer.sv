@@ -67,11 +67,16 @@ module tb_framer;
 
   // Held counts of both controllers, read a cycle after the address. With
   // +count_flips every word is read with one bit wrong, a different bit for
-  // each channel, which the framer must correct.
+  // each channel, which the framer must correct. With +count_double the word
+  // of channel 3 has two bits wrong, and the framer must take it as an empty
+  // channel with 8191 dropped integrations.
   logic [71:0] count_code [NUM_CHAN];
-  logic        count_flips = 1'b0;
+  logic        count_flips = 1'b0, count_double = 1'b0;
 
-  initial count_flips = $test$plusargs("count_flips");
+  initial begin
+    count_flips = $test$plusargs("count_flips");
+    count_double = $test$plusargs("count_double");
+  end
 
   for (genvar c = 0; c < NUM_CHAN; c++) begin : g_code
     secded72_enc u_encode (.data({19'h0, dropped[c][12:0], 19'h0, summed[c][12:0]}), .code(count_code[c]));
@@ -82,7 +87,8 @@ module tb_framer;
       logic [71:0] code;
       code = count_code[{count_address[4], 1'(k), count_address[3:0]}];
       count_word[k] <= {code[71:64], code[44:32], code[12:0]}
-                       ^ (count_flips ? 34'h1 << ((32'(count_address) * 7 + k * 3) % 34) : 34'h0);
+                       ^ (count_flips ? 34'h1 << ((32'(count_address) * 7 + k * 3) % 34) : 34'h0)
+                       ^ (count_double && k == 0 && count_address == 5'd3 ? 34'h0_0401 : 34'h0);
     end
 
   // the error log's held lane counts, read like its RAM three cycles after the address
@@ -96,6 +102,20 @@ module tb_framer;
 
   int errors = 0;
   string vectors;
+
+  // The channel's counts are registered two cycles after its address, so
+  // they are checked from the third cycle on channel 3.
+  int double_checks = 0;
+  int on_three = 0;
+
+  always @(posedge clk) begin
+    on_three = (u_framer.count_address == 5'd3 && !u_framer.sram) ? on_three + 1 : 0;
+    if (count_double && on_three >= 3) begin
+      double_checks++;
+      if (u_framer.summed_count !== 13'h0 || u_framer.dropped_count !== 13'h1FFF)
+        fail($sformatf("channel 3 read as summed %0d dropped %0d", u_framer.summed_count, u_framer.dropped_count));
+    end
+  end
 
   task automatic fail(string what);
     errors++;
@@ -285,6 +305,12 @@ module tb_framer;
     end
 
     $fclose(file);
+    if (count_double) begin
+      if (double_checks < 100) fail($sformatf("only %0d cycles checked on channel 3", double_checks));
+      if (errors == 0) $display("PASS framer_count_double: %0d cycles of channel 3 read as empty", double_checks);
+      else $display("FAIL framer_count_double: %0d errors", errors);
+      $finish;
+    end
     if (!forced) fail("the byte path copies were never forced apart");
     if (mismatch_pulses != 1) fail($sformatf("%0d compare_mismatch pulses for one damaged packet", mismatch_pulses));
     if (errors != 0) $fatal(1, "framer_packets: %0d failures in the link checks", errors);
