@@ -26,21 +26,22 @@ each, and the longest path is back in the sequencer.
 
 ## Figures
 
-`make fit` before on 503e60a (main) and after on 5a487c2, the first version
-(the later sweep split adds a few flip-flops). LUT4, CCU2C and DPR16X4 are
-Yosys's counts of the flattened synthesis. The out-of-context runs are
+`make fit` before on 503e60a (main) and after on 0907e69, whose RTL is the
+final one. LUT4, CCU2C and DPR16X4 are Yosys's counts of the flattened
+synthesis. The first version, 5a487c2, packed into 72,714 cells with 57,438
+flip-flops, and the sweep split added 80 of each. The out-of-context runs are
 `make ooc UNIT=framer` and `make ooc UNIT=sram_ctrl`, each clock asked a third
 above its own frequency. The before runs ran side by side with the before fit,
 the after runs later, on a shared machine.
 
 | Figure | Before, 503e60a | After | Change |
 |---|---|---|---|
-| Packed TRELLIS_COMB | 73,539 (87.9%) | 72,714 (86.9%), 5a487c2 | -825 |
-| TRELLIS_FF | 58,914 | 57,438, 5a487c2 | -1,476 |
-| LUT4 | 59,846 | 59,007, 5a487c2 | -839 |
-| CCU2C | 3,270 | 3,273, 5a487c2 | +3 |
-| DPR16X4 | 882 | 882, 5a487c2 | 0 |
-| DP16KD | 140 | 144, 5a487c2 | +4 |
+| Packed TRELLIS_COMB | 73,539 (87.9%) | 72,794 (87.0%) | -745 |
+| TRELLIS_FF | 58,914 | 57,518 | -1,396 |
+| LUT4 | 59,846 | 59,091 | -755 |
+| CCU2C | 3,270 | 3,273 | +3 |
+| DPR16X4 | 882 | 882 | 0 |
+| DP16KD | 140 | 144 | +4 |
 | Framer out of context, LUT / FF | 3,452 / 669 | 2,089 / 669, 5a487c2 | -1,363 / 0 |
 | Framer Fmax, `clk_ctrl` (target 66.67 MHz) | 103.31 MHz | 97.02 MHz, 5a487c2 | -6% |
 | SRAM controller out of context, LUT / FF / EBR | 4,196 / 2,918 / 1 | 4,405 / 2,221 / 3, 0907e69 | +209 / -697 / +2 |
@@ -49,8 +50,8 @@ the after runs later, on a shared machine.
 The framer's selection and its wide ports are gone (-1,363 LUT), but each
 controller gained about 210 LUT for the snapshot encoder, the sweep's check,
 correction and repair encoder and the write multiplexers, and the framer keeps
-a decoder, so the image lost 839 LUT4 and 825 packed cells rather than the
-1,400 hoped for. The flip-flops fell by 1,476. A 34-bit word with a read port
+a decoder, so the image lost 755 LUT4 and 745 packed cells rather than the
+1,400 hoped for. The flip-flops fell by 1,396. A 34-bit word with a read port
 in each domain takes two DP16KD in true dual-port mode, whose ports are at
 most 18 bits wide, so the stores take four DP16KD where two were planned. The
 image is still far above the 70% aim, and place and route, which would show
@@ -77,6 +78,11 @@ touch, so the 134.50 and 125.23 MHz differ by placement.
 | `held_counts_reset` | no repair while the SRAM domain is in reset, one after it | sweep not stopped by the reset: 1 error |
 | `held_counts_refresh` | a refresh waits while the framer reads out, a landing snapshot does not | refresh written during the readout: 1 error |
 | `framer_count_flips` | 195 packets match the model with one bit wrong in every count word read | framer without correction: packets 0, 1, 2 and on differ in flags and summed count |
+| `framer_count_double` | with two bits wrong in channel 3's word the framer holds summed 0 and dropped 8191 for that channel | framer without the empty-channel value: 65,934 errors, "channel 3 read as summed 1100 dropped 0" |
+
+`framer_count_double` was first written with three bits wrong, which the
+framer miscorrected into another count (summed 1100), as a (72,64) code
+does. With two bits it passes.
 
 `framer_packets`, `framer_link_reset` and the five `sram_upset` tests were
 moved to the new ports and pass. The `sram_upset` tests now compare the two
@@ -96,6 +102,9 @@ every control cycle in which they had been steady for eight SRAM cycles.
 | 3 | 2 dumps, control resets | equal | 210,972 (47,139) | 0 |
 
 Seed 2 lands no dump, so its counts stay zero and its checks only show the
-store's zeros. This comparison ran on 5a487c2, before the sweep split.
+store's zeros. The comparison gave the same figures on 5a487c2 and 0907e69.
+With the snapshot's channel bit 0 forced to zero it reported held mismatches
+from the first landed dump on.
 
-The first two packets of `top_smoke` (the CI check) matched on 5a487c2.
+The first two packets of `top_smoke` (the CI check) matched on 5a487c2 and
+0907e69.
