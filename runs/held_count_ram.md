@@ -45,7 +45,8 @@ the after runs later, on a shared machine.
 | Framer out of context, LUT / FF | 3,452 / 669 | 2,089 / 669, 5a487c2 | -1,363 / 0 |
 | Framer Fmax, `clk_ctrl` (target 66.67 MHz) | 103.31 MHz | 97.02 MHz, 5a487c2 | -6% |
 | SRAM controller out of context, LUT / FF / EBR | 4,196 / 2,918 / 1 | 4,405 / 2,221 / 3, 0907e69 | +209 / -697 / +2 |
-| SRAM controller Fmax, `clk_sram` (target 160 MHz) | 134.50 MHz | 114.16 MHz, 5a487c2; 125.23 MHz, 0907e69 | -7%, 0907e69 |
+| SRAM controller Fmax, `clk_sram` (target 160 MHz), seed 1 | 134.50 MHz | 114.16 MHz, 5a487c2; 125.23 MHz, 0907e69 | -7%, 0907e69 |
+| The same, seed 2 | 133.37 MHz | 114.26 MHz, 0907e69 | -14% |
 
 The framer's selection and its wide ports are gone (-1,363 LUT), but each
 controller gained about 210 LUT for the snapshot encoder, the sweep's check,
@@ -63,8 +64,20 @@ select and the count decoder into `summed_count` (10.31 ns, 12 levels, against
 image the store's output adds the wire from the controller to the framer,
 inside a 20 ns cycle. Both `clk_sram` figures fail the out-of-context target
 of 160 MHz, as before. With the sweep split, the worst path is
-`u_state` to `fixed_source` in the sequencer, which this change did not
-touch, so the 134.50 and 125.23 MHz differ by placement.
+`u_state` to `fixed_source` in the sequencer on both seeds (7.99 ns and
+8.75 ns, 10 levels), logic that this change did not touch, where main's worst
+paths had 9 levels (`u_state` to `u_prepared`, 7.44 ns, and `u_take` to
+`u_drain.u_present`, 7.50 ns). The seed-2 figure is below the 120 MHz that the
+controller runs at, so the controller is slower out of context after the
+change, and we have not found why. Two trials on seed 1 in scratch copies of
+0907e69, not committed, narrow it down. With the store's hold-off on the
+pipeline's event pulse tied low, the controller reached 127.58 MHz with the
+same 10-level path, so that input is not the cause. With the store removed
+and its outputs tied to zero, it reached 138.81 MHz, its worst path back in
+the datapath (`read_half` to `u_copy_a.base`, 8 levels). So the store's
+presence costs the sequencer's fixed-decision path a level, through mapping
+or placement, although no store signal lies on that path. The before and
+after runs of each seed ran side by side.
 
 ## Tests
 
