@@ -120,4 +120,15 @@ With the snapshot's channel bit 0 forced to zero it reported held mismatches
 from the first landed dump on.
 
 The first two packets of `top_smoke` (the CI check) matched on 5a487c2 and
-0907e69.
+0907e69. The whole of `top_smoke` (`make top-run-top_smoke`) passed on
+0907e69, whose RTL the later commits keep.
+
+```
+  RESULT dumps 2 packets 260 faults 0
+top_smoke: 125.32 ms simulated in 126.5 min, 0.99 ms a minute
+  check: 260 packets compared of 260 expected and 260 received, 0 differ
+top_smoke: PASS
+```
+
+The other top-level scenarios, the fault campaigns, the netlist smoke run and
+place and route were not run on this change.
