@@ -162,13 +162,12 @@ module corner_slots (
   // column j in bits 5j + 4 to 5j
   localparam logic [44:0] COLUMN = columns();
 
-  // syndrome of the rows held between reads, then the correction
+  // Syndrome of the rows held between reads, then the correction. The block
+  // RAM's output comes late, so each half's syndrome is registered on its own
+  // and the two are added behind the register. The other half's row is zero,
+  // whose syndrome is zero.
   for (genvar p = 0; p < 4; p++) begin : g_lane
-    logic [13:0] fetched;
-    // verilator lint_off UNUSEDSIGNAL
-    // only the check bits of the encoder are used
-    logic [13:0] recoded;
-    // verilator lint_on UNUSEDSIGNAL
+    logic [8:0]  fetched;
     logic [8:0]  held;
     logic [4:0]  syndrome;
     logic [8:0]  flip;
@@ -176,14 +175,23 @@ module corner_slots (
     logic        corrected;
     logic        uncorrectable;
 
-    assign fetched = read_data[0][18 * p +: 14] | read_data[1][18 * p +: 14];
+    assign fetched = read_data[0][18 * p +: 9] | read_data[1][18 * p +: 9];
 
-    secded14_enc u_check (.data(fetched[8:0]), .code(recoded));
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      // verilator lint_off UNUSEDSIGNAL
+      // only the check bits of the encoder are used
+      logic [13:0] recoded;
+      // verilator lint_on UNUSEDSIGNAL
+      logic [4:0]  part;
 
-    always_ff @(posedge clk) begin
-      held <= fetched[8:0];
-      syndrome <= recoded[13:9] ^ fetched[13:9];
+      secded14_enc u_check (.data(read_data[h][18 * p +: 9]), .code(recoded));
+
+      always_ff @(posedge clk) part <= recoded[13:9] ^ read_data[h][18 * p + 9 +: 5];
     end
+
+    always_ff @(posedge clk) held <= fetched;
+
+    assign syndrome = g_half[0].part ^ g_half[1].part;
 
     always_comb
       for (int j = 0; j < 9; j++) flip[j] = syndrome == COLUMN[5 * j +: 5];

@@ -52,6 +52,10 @@ module corner_timebase
     $error("corner_timebase ACQUIRE must lie in 1 to 255 blocks");
   end
 
+  if (TIMEOUT_CYCLES < 2 || TIMEOUT_CYCLES > 16383) begin : g_timeout_check
+    $error("corner_timebase TIMEOUT_CYCLES must lie in 2 to 16383 cycles");
+  end
+
   typedef enum logic [3:0] {
     WAIT    = 4'd0,
     LOAD    = 4'd1,
@@ -69,10 +73,14 @@ module corner_timebase
   typedef struct packed {
     state_t             state;
     logic [14:0]        count;
+    logic               moved;
+    logic               aged;
+    logic               expired;
     logic [3:0]         cand;
     logic [3:0]         scan;
     logic [15:0]        voters;
     logic               scan_voter;
+    logic               cand_voter;
     logic [4:0]         cur_count;
     logic [15:0]        cur_mask;
     logic [3:0]         cur_low;
@@ -167,7 +175,7 @@ module corner_timebase
   logic [LW-1:0]  lanes_d [3];
   logic [LW-1:0]  lanes_v [3];
   logic [3:0]     sel_copy [3];
-  logic [3:0]     state_copy [3];
+  logic           accepting_next [3];
   logic [1:0]     lead_copy [3];
   logic [4:0]     report_d [3];
   logic [4:0]     report_v [3];
@@ -209,7 +217,11 @@ module corner_timebase
     logic [2:0]         step;
     logic [2:0]         step_next;
     logic [15:0]        tick_sum;
+    logic [14:0]        count_up;
+    logic [14:0]        count_down;
     logic [14:0]        count_step;
+    logic               aged_step;
+    logic               expired_step;
     logic [3:0]         acq_cand;
     logic [3:0]         acq_scan;
     logic [15:0]        acq_voters;
@@ -224,7 +236,6 @@ module corner_timebase
     assign acq_scan = acq.scan;
     assign acq_voters = acq.voters;
     assign lanes_in_window = lanes.in_window;
-    assign state_copy[i] = acq.state;
     assign lead_copy[i] = acq.lead;
     assign live = lane_sync[i][15:0] & lane_sync[i][31:16];
 
@@ -242,9 +253,18 @@ module corner_timebase
     assign step_next = slew_up ? 3'd4 : slew_down ? 3'd6 : 3'd5;
     assign tick_sum = now.tick + 16'(step);
     assign wrap_copy = now.wrap_step;
-    assign count_step = acq.count + (slew_up ? 15'h7FFF : 15'd1);
+    assign count_up = acq.count + 15'd1;
+    assign count_down = acq.count - 15'd1;
+    assign count_step = slew_up ? count_down : count_up;
     assign issuing_copy = running && now.sub == 3'd0 && !now.vidx[10];
-    assign timeout = acq.count == 15'(TIMEOUT_CYCLES - 1);
+
+    // The count's tests for a load, a look and a timeout are registered beside
+    // it. They are read only in the states that load, scan and measure, which
+    // start with the count at zero and step it by one, so a step and a clear
+    // are all they follow.
+    assign aged_step = acq.aged || acq.count[2:0] == 3'b111;
+    assign expired_step = acq.count == 15'(TIMEOUT_CYCLES - 2);
+    assign timeout = acq.expired;
 
     always_comb
       case (acq.state)
@@ -259,13 +279,19 @@ module corner_timebase
     // A lane's look starts with the count at zero, and a non-voter is left in
     // that first cycle, so a look never falls on a non-voter. Its member test
     // therefore leaves out the voter select, which is slow.
-    assign look = acq.hit && acq.count[14:3] != '0;
+    assign look = acq.hit && acq.aged;
     assign blk_next = now.blk + 44'(wrap_copy);
     assign member = look && look_member;
 
     // one lane a cycle of the block's check, the last 20 cycles before a wrap
     assign walk = now.tick >= 16'(WALK_FIFTHS) && !acq.walked;
     assign most_outside = acq.walked && {acq.outside_count, 1'b0} > {1'b0, acq.live_count};
+
+    // Running in the next cycle, from the few ways into and out of states 1
+    // and 2: a centring that ends, a start with no lane, and a reacquisition.
+    assign accepting_next[i] = (running && !(wrap_copy && most_outside && acq.bad_blocks == 4'd15))
+                             || acq.state == ZERO
+                             || (acq.state == CENTRE && acq.count == '0 && !acq.slewed_up && !acq.slewed_down);
 
     always_comb begin
       acq_next = acq;
@@ -275,6 +301,9 @@ module corner_timebase
       acq_next.slewed_down = slew_down;
       acq_next.hit = look_valid && look_lane == sel_copy[i];
       acq_next.count = count_step;
+      acq_next.moved = 1'b1;
+      acq_next.aged = aged_step;
+      acq_next.expired = expired_step;
       next_lane = 1'b0;
       next_candidate = 1'b0;
       start_vote = 1'b0;
@@ -303,16 +332,19 @@ module corner_timebase
         // A candidate's count starts at zero too, so a load never falls on a
         // non-voter either.
         LOAD:
-          if (acq.hit && acq.count != '0) begin
+          if (acq.hit && acq.moved) begin
             acq_next.loading = 1'b1;
             acq_next.state = SCAN;
             acq_next.scan = '0;
             acq_next.scan_voter = acq.voters[0];
             acq_next.count = '0;
+            acq_next.moved = 1'b0;
+            acq_next.aged = 1'b0;
+            acq_next.expired = 1'b0;
             acq_next.cur_count = '0;
             acq_next.cur_mask = '0;
             acq_next.cur_differs = 1'b0;
-          end else if (!acq_voters[acq_cand] || timeout) next_candidate = 1'b1;
+          end else if (!acq.cand_voter || timeout) next_candidate = 1'b1;
 
         // headers older than the load were measured against the old timebase
         // The group's members shift into cur_mask in lane order, and best_mask
@@ -355,12 +387,15 @@ module corner_timebase
         end
 
         FINAL:
-          if (acq.hit && acq.count != '0) begin
+          if (acq.hit && acq.moved) begin
             acq_next.loading = 1'b1;
             acq_next.state = MEASURE;
             acq_next.scan = '0;
             acq_next.scan_voter = acq.voters[0];
             acq_next.count = '0;
+            acq_next.moved = 1'b0;
+            acq_next.aged = 1'b0;
+            acq_next.expired = 1'b0;
             acq_next.low = 15'sd16383;
             acq_next.high = -15'sd16383;
           end else if (timeout) begin
@@ -394,6 +429,9 @@ module corner_timebase
         // walk, and a block not walked in full counts as good.
         RUN, FREE: begin
           acq_next.count = '0;
+          acq_next.moved = 1'b0;
+          acq_next.aged = 1'b0;
+          acq_next.expired = 1'b0;
           lanes_next.in_window = lanes.in_window | lane_inside;
           if (walk) begin
             acq_next.scan = acq.scan + 4'd1;
@@ -424,10 +462,14 @@ module corner_timebase
       endcase
 
       // end of one lane's look, then of one candidate or of the measure
-      // The voter bit of the lane looked at is kept beside it, so the lane
-      // select runs a lane ahead and not in front of the step.
+      // The voter bits of the lane looked at and of the candidate are kept
+      // beside them, so the lane selects run a lane ahead and not in front of
+      // the step.
       if (next_lane) begin
         acq_next.count = '0;
+        acq_next.moved = 1'b0;
+        acq_next.aged = 1'b0;
+        acq_next.expired = 1'b0;
         acq_next.scan = acq.scan + 4'd1;
         acq_next.scan_voter = acq_voters[acq_scan + 4'd1];
         if (acq.scan == 4'd15 && acq.state == MEASURE) acq_next.state = SETTLE;
@@ -436,7 +478,11 @@ module corner_timebase
 
       if (next_candidate) begin
         acq_next.count = '0;
+        acq_next.moved = 1'b0;
+        acq_next.aged = 1'b0;
+        acq_next.expired = 1'b0;
         acq_next.cand = acq.cand + 4'd1;
+        acq_next.cand_voter = acq_voters[acq_cand + 4'd1];
         acq_next.state = LOAD;
         if (acq.cand == 4'd15) begin
           if (acq.best_count == '0 && (acq.state != DECIDE || acq.cur_count == '0)) start_free = 1'b1;
@@ -448,7 +494,11 @@ module corner_timebase
         acq_next.state = LOAD;
         acq_next.lead = 2'd3;
         acq_next.count = '0;
+        acq_next.moved = 1'b0;
+        acq_next.aged = 1'b0;
+        acq_next.expired = 1'b0;
         acq_next.cand = '0;
+        acq_next.cand_voter = acq_next.voters[0];
         acq_next.scan = '0;
         acq_next.best_count = '0;
         acq_next.best_mask = '0;
@@ -462,6 +512,9 @@ module corner_timebase
         acq_next.state = ZERO;
         acq_next.lead = '0;
         acq_next.count = '0;
+        acq_next.moved = 1'b0;
+        acq_next.aged = 1'b0;
+        acq_next.expired = 1'b0;
         acq_next.tie = 1'b0;
       end
 
@@ -496,20 +549,28 @@ module corner_timebase
     assign lanes_d[i] = lanes_next;
   end
 
-  // voted state for the datapath
-  logic [TW-1:0] timebase_voted;
-  logic [3:0]    state_voted;
+  // Outputs. The votes of the copies' next time and of whether they run are
+  // registered, so the write groups' compares start at a flip-flop and not
+  // behind two voters. An upset in these registers lasts one cycle, since
+  // they load every cycle. The lane looked at and the lead stay votes of the
+  // state, since their next values come late.
+  logic          rst_data_n;
+  logic [TW-1:0] timebase_next_voted;
+  logic          accepting_next_voted;
   logic [4:0]    report;
   logic [1:0]    lead;
   // verilator lint_off UNUSEDSIGNAL
   timebase_t     time_now;
   // verilator lint_on UNUSEDSIGNAL
 
-  tmr_vote #(.W(TW)) u_timebase_vote (.a(timebase_v[0]), .b(timebase_v[1]), .c(timebase_v[2]), .y(timebase_voted));
-  tmr_vote #(.W(4)) u_state_vote (.a(state_copy[0]), .b(state_copy[1]), .c(state_copy[2]), .y(state_voted));
-  tmr_vote #(.W(5)) u_report_vote (.a(report_v[0]), .b(report_v[1]), .c(report_v[2]), .y(report));
+  tmr_vote #(.W(1)) u_reset_vote (.a(rst_n[0]), .b(rst_n[1]), .c(rst_n[2]), .y(rst_data_n));
+  tmr_vote #(.W(TW)) u_timebase_vote (.a(timebase_d[0]), .b(timebase_d[1]), .c(timebase_d[2]),
+                                      .y(timebase_next_voted));
+  tmr_vote #(.W(1)) u_accepting_vote (.a(accepting_next[0]), .b(accepting_next[1]), .c(accepting_next[2]),
+                                      .y(accepting_next_voted));
   tmr_vote #(.W(2)) u_lead_vote (.a(lead_copy[0]), .b(lead_copy[1]), .c(lead_copy[2]), .y(lead));
   tmr_vote #(.W(4)) u_sel_vote (.a(sel_copy[0]), .b(sel_copy[1]), .c(sel_copy[2]), .y(sel_lane));
+  tmr_vote #(.W(5)) u_report_vote (.a(report_v[0]), .b(report_v[1]), .c(report_v[2]), .y(report));
   tmr_vote #(.W(16)) u_enable_vote (
     .a(lane_sync[0][31:16]),
     .b(lane_sync[1][31:16]),
@@ -517,12 +578,18 @@ module corner_timebase
     .y(enable)
   );
 
-  assign time_now = timebase_voted;
+  always_ff @(posedge clk or negedge rst_data_n)
+    if (!rst_data_n) begin
+      time_now <= TIMEBASE_IDLE;
+      accepting <= 1'b0;
+    end else begin
+      time_now <= timebase_next_voted;
+      accepting <= accepting_next_voted;
+    end
 
   assign blk = time_now.blk;
   assign tick = time_now.tick;
   assign vidx = time_now.vidx[9:0];
-  assign accepting = state_voted == RUN || state_voted == FREE;
   assign issuing = accepting && time_now.sub == 3'd0 && !time_now.vidx[10];
   assign wrap = time_now.wrap;
 
@@ -530,10 +597,7 @@ module corner_timebase
   // rewritten every block, so they are datapath like their source, and an
   // upset spoils the flags of one block. In states 1 and 2 the voted wrap of
   // the copies' own step is the wrap of step 5.
-  logic        rst_data_n;
   logic [15:0] refused;
-
-  tmr_vote #(.W(1)) u_reset_vote (.a(rst_n[0]), .b(rst_n[1]), .c(rst_n[2]), .y(rst_data_n));
 
   always_ff @(posedge clk or negedge rst_data_n)
     if (!rst_data_n) begin

@@ -28,12 +28,14 @@ module tb_timebase_compare;
   logic [1:0] state_a, state_b;
   logic [2:0] flags_a, flags_b;
   logic start_open, start_step, release_all, release_open, release_step;
+  logic start_open_a, start_step_a, release_all_a, release_open_a, release_step_a;
 
   corner_timebase_old #(.ACQUIRE(2)) u_old (
     .clk, .rst_n, .lane_locked, .lane_enable, .look_valid, .look_lane, .look_member, .look_offset,
     .load_block, .load_tick, .lane_bad, .lane_inside,
     .sel_lane(sel_a), .blk(blk_a), .tick(tick_a), .vidx(vidx_a), .issuing(issuing_a), .wrap(wrap_a),
-    .accepting(accepting_a), .started_below(started_a), .released_below(released_a), .lead_next(lead_a),
+    .accepting(accepting_a), .start_open(start_open_a), .start_step(start_step_a), .release_all(release_all_a),
+    .release_open(release_open_a), .release_step(release_step_a), .lead_next(lead_a),
     .enable(enable_a), .timebase_state(state_a), .timebase_flags(flags_a), .lane_flagged(flagged_a)
   );
 
@@ -47,6 +49,8 @@ module tb_timebase_compare;
   );
 
   // the bounds of started and released reads that the groups' compares imply
+  assign started_a = !start_open_a ? 5'd16 : wrap_a ? 5'd1 : {1'b0, vidx_a[3:0]} + 5'(start_step_a);
+  assign released_a = release_all_a ? 5'd16 : !release_open_a ? 5'd0 : {1'b0, vidx_a[3:0]} + 5'(release_step_a);
   assign started_b = !start_open ? 5'd16 : wrap_b ? 5'd1 : {1'b0, vidx_b[3:0]} + 5'(start_step);
   assign released_b = release_all ? 5'd16 : !release_open ? 5'd0 : {1'b0, vidx_b[3:0]} + 5'(release_step);
 
