@@ -274,9 +274,10 @@ module drain_lane
     action_t a;
     entry_t  head;
     entry_t  entry;
-    logic    lose;
-    logic [5:0] lose_chan;
-    logic    lose_parity;
+    logic    deadline_lose;
+    logic    deadline_parity;
+    logic    abort_lose;
+    logic    finish_lose;
     logic    head_marked;
     logic [(WAITING+1)*ENTRY_W-1:0] line;
     logic    full;
@@ -284,9 +285,10 @@ module drain_lane
     head_marked = 1'b0;
     n = x;
     head = x.waiting[0];
-    lose = 1'b0;
-    lose_chan = '0;
-    lose_parity = 1'b0;
+    deadline_lose = 1'b0;
+    deadline_parity = 1'b0;
+    abort_lose = 1'b0;
+    finish_lose = 1'b0;
 
     // deadline of a waiting or active short integration
     if (deadline_valid && mine(deadline_chan))
@@ -297,13 +299,12 @@ module drain_lane
           if (e == 0 && x.phase == P_SUMS) begin
             n.waiting = mark_lost(n.waiting, e);
             n.phase = P_TRUNCATE;
-            lose = 1'b1;
+            deadline_lose = 1'b1;
           end else if (e != 0 || x.phase == P_IDLE) begin
             n.waiting = mark_lost(n.waiting, e);
-            lose = 1'b1;
+            deadline_lose = 1'b1;
           end
-          lose_chan = deadline_chan;
-          lose_parity = entry.dump[0];
+          deadline_parity = entry.dump[0];
         end
       end
 
@@ -330,9 +331,7 @@ module drain_lane
       n.phase = P_ABORT;
       if (!head.lost) begin
         n.waiting[0].lost = 1'b1;
-        lose = 1'b1;
-        lose_chan = head.chan;
-        lose_parity = head.dump[0];
+        abort_lose = 1'b1;
       end
     end
 
@@ -357,11 +356,7 @@ module drain_lane
           fresh.first = finish_first;
           fresh.last = finish_last;
           fresh.lost = finish_bad || !finish_started;
-          if (finish_started && (full || finish_bad)) begin
-            lose = 1'b1;
-            lose_chan = finish_chan;
-            lose_parity = finish_dump[0];
-          end
+          if (finish_started && (full || finish_bad)) finish_lose = 1'b1;
           if (!full) begin
             line[ENTRY_W * x.count +: ENTRY_W] = fresh;
             n.count = x.count + 3'd1;
@@ -390,12 +385,22 @@ module drain_lane
     n.hold_full = a.hold_load || (x.hold_full && !a.out_load);
     n.out_full = a.out_load || (x.out_full && !out_ready);
 
-    // one loss report at a time; reports are a block apart in normal running
+    // One loss report at a time; reports are a block apart in normal running.
+    // A finish that finds the queue full is known last, since the pop decides
+    // it, so its loss selects last.
     if (loss_taken) n.loss_valid = 1'b0;
-    if (lose) begin
+    if (finish_lose) begin
       n.loss_valid = 1'b1;
-      n.loss_chan = lose_chan;
-      n.loss_parity = lose_parity;
+      n.loss_chan = finish_chan;
+      n.loss_parity = finish_dump[0];
+    end else if (abort_lose) begin
+      n.loss_valid = 1'b1;
+      n.loss_chan = head.chan;
+      n.loss_parity = head.dump[0];
+    end else if (deadline_lose) begin
+      n.loss_valid = 1'b1;
+      n.loss_chan = deadline_chan;
+      n.loss_parity = deadline_parity;
     end
     return n;
   endfunction
@@ -408,17 +413,38 @@ module drain_lane
   // so both outcomes are prepared and it only selects.
   logic request_fresh;
   logic request_rows_ok;
+  logic reading_next [3];
 
   for (genvar c = 0; c < 3; c++) begin : g_next
     /* verilator lint_off UNUSEDSIGNAL */
     action_t own;
+    state_t  refused;
     /* verilator lint_on UNUSEDSIGNAL */
     logic    granted;
 
     assign own = decide(v[c]);
     assign granted = grant_open && request_fresh && request_rows_ok && own.can_read;
-    assign d[c] = granted ? step(v[c], 1'b1) : step(v[c], 1'b0);
+    assign refused = step(v[c], 1'b0);
+    assign d[c] = granted ? step(v[c], 1'b1) : refused;
+    assign reading_next[c] = refused.phase == P_SUMS && refused.room;
   end
+
+  // The request goes to the other lane's grant in the same cycle, so whether
+  // the lane may read is a register loaded from the vote of the copies' next
+  // states, which keeps the voters off the path into the other lane. It takes
+  // the next state of a refused read only, because after a grant the request
+  // is not fresh and the flag is not read.
+  logic rst_voted_n;
+  logic reading_voted;
+  logic reading;
+
+  tmr_vote #(.W(1)) u_reset_vote (.a(rst_n[0]), .b(rst_n[1]), .c(rst_n[2]), .y(rst_voted_n));
+  tmr_vote #(.W(1)) u_reading_vote (.a(reading_next[0]), .b(reading_next[1]), .c(reading_next[2]),
+                                    .y(reading_voted));
+
+  always_ff @(posedge clk or negedge rst_voted_n)
+    if (!rst_voted_n) reading <= 1'b0;
+    else reading <= reading_voted;
 
   // decisions from the voted state
   /* verilator lint_off UNUSEDSIGNAL */
@@ -475,7 +501,7 @@ module drain_lane
   end
 
   // outputs from the voted state
-  assign request_valid = act.can_read && request_fresh && request_rows_ok;
+  assign request_valid = reading && request_fresh && request_rows_ok;
   assign header_write = act.header;
   assign header_data = {1'b1, 15'h0, head.chan, 22'h0, head.last,
                         head.dump > dump_low ? dump_high_before : dump_high, head.dump,

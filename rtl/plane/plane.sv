@@ -306,18 +306,22 @@ module plane
     if (!rst_n_voted) favour <= 1'b0;
     else favour <= !favour;
 
-  // The held register keeps the syndrome of its word, so the shared decoder
-  // only turns a syndrome into the bits to flip. It decodes a word of zeros
-  // with that syndrome.
+  // The held register keeps the syndrome of its word in two parts, so the
+  // shared decoder only adds them and turns the syndrome into the bits to
+  // flip. It decodes a word of zeros with that syndrome.
   logic [63:0] held [2];
-  logic [7:0]  held_syndrome [2];
+  logic [7:0]  held_inner [2];
+  logic [7:0]  held_outer [2];
+  logic [7:0]  head_syndrome;
   logic [63:0] head_flip;
   logic [63:0] head_data;
   logic        head_corrected;
   logic        head_uncorrectable;
 
+  assign head_syndrome = held_inner[favour] ^ held_outer[favour];
+
   secded72_dec u_head (
-    .code({held_syndrome[favour], 64'h0}),
+    .code({head_syndrome, 64'h0}),
     .data(head_flip),
     .corrected(head_corrected),
     .uncorrectable(head_uncorrectable)
@@ -397,20 +401,27 @@ module plane
       if (fifo_write) fifo[fifo_address] <= fifo_code;
     end
 
-    // output registers: fetched codeword (the RAM's read register), held
-    // codeword, then the decoded word
+    // Output registers: fetched codeword (the RAM's read register), held
+    // codeword, then the decoded word. The RAM's output arrives late, so the
+    // syndrome is held as two parts of at most 16 bits a row, which the
+    // decoder adds. Data bits 4 to 39 with the stored check bits, and the other
+    // data bits, split every row of the code that way.
+    localparam logic [63:0] INNER = 64'h0000_00FF_FFFF_FFF0;
+
     logic [71:0] fetched;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [71:0] fetched_check;
+    logic [71:0] inner_check, outer_check;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    secded72_enc u_check (.data(fetched[63:0]), .code(fetched_check));
+    secded72_enc u_inner (.data(fetched[63:0] & INNER), .code(inner_check));
+    secded72_enc u_outer (.data(fetched[63:0] & ~INNER), .code(outer_check));
 
     always_ff @(posedge clk) begin
       if (fetch_load[l]) fetched <= fifo[read_pointer[l]];
       if (hold_load[l]) begin
         held[l] <= fetched[63:0];
-        held_syndrome[l] <= fetched_check[71:64] ^ fetched[71:64];
+        held_inner[l] <= inner_check[71:64] ^ fetched[71:64];
+        held_outer[l] <= outer_check[71:64];
       end
     end
 
