@@ -182,8 +182,9 @@ bit: pnr
 # its report, and pnr_report.py then fails it.
 OOC_DIR = $(BUILD)/ooc/$(UNIT)
 OOC_NEXTPNR_EXTRA ?=
-OOC_CLOCKS_async_fifo := wr_clk:150 rd_clk:90
-OOC_PARAMS_async_fifo := DEPTH=32 FRAMED=1
+# the SRAM controller's drain FIFO, the one instance since the lanes share a frame store
+OOC_CLOCKS_async_fifo := wr_clk:90 rd_clk:120
+OOC_PARAMS_async_fifo := DEPTH=16 FRAMED=0 DECODE=0
 # the lane without its DELAYF and IDDRX2F, which need an I/O site
 OOC_CLOCKS_lane_core := clk_lane:150
 # the frame path that the four lanes of a group share
