@@ -890,8 +890,10 @@ The write port takes its address, enables and codewords through a register, so
 a set reaches its row two cycles after the decision. The row is read a cycle
 after each issue, so the order of sets and reads that the slot check gives is
 the same as with an unregistered port. The syndrome of each record is
-registered a cycle later, and the corrected records hold from the third cycle
-after the issue until the next read's.
+registered a cycle later, one part for each half, since the block RAM's output
+comes late in its cycle. The other half reads as zeros, whose syndrome is zero,
+so the two parts are added behind the register. The corrected records hold
+from the third cycle after the issue until the next read's.
 
 A single-bit error in a record is corrected on every read. A record with a
 double error reads as a missing frame, zeros counted as 128 flagged parts. Each
@@ -915,7 +917,19 @@ and its own lane synchronizer, and shares no voter or next-state logic with the
 others. The acquisition looks at one lane a cycle and keeps each group as a
 mask that shifts in its members in lane order, with the lowest member and
 whether it differs from the best group, so no step compares all 16 lanes at
-once. The datapath takes the voted timebase. The write groups' frame state, the slot records, the
+once. The acquisition count keeps three flags beside it for its tests (a load
+may take a header, a look may take one, the timeout), and the candidate keeps
+its voter bit as the lane looked at does, so neither test waits for a compare
+or a select in front of the step.
+
+The datapath takes the timebase and whether it runs (``accepting``) from
+registers loaded every cycle with the vote of the copies' next states, so the
+write groups' compares start at a flip-flop and not behind two voters. The run
+flag's next value comes from the few ways into and out of states 1 and 2 (a
+centring that ends, a start with no lane, a reacquisition), not from the next
+state. An upset in these registers spoils one cycle's compares, like any
+datapath register. The lane looked at and the lead are votes of the state, as
+their next values come late. The write groups' frame state, the slot records, the
 read pipeline, the bank contents and the lane flags are datapath. An upset
 there can spoil one frame, one vector or one block's counts or flags. The lane
 flags only collect the write groups' refusals, which are datapath themselves,
@@ -1319,8 +1333,11 @@ word is decoded, its half selected, and the sum word encoded again into the
 lane's FIFO of 16 codewords in block RAM (two DP16KD per lane). Three output
 registers, the first being the memory's own read register and the last one
 decoded, feed the SRAM controller's crossing FIFO. The middle register holds
-the word with its syndrome. The two lanes share one decoder for the last
-register, which only turns the syndrome into the bits to flip, and load it on
+the word with its syndrome in two parts, because the memory's output comes late
+in its cycle (data bits 4 to 39 with the stored check bits, and the other data
+bits, at most 16 bits in any row of the code). The two lanes share one decoder
+for the last register, which adds the parts and turns the syndrome into the
+bits to flip, and load it on
 alternate cycles, so a lane can give a word every second cycle, six times the
 rate at which a controller takes sums.
 
@@ -1436,7 +1453,12 @@ report) is one ``tmr_reg`` per lane, ``g_lane[l].u_lane.u_state``. The request
 registers, the uncorrectable marks, the first-short-integration bits and the
 started bits are datapath, and an upset in one can cost one short
 integration. Each copy computes its whole next state from its own vote. The
-read grant is made from the lane's voted request, so the copies do not read it.
+read grant is made from the lane's request, so the copies do not read it. The
+request's test of the lane state (reading products with room in the FIFO) is a
+register, ``reading``, loaded every cycle from the vote of the copies' next
+states for a refused read, so the voters are not in front of the other lane's
+grant. After a grant the request is not fresh and the register is not read.
+Like the request registers it is datapath.
 The plane also gives each lane the rest of the arbitration (``grant_open``,
 high when a valid request of this lane would be granted), and every copy
 combines it with its own decision to read. It comes late, so each copy prepares
@@ -1444,7 +1466,10 @@ its next state for both outcomes and ``grant_open`` selects one. In the same
 way ``loss_taken[l]`` does not depend on lane ``l``'s own report, and every
 copy clears its report on it. Whether no read or one read
 is in flight is kept as two flags beside the count, so the end of a short
-integration does not wait for a compare of the count. A new short integration
+integration does not wait for a compare of the count. A finish that finds the
+queue full is decided last, because the pop decides it, and its loss report
+takes precedence over an uncorrectable word's and a deadline's in the same
+cycle. A new short integration
 is placed behind the queue as it stands and the queue then shifts for a
 header that leaves. The queue behind its head is read only by the copies and
 is left out of the vote of the lane's outputs.
