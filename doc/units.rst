@@ -1453,12 +1453,11 @@ report) is one ``tmr_reg`` per lane, ``g_lane[l].u_lane.u_state``. The request
 registers, the uncorrectable marks, the first-short-integration bits and the
 started bits are datapath, and an upset in one can cost one short
 integration. Each copy computes its whole next state from its own vote. The
-read grant is made from the lane's request, so the copies do not read it. The
-request's test of the lane state (reading products with room in the FIFO) is a
-register, ``reading``, loaded every cycle from the vote of the copies' next
-states for a refused read, so the voters are not in front of the other lane's
-grant. After a grant the request is not fresh and the register is not read.
-Like the request registers it is datapath.
+read grant is made from the lane's voted request, so the copies do not read it.
+The request's test of the lane state (reading products with room in the FIFO)
+is kept as a flag of the state, ``reading``, which every copy sets with its next
+state, so the vote gives it without a decode behind the voters. Each copy also
+takes its own flag in its rebuilt grant.
 The plane also gives each lane the rest of the arbitration (``grant_open``,
 high when a valid request of this lane would be granted), and every copy
 combines it with its own decision to read. It comes late, so each copy prepares

@@ -107,6 +107,7 @@ module drain_lane
     logic        loss_valid;
     logic [5:0]  loss_chan;
     logic        loss_parity;
+    logic        reading;
   } state_t;
 
   // a channel of the other lane, so that the first finish is a new channel
@@ -208,7 +209,6 @@ module drain_lane
 
   // decisions of one copy
   typedef struct packed {
-    logic       can_read;
     logic       header_due;
     logic       header;
     logic       header_lost;
@@ -242,9 +242,6 @@ module drain_lane
     end
     if (x.phase == P_FINISH && all_arrived(x) && !(arrive && arrive_uncorrectable))
       a.pop = 1'b1;
-    // A deadline ends SUMS at the next edge. A read granted in its own cycle
-    // still reads the word at least four cycles before the first write.
-    a.can_read = x.phase == P_SUMS && x.room;
     return a;
   endfunction
 
@@ -384,6 +381,10 @@ module drain_lane
     n.fetch_full = a.fetch_load || (x.fetch_full && !a.hold_load);
     n.hold_full = a.hold_load || (x.hold_full && !a.out_load);
     n.out_full = a.out_load || (x.out_full && !out_ready);
+    // The request's test, kept as a flag so that it leaves the vote ready. A
+    // deadline ends SUMS at the next edge. A read granted in its own cycle
+    // still reads the word at least four cycles before the first write.
+    n.reading = n.phase == P_SUMS && n.room;
 
     // One loss report at a time; reports are a block apart in normal running.
     // A finish that finds the queue full is known last, since the pop decides
@@ -413,38 +414,17 @@ module drain_lane
   // so both outcomes are prepared and it only selects.
   logic request_fresh;
   logic request_rows_ok;
-  logic reading_next [3];
 
   for (genvar c = 0; c < 3; c++) begin : g_next
     /* verilator lint_off UNUSEDSIGNAL */
-    action_t own;
-    state_t  refused;
+    state_t  own;
     /* verilator lint_on UNUSEDSIGNAL */
     logic    granted;
 
-    assign own = decide(v[c]);
-    assign granted = grant_open && request_fresh && request_rows_ok && own.can_read;
-    assign refused = step(v[c], 1'b0);
-    assign d[c] = granted ? step(v[c], 1'b1) : refused;
-    assign reading_next[c] = refused.phase == P_SUMS && refused.room;
+    assign own = v[c];
+    assign granted = grant_open && request_fresh && request_rows_ok && own.reading;
+    assign d[c] = granted ? step(v[c], 1'b1) : step(v[c], 1'b0);
   end
-
-  // The request goes to the other lane's grant in the same cycle, so whether
-  // the lane may read is a register loaded from the vote of the copies' next
-  // states, which keeps the voters off the path into the other lane. It takes
-  // the next state of a refused read only, because after a grant the request
-  // is not fresh and the flag is not read.
-  logic rst_voted_n;
-  logic reading_voted;
-  logic reading;
-
-  tmr_vote #(.W(1)) u_reset_vote (.a(rst_n[0]), .b(rst_n[1]), .c(rst_n[2]), .y(rst_voted_n));
-  tmr_vote #(.W(1)) u_reading_vote (.a(reading_next[0]), .b(reading_next[1]), .c(reading_next[2]),
-                                    .y(reading_voted));
-
-  always_ff @(posedge clk or negedge rst_voted_n)
-    if (!rst_voted_n) reading <= 1'b0;
-    else reading <= reading_voted;
 
   // decisions from the voted state
   /* verilator lint_off UNUSEDSIGNAL */
@@ -501,7 +481,7 @@ module drain_lane
   end
 
   // outputs from the voted state
-  assign request_valid = reading && request_fresh && request_rows_ok;
+  assign request_valid = s.reading && request_fresh && request_rows_ok;
   assign header_write = act.header;
   assign header_data = {1'b1, 15'h0, head.chan, 22'h0, head.last,
                         head.dump > dump_low ? dump_high_before : dump_high, head.dump,
