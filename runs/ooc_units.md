@@ -182,9 +182,15 @@ check-tmr` passed (230 triplicated registers in 690 copies, 7,731 flip-flops,
 passed, 0 failed`, the whole image packing to 73,897 TRELLIS_COMB and 59,105
 TRELLIS_FF. `make ci` ran beside the top-level run.
 
-`make top-run-top_smoke` started on 35d735f at 08:25 UTC. When this record
-was written it had received 130 of its 260 packets after 70 minutes, and the
-result is not yet known.
+`make top-run-top_smoke` passed on 35d735f, every packet against the model,
+with the same start block as the earlier runs of the scenario:
+
+```
+top_smoke: 125.32 ms simulated in 124.5 min, 1.01 ms a minute
+  check: start blocks taken from the design: 3815
+  check: 260 packets compared of 260 expected and 260 received, 0 differ
+top_smoke: PASS
+```
 
 Not run: the whole design's place and route, the fault campaigns and the other
 top-level scenarios. Hold was not examined out of context. The framed FIFO on
