@@ -107,6 +107,7 @@ module drain_lane
     logic        loss_valid;
     logic [5:0]  loss_chan;
     logic        loss_parity;
+    logic        reading;
   } state_t;
 
   // a channel of the other lane, so that the first finish is a new channel
@@ -208,7 +209,6 @@ module drain_lane
 
   // decisions of one copy
   typedef struct packed {
-    logic       can_read;
     logic       header_due;
     logic       header;
     logic       header_lost;
@@ -242,9 +242,6 @@ module drain_lane
     end
     if (x.phase == P_FINISH && all_arrived(x) && !(arrive && arrive_uncorrectable))
       a.pop = 1'b1;
-    // A deadline ends SUMS at the next edge. A read granted in its own cycle
-    // still reads the word at least four cycles before the first write.
-    a.can_read = x.phase == P_SUMS && x.room;
     return a;
   endfunction
 
@@ -274,9 +271,10 @@ module drain_lane
     action_t a;
     entry_t  head;
     entry_t  entry;
-    logic    lose;
-    logic [5:0] lose_chan;
-    logic    lose_parity;
+    logic    deadline_lose;
+    logic    deadline_parity;
+    logic    abort_lose;
+    logic    finish_lose;
     logic    head_marked;
     logic [(WAITING+1)*ENTRY_W-1:0] line;
     logic    full;
@@ -284,9 +282,10 @@ module drain_lane
     head_marked = 1'b0;
     n = x;
     head = x.waiting[0];
-    lose = 1'b0;
-    lose_chan = '0;
-    lose_parity = 1'b0;
+    deadline_lose = 1'b0;
+    deadline_parity = 1'b0;
+    abort_lose = 1'b0;
+    finish_lose = 1'b0;
 
     // deadline of a waiting or active short integration
     if (deadline_valid && mine(deadline_chan))
@@ -297,13 +296,12 @@ module drain_lane
           if (e == 0 && x.phase == P_SUMS) begin
             n.waiting = mark_lost(n.waiting, e);
             n.phase = P_TRUNCATE;
-            lose = 1'b1;
+            deadline_lose = 1'b1;
           end else if (e != 0 || x.phase == P_IDLE) begin
             n.waiting = mark_lost(n.waiting, e);
-            lose = 1'b1;
+            deadline_lose = 1'b1;
           end
-          lose_chan = deadline_chan;
-          lose_parity = entry.dump[0];
+          deadline_parity = entry.dump[0];
         end
       end
 
@@ -330,9 +328,7 @@ module drain_lane
       n.phase = P_ABORT;
       if (!head.lost) begin
         n.waiting[0].lost = 1'b1;
-        lose = 1'b1;
-        lose_chan = head.chan;
-        lose_parity = head.dump[0];
+        abort_lose = 1'b1;
       end
     end
 
@@ -357,11 +353,7 @@ module drain_lane
           fresh.first = finish_first;
           fresh.last = finish_last;
           fresh.lost = finish_bad || !finish_started;
-          if (finish_started && (full || finish_bad)) begin
-            lose = 1'b1;
-            lose_chan = finish_chan;
-            lose_parity = finish_dump[0];
-          end
+          if (finish_started && (full || finish_bad)) finish_lose = 1'b1;
           if (!full) begin
             line[ENTRY_W * x.count +: ENTRY_W] = fresh;
             n.count = x.count + 3'd1;
@@ -389,13 +381,27 @@ module drain_lane
     n.fetch_full = a.fetch_load || (x.fetch_full && !a.hold_load);
     n.hold_full = a.hold_load || (x.hold_full && !a.out_load);
     n.out_full = a.out_load || (x.out_full && !out_ready);
+    // The request's test, kept as a flag so that it leaves the vote ready. A
+    // deadline ends SUMS at the next edge. A read granted in its own cycle
+    // still reads the word at least four cycles before the first write.
+    n.reading = n.phase == P_SUMS && n.room;
 
-    // one loss report at a time; reports are a block apart in normal running
+    // One loss report at a time; reports are a block apart in normal running.
+    // A finish that finds the queue full is known last, since the pop decides
+    // it, so its loss selects last.
     if (loss_taken) n.loss_valid = 1'b0;
-    if (lose) begin
+    if (finish_lose) begin
       n.loss_valid = 1'b1;
-      n.loss_chan = lose_chan;
-      n.loss_parity = lose_parity;
+      n.loss_chan = finish_chan;
+      n.loss_parity = finish_dump[0];
+    end else if (abort_lose) begin
+      n.loss_valid = 1'b1;
+      n.loss_chan = head.chan;
+      n.loss_parity = head.dump[0];
+    end else if (deadline_lose) begin
+      n.loss_valid = 1'b1;
+      n.loss_chan = deadline_chan;
+      n.loss_parity = deadline_parity;
     end
     return n;
   endfunction
@@ -411,12 +417,12 @@ module drain_lane
 
   for (genvar c = 0; c < 3; c++) begin : g_next
     /* verilator lint_off UNUSEDSIGNAL */
-    action_t own;
+    state_t  own;
     /* verilator lint_on UNUSEDSIGNAL */
     logic    granted;
 
-    assign own = decide(v[c]);
-    assign granted = grant_open && request_fresh && request_rows_ok && own.can_read;
+    assign own = v[c];
+    assign granted = grant_open && request_fresh && request_rows_ok && own.reading;
     assign d[c] = granted ? step(v[c], 1'b1) : step(v[c], 1'b0);
   end
 
@@ -475,7 +481,7 @@ module drain_lane
   end
 
   // outputs from the voted state
-  assign request_valid = act.can_read && request_fresh && request_rows_ok;
+  assign request_valid = s.reading && request_fresh && request_rows_ok;
   assign header_write = act.header;
   assign header_data = {1'b1, 15'h0, head.chan, 22'h0, head.last,
                         head.dump > dump_low ? dump_high_before : dump_high, head.dump,
