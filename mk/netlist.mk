@@ -74,7 +74,8 @@ $(NETLIST_LANES)/group%.v: $(SOURCES) flow/synth.tcl scripts/netlist_prefix.py $
 	yosys -q -p "read_json $(NETLIST_LANES)/group$*.json; write_verilog -noattr $@.part"
 	mv $@.part $@
 
-NETLIST_LANE_RTL := $(filter-out rtl/lane/lane_group.sv,$(LANE_RTL))
+# top.mk comes later, so its file lists are taken when the recipe runs
+NETLIST_LANE_RTL = $(filter-out rtl/lane/lane_group.sv,$(LANE_RTL))
 
 $(NETLIST_LANES)/obj/tb_lane: $(foreach g,$(NETLIST_GROUPS),$(NETLIST_LANES)/group$(g).v) $(NETLIST_MODELS) \
     $(NETLIST_LANE_RTL) tests/top/tb_pkg.sv tests/top/tb_scenario.sv tests/top/lane_tx.sv tests/top/lane_check.sv \
