@@ -111,14 +111,22 @@ losses: drain lane 0 reports channel 0 lost at 2,895.9 us, 3,633.2 us,
 4,943.9 us and 6,254.7 us, and the framer then reads a lost count of 4 where
 the RTL reads 0. No uncorrectable plane word ends a short integration in
 either run, so the loss comes from the deadline or a full queue of drain lane
-0. The RTL with random starting values of every register and memory (seed 7)
-passes. This second mismatch is not yet found, and the smoke test on the
-netlist stays a failing check.
+0. The RTL passes with every register and memory starting at ones, and with
+random starting values (seeds 1, 2 and 7), each time without a drain loss, so
+the loss does not come from a starting value that the RTL leaves open. This
+second mismatch is not yet found, and the smoke test on the netlist stays a
+failing check. The next step is the plane with its drain lanes synthesized
+alone and run against its RTL, as the lane groups were.
 
 A probe on a named net of the flattened netlist can mislead: Yosys keeps the
 name `record_address` but leaves its bits 4 and 3 undriven, since the read
 multiplexer of the count record takes other nets, so the probe read 0 there
 where the RTL has 8.
+
+The CI lane with the two new checks (`flow-self-test`, `pinplan-check`,
+`synth`, `netlist-models`, `netlist-rams`, `pack`, `fit`, `check-tmr`,
+`plant-netlist`) passes, 9 of 9, with `netlist-models` taking 2 s and
+`netlist-rams` 8 s.
 
 ## Not run
 
