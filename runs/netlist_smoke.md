@@ -114,9 +114,24 @@ either run, so the loss comes from the deadline or a full queue of drain lane
 0. The RTL passes with every register and memory starting at ones, and with
 random starting values (seeds 1, 2 and 7), each time without a drain loss, so
 the loss does not come from a starting value that the RTL leaves open. This
-second mismatch is not yet found, and the smoke test on the netlist stays a
-failing check. The next step is the plane with its drain lanes synthesized
-alone and run against its RTL, as the lane groups were.
+second mismatch is not yet fixed, and the smoke test on the netlist stays a
+failing check.
+
+We then bisected it in the RTL testbench, each time with one unit's netlist
+(synthesized alone with the flow's settings, its modules renamed) in place of
+its RTL and every other unit as RTL:
+
+| Unit as netlist | Drain losses of channel 0 | Channel 0 flags |
+|---|---|---|
+| none (RTL) | none | 1 |
+| `plane` with its rows, FIFOs and drain lanes | 2,895.939 us and every 16 blocks | 33 |
+| the two `drain_lane` instances alone | 2,895.939 us and every 16 blocks | 33 |
+
+The drain lane's netlist has no block or LUT RAM, only LUT4, flip-flops and
+carry cells, so the mismatch lies in how `drain_lane.sv` simulates against
+what Yosys builds from it, not in a cell model. The next step is an
+equivalence check of `drain_lane` against its netlist, or a comparison of its
+state copies in the two runs up to 2,895.9 us.
 
 A probe on a named net of the flattened netlist can mislead: Yosys keeps the
 name `record_address` but leaves its bits 4 and 3 undriven, since the read
