@@ -93,13 +93,13 @@ check:   flags: expected 1, received 33
 check: 2 packets compared of 2 expected and 2 received, 1 differ
 ```
 
-| Figure | RTL | Netlist before | Netlist after |
+| Figure | RTL of 503e60a | Netlist before (532eb42) | Netlist after (503e60a) |
 |---|---|---|---|
 | Timebase start | 2.814 ms | 1.503 ms | 2.814 ms |
 | `STATUS` at the start | 0x57 | 0x67 | 0x57 |
 | Packets in 13.9 ms | 2 of 2 | 0 | 2 of 2 |
 | Packets equal to the model | 2 | none received | 1 |
-| SRAM 0 and 1 reads | 69,236 and 69,090 | not reached | 69,232 and 69,088 |
+| SRAM 0 and 1 reads | 69,232 and 69,088 | not reached | 69,232 and 69,088 |
 | SRAM 0 and 1 writes | 111,512 and 110,984 | not reached | 111,512 and 110,984 |
 
 Flag bit 5 says that short integrations of the channel were lost or dropped
