@@ -129,9 +129,20 @@ its RTL and every other unit as RTL:
 
 The drain lane's netlist has no block or LUT RAM, only LUT4, flip-flops and
 carry cells, so the mismatch lies in how `drain_lane.sv` simulates against
-what Yosys builds from it, not in a cell model. The next step is an
+what Yosys builds from it, not in a cell model. To see it on equal inputs we
+ran the RTL testbench with each drain lane's RTL driving the design and its
+netlist beside it on the same inputs, comparing all 19 outputs at every
+falling clock edge. They agree until 2,895.933 us, where the netlist of lane
+0 raises `loss_valid` for channel 0 and the RTL does not:
+
+```
+drain 0 at 2895.933 us: ... header_write 0/0 sum_write 0/0 ... loss_valid 0/1 loss_chan 00/00
+```
+
+That is the first deadline of channel 0 after the timebase starts. The line
+of `drain_lane.sv` behind it is not yet found. The next step is an
 equivalence check of `drain_lane` against its netlist, or a comparison of its
-state copies in the two runs up to 2,895.9 us.
+three state copies in the two models up to that edge.
 
 A probe on a named net of the flattened netlist can mislead: Yosys keeps the
 name `record_address` but leaves its bits 4 and 3 undriven, since the read
