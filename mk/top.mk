@@ -21,7 +21,7 @@ TOP_FULL_TESTS := top_smoke top_link_upset top_skew_900 top_lane_drift top_heade
   top_reload_shadow top_reload_defaults top_reload_middump
 TOP_WALL_LIMIT ?= 0
 
-.PHONY: top-ci top-ci-self top-full top-self top-coverage $(TOP_SELF)
+.PHONY: top-ci top-ci-self top-full top-self top-coverage top-coverage-report full-rate $(TOP_SELF)
 
 # testbench arithmetic against the model
 $(TOP_DIR)/pkg/tb_pkg_test: tests/top/tb_pkg.sv tests/top/tb_scenario.sv tests/top/tb_pkg_test.sv
@@ -69,9 +69,11 @@ $(TOP_DIR)/one/tb_top: $(TOP_RTL) $(TOP_TB) tests/top/tb_top.sv
 	$(TOP_VERILATOR) --top-module tb_top -Mdir $(TOP_DIR)/one -o tb_top $^ > $(TOP_DIR)/one.log 2>&1 \
 	  || { grep -A3 %Error $(TOP_DIR)/one.log | head -20; exit 1; }
 
-$(TOP_DIR)/coverage/tb_top: $(TOP_RTL) $(TOP_TB) tests/top/tb_top.sv
+# The wrapper stops a run at its wall-clock limit and writes the coverage
+# file on every exit, $fatal included.
+$(TOP_DIR)/coverage/tb_top: $(TOP_RTL) $(TOP_TB) tests/top/tb_top.sv tests/top/tb_cover.sv tests/top/cover_exit.cpp
 	mkdir -p $(TOP_DIR)
-	$(TOP_VERILATOR) --coverage-line --top-module tb_top -Mdir $(TOP_DIR)/coverage -o tb_top $^ \
+	$(TOP_VERILATOR) --coverage-line --top-module tb_cover -Mdir $(TOP_DIR)/coverage -o tb_top $^ \
 	  > $(TOP_DIR)/coverage.log 2>&1 || { grep -A3 %Error $(TOP_DIR)/coverage.log | head -20; exit 1; }
 
 top-first-%: $(TOP_DIR)/one/tb_top
@@ -88,22 +90,48 @@ top-ci:
 top-full: top-self $(TOP_DIR)/one/tb_top
 	$(MAKE) --no-print-directory -k -j $(TOP_JOBS) $(addprefix top-run-,$(TOP_FULL_TESTS))
 
-# line coverage of the RTL over every test, merged
+# Line coverage of the RTL over every test, merged. A test cut at
+# TOP_WALL_LIMIT still counts the lines it reached, and a test without a
+# coverage file fails the target after the report.
+TOP_COVER_JOBS ?= 3
+
 top-coverage: $(TOP_DIR)/coverage/tb_top
 	rm -rf $(TOP_DIR)/coverage_run
-	-$(MAKE) --no-print-directory -k -j $(TOP_JOBS) \
+	-$(MAKE) --no-print-directory -k -j $(TOP_COVER_JOBS) \
 	  $(addprefix top-cover-,$(TOP_FULL_TESTS))
-	verilator_coverage --write-info $(TOP_DIR)/coverage.info $(TOP_DIR)/coverage_run/*/coverage.dat*
-	$(PYTHON) tests/top/coverage_report.py $(TOP_DIR)/coverage.info
+	$(MAKE) --no-print-directory top-coverage-report
+
+top-coverage-report:
+	status=0; \
+	for test in $(TOP_FULL_TESTS); do \
+	  [ -s $(TOP_DIR)/coverage_run/$$test/coverage.dat ] || { echo "no coverage file from $$test"; status=1; }; \
+	done; \
+	verilator_coverage --write-info $(TOP_DIR)/coverage.info $(TOP_DIR)/coverage_run/*/coverage.dat*; \
+	$(PYTHON) tests/top/coverage_report.py $(TOP_DIR)/coverage.info --uncovered $(TOP_DIR)/uncovered.txt || status=1; \
+	exit $$status
 
 top-cover-%: $(TOP_DIR)/coverage/tb_top
 	mkdir -p $(TOP_DIR)/coverage_run/$*
 	$(PYTHON) tests/top/run_top.py $* --sim $< --out $(TOP_DIR)/coverage_run/$* --wall-limit $(TOP_WALL_LIMIT) \
 	  +verilator+coverage+file+$(TOP_DIR)/coverage_run/$*/coverage.dat
 
+# Rates at the flight settings over full-length dumps, counted around the
+# fault harness since it runs faster than the testbench
+RATE_TEST ?= rate_shortest
+
+$(TOP_DIR)/rate/tb_rate: $(FAULT_RTL) $(FAULT_TB) tests/top/tb_rate.sv
+	mkdir -p $(TOP_DIR)
+	$(FAULT_VERILATOR) --top-module tb_rate -Mdir $(TOP_DIR)/rate -o tb_rate $^ > $(TOP_DIR)/rate.log 2>&1 \
+	  || { grep -A3 %Error $(TOP_DIR)/rate.log | head -20; exit 1; }
+
+full-rate: $(TOP_DIR)/rate/tb_rate
+	run=0; $(PYTHON) tests/top/run_top.py $(RATE_TEST) --sim $< --out $(TOP_DIR)/rate_run/$(RATE_TEST) \
+	  --wall-limit $(TOP_WALL_LIMIT) || run=$$?; \
+	$(PYTHON) tests/top/rate_report.py $(TOP_DIR)/rate_run/$(RATE_TEST)/sim.log && exit $$run
+
 # the testbench's own checks, then the first packets of each CI test
 top-ci-self:
 	$(MAKE) --no-print-directory -j 3 top-self $(TOP_DIR)/one/tb_top
 
 CI_TARGETS += $(subst $(space),$(comma),$(strip top-ci-self $(addprefix top-first-,$(TOP_CI_TESTS))))
-FULL_TARGETS += top-full
+FULL_TARGETS += top-full full-rate

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Line coverage of the RTL from a Verilator coverage info file, per directory and in total."""
+"""Line coverage of the RTL from a Verilator coverage info file, by unit, by file and in total."""
 import argparse
 import collections
 import pathlib
@@ -7,52 +7,108 @@ import sys
 
 TARGET = 90.0
 
+# record keys that lcov writes besides the line counts we read
+OTHER_KEYS = ("FN", "FNDA", "FNF", "FNH", "BRDA", "BRF", "BRH", "LH")
+
+
+class InfoError(ValueError):
+    """The coverage file is missing, empty or holds a line we cannot read."""
+
 
 def read_info(path):
     """{file: {line: hits}} from an lcov info file."""
+    path = pathlib.Path(path)
+    if not path.is_file():
+        raise InfoError(f"{path}: no such file")
+    text = path.read_text(errors="replace")
+    if not text.strip():
+        raise InfoError(f"{path}: empty")
+
     lines = collections.defaultdict(dict)
     current = None
-    for text in pathlib.Path(path).read_text().splitlines():
-        if text.startswith("SF:"):
-            current = text[3:]
-        elif text.startswith("DA:") and current is not None:
-            number, hits = text[3:].split(",")[:2]
-            lines[current][int(number)] = max(lines[current].get(int(number), 0), int(hits))
-        elif text == "end_of_record":
-            current = None
+    found = 0
+    for number, line in enumerate(text.splitlines(), 1):
+        key, _, value = line.partition(":")
+        try:
+            if line == "end_of_record":
+                if current is None:
+                    raise InfoError("end_of_record outside a record")
+                current = None
+            elif key == "SF":
+                current = value
+            elif key == "TN":
+                pass
+            elif current is None and line.strip():
+                raise InfoError("a line outside a record")
+            elif key == "DA":
+                line_number, hits = (int(field) for field in value.split(",")[:2])
+                lines[current][line_number] = max(lines[current].get(line_number, 0), hits)
+                found += 1
+            elif key == "LF":
+                int(value)
+            elif key not in OTHER_KEYS and line.strip():
+                raise InfoError(f"unknown key {key!r}")
+        except ValueError as error:
+            raise InfoError(f"{path} line {number}: cannot read {line!r}: {error}") from None
+    if current is not None:
+        raise InfoError(f"{path}: the last record has no end_of_record")
+    if found == 0:
+        raise InfoError(f"{path}: no line counts")
     return lines
+
+
+def source_line(name, number):
+    try:
+        return pathlib.Path(name).read_text(errors="replace").splitlines()[number - 1].strip()
+    except (OSError, IndexError):
+        return ""
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("info")
     parser.add_argument("--target", type=float, default=TARGET)
-    parser.add_argument("--uncovered", type=int, default=0, help="list up to N uncovered lines per file")
+    parser.add_argument("--uncovered", type=pathlib.Path,
+                        help="write every uncovered line, by unit, file and line, with its source text")
     args = parser.parse_args(argv)
 
-    files = {name: hits for name, hits in read_info(args.info).items() if "/rtl/" in f"/{name}"}
-    if not files:
-        print("no RTL lines in the coverage data")
+    try:
+        read = read_info(args.info)
+    except InfoError as error:
+        print(f"FAIL, {error}")
         return 1
-    groups = collections.defaultdict(lambda: [0, 0])
+    files = {name: hits for name, hits in read.items() if "/rtl/" in f"/{name}"}
+    if not files:
+        print("FAIL, no RTL lines in the coverage data")
+        return 1
+
+    units = collections.defaultdict(lambda: [0, 0])
+    missing = []
+    print(f"{'File':44s} {'Lines':>6s} {'Covered':>8s} {'%':>6s}")
     for name, hits in sorted(files.items()):
         relative = name[name.index("rtl/"):]
         covered = sum(1 for count in hits.values() if count > 0)
-        group = str(pathlib.Path(relative).parent)
-        groups[group][0] += covered
-        groups[group][1] += len(hits)
-        print(f"{relative:40s} {covered:5d} of {len(hits):5d} lines {100.0 * covered / max(len(hits), 1):6.1f}%")
-        if args.uncovered:
-            missing = sorted(line for line, count in hits.items() if count == 0)[:args.uncovered]
-            if missing:
-                print(f"  uncovered: {', '.join(str(line) for line in missing)}")
+        unit = pathlib.Path(relative).parent.name if pathlib.Path(relative).parent.name != "rtl" else "top"
+        units[unit][0] += len(hits)
+        units[unit][1] += covered
+        print(f"{relative:44s} {len(hits):6d} {covered:8d} {100.0 * covered / len(hits):6.1f}")
+        missing += [(unit, relative, line, name) for line, count in sorted(hits.items()) if count == 0]
+
     print()
-    for group, (covered, total) in sorted(groups.items()):
-        print(f"{group:40s} {covered:5d} of {total:5d} lines {100.0 * covered / total:6.1f}%")
-    covered = sum(value[0] for value in groups.values())
-    total = sum(value[1] for value in groups.values())
+    print(f"{'Unit':12s} {'Lines':>6s} {'Covered':>8s} {'%':>6s}")
+    for unit, (total, covered) in sorted(units.items()):
+        print(f"{unit:12s} {total:6d} {covered:8d} {100.0 * covered / total:6.1f}")
+    total = sum(value[0] for value in units.values())
+    covered = sum(value[1] for value in units.values())
     share = 100.0 * covered / total
-    print(f"{'RTL':40s} {covered:5d} of {total:5d} lines {share:6.1f}%, target {args.target:.0f}%")
+    print(f"{'RTL':12s} {total:6d} {covered:8d} {share:6.1f}")
+    print(f"RTL line coverage {share:.1f}%, target {args.target:.0f}%: {'PASS' if share >= args.target else 'FAIL'}")
+
+    if args.uncovered:
+        with args.uncovered.open("w") as handle:
+            for unit, relative, line, name in sorted(missing):
+                handle.write(f"{unit}\t{relative}:{line}\t{source_line(name, line)}\n")
+        print(f"{len(missing)} uncovered lines in {args.uncovered}")
     return 0 if share >= args.target else 1
 
 

@@ -20,6 +20,7 @@ MARGIN = 1.25
 SLACK_MS = 5.0
 # tests whose dump link may carry damaged or cut packets, which the checker then judges
 COVERAGE = "+verilator+coverage+file+"
+COVERAGE_GRACE_S = 300
 RESUME_ARGS = ("+resume_ps=", "+after_line=", "+good=", "+control=", "+dump_length=", "+lane_enable=",
                "+dumps_before=")
 # plusargs a test needs beyond its scenario
@@ -153,14 +154,22 @@ def main(argv=None):
         print(f"{args.test}: {' '.join(command)}")
         print(f"{args.test}: about {needed:.1f} ms to simulate, limit {timeout:.1f} ms")
         segment_log = log if segment == 0 else out / f"sim_{segment}.log"
+        limit = args.wall_limit * 60 - (time.time() - start) if args.wall_limit else None
+        if limit is not None and limit <= 0:
+            code = None
+            break
+        # a coverage run stops itself at the limit, so that it still writes its file
+        stop = [f"+wall_limit_s={limit:.0f}"] if coverage and limit is not None else []
         with segment_log.open("w") as handle:
             try:
-                run = subprocess.run(command + [f"+segment={out}"], stdout=handle, stderr=subprocess.STDOUT,
-                                     timeout=args.wall_limit * 60 if args.wall_limit else None)
+                run = subprocess.run(command + stop + [f"+segment={out}"], stdout=handle, stderr=subprocess.STDOUT,
+                                     timeout=limit + COVERAGE_GRACE_S if stop else limit)
                 code = run.returncode
             except subprocess.TimeoutExpired:
                 code = None
         text += segment_log.read_text(errors="replace")
+        if "WALL LIMIT" in segment_log.read_text(errors="replace"):
+            code = None
         reload = re.search(r"RELOAD at ([0-9.]+) ps line (\d+) shadow (\d+) control (\d+) dump_length (\d+) "
                            r"lane_enable (\d+)", segment_log.read_text(errors="replace"))
         if code != 0 or not reload:
@@ -182,7 +191,7 @@ def main(argv=None):
     elif code != 0:
         faults.append(f"testbench exit code {code}")
     for line in text.splitlines():
-        if line.startswith(("testbench at", "TIMEOUT", "RESULT", "dump link:", "spi:")) or " sram" in line[:20]:
+        if line.startswith(("testbench at", "TIMEOUT", "WALL LIMIT", "RESULT", "dump link:", "spi:")) or " sram" in line[:20]:
             print(f"  {line}")
     if simulated:
         total = sum(float(value) for value in simulated)
