@@ -39,6 +39,7 @@ class Totals:
     block_max: int
     sram: tuple
     sram_block_max: tuple
+    sram_reads: tuple
 
 
 def parse(path):
@@ -55,7 +56,8 @@ def parse(path):
             numbers = [int(value) for value in values[2:]]
             totals.append(Totals(values[0], float(values[1]), numbers[0], numbers[1], numbers[2], numbers[3],
                                  numbers[4], numbers[5], numbers[6],
-                                 (numbers[7] + numbers[8], numbers[10] + numbers[11]), (numbers[9], numbers[12])))
+                                 (numbers[7] + numbers[8], numbers[10] + numbers[11]), (numbers[9], numbers[12]),
+                                 (numbers[7], numbers[10])))
         elif line.startswith("READOUT status"):
             match = STATUS.match(line)
             if not match:
@@ -132,6 +134,26 @@ def main(argv=None):
     both = sum(words) / seconds
     print(f"{'SRAM words a second, both':44s} {both / 1e6:12.2f} M {SRAM_BUDGET / 1e6:12.1f} M")
 
+    # reads and writes, with and without a readout running
+    readout_end = status.get((0, args.passes - 1))
+    quiet = next((item for item in totals if readout_end is not None and item.us > readout_end), None)
+    windows = [("while dump 0 reads out", start, next((item for item in reversed(totals)
+                                                       if readout_end is not None and item.us <= readout_end), end))]
+    if quiet is not None and quiet.us < end.us:
+        windows.append(("after the readout of dump 0", quiet, end))
+    print()
+    print(f"{'SRAM words (M/s)':36s} {'From (ms)':>9s} {'To (ms)':>8s} {'Reads 0':>8s} {'Writes 0':>8s} "
+          f"{'Reads 1':>8s} {'Writes 1':>8s} {'Both':>8s}")
+    for name, first_item, last_item in windows:
+        length = (last_item.us - first_item.us) / 1.0e6
+        if length <= 0:
+            continue
+        reads = [(last_item.sram_reads[s] - first_item.sram_reads[s]) / length / 1e6 for s in range(2)]
+        writes = [(last_item.sram[s] - last_item.sram_reads[s] - first_item.sram[s] + first_item.sram_reads[s])
+                  / length / 1e6 for s in range(2)]
+        print(f"{name:36s} {first_item.us / 1000:9.3f} {last_item.us / 1000:8.3f} {reads[0]:8.2f} {writes[0]:8.2f} "
+              f"{reads[1]:8.2f} {writes[1]:8.2f} {sum(reads) + sum(writes):8.2f}")
+
     if vectors == 0 or block_min != CHANNELS * SPECTRA_PER_BLOCK or block_max != CHANNELS * SPECTRA_PER_BLOCK:
         faults.append(f"vectors per block {block_min} to {block_max}, not {CHANNELS * SPECTRA_PER_BLOCK}")
     if round(distinct / 1e8) < round(DISTINCT_TARGET / 1e8):
@@ -143,10 +165,10 @@ def main(argv=None):
 
     # readout of dump k, every pass, against the end of dump k + 1
     print()
-    print(f"{'Dump':6s} {'Ends (ms)':>10s} {'Readout starts':>15s} {'Readout ends':>13s} {'Next dump ends':>15s} "
+    print(f"{'Dump':6s} {'Ends (ms)':>10s} {'First packet in':>15s} {'Readout ends':>13s} {'Next dump ends':>15s} "
           f"{'Margin (ms)':>12s}")
     judged_full = False
-    for dump in sorted(opened):
+    for dump in range(max(opened)):
         if dump + 1 not in opened:
             continue
         ends = opened[dump + 1].us
