@@ -21,7 +21,7 @@ TOP_FULL_TESTS := top_smoke top_link_upset top_skew_900 top_lane_drift top_heade
   top_reload_shadow top_reload_defaults top_reload_middump
 TOP_WALL_LIMIT ?= 0
 
-.PHONY: top-ci top-ci-self top-full top-self top-coverage top-coverage-report full-rate $(TOP_SELF)
+.PHONY: top-ci top-ci-self top-full top-self top-coverage top-coverage-report unit-coverage full-rate $(TOP_SELF)
 
 # testbench arithmetic against the model
 $(TOP_DIR)/pkg/tb_pkg_test: tests/top/tb_pkg.sv tests/top/tb_scenario.sv tests/top/tb_pkg_test.sv
@@ -102,13 +102,26 @@ top-coverage: $(TOP_DIR)/coverage/tb_top
 	$(MAKE) --no-print-directory top-coverage-report
 
 top-coverage-report:
-	status=0; \
+	status=0; each=""; \
 	for test in $(TOP_FULL_TESTS); do \
-	  [ -s $(TOP_DIR)/coverage_run/$$test/coverage.dat ] || { echo "no coverage file from $$test"; status=1; }; \
+	  run=$(TOP_DIR)/coverage_run/$$test; \
+	  if [ -s $$run/coverage.dat ]; then \
+	    verilator_coverage --write-info $$run/coverage.info $$run/coverage.dat*; \
+	    each="$$each $$test=$$run/coverage.info"; \
+	  else echo "no coverage file from $$test"; status=1; fi; \
 	done; \
 	verilator_coverage --write-info $(TOP_DIR)/coverage.info $(TOP_DIR)/coverage_run/*/coverage.dat*; \
-	$(PYTHON) tests/top/coverage_report.py $(TOP_DIR)/coverage.info --uncovered $(TOP_DIR)/uncovered.txt || status=1; \
+	$(PYTHON) tests/top/coverage_report.py $(TOP_DIR)/coverage.info --uncovered $(TOP_DIR)/uncovered.txt \
+	  $(if $(wildcard $(UNIT_COVER_DIR).info),--unit-info $(UNIT_COVER_DIR).info) --each $$each || status=1; \
 	exit $$status
+
+# The unit tests with line coverage, to tell the lines that only they reach
+UNIT_COVER_DIR ?= $(BUILD)/unit_coverage
+
+unit-coverage:
+	-$(MAKE) --no-print-directory UNIT_DIR=$(UNIT_COVER_DIR) UNIT_VERILATOR="$(UNIT_VERILATOR) --coverage-line" unit
+	verilator_coverage --write-info $(UNIT_COVER_DIR).info $(UNIT_COVER_DIR)/*/coverage.dat
+	$(PYTHON) tests/top/coverage_report.py $(UNIT_COVER_DIR).info --target 0
 
 top-cover-%: $(TOP_DIR)/coverage/tb_top
 	mkdir -p $(TOP_DIR)/coverage_run/$*

@@ -70,10 +70,18 @@ def main(argv=None):
     parser.add_argument("--target", type=float, default=TARGET)
     parser.add_argument("--uncovered", type=pathlib.Path,
                         help="write every uncovered line, by unit, file and line, with its source text")
+    parser.add_argument("--unit-info", help="coverage of the unit tests, to mark the uncovered lines they reach")
+    parser.add_argument("--each", nargs="*", default=[], metavar="TEST=INFO",
+                        help="coverage of each test, for the lines that only one test covers")
     args = parser.parse_args(argv)
 
     try:
         read = read_info(args.info)
+        unit_tests = read_info(args.unit_info) if args.unit_info else {}
+        each = {}
+        for item in args.each:
+            test, _, path = item.partition("=")
+            each[test] = read_info(path)
     except InfoError as error:
         print(f"FAIL, {error}")
         return 1
@@ -104,11 +112,36 @@ def main(argv=None):
     print(f"{'RTL':12s} {total:6d} {covered:8d} {share:6.1f}")
     print(f"RTL line coverage {share:.1f}%, target {args.target:.0f}%: {'PASS' if share >= args.target else 'FAIL'}")
 
+    # uncovered lines that the unit tests reach
+    reached = set()
+    for name, hits in unit_tests.items():
+        if "/rtl/" in f"/{name}":
+            reached |= {(name[name.index("rtl/"):], line) for line, count in hits.items() if count > 0}
+    if unit_tests:
+        by_unit = collections.Counter(unit for unit, relative, line, name in missing if (relative, line) in reached)
+        print(f"{sum(by_unit.values())} of the {len(missing)} uncovered lines are reached by the unit tests: "
+              + ", ".join(f"{unit} {count}" for unit, count in sorted(by_unit.items())))
+
     if args.uncovered:
         with args.uncovered.open("w") as handle:
+            handle.write(f"# Uncovered RTL lines of {pathlib.Path(args.info).name}, written by "
+                         "tests/top/coverage_report.py: unit, file and line, reached by the unit tests, source\n")
             for unit, relative, line, name in sorted(missing):
-                handle.write(f"{unit}\t{relative}:{line}\t{source_line(name, line)}\n")
+                note = "unit tests" if (relative, line) in reached else ""
+                handle.write(f"{unit}\t{relative}:{line}\t{note}\t{source_line(name, line)}\n")
         print(f"{len(missing)} uncovered lines in {args.uncovered}")
+
+    # lines each test covers, and those no other test covers
+    if each:
+        covered_by = {}
+        for test, data in each.items():
+            covered_by[test] = {(name[name.index("rtl/"):], line) for name, hits in data.items()
+                                if "/rtl/" in f"/{name}" for line, count in hits.items() if count > 0}
+        print()
+        print(f"{'Test':24s} {'Covered':>8s} {'Only it':>8s}")
+        for test, lines in sorted(covered_by.items(), key=lambda item: -len(item[1])):
+            others = set().union(*(value for key, value in covered_by.items() if key != test))
+            print(f"{test:24s} {len(lines):8d} {len(lines - others):8d}")
     return 0 if share >= args.target else 1
 
 
