@@ -81,7 +81,7 @@ are reads:
 
 The total does not rise while a readout runs. The scrubber issues in every
 frame that nothing else wants, as the unit document describes it, so it
-takes about 12 M/s a port and gives frames up to the readout. The SRAM
+takes 11 to 13 M/s a port and gives frames up to the readout. The SRAM
 traffic therefore fills the frame schedule rather than following demand, and
 stays at 78% of the 168 M/s. The access budget table of the specification
 still lists the scrubber at one codeword per 64 cycles, which the design no
