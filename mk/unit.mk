@@ -115,6 +115,11 @@ UNIT_TB_held_counts := tb_held_counts
 UNIT_RTL_held_counts := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
 
+# the held count store behind the controller's readout synchronizer
+UNIT_TB_held_review := tb_held_review
+UNIT_RTL_held_review := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
+  rtl/sram/sram_ctrl.sv
+
 UNIT_TB_sram_upset := tb_sram_upset
 UNIT_RTL_sram_upset := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
@@ -130,7 +135,8 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   framer_link_reset drain_lane_idle_headers control_reset_writes sram_upset_fixed sram_upset_match sram_upset_place \
   sram_upset_word sram_upset_ended sram_upset_restore_crc sram_upset_restore_record sram_upset_restore_late \
   sram_upset_restore_check sram_upset_restore_wrong sram_upset_restore_lost held_counts_readout held_counts_single \
-  held_counts_double held_counts_held held_counts_race held_counts_reset held_counts_refresh
+  held_counts_double held_counts_held held_counts_race held_counts_reset held_counts_refresh held_review_lag \
+  held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -257,13 +263,27 @@ UNIT_ARGS_held_counts_reset := +test=reset
 UNIT_BUILD_held_counts_refresh := held_counts
 UNIT_ARGS_held_counts_refresh := +test=refresh
 
+UNIT_BUILD_held_review_lag := held_review
+UNIT_ARGS_held_review_lag := +test=lag
+UNIT_BUILD_held_review_refresh_count := held_review
+UNIT_ARGS_held_review_refresh_count := +test=refresh_count
+UNIT_BUILD_held_review_crossings := held_review
+UNIT_ARGS_held_review_crossings := +test=static
+UNIT_CHECK_held_review_crossings := $(PYTHON) $(CURDIR)/tests/unit/check_held_review.py crossings
+UNIT_BUILD_held_review_fault_sites := held_review
+UNIT_ARGS_held_review_fault_sites := +test=static
+UNIT_CHECK_held_review_fault_sites := $(PYTHON) $(CURDIR)/tests/unit/check_held_review.py fault_sites
+UNIT_BUILD_held_review_scrub_table := held_review
+UNIT_ARGS_held_review_scrub_table := +test=static
+UNIT_CHECK_held_review_scrub_table := $(PYTHON) $(CURDIR)/tests/unit/check_held_review.py scrub_table
+
 UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 
 .PHONY: unit unit-force
 # Failing tests that are listed in the README's known issues. They still run
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
-UNIT_KNOWN_FAIL :=
+UNIT_KNOWN_FAIL := held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table
 
 unit:
 	mkdir -p $(UNIT_DIR)
