@@ -120,6 +120,10 @@ UNIT_TB_held_review := tb_held_review
 UNIT_RTL_held_review := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
 
+UNIT_TB_held_landing := tb_held_landing
+UNIT_RTL_held_landing := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
+  rtl/sram/sram_ctrl.sv
+
 UNIT_TB_sram_upset := tb_sram_upset
 UNIT_RTL_sram_upset := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
@@ -136,7 +140,8 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   sram_upset_word sram_upset_ended sram_upset_restore_crc sram_upset_restore_record sram_upset_restore_late \
   sram_upset_restore_check sram_upset_restore_wrong sram_upset_restore_lost held_counts_readout held_counts_single \
   held_counts_double held_counts_held held_counts_race held_counts_reset held_counts_refresh held_review_lag \
-  held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table
+  held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table held_landing_order \
+  held_review_reset
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -276,6 +281,10 @@ UNIT_CHECK_held_review_fault_sites := $(PYTHON) $(CURDIR)/tests/unit/check_held_
 UNIT_BUILD_held_review_scrub_table := held_review
 UNIT_ARGS_held_review_scrub_table := +test=static
 UNIT_CHECK_held_review_scrub_table := $(PYTHON) $(CURDIR)/tests/unit/check_held_review.py scrub_table
+
+UNIT_BUILD_held_landing_order := held_landing
+UNIT_BUILD_held_review_reset := held_review
+UNIT_ARGS_held_review_reset := +test=reset
 
 UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 

@@ -12,6 +12,9 @@ module tb_held_review;
   //   refresh_count  a one- or two-bit error that the framer read during a
   //                  readout, and that a refresh rewrites before the sweep
   //                  reaches it, is still counted once
+  //   reset          an SRAM reset in mid-readout, with an error in the word the
+  //                  framer reads, lets no write through until the readout
+  //                  ends, and the word is repaired and counted once after it
   //   static         no simulation, a script's checks follow
   logic clk_sram = 1'b0, clk_ctrl = 1'b0;
   always #4.167 clk_sram = !clk_sram;
@@ -193,6 +196,51 @@ module tb_held_review;
       end
   endtask
 
+  // reset
+  int writes_in_readout = 0;
+  logic counting_writes = 1'b0;
+
+  always @(posedge clk_sram)
+    if (counting_writes && u_dut.write) writes_in_readout++;
+
+  task automatic test_reset();
+    logic [33:0] bad;
+    fill();
+    repeat (40) @(posedge clk_sram);
+    @(negedge clk_ctrl);
+    sending = 1'b1;
+    read_channel = 5'd21;
+    repeat (8) @(posedge clk_sram);
+    corrected_events = 0;
+    uncorrectable_events = 0;
+    bad = word_of(21) ^ 34'h20;
+    u_dut.store[21] = bad;
+    counting_writes = 1'b1;
+    repeat (50) @(posedge clk_sram);
+
+    // reset in the readout, then the first cycles after it
+    @(negedge clk_sram);
+    rst_n = 1'b0;
+    repeat (77) @(posedge clk_sram);
+    @(negedge clk_sram);
+    rst_n = 1'b1;
+    repeat (200) @(posedge clk_sram);
+    @(posedge clk_ctrl);
+    #1;
+    if (!(read_corrected && read_decoded[12:0] == summed_of[21])) fail("reset: word 21 not read corrected in the readout");
+    if (writes_in_readout != 0) fail($sformatf("reset: %0d writes in the readout", writes_in_readout));
+    if (u_dut.store[21] !== bad) fail("reset: word 21 changed in the readout");
+
+    @(negedge clk_ctrl);
+    counting_writes = 1'b0;
+    sending = 1'b0;
+    repeat (200) @(posedge clk_sram);
+    #0.001;
+    if (u_dut.store[21] !== word_of(21) || corrected_events != 1 || uncorrectable_events != 0)
+      fail($sformatf("reset: after the readout word 21 is %h, %0d corrected, %0d uncorrectable", u_dut.store[21],
+                     corrected_events, uncorrectable_events));
+  endtask
+
   string test;
 
   initial begin
@@ -203,6 +251,7 @@ module tb_held_review;
     case (test)
       "lag":           test_lag();
       "refresh_count": test_refresh_count();
+      "reset":         test_reset();
       "static":        $display("held_review: static checks follow");
       default:         fail($sformatf("no test %s", test));
     endcase
