@@ -124,6 +124,10 @@ UNIT_TB_held_landing := tb_held_landing
 UNIT_RTL_held_landing := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
 
+UNIT_TB_framer_upset := tb_framer_upset
+UNIT_GEN_framer_upset := framer
+UNIT_RTL_framer_upset := $(UNIT_COMMON) $(sort $(wildcard rtl/lane/*.sv)) rtl/ctrl/framer.sv
+
 UNIT_TB_sram_upset := tb_sram_upset
 UNIT_RTL_sram_upset := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
@@ -141,7 +145,7 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   sram_upset_restore_check sram_upset_restore_wrong sram_upset_restore_lost held_counts_readout held_counts_single \
   held_counts_double held_counts_held held_counts_race held_counts_reset held_counts_refresh held_review_lag \
   held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table held_landing_order \
-  held_review_reset
+  held_review_reset framer_summed_upset framer_valid_upset
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -284,6 +288,14 @@ UNIT_CHECK_held_review_scrub_table := $(PYTHON) $(CURDIR)/tests/unit/check_held_
 
 UNIT_BUILD_held_landing_order := held_landing
 UNIT_BUILD_held_review_reset := held_review
+UNIT_BUILD_framer_summed_upset := framer_upset
+UNIT_ARGS_framer_summed_upset := +upset=summed
+UNIT_CHECK_framer_summed_upset := $(PYTHON) $(CURDIR)/tests/unit/check_framer_upset.py \
+  ../build/framer_upset/vectors/expected.txt received.txt --hit 9
+UNIT_BUILD_framer_valid_upset := framer_upset
+UNIT_ARGS_framer_valid_upset := +upset=valid
+UNIT_CHECK_framer_valid_upset := $(PYTHON) $(CURDIR)/tests/unit/check_framer_upset.py \
+  ../build/framer_upset/vectors/expected.txt received.txt --hit 20 --name framer_valid_upset
 UNIT_ARGS_held_review_reset := +test=reset
 
 UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
@@ -292,7 +304,8 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # Failing tests that are listed in the README's known issues. They still run
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
-UNIT_KNOWN_FAIL := held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table
+UNIT_KNOWN_FAIL := held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table \
+  framer_summed_upset framer_valid_upset
 
 unit:
 	mkdir -p $(UNIT_DIR)
