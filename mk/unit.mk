@@ -288,6 +288,7 @@ UNIT_CHECK_held_review_scrub_table := $(PYTHON) $(CURDIR)/tests/unit/check_held_
 
 UNIT_BUILD_held_landing_order := held_landing
 UNIT_BUILD_held_review_reset := held_review
+UNIT_ARGS_held_review_reset := +test=reset
 UNIT_BUILD_framer_summed_upset := framer_upset
 UNIT_ARGS_framer_summed_upset := +upset=summed
 UNIT_CHECK_framer_summed_upset := $(PYTHON) $(CURDIR)/tests/unit/check_framer_upset.py \
@@ -296,7 +297,6 @@ UNIT_BUILD_framer_valid_upset := framer_upset
 UNIT_ARGS_framer_valid_upset := +upset=valid
 UNIT_CHECK_framer_valid_upset := $(PYTHON) $(CURDIR)/tests/unit/check_framer_upset.py \
   ../build/framer_upset/vectors/expected.txt received.txt --hit 20 --name framer_valid_upset
-UNIT_ARGS_held_review_reset := +test=reset
 
 UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 
