@@ -50,6 +50,10 @@ def main(argv=None):
     if args.plan:
         lines = []
         for line in pathlib.Path(args.plan).read_text().splitlines():
+            drawn = re.match(r"# scenario (\w+)", line)
+            if drawn and drawn.group(1) != args.test:
+                print(f"{args.test}: FAIL, the plan is drawn for {drawn.group(1)}")
+                return 1
             stop = re.match(r"# packets (\d+)(, timeout ([0-9.]+) ms)?", line)
             if stop and not args.packets:
                 args.packets = int(stop.group(1))
@@ -94,7 +98,9 @@ def main(argv=None):
         print(f"{args.test}: {applied} of {planned} planned upsets applied")
     held = re.findall(r"^HELD site (\d+) at ([0-9.]+) us", log, re.M)
     repaired = len(re.findall(r"^REPAIRED site ", log, re.M))
-    print(f"upsets applied {applied}, copies repaired {repaired}, copies still holding the upset {len(held)}")
+    lost = len(re.findall(r"^LOST site ", log, re.M))
+    print(f"upsets applied {applied}, copies repaired {repaired}, copies still holding the upset {len(held)}, "
+          f"upsets overwritten by their own clock edge and applied again 1 ns later {lost}")
 
     # Corrected words are counted in the status packets, so a masked upset in a
     # RAM may change those counts and nothing else.

@@ -35,12 +35,30 @@ module tb_fault;
              position);
   endfunction
 
+  // A clock edge of the site's own domain in the same step may overwrite the
+  // upset, so the bit is read back one step later and flipped again 1 ns on.
   task automatic upset(int site, int word, int position);
     int words;
     int bits;
     string name;
+    logic previous;
+    bit flipped;
     site_shape(site, words, bits, name);
-    flip_site(site, word, position);
+    for (int attempt = 0; attempt < 2 && !flipped; attempt++) begin
+      if (attempt > 0) begin
+        $display("LOST site %0d word %0d bit %0d at %0.3f us", site, word, position, $realtime / 1.0e6);
+        #999;
+      end
+      previous = site_bit(site, word, position);
+      flip_number = site;
+      flip_word = word;
+      flip_position = position;
+      flip_count++;
+      #1;
+      flipped = site_bit(site, word, position) !== previous;
+    end
+    if (!flipped) $fatal(1, "site %0d word %0d bit %0d did not flip at %0.3f us", site, word, position,
+                         $realtime / 1.0e6);
     $display("FAULT site %0d word %0d bit %0d at %0.3f us: %s", site, word, position, $realtime / 1.0e6, name);
     $fflush();
   endtask
