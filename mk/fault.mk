@@ -13,7 +13,7 @@ FAULT_TB := tests/top/tb_pkg.sv tests/top/tb_scenario.sv tests/top/lane_tx.sv te
 FAULT_TEST ?= fault_short
 
 .PHONY: fault-build fault-sites fault-demo fault-demo-tmr fault-demo-ram fault-demo-datapath fault-plans \
-  fault-campaign-protected fault-campaign-datapath
+  fault-clean fault-campaign-protected fault-campaign-datapath
 
 # harness without upsets
 $(FAULT_DIR)/sim/tb_fault: $(FAULT_RTL) $(FAULT_TB)
@@ -65,20 +65,34 @@ fault-demo-datapath: $(FAULT_DIR)/inject/tb_fault
 fault-demo: fault-demo-tmr fault-demo-ram fault-demo-datapath
 
 # Campaigns: the committed plans of tests/fault/plan.py, one run each, at most
-# three side by side with make -j3. A protected run must leave every packet
-# unchanged but for corrected counts. A datapath run is judged by its record.
+# four side by side with make -j4. A protected run must leave every packet as
+# the fault-free run sends it but for corrected counts. A datapath run is
+# judged by its record.
 FAULT_PROTECTED := $(patsubst tests/cases/%.plan,%,$(sort $(wildcard tests/cases/fault_protected_*.plan)))
 FAULT_DATAPATH := $(patsubst tests/cases/%.plan,%,$(sort $(wildcard tests/cases/fault_datapath_*.plan)))
+FAULT_CLEAN := $(FAULT_DIR)/campaign/clean
 
 fault-plans: $(FAULT_DIR)/sites.txt
 	$(PYTHON) tests/fault/plan.py $< --out tests/cases
 
+# plans name their scenario, fault_short where they do not
+fault_scenario = $(or $(shell sed -n 's/^# scenario //p' tests/cases/$(1).plan),$(FAULT_TEST))
+
 fault-plan-%: $(FAULT_DIR)/inject/tb_fault
-	$(FAULT_RUN) --out $(FAULT_DIR)/campaign/$* --plan tests/cases/$*.plan \
+	$(PYTHON) tests/fault/run_fault.py $(call fault_scenario,$*) --sim $< --sites $(FAULT_DIR)/sites.txt \
+	  --wall-limit $(TOP_WALL_LIMIT) --out $(FAULT_DIR)/campaign/$* --plan tests/cases/$*.plan \
 	  --expect $(if $(filter fault_datapath_%,$*),any,masked)
 
-fault-campaign-protected: $(addprefix fault-plan-,$(FAULT_PROTECTED))
-	$(PYTHON) tests/fault/campaign.py $(FAULT_DIR)/sites.txt $(FAULT_DIR)/campaign $(FAULT_PROTECTED)
+# the fault-free run that every campaign run is compared with, packet by packet
+$(FAULT_CLEAN)/received.txt: $(FAULT_DIR)/inject/tb_fault
+	$(PYTHON) tests/top/run_top.py fault_cycle --sim $< --out $(FAULT_CLEAN) --wall-limit $(TOP_WALL_LIMIT)
 
-fault-campaign-datapath: $(addprefix fault-plan-,$(FAULT_DATAPATH))
+fault-clean: $(FAULT_CLEAN)/received.txt
+
+fault-campaign-protected: $(FAULT_CLEAN)/received.txt $(addprefix fault-plan-,$(FAULT_PROTECTED))
+	$(PYTHON) tests/fault/campaign.py $(FAULT_DIR)/sites.txt $(FAULT_DIR)/campaign $(FAULT_PROTECTED)
+	$(PYTHON) tests/fault/compare.py $(FAULT_CLEAN) $(addprefix $(FAULT_DIR)/campaign/,$(FAULT_PROTECTED))
+
+fault-campaign-datapath: $(FAULT_CLEAN)/received.txt $(addprefix fault-plan-,$(FAULT_DATAPATH))
 	$(PYTHON) tests/fault/campaign.py $(FAULT_DIR)/sites.txt $(FAULT_DIR)/campaign $(FAULT_DATAPATH)
+	-$(PYTHON) tests/fault/compare.py $(FAULT_CLEAN) $(addprefix $(FAULT_DIR)/campaign/,$(FAULT_DATAPATH))

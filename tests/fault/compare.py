@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Compare the packets of a run with upsets, one by one, with those of the fault-free run of the same scenario."""
+import argparse
+import pathlib
+import re
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+from xcorr_model import packets  # noqa: E402
+
+# a packet may arrive this much earlier or later before the cadence counts as changed
+SLIP_US = 1.0
+
+
+def read(run):
+    """Packets of a run folder as (key, packet or None, raw bytes), and their arrival times in microseconds."""
+    received = []
+    path = pathlib.Path(run) / "received.txt"
+    for line in path.read_text().splitlines():
+        if not line.strip():
+            continue
+        data = packets.from_hex(line)
+        try:
+            packet = packets.parse(data) if packets.crc_ok(data) else None
+        except ValueError:
+            packet = None
+        key = (packet.dump, packet.pass_number, packet.type, packet.channel) if packet else None
+        received.append((key, packet, data))
+    log = (pathlib.Path(run) / "sim.log").read_text(errors="replace")
+    times = [float(value) for value in re.findall(r"^PACKET \d+ at ([0-9.]+) us", log, re.M)]
+    return received, times
+
+
+def without_corrected(packet):
+    """The packet with its corrected-word counts cleared, which a masked RAM upset may raise."""
+    if packet.type == packets.CHANNEL:
+        packet.trailer = (0, packet.trailer[1])
+    else:
+        packet.memory = tuple((0, uncorrectable) for _, uncorrectable in packet.memory)
+    return packet.body()
+
+
+def describe(clean, upset):
+    if clean.type != packets.CHANNEL or upset.type != packets.CHANNEL or clean.body()[:20] != upset.body()[:20]:
+        fields = [name for name in packets.HEADER_FIELDS + ("flagged", "summed_counts", "lost", "memory",
+                                                              "lane_events", "trailer")
+                  if np.any(np.asarray(getattr(clean, name)) != np.asarray(getattr(upset, name)))]
+        return f"fields {', '.join(fields) or 'none'} differ"
+    difference = upset.sums - clean.sums
+    products = sorted(set(np.nonzero(difference)[0].tolist()))
+    text = f"{len(products)} of {packets.PRODUCTS} sums differ, largest by {int(np.abs(difference).max())}"
+    if products:
+        text += f", products {', '.join(str(p) for p in products[:8])}{' ...' if len(products) > 8 else ''}"
+    if clean.trailer[1] != upset.trailer[1]:
+        text += f", uncorrectable {clean.trailer[1]} to {upset.trailer[1]}"
+    return text
+
+
+def compare(clean_run, upset_run):
+    """(lines of findings, counts by outcome)."""
+    clean, clean_times = read(clean_run)
+    upset, upset_times = read(upset_run)
+    lines = []
+    counts = {"equal": 0, "corrected only": 0, "differ": 0, "bad CRC": 0, "missing": 0, "extra": 0}
+    corrected = [0, 0]
+    by_key = {key: (number, packet) for number, (key, packet, _) in enumerate(upset) if key}
+    seen = set()
+    for number, (key, packet, data) in enumerate(clean):
+        if packet is None:
+            lines.append(f"packet {number}: the fault-free run has a bad packet here")
+            counts["differ"] += 1
+            continue
+        found = by_key.get(key)
+        if found is None:
+            lines.append(f"packet {number} ({packet.name()}): missing")
+            counts["missing"] += 1
+            continue
+        seen.add(key)
+        other = found[1]
+        if number < len(upset) and upset[number][2] == data:
+            counts["equal"] += 1
+        elif without_corrected(packets.parse(data)) == without_corrected(packets.parse(upset[found[0]][2])):
+            counts["corrected only"] += 1
+            if other.type == packets.CHANNEL:
+                corrected[0] += other.trailer[0] - packet.trailer[0]
+            else:
+                corrected[1] += sum(c for c, _ in other.memory) - sum(c for c, _ in packet.memory)
+        else:
+            counts["differ"] += 1
+            lines.append(f"packet {number} ({packet.name()}): {describe(packet, other)}")
+        if found[0] != number:
+            lines.append(f"packet {number} ({packet.name()}): arrived as packet {found[0]}")
+    for number, (key, packet, data) in enumerate(upset):
+        if key is None:
+            counts["bad CRC"] += 1
+            lines.append(f"packet {number} of the upset run: bad CRC or form")
+        elif key not in seen:
+            counts["extra"] += 1
+            lines.append(f"packet {number} ({packet.name()}): not in the fault-free run")
+    slips = [abs(a - b) for a, b in zip(clean_times, upset_times)]
+    slip = max(slips) if slips else 0.0
+    if len(clean_times) != len(upset_times):
+        lines.append(f"{len(upset_times)} packet times against {len(clean_times)} in the fault-free run")
+    if slip > SLIP_US:
+        first = next(number for number, value in enumerate(slips) if value > SLIP_US)
+        lines.append(f"cadence: packet {first} and later moved, by up to {slip:.3f} us")
+    summary = (f"{len(clean)} packets in the fault-free run: {counts['equal']} equal, {counts['corrected only']} "
+               f"with only corrected counts raised ({corrected[0]} in channel trailers, {corrected[1]} in status "
+               f"packets), {counts['differ']} differ, {counts['missing']} missing, {counts['extra']} extra, "
+               f"{counts['bad CRC']} with a bad CRC; packet times within {slip:.3f} us")
+    return lines, counts, summary, slip
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("clean", help="folder of the fault-free run")
+    parser.add_argument("runs", nargs="+", help="folders of runs with upsets")
+    parser.add_argument("--show", type=int, default=20, help="findings printed per run")
+    args = parser.parse_args(argv)
+
+    failed = False
+    for run in args.runs:
+        name = pathlib.Path(run).name
+        try:
+            lines, counts, summary, slip = compare(args.clean, run)
+        except (OSError, ValueError) as error:
+            print(f"{name}: FAIL, cannot compare: {error}")
+            failed = True
+            continue
+        masked = not lines and counts["differ"] == counts["missing"] == counts["extra"] == counts["bad CRC"] == 0
+        print(f"{name}: {summary}")
+        for line in lines[:args.show]:
+            print(f"{name}:   {line}")
+        if len(lines) > args.show:
+            print(f"{name}:   and {len(lines) - args.show} more")
+        print(f"{name}: {'masked' if masked else 'DIFFERS'}")
+        failed |= not masked
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
