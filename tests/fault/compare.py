@@ -9,7 +9,7 @@ import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
-from xcorr_model import packets  # noqa: E402
+from xcorr_model import packets, tiles  # noqa: E402
 
 # a packet may arrive this much earlier or later before the cadence counts as changed
 SLIP_US = 1.0
@@ -53,7 +53,9 @@ def describe(clean, upset):
     products = sorted(set(np.nonzero(difference)[0].tolist()))
     text = f"{len(products)} of {packets.PRODUCTS} sums differ, largest by {int(np.abs(difference).max())}"
     if products:
-        text += f", products {', '.join(str(p) for p in products[:8])}{' ...' if len(products) > 8 else ''}"
+        pairs = sorted({tiles.TERMS[k][:2] for k in products})
+        shown = ", ".join(f"{i}-{j}" for i, j in pairs[:8])
+        text += f", baselines {shown}{' ...' if len(pairs) > 8 else ''} ({len(pairs)})"
     if clean.trailer[1] != upset.trailer[1]:
         text += f", uncorrectable {clean.trailer[1]} to {upset.trailer[1]}"
     return text
@@ -68,6 +70,7 @@ def compare(clean_run, upset_run):
     corrected = [0, 0]
     by_key = {key: (number, packet) for number, (key, packet, _) in enumerate(upset) if key}
     seen = set()
+    shift = 0
     for number, (key, packet, data) in enumerate(clean):
         if packet is None:
             lines.append(f"packet {number}: the fault-free run has a bad packet here")
@@ -80,7 +83,7 @@ def compare(clean_run, upset_run):
             continue
         seen.add(key)
         other = found[1]
-        if number < len(upset) and upset[number][2] == data:
+        if upset[found[0]][2] == data:
             counts["equal"] += 1
         elif without_corrected(packets.parse(data)) == without_corrected(packets.parse(upset[found[0]][2])):
             counts["corrected only"] += 1
@@ -91,8 +94,9 @@ def compare(clean_run, upset_run):
         else:
             counts["differ"] += 1
             lines.append(f"packet {number} ({packet.name()}): {describe(packet, other)}")
-        if found[0] != number:
-            lines.append(f"packet {number} ({packet.name()}): arrived as packet {found[0]}")
+        if found[0] - number != shift:
+            shift = found[0] - number
+            lines.append(f"packet {number} ({packet.name()}) and later: arrived {shift:+d} places on")
     for number, (key, packet, data) in enumerate(upset):
         if key is None:
             counts["bad CRC"] += 1
