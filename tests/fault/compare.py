@@ -30,7 +30,7 @@ def read(run):
         key = (packet.dump, packet.pass_number, packet.type, packet.channel) if packet else None
         received.append((key, packet, data))
     log = (pathlib.Path(run) / "sim.log").read_text(errors="replace")
-    times = [float(value) for value in re.findall(r"^PACKET \d+ at ([0-9.]+) us", log, re.M)]
+    times = [float(value) for value in re.findall(r"^PACKET [1-9]\d* at ([0-9.]+) us", log, re.M)]
     return received, times
 
 
@@ -45,10 +45,14 @@ def without_corrected(packet):
 
 def describe(clean, upset):
     if clean.type != packets.CHANNEL or upset.type != packets.CHANNEL or clean.body()[:20] != upset.body()[:20]:
-        fields = [name for name in packets.HEADER_FIELDS + ("flagged", "summed_counts", "lost", "memory",
-                                                              "lane_events", "trailer")
-                  if np.any(np.asarray(getattr(clean, name)) != np.asarray(getattr(upset, name)))]
-        return f"fields {', '.join(fields) or 'none'} differ"
+        changes = []
+        for name in packets.HEADER_FIELDS + ("flagged", "summed_counts", "lost", "memory", "lane_events", "trailer"):
+            want, have = getattr(clean, name), getattr(upset, name)
+            if isinstance(want, tuple):
+                changes += [f"{name}[{index}] {a} to {b}" for index, (a, b) in enumerate(zip(want, have)) if a != b]
+            elif want != have:
+                changes.append(f"{name} {want} to {have}")
+        return f"{len(changes)} fields differ: " + "; ".join(changes[:6]) + (" ..." if len(changes) > 6 else "")
     difference = upset.sums - clean.sums
     products = sorted(set(np.nonzero(difference)[0].tolist()))
     text = f"{len(products)} of {packets.PRODUCTS} sums differ, largest by {int(np.abs(difference).max())}"
@@ -104,12 +108,16 @@ def compare(clean_run, upset_run):
         elif key not in seen:
             counts["extra"] += 1
             lines.append(f"packet {number} ({packet.name()}): not in the fault-free run")
-    slips = [abs(a - b) for a, b in zip(clean_times, upset_times)]
-    slip = max(slips) if slips else 0.0
-    if len(clean_times) != len(upset_times):
-        lines.append(f"{len(upset_times)} packet times against {len(clean_times)} in the fault-free run")
+    # arrival times of the packets both runs sent, by packet
+    if len(clean_times) != len(clean) or len(upset_times) != len(upset):
+        lines.append(f"{len(upset_times)} packet times for {len(upset)} packets, {len(clean_times)} for "
+                     f"{len(clean)} in the fault-free run")
+    when = {key: at_us for (key, _, _), at_us in zip(upset, upset_times) if key}
+    slips = [(number, abs(when[key] - at_us)) for number, ((key, _, _), at_us) in enumerate(zip(clean, clean_times))
+             if key in when]
+    slip = max((value for _, value in slips), default=0.0)
     if slip > SLIP_US:
-        first = next(number for number, value in enumerate(slips) if value > SLIP_US)
+        first = next(number for number, value in slips if value > SLIP_US)
         lines.append(f"cadence: packet {first} and later moved, by up to {slip:.3f} us")
     summary = (f"{len(clean)} packets in the fault-free run: {counts['equal']} equal, {counts['corrected only']} "
                f"with only corrected counts raised ({corrected[0]} in channel trailers, {corrected[1]} in status "
