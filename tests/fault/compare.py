@@ -65,10 +65,16 @@ def describe(clean, upset):
     return text
 
 
-def compare(clean_run, upset_run):
+def compare(clean_run, upset_run, until_us=None):
     """(lines of findings, counts by outcome)."""
     clean, clean_times = read(clean_run)
     upset, upset_times = read(upset_run)
+    if until_us is not None:
+        # a run cut short is judged on what the fault-free run sent by then
+        clean = [packet for packet, at_us in zip(clean, clean_times) if at_us <= until_us]
+        clean_times = clean_times[:len(clean)]
+        upset = [packet for packet, at_us in zip(upset, upset_times) if at_us <= until_us]
+        upset_times = upset_times[:len(upset)]
     lines = []
     counts = {"equal": 0, "corrected only": 0, "differ": 0, "bad CRC": 0, "missing": 0, "extra": 0}
     corrected = [0, 0]
@@ -131,13 +137,14 @@ def main(argv=None):
     parser.add_argument("clean", help="folder of the fault-free run")
     parser.add_argument("runs", nargs="+", help="folders of runs with upsets")
     parser.add_argument("--show", type=int, default=20, help="findings printed per run")
+    parser.add_argument("--until-us", type=float, help="judge only the packets the fault-free run sent by this time")
     args = parser.parse_args(argv)
 
     failed = False
     for run in args.runs:
         name = pathlib.Path(run).name
         try:
-            lines, counts, summary, slip = compare(args.clean, run)
+            lines, counts, summary, slip = compare(args.clean, run, args.until_us)
         except (OSError, ValueError) as error:
             print(f"{name}: FAIL, cannot compare: {error}")
             failed = True
