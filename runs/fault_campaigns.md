@@ -152,12 +152,120 @@ lane domain's reset chain (`u_clocks.u_rst_lane_r`, first try lost at
 lane register at once. The check read the copy while it was in reset, not
 while it held the upset, and the same copy was judged repaired 5 us after its
 next upset at 4,305.567 us. The check's time and the retry are both on the
-nanosecond grid, which is what let them meet. We did not run a plan of its own
-for it.
+nanosecond grid, which is what let them meet. `fault_bisect_3` and
+`fault_bisect_4` below confirm it.
 
 ## Datapath campaign
 
-(results below)
+Twelve runs put 108 upsets into the untriplicated registers of eight units.
+No upset stalled or misaligned the array, and every packet of the following
+dump came at its fault-free time to the picosecond. Damage to sums stayed in
+one channel packet of the dump being integrated. Two registers break the
+bound, since one upset of either abandons the rest of the dump being read
+out: the framer's stale-answer flag (twice) and the SRAM abort synchronizer.
+
+Each run has four upsets while dump 0 integrates (1.67 to 4.75 ms), one in
+each of four units whose damage lands in different sums, three in the readout
+of dump 0 (6.74 to 33.34 ms), while dump 1 integrates, and two in the readout
+of dump 1 (40.82 to 67.42 ms). The units rotate from run to run. A register is
+drawn uniformly from its unit's registers (every variable assigned in an
+`always_ff` outside the triplication construct and the RAMs, 72,625 bits in
+2,745 sites), then a bit of it, so small control registers are drawn as often
+as wide accumulators. Dump 1 integrates after the first four upsets and must
+come out whole, which shows that none of them left the array misaligned or the
+lanes out of step. Every run went to the end of the scenario (68.39 ms, 40.7
+to 41.9 minutes four side by side).
+
+Upsets whose damage showed, against the fault-free run:
+
+| Run | Unit | Register, bit | Time (us) | Damage |
+|---|---|---|---|---|
+| 1 | lane | `g_lane[0].u_group.u_frame.number_ring[1]`, bit 1 | 4,215.191 | antenna 1's number rejects 0 to 2 in dump 0's status packet |
+| 1 | framer | `u_framer.crc`, bit 19 | 17,782.611 | channel 26 of dump 0 sent with a wrong CRC, not counted |
+| 2 | array | `g_row[0]...g_cell[27].u_cell.ring_im[5]`, bit 3 | 4,051.153 | channel 8 of dump 0, one sum (antennas 2, 7) off by 8 |
+| 2 | error log | `g_reject_count[0].u_reject.count`, bit 3 | 10,228.393 | antenna 0's number rejects 0 to 8 in dump 0's status packet |
+| 3 | array | `u_array.u_broadcast.form[33]`, bit 0 | 4,303.708 | channel 15 of dump 0, two sums (antennas 0, 0) off by up to 6 |
+| 3 | framer | `u_framer.g_path[0].u_path.uncorrectable`, bit 6 | 55,660.123 | channel 35 of dump 1 sent with a complemented CRC, counted |
+| 4 | framer | `u_framer.next_stale` | 18,051.450 | channel 27 of dump 0 sent with a complemented CRC, channels 28 to 63 and the status packet of dump 0 never sent |
+| 5 | error log | `u_error_log.uncorrectable_base[1]`, bit 11 | 19,802.878 | the corner turn's uncorrectable count 0 to 65,535 in dump 0's status packet |
+| 5 | framer | `u_framer.crc`, bit 1 | 24,610.522 | channel 42 of dump 0 sent with a wrong CRC, not counted |
+| 6 | array | `g_row[0]...g_quad[2].u_quad.row_q`, bit 5 | 3,653.808 | channel 20 of dump 0, two sums (antennas 0, 12 and 0, 14) off by up to 14 |
+| 7 | framer | `u_framer.mismatch_seen` | 30,530.364 | channel 55 of dump 0 sent with a complemented CRC, not counted |
+| 7 | error log | `u_error_log.relock_sync[5]`, bit 6 | 41,061.644 | antenna 5's relocks 0 to 255 in dump 1's status packet |
+| 8 | SRAM | `u_sram_abort.meta` | 8,910.862 | channel 6 of dump 0 sent with a complemented CRC, channels 7 to 63 and the status packet of dump 0 never sent |
+| 8 | error log | `g_reject_count[12].u_reject.count`, bit 1 | 31,109.345 | antenna 12's number rejects 0 to 2, in dump 1's status packet since dump 0's was not sent |
+| 9 | framer | `u_framer.g_path[1].u_path.uncorrectable`, bit 1 | 24,738.073 | channel 42 of dump 0 sent with a complemented CRC, counted |
+| 11 | lane | `g_lane[2].u_group.g_lane[3].u_core.relock_event` | 2,448.127 | one relock of antenna 11 counted that did not happen, in dump 1's status packet |
+| 11 | framer | `u_framer.next_stale` | 22,026.478 | channel 36 of dump 0 sent with a complemented CRC, channels 37 to 63 and the status packet of dump 0 never sent |
+| 12 | array | `g_row[1]...g_cell[18].u_cell.cross_q`, bit 1 | 3,595.860 | channel 42 of dump 0, one sum (antennas 4, 8) off by 2 |
+| 12 | framer | `u_framer.g_path[1].u_path.next` | 9,286.271 | channel 7 of dump 0 sent with a complemented CRC, counted |
+
+Run 10 was masked. Three more runs raised one corrected count each (memory 2
+in run 9, memory 5 in run 12, one in dump 1 of run 5), where the upset was in a
+word that carries its own check bits. Run 4's status packet of dump 1 also has
+memory 6's corrected field, which the interface document defines as zero, at 1
+and antenna 5's CRC rejects at 1. Its error log upsets (`count_ram` at
+29,959.448 us, `uncorrectable_sync` at 57,228.557 us) are the likely cause,
+but we did not bisect it. The other 84 upsets showed nothing.
+
+```
+fault_datapath_4: 130 packets in the fault-free run: 91 equal, 0 with only corrected counts raised (0 in channel trailers, 0 in status packets), 1 differ, 38 missing, 0 extra, 1 with a bad CRC; packet times within 0.000 us
+fault_datapath_4:   packet 65 (dump 1 pass 0 channel 0) and later: arrived -37 places on
+```
+
+Worst damage by unit over the twelve runs:
+
+| Unit | Upsets | Worst damage | Within one short integration | Stall or misalignment | Cadence |
+|---|---|---|---|---|---|
+| Lane receiver | 9 | a reject or relock count wrong in one status packet | yes, no sum changed | no | kept |
+| Corner turn | 10 | none seen | yes | no | kept |
+| Cross-multiply cells | 10 | two sums of one channel off by up to 14 | yes | no | kept |
+| Planes, drain and sequencer | 10 | one corrected count raised | yes | no | kept |
+| SRAM controllers | 18 | rest of the dump in readout not sent (58 of 65 packets) | **no** | no | kept |
+| Framer and link | 17 | rest of the dump in readout not sent (37 and 28 packets) | **no** | no | kept |
+| Control and register port | 17 | none seen | yes | no | kept |
+| Error log and counters | 17 | one count of one status packet wrong, up to 65,535 | yes, no sum changed | no | kept |
+
+### Two registers that abandon a dump
+
+The framer abandons the dump it is sending after the packet in progress when
+the SRAM controllers are reset (`sram_abort`) or when a taken sum is marked
+stale (`taken && next_stale` in `framer`). Both conditions rest on single
+registers. `next_stale` is loaded with each response's stale flag and is not
+triplicated, so an upset while a sum is held makes the next taken sum look
+stale. `sram_abort` comes from `sync_bits u_sram_abort` in `xcorr_top`, one
+two-stage synchronizer of the voted SRAM reset into the control clock, so an
+upset of either stage is a one-cycle abort. The packet in progress goes out
+with a complemented CRC and the rest of the dump's channels and its status
+packet are never sent. With two passes the second pass is abandoned too. The
+next dump was whole and on time in all three runs, so the cadence is kept,
+but the damage is a whole dump's remaining channels rather than one short
+integration. Holding `next_stale` with the sum in the byte paths' own copies
+and synchronizing the SRAM reset per copy with a vote, as `sync_bits_tmr`
+does, would close both. We did not change the RTL.
+
+Two smaller weaknesses showed. An upset of the framer's CRC register sends
+one packet with a wrong CRC that no count records, and so does an upset of
+`mismatch_seen`, which poisons the packet without the compare count that a
+real mismatch raises. With two passes the receiver keeps the other copy. The
+error log's count registers are single, so one upset can put any value, up to
+a saturated 65,535, into one field of one status packet.
+
+Each abandonment was reproduced by a plan of its own with the one upset:
+
+| Run | Upset | Simulated | Packets judged | Outcome |
+|---|---|---|---|---|
+| `fault_bisect_5` | `u_framer.next_stale` at 18,051.450 us | 19.0 ms | 29 | channel 27 with a complemented CRC, channel 28 not sent, as in run 4 |
+| `fault_bisect_6` | `u_sram_abort.meta` at 8,910.862 us | 11.0 ms | 9 | channel 6 with a complemented CRC, channels 7 and 8 not sent, as in run 8 |
+
+The held copy of `fault_protected_1` was bisected the same way, on 3.3 ms of
+`fault_cycle`. The lane control copy upset alone (`fault_bisect_4`) was
+`REPAIRED` at 3,211.961 us. With the right lane reset chain copy added
+(`fault_bisect_3`) it was `HELD` at the same instant and the chain copy was
+`REPAIRED` 5 us later, so the check met the reset pulse and not a copy holding
+its upset. These four runs end on their simulated limit, so `run_fault.py`
+reports them as failing, and they are judged by `compare.py --until-us` and
+the repair lines.
 
 ## Checks seen to fail
 
@@ -185,6 +293,15 @@ its scrub were not exercised. The device models (the multipliers' pipeline
 registers, the output DDR) and the harness's lane sampler are not in the site
 table. Upsets of combinational logic, clocks and the configuration memory are
 outside these campaigns.
+
+The datapath campaign is 108 upsets against 72,625 register bits, and 84 of
+them showed nothing. Many of the registers drawn hold nothing live at the
+instant they are hit, so "none seen" is weak evidence for a unit. Upsets in
+dump 1's readout land while dump 2 integrates, which no run reads out. The
+`make fault-campaign-protected` and `fault-campaign-datapath` targets were not
+run end to end. Their steps (`fault-plan-...`, `fault-clean`, `campaign.py`,
+`compare.py`) were run one by one. The harness binary the runs used was built
+by the command of the harness rule, outside make, and copied into place.
 
 ## Earlier runs on 6971bb1
 
