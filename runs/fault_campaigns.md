@@ -32,9 +32,9 @@ profile of the first 20 ms of `fault_cycle` in the harness with the old task
 had scheduled in its active region (`act_sequent` functions holding the lane
 control, the framer and other design registers) and as much again in the NBA
 region. The task wrote each site with a blocking assignment from the plan's
-`initial` process. A register written that way is changed outside the clocked
-logic, so every process that reads it is evaluated in the active region, which
-runs at every edge of the testbench's clocks.
+`initial` process, outside the clocked logic, which we take to be why that
+logic ran in the active region. We did not profile the new build, so the
+table below, not a profile, shows the gain.
 
 The harness now sends each register upset to an `always` block of its own,
 which writes the bit with a nonblocking assignment as the design's own
