@@ -14,6 +14,14 @@ set primitives [exec yosys-config --datdir]/ecp5/cells_bb.v
 yosys read_slang --keep-hierarchy $primitives {*}$sources --top $top {*}$params
 yosys tee -q -o $out/tmr_elab.txt ls
 
+# Equal registers of different rows, groups and controllers stay apart. Yosys
+# would keep one of them and wire it from its own row to the others across the
+# die, which cost the plane rows, array rows, write groups and both SRAM
+# controllers their placement (runs/pnr_merges.md). scripts/check_merges.py
+# reads the netlist for any that are still shared.
+yosys setattr -set keep 1 plane_row*/t:\$*dff* drain_lane*/t:\$*dff* array_row*/t:\$*dff* array_quad*/t:\$*dff* \
+  array_node*/t:\$*dff* array_broadcast*/t:\$*dff* corner_write*/t:\$*dff* corner_read*/t:\$*dff* corner_slots*/t:\$*dff* *xcorr_top.g_sram*/t:\$*dff*
+
 # Mapping. Every carry chain costs nextpnr about four logic cells beyond its
 # CCU2C pairs, so adders and comparisons of up to 8 bits are left to the LUT
 # mapper instead (1,200 cells fewer over seven units synthesized alone), and so

@@ -9,7 +9,7 @@ PNR_DIR ?= $(BUILD)/pnr
 SEED ?= $(shell cat flow/seed)
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 3
 
-.PHONY: synth pack fit pnr bit check-tmr ooc area crossings flow-self-test
+.PHONY: synth pack fit pnr bit check-tmr check-merges ooc area crossings flow-self-test
 
 # Synthesis of the whole design, or of TOP from SOURCES. The netlist is remade
 # when the content of its inputs changes, not their dates, so a build folder
@@ -53,6 +53,10 @@ TMR_SHARED_KNOWN ?=
 check-tmr: $(SYNTH_JSON)
 	$(PYTHON) scripts/check_tmr.py --self-test --summary --known-shared "$(TMR_SHARED_KNOWN)" \
 	  --elab $(SYNTH_DIR)/tmr_elab.txt $(SYNTH_DIR)/xcorr.json | tee $(SYNTH_DIR)/tmr.txt
+
+# no register of a row, group or controller shared with another (flow/synth.tcl)
+check-merges: $(SYNTH_JSON)
+	$(PYTHON) scripts/check_merges.py --self-test $(SYNTH_JSON) | tee $(SYNTH_DIR)/merges.txt
 
 # Place and route in three steps, because neither placer of nextpnr 0.11
 # legalises this design (runs/pnr_first.md, runs/pnr_repair.md): nextpnr places
@@ -228,6 +232,6 @@ pinplan-check:
 	diff constraints/xcorr.lpf $(BUILD)/pinplan/xcorr.lpf
 	diff doc/interface_pins.rst $(BUILD)/pinplan/interface_pins.rst
 
-CI_TARGETS += flow-self-test,pinplan-check,synth,pack,fit,check-tmr
+CI_TARGETS += flow-self-test,pinplan-check,synth,pack,fit,check-merges,check-tmr
 
 FULL_TARGETS += pnr crossings bit
