@@ -375,9 +375,9 @@ yet is marked open.
        two codewords ORed. That channel's sums of the row are spoiled, and the
        dump counts about fifty false memory-error events (19 to 27 corrected
        and 21 to 29 uncorrectable in simulation).
-     - None. A parity bit on each read token would close it at about 288
-       flip-flops. The specification states the effect.
-     - ``fault_datapath`` would show it. Open.
+     - A check bit on every read token (291 flip-flops), and a cell ignores a
+       token whose check fails.
+     - ``array_block_token``, failing on 503e60a.
    * - DR-31
      - minor
      - With the core reset released 128 cycles after its cause, ``STATUS``
@@ -401,11 +401,10 @@ yet is marked open.
        more than about 0.25 us after the SRAM PLL, the log is still in reset,
        takes the two uncorrectable SRAM 1 words into its bases, and dump 0
        reports none.
-     - None yet. Holding the SRAM domain's reset until the control domain has
-       left it, or starting the log's bases at zero at configuration, would
-       close it.
-     - Open. The testbench's PLL models lock together, so
-       ``top_reload_defaults`` cannot show it.
+     - After configuration the SRAM reset is held until the control domain has
+       left reset once.
+     - ``sram_reset_order``, failing on the commit before the fix;
+       ``top_reload_defaults`` has not run on it.
    * - DR-33
      - serious
      - The lane control, the timebase, the sequencer, the drain lanes, the
@@ -498,9 +497,10 @@ yet is marked open.
        clear cuts the error log's recording walk, so some lanes report the
        interval already sent. A reset in the first 10 cycles repeats the old
        interval for every lane. This was already so on db760e3.
-     - None yet. Keeping the walk and its recording flags out of the log's
-       reset, or flagging a status packet whose walk was cut, would close it.
-     - Open, worked in a scratch testbench only.
+     - A clear taken before a control reset still gets its whole recording
+       walk, which runs on in the reset.
+     - ``error_log_counts`` with a reset at each cycle 0 to 40 after a clear,
+       23 of 41 failing on 503e60a.
    * - DR-42
      - minor
      - The lanes of a group share one frame path (decoder, CRC, clamp and
@@ -626,9 +626,13 @@ yet is marked open.
        during a restore flips ``restore_ok`` and ``shadow_valid`` in every copy.
        An upset of ``phase_at`` in the datapath may shift ``op_old`` before a
        write, which was not worked through.
-     - None yet. The shadow CRC is an untriplicated datapath, so a fix needs
-       a CRC per copy or a restore that repeats its check.
-     - Open. No test.
+     - Each sequencer copy holds its own CRC compare and bad-word flag. A
+       check that fails without an uncorrectable word reads the shadow and
+       takes the CRC again, and the restored record carries a parity bit that
+       the register file checks. One upset of ``flag_uncorrectable`` during a
+       shadow read still fails the restore.
+     - ``sram_upset_restore_crc``, ``_record``, ``_late``, ``_check``,
+       ``_wrong``, ``_lost``, each failing on 503e60a or on the first fix.
    * - DR-52
      - minor
      - Icarus Verilog 13 rejected the RTL (unpacked-array parameters, named
@@ -640,3 +644,73 @@ yet is marked open.
        finish. The image gained 8 LUT4 and 5 CCU2C.
      - ``fourstate`` (no unknown control output in 50 us after the last
        reset, a planted reset loss caught), CI (``runs/fourstate.md``).
+   * - DR-53
+     - minor
+     - A held-count word found bad by the framer during a readout is counted
+       only when the sweep writes it back. A refresh that rewrites it first
+       leaves it never counted.
+     - Proposed: drop the refresh writes to the store, since the sweep covers
+       every word.
+     - ``held_review_refresh_count``, failing, listed.
+   * - DR-54
+     - minor
+     - The crossing table and the crossing check have no row for the framer's
+       ``sending`` into the sweep's hold-off or for the held-count store, and
+       keep two stale rules. ``dump_sending`` is a LUT over three voter
+       outputs that can glitch.
+     - Proposed: rows and rules for both, ``sending`` registered before it
+       crosses.
+     - ``held_review_crossings``, failing, listed.
+   * - DR-55
+     - minor
+     - The fault campaign classes the held-count store as a datapath register,
+       so the protected campaign never flips its bits.
+     - Proposed: add it to the RAM classes.
+     - ``held_review_fault_sites``, failing, listed.
+   * - DR-56
+     - minor
+     - The specification's scrub table has no row for the held-count store,
+       whose worst interval is the readout, 56.2 ms.
+     - Proposed: add the row.
+     - ``held_review_scrub_table``, failing, listed.
+   * - DR-57
+     - serious
+     - One upset of the framer's ``summed_count`` in an empty channel's header
+       lets a stray read out whose answer stays in ``next_valid``. The readout
+       stops after 30 of 130 packets until a link reset. Already so on 503e60a.
+     - Proposed: latch the empty, lost and partial flags in the triplicated
+       state once a packet, clear ``next_valid`` at each start symbol and drop
+       unexpected answers.
+     - ``framer_summed_upset``, failing, listed.
+   * - DR-58
+     - serious
+     - One upset clearing the framer's ``next_valid`` while a sum waits loses
+       the sum, and the readout stops after 20 packets.
+     - Proposed: a time-out on each sum that ends the packet with a
+       complemented CRC.
+     - ``framer_valid_upset``, failing, listed.
+   * - DR-59
+     - serious
+     - One upset of the framer's ``next_stale`` or of the single
+       ``u_sram_abort`` synchronizer abandons the rest of the dump being read
+       out, against the one-short-integration bound.
+     - Proposed: the stale flag per byte-path copy, the SRAM abort through a
+       voted synchronizer per copy.
+     - ``fault_bisect_5``, ``fault_bisect_6`` (``runs/fault_campaigns.md``).
+   * - DR-60
+     - medium
+     - Synthesis merged equal registers of different rows, groups and SRAM
+       controllers (31 on 503e60a), so one row's register was wired across the
+       die to the others.
+     - The flip-flops of those units are kept, and ``check_merges`` fails the
+       synthesis lane on a merged register.
+     - ``check-merges`` in CI, seen to fail on a planted merge
+       (``runs/pnr_merges.md``).
+   * - DR-61
+     - medium
+     - The netlist simulation took the Yosys DP16KD black box as a RAM reading
+       zero, so the timebase free-ran. With a model, the netlist of
+       ``drain_lane`` still reports channel 0 lost at its first deadline,
+       which the RTL does not.
+     - A DP16KD model for the netlist run; the drain lane's cause is open.
+     - ``netlist-models``, ``netlist-rams`` in CI; ``netlist-smoke`` failing.

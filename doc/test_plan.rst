@@ -886,3 +886,78 @@ finds becomes a test.
      - DR-6
      - model
      - open
+
+Checks added with the held-count store, the review fixes and the release runs
+-----------------------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it checks
+     - Findings
+     - Run
+     - Status
+   * - ``held_counts_*`` (seven)
+     - The held-count store's readout by channel, single and double errors,
+       the sweep's hold-off, races with snapshots, reset and refresh.
+     - 
+     - unit
+     - pass on 0907e69
+   * - ``framer_count_flips``, ``framer_count_double``
+     - The framer's decode of bad count words.
+     - 
+     - unit
+     - pass on 0907e69
+   * - ``held_review_*``, ``held_landing_order``, ``framer_summed_upset``,
+       ``framer_valid_upset``
+     - The review of the held-count store and the framer's count stage.
+     - DR-53 to DR-58
+     - unit
+     - four pass; six fail and are listed in ``UNIT_KNOWN_FAIL``
+   * - ``sram_upset_restore_*``, ``array_block_token``, ``sram_reset_order``,
+       ``control_reset_writes``, ``error_log_counts``
+     - The per-copy restore check, the read-token check bit, the SRAM reset
+       order, transfers begun in a control reset, the recording walk through
+       a reset.
+     - DR-51, DR-30, DR-32, DR-48, DR-41
+     - unit
+     - pass on 9c9355c
+   * - ``tb_timebase_compare``, ``tb_drain_compare``
+     - The retimed timebase and drain lane against 503e60a's, with upsets.
+     - 
+     - unit
+     - pass on 35d735f, planted bugs caught
+   * - ``check-merges``
+     - No register of a row, group or SRAM controller feeds another instance
+       that lacks its own.
+     - DR-60
+     - CI
+     - new, planted merge caught
+   * - ``netlist-models``, ``netlist-rams``, ``netlist-lanes``
+     - Every netlist cell has a model; the three block RAM forms against
+       their RTL; the four lane-group netlists in the loopback testbench.
+     - DR-61
+     - CI, release
+     - pass
+   * - ``netlist-smoke``
+     - The first packets of ``top_smoke`` on the synthesized netlist.
+     - DR-61
+     - release
+     - fails, one packet with a false loss flag
+   * - ``fault_protected_*``, ``fault_datapath_*``
+     - Upsets over every triplicated and reset-chain bit and every RAM class,
+       and into the datapath, compared packet by packet.
+     - DR-59
+     - release
+     - protected pass on 19b21f9; datapath fails (``fault_bisect_5``, ``_6``)
+   * - ``full-rate``
+     - Distinct products, SRAM words a second and readout times at M = 77.
+     - 
+     - release
+     - pass on 19b21f9's RTL
+   * - ``top-coverage``
+     - Line coverage of the 22 scenarios, cut at a wall limit.
+     - 
+     - release
+     - 90.0%, a lower bound

@@ -53,7 +53,12 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Figures below name their commit. The latest RTL is that of 19b21f9. Since
+Figures below name their commit. The latest RTL is that of 8ff8e54, which
+adds to 19b21f9 the held-count store of the SRAM controllers, the per-copy
+shadow-restore check (DR-51), the read-token check bit (DR-30), the SPI port
+ignoring transfers begun in a reset, the error log's walk kept through a
+reset (DR-41), the SRAM reset released after the control domain (DR-32) and
+the retimed corner timebase and plane drain. Since
 5af57d9 the lanes of a group share one frame path, the array's quarter nodes
 share operand and control registers, the error log keeps its lane counts in
 block RAM, the corner turn, sequencer and SRAM controllers were cut and
@@ -71,26 +76,27 @@ is recorded at the end of this section.
 | Bit-exact reference model and its tests | met | `make model-test`, 168 tests pass on 532eb42, the dump lengths after a change of M included |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
-| Unit tests written from the documents | met | 50 of 50 pass on 19b21f9 (`make unit`), with new tests of the shared frame path, the sequencer's dump lengths, the resets, the error log's RAMs and two SRAM controllers side by side under one upset |
-| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; on 19b21f9 the first 126 packets of `top_smoke` match the model where the run was stopped; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
+| Unit tests written from the documents | partly | all pass on 8ff8e54's RTL but six review tests of the held-count store and the framer kept as listed misses (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20) |
+| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
 | Reset of each domain alone | partly | `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
-| Design fits the device | met | TRELLIS_COMB 73,539 of 83,640 (87.9%), TRELLIS_FF 58,914 (70.4%), DP16KD 140 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
+| Design fits the device | met | DP16KD 144 of 208 with the held-count store; TRELLIS_COMB 72,794 (87.0%) and TRELLIS_FF 57,518 on 0907e69 (`runs/held_count_ram.md`); 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
 | Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 19b21f9, with the blind spots of known issue 4 |
 | Placement of the full top level | met on 532eb42 | legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
-| Routing of the full top level | met on 1a985a2 only | seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); seed 1 of 532eb42 placed and was stopped in router2 at iteration 121 with 6,308 overused wires (`runs/pnr_cuts.md`) |
-| Every clock at its target after routing | not met | best on seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`); 532eb42's estimates after placement are 67.82, 46.31, 92.90, 74.18 and 67.75 (`runs/pnr_cuts.md`, known issue 1) |
+| Routing of the full top level | met on 1a985a2 only | seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL, with the registers of rows and controllers kept apart and a timing-driven reference, router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
+| Every clock at its target after routing | not met | best on seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`); estimates after placement on 19b21f9's RTL with registers kept apart and a timing-driven reference: 60.07, 49.28, 59.32, 98.75 and 83.97 (`runs/pnr_merges.md`, known issue 1) |
 | Clock crossings bounded in the routed delays (DR-7) | not met | `make crossings` on the routed seed 1 of df5c7a5: 182 problems in 2,497 crossings (`runs/pnr_routed.md`, known issue 16) |
 | Bitstream packs | met on df5c7a5 | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
 | Triplicated copies in three separate placement regions | not met | built and checked (`make pnr PNR_REGIONS=1`), off by default (`runs/pnr_regions.md`, known issue 7) |
-| Units out of context a third above their clocks | partly | met on seeds 1 to 3: lane core 224.4, 217.3, 225.1 and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); not met: corner turn 118.8, 119.2, 118.2 and its timebase 119.1 on seed 2 against 120 (`runs/corner_area_timing.md`), SRAM controller 124.6, 125.7, 131.9 against 160 (`runs/sram_upset_fix.md`), plane with drain 110.2 against 120, FIFO write side 174.8 against 200 (known issue 2) |
+| Units out of context a third above their clocks | partly | met on seeds 1 to 3: lane core 224.4, 217.3, 225.1 and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, plane with drain 114.8, 114.9, 111.3 against 120 (`runs/ooc_units.md`), SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
 | Planted bugs caught in CI | met | 12 rows drawn, 9 live, all 9 caught, one in the constraints and one in the flow settings (`make plant`, `make plant-netlist`, `runs/planted_bugs.md`) |
 | Four-state run after reset | met | `make fourstate` in CI: no X or Z on any control output in 50 us after the last reset, on 19b21f9, with a planted reset loss caught (`runs/fourstate.md`) |
-| Smoke test on the synthesized netlist | not met | fails on 532eb42's netlist (`runs/netlist_smoke.md`, known issue 18) |
-| Fault campaigns | partly | one escape found and fixed, runs incomplete (`runs/fault_campaigns.md`, known issue 6) |
-| Line coverage of 90% and the stated rates in full-length runs | not met | not run |
+| Smoke test on the synthesized netlist | not met | with a DP16KD model both packets arrive on 503e60a's netlist, one with a false loss flag from the drain lane's netlist (`runs/netlist_smoke.md`, known issue 18) |
+| Fault campaigns | partly | protected: 10,836 upsets over every triplicated and reset-chain bit and every RAM class on 19b21f9, no escape; datapath: 108 upsets, two single registers lose the rest of a dump (`runs/fault_campaigns.md`, known issue 6) |
+| Stated rates in a full-length run | met | `make full-rate` at M = 77 on 19b21f9's RTL: 6.6000 G products/s, 131.26 of 168 M SRAM words/s, each readout ending 43.5 ms before the next dump ends (`runs/rates.md`) |
+| Line coverage of 90% | met as a lower bound | 2,866 of 3,183 lines (90.0%) on the 22 scenarios cut at 15 and 20 minutes, 19b21f9's RTL (`runs/coverage.md`, known issue 19) |
 
 The packed design is 73,539 logic cells on 19b21f9 against the requirements'
 estimate of 50,500 LUTs. The estimate is not a target; `runs/area_units.md` gives the cells of
@@ -106,35 +112,40 @@ that name no commit are from this run.
 ## Known issues
 
 1. **No clock meets its target in a routed image, and the image is still
-   denser than nextpnr routes quickly.** The density cuts took the packed
-   image from 80,400 logic cells (96.1%) and 65,952 flip-flops (78.9%) on
-   5af57d9 to 73,441 (87.8%) and 58,846 (70.4%) on 532eb42, and 73,539 and
-   58,914 on 19b21f9 (`runs/area_units.md`). At 96% the first placement step
-   did not finish its legalisation in 91 minutes (`runs/pnr_dense.md`). At
-   88% it legalised, and seed 1 of 532eb42 placed with estimates of 67.82 MHz
-   for `clk_core`, 46.31 for `clk_ctrl`, 92.90 for `clk_sram`, and 74.18 and
-   67.75 for the lane clocks (`runs/pnr_cuts.md`). Its router2 still had
-   6,308 overused wires at iteration 121 when it was stopped, against 3,426
-   at iteration 100 for 1a985a2's RTL, and the cause of the worse congestion
-   has not been found. The best routed figures are still those of 1a985a2's
-   RTL, timing-driven on seed 1: `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93
-   against 50, `clk_sram` 73.00 against 120, and 85.93 and 82.97 for the lane
-   clocks against 150 (`runs/pnr_timing_driven.md`). Hold has not been
-   examined, no other seed has routed, and `make bit` stops on the timing
-   failure. The cuts still open are a held-count RAM for the SRAM
-   controllers' summed and dropped counts, which would remove most of the
-   framer's count selection (about 1,400 LUT4), and the shared frame path's
-   put stream fed straight into the lane store (about 200 LUT4 a group).
+   denser than nextpnr routes quickly.** The packed image is 72,794 logic
+   cells (87.0%) with the held-count store (0907e69). Synthesis had merged
+   equal registers of different rows and controllers, wiring one row's
+   register across the die, and the wirelength-only reference placement drew
+   the lanes' flip-flops to the far end of their crossings
+   (`runs/pnr_merges.md`). With the registers kept apart and a timing-driven
+   reference, seed 1 of 19b21f9's RTL placed with estimates of 60.07 MHz for
+   `clk_core`, 49.28 for `clk_ctrl`, 59.32 for `clk_sram`, and 98.75 and
+   83.97 for the lane clocks, and router2 had 7,839 overused wires at
+   iteration 190 when it was stopped. The reference stays wirelength-driven
+   in the committed flow, since the timing-driven one halves the SRAM
+   estimate. The best routed figures are still those of 1a985a2's RTL:
+   `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram`
+   73.00 against 120, and 85.93 and 82.97 for the lane clocks
+   (`runs/pnr_timing_driven.md`). Three attempts have missed: the
+   wirelength-driven flow (`runs/pnr_routed.md`), the timing-driven one
+   (`runs/pnr_timing_driven.md`) and the density cuts with registers kept
+   apart (`runs/pnr_cuts.md`, `runs/pnr_merges.md`). The limit is the
+   congestion in the block RAM rows of the corner turn and the plane and by
+   SRAM 1, and the core's long paths between the units' rows. Hold has not
+   been examined, no other seed has routed, and `make bit` stops on the
+   timing failure. Logic rectangles for the lane groups and SRAM controllers
+   kept the static placer's legalisation busy for 90 minutes and are not in
+   the flow.
 2. **Units short of the one-third margin out of context**, which the full
-   device takes back: the corner turn 118.8, 119.2 and 118.2 MHz against 120
-   on seeds 1 to 3, limited by the timebase's acquisition state into the write
-   groups' event match and the lane synchronizer into the acquisition state
-   (`runs/corner_area_timing.md`), the timebase alone 119.1 MHz on seed 2,
-   the SRAM controller 131.8, 137.0 and 128.7 MHz against 160, limited by the
-   table's write data from the decision vote and the phase-5 decode
-   (`runs/sram_area_timing.md`), the plane with its drain 110.2 MHz against
-   120 (`runs/ooc_sequencer.md`), and the clock-crossing FIFO's write side
-   174.8 MHz against 200. These were timed on the units' own commits.
+   device takes back: the corner turn 126.36, 119.26 and 122.44 MHz against
+   120 on 35d735f, short on seed 2 through the timebase's registered
+   wrap-step vote; the plane with its drain 114.78, 114.89 and 111.26 MHz
+   against 120, limited by a lane's queue count into its loss report
+   (`runs/ooc_units.md`); the SRAM controller 125.23 and 114.26 MHz against
+   160 with the held-count store, against 134.50 and 133.37 before it, the
+   worst path in the sequencer, cause open (`runs/held_count_ram.md`). The
+   drain FIFO meets both its clocks; the framed FIFO on the lane clock that
+   missed before has no instance.
 3. **Top-level simulation is slow**, about 0.5 to 1 simulated millisecond a
    minute, so a scenario takes 1.5 to 4 hours. CI runs the testbench's own
    checks and the first packets of `top_smoke`; complete dumps run in `make
@@ -166,21 +177,19 @@ that name no commit are from this run.
    dump after a timebase reacquisition can reach M + 64 short integrations
    (10.08 s at M = 7629). A fix for dump 0 is worked out in the run record
    but would delay every scenario's first packet by up to a dump period.
-6. **The fault campaigns are partial.** The protected campaign applied 5,459
-   upsets to 595 of 663 triplicated register copies (4,246 bits), 83 of 87
-   reset-chain copies and every RAM class on 6971bb1, and no copy held its
-   upset 5 us later, but both runs stalled after 17 and 8 of 65 packets, so
-   the later channels and the status packet were not judged. The stall was
-   the one escape found: an upset in one copy of the link reset chain made
-   the framer drop a taken response (`runs/fault_campaigns.md`). The framer's
-   sum register and `spi_miso`'s enable now follow the vote of the reset
-   copies (89f655e), and on that commit's tree the upset that stalled the
-   readout is masked (`fault_bisect_1`, 10 of 10 packets). The protected runs
-   have not been repeated after the fix. The datapath campaign put 18 upsets into eight units, with
-   damage bounded where it was seen (one sum off by the flipped bit's weight,
-   two packets sent with a deliberately wrong CRC), over 20 packets a run:
-   weak evidence for 76,616 datapath bits. The upset task makes the harness
-   4.6 times slower.
+6. **Two single registers can lose the rest of a dump.** The protected
+   campaign on 19b21f9 applied 10,836 upsets to every bit of all 690
+   triplicated register copies and 87 reset-chain copies and to every RAM
+   class, and every packet matched the fault-free run but for its corrected
+   counts. The datapath campaign of 108 upsets found no stall, misalignment
+   or loss of cadence, but one upset of the framer's `next_stale` or of the
+   single `u_sram_abort` synchronizer abandons the rest of the dump being
+   read out, against the one-short-integration bound (`fault_bisect_5`,
+   `fault_bisect_6`, `runs/fault_campaigns.md`). An upset of the framer's
+   `crc` or `mismatch_seen` sends a bad-CRC packet that no count records.
+   The campaigns ran before the held-count store, and the store's words are
+   not yet in the protected campaign's RAM classes (DR-55). 108 datapath
+   upsets are weak evidence for the datapath's bits.
 7. **Triplicated copies are not in separate placement regions by default.**
    `make pnr PNR_REGIONS=1` places each copy in a rectangle of its own and
    checks it with `check_regions`, which passed on 9cc2db3's seed 1, but the
@@ -217,25 +226,22 @@ that name no commit are from this run.
     spoils one status byte, one register read, one SRAM operation, one frame
     or up to four cells' sums of one short integration, which the datapath
     campaign has sampled only (known issue 6).
-13. **The restore's uncorrectable counts depend on PLL lock order** (DR-32).
-    If the control PLL locks more than about 0.25 us after the SRAM PLL, the
-    restore's reads of a corrupted shadow reach the error log while it is in
-    reset and are not counted. The testbench's PLL models lock together.
+13. **The restore's counts and the PLL lock order** (DR-32) are settled
+    since the SRAM reset waits for the control domain's release
+    (`sram_reset_order`); `top_reload_defaults` has not run on it.
 14. **Resets.** `top_reset_control`, `top_reset_link` and `top_reset_sram`
     pass with every packet on 532eb42 (`runs/reset_scenarios.md`), and the
     lane resets on 91c0b08, but `top_reset_core` and the lane resets have not
-    run on the RTL of the cuts. A control reset within about 30 cycles of the
-    status packet's interval clear cuts the error log's recording walk, so
-    some lanes repeat the interval already sent (DR-41). `top_reset_sram`
+    run on the RTL of the cuts. A recording walk owed before a control reset
+    now runs to its end through it (DR-41, `error_log_counts`). `top_reset_sram`
     clears `RUN` over the reset, so no drain meets it; an SRAM reset during a
     drain and the first-cycle accesses after link and SRAM resets are covered
     only by unit tests. A link reset between the two controllers' landed-dump
     toggles of one dump is not tested.
-15. **A read-chain upset adds false memory-error counts** (DR-30). A single
-    upset that creates a read token in a row of the array spoils that
-    channel's sums of the row, as any datapath upset may, and adds about
-    fifty corrected and uncorrectable events to the dump's counts. A parity
-    bit on the tokens would close it.
+15. **A read-chain upset** (DR-30) no longer adds false counts, since each
+    read token carries a check bit (`array_block_token`). An upset of a real
+    token makes that pair read zero in the later cells of its row, one
+    channel of one row, with no count.
 16. **The clock-crossing check fails on the last routed design** (DR-7). `make
     crossings` on the routed seed 1 of df5c7a5 finds 182 problems in 2,497
     crossings: 73 reads of the timebase snapshot by the register port, which
@@ -245,22 +251,30 @@ that name no commit are from this run.
     core-domain paths into the SRAM readout's request hold registers that
     their row does not expect (`runs/pnr_routed.md`). It has not been run on
     a later routing.
-17. **The interface document leaves outcomes open** (DR-48). The register
-    test records the design's behaviour where the document gives none:
-    reserved bits read as zero, `PASSES` of 0 or 3 and `DUMP_LENGTH` above
-    16 bits refused, `LANE_COUNT` wrapping at 256 where the status packet's
-    count saturates, a transfer whose `spi_cs_n` falls in a control reset
-    taking effect from 480 ns after the reset write, and `STATUS` showing the
-    timebase running 2.72 ms after lock against the specification's 1.31 ms
-    acquisition (`runs/top_registers.md`). `make top-regs` runs in `make full`,
-    not in CI (5 minutes and 7 to build).
-18. **The smoke test fails on the synthesized netlist.** `make
-    netlist-smoke` runs the first packets of `top_smoke` on the netlist with
-    the Yosys ECP5 cell models. On 532eb42's netlist the timebase reports
-    itself free-running from 1.503 ms, where the RTL runs on the lanes from
-    2.814 ms, and no packet arrives in 13.9 ms. The cause has not been
-    analysed (`runs/netlist_smoke.md`).
-19. **Line coverage and the stated rates have not been measured.** `make
-    top-coverage` exists, but the 22 top-level scenarios with coverage take
-    longer than a working day, and the full-length rate runs (`full_rate`) are
-    not written.
+17. **Interface outcomes.** The outcomes the register test recorded are
+    written into the interface document (DR-48), and a transfer whose
+    `spi_cs_n` falls in a control reset is now ignored. A write before the
+    shadow restore ends discards the other two restored registers and
+    rewrites both shadow copies. `make top-regs` runs in `make full`, not in
+    CI.
+18. **The smoke test fails on the synthesized netlist.** The Yosys ECP5
+    library declares DP16KD with no behaviour, so every block RAM read zero
+    and the timebase free-ran; a model in `sim/netlist` fixes that and two CI
+    checks hold it (`netlist-models`, `netlist-rams`). Both packets now
+    arrive, but the netlist of `drain_lane` reports channel 0 lost at its
+    first deadline (flags 33 against 1), which the RTL does not. The line
+    behind it has not been found (`runs/netlist_smoke.md`).
+19. **Line coverage is a lower bound.** 90.0% (2,866 of 3,183 lines) from
+    the 22 scenarios cut at 15 and 20 minutes (`runs/coverage.md`), one line
+    above the target; the full scenarios with coverage have not run.
+20. **Review findings of the held-count store and the framer** (DR-53 to
+    DR-58, `runs/review_held_counts.md`), each a failing unit test listed in
+    `UNIT_KNOWN_FAIL`: a store word rewritten by a refresh before its sweep
+    is never counted (DR-53); the crossing table and fault campaign lack the
+    store (DR-54, DR-55); the scrub table lacks it (DR-56); and, already in
+    503e60a, one upset of the framer's `summed_count` or `next_valid` stops
+    the readout until a link reset (DR-57, DR-58, serious).
+21. **Runs on the merged RTL.** `top_smoke` passed on each branch before the
+    merge, not on 8ff8e54 itself, and the lane, reset and reload scenarios
+    last ran on 532eb42 and earlier. The regions of known issue 7 still
+    leave out the lane control's `u_next` modules.
