@@ -18,16 +18,19 @@ cell in the way of a pair moves to the nearest free slot. Each slice's two
 flip-flops keep one clock enable.
 
 With a regions file to write, the cells of each copy of a triplicated block
-(flip-flops and logic cells of its tmr_cell and synchronizer chain instances,
-and the logic cell that feeds a copy's flip-flop through DI) go into a
-rectangle of the copy's own, as the specification asks. The three rectangles
-of a block lie in a row, REGION_GAP tiles apart, across the middle of where
-the reference put the block's copies and along the longer side of their
-spread, each with twice the free slice halves its copy needs (REGION_FILL);
-larger blocks choose first, and no two rectangles share a tile. A copy's
-flip-flops join the tiles of their group in the rectangle, else open free
-ones, else claim the tile that displaces the fewest other flip-flops for its
-distance; the displaced ones are placed again with the other groups. The
+(flip-flops, logic cells and LUT RAM of its per-copy instances, which
+scripts/check_regions.py lists as COPY_FORMS, and the logic cell that feeds a
+copy's flip-flop through DI) go into a rectangle of the copy's own, as the
+specification asks. By default (--form stripes) the three rectangles of a
+block are bands side by side, REGION_GAP tiles apart, along the longer side of
+where the reference put the block's copies and about as long as that spread;
+the row form sets three near-square rectangles in a row instead. Each copy
+gets twice the free slice halves it needs (--fill); larger blocks choose
+first, and no two rectangles share a tile. A copy's LUT RAM stays in its
+slices, which swap places with plain logic slices inside the rectangle. A
+copy's flip-flops join the tiles of their group in the rectangle, else open
+free ones, else claim the tile that displaces the fewest other flip-flops for
+its distance; the displaced ones are placed again with the other groups. The
 copy's other logic cells take free slots of the rectangle, else the slots of
 logic cells of no copy, which move out. The rectangles and their cells are
 written to the regions file, which scripts/bind_placement.py gives to nextpnr
@@ -36,7 +39,8 @@ The output maps
 every logic cell, flip-flop, LUT RAM, block RAM and multiplier to its bel, and
 scripts/bind_placement.py binds them in nextpnr before its placer runs.
 
-Usage: place_repair.py REAL_PACKED.json REFERENCE_PLACED.json PLACEMENT.json [REGIONS.json] [--self-test]
+Usage: place_repair.py REAL_PACKED.json REFERENCE_PLACED.json PLACEMENT.json [REGIONS.json]
+                       [--form stripes|row] [--fill SHARE] [--self-test]
 Without REGIONS.json the copies are placed as the other flip-flops, in no rectangle.
 """
 import argparse
@@ -60,7 +64,7 @@ MIN_STAY = 4
 # tiles strictly between two rectangles of one block (specification: at least four)
 REGION_GAP = 4
 # the share of its rectangle's free slice halves that a copy's flip-flops, or
-# its logic cells, take at most; a free slice half is a flip-flop and a logic
+# its logic cells, take at most (--fill); a free slice half is a flip-flop and a logic
 # cell slot of a slice that holds no carry chain and no LUT RAM
 REGION_FILL = 0.5
 # a copy claims a tile of its rectangle for its distance in tiles plus this
@@ -118,10 +122,17 @@ def bel_name(x, y, s, what):
     return f"X{x}/Y{y}/SLICE{'ABCD'[s]}.{what}"
 
 
-def plan_regions(need, spots, capacity, log=print):
+def plan_regions(need, spots, capacity, log=print, form="stripes"):
     """three rectangles for each block: need maps (block, copy) to the slice
     halves the copy needs, spots maps a block to the reference tiles of its
-    copies' cells, and capacity maps each tile to its free slice halves."""
+    copies' cells, and capacity maps each tile to its free slice halves.
+
+    In the row form the three rectangles, each about square, lie in a row
+    along the longer side of the block's spread. In the stripe form each is a
+    band along that side, as long as the middle four fifths of the block's
+    cells reach and as wide as its copy needs, and the three lie side by
+    side, so that the copies of a register can sit level with each other and
+    a voter net crosses the band rather than the row."""
     tiles = capacity
     xs = [t[0] for t in tiles]
     ys = [t[1] for t in tiles]
@@ -139,19 +150,36 @@ def plan_regions(need, spots, capacity, log=print):
         sx = sum(abs(p[0] - cx) for p in pts)
         sy = sum(abs(p[1] - cy) for p in pts)
         along_x = sx >= sy
-        a = max(1, math.ceil(math.sqrt(n)))
-        base = max(1, math.ceil(n / a))
-        length = 3 * a + 2 * REGION_GAP
+        if form == "row":
+            a = max(1, math.ceil(math.sqrt(n)))
+            base = max(1, math.ceil(n / a))
+            step = 1
+        elif form == "stripes":
+            spread = sorted(p[0] if along_x else p[1] for p in pts)
+            reach = spread[(9 * len(spread)) // 10] - spread[len(spread) // 10] + 1
+            a = max(1, math.ceil(n / max(1, min(reach, (x_hi - x_lo if along_x else y_hi - y_lo) // 2))))
+            base = max(1, math.ceil(n / a))
+            step = max(1, base // 8)
+        else:
+            raise RepairError(f"unknown region form {form}")
 
-        def boxes_at(x0, y0, across):
-            w, h = (length, across) if along_x else (across, length)
+        def boxes_at(x0, y0, grow):
+            # row: a rectangles a wide in a row, grow across; stripes: bands a
+            # wide side by side, grow along
+            if form == "row":
+                along, across = 3 * a + 2 * REGION_GAP, base + grow
+            else:
+                along, across = base + grow * step, 3 * a + 2 * REGION_GAP
+            w, h = (along, across) if along_x else (across, along)
             if x0 < x_lo or y0 < y_lo or x0 + w - 1 > x_hi or y0 + h - 1 > y_hi:
                 return None
             boxes = []
             for i in range(3):
                 off = i * (a + REGION_GAP)
-                box = ((x0 + off, y0, x0 + off + a - 1, y0 + h - 1) if along_x
-                       else (x0, y0 + off, x0 + w - 1, y0 + off + a - 1))
+                if (form == "row") == along_x:
+                    box = (x0 + off, y0, x0 + off + a - 1, y0 + h - 1)
+                else:
+                    box = (x0, y0 + off, x0 + w - 1, y0 + off + a - 1)
                 inside = [(x, y) for x in range(box[0], box[2] + 1) for y in range(box[1], box[3] + 1)]
                 if any(t in taken for t in inside):
                     return None
@@ -160,15 +188,18 @@ def plan_regions(need, spots, capacity, log=print):
                 boxes.append(box)
             return boxes
 
-        w0, h0 = (length, base) if along_x else (base, length)
+        if form == "row":
+            w0, h0 = (3 * a + 2 * REGION_GAP, base) if along_x else (base, 3 * a + 2 * REGION_GAP)
+        else:
+            w0, h0 = (base, 3 * a + 2 * REGION_GAP) if along_x else (3 * a + 2 * REGION_GAP, base)
         x_start, y_start = round(cx - w0 / 2), round(cy - h0 / 2)
         placed = None
         for radius in range(0, 2 * max(x_hi - x_lo, y_hi - y_lo) + 1):
             for dx in range(-radius, radius + 1):
                 for dy in sorted({radius - abs(dx), abs(dx) - radius}):
-                    # a rectangle crossing a row of block RAM or multipliers grows across
-                    for across in range(base, base + 4):
-                        placed = boxes_at(x_start + dx, y_start + dy, across)
+                    # a rectangle crossing a row of block RAM or multipliers grows
+                    for grow in range(4):
+                        placed = boxes_at(x_start + dx, y_start + dy, grow)
                         if placed:
                             break
                     if placed:
@@ -184,19 +215,54 @@ def plan_regions(need, spots, capacity, log=print):
             for x in range(box[0], box[2] + 1):
                 for y in range(box[1], box[3] + 1):
                     taken.add((x, y))
-    log(f"regions: {len(blocks)} blocks, {len(rects)} rectangles of {len(taken)} tiles")
+    log(f"regions: {len(blocks)} blocks, {len(rects)} rectangles of {len(taken)} tiles ({form} form)")
     return rects
 
 
-def repair(real, ref, log=print, regions=True):
+def ram_swaps(rects, region_of_cell, cells, fixed_bel, tiles, comb_at, ramw_tiles):
+    """tile -> tile: the slices A to C of each tile whose LUT RAM belongs to a
+    copy but lies outside the copy's rectangle, swapped with those of a tile
+    inside that holds only plain logic there, nearest the rectangle's middle"""
+    def plain(t):
+        if t in ramw_tiles:
+            return False
+        for s in range(3):
+            for l in range(2):
+                name = comb_at.get((t[0], t[1], s, l))
+                if name is not None and (norm(cells[name]["parameters"].get("MODE")) or "LOGIC") != "LOGIC":
+                    return False
+        return True
+    outside = collections.defaultdict(set)
+    for name, region in region_of_cell.items():
+        if cells[name]["type"] != "TRELLIS_RAMW":
+            continue
+        x, y = parse_bel(fixed_bel[name])[:2]
+        x0, y0, x1, y1 = rects[region]
+        if not (x0 <= x <= x1 and y0 <= y <= y1):
+            outside[region].add((x, y))
+    swaps = {}
+    for region, sources in sorted(outside.items()):
+        x0, y0, x1, y1 = rects[region]
+        cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+        inside = sorted((abs(t[0] - cx) + abs(t[1] - cy), t) for t in tiles
+                        if x0 <= t[0] <= x1 and y0 <= t[1] <= y1 and t not in swaps and plain(t))
+        if len(inside) < len(sources):
+            raise RepairError(f"region {region_name(*region)} has no free tile for its LUT RAM")
+        for source, (_, target) in zip(sorted(sources), inside):
+            swaps[source] = target
+            swaps[target] = source
+    return swaps
+
+
+def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL, ref_bel=None, rects=None):
     top = top_module(real)
-    ref_top = top_module(ref)
     cells = top["cells"]
-    ref_bel = {}
-    for name, cell in ref_top["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        if bel:
-            ref_bel[name] = bel
+    if ref_bel is None:
+        ref_bel = {}
+        for name, cell in top_module(ref)["cells"].items():
+            bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+            if bel:
+                ref_bel[name] = bel
     missing = [n for n in cells if n not in ref_bel and not cells[n].get("attributes", {}).get("NEXTPNR_BEL")]
     missing_logic = [n for n in missing if cells[n]["type"] in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")]
     if missing_logic:
@@ -305,7 +371,7 @@ def repair(real, ref, log=print, regions=True):
             region_ffs[item[6]] += 1
     for region, names in region_cells.items():
         luts = sum(1 for n in names if cells[n]["type"] == "TRELLIS_COMB")
-        need[region] = (math.ceil(max(region_ffs[region], luts) / REGION_FILL)
+        need[region] = (math.ceil(max(region_ffs[region], luts) / fill)
                         + 8 * max(0, len(region_groups[region]) - 1))
         for n in names:
             if n in lc_of:
@@ -325,7 +391,20 @@ def repair(real, ref, log=print, regions=True):
             if modes == ["LOGIC", "LOGIC"]:
                 free += 2
         capacity[t] = free
-    rects = plan_regions(need, spots, capacity, log) if need else {}
+    if rects is None:
+        rects = plan_regions(need, spots, capacity, log, form) if need else {}
+        swaps = ram_swaps(rects, region_of_cell, cells, fixed_bel, tiles, comb_at, ramw_tiles)
+        if swaps:
+            # the repair starts again from the reference with the swapped slices
+            log(f"regions: LUT RAM of {len(swaps) // 2} tiles swapped into its copy's rectangle")
+            moved = {}
+            for name, bel in ref_bel.items():
+                parsed = parse_bel(bel)
+                if parsed is not None and parsed[2] < 3 and (parsed[0], parsed[1]) in swaps:
+                    x, y = swaps[(parsed[0], parsed[1])]
+                    bel = bel_name(x, y, parsed[2], parsed[3])
+                moved[name] = bel
+            return repair(real, ref, log=log, regions=regions, form=form, fill=fill, ref_bel=moved, rects=rects)
     tile_region = {}
     region_tiles = {}
     for region, (x0, y0, x1, y1) in rects.items():
@@ -617,9 +696,14 @@ def repair(real, ref, log=print, regions=True):
     slot_of = {name: lc for lc, name in comb_at.items()}
     luts_moved = 0
     for name in sorted(region_of_cell):
+        region = region_of_cell[name]
+        if cells[name]["type"] == "TRELLIS_RAMW" or (norm(cells[name]["parameters"].get("MODE")) or "LOGIC") != "LOGIC":
+            x, y = parse_bel(fixed_bel[name])[:2]
+            if tile_region.get((x, y)) != region:
+                raise RepairError(f"{name} of a carry chain or LUT RAM lies outside region {region_name(*region)}")
+            continue
         if cells[name]["type"] != "TRELLIS_COMB" or name in partnered:
             continue
-        region = region_of_cell[name]
         at = slot_of.get(name)
         if at is not None and tile_region.get(at[:2]) == region:
             continue
@@ -753,6 +837,18 @@ def self_test():
         ref_cells[f"{base}.q_TRELLIS_FF_Q"] = ff(30 + i, f"X20/Y6/SLICE{'ABC'[i]}.FF0",
                                                   di=50 if i == 0 else None)
     ref_cells["u_top.u_blk.data_q"] = ff(3, "X20/Y6/SLICED.FF0")
+    # each copy's next-state logic beside the register, and copy 1's table in
+    # LUT RAM far off, which must move with its slices
+    for i in range(3):
+        ref_cells[f"u_top.u_blk.g_copy[{i}].u_next.next_LUT4_Z"] = lut(60 + i, f"X21/Y6/SLICE{'ABC'[i]}.K0")
+    for s in range(2):
+        for l in range(2):
+            ram = lut(70 + 2 * s + l, f"X35/Y11/SLICE{'AB'[s]}.K{l}")
+            ram["parameters"]["MODE"] = "DPRAM"
+            ref_cells[f"u_top.u_blk.g_table[1].u_table.memory_{s}_{l}"] = ram
+    ref_cells["u_top.u_blk.g_table[1].u_table.memory_RAMW"] = {
+        "type": "TRELLIS_RAMW", "parameters": {}, "connections": {},
+        "attributes": {"NEXTPNR_BEL": "X35/Y11/SLICEC.RAMW"}}
     real = json.loads(json.dumps(ref))
     for cell in real["modules"]["top"]["cells"].values():
         del cell["attributes"]["NEXTPNR_BEL"]
@@ -760,15 +856,16 @@ def self_test():
     problems = check_legal(plain)
     if problems:
         raise RepairError("self-test: repaired placement without regions not legal: " + "; ".join(problems))
-    out, regions = repair(real, ref, log=lambda *_: None)
-    problems = check_legal(out)
-    placed = {n: c["attributes"]["NEXTPNR_BEL"] for n, c in top_module(out)["cells"].items()}
-    region_problems, blocks, inside = check_regions(regions, placed)
-    problems += region_problems
-    if blocks != 1 or inside != 6:
-        problems.append(f"{blocks} blocks and {inside} cells in their rectangles, expected 1 and 6")
-    if problems:
-        raise RepairError("self-test: repaired placement not legal: " + "; ".join(problems))
+    for form in ("stripes", "row"):
+        out, regions = repair(json.loads(json.dumps(real)), ref, log=lambda *_: None, form=form)
+        problems = check_legal(out)
+        placed = {n: c["attributes"]["NEXTPNR_BEL"] for n, c in top_module(out)["cells"].items()}
+        region_problems, blocks, inside = check_regions(regions, placed)
+        problems += region_problems
+        if blocks != 1 or inside != 14:
+            problems.append(f"{blocks} blocks and {inside} cells in their rectangles, expected 1 and 14")
+        if problems:
+            raise RepairError(f"self-test: repaired placement in the {form} form not legal: " + "; ".join(problems))
     print("place_repair self-test: passed")
 
 
@@ -778,6 +875,10 @@ def main():
     parser.add_argument("reference", nargs="?")
     parser.add_argument("out", nargs="?")
     parser.add_argument("regions", nargs="?")
+    parser.add_argument("--form", choices=("stripes", "row"), default="stripes",
+                        help="shape of a block's three rectangles (default stripes)")
+    parser.add_argument("--fill", type=float, default=REGION_FILL,
+                        help=f"share of a rectangle's free slice halves a copy takes (default {REGION_FILL})")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     try:
@@ -790,7 +891,9 @@ def main():
                 real = json.load(f)
             with open(args.reference) as f:
                 ref = json.load(f)
-            out, regions = repair(real, ref, regions=bool(args.regions))
+            if not 0.1 <= args.fill <= 1:
+                raise RepairError(f"fill {args.fill} is outside 0.1 to 1")
+            out, regions = repair(real, ref, regions=bool(args.regions), form=args.form, fill=args.fill)
             problems = check_legal(out)
             if problems:
                 raise RepairError(f"{len(problems)} rule breaks remain, e.g. " + "; ".join(problems[:5]))
@@ -807,7 +910,7 @@ def main():
                 with open(args.regions, "w") as f:
                     json.dump(regions, f, indent=0, sort_keys=True)
                 print(f"place_repair: {len(placement)} cells placed, {inside} of them in the "
-                      f"{len(regions['regions'])} rectangles of {blocks} triplicated blocks")
+                      f"{len(regions['regions'])} rectangles of {blocks} triplicated blocks ({args.form} form)")
             else:
                 print(f"place_repair: {len(placement)} cells placed, the triplicated copies in no region")
         elif not args.self_test:
