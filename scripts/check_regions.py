@@ -72,6 +72,16 @@ def copy_form(name):
     return None
 
 
+def twin_key(name):
+    """the name of a copy's cell with its copy index left out, which its twins in the other copies share"""
+    parts = name.split(".")
+    for k in range(len(parts) - 2):
+        m = GENERATE_RE.match(parts[k])
+        if m and (m.group(1), parts[k + 1]) in FORM_KEYS and int(m.group(2)) < 3:
+            return ".".join(parts[:k] + [m.group(1) + "[*]"] + parts[k + 1:])
+    return None
+
+
 def block_and_copy(name):
     """(block, copy) of a cell of a triplicated copy, or None"""
     found = copy_form(name)

@@ -52,7 +52,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_regions import REGION_TYPES, block_and_copy, check as check_regions, region_name  # noqa: E402
+from check_regions import REGION_TYPES, block_and_copy, check as check_regions, region_name, twin_key  # noqa: E402
 
 BEL_RE = re.compile(r"^X(\d+)/Y(\d+)/SLICE([ABCD])\.(K0|K1|FF0|FF1|RAMW)$")
 # how far, in tiles, a flip-flop goes to join a tile of its own group before
@@ -67,6 +67,9 @@ REGION_GAP = 4
 # its logic cells, take at most (--fill); a free slice half is a flip-flop and a logic
 # cell slot of a slice that holds no carry chain and no LUT RAM
 REGION_FILL = 0.5
+# a copy's logic cell stays where it is in its stripe when it lies within
+# this many tiles of its aim
+AIM_SLACK = 2
 # a copy claims a tile of its rectangle for its distance in tiles plus this
 # many tiles for each flip-flop of no copy the tile holds
 CLAIM_COST = 1
@@ -77,6 +80,13 @@ BOUND_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X1
 
 class RepairError(Exception):
     pass
+
+
+class RegionFull(RepairError):
+    """a copy's rectangle ran out of slots for its cells"""
+    def __init__(self, message, block):
+        super().__init__(message)
+        self.block = block
 
 
 def top_module(design):
@@ -139,6 +149,23 @@ def plan_regions(need, spots, capacity, log=print, form="stripes"):
     x_lo, x_hi, y_lo, y_hi = min(xs), max(xs), min(ys), max(ys)
     taken = set()
     rects = {}
+
+    # summed-area tables of the capacity and of the tiles taken
+    def summed(value):
+        table = [[0] * (x_hi + 2) for _ in range(y_hi + 2)]
+        for y in range(y_hi + 1):
+            row, above, here = table[y + 1], table[y], 0
+            for x in range(x_hi + 1):
+                here += value(x, y)
+                row[x + 1] = above[x + 1] + here
+        return table
+
+    def total(table, box):
+        x0, y0, x1, y1 = box
+        return table[y1 + 1][x1 + 1] - table[y0][x1 + 1] - table[y1 + 1][x0] + table[y0][x0]
+
+    capacity_sum = summed(lambda x, y: capacity.get((x, y), 0))
+    taken_sum = summed(lambda x, y: 0)
     blocks = sorted({b for b, _ in need}, key=lambda b: (-sum(need[(b, i)] for i in range(3)), b))
     for block in blocks:
         if sorted(i for b, i in need if b == block) != [0, 1, 2]:
@@ -173,20 +200,20 @@ def plan_regions(need, spots, capacity, log=print, form="stripes"):
             w, h = (along, across) if along_x else (across, along)
             if x0 < x_lo or y0 < y_lo or x0 + w - 1 > x_hi or y0 + h - 1 > y_hi:
                 return None
+            # None when a larger box cannot fit either, else the boxes or []
             boxes = []
+            short = False
             for i in range(3):
                 off = i * (a + REGION_GAP)
                 if (form == "row") == along_x:
                     box = (x0 + off, y0, x0 + off + a - 1, y0 + h - 1)
                 else:
                     box = (x0, y0 + off, x0 + w - 1, y0 + off + a - 1)
-                inside = [(x, y) for x in range(box[0], box[2] + 1) for y in range(box[1], box[3] + 1)]
-                if any(t in taken for t in inside):
+                if total(taken_sum, box):
                     return None
-                if sum(capacity.get(t, 0) for t in inside) < need[(block, i)]:
-                    return None
+                short = short or total(capacity_sum, box) < need[(block, i)]
                 boxes.append(box)
-            return boxes
+            return [] if short else boxes
 
         if form == "row":
             w0, h0 = (3 * a + 2 * REGION_GAP, base) if along_x else (base, 3 * a + 2 * REGION_GAP)
@@ -197,10 +224,11 @@ def plan_regions(need, spots, capacity, log=print, form="stripes"):
         for radius in range(0, 2 * max(x_hi - x_lo, y_hi - y_lo) + 1):
             for dx in range(-radius, radius + 1):
                 for dy in sorted({radius - abs(dx), abs(dx) - radius}):
-                    # a rectangle crossing a row of block RAM or multipliers grows
-                    for grow in range(4):
+                    # a rectangle over a row of block RAM or multipliers, or
+                    # over carry chains, grows until its capacity is enough
+                    for grow in range(base + 4 if form == "row" else base // step + 4):
                         placed = boxes_at(x_start + dx, y_start + dy, grow)
-                        if placed:
+                        if placed != []:
                             break
                     if placed:
                         break
@@ -208,13 +236,14 @@ def plan_regions(need, spots, capacity, log=print, form="stripes"):
                     break
             if placed:
                 break
-        if placed is None:
+        if not placed:
             raise RepairError(f"no room for the three rectangles of block {block} (about {n} tiles each)")
         for i, box in enumerate(placed):
             rects[(block, i)] = box
             for x in range(box[0], box[2] + 1):
                 for y in range(box[1], box[3] + 1):
                     taken.add((x, y))
+        taken_sum = summed(lambda x, y: (x, y) in taken)
     log(f"regions: {len(blocks)} blocks, {len(rects)} rectangles of {len(taken)} tiles ({form} form)")
     return rects
 
@@ -254,7 +283,8 @@ def ram_swaps(rects, region_of_cell, cells, fixed_bel, tiles, comb_at, ramw_tile
     return swaps
 
 
-def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL, ref_bel=None, rects=None):
+def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL, ref_bel=None, rects=None,
+           enlarge=None):
     top = top_module(real)
     cells = top["cells"]
     if ref_bel is None:
@@ -371,7 +401,7 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
             region_ffs[item[6]] += 1
     for region, names in region_cells.items():
         luts = sum(1 for n in names if cells[n]["type"] == "TRELLIS_COMB")
-        need[region] = (math.ceil(max(region_ffs[region], luts) / fill)
+        need[region] = (math.ceil(max(region_ffs[region], luts) / fill * (enlarge or {}).get(region[0], 1))
                         + 8 * max(0, len(region_groups[region]) - 1))
         for n in names:
             if n in lc_of:
@@ -404,7 +434,8 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
                     x, y = swaps[(parsed[0], parsed[1])]
                     bel = bel_name(x, y, parsed[2], parsed[3])
                 moved[name] = bel
-            return repair(real, ref, log=log, regions=regions, form=form, fill=fill, ref_bel=moved, rects=rects)
+            return repair(real, ref, log=log, regions=regions, form=form, fill=fill, ref_bel=moved, rects=rects,
+                          enlarge=enlarge)
     tile_region = {}
     region_tiles = {}
     for region, (x0, y0, x1, y1) in rects.items():
@@ -415,6 +446,55 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
                 if (x, y) in tiles:
                     inside.append((x, y))
         region_tiles[region] = inside
+
+    # Where a copy's cell aims in its rectangle. In the stripe form each
+    # copy's flip-flops, and apart from them its logic cells, are ranked by
+    # where the reference put them and their twins in the other copies, and
+    # spread evenly along the stripe in that order. The copies hold the same
+    # cells, so the copies of a register land level with each other.
+    aim = {}
+    if form == "stripes" and rects:
+        reference_at = {}
+        for name in region_of_cell:
+            if twin_key(name) is None:
+                continue
+            if name in lc_of:
+                reference_at[name] = lc_of[name][:2]
+            elif name in ff_lc:
+                reference_at[name] = ff_lc[name][:2]
+        twins = collections.defaultdict(list)
+        for name, at in reference_at.items():
+            twins[(region_of_cell[name][0], twin_key(name))].append(at)
+        for region, names in region_cells.items():
+            x0, y0, x1, y1 = rects[region]
+            along_x = x1 - x0 >= y1 - y0
+            lo, length = (x0, x1 - x0 + 1) if along_x else (y0, y1 - y0 + 1)
+            middle = (y0 + y1) // 2 if along_x else (x0 + x1) // 2
+            for kind in ("TRELLIS_FF", "TRELLIS_COMB"):
+                ranked = []
+                for name in names:
+                    if name in reference_at and cells[name]["type"] == kind:
+                        key = twin_key(name)
+                        spots_of = twins[(region[0], key)]
+                        ranked.append((sum(s[0 if along_x else 1] for s in spots_of) / len(spots_of), key, name))
+                ranked.sort()
+                for rank, (_, _, name) in enumerate(ranked):
+                    position = lo + int((rank + 0.5) * length / len(ranked))
+                    aim[name] = (position, middle) if along_x else (middle, position)
+        # a logic cell that shares a net with flip-flops of its copy, such as
+        # a register's voter, aims where they do
+        ff_of_bit = collections.defaultdict(list)
+        for name in region_of_cell:
+            if cells[name]["type"] == "TRELLIS_FF" and name in aim:
+                for bit in cells[name]["connections"].get("Q", []):
+                    ff_of_bit[(region_of_cell[name], bit)].append(name)
+        for name, region in region_of_cell.items():
+            if cells[name]["type"] != "TRELLIS_COMB" or name not in aim:
+                continue
+            near = [aim[ff] for bits in cells[name]["connections"].values() for bit in bits
+                    for ff in ff_of_bit.get((region, bit), [])]
+            if near:
+                aim[name] = (round(sum(a[0] for a in near) / len(near)), round(sum(a[1] for a in near) / len(near)))
 
     # What stays: every logic cell that is not the partner of a moving
     # flip-flop, the flip-flops fed by carry chains, and in every tile the
@@ -442,7 +522,7 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
 
     def stays(item):
         t = (item[5][0], item[5][1])
-        return owner.get(t) == item[2] and allowed(item, t)
+        return owner.get(t) == item[2] and allowed(item, t) and item[0] not in aim
     staying = [item for item in items if stays(item)]
     moving = [item for item in items if not stays(item)]
 
@@ -628,7 +708,8 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
         placed_in_group = 0
         for ff, partner, tile_key, slice_key, uses_m, lc, region in members:
             placed_in_group += 1
-            slot, radius = find_slot(lc[0], lc[1], tile_key, slice_key, partner is not None, uses_m, region)
+            cx, cy = aim.get(ff, lc[:2])
+            slot, radius = find_slot(cx, cy, tile_key, slice_key, partner is not None, uses_m, region)
             if slot is None:
                 free_ff = free_lc = 0
                 for t in (region_tiles[region] if region is not None else tiles):
@@ -640,16 +721,20 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
                                 free_ff += 1
                                 if (t[0], t[1], ss, ll) not in comb_at:
                                     free_lc += 1
-                used = collections.Counter(owner.values())
-                held = collections.Counter(ff_keys(cells[n])[0] for n in ff_at.values())
-                waste = sum(8 * used[k] - held[k] for k in used)
-                log(f"tiles {len(tiles)}, owned {len(owner)}, flip-flop slots left empty in owned tiles {waste}")
-                for k, n in sorted(used.items(), key=lambda kv: -kv[1])[:12]:
-                    log(f"  group of {held[k]} flip-flops holds {n} tiles")
+                if region is None:
+                    used = collections.Counter(owner.values())
+                    held = collections.Counter(ff_keys(cells[n])[0] for n in ff_at.values())
+                    waste = sum(8 * used[k] - held[k] for k in used)
+                    log(f"tiles {len(tiles)}, owned {len(owner)}, flip-flop slots left empty in owned tiles {waste}")
+                    for k, n in sorted(used.items(), key=lambda kv: -kv[1])[:12]:
+                        log(f"  group of {held[k]} flip-flops holds {n} tiles")
                 where = f"region {region_name(*region)}" if region is not None else "no region"
-                raise RepairError(f"no slot for {ff} ({'paired' if partner else 'single'}, {where}, group of "
-                                  f"{len(members)}, {placed_in_group} placed; the group's tiles have "
-                                  f"{free_ff} free flip-flop slots, {free_lc} with a free logic cell)")
+                message = (f"no slot for {ff} ({'paired' if partner else 'single'}, {where}, group of "
+                           f"{len(members)}, {placed_in_group} placed; the group's tiles have "
+                           f"{free_ff} free flip-flop slots, {free_lc} with a free logic cell)")
+                if region is not None:
+                    raise RegionFull(message, region[0])
+                raise RepairError(message)
             x, y, s, l = slot
             owner[(x, y)] = tile_key
             if region is not None:
@@ -679,7 +764,7 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
         if item[6] is not None:
             groups[(item[2], item[6])].append(item)
     for key in sorted(groups, key=lambda k: (len(groups[k]), repr(k))):
-        place_group(sorted(groups[key], key=z_order))
+        place_group(sorted(groups[key], key=lambda item: (aim.get(item[0], ()), z_order(item))))
     region_groups_count = len(groups)
     groups = collections.defaultdict(list)
     for item in moving + displaced:
@@ -695,7 +780,7 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
     # which moves out of the rectangles.
     slot_of = {name: lc for lc, name in comb_at.items()}
     luts_moved = 0
-    for name in sorted(region_of_cell):
+    for name in sorted(region_of_cell, key=lambda n: (region_of_cell[n], aim.get(n, ()), n)):
         region = region_of_cell[name]
         if cells[name]["type"] == "TRELLIS_RAMW" or (norm(cells[name]["parameters"].get("MODE")) or "LOGIC") != "LOGIC":
             x, y = parse_bel(fixed_bel[name])[:2]
@@ -705,43 +790,45 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
         if cells[name]["type"] != "TRELLIS_COMB" or name in partnered:
             continue
         at = slot_of.get(name)
-        if at is not None and tile_region.get(at[:2]) == region:
+        if at is not None and tile_region.get(at[:2]) == region and (
+                name not in aim or abs(at[0] - aim[name][0]) + abs(at[1] - aim[name][1]) <= AIM_SLACK):
             continue
         if at is not None:
             del comb_at[at]
-        centre = at if at is not None else lc_of[name]
+        centre = aim.get(name) or (at if at is not None else lc_of[name])
+
+        def free(t, s, l):
+            return lut_slot_free(t[0], t[1], s, l)
+
+        def evictable(t, s, l):
+            held = comb_at.get((t[0], t[1], s, l))
+            return (held is not None and held not in partnered and held not in region_of_cell
+                    and comb_mode((t[0], t[1], s, l)) == "LOGIC")
+
+        # with an aim, the nearest slot that is free or can be freed; else a
+        # free slot anywhere in the rectangle before a logic cell is moved out
+        near = by_distance(centre[0], centre[1], region)
+        passes = ((free, evictable),) if name in aim else ((free,), (evictable,))
         target = None
-        for _, t in by_distance(centre[0], centre[1], region):
-            for s in range(4):
-                for l in range(2):
-                    if lut_slot_free(t[0], t[1], s, l):
-                        target = (t[0], t[1], s, l)
+        for tests in passes:
+            for _, t in near:
+                for test in tests:
+                    target = next(((t[0], t[1], s, l) for s in range(4) for l in range(2) if test(t, s, l)), None)
+                    if target:
                         break
                 if target:
                     break
             if target:
                 break
+        if target is not None and target in comb_at:
+            held = comb_at.pop(target)
+            out = free_comb_slot(target[0], target[1])
+            if out is None:
+                raise RepairError(f"no free logic cell slot for {held}")
+            comb_at[out] = held
+            evicted += 1
         if target is None:
-            for _, t in by_distance(centre[0], centre[1], region):
-                for s in range(4):
-                    for l in range(2):
-                        held = comb_at.get((t[0], t[1], s, l))
-                        if (held is not None and held not in partnered and held not in region_of_cell
-                                and comb_mode((t[0], t[1], s, l)) == "LOGIC"):
-                            out = free_comb_slot(t[0], t[1])
-                            if out is None:
-                                raise RepairError(f"no free logic cell slot for {held}")
-                            comb_at[out] = held
-                            del comb_at[(t[0], t[1], s, l)]
-                            target = (t[0], t[1], s, l)
-                            evicted += 1
-                            break
-                    if target:
-                        break
-                if target:
-                    break
-        if target is None:
-            raise RepairError(f"no logic cell slot in region {region_name(*region)} for {name}")
+            raise RegionFull(f"no logic cell slot in region {region_name(*region)} for {name}", region[0])
         comb_at[target] = name
         luts_moved += 1
     if rects:
@@ -778,6 +865,20 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
     if rects:
         log(f"regions: {len(packed_with)} voters placed with another copy's flip-flop, which they feed")
     return real, regions
+
+
+def repair_sized(real, ref, log=print, form="stripes", fill=REGION_FILL):
+    """the repair with regions, each block's rectangles enlarged by a quarter
+    and the repair made again while a copy runs out of slots in them"""
+    enlarge = {}
+    while True:
+        try:
+            return repair(real, ref, log=log, form=form, fill=fill, enlarge=enlarge)
+        except RegionFull as error:
+            enlarge[error.block] = enlarge.get(error.block, 1) * 1.25
+            if enlarge[error.block] > 4:
+                raise
+            log(f"regions: {error}; block {error.block} enlarged to {enlarge[error.block]:.2f} times its need")
 
 
 def check_legal(design):
@@ -857,7 +958,7 @@ def self_test():
     if problems:
         raise RepairError("self-test: repaired placement without regions not legal: " + "; ".join(problems))
     for form in ("stripes", "row"):
-        out, regions = repair(json.loads(json.dumps(real)), ref, log=lambda *_: None, form=form)
+        out, regions = repair_sized(json.loads(json.dumps(real)), ref, log=lambda *_: None, form=form)
         problems = check_legal(out)
         placed = {n: c["attributes"]["NEXTPNR_BEL"] for n, c in top_module(out)["cells"].items()}
         region_problems, blocks, inside = check_regions(regions, placed)
@@ -893,7 +994,10 @@ def main():
                 ref = json.load(f)
             if not 0.1 <= args.fill <= 1:
                 raise RepairError(f"fill {args.fill} is outside 0.1 to 1")
-            out, regions = repair(real, ref, regions=bool(args.regions), form=args.form, fill=args.fill)
+            if args.regions:
+                out, regions = repair_sized(real, ref, form=args.form, fill=args.fill)
+            else:
+                out, regions = repair(real, ref, regions=False)
             problems = check_legal(out)
             if problems:
                 raise RepairError(f"{len(problems)} rule breaks remain, e.g. " + "; ".join(problems[:5]))
