@@ -736,19 +736,33 @@ constraints in a pre-place script. The rules:
 
 * A block is the instance at the second level of the hierarchy above its
   copies: a lane group, an SRAM controller, the sequencer's state, the
-  register port, a reset synchronizer. A copy's cells are the flip-flops and
-  logic cells of its ``tmr_cell`` and ``reset_sync_chain`` instances, and the
-  logic cell that feeds one of its flip-flops in the same slice.
+  register port, a reset synchronizer. A copy's cells are the flip-flops,
+  logic cells and LUT RAM of its per-copy instances, and the logic cell that
+  feeds one of its flip-flops in the same slice. The per-copy instances are
+  the kept modules that a generate block instantiates once per copy: the
+  ``tmr_cell`` of every register, the ``reset_sync_chain`` of every reset
+  copy, the lane control's next-state modules (``g_copy[i].u_next``), and
+  the SRAM controller's table copies and table picks. A kept module found in
+  exactly three such copies that is not in this list fails the check, so
+  that a new form cannot go unplaced. Next-state logic written inline in a
+  ``g_copy`` generate block has no module of its own, is flattened by
+  synthesis and is placed as logic of no copy, apart from the logic cell
+  that shares a slice with a copy's flip-flop.
 * The three rectangles of a block are disjoint and at least four tiles apart,
-  in a row along the longer side of where the block's logic lies, and no two
-  rectangles of the design share a tile. Each is sized for its copy at half
-  the free slots of its tiles.
-* Edge blocks (lane control, SRAM controllers, framer) thus set their three
-  rectangles one behind the other along their I/O, and central blocks around
-  the logic they serve.
-* A copy claims the tiles of its rectangle that it needs, and the flip-flops
-  of no copy held there move out, since a tile holds one set/reset net. Other
-  logic cells, and other flip-flops in the tiles left, share the rectangle.
+  and no two rectangles of the design share a tile. Each is a stripe along
+  the longer side of where the block's logic lies, about as long as that
+  spread, and the three lie side by side. The copies of a register are then
+  placed level with each other, so a voter net crosses two gaps of four tiles
+  and two stripes instead of two whole rectangles. Each is sized so that its
+  copy fills nine tenths of the free slots of its tiles. Where a copy then
+  finds no slot for a cell, its block's stripes are made a quarter larger
+  and the placement step starts again.
+* A copy claims the tiles of its stripe that it needs, and the flip-flops of
+  no copy held there move out, since a tile holds one set/reset net. Other
+  logic cells, and other flip-flops in the tiles left, share the stripe, and
+  the gaps hold logic of no copy.
+* A copy's LUT RAM moves into its stripe with its three slices, which change
+  places with three slices of plain logic there.
 * The placement step (``scripts/place_repair.py``) chooses the rectangles from
   the placement without reset nets and writes them, with every copy's cells,
   to one regions file. The pre-place script reads the constraints from it, and
@@ -756,8 +770,6 @@ constraints in a pre-place script. The rules:
   every copy's cell lies in its rectangle.
 * Where the packer pairs a copy's voter with another copy's flip-flop, the
   voter goes into that copy's rectangle, and the regions file names the pair.
-  The lane control's per-copy next-state modules (``g_copy[i].u_next``) are
-  not yet assigned to their copy's rectangle.
 
 Clocks
 ------

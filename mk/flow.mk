@@ -61,13 +61,14 @@ check-tmr: $(SYNTH_JSON)
 # real netlist; scripts/place_repair.py places the flip-flops of the packed real
 # netlist again around that placement, so that each tile keeps one clock and
 # one set/reset net; and nextpnr reads that placement, places what is left and
-# routes. With PNR_REGIONS=1 the repair also puts each triplicated copy into
-# a rectangle of its own, nextpnr reads the rectangles as region constraints,
-# and scripts/check_regions.py checks that every copy's cell lies in its
-# rectangle. The regions are off by default: they add about three quarters to
-# the wirelength, and the design does not route even without them
-# (runs/pnr_regions.md, README known issues 1 and 7). nextpnr stops with an
-# error when a clock misses its target, after
+# routes. The repair also puts each triplicated copy into a stripe of its own,
+# nextpnr reads the stripes as region constraints, and scripts/check_regions.py
+# fails the run when a copy's cell lies outside its stripe or the netlist holds
+# a per-copy instance it does not know. The stripes add 47% to the wirelength
+# after refinement on 19b21f9's seed 1, against 79% for the earlier row of
+# rectangles (runs/pnr_regions.md). PNR_REGIONS=0 places the copies in no
+# region and skips the check. nextpnr stops with an error when a clock misses
+# its target, after
 # writing the report and the placed netlist but before the configuration, so
 # the summary and the picture are made either way and the target then fails.
 # The reference is placed for wirelength alone, which on 8cf97fc's RTL gave
@@ -87,8 +88,13 @@ ROUTE_TIMEOUT ?= 6h
 # the script first, so that the packer names their cells alike.
 RESET_GLOBALS = --pre-pack scripts/reset_globals.py
 
-PNR_REGIONS ?= 0
+PNR_REGIONS ?= 1
 REGIONS_FILE = $(if $(filter 1,$(PNR_REGIONS)),$(PNR_DIR)/regions.json)
+# shape of a block's three rectangles (stripes or row) and the share of a
+# rectangle's free slots its copy takes (runs/pnr_regions.md)
+REGION_FORM ?= stripes
+REGION_FILL ?= 0.9
+REGION_OPTIONS = $(if $(REGIONS_FILE),--form $(REGION_FORM) --fill $(REGION_FILL))
 
 REFERENCE_HASH = $(shell echo "$(SEED) $(REFERENCE_OPTIONS)" | sha256sum | cut -c1-16)
 
@@ -121,18 +127,19 @@ $(PNR_DIR)/packed.json: $(SYNTH_JSON) $(LPF) scripts/reset_globals.py
 	mv $@.part $@
 
 $(PNR_DIR)/placement.json: $(PNR_DIR)/packed.json $(PNR_DIR)/reference.json scripts/place_repair.py \
-    scripts/check_regions.py $(PNR_DIR)/regions-$(PNR_REGIONS)
+    scripts/check_regions.py $(PNR_DIR)/regions-$(PNR_REGIONS)-$(REGION_FORM)-$(REGION_FILL)
 	$(PYTHON) scripts/place_repair.py --self-test
+	$(if $(REGIONS_FILE),$(PYTHON) scripts/check_regions.py --self-test --netlist $(SYNTH_JSON))
 	rm -f $(PNR_DIR)/regions.json
 	$(PYTHON) scripts/place_repair.py $(PNR_DIR)/packed.json $(PNR_DIR)/reference.json $@.part \
-	  $(REGIONS_FILE) | tee $(PNR_DIR)/repair.txt
+	  $(REGIONS_FILE) $(REGION_OPTIONS) | tee $(PNR_DIR)/repair.txt
 	$(PYTHON) scripts/placement_picture.py $@.part $(PNR_DIR)/placement_logic.png $(if $(REGIONS_FILE),--regions $(REGIONS_FILE))
 	mv $@.part $@
 
-# the placement is made again when the regions are switched
+# the placement is made again when the regions are switched or reshaped
 $(PNR_DIR)/regions-%:
 	mkdir -p $(PNR_DIR)
-	rm -f $(PNR_DIR)/regions-[01]
+	rm -f $(PNR_DIR)/regions-*
 	touch $@
 
 # the checks of the placement scripts, each seen to fail on planted faults
@@ -152,7 +159,7 @@ pnr: $(PNR_DIR)/placement.json
 	test -f $(PNR_DIR)/report.json || { tail -20 $(PNR_DIR)/pnr.log; exit 1; }; \
 	if [ -n "$(REGIONS_FILE)" ]; then \
 	  grep "^bind_placement: [0-9]* cells constrained to [0-9]* regions" $(PNR_DIR)/pnr.out || status=1; \
-	  $(PYTHON) scripts/check_regions.py --self-test $(REGIONS_FILE) $(PNR_DIR)/placed.json \
+	  $(PYTHON) scripts/check_regions.py --self-test --netlist $(SYNTH_JSON) $(REGIONS_FILE) $(PNR_DIR)/placed.json \
 	    | tee $(PNR_DIR)/regions.txt || status=1; \
 	else \
 	  echo "check_regions: not run, the copies were placed in no region (PNR_REGIONS=0)" | tee $(PNR_DIR)/regions.txt; \

@@ -2,15 +2,174 @@
 
 The specification places each copy of a triplicated block in a rectangle of
 its own, the three rectangles of a block disjoint and at least four tiles
-apart (triplication and regions). This round built them into the flow and
-measured what they cost. All runs use the synthesis and the seed 1 reference
-placement of 9cc2db3 (`runs/pnr_resets.md`), nextpnr-ecp5 0.11.1, several
-runs side by side on one machine beside twelve simulations. The wirelength
-is nextpnr's own figure, or, where marked, the same half-perimeter sum
-computed from the placement file by a script that is not part of the flow
-(it gives 639,641 for the committed placement against nextpnr's 648,869).
+apart (triplication and regions). The first round (below, on 9cc2db3) built
+them into the flow as a row of three rectangles per block, but they added 72%
+to the wire, router2 did not converge, and they were off by default. They
+also missed part of each copy. This round placed every per-copy instance,
+tried a cheaper shape and turned the regions on in `make pnr`.
 
-## How the rectangles are made
+All figures of this round come from one synthesis of 19b21f9's RTL (main at
+503e60a) and its seed 1 reference placement, nextpnr-ecp5 0.11.1, with runs
+side by side beside other work. Each form was repaired by
+`scripts/place_repair.py` and refined by nextpnr with the flow's own command
+and `--no-route` (`--threads 2`). Two wirelengths are given: the
+half-perimeter sum of the repaired placement from `scripts/placement_wire.py`,
+which leaves out the clock network's nets, and nextpnr's own figure at the
+end of its refinement. Each is compared as a ratio against the same
+placement without regions.
+
+## Every per-copy instance
+
+The region scripts knew only `g_copy[i].u_cell` and `g_copy[i].u_chain`. In
+the synthesized netlist every kept module instantiated exactly three times
+under one generate block, indices 0 to 2, was listed. There are 837 such
+instances in 13 forms:
+
+| Form | Module | Instances | Cells in the packed netlist |
+|---|---|---|---|
+| `g_copy[i].u_cell` | `tmr_cell` | 690 | 7,713 flip-flops, 7,713 logic cells |
+| `g_copy[i].u_chain` | `reset_sync_chain` | 21 | 420 flip-flops |
+| `g_copy[i].u_next` | `lane_control_next` | 48 | 4,512 logic cells |
+| `g_reset[i].u_lane_chain`, `u_sync_chain`, `u_core_chain` (lane stores) | `reset_sync_chain` | 36 | 72 flip-flops |
+| `g_reset[i].u_wr_chain`, `u_rd_chain` (FIFOs) | `reset_sync_chain` | 12 | 24 flip-flops |
+| `g_reset[i].u_ctrl_chain`, `u_sram_chain` (SRAM readout) | `reset_sync_chain` | 12 | 24 flip-flops |
+| `g_head_reset[i].u_chain` (SRAM controllers) | `reset_sync_chain` | 6 | 12 flip-flops |
+| `g_next[i].u_table_pick` | `sram_table_pick` | 6 | 108 logic cells |
+| `g_table[i].u_table` | `sram_table` | 6 | 72 LUT RAM logic cells, 12 write ports |
+
+Besides the lane control's next-state modules, the reset chains of the lane
+stores, FIFOs and SRAM controllers, the table picks and the SRAM controller's
+table copies in LUT RAM were not confined either. The copies now hold 20,682
+cells of these instances, and 25,672 with the logic cells that share a slice
+with a copy's flip-flop, in 39 blocks. The framer's two byte paths
+(`g_path[i].u_path`) are a checked pair of the datapath, not a triplicated
+copy, and stay out.
+
+`scripts/check_regions.py` lists the forms, and with `--netlist` it fails a
+kept instance in three copies of no listed form, a listed form with no
+instance and a listed form with other than three copies. The flow runs it on
+the synthesized netlist before the placement and again after it. Its
+self-test catches 12 planted faults, among them a next-state cell outside its
+rectangle, a reset chain flip-flop not listed, a kept per-copy instance of an
+unknown form and a form gone from the netlist. With the `u_next` form taken
+out of a copy of the script, the real netlist fails it:
+
+```
+check_regions: g_lane[0].u_group.g_lane[0].u_core.u_control.g_copy[i].u_next (lane_control_next) is kept in three copies, a form the regions do not know
+...
+check_regions: 16 instance form breaks
+```
+
+A copy's LUT RAM cannot move alone, since the repair keeps LUT RAM where the
+reference put it. Its three slices (the RAM and its write port) change places
+with three slices of plain logic inside the copy's rectangle, nearest its
+middle, and the repair then starts again from the changed reference. Twelve
+tiles moved so. The repair's self-test places a table copy's LUT RAM outside
+and checks that it lands in its rectangle, and fails with the swap removed.
+
+## Stripes instead of a row
+
+Most of the added wire was the voter nets. A register's flip-flop reaches the
+voters of all three copies, and with three near-square rectangles in a row
+those sat two rectangles and two gaps apart. In the stripe form each copy's
+rectangle is a band along the longer side of where the reference put the
+block, as long as the middle four fifths of the block's cells reach (at most
+half the device) and as wide as its copy needs, and the three bands lie side
+by side four tiles apart. A copy's flip-flops are then ranked by where the
+reference put them and their twins in the other copies and spread evenly
+along the band in that order, so the three copies of a register get the same
+place along their bands. A copy's logic cell aims where the flip-flops of
+its copy that share a net with it aim, which puts each voter beside its own
+copy's flip-flop, and takes the nearest slot there that is free or holds a
+logic cell of no copy, which moves out. The gaps keep their logic of no copy.
+
+The old sizing, each copy at half the free slots of its rectangle, found no
+room any more for the larger blocks in either form (`no room for the three
+rectangles of block u_corner.u_timebase`): the copies' need came to 36,824
+slice halves against 69,670 free in the device. A copy now takes a set share
+of its rectangle (`--fill`), and where it still finds no slot the block's
+rectangles grow by a quarter and the repair starts again. At 0.9, 19 of the
+39 blocks grew once or twice (24 restarts, 206 s for the repair).
+
+| Form | Fill | Repaired, script | Ratio | Refined, nextpnr | Ratio | `clk_core` estimate |
+|---|---|---|---|---|---|---|
+| no regions | | 630,766 | 1.00 | 598,777 | 1.00 | 66.40 MHz |
+| row (the first round's form) | 0.6 | 1,223,719 | 1.94 | not run | | |
+| row | 0.75 | 1,196,890 | 1.90 | 1,070,633 | 1.79 | 46.22 MHz |
+| stripes, copies at their reference places | 0.75 | 1,138,126 | 1.80 | not run | | |
+| stripes, copies at their reference places | 0.9 | 1,058,584 | 1.68 | not run | | |
+| stripes, copies ranked along the band | 0.75 | 1,110,764 | 1.76 | 934,949 | 1.56 | 40.22 MHz |
+| stripes, copies ranked along the band (the flow's form) | 0.9 | 1,020,723 | 1.62 | 878,366 | 1.47 | 57.42 MHz |
+| stripes, copies ranked along the band | 1.0 | 1,157,667 | 1.84 | 954,142 | 1.59 | |
+
+Split by net, after refinement:
+
+| Nets | No regions | Row, 0.75 | Stripes, 0.9 |
+|---|---|---|---|
+| between copies only (14,784) | 35,634 | 290,569 | 187,144 |
+| copies and other logic (11,294) | 39,997 | 159,293 | 116,176 |
+| no copy (120,961) | 522,300 | 619,884 | 574,143 |
+
+The stripes take the refined wire from 79% to 47% above no regions. The voter
+nets still cost the most: at 12.7 tiles a net they sit near the floor of the
+form, twice a band's width plus two gaps. From 0.75 to 0.9 a denser fill
+shortens every class, since the copies' own cells lie closer together. At
+1.0 nearly every block grew again (41 restarts), and the logic cells pushed
+out of the full stripes went further, so the wire rose.
+
+nextpnr's estimates after placement, for all five clocks of the flow's form
+against no regions: `clk_core` 57.42 against 66.40 MHz, `clk_ctrl` 36.63
+against 39.61, `clk_sram` 63.33 against 97.87, `clk_lane_l` 58.50 against
+61.08 and `clk_lane_r` 61.95 against 61.48. The SRAM clock loses most.
+
+## On by default
+
+`make pnr` now places with the stripes (`PNR_REGIONS ?= 1`, `REGION_FORM ?=
+stripes`, `REGION_FILL ?= 0.9`), checks the forms on the synthesized netlist
+before the repair, and fails the run when `check_regions` finds a cell
+outside its rectangle after nextpnr. `PNR_REGIONS=0` places without them.
+The flow's `pnr` target was run in this folder's build with
+`ROUTE_OPTIONS="--router2-alt-weights --no-route"` and two threads:
+
+```
+check_regions self-test: passed, 12 planted faults caught
+check_regions: 837 per-copy instances in 13 forms, each form known
+place_repair: 133571 cells placed, 25672 of them in the 117 rectangles of 39 triplicated blocks (stripes form)
+bind_placement: 25672 cells constrained to 117 regions
+Info:   at iteration #69: temp = 0.000000, timing cost = 5016, wirelen = 878366
+check_regions self-test: passed, 12 planted faults caught
+check_regions: 837 per-copy instances in 13 forms, each form known
+check_regions: 39 blocks, 117 rectangles, 25672 copy cells, each in its rectangle
+pnr_report: FAIL
+```
+
+The placement was the same, byte for byte, as the measured one. The target
+then failed, as it must without routing, on the report's missing fmax
+section. With one `u_next` cell of that placed design moved two tiles out of
+its rectangle, the check fails:
+
+```
+check_regions: cell g_lane[0].u_group.g_lane[0].u_core.u_control.g_copy[0].u_next.comma_newest_LUT4_A at X0/Y24 lies outside region g_lane[0].u_group/0
+check_regions: 1 rule breaks
+```
+
+`runs/pnr_regions_placement.png` is that run's placed design drawn by
+`scripts/placement_picture.py`, with the stripes outlined (copy 0 white,
+copy 1 red, copy 2 black).
+
+## Not run
+
+Routing with the regions was not run on this RTL, and the design does not
+route without them either (README known issue 1), so whether router2
+converges with the stripes is open. The 47% is a placement figure. The
+flattened per-copy next-state logic of `g_copy` generate blocks without a
+module of their own (the timebase, the sequencer, the framer, the SPI port)
+has no instance to place and stays with the logic of no copy, apart from the
+logic cell in a copy's slice. Only seed 1 was measured.
+
+## The first round (9cc2db3)
+
+### How the rectangles were made
 
 `scripts/place_repair.py`, given a regions file to write, finds the cells of
 every copy: the flip-flops and logic cells of its `tmr_cell` and
@@ -30,7 +189,7 @@ must share a slice, so the voter goes into copy 2's rectangle, and the
 regions file names each pair; `scripts/check_regions.py` accepts a copy's
 cell in another copy's rectangle only for a named pair in one slice.
 
-## Three forms
+### Three forms
 
 | Form | Rectangles | Flip-flops moved | Wirelength of the repaired placement | Result |
 |---|---|---|---|---|
@@ -60,7 +219,7 @@ rectangle to all three, and the nets between the copies and the logic they
 serve. That is the price of the rule, not of this planner: three rectangles
 four tiles apart put every voter net across at least two gaps.
 
-## nextpnr keeps the copies in their rectangles only when they are fixed
+### nextpnr keeps the copies in their rectangles only when they are fixed
 
 The repaired placement passes the check. After nextpnr's refinement
 (`--no-route`, placed netlist written) it did not:
@@ -76,7 +235,7 @@ did not hold them to their regions here, so `scripts/bind_placement.py` now
 binds the copies' cells fixed. Refined without regions the same placement
 comes to 623,677, so the regions add 72% to the wirelength after refinement.
 
-## Routing
+### Routing
 
 Routed with the committed settings (alternative weights, margin 16), the
 placement with the regions began far above the one without:
@@ -88,16 +247,12 @@ placement with the regions began far above the one without:
 | first form, copies bound weakly (not all kept in) | 100,454 | 103,201 | 105,564, stopped |
 
 Both rose from the first iteration, where without regions the overuse falls
-by a quarter an iteration, so they were stopped. The flow therefore keeps the
-regions off by default (`PNR_REGIONS=0`) until the design routes without
-them, and the specification's rule stays unmet (README, known issue 7).
-`make pnr PNR_REGIONS=1` places with them and runs `check_regions` on the
-placed design; without them the check is not run and the target says so.
+by a quarter an iteration, so they were stopped. The flow therefore kept the
+regions off by default (`PNR_REGIONS=0`) after that round.
 
-## What would make them cheaper
+### What would make them cheaper
 
-The added wire is in the voter nets and the nets between the copies and the
+The added wire was in the voter nets and the nets between the copies and the
 logic they serve. Smaller blocks shorten both but cost tiles, since a tile
-holds one copy's reset net: a rectangle per register did not fit. The
-levers left are fewer triplicated bits and a design that routes with
-margin to spare before the regions are added.
+holds one copy's reset net: a rectangle per register did not fit. This
+round's stripes are the answer taken so far.
