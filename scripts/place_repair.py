@@ -24,9 +24,11 @@ copy's flip-flop through DI) go into a rectangle of the copy's own, as the
 specification asks. By default (--form stripes) the three rectangles of a
 block are bands side by side, REGION_GAP tiles apart, along the longer side of
 where the reference put the block's copies and about as long as that spread;
-the row form sets three near-square rectangles in a row instead. Each copy
-gets twice the free slice halves it needs (--fill); larger blocks choose
-first, and no two rectangles share a tile. A copy's LUT RAM stays in its
+the row form sets three near-square rectangles in a row instead. A copy's
+cells take nine tenths of its rectangle's free slice halves (--fill), and
+where a copy finds no slot its block's rectangles grow by a quarter and the
+repair starts again. Larger blocks choose first, and no two rectangles share
+a tile. A copy's LUT RAM stays in its
 slices, which swap places with plain logic slices inside the rectangle. A
 copy's flip-flops join the tiles of their group in the rectangle, else open
 free ones, else claim the tile that displaces the fewest other flip-flops for
@@ -64,9 +66,9 @@ MIN_STAY = 4
 # tiles strictly between two rectangles of one block (specification: at least four)
 REGION_GAP = 4
 # the share of its rectangle's free slice halves that a copy's flip-flops, or
-# its logic cells, take at most (--fill); a free slice half is a flip-flop and a logic
-# cell slot of a slice that holds no carry chain and no LUT RAM
-REGION_FILL = 0.5
+# its logic cells, take at most (--fill); a free slice half is a flip-flop and
+# a logic cell slot of a slice that holds no carry chain and no LUT RAM
+REGION_FILL = 0.9
 # a copy's logic cell stays where it is in its stripe when it lies within
 # this many tiles of its aim
 AIM_SLACK = 2
