@@ -101,6 +101,7 @@ rectangles grow by a quarter and the repair starts again. At 0.9, 19 of the
 | stripes, copies ranked along the band | 0.75 | 1,110,764 | 1.76 | 934,949 | 1.56 | 40.22 MHz |
 | stripes, copies ranked along the band (the flow's form) | 0.9 | 1,020,723 | 1.62 | 878,366 | 1.47 | 57.42 MHz |
 | stripes, copies ranked along the band | 1.0 | 1,157,667 | 1.84 | 954,142 | 1.59 | |
+| stripes as long as nine tenths of the spread, ranked | 0.9 | 1,125,010 | 1.78 | 937,794 | 1.57 | |
 
 Split by net, after refinement:
 
@@ -115,7 +116,10 @@ nets still cost the most: at 12.7 tiles a net they sit near the floor of the
 form, twice a band's width plus two gaps. From 0.75 to 0.9 a denser fill
 shortens every class, since the copies' own cells lie closer together. At
 1.0 nearly every block grew again (41 restarts), and the logic cells pushed
-out of the full stripes went further, so the wire rose.
+out of the full stripes went further, so the wire rose. Longer and thinner
+stripes, over nine tenths of the block's spread instead of four fifths, moved
+the copies' logic away from the logic they serve and cost more than the
+thinner bands saved on the voter nets.
 
 nextpnr's estimates after placement, for all five clocks of the flow's form
 against no regions: `clk_core` 57.42 against 66.40 MHz, `clk_ctrl` 36.63
