@@ -121,10 +121,19 @@ stripes, over nine tenths of the block's spread instead of four fifths, moved
 the copies' logic away from the logic they serve and cost more than the
 thinner bands saved on the voter nets.
 
+On the seed 2 reference of the same synthesis the flow's form gave 1,137,143
+against 642,788 for the repaired placement (1.77) and 958,677 against 608,435
+after refinement (1.58), with every copy's cell in its rectangle. The figure
+without regions on seed 2 is that of the flow's own run of 503e60a on that
+reference, the same command with three threads, which on seed 1 gave the
+same 598,777 as the run above with two.
+
 nextpnr's estimates after placement, for all five clocks of the flow's form
 against no regions: `clk_core` 57.42 against 66.40 MHz, `clk_ctrl` 36.63
 against 39.61, `clk_sram` 63.33 against 97.87, `clk_lane_l` 58.50 against
-61.08 and `clk_lane_r` 61.95 against 61.48. The SRAM clock loses most.
+61.08 and `clk_lane_r` 61.95 against 61.48. On seed 2 they were 51.45
+against 60.31 for `clk_core` and 58.52 against 92.80 for `clk_sram`. The SRAM
+clock loses most.
 
 ## On by default
 
