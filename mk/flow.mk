@@ -65,7 +65,7 @@ check-tmr: $(SYNTH_JSON)
 # nextpnr reads the stripes as region constraints, and scripts/check_regions.py
 # fails the run when a copy's cell lies outside its stripe or the netlist holds
 # a per-copy instance it does not know. The stripes add 47% to the wirelength
-# after refinement on 19b21f9's seed 1, against 79% for the earlier row of
+# after refinement on 19b21f9's seed 1, against 77% for the earlier row of
 # rectangles (runs/pnr_regions.md). PNR_REGIONS=0 places the copies in no
 # region and skips the check. nextpnr stops with an error when a clock misses
 # its target, after

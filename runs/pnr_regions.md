@@ -96,6 +96,7 @@ rectangles grow by a quarter and the repair starts again. At 0.9, 19 of the
 | no regions | | 630,766 | 1.00 | 598,777 | 1.00 | 66.40 MHz |
 | row (the first round's form) | 0.6 | 1,223,719 | 1.94 | not run | | |
 | row | 0.75 | 1,196,890 | 1.90 | 1,070,633 | 1.79 | 46.22 MHz |
+| row | 0.9 | 1,194,789 | 1.89 | 1,058,436 | 1.77 | |
 | stripes, copies at their reference places | 0.75 | 1,138,126 | 1.80 | not run | | |
 | stripes, copies at their reference places | 0.9 | 1,058,584 | 1.68 | not run | | |
 | stripes, copies ranked along the band | 0.75 | 1,110,764 | 1.76 | 934,949 | 1.56 | 40.22 MHz |
@@ -105,13 +106,14 @@ rectangles grow by a quarter and the repair starts again. At 0.9, 19 of the
 
 Split by net, after refinement:
 
-| Nets | No regions | Row, 0.75 | Stripes, 0.9 |
+| Nets | No regions | Row, 0.9 | Stripes, 0.9 |
 |---|---|---|---|
-| between copies only (14,784) | 35,634 | 290,569 | 187,144 |
-| copies and other logic (11,294) | 39,997 | 159,293 | 116,176 |
-| no copy (120,961) | 522,300 | 619,884 | 574,143 |
+| between copies only (14,784) | 35,634 | 279,558 | 187,144 |
+| copies and other logic (11,294) | 39,997 | 156,535 | 116,176 |
+| no copy (120,961) | 522,300 | 621,461 | 574,143 |
 
-The stripes take the refined wire from 79% to 47% above no regions. The voter
+At the same fill the stripes take the refined wire from 77% to 47% above no
+regions. The voter
 nets still cost the most: at 12.7 tiles a net they sit near the floor of the
 form, twice a band's width plus two gaps. From 0.75 to 0.9 a denser fill
 shortens every class, since the copies' own cells lie closer together. At
