@@ -172,11 +172,29 @@ check_regions: 1 rule breaks
 `scripts/placement_picture.py`, with the stripes outlined (copy 0 white,
 copy 1 red, copy 2 black).
 
+## Routing
+
+The flow's placement was routed with the committed settings (router2,
+alternative weights, margin 16, two threads) until a 95-minute time-out, and
+the row at fill 0.9 until a 38-minute one. The run without regions is the
+flow's own run of 503e60a on the same reference (three threads):
+
+| Iteration | 1 | 2 | 5 | 10 | 15 | 20 |
+|---|---|---|---|---|---|---|
+| no regions | 69,343 | 52,065 | 31,197 | 20,924 | | 14,567 |
+| stripes, 0.9 (the flow's form) | 98,847 | 90,645 | 79,875 | 74,270 | 72,031 | 71,827 |
+| row, 0.9 | 133,170 | 140,065 | stopped | | | |
+
+Overused wires per iteration. The row rises from its first iteration, as in
+the first round. The stripes fall, but by iteration 15 they level out at
+about 72,000 (71,643 at 16, 72,409 at 18), five times the figure without
+regions. So the stripes route better than the row but do not converge, and
+routing is the open part of the regions (README known issues 1 and 7).
+
 ## Not run
 
-Routing with the regions was not run on this RTL, and the design does not
-route without them either (README known issue 1), so whether router2
-converges with the stripes is open. The 47% is a placement figure. The
+Routing did not finish, and the design does not route without the regions
+either (README known issue 1). The 47% is a placement figure. The
 flattened per-copy next-state logic of `g_copy` generate blocks without a
 module of their own (the timebase, the sequencer, the framer, the SPI port)
 has no instance to place and stays with the logic of no copy, apart from the
