@@ -714,3 +714,18 @@ yet is marked open.
        which the RTL does not.
      - A DP16KD model for the netlist run; the drain lane's cause is open.
      - ``netlist-models``, ``netlist-rams`` in CI; ``netlist-smoke`` failing.
+   * - DR-62
+     - serious
+     - Only the ``u_cell`` and ``u_chain`` copies were confined to regions.
+       The lane control's ``u_next`` modules, the reset chains, the table
+       picks and the tables' LUT RAM were placed anywhere.
+     - Every per-copy instance form is listed and checked against the
+       netlist, and a copy's LUT RAM moves into its rectangle.
+     - ``check_regions --netlist`` in ``make pnr`` and its self-test.
+   * - DR-63
+     - minor
+     - The row form of the regions put every voter net across two rectangles
+       and two gaps (77% more refined wire), and its sizing no longer fits.
+     - Stripes with ranked copies, voters with their copy's flip-flop, fill
+       0.9 with enlarging, still four tiles apart. Routing is open.
+     - ``check_regions``, ``runs/pnr_regions.md``.

@@ -36,7 +36,7 @@ Runs outside CI:
     make model          # Murphi models (needs the Debian package rumur)
     make model-plants   # the Murphi models with each planted bug
     make pnr            # place and route on the committed seed, with its report and picture (routing gives up after 6 h)
-    make pnr PNR_REGIONS=1  # the same with each triplicated copy in its own rectangle, checked after placement
+    make pnr PNR_REGIONS=0  # without the copies' stripes, check_regions not run
     make crossings      # every clock crossing of the routed design against its bound
     make ooc UNIT=name  # one unit out of context, a third above its clock
     make area           # logic cells of every unit, from a synthesis keeping the modules
@@ -89,7 +89,7 @@ is recorded at the end of this section.
 | Every clock at its target after routing | not met | best on seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`); estimates after placement on 19b21f9's RTL with registers kept apart and a timing-driven reference: 60.07, 49.28, 59.32, 98.75 and 83.97 (`runs/pnr_merges.md`, known issue 1) |
 | Clock crossings bounded in the routed delays (DR-7) | not met | `make crossings` on the routed seed 1 of df5c7a5: 182 problems in 2,497 crossings (`runs/pnr_routed.md`, known issue 16) |
 | Bitstream packs | met on df5c7a5 | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
-| Triplicated copies in three separate placement regions | not met | built and checked (`make pnr PNR_REGIONS=1`), off by default (`runs/pnr_regions.md`, known issue 7) |
+| Triplicated copies in three separate placement regions | met after placement, not routed | default in `make pnr`, `check_regions` passing on seeds 1 and 2 of 19b21f9's RTL (`runs/pnr_regions.md`, known issue 7) |
 | Units out of context a third above their clocks | partly | met on seeds 1 to 3: lane core 224.4, 217.3, 225.1 and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, plane with drain 114.8, 114.9, 111.3 against 120 (`runs/ooc_units.md`), SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
 | Planted bugs caught in CI | met | 12 rows drawn, 9 live, all 9 caught, one in the constraints and one in the flow settings (`make plant`, `make plant-netlist`, `runs/planted_bugs.md`) |
 | Four-state run after reset | met | `make fourstate` in CI: no X or Z on any control output in 50 us after the last reset, on 19b21f9, with a planted reset loss caught (`runs/fourstate.md`) |
@@ -190,13 +190,14 @@ that name no commit are from this run.
    The campaigns ran before the held-count store, and the store's words are
    not yet in the protected campaign's RAM classes (DR-55). 108 datapath
    upsets are weak evidence for the datapath's bits.
-7. **Triplicated copies are not in separate placement regions by default.**
-   `make pnr PNR_REGIONS=1` places each copy in a rectangle of its own and
-   checks it with `check_regions`, which passed on 9cc2db3's seed 1, but the
-   regions added 72% to the wire and router2 did not converge
-   (`runs/pnr_regions.md`). The region scripts know only the
-   `g_copy[i].u_cell` and `u_chain` instances, so the lane control's
-   per-copy next-state modules (`g_copy[i].u_next`) are not confined.
+7. **The copies' stripes cost wire and do not route.** `make pnr` places
+   each copy of 39 blocks in a stripe of its own, four tiles from its
+   neighbours (837 per-copy instances in 13 forms, `u_next` included), and
+   fails on a cell outside. The stripes add 47% to the refined wire on seed 1
+   (58% on seed 2), take the `clk_sram` estimate from 97.87 to 63.33 MHz, and
+   router2 levels out near 72,000 overused wires (`runs/pnr_regions.md`).
+   Next-state logic written inline in a `g_copy` block has no instance of its
+   own and is not confined, and the form check runs in `make pnr`, not in CI.
 8. **The form rewrite for Icarus is not fully proven equivalent.** The
    four-state run (`make fourstate`) needed array parameters, patterns and
    array-element fields rewritten in 21 RTL files (`runs/fourstate.md`).
@@ -276,5 +277,5 @@ that name no commit are from this run.
     the readout until a link reset (DR-57, DR-58, serious).
 21. **Runs on the merged RTL.** `top_smoke` passed on each branch before the
     merge, not on 8ff8e54 itself, and the lane, reset and reload scenarios
-    last ran on 532eb42 and earlier. The regions of known issue 7 still
-    leave out the lane control's `u_next` modules.
+    last ran on 532eb42 and earlier. The runs of `runs/pnr_merges.md` placed
+    without the copies' stripes, which are now the default.
