@@ -277,5 +277,8 @@ that name no commit are from this run.
     the readout until a link reset (DR-57, DR-58, serious).
 21. **Runs on the merged RTL.** `top_smoke` passed on each branch before the
     merge, not on 8ff8e54 itself, and the lane, reset and reload scenarios
-    last ran on 532eb42 and earlier. The runs of `runs/pnr_merges.md` placed
+    last ran on 532eb42 and earlier. `check_merges` passes with two named
+    exceptions: the timebase's `wrap`, which reaches every write group by
+    design, and the broadcast's per-row `lead` bits, which synthesis still
+    joins into one flip-flop for the three array rows. The runs of `runs/pnr_merges.md` placed
     without the copies' stripes, which are now the default.
