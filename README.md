@@ -82,7 +82,7 @@ is recorded at the end of this section.
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
 | Reset of each domain alone | partly | `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
-| Design fits the device | met | DP16KD 144 of 208 with the held-count store; TRELLIS_COMB 72,794 (87.0%) and TRELLIS_FF 57,518 on 0907e69 (`runs/held_count_ram.md`); 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
+| Design fits the device | met | TRELLIS_COMB 73,345 of 83,640 (87.7%), TRELLIS_FF 58,542 (70.0%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 on 8ff8e54's RTL with the registers kept apart (CI of this landing); 72,794 and 57,518 on the held-count branch alone (0907e69, `runs/held_count_ram.md`); 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
 | Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 19b21f9, with the blind spots of known issue 4 |
 | Placement of the full top level | met on 532eb42 | legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
 | Routing of the full top level | met on 1a985a2 only | seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL, with the registers of rows and controllers kept apart and a timing-driven reference, router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
@@ -98,16 +98,17 @@ is recorded at the end of this section.
 | Stated rates in a full-length run | met | `make full-rate` at M = 77 on 19b21f9's RTL: 6.6000 G products/s, 131.26 of 168 M SRAM words/s, each readout ending 43.5 ms before the next dump ends (`runs/rates.md`) |
 | Line coverage of 90% | met as a lower bound | 2,866 of 3,183 lines (90.0%) on the 22 scenarios cut at 15 and 20 minutes, 19b21f9's RTL (`runs/coverage.md`, known issue 19) |
 
-The packed design is 73,539 logic cells on 19b21f9 against the requirements'
+The packed design is 73,345 logic cells on 8ff8e54's RTL against the requirements'
 estimate of 50,500 LUTs. The estimate is not a target; `runs/area_units.md` gives the cells of
 every unit beside its estimate before and after the cuts.
 
-A CI run of 19b21f9 from a clean clone, with an empty HOME, took 16 minutes
-(933 s) on a loaded machine and ended with `ci: 15 passed, 0 failed` and no
-listed known failure: 50 of 50 unit tests, 168 model tests, `check-tmr` with
-no module listed (230 triplicated registers in 690 copies, 74 blocks walked),
-the nine live planted bugs caught and the four-state run passing. Rows above
-that name no commit are from this run.
+A CI run of c31f8b7 (RTL of 8ff8e54) from a clean clone, with an empty HOME,
+took 13 minutes (801 s) and ended with `ci: 18 passed, 0 failed`: 72 unit
+tests passing and the six review tests of known issue 20 failing as listed,
+168 model tests, `check-tmr` with no module listed (232 triplicated registers
+in 696 copies), `check-merges` passing with its two named cases,
+`netlist-models` and `netlist-rams`, the planted bugs caught and the
+four-state run passing. Rows above that name no commit are from this run.
 
 ## Known issues
 

@@ -73,10 +73,12 @@ each instance's register. The synthesis lane runs `make check-merges`, which
 fails when a named register of one row, group or controller feeds another
 instance that lacks its own (seen to fail on a planted merge, and on the
 netlist of 503e60a). A flip-flop whose output net has no name of its own is
-not judged. On the synthesis with the full list the check finds none left
-but the array rows' `lead_in`, which the broadcast now keeps; that result is
-from the synthesis before the broadcast was added, and the CI run of the
-merged tree is the first on the final list.
+not judged. On the merged tree of this landing it names two known cases and
+passes: the timebase's `wrap`, which the corner turn sends to every write
+group by design, and the broadcast's per-row `lead` bits, which synthesis
+still joins into one flip-flop although the broadcast's flip-flops are kept.
+The packed image is 73,345 logic cells (87.7%) and 58,542 flip-flops, from
+the CI run of the merged tree.
 
 The reference placement stays wirelength-driven in the committed flow until a
 timing-driven run has routed, because its SRAM estimate fell to 50 to 59 MHz.
