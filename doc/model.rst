@@ -251,7 +251,12 @@ the packets to match, and the specification can take it over as written.
 #. **Start block.** ``S`` is the first block whose read starts at least 8697
    core cycles after the timebase starts to run, so every frame of ``S`` and
    later inside the window is used. Frames of earlier blocks are neither used
-   nor counted as rejects.
+   nor counted as rejects. The lane receivers count CRC and antenna-number
+   rejects from the configuration, whether or not the timebase runs. For a
+   lane outside the window it is free whether its frames before the start
+   block count as number rejects. When no enabled lane is locked at
+   acquisition, block 0 starts with the free-running timebase and is read at
+   once, and this rule does not apply.
 #. **Partial flag.** Bit 0 is set in every packet of dump 0 and in a channel
    packet whose summed count differs from its length field. The status packet
    sets it when any channel does.
@@ -277,7 +282,10 @@ the packets to match, and the specification can take it over as written.
    started before such a frame can arrive. A disabled lane's frames are
    missing and flagged, and a disabled lane does not vote or count events.
 #. **Link.** ``LINK`` is sampled when a dump's readout starts. A dump whose
-   readout starts with ``LINK`` clear is not sent at all.
+   readout starts with ``LINK`` clear is not sent at all. The model refuses a
+   scenario that changes ``LINK`` during a readout. There the image replaces
+   every symbol with K28.5 from the next one on, inside a packet too, while the
+   readout goes on, so the packets of that time are lost.
 #. **Passes.** A dump is sent with the ``PASSES`` latched at its own boundary.
 #. **RUN clear.** The timebase, the dump cadence, the flagged counts and the
    readout go on. A dump with no short integrations is still sent.
@@ -292,7 +300,11 @@ the packets to match, and the specification can take it over as written.
    pass 1 repeats the same counts.
 #. **SRAM reset and drains.** An SRAM reset wipes every short integration the
    controllers hold for the dump being integrated, and neither the summed nor
-   the lost count keeps them.
+   the lost count keeps them. The model refuses a reset while short
+   integrations drain. A reset after a boundary, while the dump that ended
+   there still lands its last channels, empties the channels of that dump that
+   had landed, and the dump is sent when its last channels land, flagged
+   partial.
 #. **Start time.** The timebase starts within 256 blocks of the end of
    configuration or of the reset or reload before it. The model uses this only
    to choose between numberings when a renumbered group could also explain the

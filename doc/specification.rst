@@ -303,7 +303,10 @@ are refused as outside the window.
 The first block the array reads, the start block of dump 0, is the first whose
 read starts at least 8697 core cycles after the timebase starts to run, so that
 every frame of it inside the acceptance window can be accepted. Frames of
-earlier blocks are dropped without being counted as rejects.
+earlier blocks are dropped without being counted as rejects. The lane
+receivers count CRC and antenna-number rejects from the configuration, whether
+or not the timebase runs. For a lane outside the window it is free whether its
+frames before the start block count as number rejects.
 
 For example, fifteen lanes that arrive together and one that arrives 3000 cycles
 later form a group of fifteen and a group of one. The fifteen are followed and
@@ -319,9 +322,11 @@ no dump is ever sent.
 
 Special cases:
 
-* If no lane is locked when the acquisition time ends, the timebase free-runs
-  from spectrum number 0 with the read at an arbitrary phase. ``STATUS`` shows
-  it free-running and every dump carries flag bit 3.
+* If no enabled lane is locked when the acquisition time ends, the timebase
+  free-runs from spectrum number 0 with the read at an arbitrary phase.
+  ``STATUS`` shows it free-running and every dump carries flag bit 3. Its block
+  0 starts with it and is read at once. The start-block rule, which serves
+  frame acceptance, does not apply.
 * A lane that locks after the vote is checked against the running timebase. A
   lane inside the window is used, and a lane outside it is flagged and never
   moves the read phase.
@@ -423,13 +428,18 @@ Use                               Per SRAM      Both SRAMs    Note
 Drain, read-modify-write          53.1 M/s      106.3 M/s     two short integrations per block
                                                               each, 63% of the budget
 Readout, while it runs            1.24 M/s      2.48 M/s      34,816 words per SRAM and pass
-Background scrubber               3.75 M/s      7.5 M/s       one codeword per 64 cycles
+Background scrubber               11.9 M/s      23.8 M/s      at least 487 frames of 1638 a
+                                                              block, those the rows above leave
 Register shadow                   negligible    negligible    4 words per register write
-Total                             58.1 M/s      116.2 M/s     69% of 84 and of 168 M/s
+Total                             66.2 M/s      132.5 M/s     79% of 84 and of 168 M/s
 ================================= ============= ============= =====================================
 
 In raw cycles one block is 9830.4 SRAM cycles, and the two short integrations of
-a block take 4352 of them per SRAM. One short integration needs 18.2 us at full
+a block take 4352 of them per SRAM. The controller issues one operation per
+frame of six SRAM cycles, 1638 frames a block, of which the drain takes about
+1100 and a running readout 51. The scrubber reads one codeword in each frame
+that the others leave, so its row is a floor, and its rate rises to 40 M/s
+while nothing else runs. One short integration needs 18.2 us at full
 rate and 26.0 us at 70%. The spare third of the accesses also pays for the
 add-path retries.
 
@@ -447,6 +457,11 @@ buffer, 64 flags, triplicated.
   added.
 * Once all 544 sums of one short integration have landed, the flag is set and
   the summed count goes up by one.
+
+A read-modify-write that finds an uncorrectable word drops that sum and leaves
+the word as it is, counted at each read (memory 3 or 4, ``ERROR`` bit 3). The
+other sums land, and the readout sends the word as read and counts it in the
+packet's trailer.
 
 No buffer is ever cleared, and no lost short integration, reset or reload can
 leave stale sums in a dump. Each dump reports the short integrations summed and
@@ -485,6 +500,10 @@ uses them for all 16 channel windows of dump ``d``, which lasts exactly that M.
 The boundaries therefore stay on the grid until M changes (see changes of M). Dump ``d`` of channel ``c`` holds the
 short integrations whose first block lies in ``[B(d) + s, B(d + 1) + s)``, and
 buffer ``d & 1`` holds it.
+
+The spectrum number wraps from 2^48 - 1 to 0. The timebase and the dumps run
+on through the wrap as through any block, so the boundaries after it leave the
+grid of multiples of M x 256 unless M is a power of two.
 
 The first dump after a start (configuration, core reset or reload) is dump 0.
 Its boundary ``B(0)`` is the last one at or before the first block ``S`` that
@@ -583,8 +602,9 @@ Codeword  Data bits 63:0
 
 The CRC is the CRC-32 of the lane frames over the 12 bytes ``{16'h0,
 LANE_ENABLE, 16'h0, DUMP_LENGTH, CONTROL}``, least significant byte first.
-SRAM 1 writes its copy 64 SRAM cycles after SRAM 0, so that a reload during a
-write leaves at least one whole copy.
+SRAM 1 starts its copy at least 64 SRAM cycles after SRAM 0 starts its own,
+when SRAM 0's copy is whole, so that a reload during a write leaves at least
+one whole copy.
 
 After configuration the controllers read both records. The register file takes
 the copy of SRAM 0 if its CRC passes, no word is uncorrectable, its parity
@@ -651,14 +671,14 @@ Plane drain FIFOs       (72,64)             traffic                       one bl
 (block RAM)
 SRAM integrating buffer (72,64) over two    read-modify-write every short 1.31 ms
                         words               integration
-SRAM readout buffer     (72,64) over two    background scrubber, from the 9.29 ms
+SRAM readout buffer     (72,64) over two    background scrubber, from the 2.94 ms
                         words               last drain of the dump
-Register shadow         (72,64) and CRC-32  background scrubber           9.29 ms
+Register shadow         (72,64) and CRC-32  background scrubber           2.94 ms
 Error log lane counts   (72,64)             read and rewritten by the     0.32 us
 (block RAM)                                 walk every 16 cycles
 Error log held counts   (72,64)             sweep, except while the       6.7 us
 (block RAM)                                 framer reads the lane field
-SRAMs, while stopped    (72,64)             background scrubber over both 18.57 ms
+SRAMs, while stopped    (72,64)             background scrubber over both 1.80 ms
                                             buffers and the shadow
 Triplicated state       three copies        voters, every cycle           one cycle
 ======================= =================== ============================= ===============
@@ -670,9 +690,12 @@ scrubbing. A plane word and an integrating-buffer word are rewritten before they
 are read again whatever they hold, because the first write of a short
 integration or dump replaces them.
 
-The background scrubber of each SRAM reads one codeword every 64 SRAM cycles,
-corrects it and writes it back when a bit was wrong. It walks the readout buffer
-(17,408 codewords) and the shadow in 9.29 ms. It starts on a readout buffer only
+The background scrubber of each SRAM takes every frame that no drain, readout
+or shadow operation takes while no short integration is landing. In each it
+reads one codeword, corrects it and writes it back when a bit was wrong. At
+least 487 frames of every block are left to it, so it walks the readout buffer
+(17,408 codewords), the shadow and the 64 count codewords in at most 2.94 ms
+(36 blocks). It starts on a readout buffer only
 after the last drain of its dump, because the last adds of a dump go on for 15
 blocks and the drain time after the boundary. While ``RUN`` is clear and the
 drain is empty it walks both buffers, and it leaves the integrating buffer as
@@ -962,7 +985,11 @@ SRAM        both controllers with their flags,  The SRAMs are deselected and ``d
                                                 drain's deadline passed before the FIFO was back
                                                 and it sent a lost header. The dump is flagged
                                                 partial. The SRAM contents and the shadow are
-                                                kept.
+                                                kept. A reset after a boundary, while the dump
+                                                that ended there still lands its last channels,
+                                                empties the channels of that dump that had
+                                                landed, and the dump is sent when its last
+                                                channels land, flagged partial.
 Control     SPI port, error log, status logic   The SPI port ignores transfers and ``spi_miso``
                                                 stays high-impedance. The error counts restart at
                                                 zero, the interrupt pin falls, and
@@ -1073,10 +1100,11 @@ Core        core PLL unlocked, or         ``u_rst_core``,       corner turn, tim
             ``SOFT_RESET`` bit 0 pending  ``clk_core``, 128     sequencer, array, plane, drain,  after the cause ends
                                           stages                read side of the lane stores,
                                                                 write side of the drain FIFOs
-SRAM        SRAM PLL unlocked, or         ``u_rst_sram``,       both controllers with their      2 SRAM cycles after the cause
-            ``SOFT_RESET`` bit 1 pending  ``clk_sram``, 2       flags, counts and scrubbers,     ends
-                                          stages                read side of the drain FIFOs,
-                                                                SRAM side of the readout
+SRAM        SRAM PLL unlocked,            ``u_rst_sram``,       both controllers with their      2 SRAM cycles after the cause
+            ``SOFT_RESET`` bit 1 pending, ``clk_sram``, 2       flags, counts and scrubbers,     ends, at configuration not
+            or after configuration the    stages                read side of the drain FIFOs,    before the control domain's
+            control domain not yet                              SRAM side of the readout         first release
+            released
 Control     lane left PLL unlocked, or    ``u_rst_ctrl``,       SPI port, error log, status      2 control cycles after the
             ``SOFT_RESET`` bit 4 pending  ``clk_ctrl``, 2       logic, never the register file   cause ends
                                           stages
@@ -1090,11 +1118,12 @@ write. Bits 2 and 3 restart their side's edge clock start instead, so a lane
 side leaves reset about 1.7 us after the write. At configuration the release
 order follows the order in which the PLLs lock, which is not fixed. The
 platform, control and link resets release 2 control cycles after the lane left
-PLL locks, the lane sides about 1.1 us after their PLLs, the core 1.42 us after
-its PLL and the SRAM domain 2 cycles after its own. No rule of the design needs
-one domain out of reset before another, except that a shadow read of the
-restore that comes before the control domain leaves reset is not counted in the
-error log.
+PLL locks, the lane sides about 1.1 us after their PLLs and the core 1.42 us
+after its PLL. The SRAM domain is released 2 cycles after its own PLL locks or
+after the control domain's first release, whichever comes later, so the
+restore's shadow reads are always counted by a running error log. No other rule
+of the design needs one domain out of reset before another, and later resets of
+each domain act alone.
 
 External timing
 ---------------

@@ -81,6 +81,7 @@ is recorded at the end of this section.
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
 | Reset of each domain alone | partly | `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
+| SRAMs on 3.3 V banks at the top and bottom | not met, the package prevents it | SRAM 0 is on the top banks 0 and 1; SRAM 1 takes all 48 balls of bank 3 on the right edge and 10 of the 14 of bank 4 at the bottom, so 48 of its 58 pins sit on the right side beside the right harness's bank 2 (`doc/interface_pins.rst`, known issue 22) |
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
 | Design fits the device | met | TRELLIS_COMB 73,345 of 83,640 (87.7%), TRELLIS_FF 58,542 (70.0%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 on 8ff8e54's RTL with the registers kept apart (CI of this landing); 72,794 and 57,518 on the held-count branch alone (0907e69, `runs/held_count_ram.md`); 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
 | Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 19b21f9, with the blind spots of known issue 4 |
@@ -282,4 +283,13 @@ four-state run passing. Rows above that name no commit are from this run.
     exceptions: the timebase's `wrap`, which reaches every write group by
     design, and the broadcast's per-row `lead` bits, which synthesis still
     joins into one flip-flop for the three array rows. The runs of `runs/pnr_merges.md` placed
-    without the copies' stripes, which are now the default.
+    without the copies' stripes, which are now the default.22. **SRAM 1 is not on the top and bottom banks.** The requirements place
+    both SRAMs on 3.3 V banks at the top and bottom, and the package prevents
+    it for SRAM 1. Its port needs 58 pins, and the bottom edge bonds only 27
+    balls, of which the 13 of bank 8 are kept for configuration and 14 of bank
+    4 are free. SRAM 0 takes the top banks 0 and 1. SRAM 1 takes all 48 balls
+    of bank 3 on the right edge and 10 of the 14 of bank 4, so 48 of its 58
+    pins sit on the right side, beside bank 2, which carries the right antenna
+    harness. The board must route SRAM 1 to the lower right edge, and the right
+    harness's connector and routing must leave bank 3's balls free for it. The
+    pins stay where they are and the requirement is not eased.
