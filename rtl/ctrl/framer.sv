@@ -1,6 +1,7 @@
 // Dump framer. Once both SRAM controllers report a dump landed, it reads the
 // dump's 64 channels back and sends each pass as 64 channel packets and a status
-// packet, one byte every five control cycles. Header and status bytes are
+// packet, one byte every five control cycles and one idle symbol between
+// packets. Header and status bytes are
 // selected once from the voted position and the counts held in the
 // controllers' stores, while the sums
 // and the trailer counts pass through two kept copies of the byte path, the
@@ -80,7 +81,8 @@ module framer
     S_BODY,
     S_TRAILER,
     S_CRC,
-    S_EOP
+    S_EOP,
+    S_GAP
   } phase_t;
 
   // fields of the status body, each a run of items of 2 or 4 bytes
@@ -95,7 +97,8 @@ module framer
   // In the status body the channel counts the items of the field and the index
   // the bytes of the item. The flags of the current channel (empty, lost,
   // partial) come from the count stage below and follow the channel three or
-  // four cycles later, so requests wait out the start symbol.
+  // four cycles later, so requests wait out the start symbol and the idle
+  // symbol before it.
   typedef struct packed {
     logic [1:0]  ready_pending0;
     logic [1:0]  ready_pending1;
@@ -352,8 +355,8 @@ module framer
       n.ready_pending1 = present.ready_pending1 + {1'b0, ready_edge[1]};
 
       // read requests run ahead of the bytes
-      issue = present.phase != S_IDLE && present.phase != S_SOP && !present.status && !zero
-              && present.requested != 10'(NUM_PROD)
+      issue = present.phase != S_IDLE && present.phase != S_SOP && present.phase != S_GAP
+              && !present.status && !zero && present.requested != 10'(NUM_PROD)
               && present.outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[present.channel[4]][i];
 
       // an SRAM reset or a stale answer abandons the dump after the packet in progress
@@ -438,7 +441,7 @@ module framer
             if (present.index == 13'd3) n.phase = S_EOP;
             else n.index = present.index + 13'd1;
           S_EOP: begin
-            n.phase = S_SOP;
+            n.phase = S_GAP;
             n.requested = '0;
             n.outstanding = '0;
             if (present.aborting) begin
@@ -460,6 +463,14 @@ module framer
               n.channel = present.channel + 6'd1;
             end
           end
+          S_GAP:
+            if (present.aborting) begin
+              n.phase = S_IDLE;
+              n.aborting = 1'b0;
+              n.status = 1'b0;
+            end else begin
+              n.phase = S_SOP;
+            end
           default: n.phase = S_IDLE;
         endcase
       end
@@ -471,8 +482,8 @@ module framer
   // requests in product order, for the current channel's SRAM and buffer
   always_comb begin
     logic issue;
-    issue = s.phase != S_IDLE && s.phase != S_SOP && !s.status && !zero_body && s.requested != 10'(NUM_PROD)
-            && s.outstanding < OUTSTANDING_W'(PREFETCH);
+    issue = s.phase != S_IDLE && s.phase != S_SOP && s.phase != S_GAP && !s.status && !zero_body
+            && s.requested != 10'(NUM_PROD) && s.outstanding < OUTSTANDING_W'(PREFETCH);
     req_valid[0] = issue && !sram;
     req_valid[1] = issue && sram;
     req_data = {record_dump[1:0], s.channel[5], s.channel[3:0], s.requested};
