@@ -100,8 +100,6 @@ module framer
   // four cycles later, so requests wait out the start symbol and the idle
   // symbol before it.
   typedef struct packed {
-    logic [1:0]  ready_pending0;
-    logic [1:0]  ready_pending1;
     logic [2:0]  tick;
     phase_t      phase;
     logic        pass;
@@ -130,10 +128,21 @@ module framer
   );
 
   // The landed-dump toggles are reset only by configuration, so their
-  // synchronizers are too, and the edge seen holds while the link is in reset.
-  logic [5:0] ready_d [3], ready_v [3];
+  // synchronizers and the counts of landed dumps are too. The level seen holds
+  // while the link is in reset, and the reset drops only the dumps that both
+  // controllers have landed, so a landing of one controller alone is kept for
+  // the other's.
+  typedef struct packed {
+    logic [1:0] pending1;
+    logic [1:0] pending0;
+    logic [1:0] seen;
+    logic [1:0] sync;
+    logic [1:0] meta;
+  } ready_t;
 
-  tmr_reg #(.W(6)) u_ready (.clk(clk_ctrl), .rst_n(3'b111), .d(ready_d), .v(ready_v));
+  ready_t ready_d [3], ready_v [3];
+
+  tmr_reg #(.W($bits(ready_t))) u_ready (.clk(clk_ctrl), .rst_n(3'b111), .d(ready_d), .v(ready_v));
 
   // the voted copy is read for its sequencing fields only
   // verilator lint_off UNUSEDSIGNAL
@@ -328,7 +337,9 @@ module framer
   for (genvar i = 0; i < 3; i++) begin : g_copy
     always_comb begin
       state_t present, n;
+      ready_t landed, landed_next;
       logic [1:0] ready_edge;
+      logic ready_both, ready_drop;
       logic issue;
       logic item_end;
       logic field_end;
@@ -348,11 +359,17 @@ module framer
       n.lost = channel_lost;
       n.partial = channel_partial;
 
-      // landed dumps
-      ready_d[i] = {rst_n[i] ? ready_v[i][3:2] : ready_v[i][5:4], ready_v[i][1:0], dump_ready_toggle};
-      ready_edge = ready_v[i][3:2] ^ ready_v[i][5:4];
-      n.ready_pending0 = present.ready_pending0 + {1'b0, ready_edge[0]};
-      n.ready_pending1 = present.ready_pending1 + {1'b0, ready_edge[1]};
+      // landed dumps, one taken by each readout start or dropped in a reset
+      landed = ready_v[i];
+      ready_edge = rst_n[i] ? landed.sync ^ landed.seen : 2'b00;
+      ready_both = landed.pending0 != 2'd0 && landed.pending1 != 2'd0;
+      ready_drop = ready_both && (!rst_n[i] || (present.phase == S_IDLE && present.tick == 3'd0));
+      landed_next.meta = dump_ready_toggle;
+      landed_next.sync = landed.meta;
+      landed_next.seen = rst_n[i] ? landed.sync : landed.seen;
+      landed_next.pending0 = landed.pending0 + {1'b0, ready_edge[0]} - {1'b0, ready_drop};
+      landed_next.pending1 = landed.pending1 + {1'b0, ready_edge[1]} - {1'b0, ready_drop};
+      ready_d[i] = landed_next;
 
       // read requests run ahead of the bytes
       issue = present.phase != S_IDLE && present.phase != S_SOP && present.phase != S_GAP
@@ -382,9 +399,7 @@ module framer
         if (present.aborting) n.poison = 1'b1;
         case (present.phase)
           S_IDLE:
-            if (present.ready_pending0 != 2'd0 && present.ready_pending1 != 2'd0) begin
-              n.ready_pending0 = n.ready_pending0 - 2'd1;
-              n.ready_pending1 = n.ready_pending1 - 2'd1;
+            if (ready_both) begin
               if (link_enable) n.phase = S_SOP;
               else n.phase = S_IDLE;
               n.any_lost = 1'b0;
