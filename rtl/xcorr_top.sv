@@ -265,8 +265,10 @@ module xcorr_top
   logic [1:0]         record_passes;
   logic               record_test, record_from_start, record_valid;
   logic [4:0]         record_address;
+  logic               record_set;
   logic [63:0]        record_data;
   logic               record_corrected, record_uncorrectable;
+  logic               record_use_corrected, record_use_uncorrectable;
   logic               counts_corrected, counts_uncorrectable;
 
   dump_sequencer u_sequencer (
@@ -286,7 +288,7 @@ module xcorr_top
     .loss_valid, .loss_chan, .loss_parity, .loss_taken,
     .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes,
     .record_test, .record_from_start, .record_start_spectrum, .record_valid,
-    .record_address, .record_data, .record_corrected, .record_uncorrectable,
+    .record_address, .record_set, .record_data, .record_corrected, .record_uncorrectable,
     .counts_corrected, .counts_uncorrectable
   );
 
@@ -431,7 +433,8 @@ module xcorr_top
     .link_enable(set_link),
     .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes,
     .record_from_start, .record_start_spectrum,
-    .record_address, .record_data,
+    .record_address, .record_set, .record_data, .record_corrected, .record_uncorrectable,
+    .record_use_corrected, .record_use_uncorrectable,
     .dump_ready_toggle,
     .sram_abort,
     .count_address,
@@ -522,11 +525,11 @@ module xcorr_top
     .count_gray(source_uncorrectable_gray[8])
   );
   event_counter u_record_corrected (
-    .clk(clk_ctrl), .events(record_corrected),
+    .clk(clk_ctrl), .events(record_use_corrected),
     .count_gray(source_corrected_gray[9])
   );
   event_counter u_record_uncorrectable (
-    .clk(clk_ctrl), .events(record_uncorrectable),
+    .clk(clk_ctrl), .events(record_use_uncorrectable),
     .count_gray(source_uncorrectable_gray[9])
   );
 

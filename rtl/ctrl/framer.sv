@@ -1,7 +1,7 @@
-// Dump framer. Once both SRAM controllers report a dump landed, it reads the
-// dump's 64 channels back and sends each pass as 64 channel packets and a status
-// packet, one byte every five control cycles and one idle symbol between
-// packets. Header and status bytes are
+// Dump framer. Once both SRAM controllers report a dump landed, it takes the
+// sequencer's record of the dump, reads its 64 channels back and sends each
+// pass as 64 channel packets and a status packet, one byte every five control
+// cycles and one idle symbol between packets. Header and status bytes are
 // selected once from the voted position and the counts held in the
 // controllers' stores, while the sums
 // and the trailer counts pass through two kept copies of the byte path, the
@@ -17,16 +17,24 @@ module framer
   input  logic [2:0]  rst_n,
   input  logic        link_enable,
 
-  // dump record, quasi-static from the sequencer
+  // dump record, taken from the sequencer at the start of a readout
   input  logic [31:0] record_dump,
   input  logic [47:0] record_spectrum,
   input  logic [15:0] record_length,
-  input  logic [7:0]  record_flags,
   input  logic [1:0]  record_passes,
   input  logic        record_from_start,
+  // flag bits 7:5 and the start spectrum's low bits are zero
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [7:0]  record_flags,
   input  logic [47:0] record_start_spectrum,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [4:0]  record_address,
+  output logic        record_set,
   input  logic [63:0] record_data,
+  input  logic        record_corrected,
+  input  logic        record_uncorrectable,
+  output logic        record_use_corrected,
+  output logic        record_use_uncorrectable,
 
   // one toggle per landed dump from each SRAM controller, and an SRAM reset
   input  logic [1:0]  dump_ready_toggle,
@@ -94,12 +102,25 @@ module framer
     F_LANE
   } field_t;
 
+  // Record of the dump read out, held from the start of its readout. The
+  // start spectrum is a multiple of 16, so its low bits are not held.
+  typedef struct packed {
+    logic [31:0] dump;
+    logic [47:0] spectrum;
+    logic [43:0] start_spectrum;
+    logic [15:0] length;
+    logic [4:0]  flags;
+    logic [1:0]  passes;
+    logic        from_start;
+  } record_t;
+
   // In the status body the channel counts the items of the field and the index
   // the bytes of the item. The flags of the current channel (empty, lost,
   // partial) come from the count stage below and follow the channel three or
   // four cycles later, so requests wait out the start symbol and the idle
   // symbol before it.
   typedef struct packed {
+    record_t     record;
     logic [2:0]  tick;
     phase_t      phase;
     logic        pass;
@@ -191,6 +212,8 @@ module framer
     if (s.status && s.field == F_FLAGGED) record_address = {2'b00, s.channel[3:1]};
     else record_address = 5'd8 + {1'b0, s.channel[5:2]};
 
+  assign record_set = s.record.dump[0];
+
   logic [31:0] memory_word;
 
   always_comb begin
@@ -213,6 +236,7 @@ module framer
   // state. The stage is reloaded every cycle.
   logic [COUNT_W-1:0] summed_count, dropped_count;
   logic [63:0]        record_word;
+  logic               record_word_corrected, record_word_uncorrectable;
   logic [31:0]        memory_held;
   logic [15:0]        lost_count;
 
@@ -220,6 +244,8 @@ module framer
     summed_count <= summed_read;
     dropped_count <= dropped_read;
     record_word <= record_data;
+    record_word_corrected <= record_corrected;
+    record_word_uncorrectable <= record_uncorrectable;
     memory_held <= memory_word;
     lost_count <= record_word[16 * s.channel[1:0] +: 16] + 16'(dropped_count);
   end
@@ -233,10 +259,10 @@ module framer
   logic       channel_empty, channel_lost, channel_partial;
   assign channel_empty = summed_count == '0;
   assign channel_lost = lost_count != 16'h0;
-  assign channel_partial = 16'(summed_count) != record_length;
+  assign channel_partial = 16'(summed_count) != s.record.length;
 
   always_comb begin
-    packet_flags = record_flags & 8'h1F;
+    packet_flags = {3'b000, s.record.flags};
     if (s.status) begin
       packet_flags[5] = s.any_lost;
       if (s.any_partial) packet_flags[0] = 1'b1;
@@ -260,19 +286,33 @@ module framer
   assign byte_is_data = sel_header || sel_status || sel_body || sel_trailer;
   assign body_wait = sel_body && (s.index[2:0] == 3'd0) && !next_valid && !zero_body;
 
+  // A record word is counted once for each packet that takes it, at the flags
+  // byte of a channel packet and at the first item of each word in the status
+  // packet's flagged and lost fields, because it is read in every cycle.
+  logic record_use;
+  assign record_use = s.tick == 3'd2
+                      && (sel_header && !s.status && s.index == 13'd7
+                          || sel_status && s.index == '0 && s.field == F_FLAGGED && !s.channel[0]
+                          || sel_status && s.index == '0 && s.field == F_LOST && s.channel[1:0] == 2'b00);
+
+  always_ff @(posedge clk_ctrl) begin
+    record_use_corrected <= record_use && record_word_corrected;
+    record_use_uncorrectable <= record_use && record_word_uncorrectable;
+  end
+
   // header, status and trailer words, sent most significant byte first
   logic [47:0] start;
   logic [31:0] header_word, status_word;
 
   always_comb begin
-    if (s.status) start = record_spectrum;
-    else if (record_from_start) start = record_start_spectrum;
-    else start = record_spectrum + 48'({s.channel[3:0], 4'h0});
+    if (s.status) start = s.record.spectrum;
+    else if (s.record.from_start) start = {s.record.start_spectrum, 4'h0};
+    else start = s.record.spectrum + 48'({s.channel[3:0], 4'h0});
     case (s.index[4:2])
-      3'd0:    header_word = {s.status ? 8'h02 : 8'h01, {7'h0, s.pass}, record_dump[31:16]};
-      3'd1:    header_word = {record_dump[15:0], s.status ? 8'hFF : {2'b00, s.channel}, packet_flags};
+      3'd0:    header_word = {s.status ? 8'h02 : 8'h01, {7'h0, s.pass}, s.record.dump[31:16]};
+      3'd1:    header_word = {s.record.dump[15:0], s.status ? 8'hFF : {2'b00, s.channel}, packet_flags};
       3'd2:    header_word = start[47:16];
-      3'd3:    header_word = {start[15:0], record_length};
+      3'd3:    header_word = {start[15:0], s.record.length};
       default: header_word = {s.status ? 16'h0 : 16'(summed_count), 16'h0};
     endcase
   end
@@ -400,6 +440,13 @@ module framer
         case (present.phase)
           S_IDLE:
             if (ready_both) begin
+              n.record.dump = record_dump;
+              n.record.spectrum = record_spectrum;
+              n.record.start_spectrum = record_start_spectrum[47:4];
+              n.record.length = record_length;
+              n.record.flags = record_flags[4:0];
+              n.record.passes = record_passes;
+              n.record.from_start = record_from_start;
               if (link_enable) n.phase = S_SOP;
               else n.phase = S_IDLE;
               n.any_lost = 1'b0;
@@ -469,7 +516,7 @@ module framer
               n.channel = '0;
               n.any_lost = 1'b0;
               n.any_partial = 1'b0;
-              if (present.pass == 1'b0 && record_passes == 2'd2) n.pass = 1'b1;
+              if (present.pass == 1'b0 && present.record.passes == 2'd2) n.pass = 1'b1;
               else n.phase = S_IDLE;
             end else if (present.channel == 6'(NUM_CHAN - 1)) begin
               n.status = 1'b1;
@@ -501,7 +548,7 @@ module framer
             && s.requested != 10'(NUM_PROD) && s.outstanding < OUTSTANDING_W'(PREFETCH);
     req_valid[0] = issue && !sram;
     req_valid[1] = issue && sram;
-    req_data = {record_dump[1:0], s.channel[5], s.channel[3:0], s.requested};
+    req_data = {s.record.dump[1:0], s.channel[5], s.channel[3:0], s.requested};
   end
 
   // the next sum's state, datapath; the sums and their error flags sit in the

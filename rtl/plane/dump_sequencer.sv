@@ -60,6 +60,7 @@ module dump_sequencer
   output logic [47:0]        record_start_spectrum,
   output logic               record_valid,
   input  logic [4:0]         record_address,
+  input  logic               record_set,
   output logic [63:0]        record_data,
   output logic               record_corrected,
   output logic               record_uncorrectable,
@@ -518,9 +519,11 @@ module dump_sequencer
       counts_uncorrectable <= s.stage == 3'd4 && decoded_uncorrectable;
     end
 
-  // framer's read port, asynchronous and timed in the reader's clock
+  // Framer's read port, asynchronous and timed in the reader's clock. The
+  // framer names the set as well as the word, so that no core-domain state
+  // reaches the read.
   secded72_dec u_record_decode (
-    .code(counts_record[{record_address, ~s.dump[0]}]),
+    .code(counts_record[{record_address, record_set}]),
     .data(record_data),
     .corrected(record_corrected),
     .uncorrectable(record_uncorrectable)

@@ -52,7 +52,8 @@ module tb_framer;
 
   framer u_framer (
     .clk_ctrl(clk), .rst_n, .link_enable, .record_dump, .record_spectrum, .record_length, .record_flags,
-    .record_passes, .record_from_start, .record_start_spectrum, .record_address, .record_data,
+    .record_passes, .record_from_start, .record_start_spectrum, .record_address, .record_set(), .record_data,
+    .record_corrected(1'b0), .record_uncorrectable(1'b0), .record_use_corrected(), .record_use_uncorrectable(),
     .dump_ready_toggle, .count_address, .count_word, .req_valid, .req_ready, .req_data, .resp_valid, .resp_ready, .resp_data,
     .resp_corrected, .resp_uncorrectable, .resp_stale, .mem_corrected, .mem_uncorrectable, .lane_read, .lane_address,
     .lane_word, .interval_clear,
