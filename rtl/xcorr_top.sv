@@ -265,7 +265,7 @@ module xcorr_top
   logic [1:0]         record_passes;
   logic               record_test, record_from_start, record_valid;
   logic [4:0]         record_address;
-  logic               record_set;
+  logic               record_set, record_reading;
   logic [63:0]        record_data;
   logic               record_corrected, record_uncorrectable;
   logic               record_use_corrected, record_use_uncorrectable;
@@ -288,7 +288,8 @@ module xcorr_top
     .loss_valid, .loss_chan, .loss_parity, .loss_taken,
     .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes,
     .record_test, .record_from_start, .record_start_spectrum, .record_valid,
-    .record_address, .record_set, .record_data, .record_corrected, .record_uncorrectable,
+    .record_address, .record_set, .record_reading, .record_data,
+    .record_corrected, .record_uncorrectable,
     .counts_corrected, .counts_uncorrectable
   );
 
@@ -414,6 +415,10 @@ module xcorr_top
 
   // framer and dump link
   logic sram_abort;
+
+  // The readout level reaches the sequencer from a register, because the
+  // framer's phase compare behind it can glitch.
+  always_ff @(posedge clk_ctrl) record_reading <= dump_sending;
 
   sync_bits #(.W(1), .INIT(1'b1)) u_sram_abort (
     .clk(clk_ctrl), .rst_n(rst_link_voted_n), .d(!rst_sram_voted_n), .q(sram_abort)

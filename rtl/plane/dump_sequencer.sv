@@ -61,6 +61,7 @@ module dump_sequencer
   output logic               record_valid,
   input  logic [4:0]         record_address,
   input  logic               record_set,
+  input  logic               record_reading,
   output logic [63:0]        record_data,
   output logic               record_corrected,
   output logic               record_uncorrectable,
@@ -446,6 +447,23 @@ module dump_sequencer
   assign record_start_spectrum = {s.before_start, s.before_offset[3:0], 4'h0};
   assign record_valid = s.before_valid;
 
+  // The framer's copy keeps the set being read out until the readout ends, so
+  // that the dump 0 opened after a reset cannot clear the counts of a dump
+  // still being sent. The scrubs of that set then reach it after the readout.
+  logic reading_source [3], reading_set_source [3];
+  logic reading_sync [3], reading_set_sync [3];
+  logic reading, reading_set;
+
+  assign reading_source = '{record_reading, record_reading, record_reading};
+  assign reading_set_source = '{record_set, record_set, record_set};
+
+  sync_bits_tmr #(.W(1)) u_reading (.clk, .rst_n, .d(reading_source), .v(reading_sync));
+  sync_bits_tmr #(.W(1)) u_reading_set (.clk, .rst_n, .d(reading_set_source), .v(reading_set_sync));
+  tmr_vote #(.W(1)) u_reading_vote (.a(reading_sync[0]), .b(reading_sync[1]), .c(reading_sync[2]), .y(reading));
+  tmr_vote #(.W(1)) u_reading_set_vote (
+    .a(reading_set_sync[0]), .b(reading_set_sync[1]), .c(reading_set_sync[2]), .y(reading_set)
+  );
+
   // Count memory in two copies, stages 1 to 6 of one operation. The engine's
   // copy is block RAM. It is read in stage 1 and written in stage 6 of
   // different operations, so a read never meets a write. The syndrome is
@@ -506,7 +524,7 @@ module dump_sequencer
                 : {decoded_q[63:32] + operand_q[63:32], decoded_q[31:0] + operand_q[31:0]};
     if (s.stage == 3'd6) begin
       counts_engine[s.address] <= encoded;
-      counts_record[s.address] <= encoded;
+      if (!(reading && reading_set == s.address[0])) counts_record[s.address] <= encoded;
     end
   end
 

@@ -48,7 +48,7 @@ module tb_sequencer_length;
     .dump_end_before(end_before),
     .loss_valid, .loss_chan, .loss_parity, .loss_taken,
     .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes, .record_test,
-    .record_from_start, .record_start_spectrum, .record_valid, .record_address(5'd0), .record_set(1'b0), .record_data,
+    .record_from_start, .record_start_spectrum, .record_valid, .record_address(5'd0), .record_set(1'b0), .record_reading(1'b0), .record_data,
     .record_corrected, .record_uncorrectable, .counts_corrected, .counts_uncorrectable
   );
 

@@ -57,7 +57,7 @@ module tb_sequencer_shift;
     .loss_valid(loss_valid[1]), .loss_chan, .loss_parity, .loss_taken(loss_taken[1]),
     .record_dump(o[1].rdump), .record_spectrum(o[1].rspec), .record_length(o[1].rlen), .record_flags(o[1].rflags),
     .record_passes(o[1].rpass), .record_test(o[1].rtest), .record_from_start(o[1].rfs), .record_start_spectrum(o[1].rss),
-    .record_valid(o[1].rvalid), .record_address, .record_set(!o[1].dump_now[0]), .record_data(rdata[1]), .record_corrected(rcorr[1]),
+    .record_valid(o[1].rvalid), .record_address, .record_set(!o[1].dump_now[0]), .record_reading(1'b0), .record_data(rdata[1]), .record_corrected(rcorr[1]),
     .record_uncorrectable(runc[1]), .counts_corrected(ccorr[1]), .counts_uncorrectable(cunc[1]));
 
   out_t old_q;
