@@ -151,8 +151,9 @@ Link                          100 Mb/s, 8b/10b, one symbol every 5 control cycle
 Channel packet                4382 symbols (start, 20 header, 4352 body, 4 trailer,
                               4 CRC, end)
 Status packet                 442 symbols (416 body bytes, no trailer)
-One pass                      64 x 4382 + 442 = 280,890 symbols, 28.10 ms with one
-                              idle symbol between packets
+One pass                      64 x 4382 + 442 = 280,890 packet symbols and one
+                              idle symbol between packets, 280,954 symbols,
+                              28.10 ms
 Link use at M = 77, 2 passes  56%
 ============================= =========================================================
 
@@ -851,6 +852,7 @@ core            control         timebase number and state, dump number,    Setti
                                 lane flags
 core            control         dump record at each boundary (window       Handshake    20
                                 starts, M, flags, flagged counts)
+control         core            readout running and its count set          Level        11.11
 core, SRAM      control         memory error events                        Gray         source
 core            control         frame reject and drain loss counts         Gray         source
 SRAM            control         ``sram_abort``                             Level        20

@@ -1583,7 +1583,8 @@ adds of a block's flagged counts, or, when idle, a scrub that rewrites the next
 word corrected. An operation reads its word, registers the syndrome, corrects
 the word, adds and writes it encoded, one step a cycle. Every word of both sets
 is scrubbed at least every 340 cycles unless a boundary or a block's adds are
-in progress, and the framer's copy is rewritten with it.
+in progress, and the framer's copy is rewritten with it, except for a set that
+the framer is reading out (below).
 
 Flagged counts of a block go to the dump that holds the block, and the counts
 of a dump cover the blocks of ``[B(d), B(d+1))`` that were read, from the
@@ -1595,11 +1596,24 @@ Record
 ~~~~~~
 
 From the boundary that ends a dump until the next boundary, the record
-outputs describe it. The fields are voted outputs of the triplicated state,
-and the counts are read through an asynchronous port of the framer's copy,
-whose address and data are timed in the reader's clock. The framer may read the
-counts from the time the controllers report the dump landed until the next
-boundary.
+outputs describe it. The fields are voted outputs of the triplicated state.
+The framer takes them when it starts the dump's readout, after the
+controllers have reported it landed, and holds them itself until the readout
+ends, so a core reset or a boundary during the readout does not reach it.
+
+The counts are read through an asynchronous port of the framer's copy. The
+framer gives the word and the set (``record_set``, bit 0 of the dump it
+reads out), so address and data are timed in the reader's clock and no
+core-domain state reaches the read. While the framer's readout level
+(``record_reading``) is high, the engine writes nothing into the framer's copy
+of that set. Both inputs reach the engine through ``sync_bits_tmr`` and a
+vote. So the new dump 0 that opens after a core reset clears and fills only
+the engine's copy of its set, and the readout of an even dump that was still
+running goes on reading its own counts. The engine's scrubs rewrite the
+framer's copy of the set within 340 cycles of the readout's end. In normal
+operation the set being read receives only scrubs of unchanged words, because
+the lost counts of a dump are complete before it lands and the set is next
+cleared at the boundary after the following one.
 
 ``dump_sequencer`` ports, in the core domain except the record port:
 
@@ -1643,10 +1657,15 @@ Signal                               Dir  Content
 ``record_start_spectrum[47:0]``      out  16 times that start block
 ``record_valid``                     out  A dump has ended since the last reset
 ``record_address[4:0]``              in   Count word 0 to 23, reader's clock
-``record_data[63:0]``                out  That word of the dump that ended,
-                                          corrected
-``record_corrected``                 out  The word read had a single-bit error
-``record_uncorrectable``             out  The word read is not usable
+``record_set``                       in   Set of that word (bit 0 of the dump read
+                                          out), reader's clock
+``record_reading``                   in   The framer is reading out the dump of
+                                          ``record_set``, control domain
+``record_data[63:0]``                out  That word of that set, corrected
+``record_corrected``                 out  The word read has a single-bit error,
+                                          reader's clock
+``record_uncorrectable``             out  The word read is not usable, reader's
+                                          clock
 ``counts_corrected``                 out  One pulse per word the engine corrected
 ``counts_uncorrectable``             out  One pulse per uncorrectable word
 ==================================== ==== ===========================================
@@ -2059,6 +2078,22 @@ item, so every status byte is a plain bit selection of the voted state and no
 position is divided. Copy ``i`` issues a read request on copy ``i`` of the
 controller's ``req_ready``.
 
+When a readout starts, each copy takes the sequencer's record of the dump
+(number, boundary and start spectra, length, flags, ``PASSES`` and the start
+flag) into its state, and the requests' buffer and dump bits, the headers, the
+flags and the choice of a second pass all read that held record. A core reset
+clears the sequencer's record, and a readout that runs past the next boundary
+would see the next dump's, so neither reaches a readout already running. It
+goes on until its buffer is written again and the controllers answer stale.
+The start spectrum is held without its four low bits, which are zero.
+
+A packet ends with K29.7 in phase ``S_EOP``. Within a readout the next phase is
+``S_GAP``, one position that sends K28.5, and then ``S_SOP`` of the next
+packet. The gap also comes between the status packet of pass 0 and channel 0
+of pass 1. Requests wait out the gap as they wait out the start symbol. A pass
+of channels that need no waits lasts 280,954 positions from its first K27.7 to
+the status packet's K29.7.
+
 Header and status bytes hold no sum, so they are selected once from the voted
 state, and each of the two byte-path copies (``framer_byte``) registers that
 byte for itself. The sums, their error flags and the trailer's counts of
@@ -2086,12 +2121,25 @@ symbol. So no path reaches a byte or the next state through both the count
 decoder and the byte logic, and the held counts and the sequencer's record port
 end at a register of the framer.
 
-The synchronizers of the two ``dump_ready_toggle`` inputs are a ``tmr_reg`` of
-their own (``u_ready``) with no domain reset, like the toggles they follow. A
-link reset clears the count of landed dumps but not the toggle levels seen, and
-the last level seen holds while the link is in reset. So a dump that landed
-before the reset is not read as landed again, and one that lands during the
-reset is counted at its release.
+The synchronizers of the two ``dump_ready_toggle`` inputs and the two counts
+of landed dumps, one per controller, are a ``tmr_reg`` of their own
+(``u_ready``) with no domain reset, like the toggles they follow. A readout
+start takes one dump from each count. While the link is in reset the last level
+seen holds, no landing is counted, and a copy drops the dumps that both
+controllers have landed. So a dump that landed before the reset is not read as
+landed again, one that lands during the reset is counted at its release, and a
+dump that one controller landed before the reset and the other during or after
+it is sent in full. The two counts never drift apart, so a readout never starts
+on one controller's landing alone.
+
+The framer registers the record word and its decoder flags with the count
+stage in every cycle, and counts the flags once for each packet that takes the
+word (``record_use_corrected``, ``record_use_uncorrectable`` to the error log
+as memory 2): at the flags byte of a channel packet, whose lost flag comes from
+its channel's word, and at the first item of each word in the status packet's
+flagged and lost fields. A pass takes 88 words, so an upset word of the set
+being read, which the engine rewrites only after the readout, counts at most
+five times a pass (four channel packets and the status packet).
 
 Each copy of the state computes its next state from its own vote: its own
 take and wait for the next sum, and its own requests. A mismatch of the byte
