@@ -73,6 +73,7 @@ RULES = [
     (["timebase number and state, dump number, lane flags"], "u_lane_flagged.*", None),
     (["timebase number and state, dump number, lane flags"], "u_timebase_snapshot.*", None),
     (["dump record at each boundary (window starts, M, flags, flagged counts)"], "*", "u_sequencer.*"),
+    (["readout running and its count set"], "u_sequencer.u_reading*.u_meta.*", None),
 
     # error counts
     (["memory error events"], "u_error_log.*", "u_lane_corrected.*"),
