@@ -2110,8 +2110,9 @@ controller's word. In the first cycle the stores take the address, and the
 stage registers the record word at ``record_address`` and the memory event
 word. In the second the framer decodes the word and registers the summed and
 dropped counts, and in the third the lost count, the record's count plus the
-dropped one. The framer's decoder counts nothing, since the controller's sweep
-counts and repairs the same word, and an uncorrectable word reads as an empty
+dropped one, and the partial flag, the summed count against the held length.
+The framer's decoder counts nothing, since the controller's sweep counts and
+repairs the same word, and an uncorrectable word reads as an empty
 channel with 8191 dropped integrations. A lane's event word comes instead from the error log's
 held RAM, which the framer addresses from its state in the first cycle of the
 position and whose registered word the status byte takes in the fourth. The
@@ -2155,12 +2156,13 @@ Cycle of a position         Framer
                             word addressed, count stage loads
 2                           record and memory words valid, held count word
                             decoded, summed and dropped counts load
-3                           summed and dropped counts valid, lost count loads
-4                           lost count valid, empty and partial flags in the
-                            state, the error log's lane word valid, the byte
-                            path registers the header or status byte
-5 (tick)                    lost flag in the state, symbol sent, CRC and
-                            byte-path compare
+3                           summed and dropped counts valid, lost count and
+                            partial flag load
+4                           lost count and partial flag valid, empty flag in
+                            the state, the error log's lane word valid, the
+                            byte path registers the header or status byte
+5 (tick)                    lost and partial flags in the state, symbol sent,
+                            CRC and byte-path compare
 =========================== ====================================================
 
 Error log

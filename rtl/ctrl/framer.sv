@@ -231,14 +231,15 @@ module framer
   // count stage
   // A position lasts five cycles and its header or status byte is registered
   // in the fourth. The store takes the address in the first, the decoded
-  // counts are registered in the second and the lost count in the third. The
-  // byte then reads registers only, and so do the channel flags of the next
-  // state. The stage is reloaded every cycle.
+  // counts are registered in the second, and the lost count and the partial
+  // flag in the third. The byte then reads registers only, and so do the
+  // channel flags of the next state. The stage is reloaded every cycle.
   logic [COUNT_W-1:0] summed_count, dropped_count;
   logic [63:0]        record_word;
   logic               record_word_corrected, record_word_uncorrectable;
   logic [31:0]        memory_held;
   logic [15:0]        lost_count;
+  logic               partial_count;
 
   always_ff @(posedge clk_ctrl) begin
     summed_count <= summed_read;
@@ -248,6 +249,7 @@ module framer
     record_word_uncorrectable <= record_uncorrectable;
     memory_held <= memory_word;
     lost_count <= record_word[16 * s.channel[1:0] +: 16] + 16'(dropped_count);
+    partial_count <= 16'(summed_count) != s.record.length;
   end
 
   // a channel that summed nothing, or a readout cut by an SRAM reset, sends zeros
@@ -259,7 +261,7 @@ module framer
   logic       channel_empty, channel_lost, channel_partial;
   assign channel_empty = summed_count == '0;
   assign channel_lost = lost_count != 16'h0;
-  assign channel_partial = 16'(summed_count) != s.record.length;
+  assign channel_partial = partial_count;
 
   always_comb begin
     packet_flags = {3'b000, s.record.flags};
