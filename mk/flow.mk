@@ -15,7 +15,7 @@ NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 3
 # when the content of its inputs changes, not their dates, so a build folder
 # kept from an earlier checkout is reused.
 SYNTH_JSON = $(SYNTH_DIR)/xcorr.json
-SYNTH_HASH = $(shell cat $(SOURCES) flow/synth.tcl | { cat; echo "$(TOP) $(SYNTH_PARAMS)"; } | sha256sum | cut -c1-16)
+SYNTH_HASH = $(shell cat $(SOURCES) flow/synth.tcl flow/io_cells.v | { cat; echo "$(TOP) $(SYNTH_PARAMS)"; } | sha256sum | cut -c1-16)
 SYNTH_STAMP = $(SYNTH_DIR)/inputs-$(SYNTH_HASH)
 
 $(SYNTH_DIR)/inputs-%:

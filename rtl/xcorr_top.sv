@@ -330,7 +330,7 @@ module xcorr_top
   logic        sram_clk [2], sram_ce_n [2], sram_we_n [2], sram_oe_n [2], sram_adv_n [2];
   logic [16:0] sram_a [2];
   logic [35:0] sram_dq_o [2], sram_dq_i [2];
-  logic        sram_dq_oe [2];
+  logic [35:0] sram_dq_release [2];
 
   // Icarus takes neither a port expression of the genvar nor an array slice
   // on an output, so both go through nets of their own.
@@ -381,7 +381,10 @@ module xcorr_top
       .sram_oe_n(sram_oe_n[k]),
       .sram_adv_n(sram_adv_n[k]),
       .sram_dq_o(sram_dq_o[k]),
-      .sram_dq_oe(sram_dq_oe[k]),
+      .sram_dq_release(sram_dq_release[k]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .sram_dq_oe(),
+      /* verilator lint_on PINCONNECTEMPTY */
       .sram_dq_i(sram_dq_i[k]),
       .corrected(sram_corrected[k]),
       .uncorrectable(sram_uncorrectable[k]),
@@ -398,8 +401,6 @@ module xcorr_top
   assign sram0_we_n = sram_we_n[0];
   assign sram0_oe_n = sram_oe_n[0];
   assign sram0_adv_n = sram_adv_n[0];
-  assign sram0_dq = sram_dq_oe[0] ? sram_dq_o[0] : 36'bz;
-  assign sram_dq_i[0] = sram0_dq;
 
   assign sram1_clk = sram_clk[1];
   assign sram1_a = sram_a[1];
@@ -407,8 +408,13 @@ module xcorr_top
   assign sram1_we_n = sram_we_n[1];
   assign sram1_oe_n = sram_oe_n[1];
   assign sram1_adv_n = sram_adv_n[1];
-  assign sram1_dq = sram_dq_oe[1] ? sram_dq_o[1] : 36'bz;
-  assign sram_dq_i[1] = sram1_dq;
+
+  // Each enable register drives the T input of its pad directly, which an
+  // inferred tristate would not allow, so the data pads are instantiated.
+  for (genvar i = 0; i < 36; i++) begin : g_dq
+    BB u_pad0 (.I(sram_dq_o[0][i]), .T(sram_dq_release[0][i]), .O(sram_dq_i[0][i]), .B(sram0_dq[i]));
+    BB u_pad1 (.I(sram_dq_o[1][i]), .T(sram_dq_release[1][i]), .O(sram_dq_i[1][i]), .B(sram1_dq[i]));
+  end
 
   // framer and dump link
   logic sram_abort;

@@ -359,9 +359,30 @@ module clocks_resets #(
   tmr_vote #(.W(1)) u_ctrl_started_vote (.a(ctrl_started_v[0]), .b(ctrl_started_v[1]), .c(ctrl_started_v[2]),
                                          .y(ctrl_started));
 
+  // The SRAM pins may move only on clk_sram edges, so the soft reset and the
+  // wait for the control domain reach the SRAM chains through a synchronizer
+  // on clk_sram and assert them just after an edge. Only an unlock of the SRAM
+  // PLL still clears them at once.
+  logic sram_hold_raw [3], sram_hold_seen [3];
+  logic sram_hold;
+
+  for (genvar i = 0; i < 3; i++) begin : g_sram_hold
+    assign sram_hold_raw[i] = soft_pending[SOFT_SRAM] | !ctrl_started;
+  end
+
+  sync_bits_tmr #(.W(1), .INIT(1'b1)) u_sram_hold (
+    .clk(clk_sram),
+    .rst_n(3'b111),
+    .d(sram_hold_raw),
+    .v(sram_hold_seen)
+  );
+
+  tmr_vote #(.W(1)) u_sram_hold_vote (.a(sram_hold_seen[0]), .b(sram_hold_seen[1]), .c(sram_hold_seen[2]),
+                                      .y(sram_hold));
+
   reset_sync_tmr u_rst_sram (
     .clk(clk_sram),
-    .arst_n(lock_sram & !soft_pending[SOFT_SRAM] & ctrl_started),
+    .arst_n(lock_sram & !sram_hold),
     .rst_n(rst_sram_n),
     .rst_n_voted(rst_sram_voted_n)
   );

@@ -17,7 +17,10 @@ module sram_ctrl
   input  logic        clk_sram,
   input  logic        clk_cap,
   input  logic [2:0]  rst_n,
+  // the pins also take the voted reset as data, which is synchronous to clk_sram
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n_voted,
+  /* verilator lint_on SYNCASYNCNET */
 
   input  logic        clk_core,
   input  logic [2:0]  rst_core_n,
@@ -57,6 +60,7 @@ module sram_ctrl
   output logic        sram_oe_n,
   output logic        sram_adv_n,
   output logic [35:0] sram_dq_o,
+  output logic [35:0] sram_dq_release,
   output logic        sram_dq_oe,
   input  logic [35:0] sram_dq_i,
 
@@ -1356,7 +1360,7 @@ module sram_ctrl
   // ---------------------------------------------------------------------------
   // SRAM pins
 
-  logic reads_sram_issue, reads_sram_new;
+  logic reads_sram_issue;
   logic write_go, write_sram, write_ebr;
   logic [71:0] hold;
 
@@ -1368,57 +1372,97 @@ module sram_ctrl
                                        : reads_of(plan_fixed, plan, 1'b0, head_valid, request_flag));
 
   assign reads_sram_issue = issue_reads;
-  assign reads_sram_new = s.kind_new != K_NONE && op_new.access && !op_new.ebr;
   assign write_sram = write_go && !op_old.ebr;
   assign write_ebr = write_go && op_old.ebr;
 
   // Reads go out in the first two cycles of a frame and writes in the fourth
-  // and fifth, so the data pins turn round with a free cycle each way.
-  always_ff @(posedge clk_sram or negedge rst_n_voted)
-    if (!rst_n_voted) begin
-      sram_a <= '0;
-      sram_ce_n <= 1'b1;
-      sram_we_n <= 1'b1;
-      sram_oe_n <= 1'b1;
-      sram_dq_oe <= 1'b0;
-      sram_dq_o <= '0;
-    end else begin
-      sram_oe_n <= 1'b0;
-      sram_ce_n <= 1'b1;
-      sram_we_n <= 1'b1;
-      case (1'b1)
-        phase_at[5]: if (reads_sram_issue) begin
-          sram_a <= {issue_word, 1'b0};
-          sram_ce_n <= 1'b0;
-        end
-        phase_at[0]: if (reads_sram_new) begin
-          sram_a <= {word_new, 1'b1};
-          sram_ce_n <= 1'b0;
-        end
-        phase_at[2]: if (write_sram) begin
-          sram_a <= {word_old, 1'b0};
-          sram_ce_n <= 1'b0;
-          sram_we_n <= 1'b0;
-        end
-        phase_at[3]: if (write_sram) begin
-          sram_a <= {word_old, 1'b1};
-          sram_ce_n <= 1'b0;
-          sram_we_n <= 1'b0;
-        end
-        default: ;
-      endcase
+  // and fifth, so the data pins turn round with a free cycle each way. The
+  // odd half of a command follows its even half from the pins' own record,
+  // and the data follow each write command two edges later, when the SRAM
+  // takes them. A reset thus stops new commands on the next edge and still
+  // finishes the command in flight.
+  logic        command, command_write, command_odd;
+  logic [16:0] command_address;
+  logic        read_odd_due;
+  logic [1:0]  write_due, write_odd;
 
-      // write data two cycles after each write command
-      if (phase_at[4]) begin
-        sram_dq_o <= hold[35:0];
-        sram_dq_oe <= write_sram;
-      end else if (phase_at[5]) begin
-        sram_dq_o <= hold[71:36];
-      end else if (phase_at[0]) begin
-        sram_dq_oe <= 1'b0;
-      end
+  always_comb begin
+    command = 1'b0;
+    command_write = 1'b0;
+    command_odd = 1'b0;
+    command_address = {word_old, 1'b1};
+    if (read_odd_due) begin
+      command = 1'b1;
+      command_odd = 1'b1;
+      command_address = {word_new, 1'b1};
+    end else if (write_due[0] && !write_odd[0]) begin
+      command = 1'b1;
+      command_write = 1'b1;
+      command_odd = 1'b1;
+    end else if (rst_n_voted && phase_at[5] && reads_sram_issue) begin
+      command = 1'b1;
+      command_address = {issue_word, 1'b0};
+    end else if (rst_n_voted && phase_at[2] && write_sram) begin
+      command = 1'b1;
+      command_write = 1'b1;
+      command_address = {word_old, 1'b0};
     end
+  end
 
+  always_ff @(posedge clk_sram) begin
+    read_odd_due <= command && !command_write && !command_odd;
+    write_due <= {write_due[0], command_write};
+    write_odd <= {write_odd[0], command_odd};
+  end
+
+  initial begin
+    read_odd_due = 1'b0;
+    write_due = '0;
+    write_odd = '0;
+  end
+
+  // The pin registers go into the I/O cells (syn_useioff), so they take no
+  // reset and no enable, and every enable flip-flop drives the T input of its
+  // own pad. The pins thus change only on clk_sram edges, as the clock that
+  // the SRAM sees does.
+  (* syn_useioff *) logic [16:0] pin_address;
+  (* syn_useioff *) logic        pin_select_n, pin_write_n, pin_output_n;
+  (* syn_useioff *) logic [35:0] pin_data;
+  logic [35:0] pin_release;
+
+  initial begin
+    pin_address = '0;
+    pin_select_n = 1'b1;
+    pin_write_n = 1'b1;
+    pin_output_n = 1'b1;
+    pin_data = '0;
+  end
+
+  always_ff @(posedge clk_sram) begin
+    pin_address <= command_address;
+    pin_select_n <= !command;
+    pin_write_n <= !command_write;
+    pin_output_n <= !rst_n_voted;
+    pin_data <= write_odd[1] ? hold[71:36] : hold[35:0];
+  end
+
+  for (genvar i = 0; i < 36; i++) begin : g_release
+    (* syn_useioff *) logic released;
+
+    initial released = 1'b1;
+
+    always_ff @(posedge clk_sram) released <= !write_due[1];
+
+    assign pin_release[i] = released;
+  end
+
+  assign sram_a = pin_address;
+  assign sram_ce_n = pin_select_n;
+  assign sram_we_n = pin_write_n;
+  assign sram_oe_n = pin_output_n;
+  assign sram_dq_o = pin_data;
+  assign sram_dq_release = pin_release;
+  assign sram_dq_oe = !pin_release[0];
   assign sram_adv_n = 1'b0;
 
   if (FORWARD_CLOCK) begin : g_clock
@@ -1427,7 +1471,10 @@ module sram_ctrl
     assign sram_clk = 1'b0;
   end
 
-  // read capture at the SRAM's phase, then into clk_sram
+  // Read capture at the SRAM's phase, then into clk_sram. An I/O cell has one
+  // clock for its input and output registers, and the data pins' output
+  // registers take clk_sram, so the capture flip-flops stay in the logic
+  // tiles and their pad delay is held to the budget by the flow.
   logic [35:0] captured;
 
   always_ff @(posedge clk_cap)
