@@ -232,6 +232,34 @@ ooc:
 	  > /dev/null 2>&1 || { tail -20 $(OOC_DIR)/pnr.log; exit 1; }
 	$(PYTHON) scripts/pnr_report.py $(OOC_DIR)/report.json $(OOC_DIR)/pnr.log | tee $(OOC_DIR)/summary.txt
 
+# The SRAM pins' pad paths. SRAM controller 0 is placed and routed alone with
+# its own pads on the sites of the pin plan (flow/test/sram_pins.sv), and every
+# pin is then checked against the SRAM budget of the specification. The check
+# reads only the pad paths, so a miss of the controller's own clock targets is
+# left to make ooc and make pnr. sram-pads-routed checks the routed image.
+PADS_DIR = $(BUILD)/sram_pads
+PADS_CLOCKS := clk_sram:120 clk_cap:120 clk_core:90 clk_ctrl:50
+
+.PHONY: sram-pads sram-pads-routed
+sram-pads:
+	mkdir -p $(PADS_DIR)
+	$(MAKE) --no-print-directory synth TOP=sram_pins SOURCES="$(SOURCES) flow/test/sram_pins.sv" \
+	  SYNTH_DIR=$(PADS_DIR)
+	rm -f $(PADS_DIR)/report.json $(PADS_DIR)/placed.json
+	PADS_LPF=$(LPF) PADS_CLOCKS="$(PADS_CLOCKS)" $(NEXTPNR) --json $(PADS_DIR)/xcorr.json --out-of-context \
+	  --pre-pack scripts/pads_ooc.py --pre-place scripts/capture_regions.py --placer static --seed $(SEED) \
+	  --timing-allow-fail --report $(PADS_DIR)/report.json --detailed-timing-report --write $(PADS_DIR)/placed.json \
+	  --log $(PADS_DIR)/pnr.log > $(PADS_DIR)/pnr.out 2>&1 || { tail -20 $(PADS_DIR)/pnr.out; exit 1; }
+	grep "^pads_ooc: 58 pads placed" $(PADS_DIR)/pnr.out
+	grep "^capture_regions: 36 capture flip-flops" $(PADS_DIR)/pnr.out
+	status=0; $(PYTHON) scripts/check_sram_pads.py --self-test --controllers 0 $(PADS_DIR)/report.json \
+	  $(PADS_DIR)/placed.json > $(PADS_DIR)/pads.txt || status=1; grep -v " no routed delay$$" $(PADS_DIR)/pads.txt; \
+	exit $$status
+
+sram-pads-routed:
+	status=0; $(PYTHON) scripts/check_sram_pads.py --self-test $(PNR_DIR)/report.json $(PNR_DIR)/placed.json \
+	  > $(PNR_DIR)/pads.txt || status=1; grep -v " no routed delay$$" $(PNR_DIR)/pads.txt; exit $$status
+
 # The committed pin plan must be what the generator gives today
 .PHONY: pinplan-check
 pinplan-check:
@@ -242,4 +270,4 @@ pinplan-check:
 
 CI_TARGETS += flow-self-test,pinplan-check,synth,pack,fit,check-merges,check-tmr
 
-FULL_TARGETS += pnr crossings bit
+FULL_TARGETS += pnr crossings sram-pads-routed bit

@@ -92,6 +92,7 @@ RULES = [
     (["core reset state for STATUS"], "u_clocks.u_core_held.u_meta.*", None),
 
     # domain resets
+    (["SRAM soft reset request and control domain start"], "u_clocks.u_sram_hold.u_meta.*", None),
     (["SOFT_RESET requests"], "u_clocks.u_rst_*", None),
     (["reset of the other side of a FIFO, store or readout crossing"], "*_chain.*", None),
     (["gearbox reset"], "lane_rx[*]$tr_io$IOL", None),
