@@ -859,8 +859,8 @@ control         every domain    ``SOFT_RESET`` requests                    Reset
 every domain    every domain    reset of the other side of a FIFO, store   Reset        none
                                 or readout crossing
 control         lane L, lane R  gearbox reset                              Reset        none
-control         SRAM            control domain started once, held in the   Reset        none
-                                SRAM reset until then
+control         SRAM            SRAM soft reset request and control        Level        8.33
+                                domain start
 PLLs            control         lock outputs                               Level        20
 ``clk_cap0/1``  SRAM            SRAM read data                             Fixed phase  7.5
 pins            control         SPI lines, oversampled                     Level        none
@@ -948,17 +948,20 @@ Core        corner turn, timebase, sequencer,   The timebase is acquired again. 
                                                 first dump is partial. A readout already running
                                                 goes on until its buffer is written again. The
                                                 lanes stay locked.
-SRAM        both controllers with their flags,  The SRAMs are deselected and ``dq`` is released.
-            summed counts and scrubbers, the    The dump being read out is abandoned. Its packet
-            drain FIFOs and the readout         in progress is sent with a complemented CRC, and
-            crossings                           its remaining packets and status packet are not
-                                                sent. The dump being integrated loses what it has
-                                                landed, and every channel restarts with its next
-                                                short integration. After the reset the controller
-                                                discards words until the next header, so a short
-                                                integration whose drain the reset interrupts is
-                                                dropped whole. Neither the summed nor the lost
-                                                count includes what the reset removed, unless the
+SRAM        both controllers with their flags,  The SRAMs are deselected and ``dq`` is released
+            summed counts and scrubbers, the    on ``clk_sram`` edges, once the codeword whose
+            drain FIFOs and the readout         command is on the pins has both halves and, for a
+            crossings                           write, its data. The dump being read out is
+                                                abandoned. Its packet in progress is sent with a
+                                                complemented CRC, and its remaining packets and
+                                                status packet are not sent. The dump being
+                                                integrated loses what it has landed, and every
+                                                channel restarts with its next short integration.
+                                                After the reset the controller discards words
+                                                until the next header, so a short integration
+                                                whose drain the reset interrupts is dropped
+                                                whole. Neither the summed nor the lost count
+                                                includes what the reset removed, unless the
                                                 drain's deadline passed before the FIFO was back
                                                 and it sent a lost header. The dump is flagged
                                                 partial. The SRAM contents and the shadow are
@@ -1051,7 +1054,12 @@ LPF, this table and the PLL settings of the RTL agree.
 
 Every domain reset is a ``reset_sync_tmr`` of three chains, one for each copy
 of the triplicated state, with a voted output for the datapath. Each is
-asserted asynchronously while its cause lasts and released synchronously.
+asserted asynchronously while its cause lasts and released synchronously. The
+SRAM domain is the exception for its soft reset and its wait for the control
+domain. Both reach its chains through a synchronizer on ``clk_sram``
+(``u_sram_hold``), so its reset is asserted just after a ``clk_sram`` edge and
+the SRAM pins change only on those edges. An unlock of the SRAM PLL still
+asserts it at once.
 
 =========== ============================= ===================== ================================ ==============================
 Reset       Asserted while                Synchronizer          Clears                           Released
@@ -1073,10 +1081,10 @@ Core        core PLL unlocked, or         ``u_rst_core``,       corner turn, tim
             ``SOFT_RESET`` bit 0 pending  ``clk_core``, 128     sequencer, array, plane, drain,  after the cause ends
                                           stages                read side of the lane stores,
                                                                 write side of the drain FIFOs
-SRAM        SRAM PLL unlocked, or         ``u_rst_sram``,       both controllers with their      2 SRAM cycles after the cause
-            ``SOFT_RESET`` bit 1 pending  ``clk_sram``, 2       flags, counts and scrubbers,     ends
-                                          stages                read side of the drain FIFOs,
-                                                                SRAM side of the readout
+SRAM        SRAM PLL unlocked, or         ``u_sram_hold`` and   both controllers with their      4 SRAM cycles after the cause
+            ``SOFT_RESET`` bit 1 pending  ``u_rst_sram``,       flags, counts and scrubbers,     ends
+            (from 2 SRAM cycles after     ``clk_sram``, 2 + 2   read side of the drain FIFOs,
+            the request)                  stages                SRAM side of the readout
 Control     lane left PLL unlocked, or    ``u_rst_ctrl``,       SPI port, error log, status      2 control cycles after the
             ``SOFT_RESET`` bit 4 pending  ``clk_ctrl``, 2       logic, never the register file   cause ends
                                           stages
@@ -1091,10 +1099,10 @@ side leaves reset about 1.7 us after the write. At configuration the release
 order follows the order in which the PLLs lock, which is not fixed. The
 platform, control and link resets release 2 control cycles after the lane left
 PLL locks, the lane sides about 1.1 us after their PLLs, the core 1.42 us after
-its PLL and the SRAM domain 2 cycles after its own. No rule of the design needs
-one domain out of reset before another, except that a shadow read of the
-restore that comes before the control domain leaves reset is not counted in the
-error log.
+its PLL and the SRAM domain 4 SRAM cycles after both its own PLL and the
+control domain. No rule of the design needs one domain out of reset before
+another, except that a shadow read of the restore that comes before the control
+domain leaves reset is not counted in the error log.
 
 External timing
 ---------------
@@ -1213,22 +1221,40 @@ side's edge clock is started by the sequence of the clock and reset plan.
 SRAM
 ~~~~
 
-Address, control and write data leave from output registers in the I/O cells on
-``clk_sram``. The SRAM clock is forwarded through an ODDRX1F inverted, so its
-rising edge comes half a cycle (4.17 ns) after the outputs change.
+Address, control, write data and the data pins' enables leave from output
+registers in the I/O cells on ``clk_sram``, one enable register for each data
+pad. The SRAM clock is forwarded through an ODDRX1F inverted, so its rising
+edge comes half a cycle (4.17 ns) after the outputs change. An I/O cell has a
+single clock, and the data pads' cells take ``clk_sram``, so the read capture
+flip-flops sit in the logic tiles instead. The placer does not time the path
+from the pad, so ``scripts/capture_regions.py`` keeps each capture flip-flop
+within 3 tiles of its pad. The SRAM pads run below uses it, and the placement
+of the full image does not yet.
 
 ================================== ============= ==============================
 Figure                             Value         Source
 ================================== ============= ==============================
+Output register to pad             I/O cell, no  nextpnr, SRAM 0 routed alone
+                                   route
 Clock to pad, outputs and clock    3.0 to 4.5 ns (assumed) device
 Skew between pads of one port      0.5 ns        (assumed) device
 Board trace, each way              0.3 to 0.8 ns (assumed) board
 SRAM setup and hold                1.5, 0.5 ns   (assumed) part
 SRAM clock to output               1.5 to 3.5 ns (assumed) part
-Pad to capture flop                0.8 to 1.5 ns (assumed) device
+Pad to capture flop                0.7 to 1.3 ns nextpnr, SRAM 0 routed alone:
+                                                 0.78 to 1.26 ns
 Capture flop setup and hold        0.2 ns each   (assumed) device
 Skew of capture and SRAM clocks    0.2 ns        (assumed) device
 ================================== ============= ==============================
+
+nextpnr does not time the path from an I/O cell's register through the
+output buffer, so the clock to pad figure stays assumed. ``make sram-pads``
+places and routes SRAM controller 0 alone on its pins of the pin plan and
+checks every pin with ``scripts/check_sram_pads.py``: each output and enable
+must leave from a register in its pad's I/O cell, the forwarded clock from the
+ODDRX1F there, and each data pad must reach its capture flip-flop within the
+pad to capture range above. ``make sram-pads-routed`` runs the same check on
+the routed image.
 
 For writes the outputs and the forwarded clock leave the same bank through the
 same kind of register, so they move together, and only the pad skew (0.5 ns)
@@ -1236,14 +1262,14 @@ and the difference of the board traces (0.5 ns) separate them. The SRAM thus
 sees each output at least 4.17 - 1.0 = 3.17 ns on either side of its clock
 edge, which leaves 1.67 ns over its setup and 2.67 ns over its hold.
 
-For reads the data of one SRAM clock edge reach the capture flop between 10.07
-ns (4.17 + 3.0 + 0.6 + 1.5 + 0.8) and 15.27 ns (4.17 + 4.5 + 1.6 + 3.5 + 1.5)
+For reads the data of one SRAM clock edge reach the capture flop between 9.97
+ns (4.17 + 3.0 + 0.6 + 1.5 + 0.7) and 15.07 ns (4.17 + 4.5 + 1.6 + 3.5 + 1.3)
 after the ``clk_sram`` edge that launched the SRAM clock. They stay until the
-next edge's earliest change at 18.40 ns, an eye of 3.13 ns with its centre at
-16.83 ns, 0.17 ns after a ``clk_sram`` edge. The PLL sets phases in eighths of
+next edge's earliest change at 18.30 ns, an eye of 3.23 ns with its centre at
+16.69 ns, 0.02 ns after a ``clk_sram`` edge. The PLL sets phases in eighths of
 a VCO period (0.21 ns), and ``CAPTURE_PHASE`` 1 puts the capture edge at 16.88
-ns. That is 1.61 ns after the latest data and 1.53 ns before the earliest
-change, so 1.2 ns and 1.1 ns remain once the flop's setup and hold and the
+ns. That is 1.81 ns after the latest data and 1.42 ns before the earliest
+change, so 1.4 ns and 1.0 ns remain once the flop's setup and hold and the
 clock skew are taken off. The captured data then cross to ``clk_sram`` with
 8.13 ns to go (8.33 - 0.21), bounded at 7.5 ns. Each SRAM has its own capture
 clock, so that its phase can follow its board delays.

@@ -104,7 +104,12 @@ of ``SOFT_RESET`` (0 core, 1 SRAM, 2 left lanes, 3 right lanes, 4 control
 datapath, 5 dump link). A pulse loads a triplicated counter that keeps the
 request for ``SOFT_CYCLES`` (32) control cycles. The request asserts the domain
 reset at once, and the domain leaves reset on the second edge of its own clock
-after the request ends, the core on the 128th. ``reset_active`` shows the core
+after the request ends, the core on the 128th. The SRAM domain is the
+exception, because its pins must move on ``clk_sram`` edges only. Its request
+and the control domain's start pass a triplicated two-flop synchronizer on
+``clk_sram`` (``u_sram_hold``) first, so its reset is asserted just after the
+second ``clk_sram`` edge that sees the request and released on the fourth
+edge after the request ends. ``reset_active`` shows the core
 until its own reset, synchronized back into the control domain, has ended.
 A soft reset of a side's lanes restarts that side's
 edge clock from HOLD, so its lanes are back about 1.7 us after the pulse. The
@@ -1699,8 +1704,12 @@ Signal                               Dir  Content
 ``sram_clk``, ``sram_a[16:0]``,      out  Pins
 ``sram_ce_n``, ``sram_we_n``,
 ``sram_oe_n``, ``sram_adv_n``
-``sram_dq_o[35:0]``,                 out  Data pins, driven while ``sram_dq_oe``
-``sram_dq_oe``
+``sram_dq_o[35:0]``                  out  Data pins, driven while ``sram_dq_release``
+                                          is low
+``sram_dq_release[35:0]``            out  High to release each data pin, one I/O cell
+                                          register per pin for the T input of its pad
+``sram_dq_oe``                       out  Bit 0 of the enable, high while driven,
+                                          for SRAM models in testbenches
 ``sram_dq_i[35:0]``                  in   Data pins in
 ``corrected``,                       out  One pulse per event, SRAM domain
 ``uncorrectable``,
@@ -1767,6 +1776,26 @@ Six-cycle frames give 20 M operations a second, 80 M accesses, which is 67%
 of the SRAM's raw rate. Per block (1638 frames) the drain takes about 1100
 frames (1088 sums, the count updates and the header waits of R2), the readout
 about 51, and the rest is left for scrubs and retries.
+
+Pins
+~~~~
+
+The address, ``ce_n``, ``we_n``, ``oe_n``, the write data and the 36 data
+enables leave from registers in the pads' I/O cells (``syn_useioff``). They
+have no reset and no clock enable, because an I/O cell holding both the data
+and the enable register of a pad needs the same enable for both, and a reset
+would move the pins off the ``clk_sram`` edges. The even half of a command
+comes from the frame, and the pins' own record adds the rest: the odd half on
+the next edge, and for a write each half's data two edges after its command.
+The record is a flip-flop for a pending odd read and two stages of write and
+half flags. In a reset no new command starts, but the codeword on the pins
+still gets its odd half and, for a write, both halves of data, so the SRAM
+never writes an undriven bus. ``oe_n`` goes high on the first edge of the
+reset, and the data pins are released two edges after the last write command.
+
+The read capture stays in the logic tiles, because an I/O cell has one clock
+and the data pads' cells take ``clk_sram``. The budget of the specification's
+external timing section gives the route from pad to capture flip-flop.
 
 The block RAM of the counts (``count_ram``, 128 x 36) takes part in the same
 frame. Its reads are addressed in cycles 2 and 3 and replace the SRAM data in
@@ -2018,7 +2047,8 @@ halves in the cycle after the correction and compared with the one used, and a
 difference counts as a compare mismatch. The encoded codeword between the
 compare and the pins holds its own check bits, so an upset there is corrected
 when the word is next read. The remaining single points are the
-pin registers themselves, the capture registers during the two cycles they
+pin registers themselves with their record of the odd halves and the write
+data, the capture registers during the two cycles they
 hold a read, the addends and drain fields of an operation in flight, and the
 datapath's copy of the phase (``phase_at``, one flip-flop per cycle of the
 frame), which is taken again from the voted state at every edge. An
