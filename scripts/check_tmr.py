@@ -20,7 +20,7 @@ FLIP_FLOPS = ("TRELLIS_FF", "$_DFF", "$dff", "$adff")
 # primitive cells by how the fan-in walk treats them
 COMBINATIONAL = {"LUT4", "CCU2C", "PFUMX", "L6MUX21", "$_TBUF_", "INV"}
 SOURCES = {"TRELLIS_FF": "flip-flop", "DP16KD": "memory", "TRELLIS_DPR16X4": "memory",
-           "MULT18X18D": "multiplier", "IDDRX2F": "input", "ODDRX1F": "output", "DELAYF": "input",
+           "MULT18X18D": "multiplier", "IDDRX2F": "input", "ODDRX1F": "output", "DELAYF": "input", "TRELLIS_IO": "input",
            "EHXPLLL": "clock", "CLKDIVF": "clock", "ECLKSYNCB": "clock", "DCCA": "clock"}
 IGNORED = {"$scopeinfo"}
 CONSTANTS = ("0", "1", "x", "z")

@@ -1390,7 +1390,7 @@ module sram_ctrl
     command = 1'b0;
     command_write = 1'b0;
     command_odd = 1'b0;
-    command_address = {word_old, 1'b1};
+    command_address = '0;
     if (read_odd_due) begin
       command = 1'b1;
       command_odd = 1'b1;
@@ -1399,6 +1399,7 @@ module sram_ctrl
       command = 1'b1;
       command_write = 1'b1;
       command_odd = 1'b1;
+      command_address = {word_old, 1'b1};
     end else if (rst_n_voted && phase_at[5] && reads_sram_issue) begin
       command = 1'b1;
       command_address = {issue_word, 1'b0};

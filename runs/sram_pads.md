@@ -1,0 +1,101 @@
+# SRAM pins: I/O cell registers, a reset on clk_sram edges, and the pad paths checked
+
+Two faults of the SRAM pins came up together. The pin registers took the SRAM
+domain's voted reset asynchronously, and the soft reset that asserts it comes
+from the control domain's stretcher, so after a `SOFT_RESET` bit 1 the pins
+went idle 0.8 ns after an SRAM clock edge and a write whose data cycle was
+still due wrote the undriven bus. The SRAM budget also rests on output
+registers in the I/O cells, but every pin register sat in a logic tile, and no
+run read the routed pad delays.
+
+## What changed
+
+The SRAM soft reset and the wait for the control domain now pass a
+triplicated synchronizer on `clk_sram` (`u_clocks.u_sram_hold`) before the
+SRAM chains. The pin registers have no reset and no enable, carry
+`syn_useioff`, and each of the 36 data enables has its own register driving
+the T input of its pad (`BB` in `xcorr_top`). The odd half of every command
+and the data of every write follow from the pins' own record, so a reset
+stops new commands on the next edge and still finishes the one on the pins.
+The odd read follows its even read from the same record instead of from the
+voted state, which keeps the state's vote out of the path into the I/O cell.
+
+An I/O cell has one clock, and the data pads' cells take `clk_sram` for the
+write data and enables, so the read capture on `clk_cap` stays in the logic
+tiles. nextpnr stops with `IOLOGIC ... has conflicting clocks` when a pad has
+registers of both. The pad path is not timed, and the placer put the capture
+flip-flops 2.5 to 4.5 ns from their pads, so `scripts/capture_regions.py`
+keeps each within 3 tiles of its pad.
+
+## Runs
+
+`make sram-pads` synthesizes SRAM controller 0 with its own pads
+(`flow/test/sram_pins.sv`), places and routes it out of context on the pin
+plan's sites with seed 1, and runs `scripts/check_sram_pads.py`. The check's
+self-test caught its four planted faults (report section missing, an output
+register in a logic tile, a capture outside the budget, the budget row
+missing). The "before" run is the same flow on 644cfc8's RTL, with the data
+enable inverted into the pads and without the capture regions.
+
+| | 644cfc8 | this tree |
+|---|---|---|
+| Pin registers in I/O cells (SIOLOGIC) | 1 (clock ODDRX1F) | 57 (17 address, 3 control, 36 data, clock) |
+| Route from register to pad, address and control | 2.36 to 4.29 ns | none |
+| Route from register to pad, data | 2.47 to 4.26 ns | none |
+| Route to the T input, data | 3.95 to 5.82 ns (one LUT for 36 pads) | none, one register per pad |
+| Pad to capture flip-flop | 2.54 to 4.54 ns | 0.78 to 1.14 ns |
+| `check_sram_pads` | FAIL, 128 of 130 paths | PASS, 130 paths |
+| `clk_sram` out of context, 120 MHz asked | 121.48 MHz | 118.11 MHz |
+| Flip-flops in logic tiles (placed) / LUT4 (synthesis) | 2,230 / 4,077 | 2,178 / 4,088 |
+| `clk_cap` to `clk_sram` worst crossing (bound 7.5 ns) | 1.56 ns | 2.29 ns |
+
+```
+check_sram_pads: FAIL: sram0_ce_n data: driven from a logic tile (u_sram.sram_ce_n_TRELLIS_FF_Q), 3.344 ns routed to the pad, which the forwarded clock does not see
+check_sram_pads: FAIL: sram0_dq[35] capture: 4.537 ns to the flip-flop at X72/Y40/SLICEC.FF0, outside the budget's 0.7 to 1.3 ns
+check_sram_pads: FAIL: 2 paths within the budget, 128 faults, SRAM 0
+
+check_sram_pads: sram0_ce_n data: register in the I/O cell at X15/Y0/PIOA, no routed delay
+check_sram_pads: sram0_dq[35] capture: 0.839 ns to the flip-flop at X113/Y3/SLICEB.FF1
+check_sram_pads: pad to capture 0.782 to 1.141 ns over 36 pads, budget 0.7 to 1.3 ns
+check_sram_pads: PASS: 130 paths within the budget, 0 faults, SRAM 0
+```
+
+The pad to capture row of the specification's SRAM budget now holds 0.7 to
+1.3 ns around the routed 0.78 to 1.26 ns of the first run of this tree (0.78
+to 1.14 ns in the last), and the read eye was derived again from it:
+`CAPTURE_PHASE` 1 keeps 1.4 ns after setup and 1.0 ns after hold.
+The two `clk_sram` figures are one seed each. 644cfc8 with the capture regions
+gave 113.26 MHz, and an earlier form of this tree 126.06 MHz, so they show no
+change of speed either way. The worst path of both runs in the table is the
+same kind, a sequencer copy's state into `fixed_source` (8.23 ns before,
+8.47 ns after), and no pin path is near it. An earlier form that took the odd
+read from the voted state ended its worst path at `ce_n`'s
+I/O cell (8.38 ns, 2.73 ns of it the route to the pad), which is why the odd
+read now follows from the pins' record.
+
+A scratch testbench in the build folder (the unit equivalence bench with a
+reset after every n-th write command) ran 644cfc8's controller beside this
+one. Outside resets and the four cycles after each, their outputs agreed cycle
+for cycle, the address while deselected and the data while released excepted.
+
+| Run | Writes, old / new | Left without data, old / new | Pin changes off an edge, old / new |
+|---|---|---|---|
+| seed 2, reset after every 40th write, on a `clk_sram` edge | 996 / 996 | 40 / 0 | 0 / 0 |
+| seed 2, the same at a free time in the cycle | 1172 / 1172 | 31 / 0 | 29 / 0 |
+| seed 3, reset after every 7th write, on an edge | 672 / 716 | 134 / 0 | 0 / 0 |
+| seed 1, no resets | 1868 / 1868 | 0 / 0 | 0 / 0 |
+
+The new controller issues more writes in the seed 3 run because it finishes
+the odd half of every pair that a reset cuts. The free-time run also reports 7
+output mismatches, all in the first cycles after a reset shorter than one
+cycle, which the bench's compare does not skip. The top level never gives the
+SRAM domain such a reset.
+
+## Not checked
+
+nextpnr does not time the I/O cell's register through the output buffer, so
+the clock to pad figure of the budget stays assumed. The full image has not
+been routed with this RTL, and its placement does not yet use the capture
+regions, so `make sram-pads-routed` is expected to fail on the capture paths
+until it does. Only SRAM 0 has run out of context. An unlock of the SRAM PLL
+still asserts the SRAM reset at once and can cut a write short.
