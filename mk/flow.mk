@@ -227,7 +227,8 @@ ooc:
 	  echo "ctx.addClock(\"$${c%%:*}\", $${c##*:} * 4 / 3)"; \
 	done > $(OOC_DIR)/clocks.py
 	$(MAKE) --no-print-directory synth TOP=$(UNIT) SYNTH_DIR=$(OOC_DIR) SYNTH_PARAMS="$(OOC_PARAMS_$(UNIT))"
-	$(NEXTPNR) --json $(OOC_DIR)/xcorr.json --pre-pack $(OOC_DIR)/clocks.py --out-of-context --placer static \
+	$(NEXTPNR) --json $(OOC_DIR)/xcorr.json --pre-pack $(OOC_DIR)/clocks.py --pre-pack scripts/no_io_cells.py \
+	  --out-of-context --placer static \
 	  --seed $(SEED) --timing-allow-fail --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log $(OOC_NEXTPNR_EXTRA) \
 	  > /dev/null 2>&1 || { tail -20 $(OOC_DIR)/pnr.log; exit 1; }
 	$(PYTHON) scripts/pnr_report.py $(OOC_DIR)/report.json $(OOC_DIR)/pnr.log | tee $(OOC_DIR)/summary.txt
