@@ -85,6 +85,11 @@ for cycle, the address while deselected and the data while released excepted.
 | seed 3, reset after every 7th write, on an edge | 672 / 716 | 134 / 0 | 0 / 0 |
 | seed 1, no resets | 1868 / 1868 | 0 / 0 | 0 / 0 |
 
+A second scratch testbench ran `clocks_resets` alone with 40 SRAM soft resets
+requested at free times of the control cycle. With 644cfc8's module 31 changes
+of the SRAM domain reset fell between `clk_sram` edges, and with this one none
+did.
+
 The new controller issues more writes in the seed 3 run because it finishes
 the odd half of every pair that a reset cuts. The free-time run also reports 7
 output mismatches, all in the first cycles after a reset shorter than one
