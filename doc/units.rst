@@ -1783,8 +1783,8 @@ Pins
 The address, ``ce_n``, ``we_n``, ``oe_n``, the write data and the 36 data
 enables leave from registers in the pads' I/O cells (``syn_useioff``). They
 have no reset and no clock enable, because an I/O cell holding both the data
-and the enable register of a pad needs the same enable for both, and a reset
-would move the pins off the ``clk_sram`` edges. The even half of a command
+and the enable register of a pad needs the same enable for both, and an
+asynchronous reset would move the pins off the ``clk_sram`` edges. The even half of a command
 comes from the frame, and the pins' own record adds the rest: the odd half on
 the next edge, and for a write each half's data two edges after its command.
 The record is a flip-flop for a pending odd read and two stages of write and
