@@ -15,7 +15,7 @@ NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 3
 # when the content of its inputs changes, not their dates, so a build folder
 # kept from an earlier checkout is reused.
 SYNTH_JSON = $(SYNTH_DIR)/xcorr.json
-SYNTH_HASH = $(shell cat $(SOURCES) flow/synth.tcl | { cat; echo "$(TOP) $(SYNTH_PARAMS)"; } | sha256sum | cut -c1-16)
+SYNTH_HASH = $(shell cat $(SOURCES) flow/synth.tcl flow/io_cells.v | { cat; echo "$(TOP) $(SYNTH_PARAMS)"; } | sha256sum | cut -c1-16)
 SYNTH_STAMP = $(SYNTH_DIR)/inputs-$(SYNTH_HASH)
 
 $(SYNTH_DIR)/inputs-%:
@@ -227,10 +227,39 @@ ooc:
 	  echo "ctx.addClock(\"$${c%%:*}\", $${c##*:} * 4 / 3)"; \
 	done > $(OOC_DIR)/clocks.py
 	$(MAKE) --no-print-directory synth TOP=$(UNIT) SYNTH_DIR=$(OOC_DIR) SYNTH_PARAMS="$(OOC_PARAMS_$(UNIT))"
-	$(NEXTPNR) --json $(OOC_DIR)/xcorr.json --pre-pack $(OOC_DIR)/clocks.py --out-of-context --placer static \
+	$(NEXTPNR) --json $(OOC_DIR)/xcorr.json --pre-pack $(OOC_DIR)/clocks.py --pre-pack scripts/no_io_cells.py \
+	  --out-of-context --placer static \
 	  --seed $(SEED) --timing-allow-fail --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log $(OOC_NEXTPNR_EXTRA) \
 	  > /dev/null 2>&1 || { tail -20 $(OOC_DIR)/pnr.log; exit 1; }
 	$(PYTHON) scripts/pnr_report.py $(OOC_DIR)/report.json $(OOC_DIR)/pnr.log | tee $(OOC_DIR)/summary.txt
+
+# The SRAM pins' pad paths. SRAM controller 0 is placed and routed alone with
+# its own pads on the sites of the pin plan (flow/test/sram_pins.sv), and every
+# pin is then checked against the SRAM budget of the specification. The check
+# reads only the pad paths, so a miss of the controller's own clock targets is
+# left to make ooc and make pnr. sram-pads-routed checks the routed image.
+PADS_DIR = $(BUILD)/sram_pads
+PADS_CLOCKS := clk_sram:120 clk_cap:120 clk_core:90 clk_ctrl:50
+
+.PHONY: sram-pads sram-pads-routed
+sram-pads:
+	mkdir -p $(PADS_DIR)
+	$(MAKE) --no-print-directory synth TOP=sram_pins SOURCES="$(SOURCES) flow/test/sram_pins.sv" \
+	  SYNTH_DIR=$(PADS_DIR)
+	rm -f $(PADS_DIR)/report.json $(PADS_DIR)/placed.json
+	PADS_LPF=$(LPF) PADS_CLOCKS="$(PADS_CLOCKS)" $(NEXTPNR) --json $(PADS_DIR)/xcorr.json --out-of-context \
+	  --pre-pack scripts/pads_ooc.py --pre-place scripts/capture_regions.py --placer static --seed $(SEED) \
+	  --timing-allow-fail --report $(PADS_DIR)/report.json --detailed-timing-report --write $(PADS_DIR)/placed.json \
+	  --log $(PADS_DIR)/pnr.log > $(PADS_DIR)/pnr.out 2>&1 || { tail -20 $(PADS_DIR)/pnr.out; exit 1; }
+	grep "^pads_ooc: 58 pads placed" $(PADS_DIR)/pnr.out
+	grep "^capture_regions: 36 capture flip-flops" $(PADS_DIR)/pnr.out
+	status=0; $(PYTHON) scripts/check_sram_pads.py --self-test --controllers 0 $(PADS_DIR)/report.json \
+	  $(PADS_DIR)/placed.json > $(PADS_DIR)/pads.txt || status=1; grep -v " no routed delay$$" $(PADS_DIR)/pads.txt; \
+	exit $$status
+
+sram-pads-routed:
+	status=0; $(PYTHON) scripts/check_sram_pads.py --self-test $(PNR_DIR)/report.json $(PNR_DIR)/placed.json \
+	  > $(PNR_DIR)/pads.txt || status=1; grep -v " no routed delay$$" $(PNR_DIR)/pads.txt; exit $$status
 
 # The committed pin plan must be what the generator gives today
 .PHONY: pinplan-check
@@ -242,4 +271,4 @@ pinplan-check:
 
 CI_TARGETS += flow-self-test,pinplan-check,synth,pack,fit,check-merges,check-tmr
 
-FULL_TARGETS += pnr crossings bit
+FULL_TARGETS += pnr crossings sram-pads-routed bit
