@@ -69,7 +69,7 @@ module xcorr_top
   logic [15:0] set_m, set_lane_enable;
   logic [95:0] shadow_data;
   logic        shadow_write;
-  logic [1:0]  restore_done, restore_ok;
+  logic [2:0]  restore_done [2], restore_ok [2];
   logic [95:0] restore_data [2];
   logic        regs_restored, regs_default;
   logic [1:0]  ctrl_timebase_state;

@@ -12,6 +12,12 @@ module sync_bits #(
 
   logic [W-1:0] meta;
 
+  // configuration value, also the reset value
+  initial begin
+    meta = INIT;
+    q = INIT;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       meta <= INIT;

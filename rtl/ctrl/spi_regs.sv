@@ -32,8 +32,9 @@ module spi_regs
   // register shadow in the SRAMs
   output logic [95:0] shadow_data,
   output logic        shadow_write,
-  input  logic [1:0]  restore_done,
-  input  logic [1:0]  restore_ok,
+  // index the controller, bit the register-file copy
+  input  logic [2:0]  restore_done [2],
+  input  logic [2:0]  restore_ok [2],
   input  logic [95:0] restore_data [2],
 
   // status, already in the control domain
@@ -230,6 +231,7 @@ module spi_regs
       logic [31:0] value;
       logic [31:0] control_new;
       logic in_reset;
+      logic [1:0] done, ok;
 
       p = port_v[i];
       f = file_v[i];
@@ -237,6 +239,8 @@ module spi_regs
       value = '0;
       control_new = '0;
       in_reset = !rst_n[i];
+      done = {restore_done[1][i], restore_done[0][i]};
+      ok = {restore_ok[1][i], restore_ok[0][i]};
 
       // sampling
       p.sclk = {port_own.sclk[1:0], spi_sclk};
@@ -317,16 +321,16 @@ module spi_regs
         f.restore_timer = file_own.restore_timer + 20'd1;
         if (file_own.written) begin
           f.restoring = 1'b0;
-        end else if (restore_done == 2'b11 || file_own.restore_timer == 20'(RESTORE_TIMEOUT)) begin
+        end else if (done == 2'b11 || file_own.restore_timer == 20'(RESTORE_TIMEOUT)) begin
           f.restoring = 1'b0;
           // a record with odd parity was upset after its controller checked it
-          if (restore_done[0] && restore_ok[0] && !(^restore_data[0])
+          if (done[0] && ok[0] && !(^restore_data[0])
               && length_ok(restore_data[0][31:0], restore_data[0][47:32])) begin
             f.control = restore_data[0][31:0] & CONTROL_MASK;
             f.dump_length = restore_data[0][47:32];
             f.lane_enable = restore_data[0][79:64];
             f.restored = 1'b1;
-          end else if (restore_done[1] && restore_ok[1] && !(^restore_data[1])
+          end else if (done[1] && ok[1] && !(^restore_data[1])
                        && length_ok(restore_data[1][31:0], restore_data[1][47:32])) begin
             f.control = restore_data[1][31:0] & CONTROL_MASK;
             f.dump_length = restore_data[1][47:32];

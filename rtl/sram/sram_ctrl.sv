@@ -46,8 +46,8 @@ module sram_ctrl
 
   input  logic [95:0] shadow_data,
   input  logic        shadow_write,
-  output logic        restore_done,
-  output logic        restore_ok,
+  output logic [2:0]  restore_done,
+  output logic [2:0]  restore_ok,
   output logic [95:0] restore_data,
 
   output logic        sram_clk,
@@ -1719,18 +1719,27 @@ module sram_ctrl
 
   assign in.crc_good = 1'b0;
 
-  // restore levels into the control domain; done rises a cycle after ok settles
-  logic [1:0] restore_sync;
-  logic       ctrl_run;
+  // Restore levels into the control domain, done a cycle after ok. Copy i
+  // of the synchronizer takes copy i of the state and feeds copy i of the
+  // register file, and its flip-flops start at zero from configuration,
+  // because the register file samples them before the control reset ends.
+  logic [1:0] restore_level [3], restore_sync [3];
 
-  tmr_vote #(.W(1)) u_ctrl_run (.a(rst_ctrl_n[0]), .b(rst_ctrl_n[1]), .c(rst_ctrl_n[2]), .y(ctrl_run));
+  for (genvar i = 0; i < 3; i++) begin : g_restore_level
+    /* verilator lint_off UNUSEDSIGNAL */
+    state_t own;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-  sync_bits #(.W(2)) u_restore (
-    .clk(clk_ctrl), .rst_n(ctrl_run), .d({s.restore_done, s.restore_ok}), .q(restore_sync)
+    assign own = v[i];
+    assign restore_level[i] = {own.restore_done, own.restore_ok};
+    assign restore_done[i] = restore_sync[i][1];
+    assign restore_ok[i] = restore_sync[i][0];
+  end
+
+  sync_bits_tmr #(.W(2)) u_restore (
+    .clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(restore_level), .v(restore_sync)
   );
 
-  assign restore_done = restore_sync[1];
-  assign restore_ok = restore_sync[0];
   // The toggle is reset only by configuration, because a level change at an
   // SRAM reset would read as a landed dump on the far side.
   logic toggle_d [3], toggle_v [3];

@@ -47,10 +47,13 @@ module tb_control_reset;
   );
 
   logic [95:0] restore_none [2];
+  logic [2:0]  restore_all [2], restore_failed [2];
   logic [31:0] lane_count [16];
 
   initial begin
     restore_none = '{96'h0, 96'h0};
+    restore_all = '{3'b111, 3'b111};
+    restore_failed = '{3'b000, 3'b000};
     foreach (lane_count[l]) lane_count[l] = '0;
   end
 
@@ -58,7 +61,7 @@ module tb_control_reset;
     .clk_ctrl, .rst_n(rst_ctrl_n),
     .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
     .run, .link_enable, .test_mode, .scrub_off, .passes, .dump_length, .lane_enable, .soft_reset,
-    .shadow_data, .shadow_write, .restore_done(2'b11), .restore_ok(2'b00), .restore_data(restore_none),
+    .shadow_data, .shadow_write, .restore_done(restore_all), .restore_ok(restore_failed), .restore_data(restore_none),
     .pll_locked, .timebase_state(2'd1), .dump_sending(1'b0), .reset_active, .lane_locked(16'h0),
     .lane_flagged(16'h0), .timebase_spectrum(48'h0), .dump_number(32'h0), .lane_count,
     .event_drain_loss(1'b0), .event_uncorrectable(1'b0), .restored, .defaults_used

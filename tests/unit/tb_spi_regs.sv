@@ -54,14 +54,22 @@ module tb_spi_regs;
   logic event_drain_loss [PORTS], event_uncorrectable [PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
+    // every register-file copy sees the same level of each controller
+    logic [2:0] done_copies [2], ok_copies [2];
+
+    for (genvar k = 0; k < 2; k++) begin : g_controller
+      assign done_copies[k] = {3{restore_done[p][k]}};
+      assign ok_copies[k] = {3{restore_ok[p][k]}};
+    end
+
     spi_regs #(.RESTORE_TIMEOUT(p == 4 ? TIMEOUT_CYCLES : 500_000)) u_regs (
       .clk_ctrl(clk), .rst_n(rst_n[p]),
       .spi_sclk, .spi_cs_n(spi_cs_n[p]), .spi_mosi, .spi_miso(spi_miso[p]), .spi_miso_oe(spi_miso_oe[p]),
       .run(run[p]), .link_enable(link_enable[p]), .test_mode(test_mode[p]), .scrub_off(scrub_off[p]),
       .passes(passes[p]), .dump_length(dump_length[p]), .lane_enable(lane_enable[p]),
       .soft_reset(soft_reset[p]),
-      .shadow_data(shadow_data[p]), .shadow_write(shadow_write[p]), .restore_done(restore_done[p]),
-      .restore_ok(restore_ok[p]), .restore_data(restore_data[p]),
+      .shadow_data(shadow_data[p]), .shadow_write(shadow_write[p]), .restore_done(done_copies),
+      .restore_ok(ok_copies), .restore_data(restore_data[p]),
       .pll_locked, .timebase_state, .dump_sending, .reset_active, .lane_locked, .lane_flagged,
       .timebase_spectrum, .dump_number, .lane_count,
       .event_drain_loss(event_drain_loss[p]), .event_uncorrectable(event_uncorrectable[p]),

@@ -36,7 +36,7 @@ module tb_sram_upset;
 `define TWIN(p) \
   logic p``drain_ready, p``drain_valid, p``resp_valid, p``resp_corrected, p``resp_uncorrectable, p``resp_stale; \
   logic [2:0] p``req_ready; logic [63:0] p``resp_data; logic p``dump_ready_toggle; \
-  logic p``restore_done, p``restore_ok; logic [95:0] p``restore_data; \
+  logic [2:0] p``restore_done, p``restore_ok; logic [95:0] p``restore_data; \
   logic p``sram_clk, p``ce_n, p``we_n, p``oe_n, p``adv_n, p``dq_oe; logic [16:0] p``sram_a; logic [35:0] p``dq_o, p``dq_i; \
   logic p``corrected, p``uncorrectable, p``compare_mismatch, p``retry_failed; \
   logic [1:0] p``fifo_corrected, p``fifo_uncorrectable; \
@@ -205,10 +205,10 @@ module tb_sram_upset;
     $display("restore done %b and %b, ok %b and %b, data %h and %h", reference_restore_done, upset_restore_done,
              reference_restore_ok, upset_restore_ok, reference_restore_data, upset_restore_data);
     if (!planned) $display("FAIL sram_upset_%s: the restore did not run as planned", test);
-    else if (!reference_restore_done || reference_restore_ok !== verdict
+    else if (reference_restore_done !== 3'b111 || reference_restore_ok !== {3{verdict}}
              || (verdict && (reference_restore_data[79:0] !== record[79:0] || ^reference_restore_data)))
       $display("FAIL sram_upset_%s: the undisturbed restore did not end as the shadow asks", test);
-    else if (!upset_restore_done || upset_restore_ok !== reference_restore_ok)
+    else if (upset_restore_done !== 3'b111 || upset_restore_ok !== reference_restore_ok)
       $display("FAIL sram_upset_%s: the upset changed the restore's verdict", test);
     else if (test == "restore_late" && !(^upset_restore_data))
       $display("FAIL sram_upset_%s: the upset record's parity does not show the upset", test);
