@@ -844,7 +844,7 @@ SRAM            control         readout response toggle and sum, request   Hands
 SRAM            control         ``dump_ready`` with summed and lost counts Handshake    20
 control         core            ``RUN``, ``PASSES``, ``TEST``, M, lane     Settings     11.11
                                 enable
-control         SRAM            ``SCRUB_OFF``                              Settings     8.33
+control         SRAM            ``RUN``, ``SCRUB_OFF``                     Settings     8.33
 control         SRAM            shadow record and write strobe             Handshake    8.33
 SRAM            control         restore record, done and pass              Handshake    20
 core            control         timebase number and state, dump number,    Settings     20

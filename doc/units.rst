@@ -1691,6 +1691,7 @@ Signal                               Dir  Content
 ``readout``                          in   The framer is sending (``dump_sending``),
                                           control domain
 ``scrub_off``                        in   ``SCRUB_OFF``, SRAM domain
+``run``                              in   ``RUN``, SRAM domain
 ``shadow_data[95:0]``,               in   Register shadow write, control domain
 ``shadow_write``
 ``restore_done``,                    out  Shadow read after configuration, control
@@ -1963,17 +1964,23 @@ side.
 Scrubber
 ~~~~~~~~
 
-The scrubber walks the codewords of the ready buffers, then the two shadow
-codewords once the shadow holds a valid record, then the 64 count codewords,
-and jumps over a buffer that is not ready. It issues only when the drain FIFO is
-empty, no short integration is in progress and no write other than a scrub is
-in flight, so a scrub never lands after a write of the same word (R2, R9). A
-scrub writes back only a corrected word whose copies agree. With about a third
-of the frames free the walk of one buffer takes about 3 ms, and while the
-correlator is stopped about 1 ms. Buffers that are not ready are not scrubbed,
-because they hold nothing that will be read and, after power-up, words that
-are not codewords. ``scrub_off`` stops the walk. The walk position
-(``scrub_word``) is datapath, because an upset in it only moves the walk.
+The scrubber walks the codewords of both buffers, then the two shadow
+codewords once the shadow holds a valid record, then the 64 count codewords.
+While ``run`` is set it jumps over a buffer that is not ready, because the
+integrating buffer is rewritten by its own traffic. While ``run`` is clear it
+takes both buffers, so the partial sums of a stopped dump are scrubbed until
+its boundary. Once ``run`` is set again the walk leaves a buffer that is not
+ready at its next step, long before the first drain can arrive. It issues only
+when the drain FIFO is empty, no short integration is in progress and no write
+other than a scrub is in flight, so a scrub never lands after a write of the
+same word (R2, R9). A scrub writes back only a corrected word whose copies
+agree. With about a third of the frames free the walk of one buffer takes
+about 3 ms, and while the correlator is stopped about 1 ms. Note that after
+power-up a buffer that no dump has written holds words that are not
+codewords, so a walk while stopped counts each of them as uncorrectable on
+every pass until a drain writes it. ``scrub_off`` stops the walk. The walk
+position (``scrub_word``) is datapath, because an upset in it only moves the
+walk.
 
 Register shadow
 ~~~~~~~~~~~~~~~

@@ -118,7 +118,7 @@ module xcorr_top
   logic [15:0] lane_enable_l, lane_enable_r, core_lane_enable;
   logic [15:0] core_m;
   logic [1:0]  core_passes;
-  logic        core_test, core_run, core_default, sram0_scrub_off, sram1_scrub_off;
+  logic        core_test, core_run, core_default, sram0_scrub_off, sram1_scrub_off, sram0_run, sram1_run;
 
   settings_sync #(.W(16), .INIT(16'hFFFF)) u_enable_l (
     .clk(clk_lane_l), .rst_n(3'b111), .source(set_lane_enable), .value(lane_enable_l)
@@ -134,11 +134,12 @@ module xcorr_top
     .value({core_lane_enable, core_m, core_passes, core_test, core_run, core_default})
   );
 
-  settings_sync #(.W(1)) u_scrub0 (
-    .clk(clk_sram), .rst_n(3'b111), .source(set_scrub_off), .value(sram0_scrub_off)
+  settings_sync #(.W(2), .INIT(2'b10)) u_scrub0 (
+    .clk(clk_sram), .rst_n(3'b111), .source({set_run, set_scrub_off}), .value({sram0_run, sram0_scrub_off})
   );
 
   assign sram1_scrub_off = sram0_scrub_off;
+  assign sram1_run = sram0_run;
 
   // lane receivers, four per group
   logic [63:0] lane_word [NUM_ANT];
@@ -334,12 +335,14 @@ module xcorr_top
 
   // Icarus takes neither a port expression of the genvar nor an array slice
   // on an output, so both go through nets of their own.
-  logic clk_cap [2], sram_scrub_off [2];
+  logic clk_cap [2], sram_scrub_off [2], sram_run [2];
 
   assign clk_cap[0] = clk_cap0;
   assign clk_cap[1] = clk_cap1;
   assign sram_scrub_off[0] = sram0_scrub_off;
   assign sram_scrub_off[1] = sram1_scrub_off;
+  assign sram_run[0] = sram0_run;
+  assign sram_run[1] = sram1_run;
 
   for (genvar k = 0; k < 2; k++) begin : g_sram
     sram_ctrl #(.INDEX(k)) u_sram (
@@ -369,6 +372,7 @@ module xcorr_top
       .held_word(count_word[k]),
       .readout(dump_sending),
       .scrub_off(sram_scrub_off[k]),
+      .run(sram_run[k]),
       .shadow_data,
       .shadow_write,
       .restore_done(restore_done[k]),

@@ -68,7 +68,7 @@ RULES = [
 
     # settings and status
     (["RUN, PASSES, TEST, M, lane enable"], "u_core_settings.*", None),
-    (["SCRUB_OFF"], "u_scrub0.*", None),
+    (["RUN, SCRUB_OFF"], "u_scrub0.*", None),
     (["timebase number and state, dump number, lane flags"], "u_timebase_state.*", None),
     (["timebase number and state, dump number, lane flags"], "u_lane_flagged.*", None),
     (["timebase number and state, dump number, lane flags"], "u_timebase_snapshot.*", None),

@@ -43,6 +43,7 @@ module sram_ctrl
   output logic [33:0] held_word,
   input  logic        readout,
   input  logic        scrub_off,
+  input  logic        run,
 
   input  logic [95:0] shadow_data,
   input  logic        shadow_write,
@@ -201,6 +202,7 @@ module sram_ctrl
     logic        request_present;
     logic [1:0]  request_dump;
     logic        scrub_idle;
+    logic        run;
     logic        scrub_count;
     logic [1:0]  scrub_area;
     logic        retry_reads;
@@ -324,10 +326,11 @@ module sram_ctrl
     p.head_decision = 4'(head_decision);
     p.head_reads = head_decision == D_SUM && x.si_add && !x.si_spoiled;
 
+    // while stopped the walk takes both buffers
     skip = 1'b0;
     if (!look.scrub_count) begin
-      if (look.scrub_area == 2'd0) skip = !x.ready[0];
-      else if (look.scrub_area == 2'd1) skip = !x.ready[1];
+      if (look.scrub_area == 2'd0) skip = !x.ready[0] && look.run;
+      else if (look.scrub_area == 2'd1) skip = !x.ready[1] && look.run;
       else skip = !x.shadow_valid;
     end
     p.scrub = !fixed && look.scrub_idle && !skip && !x.busy && !exact;
@@ -1089,6 +1092,7 @@ module sram_ctrl
   assign look.request_present = request_valid;
   assign look.request_dump = request[16:15];
   assign look.scrub_idle = !scrub_off && !head_valid;
+  assign look.run = run;
   assign look.scrub_count = scrub_count;
   assign look.scrub_area = scrub_area;
   assign look.retry_reads = op_old.access && !op_old.ebr;
@@ -1111,14 +1115,15 @@ module sram_ctrl
       read_word <= codeword(request[15], request[14:10], request[9:0]);
     end
 
-  // Scrub walk over the ready buffers, the shadow and the count RAM. An upset
-  // here only moves the walk, so it is datapath.
+  // Scrub walk over the ready buffers, or both buffers while stopped, the
+  // shadow and the count RAM. An upset here only moves the walk, so it is
+  // datapath.
 
   always_comb begin
     scrub_skip = 1'b0;
     if (!scrub_count) begin
-      if (scrub_word < 16'(BUFFER_WORDS)) scrub_skip = !s.ready[0];
-      else if (scrub_word < SHADOW_WORD) scrub_skip = !s.ready[1];
+      if (scrub_word < 16'(BUFFER_WORDS)) scrub_skip = !s.ready[0] && run;
+      else if (scrub_word < SHADOW_WORD) scrub_skip = !s.ready[1] && run;
       else scrub_skip = !s.shadow_valid;
     end
   end

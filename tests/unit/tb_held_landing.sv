@@ -26,7 +26,7 @@ module tb_held_landing;
     .clk_sram, .clk_cap, .rst_n, .rst_n_voted(rst_n[0]), .clk_core, .rst_core_n, .drain_valid, .drain_data,
     .drain_ready, .clk_ctrl, .rst_ctrl_n, .rst_link_n, .req_valid(1'b0), .req_ready(), .req_data(17'h0),
     .resp_valid(), .resp_ready(1'b1), .resp_data(), .resp_corrected(), .resp_uncorrectable(), .resp_stale(),
-    .dump_ready_toggle, .held_channel, .held_word, .readout(1'b0), .scrub_off(1'b0),
+    .dump_ready_toggle, .held_channel, .held_word, .readout(1'b0), .scrub_off(1'b0), .run(1'b1),
     .shadow_data(96'h0), .shadow_write(1'b0), .restore_done(), .restore_ok(), .restore_data(),
     .sram_clk, .sram_a, .sram_ce_n(ce_n), .sram_we_n(we_n), .sram_oe_n(oe_n), .sram_adv_n(adv_n),
     .sram_dq_o(dq_o), .sram_dq_oe(dq_oe), .sram_dq_i(dq_i), .corrected(), .uncorrectable(),
