@@ -177,7 +177,10 @@ so the pipeline has no bypass and no hazard check.
 ready states and the short integration in progress, and empties both FIFOs on
 both sides. The controller then discards sum words until the next header. The
 framer abandons the dump it is reading, because its queued requests are gone,
-and R7 would mark any later answer stale anyway.
+and R7 would mark any later answer stale anyway. The ended marks of R8 are kept,
+so a dump that was still landing its last channels becomes ready when they land
+(the unit document gives how). The message model clears them with the rest and
+does not cover this.
 
 **R14 Timing the models assume.** Outside a reset the controller takes every
 drain word within a block (the access budget leaves it a third spare), so the

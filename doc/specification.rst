@@ -961,8 +961,15 @@ SRAM        both controllers with their flags,  The SRAMs are deselected and ``d
                                                 count includes what the reset removed, unless the
                                                 drain's deadline passed before the FIFO was back
                                                 and it sent a lost header. The dump is flagged
-                                                partial. The SRAM contents and the shadow are
-                                                kept.
+                                                partial. A reset after a boundary, while the dump
+                                                that ended there still lands its last channels,
+                                                empties the channels of that dump that had landed,
+                                                and the dump is sent when its last channels land,
+                                                flagged partial. A channel whose last short
+                                                integration the reset cuts off has ended the dump,
+                                                and one whose header the reset takes out of the
+                                                FIFO ends it when its next header arrives. The
+                                                SRAM contents and the shadow are kept.
 Control     SPI port, error log, status logic   The SPI port ignores transfers and ``spi_miso``
                                                 stays high-impedance. The error counts restart at
                                                 zero, the interrupt pin falls, and

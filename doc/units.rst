@@ -1882,6 +1882,31 @@ example one abandoned by a core reset, never becomes ready. The header with
 mark back and lowers the count. The held counts change again only when the
 next dump lands, after the readout deadline of the dump they describe.
 
+An SRAM reset clears the flags and keeps the ended marks. The walk after the
+reset reads each table word, writes it back with its flags clear, and a cycle
+later adds its marks to ``ended0`` or ``ended1``, so the counts agree with the
+marks wherever the reset fell. A dump that was still landing its last channels
+at the reset therefore becomes ready when they land, and the channels that had
+landed before it read as empty because their flags and counts were cleared.
+Configuration clears the table copies. Two cases of a channel whose last short
+integration the reset removes need more:
+
+* When the short integration is in progress, its channel and buffer are kept
+  through the reset in ``u_cut``, a ``tmr_reg`` that only configuration resets.
+  It follows the state and holds while sums are discarded. The walk sets that
+  channel's mark, as a cut would have.
+* When the reset empties the FIFO of the header, the channel is taken from the
+  first sum word discarded after the reset (``orphan``). Its next header comes
+  about 16 blocks later, and when that header opens a dump, the lost short
+  integration was the last of the other buffer's dump, which the header ends.
+  This end sets no mark, since the mark lies in another table word, and the
+  landing's copy clears the buffer's marks in any case. A copy that starts this
+  way waits for the end of the short integration that the header starts.
+
+A header with ``lost`` and ``last_of_dump``, which has no sums, is not seen at
+all when the reset takes it out of the FIFO, and its dump then never becomes
+ready.
+
 Held counts
 ~~~~~~~~~~~
 

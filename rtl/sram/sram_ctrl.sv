@@ -143,6 +143,12 @@ module sram_ctrl
     logic [5:0]  clear_index;
     logic [5:0]  ended0;
     logic [5:0]  ended1;
+    logic        marks_due;
+    logic        marks_buffer;
+    logic [2:0]  marks;
+    logic        orphan_wait;
+    logic        orphan;
+    logic [4:0]  orphan_u;
     logic        end_pending;
     logic        leave_pending;
     logic        end_buffer;
@@ -166,6 +172,7 @@ module sram_ctrl
     state.init = 1'b1;
     state.clearing = 1'b1;
     state.discarding = 1'b1;
+    state.orphan_wait = 1'b1;
     state.kind_new = K_NONE;
     state.kind_old = K_NONE;
     state.shadow = SH_READ0;
@@ -188,6 +195,9 @@ module sram_ctrl
     logic        shadow_pending;
     logic        table_flag;
     logic        table_ended;
+    logic [3:0]  table_marks;
+    logic        cut_last;
+    logic [4:0]  cut_u;
     logic        compared;
     logic        match;
     logic        retried;
@@ -239,9 +249,11 @@ module sram_ctrl
     return {chan[5], chan[3:0]};
   endfunction
 
-  // table word and bit of the decision, prepared in phase 3
+  // Table word and bit of the decision, prepared in phase 3. A landing that
+  // a lost header ends can start its copy while a short integration runs,
+  // whose end then comes first.
   function automatic logic [5:0] place_of(input state_t x, input inputs_t in);
-    if (x.snap_copy) return {x.snap_buffer, x.snap_u};
+    if (x.snap_copy && !(x.busy && x.si_taken == LAST_SUM)) return {x.snap_buffer, x.snap_u};
     if (x.busy) return {x.si_buffer, x.si_u};
     return {in.head_buffer, in.head_chan[5], in.head_chan[3:0]};
   endfunction
@@ -427,15 +439,26 @@ module sram_ctrl
     logic own;
     logic end_event, end_buffer, leave_event;
     logic [5:0] ended;
+    logic orphan_end;
     n = x;
     own = in.head_chan[4] == 1'(INDEX);
 
     n.phase = (x.phase == 3'(FRAME - 1)) ? 3'd0 : x.phase + 3'd1;
 
-    // table cleared after a reset
+    // After a reset the walk clears the flags and keeps the ended marks, so
+    // a dump that was still landing its last channels can still become
+    // ready. Each word's marks are counted a cycle after its read, which
+    // makes the counts agree with the marks however the reset fell.
     if (x.init) begin
       n.walk = up.walk;
       if (up.walk_last) n.init = 1'b0;
+    end
+    n.marks_due = x.init;
+    n.marks_buffer = x.walk[3];
+    n.marks = 3'($countones(in.table_marks));
+    if (x.marks_due) begin
+      if (x.marks_buffer) n.ended1 = x.ended1 + {3'd0, x.marks};
+      else n.ended0 = x.ended0 + {3'd0, x.marks};
     end
 
     // compare of the operation issued last frame
@@ -549,9 +572,28 @@ module sram_ctrl
     end_event = ((dec == D_COMPLETE || dec == D_CUT || dec == D_ABORT) && x.si_last && !in.table_ended)
                 || (dec == D_HEADER && own && in.head_lost && in.head_last && (in.head_first || !in.table_ended));
     leave_event = dec == D_HEADER && own && in.head_first && in.table_ended;
-    n.end_pending = end_event;
+
+    // A reset that empties the FIFO of a short integration's header leaves
+    // its channel unknown until its sums arrive, and whether it was the last
+    // of its dump until the channel's next header. A next header that opens
+    // a dump ends the lost one's dump in the other buffer. That end sets no
+    // mark, since the mark sits in another table word, and the landing's copy
+    // clears all marks of the buffer anyway.
+    if (dec == D_DROP && x.orphan_wait) begin
+      n.orphan_wait = 1'b0;
+      n.orphan = !(in.cut_last && in.cut_u == chan_u(in.head_chan));
+      n.orphan_u = chan_u(in.head_chan);
+    end
+    orphan_end = dec == D_HEADER && own && x.orphan && chan_u(in.head_chan) == x.orphan_u && in.head_first
+                 && !end_event && !leave_event;
+    if (dec == D_HEADER) begin
+      n.orphan_wait = 1'b0;
+      if (own && chan_u(in.head_chan) == x.orphan_u) n.orphan = 1'b0;
+    end
+
+    n.end_pending = end_event || orphan_end;
     n.leave_pending = leave_event;
-    n.end_buffer = end_buffer;
+    n.end_buffer = orphan_end ? !in.head_buffer : end_buffer;
 
     ended = up.ended;
     if (x.end_pending || x.leave_pending) begin
@@ -814,6 +856,8 @@ module sram_ctrl
   logic      crc_match [3], restore_bad [3];
   logic      compare_voted;
   logic [7:0] table_read [3];
+  logic [3:0] table_marks [3], kept_marks [3];
+  logic [6:0] cut_d [3], cut_v [3];
   op_t       op_new, op_old, op_issue;
 
   tmr_reg #(.W(4)) u_decision (.clk(clk_sram), .rst_n(rst_n), .d(decision_d), .v(decision_v));
@@ -864,6 +908,9 @@ module sram_ctrl
       in_copy = in;
       in_copy.table_flag = bits_v[i][1];
       in_copy.table_ended = bits_v[i][0];
+      in_copy.table_marks = kept_marks[i];
+      in_copy.cut_last = cut_v[i][6];
+      in_copy.cut_u = cut_v[i][4:0];
       in_copy.request_ok = prepared_own.request_seen && request_valid_copy[i];
       in_copy.shadow_pending = shadow_pending[i];
       in_copy.compared = own.phase == 3'd2 && own.kind_old != K_NONE;
@@ -879,7 +926,8 @@ module sram_ctrl
       .read_b(table_read[1]),
       .read_c(table_read[2]),
       .place(place_v[i][1:0]),
-      .bits(table_bits)
+      .bits(table_bits),
+      .marks(table_marks[i])
     );
 
     assign fixed_d[i] = (own.phase == 3'd2) ? fixed_of(v[i], look_copy) : fixed_v[i];
@@ -957,13 +1005,16 @@ module sram_ctrl
 
     assign own = v[i];
 
-    assign read_address = place_v[i][6] ? place_v[i][5:2] : table_address;
+    // the walk after a reset reads and writes the same word in one cycle
+    assign read_address = own.init ? own.walk : place_v[i][6] ? place_v[i][5:2] : table_address;
     assign write_address[i] = own.init ? own.walk : written[i];
     assign table_write[i] = own.init || own.phase != 3'd0;
 
+    // The last word of the walk is written once more in the cycle after it,
+    // from word_q, so word_q holds the kept marks too.
     always_ff @(posedge clk_sram) begin
       written[i] <= read_address;
-      word_q[i] <= own.init ? 8'h0 : table_word;
+      word_q[i] <= own.init ? {kept_marks[i], 4'h0} : table_word;
     end
 
     sram_table u_table (
@@ -977,6 +1028,28 @@ module sram_ctrl
   end
 
   tmr_vote #(.W(8)) u_table_vote (.a(table_read[0]), .b(table_read[1]), .c(table_read[2]), .y(table_word));
+
+  // A last short integration that a reset cuts short has ended its dump, so
+  // the walk after the reset marks it. Its place is kept through the reset by
+  // a register that only configuration resets. It follows the state and
+  // holds while sums are discarded, which also covers the walk.
+  for (genvar i = 0; i < 3; i++) begin : g_cut
+    /* verilator lint_off UNUSEDSIGNAL */
+    state_t own;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [6:0] cut;
+
+    assign own = v[i];
+    assign cut = cut_v[i];
+    assign cut_d[i] = (own.init || own.discarding) ? cut_v[i] : {own.busy && own.si_last, own.si_buffer, own.si_u};
+
+    always_comb begin
+      kept_marks[i] = table_marks[i];
+      if (cut[6] && own.walk == cut[5:2]) kept_marks[i][cut[1:0]] = 1'b1;
+    end
+  end
+
+  tmr_reg #(.W(7)) u_cut (.clk(clk_sram), .rst_n(3'b111), .d(cut_d), .v(cut_v));
 
   // readout reads look up their flag in phase 4
   logic [15:0] scrub_word;
@@ -1054,7 +1127,7 @@ module sram_ctrl
         if (change && table_place[i][k] && flag_write) table_new[i][k] = flag_value;
         if (change && table_place[i][k] && ended_write) table_new[i][4 + k] = ended_value;
       end
-      if (own.init) table_new[i] = '0;
+      if (own.init) table_new[i] = {kept_marks[i], 4'h0};
     end
   end
 
@@ -1080,6 +1153,9 @@ module sram_ctrl
   assign in.fifo_uncorrectable = drain_uncorrectable;
   assign in.request_ok = 1'b0;
   assign in.shadow_pending = 1'b0;
+  assign in.table_marks = 4'h0;
+  assign in.cut_last = 1'b0;
+  assign in.cut_u = 5'h0;
 
   // scrub region, registered since the walk moves only at the end of a frame
   logic [1:0] scrub_area;
@@ -1783,7 +1859,7 @@ module sram_ctrl
 endmodule
 
 // A sequencer copy picks its flag and ended bits from each of the three table
-// reads by its own place and votes them. The module is kept because synthesis
+// reads by its own place and votes them, and votes the word's ended marks. The module is kept because synthesis
 // would otherwise vote the reads once for all three copies.
 (* keep_hierarchy *)
 module sram_table_pick (
@@ -1791,7 +1867,8 @@ module sram_table_pick (
   input  logic [7:0] read_b,
   input  logic [7:0] read_c,
   input  logic [1:0] place,
-  output logic [1:0] bits
+  output logic [1:0] bits,
+  output logic [3:0] marks
 );
 
   logic [1:0] a, b, c;
@@ -1800,6 +1877,9 @@ module sram_table_pick (
   assign b = {read_b[{1'b0, place}], read_b[{1'b1, place}]};
   assign c = {read_c[{1'b0, place}], read_c[{1'b1, place}]};
   assign bits = (a & b) | (a & c) | (b & c);
+
+  // ended marks of the whole word, for the walk after a reset
+  assign marks = (read_a[7:4] & read_b[7:4]) | (read_a[7:4] & read_c[7:4]) | (read_b[7:4] & read_c[7:4]);
 
 endmodule
 

@@ -12,6 +12,9 @@ module sram_table (
   (* ram_style = "distributed" *)
   logic [7:0] memory [16];
 
+  // configuration clears the flags and the ended marks, which a reset keeps
+  initial for (int k = 0; k < 16; k++) memory[k] = '0;
+
   always_ff @(posedge clk)
     if (write) memory[write_address] <= write_data;
 
