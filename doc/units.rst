@@ -1694,9 +1694,9 @@ Signal                               Dir  Content
 ``run``                              in   ``RUN``, SRAM domain
 ``shadow_data[95:0]``,               in   Register shadow write, control domain
 ``shadow_write``
-``restore_done``,                    out  Shadow read after configuration, control
-``restore_ok``,                           domain, levels
-``restore_data[95:0]``
+``restore_done[2:0]``,               out  Shadow read after configuration, control
+``restore_ok[2:0]``,                      domain, levels. Bit ``i`` of done and ok
+``restore_data[95:0]``                    goes to copy ``i`` of the register file
 ``sram_clk``, ``sram_a[16:0]``,      out  Pins
 ``sram_ce_n``, ``sram_we_n``,
 ``sram_oe_n``, ``sram_adv_n``
@@ -2013,7 +2013,12 @@ Register shadow
 After every SRAM reset the controller reads the two shadow codewords at words
 69,632 to 69,635, computes the CRC-32 of the record one bit a cycle, and sets
 ``restore_ok`` when the CRC matches and neither codeword was uncorrectable, and
-``restore_done`` a cycle later. ``restore_data`` is
+``restore_done`` a cycle later. Both levels cross into the control domain in a
+``sync_bits_tmr`` (``u_restore``) whose copy ``i`` takes copy ``i`` of the
+state and gives bit ``i`` of the outputs. Its flip-flops start at zero from
+configuration as well as from the control reset, because the register file
+reads the levels from its first control edge, before that reset has ended.
+``restore_data`` is
 ``{parity, 15'h0, LANE_ENABLE, 16'h0, DUMP_LENGTH, CONTROL}`` as read. A
 ``shadow_write`` pulse toggles a register in the control domain. When the
 toggle reaches the SRAM domain after the restore, controller ``k`` waits ``64 k``
@@ -2282,7 +2287,9 @@ The SPI port (``u_port``) and the file (``u_file``) are triplicated with a
 next-state logic per copy. Copy ``i`` shifts, decodes writes and restores from
 its own votes of both registers and drops a soft reset pulse on its own control
 reset chain, so no voter or next-state logic is shared. The
-settings and ``spi_miso`` are taken from the outputs' voters.
+settings and ``spi_miso`` are taken from the outputs' voters. Copy ``i`` also
+takes bit ``i`` of each controller's ``restore_done`` and ``restore_ok``, so an
+upset of a restore level reaches one copy of the file only.
 
 The chip select samples (``u_select``) are kept out of the control reset, and
 the port's ``ignoring`` bit is set by that reset. The bit clears only when a
