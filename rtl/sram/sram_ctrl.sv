@@ -1859,8 +1859,9 @@ module sram_ctrl
 endmodule
 
 // A sequencer copy picks its flag and ended bits from each of the three table
-// reads by its own place and votes them, and votes the word's ended marks. The module is kept because synthesis
-// would otherwise vote the reads once for all three copies.
+// reads by its own place and votes them, and votes the word's ended marks.
+// The module is kept because synthesis would otherwise vote the reads once
+// for all three copies.
 (* keep_hierarchy *)
 module sram_table_pick (
   input  logic [7:0] read_a,
