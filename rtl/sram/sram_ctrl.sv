@@ -986,12 +986,15 @@ module sram_ctrl
 
     always_comb begin
       place_d[i] = place_v[i];
-      if (own.phase == 3'd3 && !own.init) place_d[i] = {1'b1, place_of(v[i], in)};
+      if (own.init) place_d[i] = {own.walk != 4'd15, own.walk + 4'd1, 2'b00};
+      else if (own.phase == 3'd3) place_d[i] = {1'b1, place_of(v[i], in)};
       else if (own.phase == 3'(FRAME - 1)) place_d[i][6] = 1'b0;
     end
   end
 
-  tmr_reg #(.W(7)) u_place (.clk(clk_sram), .rst_n(rst_n), .d(place_d), .v(place_v));
+  // The walk after a reset reads its words by the place, one step ahead of
+  // the walk, so a reset leaves the place at word 0.
+  tmr_reg #(.W(7), .INIT(7'b1000000)) u_place (.clk(clk_sram), .rst_n(rst_n), .d(place_d), .v(place_v));
   tmr_vote #(.W(3)) u_place_vote (.a({place_v[0][6], place_v[0][1:0]}), .b({place_v[1][6], place_v[1][1:0]}),
                                   .c({place_v[2][6], place_v[2][1:0]}), .y(place));
 
@@ -1006,7 +1009,7 @@ module sram_ctrl
     assign own = v[i];
 
     // the walk after a reset reads and writes the same word in one cycle
-    assign read_address = own.init ? own.walk : place_v[i][6] ? place_v[i][5:2] : table_address;
+    assign read_address = place_v[i][6] ? place_v[i][5:2] : table_address;
     assign write_address[i] = own.init ? own.walk : written[i];
     assign table_write[i] = own.init || own.phase != 3'd0;
 
