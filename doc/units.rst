@@ -1905,7 +1905,11 @@ integration the reset removes need more:
 
 A header with ``lost`` and ``last_of_dump``, which has no sums, is not seen at
 all when the reset takes it out of the FIFO, and its dump then never becomes
-ready.
+ready. A reset during the 32 frames in which a landed dump's counts are copied
+abandons that dump, as it abandons one being read out. An end taken for a lost
+header raises the count without a mark, so if its dump still never lands, the
+next dump in that buffer becomes ready one channel early unless another SRAM
+reset counts the marks again in between.
 
 Held counts
 ~~~~~~~~~~~
