@@ -1715,11 +1715,12 @@ Signal                               Dir  Content
 ``readout``                          in   The framer is sending (``dump_sending``),
                                           control domain
 ``scrub_off``                        in   ``SCRUB_OFF``, SRAM domain
+``run``                              in   ``RUN``, SRAM domain
 ``shadow_data[95:0]``,               in   Register shadow write, control domain
 ``shadow_write``
-``restore_done``,                    out  Shadow read after configuration, control
-``restore_ok``,                           domain, levels
-``restore_data[95:0]``
+``restore_done[2:0]``,               out  Shadow read after configuration, control
+``restore_ok[2:0]``,                      domain, levels. Bit ``i`` of done and ok
+``restore_data[95:0]``                    goes to copy ``i`` of the register file
 ``sram_clk``, ``sram_a[16:0]``,      out  Pins
 ``sram_ce_n``, ``sram_we_n``,
 ``sram_oe_n``, ``sram_adv_n``
@@ -1929,6 +1930,35 @@ example one abandoned by a core reset, never becomes ready. The header with
 mark back and lowers the count. The held counts change again only when the
 next dump lands, after the readout deadline of the dump they describe.
 
+An SRAM reset clears the flags and keeps the ended marks. The walk after the
+reset reads each table word, writes it back with its flags clear, and a cycle
+later adds its marks to ``ended0`` or ``ended1``, so the counts agree with the
+marks wherever the reset fell. A dump that was still landing its last channels
+at the reset therefore becomes ready when they land, and the channels that had
+landed before it read as empty because their flags and counts were cleared.
+Configuration clears the table copies. Two cases of a channel whose last short
+integration the reset removes need more:
+
+* When the short integration is in progress, its channel and buffer are kept
+  through the reset in ``u_cut``, a ``tmr_reg`` that only configuration resets.
+  It follows the state and holds while sums are discarded. The walk sets that
+  channel's mark, as a cut would have.
+* When the reset empties the FIFO of the header, the channel is taken from the
+  first sum word discarded after the reset (``orphan``). Its next header comes
+  about 16 blocks later, and when that header opens a dump, the lost short
+  integration was the last of the other buffer's dump, which the header ends.
+  This end sets no mark, since the mark lies in another table word, and the
+  landing's copy clears the buffer's marks in any case. A copy that starts this
+  way waits for the end of the short integration that the header starts.
+
+A header with ``lost`` and ``last_of_dump``, which has no sums, is not seen at
+all when the reset takes it out of the FIFO, and its dump then never becomes
+ready. A reset during the 32 frames in which a landed dump's counts are copied
+abandons that dump, as it abandons one being read out. An end taken for a lost
+header raises the count without a mark, so if its dump still never lands, the
+next dump in that buffer becomes ready one channel early unless another SRAM
+reset counts the marks again in between.
+
 Held counts
 ~~~~~~~~~~~
 
@@ -2011,17 +2041,23 @@ side.
 Scrubber
 ~~~~~~~~
 
-The scrubber walks the codewords of the ready buffers, then the two shadow
-codewords once the shadow holds a valid record, then the 64 count codewords,
-and jumps over a buffer that is not ready. It issues only when the drain FIFO is
-empty, no short integration is in progress and no write other than a scrub is
-in flight, so a scrub never lands after a write of the same word (R2, R9). A
-scrub writes back only a corrected word whose copies agree. With about a third
-of the frames free the walk of one buffer takes about 3 ms, and while the
-correlator is stopped about 1 ms. Buffers that are not ready are not scrubbed,
-because they hold nothing that will be read and, after power-up, words that
-are not codewords. ``scrub_off`` stops the walk. The walk position
-(``scrub_word``) is datapath, because an upset in it only moves the walk.
+The scrubber walks the codewords of both buffers, then the two shadow
+codewords once the shadow holds a valid record, then the 64 count codewords.
+While ``run`` is set it jumps over a buffer that is not ready, because the
+integrating buffer is rewritten by its own traffic. While ``run`` is clear it
+takes both buffers, so the partial sums of a stopped dump are scrubbed until
+its boundary. Once ``run`` is set again the walk leaves a buffer that is not
+ready at its next step, long before the first drain can arrive. It issues only
+when the drain FIFO is empty, no short integration is in progress and no write
+other than a scrub is in flight, so a scrub never lands after a write of the
+same word (R2, R9). A scrub writes back only a corrected word whose copies
+agree. With about a third of the frames free the walk of one buffer takes
+about 3 ms, and while the correlator is stopped about 1 ms. Note that after
+power-up a buffer that no dump has written holds words that are not
+codewords, so a walk while stopped counts each of them as uncorrectable on
+every pass until a drain writes it. ``scrub_off`` stops the walk. The walk
+position (``scrub_word``) is datapath, because an upset in it only moves the
+walk.
 
 Register shadow
 ~~~~~~~~~~~~~~~
@@ -2029,7 +2065,12 @@ Register shadow
 After every SRAM reset the controller reads the two shadow codewords at words
 69,632 to 69,635, computes the CRC-32 of the record one bit a cycle, and sets
 ``restore_ok`` when the CRC matches and neither codeword was uncorrectable, and
-``restore_done`` a cycle later. ``restore_data`` is
+``restore_done`` a cycle later. Both levels cross into the control domain in a
+``sync_bits_tmr`` (``u_restore``) whose copy ``i`` takes copy ``i`` of the
+state and gives bit ``i`` of the outputs. Its flip-flops start at zero from
+configuration as well as from the control reset, because the register file
+reads the levels from its first control edge, before that reset has ended.
+``restore_data`` is
 ``{parity, 15'h0, LANE_ENABLE, 16'h0, DUMP_LENGTH, CONTROL}`` as read. A
 ``shadow_write`` pulse toggles a register in the control domain. When the
 toggle reaches the SRAM domain after the restore, controller ``k`` waits ``64 k``
@@ -2330,7 +2371,9 @@ The SPI port (``u_port``) and the file (``u_file``) are triplicated with a
 next-state logic per copy. Copy ``i`` shifts, decodes writes and restores from
 its own votes of both registers and drops a soft reset pulse on its own control
 reset chain, so no voter or next-state logic is shared. The
-settings and ``spi_miso`` are taken from the outputs' voters.
+settings and ``spi_miso`` are taken from the outputs' voters. Copy ``i`` also
+takes bit ``i`` of each controller's ``restore_done`` and ``restore_ok``, so an
+upset of a restore level reaches one copy of the file only.
 
 The chip select samples (``u_select``) are kept out of the control reset, and
 the port's ``ignoring`` bit is set by that reset. The bit clears only when a
