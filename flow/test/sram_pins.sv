@@ -32,11 +32,12 @@ module sram_pins
   output logic [33:0] held_word,
   input  logic        readout,
   input  logic        scrub_off,
+  input  logic        run,
 
   input  logic [95:0] shadow_data,
   input  logic        shadow_write,
-  output logic        restore_done,
-  output logic        restore_ok,
+  output logic [2:0]  restore_done,
+  output logic [2:0]  restore_ok,
   output logic [95:0] restore_data,
 
   output logic        sram0_clk,
