@@ -568,7 +568,6 @@ module xcorr_top
 
   snapshot_sync #(.W(80)) u_timebase_snapshot (
     .clk_source(clk_core),
-    .rst_source_n(rst_core_voted_n),
     .update(blk_start),
     .source({dump_now, timebase_spectrum}),
     .clk(clk_ctrl),
