@@ -1415,6 +1415,29 @@ later one belongs to the dump ``d`` with ``B(d) <= first - s < B(d+1)``, where
 ``first`` is its first block, and has ``first_of_dump`` when ``first - s =
 B(d)`` in a dump not opened at a start.
 
+A restart (``epoch_begin`` while a dump integrates) ends the dump integrating
+with the short integrations that finished before it. Every channel loads in the
+first block of the new epoch, so the ones in progress are discarded, and none of
+the dump's short integrations was sent with ``last_of_dump``. The drain
+therefore closes the dump itself. The plane marks each channel that has sent a
+header in the dump integrating (``headed``) and keeps the marks at the restart.
+Each lane then walks its 32 channels and queues a header alone for each, with
+``last_of_dump`` and ``lost`` set, and with ``first_of_dump`` where the channel
+has no mark, so that the channel reads as zeros and not as the buffer's older
+dump. These headers are not losses. Each comes after the channel's last sums,
+since every short integration of the dump was queued before the restart. A lane
+queues one only in a cycle without a finish and while two places of its queue
+are free, so the walk never makes a finish meet a full queue. On an idle lane
+it takes about four cycles a header.
+
+For example, take a restart in block ``B(d) + 5`` of a dump opened at a
+boundary. No channel has finished its first short integration of dump ``d``, so
+every closing header has ``first_of_dump``, and dump ``d`` lands with every
+flag clear and goes out as zeros with flags 0 and 2. The dump opened at the
+restart writes the buffer of dump ``d - 1`` from its first short integrations
+on, so a readout of ``d - 1`` that is still running is abandoned, and ``d - 1``
+never lands if some of its channels had not ended.
+
 ``plane`` ports, all in the core domain:
 
 ============================== ==== ===========================================
@@ -1458,11 +1481,13 @@ Signal                         Dir  Content
 ============================== ==== ===========================================
 
 The lane state (queue, phase, product count, reads in flight, FIFO pointers and
-output registers, the row completion of the newest channel, and the loss
-report) is one ``tmr_reg`` per lane, ``g_lane[l].u_lane.u_state``. The request
+output registers, the row completion of the newest channel, the loss report
+and the closing walk) is one ``tmr_reg`` per lane, ``g_lane[l].u_lane.u_state``. The request
 registers, the uncorrectable marks, the first-short-integration bits and the
 started bits are datapath, and an upset in one can cost one short
-integration. Each copy computes its whole next state from its own vote. The
+integration. The header marks are datapath too, and an upset in one that a
+restart finds makes its channel of the ended dump read as zeros or as the
+buffer's older dump. Each copy computes its whole next state from its own vote. The
 read grant is made from the lane's voted request, so the copies do not read it.
 The request's test of the lane state (reading products with room in the FIFO)
 is kept as a flag of the state, ``reading``, which every copy sets with its next
@@ -1536,11 +1561,12 @@ Start after a reset       Dump 0, boundary ``B(0)`` the last multiple of
 Boundary                  Dump ``d + 1``, end ``B + 16 M`` with the M
                           latched at ``B``, or ``B + 768`` when that M is
                           below 48 and dump ``d`` was sent twice
-Start after a timebase    The dump integrating ends there with flags 0 and 2.
-loss or a jump            The next dump continues the numbering, starts on
-                          the grid as after a reset, and ends at the first
-                          multiple of ``16 M`` at least 1024 blocks after the
-                          start block. Flag 0.
+Start after a timebase    The dump integrating ends there with flags 0 and 2,
+loss or a jump            and the drain closes its channels (see plane and
+                          drain). The next dump continues the numbering,
+                          starts on the grid as after a reset, and ends at
+                          the first multiple of ``16 M`` at least 1024 blocks
+                          after the start block. Flag 0.
 ========================= ===================================================
 
 Flags 3 and 4 are set in a dump when a block of it was read with the timebase

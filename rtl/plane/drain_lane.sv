@@ -28,6 +28,10 @@ module drain_lane
   input  logic        deadline_valid,
   input  logic [5:0]  deadline_chan,
 
+  // a restart ends the dump integrating, and channel k of the lane has no header in it yet
+  input  logic        close_start,
+  input  logic [31:0] close_first,
+
   // dump integrating, high bits also less one
   input  logic [1:0]  dump_low,
   input  logic [13:0] dump_high,
@@ -108,6 +112,9 @@ module drain_lane
     logic [5:0]  loss_chan;
     logic        loss_parity;
     logic        reading;
+    logic        closing;
+    logic [4:0]  close_index;
+    logic [1:0]  close_dump;
   } state_t;
 
   // a channel of the other lane, so that the first finish is a new channel
@@ -360,6 +367,27 @@ module drain_lane
           end
         end
       end
+    end
+
+    // A dump that a restart ended has no short integration marked last, so
+    // each channel of the lane gets a header alone with last and lost set.
+    // One is pushed only in a cycle without a finish and while two places
+    // stay free, so a finish never meets a full queue because of them.
+    if (close_start) begin
+      n.closing = 1'b1;
+      n.close_index = '0;
+      n.close_dump = dump_low;
+    end else if (x.closing && !(finish_valid && mine(finish_chan)) && x.count < 3'd2) begin
+      entry_t closed;
+      closed.chan = {x.close_index[4], 1'(LANE), x.close_index[3:0]};
+      closed.dump = x.close_dump;
+      closed.first = close_first[x.close_index];
+      closed.last = 1'b1;
+      closed.lost = 1'b1;
+      line[ENTRY_W * x.count +: ENTRY_W] = closed;
+      n.count = x.count + 3'd1;
+      n.close_index = x.close_index + 5'd1;
+      if (x.close_index == 5'd31) n.closing = 1'b0;
     end
 
     if (a.pop) begin

@@ -129,6 +129,7 @@ module plane
   logic [1:0]       finish3_dump;
   logic             finish3_bad;
   logic             finish3_started;
+  logic             finish3_now;
 
   logic [5:0] finish_pick;
   logic [2:0] finish_rows;
@@ -218,6 +219,7 @@ module plane
     finish2_grid <= finish1_grid;
     finish3_rows <= finish2_rows;
     finish3_chan <= finish2_chan;
+    finish3_now <= finish2_fresh ? fresh_now : in_now;
     if (finish2_fresh) begin
       finish3_in_dump <= fresh_now || fresh_before;
       finish3_first <= 1'b1;
@@ -274,6 +276,32 @@ module plane
     dump_high <= dump_now[15:2];
     dump_high_before <= dump_now[15:2] - 14'd1;
   end
+
+  // Channels with a header in the dump integrating. A restart keeps them for
+  // the dump it ends, whose lanes then close every channel, and a channel
+  // without one closes with first_of_dump. Like the other marks these bits
+  // are datapath.
+  logic [NUM_CHAN-1:0] headed, headed_closing;
+  logic                close_start;
+  logic [31:0]         close_first [2];
+
+  always_ff @(posedge clk or negedge rst_n_voted)
+    if (!rst_n_voted) begin
+      headed <= '0;
+      headed_closing <= '0;
+    end else if (epoch_begin) begin
+      headed <= '0;
+      headed_closing <= headed;
+    end else begin
+      if (dump_now[1:0] != dump_low) headed <= '0;
+      if (finish3_valid && finish3_now) headed[finish3_chan] <= 1'b1;
+    end
+
+  assign close_start = epoch_begin && dump_open_now;
+
+  always_comb
+    for (int l = 0; l < 2; l++)
+      for (int k = 0; k < 32; k++) close_first[l][k] = !headed_closing[{k[4], 1'(l), k[3:0]}];
 
   // lanes
   logic        request_valid [2];
@@ -344,6 +372,8 @@ module plane
       .finish_started(finish3_started),
       .deadline_valid,
       .deadline_chan,
+      .close_start,
+      .close_first(close_first[l]),
       .dump_low,
       .dump_high,
       .dump_high_before,
