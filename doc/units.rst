@@ -1428,7 +1428,7 @@ dump. These headers are not losses. Each comes after the channel's last sums,
 since every short integration of the dump was queued before the restart. A lane
 queues one only in a cycle without a finish and while two places of its queue
 are free, so the walk never makes a finish meet a full queue. On an idle lane
-it takes about four cycles a header.
+it takes three cycles a header.
 
 For example, take a restart in block ``B(d) + 5`` of a dump opened at a
 boundary. No channel has finished its first short integration of dump ``d``, so
