@@ -285,6 +285,8 @@ module drain_lane
     logic    head_marked;
     logic [(WAITING+1)*ENTRY_W-1:0] line;
     logic    full;
+    logic    push;
+    entry_t  pushed;
     a = decide(x);
     head_marked = 1'b0;
     n = x;
@@ -344,6 +346,8 @@ module drain_lane
     // the pop only selects.
     line = {ENTRY_W'(0), n.waiting};
     full = x.count == 3'(WAITING) && !a.pop;
+    push = 1'b0;
+    pushed = '0;
     if (finish_valid && mine(finish_chan)) begin
       if (finish_chan == x.done_chan) n.done_rows = x.done_rows | finish_rows;
       else begin
@@ -354,17 +358,13 @@ module drain_lane
         // makes the controller write rather than add the channel's next one.
         // Closing, it ends the channel, without which the dump never lands.
         if (finish_in_dump && (finish_started || finish_first || finish_last)) begin
-          entry_t fresh;
-          fresh.chan = finish_chan;
-          fresh.dump = finish_dump;
-          fresh.first = finish_first;
-          fresh.last = finish_last;
-          fresh.lost = finish_bad || !finish_started;
+          pushed.chan = finish_chan;
+          pushed.dump = finish_dump;
+          pushed.first = finish_first;
+          pushed.last = finish_last;
+          pushed.lost = finish_bad || !finish_started;
           if (finish_started && (full || finish_bad)) finish_lose = 1'b1;
-          if (!full) begin
-            line[ENTRY_W * x.count +: ENTRY_W] = fresh;
-            n.count = x.count + 3'd1;
-          end
+          push = !full;
         end
       end
     end
@@ -378,16 +378,19 @@ module drain_lane
       n.close_index = '0;
       n.close_dump = dump_low;
     end else if (x.closing && !(finish_valid && mine(finish_chan)) && x.count < 3'd2) begin
-      entry_t closed;
-      closed.chan = {x.close_index[4], 1'(LANE), x.close_index[3:0]};
-      closed.dump = x.close_dump;
-      closed.first = close_first[x.close_index];
-      closed.last = 1'b1;
-      closed.lost = 1'b1;
-      line[ENTRY_W * x.count +: ENTRY_W] = closed;
-      n.count = x.count + 3'd1;
+      pushed.chan = {x.close_index[4], 1'(LANE), x.close_index[3:0]};
+      pushed.dump = x.close_dump;
+      pushed.first = close_first[x.close_index];
+      pushed.last = 1'b1;
+      pushed.lost = 1'b1;
+      push = 1'b1;
       n.close_index = x.close_index + 5'd1;
       if (x.close_index == 5'd31) n.closing = 1'b0;
+    end
+
+    if (push) begin
+      line[ENTRY_W * x.count +: ENTRY_W] = pushed;
+      n.count = x.count + 3'd1;
     end
 
     if (a.pop) begin
