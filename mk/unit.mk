@@ -132,6 +132,10 @@ UNIT_TB_sram_upset := tb_sram_upset
 UNIT_RTL_sram_upset := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
 
+UNIT_TB_sram_landing := tb_sram_landing
+UNIT_RTL_sram_landing := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
+  rtl/sram/sram_ctrl.sv
+
 # tests: build, run arguments and a check of the run's output, the longest first
 UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush array_cell_phase_upset secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
@@ -145,7 +149,8 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   sram_upset_restore_check sram_upset_restore_wrong sram_upset_restore_lost held_counts_readout held_counts_single \
   held_counts_double held_counts_held held_counts_race held_counts_reset held_counts_refresh held_review_lag \
   held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table held_landing_order \
-  held_review_reset framer_summed_upset framer_valid_upset
+  held_review_reset framer_summed_upset framer_valid_upset sram_landing_scrub sram_landing_reset_pause \
+  sram_landing_reset_cut
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -297,6 +302,13 @@ UNIT_BUILD_framer_valid_upset := framer_upset
 UNIT_ARGS_framer_valid_upset := +upset=valid
 UNIT_CHECK_framer_valid_upset := $(PYTHON) $(CURDIR)/tests/unit/check_framer_upset.py \
   ../build/framer_upset/vectors/expected.txt received.txt --hit 20 --name framer_valid_upset
+
+UNIT_BUILD_sram_landing_reset_pause := sram_landing
+UNIT_ARGS_sram_landing_reset_pause := +test=reset_pause
+UNIT_BUILD_sram_landing_reset_cut := sram_landing
+UNIT_ARGS_sram_landing_reset_cut := +test=reset_cut
+UNIT_BUILD_sram_landing_scrub := sram_landing
+UNIT_ARGS_sram_landing_scrub := +test=scrub
 
 UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 
