@@ -136,6 +136,10 @@ UNIT_TB_sram_landing := tb_sram_landing
 UNIT_RTL_sram_landing := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
 
+UNIT_TB_restore_start := tb_restore_start
+UNIT_RTL_restore_start := $(UNIT_COMMON) rtl/lane/crc32_d8.sv rtl/ctrl/spi_regs.sv rtl/sram/sram_copy.sv \
+  rtl/sram/sram_readout.sv rtl/sram/sram_table.sv rtl/sram/sram_ctrl.sv
+
 # tests: build, run arguments and a check of the run's output, the longest first
 UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush array_cell_phase_upset secded72_exhaustive secded30_exhaustive code8b10b_tables code8b10b_recovery \
   crc32_check async_fifo_traffic async_fifo_plain async_fifo_raw async_fifo_capacity async_fifo_frame_capacity \
@@ -150,7 +154,7 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   held_counts_double held_counts_held held_counts_race held_counts_reset held_counts_refresh held_review_lag \
   held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table held_landing_order \
   held_review_reset framer_summed_upset framer_valid_upset sram_landing_scrub sram_landing_reset_pause \
-  sram_landing_reset_cut
+  sram_landing_reset_cut restore_start_random
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -309,6 +313,8 @@ UNIT_BUILD_sram_landing_reset_cut := sram_landing
 UNIT_ARGS_sram_landing_reset_cut := +test=reset_cut
 UNIT_BUILD_sram_landing_scrub := sram_landing
 UNIT_ARGS_sram_landing_scrub := +test=scrub
+UNIT_BUILD_restore_start_random := restore_start
+UNIT_ARGS_restore_start_random := +verilator+rand+reset+2
 
 UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 
