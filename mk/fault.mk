@@ -9,7 +9,7 @@ FAULT_PKG := rtl/xcorr_pkg.sv rtl/generated/tile_pkg.sv \
   $(filter-out rtl/generated/tile_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 FAULT_RTL := $(FAULT_PKG) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv rtl/*/*.sv))) $(sort $(wildcard sim/ecp5/*.sv))
 FAULT_TB := tests/top/tb_pkg.sv tests/top/tb_scenario.sv tests/top/lane_tx.sv tests/top/spi_master.sv \
-  tests/top/sram_zbt.sv tests/top/dump_rx.sv tests/top/tb_top.sv tests/fault/lane_sampler.sv tests/fault/tb_fault.sv
+  tests/top/sram_zbt.sv tests/top/sram_pins.sv tests/top/dump_rx.sv tests/top/tb_top.sv tests/fault/lane_sampler.sv tests/fault/tb_fault.sv
 FAULT_TEST ?= fault_short
 
 .PHONY: fault-build fault-sites fault-demo fault-demo-tmr fault-demo-ram fault-demo-datapath fault-plans \

@@ -6,7 +6,7 @@ TOP_PKG := rtl/xcorr_pkg.sv rtl/generated/tile_pkg.sv \
   $(filter-out rtl/generated/tile_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 TOP_RTL := $(TOP_PKG) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv rtl/*/*.sv))) $(sort $(wildcard sim/ecp5/*.sv))
 TOP_TB := tests/top/tb_pkg.sv tests/top/tb_scenario.sv tests/top/lane_tx.sv tests/top/spi_master.sv \
-  tests/top/sram_zbt.sv tests/top/dump_rx.sv
+  tests/top/sram_zbt.sv tests/top/sram_pins.sv tests/top/dump_rx.sv
 LANE_RTL := $(TOP_PKG) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lane/*.sv rtl/common/*.sv))) \
   rtl/platform/clocks_resets.sv $(sort $(wildcard sim/ecp5/*.sv))
 
@@ -20,8 +20,11 @@ TOP_FULL_TESTS := top_smoke top_link_upset top_skew_900 top_lane_drift top_heade
   top_reset_lane_right top_reset_link top_reset_sram top_m_change top_timebase_nolock top_timebase_split \
   top_reload_shadow top_reload_defaults top_reload_middump
 TOP_WALL_LIMIT ?= 0
+# Acceptance tests of repairs, each failing on the RTL that has the fault
+TOP_REPAIR_TESTS := top_repair_sram_pins top_repair_timebase_control top_repair_timebase_core
+TOP_REPAIR_JOBS ?= 3
 
-.PHONY: top-ci top-ci-self top-full top-self top-coverage top-coverage-report unit-coverage full-rate $(TOP_SELF)
+.PHONY: top-ci top-ci-self top-full top-repair top-self top-coverage top-coverage-report unit-coverage full-rate $(TOP_SELF)
 
 # testbench arithmetic against the model
 $(TOP_DIR)/pkg/tb_pkg_test: tests/top/tb_pkg.sv tests/top/tb_scenario.sv tests/top/tb_pkg_test.sv
@@ -89,6 +92,9 @@ top-ci:
 
 top-full: top-self $(TOP_DIR)/one/tb_top
 	$(MAKE) --no-print-directory -k -j $(TOP_JOBS) $(addprefix top-run-,$(TOP_FULL_TESTS))
+
+top-repair: $(TOP_DIR)/one/tb_top
+	$(MAKE) --no-print-directory -k -j $(TOP_REPAIR_JOBS) $(addprefix top-run-,$(TOP_REPAIR_TESTS))
 
 # Line coverage of the RTL over every test, merged. A test cut at
 # TOP_WALL_LIMIT still counts the lines it reached, and a test without a

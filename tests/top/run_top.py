@@ -25,6 +25,11 @@ RESUME_ARGS = ("+resume_ps=", "+after_line=", "+good=", "+control=", "+dump_leng
                "+dumps_before=")
 # plusargs a test needs beyond its scenario
 EXTRA = {"top_link_upset": ["+upset_packet=3", "+upset_byte=300"]}
+# Tests the model does not cover, judged by the testbench's own checks alone: the
+# simulated milliseconds they need and the microseconds the testbench runs on
+# after the last scenario line
+TESTBENCH_ONLY = {"top_repair_sram_pins": (6.5, 200), "top_repair_timebase_control": (7.5, 100),
+                  "top_repair_timebase_core": (13.0, 100)}
 LINK_ERRORS = ("top_link_upset", "top_reset_link", "top_reset_sram", "top_reload_shadow", "top_reload_defaults",
                "top_reload_middump", "top_timebase_split")
 
@@ -129,18 +134,21 @@ def main(argv=None):
     elif received.exists():
         received.unlink()
 
+    alone = TESTBENCH_ONLY.get(args.test)
     try:
         scenario = load(scenario_path)
-        needed, passes = plan(scenario, args.packets)
+        needed, passes = (alone[0], 1) if alone else plan(scenario, args.packets)
     except (ScenarioError, OSError) as error:
         print(f"{args.test}: FAIL, cannot plan the scenario: {error}")
         return 1
     timeout = args.timeout_ms or needed * MARGIN + SLACK_MS
-    link_errors = args.test in LINK_ERRORS
+    link_errors = args.test in LINK_ERRORS or alone is not None
 
     command = [args.sim, f"+scenario={scenario_path}", f"+received={received}", f"+timeout_ms={timeout:.1f}",
                f"+passes_last={passes}", f"+allow_link_errors={int(link_errors)}", f"+stop_packets={args.packets}"]
     command += EXTRA.get(args.test, [])
+    if alone:
+        command.append(f"+actions_only_us={alone[1]}")
     if args.plant == "register":
         command.append("+plant_register=1")
     command += [arg if arg.startswith("+") else f"+{arg}" for arg in args.sim_args]
@@ -197,7 +205,9 @@ def main(argv=None):
         total = sum(float(value) for value in simulated)
         print(f"{args.test}: {total:.2f} ms simulated in {wall / 60:.1f} min, {total / (wall / 60):.2f} ms a minute")
 
-    if received.exists():
+    if alone:
+        print(f"{args.test}: judged by the testbench's checks, the model does not cover it")
+    elif received.exists():
         if args.plant == "payload":
             lines = received.read_text().splitlines()
             if lines:

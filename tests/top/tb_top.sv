@@ -59,6 +59,17 @@ module tb_top;
     .adv_n(sram1_adv_n)
   );
 
+  // the FPGA's drive of dq from the port of SRAM controller k, u_dut.g_sram[k].u_sram.sram_dq_oe
+  sram_pins #(.NAME("sram0")) u_pins0 (
+    .clk(sram0_clk), .a(sram0_a), .dq(sram0_dq), .ce_n(sram0_ce_n), .we_n(sram0_we_n), .oe_n(sram0_oe_n),
+    .adv_n(sram0_adv_n), .fpga_drive(u_dut.g_sram[0].u_sram.sram_dq_oe)
+  );
+
+  sram_pins #(.NAME("sram1")) u_pins1 (
+    .clk(sram1_clk), .a(sram1_a), .dq(sram1_dq), .ce_n(sram1_ce_n), .we_n(sram1_we_n), .oe_n(sram1_oe_n),
+    .adv_n(sram1_adv_n), .fpga_drive(u_dut.g_sram[1].u_sram.sram_dq_oe)
+  );
+
   // status pins: the interrupt request for 1 ms after each status packet, and sending while packets flow
   localparam real IRQ_PS = 1.0e9;
   localparam real IRQ_SLACK_PS = 10.0e6;
@@ -157,6 +168,9 @@ module tb_top;
   endtask
 
   // wait until the timebase reads the block of a spectrum
+  logic [31:0] block_read;
+  realtime     block_read_at;
+
   task automatic wait_block(longint spectrum, int line);
     logic [31:0] read;
     longint target = spectrum / 16;
@@ -164,6 +178,8 @@ module tb_top;
     forever begin
       u_spi.read(11, read);
       block = longint'(read) / 16;
+      block_read = read;
+      block_read_at = $realtime;
       if (block == target) return;
       if (block > target) begin
         problem($sformatf("scenario line %0d: the timebase is at block %0d, past block %0d", line, block, target));
@@ -213,6 +229,69 @@ module tb_top;
     if (ignored_after >= 0)
       problem($sformatf("a write %0.0f ns after the reset write was ignored after an earlier one took effect",
                         (PROBE_FIRST_PS + real'(ignored_after) * PROBE_STEP_PS) / 1.0e3));
+  endtask
+
+  // The snapshot registers read zero after a control reset until the next block.
+  // The reset's write came early in the block that wait_block found, so a read
+  // once the port answers again still falls in that block.
+  localparam real SNAPSHOT_READ_PS = 0.8e6;
+  localparam real BLOCK_GUARD_PS = 2.0e6;
+
+  task automatic snapshot_after_control_reset();
+    logic [31:0] low, high, number;
+    logic [31:0] reset_block = block_read;
+    realtime found = block_read_at;
+    wait_port();
+    #(SNAPSHOT_READ_PS);
+    u_spi.read(11, low);
+    u_spi.read(12, high);
+    u_spi.read(13, number);
+    if ($realtime > found + BLOCK_PS - BLOCK_GUARD_PS)
+      problem("the snapshot registers were read too late to be sure of the block of the control reset");
+    else if (low != 0 || high != 0 || number != 0)
+      problem($sformatf("after a control reset in the block of spectrum %0d, TIMEBASE_LO 0x%08x, _HI 0x%08x and DUMP_NUMBER %0d in the same block, expected zeros",
+                        reset_block, low, high, number));
+  endtask
+
+  // While the timebase acquires again after a core reset, the snapshot registers
+  // keep the values of the block of the reset until a new block comes. The
+  // values read just before the write may be those of the block before it, so
+  // the first read after the reset may show the next block instead.
+  localparam real ACQUIRE_LIMIT_PS = 6.0e9;
+
+  task automatic snapshot_core_values(output logic [31:0] low, output logic [31:0] high, output logic [31:0] number);
+    u_spi.read(11, low);
+    u_spi.read(12, high);
+    u_spi.read(13, number);
+  endtask
+
+  task automatic snapshot_after_core_reset(logic [31:0] low, logic [31:0] high, logic [31:0] number);
+    logic [31:0] now_low, now_high, now_number;
+    realtime started = $realtime;
+    int reads = 0;
+    int wrong = 0;
+    forever begin
+      snapshot_core_values(now_low, now_high, now_number);
+      reads++;
+      if (reads == 1 && now_low == low + 32'd16 && now_high == high && (now_number == number || now_number == number + 1))
+        begin
+        low = now_low;
+        number = now_number;
+      end
+      if (now_low != low && now_low != 0 && now_number == 0) break;
+      if (now_low != low || now_high != high || now_number != number) begin
+        if (wrong == 0)
+          problem($sformatf("%0.1f us after a core reset TIMEBASE_LO 0x%08x, _HI 0x%08x and DUMP_NUMBER %0d, expected the block of the reset, 0x%08x, 0x%08x and %0d",
+                            ($realtime - started) / 1.0e6, now_low, now_high, now_number, low, high, number));
+        wrong++;
+      end
+      if ($realtime - started > ACQUIRE_LIMIT_PS) begin
+        problem("the timebase did not start again within 6 ms of a core reset");
+        break;
+      end
+    end
+    $display("core reset: %0d reads of the snapshot registers during the acquisition, %0d wrong, next block 0x%08x dump %0d",
+             reads, wrong, now_low, now_number);
   endtask
 
   // Configuration reload: save what outlives it and end the run
@@ -277,8 +356,9 @@ module tb_top;
     int after_line;
     int good;
     int skew_min;
+    int actions_only_us;
     bit resumed;
-    logic [31:0] read;
+    logic [31:0] read, low, high, number;
 
     if (!$value$plusargs("scenario=%s", path)) $fatal(1, "give +scenario=<file>");
     if (!$value$plusargs("received=%s", received)) received = "received.txt";
@@ -289,6 +369,7 @@ module tb_top;
     if (!$value$plusargs("upset_packet=%d", u_dump.upset_packet)) u_dump.upset_packet = -1;
     if (!$value$plusargs("upset_byte=%d", u_dump.upset_byte)) u_dump.upset_byte = 100;
     if (!$value$plusargs("segment=%s", directory)) directory = ".";
+    if (!$value$plusargs("actions_only_us=%d", actions_only_us)) actions_only_us = 0;
     // a run after a reload: where the previous one stopped and what it left
     resumed = $value$plusargs("resume_ps=%f", resume_ps);
     if (!$value$plusargs("after_line=%d", after_line)) after_line = 0;
@@ -364,11 +445,24 @@ module tb_top;
         reload(action, directory, resumed ? resume_ps + RELOAD_GAP_PS : 0.0);
         finish(1, 0);
       end
+      if (action.address == 5 && action.value[0]) snapshot_core_values(low, high, number);
       u_spi.write(action.address, action.value[31:0]);
       commanded(action.address, action.value[31:0]);
       $display("write of 0x%08x to %0d at %0.3f ms", action.value, action.address, $realtime / 1.0e9);
       $fflush();
-      if (action.address == 5 && action.value[4]) control_reset_probes(action.value[31:0]);
+      if (action.address == 5 && action.value[0]) snapshot_after_core_reset(low, high, number);
+      if (action.address == 5 && action.value[4]) begin
+        snapshot_after_control_reset();
+        control_reset_probes(action.value[31:0]);
+      end
+    end
+
+    // a test judged by the testbench alone ends a while after its last action
+    if (actions_only_us > 0) begin
+      #(real'(actions_only_us) * 1.0e6);
+      expect_register(2, control, 32'h137, "CONTROL");
+      expect_register(3, {16'h0, dump_length}, 32'hFFFF, "DUMP_LENGTH");
+      finish(1, 1);
     end
 
     // every dump in, the last one with all its passes, or the packets asked for
@@ -389,6 +483,8 @@ module tb_top;
     int link_faults = u_dump.report();
     void'(u_sram0.report());
     void'(u_sram1.report());
+    void'(u_pins0.report());
+    void'(u_pins1.report());
     $fclose(u_dump.file);
     $display("simulated %0.3f ms", $realtime / 1.0e9);
     $display("spi: %0d transfers, %0d with miso driven while deselected", u_spi.transfers, u_spi.released_faults);
