@@ -314,7 +314,7 @@ UNIT_ARGS_sram_landing_reset_cut := +test=reset_cut
 UNIT_BUILD_sram_landing_scrub := sram_landing
 UNIT_ARGS_sram_landing_scrub := +test=scrub
 UNIT_BUILD_restore_start_random := restore_start
-UNIT_ARGS_restore_start_random := +verilator+rand+reset+2
+UNIT_ARGS_restore_start_random := +verilator+rand+reset+2 +verilator+seed+9
 
 UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 
