@@ -231,26 +231,38 @@ module tb_top;
                         (PROBE_FIRST_PS + real'(ignored_after) * PROBE_STEP_PS) / 1.0e3));
   endtask
 
-  // The snapshot registers read zero after a control reset until the next block.
-  // The reset's write came early in the block that wait_block found, so a read
-  // once the port answers again still falls in that block.
+  // The snapshot registers read zero after a control reset until the next block,
+  // which then brings its own number. A triple of reads that spans the block
+  // start can show TIMEBASE_LO zero with the dump number of the next block, once.
   localparam real SNAPSHOT_READ_PS = 0.8e6;
-  localparam real BLOCK_GUARD_PS = 2.0e6;
+  localparam real SNAPSHOT_LIMIT_PS = 3.0 * BLOCK_PS;
 
   task automatic snapshot_after_control_reset();
     logic [31:0] low, high, number;
     logic [31:0] reset_block = block_read;
-    realtime found = block_read_at;
+    realtime started;
+    int zeros = 0;
+    int mixed = 0;
     wait_port();
     #(SNAPSHOT_READ_PS);
-    u_spi.read(11, low);
-    u_spi.read(12, high);
-    u_spi.read(13, number);
-    if ($realtime > found + BLOCK_PS - BLOCK_GUARD_PS)
-      problem("the snapshot registers were read too late to be sure of the block of the control reset");
-    else if (low != 0 || high != 0 || number != 0)
+    started = $realtime;
+    forever begin
+      u_spi.read(11, low);
+      u_spi.read(12, high);
+      u_spi.read(13, number);
+      if (low != 0 || $realtime - started > SNAPSHOT_LIMIT_PS) break;
+      if (high != 0 || number != 0) mixed++;
+      else zeros++;
+    end
+    $display("control reset: %0d reads of zeros, then TIMEBASE_LO 0x%08x and DUMP_NUMBER %0d", zeros, low, number);
+    if (low == reset_block)
       problem($sformatf("after a control reset in the block of spectrum %0d, TIMEBASE_LO 0x%08x, _HI 0x%08x and DUMP_NUMBER %0d in the same block, expected zeros",
                         reset_block, low, high, number));
+    else if (low != reset_block + 32'd16)
+      problem($sformatf("the first reads after a control reset in the block of spectrum %0d that are not zero show TIMEBASE_LO 0x%08x, expected the next block",
+                        reset_block, low));
+    if (mixed > 1)
+      problem($sformatf("after a control reset _HI or DUMP_NUMBER read nonzero with TIMEBASE_LO zero %0d times", mixed));
   endtask
 
   // While the timebase acquires again after a core reset, the snapshot registers
