@@ -87,6 +87,11 @@ UNIT_RTL_lane_control := $(UNIT_COMMON) $(sort $(wildcard rtl/lane/*.sv))
 UNIT_TB_lane_frame := tb_lane_frame
 UNIT_RTL_lane_frame := $(UNIT_COMMON) $(sort $(wildcard rtl/lane/*.sv))
 
+# the lane transmitters of the top-level testbench into four lane groups
+UNIT_TB_lane_outage := tb_lane_outage
+UNIT_RTL_lane_outage := $(UNIT_COMMON) $(sort $(wildcard rtl/lane/*.sv)) rtl/platform/clocks_resets.sv \
+  tests/top/tb_pkg.sv tests/top/tb_scenario.sv tests/top/lane_tx.sv tests/top/lane_check.sv
+
 UNIT_TB_clocks_resets := tb_clocks_resets
 UNIT_RTL_clocks_resets := $(UNIT_COMMON) rtl/platform/clocks_resets.sv
 
@@ -145,8 +150,10 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   sram_upset_restore_check sram_upset_restore_wrong sram_upset_restore_lost held_counts_readout held_counts_single \
   held_counts_double held_counts_held held_counts_race held_counts_reset held_counts_refresh held_review_lag \
   held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table held_landing_order \
-  held_review_reset framer_summed_upset framer_valid_upset
+  held_review_reset framer_summed_upset framer_valid_upset lane_outage_relock
 
+UNIT_BUILD_lane_outage_relock := lane_outage
+UNIT_ARGS_lane_outage_relock := +scenario=$(CURDIR)/tests/cases/lane_outage.txt +name=lane_outage_relock
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
 UNIT_BUILD_error_log_ram_errors := error_log_ram

@@ -34,6 +34,7 @@ module lane_check #(
   int relocks = 0;
   bit was_locked = 0;
   realtime lock_time = 0;
+  realtime relock_time = 0;
 
   function automatic logic [15:0] binary(input logic [15:0] gray);
     logic [15:0] value = gray;
@@ -69,6 +70,11 @@ module lane_check #(
     return -1;
   endfunction
 
+  // A frame sent after a hold of the line but before the lane relocked may be lost.
+  function automatic bit before_relock(longint spectrum);
+    return frame_sent_ps[LANE].exists(spectrum) && (relock_time == 0 || frame_sent_ps[LANE][spectrum] < relock_time);
+  endfunction
+
   function automatic void fault(string message);
     wrong++;
     faults++;
@@ -78,7 +84,10 @@ module lane_check #(
   always @(posedge clk) begin
     if (locked && !was_locked && lock_time == 0) lock_time = $realtime;
     if (!locked && was_locked) lock_losses++;
-    if (locked && !was_locked && lock_time != 0 && lock_losses > 0) relocks++;
+    if (locked && !was_locked && lock_time != 0 && lock_losses > 0) begin
+      relocks++;
+      if (relock_time == 0) relock_time = $realtime;
+    end
     was_locked = locked;
     if (word_corrected || word_uncorrectable) fault("FIFO word reported corrected or uncorrectable");
 
@@ -102,7 +111,7 @@ module lane_check #(
         if (first < 0) first = current;
         if (last >= 0)
           for (longint spectrum = last + 1; spectrum < current; spectrum++)
-            if (fate(spectrum) == 0) begin
+            if (fate(spectrum) == 0 && !before_relock(spectrum)) begin
               lost++;
               fault($sformatf("frame of spectrum %0d lost", spectrum));
             end
@@ -141,12 +150,13 @@ module lane_check #(
       end
       foreach (events[LANE][i])
         if (events[LANE][i].kind == DOWN && events[LANE][i].first <= last) downs++;
+      if (hold_first[LANE] < hold_last[LANE] && hold_last[LANE] < symbol_start(last)) downs++;
       if (int'(binary(crc_gray)) != crc_expected)
         fault($sformatf("CRC reject count %0d, expected %0d", binary(crc_gray), crc_expected));
       if (int'(binary({8'h0, number_gray})) != number_expected)
         fault($sformatf("number reject count %0d, expected %0d", binary({8'h0, number_gray}), number_expected));
       if (int'(binary({8'h0, relock_gray})) != downs || relocks != downs || lock_losses != downs)
-        fault($sformatf("relock count %0d, %0d relocks and %0d losses seen, %0d down intervals",
+        fault($sformatf("relock count %0d, %0d relocks and %0d losses seen, %0d outages",
                         binary({8'h0, relock_gray}), relocks, lock_losses, downs));
       if (lock_time > LOCK_LIMIT_PS) fault($sformatf("locked at %0.1f us", lock_time / 1.0e6));
     end

@@ -61,21 +61,29 @@ module lane_tx #(
     forever begin
       symbols = period_start(spectrum + 1) - period_start(spectrum);
       state = line_state(LANE, spectrum);
+      if (state == 3) frame_bytes(LANE, spectrum, bytes);
       if (state == 0) begin
         void'(frame(LANE, spectrum, bytes));
         frames_sent++;
+        if (hold_last[LANE] > 0 && period_start(spectrum) >= hold_last[LANE] - 768
+            && period_start(spectrum) < hold_last[LANE] + 8000) begin
+          when = origin_ps + skew_ps + real'(period_start(spectrum) - first_symbol) * SYMBOL_PS;
+          frame_sent_ps[LANE][spectrum] = when + drift(when);
+        end
       end
       for (int index = 0; index < int'(symbols); index++) begin
         symbol = period_start(spectrum) + index - first_symbol;
         if (state == 2) begin
           code = 10'b0;
-        end else if (state == 0 && index == 0) begin
+        end else if ((state == 0 || state == 3) && index == 0) begin
           code = encode(K27_7, 1'b1, disparity);
-        end else if (state == 0 && index <= 140) begin
+        end else if ((state == 0 || state == 3) && index <= 140) begin
           code = encode(bytes[index - 1], 1'b0, disparity);
         end else begin
           code = encode(K28_5, 1'b1, disparity);
         end
+        // the coder runs on while the line is held
+        if (held(LANE, period_start(spectrum) + index)) code = 10'h3FF;
         for (int b = 0; b < 10; b++) begin
           if (code[9 - b] == line) continue;
           when = origin_ps + skew_ps + (real'(symbol) * 10.0 + real'(b)) * BIT_PS;

@@ -46,6 +46,12 @@ package tb_scenario;
   lane_event_t events [LANES][$];
   bit          loaded = 0;
 
+  // Line held high over the lane's own symbols [hold_first, hold_last), set by the lane benches
+  longint      hold_first [LANES];
+  longint      hold_last [LANES];
+  // when the first symbol of each frame near the end of a hold was sent
+  real         frame_sent_ps [LANES][longint];
+
   // run control shared by the testbench modules
   real         origin_ps = 0.0;
   bit          go = 0;
@@ -180,7 +186,16 @@ package tb_scenario;
     return (spectrum + offset) & SPECTRUM_MASK;
   endfunction
 
-  // 0 sends a frame, 1 idles only, 2 holds the line low
+  // First symbol of the period of spectrum n: five spectra are 768 symbols
+  function automatic longint symbol_start(longint spectrum);
+    return spectrum / 5 * 768 + spectrum % 5 * 768 / 5;
+  endfunction
+
+  function automatic bit held(int lane, longint symbol);
+    return symbol >= hold_first[lane] && symbol < hold_last[lane];
+  endfunction
+
+  // 0 sends a frame, 1 idles only, 2 holds the line low, 3 sends a frame that a hold of the line spoils
   function automatic int line_state(int lane, longint spectrum);
     int state = spectrum < start ? 1 : 0;
     foreach (events[lane][i]) begin
@@ -189,15 +204,23 @@ package tb_scenario;
         return spectrum < item.first - RELOCK_IDLE_SPECTRA ? 2 : 1;
       if (item.kind == LOST && spectrum == item.spectrum) state = 1;
     end
+    if (state == 0 && symbol_start(spectrum) < hold_last[lane] && symbol_start(spectrum) + 141 > hold_first[lane])
+      state = 3;
     return state;
   endfunction
 
   // Frame bytes 0 to 139 of a lane at true spectrum n. Returns 0 when none is sent.
   function automatic bit frame(int lane, longint spectrum, ref logic [7:0] bytes [140]);
+    if (line_state(lane, spectrum) != 0) return 0;
+    frame_bytes(lane, spectrum, bytes);
+    return 1;
+  endfunction
+
+  // Frame bytes as the transmitter forms them, whether or not the line carries them
+  function automatic void frame_bytes(int lane, longint spectrum, ref logic [7:0] bytes [140]);
     logic [31:0] state;
     logic [31:0] crc;
     longint number;
-    if (line_state(lane, spectrum) != 0) return 0;
 
     number = number_sent(lane, spectrum);
     bytes[0] = 8'(lane);
@@ -243,7 +266,6 @@ package tb_scenario;
       if (item.kind == CRC) bytes[136][0] = !bytes[136][0];
       if (item.kind == HEADER) bytes[item.first / 8][item.first % 8] = !bytes[item.first / 8][item.first % 8];
     end
-    return 1;
   endfunction
 
   // Registers as the scenario leaves them before the timebase starts
