@@ -21,7 +21,7 @@ TOP_FULL_TESTS := top_smoke top_link_upset top_skew_900 top_lane_drift top_heade
   top_reload_shadow top_reload_defaults top_reload_middump
 TOP_WALL_LIMIT ?= 0
 # Acceptance tests of repairs, each failing on the RTL that has the fault
-TOP_REPAIR_TESTS := top_repair_sram_pins top_repair_timebase_control top_repair_timebase_core
+TOP_REPAIR_TESTS := top_repair_sram_pins top_repair_timebase_control top_repair_timebase_core top_window_late top_enable_blocks
 TOP_REPAIR_JOBS ?= 3
 
 .PHONY: top-ci top-ci-self top-full top-repair top-self top-coverage top-coverage-report unit-coverage full-rate $(TOP_SELF)
