@@ -96,7 +96,7 @@ module restore_group #(
 
   logic [95:0] shadow_data;
   logic        shadow_write;
-  logic [1:0]  restore_done, restore_ok;
+  logic [2:0]  restore_done [2], restore_ok [2];
   logic [95:0] restore_data [2];
   logic [31:0] lane_count [16];
   /* verilator lint_off UNUSEDSIGNAL */
@@ -140,7 +140,7 @@ module restore_group #(
       .drain_valid(1'b0), .drain_data(64'h0), .drain_ready, .clk_ctrl, .rst_ctrl_n, .rst_link_n(rst_ctrl_n),
       .req_valid(1'b0), .req_ready, .req_data(17'h0), .resp_valid, .resp_ready(1'b1), .resp_data,
       .resp_corrected, .resp_uncorrectable, .resp_stale, .dump_ready_toggle, .held_channel(5'h0), .held_word,
-      .readout(1'b0), .scrub_off(1'b1), .shadow_data, .shadow_write, .restore_done(restore_done[k]),
+      .readout(1'b0), .scrub_off(1'b1), .run(1'b1), .shadow_data, .shadow_write, .restore_done(restore_done[k]),
       .restore_ok(restore_ok[k]), .restore_data(restore_data[k]), .sram_clk, .sram_a, .sram_ce_n(ce_n),
       .sram_we_n(we_n), .sram_oe_n(oe_n), .sram_adv_n(adv_n), .sram_dq_o(dq_o), .sram_dq_oe(dq_oe),
       .sram_dq_i(dq_i), .corrected, .uncorrectable, .compare_mismatch, .retry_failed, .fifo_corrected,

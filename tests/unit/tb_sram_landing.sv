@@ -35,7 +35,7 @@ module tb_sram_landing;
   logic [4:0]  held_channel = 0;
   logic [33:0] held_word;
   logic        readout = 0;
-  logic        restore_done, restore_ok;
+  logic [2:0]  restore_done, restore_ok;
   logic [95:0] restore_data;
   logic        sram_clk, ce_n, we_n, oe_n, adv_n, dq_oe;
   logic [16:0] sram_a;
@@ -45,12 +45,14 @@ module tb_sram_landing;
   logic [1:0]  fifo_corrected, fifo_uncorrectable;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // RUN is clear throughout
+  // RUN set for the landings, clear for the scrub walk
+  logic        run;
+
   sram_ctrl #(.INDEX(0), .FORWARD_CLOCK(0)) u_ctrl (
     .clk_sram, .clk_cap, .rst_n, .rst_n_voted, .clk_core, .rst_core_n, .drain_valid, .drain_data, .drain_ready,
     .clk_ctrl, .rst_ctrl_n, .rst_link_n, .req_valid, .req_ready, .req_data, .resp_valid, .resp_ready(1'b1),
     .resp_data, .resp_corrected, .resp_uncorrectable, .resp_stale, .dump_ready_toggle, .held_channel, .held_word,
-    .readout, .scrub_off(1'b0), .shadow_data(96'h0), .shadow_write(1'b0), .restore_done, .restore_ok,
+    .readout, .scrub_off(1'b0), .run, .shadow_data(96'h0), .shadow_write(1'b0), .restore_done, .restore_ok,
     .restore_data, .sram_clk, .sram_a, .sram_ce_n(ce_n), .sram_we_n(we_n), .sram_oe_n(oe_n),
     .sram_adv_n(adv_n), .sram_dq_o(dq_o), .sram_dq_oe(dq_oe), .sram_dq_i(dq_i), .corrected, .uncorrectable,
     .compare_mismatch, .retry_failed, .fifo_corrected, .fifo_uncorrectable
@@ -210,7 +212,7 @@ module tb_sram_landing;
     rst_n = '1;
     counting = 1;
     repeat (4000) @(posedge clk_sram);
-    if (!restore_done || !restore_ok)
+    if (restore_done != 3'b111 || restore_ok != 3'b111)
       fail($sformatf("the shadow restore did not pass (done %b, ok %b)", restore_done, restore_ok));
   endtask
 
@@ -287,9 +289,9 @@ module tb_sram_landing;
   endtask
 
   // With RUN clear and nothing to drain the walk covers both buffers and the
-  // shadow, one codeword every 64 SRAM cycles.
+  // shadow within the worst interval of the specification's scrubbing table.
   task automatic scrub();
-    localparam real WALK_PS = 18.57e9 * 1.02;
+    localparam real WALK_PS = 1.80e9;
     localparam real EARLY_PS = 100.0e6;
     int buffer_words [2];
     int shadow_words, missing;
@@ -327,6 +329,7 @@ module tb_sram_landing;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "reset_pause";
+    run = test != "scrub";
     case (test)
       "reset_pause": landing(1'b0);
       "reset_cut": landing(1'b1);
