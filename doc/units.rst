@@ -511,9 +511,12 @@ The lane control holds the tap as the DELAYF should have it, the parity, the
 word alignment and the lock status, all triplicated in the lane clock. When
 the tap reaches 116 or 12, the lane recentres: in one lane clock it pulls
 LOADN low, which reloads the DELAYF to 64, and swaps data and edge samples.
-While the lane is locked the recentre waits for a gap, the first three
-symbols after a whole frame, or any time after 255 symbols without a frame
-start. The reload moves the sampling point by 52 taps, 1.3 ns at 25 ps, which
+While the lane is locked the recentre waits for a gap, the first two K28.5
+after the last data symbol of a frame, or any time after 255 K28.5 in a row.
+The frame need not be one the lane took, but an error or another control
+symbol outside a frame shuts the gap until the next data. So a lane that
+relocks after an outage recentres at the start of a gap and never in its last
+symbols, where no K28.5 would follow to realign the words before the frame. The reload moves the sampling point by 52 taps, 1.3 ns at 25 ps, which
 is close to one sample spacing (1.67 ns), and the tracker takes up the rest.
 The part of the waveform that the reload skips or repeats can drop or add one
 bit. It lands among the idle symbols, and the next K28.5 realigns the words
@@ -666,7 +669,7 @@ one to four lane clocks after ``locked`` falls instead of in the same lane
 clock. A symbol of the lane in that frame stage is taken as if it had come
 with the abort. At most it puts a payload word of the aborted frame, which is
 never committed, and the gap count after the abort is one symbol lower, which
-can hold a recentre back by one symbol on a lane with no frames.
+can hold a recentre back by one symbol on a line of K28.5 only.
 
 The worst cases are these.
 

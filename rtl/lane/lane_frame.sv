@@ -170,7 +170,7 @@ module lane_frame #(
   function automatic place_t place_reset();
     place_t place;
     place = '0;
-    place.gap_symbols = 8'hFF;
+    place.gap_symbols = 8'(GAP_OPEN_SYMBOLS);
     return place;
   endfunction
 
@@ -236,11 +236,18 @@ module lane_frame #(
       place_next.index = place.index + 8'd1;
     end
 
-    // An aborted frame goes on on the line, so its end opens no gap.
+    // Gap count, the K28.5 since the last data symbol. An abort opens no gap,
+    // since the frame goes on on the line, and the data of a frame not taken
+    // restart the count as a last byte does. Any other symbol outside a frame
+    // shuts the gap, so a lane back from an outage never finds it open in the
+    // last symbols before a start.
     if (last_byte && !broken) place_next.gap_symbols = 8'd0;
     else if (start || broken) place_next.gap_symbols = 8'(GAP_OPEN_SYMBOLS);
-    else if (decoded && !place.in_frame && place.gap_symbols != 8'hFF)
-      place_next.gap_symbols = place.gap_symbols + 8'd1;
+    else if (decoded && !place.in_frame) begin
+      if (!symbol_k && !error) place_next.gap_symbols = 8'd0;
+      else if (!comma) place_next.gap_symbols = 8'(GAP_OPEN_SYMBOLS);
+      else if (place.gap_symbols != 8'hFF) place_next.gap_symbols = place.gap_symbols + 8'd1;
+    end
   end
 
   // header, CRC and clamped payload; the clamp count saturates at 255, since
@@ -305,9 +312,11 @@ module lane_frame #(
   logic       gap_now;
   logic [7:0] gap_symbols;
 
-  // a recentre right after a whole frame, or at any time while no frame starts
+  // a recentre at the first two K28.5 after a frame, or at any time on a line
+  // of K28.5 only
   assign gap_symbols = place_judged.gap_symbols;
-  assign gap_now = !place_judged.in_frame && (gap_symbols < 8'(GAP_OPEN_SYMBOLS) || gap_symbols == 8'hFF);
+  assign gap_now = !place_judged.in_frame
+                && ((gap_symbols != 8'd0 && gap_symbols < 8'(GAP_OPEN_SYMBOLS)) || gap_symbols == 8'hFF);
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
