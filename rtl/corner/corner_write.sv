@@ -201,8 +201,10 @@ module corner_write
   logic b_unstarted;
   logic b_released;
 
-  assign b_unstarted = start_open && (wrap ? b_spec_held != '0
-                                      : start_step ? b_spec_held > spectrum : b_spec_held >= spectrum);
+  // In the wrap cycle start_open still tells of the old block's read, which
+  // has ended, and the new block's read issues spectrum 0 in the next cycle.
+  assign b_unstarted = wrap ? accepting && b_spec_held != '0
+                     : start_open && (start_step ? b_spec_held > spectrum : b_spec_held >= spectrum);
   assign b_released = release_all || (release_open && (release_step ? b_spec_held <= spectrum
                                                                      : b_spec_held < spectrum));
 
