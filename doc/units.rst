@@ -362,7 +362,7 @@ Signal of ``lane_group``     Dir  Content
 ``rst_lane_n[2:0]``          in   Lane domain reset of the side, one per copy
 ``rst_lane_voted_n``         in   The side's voted lane domain reset, for the
                                   lanes' datapath
-``enable[3:0]``              in   Lane enables, lane domain
+``enable[3:0]``              in   Lane enables, lane domain, for the counts
 ``locked[3:0]``              out  ``locked`` of each lane
 ``crc_gray[4][15:0]``        out  ``crc_gray`` of each lane
 ``number_gray[4][7:0]``      out  ``number_gray`` of each lane
@@ -571,8 +571,10 @@ A frame starts with K27.7 right after a K28.5 while the lane is locked and not
 settling. Its 140 bytes must all be data symbols without error. A control
 symbol, a code or disparity error, or a loss of lock aborts it. The CRC runs
 over all 140 bytes and must leave the residue 0xDEBB20E3. The frame is
-accepted when the CRC passes, byte 0 equals the lane number with bits 7:4 zero,
-and the lane is enabled. The verdict takes two lane clocks after the frame
+accepted when the CRC passes and byte 0 equals the lane number with bits 7:4
+zero. The enable plays no part here, because the corner turn judges each
+frame by the enables it latched for the frame's block, which a write can
+change only from three blocks on. The verdict takes two lane clocks after the frame
 stage of the last byte. The first registers the comparison of the CRC with its
 residue, and the second decides. We split them because the 32-bit compare, the
 verdict and the enable of the 64 put flip-flops did not fit one lane clock with
@@ -581,8 +583,7 @@ the third of margin.
 * A frame with a bad CRC or aborted on the way counts in ``crc_gray``.
 * A frame whose CRC passes but whose antenna number is wrong counts in
   ``number_gray``.
-* A disabled lane keeps its lock and tracking, writes no frame and counts
-  nothing.
+* A disabled lane keeps its lock and tracking and counts nothing.
 
 The counts wrap at their width. They start at zero with the configuration and
 no reset restarts them, so the error log takes every change as new events.
@@ -749,7 +750,7 @@ Signal                       Dir  Content
                                   Such a word is stored as zeros, and a header with it
                                   drops its frame.
 ``lane_locked[15:0]``        in   ``locked`` of each lane, synchronized here
-``lane_enable[15:0]``        in   ``LANE_ENABLE``, synchronized here
+``lane_enable[15:0]``        in   ``LANE_ENABLE``, synchronized and latched here
 ``vec_*``                    out  As in *Corner turn to broadcast*
 ``blk_start``                out  With ``vec_valid`` of the first vector of a block
 ``blk_number[43:0]``         out  Block being read, set with ``blk_start``
@@ -789,7 +790,7 @@ centre of the window. A frame is accepted when
 * its header carries the tag, its lane's antenna number and no uncorrectable
   error,
 * the timebase ran (state 1 or 2) in the cycle after the header was taken and
-  still runs, and the lane is enabled,
+  still runs, and the lane is enabled for the frame's block (see below),
 * ``|o|`` is at most 929.4 cycles (4647 fifths), so ``-8697.0 <= x* <=
   -6838.2``,
 * and its slot can be written in the cycle that decides on the frame, 2 cycles
@@ -809,6 +810,17 @@ one to four cycles after the read's issue. A frame with status bit 0 set is
 checked in the same way but neither written nor made valid. A frame cut short
 by a new header keeps its valid bit and what it wrote. A refused frame gives
 ``frame_rejected`` and flags its lane.
+
+The timebase latches the synchronized enables when the read of each block
+starts, and a frame of block ``k`` is judged by those latched at the start of
+block ``k - 2``. It keeps three sets, for its own block and the two after it,
+which move on with the block number at every wrap, and while it does not run
+all three follow the synchronizer. A write group picks the set by the block
+distance of the header, takes that of the next block for a header of no near
+block, and keeps the bit with the frame. A ``LANE_ENABLE`` write completed
+during the read of block ``b`` therefore applies to the frames of blocks ``b +
+3`` on, in whole blocks, and a disabled lane's frames are neither accepted nor
+refused.
 
 Timebase
 ~~~~~~~~
@@ -913,8 +925,9 @@ Triplication
 ~~~~~~~~~~~~
 
 The timebase count and block, the read sequencer, the acquisition state, the
-registered state for the sequencer (``u_report``) and the synchronizers of
-``lane_locked`` and ``lane_enable`` are ``tmr_reg`` state. Each
+registered state for the sequencer (``u_report``), the latched enables
+(``u_enables``) and the synchronizers of ``lane_locked`` and ``lane_enable``
+are ``tmr_reg`` state. Each
 copy computes its next state from its own vote, with its own block increment
 and its own lane synchronizer, and shares no voter or next-state logic with the
 others. The acquisition looks at one lane a cycle and keeps each group as a

@@ -42,7 +42,7 @@ module corner_timebase
   output logic               release_open,
   output logic               release_step,
   output logic [1:0]         lead_next,
-  output logic [15:0]        enable,
+  output logic [15:0]        enable [3],
   output logic [1:0]         timebase_state,
   output logic [2:0]         timebase_flags,
   output logic [15:0]        lane_flagged
@@ -179,11 +179,14 @@ module corner_timebase
   logic [1:0]     lead_copy [3];
   logic [4:0]     report_d [3];
   logic [4:0]     report_v [3];
+  logic [47:0]    enables_d [3];
+  logic [47:0]    enables_v [3];
 
   tmr_reg #(.W(AW)) u_acquire (.clk, .rst_n, .d(acquire_d), .v(acquire_v));
   tmr_reg #(.W(TW), .INIT(TIMEBASE_IDLE)) u_timebase (.clk, .rst_n, .d(timebase_d), .v(timebase_v));
   tmr_reg #(.W(LW)) u_lanes (.clk, .rst_n, .d(lanes_d), .v(lanes_v));
   tmr_reg #(.W(5)) u_report (.clk, .rst_n, .d(report_d), .v(report_v));
+  tmr_reg #(.W(48)) u_enables (.clk, .rst_n, .d(enables_d), .v(enables_v));
 
   for (genvar i = 0; i < 3; i++) begin : g_copy
     acquire_t           acq;
@@ -238,6 +241,12 @@ module corner_timebase
     assign lanes_in_window = lanes.in_window;
     assign lead_copy[i] = acq.lead;
     assign live = lane_sync[i][15:0] & lane_sync[i][31:16];
+
+    // Enables for the frames of the timebase's block and the two after it.
+    // Each block's are latched at the start of the read two blocks before,
+    // and all three follow the synchronizer while the timebase does not run.
+    assign enables_d[i] = !running ? {3{lane_sync[i][31:16]}}
+                        : wrap_copy ? {lane_sync[i][31:16], enables_v[i][47:16]} : enables_v[i];
 
     // registered state for the sequencer
     assign report_d[i] = {acq.tie && acq.state == RUN, acq.state == FREE, acq.reacquired,
@@ -549,14 +558,16 @@ module corner_timebase
     assign lanes_d[i] = lanes_next;
   end
 
-  // Outputs. The votes of the copies' next time and of whether they run are
-  // registered, so the write groups' compares start at a flip-flop and not
-  // behind two voters. An upset in these registers lasts one cycle, since
-  // they load every cycle. The lane looked at and the lead stay votes of the
-  // state, since their next values come late.
+  // Outputs. The votes of the copies' next time, of whether they run and of
+  // the latched enables are registered, so the write groups' compares start
+  // at a flip-flop and not behind two voters. An upset in these registers
+  // lasts one cycle, since they load every cycle. The lane looked at and the
+  // lead stay votes of the state, since their next values come late.
   logic          rst_data_n;
   logic [TW-1:0] timebase_next_voted;
   logic          accepting_next_voted;
+  logic [47:0]   enables_next_voted;
+  logic [47:0]   enables_now;
   logic [4:0]    report;
   logic [1:0]    lead;
   // verilator lint_off UNUSEDSIGNAL
@@ -571,20 +582,17 @@ module corner_timebase
   tmr_vote #(.W(2)) u_lead_vote (.a(lead_copy[0]), .b(lead_copy[1]), .c(lead_copy[2]), .y(lead));
   tmr_vote #(.W(4)) u_sel_vote (.a(sel_copy[0]), .b(sel_copy[1]), .c(sel_copy[2]), .y(sel_lane));
   tmr_vote #(.W(5)) u_report_vote (.a(report_v[0]), .b(report_v[1]), .c(report_v[2]), .y(report));
-  tmr_vote #(.W(16)) u_enable_vote (
-    .a(lane_sync[0][31:16]),
-    .b(lane_sync[1][31:16]),
-    .c(lane_sync[2][31:16]),
-    .y(enable)
-  );
+  tmr_vote #(.W(48)) u_enables_vote (.a(enables_d[0]), .b(enables_d[1]), .c(enables_d[2]), .y(enables_next_voted));
 
   always_ff @(posedge clk or negedge rst_data_n)
     if (!rst_data_n) begin
       time_now <= TIMEBASE_IDLE;
       accepting <= 1'b0;
+      enables_now <= '0;
     end else begin
       time_now <= timebase_next_voted;
       accepting <= accepting_next_voted;
+      enables_now <= enables_next_voted;
     end
 
   assign blk = time_now.blk;
@@ -592,6 +600,9 @@ module corner_timebase
   assign vidx = time_now.vidx[9:0];
   assign issuing = accepting && time_now.sub == 3'd0 && !time_now.vidx[10];
   assign wrap = time_now.wrap;
+  assign enable[0] = enables_now[15:0];
+  assign enable[1] = enables_now[31:16];
+  assign enable[2] = enables_now[47:32];
 
   // Lane flags. They only collect the write groups' refusals and are
   // rewritten every block, so they are datapath like their source, and an

@@ -78,7 +78,7 @@ module corner_turn
   logic               release_open;
   logic               release_step;
   logic [1:0]         lead_next;
-  logic [15:0]        enable;
+  logic [15:0]        enable [3];
   logic [15:0]        lane_bad;
   logic [15:0]        lane_inside;
   logic [15:0]        inside_seen;
@@ -151,9 +151,14 @@ module corner_turn
 
   for (genvar g = 0; g < 4; g++) begin : g_group
     logic [63:0] group_word [4];
+    logic [3:0]  group_enable [3];
 
     for (genvar n = 0; n < 4; n++) begin : g_word
       assign group_word[n] = word[4 * g + n];
+    end
+
+    for (genvar d = 0; d < 3; d++) begin : g_enable
+      assign group_enable[d] = enable[d][4 * g +: 4];
     end
 
     corner_write #(.GROUP(g)) u_write (
@@ -166,7 +171,7 @@ module corner_turn
       .word_valid(word_valid[4 * g +: 4]),
       .word_ready(word_ready[4 * g +: 4]),
       .word_uncorrectable(word_uncorrectable[4 * g +: 4]),
-      .lane_enable(enable[4 * g +: 4]),
+      .lane_enable(group_enable),
       .blk,
       .blk_high_next,
       .tick,

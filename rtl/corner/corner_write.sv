@@ -22,7 +22,7 @@ module corner_write
   input  logic [3:0]  word_valid,
   output logic [3:0]  word_ready,
   input  logic [3:0]  word_uncorrectable,
-  input  logic [3:0]  lane_enable,
+  input  logic [3:0]  lane_enable [3],
 
   input  logic [43:0] blk,
   input  logic [39:0] blk_high_next,
@@ -62,7 +62,7 @@ module corner_write
   // frame state per lane, read with the lane's next word
   logic [3:0]        in_frame;
   logic [3:0]        frame_inside;
-  logic [3:0]        frame_accepting;
+  logic [3:0]        frame_eligible;
   logic [3:0]        frame_invalid;
   logic [3:0]        frame_written;
   logic signed [2:0] frame_delta [4];
@@ -124,6 +124,15 @@ module corner_write
 
   secded72_enc u_encode (.data(b_word), .code(b_code));
 
+  // The enables come a block apart, for the timebase's block and the two
+  // after it, and move with the block number, so they are taken in the same
+  // cycle as the block distance.
+  logic [2:0] b_enables;
+
+  for (genvar d = 0; d < 3; d++) begin : g_enables
+    assign b_enables[d] = lane_enable[d][b_lane];
+  end
+
   logic        c_valid;
   logic        c_first;
   logic        c_header;
@@ -134,6 +143,8 @@ module corner_write
   logic [16:0] c_base;
   logic        c_wrap;
   logic        c_accepting;
+  logic [2:0]  c_enables;
+  logic        c_enabled;
   logic [1:0]  c_wait;
   logic        c_in_frame;
   logic [3:0]  c_count;
@@ -164,6 +175,7 @@ module corner_write
     c_base <= b_base;
     c_wrap <= wrap;
     c_accepting <= accepting;
+    c_enables <= b_enables;
     c_wait <= b_wait;
 
     // the lane's previous word left stage C at least three cycles ago
@@ -172,7 +184,7 @@ module corner_write
     c_slot <= frame_slot[b_lane];
     c_slot_parity <= frame_slot_parity[b_lane];
     c_written <= frame_written[b_lane];
-    c_eligible <= frame_accepting[b_lane] && lane_enable[b_lane];
+    c_eligible <= frame_eligible[b_lane];
     c_inside <= frame_inside[b_lane];
     c_invalid <= frame_invalid[b_lane];
     c_clamped <= frame_clamped[b_lane];
@@ -227,6 +239,17 @@ module corner_write
   logic [3:0]         d_spec;
   logic [1:0]         d_wait;
   logic               in_window;
+
+  // a header of no near block takes the enable of the next block, for which
+  // most frames arrive
+  always_comb
+    if (!c_near) c_enabled = c_enables[1];
+    else
+      case (c_delta)
+        2'd0: c_enabled = c_enables[0];
+        2'd1: c_enabled = c_enables[1];
+        default: c_enabled = c_enables[2];
+      endcase
 
   always_comb
     case (c_delta)
@@ -324,7 +347,7 @@ module corner_write
   always_ff @(posedge clk) begin
     if (header_store) begin
       frame_count[c_lane] <= '0;
-      frame_accepting[c_lane] <= c_accepting;
+      frame_eligible[c_lane] <= c_accepting && c_enabled;
       frame_invalid[c_lane] <= c_code[52];
       frame_slot[c_lane] <= c_code[4:0];
       frame_slot_parity[c_lane] <= ^c_code[4:0];

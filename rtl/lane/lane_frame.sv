@@ -332,7 +332,7 @@ module lane_frame #(
   always_ff @(posedge clk) begin
     word_number <= place.index[7:3];
     crc_ok <= fields_judged.crc == CRC_RESIDUE;
-    accepting <= fields_judged.antenna_ok && |(enable & select_lane);
+    accepting <= fields_judged.antenna_ok;
     verdict_enable <= |(enable & select_lane);
   end
 

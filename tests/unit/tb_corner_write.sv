@@ -14,7 +14,7 @@ module tb_corner_write;
   logic [3:0]  word_valid;
   logic [3:0]  word_ready;
   logic [3:0]  word_uncorrectable = '0;
-  logic [3:0]  lane_enable = 4'b1111;
+  logic [3:0]  lane_enable [3] = '{default: 4'b1111};
   logic [43:0] blk = BLOCK;
   logic [39:0] blk_high_next = BLOCK[43:4] + 40'd1;
   logic [15:0] tick = '0;

@@ -174,7 +174,7 @@ module tb_lane_frame;
       send(K27_7, 1'b1);
       if (previous != "") check_frame(p, previous);
       expected_word[p] = words;
-      expect_commit[p] = kind == GOOD;
+      expect_commit[p] = kind inside {GOOD, DISABLED};
       expect_crc_reject[p] = kind inside {BAD_CRC, BROKEN};
       expect_number_reject[p] = kind == BAD_NUMBER;
       expect_words[p] = kind == BROKEN ? BREAK_BYTE / 8 - 1 : 16;
