@@ -516,8 +516,9 @@ after the last data symbol of a frame, or any time after 255 K28.5 in a row.
 The frame need not be one the lane took, but an error or another control
 symbol outside a frame shuts the gap until the next data. So a lane that
 relocks after an outage recentres at the start of a gap and never in its last
-symbols, where no K28.5 would follow to realign the words before the frame. The reload moves the sampling point by 52 taps, 1.3 ns at 25 ps, which
-is close to one sample spacing (1.67 ns), and the tracker takes up the rest.
+symbols, where no K28.5 would follow to realign the words before the frame.
+The reload moves the sampling point by 52 taps, 1.3 ns at 25 ps, which is
+close to one sample spacing (1.67 ns), and the tracker takes up the rest.
 The part of the waveform that the reload skips or repeats can drop or add one
 bit. It lands among the idle symbols, and the next K28.5 realigns the words
 before the frame, so the recentre needs no exact knowledge of the delay line's
@@ -574,11 +575,11 @@ over all 140 bytes and must leave the residue 0xDEBB20E3. The frame is
 accepted when the CRC passes and byte 0 equals the lane number with bits 7:4
 zero. The enable plays no part here, because the corner turn judges each
 frame by the enables it latched for the frame's block, which a write can
-change only from three blocks on. The verdict takes two lane clocks after the frame
-stage of the last byte. The first registers the comparison of the CRC with its
-residue, and the second decides. We split them because the 32-bit compare, the
-verdict and the enable of the 64 put flip-flops did not fit one lane clock with
-the third of margin.
+change only from three blocks on. The verdict takes two lane clocks after the
+frame stage of the last byte. The first registers the comparison of the CRC
+with its residue, and the second decides. We split them because the 32-bit
+compare, the verdict and the enable of the 64 put flip-flops did not fit one
+lane clock with the third of margin.
 
 * A frame with a bad CRC or aborted on the way counts in ``crc_gray``.
 * A frame whose CRC passes but whose antenna number is wrong counts in
