@@ -243,10 +243,10 @@ module corner_timebase
     assign live = lane_sync[i][15:0] & lane_sync[i][31:16];
 
     // Enables for the frames of the timebase's block and the two after it.
-    // Each block's are latched at the start of the read two blocks before,
-    // and all three follow the synchronizer while the timebase does not run.
-    assign enables_d[i] = !running ? {3{lane_sync[i][31:16]}}
-                        : wrap_copy ? {lane_sync[i][31:16], enables_v[i][47:16]} : enables_v[i];
+    // Each block's are latched at the start of the read two blocks before.
+    // While the timebase does not run they shift every cycle, so that they
+    // hold the synchronizer's when it starts.
+    assign enables_d[i] = wrap_copy || !running ? {lane_sync[i][31:16], enables_v[i][47:16]} : enables_v[i];
 
     // registered state for the sequencer
     assign report_d[i] = {acq.tie && acq.state == RUN, acq.state == FREE, acq.reacquired,
