@@ -815,8 +815,9 @@ by a new header keeps its valid bit and what it wrote. A refused frame gives
 The timebase latches the synchronized enables when the read of each block
 starts, and a frame of block ``k`` is judged by those latched at the start of
 block ``k - 2``. It keeps three sets, for its own block and the two after it,
-which move on with the block number at every wrap, and while it does not run
-all three follow the synchronizer. A write group picks the set by the block
+which move on with the block number at every wrap. While the timebase does not
+run they move on every cycle, so all three hold the synchronizer's value when
+it starts. A write group picks the set by the block
 distance of the header, takes that of the next block for a header of no near
 block, and keeps the bit with the frame. A ``LANE_ENABLE`` write completed
 during the read of block ``b`` therefore applies to the frames of blocks ``b +
