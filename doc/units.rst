@@ -367,7 +367,7 @@ Signal of ``lane_group``     Dir  Content
 ``rst_lane_n[2:0]``          in   Lane domain reset of the side, one per copy
 ``rst_lane_voted_n``         in   The side's voted lane domain reset, for the
                                   lanes' datapath
-``enable[3:0]``              in   Lane enables, lane domain
+``enable[3:0]``              in   Lane enables, lane domain, for the counts
 ``locked[3:0]``              out  ``locked`` of each lane
 ``crc_gray[4][15:0]``        out  ``crc_gray`` of each lane
 ``number_gray[4][7:0]``      out  ``number_gray`` of each lane
@@ -516,10 +516,14 @@ The lane control holds the tap as the DELAYF should have it, the parity, the
 word alignment and the lock status, all triplicated in the lane clock. When
 the tap reaches 116 or 12, the lane recentres: in one lane clock it pulls
 LOADN low, which reloads the DELAYF to 64, and swaps data and edge samples.
-While the lane is locked the recentre waits for a gap, the first three
-symbols after a whole frame, or any time after 255 symbols without a frame
-start. The reload moves the sampling point by 52 taps, 1.3 ns at 25 ps, which
-is close to one sample spacing (1.67 ns), and the tracker takes up the rest.
+While the lane is locked the recentre waits for a gap, the first two K28.5
+after the last data symbol of a frame, or any time after 255 K28.5 in a row.
+The frame need not be one the lane took, but an error or another control
+symbol outside a frame shuts the gap until the next data. So a lane that
+relocks after an outage recentres at the start of a gap and never in its last
+symbols, where no K28.5 would follow to realign the words before the frame.
+The reload moves the sampling point by 52 taps, 1.3 ns at 25 ps, which is
+close to one sample spacing (1.67 ns), and the tracker takes up the rest.
 The part of the waveform that the reload skips or repeats can drop or add one
 bit. It lands among the idle symbols, and the next K28.5 realigns the words
 before the frame, so the recentre needs no exact knowledge of the delay line's
@@ -573,18 +577,19 @@ A frame starts with K27.7 right after a K28.5 while the lane is locked and not
 settling. Its 140 bytes must all be data symbols without error. A control
 symbol, a code or disparity error, or a loss of lock aborts it. The CRC runs
 over all 140 bytes and must leave the residue 0xDEBB20E3. The frame is
-accepted when the CRC passes, byte 0 equals the lane number with bits 7:4 zero,
-and the lane is enabled. The verdict takes two lane clocks after the frame
-stage of the last byte. The first registers the comparison of the CRC with its
-residue, and the second decides. We split them because the 32-bit compare, the
-verdict and the enable of the 64 put flip-flops did not fit one lane clock with
-the third of margin.
+accepted when the CRC passes and byte 0 equals the lane number with bits 7:4
+zero. The enable plays no part here, because the corner turn judges each
+frame by the enables it latched for the frame's block, which a write can
+change only from three blocks on. The verdict takes two lane clocks after the
+frame stage of the last byte. The first registers the comparison of the CRC
+with its residue, and the second decides. We split them because the 32-bit
+compare, the verdict and the enable of the 64 put flip-flops did not fit one
+lane clock with the third of margin.
 
 * A frame with a bad CRC or aborted on the way counts in ``crc_gray``.
 * A frame whose CRC passes but whose antenna number is wrong counts in
   ``number_gray``.
-* A disabled lane keeps its lock and tracking, writes no frame and counts
-  nothing.
+* A disabled lane keeps its lock and tracking and counts nothing.
 
 The counts wrap at their width. They start at zero with the configuration and
 no reset restarts them, so the error log takes every change as new events.
@@ -671,7 +676,7 @@ one to four lane clocks after ``locked`` falls instead of in the same lane
 clock. A symbol of the lane in that frame stage is taken as if it had come
 with the abort. At most it puts a payload word of the aborted frame, which is
 never committed, and the gap count after the abort is one symbol lower, which
-can hold a recentre back by one symbol on a lane with no frames.
+can hold a recentre back by one symbol on a line of K28.5 only.
 
 The worst cases are these.
 
@@ -751,7 +756,7 @@ Signal                       Dir  Content
                                   Such a word is stored as zeros, and a header with it
                                   drops its frame.
 ``lane_locked[15:0]``        in   ``locked`` of each lane, synchronized here
-``lane_enable[15:0]``        in   ``LANE_ENABLE``, synchronized here
+``lane_enable[15:0]``        in   ``LANE_ENABLE``, synchronized and latched here
 ``vec_*``                    out  As in *Corner turn to broadcast*
 ``blk_start``                out  With ``vec_valid`` of the first vector of a block
 ``blk_number[43:0]``         out  Block being read, set with ``blk_start``
@@ -791,7 +796,7 @@ centre of the window. A frame is accepted when
 * its header carries the tag, its lane's antenna number and no uncorrectable
   error,
 * the timebase ran (state 1 or 2) in the cycle after the header was taken and
-  still runs, and the lane is enabled,
+  still runs, and the lane is enabled for the frame's block (see below),
 * ``|o|`` is at most 929.4 cycles (4647 fifths), so ``-8697.0 <= x* <=
   -6838.2``,
 * and its slot can be written in the cycle that decides on the frame, 2 cycles
@@ -811,6 +816,18 @@ one to four cycles after the read's issue. A frame with status bit 0 set is
 checked in the same way but neither written nor made valid. A frame cut short
 by a new header keeps its valid bit and what it wrote. A refused frame gives
 ``frame_rejected`` and flags its lane.
+
+The timebase latches the synchronized enables when the read of each block
+starts, and a frame of block ``k`` is judged by those latched at the start of
+block ``k - 2``. It keeps three sets, for its own block and the two after it,
+which move on with the block number at every wrap. While the timebase does not
+run they move on every cycle, so all three hold the synchronizer's value when
+it starts. A write group picks the set by the block
+distance of the header, takes that of the next block for a header of no near
+block, and keeps the bit with the frame. A ``LANE_ENABLE`` write completed
+during the read of block ``b`` therefore applies to the frames of blocks ``b +
+3`` on, in whole blocks, and a disabled lane's frames are neither accepted nor
+refused.
 
 Timebase
 ~~~~~~~~
@@ -915,8 +932,9 @@ Triplication
 ~~~~~~~~~~~~
 
 The timebase count and block, the read sequencer, the acquisition state, the
-registered state for the sequencer (``u_report``) and the synchronizers of
-``lane_locked`` and ``lane_enable`` are ``tmr_reg`` state. Each
+registered state for the sequencer (``u_report``), the latched enables
+(``u_enables``) and the synchronizers of ``lane_locked`` and ``lane_enable``
+are ``tmr_reg`` state. Each
 copy computes its next state from its own vote, with its own block increment
 and its own lane synchronizer, and shares no voter or next-state logic with the
 others. The acquisition looks at one lane a cycle and keeps each group as a
