@@ -280,8 +280,8 @@ the packets to match, and the specification can take it over as written.
    the enables when it starts reading each block and judges a frame of block
    ``k`` by those latched at the start of block ``k - 2``, which has always
    started before such a frame can arrive. A write completed in the last 7
-   core cycles before a block's read starts may act one block later, so the
-   scenarios keep their enable writes away from block starts. A disabled lane's frames are
+   core cycles before a block's read starts may act one block later in the
+   image, which the model does not follow. A disabled lane's frames are
    missing and flagged, and a disabled lane does not vote or count events.
 #. **Link.** ``LINK`` is sampled when a dump's readout starts. A dump whose
    readout starts with ``LINK`` clear is not sent at all. The model refuses a
