@@ -124,6 +124,9 @@ UNIT_TB_held_landing := tb_held_landing
 UNIT_RTL_held_landing := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
 
+UNIT_TB_framer_landing := tb_framer_landing
+UNIT_RTL_framer_landing := $(UNIT_COMMON) rtl/ctrl/framer.sv
+
 UNIT_TB_framer_upset := tb_framer_upset
 UNIT_GEN_framer_upset := framer
 UNIT_RTL_framer_upset := $(UNIT_COMMON) $(sort $(wildcard rtl/lane/*.sv)) rtl/ctrl/framer.sv
@@ -145,7 +148,7 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   sram_upset_restore_check sram_upset_restore_wrong sram_upset_restore_lost held_counts_readout held_counts_single \
   held_counts_double held_counts_held held_counts_race held_counts_reset held_counts_refresh held_review_lag \
   held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table held_landing_order \
-  held_review_reset framer_summed_upset framer_valid_upset
+  held_review_reset framer_summed_upset framer_valid_upset framer_landing_split framer_packet_idle
 
 UNIT_BUILD_event_counter_gray := event_counter
 UNIT_BUILD_error_log_counts := error_log
@@ -161,6 +164,10 @@ UNIT_BUILD_corner_slots_records := corner_slots
 UNIT_BUILD_corner_write_slot_upset := corner_write
 UNIT_BUILD_sram_readout_resets := sram_readout
 UNIT_BUILD_framer_link_reset := framer_reset
+UNIT_BUILD_framer_landing_split := framer_landing
+UNIT_ARGS_framer_landing_split := +test=split
+UNIT_BUILD_framer_packet_idle := framer_landing
+UNIT_ARGS_framer_packet_idle := +test=idle
 UNIT_BUILD_drain_lane_idle_headers := drain_lane
 UNIT_BUILD_control_reset_writes := control_reset
 UNIT_BUILD_sram_upset_fixed := sram_upset
