@@ -21,7 +21,12 @@ TOP_FULL_TESTS := top_smoke top_link_upset top_skew_900 top_lane_drift top_heade
   top_reload_shadow top_reload_defaults top_reload_middump
 TOP_WALL_LIMIT ?= 0
 
-.PHONY: top-ci top-ci-self top-full top-self top-coverage top-coverage-report unit-coverage full-rate $(TOP_SELF)
+# Acceptance tests of the readout across resets and reacquisitions, the idle
+# symbols between packets and the counts of the dump record
+TOP_REPAIR_TESTS := top_dump_idle top_record_upset readout_core_reset timebase_reacquire_dump
+TOP_REPAIR_JOBS ?= 4
+
+.PHONY: top-ci top-ci-self top-full top-repair top-self top-coverage top-coverage-report unit-coverage full-rate $(TOP_SELF)
 
 # testbench arithmetic against the model
 $(TOP_DIR)/pkg/tb_pkg_test: tests/top/tb_pkg.sv tests/top/tb_scenario.sv tests/top/tb_pkg_test.sv
@@ -89,6 +94,9 @@ top-ci:
 
 top-full: top-self $(TOP_DIR)/one/tb_top
 	$(MAKE) --no-print-directory -k -j $(TOP_JOBS) $(addprefix top-run-,$(TOP_FULL_TESTS))
+
+top-repair: $(TOP_DIR)/one/tb_top
+	$(MAKE) --no-print-directory -k -j $(TOP_REPAIR_JOBS) $(addprefix top-run-,$(TOP_REPAIR_TESTS))
 
 # Line coverage of the RTL over every test, merged. A test cut at
 # TOP_WALL_LIMIT still counts the lines it reached, and a test without a

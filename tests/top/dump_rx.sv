@@ -27,6 +27,7 @@ module dump_rx (
   int stray_symbols = 0;
   int fill_symbols = 0;
   int realignments = 0;
+  int bare_starts = 0;
   int dumps = 0;
   int last_dump = -1;
   int last_type = 0;
@@ -42,6 +43,8 @@ module dump_rx (
   bit         disparity = 0;
   bit         in_packet = 0;
   bit         damaged = 0;
+  bit         ended = 0;
+  int         idles = 0;
   logic [7:0] bytes [LONGEST];
   int         length = 0;
 
@@ -112,15 +115,27 @@ module dump_rx (
     end
     if (control && value == K28_5) begin
       if (in_packet) fill_symbols++;
+      else idles++;
     end else if (control && value == K27_7) begin
       if (in_packet) cut("a new packet starts");
+      // the link sends K28.5 between packets
+      if (!in_packet && ended && idles == 0) begin
+        bare_starts++;
+        if (bare_starts <= 5)
+          $display("dump link at %0.3f us: packet %0d starts with no K28.5 after the one before", $realtime / 1.0e6,
+                   packets + 1);
+      end
+      ended = 0;
       in_packet = 1;
       receiving = 1;
       damaged = 0;
       length = 0;
     end else if (control && value == K29_7) begin
-      if (in_packet) finish_packet();
-      else stray_symbols++;
+      if (in_packet) begin
+        finish_packet();
+        ended = 1;
+        idles = 0;
+      end else stray_symbols++;
     end else if (control) begin
       stray_symbols++;
       if (in_packet) damaged = 1;

@@ -24,9 +24,21 @@ COVERAGE_GRACE_S = 300
 RESUME_ARGS = ("+resume_ps=", "+after_line=", "+good=", "+control=", "+dump_length=", "+lane_enable=",
                "+dumps_before=")
 # plusargs a test needs beyond its scenario
-EXTRA = {"top_link_upset": ["+upset_packet=3", "+upset_byte=300"]}
+EXTRA = {"top_link_upset": ["+upset_packet=3", "+upset_byte=300"],
+         "top_dump_idle": ["+check_idle=1"],
+         "top_record_upset": ["+record_upset0_us=3000", "+record_upset0_half=1", "+record_upset1_us=10000",
+                              "+record_upset1_half=0"],
+         "readout_core_reset": ["+carry_window_us=1300"],
+         "timebase_reacquire_dump": ["+first_packet_ms=8.5"]}
+# tests whose packets the model gives from another scenario, and how many of them are compared
+MODEL_SCENARIO = {"readout_core_reset": ("readout_core_reset_model", 3)}
+# tests the model does not cover: simulated limit in ms and passes of the last dump, judged by the
+# testbench and by a check of the received packets below
+BENCH_ONLY = {"timebase_reacquire_dump": (45.0, 1)}
+# corrected words that a test's upsets may count, per memory
+CORRECTED_LIMIT = {"top_record_upset": {2: 2}}
 LINK_ERRORS = ("top_link_upset", "top_reset_link", "top_reset_sram", "top_reload_shadow", "top_reload_defaults",
-               "top_reload_middump", "top_timebase_split")
+               "top_reload_middump", "top_timebase_split", "readout_core_reset")
 
 
 def nominal_starts(scenario):
@@ -65,6 +77,44 @@ def plan(scenario, packet_count=0):
         end_spectrum = scenario.start + 16 * (ACQUISITION + block)
     needed = ORIGIN_MS + (end_spectrum - scenario.start) / 16 * BLOCK_MS + extra_ms
     return needed, last.passes
+
+
+def reacquired_dump(path):
+    """Faults of dump 0 after a reacquisition: every packet of its pass whole, in order and flagged 0x05."""
+    faults = []
+    lines = pathlib.Path(path).read_text().splitlines()
+    wanted = [(packets.CHANNEL, channel) for channel in range(64)] + [(packets.STATUS, 0xFF)]
+    for index, (kind, channel) in enumerate(wanted):
+        if index >= len(lines):
+            faults.append(f"{len(lines)} of {len(wanted)} packets of dump 0 arrived")
+            break
+        try:
+            data = packets.from_hex(lines[index])
+        except ValueError:
+            faults.append(f"packet {index + 1} is not hex")
+            continue
+        if len(data) < packets.HEADER_BYTES + 4 or not packets.crc_ok(data):
+            faults.append(f"packet {index + 1} fails its CRC")
+            continue
+        number = int.from_bytes(data[2:6], "big")
+        got = (data[0], data[1], number, data[6], data[7])
+        if got != (kind, 0, 0, channel, 0x05):
+            faults.append(f"packet {index + 1} has type {got[0]}, pass {got[1]}, dump {got[2]}, channel {got[3]} and "
+                          f"flags 0x{got[4]:02x}, expected type {kind}, pass 0, dump 0, channel {channel}, flags 0x05")
+    return faults
+
+
+def corrected_faults(text, limits):
+    """Corrected words beyond what a test's upsets may count."""
+    found = re.search(r"corrected words per memory: \[([0-9, ]+)\], in channel trailers: (\d+)", text)
+    if not found:
+        return ["the checker gave no corrected counts"]
+    counts = [int(value) for value in found.group(1).split(",")]
+    faults = [f"memory {memory} counts {count} corrected words, at most {limits.get(memory, 0)} allowed"
+              for memory, count in enumerate(counts) if count > limits.get(memory, 0)]
+    if int(found.group(2)):
+        faults.append(f"channel trailers count {found.group(2)} corrected words")
+    return faults
 
 
 def flagged_lanes(scenario, starts, spectrum):
@@ -129,13 +179,21 @@ def main(argv=None):
     elif received.exists():
         received.unlink()
 
+    model_path = scenario_path
+    if args.test in MODEL_SCENARIO:
+        name, count = MODEL_SCENARIO[args.test]
+        model_path = ROOT / "tests" / "cases" / f"{name}.txt"
+        args.packets = args.packets or count
     try:
         scenario = load(scenario_path)
-        needed, passes = plan(scenario, args.packets)
+        if args.test in BENCH_ONLY:
+            needed, passes = BENCH_ONLY[args.test]
+        else:
+            needed, passes = plan(load(model_path), args.packets)
     except (ScenarioError, OSError) as error:
         print(f"{args.test}: FAIL, cannot plan the scenario: {error}")
         return 1
-    timeout = args.timeout_ms or needed * MARGIN + SLACK_MS
+    timeout = args.timeout_ms or (needed if args.test in BENCH_ONLY else needed * MARGIN + SLACK_MS)
     link_errors = args.test in LINK_ERRORS
 
     command = [args.sim, f"+scenario={scenario_path}", f"+received={received}", f"+timeout_ms={timeout:.1f}",
@@ -207,7 +265,7 @@ def main(argv=None):
                 lines[0] = data.hex()
                 received.write_text("\n".join(lines) + "\n")
         flagged = re.search(r"LANE_FLAGGED ([0-9a-f]+) at spectrum (\d+)", text)
-        if flagged:
+        if flagged and model_path == scenario_path and args.test not in BENCH_ONLY:
             from xcorr_model.check import read_received, start_blocks
             blocks = start_blocks(read_received(received)[0])
             try:
@@ -219,17 +277,26 @@ def main(argv=None):
         arrived = dumps_in(received)
         if arrived < scenario.dumps and not args.packets:
             faults.append(f"{arrived} of {scenario.dumps} dumps arrived")
-        check = [sys.executable, str(ROOT / "model" / "xcorr_model" / "check.py"), str(scenario_path), str(received)]
-        if link_errors:
-            check.append("--allow-link-errors")
-        if args.packets:
-            check += ["--packets", str(args.packets)]
-        result = subprocess.run(check, capture_output=True, text=True)
-        (out / "check.log").write_text(result.stdout + result.stderr)
-        for line in (result.stdout + result.stderr).splitlines()[-12:]:
-            print(f"  check: {line}")
-        if result.returncode != 0:
-            faults.append(f"check.py exit code {result.returncode}")
+        if args.test in BENCH_ONLY:
+            for fault in reacquired_dump(received):
+                print(f"  check: {fault}")
+            faults += reacquired_dump(received)[:1]
+        else:
+            check = [sys.executable, str(ROOT / "model" / "xcorr_model" / "check.py"), str(model_path), str(received)]
+            if link_errors:
+                check.append("--allow-link-errors")
+            if args.packets:
+                check += ["--packets", str(args.packets)]
+            if args.test in CORRECTED_LIMIT:
+                check.append("--allow-corrected")
+            result = subprocess.run(check, capture_output=True, text=True)
+            (out / "check.log").write_text(result.stdout + result.stderr)
+            for line in (result.stdout + result.stderr).splitlines()[-12:]:
+                print(f"  check: {line}")
+            if result.returncode != 0:
+                faults.append(f"check.py exit code {result.returncode}")
+            if args.test in CORRECTED_LIMIT:
+                faults += corrected_faults(result.stdout, CORRECTED_LIMIT[args.test])
     else:
         faults.append("no received file")
 

@@ -264,6 +264,74 @@ module tb_top;
     check_locked("at the timebase start");
   endtask
 
+  // A core reset while dump 0 is read out: for the window that the new epoch
+  // needs before it can write the buffer again, every packet must arrive whole
+  // and the link must keep sending.
+  bit carrying = 0;
+
+  task automatic carried_readout(real window_us);
+    automatic realtime reset_time = $realtime;
+    automatic int good_before = u_dump.good;
+    automatic int crc_before = u_dump.crc_errors;
+    automatic int cut_before = u_dump.cut_packets;
+    automatic bit fell = 0;
+    carrying = 1;
+    while ($realtime < reset_time + window_us * 1.0e6) begin
+      #(10.0e6);
+      if (!status[2] && !fell) begin
+        fell = 1;
+        problem($sformatf("status[2] fell %0.1f us after the core reset, while the readout must go on",
+                          ($realtime - reset_time) / 1.0e6));
+      end
+    end
+    $display("core reset: %0d packets whole, %0d failing their CRC and %0d cut in the %0.0f us after it",
+             u_dump.good - good_before, u_dump.crc_errors - crc_before, u_dump.cut_packets - cut_before, window_us);
+    if (u_dump.crc_errors != crc_before || u_dump.cut_packets != cut_before)
+      problem($sformatf("%0d packets fail their CRC and %0d are cut within %0.0f us of the core reset",
+                        u_dump.crc_errors - crc_before, u_dump.cut_packets - cut_before, window_us));
+    if (u_dump.good - good_before < 2)
+      problem($sformatf("%0d packets whole within %0.0f us of the core reset, expected at least 2",
+                        u_dump.good - good_before, window_us));
+    carrying = 0;
+  endtask
+
+  // one bit of a word of the dump record, under the address the framer
+  // drives, in the half given (hierarchical reference into u_sequencer)
+  task automatic record_upsets();
+    real at_us [2];
+    int half [2];
+    realtime done = 0;
+    for (int i = 0; i < 2; i++) begin
+      at_us[i] = -1.0;
+      void'($value$plusargs($sformatf("record_upset%0d_us=%%f", i), at_us[i]));
+      if (!$value$plusargs($sformatf("record_upset%0d_half=%%d", i), half[i])) half[i] = 0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      int index;
+      if (at_us[i] < 0.0) continue;
+      #(at_us[i] * 1.0e6 - done);
+      done = at_us[i] * 1.0e6;
+      index = {u_dut.u_sequencer.record_address, half[i][0]};
+      u_dut.u_sequencer.counts_record[index][0] = !u_dut.u_sequencer.counts_record[index][0];
+      $display("record word %0d bit 0 flipped at %0.3f us", index, $realtime / 1.0e6);
+      $fflush();
+    end
+  endtask
+
+  initial record_upsets();
+
+  // the first packet of the dump must have come by a given time
+  initial begin
+    real first_ms;
+    if ($value$plusargs("first_packet_ms=%f", first_ms)) begin
+      #(first_ms * 1.0e9);
+      if (u_dump.packets == 0) begin
+        problem($sformatf("no packet by %0.3f ms", first_ms));
+        finish(1, 1);
+      end
+    end
+  end
+
   initial begin
     string path;
     string received;
@@ -278,6 +346,7 @@ module tb_top;
     int good;
     int skew_min;
     bit resumed;
+    real carry_window_us;
     logic [31:0] read;
 
     if (!$value$plusargs("scenario=%s", path)) $fatal(1, "give +scenario=<file>");
@@ -369,6 +438,11 @@ module tb_top;
       $display("write of 0x%08x to %0d at %0.3f ms", action.value, action.address, $realtime / 1.0e9);
       $fflush();
       if (action.address == 5 && action.value[4]) control_reset_probes(action.value[31:0]);
+      if (action.address == 5 && action.value[0] && $value$plusargs("carry_window_us=%f", carry_window_us)) begin
+        fork
+          carried_readout(carry_window_us);
+        join_none
+      end
     end
 
     // every dump in, the last one with all its passes, or the packets asked for
@@ -376,6 +450,7 @@ module tb_top;
           (stop_packets == 0 && dumps_before + u_dump.dumps >= dumps && u_dump.last_type == 2 &&
            u_dump.last_pass == passes_last - 1));
     #(2.0e6);
+    wait (!carrying);
     check_locked("at the end");
     u_spi.read(10, read);
     $display("LANE_FLAGGED %04x at spectrum %0d", read[15:0], spectrum_now(0));
@@ -393,6 +468,9 @@ module tb_top;
     $display("simulated %0.3f ms", $realtime / 1.0e9);
     $display("spi: %0d transfers, %0d with miso driven while deselected", u_spi.transfers, u_spi.released_faults);
     if (link_faults != 0 && !link_errors_allowed) problem("errors on the dump link");
+    if ($test$plusargs("check_idle") && u_dump.bare_starts != 0)
+      problem($sformatf("%0d of %0d packets start with no K28.5 after the packet before", u_dump.bare_starts,
+                        u_dump.packets));
     $display("RESULT dumps %0d packets %0d faults %0d%s", u_dump.dumps, u_dump.packets, faults,
              last ? "" : " segment");
     if (faults != 0) $fatal(1, "FAIL");
