@@ -29,7 +29,7 @@ EXTRA = {"top_link_upset": ["+upset_packet=3", "+upset_byte=300"],
          "top_record_upset": ["+record_upset0_us=3000", "+record_upset0_half=1", "+record_upset1_us=10000",
                               "+record_upset1_half=0"],
          "readout_core_reset": ["+carry_window_us=1300"],
-         "timebase_reacquire_dump": ["+first_packet_ms=8.5"]}
+         "timebase_reacquire_dump": ["+first_packet_ms=8.5", "+reacquired_flagged=256"]}
 # tests whose packets the model gives from another scenario, and how many of them are compared
 MODEL_SCENARIO = {"readout_core_reset": ("readout_core_reset_model", 3)}
 # tests the model does not cover: simulated limit in ms and passes of the last dump, judged by the
@@ -278,9 +278,10 @@ def main(argv=None):
         if arrived < scenario.dumps and not args.packets:
             faults.append(f"{arrived} of {scenario.dumps} dumps arrived")
         if args.test in BENCH_ONLY:
-            for fault in reacquired_dump(received):
+            found = reacquired_dump(received)
+            for fault in found:
                 print(f"  check: {fault}")
-            faults += reacquired_dump(received)[:1]
+            faults += found[:1]
         else:
             check = [sys.executable, str(ROOT / "model" / "xcorr_model" / "check.py"), str(model_path), str(received)]
             if link_errors:

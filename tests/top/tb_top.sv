@@ -275,6 +275,7 @@ module tb_top;
     automatic int crc_before = u_dump.crc_errors;
     automatic int cut_before = u_dump.cut_packets;
     automatic bit fell = 0;
+    automatic int faults_before = check_faults;
     carrying = 1;
     while ($realtime < reset_time + window_us * 1.0e6) begin
       #(10.0e6);
@@ -293,6 +294,7 @@ module tb_top;
       problem($sformatf("%0d packets whole within %0.0f us of the core reset, expected at least 2",
                         u_dump.good - good_before, window_us));
     carrying = 0;
+    if (check_faults != faults_before) finish(1, 1);
   endtask
 
   // one bit of a word of the dump record, under the address the framer
@@ -320,11 +322,27 @@ module tb_top;
 
   initial record_upsets();
 
-  // the first packet of the dump must have come by a given time
+  // The first packet of the dump must have come by a given time. A millisecond
+  // before, the timebase must show the reacquisition: the next dump
+  // integrating and the lanes it left flagged.
   initial begin
     real first_ms;
+    int flagged;
+    logic [31:0] lanes_flagged, spectrum, dump_number;
     if ($value$plusargs("first_packet_ms=%f", first_ms)) begin
-      #(first_ms * 1.0e9);
+      #(first_ms * 1.0e9 - 1.0e9);
+      u_spi.read(10, lanes_flagged);
+      u_spi.read(11, spectrum);
+      u_spi.read(13, dump_number);
+      $display("LANE_FLAGGED %04x TIMEBASE_LO %0d DUMP_NUMBER %0d at %0.3f ms", lanes_flagged[15:0], spectrum,
+               dump_number, $realtime / 1.0e9);
+      if ($value$plusargs("reacquired_flagged=%d", flagged)) begin
+        if (lanes_flagged[15:0] != 16'(flagged))
+          problem($sformatf("LANE_FLAGGED reads %04x, expected %04x after the reacquisition", lanes_flagged[15:0],
+                            flagged));
+        if (dump_number == 0) problem("DUMP_NUMBER reads 0, so no reacquisition ended dump 0");
+      end
+      #(1.0e9 - ($realtime - (first_ms * 1.0e9 - 1.0e9)));
       if (u_dump.packets == 0) begin
         problem($sformatf("no packet by %0.3f ms", first_ms));
         finish(1, 1);
