@@ -52,7 +52,7 @@ $(NETLIST_DIR)/netlist.v: $(SYNTH_JSON)
 NETLIST_OPT := -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 
 $(NETLIST_DIR)/obj/tb_top: $(NETLIST_DIR)/netlist.v $(NETLIST_MODELS) $(TOP_TB) tests/top/tb_top.sv | netlist-models
-	$(TOP_VERILATOR) $(NETLIST_OPT) -I$(YOSYS_ECP5) --top-module tb_top -Mdir $(NETLIST_DIR)/obj -o tb_top $(TOP_TB) tests/top/tb_top.sv \
+	$(TOP_VERILATOR) $(NETLIST_OPT) +define+XCORR_NETLIST -I$(YOSYS_ECP5) --top-module tb_top -Mdir $(NETLIST_DIR)/obj -o tb_top $(TOP_TB) tests/top/tb_top.sv \
 	  $(NETLIST_DIR)/netlist.v $(NETLIST_MODELS) \
 	  > $(NETLIST_DIR)/compile.log 2>&1 || { grep -A3 %Error $(NETLIST_DIR)/compile.log | head -20; exit 1; }
 

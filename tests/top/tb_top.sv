@@ -297,8 +297,10 @@ module tb_top;
     if (check_faults != faults_before) finish(1, 1);
   endtask
 
-  // one bit of a word of the dump record, under the address the framer
-  // drives, in the half given (hierarchical reference into u_sequencer)
+  // One bit of a word of the dump record, under the address the framer
+  // drives, in the half given. It reaches into u_sequencer, which a netlist
+  // does not keep.
+`ifndef XCORR_NETLIST
   task automatic record_upsets();
     real at_us [2];
     int half [2];
@@ -321,6 +323,7 @@ module tb_top;
   endtask
 
   initial record_upsets();
+`endif
 
   // The first packet of the dump must have come by a given time. A millisecond
   // before, the timebase must show the reacquisition: the next dump
