@@ -129,6 +129,9 @@ UNIT_TB_held_landing := tb_held_landing
 UNIT_RTL_held_landing := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
 
+UNIT_TB_framer_landing := tb_framer_landing
+UNIT_RTL_framer_landing := $(UNIT_COMMON) rtl/ctrl/framer.sv
+
 UNIT_TB_framer_upset := tb_framer_upset
 UNIT_GEN_framer_upset := framer
 UNIT_RTL_framer_upset := $(UNIT_COMMON) $(sort $(wildcard rtl/lane/*.sv)) rtl/ctrl/framer.sv
@@ -160,7 +163,7 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table held_landing_order \
   held_review_reset framer_summed_upset framer_valid_upset sram_landing_scrub sram_landing_reset_pause \
   sram_landing_reset_cut restore_start_random \
-  lane_outage_relock
+  lane_outage_relock framer_landing_split framer_packet_idle
 
 UNIT_BUILD_lane_outage_relock := lane_outage
 UNIT_ARGS_lane_outage_relock := +scenario=$(CURDIR)/tests/cases/lane_outage.txt +name=lane_outage_relock
@@ -178,6 +181,10 @@ UNIT_BUILD_corner_slots_records := corner_slots
 UNIT_BUILD_corner_write_slot_upset := corner_write
 UNIT_BUILD_sram_readout_resets := sram_readout
 UNIT_BUILD_framer_link_reset := framer_reset
+UNIT_BUILD_framer_landing_split := framer_landing
+UNIT_ARGS_framer_landing_split := +test=split
+UNIT_BUILD_framer_packet_idle := framer_landing
+UNIT_ARGS_framer_packet_idle := +test=idle
 UNIT_BUILD_drain_lane_idle_headers := drain_lane
 UNIT_BUILD_control_reset_writes := control_reset
 UNIT_BUILD_sram_upset_fixed := sram_upset
