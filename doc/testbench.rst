@@ -43,8 +43,10 @@ frames the transmitters build are compared with the model's own by
 Board figures
 ~~~~~~~~~~~~~
 
-All figures are those of the specification's SRAM budget and are assumed. Two
-more are needed for bus contention, and they are assumed as well.
+All figures are those of the specification's SRAM budget and are assumed, but
+for the pad to capture flop, where the testbench keeps 0.8 to 1.5 ns against
+the budget's routed 0.7 to 1.3 ns. Two more are needed for bus contention, and
+they are assumed as well.
 
 ========================== ============= ===================================
 Figure                     Value         Source
@@ -96,6 +98,24 @@ A control reset in a scenario is followed by a write starting in each control
 cycle from 300 ns to 1300 ns after the ``SOFT_RESET`` write, each after a reset
 of its own. Writes that start in the reset must be ignored, and from the first
 cycle after it every write must take effect.
+
+After a control reset ``TIMEBASE_LO``, ``_HI`` and ``DUMP_NUMBER`` must read
+zero until the next block, which brings its own number. After a core reset
+they must keep the block of the reset until the timebase runs again with dump
+0. A monitor on each SRAM port fails any change of an address, control or data
+output within 3.17 ns of the SRAM clock edge, and a write whose data edge finds
+the FPGA not driving ``dq`` (it reads the controller's ``sram_dq_oe``, since a
+driven all-ones word looks like the pulled-up bus). The dump receiver counts
+packets that follow the one before without a K28.5, which fails a run with
+``+check_idle``. With ``+carry_window_us`` a core reset must leave
+``status[2]`` high and every packet whole for that time.
+
+Tests that the model refuses are judged in two ways. Those in
+``TESTBENCH_ONLY`` of ``run_top.py`` run a fixed simulated time and pass on the
+testbench's checks alone. Those in ``BENCH_ONLY`` also have their received
+packets checked for order, CRC, dump number and flags. ``MODEL_SCENARIO`` takes
+the expected packets of a test from another scenario file, the same without its
+reset, and compares the first packets.
 
 Running
 -------
