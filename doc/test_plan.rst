@@ -247,6 +247,68 @@ test names. A test stays open until the testbench runs its scenario.
      -
      - full
      - open
+   * - ``top_window_late``
+     - Lanes 0 to 7 at -837 and 8 to 15 at +837 core cycles, the late lanes
+       wandering up to 18 cycles at 30 to 40 ppm, so that the frame of
+       spectrum 16b + 15 of a late lane is decided in every cycle around the
+       start of block b's read, its first cycle included. Every such frame is
+       used, and every packet matches the model.
+     - acceptance window
+     - full (``make top-repair``)
+     - STATUS_top_window_late
+   * - ``top_enable_blocks``
+     - Lanes 0 and 4 enabled at the vote, ``LANE_ENABLE`` written 0xFFFF in
+       block 3806 and 0x0F1F in block 3826. Each write acts on the frames of
+       block b + 3 on, in whole blocks, and every packet matches the model.
+     - lane enable
+     - full (``make top-repair``)
+     - STATUS_top_enable_blocks
+   * - ``top_repair_sram_pins``
+     - SRAM resets while the drains run: no SRAM output changes within
+       3.17 ns of the SRAM clock edge, and every write command has ``dq``
+       driven at its data edge (testbench checks, the model refuses the case).
+     - resets, SRAM budget
+     - full (``make top-repair``)
+     - STATUS_top_repair_sram_pins
+   * - ``top_repair_timebase_control``
+     - Control resets in blocks of either toggle parity: ``TIMEBASE_LO``,
+       ``_HI`` and ``DUMP_NUMBER`` read zero until the next block, which
+       brings its own number.
+     - resets, register map
+     - full (``make top-repair``)
+     - STATUS_top_repair_timebase_control
+   * - ``top_repair_timebase_core``
+     - Core resets of either parity: the snapshot registers keep the block of
+       the reset until the timebase restarts with dump 0.
+     - resets, register map
+     - full (``make top-repair``)
+     - STATUS_top_repair_timebase_core
+   * - ``readout_core_reset``
+     - A core reset in dump 0's first packet. For 1.3 ms after it every packet
+       arrives whole and ``status[2]`` stays high, and the first 3 packets
+       match the model's packets for the scenario without the reset.
+     - resets
+     - full (``make top-repair``)
+     - STATUS_readout_core_reset
+   * - ``timebase_reacquire_dump``
+     - Lanes 0 and 4 of three voting lanes renumbered by 8 blocks in block
+       S + 2. The timebase reacquires, dump 0's first packet arrives by 8.5 ms,
+       and all 65 packets come in order with flags 0x05 (sums not checked).
+     - timebase
+     - full (``make top-repair``)
+     - STATUS_timebase_reacquire_dump
+   * - ``top_dump_idle``
+     - One shortest dump. Every packet follows a K28.5 and matches the model.
+     - dump link
+     - full (``make top-repair``)
+     - STATUS_top_dump_idle
+   * - ``top_record_upset``
+     - One bit of the dump record flipped while idle and once during the
+       readout. At most 2 corrected words in memory 2, and everything else
+       matches the model.
+     - memories
+     - full (``make top-repair``)
+     - STATUS_top_record_upset
 
 Unit tests
 ----------
@@ -678,6 +740,48 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - passing since 19b21f9; ``_match``, ``_place``, ``_word`` and ``_ended``
        failed on 431c42d and fail again with ``+copies=3``
        (``runs/sram_upset_fix.md``)
+   * - ``sram_landing_reset_pause``, ``sram_landing_reset_cut``
+     - Controller alone: an SRAM reset after dump 0's boundary, in a drain
+       pause or cutting a channel. Dump 0 must land, with zero counts and zero
+       sums for the wiped channels and fresh sums for the rest.
+     - resets, write or add
+     - CI
+     - passing on 9d27bea; failed on 644cfc8 (dump 0 never lands)
+   * - ``sram_landing_scrub``
+     - Controller alone with ``run`` clear and no drain: every word of both
+       buffers and the shadow is read within the 1.80 ms of the scrubbing
+       table.
+     - memories and scrubbing
+     - CI
+     - passing on 9d27bea; failed on 644cfc8 (only the shadow is read)
+   * - ``restore_start_random``
+     - Eight register files, each with both controllers, started from random
+       state, all take SRAM 0's shadow record.
+     - shadow restore, triplication
+     - CI
+     - passing on 9d27bea; failed on 644cfc8 (four groups end the restore at
+       once and take the defaults)
+   * - ``lane_outage_relock``
+     - Sixteen lanes at +24 ppm, each line held high for 160.5 to 165.5 us
+       from the end of a frame and then clean again, returning at points ten
+       symbols apart. Every lane counts exactly one relock and loses no frame
+       sent after it relocked.
+     - lane receiver
+     - CI
+     - passing on 9d27bea; failed on 644cfc8 (lanes 7, 9 and 10 lose a frame
+       and count two relocks)
+   * - ``framer_landing_split``
+     - The two controllers' landings straddle a link reset, in 6 orders and
+       gaps. The dump is sent whole, and the counts stay in step afterwards.
+     - resets
+     - CI
+     - passing on 9d27bea; failed on 644cfc8 (the split dump is never sent)
+   * - ``framer_packet_idle``
+     - Two dumps of two passes, back to back. All 259 gaps between packets
+       carry a K28.5.
+     - dump link
+     - CI
+     - passing on 9d27bea; failed on 644cfc8 (258 gaps without K28.5)
 
 Model tests
 -----------

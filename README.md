@@ -239,8 +239,9 @@ four-state run passing. Rows above that name no commit are from this run.
     now runs to its end through it (DR-41, `error_log_counts`). `top_reset_sram`
     clears `RUN` over the reset, so no drain meets it; an SRAM reset during a
     drain and the first-cycle accesses after link and SRAM resets are covered
-    only by unit tests. A link reset between the two controllers' landed-dump
-    toggles of one dump is not tested.
+    only by unit tests. A link reset between the two controllers' landings of
+    one dump is tested at the framer's ports (`framer_landing_split`), not at
+    the top level, where the reset cannot be placed that finely from SPI.
 15. **A read-chain upset** (DR-30) no longer adds false counts, since each
     read token carries a check bit (`array_block_token`). An upset of a real
     token makes that pair read zero in the later cells of its row, one
@@ -293,3 +294,46 @@ four-state run passing. Rows above that name no commit are from this run.
     harness. The board must route SRAM 1 to the lower right edge, and the right
     harness's connector and routing must leave bank 3's balls free for it. The
     pins stay where they are and the requirement is not eased.
+23. **What the repairs of the top-level faults leave open.** Each repair has
+    an acceptance test that failed before it (test plan), and these cases
+    remain:
+    - An SRAM reset after a boundary still loses the ended dump in three
+      cases: a lost header with no sums that the reset empties from the FIFO,
+      a reset during the 32-frame copy of a landed dump's counts, and a dump
+      whose header the reset took out of the FIFO and that never lands, which
+      makes the next dump in that buffer land one channel early. The register
+      that remembers a channel cut off by the reset (`u_cut`) samples state
+      that the asynchronous reset clears, so in about one reset in 10^5 it can
+      name the wrong channel.
+    - With `RUN` clear the scrubber walks both buffers, and after power-up a
+      buffer that no dump has written holds words that are not codewords, so
+      each walk counts them as uncorrectable until drains write them. `RUN` is
+      set at reset, so only a user who clears it before the first dumps sees
+      this.
+    - The SRAM read capture registers cannot go into the I/O cells, because an
+      ECP5 I/O cell has one clock and the data pads' output registers take
+      `clk_sram` while the capture takes `clk_cap`. They are held within three
+      tiles of their pads instead. nextpnr does not time an I/O-cell register
+      through its output buffer, so the budget's clock-to-pad figure stays
+      assumed. An SRAM PLL unlock still resets the SRAM domain at once and can
+      cut a write short, and the pins' record of the command in flight is a
+      single copy.
+    - The framer's held record of the dump it sends is triplicated and grew
+      the framer out of context from 2,089 to 3,183 LUTs and 669 to 1,118
+      flip-flops. Its copy of the dump's counts is not scrubbed while it is
+      read out (up to 56 ms), and a record word in error counts once for every
+      packet that uses it, up to five times a pass.
+    - The per-channel marks that close a dump ended by a reacquisition are
+      datapath, so one upset can make one channel of that dump read zeros or
+      an older dump. The dump before a reacquisition is lost if its readout
+      has not ended, because the dump opened at the restart writes its buffer
+      at once.
+    - In the first cycle of a free-running timebase's block 0 a frame for
+      block 0 is refused and one for block 2 is taken as writable, which only
+      a lane that numbers its frames near block 0 can meet. A `LANE_ENABLE`
+      write completed in the last 7 core cycles before a block's read starts
+      may act one block later than the model's rule.
+    - `u_sram_abort` and the core's PLL-lock synchronizer still feed
+      triplicated state from one synchronizer each (DR-59), and the committed
+      fault plans address drain-lane state bits by position, which the closing
+      walk moved; they were not regenerated.
