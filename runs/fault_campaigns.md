@@ -303,6 +303,31 @@ run end to end. Their steps (`fault-plan-...`, `fault-clean`, `campaign.py`,
 `compare.py`) were run one by one. The harness binary the runs used was built
 by the command of the harness rule, outside make, and copied into place.
 
+## Protected campaign on the repaired RTL
+
+The repairs of 9d27bea added triplicated state (the framer's held dump record
+and landing counts, the restore synchronizer copies, the latched lane enables,
+the drain lanes' closing walk) and widened registers, so the plans were made
+again from that RTL's site table (`make fault-plans`) and the three protected
+runs repeated on the tree of 713d8f8, whose RTL is 9d27bea's.
+
+| Class | Site kind | Sites planned | Sites hit | Bits planned | Bits hit |
+|---|---|---|---|---|---|
+| tmr | reset synchronizer chain copy | 87 of 87 | 87 | 552 | 552 |
+| tmr | triplicated register copy | 735 of 735 | 735 | 8538 | 8538 |
+| ram | every RAM class of the table above | 133 of 133 | 133 | 2568 | 2568 |
+
+| Run | Upsets | Copies holding the upset | Outcome | Wall |
+|---|---|---|---|---|
+| `fault_protected_1` | 3887 | 0 | masked, corrected words counted | 31.0 min |
+| `fault_protected_2` | 3888 | 0 | masked, corrected words counted | 31.2 min |
+| `fault_protected_3` | 3888 | 0 | masked, corrected words counted | 30.8 min |
+
+Every bit of all 735 triplicated register copies and 87 reset-chain copies
+was hit once, and every packet equals the fault-free run's but for its
+corrected counts. The held-count store is still not a RAM class of the table
+(DR-55).
+
 ## Earlier runs on 6971bb1
 
 Two protected runs of `fault_short` on 6971bb1 applied 5,459 upsets and found
