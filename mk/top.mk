@@ -154,4 +154,4 @@ top-ci-self:
 	$(MAKE) --no-print-directory -j 3 top-self $(TOP_DIR)/one/tb_top
 
 CI_TARGETS += $(subst $(space),$(comma),$(strip top-ci-self $(addprefix top-first-,$(TOP_CI_TESTS))))
-FULL_TARGETS += top-full full-rate
+FULL_TARGETS += top-full top-repair full-rate
