@@ -110,18 +110,19 @@ $(PNR_DIR)/reference-options-%:
 # The multipliers and block RAMs of the array, the corner turn and the plane
 # go into the rows of sites of the specification's floorplan
 # (scripts/floorplan.py), which shortens the wire by a tenth and more
-# (runs/pnr_floorplan.md); bind_placement.py keeps them there. The SRAM read
-# capture flip-flops stay within a few tiles of their pads (runs/sram_pads.md).
+# (runs/pnr_floorplan.md); bind_placement.py keeps them there. The capture
+# regions of make sram-pads are left out, because in the whole image they kept
+# the static placer's strict legalisation busy for over an hour
+# (runs/pnr_repairs.md).
 $(PNR_DIR)/reference.json: $(SYNTH_JSON) $(LPF) scripts/reset_globals.py scripts/strip_resets.py scripts/floorplan.py \
-    scripts/capture_regions.py $(PNR_DIR)/reference-options-$(REFERENCE_HASH)
+    $(PNR_DIR)/reference-options-$(REFERENCE_HASH)
 	mkdir -p $(PNR_DIR)
 	rm -f $@
 	$(NEXTPNR) --json $(SYNTH_JSON) --lpf $(LPF) $(RESET_GLOBALS) --pre-pack scripts/strip_resets.py --pre-place scripts/floorplan.py \
-	  --pre-place scripts/capture_regions.py --placer static --seed $(SEED) $(REFERENCE_OPTIONS) --no-route --write $@.part --log $(PNR_DIR)/reference.log \
+	  --placer static --seed $(SEED) $(REFERENCE_OPTIONS) --no-route --write $@.part --log $(PNR_DIR)/reference.log \
 	  > $(PNR_DIR)/reference.out 2>&1 || { tail -20 $(PNR_DIR)/reference.out; exit 1; }
 	grep "^strip_resets: set/reset inputs of [0-9]* flip-flops disconnected" $(PNR_DIR)/reference.out
 	grep "^floorplan: [0-9]* DP16KD in tile row" $(PNR_DIR)/reference.out
-	grep "^capture_regions: [0-9]* capture flip-flops" $(PNR_DIR)/reference.out
 	grep "^reset_globals: 8 reset nets on global lines" $(PNR_DIR)/reference.out
 	mv $@.part $@
 
