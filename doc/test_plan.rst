@@ -255,60 +255,70 @@ test names. A test stays open until the testbench runs its scenario.
        used, and every packet matches the model.
      - acceptance window
      - full (``make top-repair``)
-     - STATUS_top_window_late
+     - passing on 9d27bea, every packet (41.7 ms in 79 min); failed on
+       644cfc8, 400 of 544 sums differ in all 64 channel packets
+       (``runs/top_repairs.md``)
    * - ``top_enable_blocks``
      - Lanes 0 and 4 enabled at the vote, ``LANE_ENABLE`` written 0xFFFF in
        block 3806 and 0x0F1F in block 3826. Each write acts on the frames of
        block b + 3 on, in whole blocks, and every packet matches the model.
      - lane enable
      - full (``make top-repair``)
-     - STATUS_top_enable_blocks
+     - passing on 9d27bea, 65 of 65 packets; failed on 644cfc8, 65 of 65
+       differ
    * - ``top_repair_sram_pins``
      - SRAM resets while the drains run: no SRAM output changes within
        3.17 ns of the SRAM clock edge, and every write command has ``dq``
        driven at its data edge (testbench checks, the model refuses the case).
      - resets, SRAM budget
      - full (``make top-repair``)
-     - STATUS_top_repair_sram_pins
+     - passing on 9d27bea; failed on 644cfc8, pins changed 2.5 ns after
+       and 0.83 ns before the clock edge and writes took the undriven bus
    * - ``top_repair_timebase_control``
      - Control resets in blocks of either toggle parity: ``TIMEBASE_LO``,
        ``_HI`` and ``DUMP_NUMBER`` read zero until the next block, which
        brings its own number.
      - resets, register map
      - full (``make top-repair``)
-     - STATUS_top_repair_timebase_control
+     - passing on 9d27bea; failed on 644cfc8, the block's own number read
+       in the block of the reset
    * - ``top_repair_timebase_core``
      - Core resets of either parity: the snapshot registers keep the block of
        the reset until the timebase restarts with dump 0.
      - resets, register map
      - full (``make top-repair``)
-     - STATUS_top_repair_timebase_core
+     - passing on 9d27bea; failed on 644cfc8, zeros read after the reset
    * - ``readout_core_reset``
      - A core reset in dump 0's first packet. For 1.3 ms after it every packet
        arrives whole and ``status[2]`` stays high, and the first 3 packets
        match the model's packets for the scenario without the reset.
      - resets
      - full (``make top-repair``)
-     - STATUS_readout_core_reset
+     - passing on 9d27bea; failed on 644cfc8, ``status[2]`` fell 200 us
+       after the reset and no packet came whole
    * - ``timebase_reacquire_dump``
      - Lanes 0 and 4 of three voting lanes renumbered by 8 blocks in block
        S + 2. The timebase reacquires, dump 0's first packet arrives by 8.5 ms,
        and all 65 packets come in order with flags 0x05 (sums not checked).
      - timebase
      - full (``make top-repair``)
-     - STATUS_timebase_reacquire_dump
+     - passing on 9d27bea, 65 packets with flags 0x05; failed on 644cfc8,
+       no packet by 8.5 ms
    * - ``top_dump_idle``
      - One shortest dump. Every packet follows a K28.5 and matches the model.
      - dump link
      - full (``make top-repair``)
-     - STATUS_top_dump_idle
+     - passing on 9d27bea; failed on 644cfc8, 64 of 65 packets without a
+       K28.5 before them
    * - ``top_record_upset``
      - One bit of the dump record flipped while idle and once during the
        readout. At most 2 corrected words in memory 2, and everything else
        matches the model.
      - memories
      - full (``make top-repair``)
-     - STATUS_top_record_upset
+     - failing on 9d27bea, 3 corrected words against the test's 2, since
+       the upset word is counted at each packet that reads it during the
+       readout (known issue 23); 120 on 644cfc8
 
 Unit tests
 ----------

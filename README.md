@@ -322,7 +322,9 @@ four-state run passing. Rows above that name no commit are from this run.
       the framer out of context from 2,089 to 3,183 LUTs and 669 to 1,118
       flip-flops. Its copy of the dump's counts is not scrubbed while it is
       read out (up to 56 ms), and a record word in error counts once for every
-      packet that uses it, up to five times a pass.
+      packet that uses it, up to five times a pass. `top_record_upset`, which
+      allows one count for each upset, therefore fails with 3 corrected words
+      in memory 2 against 2, a listed miss of `make top-repair`.
     - The per-channel marks that close a dump ended by a reacquisition are
       datapath, so one upset can make one channel of that dump read zeros or
       an older dump. The dump before a reacquisition is lost if its readout

@@ -1,0 +1,50 @@
+# Repairs of faults found at the top level, and their acceptance tests
+
+Fourteen faults were found by driving `xcorr_top` from its ports against the
+requirements and the documents: lost frames and dumps (a frame decided in the
+first cycle of its block, a core reset during a readout, a link reset between
+the two controllers' landings, a dump ended by a reacquisition, an SRAM reset
+after a boundary), and timing, count and pin faults (lane enables acting on
+frames as they arrive, no scrub of the buffers while `RUN` is clear, the
+timebase snapshot after resets, SRAM pins changing off the SRAM clock, pin
+registers outside the I/O cells, no K28.5 between packets, two relocks after
+one outage, a restore that could end at the first control clock, and a
+dump-record upset counted every cycle). Each was repaired at its cause, and
+each has a test written from the documents that failed on 644cfc8, the RTL
+before the repairs, and is run on the repaired RTL of 9d27bea.
+
+## Tests before and after
+
+| Fault | Test | 644cfc8 | 9d27bea |
+|---|---|---|---|
+| 1, frame decided in the first cycle of its block | `top_window_late` | 400 of 544 sums differ in all 64 channel packets, frames counted as number rejects | pass, every packet (41.7 ms simulated in 79 min) |
+| 2, core reset during a readout | `readout_core_reset` | `status[2]` falls 200 us after the reset, no packet whole | pass |
+| 3, link reset between the two landings | `framer_landing_split` (unit) | the split dump never sent, 8 failures over 6 orders | pass, 1,170 packets |
+| 4, dump ended by a reacquisition | `timebase_reacquire_dump` | no packet by 8.5 ms | pass, 65 packets with flags 0x05 (31.4 ms in 37 min) |
+| 5, SRAM reset after a boundary | `sram_landing_reset_pause`, `_cut` (unit) | dump 0 never lands | pass |
+| 6, `LANE_ENABLE` acting on arriving frames | `top_enable_blocks` | 65 of 65 packets differ | pass, 65 of 65 |
+| 7, no scrub of the buffers with `RUN` clear | `sram_landing_scrub` (unit) | only the shadow read | pass, both buffers and the shadow within 1.80 ms |
+| 8, snapshot registers after resets | `top_repair_timebase_control`, `_core` | the block's own number after a control reset, zeros after a core reset | pass |
+| 9, SRAM pins off the SRAM clock | `top_repair_sram_pins` | pins change 2.5 ns after and 0.83 ns before the clock edge, writes take the undriven bus | pass |
+| 10, pin registers outside the I/O cells | `make sram-pads` | 128 of 130 pad paths outside the budget | pass, 130 of 130, capture 0.78 to 1.23 ns |
+| 11, no K28.5 between packets | `framer_packet_idle` (unit), `top_dump_idle` | 258 of 259 and 64 of 65 gaps without K28.5 | pass |
+| 12, two relocks after one outage | `lane_outage_relock` (unit) | lanes 7, 9 and 10 lose a frame and count two relocks | pass |
+| 13, restore ending at the first control clock | `restore_start_random` (unit) | four of eight register files take the defaults | pass |
+| 14, dump-record upset counted every cycle | `top_record_upset` | 120 corrected words | fails, 3 against the test's 2 |
+
+Wall times are from a machine running three place-and-route runs and up to
+eleven simulations side by side.
+
+## What was not run
+
+`top_record_upset` still fails. The repair counts a record word in error once
+for each packet whose read takes it, and the framer's copy of the set being
+read out is not rewritten until the readout ends, so the upset during the
+readout counts at both packets that read its word. The test allows one count
+for each upset. Which of the two the specification's "a word once per use"
+means is not settled, and the test stays in as a listed miss.
+
+The sums of `timebase_reacquire_dump` are not checked, because the model does
+not cover a reacquisition, and `readout_core_reset` compares only the first
+three packets with the model. The rules of the three SRAM reset cases that the
+repair does not close (README, known issue 23) have no test.
