@@ -39,9 +39,10 @@ eleven simulations side by side.
 
 `top_record_upset` still fails. The repair counts a record word in error once
 for each packet whose read takes it, and the framer's copy of the set being
-read out is not rewritten until the readout ends, so the upset during the
-readout counts at both packets that read its word. The test allows one count
-for each upset. Which of the two the specification's "a word once per use"
+read out is not rewritten until the readout ends, so an upset during the
+readout counts again at each later packet that reads its word. The run counted
+3 for its two upsets; which packets took the word was not traced. The test
+allows one count for each upset. Which of the two the specification's "a word once per use"
 means is not settled, and the test stays in as a listed miss.
 
 The sums of `timebase_reacquire_dump` are not checked, because the model does
