@@ -53,8 +53,14 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Figures below name their commit. The latest RTL is that of 8ff8e54, which
-adds to 19b21f9 the held-count store of the SRAM controllers, the per-copy
+Figures below name their commit. The latest RTL is that of 9d27bea, which
+repairs fourteen faults found by driving the top level from its ports (lost
+frames and dumps around the block wrap, resets and reacquisitions, lane
+enables, the scrubber with `RUN` clear, the timebase snapshot, the SRAM pins
+and their I/O cells, idle symbols between packets, relocks after an outage,
+the restore's start and the dump record's counts), each with an acceptance
+test that failed before (`runs/top_repairs.md`). Its parent 8ff8e54 adds to
+19b21f9 the held-count store of the SRAM controllers, the per-copy
 shadow-restore check (DR-51), the read-token check bit (DR-30), the SPI port
 ignoring transfers begun in a reset, the error log's walk kept through a
 reset (DR-41), the SRAM reset released after the control domain (DR-32) and
@@ -76,14 +82,14 @@ is recorded at the end of this section.
 | Bit-exact reference model and its tests | met | `make model-test`, 168 tests pass on 532eb42, the dump lengths after a change of M included |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
-| Unit tests written from the documents | partly | all pass on 8ff8e54's RTL but six review tests of the held-count store and the framer kept as listed misses (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20) |
-| Top-level testbench bit-exact against the model in CI | partly | the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
+| Unit tests written from the documents | partly | all pass on 9d27bea's RTL, the eight acceptance tests of the repairs included, but six review tests of the held-count store and the framer kept as listed misses (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20) |
+| Top-level testbench bit-exact against the model in CI | partly | the repairs' acceptance tests (`make top-repair`) pass on 9d27bea but `top_record_upset` (known issue 23), each having failed on 644cfc8 (`runs/top_repairs.md`); the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
 | Reset of each domain alone | partly | `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
 | SRAMs on 3.3 V banks at the top and bottom | not met, the package prevents it | SRAM 0 is on the top banks 0 and 1; SRAM 1 takes all 48 balls of bank 3 on the right edge and 10 of the 14 of bank 4 at the bottom, so 48 of its 58 pins sit on the right side beside the right harness's bank 2 (`doc/interface_pins.rst`, known issue 22) |
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
-| Design fits the device | met | TRELLIS_COMB 73,345 of 83,640 (87.7%), TRELLIS_FF 58,542 (70.0%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 on 8ff8e54's RTL with the registers kept apart (CI of this landing); 72,794 and 57,518 on the held-count branch alone (0907e69, `runs/held_count_ram.md`); 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
+| Design fits the device | met | TRELLIS_COMB 76,197 of 83,640 (91.1%), TRELLIS_FF 59,417 (71.0%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea's RTL (reference placement of `runs/pnr_repairs.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 72,794 and 57,518 on the held-count branch alone (0907e69, `runs/held_count_ram.md`); 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
 | Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 19b21f9, with the blind spots of known issue 4 |
 | Placement of the full top level | met on 532eb42 | legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
 | Routing of the full top level | met on 1a985a2 only | seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL, with the registers of rows and controllers kept apart and a timing-driven reference, router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
@@ -94,8 +100,9 @@ is recorded at the end of this section.
 | Units out of context a third above their clocks | partly | met on seeds 1 to 3: lane core 224.4, 217.3, 225.1 and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, plane with drain 114.8, 114.9, 111.3 against 120 (`runs/ooc_units.md`), SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
 | Planted bugs caught in CI | met | 12 rows drawn, 9 live, all 9 caught, one in the constraints and one in the flow settings (`make plant`, `make plant-netlist`, `runs/planted_bugs.md`) |
 | Four-state run after reset | met | `make fourstate` in CI: no X or Z on any control output in 50 us after the last reset, on 19b21f9, with a planted reset loss caught (`runs/fourstate.md`) |
+| SRAM pad paths against the external timing budget | met out of context | `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.78 to 1.23 ns, on 9d27bea's RTL; 128 of 130 outside on 644cfc8 (`runs/sram_pads.md`); not checked on a routed image (known issue 23) |
 | Smoke test on the synthesized netlist | not met | with a DP16KD model both packets arrive on 503e60a's netlist, one with a false loss flag from the drain lane's netlist (`runs/netlist_smoke.md`, known issue 18) |
-| Fault campaigns | partly | protected: 10,836 upsets over every triplicated and reset-chain bit and every RAM class on 19b21f9, no escape; datapath: 108 upsets, two single registers lose the rest of a dump (`runs/fault_campaigns.md`, known issue 6) |
+| Fault campaigns | partly | protected: 11,663 upsets over every bit of all 735 triplicated register copies and 87 reset-chain copies and every RAM class on 9d27bea's RTL with plans made again, no escape; 10,836 on 19b21f9; datapath: 108 upsets, two single registers lose the rest of a dump (`runs/fault_campaigns.md`, known issue 6) |
 | Stated rates in a full-length run | met | `make full-rate` at M = 77 on 19b21f9's RTL: 6.6000 G products/s, 131.26 of 168 M SRAM words/s, each readout ending 43.5 ms before the next dump ends (`runs/rates.md`) |
 | Line coverage of 90% | met as a lower bound | 2,866 of 3,183 lines (90.0%) on the 22 scenarios cut at 15 and 20 minutes, 19b21f9's RTL (`runs/coverage.md`, known issue 19) |
 
