@@ -877,8 +877,11 @@ def repair_sized(real, ref, log=print, form="stripes", fill=REGION_FILL):
         try:
             return repair(real, ref, log=log, form=form, fill=fill, enlarge=enlarge)
         except RegionFull as error:
+            # A block of a few cells can need many times its own size to find
+            # a slice with a free logic cell where the image is dense, so the
+            # limit only stops a runaway.
             enlarge[error.block] = enlarge.get(error.block, 1) * 1.25
-            if enlarge[error.block] > 4:
+            if enlarge[error.block] > 16:
                 raise
             log(f"regions: {error}; block {error.block} enlarged to {enlarge[error.block]:.2f} times its need")
 
