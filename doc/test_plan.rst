@@ -260,7 +260,7 @@ test names. A test stays open until the testbench runs its scenario.
        (``runs/top_repairs.md``)
    * - ``top_enable_blocks``
      - Lanes 0 and 4 enabled at the vote, ``LANE_ENABLE`` written 0xFFFF in
-       block 3806 and 0x0F1F in block 3826. Each write acts on the frames of
+       block 3810 and 0x0F1F in block 3828. Each write acts on the frames of
        block b + 3 on, in whole blocks, and every packet matches the model.
      - lane enable
      - full (``make top-repair``)

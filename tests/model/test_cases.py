@@ -5,7 +5,12 @@ import pytest
 
 from xcorr_model import model, scenario
 
-CASES = sorted((pathlib.Path(__file__).resolve().parents[1] / "cases").glob("top_*.txt"))
+# Scenarios the model refuses by design, which the testbench judges alone, and
+# the refusal each must give
+REFUSED = {"top_repair_sram_pins": "while short integrations drain, not modelled",
+           "top_repair_timebase_core": "ends before it sends a dump"}
+ALL_CASES = sorted((pathlib.Path(__file__).resolve().parents[1] / "cases").glob("top_*.txt"))
+CASES = [path for path in ALL_CASES if path.stem not in REFUSED]
 # blocks from the first frame, or from a reset or reload, to the first block read
 ACQUISITION = 18
 
@@ -36,3 +41,11 @@ def test_case_is_exact_for_nearby_start_blocks(path, shift):
     starts = [block + shift for block in nominal_starts(path.name, parsed)]
     result = model.Model(parsed).run(starts, plan_only=True)
     assert len(result.dumps) == parsed.dumps
+
+
+@pytest.mark.parametrize("name", sorted(REFUSED))
+def test_case_refused_by_the_model(name):
+    path = ALL_CASES[[case.stem for case in ALL_CASES].index(name)]
+    parsed = scenario.load(path)
+    with pytest.raises(scenario.ScenarioError, match=REFUSED[name]):
+        model.Model(parsed).run(nominal_starts(path.name, parsed), plan_only=True)
