@@ -91,12 +91,12 @@ is recorded at the end of this section.
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
 | Design fits the device | met | TRELLIS_COMB 76,197 of 83,640 (91.1%), TRELLIS_FF 59,417 (71.0%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea's RTL (reference placement of `runs/pnr_repairs.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 72,794 and 57,518 on the held-count branch alone (0907e69, `runs/held_count_ram.md`); 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
 | Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 19b21f9, with the blind spots of known issue 4 |
-| Placement of the full top level | met on 532eb42 | legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
-| Routing of the full top level | met on 1a985a2 only | seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL, with the registers of rows and controllers kept apart and a timing-driven reference, router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
-| Every clock at its target after routing | not met | best on seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`); estimates after placement on 19b21f9's RTL with registers kept apart and a timing-driven reference: 60.07, 49.28, 59.32, 98.75 and 83.97 (`runs/pnr_merges.md`, known issue 1) |
+| Placement of the full top level | partly | on 9d27bea's RTL legal on seeds 2 and 4 with the copies' stripes and on seed 1 without them, not on seeds 1 and 3 with them (`runs/pnr_repairs.md`); met on 532eb42, legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
+| Routing of the full top level | met on 1a985a2 only | not on 9d27bea's RTL at the stop: ROUTESUMMARY (`runs/pnr_repairs.md`); seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL, with the registers of rows and controllers kept apart and a timing-driven reference, router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
+| Every clock at its target after routing | not met | estimates after placement on 9d27bea's RTL without the stripes, seed 1: `clk_core` 54.82 MHz, `clk_ctrl` 52.81, `clk_sram` 66.79, lanes 73.30 and 67.77, and with them on seed 4: 43.44, 43.28, 62.15, 60.22 and 59.08 (`runs/pnr_repairs.md`); best on seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`); estimates after placement on 19b21f9's RTL with registers kept apart and a timing-driven reference: 60.07, 49.28, 59.32, 98.75 and 83.97 (`runs/pnr_merges.md`, known issue 1) |
 | Clock crossings bounded in the routed delays (DR-7) | not met | `make crossings` on the routed seed 1 of df5c7a5: 182 problems in 2,497 crossings (`runs/pnr_routed.md`, known issue 16) |
 | Bitstream packs | met on df5c7a5 | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
-| Triplicated copies in three separate placement regions | met after placement, not routed | default in `make pnr`, `check_regions` passing on seeds 1 and 2 of 19b21f9's RTL (`runs/pnr_regions.md`, known issue 7) |
+| Triplicated copies in three separate placement regions | partly | on 9d27bea's RTL the stripes legalise on seeds 2 and 4 only (`runs/pnr_repairs.md`); default in `make pnr`, `check_regions` passing on seeds 1 and 2 of 19b21f9's RTL (`runs/pnr_regions.md`, known issue 7) |
 | Units out of context a third above their clocks | partly | met on seeds 1 to 3: lane core 224.4, 217.3, 225.1 and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, plane with drain 114.8, 114.9, 111.3 against 120 (`runs/ooc_units.md`), SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
 | Planted bugs caught in CI | met | 12 rows drawn, 9 live, all 9 caught, one in the constraints and one in the flow settings (`make plant`, `make plant-netlist`, `runs/planted_bugs.md`) |
 | Four-state run after reset | met | `make fourstate` in CI: no X or Z on any control output in 50 us after the last reset, on 19b21f9, with a planted reset loss caught (`runs/fourstate.md`) |
@@ -121,7 +121,11 @@ four-state run passing. Rows above that name no commit are from this run.
 ## Known issues
 
 1. **No clock meets its target in a routed image, and the image is still
-   denser than nextpnr routes quickly.** The packed image is 72,794 logic
+   denser than nextpnr routes quickly.** The repaired RTL of 9d27bea packs to
+   76,197 logic cells (91.1%). Placed without the copies' stripes on seed 1 it
+   is estimated at 54.82 MHz for `clk_core`, 66.79 for `clk_sram`, 52.81 for
+   `clk_ctrl`, and 73.30 and 67.77 for the lane clocks, and no run of it had
+   routed at the stop (`runs/pnr_repairs.md`). Before the repairs the packed image was 72,794 logic
    cells (87.0%) with the held-count store (0907e69). Synthesis had merged
    equal registers of different rows and controllers, wiring one row's
    register across the die, and the wirelength-only reference placement drew
@@ -205,6 +209,11 @@ four-state run passing. Rows above that name no commit are from this run.
    fails on a cell outside. The stripes add 47% to the refined wire on seed 1
    (58% on seed 2), take the `clk_sram` estimate from 97.87 to 63.33 MHz, and
    router2 levels out near 72,000 overused wires (`runs/pnr_regions.md`).
+   On the repaired RTL of 9d27bea, at 91% of the logic cells, the stripes of
+   44 blocks do not even legalise on seeds 1 and 3, where the three
+   rectangles of the SRAM 1 controller find no room, and on seeds 2 and 4
+   they double the wire of the unconstrained placement and router2 starts at
+   135,534 overused wires on seed 2 (`runs/pnr_repairs.md`).
    Next-state logic written inline in a `g_copy` block has no instance of its
    own and is not confined, and the form check runs in `make pnr`, not in CI.
 8. **The form rewrite for Icarus is not fully proven equivalent.** The
@@ -319,8 +328,10 @@ four-state run passing. Rows above that name no commit are from this run.
       this.
     - The SRAM read capture registers cannot go into the I/O cells, because an
       ECP5 I/O cell has one clock and the data pads' output registers take
-      `clk_sram` while the capture takes `clk_cap`. They are held within three
-      tiles of their pads instead. nextpnr does not time an I/O-cell register
+      `clk_sram` while the capture takes `clk_cap`. `make sram-pads` holds them
+      within three tiles of their pads, but in the whole image the same
+      regions stalled the reference placement, so there they go where the
+      placer puts them and their pad paths are checked on no routed image. nextpnr does not time an I/O-cell register
       through its output buffer, so the budget's clock-to-pad figure stays
       assumed. An SRAM PLL unlock still resets the SRAM domain at once and can
       cut a write short, and the pins' record of the command in flight is a
