@@ -45,7 +45,8 @@ test names. A test stays open until the testbench runs its scenario.
      - Clean lanes, two passes: every packet matches the model.
      -
      - CI (first packets), full
-     - first two packets of dump 0 passing in CI (``runs/top_smoke.md``);
+     - 260 of 260 packets passing on 9d27bea's RTL; first two packets of
+       dump 0 passing in CI (``runs/top_smoke.md``);
        two complete dumps passing with 260 of 260 packets on 532eb42, the RTL
        of the density cuts, and the first 126 packets on 19b21f9 before the
        run was stopped (``runs/top_scenarios.md``)

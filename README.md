@@ -83,16 +83,16 @@ is recorded at the end of this section.
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
 | Unit tests written from the documents | partly | all pass on 9d27bea's RTL, the eight acceptance tests of the repairs included, but six review tests of the held-count store and the framer kept as listed misses (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20) |
-| Top-level testbench bit-exact against the model in CI | partly | the repairs' acceptance tests (`make top-repair`) pass on 9d27bea but `top_record_upset` (known issue 23), each having failed on 644cfc8 (`runs/top_repairs.md`); the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
+| Top-level testbench bit-exact against the model in CI | partly | the repairs' acceptance tests (`make top-repair`) pass on 9d27bea but `top_record_upset` (known issue 23), each having failed on 644cfc8 (`runs/top_repairs.md`); `top_smoke` passes with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
-| Reset of each domain alone | partly | `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
+| Reset of each domain alone | partly | on 9d27bea's RTL `top_reset_core` and `top_reset_control` (195 of 195 packets each), `top_reset_sram` (144) and `top_reset_link` (143) pass with the new pin, snapshot and idle checks; `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
 | SRAMs on 3.3 V banks at the top and bottom | not met, the package prevents it | SRAM 0 is on the top banks 0 and 1; SRAM 1 takes all 48 balls of bank 3 on the right edge and 10 of the 14 of bank 4 at the bottom, so 48 of its 58 pins sit on the right side beside the right harness's bank 2 (`doc/interface_pins.rst`, known issue 22) |
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
 | Design fits the device | met | TRELLIS_COMB 76,197 of 83,640 (91.1%), TRELLIS_FF 59,417 (71.0%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea's RTL (reference placement of `runs/pnr_repairs.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 72,794 and 57,518 on the held-count branch alone (0907e69, `runs/held_count_ram.md`); 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
 | Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 19b21f9, with the blind spots of known issue 4 |
 | Placement of the full top level | partly | on 9d27bea's RTL legal on seeds 2 and 4 with the copies' stripes and on seed 1 without them, not on seeds 1 and 3 with them (`runs/pnr_repairs.md`); met on 532eb42, legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
-| Routing of the full top level | met on 1a985a2 only | not on 9d27bea's RTL at the stop: ROUTESUMMARY (`runs/pnr_repairs.md`); seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL, with the registers of rows and controllers kept apart and a timing-driven reference, router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
+| Routing of the full top level | met on 1a985a2 only | not on 9d27bea's RTL at the stop: router2 at 10,789 overused wires at iteration 81 without the stripes (seed 1), and at 150,414 and 119,603 at iterations 3 and 5 with them (seeds 2 and 4), 3.5 hours before the stop (`runs/pnr_repairs.md`); seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL, with the registers of rows and controllers kept apart and a timing-driven reference, router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
 | Every clock at its target after routing | not met | estimates after placement on 9d27bea's RTL without the stripes, seed 1: `clk_core` 54.82 MHz, `clk_ctrl` 52.81, `clk_sram` 66.79, lanes 73.30 and 67.77, and with them on seed 4: 43.44, 43.28, 62.15, 60.22 and 59.08 (`runs/pnr_repairs.md`); best on seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`); estimates after placement on 19b21f9's RTL with registers kept apart and a timing-driven reference: 60.07, 49.28, 59.32, 98.75 and 83.97 (`runs/pnr_merges.md`, known issue 1) |
 | Clock crossings bounded in the routed delays (DR-7) | not met | `make crossings` on the routed seed 1 of df5c7a5: 182 problems in 2,497 crossings (`runs/pnr_routed.md`, known issue 16) |
 | Bitstream packs | met on df5c7a5 | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
@@ -249,9 +249,10 @@ four-state run passing. Rows above that name no commit are from this run.
     since the SRAM reset waits for the control domain's release
     (`sram_reset_order`); `top_reload_defaults` has not run on it.
 14. **Resets.** `top_reset_control`, `top_reset_link` and `top_reset_sram`
-    pass with every packet on 532eb42 (`runs/reset_scenarios.md`), and the
-    lane resets on 91c0b08, but `top_reset_core` and the lane resets have not
-    run on the RTL of the cuts. A recording walk owed before a control reset
+    pass with every packet on 9d27bea's RTL (`runs/top_repairs.md`) and on
+    532eb42 (`runs/reset_scenarios.md`), and the lane resets on 91c0b08, but
+    `top_reset_core` passes with 195 of 195 on 9d27bea, but the lane resets
+    have not run on the RTL of the cuts. A recording walk owed before a control reset
     now runs to its end through it (DR-41, `error_log_counts`). `top_reset_sram`
     clears `RUN` over the reset, so no drain meets it; an SRAM reset during a
     drain and the first-cycle accesses after link and SRAM resets are covered
@@ -294,13 +295,15 @@ four-state run passing. Rows above that name no commit are from this run.
     store (DR-54, DR-55); the scrub table lacks it (DR-56); and, already in
     503e60a, one upset of the framer's `summed_count` or `next_valid` stops
     the readout until a link reset (DR-57, DR-58, serious).
-21. **Runs on the merged RTL.** `top_smoke` passed on each branch before the
-    merge, not on 8ff8e54 itself, and the lane, reset and reload scenarios
-    last ran on 532eb42 and earlier. `check_merges` passes with two named
+21. **Runs on the merged RTL.** `top_smoke` passes with 260 of 260 packets
+    on 9d27bea's RTL (125.33 ms simulated in 142 minutes) and the control,
+    SRAM and link reset scenarios with every packet, but the lane and reload
+    scenarios last ran on 532eb42 and earlier. `check_merges` passes with two named
     exceptions: the timebase's `wrap`, which reaches every write group by
     design, and the broadcast's per-row `lead` bits, which synthesis still
     joins into one flip-flop for the three array rows. The runs of `runs/pnr_merges.md` placed
-    without the copies' stripes, which are now the default.22. **SRAM 1 is not on the top and bottom banks.** The requirements place
+    without the copies' stripes, which are now the default.
+22. **SRAM 1 is not on the top and bottom banks.** The requirements place
     both SRAMs on 3.3 V banks at the top and bottom, and the package prevents
     it for SRAM 1. Its port needs 58 pins, and the bottom edge bonds only 27
     balls, of which the 13 of bank 8 are kept for configuration and 14 of bank

@@ -28,8 +28,8 @@ checked only out of context (`make sram-pads`, `runs/sram_pads.md`).
 | seed 1, stripes | fails: no room for the three rectangles of `g_sram[1].u_sram` (about 86 tiles each) | | | |
 | seed 2, stripes | legal, `check_regions` not reached | 38.85, 22.72, 38.52, 66.80, 62.30 | 1,209,214 | 135,534 overused at iteration 1 |
 | seed 3, stripes | fails as seed 1 | | | |
-| seed 4, stripes | legal | 43.44, 62.15, 43.28, 60.22, 59.08 | 1,028,661 | ROUTE4 |
-| seed 1, no stripes | legal | 54.82, 66.79, 52.81, 73.30, 67.77 | 640,926 | ROUTEFLAT |
+| seed 4, stripes | legal | 43.44, 62.15, 43.28, 60.22, 59.08 | 1,028,661 | 119,603 overused at iteration 5 |
+| seed 1, no stripes | legal | 54.82, 66.79, 52.81, 73.30, 67.77 | 640,926 | 10,789 overused at iteration 81 |
 
 Targets are 90, 120, 50, 150 and 150 MHz. A first repair of seed 1 also
 stopped on a block of two cells (`u_corner.u_phase`) whose rectangle, grown to
@@ -42,8 +42,9 @@ this density. Seeds 2 and 4 needed their blocks grown up to 1.95 times.
 The stripes double the wire of the unconstrained placement and take the SRAM
 estimate of seed 2 to 22.72 MHz. Router2 starts seed 2 at 135,534 overused
 wires, twice the level at which it stalled on 19b21f9 (`runs/pnr_regions.md`).
-Without stripes it starts at 19,164 and was still falling when the record was
-written.
+Without stripes it started at 19,164 and was at 10,789 after 81 iterations
+in 85 minutes of routing, still falling, when this record was written (10:02
+on the day of the runs); the runs went on to the stop.
 
 ![placement of seed 2 with stripes](pnr_repairs_placement.png)
 

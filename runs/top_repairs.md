@@ -32,8 +32,27 @@ before the repairs, and is run on the repaired RTL of 9d27bea.
 | 13, restore ending at the first control clock | `restore_start_random` (unit) | four of eight register files take the defaults | pass |
 | 14, dump-record upset counted every cycle | `top_record_upset` | 120 corrected words | fails, 3 against the test's 2 |
 
+`top_enable_blocks` first wrote its enables from block 3806, which the model
+test of the scenario files refuses for a start block eight later. Its writes
+were moved to blocks 3810 and 3828 and both runs made again: 65 of 65 packets
+differ on 644cfc8 (41 min) and none on 9d27bea (44 min).
+
 Wall times are from a machine running three place-and-route runs and up to
 eleven simulations side by side.
+
+## Smoke and reset scenarios on the repaired RTL
+
+The smoke test and the reset scenarios ran again on 9d27bea's RTL with the new SRAM pin
+monitors, snapshot checks and reads, the reset scenarios each 97.23 ms simulated in
+110 to 113 minutes.
+
+| Test | Packets | Result |
+|---|---|---|
+| `top_reset_control` | 195 of 195 compared, 0 differ | pass |
+| `top_reset_sram` | 144 of 195 received and compared, the cut dump's rest as the model allows | pass |
+| `top_reset_link` | 143 of 195 received and compared, the cut dump's rest as the model allows | pass |
+| `top_reset_core` | 195 of 195 compared, 0 differ (128.69 ms in 156 min) | pass |
+| `top_smoke` | 260 of 260 compared, 0 differ (125.33 ms in 142 min) | pass |
 
 ## What was not run
 
