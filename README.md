@@ -92,7 +92,7 @@ is recorded at the end of this section.
 | Design fits the device | met | TRELLIS_COMB 76,197 of 83,640 (91.1%), TRELLIS_FF 59,417 (71.0%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea's RTL (reference placement of `runs/pnr_repairs.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 72,794 and 57,518 on the held-count branch alone (0907e69, `runs/held_count_ram.md`); 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
 | Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 19b21f9, with the blind spots of known issue 4 |
 | Placement of the full top level | partly | on 9d27bea's RTL legal on seeds 2 and 4 with the copies' stripes and on seed 1 without them, not on seeds 1 and 3 with them (`runs/pnr_repairs.md`); met on 532eb42, legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
-| Routing of the full top level | met on 1a985a2 only | not on 9d27bea's RTL at the stop: router2 at 10,789 overused wires at iteration 81 without the stripes (seed 1), and at 150,414 and 119,603 at iterations 3 and 5 with them (seeds 2 and 4), 3.5 hours before the stop (`runs/pnr_repairs.md`); seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL, with the registers of rows and controllers kept apart and a timing-driven reference, router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
+| Routing of the full top level | met on 1a985a2 only | not on 9d27bea's RTL at the stop: router2 at 10,789 overused wires at iteration 81 without the stripes (seed 1), and at 150,414 and 119,603 at iterations 3 and 5 with them (seeds 2 and 4), when the record was written (`runs/pnr_repairs.md`); seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL, with the registers of rows and controllers kept apart and a timing-driven reference, router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
 | Every clock at its target after routing | not met | estimates after placement on 9d27bea's RTL without the stripes, seed 1: `clk_core` 54.82 MHz, `clk_ctrl` 52.81, `clk_sram` 66.79, lanes 73.30 and 67.77, and with them on seed 4: 43.44, 43.28, 62.15, 60.22 and 59.08 (`runs/pnr_repairs.md`); best on seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`); estimates after placement on 19b21f9's RTL with registers kept apart and a timing-driven reference: 60.07, 49.28, 59.32, 98.75 and 83.97 (`runs/pnr_merges.md`, known issue 1) |
 | Clock crossings bounded in the routed delays (DR-7) | not met | `make crossings` on the routed seed 1 of df5c7a5: 182 problems in 2,497 crossings (`runs/pnr_routed.md`, known issue 16) |
 | Bitstream packs | met on df5c7a5 | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
