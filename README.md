@@ -102,7 +102,7 @@ is recorded at the end of this section.
 | Four-state run after reset | met | `make fourstate` in CI: no X or Z on any control output in 50 us after the last reset, on 19b21f9, with a planted reset loss caught (`runs/fourstate.md`) |
 | SRAM pad paths against the external timing budget | met out of context | `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.78 to 1.23 ns, on 9d27bea's RTL; 128 of 130 outside on 644cfc8 (`runs/sram_pads.md`); not checked on a routed image (known issue 23) |
 | Smoke test on the synthesized netlist | not met | with a DP16KD model both packets arrive on 503e60a's netlist, one with a false loss flag from the drain lane's netlist (`runs/netlist_smoke.md`, known issue 18) |
-| Fault campaigns | partly | protected: 11,663 upsets over every bit of all 735 triplicated register copies and 87 reset-chain copies and every RAM class on 9d27bea's RTL with plans made again, no escape; 10,836 on 19b21f9; datapath: 108 upsets, two single registers lose the rest of a dump (`runs/fault_campaigns.md`, known issue 6) |
+| Fault campaigns | partly | protected: 11,663 upsets over every bit of all 735 triplicated register copies and 87 reset-chain copies and every RAM class on 9d27bea's RTL with plans made again, no escape; 10,836 on 19b21f9; datapath: 108 upsets on 9d27bea's RTL, one run abandoned a dump through the framer's `next_stale` and then timed out with extra packets, not analysed; on 19b21f9 two single registers lost the rest of a dump (`runs/fault_campaigns.md`, known issue 6) |
 | Stated rates in a full-length run | met | `make full-rate` at M = 77 on 19b21f9's RTL: 6.6000 G products/s, 131.26 of 168 M SRAM words/s, each readout ending 43.5 ms before the next dump ends (`runs/rates.md`) |
 | Line coverage of 90% | met as a lower bound | 2,866 of 3,183 lines (90.0%) on the 22 scenarios cut at 15 and 20 minutes, 19b21f9's RTL (`runs/coverage.md`, known issue 19) |
 
@@ -110,13 +110,14 @@ The packed design is 73,345 logic cells on 8ff8e54's RTL against the requirement
 estimate of 50,500 LUTs. The estimate is not a target; `runs/area_units.md` gives the cells of
 every unit beside its estimate before and after the cuts.
 
-A CI run of c31f8b7 (RTL of 8ff8e54) from a clean clone, with an empty HOME,
-took 13 minutes (801 s) and ended with `ci: 18 passed, 0 failed`: 72 unit
+A CI run of dc2117c (RTL of 9d27bea) from a clean clone, with an empty HOME,
+took 15 minutes (911 s) and ended with `ci: 18 passed, 0 failed`: 77 unit
 tests passing and the six review tests of known issue 20 failing as listed,
-168 model tests, `check-tmr` with no module listed (232 triplicated registers
-in 696 copies), `check-merges` passing with its two named cases,
-`netlist-models` and `netlist-rams`, the planted bugs caught and the
-four-state run passing. Rows above that name no commit are from this run.
+185 model tests, `check-tmr` with no module listed (245 triplicated registers
+in 735 copies), `check-merges` passing with its two named cases,
+`netlist-models` and `netlist-rams`, the planted bugs caught, the four-state
+run and the first packets of `top_smoke` passing. Rows above that name no
+commit are from this run.
 
 ## Known issues
 
@@ -190,7 +191,11 @@ four-state run passing. Rows above that name no commit are from this run.
    dump after a timebase reacquisition can reach M + 64 short integrations
    (10.08 s at M = 7629). A fix for dump 0 is worked out in the run record
    but would delay every scenario's first packet by up to a dump period.
-6. **Two single registers can lose the rest of a dump.** The protected
+6. **Two single registers can lose the rest of a dump.** On the repaired RTL
+   of 9d27bea the protected campaign, with plans made again, masked all
+   11,663 upsets, and the datapath campaign's run 9 lost the rest of a dump
+   through `next_stale` again and then timed out with 42 extra packets, which
+   has not been analysed (`runs/fault_campaigns.md`). The protected
    campaign on 19b21f9 applied 10,836 upsets to every bit of all 690
    triplicated register copies and 87 reset-chain copies and to every RAM
    class, and every packet matched the fault-free run but for its corrected
