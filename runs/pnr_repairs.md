@@ -44,7 +44,9 @@ estimate of seed 2 to 22.72 MHz. Router2 starts seed 2 at 135,534 overused
 wires, twice the level at which it stalled on 19b21f9 (`runs/pnr_regions.md`).
 Without stripes it started at 19,164 and was at 10,789 after 81 iterations
 in about 80 minutes of routing, still falling, when this record was written (10:02
-on the day of the runs); the runs went on to the stop.
+on the day of the runs). At 10:46 it was at 10,088 after 110 iterations,
+levelling off, and seeds 2 and 4 were at 151,607 (iteration 4) and 119,818
+(iteration 7).
 
 ![placement of seed 2 with stripes](pnr_repairs_placement.png)
 
