@@ -153,6 +153,7 @@ $(PNR_DIR)/regions-%:
 flow-self-test:
 	$(PYTHON) scripts/place_repair.py --self-test
 	$(PYTHON) scripts/check_regions.py --self-test
+	$(PYTHON) scripts/pnr_report.py --self-test
 
 pnr: $(PNR_DIR)/placement.json
 	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/placed.json $(PNR_DIR)/xcorr.config
@@ -173,7 +174,7 @@ pnr: $(PNR_DIR)/placement.json
 	fi; \
 	$(PYTHON) scripts/placement_picture.py $(PNR_DIR)/placed.json $(PNR_DIR)/placement.png \
 	  $(if $(REGIONS_FILE),--regions $(REGIONS_FILE)) || status=1; \
-	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log > $(PNR_DIR)/summary.txt 2>&1 \
+	$(PYTHON) scripts/pnr_report.py --self-test $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log > $(PNR_DIR)/summary.txt 2>&1 \
 	  || status=1; cat $(PNR_DIR)/summary.txt; exit $$status
 
 # Every clock crossing of the routed design against the specification's table,

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Summary of a nextpnr-ecp5 run: utilization, Fmax per clock against its target, worst paths."""
+"""Summary of a nextpnr-ecp5 run: utilization, Fmax per clock against its target, hold, worst paths."""
 
 import argparse
 import json
 import re
 import sys
+import tempfile
 from pathlib import Path
 
 RESOURCES = [("LUT", "TRELLIS_COMB"), ("FF", "TRELLIS_FF"), ("EBR", "DP16KD"),
@@ -12,6 +13,10 @@ RESOURCES = [("LUT", "TRELLIS_COMB"), ("FF", "TRELLIS_FF"), ("EBR", "DP16KD"),
 FMAX_LINE = re.compile(r"^(Info|Warning|ERROR): Max frequency for clock +'(?P<clock>[^']+)': "
                        r"(?P<achieved>[0-9.]+) MHz \((?P<verdict>PASS|FAIL) at (?P<target>[0-9.]+) MHz\)$")
 DELAY_LINE = re.compile(r"^Info: Max delay (?P<source>.+) -> (?P<sink>.+): (?P<delay>-?[0-9.]+) ns$")
+HOLD_COUNT = re.compile(r"^Info: (?P<count>[0-9]+) Hold/min time violations \(showing [0-9]+ worst paths\):?$")
+HOLD_PATH = re.compile(r"^(Warning|ERROR|Error): Hold/min time violation for (clock '(?P<clock>[^']+)'|"
+                       r"path '(?P<source>[^']+)' -> '(?P<sink>[^']+)'):?$")
+ROUTED = "Info: Routing complete."
 
 
 class ReportError(Exception):
@@ -19,17 +24,38 @@ class ReportError(Exception):
 
 
 def read_log(path):
-    """final Fmax and cross-domain lines of the log; an unreadable line is an error"""
+    """final Fmax, cross-domain and hold lines of the log; an unreadable line is an error
+
+    nextpnr prints a timing report's hold violations ahead of its Fmax lines, and
+    only when there are some, so the count that belongs to the last report is the
+    one seen since the Fmax block before it."""
     fmax = {}
     crossings = {}
     block = None
+    pending = (0, [])
+    hold = (0, [])
+    routed = False
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if line.strip() == ROUTED:
+            routed = True
+        if "Hold/min time violation" in line:
+            count = HOLD_COUNT.match(line)
+            named = HOLD_PATH.match(line)
+            if count:
+                pending = (int(count["count"]), pending[1])
+            elif named:
+                pending[1].append(named["clock"] or f"{named['source']} -> {named['sink']}")
+            else:
+                raise ReportError(f"{path}:{number}: cannot parse '{line}'")
+            continue
         if "Max frequency for clock" in line:
             match = FMAX_LINE.match(line)
             if not match:
                 raise ReportError(f"{path}:{number}: cannot parse '{line}'")
             if block is None:
                 block = {}
+                hold = pending
+                pending = (0, [])
             block[match["clock"]] = (float(match["achieved"]), float(match["target"]), match["verdict"])
             continue
         if block is not None:
@@ -44,7 +70,9 @@ def read_log(path):
         fmax = block
     if not fmax:
         raise ReportError(f"{path}: no Max frequency lines")
-    return fmax, crossings
+    if hold[0] < len(hold[1]):
+        raise ReportError(f"{path}: {len(hold[1])} hold violations named against a count of {hold[0]}")
+    return fmax, crossings, (hold if routed else None)
 
 
 def summarize(report_path, log_path, paths):
@@ -55,7 +83,7 @@ def summarize(report_path, log_path, paths):
             raise ReportError(f"{report_path}: section '{section}' missing")
     if not report["fmax"]:
         raise ReportError(f"{report_path}: no clock in the fmax section")
-    log_fmax, crossings = read_log(log_path)
+    log_fmax, crossings, hold = read_log(log_path)
 
     lines = ["Utilization", ""]
     lines.append(f"{'Resource':<10} {'Used':>8} {'Available':>10} {'Share':>7}")
@@ -91,6 +119,16 @@ def summarize(report_path, log_path, paths):
     if extra:
         raise ReportError(f"{log_path}: clocks {sorted(extra)} missing from the report")
 
+    lines += ["", "Hold", ""]
+    if hold is None:
+        lines.append("not analysed, the run did not finish routing")
+    else:
+        count, named = hold
+        lines.append(f"{count} violations in nextpnr's hold analysis of the routed design")
+        lines += [f"  {name}" for name in named]
+        if count:
+            failed.append(f"hold ({count} violations)")
+
     if crossings:
         lines += ["", "Crossings (routed delay, not checked here)", ""]
         for (source, sink), delay in sorted(crossings.items()):
@@ -114,20 +152,64 @@ def summarize(report_path, log_path, paths):
     return "\n".join(lines), failed
 
 
+def self_test():
+    """planted hold and log faults must fail the summary"""
+    report = {"utilization": {kind: {"used": 1, "available": 2} for _, kind in RESOURCES},
+              "fmax": {"clk": {"achieved": 100.0, "constraint": 90.0}},
+              "critical_paths": [{"from": "clk", "to": "clk", "path": [
+                  {"type": "logic", "delay": 1.0, "from": {"cell": "a"}, "to": {"cell": "b"}}]}]}
+    fmax = "Info: Max frequency for clock 'clk': 100.00 MHz (PASS at 90.00 MHz)"
+    placed_hold = ["Info: 2 Hold/min time violations (showing 10 worst paths):",
+                   "Warning: Hold/min time violation for clock 'clk':"]
+    routed_hold = ["Info: 1 Hold/min time violations (showing 10 worst paths):",
+                   "ERROR: Hold/min time violation for path 'posedge a' -> 'posedge b':"]
+    cases = [
+        ("clean", placed_hold + [fmax, "", ROUTED, fmax, ""], True),
+        ("hold after routing", [fmax, ROUTED] + routed_hold + [fmax, ""], False),
+        ("unparsed hold line", [fmax, ROUTED, "Info: some Hold/min time violations", fmax], False),
+        ("hold named beyond the count", [fmax, ROUTED, "Info: 0 Hold/min time violations (showing 10 worst paths):",
+                                          routed_hold[1], fmax], False),
+        ("no Fmax", [ROUTED], False),
+    ]
+    caught = 0
+    with tempfile.TemporaryDirectory() as folder:
+        report_path = Path(folder) / "report.json"
+        report_path.write_text(json.dumps(report))
+        for label, lines, passes in cases:
+            log_path = Path(folder) / "pnr.log"
+            log_path.write_text("\n".join(lines) + "\n")
+            try:
+                _, failed = summarize(report_path, log_path, 1)
+                result = not failed
+            except ReportError:
+                result = False
+            if result != passes:
+                sys.exit(f"pnr_report: self-test FAIL, case '{label}' {'failed' if passes else 'passed'}")
+            caught += not passes
+    print(f"pnr_report: self-test caught {caught} of {len(cases) - 1} planted faults")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("report", type=Path, help="JSON report written by nextpnr --report")
-    parser.add_argument("log", type=Path, help="nextpnr log of the same run")
+    parser.add_argument("report", type=Path, nargs="?", help="JSON report written by nextpnr --report")
+    parser.add_argument("log", type=Path, nargs="?", help="nextpnr log of the same run")
     parser.add_argument("--paths", type=int, default=8, help="worst paths to list")
+    parser.add_argument("--self-test", action="store_true", help="check the summary on planted faults first")
     args = parser.parse_args()
+    if args.self_test:
+        self_test()
+        if args.report is None:
+            return
+    if args.report is None or args.log is None:
+        parser.error("a report and a log are needed")
     try:
         text, failed = summarize(args.report, args.log, args.paths)
     except (OSError, ValueError, ReportError) as err:
         sys.exit(f"pnr_report: FAIL\n{err}")
     print(text)
     if failed:
-        sys.exit(f"pnr_report: FAIL, clocks below target: {', '.join(failed)}")
-    print("\npnr_report: every clock meets its target")
+        sys.exit(f"pnr_report: FAIL, below target: {', '.join(failed)}")
+    print("\npnr_report: every clock meets its target and no hold violation remains")
 
 
 if __name__ == "__main__":
