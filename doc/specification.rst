@@ -700,7 +700,10 @@ least 487 frames of every block are left to it, so it walks the readout buffer
 after the last drain of its dump, because the last adds of a dump go on for 15
 blocks and the drain time after the boundary. While ``RUN`` is clear and the
 drain is empty it walks both buffers, and it leaves the integrating buffer as
-soon as ``RUN`` is set, 16 blocks before the first drain can arrive. It never meets a read-modify-write of the
+soon as ``RUN`` is set, 16 blocks before the first drain can arrive. A buffer
+that no short integration has written since configuration holds no codewords
+and nothing that is ever read, so the walk counts no error in it. Once one
+short integration has written the buffer, the walk counts all its errors. It never meets a read-modify-write of the
 same word, and where it meets a readout read of one word the order is free,
 since both correct the word and the scrub writes back the same value.
 ``SCRUB_OFF`` stops it.
@@ -990,14 +993,17 @@ SRAM        both controllers with their flags,  The SRAMs are deselected and ``d
                                                 drain's deadline passed before the FIFO was back
                                                 and it sent a lost header. The dump is flagged
                                                 partial. A reset after a boundary, while the dump
-                                                that ended there still lands its last channels,
-                                                empties the channels of that dump that had landed,
-                                                and the dump is sent when its last channels land,
-                                                flagged partial. A channel whose last short
-                                                integration the reset cuts off has ended the dump,
-                                                and one whose header the reset takes out of the
-                                                FIFO ends it when its next header arrives. The
-                                                SRAM contents and the shadow are kept.
+                                                that ended there still lands its last channels or
+                                                copies its counts, empties the channels of that
+                                                dump that had landed, and the dump is sent once,
+                                                flagged partial, when its last channels land. A
+                                                channel whose end of that dump the reset removes,
+                                                by cutting off its last short integration or by
+                                                taking its header out of the FIFO, has ended the
+                                                dump, at the latest when its header that opens the
+                                                next dump arrives. The next dump in the same
+                                                buffer lands only when all its channels have
+                                                ended. The SRAM contents and the shadow are kept.
 Control     SPI port, error log, status logic   The SPI port ignores transfers and ``spi_miso``
                                                 stays high-impedance. The error counts restart at
                                                 zero, the interrupt pin falls, and

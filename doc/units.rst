@@ -1936,6 +1936,11 @@ three reads by its own ``u_place`` and votes them in a kept module of its own
 once for all three copies. The word of the decision is addressed by a register per
 copy (``u_place``), so an upset address only touches its own copy. The other
 cycles walk the addresses, so an upset copy is repaired within six frames.
+In the last cycle of a frame ``u_place`` addresses the same channel's word in
+the other buffer, whose ended mark a header that opens a dump needs (see
+landed dumps). The first cycle of the next frame writes that word only when the
+header sets the mark there, and the repair read of that cycle is then not
+written back, because it was taken before the mark.
 
 A header with ``first_of_dump`` clears the channel's flag and ended mark,
 takes the buffer out of the ready state and clears the channel's counts. A
@@ -1979,29 +1984,64 @@ reset reads each table word, writes it back with its flags clear, and a cycle
 later adds its marks to ``ended0`` or ``ended1``, so the counts agree with the
 marks wherever the reset fell. A dump that was still landing its last channels
 at the reset therefore becomes ready when they land, and the channels that had
-landed before it read as empty because their flags and counts were cleared.
-Configuration clears the table copies. Two cases of a channel whose last short
-integration the reset removes need more:
+landed before it read as empty because their flags and counts were cleared. A
+buffer whose marks count 32 after the walk becomes ready at once, since its
+last end was noted but not yet counted. Configuration clears the table copies.
 
-* When the short integration is in progress, its channel and buffer are kept
-  through the reset in ``u_cut``, a ``tmr_reg`` that only configuration resets.
-  It follows the state and holds while sums are discarded. The walk sets that
-  channel's mark, as a cut would have.
-* When the reset empties the FIFO of the header, the channel is taken from the
-  first sum word discarded after the reset (``orphan``). Its next header comes
-  about 16 blocks later, and when that header opens a dump, the lost short
-  integration was the last of the other buffer's dump, which the header ends.
-  This end sets no mark, since the mark lies in another table word, and the
-  landing's copy clears the buffer's marks in any case. A copy that starts this
-  way waits for the end of the short integration that the header starts.
+A few facts of the sequencer must outlive the reset, and they are kept in
+``u_kept``, a ``tmr_reg`` that only configuration resets:
 
-A header with ``lost`` and ``last_of_dump``, which has no sums, is not seen at
-all when the reset takes it out of the FIFO, and its dump then never becomes
-ready. A reset during the 32 frames in which a landed dump's counts are copied
-abandons that dump, as it abandons one being read out. An end taken for a lost
-header raises the count without a mark, so if its dump still never lands, the
-next dump in that buffer becomes ready one channel early unless another SRAM
-reset counts the marks again in between.
+==================== =========================================================
+Field                Use after the reset
+==================== =========================================================
+``cut_*``            The short integration in progress if it was its channel's
+                     last of the dump, with its buffer and channel. The walk
+                     marks it as ended, as a cut would have.
+``landing*``         A landed dump whose copy of the counts or toggle had not
+                     finished, and its buffer. The walk clears that buffer's
+                     marks and the copy starts again from channel 0, with the
+                     counts that the reset cleared.
+``open``             Per buffer, a dump has been opened by a header with
+                     ``first_of_dump`` and has not landed.
+``used``             Per buffer, a short integration has written it since
+                     configuration (see scrubber).
+``dump_high``        The dump bit of each buffer, so that reads of a dump that
+                     lands after the reset are not answered as stale.
+==================== =========================================================
+
+The state they come from is cleared asynchronously by the reset, so a register
+that sampled it directly could take a mixture of old and cleared bits at the
+edge where the reset begins. Each copy therefore passes the fields through
+three plain flip-flop stages and loads ``u_kept`` from the last stage only
+while its own reset, sampled by two flip-flops, is seen high and no walk runs.
+The last stage holds state from at least two cycles before the reset when the
+sampled reset stops the loading, so ``u_kept`` always holds one consistent
+state. ``dump_ready_toggle`` flips from the same stages, so the toggle and the
+kept landing always agree and a landing is never reported twice or lost. The
+stages take the toggle's cause in the third cycle of the frame, which keeps the
+flip at the end of the frame, two frames after the last copy.
+
+When the reset removes a channel's end of the dump before it is counted, the
+channel's next header tells. A channel sends its end of one dump before its
+header that opens the next one, so when a header with ``first_of_dump`` comes
+while the other buffer's dump is still open and the channel's mark there is
+clear, the reset has taken that end out of the FIFO, as a header alone with
+``lost`` or as the header of a short integration whose sums are then
+discarded. The header then ends the other buffer's dump for the channel and
+sets its mark there in the first cycle of the next frame, counted a cycle
+later. Because the mark is set, a dump that still never lands has its count
+taken back by the marks at the next dump in its buffer, which therefore waits
+for all 32 channels. The landing can come up to one short integration (16
+blocks) after the other channels have landed. Headers with ``last_of_dump``
+(the closing headers after a restart) and headers of dump 0, which follows a
+start, never end the other buffer's dump, because the dump before them is
+abandoned. The header carries the low 16 bits of the dump number, so dump 65,536
+and every 65,536th after it is taken for dump 0 as well, and a reset in the
+landing of the dump before it can then lose that dump.
+
+A landing whose copy a reset interrupts is restarted from ``u_kept``, as the
+table above says. Its held counts are then all zero, so the dump goes out with
+every channel read as zeros and flagged partial.
 
 Held counts
 ~~~~~~~~~~~
@@ -2096,10 +2136,12 @@ when the drain FIFO is empty, no short integration is in progress and no write
 other than a scrub is in flight, so a scrub never lands after a write of the
 same word (R2, R9). A scrub writes back only a corrected word whose copies
 agree. With about a third of the frames free the walk of one buffer takes
-about 3 ms, and while the correlator is stopped about 1 ms. Note that after
-power-up a buffer that no dump has written holds words that are not
-codewords, so a walk while stopped counts each of them as uncorrectable on
-every pass until a drain writes it. ``scrub_off`` stops the walk. The walk
+about 3 ms, and while the correlator is stopped about 1 ms. After power-up a
+buffer that no short integration has written holds words that are not
+codewords. The walk reads them while stopped but counts no error for them
+(``quiet``), until the first short integration written into the buffer sets
+its ``used`` bit. From then on every error of the buffer is counted.
+``scrub_off`` stops the walk. The walk
 position (``scrub_word``) is datapath, because an upset in it only moves the
 walk.
 

@@ -150,9 +150,11 @@ module sram_ctrl
     logic        marks_due;
     logic        marks_buffer;
     logic [2:0]  marks;
-    logic        orphan_wait;
-    logic        orphan;
-    logic [4:0]  orphan_u;
+    logic        walk_end;
+    logic [1:0]  open;
+    logic [1:0]  used;
+    logic        other_due;
+    logic        other_buffer;
     logic        end_pending;
     logic        leave_pending;
     logic        end_buffer;
@@ -176,7 +178,6 @@ module sram_ctrl
     state.init = 1'b1;
     state.clearing = 1'b1;
     state.discarding = 1'b1;
-    state.orphan_wait = 1'b1;
     state.kind_new = K_NONE;
     state.kind_old = K_NONE;
     state.shadow = SH_READ0;
@@ -184,6 +185,43 @@ module sram_ctrl
   endfunction
 
   localparam state_t STATE_INIT = state_init();
+
+  // Sequencer facts that an SRAM reset must not lose, kept by configuration only
+  typedef struct packed {
+    logic        landing;
+    logic        landing_buffer;
+    logic [1:0]  open;
+    logic [1:0]  used;
+    logic [1:0]  dump_high;
+    logic        cut_last;
+    logic        cut_buffer;
+    logic [4:0]  cut_u;
+  } kept_t;
+
+  typedef struct packed {
+    logic        init;
+    logic        flip;
+    kept_t       kept;
+  } sample_t;
+
+  // The toggle is taken three cycles early, since the stages delay it, so it
+  // still flips with the last cycle of the frame. The landing ends with it.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic sample_t sample_of(input state_t x);
+    sample_t m;
+    m.init = x.init;
+    m.flip = x.phase == 3'(FRAME - 4) && x.toggle_wait == 2'd2;
+    m.kept.landing = x.snap_copy || x.toggle_wait == 2'd1 || (x.toggle_wait == 2'd2 && x.phase < 3'(FRAME - 4));
+    m.kept.landing_buffer = x.snap_buffer;
+    m.kept.open = x.open;
+    m.kept.used = x.used;
+    m.kept.dump_high = x.dump_high;
+    m.kept.cut_last = x.busy && x.si_last;
+    m.kept.cut_buffer = x.si_buffer;
+    m.kept.cut_u = x.si_u;
+    return m;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // inputs of the sequencer, the same for all three copies
   typedef struct packed {
@@ -194,14 +232,18 @@ module sram_ctrl
     logic        head_high;
     logic        head_last;
     logic        head_lost;
+    logic        head_dump_zero;
     logic        fifo_uncorrectable;
     logic        request_ok;
     logic        shadow_pending;
     logic        table_flag;
     logic        table_ended;
     logic [3:0]  table_marks;
-    logic        cut_last;
-    logic [4:0]  cut_u;
+    logic        kept_landing;
+    logic        kept_buffer;
+    logic [1:0]  kept_open;
+    logic [1:0]  kept_used;
+    logic [1:0]  kept_high;
     logic        compared;
     logic        match;
     logic        retried;
@@ -237,6 +279,7 @@ module sram_ctrl
     logic        refresh;
     logic        spoil;
     logic        retried;
+    logic        quiet;
   } op_t;
 
   function automatic logic writer(input kind_t k);
@@ -441,9 +484,9 @@ module sram_ctrl
                                   input logic [1:0] last_end, input counts_t up);
     state_t n;
     logic own;
-    logic end_event, end_buffer, leave_event;
+    logic end_event, end_buffer, leave_event, other_end;
     logic [5:0] ended;
-    logic orphan_end;
+    logic land, land_buffer;
     n = x;
     own = in.head_chan[4] == 1'(INDEX);
 
@@ -452,12 +495,17 @@ module sram_ctrl
     // After a reset the walk clears the flags and keeps the ended marks, so
     // a dump that was still landing its last channels can still become
     // ready. Each word's marks are counted a cycle after its read, which
-    // makes the counts agree with the marks however the reset fell.
+    // makes the counts agree with the marks however the reset fell. The open
+    // dumps and the dump numbers come back from the kept register.
     if (x.init) begin
       n.walk = up.walk;
       if (up.walk_last) n.init = 1'b0;
+      n.open = in.kept_open;
+      n.used = in.kept_used;
+      n.dump_high = in.kept_high;
     end
     n.marks_due = x.init;
+    n.walk_end = x.marks_due && !x.init;
     n.marks_buffer = x.walk[3];
     n.marks = 3'($countones(in.table_marks));
     if (x.marks_due) begin
@@ -536,6 +584,7 @@ module sram_ctrl
       D_HEADER: begin
         n.discarding = 1'b0;
         if (own) begin
+          if (in.head_first) n.open[in.head_buffer] = 1'b1;
           if (in.head_buffer) begin
             n.dump_high[1] = in.head_high;
             if (in.head_first) n.ready[1] = 1'b0;
@@ -544,6 +593,7 @@ module sram_ctrl
             if (in.head_first) n.ready[0] = 1'b0;
           end
           if (!in.head_lost) begin
+            n.used[in.head_buffer] = 1'b1;
             n.busy = 1'b1;
             n.si_u = chan_u(in.head_chan);
             n.si_buffer = in.head_buffer;
@@ -577,44 +627,53 @@ module sram_ctrl
                 || (dec == D_HEADER && own && in.head_lost && in.head_last && (in.head_first || !in.table_ended));
     leave_event = dec == D_HEADER && own && in.head_first && in.table_ended;
 
-    // A reset that empties the FIFO of a short integration's header leaves
-    // its channel unknown until its sums arrive, and whether it was the last
-    // of its dump until the channel's next header. A next header that opens
-    // a dump ends the lost one's dump in the other buffer. That end sets no
-    // mark, since the mark sits in another table word, and the landing's copy
-    // clears all marks of the buffer anyway.
-    if (dec == D_DROP && x.orphan_wait) begin
-      n.orphan_wait = 1'b0;
-      n.orphan = !(in.cut_last && in.cut_u == chan_u(in.head_chan));
-      n.orphan_u = chan_u(in.head_chan);
-    end
-    orphan_end = dec == D_HEADER && own && x.orphan && chan_u(in.head_chan) == x.orphan_u && in.head_first
-                 && !end_event && !leave_event;
+    // A channel's header that opens a dump comes after its end of the dump
+    // before, so if that dump is still open and the channel's mark there is
+    // clear, an SRAM reset took the end out of the FIFO. The header ends it
+    // for the channel in the next cycle, which reads and marks the other
+    // buffer's word. Closing headers (last set) and dump 0, which follows a
+    // start, are left out, because the dump before them is abandoned.
     if (dec == D_HEADER) begin
-      n.orphan_wait = 1'b0;
-      if (own && chan_u(in.head_chan) == x.orphan_u) n.orphan = 1'b0;
+      n.other_due = own && in.head_first && !in.head_last && !in.head_dump_zero && x.open[!in.head_buffer];
+      n.other_buffer = !in.head_buffer;
+    end else begin
+      n.other_due = 1'b0;
     end
+    other_end = x.other_due && !in.table_ended;
 
-    n.end_pending = end_event || orphan_end;
+    n.end_pending = end_event || other_end;
     n.leave_pending = leave_event;
-    n.end_buffer = orphan_end ? !in.head_buffer : end_buffer;
+    n.end_buffer = other_end ? x.other_buffer : end_buffer;
 
+    land = 1'b0;
+    land_buffer = x.end_buffer;
     ended = up.ended;
     if (x.end_pending || x.leave_pending) begin
       if (x.end_buffer) n.ended1 = ended;
       else n.ended0 = ended;
-      if (x.end_pending && !x.leave_pending && last_end[x.end_buffer]) begin
-        if (x.end_buffer) begin
-          n.ended1 = '0;
-          n.ready[1] = 1'b1;
-        end else begin
-          n.ended0 = '0;
-          n.ready[0] = 1'b1;
-        end
-        n.snap_copy = 1'b1;
-        n.snap_u = '0;
-        n.snap_buffer = x.end_buffer;
-      end
+      land = x.end_pending && !x.leave_pending && last_end[x.end_buffer];
+    end
+
+    // After a reset a buffer whose marks count 32 lands, and a landing whose
+    // copy or toggle the reset cut short starts its copy again, with its
+    // marks cleared by the walk.
+    if (x.walk_end && (x.ended0[5] || x.ended1[5])) begin
+      land = 1'b1;
+      land_buffer = !x.ended0[5];
+    end
+    if (x.init && in.kept_landing) begin
+      land = 1'b1;
+      land_buffer = in.kept_buffer;
+    end
+
+    if (land) begin
+      if (land_buffer) n.ended1 = '0;
+      else n.ended0 = '0;
+      n.ready[land_buffer] = 1'b1;
+      n.open[land_buffer] = 1'b0;
+      n.snap_copy = 1'b1;
+      n.snap_u = '0;
+      n.snap_buffer = land_buffer;
     end
 
     // register shadow: restore once after a reset, then write on request
@@ -861,7 +920,8 @@ module sram_ctrl
   logic      compare_voted;
   logic [7:0] table_read [3];
   logic [3:0] table_marks [3], kept_marks [3];
-  logic [6:0] cut_d [3], cut_v [3];
+  kept_t     kept_d [3], kept_v [3];
+  logic      toggle_d [3], toggle_v [3];
   op_t       op_new, op_old, op_issue;
 
   tmr_reg #(.W(4)) u_decision (.clk(clk_sram), .rst_n(rst_n), .d(decision_d), .v(decision_v));
@@ -913,8 +973,11 @@ module sram_ctrl
       in_copy.table_flag = bits_v[i][1];
       in_copy.table_ended = bits_v[i][0];
       in_copy.table_marks = kept_marks[i];
-      in_copy.cut_last = cut_v[i][6];
-      in_copy.cut_u = cut_v[i][4:0];
+      in_copy.kept_landing = kept_v[i].landing;
+      in_copy.kept_buffer = kept_v[i].landing_buffer;
+      in_copy.kept_open = kept_v[i].open;
+      in_copy.kept_used = kept_v[i].used;
+      in_copy.kept_high = kept_v[i].dump_high;
       in_copy.request_ok = prepared_own.request_seen && request_valid_copy[i];
       in_copy.shadow_pending = shadow_pending[i];
       in_copy.compared = own.phase == 3'd2 && own.kind_old != K_NONE;
@@ -979,6 +1042,7 @@ module sram_ctrl
   logic [7:0] table_new [3];
   logic [3:0] written [3];
   logic       table_write [3];
+  logic       other_write [3];
   logic [3:0] write_address [3];
 
   for (genvar i = 0; i < 3; i++) begin : g_place
@@ -992,6 +1056,7 @@ module sram_ctrl
       place_d[i] = place_v[i];
       if (own.init) place_d[i] = {own.walk != 4'd15, own.walk + 4'd1, 2'b00};
       else if (own.phase == 3'd3) place_d[i] = {1'b1, place_of(v[i], in)};
+      else if (own.phase == 3'd4) place_d[i][5] = !place_v[i][5];
       else if (own.phase == 3'(FRAME - 1)) place_d[i][6] = 1'b0;
     end
   end
@@ -1012,10 +1077,15 @@ module sram_ctrl
 
     assign own = v[i];
 
-    // the walk after a reset reads and writes the same word in one cycle
+    // The walk after a reset reads and writes the same word in one cycle. The
+    // last cycle of a frame reads the decision's word in the other buffer,
+    // which the next cycle marks for an end that a header found missing
+    // (other_write). The repair read of that cycle is then not written back,
+    // because it came before the mark.
     assign read_address = place_v[i][6] ? place_v[i][5:2] : table_address;
     assign write_address[i] = own.init ? own.walk : written[i];
-    assign table_write[i] = own.init || own.phase != 3'd0;
+    assign other_write[i] = own.phase == 3'd0 && own.other_due && !bits_v[i][0];
+    assign table_write[i] = own.init || other_write[i] || (own.phase != 3'd0 && !(own.phase == 3'd1 && own.end_pending));
 
     // The last word of the walk is written once more in the cycle after it,
     // from word_q, so word_q holds the kept marks too.
@@ -1036,27 +1106,49 @@ module sram_ctrl
 
   tmr_vote #(.W(8)) u_table_vote (.a(table_read[0]), .b(table_read[1]), .c(table_read[2]), .y(table_word));
 
-  // A last short integration that a reset cuts short has ended its dump, so
-  // the walk after the reset marks it. Its place is kept through the reset by
-  // a register that only configuration resets. It follows the state and
-  // holds while sums are discarded, which also covers the walk.
-  for (genvar i = 0; i < 3; i++) begin : g_cut
+  // The kept register holds what the walk after a reset needs: the last
+  // short integration in progress, which the walk marks as cut, the open
+  // dumps, the dump numbers and a landing whose copy had not finished. Only
+  // configuration resets it. The state it follows is cleared asynchronously,
+  // so each copy takes it through three plain stages and stops taking it
+  // once its own reset, sampled by two flip-flops, is seen low. The last
+  // stage then still holds a state from before the reset. It also holds
+  // during the walk. The toggle flips from the same stages, so it always
+  // agrees with the kept landing.
+  for (genvar i = 0; i < 3; i++) begin : g_kept
     /* verilator lint_off UNUSEDSIGNAL */
     state_t own;
+    kept_t kept;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [6:0] cut;
+    sample_t stage [3];
+    logic [1:0] running;
 
     assign own = v[i];
-    assign cut = cut_v[i];
-    assign cut_d[i] = (own.init || own.discarding) ? cut_v[i] : {own.busy && own.si_last, own.si_buffer, own.si_u};
+    assign kept = kept_v[i];
+
+    initial begin
+      running = '0;
+      for (int k = 0; k < 3; k++) stage[k] = '0;
+    end
+
+    always_ff @(posedge clk_sram) begin
+      running <= {running[0], rst_n[i]};
+      stage[0] <= sample_of(own);
+      stage[1] <= stage[0];
+      stage[2] <= stage[1];
+    end
+
+    assign kept_d[i] = (running[1] && !stage[2].init) ? stage[2].kept : kept_v[i];
+    assign toggle_d[i] = toggle_v[i] ^ (running[1] && stage[2].flip);
 
     always_comb begin
       kept_marks[i] = table_marks[i];
-      if (cut[6] && own.walk == cut[5:2]) kept_marks[i][cut[1:0]] = 1'b1;
+      if (kept.cut_last && own.walk == {kept.cut_buffer, kept.cut_u[4:2]}) kept_marks[i][kept.cut_u[1:0]] = 1'b1;
+      if (kept.landing && own.walk[3] == kept.landing_buffer) kept_marks[i] = '0;
     end
   end
 
-  tmr_reg #(.W(7)) u_cut (.clk(clk_sram), .rst_n(3'b111), .d(cut_d), .v(cut_v));
+  tmr_reg #(.W($bits(kept_t))) u_kept (.clk(clk_sram), .rst_n(3'b111), .d(kept_d), .v(kept_v));
 
   // readout reads look up their flag in phase 4
   logic [15:0] scrub_word;
@@ -1133,6 +1225,7 @@ module sram_ctrl
       for (int k = 0; k < 4; k++) begin
         if (change && table_place[i][k] && flag_write) table_new[i][k] = flag_value;
         if (change && table_place[i][k] && ended_write) table_new[i][4 + k] = ended_value;
+        if (other_write[i] && table_place[i][k]) table_new[i][4 + k] = 1'b1;
       end
       if (own.init) table_new[i] = {kept_marks[i], 4'h0};
     end
@@ -1157,12 +1250,16 @@ module sram_ctrl
   assign in.head_high = head[4];
   assign in.head_last = head[19];
   assign in.head_lost = head[0];
+  assign in.head_dump_zero = head[18:3] == 16'h0;
   assign in.fifo_uncorrectable = drain_uncorrectable;
   assign in.request_ok = 1'b0;
   assign in.shadow_pending = 1'b0;
   assign in.table_marks = 4'h0;
-  assign in.cut_last = 1'b0;
-  assign in.cut_u = 5'h0;
+  assign in.kept_landing = 1'b0;
+  assign in.kept_buffer = 1'b0;
+  assign in.kept_open = 2'b00;
+  assign in.kept_used = 2'b00;
+  assign in.kept_high = 2'b00;
 
   // scrub region, registered since the walk moves only at the end of a frame
   logic [1:0] scrub_area;
@@ -1403,6 +1500,8 @@ module sram_ctrl
         op_issue.snap = scrub_count && !s.snap_copy && (scrub_word[5] ? s.ready[1] : s.ready[0])
                         && scrub_word[5] == s.snap_buffer;
         op_issue.refresh = op_issue.snap;
+        // a buffer that no short integration has written since configuration holds no codewords
+        op_issue.quiet = !scrub_count && scrub_area != 2'd2 && !s.used[scrub_area[0]];
       end
       default: ;
     endcase
@@ -1873,18 +1972,8 @@ module sram_ctrl
   );
 
   // The toggle is reset only by configuration, because a level change at an
-  // SRAM reset would read as a landed dump on the far side.
-  logic toggle_d [3], toggle_v [3];
-
-  for (genvar i = 0; i < 3; i++) begin : g_toggle
-    /* verilator lint_off UNUSEDSIGNAL */
-    state_t own;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign own = v[i];
-    assign toggle_d[i] = toggle_v[i] ^ (own.phase == 3'(FRAME - 1) && own.toggle_wait == 2'd2);
-  end
-
+  // SRAM reset would read as a landed dump on the far side. It flips from the
+  // kept register's stages (g_kept).
   tmr_reg #(.W(1)) u_toggle (.clk(clk_sram), .rst_n(3'b111), .d(toggle_d), .v(toggle_v));
   tmr_vote #(.W(1)) u_toggle_vote (.a(toggle_v[0]), .b(toggle_v[1]), .c(toggle_v[2]), .y(dump_ready_toggle));
 
@@ -1898,8 +1987,8 @@ module sram_ctrl
       compare_mismatch <= 1'b0;
       retry_failed <= 1'b0;
     end else begin
-      corrected <= (compared && accessed && flag_corrected) || held_corrected;
-      uncorrectable <= (compared && accessed && flag_uncorrectable) || held_uncorrectable;
+      corrected <= (compared && accessed && flag_corrected && !op_old.quiet) || held_corrected;
+      uncorrectable <= (compared && accessed && flag_uncorrectable && !op_old.quiet) || held_uncorrectable;
       compare_mismatch <= compared && !match;
       retry_failed <= compared && !match && op_old.retried;
     end
