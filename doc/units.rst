@@ -2032,7 +2032,9 @@ sets its mark there in the first cycle of the next frame, counted a cycle
 later. Because the mark is set, a dump that still never lands has its count
 taken back by the marks at the next dump in its buffer, which therefore waits
 for all 32 channels. The landing can come up to one short integration (16
-blocks) after the other channels have landed. Headers with ``last_of_dump``
+blocks) after the other channels have landed. The mark is set one cycle after
+the header is taken, so a second reset in that cycle loses the channel's end
+again, and the dump then never lands. Headers with ``last_of_dump``
 (the closing headers after a restart) and headers of dump 0, which follows a
 start, never end the other buffer's dump, because the dump before them is
 abandoned. The header carries the low 16 bits of the dump number, so dump 65,536
