@@ -1,0 +1,385 @@
+// SRAM controller 0 with its SRAM: an SRAM reset while the dump that ended at a boundary still lands
+module tb_sram_reset_landing;
+  timeunit 1ps; timeprecision 1ps;
+
+  // Dumps 0, 1 and 2 hold one short integration per channel, each header with
+  // first_of_dump and last_of_dump, drained in the order u = 16 half + s. The
+  // reset falls in dump 0:
+  //   lost_header  right after a header with lost and no sums, which it takes
+  //                out of the FIFO
+  //   copy         in the 32 frames that copy the landed dump's counts
+  //   orphan       right after the header of u = 6, which it takes out of the
+  //                FIFO while the sums of u = 21 are still in it
+  //   orphan_lost  right after the lost header of u = 6 and the header of
+  //                u = 22 behind it, so that u = 22 ends dump 0 without a
+  //                landing and u = 6 leaves no trace
+  // Dump 0 must be reported landed by the 31st channel of dump 1, read as zeros
+  // where the reset emptied it, and dumps 1 and 2 must land with all 32 channels.
+  logic clk_sram = 0, clk_cap = 0, clk_core = 0, clk_ctrl = 0;
+  always #4167 clk_sram = !clk_sram;
+  initial begin #6000; forever #4167 clk_cap = !clk_cap; end
+  always #5556 clk_core = !clk_core;
+  always #10000 clk_ctrl = !clk_ctrl;
+
+  localparam int PRODUCTS = 544;
+  localparam int SHADOW_ADDRESS = 2 * 2 * 32 * PRODUCTS;
+  localparam int RESET_U = 6;
+  localparam int DUMPS = 3;
+
+  logic [2:0] rst_n = 0, rst_core_n = 0, rst_ctrl_n = 0, rst_link_n = 0;
+  logic rst_n_voted;
+  assign rst_n_voted = rst_n[0];
+
+  logic        drain_valid = 0, drain_ready;
+  logic [63:0] drain_data = 0;
+  logic        req_valid = 0, resp_valid, resp_corrected, resp_uncorrectable, resp_stale;
+  logic [2:0]  req_ready;
+  logic [16:0] req_data = 0;
+  logic [63:0] resp_data;
+  logic        dump_ready_toggle;
+  logic [4:0]  held_channel = 0;
+  logic [33:0] held_word;
+  logic        readout = 0;
+  logic [2:0]  restore_done, restore_ok;
+  logic [95:0] restore_data;
+  logic        sram_clk, ce_n, we_n, oe_n, adv_n, dq_oe;
+  logic [16:0] sram_a;
+  logic [35:0] dq_o, dq_i;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        corrected, uncorrectable, compare_mismatch, retry_failed;
+  logic [1:0]  fifo_corrected, fifo_uncorrectable;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  sram_ctrl #(.INDEX(0), .FORWARD_CLOCK(0)) u_ctrl (
+    .clk_sram, .clk_cap, .rst_n, .rst_n_voted, .clk_core, .rst_core_n, .drain_valid, .drain_data, .drain_ready,
+    .clk_ctrl, .rst_ctrl_n, .rst_link_n, .req_valid, .req_ready, .req_data, .resp_valid, .resp_ready(1'b1),
+    .resp_data, .resp_corrected, .resp_uncorrectable, .resp_stale, .dump_ready_toggle, .held_channel, .held_word,
+    .readout, .scrub_off(1'b0), .run(1'b1), .shadow_data(96'h0), .shadow_write(1'b0), .restore_done, .restore_ok,
+    .restore_data, .sram_clk, .sram_a, .sram_ce_n(ce_n), .sram_we_n(we_n), .sram_oe_n(oe_n),
+    .sram_adv_n(adv_n), .sram_dq_o(dq_o), .sram_dq_oe(dq_oe), .sram_dq_i(dq_i), .corrected, .uncorrectable,
+    .compare_mismatch, .retry_failed, .fifo_corrected, .fifo_uncorrectable
+  );
+
+  // pipelined SRAM, data two edges after the command
+  logic [35:0] memory [1 << 17];
+  logic [16:0] command_a [4];
+  logic        command_read [4], command_write [4];
+
+  always @(negedge clk_sram) begin
+    for (int k = 3; k > 0; k--) begin
+      command_a[k] = command_a[k-1];
+      command_read[k] = command_read[k-1];
+      command_write[k] = command_write[k-1];
+    end
+    command_a[0] = sram_a;
+    command_read[0] = !ce_n && we_n;
+    command_write[0] = !ce_n && !we_n;
+    if (command_write[2] && dq_oe) memory[command_a[2]] = dq_o;
+    dq_i = command_read[3] ? memory[command_a[3]] : 36'hFFFFFFFFF;
+  end
+
+  // register shadow: record, CRC-32 from bit 0 of byte 0, two codewords
+  logic [95:0] record = '0;
+  logic [71:0] record_low, record_high;
+
+  function automatic logic [31:0] crc32(logic [95:0] bits);
+    logic [31:0] c;
+    c = '1;
+    for (int k = 0; k < 96; k++) c = {1'b0, c[31:1]} ^ ({32{c[0] ^ bits[k]}} & 32'hEDB88320);
+    return ~c;
+  endfunction
+
+  secded72_enc u_record_low (.data(record[63:0]), .code(record_low));
+  secded72_enc u_record_high (.data({crc32(record), record[95:64]}), .code(record_high));
+
+  string test;
+  int errors = 0;
+
+  task automatic fail(string what);
+    errors++;
+    if (errors <= 20) $display("FAIL at %0.3f us: %s", $realtime / 1.0e6, what);
+  endtask
+
+  // landed dumps, counted on the SRAM clock
+  int landed = 0;
+  logic toggle_seen = 0;
+  bit counting = 0;
+
+  always @(posedge clk_sram)
+    if (counting && dump_ready_toggle !== toggle_seen) begin
+      toggle_seen = dump_ready_toggle;
+      landed++;
+      $display("dump_ready_toggle at %0.3f us, landing %0d", $realtime / 1.0e6, landed);
+    end
+
+  // drain words
+  function automatic logic [63:0] header(int dump, logic [4:0] u, logic lost);
+    logic [63:0] w;
+    w = '0;
+    w[63] = 1'b1;
+    w[47:42] = {u[4], 1'b0, u[3:0]};
+    w[19] = 1'b1;
+    w[18:3] = 16'(dump);
+    w[2] = 1'(dump);
+    w[1] = 1'b1;
+    w[0] = lost;
+    return w;
+  endfunction
+
+  function automatic logic [31:0] sum_of(int dump, int u, int product);
+    return 32'(dump * 32'h2545F491 + u * 32'h01000193 + product * 32'h9E3779B1 + 32'h5bd1);
+  endfunction
+
+  function automatic logic [63:0] sum_word(int dump, logic [4:0] u, int product);
+    logic [63:0] w;
+    w = '0;
+    w[47:42] = {u[4], 1'b0, u[3:0]};
+    w[41:32] = 10'(product);
+    w[31:0] = sum_of(dump, int'(u), product);
+    return w;
+  endfunction
+
+  // a word taken when drain_ready is seen with it; the drain waits while the FIFO is held
+  task automatic put(logic [63:0] w);
+    @(negedge clk_core);
+    drain_data = w;
+    drain_valid = 1'b1;
+    @(posedge clk_core);
+    while (!drain_ready) @(posedge clk_core);
+    #1;
+    drain_valid = 1'b0;
+  endtask
+
+  task automatic put_sums(int dump, logic [4:0] u);
+    for (int product = 0; product < PRODUCTS; product++) put(sum_word(dump, u, product));
+  endtask
+
+  // Asserted just after a clk_sram edge, as the top level's hold does, and
+  // held for 32 control cycles, as a SOFT_RESET write holds it.
+  task automatic sram_reset();
+    if ($test$plusargs("no_reset")) return;
+    @(posedge clk_sram);
+    #1;
+    rst_n = '0;
+    $display("SRAM reset from %0.3f us", $realtime / 1.0e6);
+    repeat (32) @(posedge clk_ctrl);
+    rst_n = '1;
+  endtask
+
+  // one readout read, taken at a control edge with every ready flag up
+  task automatic read_sum(int dump, logic [4:0] u, int product, output logic [63:0] data, output logic stale);
+    int wait_cycles = 0;
+    @(negedge clk_ctrl);
+    while (!(&req_ready)) @(negedge clk_ctrl);
+    req_data = {2'(dump), u, 10'(product)};
+    req_valid = 1'b1;
+    @(negedge clk_ctrl);
+    req_valid = 1'b0;
+    while (!resp_valid && wait_cycles < 200) begin
+      @(negedge clk_ctrl);
+      wait_cycles++;
+    end
+    if (!resp_valid) begin
+      fail($sformatf("no answer to the read of dump %0d u %0d product %0d", dump, u, product));
+      data = 'x;
+      stale = 1'bx;
+      return;
+    end
+    data = resp_data;
+    stale = resp_stale;
+    @(negedge clk_ctrl);
+  endtask
+
+  task automatic read_held(logic [4:0] u, output logic [33:0] word);
+    @(negedge clk_ctrl);
+    held_channel = u;
+    @(negedge clk_ctrl);
+    @(negedge clk_ctrl);
+    word = held_word;
+  endtask
+
+  // The held counts and a few sums of each channel of the dump that landed last
+  task automatic check_dump(int dump, bit kept [32]);
+    logic [63:0] data;
+    logic [33:0] word;
+    logic stale;
+    int sum_wrong = 0, zero_wrong = 0, count_wrong = 0, stale_reads = 0;
+
+    readout = 1'b1;
+    for (int u = 0; u < 32; u++) begin
+      read_held(5'(u), word);
+      if (word[12:0] != (kept[u] ? 13'd1 : 13'd0)) begin
+        count_wrong++;
+        if (count_wrong <= 4)
+          fail($sformatf("dump %0d u %0d: summed count %0d, expected %0d", dump, u, word[12:0], kept[u]));
+      end
+      for (int product = 0; product < PRODUCTS; product += 181) begin
+        logic [31:0] sum;
+        logic [63:0] expected;
+        read_sum(dump, 5'(u), product, data, stale);
+        sum = sum_of(dump, u, product);
+        expected = kept[u] ? {{16{sum[15]}}, sum[15:0], {16{sum[31]}}, sum[31:16]} : 64'h0;
+        if (stale) stale_reads++;
+        if (data !== expected) begin
+          if (kept[u]) sum_wrong++;
+          else zero_wrong++;
+          if (sum_wrong + zero_wrong <= 4)
+            fail($sformatf("dump %0d u %0d product %0d reads %h, expected %h", dump, u, product, data, expected));
+        end
+      end
+    end
+    readout = 1'b0;
+    $display("dump %0d: %0d channels with sums, wrong sums %0d, wrong zeros %0d, wrong counts %0d, stale %0d",
+             dump, kept.sum() with (int'(item)), sum_wrong, zero_wrong, count_wrong, stale_reads);
+    if (stale_reads != 0) fail($sformatf("reads of dump %0d answered stale", dump));
+  endtask
+
+  task automatic start();
+    for (int i = 0; i < (1 << 17); i++) memory[i] = 36'(i * 32'h9E3779B9);
+    record = {16'h0, 16'hA5C3, 16'h0, 16'd500, 32'h00000022};
+    #1;
+    {memory[SHADOW_ADDRESS + 1], memory[SHADOW_ADDRESS]} = record_low;
+    {memory[SHADOW_ADDRESS + 3], memory[SHADOW_ADDRESS + 2]} = record_high;
+    repeat (20) @(posedge clk_ctrl);
+    rst_ctrl_n = '1;
+    rst_link_n = '1;
+    rst_core_n = '1;
+    repeat (4) @(posedge clk_ctrl);
+    rst_n = '1;
+    counting = 1;
+    repeat (4000) @(posedge clk_sram);
+    if (restore_done != 3'b111 || restore_ok != 3'b111)
+      fail($sformatf("the shadow restore did not pass (done %b, ok %b)", restore_done, restore_ok));
+  endtask
+
+  // The reset of the test in dump 0 at u = 6, and which channels of dump 0
+  // still hold their sums after it
+  task automatic dump0_channel(logic [4:0] u, inout bit reset_seen, inout bit kept [32]);
+    bit no_reset;
+    no_reset = $test$plusargs("no_reset");
+    if (test == "orphan_lost" && u == 5'(RESET_U + 16)) return;
+    if (u != 5'(RESET_U) || test == "copy") begin
+      put(header(0, u, 1'b0));
+      put_sums(0, u);
+      kept[u] = reset_seen || no_reset;
+      return;
+    end
+
+    case (test)
+      "lost_header": begin
+        // the previous channel lands first, so that only the lost header is in the FIFO
+        repeat (200) @(posedge clk_sram);
+        put(header(0, u, 1'b1));
+        sram_reset();
+        kept[u] = 1'b0;
+      end
+      "orphan": begin
+        put(header(0, u, 1'b0));
+        fork
+          sram_reset();
+        join_none
+        put_sums(0, u);
+        kept[u] = no_reset;
+      end
+      default: begin
+        // the lost header of u = 6 and the header of u = 22 behind it
+        repeat (200) @(posedge clk_sram);
+        put(header(0, u, 1'b1));
+        put(header(0, u + 5'd16, 1'b0));
+        fork
+          sram_reset();
+        join_none
+        put_sums(0, u + 5'd16);
+        kept[u] = 1'b0;
+        kept[u + 5'd16] = no_reset;
+      end
+    endcase
+    reset_seen = 1'b1;
+  endtask
+
+  // the reset falls ten frames into the copy of dump 0's counts
+  task automatic reset_in_copy();
+    realtime waited;
+    waited = $realtime;
+    while (!u_ctrl.s.snap_copy && $realtime - waited < 100.0e6) @(posedge clk_sram);
+    if (!u_ctrl.s.snap_copy) begin
+      fail("the copy of dump 0's counts did not start within 100 us of its last sum");
+      return;
+    end
+    repeat (60) @(posedge clk_sram);
+    if (!u_ctrl.s.snap_copy) fail("the copy of dump 0's counts ended before the reset");
+    sram_reset();
+  endtask
+
+  // every channel of one dump but the last of the order, then the last
+  task automatic dump_channels(int dump, int first_index, int last_index);
+    for (int index = first_index; index <= last_index; index++) begin
+      automatic logic [4:0] u = 5'(16 * (index % 2) + index / 2);
+      put(header(dump, u, 1'b0));
+      put_sums(dump, u);
+    end
+  endtask
+
+  task automatic wait_landed(int count, realtime limit);
+    realtime waited;
+    waited = $realtime;
+    while (landed < count && $realtime - waited < limit) @(posedge clk_sram);
+  endtask
+
+  task automatic run_test();
+    bit kept [32];
+    bit whole [32];
+    bit reset_seen;
+    int earlier;
+
+    foreach (whole[u]) whole[u] = 1'b1;
+    foreach (kept[u]) kept[u] = 1'b0;
+    reset_seen = 1'b0;
+    start();
+
+    // dump 0 with the reset
+    for (int index = 0; index < 32; index++) begin
+      automatic logic [4:0] u = 5'(16 * (index % 2) + index / 2);
+      dump0_channel(u, reset_seen, kept);
+    end
+    if (test == "copy") begin
+      foreach (kept[u]) kept[u] = $test$plusargs("no_reset");
+      reset_in_copy();
+    end
+
+    // dump 1: dump 0 must have landed by its 31st channel, and dump 1 not yet
+    dump_channels(1, 0, 30);
+    repeat (6000) @(posedge clk_sram);
+    if (landed == 0) begin
+      fail("dump 0 was not reported landed by the 31st channel of dump 1");
+    end else if (landed > 1) begin
+      fail($sformatf("%0d landings by the 31st channel of dump 1, dump 1 landed early", landed));
+    end else begin
+      check_dump(0, kept);
+    end
+    dump_channels(1, 31, 31);
+    wait_landed(landed + 1, 200.0e6);
+    if (landed == 1 || landed == 2) check_dump(1, whole);
+    else fail($sformatf("%0d landings after the last channel of dump 1, 2 expected", landed));
+
+    // dump 2 in the buffer of dump 0 must wait for its 32nd channel
+    earlier = landed;
+    dump_channels(2, 0, 30);
+    repeat (6000) @(posedge clk_sram);
+    if (landed != earlier) fail("dump 2 landed by its 31st channel");
+    dump_channels(2, 31, 31);
+    wait_landed(earlier + 1, 200.0e6);
+    if (landed != earlier + 1) fail("dump 2 did not land after its last channel");
+    else check_dump(2, whole);
+    if (landed != 3) fail($sformatf("%0d landings in all, 3 expected", landed));
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "lost_header";
+    if (test inside {"lost_header", "copy", "orphan", "orphan_lost"}) run_test();
+    else fail($sformatf("unknown test %s", test));
+    if (errors == 0) $display("PASS sram_reset_landing_%s", test);
+    $finish;
+  end
+
+endmodule
