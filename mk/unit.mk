@@ -144,6 +144,10 @@ UNIT_TB_sram_landing := tb_sram_landing
 UNIT_RTL_sram_landing := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
 
+# the framer reading the sequencer's record port, one record word upset
+UNIT_TB_framer_record := tb_framer_record
+UNIT_RTL_framer_record := $(UNIT_COMMON) rtl/ctrl/framer.sv rtl/plane/dump_sequencer.sv
+
 # the ended dump across an SRAM reset, and the next dump in its buffer
 UNIT_TB_sram_reset_landing := tb_sram_reset_landing
 UNIT_RTL_sram_reset_landing := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
@@ -168,7 +172,7 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table held_landing_order \
   held_review_reset framer_summed_upset framer_valid_upset sram_landing_scrub sram_landing_reset_pause \
   sram_landing_reset_cut sram_reset_landing_lost_header sram_reset_landing_copy sram_reset_landing_orphan \
-  sram_reset_landing_orphan_lost restore_start_random \
+  sram_reset_landing_orphan_lost framer_record_upset restore_start_random \
   lane_outage_relock framer_landing_split framer_packet_idle
 
 UNIT_BUILD_lane_outage_relock := lane_outage
@@ -342,6 +346,7 @@ UNIT_BUILD_sram_reset_landing_orphan := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_orphan := +test=orphan
 UNIT_BUILD_sram_reset_landing_orphan_lost := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_orphan_lost := +test=orphan_lost
+UNIT_BUILD_framer_record_upset := framer_record
 UNIT_BUILD_restore_start_random := restore_start
 UNIT_ARGS_restore_start_random := +verilator+rand+reset+2 +verilator+seed+9
 

@@ -1,0 +1,217 @@
+// Framer with the dump sequencer's record port: one record word upset in the set being read out
+module tb_framer_record;
+
+  import xcorr_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int BLOCK_CYCLES = 64;
+  // lost counts of channels 8 to 11, used by their four channel packets and the status packet
+  localparam logic [4:0] UPSET_WORD = 5'd10;
+  localparam int UPSET_BIT = 21;
+
+  logic clk = 1'b0, clk_ctrl = 1'b0;
+  always #5.556 clk = !clk;
+  always #10 clk_ctrl = !clk_ctrl;
+
+  logic [2:0] rst_core_n = '0, rst_link_n = '0;
+
+  // sequencer
+  logic blk_start = 1'b0;
+  logic [BLOCK_W-1:0] blk_number = BLOCK_W'(1000);
+  logic [11:0] flag_count [NUM_ANT];
+  logic loss_valid [2];
+  logic [5:0] loss_chan [2];
+  logic loss_parity [2];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic loss_taken [2];
+  logic [31:0] dump_now;
+  logic dump_open_now, dump_open_before, from_start_now, from_start_before;
+  logic epoch_load, epoch_begin, record_test, counts_corrected, counts_uncorrectable;
+  logic [3:0] epoch_block;
+  logic [BLOCK_W-5:0] start_now, start_before, end_now, end_before;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // record port
+  logic [31:0] record_dump;
+  logic [47:0] record_spectrum, record_start_spectrum;
+  logic [15:0] record_length;
+  logic [7:0]  record_flags;
+  logic [1:0]  record_passes;
+  logic        record_from_start, record_valid;
+  logic [4:0]  record_address;
+  logic        record_set, record_reading = 1'b0;
+  logic [63:0] record_data;
+  logic        record_corrected, record_uncorrectable;
+  logic        record_use_corrected, record_use_uncorrectable;
+
+  dump_sequencer u_sequencer (
+    .clk, .rst_n(rst_core_n), .blk_start, .blk_number, .timebase_state(2'd1), .timebase_tie(1'b0),
+    .flag_valid(1'b0), .flag_count, .set_m(16'd24), .set_passes(2'd2), .set_test(1'b1), .regs_default(1'b0),
+    .dump_now, .dump_open_now, .dump_open_before, .dump_from_start_now(from_start_now),
+    .dump_from_start_before(from_start_before), .epoch_load, .epoch_block, .epoch_begin,
+    .dump_start_now(start_now), .dump_start_before(start_before), .dump_end_now(end_now),
+    .dump_end_before(end_before), .loss_valid, .loss_chan, .loss_parity, .loss_taken,
+    .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes, .record_test,
+    .record_from_start, .record_start_spectrum, .record_valid, .record_address, .record_set, .record_reading,
+    .record_data, .record_corrected, .record_uncorrectable, .counts_corrected, .counts_uncorrectable
+  );
+
+  // Every channel summed nothing, so the framer sends zeros and never reads a sum.
+  logic [1:0]  dump_ready_toggle = '0;
+  logic [2:0]  sram_abort = '0;
+  logic [33:0] zero_counts [2];
+  logic [15:0] zero_memory [NUM_MEM];
+  logic        resp_none [2];
+  logic [63:0] resp_zero [2];
+  logic [2:0]  req_none [2];
+  logic        sending, status_done;
+  logic [7:0]  symbol;
+  logic        symbol_k, symbol_strobe;
+
+  initial begin
+    zero_counts = '{34'h0, 34'h0};
+    foreach (zero_memory[m]) zero_memory[m] = '0;
+    resp_none = '{1'b0, 1'b0};
+    resp_zero = '{64'h0, 64'h0};
+    req_none = '{3'b000, 3'b000};
+    foreach (flag_count[a]) flag_count[a] = '0;
+    loss_valid = '{1'b0, 1'b0};
+    loss_chan = '{6'd0, 6'd0};
+    loss_parity = '{1'b0, 1'b0};
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        req_valid [2], resp_ready [2];
+  logic [16:0] req_data;
+  logic        interval_clear, compare_mismatch;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The abort input is one bit per framer copy in later versions of the framer,
+  // and all three bits are held low here.
+  /* verilator lint_off WIDTHTRUNC */
+  framer u_framer (
+    .clk_ctrl, .rst_n(rst_link_n), .link_enable(1'b1),
+    .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes, .record_from_start,
+    .record_start_spectrum, .record_address, .record_set, .record_data, .record_corrected, .record_uncorrectable,
+    .record_use_corrected, .record_use_uncorrectable,
+    .dump_ready_toggle, .sram_abort, .count_address(), .count_word(zero_counts),
+    .req_valid, .req_ready(req_none), .req_data, .resp_valid(resp_none), .resp_ready, .resp_data(resp_zero),
+    .resp_corrected(resp_none), .resp_uncorrectable(resp_none), .resp_stale(resp_none),
+    .mem_corrected(zero_memory), .mem_uncorrectable(zero_memory), .lane_read(), .lane_address(), .lane_word(32'h0),
+    .interval_clear, .compare_mismatch,
+    .symbol, .symbol_k, .symbol_strobe, .sending, .status_done
+  );
+  /* verilator lint_on WIDTHTRUNC */
+
+  // the readout level reaches the sequencer from a register, as in the top level
+  always_ff @(posedge clk_ctrl) record_reading <= sending;
+
+  int errors = 0;
+
+  task automatic fail(string what);
+    errors++;
+    if (errors <= 20) $display("FAIL at %0.3f us: %s", $realtime / 1000.0, what);
+  endtask
+
+  // memory 2 events and packets, per pass
+  int pass = 0;
+  int corrected_uses [2] = '{0, 0};
+  int uncorrectable_uses [2] = '{0, 0};
+  int packets [2] = '{0, 0};
+  bit counting = 0;
+
+  always @(posedge clk_ctrl)
+    if (counting) begin
+      if (record_use_corrected) corrected_uses[pass]++;
+      if (record_use_uncorrectable) uncorrectable_uses[pass]++;
+      if (symbol_strobe && symbol_k && symbol == 8'hFB) packets[pass]++;
+      if (status_done && pass == 0) pass = 1;
+    end
+
+  // blocks until dump 0 has ended, then none, so that the set being read is
+  // never the one the next boundary clears
+  task automatic first_dump();
+    int blocks = 0;
+    while (!(record_valid && record_dump == 32'd0) && blocks < 2000) begin
+      for (int cycle = 0; cycle < BLOCK_CYCLES; cycle++) begin
+        @(negedge clk);
+        blk_start = cycle == 0;
+        if (cycle == 0) blk_number = blk_number + 1'b1;
+      end
+      blocks++;
+    end
+    @(negedge clk);
+    blk_start = 1'b0;
+    if (!(record_valid && record_dump == 32'd0)) fail("dump 0 did not end within 2000 blocks");
+    $display("dump 0 ended after %0d blocks, length %0d, passes %0d", blocks, record_length, record_passes);
+  endtask
+
+  // the framer's copy of the word, decoded here
+  logic [71:0] stored;
+  logic [63:0] stored_data;
+  logic        stored_corrected, stored_uncorrectable;
+
+  assign stored = u_sequencer.counts_record[{UPSET_WORD, 1'b0}];
+  secded72_dec u_stored (.code(stored), .data(stored_data), .corrected(stored_corrected),
+                         .uncorrectable(stored_uncorrectable));
+
+  initial begin
+    bit upset;
+    int waited;
+    upset = !$test$plusargs("no_upset");
+
+    repeat (4) @(negedge clk);
+    rst_core_n = '1;
+    rst_link_n = '1;
+    first_dump();
+
+    // the engine scrubs the whole memory before the readout
+    repeat (5000) @(negedge clk);
+    if (stored_corrected || stored_uncorrectable) fail("the record word is in error before the upset");
+
+    @(negedge clk_ctrl);
+    counting = 1;
+    dump_ready_toggle = 2'b11;
+    waited = 0;
+    while (!sending && waited < 100) begin
+      @(negedge clk_ctrl);
+      waited++;
+    end
+    if (!sending) fail("no readout after both controllers landed");
+
+    // in channel 0's packet of pass 0, four packets before the first use of the word
+    repeat (2000) @(negedge clk_ctrl);
+    if (upset) begin
+      u_sequencer.counts_record[{UPSET_WORD, 1'b0}][UPSET_BIT] = !u_sequencer.counts_record[{UPSET_WORD, 1'b0}][UPSET_BIT];
+      $display("record word %0d of set 0, bit %0d flipped at %0.3f us", UPSET_WORD, UPSET_BIT, $realtime / 1000.0);
+    end
+
+    waited = 0;
+    while (sending && waited < 4_000_000) begin
+      @(negedge clk_ctrl);
+      waited++;
+    end
+    if (sending) fail("the readout does not end");
+    repeat (2000) @(negedge clk);
+    counting = 0;
+
+    $display("memory 2 events: corrected %0d in pass 0 and %0d in pass 1, uncorrectable %0d and %0d; packets %0d and %0d",
+             corrected_uses[0], corrected_uses[1], uncorrectable_uses[0], uncorrectable_uses[1], packets[0],
+             packets[1]);
+    if (packets[0] != NUM_CHAN + 1 || packets[1] != NUM_CHAN + 1)
+      fail($sformatf("%0d and %0d packets in the two passes, expected %0d each", packets[0], packets[1],
+                     NUM_CHAN + 1));
+    if (corrected_uses[0] + corrected_uses[1] != int'(upset))
+      fail($sformatf("%0d corrected record words counted for %0d upset", corrected_uses[0] + corrected_uses[1],
+                     int'(upset)));
+    if (corrected_uses[1] != 0) fail("the upset word is counted again in pass 1, so it was not written back");
+    if (uncorrectable_uses[0] + uncorrectable_uses[1] != 0) fail("uncorrectable record words counted");
+    if (stored_corrected || stored_uncorrectable) fail("the record word is still in error after the readout");
+
+    if (errors == 0) $display("PASS framer_record_upset");
+    $finish;
+  end
+
+endmodule
