@@ -24,6 +24,8 @@ TOP_WALL_LIMIT ?= 0
 TOP_REPAIR_TESTS := top_repair_sram_pins top_repair_timebase_control top_repair_timebase_core top_window_late \
   top_enable_blocks top_dump_idle top_record_upset readout_core_reset timebase_reacquire_dump
 TOP_REPAIR_JOBS ?= 3
+# and upset plans in the fault harness, each run as fault-plan-<plan>
+TOP_REPAIR_PLANS := fault_stale_upset fault_abort_upset
 
 .PHONY: top-ci top-ci-self top-full top-repair top-self top-coverage top-coverage-report unit-coverage full-rate $(TOP_SELF)
 
@@ -94,8 +96,9 @@ top-ci:
 top-full: top-self $(TOP_DIR)/one/tb_top
 	$(MAKE) --no-print-directory -k -j $(TOP_JOBS) $(addprefix top-run-,$(TOP_FULL_TESTS))
 
-top-repair: $(TOP_DIR)/one/tb_top
-	$(MAKE) --no-print-directory -k -j $(TOP_REPAIR_JOBS) $(addprefix top-run-,$(TOP_REPAIR_TESTS))
+top-repair: $(TOP_DIR)/one/tb_top $(FAULT_DIR)/inject/tb_fault
+	$(MAKE) --no-print-directory -k -j $(TOP_REPAIR_JOBS) $(addprefix top-run-,$(TOP_REPAIR_TESTS)) \
+	  $(addprefix fault-plan-,$(TOP_REPAIR_PLANS))
 
 # Line coverage of the RTL over every test, merged. A test cut at
 # TOP_WALL_LIMIT still counts the lines it reached, and a test without a
