@@ -7,7 +7,8 @@ module tb_sram_reset_landing;
   // reset falls in dump 0:
   //   lost_header  right after a header with lost and no sums, which it takes
   //                out of the FIFO
-  //   copy         in the 32 frames that copy the landed dump's counts
+  //   copy         in the 32 frames that copy the landed dump's counts, once
+  //                the held word of u = 12 shows its count
   //   orphan       right after the header of u = 6, which it takes out of the
   //                FIFO while the sums of u = 21 are still in it
   //   orphan_lost  right after the lost header of u = 6 and the header of
@@ -297,18 +298,31 @@ module tb_sram_reset_landing;
     reset_seen = 1'b1;
   endtask
 
-  // the reset falls ten frames into the copy of dump 0's counts
+  // Held word of a channel with one summed short integration, which the copy
+  // of dump 0's counts writes. The reset follows the held word of u = 12, so
+  // it falls in the middle of the copy's 32 frames.
+  localparam logic [4:0] COPY_U = 5'd12;
+  logic [71:0] one_summed;
+  secded72_enc u_one_summed (.data(64'h1), .code(one_summed));
+
   task automatic reset_in_copy();
     realtime waited;
+    bit seen;
     waited = $realtime;
-    while (!u_ctrl.s.snap_copy && $realtime - waited < 100.0e6) @(posedge clk_sram);
-    if (!u_ctrl.s.snap_copy) begin
-      fail("the copy of dump 0's counts did not start within 100 us of its last sum");
+    seen = 1'b0;
+    @(negedge clk_ctrl);
+    held_channel = COPY_U;
+    while (!seen && landed == 0 && $realtime - waited < 100.0e6) begin
+      @(negedge clk_ctrl);
+      seen = held_word == {one_summed[71:64], 13'd0, 13'd1};
+    end
+    if (!seen) begin
+      fail($sformatf("the copy of dump 0's counts was not seen within 100 us of its last sum (%0d landings)",
+                     landed));
       return;
     end
-    repeat (60) @(posedge clk_sram);
-    if (!u_ctrl.s.snap_copy) fail("the copy of dump 0's counts ended before the reset");
     sram_reset();
+    if (landed != 0) fail("dump 0 was reported landed before the reset");
   endtask
 
   // every channel of one dump but the last of the order, then the last
