@@ -88,8 +88,7 @@ module tb_framer_record;
   logic        interval_clear, compare_mismatch;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The abort input is one bit per framer copy in later versions of the framer,
-  // and all three bits are held low here.
+  // every abort bit low, whether the port takes one bit or one per copy
   /* verilator lint_off WIDTHTRUNC */
   framer u_framer (
     .clk_ctrl, .rst_n(rst_link_n), .link_enable(1'b1),
