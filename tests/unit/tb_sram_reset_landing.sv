@@ -16,6 +16,7 @@ module tb_sram_reset_landing;
   //                landing and u = 6 leaves no trace
   // Dump 0 must be reported landed by the 31st channel of dump 1, read as zeros
   // where the reset emptied it, and dumps 1 and 2 must land with all 32 channels.
+
   logic clk_sram = 0, clk_cap = 0, clk_core = 0, clk_ctrl = 0;
   always #4167 clk_sram = !clk_sram;
   initial begin #6000; forever #4167 clk_cap = !clk_cap; end
