@@ -793,6 +793,55 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - dump link
      - CI
      - passing on 9d27bea; failed on 644cfc8 (258 gaps without K28.5)
+   * - ``sram_reset_landing_lost_header``
+     - Controller alone, three dumps of one short integration per channel. An
+       SRAM reset in dump 0 takes a header with ``lost`` and no sums out of
+       the drain FIFO. Dump 0 must be reported landed by the 31st channel of
+       dump 1, with zero counts and zero sums for the channels landed before
+       the reset. Dumps 1 and 2 must land at their 32nd channel and not
+       before, every channel with its sums.
+     - resets, counts and landed dumps
+     - CI
+     - failing on c6be764 (known issue 23): dump 0 is never reported
+       landed, and dump 2 lands at its 31st channel
+   * - ``sram_reset_landing_copy``
+     - The same dumps, with the SRAM reset in the 32-frame copy of dump 0's
+       landed counts, once the held word of channel 12 shows its count. Dump 0
+       must still be reported landed, every channel reading zero, and dumps 1
+       and 2 must land whole.
+     - resets, counts and landed dumps
+     - CI
+     - failing on c6be764 (known issue 23): dump 0 is never reported
+       landed, and dump 2 lands at its 31st channel
+   * - ``sram_reset_landing_orphan``
+     - The same dumps. The reset takes the header of channel 6 of dump 0 out
+       of the FIFO while the sums of channel 21 are still in it, so channel 6
+       ends dump 0 only with its next header. Dump 0 must be reported landed
+       and dumps 1 and 2 must land whole.
+     - resets, counts and landed dumps
+     - CI
+     - passing on c6be764, dump 0 lands at channel 6's header in dump 1
+   * - ``sram_reset_landing_orphan_lost``
+     - As ``_orphan``, but the reset takes out the lost header of channel 6
+       and the header of channel 22 behind it. Channel 22 then ends dump 0
+       only with its next header, and channel 6 leaves no trace in the
+       controller. Dump 0 must be reported landed, and dump 2, in the same
+       buffer, must not land before its 32nd channel.
+     - resets, counts and landed dumps
+     - CI
+     - failing on c6be764 (known issue 23): dump 0 is never reported
+       landed, and dump 2 lands at its 31st channel
+   * - ``framer_record_upset``
+     - Framer and dump sequencer joined by the record port, a dump of empty
+       channels sent in two passes. One bit of the lost-count word of
+       channels 8 to 11 in the set being read is flipped in channel 0's packet
+       of pass 0. The framer must give exactly one memory 2 corrected event
+       over both passes, none in pass 1, and the word must be clean after the
+       readout.
+     - memories, scrubbing
+     - CI
+     - failing on c6be764 (known issue 23): 10 corrected events, 5 in each
+       pass
 
 Model tests
 -----------
@@ -843,6 +892,24 @@ Fault campaigns
      - partial: 18 upsets in three runs over eight units, 20 packets judged a
        run, no stall, cadence held, worst damage one sum off by the flipped
        bit's weight (``runs/fault_campaigns.md``)
+   * - ``fault_stale_upset``
+     - ``fault_cycle`` in the fault harness to the end of dump 0's readout,
+       with seven upsets of the register that holds a held sum's stale flag,
+       each in a different packet. All 65 packets of dump 0 must arrive and
+       match the model (``make fault-plan-fault_stale_upset``).
+     - DR-59
+     - full (``make top-repair``)
+     - failing on c6be764 (DR-59): the upset at 7,000.310 us abandons the
+       dump, 2 of 65 packets arrive, one with a complemented CRC
+   * - ``fault_abort_meta``, ``fault_abort_sync``
+     - The same run with one upset of the first or the second stage of the
+       SRAM abort synchronizer into the control domain. All 65 packets of
+       dump 0 must arrive and match the model.
+     - DR-59
+     - full (``make top-repair``)
+     - failing on c6be764 (DR-59): the first stage's upset at 8,910.862 us
+       lets 7 of 65 packets arrive, the second stage's at 20,000.333 us 32,
+       the last of each with a complemented CRC
 
 Synthesis and place and route
 -----------------------------
