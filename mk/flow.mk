@@ -9,7 +9,7 @@ PNR_DIR ?= $(BUILD)/pnr
 SEED ?= $(shell cat flow/seed)
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 3
 
-.PHONY: synth pack fit pnr bit check-tmr check-merges ooc area crossings flow-self-test
+.PHONY: synth pack fit pnr bit check-tmr check-merges ooc area area-packed crossings flow-self-test
 
 # Synthesis of the whole design, or of TOP from SOURCES. The netlist is remade
 # when the content of its inputs changes, not their dates, so a build folder
@@ -154,6 +154,7 @@ flow-self-test:
 	$(PYTHON) scripts/place_repair.py --self-test
 	$(PYTHON) scripts/check_regions.py --self-test
 	$(PYTHON) scripts/pnr_report.py --self-test
+	$(PYTHON) scripts/area_packed.py --self-test
 
 pnr: $(PNR_DIR)/placement.json
 	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/placed.json $(PNR_DIR)/xcorr.config
@@ -188,6 +189,12 @@ area:
 	mkdir -p $(AREA_DIR)
 	TOP=$(TOP) SOURCES="$(SOURCES)" AREA_DIR=$(AREA_DIR) yosys -q -l $(AREA_DIR)/area.log -c flow/area.tcl
 	$(PYTHON) scripts/area_rollup.py $(AREA_DIR)/stat.txt $(TOP) --depth 1 | tee $(AREA_DIR)/units.txt
+
+# cells of the packed image by unit and by instance three levels down,
+# named by the elaboration's instance listing
+area-packed: $(PNR_DIR)/packed.json
+	$(PYTHON) scripts/area_packed.py --self-test $(PNR_DIR)/packed.json --instances $(SYNTH_DIR)/tmr_elab.txt \
+	  --units --depth 3 --roll --sort comb | tee $(PNR_DIR)/area_packed.txt
 
 bit: pnr
 	ecppack --compress $(PNR_DIR)/xcorr.config $(PNR_DIR)/xcorr.bit
