@@ -345,6 +345,101 @@ No run stalled the array or lost the dump cadence before the time-out of run 9.
 The byte-path packets lost with a single pass are the reason the flight
 setting sends two.
 
+### Run 9 bisected
+
+We split run 9's plan into its `next_stale` upset alone and its other eight
+upsets, and ran both on the same tree to 99.86 ms, so that dump 2, which the
+fault-free run never sends, is read out as well. The reference is a fault-free
+run to the same point (`run_fault.py --packets 195 --timeout-ms 102`), whose
+first 130 packets equal the campaign's fault-free run. Each plan is run 9's
+lines for its upsets with `# packets 132` or `# packets 195` and a limit of 102
+ms, and none of them is committed. The three runs took 54 minutes each, side
+by side with the short runs below, at 1.83 ms a minute.
+
+| Run | Upsets | Simulated | Packets against the fault-free run to dump 2 (195) | Outcome |
+|---|---|---|---|---|
+| `fault_datapath_9`, the campaign's | all 9 | 90.5 ms, time-out | 107 equal, 1 with a corrected count only, 1 with a bad CRC, 87 missing | dump 1 abandoned after channel 1 |
+| `next_stale` alone | 40,953.339 us | 99.86 ms | 131 equal, 1 with a bad CRC, 64 missing | dump 1 abandoned after channel 1, dump 2 whole |
+| the other eight | 2,094.123 to 63,845.096 us | 99.86 ms | 194 equal, 1 with a corrected count only | masked |
+| `g_sram[1].u_sram.hold` alone | 3,394.612 us | 34.32 ms | 64 of dump 0's 65 equal, 1 with a corrected count only | masked, corrected words counted |
+
+```
+run9_stale: 195 packets in the fault-free run: 131 equal, 0 with only corrected counts raised (0 in channel trailers, 0 in status packets), 0 differ, 64 missing, 0 extra, 1 with a bad CRC; packet times within 0.000 us
+run9_others: 195 packets in the fault-free run: 194 equal, 1 with only corrected counts raised (0 in channel trailers, 1 in status packets), 0 differ, 0 missing, 0 extra, 0 with a bad CRC; packet times within 0.000 us
+```
+
+All of run 9's damage comes from the one upset of `u_framer.next_stale`. At
+40,953.339 us the framer held product 307 of dump 1's channel 1, so that sum
+was taken as stale. The rest of the packet went out as zeros with a
+complemented CRC (`dump link at 41144.025 us: packet 67 fails its CRC`), and
+the framer went idle and dropped channels 2 to 63 and the status packet of
+dump 1. The bad packet is byte for byte the campaign's. The framer took dump 2
+when both controllers had landed it and sent it at the fault-free times, its
+channel 0 at 72,163.025 us and its status packet at 99,820.225 us in both
+runs. The 42 extra packets of run 9 are dump 2's channels 0 to 41, equal to
+those of the fault-free run. The testbench stops at a status packet of the
+last dump, and once dump 1's was lost the next one was dump 2's, after the
+campaign's limit of 90.5 ms. The time-out is therefore the testbench waiting
+and not a stall. The model check of `run_top.py` takes the received packets in
+order, which is why it reported dump 2's channels as dump 1's with every sum
+changed (dump 2 where 1 was expected, length 24 where 26 was).
+
+The other eight upsets changed nothing but one corrected word of memory 4
+(SRAM 1) in dump 0's status packet. The upset of SRAM 1's write register
+`hold` alone gives the same count. Its bit 69 is a check bit, so the word was
+written with one wrong check bit and corrected when read. That is within the
+requirement.
+
+The array was neither stalled nor misaligned, since dump 2 came whole and on
+time. The loss is still far beyond one short integration, because channels 1
+to 63 of dump 1 and its status packet lose every short integration of the
+dump, and with two passes the second pass is never started. The cause is a
+single register read by all three framer copies. `next_stale` is loaded in
+`framer.sv` line 563 (`next_stale <= resp_stale[sram];`) and every copy sets
+`aborting` from it in line 422 (`taken && next_stale`), so the vote cannot
+mask it.
+
+The stale flag reaches `next_stale` through two more single registers, and
+each abandons a dump in the same way. We upset each alone while SRAM 0 served
+channel 1 of dump 0 and ran to 7.2 or 8.0 ms.
+
+| Register | RTL | Upset | First zeroed sum | Outcome |
+|---|---|---|---|---|
+| `g_sram[0].u_sram.u_readout.resp_stale` | `sram_readout.sv` line 143, held while the answer waits for the framer | 6,853.339 us | product 282 | channel 1 with a complemented CRC, the rest of dump 0 not sent |
+| `g_sram[0].u_sram.op_new`, bit 4 (`stale`) | `sram_ctrl.sv` lines 1387 to 1388 and 1413 to 1416, `answer_stale = op_old.stale` in line 1719 | 6,694.018 us | product 83 | the same |
+
+The record's bit matters only in a frame that holds a read, which is one
+six-cycle frame in 16 while a controller serves the framer. A plan of 60 such
+upsets 3.001 us apart from 6,640 us was abandoned at product 83, and of the
+single upsets at 6,685.015, 6,688.016, 6,691.017 and 6,694.018 us only the
+last one was. The `resp_stale` register is live whenever an answer waits for
+the framer. We expect that to be most of a readout, since the framer takes one
+sum every 800 ns and the controller answers sooner, but we did not measure
+it.
+
+### Proposed repair of the stale path
+
+We propose to carry the stale flag in three copies from where the controller
+decides it to the framer's state. The operation record's `stale` becomes three
+bits, set from the voted state as now, and `answer_stale`, the readout's
+`resp_stale` and the `resp_stale` port of `sram_ctrl` become three bits too.
+In the framer the flag moves into `state_t`, copy `i` loads
+`resp_stale[sram][i]` on `load`, and the abandon of line 422 reads the copy's
+own flag, so one upset anywhere on the path is voted out. The data zeroing of
+`sram_ctrl.sv` line 1716 may keep one copy, since a wrong zero spoils only one
+sum. The repair listed for DR-59, the flag per byte-path copy, would close
+`next_stale` alone, because both byte-path copies would still load the one
+`resp_stale`. The RTL is unchanged.
+
+Not run: run 9's whole plan past 90.5 ms (dump 2's channels 42 to 63 and its
+status packet with all nine upsets), the `op_old` bit on its own, the SRAM
+abort synchronizer again, and two-pass dumps. The runs to dump 2 end on
+`--packets` and the six stale-path runs on their simulated limit, so
+`run_fault.py` reports them as failing or as an escape, since the model does
+not cover dump 2 or a dump cut short. They are judged by `compare.py` against
+the fault-free run, the stale-path runs with `--until-us 7100`, and by the
+first zeroed product of the model check.
+
 ## Earlier runs on 6971bb1
 
 Two protected runs of `fault_short` on 6971bb1 applied 5,459 upsets and found
