@@ -339,7 +339,7 @@ fault-free run.
 |---|---|---|
 | 1 to 7, 10 to 12 | 1 to 5 of 130 each | single sums off by one bit's weight, status-packet counts of the upset memories, and packets the framer's byte path sent with a complemented CRC (0 to 2 a run, each a whole channel packet of one pass) |
 | 8 | 65 of 130, all of dump 0 | one bit of lane 3's sample register (`u_core.sample`): up to 64 sums of every channel, the baselines of antenna 3, off by at most 98, which is one frame's samples in one short integration of each channel |
-| 9 | 64 missing, 42 extra, time-out | the framer's `next_stale` abandoned dump 1 (DR-59, as before the repairs); the extra packets and the time-out were not analysed |
+| 9 | 64 missing, 42 extra, time-out | the framer's `next_stale` abandoned dump 1 (DR-59, as before the repairs); the extra packets are dump 2 sent on time, and the time-out is the testbench waiting for a status packet of dump 1 that was never sent (section "Run 9 bisected") |
 
 No run stalled the array or lost the dump cadence before the time-out of run 9.
 The byte-path packets lost with a single pass are the reason the flight
