@@ -184,13 +184,8 @@ module xcorr_top
     end
   end
 
-  // lane lock into the core and control domains
-  logic [15:0] core_lane_locked;
-
-  sync_bits #(.W(16)) u_locked_core (
-    .clk(clk_core), .rst_n(rst_core_voted_n), .d(lane_locked), .q(core_lane_locked)
-  );
-
+  // Lane lock into the control domain. The corner turn's timebase takes it
+  // through a synchronizer per copy, so the core gets it unsynchronized.
   sync_bits #(.W(16)) u_locked_ctrl (
     .clk(clk_ctrl), .rst_n(rst_ctrl_voted_n), .d(lane_locked), .q(ctrl_lane_locked)
   );
@@ -218,7 +213,7 @@ module xcorr_top
     .word_valid(lane_valid),
     .word_ready(lane_ready),
     .word_uncorrectable(lane_uncorrectable),
-    .lane_locked(core_lane_locked),
+    .lane_locked,
     .lane_enable(core_lane_enable),
     .vec_valid, .vec_data, .vec_chan, .vec_spec, .vec_block,
     .blk_start, .blk_number,
@@ -266,7 +261,7 @@ module xcorr_top
   logic [1:0]         record_passes;
   logic               record_test, record_from_start, record_valid;
   logic [4:0]         record_address;
-  logic               record_set, record_reading;
+  logic               record_set, record_reading, record_quiet;
   logic [63:0]        record_data;
   logic               record_corrected, record_uncorrectable;
   logic               record_use_corrected, record_use_uncorrectable;
@@ -289,7 +284,7 @@ module xcorr_top
     .loss_valid, .loss_chan, .loss_parity, .loss_taken,
     .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes,
     .record_test, .record_from_start, .record_start_spectrum, .record_valid,
-    .record_address, .record_set, .record_reading, .record_data,
+    .record_address, .record_set, .record_reading, .record_quiet, .record_data,
     .record_corrected, .record_uncorrectable,
     .counts_corrected, .counts_uncorrectable
   );
@@ -424,15 +419,21 @@ module xcorr_top
   end
 
   // framer and dump link
-  logic sram_abort;
+  logic       sram_reset_source [3], sram_reset_seen [3];
+  logic [2:0] sram_abort;
 
   // The readout level reaches the sequencer from a register, because the
   // framer's phase compare behind it can glitch.
   always_ff @(posedge clk_ctrl) record_reading <= dump_sending;
 
-  sync_bits #(.W(1), .INIT(1'b1)) u_sram_abort (
-    .clk(clk_ctrl), .rst_n(rst_link_voted_n), .d(!rst_sram_voted_n), .q(sram_abort)
+  // SRAM reset into each framer copy
+  assign sram_reset_source = '{!rst_sram_voted_n, !rst_sram_voted_n, !rst_sram_voted_n};
+
+  sync_bits_tmr #(.W(1), .INIT(1'b1)) u_sram_abort (
+    .clk(clk_ctrl), .rst_n(rst_link_n), .d(sram_reset_source), .v(sram_reset_seen)
   );
+
+  assign sram_abort = {sram_reset_seen[2], sram_reset_seen[1], sram_reset_seen[0]};
 
   logic [15:0] mem_corrected [NUM_MEM], mem_uncorrectable [NUM_MEM];
   logic        held_read;
@@ -449,7 +450,7 @@ module xcorr_top
     .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes,
     .record_from_start, .record_start_spectrum,
     .record_address, .record_set, .record_data, .record_corrected, .record_uncorrectable,
-    .record_use_corrected, .record_use_uncorrectable,
+    .record_use_corrected, .record_use_uncorrectable, .record_quiet,
     .dump_ready_toggle,
     .sram_abort,
     .count_address,

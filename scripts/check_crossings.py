@@ -37,7 +37,7 @@ CLOCKS = {
 RULES = [
     # lanes
     (["frame store commit counts (8 per side)"], "g_lane[*].u_group.u_store.g_lane[*].u_commit_sync.u_meta.*", None),
-    (["locked"], "u_locked_core.*", None),
+    (["locked"], "u_corner.u_timebase.u_lane_sync.u_meta.*", None),
     (["locked"], "u_locked_ctrl.*", None),
     (["CRC, antenna-number and relock counts"], "u_error_log.*", "g_lane[*].u_group.*"),
     (["lane enable"], "u_enable_l.*", None),
@@ -73,7 +73,7 @@ RULES = [
     (["timebase number and state, dump number, lane flags"], "u_lane_flagged.*", None),
     (["timebase number and state, dump number, lane flags"], "u_timebase_snapshot.*", None),
     (["dump record at each boundary (window starts, M, flags, flagged counts)"], "*", "u_sequencer.*"),
-    (["readout running and its count set"], "u_sequencer.u_reading*.u_meta.*", None),
+    (["readout running, its count set and quiet"], "u_sequencer.u_reading*.u_meta.*", None),
 
     # error counts
     (["memory error events"], "u_error_log.*", "u_lane_corrected.*"),

@@ -35,10 +35,12 @@ module framer
   input  logic        record_uncorrectable,
   output logic        record_use_corrected,
   output logic        record_use_uncorrectable,
+  output logic        record_quiet,
 
   // one toggle per landed dump from each SRAM controller, and an SRAM reset
+  // synchronized once per state copy
   input  logic [1:0]  dump_ready_toggle,
-  input  logic        sram_abort,
+  input  logic [2:0]  sram_abort,
 
   // held counts of the landed dump, one word a channel in each SRAM controller
   output logic [4:0]  count_address,
@@ -138,6 +140,7 @@ module framer
     logic        any_lost;
     logic        any_partial;
     logic        aborting;
+    logic        stale;
   } state_t;
 
   localparam state_t STATE_INIT = '0;
@@ -171,7 +174,7 @@ module framer
   // verilator lint_on UNUSEDSIGNAL
   tmr_vote #(.W($bits(state_t))) u_vote (.a(v[0]), .b(v[1]), .c(v[2]), .y(s));
 
-  logic        next_valid, next_stale;
+  logic        next_valid;
   logic        mismatch_seen;
   logic [31:0] crc;
 
@@ -288,9 +291,11 @@ module framer
   assign byte_is_data = sel_header || sel_status || sel_body || sel_trailer;
   assign body_wait = sel_body && (s.index[2:0] == 3'd0) && !next_valid && !zero_body;
 
-  // A record word is counted once for each packet that takes it, at the flags
-  // byte of a channel packet and at the first item of each word in the status
-  // packet's flagged and lost fields, because it is read in every cycle.
+  // A record word is counted at each packet that takes it, at the flags byte
+  // of a channel packet and at the first item of each word in the status
+  // packet's flagged and lost fields, because it is read in every cycle. The
+  // sequencer rewrites the set being read while we are quiet, which is between
+  // any two uses of a word, so a word in error is counted once.
   logic record_use;
   assign record_use = s.tick == 3'd2
                       && (sel_header && !s.status && s.index == 13'd7
@@ -301,6 +306,11 @@ module framer
     record_use_corrected <= record_use && record_word_corrected;
     record_use_uncorrectable <= record_use && record_word_uncorrectable;
   end
+
+  // No record word is used in a channel packet's body or in the status
+  // packet's memory and lane fields.
+  always_ff @(posedge clk_ctrl)
+    record_quiet <= s.phase == S_BODY && (!s.status || s.field == F_MEMORY || s.field == F_LANE);
 
   // header, status and trailer words, sent most significant byte first
   logic [47:0] start;
@@ -419,7 +429,8 @@ module framer
               && present.outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[present.channel[4]][i];
 
       // an SRAM reset or a stale answer abandons the dump after the packet in progress
-      if ((sram_abort || (taken && next_stale)) && present.phase != S_IDLE && !present.status) begin
+      if (load) n.stale = resp_stale[sram];
+      if ((sram_abort[i] || (taken && present.stale)) && present.phase != S_IDLE && !present.status) begin
         n.aborting = 1'b1;
         n.poison = 1'b1;
       end
@@ -553,18 +564,15 @@ module framer
     req_data = {s.record.dump[1:0], s.channel[5], s.channel[3:0], s.requested};
   end
 
-  // the next sum's state, datapath; the sums and their error flags sit in the
-  // byte paths
+  // The next sum's valid flag is datapath, and the sums and their error flags
+  // sit in the byte paths. Its stale flag is held in each state copy, so that
+  // one upset cannot abandon the dump.
   always_ff @(posedge clk_ctrl) begin
     if (rst_voted || s.aborting) begin
       next_valid <= 1'b0;
     end else begin
-      if (resp_valid[sram] && resp_ready[sram]) begin
-        next_stale <= resp_stale[sram];
-        next_valid <= 1'b1;
-      end else if (take) begin
-        next_valid <= 1'b0;
-      end
+      if (resp_valid[sram] && resp_ready[sram]) next_valid <= 1'b1;
+      else if (take) next_valid <= 1'b0;
     end
   end
 

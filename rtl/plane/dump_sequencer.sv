@@ -62,6 +62,7 @@ module dump_sequencer
   input  logic [4:0]         record_address,
   input  logic               record_set,
   input  logic               record_reading,
+  input  logic               record_quiet,
   output logic [63:0]        record_data,
   output logic               record_corrected,
   output logic               record_uncorrectable,
@@ -120,6 +121,7 @@ module dump_sequencer
     kind_t              kind;
     logic [5:0]         address;
     logic [2:0]         argument;
+    logic               reading_changed;
   } view_t;
 
   typedef struct packed {
@@ -186,6 +188,28 @@ module dump_sequencer
   assign copy2 = v[2];
 
   tmr_vote #(.W($bits(view_t))) u_vote (.a(copy0.view), .b(copy1.view), .c(copy2.view), .y(s));
+
+  // The framer's copy keeps the set being read out until the readout ends, so
+  // that the dump 0 opened after a reset cannot clear the counts of a dump
+  // still being sent. While the framer is quiet, scrubs rewrite that set from
+  // the engine's copy as long as nothing else has written the engine's copy of
+  // it since the readout began.
+  logic reading_source [3], reading_set_source [3], quiet_source [3];
+  logic reading_sync [3], reading_set_sync [3], quiet_sync [3];
+  logic reading, reading_set, quiet;
+
+  assign reading_source = '{record_reading, record_reading, record_reading};
+  assign reading_set_source = '{record_set, record_set, record_set};
+  assign quiet_source = '{record_quiet, record_quiet, record_quiet};
+
+  sync_bits_tmr #(.W(1)) u_reading (.clk, .rst_n, .d(reading_source), .v(reading_sync));
+  sync_bits_tmr #(.W(1)) u_reading_set (.clk, .rst_n, .d(reading_set_source), .v(reading_set_sync));
+  sync_bits_tmr #(.W(1)) u_reading_quiet (.clk, .rst_n, .d(quiet_source), .v(quiet_sync));
+  tmr_vote #(.W(1)) u_reading_vote (.a(reading_sync[0]), .b(reading_sync[1]), .c(reading_sync[2]), .y(reading));
+  tmr_vote #(.W(1)) u_reading_set_vote (
+    .a(reading_set_sync[0]), .b(reading_set_sync[1]), .c(reading_set_sync[2]), .y(reading_set)
+  );
+  tmr_vote #(.W(1)) u_reading_quiet_vote (.a(quiet_sync[0]), .b(quiet_sync[1]), .c(quiet_sync[2]), .y(quiet));
 
   // the functions below take whole states and numbers and use parts of them
   /* verilator lint_off UNUSEDSIGNAL */
@@ -395,6 +419,12 @@ module dump_sequencer
     n.view.stage = (x.view.stage == 3'd6) ? 3'd0 : x.view.stage + 3'd1;
     n.view.busy = x.view.stage != 3'd6;
 
+    // a clear, loss or add into the set being read parts the two copies of it
+    if (!reading)
+      n.view.reading_changed = 1'b0;
+    else if (x.view.stage == 3'd6 && x.view.kind != K_SCRUB && x.view.address[0] == reading_set)
+      n.view.reading_changed = 1'b1;
+
     // a boundary restarts a clear that is still running
     if (opening) begin
       n.view.clear_todo = 1'b1;
@@ -446,23 +476,6 @@ module dump_sequencer
   assign record_from_start = s.before_from_start;
   assign record_start_spectrum = {s.before_start, s.before_offset[3:0], 4'h0};
   assign record_valid = s.before_valid;
-
-  // The framer's copy keeps the set being read out until the readout ends, so
-  // that the dump 0 opened after a reset cannot clear the counts of a dump
-  // still being sent. The scrubs of that set then reach it after the readout.
-  logic reading_source [3], reading_set_source [3];
-  logic reading_sync [3], reading_set_sync [3];
-  logic reading, reading_set;
-
-  assign reading_source = '{record_reading, record_reading, record_reading};
-  assign reading_set_source = '{record_set, record_set, record_set};
-
-  sync_bits_tmr #(.W(1)) u_reading (.clk, .rst_n, .d(reading_source), .v(reading_sync));
-  sync_bits_tmr #(.W(1)) u_reading_set (.clk, .rst_n, .d(reading_set_source), .v(reading_set_sync));
-  tmr_vote #(.W(1)) u_reading_vote (.a(reading_sync[0]), .b(reading_sync[1]), .c(reading_sync[2]), .y(reading));
-  tmr_vote #(.W(1)) u_reading_set_vote (
-    .a(reading_set_sync[0]), .b(reading_set_sync[1]), .c(reading_set_sync[2]), .y(reading_set)
-  );
 
   // Count memory in two copies, stages 1 to 6 of one operation. The engine's
   // copy is block RAM. It is read in stage 1 and written in stage 6 of
@@ -524,7 +537,8 @@ module dump_sequencer
                 : {decoded_q[63:32] + operand_q[63:32], decoded_q[31:0] + operand_q[31:0]};
     if (s.stage == 3'd6) begin
       counts_engine[s.address] <= encoded;
-      if (!(reading && reading_set == s.address[0])) counts_record[s.address] <= encoded;
+      if (!(reading && reading_set == s.address[0]) || (s.kind == K_SCRUB && quiet && !s.reading_changed))
+        counts_record[s.address] <= encoded;
     end
   end
 
