@@ -694,9 +694,13 @@ yet is marked open.
      - One upset of the framer's ``next_stale`` or of the single
        ``u_sram_abort`` synchronizer abandons the rest of the dump being read
        out, against the one-short-integration bound.
-     - Proposed: the stale flag per byte-path copy, the SRAM abort through a
-       voted synchronizer per copy.
-     - ``fault_bisect_5``, ``fault_bisect_6`` (``runs/fault_campaigns.md``).
+     - Fixed. Each framer state copy holds the stale flag of the next sum and
+       decides on its own bit of ``sram_abort``, which is synchronized from
+       the voted SRAM reset once per copy. The lane lock reaches the timebase
+       only through its per-copy synchronizer.
+     - ``fault_bisect_5``, ``fault_bisect_6`` (``runs/fault_campaigns.md``),
+       whose plans must name the new sites, and the acceptance tests of the
+       repair. Open.
    * - DR-60
      - medium
      - Synthesis merged equal registers of different rows, groups and SRAM

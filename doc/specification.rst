@@ -875,7 +875,7 @@ core            control         timebase number and state, dump number,    Setti
                                 lane flags
 core            control         dump record at each boundary (window       Handshake    20
                                 starts, M, flags, flagged counts)
-control         core            readout running and its count set          Level        11.11
+control         core            readout running, its count set and quiet   Level        11.11
 core, SRAM      control         memory error events                        Gray         source
 core            control         frame reject and drain loss counts         Gray         source
 SRAM            control         ``sram_abort``                             Level        20

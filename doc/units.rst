@@ -1654,15 +1654,28 @@ The counts are read through an asynchronous port of the framer's copy. The
 framer gives the word and the set (``record_set``, bit 0 of the dump it
 reads out), so address and data are timed in the reader's clock and no
 core-domain state reaches the read. While the framer's readout level
-(``record_reading``) is high, the engine writes nothing into the framer's copy
-of that set. Both inputs reach the engine through ``sync_bits_tmr`` and a
-vote. So the new dump 0 that opens after a core reset clears and fills only
-the engine's copy of its set, and the readout of an even dump that was still
-running goes on reading its own counts. The engine's scrubs rewrite the
-framer's copy of the set within 340 cycles of the readout's end. In normal
-operation the set being read receives only scrubs of unchanged words, because
-the lost counts of a dump are complete before it lands and the set is next
-cleared at the boundary after the following one.
+(``record_reading``) is high, clears, adds and losses write nothing into the
+framer's copy of that set. So the new dump 0 that opens after a core reset
+clears and fills only the engine's copy of its set, and the readout of an even
+dump that was still running goes on reading its own counts. The engine's
+scrubs rewrite the framer's copy of the set within 340 cycles of the readout's
+end.
+
+During the readout the set being read is scrubbed too. The framer raises
+``record_quiet`` in the parts of a pass where it uses no record word, and in
+those parts each scrub of a word of that set is written into the framer's copy
+as well, as long as no clear, add or loss has written the engine's copy of the
+set since the readout began (``reading_changed`` in the voted state). A word
+the framer found in error is therefore clean at its next use. The three inputs
+reach the engine through ``sync_bits_tmr`` and a vote each. A scrub that reads
+``record_quiet`` high at its write lands at most four core cycles after the
+framer lowers it, and the framer's next use of a record word is at least 70
+control cycles later, so the asynchronous read never samples a word being
+written. In normal operation the engine's copy of the set being read is not
+written otherwise, because the lost counts of a dump are complete before it
+lands and the set is next cleared at the boundary after the following one.
+Only a core reset during the readout parts the copies, and then the set is not
+scrubbed until the readout ends.
 
 ``dump_sequencer`` ports, in the core domain except the record port:
 
@@ -1710,6 +1723,8 @@ Signal                               Dir  Content
                                           out), reader's clock
 ``record_reading``                   in   The framer is reading out the dump of
                                           ``record_set``, control domain
+``record_quiet``                     in   The framer uses no record word, control
+                                          domain
 ``record_data[63:0]``                out  That word of that set, corrected
 ``record_corrected``                 out  The word read has a single-bit error,
                                           reader's clock
@@ -2249,18 +2264,32 @@ it is sent in full. The two counts never drift apart, so a readout never starts
 on one controller's landing alone.
 
 The framer registers the record word and its decoder flags with the count
-stage in every cycle, and counts the flags once for each packet that takes the
+stage in every cycle, and counts the flags for each packet that takes the
 word (``record_use_corrected``, ``record_use_uncorrectable`` to the error log
 as memory 2): at the flags byte of a channel packet, whose lost flag comes from
 its channel's word, and at the first item of each word in the status packet's
-flagged and lost fields. A pass takes 88 words, so an upset word of the set
-being read, which the engine rewrites only after the readout, counts at most
-five times a pass (four channel packets and the status packet).
+flagged and lost fields. A pass takes 88 words. The framer is quiet
+(``record_quiet``, registered) in every channel packet's body and in the status
+packet's memory and lane fields, and the sequencer rewrites the set being read
+from its own copy there. Each use of a word is followed by such a part before
+the word's next use, the shortest being the 480 control cycles of the memory
+and lane fields between the status packet's lost field and channel 0 of pass 1.
+So a record word in error is counted once, at its first use, and sent corrected
+or, if uncorrectable, counted once and sent as read. An upset of the framer's
+copy outside a readout, or in a part where the framer is quiet, is overwritten
+from the engine's copy before it is used and is not counted. While a core reset
+during the readout keeps the sequencer from rewriting the set, a word in error
+counts at every use, up to five times a pass.
 
 Each copy of the state computes its next state from its own vote: its own
-take and wait for the next sum, and its own requests. A mismatch of the byte
-paths is registered and sets the copies' poison flag at the first cycle of the
-following byte, which is before any CRC byte of the packet. The count stage is
+take and wait for the next sum, its own requests, and whether to abandon the
+dump. For the last of these each copy holds the stale flag of the next sum in
+its state and takes its own bit of ``sram_abort``, which the top level
+synchronizes from the voted SRAM reset once per copy (``sync_bits_tmr``), so
+one upset cannot abandon a dump. A mismatch of the byte
+paths is registered once per copy (``u_mismatch``) and sets that copy's poison
+flag at the first cycle of the following byte, which is before any CRC byte of
+the packet. The count stage is
 datapath. It is reloaded every cycle, so an upset there spoils at most the byte
 of the position it hits, in both paths alike, and is not seen as a mismatch.
 
