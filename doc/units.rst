@@ -2272,14 +2272,17 @@ flagged and lost fields. A pass takes 88 words. The framer is quiet
 (``record_quiet``, registered) in every channel packet's body and in the status
 packet's memory and lane fields, and the sequencer rewrites the set being read
 from its own copy there. Each use of a word is followed by such a part before
-the word's next use, the shortest being the 480 control cycles of the memory
-and lane fields between the status packet's lost field and channel 0 of pass 1.
-So a record word in error is counted once, at its first use, and sent corrected
-or, if uncorrectable, counted once and sent as read. An upset of the framer's
-copy outside a readout, or in a part where the framer is quiet, is overwritten
+the word's next use. The shortest is the 480 control cycles of the memory and
+lane fields between the status packet's lost field and channel 0 of pass 1,
+which leave room for 91 scrubs even with a boundary's clears and a block's adds
+in them, and every word of both sets takes 48. So a record word in error is
+counted once, at its first use. A corrected word is sent right, and an
+uncorrectable one is wrong only in the packets before its rewrite. An upset of
+the framer's copy outside a readout, or early in a quiet part, is overwritten
 from the engine's copy before it is used and is not counted. While a core reset
-during the readout keeps the sequencer from rewriting the set, a word in error
-counts at every use, up to five times a pass.
+during the readout keeps the sequencer from rewriting the set, or drain losses
+keep the engine from scrubbing for a whole quiet part, a word in error counts
+at every use, up to five times a pass.
 
 Each copy of the state computes its next state from its own vote: its own
 take and wait for the next sum, its own requests, and whether to abandon the
