@@ -2275,7 +2275,7 @@ from its own copy there. Each use of a word is followed by such a part before
 the word's next use. The shortest is the 480 control cycles of the memory and
 lane fields between the status packet's lost field and channel 0 of pass 1,
 which leave room for 91 scrubs even with a boundary's clears and a block's adds
-in them, and every word of both sets takes 48. So a record word in error is
+in them, against the 48 that visit every word of both sets. So a record word in error is
 counted once, at its first use. A corrected word is sent right, and an
 uncorrectable one is wrong only in the packets before its rewrite. An upset of
 the framer's copy outside a readout, or early in a quiet part, is overwritten
