@@ -2290,9 +2290,8 @@ dump. For the last of these each copy holds the stale flag of the next sum in
 its state and takes its own bit of ``sram_abort``, which the top level
 synchronizes from the voted SRAM reset once per copy (``sync_bits_tmr``), so
 one upset cannot abandon a dump. A mismatch of the byte
-paths is registered once per copy (``u_mismatch``) and sets that copy's poison
-flag at the first cycle of the following byte, which is before any CRC byte of
-the packet. The count stage is
+paths is registered and sets the copies' poison flag at the first cycle of the
+following byte, which is before any CRC byte of the packet. The count stage is
 datapath. It is reloaded every cycle, so an upset there spoils at most the byte
 of the position it hits, in both paths alike, and is not seen as a mismatch.
 

@@ -175,7 +175,7 @@ module framer
   tmr_vote #(.W($bits(state_t))) u_vote (.a(v[0]), .b(v[1]), .c(v[2]), .y(s));
 
   logic        next_valid;
-  logic        mismatch_d [3], mismatch_seen [3];
+  logic        mismatch_seen;
   logic [31:0] crc;
 
   logic        sram;
@@ -446,7 +446,7 @@ module framer
       endcase
 
       // a byte whose copies differed, registered at the byte after it
-      if (mismatch_seen[i]) n.poison = 1'b1;
+      if (mismatch_seen) n.poison = 1'b1;
 
       if (present.tick == 3'd0) begin
         if (present.aborting) n.poison = 1'b1;
@@ -580,11 +580,8 @@ module framer
   assign resp_ready[1] = sram && sel_body && (!next_valid || take);
 
   // A mismatch reaches the next state a cycle late, at the first cycle of the
-  // next byte, which is never a start symbol. Each copy registers it for
-  // itself, so that one upset cannot poison a packet without a count.
-  assign mismatch_d = '{compare_mismatch, compare_mismatch, compare_mismatch};
-
-  tmr_reg #(.W(1)) u_mismatch (.clk(clk_ctrl), .rst_n(3'b111), .d(mismatch_d), .v(mismatch_seen));
+  // next byte, which is never a start symbol.
+  always_ff @(posedge clk_ctrl) mismatch_seen <= compare_mismatch;
 
   // CRC from copy B
   function automatic logic [31:0] crc_next(input logic [31:0] value, input logic [7:0] data);
