@@ -395,7 +395,7 @@ module framer
       logic issue;
       logic item_end;
       logic field_end;
-      logic zero, body, wait_sum, taken;
+      logic zero, body, wait_sum, taken, accept;
       present = v[i];
       n = present;
 
@@ -428,8 +428,12 @@ module framer
               && !present.status && !zero && present.requested != 10'(NUM_PROD)
               && present.outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[present.channel[4]][i];
 
-      // an SRAM reset or a stale answer abandons the dump after the packet in progress
-      if (load) n.stale = resp_stale[sram];
+      // An SRAM reset or a stale answer abandons the dump after the packet in
+      // progress. The answer's stale flag is taken as the datapath takes the
+      // answer, but from this copy's own state.
+      accept = resp_valid[present.channel[4]] && present.phase == S_BODY && !present.status
+               && (!next_valid || taken) && !present.aborting;
+      if (accept) n.stale = resp_stale[present.channel[4]];
       if ((sram_abort[i] || (taken && present.stale)) && present.phase != S_IDLE && !present.status) begin
         n.aborting = 1'b1;
         n.poison = 1'b1;
