@@ -694,10 +694,11 @@ yet is marked open.
      - One upset of the framer's ``next_stale`` or of the single
        ``u_sram_abort`` synchronizer abandons the rest of the dump being read
        out, against the one-short-integration bound.
-     - Fixed. Each framer state copy holds the stale flag of the next sum and
-       decides on its own bit of ``sram_abort``, which is synchronized from
-       the voted SRAM reset once per copy. The lane lock reaches the timebase
-       only through its per-copy synchronizer.
+     - Fixed. Each byte path holds the stale flag of the next sum and the
+       dump is abandoned only when both do. Each framer state copy decides on
+       its own bit of ``sram_abort``, which is synchronized from the voted SRAM
+       reset once per copy. The lane lock reaches the timebase only through
+       its per-copy synchronizer.
      - ``fault_bisect_5``, ``fault_bisect_6`` (``runs/fault_campaigns.md``),
        whose plans must name the new sites, and the acceptance tests of the
        repair. Open.

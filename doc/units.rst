@@ -2286,10 +2286,10 @@ at every use, up to five times a pass.
 
 Each copy of the state computes its next state from its own vote: its own
 take and wait for the next sum, its own requests, and whether to abandon the
-dump. For the last of these each copy holds the stale flag of the next sum in
-its state and takes its own bit of ``sram_abort``, which the top level
-synchronizes from the voted SRAM reset once per copy (``sync_bits_tmr``), so
-one upset cannot abandon a dump. A mismatch of the byte
+dump. A copy abandons the dump on its own bit of ``sram_abort``, which the top
+level synchronizes from the voted SRAM reset once per copy
+(``sync_bits_tmr``), or on a taken sum that both byte paths hold as stale, each
+path keeping the flag with the sum. So one upset cannot abandon a dump. A mismatch of the byte
 paths is registered and sets the copies' poison flag at the first cycle of the
 following byte, which is before any CRC byte of the packet. The count stage is
 datapath. It is reloaded every cycle, so an upset there spoils at most the byte

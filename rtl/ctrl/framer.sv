@@ -140,7 +140,6 @@ module framer
     logic        any_lost;
     logic        any_partial;
     logic        aborting;
-    logic        stale;
   } state_t;
 
   localparam state_t STATE_INIT = '0;
@@ -175,6 +174,7 @@ module framer
   tmr_vote #(.W($bits(state_t))) u_vote (.a(v[0]), .b(v[1]), .c(v[2]), .y(s));
 
   logic        next_valid;
+  logic        next_stale [2];
   logic        mismatch_seen;
   logic [31:0] crc;
 
@@ -374,11 +374,13 @@ module framer
       .response(resp_data[sram]),
       .response_corrected(resp_corrected[sram]),
       .response_uncorrectable(resp_uncorrectable[sram]),
+      .response_stale(resp_stale[sram]),
       .sum_byte(sel_body && !zero_body),
       .trailer_byte(sel_trailer),
       .offset(s.index[2:0]),
       .shared(shared_byte),
-      .data(copy_byte[c])
+      .data(copy_byte[c]),
+      .next_stale(next_stale[c])
     );
   end
 
@@ -395,7 +397,7 @@ module framer
       logic issue;
       logic item_end;
       logic field_end;
-      logic zero, body, wait_sum, taken, accept;
+      logic zero, body, wait_sum, taken;
       present = v[i];
       n = present;
 
@@ -429,12 +431,10 @@ module framer
               && present.outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[present.channel[4]][i];
 
       // An SRAM reset or a stale answer abandons the dump after the packet in
-      // progress. The answer's stale flag is taken as the datapath takes the
-      // answer, but from this copy's own state.
-      accept = resp_valid[present.channel[4]] && present.phase == S_BODY && !present.status
-               && (!next_valid || taken) && !present.aborting;
-      if (accept) n.stale = resp_stale[present.channel[4]];
-      if ((sram_abort[i] || (taken && present.stale)) && present.phase != S_IDLE && !present.status) begin
+      // progress. Both byte paths must hold the answer as stale, so that an
+      // upset of one path's flag cannot abandon the dump.
+      if ((sram_abort[i] || (taken && next_stale[0] && next_stale[1])) && present.phase != S_IDLE
+          && !present.status) begin
         n.aborting = 1'b1;
         n.poison = 1'b1;
       end
@@ -568,9 +568,8 @@ module framer
     req_data = {s.record.dump[1:0], s.channel[5], s.channel[3:0], s.requested};
   end
 
-  // The next sum's valid flag is datapath, and the sums and their error flags
-  // sit in the byte paths. Its stale flag is held in each state copy, so that
-  // one upset cannot abandon the dump.
+  // the next sum's valid flag, datapath; the sums with their error and stale
+  // flags sit in the byte paths
   always_ff @(posedge clk_ctrl) begin
     if (rst_voted || s.aborting) begin
       next_valid <= 1'b0;
@@ -657,7 +656,8 @@ endmodule
 // Two are kept apart through synthesis so that their comparison checks the
 // path. Each copy counts the trailer's corrected and uncorrectable words from
 // its own flags and registers the shared header and status byte, so an upset
-// in any of these registers shows as a mismatch too.
+// in any of these registers shows as a mismatch too. The next sum's stale flag
+// is held in each copy, and a dump is abandoned only when both hold it.
 (* keep_hierarchy *)
 module framer_byte
   import xcorr_pkg::*;
@@ -669,11 +669,13 @@ module framer_byte
   input  logic [63:0] response,
   input  logic        response_corrected,
   input  logic        response_uncorrectable,
+  input  logic        response_stale,
   input  logic        sum_byte,
   input  logic        trailer_byte,
   input  logic [2:0]  offset,
   input  logic [7:0]  shared,
-  output logic [7:0]  data
+  output logic [7:0]  data,
+  output logic        next_stale
 );
 
   localparam int TRAILER_W = $clog2(NUM_PROD + 1);
@@ -690,6 +692,7 @@ module framer_byte
       next <= response;
       next_corrected <= response_corrected;
       next_uncorrectable <= response_uncorrectable;
+      next_stale <= response_stale;
     end
     if (clear) begin
       corrected <= '0;
