@@ -41,7 +41,7 @@ module tb_framer_record;
   logic [1:0]  record_passes;
   logic        record_from_start, record_valid;
   logic [4:0]  record_address;
-  logic        record_set, record_reading = 1'b0;
+  logic        record_set, record_reading = 1'b0, record_quiet;
   logic [63:0] record_data;
   logic        record_corrected, record_uncorrectable;
   logic        record_use_corrected, record_use_uncorrectable;
@@ -55,7 +55,7 @@ module tb_framer_record;
     .dump_end_before(end_before), .loss_valid, .loss_chan, .loss_parity, .loss_taken,
     .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes, .record_test,
     .record_from_start, .record_start_spectrum, .record_valid, .record_address, .record_set, .record_reading,
-    .record_data, .record_corrected, .record_uncorrectable, .counts_corrected, .counts_uncorrectable
+    .record_quiet, .record_data, .record_corrected, .record_uncorrectable, .counts_corrected, .counts_uncorrectable
   );
 
   // Every channel summed nothing, so the framer sends zeros and never reads a sum.
@@ -94,7 +94,7 @@ module tb_framer_record;
     .clk_ctrl, .rst_n(rst_link_n), .link_enable(1'b1),
     .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes, .record_from_start,
     .record_start_spectrum, .record_address, .record_set, .record_data, .record_corrected, .record_uncorrectable,
-    .record_use_corrected, .record_use_uncorrectable,
+    .record_use_corrected, .record_use_uncorrectable, .record_quiet,
     .dump_ready_toggle, .sram_abort, .count_address(), .count_word(zero_counts),
     .req_valid, .req_ready(req_none), .req_data, .resp_valid(resp_none), .resp_ready, .resp_data(resp_zero),
     .resp_corrected(resp_none), .resp_uncorrectable(resp_none), .resp_stale(resp_none),
@@ -180,8 +180,17 @@ module tb_framer_record;
     end
     if (!sending) fail("no readout after both controllers landed");
 
-    // in channel 0's packet of pass 0, four packets before the first use of the word
-    repeat (2000) @(negedge clk_ctrl);
+    // in channel 0's packet of pass 0, four packets before the first use of the word, or with +upset_at_use in
+    // the first cycle the framer addresses the word outside its quiet parts, before it takes the word
+    if ($test$plusargs("upset_at_use")) begin
+      waited = 0;
+      while (!(record_address == UPSET_WORD && !record_quiet && sending) && waited < 4_000_000) begin
+        @(negedge clk_ctrl);
+        waited++;
+      end
+      if (waited == 4_000_000) fail("the framer never addressed the word");
+    end else
+      repeat (2000) @(negedge clk_ctrl);
     if (upset) begin
       u_sequencer.counts_record[{UPSET_WORD, 1'b0}][UPSET_BIT] = !u_sequencer.counts_record[{UPSET_WORD, 1'b0}][UPSET_BIT];
       $display("record word %0d of set 0, bit %0d flipped at %0.3f us", UPSET_WORD, UPSET_BIT, $realtime / 1000.0);
@@ -209,7 +218,7 @@ module tb_framer_record;
     if (uncorrectable_uses[0] + uncorrectable_uses[1] != 0) fail("uncorrectable record words counted");
     if (stored_corrected || stored_uncorrectable) fail("the record word is still in error after the readout");
 
-    if (errors == 0) $display("PASS framer_record_upset");
+    if (errors == 0) $display("PASS framer_record_upset%s", $test$plusargs("upset_at_use") ? "_use" : "");
     $finish;
   end
 
