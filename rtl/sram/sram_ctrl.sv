@@ -631,10 +631,12 @@ module sram_ctrl
     // before, so if that dump is still open and the channel's mark there is
     // clear, an SRAM reset took the end out of the FIFO. The header ends it
     // for the channel in the next cycle, which reads and marks the other
-    // buffer's word. Closing headers (last set) and dump 0, which follows a
-    // start, are left out, because the dump before them is abandoned.
+    // buffer's word. Closing headers (last and lost set) and dump 0, which
+    // follows a start, are left out, because the dump before them is
+    // abandoned.
     if (dec == D_HEADER) begin
-      n.other_due = own && in.head_first && !in.head_last && !in.head_dump_zero && x.open[!in.head_buffer];
+      n.other_due = own && in.head_first && !(in.head_last && in.head_lost) && !in.head_dump_zero
+                    && x.open[!in.head_buffer];
       n.other_buffer = !in.head_buffer;
     end else begin
       n.other_due = 1'b0;
