@@ -1976,8 +1976,18 @@ reads also clears the channel's ended mark, and ``dump_ready_toggle`` toggles
 two frames after the last of them. A dump whose channels did not all end, for
 example one abandoned by a core reset, never becomes ready. The header with
 ``first_of_dump`` of the next dump in the buffer then takes each channel's
-mark back and lowers the count. The held counts change again only when the
-next dump lands, after the readout deadline of the dump they describe.
+mark back and lowers the count. A channel opens a dump in its first short
+integration and ends it at least 23 short integrations later (M is at least
+24), so every mark is taken back before the first end of the next dump, and
+that dump lands with all 32 channels. The marks cannot tell one dump from
+the next, so the next dump can land before all its channels have ended in two
+cases. One is a dump 0 shorter than one short integration, where some
+channels end it before others open it, in a buffer that a core reset left
+with marks. The other is a channel whose opening header never reaches the
+controller (its short integration dropped by a full drain queue, or the
+header taken out of the FIFO by an SRAM reset), whose old mark then stands for
+its end. The held counts change again only when the next dump lands, after
+the readout deadline of the dump they describe.
 
 An SRAM reset clears the flags and keeps the ended marks. The walk after the
 reset reads each table word, writes it back with its flags clear, and a cycle
@@ -2030,14 +2040,15 @@ clear, the reset has taken that end out of the FIFO, as a header alone with
 discarded. The header then ends the other buffer's dump for the channel and
 sets its mark there in the first cycle of the next frame, counted a cycle
 later. Because the mark is set, a dump that still never lands has its count
-taken back by the marks at the next dump in its buffer, which therefore waits
-for all 32 channels. The landing can come up to one short integration (16
+taken back at the next dump in its buffer like any other. The landing can come up to one short integration (16
 blocks) after the other channels have landed. The mark is set one cycle after
 the header is taken, so a second reset in that cycle loses the channel's end
-again, and the dump then never lands. Headers with ``last_of_dump``
-(the closing headers after a restart) and headers of dump 0, which follows a
+again, and the dump then never lands. The closing headers after a restart
+(``last_of_dump`` and ``lost`` set) and headers of dump 0, which follows a
 start, never end the other buffer's dump, because the dump before them is
-abandoned. The header carries the low 16 bits of the dump number, so dump 65,536
+abandoned. A header with ``last_of_dump`` and without ``lost`` is an ordinary
+short integration, the only one of its channel's dump, and ends the dump
+before it like any other opening header. The header carries the low 16 bits of the dump number, so dump 65,536
 and every 65,536th after it is taken for dump 0 as well, and a reset in the
 landing of the dump before it can then lose that dump.
 
