@@ -1976,18 +1976,19 @@ reads also clears the channel's ended mark, and ``dump_ready_toggle`` toggles
 two frames after the last of them. A dump whose channels did not all end, for
 example one abandoned by a core reset, never becomes ready. The header with
 ``first_of_dump`` of the next dump in the buffer then takes each channel's
-mark back and lowers the count. A channel opens a dump in its first short
-integration and ends it at least 23 short integrations later (M is at least
-24), so every mark is taken back before the first end of the next dump, and
-that dump lands with all 32 channels. The marks cannot tell one dump from
-the next, so the next dump can land before all its channels have ended in two
-cases. One is a dump 0 shorter than one short integration, where some
-channels end it before others open it, in a buffer that a core reset left
-with marks. The other is a channel whose opening header never reaches the
-controller (its short integration dropped by a full drain queue, or the
-header taken out of the FIFO by an SRAM reset), whose old mark then stands for
-its end. The held counts change again only when the next dump lands, after
-the readout deadline of the dump they describe.
+mark back and lowers the count. When the opening header never reaches the
+controller (its short integration dropped by a full drain queue, or the header
+taken out of the FIFO by an SRAM reset), the channel's next header in the
+buffer takes the mark back instead, unless that header ends the channel as
+lost, whose end the old mark then stands for. A channel opens a dump in its
+first short integration and ends it at least 23 short integrations later (M
+is at least 24), so every old mark is gone before the first end of the next
+dump, and that dump lands with all 32 channels. The marks cannot tell one
+dump from the next, so this fails only for a dump 0 shorter than one short
+integration in a buffer that a core reset left with marks. There some
+channels can end dump 0 before others open it, and the dump can land before
+all its channels have ended. The held counts change again only when the next
+dump lands, after the readout deadline of the dump they describe.
 
 An SRAM reset clears the flags and keeps the ended marks. The walk after the
 reset reads each table word, writes it back with its flags clear, and a cycle

@@ -620,12 +620,15 @@ module sram_ctrl
     // A channel ends its dump once (R8). At 32 the buffer is ready, its count
     // starts again, and the copy of its counts clears the ended marks. A mark
     // still set when the next dump opens belongs to a dump that never became
-    // ready, and the opening header takes it back. The decision notes the
-    // event, and the count follows in the next cycle.
+    // ready, and the opening header takes it back. A later header of the
+    // channel in that buffer takes it back too, unless it ends the channel as
+    // lost, because the opening header can be lost to a full drain queue or an
+    // SRAM reset. The decision notes the event, and the count follows in the
+    // next cycle.
     end_buffer = (dec == D_HEADER) ? in.head_buffer : x.si_buffer;
     end_event = ((dec == D_COMPLETE || dec == D_CUT || dec == D_ABORT) && x.si_last && !in.table_ended)
                 || (dec == D_HEADER && own && in.head_lost && in.head_last && (in.head_first || !in.table_ended));
-    leave_event = dec == D_HEADER && own && in.head_first && in.table_ended;
+    leave_event = dec == D_HEADER && own && in.table_ended && (in.head_first || !(in.head_lost && in.head_last));
 
     // A channel's header that opens a dump comes after its end of the dump
     // before, so if that dump is still open and the channel's mark there is
@@ -1179,7 +1182,7 @@ module sram_ctrl
   // What each decision writes into its word is taken in phase 4, since the
   // fields it reads and the place hold through phase 5. Phase 5 then only
   // selects by the decision.
-  logic       landed_flag [3], ended_mark [3], header_clear [3], header_mark [3];
+  logic       landed_flag [3], ended_mark [3], header_own [3], header_clear [3], header_mark [3];
   logic [3:0] table_place [3];
 
   for (genvar i = 0; i < 3; i++) begin : g_change
@@ -1193,6 +1196,7 @@ module sram_ctrl
       if (own.phase == 3'd4) begin
         landed_flag[i] <= !own.si_spoiled;
         ended_mark[i] <= own.si_last;
+        header_own[i] <= in.head_chan[4] == 1'(INDEX);
         header_clear[i] <= in.head_chan[4] == 1'(INDEX) && in.head_first;
         header_mark[i] <= in.head_chan[4] == 1'(INDEX) && in.head_lost && in.head_last;
         for (int k = 0; k < 4; k++) table_place[i][k] <= place_v[i][1:0] == 2'(k);
@@ -1217,7 +1221,7 @@ module sram_ctrl
         D_SNAP: ended_write = 1'b1;
         D_HEADER: begin
           flag_write = header_clear[i];
-          ended_write = header_clear[i] || header_mark[i];
+          ended_write = header_own[i];
           ended_value = header_mark[i];
         end
         default: ;
