@@ -2041,17 +2041,18 @@ clear, the reset has taken that end out of the FIFO, as a header alone with
 discarded. The header then ends the other buffer's dump for the channel and
 sets its mark there in the first cycle of the next frame, counted a cycle
 later. Because the mark is set, a dump that still never lands has its count
-taken back at the next dump in its buffer like any other. The landing can come up to one short integration (16
-blocks) after the other channels have landed. The mark is set one cycle after
-the header is taken, so a second reset in that cycle loses the channel's end
-again, and the dump then never lands. The closing headers after a restart
-(``last_of_dump`` and ``lost`` set) and headers of dump 0, which follows a
-start, never end the other buffer's dump, because the dump before them is
-abandoned. A header with ``last_of_dump`` and without ``lost`` is an ordinary
-short integration, the only one of its channel's dump, and ends the dump
-before it like any other opening header. The header carries the low 16 bits of the dump number, so dump 65,536
-and every 65,536th after it is taken for dump 0 as well, and a reset in the
-landing of the dump before it can then lose that dump.
+taken back at the next dump in its buffer like any other. The landing can
+come up to one short integration (16 blocks) after the other channels have
+landed. The mark is set one cycle after the header is taken, so a second
+reset in that cycle loses the channel's end again, and the dump then never
+lands. The closing headers after a restart (``last_of_dump`` and ``lost``
+set) and headers of dump 0, which follows a start, never end the other
+buffer's dump, because the dump before them is abandoned. A header with
+``last_of_dump`` and without ``lost`` is an ordinary short integration, the
+only one of its channel's dump, and ends the dump before it like any other
+opening header. The header carries the low 16 bits of the dump number, so
+dump 65,536 and every 65,536th after it is taken for dump 0 as well, and a
+reset in the landing of the dump before it can then lose that dump.
 
 A landing whose copy a reset interrupts is restarted from ``u_kept``, as the
 table above says. Its held counts are then all zero, so the dump goes out with
