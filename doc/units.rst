@@ -1983,12 +1983,22 @@ buffer takes the mark back instead, unless that header ends the channel as
 lost, whose end the old mark then stands for. A channel opens a dump in its
 first short integration and ends it at least 23 short integrations later (M
 is at least 24), so every old mark is gone before the first end of the next
-dump, and that dump lands with all 32 channels. The marks cannot tell one
-dump from the next, so this fails only for a dump 0 shorter than one short
-integration in a buffer that a core reset left with marks. There some
-channels can end dump 0 before others open it, and the dump can land before
-all its channels have ended. The held counts change again only when the next
-dump lands, after the readout deadline of the dump they describe.
+dump, and that dump lands with all 32 channels. The held counts change again
+only when the next dump lands, after the readout deadline of the dump they
+describe.
+
+Dump 0 is the exception, because it can be shorter than one short
+integration, so some of its channels can end it before others open it, and
+the marks cannot tell one dump from the next. The first header of dump 0
+after a header of another dump therefore marks a start (``zero_last`` holds
+whether the last header was of dump 0). From there until buffer 0 lands, its
+count holds only the ends that came after the start (``old_marks``), and the
+headers clear the old marks without lowering it. An SRAM reset clears
+``old_marks``, and the walk counts every mark again, so a dump 0 shorter than
+one short integration can still land before all its channels have ended when
+an SRAM reset falls in it after a core reset left marks in buffer 0. The same
+holds after a core reset that falls in a dump 0 before any header of dump 1
+has arrived, since the start then follows a header of dump 0 and is not seen.
 
 An SRAM reset clears the flags and keeps the ended marks. The walk after the
 reset reads each table word, writes it back with its flags clear, and a cycle
@@ -2018,6 +2028,8 @@ Field                Use after the reset
                      configuration (see scrubber).
 ``dump_high``        The dump bit of each buffer, so that reads of a dump that
                      lands after the reset are not answered as stale.
+``zero_last``        Whether the last header was of dump 0, so that the next
+                     header of dump 0 is not taken for a start.
 ==================== =========================================================
 
 The state they come from is cleared asynchronously by the reset, so a register

@@ -153,6 +153,8 @@ module sram_ctrl
     logic        walk_end;
     logic [1:0]  open;
     logic [1:0]  used;
+    logic        zero_last;
+    logic        old_marks;
     logic        other_due;
     logic        other_buffer;
     logic        end_pending;
@@ -193,6 +195,7 @@ module sram_ctrl
     logic [1:0]  open;
     logic [1:0]  used;
     logic [1:0]  dump_high;
+    logic        zero_last;
     logic        cut_last;
     logic        cut_buffer;
     logic [4:0]  cut_u;
@@ -216,6 +219,7 @@ module sram_ctrl
     m.kept.open = x.open;
     m.kept.used = x.used;
     m.kept.dump_high = x.dump_high;
+    m.kept.zero_last = x.zero_last;
     m.kept.cut_last = x.busy && x.si_last;
     m.kept.cut_buffer = x.si_buffer;
     m.kept.cut_u = x.si_u;
@@ -244,6 +248,7 @@ module sram_ctrl
     logic [1:0]  kept_open;
     logic [1:0]  kept_used;
     logic [1:0]  kept_high;
+    logic        kept_zero_last;
     logic        compared;
     logic        match;
     logic        retried;
@@ -484,7 +489,7 @@ module sram_ctrl
                                   input logic [1:0] last_end, input counts_t up);
     state_t n;
     logic own;
-    logic end_event, end_buffer, leave_event, other_end;
+    logic end_event, end_buffer, leave_event, other_end, started;
     logic [5:0] ended;
     logic land, land_buffer;
     n = x;
@@ -503,6 +508,7 @@ module sram_ctrl
       n.open = in.kept_open;
       n.used = in.kept_used;
       n.dump_high = in.kept_high;
+      n.zero_last = in.kept_zero_last;
     end
     n.marks_due = x.init;
     n.walk_end = x.marks_due && !x.init;
@@ -628,7 +634,17 @@ module sram_ctrl
     end_buffer = (dec == D_HEADER) ? in.head_buffer : x.si_buffer;
     end_event = ((dec == D_COMPLETE || dec == D_CUT || dec == D_ABORT) && x.si_last && !in.table_ended)
                 || (dec == D_HEADER && own && in.head_lost && in.head_last && (in.head_first || !in.table_ended));
-    leave_event = dec == D_HEADER && own && in.table_ended && (in.head_first || !(in.head_lost && in.head_last));
+
+    // The first header of dump 0 after a header of another dump follows a
+    // start, which abandons every dump that has not landed. Buffer 0 then
+    // counts only the ends that come after it (old_marks), and the headers
+    // clear its old marks without lowering the count. A dump 0 shorter than
+    // one short integration has ends before some channels open it, which the
+    // old marks would otherwise bring to 32 too soon.
+    started = dec == D_HEADER && own && in.head_dump_zero && !x.zero_last;
+    if (dec == D_HEADER && own) n.zero_last = in.head_dump_zero;
+    leave_event = dec == D_HEADER && own && in.table_ended && (in.head_first || !(in.head_lost && in.head_last))
+                  && !(!in.head_buffer && (x.old_marks || started));
 
     // A channel's header that opens a dump comes after its end of the dump
     // before, so if that dump is still open and the channel's mark there is
@@ -658,6 +674,10 @@ module sram_ctrl
       else n.ended0 = ended;
       land = x.end_pending && !x.leave_pending && last_end[x.end_buffer];
     end
+    if (started) begin
+      n.ended0 = '0;
+      n.old_marks = 1'b1;
+    end
 
     // After a reset a buffer whose marks count 32 lands, and a landing whose
     // copy or toggle the reset cut short starts its copy again, with its
@@ -674,6 +694,7 @@ module sram_ctrl
     if (land) begin
       if (land_buffer) n.ended1 = '0;
       else n.ended0 = '0;
+      if (!land_buffer) n.old_marks = 1'b0;
       n.ready[land_buffer] = 1'b1;
       n.open[land_buffer] = 1'b0;
       n.snap_copy = 1'b1;
@@ -983,6 +1004,7 @@ module sram_ctrl
       in_copy.kept_open = kept_v[i].open;
       in_copy.kept_used = kept_v[i].used;
       in_copy.kept_high = kept_v[i].dump_high;
+      in_copy.kept_zero_last = kept_v[i].zero_last;
       in_copy.request_ok = prepared_own.request_seen && request_valid_copy[i];
       in_copy.shadow_pending = shadow_pending[i];
       in_copy.compared = own.phase == 3'd2 && own.kind_old != K_NONE;
@@ -1111,15 +1133,15 @@ module sram_ctrl
 
   tmr_vote #(.W(8)) u_table_vote (.a(table_read[0]), .b(table_read[1]), .c(table_read[2]), .y(table_word));
 
-  // The kept register holds what the walk after a reset needs: the last
-  // short integration in progress, which the walk marks as cut, the open
-  // dumps, the dump numbers and a landing whose copy had not finished. Only
-  // configuration resets it. The state it follows is cleared asynchronously,
-  // so each copy takes it through three plain stages and stops taking it
-  // once its own reset, sampled by two flip-flops, is seen low. The last
-  // stage then still holds a state from before the reset. It also holds
-  // during the walk. The toggle flips from the same stages, so it always
-  // agrees with the kept landing.
+  // The kept register holds what the walk after a reset needs: the last short
+  // integration in progress, which the walk marks as cut, the open dumps, the
+  // dump numbers, whether the last header was of dump 0 and a landing whose copy
+  // had not finished. Only configuration resets it. The state it follows is
+  // cleared asynchronously, so each copy takes it through three plain stages and
+  // stops taking it once its own reset, sampled by two flip-flops, is seen low.
+  // The last stage then still holds a state from before the reset. It also holds
+  // during the walk. The toggle flips from the same stages, so it always agrees
+  // with the kept landing.
   for (genvar i = 0; i < 3; i++) begin : g_kept
     /* verilator lint_off UNUSEDSIGNAL */
     state_t own;
@@ -1266,6 +1288,7 @@ module sram_ctrl
   assign in.kept_open = 2'b00;
   assign in.kept_used = 2'b00;
   assign in.kept_high = 2'b00;
+  assign in.kept_zero_last = 1'b0;
 
   // scrub region, registered since the walk moves only at the end of a frame
   logic [1:0] scrub_area;
