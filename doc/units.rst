@@ -1880,8 +1880,9 @@ compare that fails in the second cycle sets the retry only at the end of the
 third, and the CRC count of a shadow write can end in the fourth. In the
 fourth cycle each copy prepares from its own vote everything else that the
 state and the inputs then settle (``u_prepared``): the drain head's decision,
-whether a read or a scrub may go, and whether each would read the SRAM. In
-the fifth cycle each copy takes its decision from these registers,
+whether a read or a scrub may go, whether each would read the SRAM, and
+whether a header starts dump 0 or takes back an old ended mark (see landed
+dumps). In the fifth cycle each copy takes its decision from these registers,
 the drain head's valid and the readout's request and free response register,
 which are the only inputs that can change in between. The copies hold it for
 the sixth cycle (``u_decision``), with whether it takes the drain head or the

@@ -352,6 +352,8 @@ module sram_ctrl
   typedef struct packed {
     logic        writes;
     logic [1:0]  last_end;
+    logic        head_start;
+    logic        head_leave;
     logic        request_seen;
     logic        read_first;
     logic        head_cand;
@@ -371,6 +373,11 @@ module sram_ctrl
     exact = exact_writer(x.kind_new) || exact_writer(x.kind_old) || x.retry;
     read_free = x.kind_new != K_READ;
     p.last_end = {x.ended1 == 6'd31, x.ended0 == 6'd31};
+
+    // a header's start and whether it takes back an old mark (see step)
+    p.head_start = in.head_chan[4] == 1'(INDEX) && in.head_dump_zero && !x.zero_last;
+    p.head_leave = in.head_chan[4] == 1'(INDEX) && (in.head_first || !(in.head_lost && in.head_last))
+                   && !(!in.head_buffer && (x.old_marks || p.head_start));
     p.request_seen = look.request_present;
 
     p.read_first = !fixed && look.request_present && read_free && x.read_wait[2];
@@ -486,7 +493,8 @@ module sram_ctrl
   endfunction
 
   function automatic state_t step(input state_t x, input inputs_t in, input decision_t dec, input kind_t kind,
-                                  input logic [1:0] last_end, input counts_t up);
+                                  input logic [1:0] last_end, input logic head_start, input logic head_leave,
+                                  input counts_t up);
     state_t n;
     logic own;
     logic end_event, end_buffer, leave_event, other_end, started;
@@ -641,10 +649,10 @@ module sram_ctrl
     // clear its old marks without lowering the count. A dump 0 shorter than
     // one short integration has ends before some channels open it, which the
     // old marks would otherwise bring to 32 too soon.
-    started = dec == D_HEADER && own && in.head_dump_zero && !x.zero_last;
+    // The header's conditions are prepared in phase 3 (head_start, head_leave).
+    started = dec == D_HEADER && head_start;
     if (dec == D_HEADER && own) n.zero_last = in.head_dump_zero;
-    leave_event = dec == D_HEADER && own && in.table_ended && (in.head_first || !(in.head_lost && in.head_last))
-                  && !(!in.head_buffer && (x.old_marks || started));
+    leave_event = dec == D_HEADER && in.table_ended && head_leave;
 
     // A channel's header that opens a dump comes after its end of the dump
     // before, so if that dump is still open and the channel's mark there is
@@ -1035,7 +1043,7 @@ module sram_ctrl
     assign shadow_take[i] = own.shadow == SH_IDLE && shadow_pending[i] && own.restore_done;
     assign bits_d[i] = place_v[i][6] ? table_bits : bits_v[i];
     assign d[i] = step(v[i], in_copy, decision_t'(decision_v[i]), issued(decision_t'(decision_v[i]), v[i], own_first),
-                       prepared_own.last_end, count_up(v[i]));
+                       prepared_own.last_end, prepared_own.head_start, prepared_own.head_leave, count_up(v[i]));
   end
   // A datapath copy of the phase, one flip-flop per cycle of the frame, taken
   // from the voted state, so the datapath's many selects by phase need no vote.
