@@ -1895,8 +1895,9 @@ compare that fails in the second cycle sets the retry only at the end of the
 third, and the CRC count of a shadow write can end in the fourth. In the
 fourth cycle each copy prepares from its own vote everything else that the
 state and the inputs then settle (``u_prepared``): the drain head's decision,
-whether a read or a scrub may go, and whether each would read the SRAM. In
-the fifth cycle each copy takes its decision from these registers,
+whether a read or a scrub may go, whether each would read the SRAM, and
+whether a header starts dump 0 or takes back an old ended mark (see landed
+dumps). In the fifth cycle each copy takes its decision from these registers,
 the drain head's valid and the readout's request and free response register,
 which are the only inputs that can change in between. The copies hold it for
 the sixth cycle (``u_decision``), with whether it takes the drain head or the
@@ -1991,8 +1992,29 @@ reads also clears the channel's ended mark, and ``dump_ready_toggle`` toggles
 two frames after the last of them. A dump whose channels did not all end, for
 example one abandoned by a core reset, never becomes ready. The header with
 ``first_of_dump`` of the next dump in the buffer then takes each channel's
-mark back and lowers the count. The held counts change again only when the
-next dump lands, after the readout deadline of the dump they describe.
+mark back and lowers the count. When the opening header never reaches the
+controller (its short integration dropped by a full drain queue, or the header
+taken out of the FIFO by an SRAM reset), the channel's next header in the
+buffer takes the mark back instead, unless that header ends the channel as
+lost, whose end the old mark then stands for. A channel opens a dump in its
+first short integration and ends it at least 23 short integrations later (M
+is at least 24), so every old mark is gone before the first end of the next
+dump, and that dump lands with all 32 channels. The held counts change again
+only when the next dump lands, after the readout deadline of the dump they
+describe.
+
+Dump 0 is the exception, because it can be shorter than one short
+integration, so some of its channels can end it before others open it, and
+the marks cannot tell one dump from the next. The first header of dump 0
+after a header of another dump therefore marks a start (``zero_last`` holds
+whether the last header was of dump 0). From there until buffer 0 lands, its
+count holds only the ends that came after the start (``old_marks``), and the
+headers clear the old marks without lowering it. An SRAM reset clears
+``old_marks``, and the walk counts every mark again, so a dump 0 shorter than
+one short integration can still land before all its channels have ended when
+an SRAM reset falls in it after a core reset left marks in buffer 0. The same
+holds after a core reset that falls in a dump 0 before any header of dump 1
+has arrived, since the start then follows a header of dump 0 and is not seen.
 
 An SRAM reset clears the flags and keeps the ended marks. The walk after the
 reset reads each table word, writes it back with its flags clear, and a cycle
@@ -2022,6 +2044,8 @@ Field                Use after the reset
                      configuration (see scrubber).
 ``dump_high``        The dump bit of each buffer, so that reads of a dump that
                      lands after the reset are not answered as stale.
+``zero_last``        Whether the last header was of dump 0, so that the next
+                     header of dump 0 is not taken for a start.
 ==================== =========================================================
 
 The state they come from is cleared asynchronously by the reset, so a register
@@ -2045,16 +2069,18 @@ clear, the reset has taken that end out of the FIFO, as a header alone with
 discarded. The header then ends the other buffer's dump for the channel and
 sets its mark there in the first cycle of the next frame, counted a cycle
 later. Because the mark is set, a dump that still never lands has its count
-taken back by the marks at the next dump in its buffer, which therefore waits
-for all 32 channels. The landing can come up to one short integration (16
-blocks) after the other channels have landed. The mark is set one cycle after
-the header is taken, so a second reset in that cycle loses the channel's end
-again, and the dump then never lands. Headers with ``last_of_dump``
-(the closing headers after a restart) and headers of dump 0, which follows a
-start, never end the other buffer's dump, because the dump before them is
-abandoned. The header carries the low 16 bits of the dump number, so dump 65,536
-and every 65,536th after it is taken for dump 0 as well, and a reset in the
-landing of the dump before it can then lose that dump.
+taken back at the next dump in its buffer like any other. The landing can
+come up to one short integration (16 blocks) after the other channels have
+landed. The mark is set one cycle after the header is taken, so a second
+reset in that cycle loses the channel's end again, and the dump then never
+lands. The closing headers after a restart (``last_of_dump`` and ``lost``
+set) and headers of dump 0, which follows a start, never end the other
+buffer's dump, because the dump before them is abandoned. A header with
+``last_of_dump`` and without ``lost`` is an ordinary short integration, the
+only one of its channel's dump, and ends the dump before it like any other
+opening header. The header carries the low 16 bits of the dump number, so
+dump 65,536 and every 65,536th after it is taken for dump 0 as well, and a
+reset in the landing of the dump before it can then lose that dump.
 
 A landing whose copy a reset interrupts is restarted from ``u_kept``, as the
 table above says. Its held counts are then all zero, so the dump goes out with

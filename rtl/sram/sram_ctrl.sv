@@ -153,6 +153,8 @@ module sram_ctrl
     logic        walk_end;
     logic [1:0]  open;
     logic [1:0]  used;
+    logic        zero_last;
+    logic        old_marks;
     logic        other_due;
     logic        other_buffer;
     logic        end_pending;
@@ -193,6 +195,7 @@ module sram_ctrl
     logic [1:0]  open;
     logic [1:0]  used;
     logic [1:0]  dump_high;
+    logic        zero_last;
     logic        cut_last;
     logic        cut_buffer;
     logic [4:0]  cut_u;
@@ -216,6 +219,7 @@ module sram_ctrl
     m.kept.open = x.open;
     m.kept.used = x.used;
     m.kept.dump_high = x.dump_high;
+    m.kept.zero_last = x.zero_last;
     m.kept.cut_last = x.busy && x.si_last;
     m.kept.cut_buffer = x.si_buffer;
     m.kept.cut_u = x.si_u;
@@ -244,6 +248,7 @@ module sram_ctrl
     logic [1:0]  kept_open;
     logic [1:0]  kept_used;
     logic [1:0]  kept_high;
+    logic        kept_zero_last;
     logic        compared;
     logic        match;
     logic        retried;
@@ -347,6 +352,8 @@ module sram_ctrl
   typedef struct packed {
     logic        writes;
     logic [1:0]  last_end;
+    logic        head_start;
+    logic        head_leave;
     logic        request_seen;
     logic        read_first;
     logic        head_cand;
@@ -366,6 +373,11 @@ module sram_ctrl
     exact = exact_writer(x.kind_new) || exact_writer(x.kind_old) || x.retry;
     read_free = x.kind_new != K_READ;
     p.last_end = {x.ended1 == 6'd31, x.ended0 == 6'd31};
+
+    // a header's start and whether it takes back an old mark (see step)
+    p.head_start = in.head_chan[4] == 1'(INDEX) && in.head_dump_zero && !x.zero_last;
+    p.head_leave = in.head_chan[4] == 1'(INDEX) && (in.head_first || !(in.head_lost && in.head_last))
+                   && !(!in.head_buffer && (x.old_marks || p.head_start));
     p.request_seen = look.request_present;
 
     p.read_first = !fixed && look.request_present && read_free && x.read_wait[2];
@@ -481,10 +493,11 @@ module sram_ctrl
   endfunction
 
   function automatic state_t step(input state_t x, input inputs_t in, input decision_t dec, input kind_t kind,
-                                  input logic [1:0] last_end, input counts_t up);
+                                  input logic [1:0] last_end, input logic head_start, input logic head_leave,
+                                  input counts_t up);
     state_t n;
     logic own;
-    logic end_event, end_buffer, leave_event, other_end;
+    logic end_event, end_buffer, leave_event, other_end, started;
     logic [5:0] ended;
     logic land, land_buffer;
     n = x;
@@ -503,6 +516,7 @@ module sram_ctrl
       n.open = in.kept_open;
       n.used = in.kept_used;
       n.dump_high = in.kept_high;
+      n.zero_last = in.kept_zero_last;
     end
     n.marks_due = x.init;
     n.walk_end = x.marks_due && !x.init;
@@ -620,21 +634,36 @@ module sram_ctrl
     // A channel ends its dump once (R8). At 32 the buffer is ready, its count
     // starts again, and the copy of its counts clears the ended marks. A mark
     // still set when the next dump opens belongs to a dump that never became
-    // ready, and the opening header takes it back. The decision notes the
-    // event, and the count follows in the next cycle.
+    // ready, and the opening header takes it back. A later header of the
+    // channel in that buffer takes it back too, unless it ends the channel as
+    // lost, because the opening header can be lost to a full drain queue or an
+    // SRAM reset. The decision notes the event, and the count follows in the
+    // next cycle.
     end_buffer = (dec == D_HEADER) ? in.head_buffer : x.si_buffer;
     end_event = ((dec == D_COMPLETE || dec == D_CUT || dec == D_ABORT) && x.si_last && !in.table_ended)
                 || (dec == D_HEADER && own && in.head_lost && in.head_last && (in.head_first || !in.table_ended));
-    leave_event = dec == D_HEADER && own && in.head_first && in.table_ended;
+
+    // The first header of dump 0 after a header of another dump follows a
+    // start, which abandons every dump that has not landed. Buffer 0 then
+    // counts only the ends that come after it (old_marks), and the headers
+    // clear its old marks without lowering the count. A dump 0 shorter than
+    // one short integration has ends before some channels open it, which the
+    // old marks would otherwise bring to 32 too soon.
+    // The header's conditions are prepared in phase 3 (head_start, head_leave).
+    started = dec == D_HEADER && head_start;
+    if (dec == D_HEADER && own) n.zero_last = in.head_dump_zero;
+    leave_event = dec == D_HEADER && in.table_ended && head_leave;
 
     // A channel's header that opens a dump comes after its end of the dump
     // before, so if that dump is still open and the channel's mark there is
     // clear, an SRAM reset took the end out of the FIFO. The header ends it
     // for the channel in the next cycle, which reads and marks the other
-    // buffer's word. Closing headers (last set) and dump 0, which follows a
-    // start, are left out, because the dump before them is abandoned.
+    // buffer's word. Closing headers (last and lost set) and dump 0, which
+    // follows a start, are left out, because the dump before them is
+    // abandoned.
     if (dec == D_HEADER) begin
-      n.other_due = own && in.head_first && !in.head_last && !in.head_dump_zero && x.open[!in.head_buffer];
+      n.other_due = own && in.head_first && !(in.head_last && in.head_lost) && !in.head_dump_zero
+                    && x.open[!in.head_buffer];
       n.other_buffer = !in.head_buffer;
     end else begin
       n.other_due = 1'b0;
@@ -653,6 +682,10 @@ module sram_ctrl
       else n.ended0 = ended;
       land = x.end_pending && !x.leave_pending && last_end[x.end_buffer];
     end
+    if (started) begin
+      n.ended0 = '0;
+      n.old_marks = 1'b1;
+    end
 
     // After a reset a buffer whose marks count 32 lands, and a landing whose
     // copy or toggle the reset cut short starts its copy again, with its
@@ -669,6 +702,7 @@ module sram_ctrl
     if (land) begin
       if (land_buffer) n.ended1 = '0;
       else n.ended0 = '0;
+      if (!land_buffer) n.old_marks = 1'b0;
       n.ready[land_buffer] = 1'b1;
       n.open[land_buffer] = 1'b0;
       n.snap_copy = 1'b1;
@@ -978,6 +1012,7 @@ module sram_ctrl
       in_copy.kept_open = kept_v[i].open;
       in_copy.kept_used = kept_v[i].used;
       in_copy.kept_high = kept_v[i].dump_high;
+      in_copy.kept_zero_last = kept_v[i].zero_last;
       in_copy.request_ok = prepared_own.request_seen && request_valid_copy[i];
       in_copy.shadow_pending = shadow_pending[i];
       in_copy.compared = own.phase == 3'd2 && own.kind_old != K_NONE;
@@ -1008,7 +1043,7 @@ module sram_ctrl
     assign shadow_take[i] = own.shadow == SH_IDLE && shadow_pending[i] && own.restore_done;
     assign bits_d[i] = place_v[i][6] ? table_bits : bits_v[i];
     assign d[i] = step(v[i], in_copy, decision_t'(decision_v[i]), issued(decision_t'(decision_v[i]), v[i], own_first),
-                       prepared_own.last_end, count_up(v[i]));
+                       prepared_own.last_end, prepared_own.head_start, prepared_own.head_leave, count_up(v[i]));
   end
   // A datapath copy of the phase, one flip-flop per cycle of the frame, taken
   // from the voted state, so the datapath's many selects by phase need no vote.
@@ -1106,15 +1141,15 @@ module sram_ctrl
 
   tmr_vote #(.W(8)) u_table_vote (.a(table_read[0]), .b(table_read[1]), .c(table_read[2]), .y(table_word));
 
-  // The kept register holds what the walk after a reset needs: the last
-  // short integration in progress, which the walk marks as cut, the open
-  // dumps, the dump numbers and a landing whose copy had not finished. Only
-  // configuration resets it. The state it follows is cleared asynchronously,
-  // so each copy takes it through three plain stages and stops taking it
-  // once its own reset, sampled by two flip-flops, is seen low. The last
-  // stage then still holds a state from before the reset. It also holds
-  // during the walk. The toggle flips from the same stages, so it always
-  // agrees with the kept landing.
+  // The kept register holds what the walk after a reset needs: the last short
+  // integration in progress, which the walk marks as cut, the open dumps, the
+  // dump numbers, whether the last header was of dump 0 and a landing whose copy
+  // had not finished. Only configuration resets it. The state it follows is
+  // cleared asynchronously, so each copy takes it through three plain stages and
+  // stops taking it once its own reset, sampled by two flip-flops, is seen low.
+  // The last stage then still holds a state from before the reset. It also holds
+  // during the walk. The toggle flips from the same stages, so it always agrees
+  // with the kept landing.
   for (genvar i = 0; i < 3; i++) begin : g_kept
     /* verilator lint_off UNUSEDSIGNAL */
     state_t own;
@@ -1177,7 +1212,7 @@ module sram_ctrl
   // What each decision writes into its word is taken in phase 4, since the
   // fields it reads and the place hold through phase 5. Phase 5 then only
   // selects by the decision.
-  logic       landed_flag [3], ended_mark [3], header_clear [3], header_mark [3];
+  logic       landed_flag [3], ended_mark [3], header_own [3], header_clear [3], header_mark [3];
   logic [3:0] table_place [3];
 
   for (genvar i = 0; i < 3; i++) begin : g_change
@@ -1191,6 +1226,7 @@ module sram_ctrl
       if (own.phase == 3'd4) begin
         landed_flag[i] <= !own.si_spoiled;
         ended_mark[i] <= own.si_last;
+        header_own[i] <= in.head_chan[4] == 1'(INDEX);
         header_clear[i] <= in.head_chan[4] == 1'(INDEX) && in.head_first;
         header_mark[i] <= in.head_chan[4] == 1'(INDEX) && in.head_lost && in.head_last;
         for (int k = 0; k < 4; k++) table_place[i][k] <= place_v[i][1:0] == 2'(k);
@@ -1215,7 +1251,7 @@ module sram_ctrl
         D_SNAP: ended_write = 1'b1;
         D_HEADER: begin
           flag_write = header_clear[i];
-          ended_write = header_clear[i] || header_mark[i];
+          ended_write = header_own[i];
           ended_value = header_mark[i];
         end
         default: ;
@@ -1260,6 +1296,7 @@ module sram_ctrl
   assign in.kept_open = 2'b00;
   assign in.kept_used = 2'b00;
   assign in.kept_high = 2'b00;
+  assign in.kept_zero_last = 1'b0;
 
   // scrub region, registered since the walk moves only at the end of a frame
   logic [1:0] scrub_area;
