@@ -910,6 +910,14 @@ Fault campaigns
      - failing on c6be764 (DR-59): the first stage's upset at 8,910.862 us
        lets 7 of 65 packets arrive, the second stage's at 20,000.333 us 32,
        the last of each with a complemented CRC
+   * - ``fault_stale_sram``
+     - The same run with upsets of the SRAM side's single registers that carry
+       a sum's stale flag: four of the operation record's stale bit in
+       consecutive frames and three of the readout's held answer, in SRAM 0
+       and SRAM 1. All 65 packets of dump 0 must arrive and match the model.
+     - DR-59
+     - full (``make top-repair``)
+     - STATUS_STALE_SRAM
 
 Synthesis and place and route
 -----------------------------

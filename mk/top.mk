@@ -25,7 +25,7 @@ TOP_REPAIR_TESTS := top_repair_sram_pins top_repair_timebase_control top_repair_
   top_enable_blocks top_dump_idle top_record_upset readout_core_reset timebase_reacquire_dump
 TOP_REPAIR_JOBS ?= 3
 # and upset plans in the fault harness, each run as fault-plan-<plan>
-TOP_REPAIR_PLANS := fault_stale_upset fault_abort_meta fault_abort_sync
+TOP_REPAIR_PLANS := fault_stale_upset fault_stale_sram fault_abort_meta fault_abort_sync
 
 .PHONY: top-ci top-ci-self top-full top-repair top-self top-coverage top-coverage-report unit-coverage full-rate $(TOP_SELF)
 
