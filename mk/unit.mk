@@ -172,8 +172,8 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table held_landing_order \
   held_review_reset framer_summed_upset framer_valid_upset sram_landing_scrub sram_landing_reset_pause \
   sram_landing_reset_cut sram_reset_landing_lost_header sram_reset_landing_copy sram_reset_landing_orphan \
-  sram_reset_landing_orphan_lost framer_record_upset framer_record_upset_use restore_start_random \
-  lane_outage_relock framer_landing_split framer_packet_idle
+  sram_reset_landing_orphan_lost sram_reset_landing_lost_opening sram_reset_landing_short_zero framer_record_upset \
+  framer_record_upset_use restore_start_random lane_outage_relock framer_landing_split framer_packet_idle
 
 UNIT_BUILD_lane_outage_relock := lane_outage
 UNIT_ARGS_lane_outage_relock := +scenario=$(CURDIR)/tests/cases/lane_outage.txt +name=lane_outage_relock
@@ -346,6 +346,10 @@ UNIT_BUILD_sram_reset_landing_orphan := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_orphan := +test=orphan
 UNIT_BUILD_sram_reset_landing_orphan_lost := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_orphan_lost := +test=orphan_lost
+UNIT_BUILD_sram_reset_landing_lost_opening := sram_reset_landing
+UNIT_ARGS_sram_reset_landing_lost_opening := +test=lost_opening
+UNIT_BUILD_sram_reset_landing_short_zero := sram_reset_landing
+UNIT_ARGS_sram_reset_landing_short_zero := +test=short_zero
 UNIT_BUILD_framer_record_upset := framer_record
 UNIT_BUILD_framer_record_upset_use := framer_record
 UNIT_ARGS_framer_record_upset_use := +upset_at_use

@@ -1,4 +1,4 @@
-// SRAM controller 0 with its SRAM: an SRAM reset while the dump that ended at a boundary still lands
+// SRAM controller 0 with its SRAM: dumps landing across an SRAM reset and after an abandoned dump
 module tb_sram_reset_landing;
   timeunit 1ps; timeprecision 1ps;
 
@@ -115,17 +115,21 @@ module tb_sram_reset_landing;
     end
 
   // drain words
-  function automatic logic [63:0] header(int dump, logic [4:0] u, logic lost);
+  function automatic logic [63:0] header_of(int dump, logic [4:0] u, logic first, logic last, logic lost);
     logic [63:0] w;
     w = '0;
     w[63] = 1'b1;
     w[47:42] = {u[4], 1'b0, u[3:0]};
-    w[19] = 1'b1;
+    w[19] = last;
     w[18:3] = 16'(dump);
     w[2] = 1'(dump);
-    w[1] = 1'b1;
+    w[1] = first;
     w[0] = lost;
     return w;
+  endfunction
+
+  function automatic logic [63:0] header(int dump, logic [4:0] u, logic lost);
+    return header_of(dump, u, 1'b1, 1'b1, lost);
   endfunction
 
   function automatic logic [31:0] sum_of(int dump, int u, int product);
@@ -389,9 +393,145 @@ module tb_sram_reset_landing;
     if (landed != 3) fail($sformatf("%0d landings in all, 3 expected", landed));
   endtask
 
+  // Abandoned dumps. Sums are drawn from a tag of their short integration, so
+  // that a word left from an earlier dump reads wrong.
+  function automatic logic [4:0] order_u(int index);
+    return 5'(16 * (index % 2) + index / 2);
+  endfunction
+
+  task automatic put_integration(int dump, logic [4:0] u, logic first, logic last, int tag);
+    put(header_of(dump, u, first, last, 1'b0));
+    put_sums(tag, u);
+  endtask
+
+  task automatic whole_dump(int dump, int tag);
+    int earlier;
+    earlier = landed;
+    for (int index = 0; index < 32; index++) put_integration(dump, order_u(index), 1'b1, 1'b1, tag);
+    wait_landed(earlier + 1, 200.0e6);
+    if (landed != earlier + 1) fail($sformatf("dump %0d (tag %0d) did not land once", dump, tag));
+  endtask
+
+  // the last channel is held back until no landing followed the others
+  task automatic no_landing_yet(int earlier, string what);
+    repeat (6000) @(posedge clk_sram);
+    if (landed != earlier) fail($sformatf("%s landed by its 31st channel", what));
+  endtask
+
+  // Every sum and held count of the dump that landed last, every channel
+  // holding the short integrations of the same tags
+  task automatic check_every_sum(int dump, int tags [$]);
+    logic [63:0] data, expected;
+    logic [33:0] word;
+    logic [31:0] re, im, sum;
+    logic stale;
+    int sum_wrong = 0, count_wrong = 0, stale_reads = 0;
+
+    readout = 1'b1;
+    for (int u = 0; u < 32; u++) begin
+      read_held(5'(u), word);
+      if (word[25:0] != {13'd0, 13'(tags.size())}) begin
+        count_wrong++;
+        if (count_wrong <= 4)
+          fail($sformatf("dump %0d u %0d: summed count %0d and dropped count %0d, expected %0d and 0", dump, u,
+                         word[12:0], word[25:13], tags.size()));
+      end
+      for (int product = 0; product < PRODUCTS; product++) begin
+        re = '0;
+        im = '0;
+        foreach (tags[k]) begin
+          sum = sum_of(tags[k], u, product);
+          re += {{16{sum[31]}}, sum[31:16]};
+          im += {{16{sum[15]}}, sum[15:0]};
+        end
+        expected = {im, re};
+        read_sum(dump, 5'(u), product, data, stale);
+        if (stale) stale_reads++;
+        if (data !== expected) begin
+          sum_wrong++;
+          if (sum_wrong <= 4)
+            fail($sformatf("dump %0d u %0d product %0d reads %h, expected %h", dump, u, product, data, expected));
+        end
+      end
+    end
+    readout = 1'b0;
+    $display("dump %0d: %0d sums read, wrong sums %0d, wrong counts %0d, stale %0d", dump, 32 * PRODUCTS, sum_wrong,
+             count_wrong, stale_reads);
+    if (stale_reads != 0) fail($sformatf("reads of dump %0d answered stale", dump));
+  endtask
+
+  // A start abandons dump 1 with every channel but u = 15 ended, so buffer 1
+  // keeps 31 marks. The next dump 1 has three short integrations per channel,
+  // and an SRAM reset takes the opening header of u = 31, last of the order,
+  // out of the FIFO behind the sums of u = 15. Its middle header must take
+  // back the old mark, so the dump lands only with the end of u = 31 and
+  // reads the middle and last short integrations of every channel.
+  localparam logic [4:0] ABANDONED_OPEN_U = 5'd15;
+  localparam logic [4:0] LOST_OPENING_U = 5'd31;
+
+  task automatic run_lost_opening();
+    int earlier;
+
+    start();
+    whole_dump(0, 0);
+
+    for (int index = 0; index < 32; index++)
+      if (order_u(index) != ABANDONED_OPEN_U) put_integration(1, order_u(index), 1'b1, 1'b1, 1);
+    repeat (6000) @(posedge clk_sram);
+    if (landed != 1) fail("the abandoned dump 1 landed");
+
+    whole_dump(0, 10);
+
+    earlier = landed;
+    for (int index = 0; index < 32; index++) begin
+      automatic logic [4:0] u = order_u(index);
+      if (u != LOST_OPENING_U) begin
+        put_integration(1, u, 1'b1, 1'b0, 11);
+      end else begin
+        put(header_of(1, u, 1'b1, 1'b0, 1'b0));
+        fork
+          sram_reset();
+        join_none
+        put_sums(11, u);
+      end
+    end
+    for (int index = 0; index < 32; index++) put_integration(1, order_u(index), 1'b0, 1'b0, 12);
+    for (int index = 0; index < 31; index++) put_integration(1, order_u(index), 1'b0, 1'b1, 13);
+    no_landing_yet(earlier, "dump 1");
+    put_integration(1, order_u(31), 1'b0, 1'b1, 13);
+    wait_landed(earlier + 1, 200.0e6);
+    if (landed != earlier + 1) fail("dump 1 did not land after its last channel");
+    else check_every_sum(1, '{12, 13});
+  endtask
+
+  // A start abandons dump 2 with the channels of s = 0 to 7 ended, and the
+  // dump 0 after it holds one short integration per channel, ending s = 8 to
+  // 15 first. The old marks alone would bring buffer 0 to 32 at its 16th end.
+  task automatic run_short_zero();
+    int earlier;
+
+    start();
+    whole_dump(0, 0);
+    whole_dump(1, 1);
+
+    for (int index = 0; index < 16; index++) put_integration(2, order_u(index), 1'b1, 1'b1, 2);
+    repeat (6000) @(posedge clk_sram);
+    if (landed != 2) fail("the abandoned dump 2 landed");
+
+    earlier = landed;
+    for (int index = 0; index < 31; index++) put_integration(0, order_u((index + 16) % 32), 1'b1, 1'b1, 10);
+    no_landing_yet(earlier, "dump 0");
+    put_integration(0, order_u(15), 1'b1, 1'b1, 10);
+    wait_landed(earlier + 1, 200.0e6);
+    if (landed != earlier + 1) fail("dump 0 did not land after its last channel");
+    else check_every_sum(0, '{10});
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "lost_header";
     if (test inside {"lost_header", "copy", "orphan", "orphan_lost"}) run_test();
+    else if (test == "lost_opening") run_lost_opening();
+    else if (test == "short_zero") run_short_zero();
     else fail($sformatf("unknown test %s", test));
     if (errors == 0) $display("PASS sram_reset_landing_%s", test);
     $finish;
