@@ -831,6 +831,30 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - CI
      - failing on c6be764 (known issue 23): dump 0 is never reported
        landed, and dump 2 lands at its 31st channel
+   * - ``sram_reset_landing_lost_opening``
+     - Controller alone. A start abandons dump 1 with 31 channels ended,
+       all but u = 15. The next dump 1 has three short integrations per
+       channel, and an SRAM reset takes the opening header of u = 31, the
+       last channel of the order, out of the FIFO. Dump 1 must not land by
+       its 31st end, must land after the end of u = 31, and every sum and
+       held count must read back as the two short integrations after the
+       reset.
+     - resets, counts and landed dumps
+     - CI
+     - passing on d822bfb; failed on 52740d4
+       (``FAIL at 5363.942 us: dump 1 landed by its 31st channel``, landing
+       at the end of u = 15)
+   * - ``sram_reset_landing_short_zero``
+     - Controller alone. A start abandons dump 2 with the channels of s = 0
+       to 7 ended, and the dump 0 after it has one short integration per
+       channel, s = 8 to 15 ending first. Dump 0 must not land by its 31st
+       end, must land after the 32nd, and all 17,408 sums must read back
+       with a summed count of one per channel.
+     - resets, counts and landed dumps
+     - CI
+     - passing on d822bfb; failed on 52740d4
+       (``FAIL at 3190.259 us: dump 0 landed by its 31st channel``, landing
+       at its 16th end, and every read then answered stale)
    * - ``framer_record_upset``
      - Framer and dump sequencer joined by the record port, a dump of empty
        channels sent in two passes. One bit of the lost-count word of
