@@ -11,7 +11,9 @@
 module framer
   import xcorr_pkg::*;
 #(
-  parameter int PREFETCH = 12
+  // One read in flight beside the held sum keeps up with the link, and a
+  // stale answer then has at most one other read behind it to drop.
+  parameter int PREFETCH = 2
 ) (
   input  logic        clk_ctrl,
   input  logic [2:0]  rst_n,
@@ -132,6 +134,8 @@ module framer
     logic [12:0] index;
     logic [9:0]  requested;
     logic [OUTSTANDING_W-1:0] outstanding;
+    logic [OUTSTANDING_W-1:0] drop;
+    logic        retry;
     logic        poison;
     logic        status_done;
     logic        empty;
@@ -363,7 +367,12 @@ module framer
   logic rst_voted;
   assign rst_voted = (!rst_n[0] && !rst_n[1]) || (!rst_n[1] && !rst_n[2]) || (!rst_n[0] && !rst_n[2]);
 
-  assign load = resp_valid[sram] && resp_ready[sram] && !(rst_voted || s.aborting);
+  // answers dropped by the voted state, stale ones and those behind them
+  logic discard;
+  assign discard = sel_body && resp_valid[sram]
+                   && (s.drop != '0 || resp_stale[sram] && !s.retry && !zero_body);
+
+  assign load = resp_valid[sram] && resp_ready[sram] && !discard && !(rst_voted || s.aborting);
 
   for (genvar c = 0; c < 2; c++) begin : g_path
     framer_byte u_path (
@@ -398,6 +407,8 @@ module framer
       logic item_end;
       logic field_end;
       logic zero, body, wait_sum, taken;
+      logic head, head_stale, ask_again, dropped;
+      logic [OUTSTANDING_W-1:0] in_flight;
       present = v[i];
       n = present;
 
@@ -406,6 +417,13 @@ module framer
       body = present.phase == S_BODY && !present.status;
       wait_sum = body && present.index[2:0] == 3'd0 && !next_valid && !zero;
       taken = present.tick == 3'd0 && body && !zero && present.index[2:0] == 3'd0 && next_valid;
+
+      // answer waiting at the readout, dropped or asked for again
+      head = body && resp_valid[present.channel[4]];
+      head_stale = resp_stale[present.channel[4]] && !present.retry && !zero;
+      dropped = head && (present.drop != '0 || head_stale);
+      ask_again = head && present.drop == '0 && head_stale;
+      in_flight = present.outstanding - OUTSTANDING_W'(next_valid);
 
       n.tick = (present.tick == 3'd4) ? 3'd0 : present.tick + 3'd1;
       n.status_done = 1'b0;
@@ -430,9 +448,9 @@ module framer
               && !present.status && !zero && present.requested != 10'(NUM_PROD)
               && present.outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[present.channel[4]][i];
 
-      // An SRAM reset or a stale answer abandons the dump after the packet in
-      // progress. Both byte paths must hold the answer as stale, so that an
-      // upset of one path's flag cannot abandon the dump.
+      // An SRAM reset, or a second stale answer for the same sum, abandons the
+      // dump after the packet in progress. Both byte paths must hold that
+      // answer as stale, so that an upset of one path's flag cannot abandon it.
       if ((sram_abort[i] || (taken && next_stale[0] && next_stale[1])) && present.phase != S_IDLE
           && !present.status) begin
         n.aborting = 1'b1;
@@ -440,6 +458,21 @@ module framer
       end
       if (issue) n.requested = present.requested + 10'd1;
       n.outstanding = present.outstanding + OUTSTANDING_W'(issue) - OUTSTANDING_W'(taken);
+
+      // A stale answer is dropped and its sum asked for once more, after the
+      // answers already in flight behind it, which are dropped too. Only the
+      // answer to that second request may abandon the dump, so that one upset
+      // of the controller's stale flag costs a request and no data.
+      if (ask_again) begin
+        n.requested = present.requested - 10'(in_flight);
+        n.outstanding = present.outstanding - in_flight - OUTSTANDING_W'(taken);
+        n.drop = in_flight - OUTSTANDING_W'(1) + OUTSTANDING_W'(issue);
+        n.retry = 1'b1;
+      end else if (dropped) begin
+        n.drop = present.drop - OUTSTANDING_W'(1);
+      end else if (head && (!next_valid || taken)) begin
+        n.retry = 1'b0;
+      end
 
       // last byte of a status item, and last item of its field
       item_end = (present.field == F_SUMMED || present.field == F_LOST) ? present.index[0] : &present.index[1:0];
@@ -473,6 +506,8 @@ module framer
               n.channel = '0;
               n.requested = '0;
               n.outstanding = '0;
+              n.drop = '0;
+              n.retry = 1'b0;
             end
           S_SOP: begin
             n.phase = S_HEADER;
@@ -523,6 +558,8 @@ module framer
             n.phase = S_GAP;
             n.requested = '0;
             n.outstanding = '0;
+            n.drop = '0;
+            n.retry = 1'b0;
             if (present.aborting) begin
               n.phase = S_IDLE;
               n.aborting = 1'b0;
@@ -574,13 +611,13 @@ module framer
     if (rst_voted || s.aborting) begin
       next_valid <= 1'b0;
     end else begin
-      if (resp_valid[sram] && resp_ready[sram]) next_valid <= 1'b1;
+      if (resp_valid[sram] && resp_ready[sram] && !discard) next_valid <= 1'b1;
       else if (take) next_valid <= 1'b0;
     end
   end
 
-  assign resp_ready[0] = !sram && sel_body && (!next_valid || take);
-  assign resp_ready[1] = sram && sel_body && (!next_valid || take);
+  assign resp_ready[0] = !sram && sel_body && (!next_valid || take || discard);
+  assign resp_ready[1] = sram && sel_body && (!next_valid || take || discard);
 
   // A mismatch reaches the next state a cycle late, at the first cycle of the
   // next byte, which is never a start symbol.
