@@ -287,12 +287,14 @@ module framer
   logic       sel_header, sel_status, sel_body, sel_trailer;
   logic       byte_is_data;
   logic       body_wait;
+  logic       sel_answer;
 
   assign sel_header = s.phase == S_HEADER;
   assign sel_status = s.phase == S_BODY && s.status;
   assign sel_body = s.phase == S_BODY && !s.status;
   assign sel_trailer = s.phase == S_TRAILER;
   assign byte_is_data = sel_header || sel_status || sel_body || sel_trailer;
+  assign sel_answer = (sel_header || sel_body) && !s.status;
   assign body_wait = sel_body && (s.index[2:0] == 3'd0) && !next_valid && !zero_body;
 
   // A record word is counted at each packet that takes it, at the flags byte
@@ -369,7 +371,7 @@ module framer
 
   // answers dropped by the voted state, stale ones and those behind them
   logic discard;
-  assign discard = sel_body && resp_valid[sram]
+  assign discard = sel_answer && resp_valid[sram]
                    && (s.drop != '0 || resp_stale[sram] && !s.retry && !zero_body);
 
   assign load = resp_valid[sram] && resp_ready[sram] && !discard && !(rst_voted || s.aborting);
@@ -419,7 +421,7 @@ module framer
       taken = present.tick == 3'd0 && body && !zero && present.index[2:0] == 3'd0 && next_valid;
 
       // answer waiting at the readout, dropped or asked for again
-      head = body && resp_valid[present.channel[4]];
+      head = (body || present.phase == S_HEADER && !present.status) && resp_valid[present.channel[4]];
       head_stale = resp_stale[present.channel[4]] && !present.retry && !zero;
       dropped = head && (present.drop != '0 || head_stale);
       ask_again = head && present.drop == '0 && head_stale;
@@ -616,8 +618,10 @@ module framer
     end
   end
 
-  assign resp_ready[0] = !sram && sel_body && (!next_valid || take || discard);
-  assign resp_ready[1] = sram && sel_body && (!next_valid || take || discard);
+  // Answers are taken from the header on, so that a stale first sum is asked
+  // for again before the body starts.
+  assign resp_ready[0] = !sram && sel_answer && (!next_valid || take || discard);
+  assign resp_ready[1] = sram && sel_answer && (!next_valid || take || discard);
 
   // A mismatch reaches the next state a cycle late, at the first cycle of the
   // next byte, which is never a start symbol.
