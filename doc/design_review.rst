@@ -691,14 +691,18 @@ yet is marked open.
      - ``framer_valid_upset``, failing, listed.
    * - DR-59
      - serious
-     - One upset of the framer's ``next_stale`` or of the single
-       ``u_sram_abort`` synchronizer abandons the rest of the dump being read
-       out, against the one-short-integration bound.
+     - One upset of the framer's ``next_stale``, of the single
+       ``u_sram_abort`` synchronizer, or of an SRAM controller's
+       ``resp_stale`` register or the stale bit of its operation record
+       abandons the rest of the dump being read out, against the
+       one-short-integration bound.
      - Fixed. Each byte path holds the stale flag of the next sum and the
-       dump is abandoned only when both do. Each framer state copy decides on
-       its own bit of ``sram_abort``, which is synchronized from the voted SRAM
-       reset once per copy. The lane lock reaches the timebase only through
-       its per-copy synchronizer.
+       dump is abandoned only when both do. A sum answered stale is asked for
+       once more, and only a second stale answer is loaded, from retry state
+       held in every framer state copy. Each copy decides on its own bit of
+       ``sram_abort``, which is synchronized from the voted SRAM reset once
+       per copy. The lane lock reaches the timebase only through its per-copy
+       synchronizer.
      - ``fault_bisect_5``, ``fault_bisect_6`` (``runs/fault_campaigns.md``),
        whose plans must name the new sites, and the acceptance tests of the
        repair. Open.

@@ -491,6 +491,12 @@ computes the CRC from a second copy of its byte path and complements the CRC of
 a packet whose copies differ, so the receiver takes that packet from the other
 pass.
 
+A sum that an SRAM controller answers stale is asked for once more, and the
+framer abandons the dump only when the second answer is stale too. A buffer
+that has been written again answers stale both times, while an upset of the
+controller's stale flag costs one read. Within the controller's read time the
+retry arrives before the byte that needs it, so it adds no idle symbol.
+
 Dumps and readout
 -----------------
 

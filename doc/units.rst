@@ -2239,8 +2239,8 @@ per channel in a block RAM that the framer reads by channel, stable until the
 next dump's ``dump_ready``. A channel whose flag
 is clear reads as zeros. A request for a dump that its buffer no longer holds
 (``dump[0]`` not ready, or ready for a dump with another bit 1) is answered
-stale, and the framer abandons the dump on a stale answer or a newer
-``dump_ready``.
+stale, and the framer abandons the dump when a sum is answered stale twice
+or a newer ``dump_ready`` arrives.
 
 Framer
 ~~~~~~
@@ -2251,6 +2251,37 @@ the phase and a byte index. In the status body it is the field, the item
 item, so every status byte is a plain bit selection of the voted state and no
 position is divided. Copy ``i`` issues a read request on copy ``i`` of the
 controller's ``req_ready``.
+
+Requests run ahead of the bytes in product order, from the first header byte
+of a channel packet. At most two sums are requested and not yet taken
+(``PREFETCH``), the one held for the next byte and one read in flight, and
+answers are taken from the header on. The controller reads one sum at a time
+into its response register, so a deeper prefetch would only queue requests
+in the crossing. A sum takes eight positions (0.8 us) on the link, and the
+read of a sum starts when the sum before it leaves the response register,
+which is 1.6 us before the first byte that needs it. A read takes at most
+about 0.4 us.
+
+A stale answer is not believed at once, because the flag passes single
+registers in the controller (the readout's ``resp_stale`` and the stale bit
+of the operation record). While the answer waits in the response register
+the framer drops it, sets its request count back to that sum and asks for it
+again. Any answer already in flight behind it is dropped as well and asked
+for again in order. Only the answer to the second request is loaded with its
+flag, and the dump is abandoned when that sum is taken (below). A buffer that
+has been written again answers stale both times, so the dump ends at the
+same sum as it would without the retry, while an upset of either register
+costs one read and no data. Each state copy keeps the count of answers to
+drop and a retry flag, computed from its own vote, and the datapath drops an
+answer on their vote.
+
+In steady state nothing is in flight behind a stale answer, and the retry
+arrives at most 0.8 us after the first read began, so 0.8 us before the
+sum's first byte.
+It would be late only if a read took more than about 39 control cycles
+(0.78 us), twice the controller's bound. At the start of a packet the
+header's 100 cycles cover a stale first sum even with the second sum's read
+dropped behind it.
 
 When a readout starts, each copy takes the sequencer's record of the dump
 (number, boundary and start spectra, length, flags, ``PASSES`` and the start
@@ -2333,7 +2364,8 @@ take and wait for the next sum, its own requests, and whether to abandon the
 dump. A copy abandons the dump on its own bit of ``sram_abort``, which the top
 level synchronizes from the voted SRAM reset once per copy
 (``sync_bits_tmr``), or on a taken sum that both byte paths hold as stale, each
-path keeping the flag with the sum. So one upset cannot abandon a dump. A mismatch of the byte
+path keeping the flag with the sum. Such a sum has been answered stale twice.
+So one upset cannot abandon a dump. A mismatch of the byte
 paths is registered and sets the copies' poison flag at the first cycle of the
 following byte, which is before any CRC byte of the packet. The count stage is
 datapath. It is reloaded every cycle, so an upset there spoils at most the byte
