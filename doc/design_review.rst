@@ -697,9 +697,10 @@ yet is marked open.
        abandons the rest of the dump being read out, against the
        one-short-integration bound.
      - Fixed. Each byte path holds the stale flag of the next sum and the
-       dump is abandoned only when both do. A sum answered stale is asked for
-       once more, and only a second stale answer is loaded, from retry state
-       held in every framer state copy. Each copy decides on its own bit of
+       dump is abandoned only when both do. A sum answered stale is dropped
+       and asked for once more, and only a second stale answer abandons the
+       dump, from retry state held in every framer state copy. Each copy
+       decides on its own bit of
        ``sram_abort``, which is synchronized from the voted SRAM reset once
        per copy. The lane lock reaches the timebase only through its per-copy
        synchronizer.

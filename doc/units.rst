@@ -2264,24 +2264,26 @@ about 0.4 us.
 
 A stale answer is not believed at once, because the flag passes single
 registers in the controller (the readout's ``resp_stale`` and the stale bit
-of the operation record). While the answer waits in the response register
+of the operation record). When both byte paths hold the next sum as stale,
 the framer drops it, sets its request count back to that sum and asks for it
 again. Any answer already in flight behind it is dropped as well and asked
-for again in order. Only the answer to the second request is loaded with its
-flag, and the dump is abandoned when that sum is taken (below). A buffer that
+for again in order. The answer to the second request is kept, and if it is
+stale too the dump is abandoned when that sum is taken (below). A buffer that
 has been written again answers stale both times, so the dump ends at the
 same sum as it would without the retry, while an upset of either register
 costs one read and no data. Each state copy keeps the count of answers to
-drop and a retry flag, computed from its own vote, and the datapath drops an
-answer on their vote.
+drop and a retry flag, computed from its own vote and the byte paths'
+registered flags, and the datapath drops a sum on their vote.
 
-In steady state nothing is in flight behind a stale answer, and the retry
-arrives at most 0.8 us after the first read began, so 0.8 us before the
-sum's first byte.
-It would be late only if a read took more than about 39 control cycles
-(0.78 us), twice the controller's bound. At the start of a packet the
-header's 100 cycles cover a stale first sum even with the second sum's read
-dropped behind it.
+A stale sum is found as it moves into the byte paths, when the sum before it
+is taken, which is 0.8 us before its own first byte. No request is issued
+while a sum is dropped, so in steady state the retry is the next read and
+arrives within the controller's 0.4 us. The sum would be late only if a read,
+from the request or the free response register to the answer, took more than
+37 control cycles (0.74 us), and each further five cycles would then cost one
+idle symbol. At the start of a packet the first answer arrives in the header.
+A stale one there has the second sum's read behind it, which is dropped too,
+and the header's 100 cycles cover the three reads.
 
 When a readout starts, each copy takes the sequencer's record of the dump
 (number, boundary and start spectra, length, flags, ``PASSES`` and the start

@@ -295,7 +295,14 @@ module framer
   assign sel_trailer = s.phase == S_TRAILER;
   assign byte_is_data = sel_header || sel_status || sel_body || sel_trailer;
   assign sel_answer = (sel_header || sel_body) && !s.status;
-  assign body_wait = sel_body && (s.index[2:0] == 3'd0) && !next_valid && !zero_body;
+
+  // The held sum is dropped on the vote when it is stale and not yet asked
+  // for again, or when it was in flight behind such a sum.
+  logic held_stale, discard;
+  assign held_stale = next_stale[0] && next_stale[1];
+  assign discard = sel_answer && next_valid && (s.drop != '0 || held_stale && !s.retry && !zero_body);
+
+  assign body_wait = sel_body && (s.index[2:0] == 3'd0) && !(next_valid && !discard) && !zero_body;
 
   // A record word is counted at each packet that takes it, at the flags byte
   // of a channel packet and at the first item of each word in the status
@@ -357,7 +364,7 @@ module framer
 
   // response taken at the first byte of each sum
   logic take;
-  assign take = tick && sel_body && !zero_body && s.index[2:0] == 3'd0 && next_valid;
+  assign take = tick && sel_body && !zero_body && s.index[2:0] == 3'd0 && next_valid && !discard;
 
   // byte of the current position, from two kept copies of the byte path:
   // copy A sends, copy B feeds the CRC
@@ -369,12 +376,7 @@ module framer
   logic rst_voted;
   assign rst_voted = (!rst_n[0] && !rst_n[1]) || (!rst_n[1] && !rst_n[2]) || (!rst_n[0] && !rst_n[2]);
 
-  // answers dropped by the voted state, stale ones and those behind them
-  logic discard;
-  assign discard = sel_answer && resp_valid[sram]
-                   && (s.drop != '0 || resp_stale[sram] && !s.retry && !zero_body);
-
-  assign load = resp_valid[sram] && resp_ready[sram] && !discard && !(rst_voted || s.aborting);
+  assign load = resp_valid[sram] && resp_ready[sram] && !(rst_voted || s.aborting);
 
   for (genvar c = 0; c < 2; c++) begin : g_path
     framer_byte u_path (
@@ -409,23 +411,18 @@ module framer
       logic item_end;
       logic field_end;
       logic zero, body, wait_sum, taken;
-      logic head, head_stale, ask_again, dropped;
-      logic [OUTSTANDING_W-1:0] in_flight;
+      logic answer, dropped, ask_again;
       present = v[i];
       n = present;
 
-      // the datapath's take and wait, from this copy
+      // the datapath's drop, take and wait, from this copy
       zero = present.empty || present.aborting;
       body = present.phase == S_BODY && !present.status;
-      wait_sum = body && present.index[2:0] == 3'd0 && !next_valid && !zero;
-      taken = present.tick == 3'd0 && body && !zero && present.index[2:0] == 3'd0 && next_valid;
-
-      // answer waiting at the readout, dropped or asked for again
-      head = (body || present.phase == S_HEADER && !present.status) && resp_valid[present.channel[4]];
-      head_stale = resp_stale[present.channel[4]] && !present.retry && !zero;
-      dropped = head && (present.drop != '0 || head_stale);
-      ask_again = head && present.drop == '0 && head_stale;
-      in_flight = present.outstanding - OUTSTANDING_W'(next_valid);
+      answer = (body || present.phase == S_HEADER && !present.status) && next_valid;
+      dropped = answer && (present.drop != '0 || held_stale && !present.retry && !zero);
+      ask_again = answer && present.drop == '0 && held_stale && !present.retry && !zero;
+      wait_sum = body && present.index[2:0] == 3'd0 && !(next_valid && !dropped) && !zero;
+      taken = present.tick == 3'd0 && body && !zero && present.index[2:0] == 3'd0 && next_valid && !dropped;
 
       n.tick = (present.tick == 3'd4) ? 3'd0 : present.tick + 3'd1;
       n.status_done = 1'b0;
@@ -448,7 +445,7 @@ module framer
       // read requests run ahead of the bytes
       issue = present.phase != S_IDLE && present.phase != S_SOP && present.phase != S_GAP
               && !present.status && !zero && present.requested != 10'(NUM_PROD)
-              && present.outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[present.channel[4]][i];
+              && present.outstanding < OUTSTANDING_W'(PREFETCH) && !dropped && req_ready[present.channel[4]][i];
 
       // An SRAM reset, or a second stale answer for the same sum, abandons the
       // dump after the packet in progress. Both byte paths must hold that
@@ -461,20 +458,21 @@ module framer
       if (issue) n.requested = present.requested + 10'd1;
       n.outstanding = present.outstanding + OUTSTANDING_W'(issue) - OUTSTANDING_W'(taken);
 
-      // A stale answer is dropped and its sum asked for once more, after the
-      // answers already in flight behind it, which are dropped too. Only the
+      // A held sum that both paths hold as stale is dropped and asked for once
+      // more, and any answer in flight behind it is dropped too. Only the
       // answer to that second request may abandon the dump, so that one upset
-      // of the controller's stale flag costs a request and no data.
+      // of the controller's stale flag costs a read and no data. No request is
+      // issued while a sum is dropped, so that in steady state the retry is
+      // the next read.
       if (ask_again) begin
-        n.requested = present.requested - 10'(in_flight);
-        n.outstanding = present.outstanding - in_flight - OUTSTANDING_W'(taken);
-        n.drop = in_flight - OUTSTANDING_W'(1) + OUTSTANDING_W'(issue);
+        n.requested = present.requested - 10'(present.outstanding);
+        n.outstanding = '0;
+        n.drop = present.outstanding - OUTSTANDING_W'(1);
         n.retry = 1'b1;
       end else if (dropped) begin
         n.drop = present.drop - OUTSTANDING_W'(1);
-      end else if (head && (!next_valid || taken)) begin
-        n.retry = 1'b0;
       end
+      if (taken) n.retry = 1'b0;
 
       // last byte of a status item, and last item of its field
       item_end = (present.field == F_SUMMED || present.field == F_LOST) ? present.index[0] : &present.index[1:0];
@@ -601,7 +599,7 @@ module framer
   always_comb begin
     logic issue;
     issue = s.phase != S_IDLE && s.phase != S_SOP && s.phase != S_GAP && !s.status && !zero_body
-            && s.requested != 10'(NUM_PROD) && s.outstanding < OUTSTANDING_W'(PREFETCH);
+            && s.requested != 10'(NUM_PROD) && s.outstanding < OUTSTANDING_W'(PREFETCH) && !discard;
     req_valid[0] = issue && !sram;
     req_valid[1] = issue && sram;
     req_data = {s.record.dump[1:0], s.channel[5], s.channel[3:0], s.requested};
@@ -613,8 +611,8 @@ module framer
     if (rst_voted || s.aborting) begin
       next_valid <= 1'b0;
     end else begin
-      if (resp_valid[sram] && resp_ready[sram] && !discard) next_valid <= 1'b1;
-      else if (take) next_valid <= 1'b0;
+      if (resp_valid[sram] && resp_ready[sram]) next_valid <= 1'b1;
+      else if (take || discard) next_valid <= 1'b0;
     end
   end
 
