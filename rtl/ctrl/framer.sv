@@ -11,7 +11,9 @@
 module framer
   import xcorr_pkg::*;
 #(
-  parameter int PREFETCH = 12
+  // One read in flight beside the held sum keeps up with the link, and a
+  // stale answer then has at most one other read behind it to drop.
+  parameter int PREFETCH = 2
 ) (
   input  logic        clk_ctrl,
   input  logic [2:0]  rst_n,
@@ -132,6 +134,8 @@ module framer
     logic [12:0] index;
     logic [9:0]  requested;
     logic [OUTSTANDING_W-1:0] outstanding;
+    logic [OUTSTANDING_W-1:0] drop;
+    logic        retry;
     logic        poison;
     logic        status_done;
     logic        empty;
@@ -283,13 +287,22 @@ module framer
   logic       sel_header, sel_status, sel_body, sel_trailer;
   logic       byte_is_data;
   logic       body_wait;
+  logic       sel_answer;
 
   assign sel_header = s.phase == S_HEADER;
   assign sel_status = s.phase == S_BODY && s.status;
   assign sel_body = s.phase == S_BODY && !s.status;
   assign sel_trailer = s.phase == S_TRAILER;
   assign byte_is_data = sel_header || sel_status || sel_body || sel_trailer;
-  assign body_wait = sel_body && (s.index[2:0] == 3'd0) && !next_valid && !zero_body;
+  assign sel_answer = (sel_header || sel_body) && !s.status;
+
+  // The held sum is dropped on the vote when it is stale and not yet asked
+  // for again, or when it was in flight behind such a sum.
+  logic held_stale, discard;
+  assign held_stale = next_stale[0] && next_stale[1];
+  assign discard = sel_answer && next_valid && (s.drop != '0 || held_stale && !s.retry && !zero_body);
+
+  assign body_wait = sel_body && (s.index[2:0] == 3'd0) && !(next_valid && !discard) && !zero_body;
 
   // A record word is counted at each packet that takes it, at the flags byte
   // of a channel packet and at the first item of each word in the status
@@ -351,7 +364,7 @@ module framer
 
   // response taken at the first byte of each sum
   logic take;
-  assign take = tick && sel_body && !zero_body && s.index[2:0] == 3'd0 && next_valid;
+  assign take = tick && sel_body && !zero_body && s.index[2:0] == 3'd0 && next_valid && !discard;
 
   // byte of the current position, from two kept copies of the byte path:
   // copy A sends, copy B feeds the CRC
@@ -398,14 +411,18 @@ module framer
       logic item_end;
       logic field_end;
       logic zero, body, wait_sum, taken;
+      logic answer, dropped, ask_again;
       present = v[i];
       n = present;
 
-      // the datapath's take and wait, from this copy
+      // the datapath's drop, take and wait, from this copy
       zero = present.empty || present.aborting;
       body = present.phase == S_BODY && !present.status;
-      wait_sum = body && present.index[2:0] == 3'd0 && !next_valid && !zero;
-      taken = present.tick == 3'd0 && body && !zero && present.index[2:0] == 3'd0 && next_valid;
+      answer = (body || present.phase == S_HEADER && !present.status) && next_valid;
+      dropped = answer && (present.drop != '0 || held_stale && !present.retry && !zero);
+      ask_again = answer && present.drop == '0 && held_stale && !present.retry && !zero;
+      wait_sum = body && present.index[2:0] == 3'd0 && !(next_valid && !dropped) && !zero;
+      taken = present.tick == 3'd0 && body && !zero && present.index[2:0] == 3'd0 && next_valid && !dropped;
 
       n.tick = (present.tick == 3'd4) ? 3'd0 : present.tick + 3'd1;
       n.status_done = 1'b0;
@@ -428,11 +445,11 @@ module framer
       // read requests run ahead of the bytes
       issue = present.phase != S_IDLE && present.phase != S_SOP && present.phase != S_GAP
               && !present.status && !zero && present.requested != 10'(NUM_PROD)
-              && present.outstanding < OUTSTANDING_W'(PREFETCH) && req_ready[present.channel[4]][i];
+              && present.outstanding < OUTSTANDING_W'(PREFETCH) && !dropped && req_ready[present.channel[4]][i];
 
-      // An SRAM reset or a stale answer abandons the dump after the packet in
-      // progress. Both byte paths must hold the answer as stale, so that an
-      // upset of one path's flag cannot abandon the dump.
+      // An SRAM reset, or a second stale answer for the same sum, abandons the
+      // dump after the packet in progress. Both byte paths must hold that
+      // answer as stale, so that an upset of one path's flag cannot abandon it.
       if ((sram_abort[i] || (taken && next_stale[0] && next_stale[1])) && present.phase != S_IDLE
           && !present.status) begin
         n.aborting = 1'b1;
@@ -440,6 +457,22 @@ module framer
       end
       if (issue) n.requested = present.requested + 10'd1;
       n.outstanding = present.outstanding + OUTSTANDING_W'(issue) - OUTSTANDING_W'(taken);
+
+      // A held sum that both paths hold as stale is dropped and asked for once
+      // more, and any answer in flight behind it is dropped too. Only the
+      // answer to that second request may abandon the dump, so that one upset
+      // of the controller's stale flag costs a read and no data. No request is
+      // issued while a sum is dropped, so that in steady state the retry is
+      // the next read.
+      if (ask_again) begin
+        n.requested = present.requested - 10'(present.outstanding);
+        n.outstanding = '0;
+        n.drop = present.outstanding - OUTSTANDING_W'(1);
+        n.retry = 1'b1;
+      end else if (dropped) begin
+        n.drop = present.drop - OUTSTANDING_W'(1);
+      end
+      if (taken) n.retry = 1'b0;
 
       // last byte of a status item, and last item of its field
       item_end = (present.field == F_SUMMED || present.field == F_LOST) ? present.index[0] : &present.index[1:0];
@@ -473,6 +506,8 @@ module framer
               n.channel = '0;
               n.requested = '0;
               n.outstanding = '0;
+              n.drop = '0;
+              n.retry = 1'b0;
             end
           S_SOP: begin
             n.phase = S_HEADER;
@@ -523,6 +558,8 @@ module framer
             n.phase = S_GAP;
             n.requested = '0;
             n.outstanding = '0;
+            n.drop = '0;
+            n.retry = 1'b0;
             if (present.aborting) begin
               n.phase = S_IDLE;
               n.aborting = 1'b0;
@@ -562,7 +599,7 @@ module framer
   always_comb begin
     logic issue;
     issue = s.phase != S_IDLE && s.phase != S_SOP && s.phase != S_GAP && !s.status && !zero_body
-            && s.requested != 10'(NUM_PROD) && s.outstanding < OUTSTANDING_W'(PREFETCH);
+            && s.requested != 10'(NUM_PROD) && s.outstanding < OUTSTANDING_W'(PREFETCH) && !discard;
     req_valid[0] = issue && !sram;
     req_valid[1] = issue && sram;
     req_data = {s.record.dump[1:0], s.channel[5], s.channel[3:0], s.requested};
@@ -575,12 +612,14 @@ module framer
       next_valid <= 1'b0;
     end else begin
       if (resp_valid[sram] && resp_ready[sram]) next_valid <= 1'b1;
-      else if (take) next_valid <= 1'b0;
+      else if (take || discard) next_valid <= 1'b0;
     end
   end
 
-  assign resp_ready[0] = !sram && sel_body && (!next_valid || take);
-  assign resp_ready[1] = sram && sel_body && (!next_valid || take);
+  // Answers are taken from the header on, so that a stale first sum is asked
+  // for again before the body starts.
+  assign resp_ready[0] = !sram && sel_answer && (!next_valid || take || discard);
+  assign resp_ready[1] = sram && sel_answer && (!next_valid || take || discard);
 
   // A mismatch reaches the next state a cycle late, at the first cycle of the
   // next byte, which is never a start symbol.
