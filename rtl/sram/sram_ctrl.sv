@@ -598,16 +598,22 @@ module sram_ctrl
       D_HEADER: begin
         n.discarding = 1'b0;
         if (own) begin
-          if (in.head_first) n.open[in.head_buffer] = 1'b1;
           if (in.head_buffer) begin
             n.dump_high[1] = in.head_high;
-            if (in.head_first) n.ready[1] = 1'b0;
+            if (in.head_first) begin
+              n.ready[1] = 1'b0;
+              n.open[1] = 1'b1;
+            end
           end else begin
             n.dump_high[0] = in.head_high;
-            if (in.head_first) n.ready[0] = 1'b0;
+            if (in.head_first) begin
+              n.ready[0] = 1'b0;
+              n.open[0] = 1'b1;
+            end
           end
           if (!in.head_lost) begin
-            n.used[in.head_buffer] = 1'b1;
+            if (in.head_buffer) n.used[1] = 1'b1;
+            else n.used[0] = 1'b1;
             n.busy = 1'b1;
             n.si_u = chan_u(in.head_chan);
             n.si_buffer = in.head_buffer;
@@ -663,7 +669,7 @@ module sram_ctrl
     // abandoned.
     if (dec == D_HEADER) begin
       n.other_due = own && in.head_first && !(in.head_last && in.head_lost) && !in.head_dump_zero
-                    && x.open[!in.head_buffer];
+                    && (in.head_buffer ? x.open[0] : x.open[1]);
       n.other_buffer = !in.head_buffer;
     end else begin
       n.other_due = 1'b0;
@@ -700,11 +706,16 @@ module sram_ctrl
     end
 
     if (land) begin
-      if (land_buffer) n.ended1 = '0;
-      else n.ended0 = '0;
-      if (!land_buffer) n.old_marks = 1'b0;
-      n.ready[land_buffer] = 1'b1;
-      n.open[land_buffer] = 1'b0;
+      if (land_buffer) begin
+        n.ended1 = '0;
+        n.ready[1] = 1'b1;
+        n.open[1] = 1'b0;
+      end else begin
+        n.ended0 = '0;
+        n.old_marks = 1'b0;
+        n.ready[0] = 1'b1;
+        n.open[0] = 1'b0;
+      end
       n.snap_copy = 1'b1;
       n.snap_u = '0;
       n.snap_buffer = land_buffer;
@@ -996,9 +1007,11 @@ module sram_ctrl
     state_t own;
     fixed_t fixed_own;
     prepared_t prepared_own;
+    kept_t kept_own;
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign own = v[i];
+    assign kept_own = kept_v[i];
     assign fixed_own = fixed_v[i];
     assign prepared_own = prepared_v[i];
 
@@ -1007,12 +1020,12 @@ module sram_ctrl
       in_copy.table_flag = bits_v[i][1];
       in_copy.table_ended = bits_v[i][0];
       in_copy.table_marks = kept_marks[i];
-      in_copy.kept_landing = kept_v[i].landing;
-      in_copy.kept_buffer = kept_v[i].landing_buffer;
-      in_copy.kept_open = kept_v[i].open;
-      in_copy.kept_used = kept_v[i].used;
-      in_copy.kept_high = kept_v[i].dump_high;
-      in_copy.kept_zero_last = kept_v[i].zero_last;
+      in_copy.kept_landing = kept_own.landing;
+      in_copy.kept_buffer = kept_own.landing_buffer;
+      in_copy.kept_open = kept_own.open;
+      in_copy.kept_used = kept_own.used;
+      in_copy.kept_high = kept_own.dump_high;
+      in_copy.kept_zero_last = kept_own.zero_last;
       in_copy.request_ok = prepared_own.request_seen && request_valid_copy[i];
       in_copy.shadow_pending = shadow_pending[i];
       in_copy.compared = own.phase == 3'd2 && own.kind_old != K_NONE;
@@ -1156,10 +1169,12 @@ module sram_ctrl
     kept_t kept;
     /* verilator lint_on UNUSEDSIGNAL */
     sample_t stage [3];
+    sample_t last;
     logic [1:0] running;
 
     assign own = v[i];
     assign kept = kept_v[i];
+    assign last = stage[2];
 
     initial begin
       running = '0;
@@ -1173,8 +1188,8 @@ module sram_ctrl
       stage[2] <= stage[1];
     end
 
-    assign kept_d[i] = (running[1] && !stage[2].init) ? stage[2].kept : kept_v[i];
-    assign toggle_d[i] = toggle_v[i] ^ (running[1] && stage[2].flip);
+    assign kept_d[i] = (running[1] && !last.init) ? last.kept : kept_v[i];
+    assign toggle_d[i] = toggle_v[i] ^ (running[1] && last.flip);
 
     always_comb begin
       kept_marks[i] = table_marks[i];
@@ -1538,7 +1553,7 @@ module sram_ctrl
                         && scrub_word[5] == s.snap_buffer;
         op_issue.refresh = op_issue.snap;
         // a buffer that no short integration has written since configuration holds no codewords
-        op_issue.quiet = !scrub_count && scrub_area != 2'd2 && !s.used[scrub_area[0]];
+        op_issue.quiet = !scrub_count && scrub_area != 2'd2 && !(scrub_area[0] ? s.used[1] : s.used[0]);
       end
       default: ;
     endcase
