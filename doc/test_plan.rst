@@ -802,7 +802,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        before, every channel with its sums.
      - resets, counts and landed dumps
      - CI
-     - failing on c6be764 (known issue 23): dump 0 is never reported
+     - passing on b464348; failed on c6be764: dump 0 is never reported
        landed, and dump 2 lands at its 31st channel
    * - ``sram_reset_landing_copy``
      - The same dumps, with the SRAM reset in the 32-frame copy of dump 0's
@@ -811,7 +811,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        and 2 must land whole.
      - resets, counts and landed dumps
      - CI
-     - failing on c6be764 (known issue 23): dump 0 is never reported
+     - passing on b464348; failed on c6be764: dump 0 is never reported
        landed, and dump 2 lands at its 31st channel
    * - ``sram_reset_landing_orphan``
      - The same dumps. The reset takes the header of channel 6 of dump 0 out
@@ -820,7 +820,9 @@ The frame store rows are from a clean checkout of commit 73ff895.
        and dumps 1 and 2 must land whole.
      - resets, counts and landed dumps
      - CI
-     - passing on c6be764, dump 0 lands at channel 6's header in dump 1
+     - passing on b464348; passed on c6be764 as well, where dump 0 lands at
+       channel 6's header in dump 1, and failed on 52740d4 (dump 0 not
+       landed by the 31st channel of dump 1)
    * - ``sram_reset_landing_orphan_lost``
      - As ``_orphan``, but the reset takes out the lost header of channel 6
        and the header of channel 22 behind it. Channel 22 then ends dump 0
@@ -829,7 +831,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        buffer, must not land before its 32nd channel.
      - resets, counts and landed dumps
      - CI
-     - failing on c6be764 (known issue 23): dump 0 is never reported
+     - passing on b464348; failed on c6be764: dump 0 is never reported
        landed, and dump 2 lands at its 31st channel
    * - ``sram_reset_landing_lost_opening``
      - Controller alone. A start abandons dump 1 with 31 channels ended,
@@ -841,7 +843,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        reset.
      - resets, counts and landed dumps
      - CI
-     - passing on d822bfb; failed on 52740d4
+     - passing on b464348; failed on 52740d4
        (``FAIL at 5363.942 us: dump 1 landed by its 31st channel``, landing
        at the end of u = 15)
    * - ``sram_reset_landing_short_zero``
@@ -852,7 +854,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        with a summed count of one per channel.
      - resets, counts and landed dumps
      - CI
-     - passing on d822bfb; failed on 52740d4
+     - passing on b464348; failed on 52740d4
        (``FAIL at 3190.259 us: dump 0 landed by its 31st channel``, landing
        at its 16th end, and every read then answered stale)
    * - ``framer_record_upset``
@@ -864,8 +866,19 @@ The frame store rows are from a clean checkout of commit 73ff895.
        readout.
      - memories, scrubbing
      - CI
-     - failing on c6be764 (known issue 23): 10 corrected events, 5 in each
-       pass
+     - failing on b464348, listed in ``UNIT_KNOWN_FAIL`` (known issue 20):
+       no event, since the framer's copy of the word is rewritten from the
+       sequencer's copy in the same quiet part, before its first use; 10
+       corrected events, 5 in each pass, on c6be764
+   * - ``framer_record_upset_use``
+     - The same run, with the bit flipped in the first cycle in which the
+       framer addresses the word outside its quiet parts, before it takes
+       the word. Exactly one memory 2 corrected event over both passes, none
+       in pass 1, and the word clean after the readout.
+     - memories, scrubbing
+     - CI
+     - passing on b464348; failed on c6be764 (10 corrected events, 5 in each
+       pass)
 
 Model tests
 -----------
@@ -913,27 +926,30 @@ Fault campaigns
        the array never stalls or misaligns, and every retry is counted.
      - DR-6
      - full
-     - partial: 18 upsets in three runs over eight units, 20 packets judged a
-       run, no stall, cadence held, worst damage one sum off by the flipped
-       bit's weight (``runs/fault_campaigns.md``)
+     - partial: 108 upsets in twelve runs on 9d27bea, no stall, cadence
+       held; run 9 lost the rest of a dump through the framer's stale flag
+       (DR-59, repaired since, not run again); the others within one short
+       integration, a packet or a status field (``runs/fault_campaigns.md``)
    * - ``fault_stale_upset``
      - ``fault_cycle`` in the fault harness to the end of dump 0's readout,
-       with seven upsets of the register that holds a held sum's stale flag,
-       each in a different packet. All 65 packets of dump 0 must arrive and
+       with seven upsets of one byte path's register that holds a held sum's
+       stale flag, each in a different packet. All 65 packets of dump 0 must arrive and
        match the model (``make fault-plan-fault_stale_upset``).
      - DR-59
      - full (``make top-repair``)
-     - failing on c6be764 (DR-59): the upset at 7,000.310 us abandons the
-       dump, 2 of 65 packets arrive, one with a complemented CRC
+     - passing on b464348, 65 of 65 packets, masked; failed on c6be764
+       (DR-59): the upset at 7,000.310 us abandons the dump, 2 of 65 packets
+       arrive, one with a complemented CRC
    * - ``fault_abort_meta``, ``fault_abort_sync``
      - The same run with one upset of the first or the second stage of the
        SRAM abort synchronizer into the control domain. All 65 packets of
        dump 0 must arrive and match the model.
      - DR-59
      - full (``make top-repair``)
-     - failing on c6be764 (DR-59): the first stage's upset at 8,910.862 us
-       lets 7 of 65 packets arrive, the second stage's at 20,000.333 us 32,
-       the last of each with a complemented CRC
+     - passing on b464348, 65 of 65 packets each, masked; failed on c6be764
+       (DR-59): the first stage's upset at 8,910.862 us lets 7 of 65 packets
+       arrive, the second stage's at 20,000.333 us 32, the last of each with
+       a complemented CRC
    * - ``fault_stale_sram``
      - The same run with upsets of the SRAM side's single registers that carry
        a sum's stale flag: four of the operation record's stale bit in
@@ -941,7 +957,11 @@ Fault campaigns
        and SRAM 1. All 65 packets of dump 0 must arrive and match the model.
      - DR-59
      - full (``make top-repair``)
-     - STATUS_STALE_SRAM
+     - passing on b464348, 65 of 65 packets, masked; failed on be5c2c1,
+       which holds the stale flag in both byte paths but takes the SRAM
+       side's flag as it comes: 2 of 65 packets, the dump abandoned. Whether
+       each upset of the record's bit fell in a frame holding a read was not
+       traced on b464348
 
 Synthesis and place and route
 -----------------------------

@@ -53,28 +53,33 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Figures below name their commit. The latest RTL is that of 9d27bea, which
-repairs fourteen faults found by driving the top level from its ports (lost
-frames and dumps around the block wrap, resets and reacquisitions, lane
-enables, the scrubber with `RUN` clear, the timebase snapshot, the SRAM pins
-and their I/O cells, idle symbols between packets, relocks after an outage,
-the restore's start and the dump record's counts), each with an acceptance
-test that failed before (`runs/top_repairs.md`). Its parent 8ff8e54 adds to
-19b21f9 the held-count store of the SRAM controllers, the per-copy
-shadow-restore check (DR-51), the read-token check bit (DR-30), the SPI port
-ignoring transfers begun in a reset, the error log's walk kept through a
-reset (DR-41), the SRAM reset released after the control domain (DR-32) and
-the retimed corner timebase and plane drain. Since
-5af57d9 the lanes of a group share one frame path, the array's quarter nodes
-share operand and control registers, the error log keeps its lane counts in
-block RAM, the corner turn, sequencer and SRAM controllers were cut and
-retimed, every dump opened at a boundary lasts exactly its M, the link and
-control resets were fixed, and the RTL takes forms Icarus can read. The long
-top-level simulations ran on 532eb42, which has all of that but the Icarus
-forms (known issue 8), the framer's and SPI port's voted reset (89f655e,
-known issue 6) and the SRAM controller's per-copy table registers (DR-38 to
-DR-40). Rows that name an earlier commit have not been run again. The CI run
-is recorded at the end of this section.
+Figures below name their commit. The latest RTL is that of f0b454c, which
+writes b464348's logic in forms Icarus elaborates. b464348 finishes three
+repairs of 9d27bea: an SRAM reset in any cycle of a landing keeps the ended
+dump and the next dump in that buffer waits for all its channels, a dump-
+record word in error is counted once and the set being read is scrubbed, and
+one upset of a stale flag or of the SRAM-abort synchronizer no longer abandons
+a dump (DR-59). 9d27bea repairs fourteen faults found by driving the top level
+from its ports (lost frames and dumps around the block wrap, resets and
+reacquisitions, lane enables, the scrubber with `RUN` clear, the timebase
+snapshot, the SRAM pins and their I/O cells, idle symbols between packets,
+relocks after an outage, the restore's start and the dump record's counts),
+each with an acceptance test that failed before (`runs/top_repairs.md`). Its
+parent 8ff8e54 adds to 19b21f9 the held-count store of the SRAM controllers,
+the per-copy shadow-restore check (DR-51), the read-token check bit (DR-30),
+the SPI port ignoring transfers begun in a reset, the error log's walk kept
+through a reset (DR-41), the SRAM reset released after the control domain
+(DR-32) and the retimed corner timebase and plane drain. Since 5af57d9 the
+lanes of a group share one frame path, the array's quarter nodes share operand
+and control registers, the error log keeps its lane counts in block RAM, the
+corner turn, sequencer and SRAM controllers were cut and retimed, every dump
+opened at a boundary lasts exactly its M, the link and control resets were
+fixed, and the RTL takes forms Icarus can read. The long top-level simulations
+ran on 532eb42, which has all of that but the Icarus forms (known issue 8),
+the framer's and SPI port's voted reset (89f655e, known issue 6) and the SRAM
+controller's per-copy table registers (DR-38 to DR-40). Rows that name an
+earlier commit have not been run again. The CI run is recorded at the end of
+this section.
 
 | Target | State | Figure and record |
 |---|---|---|
@@ -82,25 +87,25 @@ is recorded at the end of this section.
 | Bit-exact reference model and its tests | met | `make model-test`, 168 tests pass on 532eb42, the dump lengths after a change of M included |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
-| Unit tests written from the documents | partly | all pass on 9d27bea's RTL, the eight acceptance tests of the repairs included, but six review tests of the held-count store and the framer kept as listed misses (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20) |
-| Top-level testbench bit-exact against the model in CI | partly | the repairs' acceptance tests (`make top-repair`) pass on 9d27bea but `top_record_upset` (known issue 23), each having failed on 644cfc8 (`runs/top_repairs.md`); `top_smoke` passes with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
+| Unit tests written from the documents | partly | all pass on f0b454c (b464348's logic), the acceptance tests of the repairs included (the six SRAM-reset landing cases and `framer_record_upset_use` added), but seven kept as listed misses: six review tests of the held-count store and the framer and `framer_record_upset` (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20) |
+| Top-level testbench bit-exact against the model in CI | partly | the repairs' acceptance tests (`make top-repair`): `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` not finished on b464348 when this was written, each having failed before its repair (`runs/top_repairs.md`); `top_smoke` on a386bfb (every repair of the round but the stale retry) had received 130 of its 260 packets, not yet judged, when this was written, and it passes with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
 | Reset of each domain alone | partly | on 9d27bea's RTL `top_reset_core` and `top_reset_control` (195 of 195 packets each), `top_reset_sram` (144) and `top_reset_link` (143) pass with the new pin, snapshot and idle checks; `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
 | SRAMs on 3.3 V banks at the top and bottom | not met, the package prevents it | SRAM 0 is on the top banks 0 and 1; SRAM 1 takes all 48 balls of bank 3 on the right edge and 10 of the 14 of bank 4 at the bottom, so 48 of its 58 pins sit on the right side beside the right harness's bank 2 (`doc/interface_pins.rst`, known issue 22) |
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
-| Design fits the device | met | TRELLIS_COMB 76,197 of 83,640 (91.1%), TRELLIS_FF 59,417 (71.0%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea's RTL (reference placement of `runs/pnr_repairs.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 72,794 and 57,518 on the held-count branch alone (0907e69, `runs/held_count_ram.md`); 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
-| Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 19b21f9, with the blind spots of known issue 4 |
-| Placement of the full top level | partly | on 9d27bea's RTL legal on seeds 2 and 4 with the copies' stripes and on seed 1 without them, not on seeds 1 and 3 with them (`runs/pnr_repairs.md`); met on 532eb42, legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
-| Routing of the full top level | met on 1a985a2 only | not on 9d27bea's RTL at the stop: router2 at 10,789 overused wires at iteration 81 without the stripes (seed 1), and at 150,414 and 119,603 at iterations 3 and 5 with them (seeds 2 and 4), when the record was written (`runs/pnr_repairs.md`); seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL, with the registers of rows and controllers kept apart and a timing-driven reference, router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
-| Every clock at its target after routing | not met | estimates after placement on 9d27bea's RTL without the stripes, seed 1: `clk_core` 54.82 MHz, `clk_ctrl` 52.81, `clk_sram` 66.79, lanes 73.30 and 67.77, and with them on seed 4: 43.44, 43.28, 62.15, 60.22 and 59.08 (`runs/pnr_repairs.md`); best on seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`); estimates after placement on 19b21f9's RTL with registers kept apart and a timing-driven reference: 60.07, 49.28, 59.32, 98.75 and 83.97 (`runs/pnr_merges.md`, known issue 1) |
+| Design fits the device | met | TRELLIS_COMB 76,601 of 83,640 (91.6%), TRELLIS_FF 59,827 (71.5%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
+| Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on b464348 (249 triplicated registers in 747 copies), with the blind spots of known issue 4 |
+| Placement of the full top level | partly | on 9d27bea's RTL legal without the copies' stripes on seeds 1, 2 and 3, with them on seeds 2 and 4 but not 1 and 3 (`runs/pnr_repairs.md`); the latest RTL, b464348, has not been placed; met on 532eb42, legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
+| Routing of the full top level | met on 1a985a2 only | not on 9d27bea's RTL: without the stripes four runs stood between 8,428 and 10,187 overused wires at best after 117 to 164 router2 iterations, about three hours each, and were stopped; with the stripes router2 started at 135,534 and 122,080 (`runs/pnr_repairs.md`); two thirds of the overuse in the right half of the die (`scripts/congestion_picture.py`); b464348 not routed; seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
+| Every clock at its target after routing | not met | estimates after placement on 9d27bea's RTL without the stripes: `clk_core` 48.26 to 54.82 MHz, `clk_ctrl` 46.25 to 52.81, `clk_sram` 55.14 to 66.79, lanes 61.10 to 73.30 over seeds 1 to 3 (`runs/pnr_repairs.md`); hold is read from a routed run's log by `pnr_report.py` since 0f2d9b9 and has no routed run yet; best routed, seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`, known issue 1) |
 | Clock crossings bounded in the routed delays (DR-7) | not met | `make crossings` on the routed seed 1 of df5c7a5: 182 problems in 2,497 crossings (`runs/pnr_routed.md`, known issue 16) |
 | Bitstream packs | met on df5c7a5 | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
 | Triplicated copies in three separate placement regions | partly | on 9d27bea's RTL the stripes legalise on seeds 2 and 4 only (`runs/pnr_repairs.md`); default in `make pnr`, `check_regions` passing on seeds 1 and 2 of 19b21f9's RTL (`runs/pnr_regions.md`, known issue 7) |
 | Units out of context a third above their clocks | partly | met on seeds 1 to 3: lane core 224.4, 217.3, 225.1 and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, plane with drain 114.8, 114.9, 111.3 against 120 (`runs/ooc_units.md`), SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
 | Planted bugs caught in CI | met | 12 rows drawn, 9 live, all 9 caught, one in the constraints and one in the flow settings (`make plant`, `make plant-netlist`, `runs/planted_bugs.md`) |
 | Four-state run after reset | met | `make fourstate` in CI: no X or Z on any control output in 50 us after the last reset, on 19b21f9, with a planted reset loss caught (`runs/fourstate.md`) |
-| SRAM pad paths against the external timing budget | met out of context | `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.78 to 1.23 ns, on 9d27bea's RTL; 128 of 130 outside on 644cfc8 (`runs/sram_pads.md`); not checked on a routed image (known issue 23) |
+| SRAM pad paths against the external timing budget | met out of context | `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.756 to 1.118 ns, on b464348; 0.78 to 1.23 ns on 9d27bea; 128 of 130 outside on 644cfc8 (`runs/sram_pads.md`); not checked on a routed image (known issue 23) |
 | Smoke test on the synthesized netlist | not met | with a DP16KD model both packets arrive on 503e60a's netlist, one with a false loss flag from the drain lane's netlist (`runs/netlist_smoke.md`, known issue 18) |
 | Fault campaigns | partly | protected: 11,663 upsets over every bit of all 735 triplicated register copies and 87 reset-chain copies and every RAM class on 9d27bea's RTL with plans made again, no escape; 10,836 on 19b21f9; datapath: 108 upsets on 9d27bea's RTL, one run abandoned a dump through the framer's `next_stale` and then timed out with extra packets, not analysed; on 19b21f9 two single registers lost the rest of a dump (`runs/fault_campaigns.md`, known issue 6) |
 | Stated rates in a full-length run | met | `make full-rate` at M = 77 on 19b21f9's RTL: 6.6000 G products/s, 131.26 of 168 M SRAM words/s, each readout ending 43.5 ms before the next dump ends (`runs/rates.md`) |
@@ -110,23 +115,31 @@ The packed design is 73,345 logic cells on 8ff8e54's RTL against the requirement
 estimate of 50,500 LUTs. The estimate is not a target; `runs/area_units.md` gives the cells of
 every unit beside its estimate before and after the cuts.
 
-A CI run of dc2117c (RTL of 9d27bea) from a clean clone, with an empty HOME,
-took 15 minutes (911 s) and ended with `ci: 18 passed, 0 failed`: 77 unit
-tests passing and the six review tests of known issue 20 failing as listed,
-185 model tests, `check-tmr` with no module listed (245 triplicated registers
-in 735 copies), `check-merges` passing with its two named cases,
+A CI run of f0b454c (b464348's logic) from a clean clone, with an empty HOME,
+took 15 minutes (898 s) and ended with `ci: 18 passed, 0 failed`: 84 unit
+tests passing and the seven tests of known issue 20 failing as listed, 185
+model tests, `check-tmr` with no module listed (249 triplicated registers in
+747 copies), `check-merges` passing with its two named cases,
 `netlist-models` and `netlist-rams`, the planted bugs caught, the four-state
-run and the first packets of `top_smoke` passing. Rows above that name no
-commit are from this run.
+run and the first packets of `top_smoke` passing. The run of c20c05f before
+it failed `make fourstate`, because Icarus could not elaborate four
+statements of the SRAM controller, which f0b454c rewrites. Rows above that
+name no commit are from this run.
 
 ## Known issues
 
 1. **No clock meets its target in a routed image, and the image is still
-   denser than nextpnr routes quickly.** The repaired RTL of 9d27bea packs to
-   76,197 logic cells (91.1%). Placed without the copies' stripes on seed 1 it
-   is estimated at 54.82 MHz for `clk_core`, 66.79 for `clk_sram`, 52.81 for
-   `clk_ctrl`, and 73.30 and 67.77 for the lane clocks, and no run of it had
-   routed at the stop (`runs/pnr_repairs.md`). Before the repairs the packed image was 72,794 logic
+   denser than nextpnr routes.** The RTL of b464348 packs to 76,601 logic
+   cells (91.6%) and that of 9d27bea to 76,197 (91.1%). Placed without the
+   copies' stripes, 9d27bea is estimated at 48.26 to 54.82 MHz for
+   `clk_core`, 55.14 to 66.79 for `clk_sram`, 46.25 to 52.81 for `clk_ctrl`
+   and 61.10 to 73.30 for the lane clocks on seeds 1 to 3. Four routings of
+   it stood between 8,428 and 10,187 overused wires at best after about three
+   hours of router2 and were stopped. The overuse is spread over 16,000 nets,
+   two thirds of it in the right half of the die, so the limit is the fill
+   itself rather than a hot spot (`runs/pnr_repairs.md`). The cells counted by
+   unit in `runs/area_packed.md` offer cuts of about 3,200, which would leave
+   the image above the 81.8% at which 1a985a2 routed. Before the repairs the packed image was 72,794 logic
    cells (87.0%) with the held-count store (0907e69). Synthesis had merged
    equal registers of different rows and controllers, wiring one row's
    register across the die, and the wirelength-only reference placement drew
@@ -145,9 +158,10 @@ commit are from this run.
    (`runs/pnr_timing_driven.md`) and the density cuts with registers kept
    apart (`runs/pnr_cuts.md`, `runs/pnr_merges.md`). The limit is the
    congestion in the block RAM rows of the corner turn and the plane and by
-   SRAM 1, and the core's long paths between the units' rows. Hold has not
-   been examined, no other seed has routed, and `make bit` stops on the
-   timing failure. Logic rectangles for the lane groups and SRAM controllers
+   SRAM 1, and the core's long paths between the units' rows. `pnr_report.py`
+   fails a routed run on any hold violation of nextpnr's analysis, but no run
+   has routed since it does, no other seed has routed, and `make bit` stops on
+   the timing failure. Logic rectangles for the lane groups and SRAM controllers
    kept the static placer's legalisation busy for 90 minutes and are not in
    the flow.
 2. **Units short of the one-third margin out of context**, which the full
@@ -191,23 +205,28 @@ commit are from this run.
    dump after a timebase reacquisition can reach M + 64 short integrations
    (10.08 s at M = 7629). A fix for dump 0 is worked out in the run record
    but would delay every scenario's first packet by up to a dump period.
-6. **Two single registers can lose the rest of a dump.** On the repaired RTL
-   of 9d27bea the protected campaign, with plans made again, masked all
-   11,663 upsets, and the datapath campaign's run 9 lost the rest of a dump
-   through `next_stale` again and then timed out with 42 extra packets, which
-   has not been analysed (`runs/fault_campaigns.md`). The protected
-   campaign on 19b21f9 applied 10,836 upsets to every bit of all 690
-   triplicated register copies and 87 reset-chain copies and to every RAM
-   class, and every packet matched the fault-free run but for its corrected
-   counts. The datapath campaign of 108 upsets found no stall, misalignment
-   or loss of cadence, but one upset of the framer's `next_stale` or of the
-   single `u_sram_abort` synchronizer abandons the rest of the dump being
-   read out, against the one-short-integration bound (`fault_bisect_5`,
-   `fault_bisect_6`, `runs/fault_campaigns.md`). An upset of the framer's
-   `crc` or `mismatch_seen` sends a bad-CRC packet that no count records.
-   The campaigns ran before the held-count store, and the store's words are
-   not yet in the protected campaign's RAM classes (DR-55). 108 datapath
-   upsets are weak evidence for the datapath's bits.
+6. **Fault campaigns were not run on the latest RTL.** On 9d27bea the
+   protected campaign, with plans made again, masked all 11,663 upsets over
+   every bit of all 735 triplicated register copies, 87 reset-chain copies
+   and every RAM class, and the datapath campaign of 108 upsets found no
+   stall, misalignment or loss of cadence. Its run 9 lost the rest of a dump
+   through the framer's single stale flag `next_stale` (DR-59), and the
+   bisection found two more single registers on the stale path, the SRAM
+   readout's held answer and the operation record's stale bit
+   (`runs/fault_campaigns.md`). Since b464348 the framer holds the stale flag
+   in both byte paths, asks again for a sum answered stale and abandons a
+   dump only on a second stale answer, and the SRAM abort reaches each framer
+   copy through its own voted synchronizer. The four plans of upsets in these
+   registers (`make top-repair`) each lost the dump before and are masked on
+   b464348, 65 of 65 packets. The SRAM controller's
+   and the framer's state changed after 9d27bea, so the campaign plans were
+   made again on b464348. The protected campaign on them had not finished when
+   this was written, and the datapath campaign has not run on them.
+   An upset of the framer's `crc` or `mismatch_seen` still sends a bad-CRC
+   packet that no count records, and one upset of `summed_count` or
+   `next_valid` stops the readout (DR-57, DR-58, known issue 20). The
+   held-count store's words are not among the RAM classes (DR-55), and 108
+   datapath upsets are weak evidence for the datapath's bits.
 7. **The copies' stripes cost wire and do not route.** `make pnr` places
    each copy of 39 blocks in a stripe of its own, four tiles from its
    neighbours (837 per-copy instances in 13 forms, `u_next` included), and
@@ -255,9 +274,10 @@ commit are from this run.
     (`sram_reset_order`); `top_reload_defaults` has not run on it.
 14. **Resets.** `top_reset_control`, `top_reset_link` and `top_reset_sram`
     pass with every packet on 9d27bea's RTL (`runs/top_repairs.md`) and on
-    532eb42 (`runs/reset_scenarios.md`), and the lane resets on 91c0b08, but
-    `top_reset_core` passes with 195 of 195 on 9d27bea, but the lane resets
-    have not run on the RTL of the cuts. A recording walk owed before a control reset
+    532eb42 (`runs/reset_scenarios.md`), and `top_reset_core` with 195 of
+    195 on 9d27bea, but none of them has run on b464348, whose SRAM landing
+    after a reset changed, and the lane resets have not run on the RTL of the
+    cuts. A recording walk owed before a control reset
     now runs to its end through it (DR-41, `error_log_counts`). `top_reset_sram`
     clears `RUN` over the reset, so no drain meets it; an SRAM reset during a
     drain and the first-cycle accesses after link and SRAM resets are covered
@@ -299,8 +319,13 @@ commit are from this run.
     is never counted (DR-53); the crossing table and fault campaign lack the
     store (DR-54, DR-55); the scrub table lacks it (DR-56); and, already in
     503e60a, one upset of the framer's `summed_count` or `next_valid` stops
-    the readout until a link reset (DR-57, DR-58, serious).
-21. **Runs on the merged RTL.** `top_smoke` passes with 260 of 260 packets
+    the readout until a link reset (DR-57, DR-58, serious). Also listed is
+    `framer_record_upset`, which expects one corrected count for an upset of
+    the framer's copy of the dump record made in a quiet part; the sequencer
+    rewrites that word from its own copy before the framer reads it, so
+    nothing is counted. Counting it would need a read port on the framer's
+    copy in the core domain, about 250 LUTs by estimate.
+21. **Runs on the merged RTL.** `top_smoke` had not finished on the latest RTL's parent a386bfb when this was written, and it with 260 of 260 packets
     on 9d27bea's RTL (125.33 ms simulated in 142 minutes) and the control,
     SRAM and link reset scenarios with every packet, but the lane and reload
     scenarios last ran on 532eb42 and earlier. `check_merges` passes with two named
@@ -321,36 +346,46 @@ commit are from this run.
 23. **What the repairs of the top-level faults leave open.** Each repair has
     an acceptance test that failed before it (test plan), and these cases
     remain:
-    - An SRAM reset after a boundary still loses the ended dump in three
-      cases: a lost header with no sums that the reset empties from the FIFO,
-      a reset during the 32-frame copy of a landed dump's counts, and a dump
-      whose header the reset took out of the FIFO and that never lands, which
-      makes the next dump in that buffer land one channel early. The register
-      that remembers a channel cut off by the reset (`u_cut`) samples state
-      that the asynchronous reset clears, so in about one reset in 10^5 it can
-      name the wrong channel.
-    - With `RUN` clear the scrubber walks both buffers, and after power-up a
-      buffer that no dump has written holds words that are not codewords, so
-      each walk counts them as uncorrectable until drains write them. `RUN` is
-      set at reset, so only a user who clears it before the first dumps sees
-      this.
+    - An SRAM reset after a boundary keeps the ended dump and lands it once,
+      flagged partial, in every case the acceptance tests drive, and the next
+      dump in that buffer waits for all 32 channels. A dump whose end the
+      reset removed lands when that channel's header of the next dump arrives,
+      up to 16 blocks late. A second SRAM reset in the one `clk_sram` cycle
+      between a header that finds a channel's end missing and the mark it sets
+      loses that end, and the dump never lands. Dump 65,536 and every 65,536th
+      after it is taken for dump 0, so a reset while the dump before it lands
+      can lose that dump. After a core reset that left ended marks in buffer
+      0, a dump 0 shorter than one short integration can still land before
+      all its channels end if an SRAM reset falls in it. The channel table is
+      written in the cycle a reset begins from state that the reset clears
+      asynchronously, so such a reset can change an ended mark; how often is
+      not known.
+    - With `RUN` clear the scrubber counts no errors in a buffer that no short
+      integration has written since configuration, and counts every error in
+      one that has, words never written included.
     - The SRAM read capture registers cannot go into the I/O cells, because an
       ECP5 I/O cell has one clock and the data pads' output registers take
       `clk_sram` while the capture takes `clk_cap`. `make sram-pads` holds them
       within three tiles of their pads, but in the whole image the same
       regions stalled the reference placement, so there they go where the
-      placer puts them and their pad paths are checked on no routed image. nextpnr does not time an I/O-cell register
-      through its output buffer, so the budget's clock-to-pad figure stays
-      assumed. An SRAM PLL unlock still resets the SRAM domain at once and can
-      cut a write short, and the pins' record of the command in flight is a
-      single copy.
+      placer puts them and their pad paths are checked on no routed image.
+      nextpnr does not time an I/O-cell register through its output buffer,
+      so the budget's clock-to-pad figure stays assumed. An SRAM PLL unlock
+      still resets the SRAM domain at once and can cut a write short, and the
+      pins' record of the command in flight is a single copy.
     - The framer's held record of the dump it sends is triplicated and grew
-      the framer out of context from 2,089 to 3,183 LUTs and 669 to 1,118
-      flip-flops. Its copy of the dump's counts is not scrubbed while it is
-      read out (up to 56 ms), and a record word in error counts once for every
-      packet that uses it, up to five times a pass. `top_record_upset`, which
-      allows one count for each upset, therefore fails with 3 corrected words
-      in memory 2 against 2, a listed miss of `make top-repair`.
+      the framer out of context from 2,089 to 3,183 LUTs on 9d27bea. A record word in
+      error is counted once, at its first use, because the sequencer rewrites
+      the set being read from its own copy in the framer's quiet parts. An
+      upset of the framer's copy that such a rewrite reaches first is never
+      counted (`framer_record_upset`, known issue 20), and after a core reset
+      during the readout, or while drain losses keep the engine from scrubbing
+      for a whole quiet part, a word in error counts at every use, up to five
+      times a pass.
+    - The framer asks once more for a sum answered stale, with a prefetch of
+      two sums. Each read of the SRAM controller is answered within about
+      0.4 us, but a read slower than 37 control cycles would put one idle
+      symbol into the packet for each retry, which the interface allows.
     - The per-channel marks that close a dump ended by a reacquisition are
       datapath, so one upset can make one channel of that dump read zeros or
       an older dump. The dump before a reacquisition is lost if its readout
@@ -361,7 +396,3 @@ commit are from this run.
       a lane that numbers its frames near block 0 can meet. A `LANE_ENABLE`
       write completed in the last 7 core cycles before a block's read starts
       may act one block later than the model's rule.
-    - `u_sram_abort` and the core's PLL-lock synchronizer still feed
-      triplicated state from one synchronizer each (DR-59), and the committed
-      fault plans address drain-lane state bits by position, which the closing
-      walk moved; they were not regenerated.

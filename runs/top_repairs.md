@@ -68,3 +68,43 @@ The sums of `timebase_reacquire_dump` are not checked, because the model does
 not cover a reacquisition, and `readout_core_reset` compares only the first
 three packets with the model. The rules of the three SRAM reset cases that the
 repair does not close (README, known issue 23) have no test.
+
+## Repairs finished on b464348
+
+A second round mended what the first left open: SRAM resets that still lost
+the ended dump or let the next dump in its buffer land early, the dump record
+counted at every packet that used a word in error, and the single registers
+of DR-59 that abandon a dump. The tests were written from the documents apart
+from the repairs, and each failed before its repair. The unit tests run in
+CI; the plans run in the fault harness under `make top-repair`.
+
+| Repair | Test | Before | After |
+|---|---|---|---|
+| An opening header ends the channel's previous dump when the reset took the end out of the FIFO (d9638e2, 68bc3d9) | `sram_reset_landing_lost_header`, `_orphan_lost` | c6be764: dump 0 never landed, dump 2 landed at its 31st channel | pass |
+| An interrupted landing copy starts again with zero counts (d9638e2) | `sram_reset_landing_copy` | c6be764: as above | pass |
+| A later header takes back an old ended mark; dump 0's first header after another dump's counts as a start (b984f7c, 63354d6) | `sram_reset_landing_lost_opening`, `_short_zero` | 52740d4: landed at the 31st and the 16th end | pass |
+| The set of the dump record being read is rewritten from the sequencer's copy in the framer's quiet parts (7e73f0e) | `framer_record_upset_use` | c6be764: 10 corrected events for one upset, 5 a pass | pass, one event |
+| | `top_record_upset` | 9d27bea: 3 corrected words against 2 | pass on be5c2c1, no corrected word, since both upsets were rewritten before use |
+| | `framer_record_upset` | c6be764: 10 events | fails, no event: the word is rewritten before its first use (listed, known issue 20) |
+| Stale flag held in both byte paths (c89f333) | `fault_stale_upset` | c6be764: dump abandoned, 2 of 65 packets | masked on be5c2c1 and b464348, 65 of 65 |
+| SRAM abort through a voted synchronizer per framer copy (7e73f0e) | `fault_abort_meta`, `fault_abort_sync` | c6be764: 7 and 32 of 65 packets | masked on b464348, 65 of 65; `fault_abort_meta` masked on be5c2c1 too |
+| A sum answered stale is asked for again (f81604a to e56ac76) | `fault_stale_sram` | be5c2c1: 2 of 65 packets | masked on b464348, 65 of 65 |
+
+The SRAM and framer acceptance runs of the first round that are still
+`make top-repair`'s were run on be5c2c1, which has the record and stale-flag
+repairs of the framer and the first SRAM landing repair: `top_repair_sram_pins`,
+`top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`,
+`top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass. The run
+was stopped by mistake before `top_window_late`, `timebase_reacquire_dump` and
+`fault_abort_sync` ended, and the first two were run again on b464348:
+`timebase_reacquire_dump` passes (31.44 ms simulated in 36 minutes), and
+`top_window_late` had not finished when this was written.
+
+The four plans and the protected campaign ran side by side on b464348 in the
+fault harness at 2.3 ms a minute. `top_smoke` ran on a386bfb, which has every
+repair of this round but the retry of a stale sum: it had not finished when this was written.
+
+f0b454c rewrites four statements of the SRAM controller in forms Icarus
+elaborates, after the CI run of c20c05f failed `make fourstate` on them. The
+logic is b464348's; lint, the SRAM landing tests and the four-state run with
+its plant pass on it, and the runs above were not repeated.
