@@ -429,7 +429,8 @@ own flag, so one upset anywhere on the path is voted out. The data zeroing of
 `sram_ctrl.sv` line 1716 may keep one copy, since a wrong zero spoils only one
 sum. The repair listed for DR-59, the flag per byte-path copy, would close
 `next_stale` alone, because both byte-path copies would still load the one
-`resp_stale`. The RTL is unchanged.
+`resp_stale`. These runs changed no RTL; the repair made afterwards is in the
+next section.
 
 Not run: run 9's whole plan past 90.5 ms (dump 2's channels 42 to 63 and its
 status packet with all nine upsets), the `op_old` bit on its own, the SRAM
@@ -439,6 +440,50 @@ abort synchronizer again, and two-pass dumps. The runs to dump 2 end on
 not cover dump 2 or a dump cut short. They are judged by `compare.py` against
 the fault-free run, the stale-path runs with `--until-us 7100`, and by the
 first zeroed product of the model check.
+
+## The stale path and the protected campaign on b464348
+
+The repair took another route than the proposal above, because the SRAM
+controller's ports were being changed at the same time. The framer holds the
+stale flag in both byte paths (c89f333), asks once more for a sum answered
+stale and abandons the dump only when the second answer is stale too
+(f81604a to e56ac76), and takes the SRAM abort through a voted synchronizer
+per copy (7e73f0e). A real stale answer, whose buffer has been written again,
+is stale on the retry as well, so only an upset is forgiven. Four plans of
+`make top-repair` upset the registers of DR-59 in dump 0's readout of
+`fault_cycle`:
+
+| Plan | Upsets | Before | b464348 |
+|---|---|---|---|
+| `fault_stale_upset` | seven of one byte path's `next_stale` | c6be764: dump abandoned after 2 of 65 packets | masked, 65 of 65 |
+| `fault_stale_sram` | four of SRAM 0's record stale bit, three of the readouts' `resp_stale` | be5c2c1: abandoned after 2 of 65 | masked, 65 of 65 |
+| `fault_abort_meta` | first stage of one copy of `u_sram_abort` | c6be764: 7 of 65 | masked, 65 of 65 |
+| `fault_abort_sync` | second stage of one copy | c6be764: 32 of 65 | masked, 65 of 65 |
+
+Whether each of the record bit's upsets fell in a frame holding a read was not
+traced on b464348, whose framer asks for fewer sums ahead (two instead of 12).
+
+The state of the SRAM controller and the framer moved, so `tests/fault/plan.py`
+made the plans again from b464348's site table (c20c05f): 11,763 protected
+upsets in three runs, one copy each. The campaign ran on b464348 beside the
+four plans, each run about 31 minutes:
+
+| Run | Upsets | Copies still holding the upset 5 us later | Packets against the fault-free run |
+|---|---|---|---|
+| `fault_protected_1` | 3,920 | 1 | 124 equal, 6 with only corrected counts raised |
+| `fault_protected_2` | 3,922 | 0 | 122 equal, 8 with only corrected counts raised |
+| `fault_protected_3` | 3,921 | 0 | 124 equal, 6 with only corrected counts raised |
+
+```
+fault_protected_1: copy still holding its upset 5 us after it, at 40325.720 us: u_tb.u_dut.u_corner.u_timebase.u_acquire.g_copy[0].u_cell.q
+fault_protected_1: 130 packets in the fault-free run: 124 equal, 6 with only corrected counts raised (4 in channel trailers, 513 in status packets), 0 differ, 0 missing, 0 extra, 0 with a bad CRC; packet times within 0.000 us
+```
+
+Every upset was masked and no packet differed but for corrected counts. One
+copy of the corner timebase's acquisition state still held its upset 5 us
+after it, so for that time a second upset of another copy could have outvoted
+the good one. Why that copy was not rewritten from the vote within 5 us was
+not analysed. The datapath campaign was not run on b464348.
 
 ## Earlier runs on 6971bb1
 
