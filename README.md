@@ -327,7 +327,8 @@ name no commit are from this run.
     rewrites that word from its own copy before the framer reads it, so
     nothing is counted. Counting it would need a read port on the framer's
     copy in the core domain, about 250 LUTs by estimate.
-21. **Runs on the merged RTL.** `top_smoke` had not finished on the latest RTL's parent a386bfb when this was written, and it with 260 of 260 packets
+21. **Runs on the merged RTL.** `top_smoke` had not finished on a386bfb, which lacks only the stale retry
+    of the latest RTL, when this was written, and it passes with 260 of 260 packets
     on 9d27bea's RTL (125.33 ms simulated in 142 minutes) and the control,
     SRAM and link reset scenarios with every packet, but the lane and reload
     scenarios last ran on 532eb42 and earlier. `check_merges` passes with two named
