@@ -700,13 +700,14 @@ yet is marked open.
        dump is abandoned only when both do. A sum answered stale is dropped
        and asked for once more, and only a second stale answer abandons the
        dump, from retry state held in every framer state copy. Each copy
-       decides on its own bit of
-       ``sram_abort``, which is synchronized from the voted SRAM reset once
+       decides on its own bit of ``sram_abort``, which is synchronized from the voted SRAM reset once
        per copy. The lane lock reaches the timebase only through its per-copy
        synchronizer.
-     - ``fault_bisect_5``, ``fault_bisect_6`` (``runs/fault_campaigns.md``),
-       whose plans must name the new sites, and the acceptance tests of the
-       repair. Open.
+     - ``fault_stale_upset``, ``fault_stale_sram``, ``fault_abort_meta`` and
+       ``fault_abort_sync`` in ``make top-repair``, each losing the dump
+       before the repair and masked on b464348 (``runs/fault_campaigns.md``);
+       ``fault_bisect_5`` and ``fault_bisect_6`` name the new sites and were
+       not run again.
    * - DR-60
      - medium
      - Synthesis merged equal registers of different rows, groups and SRAM
