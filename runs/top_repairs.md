@@ -98,7 +98,8 @@ repairs of the framer and the first SRAM landing repair: `top_repair_sram_pins`,
 was stopped by mistake before `top_window_late`, `timebase_reacquire_dump` and
 `fault_abort_sync` ended, and the first two were run again on b464348:
 `timebase_reacquire_dump` passes (31.44 ms simulated in 36 minutes), and
-`top_window_late` had not finished when this was written.
+`top_window_late` passes with every packet (41.70 ms simulated in 88
+minutes).
 
 The four plans and the protected campaign ran side by side on b464348 in the
 fault harness at 2.3 ms a minute. `top_smoke` ran on a386bfb, which has every
