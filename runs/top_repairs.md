@@ -103,7 +103,8 @@ minutes).
 
 The four plans and the protected campaign ran side by side on b464348 in the
 fault harness at 2.3 ms a minute. `top_smoke` ran on a386bfb, which has every
-repair of this round but the retry of a stale sum: it had not finished when this was written.
+repair of this round but the retry of a stale sum: it passes, 260 of 260
+packets compared and none differs (125.33 ms simulated in 152 minutes).
 
 f0b454c rewrites four statements of the SRAM controller in forms Icarus
 elaborates, after the CI run of c20c05f failed `make fourstate` on them. The
