@@ -279,7 +279,10 @@ the packets to match, and the specification can take it over as written.
    ``b`` applies to the frames of blocks ``b + 3`` on. The corner turn latches
    the enables when it starts reading each block and judges a frame of block
    ``k`` by those latched at the start of block ``k - 2``, which has always
-   started before such a frame can arrive. A write completed in the last 7
+   started before such a frame can arrive. A frame of any other block, a
+   number reject for example, is judged by the enables latched for the block
+   after the timebase's, so a write acts on it from the second block start
+   after the write. A write completed in the last 7
    core cycles before a block's read starts may act one block later in the
    image, which the model does not follow. A disabled lane's frames are
    missing and flagged, and a disabled lane does not vote or count events.

@@ -827,7 +827,9 @@ distance of the header, takes that of the next block for a header of no near
 block, and keeps the bit with the frame. A ``LANE_ENABLE`` write completed
 during the read of block ``b`` therefore applies to the frames of blocks ``b +
 3`` on, in whole blocks, and a disabled lane's frames are neither accepted nor
-refused.
+refused. A frame of any other block, a number reject for example, is judged by
+the enables latched for the block after the timebase's, so a write acts on it
+from the second block start after the write.
 
 Timebase
 ~~~~~~~~
