@@ -69,4 +69,21 @@ package xcorr_pkg;
 
   localparam logic [2:0] HEADER_TAG = 3'b101;
 
+  // LANE_COUNT of one lane from its synchronized Gray counts {relock, reject, number, CRC}
+  function automatic logic [31:0] lane_count_value(input logic [39:0] gray);
+    logic [15:0] crc;
+    logic [7:0]  number, reject, relock;
+    crc[15] = gray[15];
+    for (int k = 14; k >= 0; k--) crc[k] = crc[k + 1] ^ gray[k];
+    number[7] = gray[23];
+    reject[7] = gray[31];
+    relock[7] = gray[39];
+    for (int k = 6; k >= 0; k--) begin
+      number[k] = number[k + 1] ^ gray[16 + k];
+      reject[k] = reject[k + 1] ^ gray[24 + k];
+      relock[k] = relock[k + 1] ^ gray[32 + k];
+    end
+    return {relock, number + reject, crc};
+  endfunction
+
 endpackage

@@ -77,7 +77,7 @@ module xcorr_top
   logic [15:0] ctrl_lane_locked, ctrl_lane_flagged;
   logic [47:0] ctrl_timebase_spectrum;
   logic [31:0] ctrl_dump_number;
-  logic [31:0] lane_count [NUM_ANT];
+  logic [39:0] lane_count_gray [NUM_ANT];
   logic        event_drain_loss, event_uncorrectable;
   logic        spi_miso_value, spi_miso_oe;
 
@@ -105,7 +105,7 @@ module xcorr_top
     .lane_flagged(ctrl_lane_flagged),
     .timebase_spectrum(ctrl_timebase_spectrum),
     .dump_number(ctrl_dump_number),
-    .lane_count,
+    .lane_count_gray,
     .event_drain_loss,
     .event_uncorrectable,
     .restored(regs_restored),
@@ -571,7 +571,8 @@ module xcorr_top
     .lane_relock_gray,
     .loss_gray,
     .clear(interval_clear),
-    .mem_corrected, .mem_uncorrectable, .lane_read(held_read), .lane_address(held_lane), .lane_word(held_word), .lane_count,
+    .mem_corrected, .mem_uncorrectable, .lane_read(held_read), .lane_address(held_lane), .lane_word(held_word),
+    .lane_count_gray,
     .event_uncorrectable,
     .event_loss(event_drain_loss)
   );

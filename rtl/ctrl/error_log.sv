@@ -75,7 +75,7 @@ module error_log
   input  logic         lane_read,
   input  logic [3:0]   lane_address,
   output logic [31:0]  lane_word,
-  output logic [31:0]  lane_count [NUM_ANT],
+  output logic [39:0]  lane_count_gray [NUM_ANT],
   output logic         event_uncorrectable,
   output logic         event_loss
 );
@@ -87,20 +87,6 @@ module error_log
     logic [W-1:0] b;
     b[W-1] = g[W-1];
     for (int k = W - 2; k >= 0; k--) b[k] = b[k + 1] ^ g[k];
-    return b;
-  endfunction
-
-  function automatic logic [15:0] from_gray16(input logic [15:0] g);
-    logic [15:0] b;
-    b[15] = g[15];
-    for (int k = 14; k >= 0; k--) b[k] = b[k + 1] ^ g[k];
-    return b;
-  endfunction
-
-  function automatic logic [7:0] from_gray8(input logic [7:0] g);
-    logic [7:0] b;
-    b[7] = g[7];
-    for (int k = 6; k >= 0; k--) b[k] = b[k + 1] ^ g[k];
     return b;
   endfunction
 
@@ -171,10 +157,11 @@ module error_log
     end
   end
 
+  // The register port takes the lane counts in Gray code and converts only
+  // the lane it reads, as the walk does.
   always_comb
     for (int a = 0; a < NUM_ANT; a++)
-      lane_count[a] = {from_gray8(relock_sync[a]), from_gray8(number_sync[a]) + from_gray8(reject_sync[a]),
-                       from_gray16(crc_sync[a])};
+      lane_count_gray[a] = {relock_sync[a], reject_sync[a], number_sync[a], crc_sync[a]};
 
   // Bases follow the counts while the log is in reset, so the first interval
   // after a reset counts from its release. The held counts have no reset and
@@ -247,11 +234,7 @@ module error_log
   logic        recording, rebased, clear_pending, walking, reset_met;
   logic [31:0] walk_count;
 
-  always_comb begin
-    walk_count = '0;
-    for (int a = 0; a < NUM_ANT; a++)
-      if (walk_lane == 4'(a)) walk_count = lane_count[a];
-  end
+  assign walk_count = lane_count_value(lane_count_gray[walk_lane]);
 
   assign walking = running || clear_pending || recording;
 

@@ -46,7 +46,7 @@ module spi_regs
   input  logic [15:0] lane_flagged,
   input  logic [47:0] timebase_spectrum,
   input  logic [31:0] dump_number,
-  input  logic [31:0] lane_count [16],
+  input  logic [39:0] lane_count_gray [16],
   input  logic        event_drain_loss,
   input  logic        event_uncorrectable,
   output logic        restored,
@@ -162,7 +162,7 @@ module spi_regs
       ADDR_DUMP_NUMBER: value = dump_number;
       ADDR_ERROR: value = {27'h0, f.error};
       default:
-        if (address[6:4] == 3'b001) value = lane_count[address[3:0]];
+        if (address[6:4] == 3'b001) value = lane_count_value(lane_count_gray[address[3:0]]);
     endcase
     return value;
   endfunction

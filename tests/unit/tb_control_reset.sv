@@ -48,13 +48,13 @@ module tb_control_reset;
 
   logic [95:0] restore_none [2];
   logic [2:0]  restore_all [2], restore_failed [2];
-  logic [31:0] lane_count [16];
+  logic [39:0] lane_count_gray [16];
 
   initial begin
     restore_none = '{96'h0, 96'h0};
     restore_all = '{3'b111, 3'b111};
     restore_failed = '{3'b000, 3'b000};
-    foreach (lane_count[l]) lane_count[l] = '0;
+    foreach (lane_count_gray[l]) lane_count_gray[l] = '0;
   end
 
   spi_regs u_regs (
@@ -63,7 +63,7 @@ module tb_control_reset;
     .run, .link_enable, .test_mode, .scrub_off, .passes, .dump_length, .lane_enable, .soft_reset,
     .shadow_data, .shadow_write, .restore_done(restore_all), .restore_ok(restore_failed), .restore_data(restore_none),
     .pll_locked, .timebase_state(2'd1), .dump_sending(1'b0), .reset_active, .lane_locked(16'h0),
-    .lane_flagged(16'h0), .timebase_spectrum(48'h0), .dump_number(32'h0), .lane_count,
+    .lane_flagged(16'h0), .timebase_spectrum(48'h0), .dump_number(32'h0), .lane_count_gray,
     .event_drain_loss(1'b0), .event_uncorrectable(1'b0), .restored, .defaults_used
   );
 

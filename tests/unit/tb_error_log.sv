@@ -28,7 +28,8 @@ module tb_error_log;
   logic [7:0]  lane_number_gray [NUM_ANT], lane_reject_gray [NUM_ANT], lane_relock_gray [NUM_ANT];
   logic [7:0]  loss_gray;
   logic [15:0] mem_corrected [NUM_MEM], mem_uncorrectable [NUM_MEM];
-  logic [31:0] lane_events [NUM_ANT], lane_count [NUM_ANT];
+  logic [31:0] lane_events [NUM_ANT];
+  logic [39:0] lane_count_gray [NUM_ANT];
   logic        event_uncorrectable, event_loss;
   logic        lane_read = 1'b1;
   logic [3:0]  lane_address = '0;
@@ -214,13 +215,20 @@ module tb_error_log;
                                    lane_text(want_events[a])));
   endfunction
 
+  // the synchronized Gray counts, and LANE_COUNT as the register port converts them
   function automatic void check_lane_count_now(string check_name);
-    logic [31:0] want;
+    logic [39:0] want_gray;
+    logic [31:0] want, count;
     checks++;
     for (int a = 0; a < NUM_ANT; a++) begin
+      want_gray = {gray8(lane_value[a][RELOCK]), gray8(lane_value[a][REJECT]), gray8(lane_value[a][NUMBER]),
+                   gray16(lane_value[a][CRC])};
       want = {8'(lane_value[a][RELOCK]), 8'(lane_value[a][NUMBER] + lane_value[a][REJECT]), 16'(lane_value[a][CRC])};
-      if (lane_count[a] !== want)
-        fail(check_name, $sformatf("lane %0d lane_count %h, expected %h", a, lane_count[a], want));
+      count = lane_count_value(lane_count_gray[a]);
+      if (lane_count_gray[a] !== want_gray)
+        fail(check_name, $sformatf("lane %0d lane_count_gray %h, expected %h", a, lane_count_gray[a], want_gray));
+      if (count !== want)
+        fail(check_name, $sformatf("lane %0d LANE_COUNT %h, expected %h", a, count, want));
     end
   endfunction
 

@@ -21,7 +21,8 @@ module tb_error_log_ram;
   logic [15:0] mem_corrected [NUM_MEM], mem_uncorrectable [NUM_MEM];
   logic        lane_read = 1'b0;
   logic [3:0]  lane_address = '0;
-  logic [31:0] lane_word, lane_count [NUM_ANT];
+  logic [31:0] lane_word;
+  logic [39:0] lane_count_gray [NUM_ANT];
   logic        event_uncorrectable, event_loss;
 
   error_log dut (.*);

@@ -98,20 +98,20 @@ module restore_group #(
   logic        shadow_write;
   logic [2:0]  restore_done [2], restore_ok [2];
   logic [95:0] restore_data [2];
-  logic [31:0] lane_count [16];
+  logic [39:0] lane_count_gray [16];
   /* verilator lint_off UNUSEDSIGNAL */
   logic        spi_miso, spi_miso_oe;
   logic [5:0]  soft_reset;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  initial foreach (lane_count[l]) lane_count[l] = '0;
+  initial foreach (lane_count_gray[l]) lane_count_gray[l] = '0;
 
   spi_regs u_regs (
     .clk_ctrl, .rst_n(rst_ctrl_n), .spi_sclk(1'b0), .spi_cs_n(1'b1), .spi_mosi(1'b0), .spi_miso, .spi_miso_oe,
     .run, .link_enable, .test_mode, .scrub_off, .passes, .dump_length, .lane_enable, .soft_reset,
     .shadow_data, .shadow_write, .restore_done, .restore_ok, .restore_data,
     .pll_locked(3'b111), .timebase_state(2'd0), .dump_sending(1'b0), .reset_active(4'h0), .lane_locked(16'h0),
-    .lane_flagged(16'h0), .timebase_spectrum(48'h0), .dump_number(32'h0), .lane_count,
+    .lane_flagged(16'h0), .timebase_spectrum(48'h0), .dump_number(32'h0), .lane_count_gray,
     .event_drain_loss(1'b0), .event_uncorrectable(1'b0), .restored, .defaults_used
   );
 

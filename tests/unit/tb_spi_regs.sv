@@ -50,6 +50,7 @@ module tb_spi_regs;
   logic [15:0] lane_locked = '0, lane_flagged = '0;
   logic [47:0] timebase_spectrum = '0;
   logic [31:0] dump_number = '0;
+  logic [39:0] lane_count_gray [16];
   logic [31:0] lane_count [16];
   logic event_drain_loss [PORTS], event_uncorrectable [PORTS];
 
@@ -71,7 +72,7 @@ module tb_spi_regs;
       .shadow_data(shadow_data[p]), .shadow_write(shadow_write[p]), .restore_done(done_copies),
       .restore_ok(ok_copies), .restore_data(restore_data[p]),
       .pll_locked, .timebase_state, .dump_sending, .reset_active, .lane_locked, .lane_flagged,
-      .timebase_spectrum, .dump_number, .lane_count,
+      .timebase_spectrum, .dump_number, .lane_count_gray,
       .event_drain_loss(event_drain_loss[p]), .event_uncorrectable(event_uncorrectable[p]),
       .restored(restored[p]), .defaults_used(defaults_used[p])
     );
@@ -84,6 +85,14 @@ module tb_spi_regs;
   task automatic fail(string what);
     errors++;
     if (errors <= 40) $display("FAIL %0t: %s", $time, what);
+  endtask
+
+  // A lane's counts arrive in Gray code, and LANE_COUNT adds the two number rejects.
+  task automatic set_lane_count(int lane, logic [15:0] crc, logic [7:0] number, logic [7:0] reject,
+                                logic [7:0] relock);
+    lane_count_gray[lane] = {relock ^ (relock >> 1), reject ^ (reject >> 1), number ^ (number >> 1),
+                             crc ^ (crc >> 1)};
+    lane_count[lane] = {relock, number + reject, crc};
   endtask
 
   task automatic expect_value(string what, logic [31:0] got, logic [31:0] want);
@@ -206,7 +215,10 @@ module tb_spi_regs;
       soft_long[p] = 0;
       cs_rise[p] = 0;
     end
-    foreach (lane_count[n]) lane_count[n] = '0;
+    foreach (lane_count[n]) begin
+      lane_count_gray[n] = '0;
+      lane_count[n] = '0;
+    end
     record0[0] = record(32'h0000_0013, 16'd300, 16'h00FF);
     record1[0] = record(32'h0000_0021, 16'd500, 16'hF0F0);
     record0[1] = record(32'h0000_0011, 16'd1000, 16'h1234);
@@ -389,7 +401,7 @@ module tb_spi_regs;
       lane_locked = 16'($urandom);
       lane_flagged = 16'($urandom);
       dump_number = $urandom;
-      foreach (lane_count[n]) lane_count[n] = $urandom;
+      foreach (lane_count[n]) set_lane_count(n, 16'($urandom), 8'($urandom), 8'($urandom), 8'($urandom));
       repeat (5) @(posedge clk);
       check_reg(port, STATUS, {16'h0, reset_active, 3'b000, dump_sending, 2'b01, timebase_state, 1'b0, pll_locked},
                 "STATUS");
