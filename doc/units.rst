@@ -2458,6 +2458,12 @@ field of the status packet, and its decoded word is ready in a register three
 cycles after the address. In every other cycle a sweep reads the held words in
 turn.
 
+The walk converts only the lane it visits from Gray code and adds its two
+number counts into one field. The register port does the same for the lane it
+reads, so the log hands it the synchronized Gray counts of every lane
+(``lane_count_gray``) and ``LANE_COUNT`` comes from the same flip-flops as the
+walk's counts.
+
 The per-lane difference between the synchronized count and the base in the
 count RAM is the pending count of that lane, and the walk is its arbitration:
 every source may step in the same cycle, and each is drained by its own
@@ -2535,7 +2541,9 @@ Signal                                   Dir  Content
 ``lane_word[31:0]``                      out  Held CRC rejects (31:16), number rejects
                                               (15:8) and relocks (7:0) of the lane read
                                               three cycles earlier
-``lane_count[a][31:0]``                  out  ``LANE_COUNT[a]``, counts since the configuration
+``lane_count_gray[a][39:0]``             out  Synchronized Gray counts of lane ``a`` for
+                                              ``LANE_COUNT[a]``: relocks (39:32), reject
+                                              (31:24), number (23:16) and CRC (15:0)
 ``event_uncorrectable``                  out  Pulse when the low 8 bits of a memory's
                                               uncorrectable total change (``ERROR`` bit 3)
 ``event_loss``                           out  Pulse when the loss count changes (bit 2)
