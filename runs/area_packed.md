@@ -122,10 +122,106 @@ port's net takes its parent's name, the cells that drive it land one level up.
 Unit totals only move by that at a unit's boundary, and the top level's own
 208 logic cells are such cells.
 
+## Made
+
+### Error log, lane counts selected before conversion
+
+The error log converted the synchronized Gray counts of all 16 lanes to binary
+and added each lane's two number counts, and the walk and the register port
+then each selected one lane of the results. Now the log hands the port the
+synchronized Gray words (`lane_count_gray`, 40 bits a lane), and the walk and
+the port each select one lane's word and convert it with `lane_count_value`
+of the package. Both take the same synchronizer outputs in the same cycle as
+before, so `LANE_COUNT` and the status packet's lane events keep their values
+and their timing (f27ea02).
+
+`make fit` on the base and on the change, each synthesized from an export of
+its commit:
+
+| Image | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|
+| 01d89c2, before | 76,465 (91.4%) | 59,827 |
+| f27ea02, lane counts in Gray code | 76,109 (91.0%) | 59,827 |
+| Change | -356 | 0 |
+
+The base packs to 76,465 rather than the 76,601 of b464348. The one commit
+between them that changes the RTL, f0b454c, rewrote the SRAM controller in
+forms Icarus elaborates.
+
+The gain is half the 725 proposed. `make area-packed` on both images shows
+where it went:
+
+| Instance | COMB before | COMB after | FF before | FF after |
+|---|---|---|---|---|
+| `u_error_log` | 3,392 | 2,314 | 3,125 | 3,085 |
+| `u_regs` and its copies | 2,304 | 2,263 | 663 | 663 |
+| Top level's own cells | 173 | 771 | 55 | 96 |
+| Sum of the three | 5,869 | 5,348 | 3,843 | 3,844 |
+| Rest of the image | 70,596 | 70,761 | 55,984 | 55,983 |
+
+In the base, 516 cells of `u_error_log` fed nothing but the port's
+`read_word`. They were the port's select of the binary counts, named after the
+log's nets, so the proposal's figure for the log counted a select that the
+port still needs. After the change the port's select of the Gray words lands
+at the top level (724 cells named after `dump_sending` feed `read_word`,
+against 126 before), and the 40 flip-flops that leave the log are its lane
+synchronizers, now named after the top-level net they drive. The three
+instances together lose 521 cells. The rest of the image came out 165 cells
+larger, from a different mapping of units the change does not touch (the
+SRAM controllers +127, the lane control +93). Out of context the log went
+from 2,966 to 2,365 logic cells and the port from 3,119 to 3,121. The
+proposal's 2,236 for the log alone was not reproduced.
+
+The walk's select of 40 bits from 16 lanes is 615 of the log's cells, and the
+port's as much. Neither can be shared without moving the walk's visits or the
+port's read by a cycle.
+
+`make check-tmr` counts 249 triplicated registers, 747 copies and 8,634
+flip-flops before and after, none shared. The register port's next-state
+cells went from 1,402 to 1,412 with the remapping.
+
+Out of context, seed 1, `clk_ctrl` asked 66.67 MHz:
+
+| Unit | Commit | Fmax MHz | Levels | Worst path | LUT | FF |
+|---|---|---|---|---|---|---|
+| `error_log` | 01d89c2 | 86.03 | 17 | `uncorrectable_sync` to `event_uncorrectable` | 2,966 | 3,119 |
+| `error_log` | f27ea02 | 75.92 | 19 | `uncorrectable_sync` to `event_uncorrectable` | 2,365 | 3,119 |
+| `spi_regs` | 01d89c2 | 119.92 | 9 | `u_port` copy 0 to `read_word` | 3,119 | 663 |
+| `spi_regs` | f27ea02 | 87.09 | 14 | `u_port` copy 2 to `read_word` | 3,121 | 663 |
+
+Both meet the target. The log's worst path is in the memory counts, which did
+not change, so its lower figure is placement. The port's read word now takes
+the Gray conversion and the number sum of `LANE_COUNT` behind its select, and
+its margin over the target fell from 80% to 31%.
+
+The memory counts were read for a further cut and none was found that keeps
+every count exact. Each of the 16 counts needs its own base, a 17-bit
+subtraction whose top bit feeds the sticky saturation flag, and its held
+count in the same cycle as the others at the clear. The Gray conversion of
+each source and the sums of memories 2, 5 and 6 are one LUT a bit or a carry
+chain already. The held counts' saturation goes into the flip-flops' set
+input and costs no logic cell. A narrower compare for the uncorrectable event
+would miss a change of the low 8 bits that the unit interfaces document
+defines.
+
+Run on f27ea02 with a4e75fe's documents: `make lint`; the unit tests that
+build the error log or the register port (`error_log_counts`,
+`error_log_ram_errors`, `event_counter_gray`, `spi_regs_access`,
+`spi_regs_length`, `spi_regs_range`, `spi_regs_restore`,
+`control_reset_writes`, `restore_start_random`), all passing; a planted fault
+in the conversion (bit 15 of the CRC count taken from bit 16) failing
+`error_log_counts` (2,167 failures) and `spi_regs_access` (`LANE_COUNT[0]`
+`b0324ab5`, expected `b032b54a`); `make fourstate`, passing;
+`make top-first-top_smoke`, 2 packets of 2 compared and equal; `make unit`,
+84 passing and the 7 listed known failures failing; `make top-regs`, 152
+checks and 26 restore checks with none failed, and lane 6's number rejects
+reading 0x45 after 334 spectra as in the register map record. No longer
+top-level scenario, placement or routing was run on the change.
+
 ## Proposed cuts, not made
 
-These are proposals for the five largest consumers above. None is in the RTL.
-Each estimate is the packed cells saved in the image. Where it says measured,
+These are proposals for four of the five largest consumers above, the fifth
+being the error log's cut above. None is in the RTL. Each estimate is the packed cells saved in the image. Where it says measured,
 the unit was synthesized and packed alone (the flow's synthesis script, then
 nextpnr's packer) with and without the change in a scratch copy outside the
 repository. The others are read off the cell names of the table above.
@@ -136,13 +232,12 @@ repository. The others are read off the cell names of the table above.
 | Lane control, narrower slot, settle and error counts | -430 | -290 | measured, 412 to 385 a lane |
 | SRAM controllers, one shadow CRC engine | about -240 | about -60 | cell names |
 | SRAM controllers, drain head decoded by the pipeline's decoder | about -200 | 0 | cell names, low confidence |
-| Error log, lane counts selected before conversion | -725 | 0 | measured, with the register port |
 | Corner write, lane words in the corner's turn | about -770 | about -770 | corner write measured (692 to 499 a group), store estimated |
 | Corner write, corrected codeword from the store | about -240 | +32 | cell names, with the change above |
-| All | about -3,200 | about -1,100 | |
+| All | about -2,500 | about -1,100 | |
 
-That would bring the image to about 73,000 logic cells (87%), still above the
-81.8% of the RTL that routed. The rest would have to come from the blocks not
+That would bring the image to about 73,600 logic cells (88%) from the 76,109
+with the error log's cut, still above the 81.8% of the RTL that routed. The rest would have to come from the blocks not
 looked at here (the sequencer's and the drain lanes' state, the timebase's
 acquisition, the framer) or from the larger structural changes named below.
 
@@ -223,26 +318,6 @@ Moving the landed dumps' marks (`ended0`, `ended1`, `clear_index`, `marks`,
 accesses, so it would need the model checked again and a design review. It is
 not counted above.
 
-### Error log (`rtl/ctrl/error_log.sv`, 3,352 cells)
-
-1,627 cells are named after `walk_count`. Every lane's synchronized Gray
-counts (40 bits) are converted to binary and the number and reject counts
-added for all 16 lanes at once, and the walk then selects one lane a cycle.
-The register port reads the same converted counts (`LANE_COUNT[a]`) through
-its own select. If the error log handed the port the synchronized Gray words
-instead, the walk and the port would each select one lane's 40 bits and
-convert them once. Measured: the error log from 2,966 to 2,236 logic cells
-and the register port from 3,119 to 3,124 out of context, 725 in all. The
-flip-flops stay, since every synchronizer stays. The ports `lane_count` of
-`error_log` and `spi_regs` change (40 Gray bits a lane instead of 32 binary),
-with their rows in the unit interfaces document. The error log's and the
-register port's unit tests and the readout of `LANE_COUNT` are touched.
-Timing in the 50 MHz control domain is easy. No protection changes.
-
-The rest of the log is the memory totals (per-memory sums of the sources'
-converted counts, their bases and saturating differences) and about 2,000
-flip-flops of two-stage synchronizers, which every crossing needs.
-
 ### Corner write (`rtl/corner/corner_write.sv`, 691 cells a group)
 
 The lane store of a group decodes one lane's word a cycle and keeps it in a
@@ -274,7 +349,7 @@ path might feed in turn directly. It was not looked at further.
 
 ## Not done
 
-The proposals were not made in the RTL, no test was run on them, and the
+The proposals that remain were not made in the RTL, no test was run on them, and the
 measured figures are out of context, where a module's ports keep logic that
 flattening may share or remove (the error log packs to 2,966 alone and 3,352
 in the image). The sequencer's and drain lanes' state, the timebase's
