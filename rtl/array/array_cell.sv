@@ -50,21 +50,23 @@ module array_cell
     cross_borrow_q <= product_q[17];
   end
 
-  // Accumulator ring. The borrow enters each adder below a spare low bit, so
-  // one carry chain adds both. The sum a first spectrum reads is cleared a
-  // cycle ahead, by the synchronous reset of the last ring stage rather than
-  // by a mask in front of the adder.
+  // Accumulator ring. Re and Im share one carry chain, {Re, guard, Im, spare}.
+  // Each borrow enters below its field: Im's through the spare bit and Re's
+  // through the guard bit, which holds the borrow on both inputs so that its
+  // carry out is that borrow whatever Im carries into it. The sum a first
+  // spectrum reads is cleared a cycle ahead, by the synchronous reset of the
+  // last ring stage rather than by a mask in front of the adder.
   logic signed [CELL_W-1:0] ring_re [SLOTS_PER_CELL], ring_im [SLOTS_PER_CELL];
   // verilator lint_off UNUSEDSIGNAL
-  // bit 0 only carries the borrow
-  logic signed [CELL_W:0] wide_re, wide_im;
+  // the guard and spare bits only carry the borrows
+  logic [2*CELL_W+1:0] wide;
   // verilator lint_on UNUSEDSIGNAL
   logic signed [CELL_W-1:0] sum_re, sum_im;
 
-  assign wide_re = {ring_re[SLOTS_PER_CELL-1], 1'b1} + {(CELL_W)'(middle_q), middle_borrow_q};
-  assign wide_im = {ring_im[SLOTS_PER_CELL-1], 1'b1} + {(CELL_W)'(cross_q), cross_borrow_q};
-  assign sum_re = wide_re[CELL_W:1];
-  assign sum_im = wide_im[CELL_W:1];
+  assign wide = {ring_re[SLOTS_PER_CELL-1], middle_borrow_q, ring_im[SLOTS_PER_CELL-1], 1'b1}
+              + {(CELL_W)'(middle_q), middle_borrow_q, (CELL_W)'(cross_q), cross_borrow_q};
+  assign sum_re = wide[2*CELL_W+1:CELL_W+2];
+  assign sum_im = wide[CELL_W:1];
 
   always_ff @(posedge clk) begin
     if (active) begin
