@@ -415,3 +415,10 @@ SRAM_EQUIV_REF ?= main
 .PHONY: sram-equiv
 sram-equiv:
 	scripts/sram_equiv.sh $(SRAM_EQUIV_REF) $(BUILD)/sram_equiv
+
+# The cross-multiply cell proved equal, register by register, to the one of
+# another commit, outside CI
+ARRAY_EQUIV_REF ?= main
+.PHONY: array-equiv
+array-equiv:
+	scripts/array_cell_equiv.sh $(ARRAY_EQUIV_REF) $(BUILD)/array_equiv
