@@ -1244,6 +1244,12 @@ slot adds ``Re = M`` and ``Im = H - L``. ``H - L`` lies within -121 and 120, so
 the cell subtracts only the low eight bits of the two fields. A slot sum wraps
 modulo 2^12, which only a part of -8 can reach.
 
+Re and Im are added in one carry chain of 26 bits, ``{re, guard, im, spare}``.
+The raw field above a negative lower field is one short, and that borrow
+enters through the spare bit for Im and through the guard bit for Re. The
+guard bit holds the borrow on both inputs, so its carry out is exactly the
+borrow whatever Im carries into it, and an Im sum that wraps never reaches Re.
+
 In the six cycles after ``lead`` the quarter node picks slots 0 to 5 in turn,
 and the cell multiplies each a cycle later. For the last spectrum slot ``m`` is
 written at the end of the cycle ``5 + m`` cycles after ``lead``, and ``unload``
