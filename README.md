@@ -41,6 +41,7 @@ Runs outside CI:
     make ooc UNIT=name  # one unit out of context, a third above its clock
     make area           # logic cells of every unit, from a synthesis keeping the modules
     make area-packed    # cells of the packed image by module instance
+    make array-equiv ARRAY_EQUIV_REF=<commit>  # the array cell proved equal to that of another commit
     make top-regs       # every register written and read through the SPI port at the top level
     make netlist-smoke  # the first packets of top_smoke on the synthesized netlist
     make plant-all      # every planted bug of the table
