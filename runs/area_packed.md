@@ -122,53 +122,98 @@ port's net takes its parent's name, the cells that drive it land one level up.
 Unit totals only move by that at a unit's boundary, and the top level's own
 208 logic cells are such cells.
 
-## Proposed cuts, not made
+## Made
 
-These are proposals for the five largest consumers above. None is in the RTL.
-Each estimate is the packed cells saved in the image. Where it says measured,
-the unit was synthesized and packed alone (the flow's synthesis script, then
-nextpnr's packer) with and without the change in a scratch copy outside the
-repository. The others are read off the cell names of the table above.
-
-| Block and change | Logic cells | Flip-flops | Basis |
-|---|---|---|---|
-| Array cell, one carry chain for Re and Im | -576 | 0 | measured, 168 to 162 a cell |
-| Lane control, narrower slot, settle and error counts | -430 | -290 | measured, 412 to 385 a lane |
-| SRAM controllers, one shadow CRC engine | about -240 | about -60 | cell names |
-| SRAM controllers, drain head decoded by the pipeline's decoder | about -200 | 0 | cell names, low confidence |
-| Error log, lane counts selected before conversion | -725 | 0 | measured, with the register port |
-| Corner write, lane words in the corner's turn | about -770 | about -770 | corner write measured (692 to 499 a group), store estimated |
-| Corner write, corrected codeword from the store | about -240 | +32 | cell names, with the change above |
-| All | about -3,200 | about -1,100 | |
-
-That would bring the image to about 73,000 logic cells (87%), still above the
-81.8% of the RTL that routed. The rest would have to come from the blocks not
-looked at here (the sequencer's and the drain lanes' state, the timebase's
-acquisition, the framer) or from the larger structural changes named below.
-
-### Cross-multiply cell (`rtl/array/array_cell.sv`, 146 cells a copy)
+### Array cell, one carry chain for Re and Im
 
 A cell's logic is its shadow store in LUT RAM (48 cells), the (30,24) encoder
-of the written sum (25), two 13-bit accumulator adders (14 each), the 8-bit
-`H - L` subtraction (14), the read select of the store (about 18), the read
-address (4) and 8 carry feed cells that nextpnr adds to its two carry chains.
+of the written sum (25), the accumulator adders, the 8-bit `H - L`
+subtraction (14), the read select of the store (about 18) and the read
+address (4). Re and Im had a 13-bit adder each, with the borrow of the lower
+field in a spare low bit, and nextpnr added 4 carry feed cells to each chain.
+They now share one 26-bit chain `{re, guard, im, spare}`. The guard bit takes
+the Re borrow on both inputs, so its carry out is exactly that borrow whatever
+Im carries into it. The chain takes 13 CCU2C instead of 14 and one set of feed
+cells.
 
-Re and Im can share one 26-bit carry chain. Each adder now puts the borrow of
-its lower field into a spare low bit. In a shared chain the spare bit stays at
-the bottom for Im, and a guard bit between the fields takes the Re borrow on
-both inputs, so its carry out is exactly that borrow whatever Im carries into
-it. The chain takes 13 CCU2C instead of 14, and one pair of feed cells less.
-Measured 6 cells a copy (576), and the arithmetic was checked equal on 200,000
-random operands. The risk is small: `array_cell`'s unit tests and the array's
-out-of-context timing (a 26-bit chain at 90 MHz) are touched, no protected
-state is.
+`make array-equiv ARRAY_EQUIV_REF=01d89c2` proves the new cell equal to the
+old one in Yosys, register by register, for cells 11 and 12 (974 of 974
+equivalences each). Copies with the guard bit at 1 on the sum side, or at 0
+on the operand side, leave 18 unproven and fail. The array's unit tests
+(`array_cell_products`, `array_cell_flush`, `array_cell_phase_upset`,
+`array_block`, `array_block_token`) pass.
+
+`make fit` and `make area-packed` on 01d89c2 and on the change, in the same
+hour:
+
+| Packed | 01d89c2 | One carry chain | Change |
+|---|---|---|---|
+| Image, TRELLIS_COMB | 76,465 (91.4%) | 75,976 (90.8%) | -489 |
+| Image, TRELLIS_FF | 59,827 | 59,827 | 0 |
+| CCU2C after synthesis | 3,338 | 3,239 | -99 |
+| LUT4 after synthesis | 62,662 | 62,755 | +93 |
+| Cells `g_cell[*].u_cell`, COMB | 13,917 | 13,332 | -585 |
+| of which carry | 3,456 | 2,880 | -576 |
+| Cross-multiply cells unit, COMB | 18,364 | 17,797 | -567 |
+
+A cell went from 145 to 139 logic cells, the 6 a cell that the cell alone
+had given (168 to 162). The image
+gained 78 of them back outside the array: synthesized alone the cell keeps its
+82 LUT4, so the LUT4 that the image adds come from the mapping of other
+units, which moved by up to 70 cells (the corner turn +70, the SRAM
+controllers +56, the framer -19). The flip-flops of each unit moved by up to
+10 and their total not at all. The 01d89c2 figure is below the 76,601 recorded
+for b464348, whose logic f0b454c rewrote in forms Icarus elaborates.
+
+Out of context (`make ooc UNIT=array_row`, the middle row, clock asked at
+120 MHz, seed 1) both rows meet the target, and the worst path of both is a
+cell's read register into the gather tree, not the adder:
+
+| Row | COMB | FF | Fmax |
+|---|---|---|---|
+| 01d89c2 | 5,998 | 7,517 | 142.41 MHz |
+| One carry chain | 5,748 | 7,517 | 139.14 MHz |
+
+```
+01d89c2  7.02 ns, 7 logic levels: g_cell[29].u_cell.read_q[0]_TRELLIS_FF_Q_8 -> g_gather[1].half_even_q_TRELLIS_FF_Q_8
+after    7.19 ns, 7 logic levels: g_cell[29].u_cell.read_q[0]_TRELLIS_FF_Q_7 -> g_gather[1].half_even_q_TRELLIS_FF_Q_24
+```
+
+`make lint`, `make fourstate` and `make top-first-top_smoke` (2 packets of 2
+equal to the model's) pass on the change. `make check-tmr` passes and counts
+249 triplicated registers, 747 copies and 8,634 flip-flops, as on 01d89c2,
+since no protected state was touched. The image was not placed or routed
+with the change.
 
 Nothing else in the cell can go. The encoder and the store are what the
 requirements' SEC-DED on every RAM costs, the cells of a row write in the same
 cycles so they cannot share an encoder, and a DP16KD a cell would need 96 block
 RAMs with 64 free. Keeping the rings in LUT RAM would trade 144 flip-flops of
 a cell for about 36 logic cells, the wrong way while logic cells are short.
-The array is 7,500 cells below its estimate.
+
+## Proposed cuts, not made
+
+These are proposals for the five largest consumers above. Apart from the
+array cell's carry chain (made, above), none is in the RTL. Each estimate is
+the packed cells saved in the image. Where it says measured, the unit was
+synthesized and packed alone (the flow's synthesis script, then nextpnr's
+packer) with and without the change in a scratch copy outside the
+repository. The others are read off the cell names of the table above.
+
+| Block and change | Logic cells | Flip-flops | Basis |
+|---|---|---|---|
+| Lane control, narrower slot, settle and error counts | -430 | -290 | measured, 412 to 385 a lane |
+| SRAM controllers, one shadow CRC engine | about -240 | about -60 | cell names |
+| SRAM controllers, drain head decoded by the pipeline's decoder | about -200 | 0 | cell names, low confidence |
+| Error log, lane counts selected before conversion | -725 | 0 | measured, with the register port |
+| Corner write, lane words in the corner's turn | about -770 | about -770 | corner write measured (692 to 499 a group), store estimated |
+| Corner write, corrected codeword from the store | about -240 | +32 | cell names, with the change above |
+| All | about -2,600 | about -1,100 | |
+
+That would bring the image from the 75,976 logic cells of the made cut to
+about 73,400 (88%), still above the 81.8% of the RTL that routed. The rest would have to come from the blocks not
+looked at here (the sequencer's and the drain lanes' state, the timebase's
+acquisition, the framer) or from the larger structural changes named below.
 
 ### Lane control (`rtl/lane/lane_control.sv`, 427 cells a lane)
 
@@ -274,9 +319,9 @@ path might feed in turn directly. It was not looked at further.
 
 ## Not done
 
-The proposals were not made in the RTL, no test was run on them, and the
-measured figures are out of context, where a module's ports keep logic that
-flattening may share or remove (the error log packs to 2,966 alone and 3,352
-in the image). The sequencer's and drain lanes' state, the timebase's
+The proposals other than the array cell's were not made in the RTL, no test
+was run on them, and their measured figures are out of context, where a
+module's ports keep logic that flattening may share or remove (the error log
+packs to 2,966 alone and 3,352 in the image). The sequencer's and drain lanes' state, the timebase's
 acquisition, the framer, the planes and the lanes' frame path were not read.
 No placement or routing was run.
