@@ -180,7 +180,8 @@ after    7.19 ns, 7 logic levels: g_cell[29].u_cell.read_q[0]_TRELLIS_FF_Q_7 -> 
 ```
 
 `make lint`, `make fourstate` and `make top-first-top_smoke` (2 packets of 2
-equal to the model's) pass on the change. `make check-tmr` passes and counts
+equal to the model's) pass on the change. `make unit` passes 84 of its 91
+tests, and the other 7 are the listed known failures. `make check-tmr` passes and counts
 249 triplicated registers, 747 copies and 8,634 flip-flops, as on 01d89c2,
 since no protected state was touched. The image was not placed or routed
 with the change.
