@@ -40,14 +40,16 @@ module lane_control #(
     logic       checking;
     logic       locked;
     logic [1:0] commas;
-    logic [2:0] errors;
+    logic [1:0] errors;
     logic [3:0] window;
-    logic [3:0] settle;
+    logic       settling;
+    logic [1:0] settle;
     logic       relock;
     logic [6:0] tap;
     logic       wanted;
     logic       parity;
-    logic [9:0] slot;
+    logic [4:0] phase;
+    logic       odd;
     logic       move;
     logic       direction;
     logic       loadn;
@@ -61,7 +63,7 @@ module lane_control #(
     state = '0;
     state.window = 4'b0001;
     state.tap = 7'(CENTRE);
-    state.slot = 10'd1;
+    state.phase = 5'd1;
     return state;
   endfunction
 
@@ -116,6 +118,8 @@ module lane_control #(
   // One vote for the datapath, of the fields it uses only, since the kept
   // voter would keep every bit it is given.
   localparam int OW = 9;
+  logic          phase_end;
+  logic          odd_end;
 
   logic [OW-1:0] used [3];
   logic [OW-1:0] voted;
@@ -126,13 +130,14 @@ module lane_control #(
     // verilator lint_on UNUSEDSIGNAL
 
     assign state = state_v[i];
-    assign used[i] = {state.slot[1:0], state.parity, state.loadn, state.move, state.direction,
-                      state.locked, state.settle[0], state.relock};
+    assign used[i] = {state.phase[0], state.odd, state.parity, state.loadn, state.move, state.direction,
+                      state.locked, state.settling, state.relock};
   end
 
   tmr_vote #(.W(OW)) u_vote (.a(used[0]), .b(used[1]), .c(used[2]), .y(voted));
 
-  assign {symbol_end, parity, loadn, move, direction, locked, settling, relocked} = voted;
+  assign {phase_end, odd_end, parity, loadn, move, direction, locked, settling, relocked} = voted;
+  assign symbol_end = phase_end ? {odd_end, !odd_end} : 2'b00;
 
 endmodule
 
@@ -160,13 +165,14 @@ module lane_control_next #(
   output logic   locked_once_next
 );
 
-  // Counts are kept as thermometer codes and the error window as a 4-bit LFSR
-  // of 15 steps, so that no adder lies in the lock logic. Lock takes three
-  // decoded commas after the one that set the alignment; four errors within
-  // one window lose it. The settle count masks the errors of the symbols that a
-  // realignment (two) or a recentre (four) may spoil.
-  localparam logic [3:0] SETTLE_ALIGN = 4'b0011;
-  localparam logic [3:0] SETTLE_RECENTRE = 4'b1111;
+  // The comma count is a thermometer code and the error window a 4-bit LFSR
+  // of 15 steps. Lock takes three decoded commas after the one that set the
+  // alignment; four errors within one window lose it. The settle count masks
+  // the errors of the symbols that a realignment (two) or a recentre (four)
+  // may spoil. It is kept as a flag and the symbols left after the next one,
+  // so that the flag goes to the datapath as it is.
+  localparam logic [1:0] SETTLE_ALIGN = 2'd1;
+  localparam logic [1:0] SETTLE_RECENTRE = 2'd3;
   localparam logic [3:0] WINDOW_START = 4'b0001;
   localparam logic [3:0] WINDOW_END = 4'b1000;
 
@@ -174,9 +180,9 @@ module lane_control_next #(
   state_type  n;
   logic       hunting;
   logic       seen;
-  logic [9:0] found;
   logic       adopt;
-  logic [9:0] aligned;
+  logic [4:0] aligned;
+  logic       aligned_odd;
   logic       counted;
   logic       lock_now;
   logic       recentre;
@@ -190,32 +196,41 @@ module lane_control_next #(
     n.move = 1'b0;
     n.loadn = 1'b1;
 
-    // Word alignment: the slot is one-hot in the bit count since the last
-    // symbol end (0 to 9) and turns by two bits a cycle. A comma seen last
-    // cycle ended two or three bits ago.
+    // Word alignment: the bit count since the last symbol end (0 to 9) grows
+    // by two a cycle, so its parity (odd) stays and its half turns through
+    // five steps, one-hot in the phase. A comma seen last cycle ended two
+    // (newest) or three bits ago, both in phase 1.
     seen = comma_newest || comma_older;
-    found = comma_newest ? 10'b0000000100 : 10'b0000001000;
-    adopt = seen && (hunting || (!(comma_newest ? s.slot[2] : s.slot[3]) && !in_frame));
-    aligned = adopt ? found : s.slot;
-    n.slot = {aligned[7:0], aligned[9:8]};
+    adopt = seen && (hunting || (!(s.phase[1] && s.odd != comma_newest) && !in_frame));
+    aligned = adopt ? 5'b00010 : s.phase;
+    aligned_odd = adopt ? !comma_newest : s.odd;
+    n.phase = {aligned[3:0], aligned[4]};
+    n.odd = aligned_odd;
 
-    if (symbol_valid) n.settle = s.settle >> 1;
-    counted = symbol_valid && !s.settle[0];
+    if (symbol_valid && s.settling) begin
+      n.settling = s.settle != 2'd0;
+      if (s.settle != 2'd0) n.settle = s.settle - 2'd1;
+    end
+    counted = symbol_valid && !s.settling;
 
     // lock status
     lock_now = 1'b0;
     if (s.locked) begin
-      if (adopt) n.settle = SETTLE_ALIGN;
+      if (adopt) begin
+        n.settling = 1'b1;
+        n.settle = SETTLE_ALIGN;
+      end
       if (symbol_valid) n.window = {s.window[2:0], s.window[3] ^ s.window[2]};
       if (counted && symbol_error) begin
-        n.errors = {s.errors[1:0], 1'b1};
-        if (s.errors[2]) n.locked = 1'b0;
+        if (s.errors == 2'd3) n.locked = 1'b0;
+        else n.errors = s.errors + 2'd1;
       end else if (symbol_valid && s.window == WINDOW_END) begin
-        n.errors = 3'b000;
+        n.errors = 2'd0;
       end
     end else if (s.checking) begin
       if (adopt) begin
         n.commas = 2'b00;
+        n.settling = 1'b1;
         n.settle = SETTLE_ALIGN;
       end else if (counted && symbol_error) begin
         n.checking = 1'b0;
@@ -224,7 +239,7 @@ module lane_control_next #(
         if (s.commas[1]) begin
           n.checking = 1'b0;
           n.locked = 1'b1;
-          n.errors = 3'b000;
+          n.errors = 2'd0;
           n.window = WINDOW_START;
           lock_now = 1'b1;
         end
@@ -232,6 +247,7 @@ module lane_control_next #(
     end else if (adopt) begin
       n.checking = 1'b1;
       n.commas = 2'b00;
+      n.settling = 1'b1;
       n.settle = SETTLE_ALIGN;
     end
 
@@ -250,7 +266,10 @@ module lane_control_next #(
       n.loadn = 1'b0;
       n.tap = 7'(CENTRE);
       n.parity = !s.parity;
-      if (!hunting) n.settle = SETTLE_RECENTRE;
+      if (!hunting) begin
+        n.settling = 1'b1;
+        n.settle = SETTLE_RECENTRE;
+      end
     end else if (step_up && s.tap != 7'd127) begin
       n.move = 1'b1;
       n.direction = 1'b0;
