@@ -415,3 +415,10 @@ SRAM_EQUIV_REF ?= main
 .PHONY: sram-equiv
 sram-equiv:
 	scripts/sram_equiv.sh $(SRAM_EQUIV_REF) $(BUILD)/sram_equiv
+
+# The lane control against its form before the narrower slot and counts,
+# proved equal at its ports by induction, outside CI
+LANE_EQUIV_REF ?= 01d89c2
+.PHONY: lane-equiv
+lane-equiv:
+	scripts/lane_equiv.sh $(LANE_EQUIV_REF) $(BUILD)/lane_equiv
