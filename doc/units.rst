@@ -513,7 +513,11 @@ taken from the flip-flops that drive the DELAYF rather than from the lane
 control's vote, which keeps the voters off the tracker's timing path.
 
 The lane control holds the tap as the DELAYF should have it, the parity, the
-word alignment and the lock status, all triplicated in the lane clock. When
+word alignment and the lock status, all triplicated in the lane clock. The
+alignment is the bit count since the last symbol end, which grows by two a
+lane clock, so it is kept as its parity and a one-hot phase of five steps.
+The settle, comma and error counts take two bits each and the settle count a
+flag besides, and a copy holds 32 bits. When
 the tap reaches 116 or 12, the lane recentres: in one lane clock it pulls
 LOADN low, which reloads the DELAYF to 64, and swaps data and edge samples.
 While the lane is locked the recentre waits for a gap, the first two K28.5

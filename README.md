@@ -41,6 +41,7 @@ Runs outside CI:
     make ooc UNIT=name  # one unit out of context, a third above its clock
     make area           # logic cells of every unit, from a synthesis keeping the modules
     make area-packed    # cells of the packed image by module instance
+    make lane-equiv     # the lane control proved equal at its ports to its form before the narrower fields
     make top-regs       # every register written and read through the SPI port at the top level
     make netlist-smoke  # the first packets of top_smoke on the synthesized netlist
     make plant-all      # every planted bug of the table
@@ -230,6 +231,11 @@ name no commit are from this run.
    `next_valid` stops the readout (DR-57, DR-58, known issue 20). The
    held-count store's words are not among the RAM classes (DR-55), and 108
    datapath upsets are weak evidence for the datapath's bits.
+   A lane control copy holds 32 bits since its narrower slot and counts, but
+   the committed protected plans and `fault_bisect_2` still flip bits 32 to 37
+   of it, which the fault harness refuses. The plans have to be made again
+   (`make fault-plans`, which redraws the datapath plans too) before either
+   campaign runs.
 7. **The copies' stripes cost wire and do not route.** `make pnr` places
    each copy of 39 blocks in a stripe of its own, four tiles from its
    neighbours (837 per-copy instances in 13 forms, `u_next` included), and
