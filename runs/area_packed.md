@@ -122,6 +122,80 @@ port's net takes its parent's name, the cells that drive it land one level up.
 Unit totals only move by that at a unit's boundary, and the top level's own
 208 logic cells are such cells.
 
+## Cuts made
+
+### Lane control, narrower slot, settle and error counts
+
+The lane control's state was 38 bits a copy, and three of its fields were
+wider than their values. The word slot, a one-hot bit count since the symbol
+end that turns by two bits a lane clock, is now a one-hot phase of five steps
+and a parity bit. The settle count (a 4-bit thermometer for 0 to 4 symbols)
+is a flag and a 2-bit count of the symbols left after the next, so the flag
+still goes to the datapath vote as it is. The error count (a 3-bit
+thermometer for 0 to 3) is a 2-bit saturating count. A copy now holds 32 bits.
+The three copies, each one's next state in its own kept `u_next` and its own
+voter are unchanged, and the datapath vote still carries nine bits, with
+`symbol_end` decoded from the voted phase bit and parity.
+
+`make lane-equiv` (`scripts/lane_equiv.sh`) takes the lane control of 01d89c2
+under another name and proves with SymbiYosys (smtbmc with yices) by
+2-induction that both forms give the same outputs in every cycle from the
+configuration on, for any inputs and any reset of any copy in any cycle. The
+induction closes on two more assertions: each copy of the old form holds the
+map of the same copy of the new one, and the copies of one form hold at most
+two values, one of them the reset state. An upset of one copy is outside the
+proof. The vote masks it and the next edge repairs it in either form, which
+`lane_control_upsets` checks. The proof fails on each of three planted
+changes (the alignment test of the wrong parity, a recentre that masks three
+symbols instead of four, a loss of lock on the third error at the window's
+end).
+
+```
+summary: engine_0 (smtbmc yices) returned pass for basecase
+summary: engine_0 (smtbmc yices) returned pass for induction
+summary: successful proof by k-induction.
+lane_equiv: lane_control proved equal at its ports to 01d89c2's
+```
+
+A first attempt with abc pdr on the output assertions alone had not closed
+after 30 minutes and was stopped.
+
+| | 01d89c2 | narrower fields |
+|---|---|---|
+| Image, TRELLIS_COMB (`make fit`) | 76,465 (91.4%) | 75,780 (90.6%) |
+| Image, TRELLIS_FF | 59,827 | 59,539 |
+| `make check-tmr` | 249 registers, 747 copies, 8,634 flip-flops | 249 registers, 747 copies, 8,346 flip-flops |
+| `lane_control` alone, COMB / FF | 412 / 117 | 357 / 99 |
+| `lane_control` alone, seeds 1, 2, 3 (200 MHz asked) | 232.99, 230.68, 222.32 MHz | 201.53, 219.11, 214.04 MHz |
+| `lane_core` alone, COMB / FF | 483 / 182 | 428 / 164 |
+| `lane_core` alone, seeds 1, 2, 3 (200 MHz asked) | 209.73, 227.43, 232.94 MHz | 222.17, 225.53, 217.30 MHz |
+
+The image loses 685 logic cells and 288 flip-flops, 43 and 18 a lane. The
+unit alone loses 55 logic cells, against the 27 that the proposal had measured
+for it. The lane control alone keeps the one-third margin on every seed but
+by less, its worst path still 5 logic levels (a copy's settle flag through its voter and the lock decision to
+the error window, 1.29 ns of logic and 3.67 ns of routing on seed 1). The lane
+core, where the control sits with its neighbours, is within the spread of the
+old figures.
+
+Run on the change: `make lint`, `make unit` (84 of 91 tests pass, and the
+seven of `UNIT_KNOWN_FAIL` fail as listed), the lane loopback
+`make top-self-lane` (16 lanes, all locked within 4.8 us, no frame lost, lane
+9 down as its scenario asks), `make fourstate`, `make top-first-top_smoke` (2
+of 2 packets equal to the model), `make check-tmr` (no block shares state
+between copies) and `make fit`. No complete top-level scenario was run.
+
+The fault plans name each copy's state as one site,
+`u_control.u_state.g_copy[c].u_cell.q`, whose name stays but whose width goes
+from 38 to 32. The three protected plans
+hold every bit of every copy, and 96 of their lines each flip bits 32 to 37
+of a lane control copy, as do 27 lines of `fault_bisect_2`, which was cut from
+the second of them. The fault harness stops on such a line. They have to be
+made again with `make fault-plans`, which draws the datapath plans from the
+same seeded sequence and so makes all twelve of them again too. The bit that
+`fault_bisect_3` and `fault_bisect_4` flip (bit 30 of copy 0) was the error
+window's top bit and is now the lock flag. No campaign was run.
+
 ## Proposed cuts, not made
 
 These are proposals for the five largest consumers above. None is in the RTL.
@@ -133,15 +207,15 @@ repository. The others are read off the cell names of the table above.
 | Block and change | Logic cells | Flip-flops | Basis |
 |---|---|---|---|
 | Array cell, one carry chain for Re and Im | -576 | 0 | measured, 168 to 162 a cell |
-| Lane control, narrower slot, settle and error counts | -430 | -290 | measured, 412 to 385 a lane |
 | SRAM controllers, one shadow CRC engine | about -240 | about -60 | cell names |
 | SRAM controllers, drain head decoded by the pipeline's decoder | about -200 | 0 | cell names, low confidence |
 | Error log, lane counts selected before conversion | -725 | 0 | measured, with the register port |
 | Corner write, lane words in the corner's turn | about -770 | about -770 | corner write measured (692 to 499 a group), store estimated |
 | Corner write, corrected codeword from the store | about -240 | +32 | cell names, with the change above |
-| All | about -3,200 | about -1,100 | |
+| All | about -2,770 | about -810 | |
 
-That would bring the image to about 73,000 logic cells (87%), still above the
+With the lane control's cut made (below), that would bring the image to about
+73,000 logic cells (87%), still above the
 81.8% of the RTL that routed. The rest would have to come from the blocks not
 looked at here (the sequencer's and the drain lanes' state, the timebase's
 acquisition, the framer) or from the larger structural changes named below.
@@ -169,26 +243,6 @@ cycles so they cannot share an encoder, and a DP16KD a cell would need 96 block
 RAMs with 64 free. Keeping the rings in LUT RAM would trade 144 flip-flops of
 a cell for about 36 logic cells, the wrong way while logic cells are short.
 The array is 7,500 cells below its estimate.
-
-### Lane control (`rtl/lane/lane_control.sv`, 427 cells a lane)
-
-The state is 38 bits in three copies, each copy with its own next state (about
-94 cells) and its own voter (one cell a bit). The triplication and the
-per-copy next state stay. Three fields are wider than their values need:
-
-* `slot` is a one-hot bit count since the symbol end (10 bits) that turns by
-  two a cycle, so a lane only ever uses the even or the odd positions. A
-  5-bit one-hot phase and a parity bit hold the same, and `symbol_end` is then
-  the phase's bit 0 split by the parity.
-* `settle` is a 4-bit thermometer for 0, 2 or 4 symbols, 3 bits as a count.
-* `errors` is a 3-bit thermometer for 0 to 3 errors, 2 bits as a count.
-
-Measured 27 cells and 18 flip-flops a lane (slot alone 18 and 12), 430 cells
-and 290 flip-flops in all. The thermometers were chosen to keep adders out of
-the lock logic, and a 2- or 3-bit decrement is one LUT a bit, so the 150 MHz
-lane clock is not at risk. The change touches the lane control's unit tests,
-the lane simulation record, `make check-tmr`, and the fault plans, which are
-made from the site table and would be made again for the narrower copies.
 
 ### SRAM controllers (`rtl/sram/sram_ctrl.sv`, 1,848 own cells each)
 
@@ -274,7 +328,7 @@ path might feed in turn directly. It was not looked at further.
 
 ## Not done
 
-The proposals were not made in the RTL, no test was run on them, and the
+The remaining proposals were not made in the RTL, no test was run on them, and the
 measured figures are out of context, where a module's ports keep logic that
 flattening may share or remove (the error log packs to 2,966 alone and 3,352
 in the image). The sequencer's and drain lanes' state, the timebase's
