@@ -422,3 +422,10 @@ ARRAY_EQUIV_REF ?= main
 .PHONY: array-equiv
 array-equiv:
 	scripts/array_cell_equiv.sh $(ARRAY_EQUIV_REF) $(BUILD)/array_equiv
+
+# The lane control against its form before the narrower slot and counts,
+# proved equal at its ports by induction, outside CI
+LANE_EQUIV_REF ?= 01d89c2
+.PHONY: lane-equiv
+lane-equiv:
+	scripts/lane_equiv.sh $(LANE_EQUIV_REF) $(BUILD)/lane_equiv
