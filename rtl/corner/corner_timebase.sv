@@ -262,7 +262,9 @@ module corner_timebase
     assign step_next = slew_up ? 3'd4 : slew_down ? 3'd6 : 3'd5;
     assign tick_sum = now.tick + 16'(step);
     assign wrap_copy = now.wrap_step;
-    assign count_up = acq.count + 15'd1;
+    // The count holds only in state 0 between wraps, so the hold is the up
+    // adder's carry and the count's select has three values and zero.
+    assign count_up = acq.count + 15'(acq.state != WAIT || wrap_copy);
     assign count_down = acq.count - 15'd1;
     assign count_step = slew_up ? count_down : count_up;
     assign issuing_copy = running && now.sub == 3'd0 && !now.vidx[10];
@@ -329,7 +331,6 @@ module corner_timebase
 
       case (acq.state)
         WAIT: begin
-          acq_next.count = wrap_copy ? count_step : acq.count;
           if (wrap_copy && acq.count == 15'(ACQUIRE - 1)) begin
             acq_next.voters = live;
             if (live == '0) start_free = 1'b1;
@@ -426,7 +427,7 @@ module corner_timebase
         // middle of the group's arrivals to offset zero
         CENTRE:
           if (slew_up || slew_down) acq_next.count = count_step;
-          else if (acq.slewed_up || acq.slewed_down) acq_next.count = acq.count;
+          else if (acq.slewed_up || acq.slewed_down) acq_next.count = '0;
           else begin
             acq_next.state = RUN;
             acq_next.lead = (now.tick <= 16'(OPEN_FIFTHS) ? 2'd2 : 2'd3) - 2'(wrap_copy);
