@@ -262,8 +262,9 @@ module corner_timebase
     assign step_next = slew_up ? 3'd4 : slew_down ? 3'd6 : 3'd5;
     assign tick_sum = now.tick + 16'(step);
     assign wrap_copy = now.wrap_step;
-    // The count holds only in state 0 between wraps, so the hold is the up
-    // adder's carry and the count's select has three values and zero.
+    // The count holds only while it waits between wraps, so the hold is the
+    // up adder's carry, and a bit of the next count chooses from three sums
+    // and zero.
     assign count_up = acq.count + 15'(acq.state != WAIT || wrap_copy);
     assign count_down = acq.count - 15'd1;
     assign count_step = slew_up ? count_down : count_up;
@@ -427,6 +428,7 @@ module corner_timebase
         // middle of the group's arrivals to offset zero
         CENTRE:
           if (slew_up || slew_down) acq_next.count = count_step;
+          // with neither slew the count is zero
           else if (acq.slewed_up || acq.slewed_down) acq_next.count = '0;
           else begin
             acq_next.state = RUN;
