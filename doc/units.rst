@@ -1521,7 +1521,9 @@ takes its own flag in its rebuilt grant.
 The plane also gives each lane the rest of the arbitration (``grant_open``,
 high when a valid request of this lane would be granted), and every copy
 combines it with its own decision to read. It comes late, so each copy prepares
-its next state for both outcomes and ``grant_open`` selects one. In the same
+its next state for both outcomes and ``grant_open`` selects one. The product
+count adds the test of its phase as its adder's carry, so that the grant is
+only the last select of each of its bits. In the same
 way ``loss_taken[l]`` does not depend on lane ``l``'s own report, and every
 copy clears its report on it. Whether no read or one read
 is in flight is kept as two flags beside the count, so the end of a short

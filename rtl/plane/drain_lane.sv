@@ -314,18 +314,16 @@ module drain_lane
         end
       end
 
-    // sender
+    // Sender. The product count steps by the phase test through its adder's
+    // carry, so the late grant is the last select of each bit.
+    if (x.phase == P_IDLE && a.header && !a.header_lost) n.product = '0;
+    else if (granted) n.product = x.product + 10'(x.phase == P_SUMS);
+
     case (x.phase)
       P_IDLE:
-        if (a.header && !a.header_lost) begin
-          n.phase = P_SUMS;
-          n.product = '0;
-        end
+        if (a.header && !a.header_lost) n.phase = P_SUMS;
       P_SUMS:
-        if (granted) begin
-          n.product = x.product + 10'd1;
-          if (x.product == 10'(LAST_PRODUCT) && n.phase == P_SUMS) n.phase = P_FINISH;
-        end
+        if (granted && x.product == 10'(LAST_PRODUCT) && n.phase == P_SUMS) n.phase = P_FINISH;
       P_FINISH:
         if (a.pop) n.phase = P_IDLE;
       default:
