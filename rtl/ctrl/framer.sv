@@ -412,6 +412,8 @@ module framer
       logic field_end;
       logic zero, body, wait_sum, taken;
       logic answer, dropped, ask_again;
+      logic index_step, index_clear, requested_clear;
+      logic [9:0] requested_step;
       present = v[i];
       n = present;
 
@@ -425,6 +427,9 @@ module framer
       taken = present.tick == 3'd0 && body && !zero && present.index[2:0] == 3'd0 && next_valid && !dropped;
 
       n.tick = (present.tick == 3'd4) ? 3'd0 : present.tick + 3'd1;
+      index_step = 1'b0;
+      index_clear = 1'b0;
+      requested_clear = 1'b0;
       n.status_done = 1'b0;
       n.empty = channel_empty;
       n.lost = channel_lost;
@@ -455,7 +460,7 @@ module framer
         n.aborting = 1'b1;
         n.poison = 1'b1;
       end
-      if (issue) n.requested = present.requested + 10'd1;
+      requested_step = 10'(issue);
       n.outstanding = present.outstanding + OUTSTANDING_W'(issue) - OUTSTANDING_W'(taken);
 
       // A held sum that both paths hold as stale is dropped and asked for once
@@ -465,7 +470,7 @@ module framer
       // issued while a sum is dropped, so that in steady state the retry is
       // the next read.
       if (ask_again) begin
-        n.requested = present.requested - 10'(present.outstanding);
+        requested_step = -10'(present.outstanding);
         n.outstanding = '0;
         n.drop = present.outstanding - OUTSTANDING_W'(1);
         n.retry = 1'b1;
@@ -504,14 +509,14 @@ module framer
               n.pass = 1'b0;
               n.status = 1'b0;
               n.channel = '0;
-              n.requested = '0;
+              requested_clear = 1'b1;
               n.outstanding = '0;
               n.drop = '0;
               n.retry = 1'b0;
             end
           S_SOP: begin
             n.phase = S_HEADER;
-            n.index = '0;
+            index_clear = 1'b1;
             n.field = F_FLAGGED;
             n.poison = present.aborting;
           end
@@ -520,15 +525,15 @@ module framer
               if (!present.status && present.lost) n.any_lost = 1'b1;
               if (!present.status && present.partial) n.any_partial = 1'b1;
               n.phase = S_BODY;
-              n.index = '0;
+              index_clear = 1'b1;
             end else begin
-              n.index = present.index + 13'd1;
+              index_step = 1'b1;
             end
           S_BODY:
             if (present.status) begin
-              n.index = present.index + 13'd1;
+              index_step = 1'b1;
               if (item_end) begin
-                n.index = '0;
+                index_clear = 1'b1;
                 n.channel = present.channel + 6'd1;
                 if (field_end) begin
                   n.channel = '0;
@@ -539,24 +544,24 @@ module framer
             end else if (!wait_sum) begin
               if (present.index == 13'(BODY_BYTES - 1)) begin
                 n.phase = S_TRAILER;
-                n.index = '0;
+                index_clear = 1'b1;
               end else begin
-                n.index = present.index + 13'd1;
+                index_step = 1'b1;
               end
             end
           S_TRAILER:
             if (present.index == 13'(TRAILER_BYTES - 1)) begin
               n.phase = S_CRC;
-              n.index = '0;
+              index_clear = 1'b1;
             end else begin
-              n.index = present.index + 13'd1;
+              index_step = 1'b1;
             end
           S_CRC:
             if (present.index == 13'd3) n.phase = S_EOP;
-            else n.index = present.index + 13'd1;
+            else index_step = 1'b1;
           S_EOP: begin
             n.phase = S_GAP;
-            n.requested = '0;
+            requested_clear = 1'b1;
             n.outstanding = '0;
             n.drop = '0;
             n.retry = 1'b0;
@@ -590,6 +595,11 @@ module framer
           default: n.phase = S_IDLE;
         endcase
       end
+
+      // The byte index and the request count step through their adder's
+      // carry, so each bit's select is only the clear.
+      n.index = index_clear ? '0 : present.index + 13'(index_step);
+      n.requested = requested_clear ? '0 : present.requested + requested_step;
 
       d[i] = n;
     end
