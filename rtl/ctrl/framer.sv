@@ -596,8 +596,8 @@ module framer
         endcase
       end
 
-      // The byte index and the request count step through their adder's
-      // carry, so each bit's select is only the clear.
+      // The byte index and the request count add their step, so the clear is
+      // the only select of each bit.
       n.index = index_clear ? '0 : present.index + 13'(index_step);
       n.requested = requested_clear ? '0 : present.requested + requested_step;
 

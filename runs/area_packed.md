@@ -142,9 +142,9 @@ repository. The others are read off the cell names of the table above.
 | All | about -3,200 | about -1,100 | |
 
 That would bring the image to about 73,000 logic cells (87%), still above the
-81.8% of the RTL that routed. The rest would have to come from the blocks not
-looked at here (the sequencer's and the drain lanes' state, the timebase's
-acquisition, the framer) or from the larger structural changes named below.
+81.8% of the RTL that routed. The rest would have to come from the
+sequencer's state, which was not looked at, from the framer's record (see
+Made, further cuts) or from the larger structural changes named below.
 
 ### Cross-multiply cell (`rtl/array/array_cell.sv`, 146 cells a copy)
 
@@ -272,11 +272,124 @@ The lane store has the same structure on its put side (`staged_data`, a
 4-to-1 select of the lanes' words, 192 cells a group), which the shared frame
 path might feed in turn directly. It was not looked at further.
 
+## Made
+
+### Counters of the timebase, the drain lanes and the framer
+
+We read the drain lanes' state, the timebase's acquisition, the framer and the
+plane's own cells by synthesizing each unit alone and tracing every logic cell
+to the bits of the triplicated registers, or the other registers, that it
+feeds. Most of their logic is what each copy needs for its own next state. The
+framer holds a 148-bit dump record, the timebase a 44-bit block count and the
+offsets of its group, and each drain lane a queue of four entries. No field
+was found wider than the values it holds.
+
+Three counts chose in every copy between an increment, a second sum and a
+hold, which cost up to five LUTs a bit in the timebase. The hold or the step
+now goes into the adder's carry or operand, so that a bit is one LUT, or two
+in the timebase:
+
+| Change | Commit | Unit alone, logic cells | In the image (make area-packed) |
+|---|---|---|---|
+| Timebase acquisition count: the hold while waiting is the up adder's carry, and the centring's held count is zero | 8e0b2e1 | `corner_timebase` 3,911 to 3,767 | `u_acquire` 2,081 to 1,952 |
+| Drain lane product count: the SUMS test is the adder's carry, so the late grant stays the last select | c994570 | `drain_lane` 1,649 to 1,619 | lanes' `u_state` 2,721 to 2,635 |
+| Framer byte index and request count: the step is the adder's operand and a clear the only select | c270a2a | `framer` 3,297 to 3,248 | `u_framer.u_state` 1,175 to 1,104 |
+
+Each module's next state and outputs are the same function of every state as
+before. Yosys proved each module equal to its base 01d89c2, flattened, with
+every port and register matched by name and no other name matched
+(`equiv_make`, then `equiv_simple` without sequential depth and
+`equiv_induct`), from a scratch script that is not in the repository. Planted
+changes failed it: a held centring count of one (run with one cycle of depth),
+and a product count that steps in every phase but IDLE (run without depth).
+With three cycles of depth the second plant passed, because a copy's
+`reading` flag implies the SUMS phase in every state that its next-state logic
+can reach, so the three proofs were run without depth.
+
+| Whole image, `make fit` | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|
+| 01d89c2, our run | 76,465 (91.4%) | 59,827 |
+| 8e0b2e1, the timebase count alone (`make area-packed`) | 76,480 | 59,827 |
+| c270a2a, all three | 76,325 (91.3%) | 59,827 |
+
+Another run of `make fit` on 01d89c2 packed to 76,601 logic cells. Ours, on
+the same synthesis inputs (hash a6fab5f61e6baf5f), packed to 76,465, so one
+synthesis differs from the next by more than these cuts. Between our base and 8e0b2e1, which changes only
+the timebase, units that did not change moved by up to 170 cells either way
+(`u_decode_even` of the array rows +168, `u_decode_odd` -166, the array cells
++133, the register file -95), and the image grew by 15 while the acquisition
+lost 103. On c270a2a the three changed instances lost 286 cells, the plane's
+own cells, which did not change, 197, and the rows' decoders gained 204. A cut
+below about 200 cells shows in the unit's own figures, not in one run of the
+whole image.
+
+Checks on c270a2a: `make lint` passed. The eleven unit tests that build
+`framer.sv` or `drain_lane.sv` passed except `framer_summed_upset`,
+`framer_valid_upset` and `framer_record_upset`, which are listed known fails
+and print the same FAIL lines on 01d89c2. `make check-tmr` passed with 249
+triplicated registers, 747 copies and 8,634 flip-flops, as on 01d89c2, and
+the next-state cells it counts fell from 2,163 to 2,068 in the timebase, from
+1,081 to 1,043 in the framer and from 1,072 and 1,071 to 1,047 and 1,054 in
+the drain lanes. `make fourstate` passed, and `make top-first-top_smoke`
+passed (2 packets compared, none differ), on 8e0b2e1 and on c270a2a. Out of
+context on seed 1:
+
+| Unit | Target | 01d89c2 | Cut | Logic cells |
+|---|---|---|---|---|
+| `corner_timebase` | 120 MHz | 121.48 MHz | 126.33 MHz (8e0b2e1) | 3,911 to 3,767 |
+| `framer` | 66.67 MHz | 89.29 MHz | 94.30 MHz (c270a2a) | 3,297 to 3,248 |
+| `plane` with drain | 120 MHz | 108.78 MHz | 104.65 MHz (c270a2a) | 7,000 to 6,951 |
+
+The plane missed its target before, as `runs/ooc_units.md` records. Its worst
+path on both commits is the same ten-level path from one lane copy's state
+through the queue's pop into another copy, which the product count is not on.
+Only seed 1 was run.
+
+### Further cuts found, not made
+
+| Block and change | Logic cells | Flip-flops | Basis |
+|---|---|---|---|
+| Framer record read from the sequencer's record store | about -800 | about -440 | cell traces, 148 bits at about seven cells |
+| Framer spectrum held without its low eight bits, and the start formed without an adder | about -100 | -24 | cell traces |
+| Drain lane closing walk selected once in the plane | about -120 | +64 | cell traces |
+| Drain lane queue and loss report without the lane bit of the channel | about -60 | -30 | cell traces |
+
+* A record bit of the framer costs its load select, three copy voters and the
+  output vote, about seven logic cells, and three flip-flops. The sequencer
+  keeps the record in triplicated state and its count words in a SEC-DED
+  record store that the framer already reads. If the sequencer wrote the dump
+  number, spectra, length and flags into that store when a dump lands, the
+  framer would read them at each header byte as it reads the counts. That
+  changes the sequencer, which is not ours to change now, the record port of
+  the unit interfaces, and the framer's record tests.
+* The sequencer drives `record_spectrum` as the dump's grid number followed by
+  eight zero bits, so the framer could hold 40 bits and form a channel's start
+  spectrum by placing the channel's low four bits, with no 48-bit adder. The
+  framer's unit test draws spectra that are only multiples of 16, so its
+  vector generator would change with it.
+* Every copy of a drain lane selects `close_first[close_index]`, 32 to 1, about
+  31 cells a copy and 190 in the image. A shift register in the plane stepped
+  by the lane's voted push would give the copies one bit. It is not exact: a
+  restart that begins an epoch while a closing walk of the dump before is
+  still running reloads the marks, and the shifted bits would then no longer
+  follow `close_index`.
+* Bit 4 of every queued channel and of every reported loss is the lane's
+  own, five state bits a lane.
+
+The timebase has no cut over 100 left that we found. The rest of a copy is
+arithmetic that it needs every cycle (the 44-bit block increment and its load,
+89 cells, the tick, 35, the two offset compares, about 40 each, the count,
+now about 55) and its masks and lane selects. The plane's own cells are the
+nine-way OR of the rows' drain words (216, three LUTs a bit, the least for
+nine inputs), the four 64-bit mark sets with their write decoders and three
+64-to-1 reads (about 610), the output decoder (about 220) and the drain read's
+decoder and encoder. We found no cut over 100 there that keeps the pipeline's
+timing.
+
 ## Not done
 
-The proposals were not made in the RTL, no test was run on them, and the
-measured figures are out of context, where a module's ports keep logic that
-flattening may share or remove (the error log packs to 2,966 alone and 3,352
-in the image). The sequencer's and drain lanes' state, the timebase's
-acquisition, the framer, the planes and the lanes' frame path were not read.
-No placement or routing was run.
+The proposals above the Made part were not made in the RTL, no test was run
+on them, and the measured figures are out of context, where a module's ports
+keep logic that flattening may share or remove (the error log packs to 2,966
+alone and 3,352 in the image). The sequencer's state and the lanes' frame path
+were not read. No placement or routing of the image was run.
