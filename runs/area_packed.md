@@ -339,11 +339,15 @@ context on seed 1:
 | `corner_timebase` | 120 MHz | 121.48 MHz | 126.33 MHz (8e0b2e1) | 3,911 to 3,767 |
 | `framer` | 66.67 MHz | 89.29 MHz | 94.30 MHz (c270a2a) | 3,297 to 3,248 |
 | `plane` with drain | 120 MHz | 108.78 MHz | 104.65 MHz (c270a2a) | 7,000 to 6,951 |
+| `plane` with drain, seed 2 | 120 MHz | 109.69 MHz | 108.39 MHz (c270a2a) | |
 
-The plane missed its target before, as `runs/ooc_units.md` records. Its worst
-path on both commits is the same ten-level path from one lane copy's state
-through the queue's pop into another copy, which the product count is not on.
-Only seed 1 was run.
+The plane missed its target before, as `runs/ooc_units.md` records, and it is
+3.8% and 1.2% slower on seeds 1 and 2 now. On both seeds and both commits the
+worst path has ten levels from one lane copy's state into another copy's
+(9.12 ns against 9.23 ns on seed 2), and the product count is not on it, so
+we take the difference for placement. It is not settled. The drain lane's
+change is a commit of its own (c994570) and can be taken back alone for 86
+cells. The timebase and the framer were run on seed 1 only.
 
 ### Further cuts found, not made
 
