@@ -104,6 +104,10 @@ UNIT_RTL_corner_write := $(UNIT_COMMON) rtl/corner/corner_write.sv
 UNIT_TB_dump_sequencer := tb_sequencer_length
 UNIT_RTL_dump_sequencer := $(UNIT_COMMON) rtl/plane/dump_sequencer.sv
 
+# a restart while the framer reads out, or may still take, the dump before the one it ends
+UNIT_TB_sequencer_restart := tb_sequencer_restart
+UNIT_RTL_sequencer_restart := $(UNIT_COMMON) rtl/plane/dump_sequencer.sv
+
 UNIT_TB_control_reset := tb_control_reset
 UNIT_RTL_control_reset := $(UNIT_COMMON) rtl/lane/crc32_d8.sv rtl/ctrl/spi_regs.sv rtl/platform/clocks_resets.sv
 
@@ -164,7 +168,7 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   spi_regs_restore framer_packets framer_count_flips framer_count_double lane_store_traffic lane_store_memory lane_store_resets lane_store_upsets \
   lane_store_overrun lane_store_lane_upsets lane_store_word_upset event_counter_gray error_log_counts error_log_ram_errors \
   core_status_reset sram_reset_order lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
-  corner_slots_records corner_write_slot_upset sequencer_length_test sequencer_length_flight sram_readout_resets \
+  corner_slots_records corner_write_slot_upset sequencer_length_test sequencer_length_flight sequencer_restart_hold sram_readout_resets \
   framer_link_reset drain_lane_idle_headers control_reset_writes sram_upset_fixed sram_upset_match sram_upset_place \
   sram_upset_word sram_upset_ended sram_upset_restore_crc sram_upset_restore_record sram_upset_restore_late \
   sram_upset_restore_check sram_upset_restore_wrong sram_upset_restore_lost held_counts_readout held_counts_single \
@@ -290,6 +294,7 @@ UNIT_BUILD_sequencer_length_test := dump_sequencer
 UNIT_ARGS_sequencer_length_test := +test=test
 UNIT_BUILD_sequencer_length_flight := dump_sequencer
 UNIT_ARGS_sequencer_length_flight := +test=flight
+UNIT_BUILD_sequencer_restart_hold := sequencer_restart
 
 UNIT_BUILD_held_counts_readout := held_counts
 UNIT_ARGS_held_counts_readout := +test=readout

@@ -113,6 +113,7 @@ module dump_sequencer
     logic [4:0]         before_flags;
     logic               before_from_start;
     logic [16:0]        before_offset;
+    logic               record_due;
     // count engine
     logic               clear_todo;
     logic               add_todo;
@@ -126,6 +127,9 @@ module dump_sequencer
 
   typedef struct packed {
     view_t              view;
+    // the next dump held back since a restart, no dump integrating
+    logic               held;
+    logic               hold;
     // dump integrating: blocks since its boundary, length known
     logic [AGE_W-1:0]   age;
     logic               length_valid;
@@ -223,6 +227,20 @@ module dump_sequencer
            && (!x.open || x.lost_timebase || blk_number[15:0] != x.expected);
   endfunction
 
+  // The framer reads out a dump of the parity of the dump after the one
+  // integrating, or of the dump held back. After a restart that is the dump
+  // before the one that ended, whose buffer the next dump would write.
+  function automatic logic reading_next(input state_t x);
+    return reading && reading_set == (x.view.dump[0] ^ !x.held);
+  endfunction
+
+  // A restart in blocks B + 15 to B + 18 of a dump opened at boundary B
+  // finds the dump before it ended in every channel, but perhaps not yet
+  // landed or taken by the framer. Its age is then 14 to 17.
+  function automatic logic landing(input state_t x);
+    return !x.view.from_start && x.age[AGE_W-1:5] == '0 && (x.age[4:1] == 4'b0111 || x.age[4:1] == 4'b1000);
+  endfunction
+
   // engine choice in an idle cycle: 0 none, 1 clear, 2 loss lane 0, 3 loss lane 1, 4 add, 5 scrub
   function automatic logic [2:0] choose(input view_t x);
     if (x.busy) return 3'd0;
@@ -235,7 +253,9 @@ module dump_sequencer
 
   function automatic state_t step(input state_t x);
     state_t n;
-    logic   restart, boundary, opening;
+    logic   restart, boundary, opening, ending, continuing, deferring, moving;
+    logic [LENGTH_W-1:0] ended_length;
+    logic [4:0]     ended_flags;
     logic [M_W-1:0] m_new;
     logic [M_W:0]   shifted;
     logic [M_W+1:0] difference;
@@ -259,8 +279,27 @@ module dump_sequencer
                    && x.age[AGE_W-1:4] + LENGTH_W'(1) == x.view.length;
     restart = x.restart_due;
     boundary = x.boundary_due;
-    opening = restart || boundary;
     m_new = set_m[M_W-1:0];
+
+    // A restart ends the dump integrating, and the next dump opens with it
+    // unless the framer still reads out, or may still take, the dump before
+    // the one that ends. The next dump would write that dump's buffer, so it
+    // takes its number but is held back, and opens as after a start at the
+    // first block start after that readout. The hold is decided with the
+    // block start, like the rest.
+    n.hold = (x.view.open || x.held) && x.view.before_valid && (reading_next(x) || landing(x));
+    ending = restart && x.view.open;
+    opening = boundary || (restart && !x.hold);
+    continuing = x.view.open || x.held;
+    ended_length = ending ? LENGTH_W'((x.age + AGE_W'(16)) >> 4) : x.view.length;
+    ended_flags = x.flags | (ending ? 5'b00101 : 5'b00000);
+
+    // The ended dump becomes the record. A dump before it that the framer
+    // has not yet taken keeps the record until its readout starts, and the
+    // ended dump waits meanwhile in the fields of the dump integrating.
+    deferring = ending && x.hold && landing(x) && !reading_next(x);
+    moving = (opening && !x.held) || (ending && !deferring)
+             || (x.held && x.view.record_due && (reading_next(x) || opening));
 
     // A dump opened at a boundary lasts M, or TWICE_MIN after a dump sent
     // twice, so that both passes end before the dump after it writes their
@@ -325,25 +364,39 @@ module dump_sequencer
       n.view.expected = blk_number[15:0] + 16'd1;
       n.view.lost_timebase = 1'b0;
       n.age = x.age + AGE_W'(1);
-      n.flags[3] = x.flags[3] || x.block_free;
-      n.flags[4] = x.flags[4] || x.block_tie;
+      if (x.view.open) begin
+        n.flags[3] = x.flags[3] || x.block_free;
+        n.flags[4] = x.flags[4] || x.block_tie;
+      end
       if (x.view.epoch_age != 3'd7) n.view.epoch_age = x.view.epoch_age + 3'd1;
     end
 
-    if (opening) begin
-      // the dump integrating becomes the record
-      n.view.before_valid = x.view.open;
-      n.view.before_assign = boundary;
+    if (moving) begin
+      n.view.before_valid = continuing;
       n.view.before_start = x.view.start;
-      n.view.before_length = boundary ? x.view.length : LENGTH_W'((x.age + AGE_W'(16)) >> 4);
+      n.view.before_length = ended_length;
       n.view.before_passes = x.passes;
       n.view.before_test = x.test;
-      n.view.before_flags = x.flags | (restart ? 5'b00101 : 5'b00000);
+      n.view.before_flags = ended_flags;
       n.view.before_from_start = x.view.from_start;
       n.view.before_offset = x.view.offset;
+      n.view.record_due = 1'b0;
+    end
 
+    if (ending) begin
+      n.view.open = 1'b0;
+      n.held = 1'b1;
+      n.view.record_due = deferring;
+      n.view.length = ended_length;
+      n.flags = ended_flags;
+    end
+    if (ending || boundary) n.view.dump = x.view.dump + 32'd1;
+    if (opening || ending) n.view.before_assign = boundary;
+
+    if (opening) begin
+      n.held = 1'b0;
       n.view.open = 1'b1;
-      n.view.dump = x.view.open ? x.view.dump + 32'd1 : 32'd0;
+      if (!continuing) n.view.dump = '0;
       n.view.start = blk_number[BLOCK_W-1:4];
       n.view.from_start = restart;
       n.age = '0;
@@ -353,7 +406,7 @@ module dump_sequencer
       n.passes = set_passes;
       n.test = set_test;
       n.flags = {x.block_tie, x.block_free, 1'b0,
-                 !x.view.open && regs_default, restart};
+                 !continuing && regs_default, restart};
 
       // A start after a reset opens the dump of the grid that holds the start
       // block, and a start after a timebase loss runs it at least 64 short
@@ -362,7 +415,7 @@ module dump_sequencer
       n.dividing = restart;
       n.preparing = 1'b0;
       n.stepping = 1'b0;
-      n.long_dump = x.view.open;
+      n.long_dump = continuing;
       n.bit_index = 6'(GRID_W - 1);
       n.next_bit = blk_number[BLOCK_W-1];
       n.remainder = '0;
@@ -381,7 +434,7 @@ module dump_sequencer
     if (!running(timebase_state)) n.view.lost_timebase = n.view.open;
 
     // flagged counts of the block being read go to the dump that holds it
-    if (flag_valid && (x.view.open || opening) && running(timebase_state)) begin
+    if (flag_valid && ((x.view.open && !restart) || opening) && running(timebase_state)) begin
       n.view.add_todo = 1'b1;
       n.add_word = '0;
       n.add_parity = opening ? n.view.dump[0] : x.view.dump[0];
@@ -467,7 +520,7 @@ module dump_sequencer
   end
 
   // record
-  assign record_dump = s.dump - 32'd1;
+  assign record_dump = s.dump - {30'h0, s.record_due, !s.record_due};
   assign record_spectrum = {dump_start_before, 8'h00};
   assign record_length = 16'(s.before_length);
   assign record_flags = {3'b000, s.before_flags};

@@ -280,10 +280,14 @@ module plane
   // Channels with a header in the dump integrating. A restart keeps them for
   // the dump it ends, whose lanes then close every channel, and a channel
   // without one closes with first_of_dump. Like the other marks these bits
-  // are datapath.
+  // are datapath. Only a restart that ends a dump takes the marks, because
+  // every block start of a held next dump is an epoch start too, and the
+  // closing walk may still read them then.
   logic [NUM_CHAN-1:0] headed, headed_closing;
   logic                close_start;
   logic [31:0]         close_first [2];
+
+  assign close_start = epoch_begin && dump_open_now;
 
   always_ff @(posedge clk or negedge rst_n_voted)
     if (!rst_n_voted) begin
@@ -291,13 +295,11 @@ module plane
       headed_closing <= '0;
     end else if (epoch_begin) begin
       headed <= '0;
-      headed_closing <= headed;
+      if (close_start) headed_closing <= headed;
     end else begin
       if (dump_now[1:0] != dump_low) headed <= '0;
       if (finish3_valid && finish3_now) headed[finish3_chan] <= 1'b1;
     end
-
-  assign close_start = epoch_begin && dump_open_now;
 
   always_comb
     for (int l = 0; l < 2; l++)

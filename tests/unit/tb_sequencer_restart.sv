@@ -1,0 +1,225 @@
+// Dump sequencer: a restart while the framer reads out, or may still take, the dump before the one it ends
+module tb_sequencer_restart;
+  import xcorr_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int BLOCK_CYCLES = 64;
+  localparam longint M = 77;
+  localparam longint FIRST = 16 * M * 40 + 8;
+
+  logic clk = 1'b0;
+  always #5 clk = !clk;
+
+  logic [2:0] rst_n = '0;
+  logic blk_start = 1'b0;
+  logic [BLOCK_W-1:0] blk_number = '0;
+  logic [1:0] timebase_state = 2'd1;
+  logic [11:0] flag_count [NUM_ANT];
+  logic loss_valid [2];
+  logic [5:0] loss_chan [2];
+  logic loss_parity [2];
+  logic loss_taken [2];
+  logic record_set = 1'b0, record_reading = 1'b0;
+
+  logic [31:0] dump_now, record_dump;
+  logic dump_open_now, dump_open_before, from_start_now, from_start_before;
+  logic epoch_load, epoch_begin, record_valid, record_test, record_from_start;
+  logic [3:0] epoch_block;
+  logic [BLOCK_W-5:0] start_now, start_before, end_now, end_before;
+  logic [47:0] record_spectrum, record_start_spectrum;
+  logic [15:0] record_length;
+  logic [7:0] record_flags;
+  logic [1:0] record_passes;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] record_data;
+  logic record_corrected, record_uncorrectable, counts_corrected, counts_uncorrectable;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  dump_sequencer u_dut (
+    .clk, .rst_n, .blk_start, .blk_number, .timebase_state, .timebase_tie(1'b0), .flag_valid(1'b0), .flag_count,
+    .set_m(16'(M)), .set_passes(2'd2), .set_test(1'b0), .regs_default(1'b0),
+    .dump_now, .dump_open_now, .dump_open_before, .dump_from_start_now(from_start_now),
+    .dump_from_start_before(from_start_before), .epoch_load, .epoch_block, .epoch_begin,
+    .dump_start_now(start_now), .dump_start_before(start_before), .dump_end_now(end_now),
+    .dump_end_before(end_before),
+    .loss_valid, .loss_chan, .loss_parity, .loss_taken,
+    .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes, .record_test,
+    .record_from_start, .record_start_spectrum, .record_valid, .record_address(5'd0), .record_set,
+    .record_reading, .record_quiet(1'b0), .record_data,
+    .record_corrected, .record_uncorrectable, .counts_corrected, .counts_uncorrectable
+  );
+
+  int errors = 0, cases = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) $display("block %0d: %s", blk_number, text);
+  endfunction
+
+  // Every opening is checked against the readout: no dump opens while the framer reads a dump
+  // of its parity, whose buffer it takes.
+  logic [31:0] seen_dump;
+  bit seen_open;
+  longint opened_at;
+
+  always @(negedge clk) begin
+    if (rst_n == 3'b111) begin
+      if (dump_open_now && (!seen_open || dump_now != seen_dump)) begin
+        if (record_reading && record_set == dump_now[0])
+          fail($sformatf("dump %0d opens while the framer reads a dump of its parity", dump_now));
+        opened_at = longint'(blk_number);
+      end
+      if (!dump_open_now && dump_open_before) fail("a dump before takes short integrations while none integrates");
+      seen_open = dump_open_now;
+      seen_dump = dump_now;
+    end
+  end
+
+  // one block, the block number moving by jump
+  task automatic block(longint jump = 1);
+    for (int cycle = 0; cycle < BLOCK_CYCLES; cycle++) begin
+      @(negedge clk);
+      blk_start <= cycle == 0;
+      if (cycle == 0) blk_number <= blk_number + BLOCK_W'(jump);
+    end
+  endtask
+
+  task automatic blocks(longint count);
+    for (longint b = 0; b < count; b++) block();
+  endtask
+
+  // the framer: it takes the record at the start of a readout and keeps it
+  logic [31:0] taken_dump;
+
+  task automatic read_start();
+    @(negedge clk);
+    taken_dump = record_dump;
+    record_set <= record_dump[0];
+    @(negedge clk);
+    record_reading <= 1'b1;
+  endtask
+
+  // a readout ends, and the next one starts after the framer's idle position
+  task automatic read_end();
+    @(negedge clk);
+    record_reading <= 1'b0;
+    repeat (5) @(negedge clk);
+  endtask
+
+  task automatic start();
+    @(negedge clk);
+    rst_n <= '0;
+    record_reading <= 1'b0;
+    blk_number <= BLOCK_W'(FIRST - 1);
+    seen_open = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n <= '1;
+  endtask
+
+  // blocks read since the boundary B that opened dump d + 1
+  longint since;
+
+  task automatic to_block(longint target);
+    while (since < target) begin
+      block();
+      since++;
+    end
+  endtask
+
+  // The restart ends dump d + 1 in block B + k. The readout of dump d starts at the end of block
+  // B + from and lasts length blocks from the restart, or never comes when length is zero. Checks
+  // the record the framer takes and the block where dump d + 2 opens.
+  task automatic trial(longint k, longint from, longint length);
+    longint boundary, d, restart_at, read_end_at, open_expected;
+    bit held;
+    cases++;
+    start();
+    boundary = (FIRST / (16 * M) + 1) * 16 * M;
+    while (longint'(blk_number) < boundary) block();
+    since = 0;
+    d = longint'(dump_now) - 1;
+    if (length != 0 && from < k) begin
+      to_block(from);
+      read_start();
+      if (taken_dump != 32'(d)) fail($sformatf("k %0d: the framer takes dump %0d, expected %0d", k, taken_dump, d));
+    end
+
+    // restart: the block number jumps
+    to_block(k - 1);
+    block(5000);
+    since++;
+    restart_at = longint'(blk_number);
+    held = length != 0 && (from < k || k >= 15);
+    repeat (4) @(negedge clk);
+    if (held && dump_open_now)
+      fail($sformatf("k %0d: dump %0d opens at the restart, during or before the readout of dump %0d", k, dump_now, d));
+
+    if (length != 0) begin
+      if (from >= k) begin
+        to_block(from);
+        if (held && dump_open_now)
+          fail($sformatf("k %0d: dump %0d opened before the readout of dump %0d started", k, dump_now, d));
+        read_start();
+        if (taken_dump != 32'(d))
+          fail($sformatf("k %0d: the framer takes dump %0d, expected %0d", k, taken_dump, d));
+      end
+      to_block(since + length);
+      read_end_at = longint'(blk_number);
+      if (held && dump_open_now) fail($sformatf("k %0d: dump %0d opened during the readout of dump %0d", k, dump_now, d));
+      read_end();
+
+      // the framer goes on to dump d + 1, which the restart ended
+      read_start();
+      if (taken_dump != 32'(d + 1))
+        fail($sformatf("k %0d: the framer takes dump %0d after dump %0d, expected %0d", k, taken_dump, d, d + 1));
+      open_expected = held ? read_end_at + 1 : restart_at;
+    end else
+      open_expected = k >= 15 && k <= 18 ? restart_at + 19 - k : restart_at;
+    to_block(since + 24);
+    if (record_reading) read_end();
+
+    if (!dump_open_now || dump_now != 32'(d + 2))
+      fail($sformatf("k %0d: dump %0d is not open, dump %0d instead", k, d + 2, dump_now));
+    else if (opened_at != open_expected)
+      fail($sformatf("k %0d: dump %0d opened at block %0d, expected %0d", k, d + 2, opened_at, open_expected));
+
+    // the dump after the hold runs from its start block and protects the readout of dump d + 1
+    if (!from_start_now) fail($sformatf("k %0d: dump %0d does not run from its start block", k, d + 2));
+    if (16 * longint'(end_now) < 16 * ((opened_at + 15) / 16) + 1024)
+      fail($sformatf("k %0d: dump %0d ends at grid %0d, under 64 short integrations after block %0d", k, d + 2,
+                     end_now, opened_at));
+    if (record_dump != 32'(d + 1) || record_flags[2:0] != 3'b101)
+      fail($sformatf("k %0d: record of dump %0d with flags %02x, expected dump %0d with flags 0 and 2", k,
+                     record_dump, record_flags, d + 1));
+  endtask
+
+  initial begin
+    for (int a = 0; a < NUM_ANT; a++) flag_count[a] = '0;
+    loss_valid = '{default: 1'b0};
+    loss_chan = '{default: '0};
+    loss_parity = '{default: 1'b0};
+
+    // readout running at the restart
+    trial(20, 14, 40);
+    trial(300, 14, 500);
+    trial(18, 15, 60);
+    // restart while the dump before still lands, its readout starting later
+    for (longint k = 15; k <= 18; k++) trial(k, 16, 60);
+    trial(15, 15, 30);
+    // restart in the landing blocks, the dump before never read out (LINK clear)
+    for (longint k = 15; k <= 18; k++) trial(k, 0, 0);
+    // restart before the dump before has ended in every channel, which abandons it
+    for (longint k = 1; k <= 14; k++) trial(k, 0, 0);
+    // readout over or never started
+    trial(19, 0, 0);
+    trial(40, 0, 0);
+
+    $display("%0d restarts", cases);
+    if (errors == 0) $display("PASS sequencer_restart_hold");
+    else $display("FAIL sequencer_restart_hold: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
