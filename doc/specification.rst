@@ -336,9 +336,26 @@ Special cases:
   at once on their latest frames by the same rule. The dump in progress ends
   there with the short integrations completed before it and carries flag bits 0
   and 2.
-  The next dump is partial (flag bit 0) and ends at the first boundary at least
-  64 short integrations later, so that the readout of the dump before it is
-  safe (see dumps and readout).
+  The next dump opens with the first block of the new timebase, unless it
+  would write the buffer of a dump whose readout has not ended. That is the
+  case when the framer is reading out the dump before the one that ended, and
+  when the reacquisition falls in blocks ``B + 15`` to ``B + 18`` of a dump
+  opened at boundary ``B``, where the dump before has ended in every channel
+  but may not yet have landed. The next dump is then held back and opens at the
+  first block start after that readout has ended, or after block ``B + 18`` if
+  the readout never starts. The blocks read in between belong to no dump. The
+  next dump is partial (flag bit 0), its channel windows begin at its first
+  block as after a start, and it ends at the first boundary at least 64 short
+  integrations later, so that the readout of the dump before it is safe (see
+  dumps and readout).
+  For example, take a reacquisition in block ``B(d + 1) + 20`` while dump
+  ``d`` is read out from block ``B(d + 1) + 17`` with two passes. That readout
+  lasts 56.19 ms (686 blocks), so dump ``d + 2`` opens in block ``B(d + 1) +
+  704``, 684 blocks after the reacquisition, and dump ``d + 1`` is read out
+  from then on.
+  A reacquisition in blocks ``B + 1`` to ``B + 14`` discards the last short
+  integration of the dump before in every channel with ``s`` above its offset
+  from ``B``, so that dump never lands and is not sent.
 * A free-running timebase reacquires by the same rule once lanes lock, since
   every locked lane then disagrees with it.
 
@@ -564,7 +581,9 @@ Passes          Needs        Bare minimum Chosen limit and margin
 The test limits round the bare minimum up to keep about a tenth of the readout
 as margin for idle symbols inside packets. A readout that is still running when
 the first write of dump ``d + 2`` reaches its buffer is abandoned, as the
-interface document states. With these limits that happens only after a reset.
+interface document states. With these limits that happens only after a reset,
+because after a timebase reacquisition dump ``d + 2`` waits for the readout
+(see the timebase).
 
 Changes of M
 ~~~~~~~~~~~~

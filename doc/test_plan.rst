@@ -717,6 +717,20 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - DR-21
      - CI
      - passing, failing on db760e3's sequencer (a dump of 83.89 ms)
+   * - ``sequencer_restart_hold``
+     - Sequencer alone, M = 77, the framer's readout level and set driven. A
+       restart in blocks B + 1 to B + 300 after boundary B, with the readout of
+       the dump before running, starting later in blocks B + 15 to B + 17, or
+       never starting. No dump may open while the framer reads a dump of its
+       parity, the framer must take the dump before and then the dump that
+       ended, and the next dump must open at the first block start after the
+       readout, after block B + 18 without one, or at once when the restart
+       falls in blocks B + 1 to B + 14.
+     - timebase
+     - CI
+     - passing; failed on 01d89c2 (39 errors, for example ``dump 2 opens while
+       the framer reads a dump of its parity`` and ``the framer takes dump 1,
+       expected 0``)
    * - ``sram_readout_resets``
      - 67 link and 67 SRAM resets in readout traffic: no transfer offered or
        taken while the crossing is in reset.

@@ -1453,15 +1453,16 @@ dump. These headers are not losses. Each comes after the channel's last sums,
 since every short integration of the dump was queued before the restart. A lane
 queues one only in a cycle without a finish and while two places of its queue
 are free, so the walk never makes a finish meet a full queue. On an idle lane
-it takes three cycles a header.
+it takes three cycles a header. While the sequencer holds the next dump back
+(see the dump sequencer), no dump is open, and the short integrations that
+finish are left out without a header.
 
 For example, take a restart in block ``B(d) + 5`` of a dump opened at a
 boundary. No channel has finished its first short integration of dump ``d``, so
 every closing header has ``first_of_dump``, and dump ``d`` lands with every
-flag clear and goes out as zeros with flags 0 and 2. The dump opened at the
-restart writes the buffer of dump ``d - 1`` from its first short integrations
-on, so a readout of ``d - 1`` that is still running is abandoned, and ``d - 1``
-never lands if some of its channels had not ended.
+flag clear and goes out as zeros with flags 0 and 2. The channels with ``s``
+above 5 lose their last short integration of dump ``d - 1`` to the first block
+of the new epoch, so ``d - 1`` never lands, and the next dump opens at once.
 
 ``plane`` ports, all in the core domain:
 
@@ -1492,7 +1493,8 @@ Signal                         Dir  Content
                                     arrive
 ``epoch_block[3:0]``           in   That block, modulo 16
 ``epoch_begin``                in   One-cycle strobe at the epoch's first
-                                    ``blk_start``
+                                    ``blk_start``, and at every one while
+                                    the next dump is held back
 ``drain_valid[s]``             out  Word for SRAM controller ``s``
 ``drain_data[s][63:0]``        out  Word, as above, stable while waiting
 ``drain_ready[s]``             in   Controller takes the word
@@ -1591,8 +1593,31 @@ loss or a jump            and the drain closes its channels (see plane and
                           drain). The next dump continues the numbering,
                           starts on the grid as after a reset, and ends at
                           the first multiple of ``16 M`` at least 1024 blocks
-                          after the start block. Flag 0.
+                          after the start block. Flag 0. Its start block is
+                          the block of the restart, or the first block after
+                          the hold below.
 ========================= ===================================================
+
+A restart holds the next dump back while the framer reads out a dump of the
+next dump's parity, whose buffer it would write. A restart in blocks ``B + 15``
+to ``B + 18`` of a dump opened at boundary ``B`` holds it at least until block
+``B + 18`` has passed, because the dump before has then ended in every channel
+but may not yet have been taken by the framer. The framer's level and set
+(``record_reading``, ``record_set``) reach the decision through a
+``sync_bits_tmr`` and a vote each. During the hold (``held``) no dump is open,
+``dump_now`` already gives the next dump's number, and the dump that ended
+keeps its start, length and flags in the fields of the dump integrating. Every
+block start of the hold gives ``epoch_begin``, and the first one after the hold
+opens the next dump as after a reset, but continuing the numbering and with the
+long first dump. A hold lasts at most one readout, 686 blocks (56.2 ms) with two
+passes, and two blocks more after a restart in the landing blocks.
+
+The framer takes the record when a readout starts, so the record moves to the
+dump that ended at the restart only once the dump before it is taken. When the
+restart comes before that, ``record_due`` keeps the record of the dump before,
+and ``record_dump`` is then ``dump_now - 2``. The record moves as soon as the
+framer reads a dump of that parity, or when the next dump opens if the framer
+never reads it (``LINK`` clear).
 
 Flags 3 and 4 are set in a dump when a block of it was read with the timebase
 free-running or on a tie. The sequencer counts the blocks of a dump from its
@@ -1646,11 +1671,12 @@ after its end, which is before the controllers report it landed.
 Record
 ~~~~~~
 
-From the boundary that ends a dump until the next boundary, the record
-outputs describe it. The fields are voted outputs of the triplicated state.
-The framer takes them when it starts the dump's readout, after the
-controllers have reported it landed, and holds them itself until the readout
-ends, so a core reset or a boundary during the readout does not reach it.
+From the boundary or restart that ends a dump until the next one, the record
+outputs describe it, from a few blocks later when ``record_due`` delays them
+(above). The fields are voted outputs of the triplicated state. The framer
+takes them when it starts the dump's readout, after the controllers have
+reported it landed, and holds them itself until the readout ends, so a core
+reset or a boundary during the readout does not reach it.
 
 The counts are read through an asynchronous port of the framer's copy. The
 framer gives the word and the set (``record_set``, bit 0 of the dump it

@@ -392,9 +392,16 @@ name no commit are from this run.
       symbol into the packet for each retry, which the interface allows.
     - The per-channel marks that close a dump ended by a reacquisition are
       datapath, so one upset can make one channel of that dump read zeros or
-      an older dump. The dump before a reacquisition is lost if its readout
-      has not ended, because the dump opened at the restart writes its buffer
-      at once.
+      an older dump. A reacquisition in the first 14 blocks after a boundary
+      discards the last short integration of the dump before in the channels
+      that had not yet ended it, so that dump never lands and is not sent.
+      After a later reacquisition the next dump waits for the readout of the
+      dump before, up to 56 ms with two passes, and the blocks in between
+      count in no dump. The wait relies on that readout starting by block
+      B + 18 after its boundary, a block after the specification's bound.
+      If the dump before never lands after a reacquisition in blocks B + 15
+      to B + 18 (an SRAM reset in its landing), the framer takes its record
+      for the dump that ended, which is then abandoned.
     - In the first cycle of a free-running timebase's block 0 a frame for
       block 0 is refused and one for block 2 is taken as writable, which only
       a lane that numbers its frames near block 0 can meet. A `LANE_ENABLE`
