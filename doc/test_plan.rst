@@ -847,16 +847,45 @@ The frame store rows are from a clean checkout of commit 73ff895.
        (``FAIL at 5363.942 us: dump 1 landed by its 31st channel``, landing
        at the end of u = 15)
    * - ``sram_reset_landing_short_zero``
-     - Controller alone. A start abandons dump 2 with the channels of s = 0
-       to 7 ended, and the dump 0 after it has one short integration per
-       channel, s = 8 to 15 ending first. Dump 0 must not land by its 31st
-       end, must land after the 32nd, and all 17,408 sums must read back
-       with a summed count of one per channel.
+     - Controller alone. A core reset abandons dump 2 with the channels of
+       s = 0 to 7 ended, and the dump 0 after it has one short integration
+       per channel, s = 8 to 15 ending first. Dump 0 must not land by its
+       31st end, must land after the 32nd, and all 17,408 sums must read
+       back with a summed count of one per channel.
      - resets, counts and landed dumps
      - CI
-     - passing on b464348; failed on 52740d4
+     - passing; failed on 52740d4
        (``FAIL at 3190.259 us: dump 0 landed by its 31st channel``, landing
        at its 16th end, and every read then answered stale)
+   * - ``sram_reset_landing_core_zero``
+     - Controller alone. A core reset falls in the dump 0 that configuration
+       started, with only headers of dump 0 before it: the channels of
+       s = 0 to 7 have ended it and the reset cuts channel 8 in its last
+       short integration. The next dump 0 has one short integration per
+       channel, the 15 channels without a mark ending first. Dump 0 must not
+       land by its 31st end, must land after the 32nd, and every channel
+       must read its sums and a summed count of one.
+     - resets, counts and landed dumps
+     - CI
+     - passing; failed on 01d89c2
+       (``FAIL at 1442.320 us: dump 0 landed by its 31st channel``, landing
+       at 953.3 us at its 15th end, and the reads then answered stale)
+   * - ``sram_reset_landing_core_zero_sram``
+     - As ``_core_zero``, with an SRAM reset between the core reset and the
+       first header of the new dump 0.
+     - resets, counts and landed dumps
+     - CI
+     - passing; failed on 01d89c2
+       (``FAIL at 1446.220 us: dump 0 landed by its 31st channel``)
+   * - ``sram_reset_landing_core_zero_late``
+     - As ``_core_zero``, with an SRAM reset after the fourth channel of the
+       new dump 0 has landed. Dump 0 must still land only after its 32nd end,
+       the four channels reading zeros with a summed count of zero.
+     - resets, counts and landed dumps
+     - CI
+     - failing, listed in ``UNIT_KNOWN_FAIL`` (known issue 23):
+       ``FAIL at 1495.390 us: dump 0 landed by its 31st channel``, since the
+       walk after the reset counts the 17 old marks again
    * - ``framer_record_upset``
      - Framer and dump sequencer joined by the record port, a dump of empty
        channels sent in two passes. One bit of the lost-count word of

@@ -2005,18 +2005,22 @@ dump, and that dump lands with all 32 channels. The held counts change again
 only when the next dump lands, after the readout deadline of the dump they
 describe.
 
-Dump 0 is the exception, because it can be shorter than one short
-integration, so some of its channels can end it before others open it, and
-the marks cannot tell one dump from the next. The first header of dump 0
-after a header of another dump therefore marks a start (``zero_last`` holds
-whether the last header was of dump 0). From there until buffer 0 lands, its
-count holds only the ends that came after the start (``old_marks``), and the
-headers clear the old marks without lowering it. An SRAM reset clears
-``old_marks``, and the walk counts every mark again, so a dump 0 shorter than
-one short integration can still land before all its channels have ended when
-an SRAM reset falls in it after a core reset left marks in buffer 0. The same
-holds after a core reset that falls in a dump 0 before any header of dump 1
-has arrived, since the start then follows a header of dump 0 and is not seen.
+Dump 0 is the exception, because it can be shorter than one short integration,
+so some of its channels can end it before others open it, and the marks cannot
+tell one dump from the next. Only a core reset or configuration opens a
+dump 0, so the controller takes the start from the core reset itself. Each
+copy of ``start_due`` (``u_start``, a ``tmr_reg``) is set by the core reset
+through a synchronizer of its own (``g_reset[i].u_core_chain``), and an SRAM
+reset leaves it alone. The first header taken after the core reset starts
+dump 0 and clears the flag. From there until buffer 0 lands, its count holds
+only the ends that came after the start (``old_marks``), and the headers clear
+the old marks without lowering it. This holds wherever the core reset fell: in
+dump 0, after its boundary before the first header of dump 1, or in a later
+dump. An SRAM reset between the core reset and the start leaves the flag set.
+An SRAM reset after the start clears ``old_marks``, and the walk counts every
+mark again, so a dump 0 shorter than one short integration can still land
+before all its channels have ended when an SRAM reset falls in it while marks
+of the abandoned dump are left in buffer 0.
 
 An SRAM reset clears the flags and keeps the ended marks. The walk after the
 reset reads each table word, writes it back with its flags clear, and a cycle
@@ -2046,8 +2050,6 @@ Field                Use after the reset
                      configuration (see scrubber).
 ``dump_high``        The dump bit of each buffer, so that reads of a dump that
                      lands after the reset are not answered as stale.
-``zero_last``        Whether the last header was of dump 0, so that the next
-                     header of dump 0 is not taken for a start.
 ==================== =========================================================
 
 The state they come from is cleared asynchronously by the reset, so a register

@@ -153,7 +153,6 @@ module sram_ctrl
     logic        walk_end;
     logic [1:0]  open;
     logic [1:0]  used;
-    logic        zero_last;
     logic        old_marks;
     logic        other_due;
     logic        other_buffer;
@@ -195,7 +194,6 @@ module sram_ctrl
     logic [1:0]  open;
     logic [1:0]  used;
     logic [1:0]  dump_high;
-    logic        zero_last;
     logic        cut_last;
     logic        cut_buffer;
     logic [4:0]  cut_u;
@@ -219,7 +217,6 @@ module sram_ctrl
     m.kept.open = x.open;
     m.kept.used = x.used;
     m.kept.dump_high = x.dump_high;
-    m.kept.zero_last = x.zero_last;
     m.kept.cut_last = x.busy && x.si_last;
     m.kept.cut_buffer = x.si_buffer;
     m.kept.cut_u = x.si_u;
@@ -248,7 +245,6 @@ module sram_ctrl
     logic [1:0]  kept_open;
     logic [1:0]  kept_used;
     logic [1:0]  kept_high;
-    logic        kept_zero_last;
     logic        compared;
     logic        match;
     logic        retried;
@@ -365,7 +361,8 @@ module sram_ctrl
     logic        scrub_reads;
   } prepared_t;
 
-  function automatic prepared_t prepare(input state_t x, input inputs_t in, input look_t look, input logic fixed);
+  function automatic prepared_t prepare(input state_t x, input inputs_t in, input look_t look, input logic fixed,
+                                        input logic start_due);
     prepared_t p;
     logic exact, read_free, skip, expected, current;
     decision_t head_decision;
@@ -375,7 +372,7 @@ module sram_ctrl
     p.last_end = {x.ended1 == 6'd31, x.ended0 == 6'd31};
 
     // a header's start and whether it takes back an old mark (see step)
-    p.head_start = in.head_chan[4] == 1'(INDEX) && in.head_dump_zero && !x.zero_last;
+    p.head_start = in.head_chan[4] == 1'(INDEX) && start_due;
     p.head_leave = in.head_chan[4] == 1'(INDEX) && (in.head_first || !(in.head_lost && in.head_last))
                    && !(!in.head_buffer && (x.old_marks || p.head_start));
     p.request_seen = look.request_present;
@@ -516,7 +513,6 @@ module sram_ctrl
       n.open = in.kept_open;
       n.used = in.kept_used;
       n.dump_high = in.kept_high;
-      n.zero_last = in.kept_zero_last;
     end
     n.marks_due = x.init;
     n.walk_end = x.marks_due && !x.init;
@@ -649,15 +645,14 @@ module sram_ctrl
     end_event = ((dec == D_COMPLETE || dec == D_CUT || dec == D_ABORT) && x.si_last && !in.table_ended)
                 || (dec == D_HEADER && own && in.head_lost && in.head_last && (in.head_first || !in.table_ended));
 
-    // The first header of dump 0 after a header of another dump follows a
-    // start, which abandons every dump that has not landed. Buffer 0 then
-    // counts only the ends that come after it (old_marks), and the headers
-    // clear its old marks without lowering the count. A dump 0 shorter than
-    // one short integration has ends before some channels open it, which the
-    // old marks would otherwise bring to 32 too soon.
+    // The first header after a core reset starts dump 0 of a new epoch, and
+    // the reset abandoned every dump that had not landed. Buffer 0 then
+    // counts only the ends that come after the start (old_marks), and the
+    // headers clear its old marks without lowering the count. A dump 0
+    // shorter than one short integration has ends before some channels open
+    // it, which the old marks would otherwise bring to 32 too soon.
     // The header's conditions are prepared in phase 3 (head_start, head_leave).
     started = dec == D_HEADER && head_start;
-    if (dec == D_HEADER && own) n.zero_last = in.head_dump_zero;
     leave_event = dec == D_HEADER && in.table_ended && head_leave;
 
     // A channel's header that opens a dump comes after its end of the dump
@@ -987,6 +982,17 @@ module sram_ctrl
 
   tmr_reg #(.W($bits(prepared_t))) u_prepared (.clk(clk_sram), .rst_n(rst_n), .d(prepared_d), .v(prepared_v));
 
+  // A core reset sets start_due, and the first header taken after it starts
+  // dump 0. Only the core reset sets it, so it outlives an SRAM reset.
+  logic [2:0] core_side_n;
+  logic       start_due_d [3], start_due_v [3];
+
+  for (genvar i = 0; i < 3; i++) begin : g_reset
+    reset_sync_chain u_core_chain (.clk(clk_sram), .arst(!rst_core_n[i]), .rst_n(core_side_n[i]));
+  end
+
+  tmr_reg #(.W(1), .INIT(1'b1)) u_start (.clk(clk_sram), .rst_n(core_side_n), .d(start_due_d), .v(start_due_v));
+
   tmr_reg #(.W(2)) u_bits (.clk(clk_sram), .rst_n(rst_n), .d(bits_d), .v(bits_v));
   tmr_vote #(.W(4)) u_act (.a(decision_v[0]), .b(decision_v[1]), .c(decision_v[2]), .y(act_bits));
 
@@ -1025,7 +1031,6 @@ module sram_ctrl
       in_copy.kept_open = kept_own.open;
       in_copy.kept_used = kept_own.used;
       in_copy.kept_high = kept_own.dump_high;
-      in_copy.kept_zero_last = kept_own.zero_last;
       in_copy.request_ok = prepared_own.request_seen && request_valid_copy[i];
       in_copy.shadow_pending = shadow_pending[i];
       in_copy.compared = own.phase == 3'd2 && own.kind_old != K_NONE;
@@ -1046,7 +1051,10 @@ module sram_ctrl
     );
 
     assign fixed_d[i] = (own.phase == 3'd2) ? fixed_of(v[i], look_copy) : fixed_v[i];
-    assign prepared_d[i] = (own.phase == 3'd3) ? prepare(v[i], in, look_copy, fixed_own.valid) : prepared_v[i];
+    assign prepared_d[i] = (own.phase == 3'd3) ? prepare(v[i], in, look_copy, fixed_own.valid, start_due_v[i])
+                                               : prepared_v[i];
+    assign start_due_d[i] = start_due_v[i]
+                            && !(decision_t'(decision_v[i]) == D_HEADER && prepared_own.head_start);
     // the readout's handshake comes last, so both outcomes are ready before it
     assign read_go_copy = request_valid_copy[i] && answer_free_copy[i];
     assign decision_d[i] = (own.phase != 3'(FRAME - 2) || own.init) ? 4'(D_NONE)
@@ -1156,13 +1164,13 @@ module sram_ctrl
 
   // The kept register holds what the walk after a reset needs: the last short
   // integration in progress, which the walk marks as cut, the open dumps, the
-  // dump numbers, whether the last header was of dump 0 and a landing whose copy
-  // had not finished. Only configuration resets it. The state it follows is
-  // cleared asynchronously, so each copy takes it through three plain stages and
-  // stops taking it once its own reset, sampled by two flip-flops, is seen low.
-  // The last stage then still holds a state from before the reset. It also holds
-  // during the walk. The toggle flips from the same stages, so it always agrees
-  // with the kept landing.
+  // dump numbers and a landing whose copy had not finished. Only configuration
+  // resets it. The state it follows is cleared asynchronously, so each copy
+  // takes it through three plain stages and stops taking it once its own
+  // reset, sampled by two flip-flops, is seen low. The last stage then still
+  // holds a state from before the reset. It also holds during the walk. The
+  // toggle flips from the same stages, so it always agrees with the kept
+  // landing.
   for (genvar i = 0; i < 3; i++) begin : g_kept
     /* verilator lint_off UNUSEDSIGNAL */
     state_t own;
@@ -1311,7 +1319,6 @@ module sram_ctrl
   assign in.kept_open = 2'b00;
   assign in.kept_used = 2'b00;
   assign in.kept_high = 2'b00;
-  assign in.kept_zero_last = 1'b0;
 
   // scrub region, registered since the walk moves only at the end of a frame
   logic [1:0] scrub_area;
@@ -1428,7 +1435,8 @@ module sram_ctrl
   prepared_t   plan;
   logic [15:0] word_go, word_stay;
 
-  assign voted_plan = prepare(s, in, look, fixed.valid);
+  // the datapath uses neither head_start nor head_leave
+  assign voted_plan = prepare(s, in, look, fixed.valid, 1'b0);
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic source_t source_of(input fixed_t f, input prepared_t p, input logic go,

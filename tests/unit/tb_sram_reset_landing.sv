@@ -172,6 +172,19 @@ module tb_sram_reset_landing;
     rst_n = '1;
   endtask
 
+  // Asserted just after a clk_core edge and held for 32 control cycles and
+  // the 128 core cycles of its release, as a SOFT_RESET write holds it. The
+  // drain is reset with it, so a short integration it was sending ends there.
+  task automatic core_reset();
+    @(posedge clk_core);
+    #1;
+    rst_core_n = '0;
+    $display("core reset from %0.3f us", $realtime / 1.0e6);
+    repeat (32) @(posedge clk_ctrl);
+    repeat (128) @(posedge clk_core);
+    rst_core_n = '1;
+  endtask
+
   // one readout read, taken at a control edge with every ready flag up
   task automatic read_sum(int dump, logic [4:0] u, int product, output logic [63:0] data, output logic stale);
     int wait_cycles = 0;
@@ -504,9 +517,9 @@ module tb_sram_reset_landing;
     else check_every_sum(1, '{12, 13});
   endtask
 
-  // A start abandons dump 2 with the channels of s = 0 to 7 ended, and the
-  // dump 0 after it holds one short integration per channel, ending s = 8 to
-  // 15 first. The old marks alone would bring buffer 0 to 32 at its 16th end.
+  // A core reset abandons dump 2 with the channels of s = 0 to 7 ended, and
+  // the dump 0 after it holds one short integration per channel, ending s = 8
+  // to 15 first. The old marks alone would bring buffer 0 to 32 at its 16th end.
   task automatic run_short_zero();
     int earlier;
 
@@ -517,6 +530,7 @@ module tb_sram_reset_landing;
     for (int index = 0; index < 16; index++) put_integration(2, order_u(index), 1'b1, 1'b1, 2);
     repeat (6000) @(posedge clk_sram);
     if (landed != 2) fail("the abandoned dump 2 landed");
+    core_reset();
 
     earlier = landed;
     for (int index = 0; index < 31; index++) put_integration(0, order_u((index + 16) % 32), 1'b1, 1'b1, 10);
@@ -527,11 +541,61 @@ module tb_sram_reset_landing;
     else check_every_sum(0, '{10});
   endtask
 
+  // A core reset falls in dump 0 of the epoch that configuration started,
+  // with only headers of dump 0 before it, as after a boundary until the
+  // first short integration of dump 1 drains. The channels of s = 0 to 7
+  // have ended it, and the reset cuts u = 8 in its last short integration,
+  // so buffer 0 keeps 17 marks. The dump 0 of the next epoch holds one short
+  // integration per channel, the 15 channels without a mark ending first, so
+  // the old marks alone would bring it to 32 at its 15th end.
+  //   core_zero       nothing else
+  //   core_zero_sram  an SRAM reset between the core reset and the first
+  //                   header of the new dump 0
+  //   core_zero_late  an SRAM reset after the new dump 0's fourth channel,
+  //                   which empties the four and counts the old marks again
+  localparam logic [4:0] CUT_U = 5'd8;
+  localparam int LATE_ENDS = 4;
+
+  task automatic run_core_zero();
+    bit kept [32];
+    int earlier;
+
+    start();
+    for (int index = 0; index < 16; index++) put_integration(0, order_u(index), 1'b1, 1'b1, 5);
+    put(header_of(0, CUT_U, 1'b1, 1'b1, 1'b0));
+    for (int product = 0; product < PRODUCTS / 2; product++) put(sum_word(5, CUT_U, product));
+    repeat (6000) @(posedge clk_sram);
+    if (landed != 0) fail("the abandoned dump 0 landed");
+    core_reset();
+    if (test == "core_zero_sram") sram_reset();
+
+    // the new dump 0 with the sums of its own number, every channel's last one u = 8
+    earlier = landed;
+    foreach (kept[u]) kept[u] = 1'b1;
+    for (int index = 0; index < 31; index++) begin
+      automatic logic [4:0] u = order_u((index + 17) % 32);
+      put(header(0, u, 1'b0));
+      put_sums(0, u);
+      if (test == "core_zero_late" && index == LATE_ENDS - 1) begin
+        repeat (6000) @(posedge clk_sram);
+        sram_reset();
+        for (int k = 0; k < LATE_ENDS; k++) kept[order_u(k + 17)] = 1'b0;
+      end
+    end
+    no_landing_yet(earlier, "dump 0");
+    put(header(0, CUT_U, 1'b0));
+    put_sums(0, CUT_U);
+    wait_landed(earlier + 1, 200.0e6);
+    if (landed != earlier + 1) fail("dump 0 did not land after its last channel");
+    else check_dump(0, kept);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "lost_header";
     if (test inside {"lost_header", "copy", "orphan", "orphan_lost"}) run_test();
     else if (test == "lost_opening") run_lost_opening();
     else if (test == "short_zero") run_short_zero();
+    else if (test inside {"core_zero", "core_zero_sram", "core_zero_late"}) run_core_zero();
     else fail($sformatf("unknown test %s", test));
     if (errors == 0) $display("PASS sram_reset_landing_%s", test);
     $finish;

@@ -88,7 +88,7 @@ this section.
 | Bit-exact reference model and its tests | met | `make model-test`, 168 tests pass on 532eb42, the dump lengths after a change of M included |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
-| Unit tests written from the documents | partly | all pass on f0b454c (b464348's logic), the acceptance tests of the repairs included (the six SRAM-reset landing cases and `framer_record_upset_use` added), but seven kept as listed misses: six review tests of the held-count store and the framer and `framer_record_upset` (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20) |
+| Unit tests written from the documents | partly | all pass on f0b454c (b464348's logic), the acceptance tests of the repairs included (the six SRAM-reset landing cases and `framer_record_upset_use` added), but eight kept as listed misses: six review tests of the held-count store and the framer and `framer_record_upset` (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20), and `sram_reset_landing_core_zero_late` (known issue 23); the core-reset landing tests pass with the rest of `make unit` on the start taken from the core reset |
 | Top-level testbench bit-exact against the model in CI | partly | the repairs' acceptance tests (`make top-repair`): `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
@@ -360,10 +360,12 @@ name no commit are from this run.
       after it is taken for dump 0, so a reset while the dump before it lands
       can lose that dump. After a core reset that left ended marks in buffer
       0, a dump 0 shorter than one short integration can still land before
-      all its channels end if an SRAM reset falls in it. The channel table is
-      written in the cycle a reset begins from state that the reset clears
-      asynchronously, so such a reset can change an ended mark; how often is
-      not known.
+      all its channels end if an SRAM reset falls in it after its first
+      header, because the walk then counts the old marks again
+      (`sram_reset_landing_core_zero_late`, listed in `UNIT_KNOWN_FAIL`).
+      The channel table is written in the cycle a reset begins from state
+      that the reset clears asynchronously, so such a reset can change an
+      ended mark; how often is not known.
     - With `RUN` clear the scrubber counts no errors in a buffer that no short
       integration has written since configuration, and counts every error in
       one that has, words never written included.
