@@ -108,14 +108,33 @@ the FPGA not driving ``dq`` (it reads the controller's ``sram_dq_oe``, since a
 driven all-ones word looks like the pulled-up bus). The dump receiver counts
 packets that follow the one before without a K28.5, which fails a run with
 ``+check_idle``. With ``+carry_window_us`` a core reset must leave
-``status[2]`` high and every packet whole for that time.
+``status[2]`` high and every packet whole for that time. With
+``+first_packet_ms`` a packet must have arrived by then, and a millisecond
+earlier ``LANE_FLAGGED`` must read ``+reacquired_flagged`` and ``DUMP_NUMBER``
+must read ``+reacquired_dump`` (or anything but 0 without it), which shows that
+the timebase has reacquired.
+
+With ``+check_landing`` the testbench follows the words entering each SRAM
+controller's drain FIFO. A header with ``first_of_dump`` opens the channel's
+dump in its buffer, and the channel ends it with the last sum of its short
+integration with ``last_of_dump``, or with that header alone when it is lost.
+Every toggle of a controller's ``dump_ready_toggle`` must find a buffer in
+which all 32 of its channels have ended their dump, and each landing is logged
+with the time since the last of them. Since the FIFO lies ahead of the
+controller, a correct landing always comes later. The check reads signals
+inside ``xcorr_top``, so the netlist build leaves it out.
 
 Tests that the model refuses are judged in two ways. Those in
 ``TESTBENCH_ONLY`` of ``run_top.py`` run a fixed simulated time and pass on the
 testbench's checks alone. Those in ``BENCH_ONLY`` also have their received
 packets checked for order, CRC, dump number and flags. ``MODEL_SCENARIO`` takes
 the expected packets of a test from another scenario file, the same without its
-reset, and compares the first packets.
+reset or the epoch after the reset alone, and compares the first packets. The
+model keeps the numbering of the vote, so for a test whose timebase reacquires
+``FLAGGED_REACQUIRED`` gives the ``LANE_FLAGGED`` value expected at the end.
+A test whose case needs dump 0 of a given length names its start blocks in
+``WRITTEN_FOR`` and fails when the design starts elsewhere, since the packets
+would still match the model without driving the case.
 
 Running
 -------

@@ -29,9 +29,17 @@ EXTRA = {"top_link_upset": ["+upset_packet=3", "+upset_byte=300"],
          "top_record_upset": ["+record_upset0_us=3000", "+record_upset0_half=1", "+record_upset1_us=10000",
                               "+record_upset1_half=0"],
          "readout_core_reset": ["+carry_window_us=1300"],
-         "timebase_reacquire_dump": ["+first_packet_ms=8.5", "+reacquired_flagged=256"]}
+         "timebase_reacquire_dump": ["+first_packet_ms=8.5", "+reacquired_flagged=256"],
+         "reacquire_readout": ["+first_packet_ms=6.5", "+reacquired_flagged=0", "+reacquired_dump=2",
+                               "+check_landing=1"],
+         "reacquire_readout_late": ["+first_packet_ms=6.5", "+reacquired_flagged=0", "+reacquired_dump=2",
+                                    "+check_landing=1"],
+         "core_reset_short_zero": ["+check_landing=1"]}
 # tests whose packets the model gives from another scenario, and how many of them are compared
-MODEL_SCENARIO = {"readout_core_reset": ("readout_core_reset_model", 3)}
+MODEL_SCENARIO = {"readout_core_reset": ("readout_core_reset_model", 3),
+                  "core_reset_short_zero": ("core_reset_short_zero_model", 65)}
+# LANE_FLAGGED at the end of tests whose timebase reacquires, which the model does not follow
+FLAGGED_REACQUIRED = {"reacquire_readout": 0x0000, "reacquire_readout_late": 0x0000}
 # tests the model does not cover: simulated limit in ms and passes of the last dump, judged by the
 # testbench and by a check of the received packets below
 BENCH_ONLY = {"timebase_reacquire_dump": (45.0, 1)}
@@ -42,6 +50,9 @@ CORRECTED_LIMIT = {"top_record_upset": {2: 2}}
 # after the last scenario line
 TESTBENCH_ONLY = {"top_repair_sram_pins": (6.5, 200), "top_repair_timebase_control": (7.5, 100),
                   "top_repair_timebase_core": (13.0, 100)}
+# Start blocks of the tests whose faults need dump 0 to have a given length. Another start block
+# would still be checked against the model but would no longer drive the case.
+WRITTEN_FOR = {"reacquire_readout": [3692], "reacquire_readout_late": [3692], "core_reset_short_zero": [4220]}
 LINK_ERRORS = ("top_link_upset", "top_reset_link", "top_reset_sram", "top_reload_shadow", "top_reload_defaults",
                "top_reload_middump", "top_timebase_split", "readout_core_reset")
 
@@ -50,11 +61,12 @@ def nominal_starts(scenario):
     """Start block of each epoch as a healthy design would take it."""
     if any(write.address == 4 and write.value == 0 for write in scenario.registers):
         return [0]
-    starts = [-(-scenario.start // 16) + ACQUISITION]
     ends = [w.spectrum // 16 for w in scenario.writes if w.address == 5 and w.value & 1]
     ends += [reload.spectrum // 16 for reload in scenario.reloads]
-    for end in sorted(ends):
-        block = end + ACQUISITION
+    starts = []
+    # the first epoch too may meet lanes that were renumbered before it votes
+    for origin in [-(-scenario.start // 16)] + sorted(ends):
+        block = origin + ACQUISITION
         renumbered = [e for e in scenario.events if e.kind == "renumber" and e.spectrum <= 16 * block]
         if len(renumbered) * 2 >= 16 and renumbered[0].lane == 0:
             block = (16 * block + renumbered[0].args[0] - renumbered[0].spectrum) // 16
@@ -277,7 +289,11 @@ def main(argv=None):
                 lines[0] = data.hex()
                 received.write_text("\n".join(lines) + "\n")
         flagged = re.search(r"LANE_FLAGGED ([0-9a-f]+) at spectrum (\d+)", text)
-        if flagged and model_path == scenario_path and args.test not in BENCH_ONLY:
+        if flagged and args.test in FLAGGED_REACQUIRED:
+            if int(flagged.group(1), 16) != FLAGGED_REACQUIRED[args.test]:
+                faults.append(f"LANE_FLAGGED reads {flagged.group(1)} after the reacquisition, expected "
+                              f"{FLAGGED_REACQUIRED[args.test]:04x}")
+        elif flagged and model_path == scenario_path and args.test not in BENCH_ONLY:
             from xcorr_model.check import read_received, start_blocks
             blocks = start_blocks(read_received(received)[0])
             try:
@@ -286,6 +302,14 @@ def main(argv=None):
                 wanted = None
             if wanted is not None and wanted != int(flagged.group(1), 16):
                 faults.append(f"LANE_FLAGGED reads {flagged.group(1)}, the model flags {wanted:04x}")
+        if args.test in WRITTEN_FOR:
+            from xcorr_model.check import read_received, start_blocks
+            try:
+                blocks = start_blocks(read_received(received)[0])
+            except ScenarioError:
+                blocks = None
+            if blocks != WRITTEN_FOR[args.test]:
+                faults.append(f"start blocks {blocks}, the scenario is written for {WRITTEN_FOR[args.test]}")
         arrived = dumps_in(received)
         if arrived < scenario.dumps and not args.packets:
             faults.append(f"{arrived} of {scenario.dumps} dumps arrived")

@@ -414,6 +414,104 @@ module tb_top;
   endtask
 
   initial record_upsets();
+
+  // Landing order. A controller may report a dump landed only when every one of
+  // its 32 channels has ended the dump in that buffer. We follow the words
+  // entering each controller's drain FIFO: a header with first_of_dump opens
+  // the channel's dump, and it ends with the last sum of the short integration
+  // with last_of_dump, or with such a header when it is lost. Each toggle of
+  // dump_ready_toggle must then find a buffer with every channel ended. The
+  // FIFO lies before the controller, so a correct landing always comes later.
+  typedef enum int {NONE, OPENED, ENDING, ENDED} channel_state_t;
+  localparam int PRODUCTS = 544;
+
+  channel_state_t landing_state [2][2][32];
+  realtime        landing_end [2][2][32];
+  int             landing_sums [2];
+  int             landing_unit [2];
+  int             landing_buffer [2];
+
+  function automatic string open_channels(int sram, int buffer);
+    string text = "";
+    bit empty = 1;
+    for (int u = 0; u < 32; u++) begin
+      empty &= landing_state[sram][buffer][u] == NONE;
+      if (landing_state[sram][buffer][u] != ENDED)
+        text = {text, text.len() > 0 ? ", " : "", $sformatf("%0d", 32 * (u >> 4) + 16 * sram + u % 16)};
+    end
+    if (empty) return $sformatf("buffer %0d holds no dump", buffer);
+    return $sformatf("channels %s have not ended the dump in buffer %0d", text, buffer);
+  endfunction
+
+  task automatic landing_word(int sram, logic [63:0] word);
+    int unit = {word[47], word[45:42]};
+    int buffer = int'(word[2]);
+    if (word[63]) begin
+      if (word[1]) landing_state[sram][buffer][unit] = OPENED;
+      if (word[19] && word[0]) begin
+        landing_state[sram][buffer][unit] = ENDED;
+        landing_end[sram][buffer][unit] = $realtime;
+      end else if (word[0] && landing_state[sram][buffer][unit] == ENDING) begin
+        landing_state[sram][buffer][unit] = ENDED;
+        landing_end[sram][buffer][unit] = $realtime;
+      end else if (word[19]) begin
+        landing_state[sram][buffer][unit] = ENDING;
+      end
+      landing_unit[sram] = unit;
+      landing_buffer[sram] = buffer;
+      landing_sums[sram] = 0;
+    end else if (unit == landing_unit[sram] && landing_state[sram][landing_buffer[sram]][unit] == ENDING) begin
+      landing_sums[sram]++;
+      if (landing_sums[sram] == PRODUCTS) begin
+        landing_state[sram][landing_buffer[sram]][unit] = ENDED;
+        landing_end[sram][landing_buffer[sram]][unit] = $realtime;
+      end
+    end
+  endtask
+
+  function automatic void landing_toggle(int sram);
+    int landed = -1;
+    for (int b = 1; b >= 0; b--) begin
+      bit all = 1;
+      for (int u = 0; u < 32; u++) all &= landing_state[sram][b][u] == ENDED;
+      if (all) landed = b;
+    end
+    if (landed < 0) begin
+      problem($sformatf("sram%0d reports a dump landed, but %s and %s", sram, open_channels(sram, 0),
+                        open_channels(sram, 1)));
+      return;
+    end
+    begin
+      realtime last = 0;
+      int last_unit = 0;
+      for (int u = 0; u < 32; u++)
+        if (landing_end[sram][landed][u] > last) begin
+          last = landing_end[sram][landed][u];
+          last_unit = u;
+        end
+      $display("landing check: sram%0d buffer %0d landed at %0.3f us, %0.3f us after channel %0d ended it",
+               sram, landed, $realtime / 1.0e6, ($realtime - last) / 1.0e6,
+               32 * (last_unit >> 4) + 16 * sram + last_unit % 16);
+      $fflush();
+    end
+    for (int u = 0; u < 32; u++) landing_state[sram][landed][u] = NONE;
+  endfunction
+
+  initial begin
+    logic [1:0] toggle_before;
+    if ($test$plusargs("check_landing")) begin
+      foreach (landing_state[k, b, u]) landing_state[k][b][u] = NONE;
+      toggle_before = u_dut.dump_ready_toggle;
+      forever begin
+        @(posedge u_dut.clk_core);
+        for (int k = 0; k < 2; k++) begin
+          if (u_dut.drain_valid[k] && u_dut.drain_ready[k]) landing_word(k, u_dut.drain_data[k]);
+          if (u_dut.dump_ready_toggle[k] != toggle_before[k]) landing_toggle(k);
+        end
+        toggle_before = u_dut.dump_ready_toggle;
+      end
+    end
+  end
 `endif
 
   // The first packet of the dump must have come by a given time. A millisecond
@@ -422,6 +520,7 @@ module tb_top;
   initial begin
     real first_ms;
     int flagged;
+    int reacquired_dump;
     logic [31:0] lanes_flagged, spectrum, dump_number;
     if ($value$plusargs("first_packet_ms=%f", first_ms)) begin
       #(first_ms * 1.0e9 - 1.0e9);
@@ -434,7 +533,12 @@ module tb_top;
         if (lanes_flagged[15:0] != 16'(flagged))
           problem($sformatf("LANE_FLAGGED reads %04x, expected %04x after the reacquisition", lanes_flagged[15:0],
                             flagged));
-        if (dump_number == 0) problem("DUMP_NUMBER reads 0, so no reacquisition ended dump 0");
+        if (!$value$plusargs("reacquired_dump=%d", reacquired_dump)) begin
+          if (dump_number == 0) problem("DUMP_NUMBER reads 0, so no reacquisition ended dump 0");
+        end else if (dump_number != 32'(reacquired_dump)) begin
+          problem($sformatf("DUMP_NUMBER reads %0d, expected %0d after the reacquisition", dump_number,
+                            reacquired_dump));
+        end
       end
       #(1.0e9 - ($realtime - (first_ms * 1.0e9 - 1.0e9)));
       if (u_dump.packets == 0) begin
