@@ -305,6 +305,39 @@ test names. A test stays open until the testbench runs its scenario.
      - full (``make top-repair``)
      - passing on 9d27bea, 65 packets with flags 0x05; failed on 644cfc8,
        no packet by 8.5 ms
+   * - ``reacquire_readout``
+     - Default ``CONTROL`` and M = 77, lanes 0, 4 and 8 enabled and voting,
+       the start block four blocks before B(1). The three lanes renumber by
+       3,015,776 spectra in the middle of block B(1) + 4, and the timebase
+       reacquires during dump 0's readout. Both passes of dump 0 arrive whole
+       and match the model, no controller reports a dump landed before all its
+       channels have ended it, and at 5.5 ms ``DUMP_NUMBER`` reads 2 and
+       ``LANE_FLAGGED`` 0.
+     - timebase, readout deadline
+     - full (``make top-repair``)
+     - failing on 01d89c2: dump 0's second packet reads zeros for antenna 8
+       with itself and has a complemented CRC (3952 us), the rest of dump 0
+       is lost and dump 1 is sent in its place (known issue 23)
+   * - ``reacquire_readout_late``
+     - The same with the renumbering in block B(1) + 5.
+     - timebase, readout deadline
+     - full (``make top-repair``)
+     - failing on 01d89c2, as ``reacquire_readout`` (known issue 23)
+   * - ``core_reset_short_zero``
+     - M = 24 with one pass, lanes 0, 7 and 11 enabled, lane 7 33 us late and
+       outside the group, the start block four blocks before B(1). A core
+       reset comes in block B(1) - 1, all lanes then renumber so that the new
+       start block is four before a boundary too, and ``LANE_ENABLE`` is
+       written 0xFFFF. Each
+       controller reports the new dump 0 landed only after every channel has
+       ended it, channels 15, 31, 47 and 63 last, and its 65 packets match the
+       model's for the new epoch alone (``core_reset_short_zero_model``).
+     - resets, dumps and readout
+     - full (``make top-repair``)
+     - failing on 01d89c2: both controllers report dump 0 landed before
+       channels 15 and 47 (SRAM 0) and 63 (SRAM 1) have ended it, and those
+       packets and the status packet give one short integration summed
+       where the model has two (known issue 23)
    * - ``top_dump_idle``
      - One shortest dump. Every packet follows a K28.5 and matches the model.
      - dump link

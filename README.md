@@ -360,7 +360,9 @@ name no commit are from this run.
       after it is taken for dump 0, so a reset while the dump before it lands
       can lose that dump. After a core reset that left ended marks in buffer
       0, a dump 0 shorter than one short integration can still land before
-      all its channels end if an SRAM reset falls in it. The channel table is
+      all its channels end if an SRAM reset falls in it, and without one when
+      the core reset falls in a dump 0 before any header of dump 1
+      (`core_reset_short_zero` fails on it). The channel table is
       written in the cycle a reset begins from state that the reset clears
       asynchronously, so such a reset can change an ended mark; how often is
       not known.
@@ -394,7 +396,7 @@ name no commit are from this run.
       datapath, so one upset can make one channel of that dump read zeros or
       an older dump. The dump before a reacquisition is lost if its readout
       has not ended, because the dump opened at the restart writes its buffer
-      at once.
+      at once (`reacquire_readout` and `reacquire_readout_late` fail on it).
     - In the first cycle of a free-running timebase's block 0 a frame for
       block 0 is refused and one for block 2 is taken as writable, which only
       a lane that numbers its frames near block 0 can meet. A `LANE_ENABLE`

@@ -110,3 +110,96 @@ f0b454c rewrites four statements of the SRAM controller in forms Icarus
 elaborates, after the CI run of c20c05f failed `make fourstate` on them. The
 logic is b464348's; lint, the SRAM landing tests and the four-state run with
 its plant pass on it, and the runs above were not repeated.
+
+## Acceptance tests for a readout lost to a reacquisition and an early dump 0
+
+Two more faults were found at the top level. When the running timebase
+reacquires, the dump opened at the restart writes the buffer of the dump
+before the one it ends at once, while that dump may still be read out. The
+readout deadline of the specification and its rule for the dump after a
+reacquisition rule that out. After a core reset in dump 0, a new dump 0
+shorter than one short integration is reported landed before its last
+channels have ended it. The tests below were written from the specification
+and the interface document and run on the RTL of 01d89c2, which has both
+faults. The mends are made apart from them.
+
+`reacquire_readout` runs the default `CONTROL` with M = 77, lanes 0, 4 and 8
+enabled and voting, and the start block 3692 four blocks before the boundary
+at block 3696. The three lanes renumber by 3,015,776 spectra in the middle of
+block 3700, so the timebase reacquires about 16 blocks later while dump 0 is
+read out. Both passes of dump 0 must arrive whole and match the model,
+`DUMP_NUMBER` must read 2 and `LANE_FLAGGED` 0 at 5.5 ms, and no controller
+may report a dump landed before all its channels have ended it.
+`reacquire_readout_late` renumbers in block 3701. The model does not follow
+a reacquisition, but dump 0 ends before the renumbering and its number
+rejects saturate at 255 either way, so its 130 packets are exact.
+
+`core_reset_short_zero` runs M = 24 with one pass, lanes 0, 7 and 11
+enabled, lane 7 33 us late and outside the group, and the start block 3836
+four blocks before block 3840. A core reset comes in block 3839. Every lane
+then renumbers by 5,792 spectra, so the new start block 4220 is four blocks
+before block 4224, and `LANE_ENABLE` is written 0xFFFF in block 4222. The
+model refuses an epoch that sends no dump, so the 65 packets of the new dump 0
+are compared with `core_reset_short_zero_model`, the new epoch alone as a
+start from configuration. The new landing check of the testbench
+(`+check_landing`) follows the headers and sums entering each controller's
+drain FIFO and fails a landing toggle that finds no buffer whose 32 channels
+have all ended their dump.
+
+The start spectra and the renumbering were set from short runs of 3.5 to
+6.5 ms, since the design's start block lies 16 blocks after the first frame
+here and 19 blocks after the block of a core reset. `run_top.py` fails a run
+whose start block differs from the one its scenario is written for.
+
+## Results on 01d89c2
+
+| Test | Result | Simulated, wall |
+|---|---|---|
+| `reacquire_readout` | fails: dump 0's second packet has zeros for products 400 to 403 (antenna 8 with itself) and a complemented CRC, and the rest of dump 0 is lost | 60.18 ms in 75.1 min |
+| `reacquire_readout_late` | fails the same way, at the same packet | 60.18 ms in 75.5 min |
+| `core_reset_short_zero` | fails: both controllers land dump 0 early, and 4 of 65 packets differ | 32.98 ms in 46.2 min |
+
+```
+reacquire_readout:
+  dump link at 3952.325 us: packet 2 fails its CRC
+  LANE_FLAGGED 0000 TIMEBASE_LO 3075616 DUMP_NUMBER 2 at 5.526 ms
+  testbench at 60179.325 us: errors on the dump link
+  check: line 2: dump 0 pass 0 channel 1 of epoch 0 differs
+  check:   4 of 544 sums differ
+  check:   CRC complemented: received 0xb9e7b532, bytes give 0x46184acd
+  check: line 3: dump 0 pass 0 channel 2 of epoch 0 differs
+  check:   dump: expected 0, received 1
+  check: 130 packets compared of 130 expected and 132 received, 129 differ
+reacquire_readout: FAIL, testbench exit code 1; check.py exit code 1
+
+core_reset_short_zero:
+  testbench at 4777.828 us: sram0 reports a dump landed, but channels 15, 47 have not ended the dump in buffer 0 and buffer 1 holds no dump
+  testbench at 4843.772 us: sram1 reports a dump landed, but channels 63 have not ended the dump in buffer 0 and buffer 1 holds no dump
+  check: line 16: dump 0 pass 0 channel 15 of epoch 0 differs
+  check:   summed: expected 2, received 1
+  check: line 65: dump 0 pass 0 status of epoch 0 differs
+  check:   summed channel 15: expected 2, received 1
+  check: 65 packets compared of 65 expected and 65 received, 4 differ
+core_reset_short_zero: FAIL, testbench exit code 1; check.py exit code 1
+```
+
+In both reacquisition runs dump 0 landed 2.8 us after its last channel
+ended it, and the dump ended by the reacquisition (buffer 1) 3.7 to 3.8 us
+after. The packets alone catch the early landing only through the held
+counts: channels 15, 47 and 63 are copied with one short integration summed,
+while their sums are read from the SRAM a few packets later, after the
+second has landed, and match the model. Channel 31 had ended before SRAM 1
+landed, so its packet matches. The landing check fails on the cause itself.
+
+The new checks were each seen to fail once: `DUMP_NUMBER` expected as 1 gives
+"DUMP_NUMBER reads 2, expected 1 after the reacquisition" at 5525.5 us, the
+end value of `LANE_FLAGGED` changed to 0111 fails the run, a start block of
+4221 asked of `core_reset_short_zero` fails it, and the landing check fails
+on the fault above. `make top-self-pkg` passes with the three new scenario
+files and the model file (43 scenarios), `make fault-build` builds the
+harness with the new testbench, and `make model-test` passes its 185 tests
+on the unchanged model.
+
+The tests were not run on mended RTL, and the netlist testbench leaves the
+landing check out. Wall times are from a machine shared with other
+simulations, at a load of about 15 on 15 cores.
