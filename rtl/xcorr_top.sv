@@ -249,7 +249,7 @@ module xcorr_top
   logic [31:0]        dump_now;
   logic               dump_open_now, dump_open_before;
   logic               dump_from_start_now, dump_from_start_before;
-  logic               epoch_load, epoch_begin;
+  logic               epoch_load, epoch_begin, dump_close;
   logic [3:0]         epoch_block;
   logic [BLOCK_W-5:0] dump_start_now, dump_start_before, dump_end_now, dump_end_before;
   logic               loss_valid [2], loss_parity [2], loss_taken [2];
@@ -279,7 +279,7 @@ module xcorr_top
     .regs_default(core_default),
     .dump_now, .dump_open_now, .dump_open_before,
     .dump_from_start_now, .dump_from_start_before,
-    .epoch_load, .epoch_block, .epoch_begin,
+    .epoch_load, .epoch_block, .epoch_begin, .dump_close,
     .dump_start_now, .dump_start_before, .dump_end_now, .dump_end_before,
     .loss_valid, .loss_chan, .loss_parity, .loss_taken,
     .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes,
@@ -305,7 +305,7 @@ module xcorr_top
     .dump_open_now, .dump_open_before,
     .dump_start_now, .dump_start_before, .dump_end_now, .dump_end_before,
     .dump_from_start_now, .dump_from_start_before,
-    .epoch_load, .epoch_block, .epoch_begin,
+    .epoch_load, .epoch_block, .epoch_begin, .dump_close,
     .blk_start,
     .run(core_run),
     .drain_valid, .drain_data, .drain_ready,

@@ -372,11 +372,12 @@ module drain_lane
     // A dump that a restart ended has no short integration marked last, so
     // each channel of the lane gets a header alone with last and lost set.
     // One is pushed only in a cycle without a finish and while two places
-    // stay free, so a finish never meets a full queue because of them.
+    // stay free, so a finish never meets a full queue because of them. The
+    // walk starts when the next dump is already numbered.
     if (close_start) begin
       n.closing = 1'b1;
       n.close_index = '0;
-      n.close_dump = dump_low;
+      n.close_dump = dump_low - 2'd1;
     end else if (x.closing && !(finish_valid && mine(finish_chan)) && x.count < 3'd2) begin
       pushed.chan = {x.close_index[4], 1'(LANE), x.close_index[3:0]};
       pushed.dump = x.close_dump;

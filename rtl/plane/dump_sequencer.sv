@@ -38,6 +38,7 @@ module dump_sequencer
   output logic               epoch_load,
   output logic [3:0]         epoch_block,
   output logic               epoch_begin,
+  output logic               dump_close,
   output logic [BLOCK_W-5:0] dump_start_now,
   output logic [BLOCK_W-5:0] dump_start_before,
   output logic [BLOCK_W-5:0] dump_end_now,
@@ -113,7 +114,9 @@ module dump_sequencer
     logic [4:0]         before_flags;
     logic               before_from_start;
     logic [16:0]        before_offset;
-    logic               record_due;
+    // the next dump held back since a restart, no dump integrating
+    logic               held;
+    logic               close;
     // count engine
     logic               clear_todo;
     logic               add_todo;
@@ -127,9 +130,8 @@ module dump_sequencer
 
   typedef struct packed {
     view_t              view;
-    // the next dump held back since a restart, no dump integrating
-    logic               held;
     logic               hold;
+    logic               close_due;
     // dump integrating: blocks since its boundary, length known
     logic [AGE_W-1:0]   age;
     logic               length_valid;
@@ -231,12 +233,12 @@ module dump_sequencer
   // integrating, or of the dump held back. After a restart that is the dump
   // before the one that ended, whose buffer the next dump would write.
   function automatic logic reading_next(input state_t x);
-    return reading && reading_set == (x.view.dump[0] ^ !x.held);
+    return reading && reading_set == (x.view.dump[0] ^ !x.view.held);
   endfunction
 
   // A restart in blocks B + 15 to B + 18 of a dump opened at boundary B
   // finds the dump before it ended in every channel, but perhaps not yet
-  // landed or taken by the framer. Its age is then 14 to 17.
+  // landed or taken by the framer. The age is then 14 to 17.
   function automatic logic landing(input state_t x);
     return !x.view.from_start && x.age[AGE_W-1:5] == '0 && (x.age[4:1] == 4'b0111 || x.age[4:1] == 4'b1000);
   endfunction
@@ -253,7 +255,7 @@ module dump_sequencer
 
   function automatic state_t step(input state_t x);
     state_t n;
-    logic   restart, boundary, opening, ending, continuing, deferring, moving;
+    logic   restart, boundary, opening, ending, continuing;
     logic [LENGTH_W-1:0] ended_length;
     logic [4:0]     ended_flags;
     logic [M_W-1:0] m_new;
@@ -285,21 +287,22 @@ module dump_sequencer
     // unless the framer still reads out, or may still take, the dump before
     // the one that ends. The next dump would write that dump's buffer, so it
     // takes its number but is held back, and opens as after a start at the
-    // first block start after that readout. The hold is decided with the
-    // block start, like the rest.
-    n.hold = (x.view.open || x.held) && x.view.before_valid && (reading_next(x) || landing(x));
+    // first block start after that readout. Meanwhile the ended dump waits in
+    // the fields of the dump integrating, and the record and the drain's
+    // closing of its channels wait for the opening, so that it cannot land
+    // and replace the held counts of the dump being read out. The hold is
+    // decided with the block start, like the rest.
+    n.hold = (x.view.open || x.view.held) && x.view.before_valid && (reading_next(x) || landing(x));
     ending = restart && x.view.open;
     opening = boundary || (restart && !x.hold);
-    continuing = x.view.open || x.held;
+    continuing = x.view.open || x.view.held;
     ended_length = ending ? LENGTH_W'((x.age + AGE_W'(16)) >> 4) : x.view.length;
     ended_flags = x.flags | (ending ? 5'b00101 : 5'b00000);
 
-    // The ended dump becomes the record. A dump before it that the framer
-    // has not yet taken keeps the record until its readout starts, and the
-    // ended dump waits meanwhile in the fields of the dump integrating.
-    deferring = ending && x.hold && landing(x) && !reading_next(x);
-    moving = (opening && !x.held) || (ending && !deferring)
-             || (x.held && x.view.record_due && (reading_next(x) || opening));
+    // The drain closes the ended dump once dump_now and its registered copy
+    // in the plane show the next dump, two cycles after the opening.
+    n.close_due = opening && restart && continuing;
+    n.view.close = x.close_due;
 
     // A dump opened at a boundary lasts M, or TWICE_MIN after a dump sent
     // twice, so that both passes end before the dump after it writes their
@@ -371,7 +374,8 @@ module dump_sequencer
       if (x.view.epoch_age != 3'd7) n.view.epoch_age = x.view.epoch_age + 3'd1;
     end
 
-    if (moving) begin
+    // the ended dump becomes the record
+    if (opening) begin
       n.view.before_valid = continuing;
       n.view.before_start = x.view.start;
       n.view.before_length = ended_length;
@@ -380,13 +384,11 @@ module dump_sequencer
       n.view.before_flags = ended_flags;
       n.view.before_from_start = x.view.from_start;
       n.view.before_offset = x.view.offset;
-      n.view.record_due = 1'b0;
     end
 
     if (ending) begin
       n.view.open = 1'b0;
-      n.held = 1'b1;
-      n.view.record_due = deferring;
+      n.view.held = 1'b1;
       n.view.length = ended_length;
       n.flags = ended_flags;
     end
@@ -394,7 +396,7 @@ module dump_sequencer
     if (opening || ending) n.view.before_assign = boundary;
 
     if (opening) begin
-      n.held = 1'b0;
+      n.view.held = 1'b0;
       n.view.open = 1'b1;
       if (!continuing) n.view.dump = '0;
       n.view.start = blk_number[BLOCK_W-1:4];
@@ -510,6 +512,7 @@ module dump_sequencer
   assign epoch_load = s.open && s.epoch_age != 3'd7;
   assign epoch_block = s.epoch_block;
   assign epoch_begin = restarting(s);
+  assign dump_close = s.close;
 
   // A lane's report is taken in a cycle where this is high and its loss_valid
   // is set. The lane's copies combine it with their own loss_valid, so it
@@ -520,7 +523,7 @@ module dump_sequencer
   end
 
   // record
-  assign record_dump = s.dump - {30'h0, s.record_due, !s.record_due};
+  assign record_dump = s.dump - {30'h0, s.held, !s.held};
   assign record_spectrum = {dump_start_before, 8'h00};
   assign record_length = 16'(s.before_length);
   assign record_flags = {3'b000, s.before_flags};

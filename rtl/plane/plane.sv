@@ -34,6 +34,7 @@ module plane
   input  logic              epoch_load,
   input  logic [3:0]        epoch_block,
   input  logic              epoch_begin,
+  input  logic              dump_close,
   input  logic [BLOCK_W-5:0] dump_start_now,
   input  logic [BLOCK_W-5:0] dump_start_before,
   input  logic [BLOCK_W-5:0] dump_end_now,
@@ -278,16 +279,16 @@ module plane
   end
 
   // Channels with a header in the dump integrating. A restart keeps them for
-  // the dump it ends, whose lanes then close every channel, and a channel
-  // without one closes with first_of_dump. Like the other marks these bits
-  // are datapath. Only a restart that ends a dump takes the marks, because
-  // every block start of a held next dump is an epoch start too, and the
-  // closing walk may still read them then.
+  // the dump it ends, whose lanes then close every channel when the
+  // sequencer opens the next dump, and a channel without one closes with
+  // first_of_dump. Like the other marks these bits are datapath. Only a
+  // restart that ends a dump takes the marks, because every block start of a
+  // held next dump is an epoch start too.
   logic [NUM_CHAN-1:0] headed, headed_closing;
   logic                close_start;
   logic [31:0]         close_first [2];
 
-  assign close_start = epoch_begin && dump_open_now;
+  assign close_start = dump_close;
 
   always_ff @(posedge clk or negedge rst_n_voted)
     if (!rst_n_voted) begin
@@ -295,7 +296,7 @@ module plane
       headed_closing <= '0;
     end else if (epoch_begin) begin
       headed <= '0;
-      if (close_start) headed_closing <= headed;
+      if (dump_open_now) headed_closing <= headed;
     end else begin
       if (dump_now[1:0] != dump_low) headed <= '0;
       if (finish3_valid && finish3_now) headed[finish3_chan] <= 1'b1;

@@ -28,7 +28,7 @@ module tb_framer_record;
   logic loss_taken [2];
   logic [31:0] dump_now;
   logic dump_open_now, dump_open_before, from_start_now, from_start_before;
-  logic epoch_load, epoch_begin, record_test, counts_corrected, counts_uncorrectable;
+  logic epoch_load, epoch_begin, dump_close, record_test, counts_corrected, counts_uncorrectable;
   logic [3:0] epoch_block;
   logic [BLOCK_W-5:0] start_now, start_before, end_now, end_before;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -50,7 +50,7 @@ module tb_framer_record;
     .clk, .rst_n(rst_core_n), .blk_start, .blk_number, .timebase_state(2'd1), .timebase_tie(1'b0),
     .flag_valid(1'b0), .flag_count, .set_m(16'd24), .set_passes(2'd2), .set_test(1'b1), .regs_default(1'b0),
     .dump_now, .dump_open_now, .dump_open_before, .dump_from_start_now(from_start_now),
-    .dump_from_start_before(from_start_before), .epoch_load, .epoch_block, .epoch_begin,
+    .dump_from_start_before(from_start_before), .epoch_load, .epoch_block, .epoch_begin, .dump_close,
     .dump_start_now(start_now), .dump_start_before(start_before), .dump_end_now(end_now),
     .dump_end_before(end_before), .loss_valid, .loss_chan, .loss_parity, .loss_taken,
     .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes, .record_test,

@@ -27,7 +27,7 @@ module tb_sequencer_length;
 
   logic [31:0] dump_now, record_dump;
   logic dump_open_now, dump_open_before, from_start_now, from_start_before;
-  logic epoch_load, epoch_begin, record_valid, record_test, record_from_start;
+  logic epoch_load, epoch_begin, dump_close, record_valid, record_test, record_from_start;
   logic [3:0] epoch_block;
   logic [BLOCK_W-5:0] start_now, start_before, end_now, end_before;
   logic [47:0] record_spectrum, record_start_spectrum;
@@ -43,7 +43,7 @@ module tb_sequencer_length;
     .clk, .rst_n, .blk_start, .blk_number, .timebase_state, .timebase_tie(1'b0), .flag_valid(1'b0), .flag_count,
     .set_m, .set_passes, .set_test, .regs_default(1'b0),
     .dump_now, .dump_open_now, .dump_open_before, .dump_from_start_now(from_start_now),
-    .dump_from_start_before(from_start_before), .epoch_load, .epoch_block, .epoch_begin,
+    .dump_from_start_before(from_start_before), .epoch_load, .epoch_block, .epoch_begin, .dump_close,
     .dump_start_now(start_now), .dump_start_before(start_before), .dump_end_now(end_now),
     .dump_end_before(end_before),
     .loss_valid, .loss_chan, .loss_parity, .loss_taken,

@@ -25,7 +25,7 @@ module tb_sequencer_restart;
 
   logic [31:0] dump_now, record_dump;
   logic dump_open_now, dump_open_before, from_start_now, from_start_before;
-  logic epoch_load, epoch_begin, record_valid, record_test, record_from_start;
+  logic epoch_load, epoch_begin, dump_close, record_valid, record_test, record_from_start;
   logic [3:0] epoch_block;
   logic [BLOCK_W-5:0] start_now, start_before, end_now, end_before;
   logic [47:0] record_spectrum, record_start_spectrum;
@@ -41,7 +41,7 @@ module tb_sequencer_restart;
     .clk, .rst_n, .blk_start, .blk_number, .timebase_state, .timebase_tie(1'b0), .flag_valid(1'b0), .flag_count,
     .set_m(16'(M)), .set_passes(2'd2), .set_test(1'b0), .regs_default(1'b0),
     .dump_now, .dump_open_now, .dump_open_before, .dump_from_start_now(from_start_now),
-    .dump_from_start_before(from_start_before), .epoch_load, .epoch_block, .epoch_begin,
+    .dump_from_start_before(from_start_before), .epoch_load, .epoch_block, .epoch_begin, .dump_close,
     .dump_start_now(start_now), .dump_start_before(start_before), .dump_end_now(end_now),
     .dump_end_before(end_before),
     .loss_valid, .loss_chan, .loss_parity, .loss_taken,
@@ -59,13 +59,22 @@ module tb_sequencer_restart;
   endfunction
 
   // Every opening is checked against the readout: no dump opens while the framer reads a dump
-  // of its parity, whose buffer it takes.
+  // of its parity, whose buffer it takes. The drain closes the ended dump once, when the next
+  // dump opens and the record describes the ended dump.
   logic [31:0] seen_dump;
   bit seen_open;
-  longint opened_at;
+  longint opened_at, closed_at;
+  int closes;
 
   always @(negedge clk) begin
     if (rst_n == 3'b111) begin
+      if (dump_close) begin
+        closes++;
+        closed_at = longint'(blk_number);
+        if (!dump_open_now || record_dump != dump_now - 32'd1)
+          fail($sformatf("dump %0d closed with dump %0d open and the record of dump %0d", dump_now - 32'd1,
+                         dump_now, record_dump));
+      end
       if (dump_open_now && (!seen_open || dump_now != seen_dump)) begin
         if (record_reading && record_set == dump_now[0])
           fail($sformatf("dump %0d opens while the framer reads a dump of its parity", dump_now));
@@ -114,6 +123,7 @@ module tb_sequencer_restart;
     record_reading <= 1'b0;
     blk_number <= BLOCK_W'(FIRST - 1);
     seen_open = 1'b0;
+    closes = 0;
     repeat (4) @(negedge clk);
     rst_n <= '1;
   endtask
@@ -155,6 +165,8 @@ module tb_sequencer_restart;
     repeat (4) @(negedge clk);
     if (held && dump_open_now)
       fail($sformatf("k %0d: dump %0d opens at the restart, during or before the readout of dump %0d", k, dump_now, d));
+    if (held && (record_dump != 32'(d) || closes != 0))
+      fail($sformatf("k %0d: during the hold the record gives dump %0d, and %0d closings", k, record_dump, closes));
 
     if (length != 0) begin
       if (from >= k) begin
@@ -170,7 +182,8 @@ module tb_sequencer_restart;
       if (held && dump_open_now) fail($sformatf("k %0d: dump %0d opened during the readout of dump %0d", k, dump_now, d));
       read_end();
 
-      // the framer goes on to dump d + 1, which the restart ended
+      // the framer goes on to dump d + 1, which lands once the drain has closed it
+      to_block(since + 2);
       read_start();
       if (taken_dump != 32'(d + 1))
         fail($sformatf("k %0d: the framer takes dump %0d after dump %0d, expected %0d", k, taken_dump, d, d + 1));
@@ -184,6 +197,8 @@ module tb_sequencer_restart;
       fail($sformatf("k %0d: dump %0d is not open, dump %0d instead", k, d + 2, dump_now));
     else if (opened_at != open_expected)
       fail($sformatf("k %0d: dump %0d opened at block %0d, expected %0d", k, d + 2, opened_at, open_expected));
+    if (closes != 1 || closed_at != opened_at)
+      fail($sformatf("k %0d: dump %0d closed %0d times, last at block %0d", k, d + 1, closes, closed_at));
 
     // the dump after the hold runs from its start block and protects the readout of dump d + 1
     if (!from_start_now) fail($sformatf("k %0d: dump %0d does not run from its start block", k, d + 2));
