@@ -347,7 +347,8 @@ Special cases:
   next dump is partial (flag bit 0), its channel windows begin at its first
   block as after a start, and it ends at the first boundary at least 64 short
   integrations later, so that the readout of the dump before it is safe (see
-  dumps and readout).
+  dumps and readout). The dump that ended lands only when the next dump
+  opens, so its readout follows that of the dump before.
   For example, take a reacquisition in block ``B(d + 1) + 20`` while dump
   ``d`` is read out from block ``B(d + 1) + 17`` with two passes. That readout
   lasts 56.19 ms (686 blocks), so dump ``d + 2`` opens in block ``B(d + 1) +

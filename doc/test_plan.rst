@@ -725,12 +725,13 @@ The frame store rows are from a clean checkout of commit 73ff895.
        parity, the framer must take the dump before and then the dump that
        ended, and the next dump must open at the first block start after the
        readout, after block B + 18 without one, or at once when the restart
-       falls in blocks B + 1 to B + 14.
+       falls in blocks B + 1 to B + 14. The ended dump must be closed once, as
+       the next dump opens, with the record already its own.
      - timebase
      - CI
-     - passing; failed on 01d89c2 (39 errors, for example ``dump 2 opens while
-       the framer reads a dump of its parity`` and ``the framer takes dump 1,
-       expected 0``)
+     - passing; failed on 01d89c2's sequencer, given a closing output at its
+       old time (47 errors, for example ``dump 2 opens while the framer reads
+       a dump of its parity`` and ``the framer takes dump 1, expected 0``)
    * - ``sram_readout_resets``
      - 67 link and 67 SRAM resets in readout traffic: no transfer offered or
        taken while the crossing is in reset.

@@ -1446,16 +1446,19 @@ first block of the new epoch, so the ones in progress are discarded, and none of
 the dump's short integrations was sent with ``last_of_dump``. The drain
 therefore closes the dump itself. The plane marks each channel that has sent a
 header in the dump integrating (``headed``) and keeps the marks at the restart.
-Each lane then walks its 32 channels and queues a header alone for each, with
+When the sequencer opens the next dump, at the restart or after its hold, it
+strobes ``dump_close`` two cycles later, and each lane walks its 32 channels
+and queues a header alone for each, with
 ``last_of_dump`` and ``lost`` set, and with ``first_of_dump`` where the channel
 has no mark, so that the channel reads as zeros and not as the buffer's older
 dump. These headers are not losses. Each comes after the channel's last sums,
 since every short integration of the dump was queued before the restart. A lane
 queues one only in a cycle without a finish and while two places of its queue
 are free, so the walk never makes a finish meet a full queue. On an idle lane
-it takes three cycles a header. While the sequencer holds the next dump back
-(see the dump sequencer), no dump is open, and the short integrations that
-finish are left out without a header.
+it takes three cycles a header. The next dump is already numbered when the walk
+starts, so the headers carry the dump before it. While the sequencer holds the
+next dump back (see the dump sequencer), no dump is open, and the short
+integrations that finish are left out without a header.
 
 For example, take a restart in block ``B(d) + 5`` of a dump opened at a
 boundary. No channel has finished its first short integration of dump ``d``, so
@@ -1495,6 +1498,8 @@ Signal                         Dir  Content
 ``epoch_begin``                in   One-cycle strobe at the epoch's first
                                     ``blk_start``, and at every one while
                                     the next dump is held back
+``dump_close``                 in   One-cycle strobe: close the dump before
+                                    ``dump_now``, which a restart ended
 ``drain_valid[s]``             out  Word for SRAM controller ``s``
 ``drain_data[s][63:0]``        out  Word, as above, stable while waiting
 ``drain_ready[s]``             in   Controller takes the word
@@ -1612,12 +1617,13 @@ opens the next dump as after a reset, but continuing the numbering and with the
 long first dump. A hold lasts at most one readout, 686 blocks (56.2 ms) with two
 passes, and two blocks more after a restart in the landing blocks.
 
-The framer takes the record when a readout starts, so the record moves to the
-dump that ended at the restart only once the dump before it is taken. When the
-restart comes before that, ``record_due`` keeps the record of the dump before,
-and ``record_dump`` is then ``dump_now - 2``. The record moves as soon as the
-framer reads a dump of that parity, or when the next dump opens if the framer
-never reads it (``LINK`` clear).
+The record moves to the dump that ended, and ``dump_close`` starts the drain's
+closing of its channels, only when the next dump opens. The dump that ended
+therefore cannot land before the readout of the dump before has ended, which
+would replace the held counts in both SRAM controllers, and the framer, which
+takes the record when a readout starts, reads the dump before with its own
+record even if it lands after the restart. During the hold ``record_dump`` is
+``dump_now - 2``.
 
 Flags 3 and 4 are set in a dump when a block of it was read with the timebase
 free-running or on a tie. The sequencer counts the blocks of a dump from its
@@ -1671,12 +1677,13 @@ after its end, which is before the controllers report it landed.
 Record
 ~~~~~~
 
-From the boundary or restart that ends a dump until the next one, the record
-outputs describe it, from a few blocks later when ``record_due`` delays them
-(above). The fields are voted outputs of the triplicated state. The framer
-takes them when it starts the dump's readout, after the controllers have
-reported it landed, and holds them itself until the readout ends, so a core
-reset or a boundary during the readout does not reach it.
+From the opening of the dump after it until the next opening, the record
+outputs describe a dump, so after a restart they keep describing the dump
+before it until the held next dump opens (above). The fields are voted outputs
+of the triplicated state. The framer takes them when it starts the dump's
+readout, after the controllers have reported it landed, and holds them itself
+until the readout ends, so a core reset or a boundary during the readout does
+not reach it.
 
 The counts are read through an asynchronous port of the framer's copy. The
 framer gives the word and the set (``record_set``, bit 0 of the dump it
@@ -1732,7 +1739,7 @@ Signal                               Dir  Content
 ``dump_from_start_*``
 ``epoch_load``,                      out  To the plane
 ``epoch_block[3:0]``,
-``epoch_begin``
+``epoch_begin``, ``dump_close``
 ``loss_*[l]``                        in   Loss reports of the plane
 ``loss_taken[l]``                    out  A valid report is taken
 ``record_dump[31:0]``                out  Number of the dump that ended

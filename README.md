@@ -399,9 +399,6 @@ name no commit are from this run.
       dump before, up to 56 ms with two passes, and the blocks in between
       count in no dump. The wait relies on that readout starting by block
       B + 18 after its boundary, a block after the specification's bound.
-      If the dump before never lands after a reacquisition in blocks B + 15
-      to B + 18 (an SRAM reset in its landing), the framer takes its record
-      for the dump that ended, which is then abandoned.
     - In the first cycle of a free-running timebase's block 0 a frame for
       block 0 is refused and one for block 2 is taken as writable, which only
       a lane that numbers its frames near block 0 can meet. A `LANE_ENABLE`
