@@ -474,6 +474,83 @@ nine inputs), the four 64-bit mark sets with their write decoders and three
 decoder and encoder. We found no cut over 100 there that keeps the pipeline's
 timing.
 
+## Tried, not made
+
+### Corner write, corrected codeword from the store
+
+The lane store decoded each word into a word register per lane as 64 bits of
+data, and the corner's write group selected one lane's word and encoded it
+again before the bank. In 171a9b2 the store's decoder (`secded72_dec_code`,
+from `scripts/gen_secded.py`) gives the whole corrected codeword, the store's
+decoded and word registers are 72 bits, and the write group writes the
+codeword as it comes. A word flagged uncorrectable is still zeroed in
+`c_code`, the header checks read the same data bits, and a corrected codeword
+equals the encoding of its corrected data, so the banks hold the same words
+and the frames, valid bits and error counts do not change.
+
+The encode had not protected the word registers. The store's `decoded_data`,
+its four `word` registers and the write group's `b_word` held bare data, and
+an upset there was encoded into a wrong but valid codeword. With the change
+every register from the store's decoder to the bank carries the codeword, so
+such an upset is one wrong bit that the bank's read corrects and counts
+(memory 1). The single registers that can still write a wrong valid word are
+the uncorrectable flag on its way (`held_uncorrectable`,
+`word_uncorrectable`), which zeroes a good word, as before.
+
+`make fit` and `make area-packed` on the base, synthesized from an export of
+efbb55b, and on 171a9b2:
+
+| Image | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|
+| efbb55b, before | 76,109 (91.0%) | 59,827 |
+| 171a9b2, codeword from the store | 76,019 (90.9%) | 60,019 |
+| Change | -90 | +192 |
+
+| Instance | COMB before | COMB after | FF before | FF after |
+|---|---|---|---|---|
+| `u_corner.g_group[*].u_write`, 4 | 2,755 | 2,572 | 2,049 | 2,068 |
+| `g_lane[*].u_group.u_store`, own cells, 4 | 2,735 | 2,820 | 2,129 | 2,319 |
+| Rest of the image | 70,619 | 70,627 | 55,649 | 55,632 |
+
+The write groups lose 46 cells each rather than the encoder's 69, since the
+lane select now takes 72 bits. The stores gain 21 cells each for the check
+bits' correction and about 48 flip-flops each for the wider decoded and word
+registers. The proposal's 240 assumed one word register a group, where the
+select is gone.
+
+Out of context, seed 1, `clk_core` asked 120 MHz:
+
+| Unit | Commit | `clk_core` | `clk_lane` (200) | Worst path |
+|---|---|---|---|---|
+| `lane_store` | efbb55b | 130.79 MHz | 208.12 | `fetched` to `decoded_uncorrectable`, 9 levels, 7.65 ns |
+| `lane_store` | 171a9b2 | 106.07 MHz | 202.59 | `fetched` to `decoded_corrected`, 10 levels, 9.43 ns |
+| `lane_store` | 4612c07 | 115.90 MHz | 209.64 | `fetched` to `decoded_uncorrectable`, 11 levels, 8.63 ns |
+| `corner_turn` | 171a9b2 | 122.17 MHz | | `u_timebase.u_acquire` to itself, 8 levels, 8.19 ns |
+
+171a9b2 took each check bit from the OR of the data flips, which put the
+correction behind the decoder's flags. 4612c07 flips a check bit on its own
+weight-one syndrome instead, and the store still misses its target by 3.4%.
+The flags' logic is unchanged in the RTL, yet its path is now 10 or 11 levels
+against 9, and we did not find out why synthesis maps it so. `corner_turn` meets its target. The image was
+not synthesized again for 4612c07, whose eight compares a store add to the
+figure above.
+
+Run on 171a9b2 and, where said, 4612c07: `make lint` (both); the lane store's
+seven unit tests, `corner_write_slot_upset` and `lane_outage_relock` (both,
+all passing); `make fourstate` (171a9b2, passing); `make check-tmr` (171a9b2,
+249 triplicated registers, 747 copies and 8,634 flip-flops as before, none
+shared); `make top-first-top_smoke` (171a9b2, 2 packets of 2 compared and
+equal). The lane store's test now checks the whole codeword of each word, and
+fails (50 failures) with the received check bits passed on uncorrected. The
+corner write test now checks each bank write's codeword and an uncorrectable
+word written as zeros, and fails with the zeroing removed. The full `make
+unit`, the fault campaigns and the longer top-level scenarios were not run.
+
+The cut saves 90 cells, less than the 150 asked of a cut, and costs the
+store's timing, so it is not counted as made. Keeping it would need the
+syndrome registered for the correction a cycle later (8 flip-flops a group)
+or the lanes' words in the corner's turn above, where the select goes.
+
 ## Proposed cuts, not made
 
 These are the proposals for the five largest consumers above that are not
@@ -488,13 +565,12 @@ repository. The others are read off the cell names of the table above.
 | SRAM controllers, one shadow CRC engine | about -240 | about -60 | cell names |
 | SRAM controllers, drain head decoded by the pipeline's decoder | about -200 | 0 | cell names, low confidence |
 | Corner write, lane words in the corner's turn | about -770 | about -770 | corner write measured (692 to 499 a group), store estimated |
-| Corner write, corrected codeword from the store | about -240 | +32 | cell names, with the change above |
-| All | about -1,450 | about -800 | |
+| All | about -1,200 | about -830 | |
 
-That would take about 1,450 more logic cells from the image with the made
-cuts, still above the 81.8% of the RTL that routed. The rest would have to come from the blocks not
-looked at here (the sequencer's and the drain lanes' state, the timebase's
-acquisition, the framer) or from the larger structural changes named below.
+With the framer record's cut of the part above (about 800), that would take
+about 2,000 more logic cells from the image, to about 87%, still above the
+81.8% of the RTL that routed. The rest would have to come from larger
+structural changes, such as the lane frame path held in block RAM.
 
 ### SRAM controllers (`rtl/sram/sram_ctrl.sv`, 1,848 own cells each)
 
