@@ -278,7 +278,11 @@ name no commit are from this run.
     lane registers and the array's quarter-node registers are single. An upset
     spoils one status byte, one register read, one SRAM operation, one frame
     or up to four cells' sums of one short integration, which the datapath
-    campaign has sampled only (known issue 6).
+    campaign has sampled only (known issue 6). The lane store's decoded and
+    word registers and the write group's `b_word` hold a frame word as bare
+    data between the store's decoder and the corner's encoder, so an upset
+    there writes a wrong word with valid check bits, which no count records
+    (found by the trial in `runs/area_packed.md`, "Tried, not made").
 13. **The restore's counts and the PLL lock order** (DR-32) are settled
     since the SRAM reset waits for the control domain's release
     (`sram_reset_order`); `top_reload_defaults` has not run on it.
