@@ -110,3 +110,45 @@ f0b454c rewrites four statements of the SRAM controller in forms Icarus
 elaborates, after the CI run of c20c05f failed `make fourstate` on them. The
 logic is b464348's; lint, the SRAM landing tests and the four-state run with
 its plant pass on it, and the runs above were not repeated.
+
+## Reacquisition during the readout of the dump before
+
+A timebase reacquisition with a dump open ended dump d + 1 and opened dump
+d + 2 at once. Dump d + 2 takes the buffer of dump d, and its first short
+integrations drained one to two blocks later, so the SRAM controllers took
+that buffer back at its opening header and answered the rest of dump d's
+readout stale. A reacquisition in blocks B + 15 to B + 18 after the boundary,
+before the framer had taken dump d, also replaced the record with dump
+d + 1's and cleared dump d's counts. Only the spacing of boundaries kept
+dump d + 2 off a buffer being read.
+
+The sequencer now ends dump d + 1 at the reacquisition and gives dump d + 2
+its number, but opens it, as after a start, only at the first block start
+where the framer reads no dump of its parity and, after a dump opened at a
+boundary, block B + 18 has passed (97e6cb9). The first form still closed
+dump d + 1 at the reacquisition, so it landed during dump d's readout and
+replaced the held counts in both controllers. The closing walk and the
+record now wait for the opening as well (b255a37). The image grew by 5
+TRELLIS_COMB and 12 TRELLIS_FF.
+
+| Check | Before | After (b255a37) |
+|---|---|---|
+| `sequencer_restart_hold` (unit, 28 restarts) | 01d89c2's sequencer, with a closing output at its old time: 47 errors, e.g. `dump 2 opens while the framer reads a dump of its parity`, `the framer takes dump 1, expected 0` | pass |
+| Reacquisition in block B(1) + 20, dump 0 read out from about 3.06 ms, M = 77, two passes, `tb_top` run directly and dump 0 checked by `check.py` | 97e6cb9, scenario with start 58544: 130 packets of dump 0, 128 differ from the model, channels 2 to 63 with dump 1's summed counts | start 58816: 130 of 130 packets compared, 0 differ (59.30 ms simulated in 77 min) |
+| The same with the reacquisition in block B(1) + 21 | not run | 130 of 130 compared, 0 differ (59.30 ms in 75 min) |
+| `timebase_reacquire_dump` | pass on b464348 | pass, 65 packets with flags 0x05 (31.44 ms in 40.7 min) |
+| `top_smoke`, first two packets | pass | pass, 2 of 2 compared (7.10 ms in 7.5 min) |
+| `make fit` | 01d89c2: about 76,601 COMB, 59,827 FF | 76,606 COMB (91%), 59,839 FF (71%), every resource fits |
+| `make check-tmr` | | 249 registers, 747 copies, 8,646 flip-flops, no block shares state |
+
+`make lint`, `make fourstate`, `make model-test` (185 passed),
+`sequencer_length_test`, `sequencer_length_flight`, `framer_record_upset_use`
+and `drain_lane_idle_headers` pass on b255a37. `framer_record_upset` fails as
+listed (known issue 20).
+
+Not run: the acceptance runs of the reacquisition with the testbench's
+landing and `DUMP_NUMBER` checks, the dumps after dump 0 in the runs above
+(the model does not follow a reacquisition), a reacquisition in the landing
+blocks or in a dump opened after a hold at the top level, the full-size
+scenarios, the netlist smoke run, the fault campaigns and place and route.
+The base figure of `make fit` was not measured again on 01d89c2.
