@@ -134,8 +134,8 @@ TRELLIS_COMB and 12 TRELLIS_FF.
 | Check | Before | After (b255a37) |
 |---|---|---|
 | `sequencer_restart_hold` (unit, 28 restarts) | 01d89c2's sequencer, with a closing output at its old time: 47 errors, e.g. `dump 2 opens while the framer reads a dump of its parity`, `the framer takes dump 1, expected 0` | pass |
-| Reacquisition in block B(1) + 20, dump 0 read out from about 3.06 ms, M = 77, two passes, `tb_top` run directly and dump 0 checked by `check.py` | 97e6cb9, scenario with start 58544: 130 packets of dump 0, 128 differ from the model, channels 2 to 63 with dump 1's summed counts | start 58816: 130 of 130 packets compared, 0 differ (59.30 ms simulated in 77 min) |
-| The same with the reacquisition in block B(1) + 21 | not run | 130 of 130 compared, 0 differ (59.30 ms in 75 min) |
+| Lanes 0, 4 and 8 renumber in block B(1) + 4, so the timebase reacquires in block B(1) + 20 during dump 0's readout (M = 77, two passes), `tb_top` run directly and dump 0 checked by `check.py` | 97e6cb9, the scenario with start 58544: 130 packets of dump 0, 128 differ from the model, from channel 2 on with dump 1's summed counts | start 58816: 130 of 130 packets compared, 0 differ (59.30 ms simulated in 77 min) |
+| The same with the renumbering in block B(1) + 5 | not run | 130 of 130 compared, 0 differ (59.30 ms in 75 min) |
 | `timebase_reacquire_dump` | pass on b464348 | pass, 65 packets with flags 0x05 (31.44 ms in 40.7 min) |
 | `top_smoke`, first two packets | pass | pass, 2 of 2 compared (7.10 ms in 7.5 min) |
 | `make fit` | 01d89c2: about 76,601 COMB, 59,827 FF | 76,606 COMB (91%), 59,839 FF (71%), every resource fits |
