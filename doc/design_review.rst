@@ -740,3 +740,28 @@ yet is marked open.
      - Stripes with ranked copies, voters with their copy's flip-flop, fill
        0.9 with enlarging, still four tiles apart. Routing is open.
      - ``check_regions``, ``runs/pnr_regions.md``.
+   * - DR-64
+     - serious
+     - A timebase reacquisition opened the next dump at once, and that dump
+       wrote the buffer of the dump before the one it ended while the framer
+       still read it out, so the rest of that readout was answered stale and
+       lost.
+     - The next dump is numbered at the reacquisition but held back until no
+       readout of its buffer's parity runs and, after a reacquisition in
+       blocks ``B + 15`` to ``B + 18``, until block ``B + 18`` has passed. The
+       dump that ended is closed and recorded when the held dump opens.
+     - ``reacquire_readout`` and ``reacquire_readout_late`` in ``make
+       top-repair``, failing before; ``sequencer_restart_hold`` in CI.
+   * - DR-65
+     - serious
+     - After a core reset in dump 0 the ended marks of the abandoned dump 0
+       stayed counted, because a controller took the start of dump 0 from a
+       change of dump number, so a new dump 0 shorter than one short
+       integration landed before its last channels ended it.
+     - Each controller keeps a triplicated start flag that only the core
+       reset sets, through per-copy reset chains, and the first header after
+       it starts dump 0. An SRAM reset inside such a dump 0 after its first
+       header still counts the old marks again (known issue 23).
+     - ``core_reset_short_zero`` in ``make top-repair``, failing before;
+       ``sram_reset_landing_core_zero`` and ``_core_zero_sram`` in CI;
+       ``sram_reset_landing_core_zero_late`` failing, listed.
