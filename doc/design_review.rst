@@ -765,3 +765,74 @@ yet is marked open.
      - ``core_reset_short_zero`` in ``make top-repair``, failing before;
        ``sram_reset_landing_core_zero`` and ``_core_zero_sram`` in CI;
        ``sram_reset_landing_core_zero_late`` failing, listed.
+   * - DR-66
+     - medium
+     - Review of DR-64: a reacquisition in block ``B + 1`` of dump ``d + 1``
+       holds nothing, and the closing headers of ``d + 1`` take buffer
+       ``(d + 1) & 1`` out of the ready state at once, while dump ``d - 1``
+       may still be read out from it. The readout window shrinks from
+       ``16 L - 2`` to ``16 L - 16`` blocks, 7.3% above the readout at the
+       test limit M = 24 with one pass against the tenth the limits keep.
+     - Open. Proposed: the closing waits while a readout of its buffer runs.
+     - None yet.
+   * - DR-67
+     - serious
+     - Review of DR-64: an SRAM reset in block ``B + 15`` that removes a
+       channel's end of dump ``d`` from the drain FIFO, followed by a
+       reacquisition in blocks ``B + 15`` to ``B + 31``, loses dump ``d``,
+       because the channel's end would only be noted at its header of
+       ``d + 1``, which the restart discards, and the hold ends after block
+       ``B + 18``.
+     - Open. Proposed: a restart's closing headers from ``B + 15`` on end the
+       other buffer's open dump.
+     - None yet.
+   * - DR-68
+     - serious
+     - Review of DR-64: a core reset during the hold loses dump ``d + 1``,
+       which the reacquisition ended and the drain had finished, because
+       only the held dump's opening closes it. The reset table abandons only
+       the dump integrating and an undrained dump before it.
+     - Open. The reset table or the hold must change.
+     - None yet.
+   * - DR-69
+     - medium
+     - Review of DR-64: during a hold the buffer of the held dump is not
+       ready, so the scrubber jumps over it for up to about 59 ms against
+       the 1.31 ms interval the specification gives the integrating buffer.
+     - Open.
+     - None yet.
+   * - DR-70
+     - serious
+     - Review of DR-65: after a start, a dump 0 that never lands (a
+       reacquisition in blocks ``B(1) + 1`` to ``B(1) + 14`` discards the
+       last short integrations of its late channels) leaves ``old_marks``
+       set, and dump 2's headers clear the old marks without lowering the
+       count, so buffer 0 reaches 32 ends early in dump 2 and lands while
+       most of its channels still add.
+     - Open. Proposed: take the old marks per channel, or end ``old_marks``
+       at the first header of dump 2.
+     - None yet.
+   * - DR-71
+     - serious
+     - Review of DR-65: a core reset between the two controllers' landings of
+       a dump leaves the last channel's short integration in progress in the
+       controller that has not landed, and the new epoch's first header cuts
+       it and ends the channel there, so that controller lands the old dump
+       or counts a phantom end in the new dump 0. The landing counts of the
+       two controllers then differ.
+     - Open. Proposed: a core reset drops the short integration in progress
+       without ending its channel, as an SRAM reset does.
+     - None yet.
+   * - DR-72
+     - minor
+     - Review of DR-64 and DR-65, gaps in the documents: whether block
+       ``B + 18`` of the hold counts block starts or block numbers (the RTL
+       counts block starts since the boundary); what a second reacquisition
+       during a hold does; the order of the start flag's synchronizer
+       against the emptying of the drain FIFO after a core reset; a loss
+       report of a discarded short integration of dump ``d`` that lands in
+       the set of ``d + 2``; and the most short integrations a channel can
+       take after a reacquisition, which the review counts as M + 65 where
+       the specification and the unit document give other figures.
+     - Open.
+     - None yet.
