@@ -110,3 +110,61 @@ f0b454c rewrites four statements of the SRAM controller in forms Icarus
 elaborates, after the CI run of c20c05f failed `make fourstate` on them. The
 logic is b464348's; lint, the SRAM landing tests and the four-state run with
 its plant pass on it, and the runs above were not repeated.
+
+## Core reset in a short dump 0
+
+A core reset in the last block of a dump 0 four blocks long, with the lanes
+renumbered so that the next dump 0 is four blocks long too, let each SRAM
+controller report buffer 0 landed before channels 15, 31, 47 and 63 had ended
+it. The controller took a start only at the first header of dump 0 after a
+header of another dump. A core reset in dump 0, or after its boundary before
+the first short integration of dump 1 drains, leaves only dump-0 headers
+before the new epoch, so the start was not seen. The ended marks of the
+abandoned dump 0 stayed counted, and the `old_marks` of the configuration's
+start kept the new headers from taking them back.
+
+Only a core reset or configuration opens a dump 0, so the controller now takes
+the start from the core reset. Each copy synchronizes its core reset into
+`start_due` (`u_start`, reset only by that chain), and the first header taken
+after it starts buffer 0's count afresh. The flag outlives an SRAM reset, and
+`zero_last` is gone from the state and the kept register (569ec64).
+
+| Test | 01d89c2 | 569ec64 |
+|---|---|---|
+| `sram_reset_landing_core_zero` (unit) | `FAIL at 1442.320 us: dump 0 landed by its 31st channel`, the landing at 953.3 us, the 15th end | pass |
+| `sram_reset_landing_core_zero_sram` (unit) | `FAIL at 1446.220 us: dump 0 landed by its 31st channel` | pass |
+| `sram_reset_landing_core_zero_late` (unit) | `FAIL at 1495.390 us: dump 0 landed by its 31st channel` | fails the same, listed (known issue 23) |
+| `core_reset_short_zero` (top level, not in this tree) | SRAM 0 landed at 4763.9 us before channel 15 ended | pass, 65 of 65 packets, 33.01 ms in 41.9 min |
+
+The top-level run used the acceptance scenario and testbench checks that are
+being written apart from this repair, copied into a scratch tree and not
+committed here. Its landing check gave:
+
+    landing check: sram0 buffer 0 landed at 4860.828 us, 2.767 us after channel 47 ended it
+    landing check: sram1 buffer 0 landed at 4877.872 us, 2.767 us after channel 63 ended it
+
+`sram_reset_landing_short_zero` now drives the core reset that precedes every
+new dump 0; without it the test fails on 569ec64, as it should. On 569ec64
+`make unit` passes 86 tests and fails only its eight listed misses, `make lint`
+is clean, `make fourstate` passes, and `make sram-equiv` against 01d89c2
+passes its three seeds, which have no core reset. `make check-tmr` passes with
+251 triplicated registers in 753 copies. `top-first-top_smoke` passes, its two
+packets equal to the model's (7.10 ms in 9.0 min), and `top_reset_core` passes
+with 195 of 195 packets compared and none differing, start blocks 3815 and
+4646 (128.69 ms simulated in 168.0 min).
+
+| `make fit` | b464348 | 569ec64 |
+|---|---|---|
+| TRELLIS_COMB | 76,601 | 76,562 |
+| TRELLIS_FF | 59,827 | 59,815 |
+
+The earlier figures are the README's for b464348, whose logic 01d89c2 keeps
+in other forms; 01d89c2 itself was not synthesized for this comparison.
+
+An SRAM reset after the new dump 0's first header still lets a short dump 0
+land early, because the walk counts the old marks again
+(`sram_reset_landing_core_zero_late`). The fault plans were not drawn again,
+so their bits in the controller's `u_state` and `u_kept` above the removed
+field land one field off, and `u_start` and its chains are in no plan. No
+placement or routing was run, and neither were `make top-repair`, the other
+top-level scenarios nor the full `top_smoke`.
