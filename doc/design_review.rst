@@ -836,3 +836,14 @@ yet is marked open.
        the specification and the unit document give other figures.
      - Open.
      - None yet.
+   * - DR-73
+     - serious
+     - Found with DR-65: when a core reset cuts a short integration in
+       progress and the new epoch's first header for that channel and buffer
+       is a lost header, the controller takes it as the abort of the old
+       short integration, so the new dump 0 misses that channel's end and
+       never lands. It needs ``RUN`` cleared about the reset or a missed
+       drain deadline.
+     - Open. Proposed: the start flag keeps such a header from counting as
+       an abort.
+     - None yet.

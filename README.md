@@ -414,13 +414,16 @@ name no commit are from this run.
       B + 18 after its boundary, a block after the specification's bound.
     - A review of the reacquisition hold (DR-64) and of the core reset's
       start of dump 0 (DR-65) by concrete cases found seven faults and gaps,
-      none yet mended or tested (DR-66 to DR-72): closing headers of an
+      and the repair of DR-65 found one more (DR-73), none yet mended or
+      tested (DR-66 to DR-73): closing headers of an
       unheld restart shorten the readout window of the dump before at the
       test limits, an SRAM reset before a late reacquisition or a core reset
       during a hold loses a dump, the held dump's buffer goes unscrubbed
       during a hold, a dump 0 that never lands leaves `old_marks` set so that
-      dump 2 lands early, and a core reset between the two controllers'
-      landings leaves their landing counts apart.
+      dump 2 lands early, a core reset between the two controllers'
+      landings leaves their landing counts apart, and a lost first header
+      after a core reset that cut a short integration keeps dump 0 from
+      landing.
     - In the first cycle of a free-running timebase's block 0 a frame for
       block 0 is refused and one for block 2 is taken as writable, which only
       a lane that numbers its frames near block 0 can meet. A `LANE_ENABLE`
