@@ -56,8 +56,17 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Figures below name their commit. The latest RTL is that of f0b454c, which
-writes b464348's logic in forms Icarus elaborates. b464348 finishes three
+Figures below name their commit. The latest RTL is that of 87231a1. It
+repairs two faults of f0b454c found at the top level: a timebase
+reacquisition no longer lets the next dump overtake the readout of the dump
+before the one it ends (DR-64), and after a core reset in dump 0 a new short
+dump 0 waits for all its channels (DR-65). It also takes five area cuts, each
+kept exact at its ports: the array cell's Re and Im in one carry chain, the
+lane control's narrower fields, the error log's lane counts handed over in
+Gray code, and three counters stepped through their adders
+(`runs/area_packed.md`). The image went from 76,465 to 74,396 logic cells
+(88.9%) and still does not route (known issue 1). f0b454c writes b464348's
+logic in forms Icarus elaborates. b464348 finishes three
 repairs of 9d27bea: an SRAM reset in any cycle of a landing keeps the ended
 dump and the next dump in that buffer waits for all its channels, a dump-
 record word in error is counted once and the set being read is scrubbed, and
@@ -87,18 +96,18 @@ this section.
 | Target | State | Figure and record |
 |---|---|---|
 | Interfaces, formats and register map fixed | met | `doc/interface.rst`, `doc/units.rst`; gaps found by the register test (known issue 17) |
-| Bit-exact reference model and its tests | met | `make model-test`, 168 tests pass on 532eb42, the dump lengths after a change of M included |
+| Bit-exact reference model and its tests | met | `make model-test`, 185 tests pass on 29ae28c in CI, the dump lengths after a change of M included; the model refuses a reacquisition, so the dumps after one are not compared (known issue 23) |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
-| Unit tests written from the documents | partly | all pass on f0b454c (b464348's logic), the acceptance tests of the repairs included (the six SRAM-reset landing cases and `framer_record_upset_use` added), but eight kept as listed misses: six review tests of the held-count store and the framer and `framer_record_upset` (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20), and `sram_reset_landing_core_zero_late` (known issue 23); the core-reset landing tests pass with the rest of `make unit` on the start taken from the core reset |
+| Unit tests written from the documents | partly | 87 pass on 29ae28c in CI (87231a1's RTL), the acceptance tests of the repairs included (`sequencer_restart_hold`, `sram_reset_landing_core_zero` and `_core_zero_sram` added), and eight are kept as listed misses: six review tests of the held-count store and the framer and `framer_record_upset` (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20), and `sram_reset_landing_core_zero_late` (known issue 23) |
 | Top-level testbench bit-exact against the model in CI | partly | the repairs' acceptance tests (`make top-repair`): `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
 | Reset of each domain alone | partly | on 9d27bea's RTL `top_reset_core` and `top_reset_control` (195 of 195 packets each), `top_reset_sram` (144) and `top_reset_link` (143) pass with the new pin, snapshot and idle checks; `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
 | SRAMs on 3.3 V banks at the top and bottom | not met, the package prevents it | SRAM 0 is on the top banks 0 and 1; SRAM 1 takes all 48 balls of bank 3 on the right edge and 10 of the 14 of bank 4 at the bottom, so 48 of its 58 pins sit on the right side beside the right harness's bank 2 (`doc/interface_pins.rst`, known issue 22) |
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
-| Design fits the device | met | TRELLIS_COMB 76,601 of 83,640 (91.6%), TRELLIS_FF 59,827 (71.5%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
-| Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on b464348 (249 triplicated registers in 747 copies), with the blind spots of known issue 4 |
+| Design fits the device | met | TRELLIS_COMB 74,396 of 83,640 (88.9%), TRELLIS_FF 59,539 (71.2%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 on 29ae28c (87231a1's RTL) in CI; 74,503 and 59,536 on f36d6fa, the RTL placed in `runs/pnr_area_cuts.md`; 76,465 (91.4%) and 59,827 on 01d89c2 (f0b454c's RTL) in the same hour as the cuts; 76,601 (91.6%) and 59,827 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
+| Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 29ae28c (251 triplicated registers in 753 copies, 8,352 flip-flops), with the blind spots of known issue 4 |
 | Placement of the full top level | partly | on 9d27bea's RTL legal without the copies' stripes on seeds 1, 2 and 3, with them on seeds 2 and 4 but not 1 and 3 (`runs/pnr_repairs.md`); the latest RTL, b464348, has not been placed; met on 532eb42, legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
 | Routing of the full top level | met on 1a985a2 only | not on 9d27bea's RTL: without the stripes four runs stood between 8,428 and 10,187 overused wires at best after 117 to 164 router2 iterations, about three hours each, and were stopped; with the stripes router2 started at 135,534 and 122,080 (`runs/pnr_repairs.md`); two thirds of the overuse in the right half of the die (`scripts/congestion_picture.py`); b464348 not routed; seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
 | Every clock at its target after routing | not met | estimates after placement on 9d27bea's RTL without the stripes: `clk_core` 48.26 to 54.82 MHz, `clk_ctrl` 46.25 to 52.81, `clk_sram` 55.14 to 66.79, lanes 61.10 to 73.30 over seeds 1 to 3 (`runs/pnr_repairs.md`); hold is read from a routed run's log by `pnr_report.py` since 0f2d9b9 and has no routed run yet; best routed, seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`, known issue 1) |

@@ -200,9 +200,37 @@ files and the model file (43 scenarios), `make fault-build` builds the
 harness with the new testbench, and `make model-test` passes its 185 tests
 on the unchanged model.
 
-The tests were not run on mended RTL, and the netlist testbench leaves the
-landing check out. Wall times are from a machine shared with other
-simulations, at a load of about 15 on 15 cores.
+The netlist testbench leaves the landing check out. Wall times are from a
+machine shared with other simulations, at a load of about 15 on 15 cores.
+
+## Results on the mended RTL
+
+`make top-run-<test>` on the merged RTL, each test with the testbench and
+model of the branch above:
+
+| Test | RTL | Result | Simulated, wall |
+|---|---|---|---|
+| `reacquire_readout` | 87231a1 | passes, 130 of 130 packets equal, `DUMP_NUMBER` 2 and `LANE_FLAGGED` 0 at 5.526 ms | 59.30 ms in 81.3 min |
+| `reacquire_readout_late` | 87231a1 | passes, 130 of 130 packets equal | 59.30 ms in 83.5 min |
+| `core_reset_short_zero` | f36d6fa | passes, 65 of 65 packets equal | 33.01 ms in 46.4 min |
+
+```
+reacquire_readout:
+  landing check: sram0 buffer 0 landed at 3058.572 us, 2.767 us after channel 47 ended it
+  landing check: sram1 buffer 0 landed at 3075.628 us, 2.767 us after channel 63 ended it
+  LANE_FLAGGED 0000 TIMEBASE_LO 3075616 DUMP_NUMBER 2 at 5.526 ms
+  check: 130 packets compared of 130 expected and 130 received, 0 differ
+core_reset_short_zero:
+  landing check: sram0 buffer 0 landed at 4860.828 us, 2.767 us after channel 47 ended it
+  landing check: sram1 buffer 0 landed at 4877.872 us, 2.767 us after channel 63 ended it
+  check: 65 packets compared of 65 expected and 65 received, 0 differ
+```
+
+f36d6fa has the SRAM controller's start flag and the first form of the
+reacquisition hold. 87231a1 adds the closing of the ended dump at the held
+dump's opening, which touches the drain's closing headers but not a core
+reset's path; `core_reset_short_zero` ran on f36d6fa only. The model does not
+follow a reacquisition, so the dumps after one were not compared.
 
 ## Reacquisition during the readout of the dump before
 
