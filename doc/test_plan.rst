@@ -315,14 +315,15 @@ test names. A test stays open until the testbench runs its scenario.
        ``LANE_FLAGGED`` 0.
      - timebase, readout deadline
      - full (``make top-repair``)
-     - failing on 01d89c2: dump 0's second packet reads zeros for antenna 8
-       with itself and has a complemented CRC (3952 us), the rest of dump 0
-       is lost and dump 1 is sent in its place (known issue 23)
+     - passing on 87231a1, 130 of 130 packets; failed on 01d89c2: dump 0's
+       second packet read zeros for antenna 8 with itself and had a
+       complemented CRC (3952 us), and the rest of dump 0 was lost
    * - ``reacquire_readout_late``
      - The same with the renumbering in block B(1) + 5.
      - timebase, readout deadline
      - full (``make top-repair``)
-     - failing on 01d89c2, as ``reacquire_readout`` (known issue 23)
+     - passing on 87231a1, 130 of 130 packets; failed on 01d89c2 as
+       ``reacquire_readout``
    * - ``core_reset_short_zero``
      - M = 24 with one pass, lanes 0, 7 and 11 enabled, lane 7 33 us late and
        outside the group, the start block four blocks before B(1). A core
@@ -334,10 +335,10 @@ test names. A test stays open until the testbench runs its scenario.
        model's for the new epoch alone (``core_reset_short_zero_model``).
      - resets, dumps and readout
      - full (``make top-repair``)
-     - failing on 01d89c2: both controllers report dump 0 landed before
-       channels 15 and 47 (SRAM 0) and 63 (SRAM 1) have ended it, and those
-       packets and the status packet give one short integration summed
-       where the model has two (known issue 23)
+     - passing on f36d6fa, 65 of 65 packets; failed on 01d89c2: both
+       controllers reported dump 0 landed before channels 15 and 47 (SRAM 0)
+       and 63 (SRAM 1) had ended it, and those packets and the status packet
+       gave one short integration summed where the model has two
    * - ``top_dump_idle``
      - One shortest dump. Every packet follows a K28.5 and matches the model.
      - dump link
