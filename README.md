@@ -298,9 +298,10 @@ name no commit are from this run.
 14. **Resets.** `top_reset_control`, `top_reset_link` and `top_reset_sram`
     pass with every packet on 9d27bea's RTL (`runs/top_repairs.md`) and on
     532eb42 (`runs/reset_scenarios.md`), and `top_reset_core` with 195 of
-    195 on 9d27bea, but none of them has run on b464348, whose SRAM landing
-    after a reset changed, and the lane resets have not run on the RTL of the
-    cuts. A recording walk owed before a control reset
+    195 on 9d27bea. `top_reset_core` passes again with 195 of 195 on 569ec64
+    (the start flag of DR-65 on f0b454c's RTL); the others have not run on
+    b464348 or later, whose SRAM landing after a reset changed, and the lane
+    resets have not run on the RTL of the cuts. A recording walk owed before a control reset
     now runs to its end through it (DR-41, `error_log_counts`). `top_reset_sram`
     clears `RUN` over the reset, so no drain meets it; an SRAM reset during a
     drain and the first-cycle accesses after link and SRAM resets are covered
