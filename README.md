@@ -108,9 +108,9 @@ this section.
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
 | Design fits the device | met | TRELLIS_COMB 74,396 of 83,640 (88.9%), TRELLIS_FF 59,539 (71.2%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 on 29ae28c (87231a1's RTL) in CI; 74,503 and 59,536 on f36d6fa, the RTL placed in `runs/pnr_area_cuts.md`; 76,465 (91.4%) and 59,827 on 01d89c2 (f0b454c's RTL) in the same hour as the cuts; 76,601 (91.6%) and 59,827 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
 | Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 29ae28c (251 triplicated registers in 753 copies, 8,352 flip-flops), with the blind spots of known issue 4 |
-| Placement of the full top level | partly | on 9d27bea's RTL legal without the copies' stripes on seeds 1, 2 and 3, with them on seeds 2 and 4 but not 1 and 3 (`runs/pnr_repairs.md`); the latest RTL, b464348, has not been placed; met on 532eb42, legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
-| Routing of the full top level | met on 1a985a2 only | not on 9d27bea's RTL: without the stripes four runs stood between 8,428 and 10,187 overused wires at best after 117 to 164 router2 iterations, about three hours each, and were stopped; with the stripes router2 started at 135,534 and 122,080 (`runs/pnr_repairs.md`); two thirds of the overuse in the right half of the die (`scripts/congestion_picture.py`); b464348 not routed; seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
-| Every clock at its target after routing | not met | estimates after placement on 9d27bea's RTL without the stripes: `clk_core` 48.26 to 54.82 MHz, `clk_ctrl` 46.25 to 52.81, `clk_sram` 55.14 to 66.79, lanes 61.10 to 73.30 over seeds 1 to 3 (`runs/pnr_repairs.md`); hold is read from a routed run's log by `pnr_report.py` since 0f2d9b9 and has no routed run yet; best routed, seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`, known issue 1) |
+| Placement of the full top level | partly | on f36d6fa's RTL (the area cuts and the repairs of DR-64 and DR-65 but the last closing change) legal without the copies' stripes on seeds 1 to 4 (`runs/pnr_area_cuts.md`); 87231a1, the latest RTL, has not been placed; on 9d27bea's RTL legal without the stripes on seeds 1, 2 and 3, with them on seeds 2 and 4 but not 1 and 3 (`runs/pnr_repairs.md`); met on 532eb42, legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
+| Routing of the full top level | met on 1a985a2 only | not on f36d6fa's RTL at 89.1%: four runs without the stripes stood between 8,674 and 13,653 overused wires at best after 60 to 115 router2 iterations and were stopped after about two hours (`runs/pnr_area_cuts.md`); not on 9d27bea's RTL: without the stripes four runs stood between 8,428 and 10,187 overused wires at best after 117 to 164 router2 iterations, about three hours each, and were stopped; with the stripes router2 started at 135,534 and 122,080 (`runs/pnr_repairs.md`); two thirds of the overuse in the right half of the die (`scripts/congestion_picture.py`); b464348 not routed; seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
+| Every clock at its target after routing | not met | estimates after placement on f36d6fa's RTL without the stripes: `clk_core` 46.86 to 52.85 MHz, `clk_sram` 53.67 to 56.44, `clk_ctrl` 49.07 to 52.09, lanes 57.05 to 74.99 over seeds 1 to 4 (`runs/pnr_area_cuts.md`); on 9d27bea's RTL without the stripes: `clk_core` 48.26 to 54.82 MHz, `clk_ctrl` 46.25 to 52.81, `clk_sram` 55.14 to 66.79, lanes 61.10 to 73.30 over seeds 1 to 3 (`runs/pnr_repairs.md`); hold is read from a routed run's log by `pnr_report.py` since 0f2d9b9 and has no routed run yet; best routed, seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`, known issue 1) |
 | Clock crossings bounded in the routed delays (DR-7) | not met | `make crossings` on the routed seed 1 of df5c7a5: 182 problems in 2,497 crossings (`runs/pnr_routed.md`, known issue 16) |
 | Bitstream packs | met on df5c7a5 | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
 | Triplicated copies in three separate placement regions | partly | on 9d27bea's RTL the stripes legalise on seeds 2 and 4 only (`runs/pnr_repairs.md`); default in `make pnr`, `check_regions` passing on seeds 1 and 2 of 19b21f9's RTL (`runs/pnr_regions.md`, known issue 7) |
@@ -141,17 +141,24 @@ name no commit are from this run.
 ## Known issues
 
 1. **No clock meets its target in a routed image, and the image is still
-   denser than nextpnr routes.** The RTL of b464348 packs to 76,601 logic
-   cells (91.6%) and that of 9d27bea to 76,197 (91.1%). Placed without the
-   copies' stripes, 9d27bea is estimated at 48.26 to 54.82 MHz for
-   `clk_core`, 55.14 to 66.79 for `clk_sram`, 46.25 to 52.81 for `clk_ctrl`
-   and 61.10 to 73.30 for the lane clocks on seeds 1 to 3. Four routings of
-   it stood between 8,428 and 10,187 overused wires at best after about three
-   hours of router2 and were stopped. The overuse is spread over 16,000 nets,
-   two thirds of it in the right half of the die, so the limit is the fill
-   itself rather than a hot spot (`runs/pnr_repairs.md`). The cells counted by
-   unit in `runs/area_packed.md` offer cuts of about 3,200, which would leave
-   the image above the 81.8% at which 1a985a2 routed. Before the repairs the packed image was 72,794 logic
+   denser than nextpnr routes.** Five area cuts that keep every behaviour
+   exact took the packed image from 76,465 logic cells (91.4%, 01d89c2) to
+   74,396 (88.9%, 87231a1) (`runs/area_packed.md`). Placed without the
+   copies' stripes, f36d6fa's RTL (74,503 cells, the repairs of DR-64 and
+   DR-65 but the last closing change) is estimated at 46.86 to 52.85 MHz for
+   `clk_core`, 53.67 to 56.44 for `clk_sram`, 49.07 to 52.09 for `clk_ctrl`
+   and 57.05 to 74.99 for the lane clocks on seeds 1 to 4, and router2 stood
+   between 8,674 and 13,653 overused wires at best after 60 to 115
+   iterations, when the four runs were stopped after about two hours
+   (`runs/pnr_area_cuts.md`). Those curves are a few percent below 9d27bea's
+   at 91.1% (between 8,428 and 10,187 after 117 to 164 iterations,
+   `runs/pnr_repairs.md`), whose overuse was spread over 16,000 nets, two
+   thirds of it in the right half of the die. The limit is the fill itself
+   rather than a hot spot. The exact cuts found but not made are worth about
+   2,000 cells more, which would leave the image near 87%, still above the
+   81.8% at which 1a985a2 routed, and the placement estimates miss the
+   targets by 40% to 60%, so closing the image needs structural changes of
+   the larger units. Before the repairs the packed image was 72,794 logic
    cells (87.0%) with the held-count store (0907e69). Synthesis had merged
    equal registers of different rows and controllers, wiring one row's
    register across the die, and the wirelength-only reference placement drew
@@ -165,10 +172,11 @@ name no commit are from this run.
    estimate. The best routed figures are still those of 1a985a2's RTL:
    `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram`
    73.00 against 120, and 85.93 and 82.97 for the lane clocks
-   (`runs/pnr_timing_driven.md`). Three attempts have missed: the
+   (`runs/pnr_timing_driven.md`). Four attempts have missed: the
    wirelength-driven flow (`runs/pnr_routed.md`), the timing-driven one
-   (`runs/pnr_timing_driven.md`) and the density cuts with registers kept
-   apart (`runs/pnr_cuts.md`, `runs/pnr_merges.md`). The limit is the
+   (`runs/pnr_timing_driven.md`), the density cuts with registers kept
+   apart (`runs/pnr_cuts.md`, `runs/pnr_merges.md`) and the exact area cuts
+   (`runs/pnr_area_cuts.md`). The limit is the
    congestion in the block RAM rows of the corner turn and the plane and by
    SRAM 1, and the core's long paths between the units' rows. `pnr_report.py`
    fails a routed run on any hold violation of nextpnr's analysis, but no run

@@ -7,7 +7,7 @@ reacquisition hold (97e6cb9). The closing of the ended dump at the held
 dump's opening (b255a37) came after the runs had started, so the latest RTL
 (87231a1, 74,396 logic cells in CI) was not placed. The runs used the
 committed flow without the copies' stripes (`make pnr PNR_REGIONS=0`), seeds
-1 to 4 side by side, each in its own folder, beside a dozen simulations on a
+1 to 4 side by side, each in its own folder, beside six to eight simulations on a
 machine of 15 cores.
 
 ## Placement
@@ -34,10 +34,15 @@ flip-flops 59536, fed by carry chains and kept 4265, in their tile's group and k
 
 ## Routing
 
-router2 started on all four at about 03:28 and was stopped by the end of the
-session. Overused wires:
+router2 started on all four at about 03:28 and was stopped at 05:36, after
+about 2 hours 8 minutes. Overused wires at the iterations named:
 
-ROUTER_TABLE
+| Seed | 10 | 25 | 50 | 75 | 100 | When stopped | Least |
+|---|---|---|---|---|---|---|---|
+| 1 | 22,807 | 15,104 | 11,793 | 10,576 |  | 10,527 at 77 | 10,410 at 76 |
+| 2 | 24,126 | 16,374 | 14,759 |  |  | 14,489 at 68 | 13,653 at 60 |
+| 3 | 21,501 | 13,173 | 10,426 | 8,934 | 8,861 | 9,064 at 118 | 8,674 at 115 |
+| 4 | 22,917 | 15,085 | 12,059 | 10,874 | 10,912 | 10,160 at 110 | 10,160 at 110 |
 
 9d27bea's seed 1 at 91.1% stood at 23,065, 15,366 and 12,787 at iterations
 10, 25 and 50. Two points fewer of fill moved the curves by a few percent,
