@@ -55,7 +55,7 @@ the repaired RTL.
 
 The cuts found so far that keep every behaviour exact are worth about 2,000
 cells more (`runs/area_packed.md`), which would leave the image near 87%.
-The fill at which this flow routes (81.8%) is about 6,000 cells further
-away, and the placement estimates are below the targets by 40% to 60%, so
+The fill at which this flow routed (81.8%, about 68,400 cells) is about
+6,000 cells below the latest image and 4,000 below that, and the placement estimates are below the targets by 40% to 60%, so
 routing alone would not close the image either. Both need a structural change
 of the larger units rather than further trimming.
