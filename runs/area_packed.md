@@ -124,6 +124,12 @@ Unit totals only move by that at a unit's boundary, and the top level's own
 
 ## Made
 
+Together the cuts below and the repairs of DR-64 and DR-65 took the packed
+image from 76,465 logic cells and 59,827 flip-flops on 01d89c2 to 74,396
+(88.9%) and 59,539 on 29ae28c, whose RTL is that of 87231a1 (`make fit` in
+CI). Single syntheses of the same RTL differ by up to about 200 cells, so the
+figure of each cut is its own run's.
+
 ### Error log, lane counts selected before conversion
 
 The error log converted the synchronized Gray counts of all 16 lanes to binary
