@@ -110,7 +110,7 @@ this section.
 | Four-state run after reset | met | `make fourstate` in CI: no X or Z on any control output in 50 us after the last reset, on 19b21f9, with a planted reset loss caught (`runs/fourstate.md`) |
 | SRAM pad paths against the external timing budget | met out of context | `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.756 to 1.118 ns, on b464348; 0.78 to 1.23 ns on 9d27bea; 128 of 130 outside on 644cfc8 (`runs/sram_pads.md`); not checked on a routed image (known issue 23) |
 | Smoke test on the synthesized netlist | not met | with a DP16KD model both packets arrive on 503e60a's netlist, one with a false loss flag from the drain lane's netlist (`runs/netlist_smoke.md`, known issue 18) |
-| Fault campaigns | partly | protected: 11,663 upsets over every bit of all 735 triplicated register copies and 87 reset-chain copies and every RAM class on 9d27bea's RTL with plans made again, no escape; plans made again on b464348 (11,763 upsets) and run on it, every upset masked, one copy of the timebase's acquisition state still holding its upset 5 us later (not analysed); 10,836 on 19b21f9; datapath: 108 upsets on 9d27bea's RTL, no stall or lost cadence, but run 9 abandoned a dump through the framer's `next_stale`, bisected to that upset alone, its extra packets the next dump on time; the four DR-59 plans masked on b464348; the datapath campaign not run on b464348 (`runs/fault_campaigns.md`, known issue 6) |
+| Fault campaigns | partly | protected on 87231a1 with plans made again: 11,488 upsets over every bit of all 753 triplicated register copies and 93 reset-chain copies and every RAM class, all masked, every packet equal but for corrected counts; datapath on 87231a1: runs 1 to 6 of 12, no stall or lost cadence, but one upset in run 3 spoiled five short integrations of one channel; runs 7 to 12 not run (`runs/fault_campaigns.md`, known issue 6) |
 | Stated rates in a full-length run | met | `make full-rate` at M = 77 on 19b21f9's RTL: 6.6000 G products/s, 131.26 of 168 M SRAM words/s, each readout ending 43.5 ms before the next dump ends (`runs/rates.md`) |
 | Line coverage of 90% | met as a lower bound | 2,866 of 3,183 lines (90.0%) on the 22 scenarios cut at 15 and 20 minutes, 19b21f9's RTL (`runs/coverage.md`, known issue 19) |
 
@@ -208,35 +208,25 @@ name no commit are from this run.
    dump after a timebase reacquisition can reach M + 64 short integrations
    (10.08 s at M = 7629). A fix for dump 0 is worked out in the run record
    but would delay every scenario's first packet by up to a dump period.
-6. **The datapath campaign was not run on the latest RTL.** On 9d27bea the
-   protected campaign, with plans made again, masked all 11,663 upsets over
-   every bit of all 735 triplicated register copies, 87 reset-chain copies
-   and every RAM class, and the datapath campaign of 108 upsets found no
-   stall, misalignment or loss of cadence. Its run 9 lost the rest of a dump
-   through the framer's single stale flag `next_stale` (DR-59), and the
-   bisection found two more single registers on the stale path, the SRAM
-   readout's held answer and the operation record's stale bit
-   (`runs/fault_campaigns.md`). Since b464348 the framer holds the stale flag
-   in both byte paths, asks again for a sum answered stale and abandons a
-   dump only on a second stale answer, and the SRAM abort reaches each framer
-   copy through its own voted synchronizer. The four plans of upsets in these
-   registers (`make top-repair`) each lost the dump before and are masked on
-   b464348, 65 of 65 packets. The SRAM controller's
-   and the framer's state changed after 9d27bea, so the campaign plans were
-   made again on b464348. The protected campaign on them masked all 11,763
-   upsets, but one copy of the corner timebase's acquisition state still held
-   its upset 5 us later, which was not analysed; the datapath campaign has not
-   run on them.
-   An upset of the framer's `crc` or `mismatch_seen` still sends a bad-CRC
-   packet that no count records, and one upset of `summed_count` or
-   `next_valid` stops the readout (DR-57, DR-58, known issue 20). The
-   held-count store's words are not among the RAM classes (DR-55), and 108
-   datapath upsets are weak evidence for the datapath's bits.
-   A lane control copy holds 32 bits since its narrower slot and counts, but
-   the committed protected plans and `fault_bisect_2` still flip bits 32 to 37
-   of it, which the fault harness refuses. The plans have to be made again
-   (`make fault-plans`, which redraws the datapath plans too) before either
-   campaign runs.
+6. **The datapath campaign has run only in part on the latest RTL, and one
+   upset there spoiled five short integrations.** On 87231a1, with plans
+   made again, the protected campaign masked all 11,488 upsets over every bit
+   of all 753 triplicated register copies and 93 reset-chain copies, the
+   sequencer's hold and close state and the SRAM controllers' start flag and
+   its chains included, and every RAM class. Every packet equals the
+   fault-free run's but for corrected counts. The one copy judged still
+   holding its upset was in reset from a chain upset at that instant
+   (`fault_bisect_7`, `fault_bisect_8`). Datapath runs 1 to 6 of 12 found no
+   stall, misalignment or lost cadence, but in run 3 dump 1's channel 16 lost
+   5 of its 26 short integrations, flagged and counted. Runs 7 to 12 were not
+   run (`runs/fault_campaigns.md`). An upset of the framer's `crc` or
+   `mismatch_seen` still sends a bad-CRC packet that no count records, and
+   one upset of `summed_count` or `next_valid` stops the readout (DR-57,
+   DR-58, known issue 20). The held-count store's words are not among the RAM
+   classes (DR-55). `compare.py` reads only the bytes the receiver wrote, so
+   it passes a packet that the receiver marked damaged by a code error.
+   `fault_bisect_2`, kept from 6971bb1, still flips bits 32 to 37 of a lane
+   control copy, which the fault harness refuses.
 7. **The copies' stripes cost wire and do not route.** `make pnr` places
    each copy of 39 blocks in a stripe of its own, four tiles from its
    neighbours (837 per-copy instances in 13 forms, `u_next` included), and

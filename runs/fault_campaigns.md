@@ -485,6 +485,144 @@ after it, so for that time a second upset of another copy could have outvoted
 the good one. Why that copy was not rewritten from the vote within 5 us was
 not analysed. The datapath campaign was not run on b464348.
 
+## Plans made again and the protected campaign on 87231a1
+
+Since b464348 the lane control copy has shrunk from 38 to 32 bits, the
+sequencer holds the next dump after a reacquisition and closes the dump it
+ended (`hold`, `close_due`, `held`, `close`), and each SRAM controller takes
+the start of dump 0 from a triplicated flag (`u_start`) with a core reset
+chain per copy (`g_reset[i].u_core_chain`). The old plans flipped bits 32 to
+37 of the lane control copies, which the harness refuses, so `make
+fault-plans` drew all fifteen plans again from the site table of 87231a1
+(seed 1, 75361e7). The campaign then ran end to end with `make -j4
+fault-campaign-protected` on that tree, whose RTL is 87231a1's.
+
+| Site kind | b464348 copies | b464348 bits | 87231a1 copies | 87231a1 bits |
+|---|---|---|---|---|
+| triplicated register copy | 747 | 8,634 | 753 | 8,352 |
+| reset synchronizer chain copy | 87 | 552 | 93 | 564 |
+| RAM words hit, every class | 133 sites | 2,577 | 133 sites | 2,572 |
+| Upsets in the three plans | | 11,763 | | 11,488 |
+
+The lane control copies lost 288 bits over 16 lanes and three copies, the
+sequencer's state gained 4 bits a copy, each SRAM controller gained the start
+flag and gave up its `zero_last` bit in both the state and the kept landing,
+and the six new chain copies have 2 stages each. Every bit of every register
+and chain copy is planned once, the new ones included, and every RAM class of
+the table is hit.
+
+| Run | Upsets applied | Applied again after a lost first try | Copies still holding the upset 5 us later | Packets against the fault-free run | Outcome | Wall |
+|---|---|---|---|---|---|---|
+| `fault_protected_1`, copy 0 | 3,830 of 3,830 | 28 | 0 | 125 equal, 5 with only corrected counts raised | masked | 36.7 min |
+| `fault_protected_2`, copy 1 | 3,830 of 3,830 | 19 | 0 | 119 equal, 11 with only corrected counts raised | masked | 35.8 min |
+| `fault_protected_3`, copy 2 | 3,828 of 3,828 | 42 | 1, explained below | 118 equal, 12 with only corrected counts raised | masked | 36.1 min |
+
+```
+fault_protected_1: 130 packets in the fault-free run: 125 equal, 5 with only corrected counts raised (3 in channel trailers, 531 in status packets), 0 differ, 0 missing, 0 extra, 0 with a bad CRC; packet times within 0.000 us
+fault_protected_2: 130 packets in the fault-free run: 119 equal, 11 with only corrected counts raised (9 in channel trailers, 524 in status packets), 0 differ, 0 missing, 0 extra, 0 with a bad CRC; packet times within 0.000 us
+fault_protected_3: 130 packets in the fault-free run: 118 equal, 12 with only corrected counts raised (10 in channel trailers, 527 in status packets), 0 differ, 0 missing, 0 extra, 0 with a bad CRC; packet times within 0.000 us
+```
+
+All 11,488 upsets were masked. Every packet came at its fault-free time to the
+picosecond and equal to the fault-free one but for corrected counts, and the
+model check with corrected counts allowed passed on all three runs. The
+fault-free run took 36.6 minutes and the whole target 37 minutes, five runs
+side by side with the first datapath run (1.86 to 1.91 ms a minute).
+
+| Run | Lane FIFOs | Corner turn | Plane, sums, counts | SRAM 0 | SRAM 1 | Drain and readout FIFOs | Channel trailers |
+|---|---|---|---|---|---|---|---|
+| `fault_protected_1` | 7 | 40 | 175 | 151 | 153 | 5 | 3 |
+| `fault_protected_2` | 3 | 36 | 160 | 163 | 156 | 6 | 9 |
+| `fault_protected_3` | 4 | 40 | 158 | 163 | 156 | 6 | 10 |
+
+### The held acquisition copy
+
+One copy was not back at its vote 5 us after its upset, copy 2 of the corner
+timebase's acquisition state (`u_corner.u_timebase.u_acquire.g_copy[2]`, bit
+89, upset at 40,312.720 us and judged at 40,317.720 us). Four upsets later in
+the same packed group, at 40,316.720 us, the plan cleared stage 38 of copy 2
+of the core reset chain (`u_clocks.u_rst_core`, 128 stages). The zero reaches
+the last stage 89 core cycles later, at about 40,317.709 us, and holds that
+copy's core reset for one cycle, which puts copy 2 of every core register at
+its reset value just as the check reads it. This is the same meeting of a
+check and a chain as in the first campaign, now with a 1 ns step rather than a
+retry, and it explains the copy held on b464348 too, where stage 127 of copy 0
+of the same chain was upset at the instant its acquisition copy was judged
+(40,325.720 us).
+
+Two plans to 40.4 ms confirm it. With the acquisition upset alone
+(`fault_bisect_8`) the copy was `REPAIRED` at 40,317.720 us, and with the
+chain upset added (`fault_bisect_7`) it was `HELD` at the same instant and the
+chain copy was repaired 5 us after its own upset. Both sent dump 0's 65
+packets equal to the fault-free run's. They end on their time limit before
+dump 1 is read out, so `run_fault.py` reports them as failing, and they were
+judged by `compare.py --until-us 40400`.
+
+```
+fault_bisect_7: 65 packets in the fault-free run: 65 equal, 0 with only corrected counts raised (0 in channel trailers, 0 in status packets), 0 differ, 0 missing, 0 extra, 0 with a bad CRC; packet times within 0.000 us
+```
+
+### Datapath runs on 87231a1
+
+The first six of the twelve datapath plans ran by hand with the command of
+the `fault-plan-%` rule, five at a time beside the protected campaign and the
+bisections, each 36.0 to 37.1 minutes (1.85 to 1.90 ms a minute). Runs 7 to
+12 were not started, since they could not have finished in the time set for
+this record, and `make fault-campaign-datapath` was not run. No run stalled or
+misaligned the array, every run went to the end of `fault_cycle` with 130 of
+130 packets, and every packet came at its fault-free time to the picosecond.
+
+| Run | Packets that differ from the fault-free run | Cause, as far as traced |
+|---|---|---|
+| 1 | 2: dump 1 channel 3 with a complemented CRC, one corrected count in dump 0's status | the framer's `mismatch_seen` at 41,587.660 us (DR-57, not counted); the count is likely the sequencer's `counts_engine` word, which carries its own check bits |
+| 2 | 2: dump 0's status with the plane's uncorrectable count at 65,535, dump 1's with 255 relocks of antenna 3 | error log upsets (`uncorrectable_base` at 19,328.188 us, `visit_held` at 41,833.484 us), no sum changed |
+| 3 | 6: one sum of dump 0's channel 42 off by 24, one short integration of dump 0's channel 44 lost, dump 0's channel 50 with a bad CRC, 5 of 26 short integrations of dump 1's channel 16 lost, both status packets | see below |
+| 4 | 3: two sums of dump 0's channel 32 off by up to 19, a reject count in each status packet | a lane or corner upset in dump 0, not bisected, and the two reject counters; the `next_stale` upset at 50,143.545 us was masked |
+| 5 | 65: every channel of dump 0, 62 to 64 sums a channel in the 16 baselines of antenna 15, off by up to 98 | one frame of antenna 15 in one short integration of each channel, as in run 8 on 9d27bea; lane group 3's `field_ring` at 4,547.679 us or corner group 3's `b_word` at 3,246.356 us, not bisected |
+| 6 | 2: dump 1's channel 50 with a bad CRC, counted, and memory 6's uncorrectable count in dump 1's status | the framer byte path's `next_uncorrectable` at 62,248.802 us |
+
+Run 3 breaks the bound. Dump 1's channel 16 came with 21 of its 26 short
+integrations summed and 5 lost, flagged in its packet and counted in the
+status packet, so one upset spoiled five short integrations. The upset of SRAM 1's drain flag
+`g_sram[1].u_sram.drain_uncorrectable` at 11,458.944 us, in dump 0's readout
+while dump 1 integrated, does this alone (`fault_bisect_9`, run to 47.9 ms and
+judged by `compare.py --until-us 47900`): channel 16 of dump 1 summed 21 of 26
+and the drain FIFO's uncorrectable count of dump 0's status packet rose by
+one, with every other packet equal. The flag is a single register between the
+drain FIFO's decoder and the controller, where it sets `discarding` and spoils
+the short integration in progress. Why one false flag cost five short
+integrations of that channel rather than one was not traced, and no repair
+was made.
+
+```
+fault_bisect_9: 82 packets in the fault-free run: 80 equal, 0 with only corrected counts raised (0 in channel trailers, 0 in status packets), 2 differ, 0 missing, 0 extra, 0 with a bad CRC; packet times within 0.000 us
+fault_bisect_9:   packet 81 (dump 1 pass 0 channel 16): 2 fields differ: flags 0 to 33; summed 26 to 21
+```
+
+The other damage of run 3 is within the bound. Dump 0's channel 44 lost one
+short integration, flagged and counted. The first upset of
+`g_sram[1].u_sram.drain_uncorrectable` at 2,014.298 us alone left the first 45
+packets equal to the fault-free run (`fault_bisect_10`), so the loss is not
+from it. The plane's drain read register alone (`fault_bisect_11`) had not finished
+when this record was written, so the cause of that loss is open. The framer byte path's `uncorrectable` upset at 28,359.490
+us sent channel 50 with a bad CRC and counted it. The upset of `u_link.data_d0`
+at 61,709.389 us made the testbench's receiver mark dump 1's channel 48
+(packet 114) damaged by a code and a disparity error, yet the bytes it wrote
+equal the fault-free packet. `compare.py` reads only those bytes, so it
+counts that packet as equal, which is a gap in the comparison.
+
+```
+fault_datapath_3: 130 packets in the fault-free run: 124 equal, 0 with only corrected counts raised (0 in channel trailers, 0 in status packets), 5 differ, 1 missing, 0 extra, 1 with a bad CRC; packet times within 0.000 us
+fault_datapath_3:   packet 81 (dump 1 pass 0 channel 16): 2 fields differ: flags 0 to 33; summed 26 to 21
+fault_datapath_3:   packet 129 (dump 1 pass 0 status): 3 fields differ: flags 0 to 33; summed_counts[16] 26 to 21; lost[16] 0 to 5
+```
+
+Not run on 87231a1: datapath runs 7 to 12, the `make fault-campaign-datapath`
+target end to end with its `campaign.py` tables, and the bisection of runs 1,
+2, 4 and 5. The walls of all runs here were taken with five runs side by side
+on a machine shared with placement and other simulations.
+
+
 ## Earlier runs on 6971bb1
 
 Two protected runs of `fault_short` on 6971bb1 applied 5,459 upsets and found
