@@ -603,8 +603,10 @@ The other damage of run 3 is within the bound. Dump 0's channel 44 lost one
 short integration, flagged and counted. The first upset of
 `g_sram[1].u_sram.drain_uncorrectable` at 2,014.298 us alone left the first 45
 packets equal to the fault-free run (`fault_bisect_10`), so the loss is not
-from it. The plane's drain read register alone (`fault_bisect_11`) had not finished
-when this record was written, so the cause of that loss is open. The framer byte path's `uncorrectable` upset at 28,359.490
+from it. The upset of the plane's drain read register
+`g_row[0].u_row.g_group[1].drain_read_q` at 3,296.913 us alone gives exactly
+that loss (`fault_bisect_11`, to 26.1 ms: 44 of 45 packets equal, channel 44
+with summed 3 to 2). The framer byte path's `uncorrectable` upset at 28,359.490
 us sent channel 50 with a bad CRC and counted it. The upset of `u_link.data_d0`
 at 61,709.389 us made the testbench's receiver mark dump 1's channel 48
 (packet 114) damaged by a code and a disparity error, yet the bytes it wrote
