@@ -847,3 +847,11 @@ yet is marked open.
      - Open. Proposed: the start flag keeps such a header from counting as
        an abort.
      - None yet.
+   * - DR-74
+     - serious
+     - Found by the datapath campaign on 87231a1 (run 3): one upset of an SRAM
+       controller's single ``drain_uncorrectable`` register lost five short
+       integrations of one channel, flagged and counted, against the bound
+       of one short integration for an upset in the datapath.
+     - Open. The path from the flag to five losses was not traced.
+     - ``fault_bisect_9`` (the upset alone), failing the bound.

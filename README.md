@@ -235,8 +235,11 @@ name no commit are from this run.
    holding its upset was in reset from a chain upset at that instant
    (`fault_bisect_7`, `fault_bisect_8`). Datapath runs 1 to 6 of 12 found no
    stall, misalignment or lost cadence, but in run 3 dump 1's channel 16 lost
-   5 of its 26 short integrations, flagged and counted. Runs 7 to 12 were not
-   run (`runs/fault_campaigns.md`). An upset of the framer's `crc` or
+   5 of its 26 short integrations, flagged and counted, from one upset of
+   SRAM controller 1's single `drain_uncorrectable` register alone
+   (`fault_bisect_9`, DR-74), against the one-short-integration bound; why it
+   costs five was not traced. Runs 7 to 12 were not run
+   (`runs/fault_campaigns.md`). An upset of the framer's `crc` or
    `mismatch_seen` still sends a bad-CRC packet that no count records, and
    one upset of `summed_count` or `next_valid` stops the readout (DR-57,
    DR-58, known issue 20). The held-count store's words are not among the RAM
