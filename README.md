@@ -134,7 +134,7 @@ took 20 minutes (1,228 s) beside simulations and ended with `ci: 18 passed,
 triplicated registers in 753 copies), `check-merges` passing with its two
 named cases, `netlist-models` and `netlist-rams`, the planted bugs caught, the
 four-state run and the first packets of `top_smoke` passing. Later commits
-change documents and run records only. Rows above that name no commit are
+change documents, run records and the fault plans, which CI does not read. Rows above that name no commit are
 from this run.
 
 ## Known issues
