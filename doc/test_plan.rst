@@ -335,7 +335,7 @@ test names. A test stays open until the testbench runs its scenario.
        model's for the new epoch alone (``core_reset_short_zero_model``).
      - resets, dumps and readout
      - full (``make top-repair``)
-     - passing on f36d6fa, 65 of 65 packets; failed on 01d89c2: both
+     - passing on 87231a1, 65 of 65 packets; failed on 01d89c2: both
        controllers reported dump 0 landed before channels 15 and 47 (SRAM 0)
        and 63 (SRAM 1) had ended it, and those packets and the status packet
        gave one short integration summed where the model has two

@@ -213,6 +213,7 @@ model of the branch above:
 | `reacquire_readout` | 87231a1 | passes, 130 of 130 packets equal, `DUMP_NUMBER` 2 and `LANE_FLAGGED` 0 at 5.526 ms | 59.30 ms in 81.3 min |
 | `reacquire_readout_late` | 87231a1 | passes, 130 of 130 packets equal | 59.30 ms in 83.5 min |
 | `core_reset_short_zero` | f36d6fa | passes, 65 of 65 packets equal | 33.01 ms in 46.4 min |
+| `core_reset_short_zero` | 87231a1 | passes, 65 of 65 packets equal | 33.01 ms in 46.9 min |
 
 ```
 reacquire_readout:
@@ -228,8 +229,7 @@ core_reset_short_zero:
 
 f36d6fa has the SRAM controller's start flag and the first form of the
 reacquisition hold. 87231a1 adds the closing of the ended dump at the held
-dump's opening, which touches the drain's closing headers but not a core
-reset's path; `core_reset_short_zero` ran on f36d6fa only. The model does not
+dump's opening, and `core_reset_short_zero` passes on both. The model does not
 follow a reacquisition, so the dumps after one were not compared.
 
 ## Reacquisition during the readout of the dump before
