@@ -60,12 +60,13 @@ Figures below name their commit. The latest RTL is that of 87231a1. It
 repairs two faults of f0b454c found at the top level: a timebase
 reacquisition no longer lets the next dump overtake the readout of the dump
 before the one it ends (DR-64), and after a core reset in dump 0 a new short
-dump 0 waits for all its channels (DR-65). It also takes five area cuts, each
+dump 0 waits for all its channels (DR-65). It also takes area cuts, each
 kept exact at its ports: the array cell's Re and Im in one carry chain, the
 lane control's narrower fields, the error log's lane counts handed over in
 Gray code, and three counters stepped through their adders
 (`runs/area_packed.md`). The image went from 76,465 to 74,396 logic cells
-(88.9%) and still does not route (known issue 1). f0b454c writes b464348's
+(88.9%). The image of f36d6fa, which lacks only the last closing change of
+DR-64, still does not route (known issue 1). f0b454c writes b464348's
 logic in forms Icarus elaborates. b464348 finishes three
 repairs of 9d27bea: an SRAM reset in any cycle of a landing keeps the ended
 dump and the next dump in that buffer waits for all its channels, a dump-
