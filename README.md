@@ -141,7 +141,7 @@ from this run.
 ## Known issues
 
 1. **No clock meets its target in a routed image, and the image is still
-   denser than nextpnr routes.** Five area cuts that keep every behaviour
+   denser than nextpnr routes.** Area cuts that keep every behaviour
    exact took the packed image from 76,465 logic cells (91.4%, 01d89c2) to
    74,396 (88.9%, 87231a1) (`runs/area_packed.md`). Placed without the
    copies' stripes, f36d6fa's RTL (74,503 cells, the repairs of DR-64 and
