@@ -134,8 +134,9 @@ took 20 minutes (1,228 s) beside simulations and ended with `ci: 18 passed,
 23 failing as listed, 185 model tests, `check-tmr` with no module listed (251
 triplicated registers in 753 copies), `check-merges` passing with its two
 named cases, `netlist-models` and `netlist-rams`, the planted bugs caught, the
-four-state run and the first packets of `top_smoke` passing. Later commits
-change documents, run records and the fault plans, which CI does not read. Rows above that name no commit are
+four-state run and the first packets of `top_smoke` passing. A CI run of
+75c1f5e, with the fault plans made again, ended the same in 1,222 s. Later
+commits change documents and run records only. Rows above that name no commit are
 from this run.
 
 ## Known issues
