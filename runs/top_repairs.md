@@ -214,6 +214,7 @@ model of the branch above:
 | `reacquire_readout_late` | 87231a1 | passes, 130 of 130 packets equal | 59.30 ms in 83.5 min |
 | `core_reset_short_zero` | f36d6fa | passes, 65 of 65 packets equal | 33.01 ms in 46.4 min |
 | `core_reset_short_zero` | 87231a1 | passes, 65 of 65 packets equal | 33.01 ms in 46.9 min |
+| `top_smoke` | 87231a1 | passes, 260 of 260 packets equal | 125.33 ms in 172.0 min |
 
 ```
 reacquire_readout:
