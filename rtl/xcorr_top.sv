@@ -321,7 +321,7 @@ module xcorr_top
   logic [63:0] resp_data [2];
   logic        resp_corrected [2], resp_uncorrectable [2], resp_stale [2];
   logic [1:0]  dump_ready_toggle;
-  logic [4:0]  count_address;
+  logic [5:0]  count_address;
   logic [33:0] count_word [2];
   logic [1:0]  sram_corrected, sram_uncorrectable, sram_mismatch, sram_retry_failed;
   logic [1:0]  fifo_corrected [2], fifo_uncorrectable [2];

@@ -45,7 +45,7 @@ module framer
   input  logic [2:0]  sram_abort,
 
   // held counts of the landed dump, one word a channel in each SRAM controller
-  output logic [4:0]  count_address,
+  output logic [5:0]  count_address,
   input  logic [33:0] count_word [2],
 
   // readout ports of the two SRAM controllers
@@ -202,7 +202,7 @@ module framer
 
   framer_decode u_decode (.channel(s.channel), .hot(channel_hot));
 
-  assign count_address = {s.channel[5], s.channel[3:0]};
+  assign count_address = {s.record.dump[0], s.channel[5], s.channel[3:0]};
   assign count_read = sram ? count_word[1] : count_word[0];
 
   secded72_dec u_count_decode (

@@ -42,7 +42,7 @@ module sram_ctrl
   output logic        resp_stale,
 
   output logic        dump_ready_toggle,
-  input  logic [4:0]  held_channel,
+  input  logic [5:0]  held_channel,
   output logic [33:0] held_word,
   input  logic        readout,
   input  logic        scrub_off,
@@ -1881,14 +1881,14 @@ module sram_ctrl
   // so 13 bits hold both counts. The snapshot's channel is registered in
   // phase 0 and its counts are taken from the sum in phase 1.
   logic       snap_now, snap_refresh;
-  logic [4:0] snap_channel;
+  logic [5:0] snap_channel;
   logic       readout_sync;
   logic       held_corrected, held_uncorrectable;
 
   always_ff @(posedge clk_sram) begin
     snap_now <= phase_at[0] && s.kind_old == K_SCRUB && op_old.snap;
     snap_refresh <= op_old.refresh;
-    snap_channel <= op_old.word[4:0];
+    snap_channel <= op_old.word[5:0];
   end
 
   sync_bits #(.W(1), .INIT(1'b1)) u_readout_sync (
@@ -2084,8 +2084,8 @@ module sram_table_pick (
 
 endmodule
 
-// Held counts of the landed dump, one word per channel of this controller. A
-// word keeps the 26 count bits under the (72,64) code, shortened by the data
+// Held counts of the landed dumps, one word per channel of this controller and
+// buffer. A word keeps the 26 count bits under the (72,64) code, shortened by the data
 // bits that are always zero. The controller writes a channel's word at its
 // snapshot and the framer reads it by channel in the control domain, a cycle
 // after the address. A sweep reads the words in the other SRAM cycles and
@@ -2096,7 +2096,7 @@ module held_counts (
   input  logic        rst_n,
   input  logic        snap,
   input  logic        snap_refresh,
-  input  logic [4:0]  snap_channel,
+  input  logic [5:0]  snap_channel,
   input  logic [12:0] snap_summed,
   input  logic [12:0] snap_dropped,
   input  logic        readout,
@@ -2105,7 +2105,7 @@ module held_counts (
   output logic        uncorrectable,
 
   input  logic        clk_ctrl,
-  input  logic [4:0]  read_channel,
+  input  logic [5:0]  read_channel,
   output logic [33:0] read_word
 );
 
@@ -2114,7 +2114,7 @@ module held_counts (
   // sweep's repairs, because a read beside a write of the same word on the
   // other port returns no defined data. A landing's snapshot always writes.
   logic        snap_write;
-  logic [4:0]  snap_address;
+  logic [5:0]  snap_address;
   logic [25:0] snap_counts;
   // verilator lint_off UNUSEDSIGNAL
   // the zero data bits are not stored
@@ -2134,12 +2134,12 @@ module held_counts (
     .data({19'h0, snap_counts[25:13], 19'h0, snap_counts[12:0]}), .code(snap_code)
   );
 
-  (* ram_style = "block", no_rw_check *) logic [33:0] store [32];
-  logic [4:0]  address, sweep_channel, repair_channel;
+  (* ram_style = "block", no_rw_check *) logic [33:0] store [64];
+  logic [5:0]  address, sweep_channel, repair_channel;
   logic        write, repair_write;
   logic [33:0] write_word, repair_word, sweep_q, sweep_word;
 
-  initial for (int u = 0; u < 32; u++) store[u] = '0;
+  initial for (int u = 0; u < 64; u++) store[u] = '0;
 
   always_ff @(posedge clk_ctrl)
     read_word <= store[read_channel];
@@ -2158,7 +2158,7 @@ module held_counts (
   // after its read. A snapshot write cancels the reads in flight, so a
   // write-back never replaces a newer count.
   logic        sweep_read, sweep_held, sweep_checked, repair, repair_uncorrectable;
-  logic [4:0]  sweep_read_channel, sweep_held_channel, checked_channel;
+  logic [5:0]  sweep_read_channel, sweep_held_channel, checked_channel;
   logic [7:0]  checked_syndrome;
   logic [25:0] checked_counts, repair_counts;
   logic        sweep_corrected, sweep_uncorrectable;
@@ -2171,7 +2171,7 @@ module held_counts (
       sweep_checked <= 1'b0;
       repair <= 1'b0;
     end else begin
-      if (!write) sweep_channel <= sweep_channel + 5'd1;
+      if (!write) sweep_channel <= sweep_channel + 6'd1;
       sweep_read <= !write;
       sweep_held <= sweep_read && !snap_write;
       sweep_checked <= sweep_held && !snap_write;

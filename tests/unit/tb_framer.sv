@@ -38,7 +38,7 @@ module tb_framer;
   logic resp_uncorrectable [2];
   logic resp_stale [2] = '{1'b0, 1'b0};
   logic [15:0] dropped [NUM_CHAN] = '{default: 16'h0};
-  logic [4:0] count_address;
+  logic [5:0] count_address;
   logic [33:0] count_word [2];
   logic [15:0] mem_corrected [NUM_MEM];
   logic [15:0] mem_uncorrectable [NUM_MEM];
@@ -88,8 +88,8 @@ module tb_framer;
       logic [71:0] code;
       code = count_code[{count_address[4], 1'(k), count_address[3:0]}];
       count_word[k] <= {code[71:64], code[44:32], code[12:0]}
-                       ^ (count_flips ? 34'h1 << ((32'(count_address) * 7 + k * 3) % 34) : 34'h0)
-                       ^ (count_double && k == 0 && count_address == 5'd3 ? 34'h0_0401 : 34'h0);
+                       ^ (count_flips ? 34'h1 << ((32'(count_address[4:0]) * 7 + k * 3) % 34) : 34'h0)
+                       ^ (count_double && k == 0 && count_address[4:0] == 5'd3 ? 34'h0_0401 : 34'h0);
     end
 
   // the error log's held lane counts, read like its RAM three cycles after the address
@@ -110,7 +110,7 @@ module tb_framer;
   int on_three = 0;
 
   always @(posedge clk) begin
-    on_three = (u_framer.count_address == 5'd3 && !u_framer.sram) ? on_three + 1 : 0;
+    on_three = (u_framer.count_address[4:0] == 5'd3 && !u_framer.sram) ? on_three + 1 : 0;
     if (count_double && on_three >= 3) begin
       double_checks++;
       if (u_framer.summed_count !== 13'h0 || u_framer.dropped_count !== 13'h1FFF)

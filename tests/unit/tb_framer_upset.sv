@@ -38,7 +38,7 @@ module tb_framer_upset;
   logic resp_uncorrectable [2];
   logic resp_stale [2] = '{1'b0, 1'b0};
   logic [15:0] dropped [NUM_CHAN] = '{default: 16'h0};
-  logic [4:0] count_address;
+  logic [5:0] count_address;
   logic [33:0] count_word [2];
   logic [15:0] mem_corrected [NUM_MEM];
   logic [15:0] mem_uncorrectable [NUM_MEM];

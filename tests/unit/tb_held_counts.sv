@@ -18,11 +18,11 @@ module tb_held_counts;
 
   logic        rst_n = 1'b0;
   logic        snap = 1'b0, snap_refresh = 1'b0, counting = 1'b0;
-  logic [4:0]  snap_channel = '0;
+  logic [5:0]  snap_channel = '0;
   logic [12:0] snap_summed = '0, snap_dropped = '0;
   logic        readout = 1'b0;
   logic        corrected, uncorrectable;
-  logic [4:0]  read_channel = '0;
+  logic [5:0]  read_channel = '0;
   logic [33:0] read_word;
 
   held_counts u_dut (
@@ -67,7 +67,7 @@ module tb_held_counts;
     @(negedge clk_sram);
     snap = 1'b1;
     snap_refresh = refresh;
-    snap_channel = 5'(u);
+    snap_channel = 6'(u);
     snap_summed = summed;
     snap_dropped = dropped;
     @(negedge clk_sram);
@@ -100,7 +100,7 @@ module tb_held_counts;
   // read one channel at the control clock and check the latency of one cycle
   task automatic read_check(int u, logic [12:0] summed, logic [12:0] dropped, logic may_correct, string what);
     @(negedge clk_ctrl);
-    read_channel = 5'(u);
+    read_channel = 6'(u);
     @(posedge clk_ctrl);
     #1;
     if (read_bad || read_decoded[12:0] !== summed || read_decoded[44:32] !== dropped
@@ -120,7 +120,7 @@ module tb_held_counts;
     read_check(4, expect_summed[4], expect_dropped[4], 1'b0, "latency");
     previous = read_word;
     @(negedge clk_ctrl);
-    read_channel = 5'd9;
+    read_channel = 6'd9;
     #9;
     if (read_word !== previous) fail("latency: the word changed before the edge after the address");
     @(posedge clk_ctrl);
@@ -170,7 +170,7 @@ module tb_held_counts;
         readout = 1'b1;
         u_dut.store[u] = good ^ (34'h1 << b) ^ (34'h1 << c);
         @(negedge clk_ctrl);
-        read_channel = 5'(u);
+        read_channel = 6'(u);
         @(posedge clk_ctrl);
         #1;
         if (!read_bad) fail($sformatf("double: channel %0d bits %0d %0d not read uncorrectable", u, b, c));

@@ -15,7 +15,7 @@ module tb_held_landing;
   logic [2:0] rst_n = 0, rst_core_n = 0, rst_ctrl_n = 0, rst_link_n = 0;
   logic       drain_valid = 0, drain_ready;
   logic [63:0] drain_data = 0;
-  logic [4:0]  held_channel = 0;
+  logic [5:0]  held_channel = 0;
   logic [33:0] held_word;
   logic        dump_ready_toggle;
   logic        sram_clk, ce_n, we_n, oe_n, adv_n, dq_oe;
@@ -124,7 +124,7 @@ module tb_held_landing;
       if (toggle_sync[2] != toggle_sync[1]) begin
         for (int u = 0; u < 32; u++) begin
           @(negedge clk_ctrl);
-          held_channel = 5'(u);
+          held_channel = 6'(u);
           @(posedge clk_ctrl);
           #1000;
           reads++;

@@ -139,7 +139,7 @@ module restore_group #(
       .clk_sram, .clk_cap, .rst_n(rst_sram_n), .rst_n_voted(rst_sram_n[0]), .clk_core, .rst_core_n(rst_ctrl_n),
       .drain_valid(1'b0), .drain_data(64'h0), .drain_ready, .clk_ctrl, .rst_ctrl_n, .rst_link_n(rst_ctrl_n),
       .req_valid(1'b0), .req_ready, .req_data(17'h0), .resp_valid, .resp_ready(1'b1), .resp_data,
-      .resp_corrected, .resp_uncorrectable, .resp_stale, .dump_ready_toggle, .held_channel(5'h0), .held_word,
+      .resp_corrected, .resp_uncorrectable, .resp_stale, .dump_ready_toggle, .held_channel(6'h0), .held_word,
       .readout(1'b0), .scrub_off(1'b1), .run(1'b1), .shadow_data, .shadow_write, .restore_done(restore_done[k]),
       .restore_ok(restore_ok[k]), .restore_data(restore_data[k]), .sram_clk, .sram_a, .sram_ce_n(ce_n),
       .sram_we_n(we_n), .sram_oe_n(oe_n), .sram_adv_n(adv_n), .sram_dq_o(dq_o), .sram_dq_oe(dq_oe),

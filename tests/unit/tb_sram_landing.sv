@@ -32,7 +32,7 @@ module tb_sram_landing;
   logic [16:0] req_data = 0;
   logic [63:0] resp_data;
   logic        dump_ready_toggle;
-  logic [4:0]  held_channel = 0;
+  logic [5:0]  held_channel = 0;
   logic [33:0] held_word;
   logic        readout = 0;
   logic [2:0]  restore_done, restore_ok;
@@ -191,7 +191,7 @@ module tb_sram_landing;
 
   task automatic read_held(logic [4:0] u, output logic [33:0] word);
     @(negedge clk_ctrl);
-    held_channel = u;
+    held_channel = {1'b0, u};
     @(negedge clk_ctrl);
     @(negedge clk_ctrl);
     word = held_word;

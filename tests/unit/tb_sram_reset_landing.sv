@@ -39,7 +39,7 @@ module tb_sram_reset_landing;
   logic [16:0] req_data = 0;
   logic [63:0] resp_data;
   logic        dump_ready_toggle;
-  logic [4:0]  held_channel = 0;
+  logic [5:0]  held_channel = 0;
   logic [33:0] held_word;
   logic        readout = 0;
   logic [2:0]  restore_done, restore_ok;
@@ -209,9 +209,9 @@ module tb_sram_reset_landing;
     @(negedge clk_ctrl);
   endtask
 
-  task automatic read_held(logic [4:0] u, output logic [33:0] word);
+  task automatic read_held(int dump, logic [4:0] u, output logic [33:0] word);
     @(negedge clk_ctrl);
-    held_channel = u;
+    held_channel = {1'(dump), u};
     @(negedge clk_ctrl);
     @(negedge clk_ctrl);
     word = held_word;
@@ -226,7 +226,7 @@ module tb_sram_reset_landing;
 
     readout = 1'b1;
     for (int u = 0; u < 32; u++) begin
-      read_held(5'(u), word);
+      read_held(dump, 5'(u), word);
       if (word[12:0] != (kept[u] ? 13'd1 : 13'd0)) begin
         count_wrong++;
         if (count_wrong <= 4)
@@ -329,7 +329,7 @@ module tb_sram_reset_landing;
     waited = $realtime;
     seen = 1'b0;
     @(negedge clk_ctrl);
-    held_channel = COPY_U;
+    held_channel = {1'b0, COPY_U};
     while (!seen && landed == 0 && $realtime - waited < 100.0e6) begin
       @(negedge clk_ctrl);
       seen = held_word == {one_summed[71:64], 13'd0, 13'd1};
@@ -442,7 +442,7 @@ module tb_sram_reset_landing;
 
     readout = 1'b1;
     for (int u = 0; u < 32; u++) begin
-      read_held(5'(u), word);
+      read_held(dump, 5'(u), word);
       if (word[25:0] != {13'd0, 13'(tags.size())}) begin
         count_wrong++;
         if (count_wrong <= 4)

@@ -45,7 +45,7 @@ module tb_sram_upset;
     .drain_ready(p``drain_ready), .clk_ctrl, .rst_ctrl_n, .rst_link_n, .req_valid(1'b0), .req_ready(p``req_ready), \
     .req_data(17'h0), .resp_valid(p``resp_valid), .resp_ready(1'b1), .resp_data(p``resp_data), \
     .resp_corrected(p``resp_corrected), .resp_uncorrectable(p``resp_uncorrectable), .resp_stale(p``resp_stale), \
-    .dump_ready_toggle(p``dump_ready_toggle), .held_channel(5'h0), .held_word(), .readout(1'b0), .scrub_off(1'b1), .run(1'b1), \
+    .dump_ready_toggle(p``dump_ready_toggle), .held_channel(6'h0), .held_word(), .readout(1'b0), .scrub_off(1'b1), .run(1'b1), \
     .shadow_data, .shadow_write(1'b0), .restore_done(p``restore_done), .restore_ok(p``restore_ok), \
     .restore_data(p``restore_data), .sram_clk(p``sram_clk), .sram_a(p``sram_a), .sram_ce_n(p``ce_n), \
     .sram_we_n(p``we_n), .sram_oe_n(p``oe_n), .sram_adv_n(p``adv_n), .sram_dq_o(p``dq_o), .sram_dq_oe(p``dq_oe), \
