@@ -249,10 +249,10 @@ module xcorr_top
   logic [31:0]        dump_now;
   logic               dump_open_now, dump_open_before;
   logic               dump_from_start_now, dump_from_start_before;
-  logic               epoch_load, epoch_begin, dump_close;
+  logic               epoch_load, epoch_begin, dump_close, dump_close_last;
   logic [3:0]         epoch_block;
   logic [BLOCK_W-5:0] dump_start_now, dump_start_before, dump_end_now, dump_end_before;
-  logic               loss_valid [2], loss_parity [2], loss_taken [2];
+  logic               loss_valid [2], loss_parity [2], loss_high [2], loss_taken [2];
   logic [5:0]         loss_chan [2];
   logic [31:0]        record_dump;
   logic [47:0]        record_spectrum, record_start_spectrum;
@@ -279,9 +279,9 @@ module xcorr_top
     .regs_default(core_default),
     .dump_now, .dump_open_now, .dump_open_before,
     .dump_from_start_now, .dump_from_start_before,
-    .epoch_load, .epoch_block, .epoch_begin, .dump_close,
+    .epoch_load, .epoch_block, .epoch_begin, .dump_close, .dump_close_last,
     .dump_start_now, .dump_start_before, .dump_end_now, .dump_end_before,
-    .loss_valid, .loss_chan, .loss_parity, .loss_taken,
+    .loss_valid, .loss_chan, .loss_parity, .loss_high, .loss_taken,
     .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes,
     .record_test, .record_from_start, .record_start_spectrum, .record_valid,
     .record_address, .record_set, .record_reading, .record_quiet, .record_data,
@@ -305,11 +305,11 @@ module xcorr_top
     .dump_open_now, .dump_open_before,
     .dump_start_now, .dump_start_before, .dump_end_now, .dump_end_before,
     .dump_from_start_now, .dump_from_start_before,
-    .epoch_load, .epoch_block, .epoch_begin, .dump_close,
+    .epoch_load, .epoch_block, .epoch_begin, .dump_close, .dump_close_last,
     .blk_start,
     .run(core_run),
     .drain_valid, .drain_data, .drain_ready,
-    .loss_valid, .loss_chan, .loss_parity, .loss_taken,
+    .loss_valid, .loss_chan, .loss_parity, .loss_high, .loss_taken,
     .corrected(plane_corrected),
     .uncorrectable(plane_uncorrectable)
   );

@@ -30,6 +30,7 @@ module drain_lane
 
   // a restart ends the dump integrating, and channel k of the lane has no header in it yet
   input  logic        close_start,
+  input  logic        close_last,
   input  logic [31:0] close_first,
 
   // dump integrating, high bits also less one
@@ -67,6 +68,7 @@ module drain_lane
   output logic        loss_valid,
   output logic [5:0]  loss_chan,
   output logic        loss_parity,
+  output logic        loss_high,
   input  logic        loss_taken
 );
 
@@ -111,10 +113,12 @@ module drain_lane
     logic        loss_valid;
     logic [5:0]  loss_chan;
     logic        loss_parity;
+    logic        loss_high;
     logic        reading;
     logic        closing;
     logic [4:0]  close_index;
     logic [1:0]  close_dump;
+    logic        close_last;
   } state_t;
 
   // a channel of the other lane, so that the first finish is a new channel
@@ -279,7 +283,7 @@ module drain_lane
     entry_t  head;
     entry_t  entry;
     logic    deadline_lose;
-    logic    deadline_parity;
+    logic [1:0] deadline_dump;
     logic    abort_lose;
     logic    finish_lose;
     logic    head_marked;
@@ -292,7 +296,7 @@ module drain_lane
     n = x;
     head = x.waiting[0];
     deadline_lose = 1'b0;
-    deadline_parity = 1'b0;
+    deadline_dump = 2'b00;
     abort_lose = 1'b0;
     finish_lose = 1'b0;
 
@@ -310,7 +314,7 @@ module drain_lane
             n.waiting = mark_lost(n.waiting, e);
             deadline_lose = 1'b1;
           end
-          deadline_parity = entry.dump[0];
+          deadline_dump = entry.dump;
         end
       end
 
@@ -371,18 +375,21 @@ module drain_lane
     // each channel of the lane gets a header alone with last and lost set.
     // One is pushed only in a cycle without a finish and while two places
     // stay free, so a finish never meets a full queue because of them. The
-    // walk starts when the next dump is already numbered.
+    // walk starts when the next dump is already numbered. The opening walk
+    // sends the same headers without last, and only for the channels without
+    // a header in the ended dump.
     if (close_start) begin
       n.closing = 1'b1;
       n.close_index = '0;
       n.close_dump = dump_low - 2'd1;
+      n.close_last = close_last;
     end else if (x.closing && !(finish_valid && mine(finish_chan)) && x.count < 3'd2) begin
       pushed.chan = {x.close_index[4], 1'(LANE), x.close_index[3:0]};
       pushed.dump = x.close_dump;
       pushed.first = close_first[x.close_index];
-      pushed.last = 1'b1;
+      pushed.last = x.close_last;
       pushed.lost = 1'b1;
-      push = 1'b1;
+      push = x.close_last || close_first[x.close_index];
       n.close_index = x.close_index + 5'd1;
       if (x.close_index == 5'd31) n.closing = 1'b0;
     end
@@ -423,15 +430,15 @@ module drain_lane
     if (finish_lose) begin
       n.loss_valid = 1'b1;
       n.loss_chan = finish_chan;
-      n.loss_parity = finish_dump[0];
+      {n.loss_high, n.loss_parity} = finish_dump;
     end else if (abort_lose) begin
       n.loss_valid = 1'b1;
       n.loss_chan = head.chan;
-      n.loss_parity = head.dump[0];
+      {n.loss_high, n.loss_parity} = head.dump;
     end else if (deadline_lose) begin
       n.loss_valid = 1'b1;
       n.loss_chan = deadline_chan;
-      n.loss_parity = deadline_parity;
+      {n.loss_high, n.loss_parity} = deadline_dump;
     end
     return n;
   endfunction
@@ -526,5 +533,6 @@ module drain_lane
   assign loss_valid = s.loss_valid;
   assign loss_chan = s.loss_chan;
   assign loss_parity = s.loss_parity;
+  assign loss_high = s.loss_high;
 
 endmodule

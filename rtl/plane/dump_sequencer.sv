@@ -39,6 +39,7 @@ module dump_sequencer
   output logic [3:0]         epoch_block,
   output logic               epoch_begin,
   output logic               dump_close,
+  output logic               dump_close_last,
   output logic [BLOCK_W-5:0] dump_start_now,
   output logic [BLOCK_W-5:0] dump_start_before,
   output logic [BLOCK_W-5:0] dump_end_now,
@@ -48,6 +49,7 @@ module dump_sequencer
   input  logic               loss_valid [2],
   input  logic [5:0]         loss_chan [2],
   input  logic               loss_parity [2],
+  input  logic               loss_high [2],
   output logic               loss_taken [2],
 
   // record of the dump that ended, quasi-static until the next boundary
@@ -104,19 +106,15 @@ module dump_sequencer
     logic [16:0]        offset;
     logic [LENGTH_W-1:0] length;
     logic               from_start;
-    // dump that ended
+    // dump that ended, described by the record
     logic               before_valid;
     logic               before_assign;
-    logic [GRID_W-1:0]  before_start;
-    logic [LENGTH_W-1:0] before_length;
-    logic [1:0]         before_passes;
-    logic               before_test;
-    logic [4:0]         before_flags;
-    logic               before_from_start;
-    logic [16:0]        before_offset;
-    // the next dump held back since a restart, no dump integrating
+    // the next dump held back since a restart, no dump integrating, and the
+    // ended dump closed
     logic               held;
+    logic               closed;
     logic               close;
+    logic               close_last;
     // count engine
     logic               clear_todo;
     logic               add_todo;
@@ -131,7 +129,10 @@ module dump_sequencer
   typedef struct packed {
     view_t              view;
     logic               hold;
+    logic               late;
+    logic               close_ok;
     logic               close_due;
+    logic               close_last_due;
     // dump integrating: blocks since its boundary, length known
     logic [AGE_W-1:0]   age;
     logic               length_valid;
@@ -177,6 +178,25 @@ module dump_sequencer
 
   localparam state_t STATE_INIT = state_init();
 
+  // The record of the dump that ended is reset only by configuration, so
+  // that a dump that lands after a core reset is still sent with its own.
+  typedef struct packed {
+    logic               valid;
+    logic [31:0]        dump;
+    logic [GRID_W-1:0]  start;
+    logic [LENGTH_W-1:0] length;
+    logic [1:0]         passes;
+    logic               test;
+    logic [4:0]         flags;
+    logic               from_start;
+    logic [16:0]        offset;
+  } record_t;
+
+  typedef struct packed {
+    state_t             state;
+    record_t            record;
+  } next_t;
+
   state_t d [3], v [3];
 
   tmr_reg #(.W($bits(state_t)), .INIT(STATE_INIT)) u_state (
@@ -194,6 +214,12 @@ module dump_sequencer
   assign copy2 = v[2];
 
   tmr_vote #(.W($bits(view_t))) u_vote (.a(copy0.view), .b(copy1.view), .c(copy2.view), .y(s));
+
+  record_t rd [3], rv [3];
+  record_t r;
+
+  tmr_reg #(.W($bits(record_t))) u_record (.clk, .rst_n(3'b111), .d(rd), .v(rv));
+  tmr_vote #(.W($bits(record_t))) u_record_vote (.a(rv[0]), .b(rv[1]), .c(rv[2]), .y(r));
 
   // The framer's copy keeps the set being read out until the readout ends, so
   // that the dump 0 opened after a reset cannot clear the counts of a dump
@@ -229,18 +255,18 @@ module dump_sequencer
            && (!x.open || x.lost_timebase || blk_number[15:0] != x.expected);
   endfunction
 
-  // The framer reads out a dump of the parity of the dump after the one
-  // integrating, or of the dump held back. After a restart that is the dump
-  // before the one that ended, whose buffer the next dump would write.
-  function automatic logic reading_next(input state_t x);
-    return reading && reading_set == (x.view.dump[0] ^ !x.view.held);
-  endfunction
-
   // A restart in blocks B + 15 to B + 18 of a dump opened at boundary B
   // finds the dump before it ended in every channel, but perhaps not yet
-  // landed or taken by the framer. The age is then 14 to 17.
-  function automatic logic landing(input state_t x);
-    return !x.view.from_start && x.age[AGE_W-1:5] == '0 && (x.age[4:1] == 4'b0111 || x.age[4:1] == 4'b1000);
+  // landed or taken by the framer. The age is then 14 to 17, and the hold
+  // lasts until block B + 18 has passed. Until block B + 31 an SRAM reset
+  // may have taken a channel's end of that dump, which the restart's opening
+  // walk then gives back, so a restart there waits at least one block for
+  // the framer to take it.
+  function automatic logic window(input state_t x);
+    logic young, landing;
+    young = !x.view.from_start && x.age[AGE_W-1:5] == '0;
+    landing = x.age[4:1] == 4'b0111 || x.age[4:1] == 4'b1000;
+    return young && (x.view.open ? x.age[4:0] >= 5'd14 && x.age[4:0] != 5'd31 : x.late && landing);
   endfunction
 
   // engine choice in an idle cycle: 0 none, 1 clear, 2 loss lane 0, 3 loss lane 1, 4 add, 5 scrub
@@ -253,9 +279,10 @@ module dump_sequencer
     return 3'd5;
   endfunction
 
-  function automatic state_t step(input state_t x);
+  function automatic next_t step(input state_t x, input record_t y);
     state_t n;
-    logic   restart, boundary, opening, ending, continuing;
+    record_t m;
+    logic   restart, boundary, opening, ending, continuing, pending, closing, reopening;
     logic [LENGTH_W-1:0] ended_length;
     logic [4:0]     ended_flags;
     logic [M_W-1:0] m_new;
@@ -265,6 +292,7 @@ module dump_sequencer
     logic           after_twice;
     logic [GRID_W-1:0] start_bits;
     n = x;
+    m = y;
     start_bits = x.view.start;
 
     // Block start: restart after a reset, a timebase loss or a jump, or a
@@ -284,30 +312,45 @@ module dump_sequencer
     m_new = set_m[M_W-1:0];
 
     // A restart ends the dump integrating, and the next dump opens with it
-    // unless the framer still reads out, or may still take, the dump before
+    // unless the framer reads out a dump, or may still take the dump before
     // the one that ends. The next dump would write that dump's buffer, so it
     // takes its number but is held back, and opens as after a start at the
-    // first block start after that readout. Meanwhile the ended dump waits in
-    // the fields of the dump integrating, and the record and the drain's
-    // closing of its channels wait for the opening, so that it cannot land
-    // and replace the held counts of the dump being read out. The hold is
-    // decided with the block start, like the rest.
-    n.hold = (x.view.open || x.view.held) && x.view.before_valid && (reading_next(x) || landing(x));
+    // first block start after that readout. The ended dump waits in the
+    // fields of the dump integrating.
+    //
+    // The drain closes the ended dump, and the record moves to it, as soon
+    // as the framer has taken the dump before, or that dump can no longer
+    // land, but never while the framer reads a dump of the ended dump's
+    // buffer, whose state the closing headers would take. Both are decided
+    // a cycle ahead of the block start that applies them.
+    n.hold = (x.view.open || x.view.held) && x.view.before_valid && (reading || window(x));
+    n.close_ok = reading ? reading_set != (x.view.dump[0] ^ x.view.held) : !window(x);
     ending = restart && x.view.open;
     opening = boundary || (restart && !x.hold);
     continuing = x.view.open || x.view.held;
+    pending = x.view.held && !x.view.closed;
+    closing = restart && (x.view.open || pending) && (x.close_ok || !x.hold);
     ended_length = ending ? LENGTH_W'((x.age + AGE_W'(16)) >> 4) : x.view.length;
     ended_flags = x.flags | (ending ? 5'b00101 : 5'b00000);
 
-    // The drain closes the ended dump once dump_now and its registered copy
-    // in the plane show the next dump, two cycles after the opening.
-    n.close_due = opening && restart && continuing;
+    // A restart whose dump before has ended in every channel but is not
+    // closed at once sends the opening walk, a header alone with
+    // first_of_dump and lost for each channel without a header in the ended
+    // dump. Such a header ends the dump before for a channel whose end an SRAM
+    // reset took, as the channel's own next header would have.
+    reopening = ending && !closing && window(x);
+
+    // The drain walks the channels once dump_now and its registered copy in
+    // the plane show the next dump, two cycles after the restart.
+    n.close_due = closing || reopening;
+    n.close_last_due = closing;
     n.view.close = x.close_due;
+    n.view.close_last = x.close_last_due;
 
     // A dump opened at a boundary lasts M, or TWICE_MIN after a dump sent
     // twice, so that both passes end before the dump after it writes their
     // buffer. That floor only acts on test values of M.
-    after_twice = x.view.before_valid && x.view.before_passes == 2'd2;
+    after_twice = x.view.before_valid && y.passes == 2'd2;
     if (x.sizing) begin
       n.sizing = 1'b0;
       n.length_valid = 1'b1;
@@ -375,15 +418,17 @@ module dump_sequencer
     end
 
     // the ended dump becomes the record
-    if (opening) begin
-      n.view.before_valid = continuing;
-      n.view.before_start = x.view.start;
-      n.view.before_length = ended_length;
-      n.view.before_passes = x.passes;
-      n.view.before_test = x.test;
-      n.view.before_flags = ended_flags;
-      n.view.before_from_start = x.view.from_start;
-      n.view.before_offset = x.view.offset;
+    if (opening) n.view.before_valid = continuing;
+    if (boundary || closing) begin
+      m.valid = 1'b1;
+      m.dump = x.view.dump - {31'h0, x.view.held};
+      m.start = x.view.start;
+      m.length = ended_length;
+      m.passes = x.passes;
+      m.test = x.test;
+      m.flags = ended_flags;
+      m.from_start = x.view.from_start;
+      m.offset = x.view.offset;
     end
 
     if (ending) begin
@@ -392,11 +437,14 @@ module dump_sequencer
       n.view.length = ended_length;
       n.flags = ended_flags;
     end
+    if (ending || closing) n.view.closed = closing;
+    if (ending) n.late = window(x);
     if (ending || boundary) n.view.dump = x.view.dump + 32'd1;
     if (opening || ending) n.view.before_assign = boundary;
 
     if (opening) begin
       n.view.held = 1'b0;
+      n.view.closed = 1'b0;
       n.view.open = 1'b1;
       if (!continuing) n.view.dump = '0;
       n.view.start = blk_number[BLOCK_W-1:4];
@@ -450,11 +498,19 @@ module dump_sequencer
         n.clear_word = x.clear_word + 5'd1;
         if (x.clear_word == 5'(WORDS - 1)) n.view.clear_todo = 1'b0;
       end
+      // A loss of the dump two before the one integrating belongs to a dump
+      // that a restart abandoned, and is taken without a count, because the
+      // set of its parity is already the new dump's.
       3'd2, 3'd3: begin
         logic lane;
         lane = choose(x.view) == 3'd3;
-        n.view.kind = K_LOSS;
-        n.view.address = {5'(LOST_BASE) + 5'(loss_chan[lane][5:2]), loss_parity[lane]};
+        if (x.view.open && {loss_high[lane], loss_parity[lane]} == x.view.dump[1:0] - 2'd2) begin
+          n.view.kind = K_SCRUB;
+          n.view.address = x.scrub;
+        end else begin
+          n.view.kind = K_LOSS;
+          n.view.address = {5'(LOST_BASE) + 5'(loss_chan[lane][5:2]), loss_parity[lane]};
+        end
         n.view.argument = {1'b0, loss_chan[lane][1:0]};
       end
       3'd4: begin
@@ -485,14 +541,17 @@ module dump_sequencer
       n.view.clear_todo = 1'b1;
       n.clear_word = '0;
     end
-    return n;
+    return {n, m};
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // each copy from its own vote
+  // each copy from its own votes
   for (genvar c = 0; c < 3; c++) begin : g_next
-    assign d[c] = step(v[c]);
+    next_t next;
+    assign next = step(v[c], rv[c]);
+    assign d[c] = next.state;
+    assign rd[c] = next.record;
   end
 
   // to the plane
@@ -500,19 +559,20 @@ module dump_sequencer
   assign dump_open_now = s.open;
   assign dump_open_before = s.before_valid && s.before_assign;
   assign dump_from_start_now = s.from_start;
-  assign dump_from_start_before = s.before_from_start;
+  assign dump_from_start_before = r.from_start;
   assign dump_start_now = s.start - GRID_W'(s.offset[16:4]);
-  assign dump_start_before = s.before_start - GRID_W'(s.before_offset[16:4]);
+  assign dump_start_before = r.start - GRID_W'(r.offset[16:4]);
 
   // end of each dump on the short-integration grid, for the drain's last mark
   assign dump_end_now = dump_start_now + GRID_W'(s.length);
-  assign dump_end_before = dump_start_before + GRID_W'(s.before_length);
+  assign dump_end_before = dump_start_before + GRID_W'(r.length);
 
   // every channel loads in the first block of an epoch
   assign epoch_load = s.open && s.epoch_age != 3'd7;
   assign epoch_block = s.epoch_block;
   assign epoch_begin = restarting(s);
   assign dump_close = s.close;
+  assign dump_close_last = s.close_last;
 
   // A lane's report is taken in a cycle where this is high and its loss_valid
   // is set. The lane's copies combine it with their own loss_valid, so it
@@ -523,15 +583,15 @@ module dump_sequencer
   end
 
   // record
-  assign record_dump = s.dump - {30'h0, s.held, !s.held};
+  assign record_dump = r.dump;
   assign record_spectrum = {dump_start_before, 8'h00};
-  assign record_length = 16'(s.before_length);
-  assign record_flags = {3'b000, s.before_flags};
-  assign record_passes = s.before_passes;
-  assign record_test = s.before_test;
-  assign record_from_start = s.before_from_start;
-  assign record_start_spectrum = {s.before_start, s.before_offset[3:0], 4'h0};
-  assign record_valid = s.before_valid;
+  assign record_length = 16'(r.length);
+  assign record_flags = {3'b000, r.flags};
+  assign record_passes = r.passes;
+  assign record_test = r.test;
+  assign record_from_start = r.from_start;
+  assign record_start_spectrum = {r.start, r.offset[3:0], 4'h0};
+  assign record_valid = r.valid;
 
   // Count memory in two copies, stages 1 to 6 of one operation. The engine's
   // copy is block RAM. It is read in stage 1 and written in stage 6 of

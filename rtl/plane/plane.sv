@@ -35,6 +35,7 @@ module plane
   input  logic [3:0]        epoch_block,
   input  logic              epoch_begin,
   input  logic              dump_close,
+  input  logic              dump_close_last,
   input  logic [BLOCK_W-5:0] dump_start_now,
   input  logic [BLOCK_W-5:0] dump_start_before,
   input  logic [BLOCK_W-5:0] dump_end_now,
@@ -50,6 +51,7 @@ module plane
   output logic              loss_valid [2],
   output logic [5:0]        loss_chan [2],
   output logic              loss_parity [2],
+  output logic              loss_high [2],
   input  logic              loss_taken [2],
 
   // decoder events: rows 0 to 2, drain reads, lane 0 and lane 1 outputs
@@ -376,6 +378,7 @@ module plane
       .deadline_valid,
       .deadline_chan,
       .close_start,
+      .close_last(dump_close_last),
       .close_first(close_first[l]),
       .dump_low,
       .dump_high,
@@ -405,6 +408,7 @@ module plane
       .loss_valid(loss_valid[l]),
       .loss_chan(loss_chan[l]),
       .loss_parity(loss_parity[l]),
+      .loss_high(loss_high[l]),
       .loss_taken(loss_taken[l])
     );
 

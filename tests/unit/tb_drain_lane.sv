@@ -35,7 +35,7 @@ module tb_drain_lane;
     .clk, .rst_n,
     .finish_valid, .finish_rows(3'b111), .finish_chan, .finish_in_dump, .finish_first, .finish_last,
     .finish_dump, .finish_bad(1'b0), .finish_started,
-    .deadline_valid(1'b0), .deadline_chan(6'd0), .close_start(1'b0), .close_first(32'h0),
+    .deadline_valid(1'b0), .deadline_chan(6'd0), .close_start(1'b0), .close_last(1'b1), .close_first(32'h0),
     .dump_low(2'd1), .dump_high(14'd0), .dump_high_before(14'd0),
     .request_valid, .request_row, .request_group, .request_address, .request_half, .request_product,
     .request_count, .grant(1'b0), .grant_open(1'b0), .arrive(1'b0), .out_turn(1'b0), .arrive_uncorrectable(1'b0),

@@ -23,7 +23,7 @@ module tb_framer_record;
   logic [11:0] flag_count [NUM_ANT];
   logic loss_valid [2];
   logic [5:0] loss_chan [2];
-  logic loss_parity [2];
+  logic loss_parity [2], loss_high [2];
   /* verilator lint_off UNUSEDSIGNAL */
   logic loss_taken [2];
   logic [31:0] dump_now;
@@ -52,7 +52,7 @@ module tb_framer_record;
     .dump_now, .dump_open_now, .dump_open_before, .dump_from_start_now(from_start_now),
     .dump_from_start_before(from_start_before), .epoch_load, .epoch_block, .epoch_begin, .dump_close,
     .dump_start_now(start_now), .dump_start_before(start_before), .dump_end_now(end_now),
-    .dump_end_before(end_before), .loss_valid, .loss_chan, .loss_parity, .loss_taken,
+    .dump_end_before(end_before), .loss_valid, .loss_chan, .loss_parity, .loss_high, .loss_taken,
     .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes, .record_test,
     .record_from_start, .record_start_spectrum, .record_valid, .record_address, .record_set, .record_reading,
     .record_quiet, .record_data, .record_corrected, .record_uncorrectable, .counts_corrected, .counts_uncorrectable
@@ -80,6 +80,7 @@ module tb_framer_record;
     loss_valid = '{1'b0, 1'b0};
     loss_chan = '{6'd0, 6'd0};
     loss_parity = '{1'b0, 1'b0};
+    loss_high = '{1'b0, 1'b0};
   end
 
   /* verilator lint_off UNUSEDSIGNAL */

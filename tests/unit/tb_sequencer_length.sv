@@ -22,7 +22,7 @@ module tb_sequencer_length;
   logic set_test = 1'b1;
   logic loss_valid [2];
   logic [5:0] loss_chan [2];
-  logic loss_parity [2];
+  logic loss_parity [2], loss_high [2];
   logic loss_taken [2];
 
   logic [31:0] dump_now, record_dump;
@@ -46,7 +46,7 @@ module tb_sequencer_length;
     .dump_from_start_before(from_start_before), .epoch_load, .epoch_block, .epoch_begin, .dump_close,
     .dump_start_now(start_now), .dump_start_before(start_before), .dump_end_now(end_now),
     .dump_end_before(end_before),
-    .loss_valid, .loss_chan, .loss_parity, .loss_taken,
+    .loss_valid, .loss_chan, .loss_parity, .loss_high, .loss_taken,
     .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes, .record_test,
     .record_from_start, .record_start_spectrum, .record_valid, .record_address(5'd0), .record_set(1'b0), .record_reading(1'b0), .record_data,
     .record_corrected, .record_uncorrectable, .counts_corrected, .counts_uncorrectable
@@ -201,6 +201,7 @@ module tb_sequencer_length;
     loss_valid = '{default: 1'b0};
     loss_chan = '{default: '0};
     loss_parity = '{default: 1'b0};
+    loss_high = '{default: 1'b0};
     if (!$value$plusargs("test=%s", mode)) mode = "test";
 
     if (mode == "test") begin
