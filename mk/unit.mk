@@ -176,7 +176,7 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table held_landing_order \
   held_review_reset framer_summed_upset framer_valid_upset sram_landing_scrub sram_landing_reset_pause \
   sram_landing_reset_cut sram_reset_landing_lost_header sram_reset_landing_copy sram_reset_landing_orphan \
-  sram_reset_landing_orphan_lost sram_reset_landing_lost_opening sram_reset_landing_short_zero sram_reset_landing_core_zero \
+  sram_reset_landing_orphan_lost sram_reset_landing_reopen sram_reset_landing_lost_opening sram_reset_landing_short_zero sram_reset_landing_core_zero \
   sram_reset_landing_core_zero_sram sram_reset_landing_core_zero_late framer_record_upset \
   framer_record_upset_use restore_start_random lane_outage_relock framer_landing_split framer_packet_idle
 
@@ -352,6 +352,8 @@ UNIT_BUILD_sram_reset_landing_orphan := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_orphan := +test=orphan
 UNIT_BUILD_sram_reset_landing_orphan_lost := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_orphan_lost := +test=orphan_lost
+UNIT_BUILD_sram_reset_landing_reopen := sram_reset_landing
+UNIT_ARGS_sram_reset_landing_reopen := +test=reopen
 UNIT_BUILD_sram_reset_landing_lost_opening := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_lost_opening := +test=lost_opening
 UNIT_BUILD_sram_reset_landing_short_zero := sram_reset_landing

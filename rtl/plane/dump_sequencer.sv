@@ -282,7 +282,7 @@ module dump_sequencer
   function automatic next_t step(input state_t x, input record_t y);
     state_t n;
     record_t m;
-    logic   restart, boundary, opening, ending, continuing, pending, closing, reopening;
+    logic   restart, boundary, opening, ending, continuing, pending, closing, reopening, ended_set;
     logic [LENGTH_W-1:0] ended_length;
     logic [4:0]     ended_flags;
     logic [M_W-1:0] m_new;
@@ -312,19 +312,23 @@ module dump_sequencer
     m_new = set_m[M_W-1:0];
 
     // A restart ends the dump integrating, and the next dump opens with it
-    // unless the framer reads out a dump, or may still take the dump before
-    // the one that ends. The next dump would write that dump's buffer, so it
-    // takes its number but is held back, and opens as after a start at the
-    // first block start after that readout. The ended dump waits in the
-    // fields of the dump integrating.
+    // unless the framer reads out the dump before the one that ends, or may
+    // still take it, or reads the dump before that while the ended dump is
+    // not closed. The next dump would write the first one's buffer, and the
+    // closing the second one's. It takes its number but is held back, and
+    // opens as after a start at the first block start after that readout.
+    // The ended dump waits in the fields of the dump integrating.
     //
     // The drain closes the ended dump, and the record moves to it, as soon
     // as the framer has taken the dump before, or that dump can no longer
     // land, but never while the framer reads a dump of the ended dump's
-    // buffer, whose state the closing headers would take. Both are decided
+    // buffer, whose state the closing headers would take. Once closed, the
+    // ended dump lands, and its own readout holds nothing. Both are decided
     // a cycle ahead of the block start that applies them.
-    n.hold = (x.view.open || x.view.held) && x.view.before_valid && (reading || window(x));
-    n.close_ok = reading ? reading_set != (x.view.dump[0] ^ x.view.held) : !window(x);
+    ended_set = reading_set == (x.view.dump[0] ^ x.view.held);
+    n.hold = (x.view.open || x.view.held) && x.view.before_valid
+             && (reading && (!ended_set || !x.view.closed) || window(x));
+    n.close_ok = reading ? !ended_set : !window(x);
     ending = restart && x.view.open;
     opening = boundary || (restart && !x.hold);
     continuing = x.view.open || x.view.held;

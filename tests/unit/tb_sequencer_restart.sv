@@ -58,10 +58,10 @@ module tb_sequencer_restart;
     if (errors <= 20) $display("block %0d: %s", blk_number, text);
   endfunction
 
-  // Every opening is checked against the readout: no dump opens while the framer reads a dump,
-  // whose buffer it or the closing would take. The drain closes the ended dump once, at or before
-  // the opening of the next dump, never while the framer reads a dump of the ended dump's parity,
-  // and the record then describes the ended dump.
+  // Every opening after a restart is checked against the readout: no dump opens while the framer
+  // reads a dump of its parity, whose buffer it takes. The drain closes the ended dump once, at
+  // or before the opening of the next dump, never while the framer reads a dump of the ended
+  // dump's parity, and the record then describes the ended dump.
   logic [31:0] seen_dump, taken_dump;
   bit seen_open;
   longint opened_at, closed_at, walked_at;
@@ -81,8 +81,8 @@ module tb_sequencer_restart;
         walked_at = longint'(blk_number);
       end
       if (dump_open_now && (!seen_open || dump_now != seen_dump)) begin
-        if (record_reading && from_start_now && dump_now != 32'd0)
-          fail($sformatf("dump %0d opens while the framer reads dump %0d", dump_now, taken_dump));
+        if (record_reading && record_set == dump_now[0] && from_start_now && dump_now != 32'd0)
+          fail($sformatf("dump %0d opens while the framer reads dump %0d, of its parity", dump_now, taken_dump));
         opened_at = longint'(blk_number);
       end
       if (!dump_open_now && dump_open_before) fail("a dump before takes short integrations while none integrates");
@@ -193,9 +193,10 @@ module tb_sequencer_restart;
       if (held && dump_open_now) fail($sformatf("k %0d: dump %0d opened during the readout of dump %0d", k, dump_now, d));
       read_end();
 
-      // the framer goes on to dump d + 1, which lands once the drain has closed it
-      to_block(since + 2);
+      // The framer goes on at once to dump d + 1, which has landed since the drain closed it, and
+      // the sequencer sees that readout before the next block start, which must open dump d + 2.
       read_start();
+      repeat (8) @(negedge clk);
       if (taken_dump != 32'(d + 1))
         fail($sformatf("k %0d: the framer takes dump %0d after dump %0d, expected %0d", k, taken_dump, d, d + 1));
       open_expected = held ? read_end_at + 1 : restart_at;

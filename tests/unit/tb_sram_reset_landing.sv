@@ -292,7 +292,7 @@ module tb_sram_reset_landing;
         sram_reset();
         kept[u] = 1'b0;
       end
-      "orphan": begin
+      "orphan", "reopen": begin
         put(header(0, u, 1'b0));
         fork
           sram_reset();
@@ -590,10 +590,48 @@ module tb_sram_reset_landing;
     else check_dump(0, kept);
   endtask
 
+  // As _orphan, then a restart in dump 1 before channel 6 has a short
+  // integration in it. Channel 6 sends only the restart's opening walk header,
+  // first_of_dump and lost without last, which must end dump 0 for it. The
+  // closing headers then land dump 1 with the channels that had a short
+  // integration in it.
+  task automatic run_reopen();
+    bit kept [32];
+    bit headed [32];
+    bit reset_seen;
+    foreach (kept[u]) kept[u] = 1'b0;
+    foreach (headed[u]) headed[u] = 1'b0;
+    reset_seen = 1'b0;
+    start();
+    for (int index = 0; index < 32; index++) dump0_channel(order_u(index), reset_seen, kept);
+
+    for (int index = 0; index < 20; index++) begin
+      automatic logic [4:0] u = order_u(index);
+      if (u != 5'(RESET_U)) begin
+        put_integration(1, u, 1'b1, 1'b0, 1);
+        headed[u] = 1'b1;
+      end
+    end
+    repeat (6000) @(posedge clk_sram);
+    if (landed != 0) fail("dump 0 landed before the opening walk");
+
+    for (int index = 0; index < 32; index++)
+      if (!headed[order_u(index)]) put(header_of(1, order_u(index), 1'b1, 1'b0, 1'b1));
+    wait_landed(1, 200.0e6);
+    if (landed != 1) fail($sformatf("%0d landings after the opening walk, dump 0 expected", landed));
+    else check_dump(0, kept);
+
+    for (int index = 0; index < 32; index++) put(header_of(1, order_u(index), !headed[order_u(index)], 1'b1, 1'b1));
+    wait_landed(2, 200.0e6);
+    if (landed != 2) fail($sformatf("%0d landings after the closing walk, 2 expected", landed));
+    else check_dump(1, headed);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "lost_header";
     if (test inside {"lost_header", "copy", "orphan", "orphan_lost"}) run_test();
     else if (test == "lost_opening") run_lost_opening();
+    else if (test == "reopen") run_reopen();
     else if (test == "short_zero") run_short_zero();
     else if (test inside {"core_zero", "core_zero_sram", "core_zero_late"}) run_core_zero();
     else fail($sformatf("unknown test %s", test));
