@@ -341,8 +341,9 @@ module dump_sequencer
     // closed at once sends the opening walk, a header alone with
     // first_of_dump and lost for each channel without a header in the ended
     // dump. Such a header ends the dump before for a channel whose end an SRAM
-    // reset took, as the channel's own next header would have.
-    reopening = ending && !closing && window(x);
+    // reset took, as the channel's own next header would have. Like the
+    // closing, it never comes while the framer reads the ended dump's buffer.
+    reopening = ending && !closing && window(x) && !(reading && ended_set);
 
     // The drain walks the channels once dump_now and its registered copy in
     // the plane show the next dump, two cycles after the restart.
