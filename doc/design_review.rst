@@ -747,9 +747,10 @@ yet is marked open.
        still read it out, so the rest of that readout was answered stale and
        lost.
      - The next dump is numbered at the reacquisition but held back until no
-       readout of its buffer's parity runs and, after a reacquisition in
-       blocks ``B + 15`` to ``B + 18``, until block ``B + 18`` has passed. The
-       dump that ended is closed and recorded when the held dump opens.
+       readout runs and, after a reacquisition in blocks ``B + 15`` to ``B +
+       18``, until block ``B + 18`` has passed. The dump that ended is closed
+       and recorded once the framer has taken the dump before (DR-66 to
+       DR-68).
      - ``reacquire_readout`` and ``reacquire_readout_late`` in ``make
        top-repair``, failing before; ``sequencer_restart_hold`` in CI.
    * - DR-65
@@ -773,8 +774,13 @@ yet is marked open.
        may still be read out from it. The readout window shrinks from
        ``16 L - 2`` to ``16 L - 16`` blocks, 7.3% above the readout at the
        test limit M = 24 with one pass against the tenth the limits keep.
-     - Open. Proposed: the closing waits while a readout of its buffer runs.
-     - None yet.
+     - Fixed as proposed. The closing never comes while the framer reads a
+       dump of the ended dump's buffer, and the next dump is held while the
+       framer reads any dump, so after a restart in blocks ``B + 1`` to ``B +
+       14`` both wait for the readout of dump ``d - 1``, which keeps its
+       ``16 L - 2`` blocks.
+     - ``sequencer_restart_hold`` (restarts in ``B + 1`` and ``B + 14``
+       during the readout of ``d - 1``) in CI.
    * - DR-67
      - serious
      - Review of DR-64: an SRAM reset in block ``B + 15`` that removes a
@@ -783,24 +789,49 @@ yet is marked open.
        because the channel's end would only be noted at its header of
        ``d + 1``, which the restart discards, and the hold ends after block
        ``B + 18``.
-     - Open. Proposed: a restart's closing headers from ``B + 15`` on end the
-       other buffer's open dump.
-     - None yet.
+     - Fixed in the sequencer and the drain, with the SRAM controller's rule
+       for an opening header. A restart in blocks ``B + 15`` to ``B + 31``
+       that does not close dump ``d + 1`` at once sends an opening walk, a
+       header alone with ``first_of_dump`` and ``lost`` for each channel
+       without a header in ``d + 1``, which ends dump ``d`` for a channel
+       whose end is missing. The closing headers cannot do it themselves,
+       because they wait until the framer has taken dump ``d``. After a
+       restart in ``B + 19`` to ``B + 31`` the next dump waits one block, so
+       that the framer takes dump ``d`` before it.
+     - ``sequencer_restart_hold`` (opening walks and the one-block hold) and
+       ``sram_reset_landing_reopen`` (the controller's end of ``d`` at an
+       opening walk header) in CI.
    * - DR-68
      - serious
      - Review of DR-64: a core reset during the hold loses dump ``d + 1``,
        which the reacquisition ended and the drain had finished, because
        only the held dump's opening closes it. The reset table abandons only
        the dump integrating and an undrained dump before it.
-     - Open. The reset table or the hold must change.
-     - None yet.
+     - Fixed in the hold, keeping the reset table. Dump ``d + 1`` is closed
+       as soon as the framer has taken dump ``d`` (at the reacquisition when
+       it is being read), lands while ``d`` is read out, and waits in the
+       framer. Each SRAM controller holds the counts of each buffer's landed
+       dump, and the sequencer's record of the ended dump is reset only by
+       configuration, so ``d + 1`` is sent after the core reset with its own
+       counts and header until its buffer is written again. Until its
+       closing, a dump ended by a reacquisition counts as not yet drained.
+       That lasts at most four blocks after a reacquisition in ``B + 15`` to
+       ``B + 18``, one block after one in ``B + 19`` to ``B + 31``, and while
+       dump ``d - 1`` is still read out after one in ``B + 1`` to ``B + 14``.
+     - ``sequencer_restart_hold`` (a core reset during the hold) in CI. Not
+       run at the top level.
    * - DR-69
      - medium
      - Review of DR-64: during a hold the buffer of the held dump is not
        ready, so the scrubber jumps over it for up to about 59 ms against
        the 1.31 ms interval the specification gives the integrating buffer.
-     - Open.
-     - None yet.
+     - Fixed with DR-68. The ended dump lands at its closing, at most four
+       blocks after the reacquisition, and the scrubber walks its buffer as
+       a readout buffer from then on, within the 2.94 ms of the
+       specification's scrub table. Before the closing of a restart in ``B +
+       1`` to ``B + 14`` that buffer still holds the ready dump ``d - 1``.
+     - ``sequencer_restart_hold`` bounds the closing in CI. No test measures
+       the scrub walk after a reacquisition.
    * - DR-70
      - serious
      - Review of DR-65: after a start, a dump 0 that never lands (a
@@ -834,8 +865,18 @@ yet is marked open.
        the set of ``d + 2``; and the most short integrations a channel can
        take after a reacquisition, which the review counts as M + 65 where
        the specification and the unit document give other figures.
-     - Open.
-     - None yet.
+     - Each rule is now stated once. The hold counts block starts since the
+       boundary, and a second reacquisition during a hold is one more block
+       start of it (specification, timebase). A core reset empties the drain
+       FIFO and the head register and sets the start flag at once, all
+       asynchronously (unit document, landed dumps). A loss of the dump two
+       before the one integrating is taken without a count (unit document,
+       counts), a change to the sequencer. A channel takes at most ``M +
+       65`` short integrations, the first partial, in a dump that lasts at
+       most ``16 M + 1023`` blocks from its start block (specification, word
+       widths).
+     - ``sequencer_restart_hold`` (a late loss) in CI; the rest is
+       documentation.
    * - DR-73
      - serious
      - Found with DR-65: when a core reset cuts a short integration in

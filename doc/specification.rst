@@ -124,13 +124,15 @@ Sum                    Width  Worst case                           Headroom
 ====================== ====== ==================================== ============
 Cell block sum         12 bit 16 x 98 = 1568                       2047
 Plane short sum        16 bit 256 x 98 = 25,088                    32,767
-Long-term sum          32 bit 7693 x 25,088 = 193,001,984          2^31 - 1
+Long-term sum          32 bit 7694 x 25,088 = 193,027,072          2^31 - 1
 ====================== ====== ==================================== ============
 
-The longest dump is not 7629 but 7693 short integrations in a channel, the
-dump that follows a timebase reacquisition at M = 7629 (see timebase). The
-long-term sum needs 29 bits, and we keep 32 so that a sum is half of a 64-bit
-codeword.
+The longest dump is not 7629 but 7694 short integrations in a channel, the
+first of them partial, in the dump that follows a timebase reacquisition at M
+= 7629 (see timebase). That dump lasts at most ``16 M + 1023`` blocks from its
+start block, the channel's window reaches up to 15 blocks past its end, and so
+a channel takes at most ``M + 65`` short integrations. The long-term sum needs
+29 bits, and we keep 32 so that a sum is half of a 64-bit codeword.
 
 A cell multiplies ``A = xi * 2^9 + xr`` by ``B = yr * 2^9 + yi`` in one
 18x18 multiplier. The middle 9-bit field of the product is ``xr yr + xi yi``,
@@ -336,24 +338,47 @@ Special cases:
   at once on their latest frames by the same rule. The dump in progress ends
   there with the short integrations completed before it and carries flag bits 0
   and 2.
-  The next dump opens with the first block of the new timebase, unless it
-  would write the buffer of a dump whose readout has not ended. That is the
-  case when the framer is reading out the dump before the one that ended, and
-  when the reacquisition falls in blocks ``B + 15`` to ``B + 18`` of a dump
-  opened at boundary ``B``, where the dump before has ended in every channel
-  but may not yet have landed. The next dump is then held back and opens at the
-  first block start after that readout has ended, or after block ``B + 18`` if
-  the readout never starts. The blocks read in between belong to no dump. The
-  next dump is partial (flag bit 0), its channel windows begin at its first
-  block as after a start, and it ends at the first boundary at least 64 short
-  integrations later, so that the readout of the dump before it is safe (see
-  dumps and readout). The dump that ended lands only when the next dump
-  opens, so its readout follows that of the dump before.
+  The next dump opens with the first block of the new timebase unless the
+  framer is reading out a dump, or the dump before the one that ended may
+  still land and be taken. The dump being read can be the dump before the one
+  that ended, whose buffer the next dump would write, or the dump before
+  that, whose buffer the closing of the ended dump takes (below). The dump
+  before has ended in every channel but may not yet have landed when the
+  reacquisition falls in blocks ``B + 15`` to ``B + 18`` of a dump opened at
+  boundary ``B``. The next dump is then held back and opens at the first
+  block start after the readout has ended and, after such a reacquisition,
+  block ``B + 18`` has passed. After a reacquisition in blocks ``B + 19`` to
+  ``B + 31`` it is held for at least one block, so that the framer can take
+  the dump before first (below). Blocks are counted as block starts since
+  the boundary, whatever numbers the new timebase gives them, and a further
+  reacquisition during the hold is one more block start of it. The blocks
+  read in between belong to no dump. The next dump is partial (flag bit 0),
+  its channel windows begin at its first block as after a start, and it ends
+  at the first boundary at least 64 short integrations later, so that the
+  readout of the dump before it is safe (see dumps and readout).
+
+  The dump that ended is closed by the drain, and lands, at the first block
+  start from the reacquisition on at which the framer has taken the dump
+  before it or that dump can no longer land, but never while the framer
+  reads a dump from the buffer of the ended dump. That is at the
+  reacquisition when the dump before is being read out, at most four blocks
+  later after a reacquisition in blocks ``B + 15`` to ``B + 18``, one block
+  later after one in ``B + 19`` to ``B + 31``, and at the opening of the next
+  dump when the dump before the dump before is still read out. The framer
+  takes landed dumps in order, so the ended dump is read out after the dump
+  before, and each SRAM controller keeps the counts of each buffer's landed
+  dump. Until its closing the ended dump counts as not yet drained in the
+  reset table, and once closed it is sent after a core reset as well.
+  A reacquisition in blocks ``B + 15`` to ``B + 31`` that does not close the
+  dump at once first opens it with a header alone for every channel that has
+  no short integration in it yet, so that a channel whose end of the dump
+  before an SRAM reset took ends that dump there, as its next header would
+  have.
   For example, take a reacquisition in block ``B(d + 1) + 20`` while dump
-  ``d`` is read out from block ``B(d + 1) + 17`` with two passes. That readout
-  lasts 56.19 ms (686 blocks), so dump ``d + 2`` opens in block ``B(d + 1) +
-  704``, 684 blocks after the reacquisition, and dump ``d + 1`` is read out
-  from then on.
+  ``d`` is read out from block ``B(d + 1) + 17`` with two passes. Dump ``d +
+  1`` is closed at once and lands. The readout of ``d`` lasts 56.19 ms (686
+  blocks), so dump ``d + 2`` opens in block ``B(d + 1) + 704``, 684 blocks
+  after the reacquisition, and dump ``d + 1`` is read out from then on.
   A reacquisition in blocks ``B + 1`` to ``B + 14`` discards the last short
   integration of the dump before in every channel with ``s`` above its offset
   from ``B``, so that dump never lands and is not sent.
@@ -724,7 +749,10 @@ least 487 frames of every block are left to it, so it walks the readout buffer
 (17,408 codewords), the shadow and the 64 count codewords in at most 2.94 ms
 (36 blocks). It starts on a readout buffer only
 after the last drain of its dump, because the last adds of a dump go on for 15
-blocks and the drain time after the boundary. While ``RUN`` is clear and the
+blocks and the drain time after the boundary. For a dump that a timebase
+reacquisition ended, the last drain is its closing, at most four blocks after
+the reacquisition unless its buffer still holds the ready dump being read out
+(see timebase). While ``RUN`` is clear and the
 drain is empty it walks both buffers, and it leaves the integrating buffer as
 soon as ``RUN`` is set, 16 blocks before the first drain can arrive. A buffer
 that no short integration has written since configuration holds no codewords

@@ -757,15 +757,30 @@ The frame store rows are from a clean checkout of commit 73ff895.
        the dump before running, starting later in blocks B + 15 to B + 17, or
        never starting. No dump may open while the framer reads a dump of its
        parity, the framer must take the dump before and then the dump that
-       ended, and the next dump must open at the first block start after the
-       readout, after block B + 18 without one, or at once when the restart
-       falls in blocks B + 1 to B + 14. The ended dump must be closed once, as
-       the next dump opens, with the record already its own.
-     - timebase
+       ended, which it starts at once, and the next dump must open at the
+       first block start after the readout of the dump before, after block B
+       + 18 without one, one block late after a restart in B + 19 to B + 31,
+       or at once otherwise. The ended dump must be closed once, never while a
+       dump of its parity is read, at the restart when the framer already
+       reads the dump before and at the latest as the next dump opens, with
+       the record then its own, and a restart in B + 15 to B + 31 that does
+       not close at once must send one opening walk. A restart in B + 1 and B
+       + 14 while dump d - 1 is still read must hold both the closing and the
+       next dump until that readout ends (DR-66). A core reset during the
+       hold, after the close, must leave the record of the ended dump (DR-68).
+       A loss of the abandoned dump after an unheld restart must not count in
+       the next dump (DR-72).
+     - timebase, DR-64, DR-66 to DR-68, DR-72
      - CI
-     - passing; failed on 01d89c2's sequencer, given a closing output at its
-       old time (47 errors, for example ``dump 2 opens while the framer reads
-       a dump of its parity`` and ``the framer takes dump 1, expected 0``)
+     - passing on c77308a; failed on 01d89c2's sequencer, given a closing
+       output at its old time (47 errors, for example ``dump 2 opens while
+       the framer reads a dump of its parity`` and ``the framer takes dump 1,
+       expected 0``); fails on cb598d5's sequencer, given the two new ports
+       (78 errors, for example ``before k 1: at the restart dump 3 open 1, 1
+       closings``, ``reset k 24: after the reset the record gives dump
+       4294967295`` and ``loss k 6: dump 2 counts 2 losses of dump 0``), and
+       with the next dump held through the readout of the closed dump (32
+       errors)
    * - ``sram_readout_resets``
      - 67 link and 67 SRAM resets in readout traffic: no transfer offered or
        taken while the crossing is in reset.
@@ -882,6 +897,17 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - CI
      - passing on b464348; failed on c6be764: dump 0 is never reported
        landed, and dump 2 lands at its 31st channel
+   * - ``sram_reset_landing_reopen``
+     - As ``_orphan``, then a restart in dump 1 before channel 6 has a short
+       integration in it. Channel 6 sends only the opening walk's header
+       (``first_of_dump`` and ``lost`` without ``last_of_dump``). Dump 0 must
+       land at it with the channels that kept their sums, and the closing
+       walk must then land dump 1 with the channels that had a short
+       integration in it.
+     - DR-67
+     - CI
+     - passing on c77308a; with closing-form headers in place of the opening
+       walk dump 0 never lands (``0 landings after the opening walk``)
    * - ``sram_reset_landing_lost_opening``
      - Controller alone. A start abandons dump 1 with 31 channels ended,
        all but u = 15. The next dump 1 has three short integrations per

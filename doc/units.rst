@@ -1456,12 +1456,18 @@ first block of the new epoch, so the ones in progress are discarded, and none of
 the dump's short integrations was sent with ``last_of_dump``. The drain
 therefore closes the dump itself. The plane marks each channel that has sent a
 header in the dump integrating (``headed``) and keeps the marks at the restart.
-When the sequencer opens the next dump, at the restart or after its hold, it
-strobes ``dump_close`` two cycles later, and each lane walks its 32 channels
+When the sequencer closes the ended dump, at the restart or during its hold
+(see the dump sequencer), it strobes ``dump_close`` with ``dump_close_last``
+two cycles after the block start, and each lane walks its 32 channels
 and queues a header alone for each, with
 ``last_of_dump`` and ``lost`` set, and with ``first_of_dump`` where the channel
 has no mark, so that the channel reads as zeros and not as the buffer's older
-dump. These headers are not losses. Each comes after the channel's last sums,
+dump. These headers are not losses. A restart that does not close the dump at
+once but whose dump before has ended in every channel strobes ``dump_close``
+alone, the opening walk. Each lane then queues a header alone with
+``first_of_dump`` and ``lost`` for every channel without a mark, and without
+``last_of_dump``, which opens the ended dump for the channel and ends the dump
+before for it where an SRAM reset took its end (see the SRAM controller). Each comes after the channel's last sums,
 since every short integration of the dump was queued before the restart. A lane
 queues one only in a cycle without a finish and while two places of its queue
 are free, so the walk never makes a finish meet a full queue. On an idle lane
@@ -1508,14 +1514,18 @@ Signal                         Dir  Content
 ``epoch_begin``                in   One-cycle strobe at the epoch's first
                                     ``blk_start``, and at every one while
                                     the next dump is held back
-``dump_close``                 in   One-cycle strobe: close the dump before
-                                    ``dump_now``, which a restart ended
+``dump_close``                 in   One-cycle strobe: walk the channels of the
+                                    dump before ``dump_now``, which a restart
+                                    ended
+``dump_close_last``            in   With ``dump_close``: the walk closes that
+                                    dump, rather than opening it
 ``drain_valid[s]``             out  Word for SRAM controller ``s``
 ``drain_data[s][63:0]``        out  Word, as above, stable while waiting
 ``drain_ready[s]``             in   Controller takes the word
 ``loss_valid[l]``              out  Loss report of lane ``l``, held until taken
 ``loss_chan[l][5:0]``          out  Channel of the lost short integration
 ``loss_parity[l]``             out  Parity of its dump
+``loss_high[l]``               out  Bit 1 of its dump number
 ``loss_taken[l]``              in   Dump counts take a valid report
 ``corrected[5:0]``             out  One pulse per corrected word: rows 0 to
                                     2, drain reads, lane 0 and lane 1 outputs
@@ -1616,26 +1626,48 @@ loss or a jump            and the drain closes its channels (see plane and
 ========================= ===================================================
 
 A restart holds the next dump back while the framer reads out a dump of the
-next dump's parity, whose buffer it would write. A restart in blocks ``B + 15``
-to ``B + 18`` of a dump opened at boundary ``B`` holds it at least until block
-``B + 18`` has passed, because the dump before has then ended in every channel
-but may not yet have been taken by the framer. The framer's level and set
-(``record_reading``, ``record_set``) reach the decision through a
+next dump's parity, whose buffer it would write, and, until the dump that ended
+is closed, a dump of the ended dump's parity, whose buffer the closing takes.
+A restart in blocks ``B + 15`` to ``B + 18`` of a dump opened at boundary ``B``
+holds it at least until block ``B + 18`` has passed, because the dump before
+has then ended in every channel but may not yet have been taken by the framer.
+The age counts block starts since the boundary, so a block-number jump during
+the hold changes nothing, and every block start of the hold is a restart that
+decides again. A restart in blocks ``B + 19`` to ``B + 31`` holds it at least
+one block (see the opening walk below). The framer's level and set
+(``record_reading``, ``record_set``) reach the decisions through a
 ``sync_bits_tmr`` and a vote each. During the hold (``held``) no dump is open,
 ``dump_now`` already gives the next dump's number, and the dump that ended
 keeps its start, length and flags in the fields of the dump integrating. Every
 block start of the hold gives ``epoch_begin``, and the first one after the hold
 opens the next dump as after a reset, but continuing the numbering and with the
 long first dump. A hold lasts at most one readout, 686 blocks (56.2 ms) with two
-passes, and two blocks more after a restart in the landing blocks.
+passes, and four blocks after a restart in the landing blocks without one.
 
-The record moves to the dump that ended, and ``dump_close`` starts the drain's
-closing of its channels, only when the next dump opens. The dump that ended
-therefore cannot land before the readout of the dump before has ended, which
-would replace the held counts in both SRAM controllers, and the framer, which
-takes the record when a readout starts, reads the dump before with its own
-record even if it lands after the restart. During the hold ``record_dump`` is
-``dump_now - 2``.
+The dump that ended is closed at the first block start of the restart or the
+hold at which the framer is reading the dump before, or is not reading and the
+restart lies outside blocks ``B + 15`` to ``B + 18`` (``B + 31`` for the block
+of the restart itself), but never while the framer reads a dump of the ended
+dump's parity. A hold that ends closes it at the opening at the latest, and
+``closed`` notes the close during the hold. The close strobes
+``dump_close`` with ``dump_close_last`` two cycles later, and the record moves
+to the dump that ended. It then lands in both SRAM controllers, which keep the
+held counts of each buffer, so the readout of the dump before keeps its own,
+and the framer reads it after that readout. The framer, which takes the record
+when a readout starts, has by then taken the dump before with its own record.
+A restart in blocks ``B + 15`` to ``B + 31`` that does not close at once
+strobes ``dump_close`` alone, the opening walk of the drain, which gives back
+to the SRAM controllers a channel's end of the dump before that an SRAM reset
+took.
+
+The record is a ``tmr_reg`` of its own (``u_record``) that only configuration
+resets, holding the dump number with the fields. A core reset leaves it, and
+so does the opening of dump 0, so a dump that lands or waits in the framer
+across a core reset is sent with its own header. The next boundary moves it to
+dump 0. Its next state is taken from the sequencer's state, which the reset
+clears asynchronously, but it changes only at a boundary or a close, one
+registered event a block at most, so a reset whose start meets that edge is
+the only way to tear it.
 
 Flags 3 and 4 are set in a dump when a block of it was read with the timebase
 free-running or on a tie. The sequencer counts the blocks of a dump from its
@@ -1684,15 +1716,19 @@ Flagged counts of a block go to the dump that holds the block, and the counts
 of a dump cover the blocks of ``[B(d), B(d+1))`` that were read, from the
 start block in dump 0. Losses go to the set of their parity. The lost counts
 of a dump keep growing until its last channel window has drained, 16 blocks
-after its end, which is before the controllers report it landed.
+after its end, which is before the controllers report it landed. A loss
+report carries the low two bits of its dump (``loss_parity``, ``loss_high``).
+A loss of the dump two before the one integrating is taken without a count,
+because it belongs to a dump that a restart in blocks ``B + 1`` to ``B + 14``
+abandoned while the next dump already uses the set of its parity.
 
 Record
 ~~~~~~
 
-From the opening of the dump after it until the next opening, the record
-outputs describe a dump, so after a restart they keep describing the dump
-before it until the held next dump opens (above). The fields are voted outputs
-of the triplicated state. The framer takes them when it starts the dump's
+From the boundary or the close that ends a dump until the next one, the record
+outputs describe it, so after a restart they keep describing the dump before
+until the ended dump is closed (above). The fields are voted outputs of
+``u_record``. The framer takes them when it starts the dump's
 readout, after the controllers have reported it landed, and holds them itself
 until the readout ends, so a core reset or a boundary during the readout does
 not reach it.
@@ -1813,11 +1849,12 @@ Signal                               Dir  Content
 ``resp_stale``                       out  The buffer no longer holds the dump asked
                                           for, and the data are zero
 ``dump_ready_toggle``                out  Toggles once per landed dump, SRAM domain
-``held_channel[4:0]``                in   Channel index ``u`` of a held count word,
-                                          control domain
+``held_channel[5:0]``                in   Buffer and channel index ``u`` of a held
+                                          count word, control domain
 ``held_word[33:0]``                  out  Its word a ``clk_ctrl`` cycle later:
                                           check bits 33:26, dropped count 25:13,
-                                          summed count 12:0 of the landed dump
+                                          summed count 12:0 of the buffer's
+                                          landed dump
 ``readout``                          in   The framer is sending (``dump_sending``),
                                           control domain
 ``scrub_off``                        in   ``SCRUB_OFF``, SRAM domain
@@ -2067,6 +2104,14 @@ mark again, so a dump 0 shorter than one short integration can still land
 before all its channels have ended when an SRAM reset falls in it while marks
 of the abandoned dump are left in buffer 0.
 
+The core reset sets ``start_due``, empties the drain FIFO (its read side is
+held by either side's reset) and clears the head register's valid flag in the
+same instant, since all three chains assert asynchronously. A header decided
+before that edge is applied afterwards from the head register's data, which
+has no reset, with the ``head_start`` prepared before the reset, so it counts
+in the old epoch. Every later header was written after the core reset, at
+least the acquisition time after it, and the first of them starts dump 0.
+
 An SRAM reset clears the flags and keeps the ended marks. The walk after the
 reset reads each table word, writes it back with its flags clear, and a cycle
 later adds its marks to ``ended0`` or ``ended1``, so the counts agree with the
@@ -2124,7 +2169,11 @@ landed. The mark is set one cycle after the header is taken, so a second
 reset in that cycle loses the channel's end again, and the dump then never
 lands. The closing headers after a restart (``last_of_dump`` and ``lost``
 set) and headers of dump 0, which follows a start, never end the other
-buffer's dump, because the dump before them is abandoned. A header with
+buffer's dump, because the dump before them is abandoned or, for a closing
+header, was already taken by the framer. The opening walk of a restart in
+blocks ``B + 15`` to ``B + 31`` (``first_of_dump`` and ``lost`` without
+``last_of_dump``) is an opening header, and ends the other buffer's dump for
+a channel whose short integration in the ended dump never came. A header with
 ``last_of_dump`` and without ``lost`` is an ordinary short integration, the
 only one of its channel's dump, and ends the dump before it like any other
 opening header. The header carries the low 16 bits of the dump number, so
@@ -2138,9 +2187,13 @@ every channel read as zeros and flagged partial.
 Held counts
 ~~~~~~~~~~~
 
-The held counts of each channel are 13 bits each (no dump is longer than 7692
-short integrations). They sit in a block RAM of their own (``u_held``), one
-34-bit word per channel, which is the (72,64) codeword of the count word with
+The held counts of each channel are 13 bits each (no channel takes more than
+7694 short integrations in a dump). They sit in a block RAM of their own
+(``u_held``), one 34-bit word per channel and buffer at address ``{buffer,
+u}``, so a dump that lands while the other buffer's dump is read out leaves
+that dump's counts alone. The framer addresses the set of the dump it reads
+(``held_channel[5]``, bit 0 of the dump in its record). Each word is the
+(72,64) codeword of the count word with
 the 38 data bits that are always zero left out. Shortening the code this way
 keeps its distance, so the word is corrected and checked like any other. Port A
 runs on ``clk_sram`` and port B on ``clk_ctrl``, where the framer reads it.
@@ -2310,12 +2363,12 @@ port: a request FIFO of ``{dump[1:0], u, product}`` and a response FIFO of
 control domain inside the controller. A controller signals ``dump_ready`` (a
 toggle, synchronized by the framer) when every channel of a dump has ended its
 last short integration, and holds for that dump the summed and dropped counts
-per channel in a block RAM that the framer reads by channel, stable until the
-next dump's ``dump_ready``. A channel whose flag
+per channel in a block RAM that the framer reads by buffer and channel, stable
+until the next dump in the same buffer lands. A channel whose flag
 is clear reads as zeros. A request for a dump that its buffer no longer holds
 (``dump[0]`` not ready, or ready for a dump with another bit 1) is answered
-stale, and the framer abandons the dump when a sum is answered stale twice
-or a newer ``dump_ready`` arrives.
+stale, and the framer abandons the dump when a sum is answered stale twice. A
+dump that lands during a readout is counted by the framer and read out next.
 
 Framer
 ~~~~~~
@@ -2363,10 +2416,12 @@ and the header's 100 cycles cover the three reads.
 When a readout starts, each copy takes the sequencer's record of the dump
 (number, boundary and start spectra, length, flags, ``PASSES`` and the start
 flag) into its state, and the requests' buffer and dump bits, the headers, the
-flags and the choice of a second pass all read that held record. A core reset
-clears the sequencer's record, and a readout that runs past the next boundary
-would see the next dump's, so neither reaches a readout already running. It
-goes on until its buffer is written again and the controllers answer stale.
+flags and the choice of a second pass all read that held record, as does the
+set bit of its held-count reads. A readout that runs past the next boundary
+would see the next dump's record, so that never reaches a readout already
+running. After a core reset a readout goes on until its buffer is written
+again and the controllers answer stale, and the sequencer's record, which the
+core reset leaves, still describes the last dump that ended before it.
 The start spectrum is held without its four low bits, which are zero.
 
 A packet ends with K29.7 in phase ``S_EOP``. Within a readout the next phase is
@@ -2386,7 +2441,8 @@ packet's CRC.
 The counts of the current channel or item reach the header and status bytes
 through a count stage. A position lasts five cycles, from the cycle after a
 symbol is sent to the cycle that sends the next one, and its byte is registered
-in the fourth. The framer drives ``{channel[5], channel[3:0]}`` to both SRAM
+in the fourth. The framer drives ``{dump[0], channel[5], channel[3:0]}``, the
+dump bit from its record, to both SRAM
 controllers' held counts in every cycle, and channel bit 4 picks the
 controller's word. In the first cycle the stores take the address, and the
 stage registers the record word at ``record_address`` and the memory event

@@ -424,18 +424,25 @@ from this run.
       dump before, up to 56 ms with two passes, and the blocks in between
       count in no dump. The wait relies on that readout starting by block
       B + 18 after its boundary, a block after the specification's bound.
+      The dump that the reacquisition ended is closed once the framer has
+      taken the dump before it. Until then, at most four blocks after a
+      reacquisition in blocks B + 15 to B + 18, or while the dump before
+      the dump before is still read out after one in B + 1 to B + 14, a
+      core reset abandons it as undrained. The sequencer's record is reset
+      only by configuration, and a core reset whose start meets the clock
+      edge of a record move could tear it. No top-level scenario has run a
+      reacquisition with a later core reset, SRAM reset or second
+      reacquisition on this RTL.
     - A review of the reacquisition hold (DR-64) and of the core reset's
       start of dump 0 (DR-65) by concrete cases found seven faults and gaps,
-      and the repair of DR-65 found one more (DR-73), none yet mended or
-      tested (DR-66 to DR-73): closing headers of an
-      unheld restart shorten the readout window of the dump before at the
-      test limits, an SRAM reset before a late reacquisition or a core reset
-      during a hold loses a dump, the held dump's buffer goes unscrubbed
-      during a hold, a dump 0 that never lands leaves `old_marks` set so that
-      dump 2 lands early, a core reset between the two controllers'
-      landings leaves their landing counts apart, and a lost first header
-      after a core reset that cut a short integration keeps dump 0 from
-      landing.
+      and the repair of DR-65 found one more (DR-73). DR-66 to DR-69 and
+      DR-72 are mended in the sequencer, the drain and the held counts and
+      tested at the unit level (`sequencer_restart_hold`,
+      `sram_reset_landing_reopen`). Still open: a dump 0 that never lands
+      leaves `old_marks` set so that dump 2 lands early (DR-70), a core
+      reset between the two controllers' landings leaves their landing
+      counts apart (DR-71), and a lost first header after a core reset that
+      cut a short integration keeps dump 0 from landing (DR-73).
     - In the first cycle of a free-running timebase's block 0 a frame for
       block 0 is refused and one for block 2 is taken as writable, which only
       a lane that numbers its frames near block 0 can meet. A `LANE_ENABLE`
