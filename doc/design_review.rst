@@ -791,10 +791,10 @@ yet is marked open.
        ``B + 18``.
      - Fixed in the sequencer and the drain, with the SRAM controller's rule
        for an opening header. A restart in blocks ``B + 15`` to ``B + 31``
-       that does not close dump ``d + 1`` at once sends an opening walk, a
-       header alone with ``first_of_dump`` and ``lost`` for each channel
-       without a header in ``d + 1``, which ends dump ``d`` for a channel
-       whose end is missing. The closing headers cannot do it themselves,
+       that does not close dump ``d + 1`` at once sends an opening walk of
+       lost headers without ``last_of_dump``, with ``first_of_dump`` for each
+       channel without a header in ``d + 1``, which ends dump ``d`` for a
+       channel whose end is missing. The closing headers cannot do it themselves,
        because they wait until the framer has taken dump ``d``. After a
        restart in ``B + 19`` to ``B + 31`` the next dump waits one block, so
        that the framer takes dump ``d`` before it.

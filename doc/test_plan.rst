@@ -899,8 +899,9 @@ The frame store rows are from a clean checkout of commit 73ff895.
        landed, and dump 2 lands at its 31st channel
    * - ``sram_reset_landing_reopen``
      - As ``_orphan``, then a restart in dump 1 before channel 6 has a short
-       integration in it. Channel 6 sends only the opening walk's header
-       (``first_of_dump`` and ``lost`` without ``last_of_dump``). Dump 0 must
+       integration in it. Every channel sends the opening walk's lost header
+       without ``last_of_dump``, with ``first_of_dump`` where it has no short
+       integration in dump 1, and channel 6 sends nothing else. Dump 0 must
        land at it with the channels that kept their sums, and the closing
        walk must then land dump 1 with the channels that had a short
        integration in it.

@@ -1464,10 +1464,11 @@ and queues a header alone for each, with
 has no mark, so that the channel reads as zeros and not as the buffer's older
 dump. These headers are not losses. A restart that does not close the dump at
 once but whose dump before has ended in every channel strobes ``dump_close``
-alone, the opening walk. Each lane then queues a header alone with
-``first_of_dump`` and ``lost`` for every channel without a mark, and without
-``last_of_dump``, which opens the ended dump for the channel and ends the dump
-before for it where an SRAM reset took its end (see the SRAM controller). Each comes after the channel's last sums,
+alone, the opening walk. Each lane then queues the same headers without
+``last_of_dump``. For a channel without a mark the header opens the ended dump
+and ends the dump before where an SRAM reset took the channel's end of it (see
+the SRAM controller). For a channel with a mark it is a lost header that
+changes nothing. Each comes after the channel's last sums,
 since every short integration of the dump was queued before the restart. A lane
 queues one only in a cycle without a finish and while two places of its queue
 are free, so the walk never makes a finish meet a full queue. On an idle lane

@@ -376,8 +376,8 @@ module drain_lane
     // One is pushed only in a cycle without a finish and while two places
     // stay free, so a finish never meets a full queue because of them. The
     // walk starts when the next dump is already numbered. The opening walk
-    // sends the same headers without last, and only for the channels without
-    // a header in the ended dump.
+    // sends the same headers without last. A channel that has a header in the
+    // ended dump takes its one as a lost header that changes nothing.
     if (close_start) begin
       n.closing = 1'b1;
       n.close_index = '0;
@@ -389,7 +389,7 @@ module drain_lane
       pushed.first = close_first[x.close_index];
       pushed.last = x.close_last;
       pushed.lost = 1'b1;
-      push = x.close_last || close_first[x.close_index];
+      push = 1'b1;
       n.close_index = x.close_index + 5'd1;
       if (x.close_index == 5'd31) n.closing = 1'b0;
     end

@@ -591,10 +591,11 @@ module tb_sram_reset_landing;
   endtask
 
   // As _orphan, then a restart in dump 1 before channel 6 has a short
-  // integration in it. Channel 6 sends only the restart's opening walk header,
-  // first_of_dump and lost without last, which must end dump 0 for it. The
-  // closing headers then land dump 1 with the channels that had a short
-  // integration in it.
+  // integration in it. The restart's opening walk gives every channel a lost
+  // header without last, with first_of_dump where the channel has no short
+  // integration in dump 1. Channel 6's must end dump 0 for it. The closing
+  // headers then land dump 1 with the channels that had a short integration
+  // in it.
   task automatic run_reopen();
     bit kept [32];
     bit headed [32];
@@ -615,8 +616,7 @@ module tb_sram_reset_landing;
     repeat (6000) @(posedge clk_sram);
     if (landed != 0) fail("dump 0 landed before the opening walk");
 
-    for (int index = 0; index < 32; index++)
-      if (!headed[order_u(index)]) put(header_of(1, order_u(index), 1'b1, 1'b0, 1'b1));
+    for (int index = 0; index < 32; index++) put(header_of(1, order_u(index), !headed[order_u(index)], 1'b0, 1'b1));
     wait_landed(1, 200.0e6);
     if (landed != 1) fail($sformatf("%0d landings after the opening walk, dump 0 expected", landed));
     else check_dump(0, kept);
