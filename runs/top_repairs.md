@@ -332,3 +332,37 @@ so their bits in the controller's `u_state` and `u_kept` above the removed
 field land one field off, and `u_start` and its chains are in no plan. No
 placement or routing was run, and neither were `make top-repair`, the other
 top-level scenarios nor the full `top_smoke`.
+
+## Closing a dump ended by a reacquisition
+
+The review of the reacquisition hold found that the dump a reacquisition
+ends (d + 1) stayed unclosed for the whole hold, up to 56 ms, because the
+drain closed it only when the held dump opened. A core reset in that time
+lost it against the reset table (DR-68), its buffer was neither integrating
+nor ready and so went unscrubbed (DR-69), and a channel whose end of dump d an
+SRAM reset had taken could only give it back with a header of d + 1 that the
+restart discarded (DR-67). The closing of an unheld restart in blocks B + 1
+to B + 14 took the buffer of dump d - 1 while it could still be read out
+(DR-66). The close had been put off because landing d + 1 during the readout
+of d replaced the held counts in both controllers and the record the framer
+takes.
+
+The SRAM controllers now keep held counts for each buffer, addressed by the
+framer with its record's buffer bit (666cd98), so a dump may land while the
+other buffer's dump is read. The sequencer closes the ended dump at the first
+block start at which the framer has taken the dump before, or that dump can no
+longer land, and never while the framer reads a dump of the ended dump's
+buffer. The next dump is held while the framer reads the dump before or, until
+the close, a dump of the ended dump's buffer. The record of the ended dump is
+a `tmr_reg` that only configuration resets, with its dump number. A restart in
+B + 15 to B + 31 that does not close at once sends an opening walk of lost
+headers with `first_of_dump` and without `last_of_dump`, which the controller
+takes as opening headers that end dump d for a channel whose end is missing. A
+loss of the dump two before the one integrating is taken without a count
+(8da5113, c77308a, 93a7c37).
+
+| Check | Before (cb598d5) | After (93a7c37) |
+|---|---|---|
+| `sequencer_restart_hold` (unit, 34 restarts) | cb598d5's sequencer given the two new ports: 78 errors, e.g. `before k 1: at the restart dump 3 open 1, 1 closings`, `reset k 24: after the reset the record gives dump 4294967295`, `loss k 6: dump 2 counts 2 losses of dump 0`, `k 19: 0 opening walks at the restart` | pass; 32 errors with the next dump held through the readout of the closed dump, an intermediate form |
+| `sram_reset_landing_reopen` (unit) | not run (the controller is unchanged); closing-form headers in place of the walk: `0 landings after the opening walk, dump 0 expected` | pass, dump 0 lands at the walk and dump 1 at the closing, 19 channels with sums each |
+| `top-first-top_smoke` | pass | pass, 2 of 2 packets (7.10 ms in 8.3 min) |
