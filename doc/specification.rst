@@ -754,8 +754,8 @@ blocks and the drain time after the boundary. For a dump that a timebase
 reacquisition ended, the last drain is its closing, at most four blocks after
 the reacquisition unless its buffer still holds the ready dump being read out
 (see timebase). During the hold that follows, both buffers can be ready, but
-no short integration drains, so the walk takes both within the 1.80 ms it
-needs while stopped. While ``RUN`` is clear and the
+after the first few blocks no short integration drains, so the walk takes
+both within the 1.80 ms it needs while stopped. While ``RUN`` is clear and the
 drain is empty it walks both buffers, and it leaves the integrating buffer as
 soon as ``RUN`` is set, 16 blocks before the first drain can arrive. A buffer
 that no short integration has written since configuration holds no codewords
