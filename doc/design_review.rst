@@ -827,9 +827,11 @@ yet is marked open.
        the 1.31 ms interval the specification gives the integrating buffer.
      - Fixed with DR-68. The ended dump lands at its closing, at most four
        blocks after the reacquisition, and the scrubber walks its buffer as
-       a readout buffer from then on, within the 2.94 ms of the
-       specification's scrub table. Before the closing of a restart in ``B +
-       1`` to ``B + 14`` that buffer still holds the ready dump ``d - 1``.
+       a readout buffer from then on. During the hold both buffers can be
+       ready, but the drain is idle, so the walk takes both within the 1.80
+       ms of a stopped correlator, inside the 2.94 ms of the specification's
+       scrub table. Before the closing of a restart in ``B + 1`` to ``B +
+       14`` that buffer still holds the ready dump ``d - 1``.
      - ``sequencer_restart_hold`` bounds the closing in CI. No test measures
        the scrub walk after a reacquisition.
    * - DR-70
