@@ -365,4 +365,51 @@ loss of the dump two before the one integrating is taken without a count
 |---|---|---|
 | `sequencer_restart_hold` (unit, 34 restarts) | cb598d5's sequencer given the two new ports: 78 errors, e.g. `before k 1: at the restart dump 3 open 1, 1 closings`, `reset k 24: after the reset the record gives dump 4294967295`, `loss k 6: dump 2 counts 2 losses of dump 0`, `k 19: 0 opening walks at the restart` | pass; 32 errors with the next dump held through the readout of the closed dump, an intermediate form |
 | `sram_reset_landing_reopen` (unit) | not run (the controller is unchanged); closing-form headers in place of the walk: `0 landings after the opening walk, dump 0 expected` | pass, dump 0 lands at the walk and dump 1 at the closing, 19 channels with sums each |
-| `top-first-top_smoke` | pass | pass, 2 of 2 packets (7.10 ms in 8.3 min) |
+| `top-first-top_smoke` | pass | pass on 93a7c37's RTL, 2 of 2 packets (7.10 ms in 8.3 min) |
+| `make fit` | 74,396 COMB, 59,539 FF | 74,894 COMB (89%), 59,679 FF (71%), 144 DP16KD, every resource fits (e0079a2) |
+| `make check-tmr` | | 252 registers, 756 copies, 8,478 flip-flops, no block shares state (e0079a2) |
+
+Out of context, with everything flattened, the sequencer grew by 48 LUT4 and
+114 flip-flops (the record's dump number and the new flags), each drain lane
+by about 40 LUT4 (the opening walk and the loss's dump bit), and each
+controller's held-count store by 28 LUT4. In the image the record's voters
+add about 130 more, because the triplication cells keep their hierarchy.
+
+A scratch scenario, not committed, drove the case of DR-68 at the top level
+on 93a7c37's RTL: `reacquire_readout` with lanes 0, 4 and 8 renumbered 40
+blocks back, so that the timebase reacquires in block B(1) + 20 while dump 0
+is read out with two passes, and a `SOFT_RESET` of the core in the
+reacquired block 3720, during the hold. `tb_top` was run directly and its
+received packets grouped by dump:
+
+```
+landing check: sram0 buffer 1 landed at 3719.628 us, 3.822 us after channel 47 ended it
+write of 0x00000001 to 5 at 7.121 ms
+pass 0 dump 0: 13 packets, channels 0..12, bad CRC 1, flags {1: 13}
+pass 0 dump 1: 42 packets, channels 0..41, bad CRC 0, flags {5: 42}
+```
+
+Dump 1 lands at the reacquisition, and after the core reset the readout of
+dump 0 goes on until the new dump 0 writes buffer 0. Dump 1 is then sent with
+its own number and flags 0 and 2. The model does not follow a reacquisition,
+so its sums were not compared. The testbench also reported, 1530 us after the
+core reset, `DUMP_NUMBER 0, expected the block of the reset ... and 2`: the
+status snapshot of a block start that meets the core reset takes the reset
+dump number. The same line appears with the RTL before the repair.
+
+`make lint`, `make fourstate` (17,503 output changes, no unknown control
+output) and `make model-test` (185 passed) pass on e0079a2, as do
+`sequencer_length_test`, `sequencer_length_flight`, `drain_lane_idle_headers`,
+the `held_counts_*`, `held_landing_order`, the `sram_reset_landing_*` and
+`sram_landing_*` tests, `framer_packets`, `framer_count_flips`,
+`framer_count_double`, `framer_record_upset_use` and `restore_start_random`.
+`sram_reset_landing_core_zero_late`, `framer_record_upset`,
+`framer_summed_upset` and `framer_valid_upset` fail as listed.
+
+Not run: the full-size scenarios, `top_smoke` beyond its first two packets,
+the acceptance runs of `make top-repair`, the netlist smoke run, the fault
+campaigns (the new record register and flags are in no plan), place and
+route, and `make model`, since the controller's protocol is unchanged. No
+top-level scenario drives the opening walk (DR-67), the hold for the dump
+before the dump before (DR-66) or a late loss (DR-72), and none measures the
+scrub walk during a hold (DR-69).
