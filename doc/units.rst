@@ -1664,8 +1664,8 @@ took.
 The record is a ``tmr_reg`` of its own (``u_record``) that only configuration
 resets, holding the dump number with the fields. A core reset leaves it, and
 so does the opening of dump 0, so a dump that lands or waits in the framer
-across a core reset is sent with its own header. The next boundary moves it to
-dump 0. Its next state is taken from the sequencer's state, which the reset
+across a core reset is sent with its own header. The next boundary or close
+moves it on. Its next state is taken from the sequencer's state, which the reset
 clears asynchronously, but it changes only at a boundary or a close, one
 registered event a block at most, so a reset whose start meets that edge is
 the only way to tear it.
@@ -2170,8 +2170,8 @@ landed. The mark is set one cycle after the header is taken, so a second
 reset in that cycle loses the channel's end again, and the dump then never
 lands. The closing headers after a restart (``last_of_dump`` and ``lost``
 set) and headers of dump 0, which follows a start, never end the other
-buffer's dump, because the dump before them is abandoned or, for a closing
-header, was already taken by the framer. The opening walk of a restart in
+buffer's dump, because by then the dump before them is abandoned, has landed
+or has had the restart's opening walk. The opening walk of a restart in
 blocks ``B + 15`` to ``B + 31`` (``first_of_dump`` and ``lost`` without
 ``last_of_dump``) is an opening header, and ends the other buffer's dump for
 a channel whose short integration in the ended dump never came. A header with
