@@ -818,8 +818,9 @@ yet is marked open.
        That lasts at most four blocks after a reacquisition in ``B + 15`` to
        ``B + 18``, one block after one in ``B + 19`` to ``B + 31``, and while
        dump ``d - 1`` is still read out after one in ``B + 1`` to ``B + 14``.
-     - ``sequencer_restart_hold`` (a core reset during the hold) in CI. Not
-       run at the top level.
+     - ``sequencer_restart_hold`` (a core reset during the hold) in CI. A
+       top-level run of the case outside CI sent the first pass of dump 1
+       whole after the core reset (``runs/top_repairs.md``).
    * - DR-69
      - medium
      - Review of DR-64: during a hold the buffer of the held dump is not

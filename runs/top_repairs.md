@@ -386,16 +386,22 @@ received packets grouped by dump:
 landing check: sram0 buffer 1 landed at 3719.628 us, 3.822 us after channel 47 ended it
 write of 0x00000001 to 5 at 7.121 ms
 pass 0 dump 0: 13 packets, channels 0..12, bad CRC 1, flags {1: 13}
-pass 0 dump 1: 42 packets, channels 0..41, bad CRC 0, flags {5: 42}
+pass 0 dump 1: 65 packets, channels 0..255, bad CRC 0, flags {5: 65}
+dump link: 78 packets (77 good, 1 failing their CRC), 2 dumps, 0 cut short, ...
+simulated 36.905 ms
+RESULT dumps 2 packets 78 faults 1
 ```
 
 Dump 1 lands at the reacquisition, and after the core reset the readout of
-dump 0 goes on until the new dump 0 writes buffer 0. Dump 1 is then sent with
-its own number and flags 0 and 2. The model does not follow a reacquisition,
-so its sums were not compared. The testbench also reported, 1530 us after the
-core reset, `DUMP_NUMBER 0, expected the block of the reset ... and 2`: the
-status snapshot of a block start that meets the core reset takes the reset
-dump number. The same line appears with the RTL before the repair.
+dump 0 goes on until the new dump 0 writes buffer 0, where its packet in
+progress ends with a complemented CRC. The first pass of dump 1 then follows
+whole, channels 0 to 63 in order and the status packet, each with dump number
+1 and flags 0 and 2 (36.9 ms simulated in 42 min). The model does not follow a
+reacquisition, so its sums were not compared. The testbench's one fault is a
+line 1530 us after the core reset, `DUMP_NUMBER 0, expected the block of the
+reset ... and 2`: the status snapshot of a block start that meets the core
+reset takes the reset dump number. The same line appears with the RTL before
+the repair, whose run of this case sent no packet of dump 1.
 
 `make lint`, `make fourstate` (17,503 output changes, no unknown control
 output) and `make model-test` (185 passed) pass on e0079a2, as do
