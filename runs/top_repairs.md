@@ -400,8 +400,10 @@ whole, channels 0 to 63 in order and the status packet, each with dump number
 reacquisition, so its sums were not compared. The testbench's one fault is a
 line 1530 us after the core reset, `DUMP_NUMBER 0, expected the block of the
 reset ... and 2`: the status snapshot of a block start that meets the core
-reset takes the reset dump number. The same line appears with the RTL before
-the repair, whose run of this case sent no packet of dump 1.
+reset takes the reset dump number. A run of the same case on cb598d5's RTL,
+with the acceptance test that is being written apart from this repair, gave
+the same line and sent no packet of dump 1 (`TIMEOUT after 50.0 ms with 1 of 2
+dumps`, 13 packets).
 
 `make lint`, `make fourstate` (17,503 output changes, no unknown control
 output) and `make model-test` (185 passed) pass on e0079a2, as do
