@@ -365,7 +365,7 @@ loss of the dump two before the one integrating is taken without a count
 |---|---|---|
 | `sequencer_restart_hold` (unit, 34 restarts) | cb598d5's sequencer given the two new ports: 78 errors, e.g. `before k 1: at the restart dump 3 open 1, 1 closings`, `reset k 24: after the reset the record gives dump 4294967295`, `loss k 6: dump 2 counts 2 losses of dump 0`, `k 19: 0 opening walks at the restart` | pass; 32 errors with the next dump held through the readout of the closed dump, an intermediate form |
 | `sram_reset_landing_reopen` (unit) | not run (the controller is unchanged); closing-form headers in place of the walk: `0 landings after the opening walk, dump 0 expected` | pass, dump 0 lands at the walk and dump 1 at the closing, 19 channels with sums each |
-| `top-first-top_smoke` | pass | pass on 93a7c37's RTL, 2 of 2 packets (7.10 ms in 8.3 min) |
+| `top-first-top_smoke` | pass | pass on e0079a2, 2 of 2 packets (7.10 ms in 7.0 min), and on 93a7c37 |
 | `make fit` | 74,396 COMB, 59,539 FF | 74,894 COMB (89%), 59,679 FF (71%), 144 DP16KD, every resource fits (e0079a2) |
 | `make check-tmr` | | 252 registers, 756 copies, 8,478 flip-flops, no block shares state (e0079a2) |
 
