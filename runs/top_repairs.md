@@ -406,13 +406,10 @@ the same line and sent no packet of dump 1 (`TIMEOUT after 50.0 ms with 1 of 2
 dumps`, 13 packets).
 
 `make lint`, `make fourstate` (17,503 output changes, no unknown control
-output) and `make model-test` (185 passed) pass on e0079a2, as do
-`sequencer_length_test`, `sequencer_length_flight`, `drain_lane_idle_headers`,
-the `held_counts_*`, `held_landing_order`, the `sram_reset_landing_*` and
-`sram_landing_*` tests, `framer_packets`, `framer_count_flips`,
-`framer_count_double`, `framer_record_upset_use` and `restore_start_random`.
-`sram_reset_landing_core_zero_late`, `framer_record_upset`,
-`framer_summed_upset` and `framer_valid_upset` fail as listed.
+output) and `make model-test` (185 passed) pass on e0079a2. `make unit` on
+e0079a2 passes 88 tests and fails only its eight listed misses, each with the
+lines it gave before (`framer_valid_upset` stops after 20 packets,
+`held_review_refresh_count` counts no refresh error, and so on).
 
 Not run: the full-size scenarios, `top_smoke` beyond its first two packets,
 the acceptance runs of `make top-repair`, the netlist smoke run, the fault
