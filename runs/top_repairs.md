@@ -407,9 +407,10 @@ dumps`, 13 packets).
 
 `make lint`, `make fourstate` (17,503 output changes, no unknown control
 output) and `make model-test` (185 passed) pass on e0079a2. `make unit` on
-e0079a2 passes 88 tests and fails only its eight listed misses, each with the
-lines it gave before (`framer_valid_upset` stops after 20 packets,
-`held_review_refresh_count` counts no refresh error, and so on).
+e0079a2 passes 88 tests and fails only its eight listed misses, in the ways
+their known issues describe (`framer_valid_upset` stops after 20 packets,
+`held_review_refresh_count` counts no refresh error, and so on). They were not
+run again on cb598d5 for a line-by-line comparison.
 
 Not run: the full-size scenarios, `top_smoke` beyond its first two packets,
 the acceptance runs of `make top-repair`, the netlist smoke run, the fault
