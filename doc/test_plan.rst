@@ -772,7 +772,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        the next dump (DR-72).
      - timebase, DR-64, DR-66 to DR-68, DR-72
      - CI
-     - passing on c77308a; failed on 01d89c2's sequencer, given a closing
+     - passing on e0079a2; failed on 01d89c2's sequencer, given a closing
        output at its old time (47 errors, for example ``dump 2 opens while
        the framer reads a dump of its parity`` and ``the framer takes dump 1,
        expected 0``); fails on cb598d5's sequencer, given the two new ports
@@ -907,7 +907,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        integration in it.
      - DR-67
      - CI
-     - passing on c77308a; with closing-form headers in place of the opening
+     - passing on e0079a2; with closing-form headers in place of the opening
        walk dump 0 never lands (``0 landings after the opening walk``)
    * - ``sram_reset_landing_lost_opening``
      - Controller alone. A start abandons dump 1 with 31 channels ended,

@@ -414,8 +414,9 @@ run again on cb598d5 for a line-by-line comparison.
 
 Not run: the full-size scenarios, `top_smoke` beyond its first two packets,
 the acceptance runs of `make top-repair`, the netlist smoke run, the fault
-campaigns (the new record register and flags are in no plan), place and
-route, and `make model`, since the controller's protocol is unchanged. No
+campaigns (the new record register and flags are in no plan, and the plans'
+bits in the sequencer's `u_state` beyond the moved record fields now land on
+other fields), place and route, and `make model`, since the controller's protocol is unchanged. No
 top-level scenario drives the opening walk (DR-67), the hold for the dump
 before the dump before (DR-66) or a late loss (DR-72), and none measures the
 scrub walk during a hold (DR-69).
