@@ -339,16 +339,15 @@ Special cases:
   there with the short integrations completed before it and carries flag bits 0
   and 2.
   The next dump opens with the first block of the new timebase unless the
-  framer is reading out a dump, or the dump before the one that ended may
-  still land and be taken. The dump being read can be the dump before the one
-  that ended, whose buffer the next dump would write, or the dump before
-  that, whose buffer the closing of the ended dump takes (below). The
-  readout of the ended dump itself, which follows once it is closed, holds
-  nothing. The dump before has ended in every channel but may not yet have
-  landed when the reacquisition falls in blocks ``B + 15`` to ``B + 18`` of a
-  dump opened at boundary ``B``. The next dump is then held back and opens at the first
-  block start after the readout has ended and, after such a reacquisition,
-  block ``B + 18`` has passed. After a reacquisition in blocks ``B + 19`` to
+  framer is reading out the dump before the one that ended, whose buffer the
+  next dump would write, or the dump before that, whose buffer the closing of
+  the ended dump takes (below), or the dump before may still land and be
+  taken. The readout of the ended dump itself, which follows once it is
+  closed, holds nothing. The dump before has ended in every channel but may
+  not yet have landed when the reacquisition falls in blocks ``B + 15`` to
+  ``B + 18`` of a dump opened at boundary ``B``. The next dump is then held
+  back and opens at the first block start after the readout has ended and,
+  after such a reacquisition, block ``B + 18`` has passed. After a reacquisition in blocks ``B + 19`` to
   ``B + 31`` it is held for at least one block, so that the framer can take
   the dump before first (below). Blocks are counted as block starts since
   the boundary, whatever numbers the new timebase gives them, and a further
