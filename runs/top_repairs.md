@@ -359,12 +359,15 @@ B + 15 to B + 31 that does not close at once sends an opening walk of lost
 headers with `first_of_dump` and without `last_of_dump`, which the controller
 takes as opening headers that end dump d for a channel whose end is missing. A
 loss of the dump two before the one integrating is taken without a count
-(8da5113, c77308a, 93a7c37).
+(8da5113, c77308a, 93a7c37, e0079a2). Until its close, the ended dump is still
+lost to a core reset, as a dump not yet drained: for at most four blocks after
+a reacquisition in B + 15 to B + 18, one block after one in B + 19 to B + 31,
+and, after one in B + 1 to B + 14, while dump d - 1 is still read out.
 
-| Check | Before (cb598d5) | After (93a7c37) |
+| Check | Before (cb598d5) | After |
 |---|---|---|
-| `sequencer_restart_hold` (unit, 34 restarts) | cb598d5's sequencer given the two new ports: 78 errors, e.g. `before k 1: at the restart dump 3 open 1, 1 closings`, `reset k 24: after the reset the record gives dump 4294967295`, `loss k 6: dump 2 counts 2 losses of dump 0`, `k 19: 0 opening walks at the restart` | pass; 32 errors with the next dump held through the readout of the closed dump, an intermediate form |
-| `sram_reset_landing_reopen` (unit) | not run (the controller is unchanged); closing-form headers in place of the walk: `0 landings after the opening walk, dump 0 expected` | pass, dump 0 lands at the walk and dump 1 at the closing, 19 channels with sums each |
+| `sequencer_restart_hold` (unit, 34 restarts) | cb598d5's sequencer given the two new ports: 78 errors, e.g. `before k 1: at the restart dump 3 open 1, 1 closings`, `reset k 24: after the reset the record gives dump 4294967295`, `loss k 6: dump 2 counts 2 losses of dump 0`, `k 19: 0 opening walks at the restart` | pass on e0079a2; 32 errors with the next dump held through the readout of the closed dump, an intermediate form |
+| `sram_reset_landing_reopen` (unit) | not run (the controller is unchanged); closing-form headers in place of the walk: `0 landings after the opening walk, dump 0 expected` | pass on e0079a2, dump 0 lands at the walk and dump 1 at the closing, 19 channels with sums each |
 | `top-first-top_smoke` | pass | pass on e0079a2, 2 of 2 packets (7.10 ms in 7.0 min), and on 93a7c37 |
 | `make fit` | 74,396 COMB, 59,539 FF | 74,894 COMB (89%), 59,679 FF (71%), 144 DP16KD, every resource fits (e0079a2) |
 | `make check-tmr` | | 252 registers, 756 copies, 8,478 flip-flops, no block shares state (e0079a2) |
@@ -416,7 +419,9 @@ Not run: the full-size scenarios, `top_smoke` beyond its first two packets,
 the acceptance runs of `make top-repair`, the netlist smoke run, the fault
 campaigns (the new record register and flags are in no plan, and the plans'
 bits in the sequencer's `u_state` beyond the moved record fields now land on
-other fields), place and route, and `make model`, since the controller's protocol is unchanged. No
-top-level scenario drives the opening walk (DR-67), the hold for the dump
-before the dump before (DR-66) or a late loss (DR-72), and none measures the
-scrub walk during a hold (DR-69).
+other fields), place and route, and `make model`, since the controller's
+protocol is unchanged. No top-level scenario drives the opening walk (DR-67),
+the hold for the dump before the dump before (DR-66) or a late loss (DR-72),
+and none measures the scrub walk during a hold (DR-69). The scratch run used
+93a7c37's RTL, which sent the opening walk to the unheaded channels only; it
+has no opening walk.
