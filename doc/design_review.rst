@@ -752,7 +752,10 @@ yet is marked open.
        and recorded once the framer has taken the dump before (DR-66 to
        DR-68).
      - ``reacquire_readout`` and ``reacquire_readout_late`` in ``make
-       top-repair``, failing before; ``sequencer_restart_hold`` in CI.
+       top-repair``, failing before and passing on 87231a1; on e0079a2 both
+       fail on dump 0's status packets, whose SRAM error counts take the
+       scrub of never-written words of buffer 1 (README known issue 23);
+       ``sequencer_restart_hold`` in CI.
    * - DR-65
      - serious
      - After a core reset in dump 0 the ended marks of the abandoned dump 0

@@ -317,13 +317,18 @@ test names. A test stays open until the testbench runs its scenario.
      - full (``make top-repair``)
      - passing on 87231a1, 130 of 130 packets; failed on 01d89c2: dump 0's
        second packet read zeros for antenna 8 with itself and had a
-       complemented CRC (3952 us), and the rest of dump 0 was lost
+       complemented CRC (3952 us), and the rest of dump 0 was lost; failing on
+       e0079a2, 128 of 130 packets equal, both status packets of dump 0
+       counting SRAM errors (memories 3 and 4: 3024 corrected, 65,535
+       uncorrectable) from the scrub of buffer 1, which the partial dump 1
+       now makes ready during that readout (README known issue 23)
    * - ``reacquire_readout_late``
      - The same with the renumbering in block B(1) + 5.
      - timebase, readout deadline
      - full (``make top-repair``)
      - passing on 87231a1, 130 of 130 packets; failed on 01d89c2 as
-       ``reacquire_readout``
+       ``reacquire_readout``; failing on e0079a2 as ``reacquire_readout``
+       (3348 corrected)
    * - ``core_reset_short_zero``
      - M = 24 with one pass, lanes 0, 7 and 11 enabled, lane 7 33 us late and
        outside the group, the start block four blocks before B(1). A core

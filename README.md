@@ -391,7 +391,16 @@ from this run.
       ended mark; how often is not known.
     - With `RUN` clear the scrubber counts no errors in a buffer that no short
       integration has written since configuration, and counts every error in
-      one that has, words never written included.
+      one that has, words never written included. Since a dump ended by a
+      reacquisition lands at once (e0079a2), a partial dump that is the first
+      use of its buffer makes it ready during the readout of the dump before,
+      and the scrub's errors from its never-written words enter that dump's
+      status packets: `reacquire_readout` and `reacquire_readout_late` fail
+      on e0079a2 with 128 of 130 packets equal, SRAM memories 3 and 4
+      counting about 3,000 corrected and 65,535 uncorrectable words. Before,
+      the same errors were counted in the ended dump's own status, which no
+      test compares. Counting a scrubbed word only when its channel's flag
+      is set would end both.
     - The SRAM read capture registers cannot go into the I/O cells, because an
       ECP5 I/O cell has one clock and the data pads' output registers take
       `clk_sram` while the capture takes `clk_cap`. `make sram-pads` holds them
