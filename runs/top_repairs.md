@@ -369,8 +369,21 @@ and, after one in B + 1 to B + 14, while dump d - 1 is still read out.
 | `sequencer_restart_hold` (unit, 34 restarts) | cb598d5's sequencer given the two new ports: 78 errors, e.g. `before k 1: at the restart dump 3 open 1, 1 closings`, `reset k 24: after the reset the record gives dump 4294967295`, `loss k 6: dump 2 counts 2 losses of dump 0`, `k 19: 0 opening walks at the restart` | pass on e0079a2; 32 errors with the next dump held through the readout of the closed dump, an intermediate form |
 | `sram_reset_landing_reopen` (unit) | not run (the controller is unchanged); closing-form headers in place of the walk: `0 landings after the opening walk, dump 0 expected` | pass on e0079a2, dump 0 lands at the walk and dump 1 at the closing, 19 channels with sums each |
 | `top-first-top_smoke` | pass | pass on e0079a2, 2 of 2 packets (7.10 ms in 7.0 min), and on 93a7c37 |
+| `reacquire_readout` (`make top-repair`) | pass on 87231a1, 130 of 130 | fails on e0079a2: 128 of 130 equal, `line 65: dump 0 pass 0 status of epoch 0 differs`, `memory 3: expected (0, 0), received (3024, 65535)` (59.30 ms in 68.9 min) |
+| `reacquire_readout_late` | pass on 87231a1, 130 of 130 | fails on e0079a2 the same way, `received (3348, 65535)` (59.30 ms in 67.5 min) |
 | `make fit` | 74,396 COMB, 59,539 FF | 74,894 COMB (89%), 59,679 FF (71%), 144 DP16KD, every resource fits (e0079a2) |
 | `make check-tmr` | | 252 registers, 756 copies, 8,478 flip-flops, no block shares state (e0079a2) |
+
+The two acceptance runs of DR-64 now fail on dump 0's status packets. Dump 1
+is the first use of buffer 1 and wrote 20 of its 64 channels before the
+reacquisition. It now lands at once, so buffer 1 is ready and the scrubber
+walks it during dump 0's readout, and its never-written words, pseudo-random
+in the SRAM model, count as errors in SRAM memories 3 and 4, as the listed
+scrub issue allows (README known issue 23). With the close at the held
+opening the same counts fell into dump 1's status, which no test compares.
+Counting a scrubbed word only when its channel's flag is set would end both
+failures. It was not made, since it takes a table lookup for every scrub in
+the controller's decision, and its runs would not have ended in time.
 
 Out of context, with everything flattened, the sequencer grew by 48 LUT4 and
 114 flip-flops (the record's dump number and the new flags), each drain lane
