@@ -157,6 +157,11 @@ UNIT_TB_sram_reset_landing := tb_sram_reset_landing
 UNIT_RTL_sram_reset_landing := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
 
+# both controllers, a core reset between their landings of one dump
+UNIT_TB_sram_core_landing := tb_sram_core_landing
+UNIT_RTL_sram_core_landing := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
+  rtl/sram/sram_ctrl.sv
+
 UNIT_TB_restore_start := tb_restore_start
 UNIT_RTL_restore_start := $(UNIT_COMMON) rtl/lane/crc32_d8.sv rtl/ctrl/spi_regs.sv rtl/sram/sram_copy.sv \
   rtl/sram/sram_readout.sv rtl/sram/sram_table.sv rtl/sram/sram_ctrl.sv
@@ -177,7 +182,9 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   held_review_reset framer_summed_upset framer_valid_upset sram_landing_scrub sram_landing_reset_pause \
   sram_landing_reset_cut sram_reset_landing_lost_header sram_reset_landing_copy sram_reset_landing_orphan \
   sram_reset_landing_orphan_lost sram_reset_landing_lost_opening sram_reset_landing_short_zero sram_reset_landing_core_zero \
-  sram_reset_landing_core_zero_sram sram_reset_landing_core_zero_late framer_record_upset \
+  sram_reset_landing_core_zero_sram sram_reset_landing_core_zero_late sram_reset_landing_reacquire_zero \
+  sram_reset_landing_core_cut_lost sram_core_landing_split sram_core_landing_split_odd sram_core_landing_split_queued \
+  framer_record_upset \
   framer_record_upset_use restore_start_random lane_outage_relock framer_landing_split framer_packet_idle
 
 UNIT_BUILD_lane_outage_relock := lane_outage
@@ -362,6 +369,16 @@ UNIT_BUILD_sram_reset_landing_core_zero_sram := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_core_zero_sram := +test=core_zero_sram
 UNIT_BUILD_sram_reset_landing_core_zero_late := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_core_zero_late := +test=core_zero_late
+UNIT_BUILD_sram_reset_landing_reacquire_zero := sram_reset_landing
+UNIT_ARGS_sram_reset_landing_reacquire_zero := +test=reacquire_zero
+UNIT_BUILD_sram_reset_landing_core_cut_lost := sram_reset_landing
+UNIT_ARGS_sram_reset_landing_core_cut_lost := +test=core_cut_lost
+UNIT_BUILD_sram_core_landing_split := sram_core_landing
+UNIT_ARGS_sram_core_landing_split := +test=split
+UNIT_BUILD_sram_core_landing_split_odd := sram_core_landing
+UNIT_ARGS_sram_core_landing_split_odd := +test=split_odd
+UNIT_BUILD_sram_core_landing_split_queued := sram_core_landing
+UNIT_ARGS_sram_core_landing_split_queued := +test=split_queued
 UNIT_BUILD_framer_record_upset := framer_record
 UNIT_BUILD_framer_record_upset_use := framer_record
 UNIT_ARGS_framer_record_upset_use := +upset_at_use
@@ -375,7 +392,8 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
 UNIT_KNOWN_FAIL := held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table \
-  framer_summed_upset framer_valid_upset framer_record_upset sram_reset_landing_core_zero_late
+  framer_summed_upset framer_valid_upset framer_record_upset sram_reset_landing_core_zero_late \
+  sram_reset_landing_reacquire_zero sram_reset_landing_core_cut_lost sram_core_landing_split_queued
 
 unit:
 	mkdir -p $(UNIT_DIR)

@@ -590,12 +590,94 @@ module tb_sram_reset_landing;
     else check_dump(0, kept);
   endtask
 
+  // A reacquisition in block B(1) + 6 discards the last short integration of
+  // dump 0 in every channel with s above 6, so dump 0 never lands, and the
+  // restart closes dump 1 with a lost header alone in every channel. Dump 2
+  // opens at once in buffer 0, here with two short integrations per channel
+  // in place of at least 64, every opening header still ahead of the first
+  // end. The 14 ends of dump 0 must not count for it, so it lands only with
+  // its 32nd end, holding both short integrations in every channel.
+  localparam int REACQUIRE_BLOCK = 6;
+
+  task automatic run_reacquire_zero();
+    bit none [32];
+    int earlier, early_ends;
+
+    foreach (none[u]) none[u] = 1'b0;
+    start();
+    for (int index = 0; index < 32; index++) put_integration(0, order_u(index), 1'b1, 1'b0, 20);
+    for (int index = 0; index < 32; index++) begin
+      automatic logic [4:0] u = order_u(index);
+      if (u[3:0] <= 4'(REACQUIRE_BLOCK)) put_integration(0, u, 1'b0, 1'b1, 21);
+    end
+    repeat (6000) @(posedge clk_sram);
+    if (landed != 0) fail("dump 0 landed without the ends of its late channels");
+
+    for (int u = 0; u < 32; u++) put(header_of(1, 5'(u), 1'b1, 1'b1, 1'b1));
+    wait_landed(1, 200.0e6);
+    if (landed != 1) fail($sformatf("%0d landings after the closing headers of dump 1, 1 expected", landed));
+    else check_dump(1, none);
+
+    earlier = landed;
+    early_ends = 0;
+    for (int index = 0; index < 32; index++) put_integration(2, order_u(index), 1'b1, 1'b0, 22);
+    for (int index = 0; index < 31; index++) begin
+      put_integration(2, order_u(index), 1'b0, 1'b1, 23);
+      if (landed != earlier && early_ends == 0) early_ends = index + 1;
+    end
+    no_landing_yet(earlier, "dump 2");
+    if (early_ends != 0) fail($sformatf("dump 2 was reported landed by its end %0d of 32", early_ends));
+    put_integration(2, order_u(31), 1'b0, 1'b1, 23);
+    wait_landed(earlier + 1, 200.0e6);
+    if (landed != earlier + 1)
+      fail($sformatf("%0d landings after the last end of dump 2, 1 expected", landed - earlier));
+    else check_every_sum(2, '{22, 23});
+  endtask
+
+  // A core reset cuts the short integration of u = 8 in dump 2, in buffer 0,
+  // and the first header after it is the lost header of u = 8 in the new
+  // dump 0, as with RUN cleared about the reset. That header ends u = 8 in
+  // dump 0, which must land with the 32nd end, u = 8 reading as zeros.
+  task automatic run_core_cut_lost();
+    bit kept [32];
+    int earlier;
+
+    start();
+    whole_dump(0, 0);
+    whole_dump(1, 1);
+    for (int index = 0; index < 16; index++) put_integration(2, order_u(index), 1'b1, 1'b1, 2);
+    put(header(2, CUT_U, 1'b0));
+    for (int product = 0; product < PRODUCTS / 2; product++) put(sum_word(2, CUT_U, product));
+    repeat (6000) @(posedge clk_sram);
+    if (landed != 2) fail("the abandoned dump 2 landed");
+    core_reset();
+
+    earlier = landed;
+    foreach (kept[u]) kept[u] = 1'b1;
+    kept[CUT_U] = 1'b0;
+    put(header(0, CUT_U, 1'b1));
+    for (int index = 17; index < 47; index++) begin
+      automatic logic [4:0] u = order_u(index % 32);
+      put(header(0, u, 1'b0));
+      put_sums(0, u);
+    end
+    no_landing_yet(earlier, "dump 0");
+    put(header(0, order_u(15), 1'b0));
+    put_sums(0, order_u(15));
+    wait_landed(earlier + 1, 200.0e6);
+    if (landed != earlier + 1)
+      fail($sformatf("%0d landings after the last end of dump 0, 1 expected", landed - earlier));
+    else check_dump(0, kept);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "lost_header";
     if (test inside {"lost_header", "copy", "orphan", "orphan_lost"}) run_test();
     else if (test == "lost_opening") run_lost_opening();
     else if (test == "short_zero") run_short_zero();
     else if (test inside {"core_zero", "core_zero_sram", "core_zero_late"}) run_core_zero();
+    else if (test == "reacquire_zero") run_reacquire_zero();
+    else if (test == "core_cut_lost") run_core_cut_lost();
     else fail($sformatf("unknown test %s", test));
     if (errors == 0) $display("PASS sram_reset_landing_%s", test);
     $finish;
