@@ -811,7 +811,7 @@ yet is marked open.
        most of its channels still add.
      - Open. Proposed: take the old marks per channel, or end ``old_marks``
        at the first header of dump 2.
-     - None yet.
+     - ``sram_reset_landing_reacquire_zero``, failing, listed.
    * - DR-71
      - serious
      - Review of DR-65: a core reset between the two controllers' landings of
@@ -822,7 +822,10 @@ yet is marked open.
        two controllers then differ.
      - Open. Proposed: a core reset drops the short integration in progress
        without ending its channel, as an SRAM reset does.
-     - None yet.
+     - ``sram_core_landing_split_queued``, failing, listed: the counts stay
+       apart when the second controller is a channel behind.
+       ``sram_core_landing_split`` and ``_split_odd`` pass, since the cut
+       lands the dump in the second controller as well.
    * - DR-72
      - minor
      - Review of DR-64 and DR-65, gaps in the documents: whether block
@@ -846,7 +849,7 @@ yet is marked open.
        drain deadline.
      - Open. Proposed: the start flag keeps such a header from counting as
        an abort.
-     - None yet.
+     - ``sram_reset_landing_core_cut_lost``, failing, listed.
    * - DR-74
      - serious
      - Found by the datapath campaign on 87231a1 (run 3): one upset of an SRAM

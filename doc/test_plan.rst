@@ -935,6 +935,65 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - failing, listed in ``UNIT_KNOWN_FAIL`` (known issue 23):
        ``FAIL at 1495.390 us: dump 0 landed by its 31st channel``, since the
        walk after the reset counts the 17 old marks again
+   * - ``sram_reset_landing_reacquire_zero``
+     - Controller alone, after configuration. Dump 0 holds two short
+       integrations in the channels of s = 0 to 6 and only its first in the
+       others, as a reacquisition in block B(1) + 6 leaves it, so it must not
+       land. The restart closes dump 1 with a header with ``first_of_dump``,
+       ``last_of_dump`` and ``lost`` in every channel, and dump 1 must land
+       with every channel read as zeros. Dump 2 then has two short
+       integrations per channel in buffer 0. It must not land by its 31st end,
+       must land after the 32nd, and every sum and held count must read back
+       as its two short integrations.
+     - DR-70
+     - CI
+     - failing on 87231a1, listed in ``UNIT_KNOWN_FAIL`` (known issue 23):
+       ``FAIL at 3166.857 us: dump 2 was reported landed by its end 19 of
+       32``, since the 14 ends of dump 0 still count for buffer 0, and 14
+       channels then hold a summed count of one
+   * - ``sram_reset_landing_core_cut_lost``
+     - Controller alone. Dumps 0 and 1 land, and a core reset cuts the short
+       integration of u = 8 in dump 2, buffer 0. The first header after it is
+       the lost header of u = 8 in the new dump 0 (``first_of_dump``,
+       ``last_of_dump`` and ``lost``), and the other 31 channels have one
+       short integration each. Dump 0 must not land by its 31st end, must land
+       after the 32nd, and must read zeros and a summed count of zero in u = 8
+       and its sums in every other channel.
+     - DR-73
+     - CI
+     - failing on 87231a1, listed in ``UNIT_KNOWN_FAIL`` (known issue 23):
+       ``FAIL at 3403.668 us: 0 landings after the last end of dump 0, 1
+       expected``, since the lost header is taken as the abort of the cut
+       short integration and u = 8 never ends dump 0. With that header not
+       lost, the same run passes.
+   * - ``sram_core_landing_split``
+     - Both controllers, one short integration per channel and dump. SRAM 0
+       lands dump 2, and a core reset falls while SRAM 1 has taken the header
+       and half the sums of its last channel, u = 31. The new dump 0 has one
+       short integration per channel in both. It must land in each controller
+       at its 32nd end and not before, with a summed count of one and the
+       sums of the new dump in every channel, and the two controllers must
+       report the same number of landed dumps.
+     - DR-71
+     - CI
+     - passing on 87231a1: SRAM 1 lands dump 2 when the first header of the
+       new epoch cuts u = 31, so each controller reports three landings
+       before the new dump 0 and four after it
+   * - ``sram_core_landing_split_odd``
+     - As ``_split`` with the reset in dump 1, whose buffer the new dump 0
+       does not share.
+     - DR-71
+     - CI
+     - passing on 87231a1, two and three landings in each controller
+   * - ``sram_core_landing_split_queued``
+     - As ``_split``, with SRAM 1 one channel behind: the reset falls in the
+       short integration of u = 15, and the header of u = 31 never reaches
+       the controller.
+     - DR-71
+     - CI
+     - failing on 87231a1, listed in ``UNIT_KNOWN_FAIL`` (known issue 23):
+       ``FAIL at 10617.980 us: the controllers report 4 and 3 landed dumps``,
+       since SRAM 1 never lands dump 2 while SRAM 0 did before the reset
    * - ``framer_record_upset``
      - Framer and dump sequencer joined by the record port, a dump of empty
        channels sent in two passes. One bit of the lost-count word of

@@ -332,3 +332,100 @@ so their bits in the controller's `u_state` and `u_kept` above the removed
 field land one field off, and `u_start` and its chains are in no plan. No
 placement or routing was run, and neither were `make top-repair`, the other
 top-level scenarios nor the full `top_smoke`.
+
+## Acceptance tests for DR-70, DR-71 and DR-73
+
+DR-70 and DR-71, from the review of the dump 0 start (DR-65), and DR-73,
+found with its repair, are about what the SRAM controllers count after a
+start. Each shows at the controller, so each got a
+unit test written from the specification's reset table and dumps and
+readout, the interface document's meetings of an SRAM reset with a landing,
+and the landing rules of the unit document. They ran on 325ae06, whose RTL is
+87231a1's. No top-level scenario was written.
+
+`sram_reset_landing_reacquire_zero` (DR-70) drives controller 0 through a
+dump 0 that a reacquisition in block B(1) + 6 leaves without the ends of
+channels with s above 6, the closing headers of dump 1, and a dump 2 of two
+short integrations per channel. Dump 2 must land at its 32nd end and read back
+both short integrations. `sram_reset_landing_core_cut_lost` (DR-73) cuts u = 8
+in dump 2 with a core reset and sends its lost header as the first header of
+the new dump 0. Dump 0 must land at its 32nd end with u = 8 empty.
+`sram_core_landing_split` (DR-71) runs both controllers and puts the core
+reset after SRAM 0 has landed dump 2 and while SRAM 1 is halfway through its
+last channel, u = 31. `_split_odd` does the same in dump 1, and
+`_split_queued` with SRAM 1 a channel behind, in u = 15. The new dump 0 must
+land in each controller at its 32nd end with its own sums and counts, and both
+must report the same number of landed dumps, as the framer's pairing of the
+two landing counts needs.
+
+| Test | Finding | 325ae06 (87231a1's RTL) |
+|---|---|---|
+| `sram_reset_landing_reacquire_zero` | DR-70 | fails: dump 2 lands by its 19th end, 14 channels copied with one summed short integration |
+| `sram_reset_landing_core_cut_lost` | DR-73 | fails: dump 0 never lands |
+| `sram_core_landing_split` | DR-71 | passes: 3 and 3 landings before the new dump 0, 4 and 4 after |
+| `sram_core_landing_split_odd` | DR-71 | passes: 2 and 2, then 3 and 3 |
+| `sram_core_landing_split_queued` | DR-71 | fails: 4 and 3 landings |
+
+```
+sram_reset_landing_reacquire_zero:
+  dump_ready_toggle at 1354.679 us, landing 1
+  dump 1: 0 channels with sums, wrong sums 0, wrong zeros 0, wrong counts 0, stale 0
+  dump_ready_toggle at 2760.392 us, landing 2
+  FAIL at 3166.857 us: dump 2 landed by its 31st channel
+  FAIL at 3166.857 us: dump 2 was reported landed by its end 19 of 32
+  FAIL at 4174.380 us: dump 2 u 9: summed count 1 and dropped count 0, expected 2 and 0
+  dump 2: 17408 sums read, wrong sums 0, wrong counts 14, stale 0
+sram_reset_landing_core_cut_lost:
+  core reset from 2300.790 us
+  FAIL at 3403.668 us: 0 landings after the last end of dump 0, 1 expected
+sram_core_landing_split_queued:
+  sram0 dump_ready_toggle at 2679.685 us, landing 3
+  core reset from 2679.698 us
+  after 31 ends of the new dump 0: sram0 3 landings, sram1 2 (2 and 2 before dump 2)
+  after 32 ends of the new dump 0: sram0 4 landings, sram1 3
+  FAIL at 10617.980 us: the controllers report 4 and 3 landed dumps
+```
+
+DR-70 and DR-73 fail for the reasons their rows give. The 14 ends of the dump 0
+that never landed keep counting for buffer 0, because `old_marks` lasts until
+buffer 0 lands and the headers of dump 2 clear the marks without lowering the
+count. The lost header of u = 8 is taken as the abort of the cut short
+integration, so u = 8 never ends the new dump 0. Two control runs from a
+scratch copy of the testbench pass on the same RTL: the DR-70 sequence without
+the ends of dump 0, and the DR-73 sequence with the first header not lost.
+
+DR-71 fails only when the second controller is a whole short integration
+behind. In the row's own case the first header of the new epoch cuts u = 31
+in SRAM 1 and ends it there, as a cut ends a channel in the unit document, so
+SRAM 1 lands dump 2 at 2700.337 us, 20.6 us after the reset. Both controllers
+then report the same landings, and the new dump 0 lands at its 32nd end in
+both with the right counts, in either parity. No phantom end was seen. A
+variant with the split in the configuration's dump 0, while `old_marks` is set,
+was run once and gave the same and was not kept. When SRAM 1 is in u = 15 at
+the reset, the header of u = 31 is lost with the FIFO, SRAM 1 never lands dump
+2 and the counts stay one apart. In the top-level runs above, SRAM 1 landed
+about 17 us after SRAM 0, less than the 27 us of one short integration at one
+sum a frame, so that case needs SRAM 1 delayed further than those runs show.
+
+The row's own case still leaves a question the tests do not settle. The reset
+table abandons the dump before a core reset whose last channels had not been
+drained, and the model sends no dump that was not ready at the reset. SRAM 1's
+landing of dump 2 after the reset keeps the landing counts paired, but the
+framer would then start a readout of that dump, whose record the core reset
+has cleared. Which of the two the documents want is not written down. The
+unit tests have no framer, and a top-level scenario would need the reset in the
+17 us between the two landings, which the model refuses inside its guard band
+of three blocks around a dump becoming ready.
+
+The new checks of `tb_sram_core_landing` were each seen to fail once on a
+scratch copy: the count of landings at the 32nd end when SRAM 1 is not sent
+its last channel (`sram1: 0 landings at the 32nd end of the new dump 0,
+expected one`), the held counts against an expected summed count of two (32
+wrong counts in each controller), and the sums against another tag (17,408
+wrong sums in each controller). The landing-count comparison fails on the
+RTL in `_split_queued`.
+
+`make unit` on 325ae06 passes 89 tests and fails the eleven of
+`UNIT_KNOWN_FAIL`, in 19 minutes with two jobs beside other simulations.
+Nothing else was run: no lint or four-state run (no RTL changed), no
+top-level scenario and no synthesis.
