@@ -77,13 +77,16 @@ check-merges: $(SYNTH_JSON)
 # the summary and the picture are made either way and the target then fails.
 # The reference is placed for wirelength alone, which on 8cf97fc's RTL gave
 # 10 to 13% less wire than timing-driven placement (runs/pnr_route.md). The
-# refinement of the repaired placement and router2 are timing-driven, which
-# on 1a985a2's seed 1 raised every clock by a fifth to a half for 29% more
-# router time (runs/pnr_timing_driven.md). router2 takes its alternative
-# weights, and a net may leave its bounding box by 16 tiles instead of 3.
+# refinement of the repaired placement is timing-driven, which on 1a985a2's
+# seed 1 raised every clock by a fifth to a half (runs/pnr_timing_driven.md).
+# router1 routes the repaired image in about 70 minutes, where router2 levels
+# out near 15,000 overused wires (runs/pnr_router1.md). ROUTER=router2 with
+# ROUTE_OPTIONS=--router2-alt-weights gives the router of the earlier runs, and
+# the settings below let its nets leave their bounding box by 16 tiles.
 REFERENCE_OPTIONS ?= --no-tmdriv
 ROUTE_SETTINGS ?= router2/bbMargin/x=16 router2/bbMargin/y=16
-ROUTE_OPTIONS ?= --router2-alt-weights
+ROUTER ?= router1
+ROUTE_OPTIONS ?=
 # router2 has no iteration limit of its own
 ROUTE_TIMEOUT ?= 6h
 
@@ -160,7 +163,7 @@ pnr: $(PNR_DIR)/placement.json
 	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/placed.json $(PNR_DIR)/xcorr.config
 	$(PYTHON) scripts/netlist_settings.py $(SYNTH_JSON) $(PNR_DIR)/route.json $(ROUTE_SETTINGS)
 	status=0; PLACEMENT=$(PNR_DIR)/placement.json REGIONS=$(REGIONS_FILE) timeout $(ROUTE_TIMEOUT) $(NEXTPNR) --json $(PNR_DIR)/route.json --lpf $(LPF) \
-	  $(RESET_GLOBALS) --pre-place scripts/bind_placement.py --placer static --seed $(SEED) --router router2 $(ROUTE_OPTIONS) \
+	  $(RESET_GLOBALS) --pre-place scripts/bind_placement.py --placer static --seed $(SEED) --router $(ROUTER) $(ROUTE_OPTIONS) \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --textcfg $(PNR_DIR)/xcorr.config \
 	  --write $(PNR_DIR)/placed.json --log $(PNR_DIR)/pnr.log > $(PNR_DIR)/pnr.out 2>&1 || status=$$?; \
 	grep "^bind_placement: [0-9]* cells bound" $(PNR_DIR)/pnr.out || { tail -20 $(PNR_DIR)/pnr.out; exit 1; }; \
