@@ -157,6 +157,11 @@ UNIT_TB_sram_reset_landing := tb_sram_reset_landing
 UNIT_RTL_sram_reset_landing := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
 
+# the sequencer and SRAM controller 0, the drain and the framer played by the testbench
+UNIT_TB_sequencer_sram := tb_sequencer_sram
+UNIT_RTL_sequencer_sram := $(UNIT_COMMON) rtl/plane/dump_sequencer.sv rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv \
+  rtl/sram/sram_table.sv rtl/sram/sram_ctrl.sv
+
 UNIT_TB_restore_start := tb_restore_start
 UNIT_RTL_restore_start := $(UNIT_COMMON) rtl/lane/crc32_d8.sv rtl/ctrl/spi_regs.sv rtl/sram/sram_copy.sv \
   rtl/sram/sram_readout.sv rtl/sram/sram_table.sv rtl/sram/sram_ctrl.sv
@@ -178,7 +183,9 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   sram_landing_reset_cut sram_reset_landing_lost_header sram_reset_landing_copy sram_reset_landing_orphan \
   sram_reset_landing_orphan_lost sram_reset_landing_lost_opening sram_reset_landing_short_zero sram_reset_landing_core_zero \
   sram_reset_landing_core_zero_sram sram_reset_landing_core_zero_late framer_record_upset \
-  framer_record_upset_use restore_start_random lane_outage_relock framer_landing_split framer_packet_idle
+  framer_record_upset_use restore_start_random lane_outage_relock framer_landing_split framer_packet_idle \
+  sequencer_sram_hold sequencer_sram_closing sequencer_sram_reset_end sequencer_sram_core_reset \
+  sequencer_sram_hold_scrub
 
 UNIT_BUILD_lane_outage_relock := lane_outage
 UNIT_ARGS_lane_outage_relock := +scenario=$(CURDIR)/tests/cases/lane_outage.txt +name=lane_outage_relock
@@ -365,6 +372,16 @@ UNIT_ARGS_sram_reset_landing_core_zero_late := +test=core_zero_late
 UNIT_BUILD_framer_record_upset := framer_record
 UNIT_BUILD_framer_record_upset_use := framer_record
 UNIT_ARGS_framer_record_upset_use := +upset_at_use
+UNIT_BUILD_sequencer_sram_hold := sequencer_sram
+UNIT_ARGS_sequencer_sram_hold := +test=hold
+UNIT_BUILD_sequencer_sram_closing := sequencer_sram
+UNIT_ARGS_sequencer_sram_closing := +test=closing
+UNIT_BUILD_sequencer_sram_reset_end := sequencer_sram
+UNIT_ARGS_sequencer_sram_reset_end := +test=reset_end
+UNIT_BUILD_sequencer_sram_core_reset := sequencer_sram
+UNIT_ARGS_sequencer_sram_core_reset := +test=core_reset
+UNIT_BUILD_sequencer_sram_hold_scrub := sequencer_sram
+UNIT_ARGS_sequencer_sram_hold_scrub := +test=hold_scrub
 UNIT_BUILD_restore_start_random := restore_start
 UNIT_ARGS_restore_start_random := +verilator+rand+reset+2 +verilator+seed+9
 
@@ -375,7 +392,8 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
 UNIT_KNOWN_FAIL := held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table \
-  framer_summed_upset framer_valid_upset framer_record_upset sram_reset_landing_core_zero_late
+  framer_summed_upset framer_valid_upset framer_record_upset sram_reset_landing_core_zero_late \
+  sequencer_sram_closing sequencer_sram_reset_end sequencer_sram_core_reset sequencer_sram_hold_scrub
 
 unit:
 	mkdir -p $(UNIT_DIR)
