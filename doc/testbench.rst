@@ -124,10 +124,13 @@ with the time since the last of them. Since the FIFO lies ahead of the
 controller, a correct landing always comes later. The check reads signals
 inside ``xcorr_top``, so the netlist build leaves it out.
 
-Tests that the model refuses are judged in two ways. Those in
+Tests that the model refuses are judged in three ways. Those in
 ``TESTBENCH_ONLY`` of ``run_top.py`` run a fixed simulated time and pass on the
 testbench's checks alone. Those in ``BENCH_ONLY`` also have their received
-packets checked for order, CRC, dump number and flags. ``MODEL_SCENARIO`` takes
+packets checked for order, CRC, dump number and flags. Those in ``ENDED_SENT``
+must receive the first pass of a given dump that a reacquisition ended, its 65
+packets whole, in order and with the given flags, wherever it falls in the
+run. ``MODEL_SCENARIO`` takes
 the expected packets of a test from another scenario file, the same without its
 reset or the epoch after the reset alone, and compares the first packets. The
 model keeps the numbering of the vote, so for a test whose timebase reacquires

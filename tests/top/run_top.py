@@ -34,15 +34,22 @@ EXTRA = {"top_link_upset": ["+upset_packet=3", "+upset_byte=300"],
                                "+check_landing=1"],
          "reacquire_readout_late": ["+first_packet_ms=6.5", "+reacquired_flagged=0", "+reacquired_dump=2",
                                     "+check_landing=1"],
-         "core_reset_short_zero": ["+check_landing=1"]}
+         "core_reset_short_zero": ["+check_landing=1"],
+         "reacquire_hold_core_reset": ["+first_packet_ms=6.5", "+reacquired_flagged=0", "+reacquired_dump=2",
+                                       "+check_landing=1"]}
 # tests whose packets the model gives from another scenario, and how many of them are compared
 MODEL_SCENARIO = {"readout_core_reset": ("readout_core_reset_model", 3),
                   "core_reset_short_zero": ("core_reset_short_zero_model", 65)}
 # LANE_FLAGGED at the end of tests whose timebase reacquires, which the model does not follow
-FLAGGED_REACQUIRED = {"reacquire_readout": 0x0000, "reacquire_readout_late": 0x0000}
+FLAGGED_REACQUIRED = {"reacquire_readout": 0x0000, "reacquire_readout_late": 0x0000,
+                      "reacquire_hold_core_reset": 0x0000}
 # tests the model does not cover: simulated limit in ms and passes of the last dump, judged by the
 # testbench and by a check of the received packets below
 BENCH_ONLY = {"timebase_reacquire_dump": (45.0, 1)}
+# Tests the model does not cover whose case is a dump that a reacquisition ended and a later reset
+# must not lose: the simulated limit in ms, and the number and flags of the dump whose first pass
+# must arrive whole
+ENDED_SENT = {"reacquire_hold_core_reset": (50.0, 1, 0x05)}
 # corrected words that a test's upsets may count, per memory
 CORRECTED_LIMIT = {"top_record_upset": {2: 2}}
 # Tests the model does not cover, judged by the testbench's own checks alone: the
@@ -52,9 +59,10 @@ TESTBENCH_ONLY = {"top_repair_sram_pins": (6.5, 200), "top_repair_timebase_contr
                   "top_repair_timebase_core": (13.0, 100)}
 # Start blocks of the tests whose faults need dump 0 to have a given length. Another start block
 # would still be checked against the model but would no longer drive the case.
-WRITTEN_FOR = {"reacquire_readout": [3692], "reacquire_readout_late": [3692], "core_reset_short_zero": [4220]}
+WRITTEN_FOR = {"reacquire_readout": [3692], "reacquire_readout_late": [3692], "core_reset_short_zero": [4220],
+               "reacquire_hold_core_reset": [3692]}
 LINK_ERRORS = ("top_link_upset", "top_reset_link", "top_reset_sram", "top_reload_shadow", "top_reload_defaults",
-               "top_reload_middump", "top_timebase_split", "readout_core_reset")
+               "top_reload_middump", "top_timebase_split", "readout_core_reset", "reacquire_hold_core_reset")
 
 
 def nominal_starts(scenario):
@@ -96,28 +104,44 @@ def plan(scenario, packet_count=0):
     return needed, last.passes
 
 
-def reacquired_dump(path):
-    """Faults of dump 0 after a reacquisition: every packet of its pass whole, in order and flagged 0x05."""
+def reacquired_dump(path, number=0, flags=0x05):
+    """Faults of the first pass of a dump ended by a reacquisition: every packet whole, in order and flagged.
+
+    Dump 0 is taken from the first line, any other dump from its first packet of channel 0 in pass 0."""
     faults = []
     lines = pathlib.Path(path).read_text().splitlines()
+    first = 0
+    if number != 0:
+        first = None
+        for index, line in enumerate(lines):
+            try:
+                data = packets.from_hex(line)
+            except ValueError:
+                continue
+            if (len(data) >= packets.HEADER_BYTES + 4 and packets.crc_ok(data) and data[0] == packets.CHANNEL
+                    and data[1] == 0 and int.from_bytes(data[2:6], "big") == number and data[6] == 0):
+                first = index
+                break
+        if first is None:
+            return [f"no packet of dump {number} pass 0 channel 0 among {len(lines)} packets"]
     wanted = [(packets.CHANNEL, channel) for channel in range(64)] + [(packets.STATUS, 0xFF)]
     for index, (kind, channel) in enumerate(wanted):
-        if index >= len(lines):
-            faults.append(f"{len(lines)} of {len(wanted)} packets of dump 0 arrived")
+        if first + index >= len(lines):
+            faults.append(f"{index} of {len(wanted)} packets of dump {number} arrived")
             break
         try:
-            data = packets.from_hex(lines[index])
+            data = packets.from_hex(lines[first + index])
         except ValueError:
-            faults.append(f"packet {index + 1} is not hex")
+            faults.append(f"packet {first + index + 1} is not hex")
             continue
         if len(data) < packets.HEADER_BYTES + 4 or not packets.crc_ok(data):
-            faults.append(f"packet {index + 1} fails its CRC")
+            faults.append(f"packet {first + index + 1} fails its CRC")
             continue
-        number = int.from_bytes(data[2:6], "big")
-        got = (data[0], data[1], number, data[6], data[7])
-        if got != (kind, 0, 0, channel, 0x05):
-            faults.append(f"packet {index + 1} has type {got[0]}, pass {got[1]}, dump {got[2]}, channel {got[3]} and "
-                          f"flags 0x{got[4]:02x}, expected type {kind}, pass 0, dump 0, channel {channel}, flags 0x05")
+        got = (data[0], data[1], int.from_bytes(data[2:6], "big"), data[6], data[7])
+        if got != (kind, 0, number, channel, flags):
+            faults.append(f"packet {first + index + 1} has type {got[0]}, pass {got[1]}, dump {got[2]}, channel "
+                          f"{got[3]} and flags 0x{got[4]:02x}, expected type {kind}, pass 0, dump {number}, "
+                          f"channel {channel}, flags 0x{flags:02x}")
     return faults
 
 
@@ -208,12 +232,15 @@ def main(argv=None):
             needed, passes = alone[0], 1
         elif args.test in BENCH_ONLY:
             needed, passes = BENCH_ONLY[args.test]
+        elif args.test in ENDED_SENT:
+            needed, passes = ENDED_SENT[args.test][0], 1
         else:
             needed, passes = plan(load(model_path), args.packets)
     except (ScenarioError, OSError) as error:
         print(f"{args.test}: FAIL, cannot plan the scenario: {error}")
         return 1
-    timeout = args.timeout_ms or (needed if args.test in BENCH_ONLY else needed * MARGIN + SLACK_MS)
+    bench = args.test in BENCH_ONLY or args.test in ENDED_SENT
+    timeout = args.timeout_ms or (needed if bench else needed * MARGIN + SLACK_MS)
     link_errors = args.test in LINK_ERRORS or alone is not None
 
     command = [args.sim, f"+scenario={scenario_path}", f"+received={received}", f"+timeout_ms={timeout:.1f}",
@@ -293,7 +320,7 @@ def main(argv=None):
             if int(flagged.group(1), 16) != FLAGGED_REACQUIRED[args.test]:
                 faults.append(f"LANE_FLAGGED reads {flagged.group(1)} after the reacquisition, expected "
                               f"{FLAGGED_REACQUIRED[args.test]:04x}")
-        elif flagged and model_path == scenario_path and args.test not in BENCH_ONLY:
+        elif flagged and model_path == scenario_path and not bench:
             from xcorr_model.check import read_received, start_blocks
             blocks = start_blocks(read_received(received)[0])
             try:
@@ -313,8 +340,11 @@ def main(argv=None):
         arrived = dumps_in(received)
         if arrived < scenario.dumps and not args.packets:
             faults.append(f"{arrived} of {scenario.dumps} dumps arrived")
-        if args.test in BENCH_ONLY:
-            found = reacquired_dump(received)
+        if bench:
+            if args.test in ENDED_SENT:
+                found = reacquired_dump(received, *ENDED_SENT[args.test][1:])
+            else:
+                found = reacquired_dump(received)
             for fault in found:
                 print(f"  check: {fault}")
             faults += found[:1]
