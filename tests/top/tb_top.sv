@@ -277,13 +277,22 @@ module tb_top;
     u_spi.read(13, number);
   endtask
 
+  // DUMP_NUMBER is not latched with TIMEBASE_LO, so the first block after the
+  // acquisition can fall between their reads. DUMP_NUMBER is read before them as
+  // well, and a view in which it changed is read again.
   task automatic snapshot_after_core_reset(logic [31:0] low, logic [31:0] high, logic [31:0] number);
-    logic [31:0] now_low, now_high, now_number;
+    logic [31:0] now_low, now_high, now_number, number_before;
     realtime started = $realtime;
     int reads = 0;
     int wrong = 0;
+    int mixed = 0;
     forever begin
+      u_spi.read(13, number_before);
       snapshot_core_values(now_low, now_high, now_number);
+      if (now_number != number_before && $realtime - started <= ACQUIRE_LIMIT_PS) begin
+        mixed++;
+        continue;
+      end
       reads++;
       if (reads == 1 && now_low == low + 32'd16 && now_high == high && (now_number == number || now_number == number + 1))
         begin
@@ -302,8 +311,8 @@ module tb_top;
         break;
       end
     end
-    $display("core reset: %0d reads of the snapshot registers during the acquisition, %0d wrong, next block 0x%08x dump %0d",
-             reads, wrong, now_low, now_number);
+    $display("core reset: %0d reads of the snapshot registers during the acquisition, %0d wrong, %0d read again, next block 0x%08x dump %0d",
+             reads, wrong, mixed, now_low, now_number);
   endtask
 
   // Configuration reload: save what outlives it and end the run
