@@ -774,7 +774,7 @@ yet is marked open.
        ``16 L - 2`` to ``16 L - 16`` blocks, 7.3% above the readout at the
        test limit M = 24 with one pass against the tenth the limits keep.
      - Open. Proposed: the closing waits while a readout of its buffer runs.
-     - None yet.
+     - ``sequencer_sram_closing`` in CI, failing, listed.
    * - DR-67
      - serious
      - Review of DR-64: an SRAM reset in block ``B + 15`` that removes a
@@ -785,7 +785,7 @@ yet is marked open.
        ``B + 18``.
      - Open. Proposed: a restart's closing headers from ``B + 15`` on end the
        other buffer's open dump.
-     - None yet.
+     - ``sequencer_sram_reset_end`` in CI, failing, listed.
    * - DR-68
      - serious
      - Review of DR-64: a core reset during the hold loses dump ``d + 1``,
@@ -793,14 +793,15 @@ yet is marked open.
        only the held dump's opening closes it. The reset table abandons only
        the dump integrating and an undrained dump before it.
      - Open. The reset table or the hold must change.
-     - None yet.
+     - ``sequencer_sram_core_reset`` in CI, failing, listed;
+       ``reacquire_hold_core_reset`` in ``make top-repair``, failing.
    * - DR-69
      - medium
      - Review of DR-64: during a hold the buffer of the held dump is not
        ready, so the scrubber jumps over it for up to about 59 ms against
        the 1.31 ms interval the specification gives the integrating buffer.
      - Open.
-     - None yet.
+     - ``sequencer_sram_hold_scrub`` in CI, failing, listed.
    * - DR-70
      - serious
      - Review of DR-65: after a start, a dump 0 that never lands (a

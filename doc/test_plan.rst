@@ -339,6 +339,16 @@ test names. A test stays open until the testbench runs its scenario.
        controllers reported dump 0 landed before channels 15 and 47 (SRAM 0)
        and 63 (SRAM 1) had ended it, and those packets and the status packet
        gave one short integration summed where the model has two
+   * - ``reacquire_hold_core_reset``
+     - As ``reacquire_readout`` with the three lanes renumbered 40 blocks back,
+       so the timebase reacquires in block B(1) + 20 during dump 0's readout
+       and holds dump 2 back. A core reset follows in block B(1) + 64, during
+       the hold. Dump 1, which the reacquisition ended and the drain had
+       finished, must arrive with all 65 packets of its first pass whole, in
+       order and flagged 0x05 (sums not checked), within 50 ms.
+     - DR-68
+     - full (``make top-repair``)
+     - failing
    * - ``top_dump_idle``
      - One shortest dump. Every packet follows a K28.5 and matches the model.
      - dump link
@@ -766,6 +776,55 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - passing; failed on 01d89c2's sequencer, given a closing output at its
        old time (47 errors, for example ``dump 2 opens while the framer reads
        a dump of its parity`` and ``the framer takes dump 1, expected 0``)
+   * - ``sequencer_sram_hold``
+     - The sequencer and SRAM controller 0 together, M = 24 with one pass,
+       the drain and the framer played by the testbench. The drain sends each
+       channel's first and last short integration of a dump and its closing
+       headers at ``dump_close``. The framer starts a readout at each landing,
+       takes the record and reads every held count, three sums of each
+       channel of SRAM 0 and one probe sum in each slot of SRAM 1. A restart
+       in block B(1) + 20 during dump 0's readout: dump 0 and then dump 1,
+       flagged 0x05, are read whole, and every landing finds all 32 channels
+       of a buffer ended.
+     - timebase
+     - CI
+     - passing on cb598d5 (87231a1's RTL)
+   * - ``sequencer_sram_closing``
+     - As above, with dump 0 read out until block B(2) + 11, inside its
+       window of 16 L - 2 blocks, and a restart in block B(2) + 1. No
+       ``dump_close`` may come while the framer reads its buffer, dump 0's
+       readout must end whole and dump 2 must be read after it.
+     - DR-66
+     - CI
+     - failing, listed; on cb598d5 dump 2 is closed in block B(2) + 1 while
+       dump 0 is read out, and the next read of dump 0 is answered stale
+       twice
+   * - ``sequencer_sram_reset_end``
+     - An SRAM reset in block B(2) + 15 takes the header of the last short
+       integration of dump 1 of u = 15 out of the drain FIFO, and a restart
+       follows in block B(2) + 16. Dump 1 must land and be read out with its
+       own record, then dump 2.
+     - DR-67
+     - CI
+     - failing, listed; on cb598d5 dump 1 never lands and the readouts are
+       of dumps 0 and 2
+   * - ``sequencer_sram_core_reset``
+     - As ``sequencer_sram_hold`` with a core reset in block B(1) + 60,
+       during the hold. Dump 0's readout may end when the new dump 0 writes
+       its buffer, and dump 1, which the restart ended and the drain had
+       finished, must land and be read out with its own record.
+     - DR-68
+     - CI
+     - failing, listed; on cb598d5 dump 1 never lands
+   * - ``sequencer_sram_hold_scrub``
+     - As ``sequencer_sram_hold``. Every codeword of buffer 1 that dump 1
+       wrote must be read again within 2.94 ms of its write and of its last
+       read, the specification's interval for a buffer after the last drain
+       of its dump, through the hold and after it.
+     - DR-69
+     - CI
+     - failing, listed; on cb598d5 buffer 1 is not read during the hold;
+       passes with a hold of two blocks
    * - ``sram_readout_resets``
      - 67 link and 67 SRAM resets in readout traffic: no transfer offered or
        taken while the crossing is in reset.

@@ -12,7 +12,7 @@ module tb_sequencer_sram;
   // M = 24 with one pass, dump 0 four blocks long and dump 1 from B(1).
   //   hold          restart in B(1) + 20 during dump 0's readout, which ends
   //                 100 blocks later. Dump 1 must be read after dump 0.
-  //   closing       readout of dump 0 until block B(2) + 12, restart in B(2) + 1.
+  //   closing       readout of dump 0 until block B(2) + 11, restart in B(2) + 1.
   //                 No closing may take dump 0's buffer during its readout,
   //                 which must end whole, and dump 2 must be read after it.
   //   reset_end     an SRAM reset in block B(2) + 15 takes the header of the last

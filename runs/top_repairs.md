@@ -332,3 +332,105 @@ so their bits in the controller's `u_state` and `u_kept` above the removed
 field land one field off, and `u_start` and its chains are in no plan. No
 placement or routing was run, and neither were `make top-repair`, the other
 top-level scenarios nor the full `top_smoke`.
+
+## Acceptance tests of the reacquisition hold's review findings (DR-66 to DR-69)
+
+The review of the reacquisition hold found four faults that lose a readout,
+a dump or the scrub of a buffer. The tests below were written from the
+specification (timebase, readout deadline, resets, memories and scrubbing),
+the interface document's table of meetings, the unit document's sequencer,
+SRAM controller and framer and the failing case of each review row, and run
+on cb598d5, whose RTL is 87231a1's. The mends are made apart from them.
+
+Each case shows between the sequencer and an SRAM controller, so the unit
+tests run both together (`tb_sequencer_sram`), M = 24 with one pass, real
+block lengths and dump 0 four blocks long. The testbench plays the drain: at
+each block start the short integrations that end there are sent with the
+dump, `first_of_dump` and `last_of_dump` the plane would give them, only the
+first and last of each channel's dump, and at `dump_close` the closing walk
+sends a lone header per channel. It plays the framer too: each landing starts
+a readout that takes the sequencer's record, raises `record_reading` and
+reads every held count and three sums of each channel of SRAM 0, paced to
+the blocks the test gives it. The framer reads channels 48 to 63, which are
+SRAM 1's, last in a pass, so in every slot of SRAM 1 the bench reads one sum
+of the same dump from SRAM 0 as a probe that its buffer still answers.
+
+| Test | Drives | Checks | cb598d5 |
+|---|---|---|---|
+| `sequencer_sram_hold` | restart in B(1) + 20 during dump 0's 100-block readout | dumps 0 and 1 (flags 0x05) read whole, every landing with 32 ended channels | pass (14 ms in 22 s) |
+| `sequencer_sram_closing` (DR-66) | dump 0 read out until B(2) + 11, restart in B(2) + 1 | no `dump_close` while its buffer is read out, dump 0 whole, then dump 2 | fails |
+| `sequencer_sram_reset_end` (DR-67) | SRAM reset in B(2) + 15 takes u = 15's last header of dump 1 out of the FIFO, restart in B(2) + 16 | dump 1 lands and is read with its own record, then dump 2 | fails |
+| `sequencer_sram_core_reset` (DR-68) | as `_hold`, with a core reset in B(1) + 60 during the hold | dump 1 lands and is read with its own record and flags 0x05 | fails |
+| `sequencer_sram_hold_scrub` (DR-69) | as `_hold` | every codeword of buffer 1 that dump 1 wrote read again within 2.94 ms | fails |
+
+```
+sequencer_sram_closing:
+  dump 3 opens in block 43785, block 38785 of the first numbering
+  dump 2 closed in block 43785
+  FAIL at 31904.135 us, block 390: dump 2 is closed while the framer reads out dump 0 from its buffer
+  dump 2 landed from buffer 0 in block 43785
+  FAIL at 32047.800 us, block 391: readout of dump 0 answered stale twice at u 30 product 0 and abandoned
+  FAIL at 36819.812 us, block 449: readout 0 of dump 0 did not end whole
+sequencer_sram_reset_end:
+  SRAM reset in block 38799
+  dump 3 opens in block 43803, block 38803 of the first numbering
+  dump 2 closed in block 43803
+  dump 2 landed from buffer 0 in block 43803
+  FAIL at 38458.388 us, block 469: 2 readouts, of dumps '{'h0, 'h2}, expected 3 of dumps '{'h0, 'h1, 'h2}
+  FAIL at 38458.388 us, block 469: readout 1 is of dump 2, expected dump 1
+sequencer_sram_core_reset:
+  core reset in block 43460
+  dump 0 opens in block 43480, block 38480 of the first numbering
+  readout of dump 0 abandoned at u 5, its buffer written again
+  FAIL at 16749.307 us, block 204: 1 readouts, of dumps '{'h0}, expected 2 of dumps '{'h0, 'h1}
+sequencer_sram_hold_scrub:
+  FAIL at 4682.011 us, block 57: 1088 codewords of buffer 1 written by dump 1 not scrubbed for 2.94 ms, the first u 0 product 0
+```
+
+Each fails for the reason of its row. The closing of dump 2 at the restart
+takes buffer 0 from the readout of dump 0 with 10 of its 380 blocks to go.
+Dump 1 of the SRAM reset case never lands, because u = 15's end is noted only
+at a header of dump 2 that the restart discards. After the core reset nothing
+closes dump 1, so it never lands. Buffer 1 is not read at all during the hold,
+and the first codewords pass 2.94 ms 36 blocks after their write.
+
+The DR-69 test takes the specification's 2.94 ms, the interval of a buffer
+after the last drain of its dump, which is what the ended dump's buffer is
+during the hold. The review row compares with the 1.31 ms of the integrating
+buffer. No scrubber that walks the ready buffer as well can meet 1.31 ms,
+since a walk of both buffers takes the 1.80 ms the specification gives while
+stopped, so the row's figure was not taken as the bound.
+
+`make unit` with the new tests passes 88 and fails the 12 listed, the four
+above included (`UNIT_KNOWN_FAIL`). The new checks were seen to pass as well
+as fail: `sequencer_sram_hold` passes the closing, readout, probe and landing
+checks, and `sequencer_sram_hold_scrub` with `+readout0_blocks=6` (a hold of
+two blocks) passes the scrub check over 150 blocks. The five tests take 20 to
+78 s each on a loaded machine.
+
+### The core reset during the hold at the top level
+
+DR-68 also has a top-level test, since it involves the sequencer's record
+and the framer. `reacquire_hold_core_reset` is `reacquire_readout` with the
+three lanes renumbered 40 blocks back instead of forward, so that the
+testbench's poll of `TIMEBASE_LO` reaches the block of the reset only after
+the reacquisition, and a core reset in true block B(1) + 64, during the hold.
+The first pass of dump 1, which the reacquisition ended, must arrive whole,
+in order and flagged 0x05 (`ENDED_SENT` in `run_top.py`, sums not checked).
+The judge was run on hand-made packet files: it passes a whole pass after a
+cut dump 0 and fails on a missing packet, on a channel flagged 0x01 and on a
+file without dump 1.
+
+The first run on cb598d5 also failed the testbench's snapshot check:
+
+```
+  testbench at 8650.710 us: 1530.0 us after a core reset TIMEBASE_LO 0x0000e880, _HI 0x00000000 and DUMP_NUMBER 0, expected the block of the reset, 0x0000e880, 0x00000000 and 2
+  core reset: 61 reads of the snapshot registers during the acquisition, 1 wrong, next block 0x0000e9b0 dump 0
+```
+
+The next read gave the new epoch's block 0x0000e9b0 with dump 0, as it
+should. `DUMP_NUMBER` is not latched with `TIMEBASE_LO`, and the first block
+fell between the two reads, so the check saw a view the design never held.
+The check now reads `DUMP_NUMBER` before the three registers too and reads
+again when it changed (fb9ea42). `top_reset_core` and
+`top_repair_timebase_core` use the same check and were not run again.
