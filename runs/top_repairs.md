@@ -405,8 +405,13 @@ stopped, so the row's figure was not taken as the bound.
 above included (`UNIT_KNOWN_FAIL`). The new checks were seen to pass as well
 as fail: `sequencer_sram_hold` passes the closing, readout, probe and landing
 checks, and `sequencer_sram_hold_scrub` with `+readout0_blocks=6` (a hold of
-two blocks) passes the scrub check over 150 blocks. The five tests take 20 to
-78 s each on a loaded machine.
+two blocks) passes the scrub check over 150 blocks. A scratch copy of the
+bench with planted expectations failed `sequencer_sram_hold` each time: one
+channel's expected sums wrong (`dump 0 u 3 product 0 reads ffffcbe7ffffe78d,
+expected ffffc07800000cd3`), one channel's expected count wrong, and the
+landing check missing one channel's end (`the controller reports a dump
+landed, but neither buffer has all 32 channels ended`). The five tests take
+20 to 78 s each on a loaded machine.
 
 ### The core reset during the hold at the top level
 
@@ -432,5 +437,8 @@ The next read gave the new epoch's block 0x0000e9b0 with dump 0, as it
 should. `DUMP_NUMBER` is not latched with `TIMEBASE_LO`, and the first block
 fell between the two reads, so the check saw a view the design never held.
 The check now reads `DUMP_NUMBER` before the three registers too and reads
-again when it changed (fb9ea42). `top_reset_core` and
-`top_repair_timebase_core` use the same check and were not run again.
+again when it changed (fb9ea42). A scratch build that expected dump 3 in
+place of dump 2 failed the check as it should (`34.0 us after a core reset
+... DUMP_NUMBER 2, expected ... 3`, 44 of 45 reads wrong, 1 read again).
+`top_reset_core` and `top_repair_timebase_core` use the same check and were
+not run again.
