@@ -348,7 +348,9 @@ test names. A test stays open until the testbench runs its scenario.
        order and flagged 0x05 (sums not checked), within 50 ms.
      - DR-68
      - full (``make top-repair``)
-     - failing
+     - failing on cb598d5: no packet of dump 1 by 50 ms; dump 0's readout
+       ends with a complemented CRC at 8.77 ms, when the new epoch writes
+       its buffer
    * - ``top_dump_idle``
      - One shortest dump. Every packet follows a K28.5 and matches the model.
      - dump link

@@ -426,7 +426,26 @@ The judge was run on hand-made packet files: it passes a whole pass after a
 cut dump 0 and fails on a missing packet, on a channel flagged 0x01 and on a
 file without dump 1.
 
-The first run on cb598d5 also failed the testbench's snapshot check:
+On cb598d5 the test fails for the reason of the row, 50 ms simulated in 62
+minutes:
+
+```
+reacquire_hold_core_reset:
+  LANE_FLAGGED 0000 TIMEBASE_LO 59200 DUMP_NUMBER 2 at 5.526 ms
+  write of 0x00000001 to 5 at 7.121 ms
+  core reset: 45 reads of the snapshot registers during the acquisition, 0 wrong, 1 read again, next block 0x0000e9b0 dump 0
+  dump link at 8773.625 us: packet 13 fails its CRC
+  TIMEOUT after 50.0 ms with 1 of 2 dumps
+  check: no packet of dump 1 pass 0 channel 0 among 13 packets
+reacquire_hold_core_reset: FAIL, simulation timed out after 50.0 ms; 1 of 2 dumps arrived; no packet of dump 1 pass 0 channel 0 among 13 packets
+```
+
+The reacquisition has numbered dump 2 by 5.5 ms, the core reset comes in the
+hold at 7.1 ms, and dump 0's readout ends at its 13th packet when the new
+epoch first writes buffer 0, as the reset table allows. Dump 1 is never sent.
+
+The first run on cb598d5, before the testbench change below, also failed the
+testbench's snapshot check:
 
 ```
   testbench at 8650.710 us: 1530.0 us after a core reset TIMEBASE_LO 0x0000e880, _HI 0x00000000 and DUMP_NUMBER 0, expected the block of the reset, 0x0000e880, 0x00000000 and 2
