@@ -461,3 +461,29 @@ place of dump 2 failed the check as it should (`34.0 us after a core reset
 ... DUMP_NUMBER 2, expected ... 3`, 44 of 45 reads wrong, 1 read again).
 `top_reset_core` and `top_repair_timebase_core` use the same check and were
 not run again.
+
+### Not run, and the limits of these tests
+
+DR-66, DR-67 and DR-69 have no top-level test. DR-66 needs a readout that
+runs past block B + 1, which at the test limits only idle symbols inside
+packets cause, and the testbench cannot make the framer insert them. DR-67
+needs an SRAM reset within about a microsecond of one header's drain, finer
+than a `SOFT_RESET` write can be placed. The scrub interval of DR-69 is not
+seen at the packets.
+
+The unit bench models the drain rather than running the plane, so a mend that
+changes the drain's words or the closing walk must be followed in the bench.
+It serves SRAM 0 alone, and its probes stand in for the reads of SRAM 1. The
+DR-67 test asks that dump 1 be read out with its own record, so a mend that
+lands dump 1 only when the closing headers of dump 2 come, at the held dump's
+opening, still fails it: the record is dump 2's by then, and dump 2's landing
+follows within microseconds and replaces the held counts. The DR-68 tests ask
+for dump 1 with its own record and flags 0x05 after the core reset, which
+today clears the sequencer's record.
+
+The testbench's wait for a scenario block sleeps by the block distance, so a
+write keyed to a timebase that a reacquisition moves forward would come
+thousands of blocks late. `reacquire_hold_core_reset` renumbers back for that
+reason. The testbench's landing check follows words into the drain FIFO and
+has no rule for an SRAM reset that empties it. `make top-repair`, the other
+top-level scenarios and the fault harness were not run on these commits.
