@@ -10,6 +10,11 @@ module tb_sram_upset;
   //   place  the table_place bit of a cut short integration, as a neighbour lands
   //   word   the word_q bit of a cut short integration, as its word is written back
   //   ended  ended_mark, as a neighbour's first short integration lands
+  // The drain tests hit the neighbour's second short integration, which adds, and
+  // may cost that one short integration but no other:
+  //   drain_flag    the drain head's uncorrectable flag, with no word uncorrectable
+  //   drain_double  no upset, and a double error in one of its drain words, which
+  //                 must spoil the channel's dump as an uncorrectable word does
   // The restore tests give both SRAMs a good register shadow and make the
   // upset while its CRC is taken again, then compare the restores:
   //   restore_crc     a bit of the CRC register
@@ -75,6 +80,7 @@ module tb_sram_upset;
   localparam int CUT_CHANNEL = 10;
   localparam int NEIGHBOUR = 11;
   localparam int TARGET = 100;
+  localparam int DRAIN_PRODUCT = 300;
 
   string test;
   int adds = 0;
@@ -118,6 +124,13 @@ module tb_sram_upset;
       if (test == "ended" && u_upset_.last_phase && u_upset_.act == 4 && u_upset_.s.si_u == 5'(NEIGHBOUR)
           && !u_upset_.s.si_last) begin
         for (int i = 0; i < copies; i++) u_upset_.ended_mark[i] = 1'b1;
+        upsets++;
+      end
+
+      // a flag of one cycle, as the head's take would leave it
+      if (test == "drain_flag" && u_upset_.s.busy && u_upset_.s.si_u == 5'(NEIGHBOUR) && u_upset_.s.si_add
+          && u_upset_.s.si_taken == 10'(DRAIN_PRODUCT)) begin
+        u_upset_.drain_uncorrectable = u_upset_.drain_uncorrectable | 1'b1;
         upsets++;
       end
 
@@ -218,6 +231,23 @@ module tb_sram_upset;
     $finish;
   endtask
 
+  // a double error in the fetched codeword of the drain FIFO, as a double error in its RAM word gives
+  int doubles = 0;
+  int drain_flags = 0, upset_drain_flags = 0;
+
+  always @(negedge clk_sram)
+    if (test == "drain_double" && doubles == 0 && u_upset_.u_drain.fetched_valid && !u_upset_.u_drain.fetched[63]
+        && u_upset_.u_drain.fetched[47:42] == 6'(NEIGHBOUR) && u_upset_.u_drain.fetched[41:32] == 10'(DRAIN_PRODUCT)
+        && u_upset_.s.busy && u_upset_.s.si_add) begin
+      u_upset_.u_drain.fetched[1:0] = ~u_upset_.u_drain.fetched[1:0];
+      doubles++;
+    end
+
+  always @(posedge clk_sram) begin
+    if (reference_fifo_uncorrectable[0]) drain_flags++;
+    if (upset_fifo_uncorrectable[0]) upset_drain_flags++;
+  end
+
   int stalls = 0;
   int landed = 0, upset_landed = 0;
   logic toggle_seen = 0, upset_toggle_seen = 0;
@@ -245,6 +275,45 @@ module tb_sram_upset;
     drain_valid = 1'b0;
     // slow enough that neither drain FIFO fills
     repeat (12) @(posedge clk_core);
+  endtask
+
+  // An upset may cost the short integration it hits and no other, and every short integration
+  // stays counted as summed or dropped. A double error spoils the channel's dump so far.
+  task automatic drain_verdict(int differ);
+    logic [12:0] summed, dropped, upset_summed, upset_dropped;
+    int others, outside;
+    summed = u_reference_.u_held.store[NEIGHBOUR][12:0];
+    dropped = u_reference_.u_held.store[NEIGHBOUR][25:13];
+    upset_summed = u_upset_.u_held.store[NEIGHBOUR][12:0];
+    upset_dropped = u_upset_.u_held.store[NEIGHBOUR][25:13];
+    others = 0;
+    for (int u = 0; u < 32; u++)
+      if (u != NEIGHBOUR && u_reference_.u_held.store[u] !== u_upset_.u_held.store[u]) others++;
+    outside = 0;
+    for (int i = 0; i < (1 << 17); i++)
+      if ((i < 2 * NEIGHBOUR * 544 || i >= 2 * (NEIGHBOUR + 1) * 544) && reference_memory[i] !== upset_memory[i])
+        outside++;
+    $display("test %s: upsets %0d, double errors %0d, drain stalls %0d, uncorrectable drain words %0d undisturbed, %0d upset",
+             test, upsets, doubles, stalls, drain_flags, upset_drain_flags);
+    $display("channel %0d summed %0d dropped %0d undisturbed, summed %0d dropped %0d upset", NEIGHBOUR, summed, dropped,
+             upset_summed, upset_dropped);
+    $display("SRAM words that differ %0d, outside the channel %0d, other channels' counts that differ %0d, dumps landed %0d and %0d",
+             differ, outside, others, landed, upset_landed);
+    if (stalls != 0 || summed != 2 || dropped != 0 || drain_flags != 0
+        || (test == "drain_flag" ? upsets != 1 || doubles != 0 : upsets != 0 || doubles != 1))
+      $display("FAIL sram_upset_%s: the upset was not made as planned", test);
+    else if (others != 0 || outside != 0 || landed != 1 || upset_landed != 1)
+      $display("FAIL sram_upset_%s: the upset reached another channel or the landing", test);
+    else if (upset_summed + upset_dropped != summed + dropped)
+      $display("FAIL sram_upset_%s: a short integration is neither summed nor dropped", test);
+    else if (test == "drain_flag" && upset_summed + 1 < summed)
+      $display("FAIL sram_upset_%s: one upset cost %0d short integrations", test, summed - upset_summed);
+    else if (test == "drain_flag" && upset_summed == summed && differ != 0)
+      $display("FAIL sram_upset_%s: the channel's sums changed with its counts whole", test);
+    else if (test == "drain_double" && (upset_summed != 0 || upset_drain_flags != 1))
+      $display("FAIL sram_upset_%s: the uncorrectable word did not spoil the channel's dump", test);
+    else $display("PASS sram_upset_%s", test);
+    $finish;
   endtask
 
   initial begin
@@ -291,7 +360,8 @@ module tb_sram_upset;
              test, upsets, adds, cut_word, cut_bit, stalls);
     $display("SRAM words that differ %0d, channel counts that differ %0d, dumps landed %0d undisturbed, %0d upset",
              differ, counts_differ, landed, upset_landed);
-    if (upsets != 1 || stalls != 0) $display("FAIL sram_upset_%s: the upset was not made as planned", test);
+    if (test == "drain_flag" || test == "drain_double") drain_verdict(differ);
+    else if (upsets != 1 || stalls != 0) $display("FAIL sram_upset_%s: the upset was not made as planned", test);
     else if (differ != 0 || counts_differ != 0 || landed != upset_landed)
       $display("FAIL sram_upset_%s: the upset changed the SRAM words, the counts or the landing", test);
     else $display("PASS sram_upset_%s", test);
