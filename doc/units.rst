@@ -2296,6 +2296,15 @@ is held once per sequencer copy, since a single register would make all
 three copies retry an operation that was written after one upset, which adds
 one sum twice. The datapath's choice of the retry's word takes their vote.
 
+The drain head's uncorrectable flag is held twice, in the head and in the
+cycle after the head is taken, and spoils the short integration in progress
+only when both copies are set. A word that is really uncorrectable sets both.
+A single flag would let one upset spoil that short integration and, by the
+rule of write or add, the channel's earlier short integrations of the dump as
+well. The head's header bit, channel, product and valid flag are still
+single, and an upset in one of them while a short integration adds spoils the
+channel's dump so far in the same way.
+
 A retry reissues the compared operation's record (``op_old``) itself, since
 the retry is taken in the frame of its compare and ``op_old`` holds until the
 end of that frame. The add copies clear their base as it loads for a write,

@@ -380,7 +380,7 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
 UNIT_KNOWN_FAIL := held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table \
-  framer_summed_upset framer_valid_upset framer_record_upset sram_reset_landing_core_zero_late sram_upset_drain_flag
+  framer_summed_upset framer_valid_upset framer_record_upset sram_reset_landing_core_zero_late
 
 unit:
 	mkdir -p $(UNIT_DIR)

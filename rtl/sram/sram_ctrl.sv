@@ -820,7 +820,8 @@ module sram_ctrl
   logic [63:0] head;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        head_take;
-  logic        drain_corrected, drain_uncorrectable;
+  logic        drain_corrected;
+  logic [1:0]  drain_uncorrectable;
   logic        fetched_valid, fetched_ready;
   logic [63:0] fetched;
   logic [7:0]  fetched_check;
@@ -851,11 +852,15 @@ module sram_ctrl
   // The FIFO's word is decoded here into the head register, as the FIFO's own
   // decoder would, with the same cycles and the same reset. The flags come
   // from the syndrome's weight, which is shorter than the FIFO's decoder.
+  // The uncorrectable flag is held twice and counts only when both copies
+  // are set, because one false flag would spoil the short integration in
+  // progress and with it the channel's earlier ones in the dump.
   logic [2:0]  head_side_n;
   logic        head_run;
   logic [7:0]  fetched_syndrome;
   logic [63:0] fetched_flip;
-  logic        head_advance, head_corrected, head_uncorrectable;
+  logic        head_advance, head_corrected;
+  logic [1:0]  head_uncorrectable;
 
   for (genvar i = 0; i < 3; i++) begin : g_head_reset
     reset_sync_chain u_chain (.clk(clk_sram), .arst(!(rst_n[i] & rst_core_n[i])), .rst_n(head_side_n[i]));
@@ -875,19 +880,19 @@ module sram_ctrl
     if (head_advance) begin
       head <= fetched ^ fetched_flip;
       head_corrected <= fetched_syndrome != 8'h00 && correctable_of(fetched_syndrome);
-      head_uncorrectable <= fetched_syndrome != 8'h00 && !correctable_of(fetched_syndrome);
+      head_uncorrectable <= {2{fetched_syndrome != 8'h00 && !correctable_of(fetched_syndrome)}};
     end
 
   always_ff @(posedge clk_sram or negedge head_run)
     if (!head_run) begin
       head_valid <= 1'b0;
       drain_corrected <= 1'b0;
-      drain_uncorrectable <= 1'b0;
+      drain_uncorrectable <= '0;
     end else begin
       if (head_advance) head_valid <= 1'b1;
       else if (head_take) head_valid <= 1'b0;
       drain_corrected <= head_valid && head_take && head_corrected;
-      drain_uncorrectable <= head_valid && head_take && head_uncorrectable;
+      drain_uncorrectable <= {2{head_valid && head_take}} & head_uncorrectable;
     end
 
   // readout and shadow crossings
@@ -1310,7 +1315,7 @@ module sram_ctrl
   assign in.head_last = head[19];
   assign in.head_lost = head[0];
   assign in.head_dump_zero = head[18:3] == 16'h0;
-  assign in.fifo_uncorrectable = drain_uncorrectable;
+  assign in.fifo_uncorrectable = &drain_uncorrectable;
   assign in.request_ok = 1'b0;
   assign in.shadow_pending = 1'b0;
   assign in.table_marks = 4'h0;
@@ -2054,7 +2059,7 @@ module sram_ctrl
     end
 
   assign fifo_corrected = {1'b0, drain_corrected};
-  assign fifo_uncorrectable = {1'b0, drain_uncorrectable};
+  assign fifo_uncorrectable = {1'b0, &drain_uncorrectable};
 
 endmodule
 
