@@ -800,18 +800,21 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - passing since 19b21f9; ``_match``, ``_place``, ``_word`` and ``_ended``
        failed on 431c42d and fail again with ``+copies=3``
        (``runs/sram_upset_fix.md``)
-   * - ``sram_upset_drain_flag``, ``sram_upset_drain_double``
+   * - ``sram_upset_drain_flag``, ``sram_upset_drain_head``,
+       ``sram_upset_drain_double``
      - The same pair of controllers. The drain head's uncorrectable flag is
        set for one cycle in a channel's second short integration while no
-       word is uncorrectable. The channel may lose that short integration and
-       no other, every short integration stays counted as summed or dropped,
-       and no other channel, word or landing may change. A double error in
-       one drain word of the same short integration must still spoil the
-       channel's dump and be counted once.
+       word is uncorrectable, or a product bit of the head is flipped as it
+       waits. The channel may lose that short integration and no other,
+       every short integration stays counted as summed or dropped, and no
+       other channel, word or landing may change. A double error in one drain
+       word of the same short integration must still spoil the channel's
+       dump and be counted once.
      - DR-74
      - CI
-     - ``_drain_flag`` fails on 87231a1 (one upset costs both short
-       integrations), ``_drain_double`` passes
+     - ``_drain_flag`` passes since the flag is held twice and failed on
+       87231a1 (one upset cost both short integrations); ``_drain_head``
+       fails the same way, a listed miss; ``_drain_double`` passes
    * - ``sram_landing_reset_pause``, ``sram_landing_reset_cut``
      - Controller alone: an SRAM reset after dump 0's boundary, in a drain
        pause or cutting a channel. Dump 0 must land, with zero counts and zero

@@ -170,8 +170,8 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   core_status_reset sram_reset_order lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
   corner_slots_records corner_write_slot_upset sequencer_length_test sequencer_length_flight sequencer_restart_hold sram_readout_resets \
   framer_link_reset drain_lane_idle_headers control_reset_writes sram_upset_fixed sram_upset_match sram_upset_place \
-  sram_upset_word sram_upset_ended sram_upset_drain_flag sram_upset_drain_double sram_upset_restore_crc \
-  sram_upset_restore_record sram_upset_restore_late \
+  sram_upset_word sram_upset_ended sram_upset_drain_flag sram_upset_drain_double sram_upset_drain_head \
+  sram_upset_restore_crc sram_upset_restore_record sram_upset_restore_late \
   sram_upset_restore_check sram_upset_restore_wrong sram_upset_restore_lost held_counts_readout held_counts_single \
   held_counts_double held_counts_held held_counts_race held_counts_reset held_counts_refresh held_review_lag \
   held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table held_landing_order \
@@ -217,6 +217,8 @@ UNIT_BUILD_sram_upset_drain_flag := sram_upset
 UNIT_ARGS_sram_upset_drain_flag := +test=drain_flag
 UNIT_BUILD_sram_upset_drain_double := sram_upset
 UNIT_ARGS_sram_upset_drain_double := +test=drain_double
+UNIT_BUILD_sram_upset_drain_head := sram_upset
+UNIT_ARGS_sram_upset_drain_head := +test=drain_head
 UNIT_BUILD_sram_upset_restore_crc := sram_upset
 UNIT_ARGS_sram_upset_restore_crc := +test=restore_crc
 UNIT_BUILD_sram_upset_restore_record := sram_upset
@@ -380,7 +382,7 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
 UNIT_KNOWN_FAIL := held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table \
-  framer_summed_upset framer_valid_upset framer_record_upset sram_reset_landing_core_zero_late
+  framer_summed_upset framer_valid_upset framer_record_upset sram_reset_landing_core_zero_late sram_upset_drain_head
 
 unit:
 	mkdir -p $(UNIT_DIR)

@@ -13,6 +13,7 @@ module tb_sram_upset;
   // The drain tests hit the neighbour's second short integration, which adds, and
   // may cost that one short integration but no other:
   //   drain_flag    the drain head's uncorrectable flag, with no word uncorrectable
+  //   drain_head    a product bit of the drain head, as it waits to be taken
   //   drain_double  no upset, and a double error in one of its drain words, which
   //                 must spoil the channel's dump as an uncorrectable word does
   // The restore tests give both SRAMs a good register shadow and make the
@@ -131,6 +132,12 @@ module tb_sram_upset;
       if (test == "drain_flag" && u_upset_.s.busy && u_upset_.s.si_u == 5'(NEIGHBOUR) && u_upset_.s.si_add
           && u_upset_.s.si_taken == 10'(DRAIN_PRODUCT)) begin
         u_upset_.drain_uncorrectable = u_upset_.drain_uncorrectable | 1'b1;
+        upsets++;
+      end
+
+      if (test == "drain_head" && u_upset_.head_valid && !u_upset_.head[63] && u_upset_.head[47:42] == 6'(NEIGHBOUR)
+          && u_upset_.head[41:32] == 10'(DRAIN_PRODUCT) && u_upset_.s.busy && u_upset_.s.si_add) begin
+        u_upset_.head[33] = !u_upset_.head[33];
         upsets++;
       end
 
@@ -300,13 +307,13 @@ module tb_sram_upset;
     $display("SRAM words that differ %0d, outside the channel %0d, other channels' counts that differ %0d, dumps landed %0d and %0d",
              differ, outside, others, landed, upset_landed);
     if (stalls != 0 || summed != 2 || dropped != 0 || drain_flags != 0
-        || (test == "drain_flag" ? upsets != 1 || doubles != 0 : upsets != 0 || doubles != 1))
+        || (test != "drain_double" ? upsets != 1 || doubles != 0 : upsets != 0 || doubles != 1))
       $display("FAIL sram_upset_%s: the upset was not made as planned", test);
     else if (others != 0 || outside != 0 || landed != 1 || upset_landed != 1)
       $display("FAIL sram_upset_%s: the upset reached another channel or the landing", test);
     else if (upset_summed + upset_dropped != summed + dropped)
       $display("FAIL sram_upset_%s: a short integration is neither summed nor dropped", test);
-    else if (test == "drain_flag" && upset_summed + 1 < summed)
+    else if (test != "drain_double" && upset_summed + 1 < summed)
       $display("FAIL sram_upset_%s: one upset cost %0d short integrations", test, summed - upset_summed);
     else if (test == "drain_flag" && upset_summed == summed && differ != 0)
       $display("FAIL sram_upset_%s: the channel's sums changed with its counts whole", test);
@@ -360,7 +367,7 @@ module tb_sram_upset;
              test, upsets, adds, cut_word, cut_bit, stalls);
     $display("SRAM words that differ %0d, channel counts that differ %0d, dumps landed %0d undisturbed, %0d upset",
              differ, counts_differ, landed, upset_landed);
-    if (test == "drain_flag" || test == "drain_double") drain_verdict(differ);
+    if (test.substr(0, 4) == "drain") drain_verdict(differ);
     else if (upsets != 1 || stalls != 0) $display("FAIL sram_upset_%s: the upset was not made as planned", test);
     else if (differ != 0 || counts_differ != 0 || landed != upset_landed)
       $display("FAIL sram_upset_%s: the upset changed the SRAM words, the counts or the landing", test);
