@@ -880,20 +880,28 @@ module sram_ctrl
     if (head_advance) begin
       head <= fetched ^ fetched_flip;
       head_corrected <= fetched_syndrome != 8'h00 && correctable_of(fetched_syndrome);
-      head_uncorrectable <= {2{fetched_syndrome != 8'h00 && !correctable_of(fetched_syndrome)}};
     end
 
   always_ff @(posedge clk_sram or negedge head_run)
     if (!head_run) begin
       head_valid <= 1'b0;
       drain_corrected <= 1'b0;
-      drain_uncorrectable <= '0;
     end else begin
       if (head_advance) head_valid <= 1'b1;
       else if (head_take) head_valid <= 1'b0;
       drain_corrected <= head_valid && head_take && head_corrected;
-      drain_uncorrectable <= {2{head_valid && head_take}} & head_uncorrectable;
     end
+
+  // Each copy has blocks of its own, because synthesis merges equal bits of
+  // one register.
+  for (genvar i = 0; i < 2; i++) begin : g_flag
+    always_ff @(posedge clk_sram)
+      if (head_advance) head_uncorrectable[i] <= fetched_syndrome != 8'h00 && !correctable_of(fetched_syndrome);
+
+    always_ff @(posedge clk_sram or negedge head_run)
+      if (!head_run) drain_uncorrectable[i] <= 1'b0;
+      else drain_uncorrectable[i] <= head_valid && head_take && head_uncorrectable[i];
+  end
 
   // readout and shadow crossings
   logic        request_valid, request_take, answer_free, answer_valid;
