@@ -892,11 +892,15 @@ module sram_ctrl
       drain_corrected <= head_valid && head_take && head_corrected;
     end
 
+  logic fetched_uncorrectable;
+
+  assign fetched_uncorrectable = fetched_syndrome != 8'h00 && !correctable_of(fetched_syndrome);
+
   // Each copy has blocks of its own, because synthesis merges equal bits of
   // one register.
   for (genvar i = 0; i < 2; i++) begin : g_flag
     always_ff @(posedge clk_sram)
-      if (head_advance) head_uncorrectable[i] <= fetched_syndrome != 8'h00 && !correctable_of(fetched_syndrome);
+      if (head_advance) head_uncorrectable[i] <= fetched_uncorrectable;
 
     always_ff @(posedge clk_sram or negedge head_run)
       if (!head_run) drain_uncorrectable[i] <= 1'b0;
