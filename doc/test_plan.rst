@@ -1019,10 +1019,12 @@ Fault campaigns
        the array never stalls or misaligns, and every retry is counted.
      - DR-6
      - full
-     - partial: 108 upsets in twelve runs on 9d27bea, no stall, cadence
-       held; run 9 lost the rest of a dump through the framer's stale flag
-       (DR-59, repaired since, not run again); the others within one short
-       integration, a packet or a status field (``runs/fault_campaigns.md``)
+     - partial: twelve runs of nine upsets on 87231a1, no stall,
+       misalignment or lost cadence; in run 3 one upset of the drain head's
+       uncorrectable flag lost five short integrations of one channel
+       (DR-74, masked since); the others within one short integration, a
+       packet or a status field, where a packet is a channel's whole dump
+       with one pass (``runs/fault_campaigns.md``)
    * - ``fault_stale_upset``
      - ``fault_cycle`` in the fault harness to the end of dump 0's readout,
        with seven upsets of one byte path's register that holds a held sum's
@@ -1277,7 +1279,8 @@ Checks added with the held-count store, the review fixes and the release runs
        and into the datapath, compared packet by packet.
      - DR-59
      - release
-     - protected pass on 19b21f9; datapath fails (``fault_bisect_5``, ``_6``)
+     - protected pass on 87231a1; datapath within the bound on 87231a1 but
+       for DR-74, mended since (``fault_bisect_9``)
    * - ``full-rate``
      - Distinct products, SRAM words a second and readout times at M = 77.
      - 

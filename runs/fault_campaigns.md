@@ -624,6 +624,141 @@ target end to end with its `campaign.py` tables, and the bisection of runs 1,
 2, 4 and 5. The walls of all runs here were taken with five runs side by side
 on a machine shared with placement and other simulations.
 
+### Datapath runs 7 to 12 on 87231a1
+
+Runs 7 to 12 ran with the command of the `fault-plan-%` rule, by hand, on a
+harness built from 87231a1's RTL and four side by side: the fault-free run
+with runs 7 to 9 (58.3 to 58.5 minutes each, 1.17 ms a minute at a load
+average of 16 to 20), then runs 10 to 12 beside `fault_bisect_9` (39.0 to 39.3
+minutes, 1.75 ms a minute). Each applied its nine upsets, none needed a second
+try, and each went to the end of `fault_cycle` with 130 of 130 packets, every
+one at its fault-free time to the picosecond. No upset stalled or misaligned
+the array or moved the cadence, and dump 1, which integrates after the first
+four upsets of each run, came out whole. No run broke the bound of one short
+integration.
+
+| Run | Packets that differ from the fault-free run | Cause, as far as traced |
+|---|---|---|
+| 7 | 2: one sum of dump 0's channel 53 off by 1 (antennas 5, 13), dump 1's channel 40 sent with a complemented CRC, counted in memory 6 | the array cell's `middle_borrow_q` at 3,443.313 us (`fault_bisect_12`); likely the framer byte path's `next_corrected` at 58,104.271 us, not bisected |
+| 8 | 2: one sum of dump 0's channel 55 off by 128 (antennas 4, 5); dump 0's status with the plane's corrected count at 1 and antenna 10's CRC rejects at 65,504 | the cell's `ring_im[3]` bit 7 at 4,510.786 us, whose weight is 128 (`fault_bisect_15`); likely the plane row's `corrected` at 3,627.245 us and the error log's `lane_base` at 18,056.044 us, not bisected |
+| 9 | 2: dump 0's channel 12 sent with a complemented CRC; dump 0's status with memory 6 at (1, 1) and one relock of antenna 11 | likely the framer byte path's `corrected` at 11,691.210 us and antenna 11's `relock_event` at 3,385.549 us, not bisected |
+| 10 | 2: one sum of dump 0's channel 3 off by 8 (antennas 3, 10); dump 0's status with one uncorrectable word of SRAM 0 and one CRC reject of antenna 9 | likely the cell's `ring_im[3]` bit 3 at 2,898.911 us, whose weight is 8; SRAM 0's `uncorrectable` pulse at 4,212.381 us and antenna 9's `bits_q` at 2,043.533 us; not bisected |
+| 11 | 1: dump 0's channel 11 failed its CRC at the receiver with one disparity error, and no count records it | the framer's `symbol_strobe` at 11,196.312 us (`fault_bisect_14`) |
+| 12 | 3: one short integration of dump 0's channel 5 lost, flagged and counted; dump 0's channel 11 sent with a complemented CRC, counted; SRAM 0's corrected count at 65,535 in dump 0's status | the plane's uncorrectable mark of channel 5 (`bad_marks` bit 5) at 3,307.738 us (`fault_bisect_13`); likely the framer byte path's `next` at 11,349.487 us and the error log's `corrected_base` at 28,229.465 us, not bisected |
+
+```
+fault_datapath_12: 130 packets in the fault-free run: 127 equal, 0 with only corrected counts raised (0 in channel trailers, 0 in status packets), 2 differ, 1 missing, 0 extra, 1 with a bad CRC; packet times within 0.000 us
+fault_datapath_12:   packet 5 (dump 0 pass 0 channel 5): 2 fields differ: flags 1 to 33; summed 2 to 1
+fault_datapath_12:   packet 64 (dump 0 pass 0 status): 5 fields differ: flags 1 to 33; summed_counts[5] 2 to 1; lost[5] 0 to 1; memory[3] (0, 0) to (65535, 0); memory[6] (0, 0) to (0, 1)
+fault_bisect_13: 6 packets in the fault-free run: 5 equal, 0 with only corrected counts raised (0 in channel trailers, 0 in status packets), 1 differ, 0 missing, 0 extra, 0 with a bad CRC; packet times within 0.000 us
+fault_bisect_13:   packet 5 (dump 0 pass 0 channel 5): 2 fields differ: flags 1 to 33; summed 2 to 1
+fault_bisect_15: 56 packets in the fault-free run: 55 equal, 0 with only corrected counts raised (0 in channel trailers, 0 in status packets), 1 differ, 0 missing, 0 extra, 0 with a bad CRC; packet times within 0.000 us
+fault_bisect_15:   packet 55 (dump 0 pass 0 channel 55): 1 of 544 sums differ, largest by 128, baselines 4-5 (1)
+```
+
+Three weaknesses showed. A single framer byte-path register (runs 7, 9
+and 12) sends one packet with a complemented CRC. It is counted in memory 6,
+but run 9 also raised memory 6's corrected field, which the interface
+document defines as zero. The upset of `symbol_strobe` in run 11 lost one
+packet that no count records, as `crc` and `mismatch_seen` do (DR-57), and
+`fault_bisect_14` shows it alone with the receiver's disparity error. With
+`PASSES` at 1, as in `fault_cycle`, such a packet takes all 26 short
+integrations of its channel's dump with it, so these upsets keep the bound
+only with two passes, where the receiver takes the other copy. The error log's
+base registers again put a wrapped value (65,504 and 65,535) into one field of
+one status packet. In run 9 the upset of SRAM 0's pad release register
+`g_release[33].released` at 4,266.022 us made the testbench's pin check see
+data pin 33 change 1,167 ps after an SRAM clock edge, once. The SRAM model saw
+no contention and no word changed.
+
+### DR-74: one flag, five short integrations
+
+The drain FIFO of each SRAM controller has no decoder of its own. The
+controller decodes the FIFO's word into the drain head and takes its
+uncorrectable flag from the syndrome (`head_uncorrectable`). When the
+sequencer takes the head, the flag goes through `drain_uncorrectable`, a
+cycle later, to all three sequencer copies as `fifo_uncorrectable` and to the
+drain FIFO's uncorrectable count. Each copy then sets `discarding` and, with a
+short integration in progress, marks it spoiled and failed, so its remaining
+sums are discarded until the next header. Part of it is already added into the
+SRAM, so the channel's buffer holds it in some words and not in others. The
+specification's rule of write or add therefore has its end clear the
+channel's flag and move the summed count into the dropped count, one more for
+the failed sum, and the next short integration is written afresh. Every short
+integration of the channel's dump up to the upset is lost with it.
+
+In `fault_bisect_9` the upset fell at 11,458.944 us. Dump 1 opened at 4.85 ms
+with short integrations of 1.31 ms, so channel 16 (`s = 0`) finished its
+fifth at about 11.40 ms, and SRAM controller 1 was taking its drain. The
+controller dropped that short integration and the four before it and summed
+the 21 after it. The plane's drain and its loss reports took no part: the
+five are the controller's dropped count, which the framer adds to the plane's
+losses in the channel's lost field.
+
+The flag is now held twice at both stages, and the sequencer and the count
+take the AND of the two `drain_uncorrectable` copies. A word that is really
+uncorrectable sets both copies, so it still spoils the short integration and
+is counted once (`sram_upset_drain_double`), while an upset of one copy at
+either stage changes nothing. A missed real flag would need a double error in
+a drain word and an upset of one copy within the same few cycles. Our first
+form wrote both bits of `head_uncorrectable` from one block, and synthesis
+merged them into one flip-flop (59,541 flip-flops in the packed image, two
+more than main instead of four), so each copy now has blocks of its own.
+
+| Check | 87231a1 | With the mend |
+|---|---|---|
+| `sram_upset_drain_flag`, the flag set for one cycle in channel 11's second short integration | FAIL: summed 0, dropped 2, against summed 2 | PASS: every SRAM word and count equal to the undisturbed twin |
+| `sram_upset_drain_double`, a double error in one drain word | PASS: summed 0, dropped 2, counted once | PASS, the same |
+| `fault_bisect_9`, to 47.9 ms | 80 of 82 packets equal, dump 1's channel 16 summed 21 of 26, lost 5 | 82 of 82 equal, masked |
+| `fault_datapath_3`, whole | 6 packets differ, among them dump 1's channel 16 and status | 4 differ, dump 1's channel 16 and status equal |
+| `make fit` | 74,396 TRELLIS_COMB, 59,539 TRELLIS_FF | 74,438 TRELLIS_COMB, 59,543 TRELLIS_FF |
+
+```
+fault_bisect_9: 82 packets in the fault-free run: 82 equal, 0 with only corrected counts raised (0 in channel trailers, 0 in status packets), 0 differ, 0 missing, 0 extra, 0 with a bad CRC; packet times within 0.000 us
+fault_bisect_9: masked
+```
+
+The rest of the drain head is still single. In the unit testbench an upset
+of its channel or product bits or of its valid flag, made as it waits in
+channel 11's second short integration, left the channel summed 0 and dropped
+2, since the controller then sees a wrong or missing sum word. Its header bit
+set on a sum word left summed 0 and dropped 1, so one short integration was
+counted neither way. `sram_upset_drain_head` keeps the product bit as a listed
+miss. Holding those 18 bits three times would cost at least 36 flip-flops and
+18 voters per controller, which we did not make.
+
+The mend costs four flip-flops and 42 logic cells in the packed image. Out of
+context, with the flow's mapping, one controller grew by 26 LUT4 and two
+flip-flops, and the rest is the mapper's variation over the flattened image.
+The form with a syndrome test per copy came to 74,442 cells, so the committed
+form computes it once for both.
+
+`fault_bisect_9` ran on the harness of the first form and on that of the
+form with blocks per copy, masked both times. The committed form only puts
+the syndrome test on one net, which changes no simulated behaviour, and its
+unit tests were run again. `fault_datapath_3` ran again whole on the harness
+with blocks per copy (41.6 minutes). Against its run on 87231a1, dump 1's
+channel 16 and dump 1's status packet are now equal. The rest of its damage
+is that of the other upsets, as before: one sum of dump 0's channel 42 off by
+24, one short integration of channel 44 lost (`fault_bisect_11`) and channel
+50 sent with a complemented CRC.
+
+```
+fault_datapath_3: 130 packets in the fault-free run: 126 equal, 0 with only corrected counts raised (0 in channel trailers, 0 in status packets), 3 differ, 1 missing, 0 extra, 1 with a bad CRC; packet times within 0.000 us
+fault_datapath_3:   packet 44 (dump 0 pass 0 channel 44): 2 fields differ: flags 1 to 33; summed 3 to 2
+```
+
+`fault_bisect_16` upsets the second copy of the head's flag in SRAM
+controller 1 at the instant of `fault_bisect_9`, on the harness with blocks
+per copy, and is masked with 82 of 82 packets equal. Whether the head was
+taken before it loaded its next word, so that the copy reached the drain
+stage, was not checked.
+
+Not run: `make fault-campaign-datapath` end to end with its `campaign.py`
+tables, the bisection of the upsets marked "not bisected" above, the
+datapath campaign's plans drawn again from the mended site table (the two
+flags now have two bits each), and two-pass dumps.
+
 
 ## Earlier runs on 6971bb1
 
