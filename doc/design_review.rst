@@ -852,6 +852,21 @@ yet is marked open.
      - Found by the datapath campaign on 87231a1 (run 3): one upset of an SRAM
        controller's single ``drain_uncorrectable`` register lost five short
        integrations of one channel, flagged and counted, against the bound
-       of one short integration for an upset in the datapath.
-     - Open. The path from the flag to five losses was not traced.
-     - ``fault_bisect_9`` (the upset alone), failing the bound.
+       of one short integration for an upset in the datapath. The false flag
+       spoiled the short integration being drained, which was partly added,
+       so by the rule of write or add the controller cleared the channel's
+       flag and summed count and dropped its four earlier short integrations
+       of the dump with it.
+     - The drain head's uncorrectable flag is held twice at both of its
+       stages, and the controller spoils a short integration and counts the
+       word only when both copies are set. A word that is really
+       uncorrectable sets both. The packed image grows by four flip-flops
+       and 42 logic cells. The head's header bit, channel, product and valid
+       flag are still single and do the same (``sram_upset_drain_head``),
+       open.
+     - ``sram_upset_drain_flag`` (failed on 87231a1, passes),
+       ``sram_upset_drain_double``, ``fault_bisect_9`` and
+       ``fault_bisect_16`` masked with 82 of 82 packets equal, and
+       ``fault_datapath_3`` with dump 1's channel 16 whole
+       (``runs/fault_campaigns.md``). The head's fields:
+       ``sram_upset_drain_head``, a listed miss.

@@ -100,7 +100,7 @@ this section.
 | Bit-exact reference model and its tests | met | `make model-test`, 185 tests pass on 29ae28c in CI, the dump lengths after a change of M included; the model refuses a reacquisition, so the dumps after one are not compared (known issue 23) |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
-| Unit tests written from the documents | partly | 87 pass on 29ae28c in CI (87231a1's RTL), the acceptance tests of the repairs included (`sequencer_restart_hold`, `sram_reset_landing_core_zero` and `_core_zero_sram` added), and eight are kept as listed misses: six review tests of the held-count store and the framer and `framer_record_upset` (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20), and `sram_reset_landing_core_zero_late` (known issue 23) |
+| Unit tests written from the documents | partly | 87 pass on 29ae28c in CI (87231a1's RTL), the acceptance tests of the repairs included (`sequencer_restart_hold`, `sram_reset_landing_core_zero` and `_core_zero_sram` added), and eight are kept as listed misses: six review tests of the held-count store and the framer and `framer_record_upset` (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20), and `sram_reset_landing_core_zero_late` (known issue 23); on the tree of the DR-74 mend `make unit` passes 89, with `sram_upset_drain_flag` and `_drain_double` added, and lists `sram_upset_drain_head` as a ninth miss (known issue 6) |
 | Top-level testbench bit-exact against the model in CI | partly | `top_smoke` passes with 260 of 260 packets on 87231a1 (125.33 ms in 172 minutes); the repairs' acceptance tests (`make top-repair`): `reacquire_readout` and `reacquire_readout_late` pass with 130 of 130 packets on 87231a1 and `core_reset_short_zero` with 65 of 65 on 87231a1, each having failed on 01d89c2, and `top_reset_core` passes with 195 of 195 on the start-flag branch (569ec64); `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
@@ -120,7 +120,7 @@ this section.
 | Four-state run after reset | met | `make fourstate` in CI: no X or Z on any control output in 50 us after the last reset, on 19b21f9, with a planted reset loss caught (`runs/fourstate.md`) |
 | SRAM pad paths against the external timing budget | met out of context | `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.756 to 1.118 ns, on b464348; 0.78 to 1.23 ns on 9d27bea; 128 of 130 outside on 644cfc8 (`runs/sram_pads.md`); not checked on a routed image (known issue 23) |
 | Smoke test on the synthesized netlist | not met | with a DP16KD model both packets arrive on 503e60a's netlist, one with a false loss flag from the drain lane's netlist (`runs/netlist_smoke.md`, known issue 18) |
-| Fault campaigns | partly | protected on 87231a1 with plans made again: 11,488 upsets over every bit of all 753 triplicated register copies and 93 reset-chain copies and every RAM class, all masked, every packet equal but for corrected counts; datapath on 87231a1: runs 1 to 6 of 12, no stall or lost cadence, but one upset in run 3 spoiled five short integrations of one channel; runs 7 to 12 not run (`runs/fault_campaigns.md`, known issue 6) |
+| Fault campaigns | partly | protected on 87231a1 with plans made again: 11,488 upsets over every bit of all 753 triplicated register copies and 93 reset-chain copies and every RAM class, all masked, every packet equal but for corrected counts; datapath on 87231a1: all 12 runs, no stall, misalignment or lost cadence; one upset in run 3 spoiled five short integrations of one channel (DR-74), masked since the drain head's uncorrectable flag is held twice (`fault_bisect_9`); the head's other fields are still single, and a packet lost to one framer register costs a channel's whole dump with one pass (`runs/fault_campaigns.md`, known issue 6) |
 | Stated rates in a full-length run | met | `make full-rate` at M = 77 on 19b21f9's RTL: 6.6000 G products/s, 131.26 of 168 M SRAM words/s, each readout ending 43.5 ms before the next dump ends (`runs/rates.md`) |
 | Line coverage of 90% | met as a lower bound | 2,866 of 3,183 lines (90.0%) on the 22 scenarios cut at 15 and 20 minutes, 19b21f9's RTL (`runs/coverage.md`, known issue 19) |
 
@@ -226,21 +226,27 @@ from this run.
    dump after a timebase reacquisition can reach M + 64 short integrations
    (10.08 s at M = 7629). A fix for dump 0 is worked out in the run record
    but would delay every scenario's first packet by up to a dump period.
-6. **The datapath campaign has run only in part on the latest RTL, and one
-   upset there spoiled five short integrations.** On 87231a1, with plans
-   made again, the protected campaign masked all 11,488 upsets over every bit
-   of all 753 triplicated register copies and 93 reset-chain copies, the
-   sequencer's hold and close state and the SRAM controllers' start flag and
-   its chains included, and every RAM class. Every packet equals the
-   fault-free run's but for corrected counts. The one copy judged still
-   holding its upset was in reset from a chain upset at that instant
-   (`fault_bisect_7`, `fault_bisect_8`). Datapath runs 1 to 6 of 12 found no
-   stall, misalignment or lost cadence, but in run 3 dump 1's channel 16 lost
-   5 of its 26 short integrations, flagged and counted, from one upset of
-   SRAM controller 1's single `drain_uncorrectable` register alone
-   (`fault_bisect_9`, DR-74), against the one-short-integration bound; why it
-   costs five was not traced. Runs 7 to 12 were not run
-   (`runs/fault_campaigns.md`). An upset of the framer's `crc` or
+6. **Datapath upsets that still break the bound of one short integration.**
+   On 87231a1, with plans made again, the protected campaign masked all 11,488
+   upsets over every bit of all 753 triplicated register copies and 93
+   reset-chain copies, the sequencer's hold and close state and the SRAM
+   controllers' start flag and its chains included, and every RAM class.
+   Every packet equals the fault-free run's but for corrected counts. The one
+   copy judged still holding its upset was in reset from a chain upset at
+   that instant (`fault_bisect_7`, `fault_bisect_8`). The twelve datapath runs
+   found no stall, misalignment or lost cadence. In run 3 one upset of SRAM
+   controller 1's single `drain_uncorrectable` register lost 5 of the 26 short
+   integrations of dump 1's channel 16 (DR-74): the false flag spoiled the
+   short integration being drained, and the rule of write or add dropped the
+   channel's earlier ones in the dump with it. The flag is now held twice at
+   both of its stages and acts only when both copies are set, and
+   `fault_bisect_9` is masked. The drain head's header bit, channel, product
+   and valid flag are still single and do the same, which
+   `sram_upset_drain_head` shows (a listed miss in `UNIT_KNOWN_FAIL`). In
+   runs 7, 9, 11 and 12 one upset in the framer lost one packet, counted in
+   memory 6 except in run 11 (`symbol_strobe`, `fault_bisect_14`). With one pass
+   such a packet is a channel's whole dump, so the bound holds only with two
+   passes (`runs/fault_campaigns.md`). An upset of the framer's `crc` or
    `mismatch_seen` still sends a bad-CRC packet that no count records, and
    one upset of `summed_count` or `next_valid` stops the readout (DR-57,
    DR-58, known issue 20). The held-count store's words are not among the RAM
