@@ -861,6 +861,21 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - passing since 19b21f9; ``_match``, ``_place``, ``_word`` and ``_ended``
        failed on 431c42d and fail again with ``+copies=3``
        (``runs/sram_upset_fix.md``)
+   * - ``sram_upset_drain_flag``, ``sram_upset_drain_head``,
+       ``sram_upset_drain_double``
+     - The same pair of controllers. The drain head's uncorrectable flag is
+       set for one cycle in a channel's second short integration while no
+       word is uncorrectable, or a product bit of the head is flipped as it
+       waits. The channel may lose that short integration and no other,
+       every short integration stays counted as summed or dropped, and no
+       other channel, word or landing may change. A double error in one drain
+       word of the same short integration must still spoil the channel's
+       dump and be counted once.
+     - DR-74
+     - CI
+     - ``_drain_flag`` passes since the flag is held twice and failed on
+       87231a1 (one upset cost both short integrations); ``_drain_head``
+       fails the same way, a listed miss; ``_drain_double`` passes
    * - ``sram_landing_reset_pause``, ``sram_landing_reset_cut``
      - Controller alone: an SRAM reset after dump 0's boundary, in a drain
        pause or cutting a channel. Dump 0 must land, with zero counts and zero
@@ -1124,10 +1139,12 @@ Fault campaigns
        the array never stalls or misaligns, and every retry is counted.
      - DR-6
      - full
-     - partial: 108 upsets in twelve runs on 9d27bea, no stall, cadence
-       held; run 9 lost the rest of a dump through the framer's stale flag
-       (DR-59, repaired since, not run again); the others within one short
-       integration, a packet or a status field (``runs/fault_campaigns.md``)
+     - partial: twelve runs of nine upsets on 87231a1, no stall,
+       misalignment or lost cadence; in run 3 one upset of the drain head's
+       uncorrectable flag lost five short integrations of one channel
+       (DR-74, masked since); the others within one short integration, a
+       packet or a status field, where a packet is a channel's whole dump
+       with one pass (``runs/fault_campaigns.md``)
    * - ``fault_stale_upset``
      - ``fault_cycle`` in the fault harness to the end of dump 0's readout,
        with seven upsets of one byte path's register that holds a held sum's
@@ -1382,7 +1399,8 @@ Checks added with the held-count store, the review fixes and the release runs
        and into the datapath, compared packet by packet.
      - DR-59
      - release
-     - protected pass on 19b21f9; datapath fails (``fault_bisect_5``, ``_6``)
+     - protected pass on 87231a1; datapath within the bound on 87231a1 but
+       for DR-74, mended since (``fault_bisect_9``)
    * - ``full-rate``
      - Distinct products, SRAM words a second and readout times at M = 77.
      - 
