@@ -368,7 +368,7 @@ module xcorr_top
       .dump_ready_toggle(dump_ready_toggle[k]),
       .held_channel(count_address),
       .held_word(count_word[k]),
-      .readout(dump_sending),
+      .readout(record_reading),
       .scrub_off(sram_scrub_off[k]),
       .run(sram_run[k]),
       .shadow_data,
@@ -422,8 +422,8 @@ module xcorr_top
   logic       sram_reset_source [3], sram_reset_seen [3];
   logic [2:0] sram_abort;
 
-  // The readout level reaches the sequencer from a register, because the
-  // framer's phase compare behind it can glitch.
+  // The readout level reaches the sequencer and the SRAM controllers from a
+  // register, because the framer's phase compare behind it can glitch.
   always_ff @(posedge clk_ctrl) record_reading <= dump_sending;
 
   // SRAM reset into each framer copy
