@@ -860,8 +860,8 @@ Gray           Gray-coded pointer or counter into a two-flop synchronizer.
                Delay at most one source period, so the bits of one step arrive
                before the next step.
 FIFO data      RAM written in the source domain and read in the destination
-               after the Gray pointer or count has crossed. Delay at most one
-               destination period.
+               only after a Gray pointer, count or toggle that follows the
+               write has crossed. Delay at most one destination period.
 Settings       Multi-bit value taken when two successive samples agree
                (``settings_sync``). The source holds a value for at least three
                destination cycles. Delay at most one destination period.
@@ -894,7 +894,9 @@ control         SRAM            readout request toggle and address,        Hands
                                 response acknowledge
 SRAM            control         readout response toggle and sum, request   Handshake    20
                                 acknowledge
-SRAM            control         ``dump_ready`` with summed and lost counts Handshake    20
+SRAM            control         ``dump_ready`` toggle                      Handshake    20
+SRAM            control         held count store                           FIFO data    20
+control         SRAM            readout running, held count write hold-off Level        8.33
 control         core            ``RUN``, ``PASSES``, ``TEST``, M, lane     Settings     11.11
                                 enable
 control         SRAM            ``RUN``, ``SCRUB_OFF``                     Settings     8.33
@@ -923,6 +925,19 @@ pins            control         SPI lines, oversampled                     Level
 
 ``clk_fwd`` drives only the ODDRX1F of the dump clock, whose data inputs are
 constant, so it has no crossing.
+
+The held count store of each SRAM controller is written in the SRAM domain and
+read by the framer. A landing writes its words before the ``dump_ready`` toggle
+changes. The sweep's repairs and the scrubber's refreshes of the store wait
+while the readout level is high at the controller's synchronizer, so that no
+write lands beside a read that the framer uses. The level leaves a register in
+the control domain (``record_reading``), because the framer's ``sending`` is
+decoded from its voted phase and can glitch low when a packet's end symbol is
+followed by the next start symbol. After the framer's level rises, the last
+write can land 53.3 ns later: one control cycle for the register, 8.33 ns of
+routing under the bound, two SRAM cycles of synchronizer and one more for a
+refresh that was registered ahead. The first word that the framer uses is read
+at the third control edge, 60 ns after the rise, which leaves 6.7 ns.
 
 Resets
 ------

@@ -58,9 +58,8 @@ RULES = [
     (["readout response toggle and sum, request acknowledge"], "*", "g_sram[*].u_sram.u_readout.resp_*"),
 
     # SRAM controller to and from the register file and framer
-    (["dump_ready with summed and lost counts"], "*", "g_sram[*].u_sram.u_toggle.*"),
-    (["dump_ready with summed and lost counts"], "*", "g_sram[*].u_sram.summed_held*"),
-    (["dump_ready with summed and lost counts"], "*", "g_sram[*].u_sram.dropped_held*"),
+    (["dump_ready toggle"], "*", "g_sram[*].u_sram.u_toggle.*"),
+    (["readout running, held count write hold-off"], "g_sram[*].u_sram.u_readout_sync.meta*", None),
     (["shadow record and write strobe"], "g_sram[*].u_sram.*", "u_regs.*"),
     (["restore record, done and pass"], "g_sram[*].u_sram.u_restore.*", None),
     (["restore record, done and pass"], "*", "g_sram[*].u_sram.restore_*"),
@@ -72,6 +71,7 @@ RULES = [
     (["timebase number and state, dump number, lane flags"], "u_timebase_state.*", None),
     (["timebase number and state, dump number, lane flags"], "u_lane_flagged.*", None),
     (["timebase number and state, dump number, lane flags"], "u_timebase_snapshot.*", None),
+    (["timebase number and state, dump number, lane flags"], "*", "u_timebase_snapshot.held*"),
     (["dump record at each boundary (window starts, M, flags, flagged counts)"], "*", "u_sequencer.*"),
     (["readout running, its count set and quiet"], "u_sequencer.u_reading*.u_meta.*", None),
 
@@ -103,6 +103,7 @@ RULES = [
 MEMORIES = [
     (["frame store memory"], "g_lane[*].u_group.u_store.memory"),
     (["drain FIFO storage"], "g_sram[*].u_sram.u_drain.ram"),
+    (["held count store"], "g_sram[*].u_sram.u_held.store"),
     (["dump record at each boundary (window starts, M, flags, flagged counts)"], "u_sequencer.counts_record"),
 ]
 
@@ -417,13 +418,22 @@ class Netlist:
                     found.add((name, port))
         return found
 
+    def writes(self, name, side):
+        """whether a block RAM port can write"""
+        # nextpnr ties an input to zero by leaving it open and inverting it,
+        # because an open input of the block reads one.
+        cell = self.cells[name]
+        tied_low = (not cell.get("connections", {}).get(f"WE{side}")
+                    and cell.get("parameters", {}).get(f"WE{side}MUX", "").strip() == "INV")
+        return not tied_low
+
     def memories(self):
         """RAM cells grouped by the memory they were mapped from: {name: (cells, write clocks, read bits)}"""
         groups = {}
         for name, cell in self.cells.items():
             kind = cell["type"]
             if kind == "DP16KD":
-                clocks = {self.clock(name, "CLKA"), self.clock(name, "CLKB")} - {None}
+                clocks = {self.clock(name, f"CLK{side}") for side in "AB" if self.writes(name, side)} - {None}
                 outputs = [p for p in cell.get("connections", {}) if p.startswith("DO")]
             elif kind == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE") == "DPRAM":
                 clocks = {self.clock(name, "WCK")} - {None}
