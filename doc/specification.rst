@@ -705,6 +705,9 @@ Error log lane counts   (72,64)             read and rewritten by the     0.32 u
 (block RAM)                                 walk every 16 cycles
 Error log held counts   (72,64)             sweep, except while the       6.7 us
 (block RAM)                                 framer reads the lane field
+SRAM controller held    (72,64) shortened   sweep, except while the       56.2 ms, one
+counts (block RAM)      to 34 bits          framer reads out              readout with
+                                                                          two passes
 SRAMs, while stopped    (72,64)             background scrubber over both 1.80 ms
                                             buffers and the shadow
 Triplicated state       three copies        voters, every cycle           one cycle
