@@ -391,7 +391,7 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # Failing tests that are listed in the README's known issues. They still run
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
-UNIT_KNOWN_FAIL := held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table \
+UNIT_KNOWN_FAIL := held_review_refresh_count held_review_fault_sites \
   framer_summed_upset framer_valid_upset framer_record_upset sram_reset_landing_core_zero_late \
   sram_reset_landing_reacquire_zero sram_reset_landing_core_cut_lost sram_core_landing_split_queued
 

@@ -4,8 +4,9 @@ module tb_held_review;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // The store takes the readout level through the controller's two-flop
-  // synchronizer, as in the image. The tests are:
+  // The store takes the readout level through a register in the control
+  // domain and the controller's two-flop synchronizer, as in the image. The
+  // tests are:
   //   lag            over 240 rises of the readout level at drifting phases, the
   //                  last write of the store lands well before the framer's first
   //                  read that it uses, three control edges after the rise
@@ -21,7 +22,7 @@ module tb_held_review;
   always #10 clk_ctrl = !clk_ctrl;
 
   logic        rst_n = 1'b0;
-  logic        sending = 1'b0;
+  logic        sending = 1'b0, sending_registered = 1'b0;
   logic        readout;
   logic        snap = 1'b0, snap_refresh = 1'b0;
   logic [4:0]  snap_channel = '0;
@@ -30,7 +31,9 @@ module tb_held_review;
   logic [4:0]  read_channel = '0;
   logic [33:0] read_word;
 
-  sync_bits #(.W(1), .INIT(1'b1)) u_readout_sync (.clk(clk_sram), .rst_n, .d(sending), .q(readout));
+  always @(posedge clk_ctrl) sending_registered <= sending;
+
+  sync_bits #(.W(1), .INIT(1'b1)) u_readout_sync (.clk(clk_sram), .rst_n, .d(sending_registered), .q(readout));
 
   held_counts u_dut (
     .clk_sram, .rst_n, .snap, .snap_refresh, .snap_channel, .snap_summed, .snap_dropped, .readout,
@@ -139,7 +142,8 @@ module tb_held_review;
     end
     $display("lag: worst write %.2f ns after the rise, %0d writes at or after 59 ns", worst_lag, late_writes);
     if (late_writes != 0) fail($sformatf("lag: %0d writes met the framer's first used read", late_writes));
-    if (worst_lag > 25.01) fail($sformatf("lag: a write %.2f ns after the rise, above three SRAM cycles", worst_lag));
+    if (worst_lag > 45.01)
+      fail($sformatf("lag: a write %.2f ns after the rise, above a control cycle and three SRAM cycles", worst_lag));
   endtask
 
   // refresh_count
