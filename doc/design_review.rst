@@ -658,9 +658,16 @@ yet is marked open.
        ``sending`` into the sweep's hold-off or for the held-count store, and
        keep two stale rules. ``dump_sending`` is a LUT over three voter
        outputs that can glitch.
-     - Proposed: rows and rules for both, ``sending`` registered before it
-       crosses.
-     - ``held_review_crossings``, failing, listed.
+     - Rows and rules for the store (FIFO data, 20 ns) and for the readout
+       level into the hold-off (Level, 8.33 ns), and the stale rules removed.
+       The controllers take the level from ``record_reading``, the register
+       that also feeds the sequencer, at no cell cost (c4af99b). The hold-off
+       now starts a control cycle later, which leaves 6.7 ns before the
+       framer's first used read.
+     - ``held_review_crossings`` and ``held_review_lag``, passing on 5a8b4e6.
+       ``make crossings`` finds no problem in the 2,928 crossings of the
+       routed seed 1 of cb598d5, which predates the register
+       (``runs/crossings_router1.md``).
    * - DR-55
      - minor
      - The fault campaign classes the held-count store as a datapath register,
@@ -671,8 +678,8 @@ yet is marked open.
      - minor
      - The specification's scrub table has no row for the held-count store,
        whose worst interval is the readout, 56.2 ms.
-     - Proposed: add the row.
-     - ``held_review_scrub_table``, failing, listed.
+     - The row is added.
+     - ``held_review_scrub_table``, passing on 5a8b4e6.
    * - DR-57
      - serious
      - One upset of the framer's ``summed_count`` in an empty channel's header

@@ -1285,7 +1285,7 @@ Checks added with the held-count store, the review fixes and the release runs
      - The review of the held-count store and the framer's count stage.
      - DR-53 to DR-58
      - unit
-     - four pass; six fail and are listed in ``UNIT_KNOWN_FAIL``
+     - five pass on 5a8b4e6; four fail and are listed in ``UNIT_KNOWN_FAIL``
    * - ``sram_upset_restore_*``, ``array_block_token``, ``sram_reset_order``,
        ``control_reset_writes``, ``error_log_counts``
      - The per-copy restore check, the read-token check bit, the SRAM reset

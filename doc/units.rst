@@ -1818,8 +1818,8 @@ Signal                               Dir  Content
 ``held_word[33:0]``                  out  Its word a ``clk_ctrl`` cycle later:
                                           check bits 33:26, dropped count 25:13,
                                           summed count 12:0 of the landed dump
-``readout``                          in   The framer is sending (``dump_sending``),
-                                          control domain
+``readout``                          in   The framer is sending, registered in
+                                          the control domain (``record_reading``)
 ``scrub_off``                        in   ``SCRUB_OFF``, SRAM domain
 ``run``                              in   ``RUN``, SRAM domain
 ``shadow_data[95:0]``,               in   Register shadow write, control domain

@@ -112,7 +112,7 @@ this section.
 | Placement of the full top level | partly | on f36d6fa's RTL (the area cuts and the repairs of DR-64 and DR-65 but the last closing change) legal without the copies' stripes on seeds 1 to 4 (`runs/pnr_area_cuts.md`); 87231a1, the latest RTL, has not been placed; on 9d27bea's RTL legal without the stripes on seeds 1, 2 and 3, with them on seeds 2 and 4 but not 1 and 3 (`runs/pnr_repairs.md`); met on 532eb42, legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
 | Routing of the full top level | met on 1a985a2 only | not on f36d6fa's RTL at 89.1%: four runs without the stripes stood between 8,674 and 13,653 overused wires at best after 60 to 115 router2 iterations and were stopped after about two hours (`runs/pnr_area_cuts.md`); not on 9d27bea's RTL: without the stripes four runs stood between 8,428 and 10,187 overused wires at best after 117 to 164 router2 iterations, about three hours each, and were stopped; with the stripes router2 started at 135,534 and 122,080 (`runs/pnr_repairs.md`); two thirds of the overuse in the right half of the die (`scripts/congestion_picture.py`); b464348 not routed; seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
 | Every clock at its target after routing | not met | estimates after placement on f36d6fa's RTL without the stripes: `clk_core` 46.86 to 52.85 MHz, `clk_sram` 53.67 to 56.44, `clk_ctrl` 49.07 to 52.09, lanes 57.05 to 74.99 over seeds 1 to 4 (`runs/pnr_area_cuts.md`); on 9d27bea's RTL without the stripes: `clk_core` 48.26 to 54.82 MHz, `clk_ctrl` 46.25 to 52.81, `clk_sram` 55.14 to 66.79, lanes 61.10 to 73.30 over seeds 1 to 3 (`runs/pnr_repairs.md`); hold is read from a routed run's log by `pnr_report.py` since 0f2d9b9 and has no routed run yet; best routed, seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`, known issue 1) |
-| Clock crossings bounded in the routed delays (DR-7) | not met | `make crossings` on the routed seed 1 of df5c7a5: 182 problems in 2,497 crossings (`runs/pnr_routed.md`, known issue 16) |
+| Clock crossings bounded in the routed delays (DR-7) | met on cb598d5's routing, not run on the current RTL | the crossing check on the router1 image of cb598d5, seed 1: no problem in 2,928 crossings, closest 7.89 ns against 8.33 ns (`runs/crossings_router1.md`); the registered readout level of c4af99b is not routed (known issue 16); 182 problems in 2,497 crossings on df5c7a5 (`runs/pnr_routed.md`) |
 | Bitstream packs | met on df5c7a5 | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
 | Triplicated copies in three separate placement regions | partly | on 9d27bea's RTL the stripes legalise on seeds 2 and 4 only (`runs/pnr_repairs.md`); default in `make pnr`, `check_regions` passing on seeds 1 and 2 of 19b21f9's RTL (`runs/pnr_regions.md`, known issue 7) |
 | Units out of context a third above their clocks | partly | met on seeds 1 to 3: lane core 222.2, 225.5, 217.3 with the narrower lane control (`runs/area_packed.md`) and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, plane with drain 114.8, 114.9, 111.3 against 120 (`runs/ooc_units.md`), SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
@@ -314,15 +314,12 @@ from this run.
     read token carries a check bit (`array_block_token`). An upset of a real
     token makes that pair read zero in the later cells of its row, one
     channel of one row, with no count.
-16. **The clock-crossing check fails on the last routed design** (DR-7). `make
-    crossings` on the routed seed 1 of df5c7a5 finds 182 problems in 2,497
-    crossings: 73 reads of the timebase snapshot by the register port, which
-    the specification's crossing table does not list, 48 SRAM shadow records
-    and write strobes above their 8.33 ns bound (up to 11.78 ns), 57
-    dump-record crossings above their 20 ns bound (up to 29.91 ns) and 4
-    core-domain paths into the SRAM readout's request hold registers that
-    their row does not expect (`runs/pnr_routed.md`). It has not been run on
-    a later routing.
+16. **The clock-crossing check has not run on the current RTL** (DR-7,
+    DR-54). On the router1 image of cb598d5 (seed 1) it passes with 2,928
+    crossings in 30 rows, the closest 7.89 ns against its 8.33 ns bound
+    (`runs/crossings_router1.md`). The SRAM controllers have since taken the
+    readout level from a register (c4af99b), and that crossing has not been
+    routed.
 17. **Interface outcomes.** The outcomes the register test recorded are
     written into the interface document (DR-48), and a transfer whose
     `spi_cs_n` falls in a control reset is now ignored. A write before the
@@ -342,10 +339,10 @@ from this run.
 20. **Review findings of the held-count store and the framer** (DR-53 to
     DR-58, `runs/review_held_counts.md`), each a failing unit test listed in
     `UNIT_KNOWN_FAIL`: a store word rewritten by a refresh before its sweep
-    is never counted (DR-53); the crossing table and fault campaign lack the
-    store (DR-54, DR-55); the scrub table lacks it (DR-56); and, already in
-    503e60a, one upset of the framer's `summed_count` or `next_valid` stops
-    the readout until a link reset (DR-57, DR-58, serious). Also listed is
+    is never counted (DR-53); the fault campaign lacks the store (DR-55);
+    and, already in 503e60a, one upset of the framer's `summed_count` or
+    `next_valid` stops the readout until a link reset (DR-57, DR-58,
+    serious). Also listed is
     `framer_record_upset`, which expects one corrected count for an upset of
     the framer's copy of the dump record made in a quiet part; the sequencer
     rewrites that word from its own copy before the framer reads it, so
