@@ -71,8 +71,22 @@ or the store entry two crossings each and the row as missing, and with every
 port taken as a write port the two control-to-SRAM store crossings come back
 as crossings that their row does not allow.
 
+## Tests
+
+On 5a8b4e6 (the RTL of c4af99b), `make unit` passed 93 tests, among them
+`held_review_crossings` and `held_review_scrub_table`, which have left the
+list of known failures, and failed only the nine tests still listed. `make
+lint`, `make fourstate` (17,503 output changes, no unknown) and `make
+check-tmr` (251 triplicated registers in 753 copies, none sharing state)
+passed.
+
 ## Not checked
 
-No image with the registered readout level has been placed or routed. The
-block RAM data sheet's window for a read beside a write of the same word was
-not looked up, so the 6.7 ns margin is judged against the clock edges only.
+No image with the registered readout level has been placed or routed, and
+no top-level scenario has run with it. The block RAM data sheet's window for a
+read beside a write of the same word was not looked up, so the 6.7 ns margin
+is judged against the clock edges only. `record_reading` is a single
+flip-flop, as it was for the sequencer, so one upset in it lifts the hold-off
+for a control cycle during a readout. A write then meets a used read only if
+the sweep holds a repair or the scrubber a refresh of that very word at that
+moment, which we did not simulate.
