@@ -661,9 +661,10 @@ yet is marked open.
      - Rows and rules for the store (FIFO data, 20 ns) and for the readout
        level into the hold-off (Level, 8.33 ns), and the stale rules removed.
        The controllers take the level from ``record_reading``, the register
-       that also feeds the sequencer, at no cell cost (c4af99b). The hold-off
-       now starts a control cycle later, which leaves 6.7 ns before the
-       framer's first used read.
+       that also feeds the sequencer, with no added logic (c4af99b).
+       Synthesis gave 131 more logic cells and no more flip-flops. The
+       hold-off now starts a control cycle later, which leaves 6.7 ns before
+       the framer's first used read.
      - ``held_review_crossings`` and ``held_review_lag``, passing on 5a8b4e6.
        ``make crossings`` finds no problem in the 2,928 crossings of the
        routed seed 1 of cb598d5, which predates the register

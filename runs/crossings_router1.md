@@ -44,10 +44,14 @@ last write 43.98 ns after the rise (24.47 ns without it) and none at or after
 controllers has not been measured.
 
 `make fit` on c4af99b gives the same 59,539 flip-flops and 74,527 logic cells
-against 74,396, with 125 more LUT4 and one more CCU2C in the synthesis. By
-the cells' names the difference is spread over units that the change does not
-touch (204 LUT4 fewer in the plane, 71 more in the corner turn's timebase), so
-we take it for the mapper's variation, which we did not measure.
+against 74,396, with 125 more LUT4 and one more CCU2C in the synthesis. The
+change moves two loads from the LUT of `sending` to the register and adds no
+logic. By the cells' names the difference is spread over units that it does
+not touch (204 LUT4 fewer in the plane, 71 more in the corner turn's
+timebase). A control run of 804396d's RTL with `record_reading` only renamed
+gave exactly 74,396 again, so names alone do not move the mapper, and we could
+not tell whether the 131 cells come from the change's new structure or from
+how the mapper reacts to any change of structure.
 
 ## Results
 
