@@ -658,9 +658,17 @@ yet is marked open.
        ``sending`` into the sweep's hold-off or for the held-count store, and
        keep two stale rules. ``dump_sending`` is a LUT over three voter
        outputs that can glitch.
-     - Proposed: rows and rules for both, ``sending`` registered before it
-       crosses.
-     - ``held_review_crossings``, failing, listed.
+     - Rows and rules for the store (FIFO data, 20 ns) and for the readout
+       level into the hold-off (Level, 8.33 ns), and the stale rules removed.
+       The controllers take the level from ``record_reading``, the register
+       that also feeds the sequencer, with no added logic (c4af99b).
+       Synthesis gave 131 more logic cells and no more flip-flops. The
+       hold-off now starts a control cycle later, which leaves 6.7 ns before
+       the framer's first used read.
+     - ``held_review_crossings`` and ``held_review_lag``, passing on 5a8b4e6.
+       ``make crossings`` finds no problem in the 2,928 crossings of the
+       routed seed 1 of cb598d5, which predates the register
+       (``runs/crossings_router1.md``).
    * - DR-55
      - minor
      - The fault campaign classes the held-count store as a datapath register,
@@ -671,8 +679,8 @@ yet is marked open.
      - minor
      - The specification's scrub table has no row for the held-count store,
        whose worst interval is the readout, 56.2 ms.
-     - Proposed: add the row.
-     - ``held_review_scrub_table``, failing, listed.
+     - The row is added.
+     - ``held_review_scrub_table``, passing on 5a8b4e6.
    * - DR-57
      - serious
      - One upset of the framer's ``summed_count`` in an empty channel's header
@@ -848,7 +856,7 @@ yet is marked open.
        most of its channels still add.
      - Open. Proposed: take the old marks per channel, or end ``old_marks``
        at the first header of dump 2.
-     - None yet.
+     - ``sram_reset_landing_reacquire_zero``, failing, listed.
    * - DR-71
      - serious
      - Review of DR-65: a core reset between the two controllers' landings of
@@ -859,7 +867,10 @@ yet is marked open.
        two controllers then differ.
      - Open. Proposed: a core reset drops the short integration in progress
        without ending its channel, as an SRAM reset does.
-     - None yet.
+     - ``sram_core_landing_split_queued``, failing, listed: the counts stay
+       apart when the second controller is a channel behind.
+       ``sram_core_landing_split`` and ``_split_odd`` pass, since the cut
+       lands the dump in the second controller as well.
    * - DR-72
      - minor
      - Review of DR-64 and DR-65, gaps in the documents: whether block
@@ -893,12 +904,27 @@ yet is marked open.
        drain deadline.
      - Open. Proposed: the start flag keeps such a header from counting as
        an abort.
-     - None yet.
+     - ``sram_reset_landing_core_cut_lost``, failing, listed.
    * - DR-74
      - serious
      - Found by the datapath campaign on 87231a1 (run 3): one upset of an SRAM
        controller's single ``drain_uncorrectable`` register lost five short
        integrations of one channel, flagged and counted, against the bound
-       of one short integration for an upset in the datapath.
-     - Open. The path from the flag to five losses was not traced.
-     - ``fault_bisect_9`` (the upset alone), failing the bound.
+       of one short integration for an upset in the datapath. The false flag
+       spoiled the short integration being drained, which was partly added,
+       so by the rule of write or add the controller cleared the channel's
+       flag and summed count and dropped its four earlier short integrations
+       of the dump with it.
+     - The drain head's uncorrectable flag is held twice at both of its
+       stages, and the controller spoils a short integration and counts the
+       word only when both copies are set. A word that is really
+       uncorrectable sets both. The packed image grows by four flip-flops
+       and 42 logic cells. The head's header bit, channel, product and valid
+       flag are still single and do the same (``sram_upset_drain_head``),
+       open.
+     - ``sram_upset_drain_flag`` (failed on 87231a1, passes),
+       ``sram_upset_drain_double``, ``fault_bisect_9`` and
+       ``fault_bisect_16`` masked with 82 of 82 packets equal, and
+       ``fault_datapath_3`` with dump 1's channel 16 whole
+       (``runs/fault_campaigns.md``). The head's fields:
+       ``sram_upset_drain_head``, a listed miss.

@@ -344,6 +344,18 @@ test names. A test stays open until the testbench runs its scenario.
        controllers reported dump 0 landed before channels 15 and 47 (SRAM 0)
        and 63 (SRAM 1) had ended it, and those packets and the status packet
        gave one short integration summed where the model has two
+   * - ``reacquire_hold_core_reset``
+     - As ``reacquire_readout`` with the three lanes renumbered 40 blocks back,
+       so the timebase reacquires in block B(1) + 20 during dump 0's readout
+       and holds dump 2 back. A core reset follows in block B(1) + 64, during
+       the hold. Dump 1, which the reacquisition ended and the drain had
+       finished, must arrive with all 65 packets of its first pass whole, in
+       order and flagged 0x05 (sums not checked), within 50 ms.
+     - DR-68
+     - full (``make top-repair``)
+     - failing on cb598d5: no packet of dump 1 by 50 ms; dump 0's readout
+       ends with a complemented CRC at 8.77 ms, when the new epoch writes
+       its buffer
    * - ``top_dump_idle``
      - One shortest dump. Every packet follows a K28.5 and matches the model.
      - dump link
@@ -786,6 +798,55 @@ The frame store rows are from a clean checkout of commit 73ff895.
        4294967295`` and ``loss k 6: dump 2 counts 2 losses of dump 0``), and
        with the next dump held through the readout of the closed dump (32
        errors)
+   * - ``sequencer_sram_hold``
+     - The sequencer and SRAM controller 0 together, M = 24 with one pass,
+       the drain and the framer played by the testbench. The drain sends each
+       channel's first and last short integration of a dump and its closing
+       headers at ``dump_close``. The framer starts a readout at each landing,
+       takes the record and reads every held count, three sums of each
+       channel of SRAM 0 and one probe sum in each slot of SRAM 1. A restart
+       in block B(1) + 20 during dump 0's readout: dump 0 and then dump 1,
+       flagged 0x05, are read whole, and every landing finds all 32 channels
+       of a buffer ended.
+     - timebase
+     - CI
+     - passing on cb598d5 (87231a1's RTL)
+   * - ``sequencer_sram_closing``
+     - As above, with dump 0 read out until block B(2) + 11, inside its
+       window of 16 L - 2 blocks, and a restart in block B(2) + 1. No
+       ``dump_close`` may come while the framer reads its buffer, dump 0's
+       readout must end whole and dump 2 must be read after it.
+     - DR-66
+     - CI
+     - failing, listed; on cb598d5 dump 2 is closed in block B(2) + 1 while
+       dump 0 is read out, and the next read of dump 0 is answered stale
+       twice
+   * - ``sequencer_sram_reset_end``
+     - An SRAM reset in block B(2) + 15 takes the header of the last short
+       integration of dump 1 of u = 15 out of the drain FIFO, and a restart
+       follows in block B(2) + 16. Dump 1 must land and be read out with its
+       own record, then dump 2.
+     - DR-67
+     - CI
+     - failing, listed; on cb598d5 dump 1 never lands and the readouts are
+       of dumps 0 and 2
+   * - ``sequencer_sram_core_reset``
+     - As ``sequencer_sram_hold`` with a core reset in block B(1) + 60,
+       during the hold. Dump 0's readout may end when the new dump 0 writes
+       its buffer, and dump 1, which the restart ended and the drain had
+       finished, must land and be read out with its own record.
+     - DR-68
+     - CI
+     - failing, listed; on cb598d5 dump 1 never lands
+   * - ``sequencer_sram_hold_scrub``
+     - As ``sequencer_sram_hold``. Every codeword of buffer 1 that dump 1
+       wrote must be read again within 2.94 ms of its write and of its last
+       read, the specification's interval for a buffer after the last drain
+       of its dump, through the hold and after it.
+     - DR-69
+     - CI
+     - failing, listed; on cb598d5 buffer 1 is not read during the hold;
+       passes with a hold of two blocks
    * - ``sram_readout_resets``
      - 67 link and 67 SRAM resets in readout traffic: no transfer offered or
        taken while the crossing is in reset.
@@ -820,6 +881,21 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - passing since 19b21f9; ``_match``, ``_place``, ``_word`` and ``_ended``
        failed on 431c42d and fail again with ``+copies=3``
        (``runs/sram_upset_fix.md``)
+   * - ``sram_upset_drain_flag``, ``sram_upset_drain_head``,
+       ``sram_upset_drain_double``
+     - The same pair of controllers. The drain head's uncorrectable flag is
+       set for one cycle in a channel's second short integration while no
+       word is uncorrectable, or a product bit of the head is flipped as it
+       waits. The channel may lose that short integration and no other,
+       every short integration stays counted as summed or dropped, and no
+       other channel, word or landing may change. A double error in one drain
+       word of the same short integration must still spoil the channel's
+       dump and be counted once.
+     - DR-74
+     - CI
+     - ``_drain_flag`` passes since the flag is held twice and failed on
+       87231a1 (one upset cost both short integrations); ``_drain_head``
+       fails the same way, a listed miss; ``_drain_double`` passes
    * - ``sram_landing_reset_pause``, ``sram_landing_reset_cut``
      - Controller alone: an SRAM reset after dump 0's boundary, in a drain
        pause or cutting a channel. Dump 0 must land, with zero counts and zero
@@ -967,6 +1043,65 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - failing, listed in ``UNIT_KNOWN_FAIL`` (known issue 23):
        ``FAIL at 1495.390 us: dump 0 landed by its 31st channel``, since the
        walk after the reset counts the 17 old marks again
+   * - ``sram_reset_landing_reacquire_zero``
+     - Controller alone, after configuration. Dump 0 holds two short
+       integrations in the channels of s = 0 to 6 and only its first in the
+       others, as a reacquisition in block B(1) + 6 leaves it, so it must not
+       land. The restart closes dump 1 with a header with ``first_of_dump``,
+       ``last_of_dump`` and ``lost`` in every channel, and dump 1 must land
+       with every channel read as zeros. Dump 2 then has two short
+       integrations per channel in buffer 0. It must not land by its 31st end,
+       must land after the 32nd, and every sum and held count must read back
+       as its two short integrations.
+     - DR-70
+     - CI
+     - failing on 87231a1, listed in ``UNIT_KNOWN_FAIL`` (known issue 23):
+       ``FAIL at 3166.857 us: dump 2 was reported landed by its end 19 of
+       32``, since the 14 ends of dump 0 still count for buffer 0, and 14
+       channels then hold a summed count of one
+   * - ``sram_reset_landing_core_cut_lost``
+     - Controller alone. Dumps 0 and 1 land, and a core reset cuts the short
+       integration of u = 8 in dump 2, buffer 0. The first header after it is
+       the lost header of u = 8 in the new dump 0 (``first_of_dump``,
+       ``last_of_dump`` and ``lost``), and the other 31 channels have one
+       short integration each. Dump 0 must not land by its 31st end, must land
+       after the 32nd, and must read zeros and a summed count of zero in u = 8
+       and its sums in every other channel.
+     - DR-73
+     - CI
+     - failing on 87231a1, listed in ``UNIT_KNOWN_FAIL`` (known issue 23):
+       ``FAIL at 3403.668 us: 0 landings after the last end of dump 0, 1
+       expected``, since the lost header is taken as the abort of the cut
+       short integration and u = 8 never ends dump 0. With that header not
+       lost, the same run passes.
+   * - ``sram_core_landing_split``
+     - Both controllers, one short integration per channel and dump. SRAM 0
+       lands dump 2, and a core reset falls while SRAM 1 has taken the header
+       and half the sums of its last channel, u = 31. The new dump 0 has one
+       short integration per channel in both. It must land in each controller
+       at its 32nd end and not before, with a summed count of one and the
+       sums of the new dump in every channel, and the two controllers must
+       report the same number of landed dumps.
+     - DR-71
+     - CI
+     - passing on 87231a1: SRAM 1 lands dump 2 when the first header of the
+       new epoch cuts u = 31, so each controller reports three landings
+       before the new dump 0 and four after it
+   * - ``sram_core_landing_split_odd``
+     - As ``_split`` with the reset in dump 1, whose buffer the new dump 0
+       does not share.
+     - DR-71
+     - CI
+     - passing on 87231a1, two and three landings in each controller
+   * - ``sram_core_landing_split_queued``
+     - As ``_split``, with SRAM 1 one channel behind: the reset falls in the
+       short integration of u = 15, and the header of u = 31 never reaches
+       the controller.
+     - DR-71
+     - CI
+     - failing on 87231a1, listed in ``UNIT_KNOWN_FAIL`` (known issue 23):
+       ``FAIL at 10617.980 us: the controllers report 4 and 3 landed dumps``,
+       since SRAM 1 never lands dump 2 while SRAM 0 did before the reset
    * - ``framer_record_upset``
      - Framer and dump sequencer joined by the record port, a dump of empty
        channels sent in two passes. One bit of the lost-count word of
@@ -1036,10 +1171,12 @@ Fault campaigns
        the array never stalls or misaligns, and every retry is counted.
      - DR-6
      - full
-     - partial: 108 upsets in twelve runs on 9d27bea, no stall, cadence
-       held; run 9 lost the rest of a dump through the framer's stale flag
-       (DR-59, repaired since, not run again); the others within one short
-       integration, a packet or a status field (``runs/fault_campaigns.md``)
+     - partial: twelve runs of nine upsets on 87231a1, no stall,
+       misalignment or lost cadence; in run 3 one upset of the drain head's
+       uncorrectable flag lost five short integrations of one channel
+       (DR-74, masked since); the others within one short integration, a
+       packet or a status field, where a packet is a channel's whole dump
+       with one pass (``runs/fault_campaigns.md``)
    * - ``fault_stale_upset``
      - ``fault_cycle`` in the fault harness to the end of dump 0's readout,
        with seven upsets of one byte path's register that holds a held sum's
@@ -1258,7 +1395,7 @@ Checks added with the held-count store, the review fixes and the release runs
      - The review of the held-count store and the framer's count stage.
      - DR-53 to DR-58
      - unit
-     - four pass; six fail and are listed in ``UNIT_KNOWN_FAIL``
+     - five pass on 5a8b4e6; four fail and are listed in ``UNIT_KNOWN_FAIL``
    * - ``sram_upset_restore_*``, ``array_block_token``, ``sram_reset_order``,
        ``control_reset_writes``, ``error_log_counts``
      - The per-copy restore check, the read-token check bit, the SRAM reset
@@ -1294,7 +1431,8 @@ Checks added with the held-count store, the review fixes and the release runs
        and into the datapath, compared packet by packet.
      - DR-59
      - release
-     - protected pass on 19b21f9; datapath fails (``fault_bisect_5``, ``_6``)
+     - protected pass on 87231a1; datapath within the bound on 87231a1 but
+       for DR-74, mended since (``fault_bisect_9``)
    * - ``full-rate``
      - Distinct products, SRAM words a second and readout times at M = 77.
      - 

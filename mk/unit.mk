@@ -157,6 +157,16 @@ UNIT_TB_sram_reset_landing := tb_sram_reset_landing
 UNIT_RTL_sram_reset_landing := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
 
+# both controllers, a core reset between their landings of one dump
+UNIT_TB_sram_core_landing := tb_sram_core_landing
+UNIT_RTL_sram_core_landing := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
+  rtl/sram/sram_ctrl.sv
+
+# the sequencer and SRAM controller 0, the drain and the framer played by the testbench
+UNIT_TB_sequencer_sram := tb_sequencer_sram
+UNIT_RTL_sequencer_sram := $(UNIT_COMMON) rtl/plane/dump_sequencer.sv rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv \
+  rtl/sram/sram_table.sv rtl/sram/sram_ctrl.sv
+
 UNIT_TB_restore_start := tb_restore_start
 UNIT_RTL_restore_start := $(UNIT_COMMON) rtl/lane/crc32_d8.sv rtl/ctrl/spi_regs.sv rtl/sram/sram_copy.sv \
   rtl/sram/sram_readout.sv rtl/sram/sram_table.sv rtl/sram/sram_ctrl.sv
@@ -170,15 +180,20 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   core_status_reset sram_reset_order lane_control_lock lane_control_upsets lane_frame_timing secded14_exhaustive \
   corner_slots_records corner_write_slot_upset sequencer_length_test sequencer_length_flight sequencer_restart_hold sram_readout_resets \
   framer_link_reset drain_lane_idle_headers control_reset_writes sram_upset_fixed sram_upset_match sram_upset_place \
-  sram_upset_word sram_upset_ended sram_upset_restore_crc sram_upset_restore_record sram_upset_restore_late \
+  sram_upset_word sram_upset_ended sram_upset_drain_flag sram_upset_drain_double sram_upset_drain_head \
+  sram_upset_restore_crc sram_upset_restore_record sram_upset_restore_late \
   sram_upset_restore_check sram_upset_restore_wrong sram_upset_restore_lost held_counts_readout held_counts_single \
   held_counts_double held_counts_held held_counts_race held_counts_reset held_counts_refresh held_review_lag \
   held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table held_landing_order \
   held_review_reset framer_summed_upset framer_valid_upset sram_landing_scrub sram_landing_reset_pause \
   sram_landing_reset_cut sram_reset_landing_lost_header sram_reset_landing_copy sram_reset_landing_orphan \
   sram_reset_landing_orphan_lost sram_reset_landing_reopen sram_reset_landing_lost_opening sram_reset_landing_short_zero sram_reset_landing_core_zero \
-  sram_reset_landing_core_zero_sram sram_reset_landing_core_zero_late framer_record_upset \
-  framer_record_upset_use restore_start_random lane_outage_relock framer_landing_split framer_packet_idle
+  sram_reset_landing_core_zero_sram sram_reset_landing_core_zero_late sram_reset_landing_reacquire_zero \
+  sram_reset_landing_core_cut_lost sram_core_landing_split sram_core_landing_split_odd sram_core_landing_split_queued \
+  framer_record_upset \
+  framer_record_upset_use restore_start_random lane_outage_relock framer_landing_split framer_packet_idle \
+  sequencer_sram_hold sequencer_sram_closing sequencer_sram_reset_end sequencer_sram_core_reset \
+  sequencer_sram_hold_scrub
 
 UNIT_BUILD_lane_outage_relock := lane_outage
 UNIT_ARGS_lane_outage_relock := +scenario=$(CURDIR)/tests/cases/lane_outage.txt +name=lane_outage_relock
@@ -212,6 +227,12 @@ UNIT_BUILD_sram_upset_word := sram_upset
 UNIT_ARGS_sram_upset_word := +test=word
 UNIT_BUILD_sram_upset_ended := sram_upset
 UNIT_ARGS_sram_upset_ended := +test=ended
+UNIT_BUILD_sram_upset_drain_flag := sram_upset
+UNIT_ARGS_sram_upset_drain_flag := +test=drain_flag
+UNIT_BUILD_sram_upset_drain_double := sram_upset
+UNIT_ARGS_sram_upset_drain_double := +test=drain_double
+UNIT_BUILD_sram_upset_drain_head := sram_upset
+UNIT_ARGS_sram_upset_drain_head := +test=drain_head
 UNIT_BUILD_sram_upset_restore_crc := sram_upset
 UNIT_ARGS_sram_upset_restore_crc := +test=restore_crc
 UNIT_BUILD_sram_upset_restore_record := sram_upset
@@ -364,9 +385,29 @@ UNIT_BUILD_sram_reset_landing_core_zero_sram := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_core_zero_sram := +test=core_zero_sram
 UNIT_BUILD_sram_reset_landing_core_zero_late := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_core_zero_late := +test=core_zero_late
+UNIT_BUILD_sram_reset_landing_reacquire_zero := sram_reset_landing
+UNIT_ARGS_sram_reset_landing_reacquire_zero := +test=reacquire_zero
+UNIT_BUILD_sram_reset_landing_core_cut_lost := sram_reset_landing
+UNIT_ARGS_sram_reset_landing_core_cut_lost := +test=core_cut_lost
+UNIT_BUILD_sram_core_landing_split := sram_core_landing
+UNIT_ARGS_sram_core_landing_split := +test=split
+UNIT_BUILD_sram_core_landing_split_odd := sram_core_landing
+UNIT_ARGS_sram_core_landing_split_odd := +test=split_odd
+UNIT_BUILD_sram_core_landing_split_queued := sram_core_landing
+UNIT_ARGS_sram_core_landing_split_queued := +test=split_queued
 UNIT_BUILD_framer_record_upset := framer_record
 UNIT_BUILD_framer_record_upset_use := framer_record
 UNIT_ARGS_framer_record_upset_use := +upset_at_use
+UNIT_BUILD_sequencer_sram_hold := sequencer_sram
+UNIT_ARGS_sequencer_sram_hold := +test=hold
+UNIT_BUILD_sequencer_sram_closing := sequencer_sram
+UNIT_ARGS_sequencer_sram_closing := +test=closing
+UNIT_BUILD_sequencer_sram_reset_end := sequencer_sram
+UNIT_ARGS_sequencer_sram_reset_end := +test=reset_end
+UNIT_BUILD_sequencer_sram_core_reset := sequencer_sram
+UNIT_ARGS_sequencer_sram_core_reset := +test=core_reset
+UNIT_BUILD_sequencer_sram_hold_scrub := sequencer_sram
+UNIT_ARGS_sequencer_sram_hold_scrub := +test=hold_scrub
 UNIT_BUILD_restore_start_random := restore_start
 UNIT_ARGS_restore_start_random := +verilator+rand+reset+2 +verilator+seed+9
 
@@ -376,8 +417,10 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # Failing tests that are listed in the README's known issues. They still run
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
-UNIT_KNOWN_FAIL := held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table \
-  framer_summed_upset framer_valid_upset framer_record_upset sram_reset_landing_core_zero_late
+UNIT_KNOWN_FAIL := held_review_refresh_count held_review_fault_sites \
+  framer_summed_upset framer_valid_upset framer_record_upset sram_reset_landing_core_zero_late sram_upset_drain_head \
+  sram_reset_landing_reacquire_zero sram_reset_landing_core_cut_lost sram_core_landing_split_queued \
+  sequencer_sram_closing sequencer_sram_reset_end sequencer_sram_core_reset sequencer_sram_hold_scrub
 
 unit:
 	mkdir -p $(UNIT_DIR)

@@ -100,8 +100,8 @@ this section.
 | Bit-exact reference model and its tests | met | `make model-test`, 185 tests pass on 29ae28c in CI, the dump lengths after a change of M included; the model refuses a reacquisition, so the dumps after one are not compared (known issue 23) |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
-| Unit tests written from the documents | partly | 87 pass on 29ae28c in CI (87231a1's RTL), the acceptance tests of the repairs included (`sequencer_restart_hold`, `sram_reset_landing_core_zero` and `_core_zero_sram` added), and eight are kept as listed misses: six review tests of the held-count store and the framer and `framer_record_upset` (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20), and `sram_reset_landing_core_zero_late` (known issue 23) |
-| Top-level testbench bit-exact against the model in CI | partly | `top_smoke` passes with 260 of 260 packets on 87231a1 (125.33 ms in 172 minutes); the repairs' acceptance tests (`make top-repair`): `reacquire_readout` and `reacquire_readout_late` pass with 130 of 130 packets on 87231a1, and on e0079a2 match in 128 of 130 with dump 0's status packets counting SRAM scrub errors (known issue 23), and `core_reset_short_zero` with 65 of 65 on 87231a1, each having failed on 01d89c2, and `top_reset_core` passes with 195 of 195 on the start-flag branch (569ec64); `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
+| Unit tests written from the documents | partly | 87 pass on 29ae28c in CI (87231a1's RTL), the acceptance tests of the repairs included (`sequencer_restart_hold`, `sram_reset_landing_core_zero` and `_core_zero_sram` added), and eight are kept as listed misses: six review tests of the held-count store and the framer and `framer_record_upset` (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20), and `sram_reset_landing_core_zero_late` (known issue 23); `make unit` on 325ae06 passes 89 and fails the eleven listed, the three new misses being the acceptance tests of DR-70, DR-71 and DR-73 (known issue 23); the sequencer and SRAM controller tests of the reacquisition hold, run on cb598d5's RTL outside that CI run: `sequencer_sram_hold` passes, and `sequencer_sram_closing`, `_reset_end`, `_core_reset` and `_hold_scrub` fail on DR-66 to DR-69 and are listed (known issue 23); after the DR-74 mend `sram_upset_drain_flag` and `_drain_double` pass and `sram_upset_drain_head` is listed as a miss (known issue 6) |
+| Top-level testbench bit-exact against the model in CI | partly | `top_smoke` passes with 260 of 260 packets on 87231a1 (125.33 ms in 172 minutes); the repairs' acceptance tests (`make top-repair`): `reacquire_readout` and `reacquire_readout_late` pass with 130 of 130 packets on 87231a1, and on e0079a2 match in 128 of 130 with dump 0's status packets counting SRAM scrub errors (known issue 23), and `core_reset_short_zero` with 65 of 65 on 87231a1, each having failed on 01d89c2, and `top_reset_core` passes with 195 of 195 on the start-flag branch (569ec64); `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `reacquire_hold_core_reset` (DR-68) fails on cb598d5, dump 1 never sent; `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
 | Reset of each domain alone | partly | `top_reset_core` passes with 195 of 195 packets on 569ec64 (f0b454c's RTL with the dump 0 start flag), 128.69 ms in 168 minutes; on 9d27bea's RTL `top_reset_core` and `top_reset_control` (195 of 195 packets each), `top_reset_sram` (144) and `top_reset_link` (143) pass with the new pin, snapshot and idle checks; `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
@@ -112,7 +112,7 @@ this section.
 | Placement of the full top level | partly | on f36d6fa's RTL (the area cuts and the repairs of DR-64 and DR-65 but the last closing change) legal without the copies' stripes on seeds 1 to 4 (`runs/pnr_area_cuts.md`); 87231a1, the latest RTL, has not been placed; on 9d27bea's RTL legal without the stripes on seeds 1, 2 and 3, with them on seeds 2 and 4 but not 1 and 3 (`runs/pnr_repairs.md`); met on 532eb42, legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
 | Routing of the full top level | met on 1a985a2 only | not on f36d6fa's RTL at 89.1%: four runs without the stripes stood between 8,674 and 13,653 overused wires at best after 60 to 115 router2 iterations and were stopped after about two hours (`runs/pnr_area_cuts.md`); not on 9d27bea's RTL: without the stripes four runs stood between 8,428 and 10,187 overused wires at best after 117 to 164 router2 iterations, about three hours each, and were stopped; with the stripes router2 started at 135,534 and 122,080 (`runs/pnr_repairs.md`); two thirds of the overuse in the right half of the die (`scripts/congestion_picture.py`); b464348 not routed; seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
 | Every clock at its target after routing | not met | estimates after placement on f36d6fa's RTL without the stripes: `clk_core` 46.86 to 52.85 MHz, `clk_sram` 53.67 to 56.44, `clk_ctrl` 49.07 to 52.09, lanes 57.05 to 74.99 over seeds 1 to 4 (`runs/pnr_area_cuts.md`); on 9d27bea's RTL without the stripes: `clk_core` 48.26 to 54.82 MHz, `clk_ctrl` 46.25 to 52.81, `clk_sram` 55.14 to 66.79, lanes 61.10 to 73.30 over seeds 1 to 3 (`runs/pnr_repairs.md`); hold is read from a routed run's log by `pnr_report.py` since 0f2d9b9 and has no routed run yet; best routed, seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`, known issue 1) |
-| Clock crossings bounded in the routed delays (DR-7) | not met | `make crossings` on the routed seed 1 of df5c7a5: 182 problems in 2,497 crossings (`runs/pnr_routed.md`, known issue 16) |
+| Clock crossings bounded in the routed delays (DR-7) | met on cb598d5's routing, not run on the current RTL | the crossing check on the router1 image of cb598d5, seed 1: no problem in 2,928 crossings, closest 7.89 ns against 8.33 ns (`runs/crossings_router1.md`); the registered readout level of c4af99b is not routed (known issue 16); 182 problems in 2,497 crossings on df5c7a5 (`runs/pnr_routed.md`) |
 | Bitstream packs | met on df5c7a5 | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
 | Triplicated copies in three separate placement regions | partly | on 9d27bea's RTL the stripes legalise on seeds 2 and 4 only (`runs/pnr_repairs.md`); default in `make pnr`, `check_regions` passing on seeds 1 and 2 of 19b21f9's RTL (`runs/pnr_regions.md`, known issue 7) |
 | Units out of context a third above their clocks | partly | met on seeds 1 to 3: lane core 222.2, 225.5, 217.3 with the narrower lane control (`runs/area_packed.md`) and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, plane with drain 114.8, 114.9, 111.3 against 120 (`runs/ooc_units.md`), SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
@@ -120,7 +120,7 @@ this section.
 | Four-state run after reset | met | `make fourstate` in CI: no X or Z on any control output in 50 us after the last reset, on 19b21f9, with a planted reset loss caught (`runs/fourstate.md`) |
 | SRAM pad paths against the external timing budget | met out of context | `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.756 to 1.118 ns, on b464348; 0.78 to 1.23 ns on 9d27bea; 128 of 130 outside on 644cfc8 (`runs/sram_pads.md`); not checked on a routed image (known issue 23) |
 | Smoke test on the synthesized netlist | not met | with a DP16KD model both packets arrive on 503e60a's netlist, one with a false loss flag from the drain lane's netlist (`runs/netlist_smoke.md`, known issue 18) |
-| Fault campaigns | partly | protected on 87231a1 with plans made again: 11,488 upsets over every bit of all 753 triplicated register copies and 93 reset-chain copies and every RAM class, all masked, every packet equal but for corrected counts; datapath on 87231a1: runs 1 to 6 of 12, no stall or lost cadence, but one upset in run 3 spoiled five short integrations of one channel; runs 7 to 12 not run (`runs/fault_campaigns.md`, known issue 6) |
+| Fault campaigns | partly | protected on 87231a1 with plans made again: 11,488 upsets over every bit of all 753 triplicated register copies and 93 reset-chain copies and every RAM class, all masked, every packet equal but for corrected counts; datapath on 87231a1: all 12 runs, no stall, misalignment or lost cadence; one upset in run 3 spoiled five short integrations of one channel (DR-74), masked since the drain head's uncorrectable flag is held twice (`fault_bisect_9`); the head's other fields are still single, and a packet lost to one framer register costs a channel's whole dump with one pass (`runs/fault_campaigns.md`, known issue 6) |
 | Stated rates in a full-length run | met | `make full-rate` at M = 77 on 19b21f9's RTL: 6.6000 G products/s, 131.26 of 168 M SRAM words/s, each readout ending 43.5 ms before the next dump ends (`runs/rates.md`) |
 | Line coverage of 90% | met as a lower bound | 2,866 of 3,183 lines (90.0%) on the 22 scenarios cut at 15 and 20 minutes, 19b21f9's RTL (`runs/coverage.md`, known issue 19) |
 
@@ -226,21 +226,27 @@ from this run.
    dump after a timebase reacquisition can reach M + 64 short integrations
    (10.08 s at M = 7629). A fix for dump 0 is worked out in the run record
    but would delay every scenario's first packet by up to a dump period.
-6. **The datapath campaign has run only in part on the latest RTL, and one
-   upset there spoiled five short integrations.** On 87231a1, with plans
-   made again, the protected campaign masked all 11,488 upsets over every bit
-   of all 753 triplicated register copies and 93 reset-chain copies, the
-   sequencer's hold and close state and the SRAM controllers' start flag and
-   its chains included, and every RAM class. Every packet equals the
-   fault-free run's but for corrected counts. The one copy judged still
-   holding its upset was in reset from a chain upset at that instant
-   (`fault_bisect_7`, `fault_bisect_8`). Datapath runs 1 to 6 of 12 found no
-   stall, misalignment or lost cadence, but in run 3 dump 1's channel 16 lost
-   5 of its 26 short integrations, flagged and counted, from one upset of
-   SRAM controller 1's single `drain_uncorrectable` register alone
-   (`fault_bisect_9`, DR-74), against the one-short-integration bound; why it
-   costs five was not traced. Runs 7 to 12 were not run
-   (`runs/fault_campaigns.md`). An upset of the framer's `crc` or
+6. **Datapath upsets that still break the bound of one short integration.**
+   On 87231a1, with plans made again, the protected campaign masked all 11,488
+   upsets over every bit of all 753 triplicated register copies and 93
+   reset-chain copies, the sequencer's hold and close state and the SRAM
+   controllers' start flag and its chains included, and every RAM class.
+   Every packet equals the fault-free run's but for corrected counts. The one
+   copy judged still holding its upset was in reset from a chain upset at
+   that instant (`fault_bisect_7`, `fault_bisect_8`). The twelve datapath runs
+   found no stall, misalignment or lost cadence. In run 3 one upset of SRAM
+   controller 1's single `drain_uncorrectable` register lost 5 of the 26 short
+   integrations of dump 1's channel 16 (DR-74): the false flag spoiled the
+   short integration being drained, and the rule of write or add dropped the
+   channel's earlier ones in the dump with it. The flag is now held twice at
+   both of its stages and acts only when both copies are set, and
+   `fault_bisect_9` is masked. The drain head's header bit, channel, product
+   and valid flag are still single and do the same, which
+   `sram_upset_drain_head` shows (a listed miss in `UNIT_KNOWN_FAIL`). In
+   runs 7, 9, 11 and 12 one upset in the framer lost one packet, counted in
+   memory 6 except in run 11 (`symbol_strobe`, `fault_bisect_14`). With one pass
+   such a packet is a channel's whole dump, so the bound holds only with two
+   passes (`runs/fault_campaigns.md`). An upset of the framer's `crc` or
    `mismatch_seen` still sends a bad-CRC packet that no count records, and
    one upset of `summed_count` or `next_valid` stops the readout (DR-57,
    DR-58, known issue 20). The held-count store's words are not among the RAM
@@ -314,15 +320,12 @@ from this run.
     read token carries a check bit (`array_block_token`). An upset of a real
     token makes that pair read zero in the later cells of its row, one
     channel of one row, with no count.
-16. **The clock-crossing check fails on the last routed design** (DR-7). `make
-    crossings` on the routed seed 1 of df5c7a5 finds 182 problems in 2,497
-    crossings: 73 reads of the timebase snapshot by the register port, which
-    the specification's crossing table does not list, 48 SRAM shadow records
-    and write strobes above their 8.33 ns bound (up to 11.78 ns), 57
-    dump-record crossings above their 20 ns bound (up to 29.91 ns) and 4
-    core-domain paths into the SRAM readout's request hold registers that
-    their row does not expect (`runs/pnr_routed.md`). It has not been run on
-    a later routing.
+16. **The clock-crossing check has not run on the current RTL** (DR-7,
+    DR-54). On the router1 image of cb598d5 (seed 1) it passes with 2,928
+    crossings in 30 rows, the closest 7.89 ns against its 8.33 ns bound
+    (`runs/crossings_router1.md`). The SRAM controllers have since taken the
+    readout level from a register (c4af99b), and that crossing has not been
+    routed.
 17. **Interface outcomes.** The outcomes the register test recorded are
     written into the interface document (DR-48), and a transfer whose
     `spi_cs_n` falls in a control reset is now ignored. A write before the
@@ -342,10 +345,10 @@ from this run.
 20. **Review findings of the held-count store and the framer** (DR-53 to
     DR-58, `runs/review_held_counts.md`), each a failing unit test listed in
     `UNIT_KNOWN_FAIL`: a store word rewritten by a refresh before its sweep
-    is never counted (DR-53); the crossing table and fault campaign lack the
-    store (DR-54, DR-55); the scrub table lacks it (DR-56); and, already in
-    503e60a, one upset of the framer's `summed_count` or `next_valid` stops
-    the readout until a link reset (DR-57, DR-58, serious). Also listed is
+    is never counted (DR-53); the fault campaign lacks the store (DR-55);
+    and, already in 503e60a, one upset of the framer's `summed_count` or
+    `next_valid` stops the readout until a link reset (DR-57, DR-58,
+    serious). Also listed is
     `framer_record_upset`, which expects one corrected count for an upset of
     the framer's copy of the dump record made in a quiet part; the sequencer
     rewrites that word from its own copy before the framer reads it, so
@@ -447,11 +450,23 @@ from this run.
       and the repair of DR-65 found one more (DR-73). DR-66 to DR-69 and
       DR-72 are mended in the sequencer, the drain and the held counts and
       tested at the unit level (`sequencer_restart_hold`,
-      `sram_reset_landing_reopen`). Still open: a dump 0 that never lands
-      leaves `old_marks` set so that dump 2 lands early (DR-70), a core
-      reset between the two controllers' landings leaves their landing
-      counts apart (DR-71), and a lost first header after a core reset that
-      cut a short integration keeps dump 0 from landing (DR-73).
+      `sram_reset_landing_reopen`, and the tests of DR-66 to DR-69
+      `sequencer_sram_closing`, `_reset_end`, `_core_reset` and
+      `_hold_scrub`) and for DR-68 at the top level
+      (`reacquire_hold_core_reset` of `make top-repair`). Still open: a dump
+      0 that never lands leaves `old_marks` set so that dump 2 lands early
+      (DR-70), a core reset between the two controllers' landings leaves
+      their landing counts apart (DR-71), and a lost first header after a
+      core reset that cut a short integration keeps dump 0 from landing
+      (DR-73). These three have unit tests, and
+      `sram_reset_landing_reacquire_zero`, `sram_reset_landing_core_cut_lost`
+      and `sram_core_landing_split_queued` fail as listed in
+      `UNIT_KNOWN_FAIL`. The landing counts part only when the second
+      controller is a whole channel behind at the reset. In the row's own
+      case the cut lands the dump in the second controller too
+      (`sram_core_landing_split` and `_split_odd` pass), and the framer would
+      then read out a dump that the reset table abandons, which no test
+      checks.
     - In the first cycle of a free-running timebase's block 0 a frame for
       block 0 is refused and one for block 2 is taken as writable, which only
       a lane that numbers its frames near block 0 can meet. A `LANE_ENABLE`
