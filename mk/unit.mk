@@ -419,8 +419,7 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # test that passes fails it too, so that the list is kept true.
 UNIT_KNOWN_FAIL := held_review_refresh_count held_review_fault_sites \
   framer_summed_upset framer_valid_upset framer_record_upset sram_reset_landing_core_zero_late sram_upset_drain_head \
-  sram_reset_landing_reacquire_zero sram_reset_landing_core_cut_lost sram_core_landing_split_queued \
-  sequencer_sram_closing sequencer_sram_reset_end sequencer_sram_core_reset sequencer_sram_hold_scrub
+  sram_reset_landing_reacquire_zero sram_reset_landing_core_cut_lost sram_core_landing_split_queued
 
 unit:
 	mkdir -p $(UNIT_DIR)

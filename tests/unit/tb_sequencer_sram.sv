@@ -80,12 +80,13 @@ module tb_sequencer_sram;
   logic loss_valid [2];
   logic [5:0] loss_chan [2];
   logic loss_parity [2];
+  logic loss_high [2];
   logic loss_taken [2];
   logic record_set = 1'b0, record_reading = 1'b0;
 
   logic [31:0] dump_now, record_dump;
   logic dump_open_now, dump_open_before, from_start_now, from_start_before;
-  logic epoch_load, epoch_begin, dump_close, record_valid, record_test, record_from_start;
+  logic epoch_load, epoch_begin, dump_close, dump_close_last, record_valid, record_test, record_from_start;
   logic [3:0] epoch_block;
   logic [BLOCK_W-5:0] start_now, start_before, end_now, end_before;
   logic [47:0] record_spectrum, record_start_spectrum;
@@ -101,10 +102,10 @@ module tb_sequencer_sram;
     .clk(clk_core), .rst_n(rst_seq_n), .blk_start, .blk_number, .timebase_state, .timebase_tie(1'b0),
     .flag_valid(1'b0), .flag_count, .set_m(16'(M)), .set_passes(2'd1), .set_test(1'b1), .regs_default(1'b0),
     .dump_now, .dump_open_now, .dump_open_before, .dump_from_start_now(from_start_now),
-    .dump_from_start_before(from_start_before), .epoch_load, .epoch_block, .epoch_begin, .dump_close,
+    .dump_from_start_before(from_start_before), .epoch_load, .epoch_block, .epoch_begin, .dump_close, .dump_close_last,
     .dump_start_now(start_now), .dump_start_before(start_before), .dump_end_now(end_now),
     .dump_end_before(end_before),
-    .loss_valid, .loss_chan, .loss_parity, .loss_taken,
+    .loss_valid, .loss_chan, .loss_parity, .loss_high, .loss_taken,
     .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes, .record_test,
     .record_from_start, .record_start_spectrum, .record_valid, .record_address(5'd0), .record_set,
     .record_reading, .record_quiet(1'b0), .record_data,
@@ -119,7 +120,7 @@ module tb_sequencer_sram;
   logic [16:0] req_data = 0;
   logic [63:0] resp_data;
   logic        dump_ready_toggle;
-  logic [4:0]  held_channel = 0;
+  logic [5:0]  held_channel = 0;
   logic [33:0] held_word;
   logic        readout = 0;
   logic [2:0]  restore_done, restore_ok;
@@ -314,15 +315,20 @@ module tb_sequencer_sram;
     end
   endtask
 
-  // the closing walk of the dump before dump_now, queued behind the finished short integrations
+  // The closing walk of the dump before dump_now, queued behind the finished
+  // short integrations. The opening walk, without dump_close_last, sends the
+  // same headers without last.
   always @(posedge clk_core)
     if (dump_close && rst_seq_n == 3'b111) begin
       automatic int closed = int'(dump_now) - 1;
-      $display("dump %0d closed in block %0d", closed, blk_number);
+      automatic logic last = dump_close_last;
+      automatic string walk = last ? "closed" : "given its opening walk";
+      $display("dump %0d %s in block %0d", closed, walk, blk_number);
       if (record_reading && record_set == closed[0])
-        fail($sformatf("dump %0d is closed while the framer reads out dump %0d from its buffer", closed, reading_dump));
+        fail($sformatf("dump %0d is %s while the framer reads out dump %0d from its buffer", closed, walk,
+                       reading_dump));
       for (int u = 0; u < 32; u++)
-        queue.push_back('{1'b1, header_of(closed, u, headed_dump[u] != closed, 1'b1, 1'b1), 0, closed, u});
+        queue.push_back('{1'b1, header_of(closed, u, headed_dump[u] != closed, last, 1'b1), 0, closed, u});
     end
 
   // ---------------------------------------------------------------- what each buffer holds
@@ -525,7 +531,7 @@ module tb_sequencer_sram;
       if (channel[4] == 1'b0) begin
         logic [33:0] word;
         @(negedge clk_ctrl);
-        held_channel = 5'(u);
+        held_channel = {1'(buffer), 5'(u)};
         @(negedge clk_ctrl);
         @(negedge clk_ctrl);
         word = held_word;
@@ -673,6 +679,7 @@ module tb_sequencer_sram;
     loss_valid = '{default: 1'b0};
     loss_chan = '{default: '0};
     loss_parity = '{default: 1'b0};
+    loss_high = '{default: 1'b0};
     if (!$value$plusargs("test=%s", test)) test = "hold";
     start();
 
