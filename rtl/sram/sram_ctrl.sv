@@ -1229,6 +1229,9 @@ module sram_ctrl
   logic [15:0] scrub_word;
   logic        scrub_count;
   logic        scrub_skip;
+  logic [5:0]  scrub_channel;
+  logic [9:0]  scrub_product;
+  logic        scrub_flag;
 
   // phase 3 looks up a readout request and prepares the decision's word
   logic [3:0] request_address;
@@ -1389,24 +1392,53 @@ module sram_ctrl
     if (!rst_n_voted) begin
       scrub_word <= '0;
       scrub_count <= 1'b0;
+      scrub_channel <= '0;
+      scrub_product <= '0;
     end else if (last_phase && (act == D_SCRUB || (act == D_NONE && scrub_skip && !s.init))) begin
       if (scrub_count) begin
         scrub_word <= (scrub_word[5:0] == 6'd63) ? 16'h0 : scrub_word + 16'd1;
         if (scrub_word[5:0] == 6'd63) scrub_count <= 1'b0;
       end else if (scrub_skip) begin
-        if (scrub_word < 16'(BUFFER_WORDS)) scrub_word <= 16'(BUFFER_WORDS);
-        else if (scrub_word < SHADOW_WORD) scrub_word <= SHADOW_WORD;
+        if (scrub_word < 16'(BUFFER_WORDS)) begin
+          scrub_word <= 16'(BUFFER_WORDS);
+          scrub_channel <= 6'd32;
+          scrub_product <= '0;
+        end else if (scrub_word < SHADOW_WORD) scrub_word <= SHADOW_WORD;
         else begin
           scrub_word <= '0;
           scrub_count <= 1'b1;
+          scrub_channel <= '0;
+          scrub_product <= '0;
         end
       end else if (scrub_word >= SHADOW_WORD + 16'd1) begin
         scrub_word <= '0;
         scrub_count <= 1'b1;
+        scrub_channel <= '0;
+        scrub_product <= '0;
       end else begin
         scrub_word <= scrub_word + 16'd1;
+        scrub_product <= (scrub_product == LAST_SUM - 10'd1) ? 10'h0 : scrub_product + 10'd1;
+        if (scrub_product == LAST_SUM - 10'd1) scrub_channel <= scrub_channel + 6'd1;
       end
     end
+
+  // The scrubber counts an error only in a word whose channel holds sums of
+  // its buffer's dump, so the never-written words of a partly written dump
+  // count nowhere. The flags come from a fourth copy of the channel table
+  // that follows the writes of copy 0, the table's walk included, and only
+  // decides whether an error counts.
+  (* ram_style = "distributed" *)
+  logic [3:0] scrub_flags [16];
+  logic [3:0] scrub_flag_word;
+
+  initial for (int k = 0; k < 16; k++) scrub_flags[k] = '0;
+
+  always_ff @(posedge clk_sram)
+    if (table_write[0]) scrub_flags[write_address[0]] <= table_new[0][3:0];
+
+  assign scrub_flag_word = scrub_flags[scrub_channel[5:2]];
+
+  always_ff @(posedge clk_sram) scrub_flag <= scrub_flag_word[scrub_channel[1:0]];
 
   // ---------------------------------------------------------------------------
   // operation issue
@@ -1577,8 +1609,7 @@ module sram_ctrl
         op_issue.snap = scrub_count && !s.snap_copy && (scrub_word[5] ? s.ready[1] : s.ready[0])
                         && scrub_word[5] == s.snap_buffer;
         op_issue.refresh = op_issue.snap;
-        // a buffer that no short integration has written since configuration holds no codewords
-        op_issue.quiet = !scrub_count && scrub_area != 2'd2 && !(scrub_area[0] ? s.used[1] : s.used[0]);
+        op_issue.quiet = !scrub_count && scrub_area != 2'd2 && !scrub_flag;
       end
       default: ;
     endcase
