@@ -791,7 +791,8 @@ yet is marked open.
        14`` both wait for the readout of dump ``d - 1``, which keeps its
        ``16 L - 2`` blocks.
      - ``sequencer_restart_hold`` (restarts in ``B + 1`` and ``B + 14``
-       during the readout of ``d - 1``) in CI.
+       during the readout of ``d - 1``) and ``sequencer_sram_closing`` in CI,
+       the latter failing before.
    * - DR-67
      - serious
      - Review of DR-64: an SRAM reset in block ``B + 15`` that removes a
@@ -809,9 +810,10 @@ yet is marked open.
        because they wait until the framer has taken dump ``d``. After a
        restart in ``B + 19`` to ``B + 31`` the next dump waits one block, so
        that the framer takes dump ``d`` before it.
-     - ``sequencer_restart_hold`` (opening walks and the one-block hold) and
+     - ``sequencer_restart_hold`` (opening walks and the one-block hold),
        ``sram_reset_landing_reopen`` (the controller's end of ``d`` at an
-       opening walk header) in CI.
+       opening walk header) and ``sequencer_sram_reset_end`` in CI, the
+       latter failing before.
    * - DR-68
      - serious
      - Review of DR-64: a core reset during the hold loses dump ``d + 1``,
@@ -829,9 +831,9 @@ yet is marked open.
        That lasts at most four blocks after a reacquisition in ``B + 15`` to
        ``B + 18``, one block after one in ``B + 19`` to ``B + 31``, and while
        dump ``d - 1`` is still read out after one in ``B + 1`` to ``B + 14``.
-     - ``sequencer_restart_hold`` (a core reset during the hold) in CI. A
-       top-level run of the case outside CI sent the first pass of dump 1
-       whole after the core reset (``runs/top_repairs.md``).
+     - ``sequencer_restart_hold`` (a core reset during the hold) and
+       ``sequencer_sram_core_reset`` in CI, the latter failing before;
+       ``reacquire_hold_core_reset`` in ``make top-repair``, failing before.
    * - DR-69
      - medium
      - Review of DR-64: during a hold the buffer of the held dump is not
@@ -843,9 +845,13 @@ yet is marked open.
        ready, but the drain is idle, so the walk takes both within the 1.80
        ms of a stopped correlator, inside the 2.94 ms of the specification's
        scrub table. Before the closing of a restart in ``B + 1`` to ``B +
-       14`` that buffer still holds the ready dump ``d - 1``.
-     - ``sequencer_restart_hold`` bounds the closing in CI. No test measures
-       the scrub walk after a reacquisition.
+       14`` that buffer still holds the ready dump ``d - 1``. Such a dump can
+       be the first use of its buffer with some channels never written, so
+       the walk counts errors only in channels whose flag is set.
+     - ``sequencer_restart_hold`` bounds the closing and
+       ``sequencer_sram_hold_scrub`` the walk of the ended dump's buffer at
+       2.94 ms, in CI, the latter failing before; ``reacquire_readout`` and
+       ``_late`` in ``make top-repair`` for the count.
    * - DR-70
      - serious
      - Review of DR-65: after a start, a dump 0 that never lands (a

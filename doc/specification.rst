@@ -759,10 +759,13 @@ the reacquisition unless its buffer still holds the ready dump being read out
 after the first few blocks no short integration drains, so the walk takes
 both within the 1.80 ms it needs while stopped. While ``RUN`` is clear and the
 drain is empty it walks both buffers, and it leaves the integrating buffer as
-soon as ``RUN`` is set, 16 blocks before the first drain can arrive. A buffer
-that no short integration has written since configuration holds no codewords
-and nothing that is ever read, so the walk counts no error in it. Once one
-short integration has written the buffer, the walk counts all its errors. It never meets a read-modify-write of the
+soon as ``RUN`` is set, 16 blocks before the first drain can arrive. The walk
+counts an error only in a word of a channel that holds sums of its buffer's
+dump, which is one whose write/add flag is set. Every other word reads as zeros
+and belongs to no dump. It may never have been written since configuration,
+as in a first dump of a buffer that a reacquisition ended before every channel
+had a short integration, so its errors are corrected where they can be and
+counted in no status packet. It never meets a read-modify-write of the
 same word, and where it meets a readout read of one word the order is free,
 since both correct the word and the scrub writes back the same value.
 ``SCRUB_OFF`` stops it.

@@ -810,7 +810,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        of a buffer ended.
      - timebase
      - CI
-     - passing on cb598d5 (87231a1's RTL)
+     - passing on a6f1387 and on cb598d5 (87231a1's RTL)
    * - ``sequencer_sram_closing``
      - As above, with dump 0 read out until block B(2) + 11, inside its
        window of 16 L - 2 blocks, and a restart in block B(2) + 1. No
@@ -818,9 +818,9 @@ The frame store rows are from a clean checkout of commit 73ff895.
        readout must end whole and dump 2 must be read after it.
      - DR-66
      - CI
-     - failing, listed; on cb598d5 dump 2 is closed in block B(2) + 1 while
-       dump 0 is read out, and the next read of dump 0 is answered stale
-       twice
+     - passing on a6f1387, dump 2 closed in the block after dump 0's
+       readout; failed on cb598d5, dump 2 closed in block B(2) + 1 while
+       dump 0 was read out, and the next read of dump 0 answered stale twice
    * - ``sequencer_sram_reset_end``
      - An SRAM reset in block B(2) + 15 takes the header of the last short
        integration of dump 1 of u = 15 out of the drain FIFO, and a restart
@@ -828,8 +828,9 @@ The frame store rows are from a clean checkout of commit 73ff895.
        own record, then dump 2.
      - DR-67
      - CI
-     - failing, listed; on cb598d5 dump 1 never lands and the readouts are
-       of dumps 0 and 2
+     - passing on a6f1387, dump 1 landing at the opening walk of dump 2
+       and read out before it; failed on cb598d5, dump 1 never landed and
+       the readouts were of dumps 0 and 2
    * - ``sequencer_sram_core_reset``
      - As ``sequencer_sram_hold`` with a core reset in block B(1) + 60,
        during the hold. Dump 0's readout may end when the new dump 0 writes
@@ -837,7 +838,8 @@ The frame store rows are from a clean checkout of commit 73ff895.
        finished, must land and be read out with its own record.
      - DR-68
      - CI
-     - failing, listed; on cb598d5 dump 1 never lands
+     - passing on a6f1387, dump 1 read out with flags 0x05 after the core
+       reset; failed on cb598d5, dump 1 never landed
    * - ``sequencer_sram_hold_scrub``
      - As ``sequencer_sram_hold``. Every codeword of buffer 1 that dump 1
        wrote must be read again within 2.94 ms of its write and of its last
@@ -845,8 +847,8 @@ The frame store rows are from a clean checkout of commit 73ff895.
        of its dump, through the hold and after it.
      - DR-69
      - CI
-     - failing, listed; on cb598d5 buffer 1 is not read during the hold;
-       passes with a hold of two blocks
+     - passing on a6f1387; failed on cb598d5, buffer 1 not read during the
+       hold, and passed there with a hold of two blocks
    * - ``sram_readout_resets``
      - 67 link and 67 SRAM resets in readout traffic: no transfer offered or
        taken while the crossing is in reset.

@@ -2138,7 +2138,7 @@ Field                Use after the reset
 ``open``             Per buffer, a dump has been opened by a header with
                      ``first_of_dump`` and has not landed.
 ``used``             Per buffer, a short integration has written it since
-                     configuration (see scrubber).
+                     configuration. Nothing reads it.
 ``dump_high``        The dump bit of each buffer, so that reads of a dump that
                      lands after the reset are not answered as stale.
 ==================== =========================================================
@@ -2283,13 +2283,17 @@ other than a scrub is in flight, so a scrub never lands after a write of the
 same word (R2, R9). A scrub writes back only a corrected word whose copies
 agree. With about a third of the frames free the walk of one buffer takes
 about 3 ms, and while the correlator is stopped about 1 ms. After power-up a
-buffer that no short integration has written holds words that are not
-codewords. The walk reads them while stopped but counts no error for them
-(``quiet``), until the first short integration written into the buffer sets
-its ``used`` bit. From then on every error of the buffer is counted.
-``scrub_off`` stops the walk. The walk
-position (``scrub_word``) is datapath, because an upset in it only moves the
-walk.
+buffer holds words that are not codewords until short integrations write
+them, and a dump that a reacquisition ended can land with only some of its
+channels written. The walk therefore counts an error only in a word whose
+channel's flag is set (``quiet`` clear), so that every counted word holds sums
+of its buffer's dump. It keeps the channel and product of its position
+(``scrub_channel``, ``scrub_product``) beside ``scrub_word`` and reads the flag
+from ``scrub_flags``, a fourth copy of the table's flags that takes every write
+of copy 0, the table's walk included. An upset there can only decide wrongly
+whether one error counts, until that walk rewrites the word a few frames
+later. ``scrub_off`` stops the walk. The walk position is datapath, because an
+upset in it only moves the walk.
 
 Register shadow
 ~~~~~~~~~~~~~~~
