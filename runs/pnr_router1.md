@@ -30,43 +30,62 @@ oscillating. The flow now routes with router1 (`ROUTER ?= router1` in
 `mk/flow.mk`); `ROUTER=router2 ROUTE_OPTIONS=--router2-alt-weights` gives the
 router of the earlier runs.
 
-## Seed 1, routed
+## Seeds 1 to 4, routed
 
-`scripts/pnr_report.py` on the routed run:
+Seeds 2, 3 and 4 then ran the flow with router1 as committed in 804396d
+(`make pnr PNR_REGIONS=0 SEED=n`, the same netlist), side by side beside
+simulations. All four routed, and every run wrote its report, routed netlist
+and, where asked, its configuration before nextpnr stopped on the clocks below
+target. `scripts/pnr_report.py` on each:
 
-| Clock | Fmax, MHz | Target | Margin |
-|---|---|---|---|
-| `clk_core` | 65.71 | 90 | -27.0% |
-| `clk_sram` | 79.11 | 120 | -34.1% |
-| `clk_ctrl` | 57.04 | 50 | +14.1%, met |
-| `clk_lane_l` | 87.71 | 150 | -41.5% |
-| `clk_lane_r` | 102.21 | 150 | -31.9% |
+| Seed | `clk_core` (90) | `clk_sram` (120) | `clk_ctrl` (50) | `clk_lane_l` (150) | `clk_lane_r` (150) | Hold violations | router1 |
+|---|---|---|---|---|---|---|---|
+| 1 | 65.71 | 79.11 | 57.04 | 87.71 | 102.21 | 0 | 3,076 s |
+| 2 | 75.41 | 78.30 | 57.98 | 89.35 | 92.28 | 0 | 2,363 s |
+| 3 | 70.95 | 81.53 | 60.03 | 93.80 | 100.61 | 0 | 2,549 s |
+| 4 | 64.70 | 78.15 | 57.00 | 88.68 | 106.55 | 0 | 2,448 s |
+
+`clk_ctrl` meets its target on every seed, and no other clock does on any.
+The best `clk_core`, 75.41 MHz on seed 2, is 16% short. Every clock is above
+the best routed figures so far (1a985a2: 57.61, 73.00, 39.93, 85.93 and
+82.97 MHz, `runs/pnr_timing_driven.md`).
+
+The worst paths are the same on every seed:
 
 ```
-0 violations in nextpnr's hold analysis of the routed design
- 15.22 ns, 19 logic levels, posedge $glbnet$clk_core -> posedge $glbnet$clk_core: u_sequencer.u_state.g_copy[1].u_cell.q_TRELLIS_FF_Q_143 -> u_plane.finish3_first_TRELLIS_FF_Q
- 12.64 ns,  5 logic levels, posedge $glbnet$clk_sram -> posedge $glbnet$clk_sram: u_clocks.u_rst_sram.g_copy[0].u_chain.rst_n_TRELLIS_FF_Q -> sram0_a[1]$tr_io$IOL
- 11.40 ns, 13 logic levels, posedge $glbnet$clk_lane_l -> posedge $glbnet$clk_lane_l: g_lane[0].u_group.u_frame.checking_TRELLIS_FF_DI_Q_TRELLIS_FF_Q -> g_lane[0].u_group.u_frame.crc_gray_TRELLIS_FF_Q_19
-  9.78 ns,  4 logic levels, posedge $glbnet$clk_lane_r -> posedge $glbnet$clk_lane_r: g_lane[2].u_group.u_store.u_put_turn.g_copy[2].u_cell.q_TRELLIS_FF_Q_1 -> g_lane[2].u_group.u_store.staged_data_TRELLIS_FF_Q_6
+seed 2  13.26 ns, 19 logic levels, clk_core: u_sequencer.u_state.g_copy[0].u_cell.q_TRELLIS_FF_Q_253 -> u_plane.finish3_first_TRELLIS_FF_Q
+seed 2  12.77 ns,  5 logic levels, clk_sram: u_clocks.u_rst_sram.g_copy[0].u_chain.rst_n_TRELLIS_FF_Q -> sram0_a[1]$tr_io$IOL
+seed 2  11.19 ns, 18 logic levels, clk_lane_l: g_lane[0].u_group.u_frame.crc_ok_TRELLIS_FF_Q -> g_lane[0].u_group.u_frame.crc_gray_TRELLIS_FF_Q_12
+seed 1   9.78 ns,  4 logic levels, clk_lane_r: g_lane[2].u_group.u_store.u_put_turn.g_copy[2].u_cell.q_TRELLIS_FF_Q_1 -> g_lane[2].u_group.u_store.staged_data_TRELLIS_FF_Q_6
 ```
 
-Every clock but `clk_ctrl` is above the best routed figures so far (1a985a2:
-57.61, 73.00, 39.93, 85.93 and 82.97 MHz, `runs/pnr_timing_driven.md`) and
-still far below its target. The core's worst path runs from a sequencer copy
-through its voter, the framer's record compare and the plane's dump-end
-carry chain, 19 levels. The SRAM clock's is the SRAM reset chain into the
-address pads' I/O registers, the lanes' are the frame path's CRC check and the
-store's put turn.
+The core's worst path runs from a sequencer copy through its voter and two
+chained compares of the dump number into the plane's dump end, 19 levels,
+named after framer and plane nets by synthesis. The SRAM clock's is the voted
+SRAM reset, used as a synchronous condition of the command, through the
+address select to the address pads' I/O registers: 11.2 ns of its 12.6 ns is
+wire, since SRAM 0's controller sits about 80 tiles from its pads. The left
+lanes' is the frame path's CRC check into its Gray count, and the right lanes'
+the store's put turn into the staged word. Each is a depth or placement fix of
+its own, and the next paths behind them were not listed, so how far one round
+of such fixes would go is not known.
 
-The crossing check (`scripts/check_crossings.py --complete`) finds 63
-problems in 2,930 crossings and no crossing over its bound: 57 snapshot
-registers of the timebase that synthesis named after a net of the clock unit,
-so that no rule matches their name, and the held-count stores of both SRAM
-controllers, which the table lacks (DR-54). The routed pad check
-(`scripts/check_sram_pads.py`) finds 194 pad paths within the SRAM budget and
-66 outside, every one a read-data capture flip-flop of SRAM 0 or 1 placed up
-to 5.2 ns from its pad, since the whole image places them freely (README
-known issue 23). The run was not given `--textcfg`, so it wrote no
-configuration and no bitstream was packed from it.
+`ecppack --compress` packed the configurations of seeds 2, 3 and 4 into
+bitstreams of 1,806,779, 1,811,859 and 1,811,258 bytes. Seed 1's run was not
+given `--textcfg`.
+
+The crossing check of 804396d finds 63 problems in 2,930 crossings on each
+seed and none over its bound: 57 snapshot registers of the timebase that
+synthesis named after a net of the clock unit, so that no rule matches their
+name, and the held-count stores, which the table lacked (DR-54). With the rows
+and rules of 6cae74d it passes on all four (`check_crossings: PASS, 2928
+crossings in 30 rows`), the closest 7.89, 8.22, 8.23 and 7.96 ns against
+8.33 ns (`runs/crossings_router1.md`). 6cae74d also takes the SRAM
+controllers' readout level from a register, which these routings predate.
+
+The routed pad check (`scripts/check_sram_pads.py`) fails on every seed, with
+194, 200, 192 and 196 of the 260 pad paths within the SRAM budget. Each miss
+is a read-data capture flip-flop of SRAM 0 or 1 placed up to 5.2 ns from its
+pad, since the whole image places them freely (README known issue 23).
 
 ![placement of the routed seed 1](pnr_router1_placement.png)
