@@ -174,7 +174,7 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   sram_upset_restore_check sram_upset_restore_wrong sram_upset_restore_lost held_counts_readout held_counts_single \
   held_counts_double held_counts_held held_counts_race held_counts_reset held_counts_refresh held_review_lag \
   held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table held_landing_order \
-  held_review_reset framer_summed_upset framer_valid_upset sram_landing_scrub sram_landing_reset_pause \
+  held_review_reset framer_summed_upset framer_summed_header framer_valid_upset sram_landing_scrub sram_landing_reset_pause \
   sram_landing_reset_cut sram_reset_landing_lost_header sram_reset_landing_copy sram_reset_landing_orphan \
   sram_reset_landing_orphan_lost sram_reset_landing_lost_opening sram_reset_landing_short_zero sram_reset_landing_core_zero \
   sram_reset_landing_core_zero_sram sram_reset_landing_core_zero_late framer_record_upset \
@@ -337,6 +337,10 @@ UNIT_BUILD_framer_valid_upset := framer_upset
 UNIT_ARGS_framer_valid_upset := +upset=valid
 UNIT_CHECK_framer_valid_upset := $(PYTHON) $(CURDIR)/tests/unit/check_framer_upset.py \
   ../build/framer_upset/vectors/expected.txt received.txt --hit 20 --name framer_valid_upset
+UNIT_BUILD_framer_summed_header := framer_upset
+UNIT_ARGS_framer_summed_header := +upset=summed_header
+UNIT_CHECK_framer_summed_header := $(PYTHON) $(CURDIR)/tests/unit/check_framer.py \
+  ../build/framer_upset/vectors/expected.txt received.txt --name framer_summed_header
 
 UNIT_BUILD_sram_landing_reset_pause := sram_landing
 UNIT_ARGS_sram_landing_reset_pause := +test=reset_pause
@@ -375,7 +379,7 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
 UNIT_KNOWN_FAIL := held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table \
-  framer_summed_upset framer_valid_upset framer_record_upset sram_reset_landing_core_zero_late
+  framer_record_upset sram_reset_landing_core_zero_late
 
 unit:
 	mkdir -p $(UNIT_DIR)

@@ -121,8 +121,11 @@ module framer
   // In the status body the channel counts the items of the field and the index
   // the bytes of the item. The flags of the current channel (empty, lost,
   // partial) come from the count stage below and follow the channel three or
-  // four cycles later, so requests wait out the start symbol and the idle
-  // symbol before it.
+  // four cycles later. The empty flag, which decides whether the packet's sums
+  // are read, is taken once a packet in the last cycle of the start symbol, so
+  // an upset of the count stage can change it only for the whole packet. The
+  // next sum's valid flag is here too, because a sum lost or gained by an upset
+  // would shift every later sum or stall the readout.
   typedef struct packed {
     record_t     record;
     logic [2:0]  tick;
@@ -144,6 +147,7 @@ module framer
     logic        any_lost;
     logic        any_partial;
     logic        aborting;
+    logic        next_valid;
   } state_t;
 
   localparam state_t STATE_INIT = '0;
@@ -181,6 +185,8 @@ module framer
   logic        next_stale [2];
   logic        mismatch_seen;
   logic [31:0] crc;
+
+  assign next_valid = s.next_valid;
 
   logic        sram;
   assign sram = s.channel[4];
@@ -371,8 +377,8 @@ module framer
   logic [7:0] byte_a, byte_b;
   logic [7:0] copy_byte [2];
   logic       load;
-  // The datapath follows the vote of the reset copies, so that an upset in one
-  // copy's reset chain neither drops a taken response nor clears a held sum.
+  // The byte paths' load follows the vote of the reset copies, so that an upset
+  // in one copy's reset chain does not drop a taken response.
   logic rst_voted;
   assign rst_voted = (!rst_n[0] && !rst_n[1]) || (!rst_n[1] && !rst_n[2]) || (!rst_n[0] && !rst_n[2]);
 
@@ -411,7 +417,7 @@ module framer
       logic item_end;
       logic field_end;
       logic zero, body, wait_sum, taken;
-      logic answer, dropped, ask_again;
+      logic answer, dropped, ask_again, answered;
       logic index_step, index_clear, requested_clear;
       logic [9:0] requested_step;
       present = v[i];
@@ -420,20 +426,22 @@ module framer
       // the datapath's drop, take and wait, from this copy
       zero = present.empty || present.aborting;
       body = present.phase == S_BODY && !present.status;
-      answer = (body || present.phase == S_HEADER && !present.status) && next_valid;
+      answer = (body || present.phase == S_HEADER && !present.status) && present.next_valid;
       dropped = answer && (present.drop != '0 || held_stale && !present.retry && !zero);
       ask_again = answer && present.drop == '0 && held_stale && !present.retry && !zero;
-      wait_sum = body && present.index[2:0] == 3'd0 && !(next_valid && !dropped) && !zero;
-      taken = present.tick == 3'd0 && body && !zero && present.index[2:0] == 3'd0 && next_valid && !dropped;
+      wait_sum = body && present.index[2:0] == 3'd0 && !(present.next_valid && !dropped) && !zero;
+      taken = present.tick == 3'd0 && body && !zero && present.index[2:0] == 3'd0 && present.next_valid && !dropped;
+      answered = (body || present.phase == S_HEADER && !present.status) && resp_valid[present.channel[4]]
+                 && (!present.next_valid || taken || dropped);
 
       n.tick = (present.tick == 3'd4) ? 3'd0 : present.tick + 3'd1;
       index_step = 1'b0;
       index_clear = 1'b0;
       requested_clear = 1'b0;
       n.status_done = 1'b0;
-      n.empty = channel_empty;
       n.lost = channel_lost;
       n.partial = channel_partial;
+      if (present.phase == S_SOP && present.tick == 3'd0) n.empty = channel_empty;
 
       // landed dumps, one taken by each readout start or dropped in a reset
       landed = ready_v[i];
@@ -478,6 +486,11 @@ module framer
         n.drop = present.drop - OUTSTANDING_W'(1);
       end
       if (taken) n.retry = 1'b0;
+
+      // the next sum's valid flag, the datapath's load and take of it
+      if (answered) n.next_valid = 1'b1;
+      else if (taken || dropped) n.next_valid = 1'b0;
+      if (present.aborting) n.next_valid = 1'b0;
 
       // last byte of a status item, and last item of its field
       item_end = (present.field == F_SUMMED || present.field == F_LOST) ? present.index[0] : &present.index[1:0];
@@ -613,17 +626,6 @@ module framer
     req_valid[0] = issue && !sram;
     req_valid[1] = issue && sram;
     req_data = {s.record.dump[1:0], s.channel[5], s.channel[3:0], s.requested};
-  end
-
-  // the next sum's valid flag, datapath; the sums with their error and stale
-  // flags sit in the byte paths
-  always_ff @(posedge clk_ctrl) begin
-    if (rst_voted || s.aborting) begin
-      next_valid <= 1'b0;
-    end else begin
-      if (resp_valid[sram] && resp_ready[sram]) next_valid <= 1'b1;
-      else if (take || discard) next_valid <= 1'b0;
-    end
   end
 
   // Answers are taken from the header on, so that a stale first sum is asked

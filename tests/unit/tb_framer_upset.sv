@@ -1,4 +1,4 @@
-// One upset in the framer's datapath: the registered summed count or the next sum's valid flag
+// One upset in the framer: the registered summed count or one copy of the next sum's valid flag
 module tb_framer_upset;
 
   import xcorr_pkg::*;
@@ -196,51 +196,53 @@ module tb_framer_upset;
     end
   end
 
-  // With +upset=summed the upset sets the registered summed count of channel
-  // 9, which is empty in the first dump, for one cycle of its header in the
-  // first pass. The count is reloaded in the next cycle, but the empty flag it
-  // gave the state lets one read request out if the controller is ready in
-  // that cycle. An upset that let no request out left no trace, so the next
-  // header position takes another until one does. With +upset=valid the upset
-  // clears the valid flag of a sum that waits in the byte paths, in the body
-  // of channel 20 in the first pass.
+  // Channel 9 is empty in the first dump. With +upset=summed_header the upset
+  // sets its registered summed count for one cycle at the first header byte of
+  // the first pass, where a request would go out if the empty flag followed the
+  // count. With +upset=summed it does so in the last cycle of the start symbol,
+  // where the framer takes the channel's flags for the packet, so the whole
+  // packet is read from the SRAM. With +upset=valid the upset clears copy 0 of
+  // the valid flag of a sum that waits in the byte paths, in the body of
+  // channel 20 in the first pass. The flag is the last field of the state, bit 0
+  // of each copy.
   localparam int SUMMED_CHANNEL = 9;
   localparam int VALID_CHANNEL = 20;
   string upset_kind;
-  int upsets = 0, stray_requests = 0;
-  bit upset_next = 1'b0;
+  int upsets = 0, hit_requests = 0;
+  bit first_pass = 1'b1;
 
-  always @(posedge clk) begin
-    if (upset_next && req_valid[0] && req_ready[0][0]) stray_requests++;
-    upset_next = 1'b0;
-  end
+  always @(posedge clk)
+    if (first_pass && req_valid[0] && req_ready[0][0] && u_framer.s.channel == 6'(SUMMED_CHANNEL)
+        && !u_framer.s.status)
+      hit_requests++;
 
   initial begin
     if (!$value$plusargs("upset=%s", upset_kind)) upset_kind = "summed";
-    if (upset_kind == "summed") begin
+    if (upset_kind == "summed" || upset_kind == "summed_header") begin
       wait (packets_received == SUMMED_CHANNEL && u_framer.s.channel == 6'(SUMMED_CHANNEL));
-      while (stray_requests == 0 && u_framer.s.channel == 6'(SUMMED_CHANNEL) && !u_framer.s.status) begin
-        @(negedge clk);
-        if (u_framer.s.phase == 3'd2 && u_framer.s.tick == 3'd2 && u_framer.s.index < 13'd18) begin
-          u_framer.summed_count = 13'h0040;
-          upsets++;
-          @(posedge clk);
-          #1;
-          upset_next = 1'b1;
-          @(posedge clk);
-        end
-      end
-    end else begin
-      wait (packets_received == VALID_CHANNEL && u_framer.s.channel == 6'(VALID_CHANNEL));
       forever begin
         @(negedge clk);
-        if (u_framer.s.phase == 3'd3 && u_framer.s.index > 13'd40 && u_framer.next_valid && !u_framer.take) begin
-          u_framer.next_valid = 1'b0;
+        if (upset_kind == "summed" ? u_framer.s.phase == 3'd1 && u_framer.s.tick == 3'd0
+                                   : u_framer.s.phase == 3'd2 && u_framer.s.tick == 3'd2) begin
+          u_framer.summed_count = 13'h0040;
           upsets++;
           break;
         end
       end
-    end
+      wait (packets_received == 65);
+      first_pass = 1'b0;
+    end else if (upset_kind == "valid") begin
+      wait (packets_received == VALID_CHANNEL && u_framer.s.channel == 6'(VALID_CHANNEL));
+      forever begin
+        @(negedge clk);
+        if (u_framer.s.phase == 3'd3 && u_framer.s.index > 13'd40 && u_framer.next_valid && !u_framer.take) begin
+          if (u_framer.u_state.g_copy[0].u_cell.q[0] !== 1'b1) fail("bit 0 of the state is not the valid flag");
+          u_framer.u_state.g_copy[0].u_cell.q[0] = 1'b0;
+          upsets++;
+          break;
+        end
+      end
+    end else $fatal(1, "unknown +upset=%s", upset_kind);
   end
 
   task automatic load_dump(int index);
@@ -313,10 +315,12 @@ module tb_framer_upset;
     end
 
     $fclose(file);
-    $display("SIM framer_upset: %0d upsets of %s, %0d stray requests, %0d compare_mismatch pulses",
-             upsets, upset_kind, stray_requests, mismatch_pulses);
-    if (upset_kind == "summed" && stray_requests != 1) fail("the upset let no request out");
-    if (upset_kind != "summed" && upsets != 1) fail("the upset was not made");
+    $display("SIM framer_upset: %0d upsets of %s, %0d requests in channel %0d of the first pass, %0d compare_mismatch pulses",
+             upsets, upset_kind, hit_requests, SUMMED_CHANNEL, mismatch_pulses);
+    if (upsets != 1) fail("the upset was not made");
+    if (upset_kind == "summed" && hit_requests != NUM_PROD)
+      fail($sformatf("%0d requests in the hit channel, expected its %0d sums", hit_requests, NUM_PROD));
+    if (upset_kind == "summed_header" && hit_requests != 0) fail("the upset let a request out");
     if (errors != 0) $fatal(1, "framer_upset: %0d failures in the link checks", errors);
     $display("SIM framer_upset: %0d packets received", packets_received);
     $finish;
