@@ -678,17 +678,30 @@ yet is marked open.
      - One upset of the framer's ``summed_count`` in an empty channel's header
        lets a stray read out whose answer stays in ``next_valid``. The readout
        stops after 30 of 130 packets until a link reset. Already so on 503e60a.
-     - Proposed: latch the empty, lost and partial flags in the triplicated
-       state once a packet, clear ``next_valid`` at each start symbol and drop
-       unexpected answers.
-     - ``framer_summed_upset``, failing, listed.
+     - Fixed. Each state copy takes the empty flag, which alone lets requests
+       out, once a packet in the last cycle of the start symbol. An upset of
+       the count stage can then only make a whole packet read or skip its
+       sums, with its requests and answers in balance. The lost and partial
+       flags reach no request and are still loaded every cycle. With the
+       valid flag triplicated (DR-58), no stray answer is left to clear at
+       the start symbol or to drop.
+     - ``framer_summed_header`` (the upset in the header): 195 packets
+       exact, no request let out; stopped after 10 of 130 packets on
+       cb598d5. ``framer_summed_upset`` (the upset where the flag is
+       taken): the channel's 544 sums read, 195 packets, only the hit one
+       differs; no request on cb598d5.
    * - DR-58
      - serious
      - One upset clearing the framer's ``next_valid`` while a sum waits loses
        the sum, and the readout stops after 20 packets.
-     - Proposed: a time-out on each sum that ends the packet with a
-       complemented CRC.
-     - ``framer_valid_upset``, failing, listed.
+     - Fixed. ``next_valid`` is a field of the triplicated state, set and
+       cleared by each copy from its own vote, so it also covers an upset
+       that sets the flag. With DR-57's fix it adds 12 LUT4 and 2
+       flip-flops to the framer synthesized alone, where a time-out on each
+       sum would need a triplicated counter and a way to end the packet.
+     - ``framer_valid_upset``, now clearing copy 0 of the flag: 195 packets,
+       only the hit one differs. With the copies reading one register
+       (the old single flag), it stops after 20 of 130 packets.
    * - DR-59
      - serious
      - One upset of the framer's ``next_stale``, of the single

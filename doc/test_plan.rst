@@ -1221,12 +1221,22 @@ Checks added with the held-count store, the review fixes and the release runs
      - 
      - unit
      - pass on 0907e69
-   * - ``held_review_*``, ``held_landing_order``, ``framer_summed_upset``,
-       ``framer_valid_upset``
-     - The review of the held-count store and the framer's count stage.
-     - DR-53 to DR-58
+   * - ``held_review_*``, ``held_landing_order``
+     - The review of the held-count store.
+     - DR-53 to DR-56
      - unit
-     - four pass; six fail and are listed in ``UNIT_KNOWN_FAIL``
+     - three pass; four fail and are listed in ``UNIT_KNOWN_FAIL``
+   * - ``framer_summed_header``, ``framer_summed_upset``,
+       ``framer_valid_upset``
+     - One upset of the framer's summed count in an empty channel, in its
+       header and in the cycle where the empty flag is taken, and of one copy
+       of the next sum's valid flag while a sum waits. All 195 packets
+       arrive and only the hit one may differ (none for the header upset).
+     - DR-57, DR-58
+     - unit
+     - pass on c368a9c; the first stopped after 10 of 130 packets and the
+       second let no request out on cb598d5, and the third stops after 20
+       with the flag held in one register
    * - ``sram_upset_restore_*``, ``array_block_token``, ``sram_reset_order``,
        ``control_reset_writes``, ``error_log_counts``
      - The per-copy restore check, the read-token check bit, the SRAM reset

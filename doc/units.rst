@@ -2398,11 +2398,13 @@ repairs the same word, and an uncorrectable word reads as an empty
 channel with 8191 dropped integrations. A lane's event word comes instead from the error log's
 held RAM, which the framer addresses from its state in the first cycle of the
 position and whose registered word the status byte takes in the fourth. The
-empty, partial and lost flags of the next state come from these registers,
-three or four cycles after the channel changes, which is inside the start
-symbol. So no path reaches a byte or the next state through both the count
-decoder and the byte logic, and the held counts and the sequencer's record port
-end at a register of the framer.
+partial and lost flags of the next state come from these registers, three or
+four cycles after the channel changes, which is inside the start symbol. The
+empty flag decides whether the packet's sums are read, so each state copy
+takes it only once a packet, in the last cycle of the start symbol, and holds
+it to the next one. So no path reaches a byte or the next state through both
+the count decoder and the byte logic, and the held counts and the sequencer's
+record port end at a register of the framer.
 
 The synchronizers of the two ``dump_ready_toggle`` inputs and the two counts
 of landed dumps, one per controller, are a ``tmr_reg`` of their own
@@ -2447,6 +2449,20 @@ paths is registered and sets the copies' poison flag at the first cycle of the
 following byte, which is before any CRC byte of the packet. The count stage is
 datapath. It is reloaded every cycle, so an upset there spoils at most the byte
 of the position it hits, in both paths alike, and is not seen as a mismatch.
+An upset in the cycle in which the empty flag is taken sets it wrong for that
+packet alone. An empty channel is then read from the SRAM like any other, or a
+channel with sums is sent as zeros. Either way the packet's requests and
+answers balance, so the next packet starts with nothing held or in flight.
+Outside that cycle the stage reaches no request. An upset that reaches the
+lost or partial flag in the last cycle of the header can also change that flag
+of the pass in the status packet.
+
+The valid flag of the sum held for the next byte (``next_valid``) is part of
+the state. Each copy sets it when an answer is taken from the controller and
+clears it when the sum is taken or dropped, and the datapath follows the vote.
+A single register there would lose or add a sum on one upset, and the readout
+would then wait for good for a sum already delivered, or send every later sum
+of the readout one place late.
 
 =========================== ====================================================
 Cycle of a position         Framer
@@ -2457,11 +2473,12 @@ Cycle of a position         Framer
                             decoded, summed and dropped counts load
 3                           summed and dropped counts valid, lost count and
                             partial flag load
-4                           lost count and partial flag valid, empty flag in
-                            the state, the error log's lane word valid, the
-                            byte path registers the header or status byte
+4                           lost count and partial flag valid, the error
+                            log's lane word valid, the byte path registers
+                            the header or status byte
 5 (tick)                    lost and partial flags in the state, symbol sent,
-                            CRC and byte-path compare
+                            CRC and byte-path compare, and in the start
+                            symbol the empty flag taken into the state
 =========================== ====================================================
 
 Error log

@@ -241,9 +241,8 @@ from this run.
    (`fault_bisect_9`, DR-74), against the one-short-integration bound; why it
    costs five was not traced. Runs 7 to 12 were not run
    (`runs/fault_campaigns.md`). An upset of the framer's `crc` or
-   `mismatch_seen` still sends a bad-CRC packet that no count records, and
-   one upset of `summed_count` or `next_valid` stops the readout (DR-57,
-   DR-58, known issue 20). The held-count store's words are not among the RAM
+   `mismatch_seen` still sends a bad-CRC packet that no count records. The
+   held-count store's words are not among the RAM
    classes (DR-55). `compare.py` reads only the bytes the receiver wrote, so
    it passes a packet that the receiver marked damaged by a code error.
    `fault_bisect_2`, kept from 6971bb1, still flips bits 32 to 37 of a lane
@@ -339,13 +338,13 @@ from this run.
 19. **Line coverage is a lower bound.** 90.0% (2,866 of 3,183 lines) from
     the 22 scenarios cut at 15 and 20 minutes (`runs/coverage.md`), one line
     above the target; the full scenarios with coverage have not run.
-20. **Review findings of the held-count store and the framer** (DR-53 to
-    DR-58, `runs/review_held_counts.md`), each a failing unit test listed in
+20. **Review findings of the held-count store** (DR-53 to DR-56,
+    `runs/review_held_counts.md`), each a failing unit test listed in
     `UNIT_KNOWN_FAIL`: a store word rewritten by a refresh before its sweep
     is never counted (DR-53); the crossing table and fault campaign lack the
-    store (DR-54, DR-55); the scrub table lacks it (DR-56); and, already in
-    503e60a, one upset of the framer's `summed_count` or `next_valid` stops
-    the readout until a link reset (DR-57, DR-58, serious). Also listed is
+    store (DR-54, DR-55); and the scrub table lacks it (DR-56). The two
+    framer upsets of that review that stopped the readout (DR-57, DR-58)
+    are fixed, and their tests pass. Also listed is
     `framer_record_upset`, which expects one corrected count for an upset of
     the framer's copy of the dump record made in a quiet part; the sequencer
     rewrites that word from its own copy before the framer reads it, so

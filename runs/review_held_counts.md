@@ -168,3 +168,50 @@ the synthesized netlist of the held count branch, not from a routed one. The
 DP16KD data sheet behaviour on a collision was not looked up, and we took the
 unit document's statement. A glitch on `dump_sending` was argued from the
 netlist and not simulated.
+
+## Repair of the two framer upsets (c368a9c)
+
+The empty flag is the only one of the channel's flags that lets requests out,
+and it was reloaded every cycle from `summed_count`. Each state copy now takes
+it once a packet, in the last cycle of the start symbol, when the count stage
+has settled on the packet's channel. An upset of `summed_count` in that cycle
+makes the whole packet read its 544 sums or send zeros, with the requests and
+answers of the packet in balance. Outside that cycle it reaches no request. The
+lost and partial flags reach only header and status bytes and are still loaded
+every cycle.
+
+`next_valid` moved into the triplicated state. Each copy sets it when an answer
+is taken and clears it when the sum is taken or dropped, from its own vote, so
+an upset of one copy is outvoted in the next cycle. With it voted, no stray
+answer can be left behind, so the proposed clear at the start symbol, the drop
+of unexpected answers and the time-out on each sum are not needed. A time-out
+would also have needed a triplicated counter per sum and a way to end the
+packet with a complemented CRC.
+
+The tests had to follow the new sites. `framer_summed_upset` makes its upset in
+the cycle where the empty flag is taken and now expects the 544 reads of the
+hit channel. `framer_summed_header` keeps the original case, one upset at the
+first header byte, and expects no read and all packets exact.
+`framer_valid_upset` clears copy 0 of the flag, bit 0 of the state.
+
+| Test | On cb598d5 | On c368a9c |
+|---|---|---|
+| `framer_summed_header` | fails, 10 of 130 packets, then none of dump 2 | passes, 195 packets exact, no read |
+| `framer_summed_upset` | fails, no read let out | passes, 544 reads, 195 packets, only packet 9 may differ |
+| `framer_valid_upset` | (old form) fails, 20 of 130 packets | passes, 195 packets, only packet 20 may differ |
+| the same with the copies reading one register | | fails, 20 of 130 packets |
+
+```
+SIM framer_upset: 1 upsets of summed, 544 requests in channel 9 of the first pass, 0 compare_mismatch pulses
+PASS framer_summed_upset: 195 packets, none beyond the one hit differs
+PASS framer_summed_header: 195 packets match the model
+PASS framer_valid_upset: 195 packets, none beyond the one hit differs
+```
+
+Synthesized alone (`make synth TOP=framer`), the framer went from 3,002 LUT4,
+92 CCU2C and 1,123 flip-flops to 3,014, 92 and 1,125. Taking the lost and
+partial flags once a packet as well would have cost 17 LUT4 more and changes
+nothing that the bound needs. Every other framer and sequencer unit test passes
+as before, and `framer_record_upset` still fails as listed. An upset that
+reaches the lost or partial flag in the last header cycle can still change the
+pass's flag in the status packet as well as the packet it hits, as before.
