@@ -685,9 +685,9 @@ yet is marked open.
        flags reach no request and are still loaded every cycle. With the
        valid flag triplicated (DR-58), no stray answer is left to clear at
        the start symbol or to drop.
-     - ``framer_summed_header`` (the upset in the header): 195 packets
-       exact, no request let out; stopped after 10 of 130 packets on
-       cb598d5. ``framer_summed_upset`` (the upset where the flag is
+     - Passing on c368a9c. ``framer_summed_header`` (the upset in the
+       header): 195 packets exact, no request let out; stopped after 10 of
+       130 packets on cb598d5. ``framer_summed_upset`` (the upset where the flag is
        taken): the channel's 544 sums read, 195 packets, only the hit one
        differs; no request on cb598d5.
    * - DR-58
@@ -699,9 +699,10 @@ yet is marked open.
        that sets the flag. With DR-57's fix it adds 12 LUT4 and 2
        flip-flops to the framer synthesized alone, where a time-out on each
        sum would need a triplicated counter and a way to end the packet.
-     - ``framer_valid_upset``, now clearing copy 0 of the flag: 195 packets,
-       only the hit one differs. With the copies reading one register
-       (the old single flag), it stops after 20 of 130 packets.
+     - Passing on c368a9c. ``framer_valid_upset``, now clearing copy 0 of
+       the flag: 195 packets, only the hit one differs. With the copies
+       reading one register (the old single flag), it stops after 20 of 130
+       packets.
    * - DR-59
      - serious
      - One upset of the framer's ``next_stale``, of the single
