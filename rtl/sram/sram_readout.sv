@@ -81,7 +81,16 @@ module sram_readout (
   logic [16:0] request_hold;
   logic        accept;
 
-  assign resp_valid = ctrl_run && ctrl_s[1] != sram_seen_voted(1'b1);
+  // The framer's state copies take the response from this flag, so the
+  // synchronizer copies are voted in a kept voter, which the copies read like
+  // any other input, rather than each reading all three copies.
+  logic response_seen;
+
+  tmr_vote #(.W(1)) u_response_vote (
+    .a(sram_seen[0][1]), .b(sram_seen[1][1]), .c(sram_seen[2][1]), .y(response_seen)
+  );
+
+  assign resp_valid = ctrl_run && ctrl_s[1] != response_seen;
   assign accept = req_valid && ctrl_run && ctrl_s[0] == sram_seen_voted(1'b0);
 
   function automatic logic sram_seen_voted(input logic b);
