@@ -148,7 +148,8 @@ UNIT_TB_sram_landing := tb_sram_landing
 UNIT_RTL_sram_landing := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
 
-# the framer reading the sequencer's record port, one record word upset
+# the framer reading the sequencer's record port and store: one record word upset, a core reset in the readout, a
+# record that is not valid
 UNIT_TB_framer_record := tb_framer_record
 UNIT_RTL_framer_record := $(UNIT_COMMON) rtl/ctrl/framer.sv rtl/plane/dump_sequencer.sv
 
@@ -178,7 +179,7 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   sram_landing_reset_cut sram_reset_landing_lost_header sram_reset_landing_copy sram_reset_landing_orphan \
   sram_reset_landing_orphan_lost sram_reset_landing_lost_opening sram_reset_landing_short_zero sram_reset_landing_core_zero \
   sram_reset_landing_core_zero_sram sram_reset_landing_core_zero_late framer_record_upset \
-  framer_record_upset_use restore_start_random lane_outage_relock framer_landing_split framer_packet_idle
+  framer_record_upset_use framer_record_core_reset framer_record_invalid restore_start_random lane_outage_relock framer_landing_split framer_packet_idle
 
 UNIT_BUILD_lane_outage_relock := lane_outage
 UNIT_ARGS_lane_outage_relock := +scenario=$(CURDIR)/tests/cases/lane_outage.txt +name=lane_outage_relock
@@ -369,6 +370,10 @@ UNIT_ARGS_sram_reset_landing_core_zero_late := +test=core_zero_late
 UNIT_BUILD_framer_record_upset := framer_record
 UNIT_BUILD_framer_record_upset_use := framer_record
 UNIT_ARGS_framer_record_upset_use := +upset_at_use
+UNIT_BUILD_framer_record_core_reset := framer_record
+UNIT_ARGS_framer_record_core_reset := +core_reset
+UNIT_BUILD_framer_record_invalid := framer_record
+UNIT_ARGS_framer_record_invalid := +invalid
 UNIT_BUILD_restore_start_random := restore_start
 UNIT_ARGS_restore_start_random := +verilator+rand+reset+2 +verilator+seed+9
 

@@ -447,8 +447,7 @@ module xcorr_top
     .clk_ctrl,
     .rst_n(rst_link_n),
     .link_enable(set_link),
-    .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes,
-    .record_from_start, .record_start_spectrum,
+    .record_dump(record_dump[1:0]), .record_passes, .record_from_start, .record_valid,
     .record_address, .record_set, .record_data, .record_corrected, .record_uncorrectable,
     .record_use_corrected, .record_use_uncorrectable, .record_quiet,
     .dump_ready_toggle,
@@ -611,7 +610,8 @@ module xcorr_top
 
   // configuration results not reported elsewhere
   logic unused;
-  assign unused = ^{regs_restored, record_test, record_valid,
-                    timebase_flags[1:0]};
+  // the framer reads the rest of the record from the sequencer's record store
+  assign unused = ^{regs_restored, record_test, record_dump[31:2], record_spectrum, record_length,
+                    record_flags, record_start_spectrum, timebase_flags[1:0]};
 
 endmodule

@@ -2,8 +2,8 @@
 // sequencer's record of the dump, reads its 64 channels back and sends each
 // pass as 64 channel packets and a status packet, one byte every five control
 // cycles and one idle symbol between packets. Header and status bytes are
-// selected once from the voted position and the counts held in the
-// controllers' stores, while the sums
+// selected once from the voted position, the counts held in the
+// controllers' stores and the record in the sequencer's, while the sums
 // and the trailer counts pass through two kept copies of the byte path, the
 // second feeding the CRC. A mismatch between the copies complements the
 // packet's CRC so that the receiver discards it and keeps the copy of the other
@@ -19,17 +19,13 @@ module framer
   input  logic [2:0]  rst_n,
   input  logic        link_enable,
 
-  // dump record, taken from the sequencer at the start of a readout
-  input  logic [31:0] record_dump,
-  input  logic [47:0] record_spectrum,
-  input  logic [15:0] record_length,
+  // Dump record, part taken from the sequencer at the start of a readout and
+  // part read from its record store with the counts. The dump number's low
+  // bits name the buffer and the set.
+  input  logic [1:0]  record_dump,
   input  logic [1:0]  record_passes,
   input  logic        record_from_start,
-  // flag bits 7:5 and the start spectrum's low bits are zero
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [7:0]  record_flags,
-  input  logic [47:0] record_start_spectrum,
-  // verilator lint_on UNUSEDSIGNAL
+  input  logic        record_valid,
   output logic [4:0]  record_address,
   output logic        record_set,
   input  logic [63:0] record_data,
@@ -106,26 +102,31 @@ module framer
     F_LANE
   } field_t;
 
-  // Record of the dump read out, held from the start of its readout. The
-  // start spectrum is a multiple of 16, so its low bits are not held.
+  // Part of the record of the dump read out, held from the start of its
+  // readout. Its number, spectra, length and flags are read from words 24 to
+  // 26 of its set in the record store at each header. A record that is not
+  // valid (after a core reset, before a dump has ended) reads as zeros there.
   typedef struct packed {
-    logic [31:0] dump;
-    logic [47:0] spectrum;
-    logic [43:0] start_spectrum;
-    logic [15:0] length;
-    logic [4:0]  flags;
+    logic [1:0]  dump;
     logic [1:0]  passes;
     logic        from_start;
+    logic        valid;
   } record_t;
 
+  localparam logic [4:0] WORD_DUMP = 5'd24;
+  localparam logic [4:0] WORD_SPECTRUM = 5'd25;
+  localparam logic [4:0] WORD_START = 5'd26;
+
   // In the status body the channel counts the items of the field and the index
-  // the bytes of the item. The flags of the current channel (empty, lost,
-  // partial) come from the count stage below and follow the channel three or
-  // four cycles later. The empty flag, which decides whether the packet's sums
-  // are read, is taken once a packet in the last cycle of the start symbol, so
-  // an upset of the count stage can change it only for the whole packet. The
-  // next sum's valid flag is here too, because a sum lost or gained by an upset
-  // would shift every later sum or stall the readout.
+  // the bytes of the item. The flags of the current channel come from the
+  // count stage below. The empty and lost flags are taken once a packet in the
+  // last cycle of the start symbol, the empty one because it decides whether
+  // the packet's sums are read, so an upset of the count stage can change it
+  // only for the whole packet, and the lost one because the header reads other
+  // record words. The partial flag follows the stage three or four cycles
+  // later, from the record's length, which the header reads at its bytes 0 to
+  // 7 and 14 to 19. The next sum's valid flag is here too, because a sum lost
+  // or gained by an upset would shift every later sum or stall the readout.
   typedef struct packed {
     record_t     record;
     logic [2:0]  tick;
@@ -219,10 +220,17 @@ module framer
   assign summed_read = count_bad ? '0 : count_decoded[COUNT_W-1:0];
   assign dropped_read = count_bad ? '1 : count_decoded[32 +: COUNT_W];
 
-  // count word of the dump record, flagged parts in the status packet's first
-  // field and lost counts otherwise
+  // Word of the dump record: in a header the number, length and flags, or at
+  // bytes 8 to 13 the spectrum of its start, and otherwise the flagged parts
+  // in the status packet's first field and the lost counts of the channel.
+  logic header_start;
+  assign header_start = s.index[4:3] == 2'b01 && s.index[2:1] != 2'b11;
+
   always_comb
-    if (s.status && s.field == F_FLAGGED) record_address = {2'b00, s.channel[3:1]};
+    if (s.phase == S_HEADER && header_start)
+      record_address = (s.record.from_start && !s.status) ? WORD_START : WORD_SPECTRUM;
+    else if (s.phase == S_HEADER) record_address = WORD_DUMP;
+    else if (s.status && s.field == F_FLAGGED) record_address = {2'b00, s.channel[3:1]};
     else record_address = 5'd8 + {1'b0, s.channel[5:2]};
 
   assign record_set = s.record.dump[0];
@@ -249,6 +257,9 @@ module framer
   // channel flags of the next state. The stage is reloaded every cycle.
   logic [COUNT_W-1:0] summed_count, dropped_count;
   logic [63:0]        record_word;
+  logic [31:0]        record_number;
+  logic [15:0]        record_length;
+  logic [4:0]         record_flags;
   logic               record_word_corrected, record_word_uncorrectable;
   logic [31:0]        memory_held;
   logic [15:0]        lost_count;
@@ -257,13 +268,24 @@ module framer
   always_ff @(posedge clk_ctrl) begin
     summed_count <= summed_read;
     dropped_count <= dropped_read;
-    record_word <= record_data;
-    record_word_corrected <= record_corrected;
-    record_word_uncorrectable <= record_uncorrectable;
+    if (s.phase == S_HEADER && !s.record.valid) begin
+      record_word <= '0;
+      record_word_corrected <= 1'b0;
+      record_word_uncorrectable <= 1'b0;
+    end else begin
+      record_word <= record_data;
+      record_word_corrected <= record_corrected;
+      record_word_uncorrectable <= record_uncorrectable;
+    end
     memory_held <= memory_word;
     lost_count <= record_word[16 * s.channel[1:0] +: 16] + 16'(dropped_count);
-    partial_count <= 16'(summed_count) != s.record.length;
+    partial_count <= 16'(summed_count) != record_length;
   end
+
+  // fields of the record's first word, the number kept inverted
+  assign record_number = ~record_word[31:0];
+  assign record_length = record_word[47:32];
+  assign record_flags = record_word[52:48];
 
   // a channel that summed nothing, or a readout cut by an SRAM reset, sends zeros
   logic        zero_body;
@@ -277,7 +299,7 @@ module framer
   assign channel_partial = partial_count;
 
   always_comb begin
-    packet_flags = {3'b000, s.record.flags};
+    packet_flags = {3'b000, record_flags};
     if (s.status) begin
       packet_flags[5] = s.any_lost;
       if (s.any_partial) packet_flags[0] = 1'b1;
@@ -310,14 +332,16 @@ module framer
 
   assign body_wait = sel_body && (s.index[2:0] == 3'd0) && !(next_valid && !discard) && !zero_body;
 
-  // A record word is counted at each packet that takes it, at the flags byte
-  // of a channel packet and at the first item of each word in the status
-  // packet's flagged and lost fields, because it is read in every cycle. The
-  // sequencer rewrites the set being read while we are quiet, which is between
-  // any two uses of a word, so a word in error is counted once.
+  // A record word is counted at each packet that takes it, because it is read
+  // in every cycle: the lost counts in a channel packet's start symbol, the
+  // record words at their last header byte, and each word of the status
+  // packet's flagged and lost fields at its first item. The sequencer rewrites
+  // the set being read while we are quiet, which is between any two uses of a
+  // word, so a word in error is counted once.
   logic record_use;
   assign record_use = s.tick == 3'd2
-                      && (sel_header && !s.status && s.index == 13'd7
+                      && (s.phase == S_SOP && !s.status
+                          || sel_header && (s.index == 13'd13 || s.index == 13'd19)
                           || sel_status && s.index == '0 && s.field == F_FLAGGED && !s.channel[0]
                           || sel_status && s.index == '0 && s.field == F_LOST && s.channel[1:0] == 2'b00);
 
@@ -336,14 +360,13 @@ module framer
   logic [31:0] header_word, status_word;
 
   always_comb begin
-    if (s.status) start = s.record.spectrum;
-    else if (s.record.from_start) start = {s.record.start_spectrum, 4'h0};
-    else start = s.record.spectrum + 48'({s.channel[3:0], 4'h0});
+    if (s.status || s.record.from_start) start = record_word[47:0];
+    else start = record_word[47:0] + 48'({s.channel[3:0], 4'h0});
     case (s.index[4:2])
-      3'd0:    header_word = {s.status ? 8'h02 : 8'h01, {7'h0, s.pass}, s.record.dump[31:16]};
-      3'd1:    header_word = {s.record.dump[15:0], s.status ? 8'hFF : {2'b00, s.channel}, packet_flags};
+      3'd0:    header_word = {s.status ? 8'h02 : 8'h01, {7'h0, s.pass}, record_number[31:16]};
+      3'd1:    header_word = {record_number[15:0], s.status ? 8'hFF : {2'b00, s.channel}, packet_flags};
       3'd2:    header_word = start[47:16];
-      3'd3:    header_word = {start[15:0], s.record.length};
+      3'd3:    header_word = {start[15:0], record_length};
       default: header_word = {s.status ? 16'h0 : 16'(summed_count), 16'h0};
     endcase
   end
@@ -439,9 +462,11 @@ module framer
       index_clear = 1'b0;
       requested_clear = 1'b0;
       n.status_done = 1'b0;
-      n.lost = channel_lost;
       n.partial = channel_partial;
-      if (present.phase == S_SOP && present.tick == 3'd0) n.empty = channel_empty;
+      if (present.phase == S_SOP && present.tick == 3'd0) begin
+        n.empty = channel_empty;
+        n.lost = channel_lost;
+      end
 
       // landed dumps, one taken by each readout start or dropped in a reset
       landed = ready_v[i];
@@ -509,12 +534,9 @@ module framer
           S_IDLE:
             if (ready_both) begin
               n.record.dump = record_dump;
-              n.record.spectrum = record_spectrum;
-              n.record.start_spectrum = record_start_spectrum[47:4];
-              n.record.length = record_length;
-              n.record.flags = record_flags[4:0];
               n.record.passes = record_passes;
               n.record.from_start = record_from_start;
+              n.record.valid = record_valid;
               if (link_enable) n.phase = S_SOP;
               else n.phase = S_IDLE;
               n.any_lost = 1'b0;

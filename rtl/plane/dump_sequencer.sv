@@ -82,6 +82,8 @@ module dump_sequencer
   localparam int AGE_W = LENGTH_W + 4;
   localparam int WORDS = 24;
   localparam int LOST_BASE = 8;
+  // words 24 to 26 of a set hold the record of its dump for the framer
+  localparam int STORE_WORDS = WORDS + 3;
 
   typedef enum logic [1:0] {
     K_SCRUB,
@@ -429,7 +431,7 @@ module dump_sequencer
 
       // the new dump's set of counts starts from zero
       n.view.clear_todo = 1'b1;
-      n.clear_word = '0;
+      n.clear_word = 5'(WORDS);
       n.clear_parity = n.view.dump[0];
     end
 
@@ -446,8 +448,8 @@ module dump_sequencer
     case (choose(x.view))
       3'd1: begin
         n.view.kind = K_CLEAR;
-        n.view.address = {x.clear_word, x.clear_parity};
-        n.clear_word = x.clear_word + 5'd1;
+        n.view.address = {x.clear_word, x.clear_parity ^ (x.clear_word >= 5'(WORDS))};
+        n.clear_word = (x.clear_word == 5'(STORE_WORDS - 1)) ? 5'd0 : x.clear_word + 5'd1;
         if (x.clear_word == 5'(WORDS - 1)) n.view.clear_todo = 1'b0;
       end
       3'd2, 3'd3: begin
@@ -467,7 +469,7 @@ module dump_sequencer
       3'd5: begin
         n.view.kind = K_SCRUB;
         n.view.address = x.scrub;
-        n.scrub = (x.scrub == 6'(2 * WORDS - 1)) ? 6'd0 : x.scrub + 6'd1;
+        n.scrub = (x.scrub == 6'(2 * STORE_WORDS - 1)) ? 6'd0 : x.scrub + 6'd1;
       end
       default: ;
     endcase
@@ -483,7 +485,7 @@ module dump_sequencer
     // a boundary restarts a clear that is still running
     if (opening) begin
       n.view.clear_todo = 1'b1;
-      n.clear_word = '0;
+      n.clear_word = 5'(WORDS);
     end
     return n;
   endfunction
@@ -539,9 +541,9 @@ module dump_sequencer
   // registered in stage 3, the correction applied in stage 4, the add taken
   // in stage 5 and encoded on its way into both memories.
   (* ram_style = "block", no_rw_check *)
-  logic [71:0] counts_engine [2 * WORDS];
+  logic [71:0] counts_engine [2 * STORE_WORDS];
   (* ram_style = "distributed" *)
-  logic [71:0] counts_record [2 * WORDS];
+  logic [71:0] counts_record [2 * STORE_WORDS];
   // Synthesis may turn the first read register into an address register, so a
   // second one keeps the RAM and the decoder in separate cycles.
   logic [71:0] fetched_raw;
@@ -567,6 +569,20 @@ module dump_sequencer
 
   secded72_enc u_engine_encode (.data(modified), .code(encoded));
 
+  // A clear walk writes the record of the dump that ended into its own set
+  // first, then clears the new dump's counts. The dump number is kept
+  // inverted, so that a record word of zeros reads as the record after a
+  // reset, dump 0xFFFFFFFF with every other field zero.
+  logic [63:0] record_word;
+
+  always_comb
+    case (s.address[5:1])
+      5'(WORDS):     record_word = {11'h0, record_flags[4:0], record_length, ~record_dump};
+      5'(WORDS + 1): record_word = {16'h0, record_spectrum};
+      5'(WORDS + 2): record_word = {16'h0, record_start_spectrum};
+      default:       record_word = '0;
+    endcase
+
   // One adder per 32-bit half serves flagged counts and losses. A lost count
   // stays far below 2^16, so no carry crosses its 16-bit field.
   logic [63:0] decoded_q;
@@ -589,7 +605,7 @@ module dump_sequencer
       operand_q <= operand;
     end
     if (s.stage == 3'd5)
-      modified <= s.kind == K_CLEAR ? '0
+      modified <= s.kind == K_CLEAR ? record_word
                 : {decoded_q[63:32] + operand_q[63:32], decoded_q[31:0] + operand_q[31:0]};
     if (s.stage == 3'd6) begin
       counts_engine[s.address] <= encoded;

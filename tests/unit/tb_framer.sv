@@ -51,8 +51,8 @@ module tb_framer;
   logic symbol_k, symbol_strobe, sending, status_done;
 
   framer u_framer (
-    .clk_ctrl(clk), .rst_n, .link_enable, .record_dump, .record_spectrum, .record_length, .record_flags,
-    .record_passes, .record_from_start, .record_start_spectrum, .record_address, .record_set(), .record_data,
+    .clk_ctrl(clk), .rst_n, .link_enable, .record_dump(record_dump[1:0]), .record_passes, .record_from_start,
+    .record_valid(1'b1), .record_address, .record_set(), .record_data,
     .record_corrected(1'b0), .record_uncorrectable(1'b0), .record_use_corrected(), .record_use_uncorrectable(),
     .dump_ready_toggle, .count_address, .count_word, .req_valid, .req_ready, .req_data, .resp_valid, .resp_ready, .resp_data,
     .resp_corrected, .resp_uncorrectable, .resp_stale, .mem_corrected, .mem_uncorrectable, .lane_read, .lane_address,
@@ -62,9 +62,10 @@ module tb_framer;
 
   logic [63:0] dump_words [DUMPS * DUMP_WORDS];
   logic [65:0] sram [SRAM_WORDS];
-  logic [63:0] counts [24];
+  logic [63:0] counts [27];
 
-  assign record_data = counts[record_address];
+  // the sequencer's record store: counts, then the record in words 24 to 26
+  assign record_data = record_address < 5'd27 ? counts[record_address] : 'x;
 
   // Held counts of both controllers, read a cycle after the address. With
   // +count_flips every word is read with one bit wrong, a different bit for
@@ -247,6 +248,9 @@ module tb_framer;
     record_from_start = dump_words[base + 5][0];
     record_start_spectrum = dump_words[base + 6][47:0];
     for (int w = 0; w < 24; w++) counts[w] = dump_words[base + 7 + w];
+    counts[24] = {11'h0, record_flags[4:0], record_length, ~record_dump};
+    counts[25] = {16'h0, record_spectrum};
+    counts[26] = {16'h0, record_start_spectrum[47:4], 4'h0};
     for (int c = 0; c < NUM_CHAN; c++) summed[c] = dump_words[base + 31 + c][15:0];
     for (int m = 0; m < NUM_MEM; m++) begin
       mem_corrected[m] = dump_words[base + 95 + m][15:0];

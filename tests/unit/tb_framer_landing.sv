@@ -46,9 +46,8 @@ module tb_framer_landing;
 
   framer u_dut (
     .clk_ctrl, .rst_n, .link_enable(1'b1),
-    .record_dump(32'd7), .record_spectrum(48'h0), .record_length(16'd24), .record_flags(8'h0),
-    .record_passes(passes), .record_from_start(1'b0), .record_start_spectrum(48'h0),
-    .record_address, .record_data(64'h0),
+    .record_dump(2'd3), .record_passes(passes), .record_from_start(1'b0), .record_valid(1'b1),
+    .record_address, .record_data(record_address == 5'd24 ? {27'h0, 16'd24, ~32'd7} : 64'h0),
     .dump_ready_toggle, .sram_abort(1'b0), .count_address(), .count_word(zero_counts),
     .req_valid, .req_ready(req_none), .req_data, .resp_valid(resp_none), .resp_ready, .resp_data(resp_zero),
     .resp_corrected(resp_none), .resp_uncorrectable(resp_none), .resp_stale(resp_none),

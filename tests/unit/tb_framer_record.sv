@@ -1,4 +1,5 @@
-// Framer with the dump sequencer's record port: one record word upset in the set being read out
+// Framer with the dump sequencer's record port and store: one record word upset in the set being read out, a core
+// reset during the readout, or a readout of a record that is not valid
 module tb_framer_record;
 
   import xcorr_pkg::*;
@@ -92,8 +93,8 @@ module tb_framer_record;
   /* verilator lint_off WIDTHTRUNC */
   framer u_framer (
     .clk_ctrl, .rst_n(rst_link_n), .link_enable(1'b1),
-    .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes, .record_from_start,
-    .record_start_spectrum, .record_address, .record_set, .record_data, .record_corrected, .record_uncorrectable,
+    .record_dump(record_dump[1:0]), .record_passes, .record_from_start, .record_valid,
+    .record_address, .record_set, .record_data, .record_corrected, .record_uncorrectable,
     .record_use_corrected, .record_use_uncorrectable, .record_quiet,
     .dump_ready_toggle, .sram_abort, .count_address(), .count_word(zero_counts),
     .req_valid, .req_ready(req_none), .req_data, .resp_valid(resp_none), .resp_ready, .resp_data(resp_zero),
@@ -147,6 +148,75 @@ module tb_framer_record;
     $display("dump 0 ended after %0d blocks, length %0d, passes %0d", blocks, record_length, record_passes);
   endtask
 
+  // Every header must carry the record that the sequencer gave when the
+  // readout started: number, start spectrum, length and flag bits 1 to 4 (bits
+  // 0 and 5 add the partial and lost flags).
+  logic [31:0] want_dump;
+  logic [47:0] want_spectrum, want_start;
+  logic [15:0] want_length;
+  logic [7:0]  want_flags;
+  logic        want_from_start;
+  logic [7:0]  header [20];
+  bit          in_packet = 1'b0;
+  int          packet_bytes = 0, headers_checked = 0;
+
+  task automatic check_header();
+    logic [31:0] dump;
+    logic [47:0] start, expected;
+    logic [15:0] length;
+    logic        status;
+    status = header[0] == 8'h02;
+    dump = {header[2], header[3], header[4], header[5]};
+    start = {header[8], header[9], header[10], header[11], header[12], header[13]};
+    length = {header[14], header[15]};
+    if (status) expected = want_spectrum;
+    else if (want_from_start) expected = want_start;
+    else expected = want_spectrum + 48'({header[6][3:0], 4'h0});
+    if (dump != want_dump || start != expected || length != want_length
+        || (header[7] & 8'h1E) != (want_flags & 8'h1E))
+      fail($sformatf("header of %s %0d: dump %h start %h length %0d flags %h, expected %h %h %0d %h",
+                     status ? "status packet" : "channel", header[6], dump, start, length, header[7], want_dump,
+                     expected, want_length, want_flags));
+    headers_checked++;
+  endtask
+
+  always @(posedge clk_ctrl)
+    if (counting && symbol_strobe) begin
+      if (symbol_k && symbol == 8'hFB) begin
+        in_packet = 1'b1;
+        packet_bytes = 0;
+      end else if (symbol_k && symbol == 8'hFD) begin
+        in_packet = 1'b0;
+      end else if (!symbol_k && in_packet) begin
+        if (packet_bytes < 20) header[packet_bytes] = symbol;
+        packet_bytes++;
+        if (packet_bytes == 20) check_header();
+      end
+    end
+
+  // +core_reset: a core reset in the readout's tenth packet, then blocks
+  // until the new dump 0 has ended, whose record goes to the set being read
+  task automatic core_reset_in_readout();
+    int blocks = 0;
+    while (packets[0] < 10) @(negedge clk);
+    rst_core_n = '0;
+    repeat (200) @(negedge clk);
+    rst_core_n = '1;
+    $display("core reset during the readout at %0.3f us", $realtime / 1000.0);
+    while (!(record_valid && record_dump == 32'd0) && blocks < 2000) begin
+      for (int cycle = 0; cycle < BLOCK_CYCLES; cycle++) begin
+        @(negedge clk);
+        blk_start = cycle == 0;
+        if (cycle == 0) blk_number = blk_number + 1'b1;
+      end
+      blocks++;
+    end
+    @(negedge clk);
+    blk_start = 1'b0;
+    if (!(record_valid && record_dump == 32'd0)) fail("the new dump 0 did not end within 2000 blocks");
+    $display("the new dump 0 ended after %0d blocks, during the readout: %0d", blocks, sending);
+  endtask
+
   // the framer's copy of the word, decoded here
   logic [71:0] stored;
   logic [63:0] stored_data;
@@ -157,9 +227,14 @@ module tb_framer_record;
                          .uncorrectable(stored_uncorrectable));
 
   initial begin
-    bit upset;
-    int waited;
-    upset = !$test$plusargs("no_upset");
+    bit upset, core_reset, invalid;
+    int waited, passes_wanted;
+    string name;
+    core_reset = $test$plusargs("core_reset");
+    invalid = $test$plusargs("invalid");
+    upset = !$test$plusargs("no_upset") && !core_reset && !invalid;
+    name = core_reset ? "framer_record_core_reset" : invalid ? "framer_record_invalid"
+         : $test$plusargs("upset_at_use") ? "framer_record_upset_use" : "framer_record_upset";
 
     repeat (4) @(negedge clk);
     rst_core_n = '1;
@@ -170,7 +245,21 @@ module tb_framer_record;
     repeat (5000) @(negedge clk);
     if (stored_corrected || stored_uncorrectable) fail("the record word is in error before the upset");
 
+    // +invalid: the core held in reset, so the record is cleared, when the dump lands
+    if (invalid) begin
+      rst_core_n = '0;
+      repeat (20) @(negedge clk);
+      if (record_valid || record_dump != 32'hFFFFFFFF) fail("the record is not cleared in a core reset");
+    end
+
     @(negedge clk_ctrl);
+    want_dump = record_dump;
+    want_spectrum = record_spectrum;
+    want_start = record_start_spectrum;
+    want_length = record_length;
+    want_flags = record_flags;
+    want_from_start = record_from_start;
+    passes_wanted = int'(record_passes == 2'd2) + 1;
     counting = 1;
     dump_ready_toggle = 2'b11;
     waited = 0;
@@ -189,6 +278,8 @@ module tb_framer_record;
         waited++;
       end
       if (waited == 4_000_000) fail("the framer never addressed the word");
+    end else if (core_reset) begin
+      core_reset_in_readout();
     end else
       repeat (2000) @(negedge clk_ctrl);
     if (upset) begin
@@ -208,17 +299,20 @@ module tb_framer_record;
     $display("memory 2 events: corrected %0d in pass 0 and %0d in pass 1, uncorrectable %0d and %0d; packets %0d and %0d",
              corrected_uses[0], corrected_uses[1], uncorrectable_uses[0], uncorrectable_uses[1], packets[0],
              packets[1]);
-    if (packets[0] != NUM_CHAN + 1 || packets[1] != NUM_CHAN + 1)
-      fail($sformatf("%0d and %0d packets in the two passes, expected %0d each", packets[0], packets[1],
-                     NUM_CHAN + 1));
-    if (corrected_uses[0] + corrected_uses[1] != int'(upset))
-      fail($sformatf("%0d corrected record words counted for %0d upset", corrected_uses[0] + corrected_uses[1],
-                     int'(upset)));
-    if (corrected_uses[1] != 0) fail("the upset word is counted again in pass 1, so it was not written back");
-    if (uncorrectable_uses[0] + uncorrectable_uses[1] != 0) fail("uncorrectable record words counted");
-    if (stored_corrected || stored_uncorrectable) fail("the record word is still in error after the readout");
+    $display("%0d headers checked against the record of dump %h", headers_checked, want_dump);
+    if (packets[0] + packets[1] != passes_wanted * (NUM_CHAN + 1) || headers_checked != packets[0] + packets[1])
+      fail($sformatf("%0d and %0d packets in the passes, %0d headers, expected %0d packets a pass in %0d passes",
+                     packets[0], packets[1], headers_checked, NUM_CHAN + 1, passes_wanted));
+    if (!invalid) begin
+      if (corrected_uses[0] + corrected_uses[1] != int'(upset))
+        fail($sformatf("%0d corrected record words counted for %0d upset", corrected_uses[0] + corrected_uses[1],
+                       int'(upset)));
+      if (corrected_uses[1] != 0) fail("the upset word is counted again in pass 1, so it was not written back");
+      if (uncorrectable_uses[0] + uncorrectable_uses[1] != 0) fail("uncorrectable record words counted");
+      if (stored_corrected || stored_uncorrectable) fail("the record word is still in error after the readout");
+    end
 
-    if (errors == 0) $display("PASS framer_record_upset%s", $test$plusargs("upset_at_use") ? "_use" : "");
+    if (errors == 0) $display("PASS %s", name);
     $finish;
   end
 

@@ -41,9 +41,9 @@ module tb_framer_reset;
 
   framer u_dut (
     .clk_ctrl, .rst_n, .link_enable(1'b1),
-    .record_dump(32'd7), .record_spectrum(48'h0), .record_length(16'd24), .record_flags(8'h0),
-    .record_passes(2'd1), .record_from_start(1'b0), .record_start_spectrum(48'h0),
-    .record_address, .record_set(), .record_data(64'h0), .record_corrected(1'b0), .record_uncorrectable(1'b0),
+    .record_dump(2'd3), .record_passes(2'd1), .record_from_start(1'b0), .record_valid(1'b1),
+    .record_address, .record_set(), .record_data(record_address == 5'd24 ? {27'h0, 16'd24, ~32'd7} : 64'h0),
+    .record_corrected(1'b0), .record_uncorrectable(1'b0),
     .record_use_corrected(), .record_use_uncorrectable(),
     .dump_ready_toggle, .sram_abort(1'b0), .count_address(), .count_word(zero_counts),
     .req_valid, .req_ready(req_none), .req_data, .resp_valid(resp_none), .resp_ready, .resp_data(resp_zero),
