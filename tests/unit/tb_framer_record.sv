@@ -130,11 +130,11 @@ module tb_framer_record;
       if (status_done && pass == 0) pass = 1;
     end
 
-  // blocks until dump 0 has ended, then none, so that the set being read is
+  // blocks until dump 0 (or last) has ended, then none, so that the set being read is
   // never the one the next boundary clears
-  task automatic first_dump();
+  task automatic first_dump(logic [31:0] last = 32'd0);
     int blocks = 0;
-    while (!(record_valid && record_dump == 32'd0) && blocks < 2000) begin
+    while (!(record_valid && record_dump == last) && blocks < 2000) begin
       for (int cycle = 0; cycle < BLOCK_CYCLES; cycle++) begin
         @(negedge clk);
         blk_start = cycle == 0;
@@ -144,8 +144,8 @@ module tb_framer_record;
     end
     @(negedge clk);
     blk_start = 1'b0;
-    if (!(record_valid && record_dump == 32'd0)) fail("dump 0 did not end within 2000 blocks");
-    $display("dump 0 ended after %0d blocks, length %0d, passes %0d", blocks, record_length, record_passes);
+    if (!(record_valid && record_dump == last)) fail($sformatf("dump %0d did not end within 2000 blocks", last));
+    $display("dump %0d ended after %0d blocks, length %0d, passes %0d", last, blocks, record_length, record_passes);
   endtask
 
   // Every header must carry the record that the sequencer gave when the
@@ -240,12 +240,15 @@ module tb_framer_record;
     rst_core_n = '1;
     rst_link_n = '1;
     first_dump();
+    // with +invalid dump 1 ends as well, so that set 1, which the cleared
+    // record names, holds dump 1's record
+    if (invalid) first_dump(32'd1);
 
     // the engine scrubs the whole memory before the readout
     repeat (5000) @(negedge clk);
     if (stored_corrected || stored_uncorrectable) fail("the record word is in error before the upset");
 
-    // +invalid: the core held in reset, so the record is cleared, when the dump lands
+    // +invalid: the core held in reset, so the record is cleared, when a dump lands
     if (invalid) begin
       rst_core_n = '0;
       repeat (20) @(negedge clk);
