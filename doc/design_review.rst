@@ -696,9 +696,11 @@ yet is marked open.
        the sum, and the readout stops after 20 packets.
      - Fixed. ``next_valid`` is a field of the triplicated state, set and
        cleared by each copy from its own vote, so it also covers an upset
-       that sets the flag. With DR-57's fix it adds 12 LUT4 and 2
-       flip-flops to the framer synthesized alone, where a time-out on each
-       sum would need a triplicated counter and a way to end the packet.
+       that sets the flag. The controller's response flag reaches the
+       copies through a kept voter (a3ddd7e). With DR-57's fix it adds 12
+       LUT4 and 2 flip-flops to the framer synthesized alone, where a
+       time-out on each sum would need a triplicated counter and a way to
+       end the packet.
      - Passing on c368a9c. ``framer_valid_upset``, now clearing copy 0 of
        the flag: 195 packets, only the hit one differs. With the copies
        reading one register (the old single flag), it stops after 20 of 130

@@ -208,6 +208,16 @@ PASS framer_summed_header: 195 packets match the model
 PASS framer_valid_upset: 195 packets, none beyond the one hit differs
 ```
 
+`make check-tmr` failed on c368a9c: each copy's next `next_valid` took the
+controller's `resp_valid`, whose inline majority read all three copies of the
+readout's synchronizer (framer: 3 copy inputs read another copy's state, 4
+shared next-state cells). a3ddd7e votes them in a kept voter of the readout,
+with the same function, and the check then passed (251 triplicated registers,
+753 copies, 8,355 flip-flops, the framer's copies with 1,063 next-state
+cells). The whole image packed to 74,507 logic cells and 59,541 flip-flops on
+c368a9c against 74,396 and 59,539 on main, within the spread of single
+syntheses.
+
 Synthesized alone (`make synth TOP=framer`), the framer went from 3,002 LUT4,
 92 CCU2C and 1,123 flip-flops to 3,014, 92 and 1,125. Taking the lost and
 partial flags once a packet as well would have cost 17 LUT4 more and changes
