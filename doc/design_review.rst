@@ -871,3 +871,18 @@ yet is marked open.
        of one short integration for an upset in the datapath.
      - Open. The path from the flag to five losses was not traced.
      - ``fault_bisect_9`` (the upset alone), failing the bound.
+   * - DR-75
+     - medium
+     - Review of the framer's record read from the sequencer's record store:
+       a dump that lands after a core reset and before the next dump has
+       ended is sent with the sequencer's cleared record (dump 0xFFFFFFFF,
+       every other field zero), but its set of the store still holds the
+       record of an older dump, which the headers would then carry.
+     - The framer keeps the record's valid flag with the rest of the record
+       it takes at the start, and its count stage loads zeros in the header
+       of a readout whose record was not valid. The dump number is stored
+       inverted, so that zeros are the cleared record.
+     - ``framer_record_invalid``, passing on 5f73f22, and with the zeros
+       left out every header carries dump 1's record. The record of a
+       readout across a core reset is covered by
+       ``framer_record_core_reset``.

@@ -936,12 +936,13 @@ The frame store rows are from a clean checkout of commit 73ff895.
        ``FAIL at 1495.390 us: dump 0 landed by its 31st channel``, since the
        walk after the reset counts the 17 old marks again
    * - ``framer_record_upset``
-     - Framer and dump sequencer joined by the record port, a dump of empty
-       channels sent in two passes. One bit of the lost-count word of
-       channels 8 to 11 in the set being read is flipped in channel 0's packet
-       of pass 0. The framer must give exactly one memory 2 corrected event
-       over both passes, none in pass 1, and the word must be clean after the
-       readout.
+     - Framer and dump sequencer joined by the record port and store, a dump
+       of empty channels sent in two passes. One bit of the lost-count word
+       of channels 8 to 11 in the set being read is flipped in channel 0's
+       packet of pass 0. The framer must give exactly one memory 2 corrected
+       event over both passes, none in pass 1, and the word must be clean
+       after the readout. Every header must carry the record that the
+       sequencer gave when the readout started.
      - memories, scrubbing
      - CI
      - failing on b464348, listed in ``UNIT_KNOWN_FAIL`` (known issue 20):
@@ -957,6 +958,27 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - CI
      - passing on b464348; failed on c6be764 (10 corrected events, 5 in each
        pass)
+   * - ``framer_record_core_reset``
+     - The same pair without an upset. A core reset in the tenth packet of
+       the readout, then blocks until the new dump 0 has ended, so that its
+       record is written into the set being read. Every header of both
+       passes must carry the number, start spectrum, length and flags that
+       the sequencer gave when the readout started, and no record word is
+       counted.
+     - resets, dump record
+     - CI
+     - passing on 5f73f22; fails from channel 10 with the record's words
+       written into the set being read
+   * - ``framer_record_invalid``
+     - The same pair. Dumps 0 and 1 end, so the store's set 1 holds dump
+       1's record, and the core is then held in reset when a dump lands, so
+       the record is not valid and names set 1. The readout sends one pass
+       whose headers carry dump 0xFFFFFFFF and zero spectrum, length and
+       flags, as the cleared record gives.
+     - resets, dump record
+     - CI
+     - passing on 5f73f22; fails with the header's zeros left out (dump 1's
+       record in every header)
 
 Model tests
 -----------

@@ -1660,9 +1660,10 @@ Counts
 ~~~~~~
 
 The flagged counts of each block and the drain losses are summed per dump in
-two memories of 48 codewords, written together. The engine reads its own copy
-in block RAM (two DP16KD), and the framer reads the other, in LUT RAM. Each
-dump has a set of 24 words chosen by its parity, cleared when the dump opens:
+two memories of 54 codewords, written together, which also hold each dump's
+record for the framer. The engine reads its own copy in block RAM (two
+DP16KD), and the framer reads the other, in LUT RAM. Each dump has a set of 27
+words chosen by its parity:
 
 ========= =====================================================================
 Word      Data
@@ -1670,13 +1671,25 @@ Word      Data
 0 to 7    Antennas ``2w`` (bits 31:0) and ``2w + 1`` (63:32), flagged parts
 8 to 23   Channels ``4(w - 8) + k`` in bits ``16k + 15:16k``, lost short
           integrations
+24        Record: the dump number inverted (31:0), ``record_length``
+          (47:32), flag bits 0 to 4 (52:48)
+25        Record: ``record_spectrum`` (47:0)
+26        Record: ``record_start_spectrum`` (47:0)
 ========= =====================================================================
+
+When a dump opens, a clear walk first writes the record of the dump that
+ended into words 24 to 26 of that dump's set, and then clears words 0 to 23
+of the new dump's set, one word an operation. The record's words are thus in
+place within 28 cycles of the opening, long before the dump can land. The
+number is kept inverted so that a word of zeros is the record after a reset
+(dump 0xFFFFFFFF, every other field zero), which the first opening after a
+reset writes.
 
 The engine takes one operation every seven cycles: a clear, a loss, the eight
 adds of a block's flagged counts, or, when idle, a scrub that rewrites the next
 word corrected. An operation reads its word, registers the syndrome, corrects
 the word, adds and writes it encoded, one step a cycle. Every word of both sets
-is scrubbed at least every 340 cycles unless a boundary or a block's adds are
+is scrubbed at least every 380 cycles unless a boundary or a block's adds are
 in progress, and the framer's copy is rewritten with it, except for a set that
 the framer is reading out (below).
 
@@ -1692,10 +1705,13 @@ Record
 From the opening of the dump after it until the next opening, the record
 outputs describe a dump, so after a restart they keep describing the dump
 before it until the held next dump opens (above). The fields are voted outputs
-of the triplicated state. The framer takes them when it starts the dump's
-readout, after the controllers have reported it landed, and holds them itself
-until the readout ends, so a core reset or a boundary during the readout does
-not reach it.
+of the triplicated state, and the clear walk copies them into the dump's set
+of the memory. The framer takes the low two bits of the number, ``PASSES``,
+the start flag and ``record_valid`` from the outputs when it starts the dump's
+readout, after the controllers have reported it landed, and holds them until
+the readout ends. It reads the number, spectra, length and flags from words
+24 to 26 of the set at each header, where they are kept like the counts. So a
+core reset or a boundary during the readout does not reach them.
 
 The counts are read through an asynchronous port of the framer's copy. The
 framer gives the word and the set (``record_set``, bit 0 of the dump it
@@ -1703,10 +1719,10 @@ reads out), so address and data are timed in the reader's clock and no
 core-domain state reaches the read. While the framer's readout level
 (``record_reading``) is high, clears, adds and losses write nothing into the
 framer's copy of that set. So the new dump 0 that opens after a core reset
-clears and fills only the engine's copy of its set, and the readout of an even
-dump that was still running goes on reading its own counts. The engine's
-scrubs rewrite the framer's copy of the set within 340 cycles of the readout's
-end.
+clears and fills only the engine's copy of its set, and writes the cleared
+record only into the engine's copy of the other set, and the readout that was
+still running goes on reading its own record and counts. The engine's scrubs
+rewrite the framer's copy of the set within 380 cycles of the readout's end.
 
 During the readout the set being read is scrubbed too. The framer raises
 ``record_quiet`` in the parts of a pass where it uses no record word, and in
@@ -1716,7 +1732,7 @@ set since the readout began (``reading_changed`` in the voted state). A word
 the framer found in error is therefore clean at its next use. The three inputs
 reach the engine through ``sync_bits_tmr`` and a vote each. A scrub that reads
 ``record_quiet`` high at its write lands at most four core cycles after the
-framer lowers it, and the framer's next use of a record word is at least 70
+framer lowers it, and the framer's next use of a record word is at least 31
 control cycles later, so the asynchronous read never samples a word being
 written. In normal operation the engine's copy of the set being read is not
 written otherwise, because the lost counts of a dump are complete before it
@@ -1765,7 +1781,7 @@ Signal                               Dir  Content
                                           channel windows begin at the start block
 ``record_start_spectrum[47:0]``      out  16 times that start block
 ``record_valid``                     out  A dump has ended since the last reset
-``record_address[4:0]``              in   Count word 0 to 23, reader's clock
+``record_address[4:0]``              in   Word 0 to 26, reader's clock
 ``record_set``                       in   Set of that word (bit 0 of the dump read
                                           out), reader's clock
 ``record_reading``                   in   The framer is reading out the dump of
@@ -2360,14 +2376,20 @@ idle symbol. At the start of a packet the first answer arrives in the header.
 A stale one there has the second sum's read behind it, which is dropped too,
 and the header's 100 cycles cover the three reads.
 
-When a readout starts, each copy takes the sequencer's record of the dump
-(number, boundary and start spectra, length, flags, ``PASSES`` and the start
-flag) into its state, and the requests' buffer and dump bits, the headers, the
-flags and the choice of a second pass all read that held record. A core reset
-clears the sequencer's record, and a readout that runs past the next boundary
-would see the next dump's, so neither reaches a readout already running. It
-goes on until its buffer is written again and the controllers answer stale.
-The start spectrum is held without its four low bits, which are zero.
+When a readout starts, each copy takes the low two bits of the dump number,
+``PASSES``, the start flag and the record's valid flag from the sequencer into
+its state. The requests' buffer and dump bits, the set of the record store
+that is read and the choice of a second pass read that held part. The
+headers read the dump number, spectra, length and flags from words 24 to 26 of
+that set, which the sequencer keeps from changing during the readout like the
+counts. A core reset clears the sequencer's record, and a readout that runs
+past the next boundary would see the next dump's, so neither reaches a
+readout already running. It goes on until its buffer is written again and the
+controllers answer stale. A dump whose record was not valid at the start (one
+that lands after a core reset, before the next dump has ended) goes out with
+the sequencer's cleared record, dump 0xFFFFFFFF and every other field zero.
+Its set may still hold an older dump's record, so the count stage then loads
+zeros in the header instead of the store's words.
 
 A packet ends with K29.7 in phase ``S_EOP``. Within a readout the next phase is
 ``S_GAP``, one position that sends K28.5, and then ``S_SOP`` of the next
@@ -2390,21 +2412,26 @@ in the fourth. The framer drives ``{channel[5], channel[3:0]}`` to both SRAM
 controllers' held counts in every cycle, and channel bit 4 picks the
 controller's word. In the first cycle the stores take the address, and the
 stage registers the record word at ``record_address`` and the memory event
-word. In the second the framer decodes the word and registers the summed and
-dropped counts, and in the third the lost count, the record's count plus the
-dropped one, and the partial flag, the summed count against the held length.
+word. The record word is the channel's lost counts outside the header and in
+the start symbol, and in the header word 24, or word 25 or 26 at bytes 8 to
+13. In the second cycle the framer decodes the held count word and registers
+the summed and dropped counts, and in the third the lost count, the record's
+count plus the dropped one, and the partial flag, the summed count against
+the record's length.
 The framer's decoder counts nothing, since the controller's sweep counts and
 repairs the same word, and an uncorrectable word reads as an empty
 channel with 8191 dropped integrations. A lane's event word comes instead from the error log's
 held RAM, which the framer addresses from its state in the first cycle of the
-position and whose registered word the status byte takes in the fourth. The
-partial and lost flags of the next state come from these registers, three or
-four cycles after the channel changes, which is inside the start symbol. The
-empty flag decides whether the packet's sums are read, so each state copy
-takes it only once a packet, in the last cycle of the start symbol, and holds
-it to the next one. So no path reaches a byte or the next state through both
-the count decoder and the byte logic, and the held counts and the sequencer's
-record port end at a register of the framer.
+position and whose registered word the status byte takes in the fourth. Each
+state copy takes the empty and lost flags from these registers once a packet,
+in the last cycle of the start symbol, and holds them to the next one. The
+empty flag decides whether the packet's sums are read, and the lost count is
+gone once the header addresses the record's words. The partial flag of the
+next state follows the registers three or four cycles later and is right at
+header bytes 7 and 19, where it is used, since bytes 0 to 7 and 14 to 19 read
+word 24. So no path reaches a byte or the next state through both the count
+decoder and the byte logic, and the held counts and the sequencer's record
+store end at a register of the framer.
 
 The synchronizers of the two ``dump_ready_toggle`` inputs and the two counts
 of landed dumps, one per controller, are a ``tmr_reg`` of their own
@@ -2420,23 +2447,25 @@ on one controller's landing alone.
 The framer registers the record word and its decoder flags with the count
 stage in every cycle, and counts the flags for each packet that takes the
 word (``record_use_corrected``, ``record_use_uncorrectable`` to the error log
-as memory 2): at the flags byte of a channel packet, whose lost flag comes from
-its channel's word, and at the first item of each word in the status packet's
-flagged and lost fields. A pass takes 88 words. The framer is quiet
-(``record_quiet``, registered) in every channel packet's body and in the status
-packet's memory and lane fields, and the sequencer rewrites the set being read
-from its own copy there. Each use of a word is followed by such a part before
-the word's next use. The shortest is the 480 control cycles of the memory and
+as memory 2): in the start symbol of a channel packet, where its lost flag is
+taken from its channel's word, at the last header byte that reads word 24
+(byte 19) and word 25 or 26 (byte 13), and at the first item of each word in
+the status packet's flagged and lost fields. A pass takes 218 words. The
+framer is quiet (``record_quiet``, registered) in every channel packet's body
+and in the status packet's memory and lane fields, and the sequencer rewrites
+the set being read from its own copy there. Each use of a word is followed by
+such a part before the word's next use. The shortest is the 480 control cycles of the memory and
 lane fields between the status packet's lost field and channel 0 of pass 1,
-which leave room for 91 scrubs even with a boundary's clears and a block's adds
-in them, against the 48 that visit every word of both sets. So a record word in error is
+which leave room for 88 scrubs even with a boundary's clears and a block's adds
+in them, against the 54 that visit every word of both sets. So a record word in error is
 counted once, at its first use. A corrected word is sent right, and an
 uncorrectable one is wrong only in the packets before its rewrite. An upset of
 the framer's copy outside a readout, or early in a quiet part, is overwritten
 from the engine's copy before it is used and is not counted. While a core reset
 during the readout keeps the sequencer from rewriting the set, or drain losses
 keep the engine from scrubbing for a whole quiet part, a word in error counts
-at every use, up to five times a pass.
+at every use, up to five times a pass for a count word and 65 times for a
+record word.
 
 Each copy of the state computes its next state from its own vote: its own
 take and wait for the next sum, its own requests, and whether to abandon the
@@ -2454,8 +2483,8 @@ packet alone. An empty channel is then read from the SRAM like any other, or a
 channel with sums is sent as zeros. Either way the packet's requests and
 answers balance, so the next packet starts with nothing held or in flight.
 Outside that cycle the stage reaches no request. An upset that reaches the
-lost or partial flag in the last cycle of the header can also change that flag
-of the pass in the status packet.
+lost flag in the start symbol or the partial flag in the last cycle of the
+header can also change that flag of the pass in the status packet.
 
 The valid flag of the sum held for the next byte (``next_valid``) is part of
 the state. Each copy sets it when an answer is taken from the controller and
@@ -2476,9 +2505,9 @@ Cycle of a position         Framer
 4                           lost count and partial flag valid, the error
                             log's lane word valid, the byte path registers
                             the header or status byte
-5 (tick)                    lost and partial flags in the state, symbol sent,
-                            CRC and byte-path compare, and in the start
-                            symbol the empty flag taken into the state
+5 (tick)                    partial flag in the state, symbol sent, CRC and
+                            byte-path compare, and in the start symbol the
+                            empty and lost flags taken into the state
 =========================== ====================================================
 
 Error log

@@ -439,28 +439,120 @@ we take the difference for placement. It is not settled. The drain lane's
 change is a commit of its own (c994570) and can be taken back alone for 86
 cells. The timebase and the framer were run on seed 1 only.
 
+### Framer record read from the sequencer's record store
+
+The framer held the dump record (number, boundary and start spectra, length,
+flags, `PASSES`, start flag) in its triplicated state from the start of a
+readout, 138 bits after synthesis removed the constant ones, each with its
+load select, three copy voters and the output vote. The sequencer now writes
+the number, spectra, length and flags into words 24 to 26 of the dump's set of
+its record store, in the first three operations of the clear walk at the
+opening that makes the dump the record. The framer keeps the number's low two
+bits, `PASSES`, the start flag and the record's valid flag, 6 bits, and reads
+the rest at each header through its count stage, as it reads the counts.
+
+We worked through the cases where the ports could differ before making it.
+
+* Timing of the write. The record's words are in place within 28 core cycles
+  of the opening. The earliest landing after an opening follows a restart,
+  and its closing walk alone takes 96 core cycles (32 headers a lane at three
+  cycles each) before the drain and both controllers. After a boundary the
+  landing is 16 blocks later.
+* Core reset during a readout. While the framer reads a set, the engine writes
+  its clears, adds, losses and now the record's words into its own copy of
+  that set only, and its scrubs rewrite the framer's copy only as long as the
+  engine's copy is unchanged. So the readout keeps its record as it keeps its
+  counts (`framer_record_core_reset`, and `readout_core_reset` at the top
+  level).
+* A dump that lands after a core reset, before the next dump has ended. The
+  old framer took the sequencer's cleared record (dump 0xFFFFFFFF, zeros),
+  while the store still held an older dump's words. The framer now holds the
+  record's valid flag and loads zeros in the header instead, and the number is
+  stored inverted so that zeros are that record (DR-75,
+  `framer_record_invalid`).
+* Upsets of a record word. They are corrected at the read and counted at the
+  packet's last header byte that uses the word, and the word is rewritten in
+  the quiet body that follows, as for the counts. What changes is the number
+  of uses: 218 words a pass instead of 88, and a word that a core reset keeps
+  from being rewritten counts up to 65 times a pass instead of five.
+* The header now addresses the record's words, so the lost flag is taken once
+  a packet in the start symbol like the empty flag, and the lost word's use is
+  counted there rather than at header byte 7. The error log's counts are the
+  same, but the pulse moves within the packet.
+
+The scrub walk grows from 48 to 54 words (378 cycles at seven a word), and a
+clear walk from 24 to 27 operations, which holds loss reports back 21 cycles
+longer once a dump. The specification's crossing table is unchanged: its row
+for the dump record already covers both the record port and the store's
+read, and the record now crosses mostly through the store.
+
+| Whole image, `make fit` | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|
+| main, 87231a1's RTL (CI) | 74,396 (88.9%) | 59,539 |
+| c368a9c, DR-57 and DR-58 repaired | 74,507 | 59,541 |
+| c368a9c with the record from the store, scratch tree | 73,838 (88.3%) | 59,115 |
+| 5f73f22, the same and the readout's kept response voter | 73,767 (88.2%) | 59,115 |
+
+| Unit alone, `make synth TOP=...` | LUT4 | CCU2C | Flip-flops |
+|---|---|---|---|
+| `framer`, main | 3,002 | 92 | 1,123 |
+| `framer`, c368a9c | 3,014 | 92 | 1,125 |
+| `framer`, 5f73f22 | 1,989 | 92 | 699 |
+| `dump_sequencer`, main | 4,114 | 346 | 1,304 |
+| `dump_sequencer`, 5f73f22 | 4,305 | 348 | 1,304 |
+
+The sequencer alone also went from 54 to 72 DPR16X4, the 54 words of its
+record store taking four banks of 16 instead of three.
+
+On 5f73f22 the image has 740 logic cells and 426 flip-flops fewer than on
+c368a9c, the synthesis it was cut from, and 629 and 424 fewer than on main.
+Of the flip-flops, 396 are the three copies of the 133 record bits that left
+the framer's state less those of the new valid flag, and the other 30 were not
+traced. At about seven logic cells a bit the record's selects and voters were
+worth about 930, and the store and the reads take back the rest: six more
+words of LUT RAM (18 more DPR16X4, TRELLIS_RAMW 882 to 900) and their read
+select, the record's select into the sequencer's encoder, and the framer's
+address select and header bytes from the registered word. Single syntheses
+differ by up to about 200 cells, as the two runs of nearly the same RTL
+above show.
+
+Checks on 85a7709 (5f73f22's RTL): `make lint` is clean, `make unit` passes
+with 92 tests passing and the 6 listed known failures failing as before,
+`make fourstate` passes, and `make check-tmr` passes (251 triplicated
+registers, 753 copies, 7,929 flip-flops, against 8,355 on a3ddd7e; the
+framer's copies have 599 next-state cells, 1,063 before). The two new record
+tests fail on planted faults: `framer_record_invalid` with the header's zeros
+left out (dump 1's record in every header), and `framer_record_core_reset`
+with the sequencer writing the record's words into the set being read (the
+new dump 0's start spectrum from channel 10 on).
+Four top-level runs pass on 5f73f22's RTL:
+
+| Run | Packets compared, none differ | Simulated |
+|---|---|---|
+| `top-first-top_smoke` | 2 of 2 | 7.10 ms in 7.3 min |
+| `top-run-readout_core_reset` | 3 of 3 | 9.43 ms in 9.6 min |
+| `top-run-core_reset_short_zero` | 65 of 65 | 33.01 ms in 43.7 min |
+| `top-run-reacquire_readout` (a restart and its hold) | 130 of 130 | 59.30 ms in 68.9 min |
+
+Not run: the fault campaigns, whose site tables name the framer's state bits
+and must be drawn again, placement and routing, and the other top-level
+scenarios, among them `reacquire_readout_late` and `top_reset_core`. The sequencer's clear walk and record words were checked only
+through the framer's tests and the top-level runs, and `tb_sequencer_length`
+does not read the store.
+
 ### Further cuts found, not made
 
 | Block and change | Logic cells | Flip-flops | Basis |
 |---|---|---|---|
-| Framer record read from the sequencer's record store | about -800 | about -440 | cell traces, 148 bits at about seven cells |
-| Framer spectrum held without its low eight bits, and the start formed without an adder | about -100 | -24 | cell traces |
+| Framer start formed without an adder | about -50 | 0 | cell traces |
 | Drain lane closing walk selected once in the plane | about -120 | +64 | cell traces |
 | Drain lane queue and loss report without the lane bit of the channel | about -60 | -30 | cell traces |
 
-* A record bit of the framer costs its load select, three copy voters and the
-  output vote, about seven logic cells, and three flip-flops. The sequencer
-  keeps the record in triplicated state and its count words in a SEC-DED
-  record store that the framer already reads. If the sequencer wrote the dump
-  number, spectra, length and flags into that store when a dump lands, the
-  framer would read them at each header byte as it reads the counts. That
-  changes the sequencer, which is not ours to change now, the record port of
-  the unit interfaces, and the framer's record tests.
 * The sequencer drives `record_spectrum` as the dump's grid number followed by
-  eight zero bits, so the framer could hold 40 bits and form a channel's start
-  spectrum by placing the channel's low four bits, with no 48-bit adder. The
-  framer's unit test draws spectra that are only multiples of 16, so its
-  vector generator would change with it.
+  eight zero bits, so the framer could form a channel's start spectrum from
+  the record's word by placing the channel's low four bits, with no 48-bit
+  adder. The framer's unit test draws spectra that are only multiples of 16,
+  so its vector generator would change with it.
 * Every copy of a drain lane selects `close_first[close_index]`, 32 to 1, about
   31 cells a copy and 190 in the image. A shift register in the plane stepped
   by the lane's voted push would give the copies one bit. It is not exact: a
