@@ -686,17 +686,33 @@ yet is marked open.
      - One upset of the framer's ``summed_count`` in an empty channel's header
        lets a stray read out whose answer stays in ``next_valid``. The readout
        stops after 30 of 130 packets until a link reset. Already so on 503e60a.
-     - Proposed: latch the empty, lost and partial flags in the triplicated
-       state once a packet, clear ``next_valid`` at each start symbol and drop
-       unexpected answers.
-     - ``framer_summed_upset``, failing, listed.
+     - Fixed. Each state copy takes the empty flag, which alone lets requests
+       out, once a packet in the last cycle of the start symbol. An upset of
+       the count stage can then only make a whole packet read or skip its
+       sums, with its requests and answers in balance. The lost and partial
+       flags reach no request and are still loaded every cycle. With the
+       valid flag triplicated (DR-58), no stray answer is left to clear at
+       the start symbol or to drop.
+     - Passing on c368a9c. ``framer_summed_header`` (the upset in the
+       header): 195 packets exact, no request let out; stopped after 10 of
+       130 packets on cb598d5. ``framer_summed_upset`` (the upset where the flag is
+       taken): the channel's 544 sums read, 195 packets, only the hit one
+       differs; no request on cb598d5.
    * - DR-58
      - serious
      - One upset clearing the framer's ``next_valid`` while a sum waits loses
        the sum, and the readout stops after 20 packets.
-     - Proposed: a time-out on each sum that ends the packet with a
-       complemented CRC.
-     - ``framer_valid_upset``, failing, listed.
+     - Fixed. ``next_valid`` is a field of the triplicated state, set and
+       cleared by each copy from its own vote, so it also covers an upset
+       that sets the flag. The controller's response flag reaches the
+       copies through a kept voter (a3ddd7e). With DR-57's fix it adds 12
+       LUT4 and 2 flip-flops to the framer synthesized alone, where a
+       time-out on each sum would need a triplicated counter and a way to
+       end the packet.
+     - Passing on c368a9c. ``framer_valid_upset``, now clearing copy 0 of
+       the flag: 195 packets, only the hit one differs. With the copies
+       reading one register (the old single flag), it stops after 20 of 130
+       packets.
    * - DR-59
      - serious
      - One upset of the framer's ``next_stale``, of the single
@@ -934,3 +950,20 @@ yet is marked open.
        ``fault_datapath_3`` with dump 1's channel 16 whole
        (``runs/fault_campaigns.md``). The head's fields:
        ``sram_upset_drain_head``, a listed miss.
+   * - DR-75
+     - medium
+     - Review of the framer's record read from the sequencer's record store:
+       a dump that lands after a core reset and before the next dump has
+       ended is sent with the sequencer's cleared record (dump 0xFFFFFFFF,
+       every other field zero), but its set of the store still holds the
+       record of an older dump, which the headers would then carry.
+     - The framer keeps the record's valid flag with the rest of the record
+       it takes at the start, and its count stage loads zeros in the header
+       of a readout whose record was not valid. The dump number is stored
+       inverted, so that zeros are the cleared record. With the record reset
+       only by configuration (DR-68), a core reset leaves it valid, and the
+       close of a dump ended by a reacquisition writes its record words.
+     - ``framer_record_invalid``, passing on 5f73f22, and with the zeros
+       left out every header carries dump 1's record. The record of a
+       readout across a core reset is covered by
+       ``framer_record_core_reset``.

@@ -1105,12 +1105,13 @@ The frame store rows are from a clean checkout of commit 73ff895.
        ``FAIL at 10617.980 us: the controllers report 4 and 3 landed dumps``,
        since SRAM 1 never lands dump 2 while SRAM 0 did before the reset
    * - ``framer_record_upset``
-     - Framer and dump sequencer joined by the record port, a dump of empty
-       channels sent in two passes. One bit of the lost-count word of
-       channels 8 to 11 in the set being read is flipped in channel 0's packet
-       of pass 0. The framer must give exactly one memory 2 corrected event
-       over both passes, none in pass 1, and the word must be clean after the
-       readout.
+     - Framer and dump sequencer joined by the record port and store, a dump
+       of empty channels sent in two passes. One bit of the lost-count word
+       of channels 8 to 11 in the set being read is flipped in channel 0's
+       packet of pass 0. The framer must give exactly one memory 2 corrected
+       event over both passes, none in pass 1, and the word must be clean
+       after the readout. Every header must carry the record that the
+       sequencer gave when the readout started.
      - memories, scrubbing
      - CI
      - failing on b464348, listed in ``UNIT_KNOWN_FAIL`` (known issue 20):
@@ -1126,6 +1127,27 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - CI
      - passing on b464348; failed on c6be764 (10 corrected events, 5 in each
        pass)
+   * - ``framer_record_core_reset``
+     - The same pair without an upset. A core reset in the tenth packet of
+       the readout, then blocks until the new dump 0 has ended, so that its
+       record is written into the set being read. Every header of both
+       passes must carry the number, start spectrum, length and flags that
+       the sequencer gave when the readout started, and no record word is
+       counted.
+     - resets, dump record
+     - CI
+     - passing on 5f73f22; fails from channel 10 with the record's words
+       written into the set being read
+   * - ``framer_record_invalid``
+     - The same pair. Dumps 0 and 1 end, so the store's set 1 holds dump
+       1's record, and the core is then held in reset when a dump lands, so
+       the record is not valid and names set 1. The readout sends one pass
+       whose headers carry dump 0xFFFFFFFF and zero spectrum, length and
+       flags, as the cleared record gives.
+     - resets, dump record
+     - CI
+     - passing on 5f73f22; fails with the header's zeros left out (dump 1's
+       record in every header)
 
 Model tests
 -----------
@@ -1392,12 +1414,22 @@ Checks added with the held-count store, the review fixes and the release runs
      - 
      - unit
      - pass on 0907e69
-   * - ``held_review_*``, ``held_landing_order``, ``framer_summed_upset``,
-       ``framer_valid_upset``
-     - The review of the held-count store and the framer's count stage.
-     - DR-53 to DR-58
+   * - ``held_review_*``, ``held_landing_order``
+     - The review of the held-count store.
+     - DR-53 to DR-56
      - unit
-     - five pass on 5a8b4e6; four fail and are listed in ``UNIT_KNOWN_FAIL``
+     - five pass on 5a8b4e6; two fail and are listed in ``UNIT_KNOWN_FAIL``
+   * - ``framer_summed_header``, ``framer_summed_upset``,
+       ``framer_valid_upset``
+     - One upset of the framer's summed count in an empty channel, in its
+       header and in the cycle where the empty flag is taken, and of one copy
+       of the next sum's valid flag while a sum waits. All 195 packets
+       arrive and only the hit one may differ (none for the header upset).
+     - DR-57, DR-58
+     - unit
+     - pass on c368a9c; the first stopped after 10 of 130 packets and the
+       second let no request out on cb598d5, and the third stops after 20
+       with the flag held in one register
    * - ``sram_upset_restore_*``, ``array_block_token``, ``sram_reset_order``,
        ``control_reset_writes``, ``error_log_counts``
      - The per-copy restore check, the read-token check bit, the SRAM reset

@@ -148,7 +148,8 @@ UNIT_TB_sram_landing := tb_sram_landing
 UNIT_RTL_sram_landing := $(UNIT_COMMON) rtl/sram/sram_copy.sv rtl/sram/sram_readout.sv rtl/sram/sram_table.sv \
   rtl/sram/sram_ctrl.sv
 
-# the framer reading the sequencer's record port, one record word upset
+# the framer reading the sequencer's record port and store: one record word upset, a core reset in the readout, a
+# record that is not valid
 UNIT_TB_framer_record := tb_framer_record
 UNIT_RTL_framer_record := $(UNIT_COMMON) rtl/ctrl/framer.sv rtl/plane/dump_sequencer.sv
 
@@ -185,13 +186,13 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   sram_upset_restore_check sram_upset_restore_wrong sram_upset_restore_lost held_counts_readout held_counts_single \
   held_counts_double held_counts_held held_counts_race held_counts_reset held_counts_refresh held_review_lag \
   held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table held_landing_order \
-  held_review_reset framer_summed_upset framer_valid_upset sram_landing_scrub sram_landing_reset_pause \
+  held_review_reset framer_summed_upset framer_summed_header framer_valid_upset sram_landing_scrub sram_landing_reset_pause \
   sram_landing_reset_cut sram_reset_landing_lost_header sram_reset_landing_copy sram_reset_landing_orphan \
   sram_reset_landing_orphan_lost sram_reset_landing_reopen sram_reset_landing_lost_opening sram_reset_landing_short_zero sram_reset_landing_core_zero \
   sram_reset_landing_core_zero_sram sram_reset_landing_core_zero_late sram_reset_landing_reacquire_zero \
   sram_reset_landing_core_cut_lost sram_core_landing_split sram_core_landing_split_odd sram_core_landing_split_queued \
   framer_record_upset \
-  framer_record_upset_use restore_start_random lane_outage_relock framer_landing_split framer_packet_idle \
+  framer_record_upset_use framer_record_core_reset framer_record_invalid restore_start_random lane_outage_relock framer_landing_split framer_packet_idle \
   sequencer_sram_hold sequencer_sram_closing sequencer_sram_reset_end sequencer_sram_core_reset \
   sequencer_sram_hold_scrub
 
@@ -358,6 +359,10 @@ UNIT_BUILD_framer_valid_upset := framer_upset
 UNIT_ARGS_framer_valid_upset := +upset=valid
 UNIT_CHECK_framer_valid_upset := $(PYTHON) $(CURDIR)/tests/unit/check_framer_upset.py \
   ../build/framer_upset/vectors/expected.txt received.txt --hit 20 --name framer_valid_upset
+UNIT_BUILD_framer_summed_header := framer_upset
+UNIT_ARGS_framer_summed_header := +upset=summed_header
+UNIT_CHECK_framer_summed_header := $(PYTHON) $(CURDIR)/tests/unit/check_framer.py \
+  ../build/framer_upset/vectors/expected.txt received.txt --name framer_summed_header
 
 UNIT_BUILD_sram_landing_reset_pause := sram_landing
 UNIT_ARGS_sram_landing_reset_pause := +test=reset_pause
@@ -408,6 +413,10 @@ UNIT_BUILD_sequencer_sram_core_reset := sequencer_sram
 UNIT_ARGS_sequencer_sram_core_reset := +test=core_reset
 UNIT_BUILD_sequencer_sram_hold_scrub := sequencer_sram
 UNIT_ARGS_sequencer_sram_hold_scrub := +test=hold_scrub
+UNIT_BUILD_framer_record_core_reset := framer_record
+UNIT_ARGS_framer_record_core_reset := +core_reset
+UNIT_BUILD_framer_record_invalid := framer_record
+UNIT_ARGS_framer_record_invalid := +invalid
 UNIT_BUILD_restore_start_random := restore_start
 UNIT_ARGS_restore_start_random := +verilator+rand+reset+2 +verilator+seed+9
 
@@ -418,7 +427,7 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
 UNIT_KNOWN_FAIL := held_review_refresh_count held_review_fault_sites \
-  framer_summed_upset framer_valid_upset framer_record_upset sram_reset_landing_core_zero_late sram_upset_drain_head \
+  framer_record_upset sram_reset_landing_core_zero_late sram_upset_drain_head \
   sram_reset_landing_reacquire_zero sram_reset_landing_core_cut_lost sram_core_landing_split_queued
 
 unit:
