@@ -128,7 +128,10 @@ module dump_sequencer
     logic               reading_changed;
   } view_t;
 
+  // The clear of the record words alone comes first, so that the other
+  // fields keep their bit positions.
   typedef struct packed {
+    logic               clear_only;
     view_t              view;
     logic               hold;
     logic               late;
@@ -486,6 +489,7 @@ module dump_sequencer
       n.view.clear_todo = 1'b1;
       n.clear_word = 5'(WORDS);
       n.clear_parity = n.view.dump[0];
+      n.clear_only = 1'b0;
     end
 
     if (!running(timebase_state)) n.view.lost_timebase = n.view.open;
@@ -503,7 +507,8 @@ module dump_sequencer
         n.view.kind = K_CLEAR;
         n.view.address = {x.clear_word, x.clear_parity ^ (x.clear_word >= 5'(WORDS))};
         n.clear_word = (x.clear_word == 5'(STORE_WORDS - 1)) ? 5'd0 : x.clear_word + 5'd1;
-        if (x.clear_word == 5'(WORDS - 1)) n.view.clear_todo = 1'b0;
+        if (x.clear_word == 5'(WORDS - 1) || (x.clear_only && x.clear_word == 5'(STORE_WORDS - 1)))
+          n.view.clear_todo = 1'b0;
       end
       // A loss of the dump two before the one integrating belongs to a dump
       // that a restart abandoned, and is taken without a count, because the
@@ -543,10 +548,19 @@ module dump_sequencer
     else if (x.view.stage == 3'd6 && x.view.kind != K_SCRUB && x.view.address[0] == reading_set)
       n.view.reading_changed = 1'b1;
 
-    // a boundary restarts a clear that is still running
+    // A boundary restarts a clear that is still running. A close without an
+    // opening writes the ended dump's record words alone, because that dump
+    // can land and be read out before the held dump opens, while the held
+    // dump's set may still be read.
     if (opening) begin
       n.view.clear_todo = 1'b1;
       n.clear_word = 5'(WORDS);
+      n.clear_only = 1'b0;
+    end else if (closing) begin
+      n.view.clear_todo = 1'b1;
+      n.clear_word = 5'(WORDS);
+      n.clear_parity = n.view.dump[0];
+      n.clear_only = 1'b1;
     end
     return {n, m};
   endfunction
@@ -636,8 +650,8 @@ module dump_sequencer
 
   // A clear walk writes the record of the dump that ended into its own set
   // first, then clears the new dump's counts. The dump number is kept
-  // inverted, so that a record word of zeros reads as the record after a
-  // reset, dump 0xFFFFFFFF with every other field zero.
+  // inverted, so that a record word of zeros reads as the record after
+  // configuration, dump 0xFFFFFFFF with every other field zero.
   logic [63:0] record_word;
 
   always_comb
