@@ -241,23 +241,28 @@ module tb_framer_record;
     rst_core_n = '1;
     rst_link_n = '1;
     first_dump();
-    // with +invalid dump 1 ends as well, so that set 1, which the cleared
-    // record names, holds dump 1's record
+    // with +invalid dump 1 ends as well, so that both sets hold a dump's
+    // record, whichever the record that is not valid names
     if (invalid) first_dump(32'd1);
 
     // the engine scrubs the whole memory before the readout
     repeat (5000) @(negedge clk);
     if (stored_corrected || stored_uncorrectable) fail("the record word is in error before the upset");
 
-    // +invalid: the core held in reset, so the record is cleared, when a dump lands
+    // +invalid: the record as configuration leaves it, not valid, when a dump
+    // lands. A core reset keeps the record, so its three copies are written
+    // with the configuration value.
     if (invalid) begin
-      rst_core_n = '0;
+      u_sequencer.u_record.g_copy[0].u_cell.q = '0;
+      u_sequencer.u_record.g_copy[1].u_cell.q = '0;
+      u_sequencer.u_record.g_copy[2].u_cell.q = '0;
       repeat (20) @(negedge clk);
-      if (record_valid || record_dump != 32'hFFFFFFFF) fail("the record is not cleared in a core reset");
+      if (record_valid) fail("the record is valid after its copies were written with the configuration value");
     end
 
     @(negedge clk_ctrl);
-    want_dump = record_dump;
+    // a record that is not valid goes out as dump 0xFFFFFFFF with every other field zero
+    want_dump = invalid ? 32'hFFFFFFFF : record_dump;
     want_spectrum = record_spectrum;
     want_start = record_start_spectrum;
     want_length = record_length;
