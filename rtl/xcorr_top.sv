@@ -141,16 +141,16 @@ module xcorr_top
   assign sram1_scrub_off = sram0_scrub_off;
   assign sram1_run = sram0_run;
 
-  // lane receivers, four per group
-  logic [63:0] lane_word [NUM_ANT];
-  logic [15:0] lane_first, lane_valid, lane_ready, lane_corrected, lane_uncorrectable;
+  // lane receivers, four per group, and one word a group a cycle
+  logic [63:0] lane_word [4];
+  logic [7:0]  lane_check [4], lane_syndrome [4];
+  logic [3:0]  lane_first, lane_valid, lane_corrected, lane_uncorrectable;
   logic [15:0] lane_locked;
   logic [15:0] lane_crc_gray [NUM_ANT];
   logic [7:0]  lane_number_gray [NUM_ANT], lane_relock_gray [NUM_ANT];
 
   for (genvar g = 0; g < 4; g++) begin : g_lane
     localparam bit LEFT = g < 2;
-    logic [63:0] group_word [4];
     logic [15:0] group_crc_gray [4];
     logic [7:0]  group_number_gray [4], group_relock_gray [4];
 
@@ -168,16 +168,16 @@ module xcorr_top
       .relock_gray(group_relock_gray),
       .clk_core,
       .rst_core_n,
-      .word(group_word),
-      .word_first(lane_first[4 * g +: 4]),
-      .word_valid(lane_valid[4 * g +: 4]),
-      .word_ready(lane_ready[4 * g +: 4]),
-      .word_corrected(lane_corrected[4 * g +: 4]),
-      .word_uncorrectable(lane_uncorrectable[4 * g +: 4])
+      .word(lane_word[g]),
+      .word_check(lane_check[g]),
+      .word_syndrome(lane_syndrome[g]),
+      .word_first(lane_first[g]),
+      .word_valid(lane_valid[g]),
+      .word_corrected(lane_corrected[g]),
+      .word_uncorrectable(lane_uncorrectable[g])
     );
 
     for (genvar p = 0; p < 4; p++) begin : g_port
-      assign lane_word[4 * g + p] = group_word[p];
       assign lane_crc_gray[4 * g + p] = group_crc_gray[p];
       assign lane_number_gray[4 * g + p] = group_number_gray[p];
       assign lane_relock_gray[4 * g + p] = group_relock_gray[p];
@@ -209,9 +209,10 @@ module xcorr_top
     .clk(clk_core),
     .rst_n(rst_core_n),
     .word(lane_word),
+    .word_check(lane_check),
+    .word_syndrome(lane_syndrome),
     .word_first(lane_first),
     .word_valid(lane_valid),
-    .word_ready(lane_ready),
     .word_uncorrectable(lane_uncorrectable),
     .lane_locked,
     .lane_enable(core_lane_enable),
@@ -481,10 +482,10 @@ module xcorr_top
   logic [7:0]  reject_gray [NUM_ANT];
   logic [7:0]  loss_gray;
 
-  event_counter #(.N(16)) u_lane_corrected (
+  event_counter #(.N(4)) u_lane_corrected (
     .clk(clk_core), .events(lane_corrected), .count_gray(source_corrected_gray[0])
   );
-  event_counter #(.N(16)) u_lane_uncorrectable (
+  event_counter #(.N(4)) u_lane_uncorrectable (
     .clk(clk_core), .events(lane_uncorrectable), .count_gray(source_uncorrectable_gray[0])
   );
   event_counter #(.N(16)) u_corner_corrected (

@@ -21,19 +21,24 @@ package corner_pkg;
   // seven cycles from the header's arrival sample to the loaded timebase
   localparam int LOAD_FIFTHS = 35;
 
+  // The store hands a header to its write group two cycles after its arrival,
+  // and stage B takes the count a cycle later.
+  localparam int TAKEN_FIFTHS = 15;
+
   // The tables below are written as loops over constants so that synthesis
   // makes small ROMs of them and never a multiplier.
 
-  // nominal arrival of spectrum spec before the read start of its block
-  function automatic logic [15:0] arrival_fifths(input logic [3:0] spec);
+  // nominal arrival of spectrum spec before the read start of its block, less
+  // the cycles from the arrival to the count in stage B
+  function automatic logic [15:0] taken_fifths(input logic [3:0] spec);
     logic [15:0] lead;
     lead = '0;
     for (int k = 0; k < 16; k++)
-      if (spec == 4'(k)) lead = 16'(LEAD_FIFTHS + (15 - k) * SPECTRUM_FIFTHS);
+      if (spec == 4'(k)) lead = 16'(LEAD_FIFTHS + (15 - k) * SPECTRUM_FIFTHS - TAKEN_FIFTHS);
     return lead;
   endfunction
 
-  // timebase phase that puts a header taken at once at offset zero
+  // timebase phase that puts a header at offset zero, seen at the load
   function automatic logic [15:0] load_fifths(input logic [3:0] spec);
     logic [15:0] phase;
     int          lead;
@@ -41,7 +46,7 @@ package corner_pkg;
     for (int k = 0; k < 16; k++) begin
       lead = LEAD_FIFTHS + (15 - k) * SPECTRUM_FIFTHS;
       if (spec == 4'(k))
-        phase = 16'((lead > BLOCK_FIFTHS ? 2 * BLOCK_FIFTHS : BLOCK_FIFTHS) - lead + LOAD_FIFTHS + 5);
+        phase = 16'((lead > BLOCK_FIFTHS ? 2 * BLOCK_FIFTHS : BLOCK_FIFTHS) - lead + LOAD_FIFTHS + TAKEN_FIFTHS);
     end
     return phase;
   endfunction
@@ -54,11 +59,6 @@ package corner_pkg;
       if (spec == 4'(k))
         blocks = (LEAD_FIFTHS + (15 - k) * SPECTRUM_FIFTHS > BLOCK_FIFTHS) ? 2'd2 : 2'd1;
     return blocks;
-  endfunction
-
-  // the waiting of a word for its lane's turn, and one more cycle
-  function automatic logic [4:0] wait_fifths(input logic [1:0] waited);
-    return {waited, 2'b00} + 5'(waited) + 5'd5;
   endfunction
 
 endpackage

@@ -1,10 +1,9 @@
 // Corner turn: sixteen antenna banks written by spectrum number from the lane
-// FIFOs and read channel by channel for the array. Four write groups of four
-// lanes re-encode and store accepted frames, the triplicated timebase decides
-// which frames a slot takes and when each block is read, and the read side
-// decodes, zeroes missing frames and assembles one vector every 6 cycles. The
-// valid bits and clamped counts of the slots are datapath, SEC-DED coded in
-// block RAM.
+// stores and read channel by channel for the array. Four write groups of four
+// lanes store accepted frames, the triplicated timebase decides which frames a
+// slot takes and when each block is read, and the read side decodes, zeroes
+// missing frames and assembles one vector every 6 cycles. The valid bits and
+// clamped counts of the slots are datapath, SEC-DED coded in block RAM.
 module corner_turn
   import corner_pkg::*;
 #(
@@ -13,11 +12,12 @@ module corner_turn
   input  logic         clk,
   input  logic [2:0]   rst_n,
 
-  input  logic [63:0]  word [16],
-  input  logic [15:0]  word_first,
-  input  logic [15:0]  word_valid,
-  output logic [15:0]  word_ready,
-  input  logic [15:0]  word_uncorrectable,
+  input  logic [63:0]  word [4],
+  input  logic [7:0]   word_check [4],
+  input  logic [7:0]   word_syndrome [4],
+  input  logic [3:0]   word_first,
+  input  logic [3:0]   word_valid,
+  input  logic [3:0]   word_uncorrectable,
   input  logic [15:0]  lane_locked,
   input  logic [15:0]  lane_enable,
 
@@ -43,18 +43,15 @@ module corner_turn
 
   // datapath reset and lane turn
   logic       rst_data_n;
-  logic       ready_enable;
   logic [1:0] phase;
 
   tmr_vote #(.W(1)) u_reset_vote (.a(rst_n[0]), .b(rst_n[1]), .c(rst_n[2]), .y(rst_data_n));
 
-  always_ff @(posedge clk or negedge rst_data_n)
-    if (!rst_data_n) ready_enable <= 1'b0;
-    else ready_enable <= 1'b1;
-
   // The turn says which lane every word in the write groups belongs to, so an
   // upset in it would send a word into another antenna's slot. It is
-  // triplicated, and the groups derive their lane tags from it.
+  // triplicated, and the groups derive their lane tags from it. The lane
+  // stores read in a turn of their own, which leaves reset two cycles later
+  // and so hands lane n's word in the cycles whose turn is n.
   logic [1:0] phase_d [3], phase_v [3];
 
   tmr_reg #(.W(2)) u_phase (.clk, .rst_n, .d(phase_d), .v(phase_v));
@@ -144,18 +141,12 @@ module corner_turn
   logic               group_event [4];
   logic [1:0]         group_event_lane [4];
   logic               group_event_near [4];
-  logic [1:0]         group_event_wait [4];
   logic signed [17:0] group_event_offset [4];
   logic [43:0]        group_event_block [4];
   logic [3:0]         group_event_spec [4];
 
   for (genvar g = 0; g < 4; g++) begin : g_group
-    logic [63:0] group_word [4];
-    logic [3:0]  group_enable [3];
-
-    for (genvar n = 0; n < 4; n++) begin : g_word
-      assign group_word[n] = word[4 * g + n];
-    end
+    logic [3:0] group_enable [3];
 
     for (genvar d = 0; d < 3; d++) begin : g_enable
       assign group_enable[d] = enable[d][4 * g +: 4];
@@ -165,12 +156,12 @@ module corner_turn
       .clk,
       .rst_n(rst_data_n),
       .phase,
-      .ready_enable,
-      .word(group_word),
-      .word_first(word_first[4 * g +: 4]),
-      .word_valid(word_valid[4 * g +: 4]),
-      .word_ready(word_ready[4 * g +: 4]),
-      .word_uncorrectable(word_uncorrectable[4 * g +: 4]),
+      .word(word[g]),
+      .word_check(word_check[g]),
+      .word_syndrome(word_syndrome[g]),
+      .word_first(word_first[g]),
+      .word_valid(word_valid[g]),
+      .word_uncorrectable(word_uncorrectable[g]),
       .lane_enable(group_enable),
       .blk,
       .blk_high_next,
@@ -200,8 +191,7 @@ module corner_turn
       .event_near(group_event_near[g]),
       .event_offset(group_event_offset[g]),
       .event_block(group_event_block[g]),
-      .event_spec(group_event_spec[g]),
-      .event_wait(group_event_wait[g])
+      .event_spec(group_event_spec[g])
     );
   end
 
@@ -265,7 +255,6 @@ module corner_turn
   logic signed [17:0] event_offset;
   logic [43:0]        event_block;
   logic [3:0]         event_spec;
-  logic [1:0]         event_wait;
 
   always_comb begin
     event_any = 1'b0;
@@ -274,7 +263,6 @@ module corner_turn
     event_offset = '0;
     event_block = '0;
     event_spec = '0;
-    event_wait = '0;
     for (int g = 0; g < 4; g++) begin
       event_any |= group_event[g];
       event_lane |= group_event[g] ? {2'(g), group_event_lane[g]} : 4'd0;
@@ -282,7 +270,6 @@ module corner_turn
       event_offset |= group_event_offset[g];
       event_block |= group_event_block[g];
       event_spec |= group_event_spec[g];
-      event_wait |= group_event_wait[g];
     end
   end
 
@@ -305,7 +292,7 @@ module corner_turn
                  && event_offset < 18'(GROUP_FIFTHS - JITTER_FIFTHS);
     event_group_offset <= event_offset[14:0];
     event_load_block <= event_block - 44'(load_blocks(event_spec));
-    event_load_tick <= load_fifths(event_spec) + 16'(wait_fifths(event_wait)) - 16'd5;
+    event_load_tick <= load_fifths(event_spec);
     look_member <= event_member;
     look_offset <= event_group_offset;
     load_block_late <= event_load_block;

@@ -1,6 +1,6 @@
-// Write side of four antennas, which share one bank. The group takes a word from each of its
-// lanes in turn, one lane a cycle, and measures each frame header's arrival
-// against the timebase. A frame inside the acceptance window is written by
+// Write side of four antennas, which share one bank. The group's lane store
+// hands it a word of each lane in turn, one lane a cycle, and the group
+// measures each frame header's arrival against the timebase. A frame inside the acceptance window is written by
 // spectrum number. Its slot is checked with the first payload word, in the
 // cycle that sets its valid bit, against a writability worked out a cycle
 // ahead for the lane of the next stage, so a slot never turns valid once the
@@ -15,13 +15,13 @@ module corner_write
   input  logic        clk,
   input  logic        rst_n,
   input  logic [1:0]  phase,
-  input  logic        ready_enable,
 
-  input  logic [63:0] word [4],
-  input  logic [3:0]  word_first,
-  input  logic [3:0]  word_valid,
-  output logic [3:0]  word_ready,
-  input  logic [3:0]  word_uncorrectable,
+  input  logic [63:0] word,
+  input  logic [7:0]  word_check,
+  input  logic [7:0]  word_syndrome,
+  input  logic        word_first,
+  input  logic        word_valid,
+  input  logic        word_uncorrectable,
   input  logic [3:0]  lane_enable [3],
 
   input  logic [43:0] blk,
@@ -55,8 +55,7 @@ module corner_write
   output logic               event_near,
   output logic signed [17:0] event_offset,
   output logic [43:0]        event_block,
-  output logic [3:0]         event_spec,
-  output logic [1:0]         event_wait
+  output logic [3:0]         event_spec
 );
 
   // frame state per lane, read with the lane's next word
@@ -71,45 +70,38 @@ module corner_write
   logic [7:0]        frame_clamped [4];
   logic [3:0]        frame_count [4];
 
-  // lane in turn, with the cycles its word waited for the turn
+  // lane in turn
   logic        b_valid;
   logic        b_first;
   logic [1:0]  b_lane;
   logic [63:0] b_word;
-  logic [1:0]  b_wait;
-  logic [1:0]  waited [4];
-
-  for (genvar p = 0; p < 4; p++) begin : g_ready
-    assign word_ready[p] = ready_enable && (phase == 2'(p));
-
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) waited[p] <= '0;
-      else if (word_valid[p] && !word_ready[p]) waited[p] <= waited[p] + 2'd1;
-      else waited[p] <= '0;
-  end
+  logic [7:0]  b_check;
+  logic [7:0]  b_syndrome;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) b_valid <= 1'b0;
-    else b_valid <= ready_enable && word_valid[phase];
+    else b_valid <= word_valid;
 
   // The turn steps every cycle, so each stage's lane follows from it.
   assign b_lane = phase - 2'd1;
 
   always_ff @(posedge clk) begin
-    b_first <= word_first[phase];
-    b_word <= word[phase];
-    b_wait <= waited[phase];
+    b_first <= word_first;
+    b_word <= word;
+    b_check <= word_check;
+    b_syndrome <= word_syndrome;
   end
 
-  // header check, block distance, arrival against the count, and encode
+  // header check, block distance, arrival against the count, and codeword
   logic        b_header;
   logic [4:0]  b_low_delta;
   logic        b_near;
   logic [16:0] b_base;
+  logic [7:0]  b_fix;
   logic [71:0] b_code;
 
-  // the FIFO flags an uncorrectable word one cycle after handing it over
-  assign b_header = b_first && !word_uncorrectable[b_lane]
+  // the store flags an uncorrectable word one cycle after handing it over
+  assign b_header = b_first && !word_uncorrectable
                  && b_word[63:61] == xcorr_pkg::HEADER_TAG
                  && b_word[51:48] == {2'(GROUP), b_lane};
 
@@ -120,9 +112,16 @@ module corner_write
   assign b_low_delta = {1'b0, b_word[7:4]} - {1'b0, blk[3:0]};
   assign b_near = b_low_delta[3:0] < 4'd3
                && (b_low_delta[4] ? b_word[47:8] == blk_high_next : b_word[47:8] == blk[43:4]);
-  assign b_base = {1'b0, tick} + {1'b0, arrival_fifths(b_word[3:0])} - {12'd0, wait_fifths(b_wait)};
+  assign b_base = {1'b0, tick} + {1'b0, taken_fifths(b_word[3:0])};
 
-  secded72_enc u_encode (.data(b_word), .code(b_code));
+  // The data bits come corrected. A check bit is flipped where the syndrome
+  // has that bit alone, so the bank gets the corrected codeword, and one upset
+  // between the store's decoder and the bank leaves one wrong bit in it.
+  for (genvar k = 0; k < 8; k++) begin : g_fix
+    assign b_fix[k] = b_syndrome == 8'(1 << k);
+  end
+
+  assign b_code = {b_check ^ b_fix, b_word};
 
   // The enables come a block apart, for the timebase's block and the two
   // after it, and move with the block number, so they are taken in the same
@@ -145,7 +144,6 @@ module corner_write
   logic        c_accepting;
   logic [2:0]  c_enables;
   logic        c_enabled;
-  logic [1:0]  c_wait;
   logic        c_in_frame;
   logic [3:0]  c_count;
   logic [4:0]  c_slot;
@@ -162,9 +160,9 @@ module corner_write
     if (!rst_n) c_valid <= 1'b0;
     else c_valid <= b_valid;
 
-  // a word the FIFO could not correct is stored as zeros
+  // a word the store could not correct is stored as zeros
   always_ff @(posedge clk)
-    if (word_uncorrectable[b_lane]) c_code <= '0;
+    if (word_uncorrectable) c_code <= '0;
     else c_code <= b_code;
 
   always_ff @(posedge clk) begin
@@ -176,7 +174,6 @@ module corner_write
     c_wrap <= wrap;
     c_accepting <= accepting;
     c_enables <= b_enables;
-    c_wait <= b_wait;
 
     // the lane's previous word left stage C at least three cycles ago
     c_in_frame <= in_frame[b_lane];
@@ -237,7 +234,6 @@ module corner_write
   logic signed [17:0] d_offset;
   logic [43:0]        d_block;
   logic [3:0]         d_spec;
-  logic [1:0]         d_wait;
   logic               in_window;
 
   // a header of no near block takes the enable of the next block, for which
@@ -267,7 +263,6 @@ module corner_write
     d_offset <= $signed({1'b0, c_base}) - delta_fifths;
     d_block <= c_code[47:4];
     d_spec <= c_code[3:0];
-    d_wait <= c_wait;
   end
 
   assign in_window = d_near && d_offset >= -18'(WINDOW_FIFTHS) && d_offset <= 18'(WINDOW_FIFTHS);
@@ -384,14 +379,12 @@ module corner_write
       event_offset <= '0;
       event_block <= '0;
       event_spec <= '0;
-      event_wait <= '0;
     end else begin
       event_lane <= d_lane;
       event_near <= d_near;
       event_offset <= d_offset;
       event_block <= d_block;
       event_spec <= d_spec;
-      event_wait <= d_wait;
     end
 
 endmodule

@@ -1,8 +1,7 @@
 // Four lanes of one side, the frame path and the frame store they share. Each
 // lane core gives its symbol windows to the frame path, which takes the lanes in
-// turn and puts the words of their frames into the store, and the store gives
-// the corner turn a word register per lane, filled a lane a core cycle as the
-// corner turn takes them.
+// turn and puts the words of their frames into the store, and the store hands
+// the corner turn one word a core cycle, of the lane in the corner turn's turn.
 module lane_group #(
   parameter int GROUP = 0
 ) (
@@ -20,12 +19,13 @@ module lane_group #(
 
   input  logic        clk_core,
   input  logic [2:0]  rst_core_n,
-  output logic [63:0] word [4],
-  output logic [3:0]  word_first,
-  output logic [3:0]  word_valid,
-  input  logic [3:0]  word_ready,
-  output logic [3:0]  word_corrected,
-  output logic [3:0]  word_uncorrectable
+  output logic [63:0] word,
+  output logic [7:0]  word_check,
+  output logic [7:0]  word_syndrome,
+  output logic        word_first,
+  output logic        word_valid,
+  output logic        word_corrected,
+  output logic        word_uncorrectable
 );
 
   // Tap 64 is the centre of the 128 taps. The tap step, taken as 25 ps from the
@@ -152,9 +152,10 @@ module lane_group #(
     .clk_core,
     .rst_core_n,
     .word,
+    .word_check,
+    .word_syndrome,
     .word_first,
     .word_valid,
-    .word_ready,
     .word_corrected,
     .word_uncorrectable
   );

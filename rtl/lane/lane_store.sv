@@ -2,8 +2,9 @@
 // into one memory of (72,64) codewords, a lane a lane clock through one
 // encoder, each frame into the slot after the lane's last commit. A commit
 // advances the lane's triplicated Gray count, which crosses into the core
-// clock, and the core side reads the waiting frames a lane a cycle through one
-// decoder into a word register per lane.
+// clock. The core side reads the waiting frames a lane a cycle through one
+// decoder, and each word leaves the decoder in the cycle whose corner turn takes
+// its lane, so one output register serves the four lanes.
 module lane_store (
   input  logic        clk_lane,
   input  logic [2:0]  rst_lane_n,
@@ -14,12 +15,13 @@ module lane_store (
 
   input  logic        clk_core,
   input  logic [2:0]  rst_core_n,
-  output logic [63:0] word [4],
-  output logic [3:0]  word_first,
-  output logic [3:0]  word_valid,
-  input  logic [3:0]  word_ready,
-  output logic [3:0]  word_corrected,
-  output logic [3:0]  word_uncorrectable
+  output logic [63:0] word,
+  output logic [7:0]  word_check,
+  output logic [7:0]  word_syndrome,
+  output logic        word_first,
+  output logic        word_valid,
+  output logic        word_corrected,
+  output logic        word_uncorrectable
 );
 
   localparam int LAST_WORD = xcorr_pkg::FRAME_WORDS - 1;
@@ -120,19 +122,17 @@ module lane_store (
   always_ff @(posedge clk_lane)
     if (staged) memory[{field, staged_index}] <= staged_code;
 
-  // Core side, a lane a core cycle: the read, the fetch register, the decoder
-  // and its register, then the lane's word register. A lane is read in its
-  // turn only when its word register is free or being taken, so every word
-  // read reaches the register, and the place and the read count move with
-  // the read. The lane of each read travels triplicated.
+  // Core side, a lane a core cycle. The read turn steps every cycle from the
+  // core reset, two cycles behind the corner turn's, which leaves reset through
+  // no chain. A lane is read in its turn when the issue four cycles earlier was
+  // not its own, which keeps a lane's reads eight cycles apart, and the place
+  // and the read count move with the read. The memory is read three cycles
+  // later, so that the decoded word is handed over six cycles after the issue,
+  // in the corner turn's cycle for the lane.
   logic [1:0]  read_turn_d [3];
   logic [1:0]  read_turn_v [3];
   logic [1:0]  read_turn;
   logic [1:0]  read_select;
-  logic [1:0]  issued_lane_v [3];
-  logic [1:0]  fetched_lane_v [3];
-  logic [1:0]  decoded_lane_v [3];
-  logic [1:0]  decoded_lane;
   logic [3:0]  present;
   logic [3:0]  behind;
   logic [3:0]  rewinding;
@@ -144,34 +144,28 @@ module lane_store (
   logic        last;
   logic        free;
   logic        issue;
+  logic [2:0]  issued;
+  logic [1:0]  issued_slot [3];
+  logic [4:0]  issued_place [3];
   logic [71:0] stored;
-  logic        issued;
-  logic        issued_first;
+  logic        stored_valid;
+  logic        stored_first;
   logic [71:0] fetched;
   logic        fetched_valid;
   logic        fetched_first;
   logic [63:0] decoder_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] recomputed;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        decoder_corrected;
   logic        decoder_uncorrectable;
-  logic [63:0] decoded_data;
-  logic        decoded_corrected;
-  logic        decoded_uncorrectable;
-  logic        decoded_valid;
-  logic        decoded_first;
+  logic        held_corrected;
+  logic        held_uncorrectable;
 
   tmr_reg #(.W(2)) u_read_turn (.clk(clk_core), .rst_n(core_side_n), .d(read_turn_d), .v(read_turn_v));
-  tmr_reg #(.W(2)) u_issued_lane (.clk(clk_core), .rst_n(core_side_n), .d(read_turn_v), .v(issued_lane_v));
-  tmr_reg #(.W(2)) u_fetched_lane (.clk(clk_core), .rst_n(core_side_n), .d(issued_lane_v), .v(fetched_lane_v));
-  tmr_reg #(.W(2)) u_decoded_lane (.clk(clk_core), .rst_n(core_side_n), .d(fetched_lane_v), .v(decoded_lane_v));
 
   tmr_vote #(.W(2)) u_read_turn_vote (.a(read_turn_v[0]), .b(read_turn_v[1]), .c(read_turn_v[2]), .y(read_turn));
   tmr_vote #(.W(2)) u_read_select_vote (.a(read_turn_v[0]), .b(read_turn_v[1]), .c(read_turn_v[2]), .y(read_select));
-  tmr_vote #(.W(2)) u_decoded_lane_vote (
-    .a(decoded_lane_v[0]),
-    .b(decoded_lane_v[1]),
-    .c(decoded_lane_v[2]),
-    .y(decoded_lane)
-  );
 
   for (genvar i = 0; i < 3; i++) begin : g_read_turn_copy
     assign read_turn_d[i] = read_turn_v[i] + 2'd1;
@@ -201,11 +195,22 @@ module lane_store (
   assign starting = read_place == 5'd0;
   assign last = read_place >= 5'(LAST_WORD);
   assign next_place = last ? 5'd0 : read_place + 5'd1;
-  assign free = !word_valid[read_turn] || word_ready[read_turn];
+  assign free = !stored_valid;
   assign issue = core_run && free && prepared && (!starting || sync_run);
 
+  // slot and place of the last three issues, the lane follows from the turn
+  always_ff @(posedge clk_core) begin
+    issued_slot[0] <= read_slot[read_select];
+    issued_place[0] <= read_place;
+    for (int k = 1; k < 3; k++) begin
+      issued_slot[k] <= issued_slot[k - 1];
+      issued_place[k] <= issued_place[k - 1];
+    end
+  end
+
   // The memory is read every cycle, so the issue decision stays off its enable.
-  always_ff @(posedge clk_core) stored <= memory[{read_select, read_slot[read_select], read_place}];
+  always_ff @(posedge clk_core)
+    stored <= memory[{read_select + 2'd1, issued_slot[2], issued_place[2]}];
 
   secded72_dec u_decode (
     .code(fetched),
@@ -214,25 +219,37 @@ module lane_store (
     .uncorrectable(decoder_uncorrectable)
   );
 
+  // The syndrome goes with the word, so that the corner turn can correct the
+  // check bits as well. Synthesis shares this encoder's sums with the decoder's.
+  secded72_enc u_check (.data(fetched[63:0]), .code(recomputed));
+
   always_ff @(posedge clk_core or negedge core_run)
     if (!core_run) begin
-      issued <= 1'b0;
+      issued <= '0;
+      stored_valid <= 1'b0;
       fetched_valid <= 1'b0;
-      decoded_valid <= 1'b0;
+      word_valid <= 1'b0;
+      word_corrected <= 1'b0;
+      word_uncorrectable <= 1'b0;
     end else begin
-      issued <= issue;
-      fetched_valid <= issued;
-      decoded_valid <= fetched_valid;
+      issued <= {issued[1:0], issue};
+      stored_valid <= issued[2];
+      fetched_valid <= stored_valid;
+      word_valid <= fetched_valid;
+      word_corrected <= word_valid && held_corrected;
+      word_uncorrectable <= word_valid && held_uncorrectable;
     end
 
   always_ff @(posedge clk_core) begin
-    issued_first <= starting;
+    stored_first <= issued_place[2] == 5'd0;
     fetched <= stored;
-    fetched_first <= issued_first;
-    decoded_data <= decoder_data;
-    decoded_corrected <= decoder_corrected;
-    decoded_uncorrectable <= decoder_uncorrectable;
-    decoded_first <= fetched_first;
+    fetched_first <= stored_first;
+    word <= decoder_data;
+    word_check <= fetched[71:64];
+    word_syndrome <= recomputed[71:64] ^ fetched[71:64];
+    word_first <= fetched_first;
+    held_corrected <= decoder_corrected;
+    held_uncorrectable <= decoder_uncorrectable;
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_lane
@@ -319,8 +336,7 @@ module lane_store (
 
       assign own_turn = read_turn_v[i] == 2'(p);
       assign own_skipping = core_side_n[i] && own_turn && skip_prepared && sync_side_n[i];
-      assign own_ending = core_side_n[i] && own_turn && place[p] >= 5'(LAST_WORD)
-                       && (!word_valid[p] || word_ready[p]);
+      assign own_ending = core_side_n[i] && own_turn && place[p] >= 5'(LAST_WORD) && free;
       assign rewind_now = (rewind_v[i] || !sync_side_n[i]) && idle;
       assign rewind_d[i] = (rewind_v[i] || !sync_side_n[i]) && !idle;
       assign read_d[i] = rewind_now ? 3'd0
@@ -331,36 +347,6 @@ module lane_store (
     always_ff @(posedge clk_core or negedge core_run)
       if (!core_run) place[p] <= 5'd0;
       else if (issue && turn) place[p] <= next_place;
-
-    // word register
-    logic load;
-    logic held_corrected;
-    logic held_uncorrectable;
-
-    assign load = decoded_valid && decoded_lane == 2'(p);
-
-    always_ff @(posedge clk_core)
-      if (load) begin
-        word[p] <= decoded_data;
-        held_corrected <= decoded_corrected;
-        held_uncorrectable <= decoded_uncorrectable;
-      end
-
-    always_ff @(posedge clk_core or negedge core_run)
-      if (!core_run) begin
-        word_valid[p] <= 1'b0;
-        word_first[p] <= 1'b0;
-        word_corrected[p] <= 1'b0;
-        word_uncorrectable[p] <= 1'b0;
-      end else begin
-        if (load) word_valid[p] <= 1'b1;
-        else if (word_ready[p]) word_valid[p] <= 1'b0;
-
-        if (load) word_first[p] <= decoded_first;
-
-        word_corrected[p] <= word_valid[p] && word_ready[p] && held_corrected;
-        word_uncorrectable[p] <= word_valid[p] && word_ready[p] && held_uncorrectable;
-      end
   end
 
 endmodule

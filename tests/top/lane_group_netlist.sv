@@ -17,24 +17,24 @@ module lane_group #(
 
   input  logic        clk_core,
   input  logic [2:0]  rst_core_n,
-  output logic [63:0] word [4],
-  output logic [3:0]  word_first,
-  output logic [3:0]  word_valid,
-  input  logic [3:0]  word_ready,
-  output logic [3:0]  word_corrected,
-  output logic [3:0]  word_uncorrectable
+  output logic [63:0] word,
+  output logic [7:0]  word_check,
+  output logic [7:0]  word_syndrome,
+  output logic        word_first,
+  output logic        word_valid,
+  output logic        word_corrected,
+  output logic        word_uncorrectable
 );
 
   logic [63:0]  crc_flat;
   logic [31:0]  number_flat;
   logic [31:0]  relock_flat;
-  logic [255:0] word_flat;
 
 `define LANE_GROUP_NETLIST(name) \
     name u_netlist ( \
       .pad, .clk_eclk, .clk_lane, .rst_gear, .rst_lane_n, .rst_lane_voted_n, .enable, .locked, \
       .crc_gray(crc_flat), .number_gray(number_flat), .relock_gray(relock_flat), .clk_core, .rst_core_n, \
-      .word(word_flat), .word_first, .word_valid, .word_ready, .word_corrected, .word_uncorrectable \
+      .word, .word_check, .word_syndrome, .word_first, .word_valid, .word_corrected, .word_uncorrectable \
     );
 
   if (GROUP == 0) begin : g_group0
@@ -53,7 +53,6 @@ module lane_group #(
     assign crc_gray[p] = crc_flat[16 * (3 - p) +: 16];
     assign number_gray[p] = number_flat[8 * (3 - p) +: 8];
     assign relock_gray[p] = relock_flat[8 * (3 - p) +: 8];
-    assign word[p] = word_flat[64 * (3 - p) +: 64];
   end
 
 endmodule

@@ -54,9 +54,21 @@ module tb_lane;
   for (genvar g = 0; g < COUNT / 4; g++) begin : g_group
     localparam bit LEFT = g < 2;
 
-    logic [63:0] group_word [4];
     logic [15:0] group_crc_gray [4];
     logic [7:0] group_number_gray [4], group_relock_gray [4];
+    logic [63:0] group_word;
+    logic group_first, group_valid, group_corrected, group_uncorrectable;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [7:0] group_check, group_syndrome;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // The corner turn's turn is 0 in the first cycle after the core reset, and the store hands over lane p's
+    // word in the cycles whose turn is p.
+    logic [1:0] turn;
+
+    always_ff @(posedge clk_core or negedge rst_core_voted_n)
+      if (!rst_core_voted_n) turn <= '0;
+      else turn <= turn + 2'd1;
 
     lane_group #(.GROUP(g)) u_group (
       .pad(line[4 * g +: 4]),
@@ -73,15 +85,20 @@ module tb_lane;
       .clk_core,
       .rst_core_n,
       .word(group_word),
-      .word_first(word_first[4 * g +: 4]),
-      .word_valid(word_valid[4 * g +: 4]),
-      .word_ready(4'hF),
-      .word_corrected(word_corrected[4 * g +: 4]),
-      .word_uncorrectable(word_uncorrectable[4 * g +: 4])
+      .word_check(group_check),
+      .word_syndrome(group_syndrome),
+      .word_first(group_first),
+      .word_valid(group_valid),
+      .word_corrected(group_corrected),
+      .word_uncorrectable(group_uncorrectable)
     );
 
     for (genvar p = 0; p < 4; p++) begin : g_port
-      assign word[4 * g + p] = group_word[p];
+      assign word[4 * g + p] = group_word;
+      assign word_first[4 * g + p] = group_first;
+      assign word_valid[4 * g + p] = group_valid && turn == 2'(p);
+      assign word_corrected[4 * g + p] = group_corrected && turn == 2'(p + 1);
+      assign word_uncorrectable[4 * g + p] = group_uncorrectable && turn == 2'(p + 1);
       assign crc_gray[4 * g + p] = group_crc_gray[p];
       assign number_gray[4 * g + p] = group_number_gray[p];
       assign relock_gray[4 * g + p] = group_relock_gray[p];

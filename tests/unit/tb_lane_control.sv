@@ -33,8 +33,9 @@ module tb_lane_control;
   logic [7:0] relock_gray [4];
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] word [4];
-  logic [3:0] word_first, word_valid, word_corrected, word_uncorrectable;
+  logic [63:0] word;
+  logic [7:0] word_check, word_syndrome;
+  logic word_first, word_valid, word_corrected, word_uncorrectable;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always #(HALF_ECLK) clk_eclk = !clk_eclk;
@@ -59,9 +60,10 @@ module tb_lane_control;
     .clk_core,
     .rst_core_n,
     .word,
+    .word_check,
+    .word_syndrome,
     .word_first,
     .word_valid,
-    .word_ready(4'hF),
     .word_corrected,
     .word_uncorrectable
   );
@@ -71,8 +73,9 @@ module tb_lane_control;
   logic [15:0] twin_crc_gray [4];
   logic [7:0] twin_number_gray [4];
   logic [7:0] twin_relock_gray [4];
-  logic [63:0] twin_word [4];
-  logic [3:0] twin_first, twin_valid, twin_corrected, twin_uncorrectable;
+  logic [63:0] twin_word;
+  logic [7:0] twin_check, twin_syndrome;
+  logic twin_first, twin_valid, twin_corrected, twin_uncorrectable;
   /* verilator lint_on UNUSEDSIGNAL */
 
   lane_group #(.GROUP(0)) u_twin (
@@ -90,9 +93,10 @@ module tb_lane_control;
     .clk_core,
     .rst_core_n,
     .word(twin_word),
+    .word_check(twin_check),
+    .word_syndrome(twin_syndrome),
     .word_first(twin_first),
     .word_valid(twin_valid),
-    .word_ready(4'hF),
     .word_corrected(twin_corrected),
     .word_uncorrectable(twin_uncorrectable)
   );

@@ -46,12 +46,13 @@ module tb_lane_store;
   logic [63:0] put_data [4];
   logic [4:0]  put_index [4];
   logic [3:0]  put_commit;
-  logic [63:0] word [4];
-  logic [3:0]  word_first;
-  logic [3:0]  word_valid;
-  logic [3:0]  word_ready = '0;
-  logic [3:0]  word_corrected;
-  logic [3:0]  word_uncorrectable;
+  logic [63:0] word;
+  logic [7:0]  word_check;
+  logic [7:0]  word_syndrome;
+  logic        word_first;
+  logic        word_valid;
+  logic        word_corrected;
+  logic        word_uncorrectable;
 
   // each lane drives its own bits
   logic lane_put_valid [4] = '{default: 1'b0};
@@ -63,7 +64,8 @@ module tb_lane_store;
 
   lane_store u_store (
     .clk_lane, .rst_lane_n, .put_valid, .put_data, .put_index, .put_commit,
-    .clk_core, .rst_core_n, .word, .word_first, .word_valid, .word_ready, .word_corrected, .word_uncorrectable
+    .clk_core, .rst_core_n, .word, .word_check, .word_syndrome, .word_first, .word_valid, .word_corrected,
+    .word_uncorrectable
   );
 
   // check bits of the (72,64) code
@@ -134,6 +136,7 @@ module tb_lane_store;
   int full_resets = 0;
   int copy_resets = 0;
   int spoiled_frames = 0;
+  int skipped_frames = 0;
   int lost_commits = 0;
   int lost_started = 0;
   int carried_frames = 0;
@@ -155,6 +158,8 @@ module tb_lane_store;
   bit lockstep = 1'b0;
   bit memory_errors = 1'b0;
   bit overrun_allowed = 1'b0;
+  bit stalled = 1'b0;
+  bit [3:0] stall_begun = '0;
 
   function automatic Frame new_frame(int lane);
     Frame frame;
@@ -257,7 +262,7 @@ module tb_lane_store;
     end
   end
 
-  // the header must be offered within 16 core cycles of its write
+  // the header must be handed over within 18 core cycles of its write
   task automatic latency_check(Frame frame);
     frame.timed = 1'b1;
     fork
@@ -265,12 +270,12 @@ module tb_lane_store;
         automatic Frame checked = frame;
         automatic int my_epoch = epoch;
         repeat (4) @(posedge clk_lane);
-        repeat (16) @(posedge clk_core);
+        repeat (18) @(posedge clk_core);
         #2;
         if (epoch == my_epoch) begin
           latency_checks++;
           if (!checked.header_seen)
-            fail($sformatf("lane %0d header of frame %0d not offered within 16 core cycles of its write",
+            fail($sformatf("lane %0d header of frame %0d not handed over within 18 core cycles of its write",
                            checked.lane, checked.serial));
         end
       end
@@ -323,9 +328,16 @@ module tb_lane_store;
     frames_committed++;
     if (!overrun_allowed && in_hand(lane) >= 3)
       fail($sformatf("lane %0d: testbench let %0d frames wait", lane, in_hand(lane) + 1));
-    if (in_hand(lane) == 0) latency_check(frame);
+    if (in_hand(lane) == 0 && !stalled) latency_check(frame);
     waiting[lane].push_back(frame);
     lane_commits[lane]++;
+
+    // In a stall, a lane with no frame begun skips to its newest frame in its next turn.
+    if (stalled && !stall_begun[lane] && waiting[lane].size() >= 4) begin
+      skipped_frames += waiting[lane].size() - 1;
+      waiting[lane].delete();
+      waiting[lane].push_back(frame);
+    end
     if (quota[lane] > 0) quota[lane]--;
   endtask
 
@@ -393,12 +405,10 @@ module tb_lane_store;
     end
   end
 
-  // consumer in the corner turn's order
-  logic [1:0] take_phase = '0;
-  bit [3:0] consumer_on = '0;
-  int take_limit [4] = '{default: -1};
-  int skip_percent = 0;
-  int ready_all_until = 0;
+  // Consumer in the corner turn's order. Its turn is 0 in the first cycle after the core reset, as the
+  // majority of the copies has it, and lane n's word is handed over in the cycles whose turn is n.
+  logic [1:0] turn = '0;
+  logic       core_voted_n;
   int core_blind_until = 0;
   bit core_reset_active = 1'b0;
   bit reset_active = 1'b0;
@@ -407,17 +417,32 @@ module tb_lane_store;
   realtime upset_time = -1;
   bit watch_changes = 1'b0;
 
-  logic [3:0]  cycle_valid = '0;
-  logic [3:0]  cycle_ready = '0;
-  logic [3:0]  cycle_first = '0;
-  logic [63:0] cycle_word [4];
+  assign core_voted_n = (rst_core_n[0] & rst_core_n[1]) | (rst_core_n[0] & rst_core_n[2]) |
+                        (rst_core_n[1] & rst_core_n[2]);
+
+  always @(posedge clk_core or negedge core_voted_n)
+    if (!core_voted_n) turn <= '0;
+    else turn <= turn + 2'd1;
+
+  logic        cycle_valid = 1'b0;
+  logic        cycle_first = 1'b0;
+  logic [1:0]  cycle_lane = '0;
+  logic [63:0] cycle_word;
+  logic [71:0] cycle_code;
 
   function automatic bit header_match(Frame frame, logic [63:0] data);
     return frame.data[0] == data || frame.flips[0] == 2;
   endfunction
 
+  // the corrected codeword, as the corner turn forms it from the word, its check bits and its syndrome
+  function automatic logic [71:0] corrected_code(logic [63:0] data, logic [7:0] check, logic [7:0] syndrome);
+    logic [7:0] fix;
+    for (int k = 0; k < 8; k++) fix[k] = syndrome == 8'(1 << k);
+    return {check ^ fix, data};
+  endfunction
+
   // one word taken; returns the flips planted in it, or -1 where it is not checked
-  function automatic int take(int lane, logic [63:0] data, logic first);
+  function automatic int take(int lane, logic [63:0] data, logic [71:0] code, logic first);
     Frame frame;
     int flipped;
     words_taken++;
@@ -465,6 +490,9 @@ module tb_lane_store;
       current[lane] = frame;
       unknown_frame[lane] = 1'b0;
       place[lane] = 1;
+      if (frame.flips[0] != 2 && code !== encode(frame.data[0]))
+        fail($sformatf("lane %0d frame %0d header: codeword %018h, expected %018h", lane, frame.serial, code,
+                       encode(frame.data[0])));
       return frame.flips[0];
     end
 
@@ -476,6 +504,9 @@ module tb_lane_store;
       if (flipped != 2 && data !== frame.data[place[lane]])
         fail($sformatf("lane %0d frame %0d word %0d: %016h, expected %016h", lane, frame.serial, place[lane], data,
                        frame.data[place[lane]]));
+      else if (flipped != 2 && code !== encode(frame.data[place[lane]]))
+        fail($sformatf("lane %0d frame %0d word %0d: codeword %018h, expected %018h", lane, frame.serial,
+                       place[lane], code, encode(frame.data[place[lane]])));
     end
     place[lane]++;
     if (place[lane] == FRAME_WORDS) begin
@@ -489,69 +520,56 @@ module tb_lane_store;
   endfunction
 
   initial forever begin
-    logic [3:0] took;
-    int took_flips [4];
+    bit took;
+    int took_flips;
+    int lane;
 
     @(posedge clk_core);
-    took = '0;
-    for (int p = 0; p < 4; p++)
-      if (!reset_hit && cycle_valid[p] && cycle_ready[p]) begin
-        took[p] = 1'b1;
-        took_flips[p] = take(p, cycle_word[p], cycle_first[p]);
-      end
+    took = 1'b0;
+    took_flips = 0;
+    lane = int'(cycle_lane);
+    if (!reset_hit && cycle_valid) begin
+      took = 1'b1;
+      took_flips = take(lane, cycle_word, cycle_code, cycle_first);
+    end
     #1;
 
-    for (int p = 0; p < 4; p++) begin
-      // error pulses the cycle after a take, for that word only
-      if (word_corrected[p] === 1'b1) corrected_pulses++;
-      if (word_uncorrectable[p] === 1'b1) uncorrectable_pulses++;
-      if (!(took[p] && took_flips[p] < 0)) begin
-        if (word_corrected[p] !== (took[p] && took_flips[p] == 1))
-          fail($sformatf("lane %0d: word_corrected %b after %s", p, word_corrected[p],
-                         !took[p] ? "no take" : $sformatf("a word with %0d flips", took_flips[p])));
-        if (word_uncorrectable[p] !== (took[p] && took_flips[p] == 2))
-          fail($sformatf("lane %0d: word_uncorrectable %b after %s", p, word_uncorrectable[p],
-                         !took[p] ? "no take" : $sformatf("a word with %0d flips", took_flips[p])));
-      end
+    // error pulses the cycle after a hand-over, for that word only
+    if (word_corrected === 1'b1) corrected_pulses++;
+    if (word_uncorrectable === 1'b1) uncorrectable_pulses++;
+    if (!(took && took_flips < 0)) begin
+      if (word_corrected !== (took && took_flips == 1))
+        fail($sformatf("word_corrected %b after %s", word_corrected,
+                       !took ? "no word" : $sformatf("a word of lane %0d with %0d flips", lane, took_flips)));
+      if (word_uncorrectable !== (took && took_flips == 2))
+        fail($sformatf("word_uncorrectable %b after %s", word_uncorrectable,
+                       !took ? "no word" : $sformatf("a word of lane %0d with %0d flips", lane, took_flips)));
+    end
 
-      // a word on offer stays until taken
-      if (!reset_hit && cycle_valid[p] && !cycle_ready[p] &&
-          (word_valid[p] !== 1'b1 || word[p] !== cycle_word[p] || word_first[p] !== cycle_first[p]))
-        fail($sformatf("lane %0d: word %016h moved or withdrew while it waited", p, cycle_word[p]));
+    if ((core_reset_active || core_edges < core_blind_until) && word_valid !== 1'b0)
+      fail("word_valid high while the core side is in reset");
 
-      if ((core_reset_active || core_edges < core_blind_until) && word_valid[p] !== 1'b0)
-        fail($sformatf("lane %0d: word_valid high while the core side is in reset", p));
-
-      if (word_valid[p] === 1'b1 && word_first[p] === 1'b1)
-        foreach (waiting[p][i])
-          if (!waiting[p][i].header_seen &&
-              (waiting[p][i].data[0] == word[p] || (i == 0 && waiting[p][0].flips[0] == 2))) begin
-            waiting[p][i].header_seen = 1'b1;
-            if (waiting[p][i].timed) begin
-              int latency;
-              latency = core_edges - waiting[p][i].write_edge;
-              if (latency < latency_min) latency_min = latency;
-              if (latency > latency_max) latency_max = latency;
-              if (latency_max - latency_min > 8)
-                fail($sformatf("lane %0d header of frame %0d offered %0d core cycles after its write, %s %0d to %0d",
-                               p, waiting[p][i].serial, latency, "others took", latency_min, latency_max));
-            end
+    if (word_valid === 1'b1 && word_first === 1'b1)
+      foreach (waiting[turn][i])
+        if (!waiting[turn][i].header_seen &&
+            (waiting[turn][i].data[0] == word || (i == 0 && waiting[turn][0].flips[0] == 2))) begin
+          waiting[turn][i].header_seen = 1'b1;
+          if (waiting[turn][i].timed) begin
+            int latency;
+            latency = core_edges - waiting[turn][i].write_edge;
+            if (latency < latency_min) latency_min = latency;
+            if (latency > latency_max) latency_max = latency;
+            if (latency_max - latency_min > 8)
+              fail($sformatf("lane %0d header of frame %0d handed over %0d core cycles after its write, %s %0d to %0d",
+                             turn, waiting[turn][i].serial, latency, "others took", latency_min, latency_max));
           end
-    end
+        end
 
-    // ready for the coming cycle
-    take_phase++;
-    for (int p = 0; p < 4; p++) begin
-      bit ready;
-      ready = reset_active || core_edges < ready_all_until ||
-              (consumer_on[p] && take_phase == 2'(p) && take_limit[p] != 0 && $urandom_range(99) >= skip_percent);
-      if (ready && take_limit[p] > 0 && word_valid[p] === 1'b1) take_limit[p]--;
-      word_ready[p] = ready;
-    end
     cycle_valid = word_valid;
-    cycle_ready = word_ready;
     cycle_first = word_first;
+    cycle_lane = turn;
     cycle_word = word;
+    cycle_code = corrected_code(word, word_check, word_syndrome);
     reset_hit = 1'b0;
   end
 
@@ -559,11 +577,9 @@ module tb_lane_store;
   always @(word_valid or word_first)
     if (watch_changes && $realtime != core_edge_time && $realtime != reset_time && $realtime != upset_time)
       fail($sformatf("word_valid %b or word_first %b changed between clk_core edges", word_valid, word_first));
-  for (genvar p = 0; p < 4; p++) begin : g_watch
-    always @(word[p])
-      if (watch_changes && word_valid[p] === 1'b1 && $realtime != core_edge_time && $realtime != reset_time)
-        fail($sformatf("lane %0d: word changed to %016h between clk_core edges", p, word[p]));
-  end
+  always @(word or word_check or word_syndrome)
+    if (watch_changes && word_valid === 1'b1 && $realtime != core_edge_time && $realtime != reset_time)
+      fail($sformatf("word changed to %016h between clk_core edges", word));
 
   // a point at least 300 ps from every edge of either clock
   task automatic quiet_point();
@@ -597,7 +613,7 @@ module tb_lane_store;
       if (!core_side && waiting[p].size() != 0) begin
         Frame first;
         first = waiting[p][0];
-        first.optional = !(current[p] == null && word_valid[p] === 1'b1);
+        first.optional = !(current[p] == null && u_store.place[p] != 5'd0);
         first.carried = 1'b1;
         waiting[p].delete();
         waiting[p].push_back(first);
@@ -628,7 +644,6 @@ module tb_lane_store;
     core_reset_active = 1'b0;
     blind_until = lane_edges + 3;
     if (core_side) core_blind_until = core_edges + 2;
-    ready_all_until = core_edges + 4;
 
     // A lane whose old frame is still read starts with a frame in the first cycle, which is ignored, so that
     // its first accepted frame cannot overwrite slot 0 under the reader.
@@ -715,10 +730,9 @@ module tb_lane_store;
   endtask
 
   // upsets of the lane of each store access
-  localparam int ACCESSES = 7;
-  localparam string ACCESS_NAME [ACCESSES] = '{"u_put_turn", "u_write_field", "u_read_turn", "u_issued_lane",
-                                               "u_fetched_lane", "u_decoded_lane", "u_rewind"};
-  localparam int ACCESS_WIDTH [ACCESSES] = '{2, 4, 2, 2, 2, 2, 1};
+  localparam int ACCESSES = 4;
+  localparam string ACCESS_NAME [ACCESSES] = '{"u_put_turn", "u_write_field", "u_read_turn", "u_rewind"};
+  localparam int ACCESS_WIDTH [ACCESSES] = '{2, 4, 2, 1};
   int access_flips [ACCESSES] = '{default: 0};
   int access_flips_used [ACCESSES] = '{default: 0};
 
@@ -739,28 +753,22 @@ module tb_lane_store;
       0: `STORE_COPIES(u_put_turn)
       1: `STORE_COPIES(u_write_field)
       2: `STORE_COPIES(u_read_turn)
-      3: `STORE_COPIES(u_issued_lane)
-      4: `STORE_COPIES(u_fetched_lane)
-      5: `STORE_COPIES(u_decoded_lane)
       default: access(lane, 4, copy, flip_bit, write, value);
     endcase
   endtask
 
-  // whether the register steers the coming edge's write, read or load
+  // whether the register steers the coming edge's write, issue or read
   function automatic bit in_use(int register);
     case (register)
       0: return u_store.wanting != '0;
       1: return u_store.staged;
-      2: return u_store.issue;
-      3: return u_store.issued;
-      4: return u_store.fetched_valid;
-      5: return u_store.decoded_valid;
+      2: return u_store.issue || u_store.issued[2];
       default: return 1'b1;
     endcase
   endfunction
 
   // Half the upsets wait for a cycle in which the register is used, so that every register is hit while it
-  // addresses the memory or a word register.
+  // addresses the memory.
   task automatic flip_access();
     int register, lane, copy, flip_bit, tries;
     bit lane_clock, targeted, used;
@@ -797,8 +805,8 @@ module tb_lane_store;
                      flip_bit, after, others[0], others[1]));
   endtask
 
-  // Upset of a lane's word register while it holds word 16 and waits. The read count has moved at the read
-  // of word 16, so the frame ends there and the lane's next word is the header of its next frame.
+  // Upset of the output's valid bit while it hands over word 16. The read count has moved at the read of
+  // word 16, so the frame ends there and the lane's next word is the header of its next frame.
   int word_flips = 0;
 
   task automatic clear_last_word();
@@ -808,26 +816,26 @@ module tb_lane_store;
     forever begin
       @(posedge clk_core);
       #2;
-      if (word_valid[lane] === 1'b1 && word_ready[lane] === 1'b0 && current[lane] != null &&
-          !unknown_frame[lane] && place[lane] == FRAME_WORDS - 1)
+      if (word_valid === 1'b1 && turn == 2'(lane) && current[lane] != null && !unknown_frame[lane] &&
+          place[lane] == FRAME_WORDS - 1)
         break;
       if (core_edges > limit) begin
-        fail($sformatf("lane %0d: no word 16 waiting in %0d core cycles", lane, 20000));
+        fail($sformatf("lane %0d: no word 16 handed over in %0d core cycles", lane, 20000));
         return;
       end
     end
-    if (word[lane] !== current[lane].data[FRAME_WORDS - 1])
-      fail($sformatf("lane %0d frame %0d: %016h waits in place of word 16", lane, current[lane].serial, word[lane]));
+    if (word !== current[lane].data[FRAME_WORDS - 1])
+      fail($sformatf("lane %0d frame %0d: %016h in place of word 16", lane, current[lane].serial, word));
     #($urandom_range(CORE_PERIOD - 400, 300));
     upset_time = $realtime;
-    u_store.word_valid[lane] = 1'b0;
-    cycle_valid[lane] = 1'b0;
+    u_store.word_valid = 1'b0;
+    cycle_valid = 1'b0;
     word_flips++;
     $display("%0t ps: lane %0d: word 16 of frame %0d cleared", $time, lane, current[lane].serial);
     current[lane] = null;
     place[lane] = 0;
     #1;
-    if (word_valid[lane] !== 1'b0) fail($sformatf("lane %0d: word_valid not cleared by the upset", lane));
+    if (word_valid !== 1'b0) fail($sformatf("lane %0d: word_valid not cleared by the upset", lane));
   endtask
 
   // phases
@@ -864,7 +872,7 @@ module tb_lane_store;
       @(posedge clk_core);
       // optional frames left at the end were dropped
       for (int p = 0; p < 4; p++)
-        if (current[p] == null && waiting[p].size() != 0 && waiting[p][0].optional && word_valid[p] !== 1'b1 &&
+        if (current[p] == null && waiting[p].size() != 0 && waiting[p][0].optional && u_store.place[p] == 5'd0 &&
             core_edges > limit - 2900) begin
           void'(waiting[p].pop_front());
           optional_skipped++;
@@ -875,8 +883,8 @@ module tb_lane_store;
       if (in_hand(p) != 0)
         fail($sformatf("lane %0d: %0d committed frames never delivered, first %0d", p, in_hand(p),
                        current[p] != null ? current[p].serial : waiting[p][0].serial));
-      if (word_valid[p] !== 1'b0) fail($sformatf("lane %0d: word %016h on offer after the drain", p, word[p]));
     end
+    if (word_valid !== 1'b0) fail($sformatf("word %016h handed over after the drain", word));
   endtask
 
   task automatic traffic_for(int frames);
@@ -892,20 +900,14 @@ module tb_lane_store;
     drain();
 
     set_traffic(20, 7, 100, 300, 1'b0);
-    traffic_for(120);
-    skip_percent = 20;
-    traffic_for(60);
-    skip_percent = 0;
+    traffic_for(180);
     drain();
   endtask
 
   task automatic phase_memory();
     memory_errors = 1'b1;
     set_traffic(15, 7, 100, 300, 1'b0);
-    traffic_for(60);
-    skip_percent = 30;
-    traffic_for(60);
-    skip_percent = 0;
+    traffic_for(120);
     drain();
     memory_errors = 1'b0;
   endtask
@@ -994,61 +996,76 @@ module tb_lane_store;
     drain();
   endtask
 
-  // with a fifth of the takes skipped, word 16 often waits more than one turn
   task automatic phase_word_upsets(int count);
     set_traffic(20, 7, 100, 300, 1'b0);
-    skip_percent = 20;
     run = '1;
     for (int i = 0; i < count && errors == 0; i++) begin
       repeat ($urandom_range(100, 10)) @(posedge clk_core);
       clear_last_word();
       wait_frames(2);
     end
-    skip_percent = 0;
     drain();
   endtask
 
-  // overrun
+  // Overrun. The corner turn takes every word, so the reads are stalled by forcing the store's free
+  // condition low, which holds every lane's next read and its read count.
+
   task automatic overrun_round(bit mid_frame, int counts [4]);
-    int held [4];
     drain();
     overrun_allowed = 1'b1;
-    set_traffic(10, 3, 30, 60, 1'b0);
     if (mid_frame) begin
+      // one frame on every lane in step, stalled while the four are read
+      set_traffic(0, 0, 200, 200, 1'b1);
       for (int p = 0; p < 4; p++) begin
-        take_limit[p] = $urandom_range(8, 1);
         quota[p] = 1;
+        start_at[p] = lane_edges + 10;
       end
       run = '1;
-      wait (quota[0] == 0 && quota[1] == 0 && quota[2] == 0 && quota[3] == 0 && busy == '0);
-      wait (take_limit[0] == 0 && take_limit[1] == 0 && take_limit[2] == 0 && take_limit[3] == 0);
-    end else
-      for (int p = 0; p < 4; p++) take_limit[p] = 0;
+      while (u_store.place[0] < 5'd2 || u_store.place[1] < 5'd2 || u_store.place[2] < 5'd2 ||
+             u_store.place[3] < 5'd2)
+        @(posedge clk_core);
+      repeat ($urandom_range(60)) @(posedge clk_core);
+    end
+    #($urandom_range(CORE_PERIOD - 400, 300));
+    force u_store.free = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      stall_begun[p] = u_store.place[p] != 5'd0;
+      if (mid_frame && !stall_begun[p]) fail($sformatf("lane %0d: no frame in progress at the stall", p));
+    end
+    stalled = 1'b1;
+    repeat (10) @(posedge clk_core);
 
-    for (int p = 0; p < 4; p++) quota[p] = counts[p];
+    set_traffic(10, 3, 30, 60, 1'b0);
+    for (int p = 0; p < 4; p++) begin
+      quota[p] = counts[p];
+      start_at[p] = 0;
+    end
     run = '1;
     wait (quota[0] == 0 && quota[1] == 0 && quota[2] == 0 && quota[3] == 0);
     run = '0;
     wait (busy == '0);
     repeat (60) @(posedge clk_core);
 
-    // The frame in hand goes on from a slot that may have been reused, so its payload is not checked. With
-    // four or more behind it, only the newest follows.
+    // A frame in progress goes on from a slot that may have been reused, so with four or more behind it
+    // its payload is not checked, and only the newest frame follows it.
     for (int p = 0; p < 4; p++) begin
       Frame newest;
-      held[p] = mid_frame ? waiting[p].size() : waiting[p].size() - 1;
-      if (held[p] >= 4) begin
-        if (mid_frame) current[p].spoiled = 1'b1;
-        else waiting[p][0].spoiled = 1'b1;
+      int held;
+      held = waiting[p].size();
+      if (stall_begun[p] && held >= 4) begin
+        current[p].spoiled = 1'b1;
         spoiled_frames++;
+        skipped_frames += held - 1;
         newest = waiting[p][$];
-        while (waiting[p].size() > (mid_frame ? 0 : 1)) void'(waiting[p].pop_back());
+        waiting[p].delete();
         waiting[p].push_back(newest);
       end
-      $display("%0t ps: lane %0d: %0d frames committed in the stall, %0d waiting behind the frame in hand, %0d to read",
-               $time, p, counts[p], held[p], in_hand(p));
+      $display("%0t ps: lane %0d: %0d frames committed in the stall, %0d waiting %s, %0d to read", $time, p,
+               counts[p], held, stall_begun[p] ? "behind the frame in progress" : "and none begun", in_hand(p));
     end
-    for (int p = 0; p < 4; p++) take_limit[p] = -1;
+    #($urandom_range(CORE_PERIOD - 400, 300));
+    release u_store.free;
+    stalled = 1'b0;
     drain();
     overrun_allowed = 1'b0;
     for (int p = 0; p < 4; p++) quota[p] = -1;
@@ -1057,9 +1074,8 @@ module tb_lane_store;
     drain();
   endtask
 
-  // Frames committed in a stall. The 3-bit counts allow up to eight behind a frame begun and seven behind one
-  // in progress.
-  localparam int STALL_COUNTS [2][4] = '{'{4, 5, 7, 8}, '{3, 4, 6, 7}};
+  // Frames committed in a stall. The 3-bit counts allow up to seven waiting.
+  localparam int STALL_COUNTS [2][4] = '{'{4, 5, 6, 7}, '{3, 4, 6, 7}};
 
   task automatic phase_overrun();
     int counts [4];
@@ -1087,7 +1103,6 @@ module tb_lane_store;
     #1000;
     rst_lane_n = '1;
     rst_core_n = '1;
-    consumer_on = '1;
     repeat (6) @(posedge clk_core);
     watch_changes = 1'b1;
     if (test != "memory" && test != "resets") begin
@@ -1122,7 +1137,8 @@ module tb_lane_store;
                      full_resets, copy_resets, lost_commits, lost_started, "committed", carried_frames,
                      "read on through a lane reset"));
     if (test == "upsets" && flips < 300) fail($sformatf("only %0d upsets", flips));
-    if (test == "overrun" && spoiled_frames < 16) fail($sformatf("only %0d overruns", spoiled_frames));
+    if (test == "overrun" && (spoiled_frames < 12 || skipped_frames < 40))
+      fail($sformatf("only %0d frames spoiled and %0d skipped by overruns", spoiled_frames, skipped_frames));
     if (test == "lane_upsets") begin
       if (flips < 1400 || rewind_flips < 12)
         fail($sformatf("only %0d upsets, %0d of a set rewind flag", flips, rewind_flips));
@@ -1145,8 +1161,9 @@ module tb_lane_store;
              latency_min, latency_max, full_resets, copy_resets, lost_commits);
     $display("  %0d begun in reset committed and dropped, %0d read on through a lane reset, %0d upsets,", lost_started,
              carried_frames, flips);
-    $display("  %0d overruns, %0d memory writes watched, %0d words 16 cleared, core clock phase %0d ps",
-             spoiled_frames, writes_seen, word_flips, core_phase);
+    $display("  %0d frames spoiled and %0d skipped by overruns, %0d memory writes watched, %0d words 16 cleared,",
+             spoiled_frames, skipped_frames, writes_seen, word_flips);
+    $display("  core clock phase %0d ps", core_phase);
     if (test == "lane_upsets") begin
       for (int r = 0; r < ACCESSES; r++)
         $display("  %s: %0d upsets, %0d while in use", ACCESS_NAME[r], access_flips[r], access_flips_used[r]);
