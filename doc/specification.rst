@@ -229,10 +229,10 @@ Acceptance window
 ~~~~~~~~~~~~~~~~~
 
 A lane hands a frame to the corner turn only after its CRC has passed, so the
-first word of a frame is offered 423 core cycles after the frame's start symbol
-plus the frame store's latency, at most four lane clocks and 16 core cycles,
-which varies by at most 8 core cycles. We measure a lane's timing by that instant and call
-it the frame's arrival. The corner turn decides on a frame within 17 core cycles
+first word of a frame reaches the corner turn 423 core cycles after the frame's
+start symbol plus the frame store's latency, at most four lane clocks and 18
+core cycles, which varies by at most 8 core cycles. We measure a lane's timing
+two cycles before that instant and call it the frame's arrival. The corner turn decides on a frame within 17 core cycles
 of its arrival, with its first payload word, and the later words always reach
 their channel groups before those are read.
 

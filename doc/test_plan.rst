@@ -471,9 +471,14 @@ The frame store rows are from a clean checkout of commit 73ff895.
    * - ``corner_write_slot_upset``
      - Each bit of a lane's held slot number flipped before the decision,
        after the first word and after the eighth never reaches another slot.
+       Every bank write carries the corrected codeword of its word, which
+       comes with a corrected data bit, a check bit in error or neither, and
+       a word flagged uncorrectable is written as zeros.
      - DR-28
      - CI
-     - passing, failing with the parity check removed
+     - passing, failing with the parity check removed, with the check bits
+       written as stored or with the inverted payload condition of planted
+       row 3
    * - ``async_fifo_traffic``
      - A framed FIFO of 32 words at five clock ratios: random frames in order
        with commits and aborts (the abort winning), rd_valid by the fifth
@@ -518,11 +523,11 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - CI
      - withdrawn
    * - ``lane_store_traffic``
-     - Four lanes at 150 MHz into one frame store read at 90 MHz in the corner
-       turn's order: every committed frame arrives once, whole and in order,
-       header first with ``word_first``, no uncommitted word appears, and each
-       header is offered within 16 core cycles, the latencies differing by at
-       most 8. Every word written into the memory is one that its lane put at
+     - Four lanes at 150 MHz into one frame store read at 90 MHz, each word
+       taken as the lane of the corner turn's turn: every committed frame
+       arrives once, whole and in order, header first with ``word_first``, no
+       uncommitted word appears, and each header is handed over within 18 core
+       cycles, the latencies differing by at most 8. Every word written into the memory is one that its lane put at
        that address within four lane clocks, and this is also checked in the
        upset and overrun tests.
      - DR-25
@@ -530,10 +535,12 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - passing
    * - ``lane_store_memory``
      - Single stored-bit errors are corrected with one ``word_corrected``
-       pulse each, double errors give ``word_uncorrectable``.
+       pulse each, double errors give ``word_uncorrectable``, and every other
+       word gives its whole codeword, with the check bit that the syndrome
+       names flipped.
      -
      - CI
-     - passing
+     - passing, failing with the syndrome held at zero
    * - ``lane_store_resets``
      - A reset of either domain alone in mid-traffic, and of one copy only: no
        partial frame is delivered, a lane reset lets a begun frame finish,
@@ -550,9 +557,8 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - CI
      - passing
    * - ``lane_store_lane_upsets``
-     - One copy of a turn counter, of the write address's lane and slot, of
-       the lane travelling with a read (issued, fetched, decoded) or of a
-       lane's rewind flag flipped at a random time during traffic is repaired
+     - One copy of a turn counter, of the write address's lane and slot or of
+       a lane's rewind flag flipped at a random time during traffic is repaired
        at the next edge, no word lands in another lane's frame or slot, and
        no frame is lost, repeated or misplaced. Half the upsets wait for a
        cycle in which the register is used, and each register is hit at least
@@ -562,14 +568,17 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - CI
      - passing
    * - ``lane_store_overrun``
-     - After a stall of more than four frames only the newest waiting frame
-       and later ones are delivered, whole.
+     - The reads are stalled by forcing the store's free condition low, since
+       the corner turn takes every word. With four or more frames waiting
+       behind a frame in progress, or waiting with none begun, only the newest
+       frame follows, whole, and a frame in progress whose slot was reused is
+       not checked.
      -
      - CI
      - passing
    * - ``lane_store_word_upset``
-     - The valid bit of a lane's word register is cleared while it holds word
-       16 and waits. That frame ends after word 15, the lane's next word is
+     - The valid bit of the store's output is cleared while it hands over a
+       lane's word 16. That frame ends after word 15, the lane's next word is
        the header of its next frame, and every lane goes on delivering whole
        frames.
      - DR-26

@@ -355,7 +355,8 @@ lane receiver (``lane_core``) hands the frame path the bit window of every
 symbol it finds, the frame path decodes the lanes' symbols in turn and puts the
 words of each frame into the store as they are decoded, and the store shows a
 frame to the core only after its header has been written with the commit. The
-corner turn takes each lane in every fourth core cycle.
+store hands the corner turn one word a core cycle, and lane ``p`` only in the
+cycles whose corner turn is ``p``.
 
 ============================ ==== ============================================
 Signal of ``lane_group``     Dir  Content
@@ -374,25 +375,30 @@ Signal of ``lane_group``     Dir  Content
 ``relock_gray[4][7:0]``      out  ``relock_gray`` of each lane
 ``clk_core``                 in   Core clock
 ``rst_core_n[2:0]``          in   Core domain reset, one per copy
-``word[4][63:0]``            out  ``word`` of each lane
-``word_first[3:0]``          out  ``word_first`` of each lane
-``word_valid[3:0]``          out  ``word_valid`` of each lane
-``word_ready[3:0]``          in   ``word_ready`` of each lane
-``word_corrected[3:0]``      out  ``word_corrected`` of each lane
-``word_uncorrectable[3:0]``  out  ``word_uncorrectable`` of each lane
+``word[63:0]``               out  Corrected data of the word handed over
+``word_check[7:0]``          out  Its check bits as stored
+``word_syndrome[7:0]``       out  Its syndrome
+``word_first``               out  The word is a header
+``word_valid``               out  A word is handed over
+``word_corrected``           out  The word handed over a cycle earlier had a
+                                  corrected store error (memory 0)
+``word_uncorrectable``       out  The same for an uncorrectable word
 ============================ ==== ============================================
 
 The lane-side outputs are per lane: ``locked`` is the lane's lock, a lane
 domain level, and ``crc_gray``, ``number_gray`` and ``relock_gray`` are its
 16-bit CRC reject count, 8-bit antenna-number reject count and 8-bit relock
 count, Gray coded in the lane domain. The frame path keeps the first two and
-the lane receiver the third. ``word`` is the corrected word in the
-core domain, ``word_first`` marks the header word, and ``word_valid`` and
-``word_ready`` follow the valid and ready rule (``word_valid`` does not depend on
-``word_ready``). ``word_corrected`` is a one-cycle pulse the cycle after a word
-is taken that had a corrected store error (memory 0), and
-``word_uncorrectable`` the same for an uncorrectable word, whose data is not to
-be used.
+the lane receiver the third. The core-side outputs carry one word of one lane.
+The corner turn's turn is 0 in the first cycle after the core reset and counts
+up every cycle, and a word handed over in a cycle whose turn is ``p`` is lane
+``4g + p``'s. There is no ready signal, because the corner turn takes every
+word in the cycle it is handed over. ``word_corrected`` and
+``word_uncorrectable`` are one-cycle pulses in the next cycle, whose turn is
+``p + 1``, and the data of an uncorrectable word is not to be used. The check
+bits flipped where the syndrome has a single bit set, next to the corrected
+data, give the corrected codeword, and the corner turn writes that to its bank
+without encoding the word again.
 
 A frame is 17 words. The header word holds the spectrum number in bits 47:0,
 the antenna number in 51:48, status bit 0 in 52, the number of clamped sample
@@ -423,9 +429,10 @@ Signal of ``lane_store``    Dir  Content
                                  and makes it visible
 ``clk_core``                in   Core clock
 ``rst_core_n[2:0]``         in   Core domain reset, one per copy
-``word``, ``word_first``,        As the ports of ``lane_group`` of the same
-``word_valid``,                  names
-``word_ready``,
+``word``, ``word_check``,        As the ports of ``lane_group`` of the same
+``word_syndrome``,               names
+``word_first``,
+``word_valid``,
 ``word_corrected``,
 ``word_uncorrectable``
 =========================== ==== ==============================================
@@ -451,33 +458,41 @@ The rules:
   synchronized commit count differs from its read count. The waiting frame of
   slot ``read count mod 4`` is read in order, the header first with
   ``word_first``, and the read count advances, and the place returns to 0, in
-  the cycle word 16 is read from the memory, whether or not it is later taken.
-  If four or more
-  frames are waiting when a frame is begun, the read count first moves to one
-  below the commit count, so that only the newest frame is read. The older
-  ones are dropped without a count, since their slots may already be in use.
-  This cannot happen while the corner turn takes its lanes: a frame takes at
-  most 136 core cycles to read and a lane commits one every 460.8.
+  the cycle the read of word 16 issues. If four or more frames are waiting
+  when a frame is begun, the read count first moves to one below the commit
+  count, so that only the newest frame is read. The older ones are dropped
+  without a count, since their slots may already be in use. This cannot
+  happen in the image, where a frame takes at most 136 core cycles to read and
+  a lane commits one every 460.8.
 * The lane of each memory access is triplicated control: the two turn
-  counters that take the lanes in turn, the lane and slot fields of the write
-  address, and the lane that travels with a read to the word registers are
-  voted where they address the memory or pick a word register. One upset can
-  then misplace a word only within its own lane's frame, never into another
+  counters that take the lanes in turn and the lane and slot fields of the
+  write address are voted where they address the memory. One upset can then
+  misplace a word only within its own lane's frame, never into another
   lane's. Copy ``i`` of a lane's commit count advances when copy ``i``'s own
   vote of the lane field names that lane, so no copy depends on the single
   vote that addresses the memory. In the same way copy ``i`` of a read count
   skips or ends a frame on its own votes of the read turn and the
   synchronized commit count and on its own resets.
-* The header of a committed frame is offered on ``word_valid`` within 16 core
-  cycles of the lane clock edge that wrote it into the memory, and these
-  latencies differ by at most 8 core cycles between any two frames. The
-  frame's other words follow without further waiting for the lane.
+* The core side reads the lanes in a turn of its own, which steps every cycle
+  and leaves the core reset two cycles after the corner turn's, because the
+  store's core side leaves it through a two-stage chain. A lane is read in its
+  turn when it has a frame to read and its last read issued more than four
+  cycles earlier, so a lane's reads are at least eight cycles apart. The
+  memory is read three cycles after the issue, the word is decoded two cycles
+  later and handed over in the next, six cycles after the issue and so in the
+  corner turn's cycle for the lane. The slot and place of the last three
+  issues wait in three registers, and the lane of each read follows from the
+  turn.
+* The header of a committed frame is handed over within 18 core cycles of the
+  lane clock edge that wrote it into the memory, and these latencies differ by
+  at most 8 core cycles between any two frames. The frame's other words follow
+  without further waiting for the lane.
 * Each side's copy ``i`` of its state leaves reset through a
   ``reset_sync_chain`` requested by ``rst_lane_n[i] & rst_core_n[i]``, as in
   ``async_fifo``, so a reset of either domain resets the commit counts and
   their synchronizers. A reset of the core domain also resets the read
-  counts, the places and the word registers, and ``word_valid`` is low while
-  it lasts. A reset of the lane domain alone does not cut a frame the core
+  counts, the places and the reads on their way, and ``word_valid`` is low
+  while it lasts. A reset of the lane domain alone does not cut a frame the core
   side has begun to read: its words are in the memory, which no reset
   touches, so the core side reads the rest of it, and only then does the read
   count follow the commit count, which the reset has returned to 0. Frames
@@ -486,15 +501,14 @@ The rules:
   frame the lane was in the middle of is never committed. A reset of one copy
   only does not disturb the traffic.
 * One upset in a copy of a count or of a synchronizer stage is voted away. An
-  upset in a place, a word on its way or the memory's data path can spoil at
-  most the frame being written or read, and the next frame starts again at its
-  slot's word 0. A memory word with one wrong bit is corrected on its read and
+  upset in a place, a read's slot or place on its way, a word on its way or
+  the memory's data path can spoil at most the frame being written or read,
+  and the next frame starts again at its slot's word 0. A memory word with one wrong bit is corrected on its read and
   counted, and every slot is rewritten by its lane every four frames.
 
 The triplicated registers are, per lane, the commit count, its two
 synchronizer stages and the read count, and for the whole store the two turn
-counters, the write address's lane and slot fields and the lane of each read
-on its way through the memory.
+counters and the write address's lane and slot fields.
 
 Lane receiver
 ~~~~~~~~~~~~~
@@ -736,8 +750,8 @@ Corner turn and timebase
 ``corner_turn`` holds 512 codewords per antenna. A word holds four channels, X
 and Y, of one spectrum (the payload word of the frame), at address ``{block mod
 2, spectrum, channel group}``. Four write groups of four lanes each take one
-word a cycle in turn, re-encode it and write accepted frames by spectrum
-number. The four antennas of a group share one bank of 2048 codewords, eight
+word a cycle from their lane store, a lane in turn, and write accepted frames
+by spectrum number as corrected codewords. The four antennas of a group share one bank of 2048 codewords, eight
 block RAMs in 2048 x 9 mode and 32 in all, with antenna ``4g + p`` at the
 addresses from ``512p`` of bank ``g``. A bank has one write a cycle at most,
 since its group takes one word a cycle. The triplicated timebase decides which
@@ -749,14 +763,15 @@ Signal                       Dir  Content
 ============================ ==== =====================================================
 ``clk``                      in   Core clock
 ``rst_n[2:0]``               in   Core domain reset, one per copy
-``word[16][63:0]``           in   Lane store words, as in the lane table above
-``word_first[15:0]``         in   First word of a frame
-``word_valid[15:0]``         in   Word present
-``word_ready[15:0]``         out  Lane ``n`` is taken in the cycles whose turn is ``n
-                                  mod 4``. The turn counts up every cycle from 0 in the
-                                  first cycle after the reset. Low in reset and in
-                                  that first cycle.
-``word_uncorrectable[15:0]`` in   The store's pulse for the word taken a cycle earlier.
+``word[4][63:0]``            in   Word of lane store ``g``, as in the lane table above,
+                                  of lane ``4g + n`` in the cycles whose turn is ``n``.
+                                  The turn counts up every cycle from 0 in the first
+                                  cycle after the reset.
+``word_check[4][7:0]``,      in   Its check bits as stored and its syndrome
+``word_syndrome[4][7:0]``
+``word_first[3:0]``          in   First word of a frame
+``word_valid[3:0]``          in   Word present, taken in the same cycle
+``word_uncorrectable[3:0]``  in   The store's pulse for the word taken a cycle earlier.
                                   Such a word is stored as zeros, and a header with it
                                   drops its frame.
 ``lane_locked[15:0]``        in   ``locked`` of each lane, synchronized here
@@ -788,8 +803,9 @@ Signal                       Dir  Content
 Acceptance
 ~~~~~~~~~~
 
-A frame's arrival is the first cycle in which its header word is offered, and
-the write group takes it up to 3 cycles later. The timebase counts fifths of a
+A frame's arrival is four cycles after the store issues the read of its header,
+two cycles before the store hands the header to the write group. The timebase
+counts fifths of a
 cycle, 36,864 to a block, and the read of block ``b`` starts in the first cycle
 of block ``b`` of that count, whose count is 0 to 4. Let ``x*`` be the arrival
 less ``460.8 k`` less the start of the read of the frame's block as the count
@@ -811,12 +827,16 @@ window is exactly ``-8697 <= x <= -6839``. A slot can be written for block
 ``b + 1`` at any time, for block ``b`` until the read of block ``b`` issues its
 vector of channel 0 and that spectrum, and for block ``b + 2`` once the read of
 block ``b`` has issued its vector of channel 63 and that spectrum, with ``b``
-the block of the timebase. When the store offers the frame's words back to back,
-the slot check never refuses a frame inside the window.
+the block of the timebase. When the store hands over the frame's words back to
+back, the slot check never refuses a frame inside the window.
 
 The decision sets the frame's valid bit. Each word reaches the bank a cycle
 after its own decision stage, before its first read, because a bank is read
-one to four cycles after the read's issue. A frame with status bit 0 set is
+one to four cycles after the read's issue. The write group flips the check bit
+that the word's syndrome names, if any, and writes the corrected codeword, so
+one upset of the data, check bits or syndrome between the store's decoder and
+the bank leaves one wrong bit in the bank word, which its read corrects and
+counts. A frame with status bit 0 set is
 checked in the same way but neither written nor made valid. A frame cut short
 by a new header keeps its valid bit and what it wrote. A refused frame gives
 ``frame_rejected`` and flags its lane.
