@@ -123,12 +123,15 @@ module lane_store (
     if (staged) memory[{field, staged_index}] <= staged_code;
 
   // Core side, a lane a core cycle. The read turn steps every cycle from the
-  // core reset, two cycles behind the corner turn's, which leaves reset through
-  // no chain. A lane is read in its turn when the issue four cycles earlier was
-  // not its own, which keeps a lane's reads eight cycles apart, and the place
-  // and the read count move with the read. The memory is read three cycles
-  // later, so that the decoded word is handed over six cycles after the issue,
-  // in the corner turn's cycle for the lane.
+  // core reset, two cycles behind the corner turn's, because this side leaves
+  // the reset through a two-stage chain and the corner turn through none. A
+  // change of either reset path hands every lane's words over in another lane's
+  // turn, where the headers' antenna check refuses them. A lane is read in its
+  // turn when the issue four cycles earlier was not its own, which keeps a
+  // lane's reads eight cycles apart, and the place and the read count move with
+  // the read. The memory is read three cycles later, so that the decoded word
+  // is handed over six cycles after the issue, in the corner turn's cycle for
+  // the lane.
   logic [1:0]  read_turn_d [3];
   logic [1:0]  read_turn_v [3];
   logic [1:0]  read_turn;
