@@ -441,3 +441,19 @@ LANE_EQUIV_REF ?= 01d89c2
 .PHONY: lane-equiv
 lane-equiv:
 	scripts/lane_equiv.sh $(LANE_EQUIV_REF) $(BUILD)/lane_equiv
+
+# The lane groups and corner turn beside their form before the words were
+# handed over in the corner turn's turn, on lane scenarios, compared at the
+# corner turn's outputs in every core cycle, outside CI. Each case is a
+# scenario, the first spectrum, the spectra and the microseconds between
+# planted store errors (0 for none).
+CORNER_EQUIV_REF ?= cb598d5
+CORNER_EQUIV_CASES ?= top_lane_lost:61700:1800:0 top_skew_900:0:900:40
+.PHONY: corner-equiv
+corner-equiv:
+	for item in $(CORNER_EQUIV_CASES); do \
+	  IFS=: read -r name from count plant <<< "$$item"; \
+	  echo "corner_equiv $$name"; \
+	  scripts/corner_equiv.sh $(CORNER_EQUIV_REF) $(BUILD)/corner_equiv/$$name tests/cases/$$name.txt $$count \
+	    $$plant $$from || exit 1; \
+	done
