@@ -1282,3 +1282,12 @@ Checks added with the held-count store, the review fixes and the release runs
      - 
      - release
      - 90.0%, a lower bound
+   * - ``corner-equiv``
+     - The lane groups and corner turn beside their form before the words
+       were handed over in the corner turn's turn (cb598d5), fed the same
+       lanes of ``top_lane_lost`` and of ``top_skew_900`` with planted store
+       errors, give the same corner turn outputs and store error pulses in
+       every core cycle.
+     -
+     - outside CI
+     - pass on 01113da, failing with the hand-over constant one cycle off

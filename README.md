@@ -56,8 +56,13 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Figures below name their commit. The latest RTL is that of 87231a1. It
-repairs two faults of f0b454c found at the top level: a timebase
+Figures below name their commit. The latest RTL is that of 2ca8f48, which
+has the lane stores hand their words over in the corner turn's turn, one word
+a group a cycle, with the check bits and syndrome that let the corner turn
+write the corrected codeword without encoding it again. That took the image
+from 74,396 to 73,121 logic cells (87.4%) and from 59,539 to 58,493
+flip-flops, with the corner turn's outputs equal to 87231a1's in every core
+cycle of two lane scenarios (`runs/area_packed.md`). 87231a1 repairs two faults of f0b454c found at the top level: a timebase
 reacquisition no longer lets the next dump overtake the readout of the dump
 before the one it ends (DR-64), and after a core reset in dump 0 a new short
 dump 0 waits for all its channels (DR-65). It also takes area cuts, each
@@ -107,8 +112,8 @@ this section.
 | Reset of each domain alone | partly | `top_reset_core` passes with 195 of 195 packets on 569ec64 (f0b454c's RTL with the dump 0 start flag), 128.69 ms in 168 minutes; on 9d27bea's RTL `top_reset_core` and `top_reset_control` (195 of 195 packets each), `top_reset_sram` (144) and `top_reset_link` (143) pass with the new pin, snapshot and idle checks; `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
 | SRAMs on 3.3 V banks at the top and bottom | not met, the package prevents it | SRAM 0 is on the top banks 0 and 1; SRAM 1 takes all 48 balls of bank 3 on the right edge and 10 of the 14 of bank 4 at the bottom, so 48 of its 58 pins sit on the right side beside the right harness's bank 2 (`doc/interface_pins.rst`, known issue 22) |
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
-| Design fits the device | met | TRELLIS_COMB 74,396 of 83,640 (88.9%), TRELLIS_FF 59,539 (71.2%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 on 29ae28c (87231a1's RTL) in CI; 74,503 and 59,536 on f36d6fa, the RTL placed in `runs/pnr_area_cuts.md`; 76,465 (91.4%) and 59,827 on 01d89c2 (f0b454c's RTL) in the same hour as the cuts; 76,601 (91.6%) and 59,827 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
-| Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 29ae28c (251 triplicated registers in 753 copies, 8,352 flip-flops), with the blind spots of known issue 4 |
+| Design fits the device | met | TRELLIS_COMB 73,121 of 83,640 (87.4%), TRELLIS_FF 58,493 (69.9%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 on 2ca8f48 (`make fit`); 74,396 (88.9%) and 59,539 (71.2%) on 29ae28c (87231a1's RTL) in CI and again on cb598d5 in the same hour as 2ca8f48; 74,503 and 59,536 on f36d6fa, the RTL placed in `runs/pnr_area_cuts.md`; 76,465 (91.4%) and 59,827 on 01d89c2 (f0b454c's RTL) in the same hour as the cuts; 76,601 (91.6%) and 59,827 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
+| Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 2ca8f48 (239 triplicated registers in 717 copies, 8,280 flip-flops, the lane stores' three lane tags gone) and on 29ae28c (251 in 753 copies, 8,352 flip-flops), with the blind spots of known issue 4 |
 | Placement of the full top level | partly | on f36d6fa's RTL (the area cuts and the repairs of DR-64 and DR-65 but the last closing change) legal without the copies' stripes on seeds 1 to 4 (`runs/pnr_area_cuts.md`); 87231a1, the latest RTL, has not been placed; on 9d27bea's RTL legal without the stripes on seeds 1, 2 and 3, with them on seeds 2 and 4 but not 1 and 3 (`runs/pnr_repairs.md`); met on 532eb42, legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
 | Routing of the full top level | met on 1a985a2 only | not on f36d6fa's RTL at 89.1%: four runs without the stripes stood between 8,674 and 13,653 overused wires at best after 60 to 115 router2 iterations and were stopped after about two hours (`runs/pnr_area_cuts.md`); not on 9d27bea's RTL: without the stripes four runs stood between 8,428 and 10,187 overused wires at best after 117 to 164 router2 iterations, about three hours each, and were stopped; with the stripes router2 started at 135,534 and 122,080 (`runs/pnr_repairs.md`); two thirds of the overuse in the right half of the die (`scripts/congestion_picture.py`); b464348 not routed; seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
 | Every clock at its target after routing | not met | estimates after placement on f36d6fa's RTL without the stripes: `clk_core` 46.86 to 52.85 MHz, `clk_sram` 53.67 to 56.44, `clk_ctrl` 49.07 to 52.09, lanes 57.05 to 74.99 over seeds 1 to 4 (`runs/pnr_area_cuts.md`); on 9d27bea's RTL without the stripes: `clk_core` 48.26 to 54.82 MHz, `clk_ctrl` 46.25 to 52.81, `clk_sram` 55.14 to 66.79, lanes 61.10 to 73.30 over seeds 1 to 3 (`runs/pnr_repairs.md`); hold is read from a routed run's log by `pnr_report.py` since 0f2d9b9 and has no routed run yet; best routed, seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`, known issue 1) |
@@ -144,7 +149,7 @@ from this run.
 1. **No clock meets its target in a routed image, and the image is still
    denser than nextpnr routes.** Area cuts that keep every behaviour
    exact took the packed image from 76,465 logic cells (91.4%, 01d89c2) to
-   74,396 (88.9%, 87231a1) (`runs/area_packed.md`). Placed without the
+   74,396 (88.9%, 87231a1) and 73,121 (87.4%, 2ca8f48) (`runs/area_packed.md`). Placed without the
    copies' stripes, f36d6fa's RTL (74,503 cells, the repairs of DR-64 and
    DR-65 but the last closing change) is estimated at 46.86 to 52.85 MHz for
    `clk_core`, 53.67 to 56.44 for `clk_sram`, 49.07 to 52.09 for `clk_ctrl`
@@ -156,7 +161,7 @@ from this run.
    `runs/pnr_repairs.md`), whose overuse was spread over 16,000 nets, two
    thirds of it in the right half of the die. The limit is the fill itself
    rather than a hot spot. The exact cuts found but not made are worth about
-   2,000 cells more, which would leave the image near 87%, still above the
+   1,240 cells more, which would leave the image near 86%, still above the
    81.8% at which 1a985a2 routed, and the placement estimates miss the
    targets by 40% to 60%, so closing the image needs structural changes of
    the larger units. Before the repairs the packed image was 72,794 logic
@@ -247,7 +252,13 @@ from this run.
    classes (DR-55). `compare.py` reads only the bytes the receiver wrote, so
    it passes a packet that the receiver marked damaged by a code error.
    `fault_bisect_2`, kept from 6971bb1, still flips bits 32 to 37 of a lane
-   control copy, which the fault harness refuses.
+   control copy, which the fault harness refuses. The plans also name sites
+   that 2ca8f48 removed: the lane stores' lane tags (`u_issued_lane`,
+   `u_fetched_lane`, `u_decoded_lane`) in 24 lines of each protected plan and
+   9 of `fault_bisect_2`, a store's `held_corrected` in `fault_datapath_1` and
+   the write group's `waited` in `fault_datapath_2`. They have to be made
+   again with `make fault-plans` before a campaign runs on 2ca8f48, and none
+   has.
 7. **The copies' stripes cost wire and do not route.** `make pnr` places
    each copy of 39 blocks in a stripe of its own, four tiles from its
    neighbours (837 per-copy instances in 13 forms, `u_next` included), and
@@ -289,11 +300,12 @@ from this run.
     lane registers and the array's quarter-node registers are single. An upset
     spoils one status byte, one register read, one SRAM operation, one frame
     or up to four cells' sums of one short integration, which the datapath
-    campaign has sampled only (known issue 6). The lane store's decoded and
-    word registers and the write group's `b_word` hold a frame word as bare
-    data between the store's decoder and the corner's encoder, so an upset
-    there writes a wrong word with valid check bits, which no count records
-    (found by the trial in `runs/area_packed.md`, "Tried, not made").
+    campaign has sampled only (known issue 6). The lane store's slot and place
+    of a read on its way to the memory are single like the place itself, and
+    an upset there spoils one frame of that lane. Between the store's decoder
+    and the bank a word carries its check bits and syndrome since 2ca8f48, so
+    an upset there leaves one wrong bit in the bank word, which its read
+    corrects and counts.
 13. **The restore's counts and the PLL lock order** (DR-32) are settled
     since the SRAM reset waits for the control domain's release
     (`sram_reset_order`); `top_reload_defaults` has not run on it.
