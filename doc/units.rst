@@ -355,8 +355,8 @@ lane receiver (``lane_core``) hands the frame path the bit window of every
 symbol it finds, the frame path decodes the lanes' symbols in turn and puts the
 words of each frame into the store as they are decoded, and the store shows a
 frame to the core only after its header has been written with the commit. The
-store hands the corner turn one word a core cycle, and lane ``p`` only in the
-cycles whose corner turn is ``p``.
+store hands the corner turn one word a core cycle, lane ``p``'s in the cycles
+in which the corner turn takes lane ``p``.
 
 ============================ ==== ============================================
 Signal of ``lane_group``     Dir  Content
@@ -492,8 +492,8 @@ The rules:
   ``async_fifo``, so a reset of either domain resets the commit counts and
   their synchronizers. A reset of the core domain also resets the read
   counts, the places and the reads on their way, and ``word_valid`` is low
-  while it lasts. A reset of the lane domain alone does not cut a frame the core
-  side has begun to read: its words are in the memory, which no reset
+  while it lasts. A reset of the lane domain alone does not cut a frame the
+  core side has begun to read: its words are in the memory, which no reset
   touches, so the core side reads the rest of it, and only then does the read
   count follow the commit count, which the reset has returned to 0. Frames
   waiting but not begun are lost without a count. After the lane side leaves
@@ -503,8 +503,9 @@ The rules:
 * One upset in a copy of a count or of a synchronizer stage is voted away. An
   upset in a place, a read's slot or place on its way, a word on its way or
   the memory's data path can spoil at most the frame being written or read,
-  and the next frame starts again at its slot's word 0. A memory word with one wrong bit is corrected on its read and
-  counted, and every slot is rewritten by its lane every four frames.
+  and the next frame starts again at its slot's word 0. A memory word with
+  one wrong bit is corrected on its read and counted, and every slot is
+  rewritten by its lane every four frames.
 
 The triplicated registers are, per lane, the commit count, its two
 synchronizer stages and the read count, and for the whole store the two turn
@@ -751,12 +752,13 @@ Corner turn and timebase
 and Y, of one spectrum (the payload word of the frame), at address ``{block mod
 2, spectrum, channel group}``. Four write groups of four lanes each take one
 word a cycle from their lane store, a lane in turn, and write accepted frames
-by spectrum number as corrected codewords. The four antennas of a group share one bank of 2048 codewords, eight
-block RAMs in 2048 x 9 mode and 32 in all, with antenna ``4g + p`` at the
-addresses from ``512p`` of bank ``g``. A bank has one write a cycle at most,
-since its group takes one word a cycle. The triplicated timebase decides which
-frames are accepted and when each block is read, and the read side decodes,
-zeroes missing frames and gives one vector every 6 cycles.
+by spectrum number as corrected codewords. The four antennas of a group share
+one bank of 2048 codewords, eight block RAMs in 2048 x 9 mode and 32 in all,
+with antenna ``4g + p`` at the addresses from ``512p`` of bank ``g``. A bank
+has one write a cycle at most, since its group takes one word a cycle. The
+triplicated timebase decides which frames are accepted and when each block is
+read, and the read side decodes, zeroes missing frames and gives one vector
+every 6 cycles.
 
 ============================ ==== =====================================================
 Signal                       Dir  Content
@@ -805,13 +807,13 @@ Acceptance
 
 A frame's arrival is four cycles after the store issues the read of its header,
 two cycles before the store hands the header to the write group. The timebase
-counts fifths of a
-cycle, 36,864 to a block, and the read of block ``b`` starts in the first cycle
-of block ``b`` of that count, whose count is 0 to 4. Let ``x*`` be the arrival
-less ``460.8 k`` less the start of the read of the frame's block as the count
-has it, for spectrum ``k`` of the block. This is the specification's ``x`` plus
-0 to 0.8 cycles. The arrival offset ``o = x* + 7767.6`` cycles is zero at the
-centre of the window. A frame is accepted when
+counts fifths of a cycle, 36,864 to a block, and the read of block ``b`` starts
+in the first cycle of block ``b`` of that count, whose count is 0 to 4. Let
+``x*`` be the arrival less ``460.8 k`` less the start of the read of the
+frame's block as the count has it, for spectrum ``k`` of the block. This is the
+specification's ``x`` plus 0 to 0.8 cycles. The arrival offset
+``o = x* + 7767.6`` cycles is zero at the centre of the window. A frame is
+accepted when
 
 * its header carries the tag, its lane's antenna number and no uncorrectable
   error,
@@ -831,15 +833,14 @@ the block of the timebase. When the store hands over the frame's words back to
 back, the slot check never refuses a frame inside the window.
 
 The decision sets the frame's valid bit. Each word reaches the bank a cycle
-after its own decision stage, before its first read, because a bank is read
-one to four cycles after the read's issue. The write group flips the check bit
-that the word's syndrome names, if any, and writes the corrected codeword, so
-one upset of the data, check bits or syndrome between the store's decoder and
-the bank leaves one wrong bit in the bank word, which its read corrects and
-counts. A frame with status bit 0 set is
-checked in the same way but neither written nor made valid. A frame cut short
-by a new header keeps its valid bit and what it wrote. A refused frame gives
-``frame_rejected`` and flags its lane.
+after its own decision stage, before its first read, because a bank is read one
+to four cycles after the read's issue. The write group flips the check bit that
+the word's syndrome names, if any, and writes the corrected codeword, so one
+upset of the data, check bits or syndrome between the store's decoder and the
+bank leaves one wrong bit in the bank word, which its read corrects and counts.
+A frame with status bit 0 set is checked in the same way but neither written
+nor made valid. A frame cut short by a new header keeps its valid bit and what
+it wrote. A refused frame gives ``frame_rejected`` and flags its lane.
 
 The timebase latches the synchronized enables when the read of each block
 starts, and a frame of block ``k`` is judged by those latched at the start of
