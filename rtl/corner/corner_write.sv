@@ -1,12 +1,12 @@
 // Write side of four antennas, which share one bank. The group's lane store
 // hands it a word of each lane in turn, one lane a cycle, and the group
-// measures each frame header's arrival against the timebase. A frame inside the acceptance window is written by
-// spectrum number. Its slot is checked with the first payload word, in the
-// cycle that sets its valid bit, against a writability worked out a cycle
-// ahead for the lane of the next stage, so a slot never turns valid once the
-// read of its spectrum has started. The words reach the bank a cycle later,
-// which is still before the first read, since a bank is read at least a cycle
-// after the read's issue.
+// measures each frame header's arrival against the timebase. A frame inside
+// the acceptance window is written by spectrum number. Its slot is checked
+// with the first payload word, in the cycle that sets its valid bit, against a
+// writability worked out a cycle ahead for the lane of the next stage, so a
+// slot never turns valid once the read of its spectrum has started. The words
+// reach the bank a cycle later, which is still before the first read, since a
+// bank is read at least a cycle after the read's issue.
 module corner_write
   import corner_pkg::*;
 #(
