@@ -213,7 +213,10 @@ from this run.
    the reloads, the timebase scenarios, `top_lane_errors`, `top_lane_restart`,
    `top_skew_outlier` and `top_link_upset` have not run on the RTL of the
    cuts; they last passed on commits from 8cf97fc to 91c0b08
-   (`runs/top_scenarios.md`).
+   (`runs/top_scenarios.md`). On the RTL of 2ca8f48, whose lane stores hand
+   their words over in the corner turn's turn, `top_lane_lost` and
+   `top_skew_900` pass with 130 of 130 packets and the first 2 packets of
+   `top_smoke` match; no other scenario has run on it (`runs/area_packed.md`).
 4. **The triplication check has blind spots.** `make check-tmr` walks the
    fan-in of every copy, but it stops at any flip-flop, so an untriplicated
    register that feeds all three copies (the lane store's `staged_commit`,

@@ -127,8 +127,9 @@ Unit totals only move by that at a unit's boundary, and the top level's own
 Together the cuts below and the repairs of DR-64 and DR-65 took the packed
 image from 76,465 logic cells and 59,827 flip-flops on 01d89c2 to 74,396
 (88.9%) and 59,539 on 29ae28c, whose RTL is that of 87231a1 (`make fit` in
-CI). Single syntheses of the same RTL differ by up to about 200 cells, so the
-figure of each cut is its own run's.
+CI), and the lane words handed over in the corner turn's turn took it to
+73,121 (87.4%) and 58,493 on 2ca8f48. Single syntheses of the same RTL differ
+by up to about 200 cells, so the figure of each cut is its own run's.
 
 ### Error log, lane counts selected before conversion
 
@@ -439,6 +440,169 @@ we take the difference for placement. It is not settled. The drain lane's
 change is a commit of its own (c994570) and can be taken back alone for 86
 cells. The timebase and the framer were run on seed 1 only.
 
+### Lane words in the corner turn's turn, as codewords
+
+The lane store decoded one lane's word a cycle into a word register per lane
+(4 x 64 flip-flops a group), and the corner turn's write group selected
+`word[phase]` into `b_word`, counted how long the word had waited for its
+turn and encoded it again before the bank. Both turns count every cycle from
+the core reset, and the store's read side leaves the reset through a
+two-stage chain while the corner turn leaves it at once, so the store's turn
+was always the corner turn's less two. Every word therefore reached its
+register when the corner turn was two lanes further on, waited exactly two
+cycles and was taken in the sixth cycle after its read. The register was
+still full at the lane's next turn, so a lane was read at most every eight
+cycles.
+
+The store now makes every read decision as before. A lane's turn is free when
+no read issued four cycles earlier, which is exactly when its word register
+was empty. The memory is read three cycles after the issue, from the slot and
+place kept in three registers, and the decoded word is handed over in the
+sixth cycle, in the corner turn's cycle for the lane, so one output register
+serves the four lanes. The write group takes it without a select, and the
+fixed two cycles of waiting moved into the timebase constants
+(`taken_fifths`, `load_fifths`). The lane of each read follows from the
+triplicated turn, so the three triplicated lane tags of the read pipeline
+went. The error pulses come one a group, in the cycle they came for the lane,
+and the counters add the same number each cycle. The words could differ from
+before only where a lane overwrites the slot being read in the three cycles
+between the old and the new read, which needs four frames waiting behind the
+frame being read. A lane commits a frame every 460.8 core cycles at most and
+a frame is read in 136, so that does not happen in the image.
+
+The store also hands over the check bits as stored and the syndrome, 16
+flip-flops more a group, and the write group flips the check bit that a
+single-bit syndrome names and writes that codeword, so its encoder went. The
+store's decoder is unchanged, which keeps the correction of the check bits
+off the decoder's path, where the trial below put it and missed the store's
+target. One upset of the data, check bits or syndrome between the decoder and
+the bank now leaves one wrong bit in the bank word, which its read corrects
+and counts, where known issue 12 listed a wrong word with valid check bits.
+
+`make fit` on an export of the base and on the change, synthesized in the same
+hour:
+
+| Image | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|
+| cb598d5 (87231a1's RTL), before | 74,396 (88.9%) | 59,539 |
+| 2ca8f48, words in the corner turn's turn | 73,121 (87.4%) | 58,493 |
+| Change | -1,275 | -1,046 |
+
+`make area-packed` on both:
+
+| Instance | COMB before | COMB after | FF before | FF after |
+|---|---|---|---|---|
+| `g_lane[*].u_group.u_store` with its instances, 4 | 4,799 | 4,627 | 3,012 | 1,988 |
+| `u_corner.g_group[*].u_write`, 4 | 2,730 | 1,631 | 2,047 | 2,048 |
+| `u_lane_corrected`, `u_lane_uncorrectable` | 222 | 168 | 84 | 84 |
+| Rest of the image | 66,645 | 66,695 | 54,396 | 54,373 |
+| Whole image | 74,396 | 73,121 | 59,539 | 58,493 |
+
+A write group lost 275 cells, more than the 193 measured for the select alone,
+because the encoder, the wait counts and the wait's sum in the arrival went
+with it. A store lost 43 cells and 256 flip-flops: the four word registers,
+the three triplicated lane tags and the per-lane error flags went, and 21
+flip-flops of slot and place and 16 of check bits and syndrome came. The
+event counters of the store errors take four inputs instead of sixteen. The
+rest of the image moved by 50 cells, within the spread of one synthesis.
+
+Out of context, seed 1, both on the same machine in the same hour:
+
+| Unit | Commit | `clk_core` (target 120) | `clk_lane` (target 200) | LUT | FF | Worst path |
+|---|---|---|---|---|---|---|
+| `lane_store` | cb598d5 | 130.79 MHz | 208.12 MHz | 1,178 | 745 | `fetched` to `decoded_uncorrectable`, 9 levels, 7.65 ns |
+| `lane_store` | 2ca8f48 | 129.57 MHz | 200.76 MHz | 1,156 | 489 | `fetched` to `held_corrected`, 9 levels, 7.72 ns |
+| `corner_turn` | cb598d5 | 125.11 MHz | | 9,578 | 5,262 | `u_timebase.u_acquire` copy to copy, 8 levels, 7.99 ns |
+| `corner_turn` | 2ca8f48 | 124.77 MHz | | 8,351 | 5,240 | `u_timebase.u_acquire` copy to copy, 8 levels, 8.02 ns |
+
+Both units meet their targets. The store's lane side did not change, and its
+`clk_lane` margin fell from 4.1% to 0.4% on seed 1 by placement. Seeds 2 and
+3 of the store, run the same way:
+
+| `lane_store` | Seed | `clk_core` | `clk_lane` | Worst path |
+|---|---|---|---|---|
+| cb598d5 | 2 | 117.67 MHz, missed | 198.49 MHz, missed | `fetched` to `decoded_corrected`, 10 levels, 8.50 ns |
+| cb598d5 | 3 | 122.38 MHz | 212.81 MHz | `fetched` to `decoded_corrected`, 10 levels, 8.17 ns |
+| 2ca8f48 | 2 | 124.13 MHz | 215.05 MHz | `fetched` to `held_uncorrectable`, 10 levels, 8.06 ns |
+| 2ca8f48 | 3 | 129.03 MHz | 204.88 MHz | `fetched` to `held_corrected`, 9 levels, 7.75 ns |
+
+The change meets both targets on all three seeds, the base misses both on
+seed 2. The decoder's path is the same logic in both, so the spread is
+placement. `corner_turn` on seeds 2 and 3 gives 126.26 and 127.16 MHz on
+cb598d5 and 127.28 and 122.13 MHz on 2ca8f48, all above 120. The slowest,
+seed 3 of the change, ends in the read side's uncorrectable flag
+(`u_read.pipe` to `u_read.word_uncorrectable`, 6 levels, 8.19 ns), which the
+change does not touch.
+
+`make corner-equiv` (`scripts/corner_equiv.sh`) runs the lane groups and
+corner turn of cb598d5, renamed, beside the current ones in one testbench,
+fed by the same 16 lane transmitters, and compares the corner turn's outputs
+(vectors, block strobe and number, timebase state, flags and spectrum, lane
+flags, refusals, flagged counts, bank error flags) and the number of store
+error pulses in every core cycle. Every other file both sides use must equal
+cb598d5's, or the script stops. Both cases pass:
+
+```
+corner_equiv top_lane_lost
+simulated 9.316 ms, 838291 core cycles compared, 0 differing
+  79630 vectors, 78 block starts, 587065 cycles with the timebase running, 0 frames rejected,
+corner_equiv top_skew_900
+simulated 4.720 ms, 424651 core cycles compared, 0 differing
+  23719 vectors, 24 block starts, 184594 cycles with the timebase running, 390 frames rejected,
+  49 store errors planted, 37 corrected and 12 uncorrectable store pulses, 0 bank corrections
+```
+
+The lane loss case runs from spectrum 61,700 to 63,500, through lane 9's
+outage and the 300 spectra after it, and the skew case has lanes 900 cycles early and late and
+lane 15 outside the window, with single and double errors planted in a
+committed frame's slot in both stores alike. With the hand-over constant one
+cycle off (`TAKEN_FIFTHS` 10) the skew case differs in 55,136 of 332,491
+cycles from the timebase's first load on.
+
+Run on 2ca8f48 and the commits after it, whose RTL differs only in a comment:
+`make lint`; the lane store's seven tests, `lane_control_lock`,
+`lane_control_upsets`, `lane_frame_timing`, `lane_outage_relock`,
+`corner_slots_records` and `corner_write_slot_upset`, all passing; `make
+unit`, 87 passing and the eight listed known failures failing; `make
+fourstate`, passing; `make check-tmr`, passing with 239 triplicated registers,
+717 copies and 8,280 flip-flops against 251, 753 and 8,352 on cb598d5, the
+twelve gone being the stores' lane tags, none shared; `make
+top-first-top_smoke`, 2 packets of 2 compared and equal. The store's test
+now takes each word as the lane of the corner turn's turn, checks the whole
+corrected codeword, stalls the reads for its overrun rounds by forcing the
+store's free condition, since the corner turn no longer stalls, and clears the
+output's valid bit at word 16. With the syndrome held at zero it fails on
+every word with a check bit in error (first `lane 2 frame 286 word 4:
+codeword 41b8899eeaa63ce91f, expected 01b8899eeaa63ce91f`). The write group's test hands over words with a corrected data bit or
+a check bit in error and checks every bank codeword. It fails with the check
+bits written as stored and with planted row 3 (the payload condition
+inverted, whose line moved).
+
+The two top-level scenarios, which compare every packet with the model, pass
+on 2ca8f48's RTL (`top_lane_lost`) and on 5858a0f's (`top_skew_900`), which
+differs from it in a comment:
+
+```
+top_lane_lost: 65.78 ms simulated in 78.6 min, 0.84 ms a minute
+  check: 130 packets compared of 130 expected and 130 received, 0 differ
+top_skew_900: 65.79 ms simulated in 79.2 min, 0.83 ms a minute
+  check: 130 packets compared of 130 expected and 130 received, 0 differ
+```
+
+The fault plans name sites that went (the three lane tags in 24 lines of each
+protected plan and 9 of `fault_bisect_2`, a store's `held_corrected` in
+`fault_datapath_1`, the write group's `waited` in `fault_datapath_2`) and were
+not made again, and no campaign was run. The lane loopback testbench takes
+each group's word as the lane of a turn counted as the corner turn counts it,
+and passes on the RTL (`make top-self-lane`) and on the four lane groups'
+netlists (`make netlist-lanes`), with no frame lost and no fault on any lane
+(lane 9 down for half the run, as its scenario asks). The netlist smoke test
+was not run. The image was not placed or routed. The interface between the
+lane groups and the corner turn changed without a design review. The store's
+put side still selects one of four lanes' words into `staged_data` (about 192
+cells a group), which the shared frame path could hand over in the store's put
+turn instead. It was not looked at.
+
 ### Further cuts found, not made
 
 | Block and change | Logic cells | Flip-flops | Basis |
@@ -555,7 +719,9 @@ unit`, the fault campaigns and the longer top-level scenarios were not run.
 The cut saves 90 cells, less than the 150 asked of a cut, and costs the
 store's timing, so it is not counted as made. Keeping it would need the
 syndrome registered for the correction a cycle later (8 flip-flops a group)
-or the lanes' words in the corner's turn above, where the select goes.
+or the lanes' words in the corner's turn above, where the select goes. The
+codeword now reaches the bank with the words in the corner turn's turn, the
+check bits corrected in the write group from the syndrome (under "Made").
 
 ## Proposed cuts, not made
 
@@ -570,11 +736,10 @@ repository. The others are read off the cell names of the table above.
 |---|---|---|---|
 | SRAM controllers, one shadow CRC engine | about -240 | about -60 | cell names |
 | SRAM controllers, drain head decoded by the pipeline's decoder | about -200 | 0 | cell names, low confidence |
-| Corner write, lane words in the corner's turn | about -770 | about -770 | corner write measured (692 to 499 a group), store estimated |
-| All | about -1,200 | about -830 | |
+| All | about -440 | about -60 | |
 
 With the framer record's cut of the part above (about 800), that would take
-about 2,000 more logic cells from the image, to about 87%, still above the
+about 1,240 more logic cells from the image, to about 86%, still above the
 81.8% of the RTL that routed. The rest would have to come from larger
 structural changes, such as the lane frame path held in block RAM.
 
@@ -610,35 +775,6 @@ Moving the landed dumps' marks (`ended0`, `ended1`, `clear_index`, `marks`,
 150 cells a controller more, but changes the order of the protocol's table
 accesses, so it would need the model checked again and a design review. It is
 not counted above.
-
-### Corner write (`rtl/corner/corner_write.sv`, 691 cells a group)
-
-The lane store of a group decodes one lane's word a cycle and keeps it in a
-word register per lane (4 x 64 flip-flops), and the corner's write group then
-selects `word[phase]` into `b_word` (192 cells a group) and encodes it again
-(69 cells) before the bank.
-
-* Lane words in the corner's turn. If the store read lane p so that its word
-  arrives in the cycle the corner's phase takes lane p, one word register per
-  group would do and the select would go. Measured on the corner write alone
-  with the select removed: 692 to 499 logic cells a group, 772 in all, and
-  three of the store's four word registers, 768 flip-flops. The store's read
-  turn (triplicated in the store) and the corner's phase (triplicated in the
-  corner) would have to be one count or locked together, and the
-  `word`/`word_valid`/`word_ready` ports between the lane groups and the corner
-  turn change. The risk is medium to high: the lane store and corner unit
-  tests, the top-level scenarios with stalls and lane loss, the fault plans of
-  both turns, and the rule that a lost lane never stalls the others.
-* A corrected codeword from the store. The store's decoder already knows the
-  syndrome, so it can hand over the corrected data with corrected check bits
-  (8 more cells), and the corner's encoder goes. About 240 cells with the
-  change above, plus 8 flip-flops a group for the wider word. It touches the
-  corner's handling of an uncorrectable word (`c_code` is zeroed) and the
-  corner bank's fault plan.
-
-The lane store has the same structure on its put side (`staged_data`, a
-4-to-1 select of the lanes' words, 192 cells a group), which the shared frame
-path might feed in turn directly. It was not looked at further.
 
 ## Not done
 
