@@ -30,6 +30,8 @@ KNOWN = {
         "the timebase's wrap register, which the corner turn sends to every write group",
     "u_array.g_row[].u_row.g_rise[].g_first.u_node.lead_in":
         "the broadcast's per-row lead bits, one cell whose equal bits synthesis still joins after mapping",
+    "g_sram[].u_sram.readout":
+        "the control domain's readout level (record_reading), which crosses into both SRAM controllers' synchronizers",
 }
 INSTANCE = re.compile(r"^\\?(" + "|".join(ARRAYS) + r")\[(\d+)\]\.")
 

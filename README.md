@@ -375,10 +375,11 @@ from this run.
     on 87231a1 (125.33 ms in 172 minutes), on a386bfb, and
     on 9d27bea's RTL (125.33 ms simulated in 142 minutes) and the control,
     SRAM and link reset scenarios with every packet, but the lane and reload
-    scenarios last ran on 532eb42 and earlier. `check_merges` passes with two named
+    scenarios last ran on 532eb42 and earlier. `check_merges` passes with three named
     exceptions: the timebase's `wrap`, which reaches every write group by
-    design, and the broadcast's per-row `lead` bits, which synthesis still
-    joins into one flip-flop for the three array rows. The runs of `runs/pnr_merges.md` placed
+    design, the control domain's readout level, which crosses into both SRAM
+    controllers by design, and the broadcast's per-row `lead` bits, which
+    synthesis still joins into one flip-flop for the three array rows. The runs of `runs/pnr_merges.md` placed
     without the copies' stripes, which are now the default.
 22. **SRAM 1 is not on the top and bottom banks.** The requirements place
     both SRAMs on 3.3 V banks at the top and bottom, and the package prevents
