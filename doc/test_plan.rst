@@ -932,9 +932,42 @@ The frame store rows are from a clean checkout of commit 73ff895.
        the four channels reading zeros with a summed count of zero.
      - resets, counts and landed dumps
      - CI
-     - failing, listed in ``UNIT_KNOWN_FAIL`` (known issue 23):
-       ``FAIL at 1495.390 us: dump 0 landed by its 31st channel``, since the
-       walk after the reset counts the 17 old marks again
+     - passing; failed on cb598d5
+       (``FAIL at 1495.390 us: dump 0 landed by its 31st channel``), since
+       the walk after the reset counted the 17 old marks again
+   * - ``sram_reset_landing_zero_unlanded``
+     - Controller alone. After configuration the channels of s = 0 to 7 end
+       dump 0 and the others never send their short integration of it, as
+       after a reacquisition in the first blocks of dump 1. Closing headers
+       (first, last and lost) end dump 1, which lands. Dump 2 has one short
+       integration per channel and must not land by its 31st end, must land
+       after the 32nd, and every sum must read back.
+     - resets, counts and landed dumps
+     - CI
+     - passing; failed on cb598d5
+       (``FAIL at 1433.019 us: dump 2 landed by its 31st channel``, landing
+       at its 16th end)
+   * - ``sram_reset_landing_core_busy``
+     - Controller alone. Dump 1 has ended in every channel but u = 31, whose
+       last short integration is half drained when a core reset empties the
+       FIFO. Nothing may land before the new dump 0's 32nd end, and dump 0
+       must then land once with every sum.
+     - resets, counts and landed dumps
+     - CI
+     - passing; failed on cb598d5 (the abandoned dump 1 landed at 1835.318
+       us at the new epoch's first header, and
+       ``FAIL at 2736.823 us: dump 0 or the abandoned dump 1 landed by its
+       31st channel``)
+   * - ``sram_reset_landing_core_lost_first``
+     - Controller alone. A core reset falls in channel 8's short integration
+       of dump 0, and the new epoch's first header is a lost one of channel
+       8 with first and last of dump set. The new dump 0 must land after its
+       32nd end with channel 8 read as zeros.
+     - resets, counts and landed dumps
+     - CI
+     - passing; failed on cb598d5
+       (``FAIL at 1639.727 us: dump 0 did not land after its last channel``,
+       the lost header taken as the abort of the old short integration)
    * - ``framer_record_upset``
      - Framer and dump sequencer joined by the record port, a dump of empty
        channels sent in two passes. One bit of the lost-count word of

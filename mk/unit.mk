@@ -177,7 +177,8 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   held_review_reset framer_summed_upset framer_valid_upset sram_landing_scrub sram_landing_reset_pause \
   sram_landing_reset_cut sram_reset_landing_lost_header sram_reset_landing_copy sram_reset_landing_orphan \
   sram_reset_landing_orphan_lost sram_reset_landing_lost_opening sram_reset_landing_short_zero sram_reset_landing_core_zero \
-  sram_reset_landing_core_zero_sram sram_reset_landing_core_zero_late framer_record_upset \
+  sram_reset_landing_core_zero_sram sram_reset_landing_core_zero_late sram_reset_landing_zero_unlanded \
+  sram_reset_landing_core_busy sram_reset_landing_core_lost_first framer_record_upset \
   framer_record_upset_use restore_start_random lane_outage_relock framer_landing_split framer_packet_idle
 
 UNIT_BUILD_lane_outage_relock := lane_outage
@@ -362,6 +363,12 @@ UNIT_BUILD_sram_reset_landing_core_zero_sram := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_core_zero_sram := +test=core_zero_sram
 UNIT_BUILD_sram_reset_landing_core_zero_late := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_core_zero_late := +test=core_zero_late
+UNIT_BUILD_sram_reset_landing_zero_unlanded := sram_reset_landing
+UNIT_ARGS_sram_reset_landing_zero_unlanded := +test=zero_unlanded
+UNIT_BUILD_sram_reset_landing_core_busy := sram_reset_landing
+UNIT_ARGS_sram_reset_landing_core_busy := +test=core_busy
+UNIT_BUILD_sram_reset_landing_core_lost_first := sram_reset_landing
+UNIT_ARGS_sram_reset_landing_core_lost_first := +test=core_lost_first
 UNIT_BUILD_framer_record_upset := framer_record
 UNIT_BUILD_framer_record_upset_use := framer_record
 UNIT_ARGS_framer_record_upset_use := +upset_at_use
@@ -375,7 +382,7 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
 UNIT_KNOWN_FAIL := held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table \
-  framer_summed_upset framer_valid_upset framer_record_upset sram_reset_landing_core_zero_late
+  framer_summed_upset framer_valid_upset framer_record_upset
 
 unit:
 	mkdir -p $(UNIT_DIR)

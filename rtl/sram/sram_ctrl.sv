@@ -153,7 +153,6 @@ module sram_ctrl
     logic        walk_end;
     logic [1:0]  open;
     logic [1:0]  used;
-    logic        old_marks;
     logic        other_due;
     logic        other_buffer;
     logic        end_pending;
@@ -373,8 +372,7 @@ module sram_ctrl
 
     // a header's start and whether it takes back an old mark (see step)
     p.head_start = in.head_chan[4] == 1'(INDEX) && start_due;
-    p.head_leave = in.head_chan[4] == 1'(INDEX) && (in.head_first || !(in.head_lost && in.head_last))
-                   && !(!in.head_buffer && (x.old_marks || p.head_start));
+    p.head_leave = in.head_chan[4] == 1'(INDEX) && (in.head_first || !(in.head_lost && in.head_last));
     p.request_seen = look.request_present;
 
     p.read_first = !fixed && look.request_present && read_free && x.read_wait[2];
@@ -490,11 +488,11 @@ module sram_ctrl
   endfunction
 
   function automatic state_t step(input state_t x, input inputs_t in, input decision_t dec, input kind_t kind,
-                                  input logic [1:0] last_end, input logic head_start, input logic head_leave,
+                                  input logic [1:0] last_end, input logic start_due, input logic head_leave,
                                   input counts_t up);
     state_t n;
     logic own;
-    logic end_event, end_buffer, leave_event, other_end, started;
+    logic end_event, end_buffer, leave_event, other_end;
     logic [5:0] ended;
     logic land, land_buffer;
     n = x;
@@ -557,6 +555,12 @@ module sram_ctrl
         n.toggle_wait = x.toggle_wait + 2'd1;
       end
     end
+
+    // A core reset empties the drain FIFO, so the short integration in
+    // progress gets no more sums. It is dropped without ending its channel,
+    // because the reset abandoned its dump, and no header of the new epoch
+    // can cut it or take it as aborted.
+    if (start_due) n.busy = 1'b0;
 
     case (dec)
       D_RETRY: n.retry = 1'b0;
@@ -645,14 +649,7 @@ module sram_ctrl
     end_event = ((dec == D_COMPLETE || dec == D_CUT || dec == D_ABORT) && x.si_last && !in.table_ended)
                 || (dec == D_HEADER && own && in.head_lost && in.head_last && (in.head_first || !in.table_ended));
 
-    // The first header after a core reset starts dump 0 of a new epoch, and
-    // the reset abandoned every dump that had not landed. Buffer 0 then
-    // counts only the ends that come after the start (old_marks), and the
-    // headers clear its old marks without lowering the count. A dump 0
-    // shorter than one short integration has ends before some channels open
-    // it, which the old marks would otherwise bring to 32 too soon.
-    // The header's conditions are prepared in phase 3 (head_start, head_leave).
-    started = dec == D_HEADER && head_start;
+    // whether the header takes back a mark is prepared in phase 3 (head_leave)
     leave_event = dec == D_HEADER && in.table_ended && head_leave;
 
     // A channel's header that opens a dump comes after its end of the dump
@@ -683,10 +680,14 @@ module sram_ctrl
       else n.ended0 = ended;
       land = x.end_pending && !x.leave_pending && last_end[x.end_buffer];
     end
-    if (started) begin
-      n.ended0 = '0;
-      n.old_marks = 1'b1;
-    end
+
+    // The first header after a core reset starts dump 0 of a new epoch, and
+    // the reset abandoned every dump that had not landed. Until that header
+    // buffer 0 counts nothing and the table's write-backs clear its ended
+    // marks, so a dump 0 shorter than one short integration, which some
+    // channels end before others open it, counts only its own ends. The walk
+    // after an SRAM reset then counts them alone too.
+    if (start_due) n.ended0 = '0;
 
     // After a reset a buffer whose marks count 32 lands, and a landing whose
     // copy or toggle the reset cut short starts its copy again, with its
@@ -707,7 +708,6 @@ module sram_ctrl
         n.open[1] = 1'b0;
       end else begin
         n.ended0 = '0;
-        n.old_marks = 1'b0;
         n.ready[0] = 1'b1;
         n.open[0] = 1'b0;
       end
@@ -1064,7 +1064,7 @@ module sram_ctrl
     assign shadow_take[i] = own.shadow == SH_IDLE && shadow_pending[i] && own.restore_done;
     assign bits_d[i] = place_v[i][6] ? table_bits : bits_v[i];
     assign d[i] = step(v[i], in_copy, decision_t'(decision_v[i]), issued(decision_t'(decision_v[i]), v[i], own_first),
-                       prepared_own.last_end, prepared_own.head_start, prepared_own.head_leave, count_up(v[i]));
+                       prepared_own.last_end, start_due_v[i], prepared_own.head_leave, count_up(v[i]));
   end
   // A datapath copy of the phase, one flip-flop per cycle of the frame, taken
   // from the voted state, so the datapath's many selects by phase need no vote.
@@ -1280,7 +1280,9 @@ module sram_ctrl
         default: ;
       endcase
 
+      // buffer 0's marks are abandoned until the new epoch starts (see step)
       table_new[i] = word_q[i];
+      if (start_due_v[i] && !written[i][3]) table_new[i][7:4] = 4'h0;
       for (int k = 0; k < 4; k++) begin
         if (change && table_place[i][k] && flag_write) table_new[i][k] = flag_value;
         if (change && table_place[i][k] && ended_write) table_new[i][4 + k] = ended_value;

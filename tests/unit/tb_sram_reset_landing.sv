@@ -590,12 +590,98 @@ module tb_sram_reset_landing;
     else check_dump(0, kept);
   endtask
 
+  // After configuration the channels of s = 0 to 7 end dump 0, and a
+  // reacquisition early in dump 1 discards the last short integration of the
+  // others, so dump 0 never lands and buffer 0 keeps 16 marks. The restart's
+  // closing headers (first, last and lost) end dump 1 in every channel, and
+  // dump 2 must take the marks back and wait for its 32nd channel.
+  task automatic run_zero_unlanded();
+    int earlier;
+
+    start();
+    for (int index = 0; index < 16; index++) put_integration(0, order_u(index), 1'b1, 1'b1, 0);
+    repeat (6000) @(posedge clk_sram);
+    if (landed != 0) fail("dump 0 landed without its last 16 channels");
+    for (int index = 0; index < 32; index++) put(header_of(1, order_u(index), 1'b1, 1'b1, 1'b1));
+    wait_landed(1, 200.0e6);
+    if (landed != 1) fail("the closed dump 1 did not land");
+
+    earlier = landed;
+    for (int index = 0; index < 31; index++) put_integration(2, order_u(index), 1'b1, 1'b1, 2);
+    no_landing_yet(earlier, "dump 2");
+    put_integration(2, order_u(31), 1'b1, 1'b1, 2);
+    wait_landed(earlier + 1, 200.0e6);
+    if (landed != earlier + 1) fail("dump 2 did not land after its last channel");
+    else check_every_sum(2, '{2});
+  endtask
+
+  // Dump 1 has ended in every channel but u = 31, whose last short
+  // integration is in progress when a core reset empties the drain FIFO, as
+  // between the two controllers' landings. The reset abandons dump 1, so
+  // nothing may land before the new dump 0's 32nd channel.
+  task automatic run_core_busy();
+    int earlier;
+
+    start();
+    whole_dump(0, 0);
+    for (int index = 0; index < 31; index++) put_integration(1, order_u(index), 1'b1, 1'b1, 1);
+    put(header_of(1, order_u(31), 1'b1, 1'b1, 1'b0));
+    for (int product = 0; product < PRODUCTS / 2; product++) put(sum_word(1, order_u(31), product));
+    repeat (6000) @(posedge clk_sram);
+    if (landed != 1) fail("dump 1 landed without its last channel");
+    core_reset();
+
+    earlier = landed;
+    for (int index = 0; index < 31; index++) put_integration(0, order_u(index), 1'b1, 1'b1, 10);
+    no_landing_yet(earlier, "dump 0 or the abandoned dump 1");
+    put_integration(0, order_u(31), 1'b1, 1'b1, 10);
+    wait_landed(earlier + 1, 200.0e6);
+    if (landed != earlier + 1) fail($sformatf("%0d landings after the new dump 0, 1 expected", landed - earlier));
+    else check_every_sum(0, '{10});
+  endtask
+
+  // A core reset falls in u = 8's short integration of dump 0, and the new
+  // epoch's first header is a lost one of u = 8, which ends u = 8 in the new
+  // dump 0. That dump must land with its 32nd channel, u = 8 read as zeros.
+  task automatic run_core_lost_first();
+    bit kept [32];
+    int earlier;
+
+    start();
+    for (int index = 0; index < 16; index++) put_integration(0, order_u(index), 1'b1, 1'b1, 5);
+    put(header_of(0, CUT_U, 1'b1, 1'b1, 1'b0));
+    for (int product = 0; product < PRODUCTS / 2; product++) put(sum_word(5, CUT_U, product));
+    repeat (6000) @(posedge clk_sram);
+    if (landed != 0) fail("the abandoned dump 0 landed");
+    core_reset();
+
+    earlier = landed;
+    foreach (kept[u]) kept[u] = u != int'(CUT_U);
+    put(header(0, CUT_U, 1'b1));
+    for (int index = 0; index < 31; index++) begin
+      automatic logic [4:0] u = order_u(index);
+      if (u != CUT_U) begin
+        put(header(0, u, 1'b0));
+        put_sums(0, u);
+      end
+    end
+    no_landing_yet(earlier, "dump 0");
+    put(header(0, order_u(31), 1'b0));
+    put_sums(0, order_u(31));
+    wait_landed(earlier + 1, 200.0e6);
+    if (landed != earlier + 1) fail("dump 0 did not land after its last channel");
+    else check_dump(0, kept);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "lost_header";
     if (test inside {"lost_header", "copy", "orphan", "orphan_lost"}) run_test();
     else if (test == "lost_opening") run_lost_opening();
     else if (test == "short_zero") run_short_zero();
     else if (test inside {"core_zero", "core_zero_sram", "core_zero_late"}) run_core_zero();
+    else if (test == "zero_unlanded") run_zero_unlanded();
+    else if (test == "core_busy") run_core_busy();
+    else if (test == "core_lost_first") run_core_lost_first();
     else fail($sformatf("unknown test %s", test));
     if (errors == 0) $display("PASS sram_reset_landing_%s", test);
     $finish;
