@@ -760,11 +760,12 @@ yet is marked open.
        integration landed before its last channels ended it.
      - Each controller keeps a triplicated start flag that only the core
        reset sets, through per-copy reset chains, and the first header after
-       it starts dump 0. An SRAM reset inside such a dump 0 after its first
-       header still counts the old marks again (known issue 23).
+       it starts dump 0. While the flag is set, buffer 0's count is held at
+       zero and its ended marks are cleared, so the walk after an SRAM reset
+       in dump 0 counts only the new dump 0's marks.
      - ``core_reset_short_zero`` in ``make top-repair``, failing before;
-       ``sram_reset_landing_core_zero`` and ``_core_zero_sram`` in CI;
-       ``sram_reset_landing_core_zero_late`` failing, listed.
+       ``sram_reset_landing_core_zero``, ``_core_zero_sram`` and
+       ``_core_zero_late`` in CI, the last failing on cb598d5.
    * - DR-66
      - medium
      - Review of DR-64: a reacquisition in block ``B + 1`` of dump ``d + 1``
@@ -809,9 +810,14 @@ yet is marked open.
        set, and dump 2's headers clear the old marks without lowering the
        count, so buffer 0 reaches 32 ends early in dump 2 and lands while
        most of its channels still add.
-     - Open. Proposed: take the old marks per channel, or end ``old_marks``
-       at the first header of dump 2.
-     - None yet.
+     - Fixed. Buffer 0's marks are cleared while the start flag is set and
+       ``old_marks`` is gone, so a dump 0 that never lands keeps its marks
+       counted, and dump 2's opening headers take them back as for any
+       abandoned dump. Neither proposal was taken: a flag per channel costs
+       32 triplicated bits, and ending ``old_marks`` at dump 2 would leave
+       the walk after an SRAM reset counting the old marks.
+     - ``sram_reset_landing_zero_unlanded`` in CI, failing on cb598d5 (dump 2
+       landed at its 16th end).
    * - DR-71
      - serious
      - Review of DR-65: a core reset between the two controllers' landings of
@@ -820,9 +826,20 @@ yet is marked open.
        it and ends the channel there, so that controller lands the old dump
        or counts a phantom end in the new dump 0. The landing counts of the
        two controllers then differ.
-     - Open. Proposed: a core reset drops the short integration in progress
-       without ending its channel, as an SRAM reset does.
-     - None yet.
+     - Fixed for the landing. The start flag drops the short integration in
+       progress without ending its channel, so no header of the new epoch
+       cuts it and the abandoned dump never lands. The phantom end does not
+       occur in the RTL, because the cut came a frame before the header that
+       starts dump 0, and the start cleared the count after it. The landing
+       counts still differ by one, as they already did when the reset fell
+       before the last channel's header reached the controller. SRAM 0 stays
+       one ahead, which costs nothing while SRAM 0 lands first and loses a
+       later dump whose SRAM 0 landing an SRAM reset delays past SRAM 1's.
+       Open: the framer must drop the unpaired landing, for example by
+       clearing both counts when it starts the readout of a dump 0.
+     - ``sram_reset_landing_core_busy`` in CI, failing on cb598d5 (the
+       abandoned dump 1 landed at the new epoch's first header). The
+       unpaired landing has no test.
    * - DR-72
      - minor
      - Review of DR-64 and DR-65, gaps in the documents: whether block
@@ -844,9 +861,11 @@ yet is marked open.
        short integration, so the new dump 0 misses that channel's end and
        never lands. It needs ``RUN`` cleared about the reset or a missed
        drain deadline.
-     - Open. Proposed: the start flag keeps such a header from counting as
-       an abort.
-     - None yet.
+     - Fixed with DR-71. The start flag drops the short integration in
+       progress, so the lost header is taken as the first header of dump 0
+       and ends its channel there.
+     - ``sram_reset_landing_core_lost_first`` in CI, failing on cb598d5
+       (dump 0 never landed).
    * - DR-74
      - serious
      - Found by the datapath campaign on 87231a1 (run 3): one upset of an SRAM

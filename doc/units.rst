@@ -2057,15 +2057,30 @@ dump 0, so the controller takes the start from the core reset itself. Each
 copy of ``start_due`` (``u_start``, a ``tmr_reg``) is set by the core reset
 through a synchronizer of its own (``g_reset[i].u_core_chain``), and an SRAM
 reset leaves it alone. The first header taken after the core reset starts
-dump 0 and clears the flag. From there until buffer 0 lands, its count holds
-only the ends that came after the start (``old_marks``), and the headers clear
-the old marks without lowering it. This holds wherever the core reset fell: in
-dump 0, after its boundary before the first header of dump 1, or in a later
-dump. An SRAM reset between the core reset and the start leaves the flag set.
-An SRAM reset after the start clears ``old_marks``, and the walk counts every
-mark again, so a dump 0 shorter than one short integration can still land
-before all its channels have ended when an SRAM reset falls in it while marks
-of the abandoned dump are left in buffer 0.
+dump 0 and clears the flag. While the flag is set, buffer 0's count is held at
+zero and each copy clears the ended marks of every buffer 0 word it writes
+back. The write-backs reach every word within six frames, and the first header
+comes at least 1.31 ms after a core reset and 64 frames after an SRAM reset, so
+buffer 0 holds no mark of an abandoned dump when dump 0 starts, and its count
+and marks then hold only the new dump 0's ends. This holds wherever the core
+reset fell: in dump 0, after its boundary before the first header of dump 1,
+or in a later dump. It holds as well when an SRAM reset falls between the core
+reset and the start, or in dump 0 after the start, whose walk then counts only
+the new dump 0's marks. A dump 0 that never lands, for example after a
+reacquisition in the first blocks of dump 1, keeps its marks counted like any
+other dump, and the opening headers of dump 2 take them back.
+
+The core reset also empties the drain FIFO, so the short integration in
+progress at the reset gets no more sums. The flag drops it at once, without
+ending its channel and without changing its flag or counts, because the reset
+abandoned its dump, and the next header with ``first_of_dump`` in that buffer
+clears them as for any abandoned dump. No header of the new epoch can then
+cut the old short integration and end its channel, which would land the
+abandoned dump in one controller, nor take a lost header of the same channel
+and buffer as its abort (R4), which would lose that channel's end of dump 0.
+A controller that had landed the dump before the reset keeps that landing,
+and the other never lands it, so the two controllers' landing counts then
+differ by one (see the framer).
 
 An SRAM reset clears the flags and keeps the ended marks. The walk after the
 reset reads each table word, writes it back with its flags clear, and a cycle
@@ -2412,8 +2427,14 @@ seen holds, no landing is counted, and a copy drops the dumps that both
 controllers have landed. So a dump that landed before the reset is not read as
 landed again, one that lands during the reset is counted at its release, and a
 dump that one controller landed before the reset and the other during or after
-it is sent in full. The two counts never drift apart, so a readout never starts
-on one controller's landing alone.
+it is sent in full. The two counts drift apart only when a core reset falls
+between the two controllers' landings of a dump, which the controller that
+had not landed then never lands (see the SRAM controller's landed dumps).
+SRAM 0 lands first in every dump that ends normally, because channel 63 drains
+last, so it is SRAM 0's count that stays one ahead, and every later readout
+still starts after both controllers have landed its dump. Only an SRAM reset
+that delays SRAM 0's landing past SRAM 1's would then start a readout on SRAM
+1's landing alone, and that dump is answered stale and lost.
 
 The framer registers the record word and its decoder flags with the count
 stage in every cycle, and counts the flags for each packet that takes the

@@ -552,7 +552,8 @@ module tb_sram_reset_landing;
   //   core_zero_sram  an SRAM reset between the core reset and the first
   //                   header of the new dump 0
   //   core_zero_late  an SRAM reset after the new dump 0's fourth channel,
-  //                   which empties the four and counts the old marks again
+  //                   which empties the four, and whose walk must count the
+  //                   new marks alone
   localparam logic [4:0] CUT_U = 5'd8;
   localparam int LATE_ENDS = 4;
 
