@@ -2432,9 +2432,10 @@ between the two controllers' landings of a dump, which the controller that
 had not landed then never lands (see the SRAM controller's landed dumps).
 SRAM 0 lands first in every dump that ends normally, because channel 63 drains
 last, so it is SRAM 0's count that stays one ahead, and every later readout
-still starts after both controllers have landed its dump. Only an SRAM reset
-that delays SRAM 0's landing past SRAM 1's would then start a readout on SRAM
-1's landing alone, and that dump is answered stale and lost.
+still starts after both controllers have landed its dump. A dump whose SRAM
+0 landing comes after SRAM 1's, as after an SRAM reset that removes channel
+47's end from the FIFO, would then be started on SRAM 1's landing alone,
+answered stale and abandoned.
 
 The framer registers the record word and its decoder flags with the count
 stage in every cycle, and counts the flags for each packet that takes the

@@ -332,3 +332,63 @@ so their bits in the controller's `u_state` and `u_kept` above the removed
 field land one field off, and `u_start` and its chains are in no plan. No
 placement or routing was run, and neither were `make top-repair`, the other
 top-level scenarios nor the full `top_smoke`.
+
+## Core reset and buffer 0's ended marks
+
+Three review findings of the dump 0 start flag (DR-70, DR-71, DR-73) and the
+listed miss `sram_reset_landing_core_zero_late` had two causes in the SRAM
+controller. Buffer 0 kept the ended marks of the dump that the core reset
+abandoned, and one flag, `old_marks`, kept the count from seeing them from the
+start until buffer 0 landed. A dump 0 that never landed left the flag set, so
+dump 2's opening headers cleared dump 0's counted marks without lowering the
+count, and an SRAM reset in dump 0 cleared the flag and let the walk count the
+old marks again. And the short integration in progress at the core reset
+stayed open. The new epoch's first header cut it and ended its channel, which
+landed the abandoned dump in a controller that had not yet landed it, or, as a
+lost header of the same channel and buffer, was taken as its abort, so that
+neither the start nor the channel's end of dump 0 was seen.
+
+Now, while the start flag is set (from the core reset to the first header of
+the new epoch), each copy drops the short integration in progress without
+ending its channel, holds `ended0` at zero and clears the ended marks of every
+buffer 0 word it writes back, and `old_marks` is gone (66afd81). The order of
+table accesses is unchanged, so the protocol models were not run again.
+
+| Test (unit, tb_sram_reset_landing) | cb598d5 | 66afd81 |
+|---|---|---|
+| `_core_zero_late` | `FAIL at 1495.390 us: dump 0 landed by its 31st channel` | pass |
+| `_zero_unlanded` (DR-70) | dump 2 lands at 971.549 us, its 16th end; `FAIL at 1433.019 us: dump 2 landed by its 31st channel` | pass |
+| `_core_busy` (DR-71) | the abandoned dump 1 lands at 1835.318 us, 4 us after the core reset; `FAIL at 2736.823 us: dump 0 or the abandoned dump 1 landed by its 31st channel` | pass |
+| `_core_lost_first` (DR-73) | `FAIL at 1639.727 us: dump 0 did not land after its last channel` | pass |
+
+The three new tests are reproducers written with the fix, not the findings'
+acceptance tests, which are written apart from it. The runs on cb598d5 built
+its controller into the same testbench through `UNIT_PLANT_FROM`.
+
+The phantom end of DR-71 was not found: on cb598d5 the cut comes a frame
+before the header that starts dump 0, and the start cleared the count after
+it. What DR-71 leaves is the other controller's landing. When the reset falls
+between the two controllers' landings of a dump, the one that landed keeps its
+landing and the other never lands the dump, as already on cb598d5 when the
+reset came before the last channel's header reached it. The framer's counts of
+landed dumps then stay one apart, SRAM 0 ahead. That is left open in the
+framer.
+
+| `make fit` | cb598d5 | 66afd81 |
+|---|---|---|
+| TRELLIS_COMB | 74,396 | 74,476 |
+| TRELLIS_FF | 59,539 | 59,533 |
+
+The same clearing taken into the register of the read word instead of the
+write data packed to 74,523 TRELLIS_COMB and was dropped. The difference of a
+few dozen cells between two forms of one function is of the order of the
+synthesis' own variation on the flattened top.
+
+On 66afd81 `make lint` is clean, and `make unit` passes 91 tests and fails
+only its seven listed misses; the SRAM controller's builds were run again on
+the final form after the trial above. `make fourstate` passes, `make
+check-tmr` finds 251 triplicated registers in 753 copies (8,346 flip-flops,
+six fewer without `old_marks`) and no block sharing state, and `make
+sram-equiv SRAM_EQUIV_REF=cb598d5` passes its three seeds, which have no core
+reset. `top-first-top_smoke` passes, its two packets equal to the model's
+(7.10 ms in 7.0 min).
