@@ -392,3 +392,15 @@ six fewer without `old_marks`) and no block sharing state, and `make
 sram-equiv SRAM_EQUIV_REF=cb598d5` passes its three seeds, which have no core
 reset. `top-first-top_smoke` passes, its two packets equal to the model's
 (7.10 ms in 7.0 min).
+
+At the top level on 66afd81, `core_reset_short_zero` passes with 65 of 65
+packets equal (33.01 ms in 40.5 min), both landings at the times of 87231a1,
+and `readout_core_reset` passes, 3 of 3 packets compared (9.43 ms in 9.9 min).
+`make model-test` passes its 185 tests on the unchanged model.
+
+```
+core_reset_short_zero:
+  landing check: sram0 buffer 0 landed at 4860.828 us, 2.767 us after channel 47 ended it
+  landing check: sram1 buffer 0 landed at 4877.872 us, 2.767 us after channel 63 ended it
+  check: 65 packets compared of 65 expected and 65 received, 0 differ
+```
