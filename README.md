@@ -382,9 +382,9 @@ name no commit are from this run.
       between a header that finds a channel's end missing and the mark it sets
       loses that end, and the dump never lands. Dump 65,536 and every 65,536th
       after it is taken for dump 0, so a reset while the dump before it lands
-      can lose that dump. The channel table is written in the cycle a reset begins from state
-      that the reset clears asynchronously, so such a reset can change an
-      ended mark; how often is not known.
+      can lose that dump. The channel table is written in the cycle a reset
+      begins from state that the reset clears asynchronously, so such a reset
+      can change an ended mark; how often is not known.
     - With `RUN` clear the scrubber counts no errors in a buffer that no short
       integration has written since configuration, and counts every error in
       one that has, words never written included.
