@@ -179,7 +179,8 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   sram_reset_landing_orphan_lost sram_reset_landing_lost_opening sram_reset_landing_short_zero sram_reset_landing_core_zero \
   sram_reset_landing_core_zero_sram sram_reset_landing_core_zero_late sram_reset_landing_zero_unlanded \
   sram_reset_landing_core_busy sram_reset_landing_core_lost_first framer_record_upset \
-  framer_record_upset_use restore_start_random lane_outage_relock framer_landing_split framer_packet_idle
+  framer_record_upset_use restore_start_random lane_outage_relock framer_landing_split framer_landing_unpaired \
+  framer_packet_idle
 
 UNIT_BUILD_lane_outage_relock := lane_outage
 UNIT_ARGS_lane_outage_relock := +scenario=$(CURDIR)/tests/cases/lane_outage.txt +name=lane_outage_relock
@@ -199,6 +200,8 @@ UNIT_BUILD_sram_readout_resets := sram_readout
 UNIT_BUILD_framer_link_reset := framer_reset
 UNIT_BUILD_framer_landing_split := framer_landing
 UNIT_ARGS_framer_landing_split := +test=split
+UNIT_BUILD_framer_landing_unpaired := framer_landing
+UNIT_ARGS_framer_landing_unpaired := +test=unpaired
 UNIT_BUILD_framer_packet_idle := framer_landing
 UNIT_ARGS_framer_packet_idle := +test=idle
 UNIT_BUILD_drain_lane_idle_headers := drain_lane

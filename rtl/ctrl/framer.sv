@@ -445,6 +445,14 @@ module framer
       landed_next.seen = rst_n[i] ? landed.sync : landed.seen;
       landed_next.pending0 = landed.pending0 + {1'b0, ready_edge[0]} - {1'b0, ready_drop};
       landed_next.pending1 = landed.pending1 + {1'b0, ready_edge[1]} - {1'b0, ready_drop};
+
+      // A core reset between the controllers' landings of a dump leaves one
+      // landing that the other controller never matches. The first dump after
+      // a start therefore takes every landing counted before it.
+      if (ready_drop && record_from_start) begin
+        landed_next.pending0 = {1'b0, ready_edge[0]};
+        landed_next.pending1 = {1'b0, ready_edge[1]};
+      end
       ready_d[i] = landed_next;
 
       // read requests run ahead of the bytes

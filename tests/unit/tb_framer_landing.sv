@@ -18,6 +18,7 @@ module tb_framer_landing;
   logic [2:0]  rst_n = '0;
   logic [1:0]  dump_ready_toggle = '0;
   logic [1:0]  passes = 2'd1;
+  logic        from_start = 1'b0;
   logic        sending, status_done;
   logic [7:0]  symbol;
   logic        symbol_k, symbol_strobe;
@@ -47,7 +48,7 @@ module tb_framer_landing;
   framer u_dut (
     .clk_ctrl, .rst_n, .link_enable(1'b1),
     .record_dump(32'd7), .record_spectrum(48'h0), .record_length(16'd24), .record_flags(8'h0),
-    .record_passes(passes), .record_from_start(1'b0), .record_start_spectrum(48'h0),
+    .record_passes(passes), .record_from_start(from_start), .record_start_spectrum(48'h0),
     .record_address, .record_data(64'h0),
     .dump_ready_toggle, .sram_abort(1'b0), .count_address(), .count_word(zero_counts),
     .req_valid, .req_ready(req_none), .req_data, .resp_valid(resp_none), .resp_ready, .resp_data(resp_zero),
@@ -190,6 +191,22 @@ module tb_framer_landing;
     $display("split landings: %0d packets", packets);
   endtask
 
+  // A core reset falls between the two controllers' landings of a dump, so
+  // SRAM 0's landing is never matched. The readout of the first dump after
+  // the start must take it, so that a later dump that SRAM 0 lands last is
+  // sent only once both controllers have landed it.
+  task automatic unpaired_tests();
+    land(0);
+    expect_idle(2000, "SRAM 0 alone before the core reset");
+    from_start = 1'b1;
+    land(0);
+    land(1);
+    expect_dump("the first dump after the start");
+    from_start = 1'b0;
+    expect_in_step("after the first dump");
+    $display("unpaired landing: %0d packets", packets);
+  endtask
+
   // Two passes of two dumps, the second landing while the first is sent, so
   // the packets run back to back within a pass, between passes and between dumps.
   task automatic idle_tests();
@@ -215,7 +232,8 @@ module tb_framer_landing;
     string test;
     string name;
     if (!$value$plusargs("test=%s", test)) test = "split";
-    name = test == "idle" ? "framer_packet_idle" : "framer_landing_split";
+    name = test == "idle" ? "framer_packet_idle" : test == "unpaired" ? "framer_landing_unpaired"
+         : "framer_landing_split";
     repeat (3) @(posedge clk_ctrl);
     #1;
     rst_n = '1;
@@ -224,6 +242,7 @@ module tb_framer_landing;
     case (test)
       "split": split_tests();
       "idle": idle_tests();
+      "unpaired": unpaired_tests();
       default: $fatal(1, "unknown test %s", test);
     endcase
 
