@@ -826,20 +826,20 @@ yet is marked open.
        it and ends the channel there, so that controller lands the old dump
        or counts a phantom end in the new dump 0. The landing counts of the
        two controllers then differ.
-     - Fixed for the landing. The start flag drops the short integration in
-       progress without ending its channel, so no header of the new epoch
-       cuts it and the abandoned dump never lands. The phantom end does not
-       occur in the RTL, because the cut came a frame before the header that
-       starts dump 0, and the start cleared the count after it. The landing
-       counts still differ by one, as they already did when the reset fell
-       before the last channel's header reached the controller. SRAM 0 stays
-       one ahead, which costs nothing while SRAM 0 lands first and loses a
-       later dump whose SRAM 0 landing an SRAM reset delays past SRAM 1's.
-       Open: the framer must drop the unpaired landing, for example by
-       clearing both counts when it starts the readout of a dump 0.
+     - Fixed. The start flag drops the short integration in progress
+       without ending its channel, so no header of the new epoch cuts it and
+       the abandoned dump, whose record the core reset cleared, never lands
+       and is never read out. The phantom end does not occur in the RTL,
+       because the cut came a frame before the header that starts dump 0,
+       and the start cleared the count after it. The controller that had
+       landed keeps its landing, as it already did when the reset fell
+       before the last channel's header reached the other, and the framer's
+       readout of the first dump after a start takes every landing counted
+       before it, which pairs the counts again.
      - ``sram_reset_landing_core_busy`` in CI, failing on cb598d5 (the
-       abandoned dump 1 landed at the new epoch's first header). The
-       unpaired landing has no test.
+       abandoned dump 1 landed at the new epoch's first header);
+       ``framer_landing_unpaired`` in CI, failing on cb598d5's framer (a
+       later dump sent with only one controller landed).
    * - DR-72
      - minor
      - Review of DR-64 and DR-65, gaps in the documents: whether block

@@ -836,6 +836,15 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - resets
      - CI
      - passing on 9d27bea; failed on 644cfc8 (the split dump is never sent)
+   * - ``framer_landing_unpaired``
+     - SRAM 0 lands a dump alone, as before a core reset between the two
+       landings. Both then land the first dump after the start, which is sent,
+       and of two later dumps, each must be sent only once both controllers
+       have landed it, SRAM 1 landing first in the second.
+     - resets
+     - CI
+     - passing; failed on cb598d5's framer (``after the first dump, then SRAM
+       1 alone: the framer sends with only one controller landed``)
    * - ``framer_packet_idle``
      - Two dumps of two passes, back to back. All 259 gaps between packets
        carry a K28.5.

@@ -2079,8 +2079,9 @@ cut the old short integration and end its channel, which would land the
 abandoned dump in one controller, nor take a lost header of the same channel
 and buffer as its abort (R4), which would lose that channel's end of dump 0.
 A controller that had landed the dump before the reset keeps that landing,
-and the other never lands it, so the two controllers' landing counts then
-differ by one (see the framer).
+and the other never lands it, so the two controllers' landing counts differ
+by one until the framer starts the readout of the new dump 0 (see the
+framer).
 
 An SRAM reset clears the flags and keeps the ended marks. The walk after the
 reset reads each table word, writes it back with its flags clear, and a cycle
@@ -2429,13 +2430,12 @@ landed again, one that lands during the reset is counted at its release, and a
 dump that one controller landed before the reset and the other during or after
 it is sent in full. The two counts drift apart only when a core reset falls
 between the two controllers' landings of a dump, which the controller that
-had not landed then never lands (see the SRAM controller's landed dumps).
-SRAM 0 lands first in every dump that ends normally, because channel 63 drains
-last, so it is SRAM 0's count that stays one ahead, and every later readout
-still starts after both controllers have landed its dump. A dump whose SRAM
-0 landing comes after SRAM 1's, as after an SRAM reset that removes channel
-47's end from the FIFO, would then be started on SRAM 1's landing alone,
-answered stale and abandoned.
+had not landed then never lands (see the SRAM controller's landed dumps). The
+readout of the first dump after a start (``record_from_start``) therefore
+takes every landing counted before it, and the counts are paired again from
+then on. Until then SRAM 0, which lands first in every dump that ends
+normally because channel 63 drains last, is one landing ahead, and the
+readout of the new dump 0 still waits for SRAM 1's landing of it.
 
 The framer registers the record word and its decoder flags with the count
 stage in every cycle, and counts the flags for each packet that takes the

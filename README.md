@@ -100,7 +100,7 @@ this section.
 | Bit-exact reference model and its tests | met | `make model-test`, 185 tests pass on 29ae28c in CI, the dump lengths after a change of M included; the model refuses a reacquisition, so the dumps after one are not compared (known issue 23) |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
-| Unit tests written from the documents | partly | 87 pass on 29ae28c in CI (87231a1's RTL), the acceptance tests of the repairs included (`sequencer_restart_hold`, `sram_reset_landing_core_zero` and `_core_zero_sram` added), and seven are kept as listed misses: six review tests of the held-count store and the framer and `framer_record_upset` (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20); `sram_reset_landing_core_zero_late` passes since 66afd81 and left the list, and three SRAM controller tests of DR-70, DR-71 and DR-73 were added, failing on cb598d5 |
+| Unit tests written from the documents | partly | 87 pass on 29ae28c in CI (87231a1's RTL), the acceptance tests of the repairs included (`sequencer_restart_hold`, `sram_reset_landing_core_zero` and `_core_zero_sram` added), and seven are kept as listed misses: six review tests of the held-count store and the framer and `framer_record_upset` (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20); `sram_reset_landing_core_zero_late` passes since 66afd81 and left the list, and three SRAM controller tests and a framer test of DR-70, DR-71 and DR-73 were added, failing on cb598d5 |
 | Top-level testbench bit-exact against the model in CI | partly | `top_smoke` passes with 260 of 260 packets on 87231a1 (125.33 ms in 172 minutes); the repairs' acceptance tests (`make top-repair`): `reacquire_readout` and `reacquire_readout_late` pass with 130 of 130 packets on 87231a1 and `core_reset_short_zero` with 65 of 65 on 87231a1, each having failed on 01d89c2, and `top_reset_core` passes with 195 of 195 on the start-flag branch (569ec64); `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
@@ -137,8 +137,8 @@ named cases, `netlist-models` and `netlist-rams`, the planted bugs caught, the
 four-state run and the first packets of `top_smoke` passing. A CI run of
 75c1f5e, with the fault plans made again, ended the same in 1,222 s. Later
 commits change documents and run records only, but for the SRAM controller's
-handling of a core reset (66afd81, DR-70, DR-71 and DR-73). Rows above that
-name no commit are from this run.
+and the framer's handling of a core reset (66afd81 and de2d5ee, DR-70, DR-71
+and DR-73). Rows above that name no commit are from this run.
 
 ## Known issues
 
@@ -422,17 +422,16 @@ name no commit are from this run.
       B + 18 after its boundary, a block after the specification's bound.
     - A review of the reacquisition hold (DR-64) and of the core reset's
       start of dump 0 (DR-65) by concrete cases found seven faults and gaps,
-      and the repair of DR-65 found one more (DR-73). DR-70 and DR-73 and
-      the landing of an abandoned dump in DR-71 are mended (66afd81), the
-      others are not yet mended or tested (DR-66 to DR-69, DR-72): closing
+      and the repair of DR-65 found one more (DR-73). DR-70, DR-71 and
+      DR-73 are mended (66afd81, de2d5ee), the others are not yet mended or tested (DR-66 to DR-69, DR-72): closing
       headers of an unheld restart shorten the readout window of the dump
       before at the test limits, an SRAM reset before a late reacquisition
       or a core reset during a hold loses a dump, and the held dump's buffer
-      goes unscrubbed during a hold. A core reset between the two
-      controllers' landings of a dump still leaves their landing counts one
-      apart, SRAM 0 ahead, which loses a later dump only if an SRAM reset
-      delays SRAM 0's landing of it past SRAM 1's (DR-71, open in the
-      framer).
+      goes unscrubbed during a hold. After a core reset between the two
+      controllers' landings of a dump the framer pairs their landing counts
+      again at the readout of the new dump 0, so if SRAM 1 lands that dump 0
+      before SRAM 0, as only a further SRAM reset can make it, that readout
+      starts early and is abandoned and the counts stay one apart (DR-71).
     - In the first cycle of a free-running timebase's block 0 a frame for
       block 0 is refused and one for block 2 is taken as writable, which only
       a lane that numbers its frames near block 0 can meet. A `LANE_ENABLE`
