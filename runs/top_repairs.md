@@ -404,3 +404,28 @@ core_reset_short_zero:
   landing check: sram1 buffer 0 landed at 4877.872 us, 2.767 us after channel 63 ended it
   check: 65 packets compared of 65 expected and 65 received, 0 differ
 ```
+
+### The framer's pairing of the landings
+
+With the controller fixed, a core reset between the two controllers' landings
+of a dump leaves SRAM 0's landing unmatched, since SRAM 1 no longer lands the
+abandoned dump at the cut. On cb598d5 the same happened when the reset fell
+before SRAM 1 had taken its last channel's header, and where SRAM 1 did land
+the dump, the framer then read it out with the record the core reset had
+cleared. The framer's two counts of landed dumps then stayed one apart, and a
+later dump that SRAM 0 landed last would be started on SRAM 1's landing alone.
+The readout of the first dump after a start (`record_from_start`) now takes
+every landing counted before it (de2d5ee).
+
+| Test (unit) | cb598d5's framer | de2d5ee |
+|---|---|---|
+| `framer_landing_unpaired` | `FAIL 56272171000: after the first dump, then SRAM 1 alone: the framer sends with only one controller landed` | pass, 195 packets |
+| `framer_landing_split`, `framer_packet_idle`, `framer_packets`, `framer_count_flips`, `framer_count_double`, `framer_link_reset`, `framer_record_upset_use` | pass | pass |
+| `framer_summed_upset`, `framer_valid_upset`, `framer_record_upset` | fail, listed | fail, listed |
+
+The pairing fails again if SRAM 1 lands the new dump 0 before SRAM 0, which
+needs a further SRAM reset to delay SRAM 0. The acceptance tests of DR-71
+written apart from the fix expect both controllers to report the same number
+of landed dumps; in the case where SRAM 1 is in its last channel at the reset
+they passed on cb598d5, because SRAM 1 landed the abandoned dump, and they
+fail on this branch, where it does not.
