@@ -374,15 +374,17 @@ reset came before the last channel's header reached it. The framer's counts of
 landed dumps then stay one apart, SRAM 0 ahead. That is left open in the
 framer.
 
-| `make fit` | cb598d5 | 66afd81 |
-|---|---|---|
-| TRELLIS_COMB | 74,396 | 74,476 |
-| TRELLIS_FF | 59,539 | 59,533 |
+| `make fit` | cb598d5 | 66afd81 | e4ba012 (with the framer's pairing) |
+|---|---|---|---|
+| TRELLIS_COMB | 74,396 | 74,476 | 74,572 |
+| TRELLIS_FF | 59,539 | 59,533 | 59,533 |
 
 The same clearing taken into the register of the read word instead of the
 write data packed to 74,523 TRELLIS_COMB and was dropped. The difference of a
 few dozen cells between two forms of one function is of the order of the
-synthesis' own variation on the flattened top.
+synthesis' own variation on the flattened top, and the framer's pairing, about
+a dozen LUTs as written, packed 96 cells larger. `make check-tmr` passes on
+e4ba012 as on 66afd81.
 
 On 66afd81 `make lint` is clean, and `make unit` passes 91 tests and fails
 only its seven listed misses; the SRAM controller's builds were run again on
