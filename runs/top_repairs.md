@@ -426,8 +426,22 @@ every landing counted before it (de2d5ee).
 | `framer_summed_upset`, `framer_valid_upset`, `framer_record_upset` | fail, listed | fail, listed |
 
 The pairing fails again if SRAM 1 lands the new dump 0 before SRAM 0, which
-needs a further SRAM reset to delay SRAM 0. The acceptance tests of DR-71
-written apart from the fix expect both controllers to report the same number
-of landed dumps; in the case where SRAM 1 is in its last channel at the reset
-they passed on cb598d5, because SRAM 1 landed the abandoned dump, and they
-fail on this branch, where it does not.
+needs a further SRAM reset to delay SRAM 0.
+
+The acceptance tests of DR-70, DR-71 and DR-73 written apart from the fix
+(325ae06) were run from scratch copies on 66afd81's controller.
+`sram_reset_landing_reacquire_zero` and `sram_reset_landing_core_cut_lost`
+pass. The three runs of `sram_core_landing` fail only their comparison of the
+two controllers' landing counts, the new dump 0 landing in both at its 32nd
+end with its sums and counts:
+
+```
+split:        FAIL at 10617.880 us: the controllers report 4 and 3 landed dumps
+split_odd:    FAIL at 9735.860 us: the controllers report 3 and 2 landed dumps
+split_queued: FAIL at 10617.880 us: the controllers report 4 and 3 landed dumps
+```
+
+That check asks the controllers for what the framer now provides. With SRAM
+1 in its last channel at the reset, `_split` and `_split_odd` passed on
+cb598d5 only because SRAM 1 landed the abandoned dump, which the framer then
+read out with the cleared record.
