@@ -449,14 +449,17 @@ read out with the cleared record.
 On e4ba012, with the framer's pairing, `make lint` is clean, `make unit`
 passes 92 tests and fails only its seven listed misses, `make fourstate`
 passes and `top-first-top_smoke` passes, its two packets equal to the model's
-(7.10 ms in 6.7 min). `top_repair_timebase_core` passes on 66afd81's RTL by
-the testbench's checks (11.31 ms in 12.5 min).
+(7.10 ms in 6.7 min). On 66afd81's RTL `top_repair_timebase_core` passes by
+the testbench's checks (11.31 ms in 12.5 min), and `top_reset_core` passes
+with 195 of 195 packets equal, start blocks 3815 and 4646 (128.69 ms in 152.3
+min).
 
 Not run: `make model`, since the order of table accesses did not change (and
 rumur is not installed on this machine); place and route; the netlist smoke
 run; the fault campaigns, whose plans were not drawn again, so their bits in
 the controller's `u_state` above the removed `old_marks` land one field off;
-the full `top_smoke`, the other full-length scenarios and the rest of `make
-top-repair`. No top-level scenario drives a core reset between the two
+the full `top_smoke`, the other full-length scenarios, the rest of `make
+top-repair`, and any top-level run with the framer's pairing beyond the first
+packets of `top_smoke`. No top-level scenario drives a core reset between the two
 controllers' landings, which the model refuses as a reset within three blocks
 of a dump becoming ready.
