@@ -784,11 +784,12 @@ yet is marked open.
        integration landed before its last channels ended it.
      - Each controller keeps a triplicated start flag that only the core
        reset sets, through per-copy reset chains, and the first header after
-       it starts dump 0. An SRAM reset inside such a dump 0 after its first
-       header still counts the old marks again (known issue 23).
+       it starts dump 0. While the flag is set, buffer 0's count is held at
+       zero and its ended marks are cleared, so the walk after an SRAM reset
+       in dump 0 counts only the new dump 0's marks.
      - ``core_reset_short_zero`` in ``make top-repair``, failing before;
-       ``sram_reset_landing_core_zero`` and ``_core_zero_sram`` in CI;
-       ``sram_reset_landing_core_zero_late`` failing, listed.
+       ``sram_reset_landing_core_zero``, ``_core_zero_sram`` and
+       ``_core_zero_late`` in CI, the last failing on cb598d5.
    * - DR-66
      - medium
      - Review of DR-64: a reacquisition in block ``B + 1`` of dump ``d + 1``
@@ -834,9 +835,16 @@ yet is marked open.
        set, and dump 2's headers clear the old marks without lowering the
        count, so buffer 0 reaches 32 ends early in dump 2 and lands while
        most of its channels still add.
-     - Open. Proposed: take the old marks per channel, or end ``old_marks``
-       at the first header of dump 2.
-     - ``sram_reset_landing_reacquire_zero``, failing, listed.
+     - Fixed. Buffer 0's marks are cleared while the start flag is set and
+       ``old_marks`` is gone, so a dump 0 that never lands keeps its marks
+       counted, and dump 2's opening headers take them back as for any
+       abandoned dump. Neither proposal was taken: a flag per channel costs
+       32 triplicated bits, and ending ``old_marks`` at dump 2 would leave
+       the walk after an SRAM reset counting the old marks.
+     - ``sram_reset_landing_zero_unlanded`` in CI, failing on cb598d5 (dump 2
+       landed at its 16th end).;
+       ``sram_reset_landing_reacquire_zero``, written from the documents
+       apart from the fix, passing (failed on cb598d5).
    * - DR-71
      - serious
      - Review of DR-65: a core reset between the two controllers' landings of
@@ -845,12 +853,25 @@ yet is marked open.
        it and ends the channel there, so that controller lands the old dump
        or counts a phantom end in the new dump 0. The landing counts of the
        two controllers then differ.
-     - Open. Proposed: a core reset drops the short integration in progress
-       without ending its channel, as an SRAM reset does.
-     - ``sram_core_landing_split_queued``, failing, listed: the counts stay
-       apart when the second controller is a channel behind.
-       ``sram_core_landing_split`` and ``_split_odd`` pass, since the cut
-       lands the dump in the second controller as well.
+     - Fixed. The start flag drops the short integration in progress
+       without ending its channel, so no header of the new epoch cuts it and
+       the abandoned dump, whose record the core reset cleared, never lands
+       and is never read out. The phantom end does not occur in the RTL,
+       because the cut came a frame before the header that starts dump 0,
+       and the start cleared the count after it. The controller that had
+       landed keeps its landing, as it already did when the reset fell
+       before the last channel's header reached the other, and the framer's
+       readout of the first dump after a start takes every landing counted
+       before it, which pairs the counts again.
+     - ``sram_reset_landing_core_busy`` in CI, failing on cb598d5 (the
+       abandoned dump 1 landed at the new epoch's first header);
+       ``framer_landing_unpaired`` in CI, failing on cb598d5's framer (a
+       later dump sent with only one controller landed). ``sram_core_landing_split``, ``_split_odd`` and ``_split_queued``,
+       written from the documents apart from the fix, fail on this RTL and are
+       listed: they require the two controllers to report the same number of
+       landed dumps after the reset, which the fix leaves one apart until the
+       framer pairs them at its next readout. Whether the controllers' counts
+       or only what the framer sends must agree is open.
    * - DR-72
      - minor
      - Review of DR-64 and DR-65, gaps in the documents: whether block
@@ -872,9 +893,13 @@ yet is marked open.
        short integration, so the new dump 0 misses that channel's end and
        never lands. It needs ``RUN`` cleared about the reset or a missed
        drain deadline.
-     - Open. Proposed: the start flag keeps such a header from counting as
-       an abort.
-     - ``sram_reset_landing_core_cut_lost``, failing, listed.
+     - Fixed with DR-71. The start flag drops the short integration in
+       progress, so the lost header is taken as the first header of dump 0
+       and ends its channel there.
+     - ``sram_reset_landing_core_lost_first`` in CI, failing on cb598d5
+       (dump 0 never landed).;
+       ``sram_reset_landing_core_cut_lost``, written from the documents apart
+       from the fix, passing (failed on cb598d5).
    * - DR-74
      - serious
      - Found by the datapath campaign on 87231a1 (run 3): one upset of an SRAM

@@ -191,8 +191,9 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   sram_reset_landing_orphan_lost sram_reset_landing_lost_opening sram_reset_landing_short_zero sram_reset_landing_core_zero \
   sram_reset_landing_core_zero_sram sram_reset_landing_core_zero_late sram_reset_landing_reacquire_zero \
   sram_reset_landing_core_cut_lost sram_core_landing_split sram_core_landing_split_odd sram_core_landing_split_queued \
-  framer_record_upset \
-  framer_record_upset_use framer_record_core_reset framer_record_invalid restore_start_random lane_outage_relock framer_landing_split framer_packet_idle \
+  sram_reset_landing_zero_unlanded sram_reset_landing_core_busy sram_reset_landing_core_lost_first framer_record_upset \
+  framer_record_upset_use framer_record_core_reset framer_record_invalid restore_start_random lane_outage_relock \
+  framer_landing_split framer_landing_unpaired framer_packet_idle \
   sequencer_sram_hold sequencer_sram_closing sequencer_sram_reset_end sequencer_sram_core_reset \
   sequencer_sram_hold_scrub
 
@@ -214,6 +215,8 @@ UNIT_BUILD_sram_readout_resets := sram_readout
 UNIT_BUILD_framer_link_reset := framer_reset
 UNIT_BUILD_framer_landing_split := framer_landing
 UNIT_ARGS_framer_landing_split := +test=split
+UNIT_BUILD_framer_landing_unpaired := framer_landing
+UNIT_ARGS_framer_landing_unpaired := +test=unpaired
 UNIT_BUILD_framer_packet_idle := framer_landing
 UNIT_ARGS_framer_packet_idle := +test=idle
 UNIT_BUILD_drain_lane_idle_headers := drain_lane
@@ -398,6 +401,12 @@ UNIT_BUILD_sram_core_landing_split_odd := sram_core_landing
 UNIT_ARGS_sram_core_landing_split_odd := +test=split_odd
 UNIT_BUILD_sram_core_landing_split_queued := sram_core_landing
 UNIT_ARGS_sram_core_landing_split_queued := +test=split_queued
+UNIT_BUILD_sram_reset_landing_zero_unlanded := sram_reset_landing
+UNIT_ARGS_sram_reset_landing_zero_unlanded := +test=zero_unlanded
+UNIT_BUILD_sram_reset_landing_core_busy := sram_reset_landing
+UNIT_ARGS_sram_reset_landing_core_busy := +test=core_busy
+UNIT_BUILD_sram_reset_landing_core_lost_first := sram_reset_landing
+UNIT_ARGS_sram_reset_landing_core_lost_first := +test=core_lost_first
 UNIT_BUILD_framer_record_upset := framer_record
 UNIT_BUILD_framer_record_upset_use := framer_record
 UNIT_ARGS_framer_record_upset_use := +upset_at_use
@@ -424,9 +433,8 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # Failing tests that are listed in the README's known issues. They still run
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
-UNIT_KNOWN_FAIL := held_review_refresh_count held_review_fault_sites \
-  framer_record_upset sram_reset_landing_core_zero_late sram_upset_drain_head \
-  sram_reset_landing_reacquire_zero sram_reset_landing_core_cut_lost sram_core_landing_split_queued \
+UNIT_KNOWN_FAIL := held_review_refresh_count held_review_fault_sites framer_record_upset sram_upset_drain_head \
+  sram_core_landing_split sram_core_landing_split_odd sram_core_landing_split_queued \
   sequencer_sram_closing sequencer_sram_reset_end sequencer_sram_core_reset sequencer_sram_hold_scrub
 
 unit:

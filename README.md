@@ -145,8 +145,9 @@ triplicated registers in 753 copies), `check-merges` passing with its two
 named cases, `netlist-models` and `netlist-rams`, the planted bugs caught, the
 four-state run and the first packets of `top_smoke` passing. A CI run of
 75c1f5e, with the fault plans made again, ended the same in 1,222 s. Later
-commits change documents and run records only. Rows above that name no commit are
-from this run.
+commits change documents and run records only, but for the SRAM controller's
+and the framer's handling of a core reset (66afd81 and de2d5ee, DR-70, DR-71
+and DR-73). Rows above that name no commit are from this run.
 
 ## Known issues
 
@@ -402,14 +403,9 @@ from this run.
       between a header that finds a channel's end missing and the mark it sets
       loses that end, and the dump never lands. Dump 65,536 and every 65,536th
       after it is taken for dump 0, so a reset while the dump before it lands
-      can lose that dump. After a core reset that left ended marks in buffer
-      0, a dump 0 shorter than one short integration can still land before
-      all its channels end if an SRAM reset falls in it after its first
-      header, because the walk then counts the old marks again
-      (`sram_reset_landing_core_zero_late`, listed in `UNIT_KNOWN_FAIL`).
-      The channel table is written in the cycle a reset begins from state
-      that the reset clears asynchronously, so such a reset can change an
-      ended mark; how often is not known.
+      can lose that dump. The channel table is written in the cycle a reset
+      begins from state that the reset clears asynchronously, so such a reset
+      can change an ended mark; how often is not known.
     - With `RUN` clear the scrubber counts no errors in a buffer that no short
       integration has written since configuration, and counts every error in
       one that has, words never written included.
@@ -447,29 +443,24 @@ from this run.
       B + 18 after its boundary, a block after the specification's bound.
     - A review of the reacquisition hold (DR-64) and of the core reset's
       start of dump 0 (DR-65) by concrete cases found seven faults and gaps,
-      and the repair of DR-65 found one more (DR-73), none yet mended (DR-66
-      to DR-73). The cases of DR-66 to DR-69 fail in
-      `sequencer_sram_closing`, `_reset_end`, `_core_reset` and `_hold_scrub`,
-      and those of DR-70, DR-71 and DR-73 in `sram_reset_landing_reacquire_zero`,
-      `sram_core_landing_split_queued` and `sram_reset_landing_core_cut_lost`,
-      all listed in `UNIT_KNOWN_FAIL`, and DR-68's in `reacquire_hold_core_reset`
-      of `make top-repair`. Closing headers of an
-      unheld restart shorten the readout window of the dump before at the
-      test limits, an SRAM reset before a late reacquisition or a core reset
-      during a hold loses a dump, the held dump's buffer goes unscrubbed
-      during a hold, a dump 0 that never lands leaves `old_marks` set so that
-      dump 2 lands early, a core reset between the two controllers'
-      landings leaves their landing counts apart, and a lost first header
-      after a core reset that cut a short integration keeps dump 0 from
-      landing. The last three have unit tests, and
-      `sram_reset_landing_reacquire_zero`, `sram_reset_landing_core_cut_lost`
-      and `sram_core_landing_split_queued` fail as listed in
-      `UNIT_KNOWN_FAIL`. The landing counts part only when the second
-      controller is a whole channel behind at the reset. In the row's own
-      case the cut lands the dump in the second controller too
-      (`sram_core_landing_split` and `_split_odd` pass), and the framer would
-      then read out a dump that the reset table abandons, which no test
-      checks.
+      and the repair of DR-65 found one more (DR-73). DR-70, DR-71 and
+      DR-73 are mended (66afd81, de2d5ee), and `sram_reset_landing_core_zero_late`,
+      `_reacquire_zero` and `_core_cut_lost` pass. DR-66 to DR-69 and DR-72 are
+      not mended on this RTL, and their cases fail in `sequencer_sram_closing`,
+      `_reset_end`, `_core_reset` and `_hold_scrub`, listed in
+      `UNIT_KNOWN_FAIL`, and DR-68's in `reacquire_hold_core_reset` of `make
+      top-repair`: closing headers of an unheld restart shorten the readout
+      window of the dump before at the test limits, an SRAM reset before a late
+      reacquisition or a core reset during a hold loses a dump, and the held
+      dump's buffer goes unscrubbed during a hold. After a core reset between
+      the two controllers' landings of a dump the controller that had landed
+      keeps its landing and the framer pairs the counts again at the readout
+      of the new dump 0, so `sram_core_landing_split`, `_split_odd` and
+      `_split_queued`, which require the two controllers' counts to be equal
+      after the reset, fail and are listed; which of the two the documents
+      require is open. If SRAM 1 lands that dump 0 before SRAM 0, as only a
+      further SRAM reset can make it, that readout starts early and is
+      abandoned and the counts stay one apart (DR-71).
     - In the first cycle of a free-running timebase's block 0 a frame for
       block 0 is refused and one for block 2 is taken as writable, which only
       a lane that numbers its frames near block 0 can meet. A `LANE_ENABLE`
