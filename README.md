@@ -145,8 +145,9 @@ triplicated registers in 753 copies), `check-merges` passing with its two
 named cases, `netlist-models` and `netlist-rams`, the planted bugs caught, the
 four-state run and the first packets of `top_smoke` passing. A CI run of
 75c1f5e, with the fault plans made again, ended the same in 1,222 s. Later
-commits change documents and run records only. Rows above that name no commit are
-from this run.
+commits change documents and run records only, but for the SRAM controller's
+and the framer's handling of a core reset (66afd81 and de2d5ee, DR-70, DR-71
+and DR-73). Rows above that name no commit are from this run.
 
 ## Known issues
 
@@ -375,10 +376,11 @@ from this run.
     on 87231a1 (125.33 ms in 172 minutes), on a386bfb, and
     on 9d27bea's RTL (125.33 ms simulated in 142 minutes) and the control,
     SRAM and link reset scenarios with every packet, but the lane and reload
-    scenarios last ran on 532eb42 and earlier. `check_merges` passes with two named
+    scenarios last ran on 532eb42 and earlier. `check_merges` passes with three named
     exceptions: the timebase's `wrap`, which reaches every write group by
-    design, and the broadcast's per-row `lead` bits, which synthesis still
-    joins into one flip-flop for the three array rows. The runs of `runs/pnr_merges.md` placed
+    design, the control domain's readout level, which crosses into both SRAM
+    controllers by design, and the broadcast's per-row `lead` bits, which
+    synthesis still joins into one flip-flop for the three array rows. The runs of `runs/pnr_merges.md` placed
     without the copies' stripes, which are now the default.
 22. **SRAM 1 is not on the top and bottom banks.** The requirements place
     both SRAMs on 3.3 V banks at the top and bottom, and the package prevents
@@ -401,14 +403,9 @@ from this run.
       between a header that finds a channel's end missing and the mark it sets
       loses that end, and the dump never lands. Dump 65,536 and every 65,536th
       after it is taken for dump 0, so a reset while the dump before it lands
-      can lose that dump. After a core reset that left ended marks in buffer
-      0, a dump 0 shorter than one short integration can still land before
-      all its channels end if an SRAM reset falls in it after its first
-      header, because the walk then counts the old marks again
-      (`sram_reset_landing_core_zero_late`, listed in `UNIT_KNOWN_FAIL`).
-      The channel table is written in the cycle a reset begins from state
-      that the reset clears asynchronously, so such a reset can change an
-      ended mark; how often is not known.
+      can lose that dump. The channel table is written in the cycle a reset
+      begins from state that the reset clears asynchronously, so such a reset
+      can change an ended mark; how often is not known.
     - With `RUN` clear the scrubber counts no errors in a buffer that no short
       integration has written since configuration, and counts every error in
       one that has, words never written included. Since a dump ended by a
@@ -464,26 +461,22 @@ from this run.
       reacquisition on this RTL.
     - A review of the reacquisition hold (DR-64) and of the core reset's
       start of dump 0 (DR-65) by concrete cases found seven faults and gaps,
-      and the repair of DR-65 found one more (DR-73). DR-66 to DR-69 and
-      DR-72 are mended in the sequencer, the drain and the held counts and
-      tested at the unit level (`sequencer_restart_hold`,
-      `sram_reset_landing_reopen`, and the tests of DR-66 to DR-69
-      `sequencer_sram_closing`, `_reset_end`, `_core_reset` and
-      `_hold_scrub`) and for DR-68 at the top level
-      (`reacquire_hold_core_reset` of `make top-repair`). Still open: a dump
-      0 that never lands leaves `old_marks` set so that dump 2 lands early
-      (DR-70), a core reset between the two controllers' landings leaves
-      their landing counts apart (DR-71), and a lost first header after a
-      core reset that cut a short integration keeps dump 0 from landing
-      (DR-73). These three have unit tests, and
-      `sram_reset_landing_reacquire_zero`, `sram_reset_landing_core_cut_lost`
-      and `sram_core_landing_split_queued` fail as listed in
-      `UNIT_KNOWN_FAIL`. The landing counts part only when the second
-      controller is a whole channel behind at the reset. In the row's own
-      case the cut lands the dump in the second controller too
-      (`sram_core_landing_split` and `_split_odd` pass), and the framer would
-      then read out a dump that the reset table abandons, which no test
-      checks.
+      and the repair of DR-65 found one more (DR-73). DR-70, DR-71 and
+      DR-73 are mended (66afd81, de2d5ee), and `sram_reset_landing_core_zero_late`,
+      `_reacquire_zero` and `_core_cut_lost` pass. DR-66 to DR-69 and DR-72
+      are mended in the sequencer, the drain and the held counts and tested
+      at the unit level (`sequencer_restart_hold`, `sram_reset_landing_reopen`,
+      and the tests of DR-66 to DR-69 `sequencer_sram_closing`, `_reset_end`,
+      `_core_reset` and `_hold_scrub`) and for DR-68 at the top level
+      (`reacquire_hold_core_reset` of `make top-repair`). After a core reset
+      between the two controllers' landings of a dump the controller that had
+      landed keeps its landing and the framer pairs the counts again at the
+      readout of the new dump 0, so `sram_core_landing_split`, `_split_odd` and
+      `_split_queued`, which require the two controllers' counts to be equal
+      after the reset, fail and are listed; which of the two the documents
+      require is open. If SRAM 1 lands that dump 0 before SRAM 0, as only a
+      further SRAM reset can make it, that readout starts early and is
+      abandoned and the counts stay one apart (DR-71).
     - In the first cycle of a free-running timebase's block 0 a frame for
       block 0 is refused and one for block 2 is taken as writable, which only
       a lane that numbers its frames near block 0 can meet. A `LANE_ENABLE`

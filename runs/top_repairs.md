@@ -690,3 +690,134 @@ the hold for the dump before the dump before (DR-66) or a late loss (DR-72),
 and none measures the scrub walk during a hold (DR-69). The scratch run used
 93a7c37's RTL, which sent the opening walk to the unheaded channels only; it
 has no opening walk.
+
+## Core reset and buffer 0's ended marks
+
+Three review findings of the dump 0 start flag (DR-70, DR-71, DR-73) and the
+listed miss `sram_reset_landing_core_zero_late` had two causes in the SRAM
+controller. Buffer 0 kept the ended marks of the dump that the core reset
+abandoned, and one flag, `old_marks`, kept the count from seeing them from the
+start until buffer 0 landed. A dump 0 that never landed left the flag set, so
+dump 2's opening headers cleared dump 0's counted marks without lowering the
+count, and an SRAM reset in dump 0 cleared the flag and let the walk count the
+old marks again. And the short integration in progress at the core reset
+stayed open. The new epoch's first header cut it and ended its channel, which
+landed the abandoned dump in a controller that had not yet landed it, or, as a
+lost header of the same channel and buffer, was taken as its abort, so that
+neither the start nor the channel's end of dump 0 was seen.
+
+Now, while the start flag is set (from the core reset to the first header of
+the new epoch), each copy drops the short integration in progress without
+ending its channel, holds `ended0` at zero and clears the ended marks of every
+buffer 0 word it writes back, and `old_marks` is gone (66afd81). The order of
+table accesses is unchanged, so the protocol models were not run again.
+
+| Test (unit, tb_sram_reset_landing) | cb598d5 | 66afd81 |
+|---|---|---|
+| `_core_zero_late` | `FAIL at 1495.390 us: dump 0 landed by its 31st channel` | pass |
+| `_zero_unlanded` (DR-70) | dump 2 lands at 971.549 us, its 16th end; `FAIL at 1433.019 us: dump 2 landed by its 31st channel` | pass |
+| `_core_busy` (DR-71) | the abandoned dump 1 lands at 1835.318 us, 4 us after the core reset; `FAIL at 2736.823 us: dump 0 or the abandoned dump 1 landed by its 31st channel` | pass |
+| `_core_lost_first` (DR-73) | `FAIL at 1639.727 us: dump 0 did not land after its last channel` | pass |
+
+The three new tests are reproducers written with the fix, not the findings'
+acceptance tests, which are written apart from it. The runs on cb598d5 built
+its controller into the same testbench through `UNIT_PLANT_FROM`.
+
+The phantom end of DR-71 was not found: on cb598d5 the cut comes a frame
+before the header that starts dump 0, and the start cleared the count after
+it. What DR-71 leaves is the other controller's landing. When the reset falls
+between the two controllers' landings of a dump, the one that landed keeps its
+landing and the other never lands the dump, as already on cb598d5 when the
+reset came before the last channel's header reached it. The framer's counts of
+landed dumps then stay one apart, SRAM 0 ahead. That is left open in the
+framer.
+
+| `make fit` | cb598d5 | 66afd81 | e4ba012 (with the framer's pairing) |
+|---|---|---|---|
+| TRELLIS_COMB | 74,396 | 74,476 | 74,572 |
+| TRELLIS_FF | 59,539 | 59,533 | 59,533 |
+
+The same clearing taken into the register of the read word instead of the
+write data packed to 74,523 TRELLIS_COMB and was dropped. The difference of a
+few dozen cells between two forms of one function is of the order of the
+synthesis' own variation on the flattened top, and the framer's pairing, about
+a dozen LUTs as written, packed 96 cells larger. `make check-tmr` passes on
+e4ba012 as on 66afd81.
+
+On 66afd81 `make lint` is clean, and `make unit` passes 91 tests and fails
+only its seven listed misses; the SRAM controller's builds were run again on
+the final form after the trial above. `make fourstate` passes, `make
+check-tmr` finds 251 triplicated registers in 753 copies (8,346 flip-flops,
+six fewer without `old_marks`) and no block sharing state, and `make
+sram-equiv SRAM_EQUIV_REF=cb598d5` passes its three seeds, which have no core
+reset. `top-first-top_smoke` passes, its two packets equal to the model's
+(7.10 ms in 7.0 min).
+
+At the top level on 66afd81, `core_reset_short_zero` passes with 65 of 65
+packets equal (33.01 ms in 40.5 min), both landings at the times of 87231a1,
+and `readout_core_reset` passes, 3 of 3 packets compared (9.43 ms in 9.9 min).
+`make model-test` passes its 185 tests on the unchanged model.
+
+```
+core_reset_short_zero:
+  landing check: sram0 buffer 0 landed at 4860.828 us, 2.767 us after channel 47 ended it
+  landing check: sram1 buffer 0 landed at 4877.872 us, 2.767 us after channel 63 ended it
+  check: 65 packets compared of 65 expected and 65 received, 0 differ
+```
+
+### The framer's pairing of the landings
+
+With the controller fixed, a core reset between the two controllers' landings
+of a dump leaves SRAM 0's landing unmatched, since SRAM 1 no longer lands the
+abandoned dump at the cut. On cb598d5 the same happened when the reset fell
+before SRAM 1 had taken its last channel's header, and where SRAM 1 did land
+the dump, the framer then read it out with the record the core reset had
+cleared. The framer's two counts of landed dumps then stayed one apart, and a
+later dump that SRAM 0 landed last would be started on SRAM 1's landing alone.
+The readout of the first dump after a start (`record_from_start`) now takes
+every landing counted before it (de2d5ee).
+
+| Test (unit) | cb598d5's framer | de2d5ee |
+|---|---|---|
+| `framer_landing_unpaired` | `FAIL 56272171000: after the first dump, then SRAM 1 alone: the framer sends with only one controller landed` | pass, 195 packets |
+| `framer_landing_split`, `framer_packet_idle`, `framer_packets`, `framer_count_flips`, `framer_count_double`, `framer_link_reset`, `framer_record_upset_use` | pass | pass |
+| `framer_summed_upset`, `framer_valid_upset`, `framer_record_upset` | fail, listed | fail, listed |
+
+The pairing fails again if SRAM 1 lands the new dump 0 before SRAM 0, which
+needs a further SRAM reset to delay SRAM 0.
+
+The acceptance tests of DR-70, DR-71 and DR-73 written apart from the fix
+(325ae06) were run from scratch copies on 66afd81's controller.
+`sram_reset_landing_reacquire_zero` and `sram_reset_landing_core_cut_lost`
+pass. The three runs of `sram_core_landing` fail only their comparison of the
+two controllers' landing counts, the new dump 0 landing in both at its 32nd
+end with its sums and counts:
+
+```
+split:        FAIL at 10617.880 us: the controllers report 4 and 3 landed dumps
+split_odd:    FAIL at 9735.860 us: the controllers report 3 and 2 landed dumps
+split_queued: FAIL at 10617.880 us: the controllers report 4 and 3 landed dumps
+```
+
+That check asks the controllers for what the framer now provides. With SRAM
+1 in its last channel at the reset, `_split` and `_split_odd` passed on
+cb598d5 only because SRAM 1 landed the abandoned dump, which the framer then
+read out with the cleared record.
+
+On e4ba012, with the framer's pairing, `make lint` is clean, `make unit`
+passes 92 tests and fails only its seven listed misses, `make fourstate`
+passes and `top-first-top_smoke` passes, its two packets equal to the model's
+(7.10 ms in 6.7 min). On 66afd81's RTL `top_repair_timebase_core` passes by
+the testbench's checks (11.31 ms in 12.5 min), and `top_reset_core` passes
+with 195 of 195 packets equal, start blocks 3815 and 4646 (128.69 ms in 152.3
+min).
+
+Not run: `make model`, since the order of table accesses did not change (and
+rumur is not installed on this machine); place and route; the netlist smoke
+run; the fault campaigns, whose plans were not drawn again, so their bits in
+the controller's `u_state` above the removed `old_marks` land one field off;
+the full `top_smoke`, the other full-length scenarios, the rest of `make
+top-repair`, and any top-level run with the framer's pairing beyond the first
+packets of `top_smoke`. No top-level scenario drives a core reset between the two
+controllers' landings, which the model refuses as a reset within three blocks
+of a dump becoming ready.
