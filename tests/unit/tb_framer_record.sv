@@ -1,5 +1,6 @@
 // Framer with the dump sequencer's record port and store: one record word upset in the set being read out, a core
-// reset during the readout, or a readout of a record that is not valid
+// reset during the readout, a readout of a record that is not valid, or an upset of the framer's registered record word
+// or of the sequencer's word on its way into the store
 module tb_framer_record;
 
   import xcorr_pkg::*;
@@ -160,6 +161,10 @@ module tb_framer_record;
   bit          in_packet = 1'b0;
   int          packet_bytes = 0, headers_checked = 0;
 
+  bit stage_upset = 1'b0;
+  bit header_wrong = 1'b0;
+  int wrong_good_crc = 0, wrong_bad_crc = 0, bad_crc = 0;
+
   task automatic check_header();
     logic [31:0] dump;
     logic [47:0] start, expected;
@@ -172,12 +177,45 @@ module tb_framer_record;
     if (status) expected = want_spectrum;
     else if (want_from_start) expected = want_start;
     else expected = want_spectrum + 48'({header[6][3:0], 4'h0});
-    if (dump != want_dump || start != expected || length != want_length
-        || (header[7] & 8'h1E) != (want_flags & 8'h1E))
+    header_wrong = dump != want_dump || start != expected || length != want_length
+                   || (header[7] & 8'h1E) != (want_flags & 8'h1E);
+    if (header_wrong && stage_upset)
+      $display("header of %s %0d: dump %h start %h length %0d flags %h, expected %h %h %0d %h",
+               status ? "status packet" : "channel", header[6], dump, start, length, header[7], want_dump,
+               expected, want_length, want_flags);
+    else if (header_wrong)
       fail($sformatf("header of %s %0d: dump %h start %h length %0d flags %h, expected %h %h %0d %h",
                      status ? "status packet" : "channel", header[6], dump, start, length, header[7], want_dump,
                      expected, want_length, want_flags));
     headers_checked++;
+  endtask
+
+  // The CRC is checked as the receiver checks it: over every data byte before
+  // the last four, which carry its complement, low byte first. A wrong header
+  // is harmless only in a packet that the receiver discards.
+  function automatic logic [31:0] crc_step(input logic [31:0] value, input logic [7:0] data);
+    logic [31:0] c;
+    c = value ^ {24'h0, data};
+    for (int k = 0; k < 8; k++)
+      c = c[0] ? (c >> 1) ^ 32'hEDB88320 : (c >> 1);
+    return c;
+  endfunction
+
+  logic [31:0] packet_crc;
+  logic [7:0]  last_bytes [4];
+
+  task automatic check_crc();
+    logic [31:0] sent;
+    sent = {last_bytes[(packet_bytes - 1) % 4], last_bytes[(packet_bytes - 2) % 4],
+            last_bytes[(packet_bytes - 3) % 4], last_bytes[(packet_bytes - 4) % 4]};
+    if (sent != ~packet_crc) begin
+      bad_crc++;
+      if (header_wrong) wrong_bad_crc++;
+    end else if (header_wrong) begin
+      wrong_good_crc++;
+      fail($sformatf("channel %0d's packet carries a header other than the record, and its CRC checks",
+                     header[6]));
+    end
   endtask
 
   always @(posedge clk_ctrl)
@@ -185,10 +223,16 @@ module tb_framer_record;
       if (symbol_k && symbol == 8'hFB) begin
         in_packet = 1'b1;
         packet_bytes = 0;
+        packet_crc = 32'hFFFFFFFF;
+        header_wrong = 1'b0;
       end else if (symbol_k && symbol == 8'hFD) begin
         in_packet = 1'b0;
+        if (stage_upset) check_crc();
       end else if (!symbol_k && in_packet) begin
         if (packet_bytes < 20) header[packet_bytes] = symbol;
+        // the CRC lags four bytes, so that the CRC bytes themselves stay out
+        if (packet_bytes >= 4) packet_crc = crc_step(packet_crc, last_bytes[packet_bytes % 4]);
+        last_bytes[packet_bytes % 4] = symbol;
         packet_bytes++;
         if (packet_bytes == 20) check_header();
       end
@@ -226,14 +270,39 @@ module tb_framer_record;
   secded72_dec u_stored (.code(stored), .data(stored_data), .corrected(stored_corrected),
                          .uncorrectable(stored_uncorrectable));
 
+  // +clear_upset: bit 0 of the engine's word on its way into both copies, in the cycle that writes word 24 of set 0
+  // in the clear walk, so dump 0's record is stored with good check bits and dump number 1. +scrub_upset: bit 0 of
+  // the corrected word in a later scrub of the same word, once dump 0's record is in place.
+  bit clear_upset = 1'b0, scrub_upset = 1'b0, scrub_armed = 1'b0, engine_upset_done = 1'b0;
+
+  always @(negedge clk)
+    if (clear_upset && !engine_upset_done && u_sequencer.s.stage == 3'd6 && u_sequencer.s.kind == 2'd1
+        && u_sequencer.s.address == {5'd24, 1'b0}) begin
+      u_sequencer.modified[0] = !u_sequencer.modified[0];
+      engine_upset_done = 1'b1;
+      $display("bit 0 of the sequencer's word for word 24 of set 0 flipped at %0.3f us", $realtime / 1000.0);
+    end else if (scrub_armed && !engine_upset_done && u_sequencer.s.stage == 3'd5 && u_sequencer.s.kind == 2'd0
+                 && u_sequencer.s.address == {5'd24, 1'b0}) begin
+      u_sequencer.decoded_q[0] = !u_sequencer.decoded_q[0];
+      engine_upset_done = 1'b1;
+      $display("bit 0 of the sequencer's corrected word in a scrub of word 24 of set 0 flipped at %0.3f us",
+               $realtime / 1000.0);
+    end
+
   initial begin
     bit upset, core_reset, invalid;
     int waited, passes_wanted;
     string name;
     core_reset = $test$plusargs("core_reset");
     invalid = $test$plusargs("invalid");
-    upset = !$test$plusargs("no_upset") && !core_reset && !invalid;
+    stage_upset = $test$plusargs("stage_upset") || $test$plusargs("path_upset");
+    clear_upset = $test$plusargs("clear_upset");
+    scrub_upset = $test$plusargs("scrub_upset");
+    upset = !$test$plusargs("no_upset") && !core_reset && !invalid && !stage_upset && !clear_upset && !scrub_upset;
     name = core_reset ? "framer_record_core_reset" : invalid ? "framer_record_invalid"
+         : clear_upset ? "framer_record_clear_upset" : scrub_upset ? "framer_record_scrub_upset"
+         : $test$plusargs("path_upset") ? "framer_record_path_upset"
+         : stage_upset ? "framer_record_stage_upset"
          : $test$plusargs("upset_at_use") ? "framer_record_upset_use" : "framer_record_upset";
 
     repeat (4) @(negedge clk);
@@ -243,6 +312,7 @@ module tb_framer_record;
     // with +invalid dump 1 ends as well, so that set 1, which the cleared
     // record names, holds dump 1's record
     if (invalid) first_dump(32'd1);
+    scrub_armed = scrub_upset;
 
     // the engine scrubs the whole memory before the readout
     repeat (5000) @(negedge clk);
@@ -283,6 +353,26 @@ module tb_framer_record;
       if (waited == 4_000_000) fail("the framer never addressed the word");
     end else if (core_reset) begin
       core_reset_in_readout();
+    end else if (stage_upset) begin
+      // +stage_upset: bit 0 of the registered record word flipped in the fourth cycle of byte 5 of channel 3's
+      // header in pass 0, the cycle in which both byte paths take the byte, which is bit 0 of the dump number
+      waited = 0;
+      while (!(u_framer.s.phase == 3'd2 && !u_framer.s.status && u_framer.s.channel == 6'd3
+               && u_framer.s.index == 13'd5 && u_framer.s.tick == 3'd4) && waited < 4_000_000) begin
+        @(negedge clk_ctrl);
+        waited++;
+      end
+      if (waited == 4_000_000) fail("the framer never reached byte 5 of channel 3's header");
+      // +path_upset: the same byte's bit 0 in the first byte path's own register a cycle later, which the
+      // paths' compare must catch
+      if ($test$plusargs("path_upset")) begin
+        @(negedge clk_ctrl);
+        u_framer.g_path[0].u_path.shared_held[0] = !u_framer.g_path[0].u_path.shared_held[0];
+        $display("bit 0 of byte path 0's header byte flipped at %0.3f us", $realtime / 1000.0);
+      end else begin
+        u_framer.record_word[0] = !u_framer.record_word[0];
+        $display("bit 0 of the framer's registered record word flipped at %0.3f us", $realtime / 1000.0);
+      end
     end else
       repeat (2000) @(negedge clk_ctrl);
     if (upset) begin
@@ -306,6 +396,10 @@ module tb_framer_record;
     if (packets[0] + packets[1] != passes_wanted * (NUM_CHAN + 1) || headers_checked != packets[0] + packets[1])
       fail($sformatf("%0d and %0d packets in the passes, %0d headers, expected %0d packets a pass in %0d passes",
                      packets[0], packets[1], headers_checked, NUM_CHAN + 1, passes_wanted));
+    if (stage_upset)
+      $display("%0d packets with a CRC that fails, %0d with a wrong header and a failing CRC, %0d with a wrong header and a CRC that checks",
+               bad_crc, wrong_bad_crc, wrong_good_crc);
+    if (stage_upset && bad_crc != wrong_bad_crc) fail("a packet with the record's header has a CRC that fails");
     if (!invalid) begin
       if (corrected_uses[0] + corrected_uses[1] != int'(upset))
         fail($sformatf("%0d corrected record words counted for %0d upset", corrected_uses[0] + corrected_uses[1],
@@ -316,6 +410,7 @@ module tb_framer_record;
     end
 
     if (errors == 0) $display("PASS %s", name);
+    else $display("%0d failures", errors);
     $finish;
   end
 
