@@ -913,3 +913,46 @@ yet is marked open.
        left out every header carries dump 1's record. The record of a
        readout across a core reset is covered by
        ``framer_record_core_reset``.
+   * - DR-76
+     - medium
+     - Review of the framer's record read from the sequencer's record store:
+       the dump number, spectra, length and flags of a header now pass one
+       register of the count stage (``record_word``), which feeds both byte
+       paths alike. One upset of it in the fourth cycle of a header byte
+       sends that byte wrong in both paths, so the paths agree and the
+       packet's CRC checks. With bit 0 flipped at byte 5 of channel 3's
+       header, the packet goes out as dump 1 instead of dump 0 and the
+       receiver has no means to discard it. When the record was part of the
+       triplicated state, the same upset was masked.
+     - Register the store's codeword rather than its decoded word, and
+       decode behind the register in the framer, so that one upset of the
+       register is corrected and counted as a corrected record word at its
+       use. The decoder moves from the sequencer's read port into the
+       framer, which adds 8 flip-flops. Not made or measured.
+     - ``framer_record_stage_upset``, failing on c15eda9 and listed in
+       ``UNIT_KNOWN_FAIL``: channel 3's packet carries dump 1 and its CRC
+       checks, the other 129 packets are exact. ``framer_record_path_upset``
+       flips the same bit in one byte path's own register instead and
+       passes, the packet's CRC failing.
+   * - DR-77
+     - serious
+     - Review of the framer's record read from the sequencer's record store:
+       the record's words reach the store through the count engine's single
+       registers, and are encoded after them. One upset of ``modified`` in
+       the cycle that writes word 24 in the clear walk, or of ``decoded_q``
+       in any later scrub of that word before the readout, stores a wrong
+       record with good check bits in both copies. With bit 0 flipped, all
+       130 headers of dump 0 carry dump 1, every CRC checks and no record
+       word is counted. Each record word passes these registers in every
+       scrub, about every 380 core cycles. When the framer held the record
+       in its triplicated state, the same upsets were masked.
+     - Select the voted record word in front of the encoder, in the cycle of
+       the write, for the clear walk's record words and for every scrub of
+       words 24 to 26 of the record's own set while ``record_valid`` is
+       set. No single register then lies between the triplicated record and
+       the store. The words of the other set are not read again before they
+       are next written. Estimated at about 70 LUT4 and no flip-flops, not
+       made or measured.
+     - ``framer_record_clear_upset`` and ``framer_record_scrub_upset``,
+       failing on c15eda9 with all 130 headers wrong and no memory 2
+       event, and listed in ``UNIT_KNOWN_FAIL``.

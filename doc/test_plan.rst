@@ -1123,6 +1123,38 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - CI
      - passing on 5f73f22; fails with the header's zeros left out (dump 1's
        record in every header)
+   * - ``framer_record_stage_upset``
+     - The same pair. Bit 0 of the framer's registered record word is
+       flipped in the fourth cycle of byte 5 of channel 3's header in pass 0,
+       the cycle in which both byte paths take the byte. Each packet's CRC is
+       checked as the receiver checks it, and a packet whose header differs
+       from the record must have a CRC that fails.
+     - upsets, dump record
+     - CI
+     - failing on c15eda9, listed in ``UNIT_KNOWN_FAIL`` (DR-76): channel
+       3's packet carries dump 1 and its CRC checks
+   * - ``framer_record_path_upset``
+     - As ``_stage_upset``, with the same bit flipped a cycle later in the
+       first byte path's own register, which the paths' compare must catch.
+     - upsets, dump record
+     - CI
+     - passing on c15eda9, the hit packet's CRC failing
+   * - ``framer_record_clear_upset``
+     - The same pair. Bit 0 of the sequencer's word on its way into the
+       store is flipped in the cycle that writes word 24 of set 0 in the
+       clear walk, when dump 0 becomes the record. Every header of both
+       passes must carry the sequencer's record.
+     - upsets, dump record
+     - CI
+     - failing on c15eda9, listed in ``UNIT_KNOWN_FAIL`` (DR-77): all 130
+       headers carry dump 1 and no record word is counted
+   * - ``framer_record_scrub_upset``
+     - As ``_clear_upset``, with bit 0 of the corrected word flipped in the
+       first scrub of word 24 of set 0 after dump 0 has ended.
+     - upsets, dump record
+     - CI
+     - failing on c15eda9, listed in ``UNIT_KNOWN_FAIL`` (DR-77): all 130
+       headers carry dump 1 and no record word is counted
 
 Model tests
 -----------
