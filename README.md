@@ -422,15 +422,17 @@ from this run.
       so the budget's clock-to-pad figure stays assumed. An SRAM PLL unlock
       still resets the SRAM domain at once and can cut a write short, and the
       pins' record of the command in flight is a single copy.
-    - The framer's held record of the dump it sends is triplicated and grew
-      the framer out of context from 2,089 to 3,183 LUTs on 9d27bea. A record word in
+    - The framer reads the number, spectra, length and flags of the dump it
+      sends from the sequencer's record store at each header, and one upset
+      on that path can mislabel packets with a good CRC (known issue 24). A
+      record word in
       error is counted once, at its first use, because the sequencer rewrites
       the set being read from its own copy in the framer's quiet parts. An
       upset of the framer's copy that such a rewrite reaches first is never
       counted (`framer_record_upset`, known issue 20), and after a core reset
       during the readout, or while drain losses keep the engine from scrubbing
       for a whole quiet part, a word in error counts at every use, up to five
-      times a pass.
+      times a pass for a count word and 65 times for a record word.
     - The framer asks once more for a sum answered stale, with a prefetch of
       two sums. Each read of the SRAM controller is answered within about
       0.4 us, but a read slower than 37 control cycles would put one idle
@@ -474,3 +476,15 @@ from this run.
       a lane that numbers its frames near block 0 can meet. A `LANE_ENABLE`
       write completed in the last 7 core cycles before a block's read starts
       may act one block later than the model's rule.
+24. **Review findings of the framer's record read** (DR-76, DR-77,
+    `runs/review_interfaces.md`), each a failing unit test listed in
+    `UNIT_KNOWN_FAIL`. The header's dump number, spectra, length and flags
+    pass one count-stage register that both byte paths share, so one upset
+    there sends a wrong header byte with a CRC that checks
+    (`framer_record_stage_upset`). The record's words reach the store
+    through the count engine's single registers and are encoded after them,
+    so one upset in the clear walk that writes them or in a later scrub
+    stores a wrong record with good check bits, and every header of that
+    dump carries it (`framer_record_clear_upset`,
+    `framer_record_scrub_upset`). Neither fix is made. The lane hand-over in
+    the corner turn's turn was reviewed with it and no fault was found.
