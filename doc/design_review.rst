@@ -928,7 +928,10 @@ yet is marked open.
        decode behind the register in the framer, so that one upset of the
        register is corrected and counted as a corrected record word at its
        use. The decoder moves from the sequencer's read port into the
-       framer, which adds 8 flip-flops. Not made or measured.
+       framer, which adds 8 flip-flops. Not made. A copy of the framer that
+       encodes the port's word again, registers the codeword and decodes
+       behind the register passes ``framer_record_stage_upset`` and
+       ``framer_record_invalid``.
      - ``framer_record_stage_upset``, failing on c15eda9 and listed in
        ``UNIT_KNOWN_FAIL``: channel 3's packet carries dump 1 and its CRC
        checks, the other 129 packets are exact. ``framer_record_path_upset``
@@ -951,8 +954,11 @@ yet is marked open.
        words 24 to 26 of the record's own set while ``record_valid`` is
        set. No single register then lies between the triplicated record and
        the store. The words of the other set are not read again before they
-       are next written. Estimated at about 70 LUT4 and no flip-flops, not
-       made or measured.
+       are next written. Not made. A copy of the sequencer with that select
+       passes both tests below and still passes ``framer_record_core_reset``,
+       ``_invalid`` and ``_upset_use``, and it synthesizes alone to 4,355
+       LUT4 and 1,304 flip-flops against 4,305 and 1,304. The select puts
+       the record's subtractions in front of the encoder in one cycle.
      - ``framer_record_clear_upset`` and ``framer_record_scrub_upset``,
        failing on c15eda9 with all 130 headers wrong and no memory 2
        event, and listed in ``UNIT_KNOWN_FAIL``.

@@ -85,10 +85,33 @@ failing on the one packet whose paths differed. `framer_record_upset_use`,
 `framer_record_core_reset` and `framer_record_invalid` still pass with the
 testbench's changes, and `framer_record_upset` still fails as listed.
 
+## The fixes, tried in copies
+
+Neither fix is in the RTL. Each was tried in a copy built in place of its
+file (`UNIT_PLANT_FROM`, `UNIT_PLANT_TO`), to show that the proposal closes
+its case.
+
+* DR-76: the framer's copy encodes the port's word again, registers the
+  72-bit codeword as `record_word` and decodes it behind the register. The
+  real fix would take the stored codeword from the port and move the
+  sequencer's decoder here instead, 8 flip-flops more. With the copy,
+  `framer_record_stage_upset` passes (no packet with a wrong header) and
+  `framer_record_invalid` still passes.
+* DR-77: the sequencer's copy feeds the encoder from the voted record word
+  in the write cycle for every clear and for the scrubs of words 24 to 26 of
+  the record's own set while `record_valid` is set. With it
+  `framer_record_clear_upset` and `framer_record_scrub_upset` pass, and
+  `framer_record_core_reset`, `_invalid` and `_upset_use` still pass.
+
+| `make synth TOP=dump_sequencer` | LUT4 | CCU2C | TRELLIS_FF | DPR16X4 |
+|---|---|---|---|---|
+| c15eda9 | 4,305 | 348 | 1,304 | 72 |
+| copy with the DR-77 select | 4,355 | 346 | 1,304 | 72 |
+
 ## Not looked at
 
 We did not run `make unit` as a whole, the top-level scenarios, the fault
-campaigns or synthesis, and the proposed fixes were neither made nor
-measured. The hold and landing cases after a reacquisition (DR-64 to DR-73)
+campaigns or a synthesis of the image, and the fixes were measured only as
+above. The hold and landing cases after a reacquisition (DR-64 to DR-73)
 were left to those rows. The README still said under known issue 23 that the
 framer's held record is triplicated, and now says where the record is read.
