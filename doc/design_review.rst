@@ -949,16 +949,23 @@ yet is marked open.
        word is counted. Each record word passes these registers in every
        scrub, about every 380 core cycles. When the framer held the record
        in its triplicated state, the same upsets were masked.
-     - Select the voted record word in front of the encoder, in the cycle of
-       the write, for the clear walk's record words and for every scrub of
-       words 24 to 26 of the record's own set while ``record_valid`` is
-       set. No single register then lies between the triplicated record and
-       the store. The words of the other set are not read again before they
-       are next written. Not made. A copy of the sequencer with that select
-       passes both tests below and still passes ``framer_record_core_reset``,
-       ``_invalid`` and ``_upset_use``, and it synthesizes alone to 4,355
-       LUT4 and 1,304 flip-flops against 4,305 and 1,304. The select puts
-       the record's subtractions in front of the encoder in one cycle.
+     - Open. No single register may lie between the triplicated record and
+       the encoder, so the clear walk's record words, and every scrub of
+       words 24 to 26 of the record's own set while ``record_valid`` is set,
+       must be encoded from the voted record. The words of the other set are
+       not read again before they are next written. Two copies of the
+       sequencer pass both tests below and still pass
+       ``framer_record_core_reset``, ``_invalid`` and ``_upset_use``, but
+       neither meets the out-of-context target of 120 MHz (123.75 MHz on
+       c15eda9). Selecting the voted record word in front of the encoder in
+       the write cycle reaches 85.25 MHz (4,355 LUT4, 1,304 flip-flops
+       against 4,305 and 1,304). Encoding it a cycle earlier into a codeword
+       register, whose upset the read corrects, reaches 101.04 MHz (4,460
+       LUT4, 1,365 flip-flops). Both worst paths run from the state's vote
+       through the subtraction that forms the record's dump number and then
+       the encoder, so the number, and likely the boundary spectrum, which
+       is also a subtraction, has to be kept ready in the state or formed by
+       the framer before this closes.
      - ``framer_record_clear_upset`` and ``framer_record_scrub_upset``,
        failing on c15eda9 with all 130 headers wrong and no memory 2
        event, and listed in ``UNIT_KNOWN_FAIL``.

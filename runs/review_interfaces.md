@@ -97,16 +97,29 @@ its case.
   sequencer's decoder here instead, 8 flip-flops more. With the copy,
   `framer_record_stage_upset` passes (no packet with a wrong header) and
   `framer_record_invalid` still passes.
-* DR-77: the sequencer's copy feeds the encoder from the voted record word
-  in the write cycle for every clear and for the scrubs of words 24 to 26 of
-  the record's own set while `record_valid` is set. With it
+* DR-77, two copies of the sequencer. The first feeds the encoder from the
+  voted record word in the write cycle for every clear and for the scrubs
+  of words 24 to 26 of the record's own set while `record_valid` is set.
+  The second encodes the voted record word in stage 5 into a 72-bit
+  codeword register and writes that in stage 6 for the same operations, so
+  that an upset of the register leaves one wrong bit. With either,
   `framer_record_clear_upset` and `framer_record_scrub_upset` pass, and
   `framer_record_core_reset`, `_invalid` and `_upset_use` still pass.
 
-| `make synth TOP=dump_sequencer` | LUT4 | CCU2C | TRELLIS_FF | DPR16X4 |
-|---|---|---|---|---|
-| c15eda9 | 4,305 | 348 | 1,304 | 72 |
-| copy with the DR-77 select | 4,355 | 346 | 1,304 | 72 |
+Neither copy meets the out-of-context target (`make ooc
+UNIT=dump_sequencer`, seed 1). Both worst paths start at the state's vote
+and run through the carry chain of `record_dump` (the number less one or
+two) and the record word's select into the encoder:
+
+| `dump_sequencer` | LUT4 | CCU2C | TRELLIS_FF | `clk` (target 120) | Worst path |
+|---|---|---|---|---|---|
+| c15eda9 | 4,305 | 348 | 1,304 | 123.75 MHz | `u_state` copy to copy, 10 levels, 8.08 ns |
+| select in the write cycle | 4,355 | 346 | 1,304 | 85.25 MHz | to `counts_engine`, 13 levels, 11.73 ns |
+| codeword register in stage 5 | 4,460 | 346 | 1,365 | 101.04 MHz | to `record_code_q`, 29 levels, 9.90 ns |
+
+The DR-77 fix therefore stays open. It needs the number, and likely the
+boundary spectrum, kept ready in the state or formed by the framer, so that
+no subtraction lies in front of the encoder.
 
 ## Not looked at
 
