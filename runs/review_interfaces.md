@@ -66,7 +66,7 @@ comes from `record_word`, one register of the count stage that both byte
 paths share. One upset there sends a wrong byte in both paths, so the CRC
 checks (DR-76). The record's words also reach the store through the engine's
 single registers, `modified` in the clear walk and `fetched`, `decoded_q` and
-`modified` in every scrub (the first two worked by hand, `decoded_q` simulated), and are encoded after them. One upset there stores
+`modified` in every scrub, and are encoded after them (`modified` in the clear walk and `decoded_q` in a scrub simulated, the others worked by hand). One upset there stores
 a wrong record with good check bits, and every header of that dump carries
 it (DR-77). Both cases were masked while the record sat in the framer's
 triplicated state. The same engine registers carry the flagged and lost
