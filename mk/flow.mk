@@ -116,7 +116,8 @@ $(PNR_DIR)/reference-options-%:
 # (runs/pnr_floorplan.md); bind_placement.py keeps them there. The capture
 # regions of make sram-pads are left out, because in the whole image they kept
 # the static placer's strict legalisation busy for over an hour
-# (runs/pnr_repairs.md).
+# (runs/pnr_repairs.md). place_repair.py puts the SRAM read capture flip-flops
+# beside their pads instead, and bind_placement.py binds them there fixed.
 $(PNR_DIR)/reference.json: $(SYNTH_JSON) $(LPF) scripts/reset_globals.py scripts/strip_resets.py scripts/floorplan.py \
     $(PNR_DIR)/reference-options-$(REFERENCE_HASH)
 	mkdir -p $(PNR_DIR)
@@ -167,6 +168,7 @@ pnr: $(PNR_DIR)/placement.json
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --textcfg $(PNR_DIR)/xcorr.config \
 	  --write $(PNR_DIR)/placed.json --log $(PNR_DIR)/pnr.log > $(PNR_DIR)/pnr.out 2>&1 || status=$$?; \
 	grep "^bind_placement: [0-9]* cells bound" $(PNR_DIR)/pnr.out || { tail -20 $(PNR_DIR)/pnr.out; exit 1; }; \
+	grep "^bind_placement: [0-9]* capture flip-flops bound fixed" $(PNR_DIR)/pnr.out || status=1; \
 	grep "^reset_globals: 8 reset nets on global lines" $(PNR_DIR)/pnr.out || status=1; \
 	test -f $(PNR_DIR)/report.json || { tail -20 $(PNR_DIR)/pnr.log; exit 1; }; \
 	if [ -n "$(REGIONS_FILE)" ]; then \

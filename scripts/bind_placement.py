@@ -11,13 +11,31 @@
 # constrained to its region, and bound strongly it still moved 4,532, since it
 # keeps only bindings stronger than that (runs/pnr_regions.md). The
 # multipliers and block RAMs are bound fixed too, so that they stay in the
-# rows of sites of the floorplan (scripts/floorplan.py).
+# rows of sites of the floorplan (scripts/floorplan.py). So is the one
+# flip-flop that a pad's input drives, such as an SRAM read capture, which the
+# repair put beside its pad: the path from the pad is not timed, and the
+# refinement would move it back beside its readers (runs/sram_pads.md).
 import json
 import os
 
 placement = json.load(open(os.environ["PLACEMENT"]))
 regions = json.load(open(os.environ["REGIONS"])) if os.environ.get("REGIONS") else None
 fixed = set(regions["cells"]) if regions else set()
+
+pad_nets = set()
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_IO" and "O" in cell.ports and cell.ports["O"].net is not None:
+        pad_nets.add(cell.ports["O"].net.name)
+loads = {}
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    for port in ("DI", "M"):
+        if port in cell.ports and cell.ports[port].net is not None and cell.ports[port].net.name in pad_nets:
+            loads.setdefault(cell.ports[port].net.name, []).append(name)
+captures = {names[0] for names in loads.values() if len(names) == 1}
+fixed |= captures
+
 names = set()
 bound = 0
 for name, cell in ctx.cells:
@@ -38,6 +56,7 @@ absent = [name for name in placement if name not in names]
 if absent:
     raise RuntimeError(f"{len(absent)} cells of the placement are not in the netlist, e.g. {absent[:3]}")
 print(f"bind_placement: {bound} cells bound")
+print(f"bind_placement: {len(captures & set(placement))} capture flip-flops bound fixed beside their pads")
 if regions is None:
     print("bind_placement: no regions file, the triplicated copies are constrained to no region")
 else:

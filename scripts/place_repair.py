@@ -75,6 +75,9 @@ AIM_SLACK = 2
 # a copy claims a tile of its rectangle for its distance in tiles plus this
 # many tiles for each flip-flop of no copy the tile holds
 CLAIM_COST = 1
+# how far, in tiles either way, a capture flip-flop may lie from its pad
+# (the SRAM budget's pad to capture range, runs/sram_pads.md)
+CAPTURE_REACH = 3
 # the cells whose bels the output gives; the packer and the placer place the
 # I/O, clock and PLL cells themselves
 BOUND_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
@@ -285,6 +288,46 @@ def ram_swaps(rects, region_of_cell, cells, fixed_bel, tiles, comb_at, ramw_tile
     return swaps
 
 
+def pad_tile(bel):
+    m = re.match(r"^X(\d+)/Y(\d+)/PIO[A-D]$", bel or "")
+    return (int(m.group(1)), int(m.group(2))) if m else None
+
+
+def capture_pads(cells):
+    """flip-flop -> pad, for each pad whose input drives exactly one
+    flip-flop directly; the SPI inputs, which feed three copies each, are
+    left out"""
+    pad_of_bit = {}
+    for name, cell in cells.items():
+        if cell["type"] == "TRELLIS_IO" and cell["connections"].get("O"):
+            pad_of_bit[cell["connections"]["O"][0]] = name
+    loads = collections.defaultdict(list)
+    for name, cell in cells.items():
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        for port in ("DI", "M"):
+            bits = cell["connections"].get(port) or []
+            if bits and bits[0] in pad_of_bit:
+                loads[bits[0]].append(name)
+    return {names[0]: pad_of_bit[bit] for bit, names in loads.items() if len(names) == 1}
+
+
+def check_captures(design, reach=CAPTURE_REACH):
+    """every capture flip-flop within reach tiles of its pad, on a placed design"""
+    cells = top_module(design)["cells"]
+    problems = []
+    captures = capture_pads(cells)
+    for ff, pad in sorted(captures.items()):
+        at = pad_tile(cells[pad].get("attributes", {}).get("NEXTPNR_BEL"))
+        bel = parse_bel(cells[ff].get("attributes", {}).get("NEXTPNR_BEL") or "")
+        if at is None or bel is None:
+            problems.append(f"capture flip-flop {ff} or its pad {pad} has no site")
+        elif max(abs(bel[0] - at[0]), abs(bel[1] - at[1])) > reach:
+            problems.append(f"capture flip-flop {ff} at X{bel[0]}/Y{bel[1]} lies more than {reach} tiles "
+                            f"from its pad {pad} at X{at[0]}/Y{at[1]}")
+    return problems, len(captures)
+
+
 def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL, ref_bel=None, rects=None,
            enlarge=None):
     top = top_module(real)
@@ -377,6 +420,7 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
     region_of_cell = {}
     if not regions:
         items = [item[:6] + (None,) for item in items]
+
     for name, cell in cells.items():
         if regions and cell["type"] in REGION_TYPES and block_and_copy(name) is not None:
             region_of_cell[name] = block_and_copy(name)
@@ -768,6 +812,7 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
     for key in sorted(groups, key=lambda k: (len(groups[k]), repr(k))):
         place_group(sorted(groups[key], key=lambda item: (aim.get(item[0], ()), z_order(item))))
     region_groups_count = len(groups)
+
     groups = collections.defaultdict(list)
     for item in moving + displaced:
         if item[6] is None:
@@ -776,6 +821,68 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
         place_group(sorted(groups[key], key=z_order))
     if rects:
         log(f"regions: {len(displaced)} flip-flops of no copy displaced from tiles the copies claimed")
+
+    # The capture flip-flops of the pads, which the reference puts beside
+    # their readers, since the path from a pad is not timed. Each moves into
+    # the tile within CAPTURE_REACH of its pad that costs least, its distance
+    # plus CLAIM_COST for each flip-flop of another group that must leave the
+    # tile and is placed again as before. Tiles of LUT RAM, carry-chain
+    # flip-flops or a copy's rectangle are not claimed.
+    pad_of_capture = capture_pads(cells)
+    captures = [item for item in items if item[0] in pad_of_capture]
+    if any(item[6] is not None for item in captures):
+        raise RepairError("a capture flip-flop belongs to a triplicated copy")
+    capture_tiles = {}
+    evicted_by_captures = 0
+    for ff, partner, tile_key, slice_key, uses_m, lc, region in sorted(captures, key=lambda item: item[0]):
+        pad = pad_tile(fixed_bel.get(pad_of_capture[ff]))
+        if pad is None:
+            raise RepairError(f"pad {pad_of_capture[ff]} of capture flip-flop {ff} has no site")
+        slot = ff_at_slot.pop(ff)
+        del ff_at[slot]
+        del slice_ff[slot[:3]][slot[3]]
+        best = None
+        for t in tiles:
+            if max(abs(t[0] - pad[0]), abs(t[1] - pad[1])) > CAPTURE_REACH:
+                continue
+            if t in chain_tiles or t in ramw_tiles or t in tile_region or t in region_owned:
+                continue
+            radius = abs(t[0] - pad[0]) + abs(t[1] - pad[1])
+            held = []
+            if owner.get(t) not in (None, tile_key):
+                if t in capture_tiles:
+                    continue
+                held = [ff_at[(t[0], t[1], s, l)] for s in range(4) for l in range(2)
+                        if (t[0], t[1], s, l) in ff_at]
+            elif best_slot(t[0], t[1], tile_key, slice_key, False, uses_m) is None:
+                continue
+            cost = (radius + CLAIM_COST * len(held), radius, t)
+            if best is None or cost < best[0]:
+                best = (cost, t, held)
+        if best is None:
+            raise RepairError(f"no tile within {CAPTURE_REACH} of pad {pad_of_capture[ff]} for {ff}")
+        _, t, held = best
+        leaving = []
+        for name in held:
+            item = item_of[name]
+            at = ff_at_slot.pop(name)
+            del ff_at[at]
+            del slice_ff[at[:3]][at[3]]
+            if item[1] is not None and comb_at.get(at) == item[1]:
+                del comb_at[at]
+                partnered.discard(item[1])
+            leaving.append(item)
+        owner[t] = tile_key
+        capture_tiles[t] = tile_key
+        slot = best_slot(t[0], t[1], tile_key, slice_key, False, uses_m)
+        ff_at[slot] = ff
+        ff_at_slot[ff] = slot
+        slice_ff[slot[:3]][slot[3]] = slice_key
+        place_group(leaving)
+        evicted_by_captures += len(leaving)
+    if captures:
+        log(f"captures: {len(captures)} flip-flops moved into {len(capture_tiles)} tiles beside their pads, "
+            f"{evicted_by_captures} flip-flops of other groups placed again")
 
     # A copy's logic cells that feed no flip-flop of their slice: into a free
     # slot of their rectangle, else into the slot of a logic cell of no copy,
@@ -925,6 +1032,14 @@ def self_test():
                 "attributes": {"NEXTPNR_BEL": bel}}
     ref_cells = {"a": ff(3, "X5/Y5/SLICEA.FF0"), "b": ff(4, "X5/Y5/SLICEA.FF1"),
                  "c": ff(3, "X5/Y5/SLICEB.FF0"), "pad": lut(20, "X6/Y5/SLICEA.K0")}
+    # a read pad on the left edge whose capture flip-flop the reference put
+    # beside its reader far off, and a tile of another group beside the pad
+    ref_cells["dq$tr_io"] = {"type": "TRELLIS_IO", "parameters": {}, "connections": {"O": [80]},
+                             "attributes": {"NEXTPNR_BEL": "X0/Y9/PIOA"}}
+    ref_cells["u_top.u_sram.captured"] = ff(5, "X38/Y2/SLICEA.FF0", di=None)
+    ref_cells["u_top.u_sram.captured"]["connections"].update({"M": [80], "CLK": [6], "LSR": []})
+    for s in range(4):
+        ref_cells[f"u_top.u_near.q_{s}"] = ff(7, f"X1/Y9/SLICE{'ABCD'[s]}.FF0")
     ref = {"modules": {"top": {"attributes": {"top": 1}, "cells": ref_cells}}}
     bad = json.loads(json.dumps(ref))
     if not check_legal(bad):
@@ -959,9 +1074,18 @@ def self_test():
     for cell in real["modules"]["top"]["cells"].values():
         del cell["attributes"]["NEXTPNR_BEL"]
     plain, _ = repair(json.loads(json.dumps(real)), ref, log=lambda *_: None, regions=False)
-    problems = check_legal(plain)
+    problems = check_legal(plain) + check_captures(plain)[0]
     if problems:
         raise RepairError("self-test: repaired placement without regions not legal: " + "; ".join(problems))
+    placed = top_module(plain)["cells"]
+    if not placed["u_top.u_sram.captured"]["attributes"]["NEXTPNR_BEL"].startswith("X1/Y"):
+        raise RepairError("self-test: capture flip-flop not in the column beside its pad")
+    if any(not placed[f"u_top.u_near.q_{s}"]["attributes"]["NEXTPNR_BEL"].startswith("X1/Y9/") for s in range(4)):
+        raise RepairError("self-test: capture flip-flop claimed a full tile where a free one was as near")
+    far = json.loads(json.dumps(plain))
+    top_module(far)["cells"]["u_top.u_sram.captured"]["attributes"]["NEXTPNR_BEL"] = "X5/Y9/SLICEB.FF0"
+    if not check_captures(far)[0]:
+        raise RepairError("self-test: the checker passed a capture flip-flop five tiles from its pad")
     for form in ("stripes", "row"):
         out, regions = repair_sized(json.loads(json.dumps(real)), ref, log=lambda *_: None, form=form)
         problems = check_legal(out)
@@ -1006,6 +1130,11 @@ def main():
             problems = check_legal(out)
             if problems:
                 raise RepairError(f"{len(problems)} rule breaks remain, e.g. " + "; ".join(problems[:5]))
+            problems, captures = check_captures(out)
+            if problems:
+                raise RepairError(f"{len(problems)} capture flip-flops far from their pads, e.g. "
+                                  + "; ".join(problems[:3]))
+            print(f"place_repair: {captures} capture flip-flops within {CAPTURE_REACH} tiles of their pads")
             placement = {name: cell["attributes"]["NEXTPNR_BEL"] for name, cell in top_module(out)["cells"].items()
                          if cell["type"] in BOUND_TYPES and "NEXTPNR_BEL" in cell.get("attributes", {})}
             if args.regions:
