@@ -15,7 +15,10 @@ tile's largest. The others move, each with the logic cell feeding it where the
 two form a pair, group by group from the smallest, into a tile of their group
 within a few tiles, else into the nearest tile the group may take, and a logic
 cell in the way of a pair moves to the nearest free slot. Each slice's two
-flip-flops keep one clock enable.
+flip-flops keep one clock enable. The capture flip-flop of a pad, the one
+flip-flop its input drives, then moves to within CAPTURE_REACH tiles of the
+pad, because nextpnr does not time the path from the pad; a tile it claims
+there gives up its other flip-flops, which are placed again as before.
 
 With a regions file to write, the cells of each copy of a triplicated block
 (flip-flops, logic cells and LUT RAM of its per-copy instances, which
@@ -827,7 +830,8 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
     # the tile within CAPTURE_REACH of its pad that costs least, its distance
     # plus CLAIM_COST for each flip-flop of another group that must leave the
     # tile and is placed again as before. Tiles of LUT RAM, carry-chain
-    # flip-flops or a copy's rectangle are not claimed.
+    # flip-flops or a copy's flip-flops are not claimed, but other tiles of a
+    # copy's rectangle are, since a rectangle can reach the pads.
     pad_of_capture = capture_pads(cells)
     captures = [item for item in items if item[0] in pad_of_capture]
     if any(item[6] is not None for item in captures):
@@ -845,7 +849,7 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
         for t in tiles:
             if max(abs(t[0] - pad[0]), abs(t[1] - pad[1])) > CAPTURE_REACH:
                 continue
-            if t in chain_tiles or t in ramw_tiles or t in tile_region or t in region_owned:
+            if t in chain_tiles or t in ramw_tiles or t in region_owned:
                 continue
             radius = abs(t[0] - pad[0]) + abs(t[1] - pad[1])
             held = []
@@ -854,6 +858,8 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
                     continue
                 held = [ff_at[(t[0], t[1], s, l)] for s in range(4) for l in range(2)
                         if (t[0], t[1], s, l) in ff_at]
+                if any(item_of[name][6] is not None for name in held):
+                    continue
             elif best_slot(t[0], t[1], tile_key, slice_key, False, uses_m) is None:
                 continue
             cost = (radius + CLAIM_COST * len(held), radius, t)
