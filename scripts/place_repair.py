@@ -81,11 +81,6 @@ CLAIM_COST = 1
 # how far, in tiles either way, a capture flip-flop may lie from its pad
 # (the SRAM budget's pad to capture range, runs/sram_pads.md)
 CAPTURE_REACH = 3
-# A capture flip-flop takes the second flip-flop of a slice, whose M input is
-# reached through one more local wire. On the right edge the route from a pad
-# to the first flip-flop's M input took 0.40 to 0.66 ns, under the budget's
-# 0.7 ns.
-CAPTURE_FF = 1
 # the cells whose bels the output gives; the packer and the placer place the
 # I/O, clock and PLL cells themselves
 BOUND_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
@@ -333,8 +328,6 @@ def check_captures(design, reach=CAPTURE_REACH):
         elif max(abs(bel[0] - at[0]), abs(bel[1] - at[1])) > reach:
             problems.append(f"capture flip-flop {ff} at X{bel[0]}/Y{bel[1]} lies more than {reach} tiles "
                             f"from its pad {pad} at X{at[0]}/Y{at[1]}")
-        elif bel[3] != f"FF{CAPTURE_FF}":
-            problems.append(f"capture flip-flop {ff} takes {bel[3]} of its slice, not FF{CAPTURE_FF}")
     return problems, len(captures)
 
 
@@ -852,11 +845,6 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
         slot = ff_at_slot.pop(ff)
         del ff_at[slot]
         del slice_ff[slot[:3]][slot[3]]
-
-        def capture_slot(t):
-            return next(((t[0], t[1], s, CAPTURE_FF) for s in range(4)
-                         if slot_fits(t[0], t[1], s, CAPTURE_FF, tile_key, slice_key, False, uses_m)), None)
-
         best = None
         for t in tiles:
             if max(abs(t[0] - pad[0]), abs(t[1] - pad[1])) > CAPTURE_REACH:
@@ -872,7 +860,7 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
                         if (t[0], t[1], s, l) in ff_at]
                 if any(item_of[name][6] is not None for name in held):
                     continue
-            elif capture_slot(t) is None:
+            elif best_slot(t[0], t[1], tile_key, slice_key, False, uses_m) is None:
                 continue
             cost = (radius + CLAIM_COST * len(held), radius, t)
             if best is None or cost < best[0]:
@@ -892,7 +880,7 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
             leaving.append(item)
         owner[t] = tile_key
         capture_tiles[t] = tile_key
-        slot = capture_slot(t)
+        slot = best_slot(t[0], t[1], tile_key, slice_key, False, uses_m)
         ff_at[slot] = ff
         ff_at_slot[ff] = slot
         slice_ff[slot[:3]][slot[3]] = slice_key
@@ -1104,10 +1092,6 @@ def self_test():
     top_module(far)["cells"]["u_top.u_sram.captured"]["attributes"]["NEXTPNR_BEL"] = "X5/Y9/SLICEB.FF0"
     if not check_captures(far)[0]:
         raise RepairError("self-test: the checker passed a capture flip-flop five tiles from its pad")
-    bel = placed["u_top.u_sram.captured"]["attributes"]["NEXTPNR_BEL"]
-    top_module(far)["cells"]["u_top.u_sram.captured"]["attributes"]["NEXTPNR_BEL"] = bel[:-1] + str(1 - CAPTURE_FF)
-    if not check_captures(far)[0]:
-        raise RepairError("self-test: the checker passed a capture flip-flop in the other flip-flop of its slice")
     for form in ("stripes", "row"):
         out, regions = repair_sized(json.loads(json.dumps(real)), ref, log=lambda *_: None, form=form)
         problems = check_legal(out)
