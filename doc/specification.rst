@@ -1294,9 +1294,10 @@ pad. The SRAM clock is forwarded through an ODDRX1F inverted, so its rising
 edge comes half a cycle (4.17 ns) after the outputs change. An I/O cell has a
 single clock, and the data pads' cells take ``clk_sram``, so the read capture
 flip-flops sit in the logic tiles instead. The placer does not time the path
-from the pad, so ``scripts/capture_regions.py`` keeps each capture flip-flop
-within 3 tiles of its pad. The SRAM pads run below uses it, and the placement
-of the full image does not yet.
+from the pad, so each capture flip-flop is kept within 3 tiles of its pad, by
+``scripts/capture_regions.py`` in the SRAM pads run below and by the repair
+step of the full image's placement. In the full image the right-edge pads of
+SRAM 1 can still reach some capture slots in under 0.7 ns.
 
 ================================== ============= ==============================
 Figure                             Value         Source

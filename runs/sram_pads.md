@@ -104,3 +104,67 @@ been routed with this RTL, and its placement does not yet use the capture
 regions, so `make sram-pads-routed` is expected to fail on the capture paths
 until it does. Only SRAM 0 has run out of context. An unlock of the SRAM PLL
 still asserts the SRAM reset at once and can cut a write short.
+
+## Capture flip-flops beside their pads in the whole image
+
+The first routed image of the repaired placement (seed 1, router1, no
+stripes) failed the pad check on 66 of the 72 read captures, at 0.722 to
+5.222 ns against the budget's 0.7 to 1.3 ns. In the whole image the capture
+flip-flops went wherever the placer put them, beside their readers, because
+the capture regions of `make sram-pads` had kept the static placer's
+legalisation busy for over an hour there.
+
+The repair step (`scripts/place_repair.py`) now moves each capture
+flip-flop, the one flip-flop that a pad's input drives, after every other
+flip-flop is placed. It goes into the tile within three tiles of its pad that
+costs least, its distance plus one for each flip-flop of another group that
+must leave the tile. Those flip-flops are then placed again in the usual way.
+`scripts/bind_placement.py` binds the captures fixed, so the timing-driven
+refinement cannot pull them back to their readers. The repair's self-test
+plants a capture five tiles from its pad, and its check catches it.
+
+Every SRAM 0 capture on the top edge then met the budget but one, which took
+a detour to 1.77 ns. On the right edge the route from a pad to a capture
+two or three columns in needs as few as two span wires, and ten of SRAM 1's
+captures came in at 0.40 to 0.66 ns, under the budget's lower limit. In
+that run every capture on the second flip-flop of a slice was at 0.75 ns or
+more, so a second run let the captures take only that flip-flop. It gave
+12 faults again, ten of them SRAM 1 captures on second flip-flops at 0.40
+to 0.65 ns, and the rule was dropped. The right edge needs another rule,
+probably a lower limit on the distance, which no run has tried yet.
+
+| Seed 1, router1, no stripes | Placer's choice | Any flip-flop, 3 tiles | Second flip-flop only, 3 tiles |
+|---|---|---|---|
+| Pad paths within the budget / faults | 194 / 66 | 248 / 12 | 248 / 12 |
+| Pad to capture | 0.722 to 5.222 ns | 0.402 to 1.769 ns | 0.397 to 1.351 ns |
+| Tiles taken by captures / other flip-flops placed again | none | 19 / 21 | 25 / 47 |
+| Bels changed against the placer's choice | none | 105 of 135,057 | 150 of 135,057 |
+| `clk_core` (90 MHz) | 65.71 | 72.13 | 75.86 |
+| `clk_sram` (120 MHz) | 79.11 | 76.83 | 78.12 |
+| `clk_ctrl` (50 MHz) | 57.04 | 54.27 | 54.16 |
+| `clk_lane_l` (150 MHz) | 87.71 | 91.23 | 89.67 |
+| `clk_lane_r` (150 MHz) | 102.21 | 99.35 | 98.39 |
+| Hold violations | 0 | 0 | 0 |
+| Router1 time | 3,076 s | 2,667 s | 3,554 s |
+
+```
+check_sram_pads: sram0_dq[0] capture: 0.747 ns to the flip-flop at X69/Y2/SLICEB.FF1
+check_sram_pads: FAIL: sram1_dq[23] capture: 0.402 ns to the flip-flop at X123/Y77/SLICEA.FF0, outside the budget's 0.7 to 1.3 ns
+check_sram_pads: pad to capture 0.402 to 1.769 ns over 72 pads, budget 0.7 to 1.3 ns
+check_sram_pads: FAIL: 248 paths within the budget, 12 faults, SRAM 0, 1
+```
+
+The clocks move by up to 15% either way between the runs, `clk_core` up
+from 65.71 to 72.13 and 75.86 MHz. The moves touch about 150 cells at the
+die's edges, so we read most of that as the refinement's and router's own
+spread on one seed, though we have not repeated a run to show it. The
+middle column is the flow as it stands.
+
+### Not checked
+
+Only seed 1 was routed. With the stripes the repair places all 72 captures
+and `check_regions` passes on its placement, but that placement was not
+routed. `make crossings` was not run on either routed image, so the longer
+route from a capture at its pad to its `read_half` reader, and the
+`clk_cap` to `clk_sram` crossing after it, are unchecked against the 7.5 ns
+bound. `make fit` was not run, since the change places cells and adds none.
