@@ -164,7 +164,7 @@ middle column is the flow as it stands.
 
 Only seed 1 was routed. With the stripes the repair places all 72 captures
 and `check_regions` passes on its placement, but that placement was not
-routed. `make crossings` was not run on either routed image, so the longer
-route from a capture at its pad to its `read_half` reader, and the
-`clk_cap` to `clk_sram` crossing after it, are unchecked against the 7.5 ns
-bound. `make fit` was not run, since the change places cells and adds none.
+routed. `make crossings` ran on the second run's image only. It found 63
+problems in 2,930 crossings, as many as before the change, and the
+`clk_cap` to `clk_sram` crossings at 3.91 ns at most against their 7.5 ns
+bound. The first run's image, the flow as it stands, was not checked. `make fit` was not run, since the change places cells and adds none.
