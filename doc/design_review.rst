@@ -776,9 +776,10 @@ yet is marked open.
        and recorded once the framer has taken the dump before (DR-66 to
        DR-68).
      - ``reacquire_readout`` and ``reacquire_readout_late`` in ``make
-       top-repair``, failing before and passing on 87231a1; on e0079a2 both
-       fail on dump 0's status packets, whose SRAM error counts take the
-       scrub of never-written words of buffer 1 (README known issue 23);
+       top-repair``, failing before and passing on 87231a1 and on e4b4282,
+       where the scrubber counts only channels whose flag is set (on
+       e0079a2 both failed on dump 0's status packets, whose SRAM error
+       counts took the scrub of never-written words of buffer 1);
        ``sequencer_restart_hold`` in CI.
    * - DR-65
      - serious
@@ -850,7 +851,8 @@ yet is marked open.
        dump ``d - 1`` is still read out after one in ``B + 1`` to ``B + 14``.
      - ``sequencer_restart_hold`` (a core reset during the hold) and
        ``sequencer_sram_core_reset`` in CI, the latter failing before;
-       ``reacquire_hold_core_reset`` in ``make top-repair``, failing before.
+       ``reacquire_hold_core_reset`` in ``make top-repair``, failing before
+       and passing on e4b4282.
    * - DR-69
      - medium
      - Review of DR-64: during a hold the buffer of the held dump is not
@@ -868,7 +870,7 @@ yet is marked open.
      - ``sequencer_restart_hold`` bounds the closing and
        ``sequencer_sram_hold_scrub`` the walk of the ended dump's buffer at
        2.94 ms, in CI, the latter failing before; ``reacquire_readout`` and
-       ``_late`` in ``make top-repair`` for the count.
+       ``_late`` in ``make top-repair`` for the count, passing on e4b4282.
    * - DR-70
      - serious
      - Review of DR-65: after a start, a dump 0 that never lands (a

@@ -315,20 +315,21 @@ test names. A test stays open until the testbench runs its scenario.
        ``LANE_FLAGGED`` 0.
      - timebase, readout deadline
      - full (``make top-repair``)
-     - passing on 87231a1, 130 of 130 packets; failed on 01d89c2: dump 0's
-       second packet read zeros for antenna 8 with itself and had a
-       complemented CRC (3952 us), and the rest of dump 0 was lost; failing on
-       e0079a2, 128 of 130 packets equal, both status packets of dump 0
-       counting SRAM errors (memories 3 and 4: 3024 corrected, 65,535
-       uncorrectable) from the scrub of buffer 1, which the partial dump 1
-       now makes ready during that readout (README known issue 23)
+     - passing on e4b4282, 130 of 130 packets (59.30 ms in 75 minutes), and on
+       87231a1; failed on 01d89c2: dump 0's second packet read zeros for
+       antenna 8 with itself and had a complemented CRC (3952 us), and the
+       rest of dump 0 was lost; failed on e0079a2, 128 of 130 packets equal,
+       both status packets of dump 0 counting SRAM errors (memories 3 and 4:
+       3024 corrected, 65,535 uncorrectable) from the scrub of the
+       never-written words of buffer 1, which the partial dump 1 made ready
+       during that readout
    * - ``reacquire_readout_late``
      - The same with the renumbering in block B(1) + 5.
      - timebase, readout deadline
      - full (``make top-repair``)
-     - passing on 87231a1, 130 of 130 packets; failed on 01d89c2 as
-       ``reacquire_readout``; failing on e0079a2 as ``reacquire_readout``
-       (3348 corrected)
+     - passing on e4b4282, 130 of 130 packets (59.30 ms in 72 minutes), and
+       on 87231a1; failed on 01d89c2 as ``reacquire_readout``; failed on
+       e0079a2 as ``reacquire_readout`` (3348 corrected)
    * - ``core_reset_short_zero``
      - M = 24 with one pass, lanes 0, 7 and 11 enabled, lane 7 33 us late and
        outside the group, the start block four blocks before B(1). A core
@@ -353,9 +354,11 @@ test names. A test stays open until the testbench runs its scenario.
        order and flagged 0x05 (sums not checked), within 50 ms.
      - DR-68
      - full (``make top-repair``)
-     - failing on cb598d5: no packet of dump 1 by 50 ms; dump 0's readout
-       ends with a complemented CRC at 8.77 ms, when the new epoch writes
-       its buffer
+     - passing on e4b4282, the 65 packets of dump 1's first pass whole and
+       flagged 0x05 after dump 0's readout ends at its 13th packet (36.91 ms
+       in 44 minutes); failed on cb598d5: no packet of dump 1 by 50 ms; dump
+       0's readout ends with a complemented CRC at 8.77 ms, when the new
+       epoch writes its buffer
    * - ``top_dump_idle``
      - One shortest dump. Every packet follows a K28.5 and matches the model.
      - dump link

@@ -109,15 +109,15 @@ this section.
 | Bit-exact reference model and its tests | met | `make model-test`, 185 tests pass on 29ae28c in CI, the dump lengths after a change of M included; the model refuses a reacquisition, so the dumps after one are not compared (known issue 23) |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
-| Unit tests written from the documents | partly | 87 pass on 29ae28c in CI (87231a1's RTL) and on 2ca8f48 (`make unit`), the acceptance tests of the repairs included (`sequencer_restart_hold`, `sram_reset_landing_core_zero` and `_core_zero_sram` added), and eight are kept as listed misses: six review tests of the held-count store and the framer and `framer_record_upset` (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20), and `sram_reset_landing_core_zero_late` (known issue 23); `make unit` on 325ae06 passes 89 and fails the eleven listed, the three new misses being the acceptance tests of DR-70, DR-71 and DR-73 (known issue 23); the sequencer and SRAM controller tests of the reacquisition hold, run on cb598d5's RTL outside that CI run: `sequencer_sram_hold` passes, and `sequencer_sram_closing`, `_reset_end`, `_core_reset` and `_hold_scrub` fail on DR-66 to DR-69 and are listed (known issue 23); after the DR-74 mend `sram_upset_drain_flag` and `_drain_double` pass and `sram_upset_drain_head` is listed as a miss (known issue 6) |
-| Top-level testbench bit-exact against the model in CI | partly | `top_smoke` passes with 260 of 260 packets on 87231a1 (125.33 ms in 172 minutes); the repairs' acceptance tests (`make top-repair`): `reacquire_readout` and `reacquire_readout_late` pass with 130 of 130 packets on 87231a1, and on e0079a2 match in 128 of 130 with dump 0's status packets counting SRAM scrub errors (known issue 23), and `core_reset_short_zero` with 65 of 65 on 87231a1, each having failed on 01d89c2, and `top_reset_core` passes with 195 of 195 on the start-flag branch (569ec64); `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `reacquire_hold_core_reset` (DR-68) fails on cb598d5, dump 1 never sent; `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
+| Unit tests written from the documents | partly | `make unit` on 8864662 passes 110 and fails only the ten listed in `UNIT_KNOWN_FAIL` (known issues 6, 20 and 23), the tests of DR-66 to DR-69 (`sequencer_sram_closing`, `_reset_end`, `_core_reset`, `_hold_scrub`) passing; 87 pass on 29ae28c in CI (87231a1's RTL) and on 2ca8f48 (`make unit`), the acceptance tests of the repairs included (`sequencer_restart_hold`, `sram_reset_landing_core_zero` and `_core_zero_sram` added), and eight are kept as listed misses: six review tests of the held-count store and the framer and `framer_record_upset` (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20), and `sram_reset_landing_core_zero_late` (known issue 23); `make unit` on 325ae06 passes 89 and fails the eleven listed, the three new misses being the acceptance tests of DR-70, DR-71 and DR-73 (known issue 23); the sequencer and SRAM controller tests of the reacquisition hold, run on cb598d5's RTL outside that CI run: `sequencer_sram_hold` passes, and `sequencer_sram_closing`, `_reset_end`, `_core_reset` and `_hold_scrub` fail on DR-66 to DR-69 and are listed (known issue 23); after the DR-74 mend `sram_upset_drain_flag` and `_drain_double` pass and `sram_upset_drain_head` is listed as a miss (known issue 6) |
+| Top-level testbench bit-exact against the model in CI | partly | `top_smoke` passes with 260 of 260 packets on 87231a1 (125.33 ms in 172 minutes); the repairs' acceptance tests (`make top-repair`): `reacquire_readout` and `reacquire_readout_late` pass with 130 of 130 packets on 87231a1 and on e4b4282 (on e0079a2 they matched in 128 of 130, dump 0's status packets counting the scrub of never-written words), and `core_reset_short_zero` with 65 of 65 on 87231a1, each having failed on 01d89c2, and `top_reset_core` passes with 195 of 195 on the start-flag branch (569ec64); `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `reacquire_hold_core_reset` (DR-68) fails on cb598d5, dump 1 never sent, and passes on e4b4282, dump 1's first pass whole and flagged 0x05 after the core reset; `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
 | Reset of each domain alone | partly | `top_reset_core` passes with 195 of 195 packets on 569ec64 (f0b454c's RTL with the dump 0 start flag), 128.69 ms in 168 minutes; on 9d27bea's RTL `top_reset_core` and `top_reset_control` (195 of 195 packets each), `top_reset_sram` (144) and `top_reset_link` (143) pass with the new pin, snapshot and idle checks; `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
 | SRAMs on 3.3 V banks at the top and bottom | not met, the package prevents it | SRAM 0 is on the top banks 0 and 1; SRAM 1 takes all 48 balls of bank 3 on the right edge and 10 of the 14 of bank 4 at the bottom, so 48 of its 58 pins sit on the right side beside the right harness's bank 2 (`doc/interface_pins.rst`, known issue 22) |
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
-| Design fits the device | met | TRELLIS_COMB 73,121 of 83,640 (87.4%), TRELLIS_FF 58,493 (69.9%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 on 2ca8f48 (`make fit`); 73,767 (88.2%) and 59,115 on 5f73f22 with the framer's record read from the store; 74,894 (89.5%) and 59,679 on e0079a2 before both changes, with the close of a dump ended by a reacquisition (DR-66 to DR-69, `runs/top_repairs.md`); 74,396 (88.9%) and 59,539 (71.2%) on 29ae28c (87231a1's RTL) in CI and again on cb598d5 in the same hour as 2ca8f48; 74,503 and 59,536 on f36d6fa, the RTL placed in `runs/pnr_area_cuts.md`; 76,465 (91.4%) and 59,827 on 01d89c2 (f0b454c's RTL) in the same hour as the cuts; 76,601 (91.6%) and 59,827 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
-| Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 2ca8f48 (239 triplicated registers in 717 copies, 8,280 flip-flops, the lane stores' three lane tags gone), on 5f73f22 (251 in 753 copies, 7,929 flip-flops) and on 29ae28c (251 in 753 copies, 8,352 flip-flops), with the blind spots of known issue 4 |
+| Design fits the device | met | TRELLIS_COMB 73,121 of 83,640 (87.4%), TRELLIS_FF 58,493 (69.9%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 on 2ca8f48 (`make fit`); 73,051 (87.3%) and 58,244 on 7ef968b with the close of a dump ended by a reacquisition and the scrub count by channel flag, against 72,334 and 58,067 on main (29b9517) in the same hour (`runs/top_repairs.md`); 73,767 (88.2%) and 59,115 on 5f73f22 with the framer's record read from the store; 74,894 (89.5%) and 59,679 on e0079a2 before both changes, with the close of a dump ended by a reacquisition (DR-66 to DR-69, `runs/top_repairs.md`); 74,396 (88.9%) and 59,539 (71.2%) on 29ae28c (87231a1's RTL) in CI and again on cb598d5 in the same hour as 2ca8f48; 74,503 and 59,536 on f36d6fa, the RTL placed in `runs/pnr_area_cuts.md`; 76,465 (91.4%) and 59,827 on 01d89c2 (f0b454c's RTL) in the same hour as the cuts; 76,601 (91.6%) and 59,827 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
+| Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 7ef968b (240 triplicated registers in 720 copies, 7,980 flip-flops) and on 2ca8f48 (239 triplicated registers in 717 copies, 8,280 flip-flops, the lane stores' three lane tags gone), on 5f73f22 (251 in 753 copies, 7,929 flip-flops) and on 29ae28c (251 in 753 copies, 8,352 flip-flops), with the blind spots of known issue 4 |
 | Placement of the full top level | partly | on f36d6fa's RTL (the area cuts and the repairs of DR-64 and DR-65 but the last closing change) legal without the copies' stripes on seeds 1 to 4 (`runs/pnr_area_cuts.md`); 87231a1, the latest RTL, has not been placed; on 9d27bea's RTL legal without the stripes on seeds 1, 2 and 3, with them on seeds 2 and 4 but not 1 and 3 (`runs/pnr_repairs.md`); met on 532eb42, legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
 | Routing of the full top level | met on 1a985a2 only | not on f36d6fa's RTL at 89.1%: four runs without the stripes stood between 8,674 and 13,653 overused wires at best after 60 to 115 router2 iterations and were stopped after about two hours (`runs/pnr_area_cuts.md`); not on 9d27bea's RTL: without the stripes four runs stood between 8,428 and 10,187 overused wires at best after 117 to 164 router2 iterations, about three hours each, and were stopped; with the stripes router2 started at 135,534 and 122,080 (`runs/pnr_repairs.md`); two thirds of the overuse in the right half of the die (`scripts/congestion_picture.py`); b464348 not routed; seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
 | Every clock at its target after routing | not met | estimates after placement on f36d6fa's RTL without the stripes: `clk_core` 46.86 to 52.85 MHz, `clk_sram` 53.67 to 56.44, `clk_ctrl` 49.07 to 52.09, lanes 57.05 to 74.99 over seeds 1 to 4 (`runs/pnr_area_cuts.md`); on 9d27bea's RTL without the stripes: `clk_core` 48.26 to 54.82 MHz, `clk_ctrl` 46.25 to 52.81, `clk_sram` 55.14 to 66.79, lanes 61.10 to 73.30 over seeds 1 to 3 (`runs/pnr_repairs.md`); hold is read from a routed run's log by `pnr_report.py` since 0f2d9b9 and has no routed run yet; best routed, seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`, known issue 1) |
@@ -406,18 +406,18 @@ and DR-73). Rows above that name no commit are from this run.
       can lose that dump. The channel table is written in the cycle a reset
       begins from state that the reset clears asynchronously, so such a reset
       can change an ended mark; how often is not known.
-    - With `RUN` clear the scrubber counts no errors in a buffer that no short
-      integration has written since configuration, and counts every error in
-      one that has, words never written included. Since a dump ended by a
-      reacquisition lands at once (e0079a2), a partial dump that is the first
-      use of its buffer makes it ready during the readout of the dump before,
-      and the scrub's errors from its never-written words enter that dump's
-      status packets: `reacquire_readout` and `reacquire_readout_late` fail
-      on e0079a2 with 128 of 130 packets equal, SRAM memories 3 and 4
-      counting about 3,000 corrected and 65,535 uncorrectable words. Before,
-      the same errors were counted in the ended dump's own status, which no
-      test compares. Counting a scrubbed word only when its channel's flag
-      is set would end both.
+    - The scrubber counts an error only in a word whose channel's write/add
+      flag is set, that is, a word holding sums of its buffer's dump. Words
+      that no short integration has written since configuration, such as the
+      channels that a partly written first dump of a buffer never reached,
+      are scrubbed but counted in no status packet, and neither are the words
+      of a spoiled channel or those of a buffer that an SRAM reset emptied.
+      The flags come from a fourth, single copy of the table's flags, so one
+      upset there can decide wrongly whether one error counts until the
+      table's walk rewrites its word. `reacquire_readout` and
+      `reacquire_readout_late`, which failed on e0079a2 with dump 0's status
+      packets counting the never-written words of buffer 1, pass with 130 of
+      130 packets on e4b4282.
     - The SRAM read capture registers cannot go into the I/O cells, because an
       ECP5 I/O cell has one clock and the data pads' output registers take
       `clk_sram` while the capture takes `clk_cap`. `make sram-pads` holds them

@@ -821,3 +821,70 @@ top-repair`, and any top-level run with the framer's pairing beyond the first
 packets of `top_smoke`. No top-level scenario drives a core reset between the two
 controllers' landings, which the model refuses as a reset within three blocks
 of a dump becoming ready.
+
+## Scrub counts of a partly written first dump, and the merges of main
+
+On e0079a2 `reacquire_readout` and `reacquire_readout_late` matched the model
+in 128 of 130 packets. Dump 1 is the first use of buffer 1 and had written 20
+of its 64 channels when the reacquisition ended it. It now lands at once, so
+the scrubber walked buffer 1 during dump 0's readout, and the words no short
+integration had written, pseudo-random in the SRAM model as in a real SRAM
+after power-up, were counted in dump 0's status packets (SRAM memories 3 and
+4). The scrubber stopped counting in a buffer only until its first write since
+configuration (`used`). The landing itself cannot be put off at no loss,
+because it is what keeps the ended dump from a core reset during the hold
+(DR-68) and its buffer scrubbed (DR-69).
+
+The scrubber now counts an error only in a word whose channel's write/add flag
+is set, so every counted word holds sums of its buffer's dump, and a channel
+without the flag reads as zeros (8ddec80). The walk keeps its channel and
+product beside `scrub_word`. The decision's port of the channel table is taken
+in every frame, so the flag comes from a fourth copy of the table's flags, a
+16 by 4 LUT RAM per controller that takes every write of copy 0, the table's
+repair walk included. `used` is no longer read. It stays in the state so that
+the fault plans' bits in `u_state` do not move.
+
+Merging main brought the framer's read of the dump record from the
+sequencer's record store (words 24 to 26 of each set, written by the clear
+walk at an opening). Here the ended dump is closed, lands and can be read out
+before the held dump opens, so its record words would still have been the
+dump before the dump before. The close now writes the three record words when
+no dump opens with it (`clear_only`, the state's first field so that no other
+field moves, e4b4282). `framer_record_invalid` from main cleared the record
+with a core reset, which since DR-68 keeps it, so that test now writes the
+record's configuration value into the three copies (f4aa09c). The merges of
+the corner and fixsram branches followed (c6055a5, 7ef968b).
+
+| Check | Before | After |
+|---|---|---|
+| `reacquire_readout` | e0079a2: 128 of 130 equal, `memory 3: expected (0, 0), received (3024, 65535)` | pass on e4b4282, 130 of 130 (59.30 ms in 75.0 min) |
+| `reacquire_readout_late` | e0079a2: 128 of 130 equal, `received (3348, 65535)` | pass on e4b4282, 130 of 130 (59.30 ms in 72.1 min) |
+| `reacquire_hold_core_reset` (DR-68, from main) | cb598d5: `no packet of dump 1 pass 0 channel 0 among 13 packets` | pass on e4b4282: dump 0 cut at its 13th packet by the new epoch, then the 65 packets of dump 1's first pass with dump number 1 and flags 0x05 (36.91 ms in 44.2 min) |
+| `sequencer_sram_closing`, `_reset_end`, `_core_reset`, `_hold_scrub` (from main) | fail on cb598d5 | pass on the merged RTL, with the bench given bit 5 of `held_channel`, `loss_high` and the opening walk (a6f1387) |
+| `framer_record_invalid` (from main) | pass on 5f73f22 | fails on the merged RTL as written, `the record is not cleared in a core reset` and 130 headers of dump 1; passes with the record's configuration value written (f4aa09c) |
+| `make fit` | 72,334 TRELLIS_COMB, 58,067 TRELLIS_FF on main (29b9517, the same RTL as 6e8843e) | 73,051 TRELLIS_COMB (87%), 58,244 TRELLIS_FF (69%), DP16KD 144, MULT18X18D 96 on 7ef968b |
+| `make check-tmr` | | 240 triplicated registers, 720 copies, 7,980 flip-flops, no block shares state (7ef968b) |
+
+In the status packets of dump 0 both runs now give zeros for every memory.
+The walk still reaches buffer 1 during dump 0's readout and corrects what it
+can there, but counts nothing in its 44 unwritten channels.
+
+The branch costs 717 logic cells and 177 flip-flops against main's RTL in
+the same hour, where e0079a2 had cost 498 and 140 against 87231a1. The
+difference was not split between the scrub count rule, the record words at
+the close and the merges' interplay with the moved record, since no fit of
+the branch before the rule was run.
+
+`make lint` is clean on 7ef968b, `make model-test` passes 185 tests and `make
+fourstate` passes (17,503 output changes, no unknown control output) on
+8864662, whose RTL is 7ef968b's. `make unit` on 8864662 passes 110 tests and fails only its ten listed misses
+(`UNIT_KNOWN_FAIL`), with two jobs beside the top-level runs.
+
+Not run: the three top-level runs on the RTL after the corner and fixsram
+merges (they ran on e4b4282, which has neither; the corner change was shown
+equal at the corner turn's outputs cycle for cycle, and fixsram changes the
+controllers' core reset handling), the full `top_smoke`, the rest of `make
+top-repair` and the other full-length scenarios, the fault campaigns, place
+and route and `make model`. No unit test drives a partly written first dump
+of a buffer with unwritten words in error, so the new count rule is seen only
+at the top level, and no test upsets the fourth copy of the flags.
