@@ -822,7 +822,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        of a buffer ended.
      - timebase
      - CI
-     - passing on a6f1387 and on cb598d5 (87231a1's RTL)
+     - passing on 8864662, a6f1387 and cb598d5 (87231a1's RTL)
    * - ``sequencer_sram_closing``
      - As above, with dump 0 read out until block B(2) + 11, inside its
        window of 16 L - 2 blocks, and a restart in block B(2) + 1. No
@@ -830,7 +830,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        readout must end whole and dump 2 must be read after it.
      - DR-66
      - CI
-     - passing on a6f1387, dump 2 closed in the block after dump 0's
+     - passing on 8864662 and a6f1387, dump 2 closed in the block after dump 0's
        readout; failed on cb598d5, dump 2 closed in block B(2) + 1 while
        dump 0 was read out, and the next read of dump 0 answered stale twice
    * - ``sequencer_sram_reset_end``
@@ -840,7 +840,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        own record, then dump 2.
      - DR-67
      - CI
-     - passing on a6f1387, dump 1 landing at the opening walk of dump 2
+     - passing on 8864662 and a6f1387, dump 1 landing at the opening walk of dump 2
        and read out before it; failed on cb598d5, dump 1 never landed and
        the readouts were of dumps 0 and 2
    * - ``sequencer_sram_core_reset``
@@ -850,7 +850,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        finished, must land and be read out with its own record.
      - DR-68
      - CI
-     - passing on a6f1387, dump 1 read out with flags 0x05 after the core
+     - passing on 8864662 and a6f1387, dump 1 read out with flags 0x05 after the core
        reset; failed on cb598d5, dump 1 never landed
    * - ``sequencer_sram_hold_scrub``
      - As ``sequencer_sram_hold``. Every codeword of buffer 1 that dump 1
@@ -859,7 +859,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        of its dump, through the hold and after it.
      - DR-69
      - CI
-     - passing on a6f1387; failed on cb598d5, buffer 1 not read during the
+     - passing on 8864662 and a6f1387; failed on cb598d5, buffer 1 not read during the
        hold, and passed there with a hold of two blocks
    * - ``sram_readout_resets``
      - 67 link and 67 SRAM resets in readout traffic: no transfer offered or
@@ -1193,15 +1193,17 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - passing on 5f73f22; fails from channel 10 with the record's words
        written into the set being read
    * - ``framer_record_invalid``
-     - The same pair. Dumps 0 and 1 end, so the store's set 1 holds dump
-       1's record, and the core is then held in reset when a dump lands, so
-       the record is not valid and names set 1. The readout sends one pass
+     - The same pair. Dumps 0 and 1 end, so both sets of the store hold a
+       dump's record, and the sequencer's record copies are then written
+       with their configuration value when a dump lands, so the record is not
+       valid. A core reset keeps the record. The readout sends one pass
        whose headers carry dump 0xFFFFFFFF and zero spectrum, length and
        flags, as the cleared record gives.
      - resets, dump record
      - CI
-     - passing on 5f73f22; fails with the header's zeros left out (dump 1's
-       record in every header)
+     - passing on 8864662 with the configuration value written, and on
+       5f73f22 with a core reset; there it failed with the header's zeros
+       left out (dump 1's record in every header), which was not tried again
    * - ``framer_record_stage_upset``
      - The same pair. Bit 0 of the framer's registered record word is
        flipped in the fourth cycle of byte 5 of channel 3's header in pass 0,

@@ -109,7 +109,7 @@ this section.
 | Bit-exact reference model and its tests | met | `make model-test`, 185 tests pass on 29ae28c in CI, the dump lengths after a change of M included; the model refuses a reacquisition, so the dumps after one are not compared (known issue 23) |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
-| Unit tests written from the documents | partly | `make unit` on 8864662 passes 110 and fails only the ten listed in `UNIT_KNOWN_FAIL` (known issues 6, 20 and 23), the tests of DR-66 to DR-69 (`sequencer_sram_closing`, `_reset_end`, `_core_reset`, `_hold_scrub`) passing; 87 pass on 29ae28c in CI (87231a1's RTL) and on 2ca8f48 (`make unit`), the acceptance tests of the repairs included (`sequencer_restart_hold`, `sram_reset_landing_core_zero` and `_core_zero_sram` added), and eight are kept as listed misses: six review tests of the held-count store and the framer and `framer_record_upset` (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20), and `sram_reset_landing_core_zero_late` (known issue 23); `make unit` on 325ae06 passes 89 and fails the eleven listed, the three new misses being the acceptance tests of DR-70, DR-71 and DR-73 (known issue 23); the sequencer and SRAM controller tests of the reacquisition hold, run on cb598d5's RTL outside that CI run: `sequencer_sram_hold` passes, and `sequencer_sram_closing`, `_reset_end`, `_core_reset` and `_hold_scrub` fail on DR-66 to DR-69 and are listed (known issue 23); after the DR-74 mend `sram_upset_drain_flag` and `_drain_double` pass and `sram_upset_drain_head` is listed as a miss (known issue 6) |
+| Unit tests written from the documents | partly | `make unit` on 8864662 passes 110 and fails only the ten listed in `UNIT_KNOWN_FAIL` (known issues 6, 20, 23 and 24), the tests of DR-66 to DR-69 (`sequencer_sram_closing`, `_reset_end`, `_core_reset`, `_hold_scrub`) passing; 87 pass on 29ae28c in CI (87231a1's RTL) and on 2ca8f48 (`make unit`), the acceptance tests of the repairs included (`sequencer_restart_hold`, `sram_reset_landing_core_zero` and `_core_zero_sram` added), and eight are kept as listed misses: six review tests of the held-count store and the framer and `framer_record_upset` (`UNIT_KNOWN_FAIL`, DR-53 to DR-58, known issue 20), and `sram_reset_landing_core_zero_late` (known issue 23); `make unit` on 325ae06 passes 89 and fails the eleven listed, the three new misses being the acceptance tests of DR-70, DR-71 and DR-73 (known issue 23); the sequencer and SRAM controller tests of the reacquisition hold, run on cb598d5's RTL outside that CI run: `sequencer_sram_hold` passes, and `sequencer_sram_closing`, `_reset_end`, `_core_reset` and `_hold_scrub` fail on DR-66 to DR-69 and are listed (known issue 23); after the DR-74 mend `sram_upset_drain_flag` and `_drain_double` pass and `sram_upset_drain_head` is listed as a miss (known issue 6) |
 | Top-level testbench bit-exact against the model in CI | partly | `top_smoke` passes with 260 of 260 packets on 87231a1 (125.33 ms in 172 minutes); the repairs' acceptance tests (`make top-repair`): `reacquire_readout` and `reacquire_readout_late` pass with 130 of 130 packets on 87231a1 and on e4b4282 (on e0079a2 they matched in 128 of 130, dump 0's status packets counting the scrub of never-written words), and `core_reset_short_zero` with 65 of 65 on 87231a1, each having failed on 01d89c2, and `top_reset_core` passes with 195 of 195 on the start-flag branch (569ec64); `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `reacquire_hold_core_reset` (DR-68) fails on cb598d5, dump 1 never sent, and passes on e4b4282, dump 1's first pass whole and flagged 0x05 after the core reset; `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
