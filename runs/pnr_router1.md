@@ -88,4 +88,50 @@ The routed pad check (`scripts/check_sram_pads.py`) fails on every seed, with
 is a read-data capture flip-flop of SRAM 0 or 1 placed up to 5.2 ns from its
 pad, since the whole image places them freely (README known issue 23).
 
-![placement of the routed seed 1](pnr_router1_placement.png)
+## c15eda9, routed on seeds 1 to 4
+
+c15eda9 adds to cb598d5 the two area cuts of `runs/area_packed.md` (the lane
+words handed to the corner turn in its own turn, the framer's record read
+from the sequencer's record store), the mends of DR-57, DR-58 and DR-74, the
+crossing rows of DR-54 and the registered readout level. It packs to 72,395
+logic cells (86.6%) and 58,073 flip-flops. `make pnr PNR_REGIONS=0 SEED=n`
+as committed in c15eda9 (router1, the capture flip-flops still placed freely)
+ran seeds 1 to 4 side by side beside simulations, and all four routed.
+
+```
+place_repair: 131608 cells placed, the triplicated copies in no region
+flip-flops 58073, fed by carry chains and kept 4192, in their tile's group and kept 38367, moved 14967 in 314 groups, tiles used 8983 of 10453, logic cells moved aside 5289
+```
+
+| Seed | `clk_core` (90) | `clk_sram` (120) | `clk_ctrl` (50) | `clk_lane_l` (150) | `clk_lane_r` (150) | Hold violations | router1 |
+|---|---|---|---|---|---|---|---|
+| 1 | 61.45 | 84.95 | 54.03 | 113.97 | 98.99 | 0 | 2,217 s |
+| 2 | 65.45 | 76.99 | 54.00 | 111.96 | 92.58 | 0 | 2,014 s |
+| 3 | 69.32 | 83.72 | 54.99 | 111.22 | 97.13 | 0 | 2,081 s |
+| 4 | 65.73 | 85.10 | 53.97 | 106.13 | 97.46 | 0 | 2,146 s |
+
+router1 took a sixth less time than on cb598d5. The left lanes gained about a
+fifth, since the lane store's word registers and the write groups' select
+are gone, and the other clocks moved within the spread between seeds.
+`clk_core`'s worst path is still the sequencer's dump number into the plane's
+dump end (20 levels, 14.4 to 16.3 ns) on seeds 1, 2 and 4, and on seed 3 an
+array row's corrected flag into the plane's error count. `clk_sram`'s is the
+SRAM reset into the address and output-enable pads on seeds 2 to 4, and on
+seed 1 the drain FIFO's fetched word into the head's uncorrectable flag (13
+levels, 11.77 ns), which DR-74's second copy now takes from the syndrome.
+`clk_lane_r`'s is the frame path's decoder into its place ring.
+
+The crossing check passes on seeds 3 and 4 (2,532 crossings, closest 8.19 and
+8.31 ns against 8.33 ns) and fails on seeds 1 and 2 on one crossing each,
+a hold register of SRAM 1's shadow record at 8.58 and 8.54 ns against its
+8.33 ns bound (`over bound: g_sram[1].u_sram.hold_TRELLIS_FF_Q_64 8.58 ns
+against 8.33 ns (shadow record and write strobe)`). That row's bound is one
+SRAM period and its routed delays come within a few percent of it on every
+seed, so it needs the record's registers held nearer the controller or a
+wider handshake. The pad check fails with 60 to 63 of 260 pad paths outside
+the budget, as the capture flip-flops were placed freely in these runs; the
+flow of 29b9517 places them beside their pads (`runs/sram_pads.md`).
+`ecppack --compress` packs all four configurations (1,782,130, 1,781,705,
+1,783,431 and 1,781,682 bytes).
+
+![placement of c15eda9, routed seed 1](pnr_router1_placement.png)
