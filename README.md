@@ -56,50 +56,24 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Figures below name their commit. The latest RTL is that of the merge of
-the lane words' hand-over (2ca8f48) with the framer's record read (5f73f22).
-The lane stores hand their words over in the corner turn's turn, one word a
-group a cycle, with the check bits and syndrome that let the corner turn write
-the corrected codeword without encoding it again, which took the image from
-74,396 to 73,121 logic cells (87.4%) with the corner turn's outputs equal to
-87231a1's in every core cycle of two lane scenarios. 5f73f22 repairs two
-upsets of the framer's datapath that stopped the readout (DR-57, DR-58), and
-the framer reads the dump record's number, spectra, length and flags from the
-sequencer's record store instead of holding them in its triplicated state
-(73,767 logic cells alone, `runs/area_packed.md`). 87231a1 repairs two faults of f0b454c found at the top level: a timebase
-reacquisition no longer lets the next dump overtake the readout of the dump
-before the one it ends (DR-64), and after a core reset in dump 0 a new short
-dump 0 waits for all its channels (DR-65). It also takes area cuts, each
-kept exact at its ports: the array cell's Re and Im in one carry chain, the
-lane control's narrower fields, the error log's lane counts handed over in
-Gray code, and three counters stepped through their adders
-(`runs/area_packed.md`). The image went from 76,465 to 74,396 logic cells
-(88.9%). The image of f36d6fa, which lacks only the last closing change of
-DR-64, still does not route (known issue 1). f0b454c writes b464348's
-logic in forms Icarus elaborates. b464348 finishes three
-repairs of 9d27bea: an SRAM reset in any cycle of a landing keeps the ended
-dump and the next dump in that buffer waits for all its channels, a dump-
-record word in error is counted once and the set being read is scrubbed, and
-one upset of a stale flag or of the SRAM-abort synchronizer no longer abandons
-a dump (DR-59). 9d27bea repairs fourteen faults found by driving the top level
-from its ports (lost frames and dumps around the block wrap, resets and
-reacquisitions, lane enables, the scrubber with `RUN` clear, the timebase
-snapshot, the SRAM pins and their I/O cells, idle symbols between packets,
-relocks after an outage, the restore's start and the dump record's counts),
-each with an acceptance test that failed before (`runs/top_repairs.md`). Its
-parent 8ff8e54 adds to 19b21f9 the held-count store of the SRAM controllers,
-the per-copy shadow-restore check (DR-51), the read-token check bit (DR-30),
-the SPI port ignoring transfers begun in a reset, the error log's walk kept
-through a reset (DR-41), the SRAM reset released after the control domain
-(DR-32) and the retimed corner timebase and plane drain. Since 5af57d9 the
-lanes of a group share one frame path, the array's quarter nodes share operand
-and control registers, the error log keeps its lane counts in block RAM, the
-corner turn, sequencer and SRAM controllers were cut and retimed, every dump
-opened at a boundary lasts exactly its M, the link and control resets were
-fixed, and the RTL takes forms Icarus can read. The long top-level simulations
-ran on 532eb42, which has all of that but the Icarus forms (known issue 8),
-the framer's and SPI port's voted reset (89f655e, known issue 6) and the SRAM
-controller's per-copy table registers (DR-38 to DR-40). Rows that name an
+Figures below name their commit. The latest RTL is that of 29b9517, which
+c15eda9's routing covers but for the mends of DR-70, DR-71 and DR-73 (the SRAM
+controllers' start of dump 0 after a core reset) and the capture flip-flops'
+places. Since 87231a1, whose RTL has every repair of the faults found by
+driving the top level from its ports (`runs/top_repairs.md`), it mends the
+framer upsets that stopped the readout (DR-57, DR-58), the start of dump 0
+after a core reset (DR-70, DR-71, DR-73), and one upset of the drain head's
+uncorrectable flag that spoiled a channel's dump (DR-74), and takes two area
+cuts, the lane words handed to the corner turn in its own turn as codewords
+and the framer's dump record read from the sequencer's record store
+(`runs/area_packed.md`). The record read lets one upset of a single
+register of the framer's count stage or the sequencer's count engine send a
+wrong record with a good CRC (DR-76, DR-77, known issue 24), which the
+triplicated record it replaced had masked. The image now routes, with nextpnr's router1, on
+every seed tried, with no hold violation, but only `clk_ctrl` meets its
+target (`runs/pnr_router1.md`, known issue 1). The long top-level
+simulations of the lane, reload and timebase scenarios last ran on 532eb42
+and earlier, as the rows say. Rows that name an
 earlier commit have not been run again. The CI run is recorded at the end of
 this section.
 
@@ -118,11 +92,11 @@ this section.
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
 | Design fits the device | met | TRELLIS_COMB 73,121 of 83,640 (87.4%), TRELLIS_FF 58,493 (69.9%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 on 2ca8f48 (`make fit`); 74,396 (88.9%) and 59,539 (71.2%) on 29ae28c (87231a1's RTL) in CI and again on cb598d5 in the same hour as 2ca8f48; 74,503 and 59,536 on f36d6fa, the RTL placed in `runs/pnr_area_cuts.md`; 76,465 (91.4%) and 59,827 on 01d89c2 (f0b454c's RTL) in the same hour as the cuts; 76,601 (91.6%) and 59,827 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
 | Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 2ca8f48 (239 triplicated registers in 717 copies, 8,280 flip-flops, the lane stores' three lane tags gone) and on 29ae28c (251 in 753 copies, 8,352 flip-flops), with the blind spots of known issue 4 |
-| Placement of the full top level | partly | on f36d6fa's RTL (the area cuts and the repairs of DR-64 and DR-65 but the last closing change) legal without the copies' stripes on seeds 1 to 4 (`runs/pnr_area_cuts.md`); 87231a1, the latest RTL, has not been placed; on 9d27bea's RTL legal without the stripes on seeds 1, 2 and 3, with them on seeds 2 and 4 but not 1 and 3 (`runs/pnr_repairs.md`); met on 532eb42, legal placement in three steps, seed 1 (`runs/pnr_cuts.md`); 5af57d9 at 96% did not legalise (`runs/pnr_dense.md`) |
-| Routing of the full top level | met on 1a985a2 only | not on f36d6fa's RTL at 89.1%: four runs without the stripes stood between 8,674 and 13,653 overused wires at best after 60 to 115 router2 iterations and were stopped after about two hours (`runs/pnr_area_cuts.md`); not on 9d27bea's RTL: without the stripes four runs stood between 8,428 and 10,187 overused wires at best after 117 to 164 router2 iterations, about three hours each, and were stopped; with the stripes router2 started at 135,534 and 122,080 (`runs/pnr_repairs.md`); two thirds of the overuse in the right half of the die (`scripts/congestion_picture.py`); b464348 not routed; seed 1 of 4382619 (RTL of 1a985a2) routed after 5,750 router2 iterations in 4.4 hours (`runs/pnr_timing_driven.md`); on 19b21f9's RTL router2 was at 7,839 overused wires at iteration 190 when stopped (`runs/pnr_merges.md`) |
-| Every clock at its target after routing | not met | estimates after placement on f36d6fa's RTL without the stripes: `clk_core` 46.86 to 52.85 MHz, `clk_sram` 53.67 to 56.44, `clk_ctrl` 49.07 to 52.09, lanes 57.05 to 74.99 over seeds 1 to 4 (`runs/pnr_area_cuts.md`); on 9d27bea's RTL without the stripes: `clk_core` 48.26 to 54.82 MHz, `clk_ctrl` 46.25 to 52.81, `clk_sram` 55.14 to 66.79, lanes 61.10 to 73.30 over seeds 1 to 3 (`runs/pnr_repairs.md`); hold is read from a routed run's log by `pnr_report.py` since 0f2d9b9 and has no routed run yet; best routed, seed 1 of 4382619 (RTL of 1a985a2): `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram` 73.00 against 120, `clk_lane_l` 85.93 and `clk_lane_r` 82.97 against 150 (`runs/pnr_timing_driven.md`, known issue 1) |
-| Clock crossings bounded in the routed delays (DR-7) | met on cb598d5's routing, not run on the current RTL | the crossing check on the router1 image of cb598d5, seed 1: no problem in 2,928 crossings, closest 7.89 ns against 8.33 ns (`runs/crossings_router1.md`); the registered readout level of c4af99b is not routed (known issue 16); 182 problems in 2,497 crossings on df5c7a5 (`runs/pnr_routed.md`) |
-| Bitstream packs | met on df5c7a5 | `ecppack --compress` on the routed seed 1's configuration, 1,770,991 bytes; `make bit` stops on the timing failure before it (`runs/pnr_routed.md`) |
+| Placement of the full top level | met without the copies' stripes | c15eda9 and cb598d5 legal on seeds 1 to 4 without the stripes, 14,967 and 15,164 flip-flops moved by the repair on seed 1 (`runs/pnr_router1.md`); with the stripes legal on seeds 2 and 4 of 9d27bea's RTL but not 1 and 3 (`runs/pnr_repairs.md`, known issue 7) |
+| Routing of the full top level | met | router1 routes c15eda9 (72,395 logic cells) on seeds 1 to 4 in 34 to 37 minutes and cb598d5 (74,396) on seeds 1 to 4 in 39 to 51 minutes, without the stripes (`runs/pnr_router1.md`); router2 did not route any RTL since 9d27bea (`runs/pnr_area_cuts.md`, `runs/pnr_repairs.md`) |
+| Every clock at its target after routing | not met | c15eda9, seeds 1 to 4: `clk_core` 61.45 to 69.32 MHz against 90, `clk_sram` 76.99 to 85.10 against 120, `clk_ctrl` 53.97 to 54.99 against 50 (met), `clk_lane_l` 106.13 to 113.97 and `clk_lane_r` 92.58 to 98.99 against 150; cb598d5, seeds 1 to 4: `clk_core` 64.70 to 75.41, `clk_sram` 78.15 to 81.53, `clk_ctrl` 57.00 to 60.03 (met), lanes 87.71 to 106.55; no hold violation in nextpnr's analysis on any of the eight (`runs/pnr_router1.md`, known issue 1) |
+| Clock crossings bounded in the routed delays (DR-7) | partly | the crossing check passes on seeds 3 and 4 of c15eda9 (2,532 crossings) and on seeds 1 to 4 of cb598d5 (2,928 crossings, with the rows of 6cae74d), and fails on seeds 1 and 2 of c15eda9 with one SRAM shadow-record crossing at 8.58 and 8.54 ns against 8.33 ns (`runs/pnr_router1.md`, `runs/crossings_router1.md`, known issue 16) |
+| Bitstream packs | met | `ecppack --compress` on the configurations of c15eda9's seeds 1 to 4 (1,781,682 to 1,783,431 bytes) and cb598d5's seeds 2 to 4 (`runs/pnr_router1.md`); `make bit` stops on the timing failure before it |
 | Triplicated copies in three separate placement regions | partly | on 9d27bea's RTL the stripes legalise on seeds 2 and 4 only (`runs/pnr_repairs.md`); default in `make pnr`, `check_regions` passing on seeds 1 and 2 of 19b21f9's RTL (`runs/pnr_regions.md`, known issue 7) |
 | Units out of context a third above their clocks | partly | met on seeds 1 to 3: lane core 222.2, 225.5, 217.3 with the narrower lane control (`runs/area_packed.md`) and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, plane with drain 114.8, 114.9, 111.3 against 120 (`runs/ooc_units.md`), SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
 | Planted bugs caught in CI | met | 12 rows drawn, 9 live, all 9 caught, one in the constraints and one in the flow settings (`make plant`, `make plant-netlist`, `runs/planted_bugs.md`) |
@@ -151,50 +125,32 @@ and DR-73). Rows above that name no commit are from this run.
 
 ## Known issues
 
-1. **No clock meets its target in a routed image, and the image is still
-   denser than nextpnr routes.** Area cuts that keep every behaviour
-   exact took the packed image from 76,465 logic cells (91.4%, 01d89c2) to
-   74,396 (88.9%, 87231a1) and 73,121 (87.4%, 2ca8f48) (`runs/area_packed.md`). Placed without the
-   copies' stripes, f36d6fa's RTL (74,503 cells, the repairs of DR-64 and
-   DR-65 but the last closing change) is estimated at 46.86 to 52.85 MHz for
-   `clk_core`, 53.67 to 56.44 for `clk_sram`, 49.07 to 52.09 for `clk_ctrl`
-   and 57.05 to 74.99 for the lane clocks on seeds 1 to 4, and router2 stood
-   between 8,674 and 13,653 overused wires at best after 60 to 115
-   iterations, when the four runs were stopped after about two hours
-   (`runs/pnr_area_cuts.md`). Those curves are a few percent below 9d27bea's
-   at 91.1% (between 8,428 and 10,187 after 117 to 164 iterations,
-   `runs/pnr_repairs.md`), whose overuse was spread over 16,000 nets, two
-   thirds of it in the right half of the die. The limit is the fill itself
-   rather than a hot spot. The exact cuts found but not made are worth about
-   1,240 cells more, which would leave the image near 86%, still above the
-   81.8% at which 1a985a2 routed, and the placement estimates miss the
-   targets by 40% to 60%, so closing the image needs structural changes of
-   the larger units. Before the repairs the packed image was 72,794 logic
-   cells (87.0%) with the held-count store (0907e69). Synthesis had merged
-   equal registers of different rows and controllers, wiring one row's
-   register across the die, and the wirelength-only reference placement drew
-   the lanes' flip-flops to the far end of their crossings
-   (`runs/pnr_merges.md`). With the registers kept apart and a timing-driven
-   reference, seed 1 of 19b21f9's RTL placed with estimates of 60.07 MHz for
-   `clk_core`, 49.28 for `clk_ctrl`, 59.32 for `clk_sram`, and 98.75 and
-   83.97 for the lane clocks, and router2 had 7,839 overused wires at
-   iteration 190 when it was stopped. The reference stays wirelength-driven
-   in the committed flow, since the timing-driven one halves the SRAM
-   estimate. The best routed figures are still those of 1a985a2's RTL:
-   `clk_core` 57.61 MHz against 90, `clk_ctrl` 39.93 against 50, `clk_sram`
-   73.00 against 120, and 85.93 and 82.97 for the lane clocks
-   (`runs/pnr_timing_driven.md`). Four attempts have missed: the
+1. **No clock but `clk_ctrl` meets its target in the routed image.** The
+   image routes since the flow uses nextpnr's router1, where router2 had
+   levelled out between 8,400 and 15,000 overused wires on every seed since
+   9d27bea (`runs/pnr_router1.md`). cb598d5 (74,396 logic cells, 88.9%)
+   routed on all four seeds in 39 to 51 minutes, and c15eda9 (72,395, 86.6%)
+   on all four in 34 to 37 minutes, with no hold violation on any. The best
+   figures are `clk_core` 75.41 MHz against 90 (cb598d5, seed 2), `clk_sram`
+   85.10 against 120 (c15eda9, seed 4), `clk_ctrl` 60.03 against 50 (met on
+   every seed) and 113.97 and 106.55 MHz against 150 for the left and right
+   lane clocks. On c15eda9 `clk_core` reaches 61.45 to 69.32 MHz. The worst
+   paths are the same on most seeds: the sequencer's dump number through two
+   chained compares into the plane's dump end (20 logic levels), the voted
+   SRAM reset as a condition of the SRAM command into the address and
+   output-enable pads about 80 tiles away, and the lane frame path's CRC
+   check and decoder. Each is a logic depth or placement fix of its own, and
+   the paths behind them were not listed, so how far a round of such fixes
+   goes is not known. Five attempts have missed the clocks: the
    wirelength-driven flow (`runs/pnr_routed.md`), the timing-driven one
-   (`runs/pnr_timing_driven.md`), the density cuts with registers kept
-   apart (`runs/pnr_cuts.md`, `runs/pnr_merges.md`) and the exact area cuts
-   (`runs/pnr_area_cuts.md`). The limit is the
-   congestion in the block RAM rows of the corner turn and the plane and by
-   SRAM 1, and the core's long paths between the units' rows. `pnr_report.py`
-   fails a routed run on any hold violation of nextpnr's analysis, but no run
-   has routed since it does, no other seed has routed, and `make bit` stops on
-   the timing failure. Logic rectangles for the lane groups and SRAM controllers
-   kept the static placer's legalisation busy for 90 minutes and are not in
-   the flow.
+   (`runs/pnr_timing_driven.md`), the density cuts with registers kept apart
+   (`runs/pnr_cuts.md`, `runs/pnr_merges.md`), the exact area cuts
+   (`runs/pnr_area_cuts.md`) and router1 on two area levels
+   (`runs/pnr_router1.md`). `make pnr` and `make bit` stop on the timing
+   failure, after nextpnr has written the configuration, and `ecppack
+   --compress` packs it. Logic rectangles for the lane groups and SRAM
+   controllers kept the static placer's legalisation busy for 90 minutes and
+   are not in the flow.
 2. **Units short of the one-third margin out of context**, which the full
    device takes back: the corner turn 126.36, 119.26 and 122.44 MHz against
    120 on 35d735f, short on seed 2 through the timebase's registered
@@ -339,12 +295,14 @@ and DR-73). Rows above that name no commit are from this run.
     read token carries a check bit (`array_block_token`). An upset of a real
     token makes that pair read zero in the later cells of its row, one
     channel of one row, with no count.
-16. **The clock-crossing check has not run on the current RTL** (DR-7,
-    DR-54). On the router1 image of cb598d5 (seed 1) it passes with 2,928
-    crossings in 30 rows, the closest 7.89 ns against its 8.33 ns bound
-    (`runs/crossings_router1.md`). The SRAM controllers have since taken the
-    readout level from a register (c4af99b), and that crossing has not been
-    routed.
+16. **One SRAM shadow-record crossing is over its bound on two seeds**
+    (DR-7, DR-54). With the rows and rules of DR-54 the crossing check passes
+    on all four routed seeds of cb598d5 (2,928 crossings) and on seeds 3 and
+    4 of c15eda9 (2,532 crossings), but on seeds 1 and 2 of c15eda9 a hold
+    register of SRAM 1's shadow record arrives 8.58 and 8.54 ns after its
+    source against the 8.33 ns bound, and on every seed that row comes within
+    a few percent of its bound (`runs/pnr_router1.md`,
+    `runs/crossings_router1.md`).
 17. **Interface outcomes.** The outcomes the register test recorded are
     written into the interface document (DR-48), and a transfer whose
     `spi_cs_n` falls in a control reset is now ignored. A write before the
@@ -482,5 +440,10 @@ and DR-73). Rows above that name no commit are from this run.
     so one upset in the clear walk that writes them or in a later scrub
     stores a wrong record with good check bits, and every header of that
     dump carries it (`framer_record_clear_upset`,
-    `framer_record_scrub_upset`). Neither fix is made. The lane hand-over in
-    the corner turn's turn was reviewed with it and no fault was found.
+    `framer_record_scrub_upset`). Neither fix is made. The triplicated
+    record the cut replaced masked both, so taking the cut back is the
+    fallback, at about 630 logic cells. Two forms that encode from the voted
+    record passed both tests but put the sequencer out of context at 85.25
+    and 101.04 MHz against 120. The lane hand-over in the corner turn's turn
+    was worked through in the same review, skew at the window's edges and
+    lane loss only through `make corner-equiv`, and no fault was shown.
