@@ -879,6 +879,8 @@ the branch before the rule was run.
 fourstate` passes (17,503 output changes, no unknown control output) on
 8864662, whose RTL is 7ef968b's. `make unit` on 8864662 passes 110 tests and fails only its ten listed misses
 (`UNIT_KNOWN_FAIL`), with two jobs beside the top-level runs.
+`top-first-top_smoke` passes on 9823d6c, its two packets equal to the model's
+(7.10 ms in 7.0 min).
 
 Not run: the three top-level runs on the RTL after the corner and fixsram
 merges (they ran on e4b4282, which has neither; the corner change was shown
