@@ -315,15 +315,21 @@ test names. A test stays open until the testbench runs its scenario.
        ``LANE_FLAGGED`` 0.
      - timebase, readout deadline
      - full (``make top-repair``)
-     - passing on 87231a1, 130 of 130 packets; failed on 01d89c2: dump 0's
-       second packet read zeros for antenna 8 with itself and had a
-       complemented CRC (3952 us), and the rest of dump 0 was lost
+     - passing on e4b4282, 130 of 130 packets (59.30 ms in 75 minutes), and on
+       87231a1; failed on 01d89c2: dump 0's second packet read zeros for
+       antenna 8 with itself and had a complemented CRC (3952 us), and the
+       rest of dump 0 was lost; failed on e0079a2, 128 of 130 packets equal,
+       both status packets of dump 0 counting SRAM errors (memories 3 and 4:
+       3024 corrected, 65,535 uncorrectable) from the scrub of the
+       never-written words of buffer 1, which the partial dump 1 made ready
+       during that readout
    * - ``reacquire_readout_late``
      - The same with the renumbering in block B(1) + 5.
      - timebase, readout deadline
      - full (``make top-repair``)
-     - passing on 87231a1, 130 of 130 packets; failed on 01d89c2 as
-       ``reacquire_readout``
+     - passing on e4b4282, 130 of 130 packets (59.30 ms in 72 minutes), and
+       on 87231a1; failed on 01d89c2 as ``reacquire_readout``; failed on
+       e0079a2 as ``reacquire_readout`` (3348 corrected)
    * - ``core_reset_short_zero``
      - M = 24 with one pass, lanes 0, 7 and 11 enabled, lane 7 33 us late and
        outside the group, the start block four blocks before B(1). A core
@@ -348,9 +354,11 @@ test names. A test stays open until the testbench runs its scenario.
        order and flagged 0x05 (sums not checked), within 50 ms.
      - DR-68
      - full (``make top-repair``)
-     - failing on cb598d5: no packet of dump 1 by 50 ms; dump 0's readout
-       ends with a complemented CRC at 8.77 ms, when the new epoch writes
-       its buffer
+     - passing on e4b4282, the 65 packets of dump 1's first pass whole and
+       flagged 0x05 after dump 0's readout ends at its 13th packet (36.91 ms
+       in 44 minutes); failed on cb598d5: no packet of dump 1 by 50 ms; dump
+       0's readout ends with a complemented CRC at 8.77 ms, when the new
+       epoch writes its buffer
    * - ``top_dump_idle``
      - One shortest dump. Every packet follows a K28.5 and matches the model.
      - dump link
@@ -778,15 +786,30 @@ The frame store rows are from a clean checkout of commit 73ff895.
        the dump before running, starting later in blocks B + 15 to B + 17, or
        never starting. No dump may open while the framer reads a dump of its
        parity, the framer must take the dump before and then the dump that
-       ended, and the next dump must open at the first block start after the
-       readout, after block B + 18 without one, or at once when the restart
-       falls in blocks B + 1 to B + 14. The ended dump must be closed once, as
-       the next dump opens, with the record already its own.
-     - timebase
+       ended, which it starts at once, and the next dump must open at the
+       first block start after the readout of the dump before, after block B
+       + 18 without one, one block late after a restart in B + 19 to B + 31,
+       or at once otherwise. The ended dump must be closed once, never while a
+       dump of its parity is read, at the restart when the framer already
+       reads the dump before and at the latest as the next dump opens, with
+       the record then its own, and a restart in B + 15 to B + 31 that does
+       not close at once must send one opening walk. A restart in B + 1 and B
+       + 14 while dump d - 1 is still read must hold both the closing and the
+       next dump until that readout ends (DR-66). A core reset during the
+       hold, after the close, must leave the record of the ended dump (DR-68).
+       A loss of the abandoned dump after an unheld restart must not count in
+       the next dump (DR-72).
+     - timebase, DR-64, DR-66 to DR-68, DR-72
      - CI
-     - passing; failed on 01d89c2's sequencer, given a closing output at its
-       old time (47 errors, for example ``dump 2 opens while the framer reads
-       a dump of its parity`` and ``the framer takes dump 1, expected 0``)
+     - passing on e0079a2; failed on 01d89c2's sequencer, given a closing
+       output at its old time (47 errors, for example ``dump 2 opens while
+       the framer reads a dump of its parity`` and ``the framer takes dump 1,
+       expected 0``); fails on cb598d5's sequencer, given the two new ports
+       (78 errors, for example ``before k 1: at the restart dump 3 open 1, 1
+       closings``, ``reset k 24: after the reset the record gives dump
+       4294967295`` and ``loss k 6: dump 2 counts 2 losses of dump 0``), and
+       with the next dump held through the readout of the closed dump (32
+       errors)
    * - ``sequencer_sram_hold``
      - The sequencer and SRAM controller 0 together, M = 24 with one pass,
        the drain and the framer played by the testbench. The drain sends each
@@ -799,7 +822,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        of a buffer ended.
      - timebase
      - CI
-     - passing on cb598d5 (87231a1's RTL)
+     - passing on 8864662, a6f1387 and cb598d5 (87231a1's RTL)
    * - ``sequencer_sram_closing``
      - As above, with dump 0 read out until block B(2) + 11, inside its
        window of 16 L - 2 blocks, and a restart in block B(2) + 1. No
@@ -807,9 +830,9 @@ The frame store rows are from a clean checkout of commit 73ff895.
        readout must end whole and dump 2 must be read after it.
      - DR-66
      - CI
-     - failing, listed; on cb598d5 dump 2 is closed in block B(2) + 1 while
-       dump 0 is read out, and the next read of dump 0 is answered stale
-       twice
+     - passing on 8864662 and a6f1387, dump 2 closed in the block after dump 0's
+       readout; failed on cb598d5, dump 2 closed in block B(2) + 1 while
+       dump 0 was read out, and the next read of dump 0 answered stale twice
    * - ``sequencer_sram_reset_end``
      - An SRAM reset in block B(2) + 15 takes the header of the last short
        integration of dump 1 of u = 15 out of the drain FIFO, and a restart
@@ -817,8 +840,9 @@ The frame store rows are from a clean checkout of commit 73ff895.
        own record, then dump 2.
      - DR-67
      - CI
-     - failing, listed; on cb598d5 dump 1 never lands and the readouts are
-       of dumps 0 and 2
+     - passing on 8864662 and a6f1387, dump 1 landing at the opening walk of dump 2
+       and read out before it; failed on cb598d5, dump 1 never landed and
+       the readouts were of dumps 0 and 2
    * - ``sequencer_sram_core_reset``
      - As ``sequencer_sram_hold`` with a core reset in block B(1) + 60,
        during the hold. Dump 0's readout may end when the new dump 0 writes
@@ -826,7 +850,8 @@ The frame store rows are from a clean checkout of commit 73ff895.
        finished, must land and be read out with its own record.
      - DR-68
      - CI
-     - failing, listed; on cb598d5 dump 1 never lands
+     - passing on 8864662 and a6f1387, dump 1 read out with flags 0x05 after the core
+       reset; failed on cb598d5, dump 1 never landed
    * - ``sequencer_sram_hold_scrub``
      - As ``sequencer_sram_hold``. Every codeword of buffer 1 that dump 1
        wrote must be read again within 2.94 ms of its write and of its last
@@ -834,8 +859,8 @@ The frame store rows are from a clean checkout of commit 73ff895.
        of its dump, through the hold and after it.
      - DR-69
      - CI
-     - failing, listed; on cb598d5 buffer 1 is not read during the hold;
-       passes with a hold of two blocks
+     - passing on 8864662 and a6f1387; failed on cb598d5, buffer 1 not read during the
+       hold, and passed there with a hold of two blocks
    * - ``sram_readout_resets``
      - 67 link and 67 SRAM resets in readout traffic: no transfer offered or
        taken while the crossing is in reset.
@@ -976,6 +1001,18 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - CI
      - passing on b464348; failed on c6be764: dump 0 is never reported
        landed, and dump 2 lands at its 31st channel
+   * - ``sram_reset_landing_reopen``
+     - As ``_orphan``, then a restart in dump 1 before channel 6 has a short
+       integration in it. Every channel sends the opening walk's lost header
+       without ``last_of_dump``, with ``first_of_dump`` where it has no short
+       integration in dump 1, and channel 6 sends nothing else. Dump 0 must
+       land at it with the channels that kept their sums, and the closing
+       walk must then land dump 1 with the channels that had a short
+       integration in it.
+     - DR-67
+     - CI
+     - passing on e0079a2; with closing-form headers in place of the opening
+       walk dump 0 never lands (``0 landings after the opening walk``)
    * - ``sram_reset_landing_lost_opening``
      - Controller alone. A start abandons dump 1 with 31 channels ended,
        all but u = 15. The next dump 1 has three short integrations per
@@ -1156,15 +1193,17 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - passing on 5f73f22; fails from channel 10 with the record's words
        written into the set being read
    * - ``framer_record_invalid``
-     - The same pair. Dumps 0 and 1 end, so the store's set 1 holds dump
-       1's record, and the core is then held in reset when a dump lands, so
-       the record is not valid and names set 1. The readout sends one pass
+     - The same pair. Dumps 0 and 1 end, so both sets of the store hold a
+       dump's record, and the sequencer's record copies are then written
+       with their configuration value when a dump lands, so the record is not
+       valid. A core reset keeps the record. The readout sends one pass
        whose headers carry dump 0xFFFFFFFF and zero spectrum, length and
        flags, as the cleared record gives.
      - resets, dump record
      - CI
-     - passing on 5f73f22; fails with the header's zeros left out (dump 1's
-       record in every header)
+     - passing on 8864662 with the configuration value written, and on
+       5f73f22 with a core reset; there it failed with the header's zeros
+       left out (dump 1's record in every header), which was not tried again
    * - ``framer_record_stage_upset``
      - The same pair. Bit 0 of the framer's registered record word is
        flipped in the fourth cycle of byte 5 of channel 3's header in pass 0,

@@ -188,7 +188,7 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   held_review_refresh_count held_review_crossings held_review_fault_sites held_review_scrub_table held_landing_order \
   held_review_reset framer_summed_upset framer_summed_header framer_valid_upset sram_landing_scrub sram_landing_reset_pause \
   sram_landing_reset_cut sram_reset_landing_lost_header sram_reset_landing_copy sram_reset_landing_orphan \
-  sram_reset_landing_orphan_lost sram_reset_landing_lost_opening sram_reset_landing_short_zero sram_reset_landing_core_zero \
+  sram_reset_landing_orphan_lost sram_reset_landing_reopen sram_reset_landing_lost_opening sram_reset_landing_short_zero sram_reset_landing_core_zero \
   sram_reset_landing_core_zero_sram sram_reset_landing_core_zero_late sram_reset_landing_reacquire_zero \
   sram_reset_landing_core_cut_lost sram_core_landing_split sram_core_landing_split_odd sram_core_landing_split_queued \
   sram_reset_landing_zero_unlanded sram_reset_landing_core_busy sram_reset_landing_core_lost_first framer_record_upset \
@@ -382,6 +382,8 @@ UNIT_BUILD_sram_reset_landing_orphan := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_orphan := +test=orphan
 UNIT_BUILD_sram_reset_landing_orphan_lost := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_orphan_lost := +test=orphan_lost
+UNIT_BUILD_sram_reset_landing_reopen := sram_reset_landing
+UNIT_ARGS_sram_reset_landing_reopen := +test=reopen
 UNIT_BUILD_sram_reset_landing_lost_opening := sram_reset_landing
 UNIT_ARGS_sram_reset_landing_lost_opening := +test=lost_opening
 UNIT_BUILD_sram_reset_landing_short_zero := sram_reset_landing
@@ -444,8 +446,7 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # test that passes fails it too, so that the list is kept true.
 UNIT_KNOWN_FAIL := held_review_refresh_count held_review_fault_sites framer_record_upset sram_upset_drain_head \
   framer_record_stage_upset framer_record_clear_upset framer_record_scrub_upset \
-  sram_core_landing_split sram_core_landing_split_odd sram_core_landing_split_queued \
-  sequencer_sram_closing sequencer_sram_reset_end sequencer_sram_core_reset sequencer_sram_hold_scrub
+  sram_core_landing_split sram_core_landing_split_odd sram_core_landing_split_queued
 
 unit:
 	mkdir -p $(UNIT_DIR)

@@ -25,7 +25,7 @@ module tb_framer_record;
   logic [11:0] flag_count [NUM_ANT];
   logic loss_valid [2];
   logic [5:0] loss_chan [2];
-  logic loss_parity [2];
+  logic loss_parity [2], loss_high [2];
   /* verilator lint_off UNUSEDSIGNAL */
   logic loss_taken [2];
   logic [31:0] dump_now;
@@ -54,7 +54,7 @@ module tb_framer_record;
     .dump_now, .dump_open_now, .dump_open_before, .dump_from_start_now(from_start_now),
     .dump_from_start_before(from_start_before), .epoch_load, .epoch_block, .epoch_begin, .dump_close,
     .dump_start_now(start_now), .dump_start_before(start_before), .dump_end_now(end_now),
-    .dump_end_before(end_before), .loss_valid, .loss_chan, .loss_parity, .loss_taken,
+    .dump_end_before(end_before), .loss_valid, .loss_chan, .loss_parity, .loss_high, .loss_taken,
     .record_dump, .record_spectrum, .record_length, .record_flags, .record_passes, .record_test,
     .record_from_start, .record_start_spectrum, .record_valid, .record_address, .record_set, .record_reading,
     .record_quiet, .record_data, .record_corrected, .record_uncorrectable, .counts_corrected, .counts_uncorrectable
@@ -82,6 +82,7 @@ module tb_framer_record;
     loss_valid = '{1'b0, 1'b0};
     loss_chan = '{6'd0, 6'd0};
     loss_parity = '{1'b0, 1'b0};
+    loss_high = '{1'b0, 1'b0};
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -309,8 +310,8 @@ module tb_framer_record;
     rst_core_n = '1;
     rst_link_n = '1;
     first_dump();
-    // with +invalid dump 1 ends as well, so that set 1, which the cleared
-    // record names, holds dump 1's record
+    // with +invalid dump 1 ends as well, so that both sets hold a dump's
+    // record, whichever the record that is not valid names
     if (invalid) first_dump(32'd1);
     scrub_armed = scrub_upset;
 
@@ -318,15 +319,20 @@ module tb_framer_record;
     repeat (5000) @(negedge clk);
     if (stored_corrected || stored_uncorrectable) fail("the record word is in error before the upset");
 
-    // +invalid: the core held in reset, so the record is cleared, when a dump lands
+    // +invalid: the record as configuration leaves it, not valid, when a dump
+    // lands. A core reset keeps the record, so its three copies are written
+    // with the configuration value.
     if (invalid) begin
-      rst_core_n = '0;
+      u_sequencer.u_record.g_copy[0].u_cell.q = '0;
+      u_sequencer.u_record.g_copy[1].u_cell.q = '0;
+      u_sequencer.u_record.g_copy[2].u_cell.q = '0;
       repeat (20) @(negedge clk);
-      if (record_valid || record_dump != 32'hFFFFFFFF) fail("the record is not cleared in a core reset");
+      if (record_valid) fail("the record is valid after its copies were written with the configuration value");
     end
 
     @(negedge clk_ctrl);
-    want_dump = record_dump;
+    // a record that is not valid goes out as dump 0xFFFFFFFF with every other field zero
+    want_dump = invalid ? 32'hFFFFFFFF : record_dump;
     want_spectrum = record_spectrum;
     want_start = record_start_spectrum;
     want_length = record_length;

@@ -39,7 +39,7 @@ module tb_sram_reset_landing;
   logic [16:0] req_data = 0;
   logic [63:0] resp_data;
   logic        dump_ready_toggle;
-  logic [4:0]  held_channel = 0;
+  logic [5:0]  held_channel = 0;
   logic [33:0] held_word;
   logic        readout = 0;
   logic [2:0]  restore_done, restore_ok;
@@ -209,9 +209,9 @@ module tb_sram_reset_landing;
     @(negedge clk_ctrl);
   endtask
 
-  task automatic read_held(logic [4:0] u, output logic [33:0] word);
+  task automatic read_held(int dump, logic [4:0] u, output logic [33:0] word);
     @(negedge clk_ctrl);
-    held_channel = u;
+    held_channel = {1'(dump), u};
     @(negedge clk_ctrl);
     @(negedge clk_ctrl);
     word = held_word;
@@ -226,7 +226,7 @@ module tb_sram_reset_landing;
 
     readout = 1'b1;
     for (int u = 0; u < 32; u++) begin
-      read_held(5'(u), word);
+      read_held(dump, 5'(u), word);
       if (word[12:0] != (kept[u] ? 13'd1 : 13'd0)) begin
         count_wrong++;
         if (count_wrong <= 4)
@@ -292,7 +292,7 @@ module tb_sram_reset_landing;
         sram_reset();
         kept[u] = 1'b0;
       end
-      "orphan": begin
+      "orphan", "reopen": begin
         put(header(0, u, 1'b0));
         fork
           sram_reset();
@@ -329,7 +329,7 @@ module tb_sram_reset_landing;
     waited = $realtime;
     seen = 1'b0;
     @(negedge clk_ctrl);
-    held_channel = COPY_U;
+    held_channel = {1'b0, COPY_U};
     while (!seen && landed == 0 && $realtime - waited < 100.0e6) begin
       @(negedge clk_ctrl);
       seen = held_word == {one_summed[71:64], 13'd0, 13'd1};
@@ -442,7 +442,7 @@ module tb_sram_reset_landing;
 
     readout = 1'b1;
     for (int u = 0; u < 32; u++) begin
-      read_held(5'(u), word);
+      read_held(dump, 5'(u), word);
       if (word[25:0] != {13'd0, 13'(tags.size())}) begin
         count_wrong++;
         if (count_wrong <= 4)
@@ -589,6 +589,43 @@ module tb_sram_reset_landing;
     wait_landed(earlier + 1, 200.0e6);
     if (landed != earlier + 1) fail("dump 0 did not land after its last channel");
     else check_dump(0, kept);
+  endtask
+
+  // As _orphan, then a restart in dump 1 before channel 6 has a short
+  // integration in it. The restart's opening walk gives every channel a lost
+  // header without last, with first_of_dump where the channel has no short
+  // integration in dump 1. Channel 6's must end dump 0 for it. The closing
+  // headers then land dump 1 with the channels that had a short integration
+  // in it.
+  task automatic run_reopen();
+    bit kept [32];
+    bit headed [32];
+    bit reset_seen;
+    foreach (kept[u]) kept[u] = 1'b0;
+    foreach (headed[u]) headed[u] = 1'b0;
+    reset_seen = 1'b0;
+    start();
+    for (int index = 0; index < 32; index++) dump0_channel(order_u(index), reset_seen, kept);
+
+    for (int index = 0; index < 20; index++) begin
+      automatic logic [4:0] u = order_u(index);
+      if (u != 5'(RESET_U)) begin
+        put_integration(1, u, 1'b1, 1'b0, 1);
+        headed[u] = 1'b1;
+      end
+    end
+    repeat (6000) @(posedge clk_sram);
+    if (landed != 0) fail("dump 0 landed before the opening walk");
+
+    for (int index = 0; index < 32; index++) put(header_of(1, order_u(index), !headed[order_u(index)], 1'b0, 1'b1));
+    wait_landed(1, 200.0e6);
+    if (landed != 1) fail($sformatf("%0d landings after the opening walk, dump 0 expected", landed));
+    else check_dump(0, kept);
+
+    for (int index = 0; index < 32; index++) put(header_of(1, order_u(index), !headed[order_u(index)], 1'b1, 1'b1));
+    wait_landed(2, 200.0e6);
+    if (landed != 2) fail($sformatf("%0d landings after the closing walk, 2 expected", landed));
+    else check_dump(1, headed);
   endtask
 
   // After configuration the channels of s = 0 to 7 end dump 0, and a
@@ -758,6 +795,7 @@ module tb_sram_reset_landing;
     if (!$value$plusargs("test=%s", test)) test = "lost_header";
     if (test inside {"lost_header", "copy", "orphan", "orphan_lost"}) run_test();
     else if (test == "lost_opening") run_lost_opening();
+    else if (test == "reopen") run_reopen();
     else if (test == "short_zero") run_short_zero();
     else if (test inside {"core_zero", "core_zero_sram", "core_zero_late"}) run_core_zero();
     else if (test == "zero_unlanded") run_zero_unlanded();

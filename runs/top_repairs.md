@@ -585,6 +585,112 @@ reason. The testbench's landing check follows words into the drain FIFO and
 has no rule for an SRAM reset that empties it. `make top-repair`, the other
 top-level scenarios and the fault harness were not run on these commits.
 
+## Closing a dump ended by a reacquisition
+
+The review of the reacquisition hold found that the dump a reacquisition
+ends (d + 1) stayed unclosed for the whole hold, up to 56 ms, because the
+drain closed it only when the held dump opened. A core reset in that time
+lost it against the reset table (DR-68), its buffer was neither integrating
+nor ready and so went unscrubbed (DR-69), and a channel whose end of dump d an
+SRAM reset had taken could only give it back with a header of d + 1 that the
+restart discarded (DR-67). The closing of an unheld restart in blocks B + 1
+to B + 14 took the buffer of dump d - 1 while it could still be read out
+(DR-66). The close had been put off because landing d + 1 during the readout
+of d replaced the held counts in both controllers and the record the framer
+takes.
+
+The SRAM controllers now keep held counts for each buffer, addressed by the
+framer with its record's buffer bit (666cd98), so a dump may land while the
+other buffer's dump is read. The sequencer closes the ended dump at the first
+block start at which the framer has taken the dump before, or that dump can no
+longer land, and never while the framer reads a dump of the ended dump's
+buffer. The next dump is held while the framer reads the dump before or, until
+the close, a dump of the ended dump's buffer. The record of the ended dump is
+a `tmr_reg` that only configuration resets, with its dump number. A restart in
+B + 15 to B + 31 that does not close at once sends an opening walk of lost
+headers with `first_of_dump` and without `last_of_dump`, which the controller
+takes as opening headers that end dump d for a channel whose end is missing. A
+loss of the dump two before the one integrating is taken without a count
+(8da5113, c77308a, 93a7c37, e0079a2). Until its close, the ended dump is still
+lost to a core reset, as a dump not yet drained: for at most four blocks after
+a reacquisition in B + 15 to B + 18, one block after one in B + 19 to B + 31,
+and, after one in B + 1 to B + 14, while dump d - 1 is still read out.
+
+| Check | Before (cb598d5) | After |
+|---|---|---|
+| `sequencer_restart_hold` (unit, 34 restarts) | cb598d5's sequencer given the two new ports: 78 errors, e.g. `before k 1: at the restart dump 3 open 1, 1 closings`, `reset k 24: after the reset the record gives dump 4294967295`, `loss k 6: dump 2 counts 2 losses of dump 0`, `k 19: 0 opening walks at the restart` | pass on e0079a2; 32 errors with the next dump held through the readout of the closed dump, an intermediate form |
+| `sram_reset_landing_reopen` (unit) | not run (the controller is unchanged); closing-form headers in place of the walk: `0 landings after the opening walk, dump 0 expected` | pass on e0079a2, dump 0 lands at the walk and dump 1 at the closing, 19 channels with sums each |
+| `top-first-top_smoke` | pass | pass on e0079a2, 2 of 2 packets (7.10 ms in 7.0 min), and on 93a7c37 |
+| `reacquire_readout` (`make top-repair`) | pass on 87231a1, 130 of 130 | fails on e0079a2: 128 of 130 equal, `line 65: dump 0 pass 0 status of epoch 0 differs`, `memory 3: expected (0, 0), received (3024, 65535)` (59.30 ms in 68.9 min) |
+| `reacquire_readout_late` | pass on 87231a1, 130 of 130 | fails on e0079a2 the same way, `received (3348, 65535)` (59.30 ms in 67.5 min) |
+| `make fit` | 74,396 COMB, 59,539 FF | 74,894 COMB (89%), 59,679 FF (71%), 144 DP16KD, every resource fits (e0079a2) |
+| `make check-tmr` | | 252 registers, 756 copies, 8,478 flip-flops, no block shares state (e0079a2) |
+
+The two acceptance runs of DR-64 now fail on dump 0's status packets. Dump 1
+is the first use of buffer 1 and wrote 20 of its 64 channels before the
+reacquisition. It now lands at once, so buffer 1 is ready and the scrubber
+walks it during dump 0's readout, and its never-written words, pseudo-random
+in the SRAM model, count as errors in SRAM memories 3 and 4, as the listed
+scrub issue allows (README known issue 23). With the close at the held
+opening the same counts fell into dump 1's status, which no test compares.
+Counting a scrubbed word only when its channel's flag is set would end both
+failures. It was not made, since it takes a table lookup for every scrub in
+the controller's decision, and its runs would not have ended in time.
+
+Out of context, with everything flattened, the sequencer grew by 48 LUT4 and
+114 flip-flops (the record's dump number and the new flags), each drain lane
+by about 40 LUT4 (the opening walk and the loss's dump bit), and each
+controller's held-count store by 28 LUT4. In the image the record's voters
+add about 130 more, because the triplication cells keep their hierarchy.
+
+A scratch scenario, not committed, drove the case of DR-68 at the top level
+on 93a7c37's RTL: `reacquire_readout` with lanes 0, 4 and 8 renumbered 40
+blocks back, so that the timebase reacquires in block B(1) + 20 while dump 0
+is read out with two passes, and a `SOFT_RESET` of the core in the
+reacquired block 3720, during the hold. `tb_top` was run directly and its
+received packets grouped by dump:
+
+```
+landing check: sram0 buffer 1 landed at 3719.628 us, 3.822 us after channel 47 ended it
+write of 0x00000001 to 5 at 7.121 ms
+pass 0 dump 0: 13 packets, channels 0..12, bad CRC 1, flags {1: 13}
+pass 0 dump 1: 65 packets, channels 0..255, bad CRC 0, flags {5: 65}
+dump link: 78 packets (77 good, 1 failing their CRC), 2 dumps, 0 cut short, ...
+simulated 36.905 ms
+RESULT dumps 2 packets 78 faults 1
+```
+
+Dump 1 lands at the reacquisition, and after the core reset the readout of
+dump 0 goes on until the new dump 0 writes buffer 0, where its packet in
+progress ends with a complemented CRC. The first pass of dump 1 then follows
+whole, channels 0 to 63 in order and the status packet, each with dump number
+1 and flags 0 and 2 (36.9 ms simulated in 42 min). The model does not follow a
+reacquisition, so its sums were not compared. The testbench's one fault is a
+line 1530 us after the core reset, `DUMP_NUMBER 0, expected the block of the
+reset ... and 2`: the status snapshot of a block start that meets the core
+reset takes the reset dump number. A run of the same case on cb598d5's RTL,
+with the acceptance test that is being written apart from this repair, gave
+the same line and sent no packet of dump 1 (`TIMEOUT after 50.0 ms with 1 of 2
+dumps`, 13 packets).
+
+`make lint`, `make fourstate` (17,503 output changes, no unknown control
+output) and `make model-test` (185 passed) pass on e0079a2. `make unit` on
+e0079a2 passes 88 tests and fails only its eight listed misses, in the ways
+their known issues describe (`framer_valid_upset` stops after 20 packets,
+`held_review_refresh_count` counts no refresh error, and so on). They were not
+run again on cb598d5 for a line-by-line comparison.
+
+Not run: the full-size scenarios, `top_smoke` beyond its first two packets,
+the acceptance runs of `make top-repair`, the netlist smoke run, the fault
+campaigns (the new record register and flags are in no plan, and the plans'
+bits in the sequencer's `u_state` beyond the moved record fields now land on
+other fields), place and route, and `make model`, since the controller's
+protocol is unchanged. No top-level scenario drives the opening walk (DR-67),
+the hold for the dump before the dump before (DR-66) or a late loss (DR-72),
+and none measures the scrub walk during a hold (DR-69). The scratch run used
+93a7c37's RTL, which sent the opening walk to the unheaded channels only; it
+has no opening walk.
+
 ## Core reset and buffer 0's ended marks
 
 Three review findings of the dump 0 start flag (DR-70, DR-71, DR-73) and the
@@ -715,3 +821,72 @@ top-repair`, and any top-level run with the framer's pairing beyond the first
 packets of `top_smoke`. No top-level scenario drives a core reset between the two
 controllers' landings, which the model refuses as a reset within three blocks
 of a dump becoming ready.
+
+## Scrub counts of a partly written first dump, and the merges of main
+
+On e0079a2 `reacquire_readout` and `reacquire_readout_late` matched the model
+in 128 of 130 packets. Dump 1 is the first use of buffer 1 and had written 20
+of its 64 channels when the reacquisition ended it. It now lands at once, so
+the scrubber walked buffer 1 during dump 0's readout, and the words no short
+integration had written, pseudo-random in the SRAM model as in a real SRAM
+after power-up, were counted in dump 0's status packets (SRAM memories 3 and
+4). The scrubber stopped counting in a buffer only until its first write since
+configuration (`used`). The landing itself cannot be put off at no loss,
+because it is what keeps the ended dump from a core reset during the hold
+(DR-68) and its buffer scrubbed (DR-69).
+
+The scrubber now counts an error only in a word whose channel's write/add flag
+is set, so every counted word holds sums of its buffer's dump, and a channel
+without the flag reads as zeros (8ddec80). The walk keeps its channel and
+product beside `scrub_word`. The decision's port of the channel table is taken
+in every frame, so the flag comes from a fourth copy of the table's flags, a
+16 by 4 LUT RAM per controller that takes every write of copy 0, the table's
+repair walk included. `used` is no longer read. It stays in the state so that
+the fault plans' bits in `u_state` do not move.
+
+Merging main brought the framer's read of the dump record from the
+sequencer's record store (words 24 to 26 of each set, written by the clear
+walk at an opening). Here the ended dump is closed, lands and can be read out
+before the held dump opens, so its record words would still have been the
+dump before the dump before. The close now writes the three record words when
+no dump opens with it (`clear_only`, the state's first field so that no other
+field moves, e4b4282). `framer_record_invalid` from main cleared the record
+with a core reset, which since DR-68 keeps it, so that test now writes the
+record's configuration value into the three copies (f4aa09c). The merges of
+the corner and fixsram branches followed (c6055a5, 7ef968b).
+
+| Check | Before | After |
+|---|---|---|
+| `reacquire_readout` | e0079a2: 128 of 130 equal, `memory 3: expected (0, 0), received (3024, 65535)` | pass on e4b4282, 130 of 130 (59.30 ms in 75.0 min) |
+| `reacquire_readout_late` | e0079a2: 128 of 130 equal, `received (3348, 65535)` | pass on e4b4282, 130 of 130 (59.30 ms in 72.1 min) |
+| `reacquire_hold_core_reset` (DR-68, from main) | cb598d5: `no packet of dump 1 pass 0 channel 0 among 13 packets` | pass on e4b4282: dump 0 cut at its 13th packet by the new epoch, then the 65 packets of dump 1's first pass with dump number 1 and flags 0x05 (36.91 ms in 44.2 min) |
+| `sequencer_sram_closing`, `_reset_end`, `_core_reset`, `_hold_scrub` (from main) | fail on cb598d5 | pass on the merged RTL, with the bench given bit 5 of `held_channel`, `loss_high` and the opening walk (a6f1387) |
+| `framer_record_invalid` (from main) | pass on 5f73f22 | fails on the merged RTL as written, `the record is not cleared in a core reset` and 130 headers of dump 1; passes with the record's configuration value written (f4aa09c) |
+| `make fit` | 72,334 TRELLIS_COMB, 58,067 TRELLIS_FF on main (29b9517, the same RTL as 6e8843e) | 73,051 TRELLIS_COMB (87%), 58,244 TRELLIS_FF (69%), DP16KD 144, MULT18X18D 96 on 7ef968b |
+| `make check-tmr` | | 240 triplicated registers, 720 copies, 7,980 flip-flops, no block shares state (7ef968b) |
+
+In the status packets of dump 0 both runs now give zeros for every memory.
+The walk still reaches buffer 1 during dump 0's readout and corrects what it
+can there, but counts nothing in its 44 unwritten channels.
+
+The branch costs 717 logic cells and 177 flip-flops against main's RTL in
+the same hour, where e0079a2 had cost 498 and 140 against 87231a1. The
+difference was not split between the scrub count rule, the record words at
+the close and the merges' interplay with the moved record, since no fit of
+the branch before the rule was run.
+
+`make lint` is clean on 7ef968b, `make model-test` passes 185 tests and `make
+fourstate` passes (17,503 output changes, no unknown control output) on
+8864662, whose RTL is 7ef968b's. `make unit` on 8864662 passes 110 tests and fails only its ten listed misses
+(`UNIT_KNOWN_FAIL`), with two jobs beside the top-level runs.
+`top-first-top_smoke` passes on 9823d6c, its two packets equal to the model's
+(7.10 ms in 7.0 min).
+
+Not run: the three top-level runs on the RTL after the corner and fixsram
+merges (they ran on e4b4282, which has neither; the corner change was shown
+equal at the corner turn's outputs cycle for cycle, and fixsram changes the
+controllers' core reset handling), the full `top_smoke`, the rest of `make
+top-repair` and the other full-length scenarios, the fault campaigns, place
+and route and `make model`. No unit test drives a partly written first dump
+of a buffer with unwritten words in error, so the new count rule is seen only
+at the top level, and no test upsets the fourth copy of the flags.
