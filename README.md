@@ -56,13 +56,15 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Figures below name their commit. The latest RTL is that of 29b9517, which
-c15eda9's routing covers but for the mends of DR-70, DR-71 and DR-73 (the SRAM
-controllers' start of dump 0 after a core reset) and the capture flip-flops'
-places. Since 87231a1, whose RTL has every repair of the faults found by
+Figures below name their commit. The latest RTL is that of d4d96de. The
+routed image of c15eda9 has all of it but the mends of DR-66 to DR-73 (the
+close of a dump that a reacquisition ends, the held counts per buffer, the
+scrub count by channel flag and the SRAM controllers' start of dump 0 after a
+core reset), about 700 logic cells, and the capture flip-flops' places. Since 87231a1, whose RTL has every repair of the faults found by
 driving the top level from its ports (`runs/top_repairs.md`), it mends the
-framer upsets that stopped the readout (DR-57, DR-58), the start of dump 0
-after a core reset (DR-70, DR-71, DR-73), and one upset of the drain head's
+framer upsets that stopped the readout (DR-57, DR-58), the reacquisition
+hold's close, readout window, scrub and core reset (DR-66 to DR-69, DR-72),
+the start of dump 0 after a core reset (DR-70, DR-71, DR-73), and one upset of the drain head's
 uncorrectable flag that spoiled a channel's dump (DR-74), and takes two area
 cuts, the lane words handed to the corner turn in its own turn as codewords
 and the framer's dump record read from the sequencer's record store
@@ -103,7 +105,7 @@ this section.
 | Four-state run after reset | met | `make fourstate` in CI: no X or Z on any control output in 50 us after the last reset, on 19b21f9, with a planted reset loss caught (`runs/fourstate.md`) |
 | SRAM pad paths against the external timing budget | not met in the whole image | `make sram-pads-routed` on seed 1 with 323fc82's flow (router1, no stripes): 248 of 260 pad paths within the budget, the 12 faults ten SRAM 1 captures at 0.402 to 0.659 ns and one capture of each SRAM at 1.494 and 1.769 ns; 194 within and 66 outside, every one a read capture at up to 5.222 ns, when the placer chose the captures' places (`runs/sram_pads.md`); `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.756 to 1.118 ns, on b464348; other seeds and the stripes not routed with the captures beside their pads (known issue 23) |
 | Smoke test on the synthesized netlist | not met | with a DP16KD model both packets arrive on 503e60a's netlist, one with a false loss flag from the drain lane's netlist (`runs/netlist_smoke.md`, known issue 18) |
-| Fault campaigns | partly | protected on 87231a1 with plans made again: 11,488 upsets over every bit of all 753 triplicated register copies and 93 reset-chain copies and every RAM class, all masked, every packet equal but for corrected counts; datapath on 87231a1: all 12 runs, no stall, misalignment or lost cadence; one upset in run 3 spoiled five short integrations of one channel (DR-74), masked since the drain head's uncorrectable flag is held twice (`fault_bisect_9`); the head's other fields are still single, and a packet lost to one framer register costs a channel's whole dump with one pass (`runs/fault_campaigns.md`, known issue 6) |
+| Fault campaigns | partly | protected on 87231a1 with plans made again: 11,488 upsets over every bit of all 753 triplicated register copies and 93 reset-chain copies and every RAM class, all masked, every packet equal but for corrected counts; datapath on 87231a1: all 12 runs, no stall, misalignment or lost cadence; one upset in run 3 spoiled five short integrations of one channel (DR-74), masked since the drain head's uncorrectable flag is held twice (`fault_bisect_9`); the head's other fields are still single, and a packet lost to one framer register costs a channel's whole dump with one pass (`runs/fault_campaigns.md`, known issue 6); the RTL has changed since, and the plans were drawn again from d4d96de's sites (720 triplicated register copies, 93 reset-chain copies) but not run |
 | Stated rates in a full-length run | met | `make full-rate` at M = 77 on 19b21f9's RTL: 6.6000 G products/s, 131.26 of 168 M SRAM words/s, each readout ending 43.5 ms before the next dump ends (`runs/rates.md`) |
 | Line coverage of 90% | met as a lower bound | 2,866 of 3,183 lines (90.0%) on the 22 scenarios cut at 15 and 20 minutes, 19b21f9's RTL (`runs/coverage.md`, known issue 19) |
 
@@ -227,6 +229,10 @@ that name no commit are from this run.
    the write group's `waited` in `fault_datapath_2`. They have to be made
    again with `make fault-plans` before a campaign runs on 2ca8f48, and none
    has.
+   These campaigns ran on 87231a1's RTL. The lane words' hand-over, the
+   framer's record read, the SRAM controllers' start flag and the
+   reacquisition's close have changed the sites since, and the plans were
+   drawn again from d4d96de's sites, but no campaign has run on them.
 7. **The copies' stripes cost wire and do not route.** `make pnr` places
    each copy of 39 blocks in a stripe of its own, four tiles from its
    neighbours (837 per-copy instances in 13 forms, `u_next` included), and
