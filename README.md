@@ -222,17 +222,13 @@ that name no commit are from this run.
    classes (DR-55). `compare.py` reads only the bytes the receiver wrote, so
    it passes a packet that the receiver marked damaged by a code error.
    `fault_bisect_2`, kept from 6971bb1, still flips bits 32 to 37 of a lane
-   control copy, which the fault harness refuses. The plans also name sites
-   that 2ca8f48 removed: the lane stores' lane tags (`u_issued_lane`,
-   `u_fetched_lane`, `u_decoded_lane`) in 24 lines of each protected plan and
-   9 of `fault_bisect_2`, a store's `held_corrected` in `fault_datapath_1` and
-   the write group's `waited` in `fault_datapath_2`. They have to be made
-   again with `make fault-plans` before a campaign runs on 2ca8f48, and none
-   has.
-   These campaigns ran on 87231a1's RTL. The lane words' hand-over, the
-   framer's record read, the SRAM controllers' start flag and the
-   reacquisition's close have changed the sites since, and the plans were
-   drawn again from d4d96de's sites, but no campaign has run on them.
+   control copy, which the fault harness refuses, and 9 of its
+   lines name the lane stores' lane tags, which 2ca8f48 removed. These
+   campaigns ran on 87231a1's RTL. The lane words' hand-over, the framer's
+   record read, the SRAM controllers' start flag and the reacquisition's
+   close have changed the sites since, and the campaign plans were drawn
+   again from d4d96de's sites (`make fault-plans`), but no campaign has run
+   on them.
 7. **The copies' stripes cost wire and do not route.** `make pnr` places
    each copy of 39 blocks in a stripe of its own, four tiles from its
    neighbours (837 per-copy instances in 13 forms, `u_next` included), and
