@@ -35,7 +35,7 @@ Runs outside CI:
     make full           # every top-level test with complete dumps, place and route
     make model          # Murphi models (needs the Debian package rumur)
     make model-plants   # the Murphi models with each planted bug
-    make pnr            # place and route on the committed seed, with its report and picture (routing gives up after 6 h)
+    make pnr            # place and route on the committed seed with router1, with its report and picture (gives up after 6 h)
     make pnr PNR_REGIONS=0  # without the copies' stripes, check_regions not run
     make crossings      # every clock crossing of the routed design against its bound
     make ooc UNIT=name  # one unit out of context, a third above its clock
@@ -43,6 +43,8 @@ Runs outside CI:
     make area-packed    # cells of the packed image by module instance
     make array-equiv ARRAY_EQUIV_REF=<commit>  # the array cell proved equal to that of another commit
     make lane-equiv     # the lane control proved equal at its ports to its form before the narrower fields
+    make sram-equiv SRAM_EQUIV_REF=<commit>  # the SRAM controller run beside that of another commit, outputs compared each cycle
+    make corner-equiv   # the lane groups and corner turn run beside their form before the hand-over in turn, outputs compared each cycle
     make top-regs       # every register written and read through the SPI port at the top level
     make netlist-smoke  # the first packets of top_smoke on the synthesized netlist
     make plant-all      # every planted bug of the table
