@@ -187,16 +187,17 @@ module lane_frame #(
   place_t  place_judged;
   fields_t fields_judged;
   /* verilator lint_on UNUSEDSIGNAL */
+  place_t  place_ahead;
 
   assign place = place_ring[3];
   assign fields = field_ring[3];
+  assign place_ahead = place_ring[2];
   assign place_judged = place_ring[0];
   assign fields_judged = field_ring[0];
 
   // frame parsing
   logic comma;
   logic lane_locked;
-  logic lane_settling;
   logic start;
   logic data_symbol;
   logic last_byte;
@@ -205,23 +206,51 @@ module lane_frame #(
 
   assign comma = symbol_k && symbol == K28_5 && !error;
 
-  // The lane's lock and settle flags are taken a clock ahead of its frame
-  // stage, to keep the lane choice off the frame logic.
+  // The lane's lock flag, the index classes, both steps and the start
+  // condition of its context are taken a clock ahead of its frame stage,
+  // from the ring's element before the last, so that the frame logic starts
+  // from flip-flops and waits neither for the lane choice nor for a compare.
+  logic       start_ready;
+  logic       at_first;
+  logic       at_spectrum;
+  logic       at_flags;
+  logic       at_payload;
+  logic       at_word_end;
+  logic       at_last;
+  logic [7:0] index_step;
+  logic [7:0] gap_step;
+
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       lane_locked <= 1'b0;
-      lane_settling <= 1'b0;
+      start_ready <= 1'b0;
+      at_first <= 1'b1;
+      at_spectrum <= 1'b0;
+      at_flags <= 1'b0;
+      at_payload <= 1'b0;
+      at_word_end <= 1'b0;
+      at_last <= 1'b0;
+      index_step <= 8'd1;
+      gap_step <= 8'(GAP_OPEN_SYMBOLS + 1);
     end else begin
       lane_locked <= |(locked & decode_lane);
-      lane_settling <= |(settling & decode_lane);
+      start_ready <= !place_ahead.in_frame && place_ahead.idle_before
+                  && |(locked & decode_lane) && !(|(settling & decode_lane));
+      at_first <= place_ahead.index == 8'd0;
+      at_spectrum <= place_ahead.index >= 8'd1 && place_ahead.index <= 8'd6;
+      at_flags <= place_ahead.index == 8'd7;
+      at_payload <= place_ahead.index >= 8'd8 && place_ahead.index < 8'd136;
+      at_word_end <= place_ahead.index >= 8'd8 && place_ahead.index < 8'd136 && place_ahead.index[2:0] == 3'd7;
+      at_last <= place_ahead.index == 8'(FRAME_BYTES - 1);
+      index_step <= place_ahead.index + 8'd1;
+      gap_step <= place_ahead.gap_symbols == 8'hFF ? 8'hFF : place_ahead.gap_symbols + 8'd1;
     end
 
-  assign start = decoded && !place.in_frame && lane_locked && !lane_settling && place.idle_before
-              && symbol_k && symbol == K27_7 && !error;
+  assign start = decoded && start_ready && symbol_k && symbol == K27_7 && !error;
   assign data_symbol = decoded && place.in_frame && !symbol_k && !error;
-  assign last_byte = data_symbol && place.index == 8'(FRAME_BYTES - 1);
+  assign last_byte = data_symbol && at_last;
   assign broken = place.in_frame && (!lane_locked || (decoded && (symbol_k || error)));
-  assign payload_write = data_symbol && place.index >= 8'd8 && place.index < 8'd136 && place.index[2:0] == 3'd7;
+  assign payload_write = data_symbol && at_word_end;
 
   always_comb begin
     place_next = place;
@@ -233,7 +262,7 @@ module lane_frame #(
     end else if (broken || last_byte) begin
       place_next.in_frame = 1'b0;
     end else if (data_symbol) begin
-      place_next.index = place.index + 8'd1;
+      place_next.index = index_step;
     end
 
     // Gap count, the K28.5 since the last data symbol. An abort opens no gap,
@@ -246,7 +275,7 @@ module lane_frame #(
     else if (decoded && !place.in_frame) begin
       if (!symbol_k && !error) place_next.gap_symbols = 8'd0;
       else if (!comma) place_next.gap_symbols = 8'(GAP_OPEN_SYMBOLS);
-      else if (place.gap_symbols != 8'hFF) place_next.gap_symbols = place.gap_symbols + 8'd1;
+      else place_next.gap_symbols = gap_step;
     end
   end
 
@@ -273,10 +302,10 @@ module lane_frame #(
       fields_next.clamped = 8'd0;
     end else if (data_symbol) begin
       fields_next.crc = crc_next;
-      if (place.index == 8'd0) fields_next.antenna_ok = symbol == 8'(FIRST_LANE) + 8'(frame_number);
-      if (place.index >= 8'd1 && place.index <= 8'd6) fields_next.spectrum = {fields.spectrum[39:0], symbol};
-      if (place.index == 8'd7) fields_next.invalid = symbol[0];
-      if (place.index >= 8'd8 && place.index < 8'd136) begin
+      if (at_first) fields_next.antenna_ok = symbol == 8'(FIRST_LANE) + 8'(frame_number);
+      if (at_spectrum) fields_next.spectrum = {fields.spectrum[39:0], symbol};
+      if (at_flags) fields_next.invalid = symbol[0];
+      if (at_payload) begin
         fields_next.assembly = {sample, fields.assembly[63:8]};
         fields_next.clamped = clamped_sum[8] ? 8'd255 : clamped_sum[7:0];
       end
@@ -298,19 +327,20 @@ module lane_frame #(
 
   // The residue compare gets a lane clock of its own, so the verdict comes two
   // clocks after the frame stage of the last byte, when the lane's fields are
-  // one step further round the ring. The rest of the verdict is prepared in
-  // the same clock, so that the enables of the put registers come from two
-  // flip-flops. A new frame needs a K28.5 before its K27.7, so its start comes
-  // a turn later at the earliest.
+  // one step further round the ring. The verdict itself is decided in the same
+  // clock as the compare and registered, as are the counts' events and each
+  // lane's put enable, so that the put registers' enables and multiplexers
+  // and the counts' carry chains start from flip-flops. A new frame needs a
+  // K28.5 before its K27.7, so its start comes a turn later at the earliest.
   logic       checking;
   logic       broken_counted;
   logic       payload_done;
   logic [4:0] word_number;
-  logic       crc_ok;
-  logic       accepting;
-  logic       verdict_enable;
   logic       gap_now;
   logic [7:0] gap_symbols;
+  logic       residue_ok;
+  logic       judged_pass;
+  logic       judged_enable;
 
   // a recentre at the first two K28.5 after a frame, or at any time on a line
   // of K28.5 only
@@ -329,39 +359,37 @@ module lane_frame #(
       payload_done <= payload_write;
     end
 
-  always_ff @(posedge clk) begin
-    word_number <= place.index[7:3];
-    crc_ok <= fields_judged.crc == CRC_RESIDUE;
-    accepting <= fields_judged.antenna_ok;
-    verdict_enable <= |(enable & select_lane);
-  end
+  always_ff @(posedge clk) word_number <= place.index[7:3];
 
-  logic        judging;
-  logic        broken_judged;
-  logic        payload_put;
+  assign residue_ok = fields_judged.crc == CRC_RESIDUE;
+  assign judged_pass = checking && residue_ok && fields_judged.antenna_ok;
+  assign judged_enable = checking && |(enable & select_lane);
+
+  logic        pass;
+  logic        crc_event;
+  logic        number_event;
+  logic [3:0]  put_load;
   logic [4:0]  put_number;
   fields_t     held;
-  logic        pass;
-  logic        putting;
   logic [63:0] put_word;
   logic [4:0]  put_place;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      judging <= 1'b0;
-      broken_judged <= 1'b0;
-      payload_put <= 1'b0;
+      pass <= 1'b0;
+      crc_event <= 1'b0;
+      number_event <= 1'b0;
+      put_load <= 4'd0;
     end else begin
-      judging <= checking;
-      broken_judged <= broken_counted;
-      payload_put <= payload_done;
+      pass <= judged_pass;
+      crc_event <= broken_counted || (judged_enable && !residue_ok);
+      number_event <= judged_enable && residue_ok && !fields_judged.antenna_ok;
+      put_load <= (4'b0001 << turn) & {4{judged_pass || payload_done}};
     end
 
   always_ff @(posedge clk) put_number <= word_number;
 
   assign held = field_ring[1];
-  assign pass = judging && crc_ok && accepting;
-  assign putting = pass || payload_put;
   assign put_word = pass ? {HEADER_TAG, held.clamped, held.invalid, FIRST_LANE | 4'(verdict_number), held.spectrum}
                          : held.assembly;
   assign put_place = pass ? 5'd0 : put_number;
@@ -385,8 +413,8 @@ module lane_frame #(
     end
   end
 
-  assign crc_count = crc_ring[3] + 16'(broken_judged || (judging && verdict_enable && !crc_ok));
-  assign number_count = number_ring[3] + 8'(judging && verdict_enable && crc_ok && !held.antenna_ok);
+  assign crc_count = crc_ring[3] + 16'(crc_event);
+  assign number_count = number_ring[3] + 8'(number_event);
 
   always_ff @(posedge clk) begin
     crc_ring[0] <= crc_count;
@@ -418,12 +446,12 @@ module lane_frame #(
         symbol_comma[p] <= frame_lane[p] && decoded && comma;
         if (frame_lane[p]) in_frame[p] <= place_next.in_frame;
         if (select_lane[p]) gap_open[p] <= gap_now;
-        put_valid[p] <= verdict_lane[p] && putting;
+        put_valid[p] <= put_load[p];
         put_commit[p] <= verdict_lane[p] && pass;
       end
 
     always_ff @(posedge clk)
-      if (verdict_lane[p] && putting) begin
+      if (put_load[p]) begin
         put_data[p] <= put_word;
         put_index[p] <= put_place;
       end
@@ -438,6 +466,6 @@ module lane_frame #(
   // the frame check needs no disparity of its own, and the verdict has the
   // CRC compared a clock earlier
   logic unused;
-  assign unused = disparity || code_error || disparity_error || |held.crc;
+  assign unused = disparity || code_error || disparity_error || |held.crc || held.antenna_ok;
 
 endmodule
