@@ -77,6 +77,7 @@ module lane_store (
   logic [1:0]  put_turn_v [3];
   logic [1:0]  put_turn;
   logic [1:0]  put_select;
+  logic [1:0]  data_select;
   logic [3:0]  field_d [3];
   logic [3:0]  field_v [3];
   logic [3:0]  field;
@@ -112,9 +113,17 @@ module lane_store (
       staged_commit <= wanting[put_turn] && sealing[put_turn];
     end
 
+  // The word and its index are taken by a lane number registered from the
+  // vote a clock ahead, because the copies sit apart and their voter would
+  // drive 69 multiplexers over long wires. An upset there stages another
+  // lane's word into the slot of the lane in turn, and spoils one frame.
+  always_ff @(posedge clk_lane or negedge lane_run)
+    if (!lane_run) data_select <= 2'd0;
+    else data_select <= put_select + 2'd1;
+
   always_ff @(posedge clk_lane) begin
-    staged_index <= put_index[put_select];
-    staged_data <= put_data[put_select];
+    staged_index <= put_index[data_select];
+    staged_data <= put_data[data_select];
   end
 
   secded72_enc u_encode (.data(staged_data), .code(staged_code));
@@ -160,10 +169,8 @@ module lane_store (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [71:0] recomputed;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        decoder_corrected;
-  logic        decoder_uncorrectable;
-  logic        held_corrected;
-  logic        held_uncorrectable;
+  logic        syndrome_corrected;
+  logic        syndrome_uncorrectable;
 
   tmr_reg #(.W(2)) u_read_turn (.clk(clk_core), .rst_n(core_side_n), .d(read_turn_d), .v(read_turn_v));
 
@@ -215,16 +222,34 @@ module lane_store (
   always_ff @(posedge clk_core)
     stored <= memory[{read_select + 2'd1, issued_slot[2], issued_place[2]}];
 
+  // The decoder's flags are left unused. They are a function of the syndrome
+  // alone, which is registered with the word anyway, so we classify the
+  // registered syndrome in the next cycle instead and keep the flags off the
+  // decoder's depth.
+  /* verilator lint_off PINCONNECTEMPTY */
   secded72_dec u_decode (
     .code(fetched),
     .data(decoder_data),
-    .corrected(decoder_corrected),
-    .uncorrectable(decoder_uncorrectable)
+    .corrected(),
+    .uncorrectable()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // The syndrome goes with the word, so that the corner turn can correct the
   // check bits as well. Synthesis shares this encoder's sums with the decoder's.
   secded72_enc u_check (.data(fetched[63:0]), .code(recomputed));
+
+  // syndrome classes, from a decoder given the syndrome as check bits of zeros
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] syndrome_flip;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  secded72_dec u_classify (
+    .code({word_syndrome, 64'd0}),
+    .data(syndrome_flip),
+    .corrected(syndrome_corrected),
+    .uncorrectable(syndrome_uncorrectable)
+  );
 
   always_ff @(posedge clk_core or negedge core_run)
     if (!core_run) begin
@@ -239,8 +264,8 @@ module lane_store (
       stored_valid <= issued[2];
       fetched_valid <= stored_valid;
       word_valid <= fetched_valid;
-      word_corrected <= word_valid && held_corrected;
-      word_uncorrectable <= word_valid && held_uncorrectable;
+      word_corrected <= word_valid && syndrome_corrected;
+      word_uncorrectable <= word_valid && syndrome_uncorrectable;
     end
 
   always_ff @(posedge clk_core) begin
@@ -251,8 +276,6 @@ module lane_store (
     word_check <= fetched[71:64];
     word_syndrome <= recomputed[71:64] ^ fetched[71:64];
     word_first <= fetched_first;
-    held_corrected <= decoder_corrected;
-    held_uncorrectable <= decoder_uncorrectable;
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_lane
