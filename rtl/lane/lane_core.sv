@@ -218,7 +218,8 @@ module lane_core (
 
   // Relock count, from the configuration on: no reset restarts it, so the
   // error log takes every change as new events. The relock pulse is
-  // registered once, to keep the control's vote off the count's carry chain.
+  // registered once and enables the count, so that the control's vote and
+  // the pulse's wire stay off the count's carry chain.
   logic       relock_event;
   logic [7:0] relock_count;
 
@@ -230,7 +231,7 @@ module lane_core (
 
   always_ff @(posedge clk_lane) begin
     relock_event <= relocked && enable;
-    relock_count <= relock_count + 8'(relock_event);
+    if (relock_event) relock_count <= relock_count + 8'd1;
     relock_gray <= relock_count ^ (relock_count >> 1);
   end
 
