@@ -325,13 +325,13 @@ module lane_frame #(
     for (int k = 1; k < 4; k++) field_ring[k] <= field_ring[k - 1];
   end
 
-  // The residue compare gets a lane clock of its own, so the verdict comes two
-  // clocks after the frame stage of the last byte, when the lane's fields are
-  // one step further round the ring. The verdict itself is decided in the same
-  // clock as the compare and registered, as are the counts' events and each
-  // lane's put enable, so that the put registers' enables and multiplexers
-  // and the counts' carry chains start from flip-flops. A new frame needs a
-  // K28.5 before its K27.7, so its start comes a turn later at the earliest.
+  // The residue compare and the verdict take the check stage, a clock after
+  // the frame stage of the last byte, and the puts and counts follow a clock
+  // later, when the lane's fields are one step further round the ring. The
+  // verdict, the counts' events and each lane's put enable are registered, so
+  // that the put registers' enables and multiplexers and the counts' carry
+  // chains start from flip-flops. A new frame needs a K28.5 before its K27.7,
+  // so its start comes a turn later at the earliest.
   logic       checking;
   logic       broken_counted;
   logic       payload_done;
