@@ -186,12 +186,14 @@ module lane_frame #(
   /* verilator lint_off UNUSEDSIGNAL */
   place_t  place_judged;
   fields_t fields_judged;
-  /* verilator lint_on UNUSEDSIGNAL */
   place_t  place_ahead;
+  fields_t fields_ahead;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign place = place_ring[3];
   assign fields = field_ring[3];
   assign place_ahead = place_ring[2];
+  assign fields_ahead = field_ring[2];
   assign place_judged = place_ring[0];
   assign fields_judged = field_ring[0];
 
@@ -279,20 +281,26 @@ module lane_frame #(
     end
   end
 
-  // header, CRC and clamped payload; the clamp count saturates at 255, since
-  // a frame can hold 256 parts of -8
+  // Header, CRC and clamped payload. The clamp count saturates at 255, since
+  // a frame can hold 256 parts of -8. Its sums with one and two are taken a
+  // clock ahead like the index steps, to keep a carry chain off the symbol.
   logic [31:0] crc_next;
   logic        high_clamped;
   logic        low_clamped;
   logic [7:0]  sample;
-  logic [8:0]  clamped_sum;
+  logic [7:0]  clamped_one;
+  logic [7:0]  clamped_two;
 
   crc32_d8 u_crc (.crc(fields.crc), .data(symbol), .next(crc_next));
+
+  always_ff @(posedge clk) begin
+    clamped_one <= fields_ahead.clamped == 8'd255 ? 8'd255 : fields_ahead.clamped + 8'd1;
+    clamped_two <= fields_ahead.clamped >= 8'd254 ? 8'd255 : fields_ahead.clamped + 8'd2;
+  end
 
   assign high_clamped = symbol[7:4] == 4'b1000;
   assign low_clamped = symbol[3:0] == 4'b1000;
   assign sample = {high_clamped ? 4'b1001 : symbol[7:4], low_clamped ? 4'b1001 : symbol[3:0]};
-  assign clamped_sum = {1'b0, fields.clamped} + 9'(high_clamped) + 9'(low_clamped);
 
   // Payload bytes shift in from the top, so byte 0 of a word ends in bits 7:0.
   always_comb begin
@@ -307,7 +315,8 @@ module lane_frame #(
       if (at_flags) fields_next.invalid = symbol[0];
       if (at_payload) begin
         fields_next.assembly = {sample, fields.assembly[63:8]};
-        fields_next.clamped = clamped_sum[8] ? 8'd255 : clamped_sum[7:0];
+        if (high_clamped && low_clamped) fields_next.clamped = clamped_two;
+        else if (high_clamped || low_clamped) fields_next.clamped = clamped_one;
       end
     end
   end
