@@ -464,15 +464,18 @@ The rules:
   without a count, since their slots may already be in use. This cannot
   happen in the image, where a frame takes at most 136 core cycles to read and
   a lane commits one every 460.8.
-* The lane of each memory access is triplicated control: the two turn
-  counters that take the lanes in turn and the lane and slot fields of the
-  write address are voted where they address the memory. One upset can then
-  misplace a word only within its own lane's frame, never into another
-  lane's. Copy ``i`` of a lane's commit count advances when copy ``i``'s own
-  vote of the lane field names that lane, so no copy depends on the single
-  vote that addresses the memory. In the same way copy ``i`` of a read count
-  skips or ends a frame on its own votes of the read turn and the
-  synchronized commit count and on its own resets.
+* The lane of each memory access is triplicated control: the two turn counters
+  that take the lanes in turn and the lane and slot fields of the write
+  address are voted where they address the memory. One upset can then misplace
+  a word only within its own lane's frame, never into another lane's. The word
+  and its index are selected by a lane number registered from the put turn's
+  vote a clock ahead, which is single, because the vote of copies kept apart
+  is too slow for the 69 multiplexers. An upset there writes another lane's
+  word into the slot of the lane in turn. Copy ``i`` of a lane's commit count
+  advances when copy ``i``'s own vote of the lane field names that lane, so no
+  copy depends on the single vote that addresses the memory. In the same way
+  copy ``i`` of a read count skips or ends a frame on its own votes of the
+  read turn and the synchronized commit count and on its own resets.
 * The core side reads the lanes in a turn of its own, which steps every cycle
   and leaves the core reset two cycles after the corner turn's, because the
   store's core side leaves it through a two-stage chain. A lane is read in its
@@ -480,9 +483,10 @@ The rules:
   cycles earlier, so a lane's reads are at least eight cycles apart. The
   memory is read three cycles after the issue, the word is decoded two cycles
   later and handed over in the next, six cycles after the issue and so in the
-  corner turn's cycle for the lane. The slot and place of the last three
-  issues wait in three registers, and the lane of each read follows from the
-  turn.
+  corner turn's cycle for the lane. The corrected and uncorrectable flags
+  follow a cycle later, classified from the word's registered syndrome. The
+  slot and place of the last three issues wait in three registers, and the
+  lane of each read follows from the turn.
 * The header of a committed frame is handed over within 18 core cycles of the
   lane clock edge that wrote it into the memory, and these latencies differ by
   at most 8 core cycles between any two frames. The frame's other words follow
@@ -600,10 +604,13 @@ accepted when the CRC passes and byte 0 equals the lane number with bits 7:4
 zero. The enable plays no part here, because the corner turn judges each
 frame by the enables it latched for the frame's block, which a write can
 change only from three blocks on. The verdict takes two lane clocks after the
-frame stage of the last byte. The first registers the comparison of the CRC
-with its residue, and the second decides. We split them because the 32-bit
-compare, the verdict and the enable of the 64 put flip-flops did not fit one
-lane clock with the third of margin.
+frame stage of the last byte. In the first the CRC is compared with its
+residue, and the verdict, the events of the two counts and the put enable of
+the lane are decided from it and registered. In the second the words are put
+and the counts move. We split them because the 32-bit compare, the verdict
+and the enable of the 64 put flip-flops did not fit one lane clock with the
+third of margin, and in the image the put enables, the word multiplexer and
+the counts' carry chains must start from flip-flops.
 
 * A frame with a bad CRC or aborted on the way counts in ``crc_gray``.
 * A frame whose CRC passes but whose antenna number is wrong counts in
@@ -613,8 +620,8 @@ lane clock with the third of margin.
 The counts wrap at their width. They start at zero with the configuration and
 no reset restarts them, so the error log takes every change as new events.
 The relock count moves a lane clock after the lane control reports the lock,
-because its pulse is registered first to keep the vote off the count's carry
-chain.
+because its pulse is registered first and enables the count, to keep the vote
+off the count's carry chain.
 
 The frame goes into the store while it comes in and stays invisible to the
 reader until its verdict. Each payload word is put with its index 1 to 16 from
@@ -676,9 +683,11 @@ Stage        Lane         Work
 ============ ============ ==================================================
 Select       ``n``        The lane's waiting window is aligned to its symbol
 Decode 1     ``n + 3``    Sub-block lookup
-Decode 2     ``n + 2``    Code and disparity checks, disparity ring
+Decode 2     ``n + 2``    Code and disparity checks, disparity ring, classes
+                          of the lane's frame state
 Frame        ``n + 1``    Frame state, CRC, header fields, payload, events
-Check        ``n``        Residue compare, gap, verdict prepared
+Check        ``n``        Residue compare, gap, verdict, count events and
+                          put enables
 Verdict      ``n + 3``    Puts, commit and counts
 ============ ============ ==================================================
 
@@ -696,6 +705,12 @@ clock. A symbol of the lane in that frame stage is taken as if it had come
 with the abort. At most it puts a payload word of the aborted frame, which is
 never committed, and the gap count after the abort is one symbol lower, which
 can hold a recentre back by one symbol on a line of K28.5 only.
+
+What the frame stage needs from the lane's frame state alone is taken in the
+same clock as the lock flag: the classes of the byte index, the next index
+and gap count, and whether a K27.7 would start a frame. It comes from the
+ring's element before the last, which holds the same lane's state a clock
+earlier, so the frame logic combines the decoded symbol with flip-flops only.
 
 The worst cases are these.
 

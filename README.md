@@ -94,7 +94,7 @@ this section.
 | Reset of each domain alone | partly | `top_reset_core` passes with 195 of 195 packets on 569ec64 (f0b454c's RTL with the dump 0 start flag), 128.69 ms in 168 minutes; on 9d27bea's RTL `top_reset_core` and `top_reset_control` (195 of 195 packets each), `top_reset_sram` (144) and `top_reset_link` (143) pass with the new pin, snapshot and idle checks; `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
 | SRAMs on 3.3 V banks at the top and bottom | not met, the package prevents it | SRAM 0 is on the top banks 0 and 1; SRAM 1 takes all 48 balls of bank 3 on the right edge and 10 of the 14 of bank 4 at the bottom, so 48 of its 58 pins sit on the right side beside the right harness's bank 2 (`doc/interface_pins.rst`, known issue 22) |
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
-| Design fits the device | met | TRELLIS_COMB 73,051 of 83,640 (87.3%), TRELLIS_FF 58,244 (69.6%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 on 7b51594 (d4d96de's RTL) in CI; 72,334 (86.5%) and 58,067 on 29b9517 in CI, before the mends of DR-66 to DR-69; 72,395 (86.6%) and 58,073 on c15eda9, the RTL routed in `runs/pnr_router1.md`; 73,121 (87.4%) and 58,493 on 2ca8f48 and 73,767 (88.2%) and 59,115 on 5f73f22, each cut alone (`runs/area_packed.md`); 74,396 (88.9%) and 59,539 (71.2%) on 29ae28c (87231a1's RTL) in CI and again on cb598d5 in the same hour as 2ca8f48; 74,503 and 59,536 on f36d6fa, the RTL placed in `runs/pnr_area_cuts.md`; 76,465 (91.4%) and 59,827 on 01d89c2 (f0b454c's RTL) in the same hour as the cuts; 76,601 (91.6%) and 59,827 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
+| Design fits the device | met | TRELLIS_COMB 72,772 of 83,640 (87.0%), TRELLIS_FF 58,404 (69.8%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 with the lane clock mends (d35103d, `make fit`, `runs/timing_lane.md`); 73,051 (87.3%) and 58,244 (69.6%) on 7b51594 (d4d96de's RTL) in CI; 72,334 (86.5%) and 58,067 on 29b9517 in CI, before the mends of DR-66 to DR-69; 72,395 (86.6%) and 58,073 on c15eda9, the RTL routed in `runs/pnr_router1.md`; 73,121 (87.4%) and 58,493 on 2ca8f48 and 73,767 (88.2%) and 59,115 on 5f73f22, each cut alone (`runs/area_packed.md`); 74,396 (88.9%) and 59,539 (71.2%) on 29ae28c (87231a1's RTL) in CI and again on cb598d5 in the same hour as 2ca8f48; 74,503 and 59,536 on f36d6fa, the RTL placed in `runs/pnr_area_cuts.md`; 76,465 (91.4%) and 59,827 on 01d89c2 (f0b454c's RTL) in the same hour as the cuts; 76,601 (91.6%) and 59,827 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
 | Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 7b51594 in CI (240 triplicated registers in 720 copies, 7,980 flip-flops) and on 29b9517 (239 in 717), with the blind spots of known issue 4 |
 | Placement of the full top level | met without the copies' stripes | c15eda9 and cb598d5 legal on seeds 1 to 4 without the stripes, 14,967 and 15,164 flip-flops moved by the repair on seed 1 (`runs/pnr_router1.md`); with the stripes legal on seeds 2 and 4 of 9d27bea's RTL but not 1 and 3 (`runs/pnr_repairs.md`, known issue 7) |
 | Routing of the full top level | met | router1 routes c15eda9 (72,395 logic cells) on seeds 1 to 4 in 34 to 37 minutes and cb598d5 (74,396) on seeds 1 to 4 in 39 to 51 minutes, without the stripes (`runs/pnr_router1.md`); router2 did not route any RTL since 9d27bea (`runs/pnr_area_cuts.md`, `runs/pnr_repairs.md`) |
@@ -145,7 +145,10 @@ change documents only. Rows above that name no commit are from this run.
    output-enable pads about 80 tiles away, and the lane frame path's CRC
    check and decoder. Each is a logic depth or placement fix of its own, and
    the paths behind them were not listed, so how far a round of such fixes
-   goes is not known. Five attempts have missed the clocks: the
+   goes is not known. The lane clocks' groups have since been mended in the
+   RTL (the frame path's verdict, counts and frame stage, the frame store's
+   staged word and error flags, `runs/timing_lane.md`), but the image has not
+   been routed with them. Five attempts have missed the clocks: the
    wirelength-driven flow (`runs/pnr_routed.md`), the timing-driven one
    (`runs/pnr_timing_driven.md`), the density cuts with registers kept apart
    (`runs/pnr_cuts.md`, `runs/pnr_merges.md`), the exact area cuts
@@ -267,18 +270,19 @@ change documents only. Rows above that name no commit are from this run.
     (`runs/corner_timebase.md`). The sequencer's registered conditions assume
     block starts more than about 55 core cycles apart, which the review worked
     through for every way the timebase starts but which no test asserts.
-12. **Registers added for timing are unprotected datapath.** The framer's
-    count stage, the SPI port's read word, the SRAM controller's phase copy and
+12. **Registers added for timing are unprotected datapath.** The framer's count
+    stage, the SPI port's read word, the SRAM controller's phase copy and
     candidate words, the plane's held syndrome, the shared frame path's stage
-    lane registers and the array's quarter-node registers are single. An upset
-    spoils one status byte, one register read, one SRAM operation, one frame
-    or up to four cells' sums of one short integration, which the datapath
-    campaign has sampled only (known issue 6). The lane store's slot and place
-    of a read on its way to the memory are single like the place itself, and
-    an upset there spoils one frame of that lane. Between the store's decoder
-    and the bank a word carries its check bits and syndrome since 2ca8f48, so
-    an upset there leaves one wrong bit in the bank word, which its read
-    corrects and counts.
+    lane registers, its frame-stage classes and steps, its registered verdict,
+    count events and put enables, the frame store's staged-word lane number and
+    the array's quarter-node registers are single. An upset spoils one status
+    byte, one register read, one SRAM operation, one frame or up to four cells'
+    sums of one short integration, which the datapath campaign has sampled only
+    (known issue 6). The lane store's slot and place of a read on its way to
+    the memory are single like the place itself, and an upset there spoils one
+    frame of that lane. Between the store's decoder and the bank a word carries
+    its check bits and syndrome since 2ca8f48, so an upset there leaves one
+    wrong bit in the bank word, which its read corrects and counts.
 13. **The restore's counts and the PLL lock order** (DR-32) are settled
     since the SRAM reset waits for the control domain's release
     (`sram_reset_order`); `top_reload_defaults` has not run on it.
