@@ -70,6 +70,18 @@ stage lanes registered from the frame path's turn vote (`select_lane`,
 `frame_lane`, `verdict_lane`, 8 endpoints at 7.1 to 7.9 ns), and the lane
 control's state (6.7 ns).
 
+The routed run of dba6e86, whose lane RTL is c15eda9's, came in while this
+work was under way and shows the same groups: the right lane clock at 90.16
+to 105.72 MHz and the left at 103.35 to 109.58, with `put_data` (1,024
+endpoints at 11.09 ns on seed 3), `number_gray`, `field_ring`, `place_ring`,
+`put_index` and `crc_gray` at 10 to 10.6 ns on the right, `crc_gray` (125 to
+128 endpoints at 9.1 to 9.7 ns) first on the left, and `held_uncorrectable`
+at 11.5 to 12.6 ns on `clk_core`. On seeds 1 and 4 the left side's next group
+is the store's own triplicated put turn, write field and commit counts (54
+endpoints at 8.4 to 9.0 ns). Each copy there reads the other two copies' state
+and the single `staged_commit`, across the regions that keep the copies
+apart, and nothing here mends it.
+
 ## Out of context
 
 `make ooc UNIT=<unit> SEED=1` (lane clock asked at 200 MHz, core at 120), then
