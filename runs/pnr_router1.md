@@ -135,3 +135,35 @@ flow of 29b9517 places them beside their pads (`runs/sram_pads.md`).
 1,783,431 and 1,781,682 bytes).
 
 ![placement of c15eda9, routed seed 1](pnr_router1_placement.png)
+
+## dba6e86, routed on seeds 1 to 4
+
+dba6e86 carries d4d96de's RTL, the mends of DR-66 to DR-73 that c15eda9
+lacks, and the flow of 29b9517, which places each SRAM read capture
+flip-flop within three tiles of its pad and binds it fixed. It packs to
+73,051 logic cells (87.3%) and 58,244 flip-flops. `make pnr PNR_REGIONS=0
+SEED=n` ran seeds 1 to 4 side by side beside five top-level simulations and
+five unit-level jobs, and all four routed.
+
+```
+flip-flops 58244, fed by carry chains and kept 4192, in their tile's group and kept 38834, moved 14743 in 315 groups, tiles used 8994 of 10454, logic cells moved aside 5287
+place_repair: 72 capture flip-flops within 3 tiles of their pads
+```
+
+| Seed | `clk_core` (90) | `clk_sram` (120) | `clk_ctrl` (50) | `clk_lane_l` (150) | `clk_lane_r` (150) | Hold violations | router1 |
+|---|---|---|---|---|---|---|---|
+| 1 | 68.96 | 79.07 | 54.68 | 107.16 | 105.72 | 0 | 1,877 s |
+| 2 | 62.18 | 89.00 | 51.82 | 109.58 | 91.43 | 0 | 1,898 s |
+| 3 | 73.66 | 80.66 | 55.21 | 103.72 | 90.16 | 0 | 2,010 s |
+| 4 | 71.75 | 82.26 | 55.68 | 103.35 | 98.10 | 0 | 2,010 s |
+
+The clocks stay within the spread of c15eda9's seeds. The crossing check
+passes on seeds 1 and 2 (2,544 crossings, closest 8.01 ns against 8.33 ns
+and 19.30 against 20.00) and fails on seeds 3 and 4 on SRAM 1's shadow
+record again (`over bound: g_sram[1].u_sram.hold_TRELLIS_FF_Q_68 8.70 ns
+against 8.33 ns (shadow record and write strobe)`, 8.61 and 8.70 ns on seed
+3, 8.77 ns on seed 4). The pad check fails with 18, 17, 12 and 14 of 260
+paths outside the budget. All but two are SRAM 1 captures on the right edge
+that arrive in 0.40 to 0.70 ns, under the budget's 0.7 ns, and the other two
+are one SRAM 0 capture each on seeds 1 and 4 at 1.33 and 1.34 ns, over its
+1.3 ns. `ecppack --compress` packs all four configurations.
