@@ -17,10 +17,7 @@ module sram_ctrl
   input  logic        clk_sram,
   input  logic        clk_cap,
   input  logic [2:0]  rst_n,
-  // the pins also take the voted reset as data, which is synchronous to clk_sram
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n_voted,
-  /* verilator lint_on SYNCASYNCNET */
 
   input  logic        clk_core,
   input  logic [2:0]  rst_core_n,
@@ -815,6 +812,14 @@ module sram_ctrl
     return $countones(syndrome) == 1 || $countones(syndrome) == 3 || fifth;
   endfunction
 
+  // The test as a table of every syndrome, which synthesis maps as one
+  // function of eight inputs, shorter and smaller than the count of ones.
+  logic [255:0] correctable;
+
+  for (genvar k = 0; k < 256; k++) begin : g_correctable
+    assign correctable[k] = correctable_of(8'(k));
+  end
+
   logic        head_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] head;
@@ -852,14 +857,17 @@ module sram_ctrl
   // The FIFO's word is decoded here into the head register, as the FIFO's own
   // decoder would, with the same cycles and the same reset. The flags come
   // from the syndrome's weight, which is shorter than the FIFO's decoder.
-  // The uncorrectable flag is held twice and counts only when both copies
-  // are set, because one false flag would spoil the short integration in
-  // progress and with it the channel's earlier ones in the dump.
+  // The syndrome is held beside the head and its flags are taken as the head
+  // leaves, so that the weight is not in the cycle of the syndrome. It is
+  // held twice and the uncorrectable flag counts only when both copies set
+  // it, because one false flag would spoil the short integration in progress
+  // and with it the channel's earlier ones in the dump.
   logic [2:0]  head_side_n;
   logic        head_run;
   logic [7:0]  fetched_syndrome;
   logic [63:0] fetched_flip;
   logic        head_advance, head_corrected;
+  logic [7:0]  head_syndrome [2];
   logic [1:0]  head_uncorrectable;
 
   for (genvar i = 0; i < 3; i++) begin : g_head_reset
@@ -877,10 +885,7 @@ module sram_ctrl
   assign fetched_ready = !head_valid || head_take;
 
   always_ff @(posedge clk_sram)
-    if (head_advance) begin
-      head <= fetched ^ fetched_flip;
-      head_corrected <= fetched_syndrome != 8'h00 && correctable_of(fetched_syndrome);
-    end
+    if (head_advance) head <= fetched ^ fetched_flip;
 
   always_ff @(posedge clk_sram or negedge head_run)
     if (!head_run) begin
@@ -892,15 +897,15 @@ module sram_ctrl
       drain_corrected <= head_valid && head_take && head_corrected;
     end
 
-  logic fetched_uncorrectable;
-
-  assign fetched_uncorrectable = fetched_syndrome != 8'h00 && !correctable_of(fetched_syndrome);
+  assign head_corrected = head_syndrome[0] != 8'h00 && correctable[head_syndrome[0]];
 
   // Each copy has blocks of its own, because synthesis merges equal bits of
   // one register.
   for (genvar i = 0; i < 2; i++) begin : g_flag
     always_ff @(posedge clk_sram)
-      if (head_advance) head_uncorrectable[i] <= fetched_uncorrectable;
+      if (head_advance) head_syndrome[i] <= fetched_syndrome;
+
+    assign head_uncorrectable[i] = head_syndrome[i] != 8'h00 && !correctable[head_syndrome[i]];
 
     always_ff @(posedge clk_sram or negedge head_run)
       if (!head_run) drain_uncorrectable[i] <= 1'b0;
@@ -1380,15 +1385,24 @@ module sram_ctrl
   // shadow and the count RAM. An upset here only moves the walk, so it is
   // datapath.
 
+  // The walk moves only at the end of a frame, so its compares are taken
+  // into flip-flops during the frame and its next step reads those.
+  logic scrub_past, scrub_wrap, scrub_product_last;
+
+  always_ff @(posedge clk_sram) begin
+    scrub_past <= scrub_word > SHADOW_WORD;
+    scrub_wrap <= scrub_word[5:0] == 6'd63;
+    scrub_product_last <= scrub_product == LAST_SUM - 10'd1;
+  end
+
   always_comb begin
     scrub_skip = 1'b0;
     if (!scrub_count) begin
-      if (scrub_word < 16'(BUFFER_WORDS)) scrub_skip = !s.ready[0] && run;
-      else if (scrub_word < SHADOW_WORD) scrub_skip = !s.ready[1] && run;
+      if (scrub_area == 2'd0) scrub_skip = !s.ready[0] && run;
+      else if (scrub_area == 2'd1) scrub_skip = !s.ready[1] && run;
       else scrub_skip = !s.shadow_valid;
     end
   end
-
 
   always_ff @(posedge clk_sram or negedge rst_n_voted)
     if (!rst_n_voted) begin
@@ -1398,29 +1412,29 @@ module sram_ctrl
       scrub_product <= '0;
     end else if (last_phase && (act == D_SCRUB || (act == D_NONE && scrub_skip && !s.init))) begin
       if (scrub_count) begin
-        scrub_word <= (scrub_word[5:0] == 6'd63) ? 16'h0 : scrub_word + 16'd1;
-        if (scrub_word[5:0] == 6'd63) scrub_count <= 1'b0;
+        scrub_word <= scrub_wrap ? 16'h0 : scrub_word + 16'd1;
+        if (scrub_wrap) scrub_count <= 1'b0;
       end else if (scrub_skip) begin
-        if (scrub_word < 16'(BUFFER_WORDS)) begin
+        if (scrub_area == 2'd0) begin
           scrub_word <= 16'(BUFFER_WORDS);
           scrub_channel <= 6'd32;
           scrub_product <= '0;
-        end else if (scrub_word < SHADOW_WORD) scrub_word <= SHADOW_WORD;
+        end else if (scrub_area == 2'd1) scrub_word <= SHADOW_WORD;
         else begin
           scrub_word <= '0;
           scrub_count <= 1'b1;
           scrub_channel <= '0;
           scrub_product <= '0;
         end
-      end else if (scrub_word >= SHADOW_WORD + 16'd1) begin
+      end else if (scrub_past) begin
         scrub_word <= '0;
         scrub_count <= 1'b1;
         scrub_channel <= '0;
         scrub_product <= '0;
       end else begin
         scrub_word <= scrub_word + 16'd1;
-        scrub_product <= (scrub_product == LAST_SUM - 10'd1) ? 10'h0 : scrub_product + 10'd1;
-        if (scrub_product == LAST_SUM - 10'd1) scrub_channel <= scrub_channel + 6'd1;
+        scrub_product <= scrub_product_last ? 10'h0 : scrub_product + 10'd1;
+        if (scrub_product_last) scrub_channel <= scrub_channel + 6'd1;
       end
     end
 
@@ -1502,37 +1516,26 @@ module sram_ctrl
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The datapath takes the fixed decision's source of the word in phase 2
-  // from the voted state, one-hot, so its word in phase 3 is a plain select.
-  logic [5:0] fixed_source;
+  // The fixed decision's word is taken in phase 3 from the voted decision,
+  // which the copies hold from phase 2, and the shadow's word from the state
+  // in phase 2, as the decision saw it.
+  logic shadow_second;
 
-  /* verilator lint_off UNUSEDSIGNAL */
   always_ff @(posedge clk_sram)
-    if (phase_at[2]) begin
-      fixed_t f;
-      f = fixed_of(s, look);
-      fixed_source <= '0;
-      case (decision_t'(f.decision))
-        D_RETRY: fixed_source[0] <= 1'b1;
-        D_SHADOW_READ, D_SHADOW_WRITE: fixed_source[1] <= 1'b1;
-        D_CLEAR: fixed_source[2] <= 1'b1;
-        D_COMPLETE: fixed_source[3] <= 1'b1;
-        D_SNAP: fixed_source[4] <= 1'b1;
-        default: ;
-      endcase
-      fixed_source[5] <= s.shadow == SH_READ1 || s.shadow == SH_WRITE1;
-    end
-  /* verilator lint_on UNUSEDSIGNAL */
+    if (phase_at[2]) shadow_second <= s.shadow == SH_READ1 || s.shadow == SH_WRITE1;
 
   // A readout read reads the SRAM only if its channel's flag is set, which
   // the table gives in phase 3 and request_flag holds in phase 4.
   always_ff @(posedge clk_sram)
     if (phase_at[3]) begin
-      fixed_word <= ({16{fixed_source[0]}} & op_old.word)
-                  | ({16{fixed_source[1]}} & (SHADOW_WORD + {15'h0, fixed_source[5]}))
-                  | ({16{fixed_source[2]}} & {10'h0, s.clear_index})
-                  | ({16{fixed_source[3]}} & {10'h0, s.si_buffer, s.si_u})
-                  | ({16{fixed_source[4]}} & {10'h0, s.snap_buffer, s.snap_u});
+      case (decision_t'(fixed.decision))
+        D_RETRY: fixed_word <= op_old.word;
+        D_SHADOW_READ, D_SHADOW_WRITE: fixed_word <= SHADOW_WORD + {15'h0, shadow_second};
+        D_CLEAR: fixed_word <= {10'h0, s.clear_index};
+        D_COMPLETE: fixed_word <= {10'h0, s.si_buffer, s.si_u};
+        D_SNAP: fixed_word <= {10'h0, s.snap_buffer, s.snap_u};
+        default: fixed_word <= '0;
+      endcase
       // a header's word is its own when no short integration runs, else that one's (cut or abort)
       head_word <= !in.head_header ? 16'h0 : !s.busy ? word_of(D_HEADER) : word_of(D_CUT);
       scrub_issue_word <= word_of(D_SCRUB);
@@ -1672,8 +1675,9 @@ module sram_ctrl
   // and fifth, so the data pins turn round with a free cycle each way. The
   // odd half of a command follows its even half from the pins' own record,
   // and the data follow each write command two edges later, when the SRAM
-  // takes them. A reset thus stops new commands on the next edge and still
-  // finishes the command in flight.
+  // takes them. A reset holds the frame in phase 0 and clears write_go, so
+  // it stops new commands on the next edge and still finishes the command in
+  // flight.
   logic        command, command_write, command_odd;
   logic [16:0] command_address;
   logic        read_odd_due;
@@ -1693,10 +1697,10 @@ module sram_ctrl
       command_write = 1'b1;
       command_odd = 1'b1;
       command_address = {word_old, 1'b1};
-    end else if (rst_n_voted && phase_at[5] && reads_sram_issue) begin
+    end else if (phase_at[5] && reads_sram_issue) begin
       command = 1'b1;
       command_address = {issue_word, 1'b0};
-    end else if (rst_n_voted && phase_at[2] && write_sram) begin
+    end else if (phase_at[2] && write_sram) begin
       command = 1'b1;
       command_write = 1'b1;
       command_address = {word_old, 1'b0};
@@ -1719,6 +1723,17 @@ module sram_ctrl
   // reset and no enable, and every enable flip-flop drives the T input of its
   // own pad. The pins thus change only on clk_sram edges, as the clock that
   // the SRAM sees does.
+  //
+  // oe_n follows a register of its own, cleared by the voted reset with the
+  // frame and set on the edge after the reset ends. The voted reset comes
+  // from one voter for both controllers and the framer, and as data its
+  // route to the pads took more than a cycle.
+  logic pin_run;
+
+  always_ff @(posedge clk_sram or negedge rst_n_voted)
+    if (!rst_n_voted) pin_run <= 1'b0;
+    else pin_run <= 1'b1;
+
   (* syn_useioff *) logic [16:0] pin_address;
   (* syn_useioff *) logic        pin_select_n, pin_write_n, pin_output_n;
   (* syn_useioff *) logic [35:0] pin_data;
@@ -1736,7 +1751,7 @@ module sram_ctrl
     pin_address <= command_address;
     pin_select_n <= !command;
     pin_write_n <= !command_write;
-    pin_output_n <= !rst_n_voted;
+    pin_output_n <= !pin_run;
     pin_data <= write_odd[1] ? hold[71:36] : hold[35:0];
   end
 
@@ -1848,26 +1863,31 @@ module sram_ctrl
 
   assign decoded = {read_half[27:0], even_half} ^ flip;
 
-  assign decoded_corrected = syndrome_used != 8'h00 && correctable_of(syndrome_used);
-  assign decoded_uncorrectable = syndrome_used != 8'h00 && !correctable_of(syndrome_used);
+  assign decoded_corrected = syndrome_used != 8'h00 && correctable[syndrome_used];
+  assign decoded_uncorrectable = syndrome_used != 8'h00 && !correctable[syndrome_used];
 
   // shadow record and its CRC
   logic [31:0] crc;
   logic [63:0] encode_in;
   logic [71:0] encoded;
 
-  // encoder input chosen in phase 0 for the encode in phase 1
-  logic encode_shadow, encode_high;
+  // Encoder input chosen in phase 0 for the encode in phase 1. The record's
+  // half is registered then too, so that its crossing from the register file
+  // ends at a flip-flop and not behind the encoder. A register write that
+  // meets the sample has a strobe of its own, which writes the record again.
+  logic        encode_shadow, encode_high;
+  logic [63:0] shadow_half;
 
   always_ff @(posedge clk_sram)
     if (phase_at[0]) begin
       encode_shadow <= s.kind_old == K_SHADOW_WRITE;
       encode_high <= op_old.word[0];
+      shadow_half <= {shadow_data[63:32], op_old.word[0] ? shadow_data[95:64] : shadow_data[31:0]};
     end
 
   always_comb begin
     encode_in = sum_a;
-    if (encode_shadow) encode_in = encode_high ? {~crc, shadow_data[95:64]} : shadow_data[63:0];
+    if (encode_shadow) encode_in = encode_high ? {~crc, shadow_half[31:0]} : shadow_half;
   end
 
   secded72_enc u_encode (.data(encode_in), .code(encoded));
@@ -2247,12 +2267,18 @@ module held_counts (
     checked_syndrome <= sweep_check[71:64] ^ sweep_word[33:26];
     checked_counts <= sweep_word[25:0];
     repair_uncorrectable <= sweep_uncorrectable;
-    repair_counts <= sweep_uncorrectable ? {13'h1FFF, 13'h0}
-                     : checked_counts ^ {sweep_flip[44:32], sweep_flip[12:0]};
+    repair_counts <= checked_counts ^ {sweep_flip[44:32], sweep_flip[12:0]};
   end
 
+  // An uncorrectable word is written back with its dropped count full. The
+  // choice follows the register, because the flag comes out of the decoder
+  // later than the flipped bits.
+  logic [25:0] repair_value;
+
+  assign repair_value = repair_uncorrectable ? {13'h1FFF, 13'h0} : repair_counts;
+
   secded72_enc u_repair_encode (
-    .data({19'h0, repair_counts[25:13], 19'h0, repair_counts[12:0]}), .code(repair_code)
+    .data({19'h0, repair_value[25:13], 19'h0, repair_value[12:0]}), .code(repair_code)
   );
 
   assign repair_word = {repair_code[71:64], repair_code[44:32], repair_code[12:0]};
