@@ -28,7 +28,7 @@ module sram_pins
   output logic        resp_stale,
 
   output logic        dump_ready_toggle,
-  input  logic [4:0]  held_channel,
+  input  logic [5:0]  held_channel,
   output logic [33:0] held_word,
   input  logic        readout,
   input  logic        scrub_off,
