@@ -2058,8 +2058,9 @@ A drain word and a readout request are considered only when they have been
 present since the fourth cycle of the frame, because their table words and
 addresses are prepared then. The drain FIFO runs without its own decoder
 (``DECODE = 0``), and the controller decodes its word into the head register in
-the same cycle as the FIFO's decoder would, with the same reset, taking the
-flags from the syndrome's weight as in the SRAM path.
+the same cycle as the FIFO's decoder would, with the same reset. The syndrome is
+held beside the head, and the flags are taken from its weight as in the SRAM
+path when the head is taken.
 
 Write or add
 ~~~~~~~~~~~~
@@ -2415,9 +2416,10 @@ is held once per sequencer copy, since a single register would make all
 three copies retry an operation that was written after one upset, which adds
 one sum twice. The datapath's choice of the retry's word takes their vote.
 
-The drain head's uncorrectable flag is held twice, in the head and in the
-cycle after the head is taken, and spoils the short integration in progress
-only when both copies are set. A word that is really uncorrectable sets both.
+The drain head's uncorrectable flag is held twice, as two copies of the
+syndrome beside the head and as two flags in the cycle after the head is
+taken, and spoils the short integration in progress only when both copies are
+set. The corrected flag reads the first copy of the syndrome. A word that is really uncorrectable sets both.
 A single flag would let one upset spoil that short integration and, by the
 rule of write or add, the channel's earlier short integrations of the dump as
 well. The head's header bit, channel, product and valid flag are still

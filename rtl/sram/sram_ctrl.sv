@@ -1385,24 +1385,15 @@ module sram_ctrl
   // shadow and the count RAM. An upset here only moves the walk, so it is
   // datapath.
 
-  // The walk moves only at the end of a frame, so its compares are taken
-  // into flip-flops during the frame and its next step reads those.
-  logic scrub_past, scrub_wrap, scrub_product_last;
-
-  always_ff @(posedge clk_sram) begin
-    scrub_past <= scrub_word > SHADOW_WORD;
-    scrub_wrap <= scrub_word[5:0] == 6'd63;
-    scrub_product_last <= scrub_product == LAST_SUM - 10'd1;
-  end
-
   always_comb begin
     scrub_skip = 1'b0;
     if (!scrub_count) begin
-      if (scrub_area == 2'd0) scrub_skip = !s.ready[0] && run;
-      else if (scrub_area == 2'd1) scrub_skip = !s.ready[1] && run;
+      if (scrub_word < 16'(BUFFER_WORDS)) scrub_skip = !s.ready[0] && run;
+      else if (scrub_word < SHADOW_WORD) scrub_skip = !s.ready[1] && run;
       else scrub_skip = !s.shadow_valid;
     end
   end
+
 
   always_ff @(posedge clk_sram or negedge rst_n_voted)
     if (!rst_n_voted) begin
@@ -1412,29 +1403,29 @@ module sram_ctrl
       scrub_product <= '0;
     end else if (last_phase && (act == D_SCRUB || (act == D_NONE && scrub_skip && !s.init))) begin
       if (scrub_count) begin
-        scrub_word <= scrub_wrap ? 16'h0 : scrub_word + 16'd1;
-        if (scrub_wrap) scrub_count <= 1'b0;
+        scrub_word <= (scrub_word[5:0] == 6'd63) ? 16'h0 : scrub_word + 16'd1;
+        if (scrub_word[5:0] == 6'd63) scrub_count <= 1'b0;
       end else if (scrub_skip) begin
-        if (scrub_area == 2'd0) begin
+        if (scrub_word < 16'(BUFFER_WORDS)) begin
           scrub_word <= 16'(BUFFER_WORDS);
           scrub_channel <= 6'd32;
           scrub_product <= '0;
-        end else if (scrub_area == 2'd1) scrub_word <= SHADOW_WORD;
+        end else if (scrub_word < SHADOW_WORD) scrub_word <= SHADOW_WORD;
         else begin
           scrub_word <= '0;
           scrub_count <= 1'b1;
           scrub_channel <= '0;
           scrub_product <= '0;
         end
-      end else if (scrub_past) begin
+      end else if (scrub_word >= SHADOW_WORD + 16'd1) begin
         scrub_word <= '0;
         scrub_count <= 1'b1;
         scrub_channel <= '0;
         scrub_product <= '0;
       end else begin
         scrub_word <= scrub_word + 16'd1;
-        scrub_product <= scrub_product_last ? 10'h0 : scrub_product + 10'd1;
-        if (scrub_product_last) scrub_channel <= scrub_channel + 6'd1;
+        scrub_product <= (scrub_product == LAST_SUM - 10'd1) ? 10'h0 : scrub_product + 10'd1;
+        if (scrub_product == LAST_SUM - 10'd1) scrub_channel <= scrub_channel + 6'd1;
       end
     end
 

@@ -143,9 +143,11 @@ change documents only. Rows above that name no commit are from this run.
    chained compares into the plane's dump end (20 logic levels), the voted
    SRAM reset as a condition of the SRAM command into the address and
    output-enable pads about 80 tiles away, and the lane frame path's CRC
-   check and decoder. Each is a logic depth or placement fix of its own, and
-   the paths behind them were not listed, so how far a round of such fixes
-   goes is not known. Five attempts have missed the clocks: the
+   check and decoder. The SRAM command no longer takes the voted reset, and
+   `oe_n` follows a flip-flop of its own, which no routed run has yet
+   measured (`runs/timing_sram.md`). Each is a logic depth or placement fix
+   of its own, and the paths behind them were not listed, so how far a round
+   of such fixes goes is not known. Five attempts have missed the clocks: the
    wirelength-driven flow (`runs/pnr_routed.md`), the timing-driven one
    (`runs/pnr_timing_driven.md`), the density cuts with registers kept apart
    (`runs/pnr_cuts.md`, `runs/pnr_merges.md`), the exact area cuts
@@ -160,9 +162,9 @@ change documents only. Rows above that name no commit are from this run.
    120 on 35d735f, short on seed 2 through the timebase's registered
    wrap-step vote; the plane with its drain 114.78, 114.89 and 111.26 MHz
    against 120, limited by a lane's queue count into its loss report
-   (`runs/ooc_units.md`); the SRAM controller 125.23 and 114.26 MHz against
-   160 with the held-count store, against 134.50 and 133.37 before it, the
-   worst path in the sequencer, cause open (`runs/held_count_ram.md`). The
+   (`runs/ooc_units.md`); the SRAM controller 126.37 and 126.17 MHz against
+   160 on seeds 1 and 2, limited by the triplicated sequencer's next state and
+   the channel table's write (`runs/timing_sram.md`). The
    drain FIFO meets both its clocks; the framed FIFO on the lane clock that
    missed before has no instance.
 3. **Top-level simulation is slow**, about 0.5 to 1 simulated millisecond a
@@ -268,12 +270,15 @@ change documents only. Rows above that name no commit are from this run.
     block starts more than about 55 core cycles apart, which the review worked
     through for every way the timebase starts but which no test asserts.
 12. **Registers added for timing are unprotected datapath.** The framer's
-    count stage, the SPI port's read word, the SRAM controller's phase copy and
-    candidate words, the plane's held syndrome, the shared frame path's stage
-    lane registers and the array's quarter-node registers are single. An upset
-    spoils one status byte, one register read, one SRAM operation, one frame
-    or up to four cells' sums of one short integration, which the datapath
-    campaign has sampled only (known issue 6). The lane store's slot and place
+    count stage, the SPI port's read word, the SRAM controller's phase copy,
+    candidate words, output-enable flip-flop (`pin_run`) and shadow record
+    half, the plane's held syndrome, the shared frame path's stage lane
+    registers and the array's quarter-node registers are single.
+    An upset spoils one status byte, one register read, one SRAM operation,
+    one frame or up to four cells' sums of one short integration, which the
+    datapath campaign has sampled only (known issue 6). An upset of the
+    shadow record's half spoils that SRAM's copy of the record, which the
+    restore's CRC refuses. The lane store's slot and place
     of a read on its way to the memory are single like the place itself, and
     an upset there spoils one frame of that lane. Between the store's decoder
     and the bank a word carries its check bits and syndrome since 2ca8f48, so
@@ -306,7 +311,10 @@ change documents only. Rows above that name no commit are from this run.
     register of SRAM 1's shadow record arrives 8.58 and 8.54 ns after its
     source against the 8.33 ns bound, and on every seed that row comes within
     a few percent of its bound (`runs/pnr_router1.md`,
-    `runs/crossings_router1.md`).
+    `runs/crossings_router1.md`). The record's half is now registered in the
+    SRAM domain ahead of the encoder, so the row ends one LUT behind the
+    register file's vote, which no routed run has yet measured
+    (`runs/timing_sram.md`).
 17. **Interface outcomes.** The outcomes the register test recorded are
     written into the interface document (DR-48), and a transfer whose
     `spi_cs_n` falls in a control reset is now ignored. A write before the
