@@ -867,7 +867,6 @@ module sram_ctrl
   logic [7:0]  fetched_syndrome;
   logic [63:0] fetched_flip;
   logic        head_advance, head_corrected;
-  logic [7:0]  head_syndrome [2];
   logic [1:0]  head_uncorrectable;
 
   for (genvar i = 0; i < 3; i++) begin : g_head_reset
@@ -897,15 +896,19 @@ module sram_ctrl
       drain_corrected <= head_valid && head_take && head_corrected;
     end
 
-  assign head_corrected = head_syndrome[0] != 8'h00 && correctable[head_syndrome[0]];
-
-  // Each copy has blocks of its own, because synthesis merges equal bits of
-  // one register.
+  // Each copy is a register of its own, because synthesis merges equal bits
+  // of one register.
   for (genvar i = 0; i < 2; i++) begin : g_flag
-    always_ff @(posedge clk_sram)
-      if (head_advance) head_syndrome[i] <= fetched_syndrome;
+    logic [7:0] head_syndrome;
 
-    assign head_uncorrectable[i] = head_syndrome[i] != 8'h00 && !correctable[head_syndrome[i]];
+    always_ff @(posedge clk_sram)
+      if (head_advance) head_syndrome <= fetched_syndrome;
+
+    assign head_uncorrectable[i] = head_syndrome != 8'h00 && !correctable[head_syndrome];
+
+    if (i == 0) begin : g_corrected
+      assign head_corrected = head_syndrome != 8'h00 && correctable[head_syndrome];
+    end
 
     always_ff @(posedge clk_sram or negedge head_run)
       if (!head_run) drain_uncorrectable[i] <= 1'b0;
@@ -1715,15 +1718,15 @@ module sram_ctrl
   // own pad. The pins thus change only on clk_sram edges, as the clock that
   // the SRAM sees does.
   //
-  // oe_n follows a register of its own, cleared by the voted reset with the
-  // frame and set on the edge after the reset ends. The voted reset comes
+  // oe_n follows a register of its own, set by the voted reset with the
+  // frame and cleared on the edge after the reset ends. The voted reset comes
   // from one voter for both controllers and the framer, and as data its
   // route to the pads took more than a cycle.
-  logic pin_run;
+  logic pin_reset;
 
   always_ff @(posedge clk_sram or negedge rst_n_voted)
-    if (!rst_n_voted) pin_run <= 1'b0;
-    else pin_run <= 1'b1;
+    if (!rst_n_voted) pin_reset <= 1'b1;
+    else pin_reset <= 1'b0;
 
   (* syn_useioff *) logic [16:0] pin_address;
   (* syn_useioff *) logic        pin_select_n, pin_write_n, pin_output_n;
@@ -1742,7 +1745,7 @@ module sram_ctrl
     pin_address <= command_address;
     pin_select_n <= !command;
     pin_write_n <= !command_write;
-    pin_output_n <= !pin_run;
+    pin_output_n <= pin_reset;
     pin_data <= write_odd[1] ? hold[71:36] : hold[35:0];
   end
 

@@ -162,7 +162,7 @@ change documents only. Rows above that name no commit are from this run.
    120 on 35d735f, short on seed 2 through the timebase's registered
    wrap-step vote; the plane with its drain 114.78, 114.89 and 111.26 MHz
    against 120, limited by a lane's queue count into its loss report
-   (`runs/ooc_units.md`); the SRAM controller 126.37 and 126.17 MHz against
+   (`runs/ooc_units.md`); the SRAM controller 131.79 and 131.18 MHz against
    160 on seeds 1 and 2, limited by the triplicated sequencer's next state and
    the channel table's write (`runs/timing_sram.md`). The
    drain FIFO meets both its clocks; the framed FIFO on the lane clock that
@@ -271,7 +271,7 @@ change documents only. Rows above that name no commit are from this run.
     through for every way the timebase starts but which no test asserts.
 12. **Registers added for timing are unprotected datapath.** The framer's
     count stage, the SPI port's read word, the SRAM controller's phase copy,
-    candidate words, output-enable flip-flop (`pin_run`) and shadow record
+    candidate words, output-enable flip-flop (`pin_reset`) and shadow record
     half, the plane's held syndrome, the shared frame path's stage lane
     registers and the array's quarter-node registers are single.
     An upset spoils one status byte, one register read, one SRAM operation,
