@@ -812,14 +812,6 @@ module sram_ctrl
     return $countones(syndrome) == 1 || $countones(syndrome) == 3 || fifth;
   endfunction
 
-  // The test as a table of every syndrome, which synthesis maps as one
-  // function of eight inputs, shorter and smaller than the count of ones.
-  logic [255:0] correctable;
-
-  for (genvar k = 0; k < 256; k++) begin : g_correctable
-    assign correctable[k] = correctable_of(8'(k));
-  end
-
   logic        head_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] head;
@@ -904,10 +896,10 @@ module sram_ctrl
     always_ff @(posedge clk_sram)
       if (head_advance) head_syndrome <= fetched_syndrome;
 
-    assign head_uncorrectable[i] = head_syndrome != 8'h00 && !correctable[head_syndrome];
+    assign head_uncorrectable[i] = head_syndrome != 8'h00 && !correctable_of(head_syndrome);
 
     if (i == 0) begin : g_corrected
-      assign head_corrected = head_syndrome != 8'h00 && correctable[head_syndrome];
+      assign head_corrected = head_syndrome != 8'h00 && correctable_of(head_syndrome);
     end
 
     always_ff @(posedge clk_sram or negedge head_run)
@@ -1857,8 +1849,8 @@ module sram_ctrl
 
   assign decoded = {read_half[27:0], even_half} ^ flip;
 
-  assign decoded_corrected = syndrome_used != 8'h00 && correctable[syndrome_used];
-  assign decoded_uncorrectable = syndrome_used != 8'h00 && !correctable[syndrome_used];
+  assign decoded_corrected = syndrome_used != 8'h00 && correctable_of(syndrome_used);
+  assign decoded_uncorrectable = syndrome_used != 8'h00 && !correctable_of(syndrome_used);
 
   // shadow record and its CRC
   logic [31:0] crc;
