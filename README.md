@@ -162,7 +162,7 @@ change documents only. Rows above that name no commit are from this run.
    120 on 35d735f, short on seed 2 through the timebase's registered
    wrap-step vote; the plane with its drain 114.78, 114.89 and 111.26 MHz
    against 120, limited by a lane's queue count into its loss report
-   (`runs/ooc_units.md`); the SRAM controller 131.79 and 131.18 MHz against
+   (`runs/ooc_units.md`); the SRAM controller 136.87 and 129.23 MHz against
    160 on seeds 1 and 2, limited by the triplicated sequencer's next state and
    the channel table's write (`runs/timing_sram.md`). The
    drain FIFO meets both its clocks; the framed FIFO on the lane clock that

@@ -41,13 +41,18 @@ pads would have delayed every command and write by a cycle and moved the read
 capture, `CAPTURE_PHASE` and the SRAM budget with it. Neither gains timing
 over `pin_reset`.
 
-**The drain head's flags** (`head_uncorrectable`, `head_corrected`, 10.6 to
+**The drain head's flags** (`head_uncorrectable`, `head_corrected`, 10.5 to
 11.8 ns routed on every seed). The FIFO's word went through its syndrome and
 the syndrome's weight, a count of ones mapped to a carry chain, in one cycle.
 The syndrome is now held beside the head, twice as the uncorrectable flag
-was, and the flags are taken from it as the head leaves. The weight test is a
-table of the 256 syndromes, which synthesis maps as one function of eight
-inputs and which also serves the main decoder's flags.
+was, and the flags are taken from it as the head leaves. Each copy is a
+register of its own generate block, because the whole image's synthesis
+joined the two copies into one register while they were elements of one
+array. We also tried the weight test as a table of the 256 syndromes, which
+mapped to fewer LUTs, but Yosys read the table as a ROM, took the held
+syndrome in as its registered address and put a flip-flop after the table
+instead, whose input was the whole syndrome cone again (8.10 ns out of
+context), so the test stays a count of ones.
 
 **The fixed decision's word** (`fixed_source`, 9.8 to 10.7 ns routed). The
 datapath ran `fixed_of` a second time on the voted state in phase 2 only to
@@ -68,8 +73,8 @@ went on through the encoder's input select and the (72,64) encoder into
 where the encoder's select is registered, so the crossing ends one LUT behind
 the vote. The encoder reads the register in phase 1 as it read the record
 before. A register write that meets the sample has its own strobe, which
-writes the record again. This costs 64 flip-flops a controller out of
-context.
+writes the record again. This costs 48 flip-flops a controller in the
+whole image, where 16 bits of the record are constant.
 
 **The scrub walk** (`scrub_word`, up to 53 endpoints at 8.6 to 9.2 ns
 routed) was left as it was. Taking the walk's compares into flip-flops during
@@ -86,23 +91,20 @@ endpoints above 5.2 ns in brackets, and a dash where none is above 5.2 ns.
 
 | | dba6e86 seed 1 | after, seed 1 | dba6e86 seed 2 | after, seed 2 |
 |---|---|---|---|---|
-| `clk_sram` Fmax | 123.64 MHz | 131.79 MHz | 119.06 MHz | 131.18 MHz |
-| Endpoints above 5.2 ns | 946 | 885 | 789 | 868 |
+| `clk_sram` Fmax | 123.64 MHz | 136.87 MHz | 119.06 MHz | 129.23 MHz |
+| Endpoints above 5.2 ns | 946 | 806 | 789 | 914 |
 | `head_corrected`, `head_uncorrectable` | 6.55 (4) | - | 6.65 (2) | - |
+| held syndrome (`g_flag[].head_syndrome`) | | 5.35 (5) | | - |
 | `fixed_source` | 7.62 (4) | removed | 7.79 (4) | removed |
 | `u_held.repair_counts` | 5.92 (26) | - | 5.89 (26) | - |
-| `scrub_word` | 6.22 (31) | 5.91 (28) | 6.64 (32) | 6.73 (32) |
-| `scrub_channel` | 6.86 (8) | 7.30 (8) | 6.57 (8) | 7.18 (8) |
-| `crc_match` | 7.21 (3) | 7.35 (3) | 7.51 (3) | 7.16 (3) |
-| `plan` | 6.96 (6) | 6.83 (6) | 7.17 (5) | 6.25 (7) |
-| `u_copy_a.base` | 7.41 (64) | 6.73 (64) | 6.93 (64) | 6.73 (64) |
-| `u_state` copies | 7.14 (139) | 7.59 (127) | 7.30 (109) | 7.32 (126) |
-| channel table write | 8.09 (12) | 7.32 (12) | 8.40 (12) | 7.55 (12) |
-| LUT4, CCU2C, FF (synthesis) | 4560, 110, 2562 | 4569, 110, 2629 | | |
-
-Out of context the flip-flops are not kept apart as they are in the whole
-image, so synthesis joins the two copies of the held syndrome (8 flip-flops),
-as it joined the two uncorrectable flags before.
+| `scrub_word` | 6.22 (31) | 6.79 (32) | 6.64 (32) | 6.86 (32) |
+| `scrub_channel` | 6.86 (8) | 6.98 (8) | 6.57 (8) | 6.99 (8) |
+| `crc_match` | 7.21 (3) | 6.72 (3) | 7.51 (3) | 7.34 (3) |
+| `plan` | 6.96 (6) | 6.37 (6) | 7.17 (5) | 6.83 (6) |
+| `u_copy_a.base` | 7.41 (64) | 6.84 (64) | 6.93 (64) | 7.20 (64) |
+| `u_state` copies | 7.14 (139) | 7.00 (103) | 7.30 (109) | 7.04 (114) |
+| channel table write | 8.09 (12) | 7.31 (12) | 8.40 (12) | 7.34 (12) |
+| LUT4, CCU2C, FF (synthesis) | 4560, 110, 2562 | 4550, 110, 2628 | | |
 
 Out of context the pins are not I/O cells and the reset and the register
 file's record come from ports, so neither the pin path nor the shadow
@@ -122,8 +124,47 @@ one more cycle of the restore. These were not changed.
 
 ## Cell cost
 
-FILL
+`make fit` on dba6e86 and on this branch, on the same machine.
+
+| Figure | dba6e86 | After | Change |
+|---|---|---|---|
+| Packed TRELLIS_COMB | 73,051 (87.3%) | 73,089 (87.4%) | +38 |
+| TRELLIS_FF | 58,244 | 58,358 | +114 |
+
+In each controller the shadow record's half adds 48 flip-flops (16 of its
+bits are constant in the whole image), the held syndrome's two copies 16
+against the 3 flag flip-flops before, and `pin_reset` and `shadow_second`
+one each, while the six `fixed_source` bits go, 57 in all.
+`make check-tmr` passes with 240 triplicated registers in 720 copies, and
+`make check-merges` finds no merged flip-flop. In the netlist each controller
+keeps both syndrome copies (8 flip-flops each, with their clock enable), and
+`oe_n`'s I/O register takes `pin_reset` directly.
 
 ## Tests
 
-FILL
+All on the final RTL unless noted.
+
+| Run | Result |
+|---|---|
+| `make lint` | passes |
+| The 57 unit tests of `mk/unit.mk` that build the SRAM controller or its reset (`sram_*`, `held_*`, `sequencer_sram_*`, `restore_start_random`) | 51 pass; the 6 that fail are those of `UNIT_KNOWN_FAIL` with the messages they give on dba6e86 |
+| `make sram-equiv SRAM_EQUIV_REF=dba6e86` | fails on all 3 seeds, as the latency change makes it: `oe_n` falls one edge later after the first release and after each of seed 2's SRAM resets, and seed 2 shows one further difference, described below |
+| The same with `oe_n`, the command's reset term and the record's encoder input of dba6e86 put back in a copy | passes on all 3 seeds |
+| `make sram-pads` | passes, 130 pad paths within the budget, pad to capture 0.756 to 1.142 ns |
+| `make fourstate` | passes |
+| `make check-tmr`, `make check-merges`, `make fit` | pass, figures above |
+| `make top-ci` | TOPCI |
+
+The further difference on seed 2 comes from the testbench, which asserts the
+SRAM reset with a nonblocking write on a `clk_sram` edge. The old command took
+the voted reset as a term and did not issue the read whose even half was due
+on that very edge, while the new command issues it and its odd half follows on
+the next edge. The pins then differ only in `dq_o` while the bus is released.
+In the device the reset is asserted after an edge, since `u_sram_hold` is a
+register on `clk_sram`, and both forms issue that pair.
+
+Not run: the whole image's place and route (`make pnr`), the crossing check
+(`make crossings`) and `make sram-pads-routed` on it, the full top-level runs
+(`make top-full`, `make top-repair`) and the fault campaigns, including
+`fault_bisect_16` on its new site. The pin path, the shadow crossing and the
+drain head's flags therefore have no routed figure yet.
