@@ -153,7 +153,7 @@ All on the final RTL unless noted.
 | `make sram-pads` | passes, 130 pad paths within the budget, pad to capture 0.756 to 1.142 ns |
 | `make fourstate` | passes |
 | `make check-tmr`, `make check-merges`, `make fit` | pass, figures above |
-| `make top-ci` | TOPCI |
+| `make top-ci` | passes: the testbench's own checks and the first 2 packets of `top_smoke` equal to the model |
 
 The further difference on seed 2 comes from the testbench, which asserts the
 SRAM reset with a nonblocking write on a `clk_sram` edge. The old command took
