@@ -111,10 +111,29 @@ file's record come from ports, so neither the pin path nor the shadow
 crossing shows here. Their figures are the routed ones above, and the mends
 rest on the removed logic between source and flip-flop.
 
+## Routed runs of dba6e86
+
+Four routed runs of dba6e86 (router1, seeds 1 to 4) finished as this record
+was written. They reach `clk_sram` at 79.07, 89.00, 80.66 and 82.26 MHz, and
+their worst `clk_sram` paths are the two that the first two mends remove:
+
+    seed 1  12.65 ns  u_clocks.u_rst_sram chain -> vote -> u_sram_abort.u_meta.d_LUT4_Z -> sram0_oe_n (6.71 ns of wire)
+    seed 2  11.24 ns  g_sram[1].u_sram.u_drain.fetched -> head_uncorrectable
+    seed 3  12.40 ns  the same as seed 1
+    seed 4  12.16 ns  the same as seed 1
+
+Behind them the scrub walk is the largest group, `scrub_channel`,
+`scrub_area` and `scrub_word` at 9.6 to 11.7 ns with 26 to 69 endpoints each
+on every seed, then `fixed_source` at 9.1 to 10.0 ns and the sequencer's
+copies at 9.2 to 9.9 ns.
+
 ## What is left
 
-The worst paths out of context are now the triplicated sequencer's own next
-state (`u_state`, `u_fixed`, `u_prepared`, `u_place`, `u_bits`, `u_take`), the
+In the routed image the scrub walk is next, whose step is enabled by the
+voted decision at the end of the frame and which moves 30 to 40 flip-flops
+at once; a step taken one cycle later, from a registered enable, is the
+obvious form to try. The worst paths out of context are now the triplicated
+sequencer's own next state (`u_state`, `u_fixed`, `u_prepared`, `u_place`, `u_bits`, `u_take`), the
 channel table's write from the decision, and the scrub walk's enable, which
 decodes the voted decision at the end of the frame. The add copies' base
 (`u_copy_a.base`) takes the decoder's last cycle, and a decoder in each copy
