@@ -123,7 +123,7 @@ their worst `clk_sram` paths are the two that the first two mends remove:
     seed 4  12.16 ns  the same as seed 1
 
 Behind them the scrub walk is the largest group, `scrub_channel`,
-`scrub_area` and `scrub_word` at 9.6 to 11.7 ns with 26 to 69 endpoints each
+`scrub_area` and `scrub_word` at 9.6 to 11.7 ns with 18 to 69 endpoints each
 on every seed, then `fixed_source` at 9.1 to 10.0 ns and the sequencer's
 copies at 9.2 to 9.9 ns.
 
