@@ -2009,8 +2009,13 @@ the next edge, and for a write each half's data two edges after its command.
 The record is a flip-flop for a pending odd read and two stages of write and
 half flags. In a reset no new command starts, but the codeword on the pins
 still gets its odd half and, for a write, both halves of data, so the SRAM
-never writes an undriven bus. ``oe_n`` goes high on the first edge of the
-reset, and the data pins are released two edges after the last write command.
+never writes an undriven bus. The frame held in phase 0 and the cleared write
+decision stop new commands, so the voted reset is not a term of the command.
+``oe_n`` follows a flip-flop beside the pins that the voted reset sets with
+the frame and that is cleared on the first edge after the reset ends. ``oe_n`` thus
+goes high on the first edge of the reset and low on the second edge after it,
+before the first command can start. The data pins are released two edges
+after the last write command.
 
 The read capture stays in the logic tiles, because an I/O cell has one clock
 and the data pads' cells take ``clk_sram``. The budget of the specification's
@@ -2068,8 +2073,9 @@ A drain word and a readout request are considered only when they have been
 present since the fourth cycle of the frame, because their table words and
 addresses are prepared then. The drain FIFO runs without its own decoder
 (``DECODE = 0``), and the controller decodes its word into the head register in
-the same cycle as the FIFO's decoder would, with the same reset, taking the
-flags from the syndrome's weight as in the SRAM path.
+the same cycle as the FIFO's decoder would, with the same reset. The syndrome is
+held beside the head, and the flags are taken from its weight as in the SRAM
+path when the head is taken.
 
 Write or add
 ~~~~~~~~~~~~
@@ -2425,9 +2431,10 @@ is held once per sequencer copy, since a single register would make all
 three copies retry an operation that was written after one upset, which adds
 one sum twice. The datapath's choice of the retry's word takes their vote.
 
-The drain head's uncorrectable flag is held twice, in the head and in the
-cycle after the head is taken, and spoils the short integration in progress
-only when both copies are set. A word that is really uncorrectable sets both.
+The drain head's uncorrectable flag is held twice, as two copies of the
+syndrome beside the head and as two flags in the cycle after the head is
+taken, and spoils the short integration in progress only when both copies are
+set. The corrected flag reads the first copy of the syndrome. A word that is really uncorrectable sets both.
 A single flag would let one upset spoil that short integration and, by the
 rule of write or add, the channel's earlier short integrations of the dump as
 well. The head's header bit, channel, product and valid flag are still

@@ -1,0 +1,189 @@
+# SRAM clock: the voted reset off the pins, and shorter controller paths
+
+The routed reports of c15eda9 (router1, seeds 1 to 4) miss `clk_sram` at 77
+to 85 MHz against 120. We grouped the SRAM domain's late endpoints by register
+and mended the causes that an RTL change can reach without moving the
+command's latency. None of the changes below has been placed and routed in
+the whole image yet, so the routed figures are all from c15eda9.
+
+## Causes and mends
+
+**The voted reset into the pins.** On seeds 2 to 4 the critical path of
+`clk_sram` runs from a chain of `u_clocks.u_rst_sram` through its voter into
+the command or into `oe_n`, and then into the I/O registers of SRAM 0:
+
+    seed 3  11.95 ns: rst_n chain 0.40, routing 1.59, vote 0.18, routing 2.70,
+            u_sram_abort.u_meta.d_LUT4_Z 0.18, routing 6.80, sram0_oe_n TXDATA0 0.10
+
+The command took the voted reset as a term, and `oe_n` took it inverted as
+data. Synthesis shared that inversion with the framer's `sram_abort` input,
+so the one LUT sat between the framer and the voter and drove the pad 6.8 ns
+away. The voter itself serves both controllers and the framer, so no place
+suits all of its loads.
+
+We removed the reset from the command, because the frame's phase copy
+(`phase_at`) and `write_go` are cleared by the same voted reset and already
+stop every new command. `oe_n` now follows `pin_reset`, a flip-flop with a
+constant input that the voted reset sets with the frame and that is cleared
+on the first edge after the reset ends. The voted reset thus reaches the pins
+only through reset inputs, as it reaches the rest of the controller, and the
+data path into the I/O cells starts at flip-flops that the placer can put
+beside the pads. The pins still change only on `clk_sram` edges, a reset still
+starts no new command and finishes the pair on the pins with its data, and
+`oe_n` still rises on the first edge of the reset. It falls one edge later
+than before after the reset ends, at least four cycles before the first
+command can start. The interface and unit documents say so.
+
+We weighed two other forms. A registered copy of the voted reset would have
+moved the rise of `oe_n` as well as its fall one edge later and would have left
+the command's reset term in place behind it. A stage of registers beside the
+pads would have delayed every command and write by a cycle and moved the read
+capture, `CAPTURE_PHASE` and the SRAM budget with it. Neither gains timing
+over `pin_reset`.
+
+**The drain head's flags** (`head_uncorrectable`, `head_corrected`, 10.5 to
+11.8 ns routed on every seed). The FIFO's word went through its syndrome and
+the syndrome's weight, a count of ones mapped to a carry chain, in one cycle.
+The syndrome is now held beside the head, twice as the uncorrectable flag
+was, and the flags are taken from it as the head leaves. Each copy is a
+register of its own generate block, because the whole image's synthesis
+joined the two copies into one register while they were elements of one
+array. We also tried the weight test as a table of the 256 syndromes, which
+mapped to fewer LUTs, but Yosys read the table as a ROM, took the held
+syndrome in as its registered address and put a flip-flop after the table
+instead, whose input was the whole syndrome cone again (8.10 ns out of
+context), so the test stays a count of ones.
+
+**The fixed decision's word** (`fixed_source`, 9.8 to 10.7 ns routed). The
+datapath ran `fixed_of` a second time on the voted state in phase 2 only to
+learn the word's source. The word is now selected in phase 3 from the voted
+`u_fixed` register, which the sequencer copies load in phase 2, and only the
+shadow's half is still taken from the state in phase 2.
+
+**The held-count sweep** (`u_held.repair_counts`, 8.6 to 9.8 ns routed). The
+uncorrectable flag of the sweep's decoder chose between the corrected count
+and the full dropped count ahead of the repair register, so all 26 bits waited
+for the weight. The choice now follows the register, in front of the repair
+encoder.
+
+**The shadow record's crossing** (DR-7, DR-54, 8.58 ns against the 8.33 ns
+bound on seed 1). The register file's vote crossed into the SRAM domain and
+went on through the encoder's input select and the (72,64) encoder into
+`hold`, seven LUTs in all. The record's half is now registered in phase 0,
+where the encoder's select is registered, so the crossing ends one LUT behind
+the vote. The encoder reads the register in phase 1 as it read the record
+before. A register write that meets the sample has its own strobe, which
+writes the record again. This costs 48 flip-flops a controller in the
+whole image, where 16 bits of the record are constant.
+
+**The scrub walk** (`scrub_word`, up to 53 endpoints at 8.6 to 9.2 ns
+routed) was left as it was. Taking the walk's compares into flip-flops during
+the frame made its out-of-context paths longer (`scrub_word` 7.03 ns against
+5.91 without them, seed 1), because its limit is the clock enable decoded from
+the voted decision at the end of the frame, so that change was withdrawn.
+
+## Out of context
+
+`make ooc UNIT=sram_ctrl`, seeds 1 and 2, `clk_sram` asked at 160 MHz, with
+`--detailed-timing-report`. The before runs are dba6e86 (main). Arrival is
+nextpnr's latest arrival at the group's flip-flops in ns, with the number of
+endpoints above 5.2 ns in brackets, and a dash where none is above 5.2 ns.
+
+| | dba6e86 seed 1 | after, seed 1 | dba6e86 seed 2 | after, seed 2 |
+|---|---|---|---|---|
+| `clk_sram` Fmax | 123.64 MHz | 136.87 MHz | 119.06 MHz | 129.23 MHz |
+| Endpoints above 5.2 ns | 946 | 806 | 789 | 914 |
+| `head_corrected`, `head_uncorrectable` | 6.55 (4) | - | 6.65 (2) | - |
+| held syndrome (`g_flag[].head_syndrome`) | | 5.35 (5) | | - |
+| `fixed_source` | 7.62 (4) | removed | 7.79 (4) | removed |
+| `u_held.repair_counts` | 5.92 (26) | - | 5.89 (26) | - |
+| `scrub_word` | 6.22 (31) | 6.79 (32) | 6.64 (32) | 6.86 (32) |
+| `scrub_channel` | 6.86 (8) | 6.98 (8) | 6.57 (8) | 6.99 (8) |
+| `crc_match` | 7.21 (3) | 6.72 (3) | 7.51 (3) | 7.34 (3) |
+| `plan` | 6.96 (6) | 6.37 (6) | 7.17 (5) | 6.83 (6) |
+| `u_copy_a.base` | 7.41 (64) | 6.84 (64) | 6.93 (64) | 7.20 (64) |
+| `u_state` copies | 7.14 (139) | 7.00 (103) | 7.30 (109) | 7.04 (114) |
+| channel table write | 8.09 (12) | 7.31 (12) | 8.40 (12) | 7.34 (12) |
+| LUT4, CCU2C, FF (synthesis) | 4560, 110, 2562 | 4550, 110, 2628 | | |
+
+Out of context the pins are not I/O cells and the reset and the register
+file's record come from ports, so neither the pin path nor the shadow
+crossing shows here. Their figures are the routed ones above, and the mends
+rest on the removed logic between source and flip-flop.
+
+## Routed runs of dba6e86
+
+Four routed runs of dba6e86 (router1, seeds 1 to 4) finished as this record
+was written. They reach `clk_sram` at 79.07, 89.00, 80.66 and 82.26 MHz, and
+their worst `clk_sram` paths are the two that the first two mends remove:
+
+    seed 1  12.65 ns  u_clocks.u_rst_sram chain -> vote -> u_sram_abort.u_meta.d_LUT4_Z -> sram0_oe_n (6.71 ns of wire)
+    seed 2  11.24 ns  g_sram[1].u_sram.u_drain.fetched -> head_uncorrectable
+    seed 3  12.40 ns  the same as seed 1
+    seed 4  12.16 ns  the same as seed 1
+
+Behind them the scrub walk is the largest group, `scrub_channel`,
+`scrub_area` and `scrub_word` at 9.6 to 11.7 ns with 18 to 69 endpoints each
+on every seed, then `fixed_source` at 9.1 to 10.0 ns and the sequencer's
+copies at 9.2 to 9.9 ns.
+
+## What is left
+
+In the routed image the scrub walk is next, whose step is enabled by the
+voted decision at the end of the frame and which moves 30 to 40 flip-flops
+at once; a step taken one cycle later, from a registered enable, is the
+obvious form to try. The worst paths out of context are now the triplicated
+sequencer's own next state (`u_state`, `u_fixed`, `u_prepared`, `u_place`, `u_bits`, `u_take`), the
+channel table's write from the decision, and the scrub walk's enable, which
+decodes the voted decision at the end of the frame. The add copies' base
+(`u_copy_a.base`) takes the decoder's last cycle, and a decoder in each copy
+would cost about 150 LUTs. The CRC compare (`crc_match`) reads the CRC's next
+value in the last cycle of the read, and comparing the register would take
+one more cycle of the restore. These were not changed.
+
+## Cell cost
+
+`make fit` on dba6e86 and on this branch, on the same machine.
+
+| Figure | dba6e86 | After | Change |
+|---|---|---|---|
+| Packed TRELLIS_COMB | 73,051 (87.3%) | 73,089 (87.4%) | +38 |
+| TRELLIS_FF | 58,244 | 58,358 | +114 |
+
+In each controller the shadow record's half adds 48 flip-flops (16 of its
+bits are constant in the whole image), the held syndrome's two copies 16
+against the 3 flag flip-flops before, and `pin_reset` and `shadow_second`
+one each, while the six `fixed_source` bits go, 57 in all.
+`make check-tmr` passes with 240 triplicated registers in 720 copies, and
+`make check-merges` finds no merged flip-flop. In the netlist each controller
+keeps both syndrome copies (8 flip-flops each, with their clock enable), and
+`oe_n`'s I/O register takes `pin_reset` directly.
+
+## Tests
+
+All on the final RTL unless noted.
+
+| Run | Result |
+|---|---|
+| `make lint` | passes |
+| The 57 unit tests of `mk/unit.mk` that build the SRAM controller or its reset (`sram_*`, `held_*`, `sequencer_sram_*`, `restore_start_random`) | 51 pass; the 6 that fail are those of `UNIT_KNOWN_FAIL` with the messages they give on dba6e86 |
+| `make sram-equiv SRAM_EQUIV_REF=dba6e86` | fails on all 3 seeds, as the latency change makes it: `oe_n` falls one edge later after the first release and after each of seed 2's SRAM resets, and seed 2 shows one further difference, described below |
+| The same with `oe_n`, the command's reset term and the record's encoder input of dba6e86 put back in a copy | passes on all 3 seeds |
+| `make sram-pads` | passes, 130 pad paths within the budget, pad to capture 0.756 to 1.142 ns |
+| `make fourstate` | passes |
+| `make check-tmr`, `make check-merges`, `make fit` | pass, figures above |
+| `make top-ci` | passes: the testbench's own checks and the first 2 packets of `top_smoke` equal to the model |
+
+The further difference on seed 2 comes from the testbench, which asserts the
+SRAM reset with a nonblocking write on a `clk_sram` edge. The old command took
+the voted reset as a term and did not issue the read whose even half was due
+on that very edge, while the new command issues it and its odd half follows on
+the next edge. The pins then differ only in `dq_o` while the bus is released.
+In the device the reset is asserted after an edge, since `u_sram_hold` is a
+register on `clk_sram`, and both forms issue that pair.
+
+Not run: the whole image's place and route (`make pnr`), the crossing check
+(`make crossings`) and `make sram-pads-routed` on it, the full top-level runs
+(`make top-full`, `make top-repair`) and the fault campaigns, including
+`fault_bisect_16` on its new site. The pin path, the shadow crossing and the
+drain head's flags therefore have no routed figure yet.
