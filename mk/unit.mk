@@ -193,7 +193,8 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   sram_reset_landing_core_cut_lost sram_core_landing_split sram_core_landing_split_odd sram_core_landing_split_queued \
   sram_reset_landing_zero_unlanded sram_reset_landing_core_busy sram_reset_landing_core_lost_first framer_record_upset \
   framer_record_upset_use framer_record_core_reset framer_record_invalid framer_record_stage_upset \
-  framer_record_path_upset framer_record_clear_upset framer_record_scrub_upset restore_start_random lane_outage_relock \
+  framer_record_path_upset framer_record_clear_upset framer_record_check_upset framer_record_scrub_upset \
+  framer_record_boundary restore_start_random lane_outage_relock \
   framer_landing_split framer_landing_unpaired framer_packet_idle \
   sequencer_sram_hold sequencer_sram_closing sequencer_sram_reset_end sequencer_sram_core_reset \
   sequencer_sram_hold_scrub
@@ -433,8 +434,12 @@ UNIT_BUILD_framer_record_path_upset := framer_record
 UNIT_ARGS_framer_record_path_upset := +path_upset
 UNIT_BUILD_framer_record_clear_upset := framer_record
 UNIT_ARGS_framer_record_clear_upset := +clear_upset
+UNIT_BUILD_framer_record_check_upset := framer_record
+UNIT_ARGS_framer_record_check_upset := +check_upset
 UNIT_BUILD_framer_record_scrub_upset := framer_record
 UNIT_ARGS_framer_record_scrub_upset := +scrub_upset
+UNIT_BUILD_framer_record_boundary := framer_record
+UNIT_ARGS_framer_record_boundary := +boundary
 UNIT_BUILD_restore_start_random := restore_start
 UNIT_ARGS_restore_start_random := +verilator+rand+reset+2 +verilator+seed+9
 
@@ -445,7 +450,6 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
 UNIT_KNOWN_FAIL := held_review_refresh_count held_review_fault_sites framer_record_upset sram_upset_drain_head \
-  framer_record_stage_upset framer_record_clear_upset framer_record_scrub_upset \
   sram_core_landing_split sram_core_landing_split_odd sram_core_landing_split_queued
 
 unit:

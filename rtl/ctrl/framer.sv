@@ -3,11 +3,11 @@
 // pass as 64 channel packets and a status packet, one byte every five control
 // cycles and one idle symbol between packets. Header and status bytes are
 // selected once from the voted position, the counts held in the
-// controllers' stores and the record in the sequencer's, while the sums
-// and the trailer counts pass through two kept copies of the byte path, the
-// second feeding the CRC. A mismatch between the copies complements the
-// packet's CRC so that the receiver discards it and keeps the copy of the other
-// pass.
+// controllers' stores and the record in the sequencer's. Two kept copies of
+// the byte path register them, the second mostly a cycle earlier, and carry
+// the sums and the trailer counts, the second feeding the CRC. A mismatch
+// between the copies complements the packet's CRC so that the receiver
+// discards it and keeps the copy of the other pass.
 module framer
   import xcorr_pkg::*;
 #(
@@ -355,13 +355,20 @@ module framer
   always_ff @(posedge clk_ctrl)
     record_quiet <= s.phase == S_BODY && (!s.status || s.field == F_MEMORY || s.field == F_LANE);
 
+  // Word 25 holds the dump's start block and its offset in blocks, and the
+  // boundary is the start less the offset. The boundary lies on the grid of
+  // 256 spectra, so a channel's part of the spectrum needs no carry.
+  localparam int GRID_W = BLOCK_W - 4;
+  logic [GRID_W-1:0] boundary;
+  assign boundary = record_word[GRID_W-1:0] - GRID_W'(record_word[GRID_W+12:GRID_W]);
+
   // header, status and trailer words, sent most significant byte first
   logic [47:0] start;
   logic [31:0] header_word, status_word;
 
   always_comb begin
-    if (s.status || s.record.from_start) start = record_word[47:0];
-    else start = record_word[47:0] + 48'({s.channel[3:0], 4'h0});
+    if (s.record.from_start && !s.status) start = record_word[47:0];
+    else start = {boundary, s.status ? 4'h0 : s.channel[3:0], 4'h0};
     case (s.index[4:2])
       3'd0:    header_word = {s.status ? 8'h02 : 8'h01, {7'h0, s.pass}, record_number[31:16]};
       3'd1:    header_word = {record_number[15:0], s.status ? 8'hFF : {2'b00, s.channel}, packet_flags};
@@ -397,6 +404,19 @@ module framer
 
   // byte of the current position, from two kept copies of the byte path:
   // copy A sends, copy B feeds the CRC
+  //
+  // Copy B keeps the header byte, and the status byte of the flagged and
+  // summed fields, that it took in the third cycle of the position, and copy
+  // A takes the byte in the fourth. The count-stage registers are reloaded in
+  // every cycle and reach a byte directly or, through the partial flag, two
+  // cycles later, so one upset of them reaches at most one copy and the
+  // compare complements the CRC. The lost and lane fields are ready only in
+  // the fourth cycle, and memory events may be counted between the two, so
+  // both copies take those bytes there.
+  logic [1:0] early;
+  assign early = {s.tick == 3'd4 && (sel_header || sel_status && (s.field == F_FLAGGED || s.field == F_SUMMED)),
+                  1'b0};
+
   logic [7:0] byte_a, byte_b;
   logic [7:0] copy_byte [2];
   logic       load;
@@ -421,6 +441,7 @@ module framer
       .trailer_byte(sel_trailer),
       .offset(s.index[2:0]),
       .shared(shared_byte),
+      .shared_hold(early[c]),
       .data(copy_byte[c]),
       .next_stale(next_stale[c])
     );
@@ -755,6 +776,7 @@ module framer_byte
   input  logic        trailer_byte,
   input  logic [2:0]  offset,
   input  logic [7:0]  shared,
+  input  logic        shared_hold,
   output logic [7:0]  data,
   output logic        next_stale
 );
@@ -782,7 +804,7 @@ module framer_byte
       corrected <= corrected + TRAILER_W'(next_corrected);
       uncorrectable <= uncorrectable + TRAILER_W'(next_uncorrectable);
     end
-    shared_held <= shared;
+    if (!shared_hold) shared_held <= shared;
   end
 
   // real part first, then imaginary, most significant byte first

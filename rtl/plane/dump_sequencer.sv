@@ -634,7 +634,10 @@ module dump_sequencer
   logic [63:0] flip;
   logic        decoded_corrected, decoded_uncorrectable;
   logic [63:0] modified;
+  logic [63:0] word_next;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [71:0] encoded;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   secded72_enc u_engine_check (.data(fetched[63:0]), .code(recomputed));
 
@@ -651,16 +654,47 @@ module dump_sequencer
   // A clear walk writes the record of the dump that ended into its own set
   // first, then clears the new dump's counts. The dump number is kept
   // inverted, so that a record word of zeros reads as the record after
-  // configuration, dump 0xFFFFFFFF with every other field zero.
+  // configuration, dump 0xFFFFFFFF with every other field zero. Word 25
+  // holds the start and the offset, and the framer subtracts them, so that
+  // no carry chain lies in front of the encoder.
   logic [63:0] record_word;
 
   always_comb
     case (s.address[5:1])
       5'(WORDS):     record_word = {11'h0, record_flags[4:0], record_length, ~record_dump};
-      5'(WORDS + 1): record_word = {16'h0, record_spectrum};
+      5'(WORDS + 1): record_word = {11'h0, r.offset[16:4], r.start};
       5'(WORDS + 2): record_word = {16'h0, record_start_spectrum};
       default:       record_word = '0;
     endcase
+
+  // Every clear, and every scrub of a record word of the record's own set
+  // once its clear walk has passed, writes the voted record's word. The word
+  // and its check bits are taken from the vote into separate registers, so
+  // that one upset of either is one bit of the codeword, which the read
+  // corrects. The check bits are registered as the sums of the word's two
+  // halves in stage 5, which keeps the encoder off the vote's path, and
+  // joined in stage 6.
+  //
+  // A scrub in flight when the record moves keeps the stored word, because
+  // the framer may still read that set. The choice is made again in stage 6,
+  // and a move in between starts a clear walk, so it can only turn the
+  // choice off. The word written then gets check bits encoded from its
+  // register.
+  logic rewrite;
+  assign rewrite = s.kind == K_CLEAR
+                   || (s.kind == K_SCRUB && s.address[5:4] == 2'b11 && s.address[0] == r.dump[0]
+                       && r.valid && !s.clear_todo);
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] record_low, record_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  check_low, check_high;
+  logic [7:0]  check;
+
+  secded72_enc u_record_low (.data({32'h0, record_word[31:0]}), .code(record_low));
+  secded72_enc u_record_high (.data({record_word[63:32], 32'h0}), .code(record_high));
+
+  assign check = rewrite ? check_low ^ check_high : encoded[71:64];
 
   // One adder per 32-bit half serves flagged counts and losses. A lost count
   // stays far below 2^16, so no carry crosses its 16-bit field.
@@ -675,6 +709,9 @@ module dump_sequencer
       operand = 64'(1) << {s.argument[1:0], 4'h0};
   end
 
+  assign word_next = rewrite ? record_word
+                   : {decoded_q[63:32] + operand_q[63:32], decoded_q[31:0] + operand_q[31:0]};
+
   always_ff @(posedge clk) begin
     if (s.stage == 3'd1) fetched_raw <= counts_engine[s.address];
     if (s.stage == 3'd2) fetched <= fetched_raw;
@@ -683,13 +720,15 @@ module dump_sequencer
       decoded_q <= fetched[63:0] ^ flip;
       operand_q <= operand;
     end
-    if (s.stage == 3'd5)
-      modified <= s.kind == K_CLEAR ? record_word
-                : {decoded_q[63:32] + operand_q[63:32], decoded_q[31:0] + operand_q[31:0]};
+    if (s.stage == 3'd5) begin
+      modified <= word_next;
+      check_low <= record_low[71:64];
+      check_high <= record_high[71:64];
+    end
     if (s.stage == 3'd6) begin
-      counts_engine[s.address] <= encoded;
+      counts_engine[s.address] <= {check, modified};
       if (!(reading && reading_set == s.address[0]) || (s.kind == K_SCRUB && quiet && !s.reading_changed))
-        counts_record[s.address] <= encoded;
+        counts_record[s.address] <= {check, modified};
     end
   end
 

@@ -229,7 +229,7 @@ def framer_dumps(rng):
         dumps.append({
             "number": number, "passes": passes, "from_start": from_start, "flags": flags, "length": length,
             "link": link,
-            "spectrum": 16 * boundary, "start_spectrum": 16 * (boundary + 3),
+            "spectrum": 256 * boundary, "start_spectrum": 256 * boundary + 16 * 3,
             "summed": summed, "lost": lost,
             "flagged": [rng.choice((0, 128, 255, rng.getrandbits(32))) for _ in range(16)],
             "memory": [(rng.getrandbits(16), rng.getrandbits(16)) for _ in range(8)],

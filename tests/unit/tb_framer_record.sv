@@ -1,6 +1,6 @@
 // Framer with the dump sequencer's record port and store: one record word upset in the set being read out, a core
-// reset during the readout, a readout of a record that is not valid, or an upset of the framer's registered record word
-// or of the sequencer's word on its way into the store
+// reset during the readout, a readout of a record that is not valid or of a dump opened at a boundary, or an upset of
+// the framer's registered record word or of the sequencer's word or check bits on their way into the store
 module tb_framer_record;
 
   import xcorr_pkg::*;
@@ -272,9 +272,10 @@ module tb_framer_record;
                          .uncorrectable(stored_uncorrectable));
 
   // +clear_upset: bit 0 of the engine's word on its way into both copies, in the cycle that writes word 24 of set 0
-  // in the clear walk, so dump 0's record is stored with good check bits and dump number 1. +scrub_upset: bit 0 of
-  // the corrected word in a later scrub of the same word, once dump 0's record is in place.
-  bit clear_upset = 1'b0, scrub_upset = 1'b0, scrub_armed = 1'b0, engine_upset_done = 1'b0;
+  // in the clear walk, so dump 0's record is stored with dump number 1 unless the check bits come from elsewhere.
+  // +check_upset: check bit 0 of the same write instead. +scrub_upset: bit 0 of the corrected word in a later scrub
+  // of the same word, once dump 0's record is in place.
+  bit clear_upset = 1'b0, check_upset = 1'b0, scrub_upset = 1'b0, scrub_armed = 1'b0, engine_upset_done = 1'b0;
 
   always @(negedge clk)
     if (clear_upset && !engine_upset_done && u_sequencer.s.stage == 3'd6 && u_sequencer.s.kind == 2'd1
@@ -282,6 +283,11 @@ module tb_framer_record;
       u_sequencer.modified[0] = !u_sequencer.modified[0];
       engine_upset_done = 1'b1;
       $display("bit 0 of the sequencer's word for word 24 of set 0 flipped at %0.3f us", $realtime / 1000.0);
+    end else if (check_upset && !engine_upset_done && u_sequencer.s.stage == 3'd6 && u_sequencer.s.kind == 2'd1
+                 && u_sequencer.s.address == {5'd24, 1'b0}) begin
+      u_sequencer.check_low[0] = !u_sequencer.check_low[0];
+      engine_upset_done = 1'b1;
+      $display("check bit 0 of the sequencer's word for word 24 of set 0 flipped at %0.3f us", $realtime / 1000.0);
     end else if (scrub_armed && !engine_upset_done && u_sequencer.s.stage == 3'd5 && u_sequencer.s.kind == 2'd0
                  && u_sequencer.s.address == {5'd24, 1'b0}) begin
       u_sequencer.decoded_q[0] = !u_sequencer.decoded_q[0];
@@ -291,17 +297,22 @@ module tb_framer_record;
     end
 
   initial begin
-    bit upset, core_reset, invalid;
+    bit upset, core_reset, invalid, boundary;
     int waited, passes_wanted;
     string name;
     core_reset = $test$plusargs("core_reset");
     invalid = $test$plusargs("invalid");
+    boundary = $test$plusargs("boundary");
     stage_upset = $test$plusargs("stage_upset") || $test$plusargs("path_upset");
     clear_upset = $test$plusargs("clear_upset");
+    check_upset = $test$plusargs("check_upset");
     scrub_upset = $test$plusargs("scrub_upset");
-    upset = !$test$plusargs("no_upset") && !core_reset && !invalid && !stage_upset && !clear_upset && !scrub_upset;
+    upset = !$test$plusargs("no_upset") && !core_reset && !invalid && !boundary && !stage_upset && !clear_upset
+            && !check_upset && !scrub_upset;
     name = core_reset ? "framer_record_core_reset" : invalid ? "framer_record_invalid"
-         : clear_upset ? "framer_record_clear_upset" : scrub_upset ? "framer_record_scrub_upset"
+         : boundary ? "framer_record_boundary"
+         : clear_upset ? "framer_record_clear_upset" : check_upset ? "framer_record_check_upset"
+         : scrub_upset ? "framer_record_scrub_upset"
          : $test$plusargs("path_upset") ? "framer_record_path_upset"
          : stage_upset ? "framer_record_stage_upset"
          : $test$plusargs("upset_at_use") ? "framer_record_upset_use" : "framer_record_upset";
@@ -311,8 +322,9 @@ module tb_framer_record;
     rst_link_n = '1;
     first_dump();
     // with +invalid dump 1 ends as well, so that both sets hold a dump's
-    // record, whichever the record that is not valid names
-    if (invalid) first_dump(32'd1);
+    // record, whichever the record that is not valid names, and with
+    // +boundary dump 1, opened at a boundary, is the one read out
+    if (invalid || boundary) first_dump(32'd1);
     scrub_armed = scrub_upset;
 
     // the engine scrubs the whole memory before the readout
@@ -338,6 +350,7 @@ module tb_framer_record;
     want_length = record_length;
     want_flags = record_flags;
     want_from_start = record_from_start;
+    if (boundary && record_from_start) fail("dump 1 is marked as opened by the start");
     passes_wanted = int'(record_passes == 2'd2) + 1;
     counting = 1;
     dump_ready_toggle = 2'b11;

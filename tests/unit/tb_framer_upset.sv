@@ -258,7 +258,8 @@ module tb_framer_upset;
     record_start_spectrum = dump_words[base + 6][47:0];
     for (int w = 0; w < 24; w++) counts[w] = dump_words[base + 7 + w];
     counts[24] = {11'h0, record_flags[4:0], record_length, ~record_dump};
-    counts[25] = {16'h0, record_spectrum};
+    // word 25 holds the start block and the offset in blocks, which the framer subtracts
+    counts[25] = {11'h0, 13'(record_dump) ^ 13'h0A5, record_spectrum[47:8] + 40'(13'(record_dump) ^ 13'h0A5)};
     counts[26] = {16'h0, record_start_spectrum[47:4], 4'h0};
     for (int c = 0; c < NUM_CHAN; c++) summed[c] = dump_words[base + 31 + c][15:0];
     for (int m = 0; m < NUM_MEM; m++) begin
