@@ -1005,19 +1005,24 @@ yet is marked open.
        header, the packet goes out as dump 1 instead of dump 0 and the
        receiver has no means to discard it. When the record was part of the
        triplicated state, the same upset was masked.
-     - Register the store's codeword rather than its decoded word, and
-       decode behind the register in the framer, so that one upset of the
-       register is corrected and counted as a corrected record word at its
-       use. The decoder moves from the sequencer's read port into the
-       framer, which adds 8 flip-flops. Not made. A copy of the framer that
-       encodes the port's word again, registers the codeword and decodes
-       behind the register passes ``framer_record_stage_upset`` and
-       ``framer_record_invalid``.
-     - ``framer_record_stage_upset``, failing on c15eda9 and listed in
-       ``UNIT_KNOWN_FAIL``: channel 3's packet carries dump 1 and its CRC
-       checks, the other 129 packets are exact. ``framer_record_path_upset``
-       flips the same bit in one byte path's own register instead and
-       passes, the packet's CRC failing.
+     - Byte path B keeps the header byte that it registered in the third
+       cycle of the position, and so do the status bytes of the flagged and
+       summed fields, while path A takes the byte in the fourth. The count
+       stage is reloaded in every cycle and reaches a byte either directly
+       or two cycles later through the partial flag, so one upset of it
+       reaches one path only and the compare complements the packet's CRC.
+       This costs a LUT and the clock enable of path B's byte register,
+       where registering the store's codeword would have cost 8 flip-flops
+       and a decoder moved into the framer. The lost, memory and lane fields
+       of the status packet are taken by both paths in the fourth cycle,
+       and the empty and lost flags once a packet in the start symbol, so an
+       upset there can still change a packet under a good CRC (interface
+       document, dump link).
+     - ``framer_record_stage_upset``, failing on c15eda9 and dba6e86 with
+       channel 3's packet carrying dump 1 under a good CRC, passing on
+       6feccc4 with that packet's CRC failing and the other 129 packets
+       exact. ``framer_record_path_upset`` flips the same bit in path A's
+       own register instead and still passes.
    * - DR-77
      - serious
      - Review of the framer's record read from the sequencer's record store:
@@ -1030,23 +1035,24 @@ yet is marked open.
        word is counted. Each record word passes these registers in every
        scrub, about every 380 core cycles. When the framer held the record
        in its triplicated state, the same upsets were masked.
-     - Open. No single register may lie between the triplicated record and
-       the encoder, so the clear walk's record words, and every scrub of
-       words 24 to 26 of the record's own set while ``record_valid`` is set,
-       must be encoded from the voted record. The words of the other set are
-       not read again before they are next written. Two copies of the
-       sequencer pass both tests below and still pass
-       ``framer_record_core_reset``, ``_invalid`` and ``_upset_use``, but
-       neither meets the out-of-context target of 120 MHz (123.75 MHz on
-       c15eda9). Selecting the voted record word in front of the encoder in
-       the write cycle reaches 85.25 MHz (4,355 LUT4, 1,304 flip-flops
-       against 4,305 and 1,304). Encoding it a cycle earlier into a codeword
-       register, whose upset the read corrects, reaches 101.04 MHz (4,460
-       LUT4, 1,365 flip-flops). Both worst paths run from the state's vote
-       through the subtraction that forms the record's dump number and then
-       the encoder, so the number, and likely the boundary spectrum, which
-       is also a subtraction, has to be kept ready in the state or formed by
-       the framer before this closes.
+     - Every clear, and every scrub of words 24 to 26 of the record's own
+       set while the record is valid and no clear walk is pending, writes the
+       word from the voted record. In stage 5 the word goes into the data
+       register and, through the encoder of each 32-bit half, into two 8-bit
+       check registers, and stage 6 writes the data with the sum of the two
+       halves. One upset of any of them is one bit of the codeword, which the
+       read corrects. Word 25 holds the start block and the offset in blocks,
+       and the framer subtracts them, so that no carry chain lies in front of
+       the encoder. Out of context the sequencer reaches 124.64 MHz against
+       120 (120.57 MHz on dba6e86) with 64 LUT4 and 15 flip-flops more, and
+       the framer's subtraction replaces its 48-bit add. The words of the
+       other set are not read again before they are next written. A scrub in
+       flight when the record moves keeps the stored word, since the framer
+       may still read that set, so at most one scrub a move still passes the
+       single registers.
      - ``framer_record_clear_upset`` and ``framer_record_scrub_upset``,
-       failing on c15eda9 with all 130 headers wrong and no memory 2
-       event, and listed in ``UNIT_KNOWN_FAIL``.
+       failing on c15eda9 and dba6e86 with all 130 headers wrong and no
+       memory 2 event, passing on 6feccc4. ``framer_record_check_upset``
+       flips a check bit of the same write and passes, and
+       ``framer_record_boundary`` reads out a dump opened at a boundary
+       through the new word 25.

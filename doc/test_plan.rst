@@ -706,8 +706,10 @@ The frame store rows are from a clean checkout of commit 73ff895.
      - CI
      - open
    * - ``framer_packets``
-     - For three synthetic dump records and SRAM contents with corrected
-       and uncorrectable words, the packets match the model's packet builder
+     - For three synthetic dump records, whose boundaries lie on the grid
+       of 256 spectra as the sequencer's do, and SRAM contents with
+       corrected and uncorrectable words, the packets match the model's
+       packet builder
        byte for byte: headers, window starts, flags, sums in product order,
        trailers, the status packet and the CRC, in both passes, with SRAM
        stalls, zeros for an empty channel and nothing sent with ``LINK``
@@ -1212,14 +1214,25 @@ The frame store rows are from a clean checkout of commit 73ff895.
        from the record must have a CRC that fails.
      - upsets, dump record
      - CI
-     - failing on c15eda9, listed in ``UNIT_KNOWN_FAIL`` (DR-76): channel
-       3's packet carries dump 1 and its CRC checks
+     - passing on 6feccc4, the hit packet carrying dump 1 with a CRC that
+       fails; failed on c15eda9 and dba6e86 (DR-76), channel 3's packet
+       carrying dump 1 with a CRC that checks
    * - ``framer_record_path_upset``
      - As ``_stage_upset``, with the same bit flipped a cycle later in the
        first byte path's own register, which the paths' compare must catch.
      - upsets, dump record
      - CI
      - passing on c15eda9, the hit packet's CRC failing
+   * - ``framer_record_flagged_upset``
+     - As ``_stage_upset``, with the bit flipped in the fourth cycle of byte
+       3 of the status packet's flagged field in pass 0, bit 0 of antenna 0's
+       flagged parts. Exactly one packet, that status packet, must have a
+       CRC that fails.
+     - upsets, dump record
+     - CI
+     - passing on 6feccc4's RTL; with byte path B taking the byte in the
+       fourth cycle like path A, it fails with every CRC good, and so does
+       ``_stage_upset``
    * - ``framer_record_clear_upset``
      - The same pair. Bit 0 of the sequencer's word on its way into the
        store is flipped in the cycle that writes word 24 of set 0 in the
@@ -1227,15 +1240,30 @@ The frame store rows are from a clean checkout of commit 73ff895.
        passes must carry the sequencer's record.
      - upsets, dump record
      - CI
-     - failing on c15eda9, listed in ``UNIT_KNOWN_FAIL`` (DR-77): all 130
-       headers carry dump 1 and no record word is counted
+     - passing on 6feccc4; failed on c15eda9 and dba6e86 (DR-77), all 130
+       headers carrying dump 1 and no record word counted
+   * - ``framer_record_check_upset``
+     - As ``_clear_upset``, with bit 0 of the low half's check register
+       flipped instead, so the word is stored with one wrong check bit,
+       which the scrubs repair before the readout.
+     - upsets, dump record
+     - CI
+     - passing on 6feccc4
    * - ``framer_record_scrub_upset``
      - As ``_clear_upset``, with bit 0 of the corrected word flipped in the
        first scrub of word 24 of set 0 after dump 0 has ended.
      - upsets, dump record
      - CI
-     - failing on c15eda9, listed in ``UNIT_KNOWN_FAIL`` (DR-77): all 130
-       headers carry dump 1 and no record word is counted
+     - passing on 6feccc4; failed on c15eda9 and dba6e86 (DR-77), all 130
+       headers carrying dump 1 and no record word counted
+   * - ``framer_record_boundary``
+     - The same pair without an upset. Dumps 0 and 1 end and dump 1, which
+       opened at a boundary, is read out, so the headers take the boundary
+       from word 25 and add the channel's part of the spectrum. Every
+       header of both passes must carry the sequencer's record.
+     - dump record
+     - CI
+     - passing on 6feccc4
 
 Model tests
 -----------

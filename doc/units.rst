@@ -1707,8 +1707,9 @@ opened at a start can be nearly two grid periods long (up to ``2 M + 64``
 short integrations, 15,322 for the longest M), so the length has 14 bits and
 the block count within a dump 18. The dump keeps its grid number as opened
 with an offset, in blocks, from its boundary to the start block. The
-boundary given to the plane and the record is computed once from the voted
-state, which saves a 40-bit subtraction in each copy.
+boundary given to the plane and the record outputs is computed once from the
+voted state, which saves a 40-bit subtraction in each copy. The record store
+keeps the start and the offset, and the framer subtracts them.
 
 Counts
 ~~~~~~
@@ -1727,7 +1728,9 @@ Word      Data
           integrations
 24        Record: the dump number inverted (31:0), ``record_length``
           (47:32), flag bits 0 to 4 (52:48)
-25        Record: ``record_spectrum`` (47:0)
+25        Record: the start block (39:0) and the offset in blocks (52:40)
+          of the dump, whose difference is the boundary of
+          ``record_spectrum``
 26        Record: ``record_start_spectrum`` (47:0)
 ========= =====================================================================
 
@@ -1744,7 +1747,19 @@ configuration writes.
 The engine takes one operation every seven cycles: a clear, a loss, the eight
 adds of a block's flagged counts, or, when idle, a scrub that rewrites the next
 word corrected. An operation reads its word, registers the syndrome, corrects
-the word, adds and writes it encoded, one step a cycle. Every word of both sets
+the word, adds and writes it encoded, one step a cycle. A record word is
+written from the voted record instead, by every clear and by every scrub of
+the record's own set while the record is valid and no clear walk is pending.
+In stage 5 the word goes into the data register, and its check bits, summed
+over each 32-bit half, into two check registers of their own, so one upset of
+any of them is one bit of the codeword and the read corrects it. Stage 6
+writes the data with the sum of the two halves. The encoder thus sees neither
+the engine's registers nor a carry chain, which is why word 25 holds the start
+and the offset rather than their difference. A scrub in flight when the record
+moves keeps the stored word, because the framer may still read that set, and
+the choice is made again in stage 6. A move starts a clear walk, which can
+only turn the choice off there, and the word then takes check bits encoded
+from its register. Every word of both sets
 is scrubbed at least every 380 cycles unless a boundary or a block's adds are
 in progress, and the framer's copy is rewritten with it, except for a set that
 the framer is reading out (below).
@@ -2497,7 +2512,9 @@ which the core reset leaves, still describes the last dump that ended before
 it. A dump whose record was not valid at the start goes out with dump
 0xFFFFFFFF and every other field zero. Its set may still hold an older dump's
 record, so the count stage then loads zeros in the header instead of the
-store's words.
+store's words. The boundary of a dump opened at a boundary is word 25's start
+less its offset, and a channel packet puts the channel's low four bits above
+the boundary's eight zero bits, so the header needs no add.
 
 A packet ends with K29.7 in phase ``S_EOP``. Within a readout the next phase is
 ``S_GAP``, one position that sends K28.5, and then ``S_SOP`` of the next
@@ -2508,7 +2525,9 @@ the status packet's K29.7.
 
 Header and status bytes hold no sum, so they are selected once from the voted
 state, and each of the two byte-path copies (``framer_byte``) registers that
-byte for itself. The sums, their error flags and the trailer's counts of
+byte for itself. Copy B keeps the byte of a header, or of the status packet's
+flagged and summed fields, that it registered in the third cycle of the
+position, while copy A takes it in the fourth (below). The sums, their error flags and the trailer's counts of
 corrected and uncorrectable words are held in each copy, and the copies are
 compared at every byte, so an upset in any register of a copy complements the
 packet's CRC.
@@ -2591,10 +2610,15 @@ path keeping the flag with the sum. Such a sum has been answered stale twice.
 So one upset cannot abandon a dump. A mismatch of the byte
 paths is registered and sets the copies' poison flag at the first cycle of the
 following byte, which is before any CRC byte of the packet. The count stage is
-datapath. It is reloaded every cycle, so an upset there spoils at most the byte
-of the position it hits, in both paths alike, and is not seen as a mismatch.
-An upset in the cycle in which the empty flag is taken sets it wrong for that
-packet alone. An empty channel is then read from the SRAM like any other, or a
+datapath. It is reloaded every cycle, and reaches a byte directly or, through
+the partial flag, two cycles later, so an upset there reaches at most one of
+the two cycles in which the copies take a header byte or a flagged or summed
+status byte. The copies then differ and the packet's CRC is complemented. The
+lost, memory and lane fields are ready only in the fourth cycle, and memory
+events may be counted in between, so both copies take those bytes in the
+fourth cycle, and an upset there spoils that byte in both alike under a good
+CRC. An upset in the cycle in which the empty flag is taken sets it wrong for
+that packet alone. An empty channel is then read from the SRAM like any other, or a
 channel with sums is sent as zeros. Either way the packet's requests and
 answers balance, so the next packet starts with nothing held or in flight.
 Outside that cycle the stage reaches no request. An upset that reaches the
@@ -2616,10 +2640,12 @@ Cycle of a position         Framer
 2                           record and memory words valid, held count word
                             decoded, summed and dropped counts load
 3                           summed and dropped counts valid, lost count and
-                            partial flag load
+                            partial flag load, byte path B registers the
+                            header byte or the flagged or summed status byte
 4                           lost count and partial flag valid, the error
-                            log's lane word valid, the byte path registers
-                            the header or status byte
+                            log's lane word valid, byte path A registers the
+                            header or status byte, and path B the lost,
+                            memory or lane byte
 5 (tick)                    partial flag in the state, symbol sent, CRC and
                             byte-path compare, and in the start symbol the
                             empty and lost flags taken into the state

@@ -193,7 +193,7 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   sram_reset_landing_core_cut_lost sram_core_landing_split sram_core_landing_split_odd sram_core_landing_split_queued \
   sram_reset_landing_zero_unlanded sram_reset_landing_core_busy sram_reset_landing_core_lost_first framer_record_upset \
   framer_record_upset_use framer_record_core_reset framer_record_invalid framer_record_stage_upset \
-  framer_record_path_upset framer_record_clear_upset framer_record_check_upset framer_record_scrub_upset \
+  framer_record_path_upset framer_record_flagged_upset framer_record_clear_upset framer_record_check_upset framer_record_scrub_upset \
   framer_record_boundary restore_start_random lane_outage_relock \
   framer_landing_split framer_landing_unpaired framer_packet_idle \
   sequencer_sram_hold sequencer_sram_closing sequencer_sram_reset_end sequencer_sram_core_reset \
@@ -432,6 +432,8 @@ UNIT_BUILD_framer_record_stage_upset := framer_record
 UNIT_ARGS_framer_record_stage_upset := +stage_upset
 UNIT_BUILD_framer_record_path_upset := framer_record
 UNIT_ARGS_framer_record_path_upset := +path_upset
+UNIT_BUILD_framer_record_flagged_upset := framer_record
+UNIT_ARGS_framer_record_flagged_upset := +flagged_upset
 UNIT_BUILD_framer_record_clear_upset := framer_record
 UNIT_ARGS_framer_record_clear_upset := +clear_upset
 UNIT_BUILD_framer_record_check_upset := framer_record

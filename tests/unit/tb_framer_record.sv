@@ -1,6 +1,7 @@
 // Framer with the dump sequencer's record port and store: one record word upset in the set being read out, a core
 // reset during the readout, a readout of a record that is not valid or of a dump opened at a boundary, or an upset of
-// the framer's registered record word or of the sequencer's word or check bits on their way into the store
+// the framer's registered record word in a header or status byte or of the sequencer's word or check bits on their
+// way into the store
 module tb_framer_record;
 
   import xcorr_pkg::*;
@@ -162,9 +163,9 @@ module tb_framer_record;
   bit          in_packet = 1'b0;
   int          packet_bytes = 0, headers_checked = 0;
 
-  bit stage_upset = 1'b0;
+  bit stage_upset = 1'b0, flagged_upset = 1'b0;
   bit header_wrong = 1'b0;
-  int wrong_good_crc = 0, wrong_bad_crc = 0, bad_crc = 0;
+  int wrong_good_crc = 0, wrong_bad_crc = 0, bad_crc = 0, bad_status = 0;
 
   task automatic check_header();
     logic [31:0] dump;
@@ -211,6 +212,7 @@ module tb_framer_record;
             last_bytes[(packet_bytes - 3) % 4], last_bytes[(packet_bytes - 4) % 4]};
     if (sent != ~packet_crc) begin
       bad_crc++;
+      if (header[0] == 8'h02) bad_status++;
       if (header_wrong) wrong_bad_crc++;
     end else if (header_wrong) begin
       wrong_good_crc++;
@@ -303,7 +305,8 @@ module tb_framer_record;
     core_reset = $test$plusargs("core_reset");
     invalid = $test$plusargs("invalid");
     boundary = $test$plusargs("boundary");
-    stage_upset = $test$plusargs("stage_upset") || $test$plusargs("path_upset");
+    flagged_upset = $test$plusargs("flagged_upset");
+    stage_upset = $test$plusargs("stage_upset") || $test$plusargs("path_upset") || flagged_upset;
     clear_upset = $test$plusargs("clear_upset");
     check_upset = $test$plusargs("check_upset");
     scrub_upset = $test$plusargs("scrub_upset");
@@ -314,7 +317,7 @@ module tb_framer_record;
          : clear_upset ? "framer_record_clear_upset" : check_upset ? "framer_record_check_upset"
          : scrub_upset ? "framer_record_scrub_upset"
          : $test$plusargs("path_upset") ? "framer_record_path_upset"
-         : stage_upset ? "framer_record_stage_upset"
+         : flagged_upset ? "framer_record_flagged_upset" : stage_upset ? "framer_record_stage_upset"
          : $test$plusargs("upset_at_use") ? "framer_record_upset_use" : "framer_record_upset";
 
     repeat (4) @(negedge clk);
@@ -374,14 +377,19 @@ module tb_framer_record;
       core_reset_in_readout();
     end else if (stage_upset) begin
       // +stage_upset: bit 0 of the registered record word flipped in the fourth cycle of byte 5 of channel 3's
-      // header in pass 0, the cycle in which both byte paths take the byte, which is bit 0 of the dump number
+      // header in pass 0, the cycle in which both byte paths take the byte, which is bit 0 of the dump number.
+      // +flagged_upset: the same bit in the fourth cycle of byte 3 of the status packet's flagged field in pass
+      // 0, which is bit 0 of antenna 0's flagged parts.
       waited = 0;
-      while (!(u_framer.s.phase == 3'd2 && !u_framer.s.status && u_framer.s.channel == 6'd3
-               && u_framer.s.index == 13'd5 && u_framer.s.tick == 3'd4) && waited < 4_000_000) begin
+      while (!((flagged_upset ? u_framer.s.phase == 3'd3 && u_framer.s.status && u_framer.s.field == 3'd0
+                                && u_framer.s.channel == 6'd0 && u_framer.s.index == 13'd3 && !u_framer.s.pass
+                              : u_framer.s.phase == 3'd2 && !u_framer.s.status && u_framer.s.channel == 6'd3
+                                && u_framer.s.index == 13'd5)
+               && u_framer.s.tick == 3'd4) && waited < 4_000_000) begin
         @(negedge clk_ctrl);
         waited++;
       end
-      if (waited == 4_000_000) fail("the framer never reached byte 5 of channel 3's header");
+      if (waited == 4_000_000) fail("the framer never reached the byte to upset");
       // +path_upset: the same byte's bit 0 in the first byte path's own register a cycle later, which the
       // paths' compare must catch
       if ($test$plusargs("path_upset")) begin
@@ -418,7 +426,11 @@ module tb_framer_record;
     if (stage_upset)
       $display("%0d packets with a CRC that fails, %0d with a wrong header and a failing CRC, %0d with a wrong header and a CRC that checks",
                bad_crc, wrong_bad_crc, wrong_good_crc);
-    if (stage_upset && bad_crc != wrong_bad_crc) fail("a packet with the record's header has a CRC that fails");
+    if (flagged_upset && (bad_crc != 1 || bad_status != 1))
+      fail($sformatf("%0d packets with a CRC that fails, %0d of them status packets, expected the one status packet hit",
+                     bad_crc, bad_status));
+    else if (stage_upset && !flagged_upset && bad_crc != wrong_bad_crc)
+      fail("a packet with the record's header has a CRC that fails");
     if (!invalid) begin
       if (corrected_uses[0] + corrected_uses[1] != int'(upset))
         fail($sformatf("%0d corrected record words counted for %0d upset", corrected_uses[0] + corrected_uses[1],

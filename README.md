@@ -70,10 +70,12 @@ the start of dump 0 after a core reset (DR-70, DR-71, DR-73), and one upset of t
 uncorrectable flag that spoiled a channel's dump (DR-74), and takes two area
 cuts, the lane words handed to the corner turn in its own turn as codewords
 and the framer's dump record read from the sequencer's record store
-(`runs/area_packed.md`). The record read lets one upset of a single
+(`runs/area_packed.md`). The record read let one upset of a single
 register of the framer's count stage or the sequencer's count engine send a
-wrong record with a good CRC (DR-76, DR-77, known issue 24), which the
-triplicated record it replaced had masked. The image now routes, with nextpnr's router1, on
+wrong record with a good CRC (DR-76, DR-77), which the triplicated record it
+replaced had masked. Both are mended on 6feccc4 for 79 logic cells and 15
+flip-flops out of context, and the sequencer still meets its out-of-context
+target (`runs/record_upsets.md`, known issue 24). The image now routes, with nextpnr's router1, on
 every seed tried, with no hold violation, but only `clk_ctrl` meets its
 target (`runs/pnr_router1.md`, known issue 1). The long top-level
 simulations of the lane, reload and timebase scenarios last ran on 532eb42
@@ -87,7 +89,7 @@ this section.
 | Bit-exact reference model and its tests | met | `make model-test`, 185 tests pass on 7b51594 in CI, the dump lengths after a change of M included; the model refuses a reacquisition, so the dumps after one are not compared (known issue 23) |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
-| Unit tests written from the documents | partly | 110 pass on 7b51594 in CI, the acceptance tests of the repairs and of DR-57, DR-58 and DR-66 to DR-74 included, and ten are kept as listed misses (`UNIT_KNOWN_FAIL`): two review tests of the held-count store and `framer_record_upset` (known issue 20), `sram_upset_drain_head` (known issue 6), `sram_core_landing_split`, `_split_odd` and `_split_queued` (known issue 23), and the three record-path upset tests of DR-76 and DR-77 (known issue 24) |
+| Unit tests written from the documents | partly | 110 pass on 7b51594 in CI, the acceptance tests of the repairs and of DR-57, DR-58 and DR-66 to DR-74 included, and seven are kept as listed misses (`UNIT_KNOWN_FAIL`): two review tests of the held-count store and `framer_record_upset` (known issue 20), `sram_upset_drain_head` (known issue 6), and `sram_core_landing_split`, `_split_odd` and `_split_queued` (known issue 23); the three record-path upset tests of DR-76 and DR-77 failed on 7b51594 and pass on 6feccc4, where the 28 framer and sequencer tests, two of them new, were run alone and all but the listed `framer_record_upset` pass |
 | Top-level testbench bit-exact against the model in CI | partly | `top_smoke` passes with 260 of 260 packets on 87231a1 (125.33 ms in 172 minutes); the repairs' acceptance tests (`make top-repair`): `reacquire_readout` and `reacquire_readout_late` pass with 130 of 130 packets on 87231a1 and on e4b4282 (on e0079a2 they matched in 128 of 130, dump 0's status packets counting the scrub of never-written words), `reacquire_hold_core_reset` (DR-68) on e4b4282, having failed on cb598d5, and `core_reset_short_zero` with 65 of 65 on 87231a1, each having failed on 01d89c2, and `top_reset_core` passes with 195 of 195 on the start-flag branch (569ec64); `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
@@ -395,9 +397,8 @@ change documents only. Rows above that name no commit are from this run.
       still resets the SRAM domain at once and can cut a write short, and the
       pins' record of the command in flight is a single copy.
     - The framer reads the number, spectra, length and flags of the dump it
-      sends from the sequencer's record store at each header, and one upset
-      on that path can mislabel packets with a good CRC (known issue 24). A
-      record word in
+      sends from the sequencer's record store at each header (known issue
+      24 for the upsets that path still lets through). A record word in
       error is counted once, at its first use, because the sequencer rewrites
       the set being read from its own copy in the framer's quiet parts. An
       upset of the framer's copy that such a rewrite reaches first is never
@@ -450,20 +451,30 @@ change documents only. Rows above that name no commit are from this run.
       a lane that numbers its frames near block 0 can meet. A `LANE_ENABLE`
       write completed in the last 7 core cycles before a block's read starts
       may act one block later than the model's rule.
-24. **Review findings of the framer's record read** (DR-76, DR-77,
-    `runs/review_interfaces.md`), each a failing unit test listed in
-    `UNIT_KNOWN_FAIL`. The header's dump number, spectra, length and flags
-    pass one count-stage register that both byte paths share, so one upset
-    there sends a wrong header byte with a CRC that checks
-    (`framer_record_stage_upset`). The record's words reach the store
-    through the count engine's single registers and are encoded after them,
-    so one upset in the clear walk that writes them or in a later scrub
-    stores a wrong record with good check bits, and every header of that
-    dump carries it (`framer_record_clear_upset`,
-    `framer_record_scrub_upset`). Neither fix is made. The triplicated
-    record the cut replaced masked both, so taking the cut back is the
-    fallback, at about 630 logic cells. Two forms that encode from the voted
-    record passed both tests but put the sequencer out of context at 85.25
-    and 101.04 MHz against 120. The lane hand-over in the corner turn's turn
-    was worked through in the same review, skew at the window's edges and
-    lane loss only through `make corner-equiv`, and no fault was shown.
+24. **What the framer's record read leaves open.** The review of the record
+    read (`runs/review_interfaces.md`) found two upset escapes, both mended
+    on 6feccc4 (`runs/record_upsets.md`). The framer's byte path B now takes
+    header bytes a cycle before path A, so one upset of the count stage
+    complements the packet's CRC (DR-76), and the sequencer writes the record
+    words from the voted record with their check bits in registers of their
+    own, so one upset on the way into the store is a corrected bit (DR-77).
+    `framer_record_stage_upset`, `_clear_upset` and `_scrub_upset` pass and
+    have left `UNIT_KNOWN_FAIL`. These cases remain:
+    - An upset of the count stage can still change a packet under a good
+      CRC in the status packet's memory, lost and lane fields, which both
+      paths take in the same cycle, in a channel's empty and lost flags,
+      taken once in the start symbol, and in the status packet's partial
+      flag, which gathers one sample of each channel's.
+    - The flagged and lost counts still pass the engine's single registers
+      and are encoded after them, as before the record read. So does a scrub
+      of a record word in flight when the record moves, at most one a move.
+    - The framer's unit vectors now put the boundary on the grid of 256
+      spectra, which the framer relies on, as the sequencer's boundaries are.
+    - Only the framer and sequencer unit tests, `make lint`, `make fourstate`,
+      `make top-ci`, `make fit` and `make check-tmr` were run on the mend. The
+      whole unit list, the top-level scenarios beyond the first packets of
+      `top_smoke`, the fault campaigns and place and route of the image were
+      not.
+    The lane hand-over in the corner turn's turn was worked through in the
+    same review, skew at the window's edges and lane loss only through
+    `make corner-equiv`, and no fault was shown.
