@@ -1011,9 +1011,11 @@ yet is marked open.
        stage is reloaded in every cycle and reaches a byte either directly
        or two cycles later through the partial flag, so one upset of it
        reaches one path only and the compare complements the packet's CRC.
-       This costs a LUT and the clock enable of path B's byte register,
-       where registering the store's codeword would have cost 8 flip-flops
-       and a decoder moved into the framer. The lost, memory and lane fields
+       It needs no flip-flop, where registering the store's codeword would
+       have taken 8 and a decoder moved into the framer. Out of context the
+       framer grows by 22 LUT4 with the subtraction of DR-77, which replaces
+       its 48-bit add, and reaches 95.06 MHz against 66.67 (88.12 MHz on
+       dba6e86). The lost, memory and lane fields
        of the status packet are taken by both paths in the fourth cycle,
        and the empty and lost flags once a packet in the start symbol, so an
        upset there can still change a packet under a good CRC (interface

@@ -1,0 +1,87 @@
+# Upsets of the framer's record read (DR-76, DR-77)
+
+Since the framer reads the dump record from the sequencer's record store, two
+single registers could send a wrong record under a good CRC. In the framer,
+every header byte of the record passed `record_word`, one register of the
+count stage, which both byte paths take in the same cycle, so an upset there
+made the paths agree on a wrong byte (DR-76). In the sequencer, the record's
+words reached the store through the count engine's `modified` in the clear
+walk and through `fetched`, `decoded_q` and `modified` in every scrub, and
+were encoded after them, so an upset there stored a wrong record with good
+check bits (DR-77).
+
+## Fix
+
+For DR-76 byte path B now keeps the header byte it registered in the third
+cycle of the position, while path A takes the byte in the fourth. The count
+stage is reloaded in every cycle, so one upset reaches one path only and the
+compare complements the packet's CRC. The status packet's flagged and summed
+bytes are taken the same way. Its lost and lane fields are ready only in the
+fourth cycle and the memory field may count in between, so both paths still
+take those bytes there. No flip-flop is added.
+
+For DR-77 every clear, and every scrub of words 24 to 26 of the record's own
+set while the record is valid and no clear walk is pending, writes the word
+from the voted record. The data goes into `modified` and the check bits of
+each 32-bit half into `check_low` and `check_high` in stage 5, and stage 6
+writes the data with the sum of the halves, so an upset of any of them is
+one bit of the codeword. Two earlier forms had failed the sequencer's
+out-of-context target because a 40-bit subtraction, the record's boundary,
+lay between the vote and the encoder. Word 25 now holds the start block and
+the offset in blocks instead, and the framer subtracts them. The boundary
+lies on the grid of 256 spectra, so the framer's 48-bit add of the channel's
+part became a concatenation.
+
+## Runs
+
+`make ooc UNIT=dump_sequencer` and `make ooc UNIT=framer`, seed 1, on dba6e86
+(before) and on 6feccc4's RTL (after):
+
+| Unit | Fmax before | after | Target | LUT4 before | after | CCU2C before | after | TRELLIS_FF before | after |
+|---|---|---|---|---|---|---|---|---|---|
+| `dump_sequencer` | 120.57 MHz | 124.64 MHz | 120 | 4,620 | 4,684 | 378 | 380 | 1,421 | 1,436 |
+| `framer` | 88.12 MHz | 95.06 MHz | 66.67 | 2,001 | 2,023 | 92 | 90 | 699 | 699 |
+
+```
+before  8.29 ns,  6 logic levels: u_reading_set.u_sync.g_copy[0].u_cell.q -> counts_record.0.59$DPRAM_COMB3
+after   8.02 ns, 10 logic levels: u_state.g_copy[2].u_cell.q_TRELLIS_FF_Q_62 -> u_state.g_copy[2].u_cell.q_TRELLIS_FF_Q_60
+```
+
+The first form of the mend registered the whole codeword in stage 5 from the
+engine's one encoder, behind the choice between the record word and the add.
+It reached 100.62 MHz, the worst path running from the state's vote through
+the choice, the adder's carry and five levels of the encoder into the check
+register (12 levels, 9.94 ns). Encoding the record word alone, in two halves
+registered apart, took the encoder off that path. A form that chose the record
+word for the encoder by the low address bits alone reached 126.89 MHz but
+took 74 LUT4 more, so it was not kept.
+
+The unit tests of the framer and the sequencer (`tb_framer*`,
+`tb_sequencer*`), before and after:
+
+| Test | dba6e86 | 6feccc4 |
+|---|---|---|
+| `framer_record_stage_upset` | fails, channel 3's packet carries dump 1 and its CRC checks | passes, that packet's CRC fails, 129 packets exact |
+| `framer_record_clear_upset` | fails, 130 of 130 headers carry dump 1 | passes |
+| `framer_record_scrub_upset` | fails, 130 of 130 headers carry dump 1 | passes |
+| `framer_record_check_upset` (new) | | passes |
+| `framer_record_boundary` (new) | | passes |
+| `framer_record_flagged_upset` (new) | | passes |
+
+With path B's early byte taken out of a copy of the framer,
+`framer_record_flagged_upset` and `framer_record_stage_upset` fail with every
+CRC good. The first run of the changed framer failed `framer_packets`,
+`_count_flips`, `framer_summed_upset`, `_summed_header` and
+`framer_valid_upset` with 131 of 195 packets' start spectra wrong, because
+their vectors put the boundary at any multiple of 16 spectra, which the
+sequencer never gives. The vectors now put it on the grid of 256.
+
+## Not checked
+
+The mend leaves an upset of the count stage able to change a packet under a
+good CRC through the status packet's memory, lost and lane fields, the empty
+and lost flags taken once in the start symbol, and the status packet's
+partial flag. The flagged and lost counts still pass the engine's single
+registers. Only seed 1 was run out of context. The full unit list, the
+top-level scenarios beyond `make top-ci`, the fault campaigns and the place
+and route of the image were not run.
