@@ -656,19 +656,19 @@ module dump_sequencer
   // inverted, so that a record word of zeros reads as the record after
   // configuration, dump 0xFFFFFFFF with every other field zero. Word 25
   // holds the start and the offset, and the framer subtracts them, so that
-  // no carry chain lies in front of the encoder.
+  // no carry chain lies in front of the encoder. The word is chosen by the
+  // low address bits alone, which keeps the address decode off that path.
   logic [63:0] record_word;
 
   always_comb
-    case (s.address[5:1])
-      5'(WORDS):     record_word = {11'h0, record_flags[4:0], record_length, ~record_dump};
-      5'(WORDS + 1): record_word = {11'h0, r.offset[16:4], r.start};
-      5'(WORDS + 2): record_word = {16'h0, record_start_spectrum};
-      default:       record_word = '0;
+    case (s.address[2:1])
+      2'd0:    record_word = {11'h0, record_flags[4:0], record_length, ~record_dump};
+      2'd1:    record_word = {11'h0, r.offset[16:4], r.start};
+      default: record_word = {16'h0, record_start_spectrum};
     endcase
 
-  // Every clear, and every scrub of a record word of the record's own set
-  // once its clear walk has passed, writes the voted record's word. The word
+  // Every clear, and every scrub of the record's own set once its clear
+  // walk has passed, writes a record word from the voted record. The word
   // and its check bits are taken from the vote into separate registers, so
   // that one upset of either is one bit of the codeword, which the read
   // corrects. The check bits are registered as the sums of the word's two
@@ -681,9 +681,9 @@ module dump_sequencer
   // choice off. The word written then gets check bits encoded from its
   // register.
   logic rewrite;
-  assign rewrite = s.kind == K_CLEAR
-                   || (s.kind == K_SCRUB && s.address[5:4] == 2'b11 && s.address[0] == r.dump[0]
-                       && r.valid && !s.clear_todo);
+  assign rewrite = s.address[5:4] == 2'b11
+                   && (s.kind == K_CLEAR
+                       || (s.kind == K_SCRUB && s.address[0] == r.dump[0] && r.valid && !s.clear_todo));
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [71:0] record_low, record_high;
@@ -710,6 +710,7 @@ module dump_sequencer
   end
 
   assign word_next = rewrite ? record_word
+                   : s.kind == K_CLEAR ? '0
                    : {decoded_q[63:32] + operand_q[63:32], decoded_q[31:0] + operand_q[31:0]};
 
   always_ff @(posedge clk) begin

@@ -73,9 +73,12 @@ and the framer's dump record read from the sequencer's record store
 (`runs/area_packed.md`). The record read let one upset of a single
 register of the framer's count stage or the sequencer's count engine send a
 wrong record with a good CRC (DR-76, DR-77), which the triplicated record it
-replaced had masked. Both are mended on 6feccc4 for 79 logic cells and 15
-flip-flops out of context, and the sequencer still meets its out-of-context
-target (`runs/record_upsets.md`, known issue 24). The image now routes, with nextpnr's router1, on
+replaced had masked. Both are mended on 6feccc4, and the sequencer still
+meets its out-of-context target. The packed image has 72,967 logic cells and
+58,259 flip-flops against 73,051 and 58,244 before, and out of context the
+two units grow by 90 logic cells and 15 flip-flops, so the fewer cells of the
+image are synthesis variation (`runs/record_upsets.md`, known issue 24). The
+image now routes, with nextpnr's router1, on
 every seed tried, with no hold violation, but only `clk_ctrl` meets its
 target (`runs/pnr_router1.md`, known issue 1). The long top-level
 simulations of the lane, reload and timebase scenarios last ran on 532eb42

@@ -47,6 +47,25 @@ before  8.29 ns,  6 logic levels: u_reading_set.u_sync.g_copy[0].u_cell.q -> cou
 after   8.02 ns, 10 logic levels: u_state.g_copy[2].u_cell.q_TRELLIS_FF_Q_62 -> u_state.g_copy[2].u_cell.q_TRELLIS_FF_Q_60
 ```
 
+The units' logic cells out of context, with `make fit` of the whole image on
+the same commits, and `make check-tmr` on 6feccc4's synthesis:
+
+| | `dump_sequencer` TRELLIS_COMB | `framer` TRELLIS_COMB | Image TRELLIS_COMB | Image TRELLIS_FF |
+|---|---|---|---|---|
+| dba6e86 | 5,946 | 2,247 | 73,051 | 58,244 |
+| 6feccc4 | 6,018 | 2,265 | 72,967 | 58,259 |
+
+```
+fit: TRELLIS_COMB 72967/83640 (87%)
+fit: TRELLIS_FF 58259/83640 (69%)
+check_tmr: 240 triplicated registers, 720 copies, 7980 flip-flops, all present
+check_tmr: 81 blocks walked in 9 s, 0 share state between copies, modules: none
+```
+
+The two check registers hold 16 bits, and the image gains 15 flip-flops. Its
+84 fewer logic cells are the synthesis's variation, since the two units gain
+90 out of context.
+
 The first form of the mend registered the whole codeword in stage 5 from the
 engine's one encoder, behind the choice between the record word and the add.
 It reached 100.62 MHz, the worst path running from the state's vote through
