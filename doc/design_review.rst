@@ -1022,7 +1022,7 @@ yet is marked open.
        document, dump link).
      - ``framer_record_stage_upset``, failing on c15eda9 and dba6e86 with
        channel 3's packet carrying dump 1 under a good CRC, passing on
-       6feccc4 with that packet's CRC failing and the other 129 packets
+       c3dbf7c with that packet's CRC failing and the other 129 packets
        exact. ``framer_record_path_upset`` flips the same bit in path A's
        own register instead and still passes.
    * - DR-77
@@ -1045,16 +1045,19 @@ yet is marked open.
        halves. One upset of any of them is one bit of the codeword, which the
        read corrects. Word 25 holds the start block and the offset in blocks,
        and the framer subtracts them, so that no carry chain lies in front of
-       the encoder. Out of context the sequencer reaches 124.64 MHz against
-       120 (120.57 MHz on dba6e86) with 64 LUT4 and 15 flip-flops more, and
-       the framer's subtraction replaces its 48-bit add. The words of the
+       the encoder, and the word is chosen by the low address bits alone, so
+       that no address decode does. Out of context the sequencer reaches
+       130.99, 126.77 and 128.27 MHz on seeds 1 to 3 against 120 (120.57,
+       124.67 and 116.85 MHz on dba6e86) with 79 logic cells and 15
+       flip-flops more, and the framer's subtraction replaces its 48-bit
+       add. The words of the
        other set are not read again before they are next written. A scrub in
        flight when the record moves keeps the stored word, since the framer
        may still read that set, so at most one scrub a move still passes the
        single registers.
      - ``framer_record_clear_upset`` and ``framer_record_scrub_upset``,
        failing on c15eda9 and dba6e86 with all 130 headers wrong and no
-       memory 2 event, passing on 6feccc4. ``framer_record_check_upset``
+       memory 2 event, passing on c3dbf7c. ``framer_record_check_upset``
        flips a check bit of the same write and passes, and
        ``framer_record_boundary`` reads out a dump opened at a boundary
        through the new word 25.

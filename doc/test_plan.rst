@@ -1214,7 +1214,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        from the record must have a CRC that fails.
      - upsets, dump record
      - CI
-     - passing on 6feccc4, the hit packet carrying dump 1 with a CRC that
+     - passing on c3dbf7c, the hit packet carrying dump 1 with a CRC that
        fails; failed on c15eda9 and dba6e86 (DR-76), channel 3's packet
        carrying dump 1 with a CRC that checks
    * - ``framer_record_path_upset``
@@ -1230,7 +1230,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        CRC that fails.
      - upsets, dump record
      - CI
-     - passing on 6feccc4's RTL; with byte path B taking the byte in the
+     - passing on c3dbf7c; with byte path B taking the byte in the
        fourth cycle like path A, it fails with every CRC good, and so does
        ``_stage_upset``
    * - ``framer_record_clear_upset``
@@ -1240,7 +1240,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        passes must carry the sequencer's record.
      - upsets, dump record
      - CI
-     - passing on 6feccc4; failed on c15eda9 and dba6e86 (DR-77), all 130
+     - passing on c3dbf7c; failed on c15eda9 and dba6e86 (DR-77), all 130
        headers carrying dump 1 and no record word counted
    * - ``framer_record_check_upset``
      - As ``_clear_upset``, with bit 0 of the low half's check register
@@ -1248,13 +1248,13 @@ The frame store rows are from a clean checkout of commit 73ff895.
        which the scrubs repair before the readout.
      - upsets, dump record
      - CI
-     - passing on 6feccc4
+     - passing on c3dbf7c
    * - ``framer_record_scrub_upset``
      - As ``_clear_upset``, with bit 0 of the corrected word flipped in the
        first scrub of word 24 of set 0 after dump 0 has ended.
      - upsets, dump record
      - CI
-     - passing on 6feccc4; failed on c15eda9 and dba6e86 (DR-77), all 130
+     - passing on c3dbf7c; failed on c15eda9 and dba6e86 (DR-77), all 130
        headers carrying dump 1 and no record word counted
    * - ``framer_record_boundary``
      - The same pair without an upset. Dumps 0 and 1 end and dump 1, which
@@ -1263,7 +1263,7 @@ The frame store rows are from a clean checkout of commit 73ff895.
        header of both passes must carry the sequencer's record.
      - dump record
      - CI
-     - passing on 6feccc4
+     - passing on c3dbf7c
 
 Model tests
 -----------

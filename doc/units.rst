@@ -1755,7 +1755,8 @@ over each 32-bit half, into two check registers of their own, so one upset of
 any of them is one bit of the codeword and the read corrects it. Stage 6
 writes the data with the sum of the two halves. The encoder thus sees neither
 the engine's registers nor a carry chain, which is why word 25 holds the start
-and the offset rather than their difference. A scrub in flight when the record
+and the offset rather than their difference, and the word is chosen by
+address bits 2:1 alone, with no decode of the whole address in its way. A scrub in flight when the record
 moves keeps the stored word, because the framer may still read that set, and
 the choice is made again in stage 6. A move starts a clear walk, which can
 only turn the choice off there, and the word then takes check bits encoded

@@ -73,12 +73,12 @@ and the framer's dump record read from the sequencer's record store
 (`runs/area_packed.md`). The record read let one upset of a single
 register of the framer's count stage or the sequencer's count engine send a
 wrong record with a good CRC (DR-76, DR-77), which the triplicated record it
-replaced had masked. Both are mended on 6feccc4, and the sequencer still
-meets its out-of-context target. The packed image has 72,967 logic cells and
-58,259 flip-flops against 73,051 and 58,244 before, and out of context the
-two units grow by 90 logic cells and 15 flip-flops, so the fewer cells of the
-image are synthesis variation (`runs/record_upsets.md`, known issue 24). The
-image now routes, with nextpnr's router1, on
+replaced had masked. Both are mended on c3dbf7c, and the sequencer meets
+its out-of-context target on seeds 1 to 3, faster than before. The packed
+image has 73,065 logic cells and 58,259 flip-flops against 73,051 and 58,244
+before, while out of context the two units grow by 97 logic cells and 15
+flip-flops, so part of the change is synthesis variation
+(`runs/record_upsets.md`, known issue 24). The image now routes, with nextpnr's router1, on
 every seed tried, with no hold violation, but only `clk_ctrl` meets its
 target (`runs/pnr_router1.md`, known issue 1). The long top-level
 simulations of the lane, reload and timebase scenarios last ran on 532eb42
@@ -92,7 +92,7 @@ this section.
 | Bit-exact reference model and its tests | met | `make model-test`, 185 tests pass on 7b51594 in CI, the dump lengths after a change of M included; the model refuses a reacquisition, so the dumps after one are not compared (known issue 23) |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
-| Unit tests written from the documents | partly | 110 pass on 7b51594 in CI, the acceptance tests of the repairs and of DR-57, DR-58 and DR-66 to DR-74 included, and seven are kept as listed misses (`UNIT_KNOWN_FAIL`): two review tests of the held-count store and `framer_record_upset` (known issue 20), `sram_upset_drain_head` (known issue 6), and `sram_core_landing_split`, `_split_odd` and `_split_queued` (known issue 23); the three record-path upset tests of DR-76 and DR-77 failed on 7b51594 and pass on 6feccc4, where the 29 framer and sequencer tests, three of them new, were run alone and all but the listed `framer_record_upset` pass |
+| Unit tests written from the documents | partly | 110 pass on 7b51594 in CI, the acceptance tests of the repairs and of DR-57, DR-58 and DR-66 to DR-74 included, and seven are kept as listed misses (`UNIT_KNOWN_FAIL`): two review tests of the held-count store and `framer_record_upset` (known issue 20), `sram_upset_drain_head` (known issue 6), and `sram_core_landing_split`, `_split_odd` and `_split_queued` (known issue 23); the three record-path upset tests of DR-76 and DR-77 failed on dba6e86 and pass on c3dbf7c, where the 29 framer and sequencer tests, three of them new, were run alone and all but the listed `framer_record_upset` pass |
 | Top-level testbench bit-exact against the model in CI | partly | `top_smoke` passes with 260 of 260 packets on 87231a1 (125.33 ms in 172 minutes); the repairs' acceptance tests (`make top-repair`): `reacquire_readout` and `reacquire_readout_late` pass with 130 of 130 packets on 87231a1 and on e4b4282 (on e0079a2 they matched in 128 of 130, dump 0's status packets counting the scrub of never-written words), `reacquire_hold_core_reset` (DR-68) on e4b4282, having failed on cb598d5, and `core_reset_short_zero` with 65 of 65 on 87231a1, each having failed on 01d89c2, and `top_reset_core` passes with 195 of 195 on the start-flag branch (569ec64); `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
@@ -459,7 +459,7 @@ change documents only. Rows above that name no commit are from this run.
       may act one block later than the model's rule.
 24. **What the framer's record read leaves open.** The review of the record
     read (`runs/review_interfaces.md`) found two upset escapes, both mended
-    on 6feccc4 (`runs/record_upsets.md`). The framer's byte path B now takes
+    on c3dbf7c (`runs/record_upsets.md`). The framer's byte path B now takes
     header bytes a cycle before path A, so one upset of the count stage
     complements the packet's CRC (DR-76), and the sequencer writes the record
     words from the voted record with their check bits in registers of their

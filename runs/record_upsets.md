@@ -34,51 +34,70 @@ part became a concatenation.
 
 ## Runs
 
-`make ooc UNIT=dump_sequencer` and `make ooc UNIT=framer`, seed 1, on dba6e86
-(before) and on 6feccc4's RTL (after):
+`make ooc UNIT=dump_sequencer` on seeds 1 to 3 and `make ooc UNIT=framer` on
+seed 1, on dba6e86 (before) and on c3dbf7c (after):
 
-| Unit | Fmax before | after | Target | LUT4 before | after | CCU2C before | after | TRELLIS_FF before | after |
-|---|---|---|---|---|---|---|---|---|---|
-| `dump_sequencer` | 120.57 MHz | 124.64 MHz | 120 | 4,620 | 4,684 | 378 | 380 | 1,421 | 1,436 |
-| `framer` | 88.12 MHz | 95.06 MHz | 66.67 | 2,001 | 2,023 | 92 | 90 | 699 | 699 |
-
-```
-before  8.29 ns,  6 logic levels: u_reading_set.u_sync.g_copy[0].u_cell.q -> counts_record.0.59$DPRAM_COMB3
-after   8.02 ns, 10 logic levels: u_state.g_copy[2].u_cell.q_TRELLIS_FF_Q_62 -> u_state.g_copy[2].u_cell.q_TRELLIS_FF_Q_60
-```
-
-The units' logic cells out of context, with `make fit` of the whole image on
-the same commits, and `make check-tmr` on 6feccc4's synthesis:
-
-| | `dump_sequencer` TRELLIS_COMB | `framer` TRELLIS_COMB | Image TRELLIS_COMB | Image TRELLIS_FF |
+| Unit | Seed | Fmax before | after | Target |
 |---|---|---|---|---|
-| dba6e86 | 5,946 | 2,247 | 73,051 | 58,244 |
-| 6feccc4 | 6,018 | 2,265 | 72,967 | 58,259 |
+| `dump_sequencer` | 1 | 120.57 MHz | 130.99 MHz | 120 |
+| `dump_sequencer` | 2 | 124.67 MHz | 126.77 MHz | 120 |
+| `dump_sequencer` | 3 | 116.85 MHz | 128.27 MHz | 120 |
+| `framer` | 1 | 88.12 MHz | 95.06 MHz | 66.67 |
+
+| Unit | LUT4 before | after | CCU2C before | after | TRELLIS_COMB before | after | TRELLIS_FF before | after |
+|---|---|---|---|---|---|---|---|---|
+| `dump_sequencer` | 4,620 | 4,699 | 378 | 378 | 5,946 | 6,025 | 1,421 | 1,436 |
+| `framer` | 2,001 | 2,023 | 92 | 90 | 2,247 | 2,265 | 699 | 699 |
 
 ```
-fit: TRELLIS_COMB 72967/83640 (87%)
+before, seed 1  8.29 ns,  6 logic levels: u_reading_set.u_sync.g_copy[0].u_cell.q -> counts_record.0.59$DPRAM_COMB3
+before, seed 3  8.56 ns,  7 logic levels: u_state.g_copy[1].u_cell.q_TRELLIS_FF_Q_132 -> counts_record.0.20$DPRAM_COMB3
+after, seed 1   7.63 ns, 11 logic levels: u_state.g_copy[1].u_cell.q_TRELLIS_FF_Q_107 -> u_state.g_copy[2].u_cell.q_TRELLIS_FF_Q_71
+after, seed 3   7.80 ns, 13 logic levels: u_state.g_copy[0].u_cell.q_TRELLIS_FF_Q_105 -> u_state.g_copy[2].u_cell.q_TRELLIS_FF_Q_71
+```
+
+The sequencer's worst path after the mend is the state's own next-state path
+on every seed, and no path of the record words is among them.
+
+`make fit` of the whole image, and `make check-tmr` on c3dbf7c's synthesis:
+
+| Image | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|
+| dba6e86 | 73,051 | 58,244 |
+| 6feccc4 (second form below) | 72,967 | 58,259 |
+| c3dbf7c | 73,065 | 58,259 |
+
+```
+fit: TRELLIS_COMB 73065/83640 (87%)
 fit: TRELLIS_FF 58259/83640 (69%)
 check_tmr: 240 triplicated registers, 720 copies, 7980 flip-flops, all present
-check_tmr: 81 blocks walked in 9 s, 0 share state between copies, modules: none
+check_tmr: 81 blocks walked in 10 s, 0 share state between copies, modules: none
 ```
 
-The two check registers hold 16 bits, and the image gains 15 flip-flops. Its
-84 fewer logic cells are the synthesis's variation, since the two units gain
-90 out of context.
+The two check registers hold 16 bits, and the image gains 15 flip-flops. Out
+of context the two units gain 97 logic cells, and the image 14, so much of
+the difference is the synthesis's variation, as the second form's 84 fewer
+cells show.
 
-The first form of the mend registered the whole codeword in stage 5 from the
-engine's one encoder, behind the choice between the record word and the add.
-It reached 100.62 MHz, the worst path running from the state's vote through
-the choice, the adder's carry and five levels of the encoder into the check
-register (12 levels, 9.94 ns). Encoding the record word alone, in two halves
-registered apart, took the encoder off that path. A form that chose the record
-word for the encoder by the low address bits alone reached 126.89 MHz but
-took 74 LUT4 more, so it was not kept.
+Three forms came before the one kept. The first registered the whole
+codeword in stage 5 from the engine's one encoder, behind the choice between
+the record word and the add. It reached 100.62 MHz on seed 1, the worst path
+running from the state's vote through the choice, the adder's carry and five
+levels of the encoder into the check register (12 levels, 9.94 ns). The
+second encoded the record word alone in two halves registered apart
+(6feccc4). It met seed 1 at 124.64 MHz but missed seeds 2 and 3 at 119.33
+and 106.64 MHz, the worst path running from the state's vote through the
+decode of the word address and the word's choice into `check_low` (9 levels,
+9.38 ns on seed 3). A third chose a second copy of the record word by address
+bits 2:1 for the encoder alone and reached 126.89 MHz on seed 1, but took 74
+LUT4 more. The form kept chooses the one record word by address bits 2:1 for
+both the data and the encoder, and a clear of a count word writes zeros in
+the add's place, for 15 LUT4 more than the second form.
 
 The unit tests of the framer and the sequencer (`tb_framer*`,
 `tb_sequencer*`), before and after:
 
-| Test | dba6e86 | 6feccc4 |
+| Test | dba6e86 | c3dbf7c |
 |---|---|---|
 | `framer_record_stage_upset` | fails, channel 3's packet carries dump 1 and its CRC checks | passes, that packet's CRC fails, 129 packets exact |
 | `framer_record_clear_upset` | fails, 130 of 130 headers carry dump 1 | passes |
@@ -86,6 +105,8 @@ The unit tests of the framer and the sequencer (`tb_framer*`,
 | `framer_record_check_upset` (new) | | passes |
 | `framer_record_boundary` (new) | | passes |
 | `framer_record_flagged_upset` (new) | | passes |
+| 22 other `framer_*` and `sequencer_*` tests | not run here | pass |
+| `framer_record_upset` (listed, known issue 20) | fails, no corrected word counted | fails the same way |
 
 With path B's early byte taken out of a copy of the framer,
 `framer_record_flagged_upset` and `framer_record_stage_upset` fail with every
@@ -94,6 +115,8 @@ CRC good. The first run of the changed framer failed `framer_packets`,
 `framer_valid_upset` with 131 of 195 packets' start spectra wrong, because
 their vectors put the boundary at any multiple of 16 spectra, which the
 sequencer never gives. The vectors now put it on the grid of 256.
+
+`make lint`, `make fourstate` and `make top-ci` pass. TOP_RUN
 
 ## Not checked
 
