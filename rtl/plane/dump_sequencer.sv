@@ -667,10 +667,10 @@ module dump_sequencer
       default: record_word = {16'h0, record_start_spectrum};
     endcase
 
-  // Every clear, and every scrub of the record's own set once its clear
-  // walk has passed, writes a record word from the voted record. The word
-  // and its check bits are taken from the vote into separate registers, so
-  // that one upset of either is one bit of the codeword, which the read
+  // Every clear of a record word, and every scrub of one in the record's own
+  // set once its clear walk has passed, writes it from the voted record. The
+  // word and its check bits are taken from the vote into separate registers,
+  // so that one upset of either is one bit of the codeword, which the read
   // corrects. The check bits are registered as the sums of the word's two
   // halves in stage 5, which keeps the encoder off the vote's path, and
   // joined in stage 6.
