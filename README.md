@@ -477,10 +477,11 @@ change documents only. Rows above that name no commit are from this run.
     - The framer's unit vectors now put the boundary on the grid of 256
       spectra, which the framer relies on, as the sequencer's boundaries are.
     - Only the framer and sequencer unit tests, `make lint`, `make fourstate`,
-      `make top-ci`, `make fit` and `make check-tmr` were run on the mend. The
-      whole unit list, the top-level scenarios beyond the first packets of
-      `top_smoke`, the fault campaigns and place and route of the image were
-      not.
+      `make top-ci`, `make fit` and `make check-tmr` were run on the mend,
+      and the first 66 packets of `top_smoke`, dump 0's status packet among
+      them, on its second form (6feccc4), whose framer and record words are
+      the same. The whole unit list, the rest of the top-level scenarios,
+      the fault campaigns and place and route of the image were not.
     The lane hand-over in the corner turn's turn was worked through in the
     same review, skew at the window's edges and lane loss only through
     `make corner-equiv`, and no fault was shown.

@@ -116,7 +116,17 @@ CRC good. The first run of the changed framer failed `framer_packets`,
 their vectors put the boundary at any multiple of 16 spectra, which the
 sequencer never gives. The vectors now put it on the grid of 256.
 
-`make lint`, `make fourstate` and `make top-ci` pass. TOP_RUN
+`make lint`, `make fourstate` and `make top-ci` pass on c3dbf7c, the last with
+the first 2 packets of `top_smoke` equal to the model's. On 6feccc4's RTL,
+whose framer and record words are the same, the first 66 packets of
+`top_smoke` were compared (`make top-first-top_smoke TOP_CI_PACKETS=66`),
+which takes in dump 0's status packet, the one packet of that dump whose
+header takes the boundary from word 25:
+
+```
+top_smoke: 34.76 ms simulated in 44.4 min, 0.78 ms a minute
+  check: 66 packets compared of 66 expected and 66 received, 0 differ
+```
 
 ## Not checked
 
@@ -124,6 +134,8 @@ The mend leaves an upset of the count stage able to change a packet under a
 good CRC through the status packet's memory, lost and lane fields, the empty
 and lost flags taken once in the start symbol, and the status packet's
 partial flag. The flagged and lost counts still pass the engine's single
-registers. Only seed 1 was run out of context. The full unit list, the
-top-level scenarios beyond `make top-ci`, the fault campaigns and the place
-and route of the image were not run.
+registers, and so does a scrub of a record word in flight when the record
+moves, at most one a move. The framer was run out of context on seed 1 only.
+The full unit list, the top-level scenarios beyond the packets named above,
+the fault campaigns, whose plans name neither the engine's single registers
+nor the new check registers, and the place and route of the image were not run.
