@@ -474,8 +474,9 @@ change documents only. Rows above that name no commit are from this run.
     - The flagged and lost counts still pass the engine's single registers
       and are encoded after them, as before the record read. So does a scrub
       of a record word in flight when the record moves, at most one a move.
-    - The framer's unit vectors now put the boundary on the grid of 256
-      spectra, which the framer relies on, as the sequencer's boundaries are.
+    - The framer now relies on the boundary lying on the grid of 256
+      spectra, as the sequencer's always does, and its unit vectors were
+      moved onto that grid.
     - Only the framer and sequencer unit tests, `make lint`, `make fourstate`,
       `make top-ci`, `make fit` and `make check-tmr` were run on the mend,
       and the first 66 packets of `top_smoke`, dump 0's status packet among
