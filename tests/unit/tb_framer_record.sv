@@ -1,6 +1,7 @@
 // Framer with the dump sequencer's record port and store: one record word upset in the set being read out, a core
-// reset during the readout, a readout of a record that is not valid, or an upset of the framer's registered record word
-// or of the sequencer's word on its way into the store
+// reset during the readout, a readout of a record that is not valid or of a dump opened at a boundary, or an upset of
+// the framer's registered record word in a header or status byte or of the sequencer's word or check bits on their
+// way into the store
 module tb_framer_record;
 
   import xcorr_pkg::*;
@@ -162,9 +163,9 @@ module tb_framer_record;
   bit          in_packet = 1'b0;
   int          packet_bytes = 0, headers_checked = 0;
 
-  bit stage_upset = 1'b0;
+  bit stage_upset = 1'b0, flagged_upset = 1'b0;
   bit header_wrong = 1'b0;
-  int wrong_good_crc = 0, wrong_bad_crc = 0, bad_crc = 0;
+  int wrong_good_crc = 0, wrong_bad_crc = 0, bad_crc = 0, bad_status = 0;
 
   task automatic check_header();
     logic [31:0] dump;
@@ -211,6 +212,7 @@ module tb_framer_record;
             last_bytes[(packet_bytes - 3) % 4], last_bytes[(packet_bytes - 4) % 4]};
     if (sent != ~packet_crc) begin
       bad_crc++;
+      if (header[0] == 8'h02) bad_status++;
       if (header_wrong) wrong_bad_crc++;
     end else if (header_wrong) begin
       wrong_good_crc++;
@@ -272,9 +274,10 @@ module tb_framer_record;
                          .uncorrectable(stored_uncorrectable));
 
   // +clear_upset: bit 0 of the engine's word on its way into both copies, in the cycle that writes word 24 of set 0
-  // in the clear walk, so dump 0's record is stored with good check bits and dump number 1. +scrub_upset: bit 0 of
-  // the corrected word in a later scrub of the same word, once dump 0's record is in place.
-  bit clear_upset = 1'b0, scrub_upset = 1'b0, scrub_armed = 1'b0, engine_upset_done = 1'b0;
+  // in the clear walk, so dump 0's record is stored with dump number 1 unless the check bits come from elsewhere.
+  // +check_upset: check bit 0 of the same write instead. +scrub_upset: bit 0 of the corrected word in a later scrub
+  // of the same word, once dump 0's record is in place.
+  bit clear_upset = 1'b0, check_upset = 1'b0, scrub_upset = 1'b0, scrub_armed = 1'b0, engine_upset_done = 1'b0;
 
   always @(negedge clk)
     if (clear_upset && !engine_upset_done && u_sequencer.s.stage == 3'd6 && u_sequencer.s.kind == 2'd1
@@ -282,6 +285,11 @@ module tb_framer_record;
       u_sequencer.modified[0] = !u_sequencer.modified[0];
       engine_upset_done = 1'b1;
       $display("bit 0 of the sequencer's word for word 24 of set 0 flipped at %0.3f us", $realtime / 1000.0);
+    end else if (check_upset && !engine_upset_done && u_sequencer.s.stage == 3'd6 && u_sequencer.s.kind == 2'd1
+                 && u_sequencer.s.address == {5'd24, 1'b0}) begin
+      u_sequencer.check_low[0] = !u_sequencer.check_low[0];
+      engine_upset_done = 1'b1;
+      $display("check bit 0 of the sequencer's word for word 24 of set 0 flipped at %0.3f us", $realtime / 1000.0);
     end else if (scrub_armed && !engine_upset_done && u_sequencer.s.stage == 3'd5 && u_sequencer.s.kind == 2'd0
                  && u_sequencer.s.address == {5'd24, 1'b0}) begin
       u_sequencer.decoded_q[0] = !u_sequencer.decoded_q[0];
@@ -291,19 +299,25 @@ module tb_framer_record;
     end
 
   initial begin
-    bit upset, core_reset, invalid;
+    bit upset, core_reset, invalid, boundary;
     int waited, passes_wanted;
     string name;
     core_reset = $test$plusargs("core_reset");
     invalid = $test$plusargs("invalid");
-    stage_upset = $test$plusargs("stage_upset") || $test$plusargs("path_upset");
+    boundary = $test$plusargs("boundary");
+    flagged_upset = $test$plusargs("flagged_upset");
+    stage_upset = $test$plusargs("stage_upset") || $test$plusargs("path_upset") || flagged_upset;
     clear_upset = $test$plusargs("clear_upset");
+    check_upset = $test$plusargs("check_upset");
     scrub_upset = $test$plusargs("scrub_upset");
-    upset = !$test$plusargs("no_upset") && !core_reset && !invalid && !stage_upset && !clear_upset && !scrub_upset;
+    upset = !$test$plusargs("no_upset") && !core_reset && !invalid && !boundary && !stage_upset && !clear_upset
+            && !check_upset && !scrub_upset;
     name = core_reset ? "framer_record_core_reset" : invalid ? "framer_record_invalid"
-         : clear_upset ? "framer_record_clear_upset" : scrub_upset ? "framer_record_scrub_upset"
+         : boundary ? "framer_record_boundary"
+         : clear_upset ? "framer_record_clear_upset" : check_upset ? "framer_record_check_upset"
+         : scrub_upset ? "framer_record_scrub_upset"
          : $test$plusargs("path_upset") ? "framer_record_path_upset"
-         : stage_upset ? "framer_record_stage_upset"
+         : flagged_upset ? "framer_record_flagged_upset" : stage_upset ? "framer_record_stage_upset"
          : $test$plusargs("upset_at_use") ? "framer_record_upset_use" : "framer_record_upset";
 
     repeat (4) @(negedge clk);
@@ -311,8 +325,9 @@ module tb_framer_record;
     rst_link_n = '1;
     first_dump();
     // with +invalid dump 1 ends as well, so that both sets hold a dump's
-    // record, whichever the record that is not valid names
-    if (invalid) first_dump(32'd1);
+    // record, whichever the record that is not valid names, and with
+    // +boundary dump 1, opened at a boundary, is the one read out
+    if (invalid || boundary) first_dump(32'd1);
     scrub_armed = scrub_upset;
 
     // the engine scrubs the whole memory before the readout
@@ -338,6 +353,7 @@ module tb_framer_record;
     want_length = record_length;
     want_flags = record_flags;
     want_from_start = record_from_start;
+    if (boundary && record_from_start) fail("dump 1 is marked as opened by the start");
     passes_wanted = int'(record_passes == 2'd2) + 1;
     counting = 1;
     dump_ready_toggle = 2'b11;
@@ -361,14 +377,19 @@ module tb_framer_record;
       core_reset_in_readout();
     end else if (stage_upset) begin
       // +stage_upset: bit 0 of the registered record word flipped in the fourth cycle of byte 5 of channel 3's
-      // header in pass 0, the cycle in which both byte paths take the byte, which is bit 0 of the dump number
+      // header in pass 0, the cycle in which both byte paths take the byte, which is bit 0 of the dump number.
+      // +flagged_upset: the same bit in the fourth cycle of byte 3 of the status packet's flagged field in pass
+      // 0, which is bit 0 of antenna 0's flagged parts.
       waited = 0;
-      while (!(u_framer.s.phase == 3'd2 && !u_framer.s.status && u_framer.s.channel == 6'd3
-               && u_framer.s.index == 13'd5 && u_framer.s.tick == 3'd4) && waited < 4_000_000) begin
+      while (!((flagged_upset ? u_framer.s.phase == 3'd3 && u_framer.s.status && u_framer.s.field == 3'd0
+                                && u_framer.s.channel == 6'd0 && u_framer.s.index == 13'd3 && !u_framer.s.pass
+                              : u_framer.s.phase == 3'd2 && !u_framer.s.status && u_framer.s.channel == 6'd3
+                                && u_framer.s.index == 13'd5)
+               && u_framer.s.tick == 3'd4) && waited < 4_000_000) begin
         @(negedge clk_ctrl);
         waited++;
       end
-      if (waited == 4_000_000) fail("the framer never reached byte 5 of channel 3's header");
+      if (waited == 4_000_000) fail("the framer never reached the byte to upset");
       // +path_upset: the same byte's bit 0 in the first byte path's own register a cycle later, which the
       // paths' compare must catch
       if ($test$plusargs("path_upset")) begin
@@ -405,7 +426,11 @@ module tb_framer_record;
     if (stage_upset)
       $display("%0d packets with a CRC that fails, %0d with a wrong header and a failing CRC, %0d with a wrong header and a CRC that checks",
                bad_crc, wrong_bad_crc, wrong_good_crc);
-    if (stage_upset && bad_crc != wrong_bad_crc) fail("a packet with the record's header has a CRC that fails");
+    if (flagged_upset && (bad_crc != 1 || bad_status != 1))
+      fail($sformatf("%0d packets with a CRC that fails, %0d of them status packets, expected the one status packet hit",
+                     bad_crc, bad_status));
+    else if (stage_upset && !flagged_upset && bad_crc != wrong_bad_crc)
+      fail("a packet with the record's header has a CRC that fails");
     if (!invalid) begin
       if (corrected_uses[0] + corrected_uses[1] != int'(upset))
         fail($sformatf("%0d corrected record words counted for %0d upset", corrected_uses[0] + corrected_uses[1],
