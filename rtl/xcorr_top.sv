@@ -487,19 +487,40 @@ module xcorr_top
   event_counter #(.N(4)) u_lane_uncorrectable (
     .clk(clk_core), .events(lane_uncorrectable), .count_gray(source_uncorrectable_gray[0])
   );
+
+  // The decoder flags of the corner turn, array, plane and sequencer come
+  // from all over the die, so we register them twice on the way to their
+  // counters, which lag by two cycles. The stages are single, like the
+  // counters.
+  logic [1:0][15:0] corner_corrected_stage, corner_uncorrectable_stage;
+  logic [1:0][12:0] plane_corrected_stage, plane_uncorrectable_stage;
+
+  initial begin
+    corner_corrected_stage = '0;
+    corner_uncorrectable_stage = '0;
+    plane_corrected_stage = '0;
+    plane_uncorrectable_stage = '0;
+  end
+
+  always_ff @(posedge clk_core) begin
+    corner_corrected_stage <= {corner_corrected_stage[0], corner_corrected};
+    corner_uncorrectable_stage <= {corner_uncorrectable_stage[0], corner_uncorrectable};
+    plane_corrected_stage <= {plane_corrected_stage[0], array_corrected, counts_corrected, plane_corrected};
+    plane_uncorrectable_stage <= {plane_uncorrectable_stage[0], array_uncorrectable, counts_uncorrectable,
+                                  plane_uncorrectable};
+  end
+
   event_counter #(.N(16)) u_corner_corrected (
-    .clk(clk_core), .events(corner_corrected), .count_gray(source_corrected_gray[1])
+    .clk(clk_core), .events(corner_corrected_stage[1]), .count_gray(source_corrected_gray[1])
   );
   event_counter #(.N(16)) u_corner_uncorrectable (
-    .clk(clk_core), .events(corner_uncorrectable), .count_gray(source_uncorrectable_gray[1])
+    .clk(clk_core), .events(corner_uncorrectable_stage[1]), .count_gray(source_uncorrectable_gray[1])
   );
   event_counter #(.N(13)) u_plane_corrected (
-    .clk(clk_core), .events({array_corrected, counts_corrected, plane_corrected}),
-    .count_gray(source_corrected_gray[2])
+    .clk(clk_core), .events(plane_corrected_stage[1]), .count_gray(source_corrected_gray[2])
   );
   event_counter #(.N(13)) u_plane_uncorrectable (
-    .clk(clk_core), .events({array_uncorrectable, counts_uncorrectable, plane_uncorrectable}),
-    .count_gray(source_uncorrectable_gray[2])
+    .clk(clk_core), .events(plane_uncorrectable_stage[1]), .count_gray(source_uncorrectable_gray[2])
   );
   for (genvar k = 0; k < 2; k++) begin : g_sram_count
     event_counter u_corrected (
