@@ -113,6 +113,51 @@ module plane
     );
   end
 
+  // Sequencer outputs, registered where they arrive. They change only in
+  // the first 60 or so cycles after a block start, and the first short
+  // integration of a block finishes about 215 cycles after it, so the lag of
+  // a cycle never meets a finish. These registers are datapath like the
+  // finish stages they feed, except the epoch start, which clears every
+  // mark and is triplicated.
+  logic              epoch_begin_copy [3], epoch_begun_copy [3];
+  logic              epoch_begun;
+
+  assign epoch_begin_copy = '{epoch_begin, epoch_begin, epoch_begin};
+
+  tmr_reg #(.W(1)) u_epoch_begun (.clk, .rst_n, .d(epoch_begin_copy), .v(epoch_begun_copy));
+  tmr_vote #(.W(1)) u_epoch_begun_vote (
+    .a(epoch_begun_copy[0]), .b(epoch_begun_copy[1]), .c(epoch_begun_copy[2]), .y(epoch_begun)
+  );
+
+  logic              open_now, open_before, from_start_now, from_start_before;
+  logic [NEAR_W-1:0] start_now, start_before, end_now, end_before;
+
+  always_ff @(posedge clk) begin
+    open_now <= dump_open_now;
+    open_before <= dump_open_before;
+    from_start_now <= dump_from_start_now;
+    from_start_before <= dump_from_start_before;
+    start_now <= dump_start_now[NEAR_W-1:0];
+    start_before <= dump_start_before[NEAR_W-1:0];
+    end_now <= dump_end_now[NEAR_W-1:0];
+    end_before <= dump_end_before[NEAR_W-1:0];
+  end
+
+  // Queued short integrations keep the low two bits of their dump, which is
+  // the one integrating or one of the three before it. A header takes the
+  // high bits of the dump integrating, less one when its low bits are above
+  // those of the dump integrating. These registers are datapath: an upset
+  // spoils the dump field of a header, whose buffer bit comes from the lane's
+  // own state.
+  logic [1:0]  dump_low;
+  logic [13:0] dump_high, dump_high_before;
+
+  always_ff @(posedge clk) begin
+    dump_low <= dump_now[1:0];
+    dump_high <= dump_now[15:2];
+    dump_high_before <= dump_now[15:2] - 14'd1;
+  end
+
   // finished short integrations: grid number of the first block, then its dump
   logic             finish1_valid;
   logic [2:0]       finish1_rows;
@@ -164,7 +209,7 @@ module plane
 
   always_ff @(posedge clk or negedge rst_n_voted)
     if (!rst_n_voted) fresh <= '1;
-    else if (epoch_begin) fresh <= '1;
+    else if (epoch_begun) fresh <= '1;
     else if (finish1_valid) fresh[finish1_chan] <= 1'b0;
 
   // The rows run in step, so one write port per mark serves all three, taking
@@ -204,13 +249,12 @@ module plane
   logic last_now, last_before;
   logic [NEAR_W-1:0] finish2_next;
 
-  assign finish2_next = finish2_grid + NEAR_W'(1);
-  assign in_now = dump_open_now && at_or_after(finish2_grid, dump_start_now[NEAR_W-1:0]);
-  assign in_before = dump_open_before && at_or_after(finish2_grid, dump_start_before[NEAR_W-1:0]);
-  assign last_now = at_or_after(finish2_next, dump_end_now[NEAR_W-1:0]);
-  assign last_before = at_or_after(finish2_next, dump_end_before[NEAR_W-1:0]);
-  assign fresh_now = dump_open_now && dump_from_start_now;
-  assign fresh_before = dump_open_before && dump_from_start_before;
+  assign in_now = open_now && at_or_after(finish2_grid, start_now);
+  assign in_before = open_before && at_or_after(finish2_grid, start_before);
+  assign last_now = at_or_after(finish2_next, end_now);
+  assign last_before = at_or_after(finish2_next, end_before);
+  assign fresh_now = open_now && from_start_now;
+  assign fresh_before = open_before && from_start_before;
 
   always_ff @(posedge clk) begin
     finish1_rows <= finish_rows;
@@ -220,6 +264,7 @@ module plane
     finish2_chan <= finish1_chan;
     finish2_fresh <= fresh[finish1_chan];
     finish2_grid <= finish1_grid;
+    finish2_next <= finish1_grid + NEAR_W'(1);
     finish3_rows <= finish2_rows;
     finish3_chan <= finish2_chan;
     finish3_now <= finish2_fresh ? fresh_now : in_now;
@@ -227,13 +272,13 @@ module plane
       finish3_in_dump <= fresh_now || fresh_before;
       finish3_first <= 1'b1;
       finish3_last <= fresh_now ? last_now : last_before;
-      finish3_dump <= fresh_now ? dump_now[1:0] : dump_now[1:0] - 2'd1;
+      finish3_dump <= fresh_now ? dump_low : dump_low - 2'd1;
     end else begin
       finish3_in_dump <= in_now || in_before;
-      finish3_first <= in_now ? finish2_grid == dump_start_now[NEAR_W-1:0] && !dump_from_start_now
-                              : finish2_grid == dump_start_before[NEAR_W-1:0] && !dump_from_start_before;
+      finish3_first <= in_now ? finish2_grid == start_now && !from_start_now
+                              : finish2_grid == start_before && !from_start_before;
       finish3_last <= in_now ? last_now : last_before;
-      finish3_dump <= in_now ? dump_now[1:0] : dump_now[1:0] - 2'd1;
+      finish3_dump <= in_now ? dump_low : dump_low - 2'd1;
     end
   end
 
@@ -265,21 +310,6 @@ module plane
   always_ff @(posedge clk)
     deadline_chan <= load_pick;
 
-  // Queued short integrations keep the low two bits of their dump, which is
-  // the one integrating or one of the three before it. A header takes the
-  // high bits of the dump integrating, less one when its low bits are above
-  // those of the dump integrating. These registers are datapath: an upset
-  // spoils the dump field of a header, whose buffer bit comes from the lane's
-  // own state.
-  logic [1:0]  dump_low;
-  logic [13:0] dump_high, dump_high_before;
-
-  always_ff @(posedge clk) begin
-    dump_low <= dump_now[1:0];
-    dump_high <= dump_now[15:2];
-    dump_high_before <= dump_now[15:2] - 14'd1;
-  end
-
   // Channels with a header in the dump integrating. A restart keeps them for
   // the dump it ends, whose lanes then close every channel when the
   // sequencer opens the next dump, and a channel without one closes with
@@ -296,9 +326,9 @@ module plane
     if (!rst_n_voted) begin
       headed <= '0;
       headed_closing <= '0;
-    end else if (epoch_begin) begin
+    end else if (epoch_begun) begin
       headed <= '0;
-      if (dump_open_now) headed_closing <= headed;
+      if (open_now) headed_closing <= headed;
     end else begin
       if (dump_now[1:0] != dump_low) headed <= '0;
       if (finish3_valid && finish3_now) headed[finish3_chan] <= 1'b1;
