@@ -23,6 +23,8 @@ module drain_lane
   input  logic [1:0]  finish_dump,
   input  logic        finish_bad,
   input  logic        finish_started,
+  // channel of the finish in the next cycle, whether valid or not
+  input  logic [5:0]  finish_next_chan,
 
   // first update of a channel's next short integration
   input  logic        deadline_valid,
@@ -110,6 +112,7 @@ module drain_lane
     logic [1:0]  header_settled;
     logic [5:0]  done_chan;
     logic [2:0]  done_rows;
+    logic        done_next;
     logic        loss_valid;
     logic [5:0]  loss_chan;
     logic        loss_parity;
@@ -351,7 +354,7 @@ module drain_lane
     push = 1'b0;
     pushed = '0;
     if (finish_valid && mine(finish_chan)) begin
-      if (finish_chan == x.done_chan) n.done_rows = x.done_rows | finish_rows;
+      if (x.done_next) n.done_rows = x.done_rows | finish_rows;
       else begin
         n.done_chan = finish_chan;
         n.done_rows = finish_rows;
@@ -370,6 +373,9 @@ module drain_lane
         end
       end
     end
+
+    // The finish's compare with the channel done, taken a cycle ahead
+    n.done_next = finish_next_chan == n.done_chan;
 
     // A dump that a restart ended has no short integration marked last, so
     // each channel of the lane gets a header alone with last and lost set.

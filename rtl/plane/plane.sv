@@ -405,6 +405,7 @@ module plane
       .finish_dump(finish3_dump),
       .finish_bad(finish3_bad),
       .finish_started(finish3_started),
+      .finish_next_chan(finish2_chan),
       .deadline_valid,
       .deadline_chan,
       .close_start,
@@ -611,9 +612,13 @@ module plane
     sum_uncorrectable <= data_uncorrectable;
   end
 
-  // arrive, stage 7
-  always_comb
-    for (int l = 0; l < 2; l++) arrive[l] = valid_path[7] && tag_stage7.lane == 1'(l);
+  // arrive, stage 7, registered from stage 6 for the lanes' state
+  always_ff @(posedge clk or negedge rst_n_voted)
+    if (!rst_n_voted) begin
+      for (int l = 0; l < 2; l++) arrive[l] <= 1'b0;
+    end else begin
+      for (int l = 0; l < 2; l++) arrive[l] <= valid_path[6] && tag_stage6.lane == 1'(l);
+    end
 
   assign arrive_uncorrectable = sum_uncorrectable;
 

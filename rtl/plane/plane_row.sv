@@ -135,11 +135,15 @@ module plane_row
     for (int s = 2; s <= 8; s++) sums[s] <= sums[s - 1];
   end
 
-  // a load ignores the old word, so it leaves the read port to the drain
-  always_comb begin
-    busy_next = '0;
-    if (valid[1] && !meta_stage1.load) busy_next[meta_stage1.group] = 1'b1;
-  end
+  // A load ignores the old word, so it leaves the read port to the drain. The
+  // flags of stage 1 are registered from stage 0, because the drain's
+  // arbitration that takes them sits far from the row.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) busy_next <= '0;
+    else begin
+      busy_next <= '0;
+      if (valid0 && !meta0.load) busy_next[meta0.group] <= 1'b1;
+    end
 
   // memory groups, read at the end of stage 2
   logic        write_enable;

@@ -9,7 +9,7 @@ module tb_drain_compare;
   logic [2:0] rst_n = '0;
   logic       finish_valid = 1'b0;
   logic [2:0] finish_rows = '0;
-  logic [5:0] finish_chan = '0;
+  logic [5:0] finish_chan = '0, finish_next_chan = '0;
   logic       finish_in_dump = 1'b0, finish_first = 1'b0, finish_last = 1'b0;
   logic [1:0] finish_dump = '0;
   logic       finish_bad = 1'b0, finish_started = 1'b0;
@@ -64,7 +64,7 @@ module tb_drain_compare;
 
   drain_lane #(.LANE(0)) u_new (
     .clk, .rst_n, .finish_valid, .finish_rows, .finish_chan, .finish_in_dump, .finish_first, .finish_last,
-    .finish_dump, .finish_bad, .finish_started, .deadline_valid, .deadline_chan,
+    .finish_dump, .finish_bad, .finish_started, .finish_next_chan, .deadline_valid, .deadline_chan,
     .dump_low(2'd1), .dump_high(14'd5), .dump_high_before(14'd4),
     .request_valid(out_b.request_valid), .request_row(out_b.request_row), .request_group(out_b.request_group),
     .request_address(out_b.request_address), .request_half(out_b.request_half),
@@ -98,7 +98,8 @@ module tb_drain_compare;
     in_flight <= {in_flight[5:0], grant_a};
     finish_valid <= $urandom_range(999) < 4;
     finish_rows <= 3'($urandom_range(1, 7));
-    finish_chan <= {1'b0, 1'b0, 4'($urandom)} | ($urandom_range(9) == 0 ? 6'd16 : 6'd0);
+    finish_next_chan <= {1'b0, 1'b0, 4'($urandom)} | ($urandom_range(9) == 0 ? 6'd16 : 6'd0);
+    finish_chan <= finish_next_chan;
     finish_in_dump <= $urandom_range(9) != 0;
     finish_first <= $urandom_range(3) == 0;
     finish_last <= $urandom_range(3) == 0;

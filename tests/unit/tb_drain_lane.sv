@@ -16,6 +16,7 @@ module tb_drain_lane;
   logic       finish_last = 1'b0;
   logic [1:0] finish_dump = '0;
   logic       finish_started = 1'b0;
+  logic [5:0] finish_next_chan = '0;
 
   logic        header_write;
   logic [63:0] header_data;
@@ -34,7 +35,7 @@ module tb_drain_lane;
   drain_lane #(.LANE(0)) u_dut (
     .clk, .rst_n,
     .finish_valid, .finish_rows(3'b111), .finish_chan, .finish_in_dump, .finish_first, .finish_last,
-    .finish_dump, .finish_bad(1'b0), .finish_started,
+    .finish_dump, .finish_bad(1'b0), .finish_started, .finish_next_chan,
     .deadline_valid(1'b0), .deadline_chan(6'd0), .close_start(1'b0), .close_last(1'b1), .close_first(32'h0),
     .dump_low(2'd1), .dump_high(14'd0), .dump_high_before(14'd0),
     .request_valid, .request_row, .request_group, .request_address, .request_half, .request_product,
@@ -67,6 +68,8 @@ module tb_drain_lane;
 
   // one finished short integration of a channel of lane 0, never started
   task automatic finish(logic [5:0] chan, logic first, logic last);
+    @(negedge clk);
+    finish_next_chan = chan;
     @(negedge clk);
     finish_valid = 1'b1;
     finish_chan = chan;
