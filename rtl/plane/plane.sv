@@ -378,8 +378,10 @@ module plane
   logic [7:0]  head_syndrome;
   logic [63:0] head_flip;
   logic [63:0] head_data;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic        head_corrected;
   logic        head_uncorrectable;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign head_syndrome = held_inner[favour] ^ held_outer[favour];
 
@@ -391,6 +393,25 @@ module plane
   );
 
   assign head_data = held[favour] ^ head_flip;
+
+  // The output word's flags go to the counts a cycle later, decoded again
+  // from the registered syndrome, so that the decoder's depth stays out of
+  // the path to the counters.
+  logic [7:0] head_count_syndrome;
+  logic [1:0] head_count_load;
+  logic       head_count_corrected, head_count_uncorrectable;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] head_count_flip;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) head_count_syndrome <= head_syndrome;
+
+  secded72_dec u_head_count (
+    .code({head_count_syndrome, 64'h0}),
+    .data(head_count_flip),
+    .corrected(head_count_corrected),
+    .uncorrectable(head_count_uncorrectable)
+  );
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     drain_lane #(.LANE(l)) u_lane (
@@ -498,11 +519,13 @@ module plane
 
     always_ff @(posedge clk or negedge rst_n_voted)
       if (!rst_n_voted) begin
+        head_count_load[l] <= 1'b0;
         corrected[4 + l] <= 1'b0;
         uncorrectable[4 + l] <= 1'b0;
       end else begin
-        corrected[4 + l] <= out_load[l] && head_corrected;
-        uncorrectable[4 + l] <= out_load[l] && head_uncorrectable;
+        head_count_load[l] <= out_load[l];
+        corrected[4 + l] <= head_count_load[l] && head_count_corrected;
+        uncorrectable[4 + l] <= head_count_load[l] && head_count_uncorrectable;
       end
   end
 
