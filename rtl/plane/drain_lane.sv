@@ -51,6 +51,7 @@ module drain_lane
   input  logic        grant,
   input  logic        grant_open,
   input  logic        arrive,
+  input  logic        arrive_next,
   input  logic        out_turn,
   input  logic        arrive_uncorrectable,
 
@@ -101,7 +102,7 @@ module drain_lane
     logic [9:0]  product;
     logic [3:0]  inflight;
     logic        none_inflight;
-    logic        one_inflight;
+    logic        arrived;
     logic [4:0]  write_pointer;
     logic [4:0]  read_pointer;
     logic [4:0]  written;
@@ -131,6 +132,7 @@ module drain_lane
     state.phase = P_IDLE;
     state.done_chan = LANE != 0 ? 6'd0 : 6'd16;
     state.none_inflight = 1'b1;
+    state.arrived = 1'b1;
     return state;
   endfunction
 
@@ -233,9 +235,9 @@ module drain_lane
     logic       out_load;
   } action_t;
 
-  // the last read in flight arrives now, from flags kept with the count
+  // the last read in flight arrives now, from a flag taken a cycle ahead
   function automatic logic all_arrived(input state_t x);
-    return arrive ? x.one_inflight : x.none_inflight;
+    return x.arrived;
   endfunction
 
   function automatic action_t decide(input state_t x);
@@ -413,7 +415,7 @@ module drain_lane
 
     n.inflight = x.inflight + 4'(granted && x.phase == P_SUMS) - 4'(arrive);
     n.none_inflight = n.inflight == 4'd0;
-    n.one_inflight = n.inflight == 4'd1;
+    n.arrived = arrive_next ? n.inflight == 4'd1 : n.none_inflight;
     // room for one more read, two short since a read and a write can come first
     n.room = 5'(x.write_pointer - x.read_pointer) + 5'(x.inflight) <= 5'(FIFO_DEPTH - 3);
     n.write_pointer = x.write_pointer + 5'(a.header) + 5'(a.sum_write);

@@ -349,6 +349,7 @@ module plane
   logic        grant [2];
   logic        grant_open [2];
   logic        arrive [2];
+  logic        arrive_next [2];
   logic        arrive_uncorrectable;
   logic        header_write [2];
   logic [63:0] header_data [2];
@@ -445,6 +446,7 @@ module plane
       .grant(grant[l]),
       .grant_open(grant_open[l]),
       .arrive(arrive[l]),
+      .arrive_next(arrive_next[l]),
       .out_turn(favour == 1'(l)),
       .arrive_uncorrectable,
       .header_write(header_write[l]),
@@ -636,11 +638,14 @@ module plane
   end
 
   // arrive, stage 7, registered from stage 6 for the lanes' state
+  always_comb
+    for (int l = 0; l < 2; l++) arrive_next[l] = valid_path[6] && tag_stage6.lane == 1'(l);
+
   always_ff @(posedge clk or negedge rst_n_voted)
     if (!rst_n_voted) begin
       for (int l = 0; l < 2; l++) arrive[l] <= 1'b0;
     end else begin
-      for (int l = 0; l < 2; l++) arrive[l] <= valid_path[6] && tag_stage6.lane == 1'(l);
+      for (int l = 0; l < 2; l++) arrive[l] <= arrive_next[l];
     end
 
   assign arrive_uncorrectable = sum_uncorrectable;

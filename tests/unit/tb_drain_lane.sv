@@ -39,7 +39,7 @@ module tb_drain_lane;
     .deadline_valid(1'b0), .deadline_chan(6'd0), .close_start(1'b0), .close_last(1'b1), .close_first(32'h0),
     .dump_low(2'd1), .dump_high(14'd0), .dump_high_before(14'd0),
     .request_valid, .request_row, .request_group, .request_address, .request_half, .request_product,
-    .request_count, .grant(1'b0), .grant_open(1'b0), .arrive(1'b0), .out_turn(1'b0), .arrive_uncorrectable(1'b0),
+    .request_count, .grant(1'b0), .grant_open(1'b0), .arrive(1'b0), .arrive_next(1'b0), .out_turn(1'b0), .arrive_uncorrectable(1'b0),
     .header_write, .header_data, .sum_write, .write_pointer, .read_pointer, .fetch_load, .hold_load, .out_load,
     .out_valid, .out_ready(1'b1),
     .loss_valid, .loss_chan, .loss_parity, .loss_taken(1'b1)
