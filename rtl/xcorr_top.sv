@@ -576,9 +576,16 @@ module xcorr_top
     );
   end
 
+  // the losses are registered for the same reason as the decoder flags
+  logic [1:0] loss_stage;
+
+  initial loss_stage = '0;
+
+  always_ff @(posedge clk_core)
+    loss_stage <= {loss_valid[1] && loss_taken[1], loss_valid[0] && loss_taken[0]};
+
   event_counter #(.W(8), .N(2)) u_loss_count (
-    .clk(clk_core), .events({loss_valid[1] && loss_taken[1], loss_valid[0] && loss_taken[0]}),
-    .count_gray(loss_gray)
+    .clk(clk_core), .events(loss_stage), .count_gray(loss_gray)
   );
 
   error_log u_error_log (

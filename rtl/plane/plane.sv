@@ -149,11 +149,12 @@ module plane
   // those of the dump integrating. These registers are datapath: an upset
   // spoils the dump field of a header, whose buffer bit comes from the lane's
   // own state.
-  logic [1:0]  dump_low;
+  logic [1:0]  dump_low, dump_low_previous;
   logic [13:0] dump_high, dump_high_before;
 
   always_ff @(posedge clk) begin
     dump_low <= dump_now[1:0];
+    dump_low_previous <= dump_low;
     dump_high <= dump_now[15:2];
     dump_high_before <= dump_now[15:2] - 14'd1;
   end
@@ -310,12 +311,13 @@ module plane
   always_ff @(posedge clk)
     deadline_chan <= load_pick;
 
-  // Channels with a header in the dump integrating. A restart keeps them for
-  // the dump it ends, whose lanes then close every channel when the
-  // sequencer opens the next dump, and a channel without one closes with
-  // first_of_dump. Like the other marks these bits are datapath. Only a
-  // restart that ends a dump takes the marks, because every block start of a
-  // held next dump is an epoch start too.
+  // Channels with a header in the dump integrating, cleared a cycle after the
+  // registered dump number moves on. A restart keeps them for the dump it
+  // ends, whose lanes then close every channel when the sequencer opens the
+  // next dump, and a channel without one closes with first_of_dump. Like the
+  // other marks these bits are datapath. Only a restart that ends a dump
+  // takes the marks, because every block start of a held next dump is an
+  // epoch start too.
   logic [NUM_CHAN-1:0] headed, headed_closing;
   logic                close_start;
   logic [31:0]         close_first [2];
@@ -330,7 +332,7 @@ module plane
       headed <= '0;
       if (open_now) headed_closing <= headed;
     end else begin
-      if (dump_now[1:0] != dump_low) headed <= '0;
+      if (dump_low != dump_low_previous) headed <= '0;
       if (finish3_valid && finish3_now) headed[finish3_chan] <= 1'b1;
     end
 
