@@ -1574,9 +1574,10 @@ its next state for both outcomes and ``grant_open`` selects one. The product
 count adds the test of its phase as its adder's carry, so that the grant is
 only the last select of each of its bits. In the same
 way ``loss_taken[l]`` does not depend on lane ``l``'s own report, and every
-copy clears its report on it. Whether no read or one read
-is in flight is kept as two flags beside the count, so the end of a short
-integration does not wait for a compare of the count. A finish that finds the
+copy clears its report on it. Whether no read is in flight is kept as a
+flag beside the count, and so is whether the last read in flight arrives in
+the next cycle, known a cycle ahead from stage 6 of the read path, so the end
+of a short integration does not wait for a compare of the count. A finish that finds the
 queue full is decided last, because the pop decides it, and its loss report
 takes precedence over an uncorrectable word's and a deadline's in the same
 cycle. A new short integration
@@ -1599,6 +1600,17 @@ at most 15,322 short integrations long (see the dump sequencer), so every
 difference the drain takes is below ``2^15`` and the result is exact. The
 three rows run in step, so the started bits and the uncorrectable marks each
 have one write port that takes the channel of the first row reporting.
+
+The sequencer's outputs reach the plane from far away, so the plane registers
+them where they arrive and uses them a cycle late: the dumps in flight as
+datapath, and ``epoch_begin``, which clears every mark, in a ``tmr_reg`` of its
+own. They change only at the second edge after ``blk_start`` and when the
+length is found, about 55 cycles after it, while a short integration of
+channel ``c`` finishes ``215 + 96 c`` cycles after its block's ``blk_start``,
+so the last one comes more than 1,000 cycles before the next block. No finish
+therefore sees the lag. Each copy of a lane compares a
+finish's channel with the newest channel a cycle ahead, from the plane's
+previous finish stage, and keeps the result in its state.
 
 Dump sequencer
 --------------

@@ -1,0 +1,170 @@
+# Core clock paths of the whole image
+
+The routed reports of c15eda9 (router1, seeds 1 to 4, known issue 1) put
+`clk_core` at 61.45 to 69.32 MHz against 90. We grouped the endpoints of the
+core clock whose latest arrival lies above the 11.11 ns period by register,
+walked the logic cone of each group back through the placed netlist to the
+flip-flops that feed it, and mended the groups of the plane, the drain, the
+sequencer's outputs and the error counts. The endpoint arrivals below exclude
+setup and clock skew, so they are approximate. The whole image was not placed
+and routed again, so the effect on the routed clock is argued from those
+reports and from the out-of-context runs, not measured.
+
+## Paths and mends
+
+**Decoder flags into the error counts** (`u_plane_corrected.count`,
+`u_plane_uncorrectable.count`, their backlogs, `u_corner_*.count`; 13.4 to
+15.2 ns for the plane counts, 11.0 to 12.8 ns for the corner counts). The
+thirteen flags of the array rows, the sequencer's count memory, the plane rows
+and the drain reach the plane's event counters from rows 0 to 2 of the die in
+one cycle, through the counter's popcount and 17-bit carry chain:
+
+    clk-to-q  0.40 u_array.g_row[2].u_row.u_decode_odd.corrected...Q
+    routing   5.23 u_plane.count_corrected_LUT4_D_1_Z_LUT4_Z_D_LUT4_Z_1.B
+    ...
+    routing   6.31 u_plane.count_corrected_LUT4_D_Z_CCU2C_A0$CCU2_COMB0.A
+    ...       (carry chain)
+    routing   0.12 u_plane_corrected.count_TRELLIS_FF_Q_11.DI      14.43 ns
+
+The top level now registers the flags of the corner turn and of the plane's
+memories twice before their counters, which lag by two cycles. A status
+packet's counts cover an interval that a control-domain clear ends, so the lag
+moves no count out of its interval in any way a reader can see.
+
+**The sequencer's dumps in flight into the plane's finish stage**
+(`u_plane.finish3_first`, `finish3_in_dump`, `finish3_last`, `finish3_dump`;
+the core clock's critical path on seeds 1, 2 and 4, up to 16.27 ns). The
+sequencer's voted state passes through the dump start and end arithmetic and
+then the plane's compares with the finishing grid number, 20 logic levels in
+all. The plane now registers the dumps in flight where they arrive, takes the
+dump's low bits from its existing registered copy and registers the next grid
+number, so the finish stage compares registers only. The lag of a cycle is
+safe because the sequencer's outputs change only at the second edge after
+`blk_start` and when the length is found, about 55 cycles later, while channel
+`c` finishes `215 + 96 c` cycles after its block's `blk_start`. A probe in the
+plane (not committed) saw exactly that in 11.6 simulated ms of
+`reacquire_readout`, through the timebase start, the landing of dumps 0 and 1,
+the reacquisition and the 98 block starts of the hold after it: sequencer
+changes 1 and at most 44 cycles after a block start, finishes from 215 to
+6263 cycles after it, and no finish in a cycle after a change.
+
+**The epoch start into the marks** (`u_plane.finish2_fresh`, 79 to 82
+endpoints, and `u_plane.headed`, 28 to 32, 11.2 to 11.5 ns). `epoch_begin`
+is the sequencer's vote, a 16-bit compare with `blk_number` and `blk_start`,
+and it reaches 192 mark flip-flops at the far side of the plane. It is now
+registered in a `tmr_reg` of its own, since a false strobe would clear every
+mark, and the marks react a cycle later. The headers' closing copy takes the
+registered `dump_open_now` of the same cycle, so the pair stays as before.
+The header marks also cleared on the sequencer's dump number itself; they now
+clear a cycle after the plane's registered copy of it moves on (92ac505), on
+the same argument as the finish stage. The drain losses into their counter
+(`u_loss_count.count`, 11.04 ns on seed 4) are registered like the decoder
+flags.
+
+**The drain lane's state** (`u_plane.g_lane[].u_lane.u_state`, 89 to 124
+endpoints, 12.3 to 12.8 ns). Out of context the plane ran at 105.88 MHz on
+dba6e86, limited by a copy's push of a finish behind its queue:
+
+    clk-to-q  0.40 g_lane[1].u_lane.u_state.g_copy[1].u_cell.q (done_chan)
+    ...       (vote, channel compare, push, pop, 8 LUTs)
+    routing   0.12 g_lane[1].u_lane.u_state.g_copy[2].u_cell.q (waiting[0])  9.44 ns
+
+The compare of a finish's channel with the channel done is now taken a cycle
+ahead from the plane's stage 2 channel into a state bit of each copy
+(`done_next`), the lanes' arrival flag is registered from stage 6 of the read
+path, whether the last read in flight arrives is kept as a state bit taken a
+cycle ahead from that stage (`arrived`, in place of the one-in-flight flag),
+and each plane row registers its busy flags from its stage 0. All four are
+exact retimings.
+
+**The drain's output flags into the counts** (`u_plane.head_data_...`, the
+plane's `uncorrectable[5:4]` flip-flops placed by the counters, 11.4 to 13.3
+ns, 15 levels). The shared output decoder's syndrome reached the flags through
+the decoder and the lane's output load. The flags are now decoded again a
+cycle later from the registered syndrome.
+
+## Out of context
+
+`make ooc UNIT=plane` (the plane with its drain, `clk:90` asked at 120 MHz),
+each seed in a build folder of its own, on a machine running other jobs:
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | LUT | FF |
+|---|---|---|---|---|---|
+| dba6e86 (main) | 105.88 MHz | 107.54 | 105.26 | 7,000 | 6,289 |
+| 8ce9ec7, channel compare a cycle ahead | 122.35 MHz | 119.95 | 126.73 | | |
+| 54cc438, arrival flag a cycle ahead | 124.16 MHz | 122.71 | 126.92 | 7,047 | 6,402 |
+| 92ac505, header marks on the registered dump number | 121.02 MHz | 116.89 | 123.08 | | |
+
+On dba6e86 every seed was limited by a lane's push behind its queue (9.3 to
+9.5 ns, 10 levels). On 8ce9ec7 seed 2 missed by 0.05 MHz through a lane's pop
+of a finished short integration, whose test waited for the arrival select
+(8.34 ns, 8 levels):
+
+    clk-to-q  0.40 g_lane[0].u_lane.u_state.g_copy[1].u_cell.q (one_inflight)
+    ...       (vote, all arrived, pop, queue shift)
+    routing   0.12 g_lane[0].u_lane.u_state.g_copy[1].u_cell.q (waiting[2])  8.34 ns
+
+On 54cc438 the worst paths are a lane's queue update and its product walk,
+7.88 to 8.15 ns in 6 to 8 levels. 92ac505 adds two flip-flops and changes one
+compare of the header marks, and the placement moves with it: seed 2 now
+misses through a drain FIFO's block RAM output (4.26 ns clock to output, no
+output register) into the held outer syndrome, three LUTs where two would do
+for the 16 inputs of a row, and seeds 1 and 3 are limited by a lane's queue
+update (8.26 ns) and meet:
+
+    clk-to-q  4.26 g_lane[1].fifo.0.1.DOB0
+    routing   1.94 g_lane[1].fetched[54] (69,46) -> (44,47)
+    ...       (outer check, 3 LUTs)
+    routing   0.12 held_outer[1]_TRELLIS_FF_Q_4.DI                 8.56 ns
+
+We left that path alone: its logic did not change, and on the other seeds and
+commits it sits below the lane's paths. The corner turn (124.77 MHz) and its
+timebase (126.33 MHz) meet on seed 1 of dba6e86, and their RTL did not change.
+The count stages and the plane's registered sequencer outputs are paths
+between units, which no out-of-context run shows.
+
+## Checks
+
+| Check | Result |
+|---|---|
+| `tb_drain_compare`, dba6e86's drain lane beside the new one, about 3 M cycles, on a4137db and on 54cc438 | seeds 1 to 3 no difference (1,181 to 1,341 headers, 7,324 to 7,817 losses, 240 to 259 copy upsets, 10 to 13 resets) |
+| the same with `done_next` planted against the old channel | difference at cycle 158,466 |
+| the same with `arrived` planted from the present arrival | difference at cycle 1,822 |
+| `plane_row` beside dba6e86's, 400,000 random cycles and a reset (testbench not committed) | no difference, 298,231 busy cycles |
+| the same with the busy flag planted without the load test | 21,961 differences |
+| unit tests of the plane, sequencer, corner turn and array (17) on 8ce9ec7, `drain_lane_idle_headers` again on 54cc438 | all pass |
+| `make lint` | clean |
+| `make top-ci` on 8ce9ec7 | passes, `top_smoke` 2 of 2 packets equal to the model in 532 s |
+| `make top-ci` on 54cc438 | passes, `top_smoke` 2 of 2 packets in 441 s |
+| `make top-ci` on 92ac505 | passes, `top_smoke` 2 of 2 packets in 482 s |
+| `reacquire_readout`, first 4 packets, on 92ac505 | passes, 4 of 4 packets equal to the model, and both SRAMs land dumps 0 and 1 in the same microsecond as on dba6e86 with the probe |
+| `make fourstate` on 54cc438 | passes, no unknown control output from 3.09 to 53.09 us |
+| `make fourstate` on 92ac505 | passes, as on 54cc438 |
+| `make check-tmr` on 8ce9ec7 and 92ac505 | passes, 241 triplicated registers in 723 copies (240 in 720 on main), 82 blocks walked, none sharing state |
+
+## Cell cost
+
+`make fit` on 92ac505 packs the image into 72,991 TRELLIS_COMB and 58,477
+TRELLIS_FF, against 73,051 and 58,244 in the CI run of main's RTL (7b51594):
+233 flip-flops more and 60 logic cells fewer, which we did not trace
+further (8ce9ec7 gave 72,964 and 58,473). By the RTL the flip-flops are the
+count stages (118), the plane's sequencer registers, next grid number and
+previous dump bits (86), the triplicated epoch start (3), the registered
+syndrome and loads for the output counts (10) and the lanes' and rows' flags
+(17). Out of context the plane grows by 47 LUTs and 113 flip-flops on
+54cc438.
+
+## Not run or not checked
+
+The whole image was not placed and routed, so the routed gain is not known,
+and the paths behind the mended ones were not listed. The fault campaigns and
+the top-level scenarios beyond the first packets of `top_smoke` and
+`reacquire_readout` did not run, and no scenario asserts the spacing of
+sequencer changes and finishes that the registered outputs rely on. The plane
+itself has no unit test, so its changes were checked only at the top level,
+and the new single registers have not been in a datapath campaign. `make corner-equiv`
+did not run, because the corner turn's RTL did not change. The timebase's
+acquisition state (`u_corner.u_timebase.u_acquire`, 10.8 to 11.3 ns routed)
+meets out of context and was not mended. The lane stores' held flags
+(`g_lane[].u_group.u_store.held_*`, up to 12.6 ns) and the settings' held
+copies belong to other units and were left alone.
