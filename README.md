@@ -237,7 +237,10 @@ change documents only. Rows above that name no commit are from this run.
    record read, the SRAM controllers' start flag and the reacquisition's
    close have changed the sites since, and the campaign plans were drawn
    again from d4d96de's sites (`make fault-plans`), but no campaign has run
-   on them.
+   on them. The drain lane's state has since gained a bit and changed one,
+   and the plane has a triplicated epoch start, so the plans' bit numbers
+   from bit 19 up of a drain lane copy name other fields than they did, and
+   no plan names the new register.
 7. **The copies' stripes cost wire and do not route.** `make pnr` places
    each copy of 39 blocks in a stripe of its own, four tiles from its
    neighbours (837 per-copy instances in 13 forms, `u_next` included), and
