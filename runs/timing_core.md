@@ -83,6 +83,19 @@ ns, 15 levels). The shared output decoder's syndrome reached the flags through
 the decoder and the lane's output load. The flags are now decoded again a
 cycle later from the registered syndrome.
 
+## Main's routed run
+
+The routed run of dba6e86 (main's RTL before these mends, seeds 1 to 4,
+finished at 14:52) gives `clk_core` 68.96, 62.18, 73.66 and 71.75 MHz and the
+same groups: `finish3_first` at 13.16 to 16.08 ns (the worst endpoint on seeds
+2 and 4), the plane counts at up to 14.50 ns, the drain's output count flags
+at 11.29 to 13.76 ns (two of them named after the array's decoder flags by the
+packer, whose cone is the plane's held syndrome), a lane's state at 11.73 to
+12.32 ns, the corner counts at up to 12.57 ns and the timebase's acquisition
+at 11.32 to 11.98 ns. One group it adds on seed 2 is not mended:
+`u_plane.finish1_grid` (16 endpoints, 11.32 ns), the first finish stage's
+grid number from the rows' end channels, 67 tiles away, in 18 levels.
+
 ## Out of context
 
 `make ooc UNIT=plane` (the plane with its drain, `clk:90` asked at 120 MHz),
@@ -164,7 +177,9 @@ sequencer changes and finishes that the registered outputs rely on. The plane
 itself has no unit test, so its changes were checked only at the top level,
 and the new single registers have not been in a datapath campaign. `make corner-equiv`
 did not run, because the corner turn's RTL did not change. The timebase's
-acquisition state (`u_corner.u_timebase.u_acquire`, 10.8 to 11.3 ns routed)
-meets out of context and was not mended. The lane stores' held flags
+acquisition state (`u_corner.u_timebase.u_acquire`, 10.8 to 12.0 ns routed)
+meets out of context and was not mended, and neither was the first finish
+stage's grid number, which would need the rows' end events registered at the
+plane and so a finish a cycle later. The lane stores' held flags
 (`g_lane[].u_group.u_store.held_*`, up to 12.6 ns) and the settings' held
 copies belong to other units and were left alone.
