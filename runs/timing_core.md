@@ -85,8 +85,8 @@ cycle later from the registered syndrome.
 
 ## Main's routed run
 
-The routed run of dba6e86 (main's RTL before these mends, seeds 1 to 4,
-finished at 14:52) gives `clk_core` 68.96, 62.18, 73.66 and 71.75 MHz and the
+The routed run of dba6e86 (main's RTL before these mends, seeds 1 to 4)
+gives `clk_core` 68.96, 62.18, 73.66 and 71.75 MHz and the
 same groups: `finish3_first` at 13.16 to 16.08 ns (the worst endpoint on seeds
 2 and 4), the plane counts at up to 14.50 ns, the drain's output count flags
 at 11.29 to 13.76 ns (two of them named after the array's decoder flags by the
