@@ -72,6 +72,8 @@ module plane
   logic [71:0] drain_word [NUM_ROW][3];
   logic        load_valid [NUM_ROW];
   logic [5:0]  load_chan [NUM_ROW];
+  logic        ending [NUM_ROW];
+  logic [5:0]  ending_chan [NUM_ROW];
   logic        end_valid [NUM_ROW];
   logic [5:0]  end_chan [NUM_ROW];
   logic        bad_valid [NUM_ROW];
@@ -104,8 +106,8 @@ module plane
       .drain_word(row_word),
       .load_valid(load_valid[r]),
       .load_chan(load_chan[r]),
-      .end_valid(end_valid[r]),
-      .end_chan(end_chan[r]),
+      .ending(ending[r]),
+      .ending_chan(ending_chan[r]),
       .bad_valid(bad_valid[r]),
       .bad_chan(bad_chan[r]),
       .corrected(corrected[r]),
@@ -158,6 +160,18 @@ module plane
     dump_high <= dump_now[15:2];
     dump_high_before <= dump_now[15:2] - 14'd1;
   end
+
+  // The rows' end events leave a cycle early and are registered again here,
+  // because rows 0 and 2 sit far apart and far from the finish stages.
+  always_ff @(posedge clk or negedge rst_n_voted)
+    if (!rst_n_voted) begin
+      for (int r = 0; r < NUM_ROW; r++) end_valid[r] <= 1'b0;
+    end else begin
+      for (int r = 0; r < NUM_ROW; r++) end_valid[r] <= ending[r];
+    end
+
+  always_ff @(posedge clk)
+    for (int r = 0; r < NUM_ROW; r++) end_chan[r] <= ending_chan[r];
 
   // finished short integrations: grid number of the first block, then its dump
   logic             finish1_valid;

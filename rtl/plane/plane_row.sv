@@ -34,8 +34,9 @@ module plane_row
   // events, one cycle each
   output logic              load_valid,
   output logic [5:0]        load_chan,
-  output logic              end_valid,
-  output logic [5:0]        end_chan,
+  // the last word of a channel is written in the next cycle
+  output logic              ending,
+  output logic [5:0]        ending_chan,
   output logic              bad_valid,
   output logic [5:0]        bad_chan,
   output logic              corrected,
@@ -100,8 +101,8 @@ module plane_row
   end
 
   // metadata and sums along the pipeline
-  logic  valid [1:9];
-  meta_t meta [1:9];
+  logic  valid [1:8];
+  meta_t meta [1:8];
   sums_t sums [1:8];
   // Icarus reads no field of an array element, so each element read by field has a net
   /* verilator lint_off UNUSEDSIGNAL */
@@ -109,7 +110,6 @@ module plane_row
   meta_t meta_stage2;
   meta_t meta_stage7;
   meta_t meta_stage8;
-  meta_t meta_stage9;
   sums_t sums_stage7;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -117,20 +117,19 @@ module plane_row
   assign meta_stage2 = meta[2];
   assign meta_stage7 = meta[7];
   assign meta_stage8 = meta[8];
-  assign meta_stage9 = meta[9];
   assign sums_stage7 = sums[7];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      for (int s = 1; s <= 9; s++) valid[s] <= 1'b0;
+      for (int s = 1; s <= 8; s++) valid[s] <= 1'b0;
     end else begin
       valid[1] <= valid0;
-      for (int s = 2; s <= 9; s++) valid[s] <= valid[s - 1];
+      for (int s = 2; s <= 8; s++) valid[s] <= valid[s - 1];
     end
 
   always_ff @(posedge clk) begin
     meta[1] <= meta0;
-    for (int s = 2; s <= 9; s++) meta[s] <= meta[s - 1];
+    for (int s = 2; s <= 8; s++) meta[s] <= meta[s - 1];
     sums[1] <= sums0;
     for (int s = 2; s <= 8; s++) sums[s] <= sums[s - 1];
   end
@@ -239,13 +238,13 @@ module plane_row
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       load_valid <= 1'b0;
-      end_valid <= 1'b0;
+      ending <= 1'b0;
       bad_valid <= 1'b0;
       corrected <= 1'b0;
       uncorrectable <= 1'b0;
     end else begin
       load_valid <= valid[2] && meta_stage2.load;
-      end_valid <= valid[9] && meta_stage9.last;
+      ending <= valid[8] && meta_stage8.last;
       bad_valid <= valid[7] && !meta_stage7.load && old_uncorrectable;
       corrected <= valid[7] && !meta_stage7.load && old_corrected;
       uncorrectable <= valid[7] && !meta_stage7.load && old_uncorrectable;
@@ -253,7 +252,7 @@ module plane_row
 
   always_ff @(posedge clk) begin
     load_chan <= meta_stage2.chan;
-    end_chan <= meta_stage9.chan;
+    ending_chan <= meta_stage8.chan;
     bad_chan <= meta_stage7.chan;
   end
 
