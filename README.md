@@ -102,7 +102,7 @@ this section.
 | Clock crossings bounded in the routed delays (DR-7) | partly | the crossing check passes on seeds 3 and 4 of c15eda9 (2,532 crossings) and on seeds 1 to 4 of cb598d5 (2,928 crossings, with the rows of 6cae74d), and fails on seeds 1 and 2 of c15eda9 with one SRAM shadow-record crossing at 8.58 and 8.54 ns against 8.33 ns (`runs/pnr_router1.md`, `runs/crossings_router1.md`, known issue 16) |
 | Bitstream packs | met | `ecppack --compress` on the configurations of c15eda9's seeds 1 to 4 (1,781,682 to 1,783,431 bytes) and cb598d5's seeds 2 to 4 (`runs/pnr_router1.md`); `make bit` stops on the timing failure before it |
 | Triplicated copies in three separate placement regions | partly | on 9d27bea's RTL the stripes legalise on seeds 2 and 4 only (`runs/pnr_repairs.md`); default in `make pnr`, `check_regions` passing on seeds 1 and 2 of 19b21f9's RTL (`runs/pnr_regions.md`, known issue 7) |
-| Units out of context a third above their clocks | partly | met on seeds 1 to 3: lane core 222.2, 225.5, 217.3 with the narrower lane control (`runs/area_packed.md`) and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, plane with drain 121.0, 116.9, 123.1 against 120 (`runs/timing_core.md`), SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
+| Units out of context a third above their clocks | partly | met on seeds 1 to 3: lane core 222.2, 225.5, 217.3 with the narrower lane control (`runs/area_packed.md`) and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`), plane with drain 125.3, 130.3, 121.3 against 120 (`runs/timing_core.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
 | Planted bugs caught in CI | met | 12 rows drawn, 9 live, all 9 caught, one in the constraints and one in the flow settings (`make plant`, `make plant-netlist`, `runs/planted_bugs.md`) |
 | Four-state run after reset | met | `make fourstate` in CI: no X or Z on any control output in 50 us after the last reset, on 19b21f9, with a planted reset loss caught (`runs/fourstate.md`) |
 | SRAM pad paths against the external timing budget | not met in the whole image | `make sram-pads-routed` on seed 1 with 323fc82's flow (router1, no stripes): 248 of 260 pad paths within the budget, the 12 faults ten SRAM 1 captures at 0.402 to 0.659 ns and one capture of each SRAM at 1.494 and 1.769 ns; 194 within and 66 outside, every one a read capture at up to 5.222 ns, when the placer chose the captures' places (`runs/sram_pads.md`); `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.756 to 1.118 ns, on b464348; other seeds and the stripes not routed with the captures beside their pads (known issue 23) |
@@ -162,11 +162,7 @@ change documents only. Rows above that name no commit are from this run.
 2. **Units short of the one-third margin out of context**, which the full
    device takes back: the corner turn 126.36, 119.26 and 122.44 MHz against
    120 on 35d735f, short on seed 2 through the timebase's registered
-   wrap-step vote; the plane with its drain 121.02, 116.89 and 123.08 MHz
-   against 120, against 105.88, 107.54 and 105.26 before the drain lane's
-   compare and arrival flags moved a cycle ahead, short on seed 2 through a
-   drain FIFO's block RAM output into the held syndrome
-   (`runs/timing_core.md`); the SRAM controller 125.23 and 114.26 MHz against
+   wrap-step vote; the SRAM controller 125.23 and 114.26 MHz against
    160 with the held-count store, against 134.50 and 133.37 before it, the
    worst path in the sequencer, cause open (`runs/held_count_ram.md`). The
    drain FIFO meets both its clocks; the framed FIFO on the lane clock that

@@ -92,9 +92,11 @@ same groups: `finish3_first` at 13.16 to 16.08 ns (the worst endpoint on seeds
 at 11.29 to 13.76 ns (two of them named after the array's decoder flags by the
 packer, whose cone is the plane's held syndrome), a lane's state at 11.73 to
 12.32 ns, the corner counts at up to 12.57 ns and the timebase's acquisition
-at 11.32 to 11.98 ns. One group it adds on seed 2 is not mended:
-`u_plane.finish1_grid` (16 endpoints, 11.32 ns), the first finish stage's
-grid number from the rows' end channels, 67 tiles away, in 18 levels.
+at 11.32 to 11.98 ns. It adds one group on seed 2, `u_plane.finish1_grid`
+(16 endpoints, 11.32 ns), the first finish stage's grid number from the rows'
+end channels, 67 tiles away, in 18 levels. Each row now sends its end event a
+cycle early, from stage 8, and the plane registers it again where it arrives,
+which is exact (f7b9f3d); the rows' unused stage 9 registers went with it.
 
 ## Out of context
 
@@ -107,6 +109,7 @@ each seed in a build folder of its own, on a machine running other jobs:
 | 8ce9ec7, channel compare a cycle ahead | 122.35 MHz | 119.95 | 126.73 | | |
 | 54cc438, arrival flag a cycle ahead | 124.16 MHz | 122.71 | 126.92 | 7,047 | 6,402 |
 | 92ac505, header marks on the registered dump number | 121.02 MHz | 116.89 | 123.08 | | |
+| f7b9f3d, rows' end events registered at the plane | 125.31 MHz | 130.26 | 121.33 | 7,064 | 6,419 |
 
 On dba6e86 every seed was limited by a lane's push behind its queue (9.3 to
 9.5 ns, 10 levels). On 8ce9ec7 seed 2 missed by 0.05 MHz through a lane's pop
@@ -130,8 +133,11 @@ update (8.26 ns) and meet:
     ...       (outer check, 3 LUTs)
     routing   0.12 held_outer[1]_TRELLIS_FF_Q_4.DI                 8.56 ns
 
-We left that path alone: its logic did not change, and on the other seeds and
-commits it sits below the lane's paths. The corner turn (124.77 MHz) and its
+We left that path alone, because its logic did not change. On f7b9f3d, the
+last commit, every seed meets, limited by a lane's queue update (7.98 ns) or
+by the same block RAM path (7.68 and 8.24 ns), so the three figures of that
+path between 92ac505 and f7b9f3d measure the placement's spread rather than a
+change. The corner turn (124.77 MHz) and its
 timebase (126.33 MHz) meet on seed 1 of dba6e86, and their RTL did not change.
 The count stages and the plane's registered sequencer outputs are paths
 between units, which no out-of-context run shows.
@@ -145,27 +151,32 @@ between units, which no out-of-context run shows.
 | the same with `arrived` planted from the present arrival | difference at cycle 1,822 |
 | `plane_row` beside dba6e86's, 400,000 random cycles and a reset (testbench not committed) | no difference, 298,231 busy cycles |
 | the same with the busy flag planted without the load test | 21,961 differences |
+| the same on f7b9f3d, the new row's end event registered once more | no difference, 204 end events |
+| the same with the end event planted from stage 7 | 408 differences |
 | unit tests of the plane, sequencer, corner turn and array (17) on 8ce9ec7, `drain_lane_idle_headers` again on 54cc438 | all pass |
 | `make lint` | clean |
 | `make top-ci` on 8ce9ec7 | passes, `top_smoke` 2 of 2 packets equal to the model in 532 s |
 | `make top-ci` on 54cc438 | passes, `top_smoke` 2 of 2 packets in 441 s |
 | `make top-ci` on 92ac505 | passes, `top_smoke` 2 of 2 packets in 482 s |
 | `reacquire_readout`, first 4 packets, on 92ac505 | passes, 4 of 4 packets equal to the model, and both SRAMs land dumps 0 and 1 in the same microsecond as on dba6e86 with the probe |
+| `make top-ci` on f7b9f3d | passes, `top_smoke` 2 of 2 packets in 481 s |
+| `reacquire_readout`, first 4 packets, on f7b9f3d | passes, 4 of 4 packets, the same landings as on 92ac505 |
 | `make fourstate` on 54cc438 | passes, no unknown control output from 3.09 to 53.09 us |
 | `make fourstate` on 92ac505 | passes, as on 54cc438 |
-| `make check-tmr` on 8ce9ec7 and 92ac505 | passes, 241 triplicated registers in 723 copies (240 in 720 on main), 82 blocks walked, none sharing state |
+| `make check-tmr` on 8ce9ec7, 92ac505 and f7b9f3d | passes, 241 triplicated registers in 723 copies (240 in 720 on main), 82 blocks walked, none sharing state |
 
 ## Cell cost
 
-`make fit` on 92ac505 packs the image into 72,991 TRELLIS_COMB and 58,477
+`make fit` on f7b9f3d packs the image into 72,996 TRELLIS_COMB and 58,492
 TRELLIS_FF, against 73,051 and 58,244 in the CI run of main's RTL (7b51594):
-233 flip-flops more and 60 logic cells fewer, which we did not trace
-further (8ce9ec7 gave 72,964 and 58,473). By the RTL the flip-flops are the
-count stages (118), the plane's sequencer registers, next grid number and
-previous dump bits (86), the triplicated epoch start (3), the registered
-syndrome and loads for the output counts (10) and the lanes' and rows' flags
-(17). Out of context the plane grows by 47 LUTs and 113 flip-flops on
-54cc438.
+248 flip-flops more and 55 logic cells fewer, which we did not trace further
+(8ce9ec7 gave 72,964 and 58,473, 92ac505 72,991 and 58,477). By the RTL the
+flip-flops added are the count stages (118), the plane's sequencer registers,
+next grid number and previous dump bits (86), the rows' end events at the
+plane (21), the triplicated epoch start (3), the registered syndrome and loads
+for the output counts (10) and the lanes' and rows' flags (17), less the rows'
+stage 9 registers. Out of context the plane grows from 7,000 LUTs and 6,289
+flip-flops to 7,064 and 6,419.
 
 ## Not run or not checked
 
@@ -178,8 +189,6 @@ itself has no unit test, so its changes were checked only at the top level,
 and the new single registers have not been in a datapath campaign. `make corner-equiv`
 did not run, because the corner turn's RTL did not change. The timebase's
 acquisition state (`u_corner.u_timebase.u_acquire`, 10.8 to 12.0 ns routed)
-meets out of context and was not mended, and neither was the first finish
-stage's grid number, which would need the rows' end events registered at the
-plane and so a finish a cycle later. The lane stores' held flags
+meets out of context and was not mended. The lane stores' held flags
 (`g_lane[].u_group.u_store.held_*`, up to 12.6 ns) and the settings' held
 copies belong to other units and were left alone.
