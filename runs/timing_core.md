@@ -154,7 +154,7 @@ between units, which no out-of-context run shows.
 | the same on f7b9f3d, the new row's end event registered once more | no difference, 204 end events |
 | the same with the end event planted from stage 7 | 408 differences |
 | unit tests of the plane, sequencer, corner turn and array (17) on 8ce9ec7, `drain_lane_idle_headers` again on 54cc438 | all pass |
-| `make lint` | clean |
+| `make lint`, after every commit | clean |
 | `make top-ci` on 8ce9ec7 | passes, `top_smoke` 2 of 2 packets equal to the model in 532 s |
 | `make top-ci` on 54cc438 | passes, `top_smoke` 2 of 2 packets in 441 s |
 | `make top-ci` on 92ac505 | passes, `top_smoke` 2 of 2 packets in 482 s |
@@ -162,7 +162,7 @@ between units, which no out-of-context run shows.
 | `make top-ci` on f7b9f3d | passes, `top_smoke` 2 of 2 packets in 481 s |
 | `reacquire_readout`, first 4 packets, on f7b9f3d | passes, 4 of 4 packets, the same landings as on 92ac505 |
 | `make fourstate` on 54cc438 | passes, no unknown control output from 3.09 to 53.09 us |
-| `make fourstate` on 92ac505 | passes, as on 54cc438 |
+| `make fourstate` on 92ac505 and f7b9f3d | passes, as on 54cc438 |
 | `make check-tmr` on 8ce9ec7, 92ac505 and f7b9f3d | passes, 241 triplicated registers in 723 copies (240 in 720 on main), 82 blocks walked, none sharing state |
 
 ## Cell cost
