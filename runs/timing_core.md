@@ -154,7 +154,7 @@ between units, which no out-of-context run shows.
 | the same on f7b9f3d, the new row's end event registered once more | no difference, 204 end events |
 | the same with the end event planted from stage 7 | 408 differences |
 | unit tests of the plane, sequencer, corner turn and array (17) on 8ce9ec7, `drain_lane_idle_headers` again on 54cc438 | all pass |
-| `make lint`, after every commit | clean |
+| `make lint` on the tree after each change, and on f7b9f3d | clean |
 | `make top-ci` on 8ce9ec7 | passes, `top_smoke` 2 of 2 packets equal to the model in 532 s |
 | `make top-ci` on 54cc438 | passes, `top_smoke` 2 of 2 packets in 441 s |
 | `make top-ci` on 92ac505 | passes, `top_smoke` 2 of 2 packets in 482 s |
