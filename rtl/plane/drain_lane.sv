@@ -23,6 +23,8 @@ module drain_lane
   input  logic [1:0]  finish_dump,
   input  logic        finish_bad,
   input  logic        finish_started,
+  // channel of the finish in the next cycle, whether valid or not
+  input  logic [5:0]  finish_next_chan,
 
   // first update of a channel's next short integration
   input  logic        deadline_valid,
@@ -49,6 +51,7 @@ module drain_lane
   input  logic        grant,
   input  logic        grant_open,
   input  logic        arrive,
+  input  logic        arrive_next,
   input  logic        out_turn,
   input  logic        arrive_uncorrectable,
 
@@ -99,7 +102,7 @@ module drain_lane
     logic [9:0]  product;
     logic [3:0]  inflight;
     logic        none_inflight;
-    logic        one_inflight;
+    logic        arrived;
     logic [4:0]  write_pointer;
     logic [4:0]  read_pointer;
     logic [4:0]  written;
@@ -110,6 +113,7 @@ module drain_lane
     logic [1:0]  header_settled;
     logic [5:0]  done_chan;
     logic [2:0]  done_rows;
+    logic        done_next;
     logic        loss_valid;
     logic [5:0]  loss_chan;
     logic        loss_parity;
@@ -128,6 +132,7 @@ module drain_lane
     state.phase = P_IDLE;
     state.done_chan = LANE != 0 ? 6'd0 : 6'd16;
     state.none_inflight = 1'b1;
+    state.arrived = 1'b1;
     return state;
   endfunction
 
@@ -230,9 +235,9 @@ module drain_lane
     logic       out_load;
   } action_t;
 
-  // the last read in flight arrives now, from flags kept with the count
+  // the last read in flight arrives now, from a flag taken a cycle ahead
   function automatic logic all_arrived(input state_t x);
-    return arrive ? x.one_inflight : x.none_inflight;
+    return x.arrived;
   endfunction
 
   function automatic action_t decide(input state_t x);
@@ -351,7 +356,7 @@ module drain_lane
     push = 1'b0;
     pushed = '0;
     if (finish_valid && mine(finish_chan)) begin
-      if (finish_chan == x.done_chan) n.done_rows = x.done_rows | finish_rows;
+      if (x.done_next) n.done_rows = x.done_rows | finish_rows;
       else begin
         n.done_chan = finish_chan;
         n.done_rows = finish_rows;
@@ -370,6 +375,9 @@ module drain_lane
         end
       end
     end
+
+    // The finish's compare with the channel done, taken a cycle ahead
+    n.done_next = finish_next_chan == n.done_chan;
 
     // A dump that a restart ended has no short integration marked last, so
     // each channel of the lane gets a header alone with last and lost set.
@@ -407,7 +415,7 @@ module drain_lane
 
     n.inflight = x.inflight + 4'(granted && x.phase == P_SUMS) - 4'(arrive);
     n.none_inflight = n.inflight == 4'd0;
-    n.one_inflight = n.inflight == 4'd1;
+    n.arrived = arrive_next ? n.inflight == 4'd1 : n.none_inflight;
     // room for one more read, two short since a read and a write can come first
     n.room = 5'(x.write_pointer - x.read_pointer) + 5'(x.inflight) <= 5'(FIFO_DEPTH - 3);
     n.write_pointer = x.write_pointer + 5'(a.header) + 5'(a.sum_write);

@@ -72,6 +72,8 @@ module plane
   logic [71:0] drain_word [NUM_ROW][3];
   logic        load_valid [NUM_ROW];
   logic [5:0]  load_chan [NUM_ROW];
+  logic        ending [NUM_ROW];
+  logic [5:0]  ending_chan [NUM_ROW];
   logic        end_valid [NUM_ROW];
   logic [5:0]  end_chan [NUM_ROW];
   logic        bad_valid [NUM_ROW];
@@ -104,14 +106,72 @@ module plane
       .drain_word(row_word),
       .load_valid(load_valid[r]),
       .load_chan(load_chan[r]),
-      .end_valid(end_valid[r]),
-      .end_chan(end_chan[r]),
+      .ending(ending[r]),
+      .ending_chan(ending_chan[r]),
       .bad_valid(bad_valid[r]),
       .bad_chan(bad_chan[r]),
       .corrected(corrected[r]),
       .uncorrectable(uncorrectable[r])
     );
   end
+
+  // Sequencer outputs, registered where they arrive. They change only in
+  // the first 60 or so cycles after a block start, and the first short
+  // integration of a block finishes about 215 cycles after it, so the lag of
+  // a cycle never meets a finish. These registers are datapath like the
+  // finish stages they feed, except the epoch start, which clears every
+  // mark and is triplicated.
+  logic              epoch_begin_copy [3], epoch_begun_copy [3];
+  logic              epoch_begun;
+
+  assign epoch_begin_copy = '{epoch_begin, epoch_begin, epoch_begin};
+
+  tmr_reg #(.W(1)) u_epoch_begun (.clk, .rst_n, .d(epoch_begin_copy), .v(epoch_begun_copy));
+  tmr_vote #(.W(1)) u_epoch_begun_vote (
+    .a(epoch_begun_copy[0]), .b(epoch_begun_copy[1]), .c(epoch_begun_copy[2]), .y(epoch_begun)
+  );
+
+  logic              open_now, open_before, from_start_now, from_start_before;
+  logic [NEAR_W-1:0] start_now, start_before, end_now, end_before;
+
+  always_ff @(posedge clk) begin
+    open_now <= dump_open_now;
+    open_before <= dump_open_before;
+    from_start_now <= dump_from_start_now;
+    from_start_before <= dump_from_start_before;
+    start_now <= dump_start_now[NEAR_W-1:0];
+    start_before <= dump_start_before[NEAR_W-1:0];
+    end_now <= dump_end_now[NEAR_W-1:0];
+    end_before <= dump_end_before[NEAR_W-1:0];
+  end
+
+  // Queued short integrations keep the low two bits of their dump, which is
+  // the one integrating or one of the three before it. A header takes the
+  // high bits of the dump integrating, less one when its low bits are above
+  // those of the dump integrating. These registers are datapath: an upset
+  // spoils the dump field of a header, whose buffer bit comes from the lane's
+  // own state.
+  logic [1:0]  dump_low, dump_low_previous;
+  logic [13:0] dump_high, dump_high_before;
+
+  always_ff @(posedge clk) begin
+    dump_low <= dump_now[1:0];
+    dump_low_previous <= dump_low;
+    dump_high <= dump_now[15:2];
+    dump_high_before <= dump_now[15:2] - 14'd1;
+  end
+
+  // The rows' end events leave a cycle early and are registered again here,
+  // because rows 0 and 2 sit far apart and far from the finish stages.
+  always_ff @(posedge clk or negedge rst_n_voted)
+    if (!rst_n_voted) begin
+      for (int r = 0; r < NUM_ROW; r++) end_valid[r] <= 1'b0;
+    end else begin
+      for (int r = 0; r < NUM_ROW; r++) end_valid[r] <= ending[r];
+    end
+
+  always_ff @(posedge clk)
+    for (int r = 0; r < NUM_ROW; r++) end_chan[r] <= ending_chan[r];
 
   // finished short integrations: grid number of the first block, then its dump
   logic             finish1_valid;
@@ -164,7 +224,7 @@ module plane
 
   always_ff @(posedge clk or negedge rst_n_voted)
     if (!rst_n_voted) fresh <= '1;
-    else if (epoch_begin) fresh <= '1;
+    else if (epoch_begun) fresh <= '1;
     else if (finish1_valid) fresh[finish1_chan] <= 1'b0;
 
   // The rows run in step, so one write port per mark serves all three, taking
@@ -204,13 +264,12 @@ module plane
   logic last_now, last_before;
   logic [NEAR_W-1:0] finish2_next;
 
-  assign finish2_next = finish2_grid + NEAR_W'(1);
-  assign in_now = dump_open_now && at_or_after(finish2_grid, dump_start_now[NEAR_W-1:0]);
-  assign in_before = dump_open_before && at_or_after(finish2_grid, dump_start_before[NEAR_W-1:0]);
-  assign last_now = at_or_after(finish2_next, dump_end_now[NEAR_W-1:0]);
-  assign last_before = at_or_after(finish2_next, dump_end_before[NEAR_W-1:0]);
-  assign fresh_now = dump_open_now && dump_from_start_now;
-  assign fresh_before = dump_open_before && dump_from_start_before;
+  assign in_now = open_now && at_or_after(finish2_grid, start_now);
+  assign in_before = open_before && at_or_after(finish2_grid, start_before);
+  assign last_now = at_or_after(finish2_next, end_now);
+  assign last_before = at_or_after(finish2_next, end_before);
+  assign fresh_now = open_now && from_start_now;
+  assign fresh_before = open_before && from_start_before;
 
   always_ff @(posedge clk) begin
     finish1_rows <= finish_rows;
@@ -220,6 +279,7 @@ module plane
     finish2_chan <= finish1_chan;
     finish2_fresh <= fresh[finish1_chan];
     finish2_grid <= finish1_grid;
+    finish2_next <= finish1_grid + NEAR_W'(1);
     finish3_rows <= finish2_rows;
     finish3_chan <= finish2_chan;
     finish3_now <= finish2_fresh ? fresh_now : in_now;
@@ -227,13 +287,13 @@ module plane
       finish3_in_dump <= fresh_now || fresh_before;
       finish3_first <= 1'b1;
       finish3_last <= fresh_now ? last_now : last_before;
-      finish3_dump <= fresh_now ? dump_now[1:0] : dump_now[1:0] - 2'd1;
+      finish3_dump <= fresh_now ? dump_low : dump_low - 2'd1;
     end else begin
       finish3_in_dump <= in_now || in_before;
-      finish3_first <= in_now ? finish2_grid == dump_start_now[NEAR_W-1:0] && !dump_from_start_now
-                              : finish2_grid == dump_start_before[NEAR_W-1:0] && !dump_from_start_before;
+      finish3_first <= in_now ? finish2_grid == start_now && !from_start_now
+                              : finish2_grid == start_before && !from_start_before;
       finish3_last <= in_now ? last_now : last_before;
-      finish3_dump <= in_now ? dump_now[1:0] : dump_now[1:0] - 2'd1;
+      finish3_dump <= in_now ? dump_low : dump_low - 2'd1;
     end
   end
 
@@ -265,27 +325,13 @@ module plane
   always_ff @(posedge clk)
     deadline_chan <= load_pick;
 
-  // Queued short integrations keep the low two bits of their dump, which is
-  // the one integrating or one of the three before it. A header takes the
-  // high bits of the dump integrating, less one when its low bits are above
-  // those of the dump integrating. These registers are datapath: an upset
-  // spoils the dump field of a header, whose buffer bit comes from the lane's
-  // own state.
-  logic [1:0]  dump_low;
-  logic [13:0] dump_high, dump_high_before;
-
-  always_ff @(posedge clk) begin
-    dump_low <= dump_now[1:0];
-    dump_high <= dump_now[15:2];
-    dump_high_before <= dump_now[15:2] - 14'd1;
-  end
-
-  // Channels with a header in the dump integrating. A restart keeps them for
-  // the dump it ends, whose lanes then close every channel when the
-  // sequencer opens the next dump, and a channel without one closes with
-  // first_of_dump. Like the other marks these bits are datapath. Only a
-  // restart that ends a dump takes the marks, because every block start of a
-  // held next dump is an epoch start too.
+  // Channels with a header in the dump integrating, cleared a cycle after the
+  // registered dump number moves on. A restart keeps them for the dump it
+  // ends, whose lanes then close every channel when the sequencer opens the
+  // next dump, and a channel without one closes with first_of_dump. Like the
+  // other marks these bits are datapath. Only a restart that ends a dump
+  // takes the marks, because every block start of a held next dump is an
+  // epoch start too.
   logic [NUM_CHAN-1:0] headed, headed_closing;
   logic                close_start;
   logic [31:0]         close_first [2];
@@ -296,11 +342,11 @@ module plane
     if (!rst_n_voted) begin
       headed <= '0;
       headed_closing <= '0;
-    end else if (epoch_begin) begin
+    end else if (epoch_begun) begin
       headed <= '0;
-      if (dump_open_now) headed_closing <= headed;
+      if (open_now) headed_closing <= headed;
     end else begin
-      if (dump_now[1:0] != dump_low) headed <= '0;
+      if (dump_low != dump_low_previous) headed <= '0;
       if (finish3_valid && finish3_now) headed[finish3_chan] <= 1'b1;
     end
 
@@ -319,6 +365,7 @@ module plane
   logic        grant [2];
   logic        grant_open [2];
   logic        arrive [2];
+  logic        arrive_next [2];
   logic        arrive_uncorrectable;
   logic        header_write [2];
   logic [63:0] header_data [2];
@@ -348,8 +395,10 @@ module plane
   logic [7:0]  head_syndrome;
   logic [63:0] head_flip;
   logic [63:0] head_data;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic        head_corrected;
   logic        head_uncorrectable;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign head_syndrome = held_inner[favour] ^ held_outer[favour];
 
@@ -361,6 +410,25 @@ module plane
   );
 
   assign head_data = held[favour] ^ head_flip;
+
+  // The output word's flags go to the counts a cycle later, decoded again
+  // from the registered syndrome, so that the decoder's depth stays out of
+  // the path to the counters.
+  logic [7:0] head_count_syndrome;
+  logic [1:0] head_count_load;
+  logic       head_count_corrected, head_count_uncorrectable;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] head_count_flip;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) head_count_syndrome <= head_syndrome;
+
+  secded72_dec u_head_count (
+    .code({head_count_syndrome, 64'h0}),
+    .data(head_count_flip),
+    .corrected(head_count_corrected),
+    .uncorrectable(head_count_uncorrectable)
+  );
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     drain_lane #(.LANE(l)) u_lane (
@@ -375,6 +443,7 @@ module plane
       .finish_dump(finish3_dump),
       .finish_bad(finish3_bad),
       .finish_started(finish3_started),
+      .finish_next_chan(finish2_chan),
       .deadline_valid,
       .deadline_chan,
       .close_start,
@@ -393,6 +462,7 @@ module plane
       .grant(grant[l]),
       .grant_open(grant_open[l]),
       .arrive(arrive[l]),
+      .arrive_next(arrive_next[l]),
       .out_turn(favour == 1'(l)),
       .arrive_uncorrectable,
       .header_write(header_write[l]),
@@ -467,11 +537,13 @@ module plane
 
     always_ff @(posedge clk or negedge rst_n_voted)
       if (!rst_n_voted) begin
+        head_count_load[l] <= 1'b0;
         corrected[4 + l] <= 1'b0;
         uncorrectable[4 + l] <= 1'b0;
       end else begin
-        corrected[4 + l] <= out_load[l] && head_corrected;
-        uncorrectable[4 + l] <= out_load[l] && head_uncorrectable;
+        head_count_load[l] <= out_load[l];
+        corrected[4 + l] <= head_count_load[l] && head_count_corrected;
+        uncorrectable[4 + l] <= head_count_load[l] && head_count_uncorrectable;
       end
   end
 
@@ -581,9 +653,16 @@ module plane
     sum_uncorrectable <= data_uncorrectable;
   end
 
-  // arrive, stage 7
+  // arrive, stage 7, registered from stage 6 for the lanes' state
   always_comb
-    for (int l = 0; l < 2; l++) arrive[l] = valid_path[7] && tag_stage7.lane == 1'(l);
+    for (int l = 0; l < 2; l++) arrive_next[l] = valid_path[6] && tag_stage6.lane == 1'(l);
+
+  always_ff @(posedge clk or negedge rst_n_voted)
+    if (!rst_n_voted) begin
+      for (int l = 0; l < 2; l++) arrive[l] <= 1'b0;
+    end else begin
+      for (int l = 0; l < 2; l++) arrive[l] <= arrive_next[l];
+    end
 
   assign arrive_uncorrectable = sum_uncorrectable;
 
