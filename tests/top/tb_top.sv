@@ -113,6 +113,34 @@ module tb_top;
     $fflush();
   endfunction
 
+  // The plane takes the sequencer's outputs a cycle late, which holds only
+  // while they are steady at every finish. +plant_plane_lag flips one output
+  // across the first finish to see the check fail.
+  always @(posedge u_dut.u_plane.clk)
+    if (u_dut.u_plane.rst_n_voted && u_dut.u_plane.finish2_valid
+        && {u_dut.u_plane.open_now, u_dut.u_plane.open_before,
+            u_dut.u_plane.from_start_now, u_dut.u_plane.from_start_before,
+            u_dut.u_plane.start_now, u_dut.u_plane.start_before,
+            u_dut.u_plane.end_now, u_dut.u_plane.end_before, u_dut.u_plane.dump_low}
+        != {u_dut.u_plane.dump_open_now, u_dut.u_plane.dump_open_before,
+            u_dut.u_plane.dump_from_start_now, u_dut.u_plane.dump_from_start_before,
+            u_dut.u_plane.dump_start_now[15:0], u_dut.u_plane.dump_start_before[15:0],
+            u_dut.u_plane.dump_end_now[15:0], u_dut.u_plane.dump_end_before[15:0],
+            u_dut.u_plane.dump_now[1:0]})
+      problem("the sequencer's outputs changed within a cycle of a finish in the plane");
+
+  initial
+    if ($test$plusargs("plant_plane_lag")) begin
+      do begin
+        @(posedge u_dut.u_plane.clk);
+        #1;
+      end while (!u_dut.u_plane.finish2_valid);
+      force u_dut.u_plane.dump_open_now = !u_dut.u_plane.dump_open_now;
+      @(posedge u_dut.u_plane.clk);
+      #1;
+      release u_dut.u_plane.dump_open_now;
+    end
+
   task automatic expect_register(int address, logic [31:0] value, logic [31:0] mask, string name);
     logic [31:0] read;
     u_spi.read(address, read);

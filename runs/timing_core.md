@@ -192,3 +192,17 @@ acquisition state (`u_corner.u_timebase.u_acquire`, 10.8 to 12.0 ns routed)
 meets out of context and was not mended. The lane stores' held flags
 (`g_lane[].u_group.u_store.held_*`, up to 12.6 ns) and the settings' held
 copies belong to other units and were left alone.
+
+## The lag check
+
+The top-level testbench now checks at every finish in the plane that the
+registered copies of the sequencer's outputs equal the sequencer's own, so
+every scenario asserts the one-cycle lag that the finish stage relies on. On
+12b83bf the first two packets of `top_smoke` pass with no report from it, and
+with `+plant_plane_lag`, which flips the sequencer's open flag across the
+first finish, the run fails as it should:
+
+```
+testbench at 2905.606 us: the sequencer's outputs changed within a cycle of a finish in the plane
+top_smoke: FAIL, testbench exit code 1
+```
