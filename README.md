@@ -283,8 +283,9 @@ change documents only. Rows above that name no commit are from this run.
     through for every way the timebase starts but which no test asserts. The
     plane takes the sequencer's outputs a cycle late and relies on them
     changing only in those first cycles of a block, while its first finish
-    comes about 215 cycles after the block start; a probe saw this in one
-    `reacquire_readout` run, and no test asserts it.
+    comes about 215 cycles after the block start. The top-level testbench
+    checks this at every finish of every scenario, and only the first packets
+    of `top_smoke` have run with the check.
 12. **Registers added for timing are unprotected datapath.** The framer's count
     stage, the SPI port's read word, the SRAM controller's phase copy,
     candidate words, output-enable flip-flop (`pin_reset`) and shadow record
