@@ -117,7 +117,10 @@ $(PNR_DIR)/reference-options-%:
 # regions of make sram-pads are left out, because in the whole image they kept
 # the static placer's strict legalisation busy for over an hour
 # (runs/pnr_repairs.md). place_repair.py puts the SRAM read capture flip-flops
-# beside their pads instead, and bind_placement.py binds them there fixed.
+# beside their pads instead, on slots whose shortest route from the pad in
+# nextpnr's delay model (scripts/capture_delays.py) lies in the SRAM budget,
+# bind_placement.py binds them there fixed, and capture_routes.py binds that
+# shortest route before router1 starts.
 $(PNR_DIR)/reference.json: $(SYNTH_JSON) $(LPF) scripts/reset_globals.py scripts/strip_resets.py scripts/floorplan.py \
     $(PNR_DIR)/reference-options-$(REFERENCE_HASH)
 	mkdir -p $(PNR_DIR)
@@ -137,13 +140,20 @@ $(PNR_DIR)/packed.json: $(SYNTH_JSON) $(LPF) scripts/reset_globals.py
 	grep "^reset_globals: 8 reset nets on global lines" $(PNR_DIR)/packed.out
 	mv $@.part $@
 
+$(PNR_DIR)/capture_delays.json: $(PNR_DIR)/packed.json scripts/capture_delays.py scripts/place_repair.py
+	PACKED=$(PNR_DIR)/packed.json CAPTURE_DELAYS=$@.part $(NEXTPNR) --run scripts/capture_delays.py \
+	  > $(PNR_DIR)/capture_delays.out 2>&1 || { tail -20 $(PNR_DIR)/capture_delays.out; exit 1; }
+	grep "^capture_delays: [0-9]* pads" $(PNR_DIR)/capture_delays.out
+	mv $@.part $@
+
 $(PNR_DIR)/placement.json: $(PNR_DIR)/packed.json $(PNR_DIR)/reference.json scripts/place_repair.py \
-    scripts/check_regions.py $(PNR_DIR)/regions-$(PNR_REGIONS)-$(REGION_FORM)-$(REGION_FILL)
+    scripts/check_regions.py scripts/check_sram_pads.py doc/specification.rst $(PNR_DIR)/capture_delays.json \
+    $(PNR_DIR)/regions-$(PNR_REGIONS)-$(REGION_FORM)-$(REGION_FILL)
 	$(PYTHON) scripts/place_repair.py --self-test
 	$(if $(REGIONS_FILE),$(PYTHON) scripts/check_regions.py --self-test --netlist $(SYNTH_JSON))
 	rm -f $(PNR_DIR)/regions.json
 	$(PYTHON) scripts/place_repair.py $(PNR_DIR)/packed.json $(PNR_DIR)/reference.json $@.part \
-	  $(REGIONS_FILE) $(REGION_OPTIONS) | tee $(PNR_DIR)/repair.txt
+	  $(REGIONS_FILE) $(REGION_OPTIONS) --capture-delays $(PNR_DIR)/capture_delays.json | tee $(PNR_DIR)/repair.txt
 	$(PYTHON) scripts/placement_picture.py $@.part $(PNR_DIR)/placement_logic.png $(if $(REGIONS_FILE),--regions $(REGIONS_FILE))
 	mv $@.part $@
 
@@ -164,11 +174,13 @@ pnr: $(PNR_DIR)/placement.json
 	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/placed.json $(PNR_DIR)/xcorr.config
 	$(PYTHON) scripts/netlist_settings.py $(SYNTH_JSON) $(PNR_DIR)/route.json $(ROUTE_SETTINGS)
 	status=0; PLACEMENT=$(PNR_DIR)/placement.json REGIONS=$(REGIONS_FILE) timeout $(ROUTE_TIMEOUT) $(NEXTPNR) --json $(PNR_DIR)/route.json --lpf $(LPF) \
-	  $(RESET_GLOBALS) --pre-place scripts/bind_placement.py --placer static --seed $(SEED) --router $(ROUTER) $(ROUTE_OPTIONS) \
+	  $(RESET_GLOBALS) --pre-place scripts/bind_placement.py --pre-route scripts/capture_routes.py \
+	  --placer static --seed $(SEED) --router $(ROUTER) $(ROUTE_OPTIONS) \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --textcfg $(PNR_DIR)/xcorr.config \
 	  --write $(PNR_DIR)/placed.json --log $(PNR_DIR)/pnr.log > $(PNR_DIR)/pnr.out 2>&1 || status=$$?; \
 	grep "^bind_placement: [0-9]* cells bound" $(PNR_DIR)/pnr.out || { tail -20 $(PNR_DIR)/pnr.out; exit 1; }; \
 	grep "^bind_placement: [0-9]* capture flip-flops bound fixed" $(PNR_DIR)/pnr.out || status=1; \
+	grep "^capture_routes: [0-9]* capture nets routed" $(PNR_DIR)/pnr.out || status=1; \
 	grep "^reset_globals: 8 reset nets on global lines" $(PNR_DIR)/pnr.out || status=1; \
 	test -f $(PNR_DIR)/report.json || { tail -20 $(PNR_DIR)/pnr.log; exit 1; }; \
 	if [ -n "$(REGIONS_FILE)" ]; then \

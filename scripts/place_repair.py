@@ -16,9 +16,13 @@ two form a pair, group by group from the smallest, into a tile of their group
 within a few tiles, else into the nearest tile the group may take, and a logic
 cell in the way of a pair moves to the nearest free slot. Each slice's two
 flip-flops keep one clock enable. The capture flip-flop of a pad, the one
-flip-flop its input drives, then moves to within CAPTURE_REACH tiles of the
-pad, because nextpnr does not time the path from the pad; a tile it claims
-there gives up its other flip-flops, which are placed again as before.
+flip-flop its input drives, then moves beside the pad, because nextpnr does
+not time the path from the pad. With a table of the shortest routes from each
+pad (--capture-delays, written by scripts/capture_delays.py) it takes the
+slot whose route is shortest but not under the pad to capture range of the
+specification's SRAM budget, else a slot within CAPTURE_REACH tiles. A tile
+it claims there gives up its other flip-flops, which are placed again as
+before.
 
 With a regions file to write, the cells of each copy of a triplicated block
 (flip-flops, logic cells and LUT RAM of its per-copy instances, which
@@ -45,7 +49,7 @@ every logic cell, flip-flop, LUT RAM, block RAM and multiplier to its bel, and
 scripts/bind_placement.py binds them in nextpnr before its placer runs.
 
 Usage: place_repair.py REAL_PACKED.json REFERENCE_PLACED.json PLACEMENT.json [REGIONS.json]
-                       [--form stripes|row] [--fill SHARE] [--self-test]
+                       [--form stripes|row] [--fill SHARE] [--capture-delays TABLE.json] [--self-test]
 Without REGIONS.json the copies are placed as the other flip-flops, in no rectangle.
 """
 import argparse
@@ -79,8 +83,16 @@ AIM_SLACK = 2
 # many tiles for each flip-flop of no copy the tile holds
 CLAIM_COST = 1
 # how far, in tiles either way, a capture flip-flop may lie from its pad
-# (the SRAM budget's pad to capture range, runs/sram_pads.md)
+# when there is no table of routes (runs/sram_pads.md)
 CAPTURE_REACH = 3
+# With the table, a capture's shortest route must be at least the budget's
+# minimum plus CAPTURE_FLOOR and at most its maximum less CAPTURE_DETOUR, the
+# longest detour router1 took over the shortest route to a capture beside its
+# pad (runs/sram_pads.md). Each flip-flop of another group that a claimed tile
+# gives up counts as CAPTURE_CLAIM_NS of route.
+CAPTURE_FLOOR = 0.02
+CAPTURE_DETOUR = 0.4
+CAPTURE_CLAIM_NS = 0.05
 # the cells whose bels the output gives; the packer and the placer place the
 # I/O, clock and PLL cells themselves
 BOUND_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
@@ -315,16 +327,53 @@ def capture_pads(cells):
     return {names[0]: pad_of_bit[bit] for bit, names in loads.items() if len(names) == 1}
 
 
-def check_captures(design, reach=CAPTURE_REACH):
-    """every capture flip-flop within reach tiles of its pad, on a placed design"""
+def capture_window(spec_path):
+    """the span of shortest routes a capture's slot may have, from the pad to
+    capture range of the specification's SRAM budget"""
+    from check_sram_pads import CheckError, budget_of
+    try:
+        with open(spec_path) as f:
+            low, high = budget_of(f.read())
+    except CheckError as error:
+        raise RepairError(str(error))
+    window = (round(low + CAPTURE_FLOOR, 3), round(high - CAPTURE_DETOUR, 3))
+    if window[0] > window[1]:
+        raise RepairError(f"the budget's pad to capture range {low} to {high} ns leaves no room for a detour")
+    return window
+
+
+def load_capture_delays(path):
+    with open(path) as f:
+        table = json.load(f)
+    pads = table.get("pads") if isinstance(table, dict) else None
+    if not pads or any(not entry.get("site") or not entry.get("slots") for entry in pads.values()):
+        raise RepairError(f"{path}: no pads, or a pad without its site or slots")
+    return pads
+
+
+def check_captures(design, delays=None, window=None, reach=CAPTURE_REACH):
+    """every capture flip-flop within reach tiles of its pad on a placed
+    design, or with the table of routes, on a slot whose shortest route from
+    the pad lies in the window"""
     cells = top_module(design)["cells"]
     problems = []
     captures = capture_pads(cells)
     for ff, pad in sorted(captures.items()):
-        at = pad_tile(cells[pad].get("attributes", {}).get("NEXTPNR_BEL"))
-        bel = parse_bel(cells[ff].get("attributes", {}).get("NEXTPNR_BEL") or "")
+        site = cells[pad].get("attributes", {}).get("NEXTPNR_BEL")
+        at = pad_tile(site)
+        where = cells[ff].get("attributes", {}).get("NEXTPNR_BEL") or ""
+        bel = parse_bel(where)
         if at is None or bel is None:
             problems.append(f"capture flip-flop {ff} or its pad {pad} has no site")
+        elif delays is not None:
+            entry = delays.get(pad)
+            delay = entry["slots"].get(where) if entry and entry["site"] == site else None
+            if delay is None:
+                problems.append(f"capture flip-flop {ff} at {where}: no route from its pad {pad} at {site} "
+                                f"in the table")
+            elif not window[0] <= delay <= window[1]:
+                problems.append(f"capture flip-flop {ff} at {where}: shortest route {delay:.3f} ns from its pad "
+                                f"{pad}, outside {window[0]:.2f} to {window[1]:.2f} ns")
         elif max(abs(bel[0] - at[0]), abs(bel[1] - at[1])) > reach:
             problems.append(f"capture flip-flop {ff} at X{bel[0]}/Y{bel[1]} lies more than {reach} tiles "
                             f"from its pad {pad} at X{at[0]}/Y{at[1]}")
@@ -332,7 +381,7 @@ def check_captures(design, reach=CAPTURE_REACH):
 
 
 def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL, ref_bel=None, rects=None,
-           enlarge=None):
+           enlarge=None, delays=None, window=None):
     top = top_module(real)
     cells = top["cells"]
     if ref_bel is None:
@@ -484,7 +533,7 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
                     bel = bel_name(x, y, parsed[2], parsed[3])
                 moved[name] = bel
             return repair(real, ref, log=log, regions=regions, form=form, fill=fill, ref_bel=moved, rects=rects,
-                          enlarge=enlarge)
+                          enlarge=enlarge, delays=delays, window=window)
     tile_region = {}
     region_tiles = {}
     for region, (x0, y0, x1, y1) in rects.items():
@@ -826,32 +875,58 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
         log(f"regions: {len(displaced)} flip-flops of no copy displaced from tiles the copies claimed")
 
     # The capture flip-flops of the pads, which the reference puts beside
-    # their readers, since the path from a pad is not timed. Each moves into
-    # the tile within CAPTURE_REACH of its pad that costs least, its distance
-    # plus CLAIM_COST for each flip-flop of another group that must leave the
-    # tile and is placed again as before. Tiles of LUT RAM, carry-chain
-    # flip-flops or a copy's flip-flops are not claimed, but other tiles of a
-    # copy's rectangle are, since a rectangle can reach the pads.
+    # their readers, since the path from a pad is not timed. With the table of
+    # routes each takes the slot whose shortest route from its pad is least
+    # within the window, counting CAPTURE_CLAIM_NS for each flip-flop of
+    # another group that must leave the tile; without it, the tile within
+    # CAPTURE_REACH of its pad whose distance plus CLAIM_COST for each such
+    # flip-flop is least. The flip-flops that leave are placed again as
+    # before. Tiles of LUT RAM, carry-chain flip-flops or a copy's flip-flops
+    # are not claimed, but other tiles of a copy's rectangle are, since a
+    # rectangle can reach the pads.
     pad_of_capture = capture_pads(cells)
     captures = [item for item in items if item[0] in pad_of_capture]
     if any(item[6] is not None for item in captures):
         raise RepairError("a capture flip-flop belongs to a triplicated copy")
     capture_tiles = {}
     evicted_by_captures = 0
+    capture_delay = {}
     for ff, partner, tile_key, slice_key, uses_m, lc, region in sorted(captures, key=lambda item: item[0]):
-        pad = pad_tile(fixed_bel.get(pad_of_capture[ff]))
+        pad_name = pad_of_capture[ff]
+        site = fixed_bel.get(pad_name)
+        pad = pad_tile(site)
         if pad is None:
-            raise RepairError(f"pad {pad_of_capture[ff]} of capture flip-flop {ff} has no site")
+            raise RepairError(f"pad {pad_name} of capture flip-flop {ff} has no site")
         slot = ff_at_slot.pop(ff)
         del ff_at[slot]
         del slice_ff[slot[:3]][slot[3]]
+
+        # the candidate slots of each tile, shortest route first
+        choices = collections.defaultdict(list)
+        if delays is None:
+            for t in tiles:
+                if max(abs(t[0] - pad[0]), abs(t[1] - pad[1])) <= CAPTURE_REACH:
+                    choices[t] = None
+        else:
+            entry = delays.get(pad_name)
+            if entry is None or entry["site"] != site:
+                raise RepairError(f"the table of routes has no pad {pad_name} at {site}")
+            for bel, delay in entry["slots"].items():
+                parsed = parse_bel(bel)
+                if parsed is not None and parsed[3] in ("FF0", "FF1") and window[0] <= delay <= window[1]:
+                    choices[parsed[:2]].append((delay, (parsed[0], parsed[1], parsed[2], int(parsed[3][2]))))
+            for t in choices:
+                choices[t].sort()
+
+        def capture_slot(t):
+            if choices[t] is None:
+                return best_slot(t[0], t[1], tile_key, slice_key, False, uses_m)
+            return next((at for _, at in choices[t] if slot_fits(*at, tile_key, slice_key, False, uses_m)), None)
+
         best = None
-        for t in tiles:
-            if max(abs(t[0] - pad[0]), abs(t[1] - pad[1])) > CAPTURE_REACH:
-                continue
+        for t in sorted(choices):
             if t in chain_tiles or t in ramw_tiles or t in region_owned:
                 continue
-            radius = abs(t[0] - pad[0]) + abs(t[1] - pad[1])
             held = []
             if owner.get(t) not in (None, tile_key):
                 if t in capture_tiles:
@@ -860,13 +935,24 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
                         if (t[0], t[1], s, l) in ff_at]
                 if any(item_of[name][6] is not None for name in held):
                     continue
-            elif best_slot(t[0], t[1], tile_key, slice_key, False, uses_m) is None:
-                continue
-            cost = (radius + CLAIM_COST * len(held), radius, t)
+                delay = choices[t][0][0] if choices[t] else None
+            else:
+                at = capture_slot(t)
+                if at is None:
+                    continue
+                delay = next((d for d, a in choices[t] if a == at), None) if choices[t] else None
+            radius = abs(t[0] - pad[0]) + abs(t[1] - pad[1])
+            if delays is None:
+                cost = (radius + CLAIM_COST * len(held), radius, t)
+            else:
+                cost = (delay + CAPTURE_CLAIM_NS * len(held), radius, t)
             if best is None or cost < best[0]:
                 best = (cost, t, held)
         if best is None:
-            raise RepairError(f"no tile within {CAPTURE_REACH} of pad {pad_of_capture[ff]} for {ff}")
+            if delays is None:
+                raise RepairError(f"no tile within {CAPTURE_REACH} of pad {pad_name} for {ff}")
+            raise RepairError(f"no slot with a shortest route of {window[0]} to {window[1]} ns from pad "
+                              f"{pad_name} for {ff}")
         _, t, held = best
         leaving = []
         for name in held:
@@ -880,15 +966,20 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
             leaving.append(item)
         owner[t] = tile_key
         capture_tiles[t] = tile_key
-        slot = best_slot(t[0], t[1], tile_key, slice_key, False, uses_m)
+        slot = capture_slot(t)
         ff_at[slot] = ff
         ff_at_slot[ff] = slot
         slice_ff[slot[:3]][slot[3]] = slice_key
+        if choices[t]:
+            capture_delay[ff] = next(d for d, a in choices[t] if a == slot)
         place_group(leaving)
         evicted_by_captures += len(leaving)
     if captures:
         log(f"captures: {len(captures)} flip-flops moved into {len(capture_tiles)} tiles beside their pads, "
             f"{evicted_by_captures} flip-flops of other groups placed again")
+    if capture_delay:
+        log(f"captures: shortest routes from the pads {min(capture_delay.values()):.3f} to "
+            f"{max(capture_delay.values()):.3f} ns, window {window[0]} to {window[1]} ns")
 
     # A copy's logic cells that feed no flip-flop of their slice: into a free
     # slot of their rectangle, else into the slot of a logic cell of no copy,
@@ -982,13 +1073,13 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
     return real, regions
 
 
-def repair_sized(real, ref, log=print, form="stripes", fill=REGION_FILL):
+def repair_sized(real, ref, log=print, form="stripes", fill=REGION_FILL, delays=None, window=None):
     """the repair with regions, each block's rectangles enlarged by a quarter
     and the repair made again while a copy runs out of slots in them"""
     enlarge = {}
     while True:
         try:
-            return repair(real, ref, log=log, form=form, fill=fill, enlarge=enlarge)
+            return repair(real, ref, log=log, form=form, fill=fill, enlarge=enlarge, delays=delays, window=window)
         except RegionFull as error:
             # A block of a few cells can need many times its own size to find
             # a slice with a free logic cell where the image is dense, so the
@@ -1092,6 +1183,35 @@ def self_test():
     top_module(far)["cells"]["u_top.u_sram.captured"]["attributes"]["NEXTPNR_BEL"] = "X5/Y9/SLICEB.FF0"
     if not check_captures(far)[0]:
         raise RepairError("self-test: the checker passed a capture flip-flop five tiles from its pad")
+
+    # A table of routes in which the pad's own column is too fast, as on the
+    # right edge: the capture must go four columns in, to the fastest slot
+    # within the window, and a capture in the column beside the pad must fail
+    # the check although it lies within CAPTURE_REACH.
+    window = (0.72, 0.9)
+    slots = {}
+    for x in range(1, 7):
+        for y in range(6, 13):
+            for s in range(4):
+                for l in range(2):
+                    slots[f"X{x}/Y{y}/SLICE{'ABCD'[s]}.FF{l}"] = round(
+                        0.45 + 0.12 * (x - 1) + 0.005 * abs(y - 9) + 0.002 * (2 * s + l), 4)
+    delays = {"dq$tr_io": {"site": "X0/Y9/PIOA", "slots": slots}}
+    timed, _ = repair(json.loads(json.dumps(real)), ref, log=lambda *_: None, regions=False, delays=delays,
+                      window=window)
+    problems = check_legal(timed) + check_captures(timed, delays, window)[0]
+    if problems:
+        raise RepairError("self-test: placement by the table of routes not legal: " + "; ".join(problems))
+    at = top_module(timed)["cells"]["u_top.u_sram.captured"]["attributes"]["NEXTPNR_BEL"]
+    if at != "X4/Y9/SLICEA.FF0":
+        raise RepairError(f"self-test: capture flip-flop at {at}, not on the fastest slot within the window")
+    fast = json.loads(json.dumps(timed))
+    top_module(fast)["cells"]["u_top.u_sram.captured"]["attributes"]["NEXTPNR_BEL"] = "X1/Y8/SLICEA.FF0"
+    if check_captures(fast)[0] or not check_captures(fast, delays, window)[0]:
+        raise RepairError("self-test: the checker passed a capture flip-flop whose route is under the window")
+    top_module(fast)["cells"]["u_top.u_sram.captured"]["attributes"]["NEXTPNR_BEL"] = "X9/Y9/SLICEA.FF0"
+    if not check_captures(fast, delays, window)[0]:
+        raise RepairError("self-test: the checker passed a capture flip-flop on a slot the table lacks")
     for form in ("stripes", "row"):
         out, regions = repair_sized(json.loads(json.dumps(real)), ref, log=lambda *_: None, form=form)
         problems = check_legal(out)
@@ -1115,6 +1235,9 @@ def main():
                         help="shape of a block's three rectangles (default stripes)")
     parser.add_argument("--fill", type=float, default=REGION_FILL,
                         help=f"share of a rectangle's free slice halves a copy takes (default {REGION_FILL})")
+    parser.add_argument("--capture-delays", help="table of the shortest routes from the pads (capture_delays.py)")
+    parser.add_argument("--spec", default="doc/specification.rst",
+                        help="specification whose SRAM budget gives the pad to capture range")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     try:
@@ -1129,18 +1252,23 @@ def main():
                 ref = json.load(f)
             if not 0.1 <= args.fill <= 1:
                 raise RepairError(f"fill {args.fill} is outside 0.1 to 1")
+            delays = load_capture_delays(args.capture_delays) if args.capture_delays else None
+            window = capture_window(args.spec) if delays else None
             if args.regions:
-                out, regions = repair_sized(real, ref, form=args.form, fill=args.fill)
+                out, regions = repair_sized(real, ref, form=args.form, fill=args.fill, delays=delays, window=window)
             else:
-                out, regions = repair(real, ref, regions=False)
+                out, regions = repair(real, ref, regions=False, delays=delays, window=window)
             problems = check_legal(out)
             if problems:
                 raise RepairError(f"{len(problems)} rule breaks remain, e.g. " + "; ".join(problems[:5]))
-            problems, captures = check_captures(out)
+            problems, captures = check_captures(out, delays, window)
             if problems:
-                raise RepairError(f"{len(problems)} capture flip-flops far from their pads, e.g. "
-                                  + "; ".join(problems[:3]))
-            print(f"place_repair: {captures} capture flip-flops within {CAPTURE_REACH} tiles of their pads")
+                raise RepairError(f"{len(problems)} capture flip-flops misplaced, e.g. " + "; ".join(problems[:3]))
+            if delays:
+                print(f"place_repair: {captures} capture flip-flops on slots {window[0]} to {window[1]} ns "
+                      f"of shortest route from their pads")
+            else:
+                print(f"place_repair: {captures} capture flip-flops within {CAPTURE_REACH} tiles of their pads")
             placement = {name: cell["attributes"]["NEXTPNR_BEL"] for name, cell in top_module(out)["cells"].items()
                          if cell["type"] in BOUND_TYPES and "NEXTPNR_BEL" in cell.get("attributes", {})}
             if args.regions:
