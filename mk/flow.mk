@@ -119,8 +119,7 @@ $(PNR_DIR)/reference-options-%:
 # (runs/pnr_repairs.md). place_repair.py puts the SRAM read capture flip-flops
 # beside their pads instead, on slots whose shortest route from the pad in
 # nextpnr's delay model (scripts/capture_delays.py) lies in the SRAM budget,
-# bind_placement.py binds them there fixed, and capture_routes.py binds that
-# shortest route before router1 starts.
+# and bind_placement.py binds them there fixed.
 $(PNR_DIR)/reference.json: $(SYNTH_JSON) $(LPF) scripts/reset_globals.py scripts/strip_resets.py scripts/floorplan.py \
     $(PNR_DIR)/reference-options-$(REFERENCE_HASH)
 	mkdir -p $(PNR_DIR)
@@ -174,13 +173,11 @@ pnr: $(PNR_DIR)/placement.json
 	rm -f $(PNR_DIR)/report.json $(PNR_DIR)/placed.json $(PNR_DIR)/xcorr.config
 	$(PYTHON) scripts/netlist_settings.py $(SYNTH_JSON) $(PNR_DIR)/route.json $(ROUTE_SETTINGS)
 	status=0; PLACEMENT=$(PNR_DIR)/placement.json REGIONS=$(REGIONS_FILE) timeout $(ROUTE_TIMEOUT) $(NEXTPNR) --json $(PNR_DIR)/route.json --lpf $(LPF) \
-	  $(RESET_GLOBALS) --pre-place scripts/bind_placement.py --pre-route scripts/capture_routes.py \
-	  --placer static --seed $(SEED) --router $(ROUTER) $(ROUTE_OPTIONS) \
+	  $(RESET_GLOBALS) --pre-place scripts/bind_placement.py --placer static --seed $(SEED) --router $(ROUTER) $(ROUTE_OPTIONS) \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --textcfg $(PNR_DIR)/xcorr.config \
 	  --write $(PNR_DIR)/placed.json --log $(PNR_DIR)/pnr.log > $(PNR_DIR)/pnr.out 2>&1 || status=$$?; \
 	grep "^bind_placement: [0-9]* cells bound" $(PNR_DIR)/pnr.out || { tail -20 $(PNR_DIR)/pnr.out; exit 1; }; \
 	grep "^bind_placement: [0-9]* capture flip-flops bound fixed" $(PNR_DIR)/pnr.out || status=1; \
-	grep "^capture_routes: [0-9]* capture nets routed" $(PNR_DIR)/pnr.out || status=1; \
 	grep "^reset_globals: 8 reset nets on global lines" $(PNR_DIR)/pnr.out || status=1; \
 	test -f $(PNR_DIR)/report.json || { tail -20 $(PNR_DIR)/pnr.log; exit 1; }; \
 	if [ -n "$(REGIONS_FILE)" ]; then \
