@@ -17,10 +17,10 @@ within a few tiles, else into the nearest tile the group may take, and a logic
 cell in the way of a pair moves to the nearest free slot. Each slice's two
 flip-flops keep one clock enable. The capture flip-flop of a pad, the one
 flip-flop its input drives, then moves beside the pad, because nextpnr does
-not time the path from the pad. With a table of the shortest routes from each
-pad (--capture-delays, written by scripts/capture_delays.py) it takes the
-slot whose route is shortest but not under the pad to capture range of the
-specification's SRAM budget, else a slot within CAPTURE_REACH tiles. A tile
+not time the path from the pad. It takes a slot within CAPTURE_REACH tiles,
+and with a table of the shortest routes from each pad (--capture-delays,
+written by scripts/capture_delays.py) the slot whose route is shortest but
+not under the pad to capture range of the specification's SRAM budget. A tile
 it claims there gives up its other flip-flops, which are placed again as
 before.
 
@@ -86,10 +86,11 @@ CLAIM_COST = 1
 # when there is no table of routes (runs/sram_pads.md)
 CAPTURE_REACH = 3
 # With the table, a capture's shortest route must be at least the budget's
-# minimum plus CAPTURE_FLOOR and at most its maximum less CAPTURE_DETOUR, the
-# longest detour router1 took over the shortest route to a capture beside its
-# pad (runs/sram_pads.md). Each flip-flop of another group that a claimed tile
-# gives up counts as CAPTURE_CLAIM_NS of route.
+# minimum plus CAPTURE_FLOOR and at most its maximum less CAPTURE_DETOUR, room
+# for router1's detours. A routed path is never shorter than the table's
+# figure, but router1 took up to 0.37 ns more on the top edge and 0.84 ns more
+# on the right one (runs/sram_pads.md). Each flip-flop of another group that a
+# claimed tile gives up counts as CAPTURE_CLAIM_NS of route.
 CAPTURE_FLOOR = 0.02
 CAPTURE_DETOUR = 0.4
 CAPTURE_CLAIM_NS = 0.05
@@ -353,7 +354,7 @@ def load_capture_delays(path):
 
 def check_captures(design, delays=None, window=None, reach=CAPTURE_REACH):
     """every capture flip-flop within reach tiles of its pad on a placed
-    design, or with the table of routes, on a slot whose shortest route from
+    design, and with the table of routes, on a slot whose shortest route from
     the pad lies in the window"""
     cells = top_module(design)["cells"]
     problems = []
@@ -374,7 +375,7 @@ def check_captures(design, delays=None, window=None, reach=CAPTURE_REACH):
             elif not window[0] <= delay <= window[1]:
                 problems.append(f"capture flip-flop {ff} at {where}: shortest route {delay:.3f} ns from its pad "
                                 f"{pad}, outside {window[0]:.2f} to {window[1]:.2f} ns")
-        elif max(abs(bel[0] - at[0]), abs(bel[1] - at[1])) > reach:
+        if bel is not None and at is not None and max(abs(bel[0] - at[0]), abs(bel[1] - at[1])) > reach:
             problems.append(f"capture flip-flop {ff} at X{bel[0]}/Y{bel[1]} lies more than {reach} tiles "
                             f"from its pad {pad} at X{at[0]}/Y{at[1]}")
     return problems, len(captures)
@@ -913,7 +914,8 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
                 raise RepairError(f"the table of routes has no pad {pad_name} at {site}")
             for bel, delay in entry["slots"].items():
                 parsed = parse_bel(bel)
-                if parsed is not None and parsed[3] in ("FF0", "FF1") and window[0] <= delay <= window[1]:
+                if (parsed is not None and parsed[3] in ("FF0", "FF1") and window[0] <= delay <= window[1]
+                        and max(abs(parsed[0] - pad[0]), abs(parsed[1] - pad[1])) <= CAPTURE_REACH):
                     choices[parsed[:2]].append((delay, (parsed[0], parsed[1], parsed[2], int(parsed[3][2]))))
             for t in choices:
                 choices[t].sort()
@@ -1184,10 +1186,10 @@ def self_test():
     if not check_captures(far)[0]:
         raise RepairError("self-test: the checker passed a capture flip-flop five tiles from its pad")
 
-    # A table of routes in which the pad's own column is too fast, as on the
-    # right edge: the capture must go four columns in, to the fastest slot
-    # within the window, and a capture in the column beside the pad must fail
-    # the check although it lies within CAPTURE_REACH.
+    # A table of routes in which the two columns beside the pad are too fast,
+    # as on the right edge: the capture must go three columns in, to the
+    # fastest slot within the window, and a capture in the column beside the
+    # pad must fail the check although it lies within CAPTURE_REACH.
     window = (0.72, 0.9)
     slots = {}
     for x in range(1, 7):
@@ -1195,7 +1197,7 @@ def self_test():
             for s in range(4):
                 for l in range(2):
                     slots[f"X{x}/Y{y}/SLICE{'ABCD'[s]}.FF{l}"] = round(
-                        0.45 + 0.12 * (x - 1) + 0.005 * abs(y - 9) + 0.002 * (2 * s + l), 4)
+                        0.5 + 0.12 * (x - 1) + 0.005 * abs(y - 9) + 0.002 * (2 * s + l), 4)
     delays = {"dq$tr_io": {"site": "X0/Y9/PIOA", "slots": slots}}
     timed, _ = repair(json.loads(json.dumps(real)), ref, log=lambda *_: None, regions=False, delays=delays,
                       window=window)
@@ -1203,7 +1205,7 @@ def self_test():
     if problems:
         raise RepairError("self-test: placement by the table of routes not legal: " + "; ".join(problems))
     at = top_module(timed)["cells"]["u_top.u_sram.captured"]["attributes"]["NEXTPNR_BEL"]
-    if at != "X4/Y9/SLICEA.FF0":
+    if at != "X3/Y9/SLICEA.FF0":
         raise RepairError(f"self-test: capture flip-flop at {at}, not on the fastest slot within the window")
     fast = json.loads(json.dumps(timed))
     top_module(fast)["cells"]["u_top.u_sram.captured"]["attributes"]["NEXTPNR_BEL"] = "X1/Y8/SLICEA.FF0"
@@ -1265,8 +1267,8 @@ def main():
             if problems:
                 raise RepairError(f"{len(problems)} capture flip-flops misplaced, e.g. " + "; ".join(problems[:3]))
             if delays:
-                print(f"place_repair: {captures} capture flip-flops on slots {window[0]} to {window[1]} ns "
-                      f"of shortest route from their pads")
+                print(f"place_repair: {captures} capture flip-flops within {CAPTURE_REACH} tiles of their pads, "
+                      f"on slots {window[0]} to {window[1]} ns of shortest route from them")
             else:
                 print(f"place_repair: {captures} capture flip-flops within {CAPTURE_REACH} tiles of their pads")
             placement = {name: cell["attributes"]["NEXTPNR_BEL"] for name, cell in top_module(out)["cells"].items()
