@@ -18,9 +18,10 @@ cell in the way of a pair moves to the nearest free slot. Each slice's two
 flip-flops keep one clock enable. The capture flip-flop of a pad, the one
 flip-flop its input drives, then moves beside the pad, because nextpnr does
 not time the path from the pad. It takes a slot within CAPTURE_REACH tiles,
-and with a table of the shortest routes from each pad (--capture-delays,
-written by scripts/capture_delays.py) the slot whose route is shortest but
-not under the pad to capture range of the specification's SRAM budget. A tile
+or with a table of the shortest routes from each pad (--capture-delays,
+written by scripts/capture_delays.py) the slot within CAPTURE_TABLE_REACH
+tiles whose route is shortest but not under the pad to capture range of the
+specification's SRAM budget. A tile
 it claims there gives up its other flip-flops, which are placed again as
 before.
 
@@ -82,13 +83,15 @@ AIM_SLACK = 2
 # a copy claims a tile of its rectangle for its distance in tiles plus this
 # many tiles for each flip-flop of no copy the tile holds
 CLAIM_COST = 1
-# how far, in tiles either way, a capture flip-flop may lie from its pad
-# when there is no table of routes (runs/sram_pads.md)
+# how far, in tiles either way, a capture flip-flop may lie from its pad,
+# without and with the table of routes; on the right edge the slots of an A
+# pad within three tiles are all too fast (runs/sram_pads.md)
 CAPTURE_REACH = 3
+CAPTURE_TABLE_REACH = 4
 # With the table, a capture's shortest route must be at least the budget's
 # minimum plus CAPTURE_FLOOR and at most its maximum less CAPTURE_DETOUR, room
 # for router1's detours. A routed path is never shorter than the table's
-# figure, but router1 took up to 0.37 ns more on the top edge and 0.84 ns more
+# figure, but router1 took up to 0.52 ns more on the top edge and 0.84 ns more
 # on the right one (runs/sram_pads.md). Each flip-flop of another group that a
 # claimed tile gives up counts as CAPTURE_CLAIM_NS of route.
 CAPTURE_FLOOR = 0.02
@@ -352,12 +355,13 @@ def load_capture_delays(path):
     return pads
 
 
-def check_captures(design, delays=None, window=None, reach=CAPTURE_REACH):
+def check_captures(design, delays=None, window=None):
     """every capture flip-flop within reach tiles of its pad on a placed
     design, and with the table of routes, on a slot whose shortest route from
     the pad lies in the window"""
     cells = top_module(design)["cells"]
     problems = []
+    reach = CAPTURE_REACH if delays is None else CAPTURE_TABLE_REACH
     captures = capture_pads(cells)
     for ff, pad in sorted(captures.items()):
         site = cells[pad].get("attributes", {}).get("NEXTPNR_BEL")
@@ -877,8 +881,8 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
 
     # The capture flip-flops of the pads, which the reference puts beside
     # their readers, since the path from a pad is not timed. With the table of
-    # routes each takes the slot whose shortest route from its pad is least
-    # within the window, counting CAPTURE_CLAIM_NS for each flip-flop of
+    # routes each takes the slot within CAPTURE_TABLE_REACH whose shortest
+    # route from its pad is least within the window, counting CAPTURE_CLAIM_NS for each flip-flop of
     # another group that must leave the tile; without it, the tile within
     # CAPTURE_REACH of its pad whose distance plus CLAIM_COST for each such
     # flip-flop is least. The flip-flops that leave are placed again as
@@ -915,7 +919,7 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
             for bel, delay in entry["slots"].items():
                 parsed = parse_bel(bel)
                 if (parsed is not None and parsed[3] in ("FF0", "FF1") and window[0] <= delay <= window[1]
-                        and max(abs(parsed[0] - pad[0]), abs(parsed[1] - pad[1])) <= CAPTURE_REACH):
+                        and max(abs(parsed[0] - pad[0]), abs(parsed[1] - pad[1])) <= CAPTURE_TABLE_REACH):
                     choices[parsed[:2]].append((delay, (parsed[0], parsed[1], parsed[2], int(parsed[3][2]))))
             for t in choices:
                 choices[t].sort()
@@ -1267,7 +1271,7 @@ def main():
             if problems:
                 raise RepairError(f"{len(problems)} capture flip-flops misplaced, e.g. " + "; ".join(problems[:3]))
             if delays:
-                print(f"place_repair: {captures} capture flip-flops within {CAPTURE_REACH} tiles of their pads, "
+                print(f"place_repair: {captures} capture flip-flops within {CAPTURE_TABLE_REACH} tiles of their pads, "
                       f"on slots {window[0]} to {window[1]} ns of shortest route from them")
             else:
                 print(f"place_repair: {captures} capture flip-flops within {CAPTURE_REACH} tiles of their pads")
