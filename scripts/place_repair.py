@@ -21,9 +21,8 @@ not time the path from the pad. It takes a slot within CAPTURE_REACH tiles,
 or with a table of the shortest routes from each pad (--capture-delays,
 written by scripts/capture_delays.py) the slot within CAPTURE_TABLE_REACH
 tiles whose route is shortest but not under the pad to capture range of the
-specification's SRAM budget. A tile
-it claims there gives up its other flip-flops, which are placed again as
-before.
+specification's SRAM budget. A tile it claims there gives up its other
+flip-flops, which are placed again as before.
 
 With a regions file to write, the cells of each copy of a triplicated block
 (flip-flops, logic cells and LUT RAM of its per-copy instances, which
@@ -882,13 +881,14 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
     # The capture flip-flops of the pads, which the reference puts beside
     # their readers, since the path from a pad is not timed. With the table of
     # routes each takes the slot within CAPTURE_TABLE_REACH whose shortest
-    # route from its pad is least within the window, counting CAPTURE_CLAIM_NS for each flip-flop of
-    # another group that must leave the tile; without it, the tile within
-    # CAPTURE_REACH of its pad whose distance plus CLAIM_COST for each such
-    # flip-flop is least. The flip-flops that leave are placed again as
-    # before. Tiles of LUT RAM, carry-chain flip-flops or a copy's flip-flops
-    # are not claimed, but other tiles of a copy's rectangle are, since a
-    # rectangle can reach the pads.
+    # route from its pad is least within the window, counting
+    # CAPTURE_CLAIM_NS for each flip-flop of another group that must leave
+    # the tile; without it, the tile within CAPTURE_REACH of its pad whose
+    # distance plus CLAIM_COST for each such flip-flop is least. The
+    # flip-flops that leave are placed again as before. Tiles of LUT RAM,
+    # carry-chain flip-flops or a copy's flip-flops are not claimed, but
+    # other tiles of a copy's rectangle are, since a rectangle can reach the
+    # pads.
     pad_of_capture = capture_pads(cells)
     captures = [item for item in items if item[0] in pad_of_capture]
     if any(item[6] is not None for item in captures):

@@ -168,3 +168,43 @@ routed. `make crossings` ran on the second run's image only. It found 63
 problems in 2,930 crossings, as many as before the change, and the
 `clk_cap` to `clk_sram` crossings at 3.91 ns at most against their 7.5 ns
 bound. The first run's image, the flow as it stands, was not checked. `make fit` was not run, since the change places cells and adds none.
+
+## Capture slots chosen by the shortest route
+
+Main's flow (dba6e86, seed 1, router1, no stripes) still failed the routed
+pad check with 18 faults. Seventeen were SRAM 1 captures on the right edge at
+0.442 to 0.696 ns and one an SRAM 0 capture at 1.328 ns. From a right-edge
+pad the input enters the fabric in the column beside the pad, and a slot two
+or three columns in is reached over one or two span wires. In nextpnr's delay
+model the shortest route from such a pad to a flip-flop slot within three
+tiles is as short as 0.383 ns, while on the top edge no slot within six tiles
+is under 0.729 ns. The three-tile rule let the captures take those slots, and
+the router used the fast routes there.
+
+`scripts/capture_delays.py` now runs nextpnr on the packed netlist and finds,
+by Dijkstra over the pip delays, the shortest route from each pad that drives
+one flip-flop to the M input of every flip-flop slot within six tiles. The
+repair puts each capture on the slot within four tiles whose shortest route is
+least inside 0.72 to 0.90 ns, that is the budget's 0.7 to 1.3 ns less a 0.02 ns
+floor margin and 0.4 ns for router1's detours. A flip-flop of another group
+that must leave the claimed tile counts as 0.05 ns. The A pads of the right
+edge have no such slot within three tiles, hence the fourth. The repair's
+check reads the same table, and its self-test plants a capture in the column
+beside its pad on a 0.505 ns slot, which the old three-tile rule passes and
+the new check fails.
+
+The table is a true lower bound. In main's run every routed capture path was
+0.000 to 0.517 ns over its slot's figure, and in the cb598d5 run with second
+flip-flops only 0.000 to 0.841 ns over it. The upper end is router1's detours,
+which the table cannot bound, so the 0.4 ns margin is a choice and not a
+limit.
+
+Two forms failed before this one. With captures up to six tiles from their
+pads (0.722 to 0.894 ns of shortest route, 33 tiles) and a pre-route script
+that bound each capture's shortest route before router1, router1 stopped
+gaining at 65,000 iterations, 284,000 arcs still to route and 200 to 390 s
+per 1,000 iterations against 1 to 2 s before. It was stopped after 21 minutes
+of routing. The same placement without the bound routes stalled at the same
+iteration, so the placement caused it. We did not find the arc. A three-tile
+form then stopped in the repair, since the A pads have no slot in the window
+within three tiles.
