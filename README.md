@@ -105,7 +105,7 @@ this section.
 | Units out of context a third above their clocks | partly | met on seeds 1 to 3: lane core 222.2, 225.5, 217.3 with the narrower lane control (`runs/area_packed.md`) and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, plane with drain 114.8, 114.9, 111.3 against 120 (`runs/ooc_units.md`), SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
 | Planted bugs caught in CI | met | 12 rows drawn, 9 live, all 9 caught, one in the constraints and one in the flow settings (`make plant`, `make plant-netlist`, `runs/planted_bugs.md`) |
 | Four-state run after reset | met | `make fourstate` in CI: no X or Z on any control output in 50 us after the last reset, on 19b21f9, with a planted reset loss caught (`runs/fourstate.md`) |
-| SRAM pad paths against the external timing budget | not met in the whole image | `make sram-pads-routed` on seed 1 with 323fc82's flow (router1, no stripes): 248 of 260 pad paths within the budget, the 12 faults ten SRAM 1 captures at 0.402 to 0.659 ns and one capture of each SRAM at 1.494 and 1.769 ns; 194 within and 66 outside, every one a read capture at up to 5.222 ns, when the placer chose the captures' places (`runs/sram_pads.md`); `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.756 to 1.118 ns, on b464348; other seeds and the stripes not routed with the captures beside their pads (known issue 23) |
+| SRAM pad paths against the external timing budget | met on seed 1 of the whole image | `make sram-pads-routed` on seed 1 of dba6e86's RTL with the captures on slots chosen by the shortest route (router1, no stripes): 260 of 260 pad paths within the budget, captures 0.736 to 1.266 ns; main's flow on the same netlist: 242 within, 17 SRAM 1 captures at 0.442 to 0.696 ns and one SRAM 0 capture at 1.328 ns; with 323fc82's flow 248 of 260, the 12 faults ten SRAM 1 captures at 0.402 to 0.659 ns and one capture of each SRAM at 1.494 and 1.769 ns; 194 within and 66 outside, every one a read capture at up to 5.222 ns, when the placer chose the captures' places (`runs/sram_pads.md`); `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.756 to 1.118 ns, on b464348; other seeds and the stripes not routed with the captures on such slots (known issue 23) |
 | Smoke test on the synthesized netlist | not met | with a DP16KD model both packets arrive on 503e60a's netlist, one with a false loss flag from the drain lane's netlist (`runs/netlist_smoke.md`, known issue 18) |
 | Fault campaigns | partly | protected on 87231a1 with plans made again: 11,488 upsets over every bit of all 753 triplicated register copies and 93 reset-chain copies and every RAM class, all masked, every packet equal but for corrected counts; datapath on 87231a1: all 12 runs, no stall, misalignment or lost cadence; one upset in run 3 spoiled five short integrations of one channel (DR-74), masked since the drain head's uncorrectable flag is held twice (`fault_bisect_9`); the head's other fields are still single, and a packet lost to one framer register costs a channel's whole dump with one pass (`runs/fault_campaigns.md`, known issue 6); the RTL has changed since, and the plans were drawn again from d4d96de's sites (720 triplicated register copies, 93 reset-chain copies) but not run |
 | Stated rates in a full-length run | met | `make full-rate` at M = 77 on 19b21f9's RTL: 6.6000 G products/s, 131.26 of 168 M SRAM words/s, each readout ending 43.5 ms before the next dump ends (`runs/rates.md`) |
@@ -385,11 +385,14 @@ change documents only. Rows above that name no commit are from this run.
       `clk_sram` while the capture takes `clk_cap`. `make sram-pads` holds them
       within three tiles of their pads by placement regions, which stalled
       the reference placement of the whole image. There the placement repair
-      moves each capture flip-flop within three tiles of its pad, and the
-      final run binds it fixed. On seed 1, 35 of SRAM 0's 36 captures then lie
-      within the budget, but 10 of SRAM 1's right-edge captures arrive in
-      0.40 to 0.66 ns, under its 0.7 ns, and one capture of each SRAM over
-      its 1.3 ns. Taking only the second flip-flop of a slice did not help.
+      puts each capture flip-flop within four tiles of its pad on the slot
+      whose shortest route in nextpnr's delay model is least within 0.72 to
+      0.90 ns, and the final run binds it fixed. On seed 1 all 72 captures
+      then arrive in 0.736 to 1.266 ns, within the budget's 0.7 to 1.3 ns.
+      The route can only be longer than the model's figure, but router1's
+      detours reached 0.44 ns on that seed and 0.84 ns on an earlier one,
+      so another seed can still put a capture over 1.3 ns. Other seeds and
+      the stripes have not been routed with this rule.
       nextpnr does not time an I/O-cell register through its output buffer,
       so the budget's clock-to-pad figure stays assumed. An SRAM PLL unlock
       still resets the SRAM domain at once and can cut a write short, and the

@@ -204,7 +204,43 @@ pads (0.722 to 0.894 ns of shortest route, 33 tiles) and a pre-route script
 that bound each capture's shortest route before router1, router1 stopped
 gaining at 65,000 iterations, 284,000 arcs still to route and 200 to 390 s
 per 1,000 iterations against 1 to 2 s before. It was stopped after 21 minutes
-of routing. The same placement without the bound routes stalled at the same
-iteration, so the placement caused it. We did not find the arc. A three-tile
-form then stopped in the repair, since the A pads have no slot in the window
-within three tiles.
+of routing. The same placement without the bound routes slowed the same way at
+the same iteration, and we stopped it after four minutes there, so the placement
+caused it. We did not find the arc. A three-tile form then stopped in the
+repair, since the A pads have no slot in the window within three tiles.
+
+| Seed 1, router1, no stripes | dba6e86, main | this tree |
+|---|---|---|
+| Pad paths within the budget / faults | 242 / 18 | 260 / 0 |
+| Pad to capture, SRAM 0 (top edge) | 0.753 to 1.328 ns | 0.747 to 1.266 ns |
+| Pad to capture, SRAM 1 (right edge) | 0.442 to 1.287 ns | 0.736 to 1.188 ns |
+| Routed over the table's shortest route | 0.000 to 0.517 ns | 0.000 to 0.439 ns |
+| Tiles taken by captures / other flip-flops placed again | 19 / 46 | 35 / 50 |
+| `clk_core` (90 MHz) | 68.96 | 73.88 |
+| `clk_sram` (120 MHz) | 79.07 | 80.48 |
+| `clk_ctrl` (50 MHz) | 54.68 | 50.66 |
+| `clk_lane_l` (150 MHz) | 107.16 | 105.17 |
+| `clk_lane_r` (150 MHz) | 105.72 | 104.60 |
+| Hold violations | 0 | 0 |
+| Router1 time | 1,912 s | 1,772 s |
+
+```
+place_repair: 72 capture flip-flops within 4 tiles of their pads, on slots 0.72 to 0.9 ns of shortest route from them
+check_sram_pads: pad to capture 0.736 to 1.266 ns over 72 pads, budget 0.7 to 1.3 ns
+check_sram_pads: PASS: 260 paths within the budget, 0 faults, SRAM 0, 1
+```
+
+Both runs used the same synthesis and reference placement, so the columns
+differ only in the repair. The clocks moved by up to 7% either way, and
+`clk_ctrl` came down to 50.66 MHz, still above its 50 MHz. As before we read
+that as the spread of one seed, not as an effect of 72 flip-flops.
+
+### Not checked
+
+Only seed 1 was routed, without the stripes. The highest capture, SRAM 0's
+`dq[7]` at 1.266 ns, took 0.439 ns over its table figure, so a seed whose
+detours are as long as the 0.841 ns seen before can still go over 1.3 ns.
+`make crossings` and `make bit` were not run on this image, and `make fit`
+was not run, since only scripts changed. `make sram-pads` stops in synthesis
+on main (`flow/test/sram_pins.sv` connects a 5-bit `held_channel` to the
+controller's 6-bit port), so the out-of-context run was not repeated.
