@@ -1345,10 +1345,13 @@ pad. The SRAM clock is forwarded through an ODDRX1F inverted, so its rising
 edge comes half a cycle (4.17 ns) after the outputs change. An I/O cell has a
 single clock, and the data pads' cells take ``clk_sram``, so the read capture
 flip-flops sit in the logic tiles instead. The placer does not time the path
-from the pad, so each capture flip-flop is kept within 3 tiles of its pad, by
-``scripts/capture_regions.py`` in the SRAM pads run below and by the repair
-step of the full image's placement. In the full image the right-edge pads of
-SRAM 1 can still reach some capture slots in under 0.7 ns.
+from the pad, so each capture flip-flop is kept within 3 tiles of its pad by
+``scripts/capture_regions.py`` in the SRAM pads run below. In the full image
+the repair step of the placement puts each capture on the slot within 4
+tiles whose shortest route, from a table of nextpnr's own delays
+(``scripts/capture_delays.py``), is lowest within 0.72 to 0.90 ns. The
+margin up to 1.3 ns is kept for the router's detours, which the table does
+not bound.
 
 ================================== ============= ==============================
 Figure                             Value         Source
