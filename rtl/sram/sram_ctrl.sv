@@ -1342,7 +1342,7 @@ module sram_ctrl
   assign in.kept_used = 2'b00;
   assign in.kept_high = 2'b00;
 
-  // scrub region, registered since the walk moves only at the end of a frame
+  // scrub region, registered since the walk moves only at the end of phase 0
   logic [1:0] scrub_area;
 
   always_ff @(posedge clk_sram)
@@ -1390,17 +1390,32 @@ module sram_ctrl
   end
 
 
+  // The walk steps at the end of phase 0 from an enable and a skip taken in
+  // the last phase, so the voted decision drives one flip-flop and not the
+  // walk's 33. Its position is read from phase 2 on, so the later step
+  // changes no operation.
+  logic scrub_step, scrub_jump;
+
+  always_ff @(posedge clk_sram or negedge rst_n_voted)
+    if (!rst_n_voted) begin
+      scrub_step <= 1'b0;
+      scrub_jump <= 1'b0;
+    end else begin
+      scrub_step <= last_phase && (act == D_SCRUB || (act == D_NONE && scrub_skip && !s.init));
+      scrub_jump <= scrub_skip;
+    end
+
   always_ff @(posedge clk_sram or negedge rst_n_voted)
     if (!rst_n_voted) begin
       scrub_word <= '0;
       scrub_count <= 1'b0;
       scrub_channel <= '0;
       scrub_product <= '0;
-    end else if (last_phase && (act == D_SCRUB || (act == D_NONE && scrub_skip && !s.init))) begin
+    end else if (scrub_step) begin
       if (scrub_count) begin
         scrub_word <= (scrub_word[5:0] == 6'd63) ? 16'h0 : scrub_word + 16'd1;
         if (scrub_word[5:0] == 6'd63) scrub_count <= 1'b0;
-      end else if (scrub_skip) begin
+      end else if (scrub_jump) begin
         if (scrub_word < 16'(BUFFER_WORDS)) begin
           scrub_word <= 16'(BUFFER_WORDS);
           scrub_channel <= 6'd32;

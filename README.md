@@ -165,7 +165,7 @@ change documents only. Rows above that name no commit are from this run.
    120 on 35d735f, short on seed 2 through the timebase's registered
    wrap-step vote; the plane with its drain 114.78, 114.89 and 111.26 MHz
    against 120, limited by a lane's queue count into its loss report
-   (`runs/ooc_units.md`); the SRAM controller 136.87 and 129.23 MHz against
+   (`runs/ooc_units.md`); the SRAM controller 136.20 and 138.50 MHz against
    160 on seeds 1 and 2, limited by the triplicated sequencer's next state and
    the channel table's write (`runs/timing_sram.md`). The
    drain FIFO meets both its clocks; the framed FIFO on the lane clock that
@@ -274,15 +274,17 @@ change documents only. Rows above that name no commit are from this run.
     through for every way the timebase starts but which no test asserts.
 12. **Registers added for timing are unprotected datapath.** The framer's count
     stage, the SPI port's read word, the SRAM controller's phase copy,
-    candidate words, output-enable flip-flop (`pin_reset`) and shadow record
-    half, the plane's held syndrome, the shared frame path's stage lane
-    registers, its frame-stage classes and steps, its registered verdict,
+    candidate words, output-enable flip-flop (`pin_reset`), shadow record
+    half and scrub step (`scrub_step`, `scrub_jump`), the plane's held
+    syndrome, the shared frame path's stage lane registers, its frame-stage
+    classes and steps, its registered verdict,
     count events and put enables, the frame store's staged-word lane number and
     the array's quarter-node registers are single. An upset spoils one status
     byte, one register read, one SRAM operation, one frame or up to four cells'
     sums of one short integration, which the datapath campaign has sampled only
     (known issue 6). An upset of the shadow record's half spoils that SRAM's
-    copy of the record, which the restore's CRC refuses. The lane store's slot
+    copy of the record, which the restore's CRC refuses. An upset of the
+    scrub step moves the walk, as one of the walk's position does. The lane store's slot
     and place of a read on its way to the memory are single like the place
     itself, and an upset there spoils one frame of that lane. Between the
     store's decoder and the bank a word carries its check bits and syndrome
