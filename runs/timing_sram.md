@@ -127,15 +127,54 @@ Behind them the scrub walk is the largest group, `scrub_channel`,
 on every seed, then `fixed_source` at 9.1 to 10.0 ns and the sequencer's
 copies at 9.2 to 9.9 ns.
 
+## The scrub walk's step
+
+The walk stepped in the last phase of the frame, enabled by the voted
+decision (`act == D_SCRUB`, or no operation and a skip), so one LUT after the
+vote drove the clock enable of all 33 flip-flops of `scrub_word`,
+`scrub_count`, `scrub_channel` and `scrub_product`. The enable and the skip
+are now registered in the last phase (`scrub_step`, `scrub_jump`, single
+datapath flip-flops beside the walk), and the walk steps from them at the end
+of phase 0. Nothing reads its position before phase 2 (`scrub_area` is
+registered from it, the decision is prepared in phase 3 and issued in phase
+5), so every operation and pin is as before. The scrub's order, coverage and
+rate do not change, and neither do its reads of `RUN`, the drain and the
+readout, which the skip and the decision take in the frame before the step.
+
+`make ooc UNIT=sram_ctrl`, `clk_sram` asked at 160 MHz. The walk is the 35
+flip-flops named after `scrub_word`, `scrub_count`, `scrub_channel`,
+`scrub_product` and `scrub_area` (Yosys names some bits of one after a net of
+another), with `scrub_step` and `scrub_jump` after the change. Arrival is
+nextpnr's latest arrival at a flip-flop's inputs in ns.
+
+| | a8dd162 seed 1 | after, seed 1 | a8dd162 seed 2 | after, seed 2 |
+|---|---|---|---|---|
+| `clk_sram` Fmax | 136.87 MHz | 136.20 MHz | 129.23 MHz | 138.50 MHz |
+| Walk, latest arrival | 6.99 | 6.32 | 6.99 | 5.86 |
+| Walk flip-flops above 5.2 ns | 33 | 24 | 33 | 20 |
+| `scrub_step` | | 5.64 | | 5.57 |
+| LUT4, CCU2C, FF (synthesis) | 4550, 110, 2628 | 4583, 110, 2630 | | |
+
+The unit's worst path is still the channel table's write from the decision
+(7.34 and 7.22 ns), so its Fmax moves only with the placement. We also tried
+taking the skip and the jump's region from the registered `scrub_area`
+instead of the word's compares. That left 7 and 4 of the walk's flip-flops
+above 5.2 ns, but `scrub_step` came to 6.73 and 6.06 ns and synthesis gave 64
+more LUTs than the form kept (4647 LUT4), so it was not kept. The routed
+image has not been run with the change, where the enable's fanout across the
+walk was the cause of its 9.6 to 11.7 ns.
+
+On the change, `make sram-equiv` against a8dd162 passes on all 3 seeds (37,
+454 and 535 scrubs), so the pins agree in every cycle. Of the 57 unit tests
+that build the controller, every `sram_*` test among them, 51 pass and the 6
+of `UNIT_KNOWN_FAIL` fail with the lines they give on a8dd162. `make lint`
+and `make fourstate` pass.
+
 ## What is left
 
-In the routed image the scrub walk is next, whose step is enabled by the
-voted decision at the end of the frame and which moves 30 to 40 flip-flops
-at once; a step taken one cycle later, from a registered enable, is the
-obvious form to try. The worst paths out of context are now the triplicated
-sequencer's own next state (`u_state`, `u_fixed`, `u_prepared`, `u_place`, `u_bits`, `u_take`), the
-channel table's write from the decision, and the scrub walk's enable, which
-decodes the voted decision at the end of the frame. The add copies' base
+The worst paths out of context are now the triplicated
+sequencer's own next state (`u_state`, `u_fixed`, `u_prepared`, `u_place`, `u_bits`, `u_take`) and the
+channel table's write from the decision. The add copies' base
 (`u_copy_a.base`) takes the decoder's last cycle, and a decoder in each copy
 would cost about 150 LUTs. The CRC compare (`crc_match`) reads the CRC's next
 value in the last cycle of the read, and comparing the register would take
