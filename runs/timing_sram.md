@@ -164,6 +164,12 @@ more LUTs than the form kept (4647 LUT4), so it was not kept. The routed
 image has not been run with the change, where the enable's fanout across the
 walk was the cause of its 9.6 to 11.7 ns.
 
+`make fit` on the same machine gives 72,929 packed TRELLIS_COMB and 58,518
+TRELLIS_FF on a8dd162 and 72,864 and 58,522 with the change, so the four
+flip-flops are the only clear cost and the 65 fewer logic cells are the
+mapping's noise, as the 33 more LUT4 out of context are. `make check-tmr`
+(240 triplicated registers in 720 copies) and `make check-merges` pass.
+
 On the change, `make sram-equiv` against a8dd162 passes on all 3 seeds (37,
 454 and 535 scrubs), so the pins agree in every cycle. Of the 57 unit tests
 that build the controller, every `sram_*` test among them, 51 pass and the 6
