@@ -171,7 +171,7 @@ change documents only. Rows above that name no commit are from this run.
 2. **Units short of the one-third margin out of context**, which the full
    device takes back: the corner turn 126.36, 119.26 and 122.44 MHz against
    120 on 35d735f, short on seed 2 through the timebase's registered
-   wrap-step vote; the SRAM controller 136.87 and 129.23 MHz against
+   wrap-step vote; the SRAM controller 136.20 and 138.50 MHz against
    160 on seeds 1 and 2, limited by the triplicated sequencer's next state and
    the channel table's write (`runs/timing_sram.md`). The
    drain FIFO meets both its clocks; the framed FIFO on the lane clock that
@@ -288,9 +288,10 @@ change documents only. Rows above that name no commit are from this run.
     of `top_smoke` have run with the check.
 12. **Registers added for timing are unprotected datapath.** The framer's count
     stage, the SPI port's read word, the SRAM controller's phase copy,
-    candidate words, output-enable flip-flop (`pin_reset`) and shadow record
-    half, the plane's held syndrome, the shared frame path's stage lane
-    registers, its frame-stage classes and steps, its registered verdict,
+    candidate words, output-enable flip-flop (`pin_reset`), shadow record
+    half and scrub step (`scrub_step`, `scrub_jump`), the plane's held
+    syndrome, the shared frame path's stage lane registers, its frame-stage
+    classes and steps, its registered verdict,
     count events and put enables, the frame store's staged-word lane number and
     the array's quarter-node registers are single. An upset spoils one byte of
     the status packet's memory, lost or lane fields or one packet's empty or
@@ -299,7 +300,8 @@ change documents only. Rows above that name no commit are from this run.
     SRAM operation, one frame or up to four cells' sums of one short
     integration, which the datapath campaign has sampled only (known issue 6).
     An upset of the shadow record's half spoils that SRAM's copy of the record,
-    which the restore's CRC refuses. So are the register
+    which the restore's CRC refuses. An upset of the scrub step moves the walk,
+    as one of the walk's position does. So are the register
     stages before the corner, plane and loss counters, the plane's copies of
     the sequencer's dumps in flight and its next grid number, the registered
     syndrome behind the drain's output count, the rows' busy flags and the
