@@ -316,3 +316,26 @@ the CI subset passes, and `top_smoke` was started on it last and stopped after
 may have been incomplete) were checked against the model with
 `model/xcorr_model/check.py --packets 126`: all match. The same check with
 one hex digit of packet 50 changed fails on that packet's CRC.
+
+## d4d96de's RTL (dba6e86) and the timing mends (d1c704e)
+
+Five scenarios ran on a checkout of dba6e86, whose RTL is d4d96de's, side by
+side with place and route and unit work, with `make top-run-<test>`:
+
+| Scenario | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|
+| `top_smoke` | 125.33 ms | 190 min | 260 of 260 match | pass |
+| `top_reset_core` | 128.69 ms | 193 min | 195 of 195 match | pass |
+| `top_reset_sram` | 97.23 ms | 152 min | 144 match, packet 14 of dump 1 cut by the reset | pass |
+| `top_lane_lost` | 65.78 ms | 108 min | 130 of 130 match | pass |
+| `reacquire_readout` | 59.30 ms | 99 min | 130 of 130 match | pass |
+
+On d1c704e, which adds the timing mends of the core, SRAM and lane clocks and
+the record path's mends, four acceptance tests of `make top-repair` ran:
+
+| Scenario | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|
+| `top_repair_sram_pins` | 6.00 ms | 6.5 min | judged by the testbench's pin checks | pass |
+| `readout_core_reset` | 9.46 ms | 11.6 min | 3 of 3 match | pass |
+| `core_reset_short_zero` | 33.01 ms | 46.8 min | 65 of 65 match | pass |
+| `reacquire_hold_core_reset` | 36.91 ms | 48.0 min | 78, checked by the testbench | pass |
