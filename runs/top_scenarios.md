@@ -335,7 +335,7 @@ the record path's mends, four acceptance tests of `make top-repair` ran:
 
 | Scenario | Simulated | Wall time | Packets | Result |
 |---|---|---|---|---|
-| `top_repair_sram_pins` | 6.00 ms | 6.5 min | judged by the testbench's pin checks | pass |
-| `readout_core_reset` | 9.46 ms | 11.6 min | 3 of 3 match | pass |
+| `top_repair_sram_pins` | 6.00 ms | 6.5 min | none sent, judged by the testbench's pin checks | pass |
+| `readout_core_reset` | 9.46 ms | 11.6 min | 7 received, the 3 the model covers match | pass |
 | `core_reset_short_zero` | 33.01 ms | 46.8 min | 65 of 65 match | pass |
-| `reacquire_hold_core_reset` | 36.91 ms | 48.0 min | 78, checked by the testbench | pass |
+| `reacquire_hold_core_reset` | 36.91 ms | 48.0 min | 78 received, judged by the testbench's checks | pass |
