@@ -760,6 +760,28 @@ datapath campaign's plans drawn again from the mended site table (the two
 flags now have two bits each), and two-pass dumps.
 
 
+## Protected campaign on the timing mends, d1c704e
+
+The timing mends added registers to the plane (a triplicated epoch start among
+them), the drain lanes, the SRAM controllers and the lane frame path, and the
+record path's mend moved the sequencer's record words, so the plans were drawn
+again with `make fault-plans` from d1c704e's site table (15d766b: 723
+triplicated register copies, 93 reset-chain copies). `make
+fault-campaign-protected` on 15d766b, whose RTL is d1c704e's, ran the
+fault-free run and the three plans side by side beside place and route:
+
+```
+| fault_protected_1 | 3708 | 0 | masked, corrected words counted | 33.8 min |
+| fault_protected_2 | 3707 | 0 | masked, corrected words counted | 36.0 min |
+| fault_protected_3 | 3708 | 0 | masked, corrected words counted | 34.8 min |
+fault_protected_2: 130 packets in the fault-free run: 119 equal, 11 with only corrected counts raised (9 in channel trailers, 515 in status packets), 0 differ, 0 missing, 0 extra, 0 with a bad CRC; packet times within 0.000 us
+```
+
+Every planned bit of every triplicated register copy (7,989) and reset-chain
+copy (564) was hit, with every RAM class, and all 11,123 upsets were masked.
+No copy still held its upset 5 us later. The held-count store's words are
+still not among the RAM classes (DR-55).
+
 ## Earlier runs on 6971bb1
 
 Two protected runs of `fault_short` on 6971bb1 applied 5,459 upsets and found
