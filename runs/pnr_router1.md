@@ -134,7 +134,6 @@ flow of 29b9517 places them beside their pads (`runs/sram_pads.md`).
 `ecppack --compress` packs all four configurations (1,782,130, 1,781,705,
 1,783,431 and 1,781,682 bytes).
 
-![placement of c15eda9, routed seed 1](pnr_router1_placement.png)
 
 ## dba6e86, routed on seeds 1 to 4
 
@@ -167,3 +166,54 @@ paths outside the budget. All but two are SRAM 1 captures on the right edge
 that arrive in 0.40 to 0.70 ns, under the budget's 0.7 ns, and the other two
 are one SRAM 0 capture each on seeds 1 and 4 at 1.33 and 1.34 ns, over its
 1.3 ns. `ecppack --compress` packs all four configurations.
+
+## d1c704e, the timing mends, routed on seeds 1 to 4
+
+d1c704e adds to dba6e86 the mends of `runs/timing_core.md`,
+`runs/timing_sram.md` and `runs/timing_lane.md`, the record path's mends of
+DR-76 and DR-77 (`runs/record_upsets.md`) and the capture placement by the
+table of shortest pad routes (`runs/sram_pads.md`). It packs to 73,049 logic
+cells (87.3%) and 58,785 flip-flops. `make pnr PNR_REGIONS=0 SEED=n` ran
+seeds 1 to 4 side by side beside simulations and fault runs.
+
+```
+flip-flops 58785, fed by carry chains and kept 4263, in their tile's group and kept 39167, moved 14855 in 320 groups, tiles used 9095 of 10455, logic cells moved aside 5435
+captures: shortest routes from the pads 0.722 to 0.846 ns, window 0.72 to 0.9 ns
+$glbnet$clk_core                 90.76    90.00    +0.8%  met
+```
+
+| Seed | `clk_core` (90) | `clk_sram` (120) | `clk_ctrl` (50) | `clk_lane_l` (150) | `clk_lane_r` (150) | Hold violations | router1 |
+|---|---|---|---|---|---|---|---|
+| 1 | not finished | | | | | | stopped at 26 overused wires |
+| 2 | 89.09 | 84.59 | 56.42 | 109.84 | 107.09 | 0 | 3,366 s |
+| 3 | 90.76 | 84.90 | 53.78 | 113.68 | 107.64 | 0 | 1,958 s |
+| 4 | 88.33 | 84.63 | 53.46 | 116.14 | 116.36 | 0 | 2,268 s |
+
+Seed 1 was lost when the machine's disk filled and its processes were
+stopped, after 2,981 s of routing with 26 overused wires left.
+
+`clk_core` meets its target on seed 3, for the first time in any routed run,
+and misses it by 1.0% on seed 2 and 1.9% on seed 4, where the worst path is a drain lane's state
+(13 levels, 11.32 ns). On seed 3 the worst is the corner turn's
+uncorrectable count behind its backlog (21 levels, 11.02 ns) and only 11
+endpoints lie within 3% of the period, against 299 on c15eda9's seed 3.
+`clk_sram`'s worst path on both seeds is the voted SRAM reset through an
+inverter into the set input of the output-enable register beside the pads
+(11.78 and 11.82 ns, 6.18 ns of it the inverter's route), the next the
+controller's own triplicated state and fixed word at 9.4 to 10.1 ns. The
+left lane clock's worst is a lane store's reset chain into the commit counts'
+reset and the frame path's CRC count into its Gray code (8.6 to 8.8 ns), the
+right lane clock's the store's put turn through its vote into the staged
+word and the decoder into the place ring (8.6 to 9.3 ns).
+
+The crossing check passes on seeds 2 to 4 (2,528 crossings, closest 17.68,
+18.60 and 18.71 ns against 20.00 ns): the SRAM shadow record's row, which
+failed on two of four seeds of c15eda9 and dba6e86, now starts from a
+register in the SRAM domain. The pad check passes on seed 2 (260 of 260
+paths, captures 0.736 to 1.253 ns) and fails on one path of seeds 3 and 4:
+every SRAM 1 capture is within the budget, but one SRAM 0 capture on the top
+edge arrives in 1.621 and 1.906 ns against 1.3, where router1 took a detour
+from a slot whose shortest route is 0.72 to 0.90 ns. `ecppack --compress`
+packs all three.
+
+![placement of d1c704e, routed seed 3](pnr_router1_placement.png)
