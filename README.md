@@ -58,33 +58,21 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Figures below name their commit. The latest RTL is that of d4d96de. The
-routed image of c15eda9 has all of it but the mends of DR-66 to DR-73 (the
-close of a dump that a reacquisition ends, the held counts per buffer, the
-scrub count by channel flag and the SRAM controllers' start of dump 0 after a
-core reset), about 700 logic cells, and the capture flip-flops' places. Since 87231a1, whose RTL has every repair of the faults found by
-driving the top level from its ports (`runs/top_repairs.md`), it mends the
-framer upsets that stopped the readout (DR-57, DR-58), the reacquisition
-hold's close, readout window, scrub and core reset (DR-66 to DR-69, DR-72),
-the start of dump 0 after a core reset (DR-70, DR-71, DR-73), and one upset of the drain head's
-uncorrectable flag that spoiled a channel's dump (DR-74), and takes two area
-cuts, the lane words handed to the corner turn in its own turn as codewords
-and the framer's dump record read from the sequencer's record store
-(`runs/area_packed.md`). The record read let one upset of a single
-register of the framer's count stage or the sequencer's count engine send a
-wrong record with a good CRC (DR-76, DR-77), which the triplicated record it
-replaced had masked. Both are mended on c3dbf7c, and the sequencer meets
-its out-of-context target on seeds 1 to 3, faster than before. The packed
-image has 73,065 logic cells and 58,259 flip-flops against 73,051 and 58,244
-before, while out of context the two units grow by 97 logic cells and 15
-flip-flops, so part of the change is synthesis variation
-(`runs/record_upsets.md`, known issue 24). The image now routes, with nextpnr's router1, on
-every seed tried, with no hold violation, but only `clk_ctrl` meets its
-target (`runs/pnr_router1.md`, known issue 1). The long top-level
-simulations of the lane, reload and timebase scenarios last ran on 532eb42
-and earlier, as the rows say. Rows that name an
-earlier commit have not been run again. The CI run is recorded at the end of
-this section.
+Figures below name their commit. The latest RTL is that of d1c704e, and the
+routed image is of it (`runs/pnr_router1.md`). Since d4d96de it takes a round
+of timing mends on the core, SRAM and lane clocks (`runs/timing_core.md`,
+`runs/timing_sram.md`, `runs/timing_lane.md`), mends the two upset escapes of
+the framer's record read (DR-76, DR-77, `runs/record_upsets.md`), and places
+the SRAM read captures on slots chosen from a table of nextpnr's shortest pad
+routes (`runs/sram_pads.md`). The image routes with router1 on every seed
+tried, with no hold violation. `clk_core` meets its target on one seed of
+three and misses by 1 to 2% on the others, `clk_ctrl` meets its target, and
+`clk_sram` and the lane clocks miss theirs (known issue 1). Beside it,
+6a1c972 clears the SRAM output-enable register instead of setting it, which
+takes the worst `clk_sram` path off the general routing; it has passed the
+unit tests and `make sram-equiv` but has not been routed and is not on this
+branch. Rows that name an earlier commit have not been run again. The CI run
+is recorded at the end of this section.
 
 | Target | State | Figure and record |
 |---|---|---|
@@ -92,27 +80,27 @@ this section.
 | Bit-exact reference model and its tests | met | `make model-test`, 185 tests pass on 7b51594 in CI, the dump lengths after a change of M included; the model refuses a reacquisition, so the dumps after one are not compared (known issue 23) |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
-| Unit tests written from the documents | partly | 110 pass on 7b51594 in CI, the acceptance tests of the repairs and of DR-57, DR-58 and DR-66 to DR-74 included, and seven are kept as listed misses (`UNIT_KNOWN_FAIL`): two review tests of the held-count store and `framer_record_upset` (known issue 20), `sram_upset_drain_head` (known issue 6), and `sram_core_landing_split`, `_split_odd` and `_split_queued` (known issue 23); the three record-path upset tests of DR-76 and DR-77 failed on dba6e86 and pass on c3dbf7c, where the 29 framer and sequencer tests, three of them new, were run alone and all but the listed `framer_record_upset` pass |
-| Top-level testbench bit-exact against the model in CI | partly | `top_smoke` passes with 260 of 260 packets on 87231a1 (125.33 ms in 172 minutes); the repairs' acceptance tests (`make top-repair`): `reacquire_readout` and `reacquire_readout_late` pass with 130 of 130 packets on 87231a1 and on e4b4282 (on e0079a2 they matched in 128 of 130, dump 0's status packets counting the scrub of never-written words), `reacquire_hold_core_reset` (DR-68) on e4b4282, having failed on cb598d5, and `core_reset_short_zero` with 65 of 65 on 87231a1, each having failed on 01d89c2, and `top_reset_core` passes with 195 of 195 on the start-flag branch (569ec64); `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
+| Unit tests written from the documents | partly | 116 pass on d1c704e (`make unit`) with the seven listed misses failing as listed, `framer_record_stage_upset`, `_clear_upset` and `_scrub_upset` among the passing since the mends of DR-76 and DR-77, and `framer_record_flagged_upset`, `_boundary` and `_check_upset` new; 110 pass on 7b51594 in CI, the acceptance tests of the repairs and of DR-57, DR-58 and DR-66 to DR-74 included, and seven are kept as listed misses (`UNIT_KNOWN_FAIL`): two review tests of the held-count store and `framer_record_upset` (known issue 20), `sram_upset_drain_head` (known issue 6), and `sram_core_landing_split`, `_split_odd` and `_split_queued` (known issue 23); the three record-path upset tests of DR-76 and DR-77 failed on dba6e86 and pass on c3dbf7c, where the 29 framer and sequencer tests, three of them new, were run alone and all but the listed `framer_record_upset` pass |
+| Top-level testbench bit-exact against the model in CI | partly | on dba6e86 (d4d96de's RTL) `top_smoke` passes with 260 of 260 packets, `top_lane_lost` and `reacquire_readout` with 130 of 130; on d1c704e `top_repair_sram_pins`, `readout_core_reset`, `core_reset_short_zero` (65 of 65) and `reacquire_hold_core_reset` pass, and the testbench checks at every finish that the plane's registered copies of the sequencer's outputs are current (`runs/top_scenarios.md`, `runs/timing_core.md`); `top_smoke` passes with 260 of 260 packets on 87231a1 (125.33 ms in 172 minutes); the repairs' acceptance tests (`make top-repair`): `reacquire_readout` and `reacquire_readout_late` pass with 130 of 130 packets on 87231a1 and on e4b4282 (on e0079a2 they matched in 128 of 130, dump 0's status packets counting the scrub of never-written words), `reacquire_hold_core_reset` (DR-68) on e4b4282, having failed on cb598d5, and `core_reset_short_zero` with 65 of 65 on 87231a1, each having failed on 01d89c2, and `top_reset_core` passes with 195 of 195 on the start-flag branch (569ec64); `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
-| Reset of each domain alone | partly | `top_reset_core` passes with 195 of 195 packets on 569ec64 (f0b454c's RTL with the dump 0 start flag), 128.69 ms in 168 minutes; on 9d27bea's RTL `top_reset_core` and `top_reset_control` (195 of 195 packets each), `top_reset_sram` (144) and `top_reset_link` (143) pass with the new pin, snapshot and idle checks; `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
+| Reset of each domain alone | partly | `top_reset_core` with 195 of 195 packets and `top_reset_sram` with 144 on dba6e86; `top_reset_core` passes with 195 of 195 packets on 569ec64 (f0b454c's RTL with the dump 0 start flag), 128.69 ms in 168 minutes; on 9d27bea's RTL `top_reset_core` and `top_reset_control` (195 of 195 packets each), `top_reset_sram` (144) and `top_reset_link` (143) pass with the new pin, snapshot and idle checks; `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
 | SRAMs on 3.3 V banks at the top and bottom | not met, the package prevents it | SRAM 0 is on the top banks 0 and 1; SRAM 1 takes all 48 balls of bank 3 on the right edge and 10 of the 14 of bank 4 at the bottom, so 48 of its 58 pins sit on the right side beside the right harness's bank 2 (`doc/interface_pins.rst`, known issue 22) |
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
-| Design fits the device | met | TRELLIS_COMB 72,772 of 83,640 (87.0%), TRELLIS_FF 58,404 (69.8%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 with the lane clock mends (d35103d, `make fit`, `runs/timing_lane.md`); 73,051 (87.3%) and 58,244 (69.6%) on 7b51594 (d4d96de's RTL) in CI; 72,334 (86.5%) and 58,067 on 29b9517 in CI, before the mends of DR-66 to DR-69; 72,395 (86.6%) and 58,073 on c15eda9, the RTL routed in `runs/pnr_router1.md`; 73,121 (87.4%) and 58,493 on 2ca8f48 and 73,767 (88.2%) and 59,115 on 5f73f22, each cut alone (`runs/area_packed.md`); 74,396 (88.9%) and 59,539 (71.2%) on 29ae28c (87231a1's RTL) in CI and again on cb598d5 in the same hour as 2ca8f48; 74,503 and 59,536 on f36d6fa, the RTL placed in `runs/pnr_area_cuts.md`; 76,465 (91.4%) and 59,827 on 01d89c2 (f0b454c's RTL) in the same hour as the cuts; 76,601 (91.6%) and 59,827 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
+| Design fits the device | met | TRELLIS_COMB 73,049 of 83,640 (87.3%), TRELLIS_FF 58,785 (70.3%) on d1c704e, the routed RTL (`make fit`); TRELLIS_COMB 72,772 of 83,640 (87.0%), TRELLIS_FF 58,404 (69.8%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 with the lane clock mends (d35103d, `make fit`, `runs/timing_lane.md`); 73,051 (87.3%) and 58,244 (69.6%) on 7b51594 (d4d96de's RTL) in CI; 72,334 (86.5%) and 58,067 on 29b9517 in CI, before the mends of DR-66 to DR-69; 72,395 (86.6%) and 58,073 on c15eda9, the RTL routed in `runs/pnr_router1.md`; 73,121 (87.4%) and 58,493 on 2ca8f48 and 73,767 (88.2%) and 59,115 on 5f73f22, each cut alone (`runs/area_packed.md`); 74,396 (88.9%) and 59,539 (71.2%) on 29ae28c (87231a1's RTL) in CI and again on cb598d5 in the same hour as 2ca8f48; 74,503 and 59,536 on f36d6fa, the RTL placed in `runs/pnr_area_cuts.md`; 76,465 (91.4%) and 59,827 on 01d89c2 (f0b454c's RTL) in the same hour as the cuts; 76,601 (91.6%) and 59,827 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
 | Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 7b51594 in CI (240 triplicated registers in 720 copies, 7,980 flip-flops) and on 29b9517 (239 in 717), with the blind spots of known issue 4 |
-| Placement of the full top level | met without the copies' stripes | c15eda9 and cb598d5 legal on seeds 1 to 4 without the stripes, 14,967 and 15,164 flip-flops moved by the repair on seed 1 (`runs/pnr_router1.md`); with the stripes legal on seeds 2 and 4 of 9d27bea's RTL but not 1 and 3 (`runs/pnr_repairs.md`, known issue 7) |
-| Routing of the full top level | met | router1 routes c15eda9 (72,395 logic cells) on seeds 1 to 4 in 34 to 37 minutes and cb598d5 (74,396) on seeds 1 to 4 in 39 to 51 minutes, without the stripes (`runs/pnr_router1.md`); router2 did not route any RTL since 9d27bea (`runs/pnr_area_cuts.md`, `runs/pnr_repairs.md`) |
-| Every clock at its target after routing | not met | c15eda9, seeds 1 to 4: `clk_core` 61.45 to 69.32 MHz against 90, `clk_sram` 76.99 to 85.10 against 120, `clk_ctrl` 53.97 to 54.99 against 50 (met), `clk_lane_l` 106.13 to 113.97 and `clk_lane_r` 92.58 to 98.99 against 150; cb598d5, seeds 1 to 4: `clk_core` 64.70 to 75.41, `clk_sram` 78.15 to 81.53, `clk_ctrl` 57.00 to 60.03 (met), lanes 87.71 to 106.55; no hold violation in nextpnr's analysis on any of the eight (`runs/pnr_router1.md`, known issue 1) |
-| Clock crossings bounded in the routed delays (DR-7) | partly | the crossing check passes on seeds 3 and 4 of c15eda9 (2,532 crossings) and on seeds 1 to 4 of cb598d5 (2,928 crossings, with the rows of 6cae74d), and fails on seeds 1 and 2 of c15eda9 with one SRAM shadow-record crossing at 8.58 and 8.54 ns against 8.33 ns (`runs/pnr_router1.md`, `runs/crossings_router1.md`, known issue 16) |
-| Bitstream packs | met | `ecppack --compress` on the configurations of c15eda9's seeds 1 to 4 (1,781,682 to 1,783,431 bytes) and cb598d5's seeds 2 to 4 (`runs/pnr_router1.md`); `make bit` stops on the timing failure before it |
+| Placement of the full top level | met without the copies' stripes | d1c704e legal on seeds 1 to 4 without the stripes, 14,855 flip-flops moved by the repair on seed 3 (`runs/pnr_router1.md`); c15eda9 and cb598d5 legal on seeds 1 to 4 without the stripes, 14,967 and 15,164 flip-flops moved by the repair on seed 1 (`runs/pnr_router1.md`); with the stripes legal on seeds 2 and 4 of 9d27bea's RTL but not 1 and 3 (`runs/pnr_repairs.md`, known issue 7) |
+| Routing of the full top level | met | router1 routes d1c704e (73,049 logic cells) on seeds 2 to 4 in 33 to 56 minutes, seed 1 lost unfinished at 26 overused wires, and dba6e86 on seeds 1 to 4 in 31 to 34 minutes; router1 routes c15eda9 (72,395 logic cells) on seeds 1 to 4 in 34 to 37 minutes and cb598d5 (74,396) on seeds 1 to 4 in 39 to 51 minutes, without the stripes (`runs/pnr_router1.md`); router2 did not route any RTL since 9d27bea (`runs/pnr_area_cuts.md`, `runs/pnr_repairs.md`) |
+| Every clock at its target after routing | not met, `clk_core` met on one seed | d1c704e, seeds 2 to 4: `clk_core` 89.09, 90.76 (met) and 88.33 MHz against 90, `clk_sram` 84.59 to 84.90 against 120, `clk_ctrl` 53.46 to 56.42 against 50 (met), `clk_lane_l` 109.84 to 116.14 and `clk_lane_r` 107.09 to 116.36 against 150; dba6e86, seeds 1 to 4: `clk_core` 62.18 to 73.66, `clk_sram` 79.07 to 89.00, lanes 90.16 to 109.58; c15eda9, seeds 1 to 4: `clk_core` 61.45 to 69.32 MHz against 90, `clk_sram` 76.99 to 85.10 against 120, `clk_ctrl` 53.97 to 54.99 against 50 (met), `clk_lane_l` 106.13 to 113.97 and `clk_lane_r` 92.58 to 98.99 against 150; cb598d5, seeds 1 to 4: `clk_core` 64.70 to 75.41, `clk_sram` 78.15 to 81.53, `clk_ctrl` 57.00 to 60.03 (met), lanes 87.71 to 106.55; no hold violation in nextpnr's analysis on any of the eight (`runs/pnr_router1.md`, known issue 1) |
+| Clock crossings bounded in the routed delays (DR-7) | met on d1c704e | the crossing check passes on seeds 2 to 4 of d1c704e (2,528 crossings, closest 17.68 ns against 20.00 ns); on dba6e86 it passed on seeds 1 and 2 and failed on 3 and 4 with the SRAM shadow record at up to 8.77 ns against 8.33; the crossing check passes on seeds 3 and 4 of c15eda9 (2,532 crossings) and on seeds 1 to 4 of cb598d5 (2,928 crossings, with the rows of 6cae74d), and fails on seeds 1 and 2 of c15eda9 with one SRAM shadow-record crossing at 8.58 and 8.54 ns against 8.33 ns (`runs/pnr_router1.md`, `runs/crossings_router1.md`, known issue 16) |
+| Bitstream packs | met | `ecppack --compress` on the configurations of d1c704e's seeds 2 to 4 (1,795,153 to 1,801,135 bytes) and dba6e86's seeds 1 to 4; `ecppack --compress` on the configurations of c15eda9's seeds 1 to 4 (1,781,682 to 1,783,431 bytes) and cb598d5's seeds 2 to 4 (`runs/pnr_router1.md`); `make bit` stops on the timing failure before it |
 | Triplicated copies in three separate placement regions | partly | on 9d27bea's RTL the stripes legalise on seeds 2 and 4 only (`runs/pnr_repairs.md`); default in `make pnr`, `check_regions` passing on seeds 1 and 2 of 19b21f9's RTL (`runs/pnr_regions.md`, known issue 7) |
-| Units out of context a third above their clocks | partly | met on seeds 1 to 3: lane core 222.2, 225.5, 217.3 with the narrower lane control (`runs/area_packed.md`) and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`), plane with drain 125.3, 130.3, 121.3 against 120 (`runs/timing_core.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
+| Units out of context a third above their clocks | partly | on the timing mends: plane with drain 125.3, 130.3, 121.3 MHz against 120, sequencer 131.0, 126.8, 128.3, shared frame path 223.4, 217.5, 229.3 against 200, frame store 209.6, 207.8, 225.8 (lane clock) and 159.6, 167.8, 150.9 (core clock), SRAM controller 136.2 and 138.5 against 160 (not met) (`runs/timing_core.md`, `runs/record_upsets.md`, `runs/timing_lane.md`, `runs/timing_sram.md`); met on seeds 1 to 3: lane core 222.2, 225.5, 217.3 with the narrower lane control (`runs/area_packed.md`) and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`), plane with drain 125.3, 130.3, 121.3 against 120 (`runs/timing_core.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
 | Planted bugs caught in CI | met | 12 rows drawn, 9 live, all 9 caught, one in the constraints and one in the flow settings (`make plant`, `make plant-netlist`, `runs/planted_bugs.md`) |
 | Four-state run after reset | met | `make fourstate` in CI: no X or Z on any control output in 50 us after the last reset, on 19b21f9, with a planted reset loss caught (`runs/fourstate.md`) |
-| SRAM pad paths against the external timing budget | met on seed 1 of the whole image | `make sram-pads-routed` on seed 1 of dba6e86's RTL with the captures on slots chosen by the shortest route (router1, no stripes): 260 of 260 pad paths within the budget, captures 0.736 to 1.266 ns; main's flow on the same netlist: 242 within, 17 SRAM 1 captures at 0.442 to 0.696 ns and one SRAM 0 capture at 1.328 ns; with 323fc82's flow 248 of 260, the 12 faults ten SRAM 1 captures at 0.402 to 0.659 ns and one capture of each SRAM at 1.494 and 1.769 ns; 194 within and 66 outside, every one a read capture at up to 5.222 ns, when the placer chose the captures' places (`runs/sram_pads.md`); `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.756 to 1.118 ns, on b464348; other seeds and the stripes not routed with the captures on such slots (known issue 23) |
+| SRAM pad paths against the external timing budget | met on one seed of three | `make sram-pads-routed` on d1c704e: seed 2 260 of 260 pad paths within the budget (captures 0.736 to 1.253 ns), seeds 3 and 4 259 of 260, one SRAM 0 capture on a router detour at 1.621 and 1.906 ns (known issue 16); dba6e86 with 29b9517's three-tile rule: 12 to 18 faults on seeds 1 to 4; `make sram-pads-routed` on seed 1 of dba6e86's RTL with the captures on slots chosen by the shortest route (router1, no stripes): 260 of 260 pad paths within the budget, captures 0.736 to 1.266 ns; main's flow on the same netlist: 242 within, 17 SRAM 1 captures at 0.442 to 0.696 ns and one SRAM 0 capture at 1.328 ns; with 323fc82's flow 248 of 260, the 12 faults ten SRAM 1 captures at 0.402 to 0.659 ns and one capture of each SRAM at 1.494 and 1.769 ns; 194 within and 66 outside, every one a read capture at up to 5.222 ns, when the placer chose the captures' places (`runs/sram_pads.md`); `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.756 to 1.118 ns, on b464348; other seeds and the stripes not routed with the captures on such slots (known issue 23) |
 | Smoke test on the synthesized netlist | not met | with a DP16KD model both packets arrive on 503e60a's netlist, one with a false loss flag from the drain lane's netlist (`runs/netlist_smoke.md`, known issue 18) |
-| Fault campaigns | partly | protected on 87231a1 with plans made again: 11,488 upsets over every bit of all 753 triplicated register copies and 93 reset-chain copies and every RAM class, all masked, every packet equal but for corrected counts; datapath on 87231a1: all 12 runs, no stall, misalignment or lost cadence; one upset in run 3 spoiled five short integrations of one channel (DR-74), masked since the drain head's uncorrectable flag is held twice (`fault_bisect_9`); the head's other fields are still single, and a packet lost to one framer register costs a channel's whole dump with one pass (`runs/fault_campaigns.md`, known issue 6); the RTL has changed since, and the plans were drawn again from d4d96de's sites (720 triplicated register copies, 93 reset-chain copies) but not run |
+| Fault campaigns | partly | protected on d1c704e's plans (15d766b): 11,123 upsets over every bit of all 723 triplicated register copies, 93 reset-chain copies and every RAM class, all masked (`runs/fault_campaigns.md`); the datapath campaign not run on these plans; protected on 87231a1 with plans made again: 11,488 upsets over every bit of all 753 triplicated register copies and 93 reset-chain copies and every RAM class, all masked, every packet equal but for corrected counts; datapath on 87231a1: all 12 runs, no stall, misalignment or lost cadence; one upset in run 3 spoiled five short integrations of one channel (DR-74), masked since the drain head's uncorrectable flag is held twice (`fault_bisect_9`); the head's other fields are still single, and a packet lost to one framer register costs a channel's whole dump with one pass (`runs/fault_campaigns.md`, known issue 6); the RTL has changed since, and the plans were drawn again from d4d96de's sites (720 triplicated register copies, 93 reset-chain copies) but not run |
 | Stated rates in a full-length run | met | `make full-rate` at M = 77 on 19b21f9's RTL: 6.6000 G products/s, 131.26 of 168 M SRAM words/s, each readout ending 43.5 ms before the next dump ends (`runs/rates.md`) |
 | Line coverage of 90% | met as a lower bound | 2,866 of 3,183 lines (90.0%) on the 22 scenarios cut at 15 and 20 minutes, 19b21f9's RTL (`runs/coverage.md`, known issue 19) |
 
@@ -134,40 +122,35 @@ change documents only. Rows above that name no commit are from this run.
 
 ## Known issues
 
-1. **No clock but `clk_ctrl` meets its target in the routed image.** The
-   image routes since the flow uses nextpnr's router1, where router2 had
-   levelled out between 8,400 and 15,000 overused wires on every seed since
-   9d27bea (`runs/pnr_router1.md`). cb598d5 (74,396 logic cells, 88.9%)
-   routed on all four seeds in 39 to 51 minutes, and c15eda9 (72,395, 86.6%)
-   on all four in 34 to 37 minutes, with no hold violation on any. The best
-   figures are `clk_core` 75.41 MHz against 90 (cb598d5, seed 2), `clk_sram`
-   85.10 against 120 (c15eda9, seed 4), `clk_ctrl` 60.03 against 50 (met on
-   every seed) and 113.97 and 106.55 MHz against 150 for the left and right
-   lane clocks. On c15eda9 `clk_core` reaches 61.45 to 69.32 MHz. The worst
-   paths are the same on most seeds: the sequencer's dump number through two
-   chained compares into the plane's dump end (20 logic levels), the voted
-   SRAM reset as a condition of the SRAM command into the address and
-   output-enable pads about 80 tiles away, and the lane frame path's CRC
-   check and decoder. Each is a logic depth or placement fix of its own, and
-   the paths behind them were not listed, so how far a round of such fixes
-   goes is not known. The lane clocks' groups have since been mended in the
-   RTL (the frame path's verdict, counts and frame stage, the frame store's
-   staged word and error flags, `runs/timing_lane.md`), the SRAM command no
-   longer takes the voted reset and `oe_n` follows a flip-flop of its own
-   (`runs/timing_sram.md`), the plane registers the sequencer's outputs, the
-   decoder flags reach the corner and plane counters through two register
-   stages, and the drain lane's queue no longer waits for a channel compare or
-   an arrival (`runs/timing_core.md`), but the image has not been routed with
-   them. Five attempts have missed the clocks: the
-   wirelength-driven flow (`runs/pnr_routed.md`), the timing-driven one
-   (`runs/pnr_timing_driven.md`), the density cuts with registers kept apart
-   (`runs/pnr_cuts.md`, `runs/pnr_merges.md`), the exact area cuts
-   (`runs/pnr_area_cuts.md`) and router1 on two area levels
-   (`runs/pnr_router1.md`). `make pnr` and `make bit` stop on the timing
-   failure, after nextpnr has written the configuration, and `ecppack
-   --compress` packs it. Logic rectangles for the lane groups and SRAM
-   controllers kept the static placer's legalisation busy for 90 minutes and
-   are not in the flow.
+1. **`clk_sram` and the lane clocks miss their targets in the routed image,
+   and `clk_core` meets its target on one seed of three.** d1c704e, with a
+   round of timing mends on every clock (`runs/timing_core.md`,
+   `runs/timing_sram.md`, `runs/timing_lane.md`), routed on seeds 2 to 4
+   with router1 (73,049 logic cells, 87.3%, no hold violation): `clk_core`
+   90.76 MHz against 90 on seed 3 and 89.09 and 88.33 on seeds 2 and 4,
+   `clk_sram` 84.59 to 84.90 against 120, `clk_ctrl` 53.46 to 56.42 against
+   50, and the lane clocks 107.09 to 116.36 against 150 (`runs/pnr_router1.md`).
+   Seed 1 was lost unfinished. Before the mends dba6e86 reached `clk_core`
+   62.18 to 73.66, `clk_sram` 79.07 to 89.00 and the lanes 90.16 to 109.58.
+   `clk_sram`'s worst path on every seed is the voted SRAM reset through an
+   inverter into the set input of the output-enable register beside the pads
+   (11.8 ns). 6a1c972 clears that register instead, so that it shares the
+   reset's global line, with the pins unchanged in every cycle (`make
+   sram-equiv`), but it has not been routed. Behind it lie the controller's
+   triplicated state, fixed word and scrub walk at 9.2 to 10.1 ns, so
+   `clk_sram` would still miss. The lane clocks' worst paths are a lane
+   store's reset chain into the commit counts' reset through a LUT, the
+   store's put turn through its vote into the staged word, and the frame
+   path's CRC count and decoder (8.6 to 9.3 ns). Six attempts have missed the
+   clocks: the wirelength-driven flow (`runs/pnr_routed.md`), the
+   timing-driven one (`runs/pnr_timing_driven.md`), the density cuts with
+   registers kept apart (`runs/pnr_cuts.md`, `runs/pnr_merges.md`), the exact
+   area cuts (`runs/pnr_area_cuts.md`), router1 on two area levels and the
+   round of timing mends (`runs/pnr_router1.md`). `make pnr` and `make bit`
+   stop on the timing failure, after nextpnr has written the configuration,
+   and `ecppack --compress` packs it. Logic rectangles for the lane groups
+   and SRAM controllers kept the static placer's legalisation busy for 90
+   minutes and are not in the flow.
 2. **Units short of the one-third margin out of context**, which the full
    device takes back: the corner turn 126.36, 119.26 and 122.44 MHz against
    120 on 35d735f, short on seed 2 through the timebase's registered
@@ -238,14 +221,14 @@ change documents only. Rows above that name no commit are from this run.
    `fault_bisect_2`, kept from 6971bb1, still flips bits 32 to 37 of a lane
    control copy, which the fault harness refuses, and 9 of its
    lines name the lane stores' lane tags, which 2ca8f48 removed. These
-   campaigns ran on 87231a1's RTL. The lane words' hand-over, the framer's
-   record read, the SRAM controllers' start flag and the reacquisition's
-   close have changed the sites since, and the campaign plans were drawn
-   again from d4d96de's sites (`make fault-plans`), but no campaign has run
-   on them. The drain lane's state has since gained a bit and changed one,
-   and the plane has a triplicated epoch start, so the plans' bit numbers
-   from bit 19 up of a drain lane copy name other fields than they did, and
-   no plan names the new register.
+   campaigns ran on 87231a1's RTL. The plans were drawn again from
+   d1c704e's sites (15d766b: 723 triplicated register copies, the plane's
+   triplicated epoch start and the drain lane's new state bit among them),
+   and the protected campaign on them masked all 11,123 upsets over every bit
+   of those copies, the 93 reset-chain copies and every RAM class
+   (`runs/fault_campaigns.md`). The datapath campaign has not run on the new
+   plans, and none of the single registers added for timing (known issue 12)
+   has been in one.
 7. **The copies' stripes cost wire and do not route.** `make pnr` places
    each copy of 39 blocks in a stripe of its own, four tiles from its
    neighbours (837 per-copy instances in 13 forms, `u_next` included), and
@@ -323,10 +306,11 @@ change documents only. Rows above that name no commit are from this run.
 14. **Resets.** `top_reset_control`, `top_reset_link` and `top_reset_sram`
     pass with every packet on 9d27bea's RTL (`runs/top_repairs.md`) and on
     532eb42 (`runs/reset_scenarios.md`), and `top_reset_core` with 195 of
-    195 on 9d27bea. `top_reset_core` passes again with 195 of 195 on 569ec64
-    (the start flag of DR-65 on f0b454c's RTL); the others have not run on
-    b464348 or later, whose SRAM landing after a reset changed, and the lane
-    resets have not run on the RTL of the cuts. A recording walk owed before a control reset
+    195 on 9d27bea. `top_reset_core` passes with 195 of 195 and
+    `top_reset_sram` with 144 on dba6e86 (d4d96de's RTL); `top_reset_control`
+    and `top_reset_link` have not run on b464348 or later, whose SRAM landing
+    after a reset changed, and the lane resets have not run on the RTL of the
+    cuts. A recording walk owed before a control reset
     now runs to its end through it (DR-41, `error_log_counts`). `top_reset_sram`
     clears `RUN` over the reset, so no drain meets it; an SRAM reset during a
     drain and the first-cycle accesses after link and SRAM resets are covered
@@ -337,17 +321,17 @@ change documents only. Rows above that name no commit are from this run.
     read token carries a check bit (`array_block_token`). An upset of a real
     token makes that pair read zero in the later cells of its row, one
     channel of one row, with no count.
-16. **One SRAM shadow-record crossing is over its bound on two seeds**
-    (DR-7, DR-54). With the rows and rules of DR-54 the crossing check passes
-    on all four routed seeds of cb598d5 (2,928 crossings) and on seeds 3 and
-    4 of c15eda9 (2,532 crossings), but on seeds 1 and 2 of c15eda9 a hold
-    register of SRAM 1's shadow record arrives 8.58 and 8.54 ns after its
-    source against the 8.33 ns bound, and on every seed that row comes within
-    a few percent of its bound (`runs/pnr_router1.md`,
-    `runs/crossings_router1.md`). The record's half is now registered in the
-    SRAM domain ahead of the encoder, so the row ends one LUT behind the
-    register file's vote, which no routed run has yet measured
-    (`runs/timing_sram.md`).
+16. **One SRAM 0 capture over its 1.3 ns on two of three seeds.** The
+    crossing check (DR-7, DR-54) passes on seeds 2 to 4 of d1c704e (2,528
+    crossings, closest 17.68 ns against 20.00 ns), since the SRAM shadow
+    record's half is registered in the SRAM domain before its crossing; on
+    c15eda9 and dba6e86 that row had failed on two seeds of four at up to
+    8.77 ns against 8.33 (`runs/pnr_router1.md`). The routed pad check
+    passes on seed 2 of d1c704e with 260 of 260 paths, but on seeds 3 and 4
+    router1 took one SRAM 0 read capture's route on a detour to 1.621 and
+    1.906 ns against the budget's 1.3 ns, from a slot whose shortest route
+    is within 0.72 to 0.90 ns. The table of shortest routes bounds the fast
+    end, not the router's detours.
 17. **Interface outcomes.** The outcomes the register test recorded are
     written into the interface document (DR-48), and a transfer whose
     `spi_cs_n` falls in a control reset is now ignored. A write before the
@@ -375,16 +359,22 @@ change documents only. Rows above that name no commit are from this run.
     rewrites that word from its own copy before the framer reads it, so
     nothing is counted. Counting it would need a read port on the framer's
     copy in the core domain, about 250 LUTs by estimate.
-21. **Runs on the merged RTL.** `top_smoke` passes with 260 of 260 packets
-    on 87231a1 (125.33 ms in 172 minutes), on a386bfb, and
-    on 9d27bea's RTL (125.33 ms simulated in 142 minutes) and the control,
-    SRAM and link reset scenarios with every packet, but the lane and reload
-    scenarios last ran on 532eb42 and earlier. `check_merges` passes with three named
-    exceptions: the timebase's `wrap`, which reaches every write group by
-    design, the control domain's readout level, which crosses into both SRAM
-    controllers by design, and the broadcast's per-row `lead` bits, which
-    synthesis still joins into one flip-flop for the three array rows. The runs of `runs/pnr_merges.md` placed
-    without the copies' stripes, which are now the default.
+21. **Runs on the merged RTL.** On dba6e86 (d4d96de's RTL) `top_smoke`
+    passes with 260 of 260 packets, `top_reset_core` with 195 of 195,
+    `top_reset_sram` with 144, and `top_lane_lost` and `reacquire_readout`
+    with 130 of 130 (`runs/top_scenarios.md`). On d1c704e, the routed RTL,
+    only `top_repair_sram_pins`, `readout_core_reset`, `core_reset_short_zero`
+    and `reacquire_hold_core_reset` and the CI subset have run: the complete
+    `top_smoke`, `reacquire_readout` and `top_lane_lost` were started on it
+    and lost unfinished when the disk filled. `top_reset_control` and
+    `top_reset_link` last passed on 532eb42 and 9d27bea's RTL, and the lane
+    and reload scenarios on 532eb42 and earlier. `check_merges` passes with
+    three named exceptions: the timebase's `wrap`, which reaches every write
+    group by design, the control domain's readout level, which crosses into
+    both SRAM controllers by design, and the broadcast's per-row `lead` bits,
+    which synthesis still joins into one flip-flop for the three array rows.
+    The runs of `runs/pnr_merges.md` placed without the copies' stripes,
+    which are now the default.
 22. **SRAM 1 is not on the top and bottom banks.** The requirements place
     both SRAMs on 3.3 V banks at the top and bottom, and the package prevents
     it for SRAM 1. Its port needs 58 pins, and the bottom edge bonds only 27
@@ -428,12 +418,11 @@ change documents only. Rows above that name no commit are from this run.
       the reference placement of the whole image. There the placement repair
       puts each capture flip-flop within four tiles of its pad on the slot
       whose shortest route in nextpnr's delay model is least within 0.72 to
-      0.90 ns, and the final run binds it fixed. On seed 1 all 72 captures
-      then arrive in 0.736 to 1.266 ns, within the budget's 0.7 to 1.3 ns.
-      The route can only be longer than the model's figure, but router1's
-      detours reached 0.44 ns on that seed and 0.84 ns on an earlier one,
-      so another seed can still put a capture over 1.3 ns. Other seeds and
-      the stripes have not been routed with this rule.
+      0.90 ns, and the final run binds it fixed. On seed 1 of dba6e86 and
+      seed 2 of d1c704e all 72 captures then arrive within the budget's 0.7
+      to 1.3 ns, and on seeds 3 and 4 of d1c704e all but one, which router1
+      took on a detour to 1.621 and 1.906 ns (known issue 16). The stripes
+      have not been routed with this rule.
       nextpnr does not time an I/O-cell register through its output buffer,
       so the budget's clock-to-pad figure stays assumed. An SRAM PLL unlock
       still resets the SRAM domain at once and can cut a write short, and the
