@@ -45,11 +45,21 @@ test names. A test stays open until the testbench runs its scenario.
      - Clean lanes, two passes: every packet matches the model.
      -
      - CI (first packets), full
-     - 260 of 260 packets passing on 9d27bea's RTL; first two packets of
-       dump 0 passing in CI (``runs/top_smoke.md``);
+     - 260 of 260 packets passing on dba6e86 (d4d96de's RTL) and on 9d27bea's
+       RTL; first two packets of dump 0 passing in CI (``runs/top_smoke.md``);
        two complete dumps passing with 260 of 260 packets on 532eb42, the RTL
        of the density cuts, and the first 126 packets on 19b21f9 before the
        run was stopped (``runs/top_scenarios.md``)
+   * - ``top_plane_lag``
+     - In every scenario, at every finish in the plane, the plane's
+       registered copies of the sequencer's outputs equal the sequencer's
+       own, so the lag of a cycle that the finish stage takes never meets a
+       change.
+     -
+     - CI (with ``top_smoke``), full
+     - passing in the first two packets of ``top_smoke`` on 12b83bf, and
+       failing at 2,905.606 us with ``+plant_plane_lag``, which flips the
+       open flag across the first finish (``runs/timing_core.md``)
    * - ``top_smoke_netlist``
      - The first packets of ``top_smoke`` on the synthesized netlist with the
        Yosys ECP5 cell models (``make netlist-smoke``).
