@@ -70,8 +70,8 @@ three and misses by 1 to 2% on the others, `clk_ctrl` meets its target, and
 `clk_sram` and the lane clocks miss theirs (known issue 1). Beside it,
 6a1c972 clears the SRAM output-enable register instead of setting it, which
 takes the worst `clk_sram` path off the general routing. It has passed the
-unit tests, `make sram-equiv` and `top_repair_sram_pins`, but it has not been
-routed and is not part of the RTL above. Rows that name an earlier commit have not been run again. The CI run
+unit tests and `make sram-equiv`, but it has not been routed and is not part
+of the RTL above. Rows that name an earlier commit have not been run again. The CI run
 is recorded at the end of this section.
 
 | Target | State | Figure and record |
