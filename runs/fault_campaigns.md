@@ -782,6 +782,27 @@ copy (564) was hit, with every RAM class, and all 11,123 upsets were masked.
 No copy still held its upset 5 us later. The held-count store's words are
 still not among the RAM classes (DR-55).
 
+Datapath runs 1 to 4 of the same plans ran afterwards, four side by side,
+each 68.40 ms in 39 to 40 minutes, with `tests/fault/compare.py` against the
+same fault-free run. None stalled or lost its cadence, and every packet
+arrived at the fault-free run's time.
+
+| Run | Packets equal | Differ | Missing (bad CRC) | Upsets behind the differences |
+|---|---|---|---|---|
+| 1 | 125 | 3 | 2 | framer byte path A's count flags at 9.33 and 63.80 ms (packets 7 and 118 sent with a bad CRC and counted in memory 6), a cell's `ring_im` (one sum of channel 34 by 16) |
+| 2 | 128 | 1 | 0 | the corner read's flag count (`flagged[13]` up by 64) and a word of SRAM 0's held-count store (memory 6's count read as 65,535) in dump 0's status packet |
+| 3 | 130 | 0 | 0 | none |
+| 4 | 64 | 65 | 1 | the corner write's `frame_clamped` at 4.02 ms: the 64 sums of antenna 14's baselines in every channel of dump 0 |
+
+```
+fault_datapath_4: 130 packets in the fault-free run: 64 equal, 0 with only corrected counts raised (0 in channel trailers, 0 in status packets), 65 differ, 1 missing, 0 extra, 1 with a bad CRC; packet times within 0.000 us
+```
+
+Which upset of run 4 lost its one packet, and whether the clamp upset
+spoiled more than the one frame it marks, was not bisected. The held-count
+store's word in run 2 shows that store's words unprotected against an upset
+in a status count (DR-55). Runs 5 to 12 were not run on these plans.
+
 ## Earlier runs on 6971bb1
 
 Two protected runs of `fault_short` on 6971bb1 applied 5,459 upsets and found
