@@ -188,7 +188,7 @@ one more cycle of the restore. These were not changed.
 
 ## Cell cost
 
-`make fit` on dba6e86 and on a8dd162, on the same machine.
+`make fit` on dba6e86 and on 8749f7f, the last RTL commit of these mends, on the same machine.
 
 | Figure | dba6e86 | After | Change |
 |---|---|---|---|
