@@ -1725,15 +1725,17 @@ module sram_ctrl
   // own pad. The pins thus change only on clk_sram edges, as the clock that
   // the SRAM sees does.
   //
-  // oe_n follows a register of its own, set by the voted reset with the
-  // frame and cleared on the edge after the reset ends. The voted reset comes
+  // oe_n follows a register of its own, cleared by the voted reset with the
+  // frame and set on the edge after the reset ends. The voted reset comes
   // from one voter for both controllers and the framer, and as data its
-  // route to the pads took more than a cycle.
-  logic pin_reset;
+  // route to the pads took more than a cycle. The register is cleared rather
+  // than set, so that it shares the reset's global line with the other
+  // flip-flops instead of taking an inverter in the general routing.
+  logic pin_run;
 
   always_ff @(posedge clk_sram or negedge rst_n_voted)
-    if (!rst_n_voted) pin_reset <= 1'b1;
-    else pin_reset <= 1'b0;
+    if (!rst_n_voted) pin_run <= 1'b0;
+    else pin_run <= 1'b1;
 
   (* syn_useioff *) logic [16:0] pin_address;
   (* syn_useioff *) logic        pin_select_n, pin_write_n, pin_output_n;
@@ -1752,7 +1754,7 @@ module sram_ctrl
     pin_address <= command_address;
     pin_select_n <= !command;
     pin_write_n <= !command_write;
-    pin_output_n <= pin_reset;
+    pin_output_n <= !pin_run;
     pin_data <= write_odd[1] ? hold[71:36] : hold[35:0];
   end
 
