@@ -1061,3 +1061,27 @@ yet is marked open.
        flips a check bit of the same write and passes, and
        ``framer_record_boundary`` reads out a dump opened at a boundary
        through the new word 25.
+   * - DR-78
+     - serious
+     - A timebase reacquisition in blocks ``B + 1`` to ``B + 14`` after the
+       boundary ``B`` that opened dump ``d + 1`` cuts the last short
+       integration of dump ``d`` in every channel with ``s`` above its offset
+       from ``B``. Those channels never end ``d``, so it never lands and none
+       of its packets is sent, although it was complete up to its boundary.
+       The next dump opened at once and its first short integrations wrote
+       the buffer of ``d``, and the readout sent ``d + 1``, which holds
+       nothing.
+     - The hold of DR-64 covers blocks ``B + 1`` to ``B + 18``. The restart's
+       opening walk ends ``d`` in the channels whose last short integration
+       it cut, through the SRAM controller's rule for an opening header, so
+       ``d`` lands with the short integrations completed before the
+       reacquisition, flagged 0 and 2, and is read out first. ``d + 1`` is
+       closed once the framer has taken ``d``, and ``d + 2`` opens after
+       the readout of ``d``. While the framer reads a dump of the buffer of
+       ``d + 1``, the walk waits for the first block start after that
+       readout, and the hold then lasts two more block starts.
+     - ``sequencer_restart_hold`` (restarts in ``B + 1`` to ``B + 14``, and
+       in ``B + 1`` and ``B + 14`` while dump ``d - 1`` is still read) and
+       ``sequencer_sram_closing`` in CI, both failing on f2ec5ef's
+       sequencer; the top-level scenarios of the two cases in ``make
+       top-repair``.

@@ -343,11 +343,11 @@ Special cases:
   next dump would write, or the dump before that, whose buffer the closing of
   the ended dump takes (below), or the dump before may still land and be
   taken. The readout of the ended dump itself, which follows once it is
-  closed, holds nothing. The dump before has ended in every channel but may
-  not yet have landed when the reacquisition falls in blocks ``B + 15`` to
-  ``B + 18`` of a dump opened at boundary ``B``. The next dump is then held
-  back and opens at the first block start after the readout has ended and,
-  after such a reacquisition, block ``B + 18`` has passed. After a reacquisition in blocks ``B + 19`` to
+  closed, holds nothing. The dump before may not yet have landed when the
+  reacquisition falls in blocks ``B + 1`` to ``B + 18`` of a dump opened at
+  boundary ``B``. The next dump is then held back and opens at the first
+  block start after the readout has ended and, after such a reacquisition,
+  block ``B + 18`` has passed. After a reacquisition in blocks ``B + 19`` to
   ``B + 31`` it is held for at least one block, so that the framer can take
   the dump before first (below). Blocks are counted as block starts since
   the boundary, whatever numbers the new timebase gives them, and a further
@@ -361,27 +361,32 @@ Special cases:
   start from the reacquisition on at which the framer has taken the dump
   before it or that dump can no longer land, but never while the framer
   reads a dump from the buffer of the ended dump. That is at the
-  reacquisition when the dump before is being read out, at most four blocks
-  later after a reacquisition in blocks ``B + 15`` to ``B + 18``, one block
-  later after one in ``B + 19`` to ``B + 31``, and at the opening of the next
-  dump when the dump before the dump before is still read out. The framer
+  reacquisition when the dump before is being read out, one block later
+  after a reacquisition in blocks ``B + 1`` to ``B + 14``, at most four
+  blocks later after one in ``B + 15`` to ``B + 18``, one block later after
+  one in ``B + 19`` to ``B + 31``, and at most three blocks after the end of
+  the readout when the dump before the dump before is still read out. The framer
   takes landed dumps in order, so the ended dump is read out after the dump
   before, and each SRAM controller keeps the counts of each buffer's landed
   dump. Until its closing the ended dump counts as not yet drained in the
   reset table, and once closed it is sent after a core reset as well.
-  A reacquisition in blocks ``B + 15`` to ``B + 31`` that does not close the
+  A reacquisition in blocks ``B + 1`` to ``B + 31`` that does not close the
   dump at once first opens it with a header alone for every channel that has
   no short integration in it yet, so that a channel whose end of the dump
   before an SRAM reset took ends that dump there, as its next header would
-  have.
+  have. While the framer reads a dump from the buffer of the ended dump,
+  these headers wait for the first block start after that readout, and the
+  hold then lasts at least two more block starts.
   For example, take a reacquisition in block ``B(d + 1) + 20`` while dump
   ``d`` is read out from block ``B(d + 1) + 17`` with two passes. Dump ``d +
   1`` is closed at once and lands. The readout of ``d`` lasts 56.19 ms (686
   blocks), so dump ``d + 2`` opens in block ``B(d + 1) + 704``, 684 blocks
   after the reacquisition, and dump ``d + 1`` is read out from then on.
-  A reacquisition in blocks ``B + 1`` to ``B + 14`` discards the last short
-  integration of the dump before in every channel with ``s`` above its offset
-  from ``B``, so that dump never lands and is not sent.
+  A reacquisition in blocks ``B + 1`` to ``B + 14`` ends the dump before, in
+  every channel with ``s`` above its offset from ``B``, with the short
+  integrations completed before it, and the opening headers end it there.
+  That dump carries flag bits 0 and 2 and is read out first, and the next
+  dump is held back until its readout has ended.
 * A free-running timebase reacquires by the same rule once lanes lock, since
   every locked lane then disagrees with it.
 

@@ -804,14 +804,18 @@ The frame store rows are from a clean checkout of commit 73ff895.
        or at once otherwise. The ended dump must be closed once, never while a
        dump of its parity is read, at the restart when the framer already
        reads the dump before and at the latest as the next dump opens, with
-       the record then its own, and a restart in B + 15 to B + 31 that does
-       not close at once must send one opening walk. A restart in B + 1 and B
-       + 14 while dump d - 1 is still read must hold both the closing and the
-       next dump until that readout ends (DR-66). A core reset during the
-       hold, after the close, must leave the record of the ended dump (DR-68).
-       A loss of the abandoned dump after an unheld restart must not count in
-       the next dump (DR-72).
-     - timebase, DR-64, DR-66 to DR-68, DR-72
+       the record then its own, and a restart in B + 1 to B + 31 that does
+       not close at once must send one opening walk. A restart in B + 1 to B
+       + 14 must leave the record of the dump before with flags 0 and 2
+       (DR-78). A restart in B + 1 and B + 14 while dump d - 1 is still read
+       must hold the opening walk, the closing and the next dump until that
+       readout ends, then send the walk at the next block start, close at
+       the block start after the framer has taken the dump before, and open
+       the next dump after its readout (DR-66, DR-78). A core reset during
+       the hold, after the close, must leave the record of the ended dump
+       (DR-68). A late loss of the dump two before after an unheld restart
+       in B + 40 must not count in the next dump (DR-72).
+     - timebase, DR-64, DR-66 to DR-68, DR-72, DR-78
      - CI
      - passing on e0079a2; failed on 01d89c2's sequencer, given a closing
        output at its old time (47 errors, for example ``dump 2 opens while
@@ -838,9 +842,13 @@ The frame store rows are from a clean checkout of commit 73ff895.
    * - ``sequencer_sram_closing``
      - As above, with dump 0 read out until block B(2) + 11, inside its
        window of 16 L - 2 blocks, and a restart in block B(2) + 1. No
-       ``dump_close`` may come while the framer reads its buffer, dump 0's
-       readout must end whole and dump 2 must be read after it.
-     - DR-66
+       ``dump_close`` may come while the framer reads its buffer, and dump
+       0's readout must end whole. Dump 1, whose last short integration the
+       restart cut in the channels above u = 0, must land and be read out
+       with flags 0 and 2, then dump 2 (the testbench's landing count takes
+       an opening header as the end of the other buffer's dump, as the
+       controller does).
+     - DR-66, DR-78
      - CI
      - passing on 8864662 and a6f1387, dump 2 closed in the block after dump 0's
        readout; failed on cb598d5, dump 2 closed in block B(2) + 1 while

@@ -1499,10 +1499,11 @@ and queues a header alone for each, with
 ``last_of_dump`` and ``lost`` set, and with ``first_of_dump`` where the channel
 has no mark, so that the channel reads as zeros and not as the buffer's older
 dump. These headers are not losses. A restart that does not close the dump at
-once but whose dump before has ended in every channel strobes ``dump_close``
-alone, the opening walk. Each lane then queues the same headers without
-``last_of_dump``. For a channel without a mark the header opens the ended dump
-and ends the dump before where an SRAM reset took the channel's end of it (see
+once but whose dump before has not yet been taken by the framer strobes
+``dump_close`` alone, the opening walk. Each lane then queues the same headers
+without ``last_of_dump``. For a channel without a mark the header opens the
+ended dump and ends the dump before where the restart cut the channel's last
+short integration of it or an SRAM reset took the channel's end of it (see
 the SRAM controller). For a channel with a mark it is a lost header that
 changes nothing. Each comes after the channel's last sums,
 since every short integration of the dump was queued before the restart. A lane
@@ -1515,10 +1516,14 @@ integrations that finish are left out without a header.
 
 For example, take a restart in block ``B(d) + 5`` of a dump opened at a
 boundary. No channel has finished its first short integration of dump ``d``, so
-every closing header has ``first_of_dump``, and dump ``d`` lands with every
-flag clear and goes out as zeros with flags 0 and 2. The channels with ``s``
-above 5 lose their last short integration of dump ``d - 1`` to the first block
-of the new epoch, so ``d - 1`` never lands, and the next dump opens at once.
+every opening and closing header has ``first_of_dump``. The channels with
+``s`` above 5 lose their last short integration of dump ``d - 1`` to the first
+block of the new epoch, and the opening walk ends ``d - 1`` for them, so it
+lands with the short integrations completed before the restart and flags 0
+and 2. The framer takes it, the sequencer closes ``d`` at the next block
+start, and ``d`` lands with every flag clear and goes out as zeros with flags
+0 and 2 after ``d - 1``. The next dump opens once the readout of ``d - 1`` has
+ended.
 
 ``plane`` ports, all in the core domain:
 
@@ -1677,9 +1682,12 @@ loss or a jump            and the drain closes its channels (see plane and
 A restart holds the next dump back while the framer reads out a dump of the
 next dump's parity, whose buffer it would write, and, until the dump that ended
 is closed, a dump of the ended dump's parity, whose buffer the closing takes.
-A restart in blocks ``B + 15`` to ``B + 18`` of a dump opened at boundary ``B``
+A restart in blocks ``B + 1`` to ``B + 18`` of a dump opened at boundary ``B``
 holds it at least until block ``B + 18`` has passed, because the dump before
-has then ended in every channel but may not yet have been taken by the framer.
+may not yet have been taken by the framer. Up to block ``B + 14`` some channels
+still integrate their last short integration of the dump before, which the
+restart cuts, so the restart also sets flag bits 0 and 2 in the record of the
+dump before and writes its record words again.
 The age counts block starts since the boundary, so a block-number jump during
 the hold changes nothing, and every block start of the hold is a restart that
 decides again. A restart in blocks ``B + 19`` to ``B + 31`` holds it at least
@@ -1691,23 +1699,27 @@ keeps its start, length and flags in the fields of the dump integrating. Every
 block start of the hold gives ``epoch_begin``, and the first one after the hold
 opens the next dump as after a reset, but continuing the numbering and with the
 long first dump. A hold lasts at most one readout, 686 blocks (56.2 ms) with two
-passes, and four blocks after a restart in the landing blocks without one.
+passes, and eighteen blocks after a restart in blocks ``B + 1`` to ``B + 18``
+without one.
 
 The dump that ended is closed at the first block start of the restart or the
 hold at which the framer is reading the dump before, or is not reading and the
-restart lies outside blocks ``B + 15`` to ``B + 18`` (``B + 31`` for the block
-of the restart itself), but never while the framer reads a dump of the ended
-dump's parity. A hold that ends closes it at the opening at the latest, and
+restart lies outside blocks ``B + 1`` to ``B + 18`` (``B + 31`` for the block
+of the restart itself) and no opening walk waits, but never while the framer
+reads a dump of the ended dump's parity. A hold that ends closes it at the opening at the latest, and
 ``closed`` notes the close during the hold. The close strobes
 ``dump_close`` with ``dump_close_last`` two cycles later, and the record moves
 to the dump that ended. It then lands in both SRAM controllers, which keep the
 held counts of each buffer, so the readout of the dump before keeps its own,
 and the framer reads it after that readout. The framer, which takes the record
 when a readout starts, has by then taken the dump before with its own record.
-A restart in blocks ``B + 15`` to ``B + 31`` that does not close at once
-strobes ``dump_close`` alone, the opening walk of the drain, which gives back
-to the SRAM controllers a channel's end of the dump before that an SRAM reset
-took.
+A restart in blocks ``B + 1`` to ``B + 31`` that does not close at once
+strobes ``dump_close`` alone, the opening walk of the drain, which gives the
+SRAM controllers a channel's end of the dump before that the restart cut or
+an SRAM reset took. While the framer reads a dump of the ended dump's parity
+the walk waits (``walk_pending``), goes at the first block start after that
+readout, and sets the age to 16, so that the hold lasts two more block starts
+in which the framer takes the dump before.
 
 The record is a ``tmr_reg`` of its own (``u_record``) that only configuration
 resets, holding the dump number with the fields. A core reset leaves it, and
@@ -1799,8 +1811,7 @@ of a dump keep growing until its last channel window has drained, 16 blocks
 after its end, which is before the controllers report it landed. A loss
 report carries the low two bits of its dump (``loss_parity``, ``loss_high``).
 A loss of the dump two before the one integrating is taken without a count,
-because it belongs to a dump that a restart in blocks ``B + 1`` to ``B + 14``
-abandoned while the next dump already uses the set of its parity.
+because the dump integrating already uses the set of its parity.
 
 Record
 ~~~~~~
@@ -2277,9 +2288,10 @@ lands. The closing headers after a restart (``last_of_dump`` and ``lost``
 set) and headers of dump 0, which follows a start, never end the other
 buffer's dump, because by then the dump before them is abandoned, has landed
 or has had the restart's opening walk. The opening walk of a restart in
-blocks ``B + 15`` to ``B + 31`` (``first_of_dump`` and ``lost`` without
+blocks ``B + 1`` to ``B + 31`` (``first_of_dump`` and ``lost`` without
 ``last_of_dump``) is an opening header, and ends the other buffer's dump for
-a channel whose short integration in the ended dump never came. A header with
+a channel whose last short integration the restart cut or whose end never
+came. A header with
 ``last_of_dump`` and without ``lost`` is an ordinary short integration, the
 only one of its channel's dump, and ends the dump before it like any other
 opening header. The header carries the low 16 bits of the dump number, so

@@ -128,9 +128,10 @@ module dump_sequencer
     logic               reading_changed;
   } view_t;
 
-  // The clear of the record words alone comes first, so that the other
-  // fields keep their bit positions.
+  // The clear of the record words alone and the pending walk come first, so
+  // that the other fields keep their bit positions.
   typedef struct packed {
+    logic               walk_pending;
     logic               clear_only;
     view_t              view;
     logic               hold;
@@ -260,18 +261,19 @@ module dump_sequencer
            && (!x.open || x.lost_timebase || blk_number[15:0] != x.expected);
   endfunction
 
-  // A restart in blocks B + 15 to B + 18 of a dump opened at boundary B
-  // finds the dump before it ended in every channel, but perhaps not yet
-  // landed or taken by the framer. The age is then 14 to 17, and the hold
-  // lasts until block B + 18 has passed. Until block B + 31 an SRAM reset
-  // may have taken a channel's end of that dump, which the restart's opening
-  // walk then gives back, so a restart there waits at least one block for
-  // the framer to take it.
+  // A restart in blocks B + 1 to B + 18 of a dump opened at boundary B
+  // finds the dump before it not yet landed or taken by the framer. The age
+  // is then 0 to 17, and the hold lasts until block B + 18 has passed. Up to
+  // block B + 14 some channels still integrate their last short integration
+  // of the dump before, which the restart cuts, and the restart's opening
+  // walk ends that dump for them. Until block B + 31 an SRAM reset may have
+  // taken a channel's end of that dump, which the walk gives back too, so a
+  // restart there waits at least one block for the framer to take it.
   function automatic logic window(input state_t x);
     logic young, landing;
     young = !x.view.from_start && x.age[AGE_W-1:5] == '0;
-    landing = x.age[4:1] == 4'b0111 || x.age[4:1] == 4'b1000;
-    return young && (x.view.open ? x.age[4:0] >= 5'd14 && x.age[4:0] != 5'd31 : x.late && landing);
+    landing = x.age[4:0] <= 5'd17 || x.walk_pending;
+    return young && (x.view.open ? x.age[4:0] != 5'd31 : x.late && landing);
   endfunction
 
   // engine choice in an idle cycle: 0 none, 1 clear, 2 loss lane 0, 3 loss lane 1, 4 add, 5 scrub
@@ -287,7 +289,7 @@ module dump_sequencer
   function automatic next_t step(input state_t x, input record_t y);
     state_t n;
     record_t m;
-    logic   restart, boundary, opening, ending, continuing, pending, closing, reopening, ended_set;
+    logic   restart, boundary, opening, ending, continuing, pending, closing, reopening, ended_set, cutting;
     logic [LENGTH_W-1:0] ended_length;
     logic [4:0]     ended_flags;
     logic [M_W-1:0] m_new;
@@ -333,7 +335,7 @@ module dump_sequencer
     ended_set = reading_set == (x.view.dump[0] ^ x.view.held);
     n.hold = (x.view.open || x.view.held) && x.view.before_valid
              && (reading && (!ended_set || !x.view.closed) || window(x));
-    n.close_ok = reading ? !ended_set : !window(x);
+    n.close_ok = (reading ? !ended_set : !window(x)) && !x.walk_pending;
     ending = restart && x.view.open;
     opening = boundary || (restart && !x.hold);
     continuing = x.view.open || x.view.held;
@@ -342,13 +344,20 @@ module dump_sequencer
     ended_length = ending ? LENGTH_W'((x.age + AGE_W'(16)) >> 4) : x.view.length;
     ended_flags = x.flags | (ending ? 5'b00101 : 5'b00000);
 
-    // A restart whose dump before has ended in every channel but is not
-    // closed at once sends the opening walk, a header alone with
-    // first_of_dump and lost for each channel without a header in the ended
-    // dump. Such a header ends the dump before for a channel whose end an SRAM
-    // reset took, as the channel's own next header would have. Like the
-    // closing, it never comes while the framer reads the ended dump's buffer.
-    reopening = ending && !closing && window(x) && !(reading && ended_set);
+    // A restart whose dump before has not landed and is not closed at once
+    // sends the opening walk, a header alone with first_of_dump and lost for
+    // each channel without a header in the ended dump. Such a header ends the
+    // dump before for a channel whose last short integration the restart cut,
+    // or whose end an SRAM reset took, as the channel's own next header would
+    // have. Like the closing, it never comes while the framer reads the ended
+    // dump's buffer, and then goes at the first block start after that
+    // readout, from which the hold lasts two more block starts.
+    reopening = restart && (ending ? window(x) : x.walk_pending) && !closing && !(reading && ended_set);
+    if (restart) n.walk_pending = (ending ? window(x) : x.walk_pending) && !closing && !reopening && !opening;
+
+    // A restart up to block B + 14 cuts the last short integration of the
+    // dump before in some channels, so that dump becomes partial too.
+    cutting = ending && window(x) && x.view.before_valid && x.age[AGE_W-1:4] == '0 && x.age[3:0] < 4'd14;
 
     // The drain walks the channels once dump_now and its registered copy in
     // the plane show the next dump, two cycles after the restart.
@@ -426,9 +435,11 @@ module dump_sequencer
       end
       if (x.view.epoch_age != 3'd7) n.view.epoch_age = x.view.epoch_age + 3'd1;
     end
+    if (reopening && !ending) n.age = AGE_W'(16);
 
     // the ended dump becomes the record
     if (opening) n.view.before_valid = continuing;
+    if (cutting) m.flags = y.flags | 5'b00101;
     if (boundary || closing) begin
       m.valid = 1'b1;
       m.dump = x.view.dump - {31'h0, x.view.held};
@@ -560,6 +571,11 @@ module dump_sequencer
       n.view.clear_todo = 1'b1;
       n.clear_word = 5'(WORDS);
       n.clear_parity = n.view.dump[0];
+      n.clear_only = 1'b1;
+    end else if (cutting) begin
+      n.view.clear_todo = 1'b1;
+      n.clear_word = 5'(WORDS);
+      n.clear_parity = x.view.dump[0];
       n.clear_only = 1'b1;
     end
     return {n, m};

@@ -133,8 +133,9 @@ module tb_sequencer_length;
       open_seen = 1'b1;
     end
 
-    // the dump's ends on the short-integration grid, once the sequencer has them
-    if (open_seen && blk_start) begin
+    // the dump's ends on the short-integration grid, once the sequencer has them, while one
+    // integrates
+    if (open_seen && dump_open_now && blk_start) begin
       if (longint'(start_now) != boundary / 16)
         fail($sformatf("dump starts at grid %0d, expected %0d", start_now, boundary / 16));
       if (longint'(end_now) != boundary / 16 + length)

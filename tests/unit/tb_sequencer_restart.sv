@@ -168,15 +168,18 @@ module tb_sequencer_restart;
     block(5000);
     since++;
     restart_at = longint'(blk_number);
-    held = length != 0 && (from < k || k >= 15) || k >= 15 && k <= 31;
+    held = length != 0 || k <= 31;
     early = from + 1 < k && length != 0;
     repeat (4) @(negedge clk);
     if (held && dump_open_now)
       fail($sformatf("k %0d: dump %0d opens at the restart, during or before the readout of dump %0d", k, dump_now, d));
     if (held && (record_dump != 32'(early ? d + 1 : d) || closes != (early ? 1 : 0)))
       fail($sformatf("k %0d: during the hold the record gives dump %0d, and %0d closings", k, record_dump, closes));
-    if (walks != (!early && k >= 15 && k <= 31 ? 1 : 0))
+    if (walks != (!early && k <= 31 ? 1 : 0))
       fail($sformatf("k %0d: %0d opening walks at the restart", k, walks));
+    if (k <= 14 && !early && (record_dump != 32'(d) || record_flags[2:0] != 3'b101))
+      fail($sformatf("k %0d: the restart leaves the record of dump %0d with flags %02x, expected dump %0d with flags 0 and 2",
+                     k, record_dump, record_flags, d));
 
     if (length != 0) begin
       if (from >= k) begin
@@ -201,7 +204,7 @@ module tb_sequencer_restart;
         fail($sformatf("k %0d: the framer takes dump %0d after dump %0d, expected %0d", k, taken_dump, d, d + 1));
       open_expected = held ? read_end_at + 1 : restart_at;
     end else
-      open_expected = k >= 15 && k <= 18 ? restart_at + 19 - k : k >= 19 && k <= 31 ? restart_at + 1 : restart_at;
+      open_expected = k <= 18 ? restart_at + 19 - k : k <= 31 ? restart_at + 1 : restart_at;
     to_block(since + 24);
     if (record_reading) read_end();
 
@@ -224,8 +227,10 @@ module tb_sequencer_restart;
   endtask
 
   // The restart ends dump d + 1 in block B + k, k at most 14, while the framer still reads dump
-  // d - 1 from the buffer of d + 1. Dump d never lands. The closing of d + 1 and the opening of
-  // d + 2 wait for that readout, which ends late blocks after the restart.
+  // d - 1 from the buffer of d + 1. The opening walk, which ends dump d in the channels whose
+  // last short integration the restart cut, waits for that readout, which ends late blocks after
+  // the restart, and goes at the next block start. The framer then takes dump d, the drain
+  // closes d + 1 at the next block start, and d + 2 opens after the readout of d.
   task automatic trial_before(longint k, longint late);
     longint boundary, d, read_end_at;
     cases++;
@@ -247,13 +252,26 @@ module tb_sequencer_restart;
     to_block(since + late);
     read_end_at = longint'(blk_number);
     read_end();
+    to_block(since + 1);
+    repeat (4) @(negedge clk);
+    if (dump_open_now || closes != 0 || walks != 1 || walked_at != read_end_at + 1)
+      fail($sformatf("before k %0d: after the readout dump %0d open %0d, %0d closings, %0d walks, the last at block %0d",
+                     k, dump_now, dump_open_now, closes, walks, walked_at));
+    read_start();
+    repeat (8) @(negedge clk);
+    if (taken_dump != 32'(d)) fail($sformatf("before k %0d: the framer takes dump %0d, expected %0d", k, taken_dump, d));
+    to_block(since + 1);
+    repeat (4) @(negedge clk);
+    if (dump_open_now || closes != 1 || closed_at != read_end_at + 2 || record_dump != 32'(d + 1))
+      fail($sformatf("before k %0d: dump %0d open %0d, %0d closings, the last at block %0d, record of dump %0d", k,
+                     dump_now, dump_open_now, closes, closed_at, record_dump));
+    to_block(since + 30);
+    read_end_at = longint'(blk_number);
+    read_end();
     to_block(since + 3);
     if (!dump_open_now || dump_now != 32'(d + 2) || opened_at != read_end_at + 1)
       fail($sformatf("before k %0d: dump %0d open %0d from block %0d, expected dump %0d from %0d", k, dump_now,
                      dump_open_now, opened_at, d + 2, read_end_at + 1));
-    if (closes != 1 || closed_at != opened_at || record_dump != 32'(d + 1))
-      fail($sformatf("before k %0d: %0d closings, the last at block %0d, record of dump %0d", k, closes, closed_at,
-                     record_dump));
   endtask
 
   // A core reset during the hold, after the close of dump d + 1, keeps its record for the framer,
@@ -310,7 +328,7 @@ module tb_sequencer_restart;
     return word[16 * chan[1:0] +: 16];
   endfunction
 
-  // An unheld restart in block B + k abandons dump d and opens d + 2 at once. A loss of dump d
+  // An unheld restart in block B + k, k above 31, opens d + 2 at once. A late loss of dump d
   // reported after that opening is not counted in d + 2, whose set has the same parity, and a
   // loss of d + 2 is.
   task automatic trial_loss(longint k);
@@ -352,7 +370,7 @@ module tb_sequencer_restart;
     trial(15, 15, 30);
     // restart in the landing blocks, the dump before never read out (LINK clear)
     for (longint k = 15; k <= 18; k++) trial(k, 0, 0);
-    // restart before the dump before has ended in every channel, which abandons it
+    // restart before the dump before has ended in every channel, which cuts it
     for (longint k = 1; k <= 14; k++) trial(k, 0, 0);
     // readout over or never started
     trial(19, 0, 0);
@@ -364,8 +382,8 @@ module tb_sequencer_restart;
     trial_before(14, 2);
     // a core reset during the hold
     trial_reset(24);
-    // a late loss of the abandoned dump
-    trial_loss(6);
+    // a late loss of the dump before
+    trial_loss(40);
 
     $display("%0d restarts", cases);
     if (errors == 0) $display("PASS sequencer_restart_hold");

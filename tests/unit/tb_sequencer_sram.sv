@@ -13,8 +13,10 @@ module tb_sequencer_sram;
   //   hold          restart in B(1) + 20 during dump 0's readout, which ends
   //                 100 blocks later. Dump 1 must be read after dump 0.
   //   closing       readout of dump 0 until block B(2) + 11, restart in B(2) + 1.
-  //                 No closing may take dump 0's buffer during its readout,
-  //                 which must end whole, and dump 2 must be read after it.
+  //                 No closing or opening walk may take dump 0's buffer during
+  //                 its readout, which must end whole. Dump 1, whose last short
+  //                 integration the restart cut in channels u above 0, must
+  //                 land after that readout and be read out, then dump 2.
   //   reset_end     an SRAM reset in block B(2) + 15 takes the header of the last
   //                 short integration of dump 1 of u = 15 out of the drain FIFO,
   //                 restart in B(2) + 16. Dump 1 must land and be read out with
@@ -409,6 +411,11 @@ module tb_sequencer_sram;
   int landing_sums = 0, landing_u = 0, landing_buffer = 0;
   int landed [$];
 
+  function automatic bit landing_open(int buffer);
+    for (int u = 0; u < 32; u++) if (landing_state[buffer][u] != NONE) return 1'b1;
+    return 1'b0;
+  endfunction
+
   always @(posedge clk_core)
     if (drain_valid && drain_ready) begin
       automatic logic [63:0] w = drain_data;
@@ -419,6 +426,11 @@ module tb_sequencer_sram;
           landing_state[buffer][u] = OPENED;
           landing_dump[buffer] = int'(w[18:3]);
         end
+        // A channel's opening header, other than a closing one or one of dump 0, ends the
+        // dump before for that channel, as the controller does.
+        if (w[1] && !(w[19] && w[0]) && w[18:3] != '0 && landing_open(!buffer)
+            && landing_state[!buffer][u] != ENDED)
+          landing_state[!buffer][u] = ENDED;
         if (w[19] && w[0]) landing_state[buffer][u] = ENDED;
         else if (w[0] && landing_state[buffer][u] == ENDING) landing_state[buffer][u] = ENDED;
         else if (w[19]) landing_state[buffer][u] = ENDING;
@@ -708,10 +720,11 @@ module tb_sequencer_sram;
       end
       "closing": begin
         readout_blocks[0] = 380;
+        readout_blocks[1] = 20;
         readout_blocks[2] = 20;
         restart_at = B1 + LENGTH + 1;
-        run_to(B1 + LENGTH + 60);
-        expect_readouts('{0, 2}, '{8'h01, 8'h05});
+        run_to(B1 + LENGTH + 80);
+        expect_readouts('{0, 1, 2}, '{8'h01, 8'h05, 8'h05});
       end
       "reset_end": begin
         readout_blocks[0] = 30;

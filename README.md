@@ -447,19 +447,18 @@ and 73,051 logic cells. Later commits change documents only. Rows above that nam
       symbol into the packet for each retry, which the interface allows.
     - The per-channel marks that close a dump ended by a reacquisition are
       datapath, so one upset can make one channel of that dump read zeros or
-      an older dump. A reacquisition in the first 14 blocks after a boundary
-      discards the last short integration of the dump before in the channels
-      that had not yet ended it, so that dump never lands and is not sent.
-      After a later reacquisition the next dump waits for the readout of the
-      dump before, up to 56 ms with two passes, and the blocks in between
-      count in no dump. The wait relies on that readout starting by block
-      B + 18 after its boundary, a block after the specification's bound.
+      an older dump. After a reacquisition in the first 31 blocks after a
+      boundary the next dump waits for the readout of the dump before, up to
+      56 ms with two passes, and the blocks in between count in no dump.
+      The wait relies on that readout starting by block B + 18 after its
+      boundary, a block after the specification's bound.
       The dump that the reacquisition ended is closed once the framer has
       taken the dump before it. Until then, at most four blocks after a
-      reacquisition in blocks B + 15 to B + 18, or while the dump before
-      the dump before is still read out after one in B + 1 to B + 14, a
-      core reset abandons it as undrained. The sequencer's record is reset
-      only by configuration, and a core reset whose start meets the clock
+      reacquisition in blocks B + 15 to B + 18, up to 18 blocks after one in
+      B + 1 to B + 14, and while the dump before the dump before is still
+      read out, a core reset abandons it as undrained. The sequencer's
+      record is reset only by configuration, and a core reset whose start
+      meets the clock
       edge of a record move could tear it. No top-level scenario has run a
       reacquisition with a later core reset, SRAM reset or second
       reacquisition on this RTL.
