@@ -817,7 +817,11 @@ The frame store rows are from a clean checkout of commit 73ff895.
        in B + 40 must not count in the next dump (DR-72).
      - timebase, DR-64, DR-66 to DR-68, DR-72, DR-78
      - CI
-     - passing on e0079a2; failed on 01d89c2's sequencer, given a closing
+     - passing on d7375b4; fails on f2ec5ef's sequencer (78 errors, for
+       example ``k 4: dump 2 opens at the restart, during or before the
+       readout of dump 0``, ``k 4: 0 opening walks at the restart`` and ``k 4:
+       the restart leaves the record of dump 1 with flags 05, expected dump 0
+       with flags 0 and 2``); passed on e0079a2 as then written; failed on 01d89c2's sequencer, given a closing
        output at its old time (47 errors, for example ``dump 2 opens while
        the framer reads a dump of its parity`` and ``the framer takes dump 1,
        expected 0``); fails on cb598d5's sequencer, given the two new ports
@@ -850,7 +854,10 @@ The frame store rows are from a clean checkout of commit 73ff895.
        controller does).
      - DR-66, DR-78
      - CI
-     - passing on 8864662 and a6f1387, dump 2 closed in the block after dump 0's
+     - passing on d7375b4, dump 1 read out after dump 0 and before dump 2;
+       fails on f2ec5ef's sequencer with ``2 readouts, of dumps '{'h0,
+       'h2}, expected 3 of dumps '{'h0, 'h1, 'h2}``; passed on 8864662 and
+       a6f1387 as then written, dump 2 closed in the block after dump 0's
        readout; failed on cb598d5, dump 2 closed in block B(2) + 1 while
        dump 0 was read out, and the next read of dump 0 answered stale twice
    * - ``sequencer_sram_reset_end``
