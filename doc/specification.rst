@@ -1354,9 +1354,10 @@ from the pad, so each capture flip-flop is kept within 3 tiles of its pad by
 ``scripts/capture_regions.py`` in the SRAM pads run below. In the full image
 the repair step of the placement puts each capture on the slot within 4
 tiles whose shortest route, from a table of nextpnr's own delays
-(``scripts/capture_delays.py``), is lowest within 0.72 to 0.90 ns. The
-margin up to 1.3 ns is kept for the router's detours, which the table does
-not bound.
+(``scripts/capture_delays.py``), is lowest within 0.72 to 0.90 ns, or within
+0.72 to 1.10 ns where captures, carry chains and triplicated copies leave no
+free slot in the first window. The margin up to 1.3 ns is kept for the
+router's detours, which the table does not bound.
 
 ================================== ============= ==============================
 Figure                             Value         Source

@@ -95,6 +95,10 @@ CAPTURE_TABLE_REACH = 4
 # claimed tile gives up counts as CAPTURE_CLAIM_NS of route.
 CAPTURE_FLOOR = 0.02
 CAPTURE_DETOUR = 0.4
+# A capture that finds no free slot in that window, where captures, carry
+# chains and copies crowd the pad's tiles, takes the least slot up to
+# CAPTURE_WIDEN more, which still leaves 0.2 ns for a detour.
+CAPTURE_WIDEN = 0.2
 CAPTURE_CLAIM_NS = 0.05
 # the cells whose bels the output gives; the packer and the placer place the
 # I/O, clock and PLL cells themselves
@@ -345,6 +349,10 @@ def capture_window(spec_path):
     return window
 
 
+def widened(window):
+    return (window[0], round(window[1] + CAPTURE_WIDEN, 3))
+
+
 def load_capture_delays(path):
     with open(path) as f:
         table = json.load(f)
@@ -375,9 +383,9 @@ def check_captures(design, delays=None, window=None):
             if delay is None:
                 problems.append(f"capture flip-flop {ff} at {where}: no route from its pad {pad} at {site} "
                                 f"in the table")
-            elif not window[0] <= delay <= window[1]:
+            elif not window[0] <= delay <= widened(window)[1]:
                 problems.append(f"capture flip-flop {ff} at {where}: shortest route {delay:.3f} ns from its pad "
-                                f"{pad}, outside {window[0]:.2f} to {window[1]:.2f} ns")
+                                f"{pad}, outside {window[0]:.2f} to {widened(window)[1]:.2f} ns")
         if bel is not None and at is not None and max(abs(bel[0] - at[0]), abs(bel[1] - at[1])) > reach:
             problems.append(f"capture flip-flop {ff} at X{bel[0]}/Y{bel[1]} lies more than {reach} tiles "
                             f"from its pad {pad} at X{at[0]}/Y{at[1]}")
@@ -896,6 +904,7 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
     capture_tiles = {}
     evicted_by_captures = 0
     capture_delay = {}
+    widened_captures = []
     for ff, partner, tile_key, slice_key, uses_m, lc, region in sorted(captures, key=lambda item: item[0]):
         pad_name = pad_of_capture[ff]
         site = fixed_bel.get(pad_name)
@@ -907,57 +916,69 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
         del slice_ff[slot[:3]][slot[3]]
 
         # the candidate slots of each tile, shortest route first
-        choices = collections.defaultdict(list)
-        if delays is None:
-            for t in tiles:
-                if max(abs(t[0] - pad[0]), abs(t[1] - pad[1])) <= CAPTURE_REACH:
-                    choices[t] = None
-        else:
+        def candidates(span):
+            found = collections.defaultdict(list)
+            if delays is None:
+                for t in tiles:
+                    if max(abs(t[0] - pad[0]), abs(t[1] - pad[1])) <= CAPTURE_REACH:
+                        found[t] = None
+                return found
             entry = delays.get(pad_name)
             if entry is None or entry["site"] != site:
                 raise RepairError(f"the table of routes has no pad {pad_name} at {site}")
             for bel, delay in entry["slots"].items():
                 parsed = parse_bel(bel)
-                if (parsed is not None and parsed[3] in ("FF0", "FF1") and window[0] <= delay <= window[1]
+                if (parsed is not None and parsed[3] in ("FF0", "FF1") and span[0] <= delay <= span[1]
                         and max(abs(parsed[0] - pad[0]), abs(parsed[1] - pad[1])) <= CAPTURE_TABLE_REACH):
-                    choices[parsed[:2]].append((delay, (parsed[0], parsed[1], parsed[2], int(parsed[3][2]))))
-            for t in choices:
-                choices[t].sort()
+                    found[parsed[:2]].append((delay, (parsed[0], parsed[1], parsed[2], int(parsed[3][2]))))
+            for t in found:
+                found[t].sort()
+            return found
 
         def capture_slot(t):
             if choices[t] is None:
                 return best_slot(t[0], t[1], tile_key, slice_key, False, uses_m)
             return next((at for _, at in choices[t] if slot_fits(*at, tile_key, slice_key, False, uses_m)), None)
 
-        best = None
-        for t in sorted(choices):
-            if t in chain_tiles or t in ramw_tiles or t in region_owned:
-                continue
-            held = []
-            if owner.get(t) not in (None, tile_key):
-                if t in capture_tiles:
+        def choose():
+            best = None
+            for t in sorted(choices):
+                if t in chain_tiles or t in ramw_tiles or t in region_owned:
                     continue
-                held = [ff_at[(t[0], t[1], s, l)] for s in range(4) for l in range(2)
-                        if (t[0], t[1], s, l) in ff_at]
-                if any(item_of[name][6] is not None for name in held):
-                    continue
-                delay = choices[t][0][0] if choices[t] else None
-            else:
-                at = capture_slot(t)
-                if at is None:
-                    continue
-                delay = next((d for d, a in choices[t] if a == at), None) if choices[t] else None
-            radius = abs(t[0] - pad[0]) + abs(t[1] - pad[1])
-            if delays is None:
-                cost = (radius + CLAIM_COST * len(held), radius, t)
-            else:
-                cost = (delay + CAPTURE_CLAIM_NS * len(held), radius, t)
-            if best is None or cost < best[0]:
-                best = (cost, t, held)
+                held = []
+                if owner.get(t) not in (None, tile_key):
+                    if t in capture_tiles:
+                        continue
+                    held = [ff_at[(t[0], t[1], s, l)] for s in range(4) for l in range(2)
+                            if (t[0], t[1], s, l) in ff_at]
+                    if any(item_of[name][6] is not None for name in held):
+                        continue
+                    delay = choices[t][0][0] if choices[t] else None
+                else:
+                    at = capture_slot(t)
+                    if at is None:
+                        continue
+                    delay = next((d for d, a in choices[t] if a == at), None) if choices[t] else None
+                radius = abs(t[0] - pad[0]) + abs(t[1] - pad[1])
+                if delays is None:
+                    cost = (radius + CLAIM_COST * len(held), radius, t)
+                else:
+                    cost = (delay + CAPTURE_CLAIM_NS * len(held), radius, t)
+                if best is None or cost < best[0]:
+                    best = (cost, t, held)
+            return best
+
+        choices = candidates(window)
+        best = choose()
+        if best is None and delays is not None:
+            choices = candidates(widened(window))
+            best = choose()
+            if best is not None:
+                widened_captures.append(ff)
         if best is None:
             if delays is None:
                 raise RepairError(f"no tile within {CAPTURE_REACH} of pad {pad_name} for {ff}")
-            raise RepairError(f"no slot with a shortest route of {window[0]} to {window[1]} ns from pad "
+            raise RepairError(f"no slot with a shortest route of {window[0]} to {widened(window)[1]} ns from pad "
                               f"{pad_name} for {ff}")
         _, t, held = best
         leaving = []
@@ -986,6 +1007,9 @@ def repair(real, ref, log=print, regions=True, form="stripes", fill=REGION_FILL,
     if capture_delay:
         log(f"captures: shortest routes from the pads {min(capture_delay.values()):.3f} to "
             f"{max(capture_delay.values()):.3f} ns, window {window[0]} to {window[1]} ns")
+    for ff in widened_captures:
+        log(f"captures: no free slot in the window for {ff}, which takes one of {capture_delay[ff]:.3f} ns, "
+            f"within {window[0]} to {widened(window)[1]} ns")
 
     # A copy's logic cells that feed no flip-flop of their slice: into a free
     # slot of their rectangle, else into the slot of a logic cell of no copy,
@@ -1218,6 +1242,28 @@ def self_test():
     top_module(fast)["cells"]["u_top.u_sram.captured"]["attributes"]["NEXTPNR_BEL"] = "X9/Y9/SLICEA.FF0"
     if not check_captures(fast, delays, window)[0]:
         raise RepairError("self-test: the checker passed a capture flip-flop on a slot the table lacks")
+
+    # A table with no slot in the window takes the least slot of the widened
+    # one, and one with none in either fails.
+    for step, expected in ((0.35, "X2/Y9/SLICEA.FF0"), (0.6, None)):
+        sparse = {f"X{x}/Y{y}/SLICE{'ABCD'[s]}.FF{l}": round(
+                      0.6 + step * (x - 1) + 0.005 * abs(y - 9) + 0.002 * (2 * s + l), 4)
+                  for x in range(1, 7) for y in range(6, 13) for s in range(4) for l in range(2)}
+        sparse_delays = {"dq$tr_io": {"site": "X0/Y9/PIOA", "slots": sparse}}
+        try:
+            wide, _ = repair(json.loads(json.dumps(real)), ref, log=lambda *_: None, regions=False,
+                             delays=sparse_delays, window=window)
+        except RepairError:
+            if expected is None:
+                continue
+            raise RepairError("self-test: no capture slot taken from the widened window")
+        if expected is None:
+            raise RepairError("self-test: a capture slot taken beyond the widened window")
+        at = top_module(wide)["cells"]["u_top.u_sram.captured"]["attributes"]["NEXTPNR_BEL"]
+        problems = check_legal(wide) + check_captures(wide, sparse_delays, window)[0]
+        if at != expected or problems:
+            raise RepairError(f"self-test: capture flip-flop at {at} from the widened window, expected {expected}"
+                              + "".join("; " + p for p in problems))
     for form in ("stripes", "row"):
         out, regions = repair_sized(json.loads(json.dumps(real)), ref, log=lambda *_: None, form=form)
         problems = check_legal(out)
@@ -1272,7 +1318,8 @@ def main():
                 raise RepairError(f"{len(problems)} capture flip-flops misplaced, e.g. " + "; ".join(problems[:3]))
             if delays:
                 print(f"place_repair: {captures} capture flip-flops within {CAPTURE_TABLE_REACH} tiles of their pads, "
-                      f"on slots {window[0]} to {window[1]} ns of shortest route from them")
+                      f"on slots {window[0]} to {window[1]} ns of shortest route from them, or up to "
+                      f"{widened(window)[1]} ns where the window had no free slot")
             else:
                 print(f"place_repair: {captures} capture flip-flops within {CAPTURE_REACH} tiles of their pads")
             placement = {name: cell["attributes"]["NEXTPNR_BEL"] for name, cell in top_module(out)["cells"].items()
