@@ -1,3 +1,101 @@
+// Lane state and the decisions made from it, shared by the drain lane and the
+// next-state logic of its copies
+package drain_lane_pkg;
+
+  localparam int WAITING = 4;
+
+  typedef enum logic [2:0] {
+    P_IDLE,
+    P_SUMS,
+    P_FINISH,
+    P_TRUNCATE,
+    P_ABORT
+  } phase_t;
+
+  typedef struct packed {
+    logic [5:0] chan;
+    logic [1:0] dump;
+    logic       first;
+    logic       last;
+    logic       lost;
+  } entry_t;
+
+  typedef struct packed {
+    entry_t [WAITING-1:0] waiting;
+    logic [2:0]  count;
+    phase_t      phase;
+    logic [9:0]  product;
+    logic [3:0]  inflight;
+    logic        none_inflight;
+    logic        arrived;
+    logic [4:0]  write_pointer;
+    logic [4:0]  read_pointer;
+    logic [4:0]  written;
+    logic        fetch_full;
+    logic        hold_full;
+    logic        out_full;
+    logic        room;
+    logic [1:0]  header_settled;
+    logic [5:0]  done_chan;
+    logic [2:0]  done_rows;
+    logic        done_next;
+    logic        loss_valid;
+    logic [5:0]  loss_chan;
+    logic        loss_parity;
+    logic        loss_high;
+    logic        reading;
+    logic        closing;
+    logic [4:0]  close_index;
+    logic [1:0]  close_dump;
+    logic        close_last;
+  } state_t;
+
+  // decisions of one copy
+  typedef struct packed {
+    logic       header_due;
+    logic       header;
+    logic       header_lost;
+    logic       pop;
+    logic       sum_write;
+    logic       fetch_load;
+    logic       hold_load;
+    logic       out_load;
+  } action_t;
+
+  // the functions below take whole states and use parts of them
+  /* verilator lint_off UNUSEDSIGNAL */
+
+  // the last read in flight arrives now, from a flag taken a cycle ahead
+  function automatic logic all_arrived(input state_t x);
+    return x.arrived;
+  endfunction
+
+  function automatic action_t decide(input state_t x, input logic arrive, input logic arrive_uncorrectable,
+                                      input logic out_turn, input logic out_ready);
+    action_t a;
+    entry_t  head;
+    head = x.waiting[0];
+    a = '0;
+    a.sum_write = arrive && !arrive_uncorrectable && x.phase != P_ABORT;
+    a.out_load = out_turn && x.hold_full && (!x.out_full || out_ready);
+    a.hold_load = x.fetch_full && (!x.hold_full || a.out_load);
+    a.fetch_load = x.written != x.read_pointer && (!x.fetch_full || a.hold_load);
+    // the header goes out once it has stood still through its two register stages
+    a.header_due = x.phase == P_IDLE && x.count != 0 && x.none_inflight && x.room;
+    if (a.header_due && x.header_settled == 2'd2) begin
+      a.header = 1'b1;
+      a.header_lost = head.lost;
+      a.pop = head.lost;
+    end
+    if (x.phase == P_FINISH && all_arrived(x) && !(arrive && arrive_uncorrectable))
+      a.pop = 1'b1;
+    return a;
+  endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endpackage
+
 // Drain sequencing for the channels of one SRAM. Finished short integrations
 // wait in a queue of four that shifts towards its head, which is sent as a
 // header and its 544 sums read in product order into a FIFO of sixteen
@@ -6,7 +104,7 @@
 // set. The walk from product count to plane location is datapath, restarted
 // at every header, and the rest of the lane state is triplicated.
 module drain_lane
-  import xcorr_pkg::*;
+  import xcorr_pkg::*, drain_lane_pkg::*;
 #(
   parameter int LANE = 0
 ) (
@@ -75,56 +173,6 @@ module drain_lane
   input  logic        loss_taken
 );
 
-  localparam int WAITING = 4;
-  localparam int FIFO_DEPTH = 16;
-  localparam int LAST_PRODUCT = NUM_PROD - 1;
-
-  typedef enum logic [2:0] {
-    P_IDLE,
-    P_SUMS,
-    P_FINISH,
-    P_TRUNCATE,
-    P_ABORT
-  } phase_t;
-
-  typedef struct packed {
-    logic [5:0] chan;
-    logic [1:0] dump;
-    logic       first;
-    logic       last;
-    logic       lost;
-  } entry_t;
-
-  typedef struct packed {
-    entry_t [WAITING-1:0] waiting;
-    logic [2:0]  count;
-    phase_t      phase;
-    logic [9:0]  product;
-    logic [3:0]  inflight;
-    logic        none_inflight;
-    logic        arrived;
-    logic [4:0]  write_pointer;
-    logic [4:0]  read_pointer;
-    logic [4:0]  written;
-    logic        fetch_full;
-    logic        hold_full;
-    logic        out_full;
-    logic        room;
-    logic [1:0]  header_settled;
-    logic [5:0]  done_chan;
-    logic [2:0]  done_rows;
-    logic        done_next;
-    logic        loss_valid;
-    logic [5:0]  loss_chan;
-    logic        loss_parity;
-    logic        loss_high;
-    logic        reading;
-    logic        closing;
-    logic [4:0]  close_index;
-    logic [1:0]  close_dump;
-    logic        close_last;
-  } state_t;
-
   // a channel of the other lane, so that the first finish is a new channel
   function automatic state_t state_init();
     state_t state;
@@ -158,10 +206,6 @@ module drain_lane
 
   // the functions below take whole channels and states and use parts of them
   /* verilator lint_off UNUSEDSIGNAL */
-
-  function automatic logic mine(input logic [5:0] chan);
-    return chan[4] == 1'(LANE);
-  endfunction
 
   // Cell and column of the first position of antenna row i (j = i, q = 0).
   // Fold f holds row f from position 0 and row 15 - f from position 2 (16 - f).
@@ -223,45 +267,150 @@ module drain_lane
     $error("drain product walk does not follow tile_pkg");
   end
 
-  // decisions of one copy
-  typedef struct packed {
-    logic       header_due;
-    logic       header;
-    logic       header_lost;
-    logic       pop;
-    logic       sum_write;
-    logic       fetch_load;
-    logic       hold_load;
-    logic       out_load;
-  } action_t;
-
-  // the last read in flight arrives now, from a flag taken a cycle ahead
-  function automatic logic all_arrived(input state_t x);
-    return x.arrived;
-  endfunction
-
-  function automatic action_t decide(input state_t x);
-    action_t a;
-    entry_t  head;
-    head = x.waiting[0];
-    a = '0;
-    a.sum_write = arrive && !arrive_uncorrectable && x.phase != P_ABORT;
-    a.out_load = out_turn && x.hold_full && (!x.out_full || out_ready);
-    a.hold_load = x.fetch_full && (!x.hold_full || a.out_load);
-    a.fetch_load = x.written != x.read_pointer && (!x.fetch_full || a.hold_load);
-    // the header goes out once it has stood still through its two register stages
-    a.header_due = x.phase == P_IDLE && x.count != 0 && x.none_inflight && x.room;
-    if (a.header_due && x.header_settled == 2'd2) begin
-      a.header = 1'b1;
-      a.header_lost = head.lost;
-      a.pop = head.lost;
-    end
-    if (x.phase == P_FINISH && all_arrived(x) && !(arrive && arrive_uncorrectable))
-      a.pop = 1'b1;
-    return a;
-  endfunction
-
   action_t act;
+
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // each copy from its own vote
+  logic request_fresh;
+  logic request_rows_ok;
+
+  for (genvar c = 0; c < 3; c++) begin : g_next
+    drain_lane_next #(.LANE(LANE)) u_next (
+      .own(v[c]), .grant_open, .request_fresh, .request_rows_ok,
+      .finish_valid, .finish_rows, .finish_chan, .finish_in_dump, .finish_first, .finish_last, .finish_dump,
+      .finish_bad, .finish_started, .finish_next_chan, .deadline_valid, .deadline_chan,
+      .close_start, .close_last, .close_first, .dump_low,
+      .arrive, .arrive_next, .out_turn, .arrive_uncorrectable, .out_ready, .loss_taken,
+      .next(d[c])
+    );
+  end
+
+  // decisions from the voted state
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t  head;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign act = decide(s, arrive, arrive_uncorrectable, out_turn, out_ready);
+  assign head = s.waiting[0];
+
+  // Product walk: antenna pair (i, j) and the cell and column of position (j, q
+  // = 0), with p and q the low bits of the product count. It is datapath, so an
+  // upset misplaces the reads of one short integration only, and a row or group
+  // out of range is never read and ends at the deadline.
+  logic [3:0] walk_i, walk_j;
+  logic [6:0] walk_cell0;
+  logic [1:0] walk_column0;
+
+  always_ff @(posedge clk)
+    if (act.header && !act.header_lost) begin
+      walk_i <= '0;
+      walk_j <= '0;
+      {walk_cell0, walk_column0} <= row_start(4'd0);
+    end else if (s.phase == P_SUMS && grant && s.product[1:0] == 2'b11) begin
+      if (walk_j == 4'd15) begin
+        walk_i <= walk_i + 4'd1;
+        walk_j <= walk_i + 4'd1;
+        {walk_cell0, walk_column0} <= row_start(walk_i + 4'd1);
+      end else begin
+        // two positions on
+        walk_j <= walk_j + 4'd1;
+        walk_cell0 <= walk_cell0 + 7'(walk_column0 != 2'd0);
+        walk_column0 <= walk_column0 == 2'd0 ? 2'd2 : walk_column0 - 2'd1;
+      end
+    end
+
+  // The request is fresh when the product did not move at the edge that loaded
+  // it. These registers are datapath: an upset can repeat or skip one product.
+  logic [10:0] located;
+  logic [2:0]  done_rows;
+
+  assign done_rows = s.done_rows;
+  assign located = locate(walk_cell0, walk_column0, walk_i[3], walk_j == 4'd15, s.product[1], s.product[0]);
+
+  always_ff @(posedge clk) begin
+    request_row <= located[10:9];
+    request_address <= {head.chan, located[8:4]};
+    request_group <= located[3:2];
+    request_half <= located[1];
+    request_count <= located[0];
+    request_product <= s.product;
+    request_fresh <= s.phase == P_SUMS && !grant;
+    request_rows_ok <= located[10:9] != 2'd3
+                       && (head.chan != s.done_chan || done_rows[located[10:9]]);
+  end
+
+  // outputs from the voted state
+  assign request_valid = s.reading && request_fresh && request_rows_ok;
+  assign header_write = act.header;
+  assign header_data = {1'b1, 15'h0, head.chan, 22'h0, head.last,
+                        head.dump > dump_low ? dump_high_before : dump_high, head.dump,
+                        head.dump[0], head.first, head.lost};
+  assign sum_write = act.sum_write;
+  assign write_pointer = s.write_pointer[3:0];
+  assign read_pointer = s.read_pointer[3:0];
+  assign fetch_load = act.fetch_load;
+  assign hold_load = act.hold_load;
+  assign out_load = act.out_load;
+  assign out_valid = s.out_full;
+  assign loss_valid = s.loss_valid;
+  assign loss_chan = s.loss_chan;
+  assign loss_parity = s.loss_parity;
+  assign loss_high = s.loss_high;
+
+endmodule
+
+// Next state of one copy of a drain lane from that copy's vote. The module is
+// kept through synthesis, so that it is mapped for its own depth. Flattened
+// into the whole image, the mapper relaxed it to the depth of the image's
+// slowest logic of any clock and gave the queue and the loss report 12 levels.
+(* keep_hierarchy *)
+module drain_lane_next
+  import xcorr_pkg::*, drain_lane_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  state_t      own,
+  input  logic        grant_open,
+  input  logic        request_fresh,
+  input  logic        request_rows_ok,
+
+  input  logic        finish_valid,
+  input  logic [2:0]  finish_rows,
+  input  logic [5:0]  finish_chan,
+  input  logic        finish_in_dump,
+  input  logic        finish_first,
+  input  logic        finish_last,
+  input  logic [1:0]  finish_dump,
+  input  logic        finish_bad,
+  input  logic        finish_started,
+  input  logic [5:0]  finish_next_chan,
+  input  logic        deadline_valid,
+  input  logic [5:0]  deadline_chan,
+  input  logic        close_start,
+  input  logic        close_last,
+  input  logic [31:0] close_first,
+  input  logic [1:0]  dump_low,
+
+  input  logic        arrive,
+  input  logic        arrive_next,
+  input  logic        out_turn,
+  input  logic        arrive_uncorrectable,
+  input  logic        out_ready,
+  input  logic        loss_taken,
+
+  output state_t      next
+);
+
+  localparam int FIFO_DEPTH = 16;
+  localparam int LAST_PRODUCT = NUM_PROD - 1;
+
+  // the functions below take whole channels and states and use parts of them
+  /* verilator lint_off UNUSEDSIGNAL */
+
+  function automatic logic mine(input logic [5:0] chan);
+    return chan[4] == 1'(LANE);
+  endfunction
 
   // Icarus indexes a packed array of structs by constants only, so a loop
   // over the waiting list works on its bits.
@@ -296,7 +445,7 @@ module drain_lane
     logic    full;
     logic    push;
     entry_t  pushed;
-    a = decide(x);
+    a = decide(x, arrive, arrive_uncorrectable, out_turn, out_ready);
     head_marked = 1'b0;
     n = x;
     head = x.waiting[0];
@@ -453,94 +602,13 @@ module drain_lane
 
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Each copy from its own vote. The grant itself is made from the voted
-  // request, so a copy rebuilds it from its own decision and the part of the
-  // arbitration that is not this lane's (grant_open). The open part comes late,
-  // so both outcomes are prepared and it only selects.
-  logic request_fresh;
-  logic request_rows_ok;
+  // The grant itself is made from the voted request, so the copy rebuilds it
+  // from its own decision and the part of the arbitration that is not this
+  // lane's (grant_open). The open part comes late, so both outcomes are
+  // prepared and it only selects.
+  logic granted;
 
-  for (genvar c = 0; c < 3; c++) begin : g_next
-    /* verilator lint_off UNUSEDSIGNAL */
-    state_t  own;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic    granted;
-
-    assign own = v[c];
-    assign granted = grant_open && request_fresh && request_rows_ok && own.reading;
-    assign d[c] = granted ? step(v[c], 1'b1) : step(v[c], 1'b0);
-  end
-
-  // decisions from the voted state
-  /* verilator lint_off UNUSEDSIGNAL */
-  entry_t  head;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign act = decide(s);
-  assign head = s.waiting[0];
-
-  // Product walk: antenna pair (i, j) and the cell and column of position (j, q
-  // = 0), with p and q the low bits of the product count. It is datapath, so an
-  // upset misplaces the reads of one short integration only, and a row or group
-  // out of range is never read and ends at the deadline.
-  logic [3:0] walk_i, walk_j;
-  logic [6:0] walk_cell0;
-  logic [1:0] walk_column0;
-
-  always_ff @(posedge clk)
-    if (act.header && !act.header_lost) begin
-      walk_i <= '0;
-      walk_j <= '0;
-      {walk_cell0, walk_column0} <= row_start(4'd0);
-    end else if (s.phase == P_SUMS && grant && s.product[1:0] == 2'b11) begin
-      if (walk_j == 4'd15) begin
-        walk_i <= walk_i + 4'd1;
-        walk_j <= walk_i + 4'd1;
-        {walk_cell0, walk_column0} <= row_start(walk_i + 4'd1);
-      end else begin
-        // two positions on
-        walk_j <= walk_j + 4'd1;
-        walk_cell0 <= walk_cell0 + 7'(walk_column0 != 2'd0);
-        walk_column0 <= walk_column0 == 2'd0 ? 2'd2 : walk_column0 - 2'd1;
-      end
-    end
-
-  // The request is fresh when the product did not move at the edge that loaded
-  // it. These registers are datapath: an upset can repeat or skip one product.
-  logic [10:0] located;
-  logic [2:0]  done_rows;
-
-  assign done_rows = s.done_rows;
-  assign located = locate(walk_cell0, walk_column0, walk_i[3], walk_j == 4'd15, s.product[1], s.product[0]);
-
-  always_ff @(posedge clk) begin
-    request_row <= located[10:9];
-    request_address <= {head.chan, located[8:4]};
-    request_group <= located[3:2];
-    request_half <= located[1];
-    request_count <= located[0];
-    request_product <= s.product;
-    request_fresh <= s.phase == P_SUMS && !grant;
-    request_rows_ok <= located[10:9] != 2'd3
-                       && (head.chan != s.done_chan || done_rows[located[10:9]]);
-  end
-
-  // outputs from the voted state
-  assign request_valid = s.reading && request_fresh && request_rows_ok;
-  assign header_write = act.header;
-  assign header_data = {1'b1, 15'h0, head.chan, 22'h0, head.last,
-                        head.dump > dump_low ? dump_high_before : dump_high, head.dump,
-                        head.dump[0], head.first, head.lost};
-  assign sum_write = act.sum_write;
-  assign write_pointer = s.write_pointer[3:0];
-  assign read_pointer = s.read_pointer[3:0];
-  assign fetch_load = act.fetch_load;
-  assign hold_load = act.hold_load;
-  assign out_load = act.out_load;
-  assign out_valid = s.out_full;
-  assign loss_valid = s.loss_valid;
-  assign loss_chan = s.loss_chan;
-  assign loss_parity = s.loss_parity;
-  assign loss_high = s.loss_high;
+  assign granted = grant_open && request_fresh && request_rows_ok && own.reading;
+  assign next = granted ? step(own, 1'b1) : step(own, 1'b0);
 
 endmodule

@@ -17,6 +17,8 @@ module tb_drain_compare;
   logic [5:0] deadline_chan = '0;
   logic       grant_open = 1'b0, out_turn = 1'b0, out_ready = 1'b0, loss_taken = 1'b0;
   logic       arrive_uncorrectable = 1'b0;
+  logic       close_start = 1'b0, close_last = 1'b0;
+  logic [31:0] close_first = '0;
   logic [6:0] in_flight = '0;
 
   typedef struct packed {
@@ -39,6 +41,7 @@ module tb_drain_compare;
     logic        loss_valid;
     logic [5:0]  loss_chan;
     logic        loss_parity;
+    logic        loss_high;
   } outputs_t;
 
   outputs_t out_a, out_b;
@@ -50,21 +53,25 @@ module tb_drain_compare;
 
   drain_lane_old #(.LANE(0)) u_old (
     .clk, .rst_n, .finish_valid, .finish_rows, .finish_chan, .finish_in_dump, .finish_first, .finish_last,
-    .finish_dump, .finish_bad, .finish_started, .deadline_valid, .deadline_chan,
+    .finish_dump, .finish_bad, .finish_started, .finish_next_chan, .deadline_valid, .deadline_chan,
+    .close_start, .close_last, .close_first,
     .dump_low(2'd1), .dump_high(14'd5), .dump_high_before(14'd4),
     .request_valid(out_a.request_valid), .request_row(out_a.request_row), .request_group(out_a.request_group),
     .request_address(out_a.request_address), .request_half(out_a.request_half),
     .request_product(out_a.request_product), .request_count(out_a.request_count),
-    .grant(grant_a), .grant_open, .arrive(in_flight[6]), .out_turn, .arrive_uncorrectable,
+    .grant(grant_a), .grant_open, .arrive(in_flight[6]), .arrive_next(in_flight[5]), .out_turn,
+    .arrive_uncorrectable,
     .header_write(out_a.header_write), .header_data(out_a.header_data), .sum_write(out_a.sum_write),
     .write_pointer(out_a.write_pointer), .read_pointer(out_a.read_pointer), .fetch_load(out_a.fetch_load),
     .hold_load(out_a.hold_load), .out_load(out_a.out_load), .out_valid(out_a.out_valid), .out_ready,
-    .loss_valid(out_a.loss_valid), .loss_chan(out_a.loss_chan), .loss_parity(out_a.loss_parity), .loss_taken
+    .loss_valid(out_a.loss_valid), .loss_chan(out_a.loss_chan), .loss_parity(out_a.loss_parity),
+    .loss_high(out_a.loss_high), .loss_taken
   );
 
   drain_lane #(.LANE(0)) u_new (
     .clk, .rst_n, .finish_valid, .finish_rows, .finish_chan, .finish_in_dump, .finish_first, .finish_last,
     .finish_dump, .finish_bad, .finish_started, .finish_next_chan, .deadline_valid, .deadline_chan,
+    .close_start, .close_last, .close_first,
     .dump_low(2'd1), .dump_high(14'd5), .dump_high_before(14'd4),
     .request_valid(out_b.request_valid), .request_row(out_b.request_row), .request_group(out_b.request_group),
     .request_address(out_b.request_address), .request_half(out_b.request_half),
@@ -74,12 +81,13 @@ module tb_drain_compare;
     .header_write(out_b.header_write), .header_data(out_b.header_data), .sum_write(out_b.sum_write),
     .write_pointer(out_b.write_pointer), .read_pointer(out_b.read_pointer), .fetch_load(out_b.fetch_load),
     .hold_load(out_b.hold_load), .out_load(out_b.out_load), .out_valid(out_b.out_valid), .out_ready,
-    .loss_valid(out_b.loss_valid), .loss_chan(out_b.loss_chan), .loss_parity(out_b.loss_parity), .loss_taken
+    .loss_valid(out_b.loss_valid), .loss_chan(out_b.loss_chan), .loss_parity(out_b.loss_parity),
+    .loss_high(out_b.loss_high), .loss_taken
   );
 
   // the controller takes words at one of three rates, so the FIFO also fills
   int ready_percent = 90;
-  int errors = 0, headers = 0, sums = 0, losses = 0, grants = 0, upsets = 0, resets = 0;
+  int errors = 0, headers = 0, sums = 0, losses = 0, grants = 0, upsets = 0, resets = 0, closes = 0;
   longint cycles = 0;
 
   always @(posedge clk) begin
@@ -115,6 +123,11 @@ module tb_drain_compare;
     if (cycles % 50000 == 0) ready_percent <= $urandom_range(2) == 0 ? 10 : $urandom_range(2) == 0 ? 50 : 90;
     loss_taken <= $urandom_range(9) < 5;
     arrive_uncorrectable <= $urandom_range(9999) == 0;
+    // a restart's closing walk now and then
+    close_start <= $urandom_range(29999) == 0;
+    if (close_start) closes++;
+    close_last <= $urandom_range(1) == 0;
+    close_first <= $urandom;
   end
 
   // one copy of the new lane upset now and then, which must change nothing
@@ -146,9 +159,9 @@ module tb_drain_compare;
       resets++;
     end
     // too few events is no pass
-    if (headers < 100 || sums < 10000 || losses < 10 || upsets < 10) errors++;
-    $display("%s: %0d cycles, %0d differences, %0d headers, %0d sums, %0d grants, %0d losses, %0d upsets, %0d resets",
-             errors == 0 ? "PASS" : "FAIL", cycles, errors, headers, sums, grants, losses, upsets, resets);
+    if (headers < 100 || sums < 10000 || losses < 10 || upsets < 10 || closes < 10) errors++;
+    $display("%s: %0d cycles, %0d differences, %0d headers, %0d sums, %0d grants, %0d losses, %0d upsets, %0d resets, %0d closing walks",
+             errors == 0 ? "PASS" : "FAIL", cycles, errors, headers, sums, grants, losses, upsets, resets, closes);
     if (errors != 0) $fatal(1, "drain lane compare failed");
     $finish;
   end
