@@ -9,6 +9,10 @@
 // Each copy steps its own next state from its own vote. The acquisition looks
 // at one lane a cycle, and the check of the running timebase walks the lanes
 // one a cycle in the last 20 cycles of each block.
+// The module is kept through synthesis, so that the mapper maps it for its own
+// depth and not for that of the whole image, which left the acquisition's next
+// state 12 levels deep.
+(* keep_hierarchy *)
 module corner_timebase
   import corner_pkg::*;
 #(
