@@ -510,24 +510,31 @@ module xcorr_top
                                   plane_uncorrectable};
   end
 
-  event_counter #(.N(16)) u_corner_corrected (
-    .clk(clk_core), .events(corner_corrected_stage[1]), .count_gray(source_corrected_gray[1])
-  );
-
-  // The corner's uncorrectable count takes one more register on its way to
-  // the log, which is placed across the die with the control domain, so that
-  // the counter stays by its flags and the long wire runs from register to
+  // The corner's counts take one more register on their way to the log,
+  // which is placed across the die with the control domain, so that each
+  // counter stays by its flags and the long wire runs from register to
   // register.
+  logic [16:0] corner_corrected_gray, corner_corrected_late;
   logic [16:0] corner_uncorrectable_gray, corner_uncorrectable_late;
 
-  initial corner_uncorrectable_late = '0;
+  initial begin
+    corner_corrected_late = '0;
+    corner_uncorrectable_late = '0;
+  end
 
+  event_counter #(.N(16)) u_corner_corrected (
+    .clk(clk_core), .events(corner_corrected_stage[1]), .count_gray(corner_corrected_gray)
+  );
   event_counter #(.N(16)) u_corner_uncorrectable (
     .clk(clk_core), .events(corner_uncorrectable_stage[1]), .count_gray(corner_uncorrectable_gray)
   );
 
-  always_ff @(posedge clk_core) corner_uncorrectable_late <= corner_uncorrectable_gray;
+  always_ff @(posedge clk_core) begin
+    corner_corrected_late <= corner_corrected_gray;
+    corner_uncorrectable_late <= corner_uncorrectable_gray;
+  end
 
+  assign source_corrected_gray[1] = corner_corrected_late;
   assign source_uncorrectable_gray[1] = corner_uncorrectable_late;
 
   event_counter #(.N(13)) u_plane_corrected (
