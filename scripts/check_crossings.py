@@ -80,6 +80,8 @@ RULES = [
     (["memory error events"], "u_error_log.*", "u_lane_uncorrectable.*"),
     (["memory error events"], "u_error_log.*", "u_corner_corrected.*"),
     (["memory error events"], "u_error_log.*", "u_corner_uncorrectable.*"),
+    (["memory error events"], "u_error_log.*", "corner_corrected_late*"),
+    (["memory error events"], "u_error_log.*", "corner_uncorrectable_late*"),
     (["memory error events"], "u_error_log.*", "u_plane_corrected.*"),
     (["memory error events"], "u_error_log.*", "u_plane_uncorrectable.*"),
     (["memory error events"], "u_error_log.*", "g_sram_count[*].*"),
