@@ -206,3 +206,153 @@ first finish, the run fails as it should:
 testbench at 2905.606 us: the sequencer's outputs changed within a cycle of a finish in the plane
 top_smoke: FAIL, testbench exit code 1
 ```
+
+## Second round: the paths left on d1c704e
+
+The routed run of d1c704e (`runs/pnr_router1.md`) puts `clk_core` at 89.09,
+90.76 and 88.33 MHz on seeds 2 to 4. We listed every core-clock endpoint whose
+latest arrival lies above 10.5 ns on those seeds and grouped them by register
+as before. Figures in parentheses are a group's worst endpoint where it stays
+below 10.5 ns.
+
+| Register group | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|
+| drain lane state, `u_plane.g_lane[].u_lane.u_state` | 11.23 ns, 11 endpoints | 10.80 ns, 8 | 11.32 ns, 8 |
+| `u_corner_uncorrectable.count` | 10.87 ns, 13 | 11.02 ns, 16 | (10.39 ns) |
+| `u_corner_corrected.count` | (9.88 ns) | (10.20 ns) | 10.52 ns, 1 |
+| timebase acquisition, `u_corner.u_timebase.u_acquire` | (10.09 ns) | 10.80 ns, 2 | 10.70 ns, 2 |
+| array row flags, `u_array.g_row[].u_row.uncorrectable` | 10.76 ns, 1 | (9.69 ns) | (9.61 ns) |
+
+In the drain lanes the endpoints are the loss report (`loss_chan`,
+`loss_parity`, `loss_high`) and every entry of the queue. In the acquisition
+they are the count's registered tests (`expired`, `aged`), with the count
+itself, the lane walk's counts and the state at 9.6 to 10.3 ns behind them.
+
+**The mapper's depth.** The drain lanes, the acquisition and the array flags
+share a cause that no out-of-context run shows. Synthesis flattens the image
+into one top module, apart from the kept triplication cells and a few other
+kept modules, and ABC maps each module in one run. It maps for the best delay
+of the module as a whole and then trades depth for area on every shorter
+path. It knows no clocks, so a core-clock path can grow to the depth of the
+slowest logic anywhere in the image. The top module's run in the log of
+main's synthesis ends at 18 LUT levels (24 counting carry cells), against 7
+(15) for the plane synthesized alone:
+
+    ABC: Mapping (K=4)  :  lut =  45227  edge =  146316  lev =   18 (0.70)  levB =   24
+    ABC: Mapping (K=4)  :  lut =   5643  edge =   18144  lev =    7 (0.88)  levB =   15
+
+We counted the LUT levels into each state bit in the netlists, flip-flop to
+flip-flop, with the vote and with a carry chain taken as about one level:
+
+| Logic | d1c704e, image | unit alone | 68c7895, image |
+|---|---|---|---|
+| drain lane, loss report | 13 | 8 | 8 |
+| drain lane, queue entries | 12 | 8 | 8 |
+| drain lane, phase, `reading`, `arrived` | 10 | 8 | 9 |
+| acquisition, `expired`, `aged`, `state` | 12 to 13 | 8 | 8 |
+| array row flags | 11 to 12 | | 10 to 12 |
+
+Seed 4's worst path has the vote and 11 LUTs, 8.59 ns of it routing:
+
+    clk-to-q  0.40  0.40 u_plane.g_lane[1].u_lane.u_state.g_copy[0].u_cell.q_TRELLIS_FF_Q_71.Q
+    routing   0.49  1.90 Net u_plane.g_lane[1].u_lane.v[303] (70,17) -> (70,17)
+    ...       (count, pop, queue full, finish loss, loss select)
+    routing   0.12 11.32 Net u_plane.g_lane[1].u_lane.d[246] -> ...g_copy[0].u_cell.q_TRELLIS_FF_Q_14.DI
+
+Each copy's next state of a drain lane is now a module of its own
+(`drain_lane_next`) that keeps its hierarchy, as the lane control's next state
+already does, and the whole timebase is kept. ABC maps each of them in a run
+of its own, at its own depth (7 LUT levels after the vote for a lane copy, 7
+for the timebase). Keeping the whole drain lane instead cost 200 flip-flops
+in the plane alone, because the plane could no longer see the constant bits
+of the header word it encodes, so only the next state moved. The lane's types
+and its decision went into a package in the same file (`drain_lane_pkg`).
+The state, its layout and every register name are unchanged, so the fault
+plans still apply. At the 0.9 ns a level of the routed paths, 8 or 9 levels
+should arrive near 8 ns, inside the 9.44 ns that a 15% margin leaves, but the
+image was not routed.
+
+**The corner counts' placement.** The corner turn's event counters lie between
+the corner's flags at the left edge of the die and the error log in the
+control domain's region across it. The counter's 17 Gray bits cross to the
+log, while its step into its count is a single net, and the placement put the
+count beside the log and stretched the step across the die. Seed 3's worst
+path:
+
+    clk-to-q  0.40  0.40 Source u_corner_uncorrectable.g_backlog.backlog_TRELLIS_FF_Q_1.Q
+    ...       (backlog test, 4 LUTs at (17,39))
+    routing   6.81  9.82 Net ...backlog_TRELLIS_FF_Q_6_DI_..._D[2] (17,39) -> (119,93)
+    ...       (the count's carry chain)                                   11.02 ns
+
+All four core-clock counters show the split on every seed, the backlog by its
+sources and the count at x 102 to 121, y 85 to 93. Both corner counts now take
+one more register after the counter (`corner_corrected_late`,
+`corner_uncorrectable_late`), so that the long wire can run from register to
+register with no logic. The log sees the counts a cycle later, which moves no
+count out of its interval, as for the stages in front of the counters. The
+new registers launch the crossing, so the crossing check's rules name them
+beside the counters. The plane's counters show the same split at up to 9.89
+ns (seed 3), under the list's threshold, and were left alone. The backlog
+itself still arrives at 8.95 to 9.40 ns, which the new register does not
+change.
+
+**Not mended.** The array row's decoder flags have the mapper's cause too,
+the decode of a 30-bit codeword 11 to 12 levels deep, but the array is not
+part of this work. Keeping its decoder or the row would be the same kind of
+mend.
+
+### Out of context
+
+`make ooc`, each seed in a build folder of its own, before on f2ec5ef and after
+on the branch (the corner turn contains the timebase):
+
+| Unit | f2ec5ef seed 1 | seed 2 | branch seed 1 | seed 2 | LUT | FF |
+|---|---|---|---|---|---|---|
+| `plane` | 125.31 MHz | 130.26 | 123.59 | 120.82 | 6,536 to 6,545 | 6,419, unchanged |
+| `corner_turn` | 124.77 MHz | 127.28 | 124.97 | 123.41 | 7,065 to 7,087 | 5,240, unchanged |
+
+Every run meets its 120 MHz target. The plane's seed 2 now ends on a lane
+copy's loss report, 8 levels with 6.44 ns of routing where the copy's logic
+spread over about 12 tiles. Before, it ended on the drain FIFO's output (7.68
+ns). The plane alone had mapped the lanes at 8 levels before too, so its
+figures move with the placement.
+
+### Cell cost
+
+`make fit` packs the branch into 73,250 TRELLIS_COMB and 58,819 TRELLIS_FF,
+against 72,997 and 58,785 for main (f2ec5ef): 253 logic cells and 34
+flip-flops more. The flip-flops are the two Gray registers. The logic cells
+are what the mapper no longer recovers from the kept modules: the top module
+falls from 45,227 to 41,360 LUTs, while the six lane copies take 2,079 and the
+timebase 1,998.
+
+### Checks
+
+| Check | Result |
+|---|---|
+| `tb_drain_compare`, f2ec5ef's drain lane beside the new one, now on main's port list, with the closing walk driven and `loss_high` compared, seeds 1 to 3 | no difference (3.0 to 3.3 M cycles, 1,396 to 1,704 headers, 7,360 to 8,271 losses, 248 to 264 copy upsets, 11 to 13 resets, 89 to 107 closing walks) |
+| the same with the closing walk's first flag planted inverted | difference at cycle 84,602 |
+| `make unit-drain_lane_idle_headers` | passes |
+| `make lint` on 68c7895 | clean |
+| `make fourstate` (drain lane, timebase and both Gray registers) | passes, no unknown control output from 3.09 to 53.09 us |
+| `make check-tmr` | passes, 241 triplicated registers in 723 copies, 82 blocks walked, none sharing state |
+| netlist depths of the image on 68c7895 | as in the table above |
+
+The synthesis behind `make fit`, `make check-tmr` and the depth table ran on
+the tree of 68c7895 before the timebase's keep attribute got its comment,
+which changes nothing in the netlist. `tb_drain_compare` was built by hand:
+
+    git show f2ec5ef:rtl/plane/drain_lane.sv | sed 's/^module drain_lane$/module drain_lane_old/' > old.sv
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_drain_compare -o sim \
+      rtl/xcorr_pkg.sv rtl/generated/tile_pkg.sv rtl/common/tmr.sv old.sv rtl/plane/drain_lane.sv \
+      tests/unit/tb_drain_compare.sv
+    obj_dir/sim +cycles=3000000 +verilator+seed+1
+
+### Not run
+
+The image was not placed and routed, so the routed arrivals of the mended
+groups, the placement of the corner counters and the crossing check's new
+rules on a routed netlist are argued, not measured. The timebase's behaviour
+cannot change through an attribute, so `tb_timebase_compare` did not run. The
+fault campaigns did not run, and the two Gray registers have been in no
+datapath campaign.
