@@ -336,6 +336,7 @@ timebase 1,998.
 | `make lint` on 68c7895 | clean |
 | `make fourstate` (drain lane, timebase and both Gray registers) | passes, no unknown control output from 3.09 to 53.09 us |
 | `make check-tmr` | passes, 241 triplicated registers in 723 copies, 82 blocks walked, none sharing state |
+| `make top-first-top_smoke` on 68c7895 | passes, 2 of 2 packets equal to the model in 7.10 simulated ms, start block 3815 as before, no report from the testbench's lag check |
 | netlist depths of the image on 68c7895 | as in the table above |
 
 The synthesis behind `make fit`, `make check-tmr` and the depth table ran on
@@ -354,5 +355,7 @@ The image was not placed and routed, so the routed arrivals of the mended
 groups, the placement of the corner counters and the crossing check's new
 rules on a routed netlist are argued, not measured. The timebase's behaviour
 cannot change through an attribute, so `tb_timebase_compare` did not run. The
-fault campaigns did not run, and the two Gray registers have been in no
-datapath campaign.
+fault campaigns and the top-level scenarios beyond the first packets of
+`top_smoke` did not run, and the two Gray registers have been in no datapath
+campaign. The first packets of `top_smoke` make no corner decoder error, so
+no count was seen to pass through the new registers.
