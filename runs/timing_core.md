@@ -357,5 +357,5 @@ rules on a routed netlist are argued, not measured. The timebase's behaviour
 cannot change through an attribute, so `tb_timebase_compare` did not run. The
 fault campaigns and the top-level scenarios beyond the first packets of
 `top_smoke` did not run, and the two Gray registers have been in no datapath
-campaign. The first packets of `top_smoke` make no corner decoder error, so
-no count was seen to pass through the new registers.
+campaign. `top_smoke` plants no upset, so no corner count was seen to change
+through the new registers.
