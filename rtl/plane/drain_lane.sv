@@ -275,16 +275,14 @@ module drain_lane
   logic request_fresh;
   logic request_rows_ok;
 
-  for (genvar c = 0; c < 3; c++) begin : g_next
-    drain_lane_next #(.LANE(LANE)) u_next (
-      .own(v[c]), .grant_open, .request_fresh, .request_rows_ok,
-      .finish_valid, .finish_rows, .finish_chan, .finish_in_dump, .finish_first, .finish_last, .finish_dump,
-      .finish_bad, .finish_started, .finish_next_chan, .deadline_valid, .deadline_chan,
-      .close_start, .close_last, .close_first, .dump_low,
-      .arrive, .arrive_next, .out_turn, .arrive_uncorrectable, .out_ready, .loss_taken,
-      .next(d[c])
-    );
-  end
+  drain_lane_next #(.LANE(LANE)) u_next (
+    .own(v), .grant_open, .request_fresh, .request_rows_ok,
+    .finish_valid, .finish_rows, .finish_chan, .finish_in_dump, .finish_first, .finish_last, .finish_dump,
+    .finish_bad, .finish_started, .finish_next_chan, .deadline_valid, .deadline_chan,
+    .close_start, .close_last, .close_first, .dump_low,
+    .arrive, .arrive_next, .out_turn, .arrive_uncorrectable, .out_ready, .loss_taken,
+    .next(d)
+  );
 
   // decisions from the voted state
   /* verilator lint_off UNUSEDSIGNAL */
@@ -360,17 +358,19 @@ module drain_lane
 
 endmodule
 
-// Next state of one copy of a drain lane from that copy's vote. The module is
-// kept through synthesis, so that it is mapped for its own depth. Flattened
-// into the whole image, the mapper relaxed it to the depth of the image's
-// slowest logic of any clock and gave the queue and the loss report 12 levels.
+// Next state of the three copies of a drain lane, each from its own vote. The
+// module is kept through synthesis, so that it is mapped for its own depth.
+// Flattened into the whole image, the mapper relaxed it to the depth of the
+// image's slowest logic of any clock and gave the queue and the loss report 12
+// levels. It is one instance for all three copies, so that it is placed as the
+// flattened logic was and the copies' regions need no new form.
 (* keep_hierarchy *)
 module drain_lane_next
   import xcorr_pkg::*, drain_lane_pkg::*;
 #(
   parameter int LANE = 0
 ) (
-  input  state_t      own,
+  input  state_t      own [3],
   input  logic        grant_open,
   input  logic        request_fresh,
   input  logic        request_rows_ok,
@@ -399,7 +399,7 @@ module drain_lane_next
   input  logic        out_ready,
   input  logic        loss_taken,
 
-  output state_t      next
+  output state_t      next [3]
 );
 
   localparam int FIFO_DEPTH = 16;
@@ -602,13 +602,19 @@ module drain_lane_next
 
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The grant itself is made from the voted request, so the copy rebuilds it
+  // The grant itself is made from the voted request, so a copy rebuilds it
   // from its own decision and the part of the arbitration that is not this
   // lane's (grant_open). The open part comes late, so both outcomes are
   // prepared and it only selects.
-  logic granted;
+  for (genvar c = 0; c < 3; c++) begin : g_copy
+    /* verilator lint_off UNUSEDSIGNAL */
+    state_t  state;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic    granted;
 
-  assign granted = grant_open && request_fresh && request_rows_ok && own.reading;
-  assign next = granted ? step(own, 1'b1) : step(own, 1'b0);
+    assign state = own[c];
+    assign granted = grant_open && request_fresh && request_rows_ok && state.reading;
+    assign next[c] = granted ? step(state, 1'b1) : step(state, 1'b0);
+  end
 
 endmodule
