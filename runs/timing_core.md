@@ -244,11 +244,11 @@ main's synthesis ends at 18 LUT levels (24 counting carry cells), against 7
 We counted the LUT levels into each state bit in the netlists, flip-flop to
 flip-flop, with the vote and with a carry chain taken as about one level:
 
-| Logic | d1c704e, image | unit alone | 68c7895, image |
+| Logic | d1c704e, image | unit alone | 5c86f67, image |
 |---|---|---|---|
 | drain lane, loss report | 13 | 8 | 8 |
 | drain lane, queue entries | 12 | 8 | 8 |
-| drain lane, phase, `reading`, `arrived` | 10 | 8 | 9 |
+| drain lane, phase, `reading`, `arrived` | 10 | 8 | 8 to 9 |
 | acquisition, `expired`, `aged`, `state` | 12 to 13 | 8 | 8 |
 | array row flags | 11 to 12 | | 10 to 12 |
 
@@ -259,13 +259,21 @@ Seed 4's worst path has the vote and 11 LUTs, 8.59 ns of it routing:
     ...       (count, pop, queue full, finish loss, loss select)
     routing   0.12 11.32 Net u_plane.g_lane[1].u_lane.d[246] -> ...g_copy[0].u_cell.q_TRELLIS_FF_Q_14.DI
 
-Each copy's next state of a drain lane is now a module of its own
-(`drain_lane_next`) that keeps its hierarchy, as the lane control's next state
-already does, and the whole timebase is kept. ABC maps each of them in a run
-of its own, at its own depth (7 LUT levels after the vote for a lane copy, 7
-for the timebase). Keeping the whole drain lane instead cost 200 flip-flops
-in the plane alone, because the plane could no longer see the constant bits
-of the header word it encodes, so only the next state moved. The lane's types
+The next state of a drain lane's three copies is now a module of its own
+(`drain_lane_next`, one instance per lane) that keeps its hierarchy, and the
+whole timebase is kept. ABC maps each of them in a run of its own, at its own
+depth (7 LUT levels after the vote for the lane, 7 for the timebase). A
+first form, one kept module per copy like the lane control's next state
+(38051b2), mapped the same, but it is a per-copy instance form that the
+placement regions do not know, and `scripts/check_regions.py --netlist`
+failed on it:
+
+    check_regions: u_plane.g_lane[0].u_lane.g_next[i].u_next (drain_lane_next) is kept in three copies, a form the regions do not know
+
+One instance for the three copies is placed as the flattened logic was, as
+logic of no copy. Keeping the whole drain lane instead cost 200 flip-flops in
+the plane alone, because the plane could no longer see the constant bits of
+the header word it encodes, so only the next state moved. The lane's types
 and its decision went into a package in the same file (`drain_lane_pkg`).
 The state, its layout and every register name are unchanged, so the fault
 plans still apply. At the 0.9 ns a level of the routed paths, 8 or 9 levels
@@ -308,40 +316,44 @@ on the branch (the corner turn contains the timebase):
 
 | Unit | f2ec5ef seed 1 | seed 2 | branch seed 1 | seed 2 | LUT | FF |
 |---|---|---|---|---|---|---|
-| `plane` | 125.31 MHz | 130.26 | 123.59 | 120.82 | 6,536 to 6,545 | 6,419, unchanged |
+| `plane` | 125.31 MHz | 130.26 | 120.93 | 122.99 | 6,536 to 6,595 | 6,419, unchanged |
 | `corner_turn` | 124.77 MHz | 127.28 | 124.97 | 123.41 | 7,065 to 7,087 | 5,240, unchanged |
 
-Every run meets its 120 MHz target. The plane's seed 2 now ends on a lane
-copy's loss report, 8 levels with 6.44 ns of routing where the copy's logic
-spread over about 12 tiles. Before, it ended on the drain FIFO's output (7.68
-ns). The plane alone had mapped the lanes at 8 levels before too, so its
-figures move with the placement.
+Every run meets its 120 MHz target. On the branch both plane seeds end on a
+plane row's register into a lane's state through the grant, 9 levels (8.13
+and 8.27 ns). Before, they ended on a lane's queue update and on the drain
+FIFO's output (7.98 and 7.68 ns). The plane alone had mapped the lanes at 8
+levels before too, so its figures move with the placement. With one kept
+module per copy (38051b2) the plane gave 123.59 and 120.82 MHz with 6,545 LUTs.
 
 ### Cell cost
 
-`make fit` packs the branch into 73,250 TRELLIS_COMB and 58,819 TRELLIS_FF,
-against 72,997 and 58,785 for main (f2ec5ef): 253 logic cells and 34
+`make fit` packs 5c86f67 into 73,181 TRELLIS_COMB and 58,819 TRELLIS_FF,
+against 72,997 and 58,785 for main (f2ec5ef): 184 logic cells and 34
 flip-flops more. The flip-flops are the two Gray registers. The logic cells
 are what the mapper no longer recovers from the kept modules: the top module
-falls from 45,227 to 41,360 LUTs, while the six lane copies take 2,079 and the
-timebase 1,998.
+falls from 45,227 to 41,299 LUTs, while the two lanes' next states take 2,055
+and the timebase 1,998. With one kept module per copy (38051b2, 68c7895) the
+image packed into 73,250 logic cells.
 
 ### Checks
 
 | Check | Result |
 |---|---|
-| `tb_drain_compare`, f2ec5ef's drain lane beside the new one, now on main's port list, with the closing walk driven and `loss_high` compared, seeds 1 to 3 | no difference (3.0 to 3.3 M cycles, 1,396 to 1,704 headers, 7,360 to 8,271 losses, 248 to 264 copy upsets, 11 to 13 resets, 89 to 107 closing walks) |
+| `tb_drain_compare`, f2ec5ef's drain lane beside the new one, now on main's port list, with the closing walk driven and `loss_high` compared, seeds 1 to 3, on 38051b2 and 5c86f67 | no difference (3.0 to 3.3 M cycles, 1,396 to 1,704 headers, 7,360 to 8,271 losses, 248 to 264 copy upsets, 11 to 13 resets, 89 to 107 closing walks) |
 | the same with the closing walk's first flag planted inverted | difference at cycle 84,602 |
-| `make unit-drain_lane_idle_headers` | passes |
-| `make lint` on 68c7895 | clean |
-| `make fourstate` (drain lane, timebase and both Gray registers) | passes, no unknown control output from 3.09 to 53.09 us |
-| `make check-tmr` | passes, 241 triplicated registers in 723 copies, 82 blocks walked, none sharing state |
+| `make unit-drain_lane_idle_headers` on 38051b2 and 5c86f67 | passes |
+| `make lint` on 68c7895 and 5c86f67 | clean |
+| `make fourstate` on 5c86f67 (and on the per-copy form) | passes, no unknown control output from 3.09 to 53.09 us |
+| `make check-tmr` on 5c86f67 (and on 68c7895) | passes, 241 triplicated registers in 723 copies, 82 blocks walked, none sharing state |
+| `scripts/check_regions.py --netlist` on 5c86f67 | passes, 876 per-copy instances in 13 forms (on 68c7895 it failed, as above) |
 | `make top-first-top_smoke` on 68c7895 | passes, 2 of 2 packets equal to the model in 7.10 simulated ms, start block 3815 as before, no report from the testbench's lag check |
-| netlist depths of the image on 68c7895 | as in the table above |
+| netlist depths of the image on 5c86f67 | as in the table above |
 
 The synthesis behind `make fit`, `make check-tmr` and the depth table ran on
-the tree of 68c7895 before the timebase's keep attribute got its comment,
-which changes nothing in the netlist. `tb_drain_compare` was built by hand:
+a copy of the tree of 5c86f67. `top_smoke` did not run again on 5c86f67,
+whose change is only the grouping of the three copies' logic in one kept
+module. `tb_drain_compare` was built by hand:
 
     git show f2ec5ef:rtl/plane/drain_lane.sv | sed 's/^module drain_lane$/module drain_lane_old/' > old.sv
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_drain_compare -o sim \
