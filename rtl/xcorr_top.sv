@@ -490,8 +490,8 @@ module xcorr_top
 
   // The decoder flags of the corner turn, array, plane and sequencer come
   // from all over the die, so we register them twice on the way to their
-  // counters, which lag by two cycles. The stages are single, like the
-  // counters.
+  // counters, which with the counters' registered event numbers lag by three
+  // cycles. The stages are single, like the counters.
   logic [1:0][15:0] corner_corrected_stage, corner_uncorrectable_stage;
   logic [1:0][12:0] plane_corrected_stage, plane_uncorrectable_stage;
 
@@ -510,16 +510,20 @@ module xcorr_top
                                   plane_uncorrectable};
   end
 
-  // The corner's counts take one more register on their way to the log,
-  // which is placed across the die with the control domain, so that each
-  // counter stays by its flags and the long wire runs from register to
-  // register.
+  // The corner's and the plane's counts take one more register on their way
+  // to the log, which is placed across the die with the control domain, so
+  // that each counter stays by its flags and the long wire runs from register
+  // to register.
   logic [16:0] corner_corrected_gray, corner_corrected_late;
   logic [16:0] corner_uncorrectable_gray, corner_uncorrectable_late;
+  logic [16:0] plane_corrected_gray, plane_corrected_late;
+  logic [16:0] plane_uncorrectable_gray, plane_uncorrectable_late;
 
   initial begin
     corner_corrected_late = '0;
     corner_uncorrectable_late = '0;
+    plane_corrected_late = '0;
+    plane_uncorrectable_late = '0;
   end
 
   event_counter #(.N(16)) u_corner_corrected (
@@ -538,11 +542,19 @@ module xcorr_top
   assign source_uncorrectable_gray[1] = corner_uncorrectable_late;
 
   event_counter #(.N(13)) u_plane_corrected (
-    .clk(clk_core), .events(plane_corrected_stage[1]), .count_gray(source_corrected_gray[2])
+    .clk(clk_core), .events(plane_corrected_stage[1]), .count_gray(plane_corrected_gray)
   );
   event_counter #(.N(13)) u_plane_uncorrectable (
-    .clk(clk_core), .events(plane_uncorrectable_stage[1]), .count_gray(source_uncorrectable_gray[2])
+    .clk(clk_core), .events(plane_uncorrectable_stage[1]), .count_gray(plane_uncorrectable_gray)
   );
+
+  always_ff @(posedge clk_core) begin
+    plane_corrected_late <= plane_corrected_gray;
+    plane_uncorrectable_late <= plane_uncorrectable_gray;
+  end
+
+  assign source_corrected_gray[2] = plane_corrected_late;
+  assign source_uncorrectable_gray[2] = plane_uncorrectable_late;
   for (genvar k = 0; k < 2; k++) begin : g_sram_count
     event_counter u_corrected (
       .clk(clk_sram), .events(sram_corrected[k]),

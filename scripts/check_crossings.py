@@ -84,6 +84,8 @@ RULES = [
     (["memory error events"], "u_error_log.*", "corner_uncorrectable_late*"),
     (["memory error events"], "u_error_log.*", "u_plane_corrected.*"),
     (["memory error events"], "u_error_log.*", "u_plane_uncorrectable.*"),
+    (["memory error events"], "u_error_log.*", "plane_corrected_late*"),
+    (["memory error events"], "u_error_log.*", "plane_uncorrectable_late*"),
     (["memory error events"], "u_error_log.*", "g_sram_count[*].*"),
     (["memory error events"], "u_error_log.*", "u_drain_fifo_corrected.*"),
     (["memory error events"], "u_error_log.*", "u_drain_fifo_uncorrectable.*"),

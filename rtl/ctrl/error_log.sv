@@ -1,9 +1,10 @@
 // Event counter in its source domain, read in Gray code by another domain.
 // The count steps by at most one a cycle, so its Gray copy changes one bit at
 // a time. Events of several inputs in one cycle wait in a small backlog, which
-// saturates, so a burst beyond it is undercounted. The count starts at zero
-// with the configuration and no reset restarts it, so a reader takes every
-// change as new events.
+// saturates, so a burst beyond it is undercounted. Their number is registered
+// before it joins the backlog, so the population count stays out of the
+// backlog's adder. The count starts at zero with the configuration and no
+// reset restarts it, so a reader takes every change as new events.
 module event_counter #(
   parameter int W = 17,
   parameter int N = 1
@@ -21,16 +22,25 @@ module event_counter #(
   end else begin : g_backlog
     localparam int BW = 8;
 
-    logic [BW-1:0] backlog;
-    logic [BW:0]   waiting;
+    logic [BW-1:0]          backlog;
+    logic [BW:0]            waiting;
+    logic [$clog2(N+1)-1:0] arrived;
+    logic                   any;
 
-    assign step = backlog != '0 || events != '0;
-    assign waiting = {1'b0, backlog} + (BW + 1)'($countones(events)) - (BW + 1)'(step);
+    assign step = backlog != '0 || any;
+    assign waiting = {1'b0, backlog} + (BW + 1)'(arrived) - (BW + 1)'(step);
 
-    initial backlog = '0;
+    initial begin
+      backlog = '0;
+      arrived = '0;
+      any = 1'b0;
+    end
 
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
+      arrived <= $countones(events);
+      any <= events != '0;
       backlog <= waiting[BW] ? '1 : waiting[BW-1:0];
+    end
   end
 
   initial begin

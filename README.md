@@ -289,12 +289,13 @@ and 73,051 logic cells. Later commits change documents only. Rows above that nam
     An upset of the shadow record's half spoils that SRAM's copy of the record,
     which the restore's CRC refuses. An upset of the scrub step moves the walk,
     as one of the walk's position does. So are the register
-    stages before the corner, plane and loss counters, the corner counts'
-    Gray registers after their counters, the plane's copies of
+    stages before the corner, plane and loss counters and the counters'
+    registered event numbers, the corner and plane counts' Gray registers
+    after their counters, the plane's copies of
     the sequencer's dumps in flight and its next grid number, the registered
     syndrome behind the drain's output count, the rows' busy flags and the
     read path's arrival flags. An upset there miscounts one word, spoils a
-    corner count of up to two status intervals and can set the sticky
+    corner or plane count of up to two status intervals and can set the sticky
     uncorrectable error bit (as an upset of the counter's own Gray register
     can), misfiles one
     finishing short integration, or lets one drain read meet the update and
