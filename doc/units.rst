@@ -2050,8 +2050,10 @@ and the data pads' cells take ``clk_sram``. The budget of the specification's
 external timing section gives the route from pad to capture flip-flop.
 
 The block RAM of the counts (``count_ram``, 128 x 36) takes part in the same
-frame. Its reads are addressed in cycles 2 and 3 and replace the SRAM data in
-cycles 4 and 5, and its writes take the encoded halves in cycles 10 and 11.
+frame. Its reads are addressed in cycles 1 and 2, wait a cycle in a register
+of their own (``count_word``), since the block RAM can be placed far from the
+decoder, and replace the SRAM data in cycles 4 and 5. Its writes take the
+encoded halves in cycles 10 and 11.
 
 Issue order
 ~~~~~~~~~~~

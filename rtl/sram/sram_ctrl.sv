@@ -1799,19 +1799,21 @@ module sram_ctrl
   logic [35:0] count_ram [128];
   logic [6:0]  count_address;
   logic        count_write;
-  logic [35:0] count_data, count_q;
+  logic [35:0] count_data, count_q, count_word;
 
   // hold is steady from phase 2 to the next phase 1, so the writes take it directly
   assign count_data = phase_at[5] ? hold[71:36] : hold[35:0];
 
   initial for (int i = 0; i < 128; i++) count_ram[i] = '0;
 
-  // reads in phases 2 and 3, writes in phases 4 and 5, all set up a cycle ahead
+  // Reads in phases 1 and 2 and writes in phases 4 and 5, all set up a cycle
+  // ahead. The block RAM can be placed far from the decoder, so each half
+  // waits a cycle in count_word before the decoder takes it in phase 3 or 4.
   always_ff @(posedge clk_sram) begin
     count_write <= 1'b0;
     case (1'b1)
-      phase_at[1]: count_address <= {word_new[5:0], 1'b0};
-      phase_at[2]: count_address <= {word_new[5:0], 1'b1};
+      phase_at[0]: count_address <= {word_new[5:0], 1'b0};
+      phase_at[1]: count_address <= {word_new[5:0], 1'b1};
       phase_at[3]: begin
         count_address <= {word_old[5:0], 1'b0};
         count_write <= write_ebr;
@@ -1829,6 +1831,8 @@ module sram_ctrl
     count_q <= count_ram[count_address];
   end
 
+  always_ff @(posedge clk_sram) count_word <= count_q;
+
   // ---------------------------------------------------------------------------
   // decode, add, compare, encode
 
@@ -1845,7 +1849,7 @@ module sram_ctrl
   logic        syndrome_ok;
 
   always_ff @(posedge clk_sram) begin
-    if (phase_at[3] || phase_at[4]) read_half <= op_new.ebr ? count_q : captured;
+    if (phase_at[3] || phase_at[4]) read_half <= op_new.ebr ? count_word : captured;
     if (phase_at[4]) begin
       even_half <= read_half;
       syndrome_even <= syndrome_of({28'h0, read_half});

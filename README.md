@@ -276,7 +276,8 @@ and 73,051 logic cells. Later commits change documents only. Rows above that nam
 12. **Registers added for timing are unprotected datapath.** The framer's count
     stage, the SPI port's read word, the SRAM controller's phase copy,
     candidate words, output-enable flip-flop (`pin_reset`), shadow record
-    half and scrub step (`scrub_step`, `scrub_jump`), the plane's held
+    half, scrub step (`scrub_step`, `scrub_jump`) and count RAM read stage
+    (`count_word`), the plane's held
     syndrome, the shared frame path's stage lane registers, its frame-stage
     classes and steps, its registered verdict,
     count events and put enables, the frame store's staged-word lane number and
@@ -288,8 +289,10 @@ and 73,051 logic cells. Later commits change documents only. Rows above that nam
     integration, which the datapath campaign has sampled only (known issue 6).
     An upset of the shadow record's half spoils that SRAM's copy of the record,
     which the restore's CRC refuses. An upset of the scrub step moves the walk,
-    as one of the walk's position does. So are the register
-    stages before the corner, plane and loss counters, the plane's copies of
+    as one of the walk's position does. An upset of the count RAM read
+    stage is one error in the codeword read, which the decoder corrects. So
+    are the register stages before the corner, plane and loss counters, the
+    plane's copies of
     the sequencer's dumps in flight and its next grid number, the registered
     syndrome behind the drain's output count, the rows' busy flags and the
     read path's arrival flags. An upset there miscounts one word, misfiles one
