@@ -146,7 +146,6 @@ module sram_ctrl
     logic [5:0]  ended1;
     logic        marks_due;
     logic        marks_buffer;
-    logic [2:0]  marks;
     logic        walk_end;
     logic [1:0]  open;
     logic [1:0]  used;
@@ -499,9 +498,10 @@ module sram_ctrl
 
     // After a reset the walk clears the flags and keeps the ended marks, so
     // a dump that was still landing its last channels can still become
-    // ready. Each word's marks are counted a cycle after its read, which
-    // makes the counts agree with the marks however the reset fell. The open
-    // dumps and the dump numbers come back from the kept register.
+    // ready. Each word's marks are counted a cycle after its read, from the
+    // copy's registered word (word_q), which makes the counts agree with the
+    // marks however the reset fell. The open dumps and the dump numbers come
+    // back from the kept register.
     if (x.init) begin
       n.walk = up.walk;
       if (up.walk_last) n.init = 1'b0;
@@ -512,10 +512,9 @@ module sram_ctrl
     n.marks_due = x.init;
     n.walk_end = x.marks_due && !x.init;
     n.marks_buffer = x.walk[3];
-    n.marks = 3'($countones(in.table_marks));
     if (x.marks_due) begin
-      if (x.marks_buffer) n.ended1 = x.ended1 + {3'd0, x.marks};
-      else n.ended0 = x.ended0 + {3'd0, x.marks};
+      if (x.marks_buffer) n.ended1 = x.ended1 + 6'($countones(in.table_marks));
+      else n.ended0 = x.ended0 + 6'($countones(in.table_marks));
     end
 
     // compare of the operation issued last frame
@@ -977,6 +976,7 @@ module sram_ctrl
   logic      compare_voted;
   logic [7:0] table_read [3];
   logic [3:0] table_marks [3], kept_marks [3];
+  logic [7:0] word_q [3];
   kept_t     kept_d [3], kept_v [3];
   logic      toggle_d [3], toggle_v [3];
   op_t       op_new, op_old, op_issue;
@@ -1042,7 +1042,7 @@ module sram_ctrl
       in_copy = in;
       in_copy.table_flag = bits_v[i][1];
       in_copy.table_ended = bits_v[i][0];
-      in_copy.table_marks = kept_marks[i];
+      in_copy.table_marks = word_q[i][7:4];
       in_copy.kept_landing = kept_own.landing;
       in_copy.kept_buffer = kept_own.landing_buffer;
       in_copy.kept_open = kept_own.open;
@@ -1111,7 +1111,6 @@ module sram_ctrl
   // Everything between the vote and a copy's write is that copy's own, down
   // to its write enable, because one register shared by the copies would put
   // an upset into all three tables.
-  logic [7:0] word_q [3];
   logic [7:0] table_new [3];
   logic [3:0] written [3];
   logic       table_write [3];
