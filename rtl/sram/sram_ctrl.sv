@@ -131,6 +131,8 @@ module sram_ctrl
     logic        si_spoiled;
     logic        si_failed;
     logic [9:0]  si_taken;
+    // si_taken has reached LAST_SUM, kept beside it for the decision
+    logic        si_all;
     logic        discarding;
     // operations in flight
     kind_t       kind_new;
@@ -296,7 +298,7 @@ module sram_ctrl
   // a lost header ends can start its copy while a short integration runs,
   // whose end then comes first.
   function automatic logic [5:0] place_of(input state_t x, input inputs_t in);
-    if (x.snap_copy && !(x.busy && x.si_taken == LAST_SUM)) return {x.snap_buffer, x.snap_u};
+    if (x.snap_copy && !(x.busy && x.si_all)) return {x.snap_buffer, x.snap_u};
     if (x.busy) return {x.si_buffer, x.si_u};
     return {in.head_buffer, in.head_chan[5], in.head_chan[3:0]};
   endfunction
@@ -316,7 +318,7 @@ module sram_ctrl
     // a failed compare sets the retry at the end of phase 2
     retry = x.retry || (look.retry_due && (x.kind_old == K_RMW || x.kind_old == K_COUNT));
     exact = exact_writer(x.kind_new) || exact_writer(x.kind_old) || retry;
-    complete = x.busy && x.si_taken == LAST_SUM && x.kind_new != K_RMW && x.kind_old != K_RMW;
+    complete = x.busy && x.si_all && x.kind_new != K_RMW && x.kind_old != K_RMW;
 
     // The shadow write may become due as late as phase 3, as the CRC count ends.
     f.valid = 1'b1;
@@ -456,6 +458,7 @@ module sram_ctrl
     logic [4:0] snap_u;
     logic       snap_last;
     logic [9:0] si_taken;
+    logic       si_all;
     logic [6:0] count;
     logic       count_delay;
     logic       count_95;
@@ -473,6 +476,7 @@ module sram_ctrl
     c.snap_u = x.snap_u + 5'd1;
     c.snap_last = x.snap_u == 5'd31;
     c.si_taken = x.si_taken + 10'd1;
+    c.si_all = x.si_taken == LAST_SUM - 10'd1;
     c.count = x.count + 7'd1;
     c.count_delay = x.count == SHADOW_DELAY;
     c.count_95 = x.count == 7'd95;
@@ -618,11 +622,15 @@ module sram_ctrl
             n.si_spoiled = 1'b0;
             n.si_failed = 1'b0;
             n.si_taken = '0;
+            n.si_all = 1'b0;
           end
         end
       end
 
-      D_SUM: n.si_taken = up.si_taken;
+      D_SUM: begin
+        n.si_taken = up.si_taken;
+        n.si_all = up.si_all;
+      end
 
       D_BAD: begin
         n.discarding = 1'b1;
