@@ -536,8 +536,16 @@ module xcorr_top
     .clk(clk_sram), .events({fifo_corrected[1][0], fifo_corrected[0][0]}),
     .count_gray(source_corrected_gray[5])
   );
+  // The two controllers' flags are registered beside the counter, since its
+  // backlog adder would otherwise wait for a wire from each.
+  logic [1:0] drain_fifo_uncorrectable;
+
+  initial drain_fifo_uncorrectable = '0;
+
+  always_ff @(posedge clk_sram) drain_fifo_uncorrectable <= {fifo_uncorrectable[1][0], fifo_uncorrectable[0][0]};
+
   event_counter #(.N(2)) u_drain_fifo_uncorrectable (
-    .clk(clk_sram), .events({fifo_uncorrectable[1][0], fifo_uncorrectable[0][0]}),
+    .clk(clk_sram), .events(drain_fifo_uncorrectable),
     .count_gray(source_uncorrectable_gray[5])
   );
   event_counter #(.N(2)) u_response_fifo_corrected (

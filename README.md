@@ -291,8 +291,8 @@ and 73,051 logic cells. Later commits change documents only. Rows above that nam
     which the restore's CRC refuses. An upset of the scrub step moves the walk,
     as one of the walk's position does. An upset of the count RAM read
     stage is one error in the codeword read, which the decoder corrects. So
-    are the register stages before the corner, plane and loss counters, the
-    plane's copies of
+    are the register stages before the corner, plane, drain FIFO
+    uncorrectable and loss counters, the plane's copies of
     the sequencer's dumps in flight and its next grid number, the registered
     syndrome behind the drain's output count, the rows' busy flags and the
     read path's arrival flags. An upset there miscounts one word, misfiles one
