@@ -2039,11 +2039,11 @@ half flags. In a reset no new command starts, but the codeword on the pins
 still gets its odd half and, for a write, both halves of data, so the SRAM
 never writes an undriven bus. The frame held in phase 0 and the cleared write
 decision stop new commands, so the voted reset is not a term of the command.
-``oe_n`` follows a flip-flop beside the pins that the voted reset sets with
-the frame and that is cleared on the first edge after the reset ends. ``oe_n`` thus
-goes high on the first edge of the reset and low on the second edge after it,
-before the first command can start. The data pins are released two edges
-after the last write command.
+``oe_n`` is the inverse of a flip-flop (``pin_run``) that the voted reset
+clears with the frame and that is set on the first edge after the reset ends.
+``oe_n`` thus goes high on the first edge of the reset and low on the second
+edge after it, before the first command can start. The data pins are released
+two edges after the last write command.
 
 The read capture stays in the logic tiles, because an I/O cell has one clock
 and the data pads' cells take ``clk_sram``. The budget of the specification's
