@@ -137,8 +137,9 @@ and 73,051 logic cells. Later commits change documents only. Rows above that nam
    (11.8 ns). 6a1c972 clears that register instead, so that it shares the
    reset's global line, with the pins unchanged in every cycle (`make
    sram-equiv`), but it has not been routed. Behind it lie the controller's
-   triplicated state, fixed word and scrub walk at 9.2 to 10.1 ns, so
-   `clk_sram` would still miss. The lane clocks' worst paths are a lane
+   triplicated state, fixed word and scrub walk at 9.2 to 10.1 ns and SRAM
+   0's address pads at 10.1 to 10.5 ns, 80 columns from their controller,
+   so `clk_sram` would still miss. The lane clocks' worst paths are a lane
    store's reset chain into the commit counts' reset through a LUT, the
    store's put turn through its vote into the staged word, and the frame
    path's CRC count and decoder (8.6 to 9.3 ns). Six attempts have missed the

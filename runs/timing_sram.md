@@ -232,3 +232,162 @@ Not run: the whole image's place and route (`make pnr`), the crossing check
 (`make top-full`, `make top-repair`) and the fault campaigns, including
 `fault_bisect_16` on its new site. The pin path, the shadow crossing and the
 drain head's flags therefore have no routed figure yet.
+
+## Routed paths of d1c704e after the pin reset
+
+With `pin_reset` gone, the late `clk_sram` endpoints of d1c704e's routed runs
+(seeds 2 and 3) fall into the groups below. The report times flip-flop, RAM
+and I/O register inputs only, so we walked each group's worst endpoint back
+through the placed netlist, LUT by LUT, taking at each cell the input with
+the latest arrival and noting the distance of each hop in tiles. The arrivals
+in the table are the report's, in ns, with the number of endpoints above
+8.33 ns in brackets.
+
+| Group | Seed 2 | Seed 3 | Path | Mend |
+|---|---|---|---|---|
+| SRAM 0 address pads (`sram0_a`, I/O registers) | 10.46 (11) | 10.06 (15) | `write_go`, four LUTs of the command select 3 to 21 tiles apart, then 107 tiles to the pads at the top left | none, see below |
+| `u_state` copies | 9.31 (22) | 9.40 (26) | the readout's `request` register, 13 to 24 tiles to the table's address selects (two LUTs), LUT RAM, table pick, kept marks, count of the marks into `marks` | marks counted from `word_q` |
+| `read_half` | 9.34 (33) | 7.51 | `count_ram` output, 57 tiles to the decoder, two LUTs | `count_word` stage |
+| `u_fixed` copies | 9.38 (6) | 9.18 (7) | the state's shadow, busy and count fields through eight to ten LUTs of the fixed rules | none (see `si_all`) |
+| `u_place` copies | 8.43 (1) | 8.47 (1) | `si_taken == LAST_SUM` of `place_of` (9.23 ns on seed 4) | `si_all` |
+| `word_q`, `u_bits` copies | 8.95 (12), 8.59 (8) | 9.30 (6), 8.81 (10) | the same request, address and LUT RAM path as `u_state` | none |
+| `write_go`, `restore_bad`, `resp_uncorrectable` | 9.44, 9.34, 9.54 | 9.08, 8.92, 8.81 | `sum_a`, five levels of the 64-bit compare, 18 to 20 tiles, one to three LUTs | none |
+| `crc_match` | 9.16 (3) | 8.98 (2) | `crc_go`, 21 to 27 tiles, `crc_next`, the 32-bit compare | none |
+| `u_copy_a.base` | 9.08 (37) | 8.52 (11) | `read_half`, syndrome, column compare, correction | none |
+| scrub walk (`scrub_word`, `_channel`, `_area`) | 8.44 (33) | 8.95 (33) | reset input: the voted reset's inverter, shared with the framer's abort synchronizer, 65 to 70 tiles | none |
+| `u_drain.u_present`, `u_drain.fetched` | 9.16 (2), 8.31 | 8.45 (3), 8.15 | the take vote, 20 to 27 tiles to the FIFO's read logic, 32 tiles to the word's enable | none |
+| `head` | 8.78 (17) | 8.14 | the FIFO's word through the syndrome and correction | none |
+| drain FIFO uncorrectable counter (`backlog`) | 8.05 | 8.65 (8) | `drain_uncorrectable` of controller 0, 57 to 74 tiles, the backlog's count and adder | input register |
+
+The digest of flip-flop endpoints leaves out the pads, the channel table's
+LUT RAM writes (9.9 and 9.6 ns, from the decision) and the held-count
+store's address (8.9 and 9.0 ns), which are as late.
+
+**Marks of the walk.** The walk after a reset counted each word's ended
+marks into the state (`marks`) in the cycle of the table read, so the count
+of ones sat behind the LUT RAM, whose address select is shared with the
+readout's request. Each copy now counts the marks from its registered word
+(`word_q`), which holds exactly the kept marks of that read in the next cycle,
+when `marks_due` adds them. The state loses its three `marks` bits.
+
+**The count RAM's read.** The block RAM was placed 57 tiles from the decoder
+on seed 2. Its reads are now addressed a cycle earlier, in phases 0 and 1, and
+each half waits in `count_word` before `read_half` takes it in phase 3 or 4
+as before. The writes stay in phases 4 and 5, so no write falls between the
+old and the new read cycle and every read returns the same word.
+
+**The last sum of a short integration.** The fixed rules' `complete` and the
+table place both compared `si_taken` with `LAST_SUM`. The state now keeps
+the result beside the count (`si_all`), set by the sum that reaches
+`LAST_SUM` and cleared by the header that clears the count, which are the
+only writes of `si_taken`. This removes the place's late paths out of
+context. The fixed rules' copies stay within the placement's spread (6.70
+to 7.09 ns on seed 1, 6.88 to 6.65 on seed 2), and their worst path now
+starts at the shadow's CRC count (`count == 94 || count == 95`).
+
+**The drain FIFO's uncorrectable count.** The flags of both controllers are
+registered beside the counter, which now counts them a cycle later.
+
+## Forms tried and not kept
+
+A table address that took the readout's request through one select and the
+walk's place through two made the request path shorter, but out of context
+it made the place path into `u_bits` longer (6.91 to 7.37 ns on seed 1), so
+it was withdrawn. The request path stays the cause of `word_q` and
+`u_bits`.
+
+For the pads we took the write command's halves from flip-flops of their own
+(`write_even_due` set in phase 1 from the compare, `write_odd_due` from the
+even half). The command select then read flip-flops only, but synthesis still
+built it four LUTs deep from `read_odd_due`, so it gained nothing and was
+withdrawn. A select only one LUT deep needs one-hot selects for the four
+command kinds. Set a cycle ahead, they put the compare and the issue word's
+cones in front of a further LUT, which are the late paths above, and without
+the phase as a term they let one upset issue a write in any cycle instead of
+one. The cause stays: SRAM 0's controller is placed 80 columns from its
+pads. A register stage beside the pads would delay every command by a cycle
+and move the read capture with it.
+
+Taking the write decision's terms other than the compare in phase 0 would
+have put the compare one LUT from `write_go`, but a single upset of the
+registered term could then write while no operation is in flight, which the
+voted kind rules out, so it was not kept.
+
+## Out of context
+
+`make ooc UNIT=sram_ctrl`, `clk_sram` asked at 160 MHz, with
+`--detailed-timing-report`, before on f2ec5ef (main) and after on the final
+RTL. Arrival is nextpnr's latest arrival at a group's flip-flop or RAM inputs
+in ns, with the number above 5.2 ns in brackets.
+
+| | f2ec5ef seed 1 | after, seed 1 | f2ec5ef seed 2 | after, seed 2 |
+|---|---|---|---|---|
+| `clk_sram` Fmax | 123.24 MHz | 129.27 MHz | 132.42 MHz | 132.35 MHz |
+| Endpoints above 5.2 ns | 831 | 831 | 757 | 681 |
+| `u_state` copies | 6.90 (113) | 6.90 (93) | 7.14 (126) | 6.54 (99) |
+| `u_fixed` copies | 6.70 (15) | 7.09 (14) | 6.88 (13) | 6.65 (13) |
+| `u_place` copies | 6.65 (17) | 5.09 (0) | 6.71 (18) | 5.24 (1) |
+| `read_half` | 6.49 (36) | 2.99 (0) | 6.41 (34) | 3.54 (0) |
+| `count_word` | | 5.50 (21) | | 5.66 (15) |
+| `word_q` | 6.45 (19) | 6.24 (20) | 6.56 (14) | 6.35 (19) |
+| `u_bits` copies | 6.91 (6) | 7.07 (6) | 6.63 (6) | 6.87 (6) |
+| channel table writes | 8.11 (24) | 7.74 (21) | 7.55 (22) | 7.56 (22) |
+| LUT4, CCU2C, FF (synthesis) | 3566, 46, 1593 | 3663, 46, 1629 | | |
+
+The unit's worst path on both seeds is still the channel table's write from
+the decision (7.74 and 7.56 ns), so its Fmax moves only with the placement.
+Out of context `request` is a register of the unit beside the tables, so the
+request path does not show, and neither do the pads, which are not I/O cells
+there. The count RAM's stage shows as `read_half` falling to 3 ns while
+`count_word` takes the RAM's output at 5.5 ns with no LUT between. The LUT4
+count moves by about 100 between forms that differ by a few LUTs (3543 to
+3669 over the forms tried), so the synthesis figure does not measure the
+cost. The seed 1 runs of the forms tried reached 129.85 to 135.76 MHz.
+
+## Cell cost
+
+`make fit` on the final RTL, against the fit of f2ec5ef made for its routed
+runs on the same machine.
+
+| Figure | f2ec5ef | After | Change |
+|---|---|---|---|
+| Packed TRELLIS_COMB | 72,997 (87.3%) | 72,928 (87.2%) | -69 |
+| TRELLIS_FF | 58,785 | 58,847 | +62 |
+
+The flip-flops are exactly the mends': 36 for `count_word` in each
+controller, 9 `marks` bits less and 3 `si_all` bits more in each, and the
+counter's 2 input flip-flops. The fewer logic cells are the mapping's noise
+as much as the removed compares. `make check-tmr` passes with 241
+triplicated registers in 723 copies, and `make check-merges` finds only its
+two known joins.
+
+## Tests
+
+| Run | Result |
+|---|---|
+| `make lint` | passes |
+| The 57 unit tests of `mk/unit.mk` that build the SRAM controller (`sram_*`, `held_*`, `sequencer_sram_*`, `restore_start_random`) | 51 pass; the 6 of `UNIT_KNOWN_FAIL` among them fail with the lines they give on f2ec5ef |
+| `make sram-equiv SRAM_EQUIV_REF=f2ec5ef` | passes on all 3 seeds (37, 454 and 535 scrubs), every output equal in every cycle |
+| `make fit`, `make check-tmr`, `make check-merges` | pass, figures above |
+| `make fourstate` | passes |
+| `make top-run-top_repair_sram_pins` | passes by the testbench's own checks (6.00 ms simulated, no fault), which the model does not cover |
+
+Not run: the whole image's place and route, so none of these mends has a
+routed figure, and the routed gains rest on the removed logic and stage
+between each group's source and flip-flop. `make crossings`,
+`make sram-pads` and `make sram-pads-routed`, the other top-level scenarios
+and the fault campaigns were not run either. The state of the controller
+is now 101 bits against 103, so the fault plans, which flip `u_state` bits
+by the positions drawn from d1c704e's sites, must be drawn again before the
+next protected campaign.
+
+## What is left
+
+The pads of SRAM 0, the request path into the channel table (`word_q`,
+`u_bits`), the 64-bit compare into the write decision and the readout
+answer, the CRC compare, the decoder into the add copies' base, the fixed
+rules' CRC count, the channel table's LUT RAM writes from the decision and
+the held-count store's address are unchanged. So are three causes outside
+this area's files: the voted reset's shared inverter into the scrub walk's
+reset inputs, the take vote into the drain FIFO's read logic and the FIFO's
+word into the head's syndrome.
