@@ -391,3 +391,15 @@ the held-count store's address are unchanged. So are three causes outside
 this area's files: the voted reset's shared inverter into the scrub walk's
 reset inputs, the take vote into the drain FIFO's read logic and the FIFO's
 word into the head's syndrome.
+
+Two of the routed runs of f2ec5ef (seeds 2 and 4) finished as this record
+was written. They reach `clk_sram` at 84.35 and 82.67 MHz, and their worst
+path is still the output-enable flip-flop's reset: `pin_run` is placed beside
+SRAM 0's pads, and its reset input takes the voted reset through the
+inverter that it shares with the framer's abort synchronizer, beside the
+voter, 6.2 ns of wire away (11.57 and 11.81 ns). The reset is a global line
+for none of its loads, so clearing the register instead of setting it did
+not take the inverter out. The same inverter drives the scrub walk's reset
+inputs above. Behind it the two runs show the add copies' base, SRAM 0's
+address pads (9.59 ns on seed 2), the channel table's writes (11.34 ns on
+seed 4) and the fixed rules (10.01 ns on seed 4).
