@@ -131,6 +131,8 @@ module sram_ctrl
     logic        si_spoiled;
     logic        si_failed;
     logic [9:0]  si_taken;
+    // si_taken has reached LAST_SUM, kept beside it for the decision
+    logic        si_all;
     logic        discarding;
     // operations in flight
     kind_t       kind_new;
@@ -146,7 +148,6 @@ module sram_ctrl
     logic [5:0]  ended1;
     logic        marks_due;
     logic        marks_buffer;
-    logic [2:0]  marks;
     logic        walk_end;
     logic [1:0]  open;
     logic [1:0]  used;
@@ -297,7 +298,7 @@ module sram_ctrl
   // a lost header ends can start its copy while a short integration runs,
   // whose end then comes first.
   function automatic logic [5:0] place_of(input state_t x, input inputs_t in);
-    if (x.snap_copy && !(x.busy && x.si_taken == LAST_SUM)) return {x.snap_buffer, x.snap_u};
+    if (x.snap_copy && !(x.busy && x.si_all)) return {x.snap_buffer, x.snap_u};
     if (x.busy) return {x.si_buffer, x.si_u};
     return {in.head_buffer, in.head_chan[5], in.head_chan[3:0]};
   endfunction
@@ -317,7 +318,7 @@ module sram_ctrl
     // a failed compare sets the retry at the end of phase 2
     retry = x.retry || (look.retry_due && (x.kind_old == K_RMW || x.kind_old == K_COUNT));
     exact = exact_writer(x.kind_new) || exact_writer(x.kind_old) || retry;
-    complete = x.busy && x.si_taken == LAST_SUM && x.kind_new != K_RMW && x.kind_old != K_RMW;
+    complete = x.busy && x.si_all && x.kind_new != K_RMW && x.kind_old != K_RMW;
 
     // The shadow write may become due as late as phase 3, as the CRC count ends.
     f.valid = 1'b1;
@@ -457,6 +458,7 @@ module sram_ctrl
     logic [4:0] snap_u;
     logic       snap_last;
     logic [9:0] si_taken;
+    logic       si_all;
     logic [6:0] count;
     logic       count_delay;
     logic       count_95;
@@ -474,6 +476,7 @@ module sram_ctrl
     c.snap_u = x.snap_u + 5'd1;
     c.snap_last = x.snap_u == 5'd31;
     c.si_taken = x.si_taken + 10'd1;
+    c.si_all = x.si_taken == LAST_SUM - 10'd1;
     c.count = x.count + 7'd1;
     c.count_delay = x.count == SHADOW_DELAY;
     c.count_95 = x.count == 7'd95;
@@ -499,9 +502,10 @@ module sram_ctrl
 
     // After a reset the walk clears the flags and keeps the ended marks, so
     // a dump that was still landing its last channels can still become
-    // ready. Each word's marks are counted a cycle after its read, which
-    // makes the counts agree with the marks however the reset fell. The open
-    // dumps and the dump numbers come back from the kept register.
+    // ready. Each word's marks are counted a cycle after its read, from the
+    // copy's registered word (word_q), which makes the counts agree with the
+    // marks however the reset fell. The open dumps and the dump numbers come
+    // back from the kept register.
     if (x.init) begin
       n.walk = up.walk;
       if (up.walk_last) n.init = 1'b0;
@@ -512,10 +516,9 @@ module sram_ctrl
     n.marks_due = x.init;
     n.walk_end = x.marks_due && !x.init;
     n.marks_buffer = x.walk[3];
-    n.marks = 3'($countones(in.table_marks));
     if (x.marks_due) begin
-      if (x.marks_buffer) n.ended1 = x.ended1 + {3'd0, x.marks};
-      else n.ended0 = x.ended0 + {3'd0, x.marks};
+      if (x.marks_buffer) n.ended1 = x.ended1 + 6'($countones(in.table_marks));
+      else n.ended0 = x.ended0 + 6'($countones(in.table_marks));
     end
 
     // compare of the operation issued last frame
@@ -619,11 +622,15 @@ module sram_ctrl
             n.si_spoiled = 1'b0;
             n.si_failed = 1'b0;
             n.si_taken = '0;
+            n.si_all = 1'b0;
           end
         end
       end
 
-      D_SUM: n.si_taken = up.si_taken;
+      D_SUM: begin
+        n.si_taken = up.si_taken;
+        n.si_all = up.si_all;
+      end
 
       D_BAD: begin
         n.discarding = 1'b1;
@@ -977,6 +984,7 @@ module sram_ctrl
   logic      compare_voted;
   logic [7:0] table_read [3];
   logic [3:0] table_marks [3], kept_marks [3];
+  logic [7:0] word_q [3];
   kept_t     kept_d [3], kept_v [3];
   logic      toggle_d [3], toggle_v [3];
   op_t       op_new, op_old, op_issue;
@@ -1042,7 +1050,7 @@ module sram_ctrl
       in_copy = in;
       in_copy.table_flag = bits_v[i][1];
       in_copy.table_ended = bits_v[i][0];
-      in_copy.table_marks = kept_marks[i];
+      in_copy.table_marks = word_q[i][7:4];
       in_copy.kept_landing = kept_own.landing;
       in_copy.kept_buffer = kept_own.landing_buffer;
       in_copy.kept_open = kept_own.open;
@@ -1111,7 +1119,6 @@ module sram_ctrl
   // Everything between the vote and a copy's write is that copy's own, down
   // to its write enable, because one register shared by the copies would put
   // an upset into all three tables.
-  logic [7:0] word_q [3];
   logic [7:0] table_new [3];
   logic [3:0] written [3];
   logic       table_write [3];
@@ -1799,19 +1806,21 @@ module sram_ctrl
   logic [35:0] count_ram [128];
   logic [6:0]  count_address;
   logic        count_write;
-  logic [35:0] count_data, count_q;
+  logic [35:0] count_data, count_q, count_word;
 
   // hold is steady from phase 2 to the next phase 1, so the writes take it directly
   assign count_data = phase_at[5] ? hold[71:36] : hold[35:0];
 
   initial for (int i = 0; i < 128; i++) count_ram[i] = '0;
 
-  // reads in phases 2 and 3, writes in phases 4 and 5, all set up a cycle ahead
+  // Reads in phases 1 and 2 and writes in phases 4 and 5, all set up a cycle
+  // ahead. The block RAM can be placed far from the decoder, so each half
+  // waits a cycle in count_word before the decoder takes it in phase 3 or 4.
   always_ff @(posedge clk_sram) begin
     count_write <= 1'b0;
     case (1'b1)
-      phase_at[1]: count_address <= {word_new[5:0], 1'b0};
-      phase_at[2]: count_address <= {word_new[5:0], 1'b1};
+      phase_at[0]: count_address <= {word_new[5:0], 1'b0};
+      phase_at[1]: count_address <= {word_new[5:0], 1'b1};
       phase_at[3]: begin
         count_address <= {word_old[5:0], 1'b0};
         count_write <= write_ebr;
@@ -1829,6 +1838,8 @@ module sram_ctrl
     count_q <= count_ram[count_address];
   end
 
+  always_ff @(posedge clk_sram) count_word <= count_q;
+
   // ---------------------------------------------------------------------------
   // decode, add, compare, encode
 
@@ -1845,7 +1856,7 @@ module sram_ctrl
   logic        syndrome_ok;
 
   always_ff @(posedge clk_sram) begin
-    if (phase_at[3] || phase_at[4]) read_half <= op_new.ebr ? count_q : captured;
+    if (phase_at[3] || phase_at[4]) read_half <= op_new.ebr ? count_word : captured;
     if (phase_at[4]) begin
       even_half <= read_half;
       syndrome_even <= syndrome_of({28'h0, read_half});

@@ -137,8 +137,9 @@ and 73,051 logic cells. Later commits change documents only. Rows above that nam
    (11.8 ns). 6a1c972 clears that register instead, so that it shares the
    reset's global line, with the pins unchanged in every cycle (`make
    sram-equiv`), but it has not been routed. Behind it lie the controller's
-   triplicated state, fixed word and scrub walk at 9.2 to 10.1 ns, so
-   `clk_sram` would still miss. The lane clocks' worst paths are a lane
+   triplicated state, fixed word and scrub walk at 9.2 to 10.1 ns and SRAM
+   0's address pads at 10.1 to 10.5 ns, 80 columns from their controller,
+   so `clk_sram` would still miss. The lane clocks' worst paths are a lane
    store's reset chain into the commit counts' reset through a LUT, the
    store's put turn through its vote into the staged word, and the frame
    path's CRC count and decoder (8.6 to 9.3 ns). Six attempts have missed the
@@ -275,8 +276,9 @@ and 73,051 logic cells. Later commits change documents only. Rows above that nam
     of `top_smoke` have run with the check.
 12. **Registers added for timing are unprotected datapath.** The framer's count
     stage, the SPI port's read word, the SRAM controller's phase copy,
-    candidate words, output-enable flip-flop (`pin_reset`), shadow record
-    half and scrub step (`scrub_step`, `scrub_jump`), the plane's held
+    candidate words, output-enable flip-flop (`pin_run`), shadow record
+    half, scrub step (`scrub_step`, `scrub_jump`) and count RAM read stage
+    (`count_word`), the plane's held
     syndrome, the shared frame path's stage lane registers, its frame-stage
     classes and steps, its registered verdict,
     count events and put enables, the frame store's staged-word lane number and
@@ -288,10 +290,12 @@ and 73,051 logic cells. Later commits change documents only. Rows above that nam
     integration, which the datapath campaign has sampled only (known issue 6).
     An upset of the shadow record's half spoils that SRAM's copy of the record,
     which the restore's CRC refuses. An upset of the scrub step moves the walk,
-    as one of the walk's position does. So are the register
-    stages before the corner, plane and loss counters and the counters'
-    registered event numbers, the corner and plane counts' Gray registers
-    after their counters, the plane's copies of
+    as one of the walk's position does. An upset of the count RAM read
+    stage is one error in the codeword read, which the decoder corrects. So
+    are the register stages before the corner, plane, drain FIFO
+    uncorrectable and loss counters and the counters' registered event
+    numbers, the corner and plane counts' Gray registers after their
+    counters, the plane's copies of
     the sequencer's dumps in flight and its next grid number, the registered
     syndrome behind the drain's output count, the rows' busy flags and the
     read path's arrival flags. An upset there miscounts one word, spoils a
