@@ -2050,9 +2050,10 @@ half flags. In a reset no new command starts, but the codeword on the pins
 still gets its odd half and, for a write, both halves of data, so the SRAM
 never writes an undriven bus. The frame held in phase 0 and the cleared write
 decision stop new commands, so the voted reset is not a term of the command.
-``oe_n`` is the inverse of a flip-flop (``pin_run``) that the voted reset
-clears with the frame and that is set on the first edge after the reset ends.
-``oe_n`` thus goes high on the first edge of the reset and low on the second
+``oe_n`` is the inverse of the second of two flip-flops (``pin_run``) that
+take the voted reset as data, so the route from the voter to the pads has two
+cycles and the first flip-flop resolves the reset's asynchronous start.
+``oe_n`` thus goes high on the third edge of the reset and low on the third
 edge after it, before the first command can start. The data pins are released
 two edges after the last write command.
 

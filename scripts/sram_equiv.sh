@@ -1,6 +1,6 @@
 #!/bin/bash
 # Compare sram_ctrl with the one of a reference commit, cycle by cycle, over several seeds
-# usage: scripts/sram_equiv.sh REVISION OUTPUT_DIRECTORY [RTL_FILE]
+# usage: scripts/sram_equiv.sh REVISION OUTPUT_DIRECTORY [RTL_FILE], with SRAM_EQUIV_ARGS added to every run
 set -eo pipefail
 revision=${1:?give a reference revision}
 out=${2:?give an output directory}
@@ -25,7 +25,7 @@ failed=0
 for run in "${runs[@]}"; do
   read -r seed args <<< "$run"
   # shellcheck disable=SC2086
-  timeout 1200 "$out/obj/sim" +seed="$seed" $args > "$out/run_$seed.log" 2>&1 || true
+  timeout 1200 "$out/obj/sim" +seed="$seed" $args ${SRAM_EQUIV_ARGS:-} > "$out/run_$seed.log" 2>&1 || true
   if grep -q "^PASS equiv" "$out/run_$seed.log"; then
     passed=$((passed + 1))
   else

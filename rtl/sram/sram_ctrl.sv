@@ -1732,17 +1732,17 @@ module sram_ctrl
   // own pad. The pins thus change only on clk_sram edges, as the clock that
   // the SRAM sees does.
   //
-  // oe_n follows a register of its own, cleared by the voted reset with the
-  // frame and set on the edge after the reset ends. The voted reset comes
-  // from one voter for both controllers and the framer, and as data its
-  // route to the pads took more than a cycle. The register is cleared rather
-  // than set, so that it shares the reset's global line with the other
-  // flip-flops instead of taking an inverter in the general routing.
-  logic pin_run;
+  // oe_n follows two registers of their own, which take the voted reset as
+  // data, so oe_n rises on the third edge after the reset starts and falls on
+  // the third after it ends. The voted reset comes from one voter for both
+  // controllers and the framer, and its route to the pads took more than a
+  // cycle, as data and as the reset of a flip-flop alike. The first register
+  // resolves the reset's asynchronous start.
+  logic [1:0] pin_run;
 
-  always_ff @(posedge clk_sram or negedge rst_n_voted)
-    if (!rst_n_voted) pin_run <= 1'b0;
-    else pin_run <= 1'b1;
+  initial pin_run = '0;
+
+  always_ff @(posedge clk_sram) pin_run <= {pin_run[0], rst_n_voted};
 
   (* syn_useioff *) logic [16:0] pin_address;
   (* syn_useioff *) logic        pin_select_n, pin_write_n, pin_output_n;
@@ -1761,7 +1761,7 @@ module sram_ctrl
     pin_address <= command_address;
     pin_select_n <= !command;
     pin_write_n <= !command_write;
-    pin_output_n <= !pin_run;
+    pin_output_n <= !pin_run[1];
     pin_data <= write_odd[1] ? hold[71:36] : hold[35:0];
   end
 

@@ -58,6 +58,23 @@ module tb_sram_equiv;
 
   // compare
   int mismatches = 0;
+
+  // With +oe_lag=N the design's oe_n may follow the reference's by up to N
+  // SRAM clocks, for a comparison across a change of its reset stages.
+  int oe_lag = 0;
+  logic [3:0] r_oe_history = '1;
+
+  initial void'($value$plusargs("oe_lag=%d", oe_lag));
+
+  always @(posedge clk_sram) r_oe_history <= {r_oe_history[2:0], r_oe_n};
+
+  function automatic logic oe_follows();
+    if (r_oe_n === n_oe_n) return 1'b1;
+    for (int k = 0; k < oe_lag && k < 4; k++)
+      if (r_oe_history[k] === n_oe_n) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic compare(string where);
     logic same;
     same = 1;
@@ -75,7 +92,7 @@ module tb_sram_equiv;
     if (!(r_sram_a === n_sram_a)) begin same = 0; if (mismatches < 3) $display("  term 11: r_sram_a === n_sram_a"); end
     if (!(r_ce_n === n_ce_n)) begin same = 0; if (mismatches < 3) $display("  term 12: r_ce_n === n_ce_n"); end
     if (!(r_we_n === n_we_n)) begin same = 0; if (mismatches < 3) $display("  term 13: r_we_n === n_we_n"); end
-    if (!(r_oe_n === n_oe_n)) begin same = 0; if (mismatches < 3) $display("  term 14: r_oe_n === n_oe_n"); end
+    if (!oe_follows()) begin same = 0; if (mismatches < 3) $display("  term 14: r_oe_n === n_oe_n"); end
     if (!(r_adv_n === n_adv_n)) begin same = 0; if (mismatches < 3) $display("  term 15: r_adv_n === n_adv_n"); end
     if (!(r_dq_o === n_dq_o)) begin same = 0; if (mismatches < 3) $display("  term 16: r_dq_o === n_dq_o"); end
     if (!(r_dq_oe === n_dq_oe)) begin same = 0; if (mismatches < 3) $display("  term 17: r_dq_oe === n_dq_oe"); end

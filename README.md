@@ -276,7 +276,7 @@ and 73,051 logic cells. Later commits change documents only. Rows above that nam
     of `top_smoke` have run with the check.
 12. **Registers added for timing are unprotected datapath.** The framer's count
     stage, the SPI port's read word, the SRAM controller's phase copy,
-    candidate words, output-enable flip-flop (`pin_run`), shadow record
+    candidate words, output-enable flip-flops (`pin_run`), shadow record
     half, scrub step (`scrub_step`, `scrub_jump`) and count RAM read stage
     (`count_word`), the plane's held
     syndrome, the shared frame path's stage lane registers, its frame-stage
