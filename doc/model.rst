@@ -41,7 +41,12 @@ and channel trailers and prints their totals, for the fault campaign on
 protected state. With ``--allow-link-errors`` a packet that fails its own CRC
 is accepted when the copy of the other pass arrives intact, as a receiver of
 the link would take it. With ``--packets N`` it compares only the first ``N``
-packets, for a run stopped early.
+packets, for a run stopped early. ``--reacquired N`` stands for a timebase
+reacquisition in block ``B(1) + N`` of the first epoch. The model does not
+follow it, but it leaves out of the dumps every short integration that would
+end after that block, so that dump 0 is exact when the reacquisition comes
+before it has landed. Only the dumps before the reacquisition are then
+compared.
 
 Start block
 ~~~~~~~~~~~

@@ -369,6 +369,30 @@ test names. A test stays open until the testbench runs its scenario.
        in 44 minutes); failed on cb598d5: no packet of dump 1 by 50 ms; dump
        0's readout ends with a complemented CRC at 8.77 ms, when the new
        epoch writes its buffer
+   * - ``reacquire_before_landing``
+     - Default ``CONTROL`` and M = 77, lanes 0, 4 and 8 enabled and voting,
+       the start block 24 blocks before B(1). The three lanes renumber by
+       11,607,312 spectra in the middle of block B(1) - 13, so block B(1) + 3
+       is the sixteenth without a frame and the timebase reacquires in it,
+       before reading it, while the channels with s above 3 are still in
+       their last short integration of dump 0. Dump 0 must land with the short
+       integrations completed before the reacquisition and be sent first,
+       both passes matching the model with ``--reacquired 3``, then channel 0
+       of dump 1 with flags 0x05, length 1 and nothing summed. No header may
+       open a dump in a buffer whose dump has not landed or not been read out
+       (``+check_overwrite``), and every landing must find all 32 channels
+       ended.
+     - timebase, readout deadline
+     - full (``make top-repair``)
+     - failing on f2ec5ef, see ``runs/top_repairs.md``
+   * - ``reacquire_before_landing_late``
+     - The same with the renumbering by 8,727,386 spectra in the middle of
+       block B(1) - 5, so the timebase reacquires in block B(1) + 11 and only
+       the channels with s of 12 to 15 lose their last short integration of
+       dump 0 (``--reacquired 11``).
+     - timebase, readout deadline
+     - full (``make top-repair``)
+     - failing on f2ec5ef, see ``runs/top_repairs.md``
    * - ``top_dump_idle``
      - One shortest dump. Every packet follows a K28.5 and matches the model.
      - dump link
@@ -822,6 +846,22 @@ The frame store rows are from a clean checkout of commit 73ff895.
        4294967295`` and ``loss k 6: dump 2 counts 2 losses of dump 0``), and
        with the next dump held through the readout of the closed dump (32
        errors)
+   * - ``sequencer_restart_landing``
+     - Sequencer alone, M = 77, the framer's readout level and set driven. A
+       restart in each of blocks B + 1 to B + 14 after boundary B, before the
+       dump before has landed in the channels with s above the restart's
+       offset. The framer takes the dump before one block after the restart
+       and reads it for 60 blocks, and after restarts in B + 3 and B + 11 it
+       takes it three blocks after and reads it for 686 blocks (two passes).
+       The next dump must stay closed from the restart to the end of that
+       readout and open at the first block start after it, with the record
+       giving the dump before until the framer takes it. The ended dump must
+       be closed once, after the framer has taken the dump before and by the
+       opening, and the framer must then take it, flagged 0 and 2. Restarts
+       in B + 15 and B + 16 are judged the same way.
+     - timebase
+     - CI
+     - failing on f2ec5ef (``UNIT_KNOWN_FAIL``), see ``runs/top_repairs.md``
    * - ``sequencer_sram_hold``
      - The sequencer and SRAM controller 0 together, M = 24 with one pass,
        the drain and the framer played by the testbench. The drain sends each

@@ -124,13 +124,31 @@ with the time since the last of them. Since the FIFO lies ahead of the
 controller, a correct landing always comes later. The check reads signals
 inside ``xcorr_top``, so the netlist build leaves it out.
 
+With ``+check_overwrite`` the same words guard each buffer until its dump has
+been sent. A header with ``first_of_dump`` must find the channel's older dump
+in that buffer landed, and no header with ``first_of_dump`` may enter a buffer
+from its landing until the status packet of the dump's last pass has arrived.
+The status packet follows the framer's last read of the buffer, and a dump
+held back for that readout takes at least one block after it to drain its
+first short integration. The check knows no reset, so it serves scenarios without one, and
+``PASSES`` must stay as the scenario sets it. The run ends 2 ms after the first
+fault, once the packets under way have arrived. ``+plant_unread`` keeps every
+buffer guarded after its readout, so the first header of the next dump in it
+must fail the check. Every run also logs each change of the timebase state
+with the last block read before it, which shows in which block a
+reacquisition came.
+
 Tests that the model refuses are judged in three ways. Those in
 ``TESTBENCH_ONLY`` of ``run_top.py`` run a fixed simulated time and pass on the
 testbench's checks alone. Those in ``BENCH_ONLY`` also have their received
 packets checked for order, CRC, dump number and flags. Those in ``ENDED_SENT``
 must receive the first pass of a given dump that a reacquisition ended, its 65
 packets whole, in order and with the given flags, wherever it falls in the
-run. ``MODEL_SCENARIO`` takes
+run. Those in ``BEFORE_LANDED`` reacquire in block ``B(1) + N`` before dump 0
+has landed. Their first 130 packets must be the two passes of dump 0 as the
+model gives them with ``--reacquired N``, and the next one channel 0 of dump 1
+in pass 0, flagged 0x05, one 16-block period long, with nothing summed and zero
+sums. ``MODEL_SCENARIO`` takes
 the expected packets of a test from another scenario file, the same without its
 reset or the epoch after the reset alone, and compares the first packets. The
 model keeps the numbering of the vote, so for a test whose timebase reacquires

@@ -23,7 +23,8 @@ TOP_WALL_LIMIT ?= 0
 # Acceptance tests of repairs, each failing on the RTL that has the fault
 TOP_REPAIR_TESTS := top_repair_sram_pins top_repair_timebase_control top_repair_timebase_core top_window_late \
   top_enable_blocks top_dump_idle top_record_upset readout_core_reset timebase_reacquire_dump reacquire_readout \
-  reacquire_readout_late core_reset_short_zero reacquire_hold_core_reset
+  reacquire_readout_late core_reset_short_zero reacquire_hold_core_reset reacquire_before_landing \
+  reacquire_before_landing_late
 TOP_REPAIR_JOBS ?= 3
 # and upset plans in the fault harness, each run as fault-plan-<plan>
 TOP_REPAIR_PLANS := fault_stale_upset fault_stale_sram fault_abort_meta fault_abort_sync

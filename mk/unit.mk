@@ -197,7 +197,7 @@ UNIT_TESTS := array_block array_block_token array_cell_products array_cell_flush
   framer_record_boundary restore_start_random lane_outage_relock \
   framer_landing_split framer_landing_unpaired framer_packet_idle \
   sequencer_sram_hold sequencer_sram_closing sequencer_sram_reset_end sequencer_sram_core_reset \
-  sequencer_sram_hold_scrub
+  sequencer_sram_hold_scrub sequencer_restart_landing
 
 UNIT_BUILD_lane_outage_relock := lane_outage
 UNIT_ARGS_lane_outage_relock := +scenario=$(CURDIR)/tests/cases/lane_outage.txt +name=lane_outage_relock
@@ -323,6 +323,8 @@ UNIT_ARGS_sequencer_length_test := +test=test
 UNIT_BUILD_sequencer_length_flight := dump_sequencer
 UNIT_ARGS_sequencer_length_flight := +test=flight
 UNIT_BUILD_sequencer_restart_hold := sequencer_restart
+UNIT_BUILD_sequencer_restart_landing := sequencer_restart
+UNIT_ARGS_sequencer_restart_landing := +test=landing
 
 UNIT_BUILD_held_counts_readout := held_counts
 UNIT_ARGS_held_counts_readout := +test=readout
@@ -452,7 +454,7 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
 UNIT_KNOWN_FAIL := held_review_refresh_count held_review_fault_sites framer_record_upset sram_upset_drain_head \
-  sram_core_landing_split sram_core_landing_split_odd sram_core_landing_split_queued
+  sram_core_landing_split sram_core_landing_split_odd sram_core_landing_split_queued sequencer_restart_landing
 
 unit:
 	mkdir -p $(UNIT_DIR)

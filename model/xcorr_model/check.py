@@ -203,6 +203,9 @@ def main(argv=None):
                         help="accept a packet that fails its CRC when another pass of it arrives intact")
     parser.add_argument("--packets", type=int, default=0,
                         help="compare only the first N packets, for runs stopped early")
+    parser.add_argument("--reacquired", type=int,
+                        help="the timebase reacquired in block B(1) + N: short integrations that end later "
+                             "are left out of the dumps before it")
     args = parser.parse_args(argv)
 
     try:
@@ -214,7 +217,7 @@ def main(argv=None):
         if not blocks:
             print("no first channel packet (dump 0, pass 0, channel 0) received, so no start block")
             return MISMATCH
-        result = Model(scenario).run(blocks)
+        result = Model(scenario, args.reacquired).run(blocks)
         if args.packets:
             if len(received) < args.packets:
                 print(f"missing: {args.packets} packets asked for, {len(received)} received")

@@ -190,8 +190,11 @@ def _provider(start_blocks):
 
 
 class Model:
-    def __init__(self, scenario):
+    def __init__(self, scenario, reacquired=None):
         self.scenario = scenario
+        # A timebase reacquisition in block B(1) + reacquired of the first epoch, which the model does not
+        # follow. Only the dumps before it are then exact, without the short integrations it cut.
+        self.reacquired = reacquired
         self.lanes = [LaneSchedule(scenario, lane) for lane in range(LANES)]
         registers = Registers()
         for write in scenario.registers:
@@ -568,6 +571,9 @@ class Model:
             if first != start and first - channel % SHORT_BLOCKS >= dump.end:
                 return
             if any(drain < reset < dump.ready for reset in sram_resets):
+                return
+            if (self.reacquired is not None and epoch.index == 0 and len(epoch.dumps) > 1
+                    and drain > epoch.dumps[1].boundary + self.reacquired):
                 return
             packed.check_width(short[channel], packed.PLANE_BITS, f"plane sum, channel {channel}")
             dump.sums[channel] += short[channel]

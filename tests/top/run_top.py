@@ -36,13 +36,16 @@ EXTRA = {"top_link_upset": ["+upset_packet=3", "+upset_byte=300"],
                                     "+check_landing=1"],
          "core_reset_short_zero": ["+check_landing=1"],
          "reacquire_hold_core_reset": ["+first_packet_ms=6.5", "+reacquired_flagged=0", "+reacquired_dump=2",
-                                       "+check_landing=1"]}
+                                       "+check_landing=1"],
+         "reacquire_before_landing": ["+check_landing=1", "+check_overwrite=1"],
+         "reacquire_before_landing_late": ["+check_landing=1", "+check_overwrite=1"]}
 # tests whose packets the model gives from another scenario, and how many of them are compared
 MODEL_SCENARIO = {"readout_core_reset": ("readout_core_reset_model", 3),
                   "core_reset_short_zero": ("core_reset_short_zero_model", 65)}
 # LANE_FLAGGED at the end of tests whose timebase reacquires, which the model does not follow
 FLAGGED_REACQUIRED = {"reacquire_readout": 0x0000, "reacquire_readout_late": 0x0000,
-                      "reacquire_hold_core_reset": 0x0000}
+                      "reacquire_hold_core_reset": 0x0000, "reacquire_before_landing": 0x0000,
+                      "reacquire_before_landing_late": 0x0000}
 # tests the model does not cover: simulated limit in ms and passes of the last dump, judged by the
 # testbench and by a check of the received packets below
 BENCH_ONLY = {"timebase_reacquire_dump": (45.0, 1)}
@@ -50,6 +53,12 @@ BENCH_ONLY = {"timebase_reacquire_dump": (45.0, 1)}
 # must not lose: the simulated limit in ms, and the number and flags of the dump whose first pass
 # must arrive whole
 ENDED_SENT = {"reacquire_hold_core_reset": (50.0, 1, 0x05)}
+# Tests whose reacquisition comes in block B(1) + N, the first block the old timebase does not read,
+# before dump 0 has landed: the simulated limit in ms and N. Both passes of dump 0 must come first and
+# match the model's, without the short integrations that the reacquisition cut, and then channel 0 of
+# dump 1, which the reacquisition ended, empty.
+BEFORE_LANDED = {"reacquire_before_landing": (75.0, 3), "reacquire_before_landing_late": (75.0, 11)}
+BEFORE_LANDED_PACKETS = 2 * 65
 # corrected words that a test's upsets may count, per memory
 CORRECTED_LIMIT = {"top_record_upset": {2: 2}}
 # Tests the model does not cover, judged by the testbench's own checks alone: the
@@ -60,7 +69,8 @@ TESTBENCH_ONLY = {"top_repair_sram_pins": (6.5, 200), "top_repair_timebase_contr
 # Start blocks of the tests whose faults need dump 0 to have a given length. Another start block
 # would still be checked against the model but would no longer drive the case.
 WRITTEN_FOR = {"reacquire_readout": [3692], "reacquire_readout_late": [3692], "core_reset_short_zero": [4220],
-               "reacquire_hold_core_reset": [3692]}
+               "reacquire_hold_core_reset": [3692], "reacquire_before_landing": [3672],
+               "reacquire_before_landing_late": [3672]}
 LINK_ERRORS = ("top_link_upset", "top_reset_link", "top_reset_sram", "top_reload_shadow", "top_reload_defaults",
                "top_reload_middump", "top_timebase_split", "readout_core_reset", "reacquire_hold_core_reset")
 
@@ -142,6 +152,32 @@ def reacquired_dump(path, number=0, flags=0x05):
             faults.append(f"packet {first + index + 1} has type {got[0]}, pass {got[1]}, dump {got[2]}, channel "
                           f"{got[3]} and flags 0x{got[4]:02x}, expected type {kind}, pass 0, dump {number}, "
                           f"channel {channel}, flags 0x{flags:02x}")
+    return faults
+
+
+def ended_after(path, boundary_block):
+    """Faults of the packet after dump 0's two passes: channel 0 of dump 1 in pass 0, flagged 0x05, one
+    16-block period long, its window from B(1), nothing summed and zero sums."""
+    lines = pathlib.Path(path).read_text().splitlines()
+    if len(lines) <= BEFORE_LANDED_PACKETS:
+        return [f"{len(lines)} packets arrived, none after the {BEFORE_LANDED_PACKETS} of dump 0"]
+    try:
+        data = packets.from_hex(lines[BEFORE_LANDED_PACKETS])
+    except ValueError:
+        return [f"packet {BEFORE_LANDED_PACKETS + 1} is not hex"]
+    if len(data) < packets.HEADER_BYTES + 4 or not packets.crc_ok(data):
+        return [f"packet {BEFORE_LANDED_PACKETS + 1} is cut or fails its CRC"]
+    got = packets.parse(data)
+    wanted = (packets.CHANNEL, 0, 1, 0, 0x05, 16 * boundary_block, 1, 0)
+    have = (got.type, got.pass_number, got.dump, got.channel, got.flags, got.start, got.length, got.summed)
+    faults = []
+    if have != wanted:
+        faults.append(f"packet {BEFORE_LANDED_PACKETS + 1} has type {have[0]}, pass {have[1]}, dump {have[2]}, "
+                      f"channel {have[3]}, flags 0x{have[4]:02x}, start {have[5]}, length {have[6]} and "
+                      f"{have[7]} summed, expected type 1, pass 0, dump 1, channel 0, flags 0x05, start "
+                      f"{wanted[5]}, length 1 and 0 summed")
+    if got.type == packets.CHANNEL and any(int(value) for value in got.sums.flatten()):
+        faults.append(f"packet {BEFORE_LANDED_PACKETS + 1} has sums that are not zero")
     return faults
 
 
@@ -234,17 +270,21 @@ def main(argv=None):
             needed, passes = BENCH_ONLY[args.test]
         elif args.test in ENDED_SENT:
             needed, passes = ENDED_SENT[args.test][0], 1
+        elif args.test in BEFORE_LANDED:
+            needed, passes = BEFORE_LANDED[args.test][0], 1
         else:
             needed, passes = plan(load(model_path), args.packets)
     except (ScenarioError, OSError) as error:
         print(f"{args.test}: FAIL, cannot plan the scenario: {error}")
         return 1
     bench = args.test in BENCH_ONLY or args.test in ENDED_SENT
-    timeout = args.timeout_ms or (needed if bench else needed * MARGIN + SLACK_MS)
+    fixed = bench or args.test in BEFORE_LANDED
+    timeout = args.timeout_ms or (needed if fixed else needed * MARGIN + SLACK_MS)
+    stop_packets = args.packets or (BEFORE_LANDED_PACKETS + 1 if args.test in BEFORE_LANDED else 0)
     link_errors = args.test in LINK_ERRORS or alone is not None
 
     command = [args.sim, f"+scenario={scenario_path}", f"+received={received}", f"+timeout_ms={timeout:.1f}",
-               f"+passes_last={passes}", f"+allow_link_errors={int(link_errors)}", f"+stop_packets={args.packets}"]
+               f"+passes_last={passes}", f"+allow_link_errors={int(link_errors)}", f"+stop_packets={stop_packets}"]
     command += EXTRA.get(args.test, [])
     if alone:
         command.append(f"+actions_only_us={alone[1]}")
@@ -354,6 +394,8 @@ def main(argv=None):
                 check.append("--allow-link-errors")
             if args.packets:
                 check += ["--packets", str(args.packets)]
+            elif args.test in BEFORE_LANDED:
+                check += ["--packets", str(BEFORE_LANDED_PACKETS), "--reacquired", str(BEFORE_LANDED[args.test][1])]
             if args.test in CORRECTED_LIMIT:
                 check.append("--allow-corrected")
             result = subprocess.run(check, capture_output=True, text=True)
@@ -364,6 +406,12 @@ def main(argv=None):
                 faults.append(f"check.py exit code {result.returncode}")
             if args.test in CORRECTED_LIMIT:
                 faults += corrected_faults(result.stdout, CORRECTED_LIMIT[args.test])
+            if args.test in BEFORE_LANDED:
+                boundary = model.Model(load(model_path)).run(WRITTEN_FOR[args.test], plan_only=True).dumps[1].boundary
+                found = ended_after(received, boundary)
+                for fault in found:
+                    print(f"  check: {fault}")
+                faults += found
     else:
         faults.append("no received file")
 

@@ -468,6 +468,53 @@ module tb_top;
   int             landing_unit [2];
   int             landing_buffer [2];
 
+  // Buffer overwrite. With +check_overwrite a header with first_of_dump must
+  // find its channel's older dump in that buffer landed, and a landed dump
+  // read out to the status packet of its last pass. Both hold until a reset,
+  // so the scenario must have none. The run ends 2 ms after the first fault,
+  // once the packets under way have come in.
+  localparam real OVERWRITE_GRACE_PS = 2.0e9;
+
+  bit      overwrite_check = 0;
+  bit      unread [2][2];
+  realtime unread_since [2][2];
+  int      overwrite_faults = 0;
+
+  function automatic void overwrite_header(int sram, int buffer, int unit);
+    int channel = 32 * (unit >> 4) + 16 * sram + unit % 16;
+    string what;
+    if (landing_state[sram][buffer][unit] != NONE)
+      what = $sformatf("over a dump that has not landed (%s)", open_channels(sram, buffer));
+    else if (unread[sram][buffer])
+      what = $sformatf("over the dump that landed at %0.3f us and whose readout has not ended",
+                       unread_since[sram][buffer] / 1.0e6);
+    else return;
+    overwrite_faults++;
+    if (overwrite_faults <= 4)
+      problem($sformatf("sram%0d channel %0d opens a dump in buffer %0d %s", sram, channel, buffer, what));
+    else faults++;
+  endfunction
+
+  initial
+    if ($test$plusargs("check_overwrite")) begin
+      overwrite_check = 1;
+      wait (overwrite_faults > 0);
+      #(OVERWRITE_GRACE_PS);
+      $display("overwrite check: %0d headers opened a dump over one not landed or not read out", overwrite_faults);
+      finish(1, 1);
+    end
+
+  // A dump's readout ends with the status packet of its last pass.
+  // +plant_unread keeps the buffer guarded, so that the next dump's first
+  // header there must be reported.
+  always @(u_dump.status_packets)
+    if (overwrite_check && u_dump.last_type == 2 && u_dump.last_pass == int'(control[5:4]) - 1) begin
+      if (!$test$plusargs("plant_unread"))
+        for (int k = 0; k < 2; k++) unread[k][u_dump.last_dump & 1] = 0;
+      $display("overwrite check: dump %0d read out at %0.3f us", u_dump.last_dump, $realtime / 1.0e6);
+      $fflush();
+    end
+
   function automatic string open_channels(int sram, int buffer);
     string text = "";
     bit empty = 1;
@@ -484,6 +531,7 @@ module tb_top;
     int unit = {word[47], word[45:42]};
     int buffer = int'(word[2]);
     if (word[63]) begin
+      if (word[1] && overwrite_check) overwrite_header(sram, buffer, unit);
       if (word[1]) landing_state[sram][buffer][unit] = OPENED;
       if (word[19] && word[0]) begin
         landing_state[sram][buffer][unit] = ENDED;
@@ -532,12 +580,30 @@ module tb_top;
       $fflush();
     end
     for (int u = 0; u < 32; u++) landing_state[sram][landed][u] = NONE;
+    unread[sram][landed] = 1;
+    unread_since[sram][landed] = $realtime;
   endfunction
+
+  // Timebase starts and stops, with the last block read before each stop, so
+  // that a run shows in which block a reacquisition came
+  initial begin
+    logic [1:0] state_before = 2'd0;
+    logic [43:0] block_before = '0;
+    forever begin
+      @(posedge u_dut.clk_core);
+      if (u_dut.timebase_state != state_before)
+        $display("timebase state %0d at %0.3f us, the last block read %0d", u_dut.timebase_state, $realtime / 1.0e6,
+                 block_before);
+      if (u_dut.blk_start && u_dut.timebase_state != 2'd0) block_before = u_dut.blk_number;
+      state_before = u_dut.timebase_state;
+    end
+  end
 
   initial begin
     logic [1:0] toggle_before;
-    if ($test$plusargs("check_landing")) begin
+    if ($test$plusargs("check_landing") || $test$plusargs("check_overwrite")) begin
       foreach (landing_state[k, b, u]) landing_state[k][b][u] = NONE;
+      foreach (unread[k, b]) unread[k][b] = 0;
       toggle_before = u_dut.dump_ready_toggle;
       forever begin
         @(posedge u_dut.clk_core);

@@ -256,6 +256,67 @@ module tb_sequencer_restart;
                      record_dump));
   endtask
 
+  // The restart ends dump d + 1 in block B + k, k at most 14, while the channels with s above k
+  // are still in their last short integration of dump d. Dump d still lands with the ones
+  // completed before the restart, and the framer takes it after blocks later and reads it for
+  // length blocks. Dump d + 2 is held as after a restart in blocks B + 15 to B + 18 and opens at
+  // the first block start after that readout, and the framer then takes dump d + 1.
+  task automatic trial_landing(longint k, longint after, longint length);
+    longint boundary, d, read_start_at, read_end_at;
+    cases++;
+    start();
+    boundary = (FIRST / (16 * M) + 1) * 16 * M;
+    while (longint'(blk_number) < boundary) block();
+    since = 0;
+    d = longint'(dump_now) - 1;
+    to_block(k - 1);
+    block(5000);
+    since++;
+    repeat (4) @(negedge clk);
+    if (dump_open_now)
+      fail($sformatf("landing k %0d: dump %0d opens at the restart, before dump %0d has landed", k, dump_now, d));
+    if (record_dump != 32'(d) || closes != 0)
+      fail($sformatf("landing k %0d: at the restart the record gives dump %0d, and %0d closings", k, record_dump,
+                     closes));
+
+    to_block(since + after);
+    if (dump_open_now)
+      fail($sformatf("landing k %0d: dump %0d opened before the readout of dump %0d started", k, dump_now, d));
+    read_start();
+    read_start_at = longint'(blk_number);
+    if (taken_dump != 32'(d))
+      fail($sformatf("landing k %0d: the framer takes dump %0d, expected %0d", k, taken_dump, d));
+    to_block(since + length);
+    read_end_at = longint'(blk_number);
+    if (dump_open_now)
+      fail($sformatf("landing k %0d: dump %0d opened during the readout of dump %0d", k, dump_now, d));
+    read_end();
+
+    read_start();
+    repeat (8) @(negedge clk);
+    if (taken_dump != 32'(d + 1))
+      fail($sformatf("landing k %0d: the framer takes dump %0d after dump %0d, expected %0d", k, taken_dump, d,
+                     d + 1));
+    to_block(since + 24);
+    if (record_reading) read_end();
+
+    if (!dump_open_now || dump_now != 32'(d + 2))
+      fail($sformatf("landing k %0d: dump %0d is not open, dump %0d instead", k, d + 2, dump_now));
+    else if (opened_at != read_end_at + 1)
+      fail($sformatf("landing k %0d: dump %0d opened at block %0d, expected %0d", k, d + 2, opened_at,
+                     read_end_at + 1));
+    if (closes != 1 || closed_at > opened_at || closed_at < read_start_at)
+      fail($sformatf("landing k %0d: dump %0d closed %0d times, last at block %0d, opened at %0d, read from %0d", k,
+                     d + 1, closes, closed_at, opened_at, read_start_at));
+    if (!from_start_now) fail($sformatf("landing k %0d: dump %0d does not run from its start block", k, d + 2));
+    if (16 * longint'(end_now) < 16 * ((opened_at + 15) / 16) + 1024)
+      fail($sformatf("landing k %0d: dump %0d ends at grid %0d, under 64 short integrations after block %0d", k,
+                     d + 2, end_now, opened_at));
+    if (record_dump != 32'(d + 1) || record_flags[2:0] != 3'b101)
+      fail($sformatf("landing k %0d: record of dump %0d with flags %02x, expected dump %0d with flags 0 and 2", k,
+                     record_dump, record_flags, d + 1));
+  endtask
+
   // A core reset during the hold, after the close of dump d + 1, keeps its record for the framer,
   // and the first dump of the new epoch leaves it.
   task automatic trial_reset(longint k);
@@ -337,11 +398,26 @@ module tb_sequencer_restart;
   endtask
 
   initial begin
+    string test;
     for (int a = 0; a < NUM_ANT; a++) flag_count[a] = '0;
     loss_valid = '{default: 1'b0};
     loss_chan = '{default: '0};
     loss_parity = '{default: 1'b0};
     loss_high = '{default: 1'b0};
+
+    // a restart before the dump before has landed, which then lands and is read out first
+    if ($value$plusargs("test=%s", test) && test == "landing") begin
+      for (longint k = 1; k <= 14; k++) trial_landing(k, 1, 60);
+      trial_landing(3, 3, 686);
+      trial_landing(11, 3, 686);
+      // the same rule in the landing blocks
+      trial_landing(15, 1, 60);
+      trial_landing(16, 1, 60);
+      $display("%0d restarts", cases);
+      if (errors == 0) $display("PASS sequencer_restart_landing");
+      else $display("FAIL sequencer_restart_landing: %0d errors", errors);
+      $finish;
+    end
 
     // readout running at the restart
     trial(20, 14, 40);

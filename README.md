@@ -450,7 +450,9 @@ and 73,051 logic cells. Later commits change documents only. Rows above that nam
       an older dump. A reacquisition in the first 14 blocks after a boundary
       discards the last short integration of the dump before in the channels
       that had not yet ended it, so that dump never lands and is not sent.
-      After a later reacquisition the next dump waits for the readout of the
+      `reacquire_before_landing` and `reacquire_before_landing_late` of
+      `make top-repair` and the unit test `sequencer_restart_landing`
+      (listed) fail for it. After a later reacquisition the next dump waits for the readout of the
       dump before, up to 56 ms with two passes, and the blocks in between
       count in no dump. The wait relies on that readout starting by block
       B + 18 after its boundary, a block after the specification's bound.
