@@ -890,3 +890,103 @@ top-repair` and the other full-length scenarios, the fault campaigns, place
 and route and `make model`. No unit test drives a partly written first dump
 of a buffer with unwritten words in error, so the new count rule is seen only
 at the top level, and no test upsets the fourth copy of the flags.
+
+## Acceptance tests for a dump lost to an early reacquisition
+
+A reacquisition in blocks B + 1 to B + 14 after a boundary B discards the last
+short integration of the dump before in the channels with s above the
+reacquisition's offset, so that dump never lands and is never sent. The
+specification's rule for the dump in progress (it ends with the short
+integrations completed before the reacquisition) and its readout deadline
+call for the dump before to land with what it had completed and to be read
+out whole before the next dump writes its buffer. The tests below were
+written from the specification, the interface document and the unit
+document, and run on the RTL of f2ec5ef. The mend is made apart from them.
+
+`reacquire_before_landing` runs the default `CONTROL` with M = 77, lanes 0,
+4 and 8 enabled and voting, and the start block 3672, 24 blocks before the
+boundary at block 3696. The three lanes renumber by 11,607,312 spectra in the
+middle of block 3683 (B(1) - 13). Block 3699 (B(1) + 3) is then the sixteenth
+block without a frame, and the timebase stops before reading it. The new
+timebase log of the testbench shows this (`timebase state 0 at 3713.772 us,
+the last block read 3698`), and the channels with s up to 3 have ended dump 0
+on f2ec5ef. So the test takes the reacquisition in block B(1) + 3 in the
+specification's numbering, where block B + k is the first block the old
+timebase does not read, one earlier than the lane block in which it comes.
+`reacquire_before_landing_late` renumbers by 8,727,386 spectra in the middle
+of block 3691 (B(1) - 5), and the timebase stops before block 3707 (B(1) + 11).
+
+Both must receive dump 0 first, both passes, and its 130 packets must match
+the model's with `check.py --reacquired N` (N = 3 and 11), which leaves out
+the short integrations that would end after block B(1) + N. The packet after
+them must be channel 0 of dump 1 in pass 0 with flags 0x05, length 1, its
+window from B(1), nothing summed and zero sums. All three enabled lanes are
+misnumbered from the renumbering on, so the cut short integrations hold only
+zeros and dump 0's sums are those of the model either way. What tells a
+correct dump 0 from one with the cut short integrations is the summed count,
+one lower in the cut channels than the model without `--reacquired`. The
+judge was run on packet files made from the model: it passes the expected
+file and fails one with the uncut counts (90 and 26 packets differ), one cut
+a block later (10 differ), one missing a packet, one whose dump 1 is flagged
+0x01, one without dump 1 and one with dump 1 first.
+
+The testbench check `+check_overwrite` follows the drain FIFO words as the
+landing check does. A header with `first_of_dump` must find its channel's
+older dump in that buffer landed, and a landed dump guarded until the status
+packet of its last pass arrives. The run ends 2 ms after the first fault.
+
+On f2ec5ef both fail for the reason of the report, 5.97 and 6.57 ms
+simulated in 8.3 and 9.1 minutes:
+
+```
+reacquire_before_landing:
+  timebase state 0 at 3713.772 us, the last block read 3698
+  landing check: sram0 buffer 1 landed at 3966.428 us, 4.322 us after channel 47 ended it
+  testbench at 3970.683 us: sram0 channel 8 opens a dump in buffer 0 over a dump that has not landed (channels 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 36, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47 have not ended the dump in buffer 0)
+  overwrite check: 64 headers opened a dump over one not landed or not read out
+  check: no first channel packet (dump 0, pass 0, channel 0) received, so no start block
+  check: 4 packets arrived, none after the 130 of dump 0
+reacquire_before_landing: FAIL, testbench exit code 1; start blocks [], the scenario is written for [3672]; 1 of 2 dumps arrived; check.py exit code 1; 4 packets arrived, none after the 130 of dump 0
+reacquire_before_landing_late:
+  timebase state 0 at 4369.128 us, the last block read 3706
+  testbench at 4570.572 us: sram0 channel 4 opens a dump in buffer 0 over a dump that has not landed (channels 12, 13, 14, 15, 44, 45, 46, 47 have not ended the dump in buffer 0)
+  landing check: sram0 buffer 1 landed at 4570.572 us, 4.311 us after channel 47 ended it
+reacquire_before_landing_late: FAIL, testbench exit code 1; start blocks [], the scenario is written for [3672]; 1 of 2 dumps arrived; check.py exit code 1; 4 packets arrived, none after the 130 of dump 0
+```
+
+The four packets received in each are channels 0 to 3 of dump 1, flags 0x05,
+length 1 and nothing summed. Dump 0 never lands, dump 1 is read out first, and
+dump 2 opens at once and writes buffer 0.
+
+`sequencer_restart_landing` is the sequencer alone. It restarts in each of
+blocks B + 1 to B + 14, and the framer takes the dump before one block later
+and reads it for 60 blocks, or three blocks later for 686 after restarts in
+B + 3 and B + 11. The next dump must stay closed through that readout and open
+at the first block start after it. Restarts in B + 15 and B + 16 are judged
+the same way and pass on f2ec5ef, since the sequencer already holds there. On
+f2ec5ef the test fails with 112 errors, seven in each of the 16 early
+restarts:
+
+```
+block 55512: landing k 1: dump 2 opens at the restart, before dump 0 has landed
+block 55512: landing k 1: at the restart the record gives dump 1, and 1 closings
+block 55513: landing k 1: the framer takes dump 1, expected 0
+block 55597: landing k 1: dump 2 opened at block 55512, expected 55574
+FAIL sequencer_restart_landing: 112 errors
+```
+
+| Test | f2ec5ef |
+|---|---|
+| `reacquire_before_landing` | fails: dump 2 opens buffer 0 at 3970.683 us over dump 0, which never lands; dump 1 is sent first |
+| `reacquire_before_landing_late` | fails the same way at 4570.572 us |
+| `sequencer_restart_landing` (unit) | fails, 112 errors |
+| `sequencer_restart_hold` (unit) | passes |
+| `make top-self-pkg` | passes, 46 scenarios |
+| `make model-test` | passes, 185 tests |
+
+`sequencer_restart_hold` still expects the next dump to open at once after a
+restart in B + 1 to B + 14 without a readout of the dump before, and
+`trial_loss` in it an unheld restart in B + 6. Those cases state the rule
+being replaced and will need changing with the mend. No test drives an early
+reacquisition with `LINK` clear, where the framer never takes the dump
+before. The tests were not run on a mended RTL.
