@@ -384,7 +384,8 @@ test names. A test stays open until the testbench runs its scenario.
        ended.
      - timebase, readout deadline
      - full (``make top-repair``)
-     - failing on f2ec5ef, see ``runs/top_repairs.md``
+     - failing on f2ec5ef: dump 0 never lands, dump 2 opens buffer 0 over
+       it at 3970.683 us, and dump 1 is sent first (``runs/top_repairs.md``)
    * - ``reacquire_before_landing_late``
      - The same with the renumbering by 8,727,386 spectra in the middle of
        block B(1) - 5, so the timebase reacquires in block B(1) + 11 and only
@@ -392,7 +393,8 @@ test names. A test stays open until the testbench runs its scenario.
        dump 0 (``--reacquired 11``).
      - timebase, readout deadline
      - full (``make top-repair``)
-     - failing on f2ec5ef, see ``runs/top_repairs.md``
+     - failing on f2ec5ef the same way, dump 2 opening buffer 0 at
+       4570.572 us
    * - ``top_dump_idle``
      - One shortest dump. Every packet follows a K28.5 and matches the model.
      - dump link
@@ -861,7 +863,9 @@ The frame store rows are from a clean checkout of commit 73ff895.
        in B + 15 and B + 16 are judged the same way.
      - timebase
      - CI
-     - failing on f2ec5ef (``UNIT_KNOWN_FAIL``), see ``runs/top_repairs.md``
+     - failing on f2ec5ef (``UNIT_KNOWN_FAIL``), 112 errors, for example
+       ``dump 2 opens at the restart, before dump 0 has landed``; the
+       restarts in B + 15 and B + 16 pass
    * - ``sequencer_sram_hold``
      - The sequencer and SRAM controller 0 together, M = 24 with one pass,
        the drain and the framer played by the testbench. The drain sends each

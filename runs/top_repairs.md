@@ -935,8 +935,8 @@ landing check does. A header with `first_of_dump` must find its channel's
 older dump in that buffer landed, and a landed dump guarded until the status
 packet of its last pass arrives. The run ends 2 ms after the first fault.
 
-On f2ec5ef both fail for the reason of the report, 5.97 and 6.57 ms
-simulated in 8.3 and 9.1 minutes:
+On f2ec5ef both fail for that fault, 5.97 and 6.57 ms simulated in 8.3 and
+9.1 minutes:
 
 ```
 reacquire_before_landing:
