@@ -118,6 +118,9 @@ With ``+check_landing`` the testbench follows the words entering each SRAM
 controller's drain FIFO. A header with ``first_of_dump`` opens the channel's
 dump in its buffer, and the channel ends it with the last sum of its short
 integration with ``last_of_dump``, or with that header alone when it is lost.
+A header with ``first_of_dump`` of a dump other than dump 0, other than a
+closing header (``last_of_dump`` and ``lost``), also ends the other buffer's
+dump for a channel that has not ended it there, as the controller takes it.
 Every toggle of a controller's ``dump_ready_toggle`` must find a buffer in
 which all 32 of its channels have ended their dump, and each landing is logged
 with the time since the last of them. Since the FIFO lies ahead of the
@@ -125,9 +128,10 @@ controller, a correct landing always comes later. The check reads signals
 inside ``xcorr_top``, so the netlist build leaves it out.
 
 With ``+check_overwrite`` the same words guard each buffer until its dump has
-been sent. A header with ``first_of_dump`` must find the channel's older dump
-in that buffer landed, and no header with ``first_of_dump`` may enter a buffer
-from its landing until the status packet of the dump's last pass has arrived.
+been sent. A header with ``first_of_dump`` of a later dump must find the
+channel's dump in that buffer landed, and no header with ``first_of_dump`` may
+enter a buffer from its landing until the status packet of the dump's last
+pass has arrived.
 The status packet follows the framer's last read of the buffer, and a dump
 held back for that readout takes at least one block after it to drain its
 first short integration. The check knows no reset, so it serves scenarios without one, and

@@ -463,16 +463,17 @@ module tb_top;
   localparam int PRODUCTS = 544;
 
   channel_state_t landing_state [2][2][32];
+  logic [15:0]    landing_number [2][2][32];
   realtime        landing_end [2][2][32];
   int             landing_sums [2];
   int             landing_unit [2];
   int             landing_buffer [2];
 
-  // Buffer overwrite. With +check_overwrite a header with first_of_dump must
-  // find its channel's older dump in that buffer landed, and a landed dump
-  // read out to the status packet of its last pass. Both hold until a reset,
-  // so the scenario must have none. The run ends 2 ms after the first fault,
-  // once the packets under way have come in.
+  // Buffer overwrite. With +check_overwrite a header with first_of_dump of a
+  // later dump must find its channel's dump in that buffer landed, and a
+  // landed dump read out to the status packet of its last pass. Both hold
+  // until a reset, so the scenario must have none. The run ends 2 ms after
+  // the first fault, once the packets under way have come in.
   localparam real OVERWRITE_GRACE_PS = 2.0e9;
 
   bit      overwrite_check = 0;
@@ -480,18 +481,20 @@ module tb_top;
   realtime unread_since [2][2];
   int      overwrite_faults = 0;
 
-  function automatic void overwrite_header(int sram, int buffer, int unit);
+  function automatic void overwrite_header(int sram, int buffer, int unit, logic [15:0] number);
     int channel = 32 * (unit >> 4) + 16 * sram + unit % 16;
     string what;
-    if (landing_state[sram][buffer][unit] != NONE)
-      what = $sformatf("over a dump that has not landed (%s)", open_channels(sram, buffer));
+    if (landing_state[sram][buffer][unit] != NONE && landing_number[sram][buffer][unit] != number)
+      what = $sformatf("over dump %0d, which has not landed (%s)", landing_number[sram][buffer][unit],
+                       open_channels(sram, buffer));
     else if (unread[sram][buffer])
       what = $sformatf("over the dump that landed at %0.3f us and whose readout has not ended",
                        unread_since[sram][buffer] / 1.0e6);
     else return;
     overwrite_faults++;
     if (overwrite_faults <= 4)
-      problem($sformatf("sram%0d channel %0d opens a dump in buffer %0d %s", sram, channel, buffer, what));
+      problem($sformatf("sram%0d channel %0d opens dump %0d in buffer %0d %s", sram, channel, number, buffer,
+                        what));
     else faults++;
   endfunction
 
@@ -531,8 +534,19 @@ module tb_top;
     int unit = {word[47], word[45:42]};
     int buffer = int'(word[2]);
     if (word[63]) begin
-      if (word[1] && overwrite_check) overwrite_header(sram, buffer, unit);
-      if (word[1]) landing_state[sram][buffer][unit] = OPENED;
+      // An opening header ends the other buffer's dump for a channel whose end
+      // never came, as the controller takes it, unless it closes a dump ended
+      // by a restart or belongs to dump 0.
+      if (word[1] && !(word[19] && word[0]) && word[18:3] != 16'd0
+          && landing_state[sram][!buffer][unit] inside {OPENED, ENDING}) begin
+        landing_state[sram][!buffer][unit] = ENDED;
+        landing_end[sram][!buffer][unit] = $realtime;
+      end
+      if (word[1] && overwrite_check) overwrite_header(sram, buffer, unit, word[18:3]);
+      if (word[1]) begin
+        landing_state[sram][buffer][unit] = OPENED;
+        landing_number[sram][buffer][unit] = word[18:3];
+      end
       if (word[19] && word[0]) begin
         landing_state[sram][buffer][unit] = ENDED;
         landing_end[sram][buffer][unit] = $realtime;
