@@ -931,25 +931,30 @@ a block later (10 differ), one missing a packet, one whose dump 1 is flagged
 0x01, one without dump 1 and one with dump 1 first.
 
 The testbench check `+check_overwrite` follows the drain FIFO words as the
-landing check does. A header with `first_of_dump` must find its channel's
-older dump in that buffer landed, and a landed dump guarded until the status
-packet of its last pass arrives. The run ends 2 ms after the first fault.
+landing check does. A header with `first_of_dump` of a later dump must find
+its channel's dump in that buffer landed, and a landed dump is guarded until
+the status packet of its last pass arrives. The run ends 2 ms after the first
+fault. The landing tracker now also takes the controller's rule that an
+opening header of a later dump ends the other buffer's dump for a channel
+whose end never came, so that a mend landing dump 0 through an opening walk is
+not reported as an early landing. Closing headers and headers of dump 0 are
+left out, as the unit document states.
 
-On f2ec5ef both fail for that fault, 5.97 and 6.57 ms simulated in 8.3 and
-9.1 minutes:
+On f2ec5ef both fail for that fault, 5.97 and 6.57 ms simulated in 7.7 and
+8.6 minutes on the final testbench (faee799):
 
 ```
 reacquire_before_landing:
   timebase state 0 at 3713.772 us, the last block read 3698
   landing check: sram0 buffer 1 landed at 3966.428 us, 4.322 us after channel 47 ended it
-  testbench at 3970.683 us: sram0 channel 8 opens a dump in buffer 0 over a dump that has not landed (channels 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 36, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47 have not ended the dump in buffer 0)
+  testbench at 3970.683 us: sram0 channel 8 opens dump 2 in buffer 0 over dump 0, which has not landed (channels 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 36, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47 have not ended the dump in buffer 0)
   overwrite check: 64 headers opened a dump over one not landed or not read out
   check: no first channel packet (dump 0, pass 0, channel 0) received, so no start block
   check: 4 packets arrived, none after the 130 of dump 0
 reacquire_before_landing: FAIL, testbench exit code 1; start blocks [], the scenario is written for [3672]; 1 of 2 dumps arrived; check.py exit code 1; 4 packets arrived, none after the 130 of dump 0
 reacquire_before_landing_late:
   timebase state 0 at 4369.128 us, the last block read 3706
-  testbench at 4570.572 us: sram0 channel 4 opens a dump in buffer 0 over a dump that has not landed (channels 12, 13, 14, 15, 44, 45, 46, 47 have not ended the dump in buffer 0)
+  testbench at 4570.572 us: sram0 channel 4 opens dump 2 in buffer 0 over dump 0, which has not landed (channels 12, 13, 14, 15, 44, 45, 46, 47 have not ended the dump in buffer 0)
   landing check: sram0 buffer 1 landed at 4570.572 us, 4.311 us after channel 47 ended it
 reacquire_before_landing_late: FAIL, testbench exit code 1; start blocks [], the scenario is written for [3672]; 1 of 2 dumps arrived; check.py exit code 1; 4 packets arrived, none after the 130 of dump 0
 ```
