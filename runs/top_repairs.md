@@ -941,7 +941,7 @@ not reported as an early landing. Closing headers and headers of dump 0 are
 left out, as the unit document states.
 
 On f2ec5ef both fail for that fault, 5.97 and 6.57 ms simulated in 7.7 and
-8.6 minutes on the final testbench (faee799):
+8.5 minutes on the final testbench (faee799):
 
 ```
 reacquire_before_landing:
