@@ -980,6 +980,28 @@ block 55597: landing k 1: dump 2 opened at block 55512, expected 55574
 FAIL sequencer_restart_landing: 112 errors
 ```
 
+The overwrite check was also run on f2ec5ef in scenarios that must pass it,
+on the testbench of d5a72ee, whose check differs from faee799's only in not
+comparing dump numbers and in the landing rule above. `top_lane_drift` with
+`+check_landing +check_overwrite` (M = 24, one pass) reported nothing through
+dump 0's readout, which ended at 34,284.225 us, and past dump 2's first
+headers in buffer 0 at 37,631 us and the landing of dump 1 at 37,645.872 us.
+With `+plant_unread` the same run fails there:
+
+```
+top_lane_drift (+plant_unread):
+  overwrite check: dump 0 read out at 34284.225 us
+  testbench at 37631.261 us: sram0 channel 0 opens a dump in buffer 0 over the dump that landed at 6171.528 us and whose readout has not ended
+  check: 69 packets compared of 130 expected and 69 received, 0 differ
+top_lane_drift: FAIL, testbench exit code 1; check.py exit code 1
+```
+
+`reacquire_readout` with `+check_overwrite` reported nothing up to about 22
+ms, past the reacquisition in block B(1) + 20 and the closing and landing of
+dump 1 at 3,719.628 us, and was then stopped to free its slot. It would have
+ended about 2 us after dump 0's last packet, before dump 2's first drain, so
+it cannot reach the readout end of the check in any case.
+
 | Test | f2ec5ef |
 |---|---|
 | `reacquire_before_landing` | fails: dump 2 opens buffer 0 at 3970.683 us over dump 0, which never lands; dump 1 is sent first |
@@ -988,6 +1010,8 @@ FAIL sequencer_restart_landing: 112 errors
 | `sequencer_restart_hold` (unit) | passes |
 | `make top-self-pkg` | passes, 46 scenarios |
 | `make model-test` | passes, 185 tests |
+| `top_lane_drift` with `+check_overwrite` | no overwrite fault to 37.65 ms; the full run had not ended when this was written |
+| `top_lane_drift` with `+plant_unread` | fails at 37,631.261 us, as it must |
 
 `sequencer_restart_hold` still expects the next dump to open at once after a
 restart in B + 1 to B + 14 without a readout of the dump before, and
