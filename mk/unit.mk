@@ -454,7 +454,7 @@ UNIT_BUILDS := $(sort $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD_$(test))))
 # and are reported, but only an unlisted failure fails the target, and a listed
 # test that passes fails it too, so that the list is kept true.
 UNIT_KNOWN_FAIL := held_review_refresh_count held_review_fault_sites framer_record_upset sram_upset_drain_head \
-  sram_core_landing_split sram_core_landing_split_odd sram_core_landing_split_queued sequencer_restart_landing
+  sram_core_landing_split sram_core_landing_split_odd sram_core_landing_split_queued
 
 unit:
 	mkdir -p $(UNIT_DIR)
