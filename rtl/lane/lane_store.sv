@@ -37,18 +37,38 @@ module lane_store (
   // Resets. The commit counts and their synchronizers leave reset after both
   // domains, the read side after the core domain only.
   logic [2:0] lane_side_n;
+  logic [2:0] lane_reset;
+  logic [2:0] lane_hold_n;
   logic [2:0] sync_side_n;
   logic [2:0] core_side_n;
-  logic       lane_run;
+  logic       lane_stop;
   logic       sync_run;
   logic       core_run;
 
   for (genvar i = 0; i < 3; i++) begin : g_reset
+    logic lane_arst;
+
+    assign lane_arst = !(rst_lane_n[i] & rst_core_n[i]);
+
     reset_sync_chain u_lane_chain (
       .clk(clk_lane),
-      .arst(!(rst_lane_n[i] & rst_core_n[i])),
+      .arst(lane_arst),
       .rst_n(lane_side_n[i])
     );
+
+    // The lane side leaves reset a lane clock after the chain, from a
+    // flip-flop set with the chain that holds the reset high, so that it
+    // drives the copy's set/reset pins directly. The chain's own output needs
+    // an inverter LUT there, which the placer left halfway along a wire
+    // across the die.
+    initial lane_reset[i] = 1'b1;
+
+    always_ff @(posedge clk_lane or posedge lane_arst)
+      if (lane_arst) lane_reset[i] <= 1'b1;
+      else lane_reset[i] <= !lane_side_n[i];
+
+    assign lane_hold_n[i] = !lane_reset[i];
+
     reset_sync_chain u_sync_chain (
       .clk(clk_core),
       .arst(!(rst_core_n[i] & rst_lane_n[i])),
@@ -61,7 +81,7 @@ module lane_store (
     );
   end
 
-  tmr_vote #(.W(1)) u_lane_run (.a(lane_side_n[0]), .b(lane_side_n[1]), .c(lane_side_n[2]), .y(lane_run));
+  tmr_vote #(.W(1)) u_lane_stop (.a(lane_reset[0]), .b(lane_reset[1]), .c(lane_reset[2]), .y(lane_stop));
   tmr_vote #(.W(1)) u_sync_run (.a(sync_side_n[0]), .b(sync_side_n[1]), .c(sync_side_n[2]), .y(sync_run));
   tmr_vote #(.W(1)) u_core_run (.a(core_side_n[0]), .b(core_side_n[1]), .c(core_side_n[2]), .y(core_run));
 
@@ -75,7 +95,6 @@ module lane_store (
   // into another lane's slots.
   logic [1:0]  put_turn_d [3];
   logic [1:0]  put_turn_v [3];
-  logic [1:0]  put_turn;
   logic [1:0]  put_select;
   logic [1:0]  data_select;
   logic [3:0]  field_d [3];
@@ -89,10 +108,9 @@ module lane_store (
   logic [63:0] staged_data;
   logic [71:0] staged_code;
 
-  tmr_reg #(.W(2)) u_put_turn (.clk(clk_lane), .rst_n(lane_side_n), .d(put_turn_d), .v(put_turn_v));
-  tmr_reg #(.W(4)) u_write_field (.clk(clk_lane), .rst_n(lane_side_n), .d(field_d), .v(field_v));
+  tmr_reg #(.W(2)) u_put_turn (.clk(clk_lane), .rst_n(lane_hold_n), .d(put_turn_d), .v(put_turn_v));
+  tmr_reg #(.W(4)) u_write_field (.clk(clk_lane), .rst_n(lane_hold_n), .d(field_d), .v(field_v));
 
-  tmr_vote #(.W(2)) u_put_turn_vote (.a(put_turn_v[0]), .b(put_turn_v[1]), .c(put_turn_v[2]), .y(put_turn));
   tmr_vote #(.W(2)) u_put_select_vote (.a(put_turn_v[0]), .b(put_turn_v[1]), .c(put_turn_v[2]), .y(put_select));
   tmr_vote #(.W(4)) u_write_field_vote (.a(field_v[0]), .b(field_v[1]), .c(field_v[2]), .y(field));
 
@@ -104,22 +122,25 @@ module lane_store (
     assign field_d[i] = {put_turn_v[i], slot_seen[i][put_turn_v[i]]};
   end
 
-  always_ff @(posedge clk_lane or negedge lane_run)
-    if (!lane_run) begin
+  // The lane in turn is a lane number registered from the vote a clock
+  // ahead, because the copies sit apart and their voter would drive the 69
+  // multiplexers of the word and the stage and wait decisions over long
+  // wires. It takes the word and its index, stages the lane's put or its
+  // waiting one, and releases the lane's wait. An upset there stages another
+  // lane's word into the slot of the lane in turn, and spoils a frame of
+  // each. The slot and the lane of the commit stay on the voted field.
+  always_ff @(posedge clk_lane or posedge lane_stop)
+    if (lane_stop) data_select <= 2'd0;
+    else data_select <= put_select + 2'd1;
+
+  always_ff @(posedge clk_lane or posedge lane_stop)
+    if (lane_stop) begin
       staged <= 1'b0;
       staged_commit <= 1'b0;
     end else begin
-      staged <= wanting[put_turn];
-      staged_commit <= wanting[put_turn] && sealing[put_turn];
+      staged <= wanting[data_select];
+      staged_commit <= wanting[data_select] && sealing[data_select];
     end
-
-  // The word and its index are taken by a lane number registered from the
-  // vote a clock ahead, because the copies sit apart and their voter would
-  // drive 69 multiplexers over long wires. An upset there stages another
-  // lane's word into the slot of the lane in turn, and spoils one frame.
-  always_ff @(posedge clk_lane or negedge lane_run)
-    if (!lane_run) data_select <= 2'd0;
-    else data_select <= put_select + 2'd1;
 
   always_ff @(posedge clk_lane) begin
     staged_index <= put_index[data_select];
@@ -291,13 +312,13 @@ module lane_store (
     assign wanting[p] = arriving || pending;
     assign sealing[p] = arriving ? put_commit[p] : pending_commit;
 
-    always_ff @(posedge clk_lane or negedge lane_run)
-      if (!lane_run) begin
+    always_ff @(posedge clk_lane or posedge lane_stop)
+      if (lane_stop) begin
         pending <= 1'b0;
         pending_commit <= 1'b0;
         whole <= 1'b0;
       end else begin
-        pending <= wanting[p] && put_turn != 2'(p);
+        pending <= wanting[p] && data_select != 2'(p);
         pending_commit <= sealing[p];
         if (arriving) whole <= 1'b1;
       end
@@ -307,7 +328,7 @@ module lane_store (
     logic [2:0] commit_d [3];
     logic [2:0] commit_v [3];
 
-    tmr_reg #(.W(3)) u_commit (.clk(clk_lane), .rst_n(lane_side_n), .d(commit_d), .v(commit_v));
+    tmr_reg #(.W(3)) u_commit (.clk(clk_lane), .rst_n(lane_hold_n), .d(commit_d), .v(commit_v));
 
     for (genvar i = 0; i < 3; i++) begin : g_commit_copy
       logic committing;
