@@ -435,10 +435,10 @@ module lane_frame #(
   end
 
   // Lane outputs. The symbol events and the frame state come from the frame
-  // stage, the gap a clock later from the check stage, and the puts and the
-  // counts from the verdict stage, each into the registers of its own lane.
-  // The gap thus reaches the control a clock after the symbol events, as it
-  // did when each lane registered it.
+  // stage, the gap a clock later from the check stage, the puts from the
+  // verdict stage and the counts a clock after it, each into the registers of
+  // its own lane. The gap thus reaches the control a clock after the symbol
+  // events, as it did when each lane registered it.
   for (genvar p = 0; p < 4; p++) begin : g_lane
     always_ff @(posedge clk or negedge reset_n)
       if (!reset_n) begin
@@ -465,10 +465,14 @@ module lane_frame #(
         put_index[p] <= put_place;
       end
 
+    // The Gray codes are taken from the ring's first element a clock after
+    // the count, in the lane clock whose decode lane is the verdict lane of
+    // the clock before, so that the counts' carry chains end in the ring and
+    // only the Gray code's XOR lies on the wire to the count registers.
     always_ff @(posedge clk)
-      if (verdict_lane[p]) begin
-        crc_gray[p] <= crc_count ^ (crc_count >> 1);
-        number_gray[p] <= number_count ^ (number_count >> 1);
+      if (decode_lane[p]) begin
+        crc_gray[p] <= crc_ring[0] ^ (crc_ring[0] >> 1);
+        number_gray[p] <= number_ring[0] ^ (number_ring[0] >> 1);
       end
   end
 

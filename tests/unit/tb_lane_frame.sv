@@ -228,13 +228,13 @@ module tb_lane_frame;
       end
       if (put_commit[p] && !put_valid[p]) fail($sformatf("lane %0d: put_commit without put_valid", p));
 
-      // a reject shows in the lane's count with the put of the header
+      // a reject shows in the lane's count a lane clock after the put of the header
       if (from_gray(crc_gray[p]) != crc_seen[p] || from_gray({8'd0, number_gray[p]}) != number_seen[p]) begin
         int last;
         checks++;
         last = expect_words[p] == 16 ? byte_cycle[p][139] : break_cycle[p];
-        if (cycle - last != 3)
-          fail($sformatf("lane %0d: count moved %0d lane clocks after the frame's last symbol, expected 3", p,
+        if (cycle - last != 4)
+          fail($sformatf("lane %0d: count moved %0d lane clocks after the frame's last symbol, expected 4", p,
                          cycle - last));
         if (from_gray(crc_gray[p]) == crc_seen[p] + 1) crc_rejected[p] = 1'b1;
         else if (from_gray(crc_gray[p]) != crc_seen[p]) fail($sformatf("lane %0d: CRC count jumps", p));
