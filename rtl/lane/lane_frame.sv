@@ -339,8 +339,10 @@ module lane_frame #(
   // later, when the lane's fields are one step further round the ring. The
   // verdict, the counts' events and each lane's put enable are registered, so
   // that the put registers' enables and multiplexers and the counts' carry
-  // chains start from flip-flops. A new frame needs a K28.5 before its K27.7,
-  // so its start comes a turn later at the earliest.
+  // chains start from flip-flops. The put enable takes the check stage's lane
+  // from the select stage's register, which holds the same lane, to keep the
+  // turn's vote off the residue compare. A new frame needs a K28.5 before its
+  // K27.7, so its start comes a turn later at the earliest.
   logic       checking;
   logic       broken_counted;
   logic       payload_done;
@@ -393,7 +395,7 @@ module lane_frame #(
       pass <= judged_pass;
       crc_event <= broken_counted || (judged_enable && !residue_ok);
       number_event <= judged_enable && residue_ok && !fields_judged.antenna_ok;
-      put_load <= (4'b0001 << turn) & {4{judged_pass || payload_done}};
+      put_load <= select_lane & {4{judged_pass || payload_done}};
     end
 
   always_ff @(posedge clk) put_number <= word_number;
