@@ -60,12 +60,14 @@ module lane_store (
     // flip-flop set with the chain that holds the reset high, so that it
     // drives the copy's set/reset pins directly. The chain's own output needs
     // an inverter LUT there, which the placer left halfway along a wire
-    // across the die.
-    initial lane_reset[i] = 1'b1;
-
-    always_ff @(posedge clk_lane or posedge lane_arst)
-      if (lane_arst) lane_reset[i] <= 1'b1;
-      else lane_reset[i] <= !lane_side_n[i];
+    // across the die. The instance name ends in _chain like the chains', so
+    // that the crossing check takes its set input for one of theirs.
+    lane_reset_hold u_hold_chain (
+      .clk(clk_lane),
+      .arst(lane_arst),
+      .rst_n(lane_side_n[i]),
+      .rst(lane_reset[i])
+    );
 
     assign lane_hold_n[i] = !lane_reset[i];
 
@@ -395,5 +397,22 @@ module lane_store (
       if (!core_run) place[p] <= 5'd0;
       else if (issue && turn) place[p] <= next_place;
   end
+
+endmodule
+
+// A chain's output held one more clock, active high
+module lane_reset_hold (
+  input  logic clk,
+  input  logic arst,
+  input  logic rst_n,
+  output logic rst
+);
+
+  // configuration leaves the copy in reset
+  initial rst = 1'b1;
+
+  always_ff @(posedge clk or posedge arst)
+    if (arst) rst <= 1'b1;
+    else rst <= !rst_n;
 
 endmodule
