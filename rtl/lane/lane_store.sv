@@ -41,7 +41,7 @@ module lane_store (
   logic [2:0] lane_hold_n;
   logic [2:0] sync_side_n;
   logic [2:0] core_side_n;
-  logic       lane_stop;
+  logic       lane_run;
   logic       sync_run;
   logic       core_run;
 
@@ -56,16 +56,15 @@ module lane_store (
       .rst_n(lane_side_n[i])
     );
 
-    // The lane side leaves reset a lane clock after the chain, from a
-    // flip-flop set with the chain that holds the reset high, so that it
-    // drives the copy's set/reset pins directly. The chain's own output needs
-    // an inverter LUT there, which the placer left halfway along a wire
-    // across the die. The instance name ends in _chain like the chains', so
-    // that the crossing check takes its set input for one of theirs.
+    // The copy's registers take their reset from a second chain that holds
+    // it high, because the first one's output needs an inverter LUT before
+    // their set/reset pins, and in the image that LUT sat halfway along a
+    // wire across the die. Both chains take the same request, so they leave
+    // reset at the same edge, or a clock apart when the request ends close
+    // to one, as any two chains may.
     lane_reset_hold u_hold_chain (
       .clk(clk_lane),
       .arst(lane_arst),
-      .rst_n(lane_side_n[i]),
       .rst(lane_reset[i])
     );
 
@@ -83,7 +82,7 @@ module lane_store (
     );
   end
 
-  tmr_vote #(.W(1)) u_lane_stop (.a(lane_reset[0]), .b(lane_reset[1]), .c(lane_reset[2]), .y(lane_stop));
+  tmr_vote #(.W(1)) u_lane_run (.a(lane_side_n[0]), .b(lane_side_n[1]), .c(lane_side_n[2]), .y(lane_run));
   tmr_vote #(.W(1)) u_sync_run (.a(sync_side_n[0]), .b(sync_side_n[1]), .c(sync_side_n[2]), .y(sync_run));
   tmr_vote #(.W(1)) u_core_run (.a(core_side_n[0]), .b(core_side_n[1]), .c(core_side_n[2]), .y(core_run));
 
@@ -131,12 +130,12 @@ module lane_store (
   // waiting one, and releases the lane's wait. An upset there stages another
   // lane's word into the slot of the lane in turn, and spoils a frame of
   // each. The slot and the lane of the commit stay on the voted field.
-  always_ff @(posedge clk_lane or posedge lane_stop)
-    if (lane_stop) data_select <= 2'd0;
+  always_ff @(posedge clk_lane or negedge lane_run)
+    if (!lane_run) data_select <= 2'd0;
     else data_select <= put_select + 2'd1;
 
-  always_ff @(posedge clk_lane or posedge lane_stop)
-    if (lane_stop) begin
+  always_ff @(posedge clk_lane or negedge lane_run)
+    if (!lane_run) begin
       staged <= 1'b0;
       staged_commit <= 1'b0;
     end else begin
@@ -314,8 +313,8 @@ module lane_store (
     assign wanting[p] = arriving || pending;
     assign sealing[p] = arriving ? put_commit[p] : pending_commit;
 
-    always_ff @(posedge clk_lane or posedge lane_stop)
-      if (lane_stop) begin
+    always_ff @(posedge clk_lane or negedge lane_run)
+      if (!lane_run) begin
         pending <= 1'b0;
         pending_commit <= 1'b0;
         whole <= 1'b0;
@@ -400,19 +399,24 @@ module lane_store (
 
 endmodule
 
-// A chain's output held one more clock, active high
-module lane_reset_hold (
+// A reset_sync_chain whose output is high in reset
+module lane_reset_hold #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic arst,
-  input  logic rst_n,
   output logic rst
 );
 
-  // configuration leaves the copy in reset
-  initial rst = 1'b1;
+  logic [STAGES-1:0] stage;
+
+  // configuration leaves every stage set, so the copy starts in reset
+  initial stage = '1;
 
   always_ff @(posedge clk or posedge arst)
-    if (arst) rst <= 1'b1;
-    else rst <= !rst_n;
+    if (arst) stage <= '1;
+    else stage <= {stage[STAGES-2:0], 1'b0};
+
+  assign rst = stage[STAGES-1];
 
 endmodule

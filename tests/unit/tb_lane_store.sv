@@ -642,8 +642,7 @@ module tb_lane_store;
     else rst_lane_n = '1;
     reset_active = 1'b0;
     core_reset_active = 1'b0;
-    // the lane side leaves reset through the two-stage chain and the register of its copies' reset
-    blind_until = lane_edges + 4;
+    blind_until = lane_edges + 3;
     if (core_side) core_blind_until = core_edges + 2;
 
     // A lane whose old frame is still read starts with a frame in the first cycle, which is ignored, so that
