@@ -413,6 +413,9 @@ module lane_reset_hold #(
   // configuration leaves every stage set, so the copy starts in reset
   initial stage = '1;
 
+  // The stages are kept, because the groups of a side share their requests
+  // and synthesis would otherwise drive two groups' copies from one chain.
+  (* keep *)
   always_ff @(posedge clk or posedge arst)
     if (arst) stage <= '1;
     else stage <= {stage[STAGES-2:0], 1'b0};
