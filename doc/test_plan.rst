@@ -477,9 +477,10 @@ The frame store rows are from a clean checkout of commit 73ff895.
    * - ``lane_frame_timing``
      - The shared frame path of a group with all four lanes offering windows
        in the same lane clock: every put and index, payload and header puts
-       and the count change three lane clocks after the byte's frame stage,
-       bad CRC, wrong number, disabled lanes with bad frames, a frame cut by a
-       comma, each symbol's frame stage 4 to 7 clocks after its window.
+       three lane clocks and the count change four after the byte's frame
+       stage, bad CRC, wrong number, disabled lanes with bad frames, a frame
+       cut by a comma, each symbol's frame stage 4 to 7 clocks after its
+       window.
      - DR-42
      - CI
      - passing, with nine planted bugs of the shared path caught

@@ -470,8 +470,12 @@ The rules:
   a word only within its own lane's frame, never into another lane's. The word
   and its index are selected by a lane number registered from the put turn's
   vote a clock ahead, which is single, because the vote of copies kept apart
-  is too slow for the 69 multiplexers. An upset there writes another lane's
-  word into the slot of the lane in turn. Copy ``i`` of a lane's commit count
+  is too slow for the 69 multiplexers. The same lane number decides whether
+  the lane in turn stages a word and which lanes keep theirs waiting. An
+  upset there writes another lane's word into the slot of the lane in turn,
+  or drops or repeats a word, and spoils a frame of each lane involved. The
+  lane and slot of the write and of the commit stay on the voted field.
+  Copy ``i`` of a lane's commit count
   advances when copy ``i``'s own vote of the lane field names that lane, so no
   copy depends on the single vote that addresses the memory. In the same way
   copy ``i`` of a read count skips or ends a frame on its own votes of the
@@ -494,7 +498,12 @@ The rules:
 * Each side's copy ``i`` of its state leaves reset through a
   ``reset_sync_chain`` requested by ``rst_lane_n[i] & rst_core_n[i]``, as in
   ``async_fifo``, so a reset of either domain resets the commit counts and
-  their synchronizers. A reset of the core domain also resets the read
+  their synchronizers. On the lane side the copy's registers take their
+  reset from a second chain of the same request (``lane_reset_hold``), which
+  holds it high and so drives their set/reset pins with no inverter, and the
+  single registers from the vote of the first chains. The chains leave reset
+  at the same edge, or a lane clock apart when the request ends close to
+  one. A reset of the core domain also resets the read
   counts, the places and the reads on their way, and ``word_valid`` is low
   while it lasts. A reset of the lane domain alone does not cut a frame the
   core side has begun to read: its words are in the memory, which no reset
@@ -607,10 +616,14 @@ change only from three blocks on. The verdict takes two lane clocks after the
 frame stage of the last byte. In the first the CRC is compared with its
 residue, and the verdict, the events of the two counts and the put enable of
 the lane are decided from it and registered. In the second the words are put
-and the counts move. We split them because the 32-bit compare, the verdict
-and the enable of the 64 put flip-flops did not fit one lane clock with the
-third of margin, and in the image the put enables, the word multiplexer and
-the counts' carry chains must start from flip-flops.
+and the counts move, and their Gray codes follow a lane clock later. We split
+them because the 32-bit compare, the verdict and the enable of the 64 put
+flip-flops did not fit one lane clock with the third of margin, and in the
+image the put enables, the word multiplexer and the counts' carry chains must
+start from flip-flops. The Gray code registers are read by the error log in
+the control clock and are placed near it, far from the path, so only the
+code's XOR lies on the wire to them. The put enables take their lane from the
+select stage's register rather than from the turn's vote.
 
 * A frame with a bad CRC or aborted on the way counts in ``crc_gray``.
 * A frame whose CRC passes but whose antenna number is wrong counts in
@@ -636,8 +649,8 @@ Output                                            Lane clocks after the byte
 ================================================= ===============================
 ``put_valid`` of payload word ``k``               3 after byte ``8k + 7``
 ``put_valid`` with index 0 and ``put_commit``     3 after byte 139
-``crc_gray`` or ``number_gray`` of a judged frame 3 after byte 139
-``crc_gray`` of an aborted frame                  3 after the symbol or the lane
+``crc_gray`` or ``number_gray`` of a judged frame 4 after byte 139
+``crc_gray`` of an aborted frame                  4 after the symbol or the lane
                                                   clock that aborts it
 ================================================= ===============================
 
@@ -688,7 +701,8 @@ Decode 2     ``n + 2``    Code and disparity checks, disparity ring, classes
 Frame        ``n + 1``    Frame state, CRC, header fields, payload, events
 Check        ``n``        Residue compare, gap, verdict, count events and
                           put enables
-Verdict      ``n + 3``    Puts, commit and counts
+Verdict      ``n + 3``    Puts, commit and counts, whose Gray codes are
+                          registered in the next clock
 ============ ============ ==================================================
 
 The frame stage of a symbol comes 4 to 7 lane clocks after the lane clock in
