@@ -37,6 +37,8 @@ module lane_store (
   // Resets. The commit counts and their synchronizers leave reset after both
   // domains, the read side after the core domain only.
   logic [2:0] lane_side_n;
+  logic [2:0] lane_reset;
+  logic [2:0] lane_hold_n;
   logic [2:0] sync_side_n;
   logic [2:0] core_side_n;
   logic       lane_run;
@@ -44,11 +46,30 @@ module lane_store (
   logic       core_run;
 
   for (genvar i = 0; i < 3; i++) begin : g_reset
+    logic lane_arst;
+
+    assign lane_arst = !(rst_lane_n[i] & rst_core_n[i]);
+
     reset_sync_chain u_lane_chain (
       .clk(clk_lane),
-      .arst(!(rst_lane_n[i] & rst_core_n[i])),
+      .arst(lane_arst),
       .rst_n(lane_side_n[i])
     );
+
+    // The copy's registers take their reset from a second chain that holds
+    // it high, because the first one's output needs an inverter LUT before
+    // their set/reset pins, and in the image that LUT sat halfway along a
+    // wire across the die. Both chains take the same request, so they leave
+    // reset at the same edge, or a clock apart when the request ends close
+    // to one, as any two chains may.
+    lane_reset_hold u_hold_chain (
+      .clk(clk_lane),
+      .arst(lane_arst),
+      .rst(lane_reset[i])
+    );
+
+    assign lane_hold_n[i] = !lane_reset[i];
+
     reset_sync_chain u_sync_chain (
       .clk(clk_core),
       .arst(!(rst_core_n[i] & rst_lane_n[i])),
@@ -75,7 +96,6 @@ module lane_store (
   // into another lane's slots.
   logic [1:0]  put_turn_d [3];
   logic [1:0]  put_turn_v [3];
-  logic [1:0]  put_turn;
   logic [1:0]  put_select;
   logic [1:0]  data_select;
   logic [3:0]  field_d [3];
@@ -89,10 +109,9 @@ module lane_store (
   logic [63:0] staged_data;
   logic [71:0] staged_code;
 
-  tmr_reg #(.W(2)) u_put_turn (.clk(clk_lane), .rst_n(lane_side_n), .d(put_turn_d), .v(put_turn_v));
-  tmr_reg #(.W(4)) u_write_field (.clk(clk_lane), .rst_n(lane_side_n), .d(field_d), .v(field_v));
+  tmr_reg #(.W(2)) u_put_turn (.clk(clk_lane), .rst_n(lane_hold_n), .d(put_turn_d), .v(put_turn_v));
+  tmr_reg #(.W(4)) u_write_field (.clk(clk_lane), .rst_n(lane_hold_n), .d(field_d), .v(field_v));
 
-  tmr_vote #(.W(2)) u_put_turn_vote (.a(put_turn_v[0]), .b(put_turn_v[1]), .c(put_turn_v[2]), .y(put_turn));
   tmr_vote #(.W(2)) u_put_select_vote (.a(put_turn_v[0]), .b(put_turn_v[1]), .c(put_turn_v[2]), .y(put_select));
   tmr_vote #(.W(4)) u_write_field_vote (.a(field_v[0]), .b(field_v[1]), .c(field_v[2]), .y(field));
 
@@ -104,22 +123,25 @@ module lane_store (
     assign field_d[i] = {put_turn_v[i], slot_seen[i][put_turn_v[i]]};
   end
 
+  // The lane in turn is a lane number registered from the vote a clock
+  // ahead, because the copies sit apart and their voter would drive the 69
+  // multiplexers of the word and the stage and wait decisions over long
+  // wires. It takes the word and its index, stages the lane's put or its
+  // waiting one, and releases the lane's wait. An upset there stages another
+  // lane's word into the slot of the lane in turn, and spoils a frame of
+  // each. The slot and the lane of the commit stay on the voted field.
+  always_ff @(posedge clk_lane or negedge lane_run)
+    if (!lane_run) data_select <= 2'd0;
+    else data_select <= put_select + 2'd1;
+
   always_ff @(posedge clk_lane or negedge lane_run)
     if (!lane_run) begin
       staged <= 1'b0;
       staged_commit <= 1'b0;
     end else begin
-      staged <= wanting[put_turn];
-      staged_commit <= wanting[put_turn] && sealing[put_turn];
+      staged <= wanting[data_select];
+      staged_commit <= wanting[data_select] && sealing[data_select];
     end
-
-  // The word and its index are taken by a lane number registered from the
-  // vote a clock ahead, because the copies sit apart and their voter would
-  // drive 69 multiplexers over long wires. An upset there stages another
-  // lane's word into the slot of the lane in turn, and spoils one frame.
-  always_ff @(posedge clk_lane or negedge lane_run)
-    if (!lane_run) data_select <= 2'd0;
-    else data_select <= put_select + 2'd1;
 
   always_ff @(posedge clk_lane) begin
     staged_index <= put_index[data_select];
@@ -297,7 +319,7 @@ module lane_store (
         pending_commit <= 1'b0;
         whole <= 1'b0;
       end else begin
-        pending <= wanting[p] && put_turn != 2'(p);
+        pending <= wanting[p] && data_select != 2'(p);
         pending_commit <= sealing[p];
         if (arriving) whole <= 1'b1;
       end
@@ -307,7 +329,7 @@ module lane_store (
     logic [2:0] commit_d [3];
     logic [2:0] commit_v [3];
 
-    tmr_reg #(.W(3)) u_commit (.clk(clk_lane), .rst_n(lane_side_n), .d(commit_d), .v(commit_v));
+    tmr_reg #(.W(3)) u_commit (.clk(clk_lane), .rst_n(lane_hold_n), .d(commit_d), .v(commit_v));
 
     for (genvar i = 0; i < 3; i++) begin : g_commit_copy
       logic committing;
@@ -374,5 +396,30 @@ module lane_store (
       if (!core_run) place[p] <= 5'd0;
       else if (issue && turn) place[p] <= next_place;
   end
+
+endmodule
+
+// A reset_sync_chain whose output is high in reset
+module lane_reset_hold #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic arst,
+  output logic rst
+);
+
+  logic [STAGES-1:0] stage;
+
+  // configuration leaves every stage set, so the copy starts in reset
+  initial stage = '1;
+
+  // The stages are kept, because the groups of a side share their requests
+  // and synthesis would otherwise drive two groups' copies from one chain.
+  (* keep *)
+  always_ff @(posedge clk or posedge arst)
+    if (arst) stage <= '1;
+    else stage <= {stage[STAGES-2:0], 1'b0};
+
+  assign rst = stage[STAGES-1];
 
 endmodule
