@@ -377,7 +377,9 @@ test names. A test stays open until the testbench runs its scenario.
        before reading it, while the channels with s above 3 are still in
        their last short integration of dump 0. Dump 0 must land with the short
        integrations completed before the reacquisition and be sent first,
-       both passes matching the model with ``--reacquired 3``, then channel 0
+       both passes matching the model with ``--reacquired 3``, which flags
+       it 0x05 and leaves out the short integrations the reacquisition cut,
+       then channel 0
        of dump 1 with flags 0x05, length 1 and nothing summed. No header may
        open a dump in a buffer whose dump has not landed or not been read out
        (``+check_overwrite``), and every landing must find all 32 channels

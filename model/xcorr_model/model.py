@@ -49,7 +49,9 @@ ACQUISITION_SPECTRA = (-64, 32)
 START_LATEST = 256
 RENUMBER_MIN = 64
 
+FLAG_PARTIAL = 1
 FLAG_DEFAULTS = 2
+FLAG_REACQUIRED = 4
 FLAG_FREE_RUN = 8
 FLAG_TIE = 16
 
@@ -416,6 +418,9 @@ class Model:
             dump.flags = epoch.free_run * FLAG_FREE_RUN | epoch.tie * FLAG_TIE
             if epoch.defaults and number == 0:
                 dump.flags |= FLAG_DEFAULTS
+            # a reacquisition up to block B(1) + 14 cuts the last short integration of dump 0 in some channels
+            if self.reacquired is not None and epoch.index == 0 and number == 0 and self.reacquired < SHORT_BLOCKS - 1:
+                dump.flags |= FLAG_PARTIAL | FLAG_REACQUIRED
             if not self._complete(epoch, dump):
                 break
             if number == 0 and not dump.link:
