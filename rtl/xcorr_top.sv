@@ -41,7 +41,11 @@ module xcorr_top
   logic       rst_gear_l, rst_gear_r;
   logic [2:0] rst_lane_l_n, rst_lane_r_n, rst_core_n, rst_sram_n, rst_ctrl_n, rst_link_n;
   logic       rst_lane_l_voted_n, rst_lane_r_voted_n, rst_core_voted_n;
-  logic       rst_sram_voted_n, rst_ctrl_voted_n, rst_link_voted_n;
+  logic       rst_ctrl_voted_n, rst_link_voted_n;
+  // the SRAM controllers also take the voted reset as data, into oe_n's stages
+  /* verilator lint_off SYNCASYNCNET */
+  logic       rst_sram_voted_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic [5:0] soft_reset;
   logic [2:0] pll_locked;
   logic [3:0] reset_active;
