@@ -216,4 +216,44 @@ edge arrives in 1.621 and 1.906 ns against 1.3, where router1 took a detour
 from a slot whose shortest route is 0.72 to 0.90 ns. `ecppack --compress`
 packs all three.
 
+## f2ec5ef, the output-enable register cleared, routed on seeds 2 to 4
+
+f2ec5ef differs from d1c704e only in the SRAM controllers' output-enable
+register, which the voted reset clears instead of setting. It packs to
+72,997 logic cells and 58,785 flip-flops. `make pnr PNR_REGIONS=0 SEED=n`
+ran seeds 1 to 4 side by side, and seed 1 stopped in the placement repair:
+
+```
+place_repair: no slot with a shortest route of 0.72 to 0.9 ns from pad g_dq[2].u_pad0 for g_sram[0].u_sram.captured_TRELLIS_FF_Q_1
+```
+
+Every slot of that window near SRAM 0's `dq[2]` was taken by other captures,
+carry chains or triplicated copies. d9ce74a lets such a capture take the
+least slot up to 1.10 ns, which still leaves 0.2 ns of the budget's 1.3 ns
+for a detour. On seed 1's netlist and reference the repair then places all
+72 captures, two of them from the wider window (0.908 and 0.956 ns). Seed 1
+was not routed again.
+
+| Seed | `clk_core` (90) | `clk_sram` (120) | `clk_ctrl` (50) | `clk_lane_l` (150) | `clk_lane_r` (150) | Hold violations | router1 |
+|---|---|---|---|---|---|---|---|
+| 2 | 75.52 | 84.35 | 52.76 | 116.55 | 116.96 | 0 | 2,861 s |
+| 3 | 86.33 | 82.58 | 52.08 | 105.25 | 109.12 | 0 | 3,253 s |
+| 4 | 87.73 | 82.67 | 54.69 | 117.56 | 110.27 | 0 | 3,167 s |
+
+Clearing the register did not help `clk_sram`. Its worst path is still the
+voted reset into the register (11.57, 11.82 and 11.81 ns), because that
+reset is a global line for none of its loads: the inverted vote is one LUT
+beside the framer's abort synchronizer, 6.2 ns of wire from SRAM 0's pads.
+e35cdc9 takes the reset into `oe_n` as data through two flip-flops instead.
+Behind it lie the head's reset chain, whose join of the SRAM and core resets
+is one gate for both controllers (9.86 and 10.75 ns), the add copies' base,
+the fixed rules and the CRC compare (9.2 to 10.0 ns). `clk_core` lost 1 to
+14 MHz against d1c704e with the same core RTL, which shows how much the
+placement decides. The plane's uncorrectable count, whose counter was placed
+beside the error log and its backlog beside the plane as the corner's had
+been, is the worst path on seeds 2 and 3 (13.24 and 11.58 ns, 16 and 17
+endpoints); 1f9ace7 gives the plane's counts the corner's Gray register and
+registers every counter's number of events. The crossing and pad checks and
+`ecppack` were not run on these seeds.
+
 ![placement of d1c704e, routed seed 3](pnr_router1_placement.png)

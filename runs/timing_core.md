@@ -371,3 +371,17 @@ fault campaigns and the top-level scenarios beyond the first packets of
 `top_smoke` did not run, and the two Gray registers have been in no datapath
 campaign. `top_smoke` plants no upset, so no corner count was seen to change
 through the new registers.
+
+## The plane's counts (1f9ace7)
+
+The routed run of f2ec5ef (`runs/pnr_router1.md`) shows the plane's
+uncorrectable count as the corner's had been: the counter beside the error
+log, its backlog beside the plane, 16 and 17 endpoints at 11.58 and 13.24 ns
+on seeds 3 and 2, and its backlog at 11.08 ns. The plane's two counts take
+the same Gray register after their counters as the corner's. Every event
+counter of more than one input now registers the number of its events and
+whether there were any before the backlog's adder, so the population count
+of 13 or 16 flags is a cycle of its own. The counts lag one cycle more.
+`event_counter_gray`, `error_log_counts` and `error_log_ram_errors` pass.
+The crossing check names the new Gray registers. Not measured out of
+context, since the counters sit in the top level.

@@ -403,3 +403,19 @@ not take the inverter out. The same inverter drives the scrub walk's reset
 inputs above. Behind it the two runs show the add copies' base, SRAM 0's
 address pads (9.59 ns on seed 2), the channel table's writes (11.34 ns on
 seed 4) and the fixed rules (10.01 ns on seed 4).
+
+## The output-enable register's reset as data (e35cdc9)
+
+`oe_n` now follows the second of two flip-flops that take the voted reset as
+data, with no set or reset input, so the route from the voter to SRAM 0's
+pads is split over two cycles, and the first flip-flop resolves the reset's
+asynchronous start. `oe_n` goes high on the third edge of a reset and low on
+the third after it, one or two edges later than before, and still before the
+first command. `make sram-equiv SRAM_EQUIV_REF=26bdff9` fails on all three
+seeds with six `oe_n` mismatches at reset edges and no other term, and passes
+on all three with `SRAM_EQUIV_ARGS=+oe_lag=1`, which lets `oe_n` follow the
+reference by one edge. The head's reset chain, whose join of the SRAM and
+core resets synthesis shares between the two controllers (9.86 and 10.75 ns
+on f2ec5ef's seeds 2 and 3), is not mended: the join sits outside the kept
+chain, and the ABC mapping merges equal gates of the two controllers however
+they are marked.
