@@ -1081,7 +1081,8 @@ yet is marked open.
        ``d + 1``, the walk waits for the first block start after that
        readout, and the hold then lasts two more block starts.
      - ``sequencer_restart_hold`` (restarts in ``B + 1`` to ``B + 14``, and
-       in ``B + 1`` and ``B + 14`` while dump ``d - 1`` is still read) and
-       ``sequencer_sram_closing`` in CI, both failing on f2ec5ef's
-       sequencer; the top-level scenarios of the two cases in ``make
-       top-repair``.
+       in ``B + 1`` and ``B + 14`` while dump ``d - 1`` is still read),
+       ``sequencer_restart_landing`` and ``sequencer_sram_closing`` in CI,
+       each failing on f2ec5ef's sequencer; ``reacquire_before_landing``
+       and ``reacquire_before_landing_late`` in ``make top-repair``, failing
+       on f2ec5ef.
