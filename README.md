@@ -80,24 +80,24 @@ is recorded at the end of this section.
 | Bit-exact reference model and its tests | met | `make model-test`, 185 tests pass on 7b51594 in CI, the dump lengths after a change of M included; the model refuses a reacquisition, so the dumps after one are not compared (known issue 23) |
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
-| Unit tests written from the documents | partly | 116 pass on 044cc42 (d1c704e's RTL) in CI with the seven listed misses failing as listed, `framer_record_stage_upset`, `_clear_upset` and `_scrub_upset` among the passing since the mends of DR-76 and DR-77, and `framer_record_flagged_upset`, `_boundary` and `_check_upset` new; 110 pass on 7b51594 in CI, the acceptance tests of the repairs and of DR-57, DR-58 and DR-66 to DR-74 included, and seven are kept as listed misses (`UNIT_KNOWN_FAIL`): two review tests of the held-count store and `framer_record_upset` (known issue 20), `sram_upset_drain_head` (known issue 6), and `sram_core_landing_split`, `_split_odd` and `_split_queued` (known issue 23); the three record-path upset tests of DR-76 and DR-77 failed on dba6e86 and pass on c3dbf7c, where the 29 framer and sequencer tests, three of them new, were run alone and all but the listed `framer_record_upset` pass |
+| Unit tests written from the documents | partly | 117 pass on 028d72c, the routed RTL, with the seven listed misses failing as listed, among them `sequencer_restart_landing`, written for DR-78 and failing on f2ec5ef, and `sequencer_restart_hold` and `sequencer_sram_closing` with DR-78's rule; 116 pass on 044cc42 (d1c704e's RTL) in CI with the seven listed misses failing as listed, `framer_record_stage_upset`, `_clear_upset` and `_scrub_upset` among the passing since the mends of DR-76 and DR-77, and `framer_record_flagged_upset`, `_boundary` and `_check_upset` new; 110 pass on 7b51594 in CI, the acceptance tests of the repairs and of DR-57, DR-58 and DR-66 to DR-74 included, and seven are kept as listed misses (`UNIT_KNOWN_FAIL`): two review tests of the held-count store and `framer_record_upset` (known issue 20), `sram_upset_drain_head` (known issue 6), and `sram_core_landing_split`, `_split_odd` and `_split_queued` (known issue 23); the three record-path upset tests of DR-76 and DR-77 failed on dba6e86 and pass on c3dbf7c, where the 29 framer and sequencer tests, three of them new, were run alone and all but the listed `framer_record_upset` pass |
 | Top-level testbench bit-exact against the model in CI | partly | on dba6e86 (d4d96de's RTL) `top_smoke` passes with 260 of 260 packets, `top_lane_lost` and `reacquire_readout` with 130 of 130; on d1c704e `top_repair_sram_pins`, `readout_core_reset`, `core_reset_short_zero` (65 of 65) and `reacquire_hold_core_reset` pass, and the testbench checks at every finish that the plane's registered copies of the sequencer's outputs are current (`runs/top_scenarios.md`, `runs/timing_core.md`); `top_smoke` passes with 260 of 260 packets on 87231a1 (125.33 ms in 172 minutes); the repairs' acceptance tests (`make top-repair`): `reacquire_readout` and `reacquire_readout_late` pass with 130 of 130 packets on 87231a1 and on e4b4282 (on e0079a2 they matched in 128 of 130, dump 0's status packets counting the scrub of never-written words), `reacquire_hold_core_reset` (DR-68) on e4b4282, having failed on cb598d5, and `core_reset_short_zero` with 65 of 65 on 87231a1, each having failed on 01d89c2, and `top_reset_core` passes with 195 of 195 on the start-flag branch (569ec64); `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
 | Reset of each domain alone | partly | `top_reset_core` with 195 of 195 packets and `top_reset_sram` with 144 on dba6e86; `top_reset_core` passes with 195 of 195 packets on 569ec64 (f0b454c's RTL with the dump 0 start flag), 128.69 ms in 168 minutes; on 9d27bea's RTL `top_reset_core` and `top_reset_control` (195 of 195 packets each), `top_reset_sram` (144) and `top_reset_link` (143) pass with the new pin, snapshot and idle checks; `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |
 | SRAMs on 3.3 V banks at the top and bottom | not met, the package prevents it | SRAM 0 is on the top banks 0 and 1; SRAM 1 takes all 48 balls of bank 3 on the right edge and 10 of the 14 of bank 4 at the bottom, so 48 of its 58 pins sit on the right side beside the right harness's bank 2 (`doc/interface_pins.rst`, known issue 22) |
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
-| Design fits the device | met | TRELLIS_COMB 73,049 of 83,640 (87.3%), TRELLIS_FF 58,785 (70.3%) on d1c704e, the routed RTL (`make fit`); 72,904 (87.2%) and 58,809 (70.3%) with the second round of lane clock mends (1cbc0a9, `make fit`, `runs/timing_lane.md`); TRELLIS_COMB 72,772 of 83,640 (87.0%), TRELLIS_FF 58,404 (69.8%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 with the lane clock mends (d35103d, `make fit`, `runs/timing_lane.md`); 73,051 (87.3%) and 58,244 (69.6%) on 7b51594 (d4d96de's RTL) in CI; 72,334 (86.5%) and 58,067 on 29b9517 in CI, before the mends of DR-66 to DR-69; 72,395 (86.6%) and 58,073 on c15eda9, the RTL routed in `runs/pnr_router1.md`; 73,121 (87.4%) and 58,493 on 2ca8f48 and 73,767 (88.2%) and 59,115 on 5f73f22, each cut alone (`runs/area_packed.md`); 74,396 (88.9%) and 59,539 (71.2%) on 29ae28c (87231a1's RTL) in CI and again on cb598d5 in the same hour as 2ca8f48; 74,503 and 59,536 on f36d6fa, the RTL placed in `runs/pnr_area_cuts.md`; 76,465 (91.4%) and 59,827 on 01d89c2 (f0b454c's RTL) in the same hour as the cuts; 76,601 (91.6%) and 59,827 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
-| Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 044cc42 in CI (241 triplicated registers in 723 copies, 7,989 flip-flops), on 7b51594 (240 in 720, 7,980 flip-flops) and on 29b9517 (239 in 717), with the blind spots of known issue 4 |
+| Design fits the device | met | TRELLIS_COMB 73,104 of 83,640 (87.4%), TRELLIS_FF 58,989 (70.5%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 on 028d72c, the routed RTL (`make fit`); 73,049 (87.3%) and 58,785 (70.3%) on d1c704e; 72,904 (87.2%) and 58,809 (70.3%) with the second round of lane clock mends (1cbc0a9, `make fit`, `runs/timing_lane.md`); TRELLIS_COMB 72,772 of 83,640 (87.0%), TRELLIS_FF 58,404 (69.8%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 with the lane clock mends (d35103d, `make fit`, `runs/timing_lane.md`); 73,051 (87.3%) and 58,244 (69.6%) on 7b51594 (d4d96de's RTL) in CI; 72,334 (86.5%) and 58,067 on 29b9517 in CI, before the mends of DR-66 to DR-69; 72,395 (86.6%) and 58,073 on c15eda9, the RTL routed in `runs/pnr_router1.md`; 73,121 (87.4%) and 58,493 on 2ca8f48 and 73,767 (88.2%) and 59,115 on 5f73f22, each cut alone (`runs/area_packed.md`); 74,396 (88.9%) and 59,539 (71.2%) on 29ae28c (87231a1's RTL) in CI and again on cb598d5 in the same hour as 2ca8f48; 74,503 and 59,536 on f36d6fa, the RTL placed in `runs/pnr_area_cuts.md`; 76,465 (91.4%) and 59,827 on 01d89c2 (f0b454c's RTL) in the same hour as the cuts; 76,601 (91.6%) and 59,827 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
+| Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 028d72c (241 triplicated registers in 723 copies, 7,980 flip-flops) and on 044cc42 in CI (241 triplicated registers in 723 copies, 7,989 flip-flops), on 7b51594 (240 in 720, 7,980 flip-flops) and on 29b9517 (239 in 717), with the blind spots of known issue 4 |
 | Placement of the full top level | met without the copies' stripes | d1c704e legal on seeds 1 to 4 without the stripes, 14,855 flip-flops moved by the repair on seed 3 (`runs/pnr_router1.md`); c15eda9 and cb598d5 legal on seeds 1 to 4 without the stripes, 14,967 and 15,164 flip-flops moved by the repair on seed 1 (`runs/pnr_router1.md`); with the stripes legal on seeds 2 and 4 of 9d27bea's RTL but not 1 and 3 (`runs/pnr_repairs.md`, known issue 7) |
 | Routing of the full top level | met | router1 routes d1c704e (73,049 logic cells) on seeds 2 to 4 in 33 to 56 minutes, seed 1 lost unfinished at 26 overused wires, and dba6e86 on seeds 1 to 4 in 31 to 34 minutes; router1 routes c15eda9 (72,395 logic cells) on seeds 1 to 4 in 34 to 37 minutes and cb598d5 (74,396) on seeds 1 to 4 in 39 to 51 minutes, without the stripes (`runs/pnr_router1.md`); router2 did not route any RTL since 9d27bea (`runs/pnr_area_cuts.md`, `runs/pnr_repairs.md`) |
 | Every clock at its target after routing | not met, `clk_core` met on one seed | d1c704e, seeds 2 to 4: `clk_core` 89.09, 90.76 (met) and 88.33 MHz against 90, `clk_sram` 84.59 to 84.90 against 120, `clk_ctrl` 53.46 to 56.42 against 50 (met), `clk_lane_l` 109.84 to 116.14 and `clk_lane_r` 107.09 to 116.36 against 150; dba6e86, seeds 1 to 4: `clk_core` 62.18 to 73.66, `clk_sram` 79.07 to 89.00, lanes 90.16 to 109.58; c15eda9, seeds 1 to 4: `clk_core` 61.45 to 69.32 MHz against 90, `clk_sram` 76.99 to 85.10 against 120, `clk_ctrl` 53.97 to 54.99 against 50 (met), `clk_lane_l` 106.13 to 113.97 and `clk_lane_r` 92.58 to 98.99 against 150; cb598d5, seeds 1 to 4: `clk_core` 64.70 to 75.41, `clk_sram` 78.15 to 81.53, `clk_ctrl` 57.00 to 60.03 (met), lanes 87.71 to 106.55; no hold violation in nextpnr's analysis on any of the eight (`runs/pnr_router1.md`, known issue 1) |
 | Clock crossings bounded in the routed delays (DR-7) | met on d1c704e | the crossing check passes on seeds 2 to 4 of d1c704e (2,528 crossings, closest 17.68 ns against 20.00 ns); on dba6e86 it passed on seeds 1 and 2 and failed on 3 and 4 with the SRAM shadow record at up to 8.77 ns against 8.33; the crossing check passes on seeds 3 and 4 of c15eda9 (2,532 crossings) and on seeds 1 to 4 of cb598d5 (2,928 crossings, with the rows of 6cae74d), and fails on seeds 1 and 2 of c15eda9 with one SRAM shadow-record crossing at 8.58 and 8.54 ns against 8.33 ns (`runs/pnr_router1.md`, `runs/crossings_router1.md`, known issue 16) |
 | Bitstream packs | met | `ecppack --compress` on the configurations of d1c704e's seeds 2 to 4 (1,795,153 to 1,801,135 bytes) and dba6e86's seeds 1 to 4; `ecppack --compress` on the configurations of c15eda9's seeds 1 to 4 (1,781,682 to 1,783,431 bytes) and cb598d5's seeds 2 to 4 (`runs/pnr_router1.md`); `make bit` stops on the timing failure before it |
 | Triplicated copies in three separate placement regions | partly | on 9d27bea's RTL the stripes legalise on seeds 2 and 4 only (`runs/pnr_repairs.md`); default in `make pnr`, `check_regions` passing on seeds 1 and 2 of 19b21f9's RTL (`runs/pnr_regions.md`, known issue 7) |
-| Units out of context a third above their clocks | partly | on the timing mends: plane with drain 125.3, 130.3, 121.3 MHz against 120, sequencer 131.0, 126.8, 128.3, shared frame path 223.4, 217.5, 229.3 against 200, frame store 209.6, 207.8, 225.8 (lane clock) and 159.6, 167.8, 150.9 (core clock), with the second round's lane mends on seeds 1 and 2 shared frame path 217.5, 218.2 and frame store 231.5, 216.9 (lane clock) and 144.4, 148.9 (core clock), SRAM controller 136.2 and 138.5 against 160 (not met) (`runs/timing_core.md`, `runs/record_upsets.md`, `runs/timing_lane.md`, `runs/timing_sram.md`); met on seeds 1 to 3: lane core 222.2, 225.5, 217.3 with the narrower lane control (`runs/area_packed.md`) and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`), plane with drain 125.3, 130.3, 121.3 against 120 (`runs/timing_core.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
+| Units out of context a third above their clocks | partly | on the second round of mends, seeds 1 and 2: plane with drain 120.9, 123.0 against 120, corner turn 125.0, 123.4 against 120, SRAM controller 129.3, 132.4 against 160 (not met) (`runs/timing_core.md`, `runs/timing_sram.md`); on the timing mends: plane with drain 125.3, 130.3, 121.3 MHz against 120, sequencer 131.0, 126.8, 128.3, shared frame path 223.4, 217.5, 229.3 against 200, frame store 209.6, 207.8, 225.8 (lane clock) and 159.6, 167.8, 150.9 (core clock), with the second round's lane mends on seeds 1 and 2 shared frame path 217.5, 218.2 and frame store 231.5, 216.9 (lane clock) and 144.4, 148.9 (core clock), SRAM controller 136.2 and 138.5 against 160 (not met) (`runs/timing_core.md`, `runs/record_upsets.md`, `runs/timing_lane.md`, `runs/timing_sram.md`); met on seeds 1 to 3: lane core 222.2, 225.5, 217.3 with the narrower lane control (`runs/area_packed.md`) and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`), plane with drain 125.3, 130.3, 121.3 against 120 (`runs/timing_core.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
 | Planted bugs caught in CI | met | 12 rows drawn, 9 live, all 9 caught, one in the constraints and one in the flow settings (`make plant`, `make plant-netlist`, `runs/planted_bugs.md`) |
-| Four-state run after reset | met | `make fourstate` in CI: no X or Z on any control output in 50 us after the last reset, on 19b21f9, with a planted reset loss caught (`runs/fourstate.md`) |
+| Four-state run after reset | met | `make fourstate`: no X or Z on any control output in 50 us after the last reset, on 028d72c and on 19b21f9 in CI, with a planted reset loss caught (`runs/fourstate.md`) |
 | SRAM pad paths against the external timing budget | met on one seed of three | `make sram-pads-routed` on d1c704e: seed 2 260 of 260 pad paths within the budget (captures 0.736 to 1.253 ns), seeds 3 and 4 259 of 260, one SRAM 0 capture on a router detour at 1.621 and 1.906 ns (known issue 16); dba6e86 with 29b9517's three-tile rule: 12 to 18 faults on seeds 1 to 4; `make sram-pads-routed` on seed 1 of dba6e86's RTL with the captures on slots chosen by the shortest route (router1, no stripes): 260 of 260 pad paths within the budget, captures 0.736 to 1.266 ns; main's flow on the same netlist: 242 within, 17 SRAM 1 captures at 0.442 to 0.696 ns and one SRAM 0 capture at 1.328 ns; with 323fc82's flow 248 of 260, the 12 faults ten SRAM 1 captures at 0.402 to 0.659 ns and one capture of each SRAM at 1.494 and 1.769 ns; 194 within and 66 outside, every one a read capture at up to 5.222 ns, when the placer chose the captures' places (`runs/sram_pads.md`); `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.756 to 1.118 ns, on b464348; other seeds and the stripes not routed with the captures on such slots (known issue 23) |
 | Smoke test on the synthesized netlist | not met | with a DP16KD model both packets arrive on 503e60a's netlist, one with a false loss flag from the drain lane's netlist (`runs/netlist_smoke.md`, known issue 18) |
 | Fault campaigns | partly | protected on d1c704e's plans (15d766b): 11,123 upsets over every bit of all 723 triplicated register copies, 93 reset-chain copies and every RAM class, all masked (`runs/fault_campaigns.md`); datapath runs 1 to 4 on them without a stall, one corner clamp upset changing one antenna's sums in every channel of one dump (not bisected); protected on 87231a1 with plans made again: 11,488 upsets over every bit of all 753 triplicated register copies and 93 reset-chain copies and every RAM class, all masked, every packet equal but for corrected counts; datapath on 87231a1: all 12 runs, no stall, misalignment or lost cadence; one upset in run 3 spoiled five short integrations of one channel (DR-74), masked since the drain head's uncorrectable flag is held twice (`fault_bisect_9`); the head's other fields are still single, and a packet lost to one framer register costs a channel's whole dump with one pass (`runs/fault_campaigns.md`, known issue 6); the RTL has changed since, and the plans were drawn again from d4d96de's sites (720 triplicated register copies, 93 reset-chain copies) but not run |
