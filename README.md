@@ -96,7 +96,7 @@ is recorded at the end of this section.
 | Bitstream packs | met | `ecppack --compress` on the configurations of d1c704e's seeds 2 to 4 (1,795,153 to 1,801,135 bytes) and dba6e86's seeds 1 to 4; `ecppack --compress` on the configurations of c15eda9's seeds 1 to 4 (1,781,682 to 1,783,431 bytes) and cb598d5's seeds 2 to 4 (`runs/pnr_router1.md`); `make bit` stops on the timing failure before it |
 | Triplicated copies in three separate placement regions | partly | on 9d27bea's RTL the stripes legalise on seeds 2 and 4 only (`runs/pnr_repairs.md`); default in `make pnr`, `check_regions` passing on seeds 1 and 2 of 19b21f9's RTL (`runs/pnr_regions.md`, known issue 7) |
 | Units out of context a third above their clocks | partly | on the second round of mends, seeds 1 and 2: plane with drain 120.9, 123.0 against 120, corner turn 125.0, 123.4 against 120, SRAM controller 129.3, 132.4 against 160 (not met) (`runs/timing_core.md`, `runs/timing_sram.md`); on the timing mends: plane with drain 125.3, 130.3, 121.3 MHz against 120, sequencer 131.0, 126.8, 128.3, shared frame path 223.4, 217.5, 229.3 against 200, frame store 209.6, 207.8, 225.8 (lane clock) and 159.6, 167.8, 150.9 (core clock), with the second round's lane mends on seeds 1 and 2 shared frame path 217.5, 218.2 and frame store 231.5, 216.9 (lane clock) and 144.4, 148.9 (core clock), SRAM controller 136.2 and 138.5 against 160 (not met) (`runs/timing_core.md`, `runs/record_upsets.md`, `runs/timing_lane.md`, `runs/timing_sram.md`); met on seeds 1 to 3: lane core 222.2, 225.5, 217.3 with the narrower lane control (`runs/area_packed.md`) and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`), plane with drain 125.3, 130.3, 121.3 against 120 (`runs/timing_core.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
-| Planted bugs caught in CI | met | 12 rows drawn, 9 live, all 9 caught, one in the constraints and one in the flow settings (`make plant`, `make plant-netlist`, `runs/planted_bugs.md`) |
+| Planted bugs caught in CI | met | 14 rows drawn, 9 live, all 9 caught on 6332049 (`make plant`, and `make plant-netlist` in CI), two in the constraints and one in the flow settings; rows 2 and 6 left with their line of the event counter (`runs/planted_bugs.md`) |
 | Four-state run after reset | met | `make fourstate`: no X or Z on any control output in 50 us after the last reset, on 028d72c and on 19b21f9 in CI, with a planted reset loss caught (`runs/fourstate.md`) |
 | SRAM pad paths against the external timing budget | met on one seed of three | `make sram-pads-routed` on d1c704e: seed 2 260 of 260 pad paths within the budget (captures 0.736 to 1.253 ns), seeds 3 and 4 259 of 260, one SRAM 0 capture on a router detour at 1.621 and 1.906 ns (known issue 16); dba6e86 with 29b9517's three-tile rule: 12 to 18 faults on seeds 1 to 4; `make sram-pads-routed` on seed 1 of dba6e86's RTL with the captures on slots chosen by the shortest route (router1, no stripes): 260 of 260 pad paths within the budget, captures 0.736 to 1.266 ns; main's flow on the same netlist: 242 within, 17 SRAM 1 captures at 0.442 to 0.696 ns and one SRAM 0 capture at 1.328 ns; with 323fc82's flow 248 of 260, the 12 faults ten SRAM 1 captures at 0.402 to 0.659 ns and one capture of each SRAM at 1.494 and 1.769 ns; 194 within and 66 outside, every one a read capture at up to 5.222 ns, when the placer chose the captures' places (`runs/sram_pads.md`); `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.756 to 1.118 ns, on b464348; other seeds and the stripes not routed with the captures on such slots (known issue 23) |
 | Smoke test on the synthesized netlist | not met | with a DP16KD model both packets arrive on 503e60a's netlist, one with a false loss flag from the drain lane's netlist (`runs/netlist_smoke.md`, known issue 18) |

@@ -99,3 +99,13 @@ to the end of the synthesis lane.
 
 The longest lane is the top-level one (1,449 s), so the stage did not lengthen
 the run. Alone, `make plant-all` takes about 110 s.
+
+## Rows gone with the event counter (6332049)
+
+A CI run of 4a4cf11 failed at `plant`: rows 2 and 6 mutate the event
+counter's step line, which 1f9ace7 replaced when the counter began to
+register the number of its events. `plant_bugs.py mark` marks both gone and
+`plant_bugs.py draw --rtl 2` appends rows 13 (`lane_control.sv`, the error
+count's reset value) and 14 (`lane_frame.sv`, the clamp compare). `make
+plant` then caught all eight live rows of its group in 196 s, row 13 by
+`lane_control_lock` and row 14 by `lane_frame_timing`.
