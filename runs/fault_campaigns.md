@@ -803,6 +803,27 @@ spoiled more than the one frame it marks, was not bisected. The held-count
 store's word in run 2 shows that store's words unprotected against an upset
 in a status count (DR-55). Runs 5 to 12 were not run on these plans.
 
+## Protected campaign on 028d72c
+
+The second round of timing mends shrank the SRAM controller's state from 103
+to 101 bits, so `make fault-plans` drew the plans again from 028d72c's site
+table (de22809): 723 triplicated register copies (7,980 bits), 93 reset-chain
+copies (564 bits) and every RAM class, as before. The lane store's new hold
+chains (`u_hold_chain`) are not among the reset-chain sites, since the site
+table knows a chain by its module. `make fault-campaign-protected` on de22809
+(RTL of 028d72c) ran the fault-free `fault_cycle` and the three plans side by
+side beside four routing runs, simulations and CI.
+
+| Run | Upsets | Outcome | Packets equal | Only corrected counts raised | Wall |
+|---|---|---|---|---|---|
+| `fault_protected_1` | 3,705 | masked | 119 of 130 | 11 | 49.3 min |
+| `fault_protected_2` | 3,703 | masked | 123 of 130 | 7 | 49.6 min |
+| `fault_protected_3` | 3,702 | masked | 118 of 130 | 12 | 48.7 min |
+
+All 11,110 upsets were masked: every bit of every planned site was hit, no
+packet differed, went missing or failed its CRC, and the packet times equal
+the fault-free run's. The datapath plans were drawn again too but not run.
+
 ## Earlier runs on 6971bb1
 
 Two protected runs of `fault_short` on 6971bb1 applied 5,459 upsets and found
