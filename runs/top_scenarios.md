@@ -339,3 +339,31 @@ the record path's mends, four acceptance tests of `make top-repair` ran:
 | `readout_core_reset` | 9.46 ms | 11.6 min | 7 received, the 3 the model covers match | pass |
 | `core_reset_short_zero` | 33.01 ms | 46.8 min | 65 of 65 match | pass |
 | `reacquire_hold_core_reset` | 36.91 ms | 48.0 min | 78 received, judged by the testbench's checks | pass |
+
+## The early-reacquisition mend (5ecb7c6) and the second round of timing mends (028d72c)
+
+Four long scenarios ran on a checkout of 5ecb7c6, whose RTL has the mend of
+DR-78 (d7375b4) and the SRAM output-enable register of f2ec5ef but not the
+second round of timing mends, side by side with place and route, helpers'
+runs and CI:
+
+| Scenario | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|
+| `top_smoke` | 125.33 ms | 207 min | 260 of 260 match | pass |
+| `top_reset_control` | 97.23 ms | 158 min | 195 of 195 match | pass |
+| `top_reset_link` | 97.23 ms | 157 min | 143 match, dump 1 cut after 13 of 65 packets by the link reset | pass |
+| `reacquire_readout` | 59.30 ms | 94 min | 130 of 130 match | pass |
+
+The second round of timing mends after it changes no output of the units
+it touches in any cycle but for the documented lags: the error counts one
+cycle, the lane reject counts one lane clock and `oe_n` one or two edges at
+a reset (`runs/timing_core.md`, `runs/timing_lane.md`,
+`runs/timing_sram.md`). On 028d72c, the RTL that is routed, these ran:
+
+| Scenario | Simulated | Wall time | Packets | Result |
+|---|---|---|---|---|
+| `top_repair_sram_pins` | 6.00 ms | 8.5 min | none sent, judged by the testbench's pin checks | pass |
+| `reacquire_hold_core_reset` | 36.91 ms | 60.4 min | 78 received, judged by the testbench's checks | pass |
+
+`top_lane_lost`, `top_reset_core`, `top_reset_sram` and the other full
+scenarios were not run on either commit.
