@@ -1019,3 +1019,22 @@ restart in B + 1 to B + 14 without a readout of the dump before, and
 being replaced and will need changing with the mend. No test drives an early
 reacquisition with `LINK` clear, where the framer never takes the dump
 before. The tests were not run on a mended RTL.
+
+### On the mend (028d72c)
+
+d7375b4 holds the next dump after a reacquisition in blocks B + 1 to B + 18
+and sends the opening walk, which ends dump 0 in the channels whose last
+short integration the reacquisition cut. The dump before is flagged 0 and 2
+by the specification now, and the model flags it so with `--reacquired`
+below 15. On 028d72c, the routed RTL:
+
+| Test | Result |
+|---|---|
+| `reacquire_before_landing` | passes: both controllers land dump 0 at 3966.428 us and dump 1 at 4048.328 us, each 4.322 us after its last channel ended it, 130 of 130 packets of dump 0 match the model with `--reacquired 3`, then dump 1's first packet; 60.63 ms in 98.8 min |
+| `reacquire_before_landing_late` | see below |
+| `sequencer_restart_landing` (unit) | passes, and leaves `UNIT_KNOWN_FAIL` |
+| `sequencer_restart_hold` (unit) | passes with the cases of the old rule changed to the new one (d7375b4) |
+
+The `top_lane_drift` run with `+check_overwrite` on f2ec5ef ended with 130
+of 130 packets matching and no overwrite fault (65.78 ms in 156.3 min), so the
+new check raised no false alarm there.
