@@ -81,7 +81,7 @@ is recorded at the end of this section.
 | Murphi models of the accumulate protocol | met | 19.2 M and 0.22 M states, no error, 15 of 15 planted bugs caught (`runs/murphi.md`) |
 | Full-size RTL of every unit in the real top level | met | lint clean on 19b21f9 (`make lint`) |
 | Unit tests written from the documents | partly | 117 pass on 028d72c, the routed RTL, with the seven listed misses failing as listed, among them `sequencer_restart_landing`, written for DR-78 and failing on f2ec5ef, and `sequencer_restart_hold` and `sequencer_sram_closing` with DR-78's rule; 116 pass on 044cc42 (d1c704e's RTL) in CI with the seven listed misses failing as listed, `framer_record_stage_upset`, `_clear_upset` and `_scrub_upset` among the passing since the mends of DR-76 and DR-77, and `framer_record_flagged_upset`, `_boundary` and `_check_upset` new; 110 pass on 7b51594 in CI, the acceptance tests of the repairs and of DR-57, DR-58 and DR-66 to DR-74 included, and seven are kept as listed misses (`UNIT_KNOWN_FAIL`): two review tests of the held-count store and `framer_record_upset` (known issue 20), `sram_upset_drain_head` (known issue 6), and `sram_core_landing_split`, `_split_odd` and `_split_queued` (known issue 23); the three record-path upset tests of DR-76 and DR-77 failed on dba6e86 and pass on c3dbf7c, where the 29 framer and sequencer tests, three of them new, were run alone and all but the listed `framer_record_upset` pass |
-| Top-level testbench bit-exact against the model in CI | partly | on 5ecb7c6 (the mend of DR-78 before the second round of timing mends) `top_smoke` passes with 260 of 260 packets, `top_reset_control` with 195 of 195, `top_reset_link` with 143 and `reacquire_readout` with 130 of 130; on 028d72c `top_repair_sram_pins` and `reacquire_hold_core_reset` pass (`runs/top_scenarios.md`); on dba6e86 (d4d96de's RTL) `top_smoke` passes with 260 of 260 packets, `top_lane_lost` and `reacquire_readout` with 130 of 130; on d1c704e `top_repair_sram_pins`, `readout_core_reset`, `core_reset_short_zero` (65 of 65) and `reacquire_hold_core_reset` pass, and the testbench checks at every finish that the plane's registered copies of the sequencer's outputs are current (`runs/top_scenarios.md`, `runs/timing_core.md`); `top_smoke` passes with 260 of 260 packets on 87231a1 (125.33 ms in 172 minutes); the repairs' acceptance tests (`make top-repair`): `reacquire_readout` and `reacquire_readout_late` pass with 130 of 130 packets on 87231a1 and on e4b4282 (on e0079a2 they matched in 128 of 130, dump 0's status packets counting the scrub of never-written words), `reacquire_hold_core_reset` (DR-68) on e4b4282, having failed on cb598d5, and `core_reset_short_zero` with 65 of 65 on 87231a1, each having failed on 01d89c2, and `top_reset_core` passes with 195 of 195 on the start-flag branch (569ec64); `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
+| Top-level testbench bit-exact against the model in CI | partly | on 5ecb7c6 (the mend of DR-78 before the second round of timing mends) `top_smoke` passes with 260 of 260 packets, `top_reset_control` with 195 of 195, `top_reset_link` with 143 and `reacquire_readout` with 130 of 130; on 028d72c `reacquire_before_landing` and `_late` (DR-78, failing on f2ec5ef) pass with 130 of 130 packets of dump 0 and dump 1 after it, and `top_repair_sram_pins` and `reacquire_hold_core_reset` pass (`runs/top_scenarios.md`, `runs/top_repairs.md`); on dba6e86 (d4d96de's RTL) `top_smoke` passes with 260 of 260 packets, `top_lane_lost` and `reacquire_readout` with 130 of 130; on d1c704e `top_repair_sram_pins`, `readout_core_reset`, `core_reset_short_zero` (65 of 65) and `reacquire_hold_core_reset` pass, and the testbench checks at every finish that the plane's registered copies of the sequencer's outputs are current (`runs/top_scenarios.md`, `runs/timing_core.md`); `top_smoke` passes with 260 of 260 packets on 87231a1 (125.33 ms in 172 minutes); the repairs' acceptance tests (`make top-repair`): `reacquire_readout` and `reacquire_readout_late` pass with 130 of 130 packets on 87231a1 and on e4b4282 (on e0079a2 they matched in 128 of 130, dump 0's status packets counting the scrub of never-written words), `reacquire_hold_core_reset` (DR-68) on e4b4282, having failed on cb598d5, and `core_reset_short_zero` with 65 of 65 on 87231a1, each having failed on 01d89c2, and `top_reset_core` passes with 195 of 195 on the start-flag branch (569ec64); `top_repair_sram_pins`, `top_repair_timebase_control`, `top_repair_timebase_core`, `top_dump_idle`, `top_enable_blocks`, `top_record_upset` and `readout_core_reset` pass on be5c2c1 and the four DR-59 upset plans on b464348, and `timebase_reacquire_dump` on b464348, `top_window_late` on b464348, each having failed before its repair (`runs/top_repairs.md`); `top_smoke` passes with 260 of 260 packets on a386bfb (every repair of the round but the stale retry), and with 260 of 260 packets on 9d27bea's RTL; the first two packets of dump 0 match the model in CI on 19b21f9; complete dumps run outside CI (known issue 3): on 532eb42, the RTL of the density cuts, `top_smoke` passes with all 260 packets, `top_skew_900` (DR-1), `top_header_corrupt` (DR-12), `top_lane_drift` (DR-11) and `top_lane_lost` with all 130, `top_reset_control` with all 195, and `top_reset_link` and `top_reset_sram` with every packet of their cut dumps; `top_smoke` passes with all 260 packets on the held-count branch (0907e69) and on the retimed corner and plane (35d735f), each before the merge; `top_m_change` and `top_m_write_late` pass with 195 on d2055dc (`runs/top_scenarios.md`) |
 | Register map through the SPI port at the top level | partly | `make top-regs` passes 152 checks and 26 restore checks on b379642's RTL, and records 11 cases the interface document leaves open (`runs/top_registers.md`, known issue 17) |
 | Dump length 100 ms to 10 s | partly | every dump opened at a boundary lasts its M (100.93 ms to 10.0 s at flight values, `runs/dump_length_change.md`); dump 0 after a start and the dump after a reacquisition do not (known issue 5) |
 | Reset of each domain alone | partly | `top_reset_core` with 195 of 195 packets and `top_reset_sram` with 144 on dba6e86; `top_reset_core` passes with 195 of 195 packets on 569ec64 (f0b454c's RTL with the dump 0 start flag), 128.69 ms in 168 minutes; on 9d27bea's RTL `top_reset_core` and `top_reset_control` (195 of 195 packets each), `top_reset_sram` (144) and `top_reset_link` (143) pass with the new pin, snapshot and idle checks; `top_reset_control` (195 of 195 packets), `top_reset_link` (143) and `top_reset_sram` (144) pass on 532eb42 (`runs/top_scenarios.md`, `runs/reset_scenarios.md`), the lane resets on 91c0b08 and `top_reset_core` on 9cc2db3; control-reset writes and the first-cycle accesses after link and SRAM resets are unit tests (known issue 14) |

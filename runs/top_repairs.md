@@ -1031,7 +1031,7 @@ below 15. On 028d72c, the routed RTL:
 | Test | Result |
 |---|---|
 | `reacquire_before_landing` | passes: both controllers land dump 0 at 3966.428 us and dump 1 at 4048.328 us, each 4.322 us after its last channel ended it, 130 of 130 packets of dump 0 match the model with `--reacquired 3`, then dump 1's first packet; 60.63 ms in 98.8 min |
-| `reacquire_before_landing_late` | see below |
+| `reacquire_before_landing_late` | passes: 130 of 130 packets of dump 0 match the model with `--reacquired 11`, then dump 1's first packet; 61.24 ms in 99.9 min |
 | `sequencer_restart_landing` (unit) | passes, and leaves `UNIT_KNOWN_FAIL` |
 | `sequencer_restart_hold` (unit) | passes with the cases of the old rule changed to the new one (d7375b4) |
 

@@ -364,6 +364,8 @@ a reset (`runs/timing_core.md`, `runs/timing_lane.md`,
 |---|---|---|---|---|
 | `top_repair_sram_pins` | 6.00 ms | 8.5 min | none sent, judged by the testbench's pin checks | pass |
 | `reacquire_hold_core_reset` | 36.91 ms | 60.4 min | 78 received, judged by the testbench's checks | pass |
+| `reacquire_before_landing` | 60.63 ms | 98.8 min | 130 of 130 of dump 0 match, then dump 1 | pass |
+| `reacquire_before_landing_late` | 61.24 ms | 99.9 min | 130 of 130 of dump 0 match, then dump 1 | pass |
 
 `top_lane_lost`, `top_reset_core`, `top_reset_sram` and the other full
 scenarios were not run on either commit.
