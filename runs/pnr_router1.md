@@ -256,4 +256,56 @@ endpoints); 1f9ace7 gives the plane's counts the corner's Gray register and
 registers every counter's number of events. The crossing and pad checks and
 `ecppack` were not run on these seeds.
 
-![placement of d1c704e, routed seed 3](pnr_router1_placement.png)
+## 028d72c, the second round of timing mends and DR-78, routed on seeds 1 to 4
+
+028d72c adds to f2ec5ef the mend of DR-78 (d7375b4), the second round of
+timing mends of the core, SRAM and lane clocks (`runs/timing_core.md`,
+`runs/timing_sram.md`, `runs/timing_lane.md`), the plane counts' Gray
+registers, `oe_n` taking the voted reset as data, and the wider capture
+window where the first has no free slot (d9ce74a). It packs to 73,104 logic
+cells (87.4%) and 58,989 flip-flops. `make pnr PNR_REGIONS=0 SEED=n` ran
+seeds 1 to 4 side by side beside simulations, the protected fault campaign
+and two CI runs. Every capture found a slot in the first window.
+
+```
+flip-flops 58989, fed by carry chains and kept 4271, in their tile's group and kept 39454, moved 14793 in 327 groups, tiles used 9109 of 10455, logic cells moved aside 5503
+captures: shortest routes from the pads 0.722 to 0.846 ns, window 0.72 to 0.9 ns
+$glbnet$clk_core                 93.37    90.00    +3.7%  met
+$glbnet$clk_lane_l              146.67   150.01    -2.2%  FAILED
+check_sram_pads: PASS: 260 paths within the budget, 0 faults, SRAM 0, 1
+```
+
+| Seed | `clk_core` (90) | `clk_sram` (120) | `clk_ctrl` (50) | `clk_lane_l` (150) | `clk_lane_r` (150) | Hold violations | router1 | Crossings | Pad paths |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 89.98 | 100.57 | 52.99 | 128.35 | 110.27 | 0 | 3,081 s | pass, 18.87 ns | 259 of 260 |
+| 2 | 94.06 | 109.21 | 52.13 | 149.08 | 112.23 | 0 | 3,305 s | pass, 19.18 ns | 258 of 260 |
+| 3 | 93.37 | 102.42 | 54.13 | 146.67 | 115.66 | 0 | 2,966 s | pass, 18.47 ns | 260 of 260 |
+| 4 | 86.78 | 109.24 | 50.56 | 142.47 | 118.44 | 0 | 3,244 s | pass, 19.78 ns | 255 of 260 |
+
+The crossing check passes on all four seeds (2,552 crossings in 30 rows,
+closest figure against 20.00 ns in the table). `ecppack --compress` packs
+all four (1,795,189 to 1,799,528 bytes). Seed 3 is the signed-off image:
+`clk_core` and `clk_ctrl` meet their targets, every crossing and pad path is
+within its bound, and `clk_sram` and both lane clocks miss.
+
+Against d1c704e, `clk_sram` rose from 84.6 to 84.9 MHz to 100.6 to 109.2,
+with no path from the voted reset into the pads left. Its worst paths are
+now the CRC compare (`crc_match`, 9.15 to 9.67 ns), the count RAM's write
+(`count_write`, up to 9.94 ns) and the decoder into the add copies' base
+(47 endpoints at 8.70 ns on seed 2). `clk_lane_l` rose from 109.8 to 116.1
+MHz to 128.4 to 149.1 and misses by 0.6% on seed 2, where only the lane
+enable's held copies lie above the period. `clk_lane_r` rose less, to 110.3
+to 118.4: on seeds 2 to 4 its worst group is each lane control's
+triplicated state (619 to 743 endpoints at 8.16 to 8.62 ns), whose copies
+take their reset through an inverter LUT that the mapping shares between
+the lanes of a group, as the lane store's did before its hold chains, and on
+seed 1 the store's `arriving` (8.78 ns). `clk_core` meets on seeds 2 and 3
+and misses by 0.02 MHz on seed 1 and 3.6% on seed 4, where the plane's
+uncorrectable flag, the corner's count and the sequencer's state lie at
+11.2 to 11.5 ns.
+
+The pad check fails on seeds 1, 2 and 4 with one, two and five SRAM 0
+captures at 1.309 to 1.476 ns against 1.3, all on the top edge, where router1
+took detours from slots whose shortest route is 0.72 to 0.90 ns.
+
+![placement of 028d72c, routed seed 3](pnr_router1_placement.png)
