@@ -58,21 +58,22 @@ Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the models.
 
 ## Status
 
-Figures below name their commit. The latest RTL is that of d1c704e, and the
-routed image is of it (`runs/pnr_router1.md`). Since d4d96de it takes a round
-of timing mends on the core, SRAM and lane clocks (`runs/timing_core.md`,
-`runs/timing_sram.md`, `runs/timing_lane.md`), mends the two upset escapes of
-the framer's record read (DR-76, DR-77, `runs/record_upsets.md`), and places
-the SRAM read captures on slots chosen from a table of nextpnr's shortest pad
-routes (`runs/sram_pads.md`). The image routes with router1 on every seed
-tried, with no hold violation. `clk_core` meets its target on one seed of
-three and misses by 1 to 2% on the others, `clk_ctrl` meets its target, and
-`clk_sram` and the lane clocks miss theirs (known issue 1). Beside it,
-6a1c972 clears the SRAM output-enable register instead of setting it, which
-takes the worst `clk_sram` path off the general routing. It has passed the
-unit tests and `make sram-equiv`, but it has not been routed and is not part
-of the RTL above. Rows that name an earlier commit have not been run again. The CI run
-is recorded at the end of this section.
+Figures below name their commit. The latest RTL is that of 028d72c, and the
+routed image is of it, seed 3 signed off (`runs/pnr_router1.md`). Since
+d1c704e it mends a dump lost to a timebase reacquisition in blocks B + 1 to
+B + 14 (DR-78, d7375b4), takes a second round of timing mends on the core,
+SRAM and lane clocks (`runs/timing_core.md`, `runs/timing_sram.md`,
+`runs/timing_lane.md`), and lets a capture take a slot up to 1.10 ns where
+the window of 0.72 to 0.90 ns has none free (`runs/pnr_router1.md`). The
+image routes with router1 on seeds 1 to 4, with no hold violation, and the
+crossing check passes on all four. `clk_core` meets its target on seeds 2
+and 3, `clk_ctrl` on all four, and `clk_sram` (100.57 to 109.24 MHz
+against 120) and the lane clocks (up to 149.08 and 118.44 MHz against 150)
+miss theirs (known issue 1). The long top-level scenarios ran on 5ecb7c6,
+which has the mend of DR-78 but not the second round of timing mends, whose
+changes of output timing are listed in `runs/top_scenarios.md`. Rows that
+name an earlier commit have not been run again. The CI run is recorded at
+the end of this section.
 
 | Target | State | Figure and record |
 |---|---|---|
@@ -89,16 +90,16 @@ is recorded at the end of this section.
 | Whole design synthesizes and packs for the device | met | `make synth`, `make pack` on 19b21f9 |
 | Design fits the device | met | TRELLIS_COMB 73,104 of 83,640 (87.4%), TRELLIS_FF 58,989 (70.5%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 on 028d72c, the routed RTL (`make fit`); 73,049 (87.3%) and 58,785 (70.3%) on d1c704e; 72,904 (87.2%) and 58,809 (70.3%) with the second round of lane clock mends (1cbc0a9, `make fit`, `runs/timing_lane.md`); TRELLIS_COMB 72,772 of 83,640 (87.0%), TRELLIS_FF 58,404 (69.8%), DP16KD 144 of 208, MULT18X18D 96, TRELLIS_IO 143 of 365 with the lane clock mends (d35103d, `make fit`, `runs/timing_lane.md`); 73,051 (87.3%) and 58,244 (69.6%) on 7b51594 (d4d96de's RTL) in CI; 72,334 (86.5%) and 58,067 on 29b9517 in CI, before the mends of DR-66 to DR-69; 72,395 (86.6%) and 58,073 on c15eda9, the RTL routed in `runs/pnr_router1.md`; 73,121 (87.4%) and 58,493 on 2ca8f48 and 73,767 (88.2%) and 59,115 on 5f73f22, each cut alone (`runs/area_packed.md`); 74,396 (88.9%) and 59,539 (71.2%) on 29ae28c (87231a1's RTL) in CI and again on cb598d5 in the same hour as 2ca8f48; 74,503 and 59,536 on f36d6fa, the RTL placed in `runs/pnr_area_cuts.md`; 76,465 (91.4%) and 59,827 on 01d89c2 (f0b454c's RTL) in the same hour as the cuts; 76,601 (91.6%) and 59,827 on b464348 (`make fit`); 76,197 (91.1%) and 59,417, IOLOGIC 65 and SIOLOGIC 67 with the SRAM pin registers on 9d27bea (reference placement of `runs/pnr_repairs.md`, cells by unit in `runs/area_packed.md`); 73,345 (87.7%) and 58,542 on 8ff8e54; 73,539 (87.9%) and 58,914 on 19b21f9; 80,400 and 65,952 on 5af57d9 before the cuts (`runs/area_units.md`) |
 | Each copy of triplicated state computes its own next state (DR-33) | met by the check | `make check-tmr` passes with no module listed on 028d72c (241 triplicated registers in 723 copies, 7,980 flip-flops) and on 044cc42 in CI (241 triplicated registers in 723 copies, 7,989 flip-flops), on 7b51594 (240 in 720, 7,980 flip-flops) and on 29b9517 (239 in 717), with the blind spots of known issue 4 |
-| Placement of the full top level | met without the copies' stripes | d1c704e legal on seeds 1 to 4 without the stripes, 14,855 flip-flops moved by the repair on seed 3 (`runs/pnr_router1.md`); c15eda9 and cb598d5 legal on seeds 1 to 4 without the stripes, 14,967 and 15,164 flip-flops moved by the repair on seed 1 (`runs/pnr_router1.md`); with the stripes legal on seeds 2 and 4 of 9d27bea's RTL but not 1 and 3 (`runs/pnr_repairs.md`, known issue 7) |
-| Routing of the full top level | met | router1 routes d1c704e (73,049 logic cells) on seeds 2 to 4 in 33 to 56 minutes, seed 1 lost unfinished at 26 overused wires, and dba6e86 on seeds 1 to 4 in 31 to 34 minutes; router1 routes c15eda9 (72,395 logic cells) on seeds 1 to 4 in 34 to 37 minutes and cb598d5 (74,396) on seeds 1 to 4 in 39 to 51 minutes, without the stripes (`runs/pnr_router1.md`); router2 did not route any RTL since 9d27bea (`runs/pnr_area_cuts.md`, `runs/pnr_repairs.md`) |
-| Every clock at its target after routing | not met, `clk_core` met on one seed | d1c704e, seeds 2 to 4: `clk_core` 89.09, 90.76 (met) and 88.33 MHz against 90, `clk_sram` 84.59 to 84.90 against 120, `clk_ctrl` 53.46 to 56.42 against 50 (met), `clk_lane_l` 109.84 to 116.14 and `clk_lane_r` 107.09 to 116.36 against 150; dba6e86, seeds 1 to 4: `clk_core` 62.18 to 73.66, `clk_sram` 79.07 to 89.00, lanes 90.16 to 109.58; c15eda9, seeds 1 to 4: `clk_core` 61.45 to 69.32 MHz against 90, `clk_sram` 76.99 to 85.10 against 120, `clk_ctrl` 53.97 to 54.99 against 50 (met), `clk_lane_l` 106.13 to 113.97 and `clk_lane_r` 92.58 to 98.99 against 150; cb598d5, seeds 1 to 4: `clk_core` 64.70 to 75.41, `clk_sram` 78.15 to 81.53, `clk_ctrl` 57.00 to 60.03 (met), lanes 87.71 to 106.55; no hold violation in nextpnr's analysis on any of the eight (`runs/pnr_router1.md`, known issue 1) |
-| Clock crossings bounded in the routed delays (DR-7) | met on d1c704e | the crossing check passes on seeds 2 to 4 of d1c704e (2,528 crossings, closest 17.68 ns against 20.00 ns); on dba6e86 it passed on seeds 1 and 2 and failed on 3 and 4 with the SRAM shadow record at up to 8.77 ns against 8.33; the crossing check passes on seeds 3 and 4 of c15eda9 (2,532 crossings) and on seeds 1 to 4 of cb598d5 (2,928 crossings, with the rows of 6cae74d), and fails on seeds 1 and 2 of c15eda9 with one SRAM shadow-record crossing at 8.58 and 8.54 ns against 8.33 ns (`runs/pnr_router1.md`, `runs/crossings_router1.md`, known issue 16) |
-| Bitstream packs | met | `ecppack --compress` on the configurations of d1c704e's seeds 2 to 4 (1,795,153 to 1,801,135 bytes) and dba6e86's seeds 1 to 4; `ecppack --compress` on the configurations of c15eda9's seeds 1 to 4 (1,781,682 to 1,783,431 bytes) and cb598d5's seeds 2 to 4 (`runs/pnr_router1.md`); `make bit` stops on the timing failure before it |
+| Placement of the full top level | met without the copies' stripes | 028d72c legal on seeds 1 to 4 without the stripes, 14,793 flip-flops moved by the repair on seed 3, every capture in the first window (`runs/pnr_router1.md`); d1c704e legal on seeds 1 to 4 without the stripes, 14,855 flip-flops moved by the repair on seed 3 (`runs/pnr_router1.md`); c15eda9 and cb598d5 legal on seeds 1 to 4 without the stripes, 14,967 and 15,164 flip-flops moved by the repair on seed 1 (`runs/pnr_router1.md`); with the stripes legal on seeds 2 and 4 of 9d27bea's RTL but not 1 and 3 (`runs/pnr_repairs.md`, known issue 7) |
+| Routing of the full top level | met | router1 routes 028d72c (73,104 logic cells) on seeds 1 to 4 in 2,966 to 3,305 s; router1 routes d1c704e (73,049 logic cells) on seeds 2 to 4 in 33 to 56 minutes, seed 1 lost unfinished at 26 overused wires, and dba6e86 on seeds 1 to 4 in 31 to 34 minutes; router1 routes c15eda9 (72,395 logic cells) on seeds 1 to 4 in 34 to 37 minutes and cb598d5 (74,396) on seeds 1 to 4 in 39 to 51 minutes, without the stripes (`runs/pnr_router1.md`); router2 did not route any RTL since 9d27bea (`runs/pnr_area_cuts.md`, `runs/pnr_repairs.md`) |
+| Every clock at its target after routing | not met, `clk_core` met on two seeds of four | 028d72c, seeds 1 to 4: `clk_core` 89.98, 94.06 (met), 93.37 (met) and 86.78 MHz against 90, `clk_sram` 100.57 to 109.24 against 120, `clk_ctrl` 50.56 to 54.13 against 50 (met), `clk_lane_l` 128.35 to 149.08 and `clk_lane_r` 110.27 to 118.44 against 150, no hold violation; f2ec5ef, seeds 2 to 4: `clk_core` 75.52 to 87.73, `clk_sram` 82.58 to 84.35; d1c704e, seeds 2 to 4: `clk_core` 89.09, 90.76 (met) and 88.33 MHz against 90, `clk_sram` 84.59 to 84.90 against 120, `clk_ctrl` 53.46 to 56.42 against 50 (met), `clk_lane_l` 109.84 to 116.14 and `clk_lane_r` 107.09 to 116.36 against 150; dba6e86, seeds 1 to 4: `clk_core` 62.18 to 73.66, `clk_sram` 79.07 to 89.00, lanes 90.16 to 109.58; c15eda9, seeds 1 to 4: `clk_core` 61.45 to 69.32 MHz against 90, `clk_sram` 76.99 to 85.10 against 120, `clk_ctrl` 53.97 to 54.99 against 50 (met), `clk_lane_l` 106.13 to 113.97 and `clk_lane_r` 92.58 to 98.99 against 150; cb598d5, seeds 1 to 4: `clk_core` 64.70 to 75.41, `clk_sram` 78.15 to 81.53, `clk_ctrl` 57.00 to 60.03 (met), lanes 87.71 to 106.55; no hold violation in nextpnr's analysis on any of the eight (`runs/pnr_router1.md`, known issue 1) |
+| Clock crossings bounded in the routed delays (DR-7) | met on 028d72c | the crossing check passes on seeds 1 to 4 of 028d72c (2,552 crossings, closest 18.47 ns against 20.00 ns) and on seeds 2 to 4 of d1c704e (2,528 crossings, closest 17.68 ns against 20.00 ns); on dba6e86 it passed on seeds 1 and 2 and failed on 3 and 4 with the SRAM shadow record at up to 8.77 ns against 8.33; the crossing check passes on seeds 3 and 4 of c15eda9 (2,532 crossings) and on seeds 1 to 4 of cb598d5 (2,928 crossings, with the rows of 6cae74d), and fails on seeds 1 and 2 of c15eda9 with one SRAM shadow-record crossing at 8.58 and 8.54 ns against 8.33 ns (`runs/pnr_router1.md`, `runs/crossings_router1.md`, known issue 16) |
+| Bitstream packs | met | `ecppack --compress` on the configurations of 028d72c's seeds 1 to 4 (1,795,189 to 1,799,528 bytes) and of d1c704e's seeds 2 to 4 (1,795,153 to 1,801,135 bytes) and dba6e86's seeds 1 to 4; `ecppack --compress` on the configurations of c15eda9's seeds 1 to 4 (1,781,682 to 1,783,431 bytes) and cb598d5's seeds 2 to 4 (`runs/pnr_router1.md`); `make bit` stops on the timing failure before it |
 | Triplicated copies in three separate placement regions | partly | on 9d27bea's RTL the stripes legalise on seeds 2 and 4 only (`runs/pnr_repairs.md`); default in `make pnr`, `check_regions` passing on seeds 1 and 2 of 19b21f9's RTL (`runs/pnr_regions.md`, known issue 7) |
 | Units out of context a third above their clocks | partly | on the second round of mends, seeds 1 and 2: plane with drain 120.9, 123.0 against 120, corner turn 125.0, 123.4 against 120, SRAM controller 129.3, 132.4 against 160 (not met) (`runs/timing_core.md`, `runs/timing_sram.md`); on the timing mends: plane with drain 125.3, 130.3, 121.3 MHz against 120, sequencer 131.0, 126.8, 128.3, shared frame path 223.4, 217.5, 229.3 against 200, frame store 209.6, 207.8, 225.8 (lane clock) and 159.6, 167.8, 150.9 (core clock), with the second round's lane mends on seeds 1 and 2 shared frame path 217.5, 218.2 and frame store 231.5, 216.9 (lane clock) and 144.4, 148.9 (core clock), SRAM controller 136.2 and 138.5 against 160 (not met) (`runs/timing_core.md`, `runs/record_upsets.md`, `runs/timing_lane.md`, `runs/timing_sram.md`); met on seeds 1 to 3: lane core 222.2, 225.5, 217.3 with the narrower lane control (`runs/area_packed.md`) and shared frame path 202.1, 213.8, 206.2 MHz against 200 (`runs/lane_share.md`), sequencer 136.6, 137.0, 145.2 against 120 (`runs/dump_length_change.md`), cell row 149.4, 149.8, 149.8 against 120 (`runs/array_share.md`), plane with drain 125.3, 130.3, 121.3 against 120 (`runs/timing_core.md`); on seed 1 error log 80.6 and framer 105.9 against 66.7 (`runs/error_log_ram.md`), SPI port 125.1 (`runs/ooc_ctrl.md`); drain FIFO 202 to 216 MHz write, 220 to 229 read (`runs/ooc_units.md`); not met: corner turn 126.4, 119.3, 122.4 against 120 on 35d735f, SRAM controller 125.2 and 114.3 against 160 with the held-count store (`runs/held_count_ram.md`) (known issue 2) |
 | Planted bugs caught in CI | met | 14 rows drawn, 9 live, all 9 caught on 6332049 (`make plant`, and `make plant-netlist` in CI), two in the constraints and one in the flow settings; rows 2 and 6 left with their line of the event counter (`runs/planted_bugs.md`) |
 | Four-state run after reset | met | `make fourstate`: no X or Z on any control output in 50 us after the last reset, on 028d72c and on 19b21f9 in CI, with a planted reset loss caught (`runs/fourstate.md`) |
-| SRAM pad paths against the external timing budget | met on one seed of three | `make sram-pads-routed` on d1c704e: seed 2 260 of 260 pad paths within the budget (captures 0.736 to 1.253 ns), seeds 3 and 4 259 of 260, one SRAM 0 capture on a router detour at 1.621 and 1.906 ns (known issue 16); dba6e86 with 29b9517's three-tile rule: 12 to 18 faults on seeds 1 to 4; `make sram-pads-routed` on seed 1 of dba6e86's RTL with the captures on slots chosen by the shortest route (router1, no stripes): 260 of 260 pad paths within the budget, captures 0.736 to 1.266 ns; main's flow on the same netlist: 242 within, 17 SRAM 1 captures at 0.442 to 0.696 ns and one SRAM 0 capture at 1.328 ns; with 323fc82's flow 248 of 260, the 12 faults ten SRAM 1 captures at 0.402 to 0.659 ns and one capture of each SRAM at 1.494 and 1.769 ns; 194 within and 66 outside, every one a read capture at up to 5.222 ns, when the placer chose the captures' places (`runs/sram_pads.md`); `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.756 to 1.118 ns, on b464348; other seeds and the stripes not routed with the captures on such slots (known issue 23) |
+| SRAM pad paths against the external timing budget | met on one seed of four | `make sram-pads-routed` on 028d72c: seed 3 260 of 260 pad paths within the budget (captures 0.722 to 1.286 ns), seeds 1, 2 and 4 with one, two and five SRAM 0 captures on router detours at 1.309 to 1.476 ns (known issue 16); on d1c704e: seed 2 260 of 260 pad paths within the budget (captures 0.736 to 1.253 ns), seeds 3 and 4 259 of 260, one SRAM 0 capture on a router detour at 1.621 and 1.906 ns (known issue 16); dba6e86 with 29b9517's three-tile rule: 12 to 18 faults on seeds 1 to 4; `make sram-pads-routed` on seed 1 of dba6e86's RTL with the captures on slots chosen by the shortest route (router1, no stripes): 260 of 260 pad paths within the budget, captures 0.736 to 1.266 ns; main's flow on the same netlist: 242 within, 17 SRAM 1 captures at 0.442 to 0.696 ns and one SRAM 0 capture at 1.328 ns; with 323fc82's flow 248 of 260, the 12 faults ten SRAM 1 captures at 0.402 to 0.659 ns and one capture of each SRAM at 1.494 and 1.769 ns; 194 within and 66 outside, every one a read capture at up to 5.222 ns, when the placer chose the captures' places (`runs/sram_pads.md`); `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.756 to 1.118 ns, on b464348; other seeds and the stripes not routed with the captures on such slots (known issue 23) |
 | Smoke test on the synthesized netlist | not met | with a DP16KD model both packets arrive on 503e60a's netlist, one with a false loss flag from the drain lane's netlist (`runs/netlist_smoke.md`, known issue 18) |
 | Fault campaigns | partly | protected on de22809's plans (028d72c's RTL): 11,110 upsets over every bit of all 723 triplicated register copies, 93 reset-chain copies and every RAM class, all masked; the datapath plans drawn again but not run (`runs/fault_campaigns.md`); protected on d1c704e's plans (15d766b): 11,123 upsets over every bit of all 723 triplicated register copies, 93 reset-chain copies and every RAM class, all masked (`runs/fault_campaigns.md`); datapath runs 1 to 4 on them without a stall, one corner clamp upset changing one antenna's sums in every channel of one dump (not bisected); protected on 87231a1 with plans made again: 11,488 upsets over every bit of all 753 triplicated register copies and 93 reset-chain copies and every RAM class, all masked, every packet equal but for corrected counts; datapath on 87231a1: all 12 runs, no stall, misalignment or lost cadence; one upset in run 3 spoiled five short integrations of one channel (DR-74), masked since the drain head's uncorrectable flag is held twice (`fault_bisect_9`); the head's other fields are still single, and a packet lost to one framer register costs a channel's whole dump with one pass (`runs/fault_campaigns.md`, known issue 6); the RTL has changed since, and the plans were drawn again from d4d96de's sites (720 triplicated register copies, 93 reset-chain copies) but not run |
 | Stated rates in a full-length run | met | `make full-rate` at M = 77 on 19b21f9's RTL: 6.6000 G products/s, 131.26 of 168 M SRAM words/s, each readout ending 43.5 ms before the next dump ends (`runs/rates.md`) |
@@ -108,62 +109,57 @@ The packed design is 73,345 logic cells on 8ff8e54's RTL against the requirement
 estimate of 50,500 LUTs. The estimate is not a target; `runs/area_units.md` gives the cells of
 every unit beside its estimate before and after the cuts.
 
-A CI run of 044cc42 (d1c704e's RTL) from a clean clone, with an empty HOME,
-took 22 minutes (1,295 s) beside place and route and fault runs and ended
-with `ci: 18 passed, 0 failed`: 116 unit tests passing and the seven tests of
-known issues 6, 20 and 23 failing as listed, 185 model tests, `check-tmr`
-with no module listed (241 triplicated registers in 723 copies, 7,989
-flip-flops), `check-merges` passing with its three named cases,
-`netlist-models` and `netlist-rams`, the planted bugs caught, the four-state
-run and the first packets of `top_smoke` passing, and the image packing to
-73,049 logic cells (87.3%) and 58,785 flip-flops. A CI run of 7b51594
-(d4d96de's RTL) ended the same with 110 unit tests passing and ten listed,
-and 73,051 logic cells. Later commits change documents only. Rows above that name no commit are from this run.
+A CI run of ff66087 (028d72c's RTL) from a clean clone, with an empty HOME,
+took 26 minutes (1,565 s) beside place and route, fault runs and
+simulations and ended with `ci: 18 passed, 0 failed`: 117 unit tests
+passing and the seven tests of known issues 6, 20 and 23 failing as listed,
+185 model tests, `check-tmr` with no module listed (241 triplicated
+registers in 723 copies, 7,980 flip-flops), `check-merges`, `netlist-models`
+and `netlist-rams`, the planted bugs caught, the four-state run and the first
+packets of `top_smoke` passing, and the image packing to 73,104 logic cells
+(87.4%) and 58,989 flip-flops. The CI run of 4a4cf11 before it failed at
+`plant`, whose rows 2 and 6 named a line the event counter no longer has
+(`runs/planted_bugs.md`). Later commits change documents only. A CI run of
+044cc42 (d1c704e's RTL) passed 18 of 18 with 116 unit tests in 1,295 s.
+A CI run of 7b51594 (d4d96de's RTL) ended the same with 110 unit tests
+passing and ten listed, and 73,051 logic cells. Rows above that name no
+commit are from that run.
 
 ## Known issues
 
 1. **`clk_sram` and the lane clocks miss their targets in the routed image,
-   and `clk_core` meets its target on one seed of three.** d1c704e, with a
-   round of timing mends on every clock (`runs/timing_core.md`,
-   `runs/timing_sram.md`, `runs/timing_lane.md`), routed on seeds 2 to 4
-   with router1 (73,049 logic cells, 87.3%, no hold violation): `clk_core`
-   90.76 MHz against 90 on seed 3 and 89.09 and 88.33 on seeds 2 and 4,
-   `clk_sram` 84.59 to 84.90 against 120, `clk_ctrl` 53.46 to 56.42 against
-   50, and the lane clocks 107.09 to 116.36 against 150 (`runs/pnr_router1.md`).
-   Seed 1 was lost unfinished. Before the mends dba6e86 reached `clk_core`
-   62.18 to 73.66, `clk_sram` 79.07 to 89.00 and the lanes 90.16 to 109.58.
-   `clk_sram`'s worst path on every seed is the voted SRAM reset through an
-   inverter into the set input of the output-enable register beside the pads
-   (11.8 ns). 6a1c972 clears that register instead, so that it shares the
-   reset's global line, with the pins unchanged in every cycle (`make
-   sram-equiv`), but it has not been routed. Behind it lie the controller's
-   triplicated state, fixed word and scrub walk at 9.2 to 10.1 ns and SRAM
-   0's address pads at 10.1 to 10.5 ns, 80 columns from their controller,
-   so `clk_sram` would still miss. The lane clocks' worst paths are a lane
-   store's reset chain into the commit counts' reset through a LUT, the
-   store's put turn through its vote into the staged word, and the frame
-   path's CRC count and decoder (8.6 to 9.3 ns). 1cbc0a9 gives the store's
-   copies their reset from a second chain that holds it high, stages the
-   words by the registered
-   lane in turn, takes the Gray counts a lane clock after the count and the
-   put enables' lane from a register (`runs/timing_lane.md`), but has not
-   been routed. The frame stage behind the decoder (up to 9.0 ns on seed 3)
-   is not mended. Six attempts have missed the
-   clocks: the wirelength-driven flow (`runs/pnr_routed.md`), the
-   timing-driven one (`runs/pnr_timing_driven.md`), the density cuts with
-   registers kept apart (`runs/pnr_cuts.md`, `runs/pnr_merges.md`), the exact
-   area cuts (`runs/pnr_area_cuts.md`), router1 on two area levels and the
-   round of timing mends (`runs/pnr_router1.md`). `make pnr` and `make bit`
-   stop on the timing failure, after nextpnr has written the configuration,
-   and `ecppack --compress` packs it. Logic rectangles for the lane groups
-   and SRAM controllers kept the static placer's legalisation busy for 90
+   and `clk_core` meets its target on two seeds of four.** 028d72c, with a
+   second round of timing mends on every clock, routed on seeds 1 to 4 with
+   router1 (73,104 logic cells, 87.4%, no hold violation): `clk_core` 94.06
+   and 93.37 MHz against 90 on seeds 2 and 3, 89.98 and 86.78 on seeds 1 and
+   4, `clk_sram` 100.57 to 109.24 against 120, `clk_ctrl` 50.56 to 54.13
+   against 50, `clk_lane_l` 128.35 to 149.08 and `clk_lane_r` 110.27 to
+   118.44 against 150 (`runs/pnr_router1.md`). d1c704e reached `clk_sram`
+   84.59 to 84.90 and the lanes 107.09 to 116.36. `clk_sram`'s worst paths
+   are now the CRC compare, the count RAM's write and the decoder into the
+   add copies' base (8.7 to 9.9 ns), and behind them the head's reset chain,
+   whose join of the SRAM and core resets the mapping shares between the two
+   controllers. `clk_lane_r`'s worst group is each lane control's
+   triplicated state (619 to 743 endpoints at 8.2 to 8.6 ns), whose copies
+   take their reset through an inverter that the mapping shares between
+   the lanes of a group, the cause the lane store's hold chains removed
+   there; the frame stage behind the decoder (`field_ring`, up to 8.0 ns)
+   is not mended either. Seven attempts have missed the clocks: the
+   wirelength-driven flow (`runs/pnr_routed.md`), the timing-driven one
+   (`runs/pnr_timing_driven.md`), the density cuts with registers kept
+   apart (`runs/pnr_cuts.md`, `runs/pnr_merges.md`), the exact area cuts
+   (`runs/pnr_area_cuts.md`), router1 on two area levels and two rounds of
+   timing mends (`runs/pnr_router1.md`). `make pnr` and `make bit` stop on
+   the timing failure, after nextpnr has written the configuration, and
+   `ecppack --compress` packs it. Logic rectangles for the lane groups and
+   SRAM controllers kept the static placer's legalisation busy for 90
    minutes and are not in the flow.
 2. **Units short of the one-third margin out of context**, which the full
    device takes back: the corner turn 126.36, 119.26 and 122.44 MHz against
    120 on 35d735f, short on seed 2 through the timebase's registered
-   wrap-step vote; the SRAM controller 136.20 and 138.50 MHz against
-   160 on seeds 1 and 2, limited by the triplicated sequencer's next state and
-   the channel table's write (`runs/timing_sram.md`). The
+   wrap-step vote; the SRAM controller 129.27 and 132.35 MHz against 160
+   on seeds 1 and 2 of the second round, limited by the channel table's
+   write from the decision (`runs/timing_sram.md`). The
    drain FIFO meets both its clocks; the framed FIFO on the lane clock that
    missed before has no instance.
 3. **Top-level simulation is slow**, about 0.5 to 1 simulated millisecond a
@@ -341,17 +337,15 @@ and 73,051 logic cells. Later commits change documents only. Rows above that nam
     read token carries a check bit (`array_block_token`). An upset of a real
     token makes that pair read zero in the later cells of its row, one
     channel of one row, with no count.
-16. **One SRAM 0 capture over its 1.3 ns on two of three seeds.** The
-    crossing check (DR-7, DR-54) passes on seeds 2 to 4 of d1c704e (2,528
-    crossings, closest 17.68 ns against 20.00 ns), since the SRAM shadow
-    record's half is registered in the SRAM domain before its crossing; on
-    c15eda9 and dba6e86 that row had failed on two seeds of four at up to
-    8.77 ns against 8.33 (`runs/pnr_router1.md`). The routed pad check
-    passes on seed 2 of d1c704e with 260 of 260 paths, but on seeds 3 and 4
-    router1 took one SRAM 0 read capture's route on a detour to 1.621 and
-    1.906 ns against the budget's 1.3 ns, from a slot whose shortest route
-    is within 0.72 to 0.90 ns. The table of shortest routes bounds the fast
-    end, not the router's detours.
+16. **SRAM 0 captures over their 1.3 ns on three seeds of four.** The
+    crossing check (DR-7, DR-54) passes on seeds 1 to 4 of 028d72c (2,552
+    crossings, closest 18.47 ns against 20.00 ns) and on seeds 2 to 4 of
+    d1c704e. The routed pad check passes on seed 3 of 028d72c with 260 of
+    260 paths, but on seeds 1, 2 and 4 router1 took one, two and five SRAM
+    0 read captures' routes on the top edge on detours to 1.309 to 1.476 ns
+    against the budget's 1.3 ns, from slots whose shortest route is within
+    0.72 to 0.90 ns (`runs/pnr_router1.md`). The table of shortest routes
+    bounds the fast end, not the router's detours.
 17. **Interface outcomes.** The outcomes the register test recorded are
     written into the interface document (DR-48), and a transfer whose
     `spi_cs_n` falls in a control reset is now ignored. A write before the
