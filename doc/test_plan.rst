@@ -45,7 +45,7 @@ test names. A test stays open until the testbench runs its scenario.
      - Clean lanes, two passes: every packet matches the model.
      -
      - CI (first packets), full
-     - 260 of 260 packets passing on dba6e86 (d4d96de's RTL) and on 9d27bea's
+     - 260 of 260 packets passing on 5ecb7c6, on dba6e86 (d4d96de's RTL) and on 9d27bea's
        RTL; first two packets of dump 0 passing in CI (``runs/top_smoke.md``);
        two complete dumps passing with 260 of 260 packets on 532eb42, the RTL
        of the density cuts, and the first 126 packets on 19b21f9 before the
@@ -386,8 +386,10 @@ test names. A test stays open until the testbench runs its scenario.
        ended.
      - timebase, readout deadline
      - full (``make top-repair``)
-     - failing on f2ec5ef: dump 0 never lands, dump 2 opens buffer 0 over
-       it at 3970.683 us, and dump 1 is sent first (``runs/top_repairs.md``)
+     - passing on 028d72c, 130 of 130 packets of dump 0 and dump 1 after
+       it; failing on f2ec5ef: dump 0 never lands, dump 2 opens buffer 0
+       over it at 3970.683 us, and dump 1 is sent first
+       (``runs/top_repairs.md``)
    * - ``reacquire_before_landing_late``
      - The same with the renumbering by 8,727,386 spectra in the middle of
        block B(1) - 5, so the timebase reacquires in block B(1) + 11 and only
@@ -395,7 +397,8 @@ test names. A test stays open until the testbench runs its scenario.
        dump 0 (``--reacquired 11``).
      - timebase, readout deadline
      - full (``make top-repair``)
-     - failing on f2ec5ef the same way, dump 2 opening buffer 0 at
+     - passing on 028d72c, 130 of 130 packets of dump 0 and dump 1 after
+       it; failing on f2ec5ef the same way, dump 2 opening buffer 0 at
        4570.572 us
    * - ``top_dump_idle``
      - One shortest dump. Every packet follows a K28.5 and matches the model.

@@ -432,10 +432,11 @@ commit are from that run.
       the reference placement of the whole image. There the placement repair
       puts each capture flip-flop within four tiles of its pad on the slot
       whose shortest route in nextpnr's delay model is least within 0.72 to
-      0.90 ns, and the final run binds it fixed. On seed 1 of dba6e86 and
-      seed 2 of d1c704e all 72 captures then arrive within the budget's 0.7
-      to 1.3 ns, and on seeds 3 and 4 of d1c704e all but one, which router1
-      took on a detour to 1.621 and 1.906 ns (known issue 16). The stripes
+      0.90 ns, or up to 1.10 ns where that window has no free slot, and the
+      final run binds it fixed. On seed 3 of 028d72c all 72 captures then
+      arrive within the budget's 0.7 to 1.3 ns, and on seeds 1, 2 and 4 all
+      but one to five, which router1 took on detours to 1.309 to 1.476 ns
+      (known issue 16). The stripes
       have not been routed with this rule.
       nextpnr does not time an I/O-cell register through its output buffer,
       so the budget's clock-to-pad figure stays assumed. An SRAM PLL unlock
