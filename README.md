@@ -101,7 +101,7 @@ the end of this section.
 | Four-state run after reset | met | `make fourstate`: no X or Z on any control output in 50 us after the last reset, on 028d72c and on 19b21f9 in CI, with a planted reset loss caught (`runs/fourstate.md`) |
 | SRAM pad paths against the external timing budget | met on one seed of four | `make sram-pads-routed` on 028d72c: seed 3 260 of 260 pad paths within the budget (captures 0.722 to 1.286 ns), seeds 1, 2 and 4 with one, two and five SRAM 0 captures on router detours at 1.309 to 1.476 ns (known issue 16); on d1c704e: seed 2 260 of 260 pad paths within the budget (captures 0.736 to 1.253 ns), seeds 3 and 4 259 of 260, one SRAM 0 capture on a router detour at 1.621 and 1.906 ns (known issue 16); dba6e86 with 29b9517's three-tile rule: 12 to 18 faults on seeds 1 to 4; `make sram-pads-routed` on seed 1 of dba6e86's RTL with the captures on slots chosen by the shortest route (router1, no stripes): 260 of 260 pad paths within the budget, captures 0.736 to 1.266 ns; main's flow on the same netlist: 242 within, 17 SRAM 1 captures at 0.442 to 0.696 ns and one SRAM 0 capture at 1.328 ns; with 323fc82's flow 248 of 260, the 12 faults ten SRAM 1 captures at 0.402 to 0.659 ns and one capture of each SRAM at 1.494 and 1.769 ns; 194 within and 66 outside, every one a read capture at up to 5.222 ns, when the placer chose the captures' places (`runs/sram_pads.md`); `make sram-pads`: SRAM controller 0 routed alone on the pin plan's sites, 130 of 130 pad paths within the budget, capture 0.756 to 1.118 ns, on b464348; other seeds and the stripes not routed with the captures on such slots (known issue 23) |
 | Smoke test on the synthesized netlist | not met | with a DP16KD model both packets arrive on 503e60a's netlist, one with a false loss flag from the drain lane's netlist (`runs/netlist_smoke.md`, known issue 18) |
-| Fault campaigns | partly | protected on de22809's plans (028d72c's RTL): 11,110 upsets over every bit of all 723 triplicated register copies, 93 reset-chain copies and every RAM class, all masked; the datapath plans drawn again but not run (`runs/fault_campaigns.md`); protected on d1c704e's plans (15d766b): 11,123 upsets over every bit of all 723 triplicated register copies, 93 reset-chain copies and every RAM class, all masked (`runs/fault_campaigns.md`); datapath runs 1 to 4 on them without a stall, one corner clamp upset changing one antenna's sums in every channel of one dump (not bisected); protected on 87231a1 with plans made again: 11,488 upsets over every bit of all 753 triplicated register copies and 93 reset-chain copies and every RAM class, all masked, every packet equal but for corrected counts; datapath on 87231a1: all 12 runs, no stall, misalignment or lost cadence; one upset in run 3 spoiled five short integrations of one channel (DR-74), masked since the drain head's uncorrectable flag is held twice (`fault_bisect_9`); the head's other fields are still single, and a packet lost to one framer register costs a channel's whole dump with one pass (`runs/fault_campaigns.md`, known issue 6); the RTL has changed since, and the plans were drawn again from d4d96de's sites (720 triplicated register copies, 93 reset-chain copies) but not run |
+| Fault campaigns | partly | protected on de22809's plans (028d72c's RTL): 11,110 upsets over every bit of all 723 triplicated register copies, 93 reset-chain copies and every RAM class, all masked; datapath runs 5 and 6 of the new plans without a stall, two and three packets differing, not bisected; runs 1 to 4 and 7 to 12 not run (`runs/fault_campaigns.md`); protected on d1c704e's plans (15d766b): 11,123 upsets over every bit of all 723 triplicated register copies, 93 reset-chain copies and every RAM class, all masked (`runs/fault_campaigns.md`); datapath runs 1 to 4 on them without a stall, one corner clamp upset changing one antenna's sums in every channel of one dump (not bisected); protected on 87231a1 with plans made again: 11,488 upsets over every bit of all 753 triplicated register copies and 93 reset-chain copies and every RAM class, all masked, every packet equal but for corrected counts; datapath on 87231a1: all 12 runs, no stall, misalignment or lost cadence; one upset in run 3 spoiled five short integrations of one channel (DR-74), masked since the drain head's uncorrectable flag is held twice (`fault_bisect_9`); the head's other fields are still single, and a packet lost to one framer register costs a channel's whole dump with one pass (`runs/fault_campaigns.md`, known issue 6); the RTL has changed since, and the plans were drawn again from d4d96de's sites (720 triplicated register copies, 93 reset-chain copies) but not run |
 | Stated rates in a full-length run | met | `make full-rate` at M = 77 on 19b21f9's RTL: 6.6000 G products/s, 131.26 of 168 M SRAM words/s, each readout ending 43.5 ms before the next dump ends (`runs/rates.md`) |
 | Line coverage of 90% | met as a lower bound | 2,866 of 3,183 lines (90.0%) on the 22 scenarios cut at 15 and 20 minutes, 19b21f9's RTL (`runs/coverage.md`, known issue 19) |
 

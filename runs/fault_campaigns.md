@@ -822,7 +822,18 @@ side beside four routing runs, simulations and CI.
 
 All 11,110 upsets were masked: every bit of every planned site was hit, no
 packet differed, went missing or failed its CRC, and the packet times equal
-the fault-free run's. The datapath plans were drawn again too but not run.
+the fault-free run's.
+
+Datapath runs 5 and 6 of the new plans ran side by side afterwards, nine
+upsets each (42.7 and 41.8 minutes). Both sent all 130 packets on time with
+good CRCs, with no stall or lost cadence. In run 5 one sum of channel 12 of
+dump 0 and dump 0's status packet differ; in run 6 dump 0's status packet,
+channel 20 of dump 1 and dump 1's status packet differ. Run 5's upsets
+include the new Gray registers after the plane's and the corner's
+uncorrectable counters (`plane_uncorrectable_late`,
+`corner_uncorrectable_late`), whose effect on a status count is the one
+known issue 12 gives. Which upset made each difference was not bisected.
+Runs 1 to 4 and 7 to 12 of the new plans were not run.
 
 ## Earlier runs on 6971bb1
 
