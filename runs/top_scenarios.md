@@ -344,7 +344,7 @@ the record path's mends, four acceptance tests of `make top-repair` ran:
 
 Four long scenarios ran on a checkout of 5ecb7c6, whose RTL has the mend of
 DR-78 (d7375b4) and the SRAM output-enable register of f2ec5ef but not the
-second round of timing mends, side by side with place and route, helpers'
+second round of timing mends, side by side with place and route, unit
 runs and CI:
 
 | Scenario | Simulated | Wall time | Packets | Result |
